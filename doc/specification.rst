@@ -1,0 +1,9 @@
+Specification
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   spec/overview
+   spec/link
+   spec/outputs
