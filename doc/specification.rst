@@ -7,3 +7,4 @@ Specification
    spec/overview
    spec/link
    spec/outputs
+   spec/partition
