@@ -8,3 +8,5 @@ Specification
    spec/link
    spec/outputs
    spec/partition
+   spec/correlator
+   spec/estimator
