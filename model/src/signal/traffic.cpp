@@ -1,0 +1,116 @@
+#include "signal/traffic.h"
+
+#include <algorithm>
+#include <cmath>
+
+namespace jc {
+
+namespace {
+
+constexpr int SUBCARRIERS = RESOURCE_BLOCKS * 12;
+
+int16_t quantize(double value)
+{
+    const double rounded = std::floor(value + 0.5);
+    return int16_t(std::clamp(rounded, -2048.0, 2047.0));
+}
+
+inline std::complex<double> multiply(std::complex<double> a, std::complex<double> b)
+{
+    return {a.real() * b.real() - a.imag() * b.imag(), a.real() * b.imag() + a.imag() * b.real()};
+}
+
+std::complex<double> response_at(const Response& response, int subcarrier)
+{
+    const double angle = response.phase_deg * M_PI / 180.0
+                       - 2.0 * M_PI * subcarrier * response.delay / FFT_SIZE;
+    return std::polar(std::pow(10.0, response.gain_db / 20.0), angle);
+}
+
+}
+
+Traffic full_load()
+{
+    Traffic traffic;
+    traffic.blocks.push_back(Allocation{0, RESOURCE_BLOCKS});
+    return traffic;
+}
+
+Traffic partial_load(int first_rb, int count)
+{
+    Traffic traffic;
+    traffic.blocks.push_back(Allocation{first_rb, count});
+    return traffic;
+}
+
+Traffic idle_traffic()
+{
+    return Traffic();
+}
+
+double wrap_degrees(double degrees)
+{
+    double wrapped = std::fmod(degrees + 180.0, 360.0);
+    if (wrapped < 0)
+        wrapped += 360.0;
+    return wrapped - 180.0;
+}
+
+WindowSource::WindowSource(uint64_t seed)
+    : random_(seed), fft_(FFT_SIZE), reference_(FFT_SIZE), feedback_(FFT_SIZE)
+{
+}
+
+void WindowSource::make(const Traffic& traffic, const Response& chain, const Response& corrector,
+                        Window& window)
+{
+    // Per-subcarrier amplitude so that full load has the stated rms.
+    const double full_scale = 2048.0;
+    const double rms = full_scale * std::pow(10.0, -traffic.backoff_db / 20.0);
+    const double amplitude = rms / std::sqrt(double(SUBCARRIERS));
+    const double chain_gain = std::pow(10.0, chain.gain_db / 20.0);
+    const double noise_sigma = rms * chain_gain * std::pow(10.0, -traffic.snr_db / 20.0) / std::sqrt(2.0);
+
+    std::fill(reference_.begin(), reference_.end(), std::complex<double>());
+    std::fill(feedback_.begin(), feedback_.end(), std::complex<double>());
+
+    // SUBCARRIERS
+    // The phase ramps advance by one rotation per subcarrier, which keeps the
+    // generator fast enough for the hour-long runs.
+    for (const Allocation& block : traffic.blocks) {
+        const int first = block.first_rb * 12 - SUBCARRIERS / 2;
+        std::complex<double> sent_response = response_at(corrector, first);
+        std::complex<double> chain_response = response_at(chain, first);
+        const std::complex<double> sent_step = std::polar(1.0, -2.0 * M_PI * corrector.delay / FFT_SIZE);
+        const std::complex<double> chain_step = std::polar(1.0, -2.0 * M_PI * chain.delay / FFT_SIZE);
+        for (int s = 0; s < block.count * 12; s++) {
+            const int subcarrier = first + s;
+            const double level_re = (2 * random_.below(4) - 3) * amplitude / std::sqrt(10.0);
+            const double level_im = (2 * random_.below(4) - 3) * amplitude / std::sqrt(10.0);
+            const std::complex<double> sent = multiply({level_re, level_im}, sent_response);
+            const int bin = (subcarrier + FFT_SIZE) % FFT_SIZE;
+            reference_[bin] = sent;
+            feedback_[bin] = multiply(sent, chain_response);
+            sent_response = multiply(sent_response, sent_step);
+            chain_response = multiply(chain_response, chain_step);
+        }
+    }
+
+    fft_.run(reference_);
+    fft_.run(feedback_);
+
+    // CAPTURE
+    // The window starts inside the useful part, so every feedback sample is an
+    // exact delay of the reference for any delay shorter than the prefix.
+    const int start = random_.below(FFT_SIZE - WINDOW_SAMPLES - 64) + 32;
+    for (int n = 0; n < WINDOW_SAMPLES; n++) {
+        const std::complex<double> x = reference_[(start + n) % FFT_SIZE];
+        const std::complex<double> y = feedback_[(start + n) % FFT_SIZE];
+        window.x_re[n] = quantize(x.real());
+        window.x_im[n] = quantize(x.imag());
+        window.y_re[n] = quantize(y.real() + noise_sigma * random_.normal());
+        window.y_im[n] = quantize(y.imag() + noise_sigma * random_.normal());
+    }
+}
+
+}

@@ -1,0 +1,202 @@
+#include "tracker/tracker.h"
+#include "tracker/fixed.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdlib>
+
+namespace jc {
+
+int16_t correction_gain(int target, int estimate)
+{
+    return int16_t(saturate(int64_t(target) - estimate, 16));
+}
+
+int16_t correction_phase(int target, int estimate)
+{
+    return int16_t(uint16_t((target - estimate) & 0xFFFF));
+}
+
+int16_t correction_delay(int target, int estimate)
+{
+    return int16_t(saturate(int64_t(target) - estimate, 16));
+}
+
+EstJob make_job(uint16_t event_id, const bool present[GROUP_CHAINS], const CorrResult results[GROUP_CHAINS])
+{
+    EstJob job;
+    job.event_id = event_id;
+    for (int i = 0; i < GROUP_CHAINS; i++) {
+        job.present[i] = present[i];
+        if (!present[i])
+            continue;
+        job.excite[i] = results[i].excite;
+        job.peak_far[i] = results[i].peak_far;
+        job.peak_lag[i] = results[i].peak_lag;
+        job.r0[i] = results[i].r0;
+        job.r1_re[i] = results[i].r1_re;
+        job.r1_im[i] = results[i].r1_im;
+    }
+    return job;
+}
+
+GroupEstimator::GroupEstimator(const EstConfig& config) : config_(config)
+{
+    ChainTarget targets[GROUP_CHAINS];
+    power_up(targets);
+}
+
+void GroupEstimator::power_up(const ChainTarget targets[GROUP_CHAINS])
+{
+    for (int i = 0; i < GROUP_CHAINS; i++) {
+        chains_[i] = ChainState();
+        rls_reset(chains_[i].rls, config_.rls);
+        chains_[i].lag = targets[i].base_lag;
+        statistics_[i] = ChainStatistics();
+    }
+}
+
+void GroupEstimator::reset_chain(ChainState& chain, const EstJob& job, int index)
+{
+    rls_reset(chain.rls, config_.rls);
+    chain.lag = job.peak_lag[index];
+    chain.acquired = true;
+    chain.hold = config_.hold_windows;
+    chain.move_count = 0;
+    chain.move_sign = 0;
+    chain.far_count = 0;
+    chain.smooth_r0 = job.r0[index] << 6;
+    chain.smooth_r1_re = job.r1_re[index] << 6;
+    chain.smooth_r1_im = job.r1_im[index] << 6;
+}
+
+void GroupEstimator::run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
+                         const ChainTarget targets[GROUP_CHAINS], int group, EstRecord records[GROUP_CHAINS])
+{
+    for (int i = 0; i < GROUP_CHAINS; i++) {
+        records[i] = EstRecord();
+        records[i].chain = group * GROUP_CHAINS + i;
+        records[i].carrier = job.carrier;
+        records[i].event_id = job.event_id;
+        run_chain(i, job, windows[i], targets[i], records[i]);
+    }
+}
+
+void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples& window,
+                               const ChainTarget& target, EstRecord& record)
+{
+    ChainState& chain = chains_[index];
+    ChainStatistics& stats = statistics_[index];
+    int fitted_lag = chain.lag;
+
+    // FROZEN SLOTS
+    if (!job.present[index] || !target.enable) {
+        record.flags.no_window = true;
+    } else if (!job.excite[index]) {
+        record.flags.frozen = true;
+    } else {
+        record.flags.updated = true;
+
+        // ACQUISITION
+        if (!chain.acquired) {
+            reset_chain(chain, job, index);
+            record.flags.reacq = true;
+        } else if (std::abs(job.peak_lag[index] - chain.lag) >= 2) {
+            if (++chain.far_count >= config_.reacq_windows) {
+                reset_chain(chain, job, index);
+                record.flags.reacq = true;
+            }
+        } else {
+            chain.far_count = 0;
+        }
+
+        // SPECTRUM SMOOTHING
+        if (!record.flags.reacq) {
+            const int shift = config_.rls.lambda_shift - 9;
+            chain.smooth_r0 += ((job.r0[index] << 6) - chain.smooth_r0) >> shift;
+            chain.smooth_r1_re += ((job.r1_re[index] << 6) - chain.smooth_r1_re) >> shift;
+            chain.smooth_r1_im += ((job.r1_im[index] << 6) - chain.smooth_r1_im) >> shift;
+        }
+
+        // UPDATES
+        rls_renormalize(chain.rls);
+        const int lag = chain.lag;
+        fitted_lag = lag;
+        int updates = 0;
+        for (int n = 0; n < SAMPLES; n++) {
+            if (n - lag - 1 < 0 || n - lag + 1 > SAMPLES - 1)
+                continue;
+            const int reg_re[3] = {window.x_re[n - lag + 1], window.x_re[n - lag], window.x_re[n - lag - 1]};
+            const int reg_im[3] = {window.x_im[n - lag + 1], window.x_im[n - lag], window.x_im[n - lag - 1]};
+            RlsTrace trace;
+            rls_update(chain.rls, reg_re, reg_im, window.y_re[n], window.y_im[n], config_.rls, &trace);
+            updates++;
+            stats.forgetting_stopped += !trace.forgetting;
+            stats.diag_clamped += trace.diag_clamped;
+            stats.gamma_max = std::max(stats.gamma_max, trace.gamma >> std::max(0, trace.gamma_exponent));
+        }
+        stats.updates += updates;
+        record.skipped = SAMPLES - updates;
+
+        // EXTRACTION
+        const Extraction result = extract(chain.rls, chain.smooth_r0, chain.smooth_r1_re, chain.smooth_r1_im, lag);
+        if (result.valid) {
+            chain.gain = int16_t(result.gain);
+            chain.phase = int16_t(result.phase);
+            chain.delay = int16_t(result.delay);
+            chain.fraction = result.fraction;
+        }
+
+        // LAG TRACKING
+        const int threshold = config_.move_threshold * 4;
+        if (result.valid && std::abs(result.fraction) > threshold) {
+            const int sign = result.fraction > 0 ? 1 : -1;
+            chain.move_count = chain.move_sign == sign ? chain.move_count + 1 : 1;
+            chain.move_sign = sign;
+            if (chain.move_count >= config_.move_windows) {
+                chain.lag += sign;
+                rls_shift_lag(chain.rls, sign);
+                chain.move_count = 0;
+                record.flags.lag_moved = true;
+            }
+        } else {
+            chain.move_count = 0;
+        }
+
+        // CORRECTION
+        if (chain.hold > 0) {
+            chain.hold--;
+            record.flags.held = true;
+        } else {
+            chain.cor_gain = correction_gain(target.gain, chain.gain);
+            chain.cor_phase = correction_phase(target.phase, chain.phase);
+            chain.cor_delay = correction_delay(target.delay, chain.delay);
+        }
+    }
+    if (chain.hold > 0 && !record.flags.updated)
+        record.flags.held = true;
+
+    // RECORD
+    record.gain = chain.gain;
+    record.phase = chain.phase;
+    record.delay = chain.delay;
+    record.cor_gain = chain.cor_gain;
+    record.cor_phase = chain.cor_phase;
+    record.cor_delay = chain.cor_delay;
+    record.lag = fitted_lag;
+    record.p_exp = chain.rls.exponent;
+    record.p_diag_max = uint32_t(rls_diag_max(chain.rls) >> 4);
+
+    if (record.flags.updated) {
+        for (int i = 0; i < 3; i++) {
+            const double value = std::ldexp(double(chain.rls.diag[i]), chain.rls.exponent - 34);
+            stats.diag_max = std::max(stats.diag_max, value);
+            stats.diag_min = std::min(stats.diag_min, value);
+        }
+        stats.mantissa_max = std::max(stats.mantissa_max, rls_diag_max(chain.rls));
+    }
+    stats.exponent_max = std::max(stats.exponent_max, chain.rls.exponent);
+    stats.exponent_min = std::min(stats.exponent_min, chain.rls.exponent);
+}
+
+}

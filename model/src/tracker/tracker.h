@@ -1,0 +1,138 @@
+#pragma once
+#include <cstdint>
+
+#include "tracker/correlator.h"
+#include "tracker/extract.h"
+#include "tracker/rls.h"
+
+namespace jc {
+
+constexpr int GROUP_CHAINS = 4;
+constexpr int SAMPLES = 512;
+
+struct EstConfig {
+    RlsConfig rls;
+    int hold_windows = 16;
+    int move_windows = 2;
+    int reacq_windows = 3;
+    int move_threshold = 614;   // LSB 2^-10 sample
+};
+
+// Mirrors cfg_row_t.
+struct ChainTarget {
+    bool enable = true;
+    int base_lag = 0;
+    int gain = 0;
+    int phase = 0;
+    int delay = 0;
+};
+
+// Mirrors est_job_t.
+struct EstJob {
+    uint16_t event_id = 0;
+    int carrier = 0;
+    bool present[GROUP_CHAINS] = {};
+    bool excite[GROUP_CHAINS] = {};
+    int half[GROUP_CHAINS] = {};
+    bool peak_far[GROUP_CHAINS] = {};
+    int peak_lag[GROUP_CHAINS] = {};
+    int64_t r0[GROUP_CHAINS] = {};
+    int64_t r1_re[GROUP_CHAINS] = {};
+    int64_t r1_im[GROUP_CHAINS] = {};
+};
+
+// Mirrors est_flags_t.
+struct EstFlags {
+    bool reacq = false;
+    bool lag_moved = false;
+    bool held = false;
+    bool no_window = false;
+    bool frozen = false;
+    bool updated = false;
+
+    int bits() const
+    {
+        return reacq << 7 | lag_moved << 6 | held << 5 | no_window << 4 | frozen << 3 | updated << 2;
+    }
+};
+
+// Mirrors est_rec_t.
+struct EstRecord {
+    int chain = 0;
+    int carrier = 0;
+    EstFlags flags;
+    uint16_t event_id = 0;
+    int16_t gain = 0, phase = 0, delay = 0;
+    int16_t cor_gain = 0, cor_phase = 0, cor_delay = 0;
+    int lag = 0;
+    int p_exp = 0;
+    int skipped = 0;
+    uint32_t p_diag_max = 0;
+};
+
+// One window's samples as the estimator reads them from its buffer half.
+struct WindowSamples {
+    const int16_t* x_re;
+    const int16_t* x_im;
+    const int16_t* y_re;
+    const int16_t* y_im;
+};
+
+struct ChainState {
+    RlsState rls;
+    int lag = 0;
+    bool acquired = false;
+    int hold = 0;
+    int move_count = 0;
+    int move_sign = 0;
+    int far_count = 0;
+    int64_t smooth_r0 = 0, smooth_r1_re = 0, smooth_r1_im = 0;
+    int16_t gain = 0, phase = 0, delay = 0;
+    int16_t cor_gain = 0, cor_phase = 0, cor_delay = 0;
+    int fraction = 0;
+};
+
+// Running extremes that the acceptance runs report.
+struct ChainStatistics {
+    double diag_max = 0.0;            // true P diagonal
+    double diag_min = 1e300;
+    int64_t mantissa_max = 0;
+    int exponent_max = -1000;
+    int exponent_min = 1000;
+    int64_t updates = 0;
+    int64_t forgetting_stopped = 0;
+    int64_t diag_clamped = 0;
+    int64_t gamma_max = 0;
+};
+
+class GroupEstimator {
+public:
+    explicit GroupEstimator(const EstConfig& config = EstConfig());
+
+    void power_up(const ChainTarget targets[GROUP_CHAINS]);
+    void run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
+             const ChainTarget targets[GROUP_CHAINS], int group, EstRecord records[GROUP_CHAINS]);
+
+    const ChainState& chain(int index) const { return chains_[index]; }
+    ChainState& chain(int index) { return chains_[index]; }
+    const ChainStatistics& statistics(int index) const { return statistics_[index]; }
+    const EstConfig& config() const { return config_; }
+
+private:
+    void run_chain(int index, const EstJob& job, const WindowSamples& window, const ChainTarget& target,
+                   EstRecord& record);
+    void reset_chain(ChainState& chain, const EstJob& job, int index);
+
+    EstConfig config_;
+    ChainState chains_[GROUP_CHAINS];
+    ChainStatistics statistics_[GROUP_CHAINS];
+};
+
+// Correlator results of a group's windows gathered into a job.
+EstJob make_job(uint16_t event_id, const bool present[GROUP_CHAINS], const CorrResult results[GROUP_CHAINS]);
+
+int16_t correction_gain(int target, int estimate);
+int16_t correction_phase(int target, int estimate);
+int16_t correction_delay(int target, int estimate);
+
+}
