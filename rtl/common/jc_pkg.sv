@@ -99,9 +99,6 @@ package jc_pkg;
     logic [3:0]                  half;      // buffer half of each chain's window
     logic [3:0]                  peak_far;  // peak two or more lags from the lag in use
     logic [3:0][7:0]             peak_lag;  // correlator peak, absolute lag
-    logic [3:0][21:0]            r0;        // reference L1 energy
-    logic [3:0][22:0]            r1_re;     // reference lag-one sign autocorrelation
-    logic [3:0][22:0]            r1_im;
   } est_job_t;
 
 endpackage

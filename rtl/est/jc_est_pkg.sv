@@ -13,8 +13,8 @@ package jc_est_pkg;
   localparam corr_cfg_t CORR_CFG_DEFAULT = '{
     energy_min:   22'd16384,
     peak_min:     10'd128,
-    margin_shift: 2'd2,
-    rho1_max:     6'd56,
+    margin_shift: 2'd3,
+    rho1_max:     6'd58,
     rho2_tol:     6'd13
   };
 

@@ -48,6 +48,17 @@ Traffic idle_traffic()
     return Traffic();
 }
 
+Traffic mirrored_blocks(int count, double offset_hz)
+{
+    Traffic traffic;
+    const int offset = int(std::lround(offset_hz / 30e3));
+    for (int side = -1; side <= 1; side += 2) {
+        const int centre = side * offset + SUBCARRIERS / 2;
+        traffic.blocks.push_back(Allocation{(centre - count * 6) / 12, count});
+    }
+    return traffic;
+}
+
 double wrap_degrees(double degrees)
 {
     double wrapped = std::fmod(degrees + 180.0, 360.0);

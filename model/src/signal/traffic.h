@@ -37,6 +37,8 @@ struct Traffic {
 Traffic full_load();
 Traffic partial_load(int first_rb, int count);
 Traffic idle_traffic();
+// Two equal blocks of count resource blocks centred at +-offset_hz.
+Traffic mirrored_blocks(int count, double offset_hz);
 
 struct Window {
     int16_t x_re[WINDOW_SAMPLES], x_im[WINDOW_SAMPLES];

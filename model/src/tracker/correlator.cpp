@@ -18,7 +18,7 @@ int approx_magnitude(int64_t re, int64_t im)
 {
     const int64_t a = std::llabs(re), b = std::llabs(im);
     const int64_t high = std::max(a, b), low = std::min(a, b);
-    return int(high + (low >> 2) + (low >> 3));
+    return int(std::max(high, high - (high >> 3) + (low >> 1)));
 }
 
 int quantized_ratio(int64_t magnitude, int64_t energy)

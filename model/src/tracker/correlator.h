@@ -6,8 +6,8 @@ namespace jc {
 struct CorrConfig {
     int64_t energy_min = 16384;
     int peak_min = 128;
-    int margin_shift = 2;
-    int rho1_max = 56;
+    int margin_shift = 3;
+    int rho1_max = 58;
     int rho2_tol = 13;
 };
 

@@ -96,15 +96,15 @@ Cordic cordic_rotate(int64_t x, int64_t y, int64_t angle)
     return v;
 }
 
-Extraction extract(const RlsState& state, int64_t smooth_r0, int64_t smooth_r1_re, int64_t smooth_r1_im,
-                   int lag)
+Extraction extract(const RlsState& state, int lag)
 {
     Extraction out;
 
     // SPECTRUM CENTRE AND WIDTH
-    const Cordic centre = cordic_vector(smooth_r1_re, smooth_r1_im);
+    const int spectrum_shift = std::max(0, bit_length(uint64_t(state.power)) - 30);
+    const Cordic centre = cordic_vector(state.lag_one_re >> spectrum_shift, state.lag_one_im >> spectrum_shift);
     const int64_t centre_angle = centre.angle;
-    const int64_t energy_scaled = gain_scaled(smooth_r0);
+    const int64_t energy_scaled = gain_scaled(state.power >> spectrum_shift);
     int rho = 1023;
     if (energy_scaled > 0)
         rho = int(std::min<int64_t>(1023, (centre.x << 10) / energy_scaled));

@@ -28,7 +28,6 @@ struct Extraction {
     int64_t magnitude = 0;
 };
 
-Extraction extract(const RlsState& state, int64_t smooth_r0, int64_t smooth_r1_re, int64_t smooth_r1_im,
-                   int lag);
+Extraction extract(const RlsState& state, int lag);
 
 }

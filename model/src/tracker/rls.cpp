@@ -185,6 +185,18 @@ void rls_update(RlsState& state, const int reg_re[3], const int reg_im[3], int y
         }
     }
 
+    // REFERENCE SPECTRUM
+    // These sums forget four times slower than P, because the spectrum centre
+    // taken from them multiplies the delay in the phase.
+    if (forgetting) {
+        state.power -= state.power >> (m + 2);
+        state.lag_one_re -= state.lag_one_re >> (m + 2);
+        state.lag_one_im -= state.lag_one_im >> (m + 2);
+    }
+    state.power += int64_t(reg_re[1]) * reg_re[1] + int64_t(reg_im[1]) * reg_im[1];
+    state.lag_one_re += int64_t(reg_re[1]) * reg_re[2] + int64_t(reg_im[1]) * reg_im[2];
+    state.lag_one_im += int64_t(reg_im[1]) * reg_re[2] - int64_t(reg_re[1]) * reg_im[2];
+
     if (trace) {
         trace->norm_shift = norm_shift;
         trace->gamma = gamma;

@@ -17,6 +17,9 @@ struct RlsState {
     int64_t off_re[3] = {0, 0, 0};   // M01, M02, M12
     int64_t off_im[3] = {0, 0, 0};
     int exponent = 0;
+    int64_t power = 0;               // forgetting sums of |x(n-L)|^2
+    int64_t lag_one_re = 0;          // and of x(n-L) conj(x(n-L-1))
+    int64_t lag_one_im = 0;
 };
 
 // Values of one update that the RTL testbench and the unit tests look at.

@@ -33,9 +33,6 @@ EstJob make_job(uint16_t event_id, const bool present[GROUP_CHAINS], const CorrR
         job.excite[i] = results[i].excite;
         job.peak_far[i] = results[i].peak_far;
         job.peak_lag[i] = results[i].peak_lag;
-        job.r0[i] = results[i].r0;
-        job.r1_re[i] = results[i].r1_re;
-        job.r1_im[i] = results[i].r1_im;
     }
     return job;
 }
@@ -65,9 +62,6 @@ void GroupEstimator::reset_chain(ChainState& chain, const EstJob& job, int index
     chain.move_count = 0;
     chain.move_sign = 0;
     chain.far_count = 0;
-    chain.smooth_r0 = job.r0[index] << 6;
-    chain.smooth_r1_re = job.r1_re[index] << 6;
-    chain.smooth_r1_im = job.r1_im[index] << 6;
 }
 
 void GroupEstimator::run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
@@ -110,14 +104,6 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
             chain.far_count = 0;
         }
 
-        // SPECTRUM SMOOTHING
-        if (!record.flags.reacq) {
-            const int shift = config_.rls.lambda_shift - 9;
-            chain.smooth_r0 += ((job.r0[index] << 6) - chain.smooth_r0) >> shift;
-            chain.smooth_r1_re += ((job.r1_re[index] << 6) - chain.smooth_r1_re) >> shift;
-            chain.smooth_r1_im += ((job.r1_im[index] << 6) - chain.smooth_r1_im) >> shift;
-        }
-
         // UPDATES
         rls_renormalize(chain.rls);
         const int lag = chain.lag;
@@ -139,7 +125,7 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
         record.skipped = SAMPLES - updates;
 
         // EXTRACTION
-        const Extraction result = extract(chain.rls, chain.smooth_r0, chain.smooth_r1_re, chain.smooth_r1_im, lag);
+        const Extraction result = extract(chain.rls, lag);
         if (result.valid) {
             chain.gain = int16_t(result.gain);
             chain.phase = int16_t(result.phase);

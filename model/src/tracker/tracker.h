@@ -36,9 +36,6 @@ struct EstJob {
     int half[GROUP_CHAINS] = {};
     bool peak_far[GROUP_CHAINS] = {};
     int peak_lag[GROUP_CHAINS] = {};
-    int64_t r0[GROUP_CHAINS] = {};
-    int64_t r1_re[GROUP_CHAINS] = {};
-    int64_t r1_im[GROUP_CHAINS] = {};
 };
 
 // Mirrors est_flags_t.
@@ -86,7 +83,6 @@ struct ChainState {
     int move_count = 0;
     int move_sign = 0;
     int far_count = 0;
-    int64_t smooth_r0 = 0, smooth_r1_re = 0, smooth_r1_im = 0;
     int16_t gain = 0, phase = 0, delay = 0;
     int16_t cor_gain = 0, cor_phase = 0, cor_delay = 0;
     int fraction = 0;
