@@ -79,20 +79,21 @@ State and formats
      - 8, signed
      - integer
      - Lag in use
-   * - ``S0``
-     - 28, unsigned
+   * - ``W``
+     - 44, unsigned
      - integer
-     - Smoothed ``r0``, in units of ``r0·2^6``
-   * - ``S1``
-     - 29 + 29, signed
+     - Forgetting sum of ``|x(n-L)|^2``
+   * - ``C``
+     - 44 + 44, signed
      - integer
-     - Smoothed ``r1``, in units of ``r1·2^6``
+     - Forgetting sum of ``x(n-L)·conj(x(n-L-1))``
    * - counters and flags
-     - see lag tracking
+     - 14
      -
-     -
+     - See lag tracking and correction
 
-The state of one chain is 588 bits. Every multiplier operand is 18 bits signed.
+The state of one chain is 800 bits with the last estimate and correction.
+Every multiplier operand is 18 bits signed.
 
 Update sequence
 ---------------
@@ -135,6 +136,19 @@ The steps of one update are numbered as in the schedule. ``m`` is
 14. **Forgetting.** Unless forgetting is stopped for this update,
     ``Mij = Mij + (Mij >> m)`` for every part (floor). Then every part is
     ``sat_36``, and a diagonal below 1 is set to 1.
+15. **Reference spectrum.** Unless forgetting is stopped,
+    ``W = W - (W >> (m+2))`` and the same for both parts of ``C`` (floor).
+    Then ``W += re(u1)^2 + im(u1)^2`` and
+    ``C += u1·conj(u2)``, that is ``(re1·re2 + im1·im2) + j(im1·re2 - re1·im2)``,
+    all exact.
+
+Step 15 gives the extraction the reference spectrum that the fit has seen,
+weighted in time like the fit. Its memory is four times that of ``P``, because
+the spectrum centre taken from it multiplies the delay in the phase, and
+averaging it longer than the taps halves the phase noise of full-load
+windows. The shorter memory gave a phase deviation of 0.20 degrees at a delay of
+half a sample, against 0.096 degrees with the longer one (model runs of 700
+windows, full load, 30 dB SNR).
 
 Forgetting is stopped for the update when any diagonal word of the ``M`` read in
 step 1 is at least ``2^(p_bound_log2 + 34 - E)``, which is a true diagonal of
@@ -183,7 +197,435 @@ renormalization stops at those limits.
 Reset
 -----
 
-A reset of a chain sets ``h = 0``, ``M`` to zero except the diagonal words
-``2^32``, and ``E = p_init_log2 + 2``, which is ``P = 2^p_init_log2·I``. The
+A reset of a chain sets ``h = 0``, ``W = C = 0``, ``M`` to zero except the
+diagonal words ``2^32``, and ``E = p_init_log2 + 2``, which is
+``P = 2^p_init_log2·I``. The
 defaults start ``P`` at half the bound, so forgetting runs from the first
 update and every excited direction converges within a few windows.
+
+Multiplier schedule
+-------------------
+
+An update takes 92 real 18x18 products: 30 for ``P·v``, 6 for the quadratic
+form, 2 for the Newton step, 6 for the gain vector, 12 for the a-priori error,
+12 for the tap update, 18 for the P update and 6 for the reference spectrum.
+Fourteen MULT18X18D give 98 product slots per 7-cycle update, so 94% are used.
+
+The schedule below is one that meets the 28-cycle recursion. It assumes
+MULT18X18D with input and output registers (a product issued in cycle ``c`` is
+registered at the end of cycle ``c+1``) and one cycle for each logic step: the
+sum of a step's products, the normalization of ``π``, the alignment with ``λ``,
+the normalization of ``γ``, the seed ROM, each rounding, the P subtraction and
+the forgetting. Cycles are counted from the cycle in which the chain's P
+operands and regressor are in registers. ``Result`` is the cycle in which the
+step's rounded result is registered. Any schedule that computes the same
+integers is allowed, since every sum is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Products
+     - Issue cycles
+     - Multipliers
+     - Result
+   * - PV (P times conjugate regressor)
+     - 30
+     - 0 to 2
+     - 0,1,2,3,4,5,6,7,8,9,10,11,12,13
+     - 6
+   * - Q (quadratic form)
+     - 6
+     - 6 to 6
+     - 0,1,2,3,4,5
+     - 11
+   * - N1 (Newton product g r0)
+     - 1
+     - 11 to 11
+     - 0
+     - 14
+   * - N2 (Newton product r0 d)
+     - 1
+     - 14 to 14
+     - 2
+     - 17
+   * - K (gain vector)
+     - 6
+     - 17 to 17
+     - 0,1,2,3,4,5
+     - 20
+   * - PU (P update)
+     - 18
+     - 20 to 21
+     - 3,4,5,6,7,8,9,10,11,12,13
+     - 26
+   * - S (reference spectrum sums)
+     - 6
+     - 0 to 3
+     - 6,7,8,9,10,13
+     - 6
+   * - E (a-priori error)
+     - 12
+     - 3 to 4
+     - 1,2,3,4,5,6,7,8,9,11,12,13
+     - 7
+   * - T (tap update)
+     - 12
+     - 25 to 26
+     - 0,1,2,3,4,5,6,7,10,11,12,13
+     - 29
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle mod 7
+     - M0
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - M8
+     - M9
+     - M10
+     - M11
+     - M12
+     - M13
+   * - 0
+     - PV@0
+     - PV@0
+     - N2@14
+     - PU@21
+     - PU@21
+     - PU@21
+     - PU@21
+     - PU@21
+     - PU@21
+     - PU@21
+     - PU@21
+     - PU@21
+     - PU@21
+     - S@0
+   * - 1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+     - PV@1
+   * - 2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+     - PV@2
+   * - 3
+     - K@17
+     - K@17
+     - K@17
+     - K@17
+     - K@17
+     - K@17
+     - S@3
+     - S@3
+     - S@3
+     - S@3
+     - S@3
+     - E@3
+     - E@3
+     - E@3
+   * - 4
+     - N1@11
+     - E@4
+     - E@4
+     - E@4
+     - E@4
+     - E@4
+     - E@4
+     - E@4
+     - E@4
+     - E@4
+     - T@25
+     - T@25
+     - T@25
+     - T@25
+   * - 5
+     - T@26
+     - T@26
+     - T@26
+     - T@26
+     - T@26
+     - T@26
+     - T@26
+     - T@26
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 6
+     - Q@6
+     - Q@6
+     - Q@6
+     - Q@6
+     - Q@6
+     - Q@6
+     - PU@20
+     - PU@20
+     - PU@20
+     - PU@20
+     - PU@20
+     - PU@20
+     - PU@20
+     - PU@20
+
+The P operands of the next update of the chain are ready in cycle 26 and are
+needed in cycle 28. The taps are written in cycle 29 and the next error reads
+them in cycle 31. Both leave two cycles of slack. The table is printed by
+``model/tools/rls_schedule.cpp``, which exits non-zero when the recursion does
+not fit.
+
+Extraction
+----------
+
+After the last update of an exciting window, the extraction converts the taps
+into gain, phase and delay. It is a sequential unit with a CORDIC, a restoring
+divider and ROM tables. Its few short products (table interpolation, the phase
+term) are shift-and-add and use no multiplier.
+
+The idea is to evaluate the fitted response at the centre ``θ`` of the reference
+spectrum, where the fit is best, and then remove the bias that a three-tap fit
+of a fractional delay has over a flat block of the measured width. The bias
+tables come from the least-squares solution for a flat block of width ``B`` with
+lag-one autocorrelation ``sinc(B)``. A block at centre ``θ`` gives the same fit as
+a centred block once the outer taps are turned by ``±θ``, so the tables need only
+the width.
+
+CORDIC
+~~~~~~
+
+Every CORDIC runs 16 micro-rotations on 36-bit signed words with arithmetic
+(floor) shifts. Angles are 24-bit binary angles (2^24 per turn), and
+``ATAN[i] = round(2^24·atan(2^-i)/(2π))``. The CORDIC gain ``K`` is 1.646760 and is
+used as ``K14 = 26981`` (Q2.14), so ``scaleK(v) = (v·26981) >> 14``, a constant
+product built from shifts and adds.
+
+* **Vectoring** of ``(X, Y)``. If ``X < 0`` the vector is first turned by a
+  quarter turn, ``(Y, -X)`` with angle ``+2^22`` when ``Y >= 0``, else ``(-Y, X)``
+  with angle ``-2^22``. Then for ``i`` from 0 to 15, with ``d = +1`` when
+  ``Y >= 0`` and ``-1`` otherwise, ``X += d·(Y >> i)``, ``Y -= d·(X >> i)`` (both
+  from the old values) and ``angle += d·ATAN[i]``. A following vector, when
+  given, takes the same quarter turn and the same micro-rotations.
+* **Rotation** of ``(X, Y)`` by ``a``. If ``a > 2^22``, ``(X, Y)`` becomes
+  ``(-Y, X)`` and ``a -= 2^22``. If ``a < -2^22``, it becomes ``(Y, -X)`` and
+  ``a += 2^22``. Then with ``d = +1`` when ``a >= 0`` and ``-1`` otherwise,
+  ``X -= d·(Y >> i)``, ``Y += d·(X >> i)`` and ``a -= d·ATAN[i]``.
+
+Steps
+~~~~~
+
+1. **Spectrum.** ``s = max(0, bitlen(W) - 30)``. Vectoring of
+   ``(Re C >> s, Im C >> s)`` gives the centre ``θ`` (its angle) and ``mC`` (its
+   ``X``). ``rho = min(959, floor(2^10·mC / scaleK(W >> s)))``, which is ``|C|/W``
+   in Q0.10, and 959 when the divisor is zero.
+2. **Taps at the centre.** ``t_i = round(h_i, 4)`` (Q3.24) for both parts.
+   ``a`` is ``t0`` rotated by ``θ``, ``c`` is ``t2`` rotated by ``-θ``, and
+   ``b = scaleK(t1)`` for both parts. ``S = a + b + c`` and ``D = c - a``.
+   All of them carry the gain ``K``.
+3. **Tap sum.** Vectoring of ``S``, with ``D`` following, gives ``φS`` (the angle),
+   ``mS`` (its ``X``, which carries ``K^2``) and ``D'``. When ``mS <= 0`` the
+   extraction is void and the chain keeps its last estimate.
+4. **Raw delay.** ``q = min(3967, floor(2^12·|Re D'| / mS))``, and the raw
+   delay is ``q`` with the sign of ``Re D'`` (Q1.12). For a pure delay ``τ`` the
+   ratio ``Re(D/S)`` is near ``τ`` and grows faster than ``τ`` towards half a
+   sample.
+5. **Bias tables.** ``row = rho >> 6``, ``fr = rho & 63``, ``col = q >> 7``,
+   ``fc = q & 127``. For a table ``T`` of 16 rows and 32 columns,
+   ``a(r) = T[r][col] + (((T[r][col+1] - T[r][col])·fc) >> 7)`` and
+   ``v = a(row) + (((a(row+1) - a(row))·fr) >> 6)``, all floor shifts.
+   ``CORRECTION_DELAY`` gives the fractional delay ``f`` (Q1.12), negated when the raw
+   delay is negative. ``CORRECTION_GAIN`` gives the gain correction ``gc`` (LSB
+   2^-10 dB).
+6. **Gain.** ``n = bitlen(mS)``, ``idx = (mS >> (n - 10)) & 511`` (or
+   ``(mS << (10 - n)) & 511`` when ``n < 10``),
+   ``gain = sat_16((n - 25)·6165 + LOG_DB[idx] - 8873 + gc)`` in 2^-10 dB.
+   ``LOG_DB[i] = round(1024·20·log10(1 + (i + 0.5)/512))``, 6165 is ``20·log10(2)``
+   and 8873 is ``20·log10(K^2)``, both in 2^-10 dB.
+7. **Phase.** ``ph = φS + ((θ·f) >> 12)``, and the phase is
+   ``round(ph, 8)`` taken modulo 2^16 as a signed binary angle.
+8. **Delay.** ``delay = sat_16(L·1024 + round(f, 2))`` in 2^-10 sample.
+
+The phase step works because a delay ``τ`` turns the response at ``θ`` by
+``-θτ``, so the phase at the carrier is the phase at ``θ`` plus ``θτ``.
+
+Tables
+~~~~~~
+
+``model/tools/est_tables.cpp`` writes every table and constant into
+``model/src/tracker/tables.cpp``, which is committed. The tables are
+``RHO2_EXPECT`` (64 x 6 bits, for the correlator), ``CORDIC_ATAN`` (16 x 22 bits),
+``LOG_DB`` (512 x 13 bits), ``CORRECTION_DELAY`` and ``CORRECTION_GAIN`` (16 x 32 x 13
+bits each, which fit one EBR in 1024x18 mode). Row ``r`` of the bias tables is
+the block with ``sinc(B) = r/16``, and column ``c`` is the raw delay ``c/32``.
+The seed ROM is given by its formula above.
+
+Lag tracking and reset
+----------------------
+
+Each chain keeps its lag ``L``, a move counter and direction, a far-peak counter
+and a hold counter. Frozen windows (``excite`` clear) and missing windows leave
+all of them alone. For an exciting window, in this order:
+
+1. **Acquisition.** A chain that has not acquired since power-up is reset with
+   ``L = peak_lag``. Otherwise, when ``|peak_lag - L| >= 2`` the far-peak counter
+   counts up, and at ``reacq_windows`` the chain is reset with ``L = peak_lag``
+   and flagged ``reacq``. A window with the peak within one lag clears the
+   far-peak counter. The estimator compares ``peak_lag`` with its own ``L`` and
+   does not use ``peak_far``, because the correlator may have searched around
+   the lag before the last move.
+2. **Updates** at lag ``L``, after the renormalization.
+3. **Extraction.**
+4. **Lag move.** When ``|f| > 4·move_threshold`` the move counter counts up if
+   the sign of ``f`` is the same as at the last count, and restarts at 1
+   otherwise. At ``move_windows`` the lag moves by the sign of ``f``, the chain is
+   flagged ``lag_moved`` and the counter clears. A window with ``|f|`` within the
+   threshold clears the counter.
+5. **Correction.** While the hold counter is above zero it counts down and the
+   record is flagged ``held``, with the correction left as it was. Otherwise
+   the correction is ``target - estimate``.
+
+A reset loads the RLS state as under Reset, sets the hold counter to
+``hold_windows`` and clears the move and far-peak counters. A lag move by
+``+1`` turns the regressor ``[x(n-L+1), x(n-L), x(n-L-1)]`` into
+``[x(n-L), x(n-L-1), x(n-L-2)]``, so the taps become ``[h1, h2, 0]`` and ``P``
+keeps its lower-right 2x2 block in the upper left, with the new diagonal set to
+the larger of ``M11`` and ``M22`` and the new off-diagonal words zero. A move by
+``-1`` is the mirror image, taps ``[0, h0, h1]``, the upper-left block moved down,
+and the new diagonal the larger of ``M00`` and ``M11``. ``W``, ``C`` and ``E`` are
+kept.
+
+Corrections and records
+-----------------------
+
+The estimate and correction units are those of the output formats.
+``cor_gain = sat_16(gain_target - gain)``, ``cor_delay = sat_16(delay_target -
+delay)`` and ``cor_phase = (phase_target - phase)`` modulo 2^16. At power-up
+every chain is unacquired, its hold counter is ``hold_windows`` and its
+correction is zero.
+
+Each job gives one ``est_rec_t`` per chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``flags.updated``
+     - The window was exciting and its updates ran
+   * - ``flags.frozen``
+     - A window was present and failed the excitation check
+   * - ``flags.no_window``
+     - No window for the chain in this job, or the chain is disabled
+   * - ``flags.held``
+     - The hold counter was above zero
+   * - ``flags.reacq``, ``flags.lag_moved``
+     - As under lag tracking
+   * - ``gain``, ``phase``, ``delay``
+     - The chain's last estimate
+   * - ``cor_gain``, ``cor_phase``, ``cor_delay``
+     - The chain's last correction
+   * - ``lag``
+     - ``L`` used for the window's updates, else the chain's ``L``
+   * - ``p_exp``
+     - ``E`` after the window
+   * - ``skipped``
+     - ``512`` minus the updates made, in an updated window, else 0
+   * - ``p_diag_max``
+     - ``max(M00, M11, M22) >> 4`` after the window
+
+Registers
+---------
+
+The estimator's settings are one ``est_cfg_t`` shared by all groups, in
+``rtl/est/jc_est_pkg.sv``. The per-chain targets and base lag come from the
+configuration table (``cfg_row_t``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Default
+     - Range
+     - Meaning
+   * - ``lambda_shift``
+     - 5
+     - 14
+     - 10 to 16
+     - ``m`` in ``λ = 1 - 2^-m``
+   * - ``p_bound_log2``
+     - 6, signed
+     - 0
+     - -24 to 2
+     - A true P diagonal of ``2^p_bound_log2`` or more stops forgetting
+   * - ``p_init_log2``
+     - 6, signed
+     - -1
+     - -24 to 2
+     - P diagonal after a reset
+   * - ``hold_windows``
+     - 6
+     - 16
+     - 0 to 63
+     - Exciting windows fitted after a reset before the correction is released
+   * - ``move_windows``
+     - 2
+     - 2
+     - 1 to 3
+     - Windows in a row beyond the threshold to move the lag
+   * - ``reacq_windows``
+     - 2
+     - 3
+     - 1 to 3
+     - Windows in a row with a far peak to re-acquire
+   * - ``move_threshold``
+     - 10
+     - 614
+     - 512 to 1023
+     - Fractional delay beyond which the lag moves, LSB 2^-10 sample
+
+Derived margins
+---------------
+
+* **Throughput.** An event is 2,048 update slots of 7 cycles, 14,336 cycles or
+  155.6 µs at 92.16 MHz, and the extraction of four chains adds about 4 µs.
+* **Multipliers.** 92 products in 98 slots per update.
+* **Recursion.** P is ready 2 cycles before the next update of the chain needs
+  it, and the taps 2 cycles before the next a-priori error.
+* **Headroom of P.** The largest diagonal is renormalized into [2^32, 2^33)
+  per window and grows by at most 3.2% within it, against a 36-bit word.
+* **Reciprocal.** ``γ`` lies in [2^-1, 2^7) in true units for every legal
+  register setting, since ``v^H P v <= 3·P_max·|v|^2`` with ``|v|^2 <= 6`` and
+  ``P_max <= 2^2``, so ``eg`` lies in [-1, 6].
+* **Skipped updates.** ``max(|L|+1, 2)`` per window, so 506 or more of 512
+  samples are fitted for ``|L| <= 5``.

@@ -49,6 +49,7 @@ void GroupEstimator::power_up(const ChainTarget targets[GROUP_CHAINS])
         chains_[i] = ChainState();
         rls_reset(chains_[i].rls, config_.rls);
         chains_[i].lag = targets[i].base_lag;
+        chains_[i].hold = config_.hold_windows;
         statistics_[i] = ChainStatistics();
     }
 }
