@@ -20,6 +20,12 @@ inline std::complex<double> multiply(std::complex<double> a, std::complex<double
     return {a.real() * b.real() - a.imag() * b.imag(), a.real() * b.imag() + a.imag() * b.real()};
 }
 
+double noise_sigma(const Traffic& traffic, const Response& chain)
+{
+    const double rms = 2048.0 * std::pow(10.0, -traffic.backoff_db / 20.0);
+    return rms * std::pow(10.0, (chain.gain_db - traffic.snr_db) / 20.0) / std::sqrt(2.0);
+}
+
 std::complex<double> response_at(const Response& response, int subcarrier)
 {
     const double angle = response.phase_deg * M_PI / 180.0
@@ -72,22 +78,19 @@ WindowSource::WindowSource(uint64_t seed)
 {
 }
 
-void WindowSource::make(const Traffic& traffic, const Response& chain, const Response& corrector,
-                        Window& window)
+void WindowSource::fill_symbol(const Traffic& traffic, const Response& chain, const Response& corrector)
 {
     // Per-subcarrier amplitude so that full load has the stated rms.
     const double full_scale = 2048.0;
     const double rms = full_scale * std::pow(10.0, -traffic.backoff_db / 20.0);
     const double amplitude = rms / std::sqrt(double(SUBCARRIERS));
-    const double chain_gain = std::pow(10.0, chain.gain_db / 20.0);
-    const double noise_sigma = rms * chain_gain * std::pow(10.0, -traffic.snr_db / 20.0) / std::sqrt(2.0);
 
     std::fill(reference_.begin(), reference_.end(), std::complex<double>());
     std::fill(feedback_.begin(), feedback_.end(), std::complex<double>());
 
     // SUBCARRIERS
     // The phase ramps advance by one rotation per subcarrier, which keeps the
-    // generator fast enough for the hour-long runs.
+    // generator fast enough for the long runs.
     for (const Allocation& block : traffic.blocks) {
         const int first = block.first_rb * 12 - SUBCARRIERS / 2;
         std::complex<double> sent_response = response_at(corrector, first);
@@ -109,6 +112,13 @@ void WindowSource::make(const Traffic& traffic, const Response& chain, const Res
 
     fft_.run(reference_);
     fft_.run(feedback_);
+}
+
+void WindowSource::make(const Traffic& traffic, const Response& chain, const Response& corrector,
+                        Window& window)
+{
+    fill_symbol(traffic, chain, corrector);
+    const double sigma = noise_sigma(traffic, chain);
 
     // CAPTURE
     // The window starts inside the useful part, so every feedback sample is an
@@ -119,9 +129,69 @@ void WindowSource::make(const Traffic& traffic, const Response& chain, const Res
         const std::complex<double> y = feedback_[(start + n) % FFT_SIZE];
         window.x_re[n] = quantize(x.real());
         window.x_im[n] = quantize(x.imag());
-        window.y_re[n] = quantize(y.real() + noise_sigma * random_.normal());
-        window.y_im[n] = quantize(y.imag() + noise_sigma * random_.normal());
+        window.y_re[n] = quantize(y.real() + sigma * random_.normal());
+        window.y_im[n] = quantize(y.imag() + sigma * random_.normal());
     }
+}
+
+void WindowSource::make_fast(const Traffic& traffic, int kind, const Response& chain, const Response& corrector,
+                             Window& window)
+{
+    constexpr int POOL = 16;
+    constexpr int TAPS = 48;
+    std::vector<std::vector<std::complex<double>>>& pool = pools_[kind];
+    if (pool.empty()) {
+        for (int i = 0; i < POOL; i++) {
+            fill_symbol(traffic, Response(), Response());
+            pool.push_back(reference_);
+        }
+    }
+    const std::vector<std::complex<double>>& symbol = pool[random_.below(POOL)];
+    const double sigma = noise_sigma(traffic, chain);
+    const Response total = combine(corrector, chain);
+
+    // FILTERS
+    std::complex<double> sent_taps[TAPS], total_taps[TAPS];
+    const int sent_base = int(std::floor(corrector.delay)) - TAPS / 2 + 1;
+    const int total_base = int(std::floor(total.delay)) - TAPS / 2 + 1;
+    auto design = [](const Response& response, int base, std::complex<double>* taps) {
+        const std::complex<double> scale = std::polar(std::pow(10.0, response.gain_db / 20.0),
+                                                      response.phase_deg * M_PI / 180.0);
+        const double beta = 8.0;
+        const double norm = std::cyl_bessel_i(0.0, beta);
+        for (int k = 0; k < TAPS; k++) {
+            const double t = base + k - response.delay;
+            const double sinc = t == 0.0 ? 1.0 : std::sin(M_PI * t) / (M_PI * t);
+            const double r = t / (TAPS / 2.0);
+            const double window = std::fabs(r) < 1.0 ? std::cyl_bessel_i(0.0, beta * std::sqrt(1.0 - r * r)) / norm : 0.0;
+            taps[k] = scale * (sinc * window);
+        }
+    };
+    design(corrector, sent_base, sent_taps);
+    design(total, total_base, total_taps);
+
+    // CAPTURE
+    const int start = random_.below(FFT_SIZE - WINDOW_SAMPLES - 128) + 64;
+    for (int n = 0; n < WINDOW_SAMPLES; n++) {
+        double x_re = 0, x_im = 0, y_re = 0, y_im = 0;
+        for (int k = 0; k < TAPS; k++) {
+            const std::complex<double> a = symbol[(start + n - sent_base - k + FFT_SIZE) % FFT_SIZE];
+            x_re += a.real() * sent_taps[k].real() - a.imag() * sent_taps[k].imag();
+            x_im += a.real() * sent_taps[k].imag() + a.imag() * sent_taps[k].real();
+            const std::complex<double> b = symbol[(start + n - total_base - k + FFT_SIZE) % FFT_SIZE];
+            y_re += b.real() * total_taps[k].real() - b.imag() * total_taps[k].imag();
+            y_im += b.real() * total_taps[k].imag() + b.imag() * total_taps[k].real();
+        }
+        window.x_re[n] = quantize(x_re);
+        window.x_im[n] = quantize(x_im);
+        window.y_re[n] = quantize(y_re + sigma * random_.normal());
+        window.y_im[n] = quantize(y_im + sigma * random_.normal());
+    }
+}
+
+Response combine(const Response& first, const Response& second)
+{
+    return Response{first.gain_db + second.gain_db, first.phase_deg + second.phase_deg, first.delay + second.delay};
 }
 
 }

@@ -77,6 +77,16 @@ void GroupEstimator::run(const EstJob& job, const WindowSamples windows[GROUP_CH
     }
 }
 
+void GroupEstimator::run_one(int index, const EstJob& job, const WindowSamples& window, const ChainTarget& target,
+                             int group, EstRecord& record)
+{
+    record = EstRecord();
+    record.chain = group * GROUP_CHAINS + index;
+    record.carrier = job.carrier;
+    record.event_id = job.event_id;
+    run_chain(index, job, window, target, record);
+}
+
 void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples& window,
                                const ChainTarget& target, EstRecord& record)
 {

@@ -109,6 +109,11 @@ public:
     void run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
              const ChainTarget targets[GROUP_CHAINS], int group, EstRecord records[GROUP_CHAINS]);
 
+    // One chain of a job. Chains share nothing, so different chains of one
+    // group may run in different threads.
+    void run_one(int index, const EstJob& job, const WindowSamples& window, const ChainTarget& target, int group,
+                 EstRecord& record);
+
     const ChainState& chain(int index) const { return chains_[index]; }
     ChainState& chain(int index) { return chains_[index]; }
     const ChainStatistics& statistics(int index) const { return statistics_[index]; }
