@@ -175,9 +175,10 @@ Reciprocal seed
 
 ``SEED[i] = (2^28 + D) div (2D)`` with ``D = 2049 + 2i``, for ``i`` from 0 to 1023.
 It is ``2^16 / (1 + (i + 0.5)/1024)`` rounded to the nearest integer and lies
-between 32,784 and 65,504. The seed's relative error is below 2^-11, so after
-the Newton step the reciprocal's error is set by the Q1.16 rounding, about
-2^-17.
+between 32,776 and 65,504. The seed's relative error is below 2^-11, so after
+the Newton step the reciprocal's error is set by the two Q1.16 roundings. Over
+every mantissa the relative error of ``r`` is at most 2.3·10^-5 (test
+``model-tracker_reciprocal``).
 
 Block exponent
 --------------
