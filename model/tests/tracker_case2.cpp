@@ -30,8 +30,8 @@ Outcome run_blocks(const CorrConfig& corr_config)
     scenario.truth.base = Response{0.5, 40.0, 2.3};
     scenario.target.base_lag = 2;
     scenario.target.delay = 2 * 1024;
-    scenario.traffic.push_back(TrafficSegment{0.05, full_load(), 0});
-    scenario.traffic.push_back(TrafficSegment{1e9, mirrored_blocks(10, 30.72e6), 1});
+    scenario.traffic.push_back(TrafficSegment{0.05, full_load()});
+    scenario.traffic.push_back(TrafficSegment{1e9, mirrored_blocks(10, 30.72e6)});
 
     GroupEstimator estimator;
     ChainTarget targets[GROUP_CHAINS];

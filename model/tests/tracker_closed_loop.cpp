@@ -17,7 +17,7 @@ StepSpec loop_spec(uint64_t seed, double fraction, bool after_corrector)
 {
     StepSpec spec;
     spec.seed = seed;
-    spec.traffic.push_back(TrafficSegment{1e9, full_load(), 0});
+    spec.traffic.push_back(TrafficSegment{1e9, full_load()});
     spec.fraction = fraction;
     spec.gain_db = 2.0;
     spec.phase_deg = -70.0;

@@ -20,8 +20,8 @@ Outcome run_idle(const CorrConfig& corr_config, double idle_seconds)
     scenario.truth.base = Response{-1.0, 120.0, 1.55};
     scenario.target.base_lag = 2;
     scenario.target.delay = 2 * 1024;
-    scenario.traffic.push_back(TrafficSegment{0.05, full_load(), 0});
-    scenario.traffic.push_back(TrafficSegment{1e9, idle_traffic(), 1});
+    scenario.traffic.push_back(TrafficSegment{0.05, full_load()});
+    scenario.traffic.push_back(TrafficSegment{1e9, idle_traffic()});
 
     GroupEstimator estimator;
     ChainTarget targets[GROUP_CHAINS];

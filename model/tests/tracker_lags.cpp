@@ -49,7 +49,7 @@ int main()
     for (int lag : {0, 2, 20}) {
         StepSpec spec;
         spec.seed = 51 + lag;
-        spec.traffic.push_back(TrafficSegment{1e9, full_load(), 0});
+        spec.traffic.push_back(TrafficSegment{1e9, full_load()});
         spec.lag = lag;
         spec.fraction = 0.3;
         spec.gain_db = 1.0;

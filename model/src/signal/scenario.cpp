@@ -33,24 +33,18 @@ ChainRun::ChainRun(const Scenario& scenario, GroupEstimator& estimator, int inde
 {
 }
 
-const Traffic& ChainRun::traffic_at(double time, int& kind) const
+const Traffic& ChainRun::traffic_at(double time)
 {
-    for (const TrafficSegment& segment : scenario_.traffic) {
-        if (time < segment.end) {
-            kind = segment.kind;
-            return segment.traffic;
-        }
-    }
-    kind = scenario_.traffic.back().kind;
-    return scenario_.traffic.back().traffic;
+    while (segment_ + 1 < scenario_.traffic.size() && time >= scenario_.traffic[segment_].end)
+        segment_++;
+    return scenario_.traffic[segment_].traffic;
 }
 
 void ChainRun::step()
 {
     const double now = time();
     truth_ = scenario_.truth.at(now);
-    int kind = 0;
-    const Traffic& traffic = traffic_at(now, kind);
+    const Traffic& traffic = traffic_at(now);
 
     // WINDOW
     // With the reference taken before the corrector, the feedback carries the
@@ -58,7 +52,7 @@ void ChainRun::step()
     const Response chain = scenario_.reference_after_corrector ? truth_ : combine(corrector_, truth_);
     const Response sent = scenario_.reference_after_corrector ? corrector_ : Response();
     if (scenario_.fast)
-        source_.make_fast(traffic, kind, chain, sent, window_);
+        source_.make_fast(traffic, chain, sent, window_);
     else
         source_.make(traffic, chain, sent, window_);
 

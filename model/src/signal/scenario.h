@@ -30,7 +30,6 @@ struct TruthPlan {
 struct TrafficSegment {
     double end = 1e9;   // seconds
     Traffic traffic;
-    int kind = 0;       // pool index for the fast path
 };
 
 struct Scenario {
@@ -70,7 +69,7 @@ public:
     const Window& window() const { return window_; }
 
 private:
-    const Traffic& traffic_at(double time, int& kind) const;
+    const Traffic& traffic_at(double time);
 
     Scenario scenario_;
     GroupEstimator& estimator_;
@@ -78,6 +77,7 @@ private:
     CorrConfig corr_config_;
     WindowSource source_;
     int64_t window_index_ = 0;
+    size_t segment_ = 0;
     Response truth_, corrector_;
     Window window_;
     CorrResult correlation_;

@@ -74,7 +74,8 @@ double wrap_degrees(double degrees)
 }
 
 WindowSource::WindowSource(uint64_t seed)
-    : random_(seed), fft_(FFT_SIZE), reference_(FFT_SIZE), feedback_(FFT_SIZE)
+    : random_(seed), fft_(FFT_SIZE), reference_(FFT_SIZE), feedback_(FFT_SIZE), fast_fft_(WINDOW_SAMPLES),
+      fast_reference_(WINDOW_SAMPLES), fast_feedback_(WINDOW_SAMPLES)
 {
 }
 
@@ -134,58 +135,59 @@ void WindowSource::make(const Traffic& traffic, const Response& chain, const Res
     }
 }
 
-void WindowSource::make_fast(const Traffic& traffic, int kind, const Response& chain, const Response& corrector,
+void WindowSource::make_fast(const Traffic& traffic, const Response& chain, const Response& corrector,
                              Window& window)
 {
-    constexpr int POOL = 16;
-    constexpr int TAPS = 48;
-    std::vector<std::vector<std::complex<double>>>& pool = pools_[kind];
-    if (pool.empty()) {
-        for (int i = 0; i < POOL; i++) {
-            fill_symbol(traffic, Response(), Response());
-            pool.push_back(reference_);
+    constexpr int TONES = WINDOW_SAMPLES;
+    constexpr int SPACING = FFT_SIZE / TONES;   // every eighth subcarrier
+
+    // NOISE POOL
+    if (noise_pool_.empty()) {
+        noise_pool_.resize(1 << 16);
+        for (double& value : noise_pool_)
+            value = random_.normal();
+    }
+
+    // TONES
+    // Each subcarrier of the allocation that falls on the 240 kHz grid of a
+    // 512-point window becomes one tone, at the power per tone that keeps the
+    // full-load rms.
+    const double rms = 2048.0 * std::pow(10.0, -traffic.backoff_db / 20.0);
+    const double amplitude = rms / std::sqrt(double(SUBCARRIERS / SPACING)) / std::sqrt(10.0);
+    std::fill(fast_reference_.begin(), fast_reference_.end(), std::complex<double>());
+    std::fill(fast_feedback_.begin(), fast_feedback_.end(), std::complex<double>());
+    const Response total = combine(corrector, chain);
+    for (const Allocation& block : traffic.blocks) {
+        const int first = block.first_rb * 12 - SUBCARRIERS / 2;
+        const int last = first + block.count * 12 - 1;
+        const int low = (first + FFT_SIZE + SPACING - 1) / SPACING - FFT_SIZE / SPACING;
+        std::complex<double> sent_response = response_at(corrector, low * SPACING);
+        std::complex<double> total_response = response_at(total, low * SPACING);
+        const std::complex<double> sent_step = std::polar(1.0, -2.0 * M_PI * corrector.delay / TONES);
+        const std::complex<double> total_step = std::polar(1.0, -2.0 * M_PI * total.delay / TONES);
+        for (int tone = low; tone * SPACING <= last; tone++) {
+            const std::complex<double> level((2 * random_.below(4) - 3) * amplitude,
+                                             (2 * random_.below(4) - 3) * amplitude);
+            const int bin = (tone + TONES) % TONES;
+            fast_reference_[bin] = multiply(level, sent_response);
+            fast_feedback_[bin] = multiply(level, total_response);
+            sent_response = multiply(sent_response, sent_step);
+            total_response = multiply(total_response, total_step);
         }
     }
-    const std::vector<std::complex<double>>& symbol = pool[random_.below(POOL)];
-    const double sigma = noise_sigma(traffic, chain);
-    const Response total = combine(corrector, chain);
-
-    // FILTERS
-    std::complex<double> sent_taps[TAPS], total_taps[TAPS];
-    const int sent_base = int(std::floor(corrector.delay)) - TAPS / 2 + 1;
-    const int total_base = int(std::floor(total.delay)) - TAPS / 2 + 1;
-    auto design = [](const Response& response, int base, std::complex<double>* taps) {
-        const std::complex<double> scale = std::polar(std::pow(10.0, response.gain_db / 20.0),
-                                                      response.phase_deg * M_PI / 180.0);
-        const double beta = 8.0;
-        const double norm = std::cyl_bessel_i(0.0, beta);
-        for (int k = 0; k < TAPS; k++) {
-            const double t = base + k - response.delay;
-            const double sinc = t == 0.0 ? 1.0 : std::sin(M_PI * t) / (M_PI * t);
-            const double r = t / (TAPS / 2.0);
-            const double window = std::fabs(r) < 1.0 ? std::cyl_bessel_i(0.0, beta * std::sqrt(1.0 - r * r)) / norm : 0.0;
-            taps[k] = scale * (sinc * window);
-        }
-    };
-    design(corrector, sent_base, sent_taps);
-    design(total, total_base, total_taps);
+    fast_fft_.run(fast_reference_);
+    fast_fft_.run(fast_feedback_);
 
     // CAPTURE
-    const int start = random_.below(FFT_SIZE - WINDOW_SAMPLES - 128) + 64;
+    // The window is one period of the multitone, so the delays are exact and
+    // cyclic.
+    const double sigma = noise_sigma(traffic, chain);
+    const int offset = random_.below((1 << 16) - 2 * WINDOW_SAMPLES);
     for (int n = 0; n < WINDOW_SAMPLES; n++) {
-        double x_re = 0, x_im = 0, y_re = 0, y_im = 0;
-        for (int k = 0; k < TAPS; k++) {
-            const std::complex<double> a = symbol[(start + n - sent_base - k + FFT_SIZE) % FFT_SIZE];
-            x_re += a.real() * sent_taps[k].real() - a.imag() * sent_taps[k].imag();
-            x_im += a.real() * sent_taps[k].imag() + a.imag() * sent_taps[k].real();
-            const std::complex<double> b = symbol[(start + n - total_base - k + FFT_SIZE) % FFT_SIZE];
-            y_re += b.real() * total_taps[k].real() - b.imag() * total_taps[k].imag();
-            y_im += b.real() * total_taps[k].imag() + b.imag() * total_taps[k].real();
-        }
-        window.x_re[n] = quantize(x_re);
-        window.x_im[n] = quantize(x_im);
-        window.y_re[n] = quantize(y_re + sigma * random_.normal());
-        window.y_im[n] = quantize(y_im + sigma * random_.normal());
+        window.x_re[n] = quantize(fast_reference_[n].real());
+        window.x_im[n] = quantize(fast_reference_[n].imag());
+        window.y_re[n] = quantize(fast_feedback_[n].real() + sigma * noise_pool_[offset + 2 * n]);
+        window.y_im[n] = quantize(fast_feedback_[n].imag() + sigma * noise_pool_[offset + 2 * n + 1]);
     }
 }
 

@@ -53,11 +53,10 @@ public:
     explicit WindowSource(uint64_t seed);
     void make(const Traffic& traffic, const Response& chain, const Response& corrector, Window& window);
 
-    // Faster path for long runs. The symbol is drawn from a pool made once per
-    // traffic kind, and both responses are applied by a 48-tap Kaiser-windowed
-    // sinc, which is band-limited but not exact at the band edges.
-    void make_fast(const Traffic& traffic, int kind, const Response& chain, const Response& corrector,
-                   Window& window);
+    // Faster path for long runs. The window is one period of a 512-point
+    // multitone on every eighth subcarrier of the allocation, so both
+    // responses are exact cyclic delays, and the noise comes from a pool.
+    void make_fast(const Traffic& traffic, const Response& chain, const Response& corrector, Window& window);
 
 private:
     void fill_symbol(const Traffic& traffic, const Response& chain, const Response& corrector);
@@ -65,7 +64,9 @@ private:
     Random random_;
     InverseFft fft_;
     std::vector<std::complex<double>> reference_, feedback_;
-    std::vector<std::vector<std::complex<double>>> pools_[8];
+    InverseFft fast_fft_;
+    std::vector<std::complex<double>> fast_reference_, fast_feedback_;
+    std::vector<double> noise_pool_;
 };
 
 Response combine(const Response& first, const Response& second);

@@ -28,33 +28,91 @@ int quantized_ratio(int64_t magnitude, int64_t energy)
     return int(std::min<int64_t>(63, (magnitude << 6) / energy));
 }
 
+void sign_correlation_reference(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im,
+                                int lag, int* acc_re, int* acc_im)
+{
+    for (int k = 0; k < CORR_LAGS; k++) {
+        const int shift = lag - 32 + k;
+        int sum_re = 0, sum_im = 0;
+        for (int n = 0; n < N; n++) {
+            const int m = n - shift;
+            if (m < 0 || m >= N)
+                continue;
+            const int syi = sign_of(y_re[n]), syq = sign_of(y_im[n]);
+            const int sxi = sign_of(x_re[m]), sxq = sign_of(x_im[m]);
+            sum_re += (syi * sxi + syq * sxq) / 2;
+            sum_im += (syq * sxi - syi * sxq) / 2;
+        }
+        acc_re[k] = sum_re;
+        acc_im[k] = sum_im;
+    }
+}
+
+// Signs packed one bit a sample (1 for negative). With a = syi^sxi,
+// b = syq^sxq, c = syq^sxi and d = syi^sxq, a term is 1-a-b in the real part
+// and d-c in the imaginary part.
+void sign_correlation(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im, int lag,
+                      int* acc_re, int* acc_im)
+{
+    constexpr int WORDS = N / 64;
+    uint64_t xi[WORDS + 2] = {}, xq[WORDS + 2] = {}, yi[WORDS] = {}, yq[WORDS] = {};
+    for (int n = 0; n < N; n++) {
+        xi[n / 64 + 1] |= uint64_t(x_re[n] < 0) << (n % 64);
+        xq[n / 64 + 1] |= uint64_t(x_im[n] < 0) << (n % 64);
+        yi[n / 64] |= uint64_t(y_re[n] < 0) << (n % 64);
+        yq[n / 64] |= uint64_t(y_im[n] < 0) << (n % 64);
+    }
+
+    // Bits of x shifted so that bit n holds x(n - shift), with a valid mask.
+    auto shifted = [](const uint64_t* bits, int shift, int w) -> uint64_t {
+        const int start = w * 64 - shift + 64;   // bit index into the padded array
+        if (start <= -64 || start >= (WORDS + 2) * 64)
+            return 0;
+        const int word = start >> 6, offset = start & 63;
+        auto get = [bits](int i) -> uint64_t { return i >= 0 && i < WORDS + 2 ? bits[i] : 0; };
+        if (offset == 0)
+            return get(word);
+        return (get(word) >> offset) | (get(word + 1) << (64 - offset));
+    };
+
+    for (int k = 0; k < CORR_LAGS; k++) {
+        const int shift = lag - 32 + k;
+        int count = 0, sum_re = 0, sum_im = 0;
+        for (int w = 0; w < WORDS; w++) {
+            uint64_t valid = ~uint64_t(0);
+            for (int b = 0; b < 64; b += 64) {
+                const int first = w * 64 - shift, last = first + 63;
+                if (last < 0 || first > N - 1) {
+                    valid = 0;
+                } else {
+                    if (first < 0)
+                        valid &= ~uint64_t(0) << (-first);
+                    if (last > N - 1)
+                        valid &= ~uint64_t(0) >> (last - (N - 1));
+                }
+            }
+            if (!valid)
+                continue;
+            const uint64_t sxi = shifted(xi, shift, w), sxq = shifted(xq, shift, w);
+            const uint64_t a = (yi[w] ^ sxi) & valid, b = (yq[w] ^ sxq) & valid;
+            const uint64_t c = (yq[w] ^ sxi) & valid, d = (yi[w] ^ sxq) & valid;
+            count += __builtin_popcountll(valid);
+            sum_re -= __builtin_popcountll(a) + __builtin_popcountll(b);
+            sum_im += __builtin_popcountll(d) - __builtin_popcountll(c);
+        }
+        acc_re[k] = count + sum_re;
+        acc_im[k] = sum_im;
+    }
+}
+
 CorrResult correlate(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im,
                      int lag, const CorrConfig& config)
 {
     CorrResult result;
 
     // SIGN CORRELATION
-    // Every term of the full sum is even, so the halving is done once at the end.
-    int8_t sxi[N], sxq[N], syi[N], syq[N];
-    for (int m = 0; m < N; m++) {
-        sxi[m] = int8_t(sign_of(x_re[m]));
-        sxq[m] = int8_t(sign_of(x_im[m]));
-        syi[m] = int8_t(sign_of(y_re[m]));
-        syq[m] = int8_t(sign_of(y_im[m]));
-    }
-    int acc_re[CORR_LAGS] = {}, acc_im[CORR_LAGS] = {};
-    for (int k = 0; k < CORR_LAGS; k++) {
-        const int shift = lag - 32 + k;
-        const int first = std::max(0, shift), last = std::min(N - 1, N - 1 + shift);
-        int sum_re = 0, sum_im = 0;
-        for (int n = first; n <= last; n++) {
-            const int m = n - shift;
-            sum_re += syi[n] * sxi[m] + syq[n] * sxq[m];
-            sum_im += syq[n] * sxi[m] - syi[n] * sxq[m];
-        }
-        acc_re[k] = sum_re / 2;
-        acc_im[k] = sum_im / 2;
-    }
+    int acc_re[CORR_LAGS], acc_im[CORR_LAGS];
+    sign_correlation(x_re, x_im, y_re, y_im, lag, acc_re, acc_im);
 
     // PEAK AND MARGIN
     int strength[CORR_LAGS];

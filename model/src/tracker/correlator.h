@@ -31,6 +31,13 @@ struct CorrResult {
 constexpr int CORR_LAGS = 64;
 
 int approx_magnitude(int64_t re, int64_t im);
+
+// Halved sign correlation of the 64 lags. The packed form is the one in use,
+// the plain form is its reference in the unit test.
+void sign_correlation(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im, int lag,
+                      int* acc_re, int* acc_im);
+void sign_correlation_reference(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im,
+                                int lag, int* acc_re, int* acc_im);
 int quantized_ratio(int64_t magnitude, int64_t energy);
 
 // One window of 512 samples; lag is the chain's lag in use.

@@ -2,6 +2,7 @@
 #include "tracker/fixed.h"
 
 #include <algorithm>
+#include <array>
 
 namespace jc {
 
@@ -13,8 +14,15 @@ constexpr int OFF_INDEX[3][3] = {{-1, 0, 1}, {0, -1, 2}, {1, 2, -1}};
 
 int64_t reciprocal_seed(int index)
 {
-    const int64_t d = 2049 + 2 * int64_t(index);
-    return ((int64_t(1) << 28) + d) / (2 * d);
+    static const std::array<int64_t, 1024> rom = [] {
+        std::array<int64_t, 1024> values{};
+        for (int i = 0; i < 1024; i++) {
+            const int64_t d = 2049 + 2 * int64_t(i);
+            values[i] = ((int64_t(1) << 28) + d) / (2 * d);
+        }
+        return values;
+    }();
+    return rom[index];
 }
 
 void rls_reset(RlsState& state, const RlsConfig& config)
@@ -74,25 +82,17 @@ void rls_update(RlsState& state, const int reg_re[3], const int reg_im[3], int y
     }
 
     // P TIMES CONJUGATE REGRESSOR
+    // Row i takes P(i,j) = conj(P(j,i)) below the diagonal. A term is
+    // (a + jb)(c - jd) = (ac + bd) + j(bc - ad).
+    const int64_t c0 = reg_re[0], d0 = reg_im[0], c1 = reg_re[1], d1 = reg_im[1], c2 = reg_re[2], d2 = reg_im[2];
+    const int64_t a01 = p_re[0], b01 = p_im[0], a02 = p_re[1], b02 = p_im[1], a12 = p_re[2], b12 = p_im[2];
     int64_t pi_re[3], pi_im[3];
-    for (int i = 0; i < 3; i++) {
-        int64_t sum_re = 0, sum_im = 0;
-        for (int j = 0; j < 3; j++) {
-            const int64_t c = reg_re[j], d = reg_im[j];
-            if (i == j) {
-                sum_re += p_diag[i] * c;
-                sum_im -= p_diag[i] * d;
-                continue;
-            }
-            const int k = OFF_INDEX[i][j];
-            const int64_t a = p_re[k];
-            const int64_t b = i < j ? p_im[k] : -p_im[k];
-            sum_re += a * c + b * d;
-            sum_im += b * c - a * d;
-        }
-        pi_re[i] = sum_re;
-        pi_im[i] = sum_im;
-    }
+    pi_re[0] = p_diag[0] * c0 + (a01 * c1 + b01 * d1) + (a02 * c2 + b02 * d2);
+    pi_im[0] = -p_diag[0] * d0 + (b01 * c1 - a01 * d1) + (b02 * c2 - a02 * d2);
+    pi_re[1] = (a01 * c0 - b01 * d0) + p_diag[1] * c1 + (a12 * c2 + b12 * d2);
+    pi_im[1] = (-b01 * c0 - a01 * d0) - p_diag[1] * d1 + (b12 * c2 - a12 * d2);
+    pi_re[2] = (a02 * c0 - b02 * d0) + (a12 * c1 - b12 * d1) + p_diag[2] * c2;
+    pi_im[2] = (-b02 * c0 - a02 * d0) + (-b12 * c1 - a12 * d1) - p_diag[2] * d2;
 
     // NORMALIZE PI
     uint64_t ored = 0;
