@@ -49,6 +49,22 @@ int main()
           "blocks at +-30.72 MHz fail margin (peak %d, far %d) and spectrum (rho1 %d, rho2 %d)",
           mirrored.peak_strength, mirrored.far_strength, mirrored.rho1, mirrored.rho2);
 
+    // PACKED AND PLAIN SIGN CORRELATION
+    int mismatches = 0;
+    for (int w = 0; w < 60; w++) {
+        Window window;
+        const Traffic traffic = w % 3 == 0 ? full_load() : (w % 3 == 1 ? partial_load(20, 100) : idle_traffic());
+        source.make_fast(traffic, Response{0.0, 10.0 * w, (w % 41) - 20.3}, Response(), window);
+        for (int lag = -40; lag <= 40; lag += 7) {
+            int packed_re[CORR_LAGS], packed_im[CORR_LAGS], plain_re[CORR_LAGS], plain_im[CORR_LAGS];
+            sign_correlation(window.x_re, window.x_im, window.y_re, window.y_im, lag, packed_re, packed_im);
+            sign_correlation_reference(window.x_re, window.x_im, window.y_re, window.y_im, lag, plain_re, plain_im);
+            for (int k = 0; k < CORR_LAGS; k++)
+                mismatches += packed_re[k] != plain_re[k] || packed_im[k] != plain_im[k];
+        }
+    }
+    check(mismatches == 0, "packed sign correlation equals the plain sums on 60 windows and 12 lags each");
+
     // MAGNITUDE RULE
     check(approx_magnitude(512, 0) == 512 && approx_magnitude(0, -512) == 512, "axis magnitudes exact");
     check(approx_magnitude(362, 362) == 498, "magnitude at 45 degrees %d", approx_magnitude(362, 362));
