@@ -30,3 +30,24 @@ acceptance-hour: $(ACC_BIN)
 	$(ACC_BIN) --hour-seconds 3600 hour 2>$(ACC_BUILD)/hour-progress.txt | tee $(ACC_BUILD)/hour.txt
 
 RELEASE += acceptance
+
+# GENERATED TABLES
+# The committed tables and the schedule in the estimator specification must be
+# what their generators print now. Each check also runs once on a copy with one
+# value changed and must fail there.
+TESTS += model-generated
+test-model-generated: $(BUILD)/model/bin/est_tables $(BUILD)/model/bin/rls_schedule
+	@scripts/run_test model-generated 60 sh -c '\
+	  set -e; out=$(BUILD)/generated; mkdir -p $$out; \
+	  $(BUILD)/model/bin/est_tables $$out/tables.cpp; \
+	  cmp $$out/tables.cpp model/src/tracker/tables.cpp; \
+	  sed "s/const int OCTAVE_DB = 6165;/const int OCTAVE_DB = 6166;/" model/src/tracker/tables.cpp > $$out/bad.cpp; \
+	  if cmp -s $$out/tables.cpp $$out/bad.cpp; then echo "changed table not caught"; exit 1; fi; \
+	  $(BUILD)/model/bin/rls_schedule > $$out/schedule.txt; \
+	  sed "/^products/,$$ d" $$out/schedule.txt > $$out/table.rst; \
+	  tr "\n" "\001" < doc/spec/estimator.rst > $$out/doc.flat; \
+	  tr "\n" "\001" < $$out/table.rst > $$out/table.flat; \
+	  grep -q -F -f $$out/table.flat $$out/doc.flat; \
+	  sed "s/PU@20/PU@19/" $$out/table.flat > $$out/bad.flat; \
+	  if grep -q -F -f $$out/bad.flat $$out/doc.flat; then echo "changed schedule not caught"; exit 1; fi; \
+	  echo "tables and schedule match their generators"'

@@ -144,11 +144,10 @@ The steps of one update are numbered as in the schedule. ``m`` is
 
 Step 15 gives the extraction the reference spectrum that the fit has seen,
 weighted in time like the fit. Its memory is four times that of ``P``, because
-the spectrum centre taken from it multiplies the delay in the phase, and
-averaging it longer than the taps halves the phase noise of full-load
-windows. The shorter memory gave a phase deviation of 0.20 degrees at a delay of
-half a sample, against 0.096 degrees with the longer one (model runs of 700
-windows, full load, 30 dB SNR).
+the spectrum centre taken from it multiplies the delay in the phase. With the
+same memory as ``P``, the random ripple of full-load spectra moved the centre
+enough to spoil the phase at large delays, and the longer memory halved the
+phase scatter (see the model acceptance record).
 
 Forgetting is stopped for the update when any diagonal word of the ``M`` read in
 step 1 is at least ``2^(p_bound_log2 + 34 - E)``, which is a true diagonal of
@@ -531,8 +530,8 @@ Corrections and records
 The estimate and correction units are those of the output formats.
 ``cor_gain = sat_16(gain_target - gain)``, ``cor_delay = sat_16(delay_target -
 delay)`` and ``cor_phase = (phase_target - phase)`` modulo 2^16. At power-up
-every chain is unacquired, its hold counter is ``hold_windows`` and its
-correction is zero.
+every chain is unacquired, its lag is its ``base_lag``, its hold counter is
+``hold_windows`` and its correction is zero.
 
 Each job gives one ``est_rec_t`` per chain.
 
