@@ -88,11 +88,12 @@ State and formats
      - integer
      - Forgetting sum of ``x(n-L)·conj(x(n-L-1))``
    * - counters and flags
-     - 14
+     - 12
      -
-     - See lag tracking and correction
+     - Acquired flag, hold (6), move count (2) and direction, far-peak count (2)
 
-The state of one chain is 800 bits with the last estimate and correction.
+The state of one chain is 772 bits with the last estimate and correction
+(96 bits).
 Every multiplier operand is 18 bits signed.
 
 Update sequence
@@ -566,14 +567,44 @@ Each job gives one ``est_rec_t`` per chain.
 Registers
 ---------
 
-The estimator's settings are one ``est_cfg_t`` shared by all groups, in
-``rtl/est/jc_est_pkg.sv``. The per-chain targets and base lag come from the
-configuration table (``cfg_row_t``).
+The correlator's settings are one ``corr_cfg_t`` and the estimator's one
+``est_cfg_t``, both in ``rtl/est/jc_est_pkg.sv`` and shared by all groups. The
+per-chain targets, base lag and enable come from the configuration table
+(``cfg_row_t``). The correlator chapter gives the meaning of its fields.
 
 .. list-table::
    :header-rows: 1
 
-   * - Field
+   * - ``corr_cfg_t`` field
+     - Bits
+     - Default
+     - Meaning
+   * - ``energy_min``
+     - 22
+     - 16384
+     - Least ``r0`` of an exciting window, about -36 dBFS of full-load OFDM
+   * - ``peak_min``
+     - 10
+     - 128
+     - Least peak strength, a quarter of a perfect match
+   * - ``margin_shift``
+     - 2
+     - 3
+     - Peak margin against lags two or more away, ``mag(P) >> margin_shift``
+   * - ``rho1_max``
+     - 6
+     - 58
+     - Largest ``rho1`` of an exciting window
+   * - ``rho2_tol``
+     - 6
+     - 13
+     - Largest distance of ``rho2`` from the single-block value
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``est_cfg_t`` field
      - Bits
      - Default
      - Range
@@ -618,7 +649,10 @@ Derived margins
 ---------------
 
 * **Throughput.** An event is 2,048 update slots of 7 cycles, 14,336 cycles or
-  155.6 µs at 92.16 MHz, and the extraction of four chains adds about 4 µs.
+  155.6 µs at 92.16 MHz. With one CORDIC micro-rotation or divider step a
+  cycle, the extraction takes about 110 cycles a chain (four CORDIC passes of
+  16, a 10-step and a 12-step division, the tables), so four chains add about
+  5 µs.
 * **Multipliers.** 92 products in 98 slots per update.
 * **Recursion.** P is ready 2 cycles before the next update of the chain needs
   it, and the taps 2 cycles before the next a-priori error.
