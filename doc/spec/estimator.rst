@@ -93,14 +93,12 @@ State and formats
      - Acquired flag, hold (6), move count (2) and direction, far-peak count (2)
 
 The state of one chain is 772 bits with the last estimate and correction
-(96 bits).
-Every multiplier operand is 18 bits signed.
+(96 bits). Every multiplier operand is 18 bits signed.
 
 Update sequence
 ---------------
 
-The steps of one update are numbered as in the schedule. ``m`` is
-``lambda_shift``, so ``λ = 1 - 2^-m``.
+``m`` is ``lambda_shift``, so ``λ = 1 - 2^-m``.
 
 1. **P operands.** ``Pij = sat_18(round(Mij, 18))`` for the six stored words.
    Below the diagonal ``Pji = conj(Pij)``.
@@ -200,9 +198,9 @@ Reset
 
 A reset of a chain sets ``h = 0``, ``W = C = 0``, ``M`` to zero except the
 diagonal words ``2^32``, and ``E = p_init_log2 + 2``, which is
-``P = 2^p_init_log2·I``. The
-defaults start ``P`` at half the bound, so forgetting runs from the first
-update and every excited direction converges within a few windows.
+``P = 2^p_init_log2·I``. The defaults start ``P`` at half the bound, so
+forgetting runs from the first update and every excited direction converges
+within a few windows.
 
 Multiplier schedule
 -------------------
@@ -219,8 +217,10 @@ sum of a step's products, the normalization of ``π``, the alignment with ``λ``
 the normalization of ``γ``, the seed ROM, each rounding, the P subtraction and
 the forgetting. Cycles are counted from the cycle in which the chain's P
 operands and regressor are in registers. ``Result`` is the cycle in which the
-step's rounded result is registered. Any schedule that computes the same
-integers is allowed, since every sum is exact.
+step's rounded result is registered. The steps are PV (step 2), Q (step 4),
+N1 and N2 (steps 8 and 9), K (step 10), PU (step 13), S (step 15), E (step 11)
+and T (step 12). Any schedule that computes the same integers is allowed, since
+every sum is exact.
 
 .. list-table::
    :header-rows: 1
