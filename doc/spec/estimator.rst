@@ -148,6 +148,11 @@ same memory as ``P``, the random ripple of full-load spectra moved the centre
 enough to spoil the phase at large delays, and the longer memory halved the
 phase scatter (see the model acceptance record).
 
+The left shifts in steps 12 and 13 can make wide words. The RTL may clamp the
+shifted tap step to 34 bits and the shifted P step to 38 bits before the
+addition, because a larger value saturates the result in either case, so the
+results do not change.
+
 Forgetting is stopped for the update when any diagonal word of the ``M`` read in
 step 1 is at least ``2^(p_bound_log2 + 34 - E)``, which is a true diagonal of
 ``2^p_bound_log2`` or more. The test uses the state from before the update, so

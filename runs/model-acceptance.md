@@ -1,0 +1,105 @@
+# Model acceptance runs
+
+These runs check the fixed-point tracker model (correlator, RLS estimator,
+extraction and lag tracking) against the requirements' convergence target and
+the review findings, on synthetic traffic from `model/src/signal`. The RTL is
+not involved.
+
+## Command and build
+
+The runs were made on commit 86c60bf, whose `model/src` and `model/tools` are
+unchanged in the later commits of this record.
+
+    make acceptance-steps    # step, partial, lags, idle on 6 threads
+    make acceptance-hour     # one hour on 4 chains, one thread each
+
+`make acceptance` runs both and is part of `make release`. The runner is built at
+-O3 from the same sources. A 3-second hour run printed identical figures at -O2
+and -O3. The step figures below come from the same binary run as
+`build/acceptance/acceptance --threads 2 --runs 200 step partial lags idle`,
+because the hour run held four of our six cores at the time. The thread count
+does not change any figure, since every run has its own seed.
+
+## Step test
+
+Each run starts an unacquired chain with a random gain (-3 to +3 dB), phase,
+integer lag (0 to 4) and fractional delay (-0.6 to +0.6 sample), closes the loop
+through the ASIC's corrector, steps the chain by 1 dB and 5 degrees after
+100 ms, and compares the estimate with the truth 100 ms after the step. The
+feedback SNR is 30 dB and the full-load rms is -13 dBFS. The traffic is the
+exact path of the generator (4096-point OFDM symbols with per-subcarrier phase
+ramps).
+
+    Full load: 200 runs, step of 1 dB and 5 degrees, estimate 100 ms after it
+      within 0.1 dB, 0.5 deg and 0.01 sample: 200 of 200 (100.0%), target met
+      95th percentile errors: 0.0082 dB, 0.186 deg, 0.0015 samples
+      largest errors: 0.0111 dB, 0.272 deg, 0.0026 samples; largest loop gain error 0.0111 dB
+
+| Load | Runs | Within target | 95th percentile gain, phase, delay | Largest |
+|---|---|---|---|---|
+| Full, 273 RB | 200 | 200 | 0.0082 dB, 0.186 deg, 0.0015 | 0.0111 dB, 0.272 deg, 0.0026 |
+| Lower half, RB 0 to 136 | 50 | 50 | 0.0076 dB, 0.104 deg, 0.0012 | 0.0097 dB, 0.124 deg, 0.0023 |
+| Upper half, RB 136 to 272 | 50 | 50 | 0.0083 dB, 0.075 deg, 0.0011 | 0.0099 dB, 0.106 deg, 0.0016 |
+| Centre 100 RB | 50 | 50 | 0.0077 dB, 0.050 deg, 0.0012 | 0.0111 dB, 0.060 deg, 0.0015 |
+| 82 RB at the upper edge | 50 | 50 | 0.0081 dB, 0.185 deg, 0.0018 | 0.0124 dB, 0.233 deg, 0.0023 |
+
+No run missed, so the miss list of every load is empty. The half-band loads are
+the case of the first review finding, where the plain tap sum is 2.2 to 2.7
+degrees off. The largest loop gain error is the gap between the target and the
+chain plus the corrector at the end of the run.
+
+## Lags and idle
+
+    Lags 0, 2 and 20 (finding 2), full load, 10 runs each
+      lag  0: 10 of 10 within targets, skip count right in 10 of 10 (expected 2 per window at lag 0)
+      lag  2: 10 of 10 within targets, skip count right in 10 of 10 (expected 3 per window at lag 2)
+      lag 20: 10 of 10 within targets, skip count right in 10 of 10 (expected 21 per window at lag 20)
+
+    Idle stretches (finding 5), 4 chains, 50 ms of full load then 1 ms and 100 ms of idle
+          1 ms idle: 0 lag moves, 0 resets, 0 updates over 4 chains
+        100 ms idle: 0 lag moves, 0 resets, 0 updates over 4 chains
+
+The skip count is `max(|L|+1, 2)`, one less than the plan's "lag plus two" for
+lags of 1 or more, because an update needs only `x(n-L-1)` to `x(n-L+1)`. The
+unit test `model-tracker_lags` shows that a fit at lag 20 that reads the other
+buffer half instead of skipping comes out 0.35 dB low.
+
+## Decisions made on the way
+
+These came from scratch programs that are not kept in the repository. Each
+figure is the mean and standard deviation of the error over windows 300 to 999
+of a single chain at full load, 30 dB SNR, generator seed 7, open loop.
+
+- The first extraction read the gain 0.032 dB high at every delay. The constant
+  for `20 log10(K^2)` had been typed in by hand as 8840 instead of 8873. All
+  constants now come from the table generator.
+- The first extraction took the spectrum centre from the correlator's sign
+  autocorrelation, smoothed once per window. The phase scattered by
+  0.26 degrees at half a sample of delay, against 0.069 degrees for the tap
+  sum of a floating-point RLS on the same windows. Taking the centre from the
+  estimator's own sums of `x(n-L)·conj(x(n-L-1))` with the forgetting of `P`
+  gave 0.204 degrees, and with four times that memory 0.096 degrees. The
+  estimator now keeps those sums (6 more products, 92 in 98 slots), and
+  `est_job_t` no longer carries a spectrum field.
+- With `rho1_max` at 56 and the alpha-max-beta-min magnitude with beta 3/8, a
+  100-RB block off the centre passed in only 49 of 1,000 windows, because that
+  magnitude reads up to 6.8% high at some angles. The two-segment magnitude
+  (error -2.8% to +0.8%) and a `rho1_max` of 58 pass 82 RB and wider. A 68-RB
+  block, accepted with `rho1_max` at 60, scattered by 0.05 dB in gain, so blocks
+  narrower than about 82 RB stay frozen.
+
+| Change | Before | After |
+|---|---|---|
+| Gain constant from the generator | +0.0315 dB bias at zero delay | -0.0008 dB |
+| Centre from the estimator, 4x memory | 0.259 deg scatter at 0.5 sample | 0.096 deg |
+| Magnitude rule and `rho1_max` 58 | 49 of 1,000 windows of 100 RB pass | 1,000 of 1,000 |
+
+## Not covered
+
+- The step tests use one OFDM symbol per window with a random start, not a
+  DDDSU capture timing, and a constant load per run.
+- Loads narrower than about 82 RB, and spectra that are not one block, freeze
+  the chain. We did not measure how long a chain can live on such traffic
+  before its drift exceeds the targets.
+- The fast path of the hour run uses 512-point multitone windows on every
+  eighth subcarrier, not 4096-point symbols.
