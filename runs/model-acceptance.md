@@ -15,10 +15,9 @@ unchanged in the later commits of this record.
 
 `make acceptance` runs both and is part of `make release`. The runner is built at
 -O3 from the same sources. A 3-second hour run printed identical figures at -O2
-and -O3. The step figures below come from the same binary run as
-`build/acceptance/acceptance --threads 2 --runs 200 step partial lags idle`,
-because the hour run held four of our six cores at the time. The thread count
-does not change any figure, since every run has its own seed.
+and -O3. The step runs were made twice, on 2 threads while the hour run held
+four cores and then with `make acceptance-steps` on 6, and the two outputs are
+identical, since every run has its own seed. The hour run took 56 minutes.
 
 ## Step test
 
@@ -64,6 +63,38 @@ lags of 1 or more, because an update needs only `x(n-L-1)` to `x(n-L+1)`. The
 unit test `model-tracker_lags` shows that a fit at lag 20 that reads the other
 buffer half instead of skipping comes out 0.35 dB low.
 
+## Hour of traffic
+
+The four chains of one group ran for 3,600 s of simulated time each, 17,280,000
+windows a chain, on the fast path of the generator. Traffic changed every 0.05
+to 2 s between full load, partial loads of 82 to 272 RB, narrowband blocks of 4
+to 40 RB, idle and the two blocks at ±30.72 MHz. Each chain's truth drifted by
+1 dB, 30 degrees and 0.9 sample with periods of 500 to 1,200 s and stepped by
+0.5 dB and 5 degrees every 300 s, with the corrector in the loop.
+
+    chain 0: 17280000 windows, 10338342 updated, 6941658 frozen, 1 re-acquisitions, 16 lag moves, lag 1 to 3
+      P diagonal 0.0007668 to 0.51, block exponent -9 to 1, largest mantissa 8840977876 (1 bits of headroom),
+      forgetting stopped on 0 of 5262566768 updates, 0 diagonal clamps
+      updated windows within 0.1 dB, 0.5 deg and 0.01 sample of the drifting truth: 97.3% of 10333542
+    states bounded: yes
+
+| Chain | Updated windows | Lag moves | P diagonal | Block exponent | Largest mantissa | Within target |
+|---|---|---|---|---|---|---|
+| 0 | 10,338,342 | 16 | 0.00077 to 0.51 | -9 to 1 | 8.84e9 | 97.3% |
+| 1 | 10,450,437 | 14 | 0.00099 to 0.60 | -8 to 1 | 8.84e9 | 97.7% |
+| 2 | 10,201,397 | 13 | 0.00084 to 0.51 | -9 to 1 | 8.83e9 | 97.6% |
+| 3 | 10,176,973 | 14 | 0.00137 to 0.86 | -8 to 1 | 8.85e9 | 97.6% |
+
+Every chain acquired once at the start and never re-acquired. The lag moved
+between 1 and 3 as the delay drifted. No update stopped its forgetting, since
+the largest true P diagonal (0.86) stayed below the default bound of 1, and no
+diagonal was clamped. The largest mantissa, 2^33.04, is the renormalized peak
+plus the growth within a window, one bit below the 36-bit limit. The P diagonal
+peaks come from partial loads, whose weak directions grow until the next
+exciting full-load window. The windows outside the targets are those that
+follow a frozen stretch, while the estimate catches up with the drift and the
+steps, so this figure is not the step test's.
+
 ## Decisions made on the way
 
 These came from scratch programs that are not kept in the repository. Each
@@ -102,4 +133,8 @@ of a single chain at full load, 30 dB SNR, generator seed 7, open loop.
   the chain. We did not measure how long a chain can live on such traffic
   before its drift exceeds the targets.
 - The fast path of the hour run uses 512-point multitone windows on every
-  eighth subcarrier, not 4096-point symbols.
+  eighth subcarrier, not 4096-point symbols, so the hour checks bounds and
+  tracking but not the accuracy of the spectrum correction.
+- The hour never reached the P-diagonal bound, so the skipped 1/λ scaling was
+  exercised only in the unit test `model-tracker_rls` and in the two-block test
+  with its checks switched off.
