@@ -89,11 +89,13 @@ Every chain acquired once at the start and never re-acquired. The lag moved
 between 1 and 3 as the delay drifted. No update stopped its forgetting, since
 the largest true P diagonal (0.86) stayed below the default bound of 1, and no
 diagonal was clamped. The largest mantissa, 2^33.04, is the renormalized peak
-plus the growth within a window, one bit below the 36-bit limit. The P diagonal
-peaks come from partial loads, whose weak directions grow until the next
-exciting full-load window. The windows outside the targets are those that
-follow a frozen stretch, while the estimate catches up with the drift and the
-steps, so this figure is not the step test's.
+plus the growth within a window, one bit below the 36-bit limit.
+
+We did not break down the P diagonal peaks or the 2.3% to 2.7% of updated
+windows outside the targets by cause. Partial loads leave weak directions of P
+unexcited, and a frozen stretch leaves the estimate behind the drift and the
+steps until the fit catches up, which are the likely causes. This figure is
+therefore not the step test's.
 
 ## Decisions made on the way
 
