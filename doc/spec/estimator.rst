@@ -650,6 +650,31 @@ per-chain targets, base lag and enable come from the configuration table
      - 512 to 1023
      - Fractional delay beyond which the lag moves, LSB 2^-10 sample
 
+Model traces
+------------
+
+``model/tools/est_trace`` runs the four chains of group 0 in closed loop on
+seeded traffic and writes three text files for a testbench. All values are
+decimal integers in the formats above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Content
+   * - ``PREFIX.windows.txt``
+     - sample
+     - window, chain, ``xI``, ``xQ``, ``yI``, ``yQ``
+   * - ``PREFIX.updates.txt``
+     - update
+     - window, chain, sample ``n``, ``nπ``, ``γ``, ``g``, ``eg``, seed, ``d``,
+       ``r``, ``π18``, ``k``, ``e``, forgetting flag, then the state after the
+       update: taps, ``M`` (diagonal, then ``M01``, ``M02``, ``M12``), ``W``, ``C``
+   * - ``PREFIX.records.txt``
+     - record
+     - window, the ``est_rec_t`` fields, ``excite`` and ``peak_lag`` of the job
+
 Derived margins
 ---------------
 

@@ -199,8 +199,17 @@ void rls_update(RlsState& state, const int reg_re[3], const int reg_im[3], int y
 
     if (trace) {
         trace->norm_shift = norm_shift;
+        for (int i = 0; i < 3; i++) {
+            trace->pi_re[i] = pi_re[i];
+            trace->pi_im[i] = pi_im[i];
+            trace->gain_re[i] = k_re[i];
+            trace->gain_im[i] = k_im[i];
+        }
         trace->gamma = gamma;
         trace->gamma_exponent = gamma_exponent;
+        trace->mantissa = mantissa;
+        trace->seed = seed;
+        trace->newton = newton;
         trace->reciprocal = reciprocal;
         trace->error_re = e_re;
         trace->error_im = e_im;

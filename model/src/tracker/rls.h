@@ -25,9 +25,14 @@ struct RlsState {
 // Values of one update that the RTL testbench and the unit tests look at.
 struct RlsTrace {
     int norm_shift = 0;
+    int64_t pi_re[3] = {}, pi_im[3] = {};   // normalized
     int64_t gamma = 0;
     int gamma_exponent = 0;
+    int64_t mantissa = 0;
+    int64_t seed = 0;
+    int64_t newton = 0;
     int64_t reciprocal = 0;
+    int64_t gain_re[3] = {}, gain_im[3] = {};
     int64_t error_re = 0;
     int64_t error_im = 0;
     bool forgetting = true;

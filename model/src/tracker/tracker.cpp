@@ -127,6 +127,8 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
             const int reg_im[3] = {window.x_im[n - lag + 1], window.x_im[n - lag], window.x_im[n - lag - 1]};
             RlsTrace trace;
             rls_update(chain.rls, reg_re, reg_im, window.y_re[n], window.y_im[n], config_.rls, &trace);
+            if (observer_)
+                observer_(observer_context_, index, n, trace, chain.rls);
             updates++;
             stats.forgetting_stopped += !trace.forgetting;
             stats.diag_clamped += trace.diag_clamped;

@@ -101,9 +101,18 @@ struct ChainStatistics {
     int64_t gamma_max = 0;
 };
 
+// Called after every update, for trace files.
+using UpdateObserver = void (*)(void* context, int chain, int sample, const RlsTrace& trace, const RlsState& state);
+
 class GroupEstimator {
 public:
     explicit GroupEstimator(const EstConfig& config = EstConfig());
+
+    void observe(UpdateObserver observer, void* context)
+    {
+        observer_ = observer;
+        observer_context_ = context;
+    }
 
     void power_up(const ChainTarget targets[GROUP_CHAINS]);
     void run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
@@ -125,6 +134,8 @@ private:
     void reset_chain(ChainState& chain, const EstJob& job, int index);
 
     EstConfig config_;
+    UpdateObserver observer_ = nullptr;
+    void* observer_context_ = nullptr;
     ChainState chains_[GROUP_CHAINS];
     ChainStatistics statistics_[GROUP_CHAINS];
 };
