@@ -107,9 +107,8 @@ Update sequence
    diagonal term is ``ac - j·ad``. The six parts are below 2^31 in magnitude.
 3. **Normalize π.** ``o`` is the OR of ``a(v)`` over the six parts of ``π``,
    ``nπ = max(0, bitlen(o) - 16)`` and ``π18 = round(v, nπ)`` for every part. Each
-   part of ``π18`` then lies in [-2^16, 2^16]. The gain vector and the P update
-   keep about 16 bits for every signal level and every conditioning of ``P``
-   this way.
+   part of ``π18`` then lies in [-2^16, 2^16], so the gain vector and the P
+   update keep 16 bits of ``π`` at every signal level.
 4. **Quadratic form.** ``q = Σ_i Re(u_i·π18_i)``, exact.
 5. **Denominator.** ``A = 38 - nπ - E``. When ``A > 40``, ``q`` becomes
    ``q >> (A - 40)`` (floor) and ``A`` becomes 40.
