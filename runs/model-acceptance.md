@@ -7,8 +7,10 @@ not involved.
 
 ## Command and build
 
-The runs were made on commit 86c60bf, whose `model/src` and `model/tools` are
-unchanged in the later commits of this record.
+The runs were made on commit 86c60bf. Later commits add trace fields and an
+update observer to the model for the trace tool, and a test, without changing
+any result: `make acceptance-steps` on commit 11da2de printed the same output
+line for line. The hour run was not repeated on the later commits.
 
     make acceptance-steps    # step, partial, lags, idle on 6 threads
     make acceptance-hour     # one hour on 4 chains, one thread each
