@@ -42,3 +42,44 @@ TESTS += pintest-bad
 test-pintest-bad: test-pintest
 	@scripts/run_test pintest-bad 60 sh -c 'grep -v "placed PLL .clocks.ref_pll" $(PINTEST)/nextpnr.log \
 	  > $(PINTEST)/bad.log && ! $(PYTHON) scripts/check_pintest.py $(PINTEST)/bad.log $(PINTEST)/pintest.config'
+
+# ECP5 PRIMITIVE MODELS
+# Each model has a unit test run in Verilator and in Icarus.
+ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F
+ECP5_SIM    := $(BUILD)/ecp5
+VERILATOR_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style
+
+ecp5_lower = $(shell echo $(1) | tr A-Z a-z)
+ecp5_files = sim/ecp5/$(1).sv $(if $(filter IDDRX2F,$(1)),sim/ecp5/CLKDIVF.sv)
+
+define ECP5_MODEL_TEST
+TESTS += ecp5-$(call ecp5_lower,$(1))
+test-ecp5-$(call ecp5_lower,$(1)):
+	@scripts/run_test ecp5-$(call ecp5_lower,$(1)) 300 sh -c '\
+	  verilator $(VERILATOR_SIM_FLAGS) $(call ecp5_files,$(1)) sim/ecp5/tests/tb_$(call ecp5_lower,$(1)).sv \
+	    --top-module tb_$(call ecp5_lower,$(1)) -Mdir $(ECP5_SIM)/$(call ecp5_lower,$(1)) -o tb && \
+	  $(ECP5_SIM)/$(call ecp5_lower,$(1))/tb +ecp5_pll_lock_ns=2000 && \
+	  iverilog -g2012 -o $(ECP5_SIM)/$(call ecp5_lower,$(1)).vvp $(call ecp5_files,$(1)) \
+	    sim/ecp5/tests/tb_$(call ecp5_lower,$(1)).sv && \
+	  vvp -n $(ECP5_SIM)/$(call ecp5_lower,$(1)).vvp +ecp5_pll_lock_ns=2000 | tee $(ECP5_SIM)/$(call ecp5_lower,$(1)).out && \
+	  grep -q "^PASS" $(ECP5_SIM)/$(call ecp5_lower,$(1)).out'
+endef
+$(foreach m,$(ECP5_MODELS),$(eval $(call ECP5_MODEL_TEST,$(m))))
+
+# Two deliberately wrong copies of the models must fail their tests: the
+# PLL with every output divider one larger, and the gearing with its bit order
+# reversed.
+TESTS += ecp5-models-bad
+test-ecp5-models-bad:
+	@scripts/run_test ecp5-models-bad 300 sh -c '\
+	  mkdir -p $(ECP5_SIM)/bad && \
+	  sed "s/period = t_vco \* div;/period = t_vco * (div + 1);/" sim/ecp5/EHXPLLL.sv > $(ECP5_SIM)/bad/EHXPLLL.sv && \
+	  sed "s/{Q0, Q1, Q2, Q3} <= word;/{Q3, Q2, Q1, Q0} <= word;/" sim/ecp5/IDDRX2F.sv > $(ECP5_SIM)/bad/IDDRX2F.sv && \
+	  ! cmp -s sim/ecp5/EHXPLLL.sv $(ECP5_SIM)/bad/EHXPLLL.sv && ! cmp -s sim/ecp5/IDDRX2F.sv $(ECP5_SIM)/bad/IDDRX2F.sv && \
+	  iverilog -g2012 -o $(ECP5_SIM)/bad/pll.vvp $(ECP5_SIM)/bad/EHXPLLL.sv sim/ecp5/tests/tb_ehxplll.sv && \
+	  iverilog -g2012 -o $(ECP5_SIM)/bad/iddr.vvp $(ECP5_SIM)/bad/IDDRX2F.sv sim/ecp5/CLKDIVF.sv sim/ecp5/tests/tb_iddrx2f.sv && \
+	  { vvp -n $(ECP5_SIM)/bad/pll.vvp +ecp5_pll_lock_ns=2000 > $(ECP5_SIM)/bad/pll.out; \
+	    ! grep -q "^PASS" $(ECP5_SIM)/bad/pll.out && grep -q "^FAIL" $(ECP5_SIM)/bad/pll.out; } && \
+	  { vvp -n $(ECP5_SIM)/bad/iddr.vvp > $(ECP5_SIM)/bad/iddr.out; \
+	    ! grep -q "^PASS" $(ECP5_SIM)/bad/iddr.out && grep -q "^FAIL" $(ECP5_SIM)/bad/iddr.out; } && \
+	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out | head -4'

@@ -1,0 +1,2 @@
+`verilator_config
+lint_off -file "*/sim/ecp5/*.sv"
