@@ -83,3 +83,64 @@ test-ecp5-models-bad:
 	  { vvp -n $(ECP5_SIM)/bad/iddr.vvp > $(ECP5_SIM)/bad/iddr.out; \
 	    ! grep -q "^PASS" $(ECP5_SIM)/bad/iddr.out && grep -q "^FAIL" $(ECP5_SIM)/bad/iddr.out; } && \
 	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out | head -4'
+
+# TOP-LEVEL SOURCES
+# A unit whose module is not yet in rtl/ is replaced by its stand-in from
+# sim/stub, together with a stand-in of its package.
+unit_files = $(if $(wildcard rtl/$(1)/$(2).sv),$(wildcard rtl/$(1)/*.sv),$(3))
+
+TOP_UNIT_SRC := \
+  $(call unit_files,link,jc_link_rx,sim/stub/jc_link_pkg.sv sim/stub/jc_link_rx.sv) \
+  $(call unit_files,group,jc_group,sim/stub/jc_group_pkg.sv sim/stub/jc_group.sv) \
+  $(call unit_files,est,jc_rls,sim/stub/jc_est_pkg.sv sim/stub/jc_rls.sv) \
+  $(if $(wildcard rtl/out/jc_out_pkg.sv),$(wildcard rtl/out/*.sv),sim/stub/jc_out_pkg.sv) \
+  $(if $(wildcard rtl/out/jc_cor_tx.sv),,sim/stub/jc_cor_tx.sv) \
+  $(if $(wildcard rtl/out/jc_udp_tx.sv),,sim/stub/jc_udp_tx.sv) \
+  $(call unit_files,ctl,jc_ctl,sim/stub/jc_ctl.sv)
+
+TOP_SRC_ALL := $(COMMON_RTL) rtl/top/jc_clocks_pkg.sv $(sort $(filter-out rtl/top/jc_clocks_pkg.sv,$(wildcard rtl/top/*.sv))) \
+  $(TOP_UNIT_SRC)
+TOP_SRC := $(filter %_pkg.sv,$(TOP_SRC_ALL)) $(filter-out %_pkg.sv,$(TOP_SRC_ALL))
+TOP_STUBS := $(filter sim/stub/%,$(TOP_SRC))
+
+.PHONY: top-sources
+top-sources:
+	@echo $(TOP_SRC) | tr ' ' '\n'
+
+# TOP-LEVEL LINT
+TESTS += lint-top
+test-lint-top:
+	@scripts/run_test lint-top 300 sh -c 'echo "stand-ins: $(or $(TOP_STUBS),none)"; \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --timing \
+	    sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) --top-module jc_top'
+
+# TOP-LEVEL SYNTHESIS AND PACKING
+TOP_BUILD := $(BUILD)/top
+
+# The shared jc_afifo uses rd_gray before declaring it, which slang rejects.
+# The flag stays only until that file is fixed on main.
+SLANG_FLAGS := --allow-use-before-declare
+
+$(TOP_BUILD)/jc_top.json: $(TOP_SRC)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -l $(TOP_BUILD)/yosys.log -p "read_slang $(SLANG_FLAGS) -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
+	  synth_ecp5 -top jc_top -json $@" > /dev/null
+
+TESTS += synth-top
+test-synth-top:
+	@scripts/run_test synth-top 900 sh -c 'echo "stand-ins: $(or $(TOP_STUBS),none)"; \
+	  rm -f $(TOP_BUILD)/jc_top.json && $(MAKE) --no-print-directory $(TOP_BUILD)/jc_top.json && \
+	  $(PYTHON) scripts/synth_report.py $(TOP_BUILD)/yosys.log'
+
+TESTS += pack-top
+test-pack-top: test-synth-top
+	@scripts/run_test pack-top 600 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+	  --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf --pack-only \
+	  -l $(TOP_BUILD)/pack.log > /dev/null 2>&1 && grep -q "Program finished normally" $(TOP_BUILD)/pack.log && \
+	  grep -E "^Info:\s+(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|ECLKSYNCB|CLKDIVF):" $(TOP_BUILD)/pack.log'
+
+# The report must fail on a log cut before the statistics.
+TESTS += synth-report-bad
+test-synth-report-bad: test-synth-top
+	@scripts/run_test synth-report-bad 60 sh -c 'sed "/Printing statistics/,\$$d" $(TOP_BUILD)/yosys.log \
+	  > $(TOP_BUILD)/cut.log && ! $(PYTHON) scripts/synth_report.py $(TOP_BUILD)/cut.log'

@@ -152,7 +152,7 @@ def rtl_ports(path):
     ports = {}
     with open(path) as f:
         text = re.sub(r"//.*", "", f.read())
-    header = re.search(r"module\s+jc_top\s*(?:#\s*\(.*?\))?\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+jc_top\s*(?:import[^;]*;\s*)*(?:#\s*\(.*?\))?\s*\((.*?)\);", text, re.S)
     if not header:
         return None
     direction = None

@@ -1,5 +1,12 @@
 // Calibration tracker top level on the LFE5U-85F.
-module jc_top (
+module jc_top
+  import jc_pkg::*;
+  import jc_clocks_pkg::*;
+  import jc_link_pkg::*;
+  import jc_group_pkg::*;
+  import jc_est_pkg::*;
+  import jc_out_pkg::*;
+(
   // LINK INPUT
   input  logic       link_clk_in,
   input  logic       link_frame,
@@ -32,5 +39,254 @@ module jc_top (
   output logic       irq_n,
   input  logic       board_reset_n
 );
+
+  // CLOCKS AND RESETS
+  logic         est_clk;
+  logic         ctl_clk;
+  logic         cor_clk;
+  logic         eth_clk;
+  logic         eth_clk90;
+  logic         link_arst_n;
+  logic         est_rst_n;
+  logic         ctl_rst_n;
+  logic         cor_rst_n;
+  logic         eth_rst_n;
+  clocks_cfg_t  clocks_cfg;
+  clocks_stat_t clocks_stat;
+
+  jc_clocks clocks (
+    .ref_clk,
+    .xtal_25m,
+    .board_reset_n,
+    .est_clk,
+    .ctl_clk,
+    .cor_clk,
+    .eth_clk,
+    .eth_clk90,
+    .link_arst_n,
+    .est_rst_n,
+    .ctl_rst_n,
+    .cor_rst_n,
+    .eth_rst_n,
+    .ctl_link_rst_n (),
+    .ctl_est_rst_n  (),
+    .ctl_cor_rst_n  (),
+    .ctl_eth_rst_n  (),
+    .est_cor_rst_n  (),
+    .cor_est_rst_n  (),
+    .est_eth_rst_n  (),
+    .eth_est_rst_n  (),
+    .cfg            (clocks_cfg),
+    .stat           (clocks_stat)
+  );
+
+  // LINK RECEIVER
+  dfr_bus_t   dfr;
+  link_cfg_t  link_cfg;
+  link_stat_t link_stat;
+
+  jc_link_rx link (
+    .link_clk_in,
+    .link_frame,
+    .link_data,
+    .link_arst_n,
+    .ctl_clk,
+    .ctl_rst_n,
+    .est_clk,
+    .est_rst_n,
+    .cfg     (link_cfg),
+    .stat    (link_stat),
+    .dfr,
+    .link_up ()
+  );
+
+  // GROUPS AND ESTIMATORS
+  group_cfg_t                       group_cfg;
+  group_stat_t [GROUPS-1:0]         group_stat;
+  est_cfg_t                         est_cfg;
+  est_stat_t   [GROUPS-1:0]         est_stat;
+  est_job_t    [GROUPS-1:0]         job;
+  logic        [GROUPS-1:0]         job_valid;
+  logic        [GROUPS-1:0]         job_ready;
+  logic        [GROUPS-1:0]         job_done;
+  logic        [GROUPS-1:0]         rd_en;
+  logic        [GROUPS-1:0][1:0]    rd_chain;
+  logic        [GROUPS-1:0][8:0]    rd_ref_addr;
+  logic        [GROUPS-1:0][8:0]    rd_fb_addr;
+  logic        [GROUPS-1:0][47:0]   rd_ref;
+  logic        [GROUPS-1:0][47:0]   rd_fb;
+  logic        [GROUPS-1:0][3:0][7:0] lag;
+  logic        [GROUPS-1:0]         cfg_req;
+  logic        [GROUPS-1:0][4:0]    cfg_chain;
+  logic        [GROUPS-1:0]         cfg_ack;
+  cfg_row_t                         cfg_row;
+  est_rec_t    [GROUPS-1:0]         group_rec;
+  logic        [GROUPS-1:0]         group_rec_valid;
+  logic        [GROUPS-1:0]         group_rec_ready;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    jc_group #(.GROUP(g)) group (
+      .est_clk,
+      .est_rst_n,
+      .dfr,
+      .job         (job[g]),
+      .job_valid   (job_valid[g]),
+      .job_ready   (job_ready[g]),
+      .job_done    (job_done[g]),
+      .rd_en       (rd_en[g]),
+      .rd_chain    (rd_chain[g]),
+      .rd_ref_addr (rd_ref_addr[g]),
+      .rd_fb_addr  (rd_fb_addr[g]),
+      .rd_ref      (rd_ref[g]),
+      .rd_fb       (rd_fb[g]),
+      .lag         (lag[g]),
+      .cfg         (group_cfg),
+      .stat        (group_stat[g])
+    );
+
+    jc_rls #(.GROUP(g)) rls (
+      .est_clk,
+      .est_rst_n,
+      .job         (job[g]),
+      .job_valid   (job_valid[g]),
+      .job_ready   (job_ready[g]),
+      .job_done    (job_done[g]),
+      .rd_en       (rd_en[g]),
+      .rd_chain    (rd_chain[g]),
+      .rd_ref_addr (rd_ref_addr[g]),
+      .rd_fb_addr  (rd_fb_addr[g]),
+      .rd_ref      (rd_ref[g]),
+      .rd_fb       (rd_fb[g]),
+      .lag         (lag[g]),
+      .cfg_req     (cfg_req[g]),
+      .cfg_chain   (cfg_chain[g]),
+      .cfg_ack     (cfg_ack[g]),
+      .cfg_row,
+      .rec         (group_rec[g]),
+      .rec_valid   (group_rec_valid[g]),
+      .rec_ready   (group_rec_ready[g]),
+      .cfg         (est_cfg),
+      .stat        (est_stat[g])
+    );
+  end
+
+  // RECORD COLLECTOR
+  est_rec_t    rec;
+  logic        rec_valid;
+  correction_t cor;
+  logic        cor_valid;
+
+  jc_collect collect (
+    .clk          (est_clk),
+    .rst_n        (est_rst_n),
+    .rec_in       (group_rec),
+    .rec_in_valid (group_rec_valid),
+    .rec_in_ready (group_rec_ready),
+    .rec,
+    .rec_valid,
+    .cor,
+    .cor_valid
+  );
+
+  // CORRECTION TRANSMITTER
+  cor_cfg_t  cor_cfg;
+  cor_stat_t cor_stat;
+
+  jc_cor_tx cor_tx (
+    .est_clk,
+    .est_rst_n,
+    .cor,
+    .cor_valid,
+    .cor_clk,
+    .cor_rst_n,
+    .cfg         (cor_cfg),
+    .stat        (cor_stat),
+    .cor_clk_out,
+    .cor_data
+  );
+
+  // UDP STREAMER
+  udp_cfg_t  udp_cfg;
+  udp_stat_t udp_stat;
+
+  jc_udp_tx udp_tx (
+    .est_clk,
+    .est_rst_n,
+    .dfr,
+    .rec,
+    .rec_valid,
+    .eth_clk,
+    .eth_clk90,
+    .eth_rst_n,
+    .cfg          (udp_cfg),
+    .stat         (udp_stat),
+    .rgmii_txc,
+    .rgmii_tx_ctl,
+    .rgmii_txd
+  );
+
+  // CONTROL
+  logic spi_miso_out;
+  logic spi_miso_oe;
+  logic irq_drive;
+  logic mdio_out;
+  logic mdio_oe;
+  logic phy_reset_request_n;
+
+  jc_ctl ctl (
+    .ctl_clk,
+    .ctl_rst_n,
+    .est_clk,
+    .est_rst_n,
+    .cor_clk,
+    .cor_rst_n,
+    .eth_clk,
+    .eth_rst_n,
+    .clocks_cfg,
+    .clocks_stat,
+    .spi_sck,
+    .spi_cs_n,
+    .spi_mosi,
+    .spi_miso    (spi_miso_out),
+    .spi_miso_oe,
+    .irq_drive,
+    .mdc,
+    .mdio_out,
+    .mdio_oe,
+    .mdio_in     (mdio),
+    .phy_reset_n (phy_reset_request_n),
+    .phy_int_n,
+    .link_cfg,
+    .link_stat,
+    .dfr,
+    .group_cfg,
+    .group_stat,
+    .est_cfg,
+    .est_stat,
+    .job_start   (job_valid & job_ready),
+    .job_done,
+    .cfg_req,
+    .cfg_chain,
+    .cfg_ack,
+    .cfg_row,
+    .rec,
+    .rec_valid,
+    .udp_cfg,
+    .udp_stat,
+    .radio_frame,
+    .cor_cfg,
+    .cor_stat
+  );
+
+  // PADS
+  // irq_n is open drain and never driven high. The receive side of RGMII is
+  // placed for a later receiver and left unconnected.
+  assign spi_miso    = spi_miso_oe ? spi_miso_out : 1'bz;
+  assign irq_n       = irq_drive ? 1'b0 : 1'bz;
+  assign mdio        = mdio_oe ? mdio_out : 1'bz;
+  assign phy_reset_n = phy_reset_request_n & eth_rst_n;
+
+  logic unused_rgmii_rx;
+  assign unused_rgmii_rx = ^{rgmii_rxc, rgmii_rx_ctl, rgmii_rxd};
 
 endmodule

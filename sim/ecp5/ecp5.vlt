@@ -1,2 +1,3 @@
 `verilator_config
-lint_off -file "*/sim/ecp5/*.sv"
+lint_off -file "*sim/ecp5/*.sv"
+lint_off -rule ZERODLY -file "*sim/ecp5/*.sv"

@@ -1,0 +1,54 @@
+// Stand-in estimator that takes no job and sends no record.
+module jc_rls
+  import jc_pkg::*;
+  import jc_est_pkg::*;
+#(
+  parameter int GROUP = 0
+) (
+  input  logic                  est_clk,
+  input  logic                  est_rst_n,
+
+  input  est_job_t              job,
+  input  logic                  job_valid,
+  output logic                  job_ready,
+  output logic                  job_done,
+
+  output logic                  rd_en,
+  output logic [1:0]            rd_chain,
+  output logic [8:0]            rd_ref_addr,
+  output logic [8:0]            rd_fb_addr,
+  input  logic [47:0]           rd_ref,
+  input  logic [47:0]           rd_fb,
+  output logic [3:0][7:0]       lag,
+
+  output logic                  cfg_req,
+  output logic [4:0]            cfg_chain,
+  input  logic                  cfg_ack,
+  input  cfg_row_t              cfg_row,
+
+  output est_rec_t              rec,
+  output logic                  rec_valid,
+  input  logic                  rec_ready,
+
+  input  est_cfg_t              cfg,
+  output est_stat_t             stat
+);
+
+  logic unused;
+  assign unused = ^{est_clk, est_rst_n, job, job_valid, rd_ref, rd_fb, cfg_ack, cfg_row,
+                    rec_ready, cfg, GROUP[0]};
+
+  assign job_ready   = 1'b0;
+  assign job_done    = 1'b0;
+  assign rd_en       = 1'b0;
+  assign rd_chain    = '0;
+  assign rd_ref_addr = '0;
+  assign rd_fb_addr  = '0;
+  assign lag         = '0;
+  assign cfg_req     = 1'b0;
+  assign cfg_chain   = '0;
+  assign rec         = '0;
+  assign rec_valid   = 1'b0;
+  assign stat        = '0;
+
+endmodule
