@@ -139,8 +139,45 @@ test-pack-top: test-synth-top
 	  -l $(TOP_BUILD)/pack.log > /dev/null 2>&1 && grep -q "Program finished normally" $(TOP_BUILD)/pack.log && \
 	  grep -E "^Info:\s+(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|ECLKSYNCB|CLKDIVF):" $(TOP_BUILD)/pack.log'
 
-# The report must fail on a log cut before the statistics.
+# The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad
 test-synth-report-bad: test-synth-top
-	@scripts/run_test synth-report-bad 60 sh -c 'sed "/Printing statistics/,\$$d" $(TOP_BUILD)/yosys.log \
-	  > $(TOP_BUILD)/cut.log && ! $(PYTHON) scripts/synth_report.py $(TOP_BUILD)/cut.log'
+	@scripts/run_test synth-report-bad 60 sh -c 'sed "/Printing statistics/,/End of script/{/End of script/!d}" \
+	  $(TOP_BUILD)/yosys.log > $(TOP_BUILD)/cut.log && \
+	  ! $(PYTHON) scripts/synth_report.py $(TOP_BUILD)/cut.log > $(TOP_BUILD)/cut.out && \
+	  grep "no statistics section" $(TOP_BUILD)/cut.out'
+
+# UNIT TESTBENCHES OF THE TOP FOLDER
+TOP_TB_FLAGS := $(VERILATOR_SIM_FLAGS)
+
+TESTS += tb-collect
+test-tb-collect:
+	@scripts/run_test tb-collect 300 sh -c 'verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv \
+	  rtl/top/jc_collect.sv sim/top/tb_jc_collect.sv --top-module tb_jc_collect \
+	  -Mdir $(TOP_BUILD)/tb_collect -o tb && $(TOP_BUILD)/tb_collect/tb'
+
+TB_CLOCKS_SRC := sim/ecp5/EHXPLLL.sv rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv \
+  rtl/top/jc_clocks_pkg.sv
+
+TESTS += tb-clocks
+test-tb-clocks:
+	@scripts/run_test tb-clocks 300 sh -c 'verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) rtl/top/jc_clocks.sv \
+	  sim/top/tb_jc_clocks.sv --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/tb_clocks -o tb && \
+	  $(TOP_BUILD)/tb_clocks/tb +ecp5_pll_lock_ns=2000'
+
+# A fixed-priority collector and an Ethernet reset that ignores the Ethernet
+# PLL must each fail their testbench.
+TESTS += tb-top-bad
+test-tb-top-bad:
+	@scripts/run_test tb-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
+	  sed "s/candidate = last + /candidate = -1 + /" rtl/top/jc_collect.sv > $(TOP_BUILD)/bad/jc_collect.sv && \
+	  sed "s/ctl_arst_n \& eth_locked \& !cfg.eth;/ctl_arst_n \& !cfg.eth;/" rtl/top/jc_clocks.sv > $(TOP_BUILD)/bad/jc_clocks.sv && \
+	  ! cmp -s rtl/top/jc_collect.sv $(TOP_BUILD)/bad/jc_collect.sv && \
+	  ! cmp -s rtl/top/jc_clocks.sv $(TOP_BUILD)/bad/jc_clocks.sv && \
+	  verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv $(TOP_BUILD)/bad/jc_collect.sv sim/top/tb_jc_collect.sv \
+	    --top-module tb_jc_collect -Mdir $(TOP_BUILD)/bad/collect -o tb && \
+	  verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) $(TOP_BUILD)/bad/jc_clocks.sv sim/top/tb_jc_clocks.sv \
+	    --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/bad/clocks -o tb && \
+	  { ! $(TOP_BUILD)/bad/collect/tb > $(TOP_BUILD)/bad/collect.out 2>&1; } && grep "^FAIL" $(TOP_BUILD)/bad/collect.out && \
+	  { ! $(TOP_BUILD)/bad/clocks/tb +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/clocks.out 2>&1; } && \
+	  grep "^FAIL" $(TOP_BUILD)/bad/clocks.out'
