@@ -68,7 +68,7 @@ module jc_ctl
 
   // INTERRUPT
   always_ff @(posedge ctl_clk or negedge ctl_rst_n)
-    if (!ctl_rst_n) irq_drive <= 1'b1;
+    if (!ctl_rst_n) irq_drive <= 1'b0;
     else            irq_drive <= !(clocks_stat.ref_locked && clocks_stat.eth_locked);
 
   logic unused;
