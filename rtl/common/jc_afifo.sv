@@ -32,9 +32,11 @@ module jc_afifo #(
   // STORAGE
   logic [WIDTH-1:0] mem [2**AW];
 
+  // POINTERS
+  logic [AW:0] wr_bin, wr_gray, rd_gray_w, rd_bin_w, wr_bin_next;
+  logic [AW:0] rd_bin, rd_gray, wr_gray_r, rd_bin_next;
+
   // WRITE SIDE
-  logic [AW:0] wr_bin, wr_gray, rd_gray_w, rd_bin_w;
-  logic [AW:0] wr_bin_next;
 
   assign wr_bin_next = wr_bin + (AW+1)'(wr_en && !wr_full);
 
@@ -63,8 +65,6 @@ module jc_afifo #(
   assign wr_full  = !wr_ok_n || (wr_level == (AW+1)'(2**AW));
 
   // READ SIDE
-  logic [AW:0] rd_bin, rd_gray, wr_gray_r, rd_bin_next;
-
   assign rd_bin_next = rd_bin + (AW+1)'(rd_en && !rd_empty);
 
   always_ff @(posedge rd_clk or negedge rd_ok_n)

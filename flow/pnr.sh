@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# usage: flow/pnr.sh SYNTHDIR OUTDIR SEED
+set -euo pipefail
+synth=$1; out=$2; seed=$3
+mkdir -p "$out"
+lpf=constraints/jc_top.lpf
+opts="--85k --package CABGA756 --speed 8 --placer static --seed $seed"
+
+hash=$( (cat flow/pnr.sh "$lpf" "$synth/jc_top.json"; echo "$opts") | sha256sum | cut -c1-16)
+if [ -f "$out/report.json" ] && [ "$(cat "$out/pnr.hash" 2>/dev/null)" = "$hash" ]; then
+  echo "pnr: seed $seed up to date ($hash)"
+  exit 0
+fi
+rm -f "$out/pnr.hash" "$out/report.json"
+
+set +e
+nextpnr-ecp5 $opts --json "$synth/jc_top.json" --lpf "$lpf" \
+  --report "$out/report.json" --detailed-timing-report \
+  --write "$out/routed.json" --textcfg "$out/jc_top.config" \
+  --log "$out/nextpnr.log" > /dev/null 2>&1
+rc=$?
+set -e
+echo "$rc" > "$out/nextpnr.rc"
+[ "$rc" -eq 0 ] && ecppack --compress "$out/jc_top.config" "$out/jc_top.bit"
+echo "$hash" > "$out/pnr.hash"
+exit "$rc"

@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# usage: flow/synth.sh OUTDIR [TOP]
+set -euo pipefail
+out=$1; top=${2:-jc_top}
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+python3 flow/sources.py > "$out/sources.txt" 2> "$out/stand-ins.txt"
+hash=$( (cat flow/synth.sh; xargs -a "$out/sources.txt" cat) | sha256sum | cut -c1-16)
+if [ -f "$out/$top.json" ] && [ "$(cat "$out/synth.hash" 2>/dev/null)" = "$hash" ]; then
+  echo "synth: $top up to date ($hash)"
+  exit 0
+fi
+rm -f "$out/synth.hash"
+
+yosys -l "$out/synth.log" -q -p "
+  read_slang $(tr '\n' ' ' < "$out/sources.txt") --top $top;
+  synth_ecp5 -top $top -nowidelut -json $out/$top.json;
+  tee -o $out/stat.txt stat"
+
+echo "$hash" > "$out/synth.hash"

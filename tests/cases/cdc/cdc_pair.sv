@@ -1,0 +1,29 @@
+// Two domains joined by the project's FIFO and a bit synchronizer, and optionally by a crossing through logic.
+module cdc_pair #(
+  parameter bit BAD_LOGIC = 0
+) (
+  input  logic       a_clk, b_clk, a_rst_n, b_rst_n,
+  input  logic       wr_en, rd_en, flag,
+  input  logic [7:0] d,
+  output logic [7:0] q,
+  output logic       full, empty, flag_b
+);
+
+  jc_afifo #(.WIDTH(8), .AW(4)) fifo (
+    .wr_clk(a_clk), .wr_rst_n(a_rst_n), .wr_en, .wr_data(d), .wr_full(full), .wr_level(),
+    .rd_clk(b_clk), .rd_rst_n(b_rst_n), .rd_en, .rd_data(q), .rd_empty(empty)
+  );
+
+  logic flag_a, flag_mix;
+
+  always_ff @(posedge a_clk) flag_a <= flag;
+
+  if (BAD_LOGIC) begin : g_bad
+    assign flag_mix = flag_a ^ wr_en;
+  end else begin : g_good
+    assign flag_mix = flag_a;
+  end
+
+  jc_sync_bits #(.WIDTH(1)) sync (.clk(b_clk), .rst_n(b_rst_n), .d(flag_mix), .q(flag_b));
+
+endmodule

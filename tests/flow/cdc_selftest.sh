@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# The crossing check must pass a clean pair of domains and fail a planted long
+# path and a crossing through logic.
+set -euo pipefail
+out=${BUILD:-build}/flow/cdc_selftest
+mkdir -p "$out"
+export TMPDIR=/tmp
+src="rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv rtl/common/jc_afifo.sv tests/cases/cdc/cdc_pair.sv"
+printf 'FREQUENCY PORT "a_clk" 150 MHZ;\nFREQUENCY PORT "b_clk" 92.16 MHZ;\n' > "$out/pair.lpf"
+
+for bad in 0 1; do
+  yosys -q -p "read_slang $src --top cdc_pair -G BAD_LOGIC=$bad; synth_ecp5 -noiopad -top cdc_pair -json $out/pair$bad.json"
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --lpf-allow-unconstrained \
+    --json "$out/pair$bad.json" --lpf "$out/pair.lpf" --seed 1 \
+    --report "$out/report$bad.json" --detailed-timing-report --write "$out/routed$bad.json" \
+    > "$out/nextpnr$bad.log" 2>&1
+done
+
+echo "== clean design"
+python3 flow/cdc_check.py "$out/routed0.json" "$out/report0.json" --min-crossings 11
+
+echo "== planted long path on one Gray pointer bit"
+python3 - "$out/report0.json" "$out/report_long.json" <<'PY'
+import json, sys
+r = json.load(open(sys.argv[1]))
+for net in r["detailed_net_timings"]:
+    if "sync_wr.meta" in net["endpoints"][0]["cell"]:
+        net["endpoints"][0]["delay"] = [d + 8.0 for d in net["endpoints"][0]["delay"]]
+        break
+else:
+    sys.exit("no Gray pointer crossing to plant on")
+json.dump(r, open(sys.argv[2], "w"))
+PY
+if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_long.json"; then
+  echo "planted long path was not caught"; exit 1
+fi
+
+echo "== crossing through logic"
+if python3 flow/cdc_check.py "$out/routed1.json" "$out/report1.json"; then
+  echo "crossing through logic was not caught"; exit 1
+fi
+echo "selftest passed"
