@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, working concrete cases through it. A second reading
+of the plan against the requirements found four more cases (rows S1 to S4). Each
+row gives the failing case, its severity, the fix and the test or run that
+covers it. The status column says whether that test exists and what it last
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 17 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Gain and phase read from the plain tap sum are biased. Full-load OFDM
+       with a pure delay of 0.5 sample reads 0.23 dB high, and half-band load
+       reads 2.2 to 2.7 degrees off.
+     - high
+     - Gain, phase and delay are read through a correction for the reference
+       spectrum. Windows outside the corrected range do not update.
+     - Model acceptance run (``make acceptance``), step test at full and
+       partial load with delays over ±0.6 sample
+     - see the model acceptance record
+   * - 2
+     - At lag 20 the first 21 updates read the other buffer half, which holds
+       another window, and the gain reads 0.4 dB low.
+     - high
+     - The estimator never leaves its half and skips any update whose
+       regressor would leave the window (lag plus two per window).
+     - Model run at lags 0, 2 and 20; testbench case ``tb_large_lag``
+     - model run exists, testbench case not yet built
+   * - 3
+     - With captures only in downlink, 4,800 windows a second cannot be met if
+       events are 208.33 µs apart, and queuing in the ASIC breaks 0.5 ms.
+     - high
+     - Events at least 150 µs apart and at most 12 in 2.5 ms. The estimator
+       takes 155.6 µs an event and falls at most 62 µs behind in a burst.
+     - Scheduling model run (``runs/sched-model.md``); full-length Verilator
+       run with DDDSU bursts reporting worst latency and peak backlog
+     - model run exists, full-length run not yet built
+   * - 4
+     - A CRC failure on one chain makes its group pair event k with event
+       k+1, and three chains then miss 500 µs on every later event.
+     - high
+     - Halves carry their event number. A group runs an event when it is
+       complete or closed (row S1), and a missing chain is a frozen slot.
+     - Testbench case ``tb_crc_mid_group`` checking every later correction's
+       event number and latency
+     - not yet built
+   * - 5
+     - In an idle stretch the sign correlation peaks at a random lag, so most
+       chains re-acquire and move their lag after three windows.
+     - high
+     - Only exciting windows count toward a lag move or a re-acquisition. A
+       reset chain repeats its held correction until it has fitted enough
+       exciting windows.
+     - Model run with 1 ms of idle; testbench case ``tb_idle_1ms``
+     - model run exists, testbench case not yet built
+   * - 6
+     - A one-bit lane slip or an ASIC serializer restart fails every header
+       check while the clock detector still sees edges, and nothing recovers.
+     - high
+     - Repeated frame-lane or header failures also declare link loss and take
+       the discard, hold and retrain path.
+     - Testbench cases ``tb_slip_data_lane``, ``tb_slip_frame_lane``,
+       ``tb_clock_gap``
+     - not yet built
+   * - 7
+     - With ``est_clk`` in reset alone an SPI write waits on a handshake that
+       is never acknowledged, and a read returns a stale value as current.
+     - high
+     - Every SPI response starts with each domain's reset state. Accesses to
+       a domain in reset or a busy handshake are refused with a sticky error.
+       Both ends of a handshake reset together.
+     - Testbench cases ``tb_reset_<domain>`` for each domain alone, with an
+       access during the reset and one in the first cycle after it ends
+     - not yet built
+   * - 8
+     - A two-register target change is read half new about once in twenty,
+       and a 230 µs history dump spans a rewrite of the ring.
+     - medium
+     - The configuration table has a shadow bank swapped at a window boundary
+       by a commit. A history read freezes its chain's ring by handshake.
+     - Testbench cases ``tb_cfg_every_window`` and ``tb_history_dump``
+     - not yet built
+   * - 9
+     - A Gray write pointer changing every 6.67 ns, bounded by one ``est_clk``
+       period (10.85 ns), can be read as a word never written.
+     - medium
+     - The bound is the shorter of the two periods, and the spread between
+       bits is checked as well.
+     - ``flow/cdc_check.py`` on every routed run; CI test
+       ``flow-cdc-selftest`` shows it failing on a planted long path
+     - self-test passes and fails as planted
+   * - 10
+     - A relock of the full 1 ms leaves no time to take the next frame within
+       1 ms of the clock's return.
+     - medium
+     - Relock is budgeted at 300 µs. Resuming means accepting the next frame,
+       with the first fresh correction at the normal latency after it.
+     - Testbench case ``tb_relock_worst_phase`` reporting the relock time
+     - not yet built
+   * - S1
+     - Events 150 µs apart with chain 1's frame lost in event 0. Group 0 waits
+       for event 1 or 150 µs, so it runs until about 306 µs. Event 2's frame
+       for chain 0 then finds both halves held and is dropped, and the loss
+       repeats through the burst. In group 7 the correction of event 12
+       leaves about 520 µs after capture.
+     - high
+     - A group closes an event when all four windows are in, when a frame of
+       a later group or of another event arrives, or 40 µs after its first
+       window, and runs it once the received windows are correlated.
+     - Scheduling model run with one lost frame in group 0 and group 7, plan
+       rule against new rule; testbench case ``tb_crc_mid_group``
+     - model run in ``runs/sched-model.md``, testbench case not yet built
+   * - S2
+     - Light traffic in two narrow equal blocks at ±30.72 MHz has zero
+       lag-one autocorrelation, so it passes the check, but x(n+1) + x(n-1)
+       is nearly zero. The three-tap correlation is nearly singular, P winds
+       up to its bound, and the cross-correlation has near-equal peaks at
+       every second lag, so the chain can re-acquire two lags off with a
+       180 degree phase error.
+     - high
+     - The check also measures the lag-two autocorrelation and rejects
+       windows whose three-tap reference correlation is nearly singular. The
+       correlation peak must beat every lag two or more away by a margin.
+     - Model test with the two-block traffic
+     - see the model test record
+   * - S3
+     - Banks A and B start equal. A commit of a new target for chain 0 makes
+       B active. A later commit of chain 1 makes A active, whose chain 0 row
+       still holds the old target, so chain 0 silently reverts.
+     - high
+     - After every group has switched, the active bank is copied into the
+       new shadow bank. Table writes and commits are refused until the copy
+       is done.
+     - Testbench case ``tb_cfg_double_commit``
+     - not yet built
+   * - S4
+     - The plan says only that the ASIC captures "baseband". If the reference
+       is taken before the ASIC's corrector, the loop settles halfway, with
+       0.5 dB left of a 1 dB drift.
+     - high
+     - The link format specifies that the reference is captured after the
+       corrector and that corrections are absolute.
+     - Closed-loop model run with the ASIC's corrector in the loop
+     - see the model test record
