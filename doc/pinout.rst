@@ -47,6 +47,16 @@ Banks 6 and 2 must be supplied at 2.5 V even though bank 6 holds only inputs.
 nextpnr writes no VCCIO setting for a bank with only LVDS inputs, but the
 on-chip termination and the requirements both assume 2.5 V.
 
+Every claim of the architecture's pin and bank table holds in the database.
+``PCLKT6_0`` is the R7 and T7 pair in bank 6, ``URC_GPLL0T_IN`` is C28 in bank 2,
+``ULC_GPLL1T_IN`` is B3 in bank 0, and the pin counts (12 input pairs, 3 output
+pairs, 16 PHY pins and 6 SPI and board pins) fit their banks. Two details
+narrow the plan:
+
+- Only the A pin of a pair has a true LVDS output driver (``OUTPUT_LVDS`` in
+  the ``PIOA.BASE_TYPE`` enumeration). The C pin offers ``OUTPUT_LVDS25E`` only.
+- The top banks offer no LVDS input, so no differential signal can move there.
+
 Placement choices
 -----------------
 

@@ -47,7 +47,7 @@ test-pintest-bad: test-pintest
 # Each model has a unit test run in Verilator and in Icarus.
 ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F
 ECP5_SIM    := $(BUILD)/ecp5
-VERILATOR_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style
+VERILATOR_SIM_FLAGS := --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 
 ecp5_lower = $(shell echo $(1) | tr A-Z a-z)
 ecp5_files = sim/ecp5/$(1).sv $(if $(filter IDDRX2F,$(1)),sim/ecp5/CLKDIVF.sv)
@@ -55,7 +55,7 @@ ecp5_files = sim/ecp5/$(1).sv $(if $(filter IDDRX2F,$(1)),sim/ecp5/CLKDIVF.sv)
 define ECP5_MODEL_TEST
 TESTS += ecp5-$(call ecp5_lower,$(1))
 test-ecp5-$(call ecp5_lower,$(1)):
-	@scripts/run_test ecp5-$(call ecp5_lower,$(1)) 300 sh -c '\
+	@scripts/run_test ecp5-$(call ecp5_lower,$(1)) 300 sh -c 'mkdir -p $(ECP5_SIM) && \
 	  verilator $(VERILATOR_SIM_FLAGS) $(call ecp5_files,$(1)) sim/ecp5/tests/tb_$(call ecp5_lower,$(1)).sv \
 	    --top-module tb_$(call ecp5_lower,$(1)) -Mdir $(ECP5_SIM)/$(call ecp5_lower,$(1)) -o tb && \
 	  $(ECP5_SIM)/$(call ecp5_lower,$(1))/tb +ecp5_pll_lock_ns=2000 && \
@@ -152,7 +152,7 @@ TOP_TB_FLAGS := $(VERILATOR_SIM_FLAGS)
 
 TESTS += tb-collect
 test-tb-collect:
-	@scripts/run_test tb-collect 300 sh -c 'verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv \
+	@scripts/run_test tb-collect 300 sh -c 'mkdir -p $(TOP_BUILD) && verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv \
 	  rtl/top/jc_collect.sv sim/top/tb_jc_collect.sv --top-module tb_jc_collect \
 	  -Mdir $(TOP_BUILD)/tb_collect -o tb && $(TOP_BUILD)/tb_collect/tb'
 
@@ -161,7 +161,7 @@ TB_CLOCKS_SRC := sim/ecp5/EHXPLLL.sv rtl/common/jc_reset_sync.sv rtl/common/jc_s
 
 TESTS += tb-clocks
 test-tb-clocks:
-	@scripts/run_test tb-clocks 300 sh -c 'verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) rtl/top/jc_clocks.sv \
+	@scripts/run_test tb-clocks 300 sh -c 'mkdir -p $(TOP_BUILD) && verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) rtl/top/jc_clocks.sv \
 	  sim/top/tb_jc_clocks.sv --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/tb_clocks -o tb && \
 	  $(TOP_BUILD)/tb_clocks/tb +ecp5_pll_lock_ns=2000'
 
