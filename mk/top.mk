@@ -181,3 +181,25 @@ test-tb-top-bad:
 	  { ! $(TOP_BUILD)/bad/collect/tb > $(TOP_BUILD)/bad/collect.out 2>&1; } && grep "^FAIL" $(TOP_BUILD)/bad/collect.out && \
 	  { ! $(TOP_BUILD)/bad/clocks/tb +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/clocks.out 2>&1; } && \
 	  grep "^FAIL" $(TOP_BUILD)/bad/clocks.out'
+
+# FOUR-STATE SMOKE TEST
+# Icarus runs the top with the primitive models. The planted variant drives an
+# unknown value from the correction transmitter and must fail.
+SMOKE_SRC := $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) sim/top/tb_jc_top_smoke.sv
+
+TESTS += smoke-top
+test-smoke-top:
+	@scripts/run_test smoke-top 300 sh -c 'mkdir -p $(TOP_BUILD) && echo "stand-ins: $(or $(TOP_STUBS),none)" && \
+	  iverilog -g2012 -o $(TOP_BUILD)/smoke.vvp $(SMOKE_SRC) && \
+	  vvp -n $(TOP_BUILD)/smoke.vvp +ecp5_pll_lock_ns=2000 | tee $(TOP_BUILD)/smoke.out && \
+	  grep -q "^PASS" $(TOP_BUILD)/smoke.out'
+
+TESTS += smoke-top-bad
+test-smoke-top-bad:
+	@scripts/run_test smoke-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
+	  sed "s/assign cor_data    = .0;/assign cor_data    = 2\x27bx0;/" sim/stub/jc_cor_tx.sv > $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  ! cmp -s sim/stub/jc_cor_tx.sv $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  iverilog -g2012 -o $(TOP_BUILD)/bad/smoke.vvp $(filter-out %/jc_cor_tx.sv,$(SMOKE_SRC)) \
+	    $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  { vvp -n $(TOP_BUILD)/bad/smoke.vvp +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/smoke.out; \
+	    ! grep -q "^PASS" $(TOP_BUILD)/bad/smoke.out; } && grep -m1 "^FAIL" $(TOP_BUILD)/bad/smoke.out'

@@ -276,5 +276,9 @@ Tests
    * - ``ecp5-ehxplll``
      - Both PLL settings in the model: periods, phase to the input, the
        90 degree copy, lock, a 246 ppm step of the input, loss and relock
-   * - ``tb-top-bad``
-     - Both testbenches fail on planted faults
+   * - ``smoke-top``
+     - Icarus runs ``jc_top`` with the primitive models and checks that no
+       output is unknown after every domain has left reset, and that
+       ``spi_miso`` floats while ``spi_cs_n`` is high
+   * - ``tb-top-bad``, ``smoke-top-bad``
+     - The testbenches fail on planted faults

@@ -35,8 +35,8 @@ module jc_top
   input  logic       spi_sck,
   input  logic       spi_cs_n,
   input  logic       spi_mosi,
-  output logic       spi_miso,
-  output logic       irq_n,
+  output wire        spi_miso,
+  output wire        irq_n,
   input  logic       board_reset_n
 );
 

@@ -5,7 +5,7 @@ package jc_est_pkg;
     logic [4:0] forget_exp;
   } est_cfg_t;
 
-  localparam est_cfg_t EST_CFG_DEFAULT = '{forget_exp: 5'd14};
+  localparam est_cfg_t EST_CFG_DEFAULT = 5'd14;
 
   typedef struct packed {
     logic reacq;

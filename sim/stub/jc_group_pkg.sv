@@ -5,7 +5,7 @@ package jc_group_pkg;
     logic [15:0] timeout;
   } group_cfg_t;
 
-  localparam group_cfg_t GROUP_CFG_DEFAULT = '{timeout: 16'd3687};
+  localparam group_cfg_t GROUP_CFG_DEFAULT = 16'd3687;
 
   typedef struct packed {
     logic accepted;

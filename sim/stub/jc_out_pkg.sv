@@ -5,7 +5,7 @@ package jc_out_pkg;
     logic enable;
   } cor_cfg_t;
 
-  localparam cor_cfg_t COR_CFG_DEFAULT = '{enable: 1'b1};
+  localparam cor_cfg_t COR_CFG_DEFAULT = 1'b1;
 
   typedef struct packed {
     logic sent;
