@@ -152,6 +152,9 @@ resources. In the ``pintest`` run of nextpnr-0.11.1:
 - ``Promoted 'eclk' to bank 6 ECLK0`` and ``trying dedicated routing for edge
   clock source``, so the forwarded clock reaches the edge clock without
   general routing
+- the 11 ``IDDRX2F`` and 3 correction ``ODDRX1F`` were packed into the side
+  I/O logic (``IOLOGIC`` 14) and the 6 RGMII ``ODDRX1F`` into the top I/O
+  logic (``SIOLOGIC`` 6), so every geared pin has its I/O cell
 - the reference PLL was placed at ``EHXPLL_UR`` and the Ethernet PLL at
   ``EHXPLL_UL``, the PLLs that the two dedicated input pins feed
 - nextpnr derived 150.0 MHz for ``link_clk`` and 122.9, 92.2, 61.4, 125.0 and

@@ -15,6 +15,13 @@ LOG_LINES = [
     r"Derived frequency constraint of 125\.0 MHz for net eth_clk$",
     r"Derived frequency constraint of 125\.0 MHz for net eth_clk90",
     r"Routing complete",
+    # 11 IDDRX2F and 3 ODDRX1F on the sides, 6 ODDRX1F on top
+    r"^Info:\s+TRELLIS_IO:\s+40/",
+    r"^Info:\s+IOLOGIC:\s+14/",
+    r"^Info:\s+SIOLOGIC:\s+6/",
+    r"^Info:\s+EHXPLLL:\s+2/",
+    r"^Info:\s+ECLKSYNCB:\s+1/",
+    r"^Info:\s+CLKDIVF:\s+1/",
 ]
 TERMINATED_PAIRS = 13
 
