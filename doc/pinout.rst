@@ -7,9 +7,9 @@ clock, radio frame pulse and correction output share bank 2 on the right side,
 and the PHY and SPI interfaces sit on the top side in banks 0 and 1. Every port
 of ``jc_top`` has exactly one package pin.
 
-This plan is frozen. The board is laid out from it, so no pin, bank, standard
-or termination changes after this commit. A later change of function must fit
-the pins below.
+This plan is frozen. The board is laid out from it, and no pin, bank, standard
+or termination may change once the plan is committed. A later change of
+function must fit the pins below.
 
 Banks
 -----
@@ -70,9 +70,8 @@ Placement choices
 - Every link lane and the reference use on-chip 100 ohm differential
   termination (``DIFFRESISTOR=100``), so the board needs no resistors at the
   receivers.
-- True LVDS output drivers exist only on the A pin of a pair. The three
-  correction pairs are therefore A/B pairs (rows 14, 20 and 23 of the right
-  edge). The C pins offer only the emulated ``LVDS25E`` output.
+- The three correction pairs are A/B pairs (rows 14, 20 and 23 of the right
+  edge), because only the A pin drives true LVDS.
 - The reference is on ``URC_GPLL0T_IN`` (C28), the dedicated input of the
   upper-right PLL. The 25 MHz oscillator is on ``ULC_GPLL1T_IN`` (B3), the
   dedicated input of the upper-left PLL.
