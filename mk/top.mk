@@ -203,3 +203,13 @@ test-smoke-top-bad:
 	    $(TOP_BUILD)/bad/jc_cor_tx.sv && \
 	  { vvp -n $(TOP_BUILD)/bad/smoke.vvp +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/smoke.out; \
 	    ! grep -q "^PASS" $(TOP_BUILD)/bad/smoke.out; } && grep -m1 "^FAIL" $(TOP_BUILD)/bad/smoke.out'
+
+# MODEL PORTS
+# Every model must have exactly the ports and parameters of its cell in the
+# Yosys ECP5 library. A copy with a renamed port must fail.
+TESTS += ecp5-ports
+test-ecp5-ports:
+	@scripts/run_test ecp5-ports 60 sh -c '$(PYTHON) scripts/check_model_ports.py \
+	  $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) && mkdir -p $(ECP5_SIM)/bad && \
+	  sed "s/ALIGNWD/ALIGN/g" sim/ecp5/CLKDIVF.sv > $(ECP5_SIM)/bad/CLKDIVF.sv && \
+	  ! $(PYTHON) scripts/check_model_ports.py $(ECP5_SIM)/bad/CLKDIVF.sv'

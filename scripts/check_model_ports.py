@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+LIBRARY = "/usr/local/share/yosys/ecp5/cells_bb.v"
+
+
+def strip(text):
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    return re.sub(r"//[^\n]*", "", text)
+
+
+def library_modules(path):
+    modules = {}
+    text = strip(open(path).read())
+    for match in re.finditer(r"module\s+(\w+)\s*\((.*?)\);(.*?)endmodule", text, re.S):
+        name, ports, body = match.groups()
+        modules[name] = ({p.strip() for p in ports.split(",") if p.strip()},
+                         set(re.findall(r"parameter\s+(?:\w+\s+)?(\w+)\s*=", body)))
+    return modules
+
+
+def model_module(path):
+    text = strip(open(path).read())
+    match = re.search(r"module\s+(\w+)\s*(#\s*\((.*?)\))?\s*\((.*?)\);", text, re.S)
+    if not match:
+        return None
+    name, _, parameters, ports = match.groups()
+    port_names = set(re.findall(r"\b(?:input|output|inout)\b[^,]*?(\w+)\s*(?:,|$)", ports))
+    parameter_names = set(re.findall(r"parameter\s+(?:\w+\s+)?(\w+)\s*=", parameters or ""))
+    return name, port_names, parameter_names
+
+
+def main(paths):
+    library = library_modules(LIBRARY)
+    failures = 0
+    for path in paths:
+        found = model_module(path)
+        if not found:
+            print(f"FAIL {path}: no module header")
+            failures += 1
+            continue
+        name, ports, parameters = found
+        if name not in library:
+            print(f"FAIL {path}: {name} is not in {LIBRARY}")
+            failures += 1
+            continue
+        want_ports, want_parameters = library[name]
+        if ports != want_ports:
+            print(f"FAIL {name}: ports missing {sorted(want_ports - ports)}, "
+                  f"extra {sorted(ports - want_ports)}")
+            failures += 1
+        elif parameters != want_parameters:
+            print(f"FAIL {name}: parameters missing {sorted(want_parameters - parameters)}, "
+                  f"extra {sorted(parameters - want_parameters)}")
+            failures += 1
+        else:
+            print(f"ok   {name}: {len(ports)} ports, {len(parameters)} parameters")
+    return 1 if failures or not paths else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
