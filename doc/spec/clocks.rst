@@ -257,6 +257,59 @@ Effect of each reset alone
      - ``spi_miso`` high impedance, ``irq_n`` released, ``phy_reset_n`` low,
        ``cor_data`` low
 
+Simulation models
+-----------------
+
+The testbenches use our own behavioural models of the clock and I/O cells in
+``sim/ecp5``. They run in Verilator 5.046 with ``--timing`` and in Icarus, and
+have the ports and parameters of the cells in the Yosys ECP5 library. They are
+written from the documented behaviour of the cells, so cycle offsets inside a
+cell (for example the gearing latency) are our choice and not the device's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Behaviour
+     - Not modelled
+   * - ``EHXPLLL``
+     - Measures the input period, runs each enabled output at the VCO period
+       times its divider with the phase of ``CPHASE + FPHASE/8`` VCO periods
+       relative to the feedback output, and keeps the feedback output aligned
+       with ``CLKI``. Re-anchors once per common period, so the outputs follow
+       a drifting input. ``LOCK`` rises after a settle time of stable input
+       (plusarg ``ecp5_pll_lock_ns``, 10,000 ns by default, a model figure) and
+       falls on a step above 2 % or a gap of four input periods. The outputs
+       keep running while unlocked. Flags a VCO outside 400 to 800 MHz or a
+       PFD outside 3.125 to 400 MHz.
+     - Dynamic phase, standby, ``USERCLOCK`` feedback, jitter, duty cycle of
+       odd dividers
+   * - ``ECLKSYNCB``
+     - ``STOP`` is sampled on the falling edge, so the clock stops and starts
+       only in its low phase and never gives a short pulse.
+     - Internal stop latency of the device
+   * - ``CLKDIVF``
+     - ``DIV "2.0"`` and ``"4.0"``. ``CDIVX`` rises on the first ``CLKI``
+       rising edge after ``RST`` falls. A rising ``ALIGNWD`` holds the count
+       for one ``CLKI`` cycle.
+     - ``DIV "3.5"``
+   * - ``IDDRX2F``
+     - Samples ``D`` on both ``ECLK`` edges. At each ``SCLK`` rising edge the
+       four samples taken before that instant become ``Q0`` (oldest) to
+       ``Q3``.
+     - ``ALIGNWD``, which the model reports as an error
+   * - ``DELAYF``
+     - ``USER_DEFINED`` mode, transport delay of the tap count times 25 ps
+       (plusarg ``ecp5_delay_step_ps``). ``LOADN`` low loads ``DEL_VALUE``. A
+       ``MOVE`` rising edge adds a tap with ``DIRECTION`` low and removes one
+       with it high, between 0 and 127. ``CFLAG`` is high at the limit in the
+       current direction.
+     - Other delay modes, process and temperature spread
+   * - ``ODDRX1F``
+     - ``D0`` and ``D1`` are taken at the ``SCLK`` rising edge. ``Q`` shows
+       ``D0`` in the high half and ``D1`` in the low half.
+     - Output delay
+
 Tests
 -----
 
@@ -280,5 +333,9 @@ Tests
      - Icarus runs ``jc_top`` with the primitive models and checks that no
        output is unknown after every domain has left reset, and that
        ``spi_miso`` floats while ``spi_cs_n`` is high
-   * - ``tb-top-bad``, ``smoke-top-bad``
+   * - ``ecp5-<cell>``
+     - One testbench per model, run in Verilator and in Icarus
+   * - ``ecp5-ports``
+     - Every model has the ports and parameters of its library cell
+   * - ``tb-top-bad``, ``smoke-top-bad``, ``ecp5-models-bad``
      - The testbenches fail on planted faults
