@@ -1,0 +1,674 @@
+#include "sched/model.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <deque>
+#include <map>
+#include <stdexcept>
+
+namespace jc::sched {
+
+using link::FrameSlot;
+
+// SCENARIOS
+Scenario make_scenario(const std::vector<FrameSlot>& slots)
+{
+    Scenario scenario;
+    for (const FrameSlot& slot : slots)
+        scenario.frames.push_back({slot, FrameFault::none});
+    return scenario;
+}
+
+bool set_fault(Scenario& scenario, unsigned event, unsigned chain, FrameFault fault)
+{
+    for (FrameInput& frame : scenario.frames) {
+        if (frame.slot.header.event == event && frame.slot.header.chain == chain) {
+            frame.fault = fault;
+            return true;
+        }
+    }
+    return false;
+}
+
+const char* outcome_name(Outcome outcome)
+{
+    switch (outcome) {
+    case Outcome::estimated: return "estimated";
+    case Outcome::bad_crc: return "bad CRC";
+    case Outcome::bad_header: return "bad header";
+    case Outcome::cut: return "cut";
+    case Outcome::no_free_half: return "no free half";
+    case Outcome::link_down: return "link down";
+    case Outcome::stale: return "stale";
+    case Outcome::empty: return "not seen";
+    }
+    return "?";
+}
+
+const char* reason_name(CloseReason reason)
+{
+    switch (reason) {
+    case CloseReason::complete: return "complete";
+    case CloseReason::later_frame: return "later frame";
+    case CloseReason::timeout: return "timeout";
+    }
+    return "?";
+}
+
+namespace {
+
+constexpr int group_count = 8;
+constexpr int group_chains = 4;
+
+enum class HalfState { free, writing, ready, correlating, waiting, estimating };
+
+struct Half {
+    HalfState state = HalfState::free;
+    unsigned event = 0;
+    int frame = -1;
+    int job = -1;
+    int64_t correlated = 0;
+};
+
+struct Job {
+    JobResult result;
+    std::vector<std::pair<int, int>> halves;        // chain, half
+};
+
+struct Group {
+    bool open = false;
+    unsigned event = 0;
+    int64_t opened = 0;
+    std::deque<int> queue;
+    int running = -1;
+    int64_t busy_until = 0;
+    std::deque<std::pair<int, int>> correlate;
+    int correlating_chain = -1;
+    int correlating_half = -1;
+    int64_t correlate_until = 0;
+};
+
+enum class FrameState { waiting, marked, accepted, finished, ignored };
+
+enum class ActionType { accept, done };
+
+struct Action {
+    ActionType type;
+    int frame;
+    Outcome outcome;
+};
+
+enum class LinkState { up, down, hunting };
+
+struct KeyWord {
+    int64_t word;
+    int order;          // cut and end before a start on the same word
+    int frame;
+};
+
+bool older(unsigned tag, unsigned event)
+{
+    return int16_t(uint16_t(tag - event)) < 0;
+}
+
+class Simulator {
+public:
+    Simulator(const Scenario& scenario, const Settings& settings)
+        : scenario_(scenario), settings_(settings), chains_(link::event_chains),
+          groups_(group_count), frame_state_(scenario.frames.size(), FrameState::waiting)
+    {
+        result_.windows.resize(scenario.frames.size());
+        for (size_t f = 0; f < scenario.frames.size(); ++f) {
+            const FrameSlot& slot = scenario.frames[f].slot;
+            WindowResult& window = result_.windows[f];
+            window.event = slot.header.event;
+            window.chain = slot.header.chain;
+            window.capture_end = slot.capture_end;
+
+            keys_.push_back({slot.first_word, 2, int(f)});
+            keys_.push_back({slot.first_word + link::header_words - 1, 1, int(f)});
+            if (slot.words >= link::frame_words)
+                keys_.push_back({slot.first_word + link::trailer_word, 0, int(f)});
+            else
+                keys_.push_back({slot.first_word + slot.words, 0, int(f)});
+            last_word_ = std::max(last_word_, slot.first_word + link::slot_words);
+        }
+        std::sort(keys_.begin(), keys_.end(), [](const KeyWord& a, const KeyWord& b) {
+            return a.word != b.word ? a.word < b.word : a.order < b.order;
+        });
+
+        for (const link::ClockGap& gap : scenario.gaps) {
+            Ticks start = gap.first_word * link_word_ticks;
+            Ticks length = gap.words * link_word_ticks;
+            Ticks detect = settings.clock_detect_cycles * est_cycle_ticks;
+            Ticks back = start + length;
+            Ticks seen = length > detect
+                             ? start + detect
+                             : back + (settings.frame_lane_loss_words + 1) * link_word_ticks +
+                                   settings.fifo_latency * est_cycle_ticks;
+            gap_losses_.push_back({seen, back});
+        }
+        for (const SlipInput& slip : scenario.slips)
+            slips_.push_back({slip, false, false});
+    }
+
+    Result run();
+
+private:
+    struct GapLoss {
+        Ticks seen;
+        Ticks back;
+    };
+
+    struct SlipState {
+        SlipInput input;
+        bool declared;
+        bool cleared;
+    };
+
+    int group_of(int frame) const { return int(scenario_.frames[size_t(frame)].slot.header.chain) / group_chains; }
+
+    // LINK WORDS
+    bool in_gap(int64_t word) const
+    {
+        for (const link::ClockGap& gap : scenario_.gaps)
+            if (word >= gap.first_word && word < gap.first_word + gap.words)
+                return true;
+        return false;
+    }
+
+    int64_t received_below(int64_t word) const
+    {
+        int64_t count = word;
+        for (const link::ClockGap& gap : scenario_.gaps)
+            count -= std::clamp(word - gap.first_word, int64_t(0), gap.words);
+        return count;
+    }
+
+    const SlipState* active_slip(int64_t word) const
+    {
+        for (const SlipState& slip : slips_)
+            if (!slip.cleared && word >= slip.input.word)
+                return &slip;
+        return nullptr;
+    }
+
+    void read_word(int64_t word);
+    void on_key(const KeyWord& key);
+    void declare_loss(Ticks clock_back);
+
+    // GROUPS
+    void accept(int frame);
+    void finish_frame(int frame, Outcome outcome);
+    void close(int group, CloseReason reason);
+    void free_half(int chain, int half, Outcome outcome);
+    void step_group(int g);
+    bool idle() const;
+
+    const Scenario& scenario_;
+    const Settings& settings_;
+    Result result_;
+
+    std::vector<std::array<Half, 2>> chains_;
+    std::vector<Group> groups_;
+    std::vector<Job> jobs_;
+    std::vector<FrameState> frame_state_;
+    std::multimap<int64_t, Action> actions_;
+    std::vector<std::pair<Ticks, int>> records_;       // record ready, frame
+
+    std::vector<KeyWord> keys_;
+    size_t next_key_ = 0;
+    int64_t last_word_ = 0;
+    int64_t next_word_ = 0;
+
+    std::vector<GapLoss> gap_losses_;
+    std::vector<SlipState> slips_;
+    LinkState link_ = LinkState::up;
+    Ticks relock_end_ = 0;
+    int header_failures_ = 0;
+
+    int64_t cycle_ = 0;
+    Ticks now_ = 0;
+};
+
+// DEFRAMER
+void Simulator::read_word(int64_t word)
+{
+    while (next_key_ < keys_.size() && keys_[next_key_].word <= word)
+        on_key(keys_[next_key_++]);
+
+    for (SlipState& slip : slips_) {
+        if (slip.input.frame_lane && !slip.declared && !slip.cleared &&
+            word >= slip.input.word + settings_.frame_lane_loss_words - 1) {
+            slip.declared = true;
+            declare_loss(now_);
+        }
+    }
+}
+
+void Simulator::on_key(const KeyWord& key)
+{
+    const FrameInput& input = scenario_.frames[size_t(key.frame)];
+    const FrameSlot& slot = input.slot;
+    FrameState& state = frame_state_[size_t(key.frame)];
+    WindowResult& window = result_.windows[size_t(key.frame)];
+    const SlipState* slip = active_slip(slot.first_word);
+
+    // start mark
+    if (key.order == 2) {
+        bool taken = link_ == LinkState::up ||
+                     (link_ == LinkState::hunting && slot.first_word * link_word_ticks >= relock_end_);
+        if (in_gap(slot.first_word) || (slip && slip->input.frame_lane))
+            taken = false;
+        if (taken) {
+            state = FrameState::marked;
+        } else {
+            state = FrameState::ignored;
+            window.outcome = Outcome::link_down;
+        }
+        return;
+    }
+    if (state != FrameState::marked && state != FrameState::accepted)
+        return;
+
+    // header
+    if (key.order == 1) {
+        bool bad = input.fault == FrameFault::bad_header || (slip && !slip->input.frame_lane);
+        if (bad) {
+            state = FrameState::finished;
+            window.outcome = Outcome::bad_header;
+            if (++header_failures_ >= settings_.header_loss_frames)
+                declare_loss(now_);
+            return;
+        }
+        header_failures_ = 0;
+        if (link_ == LinkState::hunting) {
+            link_ = LinkState::up;
+            result_.losses.back().first_frame = now_;
+        }
+        state = FrameState::accepted;
+        actions_.insert({cycle_ + settings_.header_latency, {ActionType::accept, key.frame, Outcome::estimated}});
+        return;
+    }
+
+    // end of frame
+    if (slot.words < link::frame_words) {
+        actions_.insert({cycle_, {ActionType::done, key.frame, Outcome::cut}});
+        return;
+    }
+    const SlipState* late_slip = active_slip(slot.first_word + link::trailer_word);
+    bool crc_fail = input.fault == FrameFault::bad_crc || late_slip;
+    actions_.insert({cycle_ + settings_.crc_latency,
+                     {ActionType::done, key.frame, crc_fail ? Outcome::bad_crc : Outcome::estimated}});
+}
+
+void Simulator::declare_loss(Ticks clock_back)
+{
+    if (link_ == LinkState::down)
+        return;
+    if (link_ == LinkState::hunting && !result_.losses.empty() && result_.losses.back().first_frame < 0) {
+        result_.losses.back().clock_back = std::max(result_.losses.back().clock_back, clock_back);
+    } else {
+        LossResult loss;
+        loss.detected = now_;
+        loss.clock_back = clock_back;
+        result_.losses.push_back(loss);
+    }
+    link_ = LinkState::down;
+    header_failures_ = 0;
+
+    // partial window
+    for (size_t f = 0; f < frame_state_.size(); ++f) {
+        if (frame_state_[f] == FrameState::marked) {
+            frame_state_[f] = FrameState::ignored;
+            result_.windows[f].outcome = Outcome::link_down;
+        } else if (frame_state_[f] == FrameState::accepted) {
+            finish_frame(int(f), Outcome::link_down);
+        }
+    }
+}
+
+// HALVES AND GROUPS
+void Simulator::free_half(int chain, int half, Outcome outcome)
+{
+    Half& h = chains_[size_t(chain)][size_t(half)];
+    if (h.frame >= 0) {
+        WindowResult& window = result_.windows[size_t(h.frame)];
+        window.freed = now_;
+        if (outcome != Outcome::estimated)
+            window.outcome = outcome;
+    }
+    h = Half{};
+}
+
+void Simulator::accept(int frame)
+{
+    if (frame_state_[size_t(frame)] != FrameState::accepted)
+        return;
+    const link::FrameHeader& header = scenario_.frames[size_t(frame)].slot.header;
+    int g = int(header.chain) / group_chains;
+    unsigned event = header.event;
+
+    // closing rules
+    if (settings_.rule == Rule::group_close) {
+        for (int h = 0; h < group_count; ++h)
+            if (groups_[size_t(h)].open && (groups_[size_t(h)].event != event || h < g))
+                close(h, CloseReason::later_frame);
+    } else if (groups_[size_t(g)].open && groups_[size_t(g)].event != event) {
+        close(g, CloseReason::later_frame);
+    }
+
+    Group& group = groups_[size_t(g)];
+    if (!group.open) {
+        group.open = true;
+        group.event = event;
+        group.opened = cycle_;
+    }
+
+    // half
+    auto& halves = chains_[header.chain];
+    WindowResult& window = result_.windows[size_t(frame)];
+    window.claimed = now_;
+    for (int i = 0; i < 2; ++i) {
+        if (halves[size_t(i)].state == HalfState::free) {
+            halves[size_t(i)] = {HalfState::writing, event, frame, -1, 0};
+            return;
+        }
+    }
+    window.outcome = Outcome::no_free_half;
+    frame_state_[size_t(frame)] = FrameState::finished;
+}
+
+void Simulator::finish_frame(int frame, Outcome outcome)
+{
+    frame_state_[size_t(frame)] = FrameState::finished;
+    unsigned chain = scenario_.frames[size_t(frame)].slot.header.chain;
+    int g = int(chain) / group_chains;
+    auto& halves = chains_[chain];
+    for (int i = 0; i < 2; ++i) {
+        Half& half = halves[size_t(i)];
+        if (half.frame != frame || half.state != HalfState::writing)
+            continue;
+        if (outcome != Outcome::estimated) {
+            free_half(int(chain), i, outcome);
+            return;
+        }
+        half.state = HalfState::ready;
+        groups_[size_t(g)].correlate.push_back({int(chain), i});
+
+        // all four ready
+        Group& group = groups_[size_t(g)];
+        if (!group.open || group.event != half.event)
+            return;
+        int ready = 0;
+        for (int c = g * group_chains; c < (g + 1) * group_chains; ++c)
+            for (const Half& other : chains_[size_t(c)])
+                ready += other.event == half.event && other.job < 0 &&
+                         (other.state == HalfState::ready || other.state == HalfState::correlating ||
+                          other.state == HalfState::waiting);
+        if (ready == group_chains)
+            close(g, CloseReason::complete);
+        return;
+    }
+    // a frame that found no free half
+    if (outcome != Outcome::estimated && result_.windows[size_t(frame)].outcome != Outcome::no_free_half)
+        result_.windows[size_t(frame)].outcome = outcome;
+}
+
+void Simulator::close(int g, CloseReason reason)
+{
+    Group& group = groups_[size_t(g)];
+    Job job;
+    job.result.id = int(jobs_.size());
+    job.result.group = g;
+    job.result.event = group.event;
+    job.result.reason = reason;
+    job.result.opened = group.opened * est_cycle_ticks;
+    job.result.closed = now_;
+    for (int c = g * group_chains; c < (g + 1) * group_chains; ++c) {
+        for (int i = 0; i < 2; ++i) {
+            Half& half = chains_[size_t(c)][size_t(i)];
+            if (half.state != HalfState::free && half.state != HalfState::estimating && half.job < 0 &&
+                half.event == group.event) {
+                half.job = job.result.id;
+                job.halves.push_back({c, i});
+            }
+        }
+    }
+    group.open = false;
+    group.queue.push_back(job.result.id);
+    jobs_.push_back(job);
+}
+
+void Simulator::step_group(int g)
+{
+    Group& group = groups_[size_t(g)];
+
+    // timeout
+    int timeout = settings_.rule == Rule::group_close ? settings_.close_timeout : settings_.plan_timeout;
+    if (group.open && cycle_ >= group.opened + timeout)
+        close(g, CloseReason::timeout);
+
+    // correlator
+    if (group.correlating_chain >= 0 && cycle_ >= group.correlate_until) {
+        Half& half = chains_[size_t(group.correlating_chain)][size_t(group.correlating_half)];
+        if (half.state == HalfState::correlating) {
+            half.state = HalfState::waiting;
+            half.correlated = cycle_;
+        }
+        group.correlating_chain = -1;
+    }
+    while (group.correlating_chain < 0 && !group.correlate.empty()) {
+        auto [chain, index] = group.correlate.front();
+        group.correlate.pop_front();
+        Half& half = chains_[size_t(chain)][size_t(index)];
+        if (half.state != HalfState::ready)
+            continue;
+        half.state = HalfState::correlating;
+        group.correlating_chain = chain;
+        group.correlating_half = index;
+        group.correlate_until = cycle_ + settings_.correlate_cycles + settings_.correlate_overhead;
+    }
+
+    // estimator finishes
+    if (group.running >= 0 && cycle_ >= group.busy_until) {
+        Job& job = jobs_[size_t(group.running)];
+        job.result.finished = now_;
+        int order = 0;
+        for (auto [chain, index] : job.halves) {
+            Half& half = chains_[size_t(chain)][size_t(index)];
+            int frame = half.frame;
+            result_.windows[size_t(frame)].outcome = Outcome::estimated;
+            result_.windows[size_t(frame)].job = job.result.id;
+            free_half(chain, index, Outcome::estimated);
+            ++order;
+            records_.push_back({now_ + Ticks(order) * settings_.extract_cycles * est_cycle_ticks, frame});
+        }
+        group.running = -1;
+    }
+
+    // estimator starts
+    while (group.running < 0 && !group.queue.empty()) {
+        Job& job = jobs_[size_t(group.queue.front())];
+        std::vector<std::pair<int, int>> kept;
+        int64_t runnable = job.result.closed / est_cycle_ticks;
+        bool all_correlated = true;
+        for (auto [chain, index] : job.halves) {
+            Half& half = chains_[size_t(chain)][size_t(index)];
+            if (half.job != job.result.id)
+                continue;
+            kept.push_back({chain, index});
+            all_correlated = all_correlated && half.state == HalfState::waiting;
+            runnable = std::max(runnable, half.correlated);
+        }
+        job.halves = kept;
+        if (job.halves.empty()) {
+            job.result.started = job.result.finished = job.result.runnable = now_;
+            group.queue.pop_front();
+            continue;
+        }
+        if (!all_correlated)
+            break;
+
+        // older halves go back
+        for (int c = g * group_chains; c < (g + 1) * group_chains; ++c)
+            for (int i = 0; i < 2; ++i) {
+                Half& half = chains_[size_t(c)][size_t(i)];
+                if ((half.state == HalfState::ready || half.state == HalfState::waiting) &&
+                    half.job != job.result.id && older(half.event, job.result.event))
+                    free_half(c, i, Outcome::stale);
+            }
+
+        for (auto [chain, index] : job.halves)
+            chains_[size_t(chain)][size_t(index)].state = HalfState::estimating;
+        job.result.windows = int(job.halves.size());
+        job.result.runnable = runnable * est_cycle_ticks;
+        job.result.started = now_;
+        group.running = job.result.id;
+        group.busy_until = cycle_ + int64_t(settings_.updates_per_job) * settings_.update_interval +
+                           settings_.job_overhead;
+        group.queue.pop_front();
+    }
+}
+
+bool Simulator::idle() const
+{
+    if (next_key_ < keys_.size() || !actions_.empty())
+        return false;
+    for (const Group& group : groups_)
+        if (group.open || group.running >= 0 || !group.queue.empty() || group.correlating_chain >= 0 ||
+            !group.correlate.empty())
+            return false;
+    return true;
+}
+
+// MAIN LOOP
+Result Simulator::run()
+{
+    int64_t fifo_words = 0;
+    int peak_fifo = 0;
+    Ticks last_gap = 0;
+    for (const GapLoss& loss : gap_losses_)
+        last_gap = std::max(last_gap, loss.back);
+    int64_t limit = (last_word_ * link_word_ticks + last_gap) / est_cycle_ticks + 2'000'000;
+
+    for (cycle_ = 0; cycle_ < limit; ++cycle_) {
+        now_ = cycle_ * est_cycle_ticks;
+
+        // link FIFO
+        int64_t arrived = now_ / link_word_ticks;
+        int64_t visible = std::max<int64_t>(0, (now_ - settings_.fifo_latency * est_cycle_ticks) / link_word_ticks);
+        for (int k = 0; k < settings_.words_per_cycle; ++k) {
+            while (next_word_ < visible && in_gap(next_word_))
+                ++next_word_;
+            if (next_word_ >= visible)
+                break;
+            read_word(next_word_++);
+        }
+        fifo_words = received_below(arrived) - received_below(next_word_);
+        peak_fifo = std::max(peak_fifo, int(fifo_words));
+
+        // deframer outputs
+        while (!actions_.empty() && actions_.begin()->first <= cycle_) {
+            Action action = actions_.begin()->second;
+            actions_.erase(actions_.begin());
+            if (action.type == ActionType::accept)
+                accept(action.frame);
+            else if (frame_state_[size_t(action.frame)] == FrameState::accepted)
+                finish_frame(action.frame, action.outcome);
+        }
+
+        // clock loss and relock
+        for (const GapLoss& loss : gap_losses_)
+            if (now_ == (loss.seen / est_cycle_ticks) * est_cycle_ticks)
+                declare_loss(loss.back);
+        if (link_ == LinkState::down && !result_.losses.empty()) {
+            LossResult& loss = result_.losses.back();
+            Ticks start = std::max(loss.detected, loss.clock_back);
+            if (now_ >= start) {
+                relock_end_ = start + Ticks(settings_.relock_cycles) * est_cycle_ticks;
+                loss.relocked = relock_end_;
+                link_ = LinkState::hunting;
+                for (SlipState& slip : slips_)
+                    if (slip.input.word * link_word_ticks <= now_)
+                        slip.cleared = true;
+            }
+        }
+
+        for (int g = 0; g < group_count; ++g)
+            step_group(g);
+
+        if (idle() && now_ > last_gap)
+            break;
+    }
+
+    // FRAMER
+    std::stable_sort(records_.begin(), records_.end());
+    int64_t next_slot = 0;
+    const Ticks cdc = Ticks(settings_.collect_cycles) * est_cycle_ticks;
+    for (auto [ready, frame] : records_) {
+        int64_t arrival = (ready + cdc + cor_cycle_ticks - 1) / cor_cycle_ticks + settings_.crossing_cycles;
+        int64_t slot = std::max(arrival, next_slot);
+        slot = (slot + settings_.cor_slot_cycles - 1) / settings_.cor_slot_cycles * settings_.cor_slot_cycles;
+        result_.windows[size_t(frame)].correction = (slot + settings_.cor_frame_cycles) * cor_cycle_ticks;
+        next_slot = slot + settings_.cor_slot_cycles;
+    }
+
+    // SUMMARY
+    Summary& summary = result_.summary;
+    summary.fifo_peak_words = peak_fifo;
+    for (const WindowResult& window : result_.windows) {
+        if (window.correction >= 0) {
+            ++summary.corrections;
+            if (window.latency_us() > summary.worst_latency_us) {
+                summary.worst_latency_us = window.latency_us();
+                summary.worst_event = window.event;
+                summary.worst_chain = window.chain;
+            }
+        }
+        if (window.outcome == Outcome::estimated)
+            ++summary.estimated;
+        else
+            ++summary.lost;
+        if (window.outcome == Outcome::no_free_half)
+            ++summary.no_free_half;
+        if (window.claimed >= 0 && window.freed >= 0)
+            summary.longest_hold_us = std::max(summary.longest_hold_us, to_us(window.freed - window.claimed));
+    }
+    for (const Job& job : jobs_)
+        result_.jobs.push_back(job.result);
+    for (const JobResult& job : result_.jobs)
+        summary.peak_backlog_us = std::max(summary.peak_backlog_us, to_us(job.started - job.runnable));
+
+    // jobs ahead of each job when it became runnable, the running one included
+    for (const JobResult& job : result_.jobs) {
+        int ahead = 0;
+        for (const JobResult& other : result_.jobs)
+            ahead += other.group == job.group && other.id != job.id && other.windows > 0 &&
+                     other.runnable <= job.runnable && other.finished > job.runnable;
+        summary.peak_queued_jobs = std::max(summary.peak_queued_jobs, ahead);
+    }
+    return result_;
+}
+
+}
+
+Result run(const Scenario& scenario, const Settings& settings)
+{
+    Simulator simulator(scenario, settings);
+    return simulator.run();
+}
+
+std::string describe(const Result& result)
+{
+    const Summary& s = result.summary;
+    char text[400];
+    std::snprintf(text, sizeof text,
+                  "worst latency %.1f us (event %u chain %u), peak backlog %.1f us, %d queued, "
+                  "%d estimated, %d lost (%d no free half), longest hold %.1f us, FIFO peak %d words",
+                  s.worst_latency_us, s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs,
+                  s.estimated, s.lost, s.no_free_half, s.longest_hold_us, s.fifo_peak_words);
+    return text;
+}
+
+}

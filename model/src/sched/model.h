@@ -1,0 +1,148 @@
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "link/capture.h"
+#include "link/stream.h"
+#include "link/timebase.h"
+
+namespace jc::sched {
+
+// Event closing rule of a group
+enum class Rule {
+    group_close,        // complete, a later group or event, or 40 us
+    plan,               // complete, a later event of the group, or 150 us
+};
+
+struct Settings {
+    Rule rule = Rule::group_close;
+
+    // link FIFO and deframer, est_clk cycles
+    int fifo_latency = 4;
+    int words_per_cycle = 2;
+    int header_latency = 2;
+    int crc_latency = 2;
+
+    // group
+    int close_timeout = 3687;           // 40 us
+    int plan_timeout = 13824;           // 150 us
+    int correlate_cycles = 512;
+    int correlate_overhead = 24;
+
+    // estimator
+    int updates_per_job = 2048;
+    int update_interval = 7;
+    int job_overhead = 64;
+    int extract_cycles = 92;            // per chain
+
+    // corrections, cor_clk cycles after the est_clk record
+    int collect_cycles = 4;
+    int crossing_cycles = 6;
+    int cor_slot_cycles = 52;
+    int cor_frame_cycles = 48;
+
+    // link loss
+    int clock_detect_cycles = 184;      // 2 us
+    int relock_cycles = 27648;          // 300 us
+    int frame_lane_loss_words = 8;
+    int header_loss_frames = 2;
+};
+
+enum class FrameFault { none, bad_crc, bad_header };
+
+struct FrameInput {
+    link::FrameSlot slot;
+    FrameFault fault = FrameFault::none;
+};
+
+struct SlipInput {
+    int64_t word;
+    bool frame_lane;
+};
+
+struct Scenario {
+    std::vector<FrameInput> frames;
+    std::vector<link::ClockGap> gaps;
+    std::vector<SlipInput> slips;
+};
+
+Scenario make_scenario(const std::vector<link::FrameSlot>& slots);
+bool set_fault(Scenario& scenario, unsigned event, unsigned chain, FrameFault fault);
+
+enum class Outcome {
+    estimated,
+    bad_crc,
+    bad_header,
+    cut,
+    no_free_half,
+    link_down,          // not taken, or discarded as a partial window
+    stale,              // freed by a newer event before it ran
+    empty,
+};
+
+const char* outcome_name(Outcome outcome);
+
+enum class CloseReason { complete, later_frame, timeout };
+
+const char* reason_name(CloseReason reason);
+
+struct WindowResult {
+    unsigned event = 0;
+    unsigned chain = 0;
+    Outcome outcome = Outcome::empty;
+    int job = -1;
+    Ticks capture_end = 0;
+    Ticks claimed = -1;         // header accepted, half taken
+    Ticks freed = -1;
+    Ticks correction = -1;      // last bit of the correction frame sent
+    double latency_us() const { return correction < 0 ? -1 : to_us(correction - capture_end); }
+};
+
+struct JobResult {
+    int id = 0;
+    int group = 0;
+    unsigned event = 0;
+    CloseReason reason = CloseReason::complete;
+    int windows = 0;
+    Ticks opened = 0;
+    Ticks closed = 0;
+    Ticks runnable = 0;         // closed and every window correlated
+    Ticks started = 0;
+    Ticks finished = 0;
+};
+
+struct LossResult {
+    Ticks detected = -1;
+    Ticks clock_back = -1;
+    Ticks relocked = -1;
+    Ticks first_frame = -1;     // header of the first frame taken after relock
+};
+
+struct Summary {
+    double worst_latency_us = 0;
+    unsigned worst_event = 0;
+    unsigned worst_chain = 0;
+    double peak_backlog_us = 0;
+    int peak_queued_jobs = 0;       // jobs ahead, the running one included
+    double longest_hold_us = 0;     // half taken to half freed
+    int fifo_peak_words = 0;
+    int estimated = 0;
+    int lost = 0;                   // every window that did not reach a correction
+    int no_free_half = 0;
+    int corrections = 0;
+};
+
+struct Result {
+    std::vector<WindowResult> windows;
+    std::vector<JobResult> jobs;
+    std::vector<LossResult> losses;
+    Summary summary;
+};
+
+Result run(const Scenario& scenario, const Settings& settings = {});
+
+std::string describe(const Result& result);
+
+}

@@ -1,0 +1,129 @@
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <string>
+
+#include "link/capture.h"
+#include "sched/model.h"
+
+using namespace jc;
+
+namespace {
+
+void usage()
+{
+    std::fprintf(stderr,
+                 "usage: jc_sched [--rule group|plan] [--periods N] [--fail EVENT:CHAIN] [--windows] [--jobs]\n"
+                 "       jc_sched --table\n");
+    std::exit(2);
+}
+
+struct Case {
+    const char* name;
+    int chain;          // CRC-failed chain in event 0, or -1
+};
+
+const Case cases[] = {
+    {"no fault", -1},
+    {"chain 1 fails (group 0)", 1},
+    {"chain 29 fails (group 7)", 29},
+    {"chain 31 fails (group 7, last)", 31},
+};
+
+sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_chain)
+{
+    link::BurstPlan plan;
+    plan.periods = periods;
+    sched::Scenario scenario = sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
+    if (fail_chain >= 0 && !sched::set_fault(scenario, unsigned(fail_event), unsigned(fail_chain),
+                                             sched::FrameFault::bad_crc)) {
+        std::fprintf(stderr, "no frame for event %d chain %d\n", fail_event, fail_chain);
+        std::exit(2);
+    }
+    sched::Settings settings;
+    settings.rule = rule;
+    return sched::run(scenario, settings);
+}
+
+void print_table(int periods)
+{
+    std::printf("| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | "
+                "Windows lost | No free half | Longest hold (us) |\n");
+    std::printf("|---|---|---|---|---|---|---|---|\n");
+    for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::plan}) {
+        for (const Case& c : cases) {
+            sched::Result result = run_case(rule, periods, 0, c.chain);
+            const sched::Summary& s = result.summary;
+            std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %.1f |\n",
+                        rule == sched::Rule::group_close ? "group close" : "plan", c.name, s.worst_latency_us,
+                        s.worst_event, s.worst_chain, s.peak_backlog_us, s.lost, s.no_free_half,
+                        s.longest_hold_us);
+        }
+    }
+}
+
+}
+
+int main(int argc, char** argv)
+{
+    sched::Rule rule = sched::Rule::group_close;
+    int periods = 2;
+    int fail_event = 0;
+    int fail_chain = -1;
+    bool windows = false;
+    bool jobs = false;
+    bool table = false;
+
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        if (arg == "--rule" && i + 1 < argc) {
+            std::string value = argv[++i];
+            if (value == "group")
+                rule = sched::Rule::group_close;
+            else if (value == "plan")
+                rule = sched::Rule::plan;
+            else
+                usage();
+        } else if (arg == "--periods" && i + 1 < argc) {
+            periods = std::atoi(argv[++i]);
+        } else if (arg == "--fail" && i + 1 < argc) {
+            if (std::sscanf(argv[++i], "%d:%d", &fail_event, &fail_chain) != 2)
+                usage();
+        } else if (arg == "--windows") {
+            windows = true;
+        } else if (arg == "--jobs") {
+            jobs = true;
+        } else if (arg == "--table") {
+            table = true;
+        } else {
+            usage();
+        }
+    }
+    if (periods < 1)
+        usage();
+
+    if (table) {
+        print_table(periods);
+        return 0;
+    }
+
+    sched::Result result = run_case(rule, periods, fail_event, fail_chain);
+    std::printf("%s\n", sched::describe(result).c_str());
+
+    if (jobs) {
+        std::printf("job group event reason windows opened closed runnable started finished (us)\n");
+        for (const sched::JobResult& job : result.jobs)
+            std::printf("%3d %d %5u %-11s %d %8.1f %8.1f %8.1f %8.1f %8.1f\n", job.id, job.group, job.event,
+                        sched::reason_name(job.reason), job.windows, to_us(job.opened), to_us(job.closed),
+                        to_us(job.runnable), to_us(job.started), to_us(job.finished));
+    }
+    if (windows) {
+        std::printf("event chain outcome job claimed freed latency (us)\n");
+        for (const sched::WindowResult& window : result.windows)
+            std::printf("%5u %2u %-12s %3d %8.1f %8.1f %6.1f\n", window.event, window.chain,
+                        sched::outcome_name(window.outcome), window.job,
+                        window.claimed < 0 ? -1.0 : to_us(window.claimed),
+                        window.freed < 0 ? -1.0 : to_us(window.freed), window.latency_us());
+    }
+    return 0;
+}
