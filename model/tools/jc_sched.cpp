@@ -13,7 +13,8 @@ namespace {
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: jc_sched [--rule group|plan] [--periods N] [--fail EVENT:CHAIN] [--windows] [--jobs]\n"
+                 "usage: jc_sched [--rule group|plan] [--periods N] [--fail EVENT:CHAIN] [--gap START_US:LENGTH_US]\n"
+                 "                [--slip AT_US:data|frame] [--windows] [--jobs]\n"
                  "       jc_sched --table\n");
     std::exit(2);
 }
@@ -30,11 +31,18 @@ const Case cases[] = {
     {"chain 31 fails (group 7, last)", 31},
 };
 
-sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_chain)
+struct Extra {
+    std::vector<link::ClockGap> gaps;
+    std::vector<sched::SlipInput> slips;
+};
+
+sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_chain, const Extra& extra = {})
 {
     link::BurstPlan plan;
     plan.periods = periods;
     sched::Scenario scenario = sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
+    scenario.gaps = extra.gaps;
+    scenario.slips = extra.slips;
     if (fail_chain >= 0 && !sched::set_fault(scenario, unsigned(fail_event), unsigned(fail_chain),
                                              sched::FrameFault::bad_crc)) {
         std::fprintf(stderr, "no frame for event %d chain %d\n", fail_event, fail_chain);
@@ -47,16 +55,16 @@ sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_c
 
 void print_table(int periods)
 {
-    std::printf("| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | "
+    std::printf("| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | "
                 "Windows lost | No free half | Longest hold (us) |\n");
-    std::printf("|---|---|---|---|---|---|---|---|\n");
+    std::printf("|---|---|---|---|---|---|---|---|---|\n");
     for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::plan}) {
         for (const Case& c : cases) {
             sched::Result result = run_case(rule, periods, 0, c.chain);
             const sched::Summary& s = result.summary;
-            std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %.1f |\n",
+            std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %d | %.1f |\n",
                         rule == sched::Rule::group_close ? "group close" : "plan", c.name, s.worst_latency_us,
-                        s.worst_event, s.worst_chain, s.peak_backlog_us, s.lost, s.no_free_half,
+                        s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs, s.lost, s.no_free_half,
                         s.longest_hold_us);
         }
     }
@@ -73,6 +81,7 @@ int main(int argc, char** argv)
     bool windows = false;
     bool jobs = false;
     bool table = false;
+    Extra extra;
 
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -89,6 +98,20 @@ int main(int argc, char** argv)
         } else if (arg == "--fail" && i + 1 < argc) {
             if (std::sscanf(argv[++i], "%d:%d", &fail_event, &fail_chain) != 2)
                 usage();
+        } else if (arg == "--gap" && i + 1 < argc) {
+            double start = 0, length = 0;
+            if (std::sscanf(argv[++i], "%lf:%lf", &start, &length) != 2 || length <= 0)
+                usage();
+            extra.gaps.push_back({int64_t(start * 150), int64_t(length * 150)});
+        } else if (arg == "--slip" && i + 1 < argc) {
+            double at = 0;
+            char lane[16] = {};
+            if (std::sscanf(argv[++i], "%lf:%15s", &at, lane) != 2)
+                usage();
+            std::string which = lane;
+            if (which != "data" && which != "frame")
+                usage();
+            extra.slips.push_back({int64_t(at * 150), which == "frame"});
         } else if (arg == "--windows") {
             windows = true;
         } else if (arg == "--jobs") {
@@ -107,8 +130,11 @@ int main(int argc, char** argv)
         return 0;
     }
 
-    sched::Result result = run_case(rule, periods, fail_event, fail_chain);
+    sched::Result result = run_case(rule, periods, fail_event, fail_chain, extra);
     std::printf("%s\n", sched::describe(result).c_str());
+    for (const sched::LossResult& loss : result.losses)
+        std::printf("link loss seen %.2f us, clock back %.2f us, relocked %.2f us, first frame %.2f us\n",
+                    to_us(loss.detected), to_us(loss.clock_back), to_us(loss.relocked), to_us(loss.first_frame));
 
     if (jobs) {
         std::printf("job group event reason windows opened closed runnable started finished (us)\n");

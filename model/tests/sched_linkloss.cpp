@@ -1,0 +1,96 @@
+#include <cstdio>
+
+#include "check.h"
+#include "link/capture.h"
+#include "sched/model.h"
+
+using namespace jc;
+using jc::test::check;
+
+namespace {
+
+sched::Scenario bursts(int periods)
+{
+    link::BurstPlan plan;
+    plan.periods = periods;
+    return sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
+}
+
+// Resume means taking a frame within 1 ms of the clock's return.
+bool resumes(const sched::Result& result)
+{
+    for (const sched::LossResult& loss : result.losses)
+        if (loss.first_frame < 0 || loss.first_frame - loss.clock_back > from_us(1000))
+            return false;
+    return !result.losses.empty();
+}
+
+Ticks first_fresh_correction(const sched::Result& result, Ticks after)
+{
+    Ticks first = -1;
+    for (const sched::WindowResult& window : result.windows)
+        if (window.claimed >= after && window.correction >= 0 && (first < 0 || window.correction < first))
+            first = window.correction;
+    return first;
+}
+
+bool partial_discarded(const sched::Result& result, Ticks seen)
+{
+    for (const sched::WindowResult& window : result.windows)
+        if (window.claimed >= 0 && window.claimed < seen && window.freed >= seen &&
+            window.outcome == sched::Outcome::link_down)
+            return window.correction < 0;
+    return false;
+}
+
+}
+
+int main()
+{
+    // CLOCK STOPS FOR 50 US
+    sched::Scenario scenario = bursts(2);
+    int64_t gap_word = 200 * 150;
+    scenario.gaps.push_back({gap_word, 50 * 150});
+    sched::Result result = sched::run(scenario);
+    std::printf("50 us gap: %s\n", sched::describe(result).c_str());
+    check(result.losses.size() == 1, "one link loss");
+    const sched::LossResult& loss = result.losses[0];
+    std::printf("seen %.2f, back %.2f, relocked %.2f, first frame %.2f us\n", to_us(loss.detected),
+                to_us(loss.clock_back), to_us(loss.relocked), to_us(loss.first_frame));
+    check(loss.detected - gap_word * link_word_ticks <= from_us(2), "stop seen within 2 us");
+    check(loss.relocked - loss.clock_back == from_us(300), "relock within the 300 us budget");
+    check(partial_discarded(result, loss.detected), "partial window discarded, no correction from it");
+    check(resumes(result), "a frame is taken within 1 ms of the clock's return");
+    Ticks fresh = first_fresh_correction(result, loss.relocked);
+    check(fresh > 0 && fresh - loss.clock_back < from_us(1000), "first fresh correction follows");
+    check(result.summary.worst_latency_us < 500.0, "corrections still inside the slot");
+
+    // 100 NS GAP, SEEN BY FRAMING
+    sched::Scenario short_gap = bursts(1);
+    short_gap.gaps.push_back({gap_word, 15});
+    sched::Result short_result = sched::run(short_gap);
+    check(short_result.losses.size() == 1 && resumes(short_result), "100 ns gap loses and resumes the link");
+
+    // SLIPS WITH THE CLOCK RUNNING
+    for (bool frame_lane : {false, true}) {
+        sched::Scenario slipped = bursts(1);
+        slipped.slips.push_back({gap_word, frame_lane});
+        sched::Result slip_result = sched::run(slipped);
+        std::printf("%s slip: %s\n", frame_lane ? "frame-lane" : "data-lane", sched::describe(slip_result).c_str());
+        bool quick = !slip_result.losses.empty() &&
+                     slip_result.losses[0].detected - gap_word * link_word_ticks < from_us(15);
+        check(quick, frame_lane ? "frame-lane slip declares loss" : "data-lane slip declares loss on two headers");
+        check(resumes(slip_result), "link retrains and resumes");
+        if (frame_lane)
+            check(partial_discarded(slip_result, slip_result.losses[0].detected),
+                  "frame-lane slip discards the partial window");
+    }
+
+    // A 1 MS RELOCK MUST FAIL THE RESUME CHECK
+    sched::Settings slow;
+    slow.relock_cycles = 92160;
+    sched::Result slow_result = sched::run(scenario, slow);
+    check(!resumes(slow_result), "a 1 ms relock misses the resume limit");
+
+    return jc::test::finish();
+}
