@@ -56,6 +56,14 @@ int main()
     check(first && first->finished - first->started == (14336 + 64) * est_cycle_ticks,
           "a job holds the estimator 14,336 cycles plus overhead");
     check(nominal.summary.longest_hold_us < 300.0, "a half is free before event k+2 can arrive");
+    check(nominal.summary.least_slack_us > 0.0, "every chain's half is free before its window k+2");
+
+    // A SLOW ESTIMATOR RUNS OUT OF HALVES
+    sched::Settings slow;
+    slow.job_overhead = 768;
+    sched::Result starved = sched::run(bursts(2), slow);
+    check(starved.summary.no_free_half > 0 && starved.summary.least_slack_us < 0.0,
+          "768 cycles of job overhead runs a chain out of halves");
 
     // CRC FAILURE MID-GROUP, GROUP 0 AND GROUP 7
     for (unsigned chain : {1u, 29u}) {

@@ -1,6 +1,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <algorithm>
 #include <string>
 
 #include "link/capture.h"
@@ -14,7 +15,8 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: jc_sched [--rule group|plan] [--periods N] [--fail EVENT:CHAIN] [--gap START_US:LENGTH_US]\n"
-                 "                [--slip AT_US:data|frame] [--windows] [--jobs]\n"
+                 "                [--slip AT_US:data|frame] [--job-overhead N] [--correlate-overhead N]\n"
+                 "                [--send-delay WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
                  "       jc_sched --table\n");
     std::exit(2);
 }
@@ -36,10 +38,14 @@ struct Extra {
     std::vector<sched::SlipInput> slips;
 };
 
+sched::Settings settings;
+int64_t send_delay = link::BurstPlan{}.send_delay_words;
+
 sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_chain, const Extra& extra = {})
 {
     link::BurstPlan plan;
     plan.periods = periods;
+    plan.send_delay_words = send_delay;
     sched::Scenario scenario = sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
     scenario.gaps = extra.gaps;
     scenario.slips = extra.slips;
@@ -48,26 +54,56 @@ sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_c
         std::fprintf(stderr, "no frame for event %d chain %d\n", fail_event, fail_chain);
         std::exit(2);
     }
-    sched::Settings settings;
-    settings.rule = rule;
-    return sched::run(scenario, settings);
+    sched::Settings chosen = settings;
+    chosen.rule = rule;
+    return sched::run(scenario, chosen);
 }
 
 void print_table(int periods)
 {
     std::printf("| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | "
-                "Windows lost | No free half | Longest hold (us) |\n");
-    std::printf("|---|---|---|---|---|---|---|---|---|\n");
+                "Windows lost | No free half | Longest hold (us) | Least slack (us) |\n");
+    std::printf("|---|---|---|---|---|---|---|---|---|---|\n");
     for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::plan}) {
         for (const Case& c : cases) {
             sched::Result result = run_case(rule, periods, 0, c.chain);
             const sched::Summary& s = result.summary;
-            std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %d | %.1f |\n",
+            std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %d | %.1f | %.1f |\n",
                         rule == sched::Rule::group_close ? "group close" : "plan", c.name, s.worst_latency_us,
                         s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs, s.lost, s.no_free_half,
-                        s.longest_hold_us);
+                        s.longest_hold_us, s.least_slack_us);
         }
     }
+}
+
+void trace(const sched::Result& result, unsigned event, unsigned chain)
+{
+    for (const sched::WindowResult& window : result.windows) {
+        if (window.event != event || window.chain != chain)
+            continue;
+        if (window.job < 0) {
+            std::printf("event %u chain %u: %s\n", event, chain, sched::outcome_name(window.outcome));
+            return;
+        }
+        const sched::JobResult& job = result.jobs[size_t(window.job)];
+        Ticks frame_end = window.claimed + Ticks(link::frame_words - 4) * link_word_ticks;
+        std::printf("| Step | From (us) | To (us) | Time (us) |\n|---|---|---|---|\n");
+        auto row = [](const char* step, Ticks from, Ticks to) {
+            std::printf("| %s | %.2f | %.2f | %.2f |\n", step, to_us(from), to_us(to), to_us(to - from));
+        };
+        row("Capture end to header accepted", window.capture_end, window.claimed);
+        row("Rest of the frame and CRC", window.claimed, window.done);
+        row("Group close", window.done, job.closed > window.done ? job.closed : window.done);
+        row("Correlation of the group's windows", std::max(job.closed, window.done), job.runnable);
+        row("Wait for the estimator", job.runnable, job.started);
+        row("RLS over the group's event", job.started, job.finished);
+        row("Extraction", job.finished, window.record);
+        row("Correction queue and frame", window.record, window.correction);
+        row("Total", window.capture_end, window.correction);
+        (void)frame_end;
+        return;
+    }
+    std::printf("no window for event %u chain %u\n", event, chain);
 }
 
 }
@@ -81,6 +117,8 @@ int main(int argc, char** argv)
     bool windows = false;
     bool jobs = false;
     bool table = false;
+    int trace_event = -1;
+    int trace_chain = -1;
     Extra extra;
 
     for (int i = 1; i < argc; ++i) {
@@ -112,6 +150,15 @@ int main(int argc, char** argv)
             if (which != "data" && which != "frame")
                 usage();
             extra.slips.push_back({int64_t(at * 150), which == "frame"});
+        } else if (arg == "--job-overhead" && i + 1 < argc) {
+            settings.job_overhead = std::atoi(argv[++i]);
+        } else if (arg == "--correlate-overhead" && i + 1 < argc) {
+            settings.correlate_overhead = std::atoi(argv[++i]);
+        } else if (arg == "--send-delay" && i + 1 < argc) {
+            send_delay = std::atoll(argv[++i]);
+        } else if (arg == "--trace" && i + 1 < argc) {
+            if (std::sscanf(argv[++i], "%d:%d", &trace_event, &trace_chain) != 2)
+                usage();
         } else if (arg == "--windows") {
             windows = true;
         } else if (arg == "--jobs") {
@@ -133,8 +180,13 @@ int main(int argc, char** argv)
     sched::Result result = run_case(rule, periods, fail_event, fail_chain, extra);
     std::printf("%s\n", sched::describe(result).c_str());
     for (const sched::LossResult& loss : result.losses)
-        std::printf("link loss seen %.2f us, clock back %.2f us, relocked %.2f us, first frame %.2f us\n",
-                    to_us(loss.detected), to_us(loss.clock_back), to_us(loss.relocked), to_us(loss.first_frame));
+        std::printf("link loss seen %.2f us, clock back %.2f us, relocked %.2f us, first frame %.2f us, "
+                    "first fresh correction %.2f us\n",
+                    to_us(loss.detected), to_us(loss.clock_back), to_us(loss.relocked), to_us(loss.first_frame),
+                    to_us(loss.first_correction));
+
+    if (trace_event >= 0)
+        trace(result, unsigned(trace_event), unsigned(trace_chain));
 
     if (jobs) {
         std::printf("job group event reason windows opened closed runnable started finished (us)\n");

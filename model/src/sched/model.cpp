@@ -394,6 +394,7 @@ void Simulator::finish_frame(int frame, Outcome outcome)
             return;
         }
         half.state = HalfState::ready;
+        result_.windows[size_t(frame)].done = now_;
         groups_[size_t(g)].correlate.push_back({int(chain), i});
 
         // all four ready
@@ -610,9 +611,17 @@ Result Simulator::run()
         int64_t arrival = (ready + cdc + cor_cycle_ticks - 1) / cor_cycle_ticks + settings_.crossing_cycles;
         int64_t slot = std::max(arrival, next_slot);
         slot = (slot + settings_.cor_slot_cycles - 1) / settings_.cor_slot_cycles * settings_.cor_slot_cycles;
+        result_.windows[size_t(frame)].record = ready;
         result_.windows[size_t(frame)].correction = (slot + settings_.cor_frame_cycles) * cor_cycle_ticks;
         next_slot = slot + settings_.cor_slot_cycles;
     }
+
+    // FIRST FRESH CORRECTIONS
+    for (LossResult& loss : result_.losses)
+        for (const WindowResult& window : result_.windows)
+            if (loss.relocked >= 0 && window.claimed >= loss.relocked && window.correction >= 0 &&
+                (loss.first_correction < 0 || window.correction < loss.first_correction))
+                loss.first_correction = window.correction;
 
     // SUMMARY
     Summary& summary = result_.summary;
@@ -635,6 +644,18 @@ Result Simulator::run()
         if (window.claimed >= 0 && window.freed >= 0)
             summary.longest_hold_us = std::max(summary.longest_hold_us, to_us(window.freed - window.claimed));
     }
+    // half slack per chain
+    summary.least_slack_us = 1e9;
+    for (unsigned chain = 0; chain < unsigned(link::event_chains); ++chain) {
+        std::vector<const WindowResult*> taken;
+        for (const WindowResult& window : result_.windows)
+            if (window.chain == chain && window.claimed >= 0)
+                taken.push_back(&window);
+        for (size_t i = 0; i + 2 < taken.size(); ++i)
+            if (taken[i]->freed >= 0)
+                summary.least_slack_us = std::min(summary.least_slack_us, to_us(taken[i + 2]->claimed - taken[i]->freed));
+    }
+
     for (const Job& job : jobs_)
         result_.jobs.push_back(job.result);
     for (const JobResult& job : result_.jobs)
@@ -662,12 +683,12 @@ Result run(const Scenario& scenario, const Settings& settings)
 std::string describe(const Result& result)
 {
     const Summary& s = result.summary;
-    char text[400];
+    char text[480];
     std::snprintf(text, sizeof text,
                   "worst latency %.1f us (event %u chain %u), peak backlog %.1f us, %d queued, "
-                  "%d estimated, %d lost (%d no free half), longest hold %.1f us, FIFO peak %d words",
+                  "%d estimated, %d lost (%d no free half), longest hold %.1f us, least slack %.1f us, FIFO peak %d words",
                   s.worst_latency_us, s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs,
-                  s.estimated, s.lost, s.no_free_half, s.longest_hold_us, s.fifo_peak_words);
+                  s.estimated, s.lost, s.no_free_half, s.longest_hold_us, s.least_slack_us, s.fifo_peak_words);
     return text;
 }
 

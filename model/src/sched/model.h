@@ -95,7 +95,9 @@ struct WindowResult {
     int job = -1;
     Ticks capture_end = 0;
     Ticks claimed = -1;         // header accepted, half taken
+    Ticks done = -1;            // frame checked
     Ticks freed = -1;
+    Ticks record = -1;          // extraction finished
     Ticks correction = -1;      // last bit of the correction frame sent
     double latency_us() const { return correction < 0 ? -1 : to_us(correction - capture_end); }
 };
@@ -118,6 +120,7 @@ struct LossResult {
     Ticks clock_back = -1;
     Ticks relocked = -1;
     Ticks first_frame = -1;     // header of the first frame taken after relock
+    Ticks first_correction = -1;        // from a window taken after relock
 };
 
 struct Summary {
@@ -127,6 +130,7 @@ struct Summary {
     double peak_backlog_us = 0;
     int peak_queued_jobs = 0;       // jobs ahead, the running one included
     double longest_hold_us = 0;     // half taken to half freed
+    double least_slack_us = 0;      // a chain's window k+2 taken after its window k was freed
     int fifo_peak_words = 0;
     int estimated = 0;
     int lost = 0;                   // every window that did not reach a correction
