@@ -58,7 +58,7 @@ int main()
     std::printf("seen %.2f, back %.2f, relocked %.2f, first frame %.2f us\n", to_us(loss.detected),
                 to_us(loss.clock_back), to_us(loss.relocked), to_us(loss.first_frame));
     check(loss.detected - gap_word * link_word_ticks <= from_us(2), "stop seen within 2 us");
-    check(loss.relocked - loss.clock_back == from_us(300), "relock within the 300 us budget");
+    check(loss.relocked - loss.clock_back == from_us(250), "relock within the 250 us budget");
     check(partial_discarded(result, loss.detected), "partial window discarded, no correction from it");
     check(resumes(result), "a frame is taken within 1 ms of the clock's return");
     Ticks fresh = first_fresh_correction(result, loss.relocked);
@@ -84,6 +84,41 @@ int main()
         if (frame_lane)
             check(partial_discarded(slip_result, slip_result.losses[0].detected),
                   "frame-lane slip discards the partial window");
+    }
+
+    // CLOCK RETURNS AT EVERY PHASE OF A PERIOD
+    int late = 0;
+    for (int back_us = 100; back_us <= 2600; back_us += 100) {
+        sched::Scenario phase = bursts(2);
+        phase.gaps.push_back({int64_t(back_us - 50) * 150, 50 * 150});
+        if (!resumes(sched::run(phase)))
+            ++late;
+    }
+    check(late == 0, "resume within 1 ms for clock returns every 100 us of a period");
+
+    // WORST PHASE
+    // The clock returns so that relock ends just after the last frame of a
+    // burst starts, and the next frame is the first of the next burst.
+    link::BurstPlan plan;
+    plan.periods = 2;
+    std::vector<link::CaptureEvent> events = link::plan_bursts(plan);
+    int64_t last_start = events[11].first_word + 31 * link::slot_words;
+    for (int relock_us : {250, 300}) {
+        sched::Settings settings;
+        settings.relock_cycles = relock_us * 9216 / 100;
+        sched::Scenario worst = bursts(2);
+        int64_t back = last_start - int64_t(relock_us) * 150 + 1;
+        worst.gaps.push_back({back - 50 * 150, 50 * 150});
+        sched::Result worst_result = sched::run(worst, settings);
+        double resume = worst_result.losses.empty() || worst_result.losses[0].first_frame < 0
+                            ? -1
+                            : to_us(worst_result.losses[0].first_frame - worst_result.losses[0].clock_back);
+        std::printf("relock %d us at the worst phase: first frame %.1f us after the clock returns\n", relock_us,
+                    resume);
+        if (relock_us == 250)
+            check(resumes(worst_result), "250 us relock takes a frame within 1 ms at the worst phase");
+        else
+            check(!resumes(worst_result), "300 us relock misses 1 ms at the worst phase");
     }
 
     // A 1 MS RELOCK MUST FAIL THE RESUME CHECK

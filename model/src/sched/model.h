@@ -45,7 +45,7 @@ struct Settings {
 
     // link loss
     int clock_detect_cycles = 184;      // 2 us
-    int relock_cycles = 27648;          // 300 us
+    int relock_cycles = 23040;          // 250 us
     int frame_lane_loss_words = 8;
     int header_loss_frames = 2;
 };
