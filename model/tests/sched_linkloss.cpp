@@ -67,9 +67,15 @@ int main()
 
     // 100 NS GAP, SEEN BY FRAMING
     sched::Scenario short_gap = bursts(1);
-    short_gap.gaps.push_back({gap_word, 15});
+    int64_t inside = link::frame_word_index(link::frame_slots(link::plan_bursts(link::BurstPlan{})), 3, 20, 610);
+    short_gap.gaps.push_back({inside, 15});
     sched::Result short_result = sched::run(short_gap);
     check(short_result.losses.size() == 1 && resumes(short_result), "100 ns gap loses and resumes the link");
+    bool gapped_lost = false;
+    for (const sched::WindowResult& window : short_result.windows)
+        if (window.event == 3 && window.chain == 20)
+            gapped_lost = window.outcome == sched::Outcome::link_down && window.correction < 0;
+    check(gapped_lost, "the frame with words lost in the gap gives no correction");
 
     // SLIPS WITH THE CLOCK RUNNING
     for (bool frame_lane : {false, true}) {

@@ -177,6 +177,14 @@ private:
         return false;
     }
 
+    bool gap_between(int64_t first, int64_t last) const
+    {
+        for (const link::ClockGap& gap : scenario_.gaps)
+            if (gap.first_word <= last && gap.first_word + gap.words > first)
+                return true;
+        return false;
+    }
+
     int64_t received_below(int64_t word) const
     {
         int64_t count = word;
@@ -270,6 +278,17 @@ void Simulator::on_key(const KeyWord& key)
     }
     if (state != FrameState::marked && state != FrameState::accepted)
         return;
+
+    // words lost in a clock gap
+    if (gap_between(slot.first_word, key.word)) {
+        if (state == FrameState::accepted) {
+            actions_.insert({cycle_, {ActionType::done, key.frame, Outcome::link_down}});
+        } else {
+            state = FrameState::ignored;
+            window.outcome = Outcome::link_down;
+        }
+        return;
+    }
 
     // header
     if (key.order == 1) {
