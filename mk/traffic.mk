@@ -6,3 +6,21 @@ sched-model: $(MODEL_BUILD)/bin/jc_sched
 	$< --table --periods 2 | tee $(BUILD)/runs/sched-model.txt
 
 RELEASE += sched-model
+
+# HOST TOOL END TO END
+# jc_host reads the capture with planted losses that host_loss writes. The
+# second grep must not match, so a wrong count is seen to fail.
+HOST_PCAP := $(BUILD)/host/planted.pcap
+
+TESTS += host-tool
+test-host-tool: $(MODEL_BUILD)/tests/host_loss $(MODEL_BUILD)/bin/jc_host
+	@mkdir -p $(dir $(HOST_PCAP))
+	@scripts/run_test host-tool 60 sh -c '\
+	  JC_PCAP_OUT=$(HOST_PCAP) $(MODEL_BUILD)/tests/host_loss >/dev/null || exit 1; \
+	  $(MODEL_BUILD)/bin/jc_host --summary $(HOST_PCAP) > $(HOST_PCAP).txt || exit 1; \
+	  cat $(HOST_PCAP).txt; \
+	  grep -qx "192.168.10.2 50010 estimates 14 12 2 28 0 0" $(HOST_PCAP).txt || exit 1; \
+	  grep -qx "192.168.10.2 50011 estimates 3 8388607 1 3 0 0" $(HOST_PCAP).txt || exit 1; \
+	  grep -qx "192.168.10.2 50012 raw 7 1 0 0 1 1" $(HOST_PCAP).txt || exit 1; \
+	  if grep -qx "192.168.10.2 50010 estimates 14 11 2 28 0 0" $(HOST_PCAP).txt; then exit 1; fi; \
+	  $(MODEL_BUILD)/bin/jc_host $(HOST_PCAP).missing 2>/dev/null && exit 1; exit 0'

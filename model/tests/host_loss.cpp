@@ -101,7 +101,8 @@ int main()
     packets.push_back(arp);
 
     // WRITE AND READ BACK
-    std::string path = temporary_path();
+    const char* kept = std::getenv("JC_PCAP_OUT");
+    std::string path = kept ? kept : temporary_path();
     check(write_pcap(path, packets), "pcap written");
     std::vector<PcapPacket> read;
     std::string error;
@@ -153,10 +154,8 @@ int main()
     check(!read_pcap(damaged + ".none", read, error), "missing file refused");
     std::remove(damaged.c_str());
 
-    // The capture is kept for a look with jc_host when JC_KEEP_PCAP is set.
-    if (std::getenv("JC_KEEP_PCAP"))
-        std::printf("capture kept in %s\n", path.c_str());
-    else
+    // JC_PCAP_OUT keeps the capture for the jc_host check.
+    if (!kept)
         std::remove(path.c_str());
 
     return jc::test::finish();

@@ -138,5 +138,20 @@ int main()
               "lane receiver retrains on idle words and takes the next event");
     }
 
+    // GENERATOR AGAINST THE LANE VECTOR
+    for (bool late : {true, false}) {
+        Slip slip{frame_word_index(two, 7, 4, 100), 6, late};
+        Faults faults_one;
+        faults_one.slips.push_back(slip);
+        std::vector<LinkWord> generated = build_stream(two, test_window, two_total, faults_one);
+        std::vector<LaneWord> reference = to_lane_stream(build_stream(two, test_window, two_total));
+        apply_slip(reference, slip);
+        bool same = true;
+        for (size_t i = 0; i + 1 < generated.size(); ++i)
+            same = same && generated[i].data == from_lanes(reference[i]).data &&
+                   generated[i].frame == from_lanes(reference[i]).frame;
+        check(same, late ? "late slip: generator matches the lane vector" : "early slip: generator matches the lane vector");
+    }
+
     return jc::test::finish();
 }

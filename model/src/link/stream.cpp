@@ -51,44 +51,108 @@ Window test_window(const FrameHeader& header)
 }
 
 // WORD STREAM
+StreamGenerator::StreamGenerator(std::vector<FrameSlot> slots, WindowSource source, Faults faults)
+    : slots_(std::move(slots)), source_(std::move(source)), faults_(std::move(faults))
+{
+    std::stable_sort(slots_.begin(), slots_.end(),
+                     [](const FrameSlot& a, const FrameSlot& b) { return a.first_word < b.first_word; });
+    std::sort(faults_.bit_errors.begin(), faults_.bit_errors.end(),
+              [](const BitError& a, const BitError& b) { return a.word < b.word; });
+    for (const Slip& slip : faults_.slips)
+        if (slip.lane < 0 || slip.lane > frame_lane)
+            throw std::out_of_range("slip on a lane that does not exist");
+    for (const BitError& error : faults_.bit_errors)
+        if (error.bit < 0 || error.bit > 43)
+            throw std::out_of_range("bit error outside the word and frame nibble");
+}
+
+uint64_t StreamGenerator::clean_data(int64_t word, uint8_t& frame)
+{
+    frame = frame_other;
+    while (slot_ < slots_.size() && slots_[slot_].first_word + slots_[slot_].words <= word)
+        ++slot_;
+    if (slot_ >= slots_.size() || word < slots_[slot_].first_word)
+        return idle_word;
+
+    const FrameSlot& slot = slots_[slot_];
+    if (encoded_for_ != slot.first_word) {
+        encoded_ = encode_frame(slot.header, source_(slot.header));
+        encoded_for_ = slot.first_word;
+    }
+    int position = int(word - slot.first_word);
+    frame = frame_nibble(position);
+    return encoded_[size_t(position)];
+}
+
+// A late slip repeats the last bit before its word, so the lane runs one bit
+// behind from there on. An early slip drops the first bit of its word.
+void StreamGenerator::pull()
+{
+    uint8_t frame = 0;
+    uint64_t data = clean_data(input_, frame);
+    while (next_error_ < faults_.bit_errors.size() && faults_.bit_errors[next_error_].word <= input_) {
+        const BitError& error = faults_.bit_errors[next_error_++];
+        if (error.word < input_)
+            continue;
+        if (error.bit < 40)
+            data ^= uint64_t(1) << error.bit;
+        else
+            frame ^= uint8_t(1 << (error.bit - 40));
+    }
+
+    for (int l = 0; l <= frame_lane; ++l) {
+        uint8_t nibble = l == frame_lane ? frame : uint8_t(data >> (4 * l) & 0xF);
+        int skip = 0;
+        for (const Slip& slip : faults_.slips) {
+            if (slip.lane != l || slip.word != input_)
+                continue;
+            if (slip.late) {
+                bits_[size_t(l)] |= uint64_t(last_bit_[size_t(l)]) << count_[size_t(l)];
+                ++count_[size_t(l)];
+            } else {
+                ++skip;
+            }
+        }
+        for (int b = skip; b < 4; ++b) {
+            bits_[size_t(l)] |= uint64_t(nibble >> b & 1) << count_[size_t(l)];
+            ++count_[size_t(l)];
+        }
+        last_bit_[size_t(l)] = nibble >> 3 & 1;
+    }
+    ++input_;
+}
+
+LinkWord StreamGenerator::next()
+{
+    for (int l = 0; l <= frame_lane; ++l)
+        while (count_[size_t(l)] < 4)
+            pull();
+
+    LaneWord lanes;
+    for (int l = 0; l <= frame_lane; ++l) {
+        lanes.nibble[size_t(l)] = uint8_t(bits_[size_t(l)] & 0xF);
+        bits_[size_t(l)] >>= 4;
+        count_[size_t(l)] -= 4;
+    }
+    for (const ClockGap& gap : faults_.gaps)
+        if (output_ >= gap.first_word && output_ < gap.first_word + gap.words)
+            lanes.clock = false;
+    ++output_;
+    return from_lanes(lanes);
+}
+
 std::vector<LinkWord> build_stream(const std::vector<FrameSlot>& slots, const WindowSource& source,
                                    int64_t total_words, const Faults& faults)
 {
-    std::vector<LinkWord> stream(static_cast<size_t>(total_words));
-
-    for (const FrameSlot& slot : slots) {
-        if (slot.first_word >= total_words)
-            continue;
-        FrameWords words = encode_frame(slot.header, source(slot.header));
-        for (int w = 0; w < slot.words && slot.first_word + w < total_words; ++w) {
-            LinkWord& out = stream[size_t(slot.first_word + w)];
-            out.data = words[w];
-            out.frame = frame_nibble(w);
-        }
-    }
-
-    for (const BitError& error : faults.bit_errors) {
+    for (const BitError& error : faults.bit_errors)
         if (error.word < 0 || error.word >= total_words)
             throw std::out_of_range("bit error outside the stream");
-        LinkWord& out = stream[size_t(error.word)];
-        if (error.bit < 40)
-            out.data ^= uint64_t(1) << error.bit;
-        else
-            out.frame ^= uint8_t(1 << (error.bit - 40));
-    }
 
-    for (const ClockGap& gap : faults.gaps)
-        for (int64_t w = gap.first_word; w < gap.first_word + gap.words && w < total_words; ++w)
-            stream[size_t(w)].clock = false;
-
-    if (faults.slips.empty())
-        return stream;
-
-    std::vector<LaneWord> lanes = to_lane_stream(stream);
-    for (const Slip& slip : faults.slips)
-        apply_slip(lanes, slip);
-    for (size_t i = 0; i < stream.size(); ++i)
-        stream[i] = from_lanes(lanes[i]);
+    StreamGenerator generator(slots, source, faults);
+    std::vector<LinkWord> stream;
+    stream.reserve(size_t(total_words));
+    for (int64_t i = 0; i < total_words; ++i)
+        stream.push_back(generator.next());
     return stream;
 }
 

@@ -60,8 +60,37 @@ using WindowSource = std::function<Window(const FrameHeader&)>;
 // Pseudo-random 12-bit pairs, the same for the same header
 Window test_window(const FrameHeader& header);
 
-// Word stream of the given length, idle between frames. Bit errors and gaps
-// are applied to words, slips to lanes.
+// Word-by-word generator for long runs. Bit errors are applied to words,
+// slips to each lane's bit sequence, and gaps to the clock flag.
+class StreamGenerator {
+public:
+    StreamGenerator(std::vector<FrameSlot> slots, WindowSource source, Faults faults = {});
+
+    LinkWord next();
+    LaneWord next_lanes() { return to_lanes(next()); }
+    int64_t position() const { return output_; }
+
+private:
+    uint64_t clean_data(int64_t word, uint8_t& frame);
+    void pull();
+
+    std::vector<FrameSlot> slots_;
+    WindowSource source_;
+    Faults faults_;
+
+    size_t slot_ = 0;
+    int64_t encoded_for_ = -1;
+    FrameWords encoded_{};
+
+    int64_t input_ = 0;
+    int64_t output_ = 0;
+    size_t next_error_ = 0;
+    std::array<uint64_t, lanes + 1> bits_{};
+    std::array<int, lanes + 1> count_{};
+    std::array<uint8_t, lanes + 1> last_bit_{};
+};
+
+// The first total_words of a generator's stream
 std::vector<LinkWord> build_stream(const std::vector<FrameSlot>& slots, const WindowSource& source,
                                    int64_t total_words, const Faults& faults = {});
 
