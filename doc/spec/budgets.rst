@@ -53,15 +53,15 @@ Correction latency
 
 Latency runs from a window's last sample to the last bit of its correction
 frame. The worst window is the last chain of the last event of a burst. Its
-steps are below *(model, jc_sched --trace 11:31)*, with the figures the plan
-used for the same steps.
+steps are below *(model, jc_sched --trace 11:31)*, with the first estimates
+of the same steps.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Model (µs)
-     - Plan (µs)
+     - First estimate (µs)
    * - Capture end to the frame's header accepted (send delay 2,504 words,
        then 31 frame slots)
      - 145.96
@@ -90,7 +90,7 @@ used for the same steps.
 
 The correction queue is short in practice because the eight groups finish
 their jobs at different times, so corrections rarely queue behind each other.
-The plan's 14 µs for 32 queued corrections remains the bound. The limit is
+The first estimate of 14 µs for 32 queued corrections remains the bound. The limit is
 500 µs, which leaves 109 µs of margin.
 
 Group closing after a lost frame
@@ -100,7 +100,8 @@ A group runs an event once it has closed it. It closes event k when all four
 windows of k are ready, when any frame of a later group of k or of another
 event arrives, or 3,687 cycles (40 µs) after its first window of k arrived,
 whichever comes first. The earlier rule closed only on a complete set, a
-later event's window for the same group, or 150 µs.
+later event's window for the same group, or 150 µs (the later-event rule in
+the model).
 
 We ran 24 events (two bursts) with no fault and with one frame failing its
 CRC in event 0, under both rules *(model, make sched-model, which runs
@@ -229,7 +230,7 @@ event's first frame, and the next burst's first frame starts 850 µs after that
 first frame, so a relock that ends just after the last frame start waits
 720.8 µs for a frame.
 
-- With a relock of 300 µs, the plan's figure, the first frame is taken
+- With a relock of 300 µs, the first budget, the first frame is taken
   1,020.9 µs after the clock returns at the worst phase *(model,
   model/tests/sched_linkloss.cpp)*. That misses the limit.
 - A relock of at most 279 µs meets it. We budget 250 µs, which takes the first

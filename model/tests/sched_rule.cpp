@@ -83,13 +83,13 @@ int main()
                 in_step = in_step && later.windows == 4;
         check(in_step, "every later event of the group runs with four windows");
 
-        // the plan rule on the same input must fail the same check
-        sched::Settings plan;
-        plan.rule = sched::Rule::plan;
-        sched::Result old = sched::run(scenario, plan);
-        std::printf("chain %u fails, plan rule: %s\n", chain, sched::describe(old).c_str());
+        // the later-event rule on the same input must fail the same check
+        sched::Settings earlier;
+        earlier.rule = sched::Rule::later_event;
+        sched::Result old = sched::run(scenario, earlier);
+        std::printf("chain %u fails, later-event rule: %s\n", chain, sched::describe(old).c_str());
         check(!one_window_lost(old) && old.summary.no_free_half > 0,
-              "plan rule: losses continue for want of a free half");
+              "later-event rule: losses continue for want of a free half");
     }
 
     // TIMEOUT AT THE END OF A BURST

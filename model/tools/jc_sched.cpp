@@ -14,7 +14,7 @@ namespace {
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: jc_sched [--rule group|plan] [--periods N] [--fail EVENT:CHAIN] [--gap START_US:LENGTH_US]\n"
+                 "usage: jc_sched [--rule group|later-event] [--periods N] [--fail EVENT:CHAIN] [--gap START_US:LENGTH_US]\n"
                  "                [--slip AT_US:data|frame] [--job-overhead N] [--correlate-overhead N]\n"
                  "                [--send-delay WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
                  "       jc_sched --table\n");
@@ -64,12 +64,12 @@ void print_table(int periods)
     std::printf("| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | "
                 "Windows lost | No free half | Longest hold (us) | Least slack (us) |\n");
     std::printf("|---|---|---|---|---|---|---|---|---|---|\n");
-    for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::plan}) {
+    for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::later_event}) {
         for (const Case& c : cases) {
             sched::Result result = run_case(rule, periods, 0, c.chain);
             const sched::Summary& s = result.summary;
             std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %d | %.1f | %.1f |\n",
-                        rule == sched::Rule::group_close ? "group close" : "plan", c.name, s.worst_latency_us,
+                        rule == sched::Rule::group_close ? "group close" : "later event", c.name, s.worst_latency_us,
                         s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs, s.lost, s.no_free_half,
                         s.longest_hold_us, s.least_slack_us);
         }
@@ -127,8 +127,8 @@ int main(int argc, char** argv)
             std::string value = argv[++i];
             if (value == "group")
                 rule = sched::Rule::group_close;
-            else if (value == "plan")
-                rule = sched::Rule::plan;
+            else if (value == "later-event")
+                rule = sched::Rule::later_event;
             else
                 usage();
         } else if (arg == "--periods" && i + 1 < argc) {

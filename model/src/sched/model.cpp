@@ -465,7 +465,7 @@ void Simulator::step_group(int g)
     Group& group = groups_[size_t(g)];
 
     // timeout
-    int timeout = settings_.rule == Rule::group_close ? settings_.close_timeout : settings_.plan_timeout;
+    int timeout = settings_.rule == Rule::group_close ? settings_.close_timeout : settings_.later_event_timeout;
     if (group.open && cycle_ >= group.opened + timeout)
         close(g, CloseReason::timeout);
 

@@ -13,7 +13,7 @@ namespace jc::sched {
 // Event closing rule of a group
 enum class Rule {
     group_close,        // complete, a later group or event, or 40 us
-    plan,               // complete, a later event of the group, or 150 us
+    later_event,        // complete, a later event of the group, or 150 us
 };
 
 struct Settings {
@@ -27,7 +27,7 @@ struct Settings {
 
     // group
     int close_timeout = 3687;           // 40 us
-    int plan_timeout = 13824;           // 150 us
+    int later_event_timeout = 13824;    // 150 us
     int correlate_cycles = 512;
     int correlate_overhead = 24;
 

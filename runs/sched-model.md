@@ -5,7 +5,7 @@ These runs decide the group closing rule, the estimator's per-job overhead limit
 ```
 make sched-model                      # build/model/bin/jc_sched --table --periods 2
 build/model/bin/jc_sched --trace 11:31
-build/model/bin/jc_sched --rule plan --fail 0:29 --trace 11:31
+build/model/bin/jc_sched --rule later-event --fail 0:29 --trace 11:31
 build/model/bin/jc_sched --job-overhead N [--fail 0:29]     # N from 0 to 1536
 build/model/tests/sched_linkloss
 ```
@@ -14,7 +14,7 @@ Each run is two DDDSU periods of 12 events 150 µs apart (24 events, 768 windows
 
 ## Group closing rule
 
-The earlier rule closed a group's event on a complete set, a later event's window for the same group, or 150 µs. With one CRC failure mid-group that rule keeps the group waiting for the next event, so a chain's window of event k+2 finds both halves taken. Losses then continue for the rest of the burst and the latency passes the slot. The model confirms the failing case as stated: the loss does not stay at one window, and the latency reaches 512.1 µs (the case estimated about 520 µs).
+The earlier rule (`--rule later-event`) closed a group's event on a complete set, a later event's window for the same group, or 150 µs. With one CRC failure mid-group that rule keeps the group waiting for the next event, so a chain's window of event k+2 finds both halves taken. Losses then continue for the rest of the burst and the latency passes the slot. The model confirms the failing case as stated: the loss does not stay at one window, and the latency reaches 512.1 µs (the case estimated about 520 µs).
 
 The group close rule closes on a complete set, on any frame of a later group or another event, or 40 µs (3,687 cycles) after the first window. With it the failed window is the only one lost.
 
@@ -62,7 +62,7 @@ We set the budget at 512 cycles. `sched_rule` checks that 768 cycles runs a chai
 
 ## Relock budget
 
-The plan budgeted 300 µs for relock and stated that the next frame follows within 1 ms of the clock's return. That fails at full DDDSU load. If relock ends just after the last frame of a burst starts, the next frame start is the next burst's first, 720.8 µs later.
+The first relock budget was 300 µs, on the assumption that the next frame follows within 1 ms of the clock's return. That fails at full DDDSU load. If relock ends just after the last frame of a burst starts, the next frame start is the next burst's first, 720.8 µs later.
 
 | Relock budget | First frame after the clock returns, worst phase |
 |---|---|
