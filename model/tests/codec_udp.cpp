@@ -99,6 +99,21 @@ int main()
               payload_kind(30) == PayloadKind::unknown,
           "payload kind from length");
 
+    // PACKETS IN TIME
+    std::vector<TimedRecord> timed;
+    for (int i = 0; i < 40; ++i)
+        timed.push_back({Ticks(i) * ticks_per_us, records[0]});
+    timed.push_back({Ticks(500) * ticks_per_us, records[1]});
+    std::vector<EstimatePacket> estimate_packets = packetize(timed, counter_mask);
+    check(estimate_packets.size() == 3 && estimate_packets[0].records.size() == 32 &&
+              estimate_packets[0].sent == 31 * ticks_per_us,
+          "a packet leaves with its 32nd record");
+    check(estimate_packets[1].records.size() == 8 && estimate_packets[1].sent == 132 * ticks_per_us,
+          "a part-filled packet leaves 100 us after its first record");
+    check(estimate_packets[0].counter == counter_mask && estimate_packets[1].counter == 0 &&
+              estimate_packets[2].counter == 1,
+          "packet counter wraps at 2^24");
+
     // WIRE AND FCS
     Bytes wire = wire_bytes(frame);
     Bytes unwrapped;

@@ -123,6 +123,35 @@ bool parse_raw_payload(const Bytes& payload, RawPart& part)
     return true;
 }
 
+// PACKETS IN TIME
+std::vector<EstimatePacket> packetize(const std::vector<TimedRecord>& records, uint32_t first_counter,
+                                      Ticks timeout)
+{
+    std::vector<EstimatePacket> packets;
+    uint32_t counter = first_counter;
+    bool open = false;
+    Ticks opened = 0;
+    for (const TimedRecord& timed : records) {
+        if (open && timed.ready >= opened + timeout) {
+            packets.back().sent = opened + timeout;
+            open = false;
+        }
+        if (!open) {
+            packets.push_back({0, counter++ & counter_mask, {}});
+            opened = timed.ready;
+            open = true;
+        }
+        packets.back().records.push_back(timed.record);
+        if (packets.back().records.size() == size_t(records_per_packet)) {
+            packets.back().sent = timed.ready;
+            open = false;
+        }
+    }
+    if (open)
+        packets.back().sent = opened + timeout;
+    return packets;
+}
+
 PayloadKind payload_kind(size_t length)
 {
     if (length == raw_payload_bytes)

@@ -7,6 +7,7 @@
 
 #include "codec/udp.h"
 #include "link/frame.h"
+#include "link/timebase.h"
 
 namespace jc::codec {
 
@@ -58,6 +59,21 @@ struct RawPart {
 
 Bytes raw_payload(uint32_t counter, const link::FrameHeader& header, unsigned part, const link::Window& window);
 bool parse_raw_payload(const Bytes& payload, RawPart& part);
+
+// Estimate packets close at 32 records or 100 us after their first record.
+struct TimedRecord {
+    Ticks ready;
+    EstimateRecord record;
+};
+
+struct EstimatePacket {
+    Ticks sent;
+    uint32_t counter;
+    std::vector<EstimateRecord> records;
+};
+
+std::vector<EstimatePacket> packetize(const std::vector<TimedRecord>& records, uint32_t first_counter,
+                                      Ticks timeout = 100 * ticks_per_us);
 
 enum class PayloadKind { estimates, raw_window, unknown };
 

@@ -73,8 +73,6 @@ HeaderResult decode_header(const uint64_t* words, FrameHeader& header)
     uint64_t word3 = words[3] & word_mask;
     if ((word3 & 0xFFFF) != header_check(word1, word2))
         return HeaderResult::bad_check;
-    if ((word1 >> 7 & 1) || (word1 >> 33) || (word2 >> 20) || (word3 >> 16))
-        return HeaderResult::bad_reserved;
 
     header.chain = word1 & 0x1F;
     header.carrier = word1 >> 5 & 0x3;

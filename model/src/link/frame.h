@@ -57,7 +57,8 @@ using FrameWords = std::array<uint64_t, frame_words>;
 FrameWords encode_frame(const FrameHeader& header, const Window& window);
 std::vector<uint8_t> payload_stream(const Window& window);
 
-enum class HeaderResult { ok, bad_sync, bad_check, bad_reserved };
+// Reserved bits are not checked.
+enum class HeaderResult { ok, bad_sync, bad_check };
 
 HeaderResult decode_header(const uint64_t* words, FrameHeader& header);
 bool decode_payload(const uint64_t* words, Window& window);   // false on CRC failure
