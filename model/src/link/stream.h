@@ -27,6 +27,9 @@ struct LaneWord {
 };
 
 LaneWord to_lanes(const LinkWord& word);
+
+// Bit k of a lane in this word, k = 0 first in time
+inline int lane_bit(const LaneWord& word, int lane, int k) { return word.nibble[size_t(lane)] >> k & 1; }
 LinkWord from_lanes(const LaneWord& lanes);
 
 // FAULTS
