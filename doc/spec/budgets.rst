@@ -88,10 +88,10 @@ of the same steps.
      - 390.69
      - 399
 
-The correction queue is short in practice because the eight groups finish
-their jobs at different times, so corrections rarely queue behind each other.
-The first estimate of 14 µs for 32 queued corrections remains the bound. The limit is
-500 µs, which leaves 109 µs of margin.
+The correction queue is short because the eight groups finish their jobs at
+different times. If all eight finished together, 32 corrections would take
+32 × 52 ``cor_clk`` cycles, 13.5 µs. The limit is 500 µs, which leaves 109 µs
+of margin, and 103 µs with one failed frame in group 7 (next section).
 
 Group closing after a lost frame
 --------------------------------
@@ -177,10 +177,13 @@ jc_sched --table --periods 2)*.
 Under the group close rule the failed window is the only one lost. Group 7
 closes event 0 when event 1's first frame arrives, 16.7 µs later than it would
 have closed complete. Its windows are correlated by then, so the job starts
-only 5.9 µs later, and that delay carries through the burst as backlog. Under the earlier rule the group holds event 0 for about 150 µs, so
-event 2 finds both halves of some chains taken. One window in three is then
-lost on the affected chains for the rest of the burst, and the last event
-waits 133 µs for its timeout, which puts its correction at 512.1 µs.
+only 5.9 µs later, and that delay carries through the burst as backlog.
+
+Under the earlier rule the group holds event 0 for about 150 µs, so event 2
+finds both halves of a chain taken. From then on the group loses one to three
+windows in every third event until the burst ends (13 windows more), and it
+recovers only in the uplink. In the last event chain 28 finds no half, so the
+group waits 133 µs for its timeout, which puts its correction at 512.1 µs.
 
 Window buffer halves
 --------------------
