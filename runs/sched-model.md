@@ -1,6 +1,6 @@
 # Scheduling model runs
 
-These runs decide the group closing rule, the estimator's per-job overhead limit and the relock budget. They were made with the scheduling model at commit 72b0e37, built by `make cmodel` (g++ 12, `-O2`).
+These runs decide the group closing rule, the estimator's per-job overhead limit and the relock budget. They were made with the scheduling model at commit 1d82381, built by `make cmodel` (g++ 12, `-O2`).
 
 ```
 make sched-model                      # build/model/bin/jc_sched --table --periods 2
