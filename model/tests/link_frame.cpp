@@ -30,6 +30,13 @@ int main()
           "pair round trip keeps sign");
     check((pair & 0xFFF) == 0x800 && (pair >> 36 & 0xFFF) == 5, "reference I low, feedback Q high");
 
+    // DEFRAMER ROWS
+    Window rows{};
+    rows[6] = pack_pair({1, 2, 3, 4});
+    rows[7] = pack_pair({-1, -2, -3, -4});
+    check(reference_row(rows, 3) == 0xFFEFFF002001ull, "reference row 3 is {q, i} of samples 6 and 7");
+    check(feedback_row(rows, 3) == 0xFFCFFD004003ull, "feedback row 3 is {q, i} of samples 6 and 7");
+
     // FRAME LAYOUT
     FrameHeader header;
     header.chain = 31;

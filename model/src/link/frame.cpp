@@ -38,6 +38,16 @@ Sample unpack_pair(Pair pair)
             sign_extend12(pair >> 36)};
 }
 
+uint64_t reference_row(const Window& window, int row)
+{
+    return (window[size_t(2 * row)] & 0xFFFFFF) | (window[size_t(2 * row + 1)] & 0xFFFFFF) << 24;
+}
+
+uint64_t feedback_row(const Window& window, int row)
+{
+    return (window[size_t(2 * row)] >> 24 & 0xFFFFFF) | (window[size_t(2 * row + 1)] >> 24 & 0xFFFFFF) << 24;
+}
+
 // HEADER
 bool FrameHeader::operator==(const FrameHeader& other) const
 {

@@ -35,6 +35,10 @@ struct Sample {
 Pair pack_pair(const Sample& sample);
 Sample unpack_pair(Pair pair);
 
+// Deframer rows of dfr_bus_t, sample 2r in bits 23:0 as {q, i}
+uint64_t reference_row(const Window& window, int row);
+uint64_t feedback_row(const Window& window, int row);
+
 // HEADER
 struct FrameHeader {
     unsigned chain = 0;
