@@ -24,3 +24,17 @@ test-host-tool: $(MODEL_BUILD)/tests/host_loss $(MODEL_BUILD)/bin/jc_host
 	  grep -qx "192.168.10.2 50012 raw 7 1 0 0 1 1" $(HOST_PCAP).txt || exit 1; \
 	  if grep -qx "192.168.10.2 50010 estimates 14 11 2 28 0 0" $(HOST_PCAP).txt; then exit 1; fi; \
 	  $(MODEL_BUILD)/bin/jc_host $(HOST_PCAP).missing 2>/dev/null && exit 1; exit 0'
+
+# RUN RECORD AGAINST THE MODEL
+# Every line of the burst table must appear unchanged in the run record. A
+# copy with one figure changed must be refused.
+TESTS += sched-record
+test-sched-record: $(MODEL_BUILD)/bin/jc_sched
+	@mkdir -p $(BUILD)/runs
+	@scripts/run_test sched-record 60 sh -c '\
+	  $< --table --periods 2 > $(BUILD)/runs/sched-table.txt || exit 1; \
+	  test -s $(BUILD)/runs/sched-table.txt || exit 1; \
+	  grep -vxFf runs/sched-model.md $(BUILD)/runs/sched-table.txt && exit 1; \
+	  sed "s/| 512.1 |/| 502.1 |/" runs/sched-model.md > $(BUILD)/runs/sched-bad.md; \
+	  grep -vxFf $(BUILD)/runs/sched-bad.md $(BUILD)/runs/sched-table.txt >/dev/null || exit 1; \
+	  echo "run record matches the model"'

@@ -18,16 +18,18 @@ The earlier rule (`--rule later-event`) closed a group's event on a complete set
 
 The group close rule closes on a complete set, on any frame of a later group or another event, or 40 µs (3,687 cycles) after the first window. With it the failed window is the only one lost.
 
-| Rule | Failed frame in event 0 | Worst latency (µs) | Peak backlog (µs) | Windows lost | No free half | Least half slack (µs) |
-|---|---|---|---|---|---|---|
-| earlier | none | 390.7 | 68.8 | 0 | 0 | 60.1 |
-| earlier | chain 1 (group 0) | 395.3 | 185.1 | 14 | 13 | −62.5 |
-| earlier | chain 29 (group 7) | 512.1 | 185.1 | 14 | 13 | −62.5 |
-| earlier | chain 31 (group 7) | 511.3 | 185.1 | 15 | 14 | −62.5 |
-| group close | none | 390.7 | 68.8 | 0 | 0 | 60.1 |
-| group close | chain 1 (group 0) | 390.7 | 68.8 | 1 | 0 | 60.1 |
-| group close | chain 29 (group 7) | 396.6 | 74.7 | 1 | 0 | 54.2 |
-| group close | chain 31 (group 7) | 396.6 | 74.7 | 1 | 0 | 54.2 |
+This is the output of `make sched-model`, unchanged. The `sched-record` CI test checks that it still matches the model.
+
+| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | Windows lost | No free half | Longest hold (us) | Least slack (us) |
+|---|---|---|---|---|---|---|---|---|---|
+| group close | no fault | 390.7 | 11, 31 | 68.8 | 1 | 0 | 0 | 252.4 | 60.1 |
+| group close | chain 1 fails (group 0) | 390.7 | 11, 31 | 68.8 | 1 | 1 | 0 | 252.4 | 60.1 |
+| group close | chain 29 fails (group 7) | 396.6 | 11, 31 | 74.7 | 1 | 1 | 0 | 258.3 | 54.2 |
+| group close | chain 31 fails (group 7, last) | 396.6 | 11, 31 | 74.7 | 1 | 1 | 0 | 258.3 | 54.2 |
+| later event | no fault | 390.7 | 11, 31 | 68.8 | 1 | 0 | 0 | 252.4 | 60.1 |
+| later event | chain 1 fails (group 0) | 395.3 | 11, 3 | 185.1 | 2 | 14 | 13 | 370.8 | -62.5 |
+| later event | chain 29 fails (group 7) | 512.1 | 11, 31 | 185.1 | 2 | 14 | 13 | 370.8 | -62.5 |
+| later event | chain 31 fails (group 7, last) | 511.3 | 11, 31 | 185.1 | 2 | 15 | 14 | 368.8 | -62.5 |
 
 Under the earlier rule the worst window (event 11, chain 31) spends its time as follows. Chain 28 of that event found no free half, so group 7 waited for its 150 µs timeout.
 
