@@ -103,23 +103,31 @@ showed.
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
      - medium
-     - Relock is budgeted at 300 µs. Resuming means accepting the next frame,
-       with the first fresh correction at the normal latency after it.
+     - Resuming means accepting the next frame, with the first fresh
+       correction at the normal latency after it. The plan's 300 µs relock
+       budget is too long: the longest time with no frame start at full DDDSU
+       load is 720.8 µs, so a relock that just misses a frame start takes the
+       next one 1,020.9 µs after the clock returns. Relock is budgeted at
+       250 µs (worst case 970.9 µs), see the budgets chapter.
      - Testbench case ``tb_relock_worst_phase`` reporting the relock time
      - not yet built
    * - S1
      - Events 150 µs apart with chain 1's frame lost in event 0. Group 0 waits
        for event 1 or 150 µs, so it runs until about 306 µs. Event 2's frame
        for chain 0 then finds both halves held and is dropped, and the loss
-       repeats through the burst. In group 7 the correction of event 12
-       leaves about 520 µs after capture.
+       repeats through the burst. With the lost frame in group 7 (chain 29)
+       the worst correction leaves 512.1 µs after capture in the scheduling
+       model, against the case's estimate of about 520 µs. With the loss in
+       group 0 the worst is 395.3 µs, with 14 windows lost.
      - high
      - A group closes an event when all four windows are in, when a frame of
        a later group or of another event arrives, or 40 µs after its first
        window, and runs it once the received windows are correlated.
      - Scheduling model run with one lost frame in group 0 and group 7, plan
        rule against new rule; testbench case ``tb_crc_mid_group``
-     - model run in ``runs/sched-model.md``, testbench case not yet built
+     - Scheduling model confirms the case under the plan's rule and shows
+       one window lost and at most 396.6 µs under the new rule
+       (``runs/sched-model.md``); testbench case not yet built
    * - S2
      - Light traffic in two narrow equal blocks at ±30.72 MHz has zero
        lag-one autocorrelation, so it passes the check, but x(n+1) + x(n-1)

@@ -8,3 +8,4 @@ Specification
    spec/link
    spec/outputs
    spec/partition
+   spec/budgets
