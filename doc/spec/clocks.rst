@@ -199,6 +199,33 @@ The far side of a ctl crossing uses its own domain reset, which already
 includes the ctl sources. ``jc_afifo`` builds the same pair internally from its
 two resets, so a dual-clock FIFO needs no crossing reset.
 
+Crossings inside jc_clocks
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Method
+   * - Pin, PLL ``LOCK``, ``ctl_clk`` register bits
+     - Every reset synchronizer
+     - Reset sources
+     - Asynchronous assertion, release through ``jc_reset_sync``
+   * - Reference PLL ``LOCK``
+     - ``eth_clk``
+     - ``ref_locked``
+     - ``jc_sync_bits``
+   * - PLL ``LOCK`` and ``eth_clk``
+     - ``ctl_clk``
+     - ``ref_locked``, ``eth_locked``, ``ref_lost``
+     - ``jc_sync_bits``, each a level that is read alone
+
+Every reset source is a pin, a PLL output or a register, so the AND that
+combines them has no logic hazard from a single input. A glitch can only come
+from two sources changing at once, and it would then only assert a reset.
+
 Rules at the ports
 ------------------
 
