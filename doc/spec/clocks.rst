@@ -148,15 +148,19 @@ never holds configuration for logic that has reset without it.
      - the ``ctl_rst_n`` sources, Ethernet PLL unlocked, software bit ``eth``
      - ``eth_clk``
    * - ``link_arst_n``
-     - the ``ctl_rst_n`` sources, software bit ``link``
-     - ``link_clk`` inside ``jc_link_rx``, which also restarts the link when
+     - the ``ctl_rst_n`` sources
+     - ``link_clk`` inside ``jc_link_rx``, which also holds the link domain in
+       reset on the ``hold`` bit of its configuration and restarts it when
        the forwarded clock is lost
 
-The software bits (``clocks_cfg_t``) are register levels in ``ctl_clk``. A set
-bit holds its domain in reset until it is cleared. The control unit reads
-``clocks_stat_t`` in ``ctl_clk``: both PLL locks, a flag that the reference PLL
-lost lock since the board reset, and one bit per domain that is set while the
-control side of that domain's crossings is in reset.
+The software bits (``clocks_cfg_t``, one each for est, cor and eth) are
+register levels in ``ctl_clk``. A set bit holds its domain in reset until it is
+cleared. The link domain has no bit here, because ``jc_link_rx`` owns its
+restart and the crossings to it. The control unit reads ``clocks_stat_t`` in
+``ctl_clk``: both PLL locks, a flag that the reference PLL lost lock since the
+board reset, and one bit per domain that is set while the control side of that
+domain's crossings is in reset. Both PLL locks are also given as asynchronous
+levels (``ref_locked``, ``eth_locked``).
 
 The reference loss flag lives in ``eth_clk``, which keeps running while the
 reference PLL is unlocked and ``ctl_clk`` is held in reset or stopped. It is
@@ -167,7 +171,8 @@ Crossing resets
 
 Each end of a handshake or of a synchronized status bus must reset together
 with the other end. ``jc_clocks`` gives every pair of domains that has
-crossings a reset on each side. Each is asserted when either domain's reset
+crossings outside a single unit a reset on each side. The crossings between
+ctl, link and est that ``jc_link_rx`` makes are reset inside that unit. Each is asserted when either domain's reset
 source is asserted and released on its own side's clock.
 
 .. list-table::
@@ -176,9 +181,6 @@ source is asserted and released on its own side's clock.
    * - Signal
      - Clock
      - Asserted while
-   * - ``ctl_link_rst_n``
-     - ``ctl_clk``
-     - ctl or link in reset
    * - ``ctl_est_rst_n``
      - ``ctl_clk``
      - ctl or est in reset
@@ -251,7 +253,7 @@ Effect of each reset alone
      - Inside the domain
      - At the crossings
      - At the pins
-   * - link (software bit or restart)
+   * - link (``hold`` bit or restart)
      - Lanes retrain and the word alignment is found again
      - Link FIFO flushed from both sides. The deframer ends a frame it was
        reading with ``done`` and ``ok`` low, as every started frame must end,
@@ -347,7 +349,7 @@ Tests
      - What it checks
    * - ``tb-clocks``
      - ``tb_jc_clocks`` runs ``jc_clocks`` with the PLL models. It checks all
-       13 reset outputs at power-up, after lock, for each software bit alone,
+       12 reset outputs at power-up, after lock, for each software bit alone,
        for the board reset, for loss of the crystal and of the reference, and
        that every synchronized reset rises only at an edge of its own clock.
    * - ``tb-collect``

@@ -15,13 +15,14 @@ module jc_clocks
 
   // DOMAIN RESETS
   output logic         link_arst_n,     // asynchronous, released by jc_link_rx in link_clk
+  output logic         ref_locked,      // asynchronous level
+  output logic         eth_locked,      // asynchronous level
   output logic         est_rst_n,
   output logic         ctl_rst_n,
   output logic         cor_rst_n,
   output logic         eth_rst_n,
 
   // CROSSING RESETS
-  output logic         ctl_link_rst_n,  // ctl_clk, ctl or link in reset
   output logic         ctl_est_rst_n,   // ctl_clk, ctl or est in reset
   output logic         ctl_cor_rst_n,   // ctl_clk, ctl or cor in reset
   output logic         ctl_eth_rst_n,   // ctl_clk, ctl or eth in reset
@@ -38,8 +39,6 @@ module jc_clocks
   // REFERENCE PLL
   // The VCO runs at 737.28 MHz. CLKOP is cor_clk and closes the feedback
   // loop, so cor_clk is aligned with the reference pad.
-  logic ref_locked;
-
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV       (1),
@@ -90,8 +89,6 @@ module jc_clocks
   // ETHERNET PLL
   // The VCO runs at 500 MHz, so one VCO cycle of CLKOS phase is exactly the
   // 90 degrees that RGMII transmit needs between data and TXC.
-  logic eth_locked;
-
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV       (1),
@@ -140,17 +137,15 @@ module jc_clocks
   // Every domain also resets with ctl, so the control side of a crossing
   // never outlives the configuration it holds.
   logic ctl_arst_n;
-  logic link_arst_n_raw;
   logic est_arst_n;
   logic cor_arst_n;
   logic eth_arst_n;
 
-  assign ctl_arst_n      = board_reset_n & ref_locked;
-  assign link_arst_n_raw = ctl_arst_n & !cfg.link;
-  assign est_arst_n      = ctl_arst_n & !cfg.est;
-  assign cor_arst_n      = ctl_arst_n & !cfg.cor;
-  assign eth_arst_n      = ctl_arst_n & eth_locked & !cfg.eth;
-  assign link_arst_n     = link_arst_n_raw;
+  assign ctl_arst_n  = board_reset_n & ref_locked;
+  assign est_arst_n  = ctl_arst_n & !cfg.est;
+  assign cor_arst_n  = ctl_arst_n & !cfg.cor;
+  assign eth_arst_n  = ctl_arst_n & eth_locked & !cfg.eth;
+  assign link_arst_n = ctl_arst_n;
 
   // DOMAIN RESETS
   jc_reset_sync ctl_sync (.clk(ctl_clk), .arst_n(ctl_arst_n), .rst_n(ctl_rst_n));
@@ -159,10 +154,9 @@ module jc_clocks
   jc_reset_sync eth_sync (.clk(eth_clk), .arst_n(eth_arst_n), .rst_n(eth_rst_n));
 
   // CROSSING RESETS
-  jc_reset_sync ctl_link_sync (.clk(ctl_clk), .arst_n(link_arst_n_raw), .rst_n(ctl_link_rst_n));
-  jc_reset_sync ctl_est_sync  (.clk(ctl_clk), .arst_n(est_arst_n),      .rst_n(ctl_est_rst_n));
-  jc_reset_sync ctl_cor_sync  (.clk(ctl_clk), .arst_n(cor_arst_n),      .rst_n(ctl_cor_rst_n));
-  jc_reset_sync ctl_eth_sync  (.clk(ctl_clk), .arst_n(eth_arst_n),      .rst_n(ctl_eth_rst_n));
+  jc_reset_sync ctl_est_sync (.clk(ctl_clk), .arst_n(est_arst_n), .rst_n(ctl_est_rst_n));
+  jc_reset_sync ctl_cor_sync (.clk(ctl_clk), .arst_n(cor_arst_n), .rst_n(ctl_cor_rst_n));
+  jc_reset_sync ctl_eth_sync (.clk(ctl_clk), .arst_n(eth_arst_n), .rst_n(ctl_eth_rst_n));
 
   jc_reset_sync est_cor_sync (.clk(est_clk), .arst_n(est_arst_n & cor_arst_n), .rst_n(est_cor_rst_n));
   jc_reset_sync cor_est_sync (.clk(cor_clk), .arst_n(est_arst_n & cor_arst_n), .rst_n(cor_est_rst_n));
@@ -200,9 +194,8 @@ module jc_clocks
     .q     ({stat.ref_locked, stat.eth_locked, stat.ref_lost})
   );
 
-  assign stat.link_reset = !ctl_link_rst_n;
-  assign stat.est_reset  = !ctl_est_rst_n;
-  assign stat.cor_reset  = !ctl_cor_rst_n;
-  assign stat.eth_reset  = !ctl_eth_rst_n;
+  assign stat.est_reset = !ctl_est_rst_n;
+  assign stat.cor_reset = !ctl_cor_rst_n;
+  assign stat.eth_reset = !ctl_eth_rst_n;
 
 endmodule

@@ -3,7 +3,6 @@ package jc_clocks_pkg;
 
   // SOFTWARE RESETS, ctl_clk levels, held while set
   typedef struct packed {
-    logic link;
     logic est;
     logic cor;
     logic eth;
@@ -16,8 +15,7 @@ package jc_clocks_pkg;
     logic ref_locked;
     logic eth_locked;
     logic ref_lost;       // reference PLL lost lock since the board reset
-    logic link_reset;     // domain reset asserted, ctl side of its crossings included
-    logic est_reset;
+    logic est_reset;      // domain reset asserted, ctl side of its crossings included
     logic cor_reset;
     logic eth_reset;
   } clocks_stat_t;

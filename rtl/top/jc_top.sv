@@ -47,6 +47,8 @@ module jc_top
   logic         eth_clk;
   logic         eth_clk90;
   logic         link_arst_n;
+  logic         ref_locked;
+  logic         eth_locked;
   logic         est_rst_n;
   logic         ctl_rst_n;
   logic         cor_rst_n;
@@ -64,11 +66,12 @@ module jc_top
     .eth_clk,
     .eth_clk90,
     .link_arst_n,
+    .ref_locked,
+    .eth_locked,
     .est_rst_n,
     .ctl_rst_n,
     .cor_rst_n,
     .eth_rst_n,
-    .ctl_link_rst_n (),
     .ctl_est_rst_n  (),
     .ctl_cor_rst_n  (),
     .ctl_eth_rst_n  (),
@@ -242,8 +245,10 @@ module jc_top
     .cor_rst_n,
     .eth_clk,
     .eth_rst_n,
-    .clocks_cfg,
-    .clocks_stat,
+    .link_rst_n     (link_arst_n),
+    .est_soft_reset (clocks_cfg.est),
+    .cor_soft_reset (clocks_cfg.cor),
+    .eth_soft_reset (clocks_cfg.eth),
     .spi_sck,
     .spi_cs_n,
     .spi_mosi,
@@ -256,6 +261,9 @@ module jc_top
     .mdio_in     (mdio),
     .phy_reset_n (phy_reset_request_n),
     .phy_int_n,
+    .ref_pll_locked (ref_locked),
+    .eth_pll_locked (eth_locked),
+    .clocks_stat,
     .link_cfg,
     .link_stat,
     .dfr,
@@ -274,8 +282,10 @@ module jc_top
     .udp_cfg,
     .udp_stat,
     .radio_frame,
+    .tdd         (),
     .cor_cfg,
-    .cor_stat
+    .cor_stat,
+    .cor_late    ()
   );
 
   // PADS

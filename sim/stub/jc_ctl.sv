@@ -1,4 +1,4 @@
-// Stand-in control unit: SPI silent, PHY held in reset, units at their defaults, interrupt while a PLL is unlocked.
+// Stand-in control unit: SPI silent, PHY held in reset, units at their defaults, interrupt on a clock fault.
 module jc_ctl
   import jc_pkg::*;
   import jc_clocks_pkg::*;
@@ -16,8 +16,10 @@ module jc_ctl
   input  logic                          cor_rst_n,
   input  logic                          eth_clk,
   input  logic                          eth_rst_n,
-  output clocks_cfg_t                   clocks_cfg,    // ctl_clk
-  input  clocks_stat_t                  clocks_stat,   // ctl_clk
+  input  logic                          link_rst_n,      // asynchronous level
+  output logic                          est_soft_reset,  // ctl_clk, held by register
+  output logic                          cor_soft_reset,
+  output logic                          eth_soft_reset,
 
   // SPI AND INTERRUPT
   input  logic                          spi_sck,
@@ -34,6 +36,11 @@ module jc_ctl
   input  logic                          mdio_in,
   output logic                          phy_reset_n,
   input  logic                          phy_int_n,
+
+  // CLOCK HEALTH
+  input  logic                          ref_pll_locked,  // asynchronous level
+  input  logic                          eth_pll_locked,  // asynchronous level
+  input  clocks_stat_t                  clocks_stat,     // ctl_clk
 
   // LINK, ctl_clk
   output link_cfg_t                     link_cfg,
@@ -62,23 +69,29 @@ module jc_ctl
 
   // CORRECTION TRANSMITTER AND TDD, cor_clk
   input  logic                          radio_frame,
+  output logic [30:0]                   tdd,
   output cor_cfg_t                      cor_cfg,
-  input  cor_stat_t                     cor_stat
+  input  cor_stat_t                     cor_stat,
+  output logic                          cor_late
 );
 
   // INTERRUPT
   always_ff @(posedge ctl_clk or negedge ctl_rst_n)
     if (!ctl_rst_n) irq_drive <= 1'b0;
-    else            irq_drive <= !(clocks_stat.ref_locked && clocks_stat.eth_locked);
+    else            irq_drive <= clocks_stat.ref_lost || !clocks_stat.eth_locked;
 
   logic unused;
-  assign unused = ^{est_clk, est_rst_n, cor_clk, cor_rst_n, eth_clk, eth_rst_n,
-                    clocks_stat.ref_lost, clocks_stat.link_reset, clocks_stat.est_reset,
+  assign unused = ^{est_clk, est_rst_n, cor_clk, cor_rst_n, eth_clk, eth_rst_n, link_rst_n,
+                    ref_pll_locked, eth_pll_locked, clocks_stat.ref_locked, clocks_stat.est_reset,
                     clocks_stat.cor_reset, clocks_stat.eth_reset, spi_sck, spi_cs_n, spi_mosi, mdio_in, phy_int_n, link_stat, dfr,
                     group_stat, est_stat, job_start, job_done, cfg_req, cfg_chain, rec, rec_valid,
                     udp_stat, radio_frame, cor_stat};
 
-  assign clocks_cfg  = CLOCKS_CFG_DEFAULT;
+  assign est_soft_reset = 1'b0;
+  assign cor_soft_reset = 1'b0;
+  assign eth_soft_reset = 1'b0;
+  assign tdd            = '0;
+  assign cor_late       = 1'b0;
   assign spi_miso    = 1'b0;
   assign spi_miso_oe = 1'b0;
   assign mdc         = 1'b0;

@@ -18,8 +18,8 @@ module tb_jc_clocks;
 
   // DUT
   logic est_clk, ctl_clk, cor_clk, eth_clk, eth_clk90;
-  logic link_arst_n, est_rst_n, ctl_rst_n, cor_rst_n, eth_rst_n;
-  logic ctl_link_rst_n, ctl_est_rst_n, ctl_cor_rst_n, ctl_eth_rst_n;
+  logic link_arst_n, ref_locked, eth_locked, est_rst_n, ctl_rst_n, cor_rst_n, eth_rst_n;
+  logic ctl_est_rst_n, ctl_cor_rst_n, ctl_eth_rst_n;
   logic est_cor_rst_n, cor_est_rst_n, est_eth_rst_n, eth_est_rst_n;
   clocks_cfg_t  cfg = '0;
   clocks_stat_t stat;
@@ -27,8 +27,8 @@ module tb_jc_clocks;
   jc_clocks dut (
     .ref_clk, .xtal_25m(xtal), .board_reset_n,
     .est_clk, .ctl_clk, .cor_clk, .eth_clk, .eth_clk90,
-    .link_arst_n, .est_rst_n, .ctl_rst_n, .cor_rst_n, .eth_rst_n,
-    .ctl_link_rst_n, .ctl_est_rst_n, .ctl_cor_rst_n, .ctl_eth_rst_n,
+    .link_arst_n, .ref_locked, .eth_locked, .est_rst_n, .ctl_rst_n, .cor_rst_n, .eth_rst_n,
+    .ctl_est_rst_n, .ctl_cor_rst_n, .ctl_eth_rst_n,
     .est_cor_rst_n, .cor_est_rst_n, .est_eth_rst_n, .eth_est_rst_n,
     .cfg, .stat
   );
@@ -56,22 +56,21 @@ module tb_jc_clocks;
   always @(posedge ctl_est_rst_n)  check_release("ctl_est_rst_n", edge_ctl);
   always @(posedge ctl_cor_rst_n)  check_release("ctl_cor_rst_n", edge_ctl);
   always @(posedge ctl_eth_rst_n)  check_release("ctl_eth_rst_n", edge_ctl);
-  always @(posedge ctl_link_rst_n) check_release("ctl_link_rst_n", edge_ctl);
   always @(posedge est_cor_rst_n)  check_release("est_cor_rst_n", edge_est);
   always @(posedge cor_est_rst_n)  check_release("cor_est_rst_n", edge_cor);
   always @(posedge est_eth_rst_n)  check_release("est_eth_rst_n", edge_est);
   always @(posedge eth_est_rst_n)  check_release("eth_est_rst_n", edge_eth);
 
   // EXPECTED STATE
-  // Order: link, est, ctl, cor, eth, ctl_link, ctl_est, ctl_cor, ctl_eth,
-  // est_cor, cor_est, est_eth, eth_est. A 1 is a reset that is asserted.
-  function automatic logic [12:0] asserted();
-    return ~{link_arst_n, est_rst_n, ctl_rst_n, cor_rst_n, eth_rst_n, ctl_link_rst_n,
-             ctl_est_rst_n, ctl_cor_rst_n, ctl_eth_rst_n, est_cor_rst_n, cor_est_rst_n,
-             est_eth_rst_n, eth_est_rst_n};
+  // Order: link, est, ctl, cor, eth, ctl_est, ctl_cor, ctl_eth, est_cor,
+  // cor_est, est_eth, eth_est. A 1 is a reset that is asserted.
+  function automatic logic [11:0] asserted();
+    return ~{link_arst_n, est_rst_n, ctl_rst_n, cor_rst_n, eth_rst_n, ctl_est_rst_n,
+             ctl_cor_rst_n, ctl_eth_rst_n, est_cor_rst_n, cor_est_rst_n, est_eth_rst_n,
+             eth_est_rst_n};
   endfunction
 
-  task automatic expect_resets(string when, logic [12:0] expected);
+  task automatic expect_resets(string when, logic [11:0] expected);
     if (asserted() !== expected) begin
       $display("FAIL %s: resets %b, expected %b", when, asserted(), expected);
       errors++;
@@ -80,22 +79,21 @@ module tb_jc_clocks;
     end
   endtask
 
-  localparam logic [12:0] NONE = 13'b0;
-  localparam logic [12:0] ALL  = '1;
-  localparam logic [12:0] LINK = 13'b1_0000_1000_0000;
-  localparam logic [12:0] EST  = 13'b0_1000_0100_1111;
-  localparam logic [12:0] COR  = 13'b0_0010_0010_1100;
-  localparam logic [12:0] ETH  = 13'b0_0001_0001_0011;
+  localparam logic [11:0] NONE = 12'b0;
+  localparam logic [11:0] ALL  = '1;
+  localparam logic [11:0] EST  = 12'b0100_0100_1111;
+  localparam logic [11:0] COR  = 12'b0001_0010_1100;
+  localparam logic [11:0] ETH  = 12'b0000_1001_0011;
 
   // Asserted at once, with no clock edge needed, and released within a few
   // cycles of the slowest clock.
-  task automatic soft_reset(string name, int bit_index, logic [12:0] expected);
+  task automatic soft_reset(string name, int bit_index, logic [11:0] expected);
     cfg[bit_index] = 1'b1;
     #1;
     expect_resets({name, " software reset"}, expected);
     #500;
     expect_resets({name, " software reset held"}, expected);
-    if ({stat.link_reset, stat.est_reset, stat.cor_reset, stat.eth_reset} != expected[7:4]) begin
+    if ({stat.est_reset, stat.cor_reset, stat.eth_reset} != expected[6:4]) begin
       $display("FAIL status %b during the %s reset", stat, name);
       errors++;
     end
@@ -112,7 +110,7 @@ module tb_jc_clocks;
     #300 board_reset_n = 1'b1;
     #10;
     expect_resets("before lock", ALL);
-    wait (dut.ref_locked && dut.eth_locked);
+    wait (ref_locked && eth_locked);
     #300;
     expect_resets("locked", NONE);
     if (!stat.ref_locked || !stat.eth_locked || stat.ref_lost) begin
@@ -121,7 +119,6 @@ module tb_jc_clocks;
     end
 
     // each domain alone
-    soft_reset("link", 3, LINK);
     soft_reset("est",  2, EST);
     soft_reset("cor",  1, COR);
     soft_reset("eth",  0, ETH);
@@ -139,7 +136,7 @@ module tb_jc_clocks;
     #500;
     expect_resets("crystal stopped", ETH);
     xtal_on = 1'b1;
-    wait (dut.eth_locked);
+    wait (eth_locked);
     #300;
     expect_resets("crystal back", NONE);
 
@@ -148,7 +145,7 @@ module tb_jc_clocks;
     #200;
     expect_resets("reference stopped", ALL);
     ref_on = 1'b1;
-    wait (dut.ref_locked);
+    wait (ref_locked);
     #400;
     expect_resets("reference back", NONE);
     if (!stat.ref_lost) begin
