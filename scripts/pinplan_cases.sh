@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# usage: pinplan_cases.sh CASE_DIR WORK_DIR
 set -u
 cases=$1
 work=$2
