@@ -8,4 +8,5 @@ Specification
    spec/link
    spec/outputs
    spec/partition
+   spec/clocks
    spec/budgets

@@ -5,7 +5,8 @@ out=$1; top=${2:-jc_top}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-python3 flow/sources.py > "$out/sources.txt" 2> "$out/stand-ins.txt"
+make -s --no-print-directory top-sources > "$out/sources.txt"
+grep '^sim/stub/' "$out/sources.txt" > "$out/stand-ins.txt" || true
 hash=$( (cat flow/synth.sh; xargs -a "$out/sources.txt" cat) | sha256sum | cut -c1-16)
 if [ -f "$out/$top.json" ] && [ "$(cat "$out/synth.hash" 2>/dev/null)" = "$hash" ]; then
   echo "synth: $top up to date ($hash)"
@@ -14,7 +15,7 @@ fi
 rm -f "$out/synth.hash"
 
 yosys -l "$out/synth.log" -q -p "
-  read_slang $(tr '\n' ' ' < "$out/sources.txt") --top $top;
+  read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v $(tr '\n' ' ' < "$out/sources.txt") --top $top;
   synth_ecp5 -top $top -nowidelut -json $out/$top.json;
   tee -o $out/stat.txt stat"
 

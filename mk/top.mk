@@ -117,9 +117,7 @@ test-lint-top:
 # TOP-LEVEL SYNTHESIS AND PACKING
 TOP_BUILD := $(BUILD)/top
 
-# The shared jc_afifo uses rd_gray before declaring it, which slang rejects.
-# The flag stays only until that file is fixed on main.
-SLANG_FLAGS := --allow-use-before-declare
+SLANG_FLAGS :=
 
 $(TOP_BUILD)/jc_top.json: $(TOP_SRC)
 	@mkdir -p $(dir $@)
