@@ -20,3 +20,13 @@ pnr-seeds: synth
 	for s in $(SEEDS); do python3 flow/impl_report.py $(IMPL)/synth $(IMPL)/seed$$s; done
 
 RELEASE += pnr-seeds
+
+# Device and check options of every nextpnr call; a copy with the wrong speed
+# grade must fail.
+TESTS += flow-settings
+test-flow-settings:
+	@scripts/run_test flow-settings 60 sh -c 'python3 flow/check_settings.py && \
+	  rm -rf $(BUILD)/flow/settings_bad && mkdir -p $(BUILD)/flow/settings_bad && \
+	  cp -r flow mk scripts tests $(BUILD)/flow/settings_bad/ && \
+	  sed -i "s/--speed 8 --placer/--speed 6 --placer/" $(BUILD)/flow/settings_bad/flow/pnr.sh && \
+	  ! python3 flow/check_settings.py $(BUILD)/flow/settings_bad'
