@@ -135,6 +135,8 @@ def draw(args):
 
     def pick(files, operators, check_of, count):
         nonlocal next_id
+        if count <= 0:
+            return 0
         candidates = []
         for path in files:
             lines = (ROOT / path).read_text().splitlines()
