@@ -32,55 +32,82 @@ module jc_afifo #(
   // STORAGE
   logic [WIDTH-1:0] mem [2**AW];
 
-  // WRITE SIDE
-  logic [AW:0] wr_bin, wr_gray, rd_gray_w, rd_bin_w;
-  logic [AW:0] wr_bin_next;
+  // POINTERS
+  // Each side keeps its pointer plus one ready, and registers its flag from
+  // the next pointer. No adder or flag compare then sits between a flag and
+  // the pointer it moves.
+  logic [AW:0] wr_bin, wr_inc, wr_gray, rd_gray_w, rd_bin_w;
+  logic [AW-1:0] rd_addr;
+  logic [AW:0] rd_inc, rd_gray, rd_gray_inc, wr_gray_r;
+  logic        wr_push;
+  logic        rd_pop;
+  logic        full_reg;
+  logic        empty_reg;
 
-  assign wr_bin_next = wr_bin + (AW+1)'(wr_en && !wr_full);
+  function automatic logic [AW:0] gray(input logic [AW:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  // WRITE SIDE
+  assign wr_push = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_ok_n)
     if (!wr_ok_n) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
+      wr_bin   <= '0;
+      wr_inc   <= (AW+1)'(1);
+      wr_gray  <= '0;
+      full_reg <= 1'b0;
     end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+      if (wr_push) begin
+        wr_bin  <= wr_inc;
+        wr_inc  <= wr_inc + (AW+1)'(1);
+        wr_gray <= gray(wr_inc);
+      end
+      if (wr_push)
+        full_reg <= (wr_inc[AW] != rd_bin_w[AW]) && (wr_inc[AW-1:0] == rd_bin_w[AW-1:0]);
+      else
+        full_reg <= (wr_bin[AW] != rd_bin_w[AW]) && (wr_bin[AW-1:0] == rd_bin_w[AW-1:0]);
     end
 
   always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) mem[wr_bin[AW-1:0]] <= wr_data;
+    if (wr_push) mem[wr_bin[AW-1:0]] <= wr_data;
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_rd (
     .clk(wr_clk), .rst_n(wr_ok_n), .d(rd_gray), .q(rd_gray_w)
   );
 
-  always_comb begin
-    rd_bin_w[AW] = rd_gray_w[AW];
-    for (int i = AW-1; i >= 0; i--) rd_bin_w[i] = rd_bin_w[i+1] ^ rd_gray_w[i];
-  end
+  // Each bit is its own reduction, to avoid a ripple through all bits.
+  always_comb
+    for (int i = 0; i <= AW; i++) rd_bin_w[i] = ^(rd_gray_w >> i);
 
   assign wr_level = wr_bin - rd_bin_w;
-  assign wr_full  = !wr_ok_n || (wr_level == (AW+1)'(2**AW));
+  assign wr_full  = !wr_ok_n || full_reg;
 
   // READ SIDE
-  logic [AW:0] rd_bin, rd_gray, wr_gray_r, rd_bin_next;
-
-  assign rd_bin_next = rd_bin + (AW+1)'(rd_en && !rd_empty);
+  assign rd_pop = rd_en && !rd_empty;
 
   always_ff @(posedge rd_clk or negedge rd_ok_n)
     if (!rd_ok_n) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
+      rd_addr     <= '0;
+      rd_inc      <= (AW+1)'(1);
+      rd_gray     <= '0;
+      rd_gray_inc <= gray((AW+1)'(1));
+      empty_reg   <= 1'b1;
     end else begin
-      rd_bin  <= rd_bin_next;
-      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      if (rd_pop) begin
+        rd_addr     <= rd_inc[AW-1:0];
+        rd_inc      <= rd_inc + (AW+1)'(1);
+        rd_gray     <= rd_gray_inc;
+        rd_gray_inc <= gray(rd_inc + (AW+1)'(1));
+      end
+      empty_reg <= rd_pop ? (rd_gray_inc == wr_gray_r) : (rd_gray == wr_gray_r);
     end
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_wr (
     .clk(rd_clk), .rst_n(rd_ok_n), .d(wr_gray), .q(wr_gray_r)
   );
 
-  assign rd_empty = !rd_ok_n || (wr_gray_r == rd_gray);
-  assign rd_data  = mem[rd_bin[AW-1:0]];
+  assign rd_empty = !rd_ok_n || empty_reg;
+  assign rd_data  = mem[rd_addr];
 
 endmodule

@@ -1,0 +1,206 @@
+// Correction framer with the held table and repeats, two bits a cycle.
+module jc_cor_framer
+  import jc_pkg::*;
+  import jc_out_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  cor_cfg_t    cfg,
+
+  input  correction_t queue_data,
+  input  logic        queue_empty,
+  output logic        queue_pop,
+
+  output logic [1:0]  lane,          // cor_data[1:0] for this cycle
+  output logic        sent,
+  output logic [4:0]  sent_chain,
+  output logic [15:0] sent_event,
+  output logic [31:0] known,
+  output logic [15:0] fresh_count,
+  output logic [15:0] repeat_count
+);
+
+  localparam int FRAME_CYCLES = 48;
+
+  typedef enum logic [2:0] {
+    IDLE, WRITE_SECOND, READ_FIRST, READ_SECOND, READ_LOAD, SEND
+  } state_t;
+
+  // HELD TABLE
+  // Row {chain, 0} holds {held, carrier, event, gain} and row {chain, 1}
+  // holds {phase, delay}.
+  (* syn_ramstyle = "block_ram" *)
+  logic [33:0] table_mem [64];
+  logic        table_write;
+  logic [5:0]  table_write_addr;
+  logic [33:0] table_write_data;
+  logic [5:0]  table_read_addr;
+  logic [33:0] table_read_data;
+  logic [33:0] table_read_reg;
+
+  // The EBR output is slow without its output register, so the read data is
+  // registered once more in the fabric before any logic.
+  always_ff @(posedge clk) begin
+    if (table_write) table_mem[table_write_addr] <= table_write_data;
+    table_read_data <= table_mem[table_read_addr];
+    table_read_reg  <= table_read_data;
+  end
+
+  // FRAME STATE
+  state_t      state;
+  logic [5:0]  cycle;            // bit pair within the frame
+  logic [15:0] gap;              // idle cycles since the last frame
+  logic        gap_fresh;        // gap long enough for a fresh frame
+  logic        gap_repeat;       // gap long enough for a repeat frame
+  logic [4:0]  candidate;        // next chain to repeat
+  logic [95:0] shift;
+  logic [7:0]  crc;
+  logic        is_repeat;
+  correction_t fresh;
+  logic [33:0] first_word;
+
+  logic [15:0] repeat_gap;
+  logic        fresh_ready;
+  logic        repeat_ready;
+
+  // The load states add two idle cycles before a fresh frame and four before
+  // a repeat, so the thresholds are lowered by that much to make the idle
+  // time on the lanes exactly the minimum or the configured gap.
+  assign repeat_gap   = (cfg.repeat_gap < 16'(COR_MIN_GAP)) ? 16'(COR_MIN_GAP) : cfg.repeat_gap;
+  assign fresh_ready  = !queue_empty && gap_fresh;
+  assign repeat_ready = queue_empty && cfg.enable && cfg.repeat_enable &&
+                        known[candidate] && gap_repeat;
+
+  assign queue_pop = (state == IDLE) && fresh_ready;
+
+  // CRC-8, two bits a cycle, earlier bit in bits[1]
+  function automatic logic [7:0] crc_step(input logic [7:0] c, input logic [1:0] bits);
+    logic [7:0] r;
+    r = c;
+    for (int i = 1; i >= 0; i--)
+      r = {r[6:0], 1'b0} ^ ((r[7] ^ bits[i]) ? 8'h07 : 8'h00);
+    return r;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state        <= IDLE;
+      cycle        <= '0;
+      gap          <= '0;
+      gap_fresh    <= 1'b0;
+      gap_repeat   <= 1'b0;
+      candidate    <= '0;
+      shift        <= '0;
+      crc          <= '0;
+      is_repeat    <= 1'b0;
+      fresh        <= '0;
+      first_word   <= '0;
+      known        <= '0;
+      lane         <= '0;
+      sent         <= 1'b0;
+      sent_chain   <= '0;
+      sent_event   <= '0;
+      fresh_count  <= '0;
+      repeat_count <= '0;
+    end else begin
+      sent <= 1'b0;
+      lane <= '0;
+
+      case (state)
+        IDLE: begin
+          if (gap != '1) gap <= gap + 16'd1;
+          gap_fresh  <= gap >= 16'(COR_MIN_GAP - 3);
+          gap_repeat <= 17'(gap) + 17'd1 >= 17'(repeat_gap) - 17'd4;
+
+          // Scan one chain a cycle so that a chain never corrected is skipped.
+          if (!known[candidate]) candidate <= candidate + 5'd1;
+
+          if (fresh_ready) begin
+            fresh <= queue_data;
+            known[queue_data.chain] <= 1'b1;
+            state <= WRITE_SECOND;
+          end else if (repeat_ready) begin
+            state <= READ_FIRST;
+          end
+        end
+
+        // Fresh correction, second table row and frame load
+        WRITE_SECOND: begin
+          is_repeat <= 1'b0;
+          shift     <= {COR_SYNC, fresh.chain, fresh.carrier[0], 1'b0, fresh.held,
+                        fresh.event_id, fresh.gain, fresh.phase, fresh.delay, 8'h00};
+          crc       <= '0;
+          cycle     <= '0;
+          state     <= cfg.enable ? SEND : IDLE;
+        end
+
+        // Repeat, two table reads and frame load
+        READ_FIRST: begin
+          state <= READ_SECOND;
+        end
+
+        READ_SECOND: begin
+          first_word <= table_read_reg;
+          state      <= READ_LOAD;
+        end
+
+        READ_LOAD: begin
+          is_repeat <= 1'b1;
+          shift     <= {COR_SYNC, candidate, first_word[32], 1'b1, first_word[33],
+                        first_word[31:0], table_read_reg[31:0], 8'h00};
+          crc       <= '0;
+          cycle     <= '0;
+          state     <= SEND;
+        end
+
+        // Bit pairs, most significant first, F[95-2t] on lane 0
+        SEND: begin
+          shift <= shift << 2;
+          cycle <= cycle + 6'd1;
+
+          if (cycle >= 6'd44) begin
+            lane <= {crc[6], crc[7]};
+            crc  <= {crc[5:0], 2'b00};
+          end else begin
+            lane <= {shift[94], shift[95]};
+            if (cycle >= 6'd8) crc <= crc_step(crc, shift[95:94]);
+          end
+
+          if (cycle == 6'(FRAME_CYCLES - 1)) begin
+            state      <= IDLE;
+            gap        <= '0;
+            gap_fresh  <= 1'b0;
+            gap_repeat <= 1'b0;
+            if (is_repeat) begin
+              repeat_count <= repeat_count + 16'd1;
+              candidate    <= candidate + 5'd1;
+            end else begin
+              fresh_count <= fresh_count + 16'd1;
+              sent        <= 1'b1;
+              sent_chain  <= fresh.chain;
+              sent_event  <= fresh.event_id;
+            end
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  // TABLE PORTS
+  always_comb begin
+    table_write      = 1'b0;
+    table_write_addr = {queue_data.chain, 1'b0};
+    table_write_data = {queue_data.held, queue_data.carrier[0], queue_data.event_id, queue_data.gain};
+    table_read_addr  = (state == READ_FIRST) ? {candidate, 1'b1} : {candidate, 1'b0};
+
+    if (state == IDLE && fresh_ready) begin
+      table_write = 1'b1;
+    end else if (state == WRITE_SECOND) begin
+      table_write      = 1'b1;
+      table_write_addr = {fresh.chain, 1'b1};
+      table_write_data = {2'b00, fresh.phase, fresh.delay};
+    end
+  end
+
+endmodule
