@@ -34,6 +34,25 @@ package jc_out_pkg;
   localparam int UDP_RAW_SLOTS    = 2;      // raw windows buffered
   localparam int UDP_RAW_PARTS    = 4;      // packets per raw window
 
+  // Packet descriptors from the estimator clock to the Ethernet clock
+  typedef struct packed {
+    logic [1:0]  slot;
+    logic [5:0]  records;        // 1 to 32
+    logic [23:0] counter;
+  } udp_est_desc_t;
+
+  typedef struct packed {
+    logic        slot;
+    logic [4:0]  chain;
+    logic [1:0]  carrier;
+    logic [15:0] event_id;
+    logic [4:0]  capture_slot;
+    logic [3:0]  symbol;
+    logic [9:0]  sfn;
+    logic [9:0]  offset;
+    logic [23:0] counter;        // counter of part 0
+  } udp_raw_desc_t;
+
   typedef struct packed {
     logic        est_enable;     // form estimate packets
     logic        raw_enable;     // form raw window packets
@@ -46,6 +65,16 @@ package jc_out_pkg;
     logic [15:0] est_port;       // destination port of the estimate stream
     logic [15:0] raw_port;       // destination port of the raw stream
   } udp_cfg_t;
+
+  typedef struct packed {
+    logic [47:0] src_mac;
+    logic [47:0] dst_mac;
+    logic [31:0] src_ip;
+    logic [31:0] dst_ip;
+    logic [15:0] src_port;
+    logic [15:0] est_port;
+    logic [15:0] raw_port;
+  } udp_addr_t;
 
   localparam udp_cfg_t UDP_CFG_DEFAULT = '{
     est_enable: 1'b0,
