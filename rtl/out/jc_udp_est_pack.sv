@@ -54,8 +54,12 @@ module jc_udp_est_pack
   logic [23:0] counter;
   logic        close;
 
+  // The descriptor is pushed in the closing cycle itself, so that the full
+  // flag seen by the next packet already counts it.
   assign close     = open && !writing && (records == 6'(UDP_EST_RECORDS) || timer_done);
   assign queue_pop = writing && word == 2'd2;
+  assign desc_push = close && !dropping && !desc_full;
+  assign desc      = '{slot: slot, records: records, counter: counter};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -68,12 +72,9 @@ module jc_udp_est_pack
       timer       <= '0;
       timer_done  <= 1'b0;
       counter     <= '0;
-      desc_push   <= 1'b0;
-      desc        <= '0;
       rec_drop    <= 1'b0;
       packet_drop <= 1'b0;
     end else begin
-      desc_push   <= 1'b0;
       packet_drop <= 1'b0;
       rec_drop    <= rec_valid && enable && queue_full;
 
@@ -100,13 +101,8 @@ module jc_udp_est_pack
         timer      <= '0;
         timer_done <= 1'b0;
         counter    <= counter + 24'd1;
-        if (!dropping && !desc_full) begin
-          desc_push <= 1'b1;
-          desc      <= '{slot: slot, records: records, counter: counter};
-          slot      <= slot + 2'd1;
-        end else begin
-          packet_drop <= 1'b1;
-        end
+        if (desc_push) slot <= slot + 2'd1;
+        else           packet_drop <= 1'b1;
       end else if (!writing && !queue_empty) begin
         writing <= 1'b1;
         if (!open) begin

@@ -27,6 +27,15 @@ module jc_udp_raw_copy
   frame_hdr_t  hdr;
   logic [23:0] counter;
 
+  // The descriptor is pushed in the cycle of done itself, so that the full
+  // flag seen by the next frame already counts it. A start in that same
+  // cycle cannot know whether the push took the last slot, and is dropped.
+  assign desc_push = dfr.done && dfr.ok && active && !dropping && !desc_full;
+  assign desc      = '{slot: slot, chain: hdr.chain, carrier: hdr.carrier,
+                       event_id: hdr.event_id, capture_slot: hdr.slot,
+                       symbol: hdr.symbol, sfn: hdr.sfn, offset: hdr.offset,
+                       counter: counter};
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       active      <= 1'b0;
@@ -34,11 +43,8 @@ module jc_udp_raw_copy
       slot        <= 1'b0;
       hdr         <= '0;
       counter     <= '0;
-      desc        <= '0;
-      desc_push   <= 1'b0;
       window_drop <= 1'b0;
     end else begin
-      desc_push   <= 1'b0;
       window_drop <= 1'b0;
 
       // Frame end
@@ -46,23 +52,15 @@ module jc_udp_raw_copy
         active <= 1'b0;
         if (dfr.ok) begin
           counter <= counter + 24'(UDP_RAW_PARTS);
-          if (!dropping && !desc_full) begin
-            desc_push <= 1'b1;
-            desc      <= '{slot: slot, chain: hdr.chain, carrier: hdr.carrier,
-                           event_id: hdr.event_id, capture_slot: hdr.slot,
-                           symbol: hdr.symbol, sfn: hdr.sfn, offset: hdr.offset,
-                           counter: counter};
-            slot      <= !slot;
-          end else begin
-            window_drop <= 1'b1;
-          end
+          if (desc_push) slot <= !slot;
+          else           window_drop <= 1'b1;
         end
       end
 
       // Frame start, which also abandons a frame that never ended
       if (dfr.start) begin
         active   <= enable && dfr.hdr.chain == chain;
-        dropping <= desc_full;
+        dropping <= desc_full || desc_push;
         hdr      <= dfr.hdr;
       end
     end
