@@ -46,6 +46,8 @@ module tb_cor_tx;
   int lost        = 0;
   int repeats_of[32];
   bit no_repeats_expected = 1'b0;
+  int repeats_before_reset = 0;
+  time frame_first_time = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -95,6 +97,7 @@ module tb_cor_tx;
       if (cor_data != 2'b00) begin
         in_frame    = 1'b1;
         idle_before = idle;
+        frame_first_time = $time;
         frame_bits  = {94'b0, cor_data[0], cor_data[1]};
         pairs       = 1;
       end else begin
@@ -249,7 +252,19 @@ module tb_cor_tx;
     cfg.repeat_enable = 1'b0;
     repeat (200) @(posedge cor_clk);
     no_repeats_expected = 1'b1;
-    repeat (20000) @(posedge cor_clk);
+    repeat (10000) @(posedge cor_clk);
+
+    // Latency to the pads with the lanes idle, from the est_clk edge that takes the correction
+    begin
+      automatic time taken;
+      offer(random_correction());
+      taken = $time - 5425;
+      repeat (200) @(posedge cor_clk);
+      $display("idle latency: %0d ps from the est_clk edge to the first clock rise of the frame",
+               frame_first_time - taken);
+      if (frame_first_time - taken > 150000) fail("idle latency above 150 ns");
+    end
+    repeat (10000) @(posedge cor_clk);
     no_repeats_expected = 1'b0;
     cfg.repeat_enable = 1'b1;
 
@@ -288,13 +303,19 @@ module tb_cor_tx;
     wait (dut.framer.state == dut.framer.SEND);
     repeat (10) @(posedge cor_clk);
     cor_rst_n = 1'b0;
+    repeats_before_reset = repeat_seen;
     mark_lossable();
     for (int c = 0; c < 32; c++) known_model[c] = 1'b0;
     sent_reports.delete();
     repeat (20) @(posedge cor_clk);
     @(negedge est_clk);
     cor_rst_n = 1'b1;
+    if (!dut.queue_full) fail("queue open in the first cycle after the cor_clk reset");
     offer(random_correction());
+
+    // No chain is known now, so nothing may repeat
+    idle_est(1000);
+    if (repeat_seen != repeats_before_reset) fail("repeat before any correction after the cor_clk reset");
     for (int i = 0; i < 10; i++) begin
       offer(random_correction());
       idle_est(30);

@@ -1,0 +1,91 @@
+# CORRECTION TRANSMITTER AND UDP STREAMER
+
+OUT_BUILD := $(BUILD)/out
+OUT_COMMON := rtl/common/jc_pkg.sv rtl/out/jc_out_pkg.sv rtl/common/jc_afifo.sv \
+  rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_hs_bus.sv \
+  rtl/out/jc_count_sync.sv rtl/out/jc_out_ddr.sv
+OUT_COR_RTL := $(OUT_COMMON) rtl/out/jc_cor_framer.sv rtl/out/jc_cor_tx.sv
+OUT_UDP_RTL := $(OUT_COMMON) rtl/out/jc_dc_ram.sv rtl/out/jc_sync_fifo.sv \
+  rtl/out/jc_udp_est_pack.sv rtl/out/jc_udp_raw_copy.sv rtl/out/jc_udp_sender.sv \
+  rtl/out/jc_udp_tx.sv
+
+OUT_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+# LINT
+TESTS += lint-out-cor lint-out-udp
+test-lint-out-cor:
+	@scripts/run_test lint-out-cor 120 verilator --lint-only -Wall -Wno-PINCONNECTEMPTY \
+	  -Wno-UNUSEDPARAM $(OUT_COR_RTL) sim/out/ODDRX1F.sv --top-module jc_cor_tx
+test-lint-out-udp:
+	@scripts/run_test lint-out-udp 120 verilator --lint-only -Wall -Wno-PINCONNECTEMPTY \
+	  -Wno-UNUSEDPARAM $(OUT_UDP_RTL) sim/out/ODDRX1F.sv --top-module jc_udp_tx
+
+# SMOKE TESTBENCHES
+# A run passes only on its PASS line, since $finish exits 0 either way.
+$(OUT_BUILD)/cor/tb_cor_tx: $(OUT_COR_RTL) sim/out/ODDRX1F.sv sim/out/tb_cor_tx.sv
+	@mkdir -p $(dir $@)
+	$(OUT_VERILATOR) --top-module tb_cor_tx $^ -Mdir $(OUT_BUILD)/cor -o tb_cor_tx >$(OUT_BUILD)/cor.build.log 2>&1
+
+$(OUT_BUILD)/udp/tb_udp_tx: $(OUT_UDP_RTL) sim/out/ODDRX1F.sv sim/out/tb_udp_tx.sv
+	@mkdir -p $(dir $@)
+	$(OUT_VERILATOR) --top-module tb_udp_tx $^ -Mdir $(OUT_BUILD)/udp -o tb_udp_tx >$(OUT_BUILD)/udp.build.log 2>&1
+
+TESTS += sim-out-cor sim-out-udp
+test-sim-out-cor:
+	@scripts/run_test sim-out-cor 600 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/cor/tb_cor_tx && \
+	  $(OUT_BUILD)/cor/tb_cor_tx | tee $(OUT_BUILD)/cor.run.log && grep -q "^PASS tb_cor_tx" $(OUT_BUILD)/cor.run.log'
+test-sim-out-udp:
+	@scripts/run_test sim-out-udp 600 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/udp/tb_udp_tx && \
+	  $(OUT_BUILD)/udp/tb_udp_tx | tee $(OUT_BUILD)/udp.run.log && grep -q "^PASS tb_udp_tx" $(OUT_BUILD)/udp.run.log'
+
+# PLANTED FAULTS
+# Each fault is put into a copy of one RTL file, and the testbench must fail
+# on it. The faults are listed in sim/out/planted.txt.
+TESTS += planted-out
+test-planted-out:
+	@scripts/run_test planted-out 900 sh -c 'set -e; \
+	  while IFS="|" read -r name file bench pattern replacement; do \
+	    case "$$name" in ""|\#*) continue;; esac; \
+	    dir=$(OUT_BUILD)/planted/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	    sed "s/$$pattern/$$replacement/" $$file > $$dir/$$(basename $$file); \
+	    if cmp -s $$file $$dir/$$(basename $$file); then echo "$$name: pattern not found"; exit 1; fi; \
+	    if [ $$bench = cor ]; then rtl="$(OUT_COR_RTL)"; else rtl="$(OUT_UDP_RTL)"; fi; \
+	    rtl=$$(echo " $$rtl " | sed "s| $$file | $$dir/$$(basename $$file) |"); \
+	    $(OUT_VERILATOR) --top-module tb_$${bench}_tx $$rtl sim/out/ODDRX1F.sv sim/out/tb_$${bench}_tx.sv \
+	      -Mdir $$dir -o tb >$$dir/build.log 2>&1; \
+	    $$dir/tb > $$dir/run.log 2>&1 || true; \
+	    if grep -q "^PASS" $$dir/run.log; then echo "$$name: not caught"; exit 1; fi; \
+	    echo "$$name: caught, $$(grep -c ^ERROR $$dir/run.log) errors shown"; \
+	  done < sim/out/planted.txt'
+
+# OUT-OF-CONTEXT TIMING
+# ODDRX1F must sit next to a pad, which nextpnr refuses out of context, so the
+# units are timed with the output registers in the fabric (FABRIC_DDR).
+OUT_SEED ?= 1
+OUT_NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
+
+RELEASE += ooc-out
+.PHONY: ooc-out ooc-out-cor ooc-out-udp
+ooc-out: ooc-out-cor ooc-out-udp
+
+ooc-out-cor:
+	@mkdir -p $(OUT_BUILD)/ooc
+	TMPDIR=/tmp yosys -q -l $(OUT_BUILD)/ooc/cor.yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang $(OUT_COR_RTL) --top jc_cor_tx -G FABRIC_DDR=1; \
+	  synth_ecp5 -top jc_cor_tx -json $(OUT_BUILD)/ooc/cor.json"
+	printf 'ctx.addClock("cor_clk", 163)\nctx.addClock("est_clk", 123)\n' > $(OUT_BUILD)/ooc/cor_clocks.py
+	$(OUT_NEXTPNR) --json $(OUT_BUILD)/ooc/cor.json --pre-pack $(OUT_BUILD)/ooc/cor_clocks.py \
+	  --seed $(OUT_SEED) --report $(OUT_BUILD)/ooc/cor.$(OUT_SEED).json \
+	  -l $(OUT_BUILD)/ooc/cor.$(OUT_SEED).log
+
+ooc-out-udp:
+	@mkdir -p $(OUT_BUILD)/ooc
+	TMPDIR=/tmp yosys -q -l $(OUT_BUILD)/ooc/udp.yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang $(OUT_UDP_RTL) --top jc_udp_tx -G FABRIC_DDR=1; \
+	  synth_ecp5 -top jc_udp_tx -json $(OUT_BUILD)/ooc/udp.json"
+	printf 'ctx.addClock("eth_clk", 166)\nctx.addClock("eth_clk90", 166)\nctx.addClock("est_clk", 123)\n' \
+	  > $(OUT_BUILD)/ooc/udp_clocks.py
+	$(OUT_NEXTPNR) --json $(OUT_BUILD)/ooc/udp.json --pre-pack $(OUT_BUILD)/ooc/udp_clocks.py \
+	  --seed $(OUT_SEED) --report $(OUT_BUILD)/ooc/udp.$(OUT_SEED).json \
+	  -l $(OUT_BUILD)/ooc/udp.$(OUT_SEED).log
