@@ -10,7 +10,7 @@ OUT_UDP_RTL := $(OUT_COMMON) rtl/out/jc_dc_ram.sv rtl/out/jc_sync_fifo.sv \
   rtl/out/jc_udp_tx.sv
 
 OUT_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -CFLAGS -O0 -MAKEFLAGS OPT_FAST=-O0
 
 # LINT
 TESTS += lint-out-cor lint-out-udp

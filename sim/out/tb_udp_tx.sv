@@ -53,6 +53,7 @@ module tb_udp_tx;
   int            records_skipped = 0;
   int            est_gaps = 0;
   int            est_missing = 0;
+  int            first_refusal = -1;
   int            raw_windows_missing = 0;
   int            last_est_counter = -1;
   int            last_raw_counter = -1;
@@ -369,15 +370,20 @@ module tb_udp_tx;
     if (raw_windows_missing == 0) fail("no raw window dropped in the burst");
     if (int'(stat.raw_dropped) != raw_windows_missing) fail("raw_dropped differs from missing windows");
 
-    // Records back to back, past the input queue and the slots
+    // Records back to back, past the input queue and the slots. The queue
+    // takes 20 before it first refuses.
+    wait (dut.est_pack.queue_empty && !dut.est_pack.writing);
     for (int i = 0; i < 60; i++) begin
       @(negedge est_clk);
       rec = est_rec_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
       rec_valid = 1'b1;
       records_offered++;
-      if (dut.est_pack.queue_full) records_refused++;
-      else records_expected.push_back(record_bytes(rec));
+      if (dut.est_pack.queue_full) begin
+        if (first_refusal < 0) first_refusal = i;
+        records_refused++;
+      end else records_expected.push_back(record_bytes(rec));
     end
+    if (first_refusal != 20) fail($sformatf("first refusal at record %0d of the burst", first_refusal));
     @(negedge est_clk);
     rec_valid = 1'b0;
     for (int i = 0; i < 400; i++) begin

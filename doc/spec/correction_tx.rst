@@ -1,0 +1,279 @@
+Correction transmitter
+======================
+
+``jc_cor_tx`` takes corrections from the record collector in ``est_clk``, queues
+them into ``cor_clk`` and sends each one to the ASIC as a correction frame on
+two LVDS pairs with a forwarded clock. It also keeps the last correction of
+every chain and re-sends those corrections while it has nothing new to send.
+The frame format is in the output formats chapter.
+
+Design
+------
+
+The unit has three parts.
+
+- A dual-clock queue (``jc_afifo``) of 64 corrections, written in ``est_clk``
+  and read in ``cor_clk``. It is held in distributed RAM. The port has no
+  back-pressure, so a correction that finds the queue full is dropped and
+  counted.
+- The framer in ``cor_clk``. It pops a correction, writes it into the held
+  table and sends it at once as a fresh frame. When the queue is empty and
+  repeats are enabled, it reads the next chain from the held table and sends it
+  as a repeat frame (bit 73 set). Chains are taken in ascending order, and a
+  chain that has never been corrected since the last ``cor_clk`` reset is
+  skipped.
+- Three ODDRX1F cells drive ``cor_clk_out`` and ``cor_data[1:0]``. The data
+  cells take the same bit on both edges, so data changes on the rising edge of
+  ``cor_clk``. The clock cell sends 0 in the first half of the cycle and 1 in
+  the second, so the forwarded clock falls when data changes and rises in the
+  middle of the bit.
+
+The held table is one EBR with two rows per chain. Row ``{chain, 0}`` holds
+the held flag, carrier bit, event number and gain, and row ``{chain, 1}``
+holds phase and delay. A set of 32 flip-flops marks the chains that have a
+correction. The table is written only when a fresh correction is popped and
+read only when a repeat is started, so its read and write never meet. The EBR
+output is registered once more in the fabric, because the EBR without its
+output register is too slow for the ``cor_clk`` period at the out-of-context
+target.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Clock
+     - Function
+   * - ``est_clk``, ``est_rst_n``
+     - 1
+     -
+     - Estimator clock and its reset, active low
+   * - ``cor``
+     - ``correction_t``
+     - ``est_clk``
+     - Correction from the record collector
+   * - ``cor_valid``
+     - 1
+     - ``est_clk``
+     - ``cor`` is valid, one correction a cycle at most, no back-pressure
+   * - ``cor_clk``, ``cor_rst_n``
+     - 1
+     -
+     - Correction clock (122.88 MHz) and its reset, active low
+   * - ``cfg``
+     - ``cor_cfg_t``
+     - ``cor_clk``
+     - Configuration, quasi-static
+   * - ``stat``
+     - ``cor_stat_t``
+     - ``cor_clk``
+     - Status
+   * - ``cor_clk_out``
+     - 1
+     - ``cor_clk``
+     - Forwarded clock, to an LVDS25 output at the top level
+   * - ``cor_data[1:0]``
+     - 2
+     - ``cor_clk_out``
+     - Frame lanes, to LVDS25 outputs at the top level
+
+The parameter ``FABRIC_DDR`` replaces the ODDRX1F cells by fabric flip-flops.
+It exists only for out-of-context timing, where nextpnr refuses an ODDRX1F
+that does not drive a top-level pad, and must stay 0 in the image.
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Default
+     - Meaning
+   * - ``enable``
+     - 1
+     - 1
+     - Frames are sent. At 0 the framer still pops corrections into the held
+       table but sends nothing, and the lanes stay low. A frame already
+       started is finished.
+   * - ``repeat_enable``
+     - 1
+     - 1
+     - Held corrections are re-sent while the queue is empty.
+   * - ``repeat_gap``
+     - 16
+     - 256
+     - Idle ``cor_clk`` cycles on the lanes before a repeat frame. Values
+       below 4 act as 4.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``sent``
+     - 1
+     - One cycle when the last bit pair of a fresh frame is in the lane
+       register. The pair reaches the pads one ``cor_clk`` cycle later.
+       Pulses are at least 52 cycles apart.
+   * - ``sent_chain``
+     - 5
+     - Chain of the last fresh frame, held until the next ``sent``
+   * - ``sent_event``
+     - 16
+     - Event number of the last fresh frame, held until the next ``sent``
+   * - ``known``
+     - 32
+     - Chains that have a held correction and take part in repeats
+   * - ``fresh_count``
+     - 16
+     - Fresh frames sent, wraps
+   * - ``repeat_count``
+     - 16
+     - Repeat frames sent, wraps
+   * - ``drop_count``
+     - 16
+     - Corrections refused by a full or closed queue, wraps. It is counted in
+       ``est_clk`` and read in ``cor_clk`` through a Gray-coded crossing, so it
+       belongs to the ``est_clk`` domain for resets.
+
+The control unit moves the counters into ``ctl_clk`` with a ``jc_hs_bus``
+snapshot, since they change faster than ``jc_pulse_sync`` allows.
+
+Late corrections
+----------------
+
+The TDD slot counters are in the control unit, in ``cor_clk``, so we give the
+control unit the time at which each fresh correction leaves rather than take a
+late flag from it. ``sent`` with ``sent_chain`` and ``sent_event`` marks that
+time. The control unit decides lateness by comparing it with the end of the
+capture of that event plus one slot (0.5 ms). To do so it needs the capture
+slot and symbol of each event number, which the frame header carries on the
+deframer bus. Repeat frames are never late, since they carry no new
+correction, and raise no ``sent``.
+
+We chose this direction for two reasons. The correction frame has no late bit,
+so a late flag would only feed a counter that the control unit keeps anyway.
+And the framer would otherwise have to wait for a per-correction answer before
+it could count, which ties the two units' pipelines together for no gain.
+
+Timing
+------
+
+A frame is 48 ``cor_clk`` cycles. Fresh frames in a row are separated by
+exactly four idle cycles, so a frame slot is 52 cycles (423 ns) and the 32
+corrections of an event leave within 1,664 cycles (13.5 µs) of the first one,
+as the output formats chapter gives.
+
+When the lanes are idle, a correction appears at the pads 58.4 ns after the
+``est_clk`` edge that takes it (``sim-out-cor``). That covers one ``est_clk``
+cycle, the two-flop pointer synchronizer, the empty flag, two framer cycles and
+the output cell. When a frame is already on the lanes, the correction waits
+for it to end. Behind a repeat that has already started, that is at most 56
+cycles more (four load cycles and 52 of frame and gap).
+
+Order rules
+-----------
+
+- A fresh correction is always sent before any repeat. The choice is made at
+  the end of each gap, so a correction that arrives while a repeat frame is
+  being read or sent goes out right after that frame.
+- A repeat frame is never cut. If a new correction for the same chain arrives
+  while that chain's repeat is on the lanes, the repeat finishes with the old
+  values. The held table takes the new values when the new correction is
+  popped, which is after the repeat. Every later repeat carries the new values.
+- Two corrections for one chain in the queue are both sent, in order, and the
+  held table keeps the later one.
+- Corrections leave in the order they were taken. Repeats go round the known
+  chains in ascending order and resume after the last chain repeated. The scan
+  for the next known chain moves one chain a cycle while the lanes are idle.
+- With ``enable`` at 0, corrections still reach the held table, so repeats
+  after ``enable`` returns carry the latest values.
+- A change of ``cfg`` never alters a frame in flight. A new ``repeat_gap``
+  applies from the next gap.
+
+Resets
+------
+
+Each domain's reset alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``est_clk`` alone
+     - The queue is flushed from both sides, and the corrections in it are lost
+       without being counted. ``drop_count`` restarts at 0. The queue takes
+       nothing during the reset and for the first three ``est_clk`` cycles
+       after it ends, while its reset synchronizer releases. A correction
+       offered in those three cycles is dropped and counted. The framer
+       finishes its frame, and repeats go on from the held table.
+   * - ``cor_clk`` alone
+     - The framer stops at once and the lanes are low from the next cycle, so
+       a frame in flight is cut and fails its CRC at the ASIC. ``known`` is
+       cleared, so nothing is repeated until a chain is corrected again. The
+       queue is flushed from both sides. It takes nothing during the reset and
+       for three ``est_clk`` cycles after the reset ends, and corrections
+       offered then are dropped and counted. The forwarded clock keeps running
+       through the reset, because the output cells are not reset.
+       ``fresh_count`` and ``repeat_count`` restart at 0.
+
+External timing
+---------------
+
+Data and clock leave through identical ODDRX1F cells on the same right-side
+bank, clocked by ``cor_clk``. The bit time is 8.14 ns. The clock rises half a
+cycle after data changes, so the nominal setup and hold at the ASIC pins are
+both 4.07 ns. Figures marked *(assumed)* are not from a datasheet we hold and
+must be confirmed with the board and the ASIC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+   * - Half bit time, nominal
+     - 4.07
+     - 4.07
+   * - ``cor_clk`` duty-cycle error, PLL output *(assumed)*
+     - −0.20
+     - −0.20
+   * - Output skew between pins of one bank *(assumed)*
+     - −0.20
+     - −0.20
+   * - Board trace mismatch, 15 mm *(assumed)*
+     - −0.10
+     - −0.10
+   * - ASIC input setup and hold *(assumed)*
+     - −1.00
+     - −1.00
+   * - Margin
+     - 2.57
+     - 2.57
+
+The three pairs must be routed as a matched group. The forwarded clock is
+centred on the data by construction, so no delay cell is needed.
+
+Verification
+------------
+
+The smoke testbench ``sim/out/tb_cor_tx.sv`` decodes the pads and checks the
+sync word, CRC, fields and order of every fresh frame, every repeat against a
+model of the held table, the idle gaps, data changing only at a falling edge of
+the forwarded clock, ``sent`` against each fresh frame, and ``drop_count``
+against the refused offers. It runs spaced corrections, a burst of 100, repeats
+off, sending off, an ``est_clk`` reset in a burst and a ``cor_clk`` reset in a
+frame, each followed by an offer in the first cycle after the reset. Its last
+run (``sim-out-cor``) sent 133 fresh and 1,137 repeat frames with no error. The
+test ``planted-out`` plants faults listed in ``sim/out/planted.txt`` into
+copies of the RTL and requires the testbench to fail on each.

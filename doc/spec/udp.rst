@@ -1,0 +1,382 @@
+UDP streamer
+============
+
+``jc_udp_tx`` sends two UDP streams to the O&M processor over RGMII at
+1000 Mb/s. The estimate stream carries every estimate record. The raw stream
+carries every good window of one chain chosen by register. Packets are formed
+in ``est_clk``, buffered in dual-clock block RAM and framed in ``eth_clk``. The
+formats are in the output formats chapter. The unit only transmits; the
+receive pins are placed and unused, and the MDIO master is in the control unit.
+
+Design
+------
+
+In ``est_clk``:
+
+- The estimate packer takes records into a 16-record input queue in
+  distributed RAM. It drains one record every four cycles into the current
+  packet slot. There are four slots of 32 records in two EBRs (512 words of 64
+  bits, a record in three words).
+- The raw copy takes the deframer rows of the chosen chain into one of two
+  window slots in three EBRs (512 words of 96 bits, one row of two pairs a
+  word).
+- A finished packet is announced to ``eth_clk`` by a descriptor in a
+  dual-clock queue (``jc_afifo``), four deep for estimates and two deep for raw
+  windows. A descriptor holds the slot, the record count or window header, and
+  the packet counter. A slot is free again when the sender pops its
+  descriptor, so the queue's full flag is the buffer-full test.
+- The stream enables and the raw chain cross from ``eth_clk`` through a
+  ``jc_hs_bus`` that reloads continuously.
+
+In ``eth_clk``:
+
+- The sender takes one packet at a time and produces one byte a cycle:
+  preamble and SFD, the Ethernet, IPv4 and UDP headers, the DROP word, the
+  window header for raw packets, the data from the slot and the FCS. It then
+  keeps the line idle for the gap.
+- Six ODDRX1F cells drive the RGMII pads. ``rgmii_txd`` and ``rgmii_tx_ctl``
+  are clocked by ``eth_clk``, with the low nibble in the first half of the
+  cycle. ``rgmii_txc`` is clocked by ``eth_clk90`` with 1 in the first half,
+  so it rises 2 ns after each data change.
+
+The unit uses 5 EBRs. Resources and timing are in the out-of-context run
+record (``runs/out-ooc.md``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Clock
+     - Function
+   * - ``est_clk``, ``est_rst_n``
+     - 1
+     -
+     - Estimator clock and its reset, active low
+   * - ``dfr``
+     - ``dfr_bus_t``
+     - ``est_clk``
+     - Deframer output, no back-pressure
+   * - ``rec``, ``rec_valid``
+     - ``est_rec_t``, 1
+     - ``est_clk``
+     - Estimate record from the record collector, no back-pressure
+   * - ``eth_clk``, ``eth_rst_n``
+     - 1
+     -
+     - Ethernet clock (125 MHz) and its reset, active low
+   * - ``eth_clk90``
+     - 1
+     -
+     - ``eth_clk`` delayed by 90 degrees, from the same PLL
+   * - ``cfg``
+     - ``udp_cfg_t``
+     - ``eth_clk``
+     - Configuration, quasi-static
+   * - ``stat``
+     - ``udp_stat_t``
+     - ``eth_clk``
+     - Status
+   * - ``rgmii_txc``
+     - 1
+     - ``eth_clk90``
+     - RGMII transmit clock, to a top-level pad
+   * - ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - 1, 4
+     - ``rgmii_txc``, both edges
+     - RGMII TX_CTL and TXD, to top-level pads
+
+The parameter ``FLUSH_CYCLES`` (default 9,216, which is 100 µs of
+``est_clk``) sets the estimate packet time-out. The parameter ``FABRIC_DDR``
+replaces the ODDRX1F cells by fabric flip-flops for out-of-context timing only
+and must stay 0 in the image.
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Default
+     - Meaning
+   * - ``est_enable``
+     - 1
+     - 0
+     - Records are taken and estimate packets formed
+   * - ``raw_enable``
+     - 1
+     - 0
+     - Windows of ``raw_chain`` are copied and raw packets formed
+   * - ``raw_chain``
+     - 5
+     - 0
+     - Chain of the raw stream
+   * - ``src_mac``
+     - 48
+     - ``02:00:00:00:00:01``
+     - Source MAC address
+   * - ``dst_mac``
+     - 48
+     - ``ff:ff:ff:ff:ff:ff``
+     - Destination MAC address
+   * - ``src_ip``
+     - 32
+     - 192.168.1.10
+     - Source IPv4 address
+   * - ``dst_ip``
+     - 32
+     - 192.168.1.1
+     - Destination IPv4 address
+   * - ``src_port``
+     - 16
+     - 49152
+     - UDP source port of both streams
+   * - ``est_port``
+     - 16
+     - 49153
+     - UDP destination port of the estimate stream
+   * - ``raw_port``
+     - 16
+     - 49154
+     - UDP destination port of the raw stream
+
+The defaults are ``UDP_CFG_DEFAULT`` in ``jc_out_pkg``. Both streams are off
+after reset, so nothing is sent until the board controller has set the
+addresses.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Domain for resets
+     - Meaning
+   * - ``active``
+     - 1
+     - ``eth_clk``
+     - A frame or its gap is on the line
+   * - ``est_sent``
+     - 16
+     - ``eth_clk``
+     - Estimate packets sent, wraps
+   * - ``raw_sent``
+     - 16
+     - ``eth_clk``
+     - Raw packets sent, wraps
+   * - ``est_dropped``
+     - 16
+     - ``est_clk``
+     - Estimate packets dropped because no slot was free, wraps
+   * - ``raw_dropped``
+     - 16
+     - ``est_clk``
+     - Raw windows dropped because no slot was free, wraps. Each is four
+       packets.
+   * - ``rec_dropped``
+     - 16
+     - ``est_clk``
+     - Records lost because the input queue was full, wraps
+
+The last three are counted in ``est_clk`` and read in ``eth_clk`` through
+Gray-coded crossings. The control unit takes all counters into ``ctl_clk``
+with a ``jc_hs_bus`` snapshot.
+
+Packet formation
+----------------
+
+Estimate packets:
+
+- A packet opens when its first record leaves the input queue. It closes when
+  it holds 32 records, or 9,216 ``est_clk`` cycles (100 µs) after it opened,
+  whichever is first. The packet counter is given at the close.
+- If no slot is free when the packet opens, the packet is still formed. Its
+  records are taken from the input queue and discarded, its counter value is
+  used, and ``est_dropped`` counts it at the close. The host then sees a gap of
+  one per dropped packet.
+- A record that finds the input queue full is lost and counted in
+  ``rec_dropped``. The queue holds 16 records and drains one every four
+  cycles, so a burst of 21 records on consecutive cycles fits.
+- Records offered while ``est_enable`` is 0 are ignored and not counted.
+
+Raw packets:
+
+- A window is copied from ``start`` to ``done`` of a deframer frame whose
+  header chain equals ``raw_chain`` while ``raw_enable`` is 1. The slot is
+  taken at ``start``.
+- At ``done`` with ``ok`` at 1 the window is formed. It uses four counter
+  values, one per part, and is released to the sender. If no slot was free at
+  ``start``, the window is dropped at ``done``, its four counter values are
+  used and ``raw_dropped`` counts it.
+- At ``done`` with ``ok`` at 0 the copy is discarded, the slot is reused and
+  no counter value is used, since no packet was formed.
+
+Frames
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes on the line
+     - Estimate packet, n records
+     - Raw packet
+   * - Preamble and SFD
+     - 8
+     - 8
+   * - Ethernet header
+     - 14
+     - 14
+   * - IPv4 header
+     - 20
+     - 20
+   * - UDP header
+     - 8
+     - 8
+   * - DROP word
+     - 4
+     - 4
+   * - Window header
+     - 0
+     - 12
+   * - Data
+     - 24n
+     - 768
+   * - FCS
+     - 4
+     - 4
+   * - IPv4 total length
+     - 32 + 24n
+     - 812
+   * - Gap after the frame
+     - 13
+     - 13
+
+The frame needs no padding, since even a one-record packet carries 56 bytes
+of IPv4 datagram. The gap is 13 idle byte times. TX_ER is never asserted.
+
+A full estimate packet takes 839 byte times (6.7 µs) and a raw packet 851
+(6.8 µs). At 4,800 events a second the raw stream is 19,200 packets a second,
+131 Mb/s on the line for 118 Mb/s of samples. The estimate stream is 153,600
+records a second, which is 4,800 full packets (32 Mb/s on the line) when each
+event's records close in one packet and at most twice that many packets when
+the time-out splits them. The line is therefore less than a fifth busy.
+
+Buffer depth follows from the same figures. A raw window is sent within
+27.2 µs, or within 54 µs when estimate packets alternate with it. Windows of
+one chain are at least 150 µs apart, so two slots hold the one being sent and
+the next. Four estimate slots cover 128 records, four events' worth, while the
+sender is busy with a raw window.
+
+Order rules
+-----------
+
+- The sender alternates between the streams at packet boundaries when both
+  have packets waiting. A raw window's four parts therefore may have estimate
+  packets between them. Within a stream, packets leave in counter order.
+- A raw window that arrives while the previous one is being sent goes into the
+  other slot and waits. A window whose ``start`` finds both slots taken is
+  dropped, even if a slot frees before its ``done``.
+- A ``start`` in the same cycle as the ``done`` of a copied window cannot know
+  whether that window took the last slot, and is dropped. The link format
+  keeps at least nine words between frames, so this does not occur with a
+  working deframer.
+- A record that arrives in the cycle its packet times out goes into the next
+  packet.
+- The address fields of ``cfg`` are taken between frames, so a frame never
+  mixes two settings. ``est_enable``, ``raw_enable`` and ``raw_chain`` reach
+  ``est_clk`` within about four cycles of each clock. A change of ``raw_chain``
+  applies from the next ``start``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``est_clk`` alone
+     - The packer, the raw copy and both packet counters are cleared, so
+       both streams restart at counter 0. The descriptor queues are flushed
+       from both sides. The sender cuts the frame on the line at once, because
+       its slot may be refilled as soon as the reset ends. The PHY then ends
+       the frame early and the host discards it on its FCS. The stream enables
+       read as 0 from the reset until the settings handshake completes after
+       it, so records and frames offered in that time are ignored and not
+       counted. ``est_dropped``, ``raw_dropped`` and ``rec_dropped`` restart at
+       0.
+   * - ``eth_clk`` alone
+     - The sender stops at once and cuts the frame on the line. The descriptor
+       queues are flushed from both sides, so every buffered packet is lost and
+       its counter value shows as a gap. The ``est_clk`` side goes on forming
+       packets. A packet that closes while ``eth_clk`` is in reset, or in the
+       first three ``est_clk`` cycles after, finds its queue closed and is
+       dropped and counted. The ``est_clk`` side keeps the last stream
+       settings. ``est_sent`` and ``raw_sent`` restart at 0.
+
+``rgmii_txc`` keeps running through both resets, and ``rgmii_tx_ctl`` is low
+from the cycle after the reset starts.
+
+External timing
+---------------
+
+The RGMII transmit path uses no delay in the PHY (its TXC delay must be off).
+Data and TX_CTL change on both edges of ``eth_clk`` and TXC is shifted by
+90 degrees by the PLL, which puts each TXC edge 2.0 ns after the data change
+and 2.0 ns before the next one. Figures marked *(assumed)* are not from a
+datasheet we hold and must be confirmed with the board and the PHY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+   * - TXC offset from the data change, nominal
+     - 2.00
+     - 2.00
+   * - PLL phase error between ``eth_clk`` and ``eth_clk90`` *(assumed)*
+     - −0.10
+     - −0.10
+   * - ``eth_clk`` duty-cycle error *(assumed)*
+     - −0.20
+     - −0.20
+   * - Output skew between pins of one bank *(assumed)*
+     - −0.20
+     - −0.20
+   * - Board trace mismatch *(assumed)*
+     - −0.10
+     - −0.10
+   * - PHY input setup and hold *(assumed)*
+     - −1.00
+     - −1.00
+   * - Margin
+     - 0.40
+     - 0.40
+
+The margin is small, so the TXC, TX_CTL and TXD traces must be matched and
+the PHY's setup and hold must be checked against the assumed 1.0 ns before
+the board is released. A PHY with a programmable TXC delay gives more margin
+if that delay is used and ``eth_clk90`` is replaced by ``eth_clk``.
+
+Verification
+------------
+
+The smoke testbench ``sim/out/tb_udp_tx.sv`` decodes the RGMII pads and checks
+the preamble, FCS, every Ethernet, IPv4 and UDP field, the IPv4 checksum, the
+DROP word, every record and every raw pair against what was offered, the
+counters of both streams, the gap and TX_CTL on both edges. Its cases are three
+events with a bad frame of the chosen chain, the 100 µs time-out, six windows
+of the chosen chain back to back, a record burst past the input queue and the
+slots, an ``eth_clk`` reset in a frame and an ``est_clk`` reset in a frame with
+an offer in the first cycle after it. Its last run (``sim-out-udp``) passed
+with 32 good frames, 2 cut frames, 1 of each reset, a time-out after
+100.07 µs and a smallest gap of 13 bytes. The test ``planted-out`` plants
+faults into copies of the RTL and requires the testbench to fail on each.
