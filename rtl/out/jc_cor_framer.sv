@@ -23,7 +23,7 @@ module jc_cor_framer
   localparam int FRAME_CYCLES = 48;
 
   typedef enum logic [2:0] {
-    IDLE, WRITE_SECOND, READ_FIRST, READ_SECOND, READ_LOAD, SEND
+    IDLE, WRITE_FIRST, WRITE_SECOND, READ_FIRST, READ_SECOND, READ_LOAD, SEND
   } state_t;
 
   // HELD TABLE
@@ -42,8 +42,8 @@ module jc_cor_framer
   // registered once more in the fabric before any logic.
   always_ff @(posedge clk) begin
     if (table_write) table_mem[table_write_addr] <= table_write_data;
-    table_read_data <= table_mem[table_read_addr];
-    table_read_reg  <= table_read_data;
+    if (!table_write) table_read_data <= table_mem[table_read_addr];
+    table_read_reg <= table_read_data;
   end
 
   // FRAME STATE
@@ -118,21 +118,24 @@ module jc_cor_framer
           if (fresh_ready) begin
             fresh <= queue_data;
             known[queue_data.chain] <= 1'b1;
-            state <= WRITE_SECOND;
+            state <= WRITE_FIRST;
           end else if (repeat_ready) begin
             state <= READ_FIRST;
           end
         end
 
-        // Fresh correction, second table row and frame load
-        WRITE_SECOND: begin
+        // Fresh correction, table rows and frame load
+        WRITE_FIRST: begin
           is_repeat <= 1'b0;
           shift     <= {COR_SYNC, fresh.chain, fresh.carrier[0], 1'b0, fresh.held,
                         fresh.event_id, fresh.gain, fresh.phase, fresh.delay, 8'h00};
           crc       <= '0;
           cycle     <= '0;
-          state     <= cfg.enable ? SEND : IDLE;
+          state     <= cfg.enable ? SEND : WRITE_SECOND;
         end
+
+        // Second table row when sending is off
+        WRITE_SECOND: state <= IDLE;
 
         // Repeat, two table reads and frame load
         READ_FIRST: begin
@@ -188,15 +191,17 @@ module jc_cor_framer
     end
 
   // TABLE PORTS
+  // The rows are written from the registered correction, in the load cycle
+  // and the first frame cycle, where no repeat read can be under way.
   always_comb begin
     table_write      = 1'b0;
-    table_write_addr = {queue_data.chain, 1'b0};
-    table_write_data = {queue_data.held, queue_data.carrier[0], queue_data.event_id, queue_data.gain};
+    table_write_addr = {fresh.chain, 1'b0};
+    table_write_data = {fresh.held, fresh.carrier[0], fresh.event_id, fresh.gain};
     table_read_addr  = (state == READ_FIRST) ? {candidate, 1'b1} : {candidate, 1'b0};
 
-    if (state == IDLE && fresh_ready) begin
+    if (state == WRITE_FIRST) begin
       table_write = 1'b1;
-    end else if (state == WRITE_SECOND) begin
+    end else if (state == WRITE_SECOND || (state == SEND && cycle == 6'd0 && !is_repeat)) begin
       table_write      = 1'b1;
       table_write_addr = {fresh.chain, 1'b1};
       table_write_data = {2'b00, fresh.phase, fresh.delay};
