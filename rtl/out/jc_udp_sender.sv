@@ -92,12 +92,17 @@ module jc_udp_sender
 
   assign udp_length = ip_length - 16'd20;
   assign dst_port   = is_raw ? addr.raw_port : addr.est_port;
+  logic [7:0]   header_byte [HEADER_RAW];
+
   assign header     = {addr.dst_mac, addr.src_mac, 16'h0800,
                        8'h45, 8'h00, ip_length, 16'h0000, 16'h4000, 8'h40, 8'h11, checksum,
                        addr.src_ip, addr.dst_ip,
                        addr.src_port, dst_port, udp_length, 16'h0000,
                        8'h00, counter,
                        window_header};
+
+  always_comb
+    for (int k = 0; k < HEADER_RAW; k++) header_byte[k] = header[463 - 8*k -: 8];
 
   // BYTE STAGE
   logic [7:0] stage_byte;
@@ -204,7 +209,7 @@ module jc_udp_sender
         HEADER: begin
           stage_en   <= 1'b1;
           stage_crc  <= 1'b1;
-          stage_byte <= header[463 - 8*count -: 8];
+          stage_byte <= header_byte[count];
           count      <= count + 6'd1;
           if (count == 6'((is_raw ? HEADER_RAW : HEADER_COMMON) - 1)) begin
             phase <= DATA;
