@@ -1,0 +1,96 @@
+# Out-of-context timing of the correction transmitter and the UDP streamer
+
+We time each unit alone with nextpnr-ecp5 0.11.1 out of context, about a third
+above its clocks: `cor_clk` at 163 MHz, `eth_clk` and `eth_clk90` at 166 MHz,
+`est_clk` at 123 MHz. The commands are the make targets, run for seeds 1 to 4:
+
+    make ooc-out-cor OUT_SEED=n
+    make ooc-out-udp OUT_SEED=n
+
+Each target synthesizes with `synth_ecp5` (Yosys 0.69, read_slang) and places
+and routes with
+
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+      --json <unit>.json --pre-pack <unit>_clocks.py --seed n --report <unit>.n.json
+
+where the pre-pack script holds one `ctx.addClock` per clock. No
+`--timing-allow-fail` or `--lpf-allow-unconstrained` is used, so nextpnr exits
+with an error on any failed clock. nextpnr refuses an ODDRX1F out of context
+("Q output must be connected only to a top level output"), so both units are
+timed with `FABRIC_DDR=1`, which puts two fabric flip-flops where each ODDRX1F
+would be. The timed netlist is therefore the image's netlist without its six
+(UDP) and three (correction) output cells, and the paths from the last fabric
+register into those cells are not timed here.
+
+## Results
+
+Both units as committed in "UDP sender: header bytes indexed as an array".
+The correction transmitter runs were made one commit earlier, and its RTL has
+not changed since.
+
+| Unit | Seed | Target clock | Achieved | `est_clk` (123 MHz) | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | EBR |
+|---|---|---|---|---|---|---|---|---|
+| `jc_cor_tx` | 1 | `cor_clk` 163 MHz | 172.80 MHz | 237.81 MHz | 1,280 | 523 | 72 | 1 |
+| `jc_cor_tx` | 2 | `cor_clk` 163 MHz | 166.72 MHz | 240.33 MHz | 1,280 | 523 | 72 | 1 |
+| `jc_cor_tx` | 3 | `cor_clk` 163 MHz | 173.16 MHz | 263.71 MHz | 1,280 | 523 | 72 | 1 |
+| `jc_cor_tx` | 4 | `cor_clk` 163 MHz | 166.72 MHz | 244.98 MHz | 1,280 | 523 | 72 | 1 |
+| `jc_udp_tx` | 1 | `eth_clk` 166 MHz | 175.50 MHz | 198.45 MHz | 2,137 | 1,204 | 76 | 5 |
+| `jc_udp_tx` | 2 | `eth_clk` 166 MHz | 175.50 MHz | 199.00 MHz | 2,137 | 1,204 | 76 | 5 |
+| `jc_udp_tx` | 3 | `eth_clk` 166 MHz | 173.91 MHz | 181.72 MHz | 2,137 | 1,204 | 76 | 5 |
+| `jc_udp_tx` | 4 | `eth_clk` 166 MHz | 168.38 MHz | 207.47 MHz | 2,137 | 1,204 | 76 | 5 |
+
+TRELLIS_COMB counts LUT4 sites and includes the carry cells and the two LUT
+sites of each distributed-RAM cell. Yosys reports 644 LUT4, 77 CCU2C and 158
+PFUMX for the correction transmitter, and 1,291 LUT4, 150 CCU2C, 236 PFUMX and
+31 L6MUX21 for the UDP streamer. `eth_clk90` drives only the TXC output cell,
+whose inputs are constant, so it has no timed path out of context.
+
+The worst routed crossing path in every run is a Gray pointer or Gray counter
+bit into its first synchronizer flop, 0.95 to 1.14 ns, against a bound of the
+shorter clock period (8.0 ns for `est_clk` to `eth_clk`, 8.14 ns for `est_clk`
+to `cor_clk`). For example, seed 1 of the UDP streamer:
+
+    Info: Critical path report for cross-domain path 'posedge est_clk' -> 'posedge eth_clk':
+    Info:   clk-to-q  0.40  0.40 Source raw_queue.wr_gray_TRELLIS_FF_Q_1.Q
+    Info:    routing  0.73  1.12 Net raw_queue.wr_bin[1] (34,16) -> (34,15)
+
+## What failed and what changed
+
+The first correction transmitter run (seed 1) reached 136.3 MHz for `cor_clk`
+and 120.7 MHz for `est_clk`. Both critical paths were in `jc_afifo`, where the
+full and empty flags were compares on the synchronized Gray pointer, through a
+rippling Gray-to-binary conversion, feeding the pointer's own increment. We
+made both flags registered from the next pointer, kept each pointer plus one
+ready in a register and turned the Gray-to-binary conversion into one
+reduction per bit. `jc_count_sync` got the same per-bit conversion.
+
+The next limit was the held table. The EBR output without its output register
+(4.1 to 4.3 ns clock to output) fed a LUT before the fabric register, because
+Yosys added bypass logic for a read during a write to the same row. We read the
+table only when it is not written, which removed the bypass. We also write the
+rows from the registered correction rather than from the queue output, which
+removed a path from the distributed RAM through a mux into the EBR data input.
+The framer's gap compares feed registered flags instead of the pop.
+
+| `jc_cor_tx`, seed 1 | `cor_clk` | `est_clk` |
+|---|---|---|
+| First run | 136.26 MHz | 120.73 MHz |
+| FIFO flags registered | 145.12 MHz | 195.01 MHz |
+| Framer gap compares registered | 162.63 MHz | 211.06 MHz |
+| FIFO pointer plus one registered | 164.93 MHz | 218.10 MHz |
+| Held table read and write changed (final) | 172.80 MHz | 237.81 MHz |
+
+Before the held table change, seeds 2 and 3 failed at 161.94 and 161.24 MHz.
+
+The UDP streamer passed on seed 1 at its first run (170.33 MHz) but seed 2
+reached only 166.36 MHz. Its critical path ran from the sender's byte counter
+through an adder into the header part-select, because `header[463 - 8*count -: 8]`
+was built as a shifter. Indexing a byte array by the counter gave a plain mux
+and 175.50 MHz on seed 2.
+
+## Not checked here
+
+- Hold time. nextpnr reports setup only in these runs.
+- The ODDRX1F cells and the paths into them, which are timed only in the full
+  image with its pin constraints.
+- Timing at the image's real clocks in the context of the full design.
