@@ -148,6 +148,49 @@ Status
 The control unit moves the counters into ``ctl_clk`` with a ``jc_hs_bus``
 snapshot, since they change faster than ``jc_pulse_sync`` allows.
 
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From, to
+     - Kind
+     - Bound on the routed delay
+   * - ``queue.wr_gray`` to ``queue.sync_wr``
+     - ``est_clk``, ``cor_clk``
+     - Gray pointer, 7 bits
+     - 8.14 ns, and the spread between bits
+   * - ``queue.rd_gray`` to ``queue.sync_rd``
+     - ``cor_clk``, ``est_clk``
+     - Gray pointer, 7 bits
+     - 8.14 ns, and the spread between bits
+   * - ``queue.mem`` to the framer
+     - ``est_clk``, ``cor_clk``
+     - Distributed RAM written in ``est_clk``, read after the pointer has
+       crossed
+     - Two ``cor_clk`` periods (16.3 ns)
+   * - ``drops.count_gray`` to ``drops.sync``
+     - ``est_clk``, ``cor_clk``
+     - Gray counter, 16 bits
+     - 8.14 ns, and the spread between bits
+   * - ``est_rst_n & cor_rst_n`` to the queue's reset synchronizers
+     - both
+     - Asynchronous assertion, synchronized release
+     - None
+
+The routed delays of the out-of-context runs are in ``runs/out-ooc.md``.
+
+Resources
+---------
+
+The unit uses one EBR (the held table) and 72 distributed-RAM cells (the
+queue). The out-of-context runs give 1,280 LUT sites and 523 flip-flops, and
+``cor_clk`` closes at 166.7 MHz or more on four seeds against the 163 MHz
+target (``runs/out-ooc.md``). The queue's distributed RAM and read mux are most
+of the logic.
+
 Late corrections
 ----------------
 
@@ -274,6 +317,7 @@ the forwarded clock, ``sent`` against each fresh frame, and ``drop_count``
 against the refused offers. It runs spaced corrections, a burst of 100, repeats
 off, sending off, an ``est_clk`` reset in a burst and a ``cor_clk`` reset in a
 frame, each followed by an offer in the first cycle after the reset. Its last
-run (``sim-out-cor``) sent 133 fresh and 1,137 repeat frames with no error. The
+run (``sim-out-cor``) decoded 133 fresh and 810 repeat frames with no error,
+with 33 of 185 offers refused and 12 queued corrections lost to the resets. The
 test ``planted-out`` plants faults listed in ``sim/out/planted.txt`` into
 copies of the RTL and requires the testbench to fail on each.

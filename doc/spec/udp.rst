@@ -39,8 +39,9 @@ In ``eth_clk``:
   cycle. ``rgmii_txc`` is clocked by ``eth_clk90`` with 1 in the first half,
   so it rises 2 ns after each data change.
 
-The unit uses 5 EBRs. Resources and timing are in the out-of-context run
-record (``runs/out-ooc.md``).
+The unit uses 5 EBRs and 76 distributed-RAM cells. The out-of-context runs
+give 2,137 LUT sites and 1,204 flip-flops, and ``eth_clk`` closes at 168.4 MHz
+or more on four seeds against the 166 MHz target (``runs/out-ooc.md``).
 
 Ports
 -----
@@ -323,6 +324,52 @@ Resets
 
 ``rgmii_txc`` keeps running through both resets, and ``rgmii_tx_ctl`` is low
 from the cycle after the reset starts.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From, to
+     - Kind
+     - Bound on the routed delay
+   * - ``est_queue`` and ``raw_queue`` write pointers
+     - ``est_clk``, ``eth_clk``
+     - Gray pointers, 3 and 2 bits
+     - 8.0 ns, and the spread between bits
+   * - ``est_queue`` and ``raw_queue`` read pointers
+     - ``eth_clk``, ``est_clk``
+     - Gray pointers, 3 and 2 bits
+     - 8.0 ns, and the spread between bits
+   * - Descriptor queue memories to the sender
+     - ``est_clk``, ``eth_clk``
+     - Distributed RAM read after the pointer has crossed
+     - Two ``eth_clk`` periods (16.0 ns)
+   * - ``est_ram`` and ``raw_ram``
+     - ``est_clk``, ``eth_clk``
+     - EBR with independent port clocks. A slot is read only after its
+       descriptor has crossed, and written only after its descriptor has been
+       popped.
+     - None in the fabric
+   * - ``settings.hold`` to ``settings.dst_data``
+     - ``eth_clk``, ``est_clk``
+     - ``jc_hs_bus``, 7 bits
+     - Two ``est_clk`` periods (21.7 ns)
+   * - ``settings`` request and acknowledge
+     - both ways
+     - Two-flop synchronizers
+     - 8.0 ns
+   * - ``rec_drops``, ``est_drops``, ``raw_drops``
+     - ``est_clk``, ``eth_clk``
+     - Gray counters, 16 bits
+     - 8.0 ns, and the spread between bits
+   * - ``est_rst_n & eth_rst_n`` to ``flush_sync`` and the queues' reset
+       synchronizers
+     - both
+     - Asynchronous assertion, synchronized release
+     - None
 
 External timing
 ---------------
