@@ -107,8 +107,8 @@ Configuration
    * - ``repeat_gap``
      - 16
      - 256
-     - Idle ``cor_clk`` cycles on the lanes before a repeat frame. Values
-       below 4 act as 4.
+     - Idle ``cor_clk`` cycles on the lanes before a repeat frame when the
+       queue stays empty. Values below 5 act as 5.
 
 Status
 ------
@@ -186,8 +186,8 @@ Resources
 ---------
 
 The unit uses one EBR (the held table) and 72 distributed-RAM cells (the
-queue). The out-of-context runs give 1,280 LUT sites and 523 flip-flops, and
-``cor_clk`` closes at 166.7 MHz or more on four seeds against the 163 MHz
+queue). The out-of-context runs give 1,285 LUT sites and 523 flip-flops, and
+``cor_clk`` closes at 166.2 MHz or more on four seeds against the 163 MHz
 target (``runs/out-ooc.md``). The queue's distributed RAM and read mux are most
 of the logic.
 

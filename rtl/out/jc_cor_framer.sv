@@ -20,7 +20,8 @@ module jc_cor_framer
   output logic [15:0] repeat_count
 );
 
-  localparam int FRAME_CYCLES = 48;
+  localparam int FRAME_CYCLES   = 48;
+  localparam int REPEAT_MIN_GAP = 5;     // the gap flags need one idle cycle to settle
 
   typedef enum logic [2:0] {
     IDLE, WRITE_FIRST, WRITE_SECOND, READ_FIRST, READ_SECOND, READ_LOAD, SEND
@@ -66,7 +67,7 @@ module jc_cor_framer
   // The load states add two idle cycles before a fresh frame and four before
   // a repeat, so the thresholds are lowered by that much to make the idle
   // time on the lanes exactly the minimum or the configured gap.
-  assign repeat_gap   = (cfg.repeat_gap < 16'(COR_MIN_GAP)) ? 16'(COR_MIN_GAP) : cfg.repeat_gap;
+  assign repeat_gap   = (cfg.repeat_gap < 16'(REPEAT_MIN_GAP)) ? 16'(REPEAT_MIN_GAP) : cfg.repeat_gap;
   assign fresh_ready  = !queue_empty && gap_fresh;
   assign repeat_ready = queue_empty && cfg.enable && cfg.repeat_enable &&
                         known[candidate] && gap_repeat;

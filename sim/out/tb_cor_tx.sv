@@ -48,6 +48,8 @@ module tb_cor_tx;
   bit no_repeats_expected = 1'b0;
   int repeats_before_reset = 0;
   time frame_first_time = 0;
+  int  min_fresh_gap = 1000;
+  int  repeats_at_gap = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -122,6 +124,8 @@ module tb_cor_tx;
     if (f[95:80] != COR_SYNC) fail($sformatf("sync %h", f[95:80]));
     if (f[7:0] != crc8(f[79:8])) fail($sformatf("CRC %h, expected %h", f[7:0], crc8(f[79:8])));
     if (gap < COR_MIN_GAP) fail($sformatf("gap of %0d cycles", gap));
+    if (!f[73] && gap < min_fresh_gap) min_fresh_gap = gap;
+    if (f[73] && gap == int'(cfg.repeat_gap)) repeats_at_gap++;
 
     chain        = int'(f[79:75]);
     is_repeat    = f[73];
@@ -247,6 +251,8 @@ module tb_cor_tx;
     wait_drained();
     $display("burst: offered %0d refused %0d fresh %0d", offered, refused, fresh_seen);
     if (refused == 0) fail("burst of 100 was not refused anywhere");
+    if (min_fresh_gap != COR_MIN_GAP) fail($sformatf("shortest gap before a fresh frame %0d", min_fresh_gap));
+    if (repeats_at_gap == 0) fail("no repeat after exactly repeat_gap idle cycles");
 
     // Repeats off
     cfg.repeat_enable = 1'b0;
