@@ -9,6 +9,8 @@ OUT_UDP_RTL := $(OUT_COMMON) rtl/out/jc_dc_ram.sv rtl/out/jc_sync_fifo.sv \
   rtl/out/jc_udp_est_pack.sv rtl/out/jc_udp_raw_copy.sv rtl/out/jc_udp_sender.sv \
   rtl/out/jc_udp_tx.sv
 
+OUT_AFIFO_RTL := rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_afifo.sv
+
 OUT_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -CFLAGS -O0 -MAKEFLAGS OPT_FAST=-O0
 
@@ -31,13 +33,20 @@ $(OUT_BUILD)/udp/tb_udp_tx: $(OUT_UDP_RTL) sim/out/ODDRX1F.sv sim/out/tb_udp_tx.
 	@mkdir -p $(dir $@)
 	$(OUT_VERILATOR) --top-module tb_udp_tx $^ -Mdir $(OUT_BUILD)/udp -o tb_udp_tx >$(OUT_BUILD)/udp.build.log 2>&1
 
-TESTS += sim-out-cor sim-out-udp
+$(OUT_BUILD)/afifo/tb_afifo: $(OUT_AFIFO_RTL) sim/out/tb_afifo.sv
+	@mkdir -p $(dir $@)
+	$(OUT_VERILATOR) --top-module tb_afifo $^ -Mdir $(OUT_BUILD)/afifo -o tb_afifo >$(OUT_BUILD)/afifo.build.log 2>&1
+
+TESTS += sim-out-cor sim-out-udp sim-out-afifo
 test-sim-out-cor:
 	@scripts/run_test sim-out-cor 600 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/cor/tb_cor_tx && \
 	  $(OUT_BUILD)/cor/tb_cor_tx | tee $(OUT_BUILD)/cor.run.log && grep -q "^PASS tb_cor_tx" $(OUT_BUILD)/cor.run.log'
 test-sim-out-udp:
 	@scripts/run_test sim-out-udp 600 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/udp/tb_udp_tx && \
 	  $(OUT_BUILD)/udp/tb_udp_tx | tee $(OUT_BUILD)/udp.run.log && grep -q "^PASS tb_udp_tx" $(OUT_BUILD)/udp.run.log'
+test-sim-out-afifo:
+	@scripts/run_test sim-out-afifo 300 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/afifo/tb_afifo && \
+	  $(OUT_BUILD)/afifo/tb_afifo | tee $(OUT_BUILD)/afifo.run.log && grep -q "^PASS tb_afifo" $(OUT_BUILD)/afifo.run.log'
 
 # PLANTED FAULTS
 # Each fault is put into a copy of one RTL file, and the testbench must fail
@@ -50,10 +59,13 @@ test-planted-out:
 	    dir=$(OUT_BUILD)/planted/$$name; rm -rf $$dir; mkdir -p $$dir; \
 	    sed "s/$$pattern/$$replacement/" $$file > $$dir/$$(basename $$file); \
 	    if cmp -s $$file $$dir/$$(basename $$file); then echo "$$name: pattern not found"; exit 1; fi; \
-	    if [ $$bench = cor ]; then rtl="$(OUT_COR_RTL)"; else rtl="$(OUT_UDP_RTL)"; fi; \
+	    case $$bench in \
+	      cor) rtl="$(OUT_COR_RTL) sim/out/ODDRX1F.sv"; top=tb_cor_tx;; \
+	      udp) rtl="$(OUT_UDP_RTL) sim/out/ODDRX1F.sv"; top=tb_udp_tx;; \
+	      *)   rtl="$(OUT_AFIFO_RTL)"; top=tb_afifo;; \
+	    esac; \
 	    rtl=$$(echo " $$rtl " | sed "s| $$file | $$dir/$$(basename $$file) |"); \
-	    $(OUT_VERILATOR) --top-module tb_$${bench}_tx $$rtl sim/out/ODDRX1F.sv sim/out/tb_$${bench}_tx.sv \
-	      -Mdir $$dir -o tb >$$dir/build.log 2>&1; \
+	    $(OUT_VERILATOR) --top-module $$top $$rtl sim/out/$$top.sv -Mdir $$dir -o tb >$$dir/build.log 2>&1; \
 	    $$dir/tb > $$dir/run.log 2>&1 || true; \
 	    if grep -q "^PASS" $$dir/run.log; then echo "$$name: not caught"; exit 1; fi; \
 	    echo "$$name: caught, $$(grep -c ^ERROR $$dir/run.log) errors shown"; \
