@@ -48,6 +48,17 @@ test-sim-out-afifo:
 	@scripts/run_test sim-out-afifo 300 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/afifo/tb_afifo && \
 	  $(OUT_BUILD)/afifo/tb_afifo | tee $(OUT_BUILD)/afifo.run.log && grep -q "^PASS tb_afifo" $(OUT_BUILD)/afifo.run.log'
 
+# FOUR-STATE RUN
+# Icarus keeps X, so a register left without reset shows at the outputs.
+OUT_X_RTL := $(sort $(OUT_COR_RTL) $(OUT_UDP_RTL))
+OUT_X_RTL := rtl/common/jc_pkg.sv rtl/out/jc_out_pkg.sv $(filter-out rtl/common/jc_pkg.sv rtl/out/jc_out_pkg.sv,$(OUT_X_RTL))
+
+TESTS += x-out
+test-x-out:
+	@scripts/run_test x-out 120 sh -c 'mkdir -p $(OUT_BUILD)/x && \
+	  iverilog -g2012 -o $(OUT_BUILD)/x/tb.vvp $(OUT_X_RTL) sim/out/ODDRX1F.sv sim/out/tb_out_x.sv && \
+	  vvp -n $(OUT_BUILD)/x/tb.vvp | tee $(OUT_BUILD)/x.run.log && grep -q "^PASS tb_out_x" $(OUT_BUILD)/x.run.log'
+
 # PLANTED FAULTS
 # Each fault is put into a copy of one RTL file, and the testbench must fail
 # on it. The faults are listed in sim/out/planted.txt.
@@ -60,13 +71,19 @@ test-planted-out:
 	    sed "s/$$pattern/$$replacement/" $$file > $$dir/$$(basename $$file); \
 	    if cmp -s $$file $$dir/$$(basename $$file); then echo "$$name: pattern not found"; exit 1; fi; \
 	    case $$bench in \
-	      cor) rtl="$(OUT_COR_RTL) sim/out/ODDRX1F.sv"; top=tb_cor_tx;; \
-	      udp) rtl="$(OUT_UDP_RTL) sim/out/ODDRX1F.sv"; top=tb_udp_tx;; \
-	      *)   rtl="$(OUT_AFIFO_RTL)"; top=tb_afifo;; \
+	      cor)   rtl="$(OUT_COR_RTL) sim/out/ODDRX1F.sv"; top=tb_cor_tx;; \
+	      udp)   rtl="$(OUT_UDP_RTL) sim/out/ODDRX1F.sv"; top=tb_udp_tx;; \
+	      afifo) rtl="$(OUT_AFIFO_RTL)"; top=tb_afifo;; \
+	      *)     rtl="$(OUT_X_RTL) sim/out/ODDRX1F.sv"; top=tb_out_x;; \
 	    esac; \
 	    rtl=$$(echo " $$rtl " | sed "s| $$file | $$dir/$$(basename $$file) |"); \
-	    $(OUT_VERILATOR) --top-module $$top $$rtl sim/out/$$top.sv -Mdir $$dir -o tb >$$dir/build.log 2>&1; \
-	    $$dir/tb > $$dir/run.log 2>&1 || true; \
+	    if [ $$bench = x ]; then \
+	      iverilog -g2012 -o $$dir/tb.vvp $$rtl sim/out/$$top.sv >$$dir/build.log 2>&1; \
+	      vvp -n $$dir/tb.vvp > $$dir/run.log 2>&1 || true; \
+	    else \
+	      $(OUT_VERILATOR) --top-module $$top $$rtl sim/out/$$top.sv -Mdir $$dir -o tb >$$dir/build.log 2>&1; \
+	      $$dir/tb > $$dir/run.log 2>&1 || true; \
+	    fi; \
 	    if grep -q "^PASS" $$dir/run.log; then echo "$$name: not caught"; exit 1; fi; \
 	    echo "$$name: caught, $$(grep -c ^ERROR $$dir/run.log) errors shown"; \
 	  done < sim/out/planted.txt'

@@ -312,12 +312,19 @@ Verification
 
 The smoke testbench ``sim/out/tb_cor_tx.sv`` decodes the pads and checks the
 sync word, CRC, fields and order of every fresh frame, every repeat against a
-model of the held table, the idle gaps, data changing only at a falling edge of
-the forwarded clock, ``sent`` against each fresh frame, and ``drop_count``
-against the refused offers. It runs spaced corrections, a burst of 100, repeats
-off, sending off, an ``est_clk`` reset in a burst and a ``cor_clk`` reset in a
-frame, each followed by an offer in the first cycle after the reset. Its last
-run (``sim-out-cor``) decoded 133 fresh and 810 repeat frames with no error,
-with 33 of 185 offers refused and 12 queued corrections lost to the resets. The
-test ``planted-out`` plants faults listed in ``sim/out/planted.txt`` into
-copies of the RTL and requires the testbench to fail on each.
+model of the held table, the idle gaps (exactly 4 between fresh frames and
+exactly ``repeat_gap`` before a repeat), data changing only at a falling edge
+of the forwarded clock, ``sent`` against each fresh frame, and ``drop_count``
+against the refused offers. It runs spaced corrections, a burst of 100,
+repeats off, sending off, an ``est_clk`` reset in a burst and a ``cor_clk``
+reset in a frame, each followed by an offer in the first cycle after the
+reset, and checks that nothing repeats while no chain is known. Its last run
+(``sim-out-cor``) decoded 133 fresh and 810 repeat frames with no error, with
+33 of 186 offers refused and 12 queued corrections lost to the resets.
+
+Three more tests cover this unit. ``sim-out-afifo`` stresses the dual-clock
+queue at the depths used here, with each reset alone in traffic.
+``x-out`` runs both out units in Icarus with four-state values and checks that
+no output or status bit is unknown after reset. ``planted-out`` plants the
+faults listed in ``sim/out/planted.txt`` into copies of the RTL and requires
+the testbench to fail on each.

@@ -204,7 +204,8 @@ Estimate packets:
   one per dropped packet.
 - A record that finds the input queue full is lost and counted in
   ``rec_dropped``. The queue holds 16 records and drains one every four
-  cycles, so a burst of 21 records on consecutive cycles fits.
+  cycles, so from empty it takes 20 records offered on consecutive cycles and
+  refuses the 21st.
 - Records offered while ``est_enable`` is 0 are ignored and not counted.
 
 Raw packets:
@@ -425,5 +426,14 @@ of the chosen chain back to back, a record burst past the input queue and the
 slots, an ``eth_clk`` reset in a frame and an ``est_clk`` reset in a frame with
 an offer in the first cycle after it. Its last run (``sim-out-udp``) passed
 with 32 good frames, 2 cut frames, 1 of each reset, a time-out after
-100.07 µs and a smallest gap of 13 bytes. The test ``planted-out`` plants
-faults into copies of the RTL and requires the testbench to fail on each.
+100.07 µs and a smallest gap of 13 bytes. In the record burst the input
+queue took exactly 20 records before its first refusal.
+
+``x-out`` runs the unit in Icarus with four-state values and checks that no
+output or status bit is unknown after reset, and ``planted-out`` plants faults
+into copies of the RTL and requires the testbenches to fail on each.
+
+The smoke testbench does not check the alternation between the streams, a
+change of addresses between frames, or a packet closing in the first
+``est_clk`` cycles after an ``eth_clk`` reset. The tests of record must cover
+these.

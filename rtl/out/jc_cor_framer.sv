@@ -132,7 +132,8 @@ module jc_cor_framer
                         fresh.event_id, fresh.gain, fresh.phase, fresh.delay, 8'h00};
           crc       <= '0;
           cycle     <= '0;
-          state     <= cfg.enable ? SEND : WRITE_SECOND;
+          if (cfg.enable) state <= SEND;
+          else            state <= WRITE_SECOND;
         end
 
         // Second table row when sending is off

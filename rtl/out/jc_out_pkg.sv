@@ -11,10 +11,11 @@ package jc_out_pkg;
     logic [15:0] repeat_gap;     // idle cycles before a repeat frame, at least 4
   } cor_cfg_t;
 
-  localparam cor_cfg_t COR_CFG_DEFAULT = '{
-    enable:        1'b1,
-    repeat_enable: 1'b1,
-    repeat_gap:    16'd256
+  // Defaults in field order
+  localparam cor_cfg_t COR_CFG_DEFAULT = {
+    1'b1,                       // enable
+    1'b1,                       // repeat_enable
+    16'd256                     // repeat_gap
   };
 
   typedef struct packed {
@@ -76,17 +77,17 @@ package jc_out_pkg;
     logic [15:0] raw_port;
   } udp_addr_t;
 
-  localparam udp_cfg_t UDP_CFG_DEFAULT = '{
-    est_enable: 1'b0,
-    raw_enable: 1'b0,
-    raw_chain:  5'd0,
-    src_mac:    48'h02_00_00_00_00_01,
-    dst_mac:    48'hFF_FF_FF_FF_FF_FF,
-    src_ip:     32'hC0_A8_01_0A,       // 192.168.1.10
-    dst_ip:     32'hC0_A8_01_01,       // 192.168.1.1
-    src_port:   16'd49152,
-    est_port:   16'd49153,
-    raw_port:   16'd49154
+  localparam udp_cfg_t UDP_CFG_DEFAULT = {
+    1'b0,                       // est_enable
+    1'b0,                       // raw_enable
+    5'd0,                       // raw_chain
+    48'h02_00_00_00_00_01,      // src_mac
+    48'hFF_FF_FF_FF_FF_FF,      // dst_mac
+    32'hC0_A8_01_0A,            // src_ip, 192.168.1.10
+    32'hC0_A8_01_01,            // dst_ip, 192.168.1.1
+    16'd49152,                  // src_port
+    16'd49153,                  // est_port
+    16'd49154                   // raw_port
   };
 
   typedef struct packed {

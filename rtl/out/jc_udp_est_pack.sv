@@ -59,7 +59,7 @@ module jc_udp_est_pack
   assign close     = open && !writing && (records == 6'(UDP_EST_RECORDS) || timer_done);
   assign queue_pop = writing && word == 2'd2;
   assign desc_push = close && !dropping && !desc_full;
-  assign desc      = '{slot: slot, records: records, counter: counter};
+  assign desc      = {slot, records, counter};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

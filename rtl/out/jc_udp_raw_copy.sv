@@ -31,10 +31,8 @@ module jc_udp_raw_copy
   // flag seen by the next frame already counts it. A start in that same
   // cycle cannot know whether the push took the last slot, and is dropped.
   assign desc_push = dfr.done && dfr.ok && active && !dropping && !desc_full;
-  assign desc      = '{slot: slot, chain: hdr.chain, carrier: hdr.carrier,
-                       event_id: hdr.event_id, capture_slot: hdr.slot,
-                       symbol: hdr.symbol, sfn: hdr.sfn, offset: hdr.offset,
-                       counter: counter};
+  assign desc      = {slot, hdr.chain, hdr.carrier, hdr.event_id, hdr.slot,
+                       hdr.symbol, hdr.sfn, hdr.offset, counter};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

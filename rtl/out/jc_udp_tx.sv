@@ -117,9 +117,8 @@ module jc_udp_tx
 
   jc_udp_sender sender (
     .clk(eth_clk), .rst_n(eth_rst_n), .flush_n(flush_n),
-    .addresses('{src_mac: cfg.src_mac, dst_mac: cfg.dst_mac, src_ip: cfg.src_ip,
-                 dst_ip: cfg.dst_ip, src_port: cfg.src_port, est_port: cfg.est_port,
-                 raw_port: cfg.raw_port}),
+    .addresses({cfg.src_mac, cfg.dst_mac, cfg.src_ip, cfg.dst_ip,
+                cfg.src_port, cfg.est_port, cfg.raw_port}),
     .est_desc(est_desc_out), .est_empty(est_empty), .est_pop(est_pop),
     .raw_desc(raw_desc_out), .raw_empty(raw_empty), .raw_pop(raw_pop),
     .est_addr(est_read_addr), .est_q(est_read_data),
