@@ -186,8 +186,8 @@ Resources
 ---------
 
 The unit uses one EBR (the held table) and 72 distributed-RAM cells (the
-queue). The out-of-context runs give 1,285 LUT sites and 523 flip-flops, and
-``cor_clk`` closes at 166.2 MHz or more on four seeds against the 163 MHz
+queue). The out-of-context runs give 1,281 LUT sites and 523 flip-flops, and
+``cor_clk`` closes at 165.4 MHz or more on four seeds against the 163 MHz
 target (``runs/out-ooc.md``). The queue's distributed RAM and read mux are most
 of the logic.
 

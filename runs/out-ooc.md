@@ -24,29 +24,28 @@ register into those cells are not timed here.
 
 ## Results
 
-The UDP streamer as committed in "UDP sender: header bytes indexed as an
-array", and the correction transmitter as committed in "Correction framer:
-repeat gap of at least five cycles", which is its last change.
+Both units as committed in "Out RTL in Icarus-readable SystemVerilog", which
+is the last RTL change of either.
 
 | Unit | Seed | Target clock | Achieved | `est_clk` (123 MHz) | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | EBR |
 |---|---|---|---|---|---|---|---|---|
-| `jc_cor_tx` | 1 | `cor_clk` 163 MHz | 166.94 MHz | 218.10 MHz | 1,285 | 523 | 72 | 1 |
-| `jc_cor_tx` | 2 | `cor_clk` 163 MHz | 166.20 MHz | 226.91 MHz | 1,285 | 523 | 72 | 1 |
-| `jc_cor_tx` | 3 | `cor_clk` 163 MHz | 179.89 MHz | 230.73 MHz | 1,285 | 523 | 72 | 1 |
-| `jc_cor_tx` | 4 | `cor_clk` 163 MHz | 172.59 MHz | 206.87 MHz | 1,285 | 523 | 72 | 1 |
-| `jc_udp_tx` | 1 | `eth_clk` 166 MHz | 175.50 MHz | 198.45 MHz | 2,137 | 1,204 | 76 | 5 |
-| `jc_udp_tx` | 2 | `eth_clk` 166 MHz | 175.50 MHz | 199.00 MHz | 2,137 | 1,204 | 76 | 5 |
-| `jc_udp_tx` | 3 | `eth_clk` 166 MHz | 173.91 MHz | 181.72 MHz | 2,137 | 1,204 | 76 | 5 |
-| `jc_udp_tx` | 4 | `eth_clk` 166 MHz | 168.38 MHz | 207.47 MHz | 2,137 | 1,204 | 76 | 5 |
+| `jc_cor_tx` | 1 | `cor_clk` 163 MHz | 175.69 MHz | 216.97 MHz | 1,281 | 523 | 72 | 1 |
+| `jc_cor_tx` | 2 | `cor_clk` 163 MHz | 179.50 MHz | 226.55 MHz | 1,281 | 523 | 72 | 1 |
+| `jc_cor_tx` | 3 | `cor_clk` 163 MHz | 183.89 MHz | 221.14 MHz | 1,281 | 523 | 72 | 1 |
+| `jc_cor_tx` | 4 | `cor_clk` 163 MHz | 165.43 MHz | 221.43 MHz | 1,281 | 523 | 72 | 1 |
+| `jc_udp_tx` | 1 | `eth_clk` 166 MHz | 167.87 MHz | 182.85 MHz | 2,158 | 1,204 | 76 | 5 |
+| `jc_udp_tx` | 2 | `eth_clk` 166 MHz | 173.49 MHz | 187.09 MHz | 2,158 | 1,204 | 76 | 5 |
+| `jc_udp_tx` | 3 | `eth_clk` 166 MHz | 172.77 MHz | 191.20 MHz | 2,158 | 1,204 | 76 | 5 |
+| `jc_udp_tx` | 4 | `eth_clk` 166 MHz | 174.98 MHz | 186.15 MHz | 2,158 | 1,204 | 76 | 5 |
 
 TRELLIS_COMB counts LUT4 sites and includes the carry cells and the two LUT
-sites of each distributed-RAM cell. Yosys reports 647 LUT4, 78 CCU2C and 155
-PFUMX for the correction transmitter, and 1,291 LUT4, 150 CCU2C, 236 PFUMX and
-31 L6MUX21 for the UDP streamer. `eth_clk90` drives only the TXC output cell,
+sites of each distributed-RAM cell. Yosys reports 643 LUT4, 78 CCU2C and 156
+PFUMX for the correction transmitter, and 1,312 LUT4, 150 CCU2C, 256 PFUMX and
+42 L6MUX21 for the UDP streamer. `eth_clk90` drives only the TXC output cell,
 whose inputs are constant, so it has no timed path out of context.
 
 The worst routed crossing path in every run is a Gray pointer or Gray counter
-bit into its first synchronizer flop, 0.94 to 1.15 ns, against a bound of the
+bit into its first synchronizer flop, 0.94 to 1.14 ns, against a bound of the
 shorter clock period (8.0 ns for `est_clk` to `eth_clk`, 8.14 ns for `est_clk`
 to `cor_clk`). For example, seed 1 of the UDP streamer:
 
@@ -79,17 +78,29 @@ The framer's gap compares feed registered flags instead of the pop.
 | Framer gap compares registered | 162.63 MHz | 211.06 MHz |
 | FIFO pointer plus one registered | 164.93 MHz | 218.10 MHz |
 | Held table read and write changed | 172.80 MHz | 237.81 MHz |
-| Repeat gap clamp at 5 (final) | 166.94 MHz | 218.10 MHz |
+| Repeat gap clamp at 5 | 166.94 MHz | 218.10 MHz |
+| Icarus-readable RTL (final) | 175.69 MHz | 216.97 MHz |
 
 Before the held table change, seeds 2 and 3 failed at 161.94 and 161.24 MHz.
-The last change only moved a constant, and seed 1 moved with placement noise
-from 172.80 to 166.94 MHz, still above the target on all four seeds.
+The last two changes did not alter the logic, and the spread between them is
+placement noise.
 
 The UDP streamer passed on seed 1 at its first run (170.33 MHz) but seed 2
 reached only 166.36 MHz. Its critical path ran from the sender's byte counter
 through an adder into the header part-select, because `header[463 - 8*count -: 8]`
 was built as a shifter. Indexing a byte array by the counter gave a plain mux
 and 175.50 MHz on seed 2.
+
+The UDP streamer's worst path is now the raw window EBR's output, used without
+its output register (4.26 ns clock to output), into the fabric register behind
+it. Seed 1 meets 166 MHz with 0.06 ns to spare:
+
+    Info:   clk-to-q  4.26  4.26 Source raw_ram.mem.0.0.DOB4
+    Info:      setup  0.00  5.96 Source raw_ram.rd_data_TRELLIS_FF_Q_73.M
+
+If the full image misses `eth_clk` here, the EBR output register
+(DP16KD REGMODE OUTREG) is the next step, which Yosys does not infer from the
+RTL.
 
 ## Not checked here
 
