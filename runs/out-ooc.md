@@ -50,8 +50,8 @@ shorter clock period (8.0 ns for `est_clk` to `eth_clk`, 8.14 ns for `est_clk`
 to `cor_clk`). For example, seed 1 of the UDP streamer:
 
     Info: Critical path report for cross-domain path 'posedge est_clk' -> 'posedge eth_clk':
-    Info:   clk-to-q  0.40  0.40 Source raw_queue.wr_gray_TRELLIS_FF_Q_1.Q
-    Info:    routing  0.73  1.12 Net raw_queue.wr_bin[1] (34,16) -> (34,15)
+    Info:   clk-to-q  0.40  0.40 Source est_drops.count_gray_TRELLIS_FF_Q_1.Q
+    Info:    routing  0.73  1.12 Net est_drops.count_gray[14] (48,2) -> (48,4)
 
 ## What failed and what changed
 
@@ -82,8 +82,9 @@ The framer's gap compares feed registered flags instead of the pop.
 | Icarus-readable RTL (final) | 175.69 MHz | 216.97 MHz |
 
 Before the held table change, seeds 2 and 3 failed at 161.94 and 161.24 MHz.
-The last two changes did not alter the logic, and the spread between them is
-placement noise.
+The last two changes were meant to keep the logic (a clamp constant and the
+form of some assignments), and the spread between their results is within the
+spread between seeds.
 
 The UDP streamer passed on seed 1 at its first run (170.33 MHz) but seed 2
 reached only 166.36 MHz. Its critical path ran from the sender's byte counter
@@ -108,3 +109,8 @@ RTL.
 - The ODDRX1F cells and the paths into them, which are timed only in the full
   image with its pin constraints.
 - Timing at the image's real clocks in the context of the full design.
+- The spread between the bits of each Gray pointer and counter. nextpnr
+  prints only the worst crossing path per pair of clocks.
+- The distributed-RAM data of the FIFOs, whose write-to-read path is not a
+  timing arc in nextpnr. It is safe by construction (read two destination
+  cycles after the pointer crosses), not by a routed delay.
