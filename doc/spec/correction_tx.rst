@@ -31,8 +31,9 @@ The unit has three parts.
 The held table is one EBR with two rows per chain. Row ``{chain, 0}`` holds
 the held flag, carrier bit, event number and gain, and row ``{chain, 1}``
 holds phase and delay. A set of 32 flip-flops marks the chains that have a
-correction. The table is written only when a fresh correction is popped and
-read only when a repeat is started, so its read and write never meet. The EBR
+correction. The table is written in the two cycles after a fresh correction is
+popped and read only when a repeat is started, so its read and write never
+meet. The EBR
 output is registered once more in the fabric, because the EBR without its
 output register is too slow for the ``cor_clk`` period at the out-of-context
 target.
@@ -216,12 +217,15 @@ exactly four idle cycles, so a frame slot is 52 cycles (423 ns) and the 32
 corrections of an event leave within 1,664 cycles (13.5 µs) of the first one,
 as the output formats chapter gives.
 
-When the lanes are idle, a correction appears at the pads 58.4 ns after the
-``est_clk`` edge that takes it (``sim-out-cor``). That covers one ``est_clk``
+When the lanes are idle, the first rising edge of the forwarded clock inside
+the new frame comes 58.4 ns after the ``est_clk`` edge that takes the
+correction (``sim-out-cor``, one clock phase). That covers one ``est_clk``
 cycle, the two-flop pointer synchronizer, the empty flag, two framer cycles and
 the output cell. When a frame is already on the lanes, the correction waits
-for it to end. Behind a repeat that has already started, that is at most 56
-cycles more (four load cycles and 52 of frame and gap).
+for it to end. The longest wait is for a correction that arrives just after a
+repeat has been chosen. Counting the framer's states, its first bit pair then
+comes 54 cycles (0.44 µs) later than on idle lanes. This figure is derived,
+not measured.
 
 Order rules
 -----------

@@ -266,9 +266,10 @@ of IPv4 datagram. The gap is 13 idle byte times. TX_ER is never asserted.
 A full estimate packet takes 839 byte times (6.7 µs) and a raw packet 851
 (6.8 µs). At 4,800 events a second the raw stream is 19,200 packets a second,
 131 Mb/s on the line for 118 Mb/s of samples. The estimate stream is 153,600
-records a second, which is 4,800 full packets (32 Mb/s on the line) when each
-event's records close in one packet and at most twice that many packets when
-the time-out splits them. The line is therefore less than a fifth busy.
+records a second (29.5 Mb/s). A packet closes at 32 records or after 100 µs,
+so there are at most 4,800 full and 10,000 timed-out packets a second, and
+with 71 bytes of overhead each the stream needs at most 38 Mb/s of line time.
+The line is therefore less than a fifth busy.
 
 Buffer depth follows from the same figures. A raw window is sent within
 27.2 µs, or within 54 µs when estimate packets alternate with it. Windows of
