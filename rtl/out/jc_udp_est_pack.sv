@@ -43,13 +43,15 @@ module jc_udp_est_pack
   );
 
   // PACKET STATE
+  localparam int TIMER_BITS = $clog2(FLUSH_CYCLES);
+
   logic        open;           // a packet has its first record
   logic        dropping;       // the open packet found no free slot
   logic        writing;        // a record is being written, three words
   logic [1:0]  word;
   logic [1:0]  slot;
   logic [5:0]  records;
-  logic [13:0] timer;
+  logic [TIMER_BITS-1:0] timer;
   logic        timer_done;
   logic [23:0] counter;
   logic        close;
@@ -80,8 +82,8 @@ module jc_udp_est_pack
 
       // Flush timer
       if (open) begin
-        if (!timer_done) timer <= timer + 14'd1;
-        timer_done <= timer >= 14'(FLUSH_CYCLES - 2);
+        if (!timer_done) timer <= timer + TIMER_BITS'(1);
+        timer_done <= timer >= TIMER_BITS'(FLUSH_CYCLES - 2);
       end
 
       // Record words

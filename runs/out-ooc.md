@@ -24,8 +24,10 @@ register into those cells are not timed here.
 
 ## Results
 
-Both units as committed in "Out RTL in Icarus-readable SystemVerilog", which
-is the last RTL change of either.
+Both units as committed in "Out RTL in Icarus-readable SystemVerilog". The
+UDP streamer was run again on all four seeds after its flush timer width was
+derived from `FLUSH_CYCLES`, the last RTL change, with the same results to
+the last digit.
 
 | Unit | Seed | Target clock | Achieved | `est_clk` (123 MHz) | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | EBR |
 |---|---|---|---|---|---|---|---|---|
