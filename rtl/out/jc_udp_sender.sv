@@ -36,7 +36,9 @@ module jc_udp_sender
   } phase_t;
 
   // ADDRESSES
-  // Latched between frames, so a frame never mixes two settings.
+  // Latched between frames, so a frame never mixes two settings. The
+  // checksum starts from 0x0C511, the sum of the fixed header words 0x4500,
+  // 0x4000 and 0x4011.
   udp_addr_t   addr;
   logic [19:0] address_sum;
 
@@ -87,13 +89,12 @@ module jc_udp_sender
 
   // HEADER BYTES
   logic [463:0] header;
+  logic [7:0]   header_byte [HEADER_RAW];
   logic [15:0]  udp_length;
   logic [15:0]  dst_port;
 
   assign udp_length = ip_length - 16'd20;
   assign dst_port   = is_raw ? addr.raw_port : addr.est_port;
-  logic [7:0]   header_byte [HEADER_RAW];
-
   assign header     = {addr.dst_mac, addr.src_mac, 16'h0800,
                        8'h45, 8'h00, ip_length, 16'h0000, 16'h4000, 8'h40, 8'h11, checksum,
                        addr.src_ip, addr.dst_ip,
