@@ -26,8 +26,9 @@ register into those cells are not timed here.
 
 Both units as committed in "Out RTL in Icarus-readable SystemVerilog". The
 UDP streamer was run again on all four seeds after its flush timer width was
-derived from `FLUSH_CYCLES`, the last RTL change, with the same results to
-the last digit.
+derived from `FLUSH_CYCLES`, with the same results to the last digit. The
+RTL commits after that changed only comments and the order of declarations,
+and were not run again.
 
 | Unit | Seed | Target clock | Achieved | `est_clk` (123 MHz) | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | EBR |
 |---|---|---|---|---|---|---|---|---|
