@@ -434,7 +434,9 @@ queue took exactly 20 records before its first refusal.
 output or status bit is unknown after reset, and ``planted-out`` plants faults
 into copies of the RTL and requires the testbenches to fail on each.
 
-The smoke testbench does not check the alternation between the streams, a
-change of addresses between frames, or a packet closing in the first
-``est_clk`` cycles after an ``eth_clk`` reset. The tests of record must cover
-these.
+It also changes the addresses and ports in the preamble of a frame and checks
+that the frame carries the old settings and the next frame the new ones, and
+it checks at every packet choice where both streams wait that the sender
+changes stream (two such choices in the last run). It does not check a packet
+closing in the first ``est_clk`` cycles after an ``eth_clk`` reset, which the
+tests of record must cover.

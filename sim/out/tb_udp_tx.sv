@@ -90,6 +90,7 @@ module tb_udp_tx;
   logic         ctl_rise;
   int           idle_bytes = 1000;
   time          frame_start;
+  udp_cfg_t     frame_cfg;             // settings when the frame began at the pads
 
   always @(posedge rgmii_txc) begin
     low_nibble = rgmii_txd;
@@ -101,6 +102,7 @@ module tb_udp_tx;
     if (ctl_rise === 1'b1) begin
       if (frame.size() == 0) begin
         frame_start = $time;
+        frame_cfg   = cfg;
         if (idle_bytes < 12 && idle_bytes < 1000) fail($sformatf("gap of %0d bytes", idle_bytes));
         if (idle_bytes < min_gap) min_gap = idle_bytes;
       end
@@ -145,8 +147,8 @@ module tb_udp_tx;
 
     // Ethernet
     for (int k = 0; k < 6; k++) begin
-      if (frame[8+k]  != cfg.dst_mac[47-8*k -: 8]) fail("destination MAC");
-      if (frame[14+k] != cfg.src_mac[47-8*k -: 8]) fail("source MAC");
+      if (frame[8+k]  != frame_cfg.dst_mac[47-8*k -: 8]) fail("destination MAC");
+      if (frame[14+k] != frame_cfg.src_mac[47-8*k -: 8]) fail("source MAC");
     end
     if (word16(20) != 16'h0800) fail("EtherType");
 
@@ -162,21 +164,21 @@ module tb_udp_tx;
     while (sum > 16'hFFFF) sum = (sum & 16'hFFFF) + (sum >> 16);
     if (sum != 16'hFFFF) fail("IPv4 header checksum");
     for (int k = 0; k < 4; k++) begin
-      if (frame[34+k] != cfg.src_ip[31-8*k -: 8]) fail("source IP");
-      if (frame[38+k] != cfg.dst_ip[31-8*k -: 8]) fail("destination IP");
+      if (frame[34+k] != frame_cfg.src_ip[31-8*k -: 8]) fail("source IP");
+      if (frame[38+k] != frame_cfg.dst_ip[31-8*k -: 8]) fail("destination IP");
     end
 
     // UDP and DROP
     udp_length = word16(46);
-    if (word16(42) != cfg.src_port) fail("source port");
+    if (word16(42) != frame_cfg.src_port) fail("source port");
     if (udp_length != ip_length - 20) fail("UDP length");
     if (word16(48) != 0) fail("UDP checksum");
     payload = udp_length - 8;
     if (frame[50] != 8'h00) fail("DROP flags");
     counter = (int'(frame[51]) << 16) | (int'(frame[52]) << 8) | int'(frame[53]);
 
-    if (word16(44) == cfg.est_port) check_estimates(payload, counter);
-    else if (word16(44) == cfg.raw_port) check_raw(payload, counter);
+    if (word16(44) == frame_cfg.est_port) check_estimates(payload, counter);
+    else if (word16(44) == frame_cfg.raw_port) check_raw(payload, counter);
     else fail("destination port");
   endtask
 
@@ -248,6 +250,22 @@ module tb_udp_tx;
         end
     end
   endtask
+
+  // STREAM ALTERNATION
+  // When both streams wait at a packet choice, the sender takes the other
+  // stream than last time.
+  int  alternations = 0;
+  bit  last_raw = 1'b0;
+
+  always @(posedge eth_clk)
+    if (eth_rst_n && dut.sender.phase == dut.sender.IDLE &&
+        (dut.sender.take_raw || dut.sender.take_est)) begin
+      if (!dut.est_empty && !dut.raw_empty) begin
+        alternations++;
+        if (dut.sender.take_raw == last_raw) fail("same stream twice while both waited");
+      end
+      last_raw = dut.sender.take_raw;
+    end
 
   // DRIVERS
   // Every input changes on the falling edge of est_clk.
@@ -405,6 +423,26 @@ module tb_udp_tx;
       records_expected.delete();
     end
     if (records_expected.size() != 0) fail("records left unsent");
+
+    // Addresses changed in a frame apply from the next frame
+    fork
+      begin
+        send_frame(5, 250, 1'b1);
+        for (int i = 0; i < 40; i++) offer_record();
+      end
+      begin
+        // In the preamble, after the frame has taken its settings
+        wait (stat.active);
+        #100ns;
+        cfg.dst_mac  = 48'h0A_1B_2C_3D_4E_60;
+        cfg.dst_ip   = 32'hC0_A8_02_02;
+        cfg.est_port = 16'd50001;
+        cfg.raw_port = 16'd50002;
+      end
+    join
+    wait_quiet(150);
+    $display("address change: stream alternations seen %0d", alternations);
+    if (alternations == 0) fail("streams never both waiting, alternation unchecked");
 
     // eth_clk reset alone, in a frame
     fork
