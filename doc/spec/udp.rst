@@ -426,13 +426,10 @@ events with a bad frame of the chosen chain, the 100 µs time-out, six windows
 of the chosen chain back to back, a record burst past the input queue and the
 slots, an ``eth_clk`` reset in a frame and an ``est_clk`` reset in a frame with
 an offer in the first cycle after it. Its last run (``sim-out-udp``) passed
-with 32 good frames, 2 cut frames, 1 of each reset, a time-out after
-100.07 µs and a smallest gap of 13 bytes. In the record burst the input
+with 38 good and 2 cut frames (one per reset), 364 records, 24 raw packets,
+a time-out after 100.07 µs, 433 of the burst's records refused and 8 estimate
+packets dropped, and a smallest gap of 13 bytes. In the record burst the input
 queue took exactly 20 records before its first refusal.
-
-``x-out`` runs the unit in Icarus with four-state values and checks that no
-output or status bit is unknown after reset, and ``planted-out`` plants faults
-into copies of the RTL and requires the testbenches to fail on each.
 
 It also changes the addresses and ports in the preamble of a frame and checks
 that the frame carries the old settings and the next frame the new ones, and
@@ -440,3 +437,7 @@ it checks at every packet choice where both streams wait that the sender
 changes stream (two such choices in the last run). It does not check a packet
 closing in the first ``est_clk`` cycles after an ``eth_clk`` reset, which the
 tests of record must cover.
+
+``x-out`` runs the unit in Icarus with four-state values and checks that no
+output or status bit is unknown after reset, and ``planted-out`` plants faults
+into copies of the RTL and requires the testbenches to fail on each.
