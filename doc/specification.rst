@@ -10,3 +10,5 @@ Specification
    spec/partition
    spec/clocks
    spec/budgets
+   spec/correction_tx
+   spec/udp
