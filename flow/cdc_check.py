@@ -118,8 +118,15 @@ def main():
             return
         if cell["type"] in COMB_TYPES:
             via = via + [cell["type"]]
+            wck = cell["connections"].get("WCK")
+            if wck and isinstance(wck[0], int):
+                # Distributed RAM read port: the stored word crosses at the
+                # write clock edge, so only the read address is followed.
+                storage.append((cname, names.get(wck[0])))
             for iport, ibits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(iport) != "input":
+                    continue
+                if wck and isinstance(wck[0], int) and (iport.startswith("W") or iport.startswith("DI")):
                     continue
                 for ib in ibits:
                     if isinstance(ib, int) and ib in drivers:
@@ -128,6 +135,7 @@ def main():
 
     failures = []
     crossings = []
+    storage = []
     resets = 0
     unknown = set()
     for cname, cell in cells.items():
@@ -161,6 +169,12 @@ def main():
                         failures.append(f"{src} -> {cname}: passes through logic {via}")
                     if total > bound:
                         failures.append(f"{src} -> {cname}: {total:.3f} ns over bound {bound:.3f} ns")
+
+    stored = {}
+    for cname, wclock in storage:
+        stored.setdefault(wclock, set()).add(cname.split(".")[0] if "." in cname else cname)
+    for wclock, units in sorted(stored.items()):
+        print(f"distributed RAM written by {wclock} and read through: {', '.join(sorted(units))}")
 
     for pair in sorted(unknown):
         failures.append(f"register clocked by an unconstrained clock on crossing {pair[0]} -> {pair[1]}")

@@ -19,16 +19,18 @@ done
 echo "== clean design"
 python3 flow/cdc_check.py "$out/routed0.json" "$out/report0.json" --min-crossings 11
 
-echo "== planted long path on one Gray pointer bit"
+echo "== planted long path on one crossing"
 python3 - "$out/report0.json" "$out/report_long.json" <<'PY'
 import json, sys
 r = json.load(open(sys.argv[1]))
 for net in r["detailed_net_timings"]:
-    if "sync_wr.meta" in net["endpoints"][0]["cell"]:
-        net["endpoints"][0]["delay"] = [d + 8.0 for d in net["endpoints"][0]["delay"]]
+    ends = [e for e in net["endpoints"] if e["event"] and net["event"] and e["event"] != net["event"]]
+    if ends:
+        ends[0]["delay"] = [d + 8.0 for d in ends[0]["delay"]]
+        print("planted on", net["net"], "->", ends[0]["cell"])
         break
 else:
-    sys.exit("no Gray pointer crossing to plant on")
+    sys.exit("no crossing to plant on")
 json.dump(r, open(sys.argv[2], "w"))
 PY
 if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_long.json"; then

@@ -9,10 +9,15 @@ module cdc_pair #(
   output logic       full, empty, flag_b
 );
 
+  logic [7:0] rd_word;
+
   jc_afifo #(.WIDTH(8), .AW(4)) fifo (
     .wr_clk(a_clk), .wr_rst_n(a_rst_n), .wr_en, .wr_data(d), .wr_full(full), .wr_level(),
-    .rd_clk(b_clk), .rd_rst_n(b_rst_n), .rd_en, .rd_data(q), .rd_empty(empty)
+    .rd_clk(b_clk), .rd_rst_n(b_rst_n), .rd_en, .rd_data(rd_word), .rd_empty(empty)
   );
+
+  // registered read word, so the check walks back through the RAM read port
+  always_ff @(posedge b_clk) q <= rd_word;
 
   logic flag_a, flag_mix;
 
