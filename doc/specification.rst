@@ -8,5 +8,9 @@ Specification
    spec/link
    spec/outputs
    spec/partition
+   spec/clocks
+   spec/budgets
    spec/correlator
    spec/estimator
+   spec/correction_tx
+   spec/udp
