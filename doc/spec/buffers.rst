@@ -1,0 +1,449 @@
+Window buffers and group scheduling
+===================================
+
+Each ``jc_group`` instance (parameter ``GROUP``, 0 to 7) serves chains
+``4*GROUP`` to ``4*GROUP+3``. It stores their windows, decides which buffer
+half each frame goes to, hands each window to its lag correlator, and gives
+the estimator one job per capture event. Everything runs on ``est_clk``.
+The correlator's arithmetic is in the correlator chapter of this
+specification. This chapter covers the memories, the ownership of each half,
+the event rule and the ports.
+
+Buffers
+-------
+
+Every chain has a reference RAM and a feedback RAM of 512 rows by 48 bits.
+A row holds two consecutive samples, sample ``2r`` in bits 23:0 as ``{q, i}``,
+as on the deframer bus. Rows 0 to 255 are half 0 and rows 256 to 511 are
+half 1, so a RAM address is ``{half, row}``. Each RAM is two EBRs in 512x36
+pseudo-dual-port mode (``PDPW16KD``), 72 bits wide with 24 bits unused, and a
+group uses 16 EBRs. Reference and feedback are separate RAMs so that the
+estimator can read them at addresses that differ by the lag.
+
+Every RAM has one write port, used only by the deframer bus, and one read
+port, shared by the estimator and the correlator. A read and a write never
+meet on one address, because a half is written only while it is free of
+every reader (see *Half ownership*).
+
+Write side
+~~~~~~~~~~
+
+The group registers the ``dfr`` bus once at its input. All the rules in this
+chapter are stated on that registered bus, one cycle behind the deframer.
+The group takes the frames whose header chain has ``chain[4:2] == GROUP`` and
+uses the headers of every other frame only for the event rule.
+
+An accepted frame writes each row with ``row_valid`` at address
+``{half, row}`` of its chain's two RAMs, reference row to the reference RAM
+and feedback row to the feedback RAM. Rows of a frame that was not accepted
+are ignored. A row that comes in the same cycle as ``done`` is still written.
+The group relies on the deframer for the row count, so a frame that ends with
+``ok = 1`` has written all 256 rows.
+
+Read port
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``rd_en``
+     - in
+     - Estimator read in this cycle
+   * - ``rd_chain[1:0]``
+     - in
+     - Chain within the group
+   * - ``rd_ref_addr[8:0]``
+     - in
+     - Reference RAM address ``{half, row}``
+   * - ``rd_fb_addr[8:0]``
+     - in
+     - Feedback RAM address ``{half, row}``
+   * - ``rd_ref[47:0]``
+     - out
+     - Reference row, two cycles after ``rd_en``
+   * - ``rd_fb[47:0]``
+     - out
+     - Feedback row, two cycles after ``rd_en``
+
+``rd_ref`` and ``rd_fb`` are registered outputs. They hold the data of the
+read made two cycles earlier, and are not defined in cycles that follow no
+estimator read. The estimator must read only halves in the *estimating*
+state of its current job, and reads at most once every 7 cycles.
+
+The estimator always has the port. In a cycle with ``rd_en``, the RAMs of
+chain ``rd_chain`` are read at the estimator's addresses, and the
+correlator's read in that cycle is granted only if it is on another chain.
+A refused correlator read is repeated in the next cycle.
+
+Half ownership
+--------------
+
+Each of the group's eight halves (four chains, two halves) is in exactly one
+of six states. Along with its state a half holds the event number and
+carrier from its frame header, a flag that marks it as a member of the open
+event, the queue entry of its closed event, and the correlator's results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Owner
+     - Meaning
+   * - free
+     - none
+     - May be given to a new frame
+   * - writing
+     - deframer bus
+     - Rows of an accepted frame are being written
+   * - ready
+     - scheduler
+     - The frame ended with ``ok = 1`` and waits in the correlation queue
+   * - correlating
+     - correlator
+     - The correlator is reading the window
+   * - waiting
+     - scheduler
+     - Correlated, waits for its event's job
+   * - estimating
+     - estimator
+     - Named in the job in progress
+
+A half moves only along the transitions below. Nothing else changes a
+half's state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - When
+   * - free
+     - writing
+     - A frame of this chain is accepted (see *Frame arrival*) and this is the
+       chain's lowest-numbered free half
+   * - writing
+     - ready
+     - ``done`` with ``ok = 1``. The half joins the tail of the correlation
+       queue.
+   * - writing
+     - free
+     - ``done`` with ``ok = 0``, or a ``start`` that comes while the frame is
+       still being written
+   * - ready
+     - correlating
+     - The half is at the head of the correlation queue and the correlator
+       is idle
+   * - correlating
+     - waiting
+     - The correlator finishes the window and its results are stored
+   * - waiting
+     - estimating
+     - The job of the half's event is accepted (``job_valid`` and
+       ``job_ready``)
+   * - estimating
+     - free
+     - ``job_done``
+
+Link loss reaches the group only as a frame that ends with ``ok = 0``,
+because the deframer ends every started frame. It therefore frees the half
+being written and nothing else. Halves of earlier frames keep their state
+and go on to their job, and the open event closes by the rules below.
+
+Correlation queue
+~~~~~~~~~~~~~~~~~
+
+Ready halves are correlated in the order their frames ended, which is
+ascending event and chain order. The queue holds half numbers
+(``2*chain + half``) and is eight entries deep, so it never fills. A half
+that enters the queue in a cycle is seen by the correlator from the next
+cycle.
+
+Group events
+------------
+
+An event is *open* from the first frame of this group that carries its
+number until it closes. Only one event is open at a time. A closed event
+that still has a window waits in the *event queue* for its job, and events
+leave that queue in the order they closed. At most one job is in the
+estimator at a time.
+
+The group also keeps the newest event it has opened. An event number ``a``
+is *newer* than ``b`` when ``(a - b) mod 2^16`` is between 1 and 32,767.
+
+Frame arrival
+~~~~~~~~~~~~~
+
+A ``start`` on the registered bus is handled as follows, in this order.
+
+#. A frame of another group closes the open event if its event number
+   differs from the open event, or if its group is higher than this one.
+   A frame of a lower group with the open event's number is ignored.
+#. A frame of this group with the open event's number joins the open event.
+   It is accepted if its chain has no member of the open event, its carrier
+   equals the open event's carrier, and its chain has a free half.
+   Otherwise it is dropped and counted.
+#. A frame of this group with any other number closes the open event. If
+   its number is newer than the newest event, or if the newest event is not
+   valid, it opens its event in the same cycle, and is accepted if its chain
+   has a free half. An event opened by a frame that finds no free half
+   still opens, and its timer runs.
+#. A frame of this group whose number is not newer than the newest event
+   is dropped as stale and counted. It opens nothing.
+
+A dropped frame's rows and ``done`` are ignored. The newest event becomes
+not valid in any cycle in which the group holds nothing (no open event, an
+empty event queue, no job offered or in progress and every half free), so
+that the group follows a restart of the ASIC's event numbering once it has
+drained. A frame that opens an event in that same cycle wins, and the newest
+event stays valid with its number.
+
+Closing an event
+~~~~~~~~~~~~~~~~
+
+The open event closes at the first of the following:
+
+* every chain of the group has a member in the ready, correlating or
+  waiting state,
+* a frame arrival that closes it as listed above,
+* its timer reaches ``cfg.timeout`` cycles (default 3,687, which is 40 µs)
+  and no member is being written.
+
+The timer starts at 0 in the cycle after the opening ``start`` and counts
+every cycle, so the timeout falls due ``cfg.timeout`` cycles after the
+opening frame's start. A timeout that falls due while a member is being
+written waits for that frame's ``done``, whatever its outcome. A frame that
+joins the event in the cycle in which the timeout falls due is accepted, and
+the closure then waits for its ``done``.
+
+When the event closes, its members are the halves that hold it after that
+cycle's write outcome. If there is at least one, the event enters the event
+queue and its members are marked with that queue entry. If there is none,
+the event is dropped with no job and counted. The queue holds eight events,
+which is enough because every queued event holds at least one half.
+
+Issuing the job
+~~~~~~~~~~~~~~~
+
+The event at the head of the queue is offered to the estimator when all its
+members are waiting, no job is offered and no job is in progress. In that
+cycle the group registers the job and raises ``job_valid``. When
+``job_valid`` and ``job_ready`` are both high the members go to estimating,
+the event leaves the queue and ``job_valid`` falls. The job stays in
+progress until ``job_done``, which frees every estimating half. A
+``job_done`` with no job in progress is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job field
+     - Value
+   * - ``event_id``, ``carrier``
+     - From the opening frame's header
+   * - ``present[c]``
+     - Chain ``c`` has a member
+   * - ``half[c]``
+     - The member's half, 0 when not present
+   * - ``excite[c]``, ``peak_far[c]``, ``peak_lag[c]``, ``spectrum[c]``
+     - The correlator's results for the member, 0 when not present
+
+A chain without a member is a frozen slot. The job is held unchanged while
+``job_valid`` is high.
+
+Events therefore run in the order they opened, which is ascending event
+order. Because an event is offered only after every earlier event has left
+the queue, no half tagged with an older event than the job's can be held
+when the job is offered, apart from none at all. The rule that frees such
+halves is kept as an assertion and never acts.
+
+Cycle rules
+~~~~~~~~~~~
+
+Every decision in a cycle is made from the registered state and that
+cycle's inputs, and takes effect at the next edge. Where two of them meet
+in one cycle, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting in one cycle
+     - Outcome
+   * - ``job_done`` and a frame that needs a free half
+     - The halves freed by ``job_done`` count as free, and the frame may
+       take one of them
+   * - ``done`` of one frame and ``start`` of the next
+     - The ending frame's outcome is applied first. The new frame cannot
+       take the half that just ended.
+   * - ``done`` with ``ok = 0`` of the open event's last member and a
+     ``start`` that closes the event
+     - The event has no member after the cycle, so it is dropped with no
+       job
+   * - ``done`` with ``ok = 1`` that completes all four chains, and a
+     ``start`` that closes the event
+     - The event closes once, with the member
+   * - Timeout and a ``start`` that joins the event
+     - The frame joins, and the closure waits for its ``done``
+   * - Timeout and a ``start`` of a newer event
+     - The open event closes and the new one opens in the same cycle
+   * - ``done`` with ``ok = 1`` and the correlator becoming idle
+     - The correlator takes the half in the next cycle at the earliest
+   * - Last member reaching waiting and the issue check
+     - The job is offered in the next cycle
+   * - ``job_done`` and the issue check
+     - The next job is offered in the next cycle at the earliest
+   * - A cycle in which the group holds nothing and a ``start`` that opens
+     - The newest event takes the frame's number and stays valid
+
+Reset
+~~~~~
+
+``est_rst_n`` is asserted asynchronously and released on ``est_clk``. While
+it is low every half is free, no event is open, both queues are empty, no
+job is offered or in progress and ``job_valid`` is low. Frames on the bus
+during reset are lost, and a frame whose ``start`` came during reset is
+ignored until the next ``start``. RAM contents are not cleared, and a read
+returns whatever the RAM holds. The estimator is reset by the same signal,
+so no job crosses a reset.
+
+Configuration and status
+------------------------
+
+``group_cfg_t`` and ``group_stat_t`` are in ``rtl/group/jc_group_pkg.sv``.
+Configuration is quasi-static in ``est_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration field
+     - Width
+     - Default
+     - Meaning
+   * - ``timeout``
+     - 16
+     - 3,687
+     - Cycles from the opening frame's start to the event timeout
+
+Every pulse below is one cycle long and comes at most once per frame
+header, so at most one cycle in 384.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status field
+     - Kind
+     - Meaning
+   * - ``accepted``
+     - pulse
+     - A frame of this group was given a half
+   * - ``drop_busy``
+     - pulse
+     - A frame of this group found no free half
+   * - ``drop_stale``
+     - pulse
+     - A frame of this group was not newer than the newest event
+   * - ``drop_duplicate``
+     - pulse
+     - A frame of this group joined an event in which its chain has a member
+   * - ``drop_carrier``
+     - pulse
+     - A frame of this group had another carrier than the open event
+   * - ``failed``
+     - pulse
+     - A frame of this group ended with ``ok = 0`` or was cut by a ``start``
+   * - ``closed_timeout``
+     - pulse
+     - The open event closed by its timer
+   * - ``closed_empty``
+     - pulse
+     - A closed event had no member and was dropped
+   * - ``partial``
+     - pulse
+     - A job was offered with a frozen slot
+   * - ``free_halves[3:0]``
+     - level
+     - Number of free halves
+   * - ``queued[3:0]``
+     - level
+     - Events in the event queue
+
+Sizes
+-----
+
+Two halves per chain are enough. A half of event k is freed at most 232 µs
+after its frame arrives, by the latency budget of the architecture, and the
+next event that needs the same half (k+2) cannot arrive before 300 µs. A
+frame that still finds no free half is dropped and counted.
+
+The estimator takes one read in 7 cycles and the correlator reads one row
+every two cycles, so the read port is never short when the estimator and
+the correlator work on different chains.
+
+Tests
+-----
+
+The verification of this block needs at least the cases below. The cases
+marked *model* come from the protocol models in ``model/murphi`` and are the
+shortest traces we found for the hazard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - Full event
+     - Four good frames of event k, then the estimator accepts and finishes
+     - One job with ``present = 1111``, every half free after ``job_done``
+   * - Lost frame mid-group
+     - Chain 1 of four ends with ``ok = 0``
+     - Job with ``present = 1101``, ``partial`` pulses, next event unaffected
+   * - Last group, lost frame
+     - Group 7, chain 31 missing, no later frame
+     - Event closes ``cfg.timeout`` cycles after the first start, job with
+       ``present = 0111``
+   * - No free half
+     - Two events held per chain (job held off by ``job_ready = 0``), third
+       event arrives
+     - Third event's frames dropped with ``drop_busy``, both earlier jobs
+       run in order
+   * - Free half on ``job_done``
+     - ``job_done`` in the same cycle as the registered ``start`` of a frame
+       whose chain has no other free half
+     - The frame is accepted into a half freed by ``job_done``
+   * - Stale and late frames
+     - A frame of event k-1 after event k opened, and a frame of event k
+       after k closed
+     - Both dropped with ``drop_stale``, no job for them
+   * - Duplicate chain
+     - Two frames of chain 0 in one event
+     - The second is dropped with ``drop_duplicate``
+   * - Carrier mismatch
+     - Chain 1's frame of the open event with another carrier
+     - Dropped with ``drop_carrier``
+   * - Link loss mid-frame
+     - Chain 2's frame ends with ``ok = 0`` after 100 rows, no frames for
+       1 ms
+     - Event closes by timeout with chains 0 and 1, chain 2's half free
+   * - Numbering restart
+     - After the group drains, an event number older than the last one
+     - Accepted and run
+   * - Read priority
+     - Estimator reads every 7 cycles on the chain being correlated
+     - Every estimator read returns its row two cycles later, and the
+       correlator's results equal the model's
+   * - Read collision
+     - Correlator and estimator on different chains in the same cycle
+     - Both reads served in that cycle
+   * - Bursts
+     - Twelve events 150 µs apart with the estimator at 14,336 cycles an
+       event
+     - No frame dropped, jobs in ascending event order
+   * - Reset mid-traffic
+     - ``est_rst_n`` low during a frame and during a job
+     - All halves free, no ``job_valid`` after release, first frame after
+       reset accepted
+   * - First cycle after reset
+     - ``start`` in the first cycle after ``est_rst_n`` rises
+     - Frame accepted into half 0
