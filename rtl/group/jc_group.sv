@@ -1,0 +1,118 @@
+// Window buffers, scheduling and lag correlation for four chains.
+module jc_group
+  import jc_pkg::*;
+  import jc_group_pkg::*;
+#(
+  parameter int GROUP = 0
+) (
+  input  logic            est_clk,
+  input  logic            est_rst_n,
+
+  input  dfr_bus_t        dfr,
+
+  output est_job_t        job,
+  output logic            job_valid,
+  input  logic            job_ready,
+  input  logic            job_done,
+
+  input  logic            rd_en,
+  input  logic [1:0]      rd_chain,
+  input  logic [8:0]      rd_ref_addr,
+  input  logic [8:0]      rd_fb_addr,
+  output logic [47:0]     rd_ref,
+  output logic [47:0]     rd_fb,
+
+  input  logic [3:0][7:0] lag,             // signed, lag in use per chain
+
+  input  group_cfg_t      cfg,
+  output group_stat_t     stat
+);
+
+  // INPUT REGISTER
+  dfr_bus_t bus;
+
+  always_ff @(posedge est_clk or negedge est_rst_n) begin
+    if (!est_rst_n) begin
+      bus <= '0;
+    end else begin
+      bus <= dfr;
+    end
+  end
+
+  // SCHEDULER
+  logic         write_active;
+  logic [2:0]   write_index;
+  logic         corr_take, corr_finish;
+  logic [2:0]   corr_index;
+  corr_result_t corr_result;
+
+  jc_group_sched #(.GROUP(GROUP)) u_sched (
+    .clk(est_clk), .rst_n(est_rst_n),
+    .dfr(bus), .timeout(cfg.timeout),
+    .write_active, .write_index,
+    .corr_take, .corr_index, .corr_finish, .corr_result,
+    .job, .job_valid, .job_ready, .job_done,
+    .stat
+  );
+
+  // CORRELATOR
+  logic        corr_request, corr_grant;
+  logic [1:0]  corr_chain;
+  logic [8:0]  corr_ref_addr, corr_fb_addr;
+  logic [47:0] corr_ref, corr_fb;
+
+  jc_group_corr u_corr (
+    .clk(est_clk), .rst_n(est_rst_n),
+    .cfg(cfg.corr), .lag,
+    .take(corr_take), .take_index(corr_index),
+    .finish(corr_finish), .result(corr_result),
+    .rd_request(corr_request), .rd_chain(corr_chain),
+    .rd_ref_addr(corr_ref_addr), .rd_fb_addr(corr_fb_addr),
+    .rd_grant(corr_grant), .rd_ref(corr_ref), .rd_fb(corr_fb)
+  );
+
+  // The estimator always wins its chain's read port.
+  assign corr_grant = corr_request && !(rd_en && rd_chain == corr_chain);
+
+  // WINDOW RAMS
+  logic [47:0] ref_data [CHAINS_PER_GROUP];
+  logic [47:0] fb_data  [CHAINS_PER_GROUP];
+
+  for (genvar c = 0; c < CHAINS_PER_GROUP; c++) begin : g_chain
+    logic write_enable, estimator_read, read_enable;
+    logic [8:0] write_address, ref_address, fb_address;
+
+    assign write_enable   = write_active && bus.row_valid && write_index[2:1] == 2'(c);
+    assign write_address  = {write_index[0], bus.row};
+    assign estimator_read = rd_en && rd_chain == 2'(c);
+    assign read_enable    = estimator_read || (corr_grant && corr_chain == 2'(c));
+    assign ref_address    = estimator_read ? rd_ref_addr : corr_ref_addr;
+    assign fb_address     = estimator_read ? rd_fb_addr : corr_fb_addr;
+
+    jc_group_ram u_ref (
+      .clk(est_clk),
+      .write_enable, .write_address, .write_data(bus.ref_row),
+      .read_enable, .read_address(ref_address), .read_data(ref_data[c])
+    );
+
+    jc_group_ram u_fb (
+      .clk(est_clk),
+      .write_enable, .write_address, .write_data(bus.fb_row),
+      .read_enable, .read_address(fb_address), .read_data(fb_data[c])
+    );
+  end
+
+  // READ DATA
+  logic [1:0] estimator_chain, correlator_chain;
+
+  always_ff @(posedge est_clk) begin
+    estimator_chain  <= rd_chain;
+    correlator_chain <= corr_chain;
+
+    rd_ref   <= ref_data[estimator_chain];
+    rd_fb    <= fb_data[estimator_chain];
+    corr_ref <= ref_data[correlator_chain];
+    corr_fb  <= fb_data[correlator_chain];
+  end
+
+endmodule

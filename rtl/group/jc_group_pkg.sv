@@ -1,0 +1,62 @@
+// Configuration, status and internal types of one group of four chains.
+package jc_group_pkg;
+
+  localparam int HALVES      = 8;                 // four chains, two halves
+  localparam int EVENT_SLOTS = 8;                 // event queue, one per half
+
+  localparam logic [15:0] TIMEOUT_DEFAULT = 16'd3687;   // 40 us of est_clk
+
+  // HALF STATE
+  typedef enum logic [2:0] {
+    HALF_FREE,
+    HALF_WRITING,
+    HALF_READY,
+    HALF_CORRELATING,
+    HALF_WAITING,
+    HALF_ESTIMATING
+  } half_state_t;
+
+  // CORRELATOR RESULT OF ONE WINDOW
+  typedef struct packed {
+    logic        excite;
+    logic        peak_far;
+    logic [7:0]  peak_lag;
+    logic [15:0] spectrum;
+  } corr_result_t;
+
+  // CONFIGURATION
+  typedef struct packed {
+    logic [21:0] energy_min;
+    logic [9:0]  peak_min;
+    logic [1:0]  margin_shift;
+    logic [5:0]  rho1_max;
+    logic [5:0]  rho2_tol;
+  } corr_cfg_t;
+
+  typedef struct packed {
+    logic [15:0] timeout;      // cycles from an event's first start to its timeout
+    corr_cfg_t   corr;
+  } group_cfg_t;
+
+  localparam group_cfg_t GROUP_CFG_DEFAULT = '{
+    timeout: TIMEOUT_DEFAULT,
+    corr:    '{energy_min: 22'd16384, peak_min: 10'd128, margin_shift: 2'd3,
+               rho1_max: 6'd58, rho2_tol: 6'd13}
+  };
+
+  // STATUS
+  typedef struct packed {
+    logic       accepted;
+    logic       drop_busy;
+    logic       drop_stale;
+    logic       drop_duplicate;
+    logic       drop_carrier;
+    logic       failed;
+    logic       closed_timeout;
+    logic       closed_empty;
+    logic       partial;
+    logic [3:0] free_halves;
+    logic [3:0] queued;
+  } group_stat_t;
+
+endpackage
