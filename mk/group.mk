@@ -30,3 +30,35 @@ model-liveness:
 	scripts/murphi_check $(MURPHI)/group_cycle.m group_cycle_liveness pass
 
 RELEASE += model
+
+# OUT-OF-CONTEXT TIMING
+# jc_group alone at 123 MHz, a third above est_clk.
+GROUP_OOC := $(BUILD)/group
+
+.PHONY: group-ooc
+group-ooc:
+	@mkdir -p $(GROUP_OOC)
+	TMPDIR=/tmp yosys -l $(GROUP_OOC)/yosys.log -p "read_slang -DSYNTHESIS --top jc_group -G GROUP=3 \
+	  $(GROUP_RTL); synth_ecp5 -top jc_group -json $(GROUP_OOC)/jc_group.json"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --seed 1 \
+	  --json $(GROUP_OOC)/jc_group.json --report $(GROUP_OOC)/report.json \
+	  --log $(GROUP_OOC)/nextpnr.log
+
+RELEASE += group-ooc
+
+# SMOKE TESTBENCH
+# Links the correlator of the C++ model, which must be in model/src.
+TRACKER_SRC ?= model/src
+GROUP_SIM   := $(BUILD)/group-sim
+
+$(GROUP_SIM)/Vjc_group: $(GROUP_RTL) sim/group/tb_group.cpp
+	@mkdir -p $(GROUP_SIM)
+	verilator --cc --exe --build -j 2 -O2 --assert -Wno-fatal --top-module jc_group -GGROUP=2 \
+	  -Mdir $(GROUP_SIM) -CFLAGS "-O2 -std=c++17 -I$(abspath $(TRACKER_SRC))" \
+	  $(GROUP_RTL) sim/group/tb_group.cpp \
+	  $(abspath $(TRACKER_SRC))/tracker/correlator.cpp $(abspath $(TRACKER_SRC))/tracker/tables.cpp
+
+TESTS += group-smoke
+test-group-smoke: $(GROUP_SIM)/Vjc_group
+	@scripts/run_test group-smoke 300 sh -c '$(GROUP_SIM)/Vjc_group 12 1 && \
+	  ! $(GROUP_SIM)/Vjc_group 2 1 data && ! $(GROUP_SIM)/Vjc_group 4 1 lag'

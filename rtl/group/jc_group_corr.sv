@@ -23,38 +23,48 @@ module jc_group_corr
 );
 
   localparam int LAGS = 64;
+  localparam int BANK = 32;                 // lags counted per pass
 
   typedef enum logic [2:0] {
     IDLE,
+    PREPARE,
     STEP,
     DRAIN,
-    PEAK,
+    SCAN,
     FAR,
     DECIDE
   } phase_t;
 
   phase_t phase;
+  logic   pass;                             // 0 for lags 0 to 31, 1 for 32 to 63
+  logic   pass_start;
 
   // WINDOW
-  logic              half;
-  logic signed [7:0] centre;
-  logic signed [11:0] s_index, n_index;   // reference and feedback sample of the step
+  logic               half;
+  logic signed [7:0]  centre;
+  logic signed [11:0] n_first, n_last;      // feedback index of the first and last step
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_chain <= '0;
       half     <= 1'b0;
       centre   <= '0;
+      n_first  <= '0;
+      n_last   <= '0;
     end else if (take) begin
+      logic signed [11:0] centre_wide;
+      centre_wide = 12'(signed'(lag[take_index[2:1]]));
       rd_chain <= take_index[2:1];
       half     <= take_index[0];
       centre   <= signed'(lag[take_index[2:1]]);
+      n_first  <= (centre_wide - 12'sd32 < -12'sd31) ? centre_wide - 12'sd32 : -12'sd31;
+      n_last   <= (centre_wide + 12'sd479 > 12'sd511) ? centre_wide + 12'sd479 : 12'sd511;
     end
   end
 
   // ROW READS
-  // Both streams read rows 0 to 255 in order, each into its own row buffer.
-  logic [8:0] ref_rows, fb_rows;          // rows requested so far
+  // Each pass reads rows 0 to 255 of both RAMs in order into two row buffers.
+  logic [8:0] ref_rows, fb_rows;            // rows requested in this pass
   logic       ref_room, fb_room, ref_wants, fb_wants;
   logic [1:0] wanted_q1, wanted_q2;
 
@@ -71,7 +81,7 @@ module jc_group_corr
       wanted_q1 <= '0;
       wanted_q2 <= '0;
     end else begin
-      if (take) begin
+      if (pass_start) begin
         ref_rows <= '0;
         fb_rows  <= '0;
       end else if (rd_grant) begin
@@ -86,57 +96,62 @@ module jc_group_corr
   logic        ref_pop, fb_pop, ref_available, fb_available;
   logic [23:0] ref_sample;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0] fb_sample;                 // only its signs are used
+  logic [23:0] fb_sample;                   // only its signs are used
   /* verilator lint_on UNUSEDSIGNAL */
 
   jc_group_stream u_ref (
-    .clk, .rst_n, .clear(take),
+    .clk, .rst_n, .clear(pass_start),
     .request(rd_grant && ref_wants), .push(wanted_q2[1]), .push_row(rd_ref), .room(ref_room),
     .pop(ref_pop), .available(ref_available), .sample(ref_sample)
   );
 
   jc_group_stream u_fb (
-    .clk, .rst_n, .clear(take),
+    .clk, .rst_n, .clear(pass_start),
     .request(rd_grant && fb_wants), .push(wanted_q2[0]), .push_row(rd_fb), .room(fb_room),
     .pop(fb_pop), .available(fb_available), .sample(fb_sample)
   );
 
   // STEPS
-  // Step s enters reference sample s and pairs feedback sample n = s + L - 32
-  // with every lag. Steps run from the earlier of n = -63 and s = 0 until both
-  // indices pass 511, so every reference sample enters at any lag.
-  logic s_inside, n_inside, step, steps_done;
+  // Step n pairs feedback sample n with reference sample s = n - L + 32 - 32*pass
+  // entering stage 0, so stage j holds x(n - l) for lag l = L - 32 + 32*pass + j.
+  // Steps run from n_first to n_last, so every reference sample enters once
+  // in each pass whatever the lag.
+  logic signed [11:0] s_index, n_index;
+  logic signed [11:0] s_load;
+  logic               s_inside, n_inside, step, steps_done;
 
-  assign s_inside   = s_index >= 12'sd0 && s_index <= 12'sd511;
-  assign n_inside   = n_index >= 12'sd0 && n_index <= 12'sd511;
-  assign steps_done = s_index > 12'sd511 && n_index > 12'sd511;
-  assign step       = phase == STEP && !steps_done
-                   && (!s_inside || ref_available) && (!n_inside || fb_available);
-  assign ref_pop    = step && s_inside;
-  assign fb_pop     = step && n_inside;
+  // The range flags are registered with their indices to keep the compares
+  // off the step enable, which fans out to most of the correlator.
+  assign s_load  = n_first - 12'(centre) + ((phase == PREPARE) ? 12'sd32 : 12'sd0);
+  assign step    = phase == STEP && !steps_done
+                && (!s_inside || ref_available) && (!n_inside || fb_available);
+  assign ref_pop = step && s_inside;
+  assign fb_pop  = step && n_inside;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_index <= '0;
-      n_index <= '0;
-    end else if (take) begin
-      // start at n = min(L - 32, -63)
-      if (signed'(lag[take_index[2:1]]) >= -8'sd31) begin
-        s_index <= -12'sd31 - 12'(signed'(lag[take_index[2:1]]));
-        n_index <= -12'sd63;
-      end else begin
-        s_index <= 12'sd0;
-        n_index <= 12'(signed'(lag[take_index[2:1]])) - 12'sd32;
-      end
+      s_index    <= '0;
+      n_index    <= '0;
+      s_inside   <= 1'b0;
+      n_inside   <= 1'b0;
+      steps_done <= 1'b0;
+    end else if (pass_start) begin
+      n_index    <= n_first;
+      s_index    <= s_load;
+      s_inside   <= s_load >= 12'sd0 && s_load <= 12'sd511;
+      n_inside   <= 1'b0;
+      steps_done <= 1'b0;
     end else if (step) begin
-      s_index <= s_index + 12'sd1;
-      n_index <= n_index + 12'sd1;
+      s_index    <= s_index + 12'sd1;
+      n_index    <= n_index + 12'sd1;
+      s_inside   <= s_index >= -12'sd1 && s_index <= 12'sd510;
+      n_inside   <= n_index >= -12'sd1 && n_index <= 12'sd510;
+      steps_done <= n_index >= n_last;
     end
   end
 
   // REFERENCE SIGN REGISTER
-  // Stage k holds the signs of reference sample s - k, with a valid bit.
-  logic [LAGS-1:0] x_negative_i, x_negative_q, x_valid;
+  logic [BANK-1:0] x_negative_i, x_negative_q, x_valid;
   logic            y_negative_i, y_negative_q, y_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,47 +159,50 @@ module jc_group_corr
       x_valid <= '0;
       y_valid <= 1'b0;
     end else begin
-      if (take) x_valid <= '0;
-      else if (step) x_valid <= {x_valid[LAGS-2:0], s_inside};
+      if (pass_start) x_valid <= '0;
+      else if (step) x_valid <= {x_valid[BANK-2:0], s_inside};
       y_valid <= step && n_inside;
     end
   end
 
   always_ff @(posedge clk) begin
     if (step) begin
-      x_negative_i <= {x_negative_i[LAGS-2:0], ref_sample[11]};
-      x_negative_q <= {x_negative_q[LAGS-2:0], ref_sample[23]};
+      x_negative_i <= {x_negative_i[BANK-2:0], ref_sample[11]};
+      x_negative_q <= {x_negative_q[BANK-2:0], ref_sample[23]};
       y_negative_i <= fb_sample[11];
       y_negative_q <= fb_sample[23];
     end
   end
 
-  // LAG ACCUMULATORS
-  logic signed [10:0] acc_re [LAGS];
-  logic signed [10:0] acc_im [LAGS];
+  // LAG COUNTERS
+  // Every product of signs is one of +1, -1, +j and -j. plus counts +1 and +j,
+  // minus counts +1 and -j, so Re A = plus + minus - N and Im A = plus - minus,
+  // with N = 512 - |l| products at lag l. Plain counters are cheaper than
+  // signed accumulators.
+  logic [9:0] plus  [BANK];
+  logic [9:0] minus [BANK];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LAGS; k++) begin
-      logic a, b, c, d;
-      logic signed [1:0] term_re, term_im;
-      a = y_negative_i ^ x_negative_i[k];
-      b = y_negative_q ^ x_negative_q[k];
-      c = y_negative_q ^ x_negative_i[k];
-      d = y_negative_i ^ x_negative_q[k];
-      term_re = 2'(2'sd1 - 2'(a) - 2'(b));
-      term_im = 2'(signed'({1'b0, d}) - signed'({1'b0, c}));
-      if (take) begin
-        acc_re[k] <= '0;
-        acc_im[k] <= '0;
-      end else if (y_valid && x_valid[k]) begin
-        acc_re[k] <= acc_re[k] + 11'(term_re);
-        acc_im[k] <= acc_im[k] + 11'(term_im);
+    for (int j = 0; j < BANK; j++) begin
+      logic a, b, d, unit;
+      a    = y_negative_i ^ x_negative_i[j];
+      b    = y_negative_q ^ x_negative_q[j];
+      d    = y_negative_i ^ x_negative_q[j];
+      unit = !a && !b;
+      if (pass_start) begin
+        plus[j]  <= '0;
+        minus[j] <= '0;
+      end else if (y_valid && x_valid[j]) begin
+        if (unit || ((a ^ b) && d)) plus[j] <= plus[j] + 10'd1;
+        if (unit || ((a ^ b) && !d)) minus[j] <= minus[j] + 10'd1;
       end
     end
   end
 
   // REFERENCE AUTOCORRELATION
-  logic signed [12:0] xi, xq, xi_sign1, xq_sign1, xi_sign2, xq_sign2;
+  // Taken in the first pass only. x(s) meets the signs of x(s-1) and x(s-2),
+  // which sit in stages 0 and 1 before the shift.
+  logic signed [12:0] xi, xq;
   logic        [12:0] r0_term;
   logic signed [13:0] r1_re_term, r1_im_term, r2_re_term, r2_im_term;
   logic               term_valid, term_lag1, term_lag2;
@@ -194,29 +212,23 @@ module jc_group_corr
   assign xi = 13'(signed'(ref_sample[11:0]));
   assign xq = 13'(signed'(ref_sample[23:12]));
 
-  // x(s) times the signs of x(s-1) and x(s-2), which sit in stages 0 and 1
-  assign xi_sign1 = x_negative_i[0] ? -xi : xi;
-  assign xq_sign1 = x_negative_q[0] ? -xq : xq;
-  assign xi_sign2 = x_negative_i[1] ? -xi : xi;
-  assign xq_sign2 = x_negative_q[1] ? -xq : xq;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
       term_lag1  <= 1'b0;
       term_lag2  <= 1'b0;
     end else begin
-      term_valid <= step && s_inside;
-      term_lag1  <= step && s_inside && x_valid[0];
-      term_lag2  <= step && s_inside && x_valid[1];
+      term_valid <= step && s_inside && !pass;
+      term_lag1  <= step && s_inside && !pass && x_valid[0];
+      term_lag2  <= step && s_inside && !pass && x_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
     r0_term    <= 13'(xi[12] ? -xi : xi) + 13'(xq[12] ? -xq : xq);
-    r1_re_term <= 14'(xi_sign1) + 14'(xq_sign1);
+    r1_re_term <= 14'(x_negative_i[0] ? -xi : xi) + 14'(x_negative_q[0] ? -xq : xq);
     r1_im_term <= 14'(x_negative_i[0] ? -xq : xq) - 14'(x_negative_q[0] ? -xi : xi);
-    r2_re_term <= 14'(xi_sign2) + 14'(xq_sign2);
+    r2_re_term <= 14'(x_negative_i[1] ? -xi : xi) + 14'(x_negative_q[1] ? -xq : xq);
     r2_im_term <= 14'(x_negative_i[1] ? -xq : xq) - 14'(x_negative_q[1] ? -xi : xi);
   end
 
@@ -241,19 +253,27 @@ module jc_group_corr
   end
 
   // PHASES
-  logic [6:0] scan_count;
+  logic [5:0] scan_count;
   logic [1:0] drain_count;
-  logic       peak_last, far_last;
+  logic       scan_last;
+
+  assign pass_start = phase == PREPARE || (phase == SCAN && scan_last && !pass);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= IDLE;
+      pass        <= 1'b0;
       scan_count  <= '0;
       drain_count <= '0;
     end else begin
       case (phase)
         IDLE:
-          if (take) phase <= STEP;
+          if (take) begin
+            phase <= PREPARE;
+            pass  <= 1'b0;
+          end
+        PREPARE:
+          phase <= STEP;
         STEP:
           if (steps_done) begin
             phase       <= DRAIN;
@@ -262,20 +282,25 @@ module jc_group_corr
         DRAIN: begin
           drain_count <= drain_count + 2'd1;
           if (drain_count == 2'd2) begin
-            phase      <= PEAK;
+            phase      <= SCAN;
             scan_count <= '0;
           end
         end
-        PEAK: begin
-          scan_count <= scan_count + 7'd1;
-          if (peak_last) begin
-            phase      <= FAR;
-            scan_count <= '0;
+        SCAN: begin
+          if (scan_count != 6'd32) scan_count <= scan_count + 6'd1;
+          if (scan_last) begin
+            if (pass) begin
+              phase      <= FAR;
+              scan_count <= '0;
+            end else begin
+              phase <= STEP;
+              pass  <= 1'b1;
+            end
           end
         end
         FAR: begin
-          scan_count <= scan_count + 7'd1;
-          if (far_last) phase <= DECIDE;
+          scan_count <= scan_count + 6'd1;
+          if (scan_count == 6'd63) phase <= DECIDE;
         end
         DECIDE:
           phase <= IDLE;
@@ -285,130 +310,143 @@ module jc_group_corr
     end
   end
 
-  // PEAK SEARCH
-  // Lag k is read through a two-stage 64:1 selection, then its strength is
-  // formed, so the strength of lag k is ready three cycles after scan_count = k.
-  logic signed [10:0] bank_re [8];
-  logic signed [10:0] bank_im [8];
-  logic signed [10:0] pick_re, pick_im;
-  logic [5:0]         bank_lag, pick_lag, mag_lag;
-  logic               bank_valid, pick_valid, mag_valid;
+  // LAG STRENGTH
+  // Lag j of the pass goes through a two-stage 32:1 selection, its complex
+  // sum and a two-stage magnitude, and comes out five cycles after scan_count = j.
+  logic [9:0]         bank_plus [4];
+  logic [9:0]         bank_minus [4];
+  logic [9:0]         pick_plus, pick_minus, products;
+  logic signed [11:0] sum_re, sum_im;
+  logic [10:0]        high, low;
   logic [9:0]         mag;
-  logic [9:0]         strength [LAGS];
-  logic [9:0]         peak_strength, far_strength;
-  logic [5:0]         peak_index;
+  logic [4:0]         valid_pipe;
+  logic [4:0]         lag_bank, lag_pick, lag_sum, lag_order, lag_mag;
+  logic [5:0]         mag_index;
+  logic               mag_valid;
 
-  assign peak_last = mag_valid && mag_lag == 6'd63;
-  assign far_last  = scan_count == 7'd63;
-
-  function automatic logic [9:0] lag_magnitude(logic signed [10:0] re, logic signed [10:0] im);
-    logic [10:0] a, b, high, low, blend;
-    a     = re[10] ? 11'(-re) : 11'(re);
-    b     = im[10] ? 11'(-im) : 11'(im);
-    high  = (a > b) ? a : b;
-    low   = (a > b) ? b : a;
-    blend = high - (high >> 3) + (low >> 1);
-    return 10'((blend > high) ? blend : high);
-  endfunction
+  assign mag_valid = valid_pipe[4];
+  assign mag_index = {pass, lag_mag};
+  assign scan_last = mag_valid && lag_mag == 5'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_valid <= 1'b0;
-      pick_valid <= 1'b0;
-      mag_valid  <= 1'b0;
-    end else begin
-      bank_valid <= phase == PEAK && scan_count < 7'd64;
-      pick_valid <= bank_valid;
-      mag_valid  <= pick_valid;
-    end
+    if (!rst_n) valid_pipe <= '0;
+    else valid_pipe <= {valid_pipe[3:0], phase == SCAN && scan_count < 6'd32};
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      bank_re[g] <= acc_re[8*g + int'(scan_count[2:0])];
-      bank_im[g] <= acc_im[8*g + int'(scan_count[2:0])];
+    logic signed [11:0] shift;
+    logic [10:0]        a, b, blend;
+
+    for (int g = 0; g < 4; g++) begin
+      bank_plus[g]  <= plus[8*g + int'(scan_count[2:0])];
+      bank_minus[g] <= minus[8*g + int'(scan_count[2:0])];
     end
-    bank_lag <= scan_count[5:0];
+    lag_bank <= scan_count[4:0];
 
-    pick_re  <= bank_re[bank_lag[5:3]];
-    pick_im  <= bank_im[bank_lag[5:3]];
-    pick_lag <= bank_lag;
+    pick_plus  <= bank_plus[lag_bank[4:3]];
+    pick_minus <= bank_minus[lag_bank[4:3]];
+    shift      = 12'(centre) - 12'sd32 + 12'({pass, lag_bank});
+    products   <= 10'(12'sd512 - (shift[11] ? -shift : shift));
+    lag_pick   <= lag_bank;
 
-    mag     <= lag_magnitude(pick_re, pick_im);
-    mag_lag <= pick_lag;
+    sum_re  <= 12'(pick_plus) + 12'(pick_minus) - 12'(products);
+    sum_im  <= 12'(pick_plus) - 12'(pick_minus);
+    lag_sum <= lag_pick;
+
+    a         = sum_re[11] ? 11'(-sum_re) : 11'(sum_re);
+    b         = sum_im[11] ? 11'(-sum_im) : 11'(sum_im);
+    high      <= (a > b) ? a : b;
+    low       <= (a > b) ? b : a;
+    lag_order <= lag_sum;
+
+    blend   = high - (high >> 3) + (low >> 1);
+    mag     <= 10'((blend > high) ? blend : high);
+    lag_mag <= lag_order;
   end
 
-  // Strengths shift in during the peak pass and rotate once during the far
-  // pass, so strength[63] is lag scan_count in the far pass.
+  // PEAK AND FAR STRENGTH
+  // Strengths shift in during the scans and rotate once during the far pass,
+  // so strength[63] is lag scan_count there.
+  logic [9:0] strength [LAGS];
+  logic [9:0] peak_strength, far_strength;
+  logic [5:0] peak_index;
+
   always_ff @(posedge clk) begin
-    if (mag_valid) begin
+    if (mag_valid || phase == FAR) begin
       for (int k = LAGS-1; k > 0; k--) strength[k] <= strength[k-1];
-      strength[0] <= mag;
-    end else if (phase == FAR) begin
-      for (int k = LAGS-1; k > 0; k--) strength[k] <= strength[k-1];
-      strength[0] <= strength[LAGS-1];
+      strength[0] <= mag_valid ? mag : strength[LAGS-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == DRAIN) begin
+    if (take) begin
       peak_strength <= '0;
       peak_index    <= '0;
       far_strength  <= '0;
-    end else if (mag_valid && (mag > peak_strength || mag_lag == 6'd0)) begin
+    end else if (mag_valid && (mag > peak_strength || mag_index == 6'd0)) begin
       peak_strength <= mag;
-      peak_index    <= mag_lag;
+      peak_index    <= mag_index;
     end else if (phase == FAR) begin
       logic [5:0] distance;
-      distance = (scan_count[5:0] > peak_index) ? scan_count[5:0] - peak_index
-                                                : peak_index - scan_count[5:0];
+      distance = (scan_count > peak_index) ? scan_count - peak_index : peak_index - scan_count;
       if (distance >= 6'd2 && strength[LAGS-1] > far_strength)
         far_strength <= strength[LAGS-1];
     end
   end
 
   // SPECTRUM CHECK
-  // The two divisions run during the peak pass. A ratio of 64 or more, and
-  // r0 = 0, give 63.
-  function automatic logic [22:0] wide_magnitude(logic signed [22:0] re, logic signed [22:0] im);
-    logic [22:0] a, b, high, low, blend;
-    a     = re[22] ? 23'(-re) : 23'(re);
-    b     = im[22] ? 23'(-im) : 23'(im);
-    high  = (a > b) ? a : b;
-    low   = (a > b) ? b : a;
-    blend = high - (high >> 3) + (low >> 1);
-    return (blend > high) ? blend : high;
-  endfunction
+  // Runs in the second pass, when r0, r1 and r2 are final. r1 and r2 share one
+  // four-stage magnitude, then two restoring divisions give 64*m/r0. A ratio of
+  // 64 or more, and r0 = 0, give 63.
+  logic [5:0]         spectrum_count;
+  logic signed [22:0] feed_re, feed_im;
+  logic [22:0]        wide_a, wide_b, wide_high, wide_low, wide_part, wide_low_half, wide_keep;
+  logic [22:0]        wide_blend;
+  logic [22:0]        m1, m2, rest1, rest2;
+  logic [23:0]        twice1, twice2;
+  logic [5:0]         rho1, rho2;
+  logic               saturate1, saturate2;
 
-  logic [22:0] m1, m2, rest1, rest2;
-  logic [5:0]  rho1, rho2;
-  logic [2:0]  divide_step;
-  logic        saturate1, saturate2;
-  logic [23:0] twice1, twice2;
-
+  assign wide_blend = wide_part + wide_low_half;
   assign twice1 = {rest1, 1'b0};
   assign twice2 = {rest2, 1'b0};
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) spectrum_count <= '0;
+    else if (take) spectrum_count <= '0;
+    else if (phase == STEP && pass && spectrum_count != 6'd63) spectrum_count <= spectrum_count + 6'd1;
+  end
+
   always_ff @(posedge clk) begin
-    if (phase == DRAIN) begin
-      m1          <= wide_magnitude(r1_re, r1_im);
-      m2          <= wide_magnitude(r2_re, r2_im);
-      divide_step <= '0;
-    end else if (phase == PEAK && divide_step != 3'd7) begin
-      divide_step <= divide_step + 3'd1;
-      if (divide_step == 3'd0) begin
-        saturate1 <= m1 >= 23'(r0);
-        saturate2 <= m2 >= 23'(r0);
-        rest1     <= m1;
-        rest2     <= m2;
-        rho1      <= '0;
-        rho2      <= '0;
-      end else begin
-        rho1 <= {rho1[4:0], twice1 >= 24'(r0)};
-        rho2 <= {rho2[4:0], twice2 >= 24'(r0)};
-        rest1 <= 23'((twice1 >= 24'(r0)) ? twice1 - 24'(r0) : twice1);
-        rest2 <= 23'((twice2 >= 24'(r0)) ? twice2 - 24'(r0) : twice2);
-      end
+    feed_re <= spectrum_count[0] ? r2_re : r1_re;
+    feed_im <= spectrum_count[0] ? r2_im : r1_im;
+
+    wide_a <= feed_re[22] ? 23'(-feed_re) : 23'(feed_re);
+    wide_b <= feed_im[22] ? 23'(-feed_im) : 23'(feed_im);
+
+    wide_high <= (wide_a > wide_b) ? wide_a : wide_b;
+    wide_low  <= (wide_a > wide_b) ? wide_b : wide_a;
+
+    wide_part     <= wide_high - (wide_high >> 3);
+    wide_low_half <= wide_low >> 1;
+    wide_keep     <= wide_high;
+
+    // r1 leaves the last stage at count 4 and r2 at count 5
+    if (spectrum_count == 6'd4) m1 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
+    if (spectrum_count == 6'd5) m2 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
+
+    if (spectrum_count == 6'd6) begin
+      saturate1 <= m1 >= 23'(r0);
+      saturate2 <= m2 >= 23'(r0);
+      rest1     <= m1;
+      rest2     <= m2;
+      rho1      <= '0;
+      rho2      <= '0;
+    end else if (spectrum_count >= 6'd7 && spectrum_count <= 6'd12) begin
+      rho1  <= {rho1[4:0], twice1 >= 24'(r0)};
+      rho2  <= {rho2[4:0], twice2 >= 24'(r0)};
+      rest1 <= 23'((twice1 >= 24'(r0)) ? twice1 - 24'(r0) : twice1);
+      rest2 <= 23'((twice2 >= 24'(r0)) ? twice2 - 24'(r0) : twice2);
     end
   end
 

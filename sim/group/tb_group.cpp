@@ -1,0 +1,495 @@
+#include "Vjc_group.h"
+#include "verilated.h"
+
+#include "tracker/correlator.h"
+
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace {
+
+constexpr int GROUP = 2;
+constexpr int SAMPLES = 512;
+constexpr int ROWS = 256;
+constexpr int TIMEOUT = 3687;
+
+// BIT FIELDS OF THE PACKED PORTS
+
+template <std::size_t N>
+void put_bits(VlWide<N>& word, int low, int width, uint64_t value)
+{
+    for (int i = 0; i < width; i++) {
+        const int bit = low + i;
+        const uint32_t mask = 1u << (bit % 32);
+        if ((value >> i) & 1)
+            word[bit / 32] |= mask;
+        else
+            word[bit / 32] &= ~mask;
+    }
+}
+
+template <std::size_t N>
+uint64_t get_bits(const VlWide<N>& word, int low, int width)
+{
+    uint64_t value = 0;
+    for (int i = 0; i < width; i++) {
+        const int bit = low + i;
+        value |= uint64_t((word[bit / 32] >> (bit % 32)) & 1) << i;
+    }
+    return value;
+}
+
+// ONE CYCLE OF THE DEFRAMER BUS
+
+struct BusCycle {
+    bool start = false, row_valid = false, done = false, ok = false;
+    int chain = 0, carrier = 0, event = 0;
+    int row = 0;
+    uint64_t ref_row = 0, fb_row = 0;
+};
+
+void drive_bus(Vjc_group& dut, const BusCycle& c)
+{
+    auto& w = dut.dfr;
+    for (int i = 0; i < 5; i++)
+        w[i] = 0;
+    put_bits(w, 159, 1, c.start);
+    put_bits(w, 158, 1, c.row_valid);
+    put_bits(w, 157, 1, c.done);
+    put_bits(w, 156, 1, c.ok);
+    put_bits(w, 111, 16, c.event);
+    put_bits(w, 109, 2, c.carrier);
+    put_bits(w, 104, 5, c.chain);
+    put_bits(w, 96, 8, c.row);
+    put_bits(w, 48, 48, c.ref_row);
+    put_bits(w, 0, 48, c.fb_row);
+}
+
+// WINDOWS
+
+struct Window {
+    std::vector<int16_t> x_re, x_im, y_re, y_im;
+};
+
+int16_t clip12(double v)
+{
+    long r = std::lround(v);
+    if (r > 2047) r = 2047;
+    if (r < -2048) r = -2048;
+    return int16_t(r);
+}
+
+// Windows of several kinds so that the spectrum check sees narrow, wide,
+// idle, saturated and two-block spectra.
+Window make_window(std::mt19937& rng, int kind, int delay)
+{
+    std::normal_distribution<double> normal(0.0, 1.0);
+    std::uniform_real_distribution<double> uniform(0.0, 1.0);
+    Window w;
+    w.x_re.resize(SAMPLES);
+    w.x_im.resize(SAMPLES);
+    w.y_re.resize(SAMPLES);
+    w.y_im.resize(SAMPLES);
+
+    std::vector<double> re(SAMPLES + 64), im(SAMPLES + 64);
+    const double width = 0.05 + 0.9 * uniform(rng);
+    double state_re = 0, state_im = 0;
+    const double tone = 2 * M_PI * (uniform(rng) - 0.5);
+    for (size_t n = 0; n < re.size(); n++) {
+        double a = normal(rng), b = normal(rng);
+        switch (kind) {
+        case 0:   // white
+            break;
+        case 1:   // low-pass of random width
+            state_re = (1 - width) * state_re + width * a;
+            state_im = (1 - width) * state_im + width * b;
+            a = state_re / std::sqrt(width);
+            b = state_im / std::sqrt(width);
+            break;
+        case 2:   // one tone
+            a = 2 * std::cos(tone * n);
+            b = 2 * std::sin(tone * n);
+            break;
+        case 3:   // idle
+            a = b = 0;
+            break;
+        case 4:   // two blocks at plus and minus a quarter of the rate
+            a = normal(rng) * std::cos(M_PI / 2 * n) * 1.4;
+            b = normal(rng) * std::cos(M_PI / 2 * n) * 1.4;
+            break;
+        default:  // small, close to the energy limit
+            a *= 0.02;
+            b *= 0.02;
+            break;
+        }
+        re[n] = a * 500;
+        im[n] = b * 500;
+    }
+    for (int n = 0; n < SAMPLES; n++) {
+        w.x_re[n] = clip12(re[n + 32]);
+        w.x_im[n] = clip12(im[n + 32]);
+        const int m = n + 32 - delay;
+        w.y_re[n] = clip12(0.8 * re[m] + 40 * normal(rng));
+        w.y_im[n] = clip12(0.8 * im[m] + 40 * normal(rng));
+    }
+    return w;
+}
+
+uint64_t pack_row(const std::vector<int16_t>& re, const std::vector<int16_t>& im, int row)
+{
+    auto sample = [&](int n) {
+        return (uint64_t(uint16_t(im[n]) & 0xfff) << 12) | (uint64_t(uint16_t(re[n]) & 0xfff));
+    };
+    return sample(2 * row) | (sample(2 * row + 1) << 24);
+}
+
+// FRAMES ON THE BUS
+
+enum class Fault { NONE, BAD, CUT, CARRIER };
+
+struct Frame {
+    int chain, event, carrier;
+    Fault fault;
+    int gap_before;       // idle cycles before the start
+};
+
+struct Expect {
+    bool sent_ok = false;     // a good frame of this chain was accepted
+    int window = -1;          // index into windows
+};
+
+struct Tb {
+    Vjc_group dut;
+    std::mt19937 rng;
+    uint64_t cycle = 0;
+    int errors = 0;
+    int8_t lag[4] = {0, 3, -5, 20};
+    int model_lag_offset = 0;     // planted fault: the model centres chain 1 elsewhere
+
+    std::vector<Window> windows;
+    std::map<int, std::map<int, int>> good;       // event -> chain -> window
+    std::deque<BusCycle> bus;
+
+    // estimator model
+    bool busy = false;
+    struct Job {
+        int event, carrier, present, excite, half, peak_far;
+        int peak_lag[4];
+    } job{};
+    int read_chain = 0, read_row = 0, read_wait = 0;
+    std::deque<std::pair<int, int>> reads;        // chain, row awaiting data
+    bool done_pending = false;
+    int ready_percent = 100;
+    int last_event = -1;
+    int jobs = 0;
+    std::vector<int> job_events;
+
+    // counters from the status pulses
+    std::map<std::string, int> counts;
+
+    explicit Tb(uint32_t seed) : rng(seed) {}
+
+    void error(const char* what)
+    {
+        if (errors < 20)
+            std::printf("ERROR cycle %llu: %s\n", (unsigned long long)cycle, what);
+        errors++;
+    }
+
+    void queue_frame(const Frame& f, const Window* w)
+    {
+        for (int i = 0; i < f.gap_before; i++)
+            bus.push_back(BusCycle{});
+        BusCycle s;
+        s.start = true;
+        s.chain = f.chain;
+        s.event = f.event & 0xffff;
+        s.carrier = f.carrier;
+        bus.push_back(s);
+        const int rows = (f.fault == Fault::CUT) ? 100 : ROWS;
+        for (int r = 0; r < rows; r++) {
+            if (rng() % 5 == 0)
+                bus.push_back(BusCycle{});
+            BusCycle c;
+            c.row_valid = true;
+            c.row = r;
+            if (w) {
+                c.ref_row = pack_row(w->x_re, w->x_im, r);
+                c.fb_row = pack_row(w->y_re, w->y_im, r);
+            } else {
+                c.ref_row = (uint64_t(rng()) << 16) ^ rng();
+                c.fb_row = (uint64_t(rng()) << 16) ^ rng();
+            }
+            bus.push_back(c);
+        }
+        if (f.fault != Fault::CUT) {
+            BusCycle d;
+            d.done = true;
+            d.ok = f.fault == Fault::NONE || f.fault == Fault::CARRIER;
+            bus.push_back(d);
+        }
+    }
+
+    // A whole event of 32 frames. Faults apply to this group's chains only.
+    void queue_event(int event, const std::vector<Fault>& faults, int carrier = 0)
+    {
+        for (int chain = 0; chain < 32; chain++) {
+            const bool own = chain / 4 == GROUP;
+            Fault fault = own ? faults[chain % 4] : Fault::NONE;
+            Frame f{chain, event, carrier, fault, 8 + int(rng() % 8)};
+            if (fault == Fault::CARRIER)
+                f.carrier = carrier ^ 1;
+            if (!own) {
+                queue_frame(f, nullptr);
+                continue;
+            }
+            const int kind = rng() % 6;
+            windows.push_back(make_window(rng, kind, lag[chain % 4] + int(rng() % 5) - 2));
+            queue_frame(f, &windows.back());
+            if (fault == Fault::NONE)
+                good[event][chain % 4] = int(windows.size()) - 1;
+        }
+    }
+
+    void idle(int cycles)
+    {
+        for (int i = 0; i < cycles; i++)
+            bus.push_back(BusCycle{});
+    }
+
+    // ESTIMATOR
+    void estimator_inputs()
+    {
+        dut.job_ready = (rng() % 100) < unsigned(ready_percent);
+        dut.job_done = 0;
+        dut.rd_en = 0;
+        if (done_pending) {
+            dut.job_done = 1;
+            done_pending = false;
+            busy = false;
+            return;
+        }
+        if (!busy)
+            return;
+        if (read_wait > 0) {
+            read_wait--;
+            return;
+        }
+        while (read_chain < 4 && !((job.present >> read_chain) & 1))
+            read_chain++;
+        if (read_chain == 4) {
+            if (reads.empty())
+                done_pending = true;
+            return;
+        }
+        const int half = (job.half >> read_chain) & 1;
+        dut.rd_en = 1;
+        dut.rd_chain = read_chain;
+        dut.rd_ref_addr = (half << 8) | read_row;
+        dut.rd_fb_addr = (half << 8) | read_row;
+        reads.push_back({read_chain, read_row});
+        read_wait = 6;
+        if (++read_row == ROWS) {
+            read_row = 0;
+            read_chain++;
+        }
+    }
+
+    void accept_job()
+    {
+        const auto& j = dut.job;
+        job.event = int(get_bits(j, 114, 16));
+        job.carrier = int(get_bits(j, 112, 2));
+        job.present = int(get_bits(j, 108, 4));
+        job.excite = int(get_bits(j, 104, 4));
+        job.half = int(get_bits(j, 100, 4));
+        job.peak_far = int(get_bits(j, 96, 4));
+        for (int c = 0; c < 4; c++)
+            job.peak_lag[c] = int(int8_t(get_bits(j, 64 + 8 * c, 8)));
+        if (get_bits(j, 0, 64) != 0)
+            error("spectrum field not zero");
+        busy = true;
+        read_chain = 0;
+        read_row = 0;
+        read_wait = 0;
+        jobs++;
+        job_events.push_back(job.event);
+
+        if (job.event <= last_event)
+            error("job events not ascending");
+        last_event = job.event;
+
+        // presence and correlator results
+        const auto& expected = good[job.event];
+        int present = 0;
+        for (auto& [c, w] : expected)
+            present |= 1 << c;
+        if (present != job.present) {
+            char text[120];
+            std::snprintf(text, sizeof text, "event %d present %x, expected %x", job.event, job.present, present);
+            error(text);
+        }
+        for (auto& [c, index] : expected) {
+            if (!((job.present >> c) & 1))
+                continue;
+            const Window& w = windows[index];
+            jc::CorrConfig config;
+            const int centre = lag[c] + (c == 1 ? model_lag_offset : 0);
+            const auto r = jc::correlate(w.x_re.data(), w.x_im.data(), w.y_re.data(), w.y_im.data(), centre, config);
+            const int excite = (job.excite >> c) & 1, far = (job.peak_far >> c) & 1;
+            counts[r.excite ? "model excite" : "model frozen"]++;
+            if (excite != int(r.excite) || far != int(r.peak_far) || job.peak_lag[c] != int(int8_t(r.peak_lag))) {
+                char text[200];
+                std::snprintf(text, sizeof text,
+                              "event %d chain %d: excite %d far %d lag %d, model %d %d %d "
+                              "(peak %d far %d r0 %lld rho %d %d)",
+                              job.event, c, excite, far, job.peak_lag[c], r.excite, r.peak_far, r.peak_lag,
+                              r.peak_strength, r.far_strength, (long long)r.r0, r.rho1, r.rho2);
+                error(text);
+            }
+        }
+    }
+
+    void step()
+    {
+        // inputs for this cycle
+        if (!bus.empty()) {
+            drive_bus(dut, bus.front());
+            bus.pop_front();
+        } else {
+            drive_bus(dut, BusCycle{});
+        }
+        estimator_inputs();
+        const bool read_now = dut.rd_en;
+        const bool take = dut.job_valid && dut.job_ready && !busy;
+        if (dut.job_valid && dut.job_ready && busy)
+            error("job offered while one is in progress");
+
+        dut.est_clk = 0;
+        dut.eval();
+        if (take)
+            accept_job();
+        dut.est_clk = 1;
+        dut.eval();
+        cycle++;
+
+        // read data comes back two cycles after rd_en
+        read_history.push_back(read_now);
+        if (read_history.size() > 2)
+            read_history.pop_front();
+        if (read_history.size() == 2 && read_history.front()) {
+            auto [c, row] = reads.front();
+            reads.pop_front();
+            const int index = good[job.event][c];
+            const Window& w = windows[index];
+            const uint64_t ref = dut.rd_ref;
+            const uint64_t fb = dut.rd_fb;
+            if (ref != pack_row(w.x_re, w.x_im, row) || fb != pack_row(w.y_re, w.y_im, row)) {
+                char text[100];
+                std::snprintf(text, sizeof text, "event %d chain %d row %d read data differs", job.event, c, row);
+                error(text);
+            }
+        }
+
+        // status pulses
+        const uint32_t s = dut.stat;
+        static const char* names[] = {"partial", "closed_empty", "closed_timeout", "failed", "drop_carrier",
+                                      "drop_duplicate", "drop_stale", "drop_busy", "accepted"};
+        for (int i = 0; i < 9; i++)
+            if ((s >> (8 + i)) & 1)
+                counts[names[i]]++;
+    }
+    std::deque<bool> read_history;
+
+    void reset()
+    {
+        dut.est_rst_n = 0;
+        dut.est_clk = 0;
+        // group_cfg_t: timeout, energy_min, peak_min, margin_shift, rho1_max, rho2_tol
+        dut.cfg = (uint64_t(TIMEOUT) << 46) | (uint64_t(16384) << 24) | (uint64_t(128) << 14) | (uint64_t(3) << 12) |
+                  (uint64_t(58) << 6) | uint64_t(13);
+        uint32_t lags = 0;
+        for (int c = 0; c < 4; c++)
+            lags |= uint32_t(uint8_t(lag[c])) << (8 * c);
+        dut.lag = lags;
+        drive_bus(dut, BusCycle{});
+        dut.job_ready = 0;
+        dut.job_done = 0;
+        dut.rd_en = 0;
+        for (int i = 0; i < 4; i++) {
+            dut.est_clk = !dut.est_clk;
+            dut.eval();
+        }
+        dut.est_rst_n = 1;
+        dut.eval();
+    }
+
+    void run_until_empty(int tail)
+    {
+        while (!bus.empty())
+            step();
+        for (int i = 0; i < tail; i++)
+            step();
+    }
+};
+
+}
+
+int main(int argc, char** argv)
+{
+    Verilated::commandArgs(argc, argv);
+    const int events = argc > 1 ? std::atoi(argv[1]) : 12;
+    const uint32_t seed = argc > 2 ? uint32_t(std::atoi(argv[2])) : 1;
+    const std::string plant = argc > 3 ? argv[3] : "";
+
+    Tb tb(seed);
+    tb.reset();
+    if (plant == "lag")
+        tb.model_lag_offset = 1;
+
+    // NORMAL EVENTS
+    int event = 100;
+    for (int i = 0; i < events; i++) {
+        tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+        tb.idle(2000);
+        if (plant == "data" && i == 0) {
+            Window& w = tb.windows[tb.windows.size() - 3];
+            w.x_re[100] = int16_t(-w.x_re[100] - 1);
+        }
+    }
+    tb.run_until_empty(20000);
+    const int normal_jobs = tb.jobs;
+
+    // LOST AND DAMAGED FRAMES
+    tb.queue_event(event++, {Fault::NONE, Fault::BAD, Fault::NONE, Fault::NONE});
+    tb.idle(2000);
+    tb.queue_event(event++, {Fault::CUT, Fault::NONE, Fault::NONE, Fault::CARRIER});
+    tb.idle(2000);
+    tb.queue_event(event++, {Fault::BAD, Fault::BAD, Fault::BAD, Fault::BAD});
+    tb.idle(2000);
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    tb.run_until_empty(20000);
+
+    // REPORT
+    std::printf("cycles %llu, jobs %d (normal %d of %d)\n", (unsigned long long)tb.cycle, tb.jobs, normal_jobs, events);
+    for (auto& [name, count] : tb.counts)
+        std::printf("  %-16s %d\n", name.c_str(), count);
+    if (normal_jobs != events)
+        tb.error("a normal event gave no job");
+    if (tb.counts["drop_busy"] != 0)
+        tb.error("frames dropped for lack of a half");
+    if (tb.jobs != events + 3)
+        tb.error("wrong number of jobs after the fault events");
+    if (tb.counts["closed_empty"] != 1)
+        tb.error("the all-bad event was not dropped as empty");
+    std::printf("%s: %d errors\n", tb.errors ? "FAIL" : "PASS", tb.errors);
+    return tb.errors ? 1 : 0;
+}
