@@ -19,7 +19,7 @@ model:
 	  'fail:event closed with a member being written' \
 	  's/buffer\[c\]\[h\].member & buffer\[c\]\[h\].state = WRITING end end/false end end/'
 	scripts/murphi_check $(MURPHI)/group_cycle.m group_cycle_join_at_timeout \
-	  'fail:event closed with a member being written' \
+	  'fail:members belong to the open event' \
 	  's/ & !writer_stays & !join_ok;/ \& !writer_stays;/; /^liveness/,$$d'
 	scripts/murphi_check $(MURPHI)/group_cycle.m group_cycle_good_done_at_close \
 	  'fail:closed halves point at their queue entry' \

@@ -7,7 +7,7 @@ half each frame goes to, hands each window to its lag correlator, and gives
 the estimator one job per capture event. Everything runs on ``est_clk``.
 The correlator's arithmetic is in the correlator chapter of this
 specification. This chapter covers the memories, the ownership of each half,
-the event rule and the ports.
+the event rule, the correlator's schedule and the ports.
 
 Buffers
 -------
@@ -82,9 +82,9 @@ Half ownership
 --------------
 
 Each of the group's eight halves (four chains, two halves) is in exactly one
-of six states. Along with its state a half holds the event number and
-carrier from its frame header, a flag that marks it as a member of the open
-event, the queue entry of its closed event, and the correlator's results.
+of six states. Along with its state a half holds the event number from
+its frame header, a flag that marks it as a member of the open event, the
+queue entry of its closed event, and the correlator's results.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +211,9 @@ The open event closes at the first of the following:
 * its timer reaches ``cfg.timeout`` cycles (default 3,687, which is 40 µs)
   and no member is being written.
 
-The timer starts at 0 in the cycle after the opening ``start`` and counts
-every cycle, so the timeout falls due ``cfg.timeout`` cycles after the
-opening frame's start. A timeout that falls due while a member is being
+The timer counts the cycles since the opening ``start``, and the timeout falls
+due in the cycle in which that count reaches ``cfg.timeout``. A
+``cfg.timeout`` of 0 acts as 1. A timeout that falls due while a member is being
 written waits for that frame's ``done``, whatever its outcome. A frame that
 joins the event in the cycle in which the timeout falls due is accepted, and
 the closure then waits for its ``done``.
@@ -253,10 +253,11 @@ A chain without a member is a frozen slot. The job is held unchanged while
 ``job_valid`` is high.
 
 Events therefore run in the order they opened, which is ascending event
-order. Because an event is offered only after every earlier event has left
-the queue, no half tagged with an older event than the job's can be held
-when the job is offered, apart from none at all. The rule that frees such
-halves is kept as an assertion and never acts.
+order. An event is offered only after every earlier event has left the
+queue and its job has finished, so no half of an older event is held when a
+job is offered. We therefore free no halves at that point. The RTL asserts
+in simulation that every held half's event is not older than the offered
+job's, and that every half named in the job holds the job's event.
 
 Cycle rules
 ~~~~~~~~~~~
@@ -307,6 +308,42 @@ ignored until the next ``start``. RAM contents are not cleared, and a read
 returns whatever the RAM holds. The estimator is reset by the same signal,
 so no job crosses a reset.
 
+Correlator schedule
+-------------------
+
+The correlator takes one ready half at a time and runs its 64 lags in two
+passes of 32, lags ``L-32`` to ``L-1`` first and ``L`` to ``L+31`` second,
+with ``L`` the chain's ``lag`` input sampled when the half is taken. Each
+pass reads rows 0 to 255 of both RAMs in order, and steps one feedback
+sample a cycle. Two passes halve the lag counters and the selection that
+scans them, at the cost of reading the window twice. The results are the
+same as those of one pass.
+
+* Step ``n`` runs from ``min(-31, L-32)`` to ``max(511, L+479)``, so every
+  reference sample enters the sign register once per pass, whatever the lag.
+  That is 543 steps for ``L`` from 1 to 32.
+* Each lag keeps two 10-bit counters instead of a signed sum. Every product
+  of two complex signs is one of +1, -1, +j and -j. ``plus`` counts +1 and
+  +j, ``minus`` counts +1 and -j, and with ``N = 512 - |l|`` products at lag
+  ``l`` the sum is ``Re A = plus + minus - N`` and ``Im A = plus - minus``.
+* The reference autocorrelation is taken in the first pass and the spectrum
+  check runs during the second.
+* After each pass the 32 lags are scanned in 37 cycles, and after the second
+  the strengths are scanned once more for the far strength in 64 cycles.
+
+A window therefore takes about 1,240 cycles (13.5 µs) when no estimator
+read falls on its chain, against 384 cycles between frames. The four
+windows of a group arrive back to back, so the last one is correlated about
+3,780 cycles (41 µs) after its frame ends. The latency budget allowed
+12.5 µs for this step, so the worst-case total rises from 399 µs to 428 µs,
+against the specification's 0.5 ms. In a burst the wait for the correlator
+overlaps the wait for the estimator, so the sum is pessimistic.
+
+The correlator reads only when its row buffers have room. An estimator read
+on the same chain refuses the correlator's read in that cycle, and the
+correlator asks again. It needs one read in two cycles and the estimator
+takes at most one in seven, so the refusals cost it little.
+
 Configuration and status
 ------------------------
 
@@ -324,6 +361,12 @@ Configuration is quasi-static in ``est_clk``.
      - 16
      - 3,687
      - Cycles from the opening frame's start to the event timeout
+   * - ``corr``
+     - 46
+     - 
+     - Correlator thresholds ``energy_min``, ``peak_min``, ``margin_shift``,
+       ``rho1_max`` and ``rho2_tol``, with the meanings and defaults of the
+       correlator chapter
 
 Every pulse below is one cycle long and comes at most once per frame
 header, so at most one cycle in 384.
@@ -351,7 +394,7 @@ header, so at most one cycle in 384.
      - A frame of this group had another carrier than the open event
    * - ``failed``
      - pulse
-     - A frame of this group ended with ``ok = 0`` or was cut by a ``start``
+     - An accepted frame ended with ``ok = 0`` or was cut by a ``start``
    * - ``closed_timeout``
      - pulse
      - The open event closed by its timer
@@ -368,13 +411,65 @@ header, so at most one cycle in 384.
      - level
      - Events in the event queue
 
+Protocol model
+--------------
+
+The ownership and event rules were model-checked with Murphi (Rumur) before
+the scheduler RTL was written. ``make model`` runs both models. Their size,
+state counts and run times are in the run record ``runs/murphi.md``.
+
+* ``group_msg.m`` takes one message at a time: frame start of this group or
+  of a lower or higher group, frame done good or bad, link loss, timeout,
+  closure, correlation start and done, job issue, job accept and job done.
+  A message that finds a half in a state that does not expect it is an
+  error.
+* ``group_cycle.m`` is the scheduler cycle by cycle, with the same
+  decisions, bypass and queues as ``jc_group_sched``. Every cycle chooses a
+  bus action (idle, done, start, or done with start), an estimator action
+  (none, ``job_ready``, ``job_done``), the correlator's finish and the timer.
+
+Both are at two chains, two halves per chain and three event numbers, which
+is the smallest size at which frames meet in one half, two events are held
+at once and an older event is held while a newer one arrives. They check
+ownership (the writer, the correlator and the estimator each own exactly
+their halves, and no half is freed twice), data (an offered job names
+exactly the waiting halves of its event, every queued event holds a window,
+one window per chain and event), order (jobs ascend between drains) and
+that the group can always drain. The models leave out:
+
+* the carrier in the cycle model (the message model keeps it),
+* the timer's length, which either model lets fall due at any cycle after
+  the opening,
+* event numbers that wrap, because three numbers cannot wrap,
+* the row data and the read port, which the ownership invariants cover,
+* the drain check in the cycle model under ``make model``, because it takes
+  about eight minutes. ``make model-liveness`` runs it.
+
+We had to decide the following, and the rules above say so:
+
+* a timeout waits for the done of a member being written, so an event's
+  members are final when it closes,
+* a frame that joins in the cycle the timeout falls due is kept,
+* the emptiness of a closing event counts that cycle's write outcome,
+* an empty event is dropped at closure, so a queued event always has a
+  window and the event queue can never overflow,
+* one job at a time, so no older half can be held when a job is offered,
+* a ``start`` while a frame is being written fails that frame,
+* link loss is a frame that ends with ``ok = 0``, with no port of its own,
+* the newest event becomes not valid when the group has drained.
+
+Each of the first three was checked by planting its opposite in a copy of a
+model. The checker then finds the traces listed under *Tests*, and ``make
+model`` fails unless it does.
+
 Sizes
 -----
 
-Two halves per chain are enough. A half of event k is freed at most 232 µs
-after its frame arrives, by the latency budget of the architecture, and the
-next event that needs the same half (k+2) cannot arrive before 300 µs. A
-frame that still finds no free half is dropped and counted.
+Two halves per chain are enough. A half of event k is freed at most 260 µs
+after its frame ends (1 µs in the deframer, 41 µs of correlation, 62 µs
+behind earlier events in a burst and 155.6 µs of estimation), and the next
+event that needs the same half (k+2) cannot arrive before 300 µs. A frame
+that still finds no free half is dropped and counted.
 
 The estimator takes one read in 7 cycles and the correlator reads one row
 every two cycles, so the read port is never short when the estimator and
@@ -447,3 +542,17 @@ shortest traces we found for the hazard.
    * - First cycle after reset
      - ``start`` in the first cycle after ``est_rst_n`` rises
      - Frame accepted into half 0
+   * - Timeout while writing (*model*)
+     - Chain 0 opens event k, the timeout falls due while its rows are still
+       being written
+     - The event closes in the cycle of chain 0's ``done``, and its job
+       names chain 0
+   * - Join when the timeout falls due (*model*)
+     - Chain 0 opens event k, and chain 1's registered ``start`` of event k
+       comes in the cycle the timeout falls due
+     - Chain 1 is accepted, chain 0's cut frame is freed, and the event
+       closes at chain 1's ``done`` with chain 1 in the job
+   * - Good done with a closing start (*model*)
+     - Chain 0's ``done`` with ``ok = 1`` and the ``start`` of chain 0's frame
+       of event k+1 in the same registered cycle
+     - Event k is queued with chain 0 and gets its job, then event k+1
