@@ -331,13 +331,16 @@ same as those of one pass.
 * After each pass the 32 lags are scanned in 37 cycles, and after the second
   the strengths are scanned once more for the far strength in 64 cycles.
 
-A window therefore takes about 1,240 cycles (13.5 µs) when no estimator
-read falls on its chain, against 384 cycles between frames. The four
-windows of a group arrive back to back, so the last one is correlated about
-3,780 cycles (41 µs) after its frame ends. The latency budget allowed
-12.5 µs for this step, so the worst-case total rises from 399 µs to 428 µs,
-against the specification's 0.5 ms. In a burst the wait for the correlator
-overlaps the wait for the estimator, so the sum is pessimistic.
+A window therefore takes 1,235 to 1,250 cycles (13.4 to 13.6 µs), as
+measured over 57 windows by the smoke testbench (``make test-group-smoke``,
+12 events, seed 1). Frames are 384 cycles apart, and the four windows of a
+group arrive back to back, so the last one is correlated about
+4 x 1,240 - 3 x 384 = 3,808 cycles (41 µs) after its frame ends. The same
+run offered each job at most 4,019 cycles after the group's last frame
+ended, with frames closer together than the link allows. The latency budget
+allowed 12.5 µs for this step, so the worst-case total rises from 399 µs to
+428 µs, against the specification's 0.5 ms. In a burst the wait for the
+correlator overlaps the wait for the estimator, so the sum is pessimistic.
 
 The correlator reads only when its row buffers have room. An estimator read
 on the same chain refuses the correlator's read in that cycle, and the

@@ -1,8 +1,10 @@
 #include "Vjc_group.h"
+#include "Vjc_group___024root.h"
 #include "verilated.h"
 
 #include "tracker/correlator.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -54,6 +56,7 @@ struct BusCycle {
     int chain = 0, carrier = 0, event = 0;
     int row = 0;
     uint64_t ref_row = 0, fb_row = 0;
+    bool last_of_group = false;   // done of the group's last frame of an event
 };
 
 void drive_bus(Vjc_group& dut, const BusCycle& c)
@@ -195,6 +198,11 @@ struct Tb {
     // counters from the status pulses
     std::map<std::string, int> counts;
 
+    // timing
+    uint64_t take_cycle = 0, last_done_cycle = 0;
+    bool waiting_job = false, was_valid = false;
+    std::vector<int> window_cycles, job_latency;
+
     explicit Tb(uint32_t seed) : rng(seed) {}
 
     void error(const char* what)
@@ -233,6 +241,7 @@ struct Tb {
         if (f.fault != Fault::CUT) {
             BusCycle d;
             d.done = true;
+            d.last_of_group = f.chain == 4 * GROUP + 3;
             d.ok = f.fault == Fault::NONE || f.fault == Fault::CARRIER;
             bus.push_back(d);
         }
@@ -363,6 +372,10 @@ struct Tb {
         // inputs for this cycle
         if (!bus.empty()) {
             drive_bus(dut, bus.front());
+            if (bus.front().last_of_group) {
+                last_done_cycle = cycle;
+                waiting_job = true;
+            }
             bus.pop_front();
         } else {
             drive_bus(dut, BusCycle{});
@@ -380,6 +393,18 @@ struct Tb {
         dut.est_clk = 1;
         dut.eval();
         cycle++;
+
+        // correlator time per window and job latency
+        auto* root = dut.rootp;
+        if (root->jc_group__DOT__corr_take)
+            take_cycle = cycle;
+        if (root->jc_group__DOT__corr_finish)
+            window_cycles.push_back(int(cycle - take_cycle));
+        if (dut.job_valid && !was_valid && waiting_job) {
+            job_latency.push_back(int(cycle - last_done_cycle));
+            waiting_job = false;
+        }
+        was_valid = dut.job_valid;
 
         // read data comes back two cycles after rd_en
         read_history.push_back(read_now);
@@ -482,6 +507,18 @@ int main(int argc, char** argv)
     std::printf("cycles %llu, jobs %d (normal %d of %d)\n", (unsigned long long)tb.cycle, tb.jobs, normal_jobs, events);
     for (auto& [name, count] : tb.counts)
         std::printf("  %-16s %d\n", name.c_str(), count);
+    auto range = [](const char* name, const std::vector<int>& v) {
+        if (v.empty())
+            return;
+        int low = v[0], high = v[0];
+        for (int x : v) {
+            low = std::min(low, x);
+            high = std::max(high, x);
+        }
+        std::printf("  %-16s %d to %d cycles over %zu\n", name, low, high, v.size());
+    };
+    range("window", tb.window_cycles);
+    range("job latency", tb.job_latency);
     if (normal_jobs != events)
         tb.error("a normal event gave no job");
     if (tb.counts["drop_busy"] != 0)
