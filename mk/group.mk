@@ -33,16 +33,17 @@ RELEASE += model
 
 # OUT-OF-CONTEXT TIMING
 # jc_group alone at 123 MHz, a third above est_clk.
-GROUP_OOC := $(BUILD)/group
+GROUP_OOC  := $(BUILD)/group
+GROUP_SEED ?= 1
 
 .PHONY: group-ooc
 group-ooc:
-	@mkdir -p $(GROUP_OOC)
+	@mkdir -p $(GROUP_OOC)/seed$(GROUP_SEED)
 	TMPDIR=/tmp yosys -l $(GROUP_OOC)/yosys.log -p "read_slang -DSYNTHESIS --top jc_group -G GROUP=3 \
 	  $(GROUP_RTL); synth_ecp5 -top jc_group -json $(GROUP_OOC)/jc_group.json"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --seed 1 \
-	  --json $(GROUP_OOC)/jc_group.json --report $(GROUP_OOC)/report.json \
-	  --log $(GROUP_OOC)/nextpnr.log
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --seed $(GROUP_SEED) \
+	  --json $(GROUP_OOC)/jc_group.json --report $(GROUP_OOC)/seed$(GROUP_SEED)/report.json \
+	  --log $(GROUP_OOC)/seed$(GROUP_SEED)/nextpnr.log
 
 RELEASE += group-ooc
 
@@ -53,7 +54,7 @@ GROUP_SIM   := $(BUILD)/group-sim
 
 $(GROUP_SIM)/Vjc_group: $(GROUP_RTL) sim/group/tb_group.cpp
 	@mkdir -p $(GROUP_SIM)
-	verilator --cc --exe --build -j 2 -O2 --assert -Wno-fatal --top-module jc_group -GGROUP=2 \
+	verilator --cc --exe --build -j 2 -O2 --assert --public-flat-rw -Wno-fatal --top-module jc_group -GGROUP=2 \
 	  -Mdir $(GROUP_SIM) -CFLAGS "-O2 -std=c++17 -I$(abspath $(TRACKER_SRC))" \
 	  $(GROUP_RTL) sim/group/tb_group.cpp \
 	  $(abspath $(TRACKER_SRC))/tracker/correlator.cpp $(abspath $(TRACKER_SRC))/tracker/tables.cpp

@@ -57,6 +57,8 @@ struct BusCycle {
     int row = 0;
     uint64_t ref_row = 0, fb_row = 0;
     bool last_of_group = false;   // done of the group's last frame of an event
+    bool reset_here = false;      // est_rst_n low for three cycles from here
+    bool done_next = false;       // pulse a held job_done in the next cycle
 };
 
 void drive_bus(Vjc_group& dut, const BusCycle& c)
@@ -162,6 +164,8 @@ struct Frame {
     int chain, event, carrier;
     Fault fault;
     int gap_before;       // idle cycles before the start
+    bool expect = true;   // an own good frame that must reach the job
+    bool done_next = false;
 };
 
 struct Expect {
@@ -190,6 +194,7 @@ struct Tb {
     int read_chain = 0, read_row = 0, read_wait = 0;
     std::deque<std::pair<int, int>> reads;        // chain, row awaiting data
     bool done_pending = false;
+    bool hold_done = false, trigger_done = false;
     int ready_percent = 100;
     int last_event = -1;
     int jobs = 0;
@@ -218,6 +223,7 @@ struct Tb {
             bus.push_back(BusCycle{});
         BusCycle s;
         s.start = true;
+        s.done_next = f.done_next;
         s.chain = f.chain;
         s.event = f.event & 0xffff;
         s.carrier = f.carrier;
@@ -247,24 +253,33 @@ struct Tb {
         }
     }
 
-    // A whole event of 32 frames. Faults apply to this group's chains only.
-    void queue_event(int event, const std::vector<Fault>& faults, int carrier = 0)
+    // One frame of any chain. Own frames carry a window.
+    void send(Frame f)
     {
-        for (int chain = 0; chain < 32; chain++) {
+        const bool own = f.chain / 4 == GROUP;
+        if (!own) {
+            queue_frame(f, nullptr);
+            return;
+        }
+        const int kind = rng() % 6;
+        windows.push_back(make_window(rng, kind, lag[f.chain % 4] + int(rng() % 5) - 2));
+        queue_frame(f, &windows.back());
+        if (f.expect && f.fault == Fault::NONE)
+            good[f.event][f.chain % 4] = int(windows.size()) - 1;
+    }
+
+    // An event of frames for chains 0 to last. Faults apply to this group's
+    // chains only.
+    void queue_event(int event, const std::vector<Fault>& faults, int carrier = 0, int last = 31,
+                     bool expect = true)
+    {
+        for (int chain = 0; chain <= last; chain++) {
             const bool own = chain / 4 == GROUP;
-            Fault fault = own ? faults[chain % 4] : Fault::NONE;
-            Frame f{chain, event, carrier, fault, 8 + int(rng() % 8)};
-            if (fault == Fault::CARRIER)
+            Frame f{chain, event, carrier, own ? faults[chain % 4] : Fault::NONE, 8 + int(rng() % 8)};
+            f.expect = expect;
+            if (f.fault == Fault::CARRIER)
                 f.carrier = carrier ^ 1;
-            if (!own) {
-                queue_frame(f, nullptr);
-                continue;
-            }
-            const int kind = rng() % 6;
-            windows.push_back(make_window(rng, kind, lag[chain % 4] + int(rng() % 5) - 2));
-            queue_frame(f, &windows.back());
-            if (fault == Fault::NONE)
-                good[event][chain % 4] = int(windows.size()) - 1;
+            send(f);
         }
     }
 
@@ -295,8 +310,15 @@ struct Tb {
         while (read_chain < 4 && !((job.present >> read_chain) & 1))
             read_chain++;
         if (read_chain == 4) {
-            if (reads.empty())
-                done_pending = true;
+            if (reads.empty() && (!hold_done || trigger_done)) {
+                done_pending = !trigger_done;
+                if (trigger_done) {
+                    dut.job_done = 1;
+                    busy = false;
+                    trigger_done = false;
+                    hold_done = false;
+                }
+            }
             return;
         }
         const int half = (job.half >> read_chain) & 1;
@@ -370,8 +392,21 @@ struct Tb {
     void step()
     {
         // inputs for this cycle
+        if (!bus.empty() && bus.front().reset_here)
+            reset_left = 3;
+        dut.est_rst_n = reset_left == 0;
+        if (reset_left > 0) {
+            reset_left--;
+            busy = false;
+            reads.clear();
+            read_history.clear();
+            done_pending = false;
+            waiting_job = false;
+        }
         if (!bus.empty()) {
             drive_bus(dut, bus.front());
+            if (bus.front().done_next)
+                next_trigger = true;
             if (bus.front().last_of_group) {
                 last_done_cycle = cycle;
                 waiting_job = true;
@@ -380,7 +415,14 @@ struct Tb {
         } else {
             drive_bus(dut, BusCycle{});
         }
+        trigger_done = trigger_done || pending_trigger;
+        pending_trigger = next_trigger;
+        next_trigger = false;
         estimator_inputs();
+        if (!dut.est_rst_n) {
+            dut.rd_en = 0;
+            dut.job_done = 0;
+        }
         const bool read_now = dut.rd_en;
         const bool take = dut.job_valid && dut.job_ready && !busy;
         if (dut.job_valid && dut.job_ready && busy)
@@ -388,6 +430,8 @@ struct Tb {
 
         dut.est_clk = 0;
         dut.eval();
+        if (dut.rootp->jc_group__DOT__corr_request && !dut.rootp->jc_group__DOT__corr_grant)
+            refused++;
         if (take)
             accept_job();
         dut.est_clk = 1;
@@ -433,6 +477,9 @@ struct Tb {
                 counts[names[i]]++;
     }
     std::deque<bool> read_history;
+    int reset_left = 0;
+    bool next_trigger = false, pending_trigger = false;
+    int refused = 0;
 
     void reset()
     {
@@ -480,6 +527,15 @@ int main(int argc, char** argv)
     if (plant == "lag")
         tb.model_lag_offset = 1;
 
+    auto expect = [&](const char* what, int got, int wanted) {
+        if (got != wanted) {
+            char text[120];
+            std::snprintf(text, sizeof text, "%s: %d, expected %d", what, got, wanted);
+            tb.error(text);
+        }
+    };
+    auto count = [&](const char* name) { return tb.counts[name]; };
+
     // NORMAL EVENTS
     int event = 100;
     for (int i = 0; i < events; i++) {
@@ -491,9 +547,19 @@ int main(int argc, char** argv)
         }
     }
     tb.run_until_empty(20000);
-    const int normal_jobs = tb.jobs;
+    expect("jobs of normal events", tb.jobs, events);
+
+    // BURST
+    // Events back to back, so that estimator reads meet the correlator.
+    int jobs = tb.jobs;
+    for (int i = 0; i < 6; i++)
+        tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    tb.run_until_empty(30000);
+    expect("jobs of the burst", tb.jobs - jobs, 6);
+    expect("frames without a half in the burst", count("drop_busy"), 0);
 
     // LOST AND DAMAGED FRAMES
+    jobs = tb.jobs;
     tb.queue_event(event++, {Fault::NONE, Fault::BAD, Fault::NONE, Fault::NONE});
     tb.idle(2000);
     tb.queue_event(event++, {Fault::CUT, Fault::NONE, Fault::NONE, Fault::CARRIER});
@@ -502,9 +568,114 @@ int main(int argc, char** argv)
     tb.idle(2000);
     tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
     tb.run_until_empty(20000);
+    expect("jobs of the fault events", tb.jobs - jobs, 3);
+    expect("empty events", count("closed_empty"), 1);
+    expect("carrier drops", count("drop_carrier"), 1);
+
+    // TIMEOUT
+    // The group's last chain is missing and no later group follows.
+    jobs = tb.jobs;
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE}, 0, 4 * GROUP + 2);
+    tb.run_until_empty(12000);
+    expect("jobs after a timeout", tb.jobs - jobs, 1);
+    expect("timeout closures", count("closed_timeout"), 1);
+
+    // NO FREE HALF
+    // The estimator takes nothing until three events have arrived.
+    jobs = tb.jobs;
+    tb.ready_percent = 0;
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE}, 0, 31, false);
+    tb.run_until_empty(0);
+    tb.ready_percent = 100;
+    tb.run_until_empty(30000);
+    expect("jobs with two halves held", tb.jobs - jobs, 2);
+    expect("frames without a half", count("drop_busy"), 4);
+
+    // DUPLICATE AND STALE FRAMES
+    jobs = tb.jobs;
+    for (int chain = 0; chain < 32; chain++) {
+        tb.send(Frame{chain, event, 0, Fault::NONE, 10});
+        if (chain == 4 * GROUP + 1)
+            tb.send(Frame{chain, event, 0, Fault::NONE, 10, false});
+        if (chain == 4 * GROUP + 3)
+            tb.send(Frame{4 * GROUP, event - 1, 0, Fault::NONE, 10, false});
+    }
+    event++;
+    tb.run_until_empty(20000);
+    expect("jobs with a duplicate", tb.jobs - jobs, 1);
+    expect("duplicates", count("drop_duplicate"), 1);
+    expect("stale frames", count("drop_stale"), 1);
+
+    // NUMBERING RESTART
+    // The group has drained, so a lower event number opens as usual.
+    jobs = tb.jobs;
+    tb.last_event = -1;
+    tb.queue_event(50, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    tb.run_until_empty(20000);
+    expect("jobs after a restart of the numbering", tb.jobs - jobs, 1);
+
+    // FREE HALF ON JOB DONE
+    // Chain 0 of the third event starts in the cycle the first job ends,
+    // when the chain's other half holds the second event.
+    jobs = tb.jobs;
+    tb.hold_done = true;
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    for (int chain = 0; chain < 32; chain++) {
+        Frame f{chain, event, 0, Fault::NONE, 10};
+        f.done_next = chain == 4 * GROUP;
+        tb.send(f);
+    }
+    event++;
+    tb.run_until_empty(40000);
+    expect("jobs around the freeing job_done", tb.jobs - jobs, 3);
+    expect("frames without a half with the bypass", count("drop_busy"), 4);
+
+    // RESET DURING A FRAME AND DURING A JOB
+    // Chains 0 and 1 of the event are lost, chains 2 and 3 reopen it.
+    jobs = tb.jobs;
+    for (int chain = 0; chain < 32; chain++) {
+        const bool lost = chain == 4 * GROUP || chain == 4 * GROUP + 1;
+        Frame f{chain, event, 0, Fault::NONE, 10, !lost};
+        tb.send(f);
+        if (chain == 4 * GROUP) {
+            // reset lands in the middle of chain 1's rows
+            tb.send(Frame{4 * GROUP + 1, event, 0, Fault::NONE, 10, false});
+            tb.bus.insert(tb.bus.end() - 100, BusCycle{});
+            tb.bus[tb.bus.size() - 101].reset_here = true;
+            tb.last_event = -1;
+            chain++;
+        }
+    }
+    event++;
+    tb.run_until_empty(20000);
+    expect("jobs after a reset during a frame", tb.jobs - jobs, 1);
+    jobs = tb.jobs;
+    tb.queue_event(event++, {Fault::NONE, Fault::NONE, Fault::NONE, Fault::NONE});
+    tb.run_until_empty(0);
+    while (!tb.busy)
+        tb.step();
+    for (int i = 0; i < 1000; i++)
+        tb.step();
+    tb.good.erase(event - 1);
+    {
+        BusCycle r;
+        r.reset_here = true;
+        tb.bus.push_back(r);
+        tb.idle(2);
+    }
+    tb.last_event = -1;
+    // first cycle after the reset ends
+    for (int chain = 4 * GROUP; chain < 32; chain++)
+        tb.send(Frame{chain, event, 0, Fault::NONE, chain == 4 * GROUP ? 0 : 10});
+    event++;
+    tb.run_until_empty(20000);
+    expect("jobs after a reset during a job", tb.jobs - jobs, 2);
 
     // REPORT
-    std::printf("cycles %llu, jobs %d (normal %d of %d)\n", (unsigned long long)tb.cycle, tb.jobs, normal_jobs, events);
+    std::printf("cycles %llu, jobs %d\n", (unsigned long long)tb.cycle, tb.jobs);
     for (auto& [name, count] : tb.counts)
         std::printf("  %-16s %d\n", name.c_str(), count);
     auto range = [](const char* name, const std::vector<int>& v) {
@@ -519,14 +690,7 @@ int main(int argc, char** argv)
     };
     range("window", tb.window_cycles);
     range("job latency", tb.job_latency);
-    if (normal_jobs != events)
-        tb.error("a normal event gave no job");
-    if (tb.counts["drop_busy"] != 0)
-        tb.error("frames dropped for lack of a half");
-    if (tb.jobs != events + 3)
-        tb.error("wrong number of jobs after the fault events");
-    if (tb.counts["closed_empty"] != 1)
-        tb.error("the all-bad event was not dropped as empty");
+    std::printf("  %-16s %d\n", "refused reads", tb.refused);
     std::printf("%s: %d errors\n", tb.errors ? "FAIL" : "PASS", tb.errors);
     return tb.errors ? 1 : 0;
 }
