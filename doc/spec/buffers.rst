@@ -70,13 +70,13 @@ Read port
 
 ``rd_ref`` and ``rd_fb`` are registered outputs. They hold the data of the
 read made two cycles earlier, and are not defined in cycles that follow no
-estimator read. The estimator must read only halves in the *estimating*
-state of its current job, and reads at most once every 7 cycles.
+estimator read, because the correlator's reads go through the same
+registers. The estimator must read only halves in the *estimating* state of
+its current job, and reads at most once every 7 cycles.
 
-The estimator always has the port. In a cycle with ``rd_en``, the RAMs of
-chain ``rd_chain`` are read at the estimator's addresses, and the
-correlator's read in that cycle is granted only if it is on another chain.
-A refused correlator read is repeated in the next cycle.
+The estimator always has the port. In a cycle with ``rd_en`` the RAMs of
+chain ``rd_chain`` are read at the estimator's addresses and the correlator
+does not read. A refused correlator read is repeated in the next cycle.
 
 Half ownership
 --------------
@@ -342,10 +342,11 @@ allowed 12.5 µs for this step, so the worst-case total rises from 399 µs to
 428 µs, against the specification's 0.5 ms. In a burst the wait for the
 correlator overlaps the wait for the estimator, so the sum is pessimistic.
 
-The correlator reads only when its row buffers have room. An estimator read
-on the same chain refuses the correlator's read in that cycle, and the
-correlator asks again. It needs one read in two cycles and the estimator
-takes at most one in seven, so the refusals cost it little.
+The correlator reads only when its row buffers have room, and keeps only
+the signs of the feedback. An estimator read refuses the correlator's read
+in that cycle, and the correlator asks again. It needs one read in two
+cycles and the estimator takes at most one in seven, so the refusals cost
+it little.
 
 Configuration and status
 ------------------------
@@ -474,9 +475,8 @@ behind earlier events in a burst and 155.6 µs of estimation), and the next
 event that needs the same half (k+2) cannot arrive before 300 µs. A frame
 that still finds no free half is dropped and counted.
 
-The estimator takes one read in 7 cycles and the correlator reads one row
-every two cycles, so the read port is never short when the estimator and
-the correlator work on different chains.
+The estimator takes one read in 7 cycles and the correlator one in two, so
+the shared read port is never short.
 
 Tests
 -----
@@ -532,8 +532,10 @@ shortest traces we found for the hazard.
      - Every estimator read returns its row two cycles later, and the
        correlator's results equal the model's
    * - Read collision
-     - Correlator and estimator on different chains in the same cycle
-     - Both reads served in that cycle
+     - Estimator reads every 7 cycles while the correlator streams a window
+       of another chain
+     - Every estimator read returns its row two cycles later, and the
+       correlator's results equal the model's
    * - Bursts
      - Twelve events 150 µs apart with the estimator at 14,336 cycles an
        event

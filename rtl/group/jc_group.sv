@@ -59,7 +59,6 @@ module jc_group
   logic        corr_request, corr_grant;
   logic [1:0]  corr_chain;
   logic [8:0]  corr_ref_addr, corr_fb_addr;
-  logic [47:0] corr_ref, corr_fb;
 
   jc_group_corr u_corr (
     .clk(est_clk), .rst_n(est_rst_n),
@@ -68,11 +67,12 @@ module jc_group
     .finish(corr_finish), .result(corr_result),
     .rd_request(corr_request), .rd_chain(corr_chain),
     .rd_ref_addr(corr_ref_addr), .rd_fb_addr(corr_fb_addr),
-    .rd_grant(corr_grant), .rd_ref(corr_ref), .rd_fb(corr_fb)
+    .rd_grant(corr_grant), .rd_ref(rd_ref), .rd_fb_signs({rd_fb[47], rd_fb[35], rd_fb[23], rd_fb[11]})
   );
 
-  // The estimator always wins its chain's read port.
-  assign corr_grant = corr_request && !(rd_en && rd_chain == corr_chain);
+  // The correlator reads only in cycles without an estimator read, so both
+  // share one set of output registers.
+  assign corr_grant = corr_request && !rd_en;
 
   // WINDOW RAMS
   logic [47:0] ref_data [CHAINS_PER_GROUP];
@@ -103,16 +103,12 @@ module jc_group
   end
 
   // READ DATA
-  logic [1:0] estimator_chain, correlator_chain;
+  logic [1:0] read_chain;
 
   always_ff @(posedge est_clk) begin
-    estimator_chain  <= rd_chain;
-    correlator_chain <= corr_chain;
-
-    rd_ref   <= ref_data[estimator_chain];
-    rd_fb    <= fb_data[estimator_chain];
-    corr_ref <= ref_data[correlator_chain];
-    corr_fb  <= fb_data[correlator_chain];
+    read_chain <= rd_en ? rd_chain : corr_chain;
+    rd_ref     <= ref_data[read_chain];
+    rd_fb      <= fb_data[read_chain];
   end
 
 endmodule

@@ -19,7 +19,7 @@ module jc_group_corr
   output logic [8:0]        rd_fb_addr,
   input  logic              rd_grant,
   input  logic [47:0]       rd_ref,          // two cycles after the grant
-  input  logic [47:0]       rd_fb
+  input  logic [3:0]        rd_fb_signs      // {q, i} signs of both samples
 );
 
   localparam int LAGS = 64;
@@ -95,9 +95,7 @@ module jc_group_corr
 
   logic        ref_pop, fb_pop, ref_available, fb_available;
   logic [23:0] ref_sample;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0] fb_sample;                   // only its signs are used
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  fb_signs;                    // {q, i} of the feedback sample
 
   jc_group_stream u_ref (
     .clk, .rst_n, .clear(pass_start),
@@ -105,10 +103,11 @@ module jc_group_corr
     .pop(ref_pop), .available(ref_available), .sample(ref_sample)
   );
 
-  jc_group_stream u_fb (
+  // Only the signs of the feedback are used.
+  jc_group_stream #(.SAMPLE_BITS(2)) u_fb (
     .clk, .rst_n, .clear(pass_start),
-    .request(rd_grant && fb_wants), .push(wanted_q2[0]), .push_row(rd_fb), .room(fb_room),
-    .pop(fb_pop), .available(fb_available), .sample(fb_sample)
+    .request(rd_grant && fb_wants), .push(wanted_q2[0]), .push_row(rd_fb_signs), .room(fb_room),
+    .pop(fb_pop), .available(fb_available), .sample(fb_signs)
   );
 
   // STEPS
@@ -169,8 +168,8 @@ module jc_group_corr
     if (step) begin
       x_negative_i <= {x_negative_i[BANK-2:0], ref_sample[11]};
       x_negative_q <= {x_negative_q[BANK-2:0], ref_sample[23]};
-      y_negative_i <= fb_sample[11];
-      y_negative_q <= fb_sample[23];
+      y_negative_i <= fb_signs[0];
+      y_negative_q <= fb_signs[1];
     end
   end
 
