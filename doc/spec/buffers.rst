@@ -15,9 +15,9 @@ Buffers
 Every chain has a reference RAM and a feedback RAM of 512 rows by 48 bits.
 A row holds two consecutive samples, sample ``2r`` in bits 23:0 as ``{q, i}``,
 as on the deframer bus. Rows 0 to 255 are half 0 and rows 256 to 511 are
-half 1, so a RAM address is ``{half, row}``. Each RAM is two EBRs in 512x36
-pseudo-dual-port mode (``PDPW16KD``), 72 bits wide with 24 bits unused, and a
-group uses 16 EBRs. Reference and feedback are separate RAMs so that the
+half 1, so a RAM address is ``{half, row}``. Each RAM is inferred and maps to
+two DP16KD in 512x36 pseudo-dual-port mode, 72 bits wide with 24 bits unused,
+so a group uses 16 EBRs. Reference and feedback are separate RAMs so that the
 estimator can read them at addresses that differ by the lag.
 
 Every RAM has one write port, used only by the deframer bus, and one read
@@ -232,7 +232,8 @@ members are waiting, no job is offered and no job is in progress. In that
 cycle the group registers the job and raises ``job_valid``. When
 ``job_valid`` and ``job_ready`` are both high the members go to estimating,
 the event leaves the queue and ``job_valid`` falls. The job stays in
-progress until ``job_done``, which frees every estimating half. A
+progress until ``job_done``, which frees every estimating half. The next
+job is not offered before that, so the estimator never holds two. A
 ``job_done`` with no job in progress is ignored.
 
 .. list-table::
@@ -246,8 +247,10 @@ progress until ``job_done``, which frees every estimating half. A
      - Chain ``c`` has a member
    * - ``half[c]``
      - The member's half, 0 when not present
-   * - ``excite[c]``, ``peak_far[c]``, ``peak_lag[c]``, ``spectrum[c]``
+   * - ``excite[c]``, ``peak_far[c]``, ``peak_lag[c]``
      - The correlator's results for the member, 0 when not present
+   * - ``spectrum[c]``
+     - Always 0, because the estimator keeps its own spectral measure
 
 A chain without a member is a frozen slot. The job is held unchanged while
 ``job_valid`` is high.
@@ -277,7 +280,7 @@ in one cycle, the outcome is as follows.
    * - ``done`` of one frame and ``start`` of the next
      - The ending frame's outcome is applied first. The new frame cannot
        take the half that just ended.
-   * - ``done`` with ``ok = 0`` of the open event's last member and a
+   * - ``done`` with ``ok = 0`` of the open event's only member and a
      ``start`` that closes the event
      - The event has no member after the cycle, so it is dropped with no
        job
@@ -372,8 +375,9 @@ Configuration is quasi-static in ``est_clk``.
        ``rho1_max`` and ``rho2_tol``, with the meanings and defaults of the
        correlator chapter
 
-Every pulse below is one cycle long and comes at most once per frame
-header, so at most one cycle in 384.
+Every pulse below is one cycle long and comes one cycle after the cycle of
+its decision. Each comes at most once per frame header or per event, so at
+most one cycle in 384. The levels are registered the same way.
 
 .. list-table::
    :header-rows: 1
