@@ -1,0 +1,370 @@
+Clocks and resets
+=================
+
+The tracker has five clock domains. Three come from one PLL on the 122.88 MHz
+board reference, one from a second PLL on the 25 MHz oscillator, and the link
+clock is divided from the forwarded link clock. ``jc_clocks`` holds both PLLs
+and every domain reset except the link domain's own restart, which is inside
+``jc_link_rx``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Users
+   * - ``link_clk``
+     - 150 MHz
+     - ``link_clk_in`` through ``ECLKSYNCB`` and ``CLKDIVF`` (``DIV "2.0"``)
+     - IDDRX2F gearing, lane training, word alignment, link FIFO write
+   * - ``est_clk``
+     - 92.16 MHz
+     - Reference PLL ``CLKOS``
+     - Deframer, groups, estimators, collector, history write
+   * - ``ctl_clk``
+     - 61.44 MHz
+     - Reference PLL ``CLKOS2``
+     - SPI target, registers, health, MDIO
+   * - ``cor_clk``
+     - 122.88 MHz
+     - Reference PLL ``CLKOP``
+     - Correction framer and output, TDD slot counters
+   * - ``eth_clk``
+     - 125 MHz
+     - Ethernet PLL ``CLKOP``
+     - UDP streamer, MAC, RGMII data
+   * - ``eth_clk90``
+     - 125 MHz, 2 ns after ``eth_clk``
+     - Ethernet PLL ``CLKOS``
+     - RGMII ``TXC`` through ``ODDRX1F``
+
+The three reference clocks are related, but every crossing between domains is
+built as asynchronous, because nextpnr can neither time nor exclude those
+paths. No path inside a domain is multicycle.
+
+PLL settings
+------------
+
+Both PLLs use feedback from ``CLKOP`` and ``CLKI_DIV`` of 1. The VCO frequency
+is the input frequency times ``CLKFB_DIV`` times ``CLKOP_DIV``, and each output
+is the VCO frequency over its own divider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Reference PLL (``ref_pll``)
+     - Ethernet PLL (``eth_pll``)
+   * - Input
+     - ``ref_clk``, 122.88 MHz, on ``URC_GPLL0T_IN``
+     - ``xtal_25m``, 25 MHz, on ``ULC_GPLL1T_IN``
+   * - Site placed by nextpnr
+     - ``EHXPLL_UR``
+     - ``EHXPLL_UL``
+   * - ``CLKI_DIV``, ``CLKFB_DIV``
+     - 1, 1
+     - 1, 5
+   * - ``FEEDBK_PATH``
+     - ``CLKOP``
+     - ``CLKOP``
+   * - PFD and VCO
+     - 122.88 MHz, 737.28 MHz
+     - 25 MHz, 500 MHz
+   * - ``CLKOP_DIV``, ``CLKOP_CPHASE``, ``CLKOP_FPHASE``
+     - 6, 5, 0 (``cor_clk``, 122.88 MHz)
+     - 4, 3, 0 (``eth_clk``, 125 MHz)
+   * - ``CLKOS_DIV``, ``CLKOS_CPHASE``, ``CLKOS_FPHASE``
+     - 8, 7, 0 (``est_clk``, 92.16 MHz)
+     - 4, 4, 0 (``eth_clk90``, 125 MHz, 90 degrees)
+   * - ``CLKOS2_DIV``, ``CLKOS2_CPHASE``, ``CLKOS2_FPHASE``
+     - 12, 11, 0 (``ctl_clk``, 61.44 MHz)
+     - disabled
+   * - ``CLKOS3``
+     - disabled
+     - disabled
+   * - Loop filter attributes
+     - ``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8, ``MFG_ENABLE_FILTEROPAMP`` 1,
+       ``MFG_GMCREF_SEL`` 2
+     - same
+   * - ``RST``, ``STDBY``, dynamic phase
+     - tied off, ``PLLRST_ENA``, ``STDBY_ENABLE`` and ``DPHASE_SOURCE``
+       disabled
+     - same
+
+Notes on these settings:
+
+- ``CPHASE`` is ``DIV - 1`` for zero phase. The phase of an output relative to
+  the feedback output is the difference of ``CPHASE + FPHASE/8``, in VCO
+  periods. ``eth_clk90`` has one VCO period more than ``eth_clk``, which at
+  500 MHz is exactly 2 ns, or 90 degrees of 125 MHz.
+- The common period of all three reference outputs is 24 VCO periods, or four
+  reference periods (32.55 ns). In the PLL model all three rise together once
+  in that period. No logic relies on it.
+- Both VCOs are inside the 400 to 800 MHz range of the device data sheet,
+  which the Trellis database does not hold. The PLL model flags a VCO outside
+  that range.
+- The loop filter attributes are the values that the Trellis ``ecppll`` tool
+  writes for every configuration. We did not take the dividers from
+  ``ecppll``, because for these three outputs it chose a 491.52 MHz VCO and
+  gave 98.304 MHz instead of 92.16 MHz.
+- ``cor_clk`` closes the feedback loop, so it keeps a fixed phase to the
+  reference pad. ``radio_frame`` is still treated as an asynchronous input and
+  synchronized into ``cor_clk``, because its board timing is not constrained.
+  Its capture can therefore move by one ``cor_clk`` cycle, and the TDD slot
+  counters must accept that.
+
+In the ``pintest`` run, nextpnr derived 122.9, 92.2 and 61.4 MHz for
+``cor_clk``, ``est_clk`` and ``ctl_clk``, and 125.0 MHz for both Ethernet
+clocks, from the ``FREQUENCY`` lines of the LPF and these settings.
+
+Reset sources
+-------------
+
+Every domain has its own reset. It is asserted asynchronously and released on
+the domain's own clock through ``jc_reset_sync`` (three flops). Every domain
+also resets when the control domain does, so the control side of a crossing
+never holds configuration for logic that has reset without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released on
+   * - ``ctl_rst_n``
+     - ``board_reset_n`` low, reference PLL unlocked
+     - ``ctl_clk``
+   * - ``est_rst_n``
+     - the ``ctl_rst_n`` sources, software bit ``est``
+     - ``est_clk``
+   * - ``cor_rst_n``
+     - the ``ctl_rst_n`` sources, software bit ``cor``
+     - ``cor_clk``
+   * - ``eth_rst_n``
+     - the ``ctl_rst_n`` sources, Ethernet PLL unlocked, software bit ``eth``
+     - ``eth_clk``
+   * - ``link_arst_n``
+     - the ``ctl_rst_n`` sources
+     - ``link_clk`` inside ``jc_link_rx``, which also holds the link domain in
+       reset on the ``hold`` bit of its configuration and restarts it when
+       the forwarded clock is lost
+
+The software bits (``clocks_cfg_t``, one each for est, cor and eth) are
+register levels in ``ctl_clk``. A set bit holds its domain in reset until it is
+cleared. The link domain has no bit here, because ``jc_link_rx`` owns its
+restart and the crossings to it. The control unit reads ``clocks_stat_t`` in
+``ctl_clk``: both PLL locks, a flag that the reference PLL lost lock since the
+board reset, and one bit per domain that is set while the control side of that
+domain's crossings is in reset. Both PLL locks are also given as asynchronous
+levels (``ref_locked``, ``eth_locked``).
+
+The reference loss flag lives in ``eth_clk``, which keeps running while the
+reference PLL is unlocked and ``ctl_clk`` is held in reset or stopped. It is
+cleared only by the board reset or by loss of the Ethernet PLL.
+
+Crossing resets
+---------------
+
+Each end of a handshake or of a synchronized status bus must reset together
+with the other end. ``jc_clocks`` gives every pair of domains that has
+crossings outside a single unit a reset on each side. The crossings between
+ctl, link and est that ``jc_link_rx`` makes are reset inside that unit. Each is asserted when either domain's reset
+source is asserted and released on its own side's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Asserted while
+   * - ``ctl_est_rst_n``
+     - ``ctl_clk``
+     - ctl or est in reset
+   * - ``ctl_cor_rst_n``
+     - ``ctl_clk``
+     - ctl or cor in reset
+   * - ``ctl_eth_rst_n``
+     - ``ctl_clk``
+     - ctl or eth in reset
+   * - ``est_cor_rst_n``, ``cor_est_rst_n``
+     - ``est_clk``, ``cor_clk``
+     - est or cor in reset
+   * - ``est_eth_rst_n``, ``eth_est_rst_n``
+     - ``est_clk``, ``eth_clk``
+     - est or eth in reset
+
+The far side of a ctl crossing uses its own domain reset, which already
+includes the ctl sources. ``jc_afifo`` builds the same pair internally from its
+two resets, so a dual-clock FIFO needs no crossing reset.
+
+Crossings inside jc_clocks
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Method
+   * - Pin, PLL ``LOCK``, ``ctl_clk`` register bits
+     - Every reset synchronizer
+     - Reset sources
+     - Asynchronous assertion, release through ``jc_reset_sync``
+   * - Reference PLL ``LOCK``
+     - ``eth_clk``
+     - ``ref_locked``
+     - ``jc_sync_bits``
+   * - PLL ``LOCK`` and ``eth_clk``
+     - ``ctl_clk``
+     - ``ref_locked``, ``eth_locked``, ``ref_lost``
+     - ``jc_sync_bits``, each a level that is read alone
+
+Every reset source is a pin, a PLL output or a register, so the AND that
+combines them has no logic hazard from a single input. A glitch can only come
+from two sources changing at once, and it would then only assert a reset.
+
+Rules at the ports
+------------------
+
+- A dual-clock FIFO is flushed from both sides while either side is in reset,
+  reports full on the write side and empty on the read side, and accepts
+  nothing until both sides are released.
+- A port with back-pressure accepts nothing while the logic behind it is in
+  reset. ``jc_collect`` holds every ``rec_in_ready`` low while ``est_rst_n`` is
+  low and grants in the first cycle after release.
+- A bus without back-pressure into a domain in reset loses what it carries,
+  and the sink counts it where the specification of that unit says so.
+- ``jc_hs_bus`` clears its destination to zero in reset, so the control unit
+  must send a domain's configuration again after that domain's reset and
+  refuse its registers until then.
+
+Effect of each reset alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the domain
+     - At the crossings
+     - At the pins
+   * - link (``hold`` bit or restart)
+     - Lanes retrain and the word alignment is found again
+     - Link FIFO flushed from both sides. The deframer ends a frame it was
+       reading with ``done`` and ``ok`` low, as every started frame must end,
+       and the group frees that half. Control refuses link registers.
+     - Link inputs ignored
+   * - est
+     - Groups, estimators, collector and history writer return to their
+       reset state. Every half is free and the chains' RLS state is lost.
+     - Link FIFO, correction FIFO and UDP input FIFOs flushed from both
+       sides. Control handshakes to est reset at both ends and are refused
+       until the configuration has been sent again.
+     - Correction output keeps repeating the held table, which lives in
+       ``cor_clk``. Packets already handed to the Ethernet side are finished
+       or dropped as the UDP streamer's specification says.
+   * - cor
+     - Framer, held table state and TDD slot counters reset. The counters
+       lock again on the next ``radio_frame`` pulse.
+     - Correction FIFO flushed from both sides, so corrections sent to it are
+       dropped and counted. Control handshakes to cor reset at both ends.
+     - ``cor_data`` low (idle). ``cor_clk_out`` keeps running, since its
+       ``ODDRX1F`` has constant inputs and no reset.
+   * - eth (software bit or Ethernet PLL unlocked)
+     - MAC and packet buffers reset
+     - UDP input FIFOs flushed from both sides. Control handshakes to eth
+       reset at both ends.
+     - ``phy_reset_n`` low, RGMII transmit idle
+   * - ctl (board reset or reference PLL unlocked)
+     - Every domain resets with it
+     - Every crossing resets at both ends
+     - ``spi_miso`` high impedance, ``irq_n`` released, ``phy_reset_n`` low,
+       ``cor_data`` low
+
+Simulation models
+-----------------
+
+The testbenches use our own behavioural models of the clock and I/O cells in
+``sim/ecp5``. They run in Verilator 5.046 with ``--timing`` and in Icarus, and
+have the ports and parameters of the cells in the Yosys ECP5 library. They are
+written from the documented behaviour of the cells, so cycle offsets inside a
+cell (for example the gearing latency) are our choice and not the device's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Behaviour
+     - Not modelled
+   * - ``EHXPLLL``
+     - Measures the input period, runs each enabled output at the VCO period
+       times its divider with the phase of ``CPHASE + FPHASE/8`` VCO periods
+       relative to the feedback output, and keeps the feedback output aligned
+       with ``CLKI``. Re-anchors once per common period, so the outputs follow
+       a drifting input. ``LOCK`` rises after a settle time of stable input
+       (plusarg ``ecp5_pll_lock_ns``, 10,000 ns by default, a model figure) and
+       falls on a step above 2 % or a gap of four input periods. The outputs
+       keep running while unlocked. Flags a VCO outside 400 to 800 MHz or a
+       PFD outside 3.125 to 400 MHz.
+     - Dynamic phase, standby, ``USERCLOCK`` feedback, jitter, duty cycle of
+       odd dividers
+   * - ``ECLKSYNCB``
+     - ``STOP`` is sampled on the falling edge, so the clock stops and starts
+       only in its low phase and never gives a short pulse.
+     - Internal stop latency of the device
+   * - ``CLKDIVF``
+     - ``DIV "2.0"`` and ``"4.0"``. ``CDIVX`` rises on the first ``CLKI``
+       rising edge after ``RST`` falls. A rising ``ALIGNWD`` holds the count
+       for one ``CLKI`` cycle.
+     - ``DIV "3.5"``
+   * - ``IDDRX2F``
+     - Samples ``D`` on both ``ECLK`` edges. At each ``SCLK`` rising edge the
+       four samples taken before that instant become ``Q0`` (oldest) to
+       ``Q3``.
+     - ``ALIGNWD``, which the model reports as an error
+   * - ``DELAYF``
+     - ``USER_DEFINED`` mode, transport delay of the tap count times 25 ps
+       (plusarg ``ecp5_delay_step_ps``). ``LOADN`` low loads ``DEL_VALUE``. A
+       ``MOVE`` rising edge adds a tap with ``DIRECTION`` low and removes one
+       with it high, between 0 and 127. ``CFLAG`` is high at the limit in the
+       current direction.
+     - Other delay modes, process and temperature spread
+   * - ``ODDRX1F``
+     - ``D0`` and ``D1`` are taken at the ``SCLK`` rising edge. ``Q`` shows
+       ``D0`` in the high half and ``D1`` in the low half.
+     - Output delay
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``tb-clocks``
+     - ``tb_jc_clocks`` runs ``jc_clocks`` with the PLL models. It checks all
+       12 reset outputs at power-up, after lock, for each software bit alone,
+       for the board reset, for loss of the crystal and of the reference, and
+       that every synchronized reset rises only at an edge of its own clock.
+   * - ``tb-collect``
+     - Order, fairness, corrections and a reset in mid-traffic of
+       ``jc_collect``, with a grant in the first cycle after the reset
+   * - ``ecp5-ehxplll``
+     - Both PLL settings in the model: periods, phase to the input, the
+       90 degree copy, lock, a 246 ppm step of the input, loss and relock
+   * - ``smoke-top``
+     - Icarus runs ``jc_top`` with the primitive models and checks that no
+       output is unknown after every domain has left reset, and that
+       ``spi_miso`` floats while ``spi_cs_n`` is high
+   * - ``ecp5-<cell>``
+     - One testbench per model, run in Verilator and in Icarus
+   * - ``ecp5-ports``
+     - Every model has the ports and parameters of its library cell
+   * - ``tb-top-bad``, ``smoke-top-bad``, ``ecp5-models-bad``
+     - The testbenches fail on planted faults
