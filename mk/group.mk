@@ -4,8 +4,8 @@ GROUP_RTL := rtl/common/jc_pkg.sv rtl/group/jc_group_pkg.sv \
 
 TESTS += lint-group
 test-lint-group:
-	@scripts/run_test lint-group 120 \
-	  verilator --lint-only -Wall -Wno-UNUSEDPARAM $(GROUP_RTL) --top-module jc_group
+	@scripts/run_test lint-group 300 sh -c 'for group in 0 1 2 3 4 5 6 7; do \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -GGROUP=$$group $(GROUP_RTL) --top-module jc_group || exit 1; done'
 
 # PROTOCOL MODELS
 # Each model must pass, and each planted fault must be caught with its message.
@@ -63,3 +63,14 @@ TESTS += group-smoke
 test-group-smoke: $(GROUP_SIM)/Vjc_group
 	@scripts/run_test group-smoke 300 sh -c '$(GROUP_SIM)/Vjc_group 12 1 && \
 	  ! $(GROUP_SIM)/Vjc_group 2 1 data && ! $(GROUP_SIM)/Vjc_group 4 1 lag'
+
+# Lint must fail on a copy of the scheduler with a width mismatch.
+TESTS += lint-group-bad
+test-lint-group-bad:
+	@scripts/run_test lint-group-bad 120 sh -c 'mkdir -p $(BUILD)/group-bad && \
+	  sed "s/assign chain  = dfr.hdr.chain\[1:0\];/assign chain  = dfr.hdr.chain[2:0];/" \
+	    rtl/group/jc_group_sched.sv > $(BUILD)/group-bad/jc_group_sched.sv && \
+	  ! cmp -s rtl/group/jc_group_sched.sv $(BUILD)/group-bad/jc_group_sched.sv && \
+	  ! verilator --lint-only -Wall -Wno-UNUSEDPARAM \
+	    $(filter-out rtl/group/jc_group_sched.sv,$(GROUP_RTL)) $(BUILD)/group-bad/jc_group_sched.sv \
+	    --top-module jc_group'

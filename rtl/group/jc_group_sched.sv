@@ -73,8 +73,14 @@ module jc_group_sched
   assign done   = dfr.done;
   assign own    = start && dfr.hdr.chain[4:2] == 3'(GROUP);
   assign other  = start && !own;
-  assign higher = dfr.hdr.chain[4:2] > 3'(GROUP);
   assign chain  = dfr.hdr.chain[1:0];
+
+  // No group is higher than the last one.
+  if (GROUP == GROUPS - 1) begin : g_last
+    assign higher = 1'b0;
+  end else begin : g_other
+    assign higher = dfr.hdr.chain[4:2] > 3'(GROUP);
+  end
 
   assign end_good = write_active && done && dfr.ok;
   assign end_bad  = write_active && ((done && !dfr.ok) || (start && !done));
