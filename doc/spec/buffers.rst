@@ -335,12 +335,13 @@ same as those of one pass.
   the strengths are scanned once more for the far strength in 64 cycles.
 
 A window therefore takes 1,235 to 1,250 cycles (13.4 to 13.6 µs), as
-measured over 57 windows by the smoke testbench (``make test-group-smoke``,
-12 events, seed 1). Frames are 384 cycles apart, and the four windows of a
+measured over 122 windows by the smoke testbench (``make test-group-smoke``,
+12 normal events and the directed cases, seed 1). Frames are 384 cycles apart, and the four windows of a
 group arrive back to back, so the last one is correlated about
-4 x 1,240 - 3 x 384 = 3,808 cycles (41 µs) after its frame ends. The same
-run offered each job at most 4,019 cycles after the group's last frame
-ended, with frames closer together than the link allows. The latency budget
+4 x 1,240 - 3 x 384 = 3,808 cycles (41 µs) after its frame ends. In the same
+run the jobs of the 12 normal events were offered 3,996 to 4,019 cycles
+after the group's last frame ended, with frames closer together than the
+link allows. The latency budget
 allowed 12.5 µs for this step, so the worst-case total rises from 399 µs to
 428 µs, against the specification's 0.5 ms. In a burst the wait for the
 correlator overlaps the wait for the estimator, so the sum is pessimistic.

@@ -548,6 +548,7 @@ int main(int argc, char** argv)
     }
     tb.run_until_empty(20000);
     expect("jobs of normal events", tb.jobs, events);
+    const std::vector<int> normal_windows = tb.window_cycles, normal_latency = tb.job_latency;
 
     // BURST
     // Events back to back, so that estimator reads meet the correlator.
@@ -688,8 +689,10 @@ int main(int argc, char** argv)
         }
         std::printf("  %-16s %d to %d cycles over %zu\n", name, low, high, v.size());
     };
-    range("window", tb.window_cycles);
-    range("job latency", tb.job_latency);
+    range("window", normal_windows);
+    range("job latency", normal_latency);
+    range("window, all", tb.window_cycles);
+    range("latency, all", tb.job_latency);
     std::printf("  %-16s %d\n", "refused reads", tb.refused);
     std::printf("%s: %d errors\n", tb.errors ? "FAIL" : "PASS", tb.errors);
     return tb.errors ? 1 : 0;
