@@ -61,7 +61,7 @@ $(GROUP_SIM)/Vjc_group: $(GROUP_RTL) sim/group/tb_group.cpp
 
 TESTS += group-smoke
 test-group-smoke: $(GROUP_SIM)/Vjc_group
-	@scripts/run_test group-smoke 300 sh -c '$(GROUP_SIM)/Vjc_group 12 1 && \
+	@scripts/run_test group-smoke 300 sh -c '$(GROUP_SIM)/Vjc_group 12 1 && $(GROUP_SIM)/Vjc_group 6 3 && \
 	  ! $(GROUP_SIM)/Vjc_group 2 1 data && ! $(GROUP_SIM)/Vjc_group 4 1 lag'
 
 # Lint must fail on a copy of the scheduler with a width mismatch.

@@ -43,6 +43,7 @@ module jc_group_corr
   logic               half;
   logic signed [7:0]  centre;
   logic signed [11:0] n_first, n_last;      // feedback index of the first and last step
+  logic signed [11:0] centre_base;          // L - 32
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,6 +52,7 @@ module jc_group_corr
       centre   <= '0;
       n_first  <= '0;
       n_last   <= '0;
+      centre_base <= '0;
     end else if (take) begin
       logic signed [11:0] centre_wide;
       centre_wide = 12'(signed'(lag[take_index[2:1]]));
@@ -59,6 +61,7 @@ module jc_group_corr
       centre   <= signed'(lag[take_index[2:1]]);
       n_first  <= (centre_wide - 12'sd32 < -12'sd31) ? centre_wide - 12'sd32 : -12'sd31;
       n_last   <= (centre_wide + 12'sd479 > 12'sd511) ? centre_wide + 12'sd479 : 12'sd511;
+      centre_base <= centre_wide - 12'sd32;
     end
   end
 
@@ -315,6 +318,7 @@ module jc_group_corr
   logic [9:0]         bank_plus [4];
   logic [9:0]         bank_minus [4];
   logic [9:0]         pick_plus, pick_minus, products;
+  logic signed [11:0] lag_shift;            // l = L - 32 + k of the lag in the bank stage
   logic signed [11:0] sum_re, sum_im;
   logic [10:0]        high, low;
   logic [9:0]         mag;
@@ -333,19 +337,19 @@ module jc_group_corr
   end
 
   always_ff @(posedge clk) begin
-    logic signed [11:0] shift;
-    logic [10:0]        a, b, blend;
+    logic [10:0] a, b, blend;
 
     for (int g = 0; g < 4; g++) begin
       bank_plus[g]  <= plus[8*g + int'(scan_count[2:0])];
       bank_minus[g] <= minus[8*g + int'(scan_count[2:0])];
     end
-    lag_bank <= scan_count[4:0];
+    lag_bank  <= scan_count[4:0];
+    lag_shift <= centre_base + 12'({pass, scan_count[4:0]});
 
+    // N = 512 - |l|, with both signs formed side by side
     pick_plus  <= bank_plus[lag_bank[4:3]];
     pick_minus <= bank_minus[lag_bank[4:3]];
-    shift      = 12'(centre) - 12'sd32 + 12'({pass, lag_bank});
-    products   <= 10'(12'sd512 - (shift[11] ? -shift : shift));
+    products   <= 10'(lag_shift[11] ? 12'sd512 + lag_shift : 12'sd512 - lag_shift);
     lag_pick   <= lag_bank;
 
     sum_re  <= 12'(pick_plus) + 12'(pick_minus) - 12'(products);

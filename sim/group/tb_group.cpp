@@ -262,7 +262,8 @@ struct Tb {
             return;
         }
         const int kind = rng() % 6;
-        windows.push_back(make_window(rng, kind, lag[f.chain % 4] + int(rng() % 5) - 2));
+        const int delay = std::max(-29, std::min(29, int(lag[f.chain % 4]))) + int(rng() % 5) - 2;
+        windows.push_back(make_window(rng, kind, delay));
         queue_frame(f, &windows.back());
         if (f.expect && f.fault == Fault::NONE)
             good[f.event][f.chain % 4] = int(windows.size()) - 1;
@@ -523,6 +524,12 @@ int main(int argc, char** argv)
     const std::string plant = argc > 3 ? argv[3] : "";
 
     Tb tb(seed);
+
+    // Seeds other than 1 draw lags over the whole signed range, so that the
+    // correlator's step range reaches past both ends of the window.
+    if (seed != 1)
+        for (auto& l : tb.lag)
+            l = int8_t(tb.rng() & 0xff);
     tb.reset();
     if (plant == "lag")
         tb.model_lag_offset = 1;
@@ -676,7 +683,8 @@ int main(int argc, char** argv)
     expect("jobs after a reset during a job", tb.jobs - jobs, 2);
 
     // REPORT
-    std::printf("cycles %llu, jobs %d\n", (unsigned long long)tb.cycle, tb.jobs);
+    std::printf("cycles %llu, jobs %d, lags %d %d %d %d\n", (unsigned long long)tb.cycle, tb.jobs, tb.lag[0],
+                tb.lag[1], tb.lag[2], tb.lag[3]);
     for (auto& [name, count] : tb.counts)
         std::printf("  %-16s %d\n", name.c_str(), count);
     auto range = [](const char* name, const std::vector<int>& v) {
