@@ -249,8 +249,8 @@ job is not offered before that, so the estimator never holds two. A
      - The member's half, 0 when not present
    * - ``excite[c]``, ``peak_far[c]``, ``peak_lag[c]``
      - The correlator's results for the member, 0 when not present
-   * - ``spectrum[c]``
-     - Always 0, because the estimator keeps its own spectral measure
+   * - Any other field
+     - 0
 
 A chain without a member is a frozen slot. The job is held unchanged while
 ``job_valid`` is high.

@@ -518,7 +518,6 @@ module jc_group_corr
         result.excite   <= energy_ok && peak_ok && margin_ok && spectrum_ok;
         result.peak_far <= peak_index < 6'd31 || peak_index > 6'd33;
         result.peak_lag <= 8'(centre + signed'({2'b00, peak_index}) - 8'sd32);
-        result.spectrum <= '0;
       end
     end
   end

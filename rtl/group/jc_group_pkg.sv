@@ -21,7 +21,6 @@ package jc_group_pkg;
     logic        excite;
     logic        peak_far;
     logic [7:0]  peak_lag;
-    logic [15:0] spectrum;
   } corr_result_t;
 
   // CONFIGURATION

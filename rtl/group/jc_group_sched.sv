@@ -167,7 +167,6 @@ module jc_group_sched
         next_job.excite[c]   = result[2*c+h].excite;
         next_job.peak_far[c] = result[2*c+h].peak_far;
         next_job.peak_lag[c] = result[2*c+h].peak_lag;
-        next_job.spectrum[c] = result[2*c+h].spectrum;
       end
     end
   end

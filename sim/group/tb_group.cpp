@@ -337,16 +337,18 @@ struct Tb {
 
     void accept_job()
     {
+        // est_job_t may still end in 64 bits of spectrum, which stay zero
         const auto& j = dut.job;
-        job.event = int(get_bits(j, 114, 16));
-        job.carrier = int(get_bits(j, 112, 2));
-        job.present = int(get_bits(j, 108, 4));
-        job.excite = int(get_bits(j, 104, 4));
-        job.half = int(get_bits(j, 100, 4));
-        job.peak_far = int(get_bits(j, 96, 4));
+        constexpr int base = sizeof(dut.job) >= 5 * sizeof(uint32_t) ? 64 : 0;
+        job.event = int(get_bits(j, base + 50, 16));
+        job.carrier = int(get_bits(j, base + 48, 2));
+        job.present = int(get_bits(j, base + 44, 4));
+        job.excite = int(get_bits(j, base + 40, 4));
+        job.half = int(get_bits(j, base + 36, 4));
+        job.peak_far = int(get_bits(j, base + 32, 4));
         for (int c = 0; c < 4; c++)
-            job.peak_lag[c] = int(int8_t(get_bits(j, 64 + 8 * c, 8)));
-        if (get_bits(j, 0, 64) != 0)
+            job.peak_lag[c] = int(int8_t(get_bits(j, base + 8 * c, 8)));
+        if (base && get_bits(j, 0, 64) != 0)
             error("spectrum field not zero");
         busy = true;
         read_chain = 0;
