@@ -532,6 +532,16 @@ shortest traces we found for the hazard.
    * - Numbering restart
      - After the group drains, an event number older than the last one
      - Accepted and run
+   * - Frames of other groups
+     - While event k is open: a lower group's frame of event k, then a
+       higher group's frame of event k, and in another run a lower group's
+       frame of event k+1
+     - The first leaves event k open, the second and the third close it
+   * - Lags over the whole range
+     - ``lag`` values from -128 to 127, white, narrowband, idle, two-block
+       and near-threshold windows
+     - ``excite``, ``peak_far`` and ``peak_lag`` equal the model's for every
+       window
    * - Read priority
      - Estimator reads every 7 cycles on the chain being correlated
      - Every estimator read returns its row two cycles later, and the
