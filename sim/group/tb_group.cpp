@@ -208,6 +208,14 @@ struct Tb {
     bool waiting_job = false, was_valid = false;
     std::vector<int> window_cycles, job_latency;
 
+    // correlator internals at each finish, by {chain, half}
+    struct Inside {
+        int peak, far, rho1, rho2;
+        int64_t r0, r1_re, r1_im, r2_re, r2_im;
+    };
+    std::map<int, Inside> inside;
+    int inside_checked = 0;
+
     explicit Tb(uint32_t seed) : rng(seed) {}
 
     void error(const char* what)
@@ -379,6 +387,27 @@ struct Tb {
             const int centre = lag[c] + (c == 1 ? model_lag_offset : 0);
             const auto r = jc::correlate(w.x_re.data(), w.x_im.data(), w.y_re.data(), w.y_im.data(), centre, config);
             const int excite = (job.excite >> c) & 1, far = (job.peak_far >> c) & 1;
+            auto found = inside.find(c * 2 + ((job.half >> c) & 1));
+            if (found == inside.end()) {
+                error("no correlator record for a present chain");
+            } else {
+                const Inside& in = found->second;
+                inside_checked++;
+                if (in.peak != r.peak_strength || in.far != r.far_strength || in.rho1 != r.rho1 ||
+                    in.rho2 != r.rho2 || in.r0 != r.r0 || in.r1_re != r.r1_re || in.r1_im != r.r1_im ||
+                    in.r2_re != r.r2_re || in.r2_im != r.r2_im) {
+                    char text[240];
+                    std::snprintf(text, sizeof text,
+                                  "event %d chain %d inside: peak %d far %d rho %d %d r0 %lld, model %d %d %d %d %lld",
+                                  job.event, c, in.peak, in.far, in.rho1, in.rho2, (long long)in.r0, r.peak_strength,
+                                  r.far_strength, r.rho1, r.rho2, (long long)r.r0);
+                    error(text);
+                }
+                if (r.rho1 == 63)
+                    counts["model rho1 63"]++;
+                if (r.r0 == 0)
+                    counts["model idle"]++;
+            }
             counts[r.excite ? "model excite" : "model frozen"]++;
             if (excite != int(r.excite) || far != int(r.peak_far) || job.peak_lag[c] != int(int8_t(r.peak_lag))) {
                 char text[200];
@@ -445,8 +474,21 @@ struct Tb {
         auto* root = dut.rootp;
         if (root->jc_group__DOT__corr_take)
             take_cycle = cycle;
-        if (root->jc_group__DOT__corr_finish)
+        if (root->jc_group__DOT__corr_finish) {
             window_cycles.push_back(int(cycle - take_cycle));
+            auto wide = [](uint32_t v) { return int64_t(int32_t(v << 9) >> 9); };
+            Inside in;
+            in.peak = root->jc_group__DOT__u_corr__DOT__peak_strength;
+            in.far = root->jc_group__DOT__u_corr__DOT__far_strength;
+            in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate1 ? 63 : root->jc_group__DOT__u_corr__DOT__rho1;
+            in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate2 ? 63 : root->jc_group__DOT__u_corr__DOT__rho2;
+            in.r0 = root->jc_group__DOT__u_corr__DOT__r0;
+            in.r1_re = wide(root->jc_group__DOT__u_corr__DOT__r1_re);
+            in.r1_im = wide(root->jc_group__DOT__u_corr__DOT__r1_im);
+            in.r2_re = wide(root->jc_group__DOT__u_corr__DOT__r2_re);
+            in.r2_im = wide(root->jc_group__DOT__u_corr__DOT__r2_im);
+            inside[root->jc_group__DOT__u_corr__DOT__rd_chain * 2 + root->jc_group__DOT__u_corr__DOT__half] = in;
+        }
         if (dut.job_valid && !was_valid && waiting_job) {
             job_latency.push_back(int(cycle - last_done_cycle));
             waiting_job = false;
@@ -704,6 +746,9 @@ int main(int argc, char** argv)
     range("window, all", tb.window_cycles);
     range("latency, all", tb.job_latency);
     std::printf("  %-16s %d\n", "refused reads", tb.refused);
+    std::printf("  %-16s %d\n", "inside checked", tb.inside_checked);
+    if (tb.inside_checked == 0)
+        tb.error("no correlator internals were compared");
     std::printf("%s: %d errors\n", tb.errors ? "FAIL" : "PASS", tb.errors);
     return tb.errors ? 1 : 0;
 }
