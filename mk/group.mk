@@ -74,3 +74,10 @@ test-lint-group-bad:
 	  ! verilator --lint-only -Wall -Wno-UNUSEDPARAM \
 	    $(filter-out rtl/group/jc_group_sched.sv,$(GROUP_RTL)) $(BUILD)/group-bad/jc_group_sched.sv \
 	    --top-module jc_group'
+
+# Longer runs of the smoke testbench over eight seeds.
+.PHONY: group-sim-long
+group-sim-long: $(GROUP_SIM)/Vjc_group
+	for seed in 1 2 3 4 5 6 7 8; do $(GROUP_SIM)/Vjc_group 60 $$seed | tail -n 4 || exit 1; done
+
+RELEASE += group-sim-long

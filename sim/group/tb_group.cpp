@@ -685,6 +685,37 @@ int main(int argc, char** argv)
     expect("jobs around the freeing job_done", tb.jobs - jobs, 3);
     expect("frames without a half with the bypass", count("drop_busy"), 4);
 
+    // RANDOM FAULTS
+    // Bad, cut and wrong-carrier frames on any chain but the first, random
+    // gaps and a slow estimator. Every event with a good frame must give a job.
+    {
+        jobs = tb.jobs;
+        tb.ready_percent = 30;
+        int expected = 0;
+        for (int i = 0; i < 2 * events; i++) {
+            std::vector<Fault> faults(4, Fault::NONE);
+            for (int c = 0; c < 4; c++) {
+                const unsigned roll = tb.rng() % 20;
+                if (roll == 0)
+                    faults[c] = Fault::BAD;
+                else if (roll == 1)
+                    faults[c] = Fault::CUT;
+                else if (roll == 2 && c > 0)
+                    faults[c] = Fault::CARRIER;
+            }
+            const size_t before = tb.good[event].size();
+            tb.queue_event(event, faults);
+            if (tb.good[event].size() > before)
+                expected++;
+            event++;
+            tb.idle(int(tb.rng() % 3000));
+        }
+        tb.run_until_empty(30000);
+        tb.ready_percent = 100;
+        expect("jobs of the random events", tb.jobs - jobs, expected);
+        expect("frames without a half in the random events", count("drop_busy"), 4);
+    }
+
     // RESET DURING A FRAME AND DURING A JOB
     // Chains 0 and 1 of the event are lost, chains 2 and 3 reopen it.
     jobs = tb.jobs;
