@@ -81,3 +81,20 @@ group-sim-long: $(GROUP_SIM)/Vjc_group
 	for seed in 1 2 3 4 5 6 7 8; do $(GROUP_SIM)/Vjc_group 60 $$seed | tail -n 4 || exit 1; done
 
 RELEASE += group-sim-long
+
+# The smoke testbench must fail on a scheduler without the free-half bypass.
+GROUP_SIM_BAD := $(BUILD)/group-sim-bad
+
+$(GROUP_SIM_BAD)/Vjc_group: $(GROUP_RTL) sim/group/tb_group.cpp
+	@mkdir -p $(GROUP_SIM_BAD)
+	sed "s/&& freeing)/\&\& !rst_n)/" rtl/group/jc_group_sched.sv > $(GROUP_SIM_BAD)/jc_group_sched.sv
+	! cmp -s rtl/group/jc_group_sched.sv $(GROUP_SIM_BAD)/jc_group_sched.sv
+	verilator --cc --exe --build -j 2 -O2 --assert --public-flat-rw -Wno-fatal --top-module jc_group -GGROUP=2 \
+	  -Mdir $(GROUP_SIM_BAD) -CFLAGS "-O2 -std=c++17 -I$(abspath $(TRACKER_SRC))" \
+	  $(filter-out rtl/group/jc_group_sched.sv,$(GROUP_RTL)) $(GROUP_SIM_BAD)/jc_group_sched.sv sim/group/tb_group.cpp \
+	  $(abspath $(TRACKER_SRC))/tracker/correlator.cpp $(abspath $(TRACKER_SRC))/tracker/tables.cpp
+
+TESTS += group-smoke-bad
+test-group-smoke-bad: $(GROUP_SIM_BAD)/Vjc_group
+	@scripts/run_test group-smoke-bad 300 sh -c '! $(GROUP_SIM_BAD)/Vjc_group 2 1 > $(GROUP_SIM_BAD)/run.log; \
+	  status=$$?; grep -m 3 ERROR $(GROUP_SIM_BAD)/run.log; exit $$status'

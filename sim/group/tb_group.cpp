@@ -166,6 +166,8 @@ struct Frame {
     int gap_before;       // idle cycles before the start
     bool expect = true;   // an own good frame that must reach the job
     bool done_next = false;
+    bool no_done = false;     // its done comes with the next frame's start
+    bool carries_done = false;
 };
 
 struct Expect {
@@ -184,6 +186,7 @@ struct Tb {
     std::vector<Window> windows;
     std::map<int, std::map<int, int>> good;       // event -> chain -> window
     std::deque<BusCycle> bus;
+    size_t start_index = 0;       // bus position of the last queued start
 
     // estimator model
     bool busy = false;
@@ -229,8 +232,10 @@ struct Tb {
     {
         for (int i = 0; i < f.gap_before; i++)
             bus.push_back(BusCycle{});
+        start_index = bus.size();
         BusCycle s;
         s.start = true;
+        s.done = s.ok = f.carries_done;
         s.done_next = f.done_next;
         s.chain = f.chain;
         s.event = f.event & 0xffff;
@@ -252,7 +257,7 @@ struct Tb {
             }
             bus.push_back(c);
         }
-        if (f.fault != Fault::CUT) {
+        if (f.fault != Fault::CUT && !f.no_done) {
             BusCycle d;
             d.done = true;
             d.last_of_group = f.chain == 4 * GROUP + 3;
@@ -462,8 +467,20 @@ struct Tb {
 
         dut.est_clk = 0;
         dut.eval();
-        if (dut.rootp->jc_group__DOT__corr_request && !dut.rootp->jc_group__DOT__corr_grant)
+        auto* r = dut.rootp;
+        if (r->jc_group__DOT__corr_request && !r->jc_group__DOT__corr_grant)
             refused++;
+
+        // the meetings of the model cases, seen inside the scheduler
+        if (r->jc_group__DOT__u_sched__DOT__open && r->jc_group__DOT__u_sched__DOT__expired) {
+            if (r->jc_group__DOT__u_sched__DOT__writer_stays)
+                counts["meet due writing"]++;
+            if (r->jc_group__DOT__u_sched__DOT__joining_ok)
+                counts["meet due join"]++;
+        }
+        if (r->jc_group__DOT__u_sched__DOT__end_good && r->jc_group__DOT__u_sched__DOT__start &&
+            r->jc_group__DOT__u_sched__DOT__arrive_close)
+            counts["meet done close"]++;
         if (take)
             accept_job();
         dut.est_clk = 1;
@@ -526,13 +543,18 @@ struct Tb {
     bool next_trigger = false, pending_trigger = false;
     int refused = 0;
 
+    // group_cfg_t: timeout, energy_min, peak_min, margin_shift, rho1_max, rho2_tol
+    void set_timeout(int cycles)
+    {
+        dut.cfg = (uint64_t(cycles) << 46) | (uint64_t(16384) << 24) | (uint64_t(128) << 14) | (uint64_t(3) << 12) |
+                  (uint64_t(58) << 6) | uint64_t(13);
+    }
+
     void reset()
     {
         dut.est_rst_n = 0;
         dut.est_clk = 0;
-        // group_cfg_t: timeout, energy_min, peak_min, margin_shift, rho1_max, rho2_tol
-        dut.cfg = (uint64_t(TIMEOUT) << 46) | (uint64_t(16384) << 24) | (uint64_t(128) << 14) | (uint64_t(3) << 12) |
-                  (uint64_t(58) << 6) | uint64_t(13);
+        set_timeout(TIMEOUT);
         uint32_t lags = 0;
         for (int c = 0; c < 4; c++)
             lags |= uint32_t(uint8_t(lag[c])) << (8 * c);
@@ -645,10 +667,12 @@ int main(int argc, char** argv)
     expect("jobs with two halves held", tb.jobs - jobs, 2);
     expect("frames without a half", count("drop_busy"), 4);
 
-    // DUPLICATE AND STALE FRAMES
+    // DUPLICATE, STALE AND LOWER-GROUP FRAMES
     jobs = tb.jobs;
     for (int chain = 0; chain < 32; chain++) {
         tb.send(Frame{chain, event, 0, Fault::NONE, 10});
+        if (chain == 4 * GROUP)
+            tb.send(Frame{0, event, 0, Fault::NONE, 10});     // a lower group's frame leaves it open
         if (chain == 4 * GROUP + 1)
             tb.send(Frame{chain, event, 0, Fault::NONE, 10, false});
         if (chain == 4 * GROUP + 3)
@@ -714,6 +738,63 @@ int main(int argc, char** argv)
         tb.ready_percent = 100;
         expect("jobs of the random events", tb.jobs - jobs, expected);
         expect("frames without a half in the random events", count("drop_busy"), 4);
+    }
+
+    // MODEL CASES
+    // The three traces of the protocol models, each with the timer or the
+    // bus arranged so that the two events meet in one cycle.
+    {
+        // timeout falls due while the opening frame is being written
+        jobs = tb.jobs;
+        int timeouts = count("closed_timeout"), stale = count("drop_stale");
+        for (int chain = 0; chain < 32; chain++)
+            tb.send(Frame{chain, event, 0, Fault::NONE, 10, chain % 4 == 0 || chain / 4 != GROUP});
+        event++;
+        tb.set_timeout(100);
+        tb.run_until_empty(20000);
+        expect("jobs, timeout while writing", tb.jobs - jobs, 1);
+        expect("timeouts, timeout while writing", count("closed_timeout") - timeouts, 1);
+        expect("late frames, timeout while writing", count("drop_stale") - stale, 3);
+
+        // chain 1 starts in the cycle the timeout falls due
+        jobs = tb.jobs;
+        timeouts = count("closed_timeout");
+        stale = count("drop_stale");
+        size_t first = 0, second = 0;
+        for (int chain = 0; chain < 32; chain++) {
+            tb.send(Frame{chain, event, 0, Fault::NONE, 10, chain % 4 < 2 || chain / 4 != GROUP});
+            if (chain == 4 * GROUP)
+                first = tb.start_index;
+            if (chain == 4 * GROUP + 1)
+                second = tb.start_index;
+        }
+        event++;
+        tb.set_timeout(int(second - first));
+        tb.run_until_empty(20000);
+        expect("jobs, join at the timeout", tb.jobs - jobs, 1);
+        expect("timeouts, join at the timeout", count("closed_timeout") - timeouts, 1);
+        expect("late frames, join at the timeout", count("drop_stale") - stale, 2);
+        tb.set_timeout(TIMEOUT);
+
+        // chain 0's good done comes with its start of the next event
+        jobs = tb.jobs;
+        for (int chain = 0; chain <= 4 * GROUP; chain++) {
+            Frame f{chain, event, 0, Fault::NONE, 10};
+            f.no_done = chain == 4 * GROUP;
+            tb.send(f);
+        }
+        event++;
+        for (int chain = 4 * GROUP; chain < 32; chain++) {
+            Frame f{chain, event, 0, Fault::NONE, chain == 4 * GROUP ? 0 : 10};
+            f.carries_done = chain == 4 * GROUP;
+            tb.send(f);
+        }
+        event++;
+        tb.run_until_empty(20000);
+        expect("jobs, good done with a closing start", tb.jobs - jobs, 2);
+        for (const char* meeting : {"meet due writing", "meet due join", "meet done close"})
+            if (count(meeting) == 0)
+                tb.error(meeting);
     }
 
     // RESET DURING A FRAME AND DURING A JOB
