@@ -490,6 +490,16 @@ The verification of this block needs at least the cases below. The cases
 marked *model* come from the protocol models in ``model/murphi`` and are the
 shortest traces we found for the hazard.
 
+Our own smoke testbench (``sim/group``, ``make test-group-smoke``) runs a
+version of every case except the burst at the estimator's full 14,336 cycles
+and the 1 ms of silence after a link loss, which it shortens to the timeout.
+It compares each job's presence bits with the frames sent, every estimator
+read with the data written, and the correlator's results and internal sums
+of every window with the C++ model. ``make group-sim-long`` ran it over eight
+seeds of 60 events each and compared 5,894 windows with no difference. The
+CI test ``group-smoke-bad`` shows it failing on a scheduler without the
+free-half bypass.
+
 .. list-table::
    :header-rows: 1
 
