@@ -60,8 +60,9 @@ $(GROUP_SIM)/Vjc_group: $(GROUP_RTL) sim/group/tb_group.cpp
 	  $(abspath $(TRACKER_SRC))/tracker/correlator.cpp $(abspath $(TRACKER_SRC))/tracker/tables.cpp
 
 TESTS += group-smoke
-test-group-smoke: $(GROUP_SIM)/Vjc_group
-	@scripts/run_test group-smoke 300 sh -c '$(GROUP_SIM)/Vjc_group 12 1 && $(GROUP_SIM)/Vjc_group 6 3 && \
+test-group-smoke:
+	@scripts/run_test group-smoke 600 sh -c '$(MAKE) --no-print-directory $(GROUP_SIM)/Vjc_group && \
+	  $(GROUP_SIM)/Vjc_group 12 1 && $(GROUP_SIM)/Vjc_group 6 3 && \
 	  ! $(GROUP_SIM)/Vjc_group 2 1 data && ! $(GROUP_SIM)/Vjc_group 4 1 lag'
 
 # Lint must fail on a copy of the scheduler with a width mismatch.
@@ -95,6 +96,7 @@ $(GROUP_SIM_BAD)/Vjc_group: $(GROUP_RTL) sim/group/tb_group.cpp
 	  $(abspath $(TRACKER_SRC))/tracker/correlator.cpp $(abspath $(TRACKER_SRC))/tracker/tables.cpp
 
 TESTS += group-smoke-bad
-test-group-smoke-bad: $(GROUP_SIM_BAD)/Vjc_group
-	@scripts/run_test group-smoke-bad 300 sh -c '! $(GROUP_SIM_BAD)/Vjc_group 2 1 > $(GROUP_SIM_BAD)/run.log; \
+test-group-smoke-bad:
+	@scripts/run_test group-smoke-bad 600 sh -c '$(MAKE) --no-print-directory $(GROUP_SIM_BAD)/Vjc_group || exit 1; \
+	  ! $(GROUP_SIM_BAD)/Vjc_group 2 1 > $(GROUP_SIM_BAD)/run.log; \
 	  status=$$?; grep -m 3 ERROR $(GROUP_SIM_BAD)/run.log; exit $$status'
