@@ -86,7 +86,7 @@ var
   last_valid: boolean;
   last_event: event_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function held(s: state_t): boolean;
 begin

@@ -3,6 +3,7 @@
 #include "verilated.h"
 
 #include "tracker/correlator.h"
+#include "tracker/tables.h"
 
 #include <algorithm>
 #include <cmath>
@@ -837,6 +838,21 @@ int main(int argc, char** argv)
     event++;
     tb.run_until_empty(20000);
     expect("jobs after a reset during a job", tb.jobs - jobs, 2);
+
+    // EXPECTED RHO2 TABLE
+    // The correlator is idle here, so its rho1 can be set directly.
+    {
+        auto* r = tb.dut.rootp;
+        int differ = 0;
+        for (int rho1 = 0; rho1 < 64; rho1++) {
+            r->jc_group__DOT__u_corr__DOT__saturate1 = 0;
+            r->jc_group__DOT__u_corr__DOT__rho1 = rho1;
+            tb.dut.eval();
+            if (r->jc_group__DOT__u_corr__DOT__rho2_expect != jc::RHO2_EXPECT[rho1])
+                differ++;
+        }
+        expect("entries of the rho2 table that differ from the model", differ, 0);
+    }
 
     // REPORT
     std::printf("cycles %llu, jobs %d, lags %d %d %d %d\n", (unsigned long long)tb.cycle, tb.jobs, tb.lag[0],
