@@ -333,6 +333,8 @@ same as those of one pass.
   check runs during the second.
 * After each pass the 32 lags are scanned in 37 cycles, and after the second
   the strengths are scanned once more for the far strength in 64 cycles.
+* The table of expected ``rho2`` is a copy of the model's ``RHO2_EXPECT``,
+  which the smoke testbench compares entry by entry.
 
 A window therefore takes 1,235 to 1,250 cycles (13.4 to 13.6 µs), as
 measured over 122 windows by the smoke testbench (``make test-group-smoke``,
