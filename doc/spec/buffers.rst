@@ -281,11 +281,11 @@ in one cycle, the outcome is as follows.
      - The ending frame's outcome is applied first. The new frame cannot
        take the half that just ended.
    * - ``done`` with ``ok = 0`` of the open event's only member and a
-     ``start`` that closes the event
+       ``start`` that closes the event
      - The event has no member after the cycle, so it is dropped with no
        job
    * - ``done`` with ``ok = 1`` that completes all four chains, and a
-     ``start`` that closes the event
+       ``start`` that closes the event
      - The event closes once, with the member
    * - Timeout and a ``start`` that joins the event
      - The frame joins, and the closure waits for its ``done``
