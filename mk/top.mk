@@ -181,24 +181,29 @@ test-tb-top-bad:
 	  grep "^FAIL" $(TOP_BUILD)/bad/clocks.out'
 
 # FOUR-STATE SMOKE TEST
-# Icarus runs the top with the primitive models. The planted variant drives an
-# unknown value from the correction transmitter and must fail.
-SMOKE_SRC := $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) sim/top/tb_jc_top_smoke.sv
+# Icarus runs the elaborated top level, written out by Yosys as plain Verilog
+# after slang, with the primitive models. Icarus does not take every
+# SystemVerilog construct of the RTL, so it never reads the RTL itself. The
+# planted variant drives an unknown value from the correction transmitter and
+# must fail.
+SMOKE_MODELS := $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS)))
+smoke_elab = TMPDIR=/tmp yosys -q -p "read_slang -v $(ECP5_LIB) $(1) --top jc_top; proc; opt_clean; write_verilog -noattr $(2)"
 
 TESTS += smoke-top
 test-smoke-top:
-	@scripts/run_test smoke-top 300 sh -c 'mkdir -p $(TOP_BUILD) && echo "stand-ins: $(or $(TOP_STUBS),none)" && \
-	  iverilog -g2012 -o $(TOP_BUILD)/smoke.vvp $(SMOKE_SRC) && \
+	@scripts/run_test smoke-top 600 sh -c 'mkdir -p $(TOP_BUILD) && echo "stand-ins: $(or $(TOP_STUBS),none)" && \
+	  $(call smoke_elab,$(TOP_SRC),$(TOP_BUILD)/elab.v) && \
+	  iverilog -g2012 -o $(TOP_BUILD)/smoke.vvp $(SMOKE_MODELS) $(TOP_BUILD)/elab.v sim/top/tb_jc_top_smoke.sv && \
 	  vvp -n $(TOP_BUILD)/smoke.vvp +ecp5_pll_lock_ns=2000 | tee $(TOP_BUILD)/smoke.out && \
 	  grep -q "^PASS" $(TOP_BUILD)/smoke.out'
 
 TESTS += smoke-top-bad
 test-smoke-top-bad:
-	@scripts/run_test smoke-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
+	@scripts/run_test smoke-top-bad 600 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
 	  sed "s/assign cor_data    = .0;/assign cor_data    = 2\x27bx0;/" sim/stub/jc_cor_tx.sv > $(TOP_BUILD)/bad/jc_cor_tx.sv && \
 	  ! cmp -s sim/stub/jc_cor_tx.sv $(TOP_BUILD)/bad/jc_cor_tx.sv && \
-	  iverilog -g2012 -o $(TOP_BUILD)/bad/smoke.vvp $(filter-out %/jc_cor_tx.sv,$(SMOKE_SRC)) \
-	    $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  $(call smoke_elab,$(filter-out %/jc_cor_tx.sv,$(TOP_SRC)) $(TOP_BUILD)/bad/jc_cor_tx.sv,$(TOP_BUILD)/bad/elab.v) && \
+	  iverilog -g2012 -o $(TOP_BUILD)/bad/smoke.vvp $(SMOKE_MODELS) $(TOP_BUILD)/bad/elab.v sim/top/tb_jc_top_smoke.sv && \
 	  { vvp -n $(TOP_BUILD)/bad/smoke.vvp +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/smoke.out; \
 	    ! grep -q "^PASS" $(TOP_BUILD)/bad/smoke.out; } && grep -m1 "^FAIL" $(TOP_BUILD)/bad/smoke.out'
 

@@ -10,12 +10,14 @@ package jc_est_pkg;
     logic [5:0]  rho2_tol;       // lag-two distance from a single block, 64ths
   } corr_cfg_t;
 
-  localparam corr_cfg_t CORR_CFG_DEFAULT = '{
-    energy_min:   22'd16384,
-    peak_min:     10'd128,
-    margin_shift: 2'd3,
-    rho1_max:     6'd58,
-    rho2_tol:     6'd13
+  // Defaults are concatenations in field order, because Icarus does not take
+  // named assignment patterns.
+  localparam corr_cfg_t CORR_CFG_DEFAULT = {
+    22'd16384,   // energy_min
+    10'd128,     // peak_min
+    2'd3,        // margin_shift
+    6'd58,       // rho1_max
+    6'd13        // rho2_tol
   };
 
   // ESTIMATOR SETTINGS
@@ -29,14 +31,14 @@ package jc_est_pkg;
     logic [9:0]        move_threshold; // fractional delay, LSB 2^-10 sample
   } est_cfg_t;
 
-  localparam est_cfg_t EST_CFG_DEFAULT = '{
-    lambda_shift:   5'd14,
-    p_bound_log2:   6'sd0,
-    p_init_log2:    -6'sd1,
-    hold_windows:   6'd16,
-    move_windows:   2'd2,
-    reacq_windows:  2'd3,
-    move_threshold: 10'd614
+  localparam est_cfg_t EST_CFG_DEFAULT = {
+    5'd14,       // lambda_shift
+    6'sd0,       // p_bound_log2
+    -6'sd1,      // p_init_log2
+    6'd16,       // hold_windows
+    2'd2,        // move_windows
+    2'd3,        // reacq_windows
+    10'd614      // move_threshold
   };
 
 endpackage

@@ -37,10 +37,11 @@ package jc_group_pkg;
     corr_cfg_t   corr;
   } group_cfg_t;
 
-  localparam group_cfg_t GROUP_CFG_DEFAULT = '{
-    timeout: TIMEOUT_DEFAULT,
-    corr:    '{energy_min: 22'd16384, peak_min: 10'd128, margin_shift: 2'd3,
-               rho1_max: 6'd58, rho2_tol: 6'd13}
+  // Defaults written as a concatenation in field order, because Icarus does
+  // not take named assignment patterns.
+  localparam group_cfg_t GROUP_CFG_DEFAULT = {
+    TIMEOUT_DEFAULT,                                   // timeout
+    22'd16384, 10'd128, 2'd3, 6'd58, 6'd13             // energy_min, peak_min, margin_shift, rho1_max, rho2_tol
   };
 
   // STATUS

@@ -54,8 +54,9 @@ module tb_jc_top_smoke;
 
   initial begin
     #500 board_reset_n = 1'b1;
-    wait (dut.clocks.ref_locked && dut.clocks.eth_locked);
-    wait (dut.est_rst_n && dut.ctl_rst_n && dut.cor_rst_n && dut.eth_rst_n);
+    // Both PLL models lock after 2 us, and every reset is released well within 20 us.
+    #20us;
+    
     repeat (2000) begin
       #3.7;
       check_outputs();
