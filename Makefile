@@ -2,6 +2,7 @@
 
 BUILD  ?= build
 PYTHON ?= python3
+TEST_JOBS ?= 6
 CXX    ?= g++
 CXXFLAGS ?= -O2 -g -std=c++17 -Wall -Wextra
 
@@ -17,7 +18,7 @@ include $(sort $(wildcard mk/*.mk))
 
 test:
 	@rm -rf $(BUILD)/results && mkdir -p $(BUILD)/results $(BUILD)/logs
-	@$(MAKE) --no-print-directory -k $(addprefix test-,$(TESTS)); true
+	@$(MAKE) --no-print-directory -k -j$(TEST_JOBS) $(addprefix test-,$(TESTS)); true
 	@$(PYTHON) scripts/test_summary.py $(BUILD)/results $(TESTS)
 
 release: $(RELEASE)
