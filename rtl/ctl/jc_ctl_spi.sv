@@ -1,0 +1,234 @@
+// SPI target, mode 0, oversampled by ctl_clk.
+module jc_ctl_spi
+  import jc_ctl_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        spi_miso_oe,
+
+  input  logic [7:0]  status_byte,
+  output logic        frame_active,
+
+  output logic [15:0] bus_addr,
+  output logic        bus_write,
+  output logic [31:0] bus_wdata,
+  output logic        bus_read,
+  input  logic        bus_rdone,
+  input  logic [31:0] bus_rdata,
+
+  output logic        error,          // one cycle, with error_cause and error_addr
+  output cause_t      error_cause,
+  output logic [15:0] error_addr,
+  output logic        error_write
+);
+
+  // PIN SYNCHRONIZERS
+  logic sck_s, cs_n_s, mosi_s;
+  logic sck_last, cs_n_last;
+
+  jc_sync_bits #(.WIDTH(3), .INIT(3'b010)) sync_pins (
+    .clk(clk), .rst_n(rst_n),
+    .d({spi_sck, spi_cs_n, spi_mosi}),
+    .q({sck_s, cs_n_s, mosi_s})
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sck_last  <= 1'b0;
+      cs_n_last <= 1'b1;
+    end else begin
+      sck_last  <= sck_s;
+      cs_n_last <= cs_n_s;
+    end
+
+  logic start, stop, rise;
+
+  assign start = cs_n_last && !cs_n_s;
+  assign stop  = !cs_n_last && cs_n_s;
+  assign rise  = !cs_n_last && !cs_n_s && sck_s && !sck_last;
+
+  assign frame_active = !cs_n_s;
+
+  // FRAME STATE
+  typedef enum logic [2:0] {
+    PH_COMMAND, PH_ADDRESS, PH_TURN, PH_DATA, PH_IGNORE
+  } phase_t;
+
+  phase_t      phase;
+  logic [4:0]  bits;                   // bits taken in the current field
+  logic [30:0] shift_in;
+  logic [31:0] shift_out;
+  logic        is_read;
+  logic [31:0] word_in;
+
+  assign word_in = {shift_in, mosi_s};
+
+  // READ PREFETCH
+  logic        want;                   // fetch for fetch_addr not yet issued
+  logic        pending;                // request issued, data not back
+  logic        stale;                  // pending request belongs to a word already sent
+  logic        next_valid;
+  logic [31:0] next_word;
+  logic [15:0] fetch_addr;             // address of the word loaded at the next boundary
+  logic        boundary;
+  logic        arrived;
+
+  assign arrived  = next_valid || (bus_rdone && !stale);
+
+  assign boundary = rise && is_read &&
+                    ((phase == PH_TURN && bits == 5'd7) || (phase == PH_DATA && bits == 5'd31));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase       <= PH_IGNORE;
+      bits        <= '0;
+      shift_in    <= '0;
+      shift_out   <= '0;
+      is_read     <= 1'b0;
+      bus_addr    <= '0;
+      bus_write   <= 1'b0;
+      bus_wdata   <= '0;
+      bus_read    <= 1'b0;
+      want        <= 1'b0;
+      pending     <= 1'b0;
+      stale       <= 1'b0;
+      next_valid  <= 1'b0;
+      next_word   <= '0;
+      fetch_addr  <= '0;
+      error       <= 1'b0;
+      error_cause <= CAUSE_NONE;
+      error_addr  <= '0;
+      error_write <= 1'b0;
+    end else begin
+      bus_write <= 1'b0;
+      bus_read  <= 1'b0;
+      error     <= 1'b0;
+
+      // Read data return
+      if (bus_rdone) begin
+        pending <= 1'b0;
+        if (stale) begin
+          stale <= 1'b0;
+        end else begin
+          next_word  <= bus_rdata;
+          next_valid <= 1'b1;
+        end
+      end
+
+      // Fetch issue
+      if (want && !pending && !start) begin
+        bus_read <= 1'b1;
+        bus_addr <= fetch_addr;
+        pending  <= 1'b1;
+        want     <= 1'b0;
+      end
+
+      // Frame start
+      if (start) begin
+        phase      <= PH_COMMAND;
+        bits       <= '0;
+        shift_out  <= {status_byte, 24'h0};
+        next_valid <= 1'b0;
+        want       <= 1'b0;
+        if (pending && !bus_rdone) stale <= 1'b1;
+      end
+
+      // Frame end
+      if (stop) begin
+        phase <= PH_IGNORE;
+        want  <= 1'b0;
+        if (phase == PH_DATA && !is_read && bits != '0) begin
+          error       <= 1'b1;
+          error_cause <= CAUSE_SHORT;
+          error_addr  <= bus_addr;
+          error_write <= 1'b1;
+        end
+      end
+
+      // Bit taken
+      if (rise) begin
+        shift_in  <= word_in[30:0];
+        shift_out <= {shift_out[30:0], 1'b0};
+        bits      <= bits + 5'd1;
+
+        unique case (phase)
+          PH_COMMAND:
+            if (bits == 5'd7) begin
+              bits <= '0;
+              if (word_in[7:0] == CMD_READ || word_in[7:0] == CMD_WRITE) begin
+                phase   <= PH_ADDRESS;
+                is_read <= word_in[7:0] == CMD_READ;
+              end else begin
+                phase <= PH_IGNORE;
+                if (word_in[7:0] != 8'h00) begin
+                  error       <= 1'b1;
+                  error_cause <= CAUSE_COMMAND;
+                  error_addr  <= 16'h0;
+                  error_write <= 1'b0;
+                end
+              end
+            end
+
+          PH_ADDRESS:
+            if (bits == 5'd15) begin
+              bits       <= '0;
+              fetch_addr <= word_in[15:0];
+              if (is_read) begin
+                phase <= PH_TURN;
+                want  <= 1'b1;
+              end else begin
+                phase    <= PH_DATA;
+                bus_addr <= word_in[15:0];
+              end
+            end
+
+          PH_TURN:
+            if (bits == 5'd7) begin
+              bits  <= '0;
+              phase <= PH_DATA;
+            end
+
+          PH_DATA:
+            if (bits == 5'd31 && !is_read) begin
+              bus_write <= 1'b1;
+              bus_wdata <= word_in;
+            end
+
+          default: ;
+        endcase
+      end
+
+      // Read word boundary
+      // A word whose data is not back in time goes out as zero and the
+      // request still pending is marked stale, so its data is dropped.
+      if (boundary) begin
+        shift_out  <= arrived ? (next_valid ? next_word : bus_rdata) : 32'h0;
+        next_valid <= 1'b0;
+        fetch_addr <= fetch_addr + 16'd1;
+        want       <= 1'b1;
+        if (!arrived) begin
+          error       <= 1'b1;
+          error_cause <= CAUSE_LATE;
+          error_addr  <= fetch_addr;
+          error_write <= 1'b0;
+        end
+        if ((pending && !bus_rdone) || (want && !pending)) stale <= 1'b1;
+      end
+
+      // Write address advance
+      if (bus_write) bus_addr <= bus_addr + 16'd1;
+    end
+
+  // MISO
+  // The next bit is driven after the rising edge that took the previous one,
+  // because waiting for the falling edge would leave too little of the SCK
+  // period after the synchronizer delay at 10 MHz.
+  assign spi_miso    = shift_out[31];
+  assign spi_miso_oe = !cs_n_s;
+
+endmodule

@@ -1,0 +1,205 @@
+// TDD slot and symbol counters on the radio frame pulse, and the late-correction check.
+module jc_ctl_tdd
+  import jc_pkg::*;
+  import jc_ctl_pkg::*;
+(
+  // COR SIDE
+  input  logic        cor_clk,
+  input  logic        cor_rst_n,         // cor alone
+  input  logic        radio_frame,
+  output tdd_time_t   tdd,
+  input  logic        cor_sent,          // a fresh correction left
+  input  logic [15:0] cor_sent_event,
+  output logic        cor_late,          // one cycle, three cycles after cor_sent
+  output logic        cor_untimed,       // one cycle, no capture time for that event
+  output logic        misaligned,        // one cycle, pulse off the expected boundary
+  output logic        missing,           // one cycle, no pulse at the expected boundary
+
+  // CAPTURE TIMES
+  input  logic        est_clk,
+  input  logic        cap_est_rst_n,     // est or cor, released in est_clk
+  input  logic        cap_cor_rst_n,     // est or cor, released in cor_clk
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  dfr_bus_t    dfr                // start and header only
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam int          LATENCY     = 2;        // pulse at the pin to counters loaded
+  localparam logic [20:0] FRAME       = 21'(TDD_FRAME_CYCLES);
+  localparam logic [21:0] LIMIT       = 22'(TDD_SLOT_CYCLES);
+  localparam logic [21:0] WRAP_LIMIT  = 22'(TDD_SLOT_CYCLES) - 22'(TDD_FRAME_CYCLES);
+
+  // RADIO FRAME PULSE
+  logic frame_s;
+  logic frame_last;
+  logic frame_edge;
+
+  jc_sync_bits #(.WIDTH(1)) sync_frame (
+    .clk(cor_clk), .rst_n(cor_rst_n), .d(radio_frame), .q(frame_s)
+  );
+
+  assign frame_edge = frame_s && !frame_last;
+
+  // COUNTERS
+  logic [12:0] sym_cycle;
+  logic        sym_last;
+  logic        seen;
+  logic        expect_pulse;
+  logic        on_time;
+
+  assign sym_last = sym_cycle == ((tdd.symbol == '0) ? 13'(TDD_SYM0_CYCLES - 1) : 13'(TDD_SYM_CYCLES - 1));
+  assign on_time  = tdd.cycle <= 21'(LATENCY);
+
+  always_ff @(posedge cor_clk or negedge cor_rst_n)
+    if (!cor_rst_n) begin
+      frame_last   <= 1'b0;
+      tdd          <= '0;
+      sym_cycle    <= '0;
+      seen         <= 1'b0;
+      expect_pulse <= 1'b0;
+      misaligned   <= 1'b0;
+      missing      <= 1'b0;
+    end else begin
+      frame_last <= frame_s;
+      misaligned <= 1'b0;
+      missing    <= 1'b0;
+
+      // Free run
+      tdd.cycle <= (tdd.cycle == FRAME - 21'd1) ? '0 : tdd.cycle + 21'd1;
+      sym_cycle <= sym_last ? '0 : sym_cycle + 13'd1;
+      if (sym_last) begin
+        if (tdd.symbol == 4'(TDD_SYMBOLS - 1)) begin
+          tdd.symbol <= '0;
+          tdd.slot   <= (tdd.slot == 5'(TDD_SLOTS - 1)) ? '0 : tdd.slot + 5'd1;
+        end else begin
+          tdd.symbol <= tdd.symbol + 4'd1;
+        end
+      end
+
+      // Expected boundary
+      if (tdd.cycle == FRAME - 21'd1) expect_pulse <= seen;
+      if (expect_pulse && !frame_edge && tdd.cycle == 21'(LATENCY + 1)) begin
+        expect_pulse <= 1'b0;
+        missing      <= 1'b1;
+        tdd.locked   <= 1'b0;
+      end
+
+      // Alignment
+      if (frame_edge) begin
+        seen         <= 1'b1;
+        expect_pulse <= 1'b0;
+        tdd.locked   <= seen && on_time;
+        misaligned   <= seen && !on_time;
+        tdd.cycle    <= 21'(LATENCY);
+        sym_cycle    <= 13'(LATENCY);
+        tdd.symbol   <= '0;
+        tdd.slot     <= '0;
+      end
+    end
+
+  // CAPTURE TIME CROSSING
+  // The end of the capture symbol stands for the window's last sample, since
+  // the header gives only the symbol.
+  logic        cap_new;
+  logic [15:0] cap_event;
+  logic [4:0]  cap_slot;
+  logic [3:0]  cap_symbol;
+  logic        have_last;
+  logic [15:0] last_event;
+  logic        cap_load;
+  logic [20:0] cap_end;
+  logic [21:0] cap_sum;
+  logic        cap_busy;
+
+  always_ff @(posedge est_clk or negedge cap_est_rst_n)
+    if (!cap_est_rst_n) begin
+      cap_new    <= 1'b0;
+      cap_event  <= '0;
+      cap_slot   <= '0;
+      cap_symbol <= '0;
+      have_last  <= 1'b0;
+      last_event <= '0;
+      cap_load   <= 1'b0;
+      cap_end    <= '0;
+    end else begin
+      cap_new  <= 1'b0;
+      cap_load <= cap_new;
+
+      if (dfr.start && (!have_last || dfr.hdr.event_id != last_event) &&
+          dfr.hdr.slot < 5'(TDD_SLOTS) && dfr.hdr.symbol < 4'(TDD_SYMBOLS)) begin
+        cap_new    <= 1'b1;
+        cap_event  <= dfr.hdr.event_id;
+        cap_slot   <= dfr.hdr.slot;
+        cap_symbol <= dfr.hdr.symbol;
+        have_last  <= 1'b1;
+        last_event <= dfr.hdr.event_id;
+      end
+
+      if (cap_new) cap_end <= (cap_sum >= 22'(TDD_FRAME_CYCLES)) ? 21'(cap_sum - 22'(TDD_FRAME_CYCLES)) : cap_sum[20:0];
+    end
+
+  // slot * 61440 + 4448 + symbol * 4384
+  assign cap_sum = ({1'b0, cap_slot, 16'h0} - {5'h0, cap_slot, 12'h0})
+                 + 22'(TDD_SYM0_CYCLES)
+                 + {6'h0, cap_symbol, 12'h0} + {10'h0, cap_symbol, 8'h0} + {13'h0, cap_symbol, 5'h0};
+
+  logic [36:0] cap_cor;
+  logic        cap_update;
+
+  jc_hs_bus #(.WIDTH(37)) cap_bus (
+    .src_clk(est_clk), .src_rst_n(cap_est_rst_n), .src_load(cap_load && !cap_busy),
+    .src_data({cap_event, cap_end}), .src_busy(cap_busy),
+    .dst_clk(cor_clk), .dst_rst_n(cap_cor_rst_n), .dst_data(cap_cor), .dst_update(cap_update)
+  );
+
+  // CAPTURE TABLE
+  logic [15:0]       entry_valid;
+  logic [15:0][15:0] entry_event;
+  logic [15:0][20:0] entry_end;
+
+  always_ff @(posedge cor_clk or negedge cap_cor_rst_n)
+    if (!cap_cor_rst_n) begin
+      entry_valid <= '0;
+      entry_event <= '0;
+      entry_end   <= '0;
+    end else if (cap_update) begin
+      entry_valid[cap_cor[24:21]] <= 1'b1;
+      entry_event[cap_cor[24:21]] <= cap_cor[36:21];
+      entry_end[cap_cor[24:21]]   <= cap_cor[20:0];
+    end
+
+  // LATE CHECK
+  logic        sent_q;
+  logic [15:0] sent_event;
+  logic [20:0] sent_now;
+  logic        hit;
+  logic        judged;
+  logic [21:0] diff;
+  logic        diff_valid;
+
+  always_ff @(posedge cor_clk or negedge cap_cor_rst_n)
+    if (!cap_cor_rst_n) begin
+      sent_q      <= 1'b0;
+      sent_event  <= '0;
+      sent_now    <= '0;
+      judged      <= 1'b0;
+      diff        <= '0;
+      diff_valid  <= 1'b0;
+      cor_late    <= 1'b0;
+      cor_untimed <= 1'b0;
+    end else begin
+      sent_q     <= cor_sent;
+      sent_event <= cor_sent_event;
+      sent_now   <= tdd.cycle;
+      judged     <= seen;
+
+      diff_valid <= sent_q && hit && judged;
+      diff       <= {1'b0, sent_now} - {1'b0, entry_end[sent_event[3:0]]};
+
+      cor_untimed <= sent_q && !(hit && judged);
+      cor_late    <= diff_valid && (diff[21] ? $signed(diff) > $signed(WRAP_LIMIT) : diff > LIMIT);
+    end
+
+  assign hit = entry_valid[sent_event[3:0]] && entry_event[sent_event[3:0]] == sent_event;
+
+endmodule
