@@ -294,6 +294,7 @@ module jc_ctl
   logic        bus_read;
   logic        bus_rdone;
   logic [31:0] bus_rdata;
+  cause_t      bus_rcause;
   logic        spi_error;
   cause_t      spi_error_cause;
   logic [15:0] spi_error_addr;
@@ -307,7 +308,7 @@ module jc_ctl
     .status_byte(status_byte), .frame_active(frame_active),
     .bus_addr(bus_addr), .bus_write(bus_write), .bus_wdata(bus_wdata),
     .bus_read(bus_read), .bus_rdone(bus_rdone), .bus_rdata(bus_rdata),
-    .error(spi_error), .error_cause(spi_error_cause),
+    .bus_rcause(bus_rcause), .error(spi_error), .error_cause(spi_error_cause),
     .error_addr(spi_error_addr), .error_write(spi_error_write)
   );
 
@@ -327,7 +328,7 @@ module jc_ctl
     .clk(ctl_clk), .rst_n(ctl_rst_n), .unit_rst_n(unit_rst_n),
     .bus_addr(bus_addr), .bus_write(bus_write),
     .bus_wdata(bus_wdata), .bus_read(bus_read), .bus_rdone(bus_rdone), .bus_rdata(bus_rdata),
-    .spi_error(spi_error), .spi_error_cause(spi_error_cause),
+    .bus_rcause(bus_rcause), .spi_error(spi_error), .spi_error_cause(spi_error_cause),
     .spi_error_addr(spi_error_addr), .spi_error_write(spi_error_write),
     .status_byte(status_byte),
     .soft_reset(soft_reset), .link_up(link_up), .est_up(est_up), .cor_up(cor_up), .eth_up(eth_up),

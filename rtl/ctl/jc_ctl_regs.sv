@@ -14,6 +14,7 @@ module jc_ctl_regs
   input  logic        bus_read,
   output logic        bus_rdone,
   output logic [31:0] bus_rdata,
+  output cause_t      bus_rcause,         // refusal of this read, CAUSE_NONE if served
   input  logic        spi_error,
   input  cause_t      spi_error_cause,
   input  logic [15:0] spi_error_addr,
@@ -434,24 +435,29 @@ module jc_ctl_regs
   assign hist_word         = bus_addr[1:0];
 
   // A table or history read that loses its domain while it waits is answered
-  // with zero and refused, so the SPI target always gets its answer.
+  // with zero and refused, so the SPI target always gets its answer. A read
+  // refusal is only reported by the SPI target once the word is sent, because
+  // the last prefetch of a burst is never clocked out.
   logic abort;
 
   assign abort = (rstate == R_TABLE || rstate == R_HIST) && (!est_ok || !ctl_ready);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      rstate    <= R_IDLE;
-      bus_rdone <= 1'b0;
-      bus_rdata <= '0;
+      rstate     <= R_IDLE;
+      bus_rdone  <= 1'b0;
+      bus_rdata  <= '0;
+      bus_rcause <= CAUSE_NONE;
     end else begin
-      bus_rdone <= 1'b0;
+      bus_rdone  <= 1'b0;
+      bus_rcause <= CAUSE_NONE;
       unique case (rstate)
         R_IDLE:
           if (bus_read) begin
             if (read_cause != CAUSE_NONE) begin
-              bus_rdone <= 1'b1;
-              bus_rdata <= '0;
+              bus_rdone  <= 1'b1;
+              bus_rdata  <= '0;
+              bus_rcause <= read_cause;
             end else if (group_of(bus_addr) == G_TABLE) begin
               rstate <= R_TABLE;
             end else if (group_of(bus_addr) == G_HIST) begin
@@ -467,9 +473,10 @@ module jc_ctl_regs
         end
         R_TABLE, R_HIST:
           if (abort) begin
-            bus_rdone <= 1'b1;
-            bus_rdata <= '0;
-            rstate    <= R_IDLE;
+            bus_rdone  <= 1'b1;
+            bus_rdata  <= '0;
+            bus_rcause <= CAUSE_NOT_READY;
+            rstate     <= R_IDLE;
           end else if (rstate == R_TABLE ? table_rdone : hist_rdone) begin
             bus_rdone <= 1'b1;
             bus_rdata <= rstate == R_TABLE ? table_rdata : hist_rdata;
@@ -488,12 +495,6 @@ module jc_ctl_regs
       refuse       = 1'b1;
       refuse_cause = write_cause;
       refuse_write = 1'b1;
-    end else if (rstate == R_IDLE && bus_read && read_cause != CAUSE_NONE) begin
-      refuse       = 1'b1;
-      refuse_cause = read_cause;
-    end else if (abort) begin
-      refuse       = 1'b1;
-      refuse_cause = CAUSE_NOT_READY;
     end else if (spi_error) begin
       refuse       = 1'b1;
       refuse_cause = spi_error_cause;

@@ -20,6 +20,7 @@ module jc_ctl_spi
   output logic        bus_read,
   input  logic        bus_rdone,
   input  logic [31:0] bus_rdata,
+  input  cause_t      bus_rcause,
 
   output logic        error,          // one cycle, with error_cause and error_addr
   output cause_t      error_cause,
@@ -74,11 +75,16 @@ module jc_ctl_spi
   logic        stale;                  // pending request belongs to a word already sent
   logic        next_valid;
   logic [31:0] next_word;
+  cause_t      next_cause;
+  cause_t      word_cause;
+  cause_t      sent_cause;             // refusal of the word now being sent
+  logic [15:0] sent_addr;
   logic [15:0] fetch_addr;             // address of the word loaded at the next boundary
   logic        boundary;
   logic        arrived;
 
-  assign arrived  = next_valid || (bus_rdone && !stale);
+  assign arrived    = next_valid || (bus_rdone && !stale);
+  assign word_cause = !arrived ? CAUSE_LATE : next_valid ? next_cause : bus_rcause;
 
   assign boundary = rise && is_read &&
                     ((phase == PH_TURN && bits == 5'd7) || (phase == PH_DATA && bits == 5'd31));
@@ -99,6 +105,9 @@ module jc_ctl_spi
       stale       <= 1'b0;
       next_valid  <= 1'b0;
       next_word   <= '0;
+      next_cause  <= CAUSE_NONE;
+      sent_cause  <= CAUSE_NONE;
+      sent_addr   <= '0;
       fetch_addr  <= '0;
       error       <= 1'b0;
       error_cause <= CAUSE_NONE;
@@ -116,6 +125,7 @@ module jc_ctl_spi
           stale <= 1'b0;
         end else begin
           next_word  <= bus_rdata;
+          next_cause <= bus_rcause;
           next_valid <= 1'b1;
         end
       end
@@ -149,6 +159,18 @@ module jc_ctl_spi
           error_write <= 1'b1;
         end
       end
+
+      // Read refusal
+      // A refused or late word counts only once its first bit is clocked out,
+      // so the prefetch after the last word of a burst never raises an error.
+      if (rise && sent_cause != CAUSE_NONE) begin
+        error       <= 1'b1;
+        error_cause <= sent_cause;
+        error_addr  <= sent_addr;
+        error_write <= 1'b0;
+        sent_cause  <= CAUSE_NONE;
+      end
+      if (start) sent_cause <= CAUSE_NONE;
 
       // Bit taken
       if (rise) begin
@@ -211,12 +233,8 @@ module jc_ctl_spi
         next_valid <= 1'b0;
         fetch_addr <= fetch_addr + 16'd1;
         want       <= 1'b1;
-        if (!arrived) begin
-          error       <= 1'b1;
-          error_cause <= CAUSE_LATE;
-          error_addr  <= fetch_addr;
-          error_write <= 1'b0;
-        end
+        sent_cause <= word_cause;
+        sent_addr  <= fetch_addr;
         if ((pending && !bus_rdone) || (want && !pending)) stale <= 1'b1;
       end
 

@@ -1,0 +1,421 @@
+// Development smoke testbench of jc_ctl, driving SPI at 10 MHz.
+`timescale 1ps / 1ps
+
+module tb_ctl;
+  import jc_pkg::*;
+  import jc_ctl_pkg::*;
+
+  // CLOCKS
+  logic ctl_clk = 0, est_clk = 0, cor_clk = 0;
+
+  always #8138 ctl_clk = !ctl_clk;     // 61.44 MHz
+  always #5425 est_clk = !est_clk;     // 92.16 MHz
+  always #4069 cor_clk = !cor_clk;     // 122.88 MHz
+
+  // RESETS
+  // Each domain reset is asserted at once and released in its own clock, as
+  // the clock and reset unit does.
+  logic por_n = 0;
+  logic est_force = 0, cor_force = 0, link_force = 0, eth_force = 0;
+  logic ctl_rst_n, est_rst_n, cor_rst_n, link_rst_n, eth_rst_n;
+  logic link_soft_reset, est_soft_reset, cor_soft_reset, eth_soft_reset;
+
+  jc_reset_sync rs_ctl (.clk(ctl_clk), .arst_n(por_n), .rst_n(ctl_rst_n));
+  jc_reset_sync rs_est (.clk(est_clk), .arst_n(por_n && !est_soft_reset && !est_force), .rst_n(est_rst_n));
+  jc_reset_sync rs_cor (.clk(cor_clk), .arst_n(por_n && !cor_soft_reset && !cor_force), .rst_n(cor_rst_n));
+  jc_reset_sync rs_link (.clk(est_clk), .arst_n(por_n && !link_soft_reset && !link_force), .rst_n(link_rst_n));
+  jc_reset_sync rs_eth (.clk(cor_clk), .arst_n(por_n && !eth_soft_reset && !eth_force), .rst_n(eth_rst_n));
+
+  // DUT
+  logic spi_sck = 0, spi_cs_n = 1, spi_mosi = 0;
+  logic spi_miso, spi_miso_oe, irq_drive;
+  logic mdc, mdio_out, mdio_oe, phy_reset_n;
+  logic phy_int_n = 1;
+  logic phy_drive = 0, phy_bit = 1;
+  logic mdio_line;
+
+  assign mdio_line = mdio_oe ? mdio_out : (phy_drive ? phy_bit : 1'b1);
+
+  link_cfg_placeholder_t   link_cfg;
+  link_stat_placeholder_t  link_stat = '0;
+  dfr_bus_t                dfr = '0;
+  group_cfg_placeholder_t  group_cfg;
+  group_stat_placeholder_t [GROUPS-1:0] group_stat = '0;
+  est_cfg_placeholder_t    est_cfg;
+  est_stat_placeholder_t   [GROUPS-1:0] est_stat = '0;
+  logic [GROUPS-1:0]       job_start = '0, job_done = '0, cfg_req = '0, cfg_ack;
+  logic [GROUPS-1:0][4:0]  cfg_chain = '0;
+  cfg_row_t                cfg_row;
+  est_rec_t                rec = '0;
+  logic                    rec_valid = 0;
+  udp_cfg_placeholder_t    udp_cfg;
+  udp_stat_placeholder_t   udp_stat = '0;
+  logic                    radio_frame = 0;
+  tdd_time_t               tdd;
+  cor_cfg_placeholder_t    cor_cfg;
+  cor_stat_placeholder_t   cor_stat = '0;
+  logic                    cor_sent = 0;
+  logic [15:0]             cor_sent_event = '0;
+  logic                    cor_late;
+
+  jc_ctl dut (
+    .ctl_clk, .ctl_rst_n, .est_clk, .est_rst_n, .cor_clk, .cor_rst_n, .link_rst_n, .eth_rst_n,
+    .link_soft_reset, .est_soft_reset, .cor_soft_reset, .eth_soft_reset,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .irq_drive,
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_line), .phy_reset_n, .phy_int_n,
+    .ref_pll_locked(1'b1), .eth_pll_locked(1'b1), .link_clock_present(1'b1),
+    .link_cfg, .link_stat, .dfr, .group_cfg, .group_stat, .est_cfg, .est_stat,
+    .job_start, .job_done, .cfg_req, .cfg_chain, .cfg_ack, .cfg_row,
+    .rec, .rec_valid, .udp_cfg, .udp_stat,
+    .radio_frame, .tdd, .cor_cfg, .cor_stat, .cor_sent, .cor_sent_event, .cor_late
+  );
+
+  // CHECKING
+  int  failures = 0;
+  int  checks = 0;
+  bit  plant;
+
+  task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
+    checks++;
+    if (plant && what == "ID") want = ~want;
+    if (got !== want) begin
+      failures++;
+      $display("FAIL %s: got %08h, want %08h at %0t ns", what, got, want, $time / 1000);
+    end
+  endtask
+
+  // SPI MASTER
+  logic [7:0] last_status;
+
+  task automatic spi_xfer(input logic [7:0] tx[], output logic [7:0] rx[]);
+    rx = new[tx.size()];
+    spi_cs_n = 0;
+    #100ns;
+    foreach (tx[i])
+      for (int b = 7; b >= 0; b--) begin
+        spi_mosi = tx[i][b];
+        #50ns;
+        spi_sck  = 1;
+        rx[i][b] = spi_miso;
+        #50ns;
+        spi_sck  = 0;
+      end
+    #50ns;
+    spi_cs_n = 1;
+    #200ns;
+    last_status = rx[0];
+  endtask
+
+  task automatic spi_write(input logic [15:0] addr, input logic [31:0] words[]);
+    logic [7:0] tx[], rx[];
+    tx = new[3 + 4 * words.size()];
+    tx[0] = CMD_WRITE;
+    tx[1] = addr[15:8];
+    tx[2] = addr[7:0];
+    foreach (words[j])
+      for (int k = 0; k < 4; k++) tx[3 + 4*j + k] = words[j][31 - 8*k -: 8];
+    spi_xfer(tx, rx);
+  endtask
+
+  task automatic spi_read(input logic [15:0] addr, input int count, output logic [31:0] words[]);
+    logic [7:0] tx[], rx[];
+    tx = new[4 + 4 * count];
+    foreach (tx[i]) tx[i] = 8'h00;
+    tx[0] = CMD_READ;
+    tx[1] = addr[15:8];
+    tx[2] = addr[7:0];
+    spi_xfer(tx, rx);
+    words = new[count];
+    foreach (words[j])
+      for (int k = 0; k < 4; k++) words[j][31 - 8*k -: 8] = rx[4 + 4*j + k];
+  endtask
+
+  task automatic write1(input logic [15:0] addr, input logic [31:0] data);
+    spi_write(addr, '{data});
+  endtask
+
+  task automatic read1(input logic [15:0] addr, output logic [31:0] data);
+    logic [31:0] words[];
+    spi_read(addr, 1, words);
+    data = words[0];
+  endtask
+
+  task automatic clear_error();
+    write1(A_STATUS, 32'h80);
+  endtask
+
+  // EST SIDE DRIVERS
+  task automatic fetch_row(input int g, input int chain, output cfg_row_t row);
+    @(negedge est_clk);
+    cfg_req[g] = 1'b1;
+    cfg_chain[g] = 5'(chain);
+    @(negedge est_clk);
+    cfg_req[g] = 1'b0;
+    while (!cfg_ack[g]) @(negedge est_clk);
+    row = cfg_row;
+  endtask
+
+  task automatic push_record(input int chain, input logic [15:0] event_id);
+    @(negedge est_clk);
+    rec.chain = 5'(chain);
+    rec.event_id = event_id;
+    rec.gain = 16'(chain * 256 + event_id);
+    rec.phase = 16'h1000 + event_id;
+    rec.delay = 16'h2000 + event_id;
+    rec.flags = 8'h21;
+    rec_valid = 1'b1;
+    @(negedge est_clk);
+    rec_valid = 1'b0;
+  endtask
+
+  // PHY MODEL
+  // Answers clause 22 reads with 0xBEEF, driving after each MDC rising edge.
+  initial begin
+    int ones = 0;
+    int index = -1;
+    logic [12:0] head = '0;
+    logic [15:0] answer = 16'hBEEF;
+    forever begin
+      @(posedge mdc);
+      if (index < 0) begin
+        if (mdio_line) ones++;
+        else if (ones >= 32) index = 1;
+        else ones = 0;
+      end else begin
+        index++;
+        if (index <= 14) head = {head[11:0], mdio_line};
+        #20ns;
+        if (index == 15 && head[11:10] == 2'b10) begin
+          phy_drive = 1;
+          phy_bit   = 1'b0;
+        end else if (index >= 16 && index <= 31 && phy_drive) begin
+          phy_bit = answer[31 - index];
+        end else if (index == 32) begin
+          phy_drive = 0;
+          index     = -1;
+          ones      = 0;
+        end
+      end
+    end
+  end
+
+  // RESET TIMING MONITOR
+  // Reports how many ctl_clk cycles after the est reset ended each register
+  // write was decided, for the accesses placed right after a reset.
+  int since_est = 1000;
+
+  always @(posedge ctl_clk) begin
+    since_est = est_rst_n ? since_est + 1 : 0;
+    if (dut.bus_write && est_rst_n && since_est < 20)
+      $display("write to %04h decided %0d ctl cycles after est reset ended", dut.bus_addr, since_est);
+  end
+
+  // TEST SEQUENCE
+  logic [31:0] value;
+  logic [31:0] words[];
+  cfg_row_t    row;
+
+  initial begin
+    plant = $test$plusargs("plant");
+    #200ns por_n = 1;
+    #5us;
+
+    // Identity and scratch
+    read1(A_ID, value);
+    check("ID", value, ID_VALUE);
+    check("status after reset", 32'(last_status), 32'h00);
+    spi_write(A_SCRATCH, '{32'h1234_5678});
+    spi_read(A_SCRATCH, 2, words);
+    check("scratch", words[0], 32'h1234_5678);
+    check("burst into error info", words[1], 32'h0);
+    read1(A_STATUS, value);
+    check("table ready", value, 32'h00);
+
+    // Configuration into est_clk
+    write1(A_EST_FORGET, 32'd10);
+    #1us;
+    check("forget exponent in est", 32'(est_cfg.forget_exp), 32'd10);
+    check("group timeout default", 32'(group_cfg.timeout), 32'd3687);
+    write1(A_COR_CONTROL, 32'h0100_0001);
+    #1us;
+    check("repeat gap in cor", 32'(cor_cfg.repeat_gap), 32'h0100);
+
+    // Unmapped and read-only
+    write1(16'h0EEE, 32'h1);
+    read1(A_STATUS, value);
+    check("unmapped sets error", value[7], 1'b1);
+    read1(A_ERROR_INFO, value);
+    check("error info unmapped", value, {12'h0, CAUSE_UNMAPPED, 1'b1, 16'h0EEE});
+    clear_error();
+    read1(A_STATUS, value);
+    check("error cleared", value[7], 1'b0);
+
+    // Table write and commit
+    spi_write(A_TABLE_SHADOW + 16'd10, '{32'h8003_0100, 32'h0200_0300});
+    read1(A_TABLE_SHADOW + 16'd10, value);
+    check("shadow word 0", value, 32'h8003_0100);
+    write1(A_TABLE_COMMIT, 32'h1);
+    #2us;
+    read1(A_TABLE_STATUS, value);
+    check("commit done, bank 1", value, 32'h10);
+    fetch_row(1, 5, row);
+    check("row 5 enable", 32'(row.enable), 1);
+    check("row 5 lag", 32'(row.base_lag), 3);
+    check("row 5 gain", 32'(row.gain_target), 32'h0100);
+    check("row 5 delay", 32'(row.delay_target), 32'h0300);
+
+    // Second commit keeps chain 5
+    write1(A_TABLE_SHADOW + 16'd12, 32'h8001_0042);
+    write1(A_TABLE_COMMIT, 32'h1);
+    #2us;
+    fetch_row(1, 5, row);
+    check("row 5 kept after second commit", 32'(row.gain_target), 32'h0100);
+    fetch_row(1, 6, row);
+    check("row 6 new", 32'(row.gain_target), 32'h0042);
+    read1(A_TABLE_ACTIVE + 16'd10, value);
+    check("active window", value, 32'h8003_0100);
+
+    // Commit waits for a busy group and refuses writes meanwhile
+    @(negedge est_clk) job_start[2] = 1'b1;
+    @(negedge est_clk) job_start[2] = 1'b0;
+    write1(A_TABLE_SHADOW + 16'd14, 32'h8000_0077);
+    write1(A_TABLE_COMMIT, 32'h1);
+    #2us;
+    read1(A_TABLE_STATUS, value);
+    check("switching while group 2 busy", value, 32'h15);
+    write1(A_TABLE_SHADOW + 16'd14, 32'h8000_0099);
+    read1(A_ERROR_INFO, value);
+    check("table write refused busy", value, {12'h0, CAUSE_BUSY, 1'b1, A_TABLE_SHADOW + 16'd14});
+    clear_error();
+    fetch_row(2, 7, row);
+    check("group 2 still on old bank", 32'(row.gain_target), 0);
+    @(negedge est_clk) job_done[2] = 1'b1;
+    @(negedge est_clk) job_done[2] = 1'b0;
+    #2us;
+    read1(A_TABLE_STATUS, value);
+    check("commit finished", value, 32'h10);
+    fetch_row(2, 7, row);
+    check("row 7 committed value", 32'(row.gain_target), 32'h0077);
+
+    // History
+    for (int e = 0; e < 40; e++) push_record(3, 16'(100 + e));
+    spi_read(A_HISTORY + 16'd3 * 16'd128, 8, words);
+    check("newest event", words[0], {16'd139, 16'(3 * 256 + 139)});
+    check("newest phase and delay", words[1], {16'h1000 + 16'd139, 16'h2000 + 16'd139});
+    check("newest flags", words[2], 32'h8000_0021);
+    check("second newest event", words[4][31:16], 16'd138);
+    spi_read(A_HISTORY + 16'd4 * 16'd128, 3, words);
+    check("empty ring invalid", words[2], 32'h0);
+
+    fork
+      spi_read(A_HISTORY + 16'd3 * 16'd128, 64, words);
+      begin
+        #10us;
+        push_record(3, 16'd500);
+        push_record(4, 16'd501);
+      end
+    join
+    check("frozen ring unchanged", words[0][31:16], 16'd139);
+    read1(A_HIST_MISSED, value);
+    check("one record missed", value, 1);
+    spi_read(A_HISTORY + 16'd4 * 16'd128, 1, words);
+    check("other chain written while frozen", words[0][31:16], 16'd501);
+
+    // Counters and interrupt
+    write1(A_IRQ_ENABLE, 32'h1 << IRQ_CRC_ERROR);
+    write1(A_IRQ_STATUS, 32'h7FFF);
+    for (int i = 0; i < 3; i++) begin
+      @(negedge est_clk) link_stat.crc_error = 1'b1;
+      @(negedge est_clk) link_stat.crc_error = 1'b0;
+      repeat (20) @(negedge est_clk);
+    end
+    #1us;
+    check("irq asserted", 32'(irq_drive), 1);
+    read1(A_LINK_CRC_ERRORS, value);
+    check("crc errors", value, 3);
+    write1(A_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR);
+    #200ns;
+    check("irq released", 32'(irq_drive), 0);
+
+    // MDIO read
+    write1(A_MDIO_COMMAND, {5'h0, 1'b1, 5'd1, 5'd2, 16'h0});
+    #40us;
+    read1(A_MDIO_STATUS, value);
+    check("mdio read data", value, 32'h0000_BEEF);
+
+    // Est reset alone
+    write1(A_SOFT_RESET, 32'h2);
+    #1us;
+    write1(A_EST_FORGET, 32'd7);
+    check("status shows est in reset", 32'(last_status[ST_EST]), 1);
+    read1(A_ERROR_INFO, value);
+    check("write refused in reset", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_EST_FORGET});
+    clear_error();
+    read1(A_EST_FORGET, value);
+    check("read refused in reset returns zero", value, 0);
+    read1(A_STATUS, value);
+    check("read refused sets error", value[7], 1);
+    clear_error();
+    check("est sees its default", 32'(est_cfg.forget_exp), 14);
+    read1(A_SCRATCH, value);
+    check("global register in est reset", value, 32'h1234_5678);
+    write1(A_SOFT_RESET, 32'h0);
+    #3us;
+    read1(A_STATUS, value);
+    check("est ready again", value[ST_EST], 0);
+    check("est configuration re-sent", 32'(est_cfg.forget_exp), 10);
+
+    // Access in the first cycles after est reset ends
+    est_force = 1;
+    #1us;
+    fork
+      write1(A_EST_FORGET, 32'd9);
+      begin
+        #(100ns + 55 * 100ns + 65ns);
+        est_force = 0;
+      end
+    join
+    read1(A_ERROR_INFO, value);
+    check("write just after est reset refused", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_EST_FORGET});
+    clear_error();
+    #2us;
+    write1(A_EST_FORGET, 32'd9);
+    read1(A_STATUS, value);
+    check("later write accepted", value[7], 0);
+
+    // Late correction
+    #1us;
+    radio_frame = 1;
+    #16ns radio_frame = 0;
+    @(negedge est_clk);
+    dfr.start = 1'b1;
+    dfr.hdr.event_id = 16'd77;
+    dfr.hdr.slot = 5'd0;
+    dfr.hdr.symbol = 4'd0;
+    @(negedge est_clk) dfr.start = 1'b0;
+    #100us;
+    @(negedge cor_clk) begin cor_sent = 1'b1; cor_sent_event = 16'd77; end
+    @(negedge cor_clk) cor_sent = 1'b0;
+    #500us;
+    @(negedge cor_clk) begin cor_sent = 1'b1; cor_sent_event = 16'd77; end
+    @(negedge cor_clk) cor_sent = 1'b0;
+    @(negedge cor_clk) begin cor_sent = 1'b0; end
+    #2us;
+    read1(A_COR_LATE, value);
+    check("one late correction", value, 1);
+    read1(A_COR_SENT, value);
+    check("two fresh corrections", value, 2);
+    read1(A_COR_UNTIMED, value);
+    check("none untimed", value, 0);
+
+    $display("%0d checks, %0d failures", checks, failures);
+    if (failures != 0) $fatal(1, "smoke test failed");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
