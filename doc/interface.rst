@@ -139,3 +139,5 @@ package pin of each are in the pin and bank plan.
      - 
      - Board reset, asynchronous, resets every domain
 
+
+.. include:: interface/registers.rst

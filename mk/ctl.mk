@@ -28,3 +28,22 @@ test-sim-ctl-plant:
 	@scripts/run_test sim-ctl-plant 600 sh -c '$(MAKE) --no-print-directory $(CTL_TB) && \
 	  { $(CTL_TB) +plant > $(CTL_BUILD)/plant.log 2>&1; rc=$$?; cat $(CTL_BUILD)/plant.log; \
 	    test $$rc -ne 0 && grep -q "^FAIL ID" $(CTL_BUILD)/plant.log; }'
+
+# OUT-OF-CONTEXT TIMING
+# Clocks are a third above their frequencies (ctl 82, est 123, cor 163 MHz).
+# nextpnr exits non-zero when any clock misses its target.
+CTL_OOC  := $(CTL_BUILD)/ooc
+CTL_SEED ?= 1
+
+$(CTL_OOC)/jc_ctl.json: $(CTL_RTL)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(CTL_OOC)/synth.log \
+	  -p "read_slang $(CTL_RTL) --top jc_ctl; synth_ecp5 -top jc_ctl -json $@; stat"
+
+.PHONY: ctl-ooc
+ctl-ooc: $(CTL_OOC)/jc_ctl.json rtl/ctl/jc_ctl_ooc.sdc
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	  --json $< --sdc rtl/ctl/jc_ctl_ooc.sdc --seed $(CTL_SEED) --threads 1 \
+	  --report $(CTL_OOC)/report-$(CTL_SEED).json -l $(CTL_OOC)/pnr-$(CTL_SEED).log
+
+RELEASE += ctl-ooc

@@ -326,8 +326,8 @@ module jc_ctl
 
   jc_ctl_regs regs (
     .clk(ctl_clk), .rst_n(ctl_rst_n), .unit_rst_n(unit_rst_n),
-    .bus_addr(bus_addr), .bus_write(bus_write),
-    .bus_wdata(bus_wdata), .bus_read(bus_read), .bus_rdone(bus_rdone), .bus_rdata(bus_rdata),
+    .spi_addr(bus_addr), .spi_write(bus_write),
+    .spi_wdata(bus_wdata), .spi_read(bus_read), .bus_rdone(bus_rdone), .bus_rdata(bus_rdata),
     .bus_rcause(bus_rcause), .spi_error(spi_error), .spi_error_cause(spi_error_cause),
     .spi_error_addr(spi_error_addr), .spi_error_write(spi_error_write),
     .status_byte(status_byte),

@@ -8,10 +8,10 @@ module jc_ctl_regs
   input  logic        unit_rst_n,         // ctl reset or the ctl software reset
 
   // SPI BUS
-  input  logic [15:0] bus_addr,
-  input  logic        bus_write,
-  input  logic [31:0] bus_wdata,
-  input  logic        bus_read,
+  input  logic [15:0] spi_addr,
+  input  logic        spi_write,
+  input  logic [31:0] spi_wdata,
+  input  logic        spi_read,
   output logic        bus_rdone,
   output logic [31:0] bus_rdata,
   output cause_t      bus_rcause,         // refusal of this read, CAUSE_NONE if served
@@ -125,31 +125,61 @@ module jc_ctl_regs
     endcase
   endfunction
 
-  function automatic int counter_of(logic [15:0] a);
+  function automatic logic [5:0] counter_of(logic [15:0] a);   // bit 5 set when no counter
     unique case (a)
-      A_LINK_CRC_ERRORS: return C_CRC_ERRORS;
-      A_LINK_HDR_ERRORS: return C_HDR_ERRORS;
-      A_LINK_CUT_FRAMES: return C_CUT_FRAMES;
-      A_LINK_FRAMES_OK:  return C_FRAMES_OK;
-      A_LINK_LOSSES:     return C_LINK_LOSSES;
-      A_GROUP_DROPPED:   return C_DROPPED;
-      A_EST_REACQS:      return C_REACQS;
-      A_EST_LAG_MOVES:   return C_LAG_MOVES;
-      A_COR_SENT:        return C_COR_SENT;
-      A_COR_REPEATS:     return C_COR_REPEATS;
-      A_COR_LATE:        return C_COR_LATE;
-      A_COR_OVERFLOWS:   return C_COR_OVERFLOWS;
-      A_TDD_MISALIGNED:  return C_MISALIGNED;
-      A_TDD_MISSING:     return C_MISSING;
-      A_COR_UNTIMED:     return C_UNTIMED;
-      A_UDP_EST_PACKETS: return C_EST_PACKETS;
-      A_UDP_EST_DROPS:   return C_EST_DROPS;
-      A_UDP_RAW_PACKETS: return C_RAW_PACKETS;
-      A_UDP_RAW_DROPS:   return C_RAW_DROPS;
-      A_HIST_MISSED:     return C_HIST_MISSED;
-      default:           return -1;
+      A_LINK_CRC_ERRORS: return 6'(C_CRC_ERRORS);
+      A_LINK_HDR_ERRORS: return 6'(C_HDR_ERRORS);
+      A_LINK_CUT_FRAMES: return 6'(C_CUT_FRAMES);
+      A_LINK_FRAMES_OK:  return 6'(C_FRAMES_OK);
+      A_LINK_LOSSES:     return 6'(C_LINK_LOSSES);
+      A_GROUP_DROPPED:   return 6'(C_DROPPED);
+      A_EST_REACQS:      return 6'(C_REACQS);
+      A_EST_LAG_MOVES:   return 6'(C_LAG_MOVES);
+      A_COR_SENT:        return 6'(C_COR_SENT);
+      A_COR_REPEATS:     return 6'(C_COR_REPEATS);
+      A_COR_LATE:        return 6'(C_COR_LATE);
+      A_COR_OVERFLOWS:   return 6'(C_COR_OVERFLOWS);
+      A_TDD_MISALIGNED:  return 6'(C_MISALIGNED);
+      A_TDD_MISSING:     return 6'(C_MISSING);
+      A_COR_UNTIMED:     return 6'(C_UNTIMED);
+      A_UDP_EST_PACKETS: return 6'(C_EST_PACKETS);
+      A_UDP_EST_DROPS:   return 6'(C_EST_DROPS);
+      A_UDP_RAW_PACKETS: return 6'(C_RAW_PACKETS);
+      A_UDP_RAW_DROPS:   return 6'(C_RAW_DROPS);
+      A_HIST_MISSED:     return 6'(C_HIST_MISSED);
+      default:           return 6'h20;
     endcase
   endfunction
+
+  // DECODE STAGE
+  // Requests are registered with their decoded group before they act, which
+  // keeps the address compares out of the paths into the table EBR.
+  logic [15:0] bus_addr;
+  logic        bus_write;
+  logic [31:0] bus_wdata;
+  logic        bus_read;
+  group_t      bus_group;
+  logic        bus_writable;
+  logic [5:0]  counter_index;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bus_addr      <= '0;
+      bus_write     <= 1'b0;
+      bus_wdata     <= '0;
+      bus_read      <= 1'b0;
+      bus_group     <= G_NONE;
+      bus_writable  <= 1'b0;
+      counter_index <= 6'h20;
+    end else begin
+      bus_addr      <= spi_addr;
+      bus_write     <= spi_write;
+      bus_wdata     <= spi_wdata;
+      bus_read      <= spi_read;
+      bus_group     <= group_of(spi_addr);
+      bus_writable  <= writable(spi_addr);
+      counter_index <= counter_of(spi_addr);
+    end
 
   // READINESS
   // ctl_ready follows the ctl software reset through the same three stages
@@ -168,10 +198,8 @@ module jc_ctl_regs
   assign est_ok    = est_up && !est_resend;
   assign cor_ok    = cor_up && !cor_resend;
 
-  function automatic cause_t refusal(logic [15:0] a, logic is_write);
-    group_t g;
-    g = group_of(a);
-    if (g == G_NONE || (is_write && !writable(a))) return CAUSE_UNMAPPED;
+  function automatic cause_t refusal(group_t g, logic can_write, logic is_write);
+    if (g == G_NONE || (is_write && !can_write))   return CAUSE_UNMAPPED;
     if (g == G_GLOBAL)                             return CAUSE_NONE;
     if (!ctl_ready)                                return CAUSE_NOT_READY;
     unique case (g)
@@ -200,7 +228,7 @@ module jc_ctl_regs
   cause_t write_cause;
   logic   write_ok;
 
-  assign write_cause = refusal(bus_addr, 1'b1);
+  assign write_cause = refusal(bus_group, bus_writable, 1'b1);
   assign write_ok    = bus_write && write_cause == CAUSE_NONE;
 
   // GLOBAL REGISTERS
@@ -288,7 +316,7 @@ module jc_ctl_regs
     end
 
   always_comb begin
-    unique case (group_of(bus_addr))
+    unique case (bus_group)
       G_LINK_CFG, G_EST_CFG, G_UDP_CFG: begin est_write = write_ok; cor_write = 1'b0;     end
       G_COR_CFG:                        begin est_write = 1'b0;     cor_write = write_ok; end
       default:                          begin est_write = 1'b0;     cor_write = 1'b0;     end
@@ -323,7 +351,7 @@ module jc_ctl_regs
     else             phy_reset_n <= eth_up && !phy_hold;
 
   // TABLE AND COMMIT
-  assign table_write  = write_ok && group_of(bus_addr) == G_TABLE;
+  assign table_write  = write_ok && bus_group == G_TABLE;
   assign table_wdata  = bus_wdata;
   assign table_commit = write_ok && bus_addr == A_TABLE_COMMIT && bus_wdata[0];
 
@@ -375,14 +403,12 @@ module jc_ctl_regs
   read_t       rstate;
   logic [31:0] local_data;
   cause_t      read_cause;
-  int          counter_index;
 
-  assign read_cause    = refusal(bus_addr, 1'b0);
-  assign counter_index = counter_of(bus_addr);
+  assign read_cause = refusal(bus_group, bus_writable, 1'b0);
 
   always_comb begin
     local_data = '0;
-    if (counter_index >= 0) local_data = count[counter_index];
+    if (!counter_index[5]) local_data = count[counter_index[4:0]];
     unique case (bus_addr)
       A_ID:              local_data = ID_VALUE;
       A_VERSION:         local_data = VERSION_VALUE;
@@ -426,10 +452,10 @@ module jc_ctl_regs
     endcase
   end
 
-  assign table_read        = bus_read && read_cause == CAUSE_NONE && group_of(bus_addr) == G_TABLE;
+  assign table_read        = bus_read && read_cause == CAUSE_NONE && bus_group == G_TABLE;
   assign table_read_active = bus_addr >= A_TABLE_ACTIVE;
   assign table_addr        = bus_addr[5:0];
-  assign hist_read         = bus_read && read_cause == CAUSE_NONE && group_of(bus_addr) == G_HIST;
+  assign hist_read         = bus_read && read_cause == CAUSE_NONE && bus_group == G_HIST;
   assign hist_chain        = bus_addr[11:7];
   assign hist_record       = bus_addr[6:2];
   assign hist_word         = bus_addr[1:0];
@@ -458,9 +484,9 @@ module jc_ctl_regs
               bus_rdone  <= 1'b1;
               bus_rdata  <= '0;
               bus_rcause <= read_cause;
-            end else if (group_of(bus_addr) == G_TABLE) begin
+            end else if (bus_group == G_TABLE) begin
               rstate <= R_TABLE;
-            end else if (group_of(bus_addr) == G_HIST) begin
+            end else if (bus_group == G_HIST) begin
               rstate <= R_HIST;
             end else begin
               rstate <= R_LOCAL;

@@ -63,10 +63,35 @@ module jc_ctl_table
   logic       ack_bank_s;
   logic       ready;
 
+  // SPI requests are registered before they reach port A
+  logic        write_q;
+  logic [5:0]  write_addr_q;
+  logic [31:0] write_data_q;
+  logic        read_q;
+  logic        read_active_q;
+  logic [5:0]  read_addr_q;
+
+  always_ff @(posedge ctl_clk or negedge ctl_rst_n)
+    if (!ctl_rst_n) begin
+      write_q       <= 1'b0;
+      write_addr_q  <= '0;
+      write_data_q  <= '0;
+      read_q        <= 1'b0;
+      read_active_q <= 1'b0;
+      read_addr_q   <= '0;
+    end else begin
+      write_q       <= write;
+      write_addr_q  <= write_addr;
+      write_data_q  <= write_data & (write_addr[0] ? 32'hFFFF_FFFF : WORD0_MASK);
+      read_q        <= read;
+      read_active_q <= read_active;
+      read_addr_q   <= read_addr;
+    end
+
   always_comb begin
     a_we    = 1'b0;
-    a_addr  = {!bank, read_addr};
-    a_wdata = write_data & (write_addr[0] ? 32'hFFFF_FFFF : WORD0_MASK);
+    a_addr  = {!bank, read_addr_q};
+    a_wdata = write_data_q;
     unique case (state)
       S_CLEAR: begin
         a_we    = 1'b1;
@@ -79,11 +104,11 @@ module jc_ctl_table
         a_wdata = a_rdata;
       end
       default:
-        if (write) begin
+        if (write_q) begin
           a_we   = 1'b1;
-          a_addr = {!bank, write_addr};
+          a_addr = {!bank, write_addr_q};
         end else begin
-          a_addr = {read_active ? bank : !bank, read_addr};
+          a_addr = {read_active_q ? bank : !bank, read_addr_q};
         end
     endcase
   end
@@ -117,7 +142,7 @@ module jc_ctl_table
           if (commit) begin
             bank  <= !bank;
             state <= S_SWITCH;
-          end else if (read && !write) begin
+          end else if (read_q && !write_q) begin
             read_wait <= 1'b1;
           end
 
@@ -193,72 +218,56 @@ module jc_ctl_table
   );
 
   // Row reads
-  // One row is two port B reads, word 0 then word 1, and a new row can start
-  // every second cycle.
-  logic [GROUPS-1:0] serving;
-  logic [GROUPS-1:0] pick;
-  logic [2:0]        pick_index;
-  logic [2:0]        rr;               // round-robin start
-  logic [2:0]        sel;
-  logic              second;           // word 1 address is on port B
-  logic              have_first;
-  logic [24:0]       first;              // enable, base lag, gain target
-  logic [2:0]        first_index;
+  // A pointer scans the groups, and a pending group is served with two port B
+  // reads, word 0 then word 1. Every address comes from registers.
+  logic [2:0]  scan;
+  logic [2:0]  sel;
+  logic [1:0]  phase;                  // 0 scanning, 1 word 0 on port B, 2 word 1 on port B
+  logic        have_first;
+  logic        have_second;
+  logic [24:0] first;                  // enable, base lag, gain target
 
-  always_comb begin
-    pick       = '0;
-    pick_index = '0;
-    for (int k = GROUPS - 1; k >= 0; k--) begin
-      automatic logic [2:0] g = rr + 3'(k);
-      if (pending[g] && !serving[g]) begin
-        pick       = '0;
-        pick[g]    = 1'b1;
-        pick_index = g;
-      end
-    end
-  end
-
-  always_comb
-    if (second) b_addr = {active[sel], chain_q[sel], 1'b1};
-    else        b_addr = {active[pick_index], chain_q[pick_index], 1'b0};
+  assign b_addr = {active[sel], chain_q[sel], phase == 2'd2};
 
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
-      serving     <= '0;
-      rr          <= '0;
+      scan        <= '0;
       sel         <= '0;
-      second      <= 1'b0;
+      phase       <= '0;
       have_first  <= 1'b0;
+      have_second <= 1'b0;
       first       <= '0;
-      first_index <= '0;
       cfg_ack     <= '0;
       cfg_row     <= '0;
     end else begin
-      cfg_ack    <= '0;
-      have_first <= second;
-      serving    <= serving & ~cfg_ack;
+      cfg_ack     <= '0;
+      have_first  <= phase == 2'd1;
+      have_second <= phase == 2'd2;
 
-      if (!second && |pick && ready_s) begin
-        sel     <= pick_index;
-        serving <= (serving & ~cfg_ack) | pick;
-        second  <= 1'b1;
-        rr      <= pick_index + 3'd1;
-      end else begin
-        second  <= 1'b0;
-      end
+      unique case (phase)
+        2'd0:
+          if (ready_s && pending[scan] && !cfg_ack[scan]) begin
+            sel   <= scan;
+            phase <= 2'd1;
+          end else begin
+            scan  <= scan + 3'd1;
+          end
+        2'd1: phase <= 2'd2;
+        default: begin
+          phase <= 2'd0;
+          scan  <= scan + 3'd1;
+        end
+      endcase
 
-      if (second) begin
-        first       <= {b_rdata[31], b_rdata[23:0]};
-        first_index <= sel;
-      end
+      if (have_first) first <= {b_rdata[31], b_rdata[23:0]};
 
-      if (have_first) begin
+      if (have_second) begin
         cfg_row.enable       <= first[24];
         cfg_row.base_lag     <= first[23:16];
         cfg_row.gain_target  <= first[15:0];
         cfg_row.phase_target <= b_rdata[31:16];
         cfg_row.delay_target <= b_rdata[15:0];
-        cfg_ack[first_index] <= 1'b1;
+        cfg_ack[sel]         <= 1'b1;
       end
     end
 

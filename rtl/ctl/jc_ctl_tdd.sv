@@ -10,7 +10,7 @@ module jc_ctl_tdd
   output tdd_time_t   tdd,
   input  logic        cor_sent,          // a fresh correction left
   input  logic [15:0] cor_sent_event,
-  output logic        cor_late,          // one cycle, three cycles after cor_sent
+  output logic        cor_late,          // one cycle, four cycles after cor_sent
   output logic        cor_untimed,       // one cycle, no capture time for that event
   output logic        misaligned,        // one cycle, pulse off the expected boundary
   output logic        missing,           // one cycle, no pulse at the expected boundary
@@ -153,53 +153,66 @@ module jc_ctl_tdd
   );
 
   // CAPTURE TABLE
+  // Sixteen entries indexed by the low event bits, in distributed RAM, with
+  // the valid bits in flops so that a reset empties the table.
   logic [15:0]       entry_valid;
-  logic [15:0][15:0] entry_event;
-  logic [15:0][20:0] entry_end;
+  logic [32:0]       entry [16];       // event bits 15:4, capture symbol end
+
+  always_ff @(posedge cor_clk)
+    if (cap_update) entry[cap_cor[24:21]] <= {cap_cor[36:25], cap_cor[20:0]};
 
   always_ff @(posedge cor_clk or negedge cap_cor_rst_n)
-    if (!cap_cor_rst_n) begin
-      entry_valid <= '0;
-      entry_event <= '0;
-      entry_end   <= '0;
-    end else if (cap_update) begin
-      entry_valid[cap_cor[24:21]] <= 1'b1;
-      entry_event[cap_cor[24:21]] <= cap_cor[36:21];
-      entry_end[cap_cor[24:21]]   <= cap_cor[20:0];
-    end
+    if (!cap_cor_rst_n)  entry_valid <= '0;
+    else if (cap_update) entry_valid[cap_cor[24:21]] <= 1'b1;
 
   // LATE CHECK
   logic        sent_q;
   logic [15:0] sent_event;
   logic [20:0] sent_now;
-  logic        hit;
+  logic        looked;
+  logic        looked_valid;
+  logic [32:0] looked_entry;
+  logic [11:0] looked_tag;
+  logic [20:0] looked_now;
   logic        judged;
+  logic        hit;
   logic [21:0] diff;
-  logic        diff_valid;
 
   always_ff @(posedge cor_clk or negedge cap_cor_rst_n)
     if (!cap_cor_rst_n) begin
-      sent_q      <= 1'b0;
-      sent_event  <= '0;
-      sent_now    <= '0;
-      judged      <= 1'b0;
-      diff        <= '0;
-      diff_valid  <= 1'b0;
-      cor_late    <= 1'b0;
-      cor_untimed <= 1'b0;
+      sent_q       <= 1'b0;
+      sent_event   <= '0;
+      sent_now     <= '0;
+      looked       <= 1'b0;
+      looked_valid <= 1'b0;
+      looked_entry <= '0;
+      looked_tag   <= '0;
+      looked_now   <= '0;
+      judged       <= 1'b0;
+      hit          <= 1'b0;
+      diff         <= '0;
+      cor_late     <= 1'b0;
+      cor_untimed  <= 1'b0;
     end else begin
+      // Take the report
       sent_q     <= cor_sent;
       sent_event <= cor_sent_event;
       sent_now   <= tdd.cycle;
-      judged     <= seen;
 
-      diff_valid <= sent_q && hit && judged;
-      diff       <= {1'b0, sent_now} - {1'b0, entry_end[sent_event[3:0]]};
+      // Look up
+      looked       <= sent_q;
+      looked_valid <= entry_valid[sent_event[3:0]];
+      looked_entry <= entry[sent_event[3:0]];
+      looked_tag   <= sent_event[15:4];
+      looked_now   <= sent_now;
+      judged       <= seen;
 
-      cor_untimed <= sent_q && !(hit && judged);
-      cor_late    <= diff_valid && (diff[21] ? $signed(diff) > $signed(WRAP_LIMIT) : diff > LIMIT);
+      // Compare
+      hit  <= looked && looked_valid && looked_entry[32:21] == looked_tag && judged;
+      diff <= {1'b0, looked_now} - {1'b0, looked_entry[20:0]};
+
+      cor_untimed <= looked && !(looked_valid && looked_entry[32:21] == looked_tag && judged);
+      cor_late    <= hit && (diff[21] ? $signed(diff) > $signed(WRAP_LIMIT) : diff > LIMIT);
     end
-
-  assign hit = entry_valid[sent_event[3:0]] && entry_event[sent_event[3:0]] == sent_event;
 
 endmodule

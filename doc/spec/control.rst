@@ -1,0 +1,528 @@
+Control unit
+============
+
+The control unit ``jc_ctl`` gives the board controller its view of the tracker.
+It runs in ``ctl_clk`` (61.44 MHz) and owns every crossing between its
+registers and the estimator and correction domains. It holds:
+
+- the SPI target and the register file,
+- the per-chain configuration table, read by the eight groups in ``est_clk``,
+- health monitoring and the interrupt,
+- the TDD slot counters in ``cor_clk`` and the late-correction check,
+- the estimate history of every chain,
+- the MDIO master for the Ethernet PHY.
+
+The registers themselves are listed in the interface note (Registers). This
+chapter gives the frame, the crossings and the reset rules behind them.
+
+SPI frame
+---------
+
+The target works in SPI mode 0 at up to 10 MHz. SCK, CS and MOSI are
+oversampled in ``ctl_clk`` through two-flop synchronizers, and MISO is driven
+from a ``ctl_clk`` register. Every byte and word is sent most significant bit
+first. A frame starts when ``spi_cs_n`` falls and ends when it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the frame
+     - MOSI
+     - MISO
+   * - 0 to 7
+     - Command: ``0x02`` write, ``0x03`` read, ``0x00`` status only
+     - Status byte
+   * - 8 to 23
+     - Register address
+     - Zero
+   * - 24 to 31, read only
+     - Turnaround byte, ignored
+     - Zero
+   * - Then 32 per word
+     - Write data
+     - Read data
+
+A burst moves one 32-bit word per register, and the address increments by one
+after each word. A write takes effect when the last bit of its word has been
+received. A frame that ends inside a write word drops that word and sets the
+sticky error. A frame that ends inside a read word is normal. Any other command
+byte sets the sticky error and the rest of the frame is ignored. A status-only
+frame (command ``0x00``, or a frame cut after the status byte) changes nothing.
+
+The status byte is sampled when the target sees CS fall, and it heads every
+response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning when set
+   * - 0
+     - Link domain in reset
+   * - 1
+     - Estimator domain in reset, or its configuration not yet re-sent
+   * - 2
+     - Control unit logic held by the ctl software reset
+   * - 3
+     - Correction domain in reset, or its configuration not yet re-sent
+   * - 4
+     - Ethernet domain in reset
+   * - 5
+     - Configuration table busy (clearing, switching or copying)
+   * - 6
+     - Interrupt output asserted
+   * - 7
+     - Sticky error
+
+Read prefetch
+~~~~~~~~~~~~~
+
+Read data must be ready before its first bit is due, so each word is fetched
+one word ahead. Word 0 is fetched after the last address bit and has the eight
+turnaround bits to arrive. Word ``j`` (``j`` from 1) is fetched when word
+``j-1`` is loaded for sending, so its value is the register's value about 32
+bits before it is sent. The fetch after the last word of a burst is read and
+thrown away. That read has no effect, except that a history read at the end of
+a chain's window freezes the next chain until the frame ends.
+
+A word that is not back in time is sent as zero and sets the sticky error with
+cause "late". At 10 MHz every fetch has at least 49 ``ctl_clk`` cycles, and the
+slowest (a history read that must first release one chain and freeze another)
+needs about 30.
+
+Refusals and the sticky error
+-----------------------------
+
+Every register belongs to a domain, and an access is refused when that domain
+is not ready or when the handshake, table or MDIO master behind it is busy. A
+refused write changes nothing. A refused read returns zero. Either sets the
+sticky error (status byte bit 7, cleared by writing 1 to it), and the first
+refusal after a clear is kept in ``ERROR_INFO`` with its address, direction and
+cause. A read refusal counts only once the first bit of the word has been
+clocked out, so the discarded prefetch never sets the error.
+
+The decision is taken in one ``ctl_clk`` cycle, which we call the decision
+point. For a write it is three to four cycles after the rising SCK edge of the
+word's last bit. For a read it is the cycle after the fetch is issued. The
+status byte bits and the decision use the same synchronized states, so a
+software that sees a domain ready in the status byte and accesses it in the
+same frame is refused only if the domain's reset arrives in between.
+
+Crossings
+---------
+
+Every crossing between two domains is built as asynchronous. Nothing relies on
+a false path. Each crossing is reset from both ends at once and is released in
+each clock on its own (pair resets below), so no request, toggle or
+acknowledge is left on one side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Primitive
+     - Bound on routed delay
+   * - SCK, CS, MOSI, MDIO in, PHY interrupt, PLL locks, domain resets
+     - pins or other domains, ctl
+     - ``jc_sync_bits``
+     - none, single bits
+   * - Link status levels (lanes trained, frame lock, link up)
+     - est, ctl
+     - ``jc_sync_bits``, 12 independent bits
+     - none
+   * - Estimator, group, link and UDP configuration (411 bits)
+     - ctl, est
+     - ``jc_hs_bus`` loaded on every accepted write and after a reset
+     - two ``est_clk`` periods
+   * - Correction configuration (17 bits)
+     - ctl, cor
+     - ``jc_hs_bus``
+     - two ``cor_clk`` periods
+   * - Event pulses (34)
+     - est, ctl
+     - ``jc_pulse_sync``, counted in ``ctl_clk``
+     - none
+   * - Event pulses (7)
+     - cor, ctl
+     - ``jc_pulse_sync``
+     - none
+   * - TDD state (locked, slot, symbol)
+     - cor, ctl
+     - ``jc_hs_bus`` reloaded continuously
+     - two ``ctl_clk`` periods
+   * - Capture time of each event (37 bits)
+     - est, cor
+     - ``jc_hs_bus``
+     - two ``cor_clk`` periods
+   * - Table bank and ready levels
+     - ctl, est
+     - ``jc_sync_bits``, 2 independent bits
+     - none
+   * - Table bank acknowledge
+     - est, ctl
+     - ``jc_sync_bits``
+     - none
+   * - Table data
+     - ctl, est
+     - dual-clock EBR, ordered by the bank handshake
+     - none, see below
+   * - History freeze request and acknowledge
+     - ctl, est and back
+     - ``jc_sync_bits`` each way
+     - none
+   * - History freeze chain (5 bits)
+     - ctl, est
+     - held while the request is up
+     - two ``est_clk`` periods
+   * - History pointer and fill (11 bits)
+     - est, ctl
+     - held while the acknowledge is up
+     - two ``ctl_clk`` periods
+   * - History records
+     - est, ctl
+     - dual-clock EBR, ordered by the freeze handshake
+     - none, see below
+
+The two memories are written and read in different clocks without a
+synchronizer on their data. The table's ``est_clk`` port only reads the bank
+that every group has acknowledged, and the ``ctl_clk`` port only writes the
+other one. The history's ``ctl_clk`` port only reads a chain whose ring has
+acknowledged its freeze, and ``est_clk`` writes no record of that chain until
+the freeze is released.
+
+Pair resets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Asserted by
+     - Resets
+   * - ctl and est
+     - ctl reset, ctl software reset, est reset
+     - configuration handshake to est, est event pulses, link status
+       synchronizers, the table (both sides), the history (both sides)
+   * - ctl and cor
+     - ctl reset, ctl software reset, cor reset
+     - configuration handshake to cor, cor event pulses, TDD state
+   * - est and cor
+     - est reset, cor reset
+     - capture time handshake and the capture table
+
+The unit configuration outputs (``link_cfg``, ``group_cfg``, ``est_cfg``,
+``udp_cfg``, ``cor_cfg``) are reset only by their own domain's reset, to the
+values in the register map. A ctl reset alone therefore never makes a unit see
+its reset values for a moment. The ctl copy is sent again when the pair comes
+out of reset, and that re-send delivers whatever the ctl copy then holds.
+
+Reset of each domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - What the control unit does
+   * - ctl (``ctl_rst_n``)
+     - Everything in the unit is reset. MISO goes to high impedance and a frame
+       in progress is lost. Every register returns to its reset value, the
+       table is cleared, every history ring is emptied, and the reset values
+       are sent to the est and cor units once the pairs are released. The TDD
+       counters in ``cor_clk`` keep running.
+   * - ctl software reset (``SOFT_RESET`` bit 2)
+     - As a ctl reset, except that the SPI target and the global registers
+       (``0x0000`` to ``0x0008``) keep working, so the bit can be cleared
+       again. Other registers are refused while it is set.
+   * - est (``est_rst_n``)
+     - The est ends of the table, the history and every est crossing are reset,
+       and the est-bound outputs take their reset values. Requests pending in
+       the table arbiter and the record of jobs in progress are dropped. The
+       ctl copies of the est-bound registers are kept and re-sent when est
+       comes back. The table is cleared, the history is emptied and the capture
+       table is emptied. Counters keep their values. Link, group, estimator,
+       UDP, table and history registers are refused until status bit 1 clears.
+   * - cor (``cor_rst_n``)
+     - The TDD counters restart and are not locked until the next two radio
+       frame pulses. ``cor_cfg`` takes its reset value and the ctl copy is
+       re-sent. The capture table is emptied. Correction and TDD registers are
+       refused until status bit 3 clears.
+   * - link (``link_rst_n``)
+     - Nothing in the unit is reset. Link registers are refused while status
+       bit 0 is set.
+   * - eth (``eth_rst_n``)
+     - ``phy_reset_n`` is held low. UDP registers and MDIO commands are
+       refused. An MDIO transaction in progress completes on the wire, and a
+       read then returns the pull-up value ``0xFFFF``.
+
+The readiness bits are derived in ``ctl_clk`` from two-flop synchronized reset
+levels, so a bit is set at most three ``ctl_clk`` cycles after its reset is
+asserted. For est and cor the bit stays set after release until the
+configuration has been sent again. That takes the three-stage pair reset
+release, one load cycle and a full four-phase handshake, which is at most
+20 ``ctl_clk`` cycles (326 ns) from the end of the reset. For link and eth the
+bit clears two or three cycles after release. In every case an access whose
+decision point falls in the first ``ctl_clk`` cycle after a reset ends is
+refused. An access that meets the assertion of a reset may be accepted or
+refused, and an accepted write then stays in its ctl copy and is delivered when
+the domain comes back.
+
+After the ctl and est pair is released the table clears both banks, 128
+``ctl_clk`` cycles (2.1 µs), and stays busy meanwhile.
+
+Configuration table
+-------------------
+
+The table holds a ``cfg_row_t`` for each of the 32 chains in two banks, in two
+EBRs used as 128 words of 32 bits. Port A is in ``ctl_clk`` and reads or writes,
+port B is in ``est_clk`` and only reads. A row is two words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31
+     - ``enable``
+   * - 0
+     - 23:16
+     - ``base_lag``, signed samples
+   * - 0
+     - 15:0
+     - ``gain_target``, dB, LSB 2^-10
+   * - 1
+     - 31:16
+     - ``phase_target``, binary angle
+   * - 1
+     - 15:0
+     - ``delay_target``, samples, LSB 2^-10
+
+Commit
+~~~~~~
+
+SPI writes go to the shadow bank. A commit toggles the bank that the groups are
+told to use. Each group changes to it at its next window boundary, and when all
+eight have changed the ctl side copies the new active bank into the new shadow
+bank. Without the copy a second commit would bring back old rows: after chain 0
+is written and bank B committed, bank A still holds chain 0's old targets, and
+a later write of chain 1 into A followed by a commit would restore them.
+
+The rule is:
+
+- From a commit until the copy is complete the table is busy (status byte
+  bit 5, ``TABLE_STATUS`` bit 0).
+- Table writes, table reads and commits are refused while it is busy, with
+  the sticky error and cause "busy".
+- The copy starts once every group has acknowledged the new bank, and takes 128
+  ``ctl_clk`` cycles.
+
+A commit waits for every group, so a group that never reaches a boundary keeps
+the table busy. An est reset ends that state.
+
+Group interface
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``cfg_req[g]``, ``cfg_chain[g]``
+     - in
+     - One-cycle request for a chain's row. At most one outstanding per group.
+   * - ``cfg_ack[g]``
+     - out
+     - One cycle. ``cfg_row`` is valid in that cycle.
+   * - ``cfg_row``
+     - out
+     - Shared by all groups, held until the next acknowledge.
+   * - ``job_start[g]``
+     - in
+     - One cycle when group ``g``'s estimator takes a job
+       (``job_valid && job_ready``).
+   * - ``job_done[g]``
+     - in
+     - One cycle when group ``g``'s estimator releases the job.
+
+A group is at a window boundary when it has no job in progress (or is ending
+one in that cycle) and no request outstanding. A group's requests for a job
+must lie between its ``job_start`` and ``job_done``, so all rows of one job
+come from one bank. The arbiter scans the groups and serves one row every three
+cycles. A request is answered at most 27 ``est_clk`` cycles after it is made
+while the table is ready, and waits while the table is clearing.
+
+Estimate history
+----------------
+
+Four EBRs hold 1,024 records of 72 bits, 32 per chain, written from
+``est_clk`` on every ``rec_valid`` (no back-pressure) and read over SPI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record bits
+     - Field
+   * - 71:56
+     - Event number
+   * - 55:40
+     - Gain estimate
+   * - 39:24
+     - Phase estimate
+   * - 23:8
+     - Delay estimate
+   * - 7:0
+     - Flags (``est_flags_t``)
+
+Each chain has a write pointer and a fill count in ``est_clk``. A read of a
+chain's history first freezes that chain:
+
+1. ``ctl_clk`` raises the request with the chain number held beside it.
+2. ``est_clk`` sees the request, stops writing that chain from the next cycle,
+   and one cycle later raises the acknowledge with the chain's pointer and
+   fill count. A record taken in the cycle the request is seen is written.
+3. ``ctl_clk`` sees the acknowledge, takes the pointer and reads.
+4. The freeze is released when the frame ends, or before a history read of
+   another chain. Only one chain is frozen at a time.
+
+Records of the frozen chain that arrive while it is frozen are dropped from the
+history only and counted in ``HIST_MISSED``. They still reach the correction
+transmitter and the UDP streamer, which take the record stream directly.
+
+TDD slot counters
+-----------------
+
+The counters run in ``cor_clk``, one cycle per 122.88 Msps sample, with the
+numerology of the 0.5 ms slot: 20 slots of 61,440 cycles per 10 ms frame, and 14
+symbols per slot, the first of 4,448 cycles and the others of 4,384.
+
+The ``radio_frame`` pulse is synchronized by two flops, and its rising edge sets
+the counters to slot 0, symbol 0, cycle 2, which is where the frame stands when
+the edge has passed the synchronizer. A pulse within one cycle of the expected
+boundary keeps the counters and sets ``locked``. A pulse elsewhere realigns them,
+clears ``locked`` and counts in ``TDD_MISALIGNED``. No pulse by three cycles
+after the expected boundary counts in ``TDD_MISSING`` and clears ``locked``,
+while the counters run on. The first pulse after a reset aligns the counters and
+only the second can lock them.
+
+The pulse is one reference period wide and ``cor_clk`` runs at the same
+frequency with a fixed but unknown phase. If that phase puts both sampling
+edges on the pulse's edges, the pulse can be missed, and it then counts as
+missing while the counters keep the right time. We recommend a pulse of at least
+two periods *(board)*.
+
+Late corrections
+~~~~~~~~~~~~~~~~
+
+A correction must leave within 0.5 ms of its window's last sample. The header
+gives only the capture slot and symbol, so we take the end of the capture symbol
+as the last sample. A correction is therefore marked late when it leaves more
+than 61,440 cycles after the end of its capture symbol, measured modulo one
+radio frame. A correction that is up to one symbol (35.7 µs) beyond the real
+limit can go unmarked if the window ended early in its symbol.
+
+The capture time comes from the deframer bus. On every frame start whose event
+number differs from the last one, the end of its capture symbol is computed in
+``est_clk`` (slot × 61,440 + 4,448 + symbol × 4,384, modulo the frame) and sent
+to ``cor_clk``, where a 16-entry table indexed by the low event bits keeps it.
+
+Interface with the correction transmitter, all in ``cor_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``tdd``
+     - out
+     - ``tdd_time_t``: locked, slot, symbol, cycle within the frame
+   * - ``cor_sent``, ``cor_sent_event``
+     - in
+     - One cycle when a fresh correction (not a repeat) starts on the wire,
+       with its event number. At most one cycle in sixteen.
+   * - ``cor_late``
+     - out
+     - One cycle, four cycles after ``cor_sent``, when that correction is late
+   * - ``cor_cfg``
+     - out
+     - Repeat enable and repeat gap
+   * - ``cor_stat``
+     - in
+     - Repeat sent and FIFO overflow events
+
+A correction whose event has no capture time in the table, or that leaves
+before the counters have seen a radio frame pulse, is counted in
+``COR_UNTIMED`` and not judged.
+
+Health and interrupt
+--------------------
+
+``HEALTH`` shows the synchronized levels, and ``IRQ_STATUS`` latches every
+condition and event. A level condition sets its bit for as long as it holds, so
+clearing it while the condition persists has no lasting effect. ``irq_n`` is
+driven low (``irq_drive`` high) while any bit of ``IRQ_STATUS`` is set whose
+bit in ``IRQ_ENABLE`` is set. The top level drives ``irq_n`` as an open drain.
+
+MDIO master
+-----------
+
+The master sends clause 22 frames with a 32-bit preamble. ``mdc`` is
+``ctl_clk`` divided by 25 (2.46 MHz), low for 13 cycles and high for 12, and it
+runs only during a transaction. The master changes ``mdio`` one cycle after
+``mdc`` falls, which gives 195 ns of setup before the rising edge. Read data is
+taken in the last low cycle after two synchronizer flops, 358 ns after the
+PHY's rising edge, against the PHY's output delay of at most 300 ns. A
+transaction takes 64 bit periods (26 µs).
+
+SPI timing budget
+-----------------
+
+``T`` is the ``ctl_clk`` period, 16.28 ns. Figures marked *(assumed)* are board
+or master figures that we cannot check from our side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at 10 MHz
+     - Budget
+   * - SCK rising edge at the pin to MISO change at the pin
+     - input buffer 3 ns *(assumed)* + synchronizer and edge detect 2T to 3T
+       (32.6 to 48.8 ns) + output register and buffer 8 ns *(assumed)*, so
+       43.6 to 59.8 ns
+   * - MISO setup at the master's next rising edge
+     - 100 ns − 59.8 ns − 2 ns traces *(assumed)* − 10 ns master setup
+       *(assumed)* = 28.2 ns of margin
+   * - MISO hold after the master's rising edge
+     - 43.6 ns − 5 ns master hold *(assumed)* = 38.6 ns of margin
+   * - MOSI sampled
+     - within one ``T`` of the SCK rising edge, plus 2 ns of skew between the
+       two inputs *(assumed)*, against MOSI changing at SCK falling edges 45 ns
+       away (45/55 duty *(assumed)*) plus 10 ns master output delay
+       *(assumed)*, so 16.7 ns of margin
+   * - SCK high and low time
+     - at least 45 ns *(assumed)*, and at least 17 ns is needed so that every
+       level is sampled once
+   * - CS falling to the first SCK rising edge
+     - at least 100 ns *(assumed)*, against 59.8 ns for the first status bit
+       plus 10 ns of master setup
+   * - CS high between frames
+     - at least 100 ns *(assumed)*, against 3T (49 ns) to see the end
+
+The synchronizer delay is why MISO changes after the rising edge that took the
+previous bit rather than at the falling edge. Waiting for the falling edge
+would start the 43.6 to 59.8 ns delay 50 ns later and miss the next rising edge.
+
+Placeholder structures
+----------------------
+
+The units' own configuration and status packages did not exist when this unit
+was written, so ``jc_ctl_pkg`` defines placeholders named
+``<unit>_cfg_placeholder_t`` and ``<unit>_stat_placeholder_t``. Their fields are
+those the register map needs. Every event field is a one-cycle pulse, at most
+one cycle in sixteen of its clock. When a unit's package appears, its struct
+replaces the placeholder on the port of ``jc_ctl`` and the register fields are
+mapped onto it.
