@@ -29,8 +29,15 @@ module jc_ctl_history
   logic [71:0] mem [1024];
 
   // EST WRITE
-  logic [31:0][4:0] wptr;
-  logic [31:0][5:0] fill;
+  // Pointers and fill counts sit in distributed RAM, one copy for the write
+  // path and one for the freeze, with a flop per chain that marks a ring as
+  // used since the last reset, because distributed RAM has no reset.
+  logic [10:0]      ring_write [32];   // fill, pointer
+  logic [10:0]      ring_freeze [32];
+  logic [31:0]      used;
+  logic [4:0]       wptr;
+  logic [5:0]       fill;
+  logic [10:0]      ring_next;
   logic             req_s;
   logic             frozen;
   logic [4:0]       frozen_chain;
@@ -40,16 +47,21 @@ module jc_ctl_history
   logic [4:0]       freeze_chain;       // from ctl, stable while the request is up
   logic             take;
 
-  assign take = rec_valid && !(frozen && rec.chain == frozen_chain);
+  assign take      = rec_valid && !(frozen && rec.chain == frozen_chain);
+  assign wptr      = used[rec.chain] ? ring_write[rec.chain][4:0]  : '0;
+  assign fill      = used[rec.chain] ? ring_write[rec.chain][10:5] : '0;
+  assign ring_next = {(fill == 6'd32) ? fill : fill + 6'd1, wptr + 5'd1};
 
   always_ff @(posedge est_clk)
-    if (take)
-      mem[{rec.chain, wptr[rec.chain]}] <= {rec.event_id, rec.gain, rec.phase, rec.delay, rec.flags};
+    if (take) begin
+      mem[{rec.chain, wptr}]   <= {rec.event_id, rec.gain, rec.phase, rec.delay, rec.flags};
+      ring_write[rec.chain]  <= ring_next;
+      ring_freeze[rec.chain] <= ring_next;
+    end
 
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
-      wptr         <= '0;
-      fill         <= '0;
+      used         <= '0;
       frozen       <= 1'b0;
       frozen_chain <= '0;
       ack          <= 1'b0;
@@ -58,11 +70,7 @@ module jc_ctl_history
       missed       <= 1'b0;
     end else begin
       missed <= rec_valid && !take;
-
-      if (take) begin
-        wptr[rec.chain] <= wptr[rec.chain] + 5'd1;
-        if (fill[rec.chain] != 6'd32) fill[rec.chain] <= fill[rec.chain] + 6'd1;
-      end
+      if (take) used[rec.chain] <= 1'b1;
 
       // Freeze handshake
       // The ring stops taking records the cycle after the request is seen, and
@@ -76,8 +84,8 @@ module jc_ctl_history
         frozen_chain <= freeze_chain;
       end else if (!ack) begin
         ack      <= 1'b1;
-        ack_wptr <= wptr[frozen_chain];
-        ack_fill <= fill[frozen_chain];
+        ack_wptr <= used[frozen_chain] ? ring_freeze[frozen_chain][4:0]  : '0;
+        ack_fill <= used[frozen_chain] ? ring_freeze[frozen_chain][10:5] : '0;
       end
     end
 
