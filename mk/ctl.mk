@@ -30,7 +30,7 @@ test-sim-ctl-plant:
 	    test $$rc -ne 0 && grep -q "^FAIL ID" $(CTL_BUILD)/plant.log; }'
 
 # OUT-OF-CONTEXT TIMING
-# Clocks are a third above their frequencies (ctl 82, est 123, cor 163 MHz).
+# Clocks are a third above their frequencies (ctl 82, est 123, cor 163, eth 166 MHz).
 # nextpnr exits non-zero when any clock misses its target.
 CTL_OOC  := $(CTL_BUILD)/ooc
 CTL_SEED ?= 1

@@ -10,10 +10,10 @@ module jc_ctl
   input  logic                    est_rst_n,
   input  logic                    cor_clk,
   input  logic                    cor_rst_n,
-  input  logic                    link_rst_n,       // asynchronous level
-  input  logic                    eth_rst_n,        // asynchronous level
-  output logic                    link_soft_reset,  // ctl_clk, held by register
-  output logic                    est_soft_reset,
+  input  logic                    eth_clk,
+  input  logic                    eth_rst_n,
+  input  logic                    link_rst_n,       // asynchronous level, status only
+  output logic                    est_soft_reset,   // ctl_clk, held by register
   output logic                    cor_soft_reset,
   output logic                    eth_soft_reset,
 
@@ -36,18 +36,17 @@ module jc_ctl
   // CLOCK HEALTH
   input  logic                    ref_pll_locked,   // asynchronous level
   input  logic                    eth_pll_locked,   // asynchronous level
-  input  logic                    link_clock_present, // ctl_clk
 
-  // LINK, EST_CLK
+  // LINK, CTL_CLK AND EST_CLK
   output link_cfg_placeholder_t   link_cfg,
   input  link_stat_placeholder_t  link_stat,
   input  dfr_bus_t                dfr,
 
   // GROUPS AND ESTIMATORS, EST_CLK
   output group_cfg_placeholder_t  group_cfg,
-  input  group_stat_placeholder_t [GROUPS-1:0] group_stat,
+  output corr_cfg_placeholder_t   corr_cfg,
   output est_cfg_placeholder_t    est_cfg,
-  input  est_stat_placeholder_t   [GROUPS-1:0] est_stat,
+  input  group_stat_placeholder_t [GROUPS-1:0] group_stat,
   input  logic [GROUPS-1:0]       job_start,
   input  logic [GROUPS-1:0]       job_done,
   input  logic [GROUPS-1:0]       cfg_req,
@@ -59,7 +58,7 @@ module jc_ctl
   input  est_rec_t                rec,
   input  logic                    rec_valid,
 
-  // UDP STREAMER, EST_CLK
+  // UDP STREAMER, ETH_CLK
   output udp_cfg_placeholder_t    udp_cfg,
   input  udp_stat_placeholder_t   udp_stat,
 
@@ -67,9 +66,9 @@ module jc_ctl
   input  logic                    radio_frame,
   output tdd_time_t               tdd,
   output cor_cfg_placeholder_t    cor_cfg,
-  input  cor_stat_placeholder_t   cor_stat,
-  input  logic                    cor_sent,
-  input  logic [15:0]             cor_sent_event,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cor_stat_placeholder_t   cor_stat,         // sent_chain is not needed
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                    cor_late
 );
 
@@ -77,29 +76,31 @@ module jc_ctl
   // Each crossing is reset from both of its ends at once and released in each
   // clock on its own, so no request or toggle survives on one side only.
   logic [4:0] soft_reset;
-  logic       unit_arst_n;
-  logic       unit_rst_n;
+  logic       unit_arst_n, unit_rst_n;
   logic       est_pair_arst_n, est_pair_ctl_n, est_pair_est_n;
   logic       cor_pair_arst_n, cor_pair_ctl_n, cor_pair_cor_n;
+  logic       eth_pair_arst_n, eth_pair_ctl_n, eth_pair_eth_n;
   logic       cap_arst_n, cap_est_n, cap_cor_n;
 
   assign unit_arst_n     = ctl_rst_n & !soft_reset[ST_CTL];
   assign est_pair_arst_n = unit_arst_n & est_rst_n;
   assign cor_pair_arst_n = unit_arst_n & cor_rst_n;
+  assign eth_pair_arst_n = unit_arst_n & eth_rst_n;
   assign cap_arst_n      = est_rst_n & cor_rst_n;
 
-  jc_reset_sync unit_sync     (.clk(ctl_clk), .arst_n(unit_arst_n),     .rst_n(unit_rst_n));
-  jc_reset_sync est_pair_ctl  (.clk(ctl_clk), .arst_n(est_pair_arst_n), .rst_n(est_pair_ctl_n));
-  jc_reset_sync est_pair_est  (.clk(est_clk), .arst_n(est_pair_arst_n), .rst_n(est_pair_est_n));
-  jc_reset_sync cor_pair_ctl  (.clk(ctl_clk), .arst_n(cor_pair_arst_n), .rst_n(cor_pair_ctl_n));
-  jc_reset_sync cor_pair_cor  (.clk(cor_clk), .arst_n(cor_pair_arst_n), .rst_n(cor_pair_cor_n));
-  jc_reset_sync cap_est       (.clk(est_clk), .arst_n(cap_arst_n),      .rst_n(cap_est_n));
-  jc_reset_sync cap_cor       (.clk(cor_clk), .arst_n(cap_arst_n),      .rst_n(cap_cor_n));
+  jc_reset_sync unit_sync    (.clk(ctl_clk), .arst_n(unit_arst_n),     .rst_n(unit_rst_n));
+  jc_reset_sync est_pair_ctl (.clk(ctl_clk), .arst_n(est_pair_arst_n), .rst_n(est_pair_ctl_n));
+  jc_reset_sync est_pair_est (.clk(est_clk), .arst_n(est_pair_arst_n), .rst_n(est_pair_est_n));
+  jc_reset_sync cor_pair_ctl (.clk(ctl_clk), .arst_n(cor_pair_arst_n), .rst_n(cor_pair_ctl_n));
+  jc_reset_sync cor_pair_cor (.clk(cor_clk), .arst_n(cor_pair_arst_n), .rst_n(cor_pair_cor_n));
+  jc_reset_sync eth_pair_ctl (.clk(ctl_clk), .arst_n(eth_pair_arst_n), .rst_n(eth_pair_ctl_n));
+  jc_reset_sync eth_pair_eth (.clk(eth_clk), .arst_n(eth_pair_arst_n), .rst_n(eth_pair_eth_n));
+  jc_reset_sync cap_est      (.clk(est_clk), .arst_n(cap_arst_n),      .rst_n(cap_est_n));
+  jc_reset_sync cap_cor      (.clk(cor_clk), .arst_n(cap_arst_n),      .rst_n(cap_cor_n));
 
-  assign link_soft_reset = soft_reset[ST_LINK];
-  assign est_soft_reset  = soft_reset[ST_EST];
-  assign cor_soft_reset  = soft_reset[ST_COR];
-  assign eth_soft_reset  = soft_reset[ST_ETH];
+  assign est_soft_reset = soft_reset[ST_EST];
+  assign cor_soft_reset = soft_reset[ST_COR];
+  assign eth_soft_reset = soft_reset[ST_ETH];
 
   // LEVELS INTO CTL_CLK
   logic link_up, est_up, cor_up, eth_up;
@@ -111,47 +112,40 @@ module jc_ctl
     .q({link_up, est_up, cor_up, eth_up, ref_locked, eth_locked, phy_int})
   );
 
-  logic [9:0] lane_trained;
-  logic       frame_lock;
-  logic       link_running;
-
-  jc_sync_bits #(.WIDTH(12)) sync_link (
-    .clk(ctl_clk), .rst_n(est_pair_ctl_n),
-    .d({link_stat.lane_trained, link_stat.frame_lock, link_stat.link_up}),
-    .q({lane_trained, frame_lock, link_running})
-  );
+  // CONFIGURATION COPIES
+  group_cfg_placeholder_t group_cfg_ctl;
+  corr_cfg_placeholder_t  corr_cfg_ctl;
+  est_cfg_placeholder_t   est_cfg_ctl;
+  cor_cfg_placeholder_t   cor_cfg_ctl;
+  udp_cfg_placeholder_t   udp_cfg_ctl;
+  logic                   est_write, cor_write, eth_write;
+  logic                   est_dirty, est_resend, est_busy;
+  logic                   cor_dirty, cor_resend, cor_busy;
+  logic                   eth_dirty, eth_resend, eth_busy;
 
   // CONFIGURATION INTO EST_CLK
   // A write marks the bus dirty and it is sent at once. After either end's
   // reset the ctl copy is sent again, and the domain counts as not ready until
   // that handshake is complete.
-  localparam int EST_CFG_BITS = $bits(link_cfg_placeholder_t) + $bits(group_cfg_placeholder_t) +
-                                $bits(est_cfg_placeholder_t) + $bits(udp_cfg_placeholder_t);
+  localparam int EST_CFG_BITS = $bits(group_cfg_placeholder_t) + $bits(corr_cfg_placeholder_t) +
+                                $bits(est_cfg_placeholder_t);
 
-  link_cfg_placeholder_t  link_cfg_ctl;
-  group_cfg_placeholder_t group_cfg_ctl;
-  est_cfg_placeholder_t   est_cfg_ctl;
-  udp_cfg_placeholder_t   udp_cfg_ctl;
-  cor_cfg_placeholder_t   cor_cfg_ctl;
-  logic                   est_write, cor_write;
-  logic                   est_dirty, est_resend, est_hs_busy;
-  logic                   cor_dirty, cor_resend, cor_hs_busy;
   logic [EST_CFG_BITS-1:0] est_bus;
-  logic                   est_update;
+  logic                    est_update;
 
   always_ff @(posedge ctl_clk or negedge est_pair_ctl_n)
     if (!est_pair_ctl_n) begin
       est_dirty  <= 1'b1;
       est_resend <= 1'b1;
     end else begin
-      if (est_write)                       est_dirty  <= 1'b1;
-      else if (!est_hs_busy)               est_dirty  <= 1'b0;
-      if (!est_dirty && !est_hs_busy)      est_resend <= 1'b0;
+      if (est_write)                  est_dirty  <= 1'b1;
+      else if (!est_busy)             est_dirty  <= 1'b0;
+      if (!est_dirty && !est_busy)    est_resend <= 1'b0;
     end
 
   jc_hs_bus #(.WIDTH(EST_CFG_BITS)) est_cfg_bus (
     .src_clk(ctl_clk), .src_rst_n(est_pair_ctl_n), .src_load(est_dirty),
-    .src_data({link_cfg_ctl, group_cfg_ctl, est_cfg_ctl, udp_cfg_ctl}), .src_busy(est_hs_busy),
+    .src_data({group_cfg_ctl, corr_cfg_ctl, est_cfg_ctl}), .src_busy(est_busy),
     .dst_clk(est_clk), .dst_rst_n(est_pair_est_n), .dst_data(est_bus), .dst_update(est_update)
   );
 
@@ -159,12 +153,11 @@ module jc_ctl
   // the ctl side was reset.
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
-      link_cfg  <= LINK_CFG_DEFAULT;
       group_cfg <= GROUP_CFG_DEFAULT;
+      corr_cfg  <= CORR_CFG_DEFAULT;
       est_cfg   <= EST_CFG_DEFAULT;
-      udp_cfg   <= UDP_CFG_DEFAULT;
     end else if (est_update) begin
-      {link_cfg, group_cfg, est_cfg, udp_cfg} <= est_bus;
+      {group_cfg, corr_cfg, est_cfg} <= est_bus;
     end
 
   // CONFIGURATION INTO COR_CLK
@@ -176,14 +169,14 @@ module jc_ctl
       cor_dirty  <= 1'b1;
       cor_resend <= 1'b1;
     end else begin
-      if (cor_write)                       cor_dirty  <= 1'b1;
-      else if (!cor_hs_busy)               cor_dirty  <= 1'b0;
-      if (!cor_dirty && !cor_hs_busy)      cor_resend <= 1'b0;
+      if (cor_write)                  cor_dirty  <= 1'b1;
+      else if (!cor_busy)             cor_dirty  <= 1'b0;
+      if (!cor_dirty && !cor_busy)    cor_resend <= 1'b0;
     end
 
   jc_hs_bus #(.WIDTH($bits(cor_cfg_placeholder_t))) cor_cfg_bus (
     .src_clk(ctl_clk), .src_rst_n(cor_pair_ctl_n), .src_load(cor_dirty),
-    .src_data(cor_cfg_ctl), .src_busy(cor_hs_busy),
+    .src_data(cor_cfg_ctl), .src_busy(cor_busy),
     .dst_clk(cor_clk), .dst_rst_n(cor_pair_cor_n), .dst_data(cor_bus), .dst_update(cor_update)
   );
 
@@ -191,99 +184,180 @@ module jc_ctl
     if (!cor_rst_n)      cor_cfg <= COR_CFG_DEFAULT;
     else if (cor_update) cor_cfg <= cor_bus;
 
-  // EVENTS FROM EST_CLK
-  localparam int EST_EVENTS = 5 + 3 * GROUPS + 5;
+  // CONFIGURATION INTO ETH_CLK
+  udp_cfg_placeholder_t eth_bus;
+  logic                 eth_update;
 
-  logic [EST_EVENTS-1:0] est_event;
-  logic [EST_EVENTS-1:0] est_event_ctl;
-  logic                  hist_missed;
-
-  always_comb begin
-    est_event = {link_stat.crc_error, link_stat.header_error, link_stat.cut_frame,
-                 link_stat.frame_ok, link_stat.link_loss,
-                 udp_stat.est_packet, udp_stat.est_drop, udp_stat.raw_packet, udp_stat.raw_drop,
-                 hist_missed, {3*GROUPS{1'b0}}};
-    for (int g = 0; g < GROUPS; g++) begin
-      est_event[3*g]     = group_stat[g].dropped;
-      est_event[3*g + 1] = est_stat[g].reacq;
-      est_event[3*g + 2] = est_stat[g].lag_move;
+  always_ff @(posedge ctl_clk or negedge eth_pair_ctl_n)
+    if (!eth_pair_ctl_n) begin
+      eth_dirty  <= 1'b1;
+      eth_resend <= 1'b1;
+    end else begin
+      if (eth_write)                  eth_dirty  <= 1'b1;
+      else if (!eth_busy)             eth_dirty  <= 1'b0;
+      if (!eth_dirty && !eth_busy)    eth_resend <= 1'b0;
     end
-  end
 
-  for (genvar i = 0; i < EST_EVENTS; i++) begin : g_est_event
-    jc_pulse_sync sync (
-      .src_clk(est_clk), .src_rst_n(est_pair_est_n), .src_pulse(est_event[i]),
-      .dst_clk(ctl_clk), .dst_rst_n(est_pair_ctl_n), .dst_pulse(est_event_ctl[i])
-    );
-  end
-
-  // EVENTS FROM COR_CLK
-  logic       tdd_untimed, tdd_misaligned, tdd_missing;
-  logic [6:0] cor_event;
-  logic [6:0] cor_event_ctl;
-
-  assign cor_event = {cor_sent, cor_stat.repeat_sent, cor_stat.overflow,
-                      cor_late, tdd_misaligned, tdd_missing, tdd_untimed};
-
-  for (genvar i = 0; i < 7; i++) begin : g_cor_event
-    jc_pulse_sync sync (
-      .src_clk(cor_clk), .src_rst_n(cor_pair_cor_n), .src_pulse(cor_event[i]),
-      .dst_clk(ctl_clk), .dst_rst_n(cor_pair_ctl_n), .dst_pulse(cor_event_ctl[i])
-    );
-  end
-
-  // TDD STATE INTO CTL_CLK
-  logic [9:0] tdd_state;
-  logic [9:0] tdd_snapshot;
-  logic       tdd_busy;
-  logic       tdd_update;
-
-  jc_hs_bus #(.WIDTH(10)) tdd_bus (
-    .src_clk(cor_clk), .src_rst_n(cor_pair_cor_n), .src_load(!tdd_busy),
-    .src_data({tdd.locked, tdd.slot, tdd.symbol}), .src_busy(tdd_busy),
-    .dst_clk(ctl_clk), .dst_rst_n(cor_pair_ctl_n), .dst_data(tdd_snapshot), .dst_update(tdd_update)
+  jc_hs_bus #(.WIDTH($bits(udp_cfg_placeholder_t))) eth_cfg_bus (
+    .src_clk(ctl_clk), .src_rst_n(eth_pair_ctl_n), .src_load(eth_dirty),
+    .src_data(udp_cfg_ctl), .src_busy(eth_busy),
+    .dst_clk(eth_clk), .dst_rst_n(eth_pair_eth_n), .dst_data(eth_bus), .dst_update(eth_update)
   );
 
-  always_ff @(posedge ctl_clk or negedge cor_pair_ctl_n)
-    if (!cor_pair_ctl_n) tdd_state <= '0;
-    else if (tdd_update) tdd_state <= tdd_snapshot;
+  always_ff @(posedge eth_clk or negedge eth_rst_n)
+    if (!eth_rst_n)      udp_cfg <= UDP_CFG_DEFAULT;
+    else if (eth_update) udp_cfg <= eth_bus;
 
-  // COUNT INCREMENTS
-  logic [COUNTERS-1:0][3:0] count_inc;
+  // EVENT COUNTS FROM EST_CLK
+  // Events are summed in their own clock and the sums cross as deltas on a
+  // handshake that reloads whenever it is free. An accumulator restarts from
+  // the current cycle's events in the cycle its value is taken, so nothing is
+  // lost or counted twice. A handshake takes at most 30 est_clk cycles and
+  // each source gives at most one event a cycle, so eight bits never wrap.
+  localparam int EST_STATE_BITS = GROUPS * 8 + COUNTERS * 8;
 
-  function automatic logic [3:0] ones(logic [GROUPS-1:0] bits);
+  logic                           hist_missed;
+  logic [COUNTERS-1:0][7:0]       est_inc;
+  logic [COUNTERS-1:0][7:0]       est_acc;
+  logic [GROUPS-1:0][7:0]         group_state_est;
+  logic                           est_state_busy;
+  logic [EST_STATE_BITS-1:0]      est_state;
+  logic                           est_state_update;
+
+  function automatic logic [7:0] ones(logic [GROUPS-1:0] bits);
     ones = '0;
-    for (int g = 0; g < GROUPS; g++) ones = ones + 4'(bits[g]);
+    for (int g = 0; g < GROUPS; g++) ones = ones + 8'(bits[g]);
   endfunction
 
   always_comb begin
-    logic [GROUPS-1:0] dropped, reacq, lag_move;
+    logic [GROUPS-1:0] accepted, drop_busy, drop_stale, drop_duplicate, drop_carrier;
+    logic [GROUPS-1:0] failed, closed_timeout, closed_empty, partial;
     for (int g = 0; g < GROUPS; g++) begin
-      dropped[g]  = est_event_ctl[3*g];
-      reacq[g]    = est_event_ctl[3*g + 1];
-      lag_move[g] = est_event_ctl[3*g + 2];
+      accepted[g]        = group_stat[g].accepted;
+      drop_busy[g]       = group_stat[g].drop_busy;
+      drop_stale[g]      = group_stat[g].drop_stale;
+      drop_duplicate[g]  = group_stat[g].drop_duplicate;
+      drop_carrier[g]    = group_stat[g].drop_carrier;
+      failed[g]          = group_stat[g].failed;
+      closed_timeout[g]  = group_stat[g].closed_timeout;
+      closed_empty[g]    = group_stat[g].closed_empty;
+      partial[g]         = group_stat[g].partial;
+      group_state_est[g] = {group_stat[g].free_halves, group_stat[g].queued};
     end
-    count_inc                  = '0;
-    count_inc[C_CRC_ERRORS]    = 4'(est_event_ctl[3*GROUPS + 9]);
-    count_inc[C_HDR_ERRORS]    = 4'(est_event_ctl[3*GROUPS + 8]);
-    count_inc[C_CUT_FRAMES]    = 4'(est_event_ctl[3*GROUPS + 7]);
-    count_inc[C_FRAMES_OK]     = 4'(est_event_ctl[3*GROUPS + 6]);
-    count_inc[C_LINK_LOSSES]   = 4'(est_event_ctl[3*GROUPS + 5]);
-    count_inc[C_EST_PACKETS]   = 4'(est_event_ctl[3*GROUPS + 4]);
-    count_inc[C_EST_DROPS]     = 4'(est_event_ctl[3*GROUPS + 3]);
-    count_inc[C_RAW_PACKETS]   = 4'(est_event_ctl[3*GROUPS + 2]);
-    count_inc[C_RAW_DROPS]     = 4'(est_event_ctl[3*GROUPS + 1]);
-    count_inc[C_HIST_MISSED]   = 4'(est_event_ctl[3*GROUPS]);
-    count_inc[C_DROPPED]       = ones(dropped);
-    count_inc[C_REACQS]        = ones(reacq);
-    count_inc[C_LAG_MOVES]     = ones(lag_move);
-    count_inc[C_COR_SENT]      = 4'(cor_event_ctl[6]);
-    count_inc[C_COR_REPEATS]   = 4'(cor_event_ctl[5]);
-    count_inc[C_COR_OVERFLOWS] = 4'(cor_event_ctl[4]);
-    count_inc[C_COR_LATE]      = 4'(cor_event_ctl[3]);
-    count_inc[C_MISALIGNED]    = 4'(cor_event_ctl[2]);
-    count_inc[C_MISSING]       = 4'(cor_event_ctl[1]);
-    count_inc[C_UNTIMED]       = 4'(cor_event_ctl[0]);
+    est_inc                   = '0;
+    est_inc[C_CRC_ERRORS]     = 8'(link_stat.crc_error);
+    est_inc[C_HDR_ERRORS]     = 8'(link_stat.header_error);
+    est_inc[C_CUT_FRAMES]     = 8'(link_stat.cut_frame);
+    est_inc[C_FRAMES_OK]      = 8'(link_stat.frame_ok);
+    est_inc[C_ACCEPTED]       = ones(accepted);
+    est_inc[C_DROP_BUSY]      = ones(drop_busy);
+    est_inc[C_DROP_STALE]     = ones(drop_stale);
+    est_inc[C_DROP_DUPLICATE] = ones(drop_duplicate);
+    est_inc[C_DROP_CARRIER]   = ones(drop_carrier);
+    est_inc[C_FAILED]         = ones(failed);
+    est_inc[C_CLOSED_TIMEOUT] = ones(closed_timeout);
+    est_inc[C_CLOSED_EMPTY]   = ones(closed_empty);
+    est_inc[C_PARTIAL]        = ones(partial);
+    est_inc[C_REC_UPDATED]    = 8'(rec_valid && rec.flags.updated);
+    est_inc[C_REC_FROZEN]     = 8'(rec_valid && rec.flags.frozen);
+    est_inc[C_REC_NO_WINDOW]  = 8'(rec_valid && rec.flags.no_window);
+    est_inc[C_REC_HELD]       = 8'(rec_valid && rec.flags.held);
+    est_inc[C_REC_LAG_MOVED]  = 8'(rec_valid && rec.flags.lag_moved);
+    est_inc[C_REC_REACQ]      = 8'(rec_valid && rec.flags.reacq);
+    est_inc[C_RECORDS]        = 8'(rec_valid);
+    est_inc[C_HIST_MISSED]    = 8'(hist_missed);
+  end
+
+  always_ff @(posedge est_clk or negedge est_pair_est_n)
+    if (!est_pair_est_n) est_acc <= '0;
+    else
+      for (int i = 0; i < COUNTERS; i++)
+        est_acc[i] <= (est_state_busy ? est_acc[i] : 8'd0) + est_inc[i];
+
+  jc_hs_bus #(.WIDTH(EST_STATE_BITS)) est_state_bus (
+    .src_clk(est_clk), .src_rst_n(est_pair_est_n), .src_load(1'b1),
+    .src_data({group_state_est, est_acc}), .src_busy(est_state_busy),
+    .dst_clk(ctl_clk), .dst_rst_n(est_pair_ctl_n), .dst_data(est_state), .dst_update(est_state_update)
+  );
+
+  logic [GROUPS-1:0][7:0] group_state;
+
+  always_ff @(posedge ctl_clk or negedge est_pair_ctl_n)
+    if (!est_pair_ctl_n)        group_state <= '0;
+    else if (est_state_update)  group_state <= est_state[EST_STATE_BITS-1 -: GROUPS*8];
+
+  // EVENT COUNTS AND STATE FROM COR_CLK
+  localparam int COR_STATE_BITS = 10 + 80 + COUNTERS * 8;
+
+  logic                      tdd_untimed, tdd_misaligned, tdd_missing;
+  logic [COUNTERS-1:0][7:0]  cor_inc;
+  logic [COUNTERS-1:0][7:0]  cor_acc;
+  logic                      cor_state_busy;
+  logic [COR_STATE_BITS-1:0] cor_state_bus;
+  logic                      cor_state_update;
+  logic [9:0]                tdd_state;
+  logic [79:0]               cor_state;
+
+  always_comb begin
+    cor_inc                 = '0;
+    cor_inc[C_COR_LATE]     = 8'(cor_late);
+    cor_inc[C_COR_UNTIMED]  = 8'(tdd_untimed);
+    cor_inc[C_MISALIGNED]   = 8'(tdd_misaligned);
+    cor_inc[C_MISSING]      = 8'(tdd_missing);
+  end
+
+  always_ff @(posedge cor_clk or negedge cor_pair_cor_n)
+    if (!cor_pair_cor_n) cor_acc <= '0;
+    else
+      for (int i = 0; i < COUNTERS; i++)
+        cor_acc[i] <= (cor_state_busy ? cor_acc[i] : 8'd0) + cor_inc[i];
+
+  jc_hs_bus #(.WIDTH(COR_STATE_BITS)) cor_state_xing (
+    .src_clk(cor_clk), .src_rst_n(cor_pair_cor_n), .src_load(1'b1),
+    .src_data({tdd.locked, tdd.slot, tdd.symbol, cor_stat.known, cor_stat.fresh_count,
+               cor_stat.repeat_count, cor_stat.drop_count, cor_acc}),
+    .src_busy(cor_state_busy),
+    .dst_clk(ctl_clk), .dst_rst_n(cor_pair_ctl_n), .dst_data(cor_state_bus), .dst_update(cor_state_update)
+  );
+
+  always_ff @(posedge ctl_clk or negedge cor_pair_ctl_n)
+    if (!cor_pair_ctl_n) begin
+      tdd_state <= '0;
+      cor_state <= '0;
+    end else if (cor_state_update) begin
+      {tdd_state, cor_state} <= cor_state_bus[COR_STATE_BITS-1 -: 90];
+    end
+
+  // STATE FROM ETH_CLK
+  logic [80:0] udp_state_bus;
+  logic [80:0] udp_state;
+  logic        udp_state_busy;
+  logic        udp_state_update;
+
+  jc_hs_bus #(.WIDTH(81)) eth_state_xing (
+    .src_clk(eth_clk), .src_rst_n(eth_pair_eth_n), .src_load(!udp_state_busy),
+    .src_data({udp_stat.active, udp_stat.est_sent, udp_stat.raw_sent, udp_stat.est_dropped,
+               udp_stat.raw_dropped, udp_stat.rec_dropped}),
+    .src_busy(udp_state_busy),
+    .dst_clk(ctl_clk), .dst_rst_n(eth_pair_ctl_n), .dst_data(udp_state_bus), .dst_update(udp_state_update)
+  );
+
+  always_ff @(posedge ctl_clk or negedge eth_pair_ctl_n)
+    if (!eth_pair_ctl_n)       udp_state <= '0;
+    else if (udp_state_update) udp_state <= udp_state_bus;
+
+  // COUNT INCREMENTS IN CTL_CLK
+  logic [COUNTERS-1:0][7:0] count_add;
+
+  always_comb begin
+    count_add = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (est_state_update) count_add[i] = count_add[i] | est_state[i*8 +: 8];
+      if (cor_state_update) count_add[i] = count_add[i] | cor_state_bus[i*8 +: 8];
+    end
+    count_add[C_LOSS_CLOCK]  = 8'(link_stat.loss_clock);
+    count_add[C_LOSS_LANE]   = 8'(link_stat.loss_lane);
+    count_add[C_LOSS_HEADER] = 8'(link_stat.loss_header);
   end
 
   // SPI TARGET
@@ -332,14 +406,14 @@ module jc_ctl
     .spi_error_addr(spi_error_addr), .spi_error_write(spi_error_write),
     .status_byte(status_byte),
     .soft_reset(soft_reset), .link_up(link_up), .est_up(est_up), .cor_up(cor_up), .eth_up(eth_up),
-    .est_resend(est_resend), .cor_resend(cor_resend),
-    .est_busy(est_dirty | est_hs_busy), .cor_busy(cor_dirty | cor_hs_busy),
-    .est_write(est_write), .cor_write(cor_write),
-    .link_cfg(link_cfg_ctl), .group_cfg(group_cfg_ctl), .est_cfg(est_cfg_ctl),
-    .udp_cfg(udp_cfg_ctl), .cor_cfg(cor_cfg_ctl),
-    .lane_trained(lane_trained), .frame_lock(frame_lock), .link_running(link_running),
-    .clock_present(link_clock_present), .ref_locked(ref_locked), .eth_locked(eth_locked),
-    .phy_int(phy_int), .tdd_state(tdd_state), .count_inc(count_inc),
+    .est_resend(est_resend), .cor_resend(cor_resend), .eth_resend(eth_resend),
+    .est_busy(est_dirty | est_busy), .cor_busy(cor_dirty | cor_busy), .eth_busy(eth_dirty | eth_busy),
+    .est_write(est_write), .cor_write(cor_write), .eth_write(eth_write),
+    .link_cfg(link_cfg), .group_cfg(group_cfg_ctl), .corr_cfg(corr_cfg_ctl), .est_cfg(est_cfg_ctl),
+    .cor_cfg(cor_cfg_ctl), .udp_cfg(udp_cfg_ctl),
+    .link_stat(link_stat), .ref_locked(ref_locked), .eth_locked(eth_locked), .phy_int(phy_int),
+    .group_state(group_state), .tdd_state(tdd_state), .cor_state(cor_state), .udp_state(udp_state),
+    .count_add(count_add),
     .table_write(table_write), .table_read(table_read), .table_read_active(table_read_active),
     .table_addr(table_addr), .table_wdata(table_wdata), .table_rdone(table_rdone),
     .table_rdata(table_rdata), .table_commit(table_commit), .table_busy(table_busy),
@@ -377,7 +451,7 @@ module jc_ctl
   // TDD TIMING
   jc_ctl_tdd tdd_unit (
     .cor_clk(cor_clk), .cor_rst_n(cor_rst_n), .radio_frame(radio_frame), .tdd(tdd),
-    .cor_sent(cor_sent), .cor_sent_event(cor_sent_event), .cor_late(cor_late),
+    .cor_sent(cor_stat.sent), .cor_sent_event(cor_stat.sent_event), .cor_late(cor_late),
     .cor_untimed(tdd_untimed), .misaligned(tdd_misaligned), .missing(tdd_missing),
     .est_clk(est_clk), .cap_est_rst_n(cap_est_n), .cap_cor_rst_n(cap_cor_n), .dfr(dfr)
   );

@@ -41,54 +41,55 @@ package jc_ctl_pkg;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
 
   // LINK REGISTERS
-  localparam logic [15:0] A_LINK_CONTROL    = 16'h0100;
-  localparam logic [15:0] A_LINK_LOSS_LIMIT = 16'h0101;
-  localparam logic [15:0] A_LINK_STATUS     = 16'h0102;
-  localparam logic [15:0] A_LINK_DELAY      = 16'h0108;   // ten lanes, 0x0108 to 0x0111
-  localparam logic [15:0] A_LINK_CRC_ERRORS = 16'h0120;
-  localparam logic [15:0] A_LINK_HDR_ERRORS = 16'h0121;
-  localparam logic [15:0] A_LINK_CUT_FRAMES = 16'h0122;
-  localparam logic [15:0] A_LINK_FRAMES_OK  = 16'h0123;
-  localparam logic [15:0] A_LINK_LOSSES     = 16'h0124;
+  localparam logic [15:0] A_LINK_CONTROL     = 16'h0100;
+  localparam logic [15:0] A_LINK_LOSS_LIMIT  = 16'h0101;
+  localparam logic [15:0] A_LINK_STATUS      = 16'h0102;
+  localparam logic [15:0] A_LINK_SLIPS       = 16'h0103;
+  localparam logic [15:0] A_LINK_DELAY       = 16'h0108;   // eleven lanes, 0x0108 to 0x0112
+  localparam logic [15:0] A_LINK_CRC_ERRORS  = 16'h0120;   // counters to 0x0126
 
-  // GROUP AND ESTIMATOR REGISTERS
-  localparam logic [15:0] A_GROUP_TIMEOUT   = 16'h0200;
-  localparam logic [15:0] A_EXCITE_ENERGY   = 16'h0201;
-  localparam logic [15:0] A_EXCITE_PEAK     = 16'h0202;
-  localparam logic [15:0] A_EXCITE_SPREAD   = 16'h0203;
-  localparam logic [15:0] A_GROUP_DROPPED   = 16'h0210;
-  localparam logic [15:0] A_EST_FORGET      = 16'h0280;
-  localparam logic [15:0] A_EST_PDIAG_BOUND = 16'h0281;
-  localparam logic [15:0] A_EST_HOLD_COUNT  = 16'h0282;
-  localparam logic [15:0] A_EST_REACQS      = 16'h0290;
-  localparam logic [15:0] A_EST_LAG_MOVES   = 16'h0291;
+  // GROUP, CORRELATOR AND ESTIMATOR REGISTERS
+  localparam logic [15:0] A_GROUP_TIMEOUT    = 16'h0200;
+  localparam logic [15:0] A_CORR_ENERGY      = 16'h0201;
+  localparam logic [15:0] A_CORR_PEAK        = 16'h0202;
+  localparam logic [15:0] A_CORR_SPREAD      = 16'h0203;
+  localparam logic [15:0] A_GROUP_ACCEPTED   = 16'h0210;   // counters to 0x0218
+  localparam logic [15:0] A_GROUP_STATE      = 16'h0220;   // eight groups, 0x0220 to 0x0227
+  localparam logic [15:0] A_EST_LAMBDA       = 16'h0280;
+  localparam logic [15:0] A_EST_P_LOG2       = 16'h0281;
+  localparam logic [15:0] A_EST_HOLD         = 16'h0282;
+  localparam logic [15:0] A_EST_LAG          = 16'h0283;
+  localparam logic [15:0] A_REC_UPDATED      = 16'h0290;   // counters to 0x0296
 
   // CORRECTION AND TDD REGISTERS
-  localparam logic [15:0] A_COR_CONTROL     = 16'h0300;
-  localparam logic [15:0] A_TDD_STATUS      = 16'h0302;
-  localparam logic [15:0] A_COR_SENT        = 16'h0310;
-  localparam logic [15:0] A_COR_REPEATS     = 16'h0311;
-  localparam logic [15:0] A_COR_LATE        = 16'h0312;
-  localparam logic [15:0] A_COR_OVERFLOWS   = 16'h0313;
-  localparam logic [15:0] A_TDD_MISALIGNED  = 16'h0314;
-  localparam logic [15:0] A_TDD_MISSING     = 16'h0315;
-  localparam logic [15:0] A_COR_UNTIMED     = 16'h0316;
+  localparam logic [15:0] A_COR_CONTROL      = 16'h0300;
+  localparam logic [15:0] A_TDD_STATUS       = 16'h0302;
+  localparam logic [15:0] A_COR_KNOWN        = 16'h0303;
+  localparam logic [15:0] A_COR_SENT         = 16'h0310;
+  localparam logic [15:0] A_COR_REPEATS      = 16'h0311;
+  localparam logic [15:0] A_COR_LATE         = 16'h0312;
+  localparam logic [15:0] A_COR_DROPS        = 16'h0313;
+  localparam logic [15:0] A_TDD_MISALIGNED   = 16'h0314;
+  localparam logic [15:0] A_TDD_MISSING      = 16'h0315;
+  localparam logic [15:0] A_COR_UNTIMED      = 16'h0316;
 
   // UDP REGISTERS
-  localparam logic [15:0] A_UDP_CONTROL     = 16'h0400;
-  localparam logic [15:0] A_UDP_SRC_MAC_HI  = 16'h0401;
-  localparam logic [15:0] A_UDP_SRC_MAC_LO  = 16'h0402;
-  localparam logic [15:0] A_UDP_DST_MAC_HI  = 16'h0403;
-  localparam logic [15:0] A_UDP_DST_MAC_LO  = 16'h0404;
-  localparam logic [15:0] A_UDP_SRC_IP      = 16'h0405;
-  localparam logic [15:0] A_UDP_DST_IP      = 16'h0406;
-  localparam logic [15:0] A_UDP_SRC_PORT    = 16'h0407;
-  localparam logic [15:0] A_UDP_EST_PORT    = 16'h0408;
-  localparam logic [15:0] A_UDP_RAW_PORT    = 16'h0409;
-  localparam logic [15:0] A_UDP_EST_PACKETS = 16'h0410;
-  localparam logic [15:0] A_UDP_EST_DROPS   = 16'h0411;
-  localparam logic [15:0] A_UDP_RAW_PACKETS = 16'h0412;
-  localparam logic [15:0] A_UDP_RAW_DROPS   = 16'h0413;
+  localparam logic [15:0] A_UDP_CONTROL      = 16'h0400;
+  localparam logic [15:0] A_UDP_SRC_MAC_HI   = 16'h0401;
+  localparam logic [15:0] A_UDP_SRC_MAC_LO   = 16'h0402;
+  localparam logic [15:0] A_UDP_DST_MAC_HI   = 16'h0403;
+  localparam logic [15:0] A_UDP_DST_MAC_LO   = 16'h0404;
+  localparam logic [15:0] A_UDP_SRC_IP       = 16'h0405;
+  localparam logic [15:0] A_UDP_DST_IP       = 16'h0406;
+  localparam logic [15:0] A_UDP_SRC_PORT     = 16'h0407;
+  localparam logic [15:0] A_UDP_EST_PORT     = 16'h0408;
+  localparam logic [15:0] A_UDP_RAW_PORT     = 16'h0409;
+  localparam logic [15:0] A_UDP_STATUS       = 16'h040A;
+  localparam logic [15:0] A_UDP_EST_SENT     = 16'h0410;
+  localparam logic [15:0] A_UDP_EST_DROPPED  = 16'h0411;
+  localparam logic [15:0] A_UDP_RAW_SENT     = 16'h0412;
+  localparam logic [15:0] A_UDP_RAW_DROPPED  = 16'h0413;
+  localparam logic [15:0] A_UDP_REC_DROPPED  = 16'h0414;
 
   // MDIO REGISTERS
   localparam logic [15:0] A_MDIO_COMMAND    = 16'h0500;
@@ -107,27 +108,37 @@ package jc_ctl_pkg;
   localparam logic [15:0] A_HISTORY         = 16'h4000;   // 4096 words, chain * 128 + record * 4 + word
 
   // COUNTERS
-  localparam int C_CRC_ERRORS    = 0;
-  localparam int C_HDR_ERRORS    = 1;
-  localparam int C_CUT_FRAMES    = 2;
-  localparam int C_FRAMES_OK     = 3;
-  localparam int C_LINK_LOSSES   = 4;
-  localparam int C_DROPPED       = 5;
-  localparam int C_REACQS        = 6;
-  localparam int C_LAG_MOVES     = 7;
-  localparam int C_COR_SENT      = 8;
-  localparam int C_COR_REPEATS   = 9;
-  localparam int C_COR_LATE      = 10;
-  localparam int C_COR_OVERFLOWS = 11;
-  localparam int C_MISALIGNED    = 12;
-  localparam int C_MISSING       = 13;
-  localparam int C_UNTIMED       = 14;
-  localparam int C_EST_PACKETS   = 15;
-  localparam int C_EST_DROPS     = 16;
-  localparam int C_RAW_PACKETS   = 17;
-  localparam int C_RAW_DROPS     = 18;
-  localparam int C_HIST_MISSED   = 19;
-  localparam int COUNTERS        = 20;
+  // Index in the counter memory. Link events 0 to 6, group events 7 to 15,
+  // record flags 16 to 22, then the history and the correction check.
+  localparam int C_CRC_ERRORS     = 0;
+  localparam int C_HDR_ERRORS     = 1;
+  localparam int C_CUT_FRAMES     = 2;
+  localparam int C_FRAMES_OK      = 3;
+  localparam int C_LOSS_CLOCK     = 4;
+  localparam int C_LOSS_LANE      = 5;
+  localparam int C_LOSS_HEADER    = 6;
+  localparam int C_ACCEPTED       = 7;
+  localparam int C_DROP_BUSY      = 8;
+  localparam int C_DROP_STALE     = 9;
+  localparam int C_DROP_DUPLICATE = 10;
+  localparam int C_DROP_CARRIER   = 11;
+  localparam int C_FAILED         = 12;
+  localparam int C_CLOSED_TIMEOUT = 13;
+  localparam int C_CLOSED_EMPTY   = 14;
+  localparam int C_PARTIAL        = 15;
+  localparam int C_REC_UPDATED    = 16;
+  localparam int C_REC_FROZEN     = 17;
+  localparam int C_REC_NO_WINDOW  = 18;
+  localparam int C_REC_HELD       = 19;
+  localparam int C_REC_LAG_MOVED  = 20;
+  localparam int C_REC_REACQ      = 21;
+  localparam int C_RECORDS        = 22;
+  localparam int C_HIST_MISSED    = 23;
+  localparam int C_COR_LATE       = 24;
+  localparam int C_COR_UNTIMED    = 25;
+  localparam int C_MISALIGNED     = 26;
+  localparam int C_MISSING        = 27;
+  localparam int COUNTERS         = 28;
 
   // IRQ STATUS BITS
   localparam int IRQ_REF_UNLOCK   = 0;
@@ -148,60 +159,109 @@ package jc_ctl_pkg;
   localparam int IRQ_BITS         = 15;
 
   // PLACEHOLDER UNIT STRUCTS
-  // These stand in for the units' own configuration and status structs until
-  // their packages exist. Events are one-cycle pulses, at most one cycle in
-  // sixteen of the source clock.
-  typedef struct packed {
-    logic [9:0][6:0] lane_delay;          // input delay taps per lane
-    logic            delay_manual;        // use lane_delay instead of training
-    logic [7:0]      frame_loss_limit;    // frame-lane failures before link loss
-    logic [7:0]      header_loss_limit;   // header failures before link loss
+  // Copies of the units' configuration and status structs, field for field,
+  // until their packages are on the main line. Swapping in the real types
+  // changes no bit.
+  localparam int LINK_LANES = 11;          // ten data lanes and the frame lane
+
+  typedef struct packed {                  // jc_link_pkg::link_cfg_t, ctl_clk
+    logic                       hold;
+    logic [3:0]                 clk_timeout;
+    logic [7:0]                 lane_err_limit;
+    logic [3:0]                 hdr_err_limit;
+    logic [LINK_LANES-1:0][6:0] lane_delay;
   } link_cfg_placeholder_t;
 
-  typedef struct packed {
-    logic [9:0] lane_trained;
-    logic       frame_lock;
-    logic       link_up;
-    logic       crc_error;     // event
-    logic       header_error;  // event
-    logic       cut_frame;     // event
-    logic       frame_ok;      // event
-    logic       link_loss;     // event
+  localparam link_cfg_placeholder_t LINK_CFG_DEFAULT = '{
+    hold: 1'b0, clk_timeout: 4'd5, lane_err_limit: 8'd32, hdr_err_limit: 4'd4, lane_delay: '0
+  };
+
+  typedef struct packed {                  // jc_link_pkg::link_stat_t
+    logic [2:0]            state;          // ctl_clk levels
+    logic                  clk_present;
+    logic                  trained;
+    logic                  locked;
+    logic [1:0]            frame_slip;
+    logic [9:0][1:0]       lane_slip;
+    logic                  loss_clock;     // ctl_clk events
+    logic                  loss_lane;
+    logic                  loss_header;
+    logic                  frame_ok;       // est_clk events
+    logic                  crc_error;
+    logic                  header_error;
+    logic                  cut_frame;
   } link_stat_placeholder_t;
 
-  typedef struct packed {
+  localparam logic [2:0] LINK_RUN = 3'd5;  // restart state with the link up
+
+  typedef struct packed {                  // jc_group_pkg::group_cfg_t, est_clk
     logic [15:0] timeout;
-    logic [15:0] energy_min;
-    logic [15:0] peak_min;
-    logic [15:0] spread_max;
   } group_cfg_placeholder_t;
 
-  typedef struct packed {
-    logic dropped;             // event
+  localparam group_cfg_placeholder_t GROUP_CFG_DEFAULT = '{timeout: 16'd3687};
+
+  typedef struct packed {                  // jc_group_pkg::group_stat_t, est_clk
+    logic       accepted;
+    logic       drop_busy;
+    logic       drop_stale;
+    logic       drop_duplicate;
+    logic       drop_carrier;
+    logic       failed;
+    logic       closed_timeout;
+    logic       closed_empty;
+    logic       partial;
+    logic [3:0] free_halves;
+    logic [3:0] queued;
   } group_stat_placeholder_t;
 
-  typedef struct packed {
-    logic [4:0]  forget_exp;   // m in lambda = 1 - 2^-m
-    logic [31:0] p_diag_bound;
-    logic [7:0]  hold_count;
+  typedef struct packed {                  // jc_est_pkg::corr_cfg_t, est_clk
+    logic [21:0] energy_min;
+    logic [9:0]  peak_min;
+    logic [1:0]  margin_shift;
+    logic [5:0]  rho1_max;
+    logic [5:0]  rho2_tol;
+  } corr_cfg_placeholder_t;
+
+  localparam corr_cfg_placeholder_t CORR_CFG_DEFAULT = '{
+    energy_min: 22'd16384, peak_min: 10'd128, margin_shift: 2'd3, rho1_max: 6'd58, rho2_tol: 6'd13
+  };
+
+  typedef struct packed {                  // jc_est_pkg::est_cfg_t, est_clk
+    logic [4:0]        lambda_shift;
+    logic signed [5:0] p_bound_log2;
+    logic signed [5:0] p_init_log2;
+    logic [5:0]        hold_windows;
+    logic [1:0]        move_windows;
+    logic [1:0]        reacq_windows;
+    logic [9:0]        move_threshold;
   } est_cfg_placeholder_t;
 
-  typedef struct packed {
-    logic reacq;               // event
-    logic lag_move;            // event
-  } est_stat_placeholder_t;
+  localparam est_cfg_placeholder_t EST_CFG_DEFAULT = '{
+    lambda_shift: 5'd14, p_bound_log2: 6'sd0, p_init_log2: -6'sd1, hold_windows: 6'd16,
+    move_windows: 2'd2, reacq_windows: 2'd3, move_threshold: 10'd614
+  };
 
-  typedef struct packed {
+  typedef struct packed {                  // jc_out_pkg::cor_cfg_t, cor_clk
+    logic        enable;
     logic        repeat_enable;
-    logic [15:0] repeat_gap;   // cor_clk cycles between repeated frames
+    logic [15:0] repeat_gap;
   } cor_cfg_placeholder_t;
 
-  typedef struct packed {
-    logic repeat_sent;         // event
-    logic overflow;            // event
+  localparam cor_cfg_placeholder_t COR_CFG_DEFAULT = '{
+    enable: 1'b1, repeat_enable: 1'b1, repeat_gap: 16'd256
+  };
+
+  typedef struct packed {                  // jc_out_pkg::cor_stat_t, cor_clk
+    logic        sent;
+    logic [4:0]  sent_chain;
+    logic [15:0] sent_event;
+    logic [31:0] known;
+    logic [15:0] fresh_count;
+    logic [15:0] repeat_count;
+    logic [15:0] drop_count;
   } cor_stat_placeholder_t;
 
-  typedef struct packed {
+  typedef struct packed {                  // jc_out_pkg::udp_cfg_t, eth_clk
     logic        est_enable;
     logic        raw_enable;
     logic [4:0]  raw_chain;
@@ -214,36 +274,21 @@ package jc_ctl_pkg;
     logic [15:0] raw_port;
   } udp_cfg_placeholder_t;
 
-  typedef struct packed {
-    logic est_packet;          // event
-    logic est_drop;            // event
-    logic raw_packet;          // event
-    logic raw_drop;            // event
-  } udp_stat_placeholder_t;
-
-  // DEFAULTS
-  localparam link_cfg_placeholder_t LINK_CFG_DEFAULT = '{
-    lane_delay: '0, delay_manual: 1'b0, frame_loss_limit: 8'd8, header_loss_limit: 8'd4
-  };
-
-  localparam group_cfg_placeholder_t GROUP_CFG_DEFAULT = '{
-    timeout: 16'd3687, energy_min: 16'h0100, peak_min: 16'h0080, spread_max: 16'hC000
-  };
-
-  localparam est_cfg_placeholder_t EST_CFG_DEFAULT = '{
-    forget_exp: 5'd14, p_diag_bound: 32'h4000_0000, hold_count: 8'd4
-  };
-
-  localparam cor_cfg_placeholder_t COR_CFG_DEFAULT = '{
-    repeat_enable: 1'b1, repeat_gap: 16'd1920
-  };
-
   localparam udp_cfg_placeholder_t UDP_CFG_DEFAULT = '{
     est_enable: 1'b0, raw_enable: 1'b0, raw_chain: 5'd0,
     src_mac: 48'h02_00_00_00_00_01, dst_mac: 48'hFF_FF_FF_FF_FF_FF,
-    src_ip: 32'hC0A8_0102, dst_ip: 32'hC0A8_0101,
-    src_port: 16'd5000, est_port: 16'd5001, raw_port: 16'd5002
+    src_ip: 32'hC0A8_010A, dst_ip: 32'hC0A8_0101,
+    src_port: 16'd49152, est_port: 16'd49153, raw_port: 16'd49154
   };
+
+  typedef struct packed {                  // jc_out_pkg::udp_stat_t, eth_clk
+    logic        active;
+    logic [15:0] est_sent;
+    logic [15:0] raw_sent;
+    logic [15:0] est_dropped;
+    logic [15:0] raw_dropped;
+    logic [15:0] rec_dropped;
+  } udp_stat_placeholder_t;
 
   // TDD TIME
   // NR numerology 1 at one cor_clk cycle per 122.88 Msps sample.

@@ -1,4 +1,4 @@
-// Register file, refusal rules, counters, health and interrupt.
+// Register file, refusal rules, health and interrupt.
 module jc_ctl_regs
   import jc_pkg::*;
   import jc_ctl_pkg::*;
@@ -29,28 +29,34 @@ module jc_ctl_regs
   input  logic        eth_up,
   input  logic        est_resend,         // configuration not yet re-sent after a reset
   input  logic        cor_resend,
+  input  logic        eth_resend,
   input  logic        est_busy,           // configuration handshake in flight
   input  logic        cor_busy,
-  output logic        est_write,          // one cycle, an est-bound register changed
+  input  logic        eth_busy,
+  output logic        est_write,          // one cycle, a bound register changed
   output logic        cor_write,
+  output logic        eth_write,
 
   // CONFIGURATION
-  output link_cfg_placeholder_t  link_cfg,
+  output link_cfg_placeholder_t  link_cfg,     // used in ctl_clk
   output group_cfg_placeholder_t group_cfg,
+  output corr_cfg_placeholder_t  corr_cfg,
   output est_cfg_placeholder_t   est_cfg,
-  output udp_cfg_placeholder_t   udp_cfg,
   output cor_cfg_placeholder_t   cor_cfg,
+  output udp_cfg_placeholder_t   udp_cfg,
 
-  // STATUS, SYNCHRONIZED
-  input  logic [9:0]  lane_trained,
-  input  logic        frame_lock,
-  input  logic        link_running,
-  input  logic        clock_present,
+  // STATUS IN CTL_CLK
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  link_stat_placeholder_t link_stat,    // ctl_clk fields only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ref_locked,
   input  logic        eth_locked,
   input  logic        phy_int,
+  input  logic [GROUPS-1:0][7:0] group_state,  // free halves, queued
   input  logic [9:0]  tdd_state,          // locked, slot, symbol
-  input  logic [COUNTERS-1:0][3:0] count_inc,
+  input  logic [79:0] cor_state,          // known, fresh, repeat, drop
+  input  logic [80:0] udp_state,          // active, est sent, raw sent, est dropped, raw dropped, rec dropped
+  input  logic [COUNTERS-1:0][7:0] count_add,
 
   // TABLE
   output logic        table_write,
@@ -85,32 +91,34 @@ module jc_ctl_regs
 
   // ADDRESS DECODE
   typedef enum logic [3:0] {
-    G_GLOBAL, G_CTL, G_LINK_CFG, G_LINK_STAT, G_EST_CFG, G_COR_CFG, G_COR_STAT,
-    G_UDP_CFG, G_MDIO, G_COMMIT, G_TABLE, G_HIST, G_NONE
+    G_GLOBAL, G_CTL, G_EST_CFG, G_EST_STAT, G_COR_CFG, G_COR_STAT,
+    G_UDP_CFG, G_UDP_STAT, G_MDIO, G_COMMIT, G_TABLE, G_HIST, G_NONE
   } group_t;
 
   function automatic group_t group_of(logic [15:0] a);
-    if (a <= A_ERROR_INFO)                                    return G_GLOBAL;
-    if (a == A_LINK_CONTROL || a == A_LINK_LOSS_LIMIT)        return G_LINK_CFG;
-    if (a >= A_LINK_DELAY && a < A_LINK_DELAY + 16'd10)       return G_LINK_CFG;
-    if (a == A_LINK_STATUS)                                   return G_LINK_STAT;
-    if (a >= A_LINK_CRC_ERRORS && a <= A_LINK_LOSSES)         return G_CTL;
-    if (a >= A_GROUP_TIMEOUT && a <= A_EXCITE_SPREAD)         return G_EST_CFG;
-    if (a >= A_EST_FORGET && a <= A_EST_HOLD_COUNT)           return G_EST_CFG;
-    if (a == A_GROUP_DROPPED || a == A_EST_REACQS || a == A_EST_LAG_MOVES) return G_CTL;
-    if (a == A_COR_CONTROL)                                   return G_COR_CFG;
-    if (a == A_TDD_STATUS)                                    return G_COR_STAT;
-    if (a >= A_COR_SENT && a <= A_COR_UNTIMED)                return G_CTL;
-    if (a >= A_UDP_CONTROL && a <= A_UDP_RAW_PORT)            return G_UDP_CFG;
-    if (a >= A_UDP_EST_PACKETS && a <= A_UDP_RAW_DROPS)       return G_CTL;
-    if (a == A_MDIO_COMMAND)                                  return G_MDIO;
-    if (a == A_MDIO_STATUS || a == A_PHY_CONTROL)             return G_CTL;
-    if (a == A_TABLE_COMMIT)                                  return G_COMMIT;
-    if (a == A_TABLE_STATUS)                                  return G_CTL;
-    if (a == A_HIST_MISSED || a == A_HIST_STATE)              return G_CTL;
-    if (a >= A_TABLE_SHADOW && a < A_TABLE_SHADOW + 16'd64)   return G_TABLE;
-    if (a >= A_TABLE_ACTIVE && a < A_TABLE_ACTIVE + 16'd64)   return G_TABLE;
-    if (a >= A_HISTORY && a < A_HISTORY + 16'h1000)           return G_HIST;
+    if (a <= A_ERROR_INFO)                                     return G_GLOBAL;
+    if (a >= A_LINK_CONTROL && a <= A_LINK_SLIPS)              return G_CTL;
+    if (a >= A_LINK_DELAY && a < A_LINK_DELAY + 16'd11)        return G_CTL;
+    if (a >= A_LINK_CRC_ERRORS && a <= A_LINK_CRC_ERRORS + 16'd6) return G_CTL;
+    if (a >= A_GROUP_TIMEOUT && a <= A_CORR_SPREAD)            return G_EST_CFG;
+    if (a >= A_GROUP_ACCEPTED && a <= A_GROUP_ACCEPTED + 16'd8) return G_CTL;
+    if (a >= A_GROUP_STATE && a < A_GROUP_STATE + 16'd8)       return G_EST_STAT;
+    if (a >= A_EST_LAMBDA && a <= A_EST_LAG)                   return G_EST_CFG;
+    if (a >= A_REC_UPDATED && a <= A_REC_UPDATED + 16'd6)      return G_CTL;
+    if (a == A_COR_CONTROL)                                    return G_COR_CFG;
+    if (a == A_TDD_STATUS || a == A_COR_KNOWN || a == A_COR_SENT ||
+        a == A_COR_REPEATS || a == A_COR_DROPS)                return G_COR_STAT;
+    if (a == A_COR_LATE || (a >= A_TDD_MISALIGNED && a <= A_COR_UNTIMED)) return G_CTL;
+    if (a >= A_UDP_CONTROL && a <= A_UDP_RAW_PORT)             return G_UDP_CFG;
+    if (a == A_UDP_STATUS || (a >= A_UDP_EST_SENT && a <= A_UDP_REC_DROPPED)) return G_UDP_STAT;
+    if (a == A_MDIO_COMMAND)                                   return G_MDIO;
+    if (a == A_MDIO_STATUS || a == A_PHY_CONTROL)              return G_CTL;
+    if (a == A_TABLE_COMMIT)                                   return G_COMMIT;
+    if (a == A_TABLE_STATUS)                                   return G_CTL;
+    if (a == A_HIST_MISSED || a == A_HIST_STATE)               return G_CTL;
+    if (a >= A_TABLE_SHADOW && a < A_TABLE_SHADOW + 16'd64)    return G_TABLE;
+    if (a >= A_TABLE_ACTIVE && a < A_TABLE_ACTIVE + 16'd64)    return G_TABLE;
+    if (a >= A_HISTORY && a < A_HISTORY + 16'h1000)            return G_HIST;
     return G_NONE;
   endfunction
 
@@ -118,36 +126,28 @@ module jc_ctl_regs
     unique case (group_of(a))
       G_GLOBAL: return a == A_STATUS || a == A_SOFT_RESET || a == A_IRQ_ENABLE ||
                        a == A_IRQ_STATUS || a == A_SCRATCH;
-      G_CTL:    return a == A_PHY_CONTROL;
-      G_LINK_CFG, G_EST_CFG, G_COR_CFG, G_UDP_CFG, G_MDIO, G_COMMIT: return 1'b1;
+      G_CTL:    return a == A_PHY_CONTROL || a == A_LINK_CONTROL || a == A_LINK_LOSS_LIMIT ||
+                       (a >= A_LINK_DELAY && a < A_LINK_DELAY + 16'd11);
+      G_EST_CFG, G_COR_CFG, G_UDP_CFG, G_MDIO, G_COMMIT: return 1'b1;
       G_TABLE:  return a < A_TABLE_ACTIVE;
       default:  return 1'b0;
     endcase
   endfunction
 
   function automatic logic [5:0] counter_of(logic [15:0] a);   // bit 5 set when no counter
+    if (a >= A_LINK_CRC_ERRORS && a <= A_LINK_CRC_ERRORS + 16'd6)
+      return 6'(C_CRC_ERRORS) + 6'(a - A_LINK_CRC_ERRORS);
+    if (a >= A_GROUP_ACCEPTED && a <= A_GROUP_ACCEPTED + 16'd8)
+      return 6'(C_ACCEPTED) + 6'(a - A_GROUP_ACCEPTED);
+    if (a >= A_REC_UPDATED && a <= A_REC_UPDATED + 16'd6)
+      return 6'(C_REC_UPDATED) + 6'(a - A_REC_UPDATED);
     unique case (a)
-      A_LINK_CRC_ERRORS: return 6'(C_CRC_ERRORS);
-      A_LINK_HDR_ERRORS: return 6'(C_HDR_ERRORS);
-      A_LINK_CUT_FRAMES: return 6'(C_CUT_FRAMES);
-      A_LINK_FRAMES_OK:  return 6'(C_FRAMES_OK);
-      A_LINK_LOSSES:     return 6'(C_LINK_LOSSES);
-      A_GROUP_DROPPED:   return 6'(C_DROPPED);
-      A_EST_REACQS:      return 6'(C_REACQS);
-      A_EST_LAG_MOVES:   return 6'(C_LAG_MOVES);
-      A_COR_SENT:        return 6'(C_COR_SENT);
-      A_COR_REPEATS:     return 6'(C_COR_REPEATS);
-      A_COR_LATE:        return 6'(C_COR_LATE);
-      A_COR_OVERFLOWS:   return 6'(C_COR_OVERFLOWS);
-      A_TDD_MISALIGNED:  return 6'(C_MISALIGNED);
-      A_TDD_MISSING:     return 6'(C_MISSING);
-      A_COR_UNTIMED:     return 6'(C_UNTIMED);
-      A_UDP_EST_PACKETS: return 6'(C_EST_PACKETS);
-      A_UDP_EST_DROPS:   return 6'(C_EST_DROPS);
-      A_UDP_RAW_PACKETS: return 6'(C_RAW_PACKETS);
-      A_UDP_RAW_DROPS:   return 6'(C_RAW_DROPS);
-      A_HIST_MISSED:     return 6'(C_HIST_MISSED);
-      default:           return 6'h20;
+      A_HIST_MISSED:    return 6'(C_HIST_MISSED);
+      A_COR_LATE:       return 6'(C_COR_LATE);
+      A_COR_UNTIMED:    return 6'(C_COR_UNTIMED);
+      A_TDD_MISALIGNED: return 6'(C_MISALIGNED);
+      A_TDD_MISSING:    return 6'(C_MISSING);
+      default:          return 6'h20;
     endcase
   endfunction
 
@@ -188,6 +188,7 @@ module jc_ctl_regs
   logic       ctl_ready;
   logic       est_ok;
   logic       cor_ok;
+  logic       eth_ok;
   logic       mdio_busy;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -197,22 +198,22 @@ module jc_ctl_regs
   assign ctl_ready = &ready_pipe && !soft_reset[ST_CTL];
   assign est_ok    = est_up && !est_resend;
   assign cor_ok    = cor_up && !cor_resend;
+  assign eth_ok    = eth_up && !eth_resend;
 
   function automatic cause_t refusal(group_t g, logic can_write, logic is_write);
     if (g == G_NONE || (is_write && !can_write))   return CAUSE_UNMAPPED;
     if (g == G_GLOBAL)                             return CAUSE_NONE;
     if (!ctl_ready)                                return CAUSE_NOT_READY;
     unique case (g)
-      G_LINK_CFG:  if (!link_up || !est_ok)        return CAUSE_NOT_READY;
-                   else if (est_busy)              return CAUSE_BUSY;
-      G_LINK_STAT: if (!link_up || !est_ok)        return CAUSE_NOT_READY;
       G_EST_CFG:   if (!est_ok)                    return CAUSE_NOT_READY;
                    else if (est_busy)              return CAUSE_BUSY;
+      G_EST_STAT:  if (!est_ok)                    return CAUSE_NOT_READY;
       G_COR_CFG:   if (!cor_ok)                    return CAUSE_NOT_READY;
                    else if (cor_busy)              return CAUSE_BUSY;
       G_COR_STAT:  if (!cor_ok)                    return CAUSE_NOT_READY;
-      G_UDP_CFG:   if (!est_ok || !eth_up)         return CAUSE_NOT_READY;
-                   else if (est_busy)              return CAUSE_BUSY;
+      G_UDP_CFG:   if (!eth_ok)                    return CAUSE_NOT_READY;
+                   else if (eth_busy)              return CAUSE_BUSY;
+      G_UDP_STAT:  if (!eth_ok)                    return CAUSE_NOT_READY;
       G_MDIO:      if (is_write && !phy_reset_n)   return CAUSE_NOT_READY;
                    else if (is_write && mdio_busy) return CAUSE_BUSY;
       G_COMMIT, G_TABLE:
@@ -275,64 +276,76 @@ module jc_ctl_regs
   // CONFIGURATION COPIES
   logic        phy_hold;
   logic [31:0] mdio_command;
+  logic [3:0]  lane;
+
+  assign lane = 4'(bus_addr - A_LINK_DELAY);
 
   always_ff @(posedge clk or negedge unit_rst_n)
     if (!unit_rst_n) begin
       link_cfg     <= LINK_CFG_DEFAULT;
       group_cfg    <= GROUP_CFG_DEFAULT;
+      corr_cfg     <= CORR_CFG_DEFAULT;
       est_cfg      <= EST_CFG_DEFAULT;
-      udp_cfg      <= UDP_CFG_DEFAULT;
       cor_cfg      <= COR_CFG_DEFAULT;
+      udp_cfg      <= UDP_CFG_DEFAULT;
       phy_hold     <= 1'b0;
       mdio_command <= '0;
-    end else if (write_ok) begin
-      unique case (bus_addr)
-        A_LINK_CONTROL:    link_cfg.delay_manual <= bus_wdata[0];
-        A_LINK_LOSS_LIMIT: {link_cfg.header_loss_limit, link_cfg.frame_loss_limit} <= bus_wdata[15:0];
-        A_GROUP_TIMEOUT:   group_cfg.timeout    <= bus_wdata[15:0];
-        A_EXCITE_ENERGY:   group_cfg.energy_min <= bus_wdata[15:0];
-        A_EXCITE_PEAK:     group_cfg.peak_min   <= bus_wdata[15:0];
-        A_EXCITE_SPREAD:   group_cfg.spread_max <= bus_wdata[15:0];
-        A_EST_FORGET:      est_cfg.forget_exp   <= bus_wdata[4:0];
-        A_EST_PDIAG_BOUND: est_cfg.p_diag_bound <= bus_wdata;
-        A_EST_HOLD_COUNT:  est_cfg.hold_count   <= bus_wdata[7:0];
-        A_COR_CONTROL:     {cor_cfg.repeat_gap, cor_cfg.repeat_enable} <= {bus_wdata[31:16], bus_wdata[0]};
-        A_UDP_CONTROL:     {udp_cfg.raw_chain, udp_cfg.raw_enable, udp_cfg.est_enable} <= {bus_wdata[12:8], bus_wdata[1:0]};
-        A_UDP_SRC_MAC_HI:  udp_cfg.src_mac[47:32] <= bus_wdata[15:0];
-        A_UDP_SRC_MAC_LO:  udp_cfg.src_mac[31:0]  <= bus_wdata;
-        A_UDP_DST_MAC_HI:  udp_cfg.dst_mac[47:32] <= bus_wdata[15:0];
-        A_UDP_DST_MAC_LO:  udp_cfg.dst_mac[31:0]  <= bus_wdata;
-        A_UDP_SRC_IP:      udp_cfg.src_ip   <= bus_wdata;
-        A_UDP_DST_IP:      udp_cfg.dst_ip   <= bus_wdata;
-        A_UDP_SRC_PORT:    udp_cfg.src_port <= bus_wdata[15:0];
-        A_UDP_EST_PORT:    udp_cfg.est_port <= bus_wdata[15:0];
-        A_UDP_RAW_PORT:    udp_cfg.raw_port <= bus_wdata[15:0];
-        A_PHY_CONTROL:     phy_hold <= bus_wdata[0];
-        A_MDIO_COMMAND:    mdio_command <= {5'h0, bus_wdata[26:0]};
-        default:
-          if (bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'd10)
-            link_cfg.lane_delay[bus_addr[3:0] - 4'd8] <= bus_wdata[6:0];
-      endcase
+    end else begin
+      link_cfg.hold <= soft_reset[ST_LINK];
+      if (write_ok) begin
+        unique case (bus_addr)
+          A_LINK_CONTROL:    link_cfg.clk_timeout    <= bus_wdata[3:0];
+          A_LINK_LOSS_LIMIT: {link_cfg.hdr_err_limit, link_cfg.lane_err_limit} <= bus_wdata[11:0];
+          A_GROUP_TIMEOUT:   group_cfg.timeout       <= bus_wdata[15:0];
+          A_CORR_ENERGY:     corr_cfg.energy_min     <= bus_wdata[21:0];
+          A_CORR_PEAK:       {corr_cfg.margin_shift, corr_cfg.peak_min} <= {bus_wdata[17:16], bus_wdata[9:0]};
+          A_CORR_SPREAD:     {corr_cfg.rho2_tol, corr_cfg.rho1_max} <= {bus_wdata[13:8], bus_wdata[5:0]};
+          A_EST_LAMBDA:      est_cfg.lambda_shift    <= bus_wdata[4:0];
+          A_EST_P_LOG2:      {est_cfg.p_init_log2, est_cfg.p_bound_log2} <= {bus_wdata[13:8], bus_wdata[5:0]};
+          A_EST_HOLD:        est_cfg.hold_windows    <= bus_wdata[5:0];
+          A_EST_LAG:         {est_cfg.reacq_windows, est_cfg.move_windows, est_cfg.move_threshold}
+                               <= {bus_wdata[25:24], bus_wdata[17:16], bus_wdata[9:0]};
+          A_COR_CONTROL:     {cor_cfg.repeat_gap, cor_cfg.enable, cor_cfg.repeat_enable}
+                               <= {bus_wdata[31:16], bus_wdata[1:0]};
+          A_UDP_CONTROL:     {udp_cfg.raw_chain, udp_cfg.raw_enable, udp_cfg.est_enable}
+                               <= {bus_wdata[12:8], bus_wdata[1:0]};
+          A_UDP_SRC_MAC_HI:  udp_cfg.src_mac[47:32] <= bus_wdata[15:0];
+          A_UDP_SRC_MAC_LO:  udp_cfg.src_mac[31:0]  <= bus_wdata;
+          A_UDP_DST_MAC_HI:  udp_cfg.dst_mac[47:32] <= bus_wdata[15:0];
+          A_UDP_DST_MAC_LO:  udp_cfg.dst_mac[31:0]  <= bus_wdata;
+          A_UDP_SRC_IP:      udp_cfg.src_ip   <= bus_wdata;
+          A_UDP_DST_IP:      udp_cfg.dst_ip   <= bus_wdata;
+          A_UDP_SRC_PORT:    udp_cfg.src_port <= bus_wdata[15:0];
+          A_UDP_EST_PORT:    udp_cfg.est_port <= bus_wdata[15:0];
+          A_UDP_RAW_PORT:    udp_cfg.raw_port <= bus_wdata[15:0];
+          A_PHY_CONTROL:     phy_hold <= bus_wdata[0];
+          A_MDIO_COMMAND:    mdio_command <= {5'h0, bus_wdata[26:0]};
+          default:
+            if (bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'd11)
+              link_cfg.lane_delay[lane] <= bus_wdata[6:0];
+        endcase
+      end
     end
 
   always_comb begin
+    est_write = 1'b0;
+    cor_write = 1'b0;
+    eth_write = 1'b0;
     unique case (bus_group)
-      G_LINK_CFG, G_EST_CFG, G_UDP_CFG: begin est_write = write_ok; cor_write = 1'b0;     end
-      G_COR_CFG:                        begin est_write = 1'b0;     cor_write = write_ok; end
-      default:                          begin est_write = 1'b0;     cor_write = 1'b0;     end
+      G_EST_CFG: est_write = write_ok;
+      G_COR_CFG: cor_write = write_ok;
+      G_UDP_CFG: eth_write = write_ok;
+      default: ;
     endcase
   end
 
   // COUNTERS
-  // Every counter is 32 bits in ctl_clk and wraps. A read returns its value in
-  // one cycle, so an increment in that cycle shows in the next read.
-  logic [COUNTERS-1:0][31:0] count;
+  logic [31:0] count_data;
 
-  always_ff @(posedge clk or negedge unit_rst_n)
-    if (!unit_rst_n) count <= '0;
-    else
-      for (int i = 0; i < COUNTERS; i++)
-        count[i] <= count[i] + 32'(count_inc[i]);
+  jc_ctl_counters counters (
+    .clk(clk), .rst_n(unit_rst_n), .add(count_add),
+    .read_index(counter_index[4:0]), .read_data(count_data)
+  );
 
   // MDIO
   logic        mdio_done;
@@ -358,25 +371,27 @@ module jc_ctl_regs
   // HEALTH AND INTERRUPT
   logic [7:0] health;
 
-  assign health = {tdd_state[9], phy_int, link_running, frame_lock, &lane_trained,
-                   clock_present, eth_locked, ref_locked};
+  assign health = {tdd_state[9], phy_int, link_stat.state == LINK_RUN, link_stat.locked,
+                   link_stat.trained, link_stat.clk_present, eth_locked, ref_locked};
 
   always_comb begin
     irq_set                   = '0;
     irq_set[IRQ_REF_UNLOCK]   = !ref_locked;
     irq_set[IRQ_ETH_UNLOCK]   = !eth_locked;
-    irq_set[IRQ_CLOCK_ABSENT] = !clock_present;
-    irq_set[IRQ_LINK_DOWN]    = !link_running || count_inc[C_LINK_LOSSES] != '0;
-    irq_set[IRQ_FRAME_UNLOCK] = !frame_lock;
-    irq_set[IRQ_CRC_ERROR]    = count_inc[C_CRC_ERRORS] != '0;
-    irq_set[IRQ_HDR_ERROR]    = count_inc[C_HDR_ERRORS] != '0;
-    irq_set[IRQ_CUT_FRAME]    = count_inc[C_CUT_FRAMES] != '0;
-    irq_set[IRQ_DROPPED]      = count_inc[C_DROPPED] != '0;
-    irq_set[IRQ_LATE]         = count_inc[C_COR_LATE] != '0;
+    irq_set[IRQ_CLOCK_ABSENT] = !link_stat.clk_present;
+    irq_set[IRQ_LINK_DOWN]    = link_stat.state != LINK_RUN;
+    irq_set[IRQ_FRAME_UNLOCK] = !link_stat.locked;
+    irq_set[IRQ_CRC_ERROR]    = count_add[C_CRC_ERRORS] != '0;
+    irq_set[IRQ_HDR_ERROR]    = count_add[C_HDR_ERRORS] != '0;
+    irq_set[IRQ_CUT_FRAME]    = count_add[C_CUT_FRAMES] != '0;
+    irq_set[IRQ_DROPPED]      = count_add[C_DROP_BUSY] != '0 || count_add[C_DROP_STALE] != '0 ||
+                                count_add[C_DROP_DUPLICATE] != '0 || count_add[C_DROP_CARRIER] != '0 ||
+                                count_add[C_FAILED] != '0;
+    irq_set[IRQ_LATE]         = count_add[C_COR_LATE] != '0;
     irq_set[IRQ_PHY]          = phy_int;
-    irq_set[IRQ_TDD]          = !tdd_state[9] || count_inc[C_MISALIGNED] != '0 || count_inc[C_MISSING] != '0;
+    irq_set[IRQ_TDD]          = !tdd_state[9] || count_add[C_MISALIGNED] != '0 || count_add[C_MISSING] != '0;
     irq_set[IRQ_MDIO_DONE]    = mdio_done;
-    irq_set[IRQ_HIST_MISSED]  = count_inc[C_HIST_MISSED] != '0;
+    irq_set[IRQ_HIST_MISSED]  = count_add[C_HIST_MISSED] != '0;
     irq_set[IRQ_COMMIT_DONE]  = table_commit_done;
   end
 
@@ -391,7 +406,7 @@ module jc_ctl_regs
     status_byte[ST_EST]   = !est_ok;
     status_byte[ST_CTL]   = !ctl_ready;
     status_byte[ST_COR]   = !cor_ok;
-    status_byte[ST_ETH]   = !eth_up;
+    status_byte[ST_ETH]   = !eth_ok;
     status_byte[ST_TABLE] = table_busy;
     status_byte[ST_IRQ]   = irq_drive;
     status_byte[ST_ERROR] = error;
@@ -408,7 +423,7 @@ module jc_ctl_regs
 
   always_comb begin
     local_data = '0;
-    if (!counter_index[5]) local_data = count[counter_index[4:0]];
+    if (!counter_index[5]) local_data = count_data;
     unique case (bus_addr)
       A_ID:              local_data = ID_VALUE;
       A_VERSION:         local_data = VERSION_VALUE;
@@ -419,18 +434,26 @@ module jc_ctl_regs
       A_HEALTH:          local_data = {24'h0, health};
       A_SCRATCH:         local_data = scratch;
       A_ERROR_INFO:      local_data = {12'h0, error_info};
-      A_LINK_CONTROL:    local_data = {31'h0, link_cfg.delay_manual};
-      A_LINK_LOSS_LIMIT: local_data = {16'h0, link_cfg.header_loss_limit, link_cfg.frame_loss_limit};
-      A_LINK_STATUS:     local_data = {19'h0, clock_present, link_running, frame_lock, lane_trained};
+      A_LINK_CONTROL:    local_data = {28'h0, link_cfg.clk_timeout};
+      A_LINK_LOSS_LIMIT: local_data = {20'h0, link_cfg.hdr_err_limit, link_cfg.lane_err_limit};
+      A_LINK_STATUS:     local_data = {24'h0, link_stat.frame_slip, link_stat.locked,
+                                       link_stat.trained, link_stat.clk_present, link_stat.state};
+      A_LINK_SLIPS:      local_data = {12'h0, link_stat.lane_slip};
       A_GROUP_TIMEOUT:   local_data = {16'h0, group_cfg.timeout};
-      A_EXCITE_ENERGY:   local_data = {16'h0, group_cfg.energy_min};
-      A_EXCITE_PEAK:     local_data = {16'h0, group_cfg.peak_min};
-      A_EXCITE_SPREAD:   local_data = {16'h0, group_cfg.spread_max};
-      A_EST_FORGET:      local_data = {27'h0, est_cfg.forget_exp};
-      A_EST_PDIAG_BOUND: local_data = est_cfg.p_diag_bound;
-      A_EST_HOLD_COUNT:  local_data = {24'h0, est_cfg.hold_count};
-      A_COR_CONTROL:     local_data = {cor_cfg.repeat_gap, 15'h0, cor_cfg.repeat_enable};
+      A_CORR_ENERGY:     local_data = {10'h0, corr_cfg.energy_min};
+      A_CORR_PEAK:       local_data = {14'h0, corr_cfg.margin_shift, 6'h0, corr_cfg.peak_min};
+      A_CORR_SPREAD:     local_data = {18'h0, corr_cfg.rho2_tol, 2'h0, corr_cfg.rho1_max};
+      A_EST_LAMBDA:      local_data = {27'h0, est_cfg.lambda_shift};
+      A_EST_P_LOG2:      local_data = {18'h0, est_cfg.p_init_log2, 2'h0, est_cfg.p_bound_log2};
+      A_EST_HOLD:        local_data = {26'h0, est_cfg.hold_windows};
+      A_EST_LAG:         local_data = {6'h0, est_cfg.reacq_windows, 6'h0, est_cfg.move_windows,
+                                       6'h0, est_cfg.move_threshold};
+      A_COR_CONTROL:     local_data = {cor_cfg.repeat_gap, 14'h0, cor_cfg.enable, cor_cfg.repeat_enable};
       A_TDD_STATUS:      local_data = {12'h0, tdd_state[3:0], 3'h0, tdd_state[8:4], 7'h0, tdd_state[9]};
+      A_COR_KNOWN:       local_data = cor_state[79:48];
+      A_COR_SENT:        local_data = {16'h0, cor_state[47:32]};
+      A_COR_REPEATS:     local_data = {16'h0, cor_state[31:16]};
+      A_COR_DROPS:       local_data = {16'h0, cor_state[15:0]};
       A_UDP_CONTROL:     local_data = {19'h0, udp_cfg.raw_chain, 6'h0, udp_cfg.raw_enable, udp_cfg.est_enable};
       A_UDP_SRC_MAC_HI:  local_data = {16'h0, udp_cfg.src_mac[47:32]};
       A_UDP_SRC_MAC_LO:  local_data = udp_cfg.src_mac[31:0];
@@ -441,14 +464,22 @@ module jc_ctl_regs
       A_UDP_SRC_PORT:    local_data = {16'h0, udp_cfg.src_port};
       A_UDP_EST_PORT:    local_data = {16'h0, udp_cfg.est_port};
       A_UDP_RAW_PORT:    local_data = {16'h0, udp_cfg.raw_port};
+      A_UDP_STATUS:      local_data = {31'h0, udp_state[80]};
+      A_UDP_EST_SENT:    local_data = {16'h0, udp_state[79:64]};
+      A_UDP_RAW_SENT:    local_data = {16'h0, udp_state[63:48]};
+      A_UDP_EST_DROPPED: local_data = {16'h0, udp_state[47:32]};
+      A_UDP_RAW_DROPPED: local_data = {16'h0, udp_state[31:16]};
+      A_UDP_REC_DROPPED: local_data = {16'h0, udp_state[15:0]};
       A_MDIO_COMMAND:    local_data = mdio_command;
       A_MDIO_STATUS:     local_data = {mdio_busy, 15'h0, mdio_rdata};
       A_PHY_CONTROL:     local_data = {31'h0, phy_hold};
       A_TABLE_STATUS:    local_data = {27'h0, table_state, table_busy};
       A_HIST_STATE:      local_data = {20'h0, hist_state};
       default:
-        if (bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'd10)
-          local_data = {25'h0, link_cfg.lane_delay[bus_addr[3:0] - 4'd8]};
+        if (bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'd11)
+          local_data = {25'h0, link_cfg.lane_delay[lane]};
+        else if (bus_addr >= A_GROUP_STATE && bus_addr < A_GROUP_STATE + 16'd8)
+          local_data = {20'h0, group_state[bus_addr[2:0]][3:0], 4'h0, group_state[bus_addr[2:0]][7:4]};
     endcase
   end
 

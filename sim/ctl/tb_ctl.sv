@@ -6,11 +6,12 @@ module tb_ctl;
   import jc_ctl_pkg::*;
 
   // CLOCKS
-  logic ctl_clk = 0, est_clk = 0, cor_clk = 0;
+  logic ctl_clk = 0, est_clk = 0, cor_clk = 0, eth_clk = 0;
 
   always #8138 ctl_clk = !ctl_clk;     // 61.44 MHz
   always #5425 est_clk = !est_clk;     // 92.16 MHz
   always #4069 cor_clk = !cor_clk;     // 122.88 MHz
+  always #4000 eth_clk = !eth_clk;     // 125 MHz
 
   // RESETS
   // Each domain reset is asserted at once and released in its own clock, as
@@ -18,13 +19,15 @@ module tb_ctl;
   logic por_n = 0;
   logic est_force = 0, cor_force = 0, link_force = 0, eth_force = 0;
   logic ctl_rst_n, est_rst_n, cor_rst_n, link_rst_n, eth_rst_n;
-  logic link_soft_reset, est_soft_reset, cor_soft_reset, eth_soft_reset;
+  logic est_soft_reset, cor_soft_reset, eth_soft_reset;
+
+  link_cfg_placeholder_t link_cfg;
 
   jc_reset_sync rs_ctl (.clk(ctl_clk), .arst_n(por_n), .rst_n(ctl_rst_n));
   jc_reset_sync rs_est (.clk(est_clk), .arst_n(por_n && !est_soft_reset && !est_force), .rst_n(est_rst_n));
   jc_reset_sync rs_cor (.clk(cor_clk), .arst_n(por_n && !cor_soft_reset && !cor_force), .rst_n(cor_rst_n));
-  jc_reset_sync rs_link (.clk(est_clk), .arst_n(por_n && !link_soft_reset && !link_force), .rst_n(link_rst_n));
-  jc_reset_sync rs_eth (.clk(cor_clk), .arst_n(por_n && !eth_soft_reset && !eth_force), .rst_n(eth_rst_n));
+  jc_reset_sync rs_link (.clk(est_clk), .arst_n(por_n && !link_cfg.hold && !link_force), .rst_n(link_rst_n));
+  jc_reset_sync rs_eth (.clk(eth_clk), .arst_n(por_n && !eth_soft_reset && !eth_force), .rst_n(eth_rst_n));
 
   // DUT
   logic spi_sck = 0, spi_cs_n = 1, spi_mosi = 0;
@@ -36,13 +39,12 @@ module tb_ctl;
 
   assign mdio_line = mdio_oe ? mdio_out : (phy_drive ? phy_bit : 1'b1);
 
-  link_cfg_placeholder_t   link_cfg;
   link_stat_placeholder_t  link_stat = '0;
   dfr_bus_t                dfr = '0;
   group_cfg_placeholder_t  group_cfg;
-  group_stat_placeholder_t [GROUPS-1:0] group_stat = '0;
+  corr_cfg_placeholder_t   corr_cfg;
   est_cfg_placeholder_t    est_cfg;
-  est_stat_placeholder_t   [GROUPS-1:0] est_stat = '0;
+  group_stat_placeholder_t [GROUPS-1:0] group_stat = '0;
   logic [GROUPS-1:0]       job_start = '0, job_done = '0, cfg_req = '0, cfg_ack;
   logic [GROUPS-1:0][4:0]  cfg_chain = '0;
   cfg_row_t                cfg_row;
@@ -54,20 +56,18 @@ module tb_ctl;
   tdd_time_t               tdd;
   cor_cfg_placeholder_t    cor_cfg;
   cor_stat_placeholder_t   cor_stat = '0;
-  logic                    cor_sent = 0;
-  logic [15:0]             cor_sent_event = '0;
   logic                    cor_late;
 
   jc_ctl dut (
-    .ctl_clk, .ctl_rst_n, .est_clk, .est_rst_n, .cor_clk, .cor_rst_n, .link_rst_n, .eth_rst_n,
-    .link_soft_reset, .est_soft_reset, .cor_soft_reset, .eth_soft_reset,
+    .ctl_clk, .ctl_rst_n, .est_clk, .est_rst_n, .cor_clk, .cor_rst_n, .eth_clk, .eth_rst_n,
+    .link_rst_n, .est_soft_reset, .cor_soft_reset, .eth_soft_reset,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .irq_drive,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_line), .phy_reset_n, .phy_int_n,
-    .ref_pll_locked(1'b1), .eth_pll_locked(1'b1), .link_clock_present(1'b1),
-    .link_cfg, .link_stat, .dfr, .group_cfg, .group_stat, .est_cfg, .est_stat,
+    .ref_pll_locked(1'b1), .eth_pll_locked(1'b1),
+    .link_cfg, .link_stat, .dfr, .group_cfg, .corr_cfg, .est_cfg, .group_stat,
     .job_start, .job_done, .cfg_req, .cfg_chain, .cfg_ack, .cfg_row,
     .rec, .rec_valid, .udp_cfg, .udp_stat,
-    .radio_frame, .tdd, .cor_cfg, .cor_stat, .cor_sent, .cor_sent_event, .cor_late
+    .radio_frame, .tdd, .cor_cfg, .cor_stat, .cor_late
   );
 
   // CHECKING
@@ -155,6 +155,15 @@ module tb_ctl;
     row = cfg_row;
   endtask
 
+  task automatic send_correction(input logic [15:0] event_id);
+    @(negedge cor_clk);
+    cor_stat.sent        = 1'b1;
+    cor_stat.sent_event  = event_id;
+    cor_stat.fresh_count = cor_stat.fresh_count + 16'd1;
+    @(negedge cor_clk);
+    cor_stat.sent        = 1'b0;
+  endtask
+
   task automatic push_record(input int chain, input logic [15:0] event_id);
     @(negedge est_clk);
     rec.chain = 5'(chain);
@@ -202,12 +211,20 @@ module tb_ctl;
   // RESET TIMING MONITOR
   // Reports how many ctl_clk cycles after the est reset ended each register
   // write was decided, for the accesses placed right after a reset.
-  int since_est = 1000;
+  int since_est = 1000, since_cor = 1000;
+  int est_ready_cycles = -1, cor_ready_cycles = -1;
 
   always @(posedge ctl_clk) begin
     since_est = est_rst_n ? since_est + 1 : 0;
-    if (dut.bus_write && est_rst_n && since_est < 20)
-      $display("write to %04h decided %0d ctl cycles after est reset ended", dut.bus_addr, since_est);
+    since_cor = cor_rst_n ? since_cor + 1 : 0;
+    if (dut.regs.bus_write && est_rst_n && since_est < 20)
+      $display("write to %04h decided %0d ctl cycles after est reset ended", dut.regs.bus_addr, since_est);
+    if (dut.regs.bus_write && cor_rst_n && since_cor < 20)
+      $display("write to %04h decided %0d ctl cycles after cor reset ended", dut.regs.bus_addr, since_cor);
+    if (dut.regs.est_ok && est_ready_cycles < 0 && since_est < 100) est_ready_cycles = since_est;
+    if (!dut.regs.est_ok) est_ready_cycles = -1;
+    if (dut.regs.cor_ok && cor_ready_cycles < 0 && since_cor < 100) cor_ready_cycles = since_cor;
+    if (!dut.regs.cor_ok) cor_ready_cycles = -1;
   end
 
   // TEST SEQUENCE
@@ -232,13 +249,13 @@ module tb_ctl;
     check("table ready", value, 32'h00);
 
     // Configuration into est_clk
-    write1(A_EST_FORGET, 32'd10);
+    write1(A_EST_LAMBDA, 32'd10);
     #1us;
-    check("forget exponent in est", 32'(est_cfg.forget_exp), 32'd10);
+    check("forget exponent in est", 32'(est_cfg.lambda_shift), 32'd10);
     check("group timeout default", 32'(group_cfg.timeout), 32'd3687);
-    write1(A_COR_CONTROL, 32'h0100_0001);
+    write1(A_COR_CONTROL, 32'h0200_0003);
     #1us;
-    check("repeat gap in cor", 32'(cor_cfg.repeat_gap), 32'h0100);
+    check("repeat gap in cor", 32'(cor_cfg.repeat_gap), 32'h0200);
 
     // Unmapped and read-only
     write1(16'h0EEE, 32'h1);
@@ -321,6 +338,52 @@ module tb_ctl;
     spi_read(A_HISTORY + 16'd4 * 16'd128, 1, words);
     check("other chain written while frozen", words[0][31:16], 16'd501);
 
+    // Group and record counters
+    @(negedge est_clk);
+    for (int g = 0; g < GROUPS; g++) group_stat[g].drop_busy = 1'b1;
+    group_stat[3].accepted    = 1'b1;
+    group_stat[5].free_halves = 4'd6;
+    group_stat[5].queued      = 4'd2;
+    @(negedge est_clk);
+    for (int g = 0; g < GROUPS; g++) group_stat[g].drop_busy = 1'b0;
+    group_stat[3].accepted = 1'b0;
+    #2us;
+    read1(A_GROUP_ACCEPTED + 16'(C_DROP_BUSY - C_ACCEPTED), value);
+    check("eight drops in one cycle", value, 8);
+    read1(A_GROUP_ACCEPTED, value);
+    check("one accepted", value, 1);
+    read1(A_GROUP_STATE + 16'd5, value);
+    check("group 5 state", value, 32'h0000_0206);
+    spi_read(A_REC_UPDATED, 7, words);
+    check("records held", words[C_REC_HELD - C_REC_UPDATED], 42);
+    check("records updated", words[0], 0);
+    check("records", words[C_RECORDS - C_REC_UPDATED], 42);
+
+    // Arbiter latency with every group asking at once
+    begin
+      int latency [GROUPS];
+      int worst;
+      @(negedge est_clk);
+      for (int g = 0; g < GROUPS; g++) begin
+        cfg_req[g]   = 1'b1;
+        cfg_chain[g] = 5'(4 * g);
+        latency[g]   = -1;
+      end
+      @(negedge est_clk);
+      cfg_req = '0;
+      for (int t = 1; t < 100; t++) begin
+        for (int g = 0; g < GROUPS; g++) if (cfg_ack[g]) latency[g] = t;
+        @(negedge est_clk);
+      end
+      worst = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (latency[g] < 0) worst = 1000;
+        else if (latency[g] > worst) worst = latency[g];
+      end
+      $display("table arbiter: worst latency %0d est_clk cycles with eight requests at once", worst);
+      check("arbiter latency within 27", 32'(worst <= 27), 1);
+    end
+
     // Counters and interrupt
     write1(A_IRQ_ENABLE, 32'h1 << IRQ_CRC_ERROR);
     write1(A_IRQ_STATUS, 32'h7FFF);
@@ -346,40 +409,42 @@ module tb_ctl;
     // Est reset alone
     write1(A_SOFT_RESET, 32'h2);
     #1us;
-    write1(A_EST_FORGET, 32'd7);
+    write1(A_EST_LAMBDA, 32'd7);
     check("status shows est in reset", 32'(last_status[ST_EST]), 1);
     read1(A_ERROR_INFO, value);
-    check("write refused in reset", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_EST_FORGET});
+    check("write refused in reset", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_EST_LAMBDA});
     clear_error();
-    read1(A_EST_FORGET, value);
+    read1(A_EST_LAMBDA, value);
     check("read refused in reset returns zero", value, 0);
     read1(A_STATUS, value);
     check("read refused sets error", value[7], 1);
     clear_error();
-    check("est sees its default", 32'(est_cfg.forget_exp), 14);
+    check("est sees its default", 32'(est_cfg.lambda_shift), 14);
     read1(A_SCRATCH, value);
     check("global register in est reset", value, 32'h1234_5678);
     write1(A_SOFT_RESET, 32'h0);
     #3us;
+    $display("est ready %0d ctl cycles after its reset ended", est_ready_cycles);
+    check("est ready within 20 cycles", 32'(est_ready_cycles >= 0 && est_ready_cycles <= 20), 1);
     read1(A_STATUS, value);
     check("est ready again", value[ST_EST], 0);
-    check("est configuration re-sent", 32'(est_cfg.forget_exp), 10);
+    check("est configuration re-sent", 32'(est_cfg.lambda_shift), 10);
 
     // Access in the first cycles after est reset ends
     est_force = 1;
     #1us;
     fork
-      write1(A_EST_FORGET, 32'd9);
+      write1(A_EST_LAMBDA, 32'd9);
       begin
-        #(100ns + 55 * 100ns + 65ns);
+        #(100ns + 55 * 100ns + 81ns);
         est_force = 0;
       end
     join
     read1(A_ERROR_INFO, value);
-    check("write just after est reset refused", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_EST_FORGET});
+    check("write just after est reset refused", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_EST_LAMBDA});
     clear_error();
     #2us;
-    write1(A_EST_FORGET, 32'd9);
+    write1(A_EST_LAMBDA, 32'd9);
     read1(A_STATUS, value);
     check("later write accepted", value[7], 0);
 
@@ -394,12 +459,9 @@ module tb_ctl;
     dfr.hdr.symbol = 4'd0;
     @(negedge est_clk) dfr.start = 1'b0;
     #100us;
-    @(negedge cor_clk) begin cor_sent = 1'b1; cor_sent_event = 16'd77; end
-    @(negedge cor_clk) cor_sent = 1'b0;
+    send_correction(16'd77);
     #500us;
-    @(negedge cor_clk) begin cor_sent = 1'b1; cor_sent_event = 16'd77; end
-    @(negedge cor_clk) cor_sent = 1'b0;
-    @(negedge cor_clk) begin cor_sent = 1'b0; end
+    send_correction(16'd77);
     #2us;
     read1(A_COR_LATE, value);
     check("one late correction", value, 1);
@@ -407,6 +469,84 @@ module tb_ctl;
     check("two fresh corrections", value, 2);
     read1(A_COR_UNTIMED, value);
     check("none untimed", value, 0);
+
+    // Access in the first cycles after cor reset ends
+    cor_force = 1;
+    #1us;
+    fork
+      write1(A_COR_CONTROL, 32'h0300_0003);
+      begin
+        #(100ns + 55 * 100ns + 97ns);
+        cor_force = 0;
+      end
+    join
+    read1(A_ERROR_INFO, value);
+    check("write just after cor reset refused", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_COR_CONTROL});
+    clear_error();
+    #2us;
+    $display("cor ready %0d ctl cycles after its reset ended", cor_ready_cycles);
+    check("cor ready within 20 cycles", 32'(cor_ready_cycles >= 0 && cor_ready_cycles <= 20), 1);
+    check("cor configuration re-sent", 32'(cor_cfg.repeat_gap), 32'h0200);
+
+    // Cor reset alone by register
+    write1(A_SOFT_RESET, 32'h8);
+    #1us;
+    write1(A_COR_CONTROL, 32'h0300_0003);
+    check("status shows cor in reset", 32'(last_status[ST_COR]), 1);
+    read1(A_ERROR_INFO, value);
+    check("cor write refused in reset", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_COR_CONTROL});
+    clear_error();
+    check("cor sees its default", 32'(cor_cfg.repeat_gap), 32'd256);
+    read1(A_COR_LATE, value);
+    check("late counter kept through cor reset", value, 1);
+    write1(A_SOFT_RESET, 32'h0);
+    #3us;
+    check("cor configuration back", 32'(cor_cfg.repeat_gap), 32'h0200);
+
+    // Eth reset alone
+    write1(A_SOFT_RESET, 32'h10);
+    #1us;
+    check("PHY held in eth reset", 32'(phy_reset_n), 0);
+    write1(A_UDP_SRC_PORT, 32'd1234);
+    read1(A_ERROR_INFO, value);
+    check("udp write refused in eth reset", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_UDP_SRC_PORT});
+    clear_error();
+    write1(A_MDIO_COMMAND, {5'h0, 1'b1, 5'd1, 5'd2, 16'h0});
+    read1(A_ERROR_INFO, value);
+    check("mdio refused with PHY in reset", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_MDIO_COMMAND});
+    clear_error();
+    write1(A_SOFT_RESET, 32'h0);
+    #3us;
+    check("PHY released", 32'(phy_reset_n), 1);
+    write1(A_UDP_SRC_PORT, 32'd1234);
+    #1us;
+    check("udp port in eth", 32'(udp_cfg.src_port), 32'd1234);
+
+    // Link reset alone
+    write1(A_SOFT_RESET, 32'h1);
+    #1us;
+    check("link hold", 32'(link_cfg.hold), 1);
+    write1(A_LINK_DELAY + 16'd10, 32'h55);
+    read1(A_STATUS, value);
+    check("status shows link in reset, no error", value, 32'h01);
+    check("frame lane delay", 32'(link_cfg.lane_delay[10]), 32'h55);
+    write1(A_SOFT_RESET, 32'h0);
+
+    // Ctl software reset
+    write1(A_SOFT_RESET, 32'h4);
+    read1(A_LINK_CRC_ERRORS, value);
+    check("counter refused in ctl reset", value, 0);
+    read1(A_ERROR_INFO, value);
+    check("counter read refused", value, {12'h0, CAUSE_NOT_READY, 1'b0, A_LINK_CRC_ERRORS});
+    clear_error();
+    read1(A_SCRATCH, value);
+    check("scratch kept", value, 32'h1234_5678);
+    write1(A_SOFT_RESET, 32'h0);
+    #3us;
+    read1(A_LINK_CRC_ERRORS, value);
+    check("counter cleared by ctl reset", value, 0);
+    check("est defaults re-sent", 32'(est_cfg.lambda_shift), 32'd14);
+    check("frame lane delay back to default", 32'(link_cfg.lane_delay[10]), 32'h0);
 
     $display("%0d checks, %0d failures", checks, failures);
     if (failures != 0) $fatal(1, "smoke test failed");
