@@ -21,12 +21,10 @@ for an access to be accepted.
      - status byte bit 2 clear
    * - est
      - bits 1 and 2 clear, and for RW registers no handshake to est in flight
-   * - link
-     - bits 0, 1 and 2 clear, and for RW registers no handshake to est in flight
-   * - udp
-     - bits 1, 2 and 4 clear, and for RW registers no handshake to est in flight
    * - cor
      - bits 2 and 3 clear, and for RW registers no handshake to cor in flight
+   * - eth
+     - bits 2 and 4 clear, and for RW registers no handshake to eth in flight
    * - table
      - bits 1, 2 and 5 clear
    * - history
@@ -97,23 +95,28 @@ Register map
    * - ``0x0100``
      - ``LINK_CONTROL``
      - RW
-     - ``0x00000000``
-     - link
+     - ``0x00000005``
+     - ctl
    * - ``0x0101``
      - ``LINK_LOSS_LIMIT``
      - RW
-     - ``0x00000408``
-     - link
+     - ``0x00000420``
+     - ctl
    * - ``0x0102``
      - ``LINK_STATUS``
      - RO
      - live
-     - link
-   * - ``0x0108`` to ``0x0111``
-     - ``LINK_DELAY0`` to ``LINK_DELAY9``
+     - ctl
+   * - ``0x0103``
+     - ``LINK_SLIPS``
+     - RO
+     - live
+     - ctl
+   * - ``0x0108`` to ``0x0112``
+     - ``LINK_DELAY0`` to ``LINK_DELAY10``
      - RW
      - ``0x00000000``
-     - link
+     - ctl
    * - ``0x0120``
      - ``LINK_CRC_ERRORS``
      - RO
@@ -135,7 +138,17 @@ Register map
      - 0
      - ctl
    * - ``0x0124``
-     - ``LINK_LOSSES``
+     - ``LINK_LOSS_CLOCK``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0125``
+     - ``LINK_LOSS_LANE``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0126``
+     - ``LINK_LOSS_HEADER``
      - RO
      - 0
      - ctl
@@ -145,80 +158,160 @@ Register map
      - ``0x00000E67`` (3687)
      - est
    * - ``0x0201``
-     - ``EXCITE_ENERGY``
+     - ``CORR_ENERGY``
      - RW
-     - ``0x00000100``
+     - ``0x00004000``
      - est
    * - ``0x0202``
-     - ``EXCITE_PEAK``
+     - ``CORR_PEAK``
      - RW
-     - ``0x00000080``
+     - ``0x00030080``
      - est
    * - ``0x0203``
-     - ``EXCITE_SPREAD``
+     - ``CORR_SPREAD``
      - RW
-     - ``0x0000C000``
+     - ``0x00000D3A``
      - est
    * - ``0x0210``
-     - ``GROUP_DROPPED``
+     - ``GROUP_ACCEPTED``
      - RO
      - 0
      - ctl
+   * - ``0x0211``
+     - ``GROUP_DROP_BUSY``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0212``
+     - ``GROUP_DROP_STALE``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0213``
+     - ``GROUP_DROP_DUPLICATE``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0214``
+     - ``GROUP_DROP_CARRIER``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0215``
+     - ``GROUP_FAILED``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0216``
+     - ``GROUP_CLOSED_TIMEOUT``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0217``
+     - ``GROUP_CLOSED_EMPTY``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0218``
+     - ``GROUP_PARTIAL``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0220`` to ``0x0227``
+     - ``GROUP_STATE0`` to ``GROUP_STATE7``
+     - RO
+     - live
+     - est
    * - ``0x0280``
-     - ``EST_FORGET``
+     - ``EST_LAMBDA``
      - RW
      - ``0x0000000E`` (14)
      - est
    * - ``0x0281``
-     - ``EST_PDIAG_BOUND``
+     - ``EST_P_LOG2``
      - RW
-     - ``0x40000000``
+     - ``0x00003F00``
      - est
    * - ``0x0282``
-     - ``EST_HOLD_COUNT``
+     - ``EST_HOLD``
      - RW
-     - ``0x00000004``
+     - ``0x00000010`` (16)
+     - est
+   * - ``0x0283``
+     - ``EST_LAG``
+     - RW
+     - ``0x03020266``
      - est
    * - ``0x0290``
-     - ``EST_REACQS``
+     - ``REC_UPDATED``
      - RO
      - 0
      - ctl
    * - ``0x0291``
-     - ``EST_LAG_MOVES``
+     - ``REC_FROZEN``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0292``
+     - ``REC_NO_WINDOW``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0293``
+     - ``REC_HELD``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0294``
+     - ``REC_LAG_MOVED``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0295``
+     - ``REC_REACQ``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0296``
+     - ``REC_RECORDS``
      - RO
      - 0
      - ctl
    * - ``0x0300``
      - ``COR_CONTROL``
      - RW
-     - ``0x07800001``
+     - ``0x01000003``
      - cor
    * - ``0x0302``
      - ``TDD_STATUS``
      - RO
      - live
      - cor
+   * - ``0x0303``
+     - ``COR_KNOWN``
+     - RO
+     - live
+     - cor
    * - ``0x0310``
      - ``COR_SENT``
      - RO
-     - 0
-     - ctl
+     - live
+     - cor
    * - ``0x0311``
      - ``COR_REPEATS``
      - RO
-     - 0
-     - ctl
+     - live
+     - cor
    * - ``0x0312``
      - ``COR_LATE``
      - RO
      - 0
      - ctl
    * - ``0x0313``
-     - ``COR_OVERFLOWS``
+     - ``COR_DROPS``
      - RO
-     - 0
-     - ctl
+     - live
+     - cor
    * - ``0x0314``
      - ``TDD_MISALIGNED``
      - RO
@@ -238,72 +331,82 @@ Register map
      - ``UDP_CONTROL``
      - RW
      - ``0x00000000``
-     - udp
+     - eth
    * - ``0x0401``
      - ``UDP_SRC_MAC_HI``
      - RW
      - ``0x00000200``
-     - udp
+     - eth
    * - ``0x0402``
      - ``UDP_SRC_MAC_LO``
      - RW
      - ``0x00000001``
-     - udp
+     - eth
    * - ``0x0403``
      - ``UDP_DST_MAC_HI``
      - RW
      - ``0x0000FFFF``
-     - udp
+     - eth
    * - ``0x0404``
      - ``UDP_DST_MAC_LO``
      - RW
      - ``0xFFFFFFFF``
-     - udp
+     - eth
    * - ``0x0405``
      - ``UDP_SRC_IP``
      - RW
-     - ``0xC0A80102``
-     - udp
+     - ``0xC0A8010A``
+     - eth
    * - ``0x0406``
      - ``UDP_DST_IP``
      - RW
      - ``0xC0A80101``
-     - udp
+     - eth
    * - ``0x0407``
      - ``UDP_SRC_PORT``
      - RW
-     - ``0x00001388`` (5000)
-     - udp
+     - ``0x0000C000`` (49152)
+     - eth
    * - ``0x0408``
      - ``UDP_EST_PORT``
      - RW
-     - ``0x00001389`` (5001)
-     - udp
+     - ``0x0000C001`` (49153)
+     - eth
    * - ``0x0409``
      - ``UDP_RAW_PORT``
      - RW
-     - ``0x0000138A`` (5002)
-     - udp
+     - ``0x0000C002`` (49154)
+     - eth
+   * - ``0x040A``
+     - ``UDP_STATUS``
+     - RO
+     - live
+     - eth
    * - ``0x0410``
-     - ``UDP_EST_PACKETS``
+     - ``UDP_EST_SENT``
      - RO
-     - 0
-     - ctl
+     - live
+     - eth
    * - ``0x0411``
-     - ``UDP_EST_DROPS``
+     - ``UDP_EST_DROPPED``
      - RO
-     - 0
-     - ctl
+     - live
+     - eth
    * - ``0x0412``
-     - ``UDP_RAW_PACKETS``
+     - ``UDP_RAW_SENT``
      - RO
-     - 0
-     - ctl
+     - live
+     - eth
    * - ``0x0413``
-     - ``UDP_RAW_DROPS``
+     - ``UDP_RAW_DROPPED``
      - RO
-     - 0
-     - ctl
+     - live
+     - eth
+   * - ``0x0414``
+     - ``UDP_REC_DROPPED``
+     - RO
+     - live
+     - eth
    * - ``0x0500``
      - ``MDIO_COMMAND``
      - RW
@@ -350,15 +453,17 @@ Register map
      - 0 after clearing
      - table
    * - ``0x4000`` to ``0x4FFF``
-     - ``HISTORY``, chain ``c`` record ``k`` word ``w`` at
-       ``0x4000 + 128c + 4k + w``
+     - ``HISTORY``, chain ``c`` record ``k`` word ``w`` at ``0x4000 + 128c + 4k + w``
      - RO
      - empty
      - history
 
-Every counter (the RO registers with reset 0 in the ctl domain) is 32 bits,
-counts one per event and wraps. ``GROUP_DROPPED``, ``EST_REACQS`` and
-``EST_LAG_MOVES`` count the events of all eight groups together.
+Every counter with reset 0 is 32 bits in the counter memory, counts one per
+event and wraps. The group counters count the events of all eight groups
+together, and the record counters count records by their flags. A counter
+shows an event at most 1 µs after it happens. The registers marked live in
+the cor and eth domains are snapshots of the units' own 16-bit counts and
+levels, which wrap in the units and are at most 0.5 µs old.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -419,7 +524,7 @@ The clock and reset unit holds the domain's reset while the bit is set.
    * - 2
      - Forwarded link clock absent
    * - 3
-     - Link not up, or a link loss declared
+     - Link not running (restart state other than 5)
    * - 4
      - Frame lock lost
    * - 5
@@ -455,55 +560,70 @@ The clock and reset unit holds the domain's reset while the bit is set.
    * - 2
      - Forwarded link clock present
    * - 3
-     - All ten lanes trained
+     - Lanes trained
    * - 4
      - Frame lock
    * - 5
-     - Link up
+     - Link running (restart state 5)
    * - 6
      - PHY interrupt asserted (``phy_int_n`` low)
    * - 7
      - TDD counters locked
 
-Bits 3 to 5 read 0 while the estimator domain is in reset, and bit 7 reads 0
-while the correction domain is.
+Bit 7 reads 0 while the correction domain is in reset.
 
 Link registers
 ~~~~~~~~~~~~~~
+
+The link unit takes ``link_cfg`` and gives the levels below in ``ctl_clk``, so
+these registers belong to the ctl domain and stay accessible while the link
+domain restarts. ``link_cfg.hold`` follows ``SOFT_RESET`` bit 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Bits
-     - Field, ``link_cfg`` or ``link_stat``
+     - Field of ``link_cfg`` or ``link_stat``
    * - ``LINK_CONTROL``
-     - 0
-     - ``delay_manual``: use the lane delays below instead of training
+     - 3:0
+     - ``clk_timeout``, ``ctl_clk`` cycles without a link clock edge before
+       the clock counts as absent
    * - ``LINK_LOSS_LIMIT``
      - 7:0
-     - ``frame_loss_limit``, frame-lane failures in a row before link loss
+     - ``lane_err_limit``, bad lane words in a row before link loss, 0
+       disables
    * - ``LINK_LOSS_LIMIT``
-     - 15:8
-     - ``header_loss_limit``, header failures in a row before link loss
+     - 11:8
+     - ``hdr_err_limit``, bad headers in a row before link loss, 0 disables
    * - ``LINK_DELAYn``
      - 6:0
-     - ``lane_delay[n]``, input delay taps of lane ``n``
+     - ``lane_delay[n]``, DELAYF steps of lane ``n``, lane 10 being the frame
+       lane
    * - ``LINK_STATUS``
-     - 9:0
-     - ``lane_trained``, one bit per lane
+     - 2:0
+     - ``state``, restart state (5 is running with the link up)
    * - ``LINK_STATUS``
-     - 10
-     - ``frame_lock``
+     - 3
+     - ``clk_present``
    * - ``LINK_STATUS``
-     - 11
-     - ``link_up``
+     - 4
+     - ``trained``
    * - ``LINK_STATUS``
-     - 12
-     - Forwarded clock present
+     - 5
+     - ``locked``
+   * - ``LINK_STATUS``
+     - 7:6
+     - ``frame_slip``
+   * - ``LINK_SLIPS``
+     - 19:0
+     - ``lane_slip``, two bits per data lane, lane 0 in bits 1:0
 
-Group and estimator registers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``LINK_LOSS_CLOCK``, ``LINK_LOSS_LANE`` and ``LINK_LOSS_HEADER`` count link
+losses by cause, and the other link counters count the deframer's frame events.
+
+Group, correlator and estimator registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -513,26 +633,56 @@ Group and estimator registers
      - Field
    * - ``GROUP_TIMEOUT``
      - 15:0
-     - ``group_cfg.timeout``
-   * - ``EXCITE_ENERGY``
-     - 15:0
-     - ``group_cfg.energy_min``, lowest window energy that updates
-   * - ``EXCITE_PEAK``
-     - 15:0
-     - ``group_cfg.peak_min``, lowest correlation peak that updates
-   * - ``EXCITE_SPREAD``
-     - 15:0
-     - ``group_cfg.spread_max``, highest lag-one autocorrelation that updates
-   * - ``EST_FORGET``
+     - ``group_cfg.timeout``, ``est_clk`` cycles from an event's first start
+       to its timeout
+   * - ``CORR_ENERGY``
+     - 21:0
+     - ``corr_cfg.energy_min``, least reference L1 energy
+   * - ``CORR_PEAK``
+     - 9:0
+     - ``corr_cfg.peak_min``, least sign-correlation peak
+   * - ``CORR_PEAK``
+     - 17:16
+     - ``corr_cfg.margin_shift``, peak margin against lags two or more away
+   * - ``CORR_SPREAD``
+     - 5:0
+     - ``corr_cfg.rho1_max``, largest lag-one measure in 64ths
+   * - ``CORR_SPREAD``
+     - 13:8
+     - ``corr_cfg.rho2_tol``, lag-two distance from a single block in 64ths
+   * - ``GROUP_STATEg``
+     - 3:0
+     - ``free_halves`` of group ``g``
+   * - ``GROUP_STATEg``
+     - 11:8
+     - ``queued`` of group ``g``
+   * - ``EST_LAMBDA``
      - 4:0
-     - ``est_cfg.forget_exp``, m in λ = 1 − 2^−m
-   * - ``EST_PDIAG_BOUND``
-     - 31:0
-     - ``est_cfg.p_diag_bound``, P diagonal above which 1/λ is skipped
-   * - ``EST_HOLD_COUNT``
-     - 7:0
-     - ``est_cfg.hold_count``, exciting windows fitted before a reset chain
+     - ``est_cfg.lambda_shift``, m in λ = 1 − 2^−m
+   * - ``EST_P_LOG2``
+     - 5:0
+     - ``est_cfg.p_bound_log2``, signed, P diagonal bound that stops forgetting
+   * - ``EST_P_LOG2``
+     - 13:8
+     - ``est_cfg.p_init_log2``, signed, P diagonal after a reset
+   * - ``EST_HOLD``
+     - 5:0
+     - ``est_cfg.hold_windows``, exciting windows fitted before a reset chain
        sends fresh corrections
+   * - ``EST_LAG``
+     - 9:0
+     - ``est_cfg.move_threshold``, fractional delay that moves the lag, LSB
+       2^-10 sample
+   * - ``EST_LAG``
+     - 17:16
+     - ``est_cfg.move_windows``, windows beyond the threshold to move the lag
+   * - ``EST_LAG``
+     - 25:24
+     - ``est_cfg.reacq_windows``, windows with a far peak to re-acquire
+
+The ``REC_`` counters count records with the ``updated``, ``frozen``,
+``no_window``, ``held``, ``lag_moved`` and ``reacq`` flags set, and
+``REC_RECORDS`` counts every record.
 
 Correction and TDD registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,9 +697,12 @@ Correction and TDD registers
      - 0
      - ``cor_cfg.repeat_enable``
    * - ``COR_CONTROL``
+     - 1
+     - ``cor_cfg.enable``, send frames
+   * - ``COR_CONTROL``
      - 31:16
-     - ``cor_cfg.repeat_gap``, ``cor_clk`` cycles between repeated frames
-       (1,920 repeats each chain once a slot)
+     - ``cor_cfg.repeat_gap``, idle ``cor_clk`` cycles before a repeat frame,
+       at least 4
    * - ``TDD_STATUS``
      - 0
      - Locked
@@ -559,9 +712,12 @@ Correction and TDD registers
    * - ``TDD_STATUS``
      - 19:16
      - Symbol, 0 to 13
-
-``TDD_STATUS`` is a snapshot that crosses continuously and is at most about
-20 ``ctl_clk`` cycles old.
+   * - ``COR_KNOWN``
+     - 31:0
+     - ``cor_stat.known``, chains with a held correction
+   * - ``COR_SENT``, ``COR_REPEATS``, ``COR_DROPS``
+     - 15:0
+     - ``cor_stat.fresh_count``, ``repeat_count`` and ``drop_count``
 
 UDP registers
 ~~~~~~~~~~~~~
@@ -571,16 +727,16 @@ UDP registers
 
    * - Register
      - Bits
-     - Field of ``udp_cfg``
+     - Field
    * - ``UDP_CONTROL``
      - 0
-     - ``est_enable``, estimate stream on
+     - ``udp_cfg.est_enable``, estimate stream on
    * - ``UDP_CONTROL``
      - 1
-     - ``raw_enable``, raw window stream on
+     - ``udp_cfg.raw_enable``, raw window stream on
    * - ``UDP_CONTROL``
      - 12:8
-     - ``raw_chain``, chain of the raw window stream
+     - ``udp_cfg.raw_chain``, chain of the raw window stream
    * - ``UDP_SRC_MAC_HI``, ``UDP_DST_MAC_HI``
      - 15:0
      - Address bits 47:32
@@ -593,6 +749,13 @@ UDP registers
    * - ``UDP_SRC_PORT``, ``UDP_EST_PORT``, ``UDP_RAW_PORT``
      - 15:0
      - Source port, and destination ports of the two streams
+   * - ``UDP_STATUS``
+     - 0
+     - ``udp_stat.active``, a frame is on the wire
+   * - ``UDP_EST_SENT`` to ``UDP_REC_DROPPED``
+     - 15:0
+     - ``udp_stat.est_sent``, ``est_dropped``, ``raw_sent``, ``raw_dropped``
+       and ``rec_dropped`` in address order
 
 MDIO registers
 ~~~~~~~~~~~~~~
@@ -727,16 +890,17 @@ Where requests meet
        Records of other chains are written.
    * - History reads of two chains in one frame
      - The first chain is released before the second is frozen.
-   * - Counter read while it increments
-     - The read returns the value either before or after the increment, and no
-       increment is lost.
-   * - Two events for one counter in one ``ctl_clk`` cycle
-     - Both count. The grouped counters add up to eight a cycle.
+   * - Counter read while events arrive
+     - The read returns the count as the counter memory holds it in the
+       decision cycle. Every event older than 1 µs is in it, and no event is
+       lost or counted twice.
+   * - Several events for one counter in one cycle
+     - All count. The group counters take up to eight a cycle.
    * - ``IRQ_STATUS`` clear in the same cycle as a set
      - The bit stays set.
    * - Sticky error clear in the same cycle as a refusal
      - The error stays set, and ``ERROR_INFO`` holds the new refusal.
-   * - Two writes to est-bound registers closer than the handshake
+   * - Two writes to registers bound for one domain closer than the handshake
      - The second is refused with cause "busy". The handshake takes at most 20
        ``ctl_clk`` cycles, and one word at 10 MHz takes 196, so bursts at full
        speed never meet it.

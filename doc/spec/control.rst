@@ -3,7 +3,7 @@ Control unit
 
 The control unit ``jc_ctl`` gives the board controller its view of the tracker.
 It runs in ``ctl_clk`` (61.44 MHz) and owns every crossing between its
-registers and the estimator and correction domains. It holds:
+registers and the estimator, correction and Ethernet domains. It holds:
 
 - the SPI target and the register file,
 - the per-chain configuration table, read by the eight groups in ``est_clk``,
@@ -127,29 +127,30 @@ acknowledge is left on one side.
      - pins or other domains, ctl
      - ``jc_sync_bits``
      - none, single bits
-   * - Link status levels (lanes trained, frame lock, link up)
-     - est, ctl
-     - ``jc_sync_bits``, 12 independent bits
-     - none
-   * - Estimator, group, link and UDP configuration (411 bits)
+   * - Group, correlator and estimator configuration (99 bits)
      - ctl, est
      - ``jc_hs_bus`` loaded on every accepted write and after a reset
      - two ``est_clk`` periods
-   * - Correction configuration (17 bits)
+   * - Correction configuration (18 bits)
      - ctl, cor
-     - ``jc_hs_bus``
+     - ``jc_hs_bus``, as above
      - two ``cor_clk`` periods
-   * - Event pulses (34)
+   * - UDP configuration (215 bits)
+     - ctl, eth
+     - ``jc_hs_bus``, as above
+     - two ``eth_clk`` periods
+   * - Event deltas (21 of 8 bits) and group state (64 bits)
      - est, ctl
-     - ``jc_pulse_sync``, counted in ``ctl_clk``
-     - none
-   * - Event pulses (7)
+     - ``jc_hs_bus`` reloaded whenever free
+     - two ``ctl_clk`` periods
+   * - TDD state, correction counts and known chains (90 bits), event deltas
+       (4 of 8 bits)
      - cor, ctl
-     - ``jc_pulse_sync``
-     - none
-   * - TDD state (locked, slot, symbol)
-     - cor, ctl
-     - ``jc_hs_bus`` reloaded continuously
+     - ``jc_hs_bus`` reloaded whenever free
+     - two ``ctl_clk`` periods
+   * - UDP counts and activity (81 bits)
+     - eth, ctl
+     - ``jc_hs_bus`` reloaded whenever free
      - two ``ctl_clk`` periods
    * - Capture time of each event (37 bits)
      - est, cor
@@ -184,6 +185,21 @@ acknowledge is left on one side.
      - dual-clock EBR, ordered by the freeze handshake
      - none, see below
 
+The link unit takes its configuration and gives its levels and loss events in
+``ctl_clk``, so they need no crossing here. Its frame events are in
+``est_clk`` and travel with the other event deltas.
+
+Events are summed in their own clock, and the sums cross as deltas on a
+handshake that reloads whenever it is free. An accumulator restarts from the
+current cycle's events in the cycle its value is taken, so no event is lost or
+counted twice. A handshake takes at most 30 cycles of the source clock, and
+every source gives at most one event a cycle (eight for the group sums, whose
+events come at most one in sixteen cycles per group), so eight bits never wrap.
+In ``ctl_clk`` the deltas go to per-counter accumulators, and a counter memory
+in distributed RAM adds one accumulator a cycle, each counter once every 32
+cycles. An event therefore shows in its counter at most 1 µs after it happens
+(326 ns to the next load, 49 ns to cross, 521 ns to the counter's turn).
+
 The two memories are written and read in different clocks without a
 synchronizer on their data. The table's ``est_clk`` port only reads the bank
 that every group has acknowledged, and the ``ctl_clk`` port only writes the
@@ -202,18 +218,21 @@ Pair resets
      - Resets
    * - ctl and est
      - ctl reset, ctl software reset, est reset
-     - configuration handshake to est, est event pulses, link status
-       synchronizers, the table (both sides), the history (both sides)
+     - configuration handshake to est, est deltas and group state, the table
+       (both sides), the history (both sides)
    * - ctl and cor
      - ctl reset, ctl software reset, cor reset
-     - configuration handshake to cor, cor event pulses, TDD state
+     - configuration handshake to cor, cor state and deltas
+   * - ctl and eth
+     - ctl reset, ctl software reset, eth reset
+     - configuration handshake to eth, UDP state
    * - est and cor
      - est reset, cor reset
      - capture time handshake and the capture table
 
-The unit configuration outputs (``link_cfg``, ``group_cfg``, ``est_cfg``,
-``udp_cfg``, ``cor_cfg``) are reset only by their own domain's reset, to the
-values in the register map. A ctl reset alone therefore never makes a unit see
+The unit configuration outputs in other domains (``group_cfg``, ``corr_cfg``,
+``est_cfg``, ``cor_cfg``, ``udp_cfg``) are reset only by their own domain's
+reset, to the values in the register map. A ctl reset alone therefore never makes a unit see
 its reset values for a moment. The ctl copy is sent again when the pair comes
 out of reset, and that re-send delivers whatever the ctl copy then holds.
 
@@ -229,8 +248,9 @@ Reset of each domain alone
      - Everything in the unit is reset. MISO goes to high impedance and a frame
        in progress is lost. Every register returns to its reset value, the
        table is cleared, every history ring is emptied, and the reset values
-       are sent to the est and cor units once the pairs are released. The TDD
-       counters in ``cor_clk`` keep running.
+       are sent to the est, cor and eth units once the pairs are released.
+       ``link_cfg`` is in ``ctl_clk`` and takes its reset values at once. The
+       TDD counters in ``cor_clk`` keep running.
    * - ctl software reset (``SOFT_RESET`` bit 2)
      - As a ctl reset, except that the SPI target and the global registers
        (``0x0000`` to ``0x0008``) keep working, so the bit can be cleared
@@ -241,28 +261,33 @@ Reset of each domain alone
        the table arbiter and the record of jobs in progress are dropped. The
        ctl copies of the est-bound registers are kept and re-sent when est
        comes back. The table is cleared, the history is emptied and the capture
-       table is emptied. Counters keep their values. Link, group, estimator,
-       UDP, table and history registers are refused until status bit 1 clears.
+       table is emptied. Counters keep their values. Group, correlator,
+       estimator, table and history registers are refused until status bit 1
+       clears.
    * - cor (``cor_rst_n``)
      - The TDD counters restart and are not locked until the next two radio
        frame pulses. ``cor_cfg`` takes its reset value and the ctl copy is
        re-sent. The capture table is emptied. Correction and TDD registers are
        refused until status bit 3 clears.
    * - link (``link_rst_n``)
-     - Nothing in the unit is reset. Link registers are refused while status
-       bit 0 is set.
+     - Nothing in the unit is reset. The link unit's registers are in
+       ``ctl_clk`` and stay accessible. ``SOFT_RESET`` bit 0 reaches the link
+       unit as ``link_cfg.hold``.
    * - eth (``eth_rst_n``)
-     - ``phy_reset_n`` is held low. UDP registers and MDIO commands are
-       refused. An MDIO transaction in progress completes on the wire, and a
-       read then returns the pull-up value ``0xFFFF``.
+     - The eth ends of the UDP crossings are reset and ``udp_cfg`` takes its
+       reset values. The ctl copy is re-sent when eth comes back.
+       ``phy_reset_n`` is held low. UDP registers and MDIO commands are
+       refused until status bit 4 clears. An MDIO transaction in progress
+       completes on the wire, and a read then returns the pull-up value
+       ``0xFFFF``.
 
 The readiness bits are derived in ``ctl_clk`` from two-flop synchronized reset
 levels, so a bit is set at most three ``ctl_clk`` cycles after its reset is
-asserted. For est and cor the bit stays set after release until the
+asserted. For est, cor and eth the bit stays set after release until the
 configuration has been sent again. That takes the three-stage pair reset
 release, one load cycle and a full four-phase handshake, which is at most
-20 ``ctl_clk`` cycles (326 ns) from the end of the reset. For link and eth the
-bit clears two or three cycles after release. In every case an access whose
+20 ``ctl_clk`` cycles (326 ns) from the end of the reset. For link the bit
+clears two or three cycles after release. In every case an access whose
 decision point falls in the first ``ctl_clk`` cycle after a reset ends is
 refused. An access that meets the assertion of a reset may be accepted or
 refused, and an accepted write then stays in its ctl copy and is delivered when
@@ -440,19 +465,20 @@ Interface with the correction transmitter, all in ``cor_clk``:
    * - ``tdd``
      - out
      - ``tdd_time_t``: locked, slot, symbol, cycle within the frame
-   * - ``cor_sent``, ``cor_sent_event``
+   * - ``cor_stat.sent``, ``cor_stat.sent_event``
      - in
-     - One cycle when a fresh correction (not a repeat) starts on the wire,
-       with its event number. At most one cycle in sixteen.
+     - One cycle when the last bit of a fresh correction (not a repeat) has
+       been launched, with its event number. At most one cycle in sixteen.
    * - ``cor_late``
      - out
-     - One cycle, four cycles after ``cor_sent``, when that correction is late
+     - One cycle, four cycles after ``sent``, when that correction is late
    * - ``cor_cfg``
      - out
-     - Repeat enable and repeat gap
+     - Enable, repeat enable and repeat gap
    * - ``cor_stat``
      - in
-     - Repeat sent and FIFO overflow events
+     - ``sent`` and ``sent_event`` feed the late check. The fresh, repeat and
+       drop counts and the known chains are shown in registers.
 
 A correction whose event has no capture time in the table, or that leaves
 before the counters have seen a radio frame pulse, is counted in
@@ -519,10 +545,10 @@ would start the 43.6 to 59.8 ns delay 50 ns later and miss the next rising edge.
 Placeholder structures
 ----------------------
 
-The units' own configuration and status packages did not exist when this unit
-was written, so ``jc_ctl_pkg`` defines placeholders named
-``<unit>_cfg_placeholder_t`` and ``<unit>_stat_placeholder_t``. Their fields are
-those the register map needs. Every event field is a one-cycle pulse, at most
-one cycle in sixteen of its clock. When a unit's package appears, its struct
-replaces the placeholder on the port of ``jc_ctl`` and the register fields are
-mapped onto it.
+The units' packages were not yet on the main line when this unit was written,
+so ``jc_ctl_pkg`` carries copies of their structs, field for field, named
+``<unit>_cfg_placeholder_t`` and ``<unit>_stat_placeholder_t``. They follow
+``jc_link_pkg``, ``jc_group_pkg``, ``jc_est_pkg`` and ``jc_out_pkg`` as those
+stood, and so do the reset values. Swapping in the real types changes no bit.
+The estimator has no status struct, so its counts are taken from the flags of
+the records that reach the history.
