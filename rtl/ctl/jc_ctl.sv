@@ -210,10 +210,10 @@ module jc_ctl
 
   // EVENT COUNTS FROM EST_CLK
   // Events are summed in their own clock and the sums cross as deltas on a
-  // handshake that reloads whenever it is free. An accumulator restarts from
-  // the current cycle's events in the cycle its value is taken, so nothing is
-  // lost or counted twice. A handshake takes at most 30 est_clk cycles and
-  // each source gives at most one event a cycle, so eight bits never wrap.
+  // handshake loaded every 128 cycles. An accumulator restarts from the
+  // current cycle's events in the cycle its value is taken, so nothing is
+  // lost or counted twice. At most 160 cycles pass between loads and every
+  // source gives at most one event a cycle, so eight bits never wrap.
   localparam int EST_STATE_BITS = GROUPS * 8 + COUNTERS * 8;
 
   logic                           hist_missed;
@@ -268,14 +268,24 @@ module jc_ctl
     est_inc[C_HIST_MISSED]    = 8'(hist_missed);
   end
 
+  logic [6:0] est_timer;
+  logic       est_take;
+
+  assign est_take = est_timer == '0 && !est_state_busy;
+
   always_ff @(posedge est_clk or negedge est_pair_est_n)
-    if (!est_pair_est_n) est_acc <= '0;
-    else
+    if (!est_pair_est_n) begin
+      est_timer <= '0;
+      est_acc   <= '0;
+    end else begin
+      if (est_take)             est_timer <= 7'd127;
+      else if (est_timer != '0) est_timer <= est_timer - 7'd1;
       for (int i = 0; i < COUNTERS; i++)
-        est_acc[i] <= (est_state_busy ? est_acc[i] : 8'd0) + est_inc[i];
+        est_acc[i] <= (est_take ? 8'd0 : est_acc[i]) + est_inc[i];
+    end
 
   jc_hs_bus #(.WIDTH(EST_STATE_BITS)) est_state_bus (
-    .src_clk(est_clk), .src_rst_n(est_pair_est_n), .src_load(1'b1),
+    .src_clk(est_clk), .src_rst_n(est_pair_est_n), .src_load(est_take),
     .src_data({group_state_est, est_acc}), .src_busy(est_state_busy),
     .dst_clk(ctl_clk), .dst_rst_n(est_pair_ctl_n), .dst_data(est_state), .dst_update(est_state_update)
   );
@@ -306,14 +316,26 @@ module jc_ctl
     cor_inc[C_MISSING]      = 8'(tdd_missing);
   end
 
+  // Loaded every 160 cycles, so the ctl side sees a new set at most every
+  // 80 of its cycles.
+  logic [7:0] cor_timer;
+  logic       cor_take;
+
+  assign cor_take = cor_timer == '0 && !cor_state_busy;
+
   always_ff @(posedge cor_clk or negedge cor_pair_cor_n)
-    if (!cor_pair_cor_n) cor_acc <= '0;
-    else
+    if (!cor_pair_cor_n) begin
+      cor_timer <= '0;
+      cor_acc   <= '0;
+    end else begin
+      if (cor_take)             cor_timer <= 8'd159;
+      else if (cor_timer != '0) cor_timer <= cor_timer - 8'd1;
       for (int i = 0; i < COUNTERS; i++)
-        cor_acc[i] <= (cor_state_busy ? cor_acc[i] : 8'd0) + cor_inc[i];
+        cor_acc[i] <= (cor_take ? 8'd0 : cor_acc[i]) + cor_inc[i];
+    end
 
   jc_hs_bus #(.WIDTH(COR_STATE_BITS)) cor_state_xing (
-    .src_clk(cor_clk), .src_rst_n(cor_pair_cor_n), .src_load(1'b1),
+    .src_clk(cor_clk), .src_rst_n(cor_pair_cor_n), .src_load(cor_take),
     .src_data({tdd.locked, tdd.slot, tdd.symbol, cor_stat.known, cor_stat.fresh_count,
                cor_stat.repeat_count, cor_stat.drop_count, cor_acc}),
     .src_busy(cor_state_busy),
@@ -347,17 +369,17 @@ module jc_ctl
     else if (udp_state_update) udp_state <= udp_state_bus;
 
   // COUNT INCREMENTS IN CTL_CLK
-  logic [COUNTERS-1:0][7:0] count_add;
+  logic [COUNTERS-1:0][7:0] est_delta;
+  logic [COUNTERS-1:0][7:0] cor_delta;
+  logic [COUNTERS-1:0]      ctl_event;
 
   always_comb begin
-    count_add = '0;
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (est_state_update) count_add[i] = count_add[i] | est_state[i*8 +: 8];
-      if (cor_state_update) count_add[i] = count_add[i] | cor_state_bus[i*8 +: 8];
-    end
-    count_add[C_LOSS_CLOCK]  = 8'(link_stat.loss_clock);
-    count_add[C_LOSS_LANE]   = 8'(link_stat.loss_lane);
-    count_add[C_LOSS_HEADER] = 8'(link_stat.loss_header);
+    est_delta = est_state[COUNTERS*8-1:0];
+    cor_delta = cor_state_bus[COUNTERS*8-1:0];
+    ctl_event = '0;
+    ctl_event[C_LOSS_CLOCK]  = link_stat.loss_clock;
+    ctl_event[C_LOSS_LANE]   = link_stat.loss_lane;
+    ctl_event[C_LOSS_HEADER] = link_stat.loss_header;
   end
 
   // SPI TARGET
@@ -413,7 +435,8 @@ module jc_ctl
     .cor_cfg(cor_cfg_ctl), .udp_cfg(udp_cfg_ctl),
     .link_stat(link_stat), .ref_locked(ref_locked), .eth_locked(eth_locked), .phy_int(phy_int),
     .group_state(group_state), .tdd_state(tdd_state), .cor_state(cor_state), .udp_state(udp_state),
-    .count_add(count_add),
+    .est_update(est_state_update), .est_delta(est_delta),
+    .cor_update(cor_state_update), .cor_delta(cor_delta), .ctl_event(ctl_event),
     .table_write(table_write), .table_read(table_read), .table_read_active(table_read_active),
     .table_addr(table_addr), .table_wdata(table_wdata), .table_rdone(table_rdone),
     .table_rdata(table_rdata), .table_commit(table_commit), .table_busy(table_busy),

@@ -1,51 +1,85 @@
-// Event counters in distributed RAM, updated in turn from per-counter accumulators.
+// Event counters in distributed RAM, updated in passes from the crossing deltas.
 module jc_ctl_counters
   import jc_ctl_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic [COUNTERS-1:0][7:0]  add,          // events in this cycle
+  input  logic                      est_update,   // est_delta has just changed
+  input  logic [COUNTERS-1:0][7:0]  est_delta,    // held for at least 64 cycles
+  input  logic                      cor_update,
+  input  logic [COUNTERS-1:0][7:0]  cor_delta,
+  input  logic [COUNTERS-1:0]       ctl_event,    // events in ctl_clk
   input  logic [4:0]                read_index,
   output logic [31:0]               read_data     // combinational from read_index
 );
 
-  // ACCUMULATORS
-  // Each counter is visited once every 32 cycles. Between visits an
-  // accumulator gathers at most four handshake deltas, each below 64 by the
-  // event rates, so ten bits never wrap.
-  logic [COUNTERS-1:0][9:0] pending;
-  logic [4:0]               index;
-  logic                     clearing;          // first pass after reset
+  // PASSES
+  // A pass visits every counter in 32 cycles and adds the deltas that had
+  // arrived when it started. A new delta set cannot arrive before the pass
+  // that takes the previous one has ended, because the far sides reload at
+  // most every 128 cycles of their clocks.
+  logic [4:0] index;
+  logic       clearing;                // first pass after reset
+  logic       est_waiting, cor_waiting;
+  logic       est_taken, cor_taken;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pending  <= '0;
-      index    <= '0;
-      clearing <= 1'b1;
+      index       <= '0;
+      clearing    <= 1'b1;
+      est_waiting <= 1'b0;
+      cor_waiting <= 1'b0;
+      est_taken   <= 1'b0;
+      cor_taken   <= 1'b0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++)
-        pending[i] <= ((5'(i) == index) ? 10'd0 : pending[i]) + 10'(add[i]);
       index <= index + 5'd1;
       if (index == 5'd31) clearing <= 1'b0;
+
+      if (index == 5'd31) begin
+        est_taken   <= est_waiting || est_update;
+        cor_taken   <= cor_waiting || cor_update;
+        est_waiting <= 1'b0;
+        cor_waiting <= 1'b0;
+      end else begin
+        if (est_update) est_waiting <= 1'b1;
+        if (cor_update) cor_waiting <= 1'b1;
+      end
     end
 
+  // CTL EVENTS
+  logic [COUNTERS-1:0][1:0] ctl_pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ctl_pending <= '0;
+    else
+      for (int i = 0; i < COUNTERS; i++)
+        ctl_pending[i] <= ((5'(i) == index) ? 2'd0 : ctl_pending[i]) + 2'(ctl_event[i]);
+
   // MEMORY
-  // Two copies with one write port each, one read by the update and one by
-  // the registers. Distributed RAM has no reset, so the first pass writes
-  // every counter from zero and reads of counters not yet passed give zero.
-  logic [31:0] update_copy [32];
+  // Two copies with one write port each, one read by the pass and one by the
+  // registers. Distributed RAM has no reset, so the first pass writes every
+  // counter from zero, and reads of counters it has not yet passed give zero.
+  logic [31:0] pass_copy [32];
   logic [31:0] read_copy [32];
   logic [31:0] current;
-  logic [9:0]  taken;
+  logic [7:0]  delta;
   logic [31:0] next;
 
-  assign current = clearing ? 32'h0 : update_copy[index];
-  assign taken   = (index < 5'(COUNTERS)) ? pending[index] : 10'd0;
-  assign next    = current + 32'(taken);
+  always_comb begin
+    delta = '0;
+    if (index < 5'(COUNTERS)) begin
+      if (est_taken) delta = delta | est_delta[index];
+      if (cor_taken) delta = delta | cor_delta[index];
+      delta = delta + 8'(ctl_pending[index]);
+    end
+  end
+
+  assign current = clearing ? 32'h0 : pass_copy[index];
+  assign next    = current + 32'(delta);
 
   always_ff @(posedge clk) begin
-    update_copy[index] <= next;
-    read_copy[index]   <= next;
+    pass_copy[index] <= next;
+    read_copy[index] <= next;
   end
 
   assign read_data = (clearing && read_index >= index) ? 32'h0 : read_copy[read_index];

@@ -56,7 +56,11 @@ module jc_ctl_regs
   input  logic [9:0]  tdd_state,          // locked, slot, symbol
   input  logic [79:0] cor_state,          // known, fresh, repeat, drop
   input  logic [80:0] udp_state,          // active, est sent, raw sent, est dropped, raw dropped, rec dropped
-  input  logic [COUNTERS-1:0][7:0] count_add,
+  input  logic        est_update,         // est_delta has just changed
+  input  logic [COUNTERS-1:0][7:0] est_delta,
+  input  logic        cor_update,
+  input  logic [COUNTERS-1:0][7:0] cor_delta,
+  input  logic [COUNTERS-1:0] ctl_event,
 
   // TABLE
   output logic        table_write,
@@ -151,6 +155,119 @@ module jc_ctl_regs
     endcase
   endfunction
 
+  // READ SELECT
+  // One bit per readable register, plus the lane delay window, the group
+  // state window and the counters.
+  localparam int S_ID = 0;
+  localparam int S_VERSION = 1;
+  localparam int S_STATUS = 2;
+  localparam int S_SOFT_RESET = 3;
+  localparam int S_IRQ_ENABLE = 4;
+  localparam int S_IRQ_STATUS = 5;
+  localparam int S_HEALTH = 6;
+  localparam int S_SCRATCH = 7;
+  localparam int S_ERROR_INFO = 8;
+  localparam int S_LINK_CONTROL = 9;
+  localparam int S_LINK_LOSS_LIMIT = 10;
+  localparam int S_LINK_STATUS = 11;
+  localparam int S_LINK_SLIPS = 12;
+  localparam int S_GROUP_TIMEOUT = 13;
+  localparam int S_CORR_ENERGY = 14;
+  localparam int S_CORR_PEAK = 15;
+  localparam int S_CORR_SPREAD = 16;
+  localparam int S_EST_LAMBDA = 17;
+  localparam int S_EST_P_LOG2 = 18;
+  localparam int S_EST_HOLD = 19;
+  localparam int S_EST_LAG = 20;
+  localparam int S_COR_CONTROL = 21;
+  localparam int S_TDD_STATUS = 22;
+  localparam int S_COR_KNOWN = 23;
+  localparam int S_COR_SENT = 24;
+  localparam int S_COR_REPEATS = 25;
+  localparam int S_COR_DROPS = 26;
+  localparam int S_UDP_CONTROL = 27;
+  localparam int S_UDP_SRC_MAC_HI = 28;
+  localparam int S_UDP_SRC_MAC_LO = 29;
+  localparam int S_UDP_DST_MAC_HI = 30;
+  localparam int S_UDP_DST_MAC_LO = 31;
+  localparam int S_UDP_SRC_IP = 32;
+  localparam int S_UDP_DST_IP = 33;
+  localparam int S_UDP_SRC_PORT = 34;
+  localparam int S_UDP_EST_PORT = 35;
+  localparam int S_UDP_RAW_PORT = 36;
+  localparam int S_UDP_STATUS = 37;
+  localparam int S_UDP_EST_SENT = 38;
+  localparam int S_UDP_RAW_SENT = 39;
+  localparam int S_UDP_EST_DROPPED = 40;
+  localparam int S_UDP_RAW_DROPPED = 41;
+  localparam int S_UDP_REC_DROPPED = 42;
+  localparam int S_MDIO_COMMAND = 43;
+  localparam int S_MDIO_STATUS = 44;
+  localparam int S_PHY_CONTROL = 45;
+  localparam int S_TABLE_STATUS = 46;
+  localparam int S_HIST_STATE = 47;
+  localparam int S_LANE_DELAY  = 48;
+  localparam int S_GROUP_STATE = 49;
+  localparam int S_COUNTER     = 50;
+  localparam int SELECTS       = 51;
+
+  function automatic logic [SELECTS-1:0] select_of(logic [15:0] a);
+    logic [SELECTS-1:0] sel;
+    sel = '0;
+    sel[S_ID] = a == A_ID;
+    sel[S_VERSION] = a == A_VERSION;
+    sel[S_STATUS] = a == A_STATUS;
+    sel[S_SOFT_RESET] = a == A_SOFT_RESET;
+    sel[S_IRQ_ENABLE] = a == A_IRQ_ENABLE;
+    sel[S_IRQ_STATUS] = a == A_IRQ_STATUS;
+    sel[S_HEALTH] = a == A_HEALTH;
+    sel[S_SCRATCH] = a == A_SCRATCH;
+    sel[S_ERROR_INFO] = a == A_ERROR_INFO;
+    sel[S_LINK_CONTROL] = a == A_LINK_CONTROL;
+    sel[S_LINK_LOSS_LIMIT] = a == A_LINK_LOSS_LIMIT;
+    sel[S_LINK_STATUS] = a == A_LINK_STATUS;
+    sel[S_LINK_SLIPS] = a == A_LINK_SLIPS;
+    sel[S_GROUP_TIMEOUT] = a == A_GROUP_TIMEOUT;
+    sel[S_CORR_ENERGY] = a == A_CORR_ENERGY;
+    sel[S_CORR_PEAK] = a == A_CORR_PEAK;
+    sel[S_CORR_SPREAD] = a == A_CORR_SPREAD;
+    sel[S_EST_LAMBDA] = a == A_EST_LAMBDA;
+    sel[S_EST_P_LOG2] = a == A_EST_P_LOG2;
+    sel[S_EST_HOLD] = a == A_EST_HOLD;
+    sel[S_EST_LAG] = a == A_EST_LAG;
+    sel[S_COR_CONTROL] = a == A_COR_CONTROL;
+    sel[S_TDD_STATUS] = a == A_TDD_STATUS;
+    sel[S_COR_KNOWN] = a == A_COR_KNOWN;
+    sel[S_COR_SENT] = a == A_COR_SENT;
+    sel[S_COR_REPEATS] = a == A_COR_REPEATS;
+    sel[S_COR_DROPS] = a == A_COR_DROPS;
+    sel[S_UDP_CONTROL] = a == A_UDP_CONTROL;
+    sel[S_UDP_SRC_MAC_HI] = a == A_UDP_SRC_MAC_HI;
+    sel[S_UDP_SRC_MAC_LO] = a == A_UDP_SRC_MAC_LO;
+    sel[S_UDP_DST_MAC_HI] = a == A_UDP_DST_MAC_HI;
+    sel[S_UDP_DST_MAC_LO] = a == A_UDP_DST_MAC_LO;
+    sel[S_UDP_SRC_IP] = a == A_UDP_SRC_IP;
+    sel[S_UDP_DST_IP] = a == A_UDP_DST_IP;
+    sel[S_UDP_SRC_PORT] = a == A_UDP_SRC_PORT;
+    sel[S_UDP_EST_PORT] = a == A_UDP_EST_PORT;
+    sel[S_UDP_RAW_PORT] = a == A_UDP_RAW_PORT;
+    sel[S_UDP_STATUS] = a == A_UDP_STATUS;
+    sel[S_UDP_EST_SENT] = a == A_UDP_EST_SENT;
+    sel[S_UDP_RAW_SENT] = a == A_UDP_RAW_SENT;
+    sel[S_UDP_EST_DROPPED] = a == A_UDP_EST_DROPPED;
+    sel[S_UDP_RAW_DROPPED] = a == A_UDP_RAW_DROPPED;
+    sel[S_UDP_REC_DROPPED] = a == A_UDP_REC_DROPPED;
+    sel[S_MDIO_COMMAND] = a == A_MDIO_COMMAND;
+    sel[S_MDIO_STATUS] = a == A_MDIO_STATUS;
+    sel[S_PHY_CONTROL] = a == A_PHY_CONTROL;
+    sel[S_TABLE_STATUS] = a == A_TABLE_STATUS;
+    sel[S_HIST_STATE] = a == A_HIST_STATE;
+    sel[S_LANE_DELAY]  = a >= A_LINK_DELAY && a < A_LINK_DELAY + 16'd11;
+    sel[S_GROUP_STATE] = a >= A_GROUP_STATE && a < A_GROUP_STATE + 16'd8;
+    sel[S_COUNTER]     = !counter_of(a)[5];
+    return sel;
+  endfunction
+
   // DECODE STAGE
   // Requests are registered with their decoded group before they act, which
   // keeps the address compares out of the paths into the table EBR.
@@ -160,7 +277,8 @@ module jc_ctl_regs
   logic        bus_read;
   group_t      bus_group;
   logic        bus_writable;
-  logic [5:0]  counter_index;
+  logic [4:0]  counter_index;
+  logic [SELECTS-1:0] read_sel;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -170,7 +288,8 @@ module jc_ctl_regs
       bus_read      <= 1'b0;
       bus_group     <= G_NONE;
       bus_writable  <= 1'b0;
-      counter_index <= 6'h20;
+      counter_index <= '0;
+      read_sel      <= '0;
     end else begin
       bus_addr      <= spi_addr;
       bus_write     <= spi_write;
@@ -178,7 +297,8 @@ module jc_ctl_regs
       bus_read      <= spi_read;
       bus_group     <= group_of(spi_addr);
       bus_writable  <= writable(spi_addr);
-      counter_index <= counter_of(spi_addr);
+      counter_index <= counter_of(spi_addr)[4:0];
+      read_sel      <= select_of(spi_addr);
     end
 
   // READINESS
@@ -343,9 +463,16 @@ module jc_ctl_regs
   logic [31:0] count_data;
 
   jc_ctl_counters counters (
-    .clk(clk), .rst_n(unit_rst_n), .add(count_add),
-    .read_index(counter_index[4:0]), .read_data(count_data)
+    .clk(clk), .rst_n(unit_rst_n),
+    .est_update(est_update), .est_delta(est_delta), .cor_update(cor_update), .cor_delta(cor_delta),
+    .ctl_event(ctl_event), .read_index(counter_index), .read_data(count_data)
   );
+
+  logic [COUNTERS-1:0] counted;
+
+  always_comb
+    for (int i = 0; i < COUNTERS; i++)
+      counted[i] = (est_update && est_delta[i] != '0) || (cor_update && cor_delta[i] != '0) || ctl_event[i];
 
   // MDIO
   logic        mdio_done;
@@ -381,17 +508,17 @@ module jc_ctl_regs
     irq_set[IRQ_CLOCK_ABSENT] = !link_stat.clk_present;
     irq_set[IRQ_LINK_DOWN]    = link_stat.state != LINK_RUN;
     irq_set[IRQ_FRAME_UNLOCK] = !link_stat.locked;
-    irq_set[IRQ_CRC_ERROR]    = count_add[C_CRC_ERRORS] != '0;
-    irq_set[IRQ_HDR_ERROR]    = count_add[C_HDR_ERRORS] != '0;
-    irq_set[IRQ_CUT_FRAME]    = count_add[C_CUT_FRAMES] != '0;
-    irq_set[IRQ_DROPPED]      = count_add[C_DROP_BUSY] != '0 || count_add[C_DROP_STALE] != '0 ||
-                                count_add[C_DROP_DUPLICATE] != '0 || count_add[C_DROP_CARRIER] != '0 ||
-                                count_add[C_FAILED] != '0;
-    irq_set[IRQ_LATE]         = count_add[C_COR_LATE] != '0;
+    irq_set[IRQ_CRC_ERROR]    = counted[C_CRC_ERRORS];
+    irq_set[IRQ_HDR_ERROR]    = counted[C_HDR_ERRORS];
+    irq_set[IRQ_CUT_FRAME]    = counted[C_CUT_FRAMES];
+    irq_set[IRQ_DROPPED]      = counted[C_DROP_BUSY] || counted[C_DROP_STALE] ||
+                                counted[C_DROP_DUPLICATE] || counted[C_DROP_CARRIER] ||
+                                counted[C_FAILED];
+    irq_set[IRQ_LATE]         = counted[C_COR_LATE];
     irq_set[IRQ_PHY]          = phy_int;
-    irq_set[IRQ_TDD]          = !tdd_state[9] || count_add[C_MISALIGNED] != '0 || count_add[C_MISSING] != '0;
+    irq_set[IRQ_TDD]          = !tdd_state[9] || counted[C_MISALIGNED] || counted[C_MISSING];
     irq_set[IRQ_MDIO_DONE]    = mdio_done;
-    irq_set[IRQ_HIST_MISSED]  = count_add[C_HIST_MISSED] != '0;
+    irq_set[IRQ_HIST_MISSED]  = counted[C_HIST_MISSED];
     irq_set[IRQ_COMMIT_DONE]  = table_commit_done;
   end
 
@@ -421,66 +548,63 @@ module jc_ctl_regs
 
   assign read_cause = refusal(bus_group, bus_writable, 1'b0);
 
+  // The read data is an OR of the selected values, so the address compares
+  // are done once in the decode stage.
   always_comb begin
     local_data = '0;
-    if (!counter_index[5]) local_data = count_data;
-    unique case (bus_addr)
-      A_ID:              local_data = ID_VALUE;
-      A_VERSION:         local_data = VERSION_VALUE;
-      A_STATUS:          local_data = {24'h0, status_byte};
-      A_SOFT_RESET:      local_data = {27'h0, soft_reset};
-      A_IRQ_ENABLE:      local_data = 32'(irq_enable);
-      A_IRQ_STATUS:      local_data = 32'(irq_status);
-      A_HEALTH:          local_data = {24'h0, health};
-      A_SCRATCH:         local_data = scratch;
-      A_ERROR_INFO:      local_data = {12'h0, error_info};
-      A_LINK_CONTROL:    local_data = {28'h0, link_cfg.clk_timeout};
-      A_LINK_LOSS_LIMIT: local_data = {20'h0, link_cfg.hdr_err_limit, link_cfg.lane_err_limit};
-      A_LINK_STATUS:     local_data = {24'h0, link_stat.frame_slip, link_stat.locked,
-                                       link_stat.trained, link_stat.clk_present, link_stat.state};
-      A_LINK_SLIPS:      local_data = {12'h0, link_stat.lane_slip};
-      A_GROUP_TIMEOUT:   local_data = {16'h0, group_cfg.timeout};
-      A_CORR_ENERGY:     local_data = {10'h0, corr_cfg.energy_min};
-      A_CORR_PEAK:       local_data = {14'h0, corr_cfg.margin_shift, 6'h0, corr_cfg.peak_min};
-      A_CORR_SPREAD:     local_data = {18'h0, corr_cfg.rho2_tol, 2'h0, corr_cfg.rho1_max};
-      A_EST_LAMBDA:      local_data = {27'h0, est_cfg.lambda_shift};
-      A_EST_P_LOG2:      local_data = {18'h0, est_cfg.p_init_log2, 2'h0, est_cfg.p_bound_log2};
-      A_EST_HOLD:        local_data = {26'h0, est_cfg.hold_windows};
-      A_EST_LAG:         local_data = {6'h0, est_cfg.reacq_windows, 6'h0, est_cfg.move_windows,
-                                       6'h0, est_cfg.move_threshold};
-      A_COR_CONTROL:     local_data = {cor_cfg.repeat_gap, 14'h0, cor_cfg.enable, cor_cfg.repeat_enable};
-      A_TDD_STATUS:      local_data = {12'h0, tdd_state[3:0], 3'h0, tdd_state[8:4], 7'h0, tdd_state[9]};
-      A_COR_KNOWN:       local_data = cor_state[79:48];
-      A_COR_SENT:        local_data = {16'h0, cor_state[47:32]};
-      A_COR_REPEATS:     local_data = {16'h0, cor_state[31:16]};
-      A_COR_DROPS:       local_data = {16'h0, cor_state[15:0]};
-      A_UDP_CONTROL:     local_data = {19'h0, udp_cfg.raw_chain, 6'h0, udp_cfg.raw_enable, udp_cfg.est_enable};
-      A_UDP_SRC_MAC_HI:  local_data = {16'h0, udp_cfg.src_mac[47:32]};
-      A_UDP_SRC_MAC_LO:  local_data = udp_cfg.src_mac[31:0];
-      A_UDP_DST_MAC_HI:  local_data = {16'h0, udp_cfg.dst_mac[47:32]};
-      A_UDP_DST_MAC_LO:  local_data = udp_cfg.dst_mac[31:0];
-      A_UDP_SRC_IP:      local_data = udp_cfg.src_ip;
-      A_UDP_DST_IP:      local_data = udp_cfg.dst_ip;
-      A_UDP_SRC_PORT:    local_data = {16'h0, udp_cfg.src_port};
-      A_UDP_EST_PORT:    local_data = {16'h0, udp_cfg.est_port};
-      A_UDP_RAW_PORT:    local_data = {16'h0, udp_cfg.raw_port};
-      A_UDP_STATUS:      local_data = {31'h0, udp_state[80]};
-      A_UDP_EST_SENT:    local_data = {16'h0, udp_state[79:64]};
-      A_UDP_RAW_SENT:    local_data = {16'h0, udp_state[63:48]};
-      A_UDP_EST_DROPPED: local_data = {16'h0, udp_state[47:32]};
-      A_UDP_RAW_DROPPED: local_data = {16'h0, udp_state[31:16]};
-      A_UDP_REC_DROPPED: local_data = {16'h0, udp_state[15:0]};
-      A_MDIO_COMMAND:    local_data = mdio_command;
-      A_MDIO_STATUS:     local_data = {mdio_busy, 15'h0, mdio_rdata};
-      A_PHY_CONTROL:     local_data = {31'h0, phy_hold};
-      A_TABLE_STATUS:    local_data = {27'h0, table_state, table_busy};
-      A_HIST_STATE:      local_data = {20'h0, hist_state};
-      default:
-        if (bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'd11)
-          local_data = {25'h0, link_cfg.lane_delay[lane]};
-        else if (bus_addr >= A_GROUP_STATE && bus_addr < A_GROUP_STATE + 16'd8)
-          local_data = {20'h0, group_state[bus_addr[2:0]][3:0], 4'h0, group_state[bus_addr[2:0]][7:4]};
-    endcase
+    if (read_sel[S_ID]) local_data = local_data | ID_VALUE;
+    if (read_sel[S_VERSION]) local_data = local_data | VERSION_VALUE;
+    if (read_sel[S_STATUS]) local_data = local_data | {24'h0, status_byte};
+    if (read_sel[S_SOFT_RESET]) local_data = local_data | {27'h0, soft_reset};
+    if (read_sel[S_IRQ_ENABLE]) local_data = local_data | 32'(irq_enable);
+    if (read_sel[S_IRQ_STATUS]) local_data = local_data | 32'(irq_status);
+    if (read_sel[S_HEALTH]) local_data = local_data | {24'h0, health};
+    if (read_sel[S_SCRATCH]) local_data = local_data | scratch;
+    if (read_sel[S_ERROR_INFO]) local_data = local_data | {12'h0, error_info};
+    if (read_sel[S_LINK_CONTROL]) local_data = local_data | {28'h0, link_cfg.clk_timeout};
+    if (read_sel[S_LINK_LOSS_LIMIT]) local_data = local_data | {20'h0, link_cfg.hdr_err_limit, link_cfg.lane_err_limit};
+    if (read_sel[S_LINK_STATUS]) local_data = local_data | {24'h0, link_stat.frame_slip, link_stat.locked, link_stat.trained,
+                               link_stat.clk_present, link_stat.state};
+    if (read_sel[S_LINK_SLIPS]) local_data = local_data | {12'h0, link_stat.lane_slip};
+    if (read_sel[S_GROUP_TIMEOUT]) local_data = local_data | {16'h0, group_cfg.timeout};
+    if (read_sel[S_CORR_ENERGY]) local_data = local_data | {10'h0, corr_cfg.energy_min};
+    if (read_sel[S_CORR_PEAK]) local_data = local_data | {14'h0, corr_cfg.margin_shift, 6'h0, corr_cfg.peak_min};
+    if (read_sel[S_CORR_SPREAD]) local_data = local_data | {18'h0, corr_cfg.rho2_tol, 2'h0, corr_cfg.rho1_max};
+    if (read_sel[S_EST_LAMBDA]) local_data = local_data | {27'h0, est_cfg.lambda_shift};
+    if (read_sel[S_EST_P_LOG2]) local_data = local_data | {18'h0, est_cfg.p_init_log2, 2'h0, est_cfg.p_bound_log2};
+    if (read_sel[S_EST_HOLD]) local_data = local_data | {26'h0, est_cfg.hold_windows};
+    if (read_sel[S_EST_LAG]) local_data = local_data | {6'h0, est_cfg.reacq_windows, 6'h0, est_cfg.move_windows, 6'h0, est_cfg.move_threshold};
+    if (read_sel[S_COR_CONTROL]) local_data = local_data | {cor_cfg.repeat_gap, 14'h0, cor_cfg.enable, cor_cfg.repeat_enable};
+    if (read_sel[S_TDD_STATUS]) local_data = local_data | {12'h0, tdd_state[3:0], 3'h0, tdd_state[8:4], 7'h0, tdd_state[9]};
+    if (read_sel[S_COR_KNOWN]) local_data = local_data | cor_state[79:48];
+    if (read_sel[S_COR_SENT]) local_data = local_data | {16'h0, cor_state[47:32]};
+    if (read_sel[S_COR_REPEATS]) local_data = local_data | {16'h0, cor_state[31:16]};
+    if (read_sel[S_COR_DROPS]) local_data = local_data | {16'h0, cor_state[15:0]};
+    if (read_sel[S_UDP_CONTROL]) local_data = local_data | {19'h0, udp_cfg.raw_chain, 6'h0, udp_cfg.raw_enable, udp_cfg.est_enable};
+    if (read_sel[S_UDP_SRC_MAC_HI]) local_data = local_data | {16'h0, udp_cfg.src_mac[47:32]};
+    if (read_sel[S_UDP_SRC_MAC_LO]) local_data = local_data | udp_cfg.src_mac[31:0];
+    if (read_sel[S_UDP_DST_MAC_HI]) local_data = local_data | {16'h0, udp_cfg.dst_mac[47:32]};
+    if (read_sel[S_UDP_DST_MAC_LO]) local_data = local_data | udp_cfg.dst_mac[31:0];
+    if (read_sel[S_UDP_SRC_IP]) local_data = local_data | udp_cfg.src_ip;
+    if (read_sel[S_UDP_DST_IP]) local_data = local_data | udp_cfg.dst_ip;
+    if (read_sel[S_UDP_SRC_PORT]) local_data = local_data | {16'h0, udp_cfg.src_port};
+    if (read_sel[S_UDP_EST_PORT]) local_data = local_data | {16'h0, udp_cfg.est_port};
+    if (read_sel[S_UDP_RAW_PORT]) local_data = local_data | {16'h0, udp_cfg.raw_port};
+    if (read_sel[S_UDP_STATUS]) local_data = local_data | {31'h0, udp_state[80]};
+    if (read_sel[S_UDP_EST_SENT]) local_data = local_data | {16'h0, udp_state[79:64]};
+    if (read_sel[S_UDP_RAW_SENT]) local_data = local_data | {16'h0, udp_state[63:48]};
+    if (read_sel[S_UDP_EST_DROPPED]) local_data = local_data | {16'h0, udp_state[47:32]};
+    if (read_sel[S_UDP_RAW_DROPPED]) local_data = local_data | {16'h0, udp_state[31:16]};
+    if (read_sel[S_UDP_REC_DROPPED]) local_data = local_data | {16'h0, udp_state[15:0]};
+    if (read_sel[S_MDIO_COMMAND]) local_data = local_data | mdio_command;
+    if (read_sel[S_MDIO_STATUS]) local_data = local_data | {mdio_busy, 15'h0, mdio_rdata};
+    if (read_sel[S_PHY_CONTROL]) local_data = local_data | {31'h0, phy_hold};
+    if (read_sel[S_TABLE_STATUS]) local_data = local_data | {27'h0, table_state, table_busy};
+    if (read_sel[S_HIST_STATE]) local_data = local_data | {20'h0, hist_state};
+    if (read_sel[S_LANE_DELAY]) local_data = local_data | {25'h0, link_cfg.lane_delay[lane]};
+    if (read_sel[S_GROUP_STATE])
+      local_data = local_data | {20'h0, group_state[bus_addr[2:0]][3:0], 4'h0, group_state[bus_addr[2:0]][7:4]};
+    if (read_sel[S_COUNTER]) local_data = local_data | count_data;
   end
 
   assign table_read        = bus_read && read_cause == CAUSE_NONE && bus_group == G_TABLE;
