@@ -461,9 +461,9 @@ Register map
 Every counter with reset 0 is 32 bits in the counter memory, counts one per
 event and wraps. The group counters count the events of all eight groups
 together, and the record counters count records by their flags. A counter
-shows an event at most 1 µs after it happens. The registers marked live in
-the cor and eth domains are snapshots of the units' own 16-bit counts and
-levels, which wrap in the units and are at most 0.5 µs old.
+shows an event at most 3 µs after it happens. The registers marked live in
+the est, cor and eth domains are snapshots of the units' own levels and 16-bit
+counts, which wrap in the units, and are at most 2 µs old.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -892,7 +892,7 @@ Where requests meet
      - The first chain is released before the second is frozen.
    * - Counter read while events arrive
      - The read returns the count as the counter memory holds it in the
-       decision cycle. Every event older than 1 µs is in it, and no event is
+       decision cycle. Every event older than 3 µs is in it, and no event is
        lost or counted twice.
    * - Several events for one counter in one cycle
      - All count. The group counters take up to eight a cycle.

@@ -66,7 +66,7 @@ response.
    * - 3
      - Correction domain in reset, or its configuration not yet re-sent
    * - 4
-     - Ethernet domain in reset
+     - Ethernet domain in reset, or its configuration not yet re-sent
    * - 5
      - Configuration table busy (clearing, switching or copying)
    * - 6
@@ -141,12 +141,12 @@ acknowledge is left on one side.
      - two ``eth_clk`` periods
    * - Event deltas (21 of 8 bits) and group state (64 bits)
      - est, ctl
-     - ``jc_hs_bus`` reloaded whenever free
+     - ``jc_hs_bus`` loaded every 128 ``est_clk`` cycles
      - two ``ctl_clk`` periods
    * - TDD state, correction counts and known chains (90 bits), event deltas
        (4 of 8 bits)
      - cor, ctl
-     - ``jc_hs_bus`` reloaded whenever free
+     - ``jc_hs_bus`` loaded every 160 ``cor_clk`` cycles
      - two ``ctl_clk`` periods
    * - UDP counts and activity (81 bits)
      - eth, ctl
@@ -189,16 +189,21 @@ The link unit takes its configuration and gives its levels and loss events in
 ``ctl_clk``, so they need no crossing here. Its frame events are in
 ``est_clk`` and travel with the other event deltas.
 
-Events are summed in their own clock, and the sums cross as deltas on a
-handshake that reloads whenever it is free. An accumulator restarts from the
-current cycle's events in the cycle its value is taken, so no event is lost or
-counted twice. A handshake takes at most 30 cycles of the source clock, and
-every source gives at most one event a cycle (eight for the group sums, whose
-events come at most one in sixteen cycles per group), so eight bits never wrap.
-In ``ctl_clk`` the deltas go to per-counter accumulators, and a counter memory
-in distributed RAM adds one accumulator a cycle, each counter once every 32
-cycles. An event therefore shows in its counter at most 1 µs after it happens
-(326 ns to the next load, 49 ns to cross, 521 ns to the counter's turn).
+Events are summed in their own clock, and the sums cross as deltas. An
+accumulator restarts from the current cycle's events in the cycle its value is
+taken, so no event is lost or counted twice. At most 160 cycles pass between
+two loads, every source gives at most one event a cycle, and the group sums
+take at most one event in sixteen cycles from each group, so eight bits never
+wrap.
+
+In ``ctl_clk`` a counter memory in distributed RAM holds the 32-bit counts. A
+pass visits every counter in 32 cycles and adds the deltas that had arrived
+when it started. A new delta set comes at most every 80 ``ctl_clk`` cycles,
+later than the end of the pass that takes the previous one (at most 64 cycles
+after its arrival), so a delta set never changes under its pass. An event
+shows in its counter at most 3 µs after it happens (1.7 µs to the next load,
+50 ns to cross, 1.04 µs to the end of the pass). The snapshots of the group
+state and of the units' own counts are at most 2 µs old.
 
 The two memories are written and read in different clocks without a
 synchronizer on their data. The table's ``est_clk`` port only reads the bank

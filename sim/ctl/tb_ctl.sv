@@ -17,13 +17,13 @@ module tb_ctl;
   // Each domain reset is asserted at once and released in its own clock, as
   // the clock and reset unit does.
   logic por_n = 0;
-  logic est_force = 0, cor_force = 0, link_force = 0, eth_force = 0;
+  logic ctl_force = 0, est_force = 0, cor_force = 0, link_force = 0, eth_force = 0;
   logic ctl_rst_n, est_rst_n, cor_rst_n, link_rst_n, eth_rst_n;
   logic est_soft_reset, cor_soft_reset, eth_soft_reset;
 
   link_cfg_placeholder_t link_cfg;
 
-  jc_reset_sync rs_ctl (.clk(ctl_clk), .arst_n(por_n), .rst_n(ctl_rst_n));
+  jc_reset_sync rs_ctl (.clk(ctl_clk), .arst_n(por_n && !ctl_force), .rst_n(ctl_rst_n));
   jc_reset_sync rs_est (.clk(est_clk), .arst_n(por_n && !est_soft_reset && !est_force), .rst_n(est_rst_n));
   jc_reset_sync rs_cor (.clk(cor_clk), .arst_n(por_n && !cor_soft_reset && !cor_force), .rst_n(cor_rst_n));
   jc_reset_sync rs_link (.clk(est_clk), .arst_n(por_n && !link_cfg.hold && !link_force), .rst_n(link_rst_n));
@@ -531,6 +531,22 @@ module tb_ctl;
     check("status shows link in reset, no error", value, 32'h01);
     check("frame lane delay", 32'(link_cfg.lane_delay[10]), 32'h55);
     write1(A_SOFT_RESET, 32'h0);
+
+    // Ctl reset alone
+    check("lambda before ctl reset", 32'(est_cfg.lambda_shift), 9);
+    ctl_force = 1;
+    #1us;
+    check("est keeps its value in ctl reset", 32'(est_cfg.lambda_shift), 9);
+    check("MISO released in ctl reset", 32'(spi_miso_oe), 0);
+    check("PHY held in ctl reset", 32'(phy_reset_n), 0);
+    ctl_force = 0;
+    #5us;
+    check("est defaults after ctl reset", 32'(est_cfg.lambda_shift), 14);
+    read1(A_SCRATCH, value);
+    check("scratch cleared by ctl reset", value, 0);
+    read1(A_TABLE_STATUS, value);
+    check("table cleared and idle after ctl reset", value, 0);
+    write1(A_SCRATCH, 32'h1234_5678);
 
     // Ctl software reset
     write1(A_SOFT_RESET, 32'h4);
