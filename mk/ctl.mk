@@ -44,6 +44,7 @@ $(CTL_OOC)/jc_ctl.json: $(CTL_RTL)
 ctl-ooc: $(CTL_OOC)/jc_ctl.json rtl/ctl/jc_ctl_ooc.sdc
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
 	  --json $< --sdc rtl/ctl/jc_ctl_ooc.sdc --seed $(CTL_SEED) --threads 1 \
-	  --report $(CTL_OOC)/report-$(CTL_SEED).json -l $(CTL_OOC)/pnr-$(CTL_SEED).log
+	  --report $(CTL_OOC)/report-$(CTL_SEED).json --detailed-timing-report \
+	  --write $(CTL_OOC)/routed-$(CTL_SEED).json -l $(CTL_OOC)/pnr-$(CTL_SEED).log
 
 RELEASE += ctl-ooc

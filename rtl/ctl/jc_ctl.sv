@@ -281,7 +281,7 @@ module jc_ctl
       if (est_take)             est_timer <= 7'd127;
       else if (est_timer != '0) est_timer <= est_timer - 7'd1;
       for (int i = 0; i < COUNTERS; i++)
-        est_acc[i] <= (est_take ? 8'd0 : est_acc[i]) + est_inc[i];
+        est_acc[i] <= est_take ? est_inc[i] : est_acc[i] + est_inc[i];
     end
 
   jc_hs_bus #(.WIDTH(EST_STATE_BITS)) est_state_bus (
@@ -331,7 +331,7 @@ module jc_ctl
       if (cor_take)             cor_timer <= 8'd159;
       else if (cor_timer != '0) cor_timer <= cor_timer - 8'd1;
       for (int i = 0; i < COUNTERS; i++)
-        cor_acc[i] <= (cor_take ? 8'd0 : cor_acc[i]) + cor_inc[i];
+        cor_acc[i] <= cor_take ? cor_inc[i] : cor_acc[i] + cor_inc[i];
     end
 
   jc_hs_bus #(.WIDTH(COR_STATE_BITS)) cor_state_xing (
