@@ -277,6 +277,16 @@ Register map
      - RO
      - 0
      - ctl
+   * - ``0x0298``
+     - ``EST_REACQS``
+     - RO
+     - 0
+     - ctl
+   * - ``0x0299``
+     - ``EST_LAG_MOVES``
+     - RO
+     - 0
+     - ctl
    * - ``0x0300``
      - ``COR_CONTROL``
      - RW
@@ -495,7 +505,7 @@ Global registers
      - 4
      - Hold the Ethernet domain in reset
    * - ``IRQ_ENABLE``
-     - 14:0
+     - 15:0
      - One enable per ``IRQ_STATUS`` bit
    * - ``ERROR_INFO``
      - 15:0
@@ -547,6 +557,8 @@ The clock and reset unit holds the domain's reset while the bit is set.
      - History record missed
    * - 14
      - Table commit done (copy complete)
+   * - 15
+     - Reference PLL lost lock since the board reset (``clocks_stat.ref_lost``)
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +581,8 @@ The clock and reset unit holds the domain's reset while the bit is set.
      - PHY interrupt asserted (``phy_int_n`` low)
    * - 7
      - TDD counters locked
+   * - 8
+     - Reference PLL lost lock since the board reset
 
 Bit 7 reads 0 while the correction domain is in reset.
 
@@ -605,7 +619,7 @@ domain restarts. ``link_cfg.hold`` follows ``SOFT_RESET`` bit 0.
      - ``state``, restart state (5 is running with the link up)
    * - ``LINK_STATUS``
      - 3
-     - ``clk_present``
+     - ``clock_present``
    * - ``LINK_STATUS``
      - 4
      - ``trained``
@@ -615,6 +629,9 @@ domain restarts. ``link_cfg.hold`` follows ``SOFT_RESET`` bit 0.
    * - ``LINK_STATUS``
      - 7:6
      - ``frame_slip``
+   * - ``LINK_STATUS``
+     - 8
+     - ``skew_range``
    * - ``LINK_SLIPS``
      - 19:0
      - ``lane_slip``, two bits per data lane, lane 0 in bits 1:0
@@ -637,19 +654,19 @@ Group, correlator and estimator registers
        to its timeout
    * - ``CORR_ENERGY``
      - 21:0
-     - ``corr_cfg.energy_min``, least reference L1 energy
+     - ``group_cfg.corr.energy_min``, least reference L1 energy
    * - ``CORR_PEAK``
      - 9:0
-     - ``corr_cfg.peak_min``, least sign-correlation peak
+     - ``group_cfg.corr.peak_min``, least sign-correlation peak
    * - ``CORR_PEAK``
      - 17:16
-     - ``corr_cfg.margin_shift``, peak margin against lags two or more away
+     - ``group_cfg.corr.margin_shift``, peak margin against lags two or more away
    * - ``CORR_SPREAD``
      - 5:0
-     - ``corr_cfg.rho1_max``, largest lag-one measure in 64ths
+     - ``group_cfg.corr.rho1_max``, largest lag-one measure in 64ths
    * - ``CORR_SPREAD``
      - 13:8
-     - ``corr_cfg.rho2_tol``, lag-two distance from a single block in 64ths
+     - ``group_cfg.corr.rho2_tol``, lag-two distance from a single block in 64ths
    * - ``GROUP_STATEg``
      - 3:0
      - ``free_halves`` of group ``g``
@@ -682,7 +699,8 @@ Group, correlator and estimator registers
 
 The ``REC_`` counters count records with the ``updated``, ``frozen``,
 ``no_window``, ``held``, ``lag_moved`` and ``reacq`` flags set, and
-``REC_RECORDS`` counts every record.
+``REC_RECORDS`` counts every record. ``EST_REACQS`` and ``EST_LAG_MOVES``
+count the ``reacq`` and ``lag_move`` events of the eight estimators' status.
 
 Correction and TDD registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

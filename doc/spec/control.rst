@@ -127,7 +127,7 @@ acknowledge is left on one side.
      - pins or other domains, ctl
      - ``jc_sync_bits``
      - none, single bits
-   * - Group, correlator and estimator configuration (99 bits)
+   * - Group (with correlator) and estimator configuration (99 bits)
      - ctl, est
      - ``jc_hs_bus`` loaded on every accepted write and after a reset
      - two ``est_clk`` periods
@@ -139,7 +139,7 @@ acknowledge is left on one side.
      - ctl, eth
      - ``jc_hs_bus``, as above
      - two ``eth_clk`` periods
-   * - Event deltas (21 of 8 bits) and group state (64 bits)
+   * - Event deltas (23 of 8 bits) and group state (64 bits)
      - est, ctl
      - ``jc_hs_bus`` loaded every 128 ``est_clk`` cycles
      - two ``ctl_clk`` periods
@@ -192,9 +192,9 @@ The link unit takes its configuration and gives its levels and loss events in
 Events are summed in their own clock, and the sums cross as deltas. An
 accumulator restarts from the current cycle's events in the cycle its value is
 taken, so no event is lost or counted twice. At most 160 cycles pass between
-two loads, every source gives at most one event a cycle, and the group sums
-take at most one event in sixteen cycles from each group, so eight bits never
-wrap.
+two loads, every source gives at most one event a cycle, and the group and
+estimator sums take at most one event in sixteen cycles from each unit, so
+eight bits never wrap.
 
 In ``ctl_clk`` a counter memory in distributed RAM holds the 32-bit counts. A
 pass visits every counter in 32 cycles and adds the deltas that had arrived
@@ -555,5 +555,6 @@ so ``jc_ctl_pkg`` carries copies of their structs, field for field, named
 ``<unit>_cfg_placeholder_t`` and ``<unit>_stat_placeholder_t``. They follow
 ``jc_link_pkg``, ``jc_group_pkg``, ``jc_est_pkg`` and ``jc_out_pkg`` as those
 stood, and so do the reset values. Swapping in the real types changes no bit.
-The estimator has no status struct, so its counts are taken from the flags of
-the records that reach the history.
+The estimator's status struct was not yet defined, so ``est_stat`` carries the
+two events the top level already wires (``reacq`` and ``lag_move``), and the
+record flags give further counts.

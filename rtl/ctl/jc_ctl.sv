@@ -1,6 +1,7 @@
 // Control unit: SPI registers, configuration table, health, TDD timing, estimate history and MDIO.
 module jc_ctl
   import jc_pkg::*;
+  import jc_clocks_pkg::*;
   import jc_ctl_pkg::*;
 (
   // CLOCKS AND RESETS
@@ -36,6 +37,9 @@ module jc_ctl
   // CLOCK HEALTH
   input  logic                    ref_pll_locked,   // asynchronous level
   input  logic                    eth_pll_locked,   // asynchronous level
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  clocks_stat_t            clocks_stat,      // ctl_clk, only ref_lost is taken
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // LINK, CTL_CLK AND EST_CLK
   output link_cfg_placeholder_t   link_cfg,
@@ -44,9 +48,9 @@ module jc_ctl
 
   // GROUPS AND ESTIMATORS, EST_CLK
   output group_cfg_placeholder_t  group_cfg,
-  output corr_cfg_placeholder_t   corr_cfg,
-  output est_cfg_placeholder_t    est_cfg,
   input  group_stat_placeholder_t [GROUPS-1:0] group_stat,
+  output est_cfg_placeholder_t    est_cfg,
+  input  est_stat_placeholder_t   [GROUPS-1:0] est_stat,
   input  logic [GROUPS-1:0]       job_start,
   input  logic [GROUPS-1:0]       job_done,
   input  logic [GROUPS-1:0]       cfg_req,
@@ -114,7 +118,6 @@ module jc_ctl
 
   // CONFIGURATION COPIES
   group_cfg_placeholder_t group_cfg_ctl;
-  corr_cfg_placeholder_t  corr_cfg_ctl;
   est_cfg_placeholder_t   est_cfg_ctl;
   cor_cfg_placeholder_t   cor_cfg_ctl;
   udp_cfg_placeholder_t   udp_cfg_ctl;
@@ -127,8 +130,7 @@ module jc_ctl
   // A write marks the bus dirty and it is sent at once. After either end's
   // reset the ctl copy is sent again, and the domain counts as not ready until
   // that handshake is complete.
-  localparam int EST_CFG_BITS = $bits(group_cfg_placeholder_t) + $bits(corr_cfg_placeholder_t) +
-                                $bits(est_cfg_placeholder_t);
+  localparam int EST_CFG_BITS = $bits(group_cfg_placeholder_t) + $bits(est_cfg_placeholder_t);
 
   logic [EST_CFG_BITS-1:0] est_bus;
   logic                    est_update;
@@ -145,7 +147,7 @@ module jc_ctl
 
   jc_hs_bus #(.WIDTH(EST_CFG_BITS)) est_cfg_bus (
     .src_clk(ctl_clk), .src_rst_n(est_pair_ctl_n), .src_load(est_dirty),
-    .src_data({group_cfg_ctl, corr_cfg_ctl, est_cfg_ctl}), .src_busy(est_busy),
+    .src_data({group_cfg_ctl, est_cfg_ctl}), .src_busy(est_busy),
     .dst_clk(est_clk), .dst_rst_n(est_pair_est_n), .dst_data(est_bus), .dst_update(est_update)
   );
 
@@ -154,10 +156,9 @@ module jc_ctl
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
       group_cfg <= GROUP_CFG_DEFAULT;
-      corr_cfg  <= CORR_CFG_DEFAULT;
       est_cfg   <= EST_CFG_DEFAULT;
     end else if (est_update) begin
-      {group_cfg, corr_cfg, est_cfg} <= est_bus;
+      {group_cfg, est_cfg} <= est_bus;
     end
 
   // CONFIGURATION INTO COR_CLK
@@ -231,7 +232,7 @@ module jc_ctl
 
   always_comb begin
     logic [GROUPS-1:0] accepted, drop_busy, drop_stale, drop_duplicate, drop_carrier;
-    logic [GROUPS-1:0] failed, closed_timeout, closed_empty, partial;
+    logic [GROUPS-1:0] failed, closed_timeout, closed_empty, partial, reacq, lag_move;
     for (int g = 0; g < GROUPS; g++) begin
       accepted[g]        = group_stat[g].accepted;
       drop_busy[g]       = group_stat[g].drop_busy;
@@ -242,6 +243,8 @@ module jc_ctl
       closed_timeout[g]  = group_stat[g].closed_timeout;
       closed_empty[g]    = group_stat[g].closed_empty;
       partial[g]         = group_stat[g].partial;
+      reacq[g]           = est_stat[g].reacq;
+      lag_move[g]        = est_stat[g].lag_move;
       group_state_est[g] = {group_stat[g].free_halves, group_stat[g].queued};
     end
     est_inc                   = '0;
@@ -266,6 +269,8 @@ module jc_ctl
     est_inc[C_REC_REACQ]      = 8'(rec_valid && rec.flags.reacq);
     est_inc[C_RECORDS]        = 8'(rec_valid);
     est_inc[C_HIST_MISSED]    = 8'(hist_missed);
+    est_inc[C_EST_REACQS]     = ones(reacq);
+    est_inc[C_EST_LAG_MOVES]  = ones(lag_move);
   end
 
   logic [6:0] est_timer;
@@ -431,9 +436,10 @@ module jc_ctl
     .est_resend(est_resend), .cor_resend(cor_resend), .eth_resend(eth_resend),
     .est_busy(est_dirty | est_busy), .cor_busy(cor_dirty | cor_busy), .eth_busy(eth_dirty | eth_busy),
     .est_write(est_write), .cor_write(cor_write), .eth_write(eth_write),
-    .link_cfg(link_cfg), .group_cfg(group_cfg_ctl), .corr_cfg(corr_cfg_ctl), .est_cfg(est_cfg_ctl),
+    .link_cfg(link_cfg), .group_cfg(group_cfg_ctl), .est_cfg(est_cfg_ctl),
     .cor_cfg(cor_cfg_ctl), .udp_cfg(udp_cfg_ctl),
-    .link_stat(link_stat), .ref_locked(ref_locked), .eth_locked(eth_locked), .phy_int(phy_int),
+    .link_stat(link_stat), .ref_locked(ref_locked), .eth_locked(eth_locked),
+    .ref_lost(clocks_stat.ref_lost), .phy_int(phy_int),
     .group_state(group_state), .tdd_state(tdd_state), .cor_state(cor_state), .udp_state(udp_state),
     .est_update(est_state_update), .est_delta(est_delta),
     .cor_update(cor_state_update), .cor_delta(cor_delta), .ctl_event(ctl_event),

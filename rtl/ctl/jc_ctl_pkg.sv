@@ -60,6 +60,8 @@ package jc_ctl_pkg;
   localparam logic [15:0] A_EST_HOLD         = 16'h0282;
   localparam logic [15:0] A_EST_LAG          = 16'h0283;
   localparam logic [15:0] A_REC_UPDATED      = 16'h0290;   // counters to 0x0296
+  localparam logic [15:0] A_EST_REACQS       = 16'h0298;
+  localparam logic [15:0] A_EST_LAG_MOVES    = 16'h0299;
 
   // CORRECTION AND TDD REGISTERS
   localparam logic [15:0] A_COR_CONTROL      = 16'h0300;
@@ -109,7 +111,8 @@ package jc_ctl_pkg;
 
   // COUNTERS
   // Index in the counter memory. Link events 0 to 6, group events 7 to 15,
-  // record flags 16 to 22, then the history and the correction check.
+  // record flags 16 to 22, then the history, the correction check and the
+  // estimator events.
   localparam int C_CRC_ERRORS     = 0;
   localparam int C_HDR_ERRORS     = 1;
   localparam int C_CUT_FRAMES     = 2;
@@ -138,7 +141,9 @@ package jc_ctl_pkg;
   localparam int C_COR_UNTIMED    = 25;
   localparam int C_MISALIGNED     = 26;
   localparam int C_MISSING        = 27;
-  localparam int COUNTERS         = 28;
+  localparam int C_EST_REACQS     = 28;
+  localparam int C_EST_LAG_MOVES  = 29;
+  localparam int COUNTERS         = 30;
 
   // IRQ STATUS BITS
   localparam int IRQ_REF_UNLOCK   = 0;
@@ -156,7 +161,8 @@ package jc_ctl_pkg;
   localparam int IRQ_MDIO_DONE    = 12;
   localparam int IRQ_HIST_MISSED  = 13;
   localparam int IRQ_COMMIT_DONE  = 14;
-  localparam int IRQ_BITS         = 15;
+  localparam int IRQ_REF_LOST     = 15;
+  localparam int IRQ_BITS         = 16;
 
   // PLACEHOLDER UNIT STRUCTS
   // Copies of the units' configuration and status structs, field for field,
@@ -178,9 +184,10 @@ package jc_ctl_pkg;
 
   typedef struct packed {                  // jc_link_pkg::link_stat_t
     logic [2:0]            state;          // ctl_clk levels
-    logic                  clk_present;
+    logic                  clock_present;
     logic                  trained;
     logic                  locked;
+    logic                  skew_range;
     logic [1:0]            frame_slip;
     logic [9:0][1:0]       lane_slip;
     logic                  loss_clock;     // ctl_clk events
@@ -194,11 +201,23 @@ package jc_ctl_pkg;
 
   localparam logic [2:0] LINK_RUN = 3'd5;  // restart state with the link up
 
+  typedef struct packed {                  // jc_group_pkg::corr_cfg_t
+    logic [21:0] energy_min;
+    logic [9:0]  peak_min;
+    logic [1:0]  margin_shift;
+    logic [5:0]  rho1_max;
+    logic [5:0]  rho2_tol;
+  } corr_cfg_placeholder_t;
+
   typedef struct packed {                  // jc_group_pkg::group_cfg_t, est_clk
-    logic [15:0] timeout;
+    logic [15:0]           timeout;
+    corr_cfg_placeholder_t corr;
   } group_cfg_placeholder_t;
 
-  localparam group_cfg_placeholder_t GROUP_CFG_DEFAULT = '{timeout: 16'd3687};
+  localparam group_cfg_placeholder_t GROUP_CFG_DEFAULT = '{
+    timeout: 16'd3687,
+    corr: '{energy_min: 22'd16384, peak_min: 10'd128, margin_shift: 2'd3, rho1_max: 6'd58, rho2_tol: 6'd13}
+  };
 
   typedef struct packed {                  // jc_group_pkg::group_stat_t, est_clk
     logic       accepted;
@@ -214,18 +233,6 @@ package jc_ctl_pkg;
     logic [3:0] queued;
   } group_stat_placeholder_t;
 
-  typedef struct packed {                  // jc_est_pkg::corr_cfg_t, est_clk
-    logic [21:0] energy_min;
-    logic [9:0]  peak_min;
-    logic [1:0]  margin_shift;
-    logic [5:0]  rho1_max;
-    logic [5:0]  rho2_tol;
-  } corr_cfg_placeholder_t;
-
-  localparam corr_cfg_placeholder_t CORR_CFG_DEFAULT = '{
-    energy_min: 22'd16384, peak_min: 10'd128, margin_shift: 2'd3, rho1_max: 6'd58, rho2_tol: 6'd13
-  };
-
   typedef struct packed {                  // jc_est_pkg::est_cfg_t, est_clk
     logic [4:0]        lambda_shift;
     logic signed [5:0] p_bound_log2;
@@ -240,6 +247,11 @@ package jc_ctl_pkg;
     lambda_shift: 5'd14, p_bound_log2: 6'sd0, p_init_log2: -6'sd1, hold_windows: 6'd16,
     move_windows: 2'd2, reacq_windows: 2'd3, move_threshold: 10'd614
   };
+
+  typedef struct packed {                  // est_stat_t of the estimator, est_clk
+    logic reacq;
+    logic lag_move;
+  } est_stat_placeholder_t;
 
   typedef struct packed {                  // jc_out_pkg::cor_cfg_t, cor_clk
     logic        enable;

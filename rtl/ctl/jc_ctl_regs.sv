@@ -40,7 +40,6 @@ module jc_ctl_regs
   // CONFIGURATION
   output link_cfg_placeholder_t  link_cfg,     // used in ctl_clk
   output group_cfg_placeholder_t group_cfg,
-  output corr_cfg_placeholder_t  corr_cfg,
   output est_cfg_placeholder_t   est_cfg,
   output cor_cfg_placeholder_t   cor_cfg,
   output udp_cfg_placeholder_t   udp_cfg,
@@ -51,6 +50,7 @@ module jc_ctl_regs
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ref_locked,
   input  logic        eth_locked,
+  input  logic        ref_lost,           // reference lock lost since the board reset
   input  logic        phy_int,
   input  logic [GROUPS-1:0][7:0] group_state,  // free halves, queued
   input  logic [9:0]  tdd_state,          // locked, slot, symbol
@@ -109,6 +109,7 @@ module jc_ctl_regs
     if (a >= A_GROUP_STATE && a < A_GROUP_STATE + 16'd8)       return G_EST_STAT;
     if (a >= A_EST_LAMBDA && a <= A_EST_LAG)                   return G_EST_CFG;
     if (a >= A_REC_UPDATED && a <= A_REC_UPDATED + 16'd6)      return G_CTL;
+    if (a == A_EST_REACQS || a == A_EST_LAG_MOVES)             return G_CTL;
     if (a == A_COR_CONTROL)                                    return G_COR_CFG;
     if (a == A_TDD_STATUS || a == A_COR_KNOWN || a == A_COR_SENT ||
         a == A_COR_REPEATS || a == A_COR_DROPS)                return G_COR_STAT;
@@ -147,6 +148,8 @@ module jc_ctl_regs
       return 6'(C_REC_UPDATED) + 6'(a - A_REC_UPDATED);
     unique case (a)
       A_HIST_MISSED:    return 6'(C_HIST_MISSED);
+      A_EST_REACQS:     return 6'(C_EST_REACQS);
+      A_EST_LAG_MOVES:  return 6'(C_EST_LAG_MOVES);
       A_COR_LATE:       return 6'(C_COR_LATE);
       A_COR_UNTIMED:    return 6'(C_COR_UNTIMED);
       A_TDD_MISALIGNED: return 6'(C_MISALIGNED);
@@ -404,7 +407,6 @@ module jc_ctl_regs
     if (!unit_rst_n) begin
       link_cfg     <= LINK_CFG_DEFAULT;
       group_cfg    <= GROUP_CFG_DEFAULT;
-      corr_cfg     <= CORR_CFG_DEFAULT;
       est_cfg      <= EST_CFG_DEFAULT;
       cor_cfg      <= COR_CFG_DEFAULT;
       udp_cfg      <= UDP_CFG_DEFAULT;
@@ -417,9 +419,9 @@ module jc_ctl_regs
           A_LINK_CONTROL:    link_cfg.clk_timeout    <= bus_wdata[3:0];
           A_LINK_LOSS_LIMIT: {link_cfg.hdr_err_limit, link_cfg.lane_err_limit} <= bus_wdata[11:0];
           A_GROUP_TIMEOUT:   group_cfg.timeout       <= bus_wdata[15:0];
-          A_CORR_ENERGY:     corr_cfg.energy_min     <= bus_wdata[21:0];
-          A_CORR_PEAK:       {corr_cfg.margin_shift, corr_cfg.peak_min} <= {bus_wdata[17:16], bus_wdata[9:0]};
-          A_CORR_SPREAD:     {corr_cfg.rho2_tol, corr_cfg.rho1_max} <= {bus_wdata[13:8], bus_wdata[5:0]};
+          A_CORR_ENERGY:     group_cfg.corr.energy_min     <= bus_wdata[21:0];
+          A_CORR_PEAK:       {group_cfg.corr.margin_shift, group_cfg.corr.peak_min} <= {bus_wdata[17:16], bus_wdata[9:0]};
+          A_CORR_SPREAD:     {group_cfg.corr.rho2_tol, group_cfg.corr.rho1_max} <= {bus_wdata[13:8], bus_wdata[5:0]};
           A_EST_LAMBDA:      est_cfg.lambda_shift    <= bus_wdata[4:0];
           A_EST_P_LOG2:      {est_cfg.p_init_log2, est_cfg.p_bound_log2} <= {bus_wdata[13:8], bus_wdata[5:0]};
           A_EST_HOLD:        est_cfg.hold_windows    <= bus_wdata[5:0];
@@ -496,16 +498,16 @@ module jc_ctl_regs
   assign table_commit = write_ok && bus_addr == A_TABLE_COMMIT && bus_wdata[0];
 
   // HEALTH AND INTERRUPT
-  logic [7:0] health;
+  logic [8:0] health;
 
-  assign health = {tdd_state[9], phy_int, link_stat.state == LINK_RUN, link_stat.locked,
-                   link_stat.trained, link_stat.clk_present, eth_locked, ref_locked};
+  assign health = {ref_lost, tdd_state[9], phy_int, link_stat.state == LINK_RUN, link_stat.locked,
+                   link_stat.trained, link_stat.clock_present, eth_locked, ref_locked};
 
   always_comb begin
     irq_set                   = '0;
     irq_set[IRQ_REF_UNLOCK]   = !ref_locked;
     irq_set[IRQ_ETH_UNLOCK]   = !eth_locked;
-    irq_set[IRQ_CLOCK_ABSENT] = !link_stat.clk_present;
+    irq_set[IRQ_CLOCK_ABSENT] = !link_stat.clock_present;
     irq_set[IRQ_LINK_DOWN]    = link_stat.state != LINK_RUN;
     irq_set[IRQ_FRAME_UNLOCK] = !link_stat.locked;
     irq_set[IRQ_CRC_ERROR]    = counted[C_CRC_ERRORS];
@@ -520,6 +522,7 @@ module jc_ctl_regs
     irq_set[IRQ_MDIO_DONE]    = mdio_done;
     irq_set[IRQ_HIST_MISSED]  = counted[C_HIST_MISSED];
     irq_set[IRQ_COMMIT_DONE]  = table_commit_done;
+    irq_set[IRQ_REF_LOST]     = ref_lost;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -558,18 +561,18 @@ module jc_ctl_regs
     if (read_sel[S_SOFT_RESET]) local_data = local_data | {27'h0, soft_reset};
     if (read_sel[S_IRQ_ENABLE]) local_data = local_data | 32'(irq_enable);
     if (read_sel[S_IRQ_STATUS]) local_data = local_data | 32'(irq_status);
-    if (read_sel[S_HEALTH]) local_data = local_data | {24'h0, health};
+    if (read_sel[S_HEALTH]) local_data = local_data | {23'h0, health};
     if (read_sel[S_SCRATCH]) local_data = local_data | scratch;
     if (read_sel[S_ERROR_INFO]) local_data = local_data | {12'h0, error_info};
     if (read_sel[S_LINK_CONTROL]) local_data = local_data | {28'h0, link_cfg.clk_timeout};
     if (read_sel[S_LINK_LOSS_LIMIT]) local_data = local_data | {20'h0, link_cfg.hdr_err_limit, link_cfg.lane_err_limit};
-    if (read_sel[S_LINK_STATUS]) local_data = local_data | {24'h0, link_stat.frame_slip, link_stat.locked, link_stat.trained,
-                               link_stat.clk_present, link_stat.state};
+    if (read_sel[S_LINK_STATUS]) local_data = local_data | {23'h0, link_stat.skew_range, link_stat.frame_slip,
+                               link_stat.locked, link_stat.trained, link_stat.clock_present, link_stat.state};
     if (read_sel[S_LINK_SLIPS]) local_data = local_data | {12'h0, link_stat.lane_slip};
     if (read_sel[S_GROUP_TIMEOUT]) local_data = local_data | {16'h0, group_cfg.timeout};
-    if (read_sel[S_CORR_ENERGY]) local_data = local_data | {10'h0, corr_cfg.energy_min};
-    if (read_sel[S_CORR_PEAK]) local_data = local_data | {14'h0, corr_cfg.margin_shift, 6'h0, corr_cfg.peak_min};
-    if (read_sel[S_CORR_SPREAD]) local_data = local_data | {18'h0, corr_cfg.rho2_tol, 2'h0, corr_cfg.rho1_max};
+    if (read_sel[S_CORR_ENERGY]) local_data = local_data | {10'h0, group_cfg.corr.energy_min};
+    if (read_sel[S_CORR_PEAK]) local_data = local_data | {14'h0, group_cfg.corr.margin_shift, 6'h0, group_cfg.corr.peak_min};
+    if (read_sel[S_CORR_SPREAD]) local_data = local_data | {18'h0, group_cfg.corr.rho2_tol, 2'h0, group_cfg.corr.rho1_max};
     if (read_sel[S_EST_LAMBDA]) local_data = local_data | {27'h0, est_cfg.lambda_shift};
     if (read_sel[S_EST_P_LOG2]) local_data = local_data | {18'h0, est_cfg.p_init_log2, 2'h0, est_cfg.p_bound_log2};
     if (read_sel[S_EST_HOLD]) local_data = local_data | {26'h0, est_cfg.hold_windows};

@@ -3,6 +3,7 @@
 
 module tb_ctl;
   import jc_pkg::*;
+  import jc_clocks_pkg::*;
   import jc_ctl_pkg::*;
 
   // CLOCKS
@@ -40,11 +41,12 @@ module tb_ctl;
   assign mdio_line = mdio_oe ? mdio_out : (phy_drive ? phy_bit : 1'b1);
 
   link_stat_placeholder_t  link_stat = '0;
+  clocks_stat_t            clocks_stat = '0;
   dfr_bus_t                dfr = '0;
   group_cfg_placeholder_t  group_cfg;
-  corr_cfg_placeholder_t   corr_cfg;
   est_cfg_placeholder_t    est_cfg;
   group_stat_placeholder_t [GROUPS-1:0] group_stat = '0;
+  est_stat_placeholder_t   [GROUPS-1:0] est_stat = '0;
   logic [GROUPS-1:0]       job_start = '0, job_done = '0, cfg_req = '0, cfg_ack;
   logic [GROUPS-1:0][4:0]  cfg_chain = '0;
   cfg_row_t                cfg_row;
@@ -63,8 +65,8 @@ module tb_ctl;
     .link_rst_n, .est_soft_reset, .cor_soft_reset, .eth_soft_reset,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .irq_drive,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_line), .phy_reset_n, .phy_int_n,
-    .ref_pll_locked(1'b1), .eth_pll_locked(1'b1),
-    .link_cfg, .link_stat, .dfr, .group_cfg, .corr_cfg, .est_cfg, .group_stat,
+    .ref_pll_locked(1'b1), .eth_pll_locked(1'b1), .clocks_stat,
+    .link_cfg, .link_stat, .dfr, .group_cfg, .group_stat, .est_cfg, .est_stat,
     .job_start, .job_done, .cfg_req, .cfg_chain, .cfg_ack, .cfg_row,
     .rec, .rec_valid, .udp_cfg, .udp_stat,
     .radio_frame, .tdd, .cor_cfg, .cor_stat, .cor_late
@@ -344,14 +346,18 @@ module tb_ctl;
     group_stat[3].accepted    = 1'b1;
     group_stat[5].free_halves = 4'd6;
     group_stat[5].queued      = 4'd2;
+    for (int g = 0; g < 3; g++) est_stat[g].reacq = 1'b1;
     @(negedge est_clk);
     for (int g = 0; g < GROUPS; g++) group_stat[g].drop_busy = 1'b0;
     group_stat[3].accepted = 1'b0;
+    est_stat = '0;
     #2us;
     read1(A_GROUP_ACCEPTED + 16'(C_DROP_BUSY - C_ACCEPTED), value);
     check("eight drops in one cycle", value, 8);
     read1(A_GROUP_ACCEPTED, value);
     check("one accepted", value, 1);
+    read1(A_EST_REACQS, value);
+    check("three re-acquisitions", value, 3);
     read1(A_GROUP_STATE + 16'd5, value);
     check("group 5 state", value, 32'h0000_0206);
     spi_read(A_REC_UPDATED, 7, words);
@@ -386,7 +392,7 @@ module tb_ctl;
 
     // Counters and interrupt
     write1(A_IRQ_ENABLE, 32'h1 << IRQ_CRC_ERROR);
-    write1(A_IRQ_STATUS, 32'h7FFF);
+    write1(A_IRQ_STATUS, 32'hFFFF);
     for (int i = 0; i < 3; i++) begin
       @(negedge est_clk) link_stat.crc_error = 1'b1;
       @(negedge est_clk) link_stat.crc_error = 1'b0;
