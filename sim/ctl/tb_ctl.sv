@@ -213,12 +213,15 @@ module tb_ctl;
   // RESET TIMING MONITOR
   // Reports how many ctl_clk cycles after the est reset ended each register
   // write was decided, for the accesses placed right after a reset.
-  int since_est = 1000, since_cor = 1000;
+  int since_est = 1000, since_cor = 1000, since_eth = 1000;
   int est_ready_cycles = -1, cor_ready_cycles = -1;
 
   always @(posedge ctl_clk) begin
     since_est = est_rst_n ? since_est + 1 : 0;
     since_cor = cor_rst_n ? since_cor + 1 : 0;
+    since_eth = eth_rst_n ? since_eth + 1 : 0;
+    if (dut.regs.bus_write && eth_rst_n && since_eth < 20)
+      $display("write to %04h decided %0d ctl cycles after eth reset ended", dut.regs.bus_addr, since_eth);
     if (dut.regs.bus_write && est_rst_n && since_est < 20)
       $display("write to %04h decided %0d ctl cycles after est reset ended", dut.regs.bus_addr, since_est);
     if (dut.regs.bus_write && cor_rst_n && since_cor < 20)
@@ -527,6 +530,22 @@ module tb_ctl;
     write1(A_UDP_SRC_PORT, 32'd1234);
     #1us;
     check("udp port in eth", 32'(udp_cfg.src_port), 32'd1234);
+
+    // Access in the first cycles after eth reset ends
+    eth_force = 1;
+    #1us;
+    fork
+      write1(A_UDP_SRC_PORT, 32'd4321);
+      begin
+        #(100ns + 55 * 100ns + 97ns);
+        eth_force = 0;
+      end
+    join
+    read1(A_ERROR_INFO, value);
+    check("write just after eth reset refused", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_UDP_SRC_PORT});
+    clear_error();
+    #2us;
+    check("udp port re-sent after eth reset", 32'(udp_cfg.src_port), 32'd1234);
 
     // Link reset alone
     write1(A_SOFT_RESET, 32'h1);
