@@ -48,3 +48,11 @@ ctl-ooc: $(CTL_OOC)/jc_ctl.json rtl/ctl/jc_ctl_ooc.sdc
 	  --write $(CTL_OOC)/routed-$(CTL_SEED).json -l $(CTL_OOC)/pnr-$(CTL_SEED).log
 
 RELEASE += ctl-ooc
+
+# ICARUS ELABORATION
+# The four-state run of the top level uses Icarus, which takes a smaller part
+# of SystemVerilog than Verilator and Yosys.
+TESTS += icarus-ctl
+test-icarus-ctl:
+	@scripts/run_test icarus-ctl 120 sh -c 'mkdir -p $(CTL_BUILD) && \
+	  iverilog -g2012 -o $(CTL_BUILD)/jc_ctl.vvp $(CTL_RTL) -s jc_ctl'

@@ -178,8 +178,13 @@ package jc_ctl_pkg;
     logic [LINK_LANES-1:0][6:0] lane_delay;
   } link_cfg_placeholder_t;
 
+  // Defaults are positional because Icarus takes no member names here
   localparam link_cfg_placeholder_t LINK_CFG_DEFAULT = '{
-    hold: 1'b0, clk_timeout: 4'd5, lane_err_limit: 8'd32, hdr_err_limit: 4'd4, lane_delay: '0
+    1'b0,                                  // hold
+    4'd5,                                  // clk_timeout
+    8'd32,                                 // lane_err_limit
+    4'd4,                                  // hdr_err_limit
+    77'd0                                  // lane_delay
   };
 
   typedef struct packed {                  // jc_link_pkg::link_stat_t
@@ -215,8 +220,8 @@ package jc_ctl_pkg;
   } group_cfg_placeholder_t;
 
   localparam group_cfg_placeholder_t GROUP_CFG_DEFAULT = '{
-    timeout: 16'd3687,
-    corr: '{energy_min: 22'd16384, peak_min: 10'd128, margin_shift: 2'd3, rho1_max: 6'd58, rho2_tol: 6'd13}
+    16'd3687,                              // timeout
+    '{22'd16384, 10'd128, 2'd3, 6'd58, 6'd13}  // energy, peak, margin, rho1, rho2
   };
 
   typedef struct packed {                  // jc_group_pkg::group_stat_t, est_clk
@@ -244,8 +249,13 @@ package jc_ctl_pkg;
   } est_cfg_placeholder_t;
 
   localparam est_cfg_placeholder_t EST_CFG_DEFAULT = '{
-    lambda_shift: 5'd14, p_bound_log2: 6'sd0, p_init_log2: -6'sd1, hold_windows: 6'd16,
-    move_windows: 2'd2, reacq_windows: 2'd3, move_threshold: 10'd614
+    5'd14,                                 // lambda_shift
+    6'sd0,                                 // p_bound_log2
+    -6'sd1,                                // p_init_log2
+    6'd16,                                 // hold_windows
+    2'd2,                                  // move_windows
+    2'd3,                                  // reacq_windows
+    10'd614                                // move_threshold
   };
 
   typedef struct packed {                  // est_stat_t of the estimator, est_clk
@@ -260,7 +270,9 @@ package jc_ctl_pkg;
   } cor_cfg_placeholder_t;
 
   localparam cor_cfg_placeholder_t COR_CFG_DEFAULT = '{
-    enable: 1'b1, repeat_enable: 1'b1, repeat_gap: 16'd256
+    1'b1,                                  // enable
+    1'b1,                                  // repeat_enable
+    16'd256                                // repeat_gap
   };
 
   typedef struct packed {                  // jc_out_pkg::cor_stat_t, cor_clk
@@ -287,10 +299,16 @@ package jc_ctl_pkg;
   } udp_cfg_placeholder_t;
 
   localparam udp_cfg_placeholder_t UDP_CFG_DEFAULT = '{
-    est_enable: 1'b0, raw_enable: 1'b0, raw_chain: 5'd0,
-    src_mac: 48'h02_00_00_00_00_01, dst_mac: 48'hFF_FF_FF_FF_FF_FF,
-    src_ip: 32'hC0A8_010A, dst_ip: 32'hC0A8_0101,
-    src_port: 16'd49152, est_port: 16'd49153, raw_port: 16'd49154
+    1'b0,                                  // est_enable
+    1'b0,                                  // raw_enable
+    5'd0,                                  // raw_chain
+    48'h02_00_00_00_00_01,                 // src_mac
+    48'hFF_FF_FF_FF_FF_FF,                 // dst_mac
+    32'hC0A8_010A,                         // src_ip, 192.168.1.10
+    32'hC0A8_0101,                         // dst_ip, 192.168.1.1
+    16'd49152,                             // src_port
+    16'd49153,                             // est_port
+    16'd49154                              // raw_port
   };
 
   typedef struct packed {                  // jc_out_pkg::udp_stat_t, eth_clk

@@ -267,7 +267,6 @@ module jc_ctl_regs
     sel[S_HIST_STATE]       = a == A_HIST_STATE;
     sel[S_LANE_DELAY]  = a >= A_LINK_DELAY && a < A_LINK_DELAY + 16'd11;
     sel[S_GROUP_STATE]      = a >= A_GROUP_STATE && a < A_GROUP_STATE + 16'd8;
-    sel[S_COUNTER]     = !counter_of(a)[5];
     return sel;
   endfunction
 
@@ -281,7 +280,10 @@ module jc_ctl_regs
   group_t      bus_group;
   logic        bus_writable;
   logic [4:0]  counter_index;
+  logic [5:0]  counter_decoded;
   logic [SELECTS-1:0] read_sel;
+
+  assign counter_decoded = counter_of(spi_addr);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -300,8 +302,9 @@ module jc_ctl_regs
       bus_read      <= spi_read;
       bus_group     <= group_of(spi_addr);
       bus_writable  <= writable(spi_addr);
-      counter_index <= counter_of(spi_addr)[4:0];
+      counter_index <= counter_decoded[4:0];
       read_sel      <= select_of(spi_addr);
+      read_sel[S_COUNTER] <= !counter_decoded[5];
     end
 
   // READINESS
@@ -400,12 +403,27 @@ module jc_ctl_regs
   logic        phy_hold;
   logic [31:0] mdio_command;
   logic [3:0]  lane;
+  logic [LINK_LANES-1:0][6:0] lane_delay;
+  link_cfg_placeholder_t      link_fields;   // all but the lane delays
 
   assign lane = 4'(bus_addr - A_LINK_DELAY);
 
+  // The lane delays sit outside the struct because Icarus cannot write a
+  // struct member's element at a variable index.
+  always_ff @(posedge clk or negedge unit_rst_n)
+    if (!unit_rst_n)
+      lane_delay <= '0;
+    else if (write_ok && bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'(LINK_LANES))
+      lane_delay[lane] <= bus_wdata[6:0];
+
+  always_comb begin
+    link_cfg            = link_fields;
+    link_cfg.lane_delay = lane_delay;
+  end
+
   always_ff @(posedge clk or negedge unit_rst_n)
     if (!unit_rst_n) begin
-      link_cfg     <= LINK_CFG_DEFAULT;
+      link_fields  <= LINK_CFG_DEFAULT;
       group_cfg    <= GROUP_CFG_DEFAULT;
       est_cfg      <= EST_CFG_DEFAULT;
       cor_cfg      <= COR_CFG_DEFAULT;
@@ -413,11 +431,11 @@ module jc_ctl_regs
       phy_hold     <= 1'b0;
       mdio_command <= '0;
     end else begin
-      link_cfg.hold <= soft_reset[ST_LINK];
+      link_fields.hold <= soft_reset[ST_LINK];
       if (write_ok) begin
         unique case (bus_addr)
-          A_LINK_CONTROL:    link_cfg.clk_timeout    <= bus_wdata[3:0];
-          A_LINK_LOSS_LIMIT: {link_cfg.hdr_err_limit, link_cfg.lane_err_limit} <= bus_wdata[11:0];
+          A_LINK_CONTROL:    link_fields.clk_timeout    <= bus_wdata[3:0];
+          A_LINK_LOSS_LIMIT: {link_fields.hdr_err_limit, link_fields.lane_err_limit} <= bus_wdata[11:0];
           A_GROUP_TIMEOUT:   group_cfg.timeout       <= bus_wdata[15:0];
           A_CORR_ENERGY:     group_cfg.corr.energy_min     <= bus_wdata[21:0];
           A_CORR_PEAK:       {group_cfg.corr.margin_shift, group_cfg.corr.peak_min} <= {bus_wdata[17:16], bus_wdata[9:0]};
@@ -442,9 +460,7 @@ module jc_ctl_regs
           A_UDP_RAW_PORT:    udp_cfg.raw_port <= bus_wdata[15:0];
           A_PHY_CONTROL:     phy_hold <= bus_wdata[0];
           A_MDIO_COMMAND:    mdio_command <= {5'h0, bus_wdata[26:0]};
-          default:
-            if (bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'd11)
-              link_cfg.lane_delay[lane] <= bus_wdata[6:0];
+          default: ;
         endcase
       end
     end
@@ -551,6 +567,10 @@ module jc_ctl_regs
 
   assign read_cause = refusal(bus_group, bus_writable, 1'b0);
 
+  logic [7:0] group_pick;
+
+  assign group_pick = group_state[bus_addr[2:0]];
+
   // The read data is an OR of the selected values, so the address compares
   // are done once in the decode stage.
   always_comb begin
@@ -604,9 +624,9 @@ module jc_ctl_regs
     if (read_sel[S_PHY_CONTROL])      local_data = local_data | {31'h0, phy_hold};
     if (read_sel[S_TABLE_STATUS])     local_data = local_data | {27'h0, table_state, table_busy};
     if (read_sel[S_HIST_STATE])       local_data = local_data | {20'h0, hist_state};
-    if (read_sel[S_LANE_DELAY])       local_data = local_data | {25'h0, link_cfg.lane_delay[lane]};
+    if (read_sel[S_LANE_DELAY])       local_data = local_data | {25'h0, lane_delay[lane]};
     if (read_sel[S_GROUP_STATE])
-      local_data = local_data | {20'h0, group_state[bus_addr[2:0]][3:0], 4'h0, group_state[bus_addr[2:0]][7:4]};
+      local_data = local_data | {20'h0, group_pick[3:0], 4'h0, group_pick[7:4]};
     if (read_sel[S_COUNTER])          local_data = local_data | count_data;
   end
 

@@ -83,8 +83,12 @@ module jc_ctl_spi
   logic        boundary;
   logic        arrived;
 
-  assign arrived    = next_valid || (bus_rdone && !stale);
-  assign word_cause = !arrived ? CAUSE_LATE : next_valid ? next_cause : bus_rcause;
+  assign arrived = next_valid || (bus_rdone && !stale);
+
+  always_comb
+    if (!arrived)        word_cause = CAUSE_LATE;
+    else if (next_valid) word_cause = next_cause;
+    else                 word_cause = bus_rcause;
 
   assign boundary = rise && is_read &&
                     ((phase == PH_TURN && bits == 5'd7) || (phase == PH_DATA && bits == 5'd31));
