@@ -86,9 +86,9 @@ thrown away. That read has no effect, except that a history read at the end of
 a chain's window freezes the next chain until the frame ends.
 
 A word that is not back in time is sent as zero and sets the sticky error with
-cause "late". At 10 MHz every fetch has at least 49 ``ctl_clk`` cycles, and the
-slowest (a history read that must first release one chain and freeze another)
-needs about 30.
+cause "late". At 10 MHz every fetch has at least 49 ``ctl_clk`` cycles. The
+slowest, a history read that must first release one chain and freeze another,
+took 16 cycles in the smoke testbench (``sim-ctl``).
 
 Refusals and the sticky error
 -----------------------------

@@ -210,6 +210,24 @@ module tb_ctl;
     end
   end
 
+  // FETCH TIME MONITOR
+  // Longest wait of the SPI target for read data, in ctl_clk cycles.
+  int fetch_cycles = 0, fetch_worst = 0;
+  bit fetching = 0;
+
+  always @(posedge ctl_clk) begin
+    if (dut.bus_read) begin
+      fetching     = 1;
+      fetch_cycles = 0;
+    end else if (fetching) begin
+      fetch_cycles++;
+    end
+    if (dut.bus_rdone && fetching) begin
+      fetching = 0;
+      if (fetch_cycles > fetch_worst) fetch_worst = fetch_cycles;
+    end
+  end
+
   // RESET TIMING MONITOR
   // Reports how many ctl_clk cycles after the est reset ended each register
   // write was decided, for the accesses placed right after a reset.
@@ -342,6 +360,9 @@ module tb_ctl;
     check("one record missed", value, 1);
     spi_read(A_HISTORY + 16'd4 * 16'd128, 1, words);
     check("other chain written while frozen", words[0][31:16], 16'd501);
+    spi_read(A_HISTORY + 16'd3 * 16'd128 + 16'd124, 8, words);
+    check("oldest record of chain 3", words[0][31:16], 16'd108);
+    check("burst into chain 4", words[4][31:16], 16'd501);
 
     // Group and record counters
     @(negedge est_clk);
@@ -589,6 +610,8 @@ module tb_ctl;
     check("est defaults re-sent", 32'(est_cfg.lambda_shift), 32'd14);
     check("frame lane delay back to default", 32'(link_cfg.lane_delay[10]), 32'h0);
 
+    $display("longest read fetch %0d ctl cycles", fetch_worst);
+    check("fetch within the turnaround", 32'(fetch_worst < 49), 1);
     $display("%0d checks, %0d failures", checks, failures);
     if (failures != 0) $fatal(1, "smoke test failed");
     $finish;
