@@ -807,7 +807,8 @@ MDIO registers
      - Hold the PHY in reset
 
 An accepted write to ``MDIO_COMMAND`` starts a transaction, and a read returns
-the last accepted command. ``phy_reset_n`` is low while ``PHY_CONTROL`` bit 0 is
+the last accepted command. A write is refused with cause "busy" while a
+transaction runs, and with cause "not ready" while ``phy_reset_n`` is low. ``phy_reset_n`` is low while ``PHY_CONTROL`` bit 0 is
 set or the Ethernet domain is in reset, and also during the ctl reset.
 
 Table and history registers

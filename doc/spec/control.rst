@@ -235,9 +235,9 @@ Pair resets
      - est reset, cor reset
      - capture time handshake and the capture table
 
-The unit configuration outputs in other domains (``group_cfg``, ``corr_cfg``,
-``est_cfg``, ``cor_cfg``, ``udp_cfg``) are reset only by their own domain's
-reset, to the values in the register map. A ctl reset alone therefore never makes a unit see
+The unit configuration outputs in other domains (``group_cfg``, ``est_cfg``,
+``cor_cfg``, ``udp_cfg``) are reset only by their own domain's reset, to the
+values in the register map. A ctl reset alone therefore never makes a unit see
 its reset values for a moment. The ctl copy is sent again when the pair comes
 out of reset, and that re-send delivers whatever the ctl copy then holds.
 
@@ -291,7 +291,8 @@ levels, so a bit is set at most three ``ctl_clk`` cycles after its reset is
 asserted. For est, cor and eth the bit stays set after release until the
 configuration has been sent again. That takes the three-stage pair reset
 release, one load cycle and a full four-phase handshake, which is at most
-20 ``ctl_clk`` cycles (326 ns) from the end of the reset. For link the bit
+20 ``ctl_clk`` cycles (326 ns) from the end of the reset. The smoke testbench
+(``sim-ctl``) saw 13 cycles for est and for cor. For link the bit
 clears two or three cycles after release. In every case an access whose
 decision point falls in the first ``ctl_clk`` cycle after a reset ends is
 refused. An access that meets the assertion of a reset may be accepted or
@@ -383,7 +384,8 @@ one in that cycle) and no request outstanding. A group's requests for a job
 must lie between its ``job_start`` and ``job_done``, so all rows of one job
 come from one bank. The arbiter scans the groups and serves one row every three
 cycles. A request is answered at most 27 ``est_clk`` cycles after it is made
-while the table is ready, and waits while the table is clearing.
+while the table is ready (26 in the smoke testbench with all eight groups
+asking at once), and waits while the table is clearing.
 
 Estimate history
 ----------------
