@@ -56,3 +56,40 @@ TESTS += icarus-ctl
 test-icarus-ctl:
 	@scripts/run_test icarus-ctl 120 sh -c 'mkdir -p $(CTL_BUILD) && \
 	  iverilog -g2012 -o $(CTL_BUILD)/jc_ctl.vvp $(CTL_RTL) -s jc_ctl'
+
+# PROTOCOL MODELS
+# Each model must pass as written and fail with its planted fault: the table
+# without the copy-back, the history without the wait for the last release.
+CTL_MODEL := $(CTL_BUILD)/model
+
+$(CTL_MODEL)/%: sim/ctl/%.m
+	@mkdir -p $(dir $@)
+	rumur --threads 2 $< --output $@.c
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+$(CTL_MODEL)/table-nocopy.m: sim/ctl/table.m
+	@mkdir -p $(dir $@)
+	sed 's/^  COPY:   true; /  COPY:   false;/' $< > $@
+	! cmp -s $< $@
+
+$(CTL_MODEL)/history-nowait.m: sim/ctl/history.m
+	@mkdir -p $(dir $@)
+	sed 's/^  WAIT:   true; /  WAIT:   false;/' $< > $@
+	! cmp -s $< $@
+
+$(CTL_MODEL)/%-planted: $(CTL_MODEL)/%.m
+	rumur --threads 2 $< --output $@.c
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+.PHONY: ctl-model model
+ctl-model: $(CTL_MODEL)/table $(CTL_MODEL)/history \
+           $(CTL_MODEL)/table-nocopy-planted $(CTL_MODEL)/history-nowait-planted
+	$(CTL_MODEL)/table > $(CTL_MODEL)/table.out && tail -4 $(CTL_MODEL)/table.out
+	$(CTL_MODEL)/history > $(CTL_MODEL)/history.out && tail -4 $(CTL_MODEL)/history.out
+	! $(CTL_MODEL)/table-nocopy-planted > $(CTL_MODEL)/table-nocopy.out
+	grep "Assertion failed" $(CTL_MODEL)/table-nocopy.out
+	! $(CTL_MODEL)/history-nowait-planted > $(CTL_MODEL)/history-nowait.out
+	grep "Assertion failed" $(CTL_MODEL)/history-nowait.out
+
+model: ctl-model
+RELEASE += ctl-model

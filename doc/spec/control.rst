@@ -491,6 +491,49 @@ A correction whose event has no capture time in the table, or that leaves
 before the counters have seen a radio frame pulse, is counted in
 ``COR_UNTIMED`` and not judged.
 
+Protocol models
+---------------
+
+The table's commit protocol and the history's freeze handshake order accesses
+to a memory shared by two clocks, so both are checked as Murphi models with
+Rumur (``make ctl-model``, ``sim/ctl/table.m`` and ``sim/ctl/history.m``). Each
+crossing is a level copied to the far side at any time, so a side may miss a
+value that the other side has already replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Checks
+     - States
+   * - Table
+     - 2 groups, 2 rows, 3 values
+     - A group reads only the active bank, each row equals the last commit
+       (or the one before while the group has not switched), one job reads
+       one bank, the banks are equal after the copy
+     - 142,884
+   * - History
+     - 2 chains, 2 slots, 2 values
+     - The acknowledge belongs to the requested chain, the frozen ring and
+       its pointer do not change while ctl reads
+     - 1,344
+
+Each model also runs with one planted fault and must fail. Without the
+copy-back the table model fails with "row differs from the last commit", which
+is the second commit restoring old rows. If ctl may request a new freeze before
+it has seen the last release, the history model fails with "acknowledge belongs
+to another chain", because est never saw the request drop. The smoke testbench
+carries both cases (a second commit that must keep chain 5, and a history burst
+across a chain boundary).
+
+Writing the models settled three rules that the RTL follows: a group switches
+only with no job and no request in flight, ctl starts the copy only on an
+acknowledge of the bank it asked for, and ctl waits for the acknowledge to drop
+before it freezes another chain. The models leave out resets, the SPI
+refusals (a write is simply not possible outside the idle state) and the cycle
+timing of the arbiter.
+
 Health and interrupt
 --------------------
 
