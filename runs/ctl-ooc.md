@@ -14,8 +14,12 @@ We timed `jc_ctl` alone with `make ctl-ooc CTL_SEED=n`: Yosys 0.69 (`read_slang`
 | 0a0e058 | 2 | 107.38 | 159.52 | 208.59 | 282.73 | 3,879 | 4,166 | 6 | pass |
 | 0a0e058 | 3 | 105.22 | 148.17 | 202.80 | 215.66 | 3,879 | 4,166 | 6 | pass |
 | 0a0e058 | 4 | 102.22 | 145.96 | 227.74 | 304.51 | 3,879 | 4,166 | 6 | pass |
+| f044ece | 1 | 103.58 | 147.45 | 201.21 | 214.32 | 3,799 | 4,216 | 6 | pass |
+| f044ece | 2 | 100.83 | 144.76 | 210.30 | 267.74 | 3,799 | 4,216 | 6 | pass |
+| f044ece | 3 | 104.77 | 147.43 | 198.65 | 214.59 | 3,799 | 4,216 | 6 | pass |
+| f044ece | 4 | 103.92 | 146.22 | 195.73 | 227.43 | 3,799 | 4,216 | 6 | pass |
 
-Frequencies are the routed figures in MHz. LUT4 is nextpnr's total of logic, carry and RAM LUTs. The 0a0e058 count splits into 2,761 logic, 800 carry, 212 RAM and 106 RAMW LUTs, with 53 distributed RAM blocks.
+Frequencies are the routed figures in MHz. LUT4 is nextpnr's total of logic, carry and RAM LUTs. The f044ece count splits into 2,679 logic, 802 carry, 212 RAM and 106 RAMW LUTs, with 53 distributed RAM blocks. Between 0a0e058 and f044ece the unit followed the latest unit packages (estimator events, correlator settings inside the group configuration) and was made to elaborate in Icarus.
 
 ## First run
 
@@ -35,26 +39,27 @@ In `cor_clk` the path ran from the reported event number through a 16-way lookup
 
 ## Area
 
-The alignment with the units' packages (bdcf873) added the Ethernet crossings and many counters, and the total rose to 4,970 LUT4. Two changes brought it down. The read data had been a case on the full address, which Yosys built as a wide address mux, and it is now an OR of selects decoded once in the decode stage (about 600 LUT4 less in the register file alone). The counters, which had one accumulator per counter, are now updated in passes of 32 cycles straight from the crossing deltas, so one 32-bit adder serves all of them. The estimate table of the requirements gives 3,000 LUTs for this unit and the history together, and the unit now takes 3,879, which we report rather than trim.
+The alignment with the units' packages (bdcf873) added the Ethernet crossings and many counters, and the total rose to 4,970 LUT4. Two changes brought it down. The read data had been a case on the full address, which Yosys built as a wide address mux, and it is now an OR of selects decoded once in the decode stage (about 600 LUT4 less in the register file alone). The counters, which had one accumulator per counter, are now updated in passes of 32 cycles straight from the crossing deltas, so one 32-bit adder serves all of them. The estimate table of the requirements gives 3,000 LUTs for this unit and the history together, and the unit now takes 3,799, which we report rather than trim.
 
 ## Last closing step
 
 At b2e2227 `cor_clk` closed with 3% to spare. Its worst path went from the handshake's request and acknowledge through the load decision into the accumulators' carry chains. The load select now sits after the adder (0a0e058), which cost 120 LUT4 and raised `cor_clk` to between 202.80 and 227.74 MHz over four seeds.
 
-The worst paths at 0a0e058, seed 1:
+The worst paths at f044ece, seed 1:
 
 ```
-ctl_clk  regs.counters.index -> counter memory -> 32-bit adder   3.68 ns logic, 6.49 ns routing
-est_clk  history.ring_freeze read -> freeze acknowledge          1.99 ns logic, 5.14 ns routing
-cor_clk  tdd_unit counters                                      1.29 ns logic, 3.40 ns routing
+ctl_clk  regs.counters.index -> counter memory -> 32-bit adder   3.82 ns logic, 5.84 ns routing
+est_clk  history.ring_freeze read -> freeze acknowledge          2.05 ns logic, 4.74 ns routing
+cor_clk  tdd_unit counters                                      1.49 ns logic, 3.48 ns routing
+eth_clk  pair reset synchronizer                                0.86 ns logic, 3.80 ns routing
 ```
 
 ## Crossings
 
-On all four seeds the crossing check passed with 839 crossing paths in 29 buses and 9 reset paths. Every crossing is register to register. The worst routed delay with clock-to-output was 2.415 ns (seed 2, `est_cfg_bus.hold`, bound 8.130 ns) and the largest spread over one bus was 1.249 ns on the same bus.
+On all four seeds of f044ece the crossing check passed with 855 crossing paths in 29 buses and 9 reset paths. Every crossing is register to register. The worst routed delay with clock-to-output was 2.229 ns (seed 3, `est_cfg_bus.hold`, bound 8.130 ns), and the largest spread over one bus was 1.070 ns on the same bus. At 0a0e058 the same check had passed with 839 paths and a worst delay of 2.415 ns.
 
 ```
-839 crossing paths in 29 buses, 9 reset paths, clock-to-output 0.395 ns
+855 crossing paths in 29 buses, 9 reset paths, clock-to-output 0.395 ns
 cdc check: PASS
 ```
 
