@@ -179,6 +179,22 @@ module tb_ctl;
     rec_valid = 1'b0;
   endtask
 
+  // RADIO FRAME
+  // Pulses two cor_clk periods wide, counted in cor_clk so that the next one
+  // can be placed on the exact frame boundary.
+  int cor_count = 0;
+  int pulse_at = 0;
+
+  always @(posedge cor_clk) cor_count++;
+
+  task automatic radio_pulse();
+    @(negedge cor_clk);
+    radio_frame = 1'b1;
+    pulse_at    = cor_count;
+    repeat (2) @(negedge cor_clk);
+    radio_frame = 1'b0;
+  endtask
+
   // PHY MODEL
   // Answers clause 22 reads with 0xBEEF, driving after each MDC rising edge.
   initial begin
@@ -480,8 +496,7 @@ module tb_ctl;
 
     // Late correction
     #1us;
-    radio_frame = 1;
-    #16ns radio_frame = 0;
+    radio_pulse();
     @(negedge est_clk);
     dfr.start = 1'b1;
     dfr.hdr.event_id = 16'd77;
@@ -499,6 +514,21 @@ module tb_ctl;
     check("two fresh corrections", value, 2);
     read1(A_COR_UNTIMED, value);
     check("none untimed", value, 0);
+
+    // TDD lock and a misaligned pulse
+    wait (cor_count == pulse_at + TDD_FRAME_CYCLES - 1);
+    radio_pulse();
+    #3us;
+    read1(A_TDD_STATUS, value);
+    check("TDD locked on the second pulse", value[0], 1);
+    check("TDD slot 0 after the pulse", value[12:8], 0);
+    repeat (1000) @(negedge cor_clk);
+    radio_pulse();
+    #4us;
+    read1(A_TDD_MISALIGNED, value);
+    check("one misaligned pulse", value, 1);
+    read1(A_TDD_STATUS, value);
+    check("TDD unlocked after it", value[0], 0);
 
     // Access in the first cycles after cor reset ends
     cor_force = 1;
@@ -618,7 +648,7 @@ module tb_ctl;
   end
 
   initial begin
-    #50ms;
+    #80ms;
     $fatal(1, "time-out");
   end
 
