@@ -509,7 +509,7 @@ Global registers
      - One enable per ``IRQ_STATUS`` bit
    * - ``ERROR_INFO``
      - 15:0
-     - Address of the first refusal since the sticky error was last clear
+     - Address of the first refusal since the sticky error was last cleared
    * - ``ERROR_INFO``
      - 16
      - 1 for a write
@@ -518,9 +518,10 @@ Global registers
      - Cause: 1 not ready, 2 busy, 3 unmapped, 4 read data late, 5 frame ended
        inside a write word, 6 unknown command (address 0)
 
-``SOFT_RESET`` bits 0, 1, 3 and 4 leave the unit on ``link_soft_reset``,
-``est_soft_reset``, ``cor_soft_reset`` and ``eth_soft_reset``, in ``ctl_clk``.
-The clock and reset unit holds the domain's reset while the bit is set.
+``SOFT_RESET`` bits 1, 3 and 4 leave the unit on ``est_soft_reset``,
+``cor_soft_reset`` and ``eth_soft_reset`` in ``ctl_clk``, and the clock and
+reset unit holds the domain's reset while the bit is set. Bit 0 reaches the
+link unit as ``link_cfg.hold``.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +545,7 @@ The clock and reset unit holds the domain's reset while the bit is set.
    * - 7
      - Cut frame
    * - 8
-     - Window dropped in any group
+     - Window dropped or failed in any group
    * - 9
      - Late correction
    * - 10
@@ -904,9 +905,9 @@ Where requests meet
        switch at their own boundaries.
    * - History read while records of that chain arrive
      - From the cycle after ``est_clk`` sees the freeze request until the frame
-       ends, the chain's records are dropped from the history and counted in
-       ``HIST_MISSED``. A record in the cycle the request is seen is kept.
-       Records of other chains are written.
+       ends, or until a history read of another chain, the chain's records are
+       dropped from the history and counted in ``HIST_MISSED``. A record in the
+       cycle the request is seen is kept. Records of other chains are written.
    * - History reads of two chains in one frame
      - The first chain is released before the second is frozen.
    * - Counter read while events arrive
@@ -928,7 +929,9 @@ Where requests meet
        writes uses one old and one new half. Disable the stream first.
    * - ``SOFT_RESET`` write during other accesses
      - The write completes. The domain's bit in the status byte is set within
-       three ``ctl_clk`` cycles, and later accesses to it are refused.
+       three ``ctl_clk`` cycles of the clock and reset unit asserting the
+       domain's reset (at once for bit 2), and later accesses to the domain are
+       refused.
    * - Domain reset while a table or history read waits
      - The word is returned as zero and refused with cause "not ready".
    * - ``ctl_rst_n`` during a frame
