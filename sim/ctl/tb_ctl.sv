@@ -287,6 +287,62 @@ module tb_ctl;
     read1(A_STATUS, value);
     check("table ready", value, 32'h00);
 
+    // Reset values
+    spi_read(A_LINK_CONTROL, 2, words);
+    check("LINK_CONTROL reset", words[0], 32'h5);
+    check("LINK_LOSS_LIMIT reset", words[1], 32'h420);
+    spi_read(A_GROUP_TIMEOUT, 4, words);
+    check("GROUP_TIMEOUT reset", words[0], 32'hE67);
+    check("CORR_ENERGY reset", words[1], 32'h4000);
+    check("CORR_PEAK reset", words[2], 32'h30080);
+    check("CORR_SPREAD reset", words[3], 32'hD3A);
+    spi_read(A_EST_LAMBDA, 4, words);
+    check("EST_LAMBDA reset", words[0], 32'hE);
+    check("EST_P_LOG2 reset", words[1], 32'h3F00);
+    check("EST_HOLD reset", words[2], 32'h10);
+    check("EST_LAG reset", words[3], 32'h0302_0266);
+    read1(A_COR_CONTROL, value);
+    check("COR_CONTROL reset", value, 32'h0100_0003);
+    spi_read(A_UDP_CONTROL, 11, words);
+    check("UDP_CONTROL reset", words[0], 32'h0);
+    check("UDP_SRC_MAC_HI reset", words[1], 32'h200);
+    check("UDP_SRC_MAC_LO reset", words[2], 32'h1);
+    check("UDP_DST_MAC_HI reset", words[3], 32'hFFFF);
+    check("UDP_DST_MAC_LO reset", words[4], 32'hFFFF_FFFF);
+    check("UDP_SRC_IP reset", words[5], 32'hC0A8_010A);
+    check("UDP_DST_IP reset", words[6], 32'hC0A8_0101);
+    check("UDP_SRC_PORT reset", words[7], 32'hC000);
+    check("UDP_EST_PORT reset", words[8], 32'hC001);
+    check("UDP_RAW_PORT reset", words[9], 32'hC002);
+    check("UDP_STATUS reset", words[10], 32'h0);
+    spi_read(A_UDP_EST_SENT, 5, words);
+    check("UDP counts at zero", words[0] | words[1] | words[2] | words[3] | words[4], 0);
+    spi_read(A_LINK_DELAY, 11, words);
+    check("lane delays at zero", words[0] | words[5] | words[10], 0);
+    read1(A_STATUS, value);
+    check("no error after the reset sweep", value[7], 0);
+
+    // Frame errors
+    begin
+      logic [7:0] tx[], rx[];
+      tx = '{8'h00};
+      spi_xfer(tx, rx);
+      read1(A_STATUS, value);
+      check("status-only frame leaves no error", value[7], 0);
+      tx = '{8'h55, 8'h00};
+      spi_xfer(tx, rx);
+      read1(A_ERROR_INFO, value);
+      check("unknown command refused", value, {12'h0, CAUSE_COMMAND, 1'b0, 16'h0});
+      clear_error();
+      tx = '{CMD_WRITE, 8'h00, 8'h07, 8'hAB, 8'hCD};
+      spi_xfer(tx, rx);
+      read1(A_ERROR_INFO, value);
+      check("short write word refused", value, {12'h0, CAUSE_SHORT, 1'b1, A_SCRATCH});
+      clear_error();
+      read1(A_SCRATCH, value);
+      check("short write changed nothing", value, 32'h1234_5678);
+    end
+
     // Configuration into est_clk
     write1(A_EST_LAMBDA, 32'd10);
     #1us;
