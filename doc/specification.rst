@@ -10,3 +10,7 @@ Specification
    spec/partition
    spec/clocks
    spec/budgets
+   spec/correlator
+   spec/estimator
+   spec/correction_tx
+   spec/udp
