@@ -595,11 +595,10 @@ would start the 43.6 to 59.8 ns delay 50 ns later and miss the next rising edge.
 Placeholder structures
 ----------------------
 
-The units' packages were not yet on the main line when this unit was written,
-so ``jc_ctl_pkg`` carries copies of their structs, field for field, named
-``<unit>_cfg_placeholder_t`` and ``<unit>_stat_placeholder_t``. They follow
-``jc_link_pkg``, ``jc_group_pkg``, ``jc_est_pkg`` and ``jc_out_pkg`` as those
-stood, and so do the reset values. Swapping in the real types changes no bit.
-The estimator's status struct was not yet defined, so ``est_stat`` carries the
-two events the top level already wires (``reacq`` and ``lag_move``), and the
-record flags give further counts.
+The ports take the units' own structs from ``jc_group_pkg``, ``jc_est_pkg`` and
+``jc_out_pkg``. The link unit's package was not yet on the main line, so
+``jc_ctl_pkg`` carries a copy of ``link_cfg_t`` and ``link_stat_t``, field for
+field, named ``link_cfg_placeholder_t`` and ``link_stat_placeholder_t``, with
+the same reset values. The estimator's status struct was not yet defined, so
+``est_stat_placeholder_t`` carries the two events that the top level already
+wires (``reacq`` and ``lag_move``). Swapping in the real types changes no bit.

@@ -47,9 +47,9 @@ module jc_ctl
   input  dfr_bus_t                dfr,
 
   // GROUPS AND ESTIMATORS, EST_CLK
-  output group_cfg_placeholder_t  group_cfg,
-  input  group_stat_placeholder_t [GROUPS-1:0] group_stat,
-  output est_cfg_placeholder_t    est_cfg,
+  output jc_group_pkg::group_cfg_t  group_cfg,
+  input  jc_group_pkg::group_stat_t [GROUPS-1:0] group_stat,
+  output jc_est_pkg::est_cfg_t    est_cfg,
   input  est_stat_placeholder_t   [GROUPS-1:0] est_stat,
   input  logic [GROUPS-1:0]       job_start,
   input  logic [GROUPS-1:0]       job_done,
@@ -63,15 +63,15 @@ module jc_ctl
   input  logic                    rec_valid,
 
   // UDP STREAMER, ETH_CLK
-  output udp_cfg_placeholder_t    udp_cfg,
-  input  udp_stat_placeholder_t   udp_stat,
+  output jc_out_pkg::udp_cfg_t    udp_cfg,
+  input  jc_out_pkg::udp_stat_t   udp_stat,
 
   // CORRECTION TRANSMITTER, COR_CLK
   input  logic                    radio_frame,
   output tdd_time_t               tdd,
-  output cor_cfg_placeholder_t    cor_cfg,
+  output jc_out_pkg::cor_cfg_t    cor_cfg,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  cor_stat_placeholder_t   cor_stat,         // sent_chain is not needed
+  input  jc_out_pkg::cor_stat_t   cor_stat,         // sent_chain is not needed
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                    cor_late
 );
@@ -117,10 +117,10 @@ module jc_ctl
   );
 
   // CONFIGURATION COPIES
-  group_cfg_placeholder_t group_cfg_ctl;
-  est_cfg_placeholder_t   est_cfg_ctl;
-  cor_cfg_placeholder_t   cor_cfg_ctl;
-  udp_cfg_placeholder_t   udp_cfg_ctl;
+  jc_group_pkg::group_cfg_t group_cfg_ctl;
+  jc_est_pkg::est_cfg_t   est_cfg_ctl;
+  jc_out_pkg::cor_cfg_t   cor_cfg_ctl;
+  jc_out_pkg::udp_cfg_t   udp_cfg_ctl;
   logic                   est_write, cor_write, eth_write;
   logic                   est_dirty, est_resend, est_busy;
   logic                   cor_dirty, cor_resend, cor_busy;
@@ -130,7 +130,7 @@ module jc_ctl
   // A write marks the bus dirty and it is sent at once. After either end's
   // reset the ctl copy is sent again, and the domain counts as not ready until
   // that handshake is complete.
-  localparam int EST_CFG_BITS = $bits(group_cfg_placeholder_t) + $bits(est_cfg_placeholder_t);
+  localparam int EST_CFG_BITS = $bits(jc_group_pkg::group_cfg_t) + $bits(jc_est_pkg::est_cfg_t);
 
   logic [EST_CFG_BITS-1:0] est_bus;
   logic                    est_update;
@@ -155,14 +155,14 @@ module jc_ctl
   // the ctl side was reset.
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
-      group_cfg <= GROUP_CFG_DEFAULT;
-      est_cfg   <= EST_CFG_DEFAULT;
+      group_cfg <= jc_group_pkg::GROUP_CFG_DEFAULT;
+      est_cfg   <= jc_est_pkg::EST_CFG_DEFAULT;
     end else if (est_update) begin
       {group_cfg, est_cfg} <= est_bus;
     end
 
   // CONFIGURATION INTO COR_CLK
-  cor_cfg_placeholder_t cor_bus;
+  jc_out_pkg::cor_cfg_t cor_bus;
   logic                 cor_update;
 
   always_ff @(posedge ctl_clk or negedge cor_pair_ctl_n)
@@ -175,18 +175,18 @@ module jc_ctl
       if (!cor_dirty && !cor_busy)    cor_resend <= 1'b0;
     end
 
-  jc_hs_bus #(.WIDTH($bits(cor_cfg_placeholder_t))) cor_cfg_bus (
+  jc_hs_bus #(.WIDTH($bits(jc_out_pkg::cor_cfg_t))) cor_cfg_bus (
     .src_clk(ctl_clk), .src_rst_n(cor_pair_ctl_n), .src_load(cor_dirty),
     .src_data(cor_cfg_ctl), .src_busy(cor_busy),
     .dst_clk(cor_clk), .dst_rst_n(cor_pair_cor_n), .dst_data(cor_bus), .dst_update(cor_update)
   );
 
   always_ff @(posedge cor_clk or negedge cor_rst_n)
-    if (!cor_rst_n)      cor_cfg <= COR_CFG_DEFAULT;
+    if (!cor_rst_n)      cor_cfg <= jc_out_pkg::COR_CFG_DEFAULT;
     else if (cor_update) cor_cfg <= cor_bus;
 
   // CONFIGURATION INTO ETH_CLK
-  udp_cfg_placeholder_t eth_bus;
+  jc_out_pkg::udp_cfg_t eth_bus;
   logic                 eth_update;
 
   always_ff @(posedge ctl_clk or negedge eth_pair_ctl_n)
@@ -199,14 +199,14 @@ module jc_ctl
       if (!eth_dirty && !eth_busy)    eth_resend <= 1'b0;
     end
 
-  jc_hs_bus #(.WIDTH($bits(udp_cfg_placeholder_t))) eth_cfg_bus (
+  jc_hs_bus #(.WIDTH($bits(jc_out_pkg::udp_cfg_t))) eth_cfg_bus (
     .src_clk(ctl_clk), .src_rst_n(eth_pair_ctl_n), .src_load(eth_dirty),
     .src_data(udp_cfg_ctl), .src_busy(eth_busy),
     .dst_clk(eth_clk), .dst_rst_n(eth_pair_eth_n), .dst_data(eth_bus), .dst_update(eth_update)
   );
 
   always_ff @(posedge eth_clk or negedge eth_rst_n)
-    if (!eth_rst_n)      udp_cfg <= UDP_CFG_DEFAULT;
+    if (!eth_rst_n)      udp_cfg <= jc_out_pkg::UDP_CFG_DEFAULT;
     else if (eth_update) udp_cfg <= eth_bus;
 
   // EVENT COUNTS FROM EST_CLK

@@ -165,9 +165,9 @@ package jc_ctl_pkg;
   localparam int IRQ_BITS         = 16;
 
   // PLACEHOLDER UNIT STRUCTS
-  // Copies of the units' configuration and status structs, field for field,
-  // until their packages are on the main line. Swapping in the real types
-  // changes no bit.
+  // The link unit's structs, field for field, until jc_link_pkg is on the
+  // main line, and the estimator events, until jc_est_pkg defines them.
+  // Swapping in the real types changes no bit.
   localparam int LINK_LANES = 11;          // ten data lanes and the frame lane
 
   typedef struct packed {                  // jc_link_pkg::link_cfg_t, ctl_clk
@@ -179,7 +179,7 @@ package jc_ctl_pkg;
   } link_cfg_placeholder_t;
 
   // Defaults are positional because Icarus takes no member names here
-  localparam link_cfg_placeholder_t LINK_CFG_DEFAULT = '{
+  localparam link_cfg_placeholder_t LINK_CFG_PLACEHOLDER_DEFAULT = '{
     1'b0,                                  // hold
     4'd5,                                  // clk_timeout
     8'd32,                                 // lane_err_limit
@@ -206,119 +206,10 @@ package jc_ctl_pkg;
 
   localparam logic [2:0] LINK_RUN = 3'd5;  // restart state with the link up
 
-  typedef struct packed {                  // jc_group_pkg::corr_cfg_t
-    logic [21:0] energy_min;
-    logic [9:0]  peak_min;
-    logic [1:0]  margin_shift;
-    logic [5:0]  rho1_max;
-    logic [5:0]  rho2_tol;
-  } corr_cfg_placeholder_t;
-
-  typedef struct packed {                  // jc_group_pkg::group_cfg_t, est_clk
-    logic [15:0]           timeout;
-    corr_cfg_placeholder_t corr;
-  } group_cfg_placeholder_t;
-
-  localparam group_cfg_placeholder_t GROUP_CFG_DEFAULT = '{
-    16'd3687,                              // timeout
-    '{22'd16384, 10'd128, 2'd3, 6'd58, 6'd13}  // energy, peak, margin, rho1, rho2
-  };
-
-  typedef struct packed {                  // jc_group_pkg::group_stat_t, est_clk
-    logic       accepted;
-    logic       drop_busy;
-    logic       drop_stale;
-    logic       drop_duplicate;
-    logic       drop_carrier;
-    logic       failed;
-    logic       closed_timeout;
-    logic       closed_empty;
-    logic       partial;
-    logic [3:0] free_halves;
-    logic [3:0] queued;
-  } group_stat_placeholder_t;
-
-  typedef struct packed {                  // jc_est_pkg::est_cfg_t, est_clk
-    logic [4:0]        lambda_shift;
-    logic signed [5:0] p_bound_log2;
-    logic signed [5:0] p_init_log2;
-    logic [5:0]        hold_windows;
-    logic [1:0]        move_windows;
-    logic [1:0]        reacq_windows;
-    logic [9:0]        move_threshold;
-  } est_cfg_placeholder_t;
-
-  localparam est_cfg_placeholder_t EST_CFG_DEFAULT = '{
-    5'd14,                                 // lambda_shift
-    6'sd0,                                 // p_bound_log2
-    -6'sd1,                                // p_init_log2
-    6'd16,                                 // hold_windows
-    2'd2,                                  // move_windows
-    2'd3,                                  // reacq_windows
-    10'd614                                // move_threshold
-  };
-
   typedef struct packed {                  // est_stat_t of the estimator, est_clk
     logic reacq;
     logic lag_move;
   } est_stat_placeholder_t;
-
-  typedef struct packed {                  // jc_out_pkg::cor_cfg_t, cor_clk
-    logic        enable;
-    logic        repeat_enable;
-    logic [15:0] repeat_gap;
-  } cor_cfg_placeholder_t;
-
-  localparam cor_cfg_placeholder_t COR_CFG_DEFAULT = '{
-    1'b1,                                  // enable
-    1'b1,                                  // repeat_enable
-    16'd256                                // repeat_gap
-  };
-
-  typedef struct packed {                  // jc_out_pkg::cor_stat_t, cor_clk
-    logic        sent;
-    logic [4:0]  sent_chain;
-    logic [15:0] sent_event;
-    logic [31:0] known;
-    logic [15:0] fresh_count;
-    logic [15:0] repeat_count;
-    logic [15:0] drop_count;
-  } cor_stat_placeholder_t;
-
-  typedef struct packed {                  // jc_out_pkg::udp_cfg_t, eth_clk
-    logic        est_enable;
-    logic        raw_enable;
-    logic [4:0]  raw_chain;
-    logic [47:0] src_mac;
-    logic [47:0] dst_mac;
-    logic [31:0] src_ip;
-    logic [31:0] dst_ip;
-    logic [15:0] src_port;
-    logic [15:0] est_port;
-    logic [15:0] raw_port;
-  } udp_cfg_placeholder_t;
-
-  localparam udp_cfg_placeholder_t UDP_CFG_DEFAULT = '{
-    1'b0,                                  // est_enable
-    1'b0,                                  // raw_enable
-    5'd0,                                  // raw_chain
-    48'h02_00_00_00_00_01,                 // src_mac
-    48'hFF_FF_FF_FF_FF_FF,                 // dst_mac
-    32'hC0A8_010A,                         // src_ip, 192.168.1.10
-    32'hC0A8_0101,                         // dst_ip, 192.168.1.1
-    16'd49152,                             // src_port
-    16'd49153,                             // est_port
-    16'd49154                              // raw_port
-  };
-
-  typedef struct packed {                  // jc_out_pkg::udp_stat_t, eth_clk
-    logic        active;
-    logic [15:0] est_sent;
-    logic [15:0] raw_sent;
-    logic [15:0] est_dropped;
-    logic [15:0] raw_dropped;
-    logic [15:0] rec_dropped;
-  } udp_stat_placeholder_t;
 
   // TDD TIME
   // NR numerology 1 at one cor_clk cycle per 122.88 Msps sample.

@@ -39,10 +39,10 @@ module jc_ctl_regs
 
   // CONFIGURATION
   output link_cfg_placeholder_t  link_cfg,     // used in ctl_clk
-  output group_cfg_placeholder_t group_cfg,
-  output est_cfg_placeholder_t   est_cfg,
-  output cor_cfg_placeholder_t   cor_cfg,
-  output udp_cfg_placeholder_t   udp_cfg,
+  output jc_group_pkg::group_cfg_t group_cfg,
+  output jc_est_pkg::est_cfg_t   est_cfg,
+  output jc_out_pkg::cor_cfg_t   cor_cfg,
+  output jc_out_pkg::udp_cfg_t   udp_cfg,
 
   // STATUS IN CTL_CLK
   /* verilator lint_off UNUSEDSIGNAL */
@@ -423,11 +423,11 @@ module jc_ctl_regs
 
   always_ff @(posedge clk or negedge unit_rst_n)
     if (!unit_rst_n) begin
-      link_fields  <= LINK_CFG_DEFAULT;
-      group_cfg    <= GROUP_CFG_DEFAULT;
-      est_cfg      <= EST_CFG_DEFAULT;
-      cor_cfg      <= COR_CFG_DEFAULT;
-      udp_cfg      <= UDP_CFG_DEFAULT;
+      link_fields  <= LINK_CFG_PLACEHOLDER_DEFAULT;
+      group_cfg    <= jc_group_pkg::GROUP_CFG_DEFAULT;
+      est_cfg      <= jc_est_pkg::EST_CFG_DEFAULT;
+      cor_cfg      <= jc_out_pkg::COR_CFG_DEFAULT;
+      udp_cfg      <= jc_out_pkg::UDP_CFG_DEFAULT;
       phy_hold     <= 1'b0;
       mdio_command <= '0;
     end else begin

@@ -43,21 +43,21 @@ module tb_ctl;
   link_stat_placeholder_t  link_stat = '0;
   clocks_stat_t            clocks_stat = '0;
   dfr_bus_t                dfr = '0;
-  group_cfg_placeholder_t  group_cfg;
-  est_cfg_placeholder_t    est_cfg;
-  group_stat_placeholder_t [GROUPS-1:0] group_stat = '0;
+  jc_group_pkg::group_cfg_t  group_cfg;
+  jc_est_pkg::est_cfg_t    est_cfg;
+  jc_group_pkg::group_stat_t [GROUPS-1:0] group_stat = '0;
   est_stat_placeholder_t   [GROUPS-1:0] est_stat = '0;
   logic [GROUPS-1:0]       job_start = '0, job_done = '0, cfg_req = '0, cfg_ack;
   logic [GROUPS-1:0][4:0]  cfg_chain = '0;
   cfg_row_t                cfg_row;
   est_rec_t                rec = '0;
   logic                    rec_valid = 0;
-  udp_cfg_placeholder_t    udp_cfg;
-  udp_stat_placeholder_t   udp_stat = '0;
+  jc_out_pkg::udp_cfg_t    udp_cfg;
+  jc_out_pkg::udp_stat_t   udp_stat = '0;
   logic                    radio_frame = 0;
   tdd_time_t               tdd;
-  cor_cfg_placeholder_t    cor_cfg;
-  cor_stat_placeholder_t   cor_stat = '0;
+  jc_out_pkg::cor_cfg_t    cor_cfg;
+  jc_out_pkg::cor_stat_t   cor_stat = '0;
   logic                    cor_late;
 
   jc_ctl dut (
