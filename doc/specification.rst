@@ -14,3 +14,4 @@ Specification
    spec/estimator
    spec/correction_tx
    spec/udp
+   spec/control
