@@ -21,6 +21,8 @@ We timed `jc_ctl` alone with `make ctl-ooc CTL_SEED=n`: Yosys 0.69 (`read_slang`
 
 Frequencies are the routed figures in MHz. LUT4 is nextpnr's total of logic, carry and RAM LUTs. The f044ece count splits into 2,679 logic, 802 carry, 212 RAM and 106 RAMW LUTs, with 53 distributed RAM blocks. Between 0a0e058 and f044ece the unit followed the latest unit packages (estimator events, correlator settings inside the group configuration) and was made to elaborate in Icarus.
 
+The commits after f044ece changed the port types to the units' own structs, which are bit for bit the placeholders they replace. Synthesis of the later commit gives the same cells (2,679 LUT4, 401 CCU2C, 4,216 flip-flops, 53 distributed RAMs, 6 EBRs), and place and route was not run again.
+
 ## First run
 
 All three clocks failed on the first RTL.
