@@ -1,0 +1,209 @@
+// Link receiver behind the input cells: restart control, training, FIFO and deframer.
+module jc_link_core
+  import jc_pkg::*;
+  import jc_link_pkg::*;
+(
+  input  logic                        link_clk,
+  input  logic [LINK_LANES-1:0][3:0]  nibble,
+  output logic                        eclk_stop,
+  output logic                        cdiv_rst,
+  output logic                        iddr_rst,
+  output logic                        delay_loadn,
+  output logic                        delay_direction,
+  output logic [LINK_LANES-1:0]       delay_move,
+
+  input  logic                        link_arst_n,
+  input  logic                        ctl_clk,
+  input  logic                        ctl_rst_n,
+  input  logic                        est_clk,
+  input  logic                        est_rst_n,
+
+  input  link_cfg_t                   cfg,
+  output link_stat_t                  stat,
+  output dfr_bus_t                    dfr,
+  output logic                        link_up
+);
+
+  // RESETS
+  // The heartbeat follows the reset request alone, so the clock detector
+  // sees the link clock while the restart sequence holds the rest in reset.
+  logic link_release;
+  logic heartbeat_rst_n;
+  logic link_rst_n;
+  logic restart_rst_n;
+
+  jc_reset_sync heartbeat_reset (.clk(link_clk), .arst_n(link_arst_n), .rst_n(heartbeat_rst_n));
+  jc_reset_sync link_reset (.clk(link_clk), .arst_n(link_arst_n & link_release), .rst_n(link_rst_n));
+  jc_reset_sync restart_reset (.clk(ctl_clk), .arst_n(ctl_rst_n & link_arst_n), .rst_n(restart_rst_n));
+
+  // HEARTBEAT
+  logic [2:0] heartbeat_count;
+
+  always_ff @(posedge link_clk or negedge heartbeat_rst_n)
+    if (!heartbeat_rst_n) heartbeat_count <= '0;
+    else                  heartbeat_count <= heartbeat_count + 3'd1;
+
+  // LINK CONFIGURATION
+  // The handshake is reloaded whenever it is free, so either end can be reset
+  // alone and picks up the current value a few cycles later. Until then the
+  // limit reads zero, which disables the lane check.
+  logic       cfg_busy;
+  logic [7:0] lane_err_limit;
+
+  jc_hs_bus #(.WIDTH(8)) cfg_link (
+    .src_clk    (ctl_clk),
+    .src_rst_n  (restart_rst_n),
+    .src_load   (!cfg_busy),
+    .src_data   (cfg.lane_err_limit),
+    .src_busy   (cfg_busy),
+    .dst_clk    (link_clk),
+    .dst_rst_n  (link_rst_n),
+    .dst_data   (lane_err_limit),
+    .dst_update ()
+  );
+
+  // TRAINING AND FRAME WRITER
+  logic                   trained;
+  logic [1:0]             frame_slip;
+  logic [LANES-1:0][1:0]  lane_slip;
+  logic [39:0]            word;
+  logic [3:0]             frame_nibble;
+  logic                   locked;
+  logic                   lane_fail;
+  logic                   wr_en;
+  link_pair_t             wr_data;
+  logic                   wr_full;
+
+  jc_link_train train (
+    .link_clk     (link_clk),
+    .link_rst_n   (link_rst_n),
+    .nibble       (nibble),
+    .trained      (trained),
+    .frame_slip   (frame_slip),
+    .lane_slip    (lane_slip),
+    .word         (word),
+    .frame_nibble (frame_nibble)
+  );
+
+  jc_link_writer writer (
+    .link_clk       (link_clk),
+    .link_rst_n     (link_rst_n),
+    .trained        (trained),
+    .word           (word),
+    .frame_nibble   (frame_nibble),
+    .lane_err_limit (lane_err_limit),
+    .wr_en          (wr_en),
+    .wr_data        (wr_data),
+    .wr_full        (wr_full),
+    .locked         (locked),
+    .lane_fail      (lane_fail)
+  );
+
+  // LINK FIFO
+  link_pair_t fifo_data;
+  logic       fifo_empty;
+
+  jc_afifo #(.WIDTH($bits(link_pair_t)), .AW(4)) fifo (
+    .wr_clk   (link_clk),
+    .wr_rst_n (link_rst_n),
+    .wr_en    (wr_en),
+    .wr_data  (wr_data),
+    .wr_full  (wr_full),
+    .wr_level (),
+    .rd_clk   (est_clk),
+    .rd_rst_n (est_rst_n),
+    .rd_en    (1'b1),
+    .rd_data  (fifo_data),
+    .rd_empty (fifo_empty)
+  );
+
+  // DEFRAMER
+  link_pair_t entry;
+  logic       entry_valid;
+  logic       link_hold;
+
+  always_ff @(posedge est_clk) entry <= fifo_data;
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) entry_valid <= 1'b0;
+    else            entry_valid <= !fifo_empty;
+
+  jc_sync_bits #(.WIDTH(1), .INIT(1'b1)) sync_hold (
+    .clk(est_clk), .rst_n(est_rst_n), .d(!link_release), .q(link_hold)
+  );
+
+  logic header_good_raw, header_error_raw, frame_ok_raw, crc_error_raw, cut_frame_raw;
+
+  jc_link_deframer deframer (
+    .est_clk      (est_clk),
+    .est_rst_n    (est_rst_n),
+    .link_hold    (link_hold),
+    .entry_valid  (entry_valid),
+    .entry        (entry),
+    .dfr          (dfr),
+    .link_up      (link_up),
+    .header_good  (header_good_raw),
+    .header_error (header_error_raw),
+    .frame_ok     (frame_ok_raw),
+    .crc_error    (crc_error_raw),
+    .cut_frame    (cut_frame_raw)
+  );
+
+  // EST EVENTS
+  logic header_good_est;
+
+  jc_link_pace pace_good   (.clk(est_clk), .rst_n(est_rst_n), .event_in(header_good_raw),  .event_out(header_good_est));
+  jc_link_pace pace_header (.clk(est_clk), .rst_n(est_rst_n), .event_in(header_error_raw), .event_out(stat.header_error));
+  jc_link_pace pace_ok     (.clk(est_clk), .rst_n(est_rst_n), .event_in(frame_ok_raw),     .event_out(stat.frame_ok));
+  jc_link_pace pace_crc    (.clk(est_clk), .rst_n(est_rst_n), .event_in(crc_error_raw),    .event_out(stat.crc_error));
+  jc_link_pace pace_cut    (.clk(est_clk), .rst_n(est_rst_n), .event_in(cut_frame_raw),    .event_out(stat.cut_frame));
+
+  logic header_good_ctl;
+  logic header_bad_ctl;
+
+  jc_pulse_sync sync_good (
+    .src_clk(est_clk), .src_rst_n(est_rst_n), .src_pulse(header_good_est),
+    .dst_clk(ctl_clk), .dst_rst_n(restart_rst_n), .dst_pulse(header_good_ctl)
+  );
+
+  jc_pulse_sync sync_bad (
+    .src_clk(est_clk), .src_rst_n(est_rst_n), .src_pulse(stat.header_error),
+    .dst_clk(ctl_clk), .dst_rst_n(restart_rst_n), .dst_pulse(header_bad_ctl)
+  );
+
+  // RESTART CONTROL
+  restart_state_t state;
+
+  jc_link_restart restart (
+    .ctl_clk         (ctl_clk),
+    .rst_n           (restart_rst_n),
+    .cfg             (cfg),
+    .heartbeat       (heartbeat_count[2]),
+    .trained         (trained),
+    .locked          (locked),
+    .lane_fail       (lane_fail),
+    .frame_slip      (frame_slip),
+    .lane_slip       (lane_slip),
+    .header_good     (header_good_ctl),
+    .header_bad      (header_bad_ctl),
+    .eclk_stop       (eclk_stop),
+    .cdiv_rst        (cdiv_rst),
+    .iddr_rst        (iddr_rst),
+    .link_release    (link_release),
+    .delay_loadn     (delay_loadn),
+    .delay_direction (delay_direction),
+    .delay_move      (delay_move),
+    .state           (state),
+    .clk_present     (stat.clk_present),
+    .trained_ctl     (stat.trained),
+    .locked_ctl      (stat.locked),
+    .frame_slip_ctl  (stat.frame_slip),
+    .lane_slip_ctl   (stat.lane_slip),
+    .loss_clock      (stat.loss_clock),
+    .loss_lane       (stat.loss_lane),
+    .loss_header     (stat.loss_header)
+  );
+
+  assign stat.state = state;
+
+endmodule

@@ -1,0 +1,186 @@
+// Header check, payload unpacking and CRC-32 of link frames, two words a cycle.
+module jc_link_deframer
+  import jc_pkg::*;
+  import jc_link_pkg::*;
+(
+  input  logic        est_clk,
+  input  logic        est_rst_n,
+  input  logic        link_hold,      // synchronized, the link domain is in reset
+
+  input  logic        entry_valid,
+  input  link_pair_t  entry,
+
+  output dfr_bus_t    dfr,
+  output logic        link_up,
+
+  output logic        header_good,    // raw event pulses
+  output logic        header_error,
+  output logic        frame_ok,
+  output logic        crc_error,
+  output logic        cut_frame
+);
+
+  typedef enum logic [1:0] {IDLE, HEADER, PAYLOAD, SKIP} deframer_state_t;
+
+  deframer_state_t state;
+  logic [39:0]     header_word;     // word 1, held until word 3 is in
+  logic            sync_ok;
+  logic [8:0]      pair;            // pair index in PAYLOAD, 2 to 309
+  logic [2:0]      phase;           // payload pair modulo six
+  logic [79:0]     carry;           // payload bits not yet in a row
+  logic [7:0]      row_count;
+  logic [31:0]     crc;
+  logic            last_pending;
+  logic            last_ok;
+
+  // HEADER CHECK
+  logic        header_pass;
+  frame_hdr_t  header_fields;
+
+  assign header_pass = sync_ok && crc16_header({entry.low, header_word}) == entry.high[15:0];
+
+  always_comb begin
+    header_fields          = '0;
+    header_fields.chain    = header_word[4:0];
+    header_fields.carrier  = header_word[6:5];
+    header_fields.event_id = header_word[23:8];
+    header_fields.slot     = header_word[28:24];
+    header_fields.symbol   = header_word[32:29];
+    header_fields.sfn      = entry.low[9:0];
+    header_fields.offset   = entry.low[19:10];
+  end
+
+  // PAYLOAD ROWS
+  // Six words carry five pairs, so within each group of three FIFO entries
+  // the row boundary falls at a fixed bit, and phase picks the slicing.
+  logic [79:0] fresh;
+  logic [95:0] row_bits;
+  logic [79:0] carry_next;
+  logic        row_ready;
+
+  assign fresh = {entry.high, entry.low};
+
+  always_comb begin
+    row_bits   = '0;
+    carry_next = '0;
+    row_ready  = 1'b1;
+    case (phase)
+      3'd0: begin row_ready = 1'b0; carry_next = fresh; end
+      3'd1: begin row_bits = {fresh[15:0], carry[79:0]}; carry_next = 80'(fresh[79:16]); end
+      3'd2: begin row_bits = {fresh[31:0], carry[63:0]}; carry_next = 80'(fresh[79:32]); end
+      3'd3: begin row_bits = {fresh[47:0], carry[47:0]}; carry_next = 80'(fresh[79:48]); end
+      3'd4: begin row_bits = {fresh[63:0], carry[31:0]}; carry_next = 80'(fresh[79:64]); end
+      default: row_bits = {fresh[79:0], carry[15:0]};
+    endcase
+  end
+
+  // CRC-32
+  logic [31:0] crc_pair;
+  logic [31:0] crc_last;
+
+  assign crc_pair = crc32_update(crc, fresh, 80);
+  assign crc_last = crc32_update(crc, fresh, 40);
+
+  // FRAME SEQUENCE
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      state        <= IDLE;
+      header_word  <= '0;
+      sync_ok      <= 1'b0;
+      pair         <= '0;
+      phase        <= '0;
+      carry        <= '0;
+      row_count    <= '0;
+      crc          <= '1;
+      last_pending <= 1'b0;
+      last_ok      <= 1'b0;
+      link_up      <= 1'b0;
+      dfr          <= '0;
+      header_good  <= 1'b0;
+      header_error <= 1'b0;
+      frame_ok     <= 1'b0;
+      crc_error    <= 1'b0;
+      cut_frame    <= 1'b0;
+    end else begin
+      dfr.start     <= 1'b0;
+      dfr.row_valid <= 1'b0;
+      dfr.done      <= 1'b0;
+      header_good   <= 1'b0;
+      header_error  <= 1'b0;
+      frame_ok      <= 1'b0;
+      crc_error     <= 1'b0;
+      cut_frame     <= 1'b0;
+      last_pending  <= 1'b0;
+
+      // The last row and done are a cycle apart
+      if (last_pending) begin
+        dfr.done  <= 1'b1;
+        dfr.ok    <= last_ok;
+        frame_ok  <= last_ok;
+        crc_error <= !last_ok;
+      end
+
+      if (link_hold) begin
+        if (state == PAYLOAD) begin
+          dfr.done <= 1'b1;
+          dfr.ok   <= 1'b0;
+        end
+        cut_frame <= state == PAYLOAD || state == HEADER;
+        state     <= IDLE;
+        link_up   <= 1'b0;
+      end else if (entry_valid) begin
+        // A new frame ends the one in progress
+        if (entry.start || entry.cut) begin
+          if (state == PAYLOAD) begin
+            dfr.done <= 1'b1;
+            dfr.ok   <= 1'b0;
+          end
+          cut_frame   <= state == PAYLOAD || state == HEADER;
+          state       <= entry.start ? HEADER : IDLE;
+          header_word <= entry.high;
+          sync_ok     <= entry.low == LINK_SYNC;
+        end else begin
+          case (state)
+            HEADER: begin
+              if (header_pass) begin
+                dfr.start   <= 1'b1;
+                dfr.hdr     <= header_fields;
+                header_good <= 1'b1;
+                link_up     <= 1'b1;
+                state       <= PAYLOAD;
+              end else begin
+                header_error <= 1'b1;
+                state        <= SKIP;
+              end
+              pair      <= 9'd2;
+              phase     <= '0;
+              row_count <= '0;
+              crc       <= '1;
+            end
+
+            PAYLOAD: begin
+              carry <= carry_next;
+              phase <= phase == 3'd5 ? 3'd0 : phase + 3'd1;
+              pair  <= pair + 9'd1;
+              crc   <= crc_pair;
+              if (row_ready) begin
+                dfr.row_valid <= 1'b1;
+                dfr.row       <= row_count;
+                dfr.ref_row   <= {row_bits[71:48], row_bits[23:0]};
+                dfr.fb_row    <= {row_bits[95:72], row_bits[47:24]};
+                row_count     <= row_count + 8'd1;
+              end
+              if (pair == 9'(LAST_PAIR)) begin
+                last_pending <= 1'b1;
+                last_ok      <= ~crc_last == entry.high[31:0];
+                state        <= IDLE;
+              end
+            end
+
+            default: ;
+          endcase
+        end
+      end
+    end
+
+endmodule

@@ -1,0 +1,88 @@
+// Link receiver configuration, status and check sums.
+package jc_link_pkg;
+
+  import jc_pkg::*;
+
+  // SIZES
+  localparam int LINK_LANES  = LANES + 1;          // data lanes and the frame lane
+  localparam int FRAME_LANE  = LANES;
+  localparam int FRAME_PAIRS = FRAME_WORDS / 2;    // 310 FIFO entries a frame
+  localparam int LAST_PAIR   = FRAME_PAIRS - 1;
+  localparam int TRAIN_WORDS = 64;                 // stable words to accept a lane window
+
+  // LINK FIFO ENTRY
+  typedef struct packed {
+    logic        start;      // words 0 and 1 of a frame
+    logic        cut;      // the frame being written was cut, no data
+    logic [39:0] high;       // odd word
+    logic [39:0] low;        // even word
+  } link_pair_t;
+
+  // CONFIGURATION, ctl_clk, quasi-static
+  typedef struct packed {
+    logic                           hold;            // keep the link domain in reset
+    logic [3:0]                     clk_timeout;     // ctl_clk cycles without a clock edge
+    logic [7:0]                     lane_err_limit;  // consecutive bad lane words, 0 disables
+    logic [3:0]                     hdr_err_limit;   // consecutive bad headers, 0 disables
+    logic [LINK_LANES-1:0][6:0]     lane_delay;      // DELAYF steps, index 10 is the frame lane
+  } link_cfg_t;
+
+  localparam link_cfg_t LINK_CFG_DEFAULT = '{
+    hold:           1'b0,
+    clk_timeout:    4'd5,
+    lane_err_limit: 8'd32,
+    hdr_err_limit:  4'd4,
+    lane_delay:     '0
+  };
+
+  // STATUS
+  typedef struct packed {
+    // ctl_clk levels
+    logic [2:0]             state;
+    logic                   clk_present;
+    logic                   trained;
+    logic                   locked;
+    logic [1:0]             frame_slip;
+    logic [LANES-1:0][1:0]  lane_slip;
+    // ctl_clk events
+    logic                   loss_clock;
+    logic                   loss_lane;
+    logic                   loss_header;
+    // est_clk events
+    logic                   frame_ok;
+    logic                   crc_error;
+    logic                   header_error;
+    logic                   cut_frame;
+  } link_stat_t;
+
+  // RESTART STATES
+  typedef enum logic [2:0] {
+    RESTART_RESET = 3'd0,
+    RESTART_WAIT  = 3'd1,
+    RESTART_LOAD  = 3'd2,
+    RESTART_SYNC  = 3'd3,
+    RESTART_TRAIN = 3'd4,
+    RESTART_RUN   = 3'd5,
+    RESTART_LOST  = 3'd6
+  } restart_state_t;
+
+  // CHECK SUMS
+  // Both are reflected, so stream bit 0 goes in first.
+  function automatic logic [31:0] crc32_update(input logic [31:0] crc, input logic [79:0] data,
+                                               input int bits);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 0; i < 80; i++)
+      if (i < bits) c = (c >> 1) ^ ((c[0] ^ data[i]) ? 32'hEDB88320 : 32'h0);
+    return c;
+  endfunction
+
+  function automatic logic [15:0] crc16_header(input logic [79:0] data);
+    logic [15:0] c;
+    c = 16'hFFFF;
+    for (int i = 0; i < 80; i++)
+      c = (c >> 1) ^ ((c[0] ^ data[i]) ? 16'h8408 : 16'h0);
+    return ~c;
+  endfunction
+
+endpackage

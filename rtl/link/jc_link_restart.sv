@@ -1,0 +1,196 @@
+// Forwarded-clock detector, lane delay loader and link restart sequence in ctl_clk.
+module jc_link_restart
+  import jc_pkg::*;
+  import jc_link_pkg::*;
+(
+  input  logic                   ctl_clk,
+  input  logic                   rst_n,            // ctl reset or link reset request
+  input  link_cfg_t              cfg,
+
+  input  logic                   heartbeat,        // link_clk divided by 8
+  input  logic                   trained,          // link_clk levels
+  input  logic                   locked,
+  input  logic                   lane_fail,
+  input  logic [1:0]             frame_slip,       // link_clk, stable while trained
+  input  logic [LANES-1:0][1:0]  lane_slip,
+  input  logic                   header_good,      // synchronized pulses from est_clk
+  input  logic                   header_bad,
+
+  output logic                   eclk_stop,
+  output logic                   cdiv_rst,
+  output logic                   iddr_rst,
+  output logic                   link_release,     // releases the link domain reset
+  output logic                   delay_loadn,
+  output logic                   delay_direction,
+  output logic [LINK_LANES-1:0]  delay_move,
+
+  output restart_state_t            state,
+  output logic                   clk_present,
+  output logic                   trained_ctl,
+  output logic                   locked_ctl,
+  output logic [1:0]             frame_slip_ctl,
+  output logic [LANES-1:0][1:0]  lane_slip_ctl,
+  output logic                   loss_clock,
+  output logic                   loss_lane,
+  output logic                   loss_header
+);
+
+  localparam int SETTLE_CYCLES = 256;   // clock seen without a gap before a restart
+  localparam int LOST_CYCLES   = 64;    // hold after a loss so est sees it
+
+  // LINK LEVELS
+  logic heartbeat_s;
+  logic heartbeat_d;
+  logic lane_fail_s;
+
+  jc_sync_bits #(.WIDTH(4)) sync_link (
+    .clk   (ctl_clk),
+    .rst_n (rst_n),
+    .d     ({heartbeat, trained, locked, lane_fail}),
+    .q     ({heartbeat_s, trained_ctl, locked_ctl, lane_fail_s})
+  );
+
+  // The slips are stable from two link_clk cycles before trained rises and
+  // are sampled only after trained has passed the synchronizer.
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_slip_ctl <= '0;
+      lane_slip_ctl  <= '0;
+    end else if (state == RESTART_TRAIN && trained_ctl) begin
+      frame_slip_ctl <= frame_slip;
+      lane_slip_ctl  <= lane_slip;
+    end
+
+  // CLOCK DETECTOR
+  // The heartbeat has a half period of 26.7 ns, so in ctl_clk an edge is
+  // seen at most three cycles after the last. The count is cleared through
+  // the sync step, which stops the clock on purpose.
+  logic       clock_edge;
+  logic [3:0] quiet;
+  logic       absent;
+  logic [8:0] settle;
+  logic       sequence_stops_clock;
+
+  assign clock_edge           = heartbeat_s ^ heartbeat_d;
+  assign sequence_stops_clock = state == RESTART_SYNC || cdiv_rst;
+  assign absent               = quiet >= cfg.clk_timeout;
+
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n) begin
+      heartbeat_d <= 1'b0;
+      quiet       <= '0;
+      settle      <= '0;
+      clk_present <= 1'b0;
+    end else begin
+      heartbeat_d <= heartbeat_s;
+
+      if (clock_edge || sequence_stops_clock) quiet <= '0;
+      else if (quiet != '1)                   quiet <= quiet + 4'd1;
+
+      if (absent)                              settle <= '0;
+      else if (settle != 9'(SETTLE_CYCLES))    settle <= settle + 9'd1;
+
+      clk_present <= !absent && settle == 9'(SETTLE_CYCLES);
+    end
+
+  // HEADER FAILURE RUN
+  logic [3:0] header_run;
+  logic       header_fail;
+
+  assign header_fail = cfg.hdr_err_limit != '0 && header_run >= cfg.hdr_err_limit;
+
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n)                                  header_run <= '0;
+    else if (state != RESTART_RUN || header_good)   header_run <= '0;
+    else if (header_bad && header_run != '1)     header_run <= header_run + 4'd1;
+
+  // RESTART SEQUENCE
+  // The divider and the gearing leave reset while the edge clock is stopped,
+  // so every IDDRX2F starts on the same edge clock phase as the divider.
+  logic [9:0] timer;
+
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n) begin
+      state           <= RESTART_RESET;
+      timer           <= '0;
+      eclk_stop       <= 1'b0;
+      cdiv_rst        <= 1'b1;
+      iddr_rst        <= 1'b1;
+      link_release    <= 1'b0;
+      delay_loadn     <= 1'b1;
+      delay_direction <= 1'b0;
+      delay_move      <= '0;
+      loss_clock      <= 1'b0;
+      loss_lane       <= 1'b0;
+      loss_header     <= 1'b0;
+    end else begin
+      loss_clock  <= 1'b0;
+      loss_lane   <= 1'b0;
+      loss_header <= 1'b0;
+      timer       <= timer + 10'd1;
+
+      case (state)
+        RESTART_RESET: begin
+          cdiv_rst <= 1'b0;
+          state    <= RESTART_WAIT;
+        end
+
+        RESTART_WAIT: begin
+          timer <= '0;
+          if (clk_present && !cfg.hold) state <= RESTART_LOAD;
+        end
+
+        // Reset every delay to zero, then step each lane up to its value.
+        // A step is two cycles of MOVE high and two low.
+        RESTART_LOAD: begin
+          delay_loadn <= timer >= 10'd4;
+          for (int l = 0; l < LINK_LANES; l++)
+            delay_move[l] <= timer >= 10'd4 && timer[1] && (timer - 10'd4) >> 2 < 10'(cfg.lane_delay[l]);
+          if (absent) begin
+            state       <= RESTART_LOST;
+            timer       <= '0;
+            loss_clock  <= 1'b1;
+            delay_move  <= '0;
+            delay_loadn <= 1'b1;
+          end else if (timer == 10'd4 + 10'd4 * 10'd128) begin
+            state <= RESTART_SYNC;
+            timer <= '0;
+          end
+        end
+
+        RESTART_SYNC: begin
+          delay_move <= '0;
+          case (timer[4:3])
+            2'd0: begin cdiv_rst <= 1'b1; iddr_rst <= 1'b1; end
+            2'd1: eclk_stop <= 1'b1;
+            2'd2: begin cdiv_rst <= 1'b0; iddr_rst <= 1'b0; end
+            default: eclk_stop <= 1'b0;
+          endcase
+          if (timer == 10'd31) begin
+            state        <= RESTART_TRAIN;
+            link_release <= 1'b1;
+          end
+        end
+
+        RESTART_TRAIN, RESTART_RUN: begin
+          if (state == RESTART_TRAIN && trained_ctl) state <= RESTART_RUN;
+          if (absent || cfg.hold || (state == RESTART_RUN && (lane_fail_s || header_fail))) begin
+            state        <= RESTART_LOST;
+            timer        <= '0;
+            link_release <= 1'b0;
+            iddr_rst     <= 1'b1;
+            loss_clock   <= absent;
+            loss_lane    <= !absent && state == RESTART_RUN && lane_fail_s;
+            loss_header  <= !absent && state == RESTART_RUN && !lane_fail_s && header_fail;
+          end
+        end
+
+        RESTART_LOST: begin
+          if (timer == 10'(LOST_CYCLES)) state <= RESTART_WAIT;
+        end
+
+        default: state <= RESTART_RESET;
+      endcase
+    end
+
+endmodule

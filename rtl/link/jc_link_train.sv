@@ -1,0 +1,145 @@
+// Lane training on idle words and selection of each lane's bit window.
+module jc_link_train
+  import jc_pkg::*;
+  import jc_link_pkg::*;
+(
+  input  logic                        link_clk,
+  input  logic                        link_rst_n,
+  input  logic [LINK_LANES-1:0][3:0]  nibble,
+
+  output logic                        trained,
+  output logic [1:0]                  frame_slip,
+  output logic [LANES-1:0][1:0]       lane_slip,
+  output logic [39:0]                 word,
+  output logic [3:0]                  frame_nibble
+);
+
+  // BIT HISTORY
+  // Three nibbles a lane, oldest in bits 3:0, so a window at position p is
+  // history[p+3:p] with its first bit in time at p.
+  logic [LINK_LANES-1:0][3:0]  nibble_in;
+  logic [LINK_LANES-1:0][3:0]  nibble_1;
+  logic [LINK_LANES-1:0][3:0]  nibble_2;
+  logic [LINK_LANES-1:0][11:0] history;
+
+  always_ff @(posedge link_clk) begin
+    nibble_in <= nibble;
+    nibble_1  <= nibble_in;
+    nibble_2  <= nibble_1;
+  end
+
+  for (genvar l = 0; l < LINK_LANES; l++) begin : g_history
+    assign history[l] = {nibble_in[l], nibble_1[l], nibble_2[l]};
+  end
+
+  // ALIGNED OUTPUT
+  // The frame lane window starts at 4 + frame_slip. A data lane window starts
+  // at 2 + frame_slip + lane_slip, which places every data lane between two
+  // bits early and one bit late against the frame lane.
+  logic [LINK_LANES-1:0][3:0] window_start;
+
+  always_ff @(posedge link_clk) begin
+    window_start[FRAME_LANE] <= 4'd4 + 4'(frame_slip);
+    for (int l = 0; l < LANES; l++)
+      window_start[l] <= 4'd2 + 4'(frame_slip) + 4'(lane_slip[l]);
+  end
+
+  always_ff @(posedge link_clk) begin
+    for (int l = 0; l < LANES; l++)
+      word[4*l +: 4] <= 4'(history[l] >> window_start[l]);
+    frame_nibble <= 4'(history[FRAME_LANE] >> window_start[FRAME_LANE]);
+  end
+
+  // CANDIDATE WINDOWS
+  logic [3:0]             frame_match;
+  logic [LANES-1:0][6:0]  lane_match;
+
+  always_ff @(posedge link_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      logic [3:0] w;
+      w = history[FRAME_LANE][4 + c +: 4];
+      frame_match[c] <= (w == FRAME_OTHER) || (w == FRAME_FIRST);
+    end
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < 7; k++)
+        lane_match[l][k] <= history[l][2 + k +: 4] == LINK_IDLE[3:0];
+  end
+
+  // TRAINING
+  // At most one of four adjacent windows can match, because the four
+  // rotations of 0011 and of 0001 are distinct, so a candidate that holds
+  // for TRAIN_WORDS words is the lane's window.
+  typedef enum logic [1:0] {FIND_FRAME, FIND_LANES, DONE} train_state_t;
+
+  train_state_t           train_state;
+  logic [LANES-1:0][3:0]  lane_candidate;
+  logic [LANES-1:0][3:0]  lane_previous;
+  logic [3:0]             frame_previous;
+  logic                   frame_stable;
+  logic                   lanes_stable;
+  logic [6:0]             run;
+
+  always_ff @(posedge link_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_candidate[l] <= lane_match[l][{1'b0, frame_slip} +: 4];
+      lane_previous[l]  <= lane_candidate[l];
+    end
+    frame_previous <= frame_match;
+  end
+
+  always_comb begin
+    frame_stable = (frame_match != '0) && (frame_match == frame_previous);
+    lanes_stable = 1'b1;
+    for (int l = 0; l < LANES; l++)
+      if (lane_candidate[l] == '0 || lane_candidate[l] != lane_previous[l]) lanes_stable = 1'b0;
+  end
+
+  function automatic logic [1:0] encode(input logic [3:0] onehot);
+    logic [1:0] index;
+    index = '0;
+    for (int c = 1; c < 4; c++) if (onehot[c]) index = 2'(c);
+    return index;
+  endfunction
+
+  always_ff @(posedge link_clk or negedge link_rst_n)
+    if (!link_rst_n) begin
+      train_state <= FIND_FRAME;
+      run         <= '0;
+      frame_slip  <= '0;
+      lane_slip   <= '0;
+    end else begin
+      case (train_state)
+        FIND_FRAME: begin
+          run <= frame_stable ? run + 7'd1 : '0;
+          if (frame_stable && run == 7'(TRAIN_WORDS - 1)) begin
+            frame_slip  <= encode(frame_match);
+            train_state <= FIND_LANES;
+            run         <= '0;
+          end
+        end
+
+        FIND_LANES: begin
+          run <= lanes_stable ? run + 7'd1 : '0;
+          if (lanes_stable && run == 7'(TRAIN_WORDS - 1)) begin
+            for (int l = 0; l < LANES; l++) lane_slip[l] <= encode(lane_candidate[l]);
+            train_state <= DONE;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+
+  // The windows take two cycles to follow a new slip, so trained waits for them.
+  logic done_1;
+
+  always_ff @(posedge link_clk or negedge link_rst_n)
+    if (!link_rst_n) begin
+      done_1  <= 1'b0;
+      trained <= 1'b0;
+    end else begin
+      done_1  <= train_state == DONE;
+      trained <= done_1;
+    end
+
+endmodule

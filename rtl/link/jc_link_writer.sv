@@ -1,0 +1,116 @@
+// Frame words into the link FIFO in pairs, with lane monitoring and frame lock.
+module jc_link_writer
+  import jc_pkg::*;
+  import jc_link_pkg::*;
+(
+  input  logic        link_clk,
+  input  logic        link_rst_n,
+  input  logic        trained,
+  input  logic [39:0] word,
+  input  logic [3:0]  frame_nibble,
+  input  logic [7:0]  lane_err_limit,
+
+  output logic        wr_en,
+  output link_pair_t  wr_data,
+  input  logic        wr_full,
+
+  output logic        locked,
+  output logic        lane_fail
+);
+
+  // WORD CLASSES
+  logic        start;
+  logic        nibble_bad;
+  logic        idle_bad;
+  logic        in_frame;
+
+  assign start      = trained && frame_nibble == FRAME_FIRST;
+  assign nibble_bad = frame_nibble != FRAME_FIRST && frame_nibble != FRAME_OTHER;
+  assign idle_bad   = !in_frame && frame_nibble == FRAME_OTHER && word != LINK_IDLE;
+
+  // FRAME WRITER
+  // A write that the FIFO refuses drops the rest of the frame. A cut entry
+  // follows whenever the frame's first pair may already be in the FIFO, so the
+  // deframer can end it. Both happen only while the est side is held in reset,
+  // which flushes the FIFO anyway. The frame is still followed on the link, so
+  // the lane monitor knows where idle words are.
+  logic [9:0]  count;          // word index of the next word in the frame
+  logic [39:0] low;
+  logic        writing;
+  logic        cut_pending;
+  logic        refused;
+
+  assign refused = wr_en && wr_full;
+
+  always_ff @(posedge link_clk or negedge link_rst_n)
+    if (!link_rst_n) begin
+      in_frame      <= 1'b0;
+      writing       <= 1'b0;
+      count         <= '0;
+      low           <= '0;
+      cut_pending <= 1'b0;
+      wr_en         <= 1'b0;
+      wr_data       <= '0;
+    end else begin
+      wr_en <= 1'b0;
+
+      if (refused) begin
+        writing       <= 1'b0;
+        cut_pending <= cut_pending || !wr_data.start || wr_data.cut;
+      end else if (cut_pending && !wr_full) begin
+        wr_en         <= 1'b1;
+        wr_data       <= '{start: 1'b0, cut: 1'b1, high: '0, low: '0};
+        cut_pending <= 1'b0;
+      end
+
+      if (start) begin
+        // Cut the frame in progress once its first pair is written
+        if (writing && count > 10'd1 && !refused) begin
+          wr_en   <= 1'b1;
+          wr_data <= '{start: 1'b0, cut: 1'b1, high: '0, low: '0};
+        end
+        in_frame <= 1'b1;
+        writing  <= !cut_pending && !refused;
+        low      <= word;
+        count    <= 10'd1;
+      end else if (in_frame) begin
+        if (writing && !refused && count[0]) begin
+          wr_en   <= 1'b1;
+          wr_data <= '{start: count == 10'd1, cut: 1'b0, high: word, low: low};
+        end
+        low   <= word;
+        count <= count + 10'd1;
+        if (count == 10'(FRAME_WORDS - 1)) begin
+          in_frame <= 1'b0;
+          writing  <= 1'b0;
+        end
+      end
+    end
+
+  // LANE MONITOR
+  // A frame-lane nibble other than the two patterns, or a data word other
+  // than idle between frames, is a bad word. Any checked word that is good
+  // clears the run.
+  logic       bad;
+  logic       good;
+  logic [7:0] bad_run;
+
+  always_ff @(posedge link_clk or negedge link_rst_n)
+    if (!link_rst_n) begin
+      bad       <= 1'b0;
+      good      <= 1'b0;
+      bad_run   <= '0;
+      lane_fail <= 1'b0;
+      locked    <= 1'b0;
+    end else begin
+      bad  <= trained && (nibble_bad || idle_bad);
+      good <= trained && !(nibble_bad || idle_bad);
+
+      if (good)                     bad_run <= '0;
+      else if (bad && bad_run != '1) bad_run <= bad_run + 8'd1;
+
+      if (lane_err_limit != '0 && bad_run >= lane_err_limit) lane_fail <= 1'b1;
+      if (start && word == LINK_SYNC)                        locked    <= 1'b1;
+    end
+
+endmodule
