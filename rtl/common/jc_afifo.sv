@@ -32,9 +32,12 @@ module jc_afifo #(
   // STORAGE
   logic [WIDTH-1:0] mem [2**AW];
 
-  // WRITE SIDE
+  // POINTERS
   logic [AW:0] wr_bin, wr_gray, rd_gray_w, rd_bin_w;
   logic [AW:0] wr_bin_next;
+  logic [AW:0] rd_bin, rd_gray, wr_gray_r, rd_bin_next;
+
+  // WRITE SIDE
 
   assign wr_bin_next = wr_bin + (AW+1)'(wr_en && !wr_full);
 
@@ -60,11 +63,11 @@ module jc_afifo #(
   end
 
   assign wr_level = wr_bin - rd_bin_w;
-  assign wr_full  = !wr_ok_n || (wr_level == (AW+1)'(2**AW));
+  // Full is taken from the Gray pointers directly, which keeps the binary
+  // conversion and subtraction out of the write pointer's own loop.
+  assign wr_full  = !wr_ok_n || (wr_gray == {~rd_gray_w[AW:AW-1], rd_gray_w[AW-2:0]});
 
   // READ SIDE
-  logic [AW:0] rd_bin, rd_gray, wr_gray_r, rd_bin_next;
-
   assign rd_bin_next = rd_bin + (AW+1)'(rd_en && !rd_empty);
 
   always_ff @(posedge rd_clk or negedge rd_ok_n)

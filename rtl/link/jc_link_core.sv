@@ -118,15 +118,7 @@ module jc_link_core
   );
 
   // DEFRAMER
-  link_pair_t entry;
-  logic       entry_valid;
-  logic       link_hold;
-
-  always_ff @(posedge est_clk) entry <= fifo_data;
-
-  always_ff @(posedge est_clk or negedge est_rst_n)
-    if (!est_rst_n) entry_valid <= 1'b0;
-    else            entry_valid <= !fifo_empty;
+  logic link_hold;
 
   jc_sync_bits #(.WIDTH(1), .INIT(1'b1)) sync_hold (
     .clk(est_clk), .rst_n(est_rst_n), .d(!link_release), .q(link_hold)
@@ -138,8 +130,8 @@ module jc_link_core
     .est_clk      (est_clk),
     .est_rst_n    (est_rst_n),
     .link_hold    (link_hold),
-    .entry_valid  (entry_valid),
-    .entry        (entry),
+    .fifo_valid   (!fifo_empty),
+    .fifo_data    (fifo_data),
     .dfr          (dfr),
     .link_up      (link_up),
     .header_good  (header_good_raw),

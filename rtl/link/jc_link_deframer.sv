@@ -7,8 +7,8 @@ module jc_link_deframer
   input  logic        est_rst_n,
   input  logic        link_hold,      // synchronized, the link domain is in reset
 
-  input  logic        entry_valid,
-  input  link_pair_t  entry,
+  input  logic        fifo_valid,
+  input  link_pair_t  fifo_data,
 
   output dfr_bus_t    dfr,
   output logic        link_up,
@@ -20,10 +20,39 @@ module jc_link_deframer
   output logic        cut_frame
 );
 
+  // FIFO OUTPUT STAGE
+  // The data terms of both check sums are formed here, so the loops below
+  // only carry the register terms.
+  localparam crc32_data_matrix_t  CRC32_PAIR  = crc32_data_matrix(80);
+  localparam crc32_data_matrix_t  CRC32_LAST  = crc32_data_matrix(40);
+  localparam crc32_state_matrix_t CRC32_SHIFT_PAIR = crc32_state_matrix(80);
+  localparam crc32_state_matrix_t CRC32_SHIFT_LAST = crc32_state_matrix(40);
+  localparam crc16_data_matrix_t  CRC16_WORDS = crc16_data_matrix();
+
+  link_pair_t  entry;
+  logic        entry_valid;
+  logic [31:0] crc_data_pair;
+  logic [31:0] crc_data_last;
+  logic [15:0] crc_word1;
+  logic [15:0] crc_word2;
+
+  always_ff @(posedge est_clk) begin
+    entry         <= fifo_data;
+    crc_data_pair <= parity32(CRC32_PAIR, {fifo_data.high, fifo_data.low});
+    crc_data_last <= parity32(CRC32_LAST, {40'b0, fifo_data.low});
+    crc_word1     <= parity16(CRC16_WORDS, {40'b0, fifo_data.high});
+    crc_word2     <= parity16(CRC16_WORDS, {fifo_data.low, 40'b0});
+  end
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) entry_valid <= 1'b0;
+    else            entry_valid <= fifo_valid;
+
   typedef enum logic [1:0] {IDLE, HEADER, PAYLOAD, SKIP} deframer_state_t;
 
   deframer_state_t state;
   logic [39:0]     header_word;     // word 1, held until word 3 is in
+  logic [15:0]     header_crc;      // data term of word 1
   logic            sync_ok;
   logic [8:0]      pair;            // pair index in PAYLOAD, 2 to 309
   logic [2:0]      phase;           // payload pair modulo six
@@ -31,13 +60,16 @@ module jc_link_deframer
   logic [7:0]      row_count;
   logic [31:0]     crc;
   logic            last_pending;
-  logic            last_ok;
+  logic [31:0]     last_crc;
+  logic [31:0]     last_trailer;
 
   // HEADER CHECK
   logic        header_pass;
   frame_hdr_t  header_fields;
 
-  assign header_pass = sync_ok && crc16_header({entry.low, header_word}) == entry.high[15:0];
+  localparam logic [15:0] CRC16_INIT_TERM = crc16_update(16'hFFFF, '0);
+
+  assign header_pass = sync_ok && ~(CRC16_INIT_TERM ^ header_crc ^ crc_word2) == entry.high[15:0];
 
   always_comb begin
     header_fields          = '0;
@@ -78,8 +110,8 @@ module jc_link_deframer
   logic [31:0] crc_pair;
   logic [31:0] crc_last;
 
-  assign crc_pair = crc32_update(crc, fresh, 80);
-  assign crc_last = crc32_update(crc, fresh, 40);
+  assign crc_pair = parity32_state(CRC32_SHIFT_PAIR, crc) ^ crc_data_pair;
+  assign crc_last = parity32_state(CRC32_SHIFT_LAST, crc) ^ crc_data_last;
 
   // FRAME SEQUENCE
   always_ff @(posedge est_clk or negedge est_rst_n)
@@ -93,7 +125,9 @@ module jc_link_deframer
       row_count    <= '0;
       crc          <= '1;
       last_pending <= 1'b0;
-      last_ok      <= 1'b0;
+      last_crc     <= '0;
+      last_trailer <= '0;
+      header_crc   <= '0;
       link_up      <= 1'b0;
       dfr          <= '0;
       header_good  <= 1'b0;
@@ -112,12 +146,13 @@ module jc_link_deframer
       cut_frame     <= 1'b0;
       last_pending  <= 1'b0;
 
-      // The last row and done are a cycle apart
+      // The trailer compare takes a cycle of its own, so done follows the
+      // last row by a cycle.
       if (last_pending) begin
         dfr.done  <= 1'b1;
-        dfr.ok    <= last_ok;
-        frame_ok  <= last_ok;
-        crc_error <= !last_ok;
+        dfr.ok    <= last_crc == last_trailer;
+        frame_ok  <= last_crc == last_trailer;
+        crc_error <= last_crc != last_trailer;
       end
 
       if (link_hold) begin
@@ -138,6 +173,7 @@ module jc_link_deframer
           cut_frame   <= state == PAYLOAD || state == HEADER;
           state       <= entry.start ? HEADER : IDLE;
           header_word <= entry.high;
+          header_crc  <= crc_word1;
           sync_ok     <= entry.low == LINK_SYNC;
         end else begin
           case (state)
@@ -172,7 +208,8 @@ module jc_link_deframer
               end
               if (pair == 9'(LAST_PAIR)) begin
                 last_pending <= 1'b1;
-                last_ok      <= ~crc_last == entry.high[31:0];
+                last_crc     <= ~crc_last;
+                last_trailer <= entry.high[31:0];
                 state        <= IDLE;
               end
             end

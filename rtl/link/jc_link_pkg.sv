@@ -67,7 +67,9 @@ package jc_link_pkg;
   } restart_state_t;
 
   // CHECK SUMS
-  // Both are reflected, so stream bit 0 goes in first.
+  // Both are reflected, so stream bit 0 goes in first. The update is linear
+  // in the register and the data together, so callers split the two terms
+  // and precompute the data term a cycle early.
   function automatic logic [31:0] crc32_update(input logic [31:0] crc, input logic [79:0] data,
                                                input int bits);
     logic [31:0] c;
@@ -77,12 +79,68 @@ package jc_link_pkg;
     return c;
   endfunction
 
-  function automatic logic [15:0] crc16_header(input logic [79:0] data);
+  function automatic logic [15:0] crc16_update(input logic [15:0] crc, input logic [79:0] data);
     logic [15:0] c;
-    c = 16'hFFFF;
+    c = crc;
     for (int i = 0; i < 80; i++)
       c = (c >> 1) ^ ((c[0] ^ data[i]) ? 16'h8408 : 16'h0);
-    return ~c;
+    return c;
+  endfunction
+
+  // Each output bit of a check-sum step is the parity of a fixed set of
+  // input bits. The sets are found here at elaboration, and the RTL takes the
+  // parity of the masked inputs, which synthesis builds as a balanced tree.
+  typedef logic [31:0][79:0] crc32_data_matrix_t;
+  typedef logic [31:0][31:0] crc32_state_matrix_t;
+  typedef logic [15:0][79:0] crc16_data_matrix_t;
+
+  function automatic crc32_data_matrix_t crc32_data_matrix(input int bits);
+    crc32_data_matrix_t m;
+    logic [31:0]        column;
+    m = '0;
+    for (int i = 0; i < bits; i++) begin
+      column = crc32_update('0, 80'(1) << i, bits);
+      for (int j = 0; j < 32; j++) m[j][i] = column[j];
+    end
+    return m;
+  endfunction
+
+  function automatic crc32_state_matrix_t crc32_state_matrix(input int bits);
+    crc32_state_matrix_t m;
+    logic [31:0]         column;
+    for (int i = 0; i < 32; i++) begin
+      column = crc32_update(32'(1) << i, '0, bits);
+      for (int j = 0; j < 32; j++) m[j][i] = column[j];
+    end
+    return m;
+  endfunction
+
+  function automatic crc16_data_matrix_t crc16_data_matrix();
+    crc16_data_matrix_t m;
+    logic [15:0]        column;
+    for (int i = 0; i < 80; i++) begin
+      column = crc16_update('0, 80'(1) << i);
+      for (int j = 0; j < 16; j++) m[j][i] = column[j];
+    end
+    return m;
+  endfunction
+
+  function automatic logic [31:0] parity32(input crc32_data_matrix_t m, input logic [79:0] v);
+    logic [31:0] p;
+    for (int j = 0; j < 32; j++) p[j] = ^(m[j] & v);
+    return p;
+  endfunction
+
+  function automatic logic [31:0] parity32_state(input crc32_state_matrix_t m, input logic [31:0] v);
+    logic [31:0] p;
+    for (int j = 0; j < 32; j++) p[j] = ^(m[j] & v);
+    return p;
+  endfunction
+
+  function automatic logic [15:0] parity16(input crc16_data_matrix_t m, input logic [79:0] v);
+    logic [15:0] p;
+    for (int j = 0; j < 16; j++) p[j] = ^(m[j] & v);
+    return p;
   endfunction
 
 endpackage

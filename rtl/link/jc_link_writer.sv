@@ -29,52 +29,54 @@ module jc_link_writer
   assign idle_bad   = !in_frame && frame_nibble == FRAME_OTHER && word != LINK_IDLE;
 
   // FRAME WRITER
-  // A write that the FIFO refuses drops the rest of the frame. A cut entry
-  // follows whenever the frame's first pair may already be in the FIFO, so the
-  // deframer can end it. Both happen only while the est side is held in reset,
-  // which flushes the FIFO anyway. The frame is still followed on the link, so
-  // the lane monitor knows where idle words are.
+  // The FIFO can only be full while the est side is held in reset, which
+  // flushes it. The writer sees full a cycle late, drops the rest of the frame
+  // and then writes one cut entry, which the deframer ignores outside a frame.
+  // The frame is still followed on the link, so the lane monitor knows where
+  // idle words are.
   logic [9:0]  count;          // word index of the next word in the frame
   logic [39:0] low;
   logic        writing;
   logic        cut_pending;
-  logic        refused;
+  logic        full_seen;
 
-  assign refused = wr_en && wr_full;
+  localparam link_pair_t CUT_ENTRY = '{start: 1'b0, cut: 1'b1, high: '0, low: '0};
 
   always_ff @(posedge link_clk or negedge link_rst_n)
     if (!link_rst_n) begin
-      in_frame      <= 1'b0;
-      writing       <= 1'b0;
-      count         <= '0;
-      low           <= '0;
+      in_frame    <= 1'b0;
+      writing     <= 1'b0;
+      count       <= '0;
+      low         <= '0;
       cut_pending <= 1'b0;
-      wr_en         <= 1'b0;
-      wr_data       <= '0;
+      full_seen   <= 1'b1;
+      wr_en       <= 1'b0;
+      wr_data     <= '0;
     end else begin
-      wr_en <= 1'b0;
+      wr_en     <= 1'b0;
+      full_seen <= wr_full;
 
-      if (refused) begin
-        writing       <= 1'b0;
-        cut_pending <= cut_pending || !wr_data.start || wr_data.cut;
-      end else if (cut_pending && !wr_full) begin
-        wr_en         <= 1'b1;
-        wr_data       <= '{start: 1'b0, cut: 1'b1, high: '0, low: '0};
+      if (full_seen) begin
+        writing     <= 1'b0;
+        cut_pending <= 1'b1;
+      end else if (cut_pending) begin
+        wr_en       <= 1'b1;
+        wr_data     <= CUT_ENTRY;
         cut_pending <= 1'b0;
       end
 
       if (start) begin
         // Cut the frame in progress once its first pair is written
-        if (writing && count > 10'd1 && !refused) begin
+        if (writing && count > 10'd1 && !full_seen) begin
           wr_en   <= 1'b1;
-          wr_data <= '{start: 1'b0, cut: 1'b1, high: '0, low: '0};
+          wr_data <= CUT_ENTRY;
         end
         in_frame <= 1'b1;
-        writing  <= !cut_pending && !refused;
+        writing  <= !full_seen;
         low      <= word;
         count    <= 10'd1;
       end else if (in_frame) begin
-        if (writing && !refused && count[0]) begin
+        if (writing && !full_seen && count[0]) begin
           wr_en   <= 1'b1;
           wr_data <= '{start: count == 10'd1, cut: 1'b0, high: word, low: low};
         end
