@@ -38,14 +38,15 @@ module jc_afifo #(
   logic [AW:0] rd_bin, rd_gray, wr_gray_r, rd_bin_next;
 
   // WRITE SIDE
-
-  assign wr_bin_next = wr_bin + (AW+1)'(wr_en && !wr_full);
+  // The incremented pointer is formed ahead and loaded through the enable, so
+  // full reaches the pointer without passing the adder.
+  assign wr_bin_next = wr_bin + (AW+1)'(1);
 
   always_ff @(posedge wr_clk or negedge wr_ok_n)
     if (!wr_ok_n) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else begin
+    end else if (wr_en && !wr_full) begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
@@ -68,13 +69,13 @@ module jc_afifo #(
   assign wr_full  = !wr_ok_n || (wr_gray == {~rd_gray_w[AW:AW-1], rd_gray_w[AW-2:0]});
 
   // READ SIDE
-  assign rd_bin_next = rd_bin + (AW+1)'(rd_en && !rd_empty);
+  assign rd_bin_next = rd_bin + (AW+1)'(1);
 
   always_ff @(posedge rd_clk or negedge rd_ok_n)
     if (!rd_ok_n) begin
       rd_bin  <= '0;
       rd_gray <= '0;
-    end else begin
+    end else if (rd_en && !rd_empty) begin
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end

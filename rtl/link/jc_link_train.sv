@@ -74,24 +74,29 @@ module jc_link_train
   train_state_t           train_state;
   logic [LANES-1:0][3:0]  lane_candidate;
   logic [LANES-1:0][3:0]  lane_previous;
-  logic [3:0]             frame_previous;
-  logic                   frame_stable;
+  logic [LANES-1:0][3:0]  lane_checked;
+  logic [LANES-1:0][3:0]  lane_agreed;
+  logic [LANES-1:0]       lane_steady;
   logic                   lanes_stable;
+  logic [3:0]             frame_previous;
+  logic [3:0]             frame_checked;
+  logic                   frame_stable;
   logic [6:0]             run;
 
+  // Stability is judged over two pipeline stages, and the candidate that is
+  // taken travels with its verdict.
   always_ff @(posedge link_clk) begin
     for (int l = 0; l < LANES; l++) begin
       lane_candidate[l] <= lane_match[l][{1'b0, frame_slip} +: 4];
       lane_previous[l]  <= lane_candidate[l];
+      lane_steady[l]    <= lane_candidate[l] != '0 && lane_candidate[l] == lane_previous[l];
+      lane_checked[l]   <= lane_candidate[l];
+      lane_agreed[l]    <= lane_checked[l];
     end
+    lanes_stable   <= &lane_steady;
     frame_previous <= frame_match;
-  end
-
-  always_comb begin
-    frame_stable = (frame_match != '0) && (frame_match == frame_previous);
-    lanes_stable = 1'b1;
-    for (int l = 0; l < LANES; l++)
-      if (lane_candidate[l] == '0 || lane_candidate[l] != lane_previous[l]) lanes_stable = 1'b0;
+    frame_stable   <= frame_match != '0 && frame_match == frame_previous;
+    frame_checked  <= frame_match;
   end
 
   function automatic logic [1:0] encode(input logic [3:0] onehot);
@@ -111,8 +116,8 @@ module jc_link_train
       case (train_state)
         FIND_FRAME: begin
           run <= frame_stable ? run + 7'd1 : '0;
-          if (frame_stable && run == 7'(TRAIN_WORDS - 1)) begin
-            frame_slip  <= encode(frame_match);
+          if (run[6] && frame_stable) begin
+            frame_slip  <= encode(frame_checked);
             train_state <= FIND_LANES;
             run         <= '0;
           end
@@ -120,8 +125,8 @@ module jc_link_train
 
         FIND_LANES: begin
           run <= lanes_stable ? run + 7'd1 : '0;
-          if (lanes_stable && run == 7'(TRAIN_WORDS - 1)) begin
-            for (int l = 0; l < LANES; l++) lane_slip[l] <= encode(lane_candidate[l]);
+          if (run[6] && lanes_stable) begin
+            for (int l = 0; l < LANES; l++) lane_slip[l] <= encode(lane_agreed[l]);
             train_state <= DONE;
           end
         end

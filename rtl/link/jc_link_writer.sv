@@ -19,14 +19,28 @@ module jc_link_writer
 );
 
   // WORD CLASSES
+  // The word compares get a register stage of their own.
+  logic [39:0] word_d;
+  logic        first_d;
+  logic        other_d;
+  logic        idle_d;
+  logic        sync_d;
   logic        start;
   logic        nibble_bad;
   logic        idle_bad;
   logic        in_frame;
 
-  assign start      = trained && frame_nibble == FRAME_FIRST;
-  assign nibble_bad = frame_nibble != FRAME_FIRST && frame_nibble != FRAME_OTHER;
-  assign idle_bad   = !in_frame && frame_nibble == FRAME_OTHER && word != LINK_IDLE;
+  always_ff @(posedge link_clk) begin
+    word_d  <= word;
+    first_d <= frame_nibble == FRAME_FIRST;
+    other_d <= frame_nibble == FRAME_OTHER;
+    idle_d  <= word == LINK_IDLE;
+    sync_d  <= word == LINK_SYNC;
+  end
+
+  assign start      = trained && first_d;
+  assign nibble_bad = !first_d && !other_d;
+  assign idle_bad   = !in_frame && other_d && !idle_d;
 
   // FRAME WRITER
   // The FIFO can only be full while the est side is held in reset, which
@@ -73,14 +87,14 @@ module jc_link_writer
         end
         in_frame <= 1'b1;
         writing  <= !full_seen;
-        low      <= word;
+        low      <= word_d;
         count    <= 10'd1;
       end else if (in_frame) begin
         if (writing && !full_seen && count[0]) begin
           wr_en   <= 1'b1;
-          wr_data <= '{start: count == 10'd1, cut: 1'b0, high: word, low: low};
+          wr_data <= '{start: count == 10'd1, cut: 1'b0, high: word_d, low: low};
         end
-        low   <= word;
+        low   <= word_d;
         count <= count + 10'd1;
         if (count == 10'(FRAME_WORDS - 1)) begin
           in_frame <= 1'b0;
@@ -112,7 +126,7 @@ module jc_link_writer
       else if (bad && bad_run != '1) bad_run <= bad_run + 8'd1;
 
       if (lane_err_limit != '0 && bad_run >= lane_err_limit) lane_fail <= 1'b1;
-      if (start && word == LINK_SYNC)                        locked    <= 1'b1;
+      if (start && sync_d)                        locked    <= 1'b1;
     end
 
 endmodule
