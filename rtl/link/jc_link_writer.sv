@@ -49,6 +49,10 @@ module jc_link_writer
   // The frame is still followed on the link, so the lane monitor knows where
   // idle words are.
   logic [9:0]  count;          // word index of the next word in the frame
+  logic        odd;            // next word is odd
+  logic        second;         // next word is word 1
+  logic        last;           // next word is the trailer
+  logic        begun;          // the first pair has been written
   logic [39:0] low;
   logic        writing;
   logic        cut_pending;
@@ -61,6 +65,10 @@ module jc_link_writer
       in_frame    <= 1'b0;
       writing     <= 1'b0;
       count       <= '0;
+      odd         <= 1'b0;
+      second      <= 1'b0;
+      last        <= 1'b0;
+      begun       <= 1'b0;
       low         <= '0;
       cut_pending <= 1'b0;
       full_seen   <= 1'b1;
@@ -81,7 +89,7 @@ module jc_link_writer
 
       if (start) begin
         // Cut the frame in progress once its first pair is written
-        if (writing && count > 10'd1 && !full_seen) begin
+        if (writing && begun && !full_seen) begin
           wr_en   <= 1'b1;
           wr_data <= CUT_ENTRY;
         end
@@ -89,14 +97,22 @@ module jc_link_writer
         writing  <= !full_seen;
         low      <= word_d;
         count    <= 10'd1;
+        odd      <= 1'b1;
+        second   <= 1'b1;
+        last     <= 1'b0;
+        begun    <= 1'b0;
       end else if (in_frame) begin
-        if (writing && !full_seen && count[0]) begin
+        if (writing && !full_seen && odd) begin
           wr_en   <= 1'b1;
-          wr_data <= '{start: count == 10'd1, cut: 1'b0, high: word_d, low: low};
+          wr_data <= '{start: second, cut: 1'b0, high: word_d, low: low};
         end
-        low   <= word_d;
-        count <= count + 10'd1;
-        if (count == 10'(FRAME_WORDS - 1)) begin
+        low    <= word_d;
+        count  <= count + 10'd1;
+        odd    <= !odd;
+        second <= 1'b0;
+        begun  <= 1'b1;
+        last   <= count == 10'(FRAME_WORDS - 2);
+        if (last) begin
           in_frame <= 1'b0;
           writing  <= 1'b0;
         end
