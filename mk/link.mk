@@ -31,3 +31,36 @@ link-ooc: $(LINK_BUILD)/core.json
 	  --report $(LINK_BUILD)/ooc_report_seed$(LINK_SEED).json \
 	  -l $(LINK_BUILD)/ooc_seed$(LINK_SEED).log
 RELEASE += link-ooc
+
+# Smoke testbench
+# Verilator runs the receiver with local stand-ins for the ECP5 input cells
+# and a link model that sends full-size events.
+LINK_TB      := sim/link/ecp5_io_models.sv $(LINK_RTL) sim/link/tb_link_rx.sv
+LINK_VFLAGS  := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_rx
+
+$(LINK_BUILD)/sim/tb_link_rx: $(LINK_TB)
+	@mkdir -p $(LINK_BUILD)/sim
+	verilator $(LINK_VFLAGS) -Mdir $(LINK_BUILD)/sim $(LINK_TB) -o tb_link_rx
+
+TESTS += link-smoke
+test-link-smoke:
+	@scripts/run_test link-smoke 600 sh -c '$(MAKE) --no-print-directory $(LINK_BUILD)/sim/tb_link_rx && $(LINK_BUILD)/sim/tb_link_rx'
+
+# Planted faults
+# Each sed script in tests/cases plants one fault in a copy of the RTL. The
+# test passes only if the script changed the copy, the testbench built, and
+# the testbench then reported errors.
+LINK_PLANTED := $(patsubst tests/cases/link_planted_%.sed,%,$(wildcard tests/cases/link_planted_*.sed))
+TESTS += $(addprefix link-planted-,$(LINK_PLANTED))
+
+test-link-planted-%:
+	@scripts/run_test link-planted-$* 600 sh -c '\
+	  set -e; dir=$(LINK_BUILD)/planted/$*; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  for f in $(LINK_RTL); do mkdir -p $$dir/rtl/$$(dirname $$f); sed -f tests/cases/link_planted_$*.sed $$f > $$dir/rtl/$$f; done; \
+	  changed=0; for f in $(LINK_RTL); do cmp -s $$f $$dir/rtl/$$f || changed=$$((changed+1)); done; \
+	  [ $$changed -eq 1 ] || { echo "fault script changed $$changed files, expected 1"; exit 1; }; \
+	  verilator $(LINK_VFLAGS) -Mdir $$dir/obj sim/link/ecp5_io_models.sv $(addprefix $$dir/rtl/,$(LINK_RTL)) sim/link/tb_link_rx.sv -o tb >$$dir/build.log 2>&1 \
+	    || { echo "planted copy did not build"; tail $$dir/build.log; exit 1; }; \
+	  if $$dir/obj/tb >$$dir/run.log 2>&1; then echo "testbench passed with the fault planted"; tail $$dir/run.log; exit 1; fi; \
+	  grep -q "ERROR" $$dir/run.log || { echo "testbench failed without reporting an error"; tail $$dir/run.log; exit 1; }; \
+	  grep -m3 "ERROR" $$dir/run.log'

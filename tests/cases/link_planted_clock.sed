@@ -1,0 +1,1 @@
+s/assign absent               = quiet >= cfg.clk_timeout;/assign absent               = 1'b0;/
