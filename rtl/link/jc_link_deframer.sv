@@ -83,8 +83,8 @@ module jc_link_deframer
   end
 
   // PAYLOAD ROWS
-  // Six words carry five pairs, so within each group of three FIFO entries
-  // the row boundary falls at a fixed bit, and phase picks the slicing.
+  // Twelve words carry five rows, so the row boundary repeats every six
+  // FIFO entries and phase picks the slicing.
   logic [79:0] fresh;
   logic [95:0] row_bits;
   logic [79:0] carry_next;
