@@ -39,20 +39,38 @@ module jc_afifo #(
 
   // WRITE SIDE
   // The incremented pointer is formed ahead and loaded through the enable, so
-  // full reaches the pointer without passing the adder.
+  // full reaches the pointer without passing the adder. The RAM write is
+  // registered, and the pointer seen by the read side is delayed to match, so
+  // full never drives the RAM's write enable.
+  logic             wr_take;
+  logic             wr_pending;
+  logic [AW-1:0]    wr_addr_q;
+  logic [WIDTH-1:0] wr_data_q;
+  logic [AW:0]      wr_gray_pub;
+
+  assign wr_take     = wr_en && !wr_full;
   assign wr_bin_next = wr_bin + (AW+1)'(1);
 
   always_ff @(posedge wr_clk or negedge wr_ok_n)
     if (!wr_ok_n) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (wr_en && !wr_full) begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+      wr_bin      <= '0;
+      wr_gray     <= '0;
+      wr_gray_pub <= '0;
+      wr_pending  <= 1'b0;
+    end else begin
+      if (wr_take) begin
+        wr_bin  <= wr_bin_next;
+        wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+      end
+      wr_gray_pub <= wr_gray;
+      wr_pending  <= wr_take;
     end
 
-  always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) mem[wr_bin[AW-1:0]] <= wr_data;
+  always_ff @(posedge wr_clk) begin
+    wr_addr_q <= wr_bin[AW-1:0];
+    wr_data_q <= wr_data;
+    if (wr_pending) mem[wr_addr_q] <= wr_data_q;
+  end
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_rd (
     .clk(wr_clk), .rst_n(wr_ok_n), .d(rd_gray), .q(rd_gray_w)
@@ -81,7 +99,7 @@ module jc_afifo #(
     end
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_wr (
-    .clk(rd_clk), .rst_n(rd_ok_n), .d(wr_gray), .q(wr_gray_r)
+    .clk(rd_clk), .rst_n(rd_ok_n), .d(wr_gray_pub), .q(wr_gray_r)
   );
 
   assign rd_empty = !rd_ok_n || (wr_gray_r == rd_gray);
