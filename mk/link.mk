@@ -36,7 +36,7 @@ RELEASE += link-ooc
 # Verilator runs the receiver with local stand-ins for the ECP5 input cells
 # and a link model that sends full-size events.
 LINK_TB      := sim/link/ecp5_io_models.sv $(LINK_RTL) sim/link/tb_link_rx.sv
-LINK_VFLAGS  := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_rx
+LINK_VFLAGS  := --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_rx
 
 $(LINK_BUILD)/sim/tb_link_rx: $(LINK_TB)
 	@mkdir -p $(LINK_BUILD)/sim
@@ -64,3 +64,12 @@ test-link-planted-%:
 	  if $$dir/obj/tb >$$dir/run.log 2>&1; then echo "testbench passed with the fault planted"; tail $$dir/run.log; exit 1; fi; \
 	  grep -q "ERROR" $$dir/run.log || { echo "testbench failed without reporting an error"; tail $$dir/run.log; exit 1; }; \
 	  grep -m3 "ERROR" $$dir/run.log'
+
+# Line coverage of the smoke testbench, outside CI
+.PHONY: link-coverage
+link-coverage:
+	@mkdir -p $(LINK_BUILD)/cov
+	verilator $(LINK_VFLAGS) --coverage-line -Mdir $(LINK_BUILD)/cov $(LINK_TB) -o tb_link_rx
+	cd $(LINK_BUILD)/cov && ./tb_link_rx +verilator+coverage+file+coverage.dat
+	verilator_coverage --write-info $(LINK_BUILD)/cov/coverage.info $(LINK_BUILD)/cov/coverage.dat
+	$(PYTHON) sim/link/line_coverage.py $(LINK_BUILD)/cov/coverage.info rtl/link/ rtl/common/

@@ -469,6 +469,20 @@ module tb_link_rx;
     mark = $time;
     check_recovery("hold released", mark);
 
+    // Clock stopped while the delays load
+    cfg.hold = 1'b1;
+    #2us;
+    cfg.hold = 1'b0;
+    while (stat.state != RESTART_LOAD) @(posedge ctl_clk);
+    count_before = pulse_loss_clock;
+    clock_running = 0;
+    #3us;
+    if (pulse_loss_clock != count_before + 1) fail("clock stop during the delay load not reported");
+    clock_running = 1;
+    mark = $time;
+    check_recovery("clock stop during the delay load", mark);
+    check_delays();
+
     // Totals
     #2us;
     if (pulse_ok != done_ok) fail($sformatf("frame_ok pulses %0d, ok frames %0d", pulse_ok, done_ok));
