@@ -1,0 +1,76 @@
+# Link receiver, out-of-context timing
+
+We time `jc_link_core`, which is `jc_link_rx` without its input cells, in
+nextpnr-ecp5 with `--out-of-context` on the LFE5U-85F, CABGA756, speed 8. The
+clocks are set about a third above their use: `link_clk` at 200 MHz, `est_clk`
+at 123 MHz and `ctl_clk` at 82 MHz.
+
+    make link-ooc LINK_SEED=<n>
+
+which runs
+
+    yosys -p "read_slang <LINK_RTL> --top jc_link_core; synth_ecp5 -top jc_link_core -json build/link/core.json"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+      --json build/link/core.json --pre-pack sim/link/ooc_clocks.py --seed <n> \
+      --report build/link/ooc_report_seed<n>.json
+
+## What is excluded
+
+`jc_link_io` is left out: ECLKSYNCB, CLKDIVF, the eleven DELAYF and the eleven
+IDDRX2F. They need pads, which an out-of-context run does not have. In the
+wrapper `link_clk` and the 44 IDDRX2F outputs are top ports, so the path from
+each IDDRX2F to its first fabric register (`nibble_in` in `jc_link_train`) is
+not timed here. It is timed only in the full design with the pin plan.
+
+## Result
+
+Yosys 0.69 and nextpnr-0.11.1, final RTL (commit with the registered RAM write
+in `jc_afifo`). Achieved frequencies after routing:
+
+| Seed | `link_clk` (200) | `est_clk` (123) | `ctl_clk` (82) |
+|---|---|---|---|
+| 1 | 237.6 MHz | 160.5 MHz | 210.0 MHz |
+| 2 | 253.4 MHz | 150.6 MHz | 215.4 MHz |
+| 3 | 210.8 MHz | 154.7 MHz | 197.0 MHz |
+| 4 | 241.1 MHz | 177.7 MHz | 200.7 MHz |
+
+Resources are the same on every seed: 2,837 TRELLIS_COMB, 1,543 TRELLIS_FF,
+21 TRELLIS_RAMW (the 16 by 82 link FIFO) and no EBR. Yosys counts 2,441 LUT4,
+90 CCU2C and 21 TRELLIS_DPR16X4. The plan's budget for the unit is 3,600 LUTs
+and 4 EBRs.
+
+The longest crossing paths on seed 1, from the report:
+
+    Critical path report for cross-domain path 'posedge est_clk' -> 'posedge link_clk':
+      clk-to-q 0.40  fifo.rd_gray -> routing 0.76 -> fifo.sync_rd.meta   total 1.16 ns
+    Critical path report for cross-domain path 'posedge link_clk' -> 'posedge ctl_clk':
+      clk-to-q 0.40  train.lane_slip -> routing 0.93 -> stat (frame and lane slips)  total 1.32 ns
+
+Both are well below their bounds (5 ns for the Gray pointers, two `ctl_clk`
+periods for the held slips). These are the worst path of each pair, not a
+check of every bit.
+
+## How it got there
+
+The first run failed both fast clocks.
+
+| Step | `link_clk` | `est_clk` | Cause found, fix made |
+|---|---|---|---|
+| First build | 121.8 | 68.0 | CRC loops written bit by bit came out as chains of up to 380 cells. `jc_afifo`'s full came through a Gray-to-binary conversion and a subtraction. |
+| Check sums as parity of fixed bit sets, data terms a stage early | 159.6 | 143.4 | `est_clk` closed. `link_clk` limited by the FIFO full path. |
+| Full from a direct Gray compare in `jc_afifo`, writer sees full a cycle late | 183.8 | 153.1 | Training verdict over ten lanes into the run counter. |
+| Training verdict pipelined | 185.8 | 158.1 | Full through the pointer adder in `jc_afifo`. |
+| Pointer increment formed ahead, loaded through the enable | 206.3 | 160.7 | Writer's word-count compares. |
+| Word position kept in flags in the writer | 229.9 | 164.3 | Seeds 1 to 3 passed. Seed 4 failed at 192.1 MHz on full into the FIFO RAM's write enable. |
+| RAM write registered in `jc_afifo`, published write pointer delayed to match | 237.6 | 160.5 | All four seeds pass. |
+
+Frequencies in the table are seed 1 unless noted.
+
+## Not checked
+
+- Hold is not reported by nextpnr here, so it is not checked out of context.
+- The input cells and their paths, as above.
+- The three `jc_afifo` changes are in a shared file. They keep its ports and
+  behaviour apart from one more write-clock cycle between a write and its
+  visibility at the read side. `lint-common` passes, and other users of
+  `jc_afifo` have not been re-run on this branch.
