@@ -57,8 +57,8 @@ The first run failed both fast clocks.
 | Step | `link_clk` | `est_clk` | Cause found, fix made |
 |---|---|---|---|
 | First build | 121.8 | 68.0 | CRC loops written bit by bit came out as chains of up to 380 cells. `jc_afifo`'s full came through a Gray-to-binary conversion and a subtraction. |
-| Check sums as parity of fixed bit sets, data terms a stage early | 159.6 | 143.4 | `est_clk` closed. `link_clk` limited by the FIFO full path. |
-| Full from a direct Gray compare in `jc_afifo`, writer sees full a cycle late | 183.8 | 153.1 | Training verdict over ten lanes into the run counter. |
+| Check sums as parity of fixed bit sets with data terms a stage early, writer sees full a cycle late | 159.6 | 143.4 | `est_clk` closed. `link_clk` limited by the FIFO full path. |
+| Full from a direct Gray compare in `jc_afifo` | 183.8 | 153.1 | Training verdict over ten lanes into the run counter. |
 | Training verdict pipelined | 185.8 | 158.1 | Full through the pointer adder in `jc_afifo`. |
 | Pointer increment formed ahead, loaded through the enable | 206.3 | 160.7 | Writer's word-count compares. |
 | Word position kept in flags in the writer | 229.9 | 164.3 | Seeds 1 to 3 passed. Seed 4 failed at 192.1 MHz on full into the FIFO RAM's write enable. |
