@@ -46,6 +46,17 @@ TESTS += link-smoke
 test-link-smoke:
 	@scripts/run_test link-smoke 600 sh -c '$(MAKE) --no-print-directory $(LINK_BUILD)/sim/tb_link_rx && $(LINK_BUILD)/sim/tb_link_rx'
 
+# Every register and memory starts from random values, so the test fails if
+# anything depends on its power-up state rather than on its reset.
+$(LINK_BUILD)/randinit/tb_link_rx: $(LINK_TB)
+	@mkdir -p $(LINK_BUILD)/randinit
+	verilator $(LINK_VFLAGS) --x-assign unique --x-initial unique -Mdir $(LINK_BUILD)/randinit $(LINK_TB) -o tb_link_rx
+
+TESTS += link-smoke-randinit
+test-link-smoke-randinit:
+	@scripts/run_test link-smoke-randinit 600 sh -c '$(MAKE) --no-print-directory $(LINK_BUILD)/randinit/tb_link_rx && \
+	  $(LINK_BUILD)/randinit/tb_link_rx +verilator+rand+reset+2 +verilator+seed+7'
+
 # Planted faults
 # Each sed script in tests/cases plants one fault in a copy of the RTL. The
 # test passes only if the script changed the copy, the testbench built, and

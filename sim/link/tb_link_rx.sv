@@ -18,9 +18,9 @@ module tb_link_rx;
   logic link_clk_in = 1'b0;
   logic link_frame;
   logic [9:0] link_data;
-  logic link_arst_n = 1'b0;
-  logic ctl_rst_n = 1'b0;
-  logic est_rst_n = 1'b0;
+  logic link_arst_n = 1'b1;
+  logic ctl_rst_n = 1'b1;
+  logic est_rst_n = 1'b1;
 
   always #5425 est_clk = ~est_clk;
   always #8138 ctl_clk = ~ctl_clk;
@@ -347,6 +347,11 @@ module tb_link_rx;
     for (int l = 0; l < LINK_LANES; l++) cfg.lane_delay[l] = 7'(5 * l + 3);
     skew = '{0, 1, -1, 0, 0, 1, 0, -1, -1, 1, 0};
 
+    // Resets fall after time zero, so every asynchronous reset sees an edge
+    #1ns;
+    link_arst_n = 1'b0;
+    ctl_rst_n   = 1'b0;
+    est_rst_n   = 1'b0;
     #100ns;
     link_arst_n = 1'b1;
     ctl_rst_n   = 1'b1;
