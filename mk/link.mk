@@ -17,20 +17,39 @@ test-lint-link:
 # Out-of-context timing
 # The input cells need pads, which an out-of-context run does not have, so the
 # run starts at jc_link_core with link_clk and the gearing outputs as ports.
-LINK_SEED ?= 1
+# link-ooc places and routes seeds 1 to 4 and passes when seed 1 and at least
+# one other seed meet every clock.
+LINK_SEED  ?= 1
+LINK_SEEDS := 1 2 3 4
 
 $(LINK_BUILD)/core.json: $(LINK_RTL)
 	@mkdir -p $(LINK_BUILD)
 	TMPDIR=/tmp yosys -q -l $(LINK_BUILD)/synth.log -p "read_slang $(LINK_RTL) --top jc_link_core; \
 	  synth_ecp5 -top jc_link_core -json $@; tee -o $(LINK_BUILD)/synth_stat.txt stat"
 
-.PHONY: link-ooc
-link-ooc: $(LINK_BUILD)/core.json
+.PHONY: link-ooc link-ooc-seed
+link-ooc-seed: $(LINK_BUILD)/core.json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
 	  --json $< --pre-pack sim/link/ooc_clocks.py --seed $(LINK_SEED) \
 	  --report $(LINK_BUILD)/ooc_report_seed$(LINK_SEED).json \
 	  -l $(LINK_BUILD)/ooc_seed$(LINK_SEED).log
+
+link-ooc: $(LINK_BUILD)/core.json
+	@for s in $(LINK_SEEDS); do \
+	  $(MAKE) --no-print-directory link-ooc-seed LINK_SEED=$$s >$(LINK_BUILD)/ooc_make_$$s.out 2>&1; \
+	  echo $$? >$(LINK_BUILD)/ooc_rc_$$s; done
+	$(PYTHON) sim/link/ooc_summary.py $(LINK_BUILD) $(LINK_SEEDS)
 RELEASE += link-ooc
+
+# The summary must pass seeds 2 and 3 of the sample logs, where the routed
+# link_clk meets. It must refuse seed 1, where only the placement estimate
+# meets, and seed 4, which has no log.
+TESTS += link-ooc-summary
+test-link-ooc-summary:
+	@scripts/run_test link-ooc-summary 60 sh -c '\
+	  $(PYTHON) sim/link/ooc_summary.py tests/cases/link_ooc 2 3 || exit 1; \
+	  if $(PYTHON) sim/link/ooc_summary.py tests/cases/link_ooc 1 2; then echo "passed a failing seed"; exit 1; fi; \
+	  if $(PYTHON) sim/link/ooc_summary.py tests/cases/link_ooc 2 4; then echo "passed a missing seed"; exit 1; fi'
 
 # Smoke testbench
 # Verilator runs the receiver with local stand-ins for the ECP5 input cells

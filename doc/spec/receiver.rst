@@ -340,8 +340,8 @@ The clock detector counts edges of a heartbeat, which is ``link_clk``
 divided by 8, after a two-flop synchronizer. The heartbeat has a half period
 of 26.7 ns, so ``ctl_clk`` (16.3 ns) sees an edge at most three cycles after
 the last. When ``cfg.clk_timeout`` cycles pass with no edge, the clock is
-absent. At the default of 5 (81 ns) a 100 ns gap is caught, and the smoke
-testbench (``link-smoke``) saw a clock stop declared after 142 to 152 ns. The count is cleared through SYNC,
+absent. At the default of 5 (81 ns) a 100 ns gap is caught, and in the smoke
+testbench (``link-smoke``) a clock stop was declared within 175 ns. The count is cleared through SYNC,
 which stops the clock on purpose. ``clk_present`` is high after 256 cycles
 (4.2 µs) with the clock present.
 

@@ -5,9 +5,11 @@ nextpnr-ecp5 with `--out-of-context` on the LFE5U-85F, CABGA756, speed 8. The
 clocks are set about a third above their use: `link_clk` at 200 MHz, `est_clk`
 at 123 MHz and `ctl_clk` at 82 MHz.
 
-    make link-ooc LINK_SEED=<n>
+    make link-ooc
 
-which runs
+which runs seeds 1 to 4 and passes when seed 1 and at least one other seed
+meet every clock. Each seed is
+
 
     yosys -p "read_slang <LINK_RTL> --top jc_link_core; synth_ecp5 -top jc_link_core -json build/link/core.json"
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
