@@ -168,7 +168,7 @@ Lane monitor
 Every word after training is checked. A word is bad when its frame-lane
 nibble is neither ``0011`` nor ``0001``, or when it lies outside a frame with
 a frame-lane nibble of ``0011`` and its data is not the idle word. Every other
-word is good. A run of ``cfg.lane_err_limit`` bad words with no good word
+word is good. A run of ``cfg.lane_error_limit`` bad words with no good word
 between them sets ``lane_fail``, which is held until the link domain is reset.
 A one-bit slip on the frame lane makes every word bad. A slip on a data lane
 makes every idle word bad, and the header check catches it inside an event.
@@ -331,7 +331,7 @@ The restart controller in ``ctl_clk`` steps through these states, which
 
 The link is lost in TRAIN or RUN when the clock detector reports the clock
 absent, or when ``cfg.hold`` is set. In RUN it is also lost when
-``lane_fail`` is set, or when ``cfg.hdr_err_limit`` headers in a row have
+``lane_fail`` is set, or when ``cfg.header_error_limit`` headers in a row have
 failed. A frame that passes its header clears that run. Each loss gives one
 of the pulses ``loss_clock``, ``loss_lane`` or ``loss_header``, in that
 order of precedence. ``cfg.hold`` gives none.
@@ -339,10 +339,10 @@ order of precedence. ``cfg.hold`` gives none.
 The clock detector counts edges of a heartbeat, which is ``link_clk``
 divided by 8, after a two-flop synchronizer. The heartbeat has a half period
 of 26.7 ns, so ``ctl_clk`` (16.3 ns) sees an edge at most three cycles after
-the last. When ``cfg.clk_timeout`` cycles pass with no edge, the clock is
+the last. When ``cfg.clock_timeout`` cycles pass with no edge, the clock is
 absent. At the default of 5 (81 ns) a 100 ns gap is caught, and in the smoke
 testbench (``link-smoke``) a clock stop was declared within 175 ns. The count is cleared through SYNC,
-which stops the clock on purpose. ``clk_present`` is high after 256 cycles
+which stops the clock on purpose. ``clock_present`` is high after 256 cycles
 (4.2 µs) with the clock present.
 
 Dropping ``link_release`` in LOST resets the link domain at once, which
@@ -388,9 +388,9 @@ an event started, and ``trained`` followed after 133.9 µs and the first
 accepted frame after 154.3 µs.
 
 A loss with the clock running first takes its detection time. A slip on the
-frame lane is seen after ``cfg.lane_err_limit`` words (0.2 µs at the
+frame lane is seen after ``cfg.lane_error_limit`` words (0.2 µs at the
 default). A slip on a data lane is seen after the same number of idle words,
-or after ``cfg.hdr_err_limit`` headers (16.7 µs at the default within an
+or after ``cfg.header_error_limit`` headers (16.7 µs at the default within an
 event). LOST then adds 1 µs before the sequence above.
 
 Resets
@@ -436,7 +436,7 @@ Crossings
      - link
      - est
      - ``jc_afifo``, Gray pointers
-   * - ``cfg.lane_err_limit``
+   * - ``cfg.lane_error_limit``
      - ctl
      - link
      - ``jc_hs_bus``, reloaded continuously
@@ -484,16 +484,16 @@ takes effect at the next restart, which ``hold`` can force.
      - 0
      - Holds the link domain in reset. Setting it ends an open frame, and
        clearing it starts a restart
-   * - ``clk_timeout``
+   * - ``clock_timeout``
      - 4
      - 5
      - ``ctl_clk`` cycles with no heartbeat edge before the clock is absent.
        Values below 4 can declare a running clock absent
-   * - ``lane_err_limit``
+   * - ``lane_error_limit``
      - 8
      - 32
      - Bad words in a row before ``lane_fail``, 0 disables the check
-   * - ``hdr_err_limit``
+   * - ``header_error_limit``
      - 4
      - 4
      - Failed headers in a row before a loss, 0 disables the check
@@ -519,7 +519,7 @@ none is lost while its domain is out of reset.
      - 3
      - ctl, level
      - Restart state, coded as in the state table
-   * - ``clk_present``
+   * - ``clock_present``
      - 1
      - ctl, level
      - Forwarded clock seen for 256 cycles without a gap

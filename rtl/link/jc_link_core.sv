@@ -48,17 +48,17 @@ module jc_link_core
   // alone and picks up the current value a few cycles later. Until then the
   // limit reads zero, which disables the lane check.
   logic       cfg_busy;
-  logic [7:0] lane_err_limit;
+  logic [7:0] lane_error_limit;
 
   jc_hs_bus #(.WIDTH(8)) cfg_link (
     .src_clk    (ctl_clk),
     .src_rst_n  (restart_rst_n),
     .src_load   (!cfg_busy),
-    .src_data   (cfg.lane_err_limit),
+    .src_data   (cfg.lane_error_limit),
     .src_busy   (cfg_busy),
     .dst_clk    (link_clk),
     .dst_rst_n  (link_rst_n),
-    .dst_data   (lane_err_limit),
+    .dst_data   (lane_error_limit),
     .dst_update ()
   );
 
@@ -86,17 +86,17 @@ module jc_link_core
   );
 
   jc_link_writer writer (
-    .link_clk       (link_clk),
-    .link_rst_n     (link_rst_n),
-    .trained        (trained),
-    .word           (word),
-    .frame_nibble   (frame_nibble),
-    .lane_err_limit (lane_err_limit),
-    .wr_en          (wr_en),
-    .wr_data        (wr_data),
-    .wr_full        (wr_full),
-    .locked         (locked),
-    .lane_fail      (lane_fail)
+    .link_clk         (link_clk),
+    .link_rst_n       (link_rst_n),
+    .trained          (trained),
+    .word             (word),
+    .frame_nibble     (frame_nibble),
+    .lane_error_limit (lane_error_limit),
+    .wr_en            (wr_en),
+    .wr_data          (wr_data),
+    .wr_full          (wr_full),
+    .locked           (locked),
+    .lane_fail        (lane_fail)
   );
 
   // LINK FIFO
@@ -186,7 +186,7 @@ module jc_link_core
     .delay_direction (delay_direction),
     .delay_move      (delay_move),
     .state           (state),
-    .clk_present     (stat.clk_present),
+    .clock_present   (stat.clock_present),
     .trained_ctl     (stat.trained),
     .locked_ctl      (stat.locked),
     .frame_slip_ctl  (stat.frame_slip),

@@ -55,7 +55,7 @@ module jc_link_deframer
   logic [15:0]     header_crc;      // data term of word 1
   logic            sync_ok;
   logic [8:0]      pair;            // pair index in PAYLOAD, 2 to 309
-  logic [2:0]      phase;           // payload pair modulo six
+  logic [2:0]      phase;           // payload entry modulo six
   logic [79:0]     carry;           // payload bits not yet in a row
   logic [7:0]      row_count;
   logic [31:0]     crc;

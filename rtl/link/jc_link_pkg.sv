@@ -20,26 +20,26 @@ package jc_link_pkg;
 
   // CONFIGURATION, ctl_clk, quasi-static
   typedef struct packed {
-    logic                           hold;            // keep the link domain in reset
-    logic [3:0]                     clk_timeout;     // ctl_clk cycles without a clock edge
-    logic [7:0]                     lane_err_limit;  // consecutive bad lane words, 0 disables
-    logic [3:0]                     hdr_err_limit;   // consecutive bad headers, 0 disables
-    logic [LINK_LANES-1:0][6:0]     lane_delay;      // DELAYF steps, index 10 is the frame lane
+    logic                        hold;                // keep the link domain in reset
+    logic [3:0]                  clock_timeout;       // ctl_clk cycles without a clock edge
+    logic [7:0]                  lane_error_limit;    // consecutive bad lane words, 0 disables
+    logic [3:0]                  header_error_limit;  // consecutive bad headers, 0 disables
+    logic [LINK_LANES-1:0][6:0]  lane_delay;          // DELAYF steps, index 10 is the frame lane
   } link_cfg_t;
 
   localparam link_cfg_t LINK_CFG_DEFAULT = '{
-    hold:           1'b0,
-    clk_timeout:    4'd5,
-    lane_err_limit: 8'd32,
-    hdr_err_limit:  4'd4,
-    lane_delay:     '0
+    hold:               1'b0,
+    clock_timeout:      4'd5,
+    lane_error_limit:   8'd32,
+    header_error_limit: 4'd4,
+    lane_delay:         '0
   };
 
   // STATUS
   typedef struct packed {
     // ctl_clk levels
     logic [2:0]             state;
-    logic                   clk_present;
+    logic                   clock_present;
     logic                   trained;
     logic                   locked;
     logic [1:0]             frame_slip;

@@ -25,7 +25,7 @@ module jc_link_restart
   output logic [LINK_LANES-1:0]  delay_move,
 
   output restart_state_t            state,
-  output logic                   clk_present,
+  output logic                   clock_present,
   output logic                   trained_ctl,
   output logic                   locked_ctl,
   output logic [1:0]             frame_slip_ctl,
@@ -39,15 +39,15 @@ module jc_link_restart
   localparam int LOST_CYCLES   = 64;    // hold after a loss so est sees it
 
   // LINK LEVELS
-  logic heartbeat_s;
-  logic heartbeat_d;
-  logic lane_fail_s;
+  logic heartbeat_ctl;
+  logic heartbeat_last;
+  logic lane_fail_ctl;
 
   jc_sync_bits #(.WIDTH(4)) sync_link (
     .clk   (ctl_clk),
     .rst_n (rst_n),
     .d     ({heartbeat, trained, locked, lane_fail}),
-    .q     ({heartbeat_s, trained_ctl, locked_ctl, lane_fail_s})
+    .q     ({heartbeat_ctl, trained_ctl, locked_ctl, lane_fail_ctl})
   );
 
   // The slips are stable from two link_clk cycles before trained rises and
@@ -71,18 +71,18 @@ module jc_link_restart
   logic [8:0] settle;
   logic       sequence_stops_clock;
 
-  assign clock_edge           = heartbeat_s ^ heartbeat_d;
+  assign clock_edge           = heartbeat_ctl ^ heartbeat_last;
   assign sequence_stops_clock = state == RESTART_SYNC || cdiv_rst;
-  assign absent               = quiet >= cfg.clk_timeout;
+  assign absent               = quiet >= cfg.clock_timeout;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n) begin
-      heartbeat_d <= 1'b0;
+      heartbeat_last <= 1'b0;
       quiet       <= '0;
       settle      <= '0;
-      clk_present <= 1'b0;
+      clock_present <= 1'b0;
     end else begin
-      heartbeat_d <= heartbeat_s;
+      heartbeat_last <= heartbeat_ctl;
 
       if (clock_edge || sequence_stops_clock) quiet <= '0;
       else if (quiet != '1)                   quiet <= quiet + 4'd1;
@@ -90,19 +90,19 @@ module jc_link_restart
       if (absent)                              settle <= '0;
       else if (settle != 9'(SETTLE_CYCLES))    settle <= settle + 9'd1;
 
-      clk_present <= !absent && settle == 9'(SETTLE_CYCLES);
+      clock_present <= !absent && settle == 9'(SETTLE_CYCLES);
     end
 
   // HEADER FAILURE RUN
   logic [3:0] header_run;
   logic       header_fail;
 
-  assign header_fail = cfg.hdr_err_limit != '0 && header_run >= cfg.hdr_err_limit;
+  assign header_fail = cfg.header_error_limit != '0 && header_run >= cfg.header_error_limit;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
-    if (!rst_n)                                  header_run <= '0;
-    else if (state != RESTART_RUN || header_good)   header_run <= '0;
-    else if (header_bad && header_run != '1)     header_run <= header_run + 4'd1;
+    if (!rst_n)                                   header_run <= '0;
+    else if (state != RESTART_RUN || header_good) header_run <= '0;
+    else if (header_bad && header_run != '1)      header_run <= header_run + 4'd1;
 
   // RESTART SEQUENCE
   // The divider and the gearing leave reset while the edge clock is stopped,
@@ -137,7 +137,7 @@ module jc_link_restart
 
         RESTART_WAIT: begin
           timer <= '0;
-          if (clk_present && !cfg.hold) state <= RESTART_LOAD;
+          if (clock_present && !cfg.hold) state <= RESTART_LOAD;
         end
 
         // Reset every delay to zero, then step each lane up to its value.
@@ -174,14 +174,14 @@ module jc_link_restart
 
         RESTART_TRAIN, RESTART_RUN: begin
           if (state == RESTART_TRAIN && trained_ctl) state <= RESTART_RUN;
-          if (absent || cfg.hold || (state == RESTART_RUN && (lane_fail_s || header_fail))) begin
+          if (absent || cfg.hold || (state == RESTART_RUN && (lane_fail_ctl || header_fail))) begin
             state        <= RESTART_LOST;
             timer        <= '0;
             link_release <= 1'b0;
             iddr_rst     <= 1'b1;
             loss_clock   <= absent;
-            loss_lane    <= !absent && state == RESTART_RUN && lane_fail_s;
-            loss_header  <= !absent && state == RESTART_RUN && !lane_fail_s && header_fail;
+            loss_lane    <= !absent && state == RESTART_RUN && lane_fail_ctl;
+            loss_header  <= !absent && state == RESTART_RUN && !lane_fail_ctl && header_fail;
           end
         end
 

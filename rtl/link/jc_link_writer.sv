@@ -8,7 +8,7 @@ module jc_link_writer
   input  logic        trained,
   input  logic [39:0] word,
   input  logic [3:0]  frame_nibble,
-  input  logic [7:0]  lane_err_limit,
+  input  logic [7:0]  lane_error_limit,
 
   output logic        wr_en,
   output link_pair_t  wr_data,
@@ -141,7 +141,7 @@ module jc_link_writer
       if (good)                     bad_run <= '0;
       else if (bad && bad_run != '1) bad_run <= bad_run + 8'd1;
 
-      if (lane_err_limit != '0 && bad_run >= lane_err_limit) lane_fail <= 1'b1;
+      if (lane_error_limit != '0 && bad_run >= lane_error_limit) lane_fail <= 1'b1;
       if (start && sync_d)                        locked    <= 1'b1;
     end
 
