@@ -505,8 +505,9 @@ takes effect at the next restart, which ``hold`` can force.
 Status
 ------
 
-Event pulses are one cycle of their own clock, at most one in 16 cycles, and
-none is lost while its domain is out of reset.
+Every field is zero after the reset of its domain. Event pulses are one cycle
+of their own clock, at most one in 16 cycles, and none is lost while its
+domain is out of reset.
 
 .. list-table::
    :header-rows: 1
