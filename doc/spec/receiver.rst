@@ -124,10 +124,9 @@ A window is four consecutive bits of it, and the window chosen for a lane is
 that lane's nibble from then on.
 
 - The frame lane window starts at bit ``4 + frame_slip``. Its four candidates
-  are compared with ``0011`` and ``0001``. The four rotations of each pattern
-  are distinct and none of them matches at the wrong slip, so at most one
-  candidate can match, and the frame lane trains on any traffic, frames
-  included.
+  are compared with ``0011`` and ``0001``. A window at a wrong slip straddles
+  two nibbles and never reads either pattern, so at most one candidate can
+  match, and the frame lane trains on any traffic, frames included.
 - A data lane window starts at bit ``2 + frame_slip + lane_slip``. Its four
   candidates are compared with the idle nibble ``0011``.
 
@@ -151,7 +150,7 @@ between two bits early and one bit late against the frame lane. The lane to
 lane skew at the pads, after the lane delays, must therefore stay inside that
 range. A lane that is outside it trains one word off, and every header then
 fails its sync check, so the link is restarted over and over. ``stat``
-shows the slip values, which tells the board designer how much range is left.
+shows the slip values, from which the range left on each lane can be read.
 
 Frame lock
 ----------
@@ -309,8 +308,8 @@ The restart controller in ``ctl_clk`` steps through these states, which
      - the clock has been present for 256 cycles and ``cfg.hold`` is low
    * - LOAD
      - 2
-     - Delay load, 516 cycles
-     - done, or the clock is lost
+     - Delay load
+     - after 516 cycles, or to LOST when the clock is absent
    * - SYNC
      - 3
      - 8 cycles each: divider and gearing reset, edge clock stopped, resets
