@@ -41,6 +41,22 @@ link-ooc: $(LINK_BUILD)/core.json
 	$(PYTHON) sim/link/ooc_summary.py $(LINK_BUILD) $(LINK_SEEDS)
 RELEASE += link-ooc
 
+# Input cell trial
+# The whole receiver with its input cells on bank 6 pins of our own choosing,
+# to see the cells pack, the edge clock take the PCLK pin and link_clk close
+# with the gearing paths included. The pins are not the pin plan's.
+$(LINK_BUILD)/io_trial/trial.json: $(LINK_RTL) sim/link/io_trial_top.sv
+	@mkdir -p $(LINK_BUILD)/io_trial
+	TMPDIR=/tmp yosys -q -l $(LINK_BUILD)/io_trial/synth.log -p "read_slang --empty-blackboxes $(ECP5_BLACKBOX) \
+	  $(LINK_RTL) sim/link/io_trial_top.sv --top jc_link_io_trial; synth_ecp5 -top jc_link_io_trial -json $@"
+
+.PHONY: link-io-trial
+link-io-trial: $(LINK_BUILD)/io_trial/trial.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf sim/link/io_trial.lpf \
+	  --textcfg $(LINK_BUILD)/io_trial/trial.config --seed 1 -l $(LINK_BUILD)/io_trial/pnr.log
+	ecppack $(LINK_BUILD)/io_trial/trial.config $(LINK_BUILD)/io_trial/trial.bit
+RELEASE += link-io-trial
+
 # The summary must pass seeds 2 and 3 of the sample logs, where the routed
 # link_clk meets. It must refuse seed 1, where only the placement estimate
 # meets, and seed 4, which has no log.

@@ -68,10 +68,33 @@ The first run failed both fast clocks.
 
 Frequencies in the table are seed 1 unless noted.
 
+## Input cells on pins
+
+To see the excluded cells work, `make link-io-trial` places the whole
+`jc_link_rx` in a trial top (`sim/link/io_trial_top.sv`) with the lanes on
+bank 6 true pins of our own choosing and the forwarded clock on `R7`, which
+is `PCLKT6_0` in the CABGA756 data. These pins are not the pin plan's. The
+trial runs at the real frequencies, 300 MHz on `link_clk_in` and the
+estimator and control clocks on pins, with `cfg` tied to its defaults and the
+outputs folded into parity bits so that nothing is trimmed.
+
+    Info: IOLOGIC component receiver.io.g_lane[0].delay connected to PIO Bel X0/Y50/PIOA
+    Info: Promoted 'receiver.io.eclk' to bank 6 ECLK0.
+    Info: Max frequency for clock     '$glbnet$receiver.link_clk': 204.16 MHz (PASS at 150.01 MHz)
+    Info: Max frequency for clock '$glbnet$est_clk$TRELLIS_IO_IN': 161.86 MHz (PASS at 92.17 MHz)
+    Info: Max frequency for clock '$glbnet$ctl_clk$TRELLIS_IO_IN': 223.96 MHz (PASS at 61.44 MHz)
+
+All eleven DELAYF and IDDRX2F pack into IOLOGIC, with one ECLKSYNCB and one
+CLKDIVF, and nextpnr derives the 150 MHz `link_clk` from the port constraint
+through CLKDIVF. The gearing paths are inside this run, and the worst
+`link_clk` path is still in the frame writer. `ecppack` packs the result. The
+bitstream is not kept.
+
 ## Not checked
 
 - Hold is not reported by nextpnr here, so it is not checked out of context.
-- The input cells and their paths, as above.
+- The input cells out of context, as above. The trial covers them only on its
+  own pins and on seed 1.
 - The three `jc_afifo` changes are in a shared file. They keep its ports and
   behaviour apart from one more write-clock cycle between a write and its
   visibility at the read side. `lint-common` passes, and other users of
