@@ -123,8 +123,9 @@ Each lane keeps its last three nibbles as a 12-bit history, oldest bit first.
 A window is four consecutive bits of it, and the window chosen for a lane is
 that lane's nibble from then on.
 
-- The frame lane window starts at bit ``4 + frame_slip``. Its four candidates
-  are compared with ``0011`` and ``0001``. A window at a wrong slip straddles
+- The frame lane window starts at bit ``4 + frame_slip``, or
+  ``3 + frame_slip`` with ``skew_range`` set. Its four candidates are compared
+  with ``0011`` and ``0001``. A window at a wrong slip straddles
   two nibbles and never reads either pattern, so at most one candidate can
   match, and the frame lane trains on any traffic, frames included.
 - A data lane window starts at bit ``2 + frame_slip + lane_slip``. Its four
@@ -145,12 +146,24 @@ Word alignment
 
 Idle words repeat every four bits, so they cannot tell a data lane's word
 boundary. The frame lane can, through its start mark, and the data lanes take
-their word boundary from it. The window positions above place a data lane
-between two bits early and one bit late against the frame lane. The lane to
-lane skew at the pads, after the lane delays, must therefore stay inside that
-range. A lane that is outside it trains one word off, and every header then
-fails its sync check, so the link is restarted over and over. ``stat``
-shows the slip values, from which the range left on each lane can be read.
+their word boundary from it. A data lane window starts at
+``2 + frame_slip + lane_slip`` and the frame lane window at
+``4 + frame_slip``, so a data lane is accepted between two bits early and one
+bit late against the frame lane. With ``skew_range`` set, the frame lane
+window starts at ``3 + frame_slip`` and the range is one bit early to two bits
+late. A lane outside the range in use trains one word off, and every header
+then fails its sync check.
+
+The restart controller keeps ``skew_range`` and flips it when the link is lost
+on failed headers before any header has passed since the lanes trained. The
+next restart then tries the other range. A loss on headers after good ones,
+which is what a slip gives, leaves the range alone, because the retrain
+finds the slipped lane inside it. The range is kept across every loss and
+returns to the two-bits-early setting only on a reset of the restart
+controller. The lane to lane skew at the pads, after the lane delays, must
+therefore fit in one of the two ranges, which is a spread of three bits.
+``stat`` shows the slips and the range, from which the range left on each
+lane can be read.
 
 Frame lock
 ----------
@@ -386,6 +399,13 @@ which the tracker must resume. In the smoke testbench the clock returned as
 an event started, and ``trained`` followed after 133.9 µs and the first
 accepted frame after 154.3 µs.
 
+The skew range is kept across a loss, so a relock after the clock returns
+takes one round. A round that ends in failed headers before any good one
+adds a second round with the other range. That happens after a slip that
+leaves a lane outside the range in use, or after a reset of the restart
+controller on a board that needs the later range. The frames of one event
+are then lost, and the first frame of the following event is accepted.
+
 A loss with the clock running first takes its detection time. A slip on the
 frame lane is seen after ``cfg.lane_error_limit`` words (0.2 µs at the
 default). A slip on a data lane is seen after the same number of idle words,
@@ -408,7 +428,7 @@ Resets
    * - ``ctl_rst_n``
      - The restart controller is reset. It owns the edge clock cells, so the
        link restarts exactly as for ``link_arst_n``. The ``ctl_clk`` fields
-       of ``stat`` return to zero.
+       of ``stat`` return to zero, ``skew_range`` included.
    * - ``est_rst_n``
      - The deframer and the FIFO's read side are reset, the FIFO is flushed
        from both sides and ``dfr`` stays idle. The link stays trained and in
@@ -456,6 +476,11 @@ Crossings
      - ctl
      - est
      - ``jc_sync_bits``
+   * - ``skew_range``
+     - ctl
+     - link
+     - Changes only in the cycle that drops ``link_release``, so it is
+       constant whenever the link domain is out of reset
    * - Header passed, header failed
      - est
      - ctl
@@ -531,6 +556,11 @@ domain is out of reset.
      - 1
      - ctl, level
      - A start mark with the sync word seen since the last restart
+   * - ``skew_range``
+     - 1
+     - ctl, level
+     - Data lanes accepted from one bit early to two bits late when high,
+       two bits early to one bit late when low
    * - ``frame_slip``
      - 2
      - ctl, level
@@ -538,8 +568,8 @@ domain is out of reset.
    * - ``lane_slip[9:0]``
      - 10 x 2
      - ctl, level
-     - Data lane windows. The lane sits ``lane_slip - 2`` bits from the frame
-       lane, valid while ``trained``
+     - Data lane windows. The lane sits ``lane_slip - 2 + skew_range`` bits
+       from the frame lane, valid while ``trained``
    * - ``loss_clock``
      - 1
      - ctl, event
@@ -572,8 +602,8 @@ domain is out of reset.
 Limits
 ------
 
-- Lane skew after the delays must stay within two bits early and one bit late
-  of the frame lane.
+- Lane skew after the delays must fit in two bits early to one bit late, or
+  one bit early to two bits late, of the frame lane.
 - Lane training needs 64 idle words in a row, which the ASIC gives between
   events.
 - The relock bound assumes events of at most 20,000 words, as the link

@@ -28,6 +28,7 @@ module jc_link_core
   // The heartbeat follows the reset request alone, so the clock detector
   // sees the link clock while the restart sequence holds the rest in reset.
   logic link_release;
+  logic skew_range;
   logic heartbeat_rst_n;
   logic link_rst_n;
   logic restart_rst_n;
@@ -78,6 +79,7 @@ module jc_link_core
     .link_clk     (link_clk),
     .link_rst_n   (link_rst_n),
     .nibble       (nibble),
+    .skew_range   (skew_range),
     .trained      (trained),
     .frame_slip   (frame_slip),
     .lane_slip    (lane_slip),
@@ -182,6 +184,7 @@ module jc_link_core
     .cdiv_rst        (cdiv_rst),
     .iddr_rst        (iddr_rst),
     .link_release    (link_release),
+    .skew_range      (skew_range),
     .delay_loadn     (delay_loadn),
     .delay_direction (delay_direction),
     .delay_move      (delay_move),
@@ -196,6 +199,7 @@ module jc_link_core
     .loss_header     (stat.loss_header)
   );
 
-  assign stat.state = state;
+  assign stat.state      = state;
+  assign stat.skew_range = skew_range;
 
 endmodule

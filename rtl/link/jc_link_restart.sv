@@ -20,6 +20,7 @@ module jc_link_restart
   output logic                   cdiv_rst,
   output logic                   iddr_rst,
   output logic                   link_release,     // releases the link domain reset
+  output logic                   skew_range,       // changes only while link_release is low
   output logic                   delay_loadn,
   output logic                   delay_direction,
   output logic [LINK_LANES-1:0]  delay_move,
@@ -96,6 +97,7 @@ module jc_link_restart
   // HEADER FAILURE RUN
   logic [3:0] header_run;
   logic       header_fail;
+  logic       header_seen;    // a header has passed since the lanes trained
 
   assign header_fail = cfg.header_error_limit != '0 && header_run >= cfg.header_error_limit;
 
@@ -103,6 +105,11 @@ module jc_link_restart
     if (!rst_n)                                   header_run <= '0;
     else if (state != RESTART_RUN || header_good) header_run <= '0;
     else if (header_bad && header_run != '1)      header_run <= header_run + 4'd1;
+
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n)                    header_seen <= 1'b0;
+    else if (state != RESTART_RUN) header_seen <= 1'b0;
+    else if (header_good)          header_seen <= 1'b1;
 
   // RESTART SEQUENCE
   // The divider and the gearing leave reset while the edge clock is stopped,
@@ -123,6 +130,7 @@ module jc_link_restart
       loss_clock      <= 1'b0;
       loss_lane       <= 1'b0;
       loss_header     <= 1'b0;
+      skew_range      <= 1'b0;
     end else begin
       loss_clock  <= 1'b0;
       loss_lane   <= 1'b0;
@@ -182,6 +190,11 @@ module jc_link_restart
             loss_clock   <= absent;
             loss_lane    <= !absent && state == RESTART_RUN && lane_fail_ctl;
             loss_header  <= !absent && state == RESTART_RUN && !lane_fail_ctl && header_fail;
+
+            // Headers that fail from the start of a lock suggest a data lane
+            // outside its skew range, so the next restart tries the other one.
+            if (!absent && state == RESTART_RUN && !lane_fail_ctl && header_fail && !header_seen)
+              skew_range <= !skew_range;
           end
         end
 

@@ -6,6 +6,7 @@ module jc_link_train
   input  logic                        link_clk,
   input  logic                        link_rst_n,
   input  logic [LINK_LANES-1:0][3:0]  nibble,
+  input  logic                        skew_range,    // constant while out of reset
 
   output logic                        trained,
   output logic [1:0]                  frame_slip,
@@ -33,13 +34,17 @@ module jc_link_train
   end
 
   // ALIGNED OUTPUT
-  // The frame lane window starts at 4 + frame_slip. A data lane window starts
-  // at 2 + frame_slip + lane_slip, which places every data lane between two
-  // bits early and one bit late against the frame lane.
+  // A data lane window starts at 2 + frame_slip + lane_slip. The frame lane
+  // window starts at 4 + frame_slip, which places every data lane between two
+  // bits early and one bit late against the frame lane, or with skew_range
+  // at 3 + frame_slip, which moves that range one bit later.
+  logic [2:0]                 frame_base;
   logic [LINK_LANES-1:0][3:0] window_start;
 
+  assign frame_base = skew_range ? 3'd3 : 3'd4;
+
   always_ff @(posedge link_clk) begin
-    window_start[FRAME_LANE] <= 4'd4 + 4'(frame_slip);
+    window_start[FRAME_LANE] <= 4'(frame_base) + 4'(frame_slip);
     for (int l = 0; l < LANES; l++)
       window_start[l] <= 4'd2 + 4'(frame_slip) + 4'(lane_slip[l]);
   end
@@ -57,7 +62,7 @@ module jc_link_train
   always_ff @(posedge link_clk) begin
     for (int c = 0; c < 4; c++) begin
       logic [3:0] w;
-      w = history[FRAME_LANE][4 + c +: 4];
+      w = history[FRAME_LANE][4'(frame_base) + 4'(c) +: 4];
       frame_match[c] <= (w == FRAME_OTHER) || (w == FRAME_FIRST);
     end
     for (int l = 0; l < LANES; l++)

@@ -303,14 +303,14 @@ module tb_link_rx;
     while (!(in_frame && next_row > 60)) @(posedge est_clk);
   endtask
 
-  task automatic check_recovery(string what, longint since);
+  task automatic check_recovery(string what, longint since, longint relock_us = 300);
     longint back;
     while (stat.state != RESTART_RUN && $time < since + 1000 * US) @(posedge ctl_clk);
     back = $time;
     wait_accepts(1, 1000, what);
     $display("%0t %s: trained %0d ns after the event, next frame accepted after %0d ns",
              $time, what, (back - since) / 1000, (last_accept_time - since) / 1000);
-    if (back - since > 300 * US) fail($sformatf("%s: relock took %0d ns", what, (back - since) / 1000));
+    if (back - since > relock_us * US) fail($sformatf("%s: relock took %0d ns", what, (back - since) / 1000));
     if (last_accept_time - since > 1000 * US) fail($sformatf("%s: resume took %0d ns", what, (last_accept_time - since) / 1000));
   endtask
 
@@ -345,7 +345,8 @@ module tb_link_rx;
 
     cfg = LINK_CFG_DEFAULT;
     for (int l = 0; l < LINK_LANES; l++) cfg.lane_delay[l] = 7'(5 * l + 3);
-    skew = '{0, 1, -1, 0, 0, 1, 0, -1, -1, 1, 0};
+    // Lane 6 is two bits late, so the first lock needs the later skew range
+    skew = '{0, 1, -1, 0, 0, 1, 2, -1, -1, 1, 0};
 
     // Resets fall after time zero, so every asynchronous reset sees an edge
     #1ns;
@@ -358,7 +359,8 @@ module tb_link_rx;
     est_rst_n   = 1'b1;
 
     // Bring-up
-    wait_accepts(6, 400, "bring-up");
+    wait_accepts(6, 1000, "bring-up");
+    if (!stat.skew_range) fail("bring-up with a lane two bits late did not move the skew range");
     $display("%0t bring-up: %0d frames accepted, slips frame %0d lanes %p", $time, done_ok, stat.frame_slip, stat.lane_slip);
     check_delays();
     if (!link_up) fail("link_up low while frames pass");
@@ -402,7 +404,10 @@ module tb_link_rx;
     skew[FRAME_LANE] = skew[FRAME_LANE] + 1;
     while (pulse_loss_lane == count_before && $time < mark + 50 * US) @(posedge ctl_clk);
     if (pulse_loss_lane == count_before) fail("frame lane slip: no loss reported");
-    check_recovery("frame lane slip", mark);
+    // The slip puts three lanes two bits early, so the skew range moves back
+    // after one round of failed headers.
+    check_recovery("frame lane slip", mark, 1000);
+    if (stat.skew_range) fail("frame lane slip did not move the skew range back");
 
     // 100 ns clock gap in mid-frame
     count_before     = pulse_loss_clock;
