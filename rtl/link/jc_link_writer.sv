@@ -48,17 +48,27 @@ module jc_link_writer
   // and then writes one cut entry, which the deframer ignores outside a frame.
   // The frame is still followed on the link, so the lane monitor knows where
   // idle words are.
+  // Every entry takes the last two words as its data, and a cut entry's
+  // data carry no meaning, so only the two flags depend on the frame state.
   logic [9:0]  count;          // word index of the next word in the frame
   logic        odd;            // next word is odd
   logic        second;         // next word is word 1
   logic        last;           // next word is the trailer
   logic        begun;          // the first pair has been written
   logic [39:0] low;
+  logic [39:0] high;
+  logic        entry_start;
+  logic        entry_cut;
   logic        writing;
   logic        cut_pending;
   logic        full_seen;
 
-  localparam link_pair_t CUT_ENTRY = '{start: 1'b0, cut: 1'b1, high: '0, low: '0};
+  assign wr_data = '{start: entry_start, cut: entry_cut, high: high, low: low};
+
+  always_ff @(posedge link_clk) begin
+    high <= word_d;
+    low  <= high;
+  end
 
   always_ff @(posedge link_clk or negedge link_rst_n)
     if (!link_rst_n) begin
@@ -69,11 +79,11 @@ module jc_link_writer
       second      <= 1'b0;
       last        <= 1'b0;
       begun       <= 1'b0;
-      low         <= '0;
       cut_pending <= 1'b0;
       full_seen   <= 1'b1;
       wr_en       <= 1'b0;
-      wr_data     <= '0;
+      entry_start <= 1'b0;
+      entry_cut   <= 1'b0;
     end else begin
       wr_en     <= 1'b0;
       full_seen <= wr_full;
@@ -83,19 +93,20 @@ module jc_link_writer
         cut_pending <= 1'b1;
       end else if (cut_pending) begin
         wr_en       <= 1'b1;
-        wr_data     <= CUT_ENTRY;
+        entry_start <= 1'b0;
+        entry_cut   <= 1'b1;
         cut_pending <= 1'b0;
       end
 
       if (start) begin
         // Cut the frame in progress once its first pair is written
         if (writing && begun && !full_seen) begin
-          wr_en   <= 1'b1;
-          wr_data <= CUT_ENTRY;
+          wr_en       <= 1'b1;
+          entry_start <= 1'b0;
+          entry_cut   <= 1'b1;
         end
         in_frame <= 1'b1;
         writing  <= !full_seen;
-        low      <= word_d;
         count    <= 10'd1;
         odd      <= 1'b1;
         second   <= 1'b1;
@@ -103,10 +114,10 @@ module jc_link_writer
         begun    <= 1'b0;
       end else if (in_frame) begin
         if (writing && !full_seen && odd) begin
-          wr_en   <= 1'b1;
-          wr_data <= '{start: second, cut: 1'b0, high: word_d, low: low};
+          wr_en       <= 1'b1;
+          entry_start <= second;
+          entry_cut   <= 1'b0;
         end
-        low    <= word_d;
         count  <= count + 10'd1;
         odd    <= !odd;
         second <= 1'b0;

@@ -76,7 +76,7 @@ module tb_link_rx;
     int          event_id;
     bit          bad_crc;
     bit          bad_header;
-    int          cut_at;          // words sent count_before the next start, 0 for a whole frame
+    int          cut_at;          // words sent before the next start, 0 for a whole frame
     logic [47:0] pairs [512];
     int          result;          // 0 never started, 1 ok, 2 ended with ok low
   endclass
@@ -366,8 +366,8 @@ module tb_link_rx;
     if (!link_up) fail("link_up low while frames pass");
 
     // CRC error
-    bad_before = done_bad;
-    count_before     = pulse_crc;
+    bad_before   = done_bad;
+    count_before = pulse_crc;
     corrupt_crc_next = 1;
     wait_accepts(5, 200, "after a CRC error");
     if (done_bad != bad_before + 1) fail("CRC error frame not ended with ok low");
@@ -380,8 +380,8 @@ module tb_link_rx;
     if (pulse_header != count_before + 1) fail("header_error pulse count");
 
     // Cut frame
-    bad_before = done_bad;
-    count_before     = pulse_cut;
+    bad_before   = done_bad;
+    count_before = pulse_cut;
     cut_next   = 300;
     wait_accepts(5, 200, "after a cut frame");
     if (done_bad != bad_before + 1) fail("cut frame not ended with ok low");
@@ -410,8 +410,8 @@ module tb_link_rx;
     if (stat.skew_range) fail("frame lane slip did not move the skew range back");
 
     // 100 ns clock gap in mid-frame
-    count_before     = pulse_loss_clock;
-    bad_before = done_bad;
+    count_before = pulse_loss_clock;
+    bad_before   = done_bad;
     wait_mid_frame();
     clock_running = 0;
     #100ns;
@@ -452,7 +452,7 @@ module tb_link_rx;
       fail("est reset disturbed the link");
 
     // Link reset request alone in mid-frame
-    bad_before = done_bad;
+    bad_before   = done_bad;
     wait_mid_frame();
     link_arst_n = 1'b0;
     #1us;
@@ -462,7 +462,7 @@ module tb_link_rx;
     check_recovery("link reset", mark);
 
     // ctl reset alone in mid-frame
-    bad_before = done_bad;
+    bad_before   = done_bad;
     wait_mid_frame();
     @(negedge ctl_clk) ctl_rst_n = 1'b0;
     #1us;
