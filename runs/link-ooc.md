@@ -26,31 +26,37 @@ not timed here. It is timed only in the full design with the pin plan.
 
 ## Result
 
-Yosys 0.69 and nextpnr-0.11.1, final RTL (commit with the registered RAM write
-in `jc_afifo`). Achieved frequencies after routing:
+Yosys 0.69 and nextpnr-0.11.1 on the final RTL of this branch. Achieved
+frequencies after routing, as `make link-ooc` printed them:
 
 | Seed | `link_clk` (200) | `est_clk` (123) | `ctl_clk` (82) |
 |---|---|---|---|
-| 1 | 237.6 MHz | 160.5 MHz | 210.0 MHz |
-| 2 | 253.4 MHz | 150.6 MHz | 215.4 MHz |
-| 3 | 210.8 MHz | 154.7 MHz | 197.0 MHz |
-| 4 | 241.1 MHz | 177.7 MHz | 200.7 MHz |
+| 1 | 251.5 MHz | 164.7 MHz | 215.8 MHz |
+| 2 | 244.1 MHz | 166.2 MHz | 200.2 MHz |
+| 3 | 225.8 MHz | 169.6 MHz | 206.0 MHz |
+| 4 | 253.9 MHz | 163.4 MHz | 203.8 MHz |
 
-Resources are the same on every seed: 2,837 TRELLIS_COMB, 1,543 TRELLIS_FF,
-21 TRELLIS_RAMW (the 16 by 82 link FIFO) and no EBR. Yosys counts 2,441 LUT4,
+    seed 3: ctl_clk 206.0 MHz (PASS at 82), est_clk 169.6 MHz (PASS at 123), link_clk 225.8 MHz (PASS at 200), nextpnr exit 0
+    met on seed 1 and on seeds 2 3 4
+
+Resources are the same on every seed: 2,697 TRELLIS_COMB, 1,471 TRELLIS_FF,
+21 TRELLIS_RAMW (the 16 by 82 link FIFO) and no EBR. Yosys counts 2,301 LUT4,
 90 CCU2C and 21 TRELLIS_DPR16X4. The plan's budget for the unit is 3,600 LUTs
 and 4 EBRs.
 
-The longest crossing paths on seed 1, from the report:
+The longest path of each crossing pair on seed 1, from the report:
 
     Critical path report for cross-domain path 'posedge est_clk' -> 'posedge link_clk':
-      clk-to-q 0.40  fifo.rd_gray -> routing 0.76 -> fifo.sync_rd.meta   total 1.16 ns
+      fifo.rd_gray -> fifo.sync_rd.meta                          1.00 ns
     Critical path report for cross-domain path 'posedge link_clk' -> 'posedge ctl_clk':
-      clk-to-q 0.40  train.lane_slip -> routing 0.93 -> stat (frame and lane slips)  total 1.32 ns
+      train.frame_slip -> stat (held slips)                      1.41 ns
+    Critical path report for cross-domain path 'posedge ctl_clk' -> 'posedge link_clk':
+      restart.skew_range -> train.frame_match                    2.59 ns
 
-Both are well below their bounds (5 ns for the Gray pointers, two `ctl_clk`
-periods for the held slips). These are the worst path of each pair, not a
-check of every bit.
+The Gray pointer path is well below its 5 ns bound and the held slips below
+two `ctl_clk` periods. `skew_range` changes only while the link domain is
+held in reset, so its path has no bound to meet. These are the worst path of
+each pair, not a check of every bit.
 
 ## How it got there
 
@@ -64,7 +70,9 @@ The first run failed both fast clocks.
 | Training verdict pipelined | 185.8 | 158.1 | Full through the pointer adder in `jc_afifo`. |
 | Pointer increment formed ahead, loaded through the enable | 206.3 | 160.7 | Writer's word-count compares. |
 | Word position kept in flags in the writer | 229.9 | 164.3 | Seeds 1 to 3 passed. Seed 4 failed at 192.1 MHz on full into the FIFO RAM's write enable. |
-| RAM write registered in `jc_afifo`, published write pointer delayed to match | 237.6 | 160.5 | All four seeds pass. |
+| RAM write registered in `jc_afifo`, published write pointer delayed to match | 237.6 | 160.5 | All four seeds pass, the lowest `link_clk` 210.8 MHz on seed 3. |
+| Skew range added to the frame lane window | 209.5 | 166.7 | Still passing, but seed 4 down to 202.8 MHz on the writer's 82-bit entry mux. |
+| Entry data loaded from the last two words every cycle, only the flags follow the frame | 251.5 | 164.7 | All four seeds pass with at least 12% margin. |
 
 Frequencies in the table are seed 1 unless noted.
 
@@ -80,14 +88,15 @@ outputs folded into parity bits so that nothing is trimmed.
 
     Info: IOLOGIC component receiver.io.g_lane[0].delay connected to PIO Bel X0/Y50/PIOA
     Info: Promoted 'receiver.io.eclk' to bank 6 ECLK0.
-    Info: Max frequency for clock     '$glbnet$receiver.link_clk': 204.16 MHz (PASS at 150.01 MHz)
-    Info: Max frequency for clock '$glbnet$est_clk$TRELLIS_IO_IN': 161.86 MHz (PASS at 92.17 MHz)
-    Info: Max frequency for clock '$glbnet$ctl_clk$TRELLIS_IO_IN': 223.96 MHz (PASS at 61.44 MHz)
+    Info: Max frequency for clock     '$glbnet$receiver.link_clk': 237.42 MHz (PASS at 150.01 MHz)
+    Info: Max frequency for clock '$glbnet$est_clk$TRELLIS_IO_IN': 145.45 MHz (PASS at 92.17 MHz)
+    Info: Max frequency for clock '$glbnet$ctl_clk$TRELLIS_IO_IN': 230.31 MHz (PASS at 61.44 MHz)
 
 All eleven DELAYF and IDDRX2F pack into IOLOGIC, with one ECLKSYNCB and one
 CLKDIVF, and nextpnr derives the 150 MHz `link_clk` from the port constraint
-through CLKDIVF. The gearing paths are inside this run, and the worst
-`link_clk` path is still in the frame writer. `ecppack` packs the result. The
+through CLKDIVF. The gearing paths are inside this run. The trial's first
+run, before the last two RTL changes, gave 204.2 MHz on `link_clk` with its
+worst path in the frame writer. `ecppack` packs the result. The
 bitstream is not kept.
 
 ## Not checked
