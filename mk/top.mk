@@ -1,0 +1,213 @@
+# PIN PLAN
+PINPLAN := constraints/pinplan.csv
+
+constraints/jc_top.lpf doc/pinout_table.inc: $(PINPLAN) scripts/pinplan.py doc/interface.rst rtl/top/jc_top.sv
+	$(PYTHON) scripts/pinplan.py $(PINPLAN) --lpf constraints/jc_top.lpf --table doc/pinout_table.inc
+
+.PHONY: pinplan
+pinplan: constraints/jc_top.lpf
+
+TESTS += pinplan
+test-pinplan:
+	@scripts/run_test pinplan 60 $(PYTHON) scripts/pinplan.py $(PINPLAN) \
+	  --lpf constraints/jc_top.lpf --table doc/pinout_table.inc --compare
+
+TESTS += pinplan-bad
+test-pinplan-bad:
+	@scripts/run_test pinplan-bad 120 scripts/pinplan_cases.sh tests/cases/pinplan $(BUILD)/pinplan
+
+# PIN TEST DESIGN
+ECP5_LIB   := /usr/local/share/yosys/ecp5/cells_bb.v
+PINTEST    := $(BUILD)/pintest
+PINTEST_RTL := rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv \
+  rtl/top/jc_clocks_pkg.sv rtl/top/jc_clocks.sv tests/cases/pintest/jc_pin_test.sv
+
+$(PINTEST)/pintest.json: $(PINTEST_RTL)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(PINTEST)/yosys.log -p "read_slang -v $(ECP5_LIB) $(PINTEST_RTL) \
+	  --top jc_pin_test; synth_ecp5 -top jc_pin_test -json $@"
+
+$(PINTEST)/nextpnr.log: $(PINTEST)/pintest.json constraints/jc_top.lpf
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --json $< \
+	  --lpf constraints/jc_top.lpf --textcfg $(PINTEST)/pintest.config -l $@ > /dev/null 2>&1
+
+TESTS += pintest
+test-pintest:
+	@scripts/run_test pintest 300 sh -c 'rm -f $(PINTEST)/nextpnr.log && \
+	  $(MAKE) --no-print-directory $(PINTEST)/nextpnr.log && \
+	  $(PYTHON) scripts/check_pintest.py $(PINTEST)/nextpnr.log $(PINTEST)/pintest.config'
+
+# The check must reject a run whose log lacks the reference PLL placement.
+TESTS += pintest-bad
+test-pintest-bad: test-pintest
+	@scripts/run_test pintest-bad 60 sh -c 'grep -v "placed PLL .clocks.ref_pll" $(PINTEST)/nextpnr.log \
+	  > $(PINTEST)/bad.log && ! $(PYTHON) scripts/check_pintest.py $(PINTEST)/bad.log $(PINTEST)/pintest.config'
+
+# ECP5 PRIMITIVE MODELS
+# Each model has a unit test run in Verilator and in Icarus.
+ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F
+ECP5_SIM    := $(BUILD)/ecp5
+VERILATOR_SIM_FLAGS := --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
+
+ecp5_lower = $(shell echo $(1) | tr A-Z a-z)
+ecp5_files = sim/ecp5/$(1).sv $(if $(filter IDDRX2F,$(1)),sim/ecp5/CLKDIVF.sv)
+
+define ECP5_MODEL_TEST
+TESTS += ecp5-$(call ecp5_lower,$(1))
+test-ecp5-$(call ecp5_lower,$(1)):
+	@scripts/run_test ecp5-$(call ecp5_lower,$(1)) 300 sh -c 'mkdir -p $(ECP5_SIM) && \
+	  verilator $(VERILATOR_SIM_FLAGS) $(call ecp5_files,$(1)) sim/ecp5/tests/tb_$(call ecp5_lower,$(1)).sv \
+	    --top-module tb_$(call ecp5_lower,$(1)) -Mdir $(ECP5_SIM)/$(call ecp5_lower,$(1)) -o tb && \
+	  $(ECP5_SIM)/$(call ecp5_lower,$(1))/tb +ecp5_pll_lock_ns=2000 && \
+	  iverilog -g2012 -o $(ECP5_SIM)/$(call ecp5_lower,$(1)).vvp $(call ecp5_files,$(1)) \
+	    sim/ecp5/tests/tb_$(call ecp5_lower,$(1)).sv && \
+	  vvp -n $(ECP5_SIM)/$(call ecp5_lower,$(1)).vvp +ecp5_pll_lock_ns=2000 | tee $(ECP5_SIM)/$(call ecp5_lower,$(1)).out && \
+	  grep -q "^PASS" $(ECP5_SIM)/$(call ecp5_lower,$(1)).out'
+endef
+$(foreach m,$(ECP5_MODELS),$(eval $(call ECP5_MODEL_TEST,$(m))))
+
+# Two deliberately wrong copies of the models must fail their tests: the
+# PLL with every output divider one larger, and the gearing with its bit order
+# reversed.
+TESTS += ecp5-models-bad
+test-ecp5-models-bad:
+	@scripts/run_test ecp5-models-bad 300 sh -c '\
+	  mkdir -p $(ECP5_SIM)/bad && \
+	  sed "s/period = t_vco \* div;/period = t_vco * (div + 1);/" sim/ecp5/EHXPLLL.sv > $(ECP5_SIM)/bad/EHXPLLL.sv && \
+	  sed "s/{Q0, Q1, Q2, Q3} <= word;/{Q3, Q2, Q1, Q0} <= word;/" sim/ecp5/IDDRX2F.sv > $(ECP5_SIM)/bad/IDDRX2F.sv && \
+	  ! cmp -s sim/ecp5/EHXPLLL.sv $(ECP5_SIM)/bad/EHXPLLL.sv && ! cmp -s sim/ecp5/IDDRX2F.sv $(ECP5_SIM)/bad/IDDRX2F.sv && \
+	  iverilog -g2012 -o $(ECP5_SIM)/bad/pll.vvp $(ECP5_SIM)/bad/EHXPLLL.sv sim/ecp5/tests/tb_ehxplll.sv && \
+	  iverilog -g2012 -o $(ECP5_SIM)/bad/iddr.vvp $(ECP5_SIM)/bad/IDDRX2F.sv sim/ecp5/CLKDIVF.sv sim/ecp5/tests/tb_iddrx2f.sv && \
+	  { vvp -n $(ECP5_SIM)/bad/pll.vvp +ecp5_pll_lock_ns=2000 > $(ECP5_SIM)/bad/pll.out; \
+	    ! grep -q "^PASS" $(ECP5_SIM)/bad/pll.out && grep -q "^FAIL" $(ECP5_SIM)/bad/pll.out; } && \
+	  { vvp -n $(ECP5_SIM)/bad/iddr.vvp > $(ECP5_SIM)/bad/iddr.out; \
+	    ! grep -q "^PASS" $(ECP5_SIM)/bad/iddr.out && grep -q "^FAIL" $(ECP5_SIM)/bad/iddr.out; } && \
+	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out | head -4'
+
+# TOP-LEVEL SOURCES
+# A unit whose module is not yet in rtl/ is replaced by its stand-in from
+# sim/stub, together with a stand-in of its package.
+unit_files = $(if $(wildcard rtl/$(1)/$(2).sv),$(wildcard rtl/$(1)/*.sv),$(3))
+
+TOP_UNIT_SRC := \
+  $(call unit_files,link,jc_link_rx,sim/stub/jc_link_pkg.sv sim/stub/jc_link_rx.sv) \
+  $(call unit_files,group,jc_group,sim/stub/jc_group_pkg.sv sim/stub/jc_group.sv) \
+  $(call unit_files,est,jc_rls,sim/stub/jc_est_pkg.sv sim/stub/jc_rls.sv) \
+  $(if $(wildcard rtl/out/jc_out_pkg.sv),$(wildcard rtl/out/*.sv),sim/stub/jc_out_pkg.sv) \
+  $(if $(wildcard rtl/out/jc_cor_tx.sv),,sim/stub/jc_cor_tx.sv) \
+  $(if $(wildcard rtl/out/jc_udp_tx.sv),,sim/stub/jc_udp_tx.sv) \
+  $(call unit_files,ctl,jc_ctl,sim/stub/jc_ctl.sv)
+
+TOP_SRC_ALL := $(COMMON_RTL) rtl/top/jc_clocks_pkg.sv $(sort $(filter-out rtl/top/jc_clocks_pkg.sv,$(wildcard rtl/top/*.sv))) \
+  $(TOP_UNIT_SRC)
+TOP_SRC := $(filter %_pkg.sv,$(TOP_SRC_ALL)) $(filter-out %_pkg.sv,$(TOP_SRC_ALL))
+TOP_STUBS := $(filter sim/stub/%,$(TOP_SRC))
+
+.PHONY: top-sources
+top-sources:
+	@echo $(TOP_SRC) | tr ' ' '\n'
+
+# TOP-LEVEL LINT
+TESTS += lint-top
+test-lint-top:
+	@scripts/run_test lint-top 300 sh -c 'echo "stand-ins: $(or $(TOP_STUBS),none)"; \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --timing \
+	    sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) --top-module jc_top'
+
+# TOP-LEVEL SYNTHESIS AND PACKING
+TOP_BUILD := $(BUILD)/top
+
+SLANG_FLAGS :=
+
+$(TOP_BUILD)/jc_top.json: $(TOP_SRC)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -l $(TOP_BUILD)/yosys.log -p "read_slang $(SLANG_FLAGS) -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
+	  synth_ecp5 -top jc_top -json $@" > /dev/null
+
+TESTS += synth-top
+test-synth-top:
+	@scripts/run_test synth-top 900 sh -c 'echo "stand-ins: $(or $(TOP_STUBS),none)"; \
+	  rm -f $(TOP_BUILD)/jc_top.json && $(MAKE) --no-print-directory $(TOP_BUILD)/jc_top.json && \
+	  $(PYTHON) scripts/synth_report.py $(TOP_BUILD)/yosys.log'
+
+TESTS += pack-top
+test-pack-top: test-synth-top
+	@scripts/run_test pack-top 600 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+	  --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf --pack-only \
+	  -l $(TOP_BUILD)/pack.log > /dev/null 2>&1 && grep -q "Program finished normally" $(TOP_BUILD)/pack.log && \
+	  grep -E "^Info:\s+(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|ECLKSYNCB|CLKDIVF):" $(TOP_BUILD)/pack.log'
+
+# The report must fail on a log whose statistics were removed.
+TESTS += synth-report-bad
+test-synth-report-bad: test-synth-top
+	@scripts/run_test synth-report-bad 60 sh -c 'sed "/Printing statistics/,/End of script/{/End of script/!d}" \
+	  $(TOP_BUILD)/yosys.log > $(TOP_BUILD)/cut.log && \
+	  ! $(PYTHON) scripts/synth_report.py $(TOP_BUILD)/cut.log > $(TOP_BUILD)/cut.out && \
+	  grep "no statistics section" $(TOP_BUILD)/cut.out'
+
+# UNIT TESTBENCHES OF THE TOP FOLDER
+TOP_TB_FLAGS := $(VERILATOR_SIM_FLAGS)
+
+TESTS += tb-collect
+test-tb-collect:
+	@scripts/run_test tb-collect 300 sh -c 'mkdir -p $(TOP_BUILD) && verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv \
+	  rtl/top/jc_collect.sv sim/top/tb_jc_collect.sv --top-module tb_jc_collect \
+	  -Mdir $(TOP_BUILD)/tb_collect -o tb && $(TOP_BUILD)/tb_collect/tb'
+
+TB_CLOCKS_SRC := sim/ecp5/EHXPLLL.sv rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv \
+  rtl/top/jc_clocks_pkg.sv
+
+TESTS += tb-clocks
+test-tb-clocks:
+	@scripts/run_test tb-clocks 300 sh -c 'mkdir -p $(TOP_BUILD) && verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) rtl/top/jc_clocks.sv \
+	  sim/top/tb_jc_clocks.sv --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/tb_clocks -o tb && \
+	  $(TOP_BUILD)/tb_clocks/tb +ecp5_pll_lock_ns=2000'
+
+# A fixed-priority collector and an Ethernet reset that ignores the Ethernet
+# PLL must each fail their testbench.
+TESTS += tb-top-bad
+test-tb-top-bad:
+	@scripts/run_test tb-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
+	  sed "s/candidate = last + /candidate = -1 + /" rtl/top/jc_collect.sv > $(TOP_BUILD)/bad/jc_collect.sv && \
+	  sed "s/ctl_arst_n \& eth_locked \& !cfg.eth;/ctl_arst_n \& !cfg.eth;/" rtl/top/jc_clocks.sv > $(TOP_BUILD)/bad/jc_clocks.sv && \
+	  ! cmp -s rtl/top/jc_collect.sv $(TOP_BUILD)/bad/jc_collect.sv && \
+	  ! cmp -s rtl/top/jc_clocks.sv $(TOP_BUILD)/bad/jc_clocks.sv && \
+	  verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv $(TOP_BUILD)/bad/jc_collect.sv sim/top/tb_jc_collect.sv \
+	    --top-module tb_jc_collect -Mdir $(TOP_BUILD)/bad/collect -o tb && \
+	  verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) $(TOP_BUILD)/bad/jc_clocks.sv sim/top/tb_jc_clocks.sv \
+	    --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/bad/clocks -o tb && \
+	  { ! $(TOP_BUILD)/bad/collect/tb > $(TOP_BUILD)/bad/collect.out 2>&1; } && grep "^FAIL" $(TOP_BUILD)/bad/collect.out && \
+	  { ! $(TOP_BUILD)/bad/clocks/tb +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/clocks.out 2>&1; } && \
+	  grep "^FAIL" $(TOP_BUILD)/bad/clocks.out'
+
+# FOUR-STATE SMOKE TEST
+# Icarus runs the top with the primitive models. The planted variant drives an
+# unknown value from the correction transmitter and must fail.
+SMOKE_SRC := $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) sim/top/tb_jc_top_smoke.sv
+
+TESTS += smoke-top
+test-smoke-top:
+	@scripts/run_test smoke-top 300 sh -c 'mkdir -p $(TOP_BUILD) && echo "stand-ins: $(or $(TOP_STUBS),none)" && \
+	  iverilog -g2012 -o $(TOP_BUILD)/smoke.vvp $(SMOKE_SRC) && \
+	  vvp -n $(TOP_BUILD)/smoke.vvp +ecp5_pll_lock_ns=2000 | tee $(TOP_BUILD)/smoke.out && \
+	  grep -q "^PASS" $(TOP_BUILD)/smoke.out'
+
+TESTS += smoke-top-bad
+test-smoke-top-bad:
+	@scripts/run_test smoke-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
+	  sed "s/assign cor_data    = .0;/assign cor_data    = 2\x27bx0;/" sim/stub/jc_cor_tx.sv > $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  ! cmp -s sim/stub/jc_cor_tx.sv $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  iverilog -g2012 -o $(TOP_BUILD)/bad/smoke.vvp $(filter-out %/jc_cor_tx.sv,$(SMOKE_SRC)) \
+	    $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  { vvp -n $(TOP_BUILD)/bad/smoke.vvp +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/smoke.out; \
+	    ! grep -q "^PASS" $(TOP_BUILD)/bad/smoke.out; } && grep -m1 "^FAIL" $(TOP_BUILD)/bad/smoke.out'
+
+# MODEL PORTS
+# Every model must have exactly the ports and parameters of its cell in the
+# Yosys ECP5 library. A copy with a renamed port must fail.
+TESTS += ecp5-ports
+test-ecp5-ports:
+	@scripts/run_test ecp5-ports 60 sh -c '$(PYTHON) scripts/check_model_ports.py \
+	  $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) && mkdir -p $(ECP5_SIM)/bad && \
+	  sed "s/ALIGNWD/ALIGN/g" sim/ecp5/CLKDIVF.sv > $(ECP5_SIM)/bad/CLKDIVF.sv && \
+	  ! $(PYTHON) scripts/check_model_ports.py $(ECP5_SIM)/bad/CLKDIVF.sv'

@@ -1,0 +1,207 @@
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <algorithm>
+#include <string>
+
+#include "link/capture.h"
+#include "sched/model.h"
+
+using namespace jc;
+
+namespace {
+
+void usage()
+{
+    std::fprintf(stderr,
+                 "usage: jc_sched [--rule group|later-event] [--periods N] [--fail EVENT:CHAIN] [--gap START_US:LENGTH_US]\n"
+                 "                [--slip AT_US:data|frame] [--job-overhead N] [--correlate-overhead N]\n"
+                 "                [--send-delay WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
+                 "       jc_sched --table\n");
+    std::exit(2);
+}
+
+struct Case {
+    const char* name;
+    int chain;          // CRC-failed chain in event 0, or -1
+};
+
+const Case cases[] = {
+    {"no fault", -1},
+    {"chain 1 fails (group 0)", 1},
+    {"chain 29 fails (group 7)", 29},
+    {"chain 31 fails (group 7, last)", 31},
+};
+
+struct Extra {
+    std::vector<link::ClockGap> gaps;
+    std::vector<sched::SlipInput> slips;
+};
+
+sched::Settings settings;
+int64_t send_delay = link::BurstPlan{}.send_delay_words;
+
+sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_chain, const Extra& extra = {})
+{
+    link::BurstPlan plan;
+    plan.periods = periods;
+    plan.send_delay_words = send_delay;
+    sched::Scenario scenario = sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
+    scenario.gaps = extra.gaps;
+    scenario.slips = extra.slips;
+    if (fail_chain >= 0 && !sched::set_fault(scenario, unsigned(fail_event), unsigned(fail_chain),
+                                             sched::FrameFault::bad_crc)) {
+        std::fprintf(stderr, "no frame for event %d chain %d\n", fail_event, fail_chain);
+        std::exit(2);
+    }
+    sched::Settings chosen = settings;
+    chosen.rule = rule;
+    return sched::run(scenario, chosen);
+}
+
+void print_table(int periods)
+{
+    std::printf("| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | "
+                "Windows lost | No free half | Longest hold (us) | Least slack (us) |\n");
+    std::printf("|---|---|---|---|---|---|---|---|---|---|\n");
+    for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::later_event}) {
+        for (const Case& c : cases) {
+            sched::Result result = run_case(rule, periods, 0, c.chain);
+            const sched::Summary& s = result.summary;
+            std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %d | %.1f | %.1f |\n",
+                        rule == sched::Rule::group_close ? "group close" : "later event", c.name, s.worst_latency_us,
+                        s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs, s.lost, s.no_free_half,
+                        s.longest_hold_us, s.least_slack_us);
+        }
+    }
+}
+
+void trace(const sched::Result& result, unsigned event, unsigned chain)
+{
+    for (const sched::WindowResult& window : result.windows) {
+        if (window.event != event || window.chain != chain)
+            continue;
+        if (window.job < 0) {
+            std::printf("event %u chain %u: %s\n", event, chain, sched::outcome_name(window.outcome));
+            return;
+        }
+        const sched::JobResult& job = result.jobs[size_t(window.job)];
+        Ticks frame_end = window.claimed + Ticks(link::frame_words - 4) * link_word_ticks;
+        std::printf("| Step | From (us) | To (us) | Time (us) |\n|---|---|---|---|\n");
+        auto row = [](const char* step, Ticks from, Ticks to) {
+            std::printf("| %s | %.2f | %.2f | %.2f |\n", step, to_us(from), to_us(to), to_us(to - from));
+        };
+        row("Capture end to header accepted", window.capture_end, window.claimed);
+        row("Rest of the frame and CRC", window.claimed, window.done);
+        row("Group close", window.done, job.closed > window.done ? job.closed : window.done);
+        row("Correlation of the group's windows", std::max(job.closed, window.done), job.runnable);
+        row("Wait for the estimator", job.runnable, job.started);
+        row("RLS over the group's event", job.started, job.finished);
+        row("Extraction", job.finished, window.record);
+        row("Correction queue and frame", window.record, window.correction);
+        row("Total", window.capture_end, window.correction);
+        (void)frame_end;
+        return;
+    }
+    std::printf("no window for event %u chain %u\n", event, chain);
+}
+
+}
+
+int main(int argc, char** argv)
+{
+    sched::Rule rule = sched::Rule::group_close;
+    int periods = 2;
+    int fail_event = 0;
+    int fail_chain = -1;
+    bool windows = false;
+    bool jobs = false;
+    bool table = false;
+    int trace_event = -1;
+    int trace_chain = -1;
+    Extra extra;
+
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        if (arg == "--rule" && i + 1 < argc) {
+            std::string value = argv[++i];
+            if (value == "group")
+                rule = sched::Rule::group_close;
+            else if (value == "later-event")
+                rule = sched::Rule::later_event;
+            else
+                usage();
+        } else if (arg == "--periods" && i + 1 < argc) {
+            periods = std::atoi(argv[++i]);
+        } else if (arg == "--fail" && i + 1 < argc) {
+            if (std::sscanf(argv[++i], "%d:%d", &fail_event, &fail_chain) != 2)
+                usage();
+        } else if (arg == "--gap" && i + 1 < argc) {
+            double start = 0, length = 0;
+            if (std::sscanf(argv[++i], "%lf:%lf", &start, &length) != 2 || length <= 0)
+                usage();
+            extra.gaps.push_back({int64_t(start * 150), int64_t(length * 150)});
+        } else if (arg == "--slip" && i + 1 < argc) {
+            double at = 0;
+            char lane[16] = {};
+            if (std::sscanf(argv[++i], "%lf:%15s", &at, lane) != 2)
+                usage();
+            std::string which = lane;
+            if (which != "data" && which != "frame")
+                usage();
+            extra.slips.push_back({int64_t(at * 150), which == "frame"});
+        } else if (arg == "--job-overhead" && i + 1 < argc) {
+            settings.job_overhead = std::atoi(argv[++i]);
+        } else if (arg == "--correlate-overhead" && i + 1 < argc) {
+            settings.correlate_overhead = std::atoi(argv[++i]);
+        } else if (arg == "--send-delay" && i + 1 < argc) {
+            send_delay = std::atoll(argv[++i]);
+        } else if (arg == "--trace" && i + 1 < argc) {
+            if (std::sscanf(argv[++i], "%d:%d", &trace_event, &trace_chain) != 2)
+                usage();
+        } else if (arg == "--windows") {
+            windows = true;
+        } else if (arg == "--jobs") {
+            jobs = true;
+        } else if (arg == "--table") {
+            table = true;
+        } else {
+            usage();
+        }
+    }
+    if (periods < 1)
+        usage();
+
+    if (table) {
+        print_table(periods);
+        return 0;
+    }
+
+    sched::Result result = run_case(rule, periods, fail_event, fail_chain, extra);
+    std::printf("%s\n", sched::describe(result).c_str());
+    for (const sched::LossResult& loss : result.losses)
+        std::printf("link loss seen %.2f us, clock back %.2f us, relocked %.2f us, first frame %.2f us, "
+                    "first fresh correction %.2f us\n",
+                    to_us(loss.detected), to_us(loss.clock_back), to_us(loss.relocked), to_us(loss.first_frame),
+                    to_us(loss.first_correction));
+
+    if (trace_event >= 0)
+        trace(result, unsigned(trace_event), unsigned(trace_chain));
+
+    if (jobs) {
+        std::printf("job group event reason windows opened closed runnable started finished (us)\n");
+        for (const sched::JobResult& job : result.jobs)
+            std::printf("%3d %d %5u %-11s %d %8.1f %8.1f %8.1f %8.1f %8.1f\n", job.id, job.group, job.event,
+                        sched::reason_name(job.reason), job.windows, to_us(job.opened), to_us(job.closed),
+                        to_us(job.runnable), to_us(job.started), to_us(job.finished));
+    }
+    if (windows) {
+        std::printf("event chain outcome job claimed freed latency (us)\n");
+        for (const sched::WindowResult& window : result.windows)
+            std::printf("%5u %2u %-12s %3d %8.1f %8.1f %6.1f\n", window.event, window.chain,
+                        sched::outcome_name(window.outcome), window.job,
+                        window.claimed < 0 ? -1.0 : to_us(window.claimed),
+                        window.freed < 0 ? -1.0 : to_us(window.freed), window.latency_us());
+    }
+    return 0;
+}
