@@ -68,9 +68,10 @@ test-link-ooc-summary:
 	  if $(PYTHON) sim/link/ooc_summary.py tests/cases/link_ooc 2 4; then echo "passed a missing seed"; exit 1; fi'
 
 # Smoke testbench
-# Verilator runs the receiver with local stand-ins for the ECP5 input cells
-# and a link model that sends full-size events.
-LINK_TB      := sim/link/ecp5_io_models.sv $(LINK_RTL) sim/link/tb_link_rx.sv
+# Verilator runs the receiver with the project's ECP5 cell models and a link
+# model that sends full-size events.
+LINK_CELLS   := sim/ecp5/ecp5.vlt sim/ecp5/DELAYF.sv sim/ecp5/IDDRX2F.sv sim/ecp5/CLKDIVF.sv sim/ecp5/ECLKSYNCB.sv
+LINK_TB      := $(LINK_CELLS) $(LINK_RTL) sim/link/tb_link_rx.sv
 LINK_VFLAGS  := --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_rx
 
 $(LINK_BUILD)/sim/tb_link_rx: $(LINK_TB)
@@ -105,7 +106,7 @@ test-link-planted-%:
 	  for f in $(LINK_RTL); do mkdir -p $$dir/rtl/$$(dirname $$f); sed -f tests/cases/link_planted_$*.sed $$f > $$dir/rtl/$$f; done; \
 	  changed=0; for f in $(LINK_RTL); do cmp -s $$f $$dir/rtl/$$f || changed=$$((changed+1)); done; \
 	  [ $$changed -eq 1 ] || { echo "fault script changed $$changed files, expected 1"; exit 1; }; \
-	  verilator $(LINK_VFLAGS) -Mdir $$dir/obj sim/link/ecp5_io_models.sv $(addprefix $$dir/rtl/,$(LINK_RTL)) sim/link/tb_link_rx.sv -o tb >$$dir/build.log 2>&1 \
+	  verilator $(LINK_VFLAGS) -Mdir $$dir/obj $(LINK_CELLS) $(addprefix $$dir/rtl/,$(LINK_RTL)) sim/link/tb_link_rx.sv -o tb >$$dir/build.log 2>&1 \
 	    || { echo "planted copy did not build"; tail $$dir/build.log; exit 1; }; \
 	  if $$dir/obj/tb >$$dir/run.log 2>&1; then echo "testbench passed with the fault planted"; tail $$dir/run.log; exit 1; fi; \
 	  grep -q "ERROR" $$dir/run.log || { echo "testbench failed without reporting an error"; tail $$dir/run.log; exit 1; }; \

@@ -390,8 +390,8 @@ that step then waits for the whole event.
    * - Total
      - 147.5 µs
 
-This is inside the 300 µs relock budget. Every frame that starts after
-``trained`` is accepted. The ASIC sends at least 2,500 idle words (16.7 µs)
+This is inside the 250 µs relock budget of the budgets chapter. Every frame
+that starts after ``trained`` is accepted. The ASIC sends at least 2,500 idle words (16.7 µs)
 after each event, and the data lanes train in the first 64 of them, so the
 receiver is ready before the next event starts. Its first frame ends at most
 147.0 + 16.7 + 4.1 = 167.8 µs after the clock returns, well inside the 1 ms in
@@ -403,14 +403,16 @@ The skew range is kept across a loss, so a relock after the clock returns
 takes one round. A round that ends in failed headers before any good one
 adds a second round with the other range. That happens after a slip that
 leaves a lane outside the range in use, or after a reset of the restart
-controller on a board that needs the later range. The frames of one event
-are then lost, and the first frame of the following event is accepted.
+controller on a board that needs the later range, never after a clock loss.
+The frames of one event are then lost and the first frame of the following
+event is accepted, and that relock falls outside the 250 µs budget.
 
 A loss with the clock running first takes its detection time. A slip on the
-frame lane is seen after ``cfg.lane_error_limit`` words (0.2 µs at the
+frame lane is seen after ``cfg.lane_error_limit`` words (53 ns at the
 default). A slip on a data lane is seen after the same number of idle words,
-or after ``cfg.header_error_limit`` headers (16.7 µs at the default within an
-event). LOST then adds 1 µs before the sequence above.
+or after ``cfg.header_error_limit`` headers (8.3 µs at the default within an
+event). LOST then adds 1 µs before the sequence above. The defaults are the
+framing-loss settings of the budgets chapter.
 
 Resets
 ------
@@ -515,11 +517,11 @@ takes effect at the next restart, which ``hold`` can force.
        Values below 4 can declare a running clock absent
    * - ``lane_error_limit``
      - 8
-     - 32
+     - 8
      - Bad words in a row before ``lane_fail``, 0 disables the check
    * - ``header_error_limit``
      - 4
-     - 4
+     - 2
      - Failed headers in a row before a loss, 0 disables the check
    * - ``lane_delay[10:0]``
      - 11 x 7

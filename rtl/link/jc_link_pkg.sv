@@ -30,8 +30,8 @@ package jc_link_pkg;
   localparam link_cfg_t LINK_CFG_DEFAULT = '{
     hold:               1'b0,
     clock_timeout:      4'd5,
-    lane_error_limit:   8'd32,
-    header_error_limit: 4'd4,
+    lane_error_limit:   8'd8,
+    header_error_limit: 4'd2,
     lane_delay:         '0
   };
 

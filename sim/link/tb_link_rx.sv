@@ -30,10 +30,26 @@ module tb_link_rx;
   dfr_bus_t   dfr;
   logic       link_up;
 
+  // BOARD
+  // Each lane gets its own trace delay, which the lane delays take out again.
+  // No trace is zero. Verilator 5.046 applied a zero-delay continuous
+  // assignment here only at the next clock edge, which garbled the lane.
+  localparam int STEP_PS = 25;
+  localparam int TRACE_STEPS [LINK_LANES] = '{8, 1, 11, 4, 9, 2, 6, 10, 3, 7, 5};
+
+  logic [LINK_LANES-1:0] pad_sent;
+  logic [LINK_LANES-1:0] pad;
+
+  assign pad_sent = {link_frame, link_data};
+
+  for (genvar l = 0; l < LINK_LANES; l++) begin : g_trace
+    assign #(TRACE_STEPS[l] * STEP_PS) pad[l] = pad_sent[l];
+  end
+
   jc_link_rx dut (
     .link_clk_in (link_clk_in),
-    .link_frame  (link_frame),
-    .link_data   (link_data),
+    .link_frame  (pad[FRAME_LANE]),
+    .link_data   (pad[LANES-1:0]),
     .link_arst_n (link_arst_n),
     .ctl_clk     (ctl_clk),
     .ctl_rst_n   (ctl_rst_n),
@@ -316,17 +332,17 @@ module tb_link_rx;
 
   function automatic void check_delays();
     int value [LINK_LANES];
-    value[0]  = dut.io.g_lane[0].delay.value;
-    value[1]  = dut.io.g_lane[1].delay.value;
-    value[2]  = dut.io.g_lane[2].delay.value;
-    value[3]  = dut.io.g_lane[3].delay.value;
-    value[4]  = dut.io.g_lane[4].delay.value;
-    value[5]  = dut.io.g_lane[5].delay.value;
-    value[6]  = dut.io.g_lane[6].delay.value;
-    value[7]  = dut.io.g_lane[7].delay.value;
-    value[8]  = dut.io.g_lane[8].delay.value;
-    value[9]  = dut.io.g_lane[9].delay.value;
-    value[10] = dut.io.g_lane[10].delay.value;
+    value[0]  = dut.io.g_lane[0].delay.tap;
+    value[1]  = dut.io.g_lane[1].delay.tap;
+    value[2]  = dut.io.g_lane[2].delay.tap;
+    value[3]  = dut.io.g_lane[3].delay.tap;
+    value[4]  = dut.io.g_lane[4].delay.tap;
+    value[5]  = dut.io.g_lane[5].delay.tap;
+    value[6]  = dut.io.g_lane[6].delay.tap;
+    value[7]  = dut.io.g_lane[7].delay.tap;
+    value[8]  = dut.io.g_lane[8].delay.tap;
+    value[9]  = dut.io.g_lane[9].delay.tap;
+    value[10] = dut.io.g_lane[10].delay.tap;
     for (int l = 0; l < LINK_LANES; l++)
       if (value[l] != int'(cfg.lane_delay[l])) fail($sformatf("lane %0d delay %0d, expected %0d", l, value[l], cfg.lane_delay[l]));
   endfunction
@@ -344,7 +360,7 @@ module tb_link_rx;
       fail("testbench check sums");
 
     cfg = LINK_CFG_DEFAULT;
-    for (int l = 0; l < LINK_LANES; l++) cfg.lane_delay[l] = 7'(5 * l + 3);
+    for (int l = 0; l < LINK_LANES; l++) cfg.lane_delay[l] = 7'(11 - TRACE_STEPS[l]);
     // Lane 6 is two bits late, so the first lock needs the later skew range
     skew = '{0, 1, -1, 0, 0, 1, 2, -1, -1, 1, 0};
 
