@@ -51,7 +51,7 @@ module jc_link_deframer
   typedef enum logic [1:0] {IDLE, HEADER, PAYLOAD, SKIP} deframer_state_t;
 
   deframer_state_t state;
-  logic [39:0]     header_word;     // word 1, held until word 3 is in
+  logic [31:0]     header_word;     // word 1 without its reserved bits
   logic [15:0]     header_crc;      // data term of word 1
   logic            sync_ok;
   logic [8:0]      pair;            // pair index in PAYLOAD, 2 to 309
@@ -75,9 +75,9 @@ module jc_link_deframer
     header_fields          = '0;
     header_fields.chain    = header_word[4:0];
     header_fields.carrier  = header_word[6:5];
-    header_fields.event_id = header_word[23:8];
-    header_fields.slot     = header_word[28:24];
-    header_fields.symbol   = header_word[32:29];
+    header_fields.event_id = header_word[22:7];
+    header_fields.slot     = header_word[27:23];
+    header_fields.symbol   = header_word[31:28];
     header_fields.sfn      = entry.low[9:0];
     header_fields.offset   = entry.low[19:10];
   end
@@ -171,8 +171,9 @@ module jc_link_deframer
             dfr.ok   <= 1'b0;
           end
           cut_frame   <= state == PAYLOAD || state == HEADER;
-          state       <= entry.start ? HEADER : IDLE;
-          header_word <= entry.high;
+          if (entry.start) state <= HEADER;
+          else             state <= IDLE;
+          header_word <= {entry.high[32:8], entry.high[6:0]};
           header_crc  <= crc_word1;
           sync_ok     <= entry.low == LINK_SYNC;
         end else begin

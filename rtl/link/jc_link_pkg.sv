@@ -27,13 +27,9 @@ package jc_link_pkg;
     logic [LINK_LANES-1:0][6:0]  lane_delay;          // DELAYF steps, index 10 is the frame lane
   } link_cfg_t;
 
-  localparam link_cfg_t LINK_CFG_DEFAULT = '{
-    hold:               1'b0,
-    clock_timeout:      4'd5,
-    lane_error_limit:   8'd8,
-    header_error_limit: 4'd2,
-    lane_delay:         '0
-  };
+  // Fields in declaration order: hold, clock_timeout, lane_error_limit,
+  // header_error_limit, lane_delay.
+  localparam link_cfg_t LINK_CFG_DEFAULT = {1'b0, 4'd5, 8'd8, 4'd2, {LINK_LANES{7'd0}}};
 
   // STATUS
   typedef struct packed {
@@ -91,9 +87,11 @@ package jc_link_pkg;
   // Each output bit of a check-sum step is the parity of a fixed set of
   // input bits. The sets are found here at elaboration, and the RTL takes the
   // parity of the masked inputs, which synthesis builds as a balanced tree.
-  typedef logic [31:0][79:0] crc32_data_matrix_t;
-  typedef logic [31:0][31:0] crc32_state_matrix_t;
-  typedef logic [15:0][79:0] crc16_data_matrix_t;
+  // Row j of a matrix with n columns is bits j*n+n-1 to j*n, kept flat so
+  // that every simulator evaluates the functions as constants.
+  typedef logic [32*80-1:0] crc32_data_matrix_t;
+  typedef logic [32*32-1:0] crc32_state_matrix_t;
+  typedef logic [16*80-1:0] crc16_data_matrix_t;
 
   function automatic crc32_data_matrix_t crc32_data_matrix(input int bits);
     crc32_data_matrix_t m;
@@ -101,7 +99,7 @@ package jc_link_pkg;
     m = '0;
     for (int i = 0; i < bits; i++) begin
       column = crc32_update('0, 80'(1) << i, bits);
-      for (int j = 0; j < 32; j++) m[j][i] = column[j];
+      for (int j = 0; j < 32; j++) m[j*80 + i] = column[j];
     end
     return m;
   endfunction
@@ -109,9 +107,10 @@ package jc_link_pkg;
   function automatic crc32_state_matrix_t crc32_state_matrix(input int bits);
     crc32_state_matrix_t m;
     logic [31:0]         column;
+    m = '0;
     for (int i = 0; i < 32; i++) begin
       column = crc32_update(32'(1) << i, '0, bits);
-      for (int j = 0; j < 32; j++) m[j][i] = column[j];
+      for (int j = 0; j < 32; j++) m[j*32 + i] = column[j];
     end
     return m;
   endfunction
@@ -119,28 +118,29 @@ package jc_link_pkg;
   function automatic crc16_data_matrix_t crc16_data_matrix();
     crc16_data_matrix_t m;
     logic [15:0]        column;
+    m = '0;
     for (int i = 0; i < 80; i++) begin
       column = crc16_update('0, 80'(1) << i);
-      for (int j = 0; j < 16; j++) m[j][i] = column[j];
+      for (int j = 0; j < 16; j++) m[j*80 + i] = column[j];
     end
     return m;
   endfunction
 
   function automatic logic [31:0] parity32(input crc32_data_matrix_t m, input logic [79:0] v);
     logic [31:0] p;
-    for (int j = 0; j < 32; j++) p[j] = ^(m[j] & v);
+    for (int j = 0; j < 32; j++) p[j] = ^(m[j*80 +: 80] & v);
     return p;
   endfunction
 
   function automatic logic [31:0] parity32_state(input crc32_state_matrix_t m, input logic [31:0] v);
     logic [31:0] p;
-    for (int j = 0; j < 32; j++) p[j] = ^(m[j] & v);
+    for (int j = 0; j < 32; j++) p[j] = ^(m[j*32 +: 32] & v);
     return p;
   endfunction
 
   function automatic logic [15:0] parity16(input crc16_data_matrix_t m, input logic [79:0] v);
     logic [15:0] p;
-    for (int j = 0; j < 16; j++) p[j] = ^(m[j] & v);
+    for (int j = 0; j < 16; j++) p[j] = ^(m[j*80 +: 80] & v);
     return p;
   endfunction
 

@@ -3,37 +3,40 @@ module jc_link_restart
   import jc_pkg::*;
   import jc_link_pkg::*;
 (
-  input  logic                   ctl_clk,
-  input  logic                   rst_n,            // ctl reset or link reset request
-  input  link_cfg_t              cfg,
+  input  logic                       ctl_clk,
+  input  logic                       rst_n,               // ctl reset or link reset request
+  input  logic                       hold,                // configuration fields
+  input  logic [3:0]                 clock_timeout,
+  input  logic [3:0]                 header_error_limit,
+  input  logic [LINK_LANES-1:0][6:0] lane_delay,
 
-  input  logic                   heartbeat,        // link_clk divided by 8
-  input  logic                   trained,          // link_clk levels
-  input  logic                   locked,
-  input  logic                   lane_fail,
-  input  logic [1:0]             frame_slip,       // link_clk, stable while trained
-  input  logic [LANES-1:0][1:0]  lane_slip,
-  input  logic                   header_good,      // synchronized pulses from est_clk
-  input  logic                   header_bad,
+  input  logic                       heartbeat,           // link_clk divided by 8
+  input  logic                       trained,             // link_clk levels
+  input  logic                       locked,
+  input  logic                       lane_fail,
+  input  logic [1:0]                 frame_slip,          // link_clk, stable while trained
+  input  logic [LANES-1:0][1:0]      lane_slip,
+  input  logic                       header_good,         // synchronized pulses from est_clk
+  input  logic                       header_bad,
 
-  output logic                   eclk_stop,
-  output logic                   cdiv_rst,
-  output logic                   iddr_rst,
-  output logic                   link_release,     // releases the link domain reset
-  output logic                   skew_range,       // changes only while link_release is low
-  output logic                   delay_loadn,
-  output logic                   delay_direction,
-  output logic [LINK_LANES-1:0]  delay_move,
+  output logic                       eclk_stop,
+  output logic                       cdiv_rst,
+  output logic                       iddr_rst,
+  output logic                       link_release,        // releases the link domain reset
+  output logic                       skew_range,          // changes only while link_release is low
+  output logic                       delay_loadn,
+  output logic                       delay_direction,
+  output logic [LINK_LANES-1:0]      delay_move,
 
-  output restart_state_t            state,
-  output logic                   clock_present,
-  output logic                   trained_ctl,
-  output logic                   locked_ctl,
-  output logic [1:0]             frame_slip_ctl,
-  output logic [LANES-1:0][1:0]  lane_slip_ctl,
-  output logic                   loss_clock,
-  output logic                   loss_lane,
-  output logic                   loss_header
+  output restart_state_t             state,
+  output logic                       clock_present,
+  output logic                       trained_ctl,
+  output logic                       locked_ctl,
+  output logic [1:0]                 frame_slip_ctl,
+  output logic [LANES-1:0][1:0]      lane_slip_ctl,
+  output logic                       loss_clock,
+  output logic                       loss_lane,
+  output logic                       loss_header
 );
 
   localparam int SETTLE_CYCLES = 256;   // clock seen without a gap before a restart
@@ -74,7 +77,7 @@ module jc_link_restart
 
   assign clock_edge           = heartbeat_ctl ^ heartbeat_last;
   assign sequence_stops_clock = state == RESTART_SYNC || cdiv_rst;
-  assign absent               = quiet >= cfg.clock_timeout;
+  assign absent               = quiet >= clock_timeout;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n) begin
@@ -99,7 +102,7 @@ module jc_link_restart
   logic       header_fail;
   logic       header_seen;    // a header has passed since the lanes trained
 
-  assign header_fail = cfg.header_error_limit != '0 && header_run >= cfg.header_error_limit;
+  assign header_fail = header_error_limit != '0 && header_run >= header_error_limit;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n)                                   header_run <= '0;
@@ -111,10 +114,26 @@ module jc_link_restart
     else if (state != RESTART_RUN) header_seen <= 1'b0;
     else if (header_good)          header_seen <= 1'b1;
 
+  logic [9:0] timer;
+
+  // DELAY STEPS
+  // After four cycles of LOADN low, step s takes timer values 4s+4 to 4s+7,
+  // with MOVE high in the last two for every lane whose delay is above s.
+  logic       stepping;
+  logic [9:0] step;
+
+  assign stepping = state == RESTART_LOAD && !absent && timer >= 10'd4 && timer[1];
+  assign step     = (timer - 10'd4) >> 2;
+
+  for (genvar l = 0; l < LINK_LANES; l++) begin : g_move
+    always_ff @(posedge ctl_clk or negedge rst_n)
+      if (!rst_n) delay_move[l] <= 1'b0;
+      else        delay_move[l] <= stepping && step < 10'(lane_delay[l]);
+  end
+
   // RESTART SEQUENCE
   // The divider and the gearing leave reset while the edge clock is stopped,
   // so every IDDRX2F starts on the same edge clock phase as the divider.
-  logic [9:0] timer;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n) begin
@@ -126,7 +145,6 @@ module jc_link_restart
       link_release    <= 1'b0;
       delay_loadn     <= 1'b1;
       delay_direction <= 1'b0;
-      delay_move      <= '0;
       loss_clock      <= 1'b0;
       loss_lane       <= 1'b0;
       loss_header     <= 1'b0;
@@ -145,20 +163,16 @@ module jc_link_restart
 
         RESTART_WAIT: begin
           timer <= '0;
-          if (clock_present && !cfg.hold) state <= RESTART_LOAD;
+          if (clock_present && !hold) state <= RESTART_LOAD;
         end
 
-        // Reset every delay to zero, then step each lane up to its value.
-        // A step is two cycles of MOVE high and two low.
+        // Reset every delay to zero, then step each lane up to its value
         RESTART_LOAD: begin
           delay_loadn <= timer >= 10'd4;
-          for (int l = 0; l < LINK_LANES; l++)
-            delay_move[l] <= timer >= 10'd4 && timer[1] && (timer - 10'd4) >> 2 < 10'(cfg.lane_delay[l]);
           if (absent) begin
             state       <= RESTART_LOST;
             timer       <= '0;
             loss_clock  <= 1'b1;
-            delay_move  <= '0;
             delay_loadn <= 1'b1;
           end else if (timer == 10'd4 + 10'd4 * 10'd128) begin
             state <= RESTART_SYNC;
@@ -167,7 +181,6 @@ module jc_link_restart
         end
 
         RESTART_SYNC: begin
-          delay_move <= '0;
           case (timer[4:3])
             2'd0: begin cdiv_rst <= 1'b1; iddr_rst <= 1'b1; end
             2'd1: eclk_stop <= 1'b1;
@@ -182,7 +195,7 @@ module jc_link_restart
 
         RESTART_TRAIN, RESTART_RUN: begin
           if (state == RESTART_TRAIN && trained_ctl) state <= RESTART_RUN;
-          if (absent || cfg.hold || (state == RESTART_RUN && (lane_fail_ctl || header_fail))) begin
+          if (absent || hold || (state == RESTART_RUN && (lane_fail_ctl || header_fail))) begin
             state        <= RESTART_LOST;
             timer        <= '0;
             link_release <= 1'b0;

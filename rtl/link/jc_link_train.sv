@@ -45,29 +45,34 @@ module jc_link_train
 
   always_ff @(posedge link_clk) begin
     window_start[FRAME_LANE] <= 4'(frame_base) + 4'(frame_slip);
-    for (int l = 0; l < LANES; l++)
-      window_start[l] <= 4'd2 + 4'(frame_slip) + 4'(lane_slip[l]);
+    frame_nibble             <= 4'(history[FRAME_LANE] >> window_start[FRAME_LANE]);
   end
 
-  always_ff @(posedge link_clk) begin
-    for (int l = 0; l < LANES; l++)
-      word[4*l +: 4] <= 4'(history[l] >> window_start[l]);
-    frame_nibble <= 4'(history[FRAME_LANE] >> window_start[FRAME_LANE]);
+  for (genvar l = 0; l < LANES; l++) begin : g_window
+    always_ff @(posedge link_clk) begin
+      window_start[l] <= 4'd2 + 4'(frame_slip) + 4'(lane_slip[l]);
+      word[4*l +: 4]  <= 4'(history[l] >> window_start[l]);
+    end
   end
 
   // CANDIDATE WINDOWS
   logic [3:0]             frame_match;
   logic [LANES-1:0][6:0]  lane_match;
 
-  always_ff @(posedge link_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      logic [3:0] w;
-      w = history[FRAME_LANE][4'(frame_base) + 4'(c) +: 4];
-      frame_match[c] <= (w == FRAME_OTHER) || (w == FRAME_FIRST);
-    end
-    for (int l = 0; l < LANES; l++)
-      for (int k = 0; k < 7; k++)
+  logic [6:0] frame_span;       // the seven bits that hold the four candidates
+
+  assign frame_span = skew_range ? history[FRAME_LANE][9:3] : history[FRAME_LANE][10:4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_frame_candidate
+    always_ff @(posedge link_clk)
+      frame_match[c] <= frame_span[c +: 4] == FRAME_OTHER || frame_span[c +: 4] == FRAME_FIRST;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_candidate
+    for (genvar k = 0; k < 7; k++) begin : g_position
+      always_ff @(posedge link_clk)
         lane_match[l][k] <= history[l][2 + k +: 4] == LINK_IDLE[3:0];
+    end
   end
 
   // TRAINING
@@ -90,14 +95,17 @@ module jc_link_train
 
   // Stability is judged over two pipeline stages, and the candidate that is
   // taken travels with its verdict.
-  always_ff @(posedge link_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_candidate[l] <= lane_match[l][{1'b0, frame_slip} +: 4];
+  for (genvar l = 0; l < LANES; l++) begin : g_verdict
+    always_ff @(posedge link_clk) begin
+      lane_candidate[l] <= 4'(lane_match[l] >> frame_slip);
       lane_previous[l]  <= lane_candidate[l];
       lane_steady[l]    <= lane_candidate[l] != '0 && lane_candidate[l] == lane_previous[l];
       lane_checked[l]   <= lane_candidate[l];
       lane_agreed[l]    <= lane_checked[l];
     end
+  end
+
+  always_ff @(posedge link_clk) begin
     lanes_stable   <= &lane_steady;
     frame_previous <= frame_match;
     frame_stable   <= frame_match != '0 && frame_match == frame_previous;
@@ -110,6 +118,12 @@ module jc_link_train
     for (int c = 1; c < 4; c++) if (onehot[c]) index = 2'(c);
     return index;
   endfunction
+
+  logic [LANES-1:0][1:0] lane_encoded;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_encode
+    assign lane_encoded[l] = encode(lane_agreed[l]);
+  end
 
   always_ff @(posedge link_clk or negedge link_rst_n)
     if (!link_rst_n) begin
@@ -131,7 +145,7 @@ module jc_link_train
         FIND_LANES: begin
           run <= lanes_stable ? run + 7'd1 : '0;
           if (run[6] && lanes_stable) begin
-            for (int l = 0; l < LANES; l++) lane_slip[l] <= encode(lane_agreed[l]);
+            lane_slip   <= lane_encoded;
             train_state <= DONE;
           end
         end

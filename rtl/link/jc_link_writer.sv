@@ -63,7 +63,7 @@ module jc_link_writer
   logic        cut_pending;
   logic        full_seen;
 
-  assign wr_data = '{start: entry_start, cut: entry_cut, high: high, low: low};
+  assign wr_data = {entry_start, entry_cut, high, low};
 
   always_ff @(posedge link_clk) begin
     high <= word_d;
