@@ -36,10 +36,13 @@ module jc_afifo #(
   // Each side keeps its pointer plus one ready, and registers its flag from
   // the next pointer. No adder or flag compare then sits between a flag and
   // the pointer it moves.
-  logic [AW:0] wr_bin, wr_inc, wr_gray, rd_gray_w, rd_bin_w;
+  logic [AW:0] wr_bin, wr_inc, wr_gray, wr_gray_pub, rd_gray_w, rd_bin_w;
   logic [AW-1:0] rd_addr;
   logic [AW:0] rd_inc, rd_gray, rd_gray_inc, wr_gray_r;
   logic        wr_push;
+  logic        wr_pending;
+  logic [AW-1:0]    wr_addr_q;
+  logic [WIDTH-1:0] wr_data_q;
   logic        rd_pop;
   logic        full_reg;
   logic        empty_reg;
@@ -49,28 +52,37 @@ module jc_afifo #(
   endfunction
 
   // WRITE SIDE
+  // The RAM write is registered and the pointer seen by the read side is
+  // delayed to match, so the full flag never drives the RAM's write enable.
   assign wr_push = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_ok_n)
     if (!wr_ok_n) begin
-      wr_bin   <= '0;
-      wr_inc   <= (AW+1)'(1);
-      wr_gray  <= '0;
-      full_reg <= 1'b0;
+      wr_bin      <= '0;
+      wr_inc      <= (AW+1)'(1);
+      wr_gray     <= '0;
+      wr_gray_pub <= '0;
+      wr_pending  <= 1'b0;
+      full_reg    <= 1'b0;
     end else begin
       if (wr_push) begin
         wr_bin  <= wr_inc;
         wr_inc  <= wr_inc + (AW+1)'(1);
         wr_gray <= gray(wr_inc);
       end
+      wr_gray_pub <= wr_gray;
+      wr_pending  <= wr_push;
       if (wr_push)
         full_reg <= (wr_inc[AW] != rd_bin_w[AW]) && (wr_inc[AW-1:0] == rd_bin_w[AW-1:0]);
       else
         full_reg <= (wr_bin[AW] != rd_bin_w[AW]) && (wr_bin[AW-1:0] == rd_bin_w[AW-1:0]);
     end
 
-  always_ff @(posedge wr_clk)
-    if (wr_push) mem[wr_bin[AW-1:0]] <= wr_data;
+  always_ff @(posedge wr_clk) begin
+    wr_addr_q <= wr_bin[AW-1:0];
+    wr_data_q <= wr_data;
+    if (wr_pending) mem[wr_addr_q] <= wr_data_q;
+  end
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_rd (
     .clk(wr_clk), .rst_n(wr_ok_n), .d(rd_gray), .q(rd_gray_w)
@@ -104,7 +116,7 @@ module jc_afifo #(
     end
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_wr (
-    .clk(rd_clk), .rst_n(rd_ok_n), .d(wr_gray), .q(wr_gray_r)
+    .clk(rd_clk), .rst_n(rd_ok_n), .d(wr_gray_pub), .q(wr_gray_r)
   );
 
   assign rd_empty = !rd_ok_n || empty_reg;

@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*/cells_bb.v"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/link/*"
