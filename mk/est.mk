@@ -1,0 +1,53 @@
+# RLS ESTIMATOR
+EST_BUILD := $(BUILD)/est
+EST_MODEL ?= model/src
+EST_PKG   ?= rtl/common/jc_pkg.sv rtl/est/jc_est_pkg.sv
+EST_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
+             rtl/est/jc_rls_core.sv rtl/est/jc_rls.sv
+EST_SEED  := rtl/est/jc_rls_seed.hex
+
+# Seed table from its formula
+$(EST_SEED): scripts/gen_rls_seed.py
+	python3 $< $@
+
+TESTS += est-seed-table
+test-est-seed-table:
+	@scripts/run_test est-seed-table 60 sh -c 'python3 scripts/gen_rls_seed.py $(EST_BUILD)/seed.hex && cmp $(EST_BUILD)/seed.hex $(EST_SEED)'
+
+# LINT
+TESTS += lint-est
+test-lint-est:
+	@scripts/run_test lint-est 120 verilator --lint-only -Wall -Wno-DECLFILENAME $(EST_PKG) $(EST_RTL) --top-module jc_rls
+
+# SMOKE TEST AGAINST THE MODEL
+EST_TB_MODEL := $(EST_MODEL)/tracker/rls.cpp $(EST_MODEL)/signal/traffic.cpp $(EST_MODEL)/signal/fft.cpp
+EST_TB := $(EST_BUILD)/tb_rls/Vjc_rls
+
+$(EST_TB): sim/est/tb_rls.cpp $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --top-module jc_rls \
+	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -Mdir $(dir $@) \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
+	  $(EST_PKG) $(EST_RTL) $(abspath sim/est/tb_rls.cpp) $(abspath $(EST_TB_MODEL)) -o Vjc_rls > $(dir $@)build.log
+
+# Three jobs of four chains, then the same run with one model tap corrupted,
+# which must fail.
+TESTS += est-smoke
+test-est-smoke: $(EST_TB)
+	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 3 5 && ! $(EST_TB) 2 5 1'
+
+# OUT-OF-CONTEXT TIMING
+EST_OOC      := $(EST_BUILD)/ooc
+EST_OOC_FREQ ?= 123
+EST_OOC_SEED ?= 1
+
+.PHONY: est-ooc
+est-ooc: $(EST_PKG) $(EST_RTL) $(EST_SEED)
+	@mkdir -p $(EST_OOC)
+	TMPDIR=/tmp yosys -q -l $(EST_OOC)/yosys.log -p "read_slang $(EST_PKG) $(EST_RTL) --top jc_rls \
+	  -G SEED_FILE=\"$(EST_SEED)\"; synth_ecp5 -top jc_rls -json $(EST_OOC)/jc_rls.json; stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(EST_OOC_FREQ) \
+	  --seed $(EST_OOC_SEED) --json $(EST_OOC)/jc_rls.json --report $(EST_OOC)/report.json \
+	  -l $(EST_OOC)/nextpnr.log
+
+RELEASE += est-ooc

@@ -1,0 +1,488 @@
+// RLS estimator of one group's four chains, with lag tracking and records.
+module jc_rls
+  import jc_pkg::*;
+  import jc_est_pkg::*;
+  import jc_rls_pkg::*;
+#(
+  parameter int    GROUP     = 0,
+  parameter string SEED_FILE = "jc_rls_seed.hex"
+) (
+  input  logic                  est_clk,
+  input  logic                  est_rst_n,
+
+  input  est_job_t              job,
+  input  logic                  job_valid,
+  output logic                  job_ready,
+  output logic                  job_done,
+
+  output logic                  rd_en,
+  output logic [1:0]            rd_chain,
+  output logic [8:0]            rd_ref_addr,
+  output logic [8:0]            rd_fb_addr,
+  input  logic [47:0]           rd_ref,
+  input  logic [47:0]           rd_fb,
+  output logic [3:0][7:0]       lag,
+
+  output logic                  cfg_req,
+  output logic [4:0]            cfg_chain,
+  input  logic                  cfg_ack,
+  input  cfg_row_t              cfg_row,
+
+  output est_rec_t              rec,
+  output logic                  rec_valid,
+  input  logic                  rec_ready,
+
+  input  est_cfg_t              cfg,
+  output est_stat_t             stat
+);
+
+  localparam int EXPONENT_MIN = -100;
+  localparam int EXPONENT_MAX = 7;
+
+  // SLOT CADENCE
+  // One slot every 7 cycles, chains in turn. The core takes a slot in
+  // phase 6.
+  logic [2:0] phase;
+  logic [1:0] turn;          // chain of the slot taken in this period's phase 6
+  logic       round_end;     // phase 6 of chain 3's slot
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      phase <= '0;
+      turn  <= '0;
+    end else begin
+      phase <= (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+      if (phase == 3'd6)
+        turn <= turn + 2'd1;
+    end
+
+  assign round_end = phase == 3'd6 && turn == 2'd3;
+
+  // JOB SEQUENCE
+  typedef enum logic [3:0] {
+    S_BOOT,      // initial state of every chain
+    S_IDLE,
+    S_CONFIG,    // four configuration rows
+    S_PLAN,      // acquisition decisions
+    S_ALIGN,     // wait for chain 0's turn
+    S_RESET,     // reset slots of re-acquiring chains
+    S_RENORM,    // block exponent
+    S_RUN,       // 512 update rounds
+    S_SETTLE,    // last updates finish
+    S_LAG,       // lag moves
+    S_SNAP,      // state after the window for the records
+    S_RECORD
+  } state_t;
+
+  state_t       state;
+  est_job_t     cur_job;
+  cfg_row_t     rows [4];
+  logic [1:0]   row_index;
+  logic         row_wait;
+  logic signed [10:0] sample;  // n of the round, -2 and -1 prime the regressor
+  logic [2:0]   rec_index;
+
+  // CHAIN STATE
+  logic signed [7:0]  lag_use  [4];
+  logic signed [7:0]  exponent [4];
+  logic               acquired [4];
+  logic [5:0]         hold     [4];
+  logic [1:0]         far      [4];
+  logic [1:0]         moves    [4];
+  logic               move_up  [4];
+  logic signed [15:0] est_gain [4], est_phase [4], est_delay [4];
+  logic signed [15:0] cor_gain [4], cor_phase [4], cor_delay [4];
+
+  // JOB RESULTS
+  logic [3:0]         mode_run;      // window updates the chain
+  logic [3:0]         mode_frozen;
+  logic [3:0]         mode_none;
+  logic [3:0]         do_reset;
+  logic [3:0]         do_move;
+  logic [3:0]         move_dir_up;
+  logic [3:0]         flag_held;
+  logic [9:0]         updates  [4];
+  logic signed [7:0]  fit_lag  [4];
+  logic [31:0]        diag_top [4];
+
+  // EXTRACTION
+  // Not built yet: every fit reads as void, so estimates keep their last
+  // value and the lag never moves by the fraction.
+  logic               fit_valid [4];
+  logic signed [12:0] fit_fraction [4];
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      fit_valid[c]    = 1'b0;
+      fit_fraction[c] = '0;
+    end
+
+  // RENORMALIZATION AMOUNT
+  // Largest diagonal of the chain about to be issued, found in phase 5.
+  pstate_t           tail_p;
+  taps_t             tail_taps;
+  spectrum_t         tail_spectrum;
+  logic signed [6:0] renorm_shift;
+  logic [35:0]       tail_max;
+
+  always_comb begin
+    tail_max = 36'(tail_p.p00);
+    if ($signed(tail_p.p11) > $signed(tail_max))
+      tail_max = 36'(tail_p.p11);
+    if ($signed(tail_p.p22) > $signed(tail_max))
+      tail_max = 36'(tail_p.p22);
+  end
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd5) begin
+      int length, shift, target;
+      length = 0;
+      for (int i = 0; i < 36; i++)
+        if (tail_max[i])
+          length = i + 1;
+      shift = (length == 0 || length == 33) ? 0 : length - 33;
+      target = int'(exponent[turn]) + shift;
+      if (target < EXPONENT_MIN)
+        target = EXPONENT_MIN;
+      if (target > EXPONENT_MAX)
+        target = EXPONENT_MAX;
+      renorm_shift <= 7'(target - int'(exponent[turn]));
+    end
+
+  // SAMPLE FETCH
+  // The slot of chain `turn` is read in phase 3 and taken in phase 6. The
+  // reset and renormalization rounds count as samples -2 and -1, so that
+  // x(n-L) and x(n-L-1) are already held for the first update at any lag.
+  logic signed [10:0] ref_index;
+  logic              ref_inside;
+  logic              fetch;
+  logic              odd_ref_d1, odd_ref_d2, odd_fb_d1, odd_fb_d2;
+  csample_t          x_new, y_new;
+  csample_t          hist1 [4], hist2 [4];
+
+  assign ref_index  = sample - 11'(lag_use[turn]) + 11'sd1;
+  assign ref_inside = ref_index >= 0 && ref_index <= 11'sd511;
+
+  logic fetch_round;
+  assign fetch_round = state inside {S_RESET, S_RENORM, S_RUN};
+  assign fetch      = state inside {S_RESET, S_RENORM, S_RUN} && phase == 3'd3 && mode_run[turn];
+
+  assign rd_en       = fetch;
+  assign rd_chain    = turn;
+  assign rd_fb_addr  = {cur_job.half[turn], sample[8:1]};
+  assign rd_ref_addr = {cur_job.half[turn], ref_inside ? ref_index[8:1] : sample[8:1]};
+
+  always_ff @(posedge est_clk) begin
+    odd_fb_d1  <= sample[0];
+    odd_fb_d2  <= odd_fb_d1;
+    odd_ref_d1 <= ref_index[0];
+    odd_ref_d2 <= odd_ref_d1;
+    // A buffer sample is {q, i}.
+    if (phase == 3'd5) begin
+      x_new.re <= odd_ref_d2 ? rd_ref[35:24] : rd_ref[11:0];
+      x_new.im <= odd_ref_d2 ? rd_ref[47:36] : rd_ref[23:12];
+      y_new.re <= odd_fb_d2  ? rd_fb[35:24]  : rd_fb[11:0];
+      y_new.im <= odd_fb_d2  ? rd_fb[47:36]  : rd_fb[23:12];
+    end
+  end
+
+  // SLOT ISSUE
+  // Regressor history moves on whenever a reference sample inside the window
+  // was read.
+  slot_t           slot;
+  csample_t [2:0]  slot_u;
+  csample_t        slot_y;
+  logic            run_now;
+  logic signed [10:0] first_index;
+
+  assign first_index = sample - 11'(lag_use[turn]) - 11'sd1;
+  assign run_now = state == S_RUN && mode_run[turn] && first_index >= 0
+                   && first_index <= 11'sd509;
+
+  always_comb begin
+    slot = '{kind: SLOT_HOLD, exponent: exponent[turn], shift: '0};
+    case (state)
+      S_BOOT:   slot.kind = SLOT_INIT;
+      S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;
+      S_RENORM: if (mode_run[turn]) begin
+        slot.kind  = SLOT_RENORM;
+        slot.shift = renorm_shift;
+      end
+      S_RUN:    if (run_now) slot.kind = SLOT_RUN;
+      S_LAG:    if (do_move[turn]) slot.kind = move_dir_up[turn] ? SLOT_LAG_UP : SLOT_LAG_DN;
+      default: ;
+    endcase
+    slot_u[0] = x_new;
+    slot_u[1] = hist1[turn];
+    slot_u[2] = hist2[turn];
+    slot_y = y_new;
+  end
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd6 && fetch_round && mode_run[turn] && ref_inside) begin
+      hist1[turn] <= x_new;
+      hist2[turn] <= hist1[turn];
+    end
+
+  // RLS CORE
+  jc_rls_core #(.SEED_FILE(SEED_FILE)) core (
+    .clk           (est_clk),
+    .phase         (phase),
+    .slot          (slot),
+    .u             (slot_u),
+    .y             (slot_y),
+    .lambda_shift  (cfg.lambda_shift),
+    .p_bound_log2  (cfg.p_bound_log2),
+    .tail_p        (tail_p),
+    .tail_taps     (tail_taps),
+    .tail_spectrum (tail_spectrum)
+  );
+
+  // SEQUENCE
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      state     <= S_BOOT;
+      row_index <= '0;
+      row_wait  <= 1'b0;
+      sample    <= '0;
+      rec_index <= '0;
+      cur_job   <= '0;
+      mode_run  <= '0;
+      mode_frozen <= '0;
+      mode_none <= '0;
+      do_reset  <= '0;
+      do_move   <= '0;
+      move_dir_up <= '0;
+      flag_held <= '0;
+      for (int c = 0; c < 4; c++) begin
+        rows[c]      <= '0;
+        lag_use[c]   <= '0;
+        exponent[c]  <= '0;
+        acquired[c]  <= 1'b0;
+        hold[c]      <= '0;
+        far[c]       <= '0;
+        moves[c]     <= '0;
+        move_up[c]   <= 1'b0;
+        est_gain[c]  <= '0;
+        est_phase[c] <= '0;
+        est_delay[c] <= '0;
+        cor_gain[c]  <= '0;
+        cor_phase[c] <= '0;
+        cor_delay[c] <= '0;
+        updates[c]   <= '0;
+        fit_lag[c]   <= '0;
+        diag_top[c]  <= '0;
+      end
+    end else begin
+      case (state)
+        S_BOOT:
+          if (round_end) begin
+            for (int c = 0; c < 4; c++) begin
+              exponent[c] <= 8'(cfg.p_init_log2) + 8'sd2;
+              hold[c]     <= cfg.hold_windows;
+            end
+            state <= S_IDLE;
+          end
+
+        S_IDLE:
+          if (job_valid) begin
+            cur_job   <= job;
+            row_index <= '0;
+            row_wait  <= 1'b0;
+            state     <= S_CONFIG;
+          end
+
+        S_CONFIG:
+          if (!row_wait)
+            row_wait <= 1'b1;
+          else if (cfg_ack) begin
+            rows[row_index] <= cfg_row;
+            row_wait  <= 1'b0;
+            row_index <= row_index + 2'd1;
+            if (row_index == 2'd3)
+              state <= S_PLAN;
+          end
+
+        S_PLAN: begin
+          for (int c = 0; c < 4; c++) begin
+            logic present, excite, run, reset, far_peak;
+            logic signed [8:0] gap;
+            present = cur_job.present[c] && rows[c].enable;
+            excite  = cur_job.excite[c];
+            run     = present && excite;
+            gap     = 9'(signed'(cur_job.peak_lag[c])) - 9'(lag_use[c]);
+            far_peak = gap >= 9'sd2 || gap <= -9'sd2;
+            reset   = run && (!acquired[c] || (far_peak && far[c] + 2'd1 >= cfg.reacq_windows));
+            mode_run[c]    <= run;
+            mode_frozen[c] <= present && !excite;
+            mode_none[c]   <= !present;
+            do_reset[c]    <= reset;
+            do_move[c]     <= 1'b0;
+            updates[c]     <= '0;
+            if (!acquired[c])
+              lag_use[c] <= rows[c].base_lag;
+            if (run) begin
+              if (reset) begin
+                lag_use[c]  <= signed'(cur_job.peak_lag[c]);
+                exponent[c] <= 8'(cfg.p_init_log2) + 8'sd2;
+                acquired[c] <= 1'b1;
+                hold[c]     <= cfg.hold_windows;
+                far[c]      <= '0;
+                moves[c]    <= '0;
+                move_up[c]  <= 1'b0;
+              end else if (far_peak)
+                far[c] <= far[c] + 2'd1;
+              else
+                far[c] <= '0;
+            end
+          end
+          state <= S_ALIGN;
+        end
+
+        S_ALIGN:
+          if (round_end) begin
+            sample <= -11'sd2;
+            state  <= S_RESET;
+          end
+
+        S_RESET:
+          if (round_end) begin
+            sample <= sample + 11'sd1;
+            state  <= S_RENORM;
+          end
+
+        S_RENORM: begin
+          if (phase == 3'd6 && mode_run[turn])
+            exponent[turn] <= exponent[turn] + 8'(renorm_shift);
+          if (round_end) begin
+            sample <= sample + 11'sd1;
+            state  <= S_RUN;
+          end
+        end
+
+        S_RUN: begin
+          if (phase == 3'd6) begin
+            if (run_now)
+              updates[turn] <= updates[turn] + 10'd1;
+            fit_lag[turn] <= lag_use[turn];
+          end
+          if (round_end) begin
+            sample <= sample + 11'sd1;
+            if (sample == 11'sd511)
+              state <= S_SETTLE;
+          end
+        end
+
+        S_SETTLE:
+          if (round_end) begin
+            for (int c = 0; c < 4; c++) begin
+              flag_held[c] <= 1'b0;
+              if (mode_run[c]) begin
+                if (fit_valid[c] && (fit_fraction[c] > 13'(cfg.move_threshold) * 4
+                                     || fit_fraction[c] < -13'(cfg.move_threshold) * 4)) begin
+                  logic       up;
+                  logic [2:0] count;
+                  up    = fit_fraction[c] > 0;
+                  count = (moves[c] != 0 && move_up[c] == up) ? 3'(moves[c]) + 3'd1 : 3'd1;
+                  move_up[c]     <= up;
+                  move_dir_up[c] <= up;
+                  if (count >= 3'(cfg.move_windows)) begin
+                    do_move[c] <= 1'b1;
+                    moves[c]   <= '0;
+                  end else
+                    moves[c] <= 2'(count);
+                end else
+                  moves[c] <= '0;
+                if (hold[c] != 0) begin
+                  hold[c]      <= hold[c] - 6'd1;
+                  flag_held[c] <= 1'b1;
+                end else begin
+                  cor_gain[c]  <= 16'(saturate(64'(rows[c].gain_target) - 64'(est_gain[c]), 16));
+                  cor_phase[c] <= rows[c].phase_target - est_phase[c];
+                  cor_delay[c] <= 16'(saturate(64'(rows[c].delay_target) - 64'(est_delay[c]), 16));
+                end
+              end else if (hold[c] != 0)
+                flag_held[c] <= 1'b1;
+            end
+            state <= S_LAG;
+          end
+
+        S_LAG: begin
+          if (phase == 3'd6 && do_move[turn])
+            lag_use[turn] <= move_dir_up[turn] ? lag_use[turn] + 8'sd1 : lag_use[turn] - 8'sd1;
+          if (round_end)
+            state <= S_SNAP;
+        end
+
+        S_SNAP: begin
+          if (phase == 3'd5)
+            diag_top[turn] <= tail_max[35:4];
+          if (round_end) begin
+            rec_index <= '0;
+            state     <= S_RECORD;
+          end
+        end
+
+        S_RECORD:
+          if (rec_valid && rec_ready) begin
+            rec_index <= rec_index + 3'd1;
+            if (rec_index == 3'd3)
+              state <= S_IDLE;
+          end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+
+  assign job_ready = state == S_IDLE;
+  assign job_done  = state == S_RUN && round_end && sample == 11'sd511;
+  assign cfg_req   = state == S_CONFIG && !row_wait;
+  assign cfg_chain = 5'(GROUP * 4) + 5'(row_index);
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      lag[c] = lag_use[c];
+
+  // RECORDS
+  always_comb begin
+    logic [1:0] c;
+    c = rec_index[1:0];
+    rec = '0;
+    rec.chain           = 5'(GROUP * 4) + 5'(c);
+    rec.carrier         = cur_job.carrier;
+    rec.event_id        = cur_job.event_id;
+    rec.flags.updated   = mode_run[c];
+    rec.flags.frozen    = mode_frozen[c];
+    rec.flags.no_window = mode_none[c];
+    rec.flags.reacq     = do_reset[c];
+    rec.flags.lag_moved = do_move[c];
+    rec.flags.held      = flag_held[c];
+    rec.gain            = est_gain[c];
+    rec.phase           = est_phase[c];
+    rec.delay           = est_delay[c];
+    rec.cor_gain        = cor_gain[c];
+    rec.cor_phase       = cor_phase[c];
+    rec.cor_delay       = cor_delay[c];
+    rec.lag             = mode_run[c] ? fit_lag[c] : lag_use[c];
+    rec.p_exp           = exponent[c];
+    rec.skipped         = mode_run[c] ? 16'(10'd512 - updates[c]) : '0;
+    rec.p_diag_max      = diag_top[c];
+  end
+
+  assign rec_valid = state == S_RECORD;
+
+  // STATUS
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n)
+      stat <= '0;
+    else begin
+      stat.busy      <= state != S_IDLE;
+      stat.job_end   <= rec_valid && rec_ready && rec_index == 3'd3;
+      stat.reacq     <= state == S_RESET && round_end && do_reset != 0;
+      stat.lag_moved <= state == S_LAG && round_end && do_move != 0;
+      stat.rec_wait  <= rec_valid && !rec_ready;
+      for (int c = 0; c < 4; c++)
+        stat.acquired[c] <= acquired[c];
+    end
+
+endmodule

@@ -1,0 +1,679 @@
+// RLS update datapath of four interleaved chains on fourteen multipliers.
+module jc_rls_core
+  import jc_rls_pkg::*;
+#(
+  parameter string SEED_FILE = "jc_rls_seed.hex"
+) (
+  input  logic              clk,
+  input  logic [2:0]        phase,          // 0 to 6, an update starts at 0
+
+  // SLOT, TAKEN IN PHASE 6
+  input  slot_t             slot,
+  input  csample_t [2:0]    u,              // u[0] is x(n-L+1)
+  input  csample_t          y,
+
+  // SETTINGS
+  input  logic [4:0]        lambda_shift,
+  input  logic signed [5:0] p_bound_log2,
+
+  // STATE OF THE CHAIN IN WINDOW 3, PHASE 6
+  output pstate_t           tail_p,
+  output taps_t             tail_taps,
+  output spectrum_t         tail_spectrum
+);
+
+  // SLOT WINDOWS
+  // Window w holds the update that is 7w to 7w+6 cycles old.
+  typedef struct packed {
+    slot_kind_t        kind;
+    logic signed [7:0] exponent;
+    logic signed [6:0] shift;
+    logic              forget;
+    logic [3:0]        npi;
+    logic signed [3:0] eg;
+    logic signed [7:0] p_shift;
+    logic signed [7:0] t_shift;
+  } scalars_t;
+
+  scalars_t          sc     [4];
+  csample_t [2:0]    win_u  [2];
+  csample_t          win_y  [2];
+  logic              forget_now;   // found in cycle 0
+  logic [3:0]        npi_now;      // found in cycle 5
+  logic signed [3:0] rc_eg;        // cycles 11 to 17
+
+  always_ff @(posedge clk)
+    if (phase == 3'd6) begin
+      sc[0]    <= '{kind: slot.kind, exponent: slot.exponent, shift: slot.shift, default: '0};
+      win_u[0] <= u;
+      win_y[0] <= y;
+      win_u[1] <= win_u[0];
+      win_y[1] <= win_y[0];
+      for (int w = 1; w < 4; w++)
+        sc[w] <= sc[w-1];
+    end else begin
+      // per-update scalars as they are found
+      if (phase == 3'd0)
+        sc[0].forget <= forget_now;
+      if (phase == 3'd5)
+        sc[0].npi <= npi_now;
+      if (phase == 3'd0) begin
+        sc[1].p_shift <= 8'(2 * int'(sc[1].npi) + int'(sc[1].exponent) - 20);
+        sc[1].t_shift <= 8'(int'(sc[1].npi) + int'(sc[1].exponent) - 15);
+      end
+      if (phase == 3'd0)
+        sc[2].eg <= rc_eg;
+    end
+
+  function automatic logic runs(input scalars_t s);
+    return s.kind == SLOT_RUN;
+  endfunction
+
+  // Sample views
+  function automatic operand_t op_s(input sample_t v);
+    return operand_t'(v);
+  endfunction
+
+  function automatic operand_t op_n(input sample_t v);
+    return -operand_t'(v);
+  endfunction
+
+  // P RING
+  // pos[0] is written by the update units and rounded for P·v. pos[1] to
+  // pos[3] delay each group to its update unit 21 cycles later. A group moves
+  // on in the phase that the next chain overwrites it in pos[0]: group 0 in
+  // phase 2, group 1 in phase 3, group 2 in phase 4.
+  pstate_t pos [4];
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd2)
+      for (int w = 1; w < 4; w++) begin
+        pos[w].p00  <= pos[w-1].p00;
+        pos[w].p01r <= pos[w-1].p01r;
+        pos[w].p01i <= pos[w-1].p01i;
+      end
+    if (phase == 3'd3)
+      for (int w = 1; w < 4; w++) begin
+        pos[w].p02r <= pos[w-1].p02r;
+        pos[w].p11  <= pos[w-1].p11;
+        pos[w].p02i <= pos[w-1].p02i;
+      end
+    if (phase == 3'd4)
+      for (int w = 1; w < 4; w++) begin
+        pos[w].p12r <= pos[w-1].p12r;
+        pos[w].p22  <= pos[w-1].p22;
+        pos[w].p12i <= pos[w-1].p12i;
+      end
+  end
+
+  // P OPERANDS
+  // Step 1, one group a cycle, 24 to 26 cycles into the update.
+  function automatic operand_t p_op(input mword_t m);
+    return operand_t'(saturate(round_shift(64'(m), 18), 18));
+  endfunction
+
+  operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
+
+  always_ff @(posedge clk)
+    case (phase)
+      3'd3: begin
+        p18_00  <= p_op(pos[0].p00);
+        p18_01r <= p_op(pos[0].p01r);
+        p18_01i <= p_op(pos[0].p01i);
+      end
+      3'd4: begin
+        p18_02r <= p_op(pos[0].p02r);
+        p18_11  <= p_op(pos[0].p11);
+        p18_02i <= p_op(pos[0].p02i);
+      end
+      3'd5: begin
+        p18_12r <= p_op(pos[0].p12r);
+        p18_22  <= p_op(pos[0].p22);
+        p18_12i <= p_op(pos[0].p12i);
+      end
+      default: ;
+    endcase
+
+  // FORGETTING TEST
+  // Uses the diagonal before the update, in pos[0] in cycle 0.
+
+  always_comb begin
+    int bound;
+    bound = int'(p_bound_log2) + 34 - int'(sc[0].exponent);
+    forget_now = 1'b1;
+    if (bound <= 0)
+      forget_now = 1'b0;
+    else if (bound < 36)
+      if ((pos[0].p00 >>> bound) != 0 || (pos[0].p11 >>> bound) != 0 || (pos[0].p22 >>> bound) != 0)
+        forget_now = 1'b0;
+  end
+
+  // MULTIPLIERS
+  // Operands are loaded in the cycle before the product, which is registered
+  // at the end of its own cycle.
+  operand_t opa  [14];
+  operand_t opb  [14];
+  product_t prod [14];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 14; l++)
+      prod[l] <= opa[l] * opb[l];
+
+  // Values the operand loads use, defined further down
+  operand_t pi18_new [6];   // pi18 being rounded, cycle 6
+  operand_t pi18_b   [6];   // pi18, cycles 14 to 20
+  operand_t k_now    [4];   // gain parts being rounded from lanes 10 to 13
+  operand_t k_reg    [6];   // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
+  operand_t e_re, e_im;     // a-priori error, cycles 14 to 20
+  operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
+  taps_t    tap_ring [4];
+
+  function automatic operand_t h_op(input tap_t h);
+    return operand_t'(saturate(round_shift(64'(h), 14), 18));
+  endfunction
+
+  // OPERAND LOADS
+  always_ff @(posedge clk) begin
+    csample_t u0, u1, u2;
+    csample_t v0, v1, v2;
+    taps_t    h;
+    u0 = win_u[0][0];  u1 = win_u[0][1];  u2 = win_u[0][2];
+    v0 = win_u[1][0];  v1 = win_u[1][1];  v2 = win_u[1][2];
+    h  = tap_ring[1];
+
+    case (phase)
+      3'd0: begin
+        // P·v row 0, Re on lanes 0-4, Im on lanes 5-9
+        opa[0] <= p18_00;   opb[0] <= op_s(u0.re);
+        opa[1] <= p18_01r;  opb[1] <= op_s(u1.re);
+        opa[2] <= p18_01i;  opb[2] <= op_s(u1.im);
+        opa[3] <= p18_02r;  opb[3] <= op_s(u2.re);
+        opa[4] <= p18_02i;  opb[4] <= op_s(u2.im);
+        opa[5] <= p18_00;   opb[5] <= op_n(u0.im);
+        opa[6] <= p18_01i;  opb[6] <= op_s(u1.re);
+        opa[7] <= p18_01r;  opb[7] <= op_n(u1.im);
+        opa[8] <= p18_02i;  opb[8] <= op_s(u2.re);
+        opa[9] <= p18_02r;  opb[9] <= op_n(u2.im);
+        // Newton product r0 d
+        opa[10] <= rc_n2_seed;  opb[10] <= rc_n2_step;
+      end
+      3'd1: begin
+        // P·v row 1
+        opa[0] <= p18_11;   opb[0] <= op_s(u1.re);
+        opa[1] <= p18_01r;  opb[1] <= op_s(u0.re);
+        opa[2] <= p18_01i;  opb[2] <= op_n(u0.im);
+        opa[3] <= p18_12r;  opb[3] <= op_s(u2.re);
+        opa[4] <= p18_12i;  opb[4] <= op_s(u2.im);
+        opa[5] <= p18_11;   opb[5] <= op_n(u1.im);
+        opa[6] <= p18_01i;  opb[6] <= op_n(u0.re);
+        opa[7] <= p18_01r;  opb[7] <= op_n(u0.im);
+        opa[8] <= p18_12i;  opb[8] <= op_s(u2.re);
+        opa[9] <= p18_12r;  opb[9] <= op_n(u2.im);
+        // lag-one sum, u1 conj(u2)
+        opa[10] <= op_s(u1.re);  opb[10] <= op_s(u2.re);
+        opa[11] <= op_s(u1.im);  opb[11] <= op_s(u2.im);
+        opa[12] <= op_s(u1.im);  opb[12] <= op_s(u2.re);
+        opa[13] <= op_s(u1.re);  opb[13] <= op_n(u2.im);
+      end
+      3'd2: begin
+        // P·v row 2
+        opa[0] <= p18_22;   opb[0] <= op_s(u2.re);
+        opa[1] <= p18_02r;  opb[1] <= op_s(u0.re);
+        opa[2] <= p18_02i;  opb[2] <= op_n(u0.im);
+        opa[3] <= p18_12r;  opb[3] <= op_s(u1.re);
+        opa[4] <= p18_12i;  opb[4] <= op_n(u1.im);
+        opa[5] <= p18_22;   opb[5] <= op_n(u2.im);
+        opa[6] <= p18_02i;  opb[6] <= op_n(u0.re);
+        opa[7] <= p18_02r;  opb[7] <= op_n(u0.im);
+        opa[8] <= p18_12i;  opb[8] <= op_n(u1.re);
+        opa[9] <= p18_12r;  opb[9] <= op_n(u1.im);
+        // gain vector k0, k1
+        opa[10] <= pi18_b[0];  opb[10] <= rc_r_now;
+        opa[11] <= pi18_b[1];  opb[11] <= rc_r_now;
+        opa[12] <= pi18_b[2];  opb[12] <= rc_r_now;
+        opa[13] <= pi18_b[3];  opb[13] <= rc_r_now;
+      end
+      3'd3: begin
+        // a-priori error, Re(u^T h) on lanes 0-5, Im on lanes 6-11
+        opa[0]  <= h_op(h.h0r);  opb[0]  <= op_s(v0.re);
+        opa[1]  <= h_op(h.h0i);  opb[1]  <= op_n(v0.im);
+        opa[2]  <= h_op(h.h1r);  opb[2]  <= op_s(v1.re);
+        opa[3]  <= h_op(h.h1i);  opb[3]  <= op_n(v1.im);
+        opa[4]  <= h_op(h.h2r);  opb[4]  <= op_s(v2.re);
+        opa[5]  <= h_op(h.h2i);  opb[5]  <= op_n(v2.im);
+        opa[6]  <= h_op(h.h0i);  opb[6]  <= op_s(v0.re);
+        opa[7]  <= h_op(h.h0r);  opb[7]  <= op_s(v0.im);
+        opa[8]  <= h_op(h.h1i);  opb[8]  <= op_s(v1.re);
+        opa[9]  <= h_op(h.h1r);  opb[9]  <= op_s(v1.im);
+        opa[10] <= h_op(h.h2i);  opb[10] <= op_s(v2.re);
+        opa[11] <= h_op(h.h2r);  opb[11] <= op_s(v2.im);
+        // gain vector k2
+        opa[12] <= pi18_b[4];  opb[12] <= rc_r_hold;
+        opa[13] <= pi18_b[5];  opb[13] <= rc_r_hold;
+      end
+      3'd4: begin
+        // P update group 0: p00, p01r, p01i
+        opa[0] <= k_now[0];  opb[0] <= pi18_b[0];
+        opa[1] <= k_now[1];  opb[1] <= pi18_b[1];
+        opa[2] <= k_now[0];  opb[2] <= pi18_b[2];
+        opa[3] <= k_now[1];  opb[3] <= pi18_b[3];
+        opa[4] <= k_now[1];  opb[4] <= pi18_b[2];
+        opa[5] <= k_now[0];  opb[5] <= -pi18_b[3];
+        // tap steps k0 e and k1 e
+        opa[6]  <= k_now[0];  opb[6]  <= e_re;
+        opa[7]  <= k_now[1];  opb[7]  <= -e_im;
+        opa[8]  <= k_now[0];  opb[8]  <= e_im;
+        opa[9]  <= k_now[1];  opb[9]  <= e_re;
+        opa[10] <= k_now[2];  opb[10] <= e_re;
+        opa[11] <= k_now[3];  opb[11] <= -e_im;
+        opa[12] <= k_now[2];  opb[12] <= e_im;
+        opa[13] <= k_now[3];  opb[13] <= e_re;
+      end
+      3'd5: begin
+        // P update group 1: p02r, p11, p02i
+        opa[0] <= k_reg[0];  opb[0] <= pi18_b[4];
+        opa[1] <= k_reg[1];  opb[1] <= pi18_b[5];
+        opa[2] <= k_reg[2];  opb[2] <= pi18_b[2];
+        opa[3] <= k_reg[3];  opb[3] <= pi18_b[3];
+        opa[4] <= k_reg[1];  opb[4] <= pi18_b[4];
+        opa[5] <= k_reg[0];  opb[5] <= -pi18_b[5];
+        // tap step k2 e
+        opa[6] <= k_now[2];  opb[6] <= e_re;
+        opa[7] <= k_now[3];  opb[7] <= -e_im;
+        opa[8] <= k_now[2];  opb[8] <= e_im;
+        opa[9] <= k_now[3];  opb[9] <= e_re;
+        // Newton product g r0
+        opa[10] <= rc_n1_seed;  opb[10] <= rc_n1_mant;
+      end
+      default: begin
+        // P update group 2: p12r, p22, p12i
+        opa[0] <= k_reg[2];  opb[0] <= pi18_b[4];
+        opa[1] <= k_reg[3];  opb[1] <= pi18_b[5];
+        opa[2] <= k_reg[4];  opb[2] <= pi18_b[4];
+        opa[3] <= k_reg[5];  opb[3] <= pi18_b[5];
+        opa[4] <= k_reg[3];  opb[4] <= pi18_b[4];
+        opa[5] <= k_reg[2];  opb[5] <= -pi18_b[5];
+        // quadratic form Re(u pi18)
+        opa[6]  <= pi18_new[0];  opb[6]  <= op_s(u0.re);
+        opa[7]  <= pi18_new[1];  opb[7]  <= op_n(u0.im);
+        opa[8]  <= pi18_new[2];  opb[8]  <= op_s(u1.re);
+        opa[9]  <= pi18_new[3];  opb[9]  <= op_n(u1.im);
+        opa[10] <= pi18_new[4];  opb[10] <= op_s(u2.re);
+        opa[11] <= pi18_new[5];  opb[11] <= op_n(u2.im);
+        // reference power |u1|^2
+        opa[12] <= op_s(u1.re);  opb[12] <= op_s(u1.re);
+        opa[13] <= op_s(u1.im);  opb[13] <= op_s(u1.im);
+      end
+    endcase
+  end
+
+  // PI AND ITS NORMALIZATION
+  // Row r's parts are summed r+2 cycles into the update. n_pi comes from all
+  // six parts in cycle 5 and the rounding in cycle 6.
+  logic signed [31:0] pi_part [6];   // pi0r pi0i pi1r pi1i pi2r pi2i
+  operand_t           pi18_a [6];
+
+  always_ff @(posedge clk) begin
+    logic signed [31:0] sr, si;
+    sr = 32'(prod[0]) + 32'(prod[1]) + 32'(prod[2]) + 32'(prod[3]) + 32'(prod[4]);
+    si = 32'(prod[5]) + 32'(prod[6]) + 32'(prod[7]) + 32'(prod[8]) + 32'(prod[9]);
+    case (phase)
+      3'd2: begin pi_part[0] <= sr; pi_part[1] <= si; end
+      3'd3: begin pi_part[2] <= sr; pi_part[3] <= si; end
+      3'd4: begin pi_part[4] <= sr; pi_part[5] <= si; end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    logic [31:0] ored;
+    ored = '0;
+    for (int i = 0; i < 6; i++)
+      ored |= ones_mag(pi_part[i]);
+    npi_now = '0;
+    for (int b = 16; b < 31; b++)
+      if (ored[b])
+        npi_now = 4'(b - 15);
+  end
+
+  always_comb
+    for (int i = 0; i < 6; i++)
+      pi18_new[i] = operand_t'(round_shift(64'(pi_part[i]), int'(sc[0].npi)));
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6)
+      pi18_a <= pi18_new;
+    if (phase == 3'd6)
+      pi18_b <= pi18_a;
+  end
+
+  // DENOMINATOR
+  // q in cycle 8, gamma in cycle 9.
+  logic signed [33:0] quad;
+  logic [5:0]         align;
+  logic [5:0]         quad_down;
+  logic [41:0]        gamma_base;
+  logic [41:0]        gamma;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd1)
+      quad <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+
+    if (phase == 3'd0) begin
+      int a;
+      a = 38 - int'(sc[1].npi) - int'(sc[1].exponent);
+      align     <= (a > 40) ? 6'd40 : 6'(a);
+      quad_down <= (a > 40) ? ((a - 40 > 33) ? 6'd33 : 6'(a - 40)) : 6'd0;
+    end
+
+    if (phase == 3'd1)
+      gamma_base <= (42'd1 << align) - (42'd1 << (align - 6'(lambda_shift)));
+
+    if (phase == 3'd2)
+      gamma <= gamma_base + 42'($signed(quad >>> quad_down));
+  end
+
+  // RECIPROCAL
+  jc_rls_recip #(.SEED_FILE(SEED_FILE)) u_recip (
+    .clk     (clk),
+    .phase   (phase),
+    .gamma   (gamma),
+    .align   (align),
+    .product (prod[10]),
+    .n1_seed (rc_n1_seed),
+    .n1_mant (rc_n1_mant),
+    .n2_seed (rc_n2_seed),
+    .n2_step (rc_n2_step),
+    .r_now   (rc_r_now),
+    .r_hold  (rc_r_hold),
+    .eg      (rc_eg)
+  );
+
+  // GAIN VECTOR
+  // Lanes 10 to 13 give k0 and k1 in cycle 18, lanes 12 and 13 give k2 in
+  // cycle 19. They are rounded on the way into the operand registers.
+  always_comb
+    for (int i = 0; i < 4; i++)
+      k_now[i] = operand_t'(saturate(round_shift(64'(prod[10+i]), 16 + int'(sc[2].eg)), 18));
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4)
+      for (int i = 0; i < 4; i++)
+        k_reg[i] <= runs(sc[2]) ? k_now[i] : '0;
+    if (phase == 3'd5) begin
+      k_reg[4] <= runs(sc[2]) ? k_now[2] : '0;
+      k_reg[5] <= runs(sc[2]) ? k_now[3] : '0;
+    end
+  end
+
+  // A-PRIORI ERROR
+  logic signed [33:0] fit_re, fit_im;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd5) begin
+      fit_re <= 34'(prod[0]) + 34'(prod[1]) + 34'(prod[2]) + 34'(prod[3]) + 34'(prod[4]) + 34'(prod[5]);
+      fit_im <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+    end
+    if (phase == 3'd6) begin
+      e_re <= operand_t'(saturate(round_shift((64'(win_y[1].re) <<< 14) - 64'(fit_re), 9), 18));
+      e_im <= operand_t'(saturate(round_shift((64'(win_y[1].im) <<< 14) - 64'(fit_im), 9), 18));
+    end
+  end
+
+  // TAP STEPS
+  // Steps of taps 0 and 1 are summed in cycle 20, tap 2 in cycle 21. They
+  // wait for the shared shifters, free in cycles 24 and 25.
+  logic signed [36:0] step [6];   // h0r h0i h1r h1i h2r h2i
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6) begin
+      step[0] <= 37'(prod[6]) + 37'(prod[7]);
+      step[1] <= 37'(prod[8]) + 37'(prod[9]);
+      step[2] <= 37'(prod[10]) + 37'(prod[11]);
+      step[3] <= 37'(prod[12]) + 37'(prod[13]);
+    end
+    if (phase == 3'd0) begin
+      step[4] <= 37'(prod[6]) + 37'(prod[7]);
+      step[5] <= 37'(prod[8]) + 37'(prod[9]);
+    end
+  end
+
+  // P UPDATE PRODUCTS
+  // Unit 0 updates p00, p02r, p12r, unit 1 p01r, p11, p22 and unit 2 p01i,
+  // p02i, p12i. Group g's w is summed in cycle 20+g.
+  logic signed [36:0] w_sum [3];
+
+  always_ff @(posedge clk)
+    if (phase inside {3'd6, 3'd0, 3'd1}) begin
+      w_sum[0] <= 37'(prod[0]) + 37'(prod[1]);
+      w_sum[1] <= 37'(prod[2]) + 37'(prod[3]);
+      w_sum[2] <= 37'(prod[4]) + 37'(prod[5]);
+    end
+
+  // SHARED SHIFTERS
+  // Cycles 21 to 23 shift the P steps of groups 0 to 2 (or the old words in a
+  // renormalization), cycles 24 and 25 the tap steps.
+  logic signed [XW-2:0] sh_in  [3];
+  logic signed [7:0]    sh_amt [3];
+  logic signed [XW-1:0] sh_out [3];
+  logic signed [XW-1:0] sh_q   [3];
+  mword_t               old    [3];
+
+  always_comb begin
+    scalars_t s3;
+    s3 = sc[3];
+    case (phase)
+      3'd0: begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
+      3'd1: begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
+      default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22; old[2] = pos[3].p12i; end
+    endcase
+    for (int i = 0; i < 3; i++) begin
+      if (phase inside {3'd0, 3'd1, 3'd2}) begin
+        if (s3.kind == SLOT_RENORM) begin
+          sh_in[i]  = (XW-1)'(old[i]);
+          sh_amt[i] = -8'(s3.shift);
+        end else begin
+          sh_in[i]  = w_sum[i];
+          sh_amt[i] = s3.p_shift;
+        end
+      end else begin
+        sh_amt[i] = s3.t_shift;
+        if (phase == 3'd3)
+          sh_in[i] = step[i];
+        else
+          sh_in[i] = step[i+3];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_shift
+    jc_rls_shift u_shift (.value(sh_in[i]), .amount(sh_amt[i]), .result(sh_out[i]));
+  end
+
+  always_ff @(posedge clk)
+    sh_q <= sh_out;
+
+  // P UPDATE
+  // Subtraction in cycle 22+g, forgetting and limits in 23+g, then pos[0].
+  // Lag moves take their words from pos[3] here, p01 from a copy made in
+  // cycle 23 because group 0 has moved on by cycle 24.
+  logic signed [39:0] pre [3];
+  mword_t             p01r_copy, p01i_copy;
+
+  function automatic mword_t larger(input mword_t a, input mword_t b);
+    return (a > b) ? a : b;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    scalars_t s3;
+    s3 = sc[3];
+    if (phase == 3'd2) begin
+      p01r_copy <= pos[3].p01r;
+      p01i_copy <= pos[3].p01i;
+    end
+    if (phase inside {3'd1, 3'd2, 3'd3}) begin
+      mword_t o [3];
+      case (phase)
+        3'd1: begin o[0] = pos[3].p00;  o[1] = pos[3].p01r; o[2] = pos[3].p01i; end
+        3'd2: begin o[0] = pos[3].p02r; o[1] = pos[3].p11;  o[2] = pos[3].p02i; end
+        default: begin o[0] = pos[3].p12r; o[1] = pos[3].p22; o[2] = pos[3].p12i; end
+      endcase
+      for (int i = 0; i < 3; i++)
+        case (s3.kind)
+          SLOT_RUN:    pre[i] <= 40'(o[i]) - 40'(sh_q[i]);
+          SLOT_RENORM: pre[i] <= 40'(sh_q[i]);
+          SLOT_INIT:   pre[i] <= '0;
+          default:     pre[i] <= 40'(o[i]);
+        endcase
+      if (s3.kind == SLOT_INIT && phase == 3'd1)
+        pre[0] <= 40'sd1 <<< 32;
+      if (s3.kind == SLOT_INIT && phase inside {3'd2, 3'd3})
+        pre[1] <= 40'sd1 <<< 32;
+      if (s3.kind == SLOT_LAG_UP)
+        case (phase)
+          3'd1: begin
+            pre[0] <= 40'(pos[3].p11);
+            pre[1] <= 40'(pos[3].p12r);
+            pre[2] <= 40'(pos[3].p12i);
+          end
+          3'd2: begin
+            pre[0] <= '0;
+            pre[1] <= 40'(pos[3].p22);
+            pre[2] <= '0;
+          end
+          default: begin
+            pre[0] <= '0;
+            pre[1] <= 40'(larger(pos[3].p11, pos[3].p22));
+            pre[2] <= '0;
+          end
+        endcase
+      if (s3.kind == SLOT_LAG_DN)
+        case (phase)
+          3'd1: begin
+            pre[0] <= 40'(larger(pos[3].p00, pos[3].p11));
+            pre[1] <= '0;
+            pre[2] <= '0;
+          end
+          3'd2: begin
+            pre[0] <= '0;
+            pre[1] <= 40'(pos[3].p00);
+            pre[2] <= '0;
+          end
+          default: begin
+            pre[0] <= 40'(p01r_copy);
+            pre[1] <= 40'(pos[3].p11);
+            pre[2] <= 40'(p01i_copy);
+          end
+        endcase
+    end
+  end
+
+  // Forgetting is Mij + (Mij >> m) on the unsaturated difference.
+  mword_t fresh [3];
+  logic   diag  [3];
+
+  always_comb begin
+    scalars_t s3;
+    s3 = sc[3];
+    diag[0] = phase == 3'd2;
+    diag[1] = phase inside {3'd3, 3'd4};
+    diag[2] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      logic signed [63:0] v;
+      v = 64'(pre[i]);
+      if (s3.kind == SLOT_RUN) begin
+        if (s3.forget)
+          v = v + (v >>> lambda_shift);
+        v = saturate(v, MW);
+        if (diag[i] && v < 1)
+          v = 64'sd1;
+      end
+      fresh[i] = mword_t'(v);
+    end
+  end
+
+  always_ff @(posedge clk)
+    case (phase)
+      3'd2: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
+      3'd3: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
+      3'd4: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
+      default: ;
+    endcase
+
+  // TAPS
+  // New taps are written in place in tap_ring[3] in cycles 25 and 26 and the
+  // set moves to tap_ring[0] in cycle 27, through the lag move if any.
+  always_ff @(posedge clk) begin
+    scalars_t s3;
+    s3 = sc[3];
+    if (phase == 3'd6) begin
+      tap_ring[1] <= tap_ring[0];
+      tap_ring[2] <= tap_ring[1];
+      tap_ring[3] <= tap_ring[2];
+      case (s3.kind)
+        SLOT_INIT:   tap_ring[0] <= '0;
+        SLOT_LAG_UP: tap_ring[0] <= '{h0r: tap_ring[3].h1r, h0i: tap_ring[3].h1i,
+                                      h1r: tap_ring[3].h2r, h1i: tap_ring[3].h2i,
+                                      h2r: '0, h2i: '0};
+        SLOT_LAG_DN: tap_ring[0] <= '{h0r: '0, h0i: '0,
+                                      h1r: tap_ring[3].h0r, h1i: tap_ring[3].h0i,
+                                      h2r: tap_ring[3].h1r, h2i: tap_ring[3].h1i};
+        default:     tap_ring[0] <= tap_ring[3];
+      endcase
+    end else if (runs(s3)) begin
+      if (phase == 3'd4) begin
+        tap_ring[3].h0r <= tap_t'(saturate(64'(tap_ring[3].h0r) + 64'(sh_q[0]), HW));
+        tap_ring[3].h0i <= tap_t'(saturate(64'(tap_ring[3].h0i) + 64'(sh_q[1]), HW));
+        tap_ring[3].h1r <= tap_t'(saturate(64'(tap_ring[3].h1r) + 64'(sh_q[2]), HW));
+      end
+      if (phase == 3'd5) begin
+        tap_ring[3].h1i <= tap_t'(saturate(64'(tap_ring[3].h1i) + 64'(sh_q[0]), HW));
+        tap_ring[3].h2r <= tap_t'(saturate(64'(tap_ring[3].h2r) + 64'(sh_q[1]), HW));
+        tap_ring[3].h2i <= tap_t'(saturate(64'(tap_ring[3].h2i) + 64'(sh_q[2]), HW));
+      end
+    end
+  end
+
+  // REFERENCE SPECTRUM
+  // The lag-one sum is updated in cycle 3 and the power in cycle 8, each in
+  // the ring position of its window.
+  spectrum_t spec_ring [4];
+
+  function automatic sum_t forgotten(input sum_t v, input logic en, input logic [4:0] m);
+    if (!en)
+      return v;
+    return v - (v >>> (m + 5'd2));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6) begin
+      spec_ring[0] <= spec_ring[3];
+      for (int w = 1; w < 4; w++)
+        spec_ring[w] <= spec_ring[w-1];
+    end
+    if (phase == 3'd3) begin
+      if (sc[0].kind == SLOT_INIT) begin
+        spec_ring[0].cr <= '0;
+        spec_ring[0].ci <= '0;
+      end else if (runs(sc[0])) begin
+        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift)
+                           + sum_t'(prod[10]) + sum_t'(prod[11]);
+        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift)
+                           + sum_t'(prod[12]) + sum_t'(prod[13]);
+      end
+    end
+    if (phase == 3'd1) begin
+      if (sc[1].kind == SLOT_INIT)
+        spec_ring[1].w <= '0;
+      else if (runs(sc[1]))
+        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift)
+                          + sum_t'(prod[12]) + sum_t'(prod[13]);
+    end
+  end
+
+  // TAIL STATE
+  assign tail_p        = pos[0];
+  assign tail_taps     = tap_ring[3];
+  assign tail_spectrum = spec_ring[3];
+
+endmodule

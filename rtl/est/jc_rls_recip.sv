@@ -1,0 +1,91 @@
+// Reciprocal of the RLS denominator by seed table and one Newton step.
+module jc_rls_recip
+  import jc_rls_pkg::*;
+#(
+  parameter string SEED_FILE = "jc_rls_seed.hex"
+) (
+  input  logic              clk,
+  input  logic [2:0]        phase,
+  input  logic [41:0]       gamma,      // update cycle 10, phase 3
+  input  logic [5:0]        align,      // A, same cycle
+  input  product_t          product,    // multiplier products, cycles 14 and 16
+  output operand_t          n1_seed,    // operands of g*r0, cycle 12
+  output operand_t          n1_mant,
+  output operand_t          n2_seed,    // operands of r0*d, cycle 14
+  output operand_t          n2_step,
+  output operand_t          r_now,      // reciprocal, cycle 16
+  output operand_t          r_hold,     // cycles 17 to 22
+  output logic signed [3:0] eg          // gamma exponent, cycles 11 to 17
+);
+
+  // LEADING ONE
+  // gamma below 2^(A-1) counts as 2^(A-1).
+  logic [41:0] gamma_q;
+  logic [5:0]  lead;
+  logic        floor_hit;
+
+  function automatic logic [5:0] top_bit(input logic [41:0] v);
+    top_bit = '0;
+    for (int i = 0; i < 42; i++)
+      if (v[i])
+        top_bit = 6'(i);
+  endfunction
+
+  always_ff @(posedge clk)
+    if (phase == 3'd3) begin
+      logic [5:0] t;
+      t = top_bit(gamma);
+      floor_hit <= t < align - 6'd1;
+      lead      <= (t < align - 6'd1) ? align - 6'd1 : t;
+      eg        <= (t < align - 6'd1) ? -4'sd1 : 4'(signed'(7'(t) - 7'(align)));
+      gamma_q   <= gamma;
+    end
+
+  // MANTISSA AND SEED
+  // The seed address comes straight from the shifter, so the block RAM's own
+  // address register is this stage's register. A lead of 15 only occurs at
+  // the largest E and n_pi, and is read as a left shift by one.
+  logic [16:0] mant;
+  logic [16:0] mant_q;
+  logic [15:0] seed_q;
+  logic [15:0] seed_hold;
+
+  (* ram_style = "block" *) logic [15:0] seed_rom [1024];
+  initial $readmemh(SEED_FILE, seed_rom);
+
+  always_comb
+    if (floor_hit)
+      mant = 17'h10000;
+    else if (lead < 6'd16)
+      mant = 17'(gamma_q << 1);
+    else
+      mant = 17'(gamma_q >> (lead - 6'd16));
+
+  always_ff @(posedge clk)
+    seed_q <= seed_rom[mant[15:6]];
+
+  always_ff @(posedge clk)
+    if (phase == 3'd4)
+      mant_q <= mant;
+
+  always_ff @(posedge clk)
+    if (phase == 3'd5)
+      seed_hold <= seed_q;
+
+  assign n1_seed = operand_t'(seed_q);
+  assign n1_mant = operand_t'(mant_q);
+
+  // NEWTON STEP
+  // d = round(2^33 - g*r0, 16), then r = round(r0*d, 16).
+  logic signed [36:0] diff;
+
+  assign diff    = 37'sh2_0000_0000 - 37'(product) + 37'sh8000;
+  assign n2_seed = operand_t'(seed_hold);
+  assign n2_step = operand_t'(diff[33:16]);
+  assign r_now   = operand_t'((37'(product) + 37'sh8000) >>> 16);
+
+  always_ff @(posedge clk)
+    if (phase == 3'd2)
+      r_hold <= r_now;
+
+endmodule

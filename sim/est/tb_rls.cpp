@@ -1,0 +1,514 @@
+// Smoke test of jc_rls against the bit-exact RLS model.
+//
+// Usage: tb_rls JOBS [SEED] [FAULT]
+// Every slot the RTL issues is applied to the model's state of that chain,
+// and the chain's RTL state (P words, taps, reference sums) is compared with
+// it when the chain's next slot is issued, 28 cycles later. Records are
+// checked against a job-level reference of acquisition, hold and skips.
+// FAULT = 1 corrupts one model tap once, to show that the comparison fails.
+
+#include "Vjc_rls.h"
+#include "Vjc_rls___024root.h"
+#include "verilated.h"
+
+#include "signal/traffic.h"
+#include "tracker/fixed.h"
+#include "tracker/rls.h"
+
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <vector>
+
+using namespace jc;
+
+namespace {
+
+constexpr int CHAINS = 4;
+constexpr int SAMPLES = 512;
+constexpr int GROUP = 0;
+
+// SLOT KINDS (jc_rls_pkg)
+enum { HOLD = 0, RUN = 1, INIT = 2, RENORM = 3, LAG_UP = 4, LAG_DN = 5 };
+
+// FIELD ACCESS
+template <typename W>
+uint64_t bits(const W& wide, int low, int width)
+{
+    uint64_t value = 0;
+    for (int i = 0; i < width; i++) {
+        const int bit = low + i;
+        if ((wide[bit / 32] >> (bit % 32)) & 1u)
+            value |= uint64_t(1) << i;
+    }
+    return value;
+}
+
+int64_t sext(uint64_t value, int width)
+{
+    const uint64_t sign = uint64_t(1) << (width - 1);
+    return int64_t((value ^ sign) - sign);
+}
+
+struct Settings {
+    int lambda_shift = 14;
+    int p_bound_log2 = 0;
+    int p_init_log2 = -1;
+    int hold_windows = 16;
+    int move_windows = 2;
+    int reacq_windows = 3;
+    int move_threshold = 614;
+
+    uint64_t packed() const
+    {
+        // est_cfg_t, most significant field first
+        uint64_t v = 0;
+        v = (v << 5) | uint64_t(lambda_shift & 31);
+        v = (v << 6) | uint64_t(p_bound_log2 & 63);
+        v = (v << 6) | uint64_t(p_init_log2 & 63);
+        v = (v << 6) | uint64_t(hold_windows & 63);
+        v = (v << 2) | uint64_t(move_windows & 3);
+        v = (v << 2) | uint64_t(reacq_windows & 3);
+        v = (v << 10) | uint64_t(move_threshold & 1023);
+        return v;
+    }
+};
+
+struct ChainRef {
+    RlsState rls;
+    int lag = 0;
+    bool acquired = false;
+    int hold = 0;
+    int far = 0;
+};
+
+struct JobPlan {
+    bool present[CHAINS];
+    bool excite[CHAINS];
+    int half[CHAINS];
+    int peak_lag[CHAINS];
+    uint16_t event_id;
+};
+
+class Bench {
+public:
+    Bench(uint64_t seed, bool fault) : source_(seed), random_(seed * 7 + 1), fault_(fault)
+    {
+        top_.reset(new Vjc_rls);
+        for (int c = 0; c < CHAINS; c++)
+            for (int h = 0; h < 2; h++)
+                for (int n = 0; n < SAMPLES; n++)
+                    ref_[c][h][n] = fb_[c][h][n] = 0;
+    }
+
+    int run(int jobs);
+
+private:
+    void tick();
+    void drive_buffer();
+    void check_slot();
+    void make_job(int index, JobPlan& plan);
+    void expect_records(const JobPlan& plan);
+    void fail(const char* what, int chain, int64_t rtl, int64_t model);
+
+    std::unique_ptr<Vjc_rls> top_;
+    WindowSource source_;
+    Random random_;
+    bool fault_;
+    bool fault_done_ = false;
+    Settings settings_;
+    RlsConfig rls_config_;
+
+    uint32_t ref_[CHAINS][2][SAMPLES];
+    uint32_t fb_[CHAINS][2][SAMPLES];
+    int16_t x_re_[CHAINS][SAMPLES], x_im_[CHAINS][SAMPLES];
+    int16_t y_re_[CHAINS][SAMPLES], y_im_[CHAINS][SAMPLES];
+
+    // model state of every chain as the RTL's slots have left it
+    RlsState state_[CHAINS];
+    bool state_known_[CHAINS] = {};
+    ChainRef chain_[CHAINS];
+
+    // read port pipeline
+    std::deque<std::pair<uint64_t, uint64_t>> read_pipe_;
+    // configuration answer countdown
+    int cfg_delay_ = -1;
+    int cfg_chain_ = 0;
+
+    std::vector<uint64_t> records_;
+    int64_t cycle_ = 0;
+    int64_t trace_until_ = -1;
+    void trace_cycle();
+    void trace_model(const RlsState& m, const int* reg_re, const int* reg_im, int y_re, int y_im);
+    int64_t slots_checked_ = 0;
+    int64_t updates_checked_ = 0;
+    int errors_ = 0;
+};
+
+void Bench::fail(const char* what, int chain, int64_t rtl, int64_t model)
+{
+    if (errors_ < 20)
+        std::printf("MISMATCH cycle %lld chain %d %s: rtl %lld model %lld\n", (long long)cycle_, chain, what,
+                    (long long)rtl, (long long)model);
+    errors_++;
+}
+
+void Bench::tick()
+{
+    drive_buffer();
+    top_->est_clk = 0;
+    top_->eval();
+    check_slot();
+    if (cycle_ <= trace_until_)
+        trace_cycle();
+    top_->est_clk = 1;
+    top_->eval();
+    cycle_++;
+}
+
+void Bench::drive_buffer()
+{
+    // Data is valid exactly two cycles after rd_en.
+    auto* root = top_->rootp;
+    (void)root;
+    if (read_pipe_.size() >= 2) {
+        top_->rd_ref = read_pipe_.front().first;
+        top_->rd_fb = read_pipe_.front().second;
+        read_pipe_.pop_front();
+    }
+    uint64_t ref_row = 0, fb_row = 0;
+    if (top_->rd_en) {
+        const int c = top_->rd_chain;
+        const int half_r = (top_->rd_ref_addr >> 8) & 1, row_r = top_->rd_ref_addr & 255;
+        const int half_f = (top_->rd_fb_addr >> 8) & 1, row_f = top_->rd_fb_addr & 255;
+        ref_row = uint64_t(ref_[c][half_r][2 * row_r]) | uint64_t(ref_[c][half_r][2 * row_r + 1]) << 24;
+        fb_row = uint64_t(fb_[c][half_f][2 * row_f]) | uint64_t(fb_[c][half_f][2 * row_f + 1]) << 24;
+    } else {
+        ref_row = random_.next() & 0xFFFFFFFFFFFFull;
+        fb_row = random_.next() & 0xFFFFFFFFFFFFull;
+    }
+    read_pipe_.push_back({ref_row, fb_row});
+
+    // configuration rows: enable, base lag 0, targets
+    if (top_->cfg_req) {
+        cfg_delay_ = 3;
+        cfg_chain_ = top_->cfg_chain;
+    }
+    top_->cfg_ack = 0;
+    if (cfg_delay_ > 0 && --cfg_delay_ == 0) {
+        top_->cfg_ack = 1;
+        uint64_t row = 1;                                  // enable
+        row = (row << 8) | 0;                              // base lag
+        row = (row << 16) | uint64_t(300 + cfg_chain_);     // gain target
+        row = (row << 16) | uint64_t(-1000 & 0xFFFF);      // phase target
+        row = (row << 16) | uint64_t(25);                  // delay target
+        top_->cfg_row = row;
+        cfg_delay_ = -1;
+    }
+}
+
+// Called with the clock low, before the edge that takes the slot.
+void Bench::check_slot()
+{
+    auto* root = top_->rootp;
+    if (root->jc_rls__DOT__phase != 6)
+        return;
+    const int c = root->jc_rls__DOT__turn;
+
+    // STATE AFTER THE CHAIN'S PREVIOUS SLOT
+    if (state_known_[c]) {
+        const auto& p = root->jc_rls__DOT__tail_p;
+        const auto& t = root->jc_rls__DOT__tail_taps;
+        const auto& s = root->jc_rls__DOT__tail_spectrum;
+        const RlsState& m = state_[c];
+        const int64_t rtl_words[9] = {sext(bits(p, 288, 36), 36), sext(bits(p, 252, 36), 36),
+                                      sext(bits(p, 216, 36), 36), sext(bits(p, 180, 36), 36),
+                                      sext(bits(p, 144, 36), 36), sext(bits(p, 108, 36), 36),
+                                      sext(bits(p, 72, 36), 36),  sext(bits(p, 36, 36), 36),
+                                      sext(bits(p, 0, 36), 36)};
+        const int64_t model_words[9] = {m.diag[0],   m.off_re[0], m.off_im[0], m.off_re[1], m.diag[1],
+                                        m.off_im[1], m.off_re[2], m.diag[2],   m.off_im[2]};
+        static const char* word_names[9] = {"M00", "M01r", "M01i", "M02r", "M11", "M02i", "M12r", "M22", "M12i"};
+        for (int i = 0; i < 9; i++)
+            if (rtl_words[i] != model_words[i])
+                fail(word_names[i], c, rtl_words[i], model_words[i]);
+        const int64_t rtl_taps[6] = {sext(bits(t, 160, 32), 32), sext(bits(t, 128, 32), 32),
+                                     sext(bits(t, 96, 32), 32),  sext(bits(t, 64, 32), 32),
+                                     sext(bits(t, 32, 32), 32),  sext(bits(t, 0, 32), 32)};
+        const int64_t model_taps[6] = {m.tap_re[0], m.tap_im[0], m.tap_re[1], m.tap_im[1], m.tap_re[2], m.tap_im[2]};
+        static const char* tap_names[6] = {"h0r", "h0i", "h1r", "h1i", "h2r", "h2i"};
+        for (int i = 0; i < 6; i++)
+            if (rtl_taps[i] != model_taps[i])
+                fail(tap_names[i], c, rtl_taps[i], model_taps[i]);
+        const int64_t rtl_w = sext(bits(s, 88, 44), 44), rtl_cr = sext(bits(s, 44, 44), 44),
+                      rtl_ci = sext(bits(s, 0, 44), 44);
+        if (rtl_w != m.power)
+            fail("W", c, rtl_w, m.power);
+        if (rtl_cr != m.lag_one_re)
+            fail("Cr", c, rtl_cr, m.lag_one_re);
+        if (rtl_ci != m.lag_one_im)
+            fail("Ci", c, rtl_ci, m.lag_one_im);
+        slots_checked_++;
+    }
+
+    // SLOT BEING TAKEN
+    const uint32_t slot = root->jc_rls__DOT__slot;
+    const int kind = (slot >> 15) & 7;
+    const int exponent = int(sext((slot >> 7) & 255, 8));
+    const int shift = int(sext(slot & 127, 7));
+    RlsState& m = state_[c];
+    switch (kind) {
+    case INIT:
+        rls_reset(m, rls_config_);
+        state_known_[c] = true;
+        break;
+    case RENORM: {
+        const int before = m.exponent;
+        rls_renormalize(m);
+        if (m.exponent - before != shift)
+            fail("renormalization shift", c, shift, m.exponent - before);
+        break;
+    }
+    case RUN: {
+        if (exponent != m.exponent)
+            fail("slot exponent", c, exponent, m.exponent);
+        const int n = root->jc_rls__DOT__sample;
+        const int lag = int8_t(root->jc_rls__DOT__lag_use[c]);
+        int reg_re[3], reg_im[3];
+        for (int i = 0; i < 3; i++) {
+            reg_re[i] = x_re_[c][n - lag + 1 - i];
+            reg_im[i] = x_im_[c][n - lag + 1 - i];
+        }
+        if (std::getenv("TB_TRACE") && trace_until_ < 0 && c == std::atoi(std::getenv("TB_TRACE"))) {
+            trace_model(m, reg_re, reg_im, y_re_[c][n], y_im_[c][n]);
+            trace_until_ = cycle_ + 30;
+        }
+        rls_update(m, reg_re, reg_im, y_re_[c][n], y_im_[c][n], rls_config_);
+        if (fault_ && !fault_done_ && updates_checked_ == 3000) {
+            m.tap_re[1] += 1;
+            fault_done_ = true;
+        }
+        updates_checked_++;
+        break;
+    }
+    case LAG_UP:
+        rls_shift_lag(m, 1);
+        break;
+    case LAG_DN:
+        rls_shift_lag(m, -1);
+        break;
+    default:
+        break;
+    }
+}
+
+void Bench::trace_model(const RlsState& st, const int* reg_re, const int* reg_im, int y_re, int y_im)
+{
+    int64_t pd[3], pr[3], pim[3];
+    for (int i = 0; i < 3; i++) {
+        pd[i] = saturate(round_shift(st.diag[i], 18), 18);
+        pr[i] = saturate(round_shift(st.off_re[i], 18), 18);
+        pim[i] = saturate(round_shift(st.off_im[i], 18), 18);
+    }
+    const int64_t c0 = reg_re[0], d0 = reg_im[0], c1 = reg_re[1], d1 = reg_im[1], c2 = reg_re[2], d2 = reg_im[2];
+    const int64_t a01 = pr[0], b01 = pim[0], a02 = pr[1], b02 = pim[1], a12 = pr[2], b12 = pim[2];
+    int64_t p[6];
+    p[0] = pd[0] * c0 + (a01 * c1 + b01 * d1) + (a02 * c2 + b02 * d2);
+    p[1] = -pd[0] * d0 + (b01 * c1 - a01 * d1) + (b02 * c2 - a02 * d2);
+    p[2] = (a01 * c0 - b01 * d0) + pd[1] * c1 + (a12 * c2 + b12 * d2);
+    p[3] = (-b01 * c0 - a01 * d0) - pd[1] * d1 + (b12 * c2 - a12 * d2);
+    p[4] = (a02 * c0 - b02 * d0) + (a12 * c1 - b12 * d1) + pd[2] * c2;
+    p[5] = (-b02 * c0 - a02 * d0) + (-b12 * c1 - a12 * d1) - pd[2] * d2;
+    std::printf("model P18 %lld %lld %lld | %lld %lld %lld %lld %lld %lld\n", (long long)pd[0], (long long)pd[1],
+                (long long)pd[2], (long long)a01, (long long)b01, (long long)a02, (long long)b02, (long long)a12,
+                (long long)b12);
+    std::printf("model u %d %d %d %d %d %d y %d %d E %d\n", reg_re[0], reg_im[0], reg_re[1], reg_im[1], reg_re[2],
+                reg_im[2], y_re, y_im, st.exponent);
+    std::printf("model pi %lld %lld %lld %lld %lld %lld\n", (long long)p[0], (long long)p[1], (long long)p[2],
+                (long long)p[3], (long long)p[4], (long long)p[5]);
+    RlsState copy = st;
+    RlsTrace trace;
+    rls_update(copy, reg_re, reg_im, y_re, y_im, rls_config_, &trace);
+    std::printf("model npi %d gamma %lld eg %d r %lld e %lld %lld forget %d\n", trace.norm_shift,
+                (long long)trace.gamma, trace.gamma_exponent, (long long)trace.reciprocal, (long long)trace.error_re,
+                (long long)trace.error_im, trace.forgetting);
+}
+
+void Bench::trace_cycle()
+{
+    auto* r = top_->rootp;
+    const int ph = r->jc_rls__DOT__phase;
+    std::printf("cyc %lld ph %d pi %d %d %d %d %d %d gamma %lld quad %lld r %d e %d %d k %d %d %d %d\n",
+                (long long)cycle_, ph, int(r->jc_rls__DOT__core__DOT__pi_part[0]),
+                int(r->jc_rls__DOT__core__DOT__pi_part[1]), int(r->jc_rls__DOT__core__DOT__pi_part[2]),
+                int(r->jc_rls__DOT__core__DOT__pi_part[3]), int(r->jc_rls__DOT__core__DOT__pi_part[4]),
+                int(r->jc_rls__DOT__core__DOT__pi_part[5]), (long long)r->jc_rls__DOT__core__DOT__gamma,
+                (long long)sext(r->jc_rls__DOT__core__DOT__quad, 34), int(sext(r->jc_rls__DOT__core__DOT__rc_r_now, 18)),
+                int(sext(r->jc_rls__DOT__core__DOT__e_re, 18)), int(sext(r->jc_rls__DOT__core__DOT__e_im, 18)),
+                int(sext(r->jc_rls__DOT__core__DOT__k_now[0], 18)), int(sext(r->jc_rls__DOT__core__DOT__k_now[1], 18)),
+                int(sext(r->jc_rls__DOT__core__DOT__k_now[2], 18)), int(sext(r->jc_rls__DOT__core__DOT__k_now[3], 18)));
+    auto* c = r;
+    std::printf("    w %lld %lld %lld sh %lld %lld %lld pre %lld %lld %lld fresh %lld %lld %lld psh %d tsh %d kind3 %d\n",
+                (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[0], 37), (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[1], 37),
+                (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[2], 37), (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[0], 38),
+                (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[1], 38), (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[2], 38),
+                (long long)sext(c->jc_rls__DOT__core__DOT__pre[0], 40), (long long)sext(c->jc_rls__DOT__core__DOT__pre[1], 40),
+                (long long)sext(c->jc_rls__DOT__core__DOT__pre[2], 40), (long long)sext(c->jc_rls__DOT__core__DOT__fresh[0], 36),
+                (long long)sext(c->jc_rls__DOT__core__DOT__fresh[1], 36), (long long)sext(c->jc_rls__DOT__core__DOT__fresh[2], 36),
+                int(int8_t(c->jc_rls__DOT__core__DOT__sc[3] >> 8)), int(int8_t(c->jc_rls__DOT__core__DOT__sc[3])),
+                int((c->jc_rls__DOT__core__DOT__sc[3] >> 40) & 7));
+}
+
+void Bench::make_job(int index, JobPlan& plan)
+{
+    plan.event_id = uint16_t(100 + index);
+    Response truth[CHAINS] = {{0.5, 20.0, 1.3}, {-1.0, -45.0, 2.7}, {2.0, 170.0, 0.2}, {0.0, 90.0, -0.4}};
+    const Response corrector;
+    for (int c = 0; c < CHAINS; c++) {
+        plan.present[c] = true;
+        plan.excite[c] = !(c == 2 && index == 1);
+        plan.half[c] = index & 1;
+        plan.peak_lag[c] = int(truth[c].delay + (truth[c].delay >= 0 ? 0.5 : -0.5));
+        if (c == 3 && index == 2)
+            plan.present[c] = false;
+        Window window;
+        source_.make(full_load(), truth[c], corrector, window);
+        for (int n = 0; n < SAMPLES; n++) {
+            x_re_[c][n] = window.x_re[n];
+            x_im_[c][n] = window.x_im[n];
+            y_re_[c][n] = window.y_re[n];
+            y_im_[c][n] = window.y_im[n];
+            ref_[c][plan.half[c]][n] = uint32_t(window.x_re[n] & 0xFFF) | uint32_t(window.x_im[n] & 0xFFF) << 12;
+            fb_[c][plan.half[c]][n] = uint32_t(window.y_re[n] & 0xFFF) | uint32_t(window.y_im[n] & 0xFFF) << 12;
+        }
+    }
+}
+
+int Bench::run(int jobs)
+{
+    rls_config_.lambda_shift = settings_.lambda_shift;
+    rls_config_.p_bound_log2 = settings_.p_bound_log2;
+    rls_config_.p_init_log2 = settings_.p_init_log2;
+    for (int c = 0; c < CHAINS; c++) {
+        chain_[c].hold = settings_.hold_windows;
+    }
+
+    top_->cfg = settings_.packed();
+    top_->est_rst_n = 0;
+    top_->rec_ready = 1;
+    for (int i = 0; i < 5; i++)
+        tick();
+    top_->est_rst_n = 1;
+
+    for (int j = 0; j < jobs; j++) {
+        JobPlan plan;
+        make_job(j, plan);
+
+        // job record, est_job_t most significant field first
+        auto& job = top_->job;
+        for (int w = 0; w < 3; w++)
+            job[w] = 0;
+        uint64_t v[2] = {0, 0};
+        auto push = [&](uint64_t value, int width) {
+            v[1] = (v[1] << width) | (v[0] >> (64 - width));
+            v[0] = (v[0] << width) | (value & ((uint64_t(1) << width) - 1));
+        };
+        push(plan.event_id, 16);
+        push(0, 2);
+        uint64_t present = 0, excite = 0, half = 0;
+        for (int c = CHAINS - 1; c >= 0; c--) {
+            present = present << 1 | plan.present[c];
+            excite = excite << 1 | plan.excite[c];
+            half = half << 1 | uint64_t(plan.half[c]);
+        }
+        push(present, 4);
+        push(excite, 4);
+        push(half, 4);
+        push(0, 4);
+        for (int c = CHAINS - 1; c >= 0; c--)
+            push(uint64_t(plan.peak_lag[c] & 0xFF), 8);
+        job[0] = uint32_t(v[0]);
+        job[1] = uint32_t(v[0] >> 32);
+        job[2] = uint32_t(v[1]);
+
+        // wait for the estimator to take it
+        int64_t limit = cycle_ + 100000;
+        top_->job_valid = 1;
+        while (!top_->job_ready && cycle_ < limit)
+            tick();
+        tick();
+        top_->job_valid = 0;
+
+        // run until four records
+        int taken = 0;
+        while (taken < CHAINS && cycle_ < limit) {
+            const bool took = top_->rec_valid && top_->rec_ready;
+            if (took) {
+                const auto& r = top_->rec;
+                const int chain = int(bits(r, 186, 5));
+                const int flags = int(bits(r, 176, 8));
+                const int skipped = int(bits(r, 32, 16));
+                const int p_exp = int(sext(bits(r, 48, 8), 8));
+                const int lag = int(sext(bits(r, 56, 8), 8));
+                const int c = chain - GROUP * CHAINS;
+                if (c < 0 || c >= CHAINS) {
+                    fail("record chain", c, chain, 0);
+                } else {
+                    const bool updated = plan.present[c] && plan.excite[c];
+                    int expect_skip = 0;
+                    if (updated) {
+                        const int l = plan.peak_lag[c];
+                        expect_skip = std::max(std::abs(l) + 1, 2);
+                    }
+                    if (skipped != expect_skip)
+                        fail("record skipped", c, skipped, expect_skip);
+                    if (updated && lag != plan.peak_lag[c])
+                        fail("record lag", c, lag, plan.peak_lag[c]);
+                    if (p_exp != state_[c].exponent)
+                        fail("record p_exp", c, p_exp, state_[c].exponent);
+                    const int expect_flags = (updated ? 4 : 0) | (plan.present[c] && !plan.excite[c] ? 8 : 0)
+                                             | (!plan.present[c] ? 16 : 0);
+                    if ((flags & 0x1C) != expect_flags)
+                        fail("record flags", c, flags, expect_flags);
+                    const uint32_t diag_top = uint32_t(bits(r, 0, 32));
+                    const uint32_t expect_diag = uint32_t(rls_diag_max(state_[c]) >> 4);
+                    if (diag_top != expect_diag)
+                        fail("record p_diag_max", c, diag_top, expect_diag);
+                }
+                taken++;
+            }
+            tick();
+        }
+        if (taken < CHAINS) {
+            std::printf("FAIL job %d: %d records before the time limit\n", j, taken);
+            return 1;
+        }
+        std::printf("job %d done at cycle %lld, %lld slots and %lld updates compared\n", j, (long long)cycle_,
+                    (long long)slots_checked_, (long long)updates_checked_);
+    }
+
+    if (errors_) {
+        std::printf("FAIL %d mismatches\n", errors_);
+        return 1;
+    }
+    if (updates_checked_ == 0) {
+        std::printf("FAIL no update was compared\n");
+        return 1;
+    }
+    std::printf("PASS %lld slots and %lld updates bit-exact\n", (long long)slots_checked_,
+                (long long)updates_checked_);
+    return 0;
+}
+
+}
+
+int main(int argc, char** argv)
+{
+    Verilated::commandArgs(argc, argv);
+    const int jobs = argc > 1 ? std::atoi(argv[1]) : 3;
+    const uint64_t seed = argc > 2 ? std::strtoull(argv[2], nullptr, 10) : 5;
+    const bool fault = argc > 3 && std::atoi(argv[3]) == 1;
+    Bench bench(seed, fault);
+    return bench.run(jobs);
+}
