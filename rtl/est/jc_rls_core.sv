@@ -35,9 +35,10 @@ module jc_rls_core
     logic signed [7:0] t_shift;
   } scalars_t;
 
-  scalars_t          sc     [4];
-  csample_t [2:0]    win_u  [2];
-  csample_t          win_y  [2];
+  scalars_t [3:0]         sc;
+  csample_t [1:0][2:0]    win_u;
+  csample_t [1:0]         win_y;
+  operand_t [1:0][5:0]    win_neg;      // -re0 -im0 -re1 -im1 -re2 -im2
   logic              forget_now;   // found in cycle 0
   logic [3:0]        npi_now;      // found in cycle 5
   logic signed [3:0] rc_eg;        // cycles 11 to 17
@@ -45,6 +46,11 @@ module jc_rls_core
   always_ff @(posedge clk)
     if (phase == 3'd6) begin
       sc[0]    <= '{kind: slot.kind, exponent: slot.exponent, shift: slot.shift, default: '0};
+      for (int i = 0; i < 3; i++) begin
+        win_neg[0][2*i]   <= -operand_t'(u[i].re);
+        win_neg[0][2*i+1] <= -operand_t'(u[i].im);
+      end
+      win_neg[1] <= win_neg[0];
       win_u[0] <= u;
       win_y[0] <= y;
       win_u[1] <= win_u[0];
@@ -74,16 +80,13 @@ module jc_rls_core
     return operand_t'(v);
   endfunction
 
-  function automatic operand_t op_n(input sample_t v);
-    return -operand_t'(v);
-  endfunction
 
   // P RING
   // pos[0] is written by the update units and rounded for P·v. pos[1] to
   // pos[3] delay each group to its update unit 21 cycles later. A group moves
   // on in the phase that the next chain overwrites it in pos[0]: group 0 in
   // phase 2, group 1 in phase 3, group 2 in phase 4.
-  pstate_t pos [4];
+  pstate_t [3:0] pos;
 
   always_ff @(posedge clk) begin
     if (phase == 3'd2)
@@ -108,10 +111,6 @@ module jc_rls_core
 
   // P OPERANDS
   // Step 1, one group a cycle, 24 to 26 cycles into the update.
-  function automatic operand_t p_op(input mword_t m);
-    return operand_t'(saturate(round_shift(64'(m), 18), 18));
-  endfunction
-
   operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
 
   always_ff @(posedge clk)
@@ -137,40 +136,42 @@ module jc_rls_core
   // FORGETTING TEST
   // Uses the diagonal before the update, in pos[0] in cycle 0.
 
+  // A diagonal of at least 2^bound stops it. Diagonals are positive, so the
+  // length of their OR is the length of the largest.
   always_comb begin
-    int bound;
-    bound = int'(p_bound_log2) + 34 - int'(sc[0].exponent);
-    forget_now = 1'b1;
-    if (bound <= 0)
-      forget_now = 1'b0;
-    else if (bound < 36)
-      if ((pos[0].p00 >>> bound) != 0 || (pos[0].p11 >>> bound) != 0 || (pos[0].p22 >>> bound) != 0)
-        forget_now = 1'b0;
+    logic signed [9:0] bound;
+    logic [35:0]       ored;
+    logic [5:0]        length;
+    bound  = 10'(p_bound_log2) + 10'sd34 - 10'(sc[0].exponent);
+    ored   = pos[0].p00 | pos[0].p11 | pos[0].p22;
+    length = '0;
+    for (int i = 0; i < 36; i++)
+      if (ored[i])
+        length = 6'(i + 1);
+    forget_now = !(bound <= 0 || 10'(length) > bound);
   end
 
   // MULTIPLIERS
   // Operands are loaded in the cycle before the product, which is registered
   // at the end of its own cycle.
-  operand_t opa  [14];
-  operand_t opb  [14];
-  product_t prod [14];
+  operand_t [13:0] opa;
+  operand_t [13:0] opb;
+  product_t [13:0] prod;
 
   always_ff @(posedge clk)
     for (int l = 0; l < 14; l++)
       prod[l] <= opa[l] * opb[l];
 
   // Values the operand loads use, defined further down
-  operand_t pi18_new [6];   // pi18 being rounded, cycle 6
-  operand_t pi18_b   [6];   // pi18, cycles 14 to 20
-  operand_t k_now    [4];   // gain parts being rounded from lanes 10 to 13
-  operand_t k_reg    [6];   // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
+  operand_t [5:0] pi18_new;   // pi18 being rounded, cycle 6
+  operand_t [5:0] pi18_b;     // pi18, cycles 14 to 20
+  operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
+  operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 14 to 20
+  operand_t e_re_neg, e_im_neg;
+  operand_t pi1i_neg, pi2i_neg;   // pi1i_neg, pi2i_neg
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
-  taps_t    tap_ring [4];
-
-  function automatic operand_t h_op(input tap_t h);
-    return operand_t'(saturate(round_shift(64'(h), 14), 18));
-  endfunction
+  taps_t [3:0] tap_ring;
 
   // OPERAND LOADS
   always_ff @(posedge clk) begin
@@ -189,11 +190,11 @@ module jc_rls_core
         opa[2] <= p18_01i;  opb[2] <= op_s(u1.im);
         opa[3] <= p18_02r;  opb[3] <= op_s(u2.re);
         opa[4] <= p18_02i;  opb[4] <= op_s(u2.im);
-        opa[5] <= p18_00;   opb[5] <= op_n(u0.im);
+        opa[5] <= p18_00;   opb[5] <= win_neg[0][1];
         opa[6] <= p18_01i;  opb[6] <= op_s(u1.re);
-        opa[7] <= p18_01r;  opb[7] <= op_n(u1.im);
+        opa[7] <= p18_01r;  opb[7] <= win_neg[0][3];
         opa[8] <= p18_02i;  opb[8] <= op_s(u2.re);
-        opa[9] <= p18_02r;  opb[9] <= op_n(u2.im);
+        opa[9] <= p18_02r;  opb[9] <= win_neg[0][5];
         // Newton product r0 d
         opa[10] <= rc_n2_seed;  opb[10] <= rc_n2_step;
       end
@@ -201,32 +202,32 @@ module jc_rls_core
         // P·v row 1
         opa[0] <= p18_11;   opb[0] <= op_s(u1.re);
         opa[1] <= p18_01r;  opb[1] <= op_s(u0.re);
-        opa[2] <= p18_01i;  opb[2] <= op_n(u0.im);
+        opa[2] <= p18_01i;  opb[2] <= win_neg[0][1];
         opa[3] <= p18_12r;  opb[3] <= op_s(u2.re);
         opa[4] <= p18_12i;  opb[4] <= op_s(u2.im);
-        opa[5] <= p18_11;   opb[5] <= op_n(u1.im);
-        opa[6] <= p18_01i;  opb[6] <= op_n(u0.re);
-        opa[7] <= p18_01r;  opb[7] <= op_n(u0.im);
+        opa[5] <= p18_11;   opb[5] <= win_neg[0][3];
+        opa[6] <= p18_01i;  opb[6] <= win_neg[0][0];
+        opa[7] <= p18_01r;  opb[7] <= win_neg[0][1];
         opa[8] <= p18_12i;  opb[8] <= op_s(u2.re);
-        opa[9] <= p18_12r;  opb[9] <= op_n(u2.im);
+        opa[9] <= p18_12r;  opb[9] <= win_neg[0][5];
         // lag-one sum, u1 conj(u2)
         opa[10] <= op_s(u1.re);  opb[10] <= op_s(u2.re);
         opa[11] <= op_s(u1.im);  opb[11] <= op_s(u2.im);
         opa[12] <= op_s(u1.im);  opb[12] <= op_s(u2.re);
-        opa[13] <= op_s(u1.re);  opb[13] <= op_n(u2.im);
+        opa[13] <= op_s(u1.re);  opb[13] <= win_neg[0][5];
       end
       3'd2: begin
         // P·v row 2
         opa[0] <= p18_22;   opb[0] <= op_s(u2.re);
         opa[1] <= p18_02r;  opb[1] <= op_s(u0.re);
-        opa[2] <= p18_02i;  opb[2] <= op_n(u0.im);
+        opa[2] <= p18_02i;  opb[2] <= win_neg[0][1];
         opa[3] <= p18_12r;  opb[3] <= op_s(u1.re);
-        opa[4] <= p18_12i;  opb[4] <= op_n(u1.im);
-        opa[5] <= p18_22;   opb[5] <= op_n(u2.im);
-        opa[6] <= p18_02i;  opb[6] <= op_n(u0.re);
-        opa[7] <= p18_02r;  opb[7] <= op_n(u0.im);
-        opa[8] <= p18_12i;  opb[8] <= op_n(u1.re);
-        opa[9] <= p18_12r;  opb[9] <= op_n(u1.im);
+        opa[4] <= p18_12i;  opb[4] <= win_neg[0][3];
+        opa[5] <= p18_22;   opb[5] <= win_neg[0][5];
+        opa[6] <= p18_02i;  opb[6] <= win_neg[0][0];
+        opa[7] <= p18_02r;  opb[7] <= win_neg[0][1];
+        opa[8] <= p18_12i;  opb[8] <= win_neg[0][2];
+        opa[9] <= p18_12r;  opb[9] <= win_neg[0][3];
         // gain vector k0, k1
         opa[10] <= pi18_b[0];  opb[10] <= rc_r_now;
         opa[11] <= pi18_b[1];  opb[11] <= rc_r_now;
@@ -236,11 +237,11 @@ module jc_rls_core
       3'd3: begin
         // a-priori error, Re(u^T h) on lanes 0-5, Im on lanes 6-11
         opa[0]  <= h_op(h.h0r);  opb[0]  <= op_s(v0.re);
-        opa[1]  <= h_op(h.h0i);  opb[1]  <= op_n(v0.im);
+        opa[1]  <= h_op(h.h0i);  opb[1]  <= win_neg[1][1];
         opa[2]  <= h_op(h.h1r);  opb[2]  <= op_s(v1.re);
-        opa[3]  <= h_op(h.h1i);  opb[3]  <= op_n(v1.im);
+        opa[3]  <= h_op(h.h1i);  opb[3]  <= win_neg[1][3];
         opa[4]  <= h_op(h.h2r);  opb[4]  <= op_s(v2.re);
-        opa[5]  <= h_op(h.h2i);  opb[5]  <= op_n(v2.im);
+        opa[5]  <= h_op(h.h2i);  opb[5]  <= win_neg[1][5];
         opa[6]  <= h_op(h.h0i);  opb[6]  <= op_s(v0.re);
         opa[7]  <= h_op(h.h0r);  opb[7]  <= op_s(v0.im);
         opa[8]  <= h_op(h.h1i);  opb[8]  <= op_s(v1.re);
@@ -258,14 +259,14 @@ module jc_rls_core
         opa[2] <= k_now[0];  opb[2] <= pi18_b[2];
         opa[3] <= k_now[1];  opb[3] <= pi18_b[3];
         opa[4] <= k_now[1];  opb[4] <= pi18_b[2];
-        opa[5] <= k_now[0];  opb[5] <= -pi18_b[3];
+        opa[5] <= k_now[0];  opb[5] <= pi1i_neg;
         // tap steps k0 e and k1 e
         opa[6]  <= k_now[0];  opb[6]  <= e_re;
-        opa[7]  <= k_now[1];  opb[7]  <= -e_im;
+        opa[7]  <= k_now[1];  opb[7]  <= e_im_neg;
         opa[8]  <= k_now[0];  opb[8]  <= e_im;
         opa[9]  <= k_now[1];  opb[9]  <= e_re;
         opa[10] <= k_now[2];  opb[10] <= e_re;
-        opa[11] <= k_now[3];  opb[11] <= -e_im;
+        opa[11] <= k_now[3];  opb[11] <= e_im_neg;
         opa[12] <= k_now[2];  opb[12] <= e_im;
         opa[13] <= k_now[3];  opb[13] <= e_re;
       end
@@ -276,10 +277,10 @@ module jc_rls_core
         opa[2] <= k_reg[2];  opb[2] <= pi18_b[2];
         opa[3] <= k_reg[3];  opb[3] <= pi18_b[3];
         opa[4] <= k_reg[1];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[0];  opb[5] <= -pi18_b[5];
+        opa[5] <= k_reg[0];  opb[5] <= pi2i_neg;
         // tap step k2 e
         opa[6] <= k_now[2];  opb[6] <= e_re;
-        opa[7] <= k_now[3];  opb[7] <= -e_im;
+        opa[7] <= k_now[3];  opb[7] <= e_im_neg;
         opa[8] <= k_now[2];  opb[8] <= e_im;
         opa[9] <= k_now[3];  opb[9] <= e_re;
         // Newton product g r0
@@ -292,14 +293,14 @@ module jc_rls_core
         opa[2] <= k_reg[4];  opb[2] <= pi18_b[4];
         opa[3] <= k_reg[5];  opb[3] <= pi18_b[5];
         opa[4] <= k_reg[3];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[2];  opb[5] <= -pi18_b[5];
+        opa[5] <= k_reg[2];  opb[5] <= pi2i_neg;
         // quadratic form Re(u pi18)
         opa[6]  <= pi18_new[0];  opb[6]  <= op_s(u0.re);
-        opa[7]  <= pi18_new[1];  opb[7]  <= op_n(u0.im);
+        opa[7]  <= pi18_new[1];  opb[7]  <= win_neg[0][1];
         opa[8]  <= pi18_new[2];  opb[8]  <= op_s(u1.re);
-        opa[9]  <= pi18_new[3];  opb[9]  <= op_n(u1.im);
+        opa[9]  <= pi18_new[3];  opb[9]  <= win_neg[0][3];
         opa[10] <= pi18_new[4];  opb[10] <= op_s(u2.re);
-        opa[11] <= pi18_new[5];  opb[11] <= op_n(u2.im);
+        opa[11] <= pi18_new[5];  opb[11] <= win_neg[0][5];
         // reference power |u1|^2
         opa[12] <= op_s(u1.re);  opb[12] <= op_s(u1.re);
         opa[13] <= op_s(u1.im);  opb[13] <= op_s(u1.im);
@@ -310,8 +311,8 @@ module jc_rls_core
   // PI AND ITS NORMALIZATION
   // Row r's parts are summed r+2 cycles into the update. n_pi comes from all
   // six parts in cycle 5 and the rounding in cycle 6.
-  logic signed [31:0] pi_part [6];   // pi0r pi0i pi1r pi1i pi2r pi2i
-  operand_t           pi18_a [6];
+  part_t [5:0]        pi_part;   // pi0r pi0i pi1r pi1i pi2r pi2i
+  operand_t [5:0]     pi18_a;
 
   always_ff @(posedge clk) begin
     logic signed [31:0] sr, si;
@@ -338,13 +339,16 @@ module jc_rls_core
 
   always_comb
     for (int i = 0; i < 6; i++)
-      pi18_new[i] = operand_t'(round_shift(64'(pi_part[i]), int'(sc[0].npi)));
+      pi18_new[i] = pi_op(pi_part[i], sc[0].npi);
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6)
       pi18_a <= pi18_new;
-    if (phase == 3'd6)
-      pi18_b <= pi18_a;
+    if (phase == 3'd6) begin
+      pi18_b   <= pi18_a;
+      pi1i_neg <= -pi18_a[3];
+      pi2i_neg <= -pi18_a[5];
+    end
   end
 
   // DENOMINATOR
@@ -366,8 +370,14 @@ module jc_rls_core
       quad_down <= (a > 40) ? ((a - 40 > 33) ? 6'd33 : 6'(a - 40)) : 6'd0;
     end
 
-    if (phase == 3'd1)
-      gamma_base <= (42'd1 << align) - (42'd1 << (align - 6'(lambda_shift)));
+    if (phase == 3'd1) begin
+      logic [41:0] high, low;
+      for (int b = 0; b < 42; b++) begin
+        high[b] = 6'(b) == align;
+        low[b]  = 6'(b) == align - 6'(lambda_shift);
+      end
+      gamma_base <= high - low;
+    end
 
     if (phase == 3'd2)
       gamma <= gamma_base + 42'($signed(quad >>> quad_down));
@@ -394,7 +404,7 @@ module jc_rls_core
   // cycle 19. They are rounded on the way into the operand registers.
   always_comb
     for (int i = 0; i < 4; i++)
-      k_now[i] = operand_t'(saturate(round_shift(64'(prod[10+i]), 16 + int'(sc[2].eg)), 18));
+      k_now[i] = k_op(prod[10+i], sc[2].eg);
 
   always_ff @(posedge clk) begin
     if (phase == 3'd4)
@@ -415,15 +425,17 @@ module jc_rls_core
       fit_im <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
     end
     if (phase == 3'd6) begin
-      e_re <= operand_t'(saturate(round_shift((64'(win_y[1].re) <<< 14) - 64'(fit_re), 9), 18));
-      e_im <= operand_t'(saturate(round_shift((64'(win_y[1].im) <<< 14) - 64'(fit_im), 9), 18));
+      e_re     <= e_op(win_y[1].re, fit_re);
+      e_im     <= e_op(win_y[1].im, fit_im);
+      e_re_neg <= -e_op(win_y[1].re, fit_re);
+      e_im_neg <= -e_op(win_y[1].im, fit_im);
     end
   end
 
   // TAP STEPS
   // Steps of taps 0 and 1 are summed in cycle 20, tap 2 in cycle 21. They
   // wait for the shared shifters, free in cycles 24 and 25.
-  logic signed [36:0] step [6];   // h0r h0i h1r h1i h2r h2i
+  step_t [5:0] step;   // h0r h0i h1r h1i h2r h2i
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
@@ -441,7 +453,7 @@ module jc_rls_core
   // P UPDATE PRODUCTS
   // Unit 0 updates p00, p02r, p12r, unit 1 p01r, p11, p22 and unit 2 p01i,
   // p02i, p12i. Group g's w is summed in cycle 20+g.
-  logic signed [36:0] w_sum [3];
+  step_t [2:0] w_sum;
 
   always_ff @(posedge clk)
     if (phase inside {3'd6, 3'd0, 3'd1}) begin
@@ -453,11 +465,11 @@ module jc_rls_core
   // SHARED SHIFTERS
   // Cycles 21 to 23 shift the P steps of groups 0 to 2 (or the old words in a
   // renormalization), cycles 24 and 25 the tap steps.
-  logic signed [XW-2:0] sh_in  [3];
+  step_t [2:0]          sh_in;
   logic signed [7:0]    sh_amt [3];
-  logic signed [XW-1:0] sh_out [3];
-  logic signed [XW-1:0] sh_q   [3];
-  mword_t               old    [3];
+  shifted_t [2:0]       sh_out;
+  shifted_t [2:0]       sh_q;
+  mword_t [2:0]         old;
 
   always_comb begin
     scalars_t s3;
@@ -497,12 +509,44 @@ module jc_rls_core
   // Subtraction in cycle 22+g, forgetting and limits in 23+g, then pos[0].
   // Lag moves take their words from pos[3] here, p01 from a copy made in
   // cycle 23 because group 0 has moved on by cycle 24.
-  logic signed [39:0] pre [3];
+  wide_t [2:0]        pre;
   mword_t             p01r_copy, p01i_copy;
 
   function automatic mword_t larger(input mword_t a, input mword_t b);
     return (a > b) ? a : b;
   endfunction
+
+  // Source word of each unit: the old word, or on a reset or lag move the
+  // word that takes its place.
+  mword_t [2:0] source;
+  mword_t       larger_pair;
+  logic         init, up, down;
+
+  always_comb begin
+    scalars_t s3;
+    s3   = sc[3];
+    init = s3.kind == SLOT_INIT;
+    up   = s3.kind == SLOT_LAG_UP;
+    down = s3.kind == SLOT_LAG_DN;
+    larger_pair = (phase == 3'd1) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
+    case (phase)
+      3'd1: begin
+        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : pos[3].p00;
+        source[1] = up ? pos[3].p12r : (down || init) ? '0 : pos[3].p01r;
+        source[2] = up ? pos[3].p12i : (down || init) ? '0 : pos[3].p01i;
+      end
+      3'd2: begin
+        source[0] = (up || down || init) ? '0 : pos[3].p02r;
+        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p11;
+        source[2] = (up || down || init) ? '0 : pos[3].p02i;
+      end
+      default: begin
+        source[0] = down ? p01r_copy : (up || init) ? '0 : pos[3].p12r;
+        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p22;
+        source[2] = down ? p01i_copy : (up || init) ? '0 : pos[3].p12i;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     scalars_t s3;
@@ -511,66 +555,19 @@ module jc_rls_core
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
-    if (phase inside {3'd1, 3'd2, 3'd3}) begin
-      mword_t o [3];
-      case (phase)
-        3'd1: begin o[0] = pos[3].p00;  o[1] = pos[3].p01r; o[2] = pos[3].p01i; end
-        3'd2: begin o[0] = pos[3].p02r; o[1] = pos[3].p11;  o[2] = pos[3].p02i; end
-        default: begin o[0] = pos[3].p12r; o[1] = pos[3].p22; o[2] = pos[3].p12i; end
-      endcase
+    if (phase inside {3'd1, 3'd2, 3'd3})
       for (int i = 0; i < 3; i++)
-        case (s3.kind)
-          SLOT_RUN:    pre[i] <= 40'(o[i]) - 40'(sh_q[i]);
-          SLOT_RENORM: pre[i] <= 40'(sh_q[i]);
-          SLOT_INIT:   pre[i] <= '0;
-          default:     pre[i] <= 40'(o[i]);
-        endcase
-      if (s3.kind == SLOT_INIT && phase == 3'd1)
-        pre[0] <= 40'sd1 <<< 32;
-      if (s3.kind == SLOT_INIT && phase inside {3'd2, 3'd3})
-        pre[1] <= 40'sd1 <<< 32;
-      if (s3.kind == SLOT_LAG_UP)
-        case (phase)
-          3'd1: begin
-            pre[0] <= 40'(pos[3].p11);
-            pre[1] <= 40'(pos[3].p12r);
-            pre[2] <= 40'(pos[3].p12i);
-          end
-          3'd2: begin
-            pre[0] <= '0;
-            pre[1] <= 40'(pos[3].p22);
-            pre[2] <= '0;
-          end
-          default: begin
-            pre[0] <= '0;
-            pre[1] <= 40'(larger(pos[3].p11, pos[3].p22));
-            pre[2] <= '0;
-          end
-        endcase
-      if (s3.kind == SLOT_LAG_DN)
-        case (phase)
-          3'd1: begin
-            pre[0] <= 40'(larger(pos[3].p00, pos[3].p11));
-            pre[1] <= '0;
-            pre[2] <= '0;
-          end
-          3'd2: begin
-            pre[0] <= '0;
-            pre[1] <= 40'(pos[3].p00);
-            pre[2] <= '0;
-          end
-          default: begin
-            pre[0] <= 40'(p01r_copy);
-            pre[1] <= 40'(pos[3].p11);
-            pre[2] <= 40'(p01i_copy);
-          end
-        endcase
-    end
+        if (s3.kind == SLOT_RENORM)
+          pre[i] <= wide_t'(sh_q[i]);
+        else if (s3.kind == SLOT_RUN)
+          pre[i] <= wide_t'(source[i]) - wide_t'(sh_q[i]);
+        else
+          pre[i] <= wide_t'(source[i]);
   end
 
   // Forgetting is Mij + (Mij >> m) on the unsaturated difference.
-  mword_t fresh [3];
-  logic   diag  [3];
+  mword_t [2:0] fresh;
+  logic   [2:0] diag;
 
   always_comb begin
     scalars_t s3;
@@ -579,14 +576,17 @@ module jc_rls_core
     diag[1] = phase inside {3'd3, 3'd4};
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
-      logic signed [63:0] v;
-      v = 64'(pre[i]);
+      logic signed [40:0] v;
+      v = 41'(pre[i]);
       if (s3.kind == SLOT_RUN) begin
         if (s3.forget)
-          v = v + (v >>> lambda_shift);
-        v = saturate(v, MW);
-        if (diag[i] && v < 1)
-          v = 64'sd1;
+          v = v + 41'(down_m(pre[i], lambda_shift));
+        if (v > 41'sh7_FFFF_FFFF)
+          v = 41'sh7_FFFF_FFFF;
+        else if (v < -41'sh8_0000_0000)
+          v = -41'sh8_0000_0000;
+        if (diag[i] && v < 41'sd1)
+          v = 41'sd1;
       end
       fresh[i] = mword_t'(v);
     end
@@ -601,35 +601,50 @@ module jc_rls_core
     endcase
 
   // TAPS
+  function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
+    logic signed [XW:0] v;
+    v = (XW+1)'(h) + (XW+1)'(d);
+    if (v > 39'sd2147483647)
+      return 32'sh7FFF_FFFF;
+    if (v < -39'sd2147483648)
+      return 32'sh8000_0000;
+    return v[31:0];
+  endfunction
+
   // New taps are written in place in tap_ring[3] in cycles 25 and 26 and the
   // set moves to tap_ring[0] in cycle 27, through the lag move if any.
+  taps_t tap_moved;
+
+  always_comb
+    case (sc[3].kind)
+      SLOT_INIT:   tap_moved = '0;
+      SLOT_LAG_UP: tap_moved = '{h0r: tap_ring[3].h1r, h0i: tap_ring[3].h1i,
+                                 h1r: tap_ring[3].h2r, h1i: tap_ring[3].h2i,
+                                 h2r: '0, h2i: '0};
+      SLOT_LAG_DN: tap_moved = '{h0r: '0, h0i: '0,
+                                 h1r: tap_ring[3].h0r, h1i: tap_ring[3].h0i,
+                                 h2r: tap_ring[3].h1r, h2i: tap_ring[3].h1i};
+      default:     tap_moved = tap_ring[3];
+    endcase
+
   always_ff @(posedge clk) begin
     scalars_t s3;
     s3 = sc[3];
     if (phase == 3'd6) begin
+      tap_ring[0] <= tap_moved;
       tap_ring[1] <= tap_ring[0];
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
-      case (s3.kind)
-        SLOT_INIT:   tap_ring[0] <= '0;
-        SLOT_LAG_UP: tap_ring[0] <= '{h0r: tap_ring[3].h1r, h0i: tap_ring[3].h1i,
-                                      h1r: tap_ring[3].h2r, h1i: tap_ring[3].h2i,
-                                      h2r: '0, h2i: '0};
-        SLOT_LAG_DN: tap_ring[0] <= '{h0r: '0, h0i: '0,
-                                      h1r: tap_ring[3].h0r, h1i: tap_ring[3].h0i,
-                                      h2r: tap_ring[3].h1r, h2i: tap_ring[3].h1i};
-        default:     tap_ring[0] <= tap_ring[3];
-      endcase
     end else if (runs(s3)) begin
       if (phase == 3'd4) begin
-        tap_ring[3].h0r <= tap_t'(saturate(64'(tap_ring[3].h0r) + 64'(sh_q[0]), HW));
-        tap_ring[3].h0i <= tap_t'(saturate(64'(tap_ring[3].h0i) + 64'(sh_q[1]), HW));
-        tap_ring[3].h1r <= tap_t'(saturate(64'(tap_ring[3].h1r) + 64'(sh_q[2]), HW));
+        tap_ring[3].h0r <= tap_add(tap_ring[3].h0r, sh_q[0]);
+        tap_ring[3].h0i <= tap_add(tap_ring[3].h0i, sh_q[1]);
+        tap_ring[3].h1r <= tap_add(tap_ring[3].h1r, sh_q[2]);
       end
       if (phase == 3'd5) begin
-        tap_ring[3].h1i <= tap_t'(saturate(64'(tap_ring[3].h1i) + 64'(sh_q[0]), HW));
-        tap_ring[3].h2r <= tap_t'(saturate(64'(tap_ring[3].h2r) + 64'(sh_q[1]), HW));
-        tap_ring[3].h2i <= tap_t'(saturate(64'(tap_ring[3].h2i) + 64'(sh_q[2]), HW));
+        tap_ring[3].h1i <= tap_add(tap_ring[3].h1i, sh_q[0]);
+        tap_ring[3].h2r <= tap_add(tap_ring[3].h2r, sh_q[1]);
+        tap_ring[3].h2i <= tap_add(tap_ring[3].h2i, sh_q[2]);
       end
     end
   end
@@ -637,12 +652,19 @@ module jc_rls_core
   // REFERENCE SPECTRUM
   // The lag-one sum is updated in cycle 3 and the power in cycle 8, each in
   // the ring position of its window.
-  spectrum_t spec_ring [4];
+  spectrum_t [3:0] spec_ring;
 
+  // v - (v >> (m+2)), with m in 10..16
   function automatic sum_t forgotten(input sum_t v, input logic en, input logic [4:0] m);
+    logic signed [31:0] a;
+    logic signed [31:0] b;
+    logic [2:0]         extra;
     if (!en)
       return v;
-    return v - (v >>> (m + 5'd2));
+    a = v[43:12];
+    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
+    b = a >>> extra;
+    return v - sum_t'(b);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -673,7 +695,7 @@ module jc_rls_core
 
   // TAIL STATE
   assign tail_p        = pos[0];
-  assign tail_taps     = tap_ring[3];
+  assign tail_taps     = tap_moved;
   assign tail_spectrum = spec_ring[3];
 
 endmodule

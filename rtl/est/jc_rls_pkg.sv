@@ -15,6 +15,10 @@ package jc_rls_pkg;
   typedef logic signed [HW-1:0] tap_t;
   typedef logic signed [WW-1:0] sum_t;
   typedef logic signed [35:0]   product_t;
+  typedef logic signed [31:0]   part_t;
+  typedef logic signed [36:0]   step_t;
+  typedef logic signed [XW-1:0] shifted_t;
+  typedef logic signed [39:0]   wide_t;
 
   typedef struct packed {
     sample_t re;
@@ -84,6 +88,76 @@ package jc_rls_pkg;
     if (v < -high - 64'sd1)
       return -high - 64'sd1;
     return v;
+  endfunction
+
+  // NARROW ROUNDING STEPS
+  // Same integers as round_shift and saturate, at the widths the values have.
+  function automatic operand_t sat_op19(input logic signed [18:0] v);
+    if (v > 19'sd131071)
+      return 18'sd131071;
+    if (v < -19'sd131072)
+      return -18'sd131072;
+    return v[17:0];
+  endfunction
+
+  function automatic operand_t p_op(input mword_t m);
+    logic signed [36:0] s;
+    s = {m[35], m} + 37'sd131072;
+    return sat_op19(s[36:18]);
+  endfunction
+
+  function automatic operand_t h_op(input tap_t h);
+    logic signed [32:0] s;
+    s = {h[31], h} + 33'sd8192;
+    return sat_op19(s[32:14]);
+  endfunction
+
+  // round(y 2^14 - fit, 9) into 18 bits
+  function automatic operand_t e_op(input sample_t y, input logic signed [33:0] fit);
+    logic signed [35:0] d;
+    logic signed [26:0] t;
+    d = (36'(y) <<< 14) - 36'(fit) + 36'sd256;
+    t = 27'(d >>> 9);
+    if (t > 27'sd131071)
+      return 18'sd131071;
+    if (t < -27'sd131072)
+      return -18'sd131072;
+    return t[17:0];
+  endfunction
+
+  // round(v, s) for s in 0..15, where the result fits 18 bits
+  function automatic operand_t pi_op(input logic signed [31:0] v, input logic [3:0] s);
+    logic signed [31:0] t;
+    logic signed [18:0] u;
+    if (s == 0)
+      return v[17:0];
+    t = v >>> (s - 4'd1);
+    u = {t[17], t[17:0]} + 19'sd1;
+    return u[18:1];
+  endfunction
+
+  // sat_18(round(v, 16 + eg)) for eg in -1..6
+  function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
+    logic signed [21:0] a;
+    logic signed [22:0] u;
+    a = v[35:14];
+    a = a >>> 3'(eg + 4'sd1);
+    u = {a[21], a} + 23'sd1;
+    u = u >>> 1;
+    if (u > 23'sd131071)
+      return 18'sd131071;
+    if (u < -23'sd131072)
+      return -18'sd131072;
+    return u[17:0];
+  endfunction
+
+  // v >> m for m in 10..16, floor
+  function automatic logic signed [29:0] down_m(input logic signed [39:0] v, input logic [4:0] m);
+    logic signed [29:0] a;
+    logic [2:0]         extra;
+    a = v[39:10];
+    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
+    return a >>> extra;
   endfunction
 
   // Ones' complement magnitude

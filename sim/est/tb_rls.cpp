@@ -6,6 +6,8 @@
 // it when the chain's next slot is issued, 28 cycles later. Records are
 // checked against a job-level reference of acquisition, hold and skips.
 // FAULT = 1 corrupts one model tap once, to show that the comparison fails.
+// Lag moves come from the extraction, which is not built, so job 1 forces a
+// move up on chain 0 and down on chain 1 through the sequencer's registers.
 
 #include "Vjc_rls.h"
 #include "Vjc_rls___024root.h"
@@ -139,6 +141,10 @@ private:
     std::vector<uint64_t> records_;
     int64_t cycle_ = 0;
     int64_t trace_until_ = -1;
+    int job_index_ = 0;
+    bool moved_ = false;
+    int expect_lag_[CHAINS] = {};
+    bool lag_known_[CHAINS] = {};
     void trace_cycle();
     void trace_model(const RlsState& m, const int* reg_re, const int* reg_im, int y_re, int y_im);
     int64_t slots_checked_ = 0;
@@ -212,6 +218,15 @@ void Bench::drive_buffer()
 void Bench::check_slot()
 {
     auto* root = top_->rootp;
+    // forced lag moves at the start of job 1's lag round
+    constexpr int S_LAG = 9;
+    if (job_index_ == 1 && !moved_ && root->jc_rls__DOT__state == S_LAG && root->jc_rls__DOT__phase == 0) {
+        root->jc_rls__DOT__do_move = 0x3;
+        root->jc_rls__DOT__move_dir_up = 0x1;
+        expect_lag_[0]++;
+        expect_lag_[1]--;
+        moved_ = true;
+    }
     if (root->jc_rls__DOT__phase != 6)
         return;
     const int c = root->jc_rls__DOT__turn;
@@ -363,7 +378,7 @@ void Bench::trace_cycle()
 void Bench::make_job(int index, JobPlan& plan)
 {
     plan.event_id = uint16_t(100 + index);
-    Response truth[CHAINS] = {{0.5, 20.0, 1.3}, {-1.0, -45.0, 2.7}, {2.0, 170.0, 0.2}, {0.0, 90.0, -0.4}};
+    Response truth[CHAINS] = {{0.5, 20.0, 1.3}, {-1.0, -45.0, 20.3}, {2.0, 170.0, 0.2}, {0.0, 90.0, -3.2}};
     const Response corrector;
     for (int c = 0; c < CHAINS; c++) {
         plan.present[c] = true;
@@ -403,7 +418,13 @@ int Bench::run(int jobs)
 
     for (int j = 0; j < jobs; j++) {
         JobPlan plan;
+        job_index_ = j;
         make_job(j, plan);
+        for (int c = 0; c < CHAINS; c++)
+            if (!lag_known_[c] && plan.present[c] && plan.excite[c]) {
+                expect_lag_[c] = plan.peak_lag[c];
+                lag_known_[c] = true;
+            }
 
         // job record, est_job_t most significant field first
         auto& job = top_->job;
@@ -457,14 +478,18 @@ int Bench::run(int jobs)
                 } else {
                     const bool updated = plan.present[c] && plan.excite[c];
                     int expect_skip = 0;
+                    const int moved_by = (j == 1 && c < 2) ? (c == 0 ? 1 : -1) : 0;
                     if (updated) {
-                        const int l = plan.peak_lag[c];
+                        const int l = expect_lag_[c] - moved_by;
                         expect_skip = std::max(std::abs(l) + 1, 2);
                     }
                     if (skipped != expect_skip)
                         fail("record skipped", c, skipped, expect_skip);
-                    if (updated && lag != plan.peak_lag[c])
-                        fail("record lag", c, lag, plan.peak_lag[c]);
+                    if (updated && lag != expect_lag_[c] - moved_by)
+                        fail("record lag", c, lag, expect_lag_[c]);
+                    const bool expect_moved = j == 1 && c < 2;
+                    if (bool(flags & 0x40) != expect_moved)
+                        fail("record lag_moved", c, flags, expect_moved);
                     if (p_exp != state_[c].exponent)
                         fail("record p_exp", c, p_exp, state_[c].exponent);
                     const int expect_flags = (updated ? 4 : 0) | (plan.present[c] && !plan.excite[c] ? 8 : 0)
