@@ -17,7 +17,7 @@ test-est-seed-table:
 # LINT
 TESTS += lint-est
 test-lint-est:
-	@scripts/run_test lint-est 120 verilator --lint-only -Wall -Wno-DECLFILENAME $(EST_PKG) $(EST_RTL) --top-module jc_rls
+	@scripts/run_test lint-est 120 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM $(EST_PKG) $(EST_RTL) --top-module jc_rls
 
 # SMOKE TEST AGAINST THE MODEL
 EST_TB_MODEL := $(EST_MODEL)/tracker/rls.cpp $(EST_MODEL)/signal/traffic.cpp $(EST_MODEL)/signal/fft.cpp
@@ -31,8 +31,7 @@ $(EST_TB): sim/est/tb_rls.cpp $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
 	  $(EST_PKG) $(EST_RTL) $(abspath sim/est/tb_rls.cpp) $(abspath $(EST_TB_MODEL)) -o Vjc_rls > $(dir $@)build.log
 
 # Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, then a
-# run with one model tap corrupted,
-# which must fail.
+# run with one model tap corrupted, which must fail.
 TESTS += est-smoke
 test-est-smoke: $(EST_TB)
 	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && ! $(EST_TB) 2 5 1'

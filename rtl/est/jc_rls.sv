@@ -75,7 +75,9 @@ module jc_rls
   } state_t;
 
   state_t       state;
-  est_job_t     cur_job;
+  /* verilator lint_off UNUSEDSIGNAL */
+  est_job_t     cur_job;       // peak_far is not used, the lag is compared here
+  /* verilator lint_on UNUSEDSIGNAL */
   cfg_row_t     rows [4];
   logic [1:0]   row_index;
   logic         row_wait;
@@ -119,9 +121,11 @@ module jc_rls
 
   // RENORMALIZATION AMOUNT
   // Largest diagonal of the chain about to be issued, found in phase 5.
-  pstate_t           tail_p;
-  taps_t             tail_taps;
-  spectrum_t         tail_spectrum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  pstate_t           tail_p;           // only the diagonal is used here
+  taps_t             tail_taps;        // for the extraction
+  spectrum_t         tail_spectrum;    // for the extraction
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [6:0] renorm_shift;
   logic [35:0]       tail_max;
 

@@ -71,8 +71,8 @@ module jc_rls_core
         sc[2].eg <= rc_eg;
     end
 
-  function automatic logic runs(input scalars_t s);
-    return s.kind == SLOT_RUN;
+  function automatic logic runs(input slot_kind_t kind);
+    return kind == SLOT_RUN;
   endfunction
 
   // Sample views
@@ -110,25 +110,27 @@ module jc_rls_core
   end
 
   // P OPERANDS
-  // Step 1, one group a cycle, 24 to 26 cycles into the update.
+  // Step 1 for the group just written to pos[0], 24 to 26 cycles into the
+  // update. The units keep a copy of what they wrote, so three rounders do.
+  mword_t [2:0] written;
   operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
 
   always_ff @(posedge clk)
     case (phase)
       3'd3: begin
-        p18_00  <= p_op(pos[0].p00);
-        p18_01r <= p_op(pos[0].p01r);
-        p18_01i <= p_op(pos[0].p01i);
+        p18_00  <= p_op(written[0]);
+        p18_01r <= p_op(written[1]);
+        p18_01i <= p_op(written[2]);
       end
       3'd4: begin
-        p18_02r <= p_op(pos[0].p02r);
-        p18_11  <= p_op(pos[0].p11);
-        p18_02i <= p_op(pos[0].p02i);
+        p18_02r <= p_op(written[0]);
+        p18_11  <= p_op(written[1]);
+        p18_02i <= p_op(written[2]);
       end
       3'd5: begin
-        p18_12r <= p_op(pos[0].p12r);
-        p18_22  <= p_op(pos[0].p22);
-        p18_12i <= p_op(pos[0].p12i);
+        p18_12r <= p_op(written[0]);
+        p18_22  <= p_op(written[1]);
+        p18_12i <= p_op(written[2]);
       end
       default: ;
     endcase
@@ -168,14 +170,14 @@ module jc_rls_core
   operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
   operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 14 to 20
-  operand_t e_re_neg, e_im_neg;
-  operand_t pi1i_neg, pi2i_neg;   // pi1i_neg, pi2i_neg
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
   taps_t [3:0] tap_ring;
 
   // OPERAND LOADS
   always_ff @(posedge clk) begin
-    csample_t u0, u1, u2;
+    /* verilator lint_off UNUSEDSIGNAL */
+    csample_t u0, u1, u2;   // some parts are only used negated
+    /* verilator lint_on UNUSEDSIGNAL */
     csample_t v0, v1, v2;
     taps_t    h;
     u0 = win_u[0][0];  u1 = win_u[0][1];  u2 = win_u[0][2];
@@ -259,14 +261,14 @@ module jc_rls_core
         opa[2] <= k_now[0];  opb[2] <= pi18_b[2];
         opa[3] <= k_now[1];  opb[3] <= pi18_b[3];
         opa[4] <= k_now[1];  opb[4] <= pi18_b[2];
-        opa[5] <= k_now[0];  opb[5] <= pi1i_neg;
+        opa[5] <= k_now[0];  opb[5] <= pi18_b[3];
         // tap steps k0 e and k1 e
         opa[6]  <= k_now[0];  opb[6]  <= e_re;
-        opa[7]  <= k_now[1];  opb[7]  <= e_im_neg;
+        opa[7]  <= k_now[1];  opb[7]  <= e_im;
         opa[8]  <= k_now[0];  opb[8]  <= e_im;
         opa[9]  <= k_now[1];  opb[9]  <= e_re;
         opa[10] <= k_now[2];  opb[10] <= e_re;
-        opa[11] <= k_now[3];  opb[11] <= e_im_neg;
+        opa[11] <= k_now[3];  opb[11] <= e_im;
         opa[12] <= k_now[2];  opb[12] <= e_im;
         opa[13] <= k_now[3];  opb[13] <= e_re;
       end
@@ -277,10 +279,10 @@ module jc_rls_core
         opa[2] <= k_reg[2];  opb[2] <= pi18_b[2];
         opa[3] <= k_reg[3];  opb[3] <= pi18_b[3];
         opa[4] <= k_reg[1];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[0];  opb[5] <= pi2i_neg;
+        opa[5] <= k_reg[0];  opb[5] <= pi18_b[5];
         // tap step k2 e
         opa[6] <= k_now[2];  opb[6] <= e_re;
-        opa[7] <= k_now[3];  opb[7] <= e_im_neg;
+        opa[7] <= k_now[3];  opb[7] <= e_im;
         opa[8] <= k_now[2];  opb[8] <= e_im;
         opa[9] <= k_now[3];  opb[9] <= e_re;
         // Newton product g r0
@@ -293,7 +295,7 @@ module jc_rls_core
         opa[2] <= k_reg[4];  opb[2] <= pi18_b[4];
         opa[3] <= k_reg[5];  opb[3] <= pi18_b[5];
         opa[4] <= k_reg[3];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[2];  opb[5] <= pi2i_neg;
+        opa[5] <= k_reg[2];  opb[5] <= pi18_b[5];
         // quadratic form Re(u pi18)
         opa[6]  <= pi18_new[0];  opb[6]  <= op_s(u0.re);
         opa[7]  <= pi18_new[1];  opb[7]  <= win_neg[0][1];
@@ -344,11 +346,8 @@ module jc_rls_core
   always_ff @(posedge clk) begin
     if (phase == 3'd6)
       pi18_a <= pi18_new;
-    if (phase == 3'd6) begin
-      pi18_b   <= pi18_a;
-      pi1i_neg <= -pi18_a[3];
-      pi2i_neg <= -pi18_a[5];
-    end
+    if (phase == 3'd6)
+      pi18_b <= pi18_a;
   end
 
   // DENOMINATOR
@@ -409,10 +408,10 @@ module jc_rls_core
   always_ff @(posedge clk) begin
     if (phase == 3'd4)
       for (int i = 0; i < 4; i++)
-        k_reg[i] <= runs(sc[2]) ? k_now[i] : '0;
+        k_reg[i] <= runs(sc[2].kind) ? k_now[i] : '0;
     if (phase == 3'd5) begin
-      k_reg[4] <= runs(sc[2]) ? k_now[2] : '0;
-      k_reg[5] <= runs(sc[2]) ? k_now[3] : '0;
+      k_reg[4] <= runs(sc[2].kind) ? k_now[2] : '0;
+      k_reg[5] <= runs(sc[2].kind) ? k_now[3] : '0;
     end
   end
 
@@ -425,27 +424,27 @@ module jc_rls_core
       fit_im <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
     end
     if (phase == 3'd6) begin
-      e_re     <= e_op(win_y[1].re, fit_re);
-      e_im     <= e_op(win_y[1].im, fit_im);
-      e_re_neg <= -e_op(win_y[1].re, fit_re);
-      e_im_neg <= -e_op(win_y[1].im, fit_im);
+      e_re <= e_op(win_y[1].re, fit_re);
+      e_im <= e_op(win_y[1].im, fit_im);
     end
   end
 
   // TAP STEPS
   // Steps of taps 0 and 1 are summed in cycle 20, tap 2 in cycle 21. They
-  // wait for the shared shifters, free in cycles 24 and 25.
+  // wait for the shared shifters, free in cycles 24 and 25. The real part is
+  // a difference, because e can sit at -2^17 where a negated operand would
+  // wrap.
   step_t [5:0] step;   // h0r h0i h1r h1i h2r h2i
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
-      step[0] <= 37'(prod[6]) + 37'(prod[7]);
+      step[0] <= 37'(prod[6]) - 37'(prod[7]);
       step[1] <= 37'(prod[8]) + 37'(prod[9]);
-      step[2] <= 37'(prod[10]) + 37'(prod[11]);
+      step[2] <= 37'(prod[10]) - 37'(prod[11]);
       step[3] <= 37'(prod[12]) + 37'(prod[13]);
     end
     if (phase == 3'd0) begin
-      step[4] <= 37'(prod[6]) + 37'(prod[7]);
+      step[4] <= 37'(prod[6]) - 37'(prod[7]);
       step[5] <= 37'(prod[8]) + 37'(prod[9]);
     end
   end
@@ -459,7 +458,7 @@ module jc_rls_core
     if (phase inside {3'd6, 3'd0, 3'd1}) begin
       w_sum[0] <= 37'(prod[0]) + 37'(prod[1]);
       w_sum[1] <= 37'(prod[2]) + 37'(prod[3]);
-      w_sum[2] <= 37'(prod[4]) + 37'(prod[5]);
+      w_sum[2] <= 37'(prod[4]) - 37'(prod[5]);
     end
 
   // SHARED SHIFTERS
@@ -472,8 +471,6 @@ module jc_rls_core
   mword_t [2:0]         old;
 
   always_comb begin
-    scalars_t s3;
-    s3 = sc[3];
     case (phase)
       3'd0: begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
       3'd1: begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
@@ -481,15 +478,15 @@ module jc_rls_core
     endcase
     for (int i = 0; i < 3; i++) begin
       if (phase inside {3'd0, 3'd1, 3'd2}) begin
-        if (s3.kind == SLOT_RENORM) begin
+        if (sc[3].kind == SLOT_RENORM) begin
           sh_in[i]  = (XW-1)'(old[i]);
-          sh_amt[i] = -8'(s3.shift);
+          sh_amt[i] = -8'(sc[3].shift);
         end else begin
           sh_in[i]  = w_sum[i];
-          sh_amt[i] = s3.p_shift;
+          sh_amt[i] = sc[3].p_shift;
         end
       end else begin
-        sh_amt[i] = s3.t_shift;
+        sh_amt[i] = sc[3].t_shift;
         if (phase == 3'd3)
           sh_in[i] = step[i];
         else
@@ -523,11 +520,9 @@ module jc_rls_core
   logic         init, up, down;
 
   always_comb begin
-    scalars_t s3;
-    s3   = sc[3];
-    init = s3.kind == SLOT_INIT;
-    up   = s3.kind == SLOT_LAG_UP;
-    down = s3.kind == SLOT_LAG_DN;
+    init = sc[3].kind == SLOT_INIT;
+    up   = sc[3].kind == SLOT_LAG_UP;
+    down = sc[3].kind == SLOT_LAG_DN;
     larger_pair = (phase == 3'd1) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
     case (phase)
       3'd1: begin
@@ -549,17 +544,15 @@ module jc_rls_core
   end
 
   always_ff @(posedge clk) begin
-    scalars_t s3;
-    s3 = sc[3];
     if (phase == 3'd2) begin
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
     if (phase inside {3'd1, 3'd2, 3'd3})
       for (int i = 0; i < 3; i++)
-        if (s3.kind == SLOT_RENORM)
+        if (sc[3].kind == SLOT_RENORM)
           pre[i] <= wide_t'(sh_q[i]);
-        else if (s3.kind == SLOT_RUN)
+        else if (sc[3].kind == SLOT_RUN)
           pre[i] <= wide_t'(source[i]) - wide_t'(sh_q[i]);
         else
           pre[i] <= wide_t'(source[i]);
@@ -570,16 +563,14 @@ module jc_rls_core
   logic   [2:0] diag;
 
   always_comb begin
-    scalars_t s3;
-    s3 = sc[3];
     diag[0] = phase == 3'd2;
     diag[1] = phase inside {3'd3, 3'd4};
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
       v = 41'(pre[i]);
-      if (s3.kind == SLOT_RUN) begin
-        if (s3.forget)
+      if (sc[3].kind == SLOT_RUN) begin
+        if (sc[3].forget)
           v = v + 41'(down_m(pre[i], lambda_shift));
         if (v > 41'sh7_FFFF_FFFF)
           v = 41'sh7_FFFF_FFFF;
@@ -591,6 +582,9 @@ module jc_rls_core
       fresh[i] = mword_t'(v);
     end
   end
+
+  always_ff @(posedge clk)
+    written <= fresh;
 
   always_ff @(posedge clk)
     case (phase)
@@ -628,14 +622,12 @@ module jc_rls_core
     endcase
 
   always_ff @(posedge clk) begin
-    scalars_t s3;
-    s3 = sc[3];
     if (phase == 3'd6) begin
       tap_ring[0] <= tap_moved;
       tap_ring[1] <= tap_ring[0];
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
-    end else if (runs(s3)) begin
+    end else if (runs(sc[3].kind)) begin
       if (phase == 3'd4) begin
         tap_ring[3].h0r <= tap_add(tap_ring[3].h0r, sh_q[0]);
         tap_ring[3].h0i <= tap_add(tap_ring[3].h0i, sh_q[1]);
@@ -677,7 +669,7 @@ module jc_rls_core
       if (sc[0].kind == SLOT_INIT) begin
         spec_ring[0].cr <= '0;
         spec_ring[0].ci <= '0;
-      end else if (runs(sc[0])) begin
+      end else if (runs(sc[0].kind)) begin
         spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift)
                            + sum_t'(prod[10]) + sum_t'(prod[11]);
         spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift)
@@ -687,7 +679,7 @@ module jc_rls_core
     if (phase == 3'd1) begin
       if (sc[1].kind == SLOT_INIT)
         spec_ring[1].w <= '0;
-      else if (runs(sc[1]))
+      else if (runs(sc[1].kind))
         spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift)
                           + sum_t'(prod[12]) + sum_t'(prod[13]);
     end

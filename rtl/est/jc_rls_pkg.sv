@@ -92,6 +92,8 @@ package jc_rls_pkg;
 
   // NARROW ROUNDING STEPS
   // Same integers as round_shift and saturate, at the widths the values have.
+  // They drop low bits on purpose.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic operand_t sat_op19(input logic signed [18:0] v);
     if (v > 19'sd131071)
       return 18'sd131071;
@@ -159,6 +161,8 @@ package jc_rls_pkg;
     extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
     return a >>> extra;
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Ones' complement magnitude
   function automatic logic [31:0] ones_mag(input logic signed [31:0] v);

@@ -77,7 +77,9 @@ module jc_rls_recip
 
   // NEWTON STEP
   // d = round(2^33 - g*r0, 16), then r = round(r0*d, 16).
-  logic signed [36:0] diff;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [36:0] diff;   // d is bits 33 to 16
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign diff    = 37'sh2_0000_0000 - 37'(product) + 37'sh8000;
   assign n2_seed = operand_t'(seed_hold);
