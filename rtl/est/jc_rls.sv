@@ -66,6 +66,7 @@ module jc_rls
     S_PLAN,      // acquisition decisions
     S_ALIGN,     // wait for chain 0's turn
     S_RESET,     // reset slots of re-acquiring chains
+    S_MEASURE,   // largest diagonals after the resets
     S_RENORM,    // block exponent
     S_RUN,       // 512 update rounds
     S_SETTLE,    // last updates finish
@@ -83,6 +84,7 @@ module jc_rls
   logic         row_wait;
   logic signed [10:0] sample;  // n of the round, -2 and -1 prime the regressor
   logic [2:0]   rec_index;
+  logic         snap_done;     // last chain's diagonal is measured in phase 1
 
   // CHAIN STATE
   logic signed [7:0]  lag_use  [4];
@@ -119,39 +121,45 @@ module jc_rls
       fit_fraction[c] = '0;
     end
 
-  // RENORMALIZATION AMOUNT
-  // Largest diagonal of the chain about to be issued, found in phase 5.
+  // DIAGONAL MEASURE
+  // The chain issued in a period has its state complete in phase 5. Its
+  // largest diagonal, length and renormalization shift follow over four
+  // phases and are kept per chain.
   /* verilator lint_off UNUSEDSIGNAL */
   pstate_t           tail_p;           // only the diagonal is used here
   taps_t             tail_taps;        // for the extraction
   spectrum_t         tail_spectrum;    // for the extraction
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [6:0] renorm_shift;
-  logic [35:0]       tail_max;
+  logic [1:0]        measured;
+  logic [35:0]       max01, max012;
+  logic [5:0]        max_length;
+  logic signed [6:0] renorm_shift [4];
 
-  always_comb begin
-    tail_max = 36'(tail_p.p00);
-    if ($signed(tail_p.p11) > $signed(tail_max))
-      tail_max = 36'(tail_p.p11);
-    if ($signed(tail_p.p22) > $signed(tail_max))
-      tail_max = 36'(tail_p.p22);
-  end
-
-  always_ff @(posedge est_clk)
+  always_ff @(posedge est_clk) begin
     if (phase == 3'd5) begin
-      int length, shift, target;
-      length = 0;
-      for (int i = 0; i < 36; i++)
-        if (tail_max[i])
-          length = i + 1;
-      shift = (length == 0 || length == 33) ? 0 : length - 33;
-      target = int'(exponent[turn]) + shift;
-      if (target < EXPONENT_MIN)
-        target = EXPONENT_MIN;
-      if (target > EXPONENT_MAX)
-        target = EXPONENT_MAX;
-      renorm_shift <= 7'(target - int'(exponent[turn]));
+      measured <= turn;
+      max01    <= ($signed(tail_p.p11) > $signed(tail_p.p00)) ? 36'(tail_p.p11) : 36'(tail_p.p00);
     end
+    if (phase == 3'd6)
+      max012 <= ($signed(tail_p.p22) > $signed(max01)) ? 36'(tail_p.p22) : max01;
+    if (phase == 3'd0) begin
+      max_length <= '0;
+      for (int i = 0; i < 36; i++)
+        if (max012[i])
+          max_length <= 6'(i + 1);
+    end
+    if (phase == 3'd1) begin
+      logic signed [8:0] shift, target;
+      shift  = (max_length == 0 || max_length == 6'd33) ? 9'sd0 : 9'(max_length) - 9'sd33;
+      target = 9'(exponent[measured]) + shift;
+      if (target < 9'(EXPONENT_MIN))
+        target = 9'(EXPONENT_MIN);
+      if (target > 9'(EXPONENT_MAX))
+        target = 9'(EXPONENT_MAX);
+      renorm_shift[measured] <= 7'(target - 9'(exponent[measured]));
+      diag_top[measured]     <= max012[35:4];
+    end
+  end
 
   // SAMPLE FETCH
   // The slot of chain `turn` is read in phase 3 and taken in phase 6. The
@@ -210,7 +218,7 @@ module jc_rls
       S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;
       S_RENORM: if (mode_run[turn]) begin
         slot.kind  = SLOT_RENORM;
-        slot.shift = renorm_shift;
+        slot.shift = renorm_shift[turn];
       end
       S_RUN:    if (run_now) slot.kind = SLOT_RUN;
       S_LAG:    if (do_move[turn]) slot.kind = move_dir_up[turn] ? SLOT_LAG_UP : SLOT_LAG_DN;
@@ -250,6 +258,7 @@ module jc_rls
       row_wait  <= 1'b0;
       sample    <= '0;
       rec_index <= '0;
+      snap_done <= 1'b0;
       cur_job   <= '0;
       mode_run  <= '0;
       mode_frozen <= '0;
@@ -275,7 +284,6 @@ module jc_rls
         cor_delay[c] <= '0;
         updates[c]   <= '0;
         fit_lag[c]   <= '0;
-        diag_top[c]  <= '0;
       end
     end else begin
       case (state)
@@ -352,12 +360,16 @@ module jc_rls
         S_RESET:
           if (round_end) begin
             sample <= sample + 11'sd1;
-            state  <= S_RENORM;
+            state  <= S_MEASURE;
           end
+
+        S_MEASURE:
+          if (round_end)
+            state <= S_RENORM;
 
         S_RENORM: begin
           if (phase == 3'd6 && mode_run[turn])
-            exponent[turn] <= exponent[turn] + 8'(renorm_shift);
+            exponent[turn] <= exponent[turn] + 8'(renorm_shift[turn]);
           if (round_end) begin
             sample <= sample + 11'sd1;
             state  <= S_RUN;
@@ -419,9 +431,10 @@ module jc_rls
         end
 
         S_SNAP: begin
-          if (phase == 3'd5)
-            diag_top[turn] <= tail_max[35:4];
-          if (round_end) begin
+          if (round_end)
+            snap_done <= 1'b1;
+          if (snap_done && phase == 3'd2) begin
+            snap_done <= 1'b0;
             rec_index <= '0;
             state     <= S_RECORD;
           end
