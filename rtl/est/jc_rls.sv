@@ -5,7 +5,7 @@ module jc_rls
   import jc_rls_pkg::*;
 #(
   parameter int    GROUP     = 0,
-  parameter string SEED_FILE = "jc_rls_seed.hex"
+  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
 ) (
   input  logic                  est_clk,
   input  logic                  est_rst_n,

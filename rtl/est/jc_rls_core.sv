@@ -2,7 +2,7 @@
 module jc_rls_core
   import jc_rls_pkg::*;
 #(
-  parameter string SEED_FILE = "jc_rls_seed.hex"
+  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
 ) (
   input  logic              clk,
   input  logic [2:0]        phase,          // 0 to 6, an update starts at 0
@@ -85,23 +85,23 @@ module jc_rls_core
   // pos[0] is written by the update units and rounded for P·v. pos[1] to
   // pos[3] delay each group to its update unit 21 cycles later. A group moves
   // on in the phase that the next chain overwrites it in pos[0]: group 0 in
-  // phase 2, group 1 in phase 3, group 2 in phase 4.
+  // phase 3, group 1 in phase 4, group 2 in phase 5.
   pstate_t [3:0] pos;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd2)
+    if (phase == 3'd3)
       for (int w = 1; w < 4; w++) begin
         pos[w].p00  <= pos[w-1].p00;
         pos[w].p01r <= pos[w-1].p01r;
         pos[w].p01i <= pos[w-1].p01i;
       end
-    if (phase == 3'd3)
+    if (phase == 3'd4)
       for (int w = 1; w < 4; w++) begin
         pos[w].p02r <= pos[w-1].p02r;
         pos[w].p11  <= pos[w-1].p11;
         pos[w].p02i <= pos[w-1].p02i;
       end
-    if (phase == 3'd4)
+    if (phase == 3'd5)
       for (int w = 1; w < 4; w++) begin
         pos[w].p12r <= pos[w-1].p12r;
         pos[w].p22  <= pos[w-1].p22;
@@ -110,24 +110,24 @@ module jc_rls_core
   end
 
   // P OPERANDS
-  // Step 1 for the group just written to pos[0], 24 to 26 cycles into the
+  // Step 1 for the group just written to pos[0], 25 to 27 cycles into the
   // update. The units keep a copy of what they wrote, so three rounders do.
   mword_t [2:0] written;
   operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
 
   always_ff @(posedge clk)
     case (phase)
-      3'd3: begin
+      3'd4: begin
         p18_00  <= p_op(written[0]);
         p18_01r <= p_op(written[1]);
         p18_01i <= p_op(written[2]);
       end
-      3'd4: begin
+      3'd5: begin
         p18_02r <= p_op(written[0]);
         p18_11  <= p_op(written[1]);
         p18_02i <= p_op(written[2]);
       end
-      3'd5: begin
+      3'd6: begin
         p18_12r <= p_op(written[0]);
         p18_22  <= p_op(written[1]);
         p18_12i <= p_op(written[2]);
@@ -462,10 +462,13 @@ module jc_rls_core
     end
 
   // SHARED SHIFTERS
-  // Cycles 21 to 23 shift the P steps of groups 0 to 2 (or the old words in a
-  // renormalization), cycles 24 and 25 the tap steps.
+  // Cycles 21 to 23 start the shifts of the P steps of groups 0 to 2 (or of
+  // the old words in a renormalization), cycles 24 and 25 those of the tap
+  // steps. A shift takes two cycles. Each shifter has its own copy of the
+  // amount, loaded a cycle early.
   step_t [2:0]          sh_in;
   logic signed [7:0]    sh_amt [3];
+  logic signed [7:0]    next_amt;
   shifted_t [2:0]       sh_out;
   shifted_t [2:0]       sh_q;
   mword_t [2:0]         old;
@@ -476,36 +479,36 @@ module jc_rls_core
       3'd1: begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
       default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22; old[2] = pos[3].p12i; end
     endcase
-    for (int i = 0; i < 3; i++) begin
-      if (phase inside {3'd0, 3'd1, 3'd2}) begin
-        if (sc[3].kind == SLOT_RENORM) begin
-          sh_in[i]  = (XW-1)'(old[i]);
-          sh_amt[i] = -8'(sc[3].shift);
-        end else begin
-          sh_in[i]  = w_sum[i];
-          sh_amt[i] = sc[3].p_shift;
-        end
-      end else begin
-        sh_amt[i] = sc[3].t_shift;
-        if (phase == 3'd3)
-          sh_in[i] = step[i];
-        else
-          sh_in[i] = step[i+3];
-      end
-    end
+    for (int i = 0; i < 3; i++)
+      case (phase)
+        3'd0, 3'd1, 3'd2: sh_in[i] = (sc[3].kind == SLOT_RENORM) ? step_t'(old[i]) : w_sum[i];
+        3'd3:             sh_in[i] = step[i];
+        default:          sh_in[i] = step[i+3];
+      endcase
   end
 
+  always_comb
+    case (phase)
+      3'd6:       next_amt = (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
+      3'd0, 3'd1: next_amt = (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
+      default:    next_amt = sc[3].t_shift;
+    endcase
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      sh_amt[i] <= next_amt;
+
   for (genvar i = 0; i < 3; i++) begin : g_shift
-    jc_rls_shift u_shift (.value(sh_in[i]), .amount(sh_amt[i]), .result(sh_out[i]));
+    jc_rls_shift u_shift (.clk(clk), .value(sh_in[i]), .amount(sh_amt[i]), .result(sh_out[i]));
   end
 
   always_ff @(posedge clk)
     sh_q <= sh_out;
 
   // P UPDATE
-  // Subtraction in cycle 22+g, forgetting and limits in 23+g, then pos[0].
+  // Subtraction in cycle 23+g, forgetting and limits in 24+g, then pos[0].
   // Lag moves take their words from pos[3] here, p01 from a copy made in
-  // cycle 23 because group 0 has moved on by cycle 24.
+  // cycle 24 because group 0 has moved on by cycle 25.
   wide_t [2:0]        pre;
   mword_t             p01r_copy, p01i_copy;
 
@@ -523,14 +526,14 @@ module jc_rls_core
     init = sc[3].kind == SLOT_INIT;
     up   = sc[3].kind == SLOT_LAG_UP;
     down = sc[3].kind == SLOT_LAG_DN;
-    larger_pair = (phase == 3'd1) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
+    larger_pair = (phase == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
     case (phase)
-      3'd1: begin
+      3'd2: begin
         source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : pos[3].p00;
         source[1] = up ? pos[3].p12r : (down || init) ? '0 : pos[3].p01r;
         source[2] = up ? pos[3].p12i : (down || init) ? '0 : pos[3].p01i;
       end
-      3'd2: begin
+      3'd3: begin
         source[0] = (up || down || init) ? '0 : pos[3].p02r;
         source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p11;
         source[2] = (up || down || init) ? '0 : pos[3].p02i;
@@ -544,11 +547,11 @@ module jc_rls_core
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd2) begin
+    if (phase == 3'd3) begin
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
-    if (phase inside {3'd1, 3'd2, 3'd3})
+    if (phase inside {3'd2, 3'd3, 3'd4})
       for (int i = 0; i < 3; i++)
         if (sc[3].kind == SLOT_RENORM)
           pre[i] <= wide_t'(sh_q[i]);
@@ -563,8 +566,8 @@ module jc_rls_core
   logic   [2:0] diag;
 
   always_comb begin
-    diag[0] = phase == 3'd2;
-    diag[1] = phase inside {3'd3, 3'd4};
+    diag[0] = phase == 3'd3;
+    diag[1] = phase inside {3'd4, 3'd5};
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
@@ -588,9 +591,9 @@ module jc_rls_core
 
   always_ff @(posedge clk)
     case (phase)
-      3'd2: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
-      3'd3: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
-      3'd4: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
+      3'd3: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
+      3'd4: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
+      3'd5: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
       default: ;
     endcase
 
@@ -605,21 +608,30 @@ module jc_rls_core
     return v[31:0];
   endfunction
 
-  // New taps are written in place in tap_ring[3] in cycles 25 and 26 and the
-  // set moves to tap_ring[0] in cycle 27, through the lag move if any.
+  // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in
+  // cycle 26. The other three are formed in cycle 27, as the set moves to
+  // tap_ring[0] through the lag move if any.
+  taps_t tap_final;
   taps_t tap_moved;
 
-  always_comb
+  always_comb begin
+    tap_final = tap_ring[3];
+    if (runs(sc[3].kind)) begin
+      tap_final.h1i = tap_add(tap_ring[3].h1i, sh_q[0]);
+      tap_final.h2r = tap_add(tap_ring[3].h2r, sh_q[1]);
+      tap_final.h2i = tap_add(tap_ring[3].h2i, sh_q[2]);
+    end
     case (sc[3].kind)
       SLOT_INIT:   tap_moved = '0;
-      SLOT_LAG_UP: tap_moved = '{h0r: tap_ring[3].h1r, h0i: tap_ring[3].h1i,
-                                 h1r: tap_ring[3].h2r, h1i: tap_ring[3].h2i,
+      SLOT_LAG_UP: tap_moved = '{h0r: tap_final.h1r, h0i: tap_final.h1i,
+                                 h1r: tap_final.h2r, h1i: tap_final.h2i,
                                  h2r: '0, h2i: '0};
       SLOT_LAG_DN: tap_moved = '{h0r: '0, h0i: '0,
-                                 h1r: tap_ring[3].h0r, h1i: tap_ring[3].h0i,
-                                 h2r: tap_ring[3].h1r, h2i: tap_ring[3].h1i};
-      default:     tap_moved = tap_ring[3];
+                                 h1r: tap_final.h0r, h1i: tap_final.h0i,
+                                 h2r: tap_final.h1r, h2i: tap_final.h1i};
+      default:     tap_moved = tap_final;
     endcase
+  end
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
@@ -627,17 +639,10 @@ module jc_rls_core
       tap_ring[1] <= tap_ring[0];
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
-    end else if (runs(sc[3].kind)) begin
-      if (phase == 3'd4) begin
-        tap_ring[3].h0r <= tap_add(tap_ring[3].h0r, sh_q[0]);
-        tap_ring[3].h0i <= tap_add(tap_ring[3].h0i, sh_q[1]);
-        tap_ring[3].h1r <= tap_add(tap_ring[3].h1r, sh_q[2]);
-      end
-      if (phase == 3'd5) begin
-        tap_ring[3].h1i <= tap_add(tap_ring[3].h1i, sh_q[0]);
-        tap_ring[3].h2r <= tap_add(tap_ring[3].h2r, sh_q[1]);
-        tap_ring[3].h2i <= tap_add(tap_ring[3].h2i, sh_q[2]);
-      end
+    end else if (runs(sc[3].kind) && phase == 3'd5) begin
+      tap_ring[3].h0r <= tap_add(tap_ring[3].h0r, sh_q[0]);
+      tap_ring[3].h0i <= tap_add(tap_ring[3].h0i, sh_q[1]);
+      tap_ring[3].h1r <= tap_add(tap_ring[3].h1r, sh_q[2]);
     end
   end
 

@@ -1,0 +1,343 @@
+Estimator RTL
+=============
+
+Each group's ``jc_rls`` runs the RLS recursion of the estimator chapter for its
+four chains on fourteen MULT18X18D, one update slot every 7 cycles of
+``est_clk``, chains in turn. It is built from four modules:
+
+* ``jc_rls`` sequences jobs, fetches configuration rows and samples, forms the
+  regressor, applies the skip rule, tracks lag, hold and corrections, and
+  sends the records.
+* ``jc_rls_core`` is the datapath. It holds every chain's RLS state and
+  passes one chain through the update units in every slot.
+* ``jc_rls_recip`` normalizes the denominator, reads the seed table and forms
+  the two Newton steps around a shared multiplier.
+* ``jc_rls_shift`` is the bidirectional rounding shifter of the P and tap
+  steps. The core has three of them.
+
+``jc_rls_pkg`` holds the core's types and the rounding steps at the widths of
+their values.
+
+Slots and rounds
+----------------
+
+A free-running phase counter from 0 to 6 and a chain counter set the cadence.
+The core takes a slot in phase 6, and that slot's update starts in the next
+phase 0. Four slots, chains 0 to 3, make a round of 28 cycles, which is one
+recursion period of every chain.
+
+A slot has a kind, and every kind passes the chain's state through the same
+units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Effect on the chain's state
+   * - ``SLOT_HOLD``
+     - None. Skipped updates, frozen and missing windows and idle time
+   * - ``SLOT_RUN``
+     - One update, steps 1 to 15 of the estimator chapter
+   * - ``SLOT_INIT``
+     - The reset state
+   * - ``SLOT_RENORM``
+     - Every word of ``M`` shifted for the block exponent
+   * - ``SLOT_LAG_UP``, ``SLOT_LAG_DN``
+     - The taps and ``P`` moved for a lag move of +1 or -1
+
+Since the state never leaves the core, a job is a sequence of rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Slots
+     - Purpose
+   * - Reset
+     - ``SLOT_INIT`` for chains that acquire or re-acquire, else hold
+     - Fetches sample -2 of the regressor
+   * - Measure
+     - hold
+     - Largest diagonal and renormalization shift of every chain
+   * - Renormalize
+     - ``SLOT_RENORM`` for updated chains
+     - Fetches sample -1
+   * - 512 update rounds
+     - ``SLOT_RUN`` where the regressor is inside the window, else hold
+     - ``job_done`` at the end of the last one
+   * - Settle
+     - hold
+     - Last updates finish, lag and hold decisions
+   * - Lag
+     - lag moves
+     -
+   * - Snapshot
+     - hold
+     - Largest diagonal for the records
+
+A job takes 518 rounds, 14,504 cycles or 157.4 µs, plus the configuration
+fetch, the alignment to chain 0 and the four records. Back to back the smoke
+test's jobs start 14,542 cycles apart (157.8 µs), which is 75.7% of the
+208.33 µs average event interval. In a burst of 150 µs events the estimator
+falls behind by 7.8 µs per event, 94 µs over twelve events, against the 62 µs
+of the architecture's latency table. The extraction, when built, adds its own
+time to every event.
+
+One power-up round of ``SLOT_INIT`` runs after reset.
+
+Sample fetch and regressor
+--------------------------
+
+The buffer read for a slot is made in phase 3, so the data is back in phase 5
+and is registered for the slot in phase 6. Only chains whose window updates are
+read. The feedback address is ``{half, n >> 1}`` and the reference address is
+``{half, j >> 1}`` with ``j = n - L + 1``. A read outside ``0 <= j <= 511``
+keeps the feedback row address, so no read leaves the chain's own half.
+
+Each chain keeps ``x(j-1)`` and ``x(j-2)`` of its last two reads. A slot runs
+when ``0 <= n - L - 1 <= 509``, which is the estimator chapter's skip rule.
+The reset and renormalization rounds read as samples -2 and -1, so both
+history samples are in place before the first update at every lag, negative
+lags included.
+
+Multiplier lanes
+----------------
+
+Every product is issued from two registered operands and registered at the end
+of the same cycle, with the MULT18X18D used combinationally between fabric
+registers. This takes one cycle where the estimator chapter's reference
+schedule assumes two, and the freed cycles pay for single-cycle sums and
+registered roundings. The table gives the step of each lane in each phase.
+Lanes 11 to 13 of phases 1 and 6 are free, so 92 of 98 slots are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Lanes 0-5
+     - Lanes 6-9
+     - Lanes 10-11
+     - Lanes 12-13
+   * - 0
+     - PU group 2
+     - Q
+     - Q
+     - W
+   * - 1
+     - PV row 0
+     - PV row 0
+     - N2 on lane 10
+     -
+   * - 2
+     - PV row 1
+     - PV row 1
+     - S (lag-one sum)
+     - S (lag-one sum)
+   * - 3
+     - PV row 2
+     - PV row 2
+     - K (k0, k1)
+     - K (k0, k1)
+   * - 4
+     - E
+     - E
+     - E
+     - K (k2)
+   * - 5
+     - PU group 0
+     - T (taps 0)
+     - T (tap 1)
+     - T (tap 1)
+   * - 6
+     - PU group 1
+     - T (tap 2)
+     - N1 on lane 10
+     -
+
+The names are those of the estimator chapter's schedule: PV is step 2, Q
+step 4, N1 and N2 steps 8 and 9, K step 10, E step 11, T step 12, PU step 13,
+and S and W the two sums of step 15. PV uses the same P word role on a lane
+for all three rows, and puts signs and conjugates on the sample operand, so
+its operand multiplexers stay small.
+
+Update timeline
+---------------
+
+Cycles count from the first cycle of the update. The step finishes in the
+cycle given, and its result is registered at the end of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 0
+     - Forgetting test on the old diagonal
+   * - 1 to 3
+     - PV rows 0 to 2 (10 products each)
+   * - 2 to 4
+     - Five-product sums of the six parts of ``π``
+   * - 5
+     - ``nπ`` from the OR of the six parts
+   * - 6
+     - ``π18``, loaded straight into the Q operands
+   * - 7, 8
+     - Q products and their sum ``q``
+   * - 9
+     - ``γ``, with ``q`` shifted down when ``A > 40``
+   * - 10
+     - Leading one, the ``2^(A-1)`` floor and ``eg``
+   * - 11
+     - Mantissa ``g``, which addresses the seed table directly
+   * - 13 to 16
+     - N1, ``d``, N2, ``r``
+   * - 17, 18
+     - K products, rounded into the PU and T operands
+   * - 19 to 21
+     - PU products of groups 0 to 2
+   * - 20 to 23
+     - ``w`` sums and the shift of the P steps
+   * - 22 to 25
+     - Subtraction, forgetting, limits, write of ``M``
+   * - 24 to 26
+     - P operands of the next update
+   * - 11 to 14
+     - E products, sums and ``e``
+   * - 19 to 21
+     - T products and sums
+   * - 24 to 26
+     - Shift of the tap steps and the new taps
+   * - 2, 3 and 7, 8
+     - S products and the new ``C`` and ``W``
+
+The P operands of the next update are needed in cycle 28 and are ready in
+cycles 25 to 27, so the recursion has 1 to 3 cycles in hand depending on the
+group. The taps are written in cycles 25 and 26 and are next read in cycle 38.
+
+State storage
+-------------
+
+The state of the four chains lives in registers that move with the slots, so
+that no datapath register needs a chain address:
+
+* ``M`` is a ring of four positions. The update writes position 0, P·v reads
+  it, and positions 1 to 3 delay each word to its update unit 21 cycles later.
+  The nine words are in three groups (``M00, M01``, ``M02, M11``,
+  ``M12, M22``), and each group moves on in the phase in which the next chain
+  overwrites it in position 0 (phases 2, 3 and 4).
+* The taps, ``W`` and ``C`` are rings of four positions that move in phase 6.
+  The taps are updated in place in position 3 and pass through the lag move
+  on their way to position 0. ``C`` is updated in position 0 and ``W`` in
+  position 1.
+* ``E``, ``L`` and the counters of lag tracking and hold are per-chain
+  registers in ``jc_rls``.
+
+``M`` cannot live in the group's one EBR. An update reads and writes nine
+36-bit words in 7 cycles, which is 46 bits a cycle each way, and a 512x36 EBR
+has one 36-bit port each way. The EBR holds the reciprocal seed table
+(1024 x 16, generated by ``scripts/gen_rls_seed.py`` from the seed formula).
+
+Update units
+------------
+
+Lanes 0 and 1 form the real-type ``w`` of ``M00``, ``M02r`` and ``M12r``,
+lanes 2 and 3 those of ``M01r``, ``M11`` and ``M22``, and lanes 4 and 5 the
+imaginary-type ``w`` of ``M01i``, ``M02i`` and ``M12i``. A unit handles one
+word every cycle for three cycles, so three shifters, three subtractors and
+three forgetting adders serve the nine words. The three shifters are idle in
+phases 3 and 4, where they shift the six tap steps. In a renormalization slot
+they shift the old words instead of ``w``.
+
+The tap step's real part and the imaginary-type ``w`` are formed as a
+difference of two products rather than with a negated operand, because ``e``
+and ``k`` can saturate at ``-2^17``, whose negation does not fit 18 bits.
+
+A lag move reads its source words from ring position 3, where groups 1 and 2
+are still present. ``M01`` has already moved on when ``M12`` is written in a
+move by -1, so it is copied one cycle earlier.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Rule
+   * - ``job``, ``job_valid``, ``job_ready``
+     - in, in, out
+     - ``job_ready`` is high while the estimator is idle. A job is taken in a
+       cycle with both high.
+   * - ``job_done``
+     - out
+     - One cycle, after the last buffer read of the job
+   * - ``rd_en``, ``rd_chain``, ``rd_ref_addr``, ``rd_fb_addr``
+     - out
+     - One read per slot of an updated chain, in phase 3
+   * - ``rd_ref``, ``rd_fb``
+     - in
+     - Taken exactly two cycles after ``rd_en``
+   * - ``lag``
+     - out
+     - ``L`` of each chain, its base lag until it acquires
+   * - ``cfg_req``, ``cfg_chain``
+     - out
+     - One-cycle request for chain ``4·GROUP + i``, one outstanding
+   * - ``cfg_ack``, ``cfg_row``
+     - in
+     - One cycle, ``cfg_row`` valid with it
+   * - ``rec``, ``rec_valid``, ``rec_ready``
+     - out, out, in
+     - Four records per job, chains in order, each held until taken
+   * - ``cfg``
+     - in
+     - ``est_cfg_t``, quasi-static
+   * - ``stat``
+     - out
+     - ``est_stat_t``, below
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``est_stat_t`` field
+     - Kind
+     - Meaning
+   * - ``busy``
+     - level
+     - A job is in progress
+   * - ``acquired[3:0]``
+     - level
+     - The chain has acquired since reset
+   * - ``job_end``
+     - pulse
+     - The last record of a job was taken
+   * - ``reacq``
+     - pulse
+     - A chain was reset in this job
+   * - ``lag_moved``
+     - pulse
+     - A chain's lag moved in this job
+   * - ``rec_wait``
+     - level
+     - A record waits for ``rec_ready``
+
+Every pulse is at most one cycle in a job.
+
+``lambda_shift`` is used within its range of 10 to 16. A setting outside it
+acts as the nearest limit.
+
+Resources and timing
+--------------------
+
+The unit is timed alone with nextpnr out of context at 123 MHz (``make
+est-ooc``). The figures of each run, and what changed between them, are in
+the run record ``runs/rls-ooc.md``.
+
+Not built yet
+-------------
+
+The extraction (CORDIC, divider and tables) is not built. Every fit reads as
+void, so the estimates and corrections keep their reset values, the lag never
+moves by the fitted fraction, and ``tail_taps`` and ``tail_spectrum`` of the
+core are only read by the testbench.
