@@ -63,7 +63,8 @@ module jc_rls
     S_BOOT,      // initial state of every chain
     S_IDLE,
     S_CONFIG,    // four configuration rows
-    S_PLAN,      // acquisition decisions
+    S_PLAN,      // far peaks
+    S_DECIDE,    // acquisition decisions
     S_ALIGN,     // wait for chain 0's turn
     S_RESET,     // reset slots of re-acquiring chains
     S_MEASURE,   // largest diagonals after the resets
@@ -106,6 +107,8 @@ module jc_rls
   logic [3:0]         move_dir_up;
   logic [3:0]         flag_held;
   logic [9:0]         updates  [4];
+  logic [3:0]         far_peak;      // peak two or more lags from L
+  logic [3:0]         updating;      // present, enabled and exciting
   logic signed [7:0]  fit_lag  [4];
   logic [31:0]        diag_top [4];
 
@@ -123,7 +126,7 @@ module jc_rls
 
   // DIAGONAL MEASURE
   // The chain issued in a period has its state complete in phase 5. Its
-  // largest diagonal, length and renormalization shift follow over four
+  // largest diagonal, length and renormalization shift follow over six
   // phases and are kept per chain.
   /* verilator lint_off UNUSEDSIGNAL */
   pstate_t           tail_p;           // only the diagonal is used here
@@ -134,6 +137,7 @@ module jc_rls
   logic [35:0]       max01, max012;
   logic [5:0]        max_length;
   logic signed [6:0] renorm_shift [4];
+  logic signed [8:0] measure_shift, measure_exp, measure_target;
 
   always_ff @(posedge est_clk) begin
     if (phase == 3'd5) begin
@@ -149,15 +153,20 @@ module jc_rls
           max_length <= 6'(i + 1);
     end
     if (phase == 3'd1) begin
-      logic signed [8:0] shift, target;
-      shift  = (max_length == 0 || max_length == 6'd33) ? 9'sd0 : 9'(max_length) - 9'sd33;
-      target = 9'(exponent[measured]) + shift;
+      measure_shift <= (max_length == 0 || max_length == 6'd33) ? 9'sd0 : 9'(max_length) - 9'sd33;
+      measure_exp   <= 9'(exponent[measured]);
+      diag_top[measured] <= max012[35:4];
+    end
+    if (phase == 3'd2)
+      measure_target <= measure_exp + measure_shift;
+    if (phase == 3'd3) begin
+      logic signed [8:0] target;
+      target = measure_target;
       if (target < 9'(EXPONENT_MIN))
         target = 9'(EXPONENT_MIN);
       if (target > 9'(EXPONENT_MAX))
         target = 9'(EXPONENT_MAX);
-      renorm_shift[measured] <= 7'(target - 9'(exponent[measured]));
-      diag_top[measured]     <= max012[35:4];
+      renorm_shift[measured] <= 7'(target - measure_exp);
     end
   end
 
@@ -172,11 +181,25 @@ module jc_rls
   csample_t          x_new, y_new;
   csample_t          hist1 [4], hist2 [4];
 
-  assign ref_index  = sample - 11'(lag_use[turn]) + 11'sd1;
+  logic signed [10:0] first_index;
+
+  assign ref_index   = sample - 11'(lag_use[turn]) + 11'sd1;
+  assign first_index = sample - 11'(lag_use[turn]) - 11'sd1;
   assign ref_inside = ref_index >= 0 && ref_index <= 11'sd511;
 
   logic fetch_round;
   assign fetch_round = state inside {S_RESET, S_RENORM, S_RUN};
+
+  // Decisions for the slot taken in phase 6, registered at the read
+  logic read_inside;   // x(j) was read, the history moves on
+  logic run_next;      // the slot runs an update
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd3) begin
+      read_inside <= fetch_round && mode_run[turn] && ref_inside;
+      run_next    <= state == S_RUN && mode_run[turn] && first_index >= 0
+                     && first_index <= 11'sd509;
+    end
   assign fetch      = state inside {S_RESET, S_RENORM, S_RUN} && phase == 3'd3 && mode_run[turn];
 
   assign rd_en       = fetch;
@@ -205,11 +228,8 @@ module jc_rls
   csample_t [2:0]  slot_u;
   csample_t        slot_y;
   logic            run_now;
-  logic signed [10:0] first_index;
 
-  assign first_index = sample - 11'(lag_use[turn]) - 11'sd1;
-  assign run_now = state == S_RUN && mode_run[turn] && first_index >= 0
-                   && first_index <= 11'sd509;
+  assign run_now = state == S_RUN && run_next;
 
   always_comb begin
     slot = '{kind: SLOT_HOLD, exponent: exponent[turn], shift: '0};
@@ -231,7 +251,7 @@ module jc_rls
   end
 
   always_ff @(posedge est_clk)
-    if (phase == 3'd6 && fetch_round && mode_run[turn] && ref_inside) begin
+    if (phase == 3'd6 && read_inside) begin
       hist1[turn] <= x_new;
       hist2[turn] <= hist1[turn];
     end
@@ -251,6 +271,17 @@ module jc_rls
   );
 
   // SEQUENCE
+  function automatic logic signed [15:0] sat16(input logic signed [15:0] target,
+                                                input logic signed [15:0] estimate);
+    logic signed [16:0] d;
+    d = 17'(target) - 17'(estimate);
+    if (d > 17'sd32767)
+      return 16'sh7FFF;
+    if (d < -17'sd32768)
+      return 16'sh8000;
+    return d[15:0];
+  endfunction
+
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
       state     <= S_BOOT;
@@ -267,6 +298,8 @@ module jc_rls
       do_move   <= '0;
       move_dir_up <= '0;
       flag_held <= '0;
+      far_peak  <= '0;
+      updating  <= '0;
       for (int c = 0; c < 4; c++) begin
         rows[c]      <= '0;
         lag_use[c]   <= '0;
@@ -317,14 +350,21 @@ module jc_rls
 
         S_PLAN: begin
           for (int c = 0; c < 4; c++) begin
-            logic present, excite, run, reset, far_peak;
             logic signed [8:0] gap;
+            gap = 9'(signed'(cur_job.peak_lag[c])) - 9'(lag_use[c]);
+            far_peak[c] <= gap >= 9'sd2 || gap <= -9'sd2;
+            updating[c] <= cur_job.present[c] && rows[c].enable && cur_job.excite[c];
+          end
+          state <= S_DECIDE;
+        end
+
+        S_DECIDE: begin
+          for (int c = 0; c < 4; c++) begin
+            logic present, excite, run, reset;
             present = cur_job.present[c] && rows[c].enable;
             excite  = cur_job.excite[c];
-            run     = present && excite;
-            gap     = 9'(signed'(cur_job.peak_lag[c])) - 9'(lag_use[c]);
-            far_peak = gap >= 9'sd2 || gap <= -9'sd2;
-            reset   = run && (!acquired[c] || (far_peak && far[c] + 2'd1 >= cfg.reacq_windows));
+            run     = updating[c];
+            reset   = run && (!acquired[c] || (far_peak[c] && far[c] + 2'd1 >= cfg.reacq_windows));
             mode_run[c]    <= run;
             mode_frozen[c] <= present && !excite;
             mode_none[c]   <= !present;
@@ -342,7 +382,7 @@ module jc_rls
                 far[c]      <= '0;
                 moves[c]    <= '0;
                 move_up[c]  <= 1'b0;
-              end else if (far_peak)
+              end else if (far_peak[c])
                 far[c] <= far[c] + 2'd1;
               else
                 far[c] <= '0;
@@ -413,9 +453,9 @@ module jc_rls
                   hold[c]      <= hold[c] - 6'd1;
                   flag_held[c] <= 1'b1;
                 end else begin
-                  cor_gain[c]  <= 16'(saturate(64'(rows[c].gain_target) - 64'(est_gain[c]), 16));
+                  cor_gain[c]  <= sat16(rows[c].gain_target, est_gain[c]);
                   cor_phase[c] <= rows[c].phase_target - est_phase[c];
-                  cor_delay[c] <= 16'(saturate(64'(rows[c].delay_target) - 64'(est_delay[c]), 16));
+                  cor_delay[c] <= sat16(rows[c].delay_target, est_delay[c]);
                 end
               end else if (hold[c] != 0)
                 flag_held[c] <= 1'b1;

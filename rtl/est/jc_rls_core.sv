@@ -647,7 +647,7 @@ module jc_rls_core
   end
 
   // REFERENCE SPECTRUM
-  // The lag-one sum is updated in cycle 3 and the power in cycle 8, each in
+  // The lag-one sum is updated in cycle 4 and the power in cycle 9, each in
   // the ring position of its window.
   spectrum_t [3:0] spec_ring;
 
@@ -664,29 +664,38 @@ module jc_rls_core
     return v - sum_t'(b);
   endfunction
 
+  // The two products of each sum are added first, in cycles 3 and 8.
+  sum_t pair_r, pair_i;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd3) begin
+      pair_r <= sum_t'(prod[10]) + sum_t'(prod[11]);
+      pair_i <= sum_t'(prod[12]) + sum_t'(prod[13]);
+    end
+    if (phase == 3'd1)
+      pair_r <= sum_t'(prod[12]) + sum_t'(prod[13]);
+  end
+
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
       spec_ring[0] <= spec_ring[3];
       for (int w = 1; w < 4; w++)
         spec_ring[w] <= spec_ring[w-1];
     end
-    if (phase == 3'd3) begin
+    if (phase == 3'd4) begin
       if (sc[0].kind == SLOT_INIT) begin
         spec_ring[0].cr <= '0;
         spec_ring[0].ci <= '0;
       end else if (runs(sc[0].kind)) begin
-        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift)
-                           + sum_t'(prod[10]) + sum_t'(prod[11]);
-        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift)
-                           + sum_t'(prod[12]) + sum_t'(prod[13]);
+        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift) + pair_r;
+        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift) + pair_i;
       end
     end
-    if (phase == 3'd1) begin
+    if (phase == 3'd2) begin
       if (sc[1].kind == SLOT_INIT)
         spec_ring[1].w <= '0;
       else if (runs(sc[1].kind))
-        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift)
-                          + sum_t'(prod[12]) + sum_t'(prod[13]);
+        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift) + pair_r;
     end
   end
 

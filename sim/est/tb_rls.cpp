@@ -219,7 +219,7 @@ void Bench::check_slot()
 {
     auto* root = top_->rootp;
     // forced lag moves at the start of job 1's lag round
-    constexpr int S_LAG = 10;
+    constexpr int S_LAG = 11;
     if (job_index_ == 1 && !moved_ && root->jc_rls__DOT__state == S_LAG && root->jc_rls__DOT__phase == 0) {
         root->jc_rls__DOT__do_move = 0x3;
         root->jc_rls__DOT__move_dir_up = 0x1;
