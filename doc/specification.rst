@@ -8,3 +8,7 @@ Specification
    spec/link
    spec/outputs
    spec/partition
+   spec/clocks
+   spec/budgets
+   spec/correction_tx
+   spec/udp
