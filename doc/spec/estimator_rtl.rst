@@ -195,24 +195,25 @@ cycle given, and its result is registered at the end of it.
      - K products, rounded into the PU and T operands
    * - 19 to 21
      - PU products of groups 0 to 2
-   * - 20 to 23
-     - ``w`` sums and the shift of the P steps
-   * - 22 to 25
+   * - 20 to 24
+     - ``w`` sums and the two-cycle shift of the P steps
+   * - 23 to 26
      - Subtraction, forgetting, limits, write of ``M``
-   * - 24 to 26
+   * - 25 to 27
      - P operands of the next update
-   * - 11 to 14
+   * - 11 to 13
      - E products, sums and ``e``
    * - 19 to 21
      - T products and sums
-   * - 24 to 26
+   * - 24 to 27
      - Shift of the tap steps and the new taps
-   * - 2, 3 and 7, 8
-     - S products and the new ``C`` and ``W``
+   * - 2 to 4 and 7 to 9
+     - S products, their pairwise sums and the new ``C`` and ``W``
 
-The P operands of the next update are needed in cycle 28 and are ready in
-cycles 25 to 27, so the recursion has 1 to 3 cycles in hand depending on the
-group. The taps are written in cycles 25 and 26 and are next read in cycle 38.
+The P operands of the next update are ready in cycles 26 to 28 for groups 0
+to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
+cycle in hand for groups 1 and 2 and two for group 0. The taps are complete
+in cycle 27 and are next read in cycle 38.
 
 State storage
 -------------
@@ -224,11 +225,11 @@ that no datapath register needs a chain address:
   it, and positions 1 to 3 delay each word to its update unit 21 cycles later.
   The nine words are in three groups (``M00, M01``, ``M02, M11``,
   ``M12, M22``), and each group moves on in the phase in which the next chain
-  overwrites it in position 0 (phases 2, 3 and 4).
+  overwrites it in position 0 (phases 3, 4 and 5).
 * The taps, ``W`` and ``C`` are rings of four positions that move in phase 6.
-  The taps are updated in place in position 3 and pass through the lag move
-  on their way to position 0. ``C`` is updated in position 0 and ``W`` in
-  position 1.
+  Three tap words are updated in place in position 3, and the other three are
+  formed as the set passes through the lag move on its way to position 0.
+  ``C`` is updated in position 0 and ``W`` in position 1.
 * ``E``, ``L`` and the counters of lag tracking and hold are per-chain
   registers in ``jc_rls``.
 
@@ -244,9 +245,12 @@ Lanes 0 and 1 form the real-type ``w`` of ``M00``, ``M02r`` and ``M12r``,
 lanes 2 and 3 those of ``M01r``, ``M11`` and ``M22``, and lanes 4 and 5 the
 imaginary-type ``w`` of ``M01i``, ``M02i`` and ``M12i``. A unit handles one
 word every cycle for three cycles, so three shifters, three subtractors and
-three forgetting adders serve the nine words. The three shifters are idle in
-phases 3 and 4, where they shift the six tap steps. In a renormalization slot
-they shift the old words instead of ``w``.
+three forgetting adders serve the nine words. A shift takes two cycles, a
+coarse shift by a multiple of 8 with the overflow test and then the fine
+shift with rounding and clamping, and each shifter has its own copy of the
+amount. The shifters start the P steps in phases 0 to 2 and the six tap steps
+in phases 3 and 4. In a renormalization slot they shift the old words instead
+of ``w``.
 
 The tap step's real part and the imaginary-type ``w`` are formed as a
 difference of two products rather than with a negated operand, because ``e``

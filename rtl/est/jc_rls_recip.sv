@@ -26,9 +26,9 @@ module jc_rls_recip
 
   function automatic logic [5:0] top_bit(input logic [41:0] v);
     top_bit = '0;
-    for (int i = 0; i < 42; i++)
-      if (v[i])
-        top_bit = 6'(i);
+    for (int b = 0; b < 42; b++)
+      if (v[b])
+        top_bit = 6'(b);
   endfunction
 
   always_ff @(posedge clk)
