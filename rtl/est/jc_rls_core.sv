@@ -174,141 +174,196 @@ module jc_rls_core
   taps_t [3:0] tap_ring;
 
   // OPERAND LOADS
-  always_ff @(posedge clk) begin
+  // Operands from registers go through the phase multiplexer. Those that are
+  // formed in the load cycle itself (gains, pi18, the Newton terms and the
+  // seed) bypass it through a final 2:1 multiplexer.
+  operand_t [13:0] a_next, b_next;
+  operand_t [13:0] a_late, b_late;
+  logic     [13:0] a_use_late, b_use_late;
+  operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
+
+  always_ff @(posedge clk)
+    if (phase == 3'd2) begin
+      h18[0] <= h_op(tap_ring[1].h0r);
+      h18[1] <= h_op(tap_ring[1].h0i);
+      h18[2] <= h_op(tap_ring[1].h1r);
+      h18[3] <= h_op(tap_ring[1].h1i);
+      h18[4] <= h_op(tap_ring[1].h2r);
+      h18[5] <= h_op(tap_ring[1].h2i);
+    end
+
+  always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     csample_t u0, u1, u2;   // some parts are only used negated
     /* verilator lint_on UNUSEDSIGNAL */
     csample_t v0, v1, v2;
-    taps_t    h;
     u0 = win_u[0][0];  u1 = win_u[0][1];  u2 = win_u[0][2];
     v0 = win_u[1][0];  v1 = win_u[1][1];  v2 = win_u[1][2];
-    h  = tap_ring[1];
+    a_next = opa;
+    b_next = opb;
 
     case (phase)
       3'd0: begin
         // P·v row 0, Re on lanes 0-4, Im on lanes 5-9
-        opa[0] <= p18_00;   opb[0] <= op_s(u0.re);
-        opa[1] <= p18_01r;  opb[1] <= op_s(u1.re);
-        opa[2] <= p18_01i;  opb[2] <= op_s(u1.im);
-        opa[3] <= p18_02r;  opb[3] <= op_s(u2.re);
-        opa[4] <= p18_02i;  opb[4] <= op_s(u2.im);
-        opa[5] <= p18_00;   opb[5] <= win_neg[0][1];
-        opa[6] <= p18_01i;  opb[6] <= op_s(u1.re);
-        opa[7] <= p18_01r;  opb[7] <= win_neg[0][3];
-        opa[8] <= p18_02i;  opb[8] <= op_s(u2.re);
-        opa[9] <= p18_02r;  opb[9] <= win_neg[0][5];
+        a_next[0] = p18_00;   b_next[0] = op_s(u0.re);
+        a_next[1] = p18_01r;  b_next[1] = op_s(u1.re);
+        a_next[2] = p18_01i;  b_next[2] = op_s(u1.im);
+        a_next[3] = p18_02r;  b_next[3] = op_s(u2.re);
+        a_next[4] = p18_02i;  b_next[4] = op_s(u2.im);
+        a_next[5] = p18_00;   b_next[5] = win_neg[0][1];
+        a_next[6] = p18_01i;  b_next[6] = op_s(u1.re);
+        a_next[7] = p18_01r;  b_next[7] = win_neg[0][3];
+        a_next[8] = p18_02i;  b_next[8] = op_s(u2.re);
+        a_next[9] = p18_02r;  b_next[9] = win_neg[0][5];
         // Newton product r0 d
-        opa[10] <= rc_n2_seed;  opb[10] <= rc_n2_step;
+        a_next[10] = rc_n2_seed;  
       end
       3'd1: begin
         // P·v row 1
-        opa[0] <= p18_11;   opb[0] <= op_s(u1.re);
-        opa[1] <= p18_01r;  opb[1] <= op_s(u0.re);
-        opa[2] <= p18_01i;  opb[2] <= win_neg[0][1];
-        opa[3] <= p18_12r;  opb[3] <= op_s(u2.re);
-        opa[4] <= p18_12i;  opb[4] <= op_s(u2.im);
-        opa[5] <= p18_11;   opb[5] <= win_neg[0][3];
-        opa[6] <= p18_01i;  opb[6] <= win_neg[0][0];
-        opa[7] <= p18_01r;  opb[7] <= win_neg[0][1];
-        opa[8] <= p18_12i;  opb[8] <= op_s(u2.re);
-        opa[9] <= p18_12r;  opb[9] <= win_neg[0][5];
+        a_next[0] = p18_11;   b_next[0] = op_s(u1.re);
+        a_next[1] = p18_01r;  b_next[1] = op_s(u0.re);
+        a_next[2] = p18_01i;  b_next[2] = win_neg[0][1];
+        a_next[3] = p18_12r;  b_next[3] = op_s(u2.re);
+        a_next[4] = p18_12i;  b_next[4] = op_s(u2.im);
+        a_next[5] = p18_11;   b_next[5] = win_neg[0][3];
+        a_next[6] = p18_01i;  b_next[6] = win_neg[0][0];
+        a_next[7] = p18_01r;  b_next[7] = win_neg[0][1];
+        a_next[8] = p18_12i;  b_next[8] = op_s(u2.re);
+        a_next[9] = p18_12r;  b_next[9] = win_neg[0][5];
         // lag-one sum, u1 conj(u2)
-        opa[10] <= op_s(u1.re);  opb[10] <= op_s(u2.re);
-        opa[11] <= op_s(u1.im);  opb[11] <= op_s(u2.im);
-        opa[12] <= op_s(u1.im);  opb[12] <= op_s(u2.re);
-        opa[13] <= op_s(u1.re);  opb[13] <= win_neg[0][5];
+        a_next[10] = op_s(u1.re);  b_next[10] = op_s(u2.re);
+        a_next[11] = op_s(u1.im);  b_next[11] = op_s(u2.im);
+        a_next[12] = op_s(u1.im);  b_next[12] = op_s(u2.re);
+        a_next[13] = op_s(u1.re);  b_next[13] = win_neg[0][5];
       end
       3'd2: begin
         // P·v row 2
-        opa[0] <= p18_22;   opb[0] <= op_s(u2.re);
-        opa[1] <= p18_02r;  opb[1] <= op_s(u0.re);
-        opa[2] <= p18_02i;  opb[2] <= win_neg[0][1];
-        opa[3] <= p18_12r;  opb[3] <= op_s(u1.re);
-        opa[4] <= p18_12i;  opb[4] <= win_neg[0][3];
-        opa[5] <= p18_22;   opb[5] <= win_neg[0][5];
-        opa[6] <= p18_02i;  opb[6] <= win_neg[0][0];
-        opa[7] <= p18_02r;  opb[7] <= win_neg[0][1];
-        opa[8] <= p18_12i;  opb[8] <= win_neg[0][2];
-        opa[9] <= p18_12r;  opb[9] <= win_neg[0][3];
+        a_next[0] = p18_22;   b_next[0] = op_s(u2.re);
+        a_next[1] = p18_02r;  b_next[1] = op_s(u0.re);
+        a_next[2] = p18_02i;  b_next[2] = win_neg[0][1];
+        a_next[3] = p18_12r;  b_next[3] = op_s(u1.re);
+        a_next[4] = p18_12i;  b_next[4] = win_neg[0][3];
+        a_next[5] = p18_22;   b_next[5] = win_neg[0][5];
+        a_next[6] = p18_02i;  b_next[6] = win_neg[0][0];
+        a_next[7] = p18_02r;  b_next[7] = win_neg[0][1];
+        a_next[8] = p18_12i;  b_next[8] = win_neg[0][2];
+        a_next[9] = p18_12r;  b_next[9] = win_neg[0][3];
         // gain vector k0, k1
-        opa[10] <= pi18_b[0];  opb[10] <= rc_r_now;
-        opa[11] <= pi18_b[1];  opb[11] <= rc_r_now;
-        opa[12] <= pi18_b[2];  opb[12] <= rc_r_now;
-        opa[13] <= pi18_b[3];  opb[13] <= rc_r_now;
+        a_next[10] = pi18_b[0];  
+        a_next[11] = pi18_b[1];  
+        a_next[12] = pi18_b[2];  
+        a_next[13] = pi18_b[3];  
       end
       3'd3: begin
         // a-priori error, Re(u^T h) on lanes 0-5, Im on lanes 6-11
-        opa[0]  <= h_op(h.h0r);  opb[0]  <= op_s(v0.re);
-        opa[1]  <= h_op(h.h0i);  opb[1]  <= win_neg[1][1];
-        opa[2]  <= h_op(h.h1r);  opb[2]  <= op_s(v1.re);
-        opa[3]  <= h_op(h.h1i);  opb[3]  <= win_neg[1][3];
-        opa[4]  <= h_op(h.h2r);  opb[4]  <= op_s(v2.re);
-        opa[5]  <= h_op(h.h2i);  opb[5]  <= win_neg[1][5];
-        opa[6]  <= h_op(h.h0i);  opb[6]  <= op_s(v0.re);
-        opa[7]  <= h_op(h.h0r);  opb[7]  <= op_s(v0.im);
-        opa[8]  <= h_op(h.h1i);  opb[8]  <= op_s(v1.re);
-        opa[9]  <= h_op(h.h1r);  opb[9]  <= op_s(v1.im);
-        opa[10] <= h_op(h.h2i);  opb[10] <= op_s(v2.re);
-        opa[11] <= h_op(h.h2r);  opb[11] <= op_s(v2.im);
+        a_next[0]  = h18[0];  b_next[0]  = op_s(v0.re);
+        a_next[1]  = h18[1];  b_next[1]  = win_neg[1][1];
+        a_next[2]  = h18[2];  b_next[2]  = op_s(v1.re);
+        a_next[3]  = h18[3];  b_next[3]  = win_neg[1][3];
+        a_next[4]  = h18[4];  b_next[4]  = op_s(v2.re);
+        a_next[5]  = h18[5];  b_next[5]  = win_neg[1][5];
+        a_next[6]  = h18[1];  b_next[6]  = op_s(v0.re);
+        a_next[7]  = h18[0];  b_next[7]  = op_s(v0.im);
+        a_next[8]  = h18[3];  b_next[8]  = op_s(v1.re);
+        a_next[9]  = h18[2];  b_next[9]  = op_s(v1.im);
+        a_next[10] = h18[5];  b_next[10] = op_s(v2.re);
+        a_next[11] = h18[4];  b_next[11] = op_s(v2.im);
         // gain vector k2
-        opa[12] <= pi18_b[4];  opb[12] <= rc_r_hold;
-        opa[13] <= pi18_b[5];  opb[13] <= rc_r_hold;
+        a_next[12] = pi18_b[4];  b_next[12] = rc_r_hold;
+        a_next[13] = pi18_b[5];  b_next[13] = rc_r_hold;
       end
       3'd4: begin
         // P update group 0: p00, p01r, p01i
-        opa[0] <= k_now[0];  opb[0] <= pi18_b[0];
-        opa[1] <= k_now[1];  opb[1] <= pi18_b[1];
-        opa[2] <= k_now[0];  opb[2] <= pi18_b[2];
-        opa[3] <= k_now[1];  opb[3] <= pi18_b[3];
-        opa[4] <= k_now[1];  opb[4] <= pi18_b[2];
-        opa[5] <= k_now[0];  opb[5] <= pi18_b[3];
+        b_next[0] = pi18_b[0];
+        b_next[1] = pi18_b[1];
+        b_next[2] = pi18_b[2];
+        b_next[3] = pi18_b[3];
+        b_next[4] = pi18_b[2];
+        b_next[5] = pi18_b[3];
         // tap steps k0 e and k1 e
-        opa[6]  <= k_now[0];  opb[6]  <= e_re;
-        opa[7]  <= k_now[1];  opb[7]  <= e_im;
-        opa[8]  <= k_now[0];  opb[8]  <= e_im;
-        opa[9]  <= k_now[1];  opb[9]  <= e_re;
-        opa[10] <= k_now[2];  opb[10] <= e_re;
-        opa[11] <= k_now[3];  opb[11] <= e_im;
-        opa[12] <= k_now[2];  opb[12] <= e_im;
-        opa[13] <= k_now[3];  opb[13] <= e_re;
+        b_next[6]  = e_re;
+        b_next[7]  = e_im;
+        b_next[8]  = e_im;
+        b_next[9]  = e_re;
+        b_next[10] = e_re;
+        b_next[11] = e_im;
+        b_next[12] = e_im;
+        b_next[13] = e_re;
       end
       3'd5: begin
         // P update group 1: p02r, p11, p02i
-        opa[0] <= k_reg[0];  opb[0] <= pi18_b[4];
-        opa[1] <= k_reg[1];  opb[1] <= pi18_b[5];
-        opa[2] <= k_reg[2];  opb[2] <= pi18_b[2];
-        opa[3] <= k_reg[3];  opb[3] <= pi18_b[3];
-        opa[4] <= k_reg[1];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[0];  opb[5] <= pi18_b[5];
+        a_next[0] = k_reg[0];  b_next[0] = pi18_b[4];
+        a_next[1] = k_reg[1];  b_next[1] = pi18_b[5];
+        a_next[2] = k_reg[2];  b_next[2] = pi18_b[2];
+        a_next[3] = k_reg[3];  b_next[3] = pi18_b[3];
+        a_next[4] = k_reg[1];  b_next[4] = pi18_b[4];
+        a_next[5] = k_reg[0];  b_next[5] = pi18_b[5];
         // tap step k2 e
-        opa[6] <= k_now[2];  opb[6] <= e_re;
-        opa[7] <= k_now[3];  opb[7] <= e_im;
-        opa[8] <= k_now[2];  opb[8] <= e_im;
-        opa[9] <= k_now[3];  opb[9] <= e_re;
+        b_next[6] = e_re;
+        b_next[7] = e_im;
+        b_next[8] = e_im;
+        b_next[9] = e_re;
         // Newton product g r0
-        opa[10] <= rc_n1_seed;  opb[10] <= rc_n1_mant;
+        b_next[10] = rc_n1_mant;
       end
       default: begin
         // P update group 2: p12r, p22, p12i
-        opa[0] <= k_reg[2];  opb[0] <= pi18_b[4];
-        opa[1] <= k_reg[3];  opb[1] <= pi18_b[5];
-        opa[2] <= k_reg[4];  opb[2] <= pi18_b[4];
-        opa[3] <= k_reg[5];  opb[3] <= pi18_b[5];
-        opa[4] <= k_reg[3];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[2];  opb[5] <= pi18_b[5];
+        a_next[0] = k_reg[2];  b_next[0] = pi18_b[4];
+        a_next[1] = k_reg[3];  b_next[1] = pi18_b[5];
+        a_next[2] = k_reg[4];  b_next[2] = pi18_b[4];
+        a_next[3] = k_reg[5];  b_next[3] = pi18_b[5];
+        a_next[4] = k_reg[3];  b_next[4] = pi18_b[4];
+        a_next[5] = k_reg[2];  b_next[5] = pi18_b[5];
         // quadratic form Re(u pi18)
-        opa[6]  <= pi18_new[0];  opb[6]  <= op_s(u0.re);
-        opa[7]  <= pi18_new[1];  opb[7]  <= win_neg[0][1];
-        opa[8]  <= pi18_new[2];  opb[8]  <= op_s(u1.re);
-        opa[9]  <= pi18_new[3];  opb[9]  <= win_neg[0][3];
-        opa[10] <= pi18_new[4];  opb[10] <= op_s(u2.re);
-        opa[11] <= pi18_new[5];  opb[11] <= win_neg[0][5];
+        b_next[6]  = op_s(u0.re);
+        b_next[7]  = win_neg[0][1];
+        b_next[8]  = op_s(u1.re);
+        b_next[9]  = win_neg[0][3];
+        b_next[10] = op_s(u2.re);
+        b_next[11] = win_neg[0][5];
         // reference power |u1|^2
-        opa[12] <= op_s(u1.re);  opb[12] <= op_s(u1.re);
-        opa[13] <= op_s(u1.im);  opb[13] <= op_s(u1.im);
+        a_next[12] = op_s(u1.re);  b_next[12] = op_s(u1.re);
+        a_next[13] = op_s(u1.im);  b_next[13] = op_s(u1.im);
       end
     endcase
   end
+
+  always_comb begin
+    a_use_late = '0;
+    b_use_late = '0;
+    a_late = '0;
+    b_late = '0;
+    case (phase)
+      3'd0: begin
+        b_use_late[10] = 1'b1;  b_late[10] = rc_n2_step;
+      end
+      3'd2:
+        for (int l = 10; l < 14; l++) begin
+          b_use_late[l] = 1'b1;  b_late[l] = rc_r_now;
+        end
+      3'd4: begin
+        a_use_late = '1;
+        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k_now[1], k_now[0], k_now[1], k_now[0],
+                  k_now[0], k_now[1], k_now[1], k_now[0], k_now[1], k_now[0]};
+      end
+      3'd5: begin
+        a_use_late[9:6] = '1;
+        a_late[9:6] = {k_now[3], k_now[2], k_now[3], k_now[2]};
+        a_use_late[10] = 1'b1;  a_late[10] = rc_n1_seed;
+      end
+      3'd6: begin
+        a_use_late[11:6] = '1;
+        a_late[11:6] = pi18_new;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 14; l++) begin
+      opa[l] <= a_use_late[l] ? a_late[l] : a_next[l];
+      opb[l] <= b_use_late[l] ? b_late[l] : b_next[l];
+    end
 
   // PI AND ITS NORMALIZATION
   // Row r's parts are summed r+2 cycles into the update. n_pi comes from all

@@ -138,19 +138,20 @@ package jc_rls_pkg;
     return u[18:1];
   endfunction
 
-  // sat_18(round(v, 16 + eg)) for eg in -1..6
+  // sat_18(round(v, 16 + eg)) for eg in -1..6. With t = v >> (15 + eg), the
+  // result is (t + 1) >> 1, which saturates for t >= 2^18 - 1 or
+  // t <= -2^18 - 2. The tests run beside the 19-bit increment.
   function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
-    logic signed [21:0] a;
-    logic signed [22:0] u;
-    a = v[35:14];
-    a = a >>> 3'(eg + 4'sd1);
-    u = {a[21], a} + 23'sd1;
-    u = u >>> 1;
-    if (u > 23'sd131071)
+    logic signed [21:0] t;
+    logic [18:0]        u;
+    t = v[35:14];
+    t = t >>> 3'(eg + 4'sd1);
+    u = t[18:0] + 19'd1;
+    if (t >= 22'sd262143)
       return 18'sd131071;
-    if (u < -23'sd131072)
+    if (t <= -22'sd262146)
       return -18'sd131072;
-    return u[17:0];
+    return u[18:1];
   endfunction
 
   // v >> m for m in 10..16, floor
