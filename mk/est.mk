@@ -51,3 +51,17 @@ est-ooc: $(EST_PKG) $(EST_RTL) $(EST_SEED)
 	  -l $(EST_OOC)/nextpnr.log
 
 RELEASE += est-ooc
+
+# SHIFTER AGAINST THE MODEL'S SCALE_SHIFT
+EST_SHIFT_TB := $(EST_BUILD)/tb_shift/Vjc_rls_shift
+
+$(EST_SHIFT_TB): sim/est/tb_shift.cpp rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wno-fatal --top-module jc_rls_shift -Mdir $(dir $@) \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
+	  rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv $(abspath sim/est/tb_shift.cpp) -o Vjc_rls_shift > $(dir $@)build.log
+
+# Every amount from -45 to 40, then an unclamped reference, which must fail.
+TESTS += est-shift
+test-est-shift: $(EST_SHIFT_TB)
+	@scripts/run_test est-shift 120 sh -c '$(EST_SHIFT_TB) && ! $(EST_SHIFT_TB) 1'

@@ -9,36 +9,39 @@ module jc_rls_shift
 );
 
   // FIRST STAGE
-  // Shift by the multiple of 8 and find whether a left shift overflows, which
-  // is when it is larger than the redundant sign bits of the 38-bit value.
-  shifted_t    ext;
-  logic [35:0] magnitude;
-  logic [5:0]  length;
-  logic [5:0]  down;
+  // Shift by the multiple of 8. A left shift by 8k loses nothing when the
+  // top 8k+1 bits of the 38-bit value are all equal.
+  shifted_t   ext;
+  logic [5:0] down;
+  logic [4:0] keeps;   // keeps[k]: top 8k+1 bits equal
 
-  assign ext       = {value[36], value};
-  assign magnitude = value[36] ? ~value[35:0] : value[35:0];
+  assign ext = {value[36], value};
 
   always_comb begin
     logic [7:0] r;
-    length = '0;
-    for (int i = 0; i < 36; i++)
-      if (magnitude[i])
-        length = 6'(i + 1);
     r = -amount - 8'sd1;
     down = (r > 8'd40) ? 6'd40 : r[5:0];
+    for (int k = 0; k < 5; k++) begin
+      keeps[k] = 1'b1;
+      for (int b = XW - 1 - 8 * k; b < XW - 1; b++)
+        if (ext[b] != ext[XW-1])
+          keeps[k] = 1'b0;
+    end
   end
 
   shifted_t   coarse;
   logic [2:0] fine;
   logic       left;
-  logic       over;
+  logic       lost;
   logic       negative;
 
   always_ff @(posedge clk) begin
     left     <= amount >= 0;
     negative <= value[36];
-    over     <= amount > 8'(7'd37 - 7'(length));
+    if (amount[7:6] != 2'b00 || amount[5:3] > 3'd4)
+      lost <= value != '0;
+    else
+      lost <= !keeps[amount[5:3]];
     if (amount >= 0) begin
       coarse <= ext <<< {amount[5:3], 3'b000};
       fine   <= amount[2:0];
@@ -49,11 +52,18 @@ module jc_rls_shift
   end
 
   // SECOND STAGE
-  // round(v, r) is ((v >> (r-1)) + 1) >> 1 with floor shifts.
+  // The fine left shift loses nothing when the top fine+1 bits of the coarse
+  // result are all equal. round(v, r) is ((v >> (r-1)) + 1) >> 1 with floor
+  // shifts.
   logic signed [XW:0] bumped;
+  logic               over;
 
   always_comb begin
     shifted_t floor_part;
+    over = lost;
+    for (int b = XW - 8; b < XW - 1; b++)
+      if (b >= XW - 1 - int'(fine) && coarse[b] != coarse[XW-1])
+        over = 1'b1;
     floor_part = coarse >>> fine;
     bumped = {floor_part[XW-1], floor_part} + 1'b1;
     if (left)
