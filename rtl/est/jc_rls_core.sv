@@ -71,6 +71,21 @@ module jc_rls_core
         sc[2].eg <= rc_eg;
     end
 
+  // PHASE COPIES
+  // The operand loads, the shifters and the P update each decode their own
+  // copy of the phase, to keep the select fan-out of each copy local.
+  (* keep *) logic [2:0] phase_ld;
+  (* keep *) logic [2:0] phase_sh;
+  (* keep *) logic [2:0] phase_pu;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] next;
+    next = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+    phase_ld <= next;
+    phase_sh <= next;
+    phase_pu <= next;
+  end
+
   function automatic logic runs(input slot_kind_t kind);
     return kind == SLOT_RUN;
   endfunction
@@ -202,7 +217,7 @@ module jc_rls_core
     a_next = opa;
     b_next = opb;
 
-    case (phase)
+    case (phase_ld)
       3'd0: begin
         // P·v row 0, Re on lanes 0-4, Im on lanes 5-9
         a_next[0] = p18_00;   b_next[0] = op_s(u0.re);
@@ -333,7 +348,7 @@ module jc_rls_core
     b_use_late = '0;
     a_late = '0;
     b_late = '0;
-    case (phase)
+    case (phase_ld)
       3'd0: begin
         b_use_late[10] = 1'b1;  b_late[10] = rc_n2_step;
       end
@@ -529,13 +544,13 @@ module jc_rls_core
   mword_t [2:0]         old;
 
   always_comb begin
-    case (phase)
+    case (phase_sh)
       3'd0: begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
       3'd1: begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
       default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22; old[2] = pos[3].p12i; end
     endcase
     for (int i = 0; i < 3; i++)
-      case (phase)
+      case (phase_sh)
         3'd0, 3'd1, 3'd2: sh_in[i] = (sc[3].kind == SLOT_RENORM) ? step_t'(old[i]) : w_sum[i];
         3'd3:             sh_in[i] = step[i];
         default:          sh_in[i] = step[i+3];
@@ -543,7 +558,7 @@ module jc_rls_core
   end
 
   always_comb
-    case (phase)
+    case (phase_sh)
       3'd6:       next_amt = (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
       3'd0, 3'd1: next_amt = (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
       default:    next_amt = sc[3].t_shift;
@@ -581,8 +596,8 @@ module jc_rls_core
     init = sc[3].kind == SLOT_INIT;
     up   = sc[3].kind == SLOT_LAG_UP;
     down = sc[3].kind == SLOT_LAG_DN;
-    larger_pair = (phase == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
-    case (phase)
+    larger_pair = (phase_pu == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
+    case (phase_pu)
       3'd2: begin
         source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : pos[3].p00;
         source[1] = up ? pos[3].p12r : (down || init) ? '0 : pos[3].p01r;
@@ -602,11 +617,11 @@ module jc_rls_core
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
+    if (phase_pu == 3'd3) begin
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
-    if (phase inside {3'd2, 3'd3, 3'd4})
+    if (phase_pu inside {3'd2, 3'd3, 3'd4})
       for (int i = 0; i < 3; i++)
         if (sc[3].kind == SLOT_RENORM)
           pre[i] <= wide_t'(sh_q[i]);
@@ -621,8 +636,8 @@ module jc_rls_core
   logic   [2:0] diag;
 
   always_comb begin
-    diag[0] = phase == 3'd3;
-    diag[1] = phase inside {3'd4, 3'd5};
+    diag[0] = phase_pu == 3'd3;
+    diag[1] = phase_pu inside {3'd4, 3'd5};
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
@@ -645,7 +660,7 @@ module jc_rls_core
     written <= fresh;
 
   always_ff @(posedge clk)
-    case (phase)
+    case (phase_pu)
       3'd3: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
       3'd4: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
       3'd5: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
