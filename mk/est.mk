@@ -30,11 +30,12 @@ $(EST_TB): sim/est/tb_rls.cpp $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
 	  $(EST_PKG) $(EST_RTL) $(abspath sim/est/tb_rls.cpp) $(abspath $(EST_TB_MODEL)) -o Vjc_rls > $(dir $@)build.log
 
-# Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, then a
+# Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, the
+# same with the second settings (forgetting stopped, a re-acquisition), then a
 # run with one model tap corrupted, which must fail.
 TESTS += est-smoke
 test-est-smoke: $(EST_TB)
-	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && ! $(EST_TB) 2 5 1'
+	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && $(EST_TB) 4 7 0 1 && ! $(EST_TB) 2 5 1'
 
 # OUT-OF-CONTEXT TIMING
 EST_OOC      := $(EST_BUILD)/ooc

@@ -105,7 +105,11 @@ Multiplier lanes
 
 Every product is issued from two registered operands and registered at the end
 of the same cycle, with the MULT18X18D used combinationally between fabric
-registers. This takes one cycle where the estimator chapter's reference
+registers. Operands that are formed in their own load cycle (the gains,
+``π18``, the Newton terms and the seed read) reach the operand register
+through a last 2:1 multiplexer, and the others through the phase
+multiplexer. The operand loads, the shifters and the P update decode their
+own registered copies of the phase. This takes one cycle where the estimator chapter's reference
 schedule assumes two, and the freed cycles pay for single-cycle sums and
 registered roundings. The table gives the step of each lane in each phase.
 Lanes 11 to 13 of phases 1 and 6 are free, so 92 of 98 slots are used.
@@ -246,9 +250,10 @@ lanes 2 and 3 those of ``M01r``, ``M11`` and ``M22``, and lanes 4 and 5 the
 imaginary-type ``w`` of ``M01i``, ``M02i`` and ``M12i``. A unit handles one
 word every cycle for three cycles, so three shifters, three subtractors and
 three forgetting adders serve the nine words. A shift takes two cycles, a
-coarse shift by a multiple of 8 with the overflow test and then the fine
-shift with rounding and clamping, and each shifter has its own copy of the
-amount. The shifters start the P steps in phases 0 to 2 and the six tap steps
+coarse shift by a multiple of 8 and then the fine shift with rounding and
+clamping, and each shifter has its own copy of the amount. A left shift
+overflows when either stage shifts out a bit that differs from the sign, which
+is two shallow all-equal tests rather than a leading-sign count. The shifters start the P steps in phases 0 to 2 and the six tap steps
 in phases 3 and 4. In a renormalization slot they shift the old words instead
 of ``w``.
 

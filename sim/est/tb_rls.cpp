@@ -1,6 +1,6 @@
 // Smoke test of jc_rls against the bit-exact RLS model.
 //
-// Usage: tb_rls JOBS [SEED] [FAULT]
+// Usage: tb_rls JOBS [SEED] [FAULT] [VARIANT]
 // Every slot the RTL issues is applied to the model's state of that chain,
 // and the chain's RTL state (P words, taps, reference sums) is compared with
 // it when the chain's next slot is issued, 28 cycles later. Records are
@@ -8,6 +8,9 @@
 // FAULT = 1 corrupts one model tap once, to show that the comparison fails.
 // Lag moves come from the extraction, which is not built, so job 1 forces a
 // move up on chain 0 and down on chain 1 through the sequencer's registers.
+// VARIANT = 1 uses lambda_shift 10, a P bound that stops forgetting, a
+// smaller initial P and re-acquisition after one far peak, and moves chain
+// 2's peak by three lags from job 2 on.
 
 #include "Vjc_rls.h"
 #include "Vjc_rls___024root.h"
@@ -95,8 +98,14 @@ struct JobPlan {
 
 class Bench {
 public:
-    Bench(uint64_t seed, bool fault) : source_(seed), random_(seed * 7 + 1), fault_(fault)
+    Bench(uint64_t seed, bool fault, int variant) : source_(seed), random_(seed * 7 + 1), fault_(fault), variant_(variant)
     {
+        if (variant_ == 1) {
+            settings_.lambda_shift = 10;
+            settings_.p_bound_log2 = -3;
+            settings_.p_init_log2 = -2;
+            settings_.reacq_windows = 1;
+        }
         top_.reset(new Vjc_rls);
         for (int c = 0; c < CHAINS; c++)
             for (int h = 0; h < 2; h++)
@@ -118,6 +127,7 @@ private:
     WindowSource source_;
     Random random_;
     bool fault_;
+    int variant_;
     bool fault_done_ = false;
     Settings settings_;
     RlsConfig rls_config_;
@@ -145,10 +155,13 @@ private:
     bool moved_ = false;
     int expect_lag_[CHAINS] = {};
     bool lag_known_[CHAINS] = {};
+    int far_count_[CHAINS] = {};
     void trace_cycle();
     void trace_model(const RlsState& m, const int* reg_re, const int* reg_im, int y_re, int y_im);
     int64_t slots_checked_ = 0;
     int64_t updates_checked_ = 0;
+    int64_t stopped_ = 0;
+    bool reacq_[CHAINS] = {};
     int errors_ = 0;
 };
 
@@ -299,7 +312,9 @@ void Bench::check_slot()
             trace_model(m, reg_re, reg_im, y_re_[c][n], y_im_[c][n]);
             trace_until_ = cycle_ + 30;
         }
-        rls_update(m, reg_re, reg_im, y_re_[c][n], y_im_[c][n], rls_config_);
+        RlsTrace trace;
+        rls_update(m, reg_re, reg_im, y_re_[c][n], y_im_[c][n], rls_config_, &trace);
+        stopped_ += !trace.forgetting;
         if (fault_ && !fault_done_ && updates_checked_ == 3000) {
             m.tap_re[1] += 1;
             fault_done_ = true;
@@ -385,6 +400,8 @@ void Bench::make_job(int index, JobPlan& plan)
         plan.excite[c] = !(c == 2 && index == 1);
         plan.half[c] = index & 1;
         plan.peak_lag[c] = int(truth[c].delay + (truth[c].delay >= 0 ? 0.5 : -0.5));
+        if (variant_ == 1 && c == 2 && index >= 2)
+            plan.peak_lag[c] += 3;
         if (c == 3 && index == 2)
             plan.present[c] = false;
         Window window;
@@ -420,11 +437,19 @@ int Bench::run(int jobs)
         JobPlan plan;
         job_index_ = j;
         make_job(j, plan);
-        for (int c = 0; c < CHAINS; c++)
-            if (!lag_known_[c] && plan.present[c] && plan.excite[c]) {
+        for (int c = 0; c < CHAINS; c++) {
+            reacq_[c] = false;
+            if (!(plan.present[c] && plan.excite[c]))
+                continue;
+            const bool far = lag_known_[c] && std::abs(plan.peak_lag[c] - expect_lag_[c]) >= 2;
+            far_count_[c] = far ? far_count_[c] + 1 : 0;
+            if (!lag_known_[c] || (far && far_count_[c] >= settings_.reacq_windows)) {
+                reacq_[c] = true;
                 expect_lag_[c] = plan.peak_lag[c];
                 lag_known_[c] = true;
+                far_count_[c] = 0;
             }
+        }
 
         // job record, est_job_t most significant field first
         auto& job = top_->job;
@@ -494,6 +519,8 @@ int Bench::run(int jobs)
                         fail("record p_exp", c, p_exp, state_[c].exponent);
                     const int expect_flags = (updated ? 4 : 0) | (plan.present[c] && !plan.excite[c] ? 8 : 0)
                                              | (!plan.present[c] ? 16 : 0);
+                    if (bool(flags & 0x80) != reacq_[c])
+                        fail("record reacq", c, flags, reacq_[c]);
                     if ((flags & 0x1C) != expect_flags)
                         fail("record flags", c, flags, expect_flags);
                     const uint32_t diag_top = uint32_t(bits(r, 0, 32));
@@ -521,6 +548,11 @@ int Bench::run(int jobs)
         std::printf("FAIL no update was compared\n");
         return 1;
     }
+    if (variant_ == 1 && stopped_ == 0) {
+        std::printf("FAIL forgetting never stopped in the variant meant to stop it\n");
+        return 1;
+    }
+    std::printf("forgetting stopped in %lld updates\n", (long long)stopped_);
     std::printf("PASS %lld slots and %lld updates bit-exact\n", (long long)slots_checked_,
                 (long long)updates_checked_);
     return 0;
@@ -534,6 +566,7 @@ int main(int argc, char** argv)
     const int jobs = argc > 1 ? std::atoi(argv[1]) : 3;
     const uint64_t seed = argc > 2 ? std::strtoull(argv[2], nullptr, 10) : 5;
     const bool fault = argc > 3 && std::atoi(argv[3]) == 1;
-    Bench bench(seed, fault);
+    const int variant = argc > 4 ? std::atoi(argv[4]) : 0;
+    Bench bench(seed, fault, variant);
     return bench.run(jobs);
 }
