@@ -85,7 +85,7 @@ module jc_rls
   logic         row_wait;
   logic signed [10:0] sample;  // n of the round, -2 and -1 prime the regressor
   logic [2:0]   rec_index;
-  logic         snap_done;     // last chain's diagonal is measured in phase 1
+  logic         snap_done;     // last chain's diagonal is measured in phase 2
 
   // CHAIN STATE
   logic signed [7:0]  lag_use  [4];
@@ -125,8 +125,8 @@ module jc_rls
     end
 
   // DIAGONAL MEASURE
-  // The chain issued in a period has its state complete in phase 5. Its
-  // largest diagonal, length and renormalization shift follow over six
+  // The chain issued in a period has its state complete by the next phase 0.
+  // Its largest diagonal, length and renormalization shift follow over six
   // phases and are kept per chain.
   /* verilator lint_off UNUSEDSIGNAL */
   pstate_t           tail_p;           // only the diagonal is used here
@@ -140,26 +140,26 @@ module jc_rls
   logic signed [8:0] measure_shift, measure_exp, measure_target;
 
   always_ff @(posedge est_clk) begin
-    if (phase == 3'd5) begin
+    if (phase == 3'd6) begin
       measured <= turn;
       max01    <= ($signed(tail_p.p11) > $signed(tail_p.p00)) ? 36'(tail_p.p11) : 36'(tail_p.p00);
     end
-    if (phase == 3'd6)
+    if (phase == 3'd0)
       max012 <= ($signed(tail_p.p22) > $signed(max01)) ? 36'(tail_p.p22) : max01;
-    if (phase == 3'd0) begin
+    if (phase == 3'd1) begin
       max_length <= '0;
       for (int i = 0; i < 36; i++)
         if (max012[i])
           max_length <= 6'(i + 1);
     end
-    if (phase == 3'd1) begin
+    if (phase == 3'd2) begin
       measure_shift <= (max_length == 0 || max_length == 6'd33) ? 9'sd0 : 9'(max_length) - 9'sd33;
       measure_exp   <= 9'(exponent[measured]);
       diag_top[measured] <= max012[35:4];
     end
-    if (phase == 3'd2)
+    if (phase == 3'd3)
       measure_target <= measure_exp + measure_shift;
-    if (phase == 3'd3) begin
+    if (phase == 3'd4) begin
       logic signed [8:0] target;
       target = measure_target;
       if (target < 9'(EXPONENT_MIN))
@@ -473,7 +473,7 @@ module jc_rls
         S_SNAP: begin
           if (round_end)
             snap_done <= 1'b1;
-          if (snap_done && phase == 3'd2) begin
+          if (snap_done && phase == 3'd3) begin
             snap_done <= 1'b0;
             rec_index <= '0;
             state     <= S_RECORD;

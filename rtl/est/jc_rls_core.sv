@@ -16,7 +16,7 @@ module jc_rls_core
   input  logic [4:0]        lambda_shift,
   input  logic signed [5:0] p_bound_log2,
 
-  // STATE OF THE CHAIN IN WINDOW 3, PHASE 6
+  // STATE OF THE LAST CHAIN TO FINISH, PHASE 0
   output pstate_t           tail_p,
   output taps_t             tail_taps,
   output spectrum_t         tail_spectrum
@@ -100,23 +100,23 @@ module jc_rls_core
   // pos[0] is written by the update units and rounded for P·v. pos[1] to
   // pos[3] delay each group to its update unit 21 cycles later. A group moves
   // on in the phase that the next chain overwrites it in pos[0]: group 0 in
-  // phase 3, group 1 in phase 4, group 2 in phase 5.
+  // phase 4, group 1 in phase 5, group 2 in phase 6.
   pstate_t [3:0] pos;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd3)
+    if (phase == 3'd4)
       for (int w = 1; w < 4; w++) begin
         pos[w].p00  <= pos[w-1].p00;
         pos[w].p01r <= pos[w-1].p01r;
         pos[w].p01i <= pos[w-1].p01i;
       end
-    if (phase == 3'd4)
+    if (phase == 3'd5)
       for (int w = 1; w < 4; w++) begin
         pos[w].p02r <= pos[w-1].p02r;
         pos[w].p11  <= pos[w-1].p11;
         pos[w].p02i <= pos[w-1].p02i;
       end
-    if (phase == 3'd5)
+    if (phase == 3'd6)
       for (int w = 1; w < 4; w++) begin
         pos[w].p12r <= pos[w-1].p12r;
         pos[w].p22  <= pos[w-1].p22;
@@ -125,24 +125,24 @@ module jc_rls_core
   end
 
   // P OPERANDS
-  // Step 1 for the group just written to pos[0], 25 to 27 cycles into the
+  // Step 1 for the group just written to pos[0], 26 to 28 cycles into the
   // update. The units keep a copy of what they wrote, so three rounders do.
   mword_t [2:0] written;
   operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
 
   always_ff @(posedge clk)
     case (phase)
-      3'd4: begin
+      3'd5: begin
         p18_00  <= p_op(written[0]);
         p18_01r <= p_op(written[1]);
         p18_01i <= p_op(written[2]);
       end
-      3'd5: begin
+      3'd6: begin
         p18_02r <= p_op(written[0]);
         p18_11  <= p_op(written[1]);
         p18_02i <= p_op(written[2]);
       end
-      3'd6: begin
+      3'd0: begin
         p18_12r <= p_op(written[0]);
         p18_22  <= p_op(written[1]);
         p18_12i <= p_op(written[2]);
@@ -576,7 +576,7 @@ module jc_rls_core
     sh_q <= sh_out;
 
   // P UPDATE
-  // Subtraction in cycle 23+g, forgetting and limits in 24+g, then pos[0].
+  // Subtraction in cycle 23+g, forgetting in 24+g, limits and pos[0] in 25+g.
   // Lag moves take their words from pos[3] here, p01 from a copy made in
   // cycle 24 because group 0 has moved on by cycle 25.
   wide_t [2:0]        pre;
@@ -631,20 +631,31 @@ module jc_rls_core
           pre[i] <= wide_t'(source[i]);
   end
 
-  // Forgetting is Mij + (Mij >> m) on the unsaturated difference.
-  mword_t [2:0] fresh;
-  logic   [2:0] diag;
+  // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
+  // 24+g. The limits follow in 25+g, as the word is written.
+  typedef logic signed [40:0] forgot_t;
+  forgot_t [2:0]      forgot;
+  mword_t [2:0]       fresh;
+  logic   [2:0]       diag;
+  logic               run_f;
+
+  always_ff @(posedge clk) begin
+    run_f <= runs(sc[3].kind);
+    for (int i = 0; i < 3; i++)
+      if (runs(sc[3].kind) && sc[3].forget)
+        forgot[i] <= 41'(pre[i]) + 41'(down_m(pre[i], lambda_shift));
+      else
+        forgot[i] <= 41'(pre[i]);
+  end
 
   always_comb begin
-    diag[0] = phase_pu == 3'd3;
-    diag[1] = phase_pu inside {3'd4, 3'd5};
+    diag[0] = phase_pu == 3'd4;
+    diag[1] = phase_pu inside {3'd5, 3'd6};
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
-      v = 41'(pre[i]);
-      if (sc[3].kind == SLOT_RUN) begin
-        if (sc[3].forget)
-          v = v + 41'(down_m(pre[i], lambda_shift));
+      v = forgot[i];
+      if (run_f) begin
         if (v > 41'sh7_FFFF_FFFF)
           v = 41'sh7_FFFF_FFFF;
         else if (v < -41'sh8_0000_0000)
@@ -661,9 +672,9 @@ module jc_rls_core
 
   always_ff @(posedge clk)
     case (phase_pu)
-      3'd3: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
-      3'd4: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
-      3'd5: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
+      3'd4: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
+      3'd5: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
+      3'd6: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
       default: ;
     endcase
 
@@ -771,7 +782,7 @@ module jc_rls_core
 
   // TAIL STATE
   assign tail_p        = pos[0];
-  assign tail_taps     = tap_moved;
-  assign tail_spectrum = spec_ring[3];
+  assign tail_taps     = tap_ring[0];
+  assign tail_spectrum = spec_ring[0];
 
 endmodule

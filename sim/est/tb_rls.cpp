@@ -3,7 +3,7 @@
 // Usage: tb_rls JOBS [SEED] [FAULT] [VARIANT]
 // Every slot the RTL issues is applied to the model's state of that chain,
 // and the chain's RTL state (P words, taps, reference sums) is compared with
-// it when the chain's next slot is issued, 28 cycles later. Records are
+// it in the cycle after the chain's next slot is taken, 29 cycles later. Records are
 // checked against a job-level reference of acquisition, hold and skips.
 // FAULT = 1 corrupts one model tap once, to show that the comparison fails.
 // Lag moves come from the extraction, which is not built, so job 1 forces a
@@ -151,6 +151,13 @@ private:
     std::vector<uint64_t> records_;
     int64_t cycle_ = 0;
     int64_t trace_until_ = -1;
+    struct {
+        bool valid = false;
+        int chain = 0;
+        uint32_t slot = 0;
+        int n = 0;
+        int lag = 0;
+    } pending_;
     int job_index_ = 0;
     bool moved_ = false;
     int expect_lag_[CHAINS] = {};
@@ -240,9 +247,20 @@ void Bench::check_slot()
         expect_lag_[1]--;
         moved_ = true;
     }
-    if (root->jc_rls__DOT__phase != 6)
+    const int phase = root->jc_rls__DOT__phase;
+    if (phase == 6) {
+        // SLOT BEING TAKEN, applied after the compare in the next cycle
+        pending_.valid = true;
+        pending_.chain = root->jc_rls__DOT__turn;
+        pending_.slot = root->jc_rls__DOT__slot;
+        pending_.n = int16_t(root->jc_rls__DOT__sample << 5) >> 5;
+        pending_.lag = int8_t(root->jc_rls__DOT__lag_use[pending_.chain]);
         return;
-    const int c = root->jc_rls__DOT__turn;
+    }
+    if (phase != 0 || !pending_.valid)
+        return;
+    pending_.valid = false;
+    const int c = pending_.chain;
 
     // STATE AFTER THE CHAIN'S PREVIOUS SLOT
     if (state_known_[c]) {
@@ -280,8 +298,8 @@ void Bench::check_slot()
         slots_checked_++;
     }
 
-    // SLOT BEING TAKEN
-    const uint32_t slot = root->jc_rls__DOT__slot;
+    // SLOT TAKEN IN THE LAST CYCLE
+    const uint32_t slot = pending_.slot;
     const int kind = (slot >> 15) & 7;
     const int exponent = int(sext((slot >> 7) & 255, 8));
     const int shift = int(sext(slot & 127, 7));
@@ -301,8 +319,8 @@ void Bench::check_slot()
     case RUN: {
         if (exponent != m.exponent)
             fail("slot exponent", c, exponent, m.exponent);
-        const int n = root->jc_rls__DOT__sample;
-        const int lag = int8_t(root->jc_rls__DOT__lag_use[c]);
+        const int n = pending_.n;
+        const int lag = pending_.lag;
         int reg_re[3], reg_im[3];
         for (int i = 0; i < 3; i++) {
             reg_re[i] = x_re_[c][n - lag + 1 - i];
