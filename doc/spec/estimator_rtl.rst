@@ -201,9 +201,9 @@ cycle given, and its result is registered at the end of it.
      - PU products of groups 0 to 2
    * - 20 to 24
      - ``w`` sums and the two-cycle shift of the P steps
-   * - 23 to 26
-     - Subtraction, forgetting, limits, write of ``M``
-   * - 25 to 27
+   * - 23 to 27
+     - Subtraction, forgetting, then limits and the write of ``M``
+   * - 26 to 28
      - P operands of the next update
    * - 11 to 13
      - E products, sums and ``e``
@@ -214,10 +214,13 @@ cycle given, and its result is registered at the end of it.
    * - 2 to 4 and 7 to 9
      - S products, their pairwise sums and the new ``C`` and ``W``
 
-The P operands of the next update are ready in cycles 26 to 28 for groups 0
+The P operands of the next update are ready in cycles 27 to 29 for groups 0
 to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
-cycle in hand for groups 1 and 2 and two for group 0. The taps are complete
-in cycle 27 and are next read in cycle 38.
+cycle in hand for group 0 and none for groups 1 and 2. The taps are complete
+in cycle 27 and are next read in cycle 38. A chain's whole state can be read
+in phase 0 after its update (``M`` from ring position 0, the taps and sums
+from position 0 of theirs), which is where the sequencer measures the
+diagonal and the testbench compares the state.
 
 State storage
 -------------
@@ -229,7 +232,7 @@ that no datapath register needs a chain address:
   it, and positions 1 to 3 delay each word to its update unit 21 cycles later.
   The nine words are in three groups (``M00, M01``, ``M02, M11``,
   ``M12, M22``), and each group moves on in the phase in which the next chain
-  overwrites it in position 0 (phases 3, 4 and 5).
+  overwrites it in position 0 (phases 4, 5 and 6).
 * The taps, ``W`` and ``C`` are rings of four positions that move in phase 6.
   Three tap words are updated in place in position 3, and the other three are
   formed as the set passes through the lag move on its way to position 0.
