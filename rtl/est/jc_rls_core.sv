@@ -30,7 +30,6 @@ module jc_rls_core
     logic signed [6:0] shift;
     logic              forget;
     logic [3:0]        npi;
-    logic signed [3:0] eg;
     logic signed [7:0] p_shift;
     logic signed [7:0] t_shift;
   } scalars_t;
@@ -67,8 +66,6 @@ module jc_rls_core
         sc[1].p_shift <= 8'(2 * int'(sc[1].npi) + int'(sc[1].exponent) - 20);
         sc[1].t_shift <= 8'(int'(sc[1].npi) + int'(sc[1].exponent) - 15);
       end
-      if (phase == 3'd0)
-        sc[2].eg <= rc_eg;
     end
 
   // PHASE COPIES
@@ -409,9 +406,17 @@ module jc_rls_core
         npi_now = 4'(b - 15);
   end
 
+  // Each part has its own copy of n_pi, to keep the shift fan-out local.
+  (* keep *) logic [3:0] npi_copy [6];
+
+  always_ff @(posedge clk)
+    if (phase == 3'd5)
+      for (int i = 0; i < 6; i++)
+        npi_copy[i] <= npi_now;
+
   always_comb
     for (int i = 0; i < 6; i++)
-      pi18_new[i] = pi_op(pi_part[i], sc[0].npi);
+      pi18_new[i] = pi_op(pi_part[i], npi_copy[i]);
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6)
@@ -471,9 +476,16 @@ module jc_rls_core
   // GAIN VECTOR
   // Lanes 10 to 13 give k0 and k1 in cycle 18, lanes 12 and 13 give k2 in
   // cycle 19. They are rounded on the way into the operand registers.
+  (* keep *) logic signed [3:0] eg_copy [4];
+
+  always_ff @(posedge clk)
+    if (phase == 3'd0)
+      for (int i = 0; i < 4; i++)
+        eg_copy[i] <= rc_eg;
+
   always_comb
     for (int i = 0; i < 4; i++)
-      k_now[i] = k_op(prod[10+i], sc[2].eg);
+      k_now[i] = k_op(prod[10+i], eg_copy[i]);
 
   always_ff @(posedge clk) begin
     if (phase == 3'd4)

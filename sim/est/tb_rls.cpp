@@ -397,15 +397,13 @@ void Bench::trace_cycle()
                 int(sext(r->jc_rls__DOT__core__DOT__k_now[0], 18)), int(sext(r->jc_rls__DOT__core__DOT__k_now[1], 18)),
                 int(sext(r->jc_rls__DOT__core__DOT__k_now[2], 18)), int(sext(r->jc_rls__DOT__core__DOT__k_now[3], 18)));
     auto* c = r;
-    std::printf("    w %lld %lld %lld sh %lld %lld %lld pre %lld %lld %lld fresh %lld %lld %lld psh %d tsh %d kind3 %d\n",
+    std::printf("    w %lld %lld %lld sh %lld %lld %lld pre %lld %lld %lld fresh %lld %lld %lld\n",
                 (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[0], 37), (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[1], 37),
                 (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[2], 37), (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[0], 38),
                 (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[1], 38), (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[2], 38),
                 (long long)sext(c->jc_rls__DOT__core__DOT__pre[0], 40), (long long)sext(c->jc_rls__DOT__core__DOT__pre[1], 40),
                 (long long)sext(c->jc_rls__DOT__core__DOT__pre[2], 40), (long long)sext(c->jc_rls__DOT__core__DOT__fresh[0], 36),
-                (long long)sext(c->jc_rls__DOT__core__DOT__fresh[1], 36), (long long)sext(c->jc_rls__DOT__core__DOT__fresh[2], 36),
-                int(int8_t(c->jc_rls__DOT__core__DOT__sc[3] >> 8)), int(int8_t(c->jc_rls__DOT__core__DOT__sc[3])),
-                int((c->jc_rls__DOT__core__DOT__sc[3] >> 40) & 7));
+                (long long)sext(c->jc_rls__DOT__core__DOT__fresh[1], 36), (long long)sext(c->jc_rls__DOT__core__DOT__fresh[2], 36));
 }
 
 void Bench::make_job(int index, JobPlan& plan)
