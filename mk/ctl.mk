@@ -1,5 +1,5 @@
 # CONTROL UNIT
-CTL_RTL := rtl/common/jc_pkg.sv rtl/top/jc_clocks_pkg.sv rtl/group/jc_group_pkg.sv \
+CTL_RTL := rtl/common/jc_pkg.sv rtl/top/jc_clocks_pkg.sv rtl/link/jc_link_pkg.sv rtl/group/jc_group_pkg.sv \
            rtl/est/jc_est_pkg.sv rtl/out/jc_out_pkg.sv rtl/ctl/jc_ctl_pkg.sv \
            rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_hs_bus.sv \
            $(filter-out rtl/ctl/jc_ctl_pkg.sv,$(sort $(wildcard rtl/ctl/*.sv)))

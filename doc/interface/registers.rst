@@ -100,7 +100,7 @@ Register map
    * - ``0x0101``
      - ``LINK_LOSS_LIMIT``
      - RW
-     - ``0x00000420``
+     - ``0x00000208``
      - ctl
    * - ``0x0102``
      - ``LINK_STATUS``
@@ -602,15 +602,15 @@ domain restarts. ``link_cfg.hold`` follows ``SOFT_RESET`` bit 0.
      - Field of ``link_cfg`` or ``link_stat``
    * - ``LINK_CONTROL``
      - 3:0
-     - ``clk_timeout``, ``ctl_clk`` cycles without a link clock edge before
+     - ``clock_timeout``, ``ctl_clk`` cycles without a link clock edge before
        the clock counts as absent
    * - ``LINK_LOSS_LIMIT``
      - 7:0
-     - ``lane_err_limit``, bad lane words in a row before link loss, 0
+     - ``lane_error_limit``, bad lane words in a row before link loss, 0
        disables
    * - ``LINK_LOSS_LIMIT``
      - 11:8
-     - ``hdr_err_limit``, bad headers in a row before link loss, 0 disables
+     - ``header_error_limit``, bad headers in a row before link loss, 0 disables
    * - ``LINK_DELAYn``
      - 6:0
      - ``lane_delay[n]``, DELAYF steps of lane ``n``, lane 10 being the frame
@@ -701,7 +701,7 @@ Group, correlator and estimator registers
 The ``REC_`` counters count records with the ``updated``, ``frozen``,
 ``no_window``, ``held``, ``lag_moved`` and ``reacq`` flags set, and
 ``REC_RECORDS`` counts every record. ``EST_REACQS`` and ``EST_LAG_MOVES``
-count the ``reacq`` and ``lag_move`` events of the eight estimators' status.
+count the ``reacq`` and ``lag_moved`` events of the eight estimators' status.
 
 Correction and TDD registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -592,13 +592,14 @@ The synchronizer delay is why MISO changes after the rising edge that took the
 previous bit rather than at the falling edge. Waiting for the falling edge
 would start the 43.6 to 59.8 ns delay 50 ns later and miss the next rising edge.
 
-Placeholder structures
-----------------------
+Unit types
+----------
 
-The ports take the units' own structs from ``jc_group_pkg``, ``jc_est_pkg`` and
-``jc_out_pkg``. The link unit's package was not yet on the main line, so
-``jc_ctl_pkg`` carries a copy of ``link_cfg_t`` and ``link_stat_t``, field for
-field, named ``link_cfg_placeholder_t`` and ``link_stat_placeholder_t``, with
-the same reset values. The estimator's status struct was not yet defined, so
-``est_stat_placeholder_t`` carries the two events that the top level already
-wires (``reacq`` and ``lag_move``). Swapping in the real types changes no bit.
+The ports take the units' own structs: ``link_cfg_t`` and ``link_stat_t``
+from ``jc_link_pkg``, ``group_cfg_t`` and ``group_stat_t`` from
+``jc_group_pkg``, ``est_cfg_t`` and ``est_stat_t`` from ``jc_est_pkg``, and the
+output units' structs from ``jc_out_pkg``. The link configuration resets to
+``LINK_CFG_DEFAULT`` of the link package. Of the estimator status only the
+``reacq`` and ``lag_moved`` events are counted. ``busy``, ``acquired``,
+``job_end`` and ``rec_wait`` are not taken, because the records and the group
+state registers already show a job's progress.

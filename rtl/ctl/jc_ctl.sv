@@ -42,15 +42,17 @@ module jc_ctl
   /* verilator lint_on UNUSEDSIGNAL */
 
   // LINK, CTL_CLK AND EST_CLK
-  output link_cfg_placeholder_t   link_cfg,
-  input  link_stat_placeholder_t  link_stat,
+  output jc_link_pkg::link_cfg_t   link_cfg,
+  input  jc_link_pkg::link_stat_t  link_stat,
   input  dfr_bus_t                dfr,
 
   // GROUPS AND ESTIMATORS, EST_CLK
   output jc_group_pkg::group_cfg_t  group_cfg,
   input  jc_group_pkg::group_stat_t [GROUPS-1:0] group_stat,
   output jc_est_pkg::est_cfg_t    est_cfg,
-  input  est_stat_placeholder_t   [GROUPS-1:0] est_stat,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  jc_est_pkg::est_stat_t   [GROUPS-1:0] est_stat,   // only the reacq and lag_moved events
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [GROUPS-1:0]       job_start,
   input  logic [GROUPS-1:0]       job_done,
   input  logic [GROUPS-1:0]       cfg_req,
@@ -232,7 +234,7 @@ module jc_ctl
 
   always_comb begin
     logic [GROUPS-1:0] accepted, drop_busy, drop_stale, drop_duplicate, drop_carrier;
-    logic [GROUPS-1:0] failed, closed_timeout, closed_empty, partial, reacq, lag_move;
+    logic [GROUPS-1:0] failed, closed_timeout, closed_empty, partial, reacq, lag_moved;
     for (int g = 0; g < GROUPS; g++) begin
       accepted[g]        = group_stat[g].accepted;
       drop_busy[g]       = group_stat[g].drop_busy;
@@ -244,7 +246,7 @@ module jc_ctl
       closed_empty[g]    = group_stat[g].closed_empty;
       partial[g]         = group_stat[g].partial;
       reacq[g]           = est_stat[g].reacq;
-      lag_move[g]        = est_stat[g].lag_move;
+      lag_moved[g]       = est_stat[g].lag_moved;
       group_state_est[g] = {group_stat[g].free_halves, group_stat[g].queued};
     end
     est_inc                   = '0;
@@ -270,7 +272,7 @@ module jc_ctl
     est_inc[C_RECORDS]        = 8'(rec_valid);
     est_inc[C_HIST_MISSED]    = 8'(hist_missed);
     est_inc[C_EST_REACQS]     = ones(reacq);
-    est_inc[C_EST_LAG_MOVES]  = ones(lag_move);
+    est_inc[C_EST_LAG_MOVES]  = ones(lag_moved);
   end
 
   logic [6:0] est_timer;

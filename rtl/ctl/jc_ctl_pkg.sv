@@ -1,4 +1,4 @@
-// Register map, placeholder unit structs and TDD time of the control unit.
+// Register map, counters and TDD time of the control unit.
 package jc_ctl_pkg;
 
   // SPI FRAME
@@ -163,53 +163,6 @@ package jc_ctl_pkg;
   localparam int IRQ_COMMIT_DONE  = 14;
   localparam int IRQ_REF_LOST     = 15;
   localparam int IRQ_BITS         = 16;
-
-  // PLACEHOLDER UNIT STRUCTS
-  // The link unit's structs, field for field, until jc_link_pkg is on the
-  // main line, and the estimator events, until jc_est_pkg defines them.
-  // Swapping in the real types changes no bit.
-  localparam int LINK_LANES = 11;          // ten data lanes and the frame lane
-
-  typedef struct packed {                  // jc_link_pkg::link_cfg_t, ctl_clk
-    logic                       hold;
-    logic [3:0]                 clk_timeout;
-    logic [7:0]                 lane_err_limit;
-    logic [3:0]                 hdr_err_limit;
-    logic [LINK_LANES-1:0][6:0] lane_delay;
-  } link_cfg_placeholder_t;
-
-  // Defaults are positional because Icarus takes no member names here
-  localparam link_cfg_placeholder_t LINK_CFG_PLACEHOLDER_DEFAULT = '{
-    1'b0,                                  // hold
-    4'd5,                                  // clk_timeout
-    8'd32,                                 // lane_err_limit
-    4'd4,                                  // hdr_err_limit
-    77'd0                                  // lane_delay
-  };
-
-  typedef struct packed {                  // jc_link_pkg::link_stat_t
-    logic [2:0]            state;          // ctl_clk levels
-    logic                  clock_present;
-    logic                  trained;
-    logic                  locked;
-    logic                  skew_range;
-    logic [1:0]            frame_slip;
-    logic [9:0][1:0]       lane_slip;
-    logic                  loss_clock;     // ctl_clk events
-    logic                  loss_lane;
-    logic                  loss_header;
-    logic                  frame_ok;       // est_clk events
-    logic                  crc_error;
-    logic                  header_error;
-    logic                  cut_frame;
-  } link_stat_placeholder_t;
-
-  localparam logic [2:0] LINK_RUN = 3'd5;  // restart state with the link up
-
-  typedef struct packed {                  // est_stat_t of the estimator, est_clk
-    logic reacq;
-    logic lag_move;
-  } est_stat_placeholder_t;
 
   // TDD TIME
   // NR numerology 1 at one cor_clk cycle per 122.88 Msps sample.

@@ -38,7 +38,7 @@ module jc_ctl_regs
   output logic        eth_write,
 
   // CONFIGURATION
-  output link_cfg_placeholder_t  link_cfg,     // used in ctl_clk
+  output jc_link_pkg::link_cfg_t  link_cfg,     // used in ctl_clk
   output jc_group_pkg::group_cfg_t group_cfg,
   output jc_est_pkg::est_cfg_t   est_cfg,
   output jc_out_pkg::cor_cfg_t   cor_cfg,
@@ -46,7 +46,7 @@ module jc_ctl_regs
 
   // STATUS IN CTL_CLK
   /* verilator lint_off UNUSEDSIGNAL */
-  input  link_stat_placeholder_t link_stat,    // ctl_clk fields only
+  input  jc_link_pkg::link_stat_t link_stat,    // ctl_clk fields only
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ref_locked,
   input  logic        eth_locked,
@@ -403,8 +403,8 @@ module jc_ctl_regs
   logic        phy_hold;
   logic [31:0] mdio_command;
   logic [3:0]  lane;
-  logic [LINK_LANES-1:0][6:0] lane_delay;
-  link_cfg_placeholder_t      link_fields;   // all but the lane delays
+  logic [jc_link_pkg::LINK_LANES-1:0][6:0] lane_delay;
+  jc_link_pkg::link_cfg_t      link_fields;   // all but the lane delays
 
   assign lane = 4'(bus_addr - A_LINK_DELAY);
 
@@ -413,7 +413,7 @@ module jc_ctl_regs
   always_ff @(posedge clk or negedge unit_rst_n)
     if (!unit_rst_n)
       lane_delay <= '0;
-    else if (write_ok && bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'(LINK_LANES))
+    else if (write_ok && bus_addr >= A_LINK_DELAY && bus_addr < A_LINK_DELAY + 16'(jc_link_pkg::LINK_LANES))
       lane_delay[lane] <= bus_wdata[6:0];
 
   always_comb begin
@@ -423,7 +423,7 @@ module jc_ctl_regs
 
   always_ff @(posedge clk or negedge unit_rst_n)
     if (!unit_rst_n) begin
-      link_fields  <= LINK_CFG_PLACEHOLDER_DEFAULT;
+      link_fields  <= jc_link_pkg::LINK_CFG_DEFAULT;
       group_cfg    <= jc_group_pkg::GROUP_CFG_DEFAULT;
       est_cfg      <= jc_est_pkg::EST_CFG_DEFAULT;
       cor_cfg      <= jc_out_pkg::COR_CFG_DEFAULT;
@@ -434,8 +434,8 @@ module jc_ctl_regs
       link_fields.hold <= soft_reset[ST_LINK];
       if (write_ok) begin
         unique case (bus_addr)
-          A_LINK_CONTROL:    link_fields.clk_timeout    <= bus_wdata[3:0];
-          A_LINK_LOSS_LIMIT: {link_fields.hdr_err_limit, link_fields.lane_err_limit} <= bus_wdata[11:0];
+          A_LINK_CONTROL:    link_fields.clock_timeout  <= bus_wdata[3:0];
+          A_LINK_LOSS_LIMIT: {link_fields.header_error_limit, link_fields.lane_error_limit} <= bus_wdata[11:0];
           A_GROUP_TIMEOUT:   group_cfg.timeout       <= bus_wdata[15:0];
           A_CORR_ENERGY:     group_cfg.corr.energy_min     <= bus_wdata[21:0];
           A_CORR_PEAK:       {group_cfg.corr.margin_shift, group_cfg.corr.peak_min} <= {bus_wdata[17:16], bus_wdata[9:0]};
@@ -516,7 +516,7 @@ module jc_ctl_regs
   // HEALTH AND INTERRUPT
   logic [8:0] health;
 
-  assign health = {ref_lost, tdd_state[9], phy_int, link_stat.state == LINK_RUN, link_stat.locked,
+  assign health = {ref_lost, tdd_state[9], phy_int, link_stat.state == jc_link_pkg::RESTART_RUN, link_stat.locked,
                    link_stat.trained, link_stat.clock_present, eth_locked, ref_locked};
 
   always_comb begin
@@ -524,7 +524,7 @@ module jc_ctl_regs
     irq_set[IRQ_REF_UNLOCK]   = !ref_locked;
     irq_set[IRQ_ETH_UNLOCK]   = !eth_locked;
     irq_set[IRQ_CLOCK_ABSENT] = !link_stat.clock_present;
-    irq_set[IRQ_LINK_DOWN]    = link_stat.state != LINK_RUN;
+    irq_set[IRQ_LINK_DOWN]    = link_stat.state != jc_link_pkg::RESTART_RUN;
     irq_set[IRQ_FRAME_UNLOCK] = !link_stat.locked;
     irq_set[IRQ_CRC_ERROR]    = counted[C_CRC_ERRORS];
     irq_set[IRQ_HDR_ERROR]    = counted[C_HDR_ERRORS];
@@ -584,8 +584,8 @@ module jc_ctl_regs
     if (read_sel[S_HEALTH])           local_data = local_data | {23'h0, health};
     if (read_sel[S_SCRATCH])          local_data = local_data | scratch;
     if (read_sel[S_ERROR_INFO])       local_data = local_data | {12'h0, error_info};
-    if (read_sel[S_LINK_CONTROL])     local_data = local_data | {28'h0, link_cfg.clk_timeout};
-    if (read_sel[S_LINK_LOSS_LIMIT])  local_data = local_data | {20'h0, link_cfg.hdr_err_limit, link_cfg.lane_err_limit};
+    if (read_sel[S_LINK_CONTROL])     local_data = local_data | {28'h0, link_cfg.clock_timeout};
+    if (read_sel[S_LINK_LOSS_LIMIT])  local_data = local_data | {20'h0, link_cfg.header_error_limit, link_cfg.lane_error_limit};
     if (read_sel[S_LINK_STATUS])      local_data = local_data | {23'h0, link_stat.skew_range, link_stat.frame_slip,
                                link_stat.locked, link_stat.trained, link_stat.clock_present, link_stat.state};
     if (read_sel[S_LINK_SLIPS])       local_data = local_data | {12'h0, link_stat.lane_slip};

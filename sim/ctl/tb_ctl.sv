@@ -22,7 +22,7 @@ module tb_ctl;
   logic ctl_rst_n, est_rst_n, cor_rst_n, link_rst_n, eth_rst_n;
   logic est_soft_reset, cor_soft_reset, eth_soft_reset;
 
-  link_cfg_placeholder_t link_cfg;
+  jc_link_pkg::link_cfg_t link_cfg;
 
   jc_reset_sync rs_ctl (.clk(ctl_clk), .arst_n(por_n && !ctl_force), .rst_n(ctl_rst_n));
   jc_reset_sync rs_est (.clk(est_clk), .arst_n(por_n && !est_soft_reset && !est_force), .rst_n(est_rst_n));
@@ -40,13 +40,13 @@ module tb_ctl;
 
   assign mdio_line = mdio_oe ? mdio_out : (phy_drive ? phy_bit : 1'b1);
 
-  link_stat_placeholder_t  link_stat = '0;
+  jc_link_pkg::link_stat_t link_stat = '0;
   clocks_stat_t            clocks_stat = '0;
   dfr_bus_t                dfr = '0;
   jc_group_pkg::group_cfg_t  group_cfg;
   jc_est_pkg::est_cfg_t    est_cfg;
   jc_group_pkg::group_stat_t [GROUPS-1:0] group_stat = '0;
-  est_stat_placeholder_t   [GROUPS-1:0] est_stat = '0;
+  jc_est_pkg::est_stat_t   [GROUPS-1:0] est_stat = '0;
   logic [GROUPS-1:0]       job_start = '0, job_done = '0, cfg_req = '0, cfg_ack;
   logic [GROUPS-1:0][4:0]  cfg_chain = '0;
   cfg_row_t                cfg_row;
@@ -290,7 +290,7 @@ module tb_ctl;
     // Reset values
     spi_read(A_LINK_CONTROL, 2, words);
     check("LINK_CONTROL reset", words[0], 32'h5);
-    check("LINK_LOSS_LIMIT reset", words[1], 32'h420);
+    check("LINK_LOSS_LIMIT reset", words[1], 32'h208);
     spi_read(A_GROUP_TIMEOUT, 4, words);
     check("GROUP_TIMEOUT reset", words[0], 32'hE67);
     check("CORR_ENERGY reset", words[1], 32'h4000);
