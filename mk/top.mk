@@ -85,34 +85,60 @@ test-ecp5-models-bad:
 	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out | head -4'
 
 # TOP-LEVEL SOURCES
-# A unit whose module is not yet in rtl/ is replaced by its stand-in from
-# sim/stub, together with a stand-in of its package.
-unit_files = $(if $(wildcard rtl/$(1)/$(2).sv),$(wildcard rtl/$(1)/*.sv),$(3))
+# A unit whose module is not in rtl/, or that is named in TOP_STANDINS, is
+# replaced by its stand-ins from sim/stub. Stand-ins take the unit's own
+# package, so the package must be present either way.
+TOP_STANDINS ?=
+STUB_DIR     ?= sim/stub
+
+unit_real  = $(and $(wildcard rtl/$(1)/$(2).sv),$(if $(filter $(1),$(TOP_STANDINS)),,yes))
+unit_files = $(if $(call unit_real,$(1),$(2)),$(wildcard rtl/$(1)/*.sv),\
+  rtl/$(1)/jc_$(1)_pkg.sv $(addprefix $(STUB_DIR)/,$(addsuffix .sv,$(2) $(3))))
 
 TOP_UNIT_SRC := \
-  $(call unit_files,link,jc_link_rx,sim/stub/jc_link_pkg.sv sim/stub/jc_link_rx.sv) \
-  $(call unit_files,group,jc_group,sim/stub/jc_group_pkg.sv sim/stub/jc_group.sv) \
-  $(call unit_files,est,jc_rls,sim/stub/jc_est_pkg.sv sim/stub/jc_rls.sv) \
-  $(if $(wildcard rtl/out/jc_out_pkg.sv),$(wildcard rtl/out/*.sv),sim/stub/jc_out_pkg.sv) \
-  $(if $(wildcard rtl/out/jc_cor_tx.sv),,sim/stub/jc_cor_tx.sv) \
-  $(if $(wildcard rtl/out/jc_udp_tx.sv),,sim/stub/jc_udp_tx.sv) \
-  $(call unit_files,ctl,jc_ctl,sim/stub/jc_ctl.sv)
+  $(call unit_files,link,jc_link_rx) \
+  $(call unit_files,group,jc_group) \
+  $(call unit_files,est,jc_rls) \
+  $(call unit_files,out,jc_cor_tx,jc_udp_tx) \
+  $(call unit_files,ctl,jc_ctl)
 
 TOP_SRC_ALL := $(COMMON_RTL) rtl/top/jc_clocks_pkg.sv $(sort $(filter-out rtl/top/jc_clocks_pkg.sv,$(wildcard rtl/top/*.sv))) \
   $(TOP_UNIT_SRC)
 TOP_SRC := $(filter %_pkg.sv,$(TOP_SRC_ALL)) $(filter-out %_pkg.sv,$(TOP_SRC_ALL))
-TOP_STUBS := $(filter sim/stub/%,$(TOP_SRC))
+TOP_STUBS := $(filter $(STUB_DIR)/%,$(TOP_SRC))
 
 .PHONY: top-sources
 top-sources:
 	@echo $(TOP_SRC) | tr ' ' '\n'
 
 # TOP-LEVEL LINT
+# Waivers are in, each with its reason.
+.PHONY: lint-top
+lint-top:
+	@echo "stand-ins: $(or $(TOP_STUBS),none)"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --timing \
+	  sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) \
+	  --top-module jc_top
+
 TESTS += lint-top
 test-lint-top:
-	@scripts/run_test lint-top 300 sh -c 'echo "stand-ins: $(or $(TOP_STUBS),none)"; \
-	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --timing \
-	    sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) --top-module jc_top'
+	@scripts/run_test lint-top 300 $(MAKE) --no-print-directory lint-top
+
+# Every unit alone, then all of them, replaced by its stand-in must still lint,
+# so that the top level builds from any subset of finished units. A stand-in
+# estimator whose status is two bits wide, as before the estimator defined its
+# status, must fail.
+TOP_UNITS := link group est out ctl
+
+TESTS += lint-top-standins
+test-lint-top-standins:
+	@scripts/run_test lint-top-standins 600 sh -c 'for units in $(TOP_UNITS) "$(TOP_UNITS)"; do \
+	  $(MAKE) --no-print-directory lint-top TOP_STANDINS="$$units" || exit 1; done && \
+	  rm -rf $(TOP_BUILD)/bad_stub && mkdir -p $(TOP_BUILD) && cp -r sim/stub $(TOP_BUILD)/bad_stub && \
+	  sed -i "s/output est_stat_t             stat/output logic [1:0]            stat/" $(TOP_BUILD)/bad_stub/jc_rls.sv && \
+	  ! cmp -s sim/stub/jc_rls.sv $(TOP_BUILD)/bad_stub/jc_rls.sv && \
+	  { ! $(MAKE) --no-print-directory lint-top TOP_STANDINS=est STUB_DIR=$(TOP_BUILD)/bad_stub \
+	      > $(TOP_BUILD)/bad_stub.log 2>&1; } && grep -m1 "Warning-WIDTH" $(TOP_BUILD)/bad_stub.log'
 
 # TOP-LEVEL SYNTHESIS AND PACKING
 TOP_BUILD := $(BUILD)/top
