@@ -126,8 +126,9 @@ package pin of each are in the pin and bank plan.
    * - ``spi_miso``
      - out
      - LVCMOS33
-     - ``spi_sck`` falling
-     - SPI data out, high impedance while ``spi_cs_n`` is high
+     - ``spi_sck`` rising
+     - SPI data out. It changes 44 to 60 ns after each ``spi_sck`` rising
+       edge and is high impedance while ``spi_cs_n`` is high
    * - ``irq_n``
      - out
      - LVCMOS33

@@ -211,9 +211,11 @@ test-tb-top-bad:
 # after slang, with the primitive models. Icarus does not take every
 # SystemVerilog construct of the RTL, so it never reads the RTL itself. The
 # planted variant drives an unknown value from the correction transmitter and
-# must fail.
+# must fail. bwmuxmap turns the bit-wise multiplexers that slang makes for
+# masked writes into gates, because write_verilog leaves them as $bwmux cells,
+# which Icarus does not know.
 SMOKE_MODELS := $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS)))
-smoke_elab = TMPDIR=/tmp yosys -q -p "read_slang -v $(ECP5_LIB) $(1) --top jc_top; proc; opt_clean; write_verilog -noattr $(2)"
+smoke_elab = TMPDIR=/tmp yosys -q -p "read_slang -v $(ECP5_LIB) $(1) --top jc_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $(2)"
 
 TESTS += smoke-top
 test-smoke-top:

@@ -54,13 +54,13 @@ Units
    * - ``jc_udp_tx``
      - 1
      - ``rtl/out``
-     - est, eth
+     - est, eth (with ``eth_clk90`` for ``TXC``)
      - Estimate and raw window packet buffers, UDP/IPv4/Ethernet framing,
        RGMII transmit
    * - ``jc_ctl``
      - 1
      - ``rtl/ctl``
-     - ctl, est, cor
+     - ctl, est, cor, eth
      - SPI target, registers, configuration table, health and interrupt,
        TDD slot counters, estimate history, MDIO master
 
@@ -125,7 +125,120 @@ Configuration and status
 Each unit takes a quasi-static configuration struct in its own clock
 (``<unit>_cfg_t``) and returns a status struct in its own clock
 (``<unit>_stat_t``). Both are defined in the unit's package
-``rtl/<unit>/jc_<unit>_pkg.sv``. The control unit moves configuration across
-with ``jc_hs_bus`` and status with ``jc_sync_bits`` for levels and
-``jc_pulse_sync`` for events. An event pulse in a status struct is at most one
-cycle in sixteen of its source clock.
+``rtl/<unit>/jc_<unit>_pkg.sv``, and the control unit's ports use those types
+directly. The control unit moves configuration across with ``jc_hs_bus`` and
+status with ``jc_sync_bits`` for levels and ``jc_pulse_sync`` for events. An
+event pulse in a status struct is at most one cycle in sixteen of its source
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Configuration
+     - Status
+   * - ``jc_clocks``
+     - ``clocks_cfg_t``, ``ctl_clk``, driven by ``est_soft_reset``,
+       ``cor_soft_reset`` and ``eth_soft_reset``
+     - ``clocks_stat_t``, ``ctl_clk``. ``ref_locked`` and ``eth_locked`` also
+       go to the control unit as asynchronous levels.
+   * - ``jc_link_rx``
+     - ``link_cfg_t``, ``ctl_clk``
+     - ``link_stat_t``, levels and loss events in ``ctl_clk``, frame events in
+       ``est_clk``
+   * - ``jc_group``
+     - ``group_cfg_t``, ``est_clk``, one copy for all eight
+     - ``group_stat_t``, ``est_clk``, one per group
+   * - ``jc_rls``
+     - ``est_cfg_t``, ``est_clk``, one copy for all eight
+     - ``est_stat_t``, ``est_clk``, one per group
+   * - ``jc_cor_tx``
+     - ``cor_cfg_t``, ``cor_clk``
+     - ``cor_stat_t``, ``cor_clk``
+   * - ``jc_udp_tx``
+     - ``udp_cfg_t``, ``eth_clk``
+     - ``udp_stat_t``, ``eth_clk``
+
+Control unit connections
+------------------------
+
+Besides the structs above, the control unit taps these buses of the top
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Use in ``jc_ctl``
+   * - ``dfr``
+     - ``est_clk``
+     - Capture slot and symbol of each event number, for the late check
+   * - ``job_valid & job_ready`` (as ``job_start``), ``job_done``, one bit per
+       group
+     - ``est_clk``
+     - The configuration table swaps banks only between jobs
+   * - ``cfg_req``, ``cfg_chain``, ``cfg_ack``, ``cfg_row``
+     - ``est_clk``
+     - Configuration rows read by the estimators
+   * - ``rec``, ``rec_valid``
+     - ``est_clk``
+     - Estimate history and record counters
+   * - ``cor_stat.sent``, ``cor_stat.sent_event``
+     - ``cor_clk``
+     - Late check of each fresh correction against its capture time
+   * - ``radio_frame``
+     - asynchronous
+     - TDD slot counters, synchronized into ``cor_clk``
+   * - ``link_arst_n``
+     - asynchronous
+     - Link reset state in the status byte
+   * - ``mdio``, ``spi_miso``, ``irq_n``
+     - pads
+     - Tristate and open-drain drivers are in ``jc_top``
+
+Outputs left open
+-----------------
+
+Every unit output that the top level does not connect, and every status field
+that no unit reads, is listed here with its reason. ``lint-top`` waives
+Verilator's ``PINCONNECTEMPTY`` warning for the whole design, as every unit's
+own lint does, so this table and the comments in ``jc_top`` are the record of
+the open pins at the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Reason
+   * - ``jc_clocks`` crossing resets (``ctl_est_rst_n``, ``ctl_cor_rst_n``,
+       ``ctl_eth_rst_n``, ``est_cor_rst_n``, ``cor_est_rst_n``,
+       ``est_eth_rst_n``, ``eth_est_rst_n``)
+     - Every unit that owns a crossing resets both of its ends itself.
+       ``jc_afifo`` builds its pair from its two resets, and ``jc_ctl`` builds
+       one pair per domain. The first three still drive ``clocks_stat``.
+   * - ``jc_link_rx.link_up``
+     - The control unit takes the same state in ``ctl_clk`` from
+       ``link_stat.state`` and ``link_stat.locked``.
+   * - ``jc_ctl.tdd``, ``jc_ctl.cor_late``
+     - The correction frame has no late bit, so ``jc_cor_tx`` takes neither.
+       Late corrections are counted in ``COR_LATE`` inside the control unit.
+   * - ``est_stat.busy``, ``acquired``, ``job_end``, ``rec_wait``
+     - Not read by the control unit. The records and the group state
+       registers show a job's progress. Only ``reacq`` and ``lag_moved`` are
+       counted.
+   * - ``cor_stat.sent_chain``
+     - The late check is made per event number, which is the same for every
+       chain of an event.
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd``
+     - Input pads placed for a later receiver and not read.
+
+Stand-ins
+---------
+
+A unit that is not yet in ``rtl/`` is replaced in the top-level builds by its
+stand-in in ``sim/stub``, which has the real module's ports and uses the real
+unit package, so every package must be present. ``make lint-top
+TOP_STANDINS="link est"`` replaces the named units even when they are present.
+The ``lint-top-standins`` test lints the top level with each unit replaced in
+turn and with all of them replaced.

@@ -41,6 +41,9 @@ module jc_top
 );
 
   // CLOCKS AND RESETS
+  // The crossing resets of jc_clocks are left open. Each unit that owns a
+  // crossing resets both of its ends itself (jc_afifo, jc_hs_bus pairs in
+  // jc_ctl), so a shared pair reset would only duplicate them.
   logic         est_clk;
   logic         ctl_clk;
   logic         cor_clk;
@@ -84,6 +87,8 @@ module jc_top
   );
 
   // LINK RECEIVER
+  // link_up is left open because the control unit takes the same state in
+  // ctl_clk from link_stat (state and locked).
   dfr_bus_t   dfr;
   link_cfg_t  link_cfg;
   link_stat_t link_stat;
@@ -229,6 +234,9 @@ module jc_top
   );
 
   // CONTROL
+  // tdd and cor_late stay inside the control unit. The correction frame has
+  // no late bit, so the transmitter takes neither, and late corrections are
+  // counted in the control unit's own registers.
   logic spi_miso_out;
   logic spi_miso_oe;
   logic irq_drive;
