@@ -1,1 +1,1 @@
-s/assign absent               = quiet >= cfg.clock_timeout;/assign absent               = 1'b0;/
+s/assign absent               = quiet >= clock_timeout;/assign absent               = 1'b0;/
