@@ -31,27 +31,27 @@ frequencies after routing, as `make link-ooc` printed them:
 
 | Seed | `link_clk` (200) | `est_clk` (123) | `ctl_clk` (82) |
 |---|---|---|---|
-| 1 | 251.5 MHz | 164.7 MHz | 215.8 MHz |
-| 2 | 244.1 MHz | 166.2 MHz | 200.2 MHz |
-| 3 | 225.8 MHz | 169.6 MHz | 206.0 MHz |
-| 4 | 253.9 MHz | 163.4 MHz | 203.8 MHz |
+| 1 | 235.0 MHz | 164.0 MHz | 210.7 MHz |
+| 2 | 253.6 MHz | 167.0 MHz | 202.5 MHz |
+| 3 | 224.5 MHz | 164.1 MHz | 203.7 MHz |
+| 4 | 232.0 MHz | 168.6 MHz | 202.3 MHz |
 
-    seed 3: ctl_clk 206.0 MHz (PASS at 82), est_clk 169.6 MHz (PASS at 123), link_clk 225.8 MHz (PASS at 200), nextpnr exit 0
+    seed 3: ctl_clk 203.7 MHz (PASS at 82), est_clk 164.1 MHz (PASS at 123), link_clk 224.5 MHz (PASS at 200), nextpnr exit 0
     met on seed 1 and on seeds 2 3 4
 
-Resources are the same on every seed: 2,697 TRELLIS_COMB, 1,471 TRELLIS_FF,
-21 TRELLIS_RAMW (the 16 by 82 link FIFO) and no EBR. Yosys counts 2,301 LUT4,
+Resources are the same on every seed: 2,754 TRELLIS_COMB, 1,471 TRELLIS_FF,
+21 TRELLIS_RAMW (the 16 by 82 link FIFO) and no EBR. Yosys counts 2,358 LUT4,
 90 CCU2C and 21 TRELLIS_DPR16X4. The plan's budget for the unit is 3,600 LUTs
 and 4 EBRs.
 
 The longest path of each crossing pair on seed 1, from the report:
 
     Critical path report for cross-domain path 'posedge est_clk' -> 'posedge link_clk':
-      fifo.rd_gray -> fifo.sync_rd.meta                          1.00 ns
+      fifo.rd_gray -> fifo.sync_rd.meta                          1.21 ns
     Critical path report for cross-domain path 'posedge link_clk' -> 'posedge ctl_clk':
-      train.frame_slip -> stat (held slips)                      1.41 ns
+      train.lane_slip -> stat (held slips)                       1.40 ns
     Critical path report for cross-domain path 'posedge ctl_clk' -> 'posedge link_clk':
-      restart.skew_range -> train.frame_match                    2.59 ns
+      restart.skew_range -> train.frame_match                    2.26 ns
 
 The Gray pointer path is well below its 5 ns bound and the held slips below
 two `ctl_clk` periods. `skew_range` changes only while the link domain is
@@ -73,6 +73,7 @@ The first run failed both fast clocks.
 | RAM write registered in `jc_afifo`, published write pointer delayed to match | 237.6 | 160.5 | All four seeds pass, the lowest `link_clk` 210.8 MHz on seed 3. |
 | Skew range added to the frame lane window | 209.5 | 166.7 | Still passing, but seed 4 down to 202.8 MHz on the writer's 82-bit entry mux. |
 | Entry data loaded from the last two words every cycle, only the flags follow the frame | 251.5 | 164.7 | All four seeds pass with at least 12% margin. |
+| Per-lane generate blocks and flat check-sum matrices, so Icarus accepts the RTL | 235.0 | 164.0 | All four seeds pass, the lowest `link_clk` 224.5 MHz on seed 3. |
 
 Frequencies in the table are seed 1 unless noted.
 
@@ -88,15 +89,15 @@ outputs folded into parity bits so that nothing is trimmed.
 
     Info: IOLOGIC component receiver.io.g_lane[0].delay connected to PIO Bel X0/Y50/PIOA
     Info: Promoted 'receiver.io.eclk' to bank 6 ECLK0.
-    Info: Max frequency for clock     '$glbnet$receiver.link_clk': 237.42 MHz (PASS at 150.01 MHz)
-    Info: Max frequency for clock '$glbnet$est_clk$TRELLIS_IO_IN': 145.45 MHz (PASS at 92.17 MHz)
-    Info: Max frequency for clock '$glbnet$ctl_clk$TRELLIS_IO_IN': 230.31 MHz (PASS at 61.44 MHz)
+    Info: Max frequency for clock     '$glbnet$receiver.link_clk': 247.46 MHz (PASS at 150.01 MHz)
+    Info: Max frequency for clock '$glbnet$est_clk$TRELLIS_IO_IN': 156.99 MHz (PASS at 92.17 MHz)
+    Info: Max frequency for clock '$glbnet$ctl_clk$TRELLIS_IO_IN': 228.89 MHz (PASS at 61.44 MHz)
 
 All eleven DELAYF and IDDRX2F pack into IOLOGIC, with one ECLKSYNCB and one
 CLKDIVF, and nextpnr derives the 150 MHz `link_clk` from the port constraint
 through CLKDIVF. The gearing paths are inside this run. The trial's first
-run, before the last two RTL changes, gave 204.2 MHz on `link_clk` with its
-worst path in the frame writer. `ecppack` packs the result. The
+run, before the writer's entry data were simplified, gave 204.2 MHz on
+`link_clk` with its worst path in the frame writer. `ecppack` packs the result. The
 bitstream is not kept.
 
 ## Not checked
