@@ -353,15 +353,15 @@ divided by 8, after a two-flop synchronizer. The heartbeat has a half period
 of 26.7 ns, so ``ctl_clk`` (16.3 ns) sees an edge at most three cycles after
 the last. When ``cfg.clock_timeout`` cycles pass with no edge, the clock is
 absent. At the default of 5 (81 ns) a 100 ns gap is caught, and in the smoke
-testbench (``link-smoke``) a clock stop was declared within 175 ns. The count is cleared through SYNC,
-which stops the clock on purpose. ``clock_present`` is high after 256 cycles
+testbench (``link-smoke``) a clock stop was declared within 175 ns. The
+count is cleared through SYNC, which stops the clock on purpose. ``clock_present`` is high after 256 cycles
 (4.2 µs) with the clock present.
 
 Dropping ``link_release`` in LOST resets the link domain at once, which
 flushes the FIFO from both sides. The est side sees the hold two cycles
 later through a synchronizer, ends any open frame with ``done`` and ``ok``
-low, counts it as cut and drops ``link_up``. Every chain's state downstream is
-untouched.
+low, counts it as cut and drops ``link_up``. Nothing downstream of ``dfr``
+is reset.
 
 Relock time
 -----------
