@@ -376,6 +376,7 @@ module tb_link_rx;
 
     // Bring-up
     wait_accepts(6, 1000, "bring-up");
+    if (errors != 0) $fatal(1, "FAIL, no bring-up, %0d errors", errors);
     if (!stat.skew_range) fail("bring-up with a lane two bits late did not move the skew range");
     $display("%0t bring-up: %0d frames accepted, slips frame %0d lanes %p", $time, done_ok, stat.frame_slip, stat.lane_slip);
     check_delays();
