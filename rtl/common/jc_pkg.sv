@@ -99,7 +99,6 @@ package jc_pkg;
     logic [3:0]                  half;      // buffer half of each chain's window
     logic [3:0]                  peak_far;  // peak two or more lags from the lag in use
     logic [3:0][7:0]             peak_lag;  // correlator peak, absolute lag
-    logic [3:0][15:0]            spectrum;  // spectral measure for extraction
   } est_job_t;
 
 endpackage
