@@ -26,32 +26,33 @@ not timed here. It is timed only in the full design with the pin plan.
 
 ## Result
 
-Yosys 0.69 and nextpnr-0.11.1 on the final RTL of this branch. Achieved
-frequencies after routing, as `make link-ooc` printed them:
+Yosys 0.69 and nextpnr-0.11.1 on the final RTL of this branch, with the
+`jc_afifo` of main (registered full and empty flags). Achieved frequencies
+after routing, as `make link-ooc` printed them:
 
 | Seed | `link_clk` (200) | `est_clk` (123) | `ctl_clk` (82) |
 |---|---|---|---|
-| 1 | 235.0 MHz | 164.0 MHz | 210.7 MHz |
-| 2 | 253.6 MHz | 167.0 MHz | 202.5 MHz |
-| 3 | 224.5 MHz | 164.1 MHz | 203.7 MHz |
-| 4 | 232.0 MHz | 168.6 MHz | 202.3 MHz |
+| 1 | 235.3 MHz | 166.9 MHz | 193.8 MHz |
+| 2 | 245.9 MHz | 165.6 MHz | 207.6 MHz |
+| 3 | 241.4 MHz | 168.1 MHz | 196.9 MHz |
+| 4 | 245.0 MHz | 166.3 MHz | 201.1 MHz |
 
-    seed 3: ctl_clk 203.7 MHz (PASS at 82), est_clk 164.1 MHz (PASS at 123), link_clk 224.5 MHz (PASS at 200), nextpnr exit 0
+    seed 1: ctl_clk 193.8 MHz (PASS at 82), est_clk 166.9 MHz (PASS at 123), link_clk 235.3 MHz (PASS at 200), nextpnr exit 0
     met on seed 1 and on seeds 2 3 4
 
-Resources are the same on every seed: 2,754 TRELLIS_COMB, 1,471 TRELLIS_FF,
-21 TRELLIS_RAMW (the 16 by 82 link FIFO) and no EBR. Yosys counts 2,358 LUT4,
+Resources are the same on every seed: 2,713 TRELLIS_COMB, 1,435 TRELLIS_FF,
+21 TRELLIS_RAMW (the 16 by 82 link FIFO) and no EBR. Yosys counts 2,317 LUT4,
 90 CCU2C and 21 TRELLIS_DPR16X4. The plan's budget for the unit is 3,600 LUTs
 and 4 EBRs.
 
 The longest path of each crossing pair on seed 1, from the report:
 
     Critical path report for cross-domain path 'posedge est_clk' -> 'posedge link_clk':
-      fifo.rd_gray -> fifo.sync_rd.meta                          1.21 ns
+      fifo.rd_gray -> fifo.sync_rd.meta                          0.93 ns
     Critical path report for cross-domain path 'posedge link_clk' -> 'posedge ctl_clk':
-      train.lane_slip -> stat (held slips)                       1.40 ns
+      train.lane_slip -> stat (held slips)                       1.49 ns
     Critical path report for cross-domain path 'posedge ctl_clk' -> 'posedge link_clk':
-      restart.skew_range -> train.frame_match                    2.26 ns
+      restart.skew_range -> train.frame_match                    2.08 ns
 
 The Gray pointer path is well below its 5 ns bound and the held slips below
 two `ctl_clk` periods. `skew_range` changes only while the link domain is
@@ -74,6 +75,13 @@ The first run failed both fast clocks.
 | Skew range added to the frame lane window | 209.5 | 166.7 | Still passing, but seed 4 down to 202.8 MHz on the writer's 82-bit entry mux. |
 | Entry data loaded from the last two words every cycle, only the flags follow the frame | 251.5 | 164.7 | All four seeds pass with at least 12% margin. |
 | Per-lane generate blocks and flat check-sum matrices, so Icarus accepts the RTL | 235.0 | 164.0 | All four seeds pass, the lowest `link_clk` 224.5 MHz on seed 3. |
+| Main's `jc_afifo`, with registered flags, in place of this branch's three changes | 235.3 | 166.9 | All four seeds pass, the lowest `link_clk` 235.3 MHz on seed 1. |
+
+The three `jc_afifo` changes in the table (Gray-compare full, increment
+loaded through the enable, registered RAM write) were made on this branch to
+close `link_clk`. Main has since taken a different fix of the same paths,
+registered full and empty flags, and this branch now uses main's file
+unchanged.
 
 Frequencies in the table are seed 1 unless noted.
 
@@ -89,9 +97,9 @@ outputs folded into parity bits so that nothing is trimmed.
 
     Info: IOLOGIC component receiver.io.g_lane[0].delay connected to PIO Bel X0/Y50/PIOA
     Info: Promoted 'receiver.io.eclk' to bank 6 ECLK0.
-    Info: Max frequency for clock     '$glbnet$receiver.link_clk': 247.46 MHz (PASS at 150.01 MHz)
-    Info: Max frequency for clock '$glbnet$est_clk$TRELLIS_IO_IN': 156.99 MHz (PASS at 92.17 MHz)
-    Info: Max frequency for clock '$glbnet$ctl_clk$TRELLIS_IO_IN': 228.89 MHz (PASS at 61.44 MHz)
+    Info: Max frequency for clock     '$glbnet$receiver.link_clk': 250.06 MHz (PASS at 150.01 MHz)
+    Info: Max frequency for clock '$glbnet$est_clk$TRELLIS_IO_IN': 162.21 MHz (PASS at 92.17 MHz)
+    Info: Max frequency for clock '$glbnet$ctl_clk$TRELLIS_IO_IN': 241.31 MHz (PASS at 61.44 MHz)
 
 All eleven DELAYF and IDDRX2F pack into IOLOGIC, with one ECLKSYNCB and one
 CLKDIVF, and nextpnr derives the 150 MHz `link_clk` from the port constraint
@@ -105,7 +113,3 @@ bitstream is not kept.
 - Hold is not reported by nextpnr here, so it is not checked out of context.
 - The input cells out of context, as above. The trial covers them only on its
   own pins and on seed 1.
-- The three `jc_afifo` changes are in a shared file. They keep its ports and
-  behaviour apart from one more write-clock cycle between a write and its
-  visibility at the read side. `lint-common` passes, and other users of
-  `jc_afifo` have not been re-run on this branch.
