@@ -182,10 +182,21 @@ module jc_rls
   csample_t          hist1 [4], hist2 [4];
 
   logic signed [10:0] first_index;
+  logic signed [7:0]  lag_turn;
 
-  assign ref_index   = sample - 11'(lag_use[turn]) + 11'sd1;
-  assign first_index = sample - 11'(lag_use[turn]) - 11'sd1;
-  assign ref_inside = ref_index >= 0 && ref_index <= 11'sd511;
+  // The indices of the period's chain are formed in phases 0 and 1, ahead
+  // of the read in phase 3.
+  always_ff @(posedge est_clk) begin
+    if (phase == 3'd0)
+      lag_turn <= lag_use[turn];
+    if (phase == 3'd1) begin
+      ref_index   <= sample - 11'(lag_turn) + 11'sd1;
+      first_index <= sample - 11'(lag_turn) - 11'sd1;
+    end
+  end
+  always_ff @(posedge est_clk)
+    if (phase == 3'd2)
+      ref_inside <= ref_index >= 0 && ref_index <= 11'sd511;
 
   logic fetch_round;
   assign fetch_round = state inside {S_RESET, S_RENORM, S_RUN};

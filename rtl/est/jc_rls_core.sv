@@ -428,6 +428,7 @@ module jc_rls_core
   // DENOMINATOR
   // q in cycle 8, gamma in cycle 9.
   logic signed [33:0] quad;
+  logic signed [8:0]  align_raw;
   logic [5:0]         align;
   logic [5:0]         quad_down;
   logic [41:0]        gamma_base;
@@ -437,11 +438,12 @@ module jc_rls_core
     if (phase == 3'd1)
       quad <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
 
+    // A is formed in cycle 6 and limited in cycle 7
+    if (phase == 3'd6)
+      align_raw <= 9'sd38 - 9'(sc[0].npi) - 9'(sc[0].exponent);
     if (phase == 3'd0) begin
-      int a;
-      a = 38 - int'(sc[1].npi) - int'(sc[1].exponent);
-      align     <= (a > 40) ? 6'd40 : 6'(a);
-      quad_down <= (a > 40) ? ((a - 40 > 33) ? 6'd33 : 6'(a - 40)) : 6'd0;
+      align     <= (align_raw > 9'sd40) ? 6'd40 : 6'(align_raw);
+      quad_down <= (align_raw > 9'sd73) ? 6'd33 : (align_raw > 9'sd40) ? 6'(align_raw - 9'sd40) : 6'd0;
     end
 
     if (phase == 3'd1) begin

@@ -15,12 +15,19 @@ utilisation lines and its final "Max frequency" line after routing.
 
 | Run | Commit | COMB | FF | DSP | EBR | Max frequency | Critical path |
 |---|---|---|---|---|---|---|---|
-| 1 | ac19bd9 | 12,532 | 5,674 | 14 | 1 | 35.16 MHz | renormalization amount: diagonal compares, length, exponent clamp, in the slot's cycle |
+| 1 | before ac19bd9 | 12,532 | 5,674 | 14 | 1 | 35.16 MHz | renormalization amount: diagonal compares, length, exponent clamp, in the slot's cycle |
 | 2 | 21485a1 | 14,103 | 5,624 | 14 | 1 | 60.13 MHz | slot scalars to shift amount to the one-cycle shifter (16.6 ns, 11.2 ns of it routing) |
 | 3 | 58b842c | 13,314 | 5,762 | 14 | 1 | 71.55 MHz | renormalization arithmetic after the length (14 ns, ten carry-chain hops) |
+| 4 | f6102e5 | 13,131 | 5,797 | 14 | 1 | 70.55 MHz | shifter input multiplexer, leading-sign count and overflow compare (14.2 ns, 10 ns routing) |
+| 5 | a69e68c | 13,306 | 5,905 | 14 | 1 | 67.20 MHz | the same shifter path, from a phase decode with a large fan-out |
+| 6 | 72341c3 | 13,188 | 5,905 | 14 | 1 | 77.05 MHz | forgetting, saturation and diagonal floor into the ring in one cycle |
+| 7 | 747ba55 | 13,167 | 5,908 | 14 | 1 | 75.13 MHz | the same forgetting path |
+| 8 | d15368f | 12,786 | 6,032 | 14 | 1 | 98.11 MHz | n_pi register fanning out to the six pi roundings, into the Q operands (10.2 ns, 7.4 ns routing) |
 
 COMB counts LUT4 and carry cells as nextpnr reports them. The plan's budget is
-2,700 LUTs, 1 EBR and 14 multipliers per estimator.
+2,700 LUTs, 1 EBR and 14 multipliers per estimator. Run 1 was started from the
+working tree a few minutes before commit ac19bd9, without its shifter and lag
+test changes.
 
 ## Causes and fixes
 
@@ -41,6 +48,23 @@ histogram showed about 1,200 failing endpoints, some 300 of them by 3 to
 6 ns. The fetch and run decisions, the plan step and the correction
 saturation were registered or narrowed, and the operands that are formed in
 their own load cycle were given a last 2:1 multiplexer.
+
+Runs 4 and 5 were limited by the first shifter stage: the input multiplexer,
+a 36-bit leading-sign count and an 8-bit compare, driven from a phase decode
+with a large fan-out. The overflow test became two all-equal tests, one per
+stage, and the operand loads, the shifters and the P update got their own
+registered copies of the phase.
+
+Runs 6 and 7 were limited by the forgetting stage, which shifted by m, added,
+saturated and floored the diagonal in one cycle before the ring. It was split
+into the addition and the limits, which took the last cycle of slack of P
+groups 1 and 2. The sequencer and the testbench now read a chain's state one
+cycle later, in phase 0.
+
+Run 8 reached 98.11 MHz, above the 92.16 MHz of `est_clk` but below the
+target. Its limit is the `nπ` register, which fanned out to the six rounding
+shifters of `π18` and on into the Q operands. Each part and each gain
+rounding now has its own copy of its shift amount.
 
 ## Area
 
