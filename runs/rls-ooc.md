@@ -23,6 +23,10 @@ utilisation lines and its final "Max frequency" line after routing.
 | 6 | 72341c3 | 13,188 | 5,905 | 14 | 1 | 77.05 MHz | forgetting, saturation and diagonal floor into the ring in one cycle |
 | 7 | 747ba55 | 13,167 | 5,908 | 14 | 1 | 75.13 MHz | the same forgetting path |
 | 8 | d15368f | 12,786 | 6,032 | 14 | 1 | 98.11 MHz | n_pi register fanning out to the six pi roundings, into the Q operands (10.2 ns, 7.4 ns routing) |
+| 8, seed 2 | d15368f | 12,786 | 6,032 | 14 | 1 | 102.93 MHz | A and the q shift amount from the slot scalars (9.1 ns, 5.1 ns routing) |
+| 9 | 1a0771f | 12,876 | 6,036 | 14 | 1 | 100.49 MHz | sequencer: chain counter to the lag, the read index and its window test (9.95 ns, 7.3 ns routing) |
+| 10 | 5c49392 | 12,828 | 6,076 | 14 | 1 | 104.13 MHz | gain rounding from the eg copy, broadcast to the fourteen lanes' operands (9.6 ns, 7.2 ns routing) |
+| 10, seed 2 | 5c49392 | 12,828 | 6,076 | 14 | 1 | 99.15 MHz | the same gain broadcast |
 
 COMB counts LUT4 and carry cells as nextpnr reports them. The plan's budget is
 2,700 LUTs, 1 EBR and 14 multipliers per estimator. Run 1 was started from the
@@ -64,7 +68,26 @@ cycle later, in phase 0.
 Run 8 reached 98.11 MHz, above the 92.16 MHz of `est_clk` but below the
 target. Its limit is the `nπ` register, which fanned out to the six rounding
 shifters of `π18` and on into the Q operands. Each part and each gain
-rounding now has its own copy of its shift amount.
+rounding now has its own copy of its shift amount. Run 9 then stopped on the
+sequencer's read index, which is now formed two phases ahead of the read,
+and the seed-2 run of run 8 on the alignment `A`, now formed a cycle earlier.
+
+Run 10 is the last. Its limit is the gain vector: the product of lanes 10 to
+13 is rounded by `16 + eg` and goes in the same cycle to the operand
+registers of all fourteen lanes, which sit across the DSP row, so 7.2 ns of
+the 9.6 ns are routing. The step cannot take a second cycle without moving
+the P update out of its phase, and the lane table has no free slot for that.
+Rounding copies per lane group would shorten the fan-out at about 700 LUTs.
+About 300 endpoints still fail 123 MHz, none by more than 1.5 ns at seed 1.
+
+| | Seed 1 | Seed 2 |
+|---|---|---|
+| Before (run 1) | 35.16 MHz | not run |
+| After (run 10) | 104.13 MHz | 99.15 MHz |
+| Target | 123 MHz | 123 MHz |
+
+The 123 MHz target is not met. The unit meets the 92.16 MHz of `est_clk` out
+of context on both seeds, with less margin than the plan's third.
 
 ## Area
 
@@ -77,5 +100,5 @@ numerics specify. The state registers (5,700 flip-flops) take no LUTs.
 
 ## Not checked
 
-- Seeds other than 1 were not run.
+- Seed 2 was run on two netlists only, seeds 3 and 4 not at all.
 - Hold time is not reported by the out-of-context run.
