@@ -355,7 +355,7 @@ module jc_rls_core
         end
       3'd4: begin
         a_use_late = '1;
-        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k_now[1], k_now[0], k_now[1], k_now[0],
+        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k0_tap[1], k0_tap[0], k0_tap[1], k0_tap[0],
                   k_now[0], k_now[1], k_now[1], k_now[0], k_now[1], k_now[0]};
       end
       3'd5: begin
@@ -488,6 +488,19 @@ module jc_rls_core
   always_comb
     for (int i = 0; i < 4; i++)
       k_now[i] = k_op(prod[10+i], eg_copy[i]);
+
+  // k0 goes to ten lanes in cycle 18, so lanes 6 to 9 round their own copy.
+  (* keep *) logic signed [3:0] eg_tap [2];
+  (* keep *) operand_t [1:0]    k0_tap;
+
+  always_ff @(posedge clk)
+    if (phase == 3'd0)
+      for (int i = 0; i < 2; i++)
+        eg_tap[i] <= rc_eg;
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      k0_tap[i] = k_op(prod[10+i], eg_tap[i]);
 
   always_ff @(posedge clk) begin
     if (phase == 3'd4)
