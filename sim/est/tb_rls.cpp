@@ -467,14 +467,14 @@ int Bench::run(int jobs)
             }
         }
 
-        // job record, est_job_t most significant field first
+        // job record, est_job_t most significant field first. A tree whose
+        // est_job_t still ends in the 64-bit spectrum field gets it as zero.
         auto& job = top_->job;
-        for (int w = 0; w < 3; w++)
-            job[w] = 0;
-        uint64_t v[2] = {0, 0};
+        constexpr int job_words = sizeof(job) / sizeof(uint32_t);
+        std::vector<int> job_bits;
         auto push = [&](uint64_t value, int width) {
-            v[1] = (v[1] << width) | (v[0] >> (64 - width));
-            v[0] = (v[0] << width) | (value & ((uint64_t(1) << width) - 1));
+            for (int i = width - 1; i >= 0; i--)
+                job_bits.push_back(int((value >> i) & 1));
         };
         push(plan.event_id, 16);
         push(0, 2);
@@ -490,9 +490,16 @@ int Bench::run(int jobs)
         push(0, 4);
         for (int c = CHAINS - 1; c >= 0; c--)
             push(uint64_t(plan.peak_lag[c] & 0xFF), 8);
-        job[0] = uint32_t(v[0]);
-        job[1] = uint32_t(v[0] >> 32);
-        job[2] = uint32_t(v[1]);
+        if (job_words == 5) {
+            push(0, 32);
+            push(0, 32);
+        }
+        for (int w = 0; w < job_words; w++)
+            job[w] = 0;
+        const int width = int(job_bits.size());
+        for (int i = 0; i < width; i++)
+            if (job_bits[i])
+                job[(width - 1 - i) / 32] |= uint32_t(1) << ((width - 1 - i) % 32);
 
         // wait for the estimator to take it
         int64_t limit = cycle_ + 100000;
