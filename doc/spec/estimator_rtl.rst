@@ -76,10 +76,10 @@ Since the state never leaves the core, a job is a sequence of rounds:
      - Largest diagonal for the records
 
 A job takes 518 rounds, 14,504 cycles or 157.4 µs, plus the configuration
-fetch, the alignment to chain 0 and the four records. Back to back the smoke
-test's jobs start 14,542 cycles apart (157.8 µs), which is 75.7% of the
+fetch, the alignment to chain 0 and the four records. Back to back, the smoke
+test's jobs finish 14,532 cycles (157.7 µs) apart, which is 75.7% of the
 208.33 µs average event interval. In a burst of 150 µs events the estimator
-falls behind by 7.8 µs per event, 94 µs over twelve events, against the 62 µs
+falls behind by 7.7 µs per event, 92 µs over twelve events, against the 62 µs
 of the architecture's latency table. The extraction, when built, adds its own
 time to every event.
 
@@ -105,14 +105,18 @@ Multiplier lanes
 
 Every product is issued from two registered operands and registered at the end
 of the same cycle, with the MULT18X18D used combinationally between fabric
-registers. Operands that are formed in their own load cycle (the gains,
-``π18``, the Newton terms and the seed read) reach the operand register
-through a last 2:1 multiplexer, and the others through the phase
-multiplexer. The operand loads, the shifters and the P update decode their
-own registered copies of the phase. This takes one cycle where the estimator chapter's reference
+registers. This takes one cycle where the estimator chapter's reference
 schedule assumes two, and the freed cycles pay for single-cycle sums and
 registered roundings. The table gives the step of each lane in each phase.
 Lanes 11 to 13 of phases 1 and 6 are free, so 92 of 98 slots are used.
+
+Operands that are formed in their own load cycle (the gains, ``π18``, the
+Newton terms and the seed read) reach the operand register through a last 2:1
+multiplexer, and the others through the phase multiplexer. The operand loads,
+the shifters and the P update decode their own registered copies of the
+phase, and each rounding of ``π18`` and of the gain has its own copy of its
+shift amount, to keep those fan-outs local. Lanes 6 to 9 round their own copy
+of ``k0``.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +218,11 @@ cycle given, and its result is registered at the end of it.
    * - 2 to 4 and 7 to 9
      - S products, their pairwise sums and the new ``C`` and ``W``
 
+The mantissa ``g`` of step 6 needs a right shift by ``p - 16``. At the
+largest ``E`` and ``nπ`` the alignment ``A`` is 16 and ``p`` can be 15, where
+the shift is negative. We read that case as ``γ`` shifted left by one, which
+keeps ``g`` in Q1.16.
+
 The P operands of the next update are ready in cycles 27 to 29 for groups 0
 to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
 cycle in hand for group 0 and none for groups 1 and 2. The taps are complete
@@ -256,9 +265,9 @@ three forgetting adders serve the nine words. A shift takes two cycles, a
 coarse shift by a multiple of 8 and then the fine shift with rounding and
 clamping, and each shifter has its own copy of the amount. A left shift
 overflows when either stage shifts out a bit that differs from the sign, which
-is two shallow all-equal tests rather than a leading-sign count. The shifters start the P steps in phases 0 to 2 and the six tap steps
-in phases 3 and 4. In a renormalization slot they shift the old words instead
-of ``w``.
+is two shallow all-equal tests rather than a leading-sign count. The shifters
+start the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4. In
+a renormalization slot they shift the old words instead of ``w``.
 
 The tap step's real part and the imaginary-type ``w`` are formed as a
 difference of two products rather than with a negated operand, because ``e``
