@@ -348,6 +348,44 @@ Every pulse is at most one cycle in a job.
 ``lambda_shift`` is used within its range of 10 to 16. A setting outside it
 acts as the nearest limit.
 
+Tests
+-----
+
+The CI tests of the unit are in ``mk/est.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it runs
+   * - ``lint-est``
+     - Verilator lint of ``jc_rls`` with ``-Wall``
+   * - ``est-seed-table``
+     - The seed table regenerated and compared with the committed one
+   * - ``est-shift``
+     - ``jc_rls_shift`` against the model's ``scale_shift`` with the 38-bit
+       clamp, 400 values at every amount from -45 to 40, then against an
+       unclamped reference, which must fail
+   * - ``est-smoke``
+     - ``jc_rls`` in Verilator against the model's ``rls_reset``,
+       ``rls_renormalize``, ``rls_update`` and ``rls_shift_lag``
+
+The smoke test drives four jobs of four chains with the model's OFDM window
+source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
+applies every slot the RTL takes to the model's state of that chain and
+compares the chain's nine P words, six tap words and three reference sums in
+the phase 0 after the slot's update. It also checks every record's flags, lag, skip count, block exponent
+and largest diagonal. The lag moves come from the extraction, which is not
+built, so job 1 forces a move up and a move down through the sequencer's
+registers. A second run uses ``lambda_shift`` 10, a P bound that stops
+forgetting and re-acquisition after one far peak. A third run corrupts one
+model tap and must fail.
+
+At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
+7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
+Twelve-job runs of both settings at traffic seeds 11, 12 and 13 compared
+139,200 updates, all bit-exact.
+
 Resources and timing
 --------------------
 
