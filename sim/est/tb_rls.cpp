@@ -10,7 +10,9 @@
 // move up on chain 0 and down on chain 1 through the sequencer's registers.
 // VARIANT = 1 uses lambda_shift 10, a P bound that stops forgetting, a
 // smaller initial P and re-acquisition after one far peak, and moves chain
-// 2's peak by three lags from job 2 on.
+// 2's peak by three lags from job 2 on. With TB_TRACE=c in the environment
+// the first update of chain c is printed cycle by cycle beside the model's
+// intermediate values.
 
 #include "Vjc_rls.h"
 #include "Vjc_rls___024root.h"
