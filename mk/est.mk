@@ -15,9 +15,13 @@ test-est-seed-table:
 	@scripts/run_test est-seed-table 60 sh -c 'python3 scripts/gen_rls_seed.py $(EST_BUILD)/seed.hex && cmp $(EST_BUILD)/seed.hex $(EST_SEED)'
 
 # LINT
+# Verilator, then slang as the synthesis reads it (slang also rejects a name
+# used before its declaration, which Verilator accepts).
 TESTS += lint-est
 test-lint-est:
-	@scripts/run_test lint-est 120 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM $(EST_PKG) $(EST_RTL) --top-module jc_rls
+	@scripts/run_test lint-est 120 sh -c 'verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  $(EST_PKG) $(EST_RTL) --top-module jc_rls && \
+	  TMPDIR=/tmp yosys -q -p "read_slang $(EST_PKG) $(EST_RTL) --top jc_rls; hierarchy -check"'
 
 # SMOKE TEST AGAINST THE MODEL
 EST_TB_MODEL := $(EST_MODEL)/tracker/rls.cpp $(EST_MODEL)/signal/traffic.cpp $(EST_MODEL)/signal/fft.cpp

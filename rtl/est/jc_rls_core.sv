@@ -180,6 +180,7 @@ module jc_rls_core
   operand_t [5:0] pi18_new;   // pi18 being rounded, cycle 6
   operand_t [5:0] pi18_b;     // pi18, cycles 14 to 20
   operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
+  (* keep *) operand_t [1:0] k0_tap;   // k0 again, for lanes 6 to 9
   operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 14 to 20
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
@@ -491,7 +492,6 @@ module jc_rls_core
 
   // k0 goes to ten lanes in cycle 18, so lanes 6 to 9 round their own copy.
   (* keep *) logic signed [3:0] eg_tap [2];
-  (* keep *) operand_t [1:0]    k0_tap;
 
   always_ff @(posedge clk)
     if (phase == 3'd0)
