@@ -76,10 +76,10 @@ Since the state never leaves the core, a job is a sequence of rounds:
      - Largest diagonal for the records
 
 A job takes 518 rounds, 14,504 cycles or 157.4 µs, plus the configuration
-fetch, the alignment to chain 0 and the four records. Back to back the smoke
-test's jobs start 14,542 cycles apart (157.8 µs), which is 75.7% of the
+fetch, the alignment to chain 0 and the four records. Back to back, the smoke
+test's jobs finish 14,532 cycles (157.7 µs) apart, which is 75.7% of the
 208.33 µs average event interval. In a burst of 150 µs events the estimator
-falls behind by 7.8 µs per event, 94 µs over twelve events, against the 62 µs
+falls behind by 7.7 µs per event, 92 µs over twelve events, against the 62 µs
 of the architecture's latency table. The extraction, when built, adds its own
 time to every event.
 
@@ -105,14 +105,18 @@ Multiplier lanes
 
 Every product is issued from two registered operands and registered at the end
 of the same cycle, with the MULT18X18D used combinationally between fabric
-registers. Operands that are formed in their own load cycle (the gains,
-``π18``, the Newton terms and the seed read) reach the operand register
-through a last 2:1 multiplexer, and the others through the phase
-multiplexer. The operand loads, the shifters and the P update decode their
-own registered copies of the phase. This takes one cycle where the estimator chapter's reference
+registers. This takes one cycle where the estimator chapter's reference
 schedule assumes two, and the freed cycles pay for single-cycle sums and
 registered roundings. The table gives the step of each lane in each phase.
 Lanes 11 to 13 of phases 1 and 6 are free, so 92 of 98 slots are used.
+
+Operands that are formed in their own load cycle (the gains, ``π18``, the
+Newton terms and the seed read) reach the operand register through a last 2:1
+multiplexer, and the others through the phase multiplexer. The operand loads,
+the shifters and the P update decode their own registered copies of the
+phase, and each rounding of ``π18`` and of the gain has its own copy of its
+shift amount, to keep those fan-outs local. Lanes 6 to 9 round their own copy
+of ``k0``.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +218,11 @@ cycle given, and its result is registered at the end of it.
    * - 2 to 4 and 7 to 9
      - S products, their pairwise sums and the new ``C`` and ``W``
 
+The mantissa ``g`` of step 6 needs a right shift by ``p - 16``. At the
+largest ``E`` and ``nπ`` the alignment ``A`` is 16 and ``p`` can be 15, where
+the shift is negative. We read that case as ``γ`` shifted left by one, which
+keeps ``g`` in Q1.16.
+
 The P operands of the next update are ready in cycles 27 to 29 for groups 0
 to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
 cycle in hand for group 0 and none for groups 1 and 2. The taps are complete
@@ -256,9 +265,9 @@ three forgetting adders serve the nine words. A shift takes two cycles, a
 coarse shift by a multiple of 8 and then the fine shift with rounding and
 clamping, and each shifter has its own copy of the amount. A left shift
 overflows when either stage shifts out a bit that differs from the sign, which
-is two shallow all-equal tests rather than a leading-sign count. The shifters start the P steps in phases 0 to 2 and the six tap steps
-in phases 3 and 4. In a renormalization slot they shift the old words instead
-of ``w``.
+is two shallow all-equal tests rather than a leading-sign count. The shifters
+start the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4. In
+a renormalization slot they shift the old words instead of ``w``.
 
 The tap step's real part and the imaginary-type ``w`` are formed as a
 difference of two products rather than with a negated operand, because ``e``
@@ -339,12 +348,80 @@ Every pulse is at most one cycle in a job.
 ``lambda_shift`` is used within its range of 10 to 16. A setting outside it
 acts as the nearest limit.
 
+Tests
+-----
+
+The CI tests of the unit are in ``mk/est.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it runs
+   * - ``lint-est``
+     - Verilator lint of ``jc_rls`` with ``-Wall``
+   * - ``est-seed-table``
+     - The seed table regenerated and compared with the committed one
+   * - ``est-shift``
+     - ``jc_rls_shift`` against the model's ``scale_shift`` with the 38-bit
+       clamp, 400 values at every amount from -45 to 40, then against an
+       unclamped reference, which must fail
+   * - ``est-smoke``
+     - ``jc_rls`` in Verilator against the model's ``rls_reset``,
+       ``rls_renormalize``, ``rls_update`` and ``rls_shift_lag``
+
+The smoke test drives four jobs of four chains with the model's OFDM window
+source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
+applies every slot the RTL takes to the model's state of that chain and
+compares the chain's nine P words, six tap words and three reference sums in
+the phase 0 after the slot's update. It also checks every record's flags, lag, skip count, block exponent
+and largest diagonal. The lag moves come from the extraction, which is not
+built, so job 1 forces a move up and a move down through the sequencer's
+registers. A second run uses ``lambda_shift`` 10, a P bound that stops
+forgetting and re-acquisition after one far peak. A third run corrupts one
+model tap and must fail.
+
+At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
+7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
+Twelve-job runs of both settings at traffic seeds 11, 12 and 13 compared
+139,200 updates, all bit-exact.
+
 Resources and timing
 --------------------
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
-est-ooc``). The figures of each run, and what changed between them, are in
-the run record ``runs/rls-ooc.md``.
+est-ooc``). The run record ``runs/rls-ooc.md`` keeps every run, its cause and
+its fix. The last run (run 10) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 10
+     - Plan's budget
+   * - COMB cells (LUT4 and carry)
+     - 12,828
+     - 2,700 LUTs
+   * - Flip-flops
+     - 6,076
+     -
+   * - MULT18X18D
+     - 14
+     - 14
+   * - EBR
+     - 1
+     - 1
+   * - Max frequency, seed 1
+     - 104.13 MHz
+     - 123 MHz
+   * - Max frequency, seed 2
+     - 99.15 MHz
+     - 123 MHz
+
+The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
+target. Its limit is the gain vector, which is rounded and sent to the operand
+registers of all fourteen lanes in one cycle. The area is about five times
+the budget, so eight instances do not fit the device.
 
 Not built yet
 -------------
