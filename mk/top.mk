@@ -163,6 +163,21 @@ test-pack-top: test-synth-top
 	  -l $(TOP_BUILD)/pack.log > /dev/null 2>&1 && grep -q "Program finished normally" $(TOP_BUILD)/pack.log && \
 	  grep -E "^Info:\s+(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|ECLKSYNCB|CLKDIVF):" $(TOP_BUILD)/pack.log'
 
+# UNIT RESOURCES
+# The whole design synthesized with its hierarchy kept, then each unit's cells
+# summed over its submodules. Outside CI, because it takes as long as
+# synth-top.
+$(TOP_BUILD)/units/stat.json: $(TOP_SRC)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -l $(TOP_BUILD)/units/yosys.log -p "read_slang --keep-hierarchy $(SLANG_FLAGS) -v $(ECP5_LIB) \
+	  $(TOP_SRC) --top jc_top; synth_ecp5 -noflatten -top jc_top; tee -q -o $@ stat -json" > /dev/null
+
+.PHONY: synth-units
+synth-units: $(TOP_BUILD)/units/stat.json
+	$(PYTHON) scripts/synth_units.py $<
+
+RELEASE += synth-units
+
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad
 test-synth-report-bad: test-synth-top
@@ -213,9 +228,10 @@ test-tb-top-bad:
 # planted variant drives an unknown value from the correction transmitter and
 # must fail. bwmuxmap turns the bit-wise multiplexers that slang makes for
 # masked writes into gates, because write_verilog leaves them as $bwmux cells,
-# which Icarus does not know.
+# which Icarus does not know. The hierarchy is kept because Icarus needs
+# minutes for one flat module of 190,000 lines and seconds for the units.
 SMOKE_MODELS := $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS)))
-smoke_elab = TMPDIR=/tmp yosys -q -p "read_slang -v $(ECP5_LIB) $(1) --top jc_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $(2)"
+smoke_elab = TMPDIR=/tmp yosys -q -p "read_slang --keep-hierarchy -v $(ECP5_LIB) $(1) --top jc_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $(2)"
 
 TESTS += smoke-top
 test-smoke-top:
