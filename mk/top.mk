@@ -178,6 +178,19 @@ synth-units: $(TOP_BUILD)/units/stat.json
 
 RELEASE += synth-units
 
+# Packing alone does not check capacity, so every resource in the packer's
+# utilisation must fit the device. The check must fail on a log whose
+# utilisation section was removed.
+TESTS += fit-top
+test-fit-top: test-pack-top
+	@scripts/run_test fit-top 60 $(PYTHON) scripts/pack_fit.py $(TOP_BUILD)/pack.log
+
+TESTS += fit-report-bad
+test-fit-report-bad: test-pack-top
+	@scripts/run_test fit-report-bad 60 sh -c 'sed "/Device utilisation/,\$$d" $(TOP_BUILD)/pack.log \
+	  > $(TOP_BUILD)/pack-cut.log && ! $(PYTHON) scripts/pack_fit.py $(TOP_BUILD)/pack-cut.log \
+	  > $(TOP_BUILD)/pack-cut.out && grep "no utilisation section" $(TOP_BUILD)/pack-cut.out'
+
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad
 test-synth-report-bad: test-synth-top
