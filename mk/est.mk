@@ -12,7 +12,7 @@ $(EST_SEED): scripts/gen_rls_seed.py
 
 TESTS += est-seed-table
 test-est-seed-table:
-	@scripts/run_test est-seed-table 60 sh -c 'python3 scripts/gen_rls_seed.py $(EST_BUILD)/seed.hex && cmp $(EST_BUILD)/seed.hex $(EST_SEED)'
+	@scripts/run_test est-seed-table 60 sh -c 'mkdir -p $(EST_BUILD) && python3 scripts/gen_rls_seed.py $(EST_BUILD)/seed.hex && cmp $(EST_BUILD)/seed.hex $(EST_SEED)'
 
 # LINT
 # Verilator, then slang as the synthesis reads it (slang also rejects a name
