@@ -27,6 +27,8 @@ utilisation lines and its final "Max frequency" line after routing.
 | 9 | 1a0771f | 12,876 | 6,036 | 14 | 1 | 100.49 MHz | sequencer: chain counter to the lag, the read index and its window test (9.95 ns, 7.3 ns routing) |
 | 10 | 5c49392 | 12,828 | 6,076 | 14 | 1 | 104.13 MHz | gain rounding from the eg copy, broadcast to the fourteen lanes' operands (9.6 ns, 7.2 ns routing) |
 | 10, seed 2 | 5c49392 | 12,828 | 6,076 | 14 | 1 | 99.15 MHz | the same gain broadcast |
+| 11 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 103.62 MHz | k0 copy of lanes 6 to 9, into their operands (9.3 ns, 6.8 ns routing) |
+| 11, seed 2 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 104.38 MHz | the same |
 
 COMB counts LUT4 and carry cells as nextpnr reports them. The plan's budget is
 2,700 LUTs, 1 EBR and 14 multipliers per estimator. Run 1 was started from the
@@ -72,18 +74,21 @@ rounding now has its own copy of its shift amount. Run 9 then stopped on the
 sequencer's read index, which is now formed two phases ahead of the read,
 and the seed-2 run of run 8 on the alignment `A`, now formed a cycle earlier.
 
-Run 10 is the last. Its limit is the gain vector: the product of lanes 10 to
-13 is rounded by `16 + eg` and goes in the same cycle to the operand
-registers of all fourteen lanes, which sit across the DSP row, so 7.2 ns of
-the 9.6 ns are routing. The step cannot take a second cycle without moving
-the P update out of its phase, and the lane table has no free slot for that.
-Rounding copies per lane group would shorten the fan-out at about 700 LUTs.
-About 300 endpoints still fail 123 MHz, none by more than 1.5 ns at seed 1.
+Run 10's limit is the gain vector: the product of lanes 10 to 13 is rounded
+by `16 + eg` and goes in the same cycle to the operand registers of all
+fourteen lanes, which sit across the DSP row, so 7.2 ns of the 9.6 ns are
+routing. The step cannot take a second cycle without moving the P update out
+of its phase, and the lane table has no free slot for that. Run 11 gave lanes
+6 to 9 their own rounding of `k0`, which brought seed 2 up to seed 1 but not
+the best figure: the copy's path to its four lanes is still 6.8 ns of
+routing. Run 11 is the last. About 300 endpoints fail 123 MHz at seed 1,
+none by more than 1.5 ns.
 
 | | Seed 1 | Seed 2 |
 |---|---|---|
 | Before (run 1) | 35.16 MHz | not run |
-| After (run 10) | 104.13 MHz | 99.15 MHz |
+| Run 10 | 104.13 MHz | 99.15 MHz |
+| After (run 11) | 103.62 MHz | 104.38 MHz |
 | Target | 123 MHz | 123 MHz |
 
 The 123 MHz target is not met. The unit meets the 92.16 MHz of `est_clk` out
