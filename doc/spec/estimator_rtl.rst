@@ -391,16 +391,16 @@ Resources and timing
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
 est-ooc``). The run record ``runs/rls-ooc.md`` keeps every run, its cause and
-its fix. The last run (run 10) gives:
+its fix. The last run (run 11) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 10
+     - Run 11
      - Plan's budget
    * - COMB cells (LUT4 and carry)
-     - 12,828
+     - 12,813
      - 2,700 LUTs
    * - Flip-flops
      - 6,076
@@ -412,10 +412,10 @@ its fix. The last run (run 10) gives:
      - 1
      - 1
    * - Max frequency, seed 1
-     - 104.13 MHz
+     - 103.62 MHz
      - 123 MHz
    * - Max frequency, seed 2
-     - 99.15 MHz
+     - 104.38 MHz
      - 123 MHz
 
 The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
