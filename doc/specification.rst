@@ -10,5 +10,8 @@ Specification
    spec/partition
    spec/clocks
    spec/budgets
+   spec/correlator
+   spec/estimator
    spec/correction_tx
    spec/udp
+   spec/control

@@ -1,0 +1,95 @@
+# CONTROL UNIT
+CTL_RTL := rtl/common/jc_pkg.sv rtl/top/jc_clocks_pkg.sv rtl/group/jc_group_pkg.sv \
+           rtl/est/jc_est_pkg.sv rtl/out/jc_out_pkg.sv rtl/ctl/jc_ctl_pkg.sv \
+           rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_hs_bus.sv \
+           $(filter-out rtl/ctl/jc_ctl_pkg.sv,$(sort $(wildcard rtl/ctl/*.sv)))
+CTL_BUILD := $(BUILD)/ctl
+
+# LINT
+TESTS += lint-ctl
+test-lint-ctl:
+	@scripts/run_test lint-ctl 120 verilator --lint-only -Wall -Wno-UNUSEDPARAM \
+	  $(CTL_RTL) --top-module jc_ctl
+
+# SMOKE TESTBENCH
+CTL_TB := $(CTL_BUILD)/tb/Vtb_ctl
+
+$(CTL_TB): $(CTL_RTL) sim/ctl/tb_ctl.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  $(CTL_RTL) sim/ctl/tb_ctl.sv --top-module tb_ctl -Mdir $(CTL_BUILD)/tb -o Vtb_ctl
+
+TESTS += sim-ctl sim-ctl-plant
+test-sim-ctl:
+	@scripts/run_test sim-ctl 600 sh -c '$(MAKE) --no-print-directory $(CTL_TB) && $(CTL_TB)'
+
+# The same testbench with one expected value inverted must fail on that check.
+test-sim-ctl-plant:
+	@scripts/run_test sim-ctl-plant 600 sh -c '$(MAKE) --no-print-directory $(CTL_TB) && \
+	  { $(CTL_TB) +plant > $(CTL_BUILD)/plant.log 2>&1; rc=$$?; cat $(CTL_BUILD)/plant.log; \
+	    test $$rc -ne 0 && grep -q "^FAIL ID" $(CTL_BUILD)/plant.log; }'
+
+# OUT-OF-CONTEXT TIMING
+# Clocks are a third above their frequencies (ctl 82, est 123, cor 163, eth 166 MHz).
+# nextpnr exits non-zero when any clock misses its target.
+CTL_OOC  := $(CTL_BUILD)/ooc
+CTL_SEED ?= 1
+
+$(CTL_OOC)/jc_ctl.json: $(CTL_RTL)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(CTL_OOC)/synth.log \
+	  -p "read_slang $(CTL_RTL) --top jc_ctl; synth_ecp5 -top jc_ctl -json $@; stat"
+
+.PHONY: ctl-ooc
+ctl-ooc: $(CTL_OOC)/jc_ctl.json rtl/ctl/jc_ctl_ooc.sdc
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	  --json $< --sdc rtl/ctl/jc_ctl_ooc.sdc --seed $(CTL_SEED) --threads 1 \
+	  --report $(CTL_OOC)/report-$(CTL_SEED).json --detailed-timing-report \
+	  --write $(CTL_OOC)/routed-$(CTL_SEED).json -l $(CTL_OOC)/pnr-$(CTL_SEED).log
+
+RELEASE += ctl-ooc
+
+# ICARUS ELABORATION
+# The four-state run of the top level uses Icarus, which takes a smaller part
+# of SystemVerilog than Verilator and Yosys.
+TESTS += icarus-ctl
+test-icarus-ctl:
+	@scripts/run_test icarus-ctl 120 sh -c 'mkdir -p $(CTL_BUILD) && \
+	  iverilog -g2012 -o $(CTL_BUILD)/jc_ctl.vvp $(CTL_RTL) -s jc_ctl'
+
+# PROTOCOL MODELS
+# Each model must pass as written and fail with its planted fault: the table
+# without the copy-back, the history without the wait for the last release.
+CTL_MODEL := $(CTL_BUILD)/model
+
+$(CTL_MODEL)/%: sim/ctl/%.m
+	@mkdir -p $(dir $@)
+	rumur --threads 2 $< --output $@.c
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+$(CTL_MODEL)/table-nocopy.m: sim/ctl/table.m
+	@mkdir -p $(dir $@)
+	sed 's/^  COPY:   true; /  COPY:   false;/' $< > $@
+	! cmp -s $< $@
+
+$(CTL_MODEL)/history-nowait.m: sim/ctl/history.m
+	@mkdir -p $(dir $@)
+	sed 's/^  WAIT:   true; /  WAIT:   false;/' $< > $@
+	! cmp -s $< $@
+
+$(CTL_MODEL)/%-planted: $(CTL_MODEL)/%.m
+	rumur --threads 2 $< --output $@.c
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+.PHONY: ctl-model model
+ctl-model: $(CTL_MODEL)/table $(CTL_MODEL)/history \
+           $(CTL_MODEL)/table-nocopy-planted $(CTL_MODEL)/history-nowait-planted
+	$(CTL_MODEL)/table > $(CTL_MODEL)/table.out && tail -4 $(CTL_MODEL)/table.out
+	$(CTL_MODEL)/history > $(CTL_MODEL)/history.out && tail -4 $(CTL_MODEL)/history.out
+	! $(CTL_MODEL)/table-nocopy-planted > $(CTL_MODEL)/table-nocopy.out
+	grep "Assertion failed" $(CTL_MODEL)/table-nocopy.out
+	! $(CTL_MODEL)/history-nowait-planted > $(CTL_MODEL)/history-nowait.out
+	grep "Assertion failed" $(CTL_MODEL)/history-nowait.out
+
+model: ctl-model
+RELEASE += ctl-model
