@@ -324,26 +324,14 @@ Ports
    * - ``est_stat_t`` field
      - Kind
      - Meaning
-   * - ``busy``
-     - level
-     - A job is in progress
-   * - ``acquired[3:0]``
-     - level
-     - The chain has acquired since reset
-   * - ``job_end``
-     - pulse
-     - The last record of a job was taken
    * - ``reacq``
      - pulse
      - A chain was reset in this job
-   * - ``lag_moved``
+   * - ``lag_move``
      - pulse
      - A chain's lag moved in this job
-   * - ``rec_wait``
-     - level
-     - A record waits for ``rec_ready``
 
-Every pulse is at most one cycle in a job.
+Each pulse is one cycle, at most once a job.
 
 ``lambda_shift`` is used within its range of 10 to 16. A setting outside it
 acts as the nearest limit.

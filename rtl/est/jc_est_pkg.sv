@@ -43,12 +43,8 @@ package jc_est_pkg;
 
   // ESTIMATOR STATUS
   typedef struct packed {
-    logic       busy;        // a job is in progress
-    logic [3:0] acquired;    // chain has acquired since power-up
-    logic       job_end;     // pulse, last record of a job taken
-    logic       reacq;       // pulse, a chain was reset in this job
-    logic       lag_moved;   // pulse, a chain's lag moved in this job
-    logic       rec_wait;    // a record waits for rec_ready
+    logic reacq;      // pulse, a chain was reset in this job
+    logic lag_move;   // pulse, a chain's lag moved in this job
   } est_stat_t;
 
 endpackage

@@ -544,13 +544,8 @@ module jc_rls
     if (!est_rst_n)
       stat <= '0;
     else begin
-      stat.busy      <= state != S_IDLE;
-      stat.job_end   <= rec_valid && rec_ready && rec_index == 3'd3;
-      stat.reacq     <= state == S_RESET && round_end && do_reset != 0;
-      stat.lag_moved <= state == S_LAG && round_end && do_move != 0;
-      stat.rec_wait  <= rec_valid && !rec_ready;
-      for (int c = 0; c < 4; c++)
-        stat.acquired[c] <= acquired[c];
+      stat.reacq    <= state == S_RESET && round_end && do_reset != 0;
+      stat.lag_move <= state == S_LAG && round_end && do_move != 0;
     end
 
 endmodule
