@@ -96,8 +96,9 @@ of context on both seeds, with less margin than the plan's third.
 
 ## Area
 
-The unit is about five times the plan's LUT budget. Eight instances would
-need about 107,000 COMB cells against the device's 83,640. The main parts are
+The unit is about 4.7 times the plan's LUT budget (12,813 COMB cells in run
+11). Eight instances need about 102,500 COMB cells against the device's
+83,640, before any other unit. The main parts are
 the operand multiplexers of the fourteen lanes (about 2,800 multiplexer
 inputs), the three two-way shifters, the six `π18` and four gain rounding
 shifters, and about 1,350 carry cells for the sums and roundings that the
@@ -107,3 +108,8 @@ numerics specify. The state registers (5,700 flip-flops) take no LUTs.
 
 - Seed 2 was run on two netlists only, seeds 3 and 4 not at all.
 - Hold time is not reported by the out-of-context run.
+- The whole design's synthesis and pack (`test-synth-top`, `test-pack-top`)
+  were run on this branch after merging main and stopped at elaboration, on
+  the link stand-in's `link_cfg` and `link_stat` ports, before any estimator
+  was synthesized. The device fit of eight estimators above is therefore
+  computed from run 11, not measured.
