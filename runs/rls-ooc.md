@@ -29,6 +29,7 @@ utilisation lines and its final "Max frequency" line after routing.
 | 10, seed 2 | 5c49392 | 12,828 | 6,076 | 14 | 1 | 99.15 MHz | the same gain broadcast |
 | 11 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 103.62 MHz | k0 copy of lanes 6 to 9, into their operands (9.3 ns, 6.8 ns routing) |
 | 11, seed 2 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 104.38 MHz | the same |
+| 12 | ced79ae | 12,909 | 6,069 | 14 | 1 | 99.57 MHz | pi18 rounding into the Q operands (9.65 ns, 7.6 ns routing) |
 
 COMB counts LUT4 and carry cells as nextpnr reports them. The plan's budget is
 2,700 LUTs, 1 EBR and 14 multipliers per estimator. Run 1 was started from the
@@ -81,14 +82,22 @@ routing. The step cannot take a second cycle without moving the P update out
 of its phase, and the lane table has no free slot for that. Run 11 gave lanes
 6 to 9 their own rounding of `k0`, which brought seed 2 up to seed 1 but not
 the best figure: the copy's path to its four lanes is still 6.8 ns of
-routing. Run 11 is the last. About 300 endpoints fail 123 MHz at seed 1,
-none by more than 1.5 ns.
+routing. About 300 endpoints fail 123 MHz at seed 1, none by more than
+1.5 ns.
+
+Run 12 is plain `make est-ooc` on the final source, after merging main (whose
+shared package no longer has the spectrum field of `est_job_t`) and with the
+status reduced to the shared `reacq` and `lag_move`. It reached 99.57 MHz,
+limited by the same kind of path: a value formed in its own cycle, here
+`π18`, fanned out to lanes across the DSP row. Runs 11 and 12 put the unit
+between 99.6 and 104.4 MHz.
 
 | | Seed 1 | Seed 2 |
 |---|---|---|
 | Before (run 1) | 35.16 MHz | not run |
 | Run 10 | 104.13 MHz | 99.15 MHz |
-| After (run 11) | 103.62 MHz | 104.38 MHz |
+| Run 11 | 103.62 MHz | 104.38 MHz |
+| After (run 12, final source) | 99.57 MHz | not run |
 | Target | 123 MHz | 123 MHz |
 
 The 123 MHz target is not met. The unit meets the 92.16 MHz of `est_clk` out
