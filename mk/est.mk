@@ -12,6 +12,7 @@ $(EST_SEED): scripts/gen_rls_seed.py
 
 TESTS += est-seed-table
 test-est-seed-table:
+	@mkdir -p $(EST_BUILD)
 	@scripts/run_test est-seed-table 60 sh -c 'python3 scripts/gen_rls_seed.py $(EST_BUILD)/seed.hex && cmp $(EST_BUILD)/seed.hex $(EST_SEED)'
 
 # LINT
@@ -36,10 +37,12 @@ $(EST_TB): sim/est/tb_rls.cpp $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
 
 # Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, the
 # same with the second settings (forgetting stopped, a re-acquisition), then a
-# run with one model tap corrupted, which must fail.
+# run with one model tap corrupted, which must end with exit 1 on mismatches.
 TESTS += est-smoke
 test-est-smoke: $(EST_TB)
-	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && $(EST_TB) 4 7 0 1 && ! $(EST_TB) 2 5 1'
+	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && $(EST_TB) 4 7 0 1 && \
+	  { $(EST_TB) 2 5 1 > $(EST_BUILD)/smoke-fault.log; test $$? -eq 1; } && \
+	  grep -q "^MISMATCH" $(EST_BUILD)/smoke-fault.log'
 
 # OUT-OF-CONTEXT TIMING
 EST_OOC      := $(EST_BUILD)/ooc
@@ -66,7 +69,10 @@ $(EST_SHIFT_TB): sim/est/tb_shift.cpp rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
 	  rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv $(abspath sim/est/tb_shift.cpp) -o Vjc_rls_shift > $(dir $@)build.log
 
-# Every amount from -45 to 40, then an unclamped reference, which must fail.
+# Every amount from -45 to 40, then an unclamped reference, which must end
+# with exit 1 on mismatches.
 TESTS += est-shift
 test-est-shift: $(EST_SHIFT_TB)
-	@scripts/run_test est-shift 120 sh -c '$(EST_SHIFT_TB) && ! $(EST_SHIFT_TB) 1'
+	@scripts/run_test est-shift 120 sh -c '$(EST_SHIFT_TB) && \
+	  { $(EST_SHIFT_TB) 1 > $(EST_BUILD)/shift-fault.log; test $$? -eq 1; } && \
+	  grep -q "^MISMATCH" $(EST_BUILD)/shift-fault.log'
