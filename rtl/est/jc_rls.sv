@@ -286,11 +286,9 @@ module jc_rls
                                                 input logic signed [15:0] estimate);
     logic signed [16:0] d;
     d = 17'(target) - 17'(estimate);
-    if (d > 17'sd32767)
-      return 16'sh7FFF;
-    if (d < -17'sd32768)
-      return 16'sh8000;
-    return d[15:0];
+    if (d[16] == d[15])
+      return d[15:0];
+    return d[16] ? 16'sh8000 : 16'sh7FFF;
   endfunction
 
   always_ff @(posedge est_clk or negedge est_rst_n)

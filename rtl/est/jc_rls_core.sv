@@ -683,11 +683,9 @@ module jc_rls_core
       logic signed [40:0] v;
       v = forgot[i];
       if (run_f) begin
-        if (v > 41'sh7_FFFF_FFFF)
-          v = 41'sh7_FFFF_FFFF;
-        else if (v < -41'sh8_0000_0000)
-          v = -41'sh8_0000_0000;
-        if (diag[i] && v < 41'sd1)
+        if (!(v[40:35] == '0 || v[40:35] == '1))
+          v = v[40] ? -41'sh8_0000_0000 : 41'sh7_FFFF_FFFF;
+        if (diag[i] && (v[40] || v == '0))
           v = 41'sd1;
       end
       fresh[i] = mword_t'(v);
@@ -709,11 +707,9 @@ module jc_rls_core
   function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
     logic signed [XW:0] v;
     v = (XW+1)'(h) + (XW+1)'(d);
-    if (v > 39'sd2147483647)
-      return 32'sh7FFF_FFFF;
-    if (v < -39'sd2147483648)
-      return 32'sh8000_0000;
-    return v[31:0];
+    if (v[XW:31] == '0 || v[XW:31] == '1)
+      return v[31:0];
+    return v[XW] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
   endfunction
 
   // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in

@@ -92,14 +92,14 @@ package jc_rls_pkg;
 
   // NARROW ROUNDING STEPS
   // Same integers as round_shift and saturate, at the widths the values have.
-  // They drop low bits on purpose.
+  // They drop low bits on purpose. A value fits a narrower word when its bits
+  // above that word all equal the word's sign bit, which is a few LUTs where
+  // a compare with the limit would be a carry chain.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic operand_t sat_op19(input logic signed [18:0] v);
-    if (v > 19'sd131071)
-      return 18'sd131071;
-    if (v < -19'sd131072)
-      return -18'sd131072;
-    return v[17:0];
+    if (v[18] == v[17])
+      return v[17:0];
+    return v[18] ? 18'sh20000 : 18'sh1FFFF;
   endfunction
 
   function automatic operand_t p_op(input mword_t m);
@@ -120,11 +120,9 @@ package jc_rls_pkg;
     logic signed [26:0] t;
     d = (36'(y) <<< 14) - 36'(fit) + 36'sd256;
     t = 27'(d >>> 9);
-    if (t > 27'sd131071)
-      return 18'sd131071;
-    if (t < -27'sd131072)
-      return -18'sd131072;
-    return t[17:0];
+    if (t[26:17] == '0 || t[26:17] == '1)
+      return t[17:0];
+    return t[26] ? 18'sh20000 : 18'sh1FFFF;
   endfunction
 
   // round(v, s) for s in 0..15, where the result fits 18 bits
@@ -138,20 +136,17 @@ package jc_rls_pkg;
     return u[18:1];
   endfunction
 
-  // sat_18(round(v, 16 + eg)) for eg in -1..6. With t = v >> (15 + eg), the
-  // result is (t + 1) >> 1, which saturates for t >= 2^18 - 1 or
-  // t <= -2^18 - 2. The tests run beside the 19-bit increment.
+  // sat_18(round(v, 16 + eg)) for eg in -1..6, as (t + 1) >> 1 with
+  // t = v >> (15 + eg).
   function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
     logic signed [21:0] t;
-    logic [18:0]        u;
+    logic signed [22:0] u;
     t = v[35:14];
     t = t >>> 3'(eg + 4'sd1);
-    u = t[18:0] + 19'd1;
-    if (t >= 22'sd262143)
-      return 18'sd131071;
-    if (t <= -22'sd262146)
-      return -18'sd131072;
-    return u[18:1];
+    u = {t[21], t} + 23'sd1;
+    if (u[22:18] == '0 || u[22:18] == '1)
+      return u[18:1];
+    return u[22] ? 18'sh20000 : 18'sh1FFFF;
   endfunction
 
   // v >> m for m in 10..16, floor
