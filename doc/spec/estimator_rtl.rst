@@ -379,46 +379,38 @@ Resources and timing
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
 est-ooc``). The run record ``runs/rls-ooc.md`` keeps every run, its cause and
-its fix. Run 11 is the last run with two seeds, and run 12 is ``make
-est-ooc`` on the final source:
+its fix. Run 13 is ``make est-ooc`` on the final source, with a second seed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 11
-     - Run 12
+     - Run 13
      - Plan's budget
    * - COMB cells (LUT4 and carry)
-     - 12,813
-     - 12,909
+     - 12,254
      - 2,700 LUTs
    * - Flip-flops
-     - 6,076
      - 6,069
      -
    * - MULT18X18D
      - 14
      - 14
-     - 14
    * - EBR
      - 1
      - 1
-     - 1
    * - Max frequency, seed 1
-     - 103.62 MHz
-     - 99.57 MHz
+     - 100.94 MHz
      - 123 MHz
    * - Max frequency, seed 2
-     - 104.38 MHz
-     - not run
+     - 99.75 MHz
      - 123 MHz
 
 The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
 target. Its limits are values formed in their own load cycle, the gain vector
 and ``π18``, which go to operand registers across the DSP row in the same
-cycle. The area is about five times the budget, so eight instances do not fit
-the device.
+cycle. The area is about four and a half times the budget, so eight instances
+do not fit the device.
 
 Not built yet
 -------------

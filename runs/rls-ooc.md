@@ -30,6 +30,8 @@ utilisation lines and its final "Max frequency" line after routing.
 | 11 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 103.62 MHz | k0 copy of lanes 6 to 9, into their operands (9.3 ns, 6.8 ns routing) |
 | 11, seed 2 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 104.38 MHz | the same |
 | 12 | ced79ae | 12,909 | 6,069 | 14 | 1 | 99.57 MHz | pi18 rounding into the Q operands (9.65 ns, 7.6 ns routing) |
+| 13 | 4df50d3 | 12,254 | 6,069 | 14 | 1 | 100.94 MHz | k0 copy of lanes 6 to 9, into their operands (9.9 ns, 7.0 ns routing) |
+| 13, seed 2 | 4df50d3 | 12,254 | 6,069 | 14 | 1 | 99.75 MHz | the same |
 
 COMB counts LUT4 and carry cells as nextpnr reports them. The plan's budget is
 2,700 LUTs, 1 EBR and 14 multipliers per estimator. Run 1 was started from the
@@ -92,12 +94,18 @@ limited by the same kind of path: a value formed in its own cycle, here
 `π18`, fanned out to lanes across the DSP row. Runs 11 and 12 put the unit
 between 99.6 and 104.4 MHz.
 
+Run 13 replaced the saturations, which Yosys built as compares with the limit
+(two carry chains each), by tests of the top bits, which are a few LUTs. That
+removed 200 carry cells and 655 COMB cells (5%), with the same integers. Its
+limit is again the gain copy into lanes 6 to 9.
+
 | | Seed 1 | Seed 2 |
 |---|---|---|
 | Before (run 1) | 35.16 MHz | not run |
 | Run 10 | 104.13 MHz | 99.15 MHz |
 | Run 11 | 103.62 MHz | 104.38 MHz |
-| After (run 12, final source) | 99.57 MHz | not run |
+| Run 12 | 99.57 MHz | not run |
+| After (run 13, final source) | 100.94 MHz | 99.75 MHz |
 | Target | 123 MHz | 123 MHz |
 
 The 123 MHz target is not met. The unit meets the 92.16 MHz of `est_clk` out
@@ -105,8 +113,8 @@ of context on both seeds, with less margin than the plan's third.
 
 ## Area
 
-The unit is about 4.7 times the plan's LUT budget (12,813 COMB cells in run
-11). Eight instances need about 102,500 COMB cells against the device's
+The unit is about 4.5 times the plan's LUT budget (12,254 COMB cells in run
+13). Eight instances need about 98,000 COMB cells against the device's
 83,640, before any other unit. The main parts are
 the operand multiplexers of the fourteen lanes (about 2,800 multiplexer
 inputs), the three two-way shifters, the six `π18` and four gain rounding
