@@ -7,9 +7,10 @@ multipliers, every sample), with its ports left unplaced:
     yosys: read_slang <packages> rtl/est/*.sv --top jc_rls; synth_ecp5 -top jc_rls
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --seed 1
 
-The target is 123 MHz, a third above the 92.16 MHz of `est_clk`. Every run
-below used seed 1 and the default placer. The figures are nextpnr's
-utilisation lines and its final "Max frequency" line after routing.
+The target is 123 MHz, a third above the 92.16 MHz of `est_clk`. Rows marked
+seed 2 placed the same netlist with seed 2, the others used seed 1, and every
+run used the default placer. The figures are nextpnr's utilisation lines and
+its final "Max frequency" line after routing.
 
 ## Runs
 
@@ -115,18 +116,19 @@ of context on both seeds, with less margin than the plan's third.
 
 The unit is about 4.5 times the plan's LUT budget (12,254 COMB cells in run
 13). Eight instances need about 98,000 COMB cells against the device's
-83,640, before any other unit. The main parts are
-the operand multiplexers of the fourteen lanes (about 2,800 multiplexer
-inputs), the three two-way shifters, the six `π18` and four gain rounding
-shifters, and about 1,350 carry cells for the sums and roundings that the
-numerics specify. The state registers (5,700 flip-flops) take no LUTs.
+83,640, before any other unit. The main parts are the operand multiplexers of
+the fourteen lanes (about 2,800 multiplexer inputs), the three two-way
+shifters, the six `π18` and six gain rounding shifters, and 1,120 carry cells
+for the sums and roundings that the numerics specify. The state registers
+(6,069 flip-flops) take no LUTs.
 
 ## Not checked
 
-- Seed 2 was run on two netlists only, seeds 3 and 4 not at all.
+- Seed 2 was run on four netlists (runs 8, 10, 11 and 13), seeds 3 and 4 on
+  none.
 - Hold time is not reported by the out-of-context run.
 - The whole design's synthesis and pack (`test-synth-top`, `test-pack-top`)
   were run on this branch after merging main and stopped at elaboration, on
   the link stand-in's `link_cfg` and `link_stat` ports, before any estimator
   was synthesized. The device fit of eight estimators above is therefore
-  computed from run 11, not measured.
+  computed from run 13, not measured.
