@@ -73,28 +73,12 @@ package jc_rls_pkg;
     logic signed [6:0] shift;      // renormalization, right when positive
   } slot_t;
 
-  // ROUNDING
-  function automatic logic signed [63:0] round_shift(input logic signed [63:0] v, input int s);
-    if (s <= 0)
-      return v;
-    return (v + (64'sd1 <<< (s - 1))) >>> s;
-  endfunction
-
-  function automatic logic signed [63:0] saturate(input logic signed [63:0] v, input int bits);
-    logic signed [63:0] high;
-    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
-    if (v > high)
-      return high;
-    if (v < -high - 64'sd1)
-      return -high - 64'sd1;
-    return v;
-  endfunction
-
-  // NARROW ROUNDING STEPS
-  // Same integers as round_shift and saturate, at the widths the values have.
-  // They drop low bits on purpose. A value fits a narrower word when its bits
-  // above that word all equal the word's sign bit, which is a few LUTs where
-  // a compare with the limit would be a carry chain.
+  // ROUNDING STEPS
+  // The integers of round_shift and saturate of the numerics, at the widths
+  // the values have, so they drop low bits on purpose. A value fits a
+  // narrower word when its bits above that word all equal the word's sign
+  // bit, which is a few LUTs where a compare with the limit would be a carry
+  // chain.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic operand_t sat_op19(input logic signed [18:0] v);
     if (v[18] == v[17])
