@@ -5,7 +5,7 @@ module jc_rls
   import jc_rls_pkg::*;
 #(
   parameter int    GROUP     = 0,
-  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+  parameter SEED_FILE = "rtl/est/jc_rls_seed.hex"
 ) (
   input  logic                  est_clk,
   input  logic                  est_rst_n,
@@ -199,7 +199,7 @@ module jc_rls
       ref_inside <= ref_index >= 0 && ref_index <= 11'sd511;
 
   logic fetch_round;
-  assign fetch_round = state inside {S_RESET, S_RENORM, S_RUN};
+  assign fetch_round = state == S_RESET || state == S_RENORM || state == S_RUN;
 
   // Decisions for the slot taken in phase 6, registered at the read
   logic read_inside;   // x(j) was read, the history moves on
@@ -211,7 +211,7 @@ module jc_rls
       run_next    <= state == S_RUN && mode_run[turn] && first_index >= 0
                      && first_index <= 11'sd509;
     end
-  assign fetch      = state inside {S_RESET, S_RENORM, S_RUN} && phase == 3'd3 && mode_run[turn];
+  assign fetch      = fetch_round && phase == 3'd3 && mode_run[turn];
 
   assign rd_en       = fetch;
   assign rd_chain    = turn;
@@ -243,7 +243,9 @@ module jc_rls
   assign run_now = state == S_RUN && run_next;
 
   always_comb begin
-    slot = '{kind: SLOT_HOLD, exponent: exponent[turn], shift: '0};
+    slot.kind     = SLOT_HOLD;
+    slot.exponent = exponent[turn];
+    slot.shift    = '0;
     case (state)
       S_BOOT:   slot.kind = SLOT_INIT;
       S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;

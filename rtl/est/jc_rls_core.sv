@@ -2,7 +2,7 @@
 module jc_rls_core
   import jc_rls_pkg::*;
 #(
-  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+  parameter SEED_FILE = "rtl/est/jc_rls_seed.hex"
 ) (
   input  logic              clk,
   input  logic [2:0]        phase,          // 0 to 6, an update starts at 0
@@ -44,7 +44,10 @@ module jc_rls_core
 
   always_ff @(posedge clk)
     if (phase == 3'd6) begin
-      sc[0]    <= '{kind: slot.kind, exponent: slot.exponent, shift: slot.shift, default: '0};
+      sc[0]          <= '0;
+      sc[0].kind     <= slot.kind;
+      sc[0].exponent <= slot.exponent;
+      sc[0].shift    <= slot.shift;
       for (int i = 0; i < 3; i++) begin
         win_neg[0][2*i]   <= -operand_t'(u[i].re);
         win_neg[0][2*i+1] <= -operand_t'(u[i].im);
@@ -552,7 +555,7 @@ module jc_rls_core
   step_t [2:0] w_sum;
 
   always_ff @(posedge clk)
-    if (phase inside {3'd6, 3'd0, 3'd1}) begin
+    if (phase == 3'd6 || phase == 3'd0 || phase == 3'd1) begin
       w_sum[0] <= 37'(prod[0]) + 37'(prod[1]);
       w_sum[1] <= 37'(prod[2]) + 37'(prod[3]);
       w_sum[2] <= 37'(prod[4]) - 37'(prod[5]);
@@ -648,7 +651,7 @@ module jc_rls_core
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
-    if (phase_pu inside {3'd2, 3'd3, 3'd4})
+    if (phase_pu == 3'd2 || phase_pu == 3'd3 || phase_pu == 3'd4)
       for (int i = 0; i < 3; i++)
         if (sc[3].kind == SLOT_RENORM)
           pre[i] <= wide_t'(sh_q[i]);
@@ -677,7 +680,7 @@ module jc_rls_core
 
   always_comb begin
     diag[0] = phase_pu == 3'd4;
-    diag[1] = phase_pu inside {3'd5, 3'd6};
+    diag[1] = phase_pu == 3'd5 || phase_pu == 3'd6;
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
@@ -727,12 +730,10 @@ module jc_rls_core
     end
     case (sc[3].kind)
       SLOT_INIT:   tap_moved = '0;
-      SLOT_LAG_UP: tap_moved = '{h0r: tap_final.h1r, h0i: tap_final.h1i,
-                                 h1r: tap_final.h2r, h1i: tap_final.h2i,
-                                 h2r: '0, h2i: '0};
-      SLOT_LAG_DN: tap_moved = '{h0r: '0, h0i: '0,
-                                 h1r: tap_final.h0r, h1i: tap_final.h0i,
-                                 h2r: tap_final.h1r, h2i: tap_final.h1i};
+      SLOT_LAG_UP: tap_moved = {tap_final.h1r, tap_final.h1i, tap_final.h2r, tap_final.h2i,
+                                32'sd0, 32'sd0};
+      SLOT_LAG_DN: tap_moved = {32'sd0, 32'sd0, tap_final.h0r, tap_final.h0i,
+                                tap_final.h1r, tap_final.h1i};
       default:     tap_moved = tap_final;
     endcase
   end

@@ -2,7 +2,7 @@
 module jc_rls_recip
   import jc_rls_pkg::*;
 #(
-  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+  parameter SEED_FILE = "rtl/est/jc_rls_seed.hex"
 ) (
   input  logic              clk,
   input  logic [2:0]        phase,
