@@ -76,3 +76,17 @@ test-est-shift: $(EST_SHIFT_TB)
 	@scripts/run_test est-shift 120 sh -c '$(EST_SHIFT_TB) && \
 	  { $(EST_SHIFT_TB) 1 > $(EST_BUILD)/shift-fault.log; test $$? -eq 1; } && \
 	  grep -q "^MISMATCH" $(EST_BUILD)/shift-fault.log'
+
+# FOUR-STATE RESET CHECK
+# Icarus, 200 cycles after reset, every control output known. The planted run
+# also checks the record bus, which holds unknown bits until the first chains
+# are measured, and must fail.
+EST_XCHECK := $(EST_BUILD)/xcheck
+
+TESTS += est-xcheck
+test-est-xcheck:
+	@mkdir -p $(EST_XCHECK)
+	@scripts/run_test est-xcheck 120 sh -c 'iverilog -g2012 -o $(EST_XCHECK)/tb.vvp $(EST_PKG) $(EST_RTL) \
+	    sim/est/tb_xcheck.sv && vvp -n $(EST_XCHECK)/tb.vvp | tee $(EST_XCHECK)/run.log | grep -q "^PASS" && \
+	  iverilog -g2012 -DPLANT_RECORD -o $(EST_XCHECK)/bad.vvp $(EST_PKG) $(EST_RTL) sim/est/tb_xcheck.sv && \
+	  vvp -n $(EST_XCHECK)/bad.vvp | tee $(EST_XCHECK)/bad.log | grep -q "^FAIL"'

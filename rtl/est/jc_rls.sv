@@ -80,7 +80,9 @@ module jc_rls
   /* verilator lint_off UNUSEDSIGNAL */
   est_job_t     cur_job;       // peak_far is not used, the lag is compared here
   /* verilator lint_on UNUSEDSIGNAL */
-  cfg_row_t     rows [4];
+  logic               row_enable [4];   // configuration rows of the job
+  logic signed [7:0]  row_base   [4];
+  logic signed [15:0] row_gain   [4], row_phase [4], row_delay [4];
   logic [1:0]   row_index;
   logic         row_wait;
   logic signed [10:0] sample;  // n of the round, -2 and -1 prime the regressor
@@ -215,8 +217,20 @@ module jc_rls
 
   assign rd_en       = fetch;
   assign rd_chain    = turn;
-  assign rd_fb_addr  = {cur_job.half[turn], sample[8:1]};
-  assign rd_ref_addr = {cur_job.half[turn], ref_inside ? ref_index[8:1] : sample[8:1]};
+  // Plain copies of the job's per-chain fields, indexed by chain below
+  logic [3:0]        job_half, job_present, job_excite;
+  logic signed [7:0] job_peak [4];
+
+  assign job_half    = cur_job.half;
+  assign job_present = cur_job.present;
+  assign job_excite  = cur_job.excite;
+
+  for (genvar c = 0; c < 4; c++) begin : g_peak
+    assign job_peak[c] = cur_job.peak_lag[c];
+  end
+
+  assign rd_fb_addr  = {job_half[turn], sample[8:1]};
+  assign rd_ref_addr = {job_half[turn], ref_inside ? ref_index[8:1] : sample[8:1]};
 
   always_ff @(posedge est_clk) begin
     odd_fb_d1  <= sample[0];
@@ -254,7 +268,11 @@ module jc_rls
         slot.shift = renorm_shift[turn];
       end
       S_RUN:    if (run_now) slot.kind = SLOT_RUN;
-      S_LAG:    if (do_move[turn]) slot.kind = move_dir_up[turn] ? SLOT_LAG_UP : SLOT_LAG_DN;
+      S_LAG:
+        if (do_move[turn] && move_dir_up[turn])
+          slot.kind = SLOT_LAG_UP;
+        else if (do_move[turn])
+          slot.kind = SLOT_LAG_DN;
       default: ;
     endcase
     slot_u[0] = x_new;
@@ -312,7 +330,11 @@ module jc_rls
       far_peak  <= '0;
       updating  <= '0;
       for (int c = 0; c < 4; c++) begin
-        rows[c]      <= '0;
+        row_enable[c] <= 1'b0;
+        row_base[c]   <= '0;
+        row_gain[c]   <= '0;
+        row_phase[c]  <= '0;
+        row_delay[c]  <= '0;
         lag_use[c]   <= '0;
         exponent[c]  <= '0;
         acquired[c]  <= 1'b0;
@@ -352,7 +374,11 @@ module jc_rls
           if (!row_wait)
             row_wait <= 1'b1;
           else if (cfg_ack) begin
-            rows[row_index] <= cfg_row;
+            row_enable[row_index] <= cfg_row.enable;
+            row_base[row_index]   <= cfg_row.base_lag;
+            row_gain[row_index]   <= cfg_row.gain_target;
+            row_phase[row_index]  <= cfg_row.phase_target;
+            row_delay[row_index]  <= cfg_row.delay_target;
             row_wait  <= 1'b0;
             row_index <= row_index + 2'd1;
             if (row_index == 2'd3)
@@ -362,9 +388,9 @@ module jc_rls
         S_PLAN: begin
           for (int c = 0; c < 4; c++) begin
             logic signed [8:0] gap;
-            gap = 9'(signed'(cur_job.peak_lag[c])) - 9'(lag_use[c]);
+            gap = 9'(job_peak[c]) - 9'(lag_use[c]);
             far_peak[c] <= gap >= 9'sd2 || gap <= -9'sd2;
-            updating[c] <= cur_job.present[c] && rows[c].enable && cur_job.excite[c];
+            updating[c] <= job_present[c] && row_enable[c] && job_excite[c];
           end
           state <= S_DECIDE;
         end
@@ -372,8 +398,8 @@ module jc_rls
         S_DECIDE: begin
           for (int c = 0; c < 4; c++) begin
             logic present, excite, run, reset;
-            present = cur_job.present[c] && rows[c].enable;
-            excite  = cur_job.excite[c];
+            present = job_present[c] && row_enable[c];
+            excite  = job_excite[c];
             run     = updating[c];
             reset   = run && (!acquired[c] || (far_peak[c] && far[c] + 2'd1 >= cfg.reacq_windows));
             mode_run[c]    <= run;
@@ -383,10 +409,10 @@ module jc_rls
             do_move[c]     <= 1'b0;
             updates[c]     <= '0;
             if (!acquired[c])
-              lag_use[c] <= rows[c].base_lag;
+              lag_use[c] <= row_base[c];
             if (run) begin
               if (reset) begin
-                lag_use[c]  <= signed'(cur_job.peak_lag[c]);
+                lag_use[c]  <= job_peak[c];
                 exponent[c] <= 8'(cfg.p_init_log2) + 8'sd2;
                 acquired[c] <= 1'b1;
                 hold[c]     <= cfg.hold_windows;
@@ -464,9 +490,9 @@ module jc_rls
                   hold[c]      <= hold[c] - 6'd1;
                   flag_held[c] <= 1'b1;
                 end else begin
-                  cor_gain[c]  <= sat16(rows[c].gain_target, est_gain[c]);
-                  cor_phase[c] <= rows[c].phase_target - est_phase[c];
-                  cor_delay[c] <= sat16(rows[c].delay_target, est_delay[c]);
+                  cor_gain[c]  <= sat16(row_gain[c], est_gain[c]);
+                  cor_phase[c] <= row_phase[c] - est_phase[c];
+                  cor_delay[c] <= sat16(row_delay[c], est_delay[c]);
                 end
               end else if (hold[c] != 0)
                 flag_held[c] <= 1'b1;

@@ -48,10 +48,12 @@ module jc_rls_core
       sc[0].kind     <= slot.kind;
       sc[0].exponent <= slot.exponent;
       sc[0].shift    <= slot.shift;
-      for (int i = 0; i < 3; i++) begin
-        win_neg[0][2*i]   <= -operand_t'(u[i].re);
-        win_neg[0][2*i+1] <= -operand_t'(u[i].im);
-      end
+      win_neg[0][0] <= -operand_t'(u[0].re);
+      win_neg[0][1] <= -operand_t'(u[0].im);
+      win_neg[0][2] <= -operand_t'(u[1].re);
+      win_neg[0][3] <= -operand_t'(u[1].im);
+      win_neg[0][4] <= -operand_t'(u[2].re);
+      win_neg[0][5] <= -operand_t'(u[2].im);
       win_neg[1] <= win_neg[0];
       win_u[0] <= u;
       win_y[0] <= y;
@@ -103,25 +105,24 @@ module jc_rls_core
   // phase 4, group 1 in phase 5, group 2 in phase 6.
   pstate_t [3:0] pos;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd4)
-      for (int w = 1; w < 4; w++) begin
+  for (genvar w = 1; w < 4; w++) begin : g_ring
+    always_ff @(posedge clk) begin
+      if (phase == 3'd4) begin
         pos[w].p00  <= pos[w-1].p00;
         pos[w].p01r <= pos[w-1].p01r;
         pos[w].p01i <= pos[w-1].p01i;
       end
-    if (phase == 3'd5)
-      for (int w = 1; w < 4; w++) begin
+      if (phase == 3'd5) begin
         pos[w].p02r <= pos[w-1].p02r;
         pos[w].p11  <= pos[w-1].p11;
         pos[w].p02i <= pos[w-1].p02i;
       end
-    if (phase == 3'd6)
-      for (int w = 1; w < 4; w++) begin
+      if (phase == 3'd6) begin
         pos[w].p12r <= pos[w-1].p12r;
         pos[w].p22  <= pos[w-1].p22;
         pos[w].p12i <= pos[w-1].p12i;
       end
+    end
   end
 
   // P OPERANDS
