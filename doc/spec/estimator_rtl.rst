@@ -347,7 +347,8 @@ The CI tests of the unit are in ``mk/est.mk``:
    * - Test
      - What it runs
    * - ``lint-est``
-     - Verilator lint of ``jc_rls`` with ``-Wall``
+     - Verilator lint of ``jc_rls`` with ``-Wall``, then elaboration with
+       slang as the synthesis reads it
    * - ``est-seed-table``
      - The seed table regenerated and compared with the committed one
    * - ``est-shift``
@@ -357,6 +358,10 @@ The CI tests of the unit are in ``mk/est.mk``:
    * - ``est-smoke``
      - ``jc_rls`` in Verilator against the model's ``rls_reset``,
        ``rls_renormalize``, ``rls_update`` and ``rls_shift_lag``
+   * - ``est-xcheck``
+     - ``jc_rls`` in Icarus, four-state, with no job: every control output
+       known in the 200 cycles after reset. A planted run that also tests the
+       record bus must fail
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
