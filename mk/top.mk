@@ -126,8 +126,7 @@ test-lint-top:
 
 # Every unit alone, then all of them, replaced by its stand-in must still lint,
 # so that the top level builds from any subset of finished units. A stand-in
-# estimator whose status is two bits wide, as before the estimator defined its
-# status, must fail.
+# estimator with seven-bit lags must fail.
 TOP_UNITS := link group est out ctl
 
 TESTS += lint-top-standins
@@ -135,7 +134,7 @@ test-lint-top-standins:
 	@scripts/run_test lint-top-standins 600 sh -c 'for units in $(TOP_UNITS) "$(TOP_UNITS)"; do \
 	  $(MAKE) --no-print-directory lint-top TOP_STANDINS="$$units" || exit 1; done && \
 	  rm -rf $(TOP_BUILD)/bad_stub && mkdir -p $(TOP_BUILD) && cp -r sim/stub $(TOP_BUILD)/bad_stub && \
-	  sed -i "s/output est_stat_t             stat/output logic [1:0]            stat/" $(TOP_BUILD)/bad_stub/jc_rls.sv && \
+	  sed -i "s/output logic \[3:0\]\[7:0\]       lag/output logic [3:0][6:0]       lag/" $(TOP_BUILD)/bad_stub/jc_rls.sv && \
 	  ! cmp -s sim/stub/jc_rls.sv $(TOP_BUILD)/bad_stub/jc_rls.sv && \
 	  { ! $(MAKE) --no-print-directory lint-top TOP_STANDINS=est STUB_DIR=$(TOP_BUILD)/bad_stub \
 	      > $(TOP_BUILD)/bad_stub.log 2>&1; } && grep -m1 "Warning-WIDTH" $(TOP_BUILD)/bad_stub.log'
@@ -150,9 +149,10 @@ $(TOP_BUILD)/jc_top.json: $(TOP_SRC)
 	TMPDIR=/tmp yosys -l $(TOP_BUILD)/yosys.log -p "read_slang $(SLANG_FLAGS) -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
 	  synth_ecp5 -top jc_top -json $@" > /dev/null
 
+# The whole design takes about 19 minutes in Yosys (1,270 s of CPU at 53aca1b).
 TESTS += synth-top
 test-synth-top:
-	@scripts/run_test synth-top 900 sh -c 'echo "stand-ins: $(or $(TOP_STUBS),none)"; \
+	@scripts/run_test synth-top 1800 sh -c 'echo "stand-ins: $(or $(TOP_STUBS),none)"; \
 	  rm -f $(TOP_BUILD)/jc_top.json && $(MAKE) --no-print-directory $(TOP_BUILD)/jc_top.json && \
 	  $(PYTHON) scripts/synth_report.py $(TOP_BUILD)/yosys.log'
 

@@ -701,7 +701,7 @@ Group, correlator and estimator registers
 The ``REC_`` counters count records with the ``updated``, ``frozen``,
 ``no_window``, ``held``, ``lag_moved`` and ``reacq`` flags set, and
 ``REC_RECORDS`` counts every record. ``EST_REACQS`` and ``EST_LAG_MOVES``
-count the ``reacq`` and ``lag_moved`` events of the eight estimators' status.
+count the ``reacq`` and ``lag_move`` events of the eight estimators' status.
 
 Correction and TDD registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

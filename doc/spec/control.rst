@@ -599,7 +599,5 @@ The ports take the units' own structs: ``link_cfg_t`` and ``link_stat_t``
 from ``jc_link_pkg``, ``group_cfg_t`` and ``group_stat_t`` from
 ``jc_group_pkg``, ``est_cfg_t`` and ``est_stat_t`` from ``jc_est_pkg``, and the
 output units' structs from ``jc_out_pkg``. The link configuration resets to
-``LINK_CFG_DEFAULT`` of the link package. Of the estimator status only the
-``reacq`` and ``lag_moved`` events are counted. ``busy``, ``acquired``,
-``job_end`` and ``rec_wait`` are not taken, because the records and the group
-state registers already show a job's progress.
+``LINK_CFG_DEFAULT`` of the link package. The estimator status holds the
+``reacq`` and ``lag_move`` events, and both are counted.

@@ -324,26 +324,14 @@ Ports
    * - ``est_stat_t`` field
      - Kind
      - Meaning
-   * - ``busy``
-     - level
-     - A job is in progress
-   * - ``acquired[3:0]``
-     - level
-     - The chain has acquired since reset
-   * - ``job_end``
-     - pulse
-     - The last record of a job was taken
    * - ``reacq``
      - pulse
      - A chain was reset in this job
-   * - ``lag_moved``
+   * - ``lag_move``
      - pulse
      - A chain's lag moved in this job
-   * - ``rec_wait``
-     - level
-     - A record waits for ``rec_ready``
 
-Every pulse is at most one cycle in a job.
+Each pulse is one cycle, at most once a job.
 
 ``lambda_shift`` is used within its range of 10 to 16. A setting outside it
 acts as the nearest limit.
@@ -359,7 +347,8 @@ The CI tests of the unit are in ``mk/est.mk``:
    * - Test
      - What it runs
    * - ``lint-est``
-     - Verilator lint of ``jc_rls`` with ``-Wall``
+     - Verilator lint of ``jc_rls`` with ``-Wall``, then elaboration with
+       slang as the synthesis reads it
    * - ``est-seed-table``
      - The seed table regenerated and compared with the committed one
    * - ``est-shift``
@@ -369,6 +358,10 @@ The CI tests of the unit are in ``mk/est.mk``:
    * - ``est-smoke``
      - ``jc_rls`` in Verilator against the model's ``rls_reset``,
        ``rls_renormalize``, ``rls_update`` and ``rls_shift_lag``
+   * - ``est-xcheck``
+     - ``jc_rls`` in Icarus, four-state, with no job: every control output
+       known in the 200 cycles after reset. A planted run that also tests the
+       record bus must fail
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
@@ -391,19 +384,19 @@ Resources and timing
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
 est-ooc``). The run record ``runs/rls-ooc.md`` keeps every run, its cause and
-its fix. The last run (run 10) gives:
+its fix. Run 13 is ``make est-ooc`` on the final source, with a second seed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 10
+     - Run 13
      - Plan's budget
    * - COMB cells (LUT4 and carry)
-     - 12,828
+     - 12,254
      - 2,700 LUTs
    * - Flip-flops
-     - 6,076
+     - 6,069
      -
    * - MULT18X18D
      - 14
@@ -412,16 +405,17 @@ its fix. The last run (run 10) gives:
      - 1
      - 1
    * - Max frequency, seed 1
-     - 104.13 MHz
+     - 100.94 MHz
      - 123 MHz
    * - Max frequency, seed 2
-     - 99.15 MHz
+     - 99.75 MHz
      - 123 MHz
 
 The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
-target. Its limit is the gain vector, which is rounded and sent to the operand
-registers of all fourteen lanes in one cycle. The area is about five times
-the budget, so eight instances do not fit the device.
+target. Its limits are values formed in their own load cycle, the gain vector
+and ``π18``, which go to operand registers across the DSP row in the same
+cycle. The area is about four and a half times the budget, so eight instances
+do not fit the device.
 
 Not built yet
 -------------

@@ -223,10 +223,6 @@ the open pins at the top level.
    * - ``jc_ctl.tdd``, ``jc_ctl.cor_late``
      - The correction frame has no late bit, so ``jc_cor_tx`` takes neither.
        Late corrections are counted in ``COR_LATE`` inside the control unit.
-   * - ``est_stat.busy``, ``acquired``, ``job_end``, ``rec_wait``
-     - Not read by the control unit. The records and the group state
-       registers show a job's progress. Only ``reacq`` and ``lag_moved`` are
-       counted.
    * - ``cor_stat.sent_chain``
      - The late check is made per event number, which is the same for every
        chain of an event.

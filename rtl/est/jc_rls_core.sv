@@ -2,7 +2,7 @@
 module jc_rls_core
   import jc_rls_pkg::*;
 #(
-  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+  parameter SEED_FILE = "rtl/est/jc_rls_seed.hex"
 ) (
   input  logic              clk,
   input  logic [2:0]        phase,          // 0 to 6, an update starts at 0
@@ -44,11 +44,16 @@ module jc_rls_core
 
   always_ff @(posedge clk)
     if (phase == 3'd6) begin
-      sc[0]    <= '{kind: slot.kind, exponent: slot.exponent, shift: slot.shift, default: '0};
-      for (int i = 0; i < 3; i++) begin
-        win_neg[0][2*i]   <= -operand_t'(u[i].re);
-        win_neg[0][2*i+1] <= -operand_t'(u[i].im);
-      end
+      sc[0]          <= '0;
+      sc[0].kind     <= slot.kind;
+      sc[0].exponent <= slot.exponent;
+      sc[0].shift    <= slot.shift;
+      win_neg[0][0] <= -operand_t'(u[0].re);
+      win_neg[0][1] <= -operand_t'(u[0].im);
+      win_neg[0][2] <= -operand_t'(u[1].re);
+      win_neg[0][3] <= -operand_t'(u[1].im);
+      win_neg[0][4] <= -operand_t'(u[2].re);
+      win_neg[0][5] <= -operand_t'(u[2].im);
       win_neg[1] <= win_neg[0];
       win_u[0] <= u;
       win_y[0] <= y;
@@ -100,25 +105,24 @@ module jc_rls_core
   // phase 4, group 1 in phase 5, group 2 in phase 6.
   pstate_t [3:0] pos;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd4)
-      for (int w = 1; w < 4; w++) begin
+  for (genvar w = 1; w < 4; w++) begin : g_ring
+    always_ff @(posedge clk) begin
+      if (phase == 3'd4) begin
         pos[w].p00  <= pos[w-1].p00;
         pos[w].p01r <= pos[w-1].p01r;
         pos[w].p01i <= pos[w-1].p01i;
       end
-    if (phase == 3'd5)
-      for (int w = 1; w < 4; w++) begin
+      if (phase == 3'd5) begin
         pos[w].p02r <= pos[w-1].p02r;
         pos[w].p11  <= pos[w-1].p11;
         pos[w].p02i <= pos[w-1].p02i;
       end
-    if (phase == 3'd6)
-      for (int w = 1; w < 4; w++) begin
+      if (phase == 3'd6) begin
         pos[w].p12r <= pos[w-1].p12r;
         pos[w].p22  <= pos[w-1].p22;
         pos[w].p12i <= pos[w-1].p12i;
       end
+    end
   end
 
   // P OPERANDS
@@ -552,7 +556,7 @@ module jc_rls_core
   step_t [2:0] w_sum;
 
   always_ff @(posedge clk)
-    if (phase inside {3'd6, 3'd0, 3'd1}) begin
+    if (phase == 3'd6 || phase == 3'd0 || phase == 3'd1) begin
       w_sum[0] <= 37'(prod[0]) + 37'(prod[1]);
       w_sum[1] <= 37'(prod[2]) + 37'(prod[3]);
       w_sum[2] <= 37'(prod[4]) - 37'(prod[5]);
@@ -648,7 +652,7 @@ module jc_rls_core
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
-    if (phase_pu inside {3'd2, 3'd3, 3'd4})
+    if (phase_pu == 3'd2 || phase_pu == 3'd3 || phase_pu == 3'd4)
       for (int i = 0; i < 3; i++)
         if (sc[3].kind == SLOT_RENORM)
           pre[i] <= wide_t'(sh_q[i]);
@@ -677,17 +681,15 @@ module jc_rls_core
 
   always_comb begin
     diag[0] = phase_pu == 3'd4;
-    diag[1] = phase_pu inside {3'd5, 3'd6};
+    diag[1] = phase_pu == 3'd5 || phase_pu == 3'd6;
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
       v = forgot[i];
       if (run_f) begin
-        if (v > 41'sh7_FFFF_FFFF)
-          v = 41'sh7_FFFF_FFFF;
-        else if (v < -41'sh8_0000_0000)
-          v = -41'sh8_0000_0000;
-        if (diag[i] && v < 41'sd1)
+        if (!(v[40:35] == '0 || v[40:35] == '1))
+          v = v[40] ? -41'sh8_0000_0000 : 41'sh7_FFFF_FFFF;
+        if (diag[i] && (v[40] || v == '0))
           v = 41'sd1;
       end
       fresh[i] = mword_t'(v);
@@ -709,11 +711,9 @@ module jc_rls_core
   function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
     logic signed [XW:0] v;
     v = (XW+1)'(h) + (XW+1)'(d);
-    if (v > 39'sd2147483647)
-      return 32'sh7FFF_FFFF;
-    if (v < -39'sd2147483648)
-      return 32'sh8000_0000;
-    return v[31:0];
+    if (v[XW:31] == '0 || v[XW:31] == '1)
+      return v[31:0];
+    return v[XW] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
   endfunction
 
   // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in
@@ -731,12 +731,10 @@ module jc_rls_core
     end
     case (sc[3].kind)
       SLOT_INIT:   tap_moved = '0;
-      SLOT_LAG_UP: tap_moved = '{h0r: tap_final.h1r, h0i: tap_final.h1i,
-                                 h1r: tap_final.h2r, h1i: tap_final.h2i,
-                                 h2r: '0, h2i: '0};
-      SLOT_LAG_DN: tap_moved = '{h0r: '0, h0i: '0,
-                                 h1r: tap_final.h0r, h1i: tap_final.h0i,
-                                 h2r: tap_final.h1r, h2i: tap_final.h1i};
+      SLOT_LAG_UP: tap_moved = {tap_final.h1r, tap_final.h1i, tap_final.h2r, tap_final.h2i,
+                                32'sd0, 32'sd0};
+      SLOT_LAG_DN: tap_moved = {32'sd0, 32'sd0, tap_final.h0r, tap_final.h0i,
+                                tap_final.h1r, tap_final.h1i};
       default:     tap_moved = tap_final;
     endcase
   end

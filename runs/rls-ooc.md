@@ -7,9 +7,10 @@ multipliers, every sample), with its ports left unplaced:
     yosys: read_slang <packages> rtl/est/*.sv --top jc_rls; synth_ecp5 -top jc_rls
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --seed 1
 
-The target is 123 MHz, a third above the 92.16 MHz of `est_clk`. Every run
-below used seed 1 and the default placer. The figures are nextpnr's
-utilisation lines and its final "Max frequency" line after routing.
+The target is 123 MHz, a third above the 92.16 MHz of `est_clk`. Rows marked
+seed 2 placed the same netlist with seed 2, the others used seed 1, and every
+run used the default placer. The figures are nextpnr's utilisation lines and
+its final "Max frequency" line after routing.
 
 ## Runs
 
@@ -27,6 +28,11 @@ utilisation lines and its final "Max frequency" line after routing.
 | 9 | 1a0771f | 12,876 | 6,036 | 14 | 1 | 100.49 MHz | sequencer: chain counter to the lag, the read index and its window test (9.95 ns, 7.3 ns routing) |
 | 10 | 5c49392 | 12,828 | 6,076 | 14 | 1 | 104.13 MHz | gain rounding from the eg copy, broadcast to the fourteen lanes' operands (9.6 ns, 7.2 ns routing) |
 | 10, seed 2 | 5c49392 | 12,828 | 6,076 | 14 | 1 | 99.15 MHz | the same gain broadcast |
+| 11 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 103.62 MHz | k0 copy of lanes 6 to 9, into their operands (9.3 ns, 6.8 ns routing) |
+| 11, seed 2 | 11de6f8 | 12,813 | 6,076 | 14 | 1 | 104.38 MHz | the same |
+| 12 | ced79ae | 12,909 | 6,069 | 14 | 1 | 99.57 MHz | pi18 rounding into the Q operands (9.65 ns, 7.6 ns routing) |
+| 13 | 4df50d3 | 12,254 | 6,069 | 14 | 1 | 100.94 MHz | k0 copy of lanes 6 to 9, into their operands (9.9 ns, 7.0 ns routing) |
+| 13, seed 2 | 4df50d3 | 12,254 | 6,069 | 14 | 1 | 99.75 MHz | the same |
 
 COMB counts LUT4 and carry cells as nextpnr reports them. The plan's budget is
 2,700 LUTs, 1 EBR and 14 multipliers per estimator. Run 1 was started from the
@@ -72,18 +78,35 @@ rounding now has its own copy of its shift amount. Run 9 then stopped on the
 sequencer's read index, which is now formed two phases ahead of the read,
 and the seed-2 run of run 8 on the alignment `A`, now formed a cycle earlier.
 
-Run 10 is the last. Its limit is the gain vector: the product of lanes 10 to
-13 is rounded by `16 + eg` and goes in the same cycle to the operand
-registers of all fourteen lanes, which sit across the DSP row, so 7.2 ns of
-the 9.6 ns are routing. The step cannot take a second cycle without moving
-the P update out of its phase, and the lane table has no free slot for that.
-Rounding copies per lane group would shorten the fan-out at about 700 LUTs.
-About 300 endpoints still fail 123 MHz, none by more than 1.5 ns at seed 1.
+Run 10's limit is the gain vector: the product of lanes 10 to 13 is rounded
+by `16 + eg` and goes in the same cycle to the operand registers of all
+fourteen lanes, which sit across the DSP row, so 7.2 ns of the 9.6 ns are
+routing. The step cannot take a second cycle without moving the P update out
+of its phase, and the lane table has no free slot for that. Run 11 gave lanes
+6 to 9 their own rounding of `k0`, which brought seed 2 up to seed 1 but not
+the best figure: the copy's path to its four lanes is still 6.8 ns of
+routing. About 300 endpoints fail 123 MHz at seed 1, none by more than
+1.5 ns.
+
+Run 12 is plain `make est-ooc` on the final source, after merging main (whose
+shared package no longer has the spectrum field of `est_job_t`) and with the
+status reduced to the shared `reacq` and `lag_move`. It reached 99.57 MHz,
+limited by the same kind of path: a value formed in its own cycle, here
+`π18`, fanned out to lanes across the DSP row. Runs 11 and 12 put the unit
+between 99.6 and 104.4 MHz.
+
+Run 13 replaced the saturations, which Yosys built as compares with the limit
+(two carry chains each), by tests of the top bits, which are a few LUTs. That
+removed 200 carry cells and 655 COMB cells (5%), with the same integers. Its
+limit is again the gain copy into lanes 6 to 9.
 
 | | Seed 1 | Seed 2 |
 |---|---|---|
 | Before (run 1) | 35.16 MHz | not run |
-| After (run 10) | 104.13 MHz | 99.15 MHz |
+| Run 10 | 104.13 MHz | 99.15 MHz |
+| Run 11 | 103.62 MHz | 104.38 MHz |
+| Run 12 | 99.57 MHz | not run |
+| After (run 13, final source) | 100.94 MHz | 99.75 MHz |
 | Target | 123 MHz | 123 MHz |
 
 The 123 MHz target is not met. The unit meets the 92.16 MHz of `est_clk` out
@@ -91,14 +114,21 @@ of context on both seeds, with less margin than the plan's third.
 
 ## Area
 
-The unit is about five times the plan's LUT budget. Eight instances would
-need about 107,000 COMB cells against the device's 83,640. The main parts are
-the operand multiplexers of the fourteen lanes (about 2,800 multiplexer
-inputs), the three two-way shifters, the six `π18` and four gain rounding
-shifters, and about 1,350 carry cells for the sums and roundings that the
-numerics specify. The state registers (5,700 flip-flops) take no LUTs.
+The unit is about 4.5 times the plan's LUT budget (12,254 COMB cells in run
+13). Eight instances need about 98,000 COMB cells against the device's
+83,640, before any other unit. The main parts are the operand multiplexers of
+the fourteen lanes (about 2,800 multiplexer inputs), the three two-way
+shifters, the six `π18` and six gain rounding shifters, and 1,120 carry cells
+for the sums and roundings that the numerics specify. The state registers
+(6,069 flip-flops) take no LUTs.
 
 ## Not checked
 
-- Seed 2 was run on two netlists only, seeds 3 and 4 not at all.
+- Seed 2 was run on four netlists (runs 8, 10, 11 and 13), seeds 3 and 4 on
+  none.
 - Hold time is not reported by the out-of-context run.
+- The whole design's synthesis and pack (`test-synth-top`, `test-pack-top`)
+  were run on this branch after merging main and stopped at elaboration, on
+  the link stand-in's `link_cfg` and `link_stat` ports, before any estimator
+  was synthesized. The device fit of eight estimators above is therefore
+  computed from run 13, not measured.
