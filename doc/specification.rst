@@ -9,9 +9,11 @@ Specification
    spec/outputs
    spec/partition
    spec/clocks
+   spec/receiver
+   spec/buffers
+   spec/control
    spec/budgets
    spec/correlator
    spec/estimator
    spec/correction_tx
    spec/udp
-   spec/control
