@@ -9,8 +9,9 @@ not involved.
 
 The runs were made on commit 86c60bf. Later commits add trace fields and an
 update observer to the model for the trace tool, and a test, without changing
-any result: `make acceptance-steps` on commit 11da2de printed the same output
-line for line. The hour run was not repeated on the later commits.
+any result: `make acceptance-steps` and `make acceptance-hour` on commit 11da2de
+printed the same output line for line. The merge of main that followed touches
+no file of the tracker model.
 
     make acceptance-steps    # step, partial, lags, idle on 6 threads
     make acceptance-hour     # one hour on 4 chains, one thread each
@@ -19,7 +20,8 @@ line for line. The hour run was not repeated on the later commits.
 -O3 from the same sources. A 3-second hour run printed identical figures at -O2
 and -O3. The step runs were made twice, on 2 threads while the hour run held
 four cores and then with `make acceptance-steps` on 6, and the two outputs are
-identical, since every run has its own seed. The hour run took 56 minutes.
+identical, since every run has its own seed. The hour run took 56 minutes, and
+62 minutes when repeated.
 
 ## Step test
 
