@@ -27,15 +27,18 @@ showed.
        spectrum. Windows outside the corrected range do not update.
      - Model acceptance run (``make acceptance``), step test at full and
        partial load with delays over ±0.6 sample
-     - see the model acceptance record
+     - 200 of 200 full-load runs and 200 of 200 partial-load runs within
+       0.1 dB, 0.5 degree and 0.01 sample (``runs/model-acceptance.md``)
    * - 2
      - At lag 20 the first 21 updates read the other buffer half, which holds
        another window, and the gain reads 0.4 dB low.
      - high
      - The estimator never leaves its half and skips any update whose
-       regressor would leave the window (lag plus two per window).
-     - Model run at lags 0, 2 and 20; testbench case ``tb_large_lag``
-     - model run exists, testbench case not yet built
+       regressor would leave the window, max(|L|+1, 2) per window.
+     - Model test ``model-tracker_lags`` and the acceptance lags run;
+       testbench case ``tb_large_lag``
+     - model: 2, 3 and 21 skips at lags 0, 2 and 20, and a fit that reads
+       the other half instead comes out 0.35 dB low
    * - 3
      - With captures only in downlink, 4,800 windows a second cannot be met if
        events are 208.33 µs apart, and queuing in the ASIC breaks 0.5 ms.
@@ -61,8 +64,10 @@ showed.
      - Only exciting windows count toward a lag move or a re-acquisition. A
        reset chain repeats its held correction until it has fitted enough
        exciting windows.
-     - Model run with 1 ms of idle; testbench case ``tb_idle_1ms``
-     - model run exists, testbench case not yet built
+     - Model test ``model-tracker_idle`` and the acceptance idle run;
+       testbench case ``tb_idle_1ms``
+     - model: no lag move, reset or state change after 1 ms and 100 ms of
+       idle
    * - 6
      - A one-bit lane slip or an ASIC serializer restart fails every header
        check while the clock detector still sees edges, and nothing recovers.
@@ -139,8 +144,9 @@ showed.
      - The check also measures the lag-two autocorrelation and rejects
        windows whose three-tap reference correlation is nearly singular. The
        correlation peak must beat every lag two or more away by a margin.
-     - Model test with the two-block traffic
-     - see the model test record
+     - Model test ``model-tracker_case2``
+     - the two-block traffic gives no update and no re-acquisition; with the
+       checks off it gives 77 re-acquisitions and a 153 degree phase error
    * - S3
      - Banks A and B start equal. A commit of a new target for chain 0 makes
        B active. A later commit of chain 1 makes A active, whose chain 0 row
@@ -158,5 +164,6 @@ showed.
      - high
      - The link format specifies that the reference is captured after the
        corrector and that corrections are absolute.
-     - Closed-loop model run with the ASIC's corrector in the loop
-     - see the model test record
+     - Closed-loop model test ``model-tracker_closed_loop``
+     - settles within 0.006 dB and 0.08 degree of the target; with the
+       reference taken before the corrector it ends 1.5 dB off
