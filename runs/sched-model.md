@@ -80,3 +80,22 @@ The budget is now 250 µs, and `sched_linkloss` checks it at that phase and at c
 - Frames are assumed to come in ascending order, as the contract states. The rule that frees halves older than the event being run never fired in any run.
 - Only the DDDSU pattern with 10 downlink symbols in the special slot was run, with events at exactly 150 µs. Jittered or sparser event timing was not run.
 - Jobs that finish while the link is down still send their corrections, because their windows were whole. The specification should say whether that is wanted.
+
+## With the correlator as built
+
+The group's correlator takes 1,235 to 1,250 cycles per window in two passes of
+32 lags (`runs/group-ooc.md`), against the 512 plus 24 cycles assumed above.
+We reran the model with the measured time:
+
+```
+build/model/bin/jc_sched --periods 2 --correlate-overhead 740
+build/model/bin/jc_sched --periods 2 --correlate-overhead 740 --fail 0:29
+```
+
+| Case | Worst latency (us) | Peak backlog (us) | Windows lost | Longest hold (us) | Least slack (us) |
+|---|---|---|---|---|---|
+| no fault | 421.7 | 68.8 | 0 | 283.4 | 29.1 |
+| chain 29 fails (group 7) | 421.7 | 68.8 | 1 | 283.4 | 29.1 |
+
+The latency stays inside 0.5 ms, and the halves still free before event k+2
+can arrive, but the slack to it falls from 54.2 to 29.1 us.
