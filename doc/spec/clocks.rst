@@ -202,10 +202,11 @@ includes the ctl sources. ``jc_afifo`` builds the same pair internally from its
 two resets, so a dual-clock FIFO needs no crossing reset.
 
 As built, no unit takes these outputs. ``jc_ctl`` makes its own pair for each
-domain, because its pairs must also reset on the control unit's software reset,
-and every other crossing is a ``jc_afifo`` or lies inside one unit. The three
-``ctl_`` resets still drive the domain bits of ``clocks_stat``, and synthesis
-removes the other four.
+domain, because its pairs must also reset on the control unit's software reset.
+The other crossings are ``jc_afifo`` instances, which pair their resets, and the
+settings handshake and drop counters inside ``jc_udp_tx`` and ``jc_cor_tx``,
+which reset each end with its own domain reset. The three ``ctl_`` resets still
+drive the domain bits of ``clocks_stat``, and synthesis removes the other four.
 
 Crossings inside jc_clocks
 --------------------------

@@ -214,9 +214,11 @@ the open pins at the top level.
    * - ``jc_clocks`` crossing resets (``ctl_est_rst_n``, ``ctl_cor_rst_n``,
        ``ctl_eth_rst_n``, ``est_cor_rst_n``, ``cor_est_rst_n``,
        ``est_eth_rst_n``, ``eth_est_rst_n``)
-     - Every unit that owns a crossing resets both of its ends itself.
-       ``jc_afifo`` builds its pair from its two resets, and ``jc_ctl`` builds
-       one pair per domain. The first three still drive ``clocks_stat``.
+     - Every unit that owns a crossing resets it itself. ``jc_afifo`` builds
+       its pair from its two resets, and ``jc_ctl`` builds one pair per
+       domain. The settings handshake of ``jc_udp_tx`` and the drop counters
+       of ``jc_udp_tx`` and ``jc_cor_tx`` reset each end with its own domain
+       reset instead of a pair. The first three still drive ``clocks_stat``.
    * - ``jc_link_rx.link_up``
      - The control unit takes the same state in ``ctl_clk`` from
        ``link_stat.state`` and ``link_stat.locked``.
