@@ -24,7 +24,8 @@ test-sim-ctl:
 	@scripts/run_test sim-ctl 600 sh -c '$(MAKE) --no-print-directory $(CTL_TB) && $(CTL_TB)'
 
 # The same testbench with one expected value inverted must fail on that check.
-test-sim-ctl-plant:
+# It runs after sim-ctl, so that the two never build the testbench at once.
+test-sim-ctl-plant: test-sim-ctl
 	@scripts/run_test sim-ctl-plant 600 sh -c '$(MAKE) --no-print-directory $(CTL_TB) && \
 	  { $(CTL_TB) +plant > $(CTL_BUILD)/plant.log 2>&1; rc=$$?; cat $(CTL_BUILD)/plant.log; \
 	    test $$rc -ne 0 && grep -q "^FAIL ID" $(CTL_BUILD)/plant.log; }'
