@@ -38,7 +38,7 @@ module jc_rls_core
   csample_t [1:0][2:0]    win_u;
   csample_t [1:0]         win_y;
   operand_t [1:0][5:0]    win_neg;      // -re0 -im0 -re1 -im1 -re2 -im2
-  logic              forget_now;   // found in cycle 0
+  logic              forget_now;   // found in cycle 1
   logic [3:0]        npi_now;      // found in cycle 5
   logic signed [3:0] rc_eg;        // cycles 11 to 17
 
@@ -63,7 +63,7 @@ module jc_rls_core
         sc[w] <= sc[w-1];
     end else begin
       // per-update scalars as they are found
-      if (phase == 3'd0)
+      if (phase == 3'd1)
         sc[0].forget <= forget_now;
       if (phase == 3'd5)
         sc[0].npi <= npi_now;
@@ -152,22 +152,24 @@ module jc_rls_core
     endcase
 
   // FORGETTING TEST
-  // Uses the diagonal before the update, in pos[0] in cycle 0.
+  // Uses the diagonal before the update, in pos[0] in cycle 0, and is decided
+  // in cycle 1. A diagonal of at least 2^bound stops it. Diagonals are
+  // positive, so the length of their OR is the length of the largest.
+  logic signed [9:0] forget_bound;
+  logic [5:0]        forget_length;
 
-  // A diagonal of at least 2^bound stops it. Diagonals are positive, so the
-  // length of their OR is the length of the largest.
-  always_comb begin
-    logic signed [9:0] bound;
-    logic [35:0]       ored;
-    logic [5:0]        length;
-    bound  = 10'(p_bound_log2) + 10'sd34 - 10'(sc[0].exponent);
-    ored   = pos[0].p00 | pos[0].p11 | pos[0].p22;
-    length = '0;
-    for (int i = 0; i < 36; i++)
-      if (ored[i])
-        length = 6'(i + 1);
-    forget_now = !(bound <= 0 || 10'(length) > bound);
-  end
+  always_ff @(posedge clk)
+    if (phase == 3'd0) begin
+      logic [35:0] ored;
+      ored = pos[0].p00 | pos[0].p11 | pos[0].p22;
+      forget_length <= '0;
+      for (int i = 0; i < 36; i++)
+        if (ored[i])
+          forget_length <= 6'(i + 1);
+      forget_bound <= 10'(p_bound_log2) + 10'sd34 - 10'(sc[0].exponent);
+    end
+
+  assign forget_now = !(forget_bound <= 0 || 10'(forget_length) > forget_bound);
 
   // MULTIPLIERS
   // Operands are loaded in the cycle before the product, which is registered
