@@ -179,7 +179,7 @@ cycle given, and its result is registered at the end of it.
 
    * - Cycles
      - Step
-   * - 0
+   * - 0, 1
      - Forgetting test on the old diagonal
    * - 1 to 3
      - PV rows 0 to 2 (10 products each)
