@@ -128,7 +128,7 @@ module jc_rls
 
   // DIAGONAL MEASURE
   // The chain issued in a period has its state complete by the next phase 0.
-  // Its largest diagonal, length and renormalization shift follow over six
+  // Its largest diagonal, length and renormalization shift follow over seven
   // phases and are kept per chain.
   /* verilator lint_off UNUSEDSIGNAL */
   pstate_t           tail_p;           // only the diagonal is used here
@@ -139,7 +139,7 @@ module jc_rls
   logic [35:0]       max01, max012;
   logic [5:0]        max_length;
   logic signed [6:0] renorm_shift [4];
-  logic signed [8:0] measure_shift, measure_exp, measure_target;
+  logic signed [8:0] measure_shift, measure_exp, measure_target, measure_clamped;
 
   always_ff @(posedge est_clk) begin
     if (phase == 3'd6) begin
@@ -162,14 +162,14 @@ module jc_rls
     if (phase == 3'd3)
       measure_target <= measure_exp + measure_shift;
     if (phase == 3'd4) begin
-      logic signed [8:0] target;
-      target = measure_target;
-      if (target < 9'(EXPONENT_MIN))
-        target = 9'(EXPONENT_MIN);
-      if (target > 9'(EXPONENT_MAX))
-        target = 9'(EXPONENT_MAX);
-      renorm_shift[measured] <= 7'(target - measure_exp);
+      measure_clamped <= measure_target;
+      if (measure_target < 9'(EXPONENT_MIN))
+        measure_clamped <= 9'(EXPONENT_MIN);
+      if (measure_target > 9'(EXPONENT_MAX))
+        measure_clamped <= 9'(EXPONENT_MAX);
     end
+    if (phase == 3'd5)
+      renorm_shift[measured] <= 7'(measure_clamped - measure_exp);
   end
 
   // SAMPLE FETCH
