@@ -374,7 +374,7 @@ registers. A second run uses ``lambda_shift`` 10, a P bound that stops
 forgetting and re-acquisition after one far peak. A third run corrupts one
 model tap and must fail.
 
-At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
+At commit a7afc7e the two runs compared 8,305 slots each, with 7,058 and
 7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
 Twelve-job runs of both settings at traffic seeds 11, 12 and 13 compared
 139,200 updates, all bit-exact.
@@ -384,19 +384,19 @@ Resources and timing
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
 est-ooc``). The run record ``runs/rls-ooc.md`` keeps every run, its cause and
-its fix. Run 13 is ``make est-ooc`` on the final source, with a second seed:
+its fix. Run 16 is ``make est-ooc`` on the final source, with a second seed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 13
+     - Run 16
      - Plan's budget
    * - COMB cells (LUT4 and carry)
-     - 12,254
+     - 12,490
      - 2,700 LUTs
    * - Flip-flops
-     - 6,069
+     - 6,091
      -
    * - MULT18X18D
      - 14
@@ -405,17 +405,17 @@ its fix. Run 13 is ``make est-ooc`` on the final source, with a second seed:
      - 1
      - 1
    * - Max frequency, seed 1
-     - 100.94 MHz
+     - 105.79 MHz
      - 123 MHz
    * - Max frequency, seed 2
-     - 99.75 MHz
+     - 106.01 MHz
      - 123 MHz
 
 The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
-target. Its limits are values formed in their own load cycle, the gain vector
-and ``π18``, which go to operand registers across the DSP row in the same
-cycle. The area is about four and a half times the budget, so eight instances
-do not fit the device.
+target. Its limit is a value formed in its own load cycle, the gain vector,
+which goes to operand registers across the DSP row in the same cycle. The
+area is about four and a half times the budget, so eight instances do not
+fit the device.
 
 Not built yet
 -------------

@@ -33,6 +33,12 @@ its final "Max frequency" line after routing.
 | 12 | ced79ae | 12,909 | 6,069 | 14 | 1 | 99.57 MHz | pi18 rounding into the Q operands (9.65 ns, 7.6 ns routing) |
 | 13 | 4df50d3 | 12,254 | 6,069 | 14 | 1 | 100.94 MHz | k0 copy of lanes 6 to 9, into their operands (9.9 ns, 7.0 ns routing) |
 | 13, seed 2 | 4df50d3 | 12,254 | 6,069 | 14 | 1 | 99.75 MHz | the same |
+| 14 | de3b7ff | 12,295 | 6,069 | 14 | 1 | 97.25 MHz | forgetting test: OR of the diagonals, length and compare in cycle 0 (10.3 ns, 7.3 ns routing) |
+| 14, seed 2 | de3b7ff | 12,295 | 6,069 | 14 | 1 | 103.82 MHz | k0 copy into lanes 6 to 9 |
+| 15 | 4fe6431 | 12,485 | 6,084 | 14 | 1 | 106.99 MHz | sequencer: renormalization clamp, subtraction and per-chain write (9.3 ns, 5.5 ns routing) |
+| 15, seed 2 | 4fe6431 | 12,485 | 6,084 | 14 | 1 | 102.73 MHz | the same |
+| 16 | a7afc7e | 12,490 | 6,091 | 14 | 1 | 105.79 MHz | k0 copy into lanes 6 to 9 (9.1 ns, 6.9 ns routing) |
+| 16, seed 2 | a7afc7e | 12,490 | 6,091 | 14 | 1 | 106.01 MHz | the same |
 
 COMB counts LUT4 and carry cells as nextpnr reports them. The plan's budget is
 2,700 LUTs, 1 EBR and 14 multipliers per estimator. Run 1 was started from the
@@ -100,13 +106,23 @@ Run 13 replaced the saturations, which Yosys built as compares with the limit
 removed 200 carry cells and 655 COMB cells (5%), with the same integers. Its
 limit is again the gain copy into lanes 6 to 9.
 
+Run 14 is the source that also builds in Icarus (ring shifts in generate
+loops, plain per-chain copies of the job and configuration fields). It was
+limited at seed 1 by the forgetting test, which is now decided over cycles 0
+and 1, since its first user is in cycle 4. Run 15 then stopped on the
+sequencer's renormalization clamp, which was split from the subtraction and
+the per-chain write. Run 16, the final source, is limited on both seeds by
+the gain copy into lanes 6 to 9 again, which needs a change of the lane
+table to go further.
+
 | | Seed 1 | Seed 2 |
 |---|---|---|
 | Before (run 1) | 35.16 MHz | not run |
 | Run 10 | 104.13 MHz | 99.15 MHz |
 | Run 11 | 103.62 MHz | 104.38 MHz |
 | Run 12 | 99.57 MHz | not run |
-| After (run 13, final source) | 100.94 MHz | 99.75 MHz |
+| Run 13 | 100.94 MHz | 99.75 MHz |
+| After (run 16, final source) | 105.79 MHz | 106.01 MHz |
 | Target | 123 MHz | 123 MHz |
 
 The 123 MHz target is not met. The unit meets the 92.16 MHz of `est_clk` out
@@ -114,21 +130,21 @@ of context on both seeds, with less margin than the plan's third.
 
 ## Area
 
-The unit is about 4.5 times the plan's LUT budget (12,254 COMB cells in run
-13). Eight instances need about 98,000 COMB cells against the device's
+The unit is about 4.6 times the plan's LUT budget (12,490 COMB cells in run
+16). Eight instances need about 100,000 COMB cells against the device's
 83,640, before any other unit. The main parts are the operand multiplexers of
 the fourteen lanes (about 2,800 multiplexer inputs), the three two-way
-shifters, the six `π18` and six gain rounding shifters, and 1,120 carry cells
-for the sums and roundings that the numerics specify. The state registers
-(6,069 flip-flops) take no LUTs.
+shifters, the six `π18` and six gain rounding shifters, and about 1,100 carry
+cells for the sums and roundings that the numerics specify. The state
+registers (about 6,100 flip-flops) take no LUTs.
 
 ## Not checked
 
-- Seed 2 was run on four netlists (runs 8, 10, 11 and 13), seeds 3 and 4 on
-  none.
+- Seed 2 was run on seven netlists (runs 8, 10, 11, 13, 14, 15 and 16),
+  seeds 3 and 4 on none.
 - Hold time is not reported by the out-of-context run.
 - The whole design's synthesis and pack (`test-synth-top`, `test-pack-top`)
   were run on this branch after merging main and stopped at elaboration, on
   the link stand-in's `link_cfg` and `link_stat` ports, before any estimator
   was synthesized. The device fit of eight estimators above is therefore
-  computed from run 13, not measured.
+  computed from run 16, not measured.
