@@ -1,0 +1,1189 @@
+#include <algorithm>
+#include <cmath>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstring>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include <svdpi.h>
+
+#include "codec/correction.h"
+#include "codec/records.h"
+#include "codec/udp.h"
+#include "link/capture.h"
+#include "link/frame.h"
+#include "link/stream.h"
+#include "link/timebase.h"
+#include "tb_bench.h"
+
+using namespace jc;
+
+namespace tb {
+
+// CHECKS
+void Checks::pass(const std::string& name)
+{
+    results_[name].passed++;
+}
+
+void Checks::fail(const std::string& name, const std::string& message)
+{
+    Result& result = results_[name];
+    result.failed++;
+    if (result.messages.size() < 8)
+        result.messages.push_back(message);
+}
+
+void Checks::expect(const std::string& name, bool ok, const std::string& message)
+{
+    if (ok)
+        pass(name);
+    else
+        fail(name, message);
+}
+
+int Checks::report() const
+{
+    int failed = 0;
+    for (const auto& [name, result] : results_) {
+        if (result.failed == 0) {
+            std::printf("PASS %-24s %d\n", name.c_str(), result.passed);
+            continue;
+        }
+        failed++;
+        std::printf("FAIL %-24s %d of %d\n", name.c_str(), result.failed, result.failed + result.passed);
+        for (const std::string& message : result.messages)
+            std::printf("     %s\n", message.c_str());
+    }
+    return failed;
+}
+
+std::string format(const char* pattern, ...)
+{
+    char text[512];
+    va_list args;
+    va_start(args, pattern);
+    std::vsnprintf(text, sizeof text, pattern, args);
+    va_end(args);
+    return text;
+}
+
+// WINDOWS
+// White 12-bit reference with the feedback equal to it delayed by lag
+// samples. The samples before the window are taken from the same sequence,
+// as the ASIC would see them.
+link::Window delayed_window(const link::FrameHeader& header, int lag, int amplitude)
+{
+    std::mt19937 random(uint32_t(header.event) * 97u + header.chain * 7919u + 11u);
+    std::uniform_int_distribution<int> value(-amplitude, amplitude);
+    std::vector<int> ref_i(link::window_pairs + 64), ref_q(link::window_pairs + 64);
+    for (size_t n = 0; n < ref_i.size(); ++n) {
+        ref_i[n] = value(random);
+        ref_q[n] = value(random);
+    }
+    link::Window window;
+    for (int n = 0; n < link::window_pairs; ++n) {
+        link::Sample sample;
+        sample.ref_i = ref_i[size_t(n + 64)];
+        sample.ref_q = ref_q[size_t(n + 64)];
+        sample.fb_i = ref_i[size_t(n + 64 - lag)] / 2;
+        sample.fb_q = ref_q[size_t(n + 64 - lag)] / 2;
+        window[size_t(n)] = link::pack_pair(sample);
+    }
+    return window;
+}
+
+}
+
+namespace {
+
+using tb::format;
+
+// CASE SETTINGS
+struct Case {
+    std::map<std::string, double> params = {
+        {"end_us", 950},
+        {"link_start_us", 2},
+        {"first_frame_us", 200},
+        {"ref_ppm", 20},
+        {"xtal_ppm", -30},
+        {"radio_frame_us", 40},
+        {"drift_start_ppm", -100},
+        {"drift_end_ppm", 100},
+        {"jitter_ps", 40},
+        {"raw_chain", 5},
+        {"reset_domain", -1},
+        {"reset_at_us", 0},
+        {"reset_us", 20},
+        {"reset_probe", 0x0200},
+        {"latency_limit_us", 500},
+        {"relock_limit_us", 250},
+        {"resume_limit_us", 1000},
+        {"commits", 0},
+        {"commit_every_us", 100},
+        {"cfg_at_us", 230},
+        {"history_chain", -1},
+        {"history_at_us", 400},
+    };
+    int events = 3;
+    int stall_words = 40;           // most idle words added after a frame
+    struct Fault {
+        unsigned event;
+        unsigned chain;
+    };
+    std::vector<Fault> bad_crc;
+    std::vector<link::Slip> slips;
+    std::vector<link::ClockGap> gaps;
+    std::function<link::Window(const link::FrameHeader&)> window = link::test_window;
+    bool needs_relock = false;
+    int lag = 0;                    // expected integer lag of every chain, or -1 for none
+    bool idle = false;
+};
+
+struct Frame {
+    link::FrameSlot slot;
+    link::Window window{};
+    bool corrupt = false;
+    bool started = false;
+    bool done = false;
+    bool ok = false;
+    int rows = 0;
+    int next_row = 0;
+    double start_time = 0;
+    double done_time = 0;
+    double capture_ns = 0;
+};
+
+struct Job {
+    int group;
+    unsigned event;
+    int present;
+    double time;
+    bool done = false;
+};
+
+struct Record {
+    codec::EstimateRecord record;
+    double time;
+    bool sent = false;
+    bool streamed = false;
+};
+
+struct Window {
+    double start;
+    double stop;
+    std::string why;
+};
+
+struct Bench {
+    std::string name;
+    Case settings;
+    std::set<std::string> plants;
+    tb::Checks checks;
+
+    std::vector<Frame> frames;
+    std::map<std::pair<unsigned, unsigned>, size_t> frame_index;
+    std::unique_ptr<link::StreamGenerator> generator;
+    std::vector<double> word_time;
+    int64_t last_frame_word = 0;
+    int64_t fault_start = 0;        // first word of a slip or gap
+    int64_t fault_word = 0;         // slip, or the clock's return
+
+    // link state
+    std::vector<std::pair<double, int>> link_changes;
+    std::vector<Window> tolerated;
+    Frame* current = nullptr;
+
+    // jobs and records
+    std::vector<Job> jobs;
+    std::vector<Record> records;
+    std::map<int, size_t> open_job;
+    double peak_backlog_us = 0;
+
+    // corrections
+    int cor_idle = 100;
+    int cor_cycle = -1;
+    std::array<uint8_t, 12> cor_bits{};
+    double cor_last = 0;
+    std::vector<std::pair<codec::Correction, double>> corrections;
+    double min_setup = 1e9;
+    double min_hold = 1e9;
+    double worst_latency_us = 0;
+
+    // rgmii
+    std::vector<codec::RgmiiCycle> rgmii;
+    std::map<uint16_t, uint32_t> counters;
+    size_t streamed_records = 0;
+    int raw_parts = 0;
+    int udp_frames = 0;
+
+    // configuration and history
+    struct Target {
+        int commit;
+        int gain, phase, delay;
+        double time;
+    };
+    std::map<int, std::vector<Target>> targets;
+    std::map<int, int> last_commit;
+    int history_chain = -1;
+    double history_start = 0;
+    struct History {
+        int index;
+        codec::EstimateRecord record;
+    };
+    std::vector<History> history;
+
+    bool planted(const std::string& check) const { return plants.count(check) != 0; }
+};
+
+std::unique_ptr<Bench> bench;
+
+double param(const std::string& name)
+{
+    auto it = bench->settings.params.find(name);
+    if (it == bench->settings.params.end()) {
+        std::fprintf(stderr, "tb: no parameter %s\n", name.c_str());
+        std::exit(2);
+    }
+    return it->second;
+}
+
+// CASES
+bool make_case(const std::string& name, Case& c)
+{
+    if (name == "tb_smoke")
+        return true;
+
+    if (name == "tb_stall") {
+        c.stall_words = 60;
+        c.events = 4;
+        c.params["end_us"] = 1100;
+        return true;
+    }
+
+    if (name == "tb_drift") {
+        c.params["drift_start_ppm"] = 300;
+        c.params["drift_end_ppm"] = -300;
+        c.params["jitter_ps"] = 120;
+        return true;
+    }
+
+    if (name == "tb_corrupt") {
+        c.bad_crc = {{1, 9}};
+        return true;
+    }
+
+    if (name == "tb_crc_mid_group") {
+        c.events = 4;
+        c.bad_crc = {{0, 1}, {1, 22}, {2, 29}};
+        c.params["end_us"] = 1100;
+        return true;
+    }
+
+    if (name == "tb_large_lag") {
+        c.lag = 20;
+        c.window = [](const link::FrameHeader& header) { return tb::delayed_window(header, 20, 1500); };
+        return true;
+    }
+
+    if (name == "tb_idle_1ms") {
+        c.events = 7;
+        c.idle = true;
+        c.params["end_us"] = 1550;
+        c.window = [](const link::FrameHeader& header) { return tb::delayed_window(header, 0, 0); };
+        return true;
+    }
+
+    // Link faults land in event 1, after its first frames.
+    if (name == "tb_slip_data_lane" || name == "tb_slip_frame_lane") {
+        c.events = 4;
+        c.needs_relock = true;
+        c.slips = {{-1, name == "tb_slip_data_lane" ? 3 : link::frame_lane, true}};
+        c.params["end_us"] = 1100;
+        return true;
+    }
+
+    if (name == "tb_clock_gap") {
+        c.events = 4;
+        c.needs_relock = true;
+        c.gaps = {{-1, 15}};
+        c.params["end_us"] = 1100;
+        return true;
+    }
+
+    if (name == "tb_relock_worst_phase") {
+        c.events = 6;
+        c.needs_relock = true;
+        c.gaps = {{-2, 150}};
+        c.params["end_us"] = 1700;
+        return true;
+    }
+
+    const std::map<std::string, int> domains = {
+        {"tb_reset_link", 0}, {"tb_reset_est", 1}, {"tb_reset_ctl", 2}, {"tb_reset_cor", 3}, {"tb_reset_eth", 4},
+    };
+    const std::map<int, int> probes = {{0, 0x0120}, {1, 0x0280}, {2, 0x0007}, {3, 0x0300}, {4, 0x0400}};
+    auto domain = domains.find(name);
+    if (domain != domains.end()) {
+        c.events = 4;
+        c.params["reset_domain"] = domain->second;
+        c.params["reset_at_us"] = 390;
+        c.params["reset_probe"] = probes.at(domain->second);
+        c.params["end_us"] = 1250;
+        return true;
+    }
+
+    if (name == "tb_cfg_every_window") {
+        c.events = 5;
+        c.params["commits"] = 6;
+        c.params["end_us"] = 1300;
+        return true;
+    }
+
+    if (name == "tb_cfg_double_commit") {
+        c.events = 4;
+        c.params["commits"] = 2;
+        c.params["cfg_at_us"] = 260;
+        c.params["end_us"] = 1100;
+        return true;
+    }
+
+    if (name == "tb_history_dump") {
+        c.events = 6;
+        c.params["history_chain"] = 9;
+        c.params["history_at_us"] = 600;
+        c.params["end_us"] = 1400;
+        return true;
+    }
+
+    return false;
+}
+
+// FRAME PLAN
+void build_frames()
+{
+    Case& c = bench->settings;
+
+    link::BurstPlan plan;
+    plan.events_per_period = c.events;
+    plan.send_delay_words = link::BurstPlan{}.send_delay_words - int64_t(c.stall_words) * 32;
+    std::vector<link::CaptureEvent> events = link::plan_bursts(plan);
+    events.resize(size_t(c.events));
+    std::vector<link::FrameSlot> slots = link::frame_slots(events);
+
+    // Stalls: a random run of idle words after each frame, within the send
+    // budget, so the ASIC's contract still holds.
+    std::mt19937 random(7);
+    std::uniform_int_distribution<int> stall(0, c.stall_words);
+    int64_t shift = 0;
+    unsigned event = slots.empty() ? 0 : slots.front().header.event;
+    for (link::FrameSlot& slot : slots) {
+        if (slot.header.event != event) {
+            shift = 0;
+            event = slot.header.event;
+        }
+        slot.first_word += shift;
+        shift += stall(random);
+    }
+
+    // Lead: the first frame comes once the link is trained and configured.
+    int64_t lead = int64_t((param("first_frame_us") - param("link_start_us")) * 150.0) - slots.front().first_word;
+    for (link::FrameSlot& slot : slots) {
+        slot.first_word += lead;
+        slot.capture_end += lead * link_word_ticks;
+    }
+
+    // Faults
+    link::Faults faults;
+    for (const Case::Fault& fault : c.bad_crc) {
+        int64_t word = link::frame_word_index(slots, fault.event, fault.chain, 300);
+        faults.bit_errors.push_back({word, 17});
+    }
+    int64_t event1 = link::frame_word_index(slots, 1, 5, 200);
+    for (link::Slip slip : c.slips) {
+        slip.word = event1;
+        faults.slips.push_back(slip);
+        bench->fault_start = slip.word;
+        bench->fault_word = slip.word;
+    }
+    for (link::ClockGap gap : c.gaps) {
+        if (gap.first_word == -1) {
+            gap.first_word = event1;
+        } else {
+            // Worst phase: the clock returns so that the relock just misses
+            // the last frame of the burst, which leaves the longest wait.
+            int64_t last = link::frame_word_index(slots, unsigned(c.events - 2), 31, 0);
+            gap.first_word = last - int64_t(param("relock_limit_us") * 150.0) - gap.words + 300;
+        }
+        faults.gaps.push_back(gap);
+        bench->fault_start = gap.first_word;
+        bench->fault_word = gap.first_word + gap.words;
+    }
+
+    for (const link::FrameSlot& slot : slots) {
+        Frame frame;
+        frame.slot = slot;
+        frame.window = c.window(slot.header);
+        for (const Case::Fault& fault : c.bad_crc)
+            frame.corrupt = frame.corrupt || (fault.event == slot.header.event && fault.chain == slot.header.chain);
+        bench->frame_index[{slot.header.event, slot.header.chain}] = bench->frames.size();
+        bench->frames.push_back(frame);
+        bench->last_frame_word = std::max(bench->last_frame_word, slot.first_word + slot.words);
+    }
+
+    auto source = [](const link::FrameHeader& header) {
+        return bench->frames[bench->frame_index.at({header.event, header.chain})].window;
+    };
+    bench->generator = std::make_unique<link::StreamGenerator>(slots, source, faults);
+
+    for (const link::ClockGap& gap : faults.gaps)
+        std::printf("tb: clock gap of %lld words at word %lld\n", (long long)gap.words, (long long)gap.first_word);
+    for (const link::Slip& slip : faults.slips)
+        std::printf("tb: slip on lane %d at word %lld\n", slip.lane, (long long)slip.word);
+}
+
+double word_ns(int64_t word)
+{
+    if (word >= 0 && size_t(word) < bench->word_time.size())
+        return bench->word_time[size_t(word)];
+    return 1e18;
+}
+
+bool tolerated(const Frame& frame)
+{
+    double start = word_ns(frame.slot.first_word);
+    double stop = word_ns(frame.slot.first_word + frame.slot.words);
+    for (const Window& window : bench->tolerated)
+        if (start <= window.stop && stop >= window.start)
+            return true;
+    return false;
+}
+
+// TARGETS
+int16_t saturate(int value) { return int16_t(std::clamp(value, -32768, 32767)); }
+
+// A correction is the target minus the estimate, with gain and delay
+// saturated and phase wrapped. Every field must come from one commit, and a
+// chain never goes back to an older commit.
+void check_targets(const codec::EstimateRecord& r)
+{
+    auto it = bench->targets.find(int(r.chain));
+    if (it == bench->targets.end())
+        return;
+    int found = -1;
+    for (const Bench::Target& t : it->second) {
+        int16_t gain = saturate(t.gain - r.gain);
+        int16_t phase = int16_t(uint16_t(t.phase - r.phase));
+        int16_t delay = saturate(t.delay - r.delay);
+        if (bench->planted("cfg_consistent"))
+            gain ^= 1;
+        if (gain == r.cor_gain && phase == r.cor_phase && delay == r.cor_delay)
+            found = t.commit;
+    }
+    bench->checks.expect("cfg_consistent", found >= 0,
+                         format("chain %u event %u correction (%d, %d, %d) matches no committed target row",
+                                r.chain, r.event, r.cor_gain, r.cor_phase, r.cor_delay));
+    if (found < 0)
+        return;
+    int& last = bench->last_commit[int(r.chain)];
+    bench->checks.expect("cfg_order", found >= last,
+                         format("chain %u event %u went back from commit %d to %d", r.chain, r.event, last, found));
+    last = std::max(last, found);
+}
+
+// CORRECTIONS
+void finish_correction(double now)
+{
+    codec::Correction correction;
+    codec::CorrectionResult result = codec::decode_correction(bench->cor_bits, correction);
+    bench->checks.expect("cor_frame", result == codec::CorrectionResult::ok,
+                         format("correction frame at %.3f us fails its %s", now / 1000,
+                                result == codec::CorrectionResult::bad_sync ? "sync" : "CRC-8"));
+    if (result == codec::CorrectionResult::ok)
+        bench->corrections.push_back({correction, now});
+}
+
+// RGMII
+void finish_rgmii()
+{
+    std::vector<codec::RgmiiFrame> wires = codec::from_rgmii(bench->rgmii);
+    bench->rgmii.clear();
+    for (const codec::RgmiiFrame& wire : wires) {
+        bench->udp_frames++;
+        codec::Bytes frame;
+        bool good = !wire.error && codec::check_wire(wire.bytes, frame);
+        bench->checks.expect("udp_wire", good, format("Ethernet frame %d fails its preamble or FCS", bench->udp_frames));
+        if (!good)
+            continue;
+
+        codec::UdpPacket packet;
+        codec::UdpResult result = codec::parse_udp_frame(frame.data(), frame.size(), packet);
+        bench->checks.expect("udp_frame", result == codec::UdpResult::ok,
+                             format("frame %d: %s", bench->udp_frames, codec::udp_result_name(result)));
+        if (result != codec::UdpResult::ok)
+            continue;
+
+        const codec::Endpoints& e = packet.endpoints;
+        bool addressed = e.source_ip == 0xC0A80A02 && e.destination_ip == 0xC0A80A01 && e.source_port == 50000 &&
+                         (e.destination_port == 50010 || e.destination_port == 50012) &&
+                         e.destination_mac == codec::Mac{0x02, 0, 0, 0, 0, 0x02} &&
+                         e.source_mac == codec::Mac{0x02, 0, 0, 0, 0, 0x01};
+        bench->checks.expect("udp_address", addressed,
+                             format("frame %d to port %u has addresses other than the configured ones",
+                                    bench->udp_frames, e.destination_port));
+
+        uint8_t flags = 0;
+        uint32_t counter = 0;
+        if (!codec::get_drop_header(packet.payload, flags, counter)) {
+            bench->checks.fail("udp_counter", format("frame %d has no DROP header", bench->udp_frames));
+            continue;
+        }
+        auto last = bench->counters.find(e.destination_port);
+        if (last != bench->counters.end())
+            bench->checks.expect("udp_counter", counter == ((last->second + 1) & codec::counter_mask) && flags == 0,
+                                 format("port %u counter %u after %u", e.destination_port, counter, last->second));
+        bench->counters[e.destination_port] = counter;
+
+        if (codec::payload_kind(packet.payload.size()) == codec::PayloadKind::raw_window) {
+            codec::RawPart part;
+            if (!codec::parse_raw_payload(packet.payload, part)) {
+                bench->checks.fail("udp_raw", "raw payload does not parse");
+                continue;
+            }
+            auto it = bench->frame_index.find({part.header.event, part.header.chain});
+            if (it == bench->frame_index.end()) {
+                bench->checks.fail("udp_raw", format("raw part of unknown event %u chain %u", part.header.event,
+                                                     part.header.chain));
+                continue;
+            }
+            const Frame& frame = bench->frames[it->second];
+            bool same = part.header == frame.slot.header && !frame.corrupt;
+            for (int k = 0; k < codec::raw_pairs_per_part; ++k) {
+                link::Pair want = frame.window[size_t(int(part.part) * codec::raw_pairs_per_part + k)];
+                if (bench->planted("udp_raw") && k == 77)
+                    want ^= 1;
+                same = same && part.pairs[size_t(k)] == want;
+            }
+            bench->checks.expect("udp_raw", same,
+                                 format("raw part %u of event %u chain %u differs from the model", part.part,
+                                        part.header.event, part.header.chain));
+            bench->raw_parts++;
+        } else {
+            std::vector<codec::EstimateRecord> records;
+            if (!codec::parse_estimate_payload(packet.payload, records)) {
+                bench->checks.fail("udp_estimates", "estimate payload does not parse");
+                continue;
+            }
+            for (const codec::EstimateRecord& record : records) {
+                size_t i = bench->streamed_records++;
+                bool same = i < bench->records.size() && bench->records[i].record == record;
+                bench->checks.expect("udp_estimates", same,
+                                     format("streamed record %zu (event %u chain %u) is not the record the "
+                                            "estimator gave",
+                                            i, record.event, record.chain));
+            }
+        }
+    }
+}
+
+}
+
+// DPI
+extern "C" {
+
+int tb_begin(const char* name, int seed)
+{
+    bench = std::make_unique<Bench>();
+    bench->name = name;
+    if (!make_case(name, bench->settings))
+        return 1;
+
+    const char* plant = std::getenv("TB_PLANT");
+    if (plant && *plant)
+        bench->plants.insert(plant);
+    std::printf("tb: case %s seed %d%s%s\n", name, seed, plant && *plant ? " plant " : "", plant ? plant : "");
+    build_frames();
+    return 0;
+}
+
+double tb_param(const char* name) { return param(name); }
+
+int tb_link_word(long long index, double now, unsigned long long* bits)
+{
+    if (size_t(index) != bench->word_time.size()) {
+        std::fprintf(stderr, "tb: link word %lld out of order\n", index);
+        std::exit(2);
+    }
+    bench->word_time.push_back(now);
+    link::LinkWord word = bench->generator->next();
+    *bits = word.data | uint64_t(word.frame) << 40;
+    return word.clock ? 1 : 0;
+}
+
+void tb_link_state(double now, int state)
+{
+    bool trained = state & 2, locked = state & 1;
+    if (!bench->link_changes.empty() && bench->link_changes.back().second == trained)
+        ;
+    else
+        bench->link_changes.push_back({now, trained});
+    std::printf("tb: link %s, %s at %.3f us\n", trained ? "trained" : "not trained",
+                locked ? "frame lock" : "no frame lock", now / 1000);
+}
+
+void tb_reset_window(double start, double stop, int domain)
+{
+    // A link reset ends only once the link has trained again.
+    if (domain == 0 || domain == 2)
+        stop += param("relock_limit_us") * 1000;
+    bench->tolerated.push_back({start - 5000, stop + 5000, format("reset of domain %d", domain)});
+    std::printf("tb: reset of domain %d from %.3f to %.3f us\n", domain, start / 1000, stop / 1000);
+}
+
+void tb_dfr(double now, int flags, int chain, int carrier, int event, int slot, int symbol, int sfn, int offset,
+            int row, unsigned long long ref_row, unsigned long long fb_row)
+{
+    bool start = flags & 8, row_valid = flags & 4, done = flags & 2, ok = flags & 1;
+    tb::Checks& checks = bench->checks;
+
+    if (start) {
+        if (bench->current && !bench->current->done)
+            checks.fail("dfr_order", format("frame of event %u chain %u started before the last one ended",
+                                            unsigned(event), unsigned(chain)));
+        auto it = bench->frame_index.find({unsigned(event), unsigned(chain)});
+        if (it == bench->frame_index.end()) {
+            checks.fail("dfr_header", format("header of event %d chain %d at %.3f us was never sent", event, chain,
+                                             now / 1000));
+            bench->current = nullptr;
+        } else {
+            Frame& frame = bench->frames[it->second];
+            link::FrameHeader header{unsigned(chain), unsigned(carrier), unsigned(event), unsigned(slot),
+                                     unsigned(symbol), unsigned(sfn), unsigned(offset)};
+            link::FrameHeader want = frame.slot.header;
+            if (bench->planted("dfr_header"))
+                want.sfn ^= 1;
+            checks.expect("dfr_header", header == want && !frame.started,
+                          format("header of event %d chain %d differs from the model or came twice", event, chain));
+            frame.started = true;
+            frame.start_time = now;
+            bench->current = &frame;
+        }
+    }
+
+    Frame* frame = bench->current;
+    if (row_valid && frame) {
+        uint64_t want_ref = link::reference_row(frame->window, row);
+        uint64_t want_fb = link::feedback_row(frame->window, row);
+        if (bench->planted("dfr_rows") && row == 100)
+            want_fb ^= 1ull << 40;
+        bool good = row == frame->next_row && ref_row == want_ref && fb_row == want_fb;
+        if (!frame->corrupt)
+            checks.expect("dfr_rows", good,
+                          format("row %d of event %u chain %u differs from the model (next row %d)", row,
+                                 frame->slot.header.event, frame->slot.header.chain, frame->next_row));
+        frame->next_row = row + 1;
+        frame->rows++;
+    }
+
+    if (done && frame) {
+        frame->done = true;
+        frame->ok = ok;
+        frame->done_time = now;
+
+        // A frame that should fail but passes, or passes short, fails at
+        // once. A good frame that fails is judged at the end, once the
+        // link losses and resets are known.
+        if (ok)
+            checks.expect("dfr_outcome", !frame->corrupt && frame->rows == 256,
+                          format("event %u chain %u passed after %d rows%s", frame->slot.header.event,
+                                 frame->slot.header.chain, frame->rows, frame->corrupt ? " with a bad CRC" : ""));
+    }
+}
+
+void tb_job(double now, int group, int event, int carrier, int bits, unsigned long long peak_lag,
+            unsigned long long spectrum)
+{
+    (void)carrier;
+    (void)spectrum;
+    Job job{group, unsigned(event), bits & 15, now};
+    bench->open_job[group] = bench->jobs.size();
+    bench->jobs.push_back(job);
+
+    // Present chains are those whose frame the deframer passed.
+    int want = 0;
+    double last_done = 0;
+    for (int c = 0; c < 4; ++c) {
+        auto it = bench->frame_index.find({unsigned(event), unsigned(4 * group + c)});
+        if (it != bench->frame_index.end() && bench->frames[it->second].ok) {
+            want |= 1 << c;
+            last_done = std::max(last_done, bench->frames[it->second].done_time);
+        }
+    }
+    if (bench->planted("job_present"))
+        want ^= 1;
+    bench->checks.expect("job_present", (bits & 15) == want,
+                         format("group %d event %d job has present %x, the deframer passed %x", group, event,
+                                bits & 15, want));
+    if (want)
+        bench->peak_backlog_us = std::max(bench->peak_backlog_us, (now - last_done) / 1000);
+
+    if (bench->settings.lag > 0)
+        for (int c = 0; c < 4; ++c)
+            if (bits >> c & 1)
+                bench->checks.expect("job_lag", int8_t(peak_lag >> (8 * c)) == bench->settings.lag,
+                                     format("group %d chain %d peak lag %d, window lag %d", group, c,
+                                            int(int8_t(peak_lag >> (8 * c))), bench->settings.lag));
+}
+
+void tb_job_done(double now, int group)
+{
+    (void)now;
+    auto it = bench->open_job.find(group);
+    bench->checks.expect("job_done", it != bench->open_job.end(), format("job_done of group %d with no job", group));
+    if (it != bench->open_job.end()) {
+        bench->jobs[it->second].done = true;
+        bench->open_job.erase(it);
+    }
+}
+
+void tb_record(double now, int chain, int carrier, int flags, int event, unsigned long long estimate,
+               unsigned long long correction, int lag, int p_exp, int skipped, int p_diag_max)
+{
+    codec::EstimateRecord r;
+    r.chain = unsigned(chain);
+    r.carrier = unsigned(carrier);
+    r.flags = uint8_t(flags);
+    r.event = unsigned(event);
+    r.gain = int16_t(estimate >> 32);
+    r.phase = int16_t(estimate >> 16);
+    r.delay = int16_t(estimate);
+    r.cor_gain = int16_t(correction >> 32);
+    r.cor_phase = int16_t(correction >> 16);
+    r.cor_delay = int16_t(correction);
+    r.lag = int8_t(lag);
+    r.p_exp = int8_t(p_exp);
+    r.skipped = uint16_t(skipped);
+    r.p_diag_max = uint32_t(p_diag_max);
+    bench->records.push_back({r, now});
+
+    // A record belongs to a job of its group that is running.
+    bool in_job = false;
+    for (const Job& job : bench->jobs)
+        in_job = in_job || (job.group == chain / 4 && job.event == unsigned(event));
+    bench->checks.expect("record_job", in_job, format("record of event %d chain %d without its job", event, chain));
+
+    check_targets(r);
+
+    if (bench->settings.idle)
+        bench->checks.expect("idle_state", !(flags & (codec::flag_reacq | codec::flag_lag_moved)),
+                             format("idle window of event %d chain %d moved the lag or re-acquired (flags %02x)",
+                                    event, chain, flags));
+    if (bench->settings.lag > 0 && (flags & codec::flag_updated)) {
+        int want = bench->settings.lag + 2;
+        bench->checks.expect("skip_count", skipped == want,
+                             format("event %d chain %d skipped %d updates, lag %d gives %d", event, chain, skipped,
+                                    bench->settings.lag, want));
+    }
+}
+
+void tb_cor_sample(double now, int data)
+{
+    if (bench->cor_cycle < 0) {
+        if (data == 0) {
+            bench->cor_idle++;
+            return;
+        }
+        bench->checks.expect("cor_gap", bench->cor_idle >= codec::correction_gap,
+                             format("correction frame at %.3f us after %d idle cycles", now / 1000, bench->cor_idle));
+        bench->cor_cycle = 0;
+        bench->cor_bits.fill(0);
+    }
+
+    int t = bench->cor_cycle;
+    int high = 95 - 2 * t;
+    int low = 94 - 2 * t;
+    if (data & 1)
+        bench->cor_bits[size_t(11 - high / 8)] |= uint8_t(1 << (high % 8));
+    if (data & 2)
+        bench->cor_bits[size_t(11 - low / 8)] |= uint8_t(1 << (low % 8));
+
+    if (++bench->cor_cycle == codec::correction_cycles) {
+        bench->cor_cycle = -1;
+        bench->cor_idle = 0;
+        finish_correction(now);
+    }
+}
+
+void tb_cor_edge(double now, double setup, double hold)
+{
+    (void)now;
+    bench->min_setup = std::min(bench->min_setup, setup);
+    bench->min_hold = std::min(bench->min_hold, hold);
+}
+
+void tb_rgmii(double now, int rise_data, int rise_ctl, int fall_data, int fall_ctl)
+{
+    (void)now;
+    if (!rise_ctl && !fall_ctl) {
+        if (!bench->rgmii.empty())
+            finish_rgmii();
+        return;
+    }
+    bench->rgmii.push_back({uint8_t(rise_data), uint8_t(fall_data), rise_ctl != 0, fall_ctl != 0});
+}
+
+void tb_check(const char* name, int pass, const char* message)
+{
+    bool ok = pass != 0;
+    if (bench->planted(name))
+        ok = !ok;
+    bench->checks.expect(name, ok, message);
+}
+
+void tb_target(double now, int commit, int chain, int gain, int phase, int delay)
+{
+    bench->targets[chain].push_back({commit, int16_t(gain), int16_t(phase), int16_t(delay), now});
+}
+
+void tb_history_start(double now, int chain)
+{
+    bench->history_chain = chain;
+    bench->history_start = now;
+}
+
+void tb_history(int chain, int index, int word0, int word1, int word2)
+{
+    (void)chain;
+    if (!(uint32_t(word2) >> 31))
+        return;
+    codec::EstimateRecord r;
+    r.event = uint32_t(word0) >> 16;
+    r.gain = int16_t(word0);
+    r.phase = int16_t(uint32_t(word1) >> 16);
+    r.delay = int16_t(word1);
+    r.flags = uint8_t(word2);
+    bench->history.push_back({index, r});
+}
+
+int tb_planted(const char* name) { return bench->planted(name) ? 1 : 0; }
+
+void tb_note(const char* message) { std::printf("tb: %s\n", message); }
+
+int tb_end(double now);
+}
+
+// END OF RUN
+namespace {
+
+void check_link()
+{
+    Bench& b = *bench;
+    const Case& c = b.settings;
+    if (!c.needs_relock)
+        return;
+
+    // Relock is measured from the clock's return after a gap, or from the
+    // slip, to link up.
+    double fault = word_ns(b.fault_word);
+    double down = -1, up = -1;
+    for (const auto& [time, state] : b.link_changes) {
+        if (state == 0 && time >= fault - 1000 && down < 0)
+            down = time;
+        if (state == 1 && down >= 0 && up < 0)
+            up = time;
+    }
+    b.checks.expect("link_loss", down >= 0, "the link never went down after the fault");
+
+    double limit = param("relock_limit_us");
+    if (b.planted("relock_time"))
+        limit = 1;
+    b.checks.expect("relock_time", up >= 0 && (up - fault) / 1000 <= limit,
+                    up < 0 ? std::string("the link never came back up")
+                           : format("relock took %.1f us, budget %.0f us", (up - fault) / 1000, limit));
+    if (up >= 0)
+        std::printf("tb: relock %.1f us after the %s (down at %.3f us, up at %.3f us)\n", (up - fault) / 1000,
+                    c.gaps.empty() ? "slip" : "clock's return", down / 1000, up / 1000);
+    b.tolerated.push_back({word_ns(b.fault_start) - 5000, up < 0 ? 1e18 : up, "link loss"});
+
+    // The first frame that starts after relock must be taken, within the
+    // resume limit of the clock's return.
+    if (up < 0)
+        return;
+    const Frame* next = nullptr;
+    for (const Frame& f : b.frames)
+        if (word_ns(f.slot.first_word) > up && (!next || f.slot.first_word < next->slot.first_word))
+            next = &f;
+    if (!next) {
+        b.checks.fail("resume", "no frame was sent after relock, the case is too short");
+        return;
+    }
+    double resume = (next->done_time - fault) / 1000;
+    b.checks.expect("resume", next->ok && resume <= param("resume_limit_us"),
+                    format("first frame after relock (event %u chain %u) %s, %.1f us after the fault",
+                           next->slot.header.event, next->slot.header.chain,
+                           next->ok ? "taken too late" : "not taken", resume));
+    if (next->ok)
+        std::printf("tb: first frame after relock (event %u chain %u) done %.1f us after the fault\n",
+                    next->slot.header.event, next->slot.header.chain, resume);
+}
+
+void check_frames()
+{
+    Bench& b = *bench;
+    for (const Frame& f : b.frames) {
+        if (word_ns(f.slot.first_word + f.slot.words) > 1e17)
+            continue;
+        bool want_ok = !f.corrupt;
+        if (b.planted("dfr_outcome") && f.slot.header.chain == 3)
+            want_ok = !want_ok;
+        if (!want_ok && f.started)
+            b.checks.expect("dfr_outcome", f.done && !f.ok,
+                            format("event %u chain %u with a bad CRC %s", f.slot.header.event, f.slot.header.chain,
+                                   f.done ? "passed" : "never ended"));
+        if (!want_ok || tolerated(f))
+            continue;
+        b.checks.expect("dfr_missing", f.ok,
+                        format("frame of event %u chain %u %s", f.slot.header.event, f.slot.header.chain,
+                               f.done ? "ended with ok low" : f.started ? "never ended" : "never started"));
+    }
+}
+
+void check_estimates()
+{
+    Bench& b = *bench;
+
+    // Every event with a good frame of a group gets that group's job.
+    std::map<std::pair<unsigned, int>, int> passed;
+    for (const Frame& f : b.frames)
+        if (f.ok)
+            passed[{f.slot.header.event, int(f.slot.header.chain / 4)}]++;
+    for (const auto& [key, count] : passed) {
+        bool found = false;
+        for (const Job& job : b.jobs)
+            found = found || (job.event == key.first && job.group == key.second);
+        bool in_reset = false;
+        for (const Window& w : b.tolerated)
+            in_reset = in_reset || w.why.find("domain 1") != std::string::npos;
+        if (!found && in_reset)
+            continue;
+        b.checks.expect("job_missing", found,
+                        format("no job for group %d event %u with %d good frames", key.second, key.first, count));
+    }
+
+    // Every job gives one record per chain.
+    for (const Job& job : b.jobs) {
+        int seen = 0;
+        for (const Record& r : b.records)
+            if (r.record.event == job.event && int(r.record.chain) / 4 == job.group)
+                seen |= 1 << (r.record.chain % 4);
+        b.checks.expect("records", seen == 15,
+                        format("group %d event %u job gave records for chains %x", job.group, job.event, seen));
+        if (seen == 15)
+            for (const Record& r : b.records)
+                if (r.record.event == job.event && int(r.record.chain) / 4 == job.group)
+                    b.checks.expect("record_flags",
+                                    bool(r.record.flags & codec::flag_no_window) != bool(job.present >> (r.record.chain % 4) & 1),
+                                    format("chain %u event %u no_window flag %d, present %d", r.record.chain,
+                                           r.record.event, int(bool(r.record.flags & codec::flag_no_window)),
+                                           job.present >> (r.record.chain % 4) & 1));
+    }
+
+    // Estimates against the bit-exact tracker model.
+#ifdef TB_TRACKER_MODEL
+    tb::compare_tracker(b.records);
+#else
+    if (b.records.empty())
+        b.checks.fail("est_model", "no estimate record came out of the design, nothing to compare");
+    else
+        b.checks.fail("est_model", format("%zu records not compared: the tracker model is not in this build",
+                                          b.records.size()));
+#endif
+}
+
+void check_corrections()
+{
+    Bench& b = *bench;
+
+    // Fresh corrections follow the records one for one, in order per chain.
+    std::map<unsigned, std::vector<const Record*>> by_chain;
+    for (const Record& r : b.records)
+        by_chain[r.record.chain].push_back(&r);
+    std::map<unsigned, size_t> next;
+    std::map<unsigned, codec::Correction> last_fresh;
+    int fresh = 0;
+    for (const auto& [correction, time] : b.corrections) {
+        if (correction.repeat) {
+            auto last = last_fresh.find(correction.chain);
+            bool same = last != last_fresh.end() && last->second.gain == correction.gain &&
+                        last->second.phase == correction.phase && last->second.delay == correction.delay &&
+                        last->second.event == correction.event && last->second.held == correction.held;
+            bool in_reset = false;
+            for (const Window& w : b.tolerated)
+                in_reset = in_reset || (time >= w.start && time <= w.stop + 100000);
+            if (!in_reset || same)
+                b.checks.expect("cor_repeat", same,
+                                format("repeat of chain %u at %.3f us is not its last fresh correction",
+                                       correction.chain, time / 1000));
+            continue;
+        }
+        fresh++;
+        std::vector<const Record*>& list = by_chain[correction.chain];
+        size_t& i = next[correction.chain];
+        while (i < list.size() && list[i]->record.event != correction.event)
+            i++;
+        if (i == list.size()) {
+            b.checks.fail("cor_fresh", format("fresh correction of chain %u event %u has no record",
+                                              correction.chain, correction.event));
+            continue;
+        }
+        const codec::EstimateRecord& r = list[i]->record;
+        int16_t want_gain = r.cor_gain;
+        if (b.planted("cor_fresh"))
+            want_gain ^= 1;
+        bool same = correction.gain == want_gain && correction.phase == r.cor_phase &&
+                    correction.delay == r.cor_delay && correction.held == bool(r.flags & codec::flag_held) &&
+                    correction.carrier == r.carrier;
+        b.checks.expect("cor_fresh", same,
+                        format("correction of chain %u event %u differs from its record", correction.chain,
+                               correction.event));
+        i++;
+        last_fresh[correction.chain] = correction;
+
+        auto it = b.frame_index.find({correction.event, correction.chain});
+        if (it != b.frame_index.end()) {
+            const Frame& f = b.frames[it->second];
+            double capture = word_ns(f.slot.first_word) -
+                             double(f.slot.first_word * link_word_ticks - f.slot.capture_end) / 230.4;
+            double latency = (time - capture) / 1000;
+            b.worst_latency_us = std::max(b.worst_latency_us, latency);
+            double limit = param("latency_limit_us");
+            if (b.planted("cor_latency"))
+                limit = 1;
+            b.checks.expect("cor_latency", latency <= limit,
+                            format("chain %u event %u correction %.1f us after capture, limit %.0f us",
+                                   correction.chain, correction.event, latency, limit));
+        }
+    }
+
+    // Every record reaches the output, unless a reset took it.
+    for (const Record& r : b.records) {
+        bool sent = false;
+        for (const auto& [correction, time] : b.corrections)
+            sent = sent || (!correction.repeat && correction.chain == r.record.chain &&
+                            correction.event == r.record.event);
+        bool in_reset = false;
+        for (const Window& w : b.tolerated)
+            in_reset = in_reset || (r.time >= w.start && r.time <= w.stop);
+        if (!sent && !in_reset)
+            b.checks.fail("cor_missing", format("record of chain %u event %u never left as a correction",
+                                                r.record.chain, r.record.event));
+        else
+            b.checks.pass("cor_missing");
+    }
+
+    // Complete events leave 32 fresh corrections.
+    std::map<unsigned, int> good;
+    for (const Frame& f : b.frames)
+        if (f.ok)
+            good[f.slot.header.event]++;
+    for (const auto& [event, count] : good) {
+        int seen = 0;
+        for (const auto& [correction, time] : b.corrections)
+            seen += !correction.repeat && correction.event == event;
+        bool in_reset = false;
+        for (const Window& w : b.tolerated)
+            in_reset = in_reset || w.why.find("domain") != std::string::npos;
+        if (count == 32 && !in_reset)
+            b.checks.expect("cor_event", seen == 32,
+                            format("event %u had 32 good frames and %d fresh corrections", event, seen));
+    }
+
+    // Centring: data changes on the falling edge, so both margins are near
+    // half a cor_clk period (4.07 ns).
+    double margin = b.planted("cor_centre") ? 5.0 : 3.0;
+    if (b.min_setup < 1e8)
+        b.checks.expect("cor_centre", b.min_setup >= margin && b.min_hold >= margin,
+                        format("correction data setup %.3f ns and hold %.3f ns to cor_clk_out, need %.1f",
+                               b.min_setup, b.min_hold, margin));
+    std::printf("tb: %zu correction frames, %d fresh, worst latency %.1f us, peak backlog %.1f us\n",
+                b.corrections.size(), fresh, b.worst_latency_us, b.peak_backlog_us);
+}
+
+void check_history()
+{
+    Bench& b = *bench;
+    if (b.history_chain < 0)
+        return;
+
+    // Every valid entry is a record the chain gave, none twice, and the
+    // newest record before the read started is there.
+    std::set<unsigned> events;
+    const Record* newest = nullptr;
+    for (const Record& r : b.records)
+        if (int(r.record.chain) == b.history_chain && r.time < b.history_start)
+            newest = &r;
+    bool has_newest = false;
+    for (const Bench::History& h : b.history) {
+        const Record* match = nullptr;
+        for (const Record& r : b.records)
+            if (int(r.record.chain) == b.history_chain && r.record.event == h.record.event)
+                match = &r;
+        bool same = match && match->record.gain == h.record.gain && match->record.phase == h.record.phase &&
+                    match->record.delay == h.record.delay &&
+                    (match->record.flags ^ (b.planted("history") ? 1 : 0)) == h.record.flags;
+        b.checks.expect("history", same && events.insert(h.record.event).second,
+                        format("history entry %d of chain %d (event %u) is not a record the chain gave, or repeats",
+                               h.index, b.history_chain, h.record.event));
+        has_newest = has_newest || (newest && newest->record.event == h.record.event);
+    }
+    b.checks.expect("history_newest", newest && has_newest,
+                    newest ? format("history of chain %d lacks event %u, the newest record before the read",
+                                    b.history_chain, newest->record.event)
+                           : format("chain %d had no record before the history read", b.history_chain));
+    std::printf("tb: history of chain %d read with %zu valid entries\n", b.history_chain, b.history.size());
+}
+
+void check_udp()
+{
+    Bench& b = *bench;
+    if (!b.rgmii.empty())
+        finish_rgmii();
+
+    // Every good frame of the raw chain comes out in four parts.
+    int want = 0;
+    unsigned chain = unsigned(param("raw_chain"));
+    for (const Frame& f : b.frames)
+        if (f.ok && f.slot.header.chain == chain && f.done_time < word_ns(b.last_frame_word))
+            want += codec::raw_parts;
+    b.checks.expect("udp_raw_count", b.raw_parts >= want && want > 0,
+                    format("%d raw window parts out of %d expected", b.raw_parts, want));
+    b.checks.expect("udp_estimate_count", b.streamed_records + 64 >= b.records.size() && b.streamed_records > 0,
+                    format("%zu records streamed of %zu formed", b.streamed_records, b.records.size()));
+    std::printf("tb: %d Ethernet frames, %d raw parts, %zu streamed records\n", b.udp_frames, b.raw_parts,
+                b.streamed_records);
+}
+
+}
+
+extern "C" int tb_end(double now)
+{
+    Bench& b = *bench;
+    std::printf("tb: end of run at %.3f us, %zu link words sent\n", now / 1000, b.word_time.size());
+    check_link();
+    check_frames();
+    check_estimates();
+    check_corrections();
+    check_udp();
+    check_history();
+    int failed = b.checks.report();
+    std::printf("%s %s\n", failed ? "FAIL" : "PASS", b.name.c_str());
+    std::fflush(stdout);
+    return failed;
+}

@@ -1,0 +1,526 @@
+// Top-level testbench of the tracker against the C++ model.
+`timescale 1ns / 1ps
+module tb_top;
+  import tb_regs_pkg::*;
+
+  // MODEL INTERFACE
+  import "DPI-C" function int  tb_begin(input string name, input int seed);
+  import "DPI-C" function real tb_param(input string name);
+  import "DPI-C" function int  tb_link_word(input longint index, input real now, output longint unsigned bits);
+  import "DPI-C" function void tb_link_state(input real now, input int up);
+  import "DPI-C" function void tb_dfr(input real now, input int flags, input int chain, input int carrier,
+                                      input int event_id, input int slot, input int symbol, input int sfn,
+                                      input int offset, input int row, input longint unsigned ref_row,
+                                      input longint unsigned fb_row);
+  import "DPI-C" function void tb_job(input real now, input int group, input int event_id, input int carrier,
+                                      input int bits, input longint unsigned peak_lag,
+                                      input longint unsigned spectrum);
+  import "DPI-C" function void tb_job_done(input real now, input int group);
+  import "DPI-C" function void tb_record(input real now, input int chain, input int carrier, input int flags,
+                                         input int event_id, input longint unsigned estimate,
+                                         input longint unsigned correction, input int lag, input int p_exp,
+                                         input int skipped, input int p_diag_max);
+  import "DPI-C" function void tb_cor_sample(input real now, input int data);
+  import "DPI-C" function void tb_cor_edge(input real now, input real setup, input real hold);
+  import "DPI-C" function void tb_rgmii(input real now, input int rise_data, input int rise_ctl,
+                                        input int fall_data, input int fall_ctl);
+  import "DPI-C" function void tb_check(input string name, input int pass, input string message);
+  import "DPI-C" function void tb_note(input string message);
+  import "DPI-C" function int  tb_planted(input string name);
+  import "DPI-C" function void tb_target(input real now, input int commit, input int chain, input int gain,
+                                         input int phase, input int delay);
+  import "DPI-C" function void tb_history(input int chain, input int index, input int word0, input int word1,
+                                          input int word2);
+  import "DPI-C" function void tb_history_start(input real now, input int chain);
+  import "DPI-C" function void tb_reset_window(input real start, input real stop, input int domain);
+  import "DPI-C" function int  tb_end(input real now);
+
+  // PINS
+  logic       link_clk_in = 1'b0;
+  logic       link_frame  = 1'b0;
+  logic [9:0] link_data   = '0;
+  logic       ref_clk     = 1'b0;
+  logic       radio_frame = 1'b0;
+  wire        cor_clk_out;
+  wire  [1:0] cor_data;
+  logic       xtal_25m    = 1'b0;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire  [3:0] rgmii_txd;
+  wire        mdc;
+  wire        mdio;
+  wire        phy_reset_n;
+  logic       spi_sck     = 1'b0;
+  logic       spi_cs_n    = 1'b1;
+  logic       spi_mosi    = 1'b0;
+  wire        spi_miso;
+  wire        irq_n;
+  logic       board_reset_n = 1'b1;
+
+  jc_top dut (
+    .link_clk_in,
+    .link_frame,
+    .link_data,
+    .ref_clk,
+    .radio_frame,
+    .cor_clk_out,
+    .cor_data,
+    .xtal_25m,
+    .rgmii_txc,
+    .rgmii_tx_ctl,
+    .rgmii_txd,
+    .rgmii_rxc    (1'b0),
+    .rgmii_rx_ctl (1'b0),
+    .rgmii_rxd    (4'h0),
+    .mdc,
+    .mdio,
+    .phy_reset_n,
+    .phy_int_n    (1'b1),
+    .spi_sck,
+    .spi_cs_n,
+    .spi_mosi,
+    .spi_miso,
+    .irq_n,
+    .board_reset_n
+  );
+
+  // CASE
+  string case_name;
+  int    seed = 1;
+  real   end_us;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) case_name = "tb_smoke";
+    if ($value$plusargs("seed=%d", seed)) ;
+    if (tb_begin(case_name, seed) != 0) $fatal(1, "unknown case %s", case_name);
+    end_us = tb_param("end_us");
+  end
+
+  // BOARD CLOCKS
+  // Each edge is placed at its exact time, so rounding to the picosecond
+  // never builds up into a frequency error.
+  real ref_half;
+  real xtal_half;
+
+  initial begin
+    real t;
+    #0;
+    ref_half = 1000.0 / 122.88 / 2.0 * (1.0 + tb_param("ref_ppm") * 1.0e-6);
+    t = 1.0;
+    forever begin
+      t = t + ref_half;
+      #(t - $realtime) ref_clk = !ref_clk;
+    end
+  end
+
+  initial begin
+    real t;
+    #0;
+    xtal_half = 20.0 * (1.0 + tb_param("xtal_ppm") * 1.0e-6);
+    t = 3.0;
+    forever begin
+      t = t + xtal_half;
+      #(t - $realtime) xtal_25m = !xtal_25m;
+    end
+  end
+
+  // RADIO FRAME PULSE
+  initial begin
+    real first;
+    #0;
+    first = tb_param("radio_frame_us") * 1000.0;
+    #(first);
+    forever begin
+      @(posedge ref_clk) radio_frame <= 1'b1;
+      @(posedge ref_clk) radio_frame <= 1'b0;
+      #(10.0e6 - 2.0 * 2.0 * ref_half);
+    end
+  end
+
+  // LINK
+  // Data changes at the start of each bit and the forwarded clock toggles in
+  // its middle. Drift moves the bit period linearly from drift_start_ppm to
+  // drift_end_ppm over the run. Jitter moves each clock edge alone, within
+  // plus or minus jitter_ps.
+  longint link_index = 0;
+
+  initial begin
+    real    t;
+    real    bit_ns;
+    real    ppm_start;
+    real    ppm_end;
+    real    jitter;
+    real    span;
+    real    edge_at;
+    longint unsigned bits;
+    int     clock_on;
+
+    #0;
+    ppm_start = tb_param("drift_start_ppm");
+    ppm_end   = tb_param("drift_end_ppm");
+    jitter    = tb_param("jitter_ps") / 1000.0;
+    span      = end_us * 1000.0;
+    t         = tb_param("link_start_us") * 1000.0;
+    #(t);
+
+    forever begin
+      clock_on = tb_link_word(link_index, t, bits);
+      for (int k = 0; k < 4; k++) begin
+        bit_ns = 1000.0 / 600.0 * (1.0 + (ppm_start + (ppm_end - ppm_start) * t / span) * 1.0e-6);
+        #(t - $realtime);
+        for (int l = 0; l < 10; l++) link_data[l] = bits[4*l + k];
+        link_frame = bits[40 + k];
+        edge_at = t + bit_ns / 2.0 + jitter * (2.0 * real'($urandom_range(1000)) / 1000.0 - 1.0);
+        #(edge_at - $realtime);
+        if (clock_on != 0) link_clk_in = !link_clk_in;
+        t = t + bit_ns;
+      end
+      link_index++;
+    end
+  end
+
+  // Link state is reported as frame lock in bit 0 and trained lanes in bit 1.
+  always @(dut.link.link_up or dut.link_stat.trained)
+    tb_link_state($realtime, int'({dut.link_stat.trained, dut.link.link_up}));
+
+  // INTERNAL BUSES
+  // Sampled at est_clk edges, so every value is the one its consumer takes.
+  // Monitors start at the first release of their domain's reset, because
+  // before it the flops hold their random power-up values.
+  logic est_started = 1'b0;
+  logic eth_started = 1'b0;
+
+  always @(posedge dut.est_rst_n) est_started = 1'b1;
+  always @(posedge dut.eth_rst_n) eth_started = 1'b1;
+
+  always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
+    if (dut.dfr.start || dut.dfr.row_valid || dut.dfr.done)
+      tb_dfr($realtime, {28'd0, dut.dfr.start, dut.dfr.row_valid, dut.dfr.done, dut.dfr.ok},
+             int'(dut.dfr.hdr.chain), int'(dut.dfr.hdr.carrier), int'(dut.dfr.hdr.event_id),
+             int'(dut.dfr.hdr.slot), int'(dut.dfr.hdr.symbol), int'(dut.dfr.hdr.sfn),
+             int'(dut.dfr.hdr.offset), int'(dut.dfr.row), 64'(dut.dfr.ref_row), 64'(dut.dfr.fb_row));
+
+    for (int g = 0; g < 8; g++) begin
+      if (dut.job_valid[g] && dut.job_ready[g])
+        tb_job($realtime, g, int'(dut.job[g].event_id), int'(dut.job[g].carrier),
+               int'({dut.job[g].peak_far, dut.job[g].half, dut.job[g].excite, dut.job[g].present}),
+               64'(dut.job[g].peak_lag), 64'(dut.job[g].spectrum));
+      if (dut.job_done[g]) tb_job_done($realtime, g);
+    end
+
+    if (dut.rec_valid)
+      tb_record($realtime, int'(dut.rec.chain), int'(dut.rec.carrier), int'(dut.rec.flags),
+                int'(dut.rec.event_id), 64'({dut.rec.gain, dut.rec.phase, dut.rec.delay}),
+                64'({dut.rec.cor_gain, dut.rec.cor_phase, dut.rec.cor_delay}), int'(dut.rec.lag),
+                int'(dut.rec.p_exp), int'(dut.rec.skipped), int'(dut.rec.p_diag_max));
+  end
+
+  // CORRECTION OUTPUT
+  // The ASIC samples on the rising edge of cor_clk_out. Setup and hold are
+  // measured from the last data change to the edge and from the edge to the
+  // next change.
+  realtime cor_change = 0.0;
+  realtime cor_rise   = -1.0;
+  realtime cor_setup  = 0.0;
+
+  always @(cor_data) begin
+    if (cor_rise >= 0.0) tb_cor_edge(cor_rise, cor_setup, $realtime - cor_rise);
+    cor_rise   = -1.0;
+    cor_change = $realtime;
+  end
+
+  logic cor_started = 1'b0;
+
+  always @(posedge dut.cor_rst_n) cor_started = 1'b1;
+
+  always @(posedge cor_clk_out) if (cor_started) begin
+    tb_cor_sample($realtime, int'(cor_data));
+    cor_setup = $realtime - cor_change;
+    cor_rise  = $realtime;
+  end
+
+  // RGMII OUTPUT
+  logic [3:0] rgmii_rise_data;
+  logic       rgmii_rise_ctl;
+
+  always @(posedge rgmii_txc) begin
+    rgmii_rise_data = rgmii_txd;
+    rgmii_rise_ctl  = rgmii_tx_ctl;
+  end
+
+  always @(negedge rgmii_txc) if (eth_started)
+    tb_rgmii($realtime, int'(rgmii_rise_data), int'(rgmii_rise_ctl), int'(rgmii_txd), int'(rgmii_tx_ctl));
+
+  // SPI MASTER
+  // Mode 0 at spi_ns per bit. MOSI changes while SCK is low and MISO is
+  // taken at the rising edge.
+  real spi_ns = 100.0;
+  byte unsigned spi_rx[$];
+
+  task automatic spi_frame(input byte unsigned tx[$], input int hold_last = 0, input int domain = -1);
+    spi_rx = {};
+    spi_cs_n = 1'b0;
+    #(spi_ns);
+    foreach (tx[i]) begin
+      byte unsigned got;
+      got = 0;
+      for (int b = 7; b >= 0; b--) begin
+        spi_mosi = tx[i][b];
+        #(spi_ns / 2.0);
+        if (hold_last != 0 && i == tx.size() - 1 && b == 0) wait_release(domain);
+        got[b] = spi_miso;
+        spi_sck = 1'b1;
+        #(spi_ns / 2.0);
+        spi_sck = 1'b0;
+      end
+      spi_rx.push_back(got);
+    end
+    #(spi_ns / 2.0);
+    spi_cs_n = 1'b1;
+    #(spi_ns);
+  endtask
+
+  // The last bit of an armed frame waits for the end of a domain's reset.
+  task automatic wait_release(input int domain);
+    case (domain)
+      DOMAIN_LINK: @(posedge dut.link_arst_n);
+      DOMAIN_EST:  @(posedge dut.est_rst_n);
+      DOMAIN_COR:  @(posedge dut.cor_rst_n);
+      DOMAIN_ETH:  @(posedge dut.eth_rst_n);
+      default:     @(posedge dut.ctl_rst_n);
+    endcase
+    @(posedge dut.ctl_clk);
+  endtask
+
+  byte unsigned spi_status;
+
+  task automatic spi_write(input shortint unsigned addr, input int unsigned data, input int hold_last = 0,
+                           input int domain = -1);
+    spi_frame('{CMD_WRITE, addr[15:8], addr[7:0], data[31:24], data[23:16], data[15:8], data[7:0]},
+              hold_last, domain);
+    spi_status = spi_rx[0];
+  endtask
+
+  task automatic spi_read(input shortint unsigned addr, output int unsigned data);
+    spi_frame('{CMD_READ, addr[15:8], addr[7:0], 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    spi_status = spi_rx[0];
+    data = {spi_rx[4], spi_rx[5], spi_rx[6], spi_rx[7]};
+  endtask
+
+  task automatic check(input string name, input bit pass, input string message);
+    tb_check(name, int'(pass), message);
+  endtask
+
+  // STATUS AND ERROR
+  // Writing the error bit of the status register clears the sticky error.
+  task automatic clear_error();
+    spi_write(A_STATUS, 32'h80);
+  endtask
+
+  task automatic expect_refused(input string name, input shortint unsigned addr, input int domain);
+    int unsigned data;
+    int unsigned status_word;
+    clear_error();
+    spi_read(addr, data);
+    check(name, spi_status[domain] == 1'b1,
+          $sformatf("status byte 0x%02x during the reset of domain %0d", spi_status, domain));
+    spi_read(A_STATUS, status_word);
+    check(name, spi_status[ST_ERROR] == 1'b1,
+          $sformatf("access to 0x%04x during the reset left no sticky error (status 0x%02x)", addr, spi_status));
+  endtask
+
+  // CONFIGURATION
+  task automatic configure();
+    int unsigned id;
+    int unsigned data;
+    int unsigned status_word;
+
+    spi_read(A_ID, id);
+    check("spi_id", id == (ID_VALUE ^ 32'(tb_planted("spi_id"))), $sformatf("ID register reads 0x%08x", id));
+    clear_error();
+
+    spi_write(A_UDP_SRC_MAC_HI, 32'(TB_SRC_MAC >> 32));
+    spi_write(A_UDP_SRC_MAC_LO, 32'(TB_SRC_MAC));
+    spi_write(A_UDP_DST_MAC_HI, 32'(TB_DST_MAC >> 32));
+    spi_write(A_UDP_DST_MAC_LO, 32'(TB_DST_MAC));
+    spi_write(A_UDP_SRC_IP, TB_SRC_IP);
+    spi_write(A_UDP_DST_IP, TB_DST_IP);
+    spi_write(A_UDP_SRC_PORT, TB_SRC_PORT);
+    spi_write(A_UDP_EST_PORT, TB_EST_PORT);
+    spi_write(A_UDP_RAW_PORT, TB_RAW_PORT);
+    spi_write(A_UDP_CONTROL, {19'd0, 5'(int'(tb_param("raw_chain"))), 6'd0, 2'b11});
+    spi_write(A_PHY_CONTROL, 32'h1);
+
+    // Every chain enabled with the targets of commit 0.
+    write_targets(0, 0, 32);
+    commit_targets(0, 0, 32);
+
+    spi_read(A_UDP_EST_PORT, data);
+    check("spi_configure", data == TB_EST_PORT, $sformatf("estimate port reads back as %0d", data));
+    spi_read(A_STATUS, status_word);
+    check("spi_configure", spi_status[ST_ERROR] == 1'b0 && spi_status[ST_CTL] == 1'b0,
+          $sformatf("status byte 0x%02x after configuration", spi_status));
+  endtask
+
+  // DOMAIN RESET IN MID-TRAFFIC
+  // The first access after the release is armed before it, so that its last
+  // bit is clocked in the first ctl_clk cycle after the domain's reset ends.
+  task automatic domain_reset(input int domain, input shortint unsigned probe);
+    int unsigned data;
+    real         start;
+    string       name;
+
+    name  = $sformatf("reset_%0d", domain);
+    start = $realtime;
+    if (domain == DOMAIN_CTL) begin
+      board_reset_n = 1'b0;
+      #(tb_param("reset_us") * 1000.0);
+      fork
+        begin
+          #(spi_ns);
+          board_reset_n = 1'b1;
+        end
+        spi_write(A_SCRATCH, 32'h5A5A_0001, 1, DOMAIN_CTL);
+      join
+      tb_reset_window(start, $realtime, domain);
+      wait (dut.ctl_rst_n);
+      configure();
+      spi_read(A_SCRATCH, data);
+      check("reset_first_access", data == 32'h5A5A_0001,
+            $sformatf("scratch reads 0x%08x after a write in the first cycle after the board reset", data));
+      return;
+    end
+
+    spi_write(A_SOFT_RESET, 32'(1) << domain);
+    expect_refused("reset_refused", probe, domain);
+    #(tb_param("reset_us") * 1000.0);
+    spi_write(A_SOFT_RESET, 32'h0);
+    spi_read(probe, data);
+    tb_note($sformatf("first access after the release of domain %0d: status 0x%02x", domain, spi_status));
+    tb_reset_window(start, $realtime, domain);
+  endtask
+
+  // TARGETS
+  // Commit k gives every field of a chain its own value, so a row read half
+  // old and half new shows in the correction.
+  function automatic int target_gain(input int commit, input int chain);
+    return 64 * commit + chain;
+  endfunction
+
+  function automatic int target_phase(input int commit, input int chain);
+    return 512 * commit + 3 * chain;
+  endfunction
+
+  function automatic int target_delay(input int commit, input int chain);
+    return 16 * commit - chain;
+  endfunction
+
+  task automatic write_targets(input int commit, input int first, input int count);
+    byte unsigned frame[$];
+    frame = '{CMD_WRITE, 8'h20, 8'(2 * first)};
+    for (int c = first; c < first + count; c++) begin
+      int unsigned word0;
+      int unsigned word1;
+      word0 = {1'b1, 7'd0, 8'd0, 16'(target_gain(commit, c))};
+      word1 = {16'(target_phase(commit, c)), 16'(target_delay(commit, c))};
+      frame.push_back(word0[31:24]);
+      frame.push_back(word0[23:16]);
+      frame.push_back(word0[15:8]);
+      frame.push_back(word0[7:0]);
+      frame.push_back(word1[31:24]);
+      frame.push_back(word1[23:16]);
+      frame.push_back(word1[15:8]);
+      frame.push_back(word1[7:0]);
+    end
+    spi_frame(frame);
+    check("cfg_write", spi_rx[0][ST_TABLE] == 1'b0, $sformatf("table busy at commit %0d", commit));
+  endtask
+
+  task automatic commit_targets(input int commit, input int first, input int count);
+    int unsigned status_word;
+    spi_write(A_TABLE_COMMIT, 32'h1);
+    for (int c = first; c < first + count; c++)
+      tb_target($realtime, commit, c, target_gain(commit, c), target_phase(commit, c), target_delay(commit, c));
+    for (int poll = 0; poll < 40; poll++) begin
+      #(2000.0);
+      spi_read(A_TABLE_STATUS, status_word);
+      if (!status_word[0]) break;
+    end
+    check("cfg_commit", status_word[0] == 1'b0, $sformatf("commit %0d still busy after 40 polls", commit));
+  endtask
+
+  // Targets of every chain change once per window.
+  task automatic cfg_every_window();
+    for (int k = 1; k <= int'(tb_param("commits")); k++) begin
+      write_targets(k, 0, 32);
+      commit_targets(k, 0, 32);
+      #(tb_param("commit_every_us") * 1000.0);
+    end
+  endtask
+
+  // Two commits of different chains. Chain 0 must keep its first new target
+  // after chain 1's commit.
+  task automatic cfg_double_commit();
+    int unsigned word0;
+    write_targets(1, 0, 1);
+    commit_targets(1, 0, 1);
+    write_targets(2, 1, 1);
+    commit_targets(2, 1, 1);
+    spi_read(A_TABLE_ACTIVE, word0);
+    check("cfg_double_commit", word0[15:0] == 16'(target_gain(1, 0)) && word0[31] == 1'b1,
+          $sformatf("chain 0 active row word 0 reads 0x%08x after chain 1's commit", word0));
+  endtask
+
+  // A whole ring read in one burst while records keep arriving.
+  task automatic history_dump(input int chain);
+    byte unsigned frame[$];
+    int unsigned words[$];
+    frame = '{CMD_READ, 8'(16'(A_HISTORY + 128 * chain) >> 8), 8'(A_HISTORY + 128 * chain), 8'h00};
+    for (int i = 0; i < 4 * 128; i++) frame.push_back(8'h00);
+    tb_history_start($realtime, chain);
+    spi_frame(frame);
+    for (int i = 0; i < 128; i++)
+      words.push_back({spi_rx[4 + 4*i], spi_rx[5 + 4*i], spi_rx[6 + 4*i], spi_rx[7 + 4*i]});
+    for (int r = 0; r < 32; r++)
+      tb_history(chain, r, int'(words[4*r]), int'(words[4*r + 1]), int'(words[4*r + 2]));
+  endtask
+
+  // RUN
+  int failures;
+
+  initial begin
+    int unsigned data;
+    #1.0;
+    board_reset_n = 1'b0;
+    #(200.0);
+    board_reset_n = 1'b1;
+    wait (dut.ctl_rst_n === 1'b1);
+    #(1000.0);
+    configure();
+    tb_note($sformatf("configured at %.3f us", $realtime / 1000.0));
+
+    if (tb_param("reset_domain") >= 0.0) begin
+      #(tb_param("reset_at_us") * 1000.0 - $realtime);
+      domain_reset(int'(tb_param("reset_domain")), shortint'(int'(tb_param("reset_probe"))));
+    end
+
+    if (tb_param("commits") > 0.0) begin
+      #(tb_param("cfg_at_us") * 1000.0 - $realtime);
+      if (tb_param("commits") == 2.0 && case_name == "tb_cfg_double_commit") cfg_double_commit();
+      else cfg_every_window();
+    end
+
+    if (tb_param("history_chain") >= 0.0) begin
+      #(tb_param("history_at_us") * 1000.0 - $realtime);
+      history_dump(int'(tb_param("history_chain")));
+    end
+
+    #(end_us * 1000.0 - $realtime);
+    spi_read(A_LINK_FRAMES_OK, data);
+    tb_note($sformatf("link frames counted by the control unit: %0d", data));
+    failures = tb_end($realtime);
+    if (failures != 0) $fatal(1, "%0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
