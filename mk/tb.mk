@@ -32,7 +32,8 @@ tb-build: $(TB_BIN)
 # CI CASES
 TB_CASES := tb_smoke tb_stall tb_drift tb_corrupt \
   tb_crc_mid_group tb_large_lag tb_idle_1ms tb_slip_data_lane tb_slip_frame_lane tb_clock_gap \
-  tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase
+  tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase \
+  tb_cfg_every_window tb_cfg_double_commit tb_history_dump
 
 TESTS += $(TB_CASES)
 $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)

@@ -109,9 +109,9 @@ using tb::format;
 // CASE SETTINGS
 struct Case {
     std::map<std::string, double> params = {
-        {"end_us", 950},
+        {"end_us", 1100},
         {"link_start_us", 2},
-        {"first_frame_us", 200},
+        {"first_frame_us", 340},
         {"ref_ppm", 20},
         {"xtal_ppm", -30},
         {"radio_frame_us", 40},
@@ -126,9 +126,10 @@ struct Case {
         {"latency_limit_us", 500},
         {"relock_limit_us", 250},
         {"resume_limit_us", 1000},
+        {"relock_expected_us", 115},
         {"commits", 0},
         {"commit_every_us", 100},
-        {"cfg_at_us", 230},
+        {"cfg_at_us", 340},
         {"history_chain", -1},
         {"history_at_us", 400},
     };
@@ -145,6 +146,7 @@ struct Case {
     bool needs_relock = false;
     int lag = 0;                    // expected integer lag of every chain, or -1 for none
     bool idle = false;
+    bool worst_phase = false;
 };
 
 struct Frame {
@@ -156,6 +158,8 @@ struct Frame {
     bool ok = false;
     int rows = 0;
     int next_row = 0;
+    int bad_rows = 0;
+    int first_bad_row = -1;
     double start_time = 0;
     double done_time = 0;
     double capture_ns = 0;
@@ -195,6 +199,7 @@ struct Bench {
     int64_t last_frame_word = 0;
     int64_t fault_start = 0;        // first word of a slip or gap
     int64_t fault_word = 0;         // slip, or the clock's return
+    std::pair<unsigned, unsigned> worst_frame{0, 0};
 
     // link state
     std::vector<std::pair<double, int>> link_changes;
@@ -264,7 +269,7 @@ bool make_case(const std::string& name, Case& c)
     if (name == "tb_stall") {
         c.stall_words = 60;
         c.events = 4;
-        c.params["end_us"] = 1100;
+        c.params["end_us"] = 1250;
         return true;
     }
 
@@ -283,7 +288,7 @@ bool make_case(const std::string& name, Case& c)
     if (name == "tb_crc_mid_group") {
         c.events = 4;
         c.bad_crc = {{0, 1}, {1, 22}, {2, 29}};
-        c.params["end_us"] = 1100;
+        c.params["end_us"] = 1250;
         return true;
     }
 
@@ -296,7 +301,7 @@ bool make_case(const std::string& name, Case& c)
     if (name == "tb_idle_1ms") {
         c.events = 7;
         c.idle = true;
-        c.params["end_us"] = 1550;
+        c.params["end_us"] = 1700;
         c.window = [](const link::FrameHeader& header) { return tb::delayed_window(header, 0, 0); };
         return true;
     }
@@ -306,7 +311,7 @@ bool make_case(const std::string& name, Case& c)
         c.events = 4;
         c.needs_relock = true;
         c.slips = {{-1, name == "tb_slip_data_lane" ? 3 : link::frame_lane, true}};
-        c.params["end_us"] = 1100;
+        c.params["end_us"] = 1250;
         return true;
     }
 
@@ -314,15 +319,18 @@ bool make_case(const std::string& name, Case& c)
         c.events = 4;
         c.needs_relock = true;
         c.gaps = {{-1, 15}};
-        c.params["end_us"] = 1100;
+        c.params["end_us"] = 1250;
         return true;
     }
 
+    // The clock returns so that the relock just misses the last frame of a
+    // full DDDSU burst, which leaves the uplink gap before the next frame.
     if (name == "tb_relock_worst_phase") {
-        c.events = 6;
+        c.events = 13;
         c.needs_relock = true;
+        c.worst_phase = true;
         c.gaps = {{-2, 150}};
-        c.params["end_us"] = 1700;
+        c.params["end_us"] = 3250;
         return true;
     }
 
@@ -334,32 +342,32 @@ bool make_case(const std::string& name, Case& c)
     if (domain != domains.end()) {
         c.events = 4;
         c.params["reset_domain"] = domain->second;
-        c.params["reset_at_us"] = 390;
+        c.params["reset_at_us"] = 530;
         c.params["reset_probe"] = probes.at(domain->second);
-        c.params["end_us"] = 1250;
+        c.params["end_us"] = 1400;
         return true;
     }
 
     if (name == "tb_cfg_every_window") {
         c.events = 5;
         c.params["commits"] = 6;
-        c.params["end_us"] = 1300;
+        c.params["end_us"] = 1450;
         return true;
     }
 
     if (name == "tb_cfg_double_commit") {
         c.events = 4;
         c.params["commits"] = 2;
-        c.params["cfg_at_us"] = 260;
-        c.params["end_us"] = 1100;
+        c.params["cfg_at_us"] = 400;
+        c.params["end_us"] = 1250;
         return true;
     }
 
     if (name == "tb_history_dump") {
         c.events = 6;
         c.params["history_chain"] = 9;
-        c.params["history_at_us"] = 600;
-        c.params["end_us"] = 1400;
+        c.params["history_at_us"] = 740;
+        c.params["end_us"] = 1550;
         return true;
     }
 
@@ -372,7 +380,8 @@ void build_frames()
     Case& c = bench->settings;
 
     link::BurstPlan plan;
-    plan.events_per_period = c.events;
+    plan.events_per_period = std::min(c.events, 12);
+    plan.periods = (c.events + 11) / 12;
     plan.send_delay_words = link::BurstPlan{}.send_delay_words - int64_t(c.stall_words) * 32;
     std::vector<link::CaptureEvent> events = link::plan_bursts(plan);
     events.resize(size_t(c.events));
@@ -417,10 +426,11 @@ void build_frames()
         if (gap.first_word == -1) {
             gap.first_word = event1;
         } else {
-            // Worst phase: the clock returns so that the relock just misses
-            // the last frame of the burst, which leaves the longest wait.
-            int64_t last = link::frame_word_index(slots, unsigned(c.events - 2), 31, 0);
-            gap.first_word = last - int64_t(param("relock_limit_us") * 150.0) - gap.words + 300;
+            // The relock of the earlier cases is used to place the return,
+            // and the run shows whether the frame was just missed.
+            int64_t last = link::frame_word_index(slots, 11, 31, 0);
+            gap.first_word = last - int64_t((param("relock_expected_us") - 2.0) * 150.0) - gap.words;
+            bench->worst_frame = {11, 31};
         }
         faults.gaps.push_back(gap);
         bench->fault_start = gap.first_word;
@@ -684,10 +694,8 @@ void tb_dfr(double now, int flags, int chain, int carrier, int event, int slot, 
         if (bench->planted("dfr_rows") && row == 100)
             want_fb ^= 1ull << 40;
         bool good = row == frame->next_row && ref_row == want_ref && fb_row == want_fb;
-        if (!frame->corrupt)
-            checks.expect("dfr_rows", good,
-                          format("row %d of event %u chain %u differs from the model (next row %d)", row,
-                                 frame->slot.header.event, frame->slot.header.chain, frame->next_row));
+        if (!good && frame->bad_rows++ == 0)
+            frame->first_bad_row = row;
         frame->next_row = row + 1;
         frame->rows++;
     }
@@ -847,6 +855,14 @@ void tb_check(const char* name, int pass, const char* message)
     bench->checks.expect(name, ok, message);
 }
 
+// The deframer and the groups lose a frame in progress and every job.
+void tb_est_reset(double now)
+{
+    std::printf("tb: est_rst_n asserted at %.3f us\n", now / 1000);
+    bench->current = nullptr;
+    bench->open_job.clear();
+}
+
 void tb_target(double now, int commit, int chain, int gain, int phase, int delay)
 {
     bench->targets[chain].push_back({commit, int16_t(gain), int16_t(phase), int16_t(delay), now});
@@ -929,6 +945,14 @@ void check_link()
                     format("first frame after relock (event %u chain %u) %s, %.1f us after the fault",
                            next->slot.header.event, next->slot.header.chain,
                            next->ok ? "taken too late" : "not taken", resume));
+    if (c.worst_phase) {
+        const Frame& missed = b.frames[b.frame_index.at(b.worst_frame)];
+        b.checks.expect("worst_phase", !missed.ok && word_ns(missed.slot.first_word) < up &&
+                                           next->slot.header.chain == 0,
+                        format("relock at %.3f us did not just miss event %u chain %u, which starts at %.3f us",
+                               up / 1000, missed.slot.header.event, missed.slot.header.chain,
+                               word_ns(missed.slot.first_word) / 1000));
+    }
     if (next->ok)
         std::printf("tb: first frame after relock (event %u chain %u) done %.1f us after the fault\n",
                     next->slot.header.event, next->slot.header.chain, resume);
@@ -947,6 +971,12 @@ void check_frames()
             b.checks.expect("dfr_outcome", f.done && !f.ok,
                             format("event %u chain %u with a bad CRC %s", f.slot.header.event, f.slot.header.chain,
                                    f.done ? "passed" : "never ended"));
+        // Rows are judged here, because a frame hit by a slip or a cut may
+        // carry wrong rows as long as it does not pass.
+        if (f.started && !f.corrupt && (f.ok || !tolerated(f)))
+            b.checks.expect("dfr_rows", f.bad_rows == 0,
+                            format("%d rows of event %u chain %u differ from the model, the first is row %d",
+                                   f.bad_rows, f.slot.header.event, f.slot.header.chain, f.first_bad_row));
         if (!want_ok || tolerated(f))
             continue;
         b.checks.expect("dfr_missing", f.ok,

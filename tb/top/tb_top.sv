@@ -27,6 +27,7 @@ module tb_top;
   import "DPI-C" function void tb_check(input string name, input int pass, input string message);
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function int  tb_planted(input string name);
+  import "DPI-C" function void tb_est_reset(input real now);
   import "DPI-C" function void tb_target(input real now, input int commit, input int chain, input int gain,
                                          input int phase, input int delay);
   import "DPI-C" function void tb_history(input int chain, input int index, input int word0, input int word1,
@@ -191,6 +192,7 @@ module tb_top;
   logic eth_started = 1'b0;
 
   always @(posedge dut.est_rst_n) est_started = 1'b1;
+  always @(negedge dut.est_rst_n) if (est_started) tb_est_reset($realtime);
   always @(posedge dut.eth_rst_n) eth_started = 1'b1;
 
   always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
@@ -257,9 +259,13 @@ module tb_top;
   real spi_ns = 100.0;
   byte unsigned spi_rx[$];
 
-  task automatic spi_frame(input byte unsigned tx[$], input int hold_last = 0, input int domain = -1);
+  task automatic spi_frame(input byte unsigned tx[$], input int after_ctl_reset = 0);
     spi_rx = {};
     spi_cs_n = 1'b0;
+    if (after_ctl_reset != 0) begin
+      @(posedge dut.ctl_rst_n);
+      @(posedge dut.ctl_clk);
+    end
     #(spi_ns);
     foreach (tx[i]) begin
       byte unsigned got;
@@ -267,7 +273,6 @@ module tb_top;
       for (int b = 7; b >= 0; b--) begin
         spi_mosi = tx[i][b];
         #(spi_ns / 2.0);
-        if (hold_last != 0 && i == tx.size() - 1 && b == 0) wait_release(domain);
         got[b] = spi_miso;
         spi_sck = 1'b1;
         #(spi_ns / 2.0);
@@ -280,24 +285,15 @@ module tb_top;
     #(spi_ns);
   endtask
 
-  // The last bit of an armed frame waits for the end of a domain's reset.
-  task automatic wait_release(input int domain);
-    case (domain)
-      DOMAIN_LINK: @(posedge dut.link_arst_n);
-      DOMAIN_EST:  @(posedge dut.est_rst_n);
-      DOMAIN_COR:  @(posedge dut.cor_rst_n);
-      DOMAIN_ETH:  @(posedge dut.eth_rst_n);
-      default:     @(posedge dut.ctl_rst_n);
-    endcase
-    @(posedge dut.ctl_clk);
+  task automatic wait_until(input real at_ns);
+    if (at_ns > $realtime) #(at_ns - $realtime);
   endtask
 
   byte unsigned spi_status;
 
-  task automatic spi_write(input shortint unsigned addr, input int unsigned data, input int hold_last = 0,
-                           input int domain = -1);
+  task automatic spi_write(input shortint unsigned addr, input int unsigned data, input int after_ctl_reset = 0);
     spi_frame('{CMD_WRITE, addr[15:8], addr[7:0], data[31:24], data[23:16], data[15:8], data[7:0]},
-              hold_last, domain);
+              after_ctl_reset);
     spi_status = spi_rx[0];
   endtask
 
@@ -363,8 +359,10 @@ module tb_top;
   endtask
 
   // DOMAIN RESET IN MID-TRAFFIC
-  // The first access after the release is armed before it, so that its last
-  // bit is clocked in the first ctl_clk cycle after the domain's reset ends.
+  // After a board reset the select is already low when ctl_rst_n rises, so
+  // the first access starts in the first ctl_clk cycle after the reset. A
+  // software reset is ended by an SPI write, so the first access after it is
+  // the next frame.
   task automatic domain_reset(input int domain, input shortint unsigned probe);
     int unsigned data;
     real         start;
@@ -380,14 +378,13 @@ module tb_top;
           #(spi_ns);
           board_reset_n = 1'b1;
         end
-        spi_write(A_SCRATCH, 32'h5A5A_0001, 1, DOMAIN_CTL);
+        spi_write(A_SCRATCH, 32'h5A5A_0001, 1);
       join
-      tb_reset_window(start, $realtime, domain);
-      wait (dut.ctl_rst_n);
-      configure();
       spi_read(A_SCRATCH, data);
       check("reset_first_access", data == 32'h5A5A_0001,
             $sformatf("scratch reads 0x%08x after a write in the first cycle after the board reset", data));
+      configure();
+      tb_reset_window(start, $realtime, domain);
       return;
     end
 
@@ -500,22 +497,22 @@ module tb_top;
     tb_note($sformatf("configured at %.3f us", $realtime / 1000.0));
 
     if (tb_param("reset_domain") >= 0.0) begin
-      #(tb_param("reset_at_us") * 1000.0 - $realtime);
+      wait_until(tb_param("reset_at_us") * 1000.0);
       domain_reset(int'(tb_param("reset_domain")), shortint'(int'(tb_param("reset_probe"))));
     end
 
     if (tb_param("commits") > 0.0) begin
-      #(tb_param("cfg_at_us") * 1000.0 - $realtime);
+      wait_until(tb_param("cfg_at_us") * 1000.0);
       if (tb_param("commits") == 2.0 && case_name == "tb_cfg_double_commit") cfg_double_commit();
       else cfg_every_window();
     end
 
     if (tb_param("history_chain") >= 0.0) begin
-      #(tb_param("history_at_us") * 1000.0 - $realtime);
+      wait_until(tb_param("history_at_us") * 1000.0);
       history_dump(int'(tb_param("history_chain")));
     end
 
-    #(end_us * 1000.0 - $realtime);
+    wait_until(end_us * 1000.0);
     spi_read(A_LINK_FRAMES_OK, data);
     tb_note($sformatf("link frames counted by the control unit: %0d", data));
     failures = tb_end($realtime);
