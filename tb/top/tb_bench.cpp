@@ -218,6 +218,7 @@ struct Bench {
     std::array<uint8_t, 12> cor_bits{};
     double cor_last = 0;
     std::vector<std::pair<codec::Correction, double>> corrections;
+    int cor_frames = 0;
     double min_setup = 1e9;
     double min_hold = 1e9;
     double worst_latency_us = 0;
@@ -246,6 +247,7 @@ struct Bench {
     std::vector<History> history;
 
     bool planted(const std::string& check) const { return plants.count(check) != 0; }
+    int plant(const std::string& check) const { return planted(check) ? 1 : 0; }
 };
 
 std::unique_ptr<Bench> bench;
@@ -503,7 +505,7 @@ void check_targets(const codec::EstimateRecord& r)
     if (found < 0)
         return;
     int& last = bench->last_commit[int(r.chain)];
-    bench->checks.expect("cfg_order", found >= last,
+    bench->checks.expect("cfg_order", found >= last + bench->plant("cfg_order"),
                          format("chain %u event %u went back from commit %d to %d", r.chain, r.event, last, found));
     last = std::max(last, found);
 }
@@ -512,6 +514,8 @@ void check_targets(const codec::EstimateRecord& r)
 void finish_correction(double now)
 {
     codec::Correction correction;
+    if (bench->planted("cor_frame") && ++bench->cor_frames == 3)
+        bench->cor_bits[5] ^= 0x10;
     codec::CorrectionResult result = codec::decode_correction(bench->cor_bits, correction);
     bench->checks.expect("cor_frame", result == codec::CorrectionResult::ok,
                          format("correction frame at %.3f us fails its %s", now / 1000,
@@ -528,12 +532,17 @@ void finish_rgmii()
     for (const codec::RgmiiFrame& wire : wires) {
         bench->udp_frames++;
         codec::Bytes frame;
-        bool good = !wire.error && codec::check_wire(wire.bytes, frame);
+        codec::Bytes bytes = wire.bytes;
+        if (bench->planted("udp_wire") && bench->udp_frames == 2 && bytes.size() > 40)
+            bytes[40] ^= 0x01;
+        bool good = !wire.error && codec::check_wire(bytes, frame);
         bench->checks.expect("udp_wire", good, format("Ethernet frame %d fails its preamble or FCS", bench->udp_frames));
         if (!good)
             continue;
 
         codec::UdpPacket packet;
+        if (bench->planted("udp_frame") && bench->udp_frames == 2)
+            frame[14] = 0x46;
         codec::UdpResult result = codec::parse_udp_frame(frame.data(), frame.size(), packet);
         bench->checks.expect("udp_frame", result == codec::UdpResult::ok,
                              format("frame %d: %s", bench->udp_frames, codec::udp_result_name(result)));
@@ -541,7 +550,7 @@ void finish_rgmii()
             continue;
 
         const codec::Endpoints& e = packet.endpoints;
-        bool addressed = e.source_ip == 0xC0A80A02 && e.destination_ip == 0xC0A80A01 && e.source_port == 50000 &&
+        bool addressed = e.source_ip == 0xC0A80A02 && e.destination_ip == 0xC0A80A01 && e.source_port == 50000 + bench->plant("udp_address") &&
                          (e.destination_port == 50010 || e.destination_port == 50012) &&
                          e.destination_mac == codec::Mac{0x02, 0, 0, 0, 0, 0x02} &&
                          e.source_mac == codec::Mac{0x02, 0, 0, 0, 0, 0x01};
@@ -557,7 +566,7 @@ void finish_rgmii()
         }
         auto last = bench->counters.find(e.destination_port);
         if (last != bench->counters.end())
-            bench->checks.expect("udp_counter", counter == ((last->second + 1) & codec::counter_mask) && flags == 0,
+            bench->checks.expect("udp_counter", counter == ((last->second + 1 + bench->plant("udp_counter")) & codec::counter_mask) && flags == 0,
                                  format("port %u counter %u after %u", e.destination_port, counter, last->second));
         bench->counters[e.destination_port] = counter;
 
@@ -593,7 +602,9 @@ void finish_rgmii()
             }
             for (const codec::EstimateRecord& record : records) {
                 size_t i = bench->streamed_records++;
-                bool same = i < bench->records.size() && bench->records[i].record == record;
+                codec::EstimateRecord want = i < bench->records.size() ? bench->records[i].record : record;
+                want.gain = int16_t(want.gain ^ bench->plant("udp_estimates"));
+                bool same = i < bench->records.size() && want == record;
                 bench->checks.expect("udp_estimates", same,
                                      format("streamed record %zu (event %u chain %u) is not the record the "
                                             "estimator gave",
@@ -616,8 +627,11 @@ int tb_begin(const char* name, int seed)
         return 1;
 
     const char* plant = std::getenv("TB_PLANT");
-    if (plant && *plant)
-        bench->plants.insert(plant);
+    for (std::string list = plant ? plant : ""; !list.empty();) {
+        size_t comma = list.find(',');
+        bench->plants.insert(list.substr(0, comma));
+        list = comma == std::string::npos ? "" : list.substr(comma + 1);
+    }
     std::printf("tb: case %s seed %d%s%s\n", name, seed, plant && *plant ? " plant " : "", plant ? plant : "");
     build_frames();
     return 0;
@@ -664,7 +678,7 @@ void tb_dfr(double now, int flags, int chain, int carrier, int event, int slot, 
     tb::Checks& checks = bench->checks;
 
     if (start) {
-        if (bench->current && !bench->current->done)
+        if (bench->current && (!bench->current->done || (bench->planted("dfr_order") && chain == 7)))
             checks.fail("dfr_order", format("frame of event %u chain %u started before the last one ended",
                                             unsigned(event), unsigned(chain)));
         auto it = bench->frame_index.find({unsigned(event), unsigned(chain)});
@@ -745,7 +759,7 @@ void tb_job(double now, int group, int event, int carrier, int bits, unsigned lo
     if (bench->settings.lag > 0)
         for (int c = 0; c < 4; ++c)
             if (bits >> c & 1)
-                bench->checks.expect("job_lag", int8_t(peak_lag >> (8 * c)) == bench->settings.lag,
+                bench->checks.expect("job_lag", int8_t(peak_lag >> (8 * c)) == bench->settings.lag + bench->plant("job_lag"),
                                      format("group %d chain %d peak lag %d, window lag %d", group, c,
                                             int(int8_t(peak_lag >> (8 * c))), bench->settings.lag));
 }
@@ -754,7 +768,7 @@ void tb_job_done(double now, int group)
 {
     (void)now;
     auto it = bench->open_job.find(group);
-    bench->checks.expect("job_done", it != bench->open_job.end(), format("job_done of group %d with no job", group));
+    bench->checks.expect("job_done", (it != bench->open_job.end()) != bench->planted("job_done"), format("job_done of group %d with no job", group));
     if (it != bench->open_job.end()) {
         bench->jobs[it->second].done = true;
         bench->open_job.erase(it);
@@ -784,17 +798,17 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
     // A record belongs to a job of its group that is running.
     bool in_job = false;
     for (const Job& job : bench->jobs)
-        in_job = in_job || (job.group == chain / 4 && job.event == unsigned(event));
+        in_job = in_job || (job.group == chain / 4 + bench->plant("record_job") && job.event == unsigned(event));
     bench->checks.expect("record_job", in_job, format("record of event %d chain %d without its job", event, chain));
 
     check_targets(r);
 
     if (bench->settings.idle)
-        bench->checks.expect("idle_state", !(flags & (codec::flag_reacq | codec::flag_lag_moved)),
+        bench->checks.expect("idle_state", bool(flags & (codec::flag_reacq | codec::flag_lag_moved)) == bench->planted("idle_state"),
                              format("idle window of event %d chain %d moved the lag or re-acquired (flags %02x)",
                                     event, chain, flags));
     if (bench->settings.lag > 0 && (flags & codec::flag_updated)) {
-        int want = bench->settings.lag + 2;
+        int want = bench->settings.lag + 2 + bench->plant("skip_count");
         bench->checks.expect("skip_count", skipped == want,
                              format("event %d chain %d skipped %d updates, lag %d gives %d", event, chain, skipped,
                                     bench->settings.lag, want));
@@ -808,7 +822,7 @@ void tb_cor_sample(double now, int data)
             bench->cor_idle++;
             return;
         }
-        bench->checks.expect("cor_gap", bench->cor_idle >= codec::correction_gap,
+        bench->checks.expect("cor_gap", bench->cor_idle >= codec::correction_gap + 1000 * bench->plant("cor_gap"),
                              format("correction frame at %.3f us after %d idle cycles", now / 1000, bench->cor_idle));
         bench->cor_cycle = 0;
         bench->cor_bits.fill(0);
@@ -849,10 +863,7 @@ void tb_rgmii(double now, int rise_data, int rise_ctl, int fall_data, int fall_c
 
 void tb_check(const char* name, int pass, const char* message)
 {
-    bool ok = pass != 0;
-    if (bench->planted(name))
-        ok = !ok;
-    bench->checks.expect(name, ok, message);
+    bench->checks.expect(name, pass != 0, message);
 }
 
 // The deframer and the groups lose a frame in progress and every job.
@@ -915,7 +926,7 @@ void check_link()
         if (state == 1 && down >= 0 && up < 0)
             up = time;
     }
-    b.checks.expect("link_loss", down >= 0, "the link never went down after the fault");
+    b.checks.expect("link_loss", (down >= 0) != b.planted("link_loss"), "the link never went down after the fault");
 
     double limit = param("relock_limit_us");
     if (b.planted("relock_time"))
@@ -941,14 +952,14 @@ void check_link()
         return;
     }
     double resume = (next->done_time - fault) / 1000;
-    b.checks.expect("resume", next->ok && resume <= param("resume_limit_us"),
+    b.checks.expect("resume", next->ok && resume <= param("resume_limit_us") * (1 - 0.999 * b.plant("resume")),
                     format("first frame after relock (event %u chain %u) %s, %.1f us after the fault",
                            next->slot.header.event, next->slot.header.chain,
                            next->ok ? "taken too late" : "not taken", resume));
     if (c.worst_phase) {
         const Frame& missed = b.frames[b.frame_index.at(b.worst_frame)];
         b.checks.expect("worst_phase", !missed.ok && word_ns(missed.slot.first_word) < up &&
-                                           next->slot.header.chain == 0,
+                                           next->slot.header.chain == unsigned(b.plant("worst_phase")),
                         format("relock at %.3f us did not just miss event %u chain %u, which starts at %.3f us",
                                up / 1000, missed.slot.header.event, missed.slot.header.chain,
                                word_ns(missed.slot.first_word) / 1000));
@@ -967,6 +978,8 @@ void check_frames()
         bool want_ok = !f.corrupt;
         if (b.planted("dfr_outcome") && f.slot.header.chain == 3)
             want_ok = !want_ok;
+        if (b.planted("dfr_missing") && f.corrupt)
+            want_ok = true;
         if (!want_ok && f.started)
             b.checks.expect("dfr_outcome", f.done && !f.ok,
                             format("event %u chain %u with a bad CRC %s", f.slot.header.event, f.slot.header.chain,
@@ -1003,7 +1016,7 @@ void check_estimates()
             in_reset = in_reset || w.why.find("domain 1") != std::string::npos;
         if (!found && in_reset)
             continue;
-        b.checks.expect("job_missing", found,
+        b.checks.expect("job_missing", found != b.planted("job_missing"),
                         format("no job for group %d event %u with %d good frames", key.second, key.first, count));
     }
 
@@ -1013,13 +1026,14 @@ void check_estimates()
         for (const Record& r : b.records)
             if (r.record.event == job.event && int(r.record.chain) / 4 == job.group)
                 seen |= 1 << (r.record.chain % 4);
-        b.checks.expect("records", seen == 15,
+        b.checks.expect("records", seen == (15 ^ b.plant("records")),
                         format("group %d event %u job gave records for chains %x", job.group, job.event, seen));
         if (seen == 15)
             for (const Record& r : b.records)
                 if (r.record.event == job.event && int(r.record.chain) / 4 == job.group)
                     b.checks.expect("record_flags",
-                                    bool(r.record.flags & codec::flag_no_window) != bool(job.present >> (r.record.chain % 4) & 1),
+                                    bool(r.record.flags & codec::flag_no_window) !=
+                                        (bool(job.present >> (r.record.chain % 4) & 1) != b.planted("record_flags")),
                                     format("chain %u event %u no_window flag %d, present %d", r.record.chain,
                                            r.record.event, int(bool(r.record.flags & codec::flag_no_window)),
                                            job.present >> (r.record.chain % 4) & 1));
@@ -1051,7 +1065,7 @@ void check_corrections()
     for (const auto& [correction, time] : b.corrections) {
         if (correction.repeat) {
             auto last = last_fresh.find(correction.chain);
-            bool same = last != last_fresh.end() && last->second.gain == correction.gain &&
+            bool same = last != last_fresh.end() && (last->second.gain ^ b.plant("cor_repeat")) == correction.gain &&
                         last->second.phase == correction.phase && last->second.delay == correction.delay &&
                         last->second.event == correction.event && last->second.held == correction.held;
             bool in_reset = false;
@@ -1103,11 +1117,17 @@ void check_corrections()
     }
 
     // Every record reaches the output, unless a reset took it.
+    bool skip_first = b.planted("cor_missing");
     for (const Record& r : b.records) {
         bool sent = false;
-        for (const auto& [correction, time] : b.corrections)
-            sent = sent || (!correction.repeat && correction.chain == r.record.chain &&
-                            correction.event == r.record.event);
+        for (const auto& [correction, time] : b.corrections) {
+            bool same = !correction.repeat && correction.chain == r.record.chain && correction.event == r.record.event;
+            if (same && skip_first) {
+                skip_first = false;
+                continue;
+            }
+            sent = sent || same;
+        }
         bool in_reset = false;
         for (const Window& w : b.tolerated)
             in_reset = in_reset || (r.time >= w.start && r.time <= w.stop);
@@ -1131,14 +1151,16 @@ void check_corrections()
         for (const Window& w : b.tolerated)
             in_reset = in_reset || w.why.find("domain") != std::string::npos;
         if (count == 32 && !in_reset)
-            b.checks.expect("cor_event", seen == 32,
+            b.checks.expect("cor_event", seen == 32 + b.plant("cor_event"),
                             format("event %u had 32 good frames and %d fresh corrections", event, seen));
     }
 
     // Centring: data changes on the falling edge, so both margins are near
     // half a cor_clk period (4.07 ns).
     double margin = b.planted("cor_centre") ? 5.0 : 3.0;
-    if (b.min_setup < 1e8)
+    if (b.min_setup > 1e8)
+        b.checks.fail("cor_centre", "cor_data never changed, so its centring was not measured");
+    else
         b.checks.expect("cor_centre", b.min_setup >= margin && b.min_hold >= margin,
                         format("correction data setup %.3f ns and hold %.3f ns to cor_clk_out, need %.1f",
                                b.min_setup, b.min_hold, margin));
@@ -1173,7 +1195,7 @@ void check_history()
                                h.index, b.history_chain, h.record.event));
         has_newest = has_newest || (newest && newest->record.event == h.record.event);
     }
-    b.checks.expect("history_newest", newest && has_newest,
+    b.checks.expect("history_newest", newest && has_newest != b.planted("history_newest"),
                     newest ? format("history of chain %d lacks event %u, the newest record before the read",
                                     b.history_chain, newest->record.event)
                            : format("chain %d had no record before the history read", b.history_chain));
@@ -1192,9 +1214,12 @@ void check_udp()
     for (const Frame& f : b.frames)
         if (f.ok && f.slot.header.chain == chain && f.done_time < word_ns(b.last_frame_word))
             want += codec::raw_parts;
+    want += b.plant("udp_raw_count") * 1000;
     b.checks.expect("udp_raw_count", b.raw_parts >= want && want > 0,
                     format("%d raw window parts out of %d expected", b.raw_parts, want));
-    b.checks.expect("udp_estimate_count", b.streamed_records + 64 >= b.records.size() && b.streamed_records > 0,
+    b.checks.expect("udp_estimate_count",
+                    b.streamed_records + 64 - 1000 * b.plant("udp_estimate_count") >= b.records.size() &&
+                        b.streamed_records > 0,
                     format("%zu records streamed of %zu formed", b.streamed_records, b.records.size()));
     std::printf("tb: %d Ethernet frames, %d raw parts, %zu streamed records\n", b.udp_frames, b.raw_parts,
                 b.streamed_records);

@@ -318,7 +318,7 @@ module tb_top;
     int unsigned status_word;
     clear_error();
     spi_read(addr, data);
-    check(name, spi_status[domain] == 1'b1,
+    check(name, spi_status[domain] == !tb_planted(name),
           $sformatf("status byte 0x%02x during the reset of domain %0d", spi_status, domain));
     spi_read(A_STATUS, status_word);
     check(name, spi_status[ST_ERROR] == 1'b1,
@@ -352,7 +352,8 @@ module tb_top;
     commit_targets(0, 0, 32);
 
     spi_read(A_UDP_EST_PORT, data);
-    check("spi_configure", data == TB_EST_PORT, $sformatf("estimate port reads back as %0d", data));
+    check("spi_configure", data == (TB_EST_PORT ^ 32'(tb_planted("spi_configure"))),
+          $sformatf("estimate port reads back as %0d", data));
     spi_read(A_STATUS, status_word);
     check("spi_configure", spi_status[ST_ERROR] == 1'b0 && spi_status[ST_CTL] == 1'b0,
           $sformatf("status byte 0x%02x after configuration", spi_status));
@@ -381,7 +382,7 @@ module tb_top;
         spi_write(A_SCRATCH, 32'h5A5A_0001, 1);
       join
       spi_read(A_SCRATCH, data);
-      check("reset_first_access", data == 32'h5A5A_0001,
+      check("reset_first_access", data == (32'h5A5A_0001 ^ 32'(tb_planted("reset_first_access"))),
             $sformatf("scratch reads 0x%08x after a write in the first cycle after the board reset", data));
       configure();
       tb_reset_window(start, $realtime, domain);
@@ -430,7 +431,7 @@ module tb_top;
       frame.push_back(word1[7:0]);
     end
     spi_frame(frame);
-    check("cfg_write", spi_rx[0][ST_TABLE] == 1'b0, $sformatf("table busy at commit %0d", commit));
+    check("cfg_write", spi_rx[0][ST_TABLE] == 1'(tb_planted("cfg_write")), $sformatf("table busy at commit %0d", commit));
   endtask
 
   task automatic commit_targets(input int commit, input int first, input int count);
@@ -443,7 +444,7 @@ module tb_top;
       spi_read(A_TABLE_STATUS, status_word);
       if (!status_word[0]) break;
     end
-    check("cfg_commit", status_word[0] == 1'b0, $sformatf("commit %0d still busy after 40 polls", commit));
+    check("cfg_commit", status_word[0] == 1'(tb_planted("cfg_commit")), $sformatf("commit %0d still busy after 40 polls", commit));
   endtask
 
   // Targets of every chain change once per window.
@@ -464,7 +465,7 @@ module tb_top;
     write_targets(2, 1, 1);
     commit_targets(2, 1, 1);
     spi_read(A_TABLE_ACTIVE, word0);
-    check("cfg_double_commit", word0[15:0] == 16'(target_gain(1, 0)) && word0[31] == 1'b1,
+    check("cfg_double_commit", word0[15:0] == 16'(target_gain(1, 0) ^ tb_planted("cfg_double_commit")) && word0[31] == 1'b1,
           $sformatf("chain 0 active row word 0 reads 0x%08x after chain 1's commit", word0));
   endtask
 

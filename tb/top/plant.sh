@@ -1,0 +1,29 @@
+#!/bin/sh
+# usage: plant.sh BINARY OUTDIR CASE:CHECK[,CHECK...]...
+# Each check must pass in the clean run of its case and fail in the run
+# with that check's expectation planted wrong.
+binary=$1
+out=$2
+shift 2
+mkdir -p "$out"
+flags="+verilator+rand+reset+2 +verilator+seed+1"
+status=0
+
+for entry in "$@"; do
+  case_name=${entry%%:*}
+  checks=${entry#*:}
+  "$binary" +case="$case_name" $flags > "$out/$case_name.clean" 2>&1 &
+  TB_PLANT="$checks" "$binary" +case="$case_name" $flags > "$out/$case_name.planted" 2>&1 &
+  wait
+  for check in $(echo "$checks" | tr ',' ' '); do
+    clean=$(grep -c "^PASS $check " "$out/$case_name.clean")
+    planted=$(grep -c "^FAIL $check " "$out/$case_name.planted")
+    if [ "$clean" = 1 ] && [ "$planted" = 1 ]; then
+      echo "caught      $check in $case_name"
+    else
+      echo "not shown   $check in $case_name (clean run: $(grep -E "^(PASS|FAIL) $check " "$out/$case_name.clean" | cut -c1-4 || true))"
+      status=1
+    fi
+  done
+done
+exit $status
