@@ -57,3 +57,25 @@ TB_PLANTS := \
 TESTS += tb_plant
 test-tb_plant: $(TB_BIN)
 	@scripts/run_test tb_plant 900 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS)
+
+# FOUR-STATE RUN
+# Icarus cannot read the unit sources, so Yosys elaborates the top level to
+# plain Verilog first and the ECP5 cells stay as their sim/ecp5 models. The
+# same run sampled from time zero must see the unknown outputs before reset.
+TB_X := $(TB_BUILD)/icarus
+
+$(TB_X)/jc_top_rtl.v: $$(TOP_SRC)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(TB_X)/yosys.log -p "read_slang --allow-use-before-declare -v $(ECP5_LIB) $(TOP_SRC) \
+	  --top jc_top; hierarchy -top jc_top; proc; flatten; opt_clean; write_verilog -noattr $@"
+
+$(TB_X)/xcheck.vvp: $(TB_X)/jc_top_rtl.v tb/top/tb_xcheck.v
+	iverilog -g2012 -o $@ -s tb_xcheck tb/top/tb_xcheck.v $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $<
+
+TESTS += tb_xcheck
+test-tb_xcheck:
+	@scripts/run_test tb_xcheck 300 sh -c '$(MAKE) --no-print-directory $(TB_X)/xcheck.vvp && \
+	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 | tee $(TB_X)/clean.out && grep -q "^PASS" $(TB_X)/clean.out && \
+	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 +settle_us=0 > $(TB_X)/planted.out && \
+	  grep -q "^FAIL" $(TB_X)/planted.out && ! grep -q "^PASS" $(TB_X)/planted.out && \
+	  echo "planted: sampling from time zero fails as it must" && tail -2 $(TB_X)/planted.out'
