@@ -79,3 +79,41 @@ test-tb_xcheck:
 	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 +settle_us=0 > $(TB_X)/planted.out && \
 	  grep -q "^FAIL" $(TB_X)/planted.out && ! grep -q "^PASS" $(TB_X)/planted.out && \
 	  echo "planted: sampling from time zero fails as it must" && tail -2 $(TB_X)/planted.out'
+
+# RELEASE RUNS
+# tb-full runs four DDDSU periods at full load and records the worst
+# correction latency and the peak estimator backlog.
+.PHONY: tb-full tb-coverage
+tb-full: $(TB_BIN)
+	@mkdir -p $(BUILD)/runs
+	$(TB_BIN) +case=tb_full $(TB_RUN_FLAGS) | tee $(BUILD)/runs/tb-full.txt; \
+	  grep -E "worst latency|^(PASS|FAIL) " $(BUILD)/runs/tb-full.txt
+
+# tb-coverage builds the testbench with line coverage, runs every CI case
+# and the full run, and requires 90% of the RTL's lines.
+TB_COV := $(BUILD)/tb-cov
+
+$(TB_COV)/obj/Vtb_top: $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+	@mkdir -p $(TB_COV)
+	verilator $(TB_VFLAGS) --coverage-line sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) \
+	  $(TOP_SRC) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top -Mdir $(TB_COV)/obj -o Vtb_top \
+	  > $(TB_COV)/verilator.log 2>&1 || { tail -40 $(TB_COV)/verilator.log; exit 1; }
+
+tb-coverage: $(TB_COV)/obj/Vtb_top
+	@mkdir -p $(TB_COV)/data $(BUILD)/runs
+	rm -f $(TB_COV)/data/*.dat
+	echo $(TB_CASES) tb_full | tr ' ' '\n' | xargs -P 2 -I{} sh -c '$(TB_COV)/obj/Vtb_top +case={} $(TB_RUN_FLAGS) \
+	  +verilator+coverage+file+$(TB_COV)/data/{}.dat > $(TB_COV)/data/{}.out 2>&1; true'
+	verilator_coverage --write-info $(TB_COV)/coverage.info $(TB_COV)/data/*.dat
+	$(PYTHON) tb/top/coverage.py $(TB_COV)/coverage.info | tee $(BUILD)/runs/tb-coverage.txt
+
+RELEASE += tb-full tb-coverage
+
+# The coverage report must fail on an info file with one line hit in two.
+TESTS += tb_coverage_report
+test-tb_coverage_report:
+	@mkdir -p $(TB_BUILD)
+	@printf 'SF:rtl/link/a.sv\nDA:1,3\nDA:2,0\nend_of_record\n' > $(TB_BUILD)/half.info
+	@printf 'SF:rtl/link/a.sv\nDA:1,3\nDA:2,1\nend_of_record\nSF:tb/top/tb_top.sv\nDA:1,0\nend_of_record\n' > $(TB_BUILD)/full.info
+	@scripts/run_test tb_coverage_report 60 sh -c '$(PYTHON) tb/top/coverage.py $(TB_BUILD)/full.info && \
+	  ! $(PYTHON) tb/top/coverage.py $(TB_BUILD)/half.info && ! $(PYTHON) tb/top/coverage.py /dev/null'

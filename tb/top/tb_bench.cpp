@@ -350,6 +350,13 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // Full DDDSU bursts for the release: four periods of twelve events.
+    if (name == "tb_full") {
+        c.events = 48;
+        c.params["end_us"] = 10900;
+        return true;
+    }
+
     if (name == "tb_cfg_every_window") {
         c.events = 5;
         c.params["commits"] = 6;
