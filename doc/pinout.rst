@@ -7,9 +7,9 @@ clock, radio frame pulse and correction output share bank 2 on the right side,
 and the PHY and SPI interfaces sit on the top side in banks 0 and 1. Every port
 of ``jc_top`` has exactly one package pin.
 
-This plan is frozen. The board is laid out from it, so no pin, bank, standard
-or termination changes after this commit. A later change of function must fit
-the pins below.
+This plan is frozen. The board is laid out from it, and no pin, bank, standard
+or termination may change once the plan is committed. A later change of
+function must fit the pins below.
 
 Banks
 -----
@@ -47,6 +47,16 @@ Banks 6 and 2 must be supplied at 2.5 V even though bank 6 holds only inputs.
 nextpnr writes no VCCIO setting for a bank with only LVDS inputs, but the
 on-chip termination and the requirements both assume 2.5 V.
 
+Every claim of the architecture's pin and bank table holds in the database.
+``PCLKT6_0`` is the R7 and T7 pair in bank 6, ``URC_GPLL0T_IN`` is C28 in bank 2,
+``ULC_GPLL1T_IN`` is B3 in bank 0, and the pin counts (12 input pairs, 3 output
+pairs, 16 PHY pins and 6 SPI and board pins) fit their banks. Two details
+narrow the plan:
+
+- Only the A pin of a pair has a true LVDS output driver (``OUTPUT_LVDS`` in
+  the ``PIOA.BASE_TYPE`` enumeration). The C pin offers ``OUTPUT_LVDS25E`` only.
+- The top banks offer no LVDS input, so no differential signal can move there.
+
 Placement choices
 -----------------
 
@@ -60,9 +70,8 @@ Placement choices
 - Every link lane and the reference use on-chip 100 ohm differential
   termination (``DIFFRESISTOR=100``), so the board needs no resistors at the
   receivers.
-- True LVDS output drivers exist only on the A pin of a pair. The three
-  correction pairs are therefore A/B pairs (rows 14, 20 and 23 of the right
-  edge). The C pins offer only the emulated ``LVDS25E`` output.
+- The three correction pairs are A/B pairs (rows 14, 20 and 23 of the right
+  edge), because only the A pin drives true LVDS.
 - The reference is on ``URC_GPLL0T_IN`` (C28), the dedicated input of the
   upper-right PLL. The 25 MHz oscillator is on ``ULC_GPLL1T_IN`` (B3), the
   dedicated input of the upper-left PLL.
@@ -142,6 +151,9 @@ resources. In the ``pintest`` run of nextpnr-0.11.1:
 - ``Promoted 'eclk' to bank 6 ECLK0`` and ``trying dedicated routing for edge
   clock source``, so the forwarded clock reaches the edge clock without
   general routing
+- the 11 ``IDDRX2F`` and 3 correction ``ODDRX1F`` were packed into the side
+  I/O logic (``IOLOGIC`` 14) and the 6 RGMII ``ODDRX1F`` into the top I/O
+  logic (``SIOLOGIC`` 6), so every geared pin has its I/O cell
 - the reference PLL was placed at ``EHXPLL_UR`` and the Ethernet PLL at
   ``EHXPLL_UL``, the PLLs that the two dedicated input pins feed
 - nextpnr derived 150.0 MHz for ``link_clk`` and 122.9, 92.2, 61.4, 125.0 and

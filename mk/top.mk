@@ -47,7 +47,7 @@ test-pintest-bad: test-pintest
 # Each model has a unit test run in Verilator and in Icarus.
 ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F
 ECP5_SIM    := $(BUILD)/ecp5
-VERILATOR_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style
+VERILATOR_SIM_FLAGS := --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 
 ecp5_lower = $(shell echo $(1) | tr A-Z a-z)
 ecp5_files = sim/ecp5/$(1).sv $(if $(filter IDDRX2F,$(1)),sim/ecp5/CLKDIVF.sv)
@@ -55,7 +55,7 @@ ecp5_files = sim/ecp5/$(1).sv $(if $(filter IDDRX2F,$(1)),sim/ecp5/CLKDIVF.sv)
 define ECP5_MODEL_TEST
 TESTS += ecp5-$(call ecp5_lower,$(1))
 test-ecp5-$(call ecp5_lower,$(1)):
-	@scripts/run_test ecp5-$(call ecp5_lower,$(1)) 300 sh -c '\
+	@scripts/run_test ecp5-$(call ecp5_lower,$(1)) 300 sh -c 'mkdir -p $(ECP5_SIM) && \
 	  verilator $(VERILATOR_SIM_FLAGS) $(call ecp5_files,$(1)) sim/ecp5/tests/tb_$(call ecp5_lower,$(1)).sv \
 	    --top-module tb_$(call ecp5_lower,$(1)) -Mdir $(ECP5_SIM)/$(call ecp5_lower,$(1)) -o tb && \
 	  $(ECP5_SIM)/$(call ecp5_lower,$(1))/tb +ecp5_pll_lock_ns=2000 && \
@@ -117,9 +117,7 @@ test-lint-top:
 # TOP-LEVEL SYNTHESIS AND PACKING
 TOP_BUILD := $(BUILD)/top
 
-# The shared jc_afifo uses rd_gray before declaring it, which slang rejects.
-# The flag stays only until that file is fixed on main.
-SLANG_FLAGS := --allow-use-before-declare
+SLANG_FLAGS :=
 
 $(TOP_BUILD)/jc_top.json: $(TOP_SRC)
 	@mkdir -p $(dir $@)
@@ -152,7 +150,7 @@ TOP_TB_FLAGS := $(VERILATOR_SIM_FLAGS)
 
 TESTS += tb-collect
 test-tb-collect:
-	@scripts/run_test tb-collect 300 sh -c 'verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv \
+	@scripts/run_test tb-collect 300 sh -c 'mkdir -p $(TOP_BUILD) && verilator $(TOP_TB_FLAGS) rtl/common/jc_pkg.sv \
 	  rtl/top/jc_collect.sv sim/top/tb_jc_collect.sv --top-module tb_jc_collect \
 	  -Mdir $(TOP_BUILD)/tb_collect -o tb && $(TOP_BUILD)/tb_collect/tb'
 
@@ -161,7 +159,7 @@ TB_CLOCKS_SRC := sim/ecp5/EHXPLLL.sv rtl/common/jc_reset_sync.sv rtl/common/jc_s
 
 TESTS += tb-clocks
 test-tb-clocks:
-	@scripts/run_test tb-clocks 300 sh -c 'verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) rtl/top/jc_clocks.sv \
+	@scripts/run_test tb-clocks 300 sh -c 'mkdir -p $(TOP_BUILD) && verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) rtl/top/jc_clocks.sv \
 	  sim/top/tb_jc_clocks.sv --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/tb_clocks -o tb && \
 	  $(TOP_BUILD)/tb_clocks/tb +ecp5_pll_lock_ns=2000'
 
@@ -181,3 +179,35 @@ test-tb-top-bad:
 	  { ! $(TOP_BUILD)/bad/collect/tb > $(TOP_BUILD)/bad/collect.out 2>&1; } && grep "^FAIL" $(TOP_BUILD)/bad/collect.out && \
 	  { ! $(TOP_BUILD)/bad/clocks/tb +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/clocks.out 2>&1; } && \
 	  grep "^FAIL" $(TOP_BUILD)/bad/clocks.out'
+
+# FOUR-STATE SMOKE TEST
+# Icarus runs the top with the primitive models. The planted variant drives an
+# unknown value from the correction transmitter and must fail.
+SMOKE_SRC := $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(TOP_SRC) sim/top/tb_jc_top_smoke.sv
+
+TESTS += smoke-top
+test-smoke-top:
+	@scripts/run_test smoke-top 300 sh -c 'mkdir -p $(TOP_BUILD) && echo "stand-ins: $(or $(TOP_STUBS),none)" && \
+	  iverilog -g2012 -o $(TOP_BUILD)/smoke.vvp $(SMOKE_SRC) && \
+	  vvp -n $(TOP_BUILD)/smoke.vvp +ecp5_pll_lock_ns=2000 | tee $(TOP_BUILD)/smoke.out && \
+	  grep -q "^PASS" $(TOP_BUILD)/smoke.out'
+
+TESTS += smoke-top-bad
+test-smoke-top-bad:
+	@scripts/run_test smoke-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
+	  sed "s/assign cor_data    = .0;/assign cor_data    = 2\x27bx0;/" sim/stub/jc_cor_tx.sv > $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  ! cmp -s sim/stub/jc_cor_tx.sv $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  iverilog -g2012 -o $(TOP_BUILD)/bad/smoke.vvp $(filter-out %/jc_cor_tx.sv,$(SMOKE_SRC)) \
+	    $(TOP_BUILD)/bad/jc_cor_tx.sv && \
+	  { vvp -n $(TOP_BUILD)/bad/smoke.vvp +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/smoke.out; \
+	    ! grep -q "^PASS" $(TOP_BUILD)/bad/smoke.out; } && grep -m1 "^FAIL" $(TOP_BUILD)/bad/smoke.out'
+
+# MODEL PORTS
+# Every model must have exactly the ports and parameters of its cell in the
+# Yosys ECP5 library. A copy with a renamed port must fail.
+TESTS += ecp5-ports
+test-ecp5-ports:
+	@scripts/run_test ecp5-ports 60 sh -c '$(PYTHON) scripts/check_model_ports.py \
+	  $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) && mkdir -p $(ECP5_SIM)/bad && \
+	  sed "s/ALIGNWD/ALIGN/g" sim/ecp5/CLKDIVF.sv > $(ECP5_SIM)/bad/CLKDIVF.sv && \
+	  ! $(PYTHON) scripts/check_model_ports.py $(ECP5_SIM)/bad/CLKDIVF.sv'

@@ -148,15 +148,19 @@ never holds configuration for logic that has reset without it.
      - the ``ctl_rst_n`` sources, Ethernet PLL unlocked, software bit ``eth``
      - ``eth_clk``
    * - ``link_arst_n``
-     - the ``ctl_rst_n`` sources, software bit ``link``
-     - ``link_clk`` inside ``jc_link_rx``, which also restarts the link when
+     - the ``ctl_rst_n`` sources
+     - ``link_clk`` inside ``jc_link_rx``, which also holds the link domain in
+       reset on the ``hold`` bit of its configuration and restarts it when
        the forwarded clock is lost
 
-The software bits (``clocks_cfg_t``) are register levels in ``ctl_clk``. A set
-bit holds its domain in reset until it is cleared. The control unit reads
-``clocks_stat_t`` in ``ctl_clk``: both PLL locks, a flag that the reference PLL
-lost lock since the board reset, and one bit per domain that is set while the
-control side of that domain's crossings is in reset.
+The software bits (``clocks_cfg_t``, one each for est, cor and eth) are
+register levels in ``ctl_clk``. A set bit holds its domain in reset until it is
+cleared. The link domain has no bit here, because ``jc_link_rx`` owns its
+restart and the crossings to it. The control unit reads ``clocks_stat_t`` in
+``ctl_clk``: both PLL locks, a flag that the reference PLL lost lock since the
+board reset, and one bit per domain that is set while the control side of that
+domain's crossings is in reset. Both PLL locks are also given as asynchronous
+levels (``ref_locked``, ``eth_locked``).
 
 The reference loss flag lives in ``eth_clk``, which keeps running while the
 reference PLL is unlocked and ``ctl_clk`` is held in reset or stopped. It is
@@ -167,7 +171,8 @@ Crossing resets
 
 Each end of a handshake or of a synchronized status bus must reset together
 with the other end. ``jc_clocks`` gives every pair of domains that has
-crossings a reset on each side. Each is asserted when either domain's reset
+crossings outside a single unit a reset on each side. The crossings between
+ctl, link and est that ``jc_link_rx`` makes are reset inside that unit. Each is asserted when either domain's reset
 source is asserted and released on its own side's clock.
 
 .. list-table::
@@ -176,9 +181,6 @@ source is asserted and released on its own side's clock.
    * - Signal
      - Clock
      - Asserted while
-   * - ``ctl_link_rst_n``
-     - ``ctl_clk``
-     - ctl or link in reset
    * - ``ctl_est_rst_n``
      - ``ctl_clk``
      - ctl or est in reset
@@ -198,6 +200,33 @@ source is asserted and released on its own side's clock.
 The far side of a ctl crossing uses its own domain reset, which already
 includes the ctl sources. ``jc_afifo`` builds the same pair internally from its
 two resets, so a dual-clock FIFO needs no crossing reset.
+
+Crossings inside jc_clocks
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Method
+   * - Pin, PLL ``LOCK``, ``ctl_clk`` register bits
+     - Every reset synchronizer
+     - Reset sources
+     - Asynchronous assertion, release through ``jc_reset_sync``
+   * - Reference PLL ``LOCK``
+     - ``eth_clk``
+     - ``ref_locked``
+     - ``jc_sync_bits``
+   * - PLL ``LOCK`` and ``eth_clk``
+     - ``ctl_clk``
+     - ``ref_locked``, ``eth_locked``, ``ref_lost``
+     - ``jc_sync_bits``, each a level that is read alone
+
+Every reset source is a pin, a PLL output or a register, so the AND that
+combines them has no logic hazard from a single input. A glitch can only come
+from two sources changing at once, and it would then only assert a reset.
 
 Rules at the ports
 ------------------
@@ -224,7 +253,7 @@ Effect of each reset alone
      - Inside the domain
      - At the crossings
      - At the pins
-   * - link (software bit or restart)
+   * - link (``hold`` bit or restart)
      - Lanes retrain and the word alignment is found again
      - Link FIFO flushed from both sides. The deframer ends a frame it was
        reading with ``done`` and ``ok`` low, as every started frame must end,
@@ -257,6 +286,59 @@ Effect of each reset alone
      - ``spi_miso`` high impedance, ``irq_n`` released, ``phy_reset_n`` low,
        ``cor_data`` low
 
+Simulation models
+-----------------
+
+The testbenches use our own behavioural models of the clock and I/O cells in
+``sim/ecp5``. They run in Verilator 5.046 with ``--timing`` and in Icarus, and
+have the ports and parameters of the cells in the Yosys ECP5 library. They are
+written from the documented behaviour of the cells, so cycle offsets inside a
+cell (for example the gearing latency) are our choice and not the device's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Behaviour
+     - Not modelled
+   * - ``EHXPLLL``
+     - Measures the input period, runs each enabled output at the VCO period
+       times its divider with the phase of ``CPHASE + FPHASE/8`` VCO periods
+       relative to the feedback output, and keeps the feedback output aligned
+       with ``CLKI``. Re-anchors once per common period, so the outputs follow
+       a drifting input. ``LOCK`` rises after a settle time of stable input
+       (plusarg ``ecp5_pll_lock_ns``, 10,000 ns by default, a model figure) and
+       falls on a step above 2 % or a gap of four input periods. The outputs
+       keep running while unlocked. Flags a VCO outside 400 to 800 MHz or a
+       PFD outside 3.125 to 400 MHz.
+     - Dynamic phase, standby, ``USERCLOCK`` feedback, jitter, duty cycle of
+       odd dividers
+   * - ``ECLKSYNCB``
+     - ``STOP`` is sampled on the falling edge, so the clock stops and starts
+       only in its low phase and never gives a short pulse.
+     - Internal stop latency of the device
+   * - ``CLKDIVF``
+     - ``DIV "2.0"`` and ``"4.0"``. ``CDIVX`` rises on the first ``CLKI``
+       rising edge after ``RST`` falls. A rising ``ALIGNWD`` holds the count
+       for one ``CLKI`` cycle.
+     - ``DIV "3.5"``
+   * - ``IDDRX2F``
+     - Samples ``D`` on both ``ECLK`` edges. At each ``SCLK`` rising edge the
+       four samples taken before that instant become ``Q0`` (oldest) to
+       ``Q3``.
+     - ``ALIGNWD``, which the model reports as an error
+   * - ``DELAYF``
+     - ``USER_DEFINED`` mode, transport delay of the tap count times 25 ps
+       (plusarg ``ecp5_delay_step_ps``). ``LOADN`` low loads ``DEL_VALUE``. A
+       ``MOVE`` rising edge adds a tap with ``DIRECTION`` low and removes one
+       with it high, between 0 and 127. ``CFLAG`` is high at the limit in the
+       current direction.
+     - Other delay modes, process and temperature spread
+   * - ``ODDRX1F``
+     - ``D0`` and ``D1`` are taken at the ``SCLK`` rising edge. ``Q`` shows
+       ``D0`` in the high half and ``D1`` in the low half.
+     - Output delay
+
 Tests
 -----
 
@@ -267,7 +349,7 @@ Tests
      - What it checks
    * - ``tb-clocks``
      - ``tb_jc_clocks`` runs ``jc_clocks`` with the PLL models. It checks all
-       13 reset outputs at power-up, after lock, for each software bit alone,
+       12 reset outputs at power-up, after lock, for each software bit alone,
        for the board reset, for loss of the crystal and of the reference, and
        that every synchronized reset rises only at an edge of its own clock.
    * - ``tb-collect``
@@ -276,5 +358,13 @@ Tests
    * - ``ecp5-ehxplll``
      - Both PLL settings in the model: periods, phase to the input, the
        90 degree copy, lock, a 246 ppm step of the input, loss and relock
-   * - ``tb-top-bad``
-     - Both testbenches fail on planted faults
+   * - ``smoke-top``
+     - Icarus runs ``jc_top`` with the primitive models and checks that no
+       output is unknown after every domain has left reset, and that
+       ``spi_miso`` floats while ``spi_cs_n`` is high
+   * - ``ecp5-<cell>``
+     - One testbench per model, run in Verilator and in Icarus
+   * - ``ecp5-ports``
+     - Every model has the ports and parameters of its library cell
+   * - ``tb-top-bad``, ``smoke-top-bad``, ``ecp5-models-bad``
+     - The testbenches fail on planted faults
