@@ -28,6 +28,7 @@ module jc_link_core
   // The heartbeat follows the reset request alone, so the clock detector
   // sees the link clock while the restart sequence holds the rest in reset.
   logic link_release;
+  logic skew_range;
   logic heartbeat_rst_n;
   logic link_rst_n;
   logic restart_rst_n;
@@ -48,17 +49,17 @@ module jc_link_core
   // alone and picks up the current value a few cycles later. Until then the
   // limit reads zero, which disables the lane check.
   logic       cfg_busy;
-  logic [7:0] lane_err_limit;
+  logic [7:0] lane_error_limit;
 
   jc_hs_bus #(.WIDTH(8)) cfg_link (
     .src_clk    (ctl_clk),
     .src_rst_n  (restart_rst_n),
     .src_load   (!cfg_busy),
-    .src_data   (cfg.lane_err_limit),
+    .src_data   (cfg.lane_error_limit),
     .src_busy   (cfg_busy),
     .dst_clk    (link_clk),
     .dst_rst_n  (link_rst_n),
-    .dst_data   (lane_err_limit),
+    .dst_data   (lane_error_limit),
     .dst_update ()
   );
 
@@ -78,6 +79,7 @@ module jc_link_core
     .link_clk     (link_clk),
     .link_rst_n   (link_rst_n),
     .nibble       (nibble),
+    .skew_range   (skew_range),
     .trained      (trained),
     .frame_slip   (frame_slip),
     .lane_slip    (lane_slip),
@@ -86,17 +88,17 @@ module jc_link_core
   );
 
   jc_link_writer writer (
-    .link_clk       (link_clk),
-    .link_rst_n     (link_rst_n),
-    .trained        (trained),
-    .word           (word),
-    .frame_nibble   (frame_nibble),
-    .lane_err_limit (lane_err_limit),
-    .wr_en          (wr_en),
-    .wr_data        (wr_data),
-    .wr_full        (wr_full),
-    .locked         (locked),
-    .lane_fail      (lane_fail)
+    .link_clk         (link_clk),
+    .link_rst_n       (link_rst_n),
+    .trained          (trained),
+    .word             (word),
+    .frame_nibble     (frame_nibble),
+    .lane_error_limit (lane_error_limit),
+    .wr_en            (wr_en),
+    .wr_data          (wr_data),
+    .wr_full          (wr_full),
+    .locked           (locked),
+    .lane_fail        (lane_fail)
   );
 
   // LINK FIFO
@@ -182,11 +184,12 @@ module jc_link_core
     .cdiv_rst        (cdiv_rst),
     .iddr_rst        (iddr_rst),
     .link_release    (link_release),
+    .skew_range      (skew_range),
     .delay_loadn     (delay_loadn),
     .delay_direction (delay_direction),
     .delay_move      (delay_move),
     .state           (state),
-    .clk_present     (stat.clk_present),
+    .clock_present   (stat.clock_present),
     .trained_ctl     (stat.trained),
     .locked_ctl      (stat.locked),
     .frame_slip_ctl  (stat.frame_slip),
@@ -196,6 +199,7 @@ module jc_link_core
     .loss_header     (stat.loss_header)
   );
 
-  assign stat.state = state;
+  assign stat.state      = state;
+  assign stat.skew_range = skew_range;
 
 endmodule
