@@ -43,19 +43,25 @@ module jc_udp_est_pack
   );
 
   // PACKET STATE
+  localparam int TIMER_BITS = $clog2(FLUSH_CYCLES);
+
   logic        open;           // a packet has its first record
   logic        dropping;       // the open packet found no free slot
   logic        writing;        // a record is being written, three words
   logic [1:0]  word;
   logic [1:0]  slot;
   logic [5:0]  records;
-  logic [13:0] timer;
+  logic [TIMER_BITS-1:0] timer;
   logic        timer_done;
   logic [23:0] counter;
   logic        close;
 
+  // The descriptor is pushed in the closing cycle itself, so that the full
+  // flag seen by the next packet already counts it.
   assign close     = open && !writing && (records == 6'(UDP_EST_RECORDS) || timer_done);
   assign queue_pop = writing && word == 2'd2;
+  assign desc_push = close && !dropping && !desc_full;
+  assign desc      = {slot, records, counter};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -68,19 +74,16 @@ module jc_udp_est_pack
       timer       <= '0;
       timer_done  <= 1'b0;
       counter     <= '0;
-      desc_push   <= 1'b0;
-      desc        <= '0;
       rec_drop    <= 1'b0;
       packet_drop <= 1'b0;
     end else begin
-      desc_push   <= 1'b0;
       packet_drop <= 1'b0;
       rec_drop    <= rec_valid && enable && queue_full;
 
       // Flush timer
       if (open) begin
-        if (!timer_done) timer <= timer + 14'd1;
-        timer_done <= timer >= 14'(FLUSH_CYCLES - 2);
+        if (!timer_done) timer <= timer + TIMER_BITS'(1);
+        timer_done <= timer >= TIMER_BITS'(FLUSH_CYCLES - 2);
       end
 
       // Record words
@@ -100,13 +103,8 @@ module jc_udp_est_pack
         timer      <= '0;
         timer_done <= 1'b0;
         counter    <= counter + 24'd1;
-        if (!dropping && !desc_full) begin
-          desc_push <= 1'b1;
-          desc      <= '{slot: slot, records: records, counter: counter};
-          slot      <= slot + 2'd1;
-        end else begin
-          packet_drop <= 1'b1;
-        end
+        if (desc_push) slot <= slot + 2'd1;
+        else           packet_drop <= 1'b1;
       end else if (!writing && !queue_empty) begin
         writing <= 1'b1;
         if (!open) begin

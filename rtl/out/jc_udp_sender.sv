@@ -36,7 +36,9 @@ module jc_udp_sender
   } phase_t;
 
   // ADDRESSES
-  // Latched between frames, so a frame never mixes two settings.
+  // Latched between frames, so a frame never mixes two settings. The
+  // checksum starts from 0x0C511, the sum of the fixed header words 0x4500,
+  // 0x4000 and 0x4011.
   udp_addr_t   addr;
   logic [19:0] address_sum;
 
@@ -87,6 +89,7 @@ module jc_udp_sender
 
   // HEADER BYTES
   logic [463:0] header;
+  logic [7:0]   header_byte [HEADER_RAW];
   logic [15:0]  udp_length;
   logic [15:0]  dst_port;
 
@@ -98,6 +101,9 @@ module jc_udp_sender
                        addr.src_port, dst_port, udp_length, 16'h0000,
                        8'h00, counter,
                        window_header};
+
+  always_comb
+    for (int k = 0; k < HEADER_RAW; k++) header_byte[k] = header[463 - 8*k -: 8];
 
   // BYTE STAGE
   logic [7:0] stage_byte;
@@ -204,7 +210,7 @@ module jc_udp_sender
         HEADER: begin
           stage_en   <= 1'b1;
           stage_crc  <= 1'b1;
-          stage_byte <= header[463 - 8*count -: 8];
+          stage_byte <= header_byte[count];
           count      <= count + 6'd1;
           if (count == 6'((is_raw ? HEADER_RAW : HEADER_COMMON) - 1)) begin
             phase <= DATA;
