@@ -1,6 +1,5 @@
 Specification
-=============
-
+======
 .. toctree::
    :maxdepth: 2
 
@@ -10,3 +9,5 @@ Specification
    spec/partition
    spec/clocks
    spec/budgets
+   spec/correlator
+   spec/estimator
