@@ -9,21 +9,37 @@ TB_HDR   := tb/top/tb_bench.h
 TB_SEED  ?= 1
 TB_JOBS  ?= 4
 
+# TB_STAND_INS names units to replace by their sim/stub stand-ins, for a unit
+# whose RTL is in the tree but does not yet fit the top level.
+TB_STAND_INS ?=
+TB_STUB_link  := sim/stub/jc_link_pkg.sv sim/stub/jc_link_rx.sv
+TB_STUB_group := sim/stub/jc_group_pkg.sv sim/stub/jc_group.sv
+TB_STUB_est   := sim/stub/jc_est_pkg.sv sim/stub/jc_rls.sv
+TB_STUB_out   := sim/stub/jc_out_pkg.sv sim/stub/jc_cor_tx.sv sim/stub/jc_udp_tx.sv
+TB_STUB_ctl   := sim/stub/jc_ctl.sv
+TB_TOP_ALL = $(filter-out $(foreach u,$(TB_STAND_INS),rtl/$(u)/%),$(TOP_SRC)) \
+  $(foreach u,$(TB_STAND_INS),$(TB_STUB_$(u)))
+TB_TOP_SRC = $(filter %_pkg.sv,$(TB_TOP_ALL)) $(filter-out %_pkg.sv,$(TB_TOP_ALL))
+TB_STUBS = $(filter sim/stub/%,$(TB_TOP_SRC))
+space := $(subst ,, )
+comma := ,
+
 # The tracker model joins the build once its sources are in the tree.
 TB_TRACKER := $(if $(wildcard model/src/tracker/tracker.h),-DTB_TRACKER_MODEL)
 
 TB_VFLAGS := --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
   -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath tb/top) $(TB_TRACKER)" \
+  '+define+TB_STAND_INS="$(or $(subst $(space),$(comma),$(notdir $(TB_STUBS))),none)"'  \
   -LDFLAGS "$(abspath $(MODEL_LIB))"
 TB_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 
 .SECONDEXPANSION:
-$(TB_BIN): $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+$(TB_BIN): $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TB_TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
 	@mkdir -p $(TB_BUILD)
-	@echo "testbench stand-ins: $(or $(TOP_STUBS),none)"
+	@echo "testbench stand-ins: $(or $(TB_STUBS),none)"
 	verilator $(TB_VFLAGS) sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) \
-	  $(TOP_SRC) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top \
+	  $(TB_TOP_SRC) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top \
 	  > $(TB_BUILD)/verilator.log 2>&1 || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
 
 .PHONY: tb-build
@@ -93,10 +109,10 @@ tb-full: $(TB_BIN)
 # and the full run, and requires 90% of the RTL's lines.
 TB_COV := $(BUILD)/tb-cov
 
-$(TB_COV)/obj/Vtb_top: $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+$(TB_COV)/obj/Vtb_top: $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TB_TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
 	@mkdir -p $(TB_COV)
 	verilator $(TB_VFLAGS) --coverage-line sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) \
-	  $(TOP_SRC) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top -Mdir $(TB_COV)/obj -o Vtb_top \
+	  $(TB_TOP_SRC) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top -Mdir $(TB_COV)/obj -o Vtb_top \
 	  > $(TB_COV)/verilator.log 2>&1 || { tail -40 $(TB_COV)/verilator.log; exit 1; }
 
 tb-coverage: $(TB_COV)/obj/Vtb_top

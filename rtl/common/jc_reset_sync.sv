@@ -7,7 +7,10 @@ module jc_reset_sync #(
   output logic rst_n
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // The chain starts in reset, as the device's flops do after configuration.
+  // Without it a simulation with random initial values releases the domain
+  // for one cycle before the first clock edge clears the chain.
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '0;
 
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) chain <= '0;

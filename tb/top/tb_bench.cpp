@@ -23,6 +23,10 @@
 #include "link/timebase.h"
 #include "tb_bench.h"
 
+#ifdef TB_TRACKER_MODEL
+#include "tracker/tracker.h"
+#endif
+
 using namespace jc;
 
 namespace tb {
@@ -245,6 +249,14 @@ struct Bench {
         codec::EstimateRecord record;
     };
     std::vector<History> history;
+
+#ifdef TB_TRACKER_MODEL
+    // Bit-exact model: one estimator per group, fed the jobs the design ran
+    // and the configuration rows it fetched.
+    std::vector<jc::GroupEstimator> estimators;
+    std::array<jc::ChainTarget, 32> rows{};
+    std::array<jc::EstJob, 8> running{};
+#endif
 
     bool planted(const std::string& check) const { return plants.count(check) != 0; }
     int plant(const std::string& check) const { return planted(check) ? 1 : 0; }
@@ -517,6 +529,76 @@ void check_targets(const codec::EstimateRecord& r)
     last = std::max(last, found);
 }
 
+// BIT-EXACT MODEL
+#ifdef TB_TRACKER_MODEL
+void reset_model()
+{
+    Bench& b = *bench;
+    b.estimators.assign(8, jc::GroupEstimator());
+    for (int g = 0; g < 8; ++g)
+        b.estimators[size_t(g)].power_up(&b.rows[size_t(4 * g)]);
+}
+
+void compare_model(const codec::EstimateRecord& r)
+{
+    Bench& b = *bench;
+    if (b.estimators.empty())
+        reset_model();
+    int group = int(r.chain) / 4;
+    int index = int(r.chain) % 4;
+    const jc::EstJob& job = b.running[size_t(group)];
+    if (job.event_id != r.event) {
+        b.checks.fail("est_model", format("record of chain %u event %u while its group runs event %u", r.chain,
+                                          r.event, unsigned(job.event_id)));
+        return;
+    }
+
+    std::array<int16_t, 512> x_re{}, x_im{}, y_re{}, y_im{};
+    auto it = b.frame_index.find({r.event, r.chain});
+    if (job.present[index] && it != b.frame_index.end()) {
+        const link::Window& window = b.frames[it->second].window;
+        for (int n = 0; n < 512; ++n) {
+            link::Sample sample = link::unpack_pair(window[size_t(n)]);
+            x_re[size_t(n)] = int16_t(sample.ref_i);
+            x_im[size_t(n)] = int16_t(sample.ref_q);
+            y_re[size_t(n)] = int16_t(sample.fb_i);
+            y_im[size_t(n)] = int16_t(sample.fb_q);
+        }
+    }
+    jc::WindowSamples samples{x_re.data(), x_im.data(), y_re.data(), y_im.data()};
+    jc::EstRecord m;
+    b.estimators[size_t(group)].run_one(index, job, samples, b.rows[r.chain], group, m);
+
+    codec::EstimateRecord want;
+    want.chain = unsigned(m.chain);
+    want.carrier = unsigned(m.carrier);
+    want.flags = uint8_t(m.flags.bits());
+    want.event = m.event_id;
+    want.gain = int16_t(m.gain ^ b.plant("est_model"));
+    want.phase = m.phase;
+    want.delay = m.delay;
+    want.cor_gain = m.cor_gain;
+    want.cor_phase = m.cor_phase;
+    want.cor_delay = m.cor_delay;
+    want.lag = int8_t(m.lag);
+    want.p_exp = int8_t(m.p_exp);
+    want.skipped = uint16_t(m.skipped);
+    want.p_diag_max = m.p_diag_max;
+    b.checks.expect("est_model", want == r,
+                    format("chain %u event %u: design gain %d phase %d delay %d flags %02x lag %d skipped %u p_exp %d, "
+                           "model %d %d %d %02x %d %u %d",
+                           r.chain, r.event, r.gain, r.phase, r.delay, r.flags, r.lag, r.skipped, r.p_exp, want.gain,
+                           want.phase, want.delay, want.flags, want.lag, want.skipped, want.p_exp));
+}
+#else
+void reset_model() {}
+
+void compare_model(const codec::EstimateRecord&)
+{
+    bench->checks.fail("est_model", "the tracker model is not in this build, so no record was compared");
+}
+#endif
+
 // CORRECTIONS
 void finish_correction(double now)
 {
@@ -532,7 +614,7 @@ void finish_correction(double now)
 }
 
 // RGMII
-void finish_rgmii()
+void finish_rgmii(double now)
 {
     std::vector<codec::RgmiiFrame> wires = codec::from_rgmii(bench->rgmii);
     bench->rgmii.clear();
@@ -601,6 +683,8 @@ void finish_rgmii()
                                  format("raw part %u of event %u chain %u differs from the model", part.part,
                                         part.header.event, part.header.chain));
             bench->raw_parts++;
+            std::printf("tb: raw part %u of event %u chain %u at %.3f us\n", part.part, part.header.event,
+                        part.header.chain, now / 1000);
         } else {
             std::vector<codec::EstimateRecord> records;
             if (!codec::parse_estimate_payload(packet.payload, records)) {
@@ -742,6 +826,19 @@ void tb_job(double now, int group, int event, int carrier, int bits, unsigned lo
     (void)carrier;
     (void)spectrum;
     Job job{group, unsigned(event), bits & 15, now};
+#ifdef TB_TRACKER_MODEL
+    jc::EstJob& fields = bench->running[size_t(group)];
+    fields = jc::EstJob();
+    fields.event_id = uint16_t(event);
+    fields.carrier = carrier;
+    for (int c = 0; c < 4; ++c) {
+        fields.present[c] = bits >> c & 1;
+        fields.excite[c] = bits >> (4 + c) & 1;
+        fields.half[c] = bits >> (8 + c) & 1;
+        fields.peak_far[c] = bits >> (12 + c) & 1;
+        fields.peak_lag[c] = int8_t(peak_lag >> (8 * c));
+    }
+#endif
     bench->open_job[group] = bench->jobs.size();
     bench->jobs.push_back(job);
 
@@ -809,6 +906,7 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
     bench->checks.expect("record_job", in_job, format("record of event %d chain %d without its job", event, chain));
 
     check_targets(r);
+    compare_model(r);
 
     if (bench->settings.idle)
         bench->checks.expect("idle_state", bool(flags & (codec::flag_reacq | codec::flag_lag_moved)) == bench->planted("idle_state"),
@@ -859,10 +957,9 @@ void tb_cor_edge(double now, double setup, double hold)
 
 void tb_rgmii(double now, int rise_data, int rise_ctl, int fall_data, int fall_ctl)
 {
-    (void)now;
     if (!rise_ctl && !fall_ctl) {
         if (!bench->rgmii.empty())
-            finish_rgmii();
+            finish_rgmii(now);
         return;
     }
     bench->rgmii.push_back({uint8_t(rise_data), uint8_t(fall_data), rise_ctl != 0, fall_ctl != 0});
@@ -879,6 +976,25 @@ void tb_est_reset(double now)
     std::printf("tb: est_rst_n asserted at %.3f us\n", now / 1000);
     bench->current = nullptr;
     bench->open_job.clear();
+#ifdef TB_TRACKER_MODEL
+    bench->estimators.clear();
+#endif
+}
+
+void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int gain, int phase, int delay)
+{
+    (void)now;
+    (void)group;
+#ifdef TB_TRACKER_MODEL
+    jc::ChainTarget& row = bench->rows[size_t(chain & 31)];
+    row.enable = enable != 0;
+    row.base_lag = int8_t(base_lag);
+    row.gain = int16_t(gain);
+    row.phase = int16_t(phase);
+    row.delay = int16_t(delay);
+#else
+    (void)chain, (void)enable, (void)base_lag, (void)gain, (void)phase, (void)delay;
+#endif
 }
 
 void tb_target(double now, int commit, int chain, int gain, int phase, int delay)
@@ -1046,16 +1162,8 @@ void check_estimates()
                                            job.present >> (r.record.chain % 4) & 1));
     }
 
-    // Estimates against the bit-exact tracker model.
-#ifdef TB_TRACKER_MODEL
-    tb::compare_tracker(b.records);
-#else
     if (b.records.empty())
         b.checks.fail("est_model", "no estimate record came out of the design, nothing to compare");
-    else
-        b.checks.fail("est_model", format("%zu records not compared: the tracker model is not in this build",
-                                          b.records.size()));
-#endif
 }
 
 void check_corrections()
@@ -1213,7 +1321,7 @@ void check_udp()
 {
     Bench& b = *bench;
     if (!b.rgmii.empty())
-        finish_rgmii();
+        finish_rgmii(1e18);
 
     // Every good frame of the raw chain comes out in four parts.
     int want = 0;

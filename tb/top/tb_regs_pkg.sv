@@ -48,6 +48,8 @@ package tb_regs_pkg;
   localparam shortint unsigned A_UDP_SRC_PORT   = 16'h0407;
   localparam shortint unsigned A_UDP_EST_PORT   = 16'h0408;
   localparam shortint unsigned A_UDP_RAW_PORT   = 16'h0409;
+  localparam shortint unsigned A_UDP_RAW_PACKETS = 16'h0412;
+  localparam shortint unsigned A_UDP_RAW_DROPS   = 16'h0413;
   localparam shortint unsigned A_PHY_CONTROL    = 16'h0502;
 
   // TABLE AND HISTORY

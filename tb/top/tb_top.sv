@@ -28,6 +28,8 @@ module tb_top;
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function int  tb_planted(input string name);
   import "DPI-C" function void tb_est_reset(input real now);
+  import "DPI-C" function void tb_cfg_row(input real now, input int group, input int chain, input int enable,
+                                          input int base_lag, input int gain, input int phase, input int delay);
   import "DPI-C" function void tb_target(input real now, input int commit, input int chain, input int gain,
                                          input int phase, input int delay);
   import "DPI-C" function void tb_history(input int chain, input int index, input int word0, input int word1,
@@ -94,6 +96,7 @@ module tb_top;
     if (!$value$plusargs("case=%s", case_name)) case_name = "tb_smoke";
     if ($value$plusargs("seed=%d", seed)) ;
     if (tb_begin(case_name, seed) != 0) $fatal(1, "unknown case %s", case_name);
+    tb_note({"stand-ins: ", `TB_STAND_INS});
     end_us = tb_param("end_us");
   end
 
@@ -206,8 +209,11 @@ module tb_top;
       if (dut.job_valid[g] && dut.job_ready[g])
         tb_job($realtime, g, int'(dut.job[g].event_id), int'(dut.job[g].carrier),
                int'({dut.job[g].peak_far, dut.job[g].half, dut.job[g].excite, dut.job[g].present}),
-               64'(dut.job[g].peak_lag), 64'(dut.job[g].spectrum));
+               64'(dut.job[g].peak_lag), 64'(0));
       if (dut.job_done[g]) tb_job_done($realtime, g);
+      if (dut.cfg_ack[g])
+        tb_cfg_row($realtime, g, int'(dut.cfg_chain[g]), int'(dut.cfg_row.enable), int'(dut.cfg_row.base_lag),
+                   int'(dut.cfg_row.gain_target), int'(dut.cfg_row.phase_target), int'(dut.cfg_row.delay_target));
     end
 
     if (dut.rec_valid)
@@ -515,7 +521,15 @@ module tb_top;
 
     wait_until(end_us * 1000.0);
     spi_read(A_LINK_FRAMES_OK, data);
-    tb_note($sformatf("link frames counted by the control unit: %0d", data));
+    tb_note($sformatf("control unit counts: link frames %0d", data));
+    spi_read(A_LINK_CRC_ERRORS, data);
+    tb_note($sformatf("control unit counts: CRC errors %0d", data));
+    spi_read(A_UDP_RAW_PACKETS, data);
+    tb_note($sformatf("control unit counts: raw packets %0d", data));
+    spi_read(A_UDP_RAW_DROPS, data);
+    tb_note($sformatf("control unit counts: raw windows dropped %0d", data));
+    spi_read(A_COR_SENT, data);
+    tb_note($sformatf("control unit counts: corrections sent %0d", data));
     failures = tb_end($realtime);
     if (failures != 0) $fatal(1, "%0d checks failed", failures);
     $finish;
