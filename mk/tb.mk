@@ -61,12 +61,13 @@ $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
 TB_PLANTS := \
   tb_smoke:dfr_header,dfr_rows,dfr_outcome,dfr_order,job_present,job_done,job_missing,records,record_flags,record_job,est_model,cor_frame,cor_gap,cor_fresh,cor_repeat,cor_missing,cor_event,cor_latency,cor_centre,udp_wire,udp_frame,udp_address,udp_counter,udp_raw,udp_raw_count,udp_estimates,udp_estimate_count,spi_id,spi_configure,cfg_write,cfg_commit,cfg_consistent,cfg_order \
   tb_corrupt:dfr_missing \
+  tb_crc_mid_group:job_offer \
   tb_clock_gap:link_loss,relock_time,resume \
   tb_large_lag:job_lag,skip_count \
   tb_idle_1ms:idle_state \
   tb_cfg_double_commit:cfg_double_commit \
   tb_history_dump:history,history_newest \
-  tb_reset_est:reset_refused \
+  tb_reset_est:reset_refused,reset_recovery \
   tb_reset_ctl:reset_first_access \
   tb_relock_worst_phase:worst_phase
 

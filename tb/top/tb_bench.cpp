@@ -212,6 +212,15 @@ struct Bench {
 
     // jobs and records
     std::vector<Job> jobs;
+    std::vector<Job> offers;
+    struct Deferred {
+        std::string name;
+        std::string message;
+        double since;
+        double time;
+    };
+    std::vector<Deferred> deferred;
+    std::map<uint16_t, double> counter_time;
     std::vector<Record> records;
     std::map<int, size_t> open_job;
     double peak_backlog_us = 0;
@@ -613,6 +622,18 @@ void finish_correction(double now)
         bench->corrections.push_back({correction, now});
 }
 
+// DEFERRED CHECKS
+// A check on an output that a reset may disturb is judged at the end, once
+// every reset window is known.
+// A counter may restart across a reset between two packets of its stream.
+void defer(const std::string& name, bool ok, const std::string& message, double now, double since = -1)
+{
+    if (ok)
+        bench->checks.pass(name);
+    else
+        bench->deferred.push_back({name, message, since < 0 ? now : since, now});
+}
+
 // RGMII
 void finish_rgmii(double now)
 {
@@ -625,7 +646,7 @@ void finish_rgmii(double now)
         if (bench->planted("udp_wire") && bench->udp_frames == 2 && bytes.size() > 40)
             bytes[40] ^= 0x01;
         bool good = !wire.error && codec::check_wire(bytes, frame);
-        bench->checks.expect("udp_wire", good, format("Ethernet frame %d fails its preamble or FCS", bench->udp_frames));
+        defer("udp_wire", good, format("Ethernet frame %d fails its preamble or FCS", bench->udp_frames), now);
         if (!good)
             continue;
 
@@ -655,9 +676,12 @@ void finish_rgmii(double now)
         }
         auto last = bench->counters.find(e.destination_port);
         if (last != bench->counters.end())
-            bench->checks.expect("udp_counter", counter == ((last->second + 1 + bench->plant("udp_counter")) & codec::counter_mask) && flags == 0,
-                                 format("port %u counter %u after %u", e.destination_port, counter, last->second));
+            defer("udp_counter", counter == ((last->second + 1 + bench->plant("udp_counter")) & codec::counter_mask) &&
+                                     flags == 0,
+                  format("port %u counter %u after %u", e.destination_port, counter, last->second), now,
+                  bench->counter_time[e.destination_port]);
         bench->counters[e.destination_port] = counter;
+        bench->counter_time[e.destination_port] = now;
 
         if (codec::payload_kind(packet.payload.size()) == codec::PayloadKind::raw_window) {
             codec::RawPart part;
@@ -818,6 +842,29 @@ void tb_dfr(double now, int flags, int chain, int carrier, int event, int slot, 
                           format("event %u chain %u passed after %d rows%s", frame->slot.header.event,
                                  frame->slot.header.chain, frame->rows, frame->corrupt ? " with a bad CRC" : ""));
     }
+}
+
+// The chains the deframer passed for a group's event
+int passed_chains(int group, unsigned event)
+{
+    int chains = 0;
+    for (int c = 0; c < 4; ++c) {
+        auto it = bench->frame_index.find({event, unsigned(4 * group + c)});
+        if (it != bench->frame_index.end() && bench->frames[it->second].ok)
+            chains |= 1 << c;
+    }
+    return chains;
+}
+
+// Offered jobs are checked as they rise, so the scheduling rule is seen even
+// while the estimator takes no job.
+void tb_job_offer(double now, int group, int event, int present)
+{
+    int want = passed_chains(group, unsigned(event)) ^ bench->plant("job_offer");
+    bench->checks.expect("job_offer", present == want,
+                         format("group %d event %d offered at %.3f us with present %x, the deframer passed %x", group,
+                                event, now / 1000, present, want));
+    bench->offers.push_back({group, unsigned(event), present, now});
 }
 
 void tb_job(double now, int group, int event, int carrier, int bits, unsigned long long peak_lag,
@@ -1352,6 +1399,13 @@ extern "C" int tb_end(double now)
     check_corrections();
     check_udp();
     check_history();
+    for (const Bench::Deferred& d : b.deferred) {
+        bool in_reset = false;
+        for (const Window& w : b.tolerated)
+            in_reset = in_reset || (d.time >= w.start && d.since <= w.stop + 50000);
+        if (!in_reset)
+            b.checks.fail(d.name, d.message);
+    }
     int failed = b.checks.report();
     std::printf("%s %s\n", failed ? "FAIL" : "PASS", b.name.c_str());
     std::fflush(stdout);

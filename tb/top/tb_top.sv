@@ -16,6 +16,7 @@ module tb_top;
                                       input int bits, input longint unsigned peak_lag,
                                       input longint unsigned spectrum);
   import "DPI-C" function void tb_job_done(input real now, input int group);
+  import "DPI-C" function void tb_job_offer(input real now, input int group, input int event_id, input int present);
   import "DPI-C" function void tb_record(input real now, input int chain, input int carrier, input int flags,
                                          input int event_id, input longint unsigned estimate,
                                          input longint unsigned correction, input int lag, input int p_exp,
@@ -198,6 +199,8 @@ module tb_top;
   always @(negedge dut.est_rst_n) if (est_started) tb_est_reset($realtime);
   always @(posedge dut.eth_rst_n) eth_started = 1'b1;
 
+  logic [7:0] job_offered = '0;
+
   always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
     if (dut.dfr.start || dut.dfr.row_valid || dut.dfr.done)
       tb_dfr($realtime, {28'd0, dut.dfr.start, dut.dfr.row_valid, dut.dfr.done, dut.dfr.ok},
@@ -206,6 +209,9 @@ module tb_top;
              int'(dut.dfr.hdr.offset), int'(dut.dfr.row), 64'(dut.dfr.ref_row), 64'(dut.dfr.fb_row));
 
     for (int g = 0; g < 8; g++) begin
+      if (dut.job_valid[g] && !job_offered[g])
+        tb_job_offer($realtime, g, int'(dut.job[g].event_id), int'(dut.job[g].present));
+      job_offered[g] = dut.job_valid[g];
       if (dut.job_valid[g] && dut.job_ready[g])
         tb_job($realtime, g, int'(dut.job[g].event_id), int'(dut.job[g].carrier),
                int'({dut.job[g].peak_far, dut.job[g].half, dut.job[g].excite, dut.job[g].present}),
@@ -400,7 +406,22 @@ module tb_top;
     #(tb_param("reset_us") * 1000.0);
     spi_write(A_SOFT_RESET, 32'h0);
     spi_read(probe, data);
-    tb_note($sformatf("first access after the release of domain %0d: status 0x%02x", domain, spi_status));
+    tb_note($sformatf("first access after the release of domain %0d: status 0x%02x at %.3f us", domain, spi_status,
+                      $realtime / 1000.0));
+
+    // The domain must report ready again, and then take accesses without
+    // error.
+    for (int poll = 0; poll < 50 && spi_status[domain]; poll++) begin
+      #(2000.0);
+      spi_read(probe, data);
+    end
+    check("reset_recovery", spi_status[domain] == 1'(tb_planted("reset_recovery")),
+          $sformatf("domain %0d still shows reset 100 us after its release (status 0x%02x)", domain, spi_status));
+    clear_error();
+    spi_read(probe, data);
+    check("reset_recovery", spi_status[ST_ERROR] == 1'b0,
+          $sformatf("access to 0x%04x after domain %0d recovered set the error (status 0x%02x)", probe, domain,
+                    spi_status));
     tb_reset_window(start, $realtime, domain);
   endtask
 
