@@ -12,7 +12,12 @@ status=0
 for entry in "$@"; do
   case_name=${entry%%:*}
   checks=${entry#*:}
-  "$binary" +case="$case_name" $flags > "$out/$case_name.clean" 2>&1 &
+  # The CI run of the case is the clean run when it is newer than the binary.
+  if [ -n "${CLEAN_LOGS:-}" ] && [ "$CLEAN_LOGS/$case_name.log" -nt "$binary" ]; then
+    cp "$CLEAN_LOGS/$case_name.log" "$out/$case_name.clean"
+  else
+    "$binary" +case="$case_name" $flags > "$out/$case_name.clean" 2>&1 &
+  fi
   TB_PLANT="$checks" "$binary" +case="$case_name" $flags > "$out/$case_name.planted" 2>&1 &
   wait
   for check in $(echo "$checks" | tr ',' ' '); do

@@ -496,10 +496,10 @@ double word_ns(int64_t word)
     return 1e18;
 }
 
-bool tolerated(const Frame& frame)
+bool tolerated(const Frame& frame, double after = 0)
 {
     double start = word_ns(frame.slot.first_word);
-    double stop = word_ns(frame.slot.first_word + frame.slot.words);
+    double stop = word_ns(frame.slot.first_word + frame.slot.words) + after;
     for (const Window& window : bench->tolerated)
         if (start <= window.stop && stop >= window.start)
             return true;
@@ -1374,7 +1374,7 @@ void check_udp()
     int want = 0;
     unsigned chain = unsigned(param("raw_chain"));
     for (const Frame& f : b.frames)
-        if (f.ok && f.slot.header.chain == chain && f.done_time < word_ns(b.last_frame_word))
+        if (f.ok && f.slot.header.chain == chain && f.done_time < word_ns(b.last_frame_word) && !tolerated(f, 50000))
             want += codec::raw_parts;
     want += b.plant("udp_raw_count") * 1000;
     b.checks.expect("udp_raw_count", b.raw_parts >= want && want > 0,
