@@ -22,38 +22,207 @@ Model tests
 Top-level testbench
 -------------------
 
-The testbench is self-checking. Every case runs with stalls on the link and a
-drifting link clock, and checks each correction's event number, values and
-latency against the model.
+The testbench (``tb/top``) instantiates ``jc_top`` with the ECP5 models of
+``sim/ecp5`` and runs in Verilator with timing. A SystemVerilog module drives
+the pins and watches the outputs. A C++ part linked through DPI builds each
+case from the model, decodes the outputs and holds every check. One Verilator
+build serves all cases, and ``+case=NAME`` picks one.
+
+Stimulus
+~~~~~~~~
+
+- The board reference runs at 122.88 MHz (+20 ppm) and the oscillator at
+  25 MHz (-30 ppm). Each edge is placed at its exact time, so picosecond
+  rounding never adds up to a frequency error.
+- The link stream comes word by word from the model's stream generator, with
+  the lane bit order of the link format. Every data lane and the frame lane
+  change at the start of each 1.667 ns bit, and the forwarded clock toggles in
+  the middle of the bit.
+- The bit period drifts linearly over the run, from -100 ppm to +100 ppm in
+  the normal cases. Each clock edge moves alone by up to ±40 ps.
+- Link stalls are random runs of 0 to 40 idle words after each frame. The
+  send delay of each event is shortened by the largest total, so every event
+  still ends within 150 µs of its capture.
+- Events follow the model's DDDSU plan, 150 µs apart. The first frame comes
+  340 µs after power-up, once the link has trained and the registers are set.
+- The SPI master runs in mode 0 at 10 MHz. It reads the ID register, sets the
+  UDP addresses and ports, enables both streams with chain 5 on the raw
+  stream, releases the PHY and writes and commits the targets of all 32
+  chains, all before the first frame.
+- Windows are the model's pseudo-random pairs, except in the lag and idle
+  cases (see the case table).
+
+Checks
+~~~~~~
+
+A check passes when it ran at least once and never failed. A check that has
+no data fails where its absence matters, for example ``cor_event`` when an
+event with 32 good frames gives no correction. Checks that a reset or a link
+loss may disturb are judged at the end of the run against the windows of
+those faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compares
+   * - ``dfr_header``, ``dfr_rows``, ``dfr_outcome``, ``dfr_missing``,
+       ``dfr_order``
+     - Every header, row and outcome on the deframer bus with the frame the
+       model sent. A frame with a bad CRC must end with ``ok`` low. A good
+       frame must pass unless a link loss or a reset overlaps it.
+   * - ``job_offer``, ``job_present``, ``job_missing``, ``job_done``,
+       ``job_lag``
+     - Each group's offered and accepted jobs. ``present`` must equal the
+       chains whose frames the deframer passed for that event. Every event
+       with a good frame of a group must give that group a job.
+   * - ``records``, ``record_flags``, ``record_job``
+     - Four records per job, with ``no_window`` exactly on the chains not
+       present
+   * - ``est_model``
+     - Every record with the model's group estimator, run on the design's own
+       jobs and the configuration rows the estimator fetched
+   * - ``skip_count``, ``idle_state``
+     - Lag case: lag plus two skipped updates per fitted window. Idle case: no
+       lag move and no re-acquisition.
+   * - ``cfg_consistent``, ``cfg_order``, ``cfg_double_commit``,
+       ``cfg_write``, ``cfg_commit``
+     - Every correction equals a committed target minus the estimate, with
+       all three fields from one commit, and a chain never returns to an
+       older commit. Chain 0 keeps its target after chain 1's commit.
+   * - ``history``, ``history_newest``
+     - Every valid history entry is a record the chain gave, none twice, and
+       the newest record before the read is present
+   * - ``cor_frame``, ``cor_gap``, ``cor_centre``
+     - Sync and CRC-8 of every correction frame, at least four idle cycles
+       between frames, and at least 3 ns of setup and hold of ``cor_data`` at
+       the rising edge of ``cor_clk_out``
+   * - ``cor_fresh``, ``cor_missing``, ``cor_event``, ``cor_repeat``
+     - Each fresh correction equals its record (values, carrier, held flag),
+       every record leaves as a correction, a complete event leaves 32, and a
+       repeat carries the chain's last fresh correction
+   * - ``cor_latency``
+     - The last bit of each fresh correction leaves within 500 µs of the end
+       of its window's capture
+   * - ``udp_wire``, ``udp_frame``, ``udp_address``, ``udp_counter``
+     - Preamble and FCS, IPv4 and UDP headers, the configured addresses and
+       ports, and a DROP counter that steps by one within each stream
+   * - ``udp_raw``, ``udp_raw_count``
+     - Every raw part with the model's window, and four parts for every good
+       frame of the raw chain
+   * - ``udp_estimates``, ``udp_estimate_count``
+     - The estimate stream carries the records of the internal bus in order
+   * - ``link_loss``, ``relock_time``, ``resume``, ``worst_phase``
+     - The link goes down after a slip or a gap, trains again within 250 µs
+       of the clock's return (or of the slip), and takes the first frame that
+       starts after training within 1 ms. In the worst-phase case the
+       training must just miss the last frame of a burst.
+   * - ``spi_id``, ``spi_configure``
+     - The ID register, and read-back of a configured register
+   * - ``reset_refused``, ``reset_recovery``, ``reset_first_access``
+     - An access during a domain's reset shows the domain's status bit and
+       sets the sticky error. After the release the bit clears and accesses
+       work. After a board reset, a write that starts in the first
+       ``ctl_clk`` cycle after ``ctl_rst_n`` rises is taken.
+
+A software reset is ended by an SPI write, so for those domains the first
+access after the release is the next SPI frame, about 3 µs later. Only the
+board reset lets the testbench start a frame in the first cycle after the
+release. The run prints the status byte of that first access.
+
+Every check is seen to fail once. ``TB_PLANT=name`` (a comma-separated list)
+makes the testbench plant a wrong expectation or a corrupted input for each
+named check. The CI test ``tb_plant`` requires each listed check to pass in
+the clean run of its case and fail in the planted run.
+
+Cases
+~~~~~
+
+Every case runs with the stalls, drift and jitter above and checks everything
+in the table of checks. The review column names the finding of the design
+review that the case covers.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - What it shows
+     - Stimulus
+     - Review
    * - ``tb_smoke``
-     - A few events on all 32 chains, every estimate and correction equal to
-       the model
-   * - ``tb_large_lag``
-     - Lag 20 on one chain, skip count and estimates equal to the model
+     - Three events on all 32 chains
+     -
+   * - ``tb_stall``
+     - Four events with up to 60 idle words after each frame
+     -
+   * - ``tb_drift``
+     - Drift from +300 ppm to -300 ppm, ±120 ps of edge jitter
+     -
+   * - ``tb_corrupt``
+     - A bit error in the payload of chain 9 in event 1
+     -
    * - ``tb_crc_mid_group``
-     - A corrupted frame mid-group, then every later correction's event number
-       and latency
+     - CRC failures on chain 1 in event 0, chain 22 in event 1 and chain 29 in
+       event 2
+     - 4, S1
+   * - ``tb_large_lag``
+     - White reference with the feedback delayed by 20 samples on every chain
+     - 2
    * - ``tb_idle_1ms``
-     - 1 ms of idle traffic, no lag move and no state reset
-   * - ``tb_slip_data_lane``, ``tb_slip_frame_lane``, ``tb_clock_gap``
-     - A one-bit slip on a data lane and on the frame lane, and a 100 ns clock
-       gap, each followed by relock and fresh corrections
+     - Seven events of all-zero windows, 1.05 ms
+     - 5
+   * - ``tb_slip_data_lane``, ``tb_slip_frame_lane``
+     - A one-bit late slip on lane 3 or on the frame lane, in chain 5's frame
+       of event 1
+     - 6
+   * - ``tb_clock_gap``
+     - The forwarded clock stops for 15 words (100 ns) in chain 5's frame of
+       event 1
+     - 6
    * - ``tb_relock_worst_phase``
-     - The forwarded clock returns at the worst phase, relock time reported
+     - A 1 µs gap placed, from a relock of 115 µs, so that training ends just
+       after the last frame of a full DDDSU burst starts, then the next burst
+     - 10
    * - ``tb_reset_link``, ``tb_reset_est``, ``tb_reset_cor``,
-       ``tb_reset_eth``, ``tb_reset_ctl``
-     - Each domain reset alone in mid-traffic, an SPI access during the reset
-       and one in the first cycle after it ends
-   * - ``tb_cfg_every_window``, ``tb_cfg_double_commit``
-     - Target changes under traffic, and two commits of different chains
+       ``tb_reset_eth``
+     - A software reset of the domain for 20 µs at 530 µs, an access to one of
+       its registers during the reset and right after it
+     - 7
+   * - ``tb_reset_ctl``
+     - The board reset for 20 µs at 530 µs, a write started in the first
+       ``ctl_clk`` cycle after it, then the configuration again
+     - 7
+   * - ``tb_cfg_every_window``
+     - Six commits 150 µs apart under traffic, each with new targets for eight
+       chains (a burst of all 32 rows takes 205 µs at 10 MHz)
+     - 8
+   * - ``tb_cfg_double_commit``
+     - A commit of chain 0, then a commit of chain 1
+     - S3
    * - ``tb_history_dump``
-     - A history read in mid-traffic checked against the model
+     - Chain 9's whole ring read in one 410 µs burst from 740 µs, while
+       records keep coming
+     - 8
+
+Running
+~~~~~~~
+
+``make tb-build`` builds the testbench from the top level's source list. A
+unit whose RTL is in the tree but does not fit the top level yet can be
+replaced by its stand-in with ``TB_STAND_INS`` (for example
+``make test TB_STAND_INS=est``). The run prints the stand-ins it was built
+with, and a case that needs the missing unit fails. The build uses
+``--x-assign unique`` and ``--x-initial unique``, and every case runs with
+random initial values from seed ``TB_SEED`` (default 1).
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus cannot read the unit sources, so ``tb_xcheck`` has Yosys elaborate the
+top level to plain Verilog (``proc``, ``flatten``) and simulates that with the
+same ECP5 models. From 8 µs to 40 µs, with idle words on the link and no SPI
+traffic, every control output must be 0 or 1, ``spi_miso`` must be released
+and ``irq_n`` low or released. The same run sampled from time zero must see
+the unknown outputs before the reset, which shows the check failing.
 
 Implementation checks
 ---------------------
@@ -71,3 +240,10 @@ Release runs
 - ``make pnr-seeds``: place and route on four seeds, every clock and the
   crossing check reported for each.
 - ``make model``: the protocol model checks of the window buffer ownership.
+- ``make tb-full``: four DDDSU periods at full load (48 events) through the
+  top-level testbench, reporting the worst correction latency and the peak
+  estimator backlog.
+- ``make tb-coverage``: every testbench case and the full run with Verilator
+  line coverage. The report lists each RTL file and requires 90% of the lines
+  under ``rtl/``. The CI test ``tb_coverage_report`` shows the report failing
+  on a half-covered file and on an empty one.

@@ -134,3 +134,17 @@ test-tb_coverage_report:
 	@printf 'SF:rtl/link/a.sv\nDA:1,3\nDA:2,1\nend_of_record\nSF:tb/top/tb_top.sv\nDA:1,0\nend_of_record\n' > $(TB_BUILD)/full.info
 	@scripts/run_test tb_coverage_report 60 sh -c '$(PYTHON) tb/top/coverage.py $(TB_BUILD)/full.info && \
 	  ! $(PYTHON) tb/top/coverage.py $(TB_BUILD)/half.info && ! $(PYTHON) tb/top/coverage.py /dev/null'
+
+# CHECKER SELF-TEST
+# The checks that wait for units still missing from the top level run here on
+# outputs made from the model: each passes clean and fails planted.
+TB_SELFTEST := $(TB_BUILD)/selftest/tb_checker
+
+$(TB_SELFTEST): tb/top/tb_bench_selftest.cpp $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(CXX) $(MODEL_CXXFLAGS) $(TB_TRACKER) -Itb/top -I$(shell verilator --getenv VERILATOR_ROOT)/include/vltstd \
+	  tb/top/tb_bench_selftest.cpp $(TB_CPP) $(MODEL_LIB) -o $@
+
+TESTS += tb_checker
+test-tb_checker: $(TB_SELFTEST)
+	@scripts/run_test tb_checker 300 $(TB_SELFTEST)

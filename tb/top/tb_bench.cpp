@@ -13,6 +13,10 @@
 #include <vector>
 
 #include <svdpi.h>
+#if VM_COVERAGE
+#include <verilated.h>
+#include <verilated_cov.h>
+#endif
 
 #include "codec/correction.h"
 #include "codec/records.h"
@@ -132,7 +136,7 @@ struct Case {
         {"resume_limit_us", 1000},
         {"relock_expected_us", 115},
         {"commits", 0},
-        {"commit_every_us", 100},
+        {"commit_every_us", 150},
         {"cfg_at_us", 340},
         {"history_chain", -1},
         {"history_at_us", 400},
@@ -514,8 +518,9 @@ int16_t saturate(int value) { return int16_t(std::clamp(value, -32768, 32767)); 
 // chain never goes back to an older commit.
 void check_targets(const codec::EstimateRecord& r)
 {
+    // A held correction repeats the last one before the chain's reset.
     auto it = bench->targets.find(int(r.chain));
-    if (it == bench->targets.end())
+    if (it == bench->targets.end() || (r.flags & codec::flag_held))
         return;
     int found = -1;
     for (const Bench::Target& t : it->second) {
@@ -1076,6 +1081,16 @@ void tb_note(const char* message) { std::printf("tb: %s\n", message); }
 int tb_end(double now);
 }
 
+// Time of the end of a frame on the link, for the checker self-test
+double tb::frame_end_ns(unsigned event, unsigned chain)
+{
+    auto it = bench->frame_index.find({event, chain});
+    if (it == bench->frame_index.end())
+        return -1;
+    const link::FrameSlot& slot = bench->frames[it->second].slot;
+    return word_ns(slot.first_word + slot.words);
+}
+
 // END OF RUN
 namespace {
 
@@ -1380,7 +1395,7 @@ void check_udp()
     b.checks.expect("udp_raw_count", b.raw_parts >= want && want > 0,
                     format("%d raw window parts out of %d expected", b.raw_parts, want));
     b.checks.expect("udp_estimate_count",
-                    b.streamed_records + 64 - 1000 * b.plant("udp_estimate_count") >= b.records.size() &&
+                    long(b.streamed_records) + 64 - 1000 * b.plant("udp_estimate_count") >= long(b.records.size()) &&
                         b.streamed_records > 0,
                     format("%zu records streamed of %zu formed", b.streamed_records, b.records.size()));
     std::printf("tb: %d Ethernet frames, %d raw parts, %zu streamed records\n", b.udp_frames, b.raw_parts,
@@ -1409,5 +1424,11 @@ extern "C" int tb_end(double now)
     int failed = b.checks.report();
     std::printf("%s %s\n", failed ? "FAIL" : "PASS", b.name.c_str());
     std::fflush(stdout);
+
+    // A failing case ends with $fatal, which skips the coverage write of the
+    // normal end, so the coverage is written here.
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write();
+#endif
     return failed;
 }

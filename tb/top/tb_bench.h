@@ -30,4 +30,27 @@ std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)
 
 jc::link::Window delayed_window(const jc::link::FrameHeader& header, int lag, int amplitude);
 
+double frame_end_ns(unsigned event, unsigned chain);
+
+}
+
+// DPI entry points, also driven by the checker self-test
+extern "C" {
+int tb_begin(const char* name, int seed);
+double tb_param(const char* name);
+int tb_link_word(long long index, double now, unsigned long long* bits);
+void tb_dfr(double now, int flags, int chain, int carrier, int event, int slot, int symbol, int sfn, int offset,
+            int row, unsigned long long ref_row, unsigned long long fb_row);
+void tb_job_offer(double now, int group, int event, int present);
+void tb_job(double now, int group, int event, int carrier, int bits, unsigned long long peak_lag,
+            unsigned long long spectrum);
+void tb_job_done(double now, int group);
+void tb_record(double now, int chain, int carrier, int flags, int event, unsigned long long estimate,
+               unsigned long long correction, int lag, int p_exp, int skipped, int p_diag_max);
+void tb_cor_sample(double now, int data);
+void tb_cor_edge(double now, double setup, double hold);
+void tb_rgmii(double now, int rise_data, int rise_ctl, int fall_data, int fall_ctl);
+void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int gain, int phase, int delay);
+void tb_target(double now, int commit, int chain, int gain, int phase, int delay);
+int tb_end(double now);
 }

@@ -474,12 +474,15 @@ module tb_top;
     check("cfg_commit", status_word[0] == 1'(tb_planted("cfg_commit")), $sformatf("commit %0d still busy after 40 polls", commit));
   endtask
 
-  // Targets of every chain change once per window.
+  // A new commit about every window. Each changes eight chains, because a
+  // burst of all 32 rows takes 205 us at 10 MHz.
   task automatic cfg_every_window();
     for (int k = 1; k <= int'(tb_param("commits")); k++) begin
-      write_targets(k, 0, 32);
-      commit_targets(k, 0, 32);
-      #(tb_param("commit_every_us") * 1000.0);
+      real start;
+      start = $realtime;
+      write_targets(k, 8 * (k % 4), 8);
+      commit_targets(k, 8 * (k % 4), 8);
+      wait_until(start + tb_param("commit_every_us") * 1000.0);
     end
   endtask
 
