@@ -11,3 +11,5 @@ Specification
    spec/budgets
    spec/correlator
    spec/estimator
+   spec/correction_tx
+   spec/udp

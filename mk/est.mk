@@ -30,11 +30,12 @@ $(EST_TB): sim/est/tb_rls.cpp $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
 	  $(EST_PKG) $(EST_RTL) $(abspath sim/est/tb_rls.cpp) $(abspath $(EST_TB_MODEL)) -o Vjc_rls > $(dir $@)build.log
 
-# Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, then a
+# Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, the
+# same with the second settings (forgetting stopped, a re-acquisition), then a
 # run with one model tap corrupted, which must fail.
 TESTS += est-smoke
 test-est-smoke: $(EST_TB)
-	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && ! $(EST_TB) 2 5 1'
+	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && $(EST_TB) 4 7 0 1 && ! $(EST_TB) 2 5 1'
 
 # OUT-OF-CONTEXT TIMING
 EST_OOC      := $(EST_BUILD)/ooc
@@ -51,3 +52,17 @@ est-ooc: $(EST_PKG) $(EST_RTL) $(EST_SEED)
 	  -l $(EST_OOC)/nextpnr.log
 
 RELEASE += est-ooc
+
+# SHIFTER AGAINST THE MODEL'S SCALE_SHIFT
+EST_SHIFT_TB := $(EST_BUILD)/tb_shift/Vjc_rls_shift
+
+$(EST_SHIFT_TB): sim/est/tb_shift.cpp rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wno-fatal --top-module jc_rls_shift -Mdir $(dir $@) \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
+	  rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv $(abspath sim/est/tb_shift.cpp) -o Vjc_rls_shift > $(dir $@)build.log
+
+# Every amount from -45 to 40, then an unclamped reference, which must fail.
+TESTS += est-shift
+test-est-shift: $(EST_SHIFT_TB)
+	@scripts/run_test est-shift 120 sh -c '$(EST_SHIFT_TB) && ! $(EST_SHIFT_TB) 1'

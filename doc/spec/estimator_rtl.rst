@@ -105,7 +105,11 @@ Multiplier lanes
 
 Every product is issued from two registered operands and registered at the end
 of the same cycle, with the MULT18X18D used combinationally between fabric
-registers. This takes one cycle where the estimator chapter's reference
+registers. Operands that are formed in their own load cycle (the gains,
+``π18``, the Newton terms and the seed read) reach the operand register
+through a last 2:1 multiplexer, and the others through the phase
+multiplexer. The operand loads, the shifters and the P update decode their
+own registered copies of the phase. This takes one cycle where the estimator chapter's reference
 schedule assumes two, and the freed cycles pay for single-cycle sums and
 registered roundings. The table gives the step of each lane in each phase.
 Lanes 11 to 13 of phases 1 and 6 are free, so 92 of 98 slots are used.
@@ -195,24 +199,28 @@ cycle given, and its result is registered at the end of it.
      - K products, rounded into the PU and T operands
    * - 19 to 21
      - PU products of groups 0 to 2
-   * - 20 to 23
-     - ``w`` sums and the shift of the P steps
-   * - 22 to 25
-     - Subtraction, forgetting, limits, write of ``M``
-   * - 24 to 26
+   * - 20 to 24
+     - ``w`` sums and the two-cycle shift of the P steps
+   * - 23 to 27
+     - Subtraction, forgetting, then limits and the write of ``M``
+   * - 26 to 28
      - P operands of the next update
-   * - 11 to 14
+   * - 11 to 13
      - E products, sums and ``e``
    * - 19 to 21
      - T products and sums
-   * - 24 to 26
+   * - 24 to 27
      - Shift of the tap steps and the new taps
-   * - 2, 3 and 7, 8
-     - S products and the new ``C`` and ``W``
+   * - 2 to 4 and 7 to 9
+     - S products, their pairwise sums and the new ``C`` and ``W``
 
-The P operands of the next update are needed in cycle 28 and are ready in
-cycles 25 to 27, so the recursion has 1 to 3 cycles in hand depending on the
-group. The taps are written in cycles 25 and 26 and are next read in cycle 38.
+The P operands of the next update are ready in cycles 27 to 29 for groups 0
+to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
+cycle in hand for group 0 and none for groups 1 and 2. The taps are complete
+in cycle 27 and are next read in cycle 38. A chain's whole state can be read
+in phase 0 after its update (``M`` from ring position 0, the taps and sums
+from position 0 of theirs), which is where the sequencer measures the
+diagonal and the testbench compares the state.
 
 State storage
 -------------
@@ -224,11 +232,11 @@ that no datapath register needs a chain address:
   it, and positions 1 to 3 delay each word to its update unit 21 cycles later.
   The nine words are in three groups (``M00, M01``, ``M02, M11``,
   ``M12, M22``), and each group moves on in the phase in which the next chain
-  overwrites it in position 0 (phases 2, 3 and 4).
+  overwrites it in position 0 (phases 4, 5 and 6).
 * The taps, ``W`` and ``C`` are rings of four positions that move in phase 6.
-  The taps are updated in place in position 3 and pass through the lag move
-  on their way to position 0. ``C`` is updated in position 0 and ``W`` in
-  position 1.
+  Three tap words are updated in place in position 3, and the other three are
+  formed as the set passes through the lag move on its way to position 0.
+  ``C`` is updated in position 0 and ``W`` in position 1.
 * ``E``, ``L`` and the counters of lag tracking and hold are per-chain
   registers in ``jc_rls``.
 
@@ -244,9 +252,13 @@ Lanes 0 and 1 form the real-type ``w`` of ``M00``, ``M02r`` and ``M12r``,
 lanes 2 and 3 those of ``M01r``, ``M11`` and ``M22``, and lanes 4 and 5 the
 imaginary-type ``w`` of ``M01i``, ``M02i`` and ``M12i``. A unit handles one
 word every cycle for three cycles, so three shifters, three subtractors and
-three forgetting adders serve the nine words. The three shifters are idle in
-phases 3 and 4, where they shift the six tap steps. In a renormalization slot
-they shift the old words instead of ``w``.
+three forgetting adders serve the nine words. A shift takes two cycles, a
+coarse shift by a multiple of 8 and then the fine shift with rounding and
+clamping, and each shifter has its own copy of the amount. A left shift
+overflows when either stage shifts out a bit that differs from the sign, which
+is two shallow all-equal tests rather than a leading-sign count. The shifters start the P steps in phases 0 to 2 and the six tap steps
+in phases 3 and 4. In a renormalization slot they shift the old words instead
+of ``w``.
 
 The tap step's real part and the imaginary-type ``w`` are formed as a
 difference of two products rather than with a negated operand, because ``e``

@@ -16,7 +16,7 @@ module jc_rls_core
   input  logic [4:0]        lambda_shift,
   input  logic signed [5:0] p_bound_log2,
 
-  // STATE OF THE CHAIN IN WINDOW 3, PHASE 6
+  // STATE OF THE LAST CHAIN TO FINISH, PHASE 0
   output pstate_t           tail_p,
   output taps_t             tail_taps,
   output spectrum_t         tail_spectrum
@@ -71,6 +71,21 @@ module jc_rls_core
         sc[2].eg <= rc_eg;
     end
 
+  // PHASE COPIES
+  // The operand loads, the shifters and the P update each decode their own
+  // copy of the phase, to keep the select fan-out of each copy local.
+  (* keep *) logic [2:0] phase_ld;
+  (* keep *) logic [2:0] phase_sh;
+  (* keep *) logic [2:0] phase_pu;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] next;
+    next = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+    phase_ld <= next;
+    phase_sh <= next;
+    phase_pu <= next;
+  end
+
   function automatic logic runs(input slot_kind_t kind);
     return kind == SLOT_RUN;
   endfunction
@@ -85,23 +100,23 @@ module jc_rls_core
   // pos[0] is written by the update units and rounded for P·v. pos[1] to
   // pos[3] delay each group to its update unit 21 cycles later. A group moves
   // on in the phase that the next chain overwrites it in pos[0]: group 0 in
-  // phase 3, group 1 in phase 4, group 2 in phase 5.
+  // phase 4, group 1 in phase 5, group 2 in phase 6.
   pstate_t [3:0] pos;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd3)
+    if (phase == 3'd4)
       for (int w = 1; w < 4; w++) begin
         pos[w].p00  <= pos[w-1].p00;
         pos[w].p01r <= pos[w-1].p01r;
         pos[w].p01i <= pos[w-1].p01i;
       end
-    if (phase == 3'd4)
+    if (phase == 3'd5)
       for (int w = 1; w < 4; w++) begin
         pos[w].p02r <= pos[w-1].p02r;
         pos[w].p11  <= pos[w-1].p11;
         pos[w].p02i <= pos[w-1].p02i;
       end
-    if (phase == 3'd5)
+    if (phase == 3'd6)
       for (int w = 1; w < 4; w++) begin
         pos[w].p12r <= pos[w-1].p12r;
         pos[w].p22  <= pos[w-1].p22;
@@ -110,24 +125,24 @@ module jc_rls_core
   end
 
   // P OPERANDS
-  // Step 1 for the group just written to pos[0], 25 to 27 cycles into the
+  // Step 1 for the group just written to pos[0], 26 to 28 cycles into the
   // update. The units keep a copy of what they wrote, so three rounders do.
   mword_t [2:0] written;
   operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
 
   always_ff @(posedge clk)
     case (phase)
-      3'd4: begin
+      3'd5: begin
         p18_00  <= p_op(written[0]);
         p18_01r <= p_op(written[1]);
         p18_01i <= p_op(written[2]);
       end
-      3'd5: begin
+      3'd6: begin
         p18_02r <= p_op(written[0]);
         p18_11  <= p_op(written[1]);
         p18_02i <= p_op(written[2]);
       end
-      3'd6: begin
+      3'd0: begin
         p18_12r <= p_op(written[0]);
         p18_22  <= p_op(written[1]);
         p18_12i <= p_op(written[2]);
@@ -174,141 +189,196 @@ module jc_rls_core
   taps_t [3:0] tap_ring;
 
   // OPERAND LOADS
-  always_ff @(posedge clk) begin
+  // Operands from registers go through the phase multiplexer. Those that are
+  // formed in the load cycle itself (gains, pi18, the Newton terms and the
+  // seed) bypass it through a final 2:1 multiplexer.
+  operand_t [13:0] a_next, b_next;
+  operand_t [13:0] a_late, b_late;
+  logic     [13:0] a_use_late, b_use_late;
+  operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
+
+  always_ff @(posedge clk)
+    if (phase == 3'd2) begin
+      h18[0] <= h_op(tap_ring[1].h0r);
+      h18[1] <= h_op(tap_ring[1].h0i);
+      h18[2] <= h_op(tap_ring[1].h1r);
+      h18[3] <= h_op(tap_ring[1].h1i);
+      h18[4] <= h_op(tap_ring[1].h2r);
+      h18[5] <= h_op(tap_ring[1].h2i);
+    end
+
+  always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     csample_t u0, u1, u2;   // some parts are only used negated
     /* verilator lint_on UNUSEDSIGNAL */
     csample_t v0, v1, v2;
-    taps_t    h;
     u0 = win_u[0][0];  u1 = win_u[0][1];  u2 = win_u[0][2];
     v0 = win_u[1][0];  v1 = win_u[1][1];  v2 = win_u[1][2];
-    h  = tap_ring[1];
+    a_next = opa;
+    b_next = opb;
 
-    case (phase)
+    case (phase_ld)
       3'd0: begin
         // P·v row 0, Re on lanes 0-4, Im on lanes 5-9
-        opa[0] <= p18_00;   opb[0] <= op_s(u0.re);
-        opa[1] <= p18_01r;  opb[1] <= op_s(u1.re);
-        opa[2] <= p18_01i;  opb[2] <= op_s(u1.im);
-        opa[3] <= p18_02r;  opb[3] <= op_s(u2.re);
-        opa[4] <= p18_02i;  opb[4] <= op_s(u2.im);
-        opa[5] <= p18_00;   opb[5] <= win_neg[0][1];
-        opa[6] <= p18_01i;  opb[6] <= op_s(u1.re);
-        opa[7] <= p18_01r;  opb[7] <= win_neg[0][3];
-        opa[8] <= p18_02i;  opb[8] <= op_s(u2.re);
-        opa[9] <= p18_02r;  opb[9] <= win_neg[0][5];
+        a_next[0] = p18_00;   b_next[0] = op_s(u0.re);
+        a_next[1] = p18_01r;  b_next[1] = op_s(u1.re);
+        a_next[2] = p18_01i;  b_next[2] = op_s(u1.im);
+        a_next[3] = p18_02r;  b_next[3] = op_s(u2.re);
+        a_next[4] = p18_02i;  b_next[4] = op_s(u2.im);
+        a_next[5] = p18_00;   b_next[5] = win_neg[0][1];
+        a_next[6] = p18_01i;  b_next[6] = op_s(u1.re);
+        a_next[7] = p18_01r;  b_next[7] = win_neg[0][3];
+        a_next[8] = p18_02i;  b_next[8] = op_s(u2.re);
+        a_next[9] = p18_02r;  b_next[9] = win_neg[0][5];
         // Newton product r0 d
-        opa[10] <= rc_n2_seed;  opb[10] <= rc_n2_step;
+        a_next[10] = rc_n2_seed;  
       end
       3'd1: begin
         // P·v row 1
-        opa[0] <= p18_11;   opb[0] <= op_s(u1.re);
-        opa[1] <= p18_01r;  opb[1] <= op_s(u0.re);
-        opa[2] <= p18_01i;  opb[2] <= win_neg[0][1];
-        opa[3] <= p18_12r;  opb[3] <= op_s(u2.re);
-        opa[4] <= p18_12i;  opb[4] <= op_s(u2.im);
-        opa[5] <= p18_11;   opb[5] <= win_neg[0][3];
-        opa[6] <= p18_01i;  opb[6] <= win_neg[0][0];
-        opa[7] <= p18_01r;  opb[7] <= win_neg[0][1];
-        opa[8] <= p18_12i;  opb[8] <= op_s(u2.re);
-        opa[9] <= p18_12r;  opb[9] <= win_neg[0][5];
+        a_next[0] = p18_11;   b_next[0] = op_s(u1.re);
+        a_next[1] = p18_01r;  b_next[1] = op_s(u0.re);
+        a_next[2] = p18_01i;  b_next[2] = win_neg[0][1];
+        a_next[3] = p18_12r;  b_next[3] = op_s(u2.re);
+        a_next[4] = p18_12i;  b_next[4] = op_s(u2.im);
+        a_next[5] = p18_11;   b_next[5] = win_neg[0][3];
+        a_next[6] = p18_01i;  b_next[6] = win_neg[0][0];
+        a_next[7] = p18_01r;  b_next[7] = win_neg[0][1];
+        a_next[8] = p18_12i;  b_next[8] = op_s(u2.re);
+        a_next[9] = p18_12r;  b_next[9] = win_neg[0][5];
         // lag-one sum, u1 conj(u2)
-        opa[10] <= op_s(u1.re);  opb[10] <= op_s(u2.re);
-        opa[11] <= op_s(u1.im);  opb[11] <= op_s(u2.im);
-        opa[12] <= op_s(u1.im);  opb[12] <= op_s(u2.re);
-        opa[13] <= op_s(u1.re);  opb[13] <= win_neg[0][5];
+        a_next[10] = op_s(u1.re);  b_next[10] = op_s(u2.re);
+        a_next[11] = op_s(u1.im);  b_next[11] = op_s(u2.im);
+        a_next[12] = op_s(u1.im);  b_next[12] = op_s(u2.re);
+        a_next[13] = op_s(u1.re);  b_next[13] = win_neg[0][5];
       end
       3'd2: begin
         // P·v row 2
-        opa[0] <= p18_22;   opb[0] <= op_s(u2.re);
-        opa[1] <= p18_02r;  opb[1] <= op_s(u0.re);
-        opa[2] <= p18_02i;  opb[2] <= win_neg[0][1];
-        opa[3] <= p18_12r;  opb[3] <= op_s(u1.re);
-        opa[4] <= p18_12i;  opb[4] <= win_neg[0][3];
-        opa[5] <= p18_22;   opb[5] <= win_neg[0][5];
-        opa[6] <= p18_02i;  opb[6] <= win_neg[0][0];
-        opa[7] <= p18_02r;  opb[7] <= win_neg[0][1];
-        opa[8] <= p18_12i;  opb[8] <= win_neg[0][2];
-        opa[9] <= p18_12r;  opb[9] <= win_neg[0][3];
+        a_next[0] = p18_22;   b_next[0] = op_s(u2.re);
+        a_next[1] = p18_02r;  b_next[1] = op_s(u0.re);
+        a_next[2] = p18_02i;  b_next[2] = win_neg[0][1];
+        a_next[3] = p18_12r;  b_next[3] = op_s(u1.re);
+        a_next[4] = p18_12i;  b_next[4] = win_neg[0][3];
+        a_next[5] = p18_22;   b_next[5] = win_neg[0][5];
+        a_next[6] = p18_02i;  b_next[6] = win_neg[0][0];
+        a_next[7] = p18_02r;  b_next[7] = win_neg[0][1];
+        a_next[8] = p18_12i;  b_next[8] = win_neg[0][2];
+        a_next[9] = p18_12r;  b_next[9] = win_neg[0][3];
         // gain vector k0, k1
-        opa[10] <= pi18_b[0];  opb[10] <= rc_r_now;
-        opa[11] <= pi18_b[1];  opb[11] <= rc_r_now;
-        opa[12] <= pi18_b[2];  opb[12] <= rc_r_now;
-        opa[13] <= pi18_b[3];  opb[13] <= rc_r_now;
+        a_next[10] = pi18_b[0];  
+        a_next[11] = pi18_b[1];  
+        a_next[12] = pi18_b[2];  
+        a_next[13] = pi18_b[3];  
       end
       3'd3: begin
         // a-priori error, Re(u^T h) on lanes 0-5, Im on lanes 6-11
-        opa[0]  <= h_op(h.h0r);  opb[0]  <= op_s(v0.re);
-        opa[1]  <= h_op(h.h0i);  opb[1]  <= win_neg[1][1];
-        opa[2]  <= h_op(h.h1r);  opb[2]  <= op_s(v1.re);
-        opa[3]  <= h_op(h.h1i);  opb[3]  <= win_neg[1][3];
-        opa[4]  <= h_op(h.h2r);  opb[4]  <= op_s(v2.re);
-        opa[5]  <= h_op(h.h2i);  opb[5]  <= win_neg[1][5];
-        opa[6]  <= h_op(h.h0i);  opb[6]  <= op_s(v0.re);
-        opa[7]  <= h_op(h.h0r);  opb[7]  <= op_s(v0.im);
-        opa[8]  <= h_op(h.h1i);  opb[8]  <= op_s(v1.re);
-        opa[9]  <= h_op(h.h1r);  opb[9]  <= op_s(v1.im);
-        opa[10] <= h_op(h.h2i);  opb[10] <= op_s(v2.re);
-        opa[11] <= h_op(h.h2r);  opb[11] <= op_s(v2.im);
+        a_next[0]  = h18[0];  b_next[0]  = op_s(v0.re);
+        a_next[1]  = h18[1];  b_next[1]  = win_neg[1][1];
+        a_next[2]  = h18[2];  b_next[2]  = op_s(v1.re);
+        a_next[3]  = h18[3];  b_next[3]  = win_neg[1][3];
+        a_next[4]  = h18[4];  b_next[4]  = op_s(v2.re);
+        a_next[5]  = h18[5];  b_next[5]  = win_neg[1][5];
+        a_next[6]  = h18[1];  b_next[6]  = op_s(v0.re);
+        a_next[7]  = h18[0];  b_next[7]  = op_s(v0.im);
+        a_next[8]  = h18[3];  b_next[8]  = op_s(v1.re);
+        a_next[9]  = h18[2];  b_next[9]  = op_s(v1.im);
+        a_next[10] = h18[5];  b_next[10] = op_s(v2.re);
+        a_next[11] = h18[4];  b_next[11] = op_s(v2.im);
         // gain vector k2
-        opa[12] <= pi18_b[4];  opb[12] <= rc_r_hold;
-        opa[13] <= pi18_b[5];  opb[13] <= rc_r_hold;
+        a_next[12] = pi18_b[4];  b_next[12] = rc_r_hold;
+        a_next[13] = pi18_b[5];  b_next[13] = rc_r_hold;
       end
       3'd4: begin
         // P update group 0: p00, p01r, p01i
-        opa[0] <= k_now[0];  opb[0] <= pi18_b[0];
-        opa[1] <= k_now[1];  opb[1] <= pi18_b[1];
-        opa[2] <= k_now[0];  opb[2] <= pi18_b[2];
-        opa[3] <= k_now[1];  opb[3] <= pi18_b[3];
-        opa[4] <= k_now[1];  opb[4] <= pi18_b[2];
-        opa[5] <= k_now[0];  opb[5] <= pi18_b[3];
+        b_next[0] = pi18_b[0];
+        b_next[1] = pi18_b[1];
+        b_next[2] = pi18_b[2];
+        b_next[3] = pi18_b[3];
+        b_next[4] = pi18_b[2];
+        b_next[5] = pi18_b[3];
         // tap steps k0 e and k1 e
-        opa[6]  <= k_now[0];  opb[6]  <= e_re;
-        opa[7]  <= k_now[1];  opb[7]  <= e_im;
-        opa[8]  <= k_now[0];  opb[8]  <= e_im;
-        opa[9]  <= k_now[1];  opb[9]  <= e_re;
-        opa[10] <= k_now[2];  opb[10] <= e_re;
-        opa[11] <= k_now[3];  opb[11] <= e_im;
-        opa[12] <= k_now[2];  opb[12] <= e_im;
-        opa[13] <= k_now[3];  opb[13] <= e_re;
+        b_next[6]  = e_re;
+        b_next[7]  = e_im;
+        b_next[8]  = e_im;
+        b_next[9]  = e_re;
+        b_next[10] = e_re;
+        b_next[11] = e_im;
+        b_next[12] = e_im;
+        b_next[13] = e_re;
       end
       3'd5: begin
         // P update group 1: p02r, p11, p02i
-        opa[0] <= k_reg[0];  opb[0] <= pi18_b[4];
-        opa[1] <= k_reg[1];  opb[1] <= pi18_b[5];
-        opa[2] <= k_reg[2];  opb[2] <= pi18_b[2];
-        opa[3] <= k_reg[3];  opb[3] <= pi18_b[3];
-        opa[4] <= k_reg[1];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[0];  opb[5] <= pi18_b[5];
+        a_next[0] = k_reg[0];  b_next[0] = pi18_b[4];
+        a_next[1] = k_reg[1];  b_next[1] = pi18_b[5];
+        a_next[2] = k_reg[2];  b_next[2] = pi18_b[2];
+        a_next[3] = k_reg[3];  b_next[3] = pi18_b[3];
+        a_next[4] = k_reg[1];  b_next[4] = pi18_b[4];
+        a_next[5] = k_reg[0];  b_next[5] = pi18_b[5];
         // tap step k2 e
-        opa[6] <= k_now[2];  opb[6] <= e_re;
-        opa[7] <= k_now[3];  opb[7] <= e_im;
-        opa[8] <= k_now[2];  opb[8] <= e_im;
-        opa[9] <= k_now[3];  opb[9] <= e_re;
+        b_next[6] = e_re;
+        b_next[7] = e_im;
+        b_next[8] = e_im;
+        b_next[9] = e_re;
         // Newton product g r0
-        opa[10] <= rc_n1_seed;  opb[10] <= rc_n1_mant;
+        b_next[10] = rc_n1_mant;
       end
       default: begin
         // P update group 2: p12r, p22, p12i
-        opa[0] <= k_reg[2];  opb[0] <= pi18_b[4];
-        opa[1] <= k_reg[3];  opb[1] <= pi18_b[5];
-        opa[2] <= k_reg[4];  opb[2] <= pi18_b[4];
-        opa[3] <= k_reg[5];  opb[3] <= pi18_b[5];
-        opa[4] <= k_reg[3];  opb[4] <= pi18_b[4];
-        opa[5] <= k_reg[2];  opb[5] <= pi18_b[5];
+        a_next[0] = k_reg[2];  b_next[0] = pi18_b[4];
+        a_next[1] = k_reg[3];  b_next[1] = pi18_b[5];
+        a_next[2] = k_reg[4];  b_next[2] = pi18_b[4];
+        a_next[3] = k_reg[5];  b_next[3] = pi18_b[5];
+        a_next[4] = k_reg[3];  b_next[4] = pi18_b[4];
+        a_next[5] = k_reg[2];  b_next[5] = pi18_b[5];
         // quadratic form Re(u pi18)
-        opa[6]  <= pi18_new[0];  opb[6]  <= op_s(u0.re);
-        opa[7]  <= pi18_new[1];  opb[7]  <= win_neg[0][1];
-        opa[8]  <= pi18_new[2];  opb[8]  <= op_s(u1.re);
-        opa[9]  <= pi18_new[3];  opb[9]  <= win_neg[0][3];
-        opa[10] <= pi18_new[4];  opb[10] <= op_s(u2.re);
-        opa[11] <= pi18_new[5];  opb[11] <= win_neg[0][5];
+        b_next[6]  = op_s(u0.re);
+        b_next[7]  = win_neg[0][1];
+        b_next[8]  = op_s(u1.re);
+        b_next[9]  = win_neg[0][3];
+        b_next[10] = op_s(u2.re);
+        b_next[11] = win_neg[0][5];
         // reference power |u1|^2
-        opa[12] <= op_s(u1.re);  opb[12] <= op_s(u1.re);
-        opa[13] <= op_s(u1.im);  opb[13] <= op_s(u1.im);
+        a_next[12] = op_s(u1.re);  b_next[12] = op_s(u1.re);
+        a_next[13] = op_s(u1.im);  b_next[13] = op_s(u1.im);
       end
     endcase
   end
+
+  always_comb begin
+    a_use_late = '0;
+    b_use_late = '0;
+    a_late = '0;
+    b_late = '0;
+    case (phase_ld)
+      3'd0: begin
+        b_use_late[10] = 1'b1;  b_late[10] = rc_n2_step;
+      end
+      3'd2:
+        for (int l = 10; l < 14; l++) begin
+          b_use_late[l] = 1'b1;  b_late[l] = rc_r_now;
+        end
+      3'd4: begin
+        a_use_late = '1;
+        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k_now[1], k_now[0], k_now[1], k_now[0],
+                  k_now[0], k_now[1], k_now[1], k_now[0], k_now[1], k_now[0]};
+      end
+      3'd5: begin
+        a_use_late[9:6] = '1;
+        a_late[9:6] = {k_now[3], k_now[2], k_now[3], k_now[2]};
+        a_use_late[10] = 1'b1;  a_late[10] = rc_n1_seed;
+      end
+      3'd6: begin
+        a_use_late[11:6] = '1;
+        a_late[11:6] = pi18_new;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 14; l++) begin
+      opa[l] <= a_use_late[l] ? a_late[l] : a_next[l];
+      opb[l] <= b_use_late[l] ? b_late[l] : b_next[l];
+    end
 
   // PI AND ITS NORMALIZATION
   // Row r's parts are summed r+2 cycles into the update. n_pi comes from all
@@ -474,13 +544,13 @@ module jc_rls_core
   mword_t [2:0]         old;
 
   always_comb begin
-    case (phase)
+    case (phase_sh)
       3'd0: begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
       3'd1: begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
       default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22; old[2] = pos[3].p12i; end
     endcase
     for (int i = 0; i < 3; i++)
-      case (phase)
+      case (phase_sh)
         3'd0, 3'd1, 3'd2: sh_in[i] = (sc[3].kind == SLOT_RENORM) ? step_t'(old[i]) : w_sum[i];
         3'd3:             sh_in[i] = step[i];
         default:          sh_in[i] = step[i+3];
@@ -488,7 +558,7 @@ module jc_rls_core
   end
 
   always_comb
-    case (phase)
+    case (phase_sh)
       3'd6:       next_amt = (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
       3'd0, 3'd1: next_amt = (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
       default:    next_amt = sc[3].t_shift;
@@ -506,7 +576,7 @@ module jc_rls_core
     sh_q <= sh_out;
 
   // P UPDATE
-  // Subtraction in cycle 23+g, forgetting and limits in 24+g, then pos[0].
+  // Subtraction in cycle 23+g, forgetting in 24+g, limits and pos[0] in 25+g.
   // Lag moves take their words from pos[3] here, p01 from a copy made in
   // cycle 24 because group 0 has moved on by cycle 25.
   wide_t [2:0]        pre;
@@ -526,8 +596,8 @@ module jc_rls_core
     init = sc[3].kind == SLOT_INIT;
     up   = sc[3].kind == SLOT_LAG_UP;
     down = sc[3].kind == SLOT_LAG_DN;
-    larger_pair = (phase == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
-    case (phase)
+    larger_pair = (phase_pu == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
+    case (phase_pu)
       3'd2: begin
         source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : pos[3].p00;
         source[1] = up ? pos[3].p12r : (down || init) ? '0 : pos[3].p01r;
@@ -547,11 +617,11 @@ module jc_rls_core
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
+    if (phase_pu == 3'd3) begin
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
-    if (phase inside {3'd2, 3'd3, 3'd4})
+    if (phase_pu inside {3'd2, 3'd3, 3'd4})
       for (int i = 0; i < 3; i++)
         if (sc[3].kind == SLOT_RENORM)
           pre[i] <= wide_t'(sh_q[i]);
@@ -561,20 +631,31 @@ module jc_rls_core
           pre[i] <= wide_t'(source[i]);
   end
 
-  // Forgetting is Mij + (Mij >> m) on the unsaturated difference.
-  mword_t [2:0] fresh;
-  logic   [2:0] diag;
+  // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
+  // 24+g. The limits follow in 25+g, as the word is written.
+  typedef logic signed [40:0] forgot_t;
+  forgot_t [2:0]      forgot;
+  mword_t [2:0]       fresh;
+  logic   [2:0]       diag;
+  logic               run_f;
+
+  always_ff @(posedge clk) begin
+    run_f <= runs(sc[3].kind);
+    for (int i = 0; i < 3; i++)
+      if (runs(sc[3].kind) && sc[3].forget)
+        forgot[i] <= 41'(pre[i]) + 41'(down_m(pre[i], lambda_shift));
+      else
+        forgot[i] <= 41'(pre[i]);
+  end
 
   always_comb begin
-    diag[0] = phase == 3'd3;
-    diag[1] = phase inside {3'd4, 3'd5};
+    diag[0] = phase_pu == 3'd4;
+    diag[1] = phase_pu inside {3'd5, 3'd6};
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
-      v = 41'(pre[i]);
-      if (sc[3].kind == SLOT_RUN) begin
-        if (sc[3].forget)
-          v = v + 41'(down_m(pre[i], lambda_shift));
+      v = forgot[i];
+      if (run_f) begin
         if (v > 41'sh7_FFFF_FFFF)
           v = 41'sh7_FFFF_FFFF;
         else if (v < -41'sh8_0000_0000)
@@ -590,10 +671,10 @@ module jc_rls_core
     written <= fresh;
 
   always_ff @(posedge clk)
-    case (phase)
-      3'd3: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
-      3'd4: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
-      3'd5: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
+    case (phase_pu)
+      3'd4: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
+      3'd5: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
+      3'd6: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
       default: ;
     endcase
 
@@ -647,7 +728,7 @@ module jc_rls_core
   end
 
   // REFERENCE SPECTRUM
-  // The lag-one sum is updated in cycle 3 and the power in cycle 8, each in
+  // The lag-one sum is updated in cycle 4 and the power in cycle 9, each in
   // the ring position of its window.
   spectrum_t [3:0] spec_ring;
 
@@ -664,35 +745,44 @@ module jc_rls_core
     return v - sum_t'(b);
   endfunction
 
+  // The two products of each sum are added first, in cycles 3 and 8.
+  sum_t pair_r, pair_i;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd3) begin
+      pair_r <= sum_t'(prod[10]) + sum_t'(prod[11]);
+      pair_i <= sum_t'(prod[12]) + sum_t'(prod[13]);
+    end
+    if (phase == 3'd1)
+      pair_r <= sum_t'(prod[12]) + sum_t'(prod[13]);
+  end
+
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
       spec_ring[0] <= spec_ring[3];
       for (int w = 1; w < 4; w++)
         spec_ring[w] <= spec_ring[w-1];
     end
-    if (phase == 3'd3) begin
+    if (phase == 3'd4) begin
       if (sc[0].kind == SLOT_INIT) begin
         spec_ring[0].cr <= '0;
         spec_ring[0].ci <= '0;
       end else if (runs(sc[0].kind)) begin
-        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift)
-                           + sum_t'(prod[10]) + sum_t'(prod[11]);
-        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift)
-                           + sum_t'(prod[12]) + sum_t'(prod[13]);
+        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift) + pair_r;
+        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift) + pair_i;
       end
     end
-    if (phase == 3'd1) begin
+    if (phase == 3'd2) begin
       if (sc[1].kind == SLOT_INIT)
         spec_ring[1].w <= '0;
       else if (runs(sc[1].kind))
-        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift)
-                          + sum_t'(prod[12]) + sum_t'(prod[13]);
+        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift) + pair_r;
     end
   end
 
   // TAIL STATE
   assign tail_p        = pos[0];
-  assign tail_taps     = tap_moved;
-  assign tail_spectrum = spec_ring[3];
+  assign tail_taps     = tap_ring[0];
+  assign tail_spectrum = spec_ring[0];
 
 endmodule
