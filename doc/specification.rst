@@ -1,5 +1,6 @@
 Specification
-======
+=============
+
 .. toctree::
    :maxdepth: 2
 
