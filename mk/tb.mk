@@ -29,7 +29,7 @@ TB_TRACKER := $(if $(wildcard model/src/tracker/tracker.h),-DTB_TRACKER_MODEL)
 
 TB_VFLAGS := --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-  -CFLAGS "-O2 -std=c++17 -I$(abspath model/src) -I$(abspath tb/top) $(TB_TRACKER)" \
+  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath tb/top) $(TB_TRACKER)" \
   '+define+TB_STAND_INS="$(or $(subst $(space),$(comma),$(notdir $(TB_STUBS))),none)"'  \
   -LDFLAGS "$(abspath $(MODEL_LIB))"
 TB_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)

@@ -268,7 +268,7 @@ struct Bench {
     // and the configuration rows it fetched.
     std::vector<jc::GroupEstimator> estimators;
     std::array<jc::ChainTarget, 32> rows{};
-    std::array<jc::EstJob, 8> running{};
+    std::map<std::pair<int, unsigned>, jc::EstJob> running;   // by group and event
 #endif
 
     bool planted(const std::string& check) const { return plants.count(check) != 0; }
@@ -560,12 +560,12 @@ void compare_model(const codec::EstimateRecord& r)
         reset_model();
     int group = int(r.chain) / 4;
     int index = int(r.chain) % 4;
-    const jc::EstJob& job = b.running[size_t(group)];
-    if (job.event_id != r.event) {
-        b.checks.fail("est_model", format("record of chain %u event %u while its group runs event %u", r.chain,
-                                          r.event, unsigned(job.event_id)));
+    auto found = b.running.find({group, r.event});
+    if (found == b.running.end()) {
+        b.checks.fail("est_model", format("record of chain %u event %u without its job", r.chain, r.event));
         return;
     }
+    const jc::EstJob& job = found->second;
 
     std::array<int16_t, 512> x_re{}, x_im{}, y_re{}, y_im{};
     auto it = b.frame_index.find({r.event, r.chain});
@@ -879,7 +879,9 @@ void tb_job(double now, int group, int event, int carrier, int bits, unsigned lo
     (void)spectrum;
     Job job{group, unsigned(event), bits & 15, now};
 #ifdef TB_TRACKER_MODEL
-    jc::EstJob& fields = bench->running[size_t(group)];
+    // The next job may start before the last record of the one before, so
+    // jobs are kept by event.
+    jc::EstJob& fields = bench->running[{group, unsigned(event)}];
     fields = jc::EstJob();
     fields.event_id = uint16_t(event);
     fields.carrier = carrier;
