@@ -135,6 +135,14 @@ makes the testbench plant a wrong expectation or a corrupted input for each
 named check. The CI test ``tb_plant`` requires each listed check to pass in
 the clean run of its case and fail in the planted run.
 
+The CI test ``tb_checker`` drives the same checks without Verilator. It
+takes the full-run case, feeds the deframer bus, jobs, records, correction
+lanes and RGMII cycles that a correct design would give, made from the
+model's encoders and estimator, and requires a clean run with no failure.
+It then plants each of 28 checks in turn and requires each planted run to
+fail. This covers the checks on outputs that a unit still missing from the
+top level would leave without data.
+
 Cases
 ~~~~~
 

@@ -140,6 +140,7 @@ struct Case {
         {"cfg_at_us", 340},
         {"history_chain", -1},
         {"history_at_us", 400},
+        {"hold_windows", -1},
     };
     int events = 3;
     int stall_words = 40;           // most idle words added after a frame
@@ -179,6 +180,7 @@ struct Job {
     int present;
     double time;
     bool done = false;
+    bool aborted = false;       // an est reset ended it
 };
 
 struct Record {
@@ -186,6 +188,7 @@ struct Record {
     double time;
     bool sent = false;
     bool streamed = false;
+    bool enabled = true;
 };
 
 struct Window {
@@ -217,6 +220,7 @@ struct Bench {
     // jobs and records
     std::vector<Job> jobs;
     std::vector<Job> offers;
+    std::array<bool, 32> enabled{};     // as the estimator last fetched it
     struct Deferred {
         std::string name;
         std::string message;
@@ -244,6 +248,7 @@ struct Bench {
     std::vector<codec::RgmiiCycle> rgmii;
     std::map<uint16_t, uint32_t> counters;
     size_t streamed_records = 0;
+    size_t stream_next = 0;
     int raw_parts = 0;
     int udp_frames = 0;
 
@@ -382,8 +387,11 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // One exciting window ends the hold, so that the targets show in the
+    // corrections within the run.
     if (name == "tb_cfg_every_window") {
         c.events = 5;
+        c.params["hold_windows"] = 1;
         c.params["commits"] = 6;
         c.params["end_us"] = 1450;
         return true;
@@ -391,6 +399,7 @@ bool make_case(const std::string& name, Case& c)
 
     if (name == "tb_cfg_double_commit") {
         c.events = 4;
+        c.params["hold_windows"] = 1;
         c.params["commits"] = 2;
         c.params["cfg_at_us"] = 400;
         c.params["end_us"] = 1250;
@@ -548,7 +557,10 @@ void check_targets(const codec::EstimateRecord& r)
 void reset_model()
 {
     Bench& b = *bench;
-    b.estimators.assign(8, jc::GroupEstimator());
+    jc::EstConfig config;
+    if (param("hold_windows") >= 0)
+        config.hold_windows = int(param("hold_windows"));
+    b.estimators.assign(8, jc::GroupEstimator(config));
     for (int g = 0; g < 8; ++g)
         b.estimators[size_t(g)].power_up(&b.rows[size_t(4 * g)]);
 }
@@ -657,7 +669,7 @@ void finish_rgmii(double now)
 
         codec::UdpPacket packet;
         if (bench->planted("udp_frame") && bench->udp_frames == 2)
-            frame[14] = 0x46;
+            frame[14] = 0x55;
         codec::UdpResult result = codec::parse_udp_frame(frame.data(), frame.size(), packet);
         bench->checks.expect("udp_frame", result == codec::UdpResult::ok,
                              format("frame %d: %s", bench->udp_frames, codec::udp_result_name(result)));
@@ -721,14 +733,31 @@ void finish_rgmii(double now)
                 continue;
             }
             for (const codec::EstimateRecord& record : records) {
-                size_t i = bench->streamed_records++;
-                codec::EstimateRecord want = i < bench->records.size() ? bench->records[i].record : record;
+                // Records lost in a reset leave a gap in the stream, judged
+                // against the reset windows at the end.
+                size_t i = bench->stream_next;
+                size_t j = i;
+                while (j < bench->records.size() &&
+                       !(bench->records[j].record.event == record.event &&
+                         bench->records[j].record.chain == record.chain))
+                    j++;
+                bench->streamed_records++;
+                if (j == bench->records.size()) {
+                    bench->checks.fail("udp_estimates", format("streamed record of event %u chain %u was never formed",
+                                                               record.event, record.chain));
+                    continue;
+                }
+                if (j > i)
+                    defer("udp_estimates", false,
+                          format("%zu records before event %u chain %u missing from the stream", j - i, record.event,
+                                 record.chain),
+                          now, bench->records[i].time);
+                codec::EstimateRecord want = bench->records[j].record;
                 want.gain = int16_t(want.gain ^ bench->plant("udp_estimates"));
-                bool same = i < bench->records.size() && want == record;
-                bench->checks.expect("udp_estimates", same,
-                                     format("streamed record %zu (event %u chain %u) is not the record the "
-                                            "estimator gave",
-                                            i, record.event, record.chain));
+                bench->checks.expect("udp_estimates", want == record,
+                                     format("streamed record of event %u chain %u is not the record the estimator gave",
+                                            record.event, record.chain));
+                bench->stream_next = j + 1;
             }
         }
     }
@@ -798,9 +827,10 @@ void tb_dfr(double now, int flags, int chain, int carrier, int event, int slot, 
     tb::Checks& checks = bench->checks;
 
     if (start) {
-        if (bench->current && (!bench->current->done || (bench->planted("dfr_order") && chain == 7)))
-            checks.fail("dfr_order", format("frame of event %u chain %u started before the last one ended",
-                                            unsigned(event), unsigned(chain)));
+        checks.expect("dfr_order",
+                      !(bench->current && (!bench->current->done || (bench->planted("dfr_order") && chain == 7))),
+                      format("frame of event %u chain %u started before the last one ended", unsigned(event),
+                             unsigned(chain)));
         auto it = bench->frame_index.find({unsigned(event), unsigned(chain)});
         if (it == bench->frame_index.end()) {
             checks.fail("dfr_header", format("header of event %d chain %d at %.3f us was never sent", event, chain,
@@ -952,6 +982,7 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
     r.skipped = uint16_t(skipped);
     r.p_diag_max = uint32_t(p_diag_max);
     bench->records.push_back({r, now});
+    bench->records.back().enabled = bench->enabled[size_t(chain & 31)];
 
     // A record belongs to a job of its group that is running.
     bool in_job = false;
@@ -967,7 +998,7 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
                              format("idle window of event %d chain %d moved the lag or re-acquired (flags %02x)",
                                     event, chain, flags));
     if (bench->settings.lag > 0 && (flags & codec::flag_updated)) {
-        int want = bench->settings.lag + 2 + bench->plant("skip_count");
+        int want = std::max(std::abs(bench->settings.lag) + 1, 2) + bench->plant("skip_count");
         bench->checks.expect("skip_count", skipped == want,
                              format("event %d chain %d skipped %d updates, lag %d gives %d", event, chain, skipped,
                                     bench->settings.lag, want));
@@ -1029,6 +1060,8 @@ void tb_est_reset(double now)
 {
     std::printf("tb: est_rst_n asserted at %.3f us\n", now / 1000);
     bench->current = nullptr;
+    for (const auto& [group, index] : bench->open_job)
+        bench->jobs[index].aborted = true;
     bench->open_job.clear();
 #ifdef TB_TRACKER_MODEL
     bench->estimators.clear();
@@ -1039,6 +1072,7 @@ void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int 
 {
     (void)now;
     (void)group;
+    bench->enabled[size_t(chain & 31)] = enable != 0;
 #ifdef TB_TRACKER_MODEL
     jc::ChainTarget& row = bench->rows[size_t(chain & 31)];
     row.enable = enable != 0;
@@ -1200,15 +1234,18 @@ void check_estimates()
             found = found || (job.event == key.first && job.group == key.second);
         bool in_reset = false;
         for (const Window& w : b.tolerated)
-            in_reset = in_reset || w.why.find("domain 1") != std::string::npos;
+            in_reset = in_reset || w.why.find("domain 1") != std::string::npos ||
+                       w.why.find("domain 2") != std::string::npos;
         if (!found && in_reset)
             continue;
         b.checks.expect("job_missing", found != b.planted("job_missing"),
                         format("no job for group %d event %u with %d good frames", key.second, key.first, count));
     }
 
-    // Every job gives one record per chain.
+    // Every job gives one record per chain, unless an est reset ended it.
     for (const Job& job : b.jobs) {
+        if (job.aborted)
+            continue;
         int seen = 0;
         for (const Record& r : b.records)
             if (r.record.event == job.event && int(r.record.chain) / 4 == job.group)
@@ -1219,11 +1256,13 @@ void check_estimates()
             for (const Record& r : b.records)
                 if (r.record.event == job.event && int(r.record.chain) / 4 == job.group)
                     b.checks.expect("record_flags",
-                                    bool(r.record.flags & codec::flag_no_window) !=
-                                        (bool(job.present >> (r.record.chain % 4) & 1) != b.planted("record_flags")),
-                                    format("chain %u event %u no_window flag %d, present %d", r.record.chain,
-                                           r.record.event, int(bool(r.record.flags & codec::flag_no_window)),
-                                           job.present >> (r.record.chain % 4) & 1));
+                                    bool(r.record.flags & codec::flag_no_window) ==
+                                        (!(job.present >> (r.record.chain % 4) & 1) || !r.enabled ||
+                                         b.planted("record_flags")),
+                                    format("chain %u event %u no_window flag %d, present %d, enabled %d",
+                                           r.record.chain, r.record.event,
+                                           int(bool(r.record.flags & codec::flag_no_window)),
+                                           job.present >> (r.record.chain % 4) & 1, int(r.enabled)));
     }
 
     if (b.records.empty())
@@ -1295,9 +1334,12 @@ void check_corrections()
         }
     }
 
-    // Every record reaches the output, unless a reset took it.
+    // Every record with a window reaches the output, unless a reset took it.
+    // A frozen slot's record gives no correction.
     bool skip_first = b.planted("cor_missing");
     for (const Record& r : b.records) {
+        if (r.record.flags & codec::flag_no_window)
+            continue;
         bool sent = false;
         for (const auto& [correction, time] : b.corrections) {
             bool same = !correction.repeat && correction.chain == r.record.chain && correction.event == r.record.event;
@@ -1317,7 +1359,7 @@ void check_corrections()
             b.checks.pass("cor_missing");
     }
 
-    // Complete events leave 32 fresh corrections.
+    // Complete events leave a fresh correction for every chain enabled.
     std::map<unsigned, int> good;
     for (const Frame& f : b.frames)
         if (f.ok)
@@ -1329,9 +1371,13 @@ void check_corrections()
         bool in_reset = false;
         for (const Window& w : b.tolerated)
             in_reset = in_reset || w.why.find("domain") != std::string::npos;
+        int enabled = 0;
+        for (const Record& r : b.records)
+            enabled += r.record.event == event && !(r.record.flags & codec::flag_no_window);
         if (count == 32 && !in_reset)
-            b.checks.expect("cor_event", seen == 32 + b.plant("cor_event"),
-                            format("event %u had 32 good frames and %d fresh corrections", event, seen));
+            b.checks.expect("cor_event", seen == 32 + b.plant("cor_event") && enabled == 32,
+                            format("event %u had 32 good frames, %d records with a window and %d fresh corrections",
+                                   event, enabled, seen));
     }
 
     // Centring: data changes on the falling edge, so both margins are near

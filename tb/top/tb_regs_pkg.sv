@@ -31,7 +31,8 @@ package tb_regs_pkg;
 
   // GROUPS AND ESTIMATORS
   localparam shortint unsigned A_GROUP_TIMEOUT = 16'h0200;
-  localparam shortint unsigned A_EST_FORGET    = 16'h0280;
+  localparam shortint unsigned A_EST_LAMBDA    = 16'h0280;
+  localparam shortint unsigned A_EST_HOLD      = 16'h0282;
 
   // CORRECTIONS
   localparam shortint unsigned A_COR_CONTROL = 16'h0300;

@@ -359,6 +359,8 @@ module tb_top;
     spi_write(A_UDP_CONTROL, {19'd0, 5'(int'(tb_param("raw_chain"))), 6'd0, 2'b11});
     spi_write(A_PHY_CONTROL, 32'h1);
 
+    if (tb_param("hold_windows") >= 0.0) spi_write(A_EST_HOLD, 32'(int'(tb_param("hold_windows"))));
+
     // Every chain enabled with the targets of commit 0.
     write_targets(0, 0, 32);
     commit_targets(0, 0, 32);
@@ -422,6 +424,13 @@ module tb_top;
     check("reset_recovery", spi_status[ST_ERROR] == 1'b0,
           $sformatf("access to 0x%04x after domain %0d recovered set the error (status 0x%02x)", probe, domain,
                     spi_status));
+
+    // An est reset clears the configuration table, so every chain is
+    // disabled until the table is written and committed again.
+    if (domain == DOMAIN_EST) begin
+      write_targets(0, 0, 32);
+      commit_targets(0, 0, 32);
+    end
     tb_reset_window(start, $realtime, domain);
   endtask
 
