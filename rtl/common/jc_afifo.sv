@@ -33,76 +33,81 @@ module jc_afifo #(
   logic [WIDTH-1:0] mem [2**AW];
 
   // POINTERS
-  logic [AW:0] wr_bin, wr_gray, rd_gray_w, rd_bin_w;
-  logic [AW:0] wr_bin_next;
-  logic [AW:0] rd_bin, rd_gray, wr_gray_r, rd_bin_next;
+  // Each side keeps its pointer plus one ready, and registers its flag from
+  // the next pointer. No adder or flag compare then sits between a flag and
+  // the pointer it moves.
+  logic [AW:0] wr_bin, wr_inc, wr_gray, rd_gray_w, rd_bin_w;
+  logic [AW-1:0] rd_addr;
+  logic [AW:0] rd_inc, rd_gray, rd_gray_inc, wr_gray_r;
+  logic        wr_push;
+  logic        rd_pop;
+  logic        full_reg;
+  logic        empty_reg;
+
+  function automatic logic [AW:0] gray(input logic [AW:0] b);
+    return b ^ (b >> 1);
+  endfunction
 
   // WRITE SIDE
-  // The incremented pointer is formed ahead and loaded through the enable, so
-  // full reaches the pointer without passing the adder. The RAM write is
-  // registered, and the pointer seen by the read side is delayed to match, so
-  // full never drives the RAM's write enable.
-  logic             wr_take;
-  logic             wr_pending;
-  logic [AW-1:0]    wr_addr_q;
-  logic [WIDTH-1:0] wr_data_q;
-  logic [AW:0]      wr_gray_pub;
-
-  assign wr_take     = wr_en && !wr_full;
-  assign wr_bin_next = wr_bin + (AW+1)'(1);
+  assign wr_push = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_ok_n)
     if (!wr_ok_n) begin
-      wr_bin      <= '0;
-      wr_gray     <= '0;
-      wr_gray_pub <= '0;
-      wr_pending  <= 1'b0;
+      wr_bin   <= '0;
+      wr_inc   <= (AW+1)'(1);
+      wr_gray  <= '0;
+      full_reg <= 1'b0;
     end else begin
-      if (wr_take) begin
-        wr_bin  <= wr_bin_next;
-        wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+      if (wr_push) begin
+        wr_bin  <= wr_inc;
+        wr_inc  <= wr_inc + (AW+1)'(1);
+        wr_gray <= gray(wr_inc);
       end
-      wr_gray_pub <= wr_gray;
-      wr_pending  <= wr_take;
+      if (wr_push)
+        full_reg <= (wr_inc[AW] != rd_bin_w[AW]) && (wr_inc[AW-1:0] == rd_bin_w[AW-1:0]);
+      else
+        full_reg <= (wr_bin[AW] != rd_bin_w[AW]) && (wr_bin[AW-1:0] == rd_bin_w[AW-1:0]);
     end
 
-  always_ff @(posedge wr_clk) begin
-    wr_addr_q <= wr_bin[AW-1:0];
-    wr_data_q <= wr_data;
-    if (wr_pending) mem[wr_addr_q] <= wr_data_q;
-  end
+  always_ff @(posedge wr_clk)
+    if (wr_push) mem[wr_bin[AW-1:0]] <= wr_data;
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_rd (
     .clk(wr_clk), .rst_n(wr_ok_n), .d(rd_gray), .q(rd_gray_w)
   );
 
-  always_comb begin
-    rd_bin_w[AW] = rd_gray_w[AW];
-    for (int i = AW-1; i >= 0; i--) rd_bin_w[i] = rd_bin_w[i+1] ^ rd_gray_w[i];
-  end
+  // Each bit is its own reduction, to avoid a ripple through all bits.
+  always_comb
+    for (int i = 0; i <= AW; i++) rd_bin_w[i] = ^(rd_gray_w >> i);
 
   assign wr_level = wr_bin - rd_bin_w;
-  // Full is taken from the Gray pointers directly, which keeps the binary
-  // conversion and subtraction out of the write pointer's own loop.
-  assign wr_full  = !wr_ok_n || (wr_gray == {~rd_gray_w[AW:AW-1], rd_gray_w[AW-2:0]});
+  assign wr_full  = !wr_ok_n || full_reg;
 
   // READ SIDE
-  assign rd_bin_next = rd_bin + (AW+1)'(1);
+  assign rd_pop = rd_en && !rd_empty;
 
   always_ff @(posedge rd_clk or negedge rd_ok_n)
     if (!rd_ok_n) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else if (rd_en && !rd_empty) begin
-      rd_bin  <= rd_bin_next;
-      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_addr     <= '0;
+      rd_inc      <= (AW+1)'(1);
+      rd_gray     <= '0;
+      rd_gray_inc <= gray((AW+1)'(1));
+      empty_reg   <= 1'b1;
+    end else begin
+      if (rd_pop) begin
+        rd_addr     <= rd_inc[AW-1:0];
+        rd_inc      <= rd_inc + (AW+1)'(1);
+        rd_gray     <= rd_gray_inc;
+        rd_gray_inc <= gray(rd_inc + (AW+1)'(1));
+      end
+      empty_reg <= rd_pop ? (rd_gray_inc == wr_gray_r) : (rd_gray == wr_gray_r);
     end
 
   jc_sync_bits #(.WIDTH(AW+1)) sync_wr (
-    .clk(rd_clk), .rst_n(rd_ok_n), .d(wr_gray_pub), .q(wr_gray_r)
+    .clk(rd_clk), .rst_n(rd_ok_n), .d(wr_gray), .q(wr_gray_r)
   );
 
-  assign rd_empty = !rd_ok_n || (wr_gray_r == rd_gray);
-  assign rd_data  = mem[rd_bin[AW-1:0]];
+  assign rd_empty = !rd_ok_n || empty_reg;
+  assign rd_data  = mem[rd_addr];
 
 endmodule

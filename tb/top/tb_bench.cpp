@@ -392,6 +392,7 @@ bool make_case(const std::string& name, Case& c)
     if (name == "tb_cfg_every_window") {
         c.events = 5;
         c.params["hold_windows"] = 1;
+        c.window = [](const link::FrameHeader& header) { return tb::delayed_window(header, 0, 1500); };
         c.params["commits"] = 6;
         c.params["end_us"] = 1450;
         return true;
@@ -400,6 +401,7 @@ bool make_case(const std::string& name, Case& c)
     if (name == "tb_cfg_double_commit") {
         c.events = 4;
         c.params["hold_windows"] = 1;
+        c.window = [](const link::FrameHeader& header) { return tb::delayed_window(header, 0, 1500); };
         c.params["commits"] = 2;
         c.params["cfg_at_us"] = 400;
         c.params["end_us"] = 1250;
@@ -409,7 +411,7 @@ bool make_case(const std::string& name, Case& c)
     if (name == "tb_history_dump") {
         c.events = 6;
         c.params["history_chain"] = 9;
-        c.params["history_at_us"] = 740;
+        c.params["history_at_us"] = 950;
         c.params["end_us"] = 1550;
         return true;
     }
