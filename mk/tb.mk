@@ -60,7 +60,8 @@ $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
 # planted wrong.
 TB_PLANTS := \
   tb_smoke:dfr_header,dfr_rows,dfr_outcome,dfr_order,job_present,job_done,job_missing,records,record_flags,record_job,est_model,cor_frame,cor_gap,cor_fresh,cor_repeat,cor_missing,cor_event,cor_latency,cor_centre,udp_wire,udp_frame,udp_address,udp_counter,udp_raw,udp_raw_count,udp_estimates,udp_estimate_count,spi_id,spi_configure,cfg_write,cfg_commit \
-  tb_cfg_every_window:cfg_consistent,cfg_order \
+  tb_cfg_every_window:cfg_consistent \
+  tb_cfg_every_window:cfg_order \
   tb_corrupt:dfr_missing \
   tb_crc_mid_group:job_offer \
   tb_clock_gap:link_loss,relock_time,resume \

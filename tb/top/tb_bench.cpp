@@ -670,7 +670,7 @@ void finish_rgmii(double now)
             continue;
 
         codec::UdpPacket packet;
-        if (bench->planted("udp_frame") && bench->udp_frames == 2)
+        if (bench->planted("udp_frame") && bench->udp_frames == 3)
             frame[14] = 0x55;
         codec::UdpResult result = codec::parse_udp_frame(frame.data(), frame.size(), packet);
         bench->checks.expect("udp_frame", result == codec::UdpResult::ok,
