@@ -184,9 +184,15 @@ module tb_top;
     end
   end
 
-  // Link state is reported as frame lock in bit 0 and trained lanes in bit 1.
-  always @(dut.link.link_up or dut.link_stat.trained)
-    tb_link_state($realtime, int'({dut.link_stat.trained, dut.link.link_up}));
+  // Link state is reported as frame lock in bit 0 and trained lanes in bit 1,
+  // sampled on ctl_clk, where the trained flag lives.
+  logic [1:0] link_state = 2'b11;
+
+  always @(posedge dut.ctl_clk)
+    if ({dut.link_stat.trained, dut.link.link_up} != link_state) begin
+      link_state = {dut.link_stat.trained, dut.link.link_up};
+      tb_link_state($realtime, int'(link_state));
+    end
 
   // INTERNAL BUSES
   // Sampled at est_clk edges, so every value is the one its consumer takes.
