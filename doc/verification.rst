@@ -49,8 +49,10 @@ Stimulus
   UDP addresses and ports, enables both streams with chain 5 on the raw
   stream, releases the PHY and writes and commits the targets of all 32
   chains, all before the first frame.
-- Windows are the model's pseudo-random pairs, except in the lag and idle
-  cases (see the case table).
+- Windows are the model's pseudo-random pairs, except in the lag, idle and
+  configuration cases (see the case table).
+- After an est reset the testbench writes and commits the table again,
+  because the reset clears it and leaves every chain disabled.
 
 Checks
 ~~~~~~
@@ -78,13 +80,14 @@ those faults.
        with a good frame of a group must give that group a job.
    * - ``records``, ``record_flags``, ``record_job``
      - Four records per job, with ``no_window`` exactly on the chains not
-       present
+       present or disabled in the row the estimator fetched
    * - ``est_model``
      - Every record with the model's group estimator, run on the design's own
        jobs and the configuration rows the estimator fetched
    * - ``skip_count``, ``idle_state``
-     - Lag case: lag plus two skipped updates per fitted window. Idle case: no
-       lag move and no re-acquisition.
+     - Lag case: ``max(|L|+1, 2)`` skipped updates per fitted window, as the
+       estimator chapter gives (the plan's "lag plus two" counts one too
+       many). Idle case: no lag move and no re-acquisition.
    * - ``cfg_consistent``, ``cfg_order``, ``cfg_double_commit``,
        ``cfg_write``, ``cfg_commit``
      - Every correction equals a committed target minus the estimate, with
@@ -99,8 +102,10 @@ those faults.
        the rising edge of ``cor_clk_out``
    * - ``cor_fresh``, ``cor_missing``, ``cor_event``, ``cor_repeat``
      - Each fresh correction equals its record (values, carrier, held flag),
-       every record leaves as a correction, a complete event leaves 32, and a
-       repeat carries the chain's last fresh correction
+       every record with a window leaves as a correction, a complete event
+       leaves 32, and a repeat carries the chain's last fresh correction. A
+       record with ``no_window`` gives no correction, which is what
+       ``jc_collect`` does. No chapter of the specification states it yet.
    * - ``cor_latency``
      - The last bit of each fresh correction leaves within 500 µs of the end
        of its window's capture
@@ -206,8 +211,13 @@ review that the case covers.
    * - ``tb_cfg_double_commit``
      - A commit of chain 0, then a commit of chain 1
      - S3
+
+Both configuration cases send fitted windows (the feedback is the reference
+at half amplitude, lag 0) and set the hold to one window, so that the targets
+reach the corrections within the run. A held correction repeats the last one
+before the chain's reset and is left out of ``cfg_consistent``.
    * - ``tb_history_dump``
-     - Chain 9's whole ring read in one 410 µs burst from 740 µs, while
+     - Chain 9's whole ring read in one 410 µs burst from 950 µs, while
        records keep coming
      - 8
 

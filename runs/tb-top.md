@@ -1,0 +1,84 @@
+# Top-level testbench runs
+
+These runs are the first of the top-level testbench on the whole design. They were made on the `verif` branch at commit 804d0b4 (testbench commit 3f0e0d5 for the plant and release runs below), built by `make tb-build` with Verilator 5.046 and no stand-ins. The branch carries the work of the other units merged at these commits: main c3ed42e, top 231fff3, link 92cedbc, out 6220480, group 8889ae2, rls ced79ae, numerics ccfc86b, ctl dfe03c1.
+
+```
+make tb-build
+make -k -j2 test-tb_smoke test-tb_stall ... test-tb_history_dump    # the 19 cases
+make test-tb_plant test-tb_xcheck test-tb_checker test-tb_coverage_report
+```
+
+Every case ran with seed 1 and random initial values (`+verilator+rand+reset+2`).
+
+## Results
+
+The wall time is one case on one core, with a second case running beside it. Latency is from the end of a window's capture to the last bit of its correction, and backlog from the end of a group's last frame to the estimator taking the job.
+
+| Case | Wall time | Fresh corrections | Worst latency (us) | Peak backlog (us) | Failing checks |
+|---|---|---|---|---|---|
+| tb_smoke | 20 s | 96 | 362.0 | 57.1 | |
+| tb_stall | 21 s | 128 | 367.5 | 65.4 | |
+| tb_drift | 25 s | 96 | 362.2 | 57.3 | |
+| tb_corrupt | 18 s | 95 | 362.0 | 57.1 | |
+| tb_crc_mid_group | 25 s | 125 | 370.0 | 65.3 | |
+| tb_large_lag | 19 s | 96 | 362.0 | 57.1 | est_model |
+| tb_idle_1ms | 29 s | 224 | 393.9 | 88.8 | |
+| tb_slip_data_lane | 25 s | 101 | 354.2 | 65.0 | |
+| tb_slip_frame_lane | 19 s | 101 | 354.2 | 65.0 | |
+| tb_clock_gap | 25 s | 101 | 354.2 | 65.0 | |
+| tb_reset_link | 25 s | 106 | 354.2 | 65.0 | reset_refused |
+| tb_reset_est | 32 s | 36 | 362.5 | 57.2 | |
+| tb_reset_cor | 24 s | 120 | 370.0 | 65.3 | |
+| tb_reset_eth | 27 s | 128 | 370.0 | 65.3 | |
+| tb_reset_ctl | 29 s | 32 | 354.3 | 49.4 | |
+| tb_relock_worst_phase | 60 s | 388 | 425.9 | 129.1 | |
+| tb_cfg_every_window | 27 s | 160 | 378.0 | 73.0 | est_model |
+| tb_cfg_double_commit | 25 s | 128 | 370.0 | 65.3 | est_model |
+| tb_history_dump | 25 s | 192 | 385.9 | 80.9 | |
+
+Relock after a link fault, measured from the slip or from the clock's return to trained lanes:
+
+| Case | Relock (us) | First frame after relock done (us after the fault) |
+|---|---|---|
+| tb_slip_data_lane | 115.0 | 131.3 |
+| tb_slip_frame_lane | 115.0 | 131.3 |
+| tb_clock_gap | 114.9 | 131.2 |
+| tb_relock_worst_phase | 117.7 | 834.1 (event 12 chain 0, after the uplink gap) |
+
+In the worst-phase case the training ended just after the last frame of the burst (event 11, chain 31) had started, so that frame was lost and the next one came after the uplink gap. Resuming took 834.1 us, inside the 1 ms of the requirements. With the 250 us relock budget instead of the 117.7 us seen here, the budget chapter's 970.9 us follows.
+
+## What failed and why
+
+**Estimates read zero.** In every case whose windows fit (lag 20 in `tb_large_lag`, lag 0 in the two configuration cases) the design's gain, phase and delay are 0 where the model gives -6264, near 0 and 20480 (or 0). The estimator's RTL notes say that the extraction is not built yet, so every fit reads as void. The records otherwise agree with the model: flags, lag, skipped updates (21 at lag 20 and 2 at lag 0, as the estimator chapter gives) and P exponent. In the cases with pseudo-random windows every record equals the model's bit for bit (96 of 96 in `tb_smoke`).
+
+```
+FAIL est_model                96 of 96
+     chain 0 event 0: design gain 0 phase 0 delay 0 flags a4 lag 20 skipped 21 p_exp 1, model -6264 1 20480 a4 20 21 1
+```
+
+**A link reset does not show in the status byte.** The control unit drives the link's software reset through `link_cfg.hold`, which restarts the link, but its status bit and its refusal follow `link_arst_n`, which only `clocks_cfg.link` moves and which the control unit never sets. An access to a link register during the reset is therefore taken, with the status byte at 0x00. The link itself restarts and retrains in 97 us after the release.
+
+```
+FAIL reset_refused            2 of 2
+     status byte 0x00 during the reset of domain 0
+     access to 0x0120 during the reset left no sticky error (status 0x00)
+```
+
+**Raw windows dropped after the second (fixed on this branch).** The first full runs used the link branch's `jc_afifo`, whose Gray-compare full flag selects `rd_gray_w[AW-2:0]` and is wrong at `AW = 1`. The UDP streamer's raw descriptor queue has `AW = 1`, so after two windows it read full forever and every later raw window was dropped (46 of 48 in the full-length run, `raw_dropped` 46 in the control unit). With the correction transmitter's version of `jc_afifo` all raw windows arrive and match the model. The two versions must be reconciled on main. Yosys rejects the link version at `AW = 1` as well.
+
+| `jc_afifo` version | tb_smoke raw parts | raw windows dropped |
+|---|---|---|
+| link branch (e11917b) | 8 of 12 | 1 |
+| correction transmitter branch (a6e780b) | 12 of 12 | 0 |
+
+**Power-up with random values (fixed on this branch).** With `+verilator+rand+reset+2` the reset synchronizers came up released, because every domain reset is held low from time zero and so never sees a falling edge. In the first `est_clk` cycle the group scheduler's assertion "correlator finished while idle" fired on random state. `jc_reset_sync` now starts its chain at zero, as the device's flops do after configuration.
+
+**Four-state run.** `tb_xcheck` fails before simulating. Yosys (slang) stops on two errors that Verilator accepts: the `jc_afifo` range above, and the control unit's `est_stat` port, which is still a placeholder struct of 2 bits while the estimator's `est_stat_t` has 9. The same errors will stop the synthesis of the whole design. The check ran and passed on the earlier build with stand-ins for the estimator and control units (no unknown control output from 8 to 40 us, 19,794 samples), and failed as planted when sampled from time zero.
+
+## Not run or not checked
+
+- The plant runs, the coverage run and the full-length run are reported in their own sections below once done.
+- CI time: the 19 cases take 500 s on one core, the planted runs about 150 s more and the build about 90 s. That is over the 8 minutes aimed at unless `make test` runs with `-j2`.
+- For software resets the first SPI access after the release comes about 3 us later, since the release is itself an SPI write. Only the board reset has an access in the first `ctl_clk` cycle after it.
+- The correlator's results in each job (excitation, peak lag) are taken from the design and are not compared with the model's correlator here. The group's own testbench compares them.
+- The testbench never changes the capture offset, the carrier or the frame numbering, and sends no narrowband or two-block traffic.
