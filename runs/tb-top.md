@@ -1,6 +1,6 @@
 # Top-level testbench runs
 
-These runs are the first of the top-level testbench on the whole design. They were made on the `verif` branch at commit 804d0b4 (testbench commit 3f0e0d5 for the plant and release runs below), built by `make tb-build` with Verilator 5.046 and no stand-ins. The branch carries the work of the other units merged at these commits: main c3ed42e, top 231fff3, link 92cedbc, out 6220480, group 8889ae2, rls ced79ae, numerics ccfc86b, ctl dfe03c1.
+These runs are the first of the top-level testbench on the whole design. The cases were run on the `verif` branch at commit 804d0b4 and the planted runs at 7e0b637, built by `make tb-build` with Verilator 5.046 and no stand-ins. The branch carries the work of the other units merged at these commits: main c3ed42e, top 231fff3, link 92cedbc, out 6220480, group 8889ae2, rls ced79ae, numerics ccfc86b, ctl dfe03c1.
 
 ```
 make tb-build
@@ -75,9 +75,12 @@ FAIL reset_refused            2 of 2
 
 **Four-state run.** `tb_xcheck` fails before simulating. Yosys (slang) stops on two errors that Verilator accepts: the `jc_afifo` range above, and the control unit's `est_stat` port, which is still a placeholder struct of 2 bits while the estimator's `est_stat_t` has 9. The same errors will stop the synthesis of the whole design. The check ran and passed on the earlier build with stand-ins for the estimator and control units (no unknown control output from 8 to 40 us, 19,794 samples), and failed as planted when sampled from time zero.
 
+## Planted runs
+
+`tb_plant` passed in 398 s: each of the 48 checks passed in the clean run of its case and failed in the planted run. `tb_checker` passed in 22 s: the clean synthetic run had no failure and each of its 28 planted checks failed. `tb_coverage_report` passed and failed as planted.
+
 ## Not run or not checked
 
-- The plant runs, the coverage run and the full-length run are reported in their own sections below once done.
 - CI time: the 19 cases take 500 s on one core, the planted runs about 150 s more and the build about 90 s. That is over the 8 minutes aimed at unless `make test` runs with `-j2`.
 - For software resets the first SPI access after the release comes about 3 us later, since the release is itself an SPI write. Only the board reset has an access in the first `ctl_clk` cycle after it.
 - The correlator's results in each job (excitation, peak lag) are taken from the design and are not compared with the model's correlator here. The group's own testbench compares them.
