@@ -79,6 +79,28 @@ FAIL reset_refused            2 of 2
 
 `tb_plant` passed in 398 s: each of the 48 checks passed in the clean run of its case and failed in the planted run. `tb_checker` passed in 22 s: the clean synthetic run had no failure and each of its 28 planted checks failed. `tb_coverage_report` passed and failed as planted.
 
+## Release runs
+
+`make tb-full` and `make tb-coverage` ran at commit cff7c55, where the link state is sampled on `ctl_clk`. The full-length run is four DDDSU periods, 48 events and 1,536 windows, with stalls, drift and jitter as in the CI cases. Every check passed, and every one of the 1,536 records equals the model's bit for bit (pseudo-random windows, so no fit reaches the missing extraction).
+
+```
+tb: end of run at 10933.250 us, 1639688 link words sent
+tb: 5353 correction frames, 1536 fresh, worst latency 435.1 us, peak backlog 130.1 us
+tb: control unit counts: raw packets 192
+tb: control unit counts: raw windows dropped 0
+PASS tb_full
+```
+
+The worst latency is 435.1 us against the 500 us of the requirements. The scheduling model gives 390.7 us and a peak backlog of 68.8 us for the same load. The two backlogs are not the same measure: ours runs from the end of a group's last frame to the estimator taking the job, so it also holds the correlation of the group's four windows. We have not yet traced where the other 44 us of latency go.
+
+Line coverage of `rtl/` over the 19 cases and the full run is 95.2% (2,909 of 3,056 lines), over the 90% target. The files under 90% are these. Files that hold only instances (`jc_link_io`, `jc_link_rx`, `jc_cor_tx`, `jc_udp_tx`, `jc_out_ddr`) carry no line points in Verilator and are not in the count.
+
+| File | Lines hit | Lines | Coverage | Why |
+|---|---|---|---|---|
+| rtl/ctl/jc_ctl_mdio.sv | 18 | 40 | 45.0% | no MDIO access in any case |
+| rtl/ctl/jc_ctl_regs.sv | 320 | 363 | 88.2% | registers never written or read |
+| rtl/ctl/jc_ctl_spi.sv | 104 | 117 | 88.9% | no short frame, bad command or late read |
+
 ## Not run or not checked
 
 - CI time: the 19 cases take 500 s on one core, the planted runs about 150 s more and the build about 90 s. That is over the 8 minutes aimed at unless `make test` runs with `-j2`.
