@@ -211,15 +211,15 @@ review that the case covers.
    * - ``tb_cfg_double_commit``
      - A commit of chain 0, then a commit of chain 1
      - S3
+   * - ``tb_history_dump``
+     - Chain 9's whole ring read in one 410 µs burst from 950 µs, while
+       records keep coming
+     - 8
 
 Both configuration cases send fitted windows (the feedback is the reference
 at half amplitude, lag 0) and set the hold to one window, so that the targets
 reach the corrections within the run. A held correction repeats the last one
 before the chain's reset and is left out of ``cfg_consistent``.
-   * - ``tb_history_dump``
-     - Chain 9's whole ring read in one 410 µs burst from 950 µs, while
-       records keep coming
-     - 8
 
 Running
 ~~~~~~~
