@@ -56,7 +56,7 @@ FAIL est_model                96 of 96
      chain 0 event 0: design gain 0 phase 0 delay 0 flags a4 lag 20 skipped 21 p_exp 1, model -6264 1 20480 a4 20 21 1
 ```
 
-**A link reset does not show in the status byte.** The control unit drives the link's software reset through `link_cfg.hold`, which restarts the link, but its status bit and its refusal follow `link_arst_n`, which only `clocks_cfg.link` moves and which the control unit never sets. An access to a link register during the reset is therefore taken, with the status byte at 0x00. The link itself restarts and retrains in 97 us after the release.
+**A link reset does not show in the status byte.** The control unit drives the link's software reset through `link_cfg.hold`, which restarts the link, but its status bit and its refusal follow `link_arst_n`, which only `clocks_cfg.link` moves and which the control unit never sets. An access to a link register during the reset is therefore taken, with the status byte at 0x00. The link itself restarts: in a rerun at cff7c55 its lanes were untrained from 535.8 us, trained again at 627.9 us, about 47 us after the releasing write, and took the next frame at 640.1 us.
 
 ```
 FAIL reset_refused            2 of 2
