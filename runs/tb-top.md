@@ -101,6 +101,15 @@ Line coverage of `rtl/` over the 19 cases and the full run is 95.2% (2,909 of 3,
 | rtl/ctl/jc_ctl_regs.sv | 320 | 363 | 88.2% | registers never written or read |
 | rtl/ctl/jc_ctl_spi.sv | 104 | 117 | 88.9% | no short frame, bad command or late read |
 
+## Build options
+
+We measured the C++ optimization level of the Verilated model on `tb_smoke`, one build job pair and one case at a time, with other work on the machine. `-O2` costs more than five times the build time for 5% of run time, so the testbench stays at `-O1`.
+
+| `-CFLAGS` | Build, `-j 2` | tb_smoke |
+|---|---|---|
+| `-O1` | 2 min 5 s | 23.0 s |
+| `-O2` | 11 min 18 s | 21.8 s |
+
 ## Not run or not checked
 
 - CI time: the 19 cases take 500 s on one core, the planted runs about 150 s more and the build about 90 s. That is over the 8 minutes aimed at unless `make test` runs with `-j2`.
