@@ -1,6 +1,6 @@
 # Top-level testbench runs
 
-These runs are the first of the top-level testbench on the whole design. The cases were run on the `verif` branch at commit 804d0b4 and the planted runs at 7e0b637, built by `make tb-build` with Verilator 5.046 and no stand-ins. The branch carries the work of the other units merged at these commits: main c3ed42e, top 231fff3, link 92cedbc, out 6220480, group 8889ae2, rls ced79ae, numerics ccfc86b, ctl dfe03c1.
+These runs are the first of the top-level testbench on the whole design. The cases were run on the `verif` branch at commit 804d0b4 and the planted runs at 7e0b637, built by `make tb-build` with Verilator 5.046 and no stand-ins. The branch carries the other units' work as merged at these commits: main 4217036, top c1acde5, link 4771be6, out 6220480, group 255866a, rls 1780ea3, numerics d9df421, ctl d2d06ee.
 
 ```
 make tb-build
