@@ -64,7 +64,7 @@ FAIL reset_refused            2 of 2
      access to 0x0120 during the reset left no sticky error (status 0x00)
 ```
 
-**Raw windows dropped after the second (fixed on this branch).** The first full runs used the link branch's `jc_afifo`, whose Gray-compare full flag selects `rd_gray_w[AW-2:0]` and is wrong at `AW = 1`. The UDP streamer's raw descriptor queue has `AW = 1`, so after two windows it read full forever and every later raw window was dropped (46 of 48 in the full-length run, `raw_dropped` 46 in the control unit). With the correction transmitter's version of `jc_afifo` all raw windows arrive and match the model. The two versions must be reconciled on main. Yosys rejects the link version at `AW = 1` as well.
+**Raw windows dropped after the second (fixed on this branch).** The first full runs used the link branch's `jc_afifo`, whose Gray-compare full flag selects `rd_gray_w[AW-2:0]` and is wrong at `AW = 1`. The UDP streamer's raw descriptor queue has `AW = 1`, so after two windows it read full forever and every later raw window was dropped (46 of 48 in the full-length run, `raw_dropped` 46 in the control unit). With the correction transmitter's version of `jc_afifo` all raw windows arrive and match the model. Main already carries the transmitter's version, which is also the one on this branch now. When the link branch is merged, its version must not replace it unless the full flag is fixed for `AW = 1`. Yosys rejects the link version at `AW = 1` as well.
 
 | `jc_afifo` version | tb_smoke raw parts | raw windows dropped |
 |---|---|---|
