@@ -73,7 +73,7 @@ FAIL reset_refused            2 of 2
 
 **Power-up with random values (fixed on this branch).** With `+verilator+rand+reset+2` the reset synchronizers came up released, because every domain reset is held low from time zero and so never sees a falling edge. In the first `est_clk` cycle the group scheduler's assertion "correlator finished while idle" fired on random state. `jc_reset_sync` now starts its chain at zero, as the device's flops do after configuration.
 
-**Four-state run.** `tb_xcheck` fails before simulating. Yosys (slang) stops on two errors that Verilator accepts: the `jc_afifo` range above, and the control unit's `est_stat` port, which is still a placeholder struct of 2 bits while the estimator's `est_stat_t` has 9. The same errors will stop the synthesis of the whole design. The check ran and passed on the earlier build with stand-ins for the estimator and control units (no unknown control output from 8 to 40 us, 19,794 samples), and failed as planted when sampled from time zero.
+**Four-state run.** `tb_xcheck` fails before simulating. Yosys (slang) stops on an error that Verilator accepts with a width warning: the control unit's `est_stat` port is still a placeholder struct of 2 bits, while the estimator's `est_stat_t` has 9. The same error will stop the synthesis of the whole design. With the link branch's `jc_afifo` it also stopped on the reversed range at `AW = 1`. The check ran and passed on the earlier build with stand-ins for the estimator and control units (no unknown control output from 8 to 40 us, 19,794 samples), and failed as planted when sampled from time zero.
 
 ## Planted runs
 
