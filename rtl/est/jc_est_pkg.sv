@@ -41,4 +41,14 @@ package jc_est_pkg;
     10'd614      // move_threshold
   };
 
+  // ESTIMATOR STATUS
+  typedef struct packed {
+    logic       busy;        // a job is in progress
+    logic [3:0] acquired;    // chain has acquired since power-up
+    logic       job_end;     // pulse, last record of a job taken
+    logic       reacq;       // pulse, a chain was reset in this job
+    logic       lag_moved;   // pulse, a chain's lag moved in this job
+    logic       rec_wait;    // a record waits for rec_ready
+  } est_stat_t;
+
 endpackage

@@ -1,0 +1,152 @@
+# TOP-LEVEL TESTBENCH
+# One Verilator build serves every case. TOP_SRC comes from mk/top.mk, which
+# is read after this file, so the prerequisites use second expansion.
+TB_BUILD := $(BUILD)/tb
+TB_BIN   := $(TB_BUILD)/obj/Vtb_top
+TB_SV    := tb/top/tb_regs_pkg.sv tb/top/tb_top.sv
+TB_CPP   := tb/top/tb_bench.cpp
+TB_HDR   := tb/top/tb_bench.h
+TB_SEED  ?= 1
+TB_JOBS  ?= 4
+
+# TB_STAND_INS names units to replace by their sim/stub stand-ins, for a unit
+# whose RTL is in the tree but does not yet fit the top level.
+TB_STAND_INS ?=
+TB_STUB_link  := sim/stub/jc_link_pkg.sv sim/stub/jc_link_rx.sv
+TB_STUB_group := sim/stub/jc_group_pkg.sv sim/stub/jc_group.sv
+TB_STUB_est   := sim/stub/jc_est_pkg.sv sim/stub/jc_rls.sv
+TB_STUB_out   := sim/stub/jc_out_pkg.sv sim/stub/jc_cor_tx.sv sim/stub/jc_udp_tx.sv
+TB_STUB_ctl   := sim/stub/jc_ctl.sv
+TB_TOP_ALL = $(filter-out $(foreach u,$(TB_STAND_INS),rtl/$(u)/%),$(TOP_SRC)) \
+  $(foreach u,$(TB_STAND_INS),$(TB_STUB_$(u)))
+TB_TOP_SRC = $(filter %_pkg.sv,$(TB_TOP_ALL)) $(filter-out %_pkg.sv,$(TB_TOP_ALL))
+TB_STUBS = $(filter sim/stub/%,$(TB_TOP_SRC))
+space := $(subst ,, )
+comma := ,
+
+# The tracker model joins the build once its sources are in the tree.
+TB_TRACKER := $(if $(wildcard model/src/tracker/tracker.h),-DTB_TRACKER_MODEL)
+
+TB_VFLAGS := --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
+  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath tb/top) $(TB_TRACKER)" \
+  '+define+TB_STAND_INS="$(or $(subst $(space),$(comma),$(notdir $(TB_STUBS))),none)"'  \
+  -LDFLAGS "$(abspath $(MODEL_LIB))"
+TB_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
+
+.SECONDEXPANSION:
+$(TB_BIN): $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TB_TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+	@mkdir -p $(TB_BUILD)
+	@echo "testbench stand-ins: $(or $(TB_STUBS),none)"
+	verilator $(TB_VFLAGS) sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) \
+	  $(TB_TOP_SRC) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top \
+	  > $(TB_BUILD)/verilator.log 2>&1 || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
+
+.PHONY: tb-build
+tb-build: $(TB_BIN)
+
+# CI CASES
+TB_CASES := tb_smoke tb_stall tb_drift tb_corrupt \
+  tb_crc_mid_group tb_large_lag tb_idle_1ms tb_slip_data_lane tb_slip_frame_lane tb_clock_gap \
+  tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase \
+  tb_cfg_every_window tb_cfg_double_commit tb_history_dump
+
+TESTS += $(TB_CASES)
+$(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
+	@scripts/run_test $* 600 $(TB_BIN) +case=$* $(TB_RUN_FLAGS)
+
+# PLANTED EXPECTATIONS
+# Every check must pass on its clean case and fail with its expectation
+# planted wrong.
+TB_PLANTS := \
+  tb_smoke:dfr_header,dfr_rows,dfr_outcome,dfr_order,job_present,job_done,job_missing,records,record_flags,record_job,est_model,cor_frame,cor_gap,cor_fresh,cor_repeat,cor_missing,cor_event,cor_latency,cor_centre,udp_wire,udp_frame,udp_address,udp_counter,udp_raw,udp_raw_count,udp_estimates,udp_estimate_count,spi_id,spi_configure,cfg_write,cfg_commit \
+  tb_cfg_every_window:cfg_consistent \
+  tb_cfg_every_window:cfg_order \
+  tb_corrupt:dfr_missing \
+  tb_crc_mid_group:job_offer \
+  tb_clock_gap:link_loss,relock_time,resume \
+  tb_large_lag:job_lag,skip_count \
+  tb_idle_1ms:idle_state \
+  tb_cfg_double_commit:cfg_double_commit \
+  tb_history_dump:history,history_newest \
+  tb_reset_est:reset_refused,reset_recovery \
+  tb_reset_ctl:reset_first_access \
+  tb_relock_worst_phase:worst_phase
+
+TESTS += tb_plant
+test-tb_plant: $(TB_BIN)
+	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant 900 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS)
+
+# FOUR-STATE RUN
+# Icarus cannot read the unit sources, so Yosys elaborates the top level to
+# plain Verilog first and the ECP5 cells stay as their sim/ecp5 models. The
+# same run sampled from time zero must see the unknown outputs before reset.
+TB_X := $(TB_BUILD)/icarus
+
+$(TB_X)/jc_top_rtl.v: $$(TOP_SRC)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(TB_X)/yosys.log -p "read_slang --allow-use-before-declare -v $(ECP5_LIB) $(TOP_SRC) \
+	  --top jc_top; hierarchy -top jc_top; proc; flatten; opt_clean; write_verilog -noattr $@"
+
+$(TB_X)/xcheck.vvp: $(TB_X)/jc_top_rtl.v tb/top/tb_xcheck.v
+	iverilog -g2012 -o $@ -s tb_xcheck tb/top/tb_xcheck.v $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $<
+
+TESTS += tb_xcheck
+test-tb_xcheck:
+	@scripts/run_test tb_xcheck 300 sh -c '$(MAKE) --no-print-directory $(TB_X)/xcheck.vvp && \
+	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 | tee $(TB_X)/clean.out && grep -q "^PASS" $(TB_X)/clean.out && \
+	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 +settle_us=0 > $(TB_X)/planted.out && \
+	  grep -q "^FAIL" $(TB_X)/planted.out && ! grep -q "^PASS" $(TB_X)/planted.out && \
+	  echo "planted: sampling from time zero fails as it must" && tail -2 $(TB_X)/planted.out'
+
+# RELEASE RUNS
+# tb-full runs four DDDSU periods at full load and records the worst
+# correction latency and the peak estimator backlog.
+.PHONY: tb-full tb-coverage
+tb-full: $(TB_BIN)
+	@mkdir -p $(BUILD)/runs
+	$(TB_BIN) +case=tb_full $(TB_RUN_FLAGS) | tee $(BUILD)/runs/tb-full.txt; \
+	  grep -E "worst latency|^(PASS|FAIL) " $(BUILD)/runs/tb-full.txt
+
+# tb-coverage builds the testbench with line coverage, runs every CI case
+# and the full run, and requires 90% of the RTL's lines.
+TB_COV := $(BUILD)/tb-cov
+
+$(TB_COV)/obj/Vtb_top: $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TB_TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+	@mkdir -p $(TB_COV)
+	verilator $(TB_VFLAGS) --coverage-line sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) \
+	  $(TB_TOP_SRC) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top -Mdir $(TB_COV)/obj -o Vtb_top \
+	  > $(TB_COV)/verilator.log 2>&1 || { tail -40 $(TB_COV)/verilator.log; exit 1; }
+
+tb-coverage: $(TB_COV)/obj/Vtb_top
+	@mkdir -p $(TB_COV)/data $(BUILD)/runs
+	rm -f $(TB_COV)/data/*.dat
+	echo $(TB_CASES) tb_full | tr ' ' '\n' | xargs -P 2 -I{} sh -c '$(TB_COV)/obj/Vtb_top +case={} $(TB_RUN_FLAGS) \
+	  +verilator+coverage+file+$(TB_COV)/data/{}.dat > $(TB_COV)/data/{}.out 2>&1; true'
+	verilator_coverage --write-info $(TB_COV)/coverage.info $(TB_COV)/data/*.dat
+	$(PYTHON) tb/top/coverage.py $(TB_COV)/coverage.info | tee $(BUILD)/runs/tb-coverage.txt
+
+RELEASE += tb-full tb-coverage
+
+# The coverage report must fail on an info file with one line hit in two.
+TESTS += tb_coverage_report
+test-tb_coverage_report:
+	@mkdir -p $(TB_BUILD)
+	@printf 'SF:rtl/link/a.sv\nDA:1,3\nDA:2,0\nend_of_record\n' > $(TB_BUILD)/half.info
+	@printf 'SF:rtl/link/a.sv\nDA:1,3\nDA:2,1\nend_of_record\nSF:tb/top/tb_top.sv\nDA:1,0\nend_of_record\n' > $(TB_BUILD)/full.info
+	@scripts/run_test tb_coverage_report 60 sh -c '$(PYTHON) tb/top/coverage.py $(TB_BUILD)/full.info && \
+	  ! $(PYTHON) tb/top/coverage.py $(TB_BUILD)/half.info && ! $(PYTHON) tb/top/coverage.py /dev/null'
+
+# CHECKER SELF-TEST
+# The checks that wait for units still missing from the top level run here on
+# outputs made from the model: each passes clean and fails planted.
+TB_SELFTEST := $(TB_BUILD)/selftest/tb_checker
+
+$(TB_SELFTEST): tb/top/tb_bench_selftest.cpp $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(CXX) $(MODEL_CXXFLAGS) $(TB_TRACKER) -Itb/top -I$(shell verilator --getenv VERILATOR_ROOT)/include/vltstd \
+	  tb/top/tb_bench_selftest.cpp $(TB_CPP) $(MODEL_LIB) -o $@
+
+TESTS += tb_checker
+test-tb_checker: $(TB_SELFTEST)
+	@scripts/run_test tb_checker 300 $(TB_SELFTEST)

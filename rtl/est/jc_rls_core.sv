@@ -1,0 +1,788 @@
+// RLS update datapath of four interleaved chains on fourteen multipliers.
+module jc_rls_core
+  import jc_rls_pkg::*;
+#(
+  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+) (
+  input  logic              clk,
+  input  logic [2:0]        phase,          // 0 to 6, an update starts at 0
+
+  // SLOT, TAKEN IN PHASE 6
+  input  slot_t             slot,
+  input  csample_t [2:0]    u,              // u[0] is x(n-L+1)
+  input  csample_t          y,
+
+  // SETTINGS
+  input  logic [4:0]        lambda_shift,
+  input  logic signed [5:0] p_bound_log2,
+
+  // STATE OF THE LAST CHAIN TO FINISH, PHASE 0
+  output pstate_t           tail_p,
+  output taps_t             tail_taps,
+  output spectrum_t         tail_spectrum
+);
+
+  // SLOT WINDOWS
+  // Window w holds the update that is 7w to 7w+6 cycles old.
+  typedef struct packed {
+    slot_kind_t        kind;
+    logic signed [7:0] exponent;
+    logic signed [6:0] shift;
+    logic              forget;
+    logic [3:0]        npi;
+    logic signed [3:0] eg;
+    logic signed [7:0] p_shift;
+    logic signed [7:0] t_shift;
+  } scalars_t;
+
+  scalars_t [3:0]         sc;
+  csample_t [1:0][2:0]    win_u;
+  csample_t [1:0]         win_y;
+  operand_t [1:0][5:0]    win_neg;      // -re0 -im0 -re1 -im1 -re2 -im2
+  logic              forget_now;   // found in cycle 0
+  logic [3:0]        npi_now;      // found in cycle 5
+  logic signed [3:0] rc_eg;        // cycles 11 to 17
+
+  always_ff @(posedge clk)
+    if (phase == 3'd6) begin
+      sc[0]    <= '{kind: slot.kind, exponent: slot.exponent, shift: slot.shift, default: '0};
+      for (int i = 0; i < 3; i++) begin
+        win_neg[0][2*i]   <= -operand_t'(u[i].re);
+        win_neg[0][2*i+1] <= -operand_t'(u[i].im);
+      end
+      win_neg[1] <= win_neg[0];
+      win_u[0] <= u;
+      win_y[0] <= y;
+      win_u[1] <= win_u[0];
+      win_y[1] <= win_y[0];
+      for (int w = 1; w < 4; w++)
+        sc[w] <= sc[w-1];
+    end else begin
+      // per-update scalars as they are found
+      if (phase == 3'd0)
+        sc[0].forget <= forget_now;
+      if (phase == 3'd5)
+        sc[0].npi <= npi_now;
+      if (phase == 3'd0) begin
+        sc[1].p_shift <= 8'(2 * int'(sc[1].npi) + int'(sc[1].exponent) - 20);
+        sc[1].t_shift <= 8'(int'(sc[1].npi) + int'(sc[1].exponent) - 15);
+      end
+      if (phase == 3'd0)
+        sc[2].eg <= rc_eg;
+    end
+
+  // PHASE COPIES
+  // The operand loads, the shifters and the P update each decode their own
+  // copy of the phase, to keep the select fan-out of each copy local.
+  (* keep *) logic [2:0] phase_ld;
+  (* keep *) logic [2:0] phase_sh;
+  (* keep *) logic [2:0] phase_pu;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] next;
+    next = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+    phase_ld <= next;
+    phase_sh <= next;
+    phase_pu <= next;
+  end
+
+  function automatic logic runs(input slot_kind_t kind);
+    return kind == SLOT_RUN;
+  endfunction
+
+  // Sample views
+  function automatic operand_t op_s(input sample_t v);
+    return operand_t'(v);
+  endfunction
+
+
+  // P RING
+  // pos[0] is written by the update units and rounded for P·v. pos[1] to
+  // pos[3] delay each group to its update unit 21 cycles later. A group moves
+  // on in the phase that the next chain overwrites it in pos[0]: group 0 in
+  // phase 4, group 1 in phase 5, group 2 in phase 6.
+  pstate_t [3:0] pos;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4)
+      for (int w = 1; w < 4; w++) begin
+        pos[w].p00  <= pos[w-1].p00;
+        pos[w].p01r <= pos[w-1].p01r;
+        pos[w].p01i <= pos[w-1].p01i;
+      end
+    if (phase == 3'd5)
+      for (int w = 1; w < 4; w++) begin
+        pos[w].p02r <= pos[w-1].p02r;
+        pos[w].p11  <= pos[w-1].p11;
+        pos[w].p02i <= pos[w-1].p02i;
+      end
+    if (phase == 3'd6)
+      for (int w = 1; w < 4; w++) begin
+        pos[w].p12r <= pos[w-1].p12r;
+        pos[w].p22  <= pos[w-1].p22;
+        pos[w].p12i <= pos[w-1].p12i;
+      end
+  end
+
+  // P OPERANDS
+  // Step 1 for the group just written to pos[0], 26 to 28 cycles into the
+  // update. The units keep a copy of what they wrote, so three rounders do.
+  mword_t [2:0] written;
+  operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
+
+  always_ff @(posedge clk)
+    case (phase)
+      3'd5: begin
+        p18_00  <= p_op(written[0]);
+        p18_01r <= p_op(written[1]);
+        p18_01i <= p_op(written[2]);
+      end
+      3'd6: begin
+        p18_02r <= p_op(written[0]);
+        p18_11  <= p_op(written[1]);
+        p18_02i <= p_op(written[2]);
+      end
+      3'd0: begin
+        p18_12r <= p_op(written[0]);
+        p18_22  <= p_op(written[1]);
+        p18_12i <= p_op(written[2]);
+      end
+      default: ;
+    endcase
+
+  // FORGETTING TEST
+  // Uses the diagonal before the update, in pos[0] in cycle 0.
+
+  // A diagonal of at least 2^bound stops it. Diagonals are positive, so the
+  // length of their OR is the length of the largest.
+  always_comb begin
+    logic signed [9:0] bound;
+    logic [35:0]       ored;
+    logic [5:0]        length;
+    bound  = 10'(p_bound_log2) + 10'sd34 - 10'(sc[0].exponent);
+    ored   = pos[0].p00 | pos[0].p11 | pos[0].p22;
+    length = '0;
+    for (int i = 0; i < 36; i++)
+      if (ored[i])
+        length = 6'(i + 1);
+    forget_now = !(bound <= 0 || 10'(length) > bound);
+  end
+
+  // MULTIPLIERS
+  // Operands are loaded in the cycle before the product, which is registered
+  // at the end of its own cycle.
+  operand_t [13:0] opa;
+  operand_t [13:0] opb;
+  product_t [13:0] prod;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 14; l++)
+      prod[l] <= opa[l] * opb[l];
+
+  // Values the operand loads use, defined further down
+  operand_t [5:0] pi18_new;   // pi18 being rounded, cycle 6
+  operand_t [5:0] pi18_b;     // pi18, cycles 14 to 20
+  operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
+  operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
+  operand_t e_re, e_im;     // a-priori error, cycles 14 to 20
+  operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
+  taps_t [3:0] tap_ring;
+
+  // OPERAND LOADS
+  // Operands from registers go through the phase multiplexer. Those that are
+  // formed in the load cycle itself (gains, pi18, the Newton terms and the
+  // seed) bypass it through a final 2:1 multiplexer.
+  operand_t [13:0] a_next, b_next;
+  operand_t [13:0] a_late, b_late;
+  logic     [13:0] a_use_late, b_use_late;
+  operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
+
+  always_ff @(posedge clk)
+    if (phase == 3'd2) begin
+      h18[0] <= h_op(tap_ring[1].h0r);
+      h18[1] <= h_op(tap_ring[1].h0i);
+      h18[2] <= h_op(tap_ring[1].h1r);
+      h18[3] <= h_op(tap_ring[1].h1i);
+      h18[4] <= h_op(tap_ring[1].h2r);
+      h18[5] <= h_op(tap_ring[1].h2i);
+    end
+
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    csample_t u0, u1, u2;   // some parts are only used negated
+    /* verilator lint_on UNUSEDSIGNAL */
+    csample_t v0, v1, v2;
+    u0 = win_u[0][0];  u1 = win_u[0][1];  u2 = win_u[0][2];
+    v0 = win_u[1][0];  v1 = win_u[1][1];  v2 = win_u[1][2];
+    a_next = opa;
+    b_next = opb;
+
+    case (phase_ld)
+      3'd0: begin
+        // P·v row 0, Re on lanes 0-4, Im on lanes 5-9
+        a_next[0] = p18_00;   b_next[0] = op_s(u0.re);
+        a_next[1] = p18_01r;  b_next[1] = op_s(u1.re);
+        a_next[2] = p18_01i;  b_next[2] = op_s(u1.im);
+        a_next[3] = p18_02r;  b_next[3] = op_s(u2.re);
+        a_next[4] = p18_02i;  b_next[4] = op_s(u2.im);
+        a_next[5] = p18_00;   b_next[5] = win_neg[0][1];
+        a_next[6] = p18_01i;  b_next[6] = op_s(u1.re);
+        a_next[7] = p18_01r;  b_next[7] = win_neg[0][3];
+        a_next[8] = p18_02i;  b_next[8] = op_s(u2.re);
+        a_next[9] = p18_02r;  b_next[9] = win_neg[0][5];
+        // Newton product r0 d
+        a_next[10] = rc_n2_seed;  
+      end
+      3'd1: begin
+        // P·v row 1
+        a_next[0] = p18_11;   b_next[0] = op_s(u1.re);
+        a_next[1] = p18_01r;  b_next[1] = op_s(u0.re);
+        a_next[2] = p18_01i;  b_next[2] = win_neg[0][1];
+        a_next[3] = p18_12r;  b_next[3] = op_s(u2.re);
+        a_next[4] = p18_12i;  b_next[4] = op_s(u2.im);
+        a_next[5] = p18_11;   b_next[5] = win_neg[0][3];
+        a_next[6] = p18_01i;  b_next[6] = win_neg[0][0];
+        a_next[7] = p18_01r;  b_next[7] = win_neg[0][1];
+        a_next[8] = p18_12i;  b_next[8] = op_s(u2.re);
+        a_next[9] = p18_12r;  b_next[9] = win_neg[0][5];
+        // lag-one sum, u1 conj(u2)
+        a_next[10] = op_s(u1.re);  b_next[10] = op_s(u2.re);
+        a_next[11] = op_s(u1.im);  b_next[11] = op_s(u2.im);
+        a_next[12] = op_s(u1.im);  b_next[12] = op_s(u2.re);
+        a_next[13] = op_s(u1.re);  b_next[13] = win_neg[0][5];
+      end
+      3'd2: begin
+        // P·v row 2
+        a_next[0] = p18_22;   b_next[0] = op_s(u2.re);
+        a_next[1] = p18_02r;  b_next[1] = op_s(u0.re);
+        a_next[2] = p18_02i;  b_next[2] = win_neg[0][1];
+        a_next[3] = p18_12r;  b_next[3] = op_s(u1.re);
+        a_next[4] = p18_12i;  b_next[4] = win_neg[0][3];
+        a_next[5] = p18_22;   b_next[5] = win_neg[0][5];
+        a_next[6] = p18_02i;  b_next[6] = win_neg[0][0];
+        a_next[7] = p18_02r;  b_next[7] = win_neg[0][1];
+        a_next[8] = p18_12i;  b_next[8] = win_neg[0][2];
+        a_next[9] = p18_12r;  b_next[9] = win_neg[0][3];
+        // gain vector k0, k1
+        a_next[10] = pi18_b[0];  
+        a_next[11] = pi18_b[1];  
+        a_next[12] = pi18_b[2];  
+        a_next[13] = pi18_b[3];  
+      end
+      3'd3: begin
+        // a-priori error, Re(u^T h) on lanes 0-5, Im on lanes 6-11
+        a_next[0]  = h18[0];  b_next[0]  = op_s(v0.re);
+        a_next[1]  = h18[1];  b_next[1]  = win_neg[1][1];
+        a_next[2]  = h18[2];  b_next[2]  = op_s(v1.re);
+        a_next[3]  = h18[3];  b_next[3]  = win_neg[1][3];
+        a_next[4]  = h18[4];  b_next[4]  = op_s(v2.re);
+        a_next[5]  = h18[5];  b_next[5]  = win_neg[1][5];
+        a_next[6]  = h18[1];  b_next[6]  = op_s(v0.re);
+        a_next[7]  = h18[0];  b_next[7]  = op_s(v0.im);
+        a_next[8]  = h18[3];  b_next[8]  = op_s(v1.re);
+        a_next[9]  = h18[2];  b_next[9]  = op_s(v1.im);
+        a_next[10] = h18[5];  b_next[10] = op_s(v2.re);
+        a_next[11] = h18[4];  b_next[11] = op_s(v2.im);
+        // gain vector k2
+        a_next[12] = pi18_b[4];  b_next[12] = rc_r_hold;
+        a_next[13] = pi18_b[5];  b_next[13] = rc_r_hold;
+      end
+      3'd4: begin
+        // P update group 0: p00, p01r, p01i
+        b_next[0] = pi18_b[0];
+        b_next[1] = pi18_b[1];
+        b_next[2] = pi18_b[2];
+        b_next[3] = pi18_b[3];
+        b_next[4] = pi18_b[2];
+        b_next[5] = pi18_b[3];
+        // tap steps k0 e and k1 e
+        b_next[6]  = e_re;
+        b_next[7]  = e_im;
+        b_next[8]  = e_im;
+        b_next[9]  = e_re;
+        b_next[10] = e_re;
+        b_next[11] = e_im;
+        b_next[12] = e_im;
+        b_next[13] = e_re;
+      end
+      3'd5: begin
+        // P update group 1: p02r, p11, p02i
+        a_next[0] = k_reg[0];  b_next[0] = pi18_b[4];
+        a_next[1] = k_reg[1];  b_next[1] = pi18_b[5];
+        a_next[2] = k_reg[2];  b_next[2] = pi18_b[2];
+        a_next[3] = k_reg[3];  b_next[3] = pi18_b[3];
+        a_next[4] = k_reg[1];  b_next[4] = pi18_b[4];
+        a_next[5] = k_reg[0];  b_next[5] = pi18_b[5];
+        // tap step k2 e
+        b_next[6] = e_re;
+        b_next[7] = e_im;
+        b_next[8] = e_im;
+        b_next[9] = e_re;
+        // Newton product g r0
+        b_next[10] = rc_n1_mant;
+      end
+      default: begin
+        // P update group 2: p12r, p22, p12i
+        a_next[0] = k_reg[2];  b_next[0] = pi18_b[4];
+        a_next[1] = k_reg[3];  b_next[1] = pi18_b[5];
+        a_next[2] = k_reg[4];  b_next[2] = pi18_b[4];
+        a_next[3] = k_reg[5];  b_next[3] = pi18_b[5];
+        a_next[4] = k_reg[3];  b_next[4] = pi18_b[4];
+        a_next[5] = k_reg[2];  b_next[5] = pi18_b[5];
+        // quadratic form Re(u pi18)
+        b_next[6]  = op_s(u0.re);
+        b_next[7]  = win_neg[0][1];
+        b_next[8]  = op_s(u1.re);
+        b_next[9]  = win_neg[0][3];
+        b_next[10] = op_s(u2.re);
+        b_next[11] = win_neg[0][5];
+        // reference power |u1|^2
+        a_next[12] = op_s(u1.re);  b_next[12] = op_s(u1.re);
+        a_next[13] = op_s(u1.im);  b_next[13] = op_s(u1.im);
+      end
+    endcase
+  end
+
+  always_comb begin
+    a_use_late = '0;
+    b_use_late = '0;
+    a_late = '0;
+    b_late = '0;
+    case (phase_ld)
+      3'd0: begin
+        b_use_late[10] = 1'b1;  b_late[10] = rc_n2_step;
+      end
+      3'd2:
+        for (int l = 10; l < 14; l++) begin
+          b_use_late[l] = 1'b1;  b_late[l] = rc_r_now;
+        end
+      3'd4: begin
+        a_use_late = '1;
+        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k_now[1], k_now[0], k_now[1], k_now[0],
+                  k_now[0], k_now[1], k_now[1], k_now[0], k_now[1], k_now[0]};
+      end
+      3'd5: begin
+        a_use_late[9:6] = '1;
+        a_late[9:6] = {k_now[3], k_now[2], k_now[3], k_now[2]};
+        a_use_late[10] = 1'b1;  a_late[10] = rc_n1_seed;
+      end
+      3'd6: begin
+        a_use_late[11:6] = '1;
+        a_late[11:6] = pi18_new;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 14; l++) begin
+      opa[l] <= a_use_late[l] ? a_late[l] : a_next[l];
+      opb[l] <= b_use_late[l] ? b_late[l] : b_next[l];
+    end
+
+  // PI AND ITS NORMALIZATION
+  // Row r's parts are summed r+2 cycles into the update. n_pi comes from all
+  // six parts in cycle 5 and the rounding in cycle 6.
+  part_t [5:0]        pi_part;   // pi0r pi0i pi1r pi1i pi2r pi2i
+  operand_t [5:0]     pi18_a;
+
+  always_ff @(posedge clk) begin
+    logic signed [31:0] sr, si;
+    sr = 32'(prod[0]) + 32'(prod[1]) + 32'(prod[2]) + 32'(prod[3]) + 32'(prod[4]);
+    si = 32'(prod[5]) + 32'(prod[6]) + 32'(prod[7]) + 32'(prod[8]) + 32'(prod[9]);
+    case (phase)
+      3'd2: begin pi_part[0] <= sr; pi_part[1] <= si; end
+      3'd3: begin pi_part[2] <= sr; pi_part[3] <= si; end
+      3'd4: begin pi_part[4] <= sr; pi_part[5] <= si; end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    logic [31:0] ored;
+    ored = '0;
+    for (int i = 0; i < 6; i++)
+      ored |= ones_mag(pi_part[i]);
+    npi_now = '0;
+    for (int b = 16; b < 31; b++)
+      if (ored[b])
+        npi_now = 4'(b - 15);
+  end
+
+  always_comb
+    for (int i = 0; i < 6; i++)
+      pi18_new[i] = pi_op(pi_part[i], sc[0].npi);
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6)
+      pi18_a <= pi18_new;
+    if (phase == 3'd6)
+      pi18_b <= pi18_a;
+  end
+
+  // DENOMINATOR
+  // q in cycle 8, gamma in cycle 9.
+  logic signed [33:0] quad;
+  logic [5:0]         align;
+  logic [5:0]         quad_down;
+  logic [41:0]        gamma_base;
+  logic [41:0]        gamma;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd1)
+      quad <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+
+    if (phase == 3'd0) begin
+      int a;
+      a = 38 - int'(sc[1].npi) - int'(sc[1].exponent);
+      align     <= (a > 40) ? 6'd40 : 6'(a);
+      quad_down <= (a > 40) ? ((a - 40 > 33) ? 6'd33 : 6'(a - 40)) : 6'd0;
+    end
+
+    if (phase == 3'd1) begin
+      logic [41:0] high, low;
+      for (int b = 0; b < 42; b++) begin
+        high[b] = 6'(b) == align;
+        low[b]  = 6'(b) == align - 6'(lambda_shift);
+      end
+      gamma_base <= high - low;
+    end
+
+    if (phase == 3'd2)
+      gamma <= gamma_base + 42'($signed(quad >>> quad_down));
+  end
+
+  // RECIPROCAL
+  jc_rls_recip #(.SEED_FILE(SEED_FILE)) u_recip (
+    .clk     (clk),
+    .phase   (phase),
+    .gamma   (gamma),
+    .align   (align),
+    .product (prod[10]),
+    .n1_seed (rc_n1_seed),
+    .n1_mant (rc_n1_mant),
+    .n2_seed (rc_n2_seed),
+    .n2_step (rc_n2_step),
+    .r_now   (rc_r_now),
+    .r_hold  (rc_r_hold),
+    .eg      (rc_eg)
+  );
+
+  // GAIN VECTOR
+  // Lanes 10 to 13 give k0 and k1 in cycle 18, lanes 12 and 13 give k2 in
+  // cycle 19. They are rounded on the way into the operand registers.
+  always_comb
+    for (int i = 0; i < 4; i++)
+      k_now[i] = k_op(prod[10+i], sc[2].eg);
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4)
+      for (int i = 0; i < 4; i++)
+        k_reg[i] <= runs(sc[2].kind) ? k_now[i] : '0;
+    if (phase == 3'd5) begin
+      k_reg[4] <= runs(sc[2].kind) ? k_now[2] : '0;
+      k_reg[5] <= runs(sc[2].kind) ? k_now[3] : '0;
+    end
+  end
+
+  // A-PRIORI ERROR
+  logic signed [33:0] fit_re, fit_im;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd5) begin
+      fit_re <= 34'(prod[0]) + 34'(prod[1]) + 34'(prod[2]) + 34'(prod[3]) + 34'(prod[4]) + 34'(prod[5]);
+      fit_im <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+    end
+    if (phase == 3'd6) begin
+      e_re <= e_op(win_y[1].re, fit_re);
+      e_im <= e_op(win_y[1].im, fit_im);
+    end
+  end
+
+  // TAP STEPS
+  // Steps of taps 0 and 1 are summed in cycle 20, tap 2 in cycle 21. They
+  // wait for the shared shifters, free in cycles 24 and 25. The real part is
+  // a difference, because e can sit at -2^17 where a negated operand would
+  // wrap.
+  step_t [5:0] step;   // h0r h0i h1r h1i h2r h2i
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6) begin
+      step[0] <= 37'(prod[6]) - 37'(prod[7]);
+      step[1] <= 37'(prod[8]) + 37'(prod[9]);
+      step[2] <= 37'(prod[10]) - 37'(prod[11]);
+      step[3] <= 37'(prod[12]) + 37'(prod[13]);
+    end
+    if (phase == 3'd0) begin
+      step[4] <= 37'(prod[6]) - 37'(prod[7]);
+      step[5] <= 37'(prod[8]) + 37'(prod[9]);
+    end
+  end
+
+  // P UPDATE PRODUCTS
+  // Unit 0 updates p00, p02r, p12r, unit 1 p01r, p11, p22 and unit 2 p01i,
+  // p02i, p12i. Group g's w is summed in cycle 20+g.
+  step_t [2:0] w_sum;
+
+  always_ff @(posedge clk)
+    if (phase inside {3'd6, 3'd0, 3'd1}) begin
+      w_sum[0] <= 37'(prod[0]) + 37'(prod[1]);
+      w_sum[1] <= 37'(prod[2]) + 37'(prod[3]);
+      w_sum[2] <= 37'(prod[4]) - 37'(prod[5]);
+    end
+
+  // SHARED SHIFTERS
+  // Cycles 21 to 23 start the shifts of the P steps of groups 0 to 2 (or of
+  // the old words in a renormalization), cycles 24 and 25 those of the tap
+  // steps. A shift takes two cycles. Each shifter has its own copy of the
+  // amount, loaded a cycle early.
+  step_t [2:0]          sh_in;
+  logic signed [7:0]    sh_amt [3];
+  logic signed [7:0]    next_amt;
+  shifted_t [2:0]       sh_out;
+  shifted_t [2:0]       sh_q;
+  mword_t [2:0]         old;
+
+  always_comb begin
+    case (phase_sh)
+      3'd0: begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
+      3'd1: begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
+      default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22; old[2] = pos[3].p12i; end
+    endcase
+    for (int i = 0; i < 3; i++)
+      case (phase_sh)
+        3'd0, 3'd1, 3'd2: sh_in[i] = (sc[3].kind == SLOT_RENORM) ? step_t'(old[i]) : w_sum[i];
+        3'd3:             sh_in[i] = step[i];
+        default:          sh_in[i] = step[i+3];
+      endcase
+  end
+
+  always_comb
+    case (phase_sh)
+      3'd6:       next_amt = (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
+      3'd0, 3'd1: next_amt = (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
+      default:    next_amt = sc[3].t_shift;
+    endcase
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      sh_amt[i] <= next_amt;
+
+  for (genvar i = 0; i < 3; i++) begin : g_shift
+    jc_rls_shift u_shift (.clk(clk), .value(sh_in[i]), .amount(sh_amt[i]), .result(sh_out[i]));
+  end
+
+  always_ff @(posedge clk)
+    sh_q <= sh_out;
+
+  // P UPDATE
+  // Subtraction in cycle 23+g, forgetting in 24+g, limits and pos[0] in 25+g.
+  // Lag moves take their words from pos[3] here, p01 from a copy made in
+  // cycle 24 because group 0 has moved on by cycle 25.
+  wide_t [2:0]        pre;
+  mword_t             p01r_copy, p01i_copy;
+
+  function automatic mword_t larger(input mword_t a, input mword_t b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Source word of each unit: the old word, or on a reset or lag move the
+  // word that takes its place.
+  mword_t [2:0] source;
+  mword_t       larger_pair;
+  logic         init, up, down;
+
+  always_comb begin
+    init = sc[3].kind == SLOT_INIT;
+    up   = sc[3].kind == SLOT_LAG_UP;
+    down = sc[3].kind == SLOT_LAG_DN;
+    larger_pair = (phase_pu == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
+    case (phase_pu)
+      3'd2: begin
+        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : pos[3].p00;
+        source[1] = up ? pos[3].p12r : (down || init) ? '0 : pos[3].p01r;
+        source[2] = up ? pos[3].p12i : (down || init) ? '0 : pos[3].p01i;
+      end
+      3'd3: begin
+        source[0] = (up || down || init) ? '0 : pos[3].p02r;
+        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p11;
+        source[2] = (up || down || init) ? '0 : pos[3].p02i;
+      end
+      default: begin
+        source[0] = down ? p01r_copy : (up || init) ? '0 : pos[3].p12r;
+        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p22;
+        source[2] = down ? p01i_copy : (up || init) ? '0 : pos[3].p12i;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_pu == 3'd3) begin
+      p01r_copy <= pos[3].p01r;
+      p01i_copy <= pos[3].p01i;
+    end
+    if (phase_pu inside {3'd2, 3'd3, 3'd4})
+      for (int i = 0; i < 3; i++)
+        if (sc[3].kind == SLOT_RENORM)
+          pre[i] <= wide_t'(sh_q[i]);
+        else if (sc[3].kind == SLOT_RUN)
+          pre[i] <= wide_t'(source[i]) - wide_t'(sh_q[i]);
+        else
+          pre[i] <= wide_t'(source[i]);
+  end
+
+  // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
+  // 24+g. The limits follow in 25+g, as the word is written.
+  typedef logic signed [40:0] forgot_t;
+  forgot_t [2:0]      forgot;
+  mword_t [2:0]       fresh;
+  logic   [2:0]       diag;
+  logic               run_f;
+
+  always_ff @(posedge clk) begin
+    run_f <= runs(sc[3].kind);
+    for (int i = 0; i < 3; i++)
+      if (runs(sc[3].kind) && sc[3].forget)
+        forgot[i] <= 41'(pre[i]) + 41'(down_m(pre[i], lambda_shift));
+      else
+        forgot[i] <= 41'(pre[i]);
+  end
+
+  always_comb begin
+    diag[0] = phase_pu == 3'd4;
+    diag[1] = phase_pu inside {3'd5, 3'd6};
+    diag[2] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      logic signed [40:0] v;
+      v = forgot[i];
+      if (run_f) begin
+        if (v > 41'sh7_FFFF_FFFF)
+          v = 41'sh7_FFFF_FFFF;
+        else if (v < -41'sh8_0000_0000)
+          v = -41'sh8_0000_0000;
+        if (diag[i] && v < 41'sd1)
+          v = 41'sd1;
+      end
+      fresh[i] = mword_t'(v);
+    end
+  end
+
+  always_ff @(posedge clk)
+    written <= fresh;
+
+  always_ff @(posedge clk)
+    case (phase_pu)
+      3'd4: begin pos[0].p00  <= fresh[0]; pos[0].p01r <= fresh[1]; pos[0].p01i <= fresh[2]; end
+      3'd5: begin pos[0].p02r <= fresh[0]; pos[0].p11  <= fresh[1]; pos[0].p02i <= fresh[2]; end
+      3'd6: begin pos[0].p12r <= fresh[0]; pos[0].p22  <= fresh[1]; pos[0].p12i <= fresh[2]; end
+      default: ;
+    endcase
+
+  // TAPS
+  function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
+    logic signed [XW:0] v;
+    v = (XW+1)'(h) + (XW+1)'(d);
+    if (v > 39'sd2147483647)
+      return 32'sh7FFF_FFFF;
+    if (v < -39'sd2147483648)
+      return 32'sh8000_0000;
+    return v[31:0];
+  endfunction
+
+  // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in
+  // cycle 26. The other three are formed in cycle 27, as the set moves to
+  // tap_ring[0] through the lag move if any.
+  taps_t tap_final;
+  taps_t tap_moved;
+
+  always_comb begin
+    tap_final = tap_ring[3];
+    if (runs(sc[3].kind)) begin
+      tap_final.h1i = tap_add(tap_ring[3].h1i, sh_q[0]);
+      tap_final.h2r = tap_add(tap_ring[3].h2r, sh_q[1]);
+      tap_final.h2i = tap_add(tap_ring[3].h2i, sh_q[2]);
+    end
+    case (sc[3].kind)
+      SLOT_INIT:   tap_moved = '0;
+      SLOT_LAG_UP: tap_moved = '{h0r: tap_final.h1r, h0i: tap_final.h1i,
+                                 h1r: tap_final.h2r, h1i: tap_final.h2i,
+                                 h2r: '0, h2i: '0};
+      SLOT_LAG_DN: tap_moved = '{h0r: '0, h0i: '0,
+                                 h1r: tap_final.h0r, h1i: tap_final.h0i,
+                                 h2r: tap_final.h1r, h2i: tap_final.h1i};
+      default:     tap_moved = tap_final;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6) begin
+      tap_ring[0] <= tap_moved;
+      tap_ring[1] <= tap_ring[0];
+      tap_ring[2] <= tap_ring[1];
+      tap_ring[3] <= tap_ring[2];
+    end else if (runs(sc[3].kind) && phase == 3'd5) begin
+      tap_ring[3].h0r <= tap_add(tap_ring[3].h0r, sh_q[0]);
+      tap_ring[3].h0i <= tap_add(tap_ring[3].h0i, sh_q[1]);
+      tap_ring[3].h1r <= tap_add(tap_ring[3].h1r, sh_q[2]);
+    end
+  end
+
+  // REFERENCE SPECTRUM
+  // The lag-one sum is updated in cycle 4 and the power in cycle 9, each in
+  // the ring position of its window.
+  spectrum_t [3:0] spec_ring;
+
+  // v - (v >> (m+2)), with m in 10..16
+  function automatic sum_t forgotten(input sum_t v, input logic en, input logic [4:0] m);
+    logic signed [31:0] a;
+    logic signed [31:0] b;
+    logic [2:0]         extra;
+    if (!en)
+      return v;
+    a = v[43:12];
+    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
+    b = a >>> extra;
+    return v - sum_t'(b);
+  endfunction
+
+  // The two products of each sum are added first, in cycles 3 and 8.
+  sum_t pair_r, pair_i;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd3) begin
+      pair_r <= sum_t'(prod[10]) + sum_t'(prod[11]);
+      pair_i <= sum_t'(prod[12]) + sum_t'(prod[13]);
+    end
+    if (phase == 3'd1)
+      pair_r <= sum_t'(prod[12]) + sum_t'(prod[13]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6) begin
+      spec_ring[0] <= spec_ring[3];
+      for (int w = 1; w < 4; w++)
+        spec_ring[w] <= spec_ring[w-1];
+    end
+    if (phase == 3'd4) begin
+      if (sc[0].kind == SLOT_INIT) begin
+        spec_ring[0].cr <= '0;
+        spec_ring[0].ci <= '0;
+      end else if (runs(sc[0].kind)) begin
+        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift) + pair_r;
+        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift) + pair_i;
+      end
+    end
+    if (phase == 3'd2) begin
+      if (sc[1].kind == SLOT_INIT)
+        spec_ring[1].w <= '0;
+      else if (runs(sc[1].kind))
+        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift) + pair_r;
+    end
+  end
+
+  // TAIL STATE
+  assign tail_p        = pos[0];
+  assign tail_taps     = tap_ring[0];
+  assign tail_spectrum = spec_ring[0];
+
+endmodule

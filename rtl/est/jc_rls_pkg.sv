@@ -1,0 +1,173 @@
+// Types and rounding steps of the RLS datapath.
+package jc_rls_pkg;
+
+  // WIDTHS
+  localparam int SW = 12;   // sample
+  localparam int OW = 18;   // multiplier operand
+  localparam int MW = 36;   // P mantissa word
+  localparam int HW = 32;   // tap
+  localparam int WW = 44;   // reference power and lag-one sums
+  localparam int XW = 38;   // clamped P and tap steps
+
+  typedef logic signed [SW-1:0] sample_t;
+  typedef logic signed [OW-1:0] operand_t;
+  typedef logic signed [MW-1:0] mword_t;
+  typedef logic signed [HW-1:0] tap_t;
+  typedef logic signed [WW-1:0] sum_t;
+  typedef logic signed [35:0]   product_t;
+  typedef logic signed [31:0]   part_t;
+  typedef logic signed [36:0]   step_t;
+  typedef logic signed [XW-1:0] shifted_t;
+  typedef logic signed [39:0]   wide_t;
+
+  typedef struct packed {
+    sample_t re;
+    sample_t im;
+  } csample_t;
+
+  // P STATE OF ONE CHAIN
+  // Upper triangle, P = M * 2^(E-34). Group 0 is p00, p01, group 1 p02, p11,
+  // group 2 p12, p22, in the order the update writes them.
+  typedef struct packed {
+    mword_t p00;
+    mword_t p01r;
+    mword_t p01i;
+    mword_t p02r;
+    mword_t p11;
+    mword_t p02i;
+    mword_t p12r;
+    mword_t p22;
+    mword_t p12i;
+  } pstate_t;
+
+  typedef struct packed {
+    tap_t h0r;
+    tap_t h0i;
+    tap_t h1r;
+    tap_t h1i;
+    tap_t h2r;
+    tap_t h2i;
+  } taps_t;
+
+  typedef struct packed {
+    sum_t w;
+    sum_t cr;
+    sum_t ci;
+  } spectrum_t;
+
+  // SLOT KINDS
+  // Every slot passes its chain's state through the update units. Only a run
+  // slot changes it by the data, the others hold, load or move it.
+  typedef enum logic [2:0] {
+    SLOT_HOLD   = 3'd0,
+    SLOT_RUN    = 3'd1,
+    SLOT_INIT   = 3'd2,
+    SLOT_RENORM = 3'd3,   // P scaled by 2^-shift
+    SLOT_LAG_UP = 3'd4,   // lag grows by one, tap i takes tap i+1
+    SLOT_LAG_DN = 3'd5    // lag shrinks by one, tap i takes tap i-1
+  } slot_kind_t;
+
+  typedef struct packed {
+    slot_kind_t        kind;
+    logic signed [7:0] exponent;   // E of the chain during this slot
+    logic signed [6:0] shift;      // renormalization, right when positive
+  } slot_t;
+
+  // ROUNDING
+  function automatic logic signed [63:0] round_shift(input logic signed [63:0] v, input int s);
+    if (s <= 0)
+      return v;
+    return (v + (64'sd1 <<< (s - 1))) >>> s;
+  endfunction
+
+  function automatic logic signed [63:0] saturate(input logic signed [63:0] v, input int bits);
+    logic signed [63:0] high;
+    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    if (v > high)
+      return high;
+    if (v < -high - 64'sd1)
+      return -high - 64'sd1;
+    return v;
+  endfunction
+
+  // NARROW ROUNDING STEPS
+  // Same integers as round_shift and saturate, at the widths the values have.
+  // They drop low bits on purpose.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic operand_t sat_op19(input logic signed [18:0] v);
+    if (v > 19'sd131071)
+      return 18'sd131071;
+    if (v < -19'sd131072)
+      return -18'sd131072;
+    return v[17:0];
+  endfunction
+
+  function automatic operand_t p_op(input mword_t m);
+    logic signed [36:0] s;
+    s = {m[35], m} + 37'sd131072;
+    return sat_op19(s[36:18]);
+  endfunction
+
+  function automatic operand_t h_op(input tap_t h);
+    logic signed [32:0] s;
+    s = {h[31], h} + 33'sd8192;
+    return sat_op19(s[32:14]);
+  endfunction
+
+  // round(y 2^14 - fit, 9) into 18 bits
+  function automatic operand_t e_op(input sample_t y, input logic signed [33:0] fit);
+    logic signed [35:0] d;
+    logic signed [26:0] t;
+    d = (36'(y) <<< 14) - 36'(fit) + 36'sd256;
+    t = 27'(d >>> 9);
+    if (t > 27'sd131071)
+      return 18'sd131071;
+    if (t < -27'sd131072)
+      return -18'sd131072;
+    return t[17:0];
+  endfunction
+
+  // round(v, s) for s in 0..15, where the result fits 18 bits
+  function automatic operand_t pi_op(input logic signed [31:0] v, input logic [3:0] s);
+    logic signed [31:0] t;
+    logic signed [18:0] u;
+    if (s == 0)
+      return v[17:0];
+    t = v >>> (s - 4'd1);
+    u = {t[17], t[17:0]} + 19'sd1;
+    return u[18:1];
+  endfunction
+
+  // sat_18(round(v, 16 + eg)) for eg in -1..6. With t = v >> (15 + eg), the
+  // result is (t + 1) >> 1, which saturates for t >= 2^18 - 1 or
+  // t <= -2^18 - 2. The tests run beside the 19-bit increment.
+  function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
+    logic signed [21:0] t;
+    logic [18:0]        u;
+    t = v[35:14];
+    t = t >>> 3'(eg + 4'sd1);
+    u = t[18:0] + 19'd1;
+    if (t >= 22'sd262143)
+      return 18'sd131071;
+    if (t <= -22'sd262146)
+      return -18'sd131072;
+    return u[18:1];
+  endfunction
+
+  // v >> m for m in 10..16, floor
+  function automatic logic signed [29:0] down_m(input logic signed [39:0] v, input logic [4:0] m);
+    logic signed [29:0] a;
+    logic [2:0]         extra;
+    a = v[39:10];
+    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
+    return a >>> extra;
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Ones' complement magnitude
+  function automatic logic [31:0] ones_mag(input logic signed [31:0] v);
+    return v[31] ? ~v : v;
+  endfunction
+
+endpackage
