@@ -22,57 +22,61 @@ module jc_group_corr
   input  logic [3:0]        rd_fb_signs      // {q, i} signs of both samples
 );
 
-  localparam int LAGS = 64;
-  localparam int BANK = 32;                 // lags counted per pass
+  localparam int LAGS   = 64;
+  localparam int BANK   = 32;               // lags per pass, also feedback samples per block
+  localparam int PASSES = LAGS / BANK;
+  localparam int BANK_BITS = $clog2(BANK);
+  localparam int COUNT_BITS = BANK_BITS + 1;
+  localparam int PASS_BITS  = (PASSES > 1) ? $clog2(PASSES) : 1;
 
   typedef enum logic [2:0] {
     IDLE,
     PREPARE,
     STEP,
     DRAIN,
-    SCAN,
-    FAR,
     DECIDE
   } phase_t;
 
   phase_t phase;
-  logic   pass;                             // 0 for lags 0 to 31, 1 for 32 to 63
-  logic   pass_start;
+  logic [PASS_BITS-1:0] pass;
+  logic   pass_start, first_pass, last_pass;
+
+  assign first_pass = pass == '0;
+  assign last_pass  = pass == PASS_BITS'(PASSES - 1);
 
   // WINDOW
   logic               half;
   logic signed [7:0]  centre;
-  logic signed [11:0] n_first, n_last;      // feedback index of the first and last step
-  logic signed [11:0] centre_base;          // L - 32
+  logic signed [11:0] bank_low;             // lowest lag of the pass
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_chain <= '0;
       half     <= 1'b0;
       centre   <= '0;
-      n_first  <= '0;
-      n_last   <= '0;
-      centre_base <= '0;
     end else if (take) begin
-      logic signed [11:0] centre_wide;
-      centre_wide = 12'(signed'(lag[take_index[2:1]]));
       rd_chain <= take_index[2:1];
       half     <= take_index[0];
       centre   <= signed'(lag[take_index[2:1]]);
-      n_first  <= (centre_wide - 12'sd32 < -12'sd31) ? centre_wide - 12'sd32 : -12'sd31;
-      n_last   <= (centre_wide + 12'sd479 > 12'sd511) ? centre_wide + 12'sd479 : 12'sd511;
-      centre_base <= centre_wide - 12'sd32;
     end
   end
 
+  // Passes run from the highest bank down, so the lags leave the
+  // accumulators in descending order over the whole window.
+  assign bank_low = 12'(centre) - 12'sd32 + 12'(BANK * (PASSES - 1)) - 12'(BANK * pass);
+
   // ROW READS
-  // Each pass reads rows 0 to 255 of both RAMs in order into two row buffers.
+  // The reference is read in order into a row buffer, one sample a step. The
+  // feedback signs of the next block are collected while the current one is used.
   logic [8:0] ref_rows, fb_rows;            // rows requested in this pass
   logic       ref_room, fb_room, ref_wants, fb_wants;
   logic [1:0] wanted_q1, wanted_q2;
+  logic [COUNT_BITS-1:0] fb_held;           // rows collected or in flight for the next block
+  logic       block_load;
 
   assign ref_wants   = phase == STEP && !ref_rows[8] && ref_room;
   assign fb_wants    = phase == STEP && !fb_rows[8] && fb_room;
+  assign fb_room     = fb_held < COUNT_BITS'(BANK / 2);
   assign rd_request  = ref_wants || fb_wants;
   assign rd_ref_addr = {half, ref_rows[7:0]};
   assign rd_fb_addr  = {half, fb_rows[7:0]};
@@ -81,24 +85,27 @@ module jc_group_corr
     if (!rst_n) begin
       ref_rows  <= '0;
       fb_rows   <= '0;
+      fb_held   <= '0;
       wanted_q1 <= '0;
       wanted_q2 <= '0;
     end else begin
       if (pass_start) begin
         ref_rows <= '0;
         fb_rows  <= '0;
-      end else if (rd_grant) begin
-        if (ref_wants) ref_rows <= ref_rows + 9'd1;
-        if (fb_wants) fb_rows <= fb_rows + 9'd1;
+        fb_held  <= '0;
+      end else begin
+        if (rd_grant && ref_wants) ref_rows <= ref_rows + 9'd1;
+        if (rd_grant && fb_wants) fb_rows <= fb_rows + 9'd1;
+        if (block_load) fb_held <= '0;
+        else if (rd_grant && fb_wants) fb_held <= fb_held + COUNT_BITS'(1);
       end
       wanted_q1 <= rd_grant ? {ref_wants, fb_wants} : 2'b00;
       wanted_q2 <= wanted_q1;
     end
   end
 
-  logic        ref_pop, fb_pop, ref_available, fb_available;
+  logic        ref_pop, ref_available;
   logic [23:0] ref_sample;
-  logic [1:0]  fb_signs;                    // {q, i} of the feedback sample
 
   jc_group_stream u_ref (
     .clk, .rst_n, .clear(pass_start),
@@ -106,302 +113,371 @@ module jc_group_corr
     .pop(ref_pop), .available(ref_available), .sample(ref_sample)
   );
 
-  // Only the signs of the feedback are used.
-  jc_group_stream #(.SAMPLE_BITS(2)) u_fb (
-    .clk, .rst_n, .clear(pass_start),
-    .request(rd_grant && fb_wants), .push(wanted_q2[0]), .push_row(rd_fb_signs), .room(fb_room),
-    .pop(fb_pop), .available(fb_available), .sample(fb_signs)
-  );
+  // FEEDBACK SIGN BLOCKS
+  // Rows shift in from the top, so after BANK/2 rows bit i holds sample i of
+  // the block. The count reaches BANK/2 only when every row has arrived.
+  logic [BANK-1:0]       next_negative_i, next_negative_q, y_negative_i, y_negative_q;
+  logic [COUNT_BITS-1:0] fb_arrived;
+  logic                  block_ready;
 
-  // STEPS
-  // Step n pairs feedback sample n with reference sample s = n - L + 32 - 32*pass
-  // entering stage 0, so stage j holds x(n - l) for lag l = L - 32 + 32*pass + j.
-  // Steps run from n_first to n_last, so every reference sample enters once
-  // in each pass whatever the lag.
-  logic signed [11:0] s_index, n_index;
-  logic signed [11:0] s_load;
-  logic               s_inside, n_inside, step, steps_done;
-
-  // The range flags are registered with their indices to keep the compares
-  // off the step enable, which fans out to most of the correlator.
-  assign s_load  = n_first - 12'(centre) + ((phase == PREPARE) ? 12'sd32 : 12'sd0);
-  assign step    = phase == STEP && !steps_done
-                && (!s_inside || ref_available) && (!n_inside || fb_available);
-  assign ref_pop = step && s_inside;
-  assign fb_pop  = step && n_inside;
+  assign block_ready = fb_arrived == COUNT_BITS'(BANK / 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_index    <= '0;
-      n_index    <= '0;
-      s_inside   <= 1'b0;
-      n_inside   <= 1'b0;
-      steps_done <= 1'b0;
-    end else if (pass_start) begin
-      n_index    <= n_first;
-      s_index    <= s_load;
-      s_inside   <= s_load >= 12'sd0 && s_load <= 12'sd511;
-      n_inside   <= 1'b0;
-      steps_done <= 1'b0;
-    end else if (step) begin
-      s_index    <= s_index + 12'sd1;
-      n_index    <= n_index + 12'sd1;
-      s_inside   <= s_index >= -12'sd1 && s_index <= 12'sd510;
-      n_inside   <= n_index >= -12'sd1 && n_index <= 12'sd510;
-      steps_done <= n_index >= n_last;
+    if (!rst_n) fb_arrived <= '0;
+    else if (pass_start || block_load) fb_arrived <= '0;
+    else if (wanted_q2[0]) fb_arrived <= fb_arrived + COUNT_BITS'(1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (wanted_q2[0]) begin
+      next_negative_i <= {rd_fb_signs[2], rd_fb_signs[0], next_negative_i[BANK-1:2]};
+      next_negative_q <= {rd_fb_signs[3], rd_fb_signs[1], next_negative_q[BANK-1:2]};
+    end
+    if (block_load) begin
+      y_negative_i <= next_negative_i;
+      y_negative_q <= next_negative_q;
     end
   end
 
-  // REFERENCE SIGN REGISTER
-  logic [BANK-1:0] x_negative_i, x_negative_q, x_valid;
-  logic            y_negative_i, y_negative_q, y_valid;
+  // STEPS
+  // Step t moves reference sample e = t - bank_low into the top of the sign
+  // window, so window bit i holds x(t - bank_low - BANK + 1 + i). During
+  // feedback block b (t = BANK*b + u) every bit of the window then meets its
+  // feedback sample at the same lag, bank_low + BANK - 1 - u. Steps run from
+  // min(-(BANK-1), bank_low) to max(511, 511 + bank_low), so that the window
+  // is full at t = 0 and every reference sample enters once per pass.
+  logic signed [11:0] t_index, e_index, t_first, t_last;
+  logic               t_inside, e_inside, t_block, step, steps_done;
+
+  localparam logic signed [11:0] PRELOAD = 12'(1 - BANK);   // first step that fills the window
+
+  assign t_first = (bank_low < PRELOAD) ? bank_low : PRELOAD;
+  assign t_last  = (bank_low > 12'sd0) ? 12'sd511 + bank_low : 12'sd511;
+
+  assign block_load = step && t_block;
+  assign step       = phase == STEP && !steps_done
+                   && (!e_inside || ref_available) && (!t_block || block_ready);
+  assign ref_pop    = step && e_inside;
+
+  // The range flags are registered beside their indices to keep the compares
+  // off the step enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_index    <= '0;
+      e_index    <= '0;
+      t_inside   <= 1'b0;
+      e_inside   <= 1'b0;
+      t_block    <= 1'b0;
+      steps_done <= 1'b0;
+    end else if (pass_start) begin
+      t_index    <= t_first;
+      e_index    <= t_first - bank_low;
+      t_inside   <= 1'b0;
+      e_inside   <= t_first == bank_low;
+      t_block    <= 1'b0;
+      steps_done <= 1'b0;
+    end else if (step) begin
+      t_index    <= t_index + 12'sd1;
+      e_index    <= e_index + 12'sd1;
+      t_inside   <= t_index >= -12'sd1 && t_index <= 12'sd510;
+      e_inside   <= e_index >= -12'sd1 && e_index <= 12'sd510;
+      t_block    <= t_index >= -12'sd1 && t_index <= 12'sd510 && t_index[BANK_BITS-1:0] == '1;
+      steps_done <= t_index >= t_last;
+    end
+  end
+
+  // REFERENCE SIGN WINDOW
+  logic [BANK-1:0]      x_negative_i, x_negative_q, x_valid;
+  logic                 window_valid, window_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_valid <= '0;
-      y_valid <= 1'b0;
+      x_valid      <= '0;
+      window_valid <= 1'b0;
     end else begin
       if (pass_start) x_valid <= '0;
-      else if (step) x_valid <= {x_valid[BANK-2:0], s_inside};
-      y_valid <= step && n_inside;
+      else if (step) x_valid <= {e_inside, x_valid[BANK-1:1]};
+      window_valid <= step && t_inside;
     end
   end
 
   always_ff @(posedge clk) begin
     if (step) begin
-      x_negative_i <= {x_negative_i[BANK-2:0], ref_sample[11]};
-      x_negative_q <= {x_negative_q[BANK-2:0], ref_sample[23]};
-      y_negative_i <= fb_signs[0];
-      y_negative_q <= fb_signs[1];
+      x_negative_i <= {ref_sample[11], x_negative_i[BANK-1:1]};
+      x_negative_q <= {ref_sample[23], x_negative_q[BANK-1:1]};
+      window_last  <= t_index >= 12'(512 - BANK);
     end
   end
 
-  // LAG COUNTERS
-  // Every product of signs is one of +1, -1, +j and -j. plus counts +1 and +j,
-  // minus counts +1 and -j, so Re A = plus + minus - N and Im A = plus - minus,
-  // with N = 512 - |l| products at lag l. Plain counters are cheaper than
-  // signed accumulators.
-  logic [9:0] plus  [BANK];
-  logic [9:0] minus [BANK];
+  // SIGN PRODUCTS
+  // Every product of two complex signs is one of +1, -1, +j and -j. plus
+  // marks +1 and +j, minus marks +1 and -j, so with N = 512 - |l| products at
+  // lag l the sum is Re A = plus + minus - N and Im A = plus - minus.
+  logic [BANK-1:0]      plus_bits, minus_bits;
+  logic                 product_valid, product_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) product_valid <= 1'b0;
+    else product_valid <= window_valid;
+  end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < BANK; j++) begin
+    for (int i = 0; i < BANK; i++) begin
       logic a, b, d, unit;
-      a    = y_negative_i ^ x_negative_i[j];
-      b    = y_negative_q ^ x_negative_q[j];
-      d    = y_negative_i ^ x_negative_q[j];
+      a    = y_negative_i[i] ^ x_negative_i[i];
+      b    = y_negative_q[i] ^ x_negative_q[i];
+      d    = y_negative_i[i] ^ x_negative_q[i];
       unit = !a && !b;
-      if (pass_start) begin
-        plus[j]  <= '0;
-        minus[j] <= '0;
-      end else if (y_valid && x_valid[j]) begin
-        if (unit || ((a ^ b) && d)) plus[j] <= plus[j] + 10'd1;
-        if (unit || ((a ^ b) && !d)) minus[j] <= minus[j] + 10'd1;
-      end
+      plus_bits[i]  <= x_valid[i] && (unit || ((a ^ b) && d));
+      minus_bits[i] <= x_valid[i] && (unit || ((a ^ b) && !d));
     end
+    product_last <= window_last;
   end
 
-  // REFERENCE AUTOCORRELATION
-  // Taken in the first pass only. x(s) meets the signs of x(s-1) and x(s-2),
-  // which sit in stages 0 and 1 before the shift.
-  logic signed [12:0] xi, xq;
-  logic        [12:0] r0_term;
-  logic signed [13:0] r1_re_term, r1_im_term, r2_re_term, r2_im_term;
-  logic               term_valid, term_lag1, term_lag2;
-  logic        [21:0] r0;
-  logic signed [22:0] r1_re, r1_im, r2_re, r2_im;
+  // POPULATION COUNTS
+  // Written as full-adder trees, which map to about two LUTs per adder.
+  function automatic logic [1:0] full_add(logic a, logic b, logic c);
+    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+  endfunction
 
-  assign xi = 13'(signed'(ref_sample[11:0]));
-  assign xq = 13'(signed'(ref_sample[23:12]));
+  function automatic logic [2:0] ones7(logic [6:0] v);
+    logic [1:0] f0, f1, f2, f3;
+    f0 = full_add(v[0], v[1], v[2]);
+    f1 = full_add(v[3], v[4], v[5]);
+    f2 = full_add(f0[0], f1[0], v[6]);
+    f3 = full_add(f0[1], f1[1], f2[1]);
+    return {f3[1], f3[0], f2[0]};
+  endfunction
+
+  function automatic logic [3:0] ones15(logic [14:0] v);
+    logic [2:0] a, b;
+    logic [1:0] f0, f1, f2;
+    a  = ones7(v[6:0]);
+    b  = ones7(v[13:7]);
+    f0 = full_add(a[0], b[0], v[14]);
+    f1 = full_add(a[1], b[1], f0[1]);
+    f2 = full_add(a[2], b[2], f1[1]);
+    return {f2[1], f2[0], f1[0], f0[0]};
+  endfunction
+
+  function automatic logic [4:0] ones31(logic [30:0] v);
+    logic [3:0] a, b;
+    logic [1:0] f0, f1, f2, f3;
+    a  = ones15(v[14:0]);
+    b  = ones15(v[29:15]);
+    f0 = full_add(a[0], b[0], v[30]);
+    f1 = full_add(a[1], b[1], f0[1]);
+    f2 = full_add(a[2], b[2], f1[1]);
+    f3 = full_add(a[3], b[3], f2[1]);
+    return {f3[1], f3[0], f2[0], f1[0], f0[0]};
+  endfunction
+
+  // The last product of each kind goes in as the carry of the accumulator.
+  logic [4:0]           plus_count, minus_count;
+  logic                 plus_extra, minus_extra, count_valid, count_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-      term_lag1  <= 1'b0;
-      term_lag2  <= 1'b0;
-    end else begin
-      term_valid <= step && s_inside && !pass;
-      term_lag1  <= step && s_inside && !pass && x_valid[0];
-      term_lag2  <= step && s_inside && !pass && x_valid[1];
-    end
+    if (!rst_n) count_valid <= 1'b0;
+    else count_valid <= product_valid;
   end
 
   always_ff @(posedge clk) begin
-    r0_term    <= 13'(xi[12] ? -xi : xi) + 13'(xq[12] ? -xq : xq);
-    r1_re_term <= 14'(x_negative_i[0] ? -xi : xi) + 14'(x_negative_q[0] ? -xq : xq);
-    r1_im_term <= 14'(x_negative_i[0] ? -xq : xq) - 14'(x_negative_q[0] ? -xi : xi);
-    r2_re_term <= 14'(x_negative_i[1] ? -xi : xi) + 14'(x_negative_q[1] ? -xq : xq);
-    r2_im_term <= 14'(x_negative_i[1] ? -xq : xq) - 14'(x_negative_q[1] ? -xi : xi);
+    plus_count  <= ones31(plus_bits[30:0]);
+    minus_count <= ones31(minus_bits[30:0]);
+    plus_extra  <= plus_bits[31];
+    minus_extra <= minus_bits[31];
+    count_last  <= product_last;
   end
+
+  // LAG ACCUMULATORS
+  // The accumulators rotate by one with every count, so the head always
+  // belongs to the lag of the arriving count.
+  logic [9:0] plus_sum  [BANK];
+  logic [9:0] minus_sum [BANK];
+  logic [9:0] plus_total, minus_total;
+
+  assign plus_total  = plus_sum[0] + 10'(plus_count) + 10'(plus_extra);
+  assign minus_total = minus_sum[0] + 10'(minus_count) + 10'(minus_extra);
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      r0    <= '0;
-      r1_re <= '0;
-      r1_im <= '0;
-      r2_re <= '0;
-      r2_im <= '0;
-    end else begin
-      if (term_valid) r0 <= r0 + 22'(r0_term);
-      if (term_lag1) begin
-        r1_re <= r1_re + 23'(r1_re_term);
-        r1_im <= r1_im + 23'(r1_im_term);
+    if (pass_start) begin
+      for (int j = 0; j < BANK; j++) begin
+        plus_sum[j]  <= '0;
+        minus_sum[j] <= '0;
       end
-      if (term_lag2) begin
-        r2_re <= r2_re + 23'(r2_re_term);
-        r2_im <= r2_im + 23'(r2_im_term);
+    end else if (count_valid) begin
+      for (int j = 0; j < BANK - 1; j++) begin
+        plus_sum[j]  <= plus_sum[j+1];
+        minus_sum[j] <= minus_sum[j+1];
       end
-    end
-  end
-
-  // PHASES
-  logic [5:0] scan_count;
-  logic [1:0] drain_count;
-  logic       scan_last;
-
-  assign pass_start = phase == PREPARE || (phase == SCAN && scan_last && !pass);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase       <= IDLE;
-      pass        <= 1'b0;
-      scan_count  <= '0;
-      drain_count <= '0;
-    end else begin
-      case (phase)
-        IDLE:
-          if (take) begin
-            phase <= PREPARE;
-            pass  <= 1'b0;
-          end
-        PREPARE:
-          phase <= STEP;
-        STEP:
-          if (steps_done) begin
-            phase       <= DRAIN;
-            drain_count <= '0;
-          end
-        DRAIN: begin
-          drain_count <= drain_count + 2'd1;
-          if (drain_count == 2'd2) begin
-            phase      <= SCAN;
-            scan_count <= '0;
-          end
-        end
-        SCAN: begin
-          if (scan_count != 6'd32) scan_count <= scan_count + 6'd1;
-          if (scan_last) begin
-            if (pass) begin
-              phase      <= FAR;
-              scan_count <= '0;
-            end else begin
-              phase <= STEP;
-              pass  <= 1'b1;
-            end
-          end
-        end
-        FAR: begin
-          scan_count <= scan_count + 6'd1;
-          if (scan_count == 6'd63) phase <= DECIDE;
-        end
-        DECIDE:
-          phase <= IDLE;
-        default:
-          phase <= IDLE;
-      endcase
+      plus_sum[BANK-1]  <= plus_total;
+      minus_sum[BANK-1] <= minus_total;
     end
   end
 
   // LAG STRENGTH
-  // Lag j of the pass goes through a two-stage 32:1 selection, its complex
-  // sum and a two-stage magnitude, and comes out five cycles after scan_count = j.
-  logic [9:0]         bank_plus [4];
-  logic [9:0]         bank_minus [4];
-  logic [9:0]         pick_plus, pick_minus, products;
-  logic signed [11:0] lag_shift;            // l = L - 32 + k of the lag in the bank stage
+  // Final sums leave in the last block, one lag a cycle from the highest lag
+  // down, and go through the complex sum and a two-stage magnitude.
+  logic               final_valid;
+  logic [9:0]         final_plus, final_minus, products;
+  logic signed [11:0] scan_lag;             // lag of the next final sum
   logic signed [11:0] sum_re, sum_im;
   logic [10:0]        high, low;
   logic [9:0]         mag;
-  logic [4:0]         valid_pipe;
-  logic [4:0]         lag_bank, lag_pick, lag_sum, lag_order, lag_mag;
-  logic [5:0]         mag_index;
+  logic [2:0]         valid_pipe;
   logic               mag_valid;
 
-  assign mag_valid = valid_pipe[4];
-  assign mag_index = {pass, lag_mag};
-  assign scan_last = mag_valid && lag_mag == 5'd31;
+  assign mag_valid = valid_pipe[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) valid_pipe <= '0;
-    else valid_pipe <= {valid_pipe[3:0], phase == SCAN && scan_count < 6'd32};
+    if (!rst_n) begin
+      final_valid <= 1'b0;
+      valid_pipe  <= '0;
+      scan_lag    <= '0;
+    end else begin
+      final_valid <= count_valid && count_last;
+      valid_pipe  <= {valid_pipe[1:0], final_valid};
+      if (take) scan_lag <= 12'(signed'(lag[take_index[2:1]])) + 12'sd31;
+      else if (count_valid && count_last) scan_lag <= scan_lag - 12'sd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     logic [10:0] a, b, blend;
 
-    for (int g = 0; g < 4; g++) begin
-      bank_plus[g]  <= plus[8*g + int'(scan_count[2:0])];
-      bank_minus[g] <= minus[8*g + int'(scan_count[2:0])];
-    end
-    lag_bank  <= scan_count[4:0];
-    lag_shift <= centre_base + 12'({pass, scan_count[4:0]});
+    final_plus  <= plus_total;
+    final_minus <= minus_total;
+    products    <= 10'(scan_lag[11] ? 12'sd512 + scan_lag : 12'sd512 - scan_lag);
 
-    // N = 512 - |l|, with both signs formed side by side
-    pick_plus  <= bank_plus[lag_bank[4:3]];
-    pick_minus <= bank_minus[lag_bank[4:3]];
-    products   <= 10'(lag_shift[11] ? 12'sd512 + lag_shift : 12'sd512 - lag_shift);
-    lag_pick   <= lag_bank;
+    sum_re <= 12'(final_plus) + 12'(final_minus) - 12'(products);
+    sum_im <= 12'(final_plus) - 12'(final_minus);
 
-    sum_re  <= 12'(pick_plus) + 12'(pick_minus) - 12'(products);
-    sum_im  <= 12'(pick_plus) - 12'(pick_minus);
-    lag_sum <= lag_pick;
+    a    = sum_re[11] ? 11'(-sum_re) : 11'(sum_re);
+    b    = sum_im[11] ? 11'(-sum_im) : 11'(sum_im);
+    high <= (a > b) ? a : b;
+    low  <= (a > b) ? b : a;
 
-    a         = sum_re[11] ? 11'(-sum_re) : 11'(sum_re);
-    b         = sum_im[11] ? 11'(-sum_im) : 11'(sum_im);
-    high      <= (a > b) ? a : b;
-    low       <= (a > b) ? b : a;
-    lag_order <= lag_sum;
-
-    blend   = high - (high >> 3) + (low >> 1);
-    mag     <= 10'((blend > high) ? blend : high);
-    lag_mag <= lag_order;
+    blend = high - (high >> 3) + (low >> 1);
+    mag   <= 10'((blend > high) ? blend : high);
   end
 
   // PEAK AND FAR STRENGTH
-  // Strengths shift in during the scans and rotate once during the far pass,
-  // so strength[63] is lag scan_count there.
-  logic [9:0] strength [LAGS];
-  logic [9:0] peak_strength, far_strength;
-  logic [5:0] peak_index;
+  // Lags arrive in descending order, so a tie moves the peak to the later,
+  // lower lag. When the peak moves to scan position s, the far strength
+  // restarts from the largest strength up to s - 2.
+  logic [9:0] peak_strength, far_strength, running_max, running_max_late;
+  logic [5:0] peak_index, scan_index;       // lag - L + 32
+  logic [5:0] scan_distance;
+
+  assign scan_distance = peak_index - scan_index;
 
   always_ff @(posedge clk) begin
-    if (mag_valid || phase == FAR) begin
-      for (int k = LAGS-1; k > 0; k--) strength[k] <= strength[k-1];
-      strength[0] <= mag_valid ? mag : strength[LAGS-1];
+    if (take) begin
+      peak_strength    <= '0;
+      peak_index       <= 6'd63;
+      far_strength     <= '0;
+      running_max      <= '0;
+      running_max_late <= '0;
+      scan_index       <= 6'd63;
+    end else if (mag_valid) begin
+      if (mag >= peak_strength) begin
+        peak_strength <= mag;
+        peak_index    <= scan_index;
+        far_strength  <= running_max_late;
+      end else if (scan_distance >= 6'd2 && mag > far_strength) begin
+        far_strength <= mag;
+      end
+      running_max_late <= running_max;
+      if (mag > running_max) running_max <= mag;
+      scan_index <= scan_index - 6'd1;
     end
+  end
+
+  // REFERENCE AUTOCORRELATION
+  // Taken in the first pass. x(e) meets the signs of x(e-1) and x(e-2), which
+  // sit in the top two window bits before the shift. x·conj(csgn) equals
+  // (1 - j)·x·j^m, so each lag keeps the sum R of x rotated by a quarter turn
+  // per sign state, one selected part with a conditional negate per term, and
+  // r = (1 - j)·R is formed once in the spectrum check.
+  logic signed [11:0] xi, xq;
+  logic               term_valid, term_lag1, term_lag2;
+  logic [11:0]        r0_i, r0_q;
+  logic               r0_carry_i, r0_carry_q;
+  logic [11:0]        term1_re, term1_im, term2_re, term2_im;
+  logic               carry1_re, carry1_im, carry2_re, carry2_im;
+  logic [21:0]        r0;
+  logic [12:0]        r0_term;
+  logic               r0_term_carry, r0_term_valid;
+  logic signed [21:0] rot1_re, rot1_im, rot2_re, rot2_im;
+
+  assign xi = signed'(ref_sample[11:0]);
+  assign xq = signed'(ref_sample[23:12]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid    <= 1'b0;
+      term_lag1     <= 1'b0;
+      term_lag2     <= 1'b0;
+      r0_term_valid <= 1'b0;
+    end else begin
+      term_valid    <= step && e_inside && first_pass;
+      term_lag1     <= step && e_inside && first_pass && x_valid[BANK-1];
+      term_lag2     <= step && e_inside && first_pass && x_valid[BANK-2];
+      r0_term_valid <= term_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic negative_i1, negative_q1, negative_i2, negative_q2;
+    negative_i1 = x_negative_i[BANK-1];
+    negative_q1 = x_negative_q[BANK-1];
+    negative_i2 = x_negative_i[BANK-2];
+    negative_q2 = x_negative_q[BANK-2];
+
+    r0_i       <= xi ^ {12{xi[11]}};
+    r0_q       <= xq ^ {12{xq[11]}};
+    r0_carry_i <= xi[11];
+    r0_carry_q <= xq[11];
+
+    term1_re  <= ((negative_i1 == negative_q1) ? xi : xq) ^ {12{negative_q1}};
+    term1_im  <= ((negative_i1 == negative_q1) ? xq : xi) ^ {12{negative_i1}};
+    carry1_re <= negative_q1;
+    carry1_im <= negative_i1;
+    term2_re  <= ((negative_i2 == negative_q2) ? xi : xq) ^ {12{negative_q2}};
+    term2_im  <= ((negative_i2 == negative_q2) ? xq : xi) ^ {12{negative_i2}};
+    carry2_re <= negative_q2;
+    carry2_im <= negative_i2;
+
+    r0_term       <= 13'(r0_i) + 13'(r0_q) + 13'(r0_carry_i);
+    r0_term_carry <= r0_carry_q;
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      peak_strength <= '0;
-      peak_index    <= '0;
-      far_strength  <= '0;
-    end else if (mag_valid && (mag > peak_strength || mag_index == 6'd0)) begin
-      peak_strength <= mag;
-      peak_index    <= mag_index;
-    end else if (phase == FAR) begin
-      logic [5:0] distance;
-      distance = (scan_count > peak_index) ? scan_count - peak_index : peak_index - scan_count;
-      if (distance >= 6'd2 && strength[LAGS-1] > far_strength)
-        far_strength <= strength[LAGS-1];
+      r0      <= '0;
+      rot1_re <= '0;
+      rot1_im <= '0;
+      rot2_re <= '0;
+      rot2_im <= '0;
+    end else begin
+      if (r0_term_valid) r0 <= r0 + 22'(r0_term) + 22'(r0_term_carry);
+      if (term_lag1) begin
+        rot1_re <= rot1_re + 22'(signed'(term1_re)) + 22'(carry1_re);
+        rot1_im <= rot1_im + 22'(signed'(term1_im)) + 22'(carry1_im);
+      end
+      if (term_lag2) begin
+        rot2_re <= rot2_re + 22'(signed'(term2_re)) + 22'(carry2_re);
+        rot2_im <= rot2_im + 22'(signed'(term2_im)) + 22'(carry2_im);
+      end
     end
   end
 
   // SPECTRUM CHECK
-  // Runs in the second pass, when r0, r1 and r2 are final. r1 and r2 share one
-  // four-stage magnitude, then two restoring divisions give 64*m/r0. A ratio of
-  // 64 or more, and r0 = 0, give 63.
-  logic [5:0]         spectrum_count;
+  // Starts once the first pass has drained, when r0 and both R are final.
+  // r1 and r2 share one four-stage magnitude, then two restoring divisions
+  // give 64*m/r0. A ratio of 64 or more, and r0 = 0, give 63.
+  logic [4:0]         spectrum_count;
+  logic               spectrum_run, spectrum_done, spectrum_start;
   logic signed [22:0] feed_re, feed_im;
   logic [22:0]        wide_a, wide_b, wide_high, wide_low, wide_part, wide_low_half, wide_keep;
   logic [22:0]        wide_blend;
@@ -410,19 +486,31 @@ module jc_group_corr
   logic [5:0]         rho1, rho2;
   logic               saturate1, saturate2;
 
-  assign wide_blend = wide_part + wide_low_half;
-  assign twice1 = {rest1, 1'b0};
-  assign twice2 = {rest2, 1'b0};
+  assign wide_blend    = wide_part + wide_low_half;
+  assign twice1        = {rest1, 1'b0};
+  assign twice2        = {rest2, 1'b0};
+  assign spectrum_done = spectrum_count == 5'd13;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) spectrum_count <= '0;
-    else if (take) spectrum_count <= '0;
-    else if (phase == STEP && pass && spectrum_count != 6'd63) spectrum_count <= spectrum_count + 6'd1;
+    if (!rst_n) begin
+      spectrum_run   <= 1'b0;
+      spectrum_count <= '0;
+    end else if (take) begin
+      spectrum_run   <= 1'b0;
+      spectrum_count <= '0;
+    end else if (spectrum_start) begin
+      spectrum_run <= 1'b1;
+    end else if (spectrum_run && !spectrum_done) begin
+      spectrum_count <= spectrum_count + 5'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    feed_re <= spectrum_count[0] ? r2_re : r1_re;
-    feed_im <= spectrum_count[0] ? r2_im : r1_im;
+    logic signed [21:0] pick_re, pick_im;
+    pick_re = spectrum_count[0] ? rot2_re : rot1_re;
+    pick_im = spectrum_count[0] ? rot2_im : rot1_im;
+    feed_re <= 23'(pick_re) + 23'(pick_im);
+    feed_im <= 23'(pick_im) - 23'(pick_re);
 
     wide_a <= feed_re[22] ? 23'(-feed_re) : 23'(feed_re);
     wide_b <= feed_im[22] ? 23'(-feed_im) : 23'(feed_im);
@@ -435,21 +523,61 @@ module jc_group_corr
     wide_keep     <= wide_high;
 
     // r1 leaves the last stage at count 4 and r2 at count 5
-    if (spectrum_count == 6'd4) m1 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
-    if (spectrum_count == 6'd5) m2 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
+    if (spectrum_count == 5'd4) m1 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
+    if (spectrum_count == 5'd5) m2 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
 
-    if (spectrum_count == 6'd6) begin
+    if (spectrum_count == 5'd6) begin
       saturate1 <= m1 >= 23'(r0);
       saturate2 <= m2 >= 23'(r0);
       rest1     <= m1;
       rest2     <= m2;
       rho1      <= '0;
       rho2      <= '0;
-    end else if (spectrum_count >= 6'd7 && spectrum_count <= 6'd12) begin
+    end else if (spectrum_count >= 5'd7 && spectrum_count <= 5'd12) begin
       rho1  <= {rho1[4:0], twice1 >= 24'(r0)};
       rho2  <= {rho2[4:0], twice2 >= 24'(r0)};
       rest1 <= 23'((twice1 >= 24'(r0)) ? twice1 - 24'(r0) : twice1);
       rest2 <= 23'((twice2 >= 24'(r0)) ? twice2 - 24'(r0) : twice2);
+    end
+  end
+
+  // PHASES
+  logic pipe_busy;
+
+  assign pipe_busy  = window_valid || product_valid || count_valid || final_valid
+                   || (|valid_pipe) || term_valid || r0_term_valid;
+  assign pass_start = phase == PREPARE;
+  assign spectrum_start = phase == DRAIN && !pipe_busy && first_pass && !spectrum_run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      pass  <= '0;
+    end else begin
+      case (phase)
+        IDLE:
+          if (take) begin
+            phase <= PREPARE;
+            pass  <= '0;
+          end
+        PREPARE:
+          phase <= STEP;
+        STEP:
+          if (steps_done && !step) phase <= DRAIN;
+        DRAIN:
+          if (!pipe_busy && !spectrum_start) begin
+            if (!last_pass) begin
+              phase <= PREPARE;
+              pass  <= pass + 1'b1;
+            end else if (spectrum_done) begin
+              phase <= DECIDE;
+            end
+          end
+        DECIDE:
+          phase <= IDLE;
+        default:
+          phase <= IDLE;
+      endcase
     end
   end
 

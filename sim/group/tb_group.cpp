@@ -494,17 +494,22 @@ struct Tb {
             take_cycle = cycle;
         if (root->jc_group__DOT__corr_finish) {
             window_cycles.push_back(int(cycle - take_cycle));
-            auto wide = [](uint32_t v) { return int64_t(int32_t(v << 9) >> 9); };
+            auto wide = [](uint32_t v) { return int64_t(int32_t(v << 10) >> 10); };
             Inside in;
             in.peak = root->jc_group__DOT__u_corr__DOT__peak_strength;
             in.far = root->jc_group__DOT__u_corr__DOT__far_strength;
             in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate1 ? 63 : root->jc_group__DOT__u_corr__DOT__rho1;
             in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate2 ? 63 : root->jc_group__DOT__u_corr__DOT__rho2;
             in.r0 = root->jc_group__DOT__u_corr__DOT__r0;
-            in.r1_re = wide(root->jc_group__DOT__u_corr__DOT__r1_re);
-            in.r1_im = wide(root->jc_group__DOT__u_corr__DOT__r1_im);
-            in.r2_re = wide(root->jc_group__DOT__u_corr__DOT__r2_re);
-            in.r2_im = wide(root->jc_group__DOT__u_corr__DOT__r2_im);
+            // r = (1 - j)·R for the rotated sums R kept by the correlator
+            const int64_t rot1_re = wide(root->jc_group__DOT__u_corr__DOT__rot1_re);
+            const int64_t rot1_im = wide(root->jc_group__DOT__u_corr__DOT__rot1_im);
+            const int64_t rot2_re = wide(root->jc_group__DOT__u_corr__DOT__rot2_re);
+            const int64_t rot2_im = wide(root->jc_group__DOT__u_corr__DOT__rot2_im);
+            in.r1_re = rot1_re + rot1_im;
+            in.r1_im = rot1_im - rot1_re;
+            in.r2_re = rot2_re + rot2_im;
+            in.r2_im = rot2_im - rot2_re;
             inside[root->jc_group__DOT__u_corr__DOT__rd_chain * 2 + root->jc_group__DOT__u_corr__DOT__half] = in;
         }
         if (dut.job_valid && !was_valid && waiting_job) {
