@@ -473,73 +473,180 @@ module jc_group_corr
   end
 
   // SPECTRUM CHECK
-  // Starts once the first pass has drained, when r0 and both R are final.
-  // r1 and r2 share one four-stage magnitude, then two restoring divisions
-  // give 64*m/r0. A ratio of 64 or more, and r0 = 0, give 63.
-  logic [4:0]         spectrum_count;
-  logic               spectrum_run, spectrum_done, spectrum_start;
-  logic signed [22:0] feed_re, feed_im;
-  logic [22:0]        wide_a, wide_b, wide_high, wide_low, wide_part, wide_low_half, wide_keep;
-  logic [22:0]        wide_blend;
-  logic [22:0]        m1, m2, rest1, rest2;
-  logic [23:0]        twice1, twice2;
-  logic [5:0]         rho1, rho2;
-  logic               saturate1, saturate2;
+  // Runs bit-serially, least significant bit first, on 24-bit words once the
+  // first pass has drained and r0 and both R are final. r1 and r2 go side by
+  // side through ten words each: r = (1 - j)·R, the absolute parts and their
+  // order, the blend, the larger of blend and high with the saturation test,
+  // and six restoring division steps. A ratio of 64 or more, and r0 = 0, give 63.
+  localparam int WORD = 24;
 
-  assign wide_blend    = wide_part + wide_low_half;
-  assign twice1        = {rest1, 1'b0};
-  assign twice2        = {rest2, 1'b0};
-  assign spectrum_done = spectrum_count == 5'd13;
+  logic [4:0] serial_bit;
+  logic [3:0] serial_word;
+  logic       spectrum_run, spectrum_done, spectrum_start, word_first, word_last;
+  logic       energy_bit;
+  logic [1:0] sum_re_bit, sum_im_bit;
+
+  assign word_first    = serial_bit == 5'd0;
+  assign word_last     = serial_bit == 5'(WORD - 1);
+  assign spectrum_done = serial_word == 4'd10;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spectrum_run   <= 1'b0;
-      spectrum_count <= '0;
+      spectrum_run <= 1'b0;
+      serial_bit   <= '0;
+      serial_word  <= '0;
     end else if (take) begin
-      spectrum_run   <= 1'b0;
-      spectrum_count <= '0;
+      spectrum_run <= 1'b0;
+      serial_bit   <= '0;
+      serial_word  <= '0;
     end else if (spectrum_start) begin
       spectrum_run <= 1'b1;
     end else if (spectrum_run && !spectrum_done) begin
-      spectrum_count <= spectrum_count + 5'd1;
+      serial_bit <= word_last ? 5'd0 : serial_bit + 5'd1;
+      if (word_last) serial_word <= serial_word + 4'd1;
     end
   end
+
+  // Sources sign-extended, r0 zero-extended to the word
+  always_comb begin
+    logic [4:0] index;
+    index         = (serial_bit > 5'd21) ? 5'd21 : serial_bit;
+    energy_bit    = serial_bit <= 5'd21 && r0[index];
+    sum_re_bit[0] = rot1_re[index];
+    sum_im_bit[0] = rot1_im[index];
+    sum_re_bit[1] = rot2_re[index];
+    sum_im_bit[1] = rot2_im[index];
+  end
+
+  function automatic logic majority(logic a, logic b, logic c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  logic [WORD-1:0] serial_a [2];
+  logic [WORD-1:0] serial_b [2];
+  logic [WORD-1:0] serial_c [2];
+  logic            carry1 [2];
+  logic            carry2 [2];
+  logic            carry3 [2];
+  logic            sign_re [2];
+  logic            sign_im [2];
+  logic            a_larger [2];
+  logic            blend_larger [2];
+  logic            from_b [2];
+  logic            previous [2];
+  logic [5:0]      rho [2];
+  logic            saturate [2];
 
   always_ff @(posedge clk) begin
-    logic signed [21:0] pick_re, pick_im;
-    pick_re = spectrum_count[0] ? rot2_re : rot1_re;
-    pick_im = spectrum_count[0] ? rot2_im : rot1_im;
-    feed_re <= 23'(pick_re) + 23'(pick_im);
-    feed_im <= 23'(pick_im) - 23'(pick_re);
+    for (int k = 0; k < 2; k++) begin
+      logic a0, a1, a3, b0, b1, b3, c0, in1, in2, in3;
+      logic x, y, upper, upper3, lower1, part, blend, larger, rest, twice;
+      a0 = serial_a[k][0];
+      a1 = serial_a[k][1];
+      a3 = serial_a[k][3];
+      b0 = serial_b[k][0];
+      b1 = serial_b[k][1];
+      b3 = serial_b[k][3];
+      c0 = serial_c[k][0];
 
-    wide_a <= feed_re[22] ? 23'(-feed_re) : 23'(feed_re);
-    wide_b <= feed_im[22] ? 23'(-feed_im) : 23'(feed_im);
+      if (spectrum_run && !spectrum_done) begin
+        case (serial_word)
+          // r = (1 - j)·R
+          4'd0: begin
+            in1 = word_first ? 1'b0 : carry1[k];
+            in2 = word_first ? 1'b1 : carry2[k];
+            x   = sum_re_bit[k] ^ sum_im_bit[k] ^ in1;
+            y   = sum_im_bit[k] ^ !sum_re_bit[k] ^ in2;
+            carry1[k]   <= majority(sum_re_bit[k], sum_im_bit[k], in1);
+            carry2[k]   <= majority(sum_im_bit[k], !sum_re_bit[k], in2);
+            serial_a[k] <= {x, serial_a[k][WORD-1:1]};
+            serial_b[k] <= {y, serial_b[k][WORD-1:1]};
+            if (word_last) begin
+              sign_re[k] <= x;
+              sign_im[k] <= y;
+            end
+          end
 
-    wide_high <= (wide_a > wide_b) ? wide_a : wide_b;
-    wide_low  <= (wide_a > wide_b) ? wide_b : wide_a;
+          // absolute parts and which is larger
+          4'd1: begin
+            in1 = word_first ? sign_re[k] : carry1[k];
+            in2 = word_first ? sign_im[k] : carry2[k];
+            in3 = word_first ? 1'b0 : carry3[k];
+            x   = a0 ^ sign_re[k] ^ in1;
+            y   = b0 ^ sign_im[k] ^ in2;
+            carry1[k]   <= (a0 ^ sign_re[k]) & in1;
+            carry2[k]   <= (b0 ^ sign_im[k]) & in2;
+            larger       = majority(x, !y, in3);
+            carry3[k]   <= larger;
+            serial_a[k] <= {x, serial_a[k][WORD-1:1]};
+            serial_b[k] <= {y, serial_b[k][WORD-1:1]};
+            if (word_last) a_larger[k] <= larger;
+          end
 
-    wide_part     <= wide_high - (wide_high >> 3);
-    wide_low_half <= wide_low >> 1;
-    wide_keep     <= wide_high;
+          // blend = high - (high >> 3) + (low >> 1), and whether it exceeds high
+          4'd2: begin
+            in1   = word_first ? 1'b1 : carry1[k];
+            in2   = word_first ? 1'b0 : carry2[k];
+            in3   = word_first ? 1'b0 : carry3[k];
+            upper  = a_larger[k] ? a0 : b0;
+            upper3 = serial_bit <= 5'd20 && (a_larger[k] ? a3 : b3);
+            lower1  = serial_bit <= 5'd22 && (a_larger[k] ? b1 : a1);
+            part  = upper ^ !upper3 ^ in1;
+            blend = part ^ lower1 ^ in2;
+            carry1[k]   <= majority(upper, !upper3, in1);
+            carry2[k]   <= majority(part, lower1, in2);
+            larger       = majority(blend, !upper, in3);
+            carry3[k]   <= larger;
+            serial_a[k] <= {a0, serial_a[k][WORD-1:1]};
+            serial_b[k] <= {b0, serial_b[k][WORD-1:1]};
+            serial_c[k] <= {blend, serial_c[k][WORD-1:1]};
+            if (word_last) blend_larger[k] <= larger;
+          end
 
-    // r1 leaves the last stage at count 4 and r2 at count 5
-    if (spectrum_count == 5'd4) m1 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
-    if (spectrum_count == 5'd5) m2 <= (wide_blend > wide_keep) ? wide_blend : wide_keep;
+          // m = max(high, blend) into a, and m >= r0
+          4'd3: begin
+            in1   = word_first ? 1'b1 : carry1[k];
+            upper  = a_larger[k] ? a0 : b0;
+            x     = blend_larger[k] ? c0 : upper;
+            larger       = majority(x, !energy_bit, in1);
+            carry1[k]   <= larger;
+            serial_a[k] <= {x, serial_a[k][WORD-1:1]};
+            serial_b[k] <= {b0, serial_b[k][WORD-1:1]};
+            serial_c[k] <= {c0, serial_c[k][WORD-1:1]};
+            if (word_last) begin
+              saturate[k] <= larger;
+              from_b[k]   <= 1'b0;
+              rho[k]      <= '0;
+            end
+          end
 
-    if (spectrum_count == 5'd6) begin
-      saturate1 <= m1 >= 23'(r0);
-      saturate2 <= m2 >= 23'(r0);
-      rest1     <= m1;
-      rest2     <= m2;
-      rho1      <= '0;
-      rho2      <= '0;
-    end else if (spectrum_count >= 5'd7 && spectrum_count <= 5'd12) begin
-      rho1  <= {rho1[4:0], twice1 >= 24'(r0)};
-      rho2  <= {rho2[4:0], twice2 >= 24'(r0)};
-      rest1 <= 23'((twice1 >= 24'(r0)) ? twice1 - 24'(r0) : twice1);
-      rest2 <= 23'((twice2 >= 24'(r0)) ? twice2 - 24'(r0) : twice2);
+          // division step: twice the rest into a, twice minus r0 into b
+          default: begin
+            in1   = word_first ? 1'b1 : carry1[k];
+            rest  = from_b[k] ? b0 : a0;
+            twice = !word_first && previous[k];
+            larger       = majority(twice, !energy_bit, in1);
+            carry1[k]   <= larger;
+            previous[k] <= rest;
+            serial_a[k] <= {twice, serial_a[k][WORD-1:1]};
+            serial_b[k] <= {twice ^ !energy_bit ^ in1, serial_b[k][WORD-1:1]};
+            if (word_last) begin
+              rho[k]    <= {rho[k][4:0], larger};
+              from_b[k] <= larger;
+            end
+          end
+        endcase
+      end
     end
   end
+
+  logic [5:0] rho1, rho2;
+  logic       saturate1, saturate2;
+
+  assign rho1      = rho[0];
+  assign rho2      = rho[1];
+  assign saturate1 = saturate[0];
+  assign saturate2 = saturate[1];
 
   // PHASES
   logic pipe_busy;

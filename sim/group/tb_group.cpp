@@ -498,8 +498,8 @@ struct Tb {
             Inside in;
             in.peak = root->jc_group__DOT__u_corr__DOT__peak_strength;
             in.far = root->jc_group__DOT__u_corr__DOT__far_strength;
-            in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate1 ? 63 : root->jc_group__DOT__u_corr__DOT__rho1;
-            in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate2 ? 63 : root->jc_group__DOT__u_corr__DOT__rho2;
+            in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate[0] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[0];
+            in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate[1] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[1];
             in.r0 = root->jc_group__DOT__u_corr__DOT__r0;
             // r = (1 - j)·R for the rotated sums R kept by the correlator
             const int64_t rot1_re = wide(root->jc_group__DOT__u_corr__DOT__rot1_re);
@@ -850,8 +850,8 @@ int main(int argc, char** argv)
         auto* r = tb.dut.rootp;
         int differ = 0;
         for (int rho1 = 0; rho1 < 64; rho1++) {
-            r->jc_group__DOT__u_corr__DOT__saturate1 = 0;
-            r->jc_group__DOT__u_corr__DOT__rho1 = rho1;
+            r->jc_group__DOT__u_corr__DOT__saturate[0] = 0;
+            r->jc_group__DOT__u_corr__DOT__rho[0] = rho1;
             tb.dut.eval();
             if (r->jc_group__DOT__u_corr__DOT__rho2_expect != jc::RHO2_EXPECT[rho1])
                 differ++;
