@@ -32,7 +32,8 @@ model-liveness:
 RELEASE += model
 
 # OUT-OF-CONTEXT TIMING
-# jc_group alone at 123 MHz, a third above est_clk.
+# jc_group alone at 123 MHz, a third above est_clk, synthesized with the
+# options of flow/synth.sh.
 GROUP_OOC  := $(BUILD)/group
 GROUP_SEED ?= 1
 
@@ -40,7 +41,7 @@ GROUP_SEED ?= 1
 group-ooc:
 	@mkdir -p $(GROUP_OOC)/seed$(GROUP_SEED)
 	TMPDIR=/tmp yosys -l $(GROUP_OOC)/yosys.log -p "read_slang -DSYNTHESIS --top jc_group -G GROUP=3 \
-	  $(GROUP_RTL); synth_ecp5 -top jc_group -json $(GROUP_OOC)/jc_group.json"
+	  $(GROUP_RTL); synth_ecp5 -top jc_group -nowidelut -json $(GROUP_OOC)/jc_group.json"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --seed $(GROUP_SEED) \
 	  --json $(GROUP_OOC)/jc_group.json --report $(GROUP_OOC)/seed$(GROUP_SEED)/report.json \
 	  --log $(GROUP_OOC)/seed$(GROUP_SEED)/nextpnr.log

@@ -78,16 +78,20 @@ module jc_group
   logic [47:0] ref_data [CHAINS_PER_GROUP];
   logic [47:0] fb_data  [CHAINS_PER_GROUP];
 
+  // The correlator never reads in a cycle with rd_en, so one address
+  // multiplexer serves every chain.
+  logic [8:0] ref_address, fb_address;
+
+  assign ref_address = rd_en ? rd_ref_addr : corr_ref_addr;
+  assign fb_address  = rd_en ? rd_fb_addr : corr_fb_addr;
+
   for (genvar c = 0; c < CHAINS_PER_GROUP; c++) begin : g_chain
-    logic write_enable, estimator_read, read_enable;
-    logic [8:0] write_address, ref_address, fb_address;
+    logic write_enable, read_enable;
+    logic [8:0] write_address;
 
     assign write_enable   = write_active && bus.row_valid && write_index[2:1] == 2'(c);
     assign write_address  = {write_index[0], bus.row};
-    assign estimator_read = rd_en && rd_chain == 2'(c);
-    assign read_enable    = estimator_read || (corr_grant && corr_chain == 2'(c));
-    assign ref_address    = estimator_read ? rd_ref_addr : corr_ref_addr;
-    assign fb_address     = estimator_read ? rd_fb_addr : corr_fb_addr;
+    assign read_enable    = (rd_en && rd_chain == 2'(c)) || (corr_grant && corr_chain == 2'(c));
 
     jc_group_ram u_ref (
       .clk(est_clk),
@@ -103,12 +107,17 @@ module jc_group
   end
 
   // READ DATA
-  logic [1:0] read_chain;
-
+  // Only the RAMs read in the previous cycle hold data, the others are zero.
   always_ff @(posedge est_clk) begin
-    read_chain <= rd_en ? rd_chain : corr_chain;
-    rd_ref     <= ref_data[read_chain];
-    rd_fb      <= fb_data[read_chain];
+    logic [47:0] ref_merged, fb_merged;
+    ref_merged = '0;
+    fb_merged  = '0;
+    for (int c = 0; c < CHAINS_PER_GROUP; c++) begin
+      ref_merged |= ref_data[c];
+      fb_merged  |= fb_data[c];
+    end
+    rd_ref <= ref_merged;
+    rd_fb  <= fb_merged;
   end
 
 endmodule

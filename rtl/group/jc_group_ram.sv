@@ -18,7 +18,11 @@ module jc_group_ram (
   always_ff @(posedge clk)
     if (write_enable) memory[write_address] <= write_data;
 
+  // A RAM that is not read returns zero in the next cycle, through the
+  // synchronous reset of the block RAM output, so the group can merge the
+  // chains with an OR instead of a multiplexer.
   always_ff @(posedge clk)
     if (read_enable) read_data <= memory[read_address];
+    else read_data <= '0;
 
 endmodule
