@@ -480,7 +480,7 @@ module jc_group_corr
   // and six restoring division steps. A ratio of 64 or more, and r0 = 0, give 63.
   localparam int WORD = 24;
 
-  logic [4:0] serial_bit;
+  logic [4:0] serial_bit, fetch_bit;        // fetch_bit leads serial_bit by one
   logic [3:0] serial_word;
   logic       spectrum_run, spectrum_done, spectrum_start, word_first, word_last;
   logic       energy_bit;
@@ -507,15 +507,27 @@ module jc_group_corr
     end
   end
 
-  // Sources sign-extended, r0 zero-extended to the word
-  always_comb begin
-    logic [4:0] index;
-    index         = (serial_bit > 5'd21) ? 5'd21 : serial_bit;
-    energy_bit    = serial_bit <= 5'd21 && r0[index];
-    sum_re_bit[0] = rot1_re[index];
-    sum_im_bit[0] = rot1_im[index];
-    sum_re_bit[1] = rot2_re[index];
-    sum_im_bit[1] = rot2_im[index];
+  // Source bits are fetched a cycle ahead to keep the selection off the
+  // serial arithmetic. Sums are sign-extended, r0 zero-extended to the word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) fetch_bit <= '0;
+    else if (take) fetch_bit <= '0;
+    else if (spectrum_start || (spectrum_run && !spectrum_done))
+      fetch_bit <= (fetch_bit == 5'(WORD - 1)) ? 5'd0 : fetch_bit + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [WORD-1:0] energy_word, re1_word, im1_word, re2_word, im2_word;
+    energy_word   = WORD'(r0);
+    re1_word      = WORD'(rot1_re);
+    im1_word      = WORD'(rot1_im);
+    re2_word      = WORD'(rot2_re);
+    im2_word      = WORD'(rot2_im);
+    energy_bit    <= energy_word[fetch_bit];
+    sum_re_bit[0] <= re1_word[fetch_bit];
+    sum_im_bit[0] <= im1_word[fetch_bit];
+    sum_re_bit[1] <= re2_word[fetch_bit];
+    sum_im_bit[1] <= im2_word[fetch_bit];
   end
 
   function automatic logic majority(logic a, logic b, logic c);
