@@ -34,6 +34,7 @@ module jc_group_corr
     PREPARE,
     STEP,
     DRAIN,
+    CHECK,
     DECIDE
   } phase_t;
 
@@ -474,36 +475,47 @@ module jc_group_corr
 
   // SPECTRUM CHECK
   // Runs bit-serially, least significant bit first, on 24-bit words once the
-  // first pass has drained and r0 and both R are final. r1 and r2 go side by
-  // side through ten words each: r = (1 - j)·R, the absolute parts and their
-  // order, the blend, the larger of blend and high with the saturation test,
-  // and six restoring division steps. A ratio of 64 or more, and r0 = 0, give 63.
+  // first pass has drained and r0 and both R are final. r1 and then r2 go
+  // through ten words each: r = (1 - j)·R, the absolute parts and their order,
+  // the blend, the larger of blend and high with the saturation test, and six
+  // restoring division steps. A ratio of 64 or more, and r0 = 0, give 63.
   localparam int WORD = 24;
 
   logic [4:0] serial_bit, fetch_bit;        // fetch_bit leads serial_bit by one
   logic [3:0] serial_word;
-  logic       spectrum_run, spectrum_done, spectrum_start, word_first, word_last;
-  logic       energy_bit;
+  logic       second, spectrum_run, spectrum_done, spectrum_start, word_first, word_last;
+  logic       energy_bit, re_bit, im_bit;
   logic [1:0] sum_re_bit, sum_im_bit;
 
-  assign word_first    = serial_bit == 5'd0;
-  assign word_last     = serial_bit == 5'(WORD - 1);
-  assign spectrum_done = serial_word == 4'd10;
+  assign word_first = serial_bit == 5'd0;
+  assign word_last  = serial_bit == 5'(WORD - 1);
+  assign re_bit     = second ? sum_re_bit[1] : sum_re_bit[0];
+  assign im_bit     = second ? sum_im_bit[1] : sum_im_bit[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spectrum_run <= 1'b0;
-      serial_bit   <= '0;
-      serial_word  <= '0;
+      spectrum_run  <= 1'b0;
+      spectrum_done <= 1'b0;
+      second        <= 1'b0;
+      serial_bit    <= '0;
+      serial_word   <= '0;
     end else if (take) begin
-      spectrum_run <= 1'b0;
-      serial_bit   <= '0;
-      serial_word  <= '0;
+      spectrum_run  <= 1'b0;
+      spectrum_done <= 1'b0;
+      second        <= 1'b0;
+      serial_bit    <= '0;
+      serial_word   <= '0;
     end else if (spectrum_start) begin
       spectrum_run <= 1'b1;
     end else if (spectrum_run && !spectrum_done) begin
       serial_bit <= word_last ? 5'd0 : serial_bit + 5'd1;
-      if (word_last) serial_word <= serial_word + 4'd1;
+      if (word_last) begin
+        serial_word <= (serial_word == 4'd9) ? 4'd0 : serial_word + 4'd1;
+        if (serial_word == 4'd9) begin
+          second        <= 1'b1;
+          spectrum_done <= second;
+        end
+      end
     end
   end
 
@@ -534,121 +546,110 @@ module jc_group_corr
     return (a & b) | (a & c) | (b & c);
   endfunction
 
-  logic [WORD-1:0] serial_a [2];
-  logic [WORD-1:0] serial_b [2];
-  logic [WORD-1:0] serial_c [2];
-  logic            carry1 [2];
-  logic            carry2 [2];
-  logic            carry3 [2];
-  logic            sign_re [2];
-  logic            sign_im [2];
-  logic            a_larger [2];
-  logic            blend_larger [2];
-  logic            from_b [2];
-  logic            previous [2];
+  logic [WORD-1:0] serial_a, serial_b, serial_c;
+  logic            carry1, carry2, carry3;
+  logic            sign_re, sign_im, a_larger, blend_larger, from_b, previous;
   logic [5:0]      rho [2];
   logic            saturate [2];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      logic a0, a1, a3, b0, b1, b3, c0, in1, in2, in3;
-      logic x, y, upper, upper3, lower1, part, blend, larger, rest, twice;
-      a0 = serial_a[k][0];
-      a1 = serial_a[k][1];
-      a3 = serial_a[k][3];
-      b0 = serial_b[k][0];
-      b1 = serial_b[k][1];
-      b3 = serial_b[k][3];
-      c0 = serial_c[k][0];
+    logic a0, a1, a3, b0, b1, b3, c0, in1, in2, in3;
+    logic x, y, upper, upper3, lower1, part, blend, larger, rest, twice;
+    a0 = serial_a[0];
+    a1 = serial_a[1];
+    a3 = serial_a[3];
+    b0 = serial_b[0];
+    b1 = serial_b[1];
+    b3 = serial_b[3];
+    c0 = serial_c[0];
 
-      if (spectrum_run && !spectrum_done) begin
-        case (serial_word)
-          // r = (1 - j)·R
-          4'd0: begin
-            in1 = word_first ? 1'b0 : carry1[k];
-            in2 = word_first ? 1'b1 : carry2[k];
-            x   = sum_re_bit[k] ^ sum_im_bit[k] ^ in1;
-            y   = sum_im_bit[k] ^ !sum_re_bit[k] ^ in2;
-            carry1[k]   <= majority(sum_re_bit[k], sum_im_bit[k], in1);
-            carry2[k]   <= majority(sum_im_bit[k], !sum_re_bit[k], in2);
-            serial_a[k] <= {x, serial_a[k][WORD-1:1]};
-            serial_b[k] <= {y, serial_b[k][WORD-1:1]};
-            if (word_last) begin
-              sign_re[k] <= x;
-              sign_im[k] <= y;
-            end
+    if (spectrum_run && !spectrum_done) begin
+      case (serial_word)
+        // r = (1 - j)·R
+        4'd0: begin
+          in1 = word_first ? 1'b0 : carry1;
+          in2 = word_first ? 1'b1 : carry2;
+          x   = re_bit ^ im_bit ^ in1;
+          y   = im_bit ^ !re_bit ^ in2;
+          carry1   <= majority(re_bit, im_bit, in1);
+          carry2   <= majority(im_bit, !re_bit, in2);
+          serial_a <= {x, serial_a[WORD-1:1]};
+          serial_b <= {y, serial_b[WORD-1:1]};
+          if (word_last) begin
+            sign_re <= x;
+            sign_im <= y;
           end
+        end
 
-          // absolute parts and which is larger
-          4'd1: begin
-            in1 = word_first ? sign_re[k] : carry1[k];
-            in2 = word_first ? sign_im[k] : carry2[k];
-            in3 = word_first ? 1'b0 : carry3[k];
-            x   = a0 ^ sign_re[k] ^ in1;
-            y   = b0 ^ sign_im[k] ^ in2;
-            carry1[k]   <= (a0 ^ sign_re[k]) & in1;
-            carry2[k]   <= (b0 ^ sign_im[k]) & in2;
-            larger       = majority(x, !y, in3);
-            carry3[k]   <= larger;
-            serial_a[k] <= {x, serial_a[k][WORD-1:1]};
-            serial_b[k] <= {y, serial_b[k][WORD-1:1]};
-            if (word_last) a_larger[k] <= larger;
-          end
+        // absolute parts and which is larger
+        4'd1: begin
+          in1 = word_first ? sign_re : carry1;
+          in2 = word_first ? sign_im : carry2;
+          in3 = word_first ? 1'b0 : carry3;
+          x   = a0 ^ sign_re ^ in1;
+          y   = b0 ^ sign_im ^ in2;
+          carry1   <= (a0 ^ sign_re) & in1;
+          carry2   <= (b0 ^ sign_im) & in2;
+          larger    = majority(x, !y, in3);
+          carry3   <= larger;
+          serial_a <= {x, serial_a[WORD-1:1]};
+          serial_b <= {y, serial_b[WORD-1:1]};
+          if (word_last) a_larger <= larger;
+        end
 
-          // blend = high - (high >> 3) + (low >> 1), and whether it exceeds high
-          4'd2: begin
-            in1   = word_first ? 1'b1 : carry1[k];
-            in2   = word_first ? 1'b0 : carry2[k];
-            in3   = word_first ? 1'b0 : carry3[k];
-            upper  = a_larger[k] ? a0 : b0;
-            upper3 = serial_bit <= 5'd20 && (a_larger[k] ? a3 : b3);
-            lower1  = serial_bit <= 5'd22 && (a_larger[k] ? b1 : a1);
-            part  = upper ^ !upper3 ^ in1;
-            blend = part ^ lower1 ^ in2;
-            carry1[k]   <= majority(upper, !upper3, in1);
-            carry2[k]   <= majority(part, lower1, in2);
-            larger       = majority(blend, !upper, in3);
-            carry3[k]   <= larger;
-            serial_a[k] <= {a0, serial_a[k][WORD-1:1]};
-            serial_b[k] <= {b0, serial_b[k][WORD-1:1]};
-            serial_c[k] <= {blend, serial_c[k][WORD-1:1]};
-            if (word_last) blend_larger[k] <= larger;
-          end
+        // blend = high - (high >> 3) + (low >> 1), and whether it exceeds high
+        4'd2: begin
+          in1    = word_first ? 1'b1 : carry1;
+          in2    = word_first ? 1'b0 : carry2;
+          in3    = word_first ? 1'b0 : carry3;
+          upper  = a_larger ? a0 : b0;
+          upper3 = serial_bit <= 5'd20 && (a_larger ? a3 : b3);
+          lower1 = serial_bit <= 5'd22 && (a_larger ? b1 : a1);
+          part   = upper ^ !upper3 ^ in1;
+          blend  = part ^ lower1 ^ in2;
+          carry1   <= majority(upper, !upper3, in1);
+          carry2   <= majority(part, lower1, in2);
+          larger    = majority(blend, !upper, in3);
+          carry3   <= larger;
+          serial_a <= {a0, serial_a[WORD-1:1]};
+          serial_b <= {b0, serial_b[WORD-1:1]};
+          serial_c <= {blend, serial_c[WORD-1:1]};
+          if (word_last) blend_larger <= larger;
+        end
 
-          // m = max(high, blend) into a, and m >= r0
-          4'd3: begin
-            in1   = word_first ? 1'b1 : carry1[k];
-            upper  = a_larger[k] ? a0 : b0;
-            x     = blend_larger[k] ? c0 : upper;
-            larger       = majority(x, !energy_bit, in1);
-            carry1[k]   <= larger;
-            serial_a[k] <= {x, serial_a[k][WORD-1:1]};
-            serial_b[k] <= {b0, serial_b[k][WORD-1:1]};
-            serial_c[k] <= {c0, serial_c[k][WORD-1:1]};
-            if (word_last) begin
-              saturate[k] <= larger;
-              from_b[k]   <= 1'b0;
-              rho[k]      <= '0;
-            end
+        // m = max(high, blend) into a, and m >= r0
+        4'd3: begin
+          in1   = word_first ? 1'b1 : carry1;
+          upper = a_larger ? a0 : b0;
+          x     = blend_larger ? c0 : upper;
+          larger    = majority(x, !energy_bit, in1);
+          carry1   <= larger;
+          serial_a <= {x, serial_a[WORD-1:1]};
+          serial_b <= {b0, serial_b[WORD-1:1]};
+          serial_c <= {c0, serial_c[WORD-1:1]};
+          if (word_last) begin
+            saturate[second] <= larger;
+            rho[second]      <= '0;
+            from_b           <= 1'b0;
           end
+        end
 
-          // division step: twice the rest into a, twice minus r0 into b
-          default: begin
-            in1   = word_first ? 1'b1 : carry1[k];
-            rest  = from_b[k] ? b0 : a0;
-            twice = !word_first && previous[k];
-            larger       = majority(twice, !energy_bit, in1);
-            carry1[k]   <= larger;
-            previous[k] <= rest;
-            serial_a[k] <= {twice, serial_a[k][WORD-1:1]};
-            serial_b[k] <= {twice ^ !energy_bit ^ in1, serial_b[k][WORD-1:1]};
-            if (word_last) begin
-              rho[k]    <= {rho[k][4:0], larger};
-              from_b[k] <= larger;
-            end
+        // division step: twice the rest into a, twice minus r0 into b
+        default: begin
+          in1   = word_first ? 1'b1 : carry1;
+          rest  = from_b ? b0 : a0;
+          twice = !word_first && previous;
+          larger    = majority(twice, !energy_bit, in1);
+          carry1   <= larger;
+          previous <= rest;
+          serial_a <= {twice, serial_a[WORD-1:1]};
+          serial_b <= {twice ^ !energy_bit ^ in1, serial_b[WORD-1:1]};
+          if (word_last) begin
+            rho[second] <= {rho[second][4:0], larger};
+            from_b      <= larger;
           end
-        endcase
-      end
+        end
+      endcase
     end
   end
 
@@ -689,9 +690,11 @@ module jc_group_corr
               phase <= PREPARE;
               pass  <= pass + 1'b1;
             end else if (spectrum_done) begin
-              phase <= DECIDE;
+              phase <= CHECK;
             end
           end
+        CHECK:
+          phase <= DECIDE;
         DECIDE:
           phase <= IDLE;
         default:
@@ -741,19 +744,27 @@ module jc_group_corr
   end
 
   // DECISION
-  logic [5:0] rho1_final, rho2_final, rho2_distance;
+  // The tests are registered in CHECK, the table output a cycle before, to
+  // keep the table and the compares in separate cycles.
+  logic [5:0] rho1_final, rho2_final, rho2_distance, rho2_expect_held;
   logic       energy_ok, peak_ok, margin_ok, spectrum_ok;
   logic [9:0] margin;
 
   assign rho1_final    = saturate1 ? 6'd63 : rho1;
   assign rho2_final    = saturate2 ? 6'd63 : rho2;
-  assign rho2_distance = (rho2_final > rho2_expect) ? rho2_final - rho2_expect
-                                                    : rho2_expect - rho2_final;
+  assign rho2_distance = (rho2_final > rho2_expect_held) ? rho2_final - rho2_expect_held
+                                                         : rho2_expect_held - rho2_final;
   assign margin        = peak_strength >> cfg.margin_shift;
-  assign energy_ok     = r0 >= cfg.energy_min;
-  assign peak_ok       = peak_strength >= cfg.peak_min;
-  assign margin_ok     = peak_strength - far_strength >= margin;
-  assign spectrum_ok   = rho1_final <= cfg.rho1_max && rho2_distance <= cfg.rho2_tol;
+
+  always_ff @(posedge clk) begin
+    rho2_expect_held <= rho2_expect;
+    if (phase == CHECK) begin
+      energy_ok   <= r0 >= cfg.energy_min;
+      peak_ok     <= peak_strength >= cfg.peak_min;
+      margin_ok   <= peak_strength - far_strength >= margin;
+      spectrum_ok <= rho1_final <= cfg.rho1_max && rho2_distance <= cfg.rho2_tol;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
