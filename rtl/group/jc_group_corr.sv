@@ -147,21 +147,21 @@ module jc_group_corr
   // feedback sample at the same lag, bank_low + BANK - 1 - u. Steps run from
   // min(-(BANK-1), bank_low) to max(511, 511 + bank_low), so that the window
   // is full at t = 0 and every reference sample enters once per pass.
-  logic signed [11:0] t_index, e_index, t_first, t_last;
-  logic               t_inside, e_inside, t_block, step, steps_done;
+  logic signed [11:0] t_index, e_index, t_first;
+  logic               t_inside, e_inside, t_block, t_late, t_end, e_end, step, steps_done;
 
   localparam logic signed [11:0] PRELOAD = 12'(1 - BANK);   // first step that fills the window
 
   assign t_first = (bank_low < PRELOAD) ? bank_low : PRELOAD;
-  assign t_last  = (bank_low > 12'sd0) ? 12'sd511 + bank_low : 12'sd511;
 
   assign block_load = step && t_block;
   assign step       = phase == STEP && !steps_done
                    && (!e_inside || ref_available) && (!t_block || block_ready);
   assign ref_pop    = step && e_inside;
 
-  // The range flags are registered beside their indices to keep the compares
-  // off the step enable.
+  // The range flags are registered beside their indices and change on
+  // equalities only, which keeps magnitude compares off the step enable. Both
+  // indices start at or below 0, and the pass ends once both have passed 511.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_index    <= '0;
@@ -169,6 +169,9 @@ module jc_group_corr
       t_inside   <= 1'b0;
       e_inside   <= 1'b0;
       t_block    <= 1'b0;
+      t_late     <= 1'b0;
+      t_end      <= 1'b0;
+      e_end      <= 1'b0;
       steps_done <= 1'b0;
     end else if (pass_start) begin
       t_index    <= t_first;
@@ -176,14 +179,24 @@ module jc_group_corr
       t_inside   <= 1'b0;
       e_inside   <= t_first == bank_low;
       t_block    <= 1'b0;
+      t_late     <= 1'b0;
+      t_end      <= 1'b0;
+      e_end      <= 1'b0;
       steps_done <= 1'b0;
     end else if (step) begin
+      logic t_next_inside, t_last_step, e_last_step;
+      t_last_step   = t_index == 12'sd511;
+      e_last_step   = e_index == 12'sd511;
+      t_next_inside = t_index == -12'sd1 || (t_inside && !t_last_step);
       t_index    <= t_index + 12'sd1;
       e_index    <= e_index + 12'sd1;
-      t_inside   <= t_index >= -12'sd1 && t_index <= 12'sd510;
-      e_inside   <= e_index >= -12'sd1 && e_index <= 12'sd510;
-      t_block    <= t_index >= -12'sd1 && t_index <= 12'sd510 && t_index[BANK_BITS-1:0] == '1;
-      steps_done <= t_index >= t_last;
+      t_inside   <= t_next_inside;
+      e_inside   <= e_index == -12'sd1 || (e_inside && !e_last_step);
+      t_block    <= t_next_inside && t_index[BANK_BITS-1:0] == '1;
+      t_late     <= t_late || t_index == 12'(511 - BANK);
+      t_end      <= t_end || t_last_step;
+      e_end      <= e_end || e_last_step;
+      steps_done <= (t_end || t_last_step) && (e_end || e_last_step);
     end
   end
 
@@ -206,7 +219,7 @@ module jc_group_corr
     if (step) begin
       x_negative_i <= {ref_sample[11], x_negative_i[BANK-1:1]};
       x_negative_q <= {ref_sample[23], x_negative_q[BANK-1:1]};
-      window_last  <= t_index >= 12'(512 - BANK);
+      window_last  <= t_late;
     end
   end
 
@@ -364,33 +377,33 @@ module jc_group_corr
 
   // PEAK AND FAR STRENGTH
   // Lags arrive in descending order, so a tie moves the peak to the later,
-  // lower lag. When the peak moves to scan position s, the far strength
-  // restarts from the largest strength up to s - 2.
-  logic [9:0] peak_strength, far_strength, running_max, running_max_late;
+  // lower lag. The peak strength is the largest strength so far, so when the
+  // peak moves to scan position s the far strength restarts from the peak
+  // strength as it stood before position s - 1. Only the position right after
+  // the peak is too close to count.
+  logic [9:0] peak_strength, far_strength, peak_before;
   logic [5:0] peak_index, scan_index;       // lag - L + 32
-  logic [5:0] scan_distance;
-
-  assign scan_distance = peak_index - scan_index;
+  logic       peak_moved;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      peak_strength    <= '0;
-      peak_index       <= 6'd63;
-      far_strength     <= '0;
-      running_max      <= '0;
-      running_max_late <= '0;
-      scan_index       <= 6'd63;
+      peak_strength <= '0;
+      peak_index    <= 6'd63;
+      far_strength  <= '0;
+      peak_before   <= '0;
+      peak_moved    <= 1'b0;
+      scan_index    <= 6'd63;
     end else if (mag_valid) begin
       if (mag >= peak_strength) begin
         peak_strength <= mag;
         peak_index    <= scan_index;
-        far_strength  <= running_max_late;
-      end else if (scan_distance >= 6'd2 && mag > far_strength) begin
+        far_strength  <= peak_before;
+      end else if (!peak_moved && mag > far_strength) begin
         far_strength <= mag;
       end
-      running_max_late <= running_max;
-      if (mag > running_max) running_max <= mag;
-      scan_index <= scan_index - 6'd1;
+      peak_before <= peak_strength;
+      peak_moved  <= mag >= peak_strength;
+      scan_index  <= scan_index - 6'd1;
     end
   end
 
