@@ -26,7 +26,6 @@ module jc_group_corr
   localparam int BANK   = 32;               // lags per pass, also feedback samples per block
   localparam int PASSES = LAGS / BANK;
   localparam int BANK_BITS = $clog2(BANK);
-  localparam int COUNT_BITS = BANK_BITS + 1;
   localparam int PASS_BITS  = (PASSES > 1) ? $clog2(PASSES) : 1;
 
   typedef enum logic [2:0] {
@@ -72,12 +71,12 @@ module jc_group_corr
   logic [8:0] ref_rows, fb_rows;            // rows requested in this pass
   logic       ref_room, fb_room, ref_wants, fb_wants;
   logic [1:0] wanted_q1, wanted_q2;
-  logic [COUNT_BITS-1:0] fb_held;           // rows collected or in flight for the next block
+  logic [BANK/2-1:0] fb_held;               // one bit per row collected or in flight for the next block
   logic       block_load;
 
   assign ref_wants   = phase == STEP && !ref_rows[8] && ref_room;
   assign fb_wants    = phase == STEP && !fb_rows[8] && fb_room;
-  assign fb_room     = fb_held < COUNT_BITS'(BANK / 2);
+  assign fb_room     = !fb_held[BANK/2-1];
   assign rd_request  = ref_wants || fb_wants;
   assign rd_ref_addr = {half, ref_rows[7:0]};
   assign rd_fb_addr  = {half, fb_rows[7:0]};
@@ -98,7 +97,7 @@ module jc_group_corr
         if (rd_grant && ref_wants) ref_rows <= ref_rows + 9'd1;
         if (rd_grant && fb_wants) fb_rows <= fb_rows + 9'd1;
         if (block_load) fb_held <= '0;
-        else if (rd_grant && fb_wants) fb_held <= fb_held + COUNT_BITS'(1);
+        else if (rd_grant && fb_wants) fb_held <= {fb_held[BANK/2-2:0], 1'b1};
       end
       wanted_q1 <= rd_grant ? {ref_wants, fb_wants} : 2'b00;
       wanted_q2 <= wanted_q1;
@@ -116,17 +115,17 @@ module jc_group_corr
 
   // FEEDBACK SIGN BLOCKS
   // Rows shift in from the top, so after BANK/2 rows bit i holds sample i of
-  // the block. The count reaches BANK/2 only when every row has arrived.
-  logic [BANK-1:0]       next_negative_i, next_negative_q, y_negative_i, y_negative_q;
-  logic [COUNT_BITS-1:0] fb_arrived;
-  logic                  block_ready;
+  // the block. The row marks fill only when every row has arrived.
+  logic [BANK-1:0]   next_negative_i, next_negative_q, y_negative_i, y_negative_q;
+  logic [BANK/2-1:0] fb_arrived;
+  logic              block_ready;
 
-  assign block_ready = fb_arrived == COUNT_BITS'(BANK / 2);
+  assign block_ready = fb_arrived[BANK/2-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) fb_arrived <= '0;
     else if (pass_start || block_load) fb_arrived <= '0;
-    else if (wanted_q2[0]) fb_arrived <= fb_arrived + COUNT_BITS'(1);
+    else if (wanted_q2[0]) fb_arrived <= {fb_arrived[BANK/2-2:0], 1'b1};
   end
 
   always_ff @(posedge clk) begin
@@ -521,7 +520,7 @@ module jc_group_corr
     end else if (spectrum_start) begin
       spectrum_run <= 1'b1;
     end else if (spectrum_run && !spectrum_done) begin
-      serial_bit <= word_last ? 5'd0 : serial_bit + 5'd1;
+      serial_bit <= fetch_bit;
       if (word_last) begin
         serial_word <= (serial_word == 4'd9) ? 4'd0 : serial_word + 4'd1;
         if (serial_word == 4'd9) begin
@@ -787,7 +786,7 @@ module jc_group_corr
       finish <= phase == DECIDE;
       if (phase == DECIDE) begin
         result.excite   <= energy_ok && peak_ok && margin_ok && spectrum_ok;
-        result.peak_far <= peak_index < 6'd31 || peak_index > 6'd33;
+        result.peak_far <= peak_index != 6'd31 && peak_index != 6'd32 && peak_index != 6'd33;
         result.peak_lag <= 8'(centre + signed'({2'b00, peak_index}) - 8'sd32);
       end
     end

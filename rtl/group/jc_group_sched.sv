@@ -240,9 +240,11 @@ module jc_group_sched
     if (end_good) ready_queue[ready_write] <= write_index;
 
   // OPEN EVENT AND TIMER
-  logic [15:0] timeout_load;
+  // remaining counts down from cfg.timeout and the timeout falls due as it
+  // leaves 2, so a timeout of 0 or 1 is due at once.
+  logic timeout_at_once;
 
-  assign timeout_load = (timeout == 16'd0) ? 16'd0 : timeout - 16'd1;
+  assign timeout_at_once = timeout[15:1] == 15'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,13 +260,13 @@ module jc_group_sched
         open         <= 1'b1;
         open_event   <= dfr.hdr.event_id;
         open_carrier <= dfr.hdr.carrier;
-        remaining    <= timeout_load;
-        expired      <= timeout_load == 16'd0;
+        remaining    <= timeout;
+        expired      <= timeout_at_once;
       end else begin
         if (close) open <= 1'b0;
         if (open && !expired) begin
           remaining <= remaining - 16'd1;
-          expired   <= remaining == 16'd1;
+          expired   <= remaining == 16'd2;
         end
       end
 
