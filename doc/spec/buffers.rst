@@ -315,38 +315,51 @@ Correlator schedule
 -------------------
 
 The correlator takes one ready half at a time and runs its 64 lags in two
-passes of 32, lags ``L-32`` to ``L-1`` first and ``L`` to ``L+31`` second,
+passes of 32, lags ``L`` to ``L+31`` first and ``L-32`` to ``L-1`` second,
 with ``L`` the chain's ``lag`` input sampled when the half is taken. Each
-pass reads rows 0 to 255 of both RAMs in order, and steps one feedback
-sample a cycle. Two passes halve the lag counters and the selection that
-scans them, at the cost of reading the window twice. The results are the
-same as those of one pass.
+pass reads rows 0 to 255 of both RAMs in order, the reference one sample a
+step and the feedback signs a block of 16 rows ahead of their use. The
+arithmetic of a pass, the autocorrelation in the first pass and the spectrum
+check during the second are in the correlator chapter. The table of expected
+``rho2`` is a copy of the model's ``RHO2_EXPECT``, which the smoke testbench
+compares entry by entry.
 
-* Step ``n`` runs from ``min(-31, L-32)`` to ``max(511, L+479)``, so every
-  reference sample enters the sign register once per pass, whatever the lag.
-  That is 543 steps for ``L`` from 1 to 32.
-* Each lag keeps two 10-bit counters instead of a signed sum. Every product
-  of two complex signs is one of +1, -1, +j and -j. ``plus`` counts +1 and
-  +j, ``minus`` counts +1 and -j, and with ``N = 512 - |l|`` products at lag
-  ``l`` the sum is ``Re A = plus + minus - N`` and ``Im A = plus - minus``.
-* The reference autocorrelation is taken in the first pass and the spectrum
-  check runs during the second.
-* After each pass the 32 lags are scanned in 37 cycles, and after the second
-  the strengths are scanned once more for the far strength in 64 cycles.
-* The table of expected ``rho2`` is a copy of the model's ``RHO2_EXPECT``,
-  which the smoke testbench compares entry by entry.
+A window takes 1,109 to 1,123 cycles (12.0 to 12.2 µs), as measured over 213
+windows by the smoke testbench (``make test-group-smoke``, 12 normal events
+and the directed cases, seed 1). Frames are 384 cycles apart, and the four
+windows of a group arrive back to back, so the last one is correlated about
+4 x 1,116 - 3 x 384 = 3,312 cycles (36 µs) after its frame ends. In the same
+run the jobs of the 12 normal events were offered 3,496 to 3,519 cycles after
+the group's last frame ended, with frames closer together than the link
+allows. The latency budget allowed 12.5 µs for this step.
 
-A window therefore takes 1,235 to 1,250 cycles (13.4 to 13.6 µs), as
-measured over 122 windows by the smoke testbench (``make test-group-smoke``,
-12 normal events and the directed cases, seed 1). Frames are 384 cycles apart, and the four windows of a
-group arrive back to back, so the last one is correlated about
-4 x 1,240 - 3 x 384 = 3,808 cycles (41 µs) after its frame ends. In the same
-run the jobs of the 12 normal events were offered 3,996 to 4,019 cycles
-after the group's last frame ended, with frames closer together than the
-link allows. The latency budget
-allowed 12.5 µs for this step, so the worst-case total rises from 399 µs to
-428 µs, against the specification's 0.5 ms. In a burst the wait for the
-correlator overlaps the wait for the estimator, so the sum is pessimistic.
+We ran the scheduling model with the measured window times in place of its
+536 cycles (``jc_sched --periods 2 --correlate-overhead N``, a window taking
+512 + N cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles per window
+     - Worst correction latency
+     - Longest hold of a half
+     - Least slack to window k+2
+   * - 536 (model default)
+     - 390.7 µs
+     - 252.4 µs
+     - 60.1 µs
+   * - 1,123 (this correlator)
+     - 416.1 µs
+     - 277.8 µs
+     - 34.7 µs
+   * - 1,250 (the former correlator)
+     - 421.7 µs
+     - 283.4 µs
+     - 29.1 µs
+
+The limit is the specification's 0.5 ms. With one failed frame in group 7
+(``--fail 0:29``) the worst latency at 1,123 cycles is 415.8 µs, with one
+window lost.
 
 The correlator reads only when its row buffers have room, and keeps only
 the signs of the feedback. An estimator read refuses the correlator's read
@@ -476,8 +489,8 @@ model`` fails unless it does.
 Sizes
 -----
 
-Two halves per chain are enough. A half of event k is freed at most 260 µs
-after its frame ends (1 µs in the deframer, 41 µs of correlation, 62 µs
+Two halves per chain are enough. A half of event k is freed at most 255 µs
+after its frame ends (1 µs in the deframer, 36 µs of correlation, 62 µs
 behind earlier events in a burst and 155.6 µs of estimation), and the next
 event that needs the same half (k+2) cannot arrive before 300 µs. A frame
 that still finds no free half is dropped and counted.

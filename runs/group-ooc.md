@@ -71,3 +71,105 @@ costs a second read of the window (see the buffer chapter for the latency).
 - `--out-of-context` routes the clock on fabric and places no global buffer, so
   the figures are for the group alone and not for the full device.
 - nextpnr-ecp5 reports no hold analysis; hold inside the group was not checked.
+
+# Area reduction
+
+The group above took 4,654 LUT sites against the 2,300 of the resource
+estimate, and 1,235 to 1,250 cycles per window. We rebuilt the correlator
+around population counts and moved the wide arithmetic of the spectrum check
+to a bit-serial unit. The numerics, the ports, the scheduler's behaviour and
+the 16 EBRs are unchanged, and the smoke testbench still compares every
+window's results and internal sums with the C++ model.
+
+## What changed
+
+- The 64 per-lag counter pairs of a pass and their 32:1 scan selection went.
+  A pass now holds 32 reference signs in a sliding window against a block of
+  32 feedback signs, so every step gives one lag 32 products. Two full-adder
+  trees count them into 32 rotating pairs of sums (correlator chapter, *Sizes
+  and timing*).
+- The peak and far strengths are found in one scan as the last block leaves
+  the sums, so the 64 stored strengths and the 64-cycle far scan went.
+- The autocorrelation keeps sums of `x·j^m`, one selected part with a
+  conditional negation per term, instead of two-operand terms. `r = (1 - j)·R`
+  is formed in the spectrum check.
+- The spectrum check (23-bit magnitudes and two restoring divisions) runs
+  bit-serially on 24-bit words within the second pass.
+- The window RAMs return zero when they are not read, through the block RAM's
+  synchronous output reset, so the read data merges the chains with an OR
+  instead of a 4:1 multiplexer. One address multiplexer serves all chains.
+- Range compares, small counters and constant compares that yosys maps to
+  carry chains became equalities, row marks and copies. nextpnr adds four
+  LUT sites to every carry chain when it packs it (a 12-bit adder alone packs
+  to 18 TRELLIS_COMB, two to 34, four to 66), so a 5-bit counter costs ten.
+- `group-ooc` now synthesizes with `-nowidelut`, as `flow/synth.sh` does.
+  The former RTL packs to 4,589 TRELLIS_COMB that way, against 4,656 without.
+
+## Steps
+
+TRELLIS_COMB, FF and EBR are from `nextpnr-ecp5 --pack-only` on a
+`-nowidelut` synthesis of each commit. The clock is from the `group-ooc`
+run of seed 1 made at that commit, and the window cycles from
+`make test-group-smoke` (seed 1, all windows).
+
+| Commit | Change | TRELLIS_COMB | FF | EBR | Seed 1 | Cycles per window |
+|---|---|---|---|---|---|---|
+| 29c541d | Former correlator | 4,589 | 2,758 | 16 | 135.01 MHz | 1,235 to 1,250 |
+| 235fdf9 | Sign window, population counts, rotating sums, one-scan peak | 3,113 | 2,231 | 16 | 136.95 MHz (without `-nowidelut`, 3,117 sites) | 1,108 to 1,122 |
+| 155775b | Bit-serial spectrum check, two units | 2,725 | 2,098 | 16 | not run | 1,108 to 1,122 |
+| de113e3 | RAM read merge by OR, one address multiplexer | 2,477 | 2,096 | 16 | 114.76 MHz, fail | 1,108 to 1,122 |
+| b42b280 | Serial source bits fetched a cycle ahead | 2,482 | 2,106 | 16 | 121.64 MHz, fail | 1,108 to 1,122 |
+| 00f5390 | One serial unit for r1 then r2, CHECK cycle | 2,433 | 2,040 | 16 | 134.61 MHz | 1,109 to 1,123 |
+| 46592e4 | Step flags on equalities, far strength without a running maximum | 2,344 | 2,034 | 16 | 131.08 MHz | 1,109 to 1,123 |
+| 8092282 | Row marks, copied serial bit, equalities, timer load | 2,281 | 2,054 | 16 | 142.35 MHz | 1,109 to 1,123 |
+
+At 8092282 all four seeds meet 123 MHz. Yosys maps the group to 239 CCU2C,
+1,533 LUT4, 18 TRELLIS_DPR16X4 and 16 DP16KD, with no multiplier.
+
+| Seed | Achieved | TRELLIS_COMB | FF | EBR (DP16KD) | RAM write ports | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1 | 142.35 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+| 2 | 136.13 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+| 3 | 138.93 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+| 4 | 141.24 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+
+```
+Info: Max frequency for clock 'est_clk': 142.35 MHz (PASS at 123.00 MHz)
+Info: Max frequency for clock 'est_clk': 136.13 MHz (PASS at 123.00 MHz)
+Info: Max frequency for clock 'est_clk': 138.93 MHz (PASS at 123.00 MHz)
+Info: Max frequency for clock 'est_clk': 141.24 MHz (PASS at 123.00 MHz)
+```
+
+The slowest path of every seed runs from the correlator's phase or `t_late`
+register through the step enable into the step indices (7.0 to 7.4 ns).
+
+## What failed on the way
+
+- A population count written as a loop of additions took 793 LUT4 for 64
+  positions of both counts (abc merges the small adders into wide LUTs). The
+  same counts as explicit full-adder trees took 55 LUT4 for two 15-input
+  trees with `-nowidelut` and 101 LUT4 plus 40 PFUMX without it, which is
+  why the flow option matters here.
+- The first bit-serial spectrum unit failed the smoke test on `rho`: the
+  word that picks the larger of blend and high read the blend and the
+  feedback part without shifting them. Both registers now shift in that word.
+- At de113e3 seed 1 failed at 114.76 MHz on the selection of the serial
+  source bit, which ran from the bit counter through a 22:1 selection into
+  the serial arithmetic. The bits are now fetched a cycle ahead.
+- At b42b280 seed 1 failed at 121.64 MHz on the decision, from `rho1`
+  through the expected-rho2 table and the distance compare into `result`.
+  The table output and the tests are now registered in a CHECK cycle.
+- One pass of 64 lags was not built. It would take about 600 cycles a window
+  but twice the products and counts and a spectrum check after the pass,
+  which we estimated at 300 more LUT sites.
+
+## Not met or not checked
+
+- The last window of a group is still correlated about 36 µs after its
+  frame, against the 12.5 µs of the latency budget (buffer chapter,
+  *Correlator schedule*). The scheduling model gives a worst correction
+  latency of 416.1 µs at 1,123 cycles a window, inside the 0.5 ms.
+- `mk/top.mk` synthesizes the whole design for its checks without
+  `-nowidelut`, unlike `flow/synth.sh`. There the group maps to more LUT4.
+- `--out-of-context` routes the clock on fabric, and nextpnr-ecp5 reports no
+  hold analysis, so hold inside the group was not checked.
