@@ -23,7 +23,7 @@ module jc_group_corr
 );
 
   localparam int LAGS   = 64;
-  localparam int BANK   = 32;               // lags per pass, also feedback samples per block
+  localparam int BANK   = 32;               // lags per pass and feedback samples per block, as the counts assume
   localparam int PASSES = LAGS / BANK;
   localparam int BANK_BITS = $clog2(BANK);
   localparam int PASS_BITS  = (PASSES > 1) ? $clog2(PASSES) : 1;
@@ -71,7 +71,7 @@ module jc_group_corr
   logic [8:0] ref_rows, fb_rows;            // rows requested in this pass
   logic       ref_room, fb_room, ref_wants, fb_wants;
   logic [1:0] wanted_q1, wanted_q2;
-  logic [BANK/2-1:0] fb_held;               // one bit per row collected or in flight for the next block
+  logic [BANK/2-1:0] fb_held;               // a mark per row taken for the next block
   logic       block_load;
 
   assign ref_wants   = phase == STEP && !ref_rows[8] && ref_room;
@@ -248,7 +248,8 @@ module jc_group_corr
   end
 
   // POPULATION COUNTS
-  // Written as full-adder trees, which map to about two LUTs per adder.
+  // Written as full-adder trees, which map to about two LUTs per adder. A
+  // loop of additions maps to several times as many.
   function automatic logic [1:0] full_add(logic a, logic b, logic c);
     return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
   endfunction
@@ -409,9 +410,9 @@ module jc_group_corr
   // REFERENCE AUTOCORRELATION
   // Taken in the first pass. x(e) meets the signs of x(e-1) and x(e-2), which
   // sit in the top two window bits before the shift. x·conj(csgn) equals
-  // (1 - j)·x·j^m, so each lag keeps the sum R of x rotated by a quarter turn
-  // per sign state, one selected part with a conditional negate per term, and
-  // r = (1 - j)·R is formed once in the spectrum check.
+  // (1 - j)·x·j^m, so for k = 1 and 2 we keep the sum R of x turned by a
+  // quarter turn per sign state. Each term is one part of x, negated or not,
+  // and r = (1 - j)·R is formed once in the spectrum check.
   logic signed [11:0] xi, xq;
   logic               term_valid, term_lag1, term_lag2;
   logic [11:0]        r0_i, r0_q;
@@ -421,7 +422,7 @@ module jc_group_corr
   logic [21:0]        r0;
   logic [12:0]        r0_term;
   logic               r0_term_carry, r0_term_valid;
-  logic signed [21:0] rot1_re, rot1_im, rot2_re, rot2_im;
+  logic signed [21:0] turned1_re, turned1_im, turned2_re, turned2_im;
 
   assign xi = signed'(ref_sample[11:0]);
   assign xq = signed'(ref_sample[23:12]);
@@ -468,19 +469,19 @@ module jc_group_corr
   always_ff @(posedge clk) begin
     if (take) begin
       r0      <= '0;
-      rot1_re <= '0;
-      rot1_im <= '0;
-      rot2_re <= '0;
-      rot2_im <= '0;
+      turned1_re <= '0;
+      turned1_im <= '0;
+      turned2_re <= '0;
+      turned2_im <= '0;
     end else begin
       if (r0_term_valid) r0 <= r0 + 22'(r0_term) + 22'(r0_term_carry);
       if (term_lag1) begin
-        rot1_re <= rot1_re + 22'(signed'(term1_re)) + 22'(carry1_re);
-        rot1_im <= rot1_im + 22'(signed'(term1_im)) + 22'(carry1_im);
+        turned1_re <= turned1_re + 22'(signed'(term1_re)) + 22'(carry1_re);
+        turned1_im <= turned1_im + 22'(signed'(term1_im)) + 22'(carry1_im);
       end
       if (term_lag2) begin
-        rot2_re <= rot2_re + 22'(signed'(term2_re)) + 22'(carry2_re);
-        rot2_im <= rot2_im + 22'(signed'(term2_im)) + 22'(carry2_im);
+        turned2_re <= turned2_re + 22'(signed'(term2_re)) + 22'(carry2_re);
+        turned2_im <= turned2_im + 22'(signed'(term2_im)) + 22'(carry2_im);
       end
     end
   end
@@ -543,10 +544,10 @@ module jc_group_corr
   always_ff @(posedge clk) begin
     logic [WORD-1:0] energy_word, re1_word, im1_word, re2_word, im2_word;
     energy_word   = WORD'(r0);
-    re1_word      = WORD'(rot1_re);
-    im1_word      = WORD'(rot1_im);
-    re2_word      = WORD'(rot2_re);
-    im2_word      = WORD'(rot2_im);
+    re1_word      = WORD'(turned1_re);
+    im1_word      = WORD'(turned1_im);
+    re2_word      = WORD'(turned2_re);
+    im2_word      = WORD'(turned2_im);
     energy_bit    <= energy_word[fetch_bit];
     sum_re_bit[0] <= re1_word[fetch_bit];
     sum_im_bit[0] <= im1_word[fetch_bit];

@@ -501,15 +501,15 @@ struct Tb {
             in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate[0] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[0];
             in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate[1] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[1];
             in.r0 = root->jc_group__DOT__u_corr__DOT__r0;
-            // r = (1 - j)·R for the rotated sums R kept by the correlator
-            const int64_t rot1_re = wide(root->jc_group__DOT__u_corr__DOT__rot1_re);
-            const int64_t rot1_im = wide(root->jc_group__DOT__u_corr__DOT__rot1_im);
-            const int64_t rot2_re = wide(root->jc_group__DOT__u_corr__DOT__rot2_re);
-            const int64_t rot2_im = wide(root->jc_group__DOT__u_corr__DOT__rot2_im);
-            in.r1_re = rot1_re + rot1_im;
-            in.r1_im = rot1_im - rot1_re;
-            in.r2_re = rot2_re + rot2_im;
-            in.r2_im = rot2_im - rot2_re;
+            // r = (1 - j)·R for the turned sums R kept by the correlator
+            const int64_t turned1_re = wide(root->jc_group__DOT__u_corr__DOT__turned1_re);
+            const int64_t turned1_im = wide(root->jc_group__DOT__u_corr__DOT__turned1_im);
+            const int64_t turned2_re = wide(root->jc_group__DOT__u_corr__DOT__turned2_re);
+            const int64_t turned2_im = wide(root->jc_group__DOT__u_corr__DOT__turned2_im);
+            in.r1_re = turned1_re + turned1_im;
+            in.r1_im = turned1_im - turned1_re;
+            in.r2_re = turned2_re + turned2_im;
+            in.r2_im = turned2_im - turned2_re;
             inside[root->jc_group__DOT__u_corr__DOT__rd_chain * 2 + root->jc_group__DOT__u_corr__DOT__half] = in;
         }
         if (dut.job_valid && !was_valid && waiting_job) {
