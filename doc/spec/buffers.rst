@@ -363,9 +363,9 @@ window lost.
 
 The correlator reads only when its row buffers have room, and keeps only
 the signs of the feedback. An estimator read refuses the correlator's read
-in that cycle, and the correlator asks again. It needs one read in two
-cycles and the estimator takes at most one in seven, so the refusals cost
-it little.
+in that cycle, and the correlator asks again. It needs a row of each RAM
+every two steps, the feedback rows of a block ahead of their use, and the
+estimator takes at most one read in seven, so the refusals cost it little.
 
 Configuration and status
 ------------------------

@@ -123,25 +123,39 @@ run of seed 1 made at that commit, and the window cycles from
 | 46592e4 | Step flags on equalities, far strength without a running maximum | 2,344 | 2,034 | 16 | 131.08 MHz | 1,109 to 1,123 |
 | 8092282 | Row marks, copied serial bit, equalities, timer load | 2,281 | 2,054 | 16 | 142.35 MHz | 1,109 to 1,123 |
 
-At 8092282 all four seeds meet 123 MHz. Yosys maps the group to 239 CCU2C,
-1,533 LUT4, 18 TRELLIS_DPR16X4 and 16 DP16KD, with no multiplier.
+At 7a5d0a3, which is 8092282 with names and comments changed, all four seeds
+meet 123 MHz. Yosys maps the group to 239 CCU2C, 1,533 LUT4,
+18 TRELLIS_DPR16X4 and 16 DP16KD, with no multiplier.
 
 | Seed | Achieved | TRELLIS_COMB | FF | EBR (DP16KD) | RAM write ports | MULT18X18D |
 |---|---|---|---|---|---|---|
-| 1 | 142.35 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
-| 2 | 136.13 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
-| 3 | 138.93 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
-| 4 | 141.24 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+| 1 | 143.70 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+| 2 | 132.59 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+| 3 | 138.64 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
+| 4 | 144.38 MHz | 2,281 | 2,054 | 16 | 18 | 0 |
 
 ```
-Info: Max frequency for clock 'est_clk': 142.35 MHz (PASS at 123.00 MHz)
-Info: Max frequency for clock 'est_clk': 136.13 MHz (PASS at 123.00 MHz)
-Info: Max frequency for clock 'est_clk': 138.93 MHz (PASS at 123.00 MHz)
-Info: Max frequency for clock 'est_clk': 141.24 MHz (PASS at 123.00 MHz)
+Info: Max frequency for clock 'est_clk': 143.70 MHz (PASS at 123.00 MHz)
+Info: Max frequency for clock 'est_clk': 132.59 MHz (PASS at 123.00 MHz)
+Info: Max frequency for clock 'est_clk': 138.64 MHz (PASS at 123.00 MHz)
+Info: Max frequency for clock 'est_clk': 144.38 MHz (PASS at 123.00 MHz)
 ```
 
-The slowest path of every seed runs from the correlator's phase or `t_late`
-register through the step enable into the step indices (7.0 to 7.4 ns).
+The slowest path of every seed runs from the correlator's phase register
+through the step enable into `t_late` or `term_valid` (6.9 to 7.5 ns). At
+8092282 the four seeds gave 142.35, 136.13, 138.93 and 141.24 MHz.
+
+We also ran, on 7a5d0a3 or its RTL:
+
+- `make test-group-smoke`, `test-group-smoke-bad`, `test-lint-group` and
+  `test-lint-group-bad`, all passing. Seed 1 compared 213 windows and seed 3
+  (lags over the whole signed range) 149 windows with the model, internal
+  sums included.
+- `make group-sim-long` at 8092282: eight seeds of 60 events, 5,894 windows,
+  no difference.
+- `make model`: both group models pass and each planted fault is found
+  (`group_cycle` 186,368 states in 168 s). The timer change is below the
+  models' level, because they let the timeout fall due at any cycle.
 
 ## What failed on the way
 
@@ -173,3 +187,7 @@ register through the step enable into the step indices (7.0 to 7.4 ns).
   `-nowidelut`, unlike `flow/synth.sh`. There the group maps to more LUT4.
 - `--out-of-context` routes the clock on fabric, and nextpnr-ecp5 reports no
   hold analysis, so hold inside the group was not checked.
+- The top-level checks (`test-lint-top`, `test-synth-top`, `test-smoke-top`)
+  fail on this branch's base and on the main line before they reach the
+  group, on estimator fields that the stand-in estimator package lacks, so
+  the group was not checked in the top level or in a four-state run.
