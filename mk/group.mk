@@ -101,3 +101,28 @@ test-group-smoke-bad:
 	@scripts/run_test group-smoke-bad 600 sh -c '$(MAKE) --no-print-directory $(GROUP_SIM_BAD)/Vjc_group || exit 1; \
 	  ! $(GROUP_SIM_BAD)/Vjc_group 2 1 > $(GROUP_SIM_BAD)/run.log; \
 	  status=$$?; grep -m 3 ERROR $(GROUP_SIM_BAD)/run.log; exit $$status'
+
+# FOUR-STATE RUN
+# The group as yosys elaborates it, in Icarus: no unknown job or status bit
+# after reset, through two events of 32 frames.
+GROUP_X := $(BUILD)/group-x
+group_x_elab = TMPDIR=/tmp yosys -q -p "read_slang -DSYNTHESIS -G GROUP=2 $(1) --top jc_group; proc; opt_clean; \
+  write_verilog -noattr $(2)"
+
+TESTS += group-x
+test-group-x:
+	@scripts/run_test group-x 300 sh -c 'mkdir -p $(GROUP_X) && \
+	  $(call group_x_elab,$(GROUP_RTL),$(GROUP_X)/elab.v) && \
+	  iverilog -g2012 -o $(GROUP_X)/tb.vvp $(GROUP_X)/elab.v sim/group/tb_group_x.sv && \
+	  vvp -n $(GROUP_X)/tb.vvp | tee $(GROUP_X)/run.out && grep -q "^PASS" $(GROUP_X)/run.out'
+
+# The run must fail on a scheduler whose job_valid has no reset value.
+TESTS += group-x-bad
+test-group-x-bad:
+	@scripts/run_test group-x-bad 300 sh -c 'mkdir -p $(GROUP_X)/bad && \
+	  sed "s/      job_valid   <= 1.b0;//" rtl/group/jc_group_sched.sv > $(GROUP_X)/bad/jc_group_sched.sv && \
+	  ! cmp -s rtl/group/jc_group_sched.sv $(GROUP_X)/bad/jc_group_sched.sv && \
+	  $(call group_x_elab,$(filter-out rtl/group/jc_group_sched.sv,$(GROUP_RTL)) $(GROUP_X)/bad/jc_group_sched.sv,$(GROUP_X)/bad/elab.v) && \
+	  iverilog -g2012 -o $(GROUP_X)/bad/tb.vvp $(GROUP_X)/bad/elab.v sim/group/tb_group_x.sv && \
+	  { vvp -n $(GROUP_X)/bad/tb.vvp > $(GROUP_X)/bad/run.out; true; } && \
+	  grep -m 3 "^FAIL unknown output" $(GROUP_X)/bad/run.out'

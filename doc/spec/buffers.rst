@@ -515,6 +515,12 @@ seeds of 60 events each and compared 5,894 windows with no difference. The
 CI test ``group-smoke-bad`` shows it failing on a scheduler without the
 free-half bypass.
 
+A four-state run in Icarus (``make test-group-x``) takes the group as yosys
+elaborates it through reset and two events of 32 frames, and checks in every
+cycle after reset that no bit of ``job_valid``, ``job`` or ``stat`` is
+unknown. ``group-x-bad`` shows it failing on a scheduler whose ``job_valid``
+has no reset value.
+
 .. list-table::
    :header-rows: 1
 

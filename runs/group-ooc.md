@@ -153,6 +153,10 @@ We also ran, on 7a5d0a3 or its RTL:
   sums included.
 - `make group-sim-long` at 8092282: eight seeds of 60 events, 5,894 windows,
   no difference.
+- `make test-group-x` and `test-group-x-bad`, new: the group as yosys
+  elaborates it runs in Icarus through reset and two events with no unknown
+  job or status bit (37,124 cycles checked), and the run fails within 140 ns
+  of reset on a scheduler whose `job_valid` has no reset value.
 - `make model`: both group models pass and each planted fault is found
   (`group_cycle` 186,368 states in 168 s). The timer change is below the
   models' level, because they let the timeout fall due at any cycle.
@@ -190,4 +194,5 @@ We also ran, on 7a5d0a3 or its RTL:
 - The top-level checks (`test-lint-top`, `test-synth-top`, `test-smoke-top`)
   fail on this branch's base and on the main line before they reach the
   group, on estimator fields that the stand-in estimator package lacks, so
-  the group was not checked in the top level or in a four-state run.
+  the group was not checked in the top level. The group's own four-state
+  run above stands in for it at this level only.
