@@ -151,8 +151,8 @@ We also ran, on 7a5d0a3 or its RTL:
   `test-lint-group-bad`, all passing. Seed 1 compared 213 windows and seed 3
   (lags over the whole signed range) 149 windows with the model, internal
   sums included.
-- `make group-sim-long` at 8092282: eight seeds of 60 events, 5,894 windows,
-  no difference.
+- `make group-sim-long` at 8092282 and again at 7a5d0a3: eight seeds of 60
+  events, 5,894 windows, no difference.
 - `make test-group-x` and `test-group-x-bad`, new: the group as yosys
   elaborates it runs in Icarus through reset and two events with no unknown
   job or status bit (37,124 cycles checked), and the run fails within 140 ns
@@ -188,7 +188,8 @@ We also ran, on 7a5d0a3 or its RTL:
   *Correlator schedule*). The scheduling model gives a worst correction
   latency of 416.1 µs at 1,123 cycles a window, inside the 0.5 ms.
 - `mk/top.mk` synthesizes the whole design for its checks without
-  `-nowidelut`, unlike `flow/synth.sh`. There the group maps to more LUT4.
+  `-nowidelut`, unlike `flow/synth.sh`. Synthesized that way, 7a5d0a3 packs
+  to 2,427 TRELLIS_COMB, above the 2,300.
 - `--out-of-context` routes the clock on fabric, and nextpnr-ecp5 reports no
   hold analysis, so hold inside the group was not checked.
 - The top-level checks (`test-lint-top`, `test-synth-top`, `test-smoke-top`)
