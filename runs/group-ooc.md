@@ -177,9 +177,15 @@ We also ran, on 7a5d0a3 or its RTL:
 - At b42b280 seed 1 failed at 121.64 MHz on the decision, from `rho1`
   through the expected-rho2 table and the distance compare into `result`.
   The table output and the tests are now registered in a CHECK cycle.
-- One pass of 64 lags was not built. It would take about 600 cycles a window
-  but twice the products and counts and a spectrum check after the pass,
-  which we estimated at 300 more LUT sites.
+- One pass of 64 lags was tried and not kept. We set `BANK = 64` in the
+  correlator of 7a5d0a3, counted each kind with a 63-input full-adder tree
+  and the carry, and took the two side-by-side serial units of b42b280,
+  because the spectrum check must now follow the pass. The smoke testbench
+  passed on it with 828 cycles a window at seed 1 (828 to 925 at seed 3)
+  and job latencies of 2,347 to 2,370 cycles, but it packs to 2,658
+  TRELLIS_COMB and 3,093 FF (`-nowidelut`, pack only, not placed). It would
+  put the last window about 23 µs after its frame instead of 36 µs, for 377
+  more LUT sites a group.
 
 ## Not met or not checked
 
