@@ -109,8 +109,10 @@ window's results and internal sums with the C++ model.
 
 TRELLIS_COMB, FF and EBR are from `nextpnr-ecp5 --pack-only` on a
 `-nowidelut` synthesis of each commit. The clock is from the `group-ooc`
-run of seed 1 made at that commit, and the window cycles from
-`make test-group-smoke` (seed 1, all windows).
+run of seed 1 made at that commit, which synthesized without `-nowidelut`
+before de113e3 (29c541d was run again here and gave 135.01 MHz against the
+131.53 MHz above). The window cycles are from `make test-group-smoke`
+(seed 1, all windows).
 
 | Commit | Change | TRELLIS_COMB | FF | EBR | Seed 1 | Cycles per window |
 |---|---|---|---|---|---|---|
