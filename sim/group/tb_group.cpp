@@ -494,17 +494,22 @@ struct Tb {
             take_cycle = cycle;
         if (root->jc_group__DOT__corr_finish) {
             window_cycles.push_back(int(cycle - take_cycle));
-            auto wide = [](uint32_t v) { return int64_t(int32_t(v << 9) >> 9); };
+            auto wide = [](uint32_t v) { return int64_t(int32_t(v << 10) >> 10); };
             Inside in;
             in.peak = root->jc_group__DOT__u_corr__DOT__peak_strength;
             in.far = root->jc_group__DOT__u_corr__DOT__far_strength;
-            in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate1 ? 63 : root->jc_group__DOT__u_corr__DOT__rho1;
-            in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate2 ? 63 : root->jc_group__DOT__u_corr__DOT__rho2;
+            in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate[0] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[0];
+            in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate[1] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[1];
             in.r0 = root->jc_group__DOT__u_corr__DOT__r0;
-            in.r1_re = wide(root->jc_group__DOT__u_corr__DOT__r1_re);
-            in.r1_im = wide(root->jc_group__DOT__u_corr__DOT__r1_im);
-            in.r2_re = wide(root->jc_group__DOT__u_corr__DOT__r2_re);
-            in.r2_im = wide(root->jc_group__DOT__u_corr__DOT__r2_im);
+            // r = (1 - j)·R for the turned sums R kept by the correlator
+            const int64_t turned1_re = wide(root->jc_group__DOT__u_corr__DOT__turned1_re);
+            const int64_t turned1_im = wide(root->jc_group__DOT__u_corr__DOT__turned1_im);
+            const int64_t turned2_re = wide(root->jc_group__DOT__u_corr__DOT__turned2_re);
+            const int64_t turned2_im = wide(root->jc_group__DOT__u_corr__DOT__turned2_im);
+            in.r1_re = turned1_re + turned1_im;
+            in.r1_im = turned1_im - turned1_re;
+            in.r2_re = turned2_re + turned2_im;
+            in.r2_im = turned2_im - turned2_re;
             inside[root->jc_group__DOT__u_corr__DOT__rd_chain * 2 + root->jc_group__DOT__u_corr__DOT__half] = in;
         }
         if (dut.job_valid && !was_valid && waiting_job) {
@@ -845,8 +850,8 @@ int main(int argc, char** argv)
         auto* r = tb.dut.rootp;
         int differ = 0;
         for (int rho1 = 0; rho1 < 64; rho1++) {
-            r->jc_group__DOT__u_corr__DOT__saturate1 = 0;
-            r->jc_group__DOT__u_corr__DOT__rho1 = rho1;
+            r->jc_group__DOT__u_corr__DOT__saturate[0] = 0;
+            r->jc_group__DOT__u_corr__DOT__rho[0] = rho1;
             tb.dut.eval();
             if (r->jc_group__DOT__u_corr__DOT__rho2_expect != jc::RHO2_EXPECT[rho1])
                 differ++;
