@@ -10,7 +10,9 @@ module jc_reset_sync #(
   // The chain starts in reset, as the device's flops do after configuration.
   // Without it a simulation with random initial values releases the domain
   // for one cycle before the first clock edge clears the chain.
+  /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [STAGES-1:0] chain = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) chain <= '0;
