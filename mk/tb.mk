@@ -85,8 +85,7 @@ TB_X := $(TB_BUILD)/icarus
 
 $(TB_X)/jc_top_rtl.v: $$(TOP_SRC)
 	@mkdir -p $(dir $@)
-	TMPDIR=/tmp yosys -q -l $(TB_X)/yosys.log -p "read_slang --allow-use-before-declare -v $(ECP5_LIB) $(TOP_SRC) \
-	  --top jc_top; hierarchy -top jc_top; proc; flatten; opt_clean; write_verilog -noattr $@"
+	$(call smoke_elab,$(TOP_SRC),$@)
 
 $(TB_X)/xcheck.vvp: $(TB_X)/jc_top_rtl.v tb/top/tb_xcheck.v
 	iverilog -g2012 -o $@ -s tb_xcheck tb/top/tb_xcheck.v $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $<

@@ -106,6 +106,21 @@ OPERATORS = {
 }
 RTL_OPERATORS = ["invert-condition", "flip-equality", "bump-constant", "swap-logic", "stuck-zero"]
 
+# The check of a design line is the fastest test of record of its unit.
+CHECKS = [
+    ("rtl/link/", "link-smoke"),
+    ("rtl/group/", "group-smoke"),
+    ("rtl/est/", "est-smoke"),
+    ("rtl/out/jc_cor", "sim-out-cor"),
+    ("rtl/out/", "sim-out-udp"),
+    ("rtl/ctl/", "sim-ctl"),
+    ("rtl/", "tb_smoke"),
+]
+
+
+def check_of(path):
+    return next(check for prefix, check in CHECKS if path.startswith(prefix))
+
 
 def read_table():
     if not TABLE.exists():
@@ -167,7 +182,7 @@ def draw(args):
     rtl = [p for p in tracked("rtl/*.sv") if not p.endswith("_pkg.sv")]
     if args.files:
         rtl = [p for p in rtl if any(p.startswith(f) for f in args.files)]
-    pick(rtl, RTL_OPERATORS, lambda p: args.check, args.rtl)
+    pick(rtl, RTL_OPERATORS, (lambda p: args.check) if args.check else check_of, args.rtl)
     if args.constraints:
         pick(["constraints/jc_top.lpf"], ["lpf-frequency", "lpf-iotype"], lambda p: "pinplan", args.constraints)
     if args.flow:
@@ -239,7 +254,7 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--rtl", type=int, default=0)
     d.add_argument("--files", nargs="*")
-    d.add_argument("--check", default="tb-smoke")
+    d.add_argument("--check")
     d.add_argument("--constraints", type=int, default=0)
     d.add_argument("--flow", type=int, default=0)
     r = sub.add_parser("run")

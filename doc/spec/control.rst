@@ -58,7 +58,7 @@ response.
    * - Bit
      - Meaning when set
    * - 0
-     - Link domain in reset
+     - Link domain in reset, or held in restart by ``SOFT_RESET`` bit 0
    * - 1
      - Estimator domain in reset, or its configuration not yet re-sent
    * - 2
@@ -276,8 +276,9 @@ Reset of each domain alone
        refused until status bit 3 clears.
    * - link (``link_rst_n``)
      - Nothing in the unit is reset. The link unit's registers are in
-       ``ctl_clk`` and stay accessible. ``SOFT_RESET`` bit 0 reaches the link
-       unit as ``link_cfg.hold``.
+       ``ctl_clk`` and stay accessible, since no handshake to the link domain
+       is involved. ``SOFT_RESET`` bit 0 reaches the link unit as
+       ``link_cfg.hold`` and sets status byte bit 0 while it is set.
    * - eth (``eth_rst_n``)
      - The eth ends of the UDP crossings are reset and ``udp_cfg`` takes its
        reset values. The ctl copy is re-sent when eth comes back.

@@ -548,7 +548,7 @@ module jc_ctl_regs
   // STATUS BYTE
   always_comb begin
     status_byte           = '0;
-    status_byte[ST_LINK]  = !link_up;
+    status_byte[ST_LINK]  = !link_up || soft_reset[ST_LINK];   // the software reset holds the link unit in restart
     status_byte[ST_EST]   = !est_ok;
     status_byte[ST_CTL]   = !ctl_ready;
     status_byte[ST_COR]   = !cor_ok;

@@ -339,8 +339,14 @@ module tb_top;
     check(name, spi_status[domain] == !tb_planted(name),
           $sformatf("status byte 0x%02x during the reset of domain %0d", spi_status, domain));
     spi_read(A_STATUS, status_word);
-    check(name, spi_status[ST_ERROR] == 1'b1,
-          $sformatf("access to 0x%04x during the reset left no sticky error (status 0x%02x)", addr, spi_status));
+    // The link unit's registers are held in ctl_clk and stay accessible
+    // during a link reset, so only there the access must be served.
+    if (domain == DOMAIN_LINK)
+      check(name, spi_status[ST_ERROR] == 1'(tb_planted(name)),
+            $sformatf("access to 0x%04x during the link reset was refused (status 0x%02x)", addr, spi_status));
+    else
+      check(name, spi_status[ST_ERROR] == 1'b1,
+            $sformatf("access to 0x%04x during the reset left no sticky error (status 0x%02x)", addr, spi_status));
   endtask
 
   // CONFIGURATION
