@@ -38,7 +38,9 @@ showed.
      - Model test ``model-tracker_lags`` and the acceptance lags run;
        testbench case ``tb_large_lag``
      - model: 2, 3 and 21 skips at lags 0, 2 and 20, and a fit that reads
-       the other half instead comes out 0.35 dB low
+       the other half instead comes out 0.35 dB low. Testbench: skip count
+       and lag equal the model, the estimate check fails because the
+       estimator's extraction is not built (``runs/tb-top.md``)
    * - 3
      - With captures only in downlink, 4,800 windows a second cannot be met if
        events are 208.33 µs apart, and queuing in the ASIC breaks 0.5 ms.
@@ -47,7 +49,9 @@ showed.
        takes 155.6 µs an event and falls at most 62 µs behind in a burst.
      - Scheduling model run (``runs/sched-model.md``); full-length Verilator
        run with DDDSU bursts reporting worst latency and peak backlog
-     - model run exists, full-length run not yet built
+     - Scheduling model 390.7 us worst latency, 68.8 us peak backlog.
+       Full-length testbench run (``make tb-full``, 48 events) 435.1 us worst
+       latency, 130.1 us peak backlog (``runs/tb-top.md``)
    * - 4
      - A CRC failure on one chain makes its group pair event k with event
        k+1, and three chains then miss 500 µs on every later event.
@@ -56,7 +60,7 @@ showed.
        complete or closed (row S1), and a missing chain is a frozen slot.
      - Testbench case ``tb_crc_mid_group`` checking every later correction's
        event number and latency
-     - not yet built
+     - passes, worst latency 370.0 us (``runs/tb-top.md``)
    * - 5
      - In an idle stretch the sign correlation peaks at a random lag, so most
        chains re-acquire and move their lag after three windows.
@@ -67,7 +71,8 @@ showed.
      - Model test ``model-tracker_idle`` and the acceptance idle run;
        testbench case ``tb_idle_1ms``
      - model: no lag move, reset or state change after 1 ms and 100 ms of
-       idle
+       idle. Testbench passes, 224 records with no lag move or
+       re-acquisition (``runs/tb-top.md``)
    * - 6
      - A one-bit lane slip or an ASIC serializer restart fails every header
        check while the clock detector still sees edges, and nothing recovers.
@@ -76,7 +81,7 @@ showed.
        the discard, hold and retrain path.
      - Testbench cases ``tb_slip_data_lane``, ``tb_slip_frame_lane``,
        ``tb_clock_gap``
-     - not yet built
+     - pass, relock 115.0, 115.0 and 114.9 us (``runs/tb-top.md``)
    * - 7
      - With ``est_clk`` in reset alone an SPI write waits on a handshake that
        is never acknowledged, and a read returns a stale value as current.
@@ -86,7 +91,9 @@ showed.
        Both ends of a handshake reset together.
      - Testbench cases ``tb_reset_<domain>`` for each domain alone, with an
        access during the reset and one in the first cycle after it ends
-     - not yet built
+     - est, cor, eth and ctl pass. The link case found that a software link
+       reset did not show in the status byte, which is fixed; link registers
+       stay accessible as the control chapter specifies (``runs/tb-top.md``)
    * - 8
      - A two-register target change is read half new about once in twenty,
        and a 230 µs history dump spans a rewrite of the ring.
@@ -94,7 +101,8 @@ showed.
      - The configuration table has a shadow bank swapped at a window boundary
        by a commit. A history read freezes its chain's ring by handshake.
      - Testbench cases ``tb_cfg_every_window`` and ``tb_history_dump``
-     - not yet built
+     - history dump passes. Every fetched row is consistent (128 of 128), and
+       the estimate check fails because the extraction is not built
    * - 9
      - A Gray write pointer changing every 6.67 ns, bounded by one ``est_clk``
        period (10.85 ns), can be read as a word never written.
@@ -103,7 +111,8 @@ showed.
        bits is checked as well.
      - ``flow/cdc_check.py`` on every routed run; CI test
        ``flow-cdc-selftest`` shows it failing on a planted long path
-     - self-test passes and fails as planted
+     - self-test passes and fails as planted. Not yet run on the routed
+       image, which does not fit the device
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
@@ -115,7 +124,7 @@ showed.
        next one 1,020.9 µs after the clock returns. Relock is budgeted at
        250 µs (worst case 970.9 µs), see the budgets chapter.
      - Testbench case ``tb_relock_worst_phase`` reporting the relock time
-     - not yet built
+     - passes, relock 117.7 us and resume 834.1 us (``runs/tb-top.md``)
    * - S1
      - Events 150 µs apart with chain 1's frame lost in event 0. Group 0 waits
        for event 1 or 150 µs, so it runs until about 306 µs. Event 2's frame
@@ -132,7 +141,8 @@ showed.
        rule against new rule; testbench case ``tb_crc_mid_group``
      - Scheduling model confirms the case under the plan's rule and shows
        one window lost and at most 396.6 µs under the new rule
-       (``runs/sched-model.md``); testbench case not yet built
+       (``runs/sched-model.md``); testbench case ``tb_crc_mid_group``
+       passes
    * - S2
      - Light traffic in two narrow equal blocks at ±30.72 MHz has zero
        lag-one autocorrelation, so it passes the check, but x(n+1) + x(n-1)
@@ -144,9 +154,12 @@ showed.
      - The check also measures the lag-two autocorrelation and rejects
        windows whose three-tap reference correlation is nearly singular. The
        correlation peak must beat every lag two or more away by a margin.
-     - Model test ``model-tracker_case2``
+     - Model test ``model-tracker_case2``; the group's smoke test
+       (``group-smoke``) feeds two-block windows at a quarter of the sample
+       rate to the correlator RTL and compares every result with the model
      - the two-block traffic gives no update and no re-acquisition; with the
-       checks off it gives 77 re-acquisitions and a 153 degree phase error
+       checks off it gives 77 re-acquisitions and a 153 degree phase error.
+       The RTL correlator's results equal the model's on those windows
    * - S3
      - Banks A and B start equal. A commit of a new target for chain 0 makes
        B active. A later commit of chain 1 makes A active, whose chain 0 row
@@ -155,8 +168,10 @@ showed.
      - After every group has switched, the active bank is copied into the
        new shadow bank. Table writes and commits are refused until the copy
        is done.
-     - Testbench case ``tb_cfg_double_commit``
-     - not yet built
+     - Control unit testbench (``sim-ctl``), Murphi model of the commit
+       (``make ctl-model``), testbench case ``tb_cfg_double_commit``
+     - the second commit keeps the earlier rows in all three. The testbench
+       case's estimate check fails because the extraction is not built
    * - S4
      - The plan says only that the ASIC captures "baseband". If the reference
        is taken before the ASIC's corrector, the loop settles halfway, with
