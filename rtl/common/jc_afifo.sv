@@ -110,4 +110,17 @@ module jc_afifo #(
   assign rd_empty = !rd_ok_n || empty_reg;
   assign rd_data  = mem[rd_addr];
 
+`ifndef SYNTHESIS
+  // RESET RULE
+  // Sampling the reset on the clock here is only a check, not a second use of
+  // the reset as data.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge wr_clk)
+    if (!wr_ok_n) assert (wr_full) else $error("jc_afifo: write side open while in reset");
+
+  always_ff @(posedge rd_clk)
+    if (!rd_ok_n) assert (rd_empty) else $error("jc_afifo: read side open while in reset");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
 endmodule
