@@ -180,6 +180,7 @@ module jc_rls_core
   operand_t [5:0] pi18_new;   // pi18 being rounded, cycle 6
   operand_t [5:0] pi18_b;     // pi18, cycles 14 to 20
   operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
+  (* keep *) operand_t [1:0] k0_tap;   // k0 again, for lanes 6 to 9
   operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 14 to 20
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
@@ -355,7 +356,7 @@ module jc_rls_core
         end
       3'd4: begin
         a_use_late = '1;
-        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k_now[1], k_now[0], k_now[1], k_now[0],
+        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k0_tap[1], k0_tap[0], k0_tap[1], k0_tap[0],
                   k_now[0], k_now[1], k_now[1], k_now[0], k_now[1], k_now[0]};
       end
       3'd5: begin
@@ -488,6 +489,18 @@ module jc_rls_core
   always_comb
     for (int i = 0; i < 4; i++)
       k_now[i] = k_op(prod[10+i], eg_copy[i]);
+
+  // k0 goes to ten lanes in cycle 18, so lanes 6 to 9 round their own copy.
+  (* keep *) logic signed [3:0] eg_tap [2];
+
+  always_ff @(posedge clk)
+    if (phase == 3'd0)
+      for (int i = 0; i < 2; i++)
+        eg_tap[i] <= rc_eg;
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      k0_tap[i] = k_op(prod[10+i], eg_tap[i]);
 
   always_ff @(posedge clk) begin
     if (phase == 3'd4)
