@@ -682,15 +682,12 @@ module jc_rls_core
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
       v = forgot[i];
-      if (run_f) begin
-        if (v > 41'sh7_FFFF_FFFF)
-          v = 41'sh7_FFFF_FFFF;
-        else if (v < -41'sh8_0000_0000)
-          v = -41'sh8_0000_0000;
-        if (diag[i] && v < 41'sd1)
-          v = 41'sd1;
-      end
-      fresh[i] = mword_t'(v);
+      if (run_f && diag[i] && (v[40] || v == '0))
+        fresh[i] = mword_t'(1);
+      else if (run_f && v[40:35] != {6{v[40]}})
+        fresh[i] = {v[40], {35{!v[40]}}};
+      else
+        fresh[i] = mword_t'(v);
     end
   end
 
@@ -709,10 +706,8 @@ module jc_rls_core
   function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
     logic signed [XW:0] v;
     v = (XW+1)'(h) + (XW+1)'(d);
-    if (v > 39'sd2147483647)
-      return 32'sh7FFF_FFFF;
-    if (v < -39'sd2147483648)
-      return 32'sh8000_0000;
+    if (v[XW:31] != {(XW-30){v[XW]}})
+      return {v[XW], {31{!v[XW]}}};
     return v[31:0];
   endfunction
 

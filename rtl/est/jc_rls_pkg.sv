@@ -94,11 +94,11 @@ package jc_rls_pkg;
   // Same integers as round_shift and saturate, at the widths the values have.
   // They drop low bits on purpose.
   /* verilator lint_off UNUSEDSIGNAL */
+  // Saturation tests look at the bits above the result, not at comparators,
+  // to keep them off the carry chains.
   function automatic operand_t sat_op19(input logic signed [18:0] v);
-    if (v > 19'sd131071)
-      return 18'sd131071;
-    if (v < -19'sd131072)
-      return -18'sd131072;
+    if (v[18] != v[17])
+      return {v[18], {17{!v[18]}}};
     return v[17:0];
   endfunction
 
@@ -117,14 +117,10 @@ package jc_rls_pkg;
   // round(y 2^14 - fit, 9) into 18 bits
   function automatic operand_t e_op(input sample_t y, input logic signed [33:0] fit);
     logic signed [35:0] d;
-    logic signed [26:0] t;
     d = (36'(y) <<< 14) - 36'(fit) + 36'sd256;
-    t = 27'(d >>> 9);
-    if (t > 27'sd131071)
-      return 18'sd131071;
-    if (t < -27'sd131072)
-      return -18'sd131072;
-    return t[17:0];
+    if (d[35:26] != {10{d[35]}})
+      return {d[35], {17{!d[35]}}};
+    return d[26:9];
   endfunction
 
   // round(v, s) for s in 0..15, where the result fits 18 bits
@@ -138,19 +134,15 @@ package jc_rls_pkg;
     return u[18:1];
   endfunction
 
-  // sat_18(round(v, 16 + eg)) for eg in -1..6. With t = v >> (15 + eg), the
-  // result is (t + 1) >> 1, which saturates for t >= 2^18 - 1 or
-  // t <= -2^18 - 2. The tests run beside the 19-bit increment.
+  // sat_18(round(v, 16 + eg)) for eg in -1..6, as ((v >> (15 + eg)) + 1) >> 1.
   function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
     logic signed [21:0] t;
-    logic [18:0]        u;
+    logic signed [22:0] u;
     t = v[35:14];
     t = t >>> 3'(eg + 4'sd1);
-    u = t[18:0] + 19'd1;
-    if (t >= 22'sd262143)
-      return 18'sd131071;
-    if (t <= -22'sd262146)
-      return -18'sd131072;
+    u = 23'(t) + 23'sd1;
+    if (u[22:18] != {5{u[22]}})
+      return {u[22], {17{!u[22]}}};
     return u[18:1];
   endfunction
 
