@@ -8,69 +8,73 @@ module jc_rls_shift
   output shifted_t          result    // clamped to 38 bits, one cycle later
 );
 
-  // FIRST STAGE
-  // Shift by the multiple of 8. A left shift by 8k loses nothing when the
-  // top 8k+1 bits of the 38-bit value are all equal.
-  shifted_t   ext;
-  logic [5:0] down;
-  logic [4:0] keeps;   // keeps[k]: top 8k+1 bits equal
+  // Both directions are one floor shift to the right by o = -amount - 1,
+  // which is ~amount, followed by (t + 1) >> 1. For a left shift t is even,
+  // so the step drops only the extra bit. o = 8q + f, the first stage shifts
+  // by 8q either way and the second to the right by f.
+  localparam int SW1 = 46;
 
-  assign ext = {value[36], value};
+  // FIRST STAGE
+  logic signed [SW1-1:0] ext;
+  logic signed [7:0]     offset;
+  logic signed [3:0]     coarse_q;
+  logic                  huge;      // left by 38 or more
+  logic [5:0]            keeps;     // keeps[k]: top 8k+1 bits of ext equal
 
   always_comb begin
-    logic [7:0] r;
-    r = -amount - 8'sd1;
-    down = (r > 8'd40) ? 6'd40 : r[5:0];
-    for (int k = 0; k < 5; k++) begin
+    ext = SW1'(value);
+    offset = ~amount;
+    huge = 1'b0;
+    if (offset < -8'sd39) begin
+      offset = -8'sd39;
+      huge = 1'b1;
+    end else if (offset > 8'sd39)
+      offset = 8'sd39;
+    coarse_q = 4'(offset >>> 3);
+    for (int k = 0; k < 6; k++) begin
       keeps[k] = 1'b1;
-      for (int b = XW - 1 - 8 * k; b < XW - 1; b++)
-        if (ext[b] != ext[XW-1])
+      for (int b = SW1 - 1 - 8 * k; b < SW1 - 1; b++)
+        if (ext[b] != ext[SW1-1])
           keeps[k] = 1'b0;
     end
   end
 
-  shifted_t   coarse;
-  logic [2:0] fine;
-  logic       left;
-  logic       lost;
-  logic       negative;
+  logic signed [SW1-1:0] coarse;
+  logic [2:0]            fine;
+  logic                  lost;
+  logic                  negative;
 
   always_ff @(posedge clk) begin
-    left     <= amount >= 0;
     negative <= value[36];
-    if (amount[7:6] != 2'b00 || amount[5:3] > 3'd4)
+    fine     <= offset[2:0];
+    if (huge)
       lost <= value != '0;
+    else if (coarse_q < 0)
+      lost <= !keeps[3'(-coarse_q)];
     else
-      lost <= !keeps[amount[5:3]];
-    if (amount >= 0) begin
-      coarse <= ext <<< {amount[5:3], 3'b000};
-      fine   <= amount[2:0];
-    end else begin
-      coarse <= ext >>> {down[5:3], 3'b000};
-      fine   <= down[2:0];
-    end
+      lost <= 1'b0;
+    if (coarse_q < 0)
+      coarse <= ext <<< (8 * int'(-coarse_q));
+    else
+      coarse <= ext >>> (8 * int'(coarse_q));
   end
 
   // SECOND STAGE
-  // The fine left shift loses nothing when the top fine+1 bits of the coarse
-  // result are all equal. round(v, r) is ((v >> (r-1)) + 1) >> 1 with floor
-  // shifts.
-  logic signed [XW:0] bumped;
-  logic               over;
+  // The value fits when the bits from 38 + fine up are all equal.
+  logic signed [SW1-1:0] floor_part;
+  logic [7:0]            equal_from;   // equal_from[f]: coarse[45:38+f] equal
+  logic signed [38:0]    bumped;
 
   always_comb begin
-    shifted_t floor_part;
-    over = lost;
-    for (int b = XW - 8; b < XW - 1; b++)
-      if (b >= XW - 1 - int'(fine) && coarse[b] != coarse[XW-1])
-        over = 1'b1;
+    equal_from[7] = 1'b1;
+    for (int f = 6; f >= 0; f--)
+      equal_from[f] = equal_from[f+1] && coarse[38+f] == coarse[SW1-1];
     floor_part = coarse >>> fine;
-    bumped = {floor_part[XW-1], floor_part} + 1'b1;
-    if (left)
-      result = over ? (negative ? {1'b1, {(XW-1){1'b0}}} : {1'b0, {(XW-1){1'b1}}})
-                    : shifted_t'(coarse <<< fine);
+    bumped = floor_part[38:0] + 39'sd1;
+    if (lost || !equal_from[fine])
+      result = negative ? {1'b1, {(XW-1){1'b0}}} : {1'b0, {(XW-1){1'b1}}};
     else
-      result = shifted_t'(bumped >>> 1);
+      result = bumped[38:1];
   end
 
 endmodule
