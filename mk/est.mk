@@ -2,8 +2,10 @@
 EST_BUILD := $(BUILD)/est
 EST_MODEL ?= model/src
 EST_PKG   ?= rtl/common/jc_pkg.sv rtl/est/jc_est_pkg.sv
-EST_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
+EST_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
              rtl/est/jc_rls_core.sv rtl/est/jc_rls.sv
+EST_CELLS := sim/ecp5/CCU2C.sv
+EST_LIB   := /usr/local/share/yosys/ecp5/cells_bb.v
 EST_SEED  := rtl/est/jc_rls_seed.hex
 
 # Seed table from its formula
@@ -20,19 +22,19 @@ test-est-seed-table:
 TESTS += lint-est
 test-lint-est:
 	@scripts/run_test lint-est 120 sh -c 'verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  $(EST_PKG) $(EST_RTL) --top-module jc_rls && \
-	  TMPDIR=/tmp yosys -q -p "read_slang $(EST_PKG) $(EST_RTL) --top jc_rls; hierarchy -check"'
+	  sim/ecp5/ecp5.vlt $(EST_CELLS) $(EST_PKG) $(EST_RTL) --top-module jc_rls && \
+	  TMPDIR=/tmp yosys -q -p "read_slang -v $(EST_LIB) $(EST_PKG) $(EST_RTL) --top jc_rls; hierarchy -check"'
 
 # SMOKE TEST AGAINST THE MODEL
 EST_TB_MODEL := $(EST_MODEL)/tracker/rls.cpp $(EST_MODEL)/signal/traffic.cpp $(EST_MODEL)/signal/fft.cpp
 EST_TB := $(EST_BUILD)/tb_rls/Vjc_rls
 
-$(EST_TB): sim/est/tb_rls.cpp $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
+$(EST_TB): sim/est/tb_rls.cpp $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
 	@mkdir -p $(dir $@)
 	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --top-module jc_rls \
 	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -Mdir $(dir $@) \
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
-	  $(EST_PKG) $(EST_RTL) $(abspath sim/est/tb_rls.cpp) $(abspath $(EST_TB_MODEL)) -o Vjc_rls > $(dir $@)build.log
+	  $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(abspath sim/est/tb_rls.cpp) $(abspath $(EST_TB_MODEL)) -o Vjc_rls > $(dir $@)build.log
 
 # Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, the
 # same with the second settings (forgetting stopped, a re-acquisition), then a
@@ -49,7 +51,7 @@ EST_OOC_SEED ?= 1
 .PHONY: est-ooc
 est-ooc: $(EST_PKG) $(EST_RTL) $(EST_SEED)
 	@mkdir -p $(EST_OOC)
-	TMPDIR=/tmp yosys -q -l $(EST_OOC)/yosys.log -p "read_slang $(EST_PKG) $(EST_RTL) --top jc_rls \
+	TMPDIR=/tmp yosys -q -l $(EST_OOC)/yosys.log -p "read_slang -v $(EST_LIB) $(EST_PKG) $(EST_RTL) --top jc_rls \
 	  -G SEED_FILE=\"$(EST_SEED)\"; synth_ecp5 -top jc_rls -json $(EST_OOC)/jc_rls.json; stat"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(EST_OOC_FREQ) \
 	  --seed $(EST_OOC_SEED) --json $(EST_OOC)/jc_rls.json --report $(EST_OOC)/report.json \
@@ -70,3 +72,18 @@ $(EST_SHIFT_TB): sim/est/tb_shift.cpp rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift
 TESTS += est-shift
 test-est-shift: $(EST_SHIFT_TB)
 	@scripts/run_test est-shift 120 sh -c '$(EST_SHIFT_TB) && ! $(EST_SHIFT_TB) 1'
+
+# CARRY CHAIN AGAINST THE PLAIN SUM
+# The chain is elaborated by Yosys, as for the four-state top-level run, and
+# simulated with the carry cell model. FAULT=1 spoils the reference and must
+# fail.
+EST_ADD := $(EST_BUILD)/add
+
+TESTS += est-add
+test-est-add:
+	@scripts/run_test est-add 120 sh -c 'mkdir -p $(EST_ADD) && \
+	  TMPDIR=/tmp yosys -q -p "read_slang rtl/est/jc_rls_add.sv --top jc_rls_add; proc; opt_clean; \
+	    write_verilog -noattr $(EST_ADD)/elab.v" && \
+	  iverilog -g2012 -o $(EST_ADD)/tb.vvp $(EST_CELLS) $(EST_ADD)/elab.v sim/est/tb_add.sv && \
+	  vvp -n $(EST_ADD)/tb.vvp | tee $(EST_ADD)/good.out | grep -q "^PASS" && \
+	  vvp -n $(EST_ADD)/tb.vvp +fault=1 | tee $(EST_ADD)/bad.out | grep -q "^FAIL"'

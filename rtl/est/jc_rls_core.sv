@@ -268,18 +268,19 @@ module jc_rls_core
         a_next[13] = pi18_b[3];  
       end
       3'd3: begin
-        // a-priori error, Re(u^T h) on lanes 0-5, Im on lanes 6-11
+        // a-priori error, Re(u^T h) on lanes 0-4 and 10, Im on lanes 5-9
+        // and 11, so that the pi adders take five terms of each
         a_next[0]  = h18[0];  b_next[0]  = op_s(v0.re);
         a_next[1]  = h18[1];  b_next[1]  = win_neg[1][1];
         a_next[2]  = h18[2];  b_next[2]  = op_s(v1.re);
         a_next[3]  = h18[3];  b_next[3]  = win_neg[1][3];
         a_next[4]  = h18[4];  b_next[4]  = op_s(v2.re);
-        a_next[5]  = h18[5];  b_next[5]  = win_neg[1][5];
-        a_next[6]  = h18[1];  b_next[6]  = op_s(v0.re);
-        a_next[7]  = h18[0];  b_next[7]  = op_s(v0.im);
-        a_next[8]  = h18[3];  b_next[8]  = op_s(v1.re);
-        a_next[9]  = h18[2];  b_next[9]  = op_s(v1.im);
-        a_next[10] = h18[5];  b_next[10] = op_s(v2.re);
+        a_next[5]  = h18[1];  b_next[5]  = op_s(v0.re);
+        a_next[6]  = h18[0];  b_next[6]  = op_s(v0.im);
+        a_next[7]  = h18[3];  b_next[7]  = op_s(v1.re);
+        a_next[8]  = h18[2];  b_next[8]  = op_s(v1.im);
+        a_next[9]  = h18[5];  b_next[9]  = op_s(v2.re);
+        a_next[10] = h18[5];  b_next[10] = win_neg[1][5];
         a_next[11] = h18[4];  b_next[11] = op_s(v2.im);
         // gain vector k2
         a_next[12] = pi18_b[4];  b_next[12] = rc_r_hold;
@@ -384,17 +385,27 @@ module jc_rls_core
   part_t [5:0]        pi_part;   // pi0r pi0i pi1r pi1i pi2r pi2i
   operand_t [5:0]     pi18_a;
 
-  always_ff @(posedge clk) begin
-    logic signed [31:0] sr, si;
-    sr = 32'(prod[0]) + 32'(prod[1]) + 32'(prod[2]) + 32'(prod[3]) + 32'(prod[4]);
-    si = 32'(prod[5]) + 32'(prod[6]) + 32'(prod[7]) + 32'(prod[8]) + 32'(prod[9]);
+  logic signed [33:0] five_re, five_im;   // also the first five terms of the fit
+  logic signed [33:0] pair_sum [4];
+  logic signed [33:0] four_re, four_im;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    jc_rls_add #(.W(34)) u_pair (.a(34'(prod[2*i+(i/2)])), .b(34'(prod[2*i+1+(i/2)])), .sub(1'b0),
+                                 .sum(pair_sum[i]));
+  end
+
+  jc_rls_add #(.W(34)) u_four_re (.a(pair_sum[0]), .b(pair_sum[1]), .sub(1'b0), .sum(four_re));
+  jc_rls_add #(.W(34)) u_four_im (.a(pair_sum[2]), .b(pair_sum[3]), .sub(1'b0), .sum(four_im));
+  jc_rls_add #(.W(34)) u_five_re (.a(four_re), .b(34'(prod[4])), .sub(1'b0), .sum(five_re));
+  jc_rls_add #(.W(34)) u_five_im (.a(four_im), .b(34'(prod[9])), .sub(1'b0), .sum(five_im));
+
+  always_ff @(posedge clk)
     case (phase)
-      3'd2: begin pi_part[0] <= sr; pi_part[1] <= si; end
-      3'd3: begin pi_part[2] <= sr; pi_part[3] <= si; end
-      3'd4: begin pi_part[4] <= sr; pi_part[5] <= si; end
+      3'd2: begin pi_part[0] <= 32'(five_re); pi_part[1] <= 32'(five_im); end
+      3'd3: begin pi_part[2] <= 32'(five_re); pi_part[3] <= 32'(five_im); end
+      3'd4: begin pi_part[4] <= 32'(five_re); pi_part[5] <= 32'(five_im); end
       default: ;
     endcase
-  end
 
   always_comb begin
     logic [31:0] ored;
@@ -435,9 +446,19 @@ module jc_rls_core
   logic [41:0]        gamma_base;
   logic [41:0]        gamma;
 
+  logic signed [33:0] quad_pair [3];
+  logic signed [33:0] quad_four, quad_six;
+
+  for (genvar i = 0; i < 3; i++) begin : g_quad
+    jc_rls_add #(.W(34)) u_quad (.a(34'(prod[6+2*i])), .b(34'(prod[7+2*i])), .sub(1'b0), .sum(quad_pair[i]));
+  end
+
+  jc_rls_add #(.W(34)) u_quad_four (.a(quad_pair[0]), .b(quad_pair[1]), .sub(1'b0), .sum(quad_four));
+  jc_rls_add #(.W(34)) u_quad_six (.a(quad_four), .b(quad_pair[2]), .sub(1'b0), .sum(quad_six));
+
   always_ff @(posedge clk) begin
     if (phase == 3'd1)
-      quad <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+      quad <= quad_six;
 
     // A is formed in cycle 6 and limited in cycle 7
     if (phase == 3'd6)
@@ -514,11 +535,15 @@ module jc_rls_core
 
   // A-PRIORI ERROR
   logic signed [33:0] fit_re, fit_im;
+  logic signed [33:0] six_re, six_im;
+
+  jc_rls_add #(.W(34)) u_six_re (.a(five_re), .b(34'(prod[10])), .sub(1'b0), .sum(six_re));
+  jc_rls_add #(.W(34)) u_six_im (.a(five_im), .b(34'(prod[11])), .sub(1'b0), .sum(six_im));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd5) begin
-      fit_re <= 34'(prod[0]) + 34'(prod[1]) + 34'(prod[2]) + 34'(prod[3]) + 34'(prod[4]) + 34'(prod[5]);
-      fit_im <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+      fit_re <= six_re;
+      fit_im <= six_im;
     end
     if (phase == 3'd6) begin
       e_re <= e_op(win_y[1].re, fit_re);

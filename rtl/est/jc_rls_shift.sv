@@ -54,23 +54,29 @@ module jc_rls_shift
     else
       lost <= 1'b0;
     if (coarse_q < 0)
-      coarse <= ext <<< (8 * int'(-coarse_q));
+      coarse <= ext <<< (-8 * int'(coarse_q));
     else
       coarse <= ext >>> (8 * int'(coarse_q));
   end
 
   // SECOND STAGE
   // The value fits when the bits from 38 + fine up are all equal.
-  logic signed [SW1-1:0] floor_part;
+  logic signed [38:0]    floor_part;
   logic [7:0]            equal_from;   // equal_from[f]: coarse[45:38+f] equal
-  logic signed [38:0]    bumped;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [38:0]    bumped;       // the result is bits 38 to 1
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
+    logic equal;
+    equal = 1'b1;
     equal_from[7] = 1'b1;
-    for (int f = 6; f >= 0; f--)
-      equal_from[f] = equal_from[f+1] && coarse[38+f] == coarse[SW1-1];
-    floor_part = coarse >>> fine;
-    bumped = floor_part[38:0] + 39'sd1;
+    for (int f = 6; f >= 0; f--) begin
+      equal = equal && coarse[38+f] == coarse[SW1-1];
+      equal_from[f] = equal;
+    end
+    floor_part = 39'(coarse >>> fine);
+    bumped = floor_part + 39'sd1;
     if (lost || !equal_from[fine])
       result = negative ? {1'b1, {(XW-1){1'b0}}} : {1'b0, {(XW-1){1'b1}}};
     else
