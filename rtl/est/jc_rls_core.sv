@@ -775,34 +775,53 @@ module jc_rls_core
   end
 
   // REFERENCE SPECTRUM
-  // The lag-one sum is updated in cycle 4 and the power in cycle 9, each in
-  // the ring position of its window.
+  // The power is updated in cycle 9 in ring position 1, the lag-one sum in
+  // cycles 4 and 5 in position 0, all by one forgetting adder.
   spectrum_t [3:0] spec_ring;
 
-  // v - (v >> (m+2)), with m in 10..16
-  function automatic sum_t forgotten(input sum_t v, input logic en, input logic [4:0] m);
-    logic signed [31:0] a;
-    logic signed [31:0] b;
-    logic [2:0]         extra;
-    if (!en)
-      return v;
-    a = v[43:12];
-    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
-    b = a >>> extra;
-    return v - sum_t'(b);
-  endfunction
-
-  // The two products of each sum are added first, in cycles 3 and 8.
-  sum_t pair_r, pair_i;
+  // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
+  logic signed [25:0] pair_r, pair_i;
 
   always_ff @(posedge clk) begin
     if (phase == 3'd3) begin
-      pair_r <= sum_t'(prod[10]) + sum_t'(prod[11]);
-      pair_i <= sum_t'(prod[12]) + sum_t'(prod[13]);
+      pair_r <= 26'(prod[10]) + 26'(prod[11]);
+      pair_i <= 26'(prod[12]) + 26'(prod[13]);
     end
     if (phase == 3'd1)
-      pair_r <= sum_t'(prod[12]) + sum_t'(prod[13]);
+      pair_r <= 26'(prod[12]) + 26'(prod[13]);
   end
+
+  // v - (v >> (m+2)) + pair, with m in 10..16
+  sum_t               spec_old, spec_drop, spec_kept, spec_new;
+  logic signed [25:0] spec_pair;
+  logic               spec_forget;
+  slot_kind_t         spec_kind;
+  logic [2:0]         spec_extra;
+  logic signed [31:0] spec_high;
+
+  always_comb begin
+    case (phase)
+      3'd2: begin
+        spec_old = spec_ring[1].w;   spec_pair = pair_r;
+        spec_forget = sc[1].forget;  spec_kind = sc[1].kind;
+      end
+      3'd4: begin
+        spec_old = spec_ring[0].cr;  spec_pair = pair_r;
+        spec_forget = sc[0].forget;  spec_kind = sc[0].kind;
+      end
+      default: begin
+        spec_old = spec_ring[0].ci;  spec_pair = pair_i;
+        spec_forget = sc[0].forget;  spec_kind = sc[0].kind;
+      end
+    endcase
+    spec_extra = (lambda_shift < 5'd10) ? 3'd0 : (lambda_shift > 5'd16) ? 3'd6 : 3'(lambda_shift - 5'd10);
+    spec_high  = spec_old[43:12];
+    spec_high  = spec_high >>> spec_extra;
+    spec_drop  = spec_forget ? sum_t'(spec_high) : '0;
+  end
+
+  jc_rls_add #(.W(WW)) u_spec_forget (.a(spec_old), .b(spec_drop), .sub(1'b1), .sum(spec_kept));
+  jc_rls_add #(.W(WW)) u_spec_add (.a(spec_kept), .b(WW'(spec_pair)), .sub(1'b0), .sum(spec_new));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
@@ -810,20 +829,13 @@ module jc_rls_core
       for (int w = 1; w < 4; w++)
         spec_ring[w] <= spec_ring[w-1];
     end
-    if (phase == 3'd4) begin
-      if (sc[0].kind == SLOT_INIT) begin
-        spec_ring[0].cr <= '0;
-        spec_ring[0].ci <= '0;
-      end else if (runs(sc[0].kind)) begin
-        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift) + pair_r;
-        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift) + pair_i;
-      end
-    end
-    if (phase == 3'd2) begin
-      if (sc[1].kind == SLOT_INIT)
-        spec_ring[1].w <= '0;
-      else if (runs(sc[1].kind))
-        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift) + pair_r;
+    if (spec_kind == SLOT_INIT || runs(spec_kind)) begin
+      if (phase == 3'd2)
+        spec_ring[1].w <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
+      if (phase == 3'd4)
+        spec_ring[0].cr <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
+      if (phase == 3'd5)
+        spec_ring[0].ci <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
     end
   end
 

@@ -117,7 +117,7 @@ package jc_rls_pkg;
   // round(y 2^14 - fit, 9) into 18 bits
   function automatic operand_t e_op(input sample_t y, input logic signed [33:0] fit);
     logic signed [35:0] d;
-    d = (36'(y) <<< 14) - 36'(fit) + 36'sd256;
+    d = {{10{y[11]}}, y, 14'd256} - 36'(fit);   // y 2^14 + 2^8 - fit
     if (d[35:26] != {10{d[35]}})
       return {d[35], {17{!d[35]}}};
     return d[26:9];

@@ -81,7 +81,7 @@ module jc_rls_recip
   logic signed [36:0] diff;   // d is bits 33 to 16
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign diff    = 37'sh2_0000_0000 - 37'(product) + 37'sh8000;
+  assign diff    = 37'sh2_0000_8000 - 37'(product);
   assign n2_seed = operand_t'(seed_hold);
   assign n2_step = operand_t'(diff[33:16]);
   assign r_now   = operand_t'((37'(product) + 37'sh8000) >>> 16);
