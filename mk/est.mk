@@ -68,7 +68,7 @@ $(EST_SHIFT_TB): sim/est/tb_shift.cpp rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
 	  rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_shift.sv $(abspath sim/est/tb_shift.cpp) -o Vjc_rls_shift > $(dir $@)build.log
 
-# Every amount from -45 to 40, then an unclamped reference, which must fail.
+# Every amount from -128 to 60, then an unclamped reference, which must fail.
 TESTS += est-shift
 test-est-shift: $(EST_SHIFT_TB)
 	@scripts/run_test est-shift 120 sh -c '$(EST_SHIFT_TB) && ! $(EST_SHIFT_TB) 1'

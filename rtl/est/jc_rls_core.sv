@@ -385,25 +385,27 @@ module jc_rls_core
   part_t [5:0]        pi_part;   // pi0r pi0i pi1r pi1i pi2r pi2i
   operand_t [5:0]     pi18_a;
 
-  logic signed [33:0] five_re, five_im;   // also the first five terms of the fit
-  logic signed [33:0] pair_sum [4];
-  logic signed [33:0] four_re, four_im;
+  // The parts of pi and the fit (six terms below 2^28) are below 2^31, so
+  // 32-bit sums are exact.
+  logic signed [31:0] five_re, five_im;   // also the first five terms of the fit
+  logic signed [31:0] pair_sum [4];
+  logic signed [31:0] four_re, four_im;
 
   for (genvar i = 0; i < 4; i++) begin : g_pair
-    jc_rls_add #(.W(34)) u_pair (.a(34'(prod[2*i+(i/2)])), .b(34'(prod[2*i+1+(i/2)])), .sub(1'b0),
+    jc_rls_add #(.W(32)) u_pair (.a(32'(prod[2*i+(i/2)])), .b(32'(prod[2*i+1+(i/2)])), .sub(1'b0),
                                  .sum(pair_sum[i]));
   end
 
-  jc_rls_add #(.W(34)) u_four_re (.a(pair_sum[0]), .b(pair_sum[1]), .sub(1'b0), .sum(four_re));
-  jc_rls_add #(.W(34)) u_four_im (.a(pair_sum[2]), .b(pair_sum[3]), .sub(1'b0), .sum(four_im));
-  jc_rls_add #(.W(34)) u_five_re (.a(four_re), .b(34'(prod[4])), .sub(1'b0), .sum(five_re));
-  jc_rls_add #(.W(34)) u_five_im (.a(four_im), .b(34'(prod[9])), .sub(1'b0), .sum(five_im));
+  jc_rls_add #(.W(32)) u_four_re (.a(pair_sum[0]), .b(pair_sum[1]), .sub(1'b0), .sum(four_re));
+  jc_rls_add #(.W(32)) u_four_im (.a(pair_sum[2]), .b(pair_sum[3]), .sub(1'b0), .sum(four_im));
+  jc_rls_add #(.W(32)) u_five_re (.a(four_re), .b(32'(prod[4])), .sub(1'b0), .sum(five_re));
+  jc_rls_add #(.W(32)) u_five_im (.a(four_im), .b(32'(prod[9])), .sub(1'b0), .sum(five_im));
 
   always_ff @(posedge clk)
     case (phase)
-      3'd2: begin pi_part[0] <= 32'(five_re); pi_part[1] <= 32'(five_im); end
-      3'd3: begin pi_part[2] <= 32'(five_re); pi_part[3] <= 32'(five_im); end
-      3'd4: begin pi_part[4] <= 32'(five_re); pi_part[5] <= 32'(five_im); end
+      3'd2: begin pi_part[0] <= five_re; pi_part[1] <= five_im; end
+      3'd3: begin pi_part[2] <= five_re; pi_part[3] <= five_im; end
+      3'd4: begin pi_part[4] <= five_re; pi_part[5] <= five_im; end
       default: ;
     endcase
 
@@ -446,19 +448,20 @@ module jc_rls_core
   logic [41:0]        gamma_base;
   logic [41:0]        gamma;
 
-  logic signed [33:0] quad_pair [3];
-  logic signed [33:0] quad_four, quad_six;
+  // Six terms below 2^27 each
+  logic signed [31:0] quad_pair [3];
+  logic signed [31:0] quad_four, quad_six;
 
   for (genvar i = 0; i < 3; i++) begin : g_quad
-    jc_rls_add #(.W(34)) u_quad (.a(34'(prod[6+2*i])), .b(34'(prod[7+2*i])), .sub(1'b0), .sum(quad_pair[i]));
+    jc_rls_add #(.W(32)) u_quad (.a(32'(prod[6+2*i])), .b(32'(prod[7+2*i])), .sub(1'b0), .sum(quad_pair[i]));
   end
 
-  jc_rls_add #(.W(34)) u_quad_four (.a(quad_pair[0]), .b(quad_pair[1]), .sub(1'b0), .sum(quad_four));
-  jc_rls_add #(.W(34)) u_quad_six (.a(quad_four), .b(quad_pair[2]), .sub(1'b0), .sum(quad_six));
+  jc_rls_add #(.W(32)) u_quad_four (.a(quad_pair[0]), .b(quad_pair[1]), .sub(1'b0), .sum(quad_four));
+  jc_rls_add #(.W(32)) u_quad_six (.a(quad_four), .b(quad_pair[2]), .sub(1'b0), .sum(quad_six));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd1)
-      quad <= quad_six;
+      quad <= 34'(quad_six);
 
     // A is formed in cycle 6 and limited in cycle 7
     if (phase == 3'd6)
@@ -535,15 +538,15 @@ module jc_rls_core
 
   // A-PRIORI ERROR
   logic signed [33:0] fit_re, fit_im;
-  logic signed [33:0] six_re, six_im;
+  logic signed [31:0] six_re, six_im;
 
-  jc_rls_add #(.W(34)) u_six_re (.a(five_re), .b(34'(prod[10])), .sub(1'b0), .sum(six_re));
-  jc_rls_add #(.W(34)) u_six_im (.a(five_im), .b(34'(prod[11])), .sub(1'b0), .sum(six_im));
+  jc_rls_add #(.W(32)) u_six_re (.a(five_re), .b(32'(prod[10])), .sub(1'b0), .sum(six_re));
+  jc_rls_add #(.W(32)) u_six_im (.a(five_im), .b(32'(prod[11])), .sub(1'b0), .sum(six_im));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd5) begin
-      fit_re <= six_re;
-      fit_im <= six_im;
+      fit_re <= 34'(six_re);
+      fit_im <= 34'(six_im);
     end
     if (phase == 3'd6) begin
       e_re <= e_op(win_y[1].re, fit_re);

@@ -21,14 +21,18 @@ module jc_rls_shift
   logic                  huge;      // left by 38 or more
   logic [5:0]            keeps;     // keeps[k]: top 8k+1 bits of ext equal
 
+  // The limits are bit tests rather than compares, to keep the amount off
+  // the carry chains. huge is amount >= 39, far is offset >= 40.
+  logic far;
+
   always_comb begin
     ext = SW1'(value);
     offset = ~amount;
-    huge = 1'b0;
-    if (offset < -8'sd39) begin
+    huge = !amount[7] && (amount[6] || (amount[5] && (amount[4] || amount[3] || &amount[2:0])));
+    far  = !offset[7] && (offset[6] || (offset[5] && (offset[4] || offset[3])));
+    if (huge)
       offset = -8'sd39;
-      huge = 1'b1;
-    end else if (offset > 8'sd39)
+    else if (far)
       offset = 8'sd39;
     coarse_q = 4'(offset >>> 3);
     for (int k = 0; k < 6; k++) begin

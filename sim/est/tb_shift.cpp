@@ -1,7 +1,7 @@
 // Test of the shared shifter against scale_shift with the 38-bit clamp.
 //
-// Usage: tb_shift [FAULT]. Random and edge values at every amount from -45
-// to 40. FAULT = 1 compares against an unclamped reference, which must fail.
+// Usage: tb_shift [FAULT]. Random and edge values at every amount from -128
+// to 60. FAULT = 1 compares against an unclamped reference, which must fail.
 
 #include "Vjc_rls_shift.h"
 #include "verilated.h"
@@ -45,7 +45,7 @@ int main(int argc, char** argv)
         return int64_t(wide > high ? high : (wide < -high - 1 ? -high - 1 : wide));
     };
 
-    for (int amount = -45; amount <= 40; amount++) {
+    for (int amount = -128; amount <= 60; amount++) {
         for (int i = 0; i < 400; i++) {
             int64_t v;
             switch (i) {
