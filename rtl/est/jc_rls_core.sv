@@ -745,12 +745,24 @@ module jc_rls_core
   taps_t tap_final;
   taps_t tap_moved;
 
+  // Three tap adders, on taps 0 and 1r in cycle 26 and on 1i and 2 in 27
+  tap_t [2:0] tap_in, tap_sum;
+
+  always_comb
+    for (int i = 0; i < 3; i++) begin
+      if (phase == 3'd5)
+        tap_in[i] = (i == 0) ? tap_ring[3].h0r : (i == 1) ? tap_ring[3].h0i : tap_ring[3].h1r;
+      else
+        tap_in[i] = (i == 0) ? tap_ring[3].h1i : (i == 1) ? tap_ring[3].h2r : tap_ring[3].h2i;
+      tap_sum[i] = tap_add(tap_in[i], sh_q[i]);
+    end
+
   always_comb begin
     tap_final = tap_ring[3];
     if (runs(sc[3].kind)) begin
-      tap_final.h1i = tap_add(tap_ring[3].h1i, sh_q[0]);
-      tap_final.h2r = tap_add(tap_ring[3].h2r, sh_q[1]);
-      tap_final.h2i = tap_add(tap_ring[3].h2i, sh_q[2]);
+      tap_final.h1i = tap_sum[0];
+      tap_final.h2r = tap_sum[1];
+      tap_final.h2i = tap_sum[2];
     end
     case (sc[3].kind)
       SLOT_INIT:   tap_moved = '0;
@@ -771,9 +783,9 @@ module jc_rls_core
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
     end else if (runs(sc[3].kind) && phase == 3'd5) begin
-      tap_ring[3].h0r <= tap_add(tap_ring[3].h0r, sh_q[0]);
-      tap_ring[3].h0i <= tap_add(tap_ring[3].h0i, sh_q[1]);
-      tap_ring[3].h1r <= tap_add(tap_ring[3].h1r, sh_q[2]);
+      tap_ring[3].h0r <= tap_sum[0];
+      tap_ring[3].h0i <= tap_sum[1];
+      tap_ring[3].h1r <= tap_sum[2];
     end
   end
 
