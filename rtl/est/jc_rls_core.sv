@@ -671,19 +671,28 @@ module jc_rls_core
     endcase
   end
 
+  // One add or subtract per unit gives all three cases: the renormalized
+  // word is 0 + shifted, an update is source - shifted, and other slots pass
+  // the source with a zero step.
+  wide_t [2:0] pre_a, pre_b, pre_sum;
+  logic        pre_run, pre_renorm;
+
+  assign pre_run    = sc[3].kind == SLOT_RUN;
+  assign pre_renorm = sc[3].kind == SLOT_RENORM;
+
+  for (genvar i = 0; i < 3; i++) begin : g_pre
+    assign pre_a[i] = pre_renorm ? '0 : wide_t'(source[i]);
+    assign pre_b[i] = (pre_run || pre_renorm) ? wide_t'(sh_q[i]) : '0;
+    jc_rls_add #(.W(40)) u_pre (.a(pre_a[i]), .b(pre_b[i]), .sub(pre_run), .sum(pre_sum[i]));
+  end
+
   always_ff @(posedge clk) begin
     if (phase_pu == 3'd3) begin
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
     if (phase_pu inside {3'd2, 3'd3, 3'd4})
-      for (int i = 0; i < 3; i++)
-        if (sc[3].kind == SLOT_RENORM)
-          pre[i] <= wide_t'(sh_q[i]);
-        else if (sc[3].kind == SLOT_RUN)
-          pre[i] <= wide_t'(source[i]) - wide_t'(sh_q[i]);
-        else
-          pre[i] <= wide_t'(source[i]);
+      pre <= pre_sum;
   end
 
   // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
@@ -694,13 +703,19 @@ module jc_rls_core
   logic   [2:0]       diag;
   logic               run_f;
 
+  forgot_t [2:0] forget_step, forgot_sum;
+  logic          forget_on;
+
+  assign forget_on = runs(sc[3].kind) && sc[3].forget;
+
+  for (genvar i = 0; i < 3; i++) begin : g_forget
+    assign forget_step[i] = forget_on ? 41'(down_m(pre[i], lambda_shift)) : '0;
+    jc_rls_add #(.W(41)) u_forget (.a(41'(pre[i])), .b(forget_step[i]), .sub(1'b0), .sum(forgot_sum[i]));
+  end
+
   always_ff @(posedge clk) begin
-    run_f <= runs(sc[3].kind);
-    for (int i = 0; i < 3; i++)
-      if (runs(sc[3].kind) && sc[3].forget)
-        forgot[i] <= 41'(pre[i]) + 41'(down_m(pre[i], lambda_shift));
-      else
-        forgot[i] <= 41'(pre[i]);
+    run_f  <= runs(sc[3].kind);
+    forgot <= forgot_sum;
   end
 
   always_comb begin
