@@ -630,6 +630,15 @@ module jc_rls_core
   always_ff @(posedge clk)
     sh_q <= sh_out;
 
+  // The group read for the shifters is still in pos[3] two cycles later,
+  // when its update unit takes it, so the units reuse the read.
+  mword_t [2:0] old_d1, old_d2;
+
+  always_ff @(posedge clk) begin
+    old_d1 <= old;
+    old_d2 <= old_d1;
+  end
+
   // P UPDATE
   // Subtraction in cycle 23+g, forgetting in 24+g, limits and pos[0] in 25+g.
   // Lag moves take their words from pos[3] here, p01 from a copy made in
@@ -654,19 +663,19 @@ module jc_rls_core
     larger_pair = (phase_pu == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
     case (phase_pu)
       3'd2: begin
-        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : pos[3].p00;
-        source[1] = up ? pos[3].p12r : (down || init) ? '0 : pos[3].p01r;
-        source[2] = up ? pos[3].p12i : (down || init) ? '0 : pos[3].p01i;
+        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : old_d2[0];
+        source[1] = up ? pos[3].p12r : (down || init) ? '0 : old_d2[1];
+        source[2] = up ? pos[3].p12i : (down || init) ? '0 : old_d2[2];
       end
       3'd3: begin
-        source[0] = (up || down || init) ? '0 : pos[3].p02r;
-        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p11;
-        source[2] = (up || down || init) ? '0 : pos[3].p02i;
+        source[0] = (up || down || init) ? '0 : old_d2[0];
+        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : old_d2[1];
+        source[2] = (up || down || init) ? '0 : old_d2[2];
       end
       default: begin
-        source[0] = down ? p01r_copy : (up || init) ? '0 : pos[3].p12r;
-        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p22;
-        source[2] = down ? p01i_copy : (up || init) ? '0 : pos[3].p12i;
+        source[0] = down ? p01r_copy : (up || init) ? '0 : old_d2[0];
+        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d2[1];
+        source[2] = down ? p01i_copy : (up || init) ? '0 : old_d2[2];
       end
     endcase
   end
@@ -779,21 +788,45 @@ module jc_rls_core
       tap_final.h2r = tap_sum[1];
       tap_final.h2i = tap_sum[2];
     end
+    // Words that a reset or move clears are cleared by the register's own
+    // synchronous reset below, so the moves only choose between words.
+    tap_moved = tap_final;
     case (sc[3].kind)
-      SLOT_INIT:   tap_moved = '0;
-      SLOT_LAG_UP: tap_moved = '{h0r: tap_final.h1r, h0i: tap_final.h1i,
-                                 h1r: tap_final.h2r, h1i: tap_final.h2i,
-                                 h2r: '0, h2i: '0};
-      SLOT_LAG_DN: tap_moved = '{h0r: '0, h0i: '0,
-                                 h1r: tap_final.h0r, h1i: tap_final.h0i,
-                                 h2r: tap_final.h1r, h2i: tap_final.h1i};
-      default:     tap_moved = tap_final;
+      SLOT_LAG_UP: begin
+        tap_moved.h0r = tap_final.h1r;  tap_moved.h0i = tap_final.h1i;
+        tap_moved.h1r = tap_final.h2r;  tap_moved.h1i = tap_final.h2i;
+      end
+      SLOT_LAG_DN: begin
+        tap_moved.h1r = tap_final.h0r;  tap_moved.h1i = tap_final.h0i;
+        tap_moved.h2r = tap_final.h1r;  tap_moved.h2i = tap_final.h1i;
+      end
+      default: ;
     endcase
+  end
+
+  logic clear_tap0, clear_tap1, clear_tap2;
+
+  assign clear_tap1 = phase == 3'd6 && sc[3].kind == SLOT_INIT;
+  assign clear_tap0 = clear_tap1 || (phase == 3'd6 && sc[3].kind == SLOT_LAG_DN);
+  assign clear_tap2 = clear_tap1 || (phase == 3'd6 && sc[3].kind == SLOT_LAG_UP);
+
+  always_ff @(posedge clk) begin
+    if (clear_tap0)
+      {tap_ring[0].h0r, tap_ring[0].h0i} <= '0;
+    else if (phase == 3'd6)
+      {tap_ring[0].h0r, tap_ring[0].h0i} <= {tap_moved.h0r, tap_moved.h0i};
+    if (clear_tap1)
+      {tap_ring[0].h1r, tap_ring[0].h1i} <= '0;
+    else if (phase == 3'd6)
+      {tap_ring[0].h1r, tap_ring[0].h1i} <= {tap_moved.h1r, tap_moved.h1i};
+    if (clear_tap2)
+      {tap_ring[0].h2r, tap_ring[0].h2i} <= '0;
+    else if (phase == 3'd6)
+      {tap_ring[0].h2r, tap_ring[0].h2i} <= {tap_moved.h2r, tap_moved.h2i};
   end
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
-      tap_ring[0] <= tap_moved;
       tap_ring[1] <= tap_ring[0];
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
