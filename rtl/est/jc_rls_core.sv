@@ -195,14 +195,20 @@ module jc_rls_core
   logic     [13:0] a_use_late, b_use_late;
   operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
 
+  // Two rounders take one tap each in cycles 7 to 9.
+  tap_t h_pick [2];
+
+  always_comb
+    case (phase)
+      3'd0:    begin h_pick[0] = tap_ring[1].h0r; h_pick[1] = tap_ring[1].h0i; end
+      3'd1:    begin h_pick[0] = tap_ring[1].h1r; h_pick[1] = tap_ring[1].h1i; end
+      default: begin h_pick[0] = tap_ring[1].h2r; h_pick[1] = tap_ring[1].h2i; end
+    endcase
+
   always_ff @(posedge clk)
-    if (phase == 3'd2) begin
-      h18[0] <= h_op(tap_ring[1].h0r);
-      h18[1] <= h_op(tap_ring[1].h0i);
-      h18[2] <= h_op(tap_ring[1].h1r);
-      h18[3] <= h_op(tap_ring[1].h1i);
-      h18[4] <= h_op(tap_ring[1].h2r);
-      h18[5] <= h_op(tap_ring[1].h2i);
+    if (phase inside {3'd0, 3'd1, 3'd2}) begin
+      h18[2*int'(phase)]   <= h_op(h_pick[0]);
+      h18[2*int'(phase)+1] <= h_op(h_pick[1]);
     end
 
   always_comb begin
