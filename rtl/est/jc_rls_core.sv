@@ -775,17 +775,21 @@ module jc_rls_core
   taps_t tap_final;
   taps_t tap_moved;
 
-  // Three tap adders, on taps 0 and 1r in cycle 26 and on 1i and 2 in 27
+  // Three tap adders, on taps 0 and 1r in cycle 26 and on 1i and 2 in 27.
+  // Their inputs are picked a cycle ahead, to keep the pick off the adders'
+  // path into the ring.
   tap_t [2:0] tap_in, tap_sum;
 
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      if (phase == 3'd4)
+        tap_in[i] <= (i == 0) ? tap_ring[3].h0r : (i == 1) ? tap_ring[3].h0i : tap_ring[3].h1r;
+      else if (phase == 3'd5)
+        tap_in[i] <= (i == 0) ? tap_ring[3].h1i : (i == 1) ? tap_ring[3].h2r : tap_ring[3].h2i;
+
   always_comb
-    for (int i = 0; i < 3; i++) begin
-      if (phase == 3'd5)
-        tap_in[i] = (i == 0) ? tap_ring[3].h0r : (i == 1) ? tap_ring[3].h0i : tap_ring[3].h1r;
-      else
-        tap_in[i] = (i == 0) ? tap_ring[3].h1i : (i == 1) ? tap_ring[3].h2r : tap_ring[3].h2i;
+    for (int i = 0; i < 3; i++)
       tap_sum[i] = tap_add(tap_in[i], sh_q[i]);
-    end
 
   always_comb begin
     tap_final = tap_ring[3];
