@@ -3,7 +3,7 @@ Estimator RTL
 
 Each group's ``jc_rls`` runs the RLS recursion of the estimator chapter for its
 four chains on fourteen MULT18X18D, one update slot every 7 cycles of
-``est_clk``, chains in turn. It is built from four modules:
+``est_clk``, chains in turn. It is built from five modules:
 
 * ``jc_rls`` sequences jobs, fetches configuration rows and samples, forms the
   regressor, applies the skip rule, tracks lag, hold and corrections, and
@@ -14,6 +14,8 @@ four chains on fourteen MULT18X18D, one update slot every 7 cycles of
   the two Newton steps around a shared multiplier.
 * ``jc_rls_shift`` is the bidirectional rounding shifter of the P and tap
   steps. The core has three of them.
+* ``jc_rls_add`` is a two-input adder or subtractor on a hand-placed carry
+  chain, for the sums of three or more terms.
 
 ``jc_rls_pkg`` holds the core's types and the rounding steps at the widths of
 their values.
@@ -215,7 +217,7 @@ cycle given, and its result is registered at the end of it.
      - T products and sums
    * - 24 to 27
      - Shift of the tap steps and the new taps
-   * - 2 to 4 and 7 to 9
+   * - 2 to 5 and 7 to 9
      - S products, their pairwise sums and the new ``C`` and ``W``
 
 The mantissa ``g`` of step 6 needs a right shift by ``p - 16``. At the
@@ -245,7 +247,8 @@ that no datapath register needs a chain address:
 * The taps, ``W`` and ``C`` are rings of four positions that move in phase 6.
   Three tap words are updated in place in position 3, and the other three are
   formed as the set passes through the lag move on its way to position 0.
-  ``C`` is updated in position 0 and ``W`` in position 1.
+  ``C`` is updated in position 0 (the real part in cycle 4, the imaginary part
+  in cycle 5) and ``W`` in position 1 (cycle 9), all by one forgetting adder.
 * ``E``, ``L`` and the counters of lag tracking and hold are per-chain
   registers in ``jc_rls``.
 
@@ -260,14 +263,31 @@ Update units
 Lanes 0 and 1 form the real-type ``w`` of ``M00``, ``M02r`` and ``M12r``,
 lanes 2 and 3 those of ``M01r``, ``M11`` and ``M22``, and lanes 4 and 5 the
 imaginary-type ``w`` of ``M01i``, ``M02i`` and ``M12i``. A unit handles one
-word every cycle for three cycles, so three shifters, three subtractors and
-three forgetting adders serve the nine words. A shift takes two cycles, a
-coarse shift by a multiple of 8 and then the fine shift with rounding and
-clamping, and each shifter has its own copy of the amount. A left shift
-overflows when either stage shifts out a bit that differs from the sign, which
-is two shallow all-equal tests rather than a leading-sign count. The shifters
-start the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4. In
-a renormalization slot they shift the old words instead of ``w``.
+word every cycle for three cycles, so three shifters, three add-or-subtract
+chains and three forgetting adders serve the nine words. The chain gives the
+difference in an update, the shifted word in a renormalization and the source
+word in any other slot. Each unit takes its old word from the shifters' read
+of position 3 two cycles earlier, since the group has not moved on by then.
+
+A shift takes two cycles. Both directions are one floor shift to the right by
+``o = -amount - 1`` followed by ``(t + 1) >> 1``, which for a left shift only
+drops the extra zero bit. The first stage shifts by the multiple of 8 in
+``o`` either way, the second to the right by the rest. A left shift overflows
+when either stage shifts out a bit that differs from the sign, which is two
+shallow all-equal tests rather than a leading-sign count. The shifters start
+the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4, and
+three tap adders take taps 0 and 1r in cycle 26 and the others in cycle 27.
+In a renormalization slot the shifters take the old words instead of ``w``.
+
+Yosys merges a sum of three or more terms into a carry-save tree of full
+adders in LUTs, which takes about twice the cells of two-input carry chains.
+The pi, fit, quadratic-form, spectrum and P-update sums are therefore built
+from ``jc_rls_add``, whose chain of CCU2C cells uses the table that Yosys uses
+for ``$alu``. The E products sit on the lanes of the pi adders (real terms on
+lanes 0 to 4 and 10, imaginary on 5 to 9 and 11), so the fit takes only one
+more chain per part. The testbenches simulate the plain sum, and the
+``est-add`` test checks the chain, elaborated as for the four-state top-level
+run, against it.
 
 The tap step's real part and the imaginary-type ``w`` are formed as a
 difference of two products rather than with a negated operand, because ``e``
@@ -364,8 +384,12 @@ The CI tests of the unit are in ``mk/est.mk``:
      - The seed table regenerated and compared with the committed one
    * - ``est-shift``
      - ``jc_rls_shift`` against the model's ``scale_shift`` with the 38-bit
-       clamp, 400 values at every amount from -45 to 40, then against an
+       clamp, 400 values at every amount from -128 to 60, then against an
        unclamped reference, which must fail
+   * - ``est-add``
+     - ``jc_rls_add`` elaborated by Yosys and simulated with the CCU2C model
+       in Icarus against the plain sum, 40,072 sums, then against a spoiled
+       reference, which must fail
    * - ``est-smoke``
      - ``jc_rls`` in Verilator against the model's ``rls_reset``,
        ``rls_renormalize``, ``rls_update`` and ``rls_shift_lag``

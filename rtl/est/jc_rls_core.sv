@@ -595,10 +595,9 @@ module jc_rls_core
   // SHARED SHIFTERS
   // Cycles 21 to 23 start the shifts of the P steps of groups 0 to 2 (or of
   // the old words in a renormalization), cycles 24 and 25 those of the tap
-  // steps. A shift takes two cycles. Each shifter has its own copy of the
-  // amount, loaded a cycle early.
+  // steps. A shift takes two cycles. Each shifter decodes its own copy of
+  // the amount a cycle early.
   step_t [2:0]          sh_in;
-  logic signed [7:0]    sh_amt [3];
   logic signed [7:0]    next_amt;
   shifted_t [2:0]       sh_out;
   shifted_t [2:0]       sh_q;
@@ -625,12 +624,8 @@ module jc_rls_core
       default:    next_amt = sc[3].t_shift;
     endcase
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < 3; i++)
-      sh_amt[i] <= next_amt;
-
   for (genvar i = 0; i < 3; i++) begin : g_shift
-    jc_rls_shift u_shift (.clk(clk), .value(sh_in[i]), .amount(sh_amt[i]), .result(sh_out[i]));
+    jc_rls_shift u_shift (.clk(clk), .value(sh_in[i]), .amount(next_amt), .result(sh_out[i]));
   end
 
   always_ff @(posedge clk)

@@ -4,8 +4,8 @@ module jc_rls_shift
 (
   input  logic              clk,
   input  step_t             value,    // 37 bits
-  input  logic signed [7:0] amount,   // left when positive, registered
-  output shifted_t          result    // clamped to 38 bits, one cycle later
+  input  logic signed [7:0] amount,   // left when positive, a cycle ahead of value
+  output shifted_t          result    // clamped to 38 bits, a cycle after value
 );
 
   // Both directions are one floor shift to the right by o = -amount - 1,
@@ -14,27 +14,38 @@ module jc_rls_shift
   // by 8q either way and the second to the right by f.
   localparam int SW1 = 46;
 
+  // AMOUNT
+  // The amount is decoded in the cycle before the value arrives, so that the
+  // first stage starts from registered selects. The limits are bit tests,
+  // huge is amount >= 39 and far is offset >= 40.
+  logic signed [7:0] offset;
+  logic              huge_next, far_next;
+  logic signed [3:0] coarse_q;
+  logic [2:0]        fine_amount;
+  logic              huge;      // left by 39 or more
+
+  always_comb begin
+    offset    = ~amount;
+    huge_next = !amount[7] && (amount[6] || (amount[5] && (amount[4] || amount[3] || &amount[2:0])));
+    far_next  = !offset[7] && (offset[6] || (offset[5] && (offset[4] || offset[3])));
+    if (huge_next)
+      offset = -8'sd39;
+    else if (far_next)
+      offset = 8'sd39;
+  end
+
+  always_ff @(posedge clk) begin
+    huge        <= huge_next;
+    coarse_q    <= 4'(offset >>> 3);
+    fine_amount <= offset[2:0];
+  end
+
   // FIRST STAGE
   logic signed [SW1-1:0] ext;
-  logic signed [7:0]     offset;
-  logic signed [3:0]     coarse_q;
-  logic                  huge;      // left by 38 or more
   logic [5:0]            keeps;     // keeps[k]: top 8k+1 bits of ext equal
-
-  // The limits are bit tests rather than compares, to keep the amount off
-  // the carry chains. huge is amount >= 39, far is offset >= 40.
-  logic far;
 
   always_comb begin
     ext = SW1'(value);
-    offset = ~amount;
-    huge = !amount[7] && (amount[6] || (amount[5] && (amount[4] || amount[3] || &amount[2:0])));
-    far  = !offset[7] && (offset[6] || (offset[5] && (offset[4] || offset[3])));
-    if (huge)
-      offset = -8'sd39;
-    else if (far)
-      offset = 8'sd39;
-    coarse_q = 4'(offset >>> 3);
     for (int k = 0; k < 6; k++) begin
       keeps[k] = 1'b1;
       for (int b = SW1 - 1 - 8 * k; b < SW1 - 1; b++)
@@ -50,7 +61,7 @@ module jc_rls_shift
 
   always_ff @(posedge clk) begin
     negative <= value[36];
-    fine     <= offset[2:0];
+    fine     <= fine_amount;
     if (huge)
       lost <= value != '0;
     else if (coarse_q < 0)

@@ -61,8 +61,14 @@ int main(int argc, char** argv)
                     v = -v - 1;
             }
             }
-            dut.value = uint64_t(v) & ((uint64_t(1) << 37) - 1);
+            // The amount is taken a cycle ahead of the value.
             dut.amount = uint8_t(amount);
+            dut.clk = 0;
+            dut.eval();
+            dut.clk = 1;
+            dut.eval();
+            dut.value = uint64_t(v) & ((uint64_t(1) << 37) - 1);
+            dut.amount = uint8_t(random.below(256));
             dut.clk = 0;
             dut.eval();
             dut.clk = 1;

@@ -1,0 +1,126 @@
+# Estimator area runs
+
+`jc_rls` is synthesized and placed alone with the estimator's own flow, full
+size (four chains, fourteen multipliers, every sample):
+
+    make est-ooc EST_OOC=build/est/oocN       # EST_OOC_FREQ=123 EST_OOC_SEED=1
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --seed 1
+
+The aim of these runs is the area of one instance. The plan gives an
+estimator 2,700 LUTs, and the device holds eight instances only if each stays
+near 4,500 COMB cells next to the window and correlator groups. Every change
+below kept the results bit-exact: `est-smoke` (four jobs at two settings
+against the C++ model, and a planted tap fault that must fail), `est-shift`
+and `est-add` passed at every commit in the table. COMB counts LUT4 and carry
+cells as nextpnr reports them, and the figures are its utilisation lines and
+its final "Max frequency" line, seed 1.
+
+## Runs
+
+| Run | Commit | COMB | FF | DSP | EBR | Max frequency | Critical path |
+|---|---|---|---|---|---|---|---|
+| 0 | 0abcce2 | 12,828 | 6,076 | 14 | 1 | 104.13 MHz | gain rounding from the `eg` copy into the fourteen lanes' operands |
+| 1 | 782a8dd | 11,879 | 6,099 | 14 | 1 | 98.85 MHz | the same gain rounding, through the late operand multiplexer |
+| 2 | 0dad524 | 11,322 | 6,099 | 14 | 1 | 100.17 MHz | shifter amount limits (carry-chain compares) into the coarse stage |
+| 3 | 666afca | 11,175 | 6,087 | 14 | 1 | 96.92 MHz | gain rounding into the operands again |
+| 4 | 84bf7b9 | 10,742 | 6,090 | 14 | 1 | 92.52 MHz | phase select of the shared tap adders, the add, the lag move and the tap ring |
+| 5 | b28b2a5 | 10,492 | | 14 | 1 | | |
+
+Run 0 is the estimator as merged, and gives the same figures as the last
+timing run of `runs/rls-ooc.md`.
+
+Between runs we used Yosys alone for quicker figures (`synth_ecp5` and
+`stat`, LUT4 plus two cells per CCU2C). These track nextpnr's COMB count to
+within about 5%.
+
+| Commit | Change | LUT4 | CCU2C | Yosys estimate |
+|---|---|---|---|---|
+| 554f9ad | merged start | 9,471 | 1,317 | 12,149 |
+| 6b78bf3 | saturations as bit tests | 9,413 | 1,112 | 11,681 |
+| 782a8dd | shifter rewritten | 9,201 | 1,064 | 11,373 |
+| 0dad524 | fit through the pi adders, sums on carry chains | 8,343 | 1,206 | 10,799 |
+| ba73afe | one spectrum forgetting adder | 8,207 | 1,206 | 10,663 |
+| 666afca | 32-bit sums, shifter limits as bit tests | 8,221 | 1,186 | 10,637 |
+| b0e531d | three tap adders instead of six | 8,176 | 1,125 | 10,470 |
+| 84bf7b9 | P update on one add-or-subtract chain | 7,920 | 1,126 | 10,216 |
+| dd4e626 | P source from the shifters' read, tap clears | 7,818 | 1,124 | 10,110 |
+| 6a1ca60 | two tap rounders instead of six | 7,839 | 1,082 | 10,047 |
+
+## Causes and fixes
+
+Saturation. The saturating steps (operands, error, gain, taps, the P limits)
+were written as compares against the limits, which Yosys maps onto carry
+chains of the full word. They now test the bits above the result for equal
+signs, which takes a few LUTs per step.
+
+Carry-save trees. Yosys merges every sum of three or more terms into one
+`$macc` cell and maps it as a carry-save tree of full adders in LUTs with one
+final carry chain. On this device that costs about twice the cells of plain
+two-input chains (a five-term 34-bit sum took 236 LUT4 and 17 CCU2C against
+68 CCU2C as four chains). A `keep` on the partial sums did not stop the
+merge, it only duplicated them. `jc_rls_add` therefore places the chain by
+hand (CCU2C with the same table that Yosys uses for `$alu`), and the pi, fit,
+quadratic-form, spectrum and P-update sums use it. The fit's six terms now
+ride on the pi adders: the E products were moved so that lanes 0 to 4 and 5
+to 9 carry five terms of each part, and lanes 10 and 11 the sixth. With the
+carry-save trees still in place that move alone saved only 126 cells in
+Yosys, because the merged fit sums duplicated the pi trees.
+
+Sharing. The three spectrum forgetting adders became one (W in cycle 9, Cr in
+cycle 4 and Ci in cycle 5), the six tap adders three, and the six tap
+rounders two. The P update forms the renormalized word, the difference and
+the pass-through on one add-or-subtract chain per unit.
+
+Shifter. The two-way shifter is now one floor shift by `~amount` for both
+directions, coarse then fine, with the rounding step shared. It saves about
+140 cells a shifter, less than hoped, because the ten-way coarse stage over
+46 bits is most of it.
+
+Timing. Run 2 moved the critical path into the new shifter's limits, which
+were carry-chain compares; they are bit tests since run 3. Run 4 put the
+phase select of the shared tap adders in front of the adders, and run 5 picks
+their inputs a cycle ahead. The gain broadcast of run 0 remains the other
+limit.
+
+## Where the area is
+
+Measured alone, a shifter takes 493 LUT4 and 30 CCU2C and the reciprocal 359
+LUT4 and 33 CCU2C. The rest we estimate from the structure:
+
+- operand multiplexers of the fourteen lanes, about 1,500 LUTs (125 sources
+  of 18 bits over 28 operands, and the late bypass of 18 operands),
+- the three shifters, about 1,600 cells,
+- the six pi roundings and six gain roundings, about 1,300 cells, all needed
+  in one cycle each by the recursion,
+- carry chains for the exact sums, about 1,100 CCU2C,
+- the P update (source words for moves and resets, forgetting shift by m,
+  limits), about 700 cells,
+- the sequencer, records and lag tracking.
+
+## Not reached
+
+The target of about 4,500 COMB cells is not reached. The best run is 10,492
+COMB cells (run 5), 18% below the start. The numerics need, in every 7-cycle
+slot, fifteen variable shifts of 37-bit words, twelve variable roundings,
+about 60 exact additions and 184 operand loads, and the 28-cycle recursion
+leaves no cycle to spread the pi and gain roundings. The remaining large
+parts can only shrink with a different lane plan or other resources:
+
+- ALU54B would take most of the sums off the fabric. Yosys ships only a
+  black box for it, and the installed tools give no model of its opcodes, so
+  a model written here could not be checked against the device. We did not
+  use it.
+- A lane plan in which each lane keeps one operand for several phases would
+  cut the operand multiplexers, at the cost of a new schedule and recursion
+  check.
+- State in LUT RAM or EBR would not save LUTs, because the flip-flop rings
+  take none, and a 512x36 EBR port cannot carry the nine 36-bit P words of a
+  chain in and out every 7 cycles.
+
+## Not checked
+
+- Only seed 1 was run for every step.
+- The top-level lint and four-state runs do not elaborate on this branch
+  (port type mismatches in `jc_top`, unrelated to the estimator), so the
+  carry-cell model has only been exercised by `est-add`.
+- Hold time is not reported by the out-of-context run.
