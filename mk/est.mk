@@ -87,3 +87,9 @@ test-est-add:
 	  iverilog -g2012 -o $(EST_ADD)/tb.vvp $(EST_CELLS) $(EST_ADD)/elab.v sim/est/tb_add.sv && \
 	  vvp -n $(EST_ADD)/tb.vvp | tee $(EST_ADD)/good.out | grep -q "^PASS" && \
 	  vvp -n $(EST_ADD)/tb.vvp +fault=1 | tee $(EST_ADD)/bad.out | grep -q "^FAIL"'
+
+# SCALED DENOMINATOR AGAINST STEPS 5 AND 6
+# 300,000 random cases, then a shift limit one short, which must fail.
+TESTS += est-gamma
+test-est-gamma:
+	@scripts/run_test est-gamma 120 sh -c 'python3 scripts/check_rls_gamma.py && ! python3 scripts/check_rls_gamma.py --fault'

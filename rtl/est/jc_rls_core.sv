@@ -446,13 +446,33 @@ module jc_rls_core
   end
 
   // DENOMINATOR
-  // q in cycle 8, gamma in cycle 9.
+  // q in cycle 8, gamma in cycle 9. gamma is formed scaled by 2^-(A-17), as
+  // 2^17 - 2^(17-m) + (q >> (A_raw - 17)). The low A - 17 bits of
+  // 2^A - 2^(A-m) are zero and the floor 2^(A-1) is a multiple of 2^(A-17),
+  // so the mantissa and exponent of step 6 come out the same, and the A > 40
+  // limit of step 5 folds into the one shift of q. A_raw is at least 16,
+  // where the scaling is a doubling.
   logic signed [33:0] quad;
   logic signed [8:0]  align_raw;
-  logic [5:0]         align;
-  logic [5:0]         quad_down;
-  logic [41:0]        gamma_base;
-  logic [41:0]        gamma;
+  logic               quad_up;      // A_raw = 16
+  logic [5:0]         quad_down;    // A_raw - 17, at most 33
+  logic signed [34:0] gamma_base;
+  logic signed [34:0] quad_scaled;
+  logic signed [34:0] gamma;
+
+  always_comb
+    case (lambda_shift)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
+                gamma_base = 35'sd131072 - 35'sd128;
+      5'd11:    gamma_base = 35'sd131072 - 35'sd64;
+      5'd12:    gamma_base = 35'sd131072 - 35'sd32;
+      5'd13:    gamma_base = 35'sd131072 - 35'sd16;
+      5'd14:    gamma_base = 35'sd131072 - 35'sd8;
+      5'd15:    gamma_base = 35'sd131072 - 35'sd4;
+      default:  gamma_base = 35'sd131072 - 35'sd2;
+    endcase
+
+  assign quad_scaled = quad_up ? 35'(quad) <<< 1 : 35'(quad >>> quad_down);
 
   // Six terms below 2^27 each
   logic signed [31:0] quad_pair [3];
@@ -469,25 +489,16 @@ module jc_rls_core
     if (phase == 3'd1)
       quad <= 34'(quad_six);
 
-    // A is formed in cycle 6 and limited in cycle 7
+    // A_raw is formed in cycle 6 and turned into the shift of q in cycle 7
     if (phase == 3'd6)
       align_raw <= 9'sd38 - 9'(sc[0].npi) - 9'(sc[0].exponent);
     if (phase == 3'd0) begin
-      align     <= (align_raw > 9'sd40) ? 6'd40 : 6'(align_raw);
-      quad_down <= (align_raw > 9'sd73) ? 6'd33 : (align_raw > 9'sd40) ? 6'(align_raw - 9'sd40) : 6'd0;
-    end
-
-    if (phase == 3'd1) begin
-      logic [41:0] high, low;
-      for (int b = 0; b < 42; b++) begin
-        high[b] = 6'(b) == align;
-        low[b]  = 6'(b) == align - 6'(lambda_shift);
-      end
-      gamma_base <= high - low;
+      quad_up   <= align_raw <= 9'sd16;
+      quad_down <= (align_raw > 9'sd50) ? 6'd33 : (align_raw > 9'sd17) ? 6'(align_raw - 9'sd17) : 6'd0;
     end
 
     if (phase == 3'd2)
-      gamma <= gamma_base + 42'($signed(quad >>> quad_down));
+      gamma <= gamma_base + quad_scaled;
   end
 
   // RECIPROCAL
@@ -495,7 +506,6 @@ module jc_rls_core
     .clk     (clk),
     .phase   (phase),
     .gamma   (gamma),
-    .align   (align),
     .product (prod[10]),
     .n1_seed (rc_n1_seed),
     .n1_mant (rc_n1_mant),

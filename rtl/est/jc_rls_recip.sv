@@ -6,8 +6,7 @@ module jc_rls_recip
 ) (
   input  logic              clk,
   input  logic [2:0]        phase,
-  input  logic [41:0]       gamma,      // update cycle 10, phase 3
-  input  logic [5:0]        align,      // A, same cycle
+  input  logic signed [34:0] gamma,     // scaled by 2^-(A-17), update cycle 10, phase 3
   input  product_t          product,    // multiplier products, cycles 14 and 16
   output operand_t          n1_seed,    // operands of g*r0, cycle 12
   output operand_t          n1_mant,
@@ -19,32 +18,32 @@ module jc_rls_recip
 );
 
   // LEADING ONE
-  // gamma below 2^(A-1) counts as 2^(A-1).
-  logic [41:0] gamma_q;
-  logic [5:0]  lead;
-  logic        floor_hit;
-
-  function automatic logic [5:0] top_bit(input logic [41:0] v);
-    top_bit = '0;
-    for (int b = 0; b < 42; b++)
-      if (v[b])
-        top_bit = 6'(b);
-  endfunction
+  // In the scaled gamma the floor 2^(A-1) is 2^16 and the leading one of a
+  // legal gamma lies in bits 16 to 23, so p - A is the lead over 17.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [34:0] gamma_q;   // the mantissa is bits 23 to 0
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]         lead;      // leading one less 16
+  logic               floor_hit;
 
   always_ff @(posedge clk)
     if (phase == 3'd3) begin
-      logic [5:0] t;
-      t = top_bit(gamma);
-      floor_hit <= t < align - 6'd1;
-      lead      <= (t < align - 6'd1) ? align - 6'd1 : t;
-      eg        <= (t < align - 6'd1) ? -4'sd1 : 4'(signed'(7'(t) - 7'(align)));
+      logic [2:0] t;
+      t = '0;
+      for (int b = 1; b < 8; b++)
+        if (gamma[16+b])
+          t = 3'(b);
+      if (gamma[34:24] != '0)
+        t = 3'd7;
+      floor_hit <= gamma[34] || gamma[34:16] == '0;
+      lead      <= t;
+      eg        <= (gamma[34] || gamma[34:16] == '0) ? -4'sd1 : 4'(t) - 4'sd1;
       gamma_q   <= gamma;
     end
 
   // MANTISSA AND SEED
   // The seed address comes straight from the shifter, so the block RAM's own
-  // address register is this stage's register. A lead of 15 only occurs at
-  // the largest E and n_pi, and is read as a left shift by one.
+  // address register is this stage's register.
   logic [16:0] mant;
   logic [16:0] mant_q;
   logic [15:0] seed_q;
@@ -56,10 +55,8 @@ module jc_rls_recip
   always_comb
     if (floor_hit)
       mant = 17'h10000;
-    else if (lead < 6'd16)
-      mant = 17'(gamma_q << 1);
     else
-      mant = 17'(gamma_q >> (lead - 6'd16));
+      mant = 17'(gamma_q[23:0] >> lead);
 
   always_ff @(posedge clk)
     seed_q <= seed_rom[mant[15:6]];
