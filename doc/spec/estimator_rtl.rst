@@ -194,7 +194,7 @@ cycle given, and its result is registered at the end of it.
    * - 7, 8
      - Q products and their sum ``q``
    * - 9
-     - ``γ``, with ``q`` shifted down when ``A > 40``
+     - ``γ`` scaled by ``2^-(A-17)``
    * - 10
      - Leading one, the ``2^(A-1)`` floor and ``eg``
    * - 11
@@ -220,10 +220,18 @@ cycle given, and its result is registered at the end of it.
    * - 2 to 5 and 7 to 9
      - S products, their pairwise sums and the new ``C`` and ``W``
 
-The mantissa ``g`` of step 6 needs a right shift by ``p - 16``. At the
-largest ``E`` and ``nπ`` the alignment ``A`` is 16 and ``p`` can be 15, where
-the shift is negative. We read that case as ``γ`` shifted left by one, which
-keeps ``g`` in Q1.16.
+The core forms ``γ`` scaled by ``2^-(A-17)``, as
+``2^17 - 2^(17-m) + (q >> (A_raw - 17))`` with ``A_raw = 38 - nπ - E``. The
+low ``A - 17`` bits of ``2^A - 2^(A-m)`` are zero and the floor ``2^(A-1)`` is
+a multiple of ``2^(A-17)``, so the truncated mantissa ``g`` and ``eg`` of step
+6 come out the same, and the ``A > 40`` limit of step 5 folds into the one
+shift of ``q``. The scaled ``γ`` then has its floor at ``2^16``, its leading
+one in bits 16 to 23 for every legal setting, ``eg`` is the lead less 17, and
+``g`` needs a right shift by 0 to 7 only. ``A_raw`` is at least 16, where the
+scaling is a doubling. This is also the case that step 6 would read as a
+negative shift (``A = 16`` and ``p = 15``), and the doubling gives the
+``γ`` shifted left by one that keeps ``g`` in Q1.16. The test ``est-gamma``
+compares the scaled form with steps 5 and 6 as written.
 
 The P operands of the next update are ready in cycles 27 to 29 for groups 0
 to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
@@ -386,6 +394,10 @@ The CI tests of the unit are in ``mk/est.mk``:
      - ``jc_rls_shift`` against the model's ``scale_shift`` with the 38-bit
        clamp, 400 values at every amount from -128 to 60, then against an
        unclamped reference, which must fail
+   * - ``est-gamma``
+     - The scaled denominator against steps 5 and 6, 300,000 random cases
+       with ``eg`` in range, then a variant with the shift limited one short,
+       which must fail
    * - ``est-add``
      - ``jc_rls_add`` elaborated by Yosys and simulated with the CCU2C model
        in Icarus against the plain sum, 40,072 sums, then against a spoiled

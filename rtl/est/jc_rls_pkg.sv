@@ -123,14 +123,14 @@ package jc_rls_pkg;
     return d[26:9];
   endfunction
 
-  // round(v, s) for s in 0..15, where the result fits 18 bits
+  // round(v, s) for s in 0..15, where the result fits 18 bits, as
+  // (((2v) >> s) + 1) >> 1, which also gives v at s = 0
   function automatic operand_t pi_op(input logic signed [31:0] v, input logic [3:0] s);
-    logic signed [31:0] t;
+    logic signed [32:0] t;
     logic signed [18:0] u;
-    if (s == 0)
-      return v[17:0];
-    t = v >>> (s - 4'd1);
-    u = {t[17], t[17:0]} + 19'sd1;
+    t = {v, 1'b0};
+    t = t >>> s;
+    u = t[18:0] + 19'sd1;
     return u[18:1];
   endfunction
 
