@@ -275,14 +275,15 @@ module jc_rls_core
       end
       3'd3: begin
         // a-priori error, Re(u^T h) on lanes 0-4 and 10, Im on lanes 5-9
-        // and 11, so that the pi adders take five terms of each
+        // and 11, so that the pi adders take five terms of each. Lane 5
+        // takes h0 like lane 0, so the two share their A operand register.
         a_next[0]  = h18[0];  b_next[0]  = op_s(v0.re);
         a_next[1]  = h18[1];  b_next[1]  = win_neg[1][1];
         a_next[2]  = h18[2];  b_next[2]  = op_s(v1.re);
         a_next[3]  = h18[3];  b_next[3]  = win_neg[1][3];
         a_next[4]  = h18[4];  b_next[4]  = op_s(v2.re);
-        a_next[5]  = h18[1];  b_next[5]  = op_s(v0.re);
-        a_next[6]  = h18[0];  b_next[6]  = op_s(v0.im);
+        a_next[5]  = h18[0];  b_next[5]  = op_s(v0.im);
+        a_next[6]  = h18[1];  b_next[6]  = op_s(v0.re);
         a_next[7]  = h18[3];  b_next[7]  = op_s(v1.re);
         a_next[8]  = h18[2];  b_next[8]  = op_s(v1.im);
         a_next[9]  = h18[5];  b_next[9]  = op_s(v2.re);
