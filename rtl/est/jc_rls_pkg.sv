@@ -102,16 +102,14 @@ package jc_rls_pkg;
     return v[17:0];
   endfunction
 
+  // Adding the half below the cut only carries the bit just below it, so
+  // the increment is as wide as the result.
   function automatic operand_t p_op(input mword_t m);
-    logic signed [36:0] s;
-    s = {m[35], m} + 37'sd131072;
-    return sat_op19(s[36:18]);
+    return sat_op19(19'({m[35], m[35:18]}) + 19'(m[17]));
   endfunction
 
   function automatic operand_t h_op(input tap_t h);
-    logic signed [32:0] s;
-    s = {h[31], h} + 33'sd8192;
-    return sat_op19(s[32:14]);
+    return sat_op19(19'({h[31], h[31:14]}) + 19'(h[13]));
   endfunction
 
   // round(y 2^14 - fit, 9) into 18 bits
