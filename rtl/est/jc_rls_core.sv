@@ -554,20 +554,25 @@ module jc_rls_core
   end
 
   // A-PRIORI ERROR
-  logic signed [33:0] fit_re, fit_im;
+  // The first five terms leave the pi adders in cycle 12 and the sixth is
+  // added in cycle 13 with the error rounding, so that four chains never sit
+  // in one cycle.
+  logic signed [31:0] five_re_q, five_im_q, last_re_q, last_im_q;
   logic signed [31:0] six_re, six_im;
 
-  jc_rls_add #(.W(32)) u_six_re (.a(five_re), .b(32'(prod[10])), .sub(1'b0), .sum(six_re));
-  jc_rls_add #(.W(32)) u_six_im (.a(five_im), .b(32'(prod[11])), .sub(1'b0), .sum(six_im));
+  jc_rls_add #(.W(32)) u_six_re (.a(five_re_q), .b(last_re_q), .sub(1'b0), .sum(six_re));
+  jc_rls_add #(.W(32)) u_six_im (.a(five_im_q), .b(last_im_q), .sub(1'b0), .sum(six_im));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd5) begin
-      fit_re <= 34'(six_re);
-      fit_im <= 34'(six_im);
+      five_re_q <= five_re;
+      five_im_q <= five_im;
+      last_re_q <= 32'(prod[10]);
+      last_im_q <= 32'(prod[11]);
     end
     if (phase == 3'd6) begin
-      e_re <= e_op(win_y[1].re, fit_re);
-      e_im <= e_op(win_y[1].im, fit_im);
+      e_re <= e_op(win_y[1].re, 34'(six_re));
+      e_im <= e_op(win_y[1].im, 34'(six_im));
     end
   end
 
