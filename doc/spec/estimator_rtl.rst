@@ -426,20 +426,21 @@ Resources and timing
 --------------------
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
-est-ooc``). The run record ``runs/rls-ooc.md`` keeps every run, its cause and
-its fix. The last run (run 10) gives:
+est-ooc``). The run records ``runs/rls-ooc.md`` (timing) and
+``runs/rls-lean.md`` (area) keep every run, its cause and its fix. The last
+area run (run 9 there, commit de8fd9c) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 10
+     - Run 9
      - Plan's budget
    * - COMB cells (LUT4 and carry)
-     - 12,828
+     - 10,021
      - 2,700 LUTs
    * - Flip-flops
-     - 6,076
+     - 6,373
      -
    * - MULT18X18D
      - 14
@@ -448,16 +449,13 @@ its fix. The last run (run 10) gives:
      - 1
      - 1
    * - Max frequency, seed 1
-     - 104.13 MHz
-     - 123 MHz
-   * - Max frequency, seed 2
-     - 99.15 MHz
+     - 100.12 MHz
      - 123 MHz
 
 The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
 target. Its limit is the gain vector, which is rounded and sent to the operand
-registers of all fourteen lanes in one cycle. The area is about five times
-the budget, so eight instances do not fit the device.
+registers of all fourteen lanes in one cycle. The area is about 3.7 times the
+budget, so eight instances do not fit the device beside the other units.
 
 Not built yet
 -------------

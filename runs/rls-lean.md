@@ -10,8 +10,11 @@ The aim of these runs is the area of one instance. The plan gives an
 estimator 2,700 LUTs, and the device holds eight instances only if each stays
 near 4,500 COMB cells next to the window and correlator groups. Every change
 below kept the results bit-exact: `est-smoke` (four jobs at two settings
-against the C++ model, and a planted tap fault that must fail), `est-shift`
-and `est-add` passed at every commit in the table. COMB counts LUT4 and carry
+against the C++ model, and a planted tap fault that must fail) passed at
+every commit in the tables, and `est-shift`, `est-add` and `est-gamma` at
+every commit that touched their unit. At de8fd9c the twelve-job runs at
+traffic seeds 11, 12 and 13 at both settings compared 139,200 updates, all
+bit-exact. COMB counts LUT4 and carry
 cells as nextpnr reports them, and the figures are its utilisation lines and
 its final "Max frequency" line, seed 1.
 
@@ -24,14 +27,18 @@ its final "Max frequency" line, seed 1.
 | 2 | 0dad524 | 11,322 | 6,099 | 14 | 1 | 100.17 MHz | shifter amount limits (carry-chain compares) into the coarse stage |
 | 3 | 666afca | 11,175 | 6,087 | 14 | 1 | 96.92 MHz | gain rounding into the operands again |
 | 4 | 84bf7b9 | 10,742 | 6,090 | 14 | 1 | 92.52 MHz | phase select of the shared tap adders, the add, the lag move and the tap ring |
-| 5 | b28b2a5 | 10,492 | | 14 | 1 | | |
+| 5 | b28b2a5 | 10,492 | 6,402 | 14 | 1 | 97.04 MHz | shifter amount decode into the coarse stage (10.3 ns, 2.7 ns routing) |
+| 6 | 177b0d8 | 10,534 | 6,402 | 14 | 1 | 101.63 MHz | 42-bit leading one of gamma, its compare with A and `eg` |
+| 7 | 1c3c403 | 10,156 | 6,327 | 14 | 1 | 94.02 MHz | four carry chains in a row: pi adders and the sixth fit term |
+| 8 | 67466ec | 10,009 | 6,309 | 14 | 1 | 96.66 MHz | gain rounding from the `eg` copy into the operands (10.35 ns, 2.6 ns routing) |
+| 9 | de8fd9c | 10,021 | 6,373 | 14 | 1 | 100.12 MHz | the same gain rounding (9.99 ns, 2.8 ns routing) |
 
 Run 0 is the estimator as merged, and gives the same figures as the last
 timing run of `runs/rls-ooc.md`.
 
 Between runs we used Yosys alone for quicker figures (`synth_ecp5` and
-`stat`, LUT4 plus two cells per CCU2C). These track nextpnr's COMB count to
-within about 5%.
+`stat`, LUT4 plus two cells per CCU2C and per LUT RAM). nextpnr's COMB count
+runs about 4% above them.
 
 | Commit | Change | LUT4 | CCU2C | Yosys estimate |
 |---|---|---|---|---|
@@ -45,6 +52,10 @@ within about 5%.
 | 84bf7b9 | P update on one add-or-subtract chain | 7,920 | 1,126 | 10,216 |
 | dd4e626 | P source from the shifters' read, tap clears | 7,818 | 1,124 | 10,110 |
 | 6a1ca60 | two tap rounders instead of six | 7,839 | 1,082 | 10,047 |
+| 1c3c403 | shifter amount decoded early, scaled gamma | 7,516 | 1,053 | 9,666 |
+| 0c4ff28 | pi rounding without its s = 0 case | 7,410 | 1,051 | 9,556 |
+| c378934 | lanes 0 and 5 share their A operand | 7,386 | 1,051 | 9,532 |
+| 67466ec | operand roundings as increments | 7,373 | 1,051 | 9,519 |
 
 ## Causes and fixes
 
@@ -76,20 +87,34 @@ directions, coarse then fine, with the rounding step shared. It saves about
 140 cells a shifter, less than hoped, because the ten-way coarse stage over
 46 bits is most of it.
 
+Denominator. The core now forms gamma scaled by 2^-(A-17), as
+2^17 - 2^(17-m) + (q >> (A_raw - 17)). The low bits of 2^A - 2^(A-m) and the
+floor 2^(A-1) are multiples of the scale, so the truncated mantissa and `eg`
+of step 6 are unchanged, and the 42-bit sum, its 42-bit leading-one search
+and the 26-way mantissa shift become a 35-bit sum, an 8-bit search and an
+8-way shift. `est-gamma` checks the scaled form against steps 5 and 6 over
+300,000 random cases and fails on a variant with the shift limit one short.
+The pi rounding now takes s = 0 through the same shift, as
+((2v >> s) + 1) >> 1.
+
 Timing. Run 2 moved the critical path into the new shifter's limits, which
-were carry-chain compares; they are bit tests since run 3. Run 4 put the
-phase select of the shared tap adders in front of the adders, and run 5 picks
-their inputs a cycle ahead. The gain broadcast of run 0 remains the other
-limit.
+were carry-chain compares. They are bit tests since run 3, and since run 6
+each shifter decodes its amount a cycle before the value. Run 4 put the phase
+select of the shared tap adders in front of the adders, and run 5 picks their
+inputs a cycle ahead. Run 6 stopped on the 42-bit leading one of gamma, which
+the scaled gamma removed. Run 7 stopped on four carry chains in one cycle
+(pi adders, then the sixth fit term), and run 9 adds the sixth term in the
+error's cycle instead. The gain broadcast of run 0 remains the other limit.
 
 ## Where the area is
 
-Measured alone, a shifter takes 493 LUT4 and 30 CCU2C and the reciprocal 359
-LUT4 and 33 CCU2C. The rest we estimate from the structure:
+Measured alone in Yosys at 67466ec, a shifter takes 440 LUT4 and 22 CCU2C
+(608 and 42 at the start) and the reciprocal 122 LUT4 and 27 CCU2C (359 and
+33). The rest we estimate from the structure:
 
-- operand multiplexers of the fourteen lanes, about 1,500 LUTs (125 sources
-  of 18 bits over 28 operands, and the late bypass of 18 operands),
-- the three shifters, about 1,600 cells,
+- operand multiplexers of the fourteen lanes, about 1,500 LUTs (about 125
+  sources of 18 bits over 28 operands, and the late bypass of 18 operands),
+- the three shifters, about 1,450 cells,
 - the six pi roundings and six gain roundings, about 1,300 cells, all needed
   in one cycle each by the recursion,
 - carry chains for the exact sums, about 1,100 CCU2C,
@@ -99,8 +124,10 @@ LUT4 and 33 CCU2C. The rest we estimate from the structure:
 
 ## Not reached
 
-The target of about 4,500 COMB cells is not reached. The best run is 10,492
-COMB cells (run 5), 18% below the start. The numerics need, in every 7-cycle
+The target of about 4,500 COMB cells is not reached. The last run has
+10,021 COMB cells (run 9), 22% below the start, with the same fourteen
+multipliers and one EBR. Eight instances would take about 80,000 of the
+device's 83,640 cells, so the plan's estimator row still does not fit. The numerics need, in every 7-cycle
 slot, fifteen variable shifts of 37-bit words, twelve variable roundings,
 about 60 exact additions and 184 operand loads, and the 28-cycle recursion
 leaves no cycle to spread the pi and gain roundings. The remaining large
