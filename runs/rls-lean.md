@@ -32,6 +32,8 @@ its final "Max frequency" line, seed 1.
 | 7 | 1c3c403 | 10,156 | 6,327 | 14 | 1 | 94.02 MHz | four carry chains in a row: pi adders and the sixth fit term |
 | 8 | 67466ec | 10,009 | 6,309 | 14 | 1 | 96.66 MHz | gain rounding from the `eg` copy into the operands (10.35 ns, 2.6 ns routing) |
 | 9 | de8fd9c | 10,021 | 6,373 | 14 | 1 | 100.12 MHz | the same gain rounding (9.99 ns, 2.8 ns routing) |
+| 9, seed 2 | de8fd9c | 10,021 | 6,373 | 14 | 1 | 101.26 MHz | forgetting test: OR of the old diagonals, its length and the bound compare (2.5 ns routing) |
+| 9a | de8fd9c without the `k0` copies | 10,061 | 6,373 | 14 | 1 | 99.05 MHz | gain rounding into the operands |
 
 Run 0 is the estimator as merged, and gives the same figures as the last
 timing run of `runs/rls-ooc.md`.
@@ -77,10 +79,25 @@ to 9 carry five terms of each part, and lanes 10 and 11 the sixth. With the
 carry-save trees still in place that move alone saved only 126 cells in
 Yosys, because the merged fit sums duplicated the pi trees.
 
+The first smoke build with the chains in simulation ran for over 30 minutes
+in Verilator (the public symbols of several hundred CCU2C cells) and was
+stopped. The testbenches now take the plain sum under `VERILATOR`, and
+`est-add` checks the chain itself in Icarus after Yosys elaboration, as the
+four-state top-level run sees it.
+
 Sharing. The three spectrum forgetting adders became one (W in cycle 9, Cr in
 cycle 4 and Ci in cycle 5), the six tap adders three, and the six tap
 rounders two. The P update forms the renormalized word, the difference and
 the pass-through on one add-or-subtract chain per unit.
+
+Run 9a dropped the two extra roundings of `k0` that feed lanes 6 to 9, to
+see whether they still pay for themselves. The placed design came out 40
+cells larger and 1 MHz slower, so they stay.
+
+Some steps gave little because Yosys had already shared the logic: the P
+update's reuse of the shifters' read saved 66 cells for 216 flip-flops, the
+tap clears by synchronous reset 40, the shared A operand of lanes 0 and 5
+24, and the operand roundings as increments 13.
 
 Shifter. The two-way shifter is now one floor shift by `~amount` for both
 directions, coarse then fine, with the rounding step shared. It saves about
@@ -146,7 +163,7 @@ parts can only shrink with a different lane plan or other resources:
 
 ## Not checked
 
-- Only seed 1 was run for every step.
+- Only seed 1 was run for every step, and seed 2 for run 9 alone.
 - The top-level lint and four-state runs do not elaborate on this branch
   (port type mismatches in `jc_top`, unrelated to the estimator), so the
   carry-cell model has only been exercised by `est-add`.
