@@ -2,10 +2,12 @@
 import re
 import sys
 
-LIBRARY = "/usr/local/share/yosys/ecp5/cells_bb.v"
+LIBRARIES = ["/usr/local/share/yosys/ecp5/cells_bb.v", "/usr/local/share/yosys/ecp5/ccu2c_sim.vh"]
+PARAMETER = r"parameter\s+(?:\[[^\]]*\]\s*)?(?:\w+\s+)?(\w+)\s*="
 
 
 def strip(text):
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     return re.sub(r"//[^\n]*", "", text)
 
@@ -15,8 +17,9 @@ def library_modules(path):
     text = strip(open(path).read())
     for match in re.finditer(r"module\s+(\w+)\s*\((.*?)\);(.*?)endmodule", text, re.S):
         name, ports, body = match.groups()
-        modules[name] = ({p.strip() for p in ports.split(",") if p.strip()},
-                         set(re.findall(r"parameter\s+(?:\w+\s+)?(\w+)\s*=", body)))
+        # the last identifier of each entry is the port, for either header style
+        names = {re.findall(r"\w+", p)[-1] for p in ports.split(",") if re.findall(r"\w+", p)}
+        modules[name] = (names, set(re.findall(PARAMETER, ports + body)))
     return modules
 
 
@@ -26,13 +29,15 @@ def model_module(path):
     if not match:
         return None
     name, _, parameters, ports = match.groups()
-    port_names = set(re.findall(r"\b(?:input|output|inout)\b[^,]*?(\w+)\s*(?:,|$)", ports))
-    parameter_names = set(re.findall(r"parameter\s+(?:\w+\s+)?(\w+)\s*=", parameters or ""))
+    port_names = {re.findall(r"\w+", p)[-1] for p in ports.split(",") if re.findall(r"\w+", p)}
+    parameter_names = set(re.findall(PARAMETER, parameters or ""))
     return name, port_names, parameter_names
 
 
 def main(paths):
-    library = library_modules(LIBRARY)
+    library = {}
+    for path in LIBRARIES:
+        library.update(library_modules(path))
     failures = 0
     for path in paths:
         found = model_module(path)
@@ -42,7 +47,7 @@ def main(paths):
             continue
         name, ports, parameters = found
         if name not in library:
-            print(f"FAIL {path}: {name} is not in {LIBRARY}")
+            print(f"FAIL {path}: {name} is not in {', '.join(LIBRARIES)}")
             failures += 1
             continue
         want_ports, want_parameters = library[name]

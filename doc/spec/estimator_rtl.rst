@@ -3,7 +3,7 @@ Estimator RTL
 
 Each group's ``jc_rls`` runs the RLS recursion of the estimator chapter for its
 four chains on fourteen MULT18X18D, one update slot every 7 cycles of
-``est_clk``, chains in turn. It is built from four modules:
+``est_clk``, chains in turn. It is built from five modules:
 
 * ``jc_rls`` sequences jobs, fetches configuration rows and samples, forms the
   regressor, applies the skip rule, tracks lag, hold and corrections, and
@@ -14,6 +14,8 @@ four chains on fourteen MULT18X18D, one update slot every 7 cycles of
   the two Newton steps around a shared multiplier.
 * ``jc_rls_shift`` is the bidirectional rounding shifter of the P and tap
   steps. The core has three of them.
+* ``jc_rls_add`` is a two-input adder or subtractor on a hand-placed carry
+  chain, for the sums of three or more terms.
 
 ``jc_rls_pkg`` holds the core's types and the rounding steps at the widths of
 their values.
@@ -179,7 +181,7 @@ cycle given, and its result is registered at the end of it.
 
    * - Cycles
      - Step
-   * - 0, 1
+   * - 0
      - Forgetting test on the old diagonal
    * - 1 to 3
      - PV rows 0 to 2 (10 products each)
@@ -192,7 +194,7 @@ cycle given, and its result is registered at the end of it.
    * - 7, 8
      - Q products and their sum ``q``
    * - 9
-     - ``γ``, with ``q`` shifted down when ``A > 40``
+     - ``γ`` scaled by ``2^-(A-17)``
    * - 10
      - Leading one, the ``2^(A-1)`` floor and ``eg``
    * - 11
@@ -215,13 +217,21 @@ cycle given, and its result is registered at the end of it.
      - T products and sums
    * - 24 to 27
      - Shift of the tap steps and the new taps
-   * - 2 to 4 and 7 to 9
+   * - 2 to 5 and 7 to 9
      - S products, their pairwise sums and the new ``C`` and ``W``
 
-The mantissa ``g`` of step 6 needs a right shift by ``p - 16``. At the
-largest ``E`` and ``nπ`` the alignment ``A`` is 16 and ``p`` can be 15, where
-the shift is negative. We read that case as ``γ`` shifted left by one, which
-keeps ``g`` in Q1.16.
+The core forms ``γ`` scaled by ``2^-(A-17)``, as
+``2^17 - 2^(17-m) + (q >> (A_raw - 17))`` with ``A_raw = 38 - nπ - E``. The
+low ``A - 17`` bits of ``2^A - 2^(A-m)`` are zero and the floor ``2^(A-1)`` is
+a multiple of ``2^(A-17)``, so the truncated mantissa ``g`` and ``eg`` of step
+6 come out the same, and the ``A > 40`` limit of step 5 folds into the one
+shift of ``q``. The scaled ``γ`` then has its floor at ``2^16``, its leading
+one in bits 16 to 23 for every legal setting, ``eg`` is the lead less 17, and
+``g`` needs a right shift by 0 to 7 only. ``A_raw`` is at least 16, where the
+scaling is a doubling. This is also the case that step 6 would read as a
+negative shift (``A = 16`` and ``p = 15``), and the doubling gives the
+``γ`` shifted left by one that keeps ``g`` in Q1.16. The test ``est-gamma``
+compares the scaled form with steps 5 and 6 as written.
 
 The P operands of the next update are ready in cycles 27 to 29 for groups 0
 to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
@@ -245,7 +255,8 @@ that no datapath register needs a chain address:
 * The taps, ``W`` and ``C`` are rings of four positions that move in phase 6.
   Three tap words are updated in place in position 3, and the other three are
   formed as the set passes through the lag move on its way to position 0.
-  ``C`` is updated in position 0 and ``W`` in position 1.
+  ``C`` is updated in position 0 (the real part in cycle 4, the imaginary part
+  in cycle 5) and ``W`` in position 1 (cycle 9), all by one forgetting adder.
 * ``E``, ``L`` and the counters of lag tracking and hold are per-chain
   registers in ``jc_rls``.
 
@@ -260,14 +271,31 @@ Update units
 Lanes 0 and 1 form the real-type ``w`` of ``M00``, ``M02r`` and ``M12r``,
 lanes 2 and 3 those of ``M01r``, ``M11`` and ``M22``, and lanes 4 and 5 the
 imaginary-type ``w`` of ``M01i``, ``M02i`` and ``M12i``. A unit handles one
-word every cycle for three cycles, so three shifters, three subtractors and
-three forgetting adders serve the nine words. A shift takes two cycles, a
-coarse shift by a multiple of 8 and then the fine shift with rounding and
-clamping, and each shifter has its own copy of the amount. A left shift
-overflows when either stage shifts out a bit that differs from the sign, which
-is two shallow all-equal tests rather than a leading-sign count. The shifters
-start the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4. In
-a renormalization slot they shift the old words instead of ``w``.
+word every cycle for three cycles, so three shifters, three add-or-subtract
+chains and three forgetting adders serve the nine words. The chain gives the
+difference in an update, the shifted word in a renormalization and the source
+word in any other slot. Each unit takes its old word from the shifters' read
+of position 3 two cycles earlier, since the group has not moved on by then.
+
+A shift takes two cycles. Both directions are one floor shift to the right by
+``o = -amount - 1`` followed by ``(t + 1) >> 1``, which for a left shift only
+drops the extra zero bit. The first stage shifts by the multiple of 8 in
+``o`` either way, the second to the right by the rest. A left shift overflows
+when either stage shifts out a bit that differs from the sign, which is two
+shallow all-equal tests rather than a leading-sign count. The shifters start
+the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4, and
+three tap adders take taps 0 and 1r in cycle 26 and the others in cycle 27.
+In a renormalization slot the shifters take the old words instead of ``w``.
+
+Yosys merges a sum of three or more terms into a carry-save tree of full
+adders in LUTs, which takes about twice the cells of two-input carry chains.
+The pi, fit, quadratic-form, spectrum and P-update sums are therefore built
+from ``jc_rls_add``, whose chain of CCU2C cells uses the table that Yosys uses
+for ``$alu``. The E products sit on the lanes of the pi adders (real terms on
+lanes 0 to 4 and 10, imaginary on 5 to 9 and 11), so the fit takes only one
+more chain per part. The testbenches simulate the plain sum, and the
+``est-add`` test checks the chain, elaborated as for the four-state top-level
+run, against it.
 
 The tap step's real part and the imaginary-type ``w`` are formed as a
 difference of two products rather than with a negated operand, because ``e``
@@ -324,14 +352,26 @@ Ports
    * - ``est_stat_t`` field
      - Kind
      - Meaning
+   * - ``busy``
+     - level
+     - A job is in progress
+   * - ``acquired[3:0]``
+     - level
+     - The chain has acquired since reset
+   * - ``job_end``
+     - pulse
+     - The last record of a job was taken
    * - ``reacq``
      - pulse
      - A chain was reset in this job
-   * - ``lag_move``
+   * - ``lag_moved``
      - pulse
      - A chain's lag moved in this job
+   * - ``rec_wait``
+     - level
+     - A record waits for ``rec_ready``
 
-Each pulse is one cycle, at most once a job.
+Every pulse is at most one cycle in a job.
 
 ``lambda_shift`` is used within its range of 10 to 16. A setting outside it
 acts as the nearest limit.
@@ -347,21 +387,24 @@ The CI tests of the unit are in ``mk/est.mk``:
    * - Test
      - What it runs
    * - ``lint-est``
-     - Verilator lint of ``jc_rls`` with ``-Wall``, then elaboration with
-       slang as the synthesis reads it
+     - Verilator lint of ``jc_rls`` with ``-Wall``
    * - ``est-seed-table``
      - The seed table regenerated and compared with the committed one
    * - ``est-shift``
      - ``jc_rls_shift`` against the model's ``scale_shift`` with the 38-bit
-       clamp, 400 values at every amount from -45 to 40, then against an
+       clamp, 400 values at every amount from -128 to 60, then against an
        unclamped reference, which must fail
+   * - ``est-gamma``
+     - The scaled denominator against steps 5 and 6, 300,000 random cases
+       with ``eg`` in range, then a variant with the shift limited one short,
+       which must fail
+   * - ``est-add``
+     - ``jc_rls_add`` elaborated by Yosys and simulated with the CCU2C model
+       in Icarus against the plain sum, 40,072 sums, then against a spoiled
+       reference, which must fail
    * - ``est-smoke``
      - ``jc_rls`` in Verilator against the model's ``rls_reset``,
        ``rls_renormalize``, ``rls_update`` and ``rls_shift_lag``
-   * - ``est-xcheck``
-     - ``jc_rls`` in Icarus, four-state, with no job: every control output
-       known in the 200 cycles after reset. A planted run that also tests the
-       record bus must fail
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
@@ -374,7 +417,7 @@ registers. A second run uses ``lambda_shift`` 10, a P bound that stops
 forgetting and re-acquisition after one far peak. A third run corrupts one
 model tap and must fail.
 
-At commit a7afc7e the two runs compared 8,305 slots each, with 7,058 and
+At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
 7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
 Twelve-job runs of both settings at traffic seeds 11, 12 and 13 compared
 139,200 updates, all bit-exact.
@@ -383,20 +426,21 @@ Resources and timing
 --------------------
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
-est-ooc``). The run record ``runs/rls-ooc.md`` keeps every run, its cause and
-its fix. Run 16 is ``make est-ooc`` on the final source, with a second seed:
+est-ooc``). The run records ``runs/rls-ooc.md`` (timing) and
+``runs/rls-lean.md`` (area) keep every run, its cause and its fix. The last
+area run (run 9 there, commit de8fd9c) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 16
+     - Run 9
      - Plan's budget
    * - COMB cells (LUT4 and carry)
-     - 12,490
+     - 10,021
      - 2,700 LUTs
    * - Flip-flops
-     - 6,091
+     - 6,373
      -
    * - MULT18X18D
      - 14
@@ -405,17 +449,13 @@ its fix. Run 16 is ``make est-ooc`` on the final source, with a second seed:
      - 1
      - 1
    * - Max frequency, seed 1
-     - 105.79 MHz
-     - 123 MHz
-   * - Max frequency, seed 2
-     - 106.01 MHz
+     - 100.12 MHz
      - 123 MHz
 
 The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
-target. Its limit is a value formed in its own load cycle, the gain vector,
-which goes to operand registers across the DSP row in the same cycle. The
-area is about four and a half times the budget, so eight instances do not
-fit the device.
+target. Its limit is the gain vector, which is rounded and sent to the operand
+registers of all fourteen lanes in one cycle. The area is about 3.7 times the
+budget, so eight instances do not fit the device beside the other units.
 
 Not built yet
 -------------

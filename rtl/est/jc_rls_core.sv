@@ -2,7 +2,7 @@
 module jc_rls_core
   import jc_rls_pkg::*;
 #(
-  parameter SEED_FILE = "rtl/est/jc_rls_seed.hex"
+  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
 ) (
   input  logic              clk,
   input  logic [2:0]        phase,          // 0 to 6, an update starts at 0
@@ -38,22 +38,17 @@ module jc_rls_core
   csample_t [1:0][2:0]    win_u;
   csample_t [1:0]         win_y;
   operand_t [1:0][5:0]    win_neg;      // -re0 -im0 -re1 -im1 -re2 -im2
-  logic              forget_now;   // found in cycle 1
+  logic              forget_now;   // found in cycle 0
   logic [3:0]        npi_now;      // found in cycle 5
   logic signed [3:0] rc_eg;        // cycles 11 to 17
 
   always_ff @(posedge clk)
     if (phase == 3'd6) begin
-      sc[0]          <= '0;
-      sc[0].kind     <= slot.kind;
-      sc[0].exponent <= slot.exponent;
-      sc[0].shift    <= slot.shift;
-      win_neg[0][0] <= -operand_t'(u[0].re);
-      win_neg[0][1] <= -operand_t'(u[0].im);
-      win_neg[0][2] <= -operand_t'(u[1].re);
-      win_neg[0][3] <= -operand_t'(u[1].im);
-      win_neg[0][4] <= -operand_t'(u[2].re);
-      win_neg[0][5] <= -operand_t'(u[2].im);
+      sc[0]    <= '{kind: slot.kind, exponent: slot.exponent, shift: slot.shift, default: '0};
+      for (int i = 0; i < 3; i++) begin
+        win_neg[0][2*i]   <= -operand_t'(u[i].re);
+        win_neg[0][2*i+1] <= -operand_t'(u[i].im);
+      end
       win_neg[1] <= win_neg[0];
       win_u[0] <= u;
       win_y[0] <= y;
@@ -63,7 +58,7 @@ module jc_rls_core
         sc[w] <= sc[w-1];
     end else begin
       // per-update scalars as they are found
-      if (phase == 3'd1)
+      if (phase == 3'd0)
         sc[0].forget <= forget_now;
       if (phase == 3'd5)
         sc[0].npi <= npi_now;
@@ -105,24 +100,25 @@ module jc_rls_core
   // phase 4, group 1 in phase 5, group 2 in phase 6.
   pstate_t [3:0] pos;
 
-  for (genvar w = 1; w < 4; w++) begin : g_ring
-    always_ff @(posedge clk) begin
-      if (phase == 3'd4) begin
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4)
+      for (int w = 1; w < 4; w++) begin
         pos[w].p00  <= pos[w-1].p00;
         pos[w].p01r <= pos[w-1].p01r;
         pos[w].p01i <= pos[w-1].p01i;
       end
-      if (phase == 3'd5) begin
+    if (phase == 3'd5)
+      for (int w = 1; w < 4; w++) begin
         pos[w].p02r <= pos[w-1].p02r;
         pos[w].p11  <= pos[w-1].p11;
         pos[w].p02i <= pos[w-1].p02i;
       end
-      if (phase == 3'd6) begin
+    if (phase == 3'd6)
+      for (int w = 1; w < 4; w++) begin
         pos[w].p12r <= pos[w-1].p12r;
         pos[w].p22  <= pos[w-1].p22;
         pos[w].p12i <= pos[w-1].p12i;
       end
-    end
   end
 
   // P OPERANDS
@@ -152,24 +148,22 @@ module jc_rls_core
     endcase
 
   // FORGETTING TEST
-  // Uses the diagonal before the update, in pos[0] in cycle 0, and is decided
-  // in cycle 1. A diagonal of at least 2^bound stops it. Diagonals are
-  // positive, so the length of their OR is the length of the largest.
-  logic signed [9:0] forget_bound;
-  logic [5:0]        forget_length;
+  // Uses the diagonal before the update, in pos[0] in cycle 0.
 
-  always_ff @(posedge clk)
-    if (phase == 3'd0) begin
-      logic [35:0] ored;
-      ored = pos[0].p00 | pos[0].p11 | pos[0].p22;
-      forget_length <= '0;
-      for (int i = 0; i < 36; i++)
-        if (ored[i])
-          forget_length <= 6'(i + 1);
-      forget_bound <= 10'(p_bound_log2) + 10'sd34 - 10'(sc[0].exponent);
-    end
-
-  assign forget_now = !(forget_bound <= 0 || 10'(forget_length) > forget_bound);
+  // A diagonal of at least 2^bound stops it. Diagonals are positive, so the
+  // length of their OR is the length of the largest.
+  always_comb begin
+    logic signed [9:0] bound;
+    logic [35:0]       ored;
+    logic [5:0]        length;
+    bound  = 10'(p_bound_log2) + 10'sd34 - 10'(sc[0].exponent);
+    ored   = pos[0].p00 | pos[0].p11 | pos[0].p22;
+    length = '0;
+    for (int i = 0; i < 36; i++)
+      if (ored[i])
+        length = 6'(i + 1);
+    forget_now = !(bound <= 0 || 10'(length) > bound);
+  end
 
   // MULTIPLIERS
   // Operands are loaded in the cycle before the product, which is registered
@@ -201,14 +195,20 @@ module jc_rls_core
   logic     [13:0] a_use_late, b_use_late;
   operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
 
+  // Two rounders take one tap each in cycles 7 to 9.
+  tap_t h_pick [2];
+
+  always_comb
+    case (phase)
+      3'd0:    begin h_pick[0] = tap_ring[1].h0r; h_pick[1] = tap_ring[1].h0i; end
+      3'd1:    begin h_pick[0] = tap_ring[1].h1r; h_pick[1] = tap_ring[1].h1i; end
+      default: begin h_pick[0] = tap_ring[1].h2r; h_pick[1] = tap_ring[1].h2i; end
+    endcase
+
   always_ff @(posedge clk)
-    if (phase == 3'd2) begin
-      h18[0] <= h_op(tap_ring[1].h0r);
-      h18[1] <= h_op(tap_ring[1].h0i);
-      h18[2] <= h_op(tap_ring[1].h1r);
-      h18[3] <= h_op(tap_ring[1].h1i);
-      h18[4] <= h_op(tap_ring[1].h2r);
-      h18[5] <= h_op(tap_ring[1].h2i);
+    if (phase inside {3'd0, 3'd1, 3'd2}) begin
+      h18[2*int'(phase)]   <= h_op(h_pick[0]);
+      h18[2*int'(phase)+1] <= h_op(h_pick[1]);
     end
 
   always_comb begin
@@ -274,18 +274,20 @@ module jc_rls_core
         a_next[13] = pi18_b[3];  
       end
       3'd3: begin
-        // a-priori error, Re(u^T h) on lanes 0-5, Im on lanes 6-11
+        // a-priori error, Re(u^T h) on lanes 0-4 and 10, Im on lanes 5-9
+        // and 11, so that the pi adders take five terms of each. Lane 5
+        // takes h0 like lane 0, so the two share their A operand register.
         a_next[0]  = h18[0];  b_next[0]  = op_s(v0.re);
         a_next[1]  = h18[1];  b_next[1]  = win_neg[1][1];
         a_next[2]  = h18[2];  b_next[2]  = op_s(v1.re);
         a_next[3]  = h18[3];  b_next[3]  = win_neg[1][3];
         a_next[4]  = h18[4];  b_next[4]  = op_s(v2.re);
-        a_next[5]  = h18[5];  b_next[5]  = win_neg[1][5];
+        a_next[5]  = h18[0];  b_next[5]  = op_s(v0.im);
         a_next[6]  = h18[1];  b_next[6]  = op_s(v0.re);
-        a_next[7]  = h18[0];  b_next[7]  = op_s(v0.im);
-        a_next[8]  = h18[3];  b_next[8]  = op_s(v1.re);
-        a_next[9]  = h18[2];  b_next[9]  = op_s(v1.im);
-        a_next[10] = h18[5];  b_next[10] = op_s(v2.re);
+        a_next[7]  = h18[3];  b_next[7]  = op_s(v1.re);
+        a_next[8]  = h18[2];  b_next[8]  = op_s(v1.im);
+        a_next[9]  = h18[5];  b_next[9]  = op_s(v2.re);
+        a_next[10] = h18[5];  b_next[10] = win_neg[1][5];
         a_next[11] = h18[4];  b_next[11] = op_s(v2.im);
         // gain vector k2
         a_next[12] = pi18_b[4];  b_next[12] = rc_r_hold;
@@ -390,17 +392,29 @@ module jc_rls_core
   part_t [5:0]        pi_part;   // pi0r pi0i pi1r pi1i pi2r pi2i
   operand_t [5:0]     pi18_a;
 
-  always_ff @(posedge clk) begin
-    logic signed [31:0] sr, si;
-    sr = 32'(prod[0]) + 32'(prod[1]) + 32'(prod[2]) + 32'(prod[3]) + 32'(prod[4]);
-    si = 32'(prod[5]) + 32'(prod[6]) + 32'(prod[7]) + 32'(prod[8]) + 32'(prod[9]);
+  // The parts of pi and the fit (six terms below 2^28) are below 2^31, so
+  // 32-bit sums are exact.
+  logic signed [31:0] five_re, five_im;   // also the first five terms of the fit
+  logic signed [31:0] pair_sum [4];
+  logic signed [31:0] four_re, four_im;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    jc_rls_add #(.W(32)) u_pair (.a(32'(prod[2*i+(i/2)])), .b(32'(prod[2*i+1+(i/2)])), .sub(1'b0),
+                                 .sum(pair_sum[i]));
+  end
+
+  jc_rls_add #(.W(32)) u_four_re (.a(pair_sum[0]), .b(pair_sum[1]), .sub(1'b0), .sum(four_re));
+  jc_rls_add #(.W(32)) u_four_im (.a(pair_sum[2]), .b(pair_sum[3]), .sub(1'b0), .sum(four_im));
+  jc_rls_add #(.W(32)) u_five_re (.a(four_re), .b(32'(prod[4])), .sub(1'b0), .sum(five_re));
+  jc_rls_add #(.W(32)) u_five_im (.a(four_im), .b(32'(prod[9])), .sub(1'b0), .sum(five_im));
+
+  always_ff @(posedge clk)
     case (phase)
-      3'd2: begin pi_part[0] <= sr; pi_part[1] <= si; end
-      3'd3: begin pi_part[2] <= sr; pi_part[3] <= si; end
-      3'd4: begin pi_part[4] <= sr; pi_part[5] <= si; end
+      3'd2: begin pi_part[0] <= five_re; pi_part[1] <= five_im; end
+      3'd3: begin pi_part[2] <= five_re; pi_part[3] <= five_im; end
+      3'd4: begin pi_part[4] <= five_re; pi_part[5] <= five_im; end
       default: ;
     endcase
-  end
 
   always_comb begin
     logic [31:0] ored;
@@ -433,37 +447,59 @@ module jc_rls_core
   end
 
   // DENOMINATOR
-  // q in cycle 8, gamma in cycle 9.
+  // q in cycle 8, gamma in cycle 9. gamma is formed scaled by 2^-(A-17), as
+  // 2^17 - 2^(17-m) + (q >> (A_raw - 17)). The low A - 17 bits of
+  // 2^A - 2^(A-m) are zero and the floor 2^(A-1) is a multiple of 2^(A-17),
+  // so the mantissa and exponent of step 6 come out the same, and the A > 40
+  // limit of step 5 folds into the one shift of q. A_raw is at least 16,
+  // where the scaling is a doubling.
   logic signed [33:0] quad;
   logic signed [8:0]  align_raw;
-  logic [5:0]         align;
-  logic [5:0]         quad_down;
-  logic [41:0]        gamma_base;
-  logic [41:0]        gamma;
+  logic               quad_up;      // A_raw = 16
+  logic [5:0]         quad_down;    // A_raw - 17, at most 33
+  logic signed [34:0] gamma_base;
+  logic signed [34:0] quad_scaled;
+  logic signed [34:0] gamma;
+
+  always_comb
+    case (lambda_shift)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
+                gamma_base = 35'sd131072 - 35'sd128;
+      5'd11:    gamma_base = 35'sd131072 - 35'sd64;
+      5'd12:    gamma_base = 35'sd131072 - 35'sd32;
+      5'd13:    gamma_base = 35'sd131072 - 35'sd16;
+      5'd14:    gamma_base = 35'sd131072 - 35'sd8;
+      5'd15:    gamma_base = 35'sd131072 - 35'sd4;
+      default:  gamma_base = 35'sd131072 - 35'sd2;
+    endcase
+
+  assign quad_scaled = quad_up ? 35'(quad) <<< 1 : 35'(quad >>> quad_down);
+
+  // Six terms below 2^27 each
+  logic signed [31:0] quad_pair [3];
+  logic signed [31:0] quad_four, quad_six;
+
+  for (genvar i = 0; i < 3; i++) begin : g_quad
+    jc_rls_add #(.W(32)) u_quad (.a(32'(prod[6+2*i])), .b(32'(prod[7+2*i])), .sub(1'b0), .sum(quad_pair[i]));
+  end
+
+  jc_rls_add #(.W(32)) u_quad_four (.a(quad_pair[0]), .b(quad_pair[1]), .sub(1'b0), .sum(quad_four));
+  jc_rls_add #(.W(32)) u_quad_six (.a(quad_four), .b(quad_pair[2]), .sub(1'b0), .sum(quad_six));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd1)
-      quad <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+      quad <= 34'(quad_six);
 
-    // A is formed in cycle 6 and limited in cycle 7
+    // A_raw is formed in cycle 6 and turned into the shift of q in cycle 7
     if (phase == 3'd6)
       align_raw <= 9'sd38 - 9'(sc[0].npi) - 9'(sc[0].exponent);
     if (phase == 3'd0) begin
-      align     <= (align_raw > 9'sd40) ? 6'd40 : 6'(align_raw);
-      quad_down <= (align_raw > 9'sd73) ? 6'd33 : (align_raw > 9'sd40) ? 6'(align_raw - 9'sd40) : 6'd0;
-    end
-
-    if (phase == 3'd1) begin
-      logic [41:0] high, low;
-      for (int b = 0; b < 42; b++) begin
-        high[b] = 6'(b) == align;
-        low[b]  = 6'(b) == align - 6'(lambda_shift);
-      end
-      gamma_base <= high - low;
+      quad_up   <= align_raw <= 9'sd16;
+      quad_down <= (align_raw > 9'sd50) ? 6'd33 : (align_raw > 9'sd17) ? 6'(align_raw - 9'sd17) : 6'd0;
     end
 
     if (phase == 3'd2)
-      gamma <= gamma_base + 42'($signed(quad >>> quad_down));
+      gamma <= gamma_base + quad_scaled;
   end
 
   // RECIPROCAL
@@ -471,7 +507,6 @@ module jc_rls_core
     .clk     (clk),
     .phase   (phase),
     .gamma   (gamma),
-    .align   (align),
     .product (prod[10]),
     .n1_seed (rc_n1_seed),
     .n1_mant (rc_n1_mant),
@@ -519,16 +554,25 @@ module jc_rls_core
   end
 
   // A-PRIORI ERROR
-  logic signed [33:0] fit_re, fit_im;
+  // The first five terms leave the pi adders in cycle 12 and the sixth is
+  // added in cycle 13 with the error rounding, so that four chains never sit
+  // in one cycle.
+  logic signed [31:0] five_re_q, five_im_q, last_re_q, last_im_q;
+  logic signed [31:0] six_re, six_im;
+
+  jc_rls_add #(.W(32)) u_six_re (.a(five_re_q), .b(last_re_q), .sub(1'b0), .sum(six_re));
+  jc_rls_add #(.W(32)) u_six_im (.a(five_im_q), .b(last_im_q), .sub(1'b0), .sum(six_im));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd5) begin
-      fit_re <= 34'(prod[0]) + 34'(prod[1]) + 34'(prod[2]) + 34'(prod[3]) + 34'(prod[4]) + 34'(prod[5]);
-      fit_im <= 34'(prod[6]) + 34'(prod[7]) + 34'(prod[8]) + 34'(prod[9]) + 34'(prod[10]) + 34'(prod[11]);
+      five_re_q <= five_re;
+      five_im_q <= five_im;
+      last_re_q <= 32'(prod[10]);
+      last_im_q <= 32'(prod[11]);
     end
     if (phase == 3'd6) begin
-      e_re <= e_op(win_y[1].re, fit_re);
-      e_im <= e_op(win_y[1].im, fit_im);
+      e_re <= e_op(win_y[1].re, 34'(six_re));
+      e_im <= e_op(win_y[1].im, 34'(six_im));
     end
   end
 
@@ -558,7 +602,7 @@ module jc_rls_core
   step_t [2:0] w_sum;
 
   always_ff @(posedge clk)
-    if (phase == 3'd6 || phase == 3'd0 || phase == 3'd1) begin
+    if (phase inside {3'd6, 3'd0, 3'd1}) begin
       w_sum[0] <= 37'(prod[0]) + 37'(prod[1]);
       w_sum[1] <= 37'(prod[2]) + 37'(prod[3]);
       w_sum[2] <= 37'(prod[4]) - 37'(prod[5]);
@@ -567,10 +611,9 @@ module jc_rls_core
   // SHARED SHIFTERS
   // Cycles 21 to 23 start the shifts of the P steps of groups 0 to 2 (or of
   // the old words in a renormalization), cycles 24 and 25 those of the tap
-  // steps. A shift takes two cycles. Each shifter has its own copy of the
-  // amount, loaded a cycle early.
+  // steps. A shift takes two cycles. Each shifter decodes its own copy of
+  // the amount a cycle early.
   step_t [2:0]          sh_in;
-  logic signed [7:0]    sh_amt [3];
   logic signed [7:0]    next_amt;
   shifted_t [2:0]       sh_out;
   shifted_t [2:0]       sh_q;
@@ -597,16 +640,21 @@ module jc_rls_core
       default:    next_amt = sc[3].t_shift;
     endcase
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < 3; i++)
-      sh_amt[i] <= next_amt;
-
   for (genvar i = 0; i < 3; i++) begin : g_shift
-    jc_rls_shift u_shift (.clk(clk), .value(sh_in[i]), .amount(sh_amt[i]), .result(sh_out[i]));
+    jc_rls_shift u_shift (.clk(clk), .value(sh_in[i]), .amount(next_amt), .result(sh_out[i]));
   end
 
   always_ff @(posedge clk)
     sh_q <= sh_out;
+
+  // The group read for the shifters is still in pos[3] two cycles later,
+  // when its update unit takes it, so the units reuse the read.
+  mword_t [2:0] old_d1, old_d2;
+
+  always_ff @(posedge clk) begin
+    old_d1 <= old;
+    old_d2 <= old_d1;
+  end
 
   // P UPDATE
   // Subtraction in cycle 23+g, forgetting in 24+g, limits and pos[0] in 25+g.
@@ -632,21 +680,36 @@ module jc_rls_core
     larger_pair = (phase_pu == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
     case (phase_pu)
       3'd2: begin
-        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : pos[3].p00;
-        source[1] = up ? pos[3].p12r : (down || init) ? '0 : pos[3].p01r;
-        source[2] = up ? pos[3].p12i : (down || init) ? '0 : pos[3].p01i;
+        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : old_d2[0];
+        source[1] = up ? pos[3].p12r : (down || init) ? '0 : old_d2[1];
+        source[2] = up ? pos[3].p12i : (down || init) ? '0 : old_d2[2];
       end
       3'd3: begin
-        source[0] = (up || down || init) ? '0 : pos[3].p02r;
-        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p11;
-        source[2] = (up || down || init) ? '0 : pos[3].p02i;
+        source[0] = (up || down || init) ? '0 : old_d2[0];
+        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : old_d2[1];
+        source[2] = (up || down || init) ? '0 : old_d2[2];
       end
       default: begin
-        source[0] = down ? p01r_copy : (up || init) ? '0 : pos[3].p12r;
-        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : pos[3].p22;
-        source[2] = down ? p01i_copy : (up || init) ? '0 : pos[3].p12i;
+        source[0] = down ? p01r_copy : (up || init) ? '0 : old_d2[0];
+        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d2[1];
+        source[2] = down ? p01i_copy : (up || init) ? '0 : old_d2[2];
       end
     endcase
+  end
+
+  // One add or subtract per unit gives all three cases: the renormalized
+  // word is 0 + shifted, an update is source - shifted, and other slots pass
+  // the source with a zero step.
+  wide_t [2:0] pre_a, pre_b, pre_sum;
+  logic        pre_run, pre_renorm;
+
+  assign pre_run    = sc[3].kind == SLOT_RUN;
+  assign pre_renorm = sc[3].kind == SLOT_RENORM;
+
+  for (genvar i = 0; i < 3; i++) begin : g_pre
+    assign pre_a[i] = pre_renorm ? '0 : wide_t'(source[i]);
+    assign pre_b[i] = (pre_run || pre_renorm) ? wide_t'(sh_q[i]) : '0;
+    jc_rls_add #(.W(40)) u_pre (.a(pre_a[i]), .b(pre_b[i]), .sub(pre_run), .sum(pre_sum[i]));
   end
 
   always_ff @(posedge clk) begin
@@ -654,14 +717,8 @@ module jc_rls_core
       p01r_copy <= pos[3].p01r;
       p01i_copy <= pos[3].p01i;
     end
-    if (phase_pu == 3'd2 || phase_pu == 3'd3 || phase_pu == 3'd4)
-      for (int i = 0; i < 3; i++)
-        if (sc[3].kind == SLOT_RENORM)
-          pre[i] <= wide_t'(sh_q[i]);
-        else if (sc[3].kind == SLOT_RUN)
-          pre[i] <= wide_t'(source[i]) - wide_t'(sh_q[i]);
-        else
-          pre[i] <= wide_t'(source[i]);
+    if (phase_pu inside {3'd2, 3'd3, 3'd4})
+      pre <= pre_sum;
   end
 
   // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
@@ -672,29 +729,34 @@ module jc_rls_core
   logic   [2:0]       diag;
   logic               run_f;
 
+  forgot_t [2:0] forget_step, forgot_sum;
+  logic          forget_on;
+
+  assign forget_on = runs(sc[3].kind) && sc[3].forget;
+
+  for (genvar i = 0; i < 3; i++) begin : g_forget
+    assign forget_step[i] = forget_on ? 41'(down_m(pre[i], lambda_shift)) : '0;
+    jc_rls_add #(.W(41)) u_forget (.a(41'(pre[i])), .b(forget_step[i]), .sub(1'b0), .sum(forgot_sum[i]));
+  end
+
   always_ff @(posedge clk) begin
-    run_f <= runs(sc[3].kind);
-    for (int i = 0; i < 3; i++)
-      if (runs(sc[3].kind) && sc[3].forget)
-        forgot[i] <= 41'(pre[i]) + 41'(down_m(pre[i], lambda_shift));
-      else
-        forgot[i] <= 41'(pre[i]);
+    run_f  <= runs(sc[3].kind);
+    forgot <= forgot_sum;
   end
 
   always_comb begin
     diag[0] = phase_pu == 3'd4;
-    diag[1] = phase_pu == 3'd5 || phase_pu == 3'd6;
+    diag[1] = phase_pu inside {3'd5, 3'd6};
     diag[2] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       logic signed [40:0] v;
       v = forgot[i];
-      if (run_f) begin
-        if (!(v[40:35] == '0 || v[40:35] == '1))
-          v = v[40] ? -41'sh8_0000_0000 : 41'sh7_FFFF_FFFF;
-        if (diag[i] && (v[40] || v == '0))
-          v = 41'sd1;
-      end
-      fresh[i] = mword_t'(v);
+      if (run_f && diag[i] && (v[40] || v == '0))
+        fresh[i] = mword_t'(1);
+      else if (run_f && v[40:35] != {6{v[40]}})
+        fresh[i] = {v[40], {35{!v[40]}}};
+      else
+        fresh[i] = mword_t'(v);
     end
   end
 
@@ -713,9 +775,9 @@ module jc_rls_core
   function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
     logic signed [XW:0] v;
     v = (XW+1)'(h) + (XW+1)'(d);
-    if (v[XW:31] == '0 || v[XW:31] == '1)
-      return v[31:0];
-    return v[XW] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
+    if (v[XW:31] != {(XW-30){v[XW]}})
+      return {v[XW], {31{!v[XW]}}};
+    return v[31:0];
   endfunction
 
   // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in
@@ -724,65 +786,126 @@ module jc_rls_core
   taps_t tap_final;
   taps_t tap_moved;
 
+  // Three tap adders, on taps 0 and 1r in cycle 26 and on 1i and 2 in 27.
+  // Their inputs are picked a cycle ahead, to keep the pick off the adders'
+  // path into the ring.
+  tap_t [2:0] tap_in, tap_sum;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      if (phase == 3'd4)
+        tap_in[i] <= (i == 0) ? tap_ring[3].h0r : (i == 1) ? tap_ring[3].h0i : tap_ring[3].h1r;
+      else if (phase == 3'd5)
+        tap_in[i] <= (i == 0) ? tap_ring[3].h1i : (i == 1) ? tap_ring[3].h2r : tap_ring[3].h2i;
+
+  always_comb
+    for (int i = 0; i < 3; i++)
+      tap_sum[i] = tap_add(tap_in[i], sh_q[i]);
+
   always_comb begin
     tap_final = tap_ring[3];
     if (runs(sc[3].kind)) begin
-      tap_final.h1i = tap_add(tap_ring[3].h1i, sh_q[0]);
-      tap_final.h2r = tap_add(tap_ring[3].h2r, sh_q[1]);
-      tap_final.h2i = tap_add(tap_ring[3].h2i, sh_q[2]);
+      tap_final.h1i = tap_sum[0];
+      tap_final.h2r = tap_sum[1];
+      tap_final.h2i = tap_sum[2];
     end
+    // Words that a reset or move clears are cleared by the register's own
+    // synchronous reset below, so the moves only choose between words.
+    tap_moved = tap_final;
     case (sc[3].kind)
-      SLOT_INIT:   tap_moved = '0;
-      SLOT_LAG_UP: tap_moved = {tap_final.h1r, tap_final.h1i, tap_final.h2r, tap_final.h2i,
-                                32'sd0, 32'sd0};
-      SLOT_LAG_DN: tap_moved = {32'sd0, 32'sd0, tap_final.h0r, tap_final.h0i,
-                                tap_final.h1r, tap_final.h1i};
-      default:     tap_moved = tap_final;
+      SLOT_LAG_UP: begin
+        tap_moved.h0r = tap_final.h1r;  tap_moved.h0i = tap_final.h1i;
+        tap_moved.h1r = tap_final.h2r;  tap_moved.h1i = tap_final.h2i;
+      end
+      SLOT_LAG_DN: begin
+        tap_moved.h1r = tap_final.h0r;  tap_moved.h1i = tap_final.h0i;
+        tap_moved.h2r = tap_final.h1r;  tap_moved.h2i = tap_final.h1i;
+      end
+      default: ;
     endcase
+  end
+
+  logic clear_tap0, clear_tap1, clear_tap2;
+
+  assign clear_tap1 = phase == 3'd6 && sc[3].kind == SLOT_INIT;
+  assign clear_tap0 = clear_tap1 || (phase == 3'd6 && sc[3].kind == SLOT_LAG_DN);
+  assign clear_tap2 = clear_tap1 || (phase == 3'd6 && sc[3].kind == SLOT_LAG_UP);
+
+  always_ff @(posedge clk) begin
+    if (clear_tap0)
+      {tap_ring[0].h0r, tap_ring[0].h0i} <= '0;
+    else if (phase == 3'd6)
+      {tap_ring[0].h0r, tap_ring[0].h0i} <= {tap_moved.h0r, tap_moved.h0i};
+    if (clear_tap1)
+      {tap_ring[0].h1r, tap_ring[0].h1i} <= '0;
+    else if (phase == 3'd6)
+      {tap_ring[0].h1r, tap_ring[0].h1i} <= {tap_moved.h1r, tap_moved.h1i};
+    if (clear_tap2)
+      {tap_ring[0].h2r, tap_ring[0].h2i} <= '0;
+    else if (phase == 3'd6)
+      {tap_ring[0].h2r, tap_ring[0].h2i} <= {tap_moved.h2r, tap_moved.h2i};
   end
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
-      tap_ring[0] <= tap_moved;
       tap_ring[1] <= tap_ring[0];
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
     end else if (runs(sc[3].kind) && phase == 3'd5) begin
-      tap_ring[3].h0r <= tap_add(tap_ring[3].h0r, sh_q[0]);
-      tap_ring[3].h0i <= tap_add(tap_ring[3].h0i, sh_q[1]);
-      tap_ring[3].h1r <= tap_add(tap_ring[3].h1r, sh_q[2]);
+      tap_ring[3].h0r <= tap_sum[0];
+      tap_ring[3].h0i <= tap_sum[1];
+      tap_ring[3].h1r <= tap_sum[2];
     end
   end
 
   // REFERENCE SPECTRUM
-  // The lag-one sum is updated in cycle 4 and the power in cycle 9, each in
-  // the ring position of its window.
+  // The power is updated in cycle 9 in ring position 1, the lag-one sum in
+  // cycles 4 and 5 in position 0, all by one forgetting adder.
   spectrum_t [3:0] spec_ring;
 
-  // v - (v >> (m+2)), with m in 10..16
-  function automatic sum_t forgotten(input sum_t v, input logic en, input logic [4:0] m);
-    logic signed [31:0] a;
-    logic signed [31:0] b;
-    logic [2:0]         extra;
-    if (!en)
-      return v;
-    a = v[43:12];
-    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
-    b = a >>> extra;
-    return v - sum_t'(b);
-  endfunction
-
-  // The two products of each sum are added first, in cycles 3 and 8.
-  sum_t pair_r, pair_i;
+  // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
+  logic signed [25:0] pair_r, pair_i;
 
   always_ff @(posedge clk) begin
     if (phase == 3'd3) begin
-      pair_r <= sum_t'(prod[10]) + sum_t'(prod[11]);
-      pair_i <= sum_t'(prod[12]) + sum_t'(prod[13]);
+      pair_r <= 26'(prod[10]) + 26'(prod[11]);
+      pair_i <= 26'(prod[12]) + 26'(prod[13]);
     end
     if (phase == 3'd1)
-      pair_r <= sum_t'(prod[12]) + sum_t'(prod[13]);
+      pair_r <= 26'(prod[12]) + 26'(prod[13]);
   end
+
+  // v - (v >> (m+2)) + pair, with m in 10..16
+  sum_t               spec_old, spec_drop, spec_kept, spec_new;
+  logic signed [25:0] spec_pair;
+  logic               spec_forget;
+  slot_kind_t         spec_kind;
+  logic [2:0]         spec_extra;
+  logic signed [31:0] spec_high;
+
+  always_comb begin
+    case (phase)
+      3'd2: begin
+        spec_old = spec_ring[1].w;   spec_pair = pair_r;
+        spec_forget = sc[1].forget;  spec_kind = sc[1].kind;
+      end
+      3'd4: begin
+        spec_old = spec_ring[0].cr;  spec_pair = pair_r;
+        spec_forget = sc[0].forget;  spec_kind = sc[0].kind;
+      end
+      default: begin
+        spec_old = spec_ring[0].ci;  spec_pair = pair_i;
+        spec_forget = sc[0].forget;  spec_kind = sc[0].kind;
+      end
+    endcase
+    spec_extra = (lambda_shift < 5'd10) ? 3'd0 : (lambda_shift > 5'd16) ? 3'd6 : 3'(lambda_shift - 5'd10);
+    spec_high  = spec_old[43:12];
+    spec_high  = spec_high >>> spec_extra;
+    spec_drop  = spec_forget ? sum_t'(spec_high) : '0;
+  end
+
+  jc_rls_add #(.W(WW)) u_spec_forget (.a(spec_old), .b(spec_drop), .sub(1'b1), .sum(spec_kept));
+  jc_rls_add #(.W(WW)) u_spec_add (.a(spec_kept), .b(WW'(spec_pair)), .sub(1'b0), .sum(spec_new));
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
@@ -790,20 +913,13 @@ module jc_rls_core
       for (int w = 1; w < 4; w++)
         spec_ring[w] <= spec_ring[w-1];
     end
-    if (phase == 3'd4) begin
-      if (sc[0].kind == SLOT_INIT) begin
-        spec_ring[0].cr <= '0;
-        spec_ring[0].ci <= '0;
-      end else if (runs(sc[0].kind)) begin
-        spec_ring[0].cr <= forgotten(spec_ring[0].cr, sc[0].forget, lambda_shift) + pair_r;
-        spec_ring[0].ci <= forgotten(spec_ring[0].ci, sc[0].forget, lambda_shift) + pair_i;
-      end
-    end
-    if (phase == 3'd2) begin
-      if (sc[1].kind == SLOT_INIT)
-        spec_ring[1].w <= '0;
-      else if (runs(sc[1].kind))
-        spec_ring[1].w <= forgotten(spec_ring[1].w, sc[1].forget, lambda_shift) + pair_r;
+    if (spec_kind == SLOT_INIT || runs(spec_kind)) begin
+      if (phase == 3'd2)
+        spec_ring[1].w <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
+      if (phase == 3'd4)
+        spec_ring[0].cr <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
+      if (phase == 3'd5)
+        spec_ring[0].ci <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
     end
   end
 

@@ -73,64 +73,75 @@ package jc_rls_pkg;
     logic signed [6:0] shift;      // renormalization, right when positive
   } slot_t;
 
-  // ROUNDING STEPS
-  // The integers of round_shift and saturate of the numerics, at the widths
-  // the values have, so they drop low bits on purpose. A value fits a
-  // narrower word when its bits above that word all equal the word's sign
-  // bit, which is a few LUTs where a compare with the limit would be a carry
-  // chain.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic operand_t sat_op19(input logic signed [18:0] v);
-    if (v[18] == v[17])
-      return v[17:0];
-    return v[18] ? 18'sh20000 : 18'sh1FFFF;
+  // ROUNDING
+  function automatic logic signed [63:0] round_shift(input logic signed [63:0] v, input int s);
+    if (s <= 0)
+      return v;
+    return (v + (64'sd1 <<< (s - 1))) >>> s;
   endfunction
 
+  function automatic logic signed [63:0] saturate(input logic signed [63:0] v, input int bits);
+    logic signed [63:0] high;
+    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    if (v > high)
+      return high;
+    if (v < -high - 64'sd1)
+      return -high - 64'sd1;
+    return v;
+  endfunction
+
+  // NARROW ROUNDING STEPS
+  // Same integers as round_shift and saturate, at the widths the values have.
+  // They drop low bits on purpose.
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Saturation tests look at the bits above the result, not at comparators,
+  // to keep them off the carry chains.
+  function automatic operand_t sat_op19(input logic signed [18:0] v);
+    if (v[18] != v[17])
+      return {v[18], {17{!v[18]}}};
+    return v[17:0];
+  endfunction
+
+  // Adding the half below the cut only carries the bit just below it, so
+  // the increment is as wide as the result.
   function automatic operand_t p_op(input mword_t m);
-    logic signed [36:0] s;
-    s = {m[35], m} + 37'sd131072;
-    return sat_op19(s[36:18]);
+    return sat_op19(19'({m[35], m[35:18]}) + 19'(m[17]));
   endfunction
 
   function automatic operand_t h_op(input tap_t h);
-    logic signed [32:0] s;
-    s = {h[31], h} + 33'sd8192;
-    return sat_op19(s[32:14]);
+    return sat_op19(19'({h[31], h[31:14]}) + 19'(h[13]));
   endfunction
 
   // round(y 2^14 - fit, 9) into 18 bits
   function automatic operand_t e_op(input sample_t y, input logic signed [33:0] fit);
     logic signed [35:0] d;
-    logic signed [26:0] t;
-    d = (36'(y) <<< 14) - 36'(fit) + 36'sd256;
-    t = 27'(d >>> 9);
-    if (t[26:17] == '0 || t[26:17] == '1)
-      return t[17:0];
-    return t[26] ? 18'sh20000 : 18'sh1FFFF;
+    d = {{10{y[11]}}, y, 14'd256} - 36'(fit);   // y 2^14 + 2^8 - fit
+    if (d[35:26] != {10{d[35]}})
+      return {d[35], {17{!d[35]}}};
+    return d[26:9];
   endfunction
 
-  // round(v, s) for s in 0..15, where the result fits 18 bits
+  // round(v, s) for s in 0..15, where the result fits 18 bits, as
+  // (((2v) >> s) + 1) >> 1, which also gives v at s = 0
   function automatic operand_t pi_op(input logic signed [31:0] v, input logic [3:0] s);
-    logic signed [31:0] t;
+    logic signed [32:0] t;
     logic signed [18:0] u;
-    if (s == 0)
-      return v[17:0];
-    t = v >>> (s - 4'd1);
-    u = {t[17], t[17:0]} + 19'sd1;
+    t = {v, 1'b0};
+    t = t >>> s;
+    u = t[18:0] + 19'sd1;
     return u[18:1];
   endfunction
 
-  // sat_18(round(v, 16 + eg)) for eg in -1..6, as (t + 1) >> 1 with
-  // t = v >> (15 + eg).
+  // sat_18(round(v, 16 + eg)) for eg in -1..6, as ((v >> (15 + eg)) + 1) >> 1.
   function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
     logic signed [21:0] t;
     logic signed [22:0] u;
     t = v[35:14];
     t = t >>> 3'(eg + 4'sd1);
-    u = {t[21], t} + 23'sd1;
-    if (u[22:18] == '0 || u[22:18] == '1)
-      return u[18:1];
-    return u[22] ? 18'sh20000 : 18'sh1FFFF;
+    u = 23'(t) + 23'sd1;
+    if (u[22:18] != {5{u[22]}})
+      return {u[22], {17{!u[22]}}};
+    return u[18:1];
   endfunction
 
   // v >> m for m in 10..16, floor
