@@ -39,7 +39,8 @@ Every result can be rebuilt from the committed files with `make release` and
 
 ## Status
 
-Figures below come from commit 9f86b2c and the run records named with them.
+Each figure below names the run record it comes from, and each record names
+the commit it was made on.
 
 Met:
 
@@ -64,25 +65,34 @@ Met:
 
 ## Known issues
 
-- **The image does not fit the device.** Packing asks for about 146,000 LUT
-  sites of 83,640 (175% at 0695107, `runs/synth-units.md`,
-  `runs/impl-first.md`). The eight estimators take about 13,800 LUT sites each
-  against the plan's 2,700. So the image has not been placed or routed, no
-  clock has been timed on the whole device, no crossing has been checked on
-  the routed image, no bitstream exists and no placement picture of the image
-  exists. The CI test `fit-top` fails for this reason.
-- **The estimator misses its timing target.** It reaches 105.8 MHz out of
-  context against 123 MHz (`runs/rls-ooc.md`), which is above the 92.16 MHz
-  clock but without the margin the full device needs.
+- **The image does not fit the device.** Packing asks for more LUT sites than
+  the device's 83,640: 146,259 with the first estimator and groups (175%,
+  0695107, `runs/synth-units.md`), 126,476 with the area-lean groups (151%,
+  CI run of 88870fa's parent). The eight estimators are the cause: each
+  takes 10,021 LUT sites out of context after the area work, against the
+  plan's 2,700 (`runs/rls-lean.md`), and the remaining cost is in operand
+  multiplexers, three shifters, the single-cycle roundings the 28-cycle
+  recursion forces, and the carry chains. Two attempts (the first build and
+  the area work) have missed the budget; the next needs a new multiplier lane
+  plan or the DSP slices' ALU54B adders. So the image has not been placed or
+  routed, no clock has been timed on the whole device, no crossing has been
+  checked on the routed image, no bitstream exists and no placement picture
+  of the image exists. The CI test `fit-top` fails for this reason.
+- **The estimator misses its timing target.** It reaches 100.1 MHz (seed 1)
+  and 101.3 MHz (seed 2) out of context against 123 MHz
+  (`runs/rls-lean.md`); the first build reached 105.8 MHz
+  (`runs/rls-ooc.md`). Both are above the 92.16 MHz clock but without the
+  margin the full device needs.
 - **The estimator's extraction is not built.** Gain, phase and delay
   estimates and corrections stay at their reset values, and the lag never
   moves by the fitted delay. The testbench cases `tb_large_lag`,
   `tb_cfg_every_window` and `tb_cfg_double_commit` fail on their bit-exact
   estimate check for this reason. Their other checks (skip count, lag,
   configuration consistency, double commit) pass.
-- **A second, area-lean estimator is in progress** on the same numerics and
-  the same bit-exact smoke test (`runs/rls-lean.md`); it has not replaced the
-  first.
+- **The area-lean estimator's carry chains are simulated as plain sums** in
+  the Verilator testbenches, because simulating the carry cells made the
+  build run for over 30 minutes. The chains themselves are checked only by
+  `est-add`, against the project's carry-cell model (`runs/rls-lean.md`).
 - **The correlator is slower than the latency budget's line.** The last window
   of an event is correlated about 36 us after its frame, against 12.5 us in the
   budget. The total worst latency stays inside 0.5 ms (`runs/group-ooc.md`).

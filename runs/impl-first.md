@@ -27,6 +27,7 @@ sources, script and options), not their dates.
 | Trial 1 | Top level with the output units real and the rest as stand-ins | Routed, every clock met. The crossing check failed on 4,999 paths through the UDP descriptor queue's distributed RAM. |
 | Trial 2 | Same, after the check fix | Routed, every clock met, crossing check passes. Group logic was removed by synthesis, because the estimator stand-in never reads a buffer. |
 | Whole image, 0695107 | Every unit real, no stand-ins | Synthesized (1,279 s flat). Packing asks for 146,259 TRELLIS_COMB of 83,640 (175%). Not placed. |
+| Whole image, CI run before 88870fa | Area-lean groups, first estimator | Packing asks for 126,476 TRELLIS_COMB (151%), 71,433 FF (85%), 148 DP16KD, 112 MULT18X18D. Not placed. |
 
 The trials only exercised the flow. The crossing check had followed the RAM's
 write data back to the write-side registers, so it saw every stored word as a
@@ -65,6 +66,8 @@ to it.
 
 ## Next
 
-A second, area-lean estimator is being built against the same numerics and
-the same bit-exact smoke test (`runs/rls-lean.md`). The image is placed and
-routed as soon as it fits.
+The area work on the estimator took it from 12,828 to 10,021 cells per
+instance on the same numerics and the same bit-exact smoke test
+(`runs/rls-lean.md`), which is still about four times its budget. The next
+attempt needs a different multiplier lane plan or the DSP slices' adders. The
+image is placed and routed as soon as it fits.
