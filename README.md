@@ -14,7 +14,8 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
     make test
 
 `.ci/run` installs what the tests need and runs this command. It runs every CI
-test six at a time and closes with a pass and fail count. A test listed in
+test six at a time and closes with a pass and fail count. At 88870fa it took
+21.4 minutes on 15 cores: 101 passed, 0 failed and 4 known failures. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The same tests are
 in the known issues below.
@@ -67,8 +68,9 @@ Met:
 
 - **The image does not fit the device.** Packing asks for more LUT sites than
   the device's 83,640: 146,259 with the first estimator and groups (175%,
-  0695107, `runs/synth-units.md`), 126,476 with the area-lean groups (151%,
-  CI run of 88870fa's parent). The eight estimators are the cause: each
+  0695107, `runs/synth-units.md`), and 108,748 (130%) at 88870fa with the
+  area-lean groups and estimator (`runs/impl-first.md`). The eight estimators
+  are the cause: each
   takes 10,021 LUT sites out of context after the area work, against the
   plan's 2,700 (`runs/rls-lean.md`), and the remaining cost is in operand
   multiplexers, three shifters, the single-cycle roundings the 28-cycle

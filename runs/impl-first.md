@@ -28,6 +28,7 @@ sources, script and options), not their dates.
 | Trial 2 | Same, after the check fix | Routed, every clock met, crossing check passes. Group logic was removed by synthesis, because the estimator stand-in never reads a buffer. |
 | Whole image, 0695107 | Every unit real, no stand-ins | Synthesized (1,279 s flat). Packing asks for 146,259 TRELLIS_COMB of 83,640 (175%). Not placed. |
 | Whole image, CI run before 88870fa | Area-lean groups, first estimator | Packing asks for 126,476 TRELLIS_COMB (151%), 71,433 FF (85%), 148 DP16KD, 112 MULT18X18D. Not placed. |
+| Whole image, CI run at 88870fa | Area-lean groups and estimator | Synthesis 78,429 LUT4 and 11,007 CCU2C. Packing asks for 108,748 TRELLIS_COMB (130%) and 73,689 FF (88%). Not placed. |
 
 The trials only exercised the flow. The crossing check had followed the RAM's
 write data back to the write-side registers, so it saw every stored word as a
