@@ -12,8 +12,11 @@ status=0
 for entry in "$@"; do
   case_name=${entry%%:*}
   checks=${entry#*:}
-  # The CI run of the case is the clean run when it is newer than the binary.
-  if [ -n "${CLEAN_LOGS:-}" ] && [ "$CLEAN_LOGS/$case_name.log" -nt "$binary" ]; then
+  # The CI run of the case is the clean run when it has finished (its result
+  # is written after its log) and is newer than the binary. A case still
+  # running beside this script is run again here instead.
+  if [ -n "${CLEAN_LOGS:-}" ] && [ -f "$CLEAN_LOGS/../results/$case_name" ] &&
+     [ "$CLEAN_LOGS/../results/$case_name" -nt "$binary" ]; then
     cp "$CLEAN_LOGS/$case_name.log" "$out/$case_name.clean"
   else
     "$binary" +case="$case_name" $flags > "$out/$case_name.clean" 2>&1 &
