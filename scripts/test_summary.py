@@ -1,10 +1,11 @@
+import os
 import sys
 from pathlib import Path
 
 results = Path(sys.argv[1])
 names = sys.argv[2:]
 known = {}
-known_file = Path("tests/known_failures.txt")
+known_file = Path(os.environ.get("KNOWN_FAILURES", "tests/known_failures.txt"))
 if known_file.exists():
     for line in known_file.read_text().splitlines():
         if line.strip() and not line.startswith("#"):
@@ -17,7 +18,7 @@ for name in names:
     ok = f.exists() and f.read_text().split()[:1] == ["pass"]
     why = f.read_text().strip() if f.exists() else "no result, test did not run"
     if name in known:
-        (stale if ok else expected).append((name, known[name] if not ok else why))
+        (stale if ok else expected).append((name, "it passed" if ok else known[name]))
     elif ok:
         passed.append(name)
     else:
