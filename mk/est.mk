@@ -8,13 +8,15 @@ EST_CELLS := sim/ecp5/CCU2C.sv
 EST_LIB   := /usr/local/share/yosys/ecp5/cells_bb.v
 EST_SEED  := rtl/est/jc_rls_seed.hex
 
-# Seed table from its formula
-$(EST_SEED): scripts/gen_rls_seed.py
-	python3 $< $@
+# Seed table from its formula. The committed table is written only on request
+# (make est-seed-regen); the test below checks it against the generator.
+.PHONY: est-seed-regen
+est-seed-regen:
+	python3 scripts/gen_rls_seed.py $(EST_SEED)
 
 TESTS += est-seed-table
 test-est-seed-table:
-	@scripts/run_test est-seed-table 60 sh -c 'python3 scripts/gen_rls_seed.py $(EST_BUILD)/seed.hex && cmp $(EST_BUILD)/seed.hex $(EST_SEED)'
+	@scripts/run_test est-seed-table 60 sh -c 'mkdir -p $(EST_BUILD) && python3 scripts/gen_rls_seed.py $(EST_BUILD)/seed.hex && cmp $(EST_BUILD)/seed.hex $(EST_SEED)'
 
 # LINT
 # Verilator, then slang as the synthesis reads it (slang also rejects a name
