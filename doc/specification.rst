@@ -15,5 +15,6 @@ Specification
    spec/budgets
    spec/correlator
    spec/estimator
+   spec/estimator_rtl
    spec/correction_tx
    spec/udp
