@@ -105,11 +105,11 @@ package jc_rls_pkg;
   // Adding the half below the cut only carries the bit just below it, so
   // the increment is as wide as the result.
   function automatic operand_t p_op(input mword_t m);
-    return sat_op19(19'({m[35], m[35:18]}) + 19'(m[17]));
+    return sat_op19(19'({m[35], m[35:18]}) + {18'd0, m[17]});
   endfunction
 
   function automatic operand_t h_op(input tap_t h);
-    return sat_op19(19'({h[31], h[31:14]}) + 19'(h[13]));
+    return sat_op19(19'({h[31], h[31:14]}) + {18'd0, h[13]});
   endfunction
 
   // round(y 2^14 - fit, 9) into 18 bits

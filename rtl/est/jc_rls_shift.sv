@@ -65,7 +65,7 @@ module jc_rls_shift
     if (huge)
       lost <= value != '0;
     else if (coarse_q < 0)
-      lost <= !keeps[3'(-coarse_q)];
+      lost <= !keeps[unsigned'(3'(-coarse_q))];
     else
       lost <= 1'b0;
     if (coarse_q < 0)
