@@ -4,8 +4,10 @@ module jc_rls
   import jc_est_pkg::*;
   import jc_rls_pkg::*;
 #(
-  parameter int    GROUP     = 0,
-  parameter SEED_FILE = "rtl/est/jc_rls_seed.hex"
+  parameter int    GROUP        = 0,
+  parameter SEED_FILE = "rtl/est/jc_rls_seed.hex",
+  parameter bit    SHARED_CORE  = 1'b0,   // core outside, on the core ports
+  parameter int    PHASE_OFFSET = 0       // 0 to 6
 ) (
   input  logic                  est_clk,
   input  logic                  est_rst_n,
@@ -33,7 +35,15 @@ module jc_rls
   input  logic                  rec_ready,
 
   input  est_cfg_t              cfg,
-  output est_stat_t             stat
+  output est_stat_t             stat,
+
+  output logic [2:0]            slot_phase,
+  output slot_t                 core_slot,
+  output csample_t [2:0]        core_u,
+  output csample_t              core_y,
+  input  pstate_t               core_tail_p,
+  input  taps_t                 core_tail_taps,
+  input  spectrum_t             core_tail_spectrum
 );
 
   localparam int EXPONENT_MIN = -100;
@@ -46,9 +56,13 @@ module jc_rls
   logic [1:0] turn;          // chain of the slot taken in this period's phase 6
   logic       round_end;     // phase 6 of chain 3's slot
 
+  // A shared core serves the groups in turn, so each group starts its
+  // count PHASE_OFFSET cycles late.
+  localparam logic [2:0] PHASE_RESET = 3'((7 - PHASE_OFFSET) % 7);
+
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
-      phase <= '0;
+      phase <= PHASE_RESET;
       turn  <= '0;
     end else begin
       phase <= (phase == 3'd6) ? 3'd0 : phase + 3'd1;
@@ -288,18 +302,45 @@ module jc_rls
     end
 
   // RLS CORE
-  jc_rls_core #(.SEED_FILE(SEED_FILE)) core (
-    .clk           (est_clk),
-    .phase         (phase),
-    .slot          (slot),
-    .u             (slot_u),
-    .y             (slot_y),
-    .lambda_shift  (cfg.lambda_shift),
-    .p_bound_log2  (cfg.p_bound_log2),
-    .tail_p        (tail_p),
-    .tail_taps     (tail_taps),
-    .tail_spectrum (tail_spectrum)
-  );
+  assign slot_phase = phase;
+  assign core_slot  = slot;
+  assign core_u     = slot_u;
+  assign core_y     = slot_y;
+
+  if (SHARED_CORE) begin : g_shared
+    // The shared core takes the forgetting and bound settings at the top.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0] unused_settings;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_settings = {cfg.lambda_shift, cfg.p_bound_log2};
+    assign tail_p        = core_tail_p;
+    assign tail_taps     = core_tail_taps;
+    assign tail_spectrum = core_tail_spectrum;
+  end else begin : g_own
+    /* verilator lint_off UNUSEDSIGNAL */
+    pstate_t   unused_p;
+    taps_t     unused_taps;
+    spectrum_t unused_spectrum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_p        = core_tail_p;
+    assign unused_taps     = core_tail_taps;
+    assign unused_spectrum = core_tail_spectrum;
+
+    jc_rls_core #(.SEED_FILE(SEED_FILE)) core (
+      .clk           (est_clk),
+      .phase         (phase),
+      .slot          (slot),
+      .u             (slot_u),
+      .y             (slot_y),
+      .lambda_shift  (cfg.lambda_shift),
+      .p_bound_log2  (cfg.p_bound_log2),
+      .tail_p        (tail_p),
+      .tail_taps     (tail_taps),
+      .tail_spectrum (tail_spectrum)
+    );
+  end
 
   // SEQUENCE
   function automatic logic signed [15:0] sat16(input logic signed [15:0] target,

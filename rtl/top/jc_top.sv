@@ -174,7 +174,14 @@ module jc_top
       .rec_valid   (group_rec_valid[g]),
       .rec_ready   (group_rec_ready[g]),
       .cfg         (est_cfg),
-      .stat        (est_stat[g])
+      .stat        (est_stat[g]),
+      .slot_phase         (),
+      .core_slot          (),
+      .core_u             (),
+      .core_y             (),
+      .core_tail_p        ('0),
+      .core_tail_taps     ('0),
+      .core_tail_spectrum ('0)
     );
   end
 

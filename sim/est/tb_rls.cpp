@@ -390,22 +390,22 @@ void Bench::trace_cycle()
     auto* r = top_->rootp;
     const int ph = r->jc_rls__DOT__phase;
     std::printf("cyc %lld ph %d pi %d %d %d %d %d %d gamma %lld quad %lld r %d e %d %d k %d %d %d %d\n",
-                (long long)cycle_, ph, int(r->jc_rls__DOT__core__DOT__pi_part[0]),
-                int(r->jc_rls__DOT__core__DOT__pi_part[1]), int(r->jc_rls__DOT__core__DOT__pi_part[2]),
-                int(r->jc_rls__DOT__core__DOT__pi_part[3]), int(r->jc_rls__DOT__core__DOT__pi_part[4]),
-                int(r->jc_rls__DOT__core__DOT__pi_part[5]), (long long)r->jc_rls__DOT__core__DOT__gamma,
-                (long long)sext(r->jc_rls__DOT__core__DOT__quad, 34), int(sext(r->jc_rls__DOT__core__DOT__rc_r_now, 18)),
-                int(sext(r->jc_rls__DOT__core__DOT__e_re, 18)), int(sext(r->jc_rls__DOT__core__DOT__e_im, 18)),
-                int(sext(r->jc_rls__DOT__core__DOT__k_now[0], 18)), int(sext(r->jc_rls__DOT__core__DOT__k_now[1], 18)),
-                int(sext(r->jc_rls__DOT__core__DOT__k_now[2], 18)), int(sext(r->jc_rls__DOT__core__DOT__k_now[3], 18)));
+                (long long)cycle_, ph, int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[0]),
+                int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[1]), int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[2]),
+                int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[3]), int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[4]),
+                int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[5]), (long long)r->jc_rls__DOT__g_own__DOT__core__DOT__gamma,
+                (long long)sext(r->jc_rls__DOT__g_own__DOT__core__DOT__quad, 34), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__rc_r_now, 18)),
+                int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__e_re, 18)), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__e_im, 18)),
+                int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[0], 18)), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[1], 18)),
+                int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[2], 18)), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[3], 18)));
     auto* c = r;
     std::printf("    w %lld %lld %lld sh %lld %lld %lld pre %lld %lld %lld fresh %lld %lld %lld\n",
-                (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[0], 37), (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[1], 37),
-                (long long)sext(c->jc_rls__DOT__core__DOT__w_sum[2], 37), (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[0], 38),
-                (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[1], 38), (long long)sext(c->jc_rls__DOT__core__DOT__sh_q[2], 38),
-                (long long)sext(c->jc_rls__DOT__core__DOT__pre[0], 40), (long long)sext(c->jc_rls__DOT__core__DOT__pre[1], 40),
-                (long long)sext(c->jc_rls__DOT__core__DOT__pre[2], 40), (long long)sext(c->jc_rls__DOT__core__DOT__fresh[0], 36),
-                (long long)sext(c->jc_rls__DOT__core__DOT__fresh[1], 36), (long long)sext(c->jc_rls__DOT__core__DOT__fresh[2], 36));
+                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__w_sum[0], 37), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__w_sum[1], 37),
+                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__w_sum[2], 37), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__sh_q[0], 38),
+                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__sh_q[1], 38), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__sh_q[2], 38),
+                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__pre[0], 40), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__pre[1], 40),
+                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__pre[2], 40), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__fresh[0], 36),
+                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__fresh[1], 36), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__fresh[2], 36));
 }
 
 void Bench::make_job(int index, JobPlan& plan)

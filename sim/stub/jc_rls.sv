@@ -2,8 +2,11 @@
 module jc_rls
   import jc_pkg::*;
   import jc_est_pkg::*;
+  import jc_rls_pkg::*;
 #(
-  parameter int GROUP = 0
+  parameter int GROUP        = 0,
+  parameter bit SHARED_CORE  = 1'b0,
+  parameter int PHASE_OFFSET = 0
 ) (
   input  logic                  est_clk,
   input  logic                  est_rst_n,
@@ -31,12 +34,21 @@ module jc_rls
   input  logic                  rec_ready,
 
   input  est_cfg_t              cfg,
-  output est_stat_t             stat
+  output est_stat_t             stat,
+
+  output logic [2:0]            slot_phase,
+  output slot_t                 core_slot,
+  output csample_t [2:0]        core_u,
+  output csample_t              core_y,
+  input  pstate_t               core_tail_p,
+  input  taps_t                 core_tail_taps,
+  input  spectrum_t             core_tail_spectrum
 );
 
   logic unused;
   assign unused = ^{est_clk, est_rst_n, job, job_valid, rd_ref, rd_fb, cfg_ack, cfg_row,
-                    rec_ready, cfg, GROUP[0]};
+                    rec_ready, cfg, GROUP[0], SHARED_CORE, PHASE_OFFSET[0], core_tail_p,
+                    core_tail_taps, core_tail_spectrum};
 
   assign job_ready   = 1'b0;
   assign job_done    = 1'b0;
@@ -50,5 +62,9 @@ module jc_rls
   assign rec         = '0;
   assign rec_valid   = 1'b0;
   assign stat        = '0;
+  assign slot_phase  = '0;
+  assign core_slot   = '0;
+  assign core_u      = '0;
+  assign core_y      = '0;
 
 endmodule
