@@ -1,0 +1,769 @@
+// RLS update datapath shared by seven groups, one slot every cycle.
+module jc_rls_pipe
+  import jc_rls_pkg::*;
+#(
+  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+) (
+  input  logic                     clk,
+  input  logic [2:0]               phase0,        // slot_phase of group 0
+  input  slot_t     [6:0]          slot,
+  input  csample_t  [6:0][2:0]     u,
+  input  csample_t  [6:0]          y,
+  input  logic [4:0]               lambda_shift,
+  input  logic signed [5:0]        p_bound_log2,
+  output pstate_t   [6:0]          tail_p,
+  output taps_t     [6:0]          tail_taps,
+  output spectrum_t [6:0]          tail_spectrum
+);
+
+  // A slot is taken in the cycle before its cycle 0, and a name ending in
+  // _cN holds the slot's value in its cycle N. Every chain comes back after
+  // 28 cycles, so the state written for a slot in cycle 27 is the state that
+  // the chain's next slot reads in its cycle 0.
+
+  // Word positions in pstate_t, taps_t and spectrum_t read as arrays
+  localparam int P00 = 8, P01R = 7, P01I = 6, P02R = 5, P11 = 4, P02I = 3, P12R = 2, P22 = 1, P12I = 0;
+  localparam int SW_W = 2, SW_CR = 1, SW_CI = 0;
+
+  function automatic int tap_index(input int part);   // part 0 is h0r
+    return 5 - part;
+  endfunction
+
+  function automatic logic runs(input slot_kind_t kind);
+    return kind == SLOT_RUN;
+  endfunction
+
+  // SLOT INTAKE
+  // Group g is in phase 6 when phase0 is (6 + g) mod 7.
+  logic [2:0] taking;
+  slot_t      slot_c0;
+  csample_t [2:0] u_c0;
+  csample_t   y_c0;
+
+  assign taking = (phase0 == 3'd6) ? 3'd0 : phase0 + 3'd1;
+
+  always_ff @(posedge clk) begin
+    slot_c0 <= slot[taking];
+    u_c0    <= u[taking];
+    y_c0    <= y[taking];
+  end
+
+  // Negated samples, so that every sum of products is a plain sum. A 12-bit
+  // sample negates into 13 bits without overflow.
+  typedef logic signed [12:0] nsample_t;
+
+  typedef struct packed {
+    csample_t [2:0] u;
+    nsample_t       n0i;
+    nsample_t       n1i;
+    nsample_t       n2i;
+    csample_t       y;
+  } samples_t;
+
+  samples_t samples_c1;
+  nsample_t n0r_c1, n1r_c1;
+
+  always_ff @(posedge clk) begin
+    samples_c1.u   <= u_c0;
+    samples_c1.n0i <= -13'(u_c0[0].im);
+    samples_c1.n1i <= -13'(u_c0[1].im);
+    samples_c1.n2i <= -13'(u_c0[2].im);
+    samples_c1.y   <= y_c0;
+    n0r_c1         <= -13'(u_c0[0].re);
+    n1r_c1         <= -13'(u_c0[1].re);
+  end
+
+  samples_t samples_c7, samples_c15;
+
+  jc_rls_delay #(.W($bits(samples_t)), .D(6), .STYLE("lut")) u_samples_c7 (
+    .clk, .in(samples_c1), .out(samples_c7));
+  jc_rls_delay #(.W($bits(samples_t)), .D(8), .STYLE("lut")) u_samples_c15 (
+    .clk, .in(samples_c7), .out(samples_c15));
+
+  function automatic operand_t op(input logic signed [12:0] v);
+    return operand_t'(v);
+  endfunction
+
+  // CONTROL
+  slot_t      slot_c6;
+  logic       forget_c1, forget_c6;
+  logic [5:0] diag_length_c0;   // largest diagonal of the old P
+
+  // Forgetting stops when a diagonal of the old P reaches 2^bound.
+  always_ff @(posedge clk) begin
+    logic signed [9:0] bound;
+    bound = 10'(p_bound_log2) + 10'sd34 - 10'(slot_c0.exponent);
+    forget_c1 <= !(bound <= 0 || 10'(diag_length_c0) > bound);
+  end
+
+  jc_rls_delay #(.W($bits(slot_t)), .D(6)) u_slot_c6 (.clk, .in(slot_c0), .out(slot_c6));
+  jc_rls_delay #(.W(1), .D(5)) u_forget_c6 (.clk, .in(forget_c1), .out(forget_c6));
+
+  typedef struct packed {
+    slot_kind_t        kind;
+    logic signed [6:0] shift;
+    logic              forget;
+    logic signed [7:0] p_shift;   // P step, 2 n_pi + E - 20
+    logic signed [7:0] t_shift;   // tap step, n_pi + E - 15
+  } late_t;
+
+  late_t             late_c7, late_c21, late_c22, late_c23, late_c24, late_c25;
+  /* verilator lint_off UNUSEDSIGNAL */
+  late_t             late_c26;   // shift amounts end in cycle 21
+  /* verilator lint_on UNUSEDSIGNAL */
+  slot_kind_t        kind_c27;
+  logic [3:0]        npi_c6;
+  logic signed [8:0] align_raw_c7;
+
+  always_ff @(posedge clk) begin
+    late_c7.kind    <= slot_c6.kind;
+    late_c7.shift   <= slot_c6.shift;
+    late_c7.forget  <= forget_c6;
+    late_c7.p_shift <= 8'(2 * int'(npi_c6) + int'(slot_c6.exponent) - 20);
+    late_c7.t_shift <= 8'(int'(npi_c6) + int'(slot_c6.exponent) - 15);
+    align_raw_c7    <= 9'sd38 - 9'(npi_c6) - 9'(slot_c6.exponent);
+  end
+
+  jc_rls_delay #(.W($bits(late_t)), .D(14), .STYLE("lut")) u_late_c21 (.clk, .in(late_c7), .out(late_c21));
+
+  always_ff @(posedge clk) begin
+    late_c22 <= late_c21;
+    late_c23 <= late_c22;
+    late_c24 <= late_c23;
+    late_c25 <= late_c24;
+    late_c26 <= late_c25;
+    kind_c27 <= late_c26.kind;
+  end
+
+  // P OPERANDS
+  // Step 1 on the state written in cycle 27 of the chain's last slot.
+  pstate_t          fresh_c27;
+  mword_t   [8:0]   fresh_words;
+  operand_t [8:0]   p18_c0, p18_c1;
+
+  assign fresh_words = fresh_c27;
+
+  always_ff @(posedge clk) begin
+    logic [35:0] ored;
+    for (int i = 0; i < 9; i++)
+      p18_c0[i] <= p_op(fresh_words[i]);
+    p18_c1 <= p18_c0;
+    ored = fresh_c27.p00 | fresh_c27.p11 | fresh_c27.p22;
+    diag_length_c0 <= '0;
+    for (int i = 0; i < 36; i++)
+      if (ored[i])
+        diag_length_c0 <= 6'(i + 1);
+  end
+
+  // P TIMES CONJUGATE REGRESSOR
+  // Part k of pi is the sum of five products of a P word and a sample or
+  // negated sample. Parts are pi0r pi0i pi1r pi1i pi2r pi2i.
+  operand_t s_u0r, s_u1r, s_u1i, s_u2r, s_u2i, s_n0r, s_n0i, s_n1r, s_n1i, s_n2i;
+
+  assign s_u0r = op(13'(samples_c1.u[0].re));
+  assign s_u1r = op(13'(samples_c1.u[1].re));
+  assign s_u1i = op(13'(samples_c1.u[1].im));
+  assign s_u2r = op(13'(samples_c1.u[2].re));
+  assign s_u2i = op(13'(samples_c1.u[2].im));
+  assign s_n0r = op(n0r_c1);
+  assign s_n0i = op(samples_c1.n0i);
+  assign s_n1r = op(n1r_c1);
+  assign s_n1i = op(samples_c1.n1i);
+  assign s_n2i = op(samples_c1.n2i);
+
+  operand_t [5:0][4:0] pv_p, pv_s;
+
+  always_comb begin
+    pv_p[0] = {p18_c1[P02I], p18_c1[P02R], p18_c1[P01I], p18_c1[P01R], p18_c1[P00]};
+    pv_s[0] = {s_u2i,        s_u2r,        s_u1i,        s_u1r,        s_u0r};
+    pv_p[1] = {p18_c1[P02R], p18_c1[P02I], p18_c1[P01R], p18_c1[P01I], p18_c1[P00]};
+    pv_s[1] = {s_n2i,        s_u2r,        s_n1i,        s_u1r,        s_n0i};
+    pv_p[2] = {p18_c1[P12I], p18_c1[P12R], p18_c1[P11],  p18_c1[P01I], p18_c1[P01R]};
+    pv_s[2] = {s_u2i,        s_u2r,        s_u1r,        s_n0i,        s_u0r};
+    pv_p[3] = {p18_c1[P12R], p18_c1[P12I], p18_c1[P11],  p18_c1[P01R], p18_c1[P01I]};
+    pv_s[3] = {s_n2i,        s_u2r,        s_n1i,        s_n0i,        s_n0r};
+    pv_p[4] = {p18_c1[P22],  p18_c1[P12I], p18_c1[P12R], p18_c1[P02I], p18_c1[P02R]};
+    pv_s[4] = {s_u2r,        s_n1i,        s_u1r,        s_n0i,        s_u0r};
+    pv_p[5] = {p18_c1[P22],  p18_c1[P12R], p18_c1[P12I], p18_c1[P02R], p18_c1[P02I]};
+    pv_s[5] = {s_n2i,        s_n1i,        s_n1r,        s_n0i,        s_n0r};
+  end
+
+  product_t [5:0][4:0] pv_c2;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 6; k++)
+      for (int j = 0; j < 5; j++)
+        pv_c2[k][j] <= pv_p[k][j] * pv_s[k][j];
+
+  // Five-term sums over three cycles. Each term is below 2^28, so 32-bit
+  // sums are exact.
+  part_t [5:0] pair_a, pair_b, pair_ab;
+  part_t [5:0] pair_a_c3, pair_b_c3, fifth_c3, four_c4, fifth_c4, part_c5, part_sum;
+
+  for (genvar k = 0; k < 6; k++) begin : g_pi
+    jc_rls_add #(.W(32)) u_pair_a (.a(32'(pv_c2[k][0])), .b(32'(pv_c2[k][1])), .sub(1'b0), .sum(pair_a[k]));
+    jc_rls_add #(.W(32)) u_pair_b (.a(32'(pv_c2[k][2])), .b(32'(pv_c2[k][3])), .sub(1'b0), .sum(pair_b[k]));
+    jc_rls_add #(.W(32)) u_four (.a(pair_a_c3[k]), .b(pair_b_c3[k]), .sub(1'b0), .sum(pair_ab[k]));
+    jc_rls_add #(.W(32)) u_five (.a(four_c4[k]), .b(fifth_c4[k]), .sub(1'b0), .sum(part_sum[k]));
+  end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 6; k++) begin
+      pair_a_c3[k] <= pair_a[k];
+      pair_b_c3[k] <= pair_b[k];
+      fifth_c3[k]  <= 32'(pv_c2[k][4]);
+      four_c4[k]   <= pair_ab[k];
+      fifth_c4[k]  <= fifth_c3[k];
+      part_c5[k]   <= part_sum[k];
+    end
+
+  // PI NORMALIZATION
+  // n_pi in cycle 5, the rounding in cycle 6. Each part has its own copy of
+  // n_pi, to keep the shift fan-out local.
+  logic [3:0]           npi_next;
+  (* keep *) logic [3:0] npi_copy_c6 [6];
+  part_t [5:0]          part_c6;
+  operand_t [5:0]       pi18_c7;
+
+  always_comb begin
+    logic [31:0] ored;
+    ored = '0;
+    for (int k = 0; k < 6; k++)
+      ored |= ones_mag(part_c5[k]);
+    npi_next = '0;
+    for (int b = 16; b < 31; b++)
+      if (ored[b])
+        npi_next = 4'(b - 15);
+  end
+
+  always_ff @(posedge clk) begin
+    npi_c6 <= npi_next;
+    for (int k = 0; k < 6; k++)
+      npi_copy_c6[k] <= npi_next;
+    part_c6 <= part_c5;
+    for (int k = 0; k < 6; k++)
+      pi18_c7[k] <= pi_op(part_c6[k], npi_copy_c6[k]);
+  end
+
+  // QUADRATIC FORM
+  // q = sum of Re(u_i pi18_i) in cycles 7 to 9, then gamma scaled by
+  // 2^-(A-17) in cycle 10, as in jc_rls_core.
+  operand_t [5:0] q_s;
+  product_t [5:0] q_c8;
+
+  assign q_s = {op(samples_c7.n2i), op(13'(samples_c7.u[2].re)), op(samples_c7.n1i),
+                op(13'(samples_c7.u[1].re)), op(samples_c7.n0i), op(13'(samples_c7.u[0].re))};
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 6; k++)
+      q_c8[k] <= pi18_c7[k] * q_s[k];
+
+  part_t [2:0] q_pair, q_pair_c9;
+  part_t       q_four, q_six;
+
+  for (genvar i = 0; i < 3; i++) begin : g_quad
+    jc_rls_add #(.W(32)) u_pair (.a(32'(q_c8[2*i])), .b(32'(q_c8[2*i+1])), .sub(1'b0), .sum(q_pair[i]));
+  end
+
+  jc_rls_add #(.W(32)) u_quad_four (.a(q_pair_c9[0]), .b(q_pair_c9[1]), .sub(1'b0), .sum(q_four));
+  jc_rls_add #(.W(32)) u_quad_six (.a(q_four), .b(q_pair_c9[2]), .sub(1'b0), .sum(q_six));
+
+  logic signed [33:0] quad_c10;
+  logic               quad_up_c8, quad_up_c9, quad_up_c10;
+  logic [5:0]         quad_down_c8, quad_down_c9, quad_down_c10;
+  logic signed [34:0] gamma_base;
+  logic signed [34:0] quad_scaled;
+  logic signed [34:0] gamma_c11;
+
+  always_comb
+    case (lambda_shift)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
+                gamma_base = 35'sd131072 - 35'sd128;
+      5'd11:    gamma_base = 35'sd131072 - 35'sd64;
+      5'd12:    gamma_base = 35'sd131072 - 35'sd32;
+      5'd13:    gamma_base = 35'sd131072 - 35'sd16;
+      5'd14:    gamma_base = 35'sd131072 - 35'sd8;
+      5'd15:    gamma_base = 35'sd131072 - 35'sd4;
+      default:  gamma_base = 35'sd131072 - 35'sd2;
+    endcase
+
+  assign quad_scaled = quad_up_c10 ? 35'(quad_c10) <<< 1 : 35'(quad_c10 >>> quad_down_c10);
+
+  always_ff @(posedge clk) begin
+    q_pair_c9     <= q_pair;
+    quad_c10      <= 34'(q_six);
+    quad_up_c8    <= align_raw_c7 <= 9'sd16;
+    quad_down_c8  <= (align_raw_c7 > 9'sd50) ? 6'd33 : (align_raw_c7 > 9'sd17) ? 6'(align_raw_c7 - 9'sd17) : 6'd0;
+    quad_up_c9    <= quad_up_c8;
+    quad_down_c9  <= quad_down_c8;
+    quad_up_c10   <= quad_up_c9;
+    quad_down_c10 <= quad_down_c9;
+    gamma_c11     <= gamma_base + quad_scaled;
+  end
+
+  // RECIPROCAL
+  // Leading one in cycle 11, mantissa and seed read in cycle 12, the two
+  // Newton products in cycles 14 and 16, r in cycle 17.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [34:0] gamma_c12;   // the mantissa is bits 23 to 0
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]         lead_c12;
+  logic               floor_c12;
+  logic signed [3:0]  eg_c12, eg_c19;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] t;
+    t = '0;
+    for (int b = 1; b < 8; b++)
+      if (gamma_c11[16+b])
+        t = 3'(b);
+    if (gamma_c11[34:24] != '0)
+      t = 3'd7;
+    floor_c12 <= gamma_c11[34] || gamma_c11[34:16] == '0;
+    lead_c12  <= t;
+    eg_c12    <= (gamma_c11[34] || gamma_c11[34:16] == '0) ? -4'sd1 : 4'(t) - 4'sd1;
+    gamma_c12 <= gamma_c11;
+  end
+
+  jc_rls_delay #(.W(4), .D(7)) u_eg_c19 (.clk, .in(eg_c12), .out(eg_c19));
+
+  logic [16:0] mant;
+  logic [16:0] mant_c13;
+  logic [15:0] seed_c13;
+
+  (* ram_style = "block" *) logic [15:0] seed_rom [1024];
+  initial $readmemh(SEED_FILE, seed_rom);
+
+  always_comb
+    if (floor_c12)
+      mant = 17'h10000;
+    else
+      mant = 17'(gamma_c12[23:0] >> lead_c12);
+
+  // The seed address comes straight from the shifter, so the block RAM's own
+  // address register is this stage's register.
+  always_ff @(posedge clk) begin
+    seed_c13 <= seed_rom[mant[15:6]];
+    mant_c13 <= mant;
+  end
+
+  operand_t n1_seed_c14, n1_mant_c14, n2_seed_c15, n2_seed_c16, n2_step_c16, r_c18;
+  product_t n1_c15, n2_c17;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [36:0] n1_diff;   // d is bits 33 to 16
+  logic signed [36:0] n2_round;  // r is bits 33 to 16
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign n1_diff  = 37'sh2_0000_8000 - 37'(n1_c15);
+  assign n2_round = (37'(n2_c17) + 37'sh8000) >>> 16;
+
+  always_ff @(posedge clk) begin
+    n1_seed_c14 <= operand_t'(seed_c13);
+    n1_mant_c14 <= operand_t'(mant_c13);
+    n1_c15      <= n1_seed_c14 * n1_mant_c14;
+    n2_seed_c15 <= n1_seed_c14;
+    n2_seed_c16 <= n2_seed_c15;
+    n2_step_c16 <= operand_t'(n1_diff[33:16]);
+    n2_c17      <= n2_seed_c16 * n2_step_c16;
+    r_c18       <= operand_t'(n2_round);
+  end
+
+  // GAIN VECTOR
+  operand_t [5:0] pi18_c18, pi18_c19, pi18_c20;
+  product_t [5:0] k_c19;
+  operand_t [5:0] k_c20;
+
+  jc_rls_delay #(.W($bits(pi18_c7)), .D(11), .STYLE("lut")) u_pi18_c18 (
+    .clk, .in(pi18_c7), .out(pi18_c18));
+
+  always_ff @(posedge clk) begin
+    pi18_c19 <= pi18_c18;
+    pi18_c20 <= pi18_c19;
+    for (int k = 0; k < 6; k++) begin
+      k_c19[k] <= pi18_c18[k] * r_c18;
+      k_c20[k] <= k_op(k_c19[k], eg_c19);
+    end
+  end
+
+  // A-PRIORI ERROR
+  // Taps of the chain's last slot, rounded in cycle 14, products in 15, the
+  // six-term sums in 16 to 18 and e in 19.
+  taps_t            taps_c14, taps_c24, taps_c28;
+  tap_t     [5:0]   taps_old_c14;
+  operand_t [5:0]   h18_c15;
+
+  jc_rls_delay #(.W($bits(taps_t)), .D(14), .STYLE("lut")) u_taps_c14 (
+    .clk, .in(taps_c28), .out(taps_c14));
+  jc_rls_delay #(.W($bits(taps_t)), .D(10), .STYLE("lut")) u_taps_c24 (
+    .clk, .in(taps_c14), .out(taps_c24));
+
+  assign taps_old_c14 = taps_c14;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 6; k++)
+      h18_c15[k] <= h_op(taps_old_c14[tap_index(k)]);
+
+  // h18 parts are h0r h0i h1r h1i h2r h2i
+  operand_t [1:0][5:0] fit_h, fit_s;
+  product_t [1:0][5:0] fit_c16;
+
+  always_comb begin
+    fit_h[0] = {h18_c15[5], h18_c15[4], h18_c15[3], h18_c15[2], h18_c15[1], h18_c15[0]};
+    fit_s[0] = {op(samples_c15.n2i), op(13'(samples_c15.u[2].re)), op(samples_c15.n1i),
+                op(13'(samples_c15.u[1].re)), op(samples_c15.n0i), op(13'(samples_c15.u[0].re))};
+    fit_h[1] = {h18_c15[5], h18_c15[4], h18_c15[3], h18_c15[2], h18_c15[1], h18_c15[0]};
+    fit_s[1] = {op(13'(samples_c15.u[2].re)), op(13'(samples_c15.u[2].im)), op(13'(samples_c15.u[1].re)),
+                op(13'(samples_c15.u[1].im)), op(13'(samples_c15.u[0].re)), op(13'(samples_c15.u[0].im))};
+  end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 6; k++)
+        fit_c16[p][k] <= fit_h[p][k] * fit_s[p][k];
+
+  part_t [1:0][2:0] fit_pair, fit_pair_c17;
+  part_t [1:0]      fit_four, fit_four_c18, fit_last_c18, fit_six;
+  csample_t         y_c19;
+  part_t [1:0]      fit_c19;
+  operand_t         e_re_c20, e_im_c20;
+
+  for (genvar p = 0; p < 2; p++) begin : g_fit
+    for (genvar i = 0; i < 3; i++) begin : g_pair
+      jc_rls_add #(.W(32)) u_pair (.a(32'(fit_c16[p][2*i])), .b(32'(fit_c16[p][2*i+1])), .sub(1'b0),
+                                   .sum(fit_pair[p][i]));
+    end
+    jc_rls_add #(.W(32)) u_four (.a(fit_pair_c17[p][0]), .b(fit_pair_c17[p][1]), .sub(1'b0), .sum(fit_four[p]));
+    jc_rls_add #(.W(32)) u_six (.a(fit_four_c18[p]), .b(fit_last_c18[p]), .sub(1'b0), .sum(fit_six[p]));
+  end
+
+  jc_rls_delay #(.W($bits(csample_t)), .D(4)) u_y_c19 (.clk, .in(samples_c15.y), .out(y_c19));
+
+  always_ff @(posedge clk) begin
+    fit_pair_c17 <= fit_pair;
+    for (int p = 0; p < 2; p++) begin
+      fit_four_c18[p] <= fit_four[p];
+      fit_last_c18[p] <= fit_pair_c17[p][2];
+    end
+    fit_c19  <= fit_six;
+    e_re_c20 <= e_op(y_c19.re, 34'(fit_c19[0]));
+    e_im_c20 <= e_op(y_c19.im, 34'(fit_c19[1]));
+  end
+
+  // P UPDATE AND TAP STEP PRODUCTS
+  // w_ij = k_i conj(pi18_j): real-type words take kr pr + ki pi, the
+  // imaginary parts ki pr - kr pi. The tap step of tap i is k_i e. Both
+  // differences are formed from two products, because k and e can sit at
+  // -2^17, whose negation does not fit 18 bits.
+  // Indexed by word position: p12i p22 p12r p02i p11 p02r p01i p01r p00
+  localparam int WORD_ROW  [9] = '{1, 2, 1, 0, 1, 0, 0, 0, 0};   // i
+  localparam int WORD_COL  [9] = '{2, 2, 2, 2, 1, 2, 1, 1, 0};   // j
+  localparam bit WORD_IMAG [9] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+
+  product_t [8:0] pu_a_c21, pu_b_c21;
+  product_t [5:0] t_a_c21, t_b_c21;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 9; w++) begin
+      int i, j;
+      i = WORD_ROW[w];
+      j = WORD_COL[w];
+      if (WORD_IMAG[w]) begin
+        pu_a_c21[w] <= k_c20[2*i+1] * pi18_c20[2*j];
+        pu_b_c21[w] <= k_c20[2*i] * pi18_c20[2*j+1];
+      end else begin
+        pu_a_c21[w] <= k_c20[2*i] * pi18_c20[2*j];
+        pu_b_c21[w] <= k_c20[2*i+1] * pi18_c20[2*j+1];
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      t_a_c21[tap_index(2*i)]   <= k_c20[2*i] * e_re_c20;
+      t_b_c21[tap_index(2*i)]   <= k_c20[2*i+1] * e_im_c20;
+      t_a_c21[tap_index(2*i+1)] <= k_c20[2*i] * e_im_c20;
+      t_b_c21[tap_index(2*i+1)] <= k_c20[2*i+1] * e_re_c20;
+    end
+  end
+
+  step_t [8:0] w_c22;
+  step_t [5:0] step_c22;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 9; w++)
+      w_c22[w] <= WORD_IMAG[w] ? 37'(pu_a_c21[w]) - 37'(pu_b_c21[w]) : 37'(pu_a_c21[w]) + 37'(pu_b_c21[w]);
+    for (int i = 0; i < 3; i++) begin
+      step_c22[tap_index(2*i)]   <= 37'(t_a_c21[tap_index(2*i)]) - 37'(t_b_c21[tap_index(2*i)]);
+      step_c22[tap_index(2*i+1)] <= 37'(t_a_c21[tap_index(2*i+1)]) + 37'(t_b_c21[tap_index(2*i+1)]);
+    end
+  end
+
+  // OLD P
+  // The state written in cycle 27 comes back for the update units in cycle
+  // 22 of the chain's next slot.
+  pstate_t          old_c22;
+  mword_t   [8:0]   old_c22_words, old_c23, old_c24;
+
+  jc_rls_delay #(.W($bits(pstate_t)), .D(23), .STYLE("block")) u_old_c22 (
+    .clk, .in(fresh_c27), .out(old_c22));
+
+  assign old_c22_words = old_c22;
+
+  always_ff @(posedge clk) begin
+    old_c23 <= old_c22_words;
+    old_c24 <= old_c23;
+  end
+
+  // SHIFTERS
+  // Amounts in cycle 21, values in 22, results registered in 23. A
+  // renormalization shifts the old words instead of w.
+  logic signed [7:0] p_amount, t_amount;
+  step_t    [8:0]    p_value;
+  shifted_t [8:0]    p_shifted, p_shifted_c24;
+  shifted_t [5:0]    t_shifted, t_shifted_c24;
+
+  assign p_amount = (late_c21.kind == SLOT_RENORM) ? -8'(late_c21.shift) : late_c21.p_shift;
+  assign t_amount = late_c21.t_shift;
+
+  always_comb
+    for (int w = 0; w < 9; w++)
+      p_value[w] = (late_c22.kind == SLOT_RENORM) ? step_t'(old_c22_words[w]) : w_c22[w];
+
+  for (genvar w = 0; w < 9; w++) begin : g_p_shift
+    jc_rls_shift u_shift (.clk, .value(p_value[w]), .amount(p_amount), .result(p_shifted[w]));
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_t_shift
+    jc_rls_shift u_shift (.clk, .value(step_c22[k]), .amount(t_amount), .result(t_shifted[k]));
+  end
+
+  always_ff @(posedge clk) begin
+    p_shifted_c24 <= p_shifted;
+    t_shifted_c24 <= t_shifted;
+  end
+
+  // P UPDATE
+  // Source words in cycle 24: the old word, or on a reset or lag move the
+  // word that takes its place. One add or subtract per word gives all
+  // cases: the renormalized word is 0 + shifted, an update is source -
+  // shifted, and other slots pass the source.
+  function automatic mword_t larger(input mword_t a, input mword_t b);
+    return (a > b) ? a : b;
+  endfunction
+
+  localparam mword_t DIAG_INIT = mword_t'(36'sd1 <<< 32);
+
+  mword_t larger_first_c24, larger_last_c24;   // max(p00, p11), max(p11, p22)
+
+  always_ff @(posedge clk) begin
+    larger_first_c24 <= larger(old_c23[P00], old_c23[P11]);
+    larger_last_c24  <= larger(old_c23[P11], old_c23[P22]);
+  end
+
+  mword_t [8:0] source;
+  logic         init, up, down, pre_run, pre_renorm;
+
+  always_comb begin
+    init = late_c24.kind == SLOT_INIT;
+    up   = late_c24.kind == SLOT_LAG_UP;
+    down = late_c24.kind == SLOT_LAG_DN;
+    source[P00]  = up ? old_c24[P11] : down ? larger_first_c24 : init ? DIAG_INIT : old_c24[P00];
+    source[P01R] = up ? old_c24[P12R] : (down || init) ? '0 : old_c24[P01R];
+    source[P01I] = up ? old_c24[P12I] : (down || init) ? '0 : old_c24[P01I];
+    source[P02R] = (up || down || init) ? '0 : old_c24[P02R];
+    source[P11]  = up ? old_c24[P22] : down ? old_c24[P00] : init ? DIAG_INIT : old_c24[P11];
+    source[P02I] = (up || down || init) ? '0 : old_c24[P02I];
+    source[P12R] = down ? old_c24[P01R] : (up || init) ? '0 : old_c24[P12R];
+    source[P22]  = up ? larger_last_c24 : down ? old_c24[P11] : init ? DIAG_INIT : old_c24[P22];
+    source[P12I] = down ? old_c24[P01I] : (up || init) ? '0 : old_c24[P12I];
+  end
+
+  assign pre_run    = late_c24.kind == SLOT_RUN;
+  assign pre_renorm = late_c24.kind == SLOT_RENORM;
+
+  wide_t [8:0] pre_a, pre_b, pre_sum, pre_c25;
+
+  for (genvar w = 0; w < 9; w++) begin : g_pre
+    assign pre_a[w] = pre_renorm ? '0 : wide_t'(source[w]);
+    assign pre_b[w] = (pre_run || pre_renorm) ? wide_t'(p_shifted_c24[w]) : '0;
+    jc_rls_add #(.W(40)) u_pre (.a(pre_a[w]), .b(pre_b[w]), .sub(pre_run), .sum(pre_sum[w]));
+  end
+
+  always_ff @(posedge clk)
+    pre_c25 <= pre_sum;
+
+  // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
+  // 25. The limits follow in cycle 26.
+  typedef logic signed [40:0] forgot_t;
+  forgot_t [8:0] forget_step, forgot_sum, forgot_c26;
+  logic          forget_on;
+
+  assign forget_on = runs(late_c25.kind) && late_c25.forget;
+
+  for (genvar w = 0; w < 9; w++) begin : g_forget
+    assign forget_step[w] = forget_on ? 41'(down_m(pre_c25[w], lambda_shift)) : '0;
+    jc_rls_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .sub(1'b0), .sum(forgot_sum[w]));
+  end
+
+  always_ff @(posedge clk)
+    forgot_c26 <= forgot_sum;
+
+  mword_t [8:0] fresh_next;
+
+  always_comb
+    for (int w = 0; w < 9; w++) begin
+      logic diag;
+      logic signed [40:0] v;
+      diag = w == P00 || w == P11 || w == P22;
+      v = forgot_c26[w];
+      if (runs(late_c26.kind) && diag && (v[40] || v == '0))
+        fresh_next[w] = mword_t'(1);
+      else if (runs(late_c26.kind) && v[40:35] != {6{v[40]}})
+        fresh_next[w] = {v[40], {35{!v[40]}}};
+      else
+        fresh_next[w] = mword_t'(v);
+    end
+
+  always_ff @(posedge clk)
+    fresh_c27 <= fresh_next;
+
+  // TAPS
+  // New taps in cycle 24, the lag move and clears in cycle 25, then two
+  // cycles to the tail in cycle 28.
+  function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
+    logic signed [XW:0] v;
+    v = (XW+1)'(h) + (XW+1)'(d);
+    if (v[XW:31] != {(XW-30){v[XW]}})
+      return {v[XW], {31{!v[XW]}}};
+    return v[31:0];
+  endfunction
+
+  tap_t [5:0] taps_old_c24, taps_sum_c25;
+  taps_t      taps_c25, taps_c26, taps_c27, taps_moved;
+
+  assign taps_old_c24 = taps_c24;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 6; k++)
+      taps_sum_c25[k] <= runs(late_c24.kind) ? tap_add(taps_old_c24[k], t_shifted_c24[k]) : taps_old_c24[k];
+  end
+
+  assign taps_c25 = taps_sum_c25;
+
+  always_comb begin
+    taps_moved = taps_c25;
+    case (late_c25.kind)
+      SLOT_INIT:
+        taps_moved = '0;
+      SLOT_LAG_UP: begin
+        taps_moved.h0r = taps_c25.h1r;  taps_moved.h0i = taps_c25.h1i;
+        taps_moved.h1r = taps_c25.h2r;  taps_moved.h1i = taps_c25.h2i;
+        taps_moved.h2r = '0;            taps_moved.h2i = '0;
+      end
+      SLOT_LAG_DN: begin
+        taps_moved.h1r = taps_c25.h0r;  taps_moved.h1i = taps_c25.h0i;
+        taps_moved.h2r = taps_c25.h1r;  taps_moved.h2i = taps_c25.h1i;
+        taps_moved.h0r = '0;            taps_moved.h0i = '0;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    taps_c26 <= taps_moved;
+    taps_c27 <= taps_c26;
+    taps_c28 <= taps_c27;
+  end
+
+  // REFERENCE SPECTRUM
+  // Products of u1 and u2 in cycle 24 and their pair sums in 25. The old
+  // sums come back in cycle 26, forget in 26 and take the pairs in 27.
+  typedef struct packed {
+    csample_t u1;
+    csample_t u2;
+    nsample_t n2i;
+  } lag_one_t;
+
+  lag_one_t lag_one_c24;
+
+  jc_rls_delay #(.W($bits(lag_one_t)), .D(9), .STYLE("lut")) u_lag_one_c24 (
+    .clk, .in({samples_c15.u[1], samples_c15.u[2], samples_c15.n2i}), .out(lag_one_c24));
+
+  // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
+  typedef logic signed [25:0] pair_t;
+
+  product_t [2:0][1:0] spec_c25;
+  pair_t    [2:0]      spec_pair_c26, spec_pair_c27;
+
+  always_ff @(posedge clk) begin
+    spec_c25[SW_W][0]  <= op(13'(lag_one_c24.u1.re)) * op(13'(lag_one_c24.u1.re));
+    spec_c25[SW_W][1]  <= op(13'(lag_one_c24.u1.im)) * op(13'(lag_one_c24.u1.im));
+    spec_c25[SW_CR][0] <= op(13'(lag_one_c24.u1.re)) * op(13'(lag_one_c24.u2.re));
+    spec_c25[SW_CR][1] <= op(13'(lag_one_c24.u1.im)) * op(13'(lag_one_c24.u2.im));
+    spec_c25[SW_CI][0] <= op(13'(lag_one_c24.u1.im)) * op(13'(lag_one_c24.u2.re));
+    spec_c25[SW_CI][1] <= op(13'(lag_one_c24.u1.re)) * op(lag_one_c24.n2i);
+    for (int s = 0; s < 3; s++)
+      spec_pair_c26[s] <= 26'(spec_c25[s][0]) + 26'(spec_c25[s][1]);
+    spec_pair_c27 <= spec_pair_c26;
+  end
+
+  spectrum_t       spec_old_c26, spec_c28;
+  sum_t [2:0]      spec_old, spec_drop, spec_kept, spec_kept_c27, spec_new;
+  logic [2:0]      spec_extra;
+
+  jc_rls_delay #(.W($bits(spectrum_t)), .D(26), .STYLE("block")) u_spec_c26 (
+    .clk, .in(spec_c28), .out(spec_old_c26));
+
+  assign spec_old   = spec_old_c26;
+  assign spec_extra = (lambda_shift < 5'd10) ? 3'd0 : (lambda_shift > 5'd16) ? 3'd6 : 3'(lambda_shift - 5'd10);
+
+  for (genvar s = 0; s < 3; s++) begin : g_spec
+    logic signed [31:0] high, dropped;
+    assign high         = spec_old[s][43:12];
+    assign dropped      = high >>> spec_extra;
+    assign spec_drop[s] = (runs(late_c26.kind) && late_c26.forget) ? sum_t'(dropped) : '0;
+    jc_rls_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]), .sub(1'b1), .sum(spec_kept[s]));
+    jc_rls_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(runs(kind_c27) ? WW'(spec_pair_c27[s]) : '0),
+                                     .sub(1'b0), .sum(spec_new[s]));
+  end
+
+  always_ff @(posedge clk) begin
+    spec_kept_c27 <= spec_kept;
+    spec_c28      <= (kind_c27 == SLOT_INIT) ? '0 : spectrum_t'(spec_new);
+  end
+
+  // TAIL STATE
+  // A group reads P in its phases 6 and 0, which are cycles 27 and 28 of
+  // its slot, and the taps and sums in phase 0. Taps and sums are one bus
+  // that every group reads in its own phase 0. P words of groups 0 and 1
+  // (p00 to p02i) are written in cycle 26 into one of three registers, so
+  // that neighbouring groups never share one, and the words of group 2 into
+  // a register per group in cycle 27, as in jc_rls_core.
+  localparam int COLOUR [7] = '{0, 1, 2, 0, 1, 2, 1};
+
+  typedef logic [6*MW-1:0] upper_t;   // p00 to p02i
+  typedef logic [3*MW-1:0] lower_t;   // p12r, p22, p12i
+
+  logic [2:0] ending;     // group in phase 5, in its slot's cycle 26
+  logic [2:0] closing;    // group in phase 6, cycle 27
+  upper_t     upper [3];
+  lower_t     lower [7];
+  upper_t     fresh_next_upper;
+
+  assign ending   = (phase0 >= 3'd5) ? phase0 - 3'd5 : phase0 + 3'd2;
+  assign closing  = taking;
+  assign fresh_next_upper = fresh_next[8:3];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++)
+      if (COLOUR[ending] == c)
+        upper[c] <= fresh_next_upper;
+    for (int g = 0; g < 7; g++)
+      if (closing == 3'(g))
+        lower[g] <= fresh_c27[3*MW-1:0];
+  end
+
+  for (genvar g = 0; g < 7; g++) begin : g_tail
+    assign tail_p[g]        = {upper[COLOUR[g]], lower[g]};
+    assign tail_taps[g]     = taps_c28;
+    assign tail_spectrum[g] = spec_c28;
+  end
+
+endmodule
