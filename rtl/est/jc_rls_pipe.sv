@@ -75,9 +75,9 @@ module jc_rls_pipe
 
   samples_t samples_c7, samples_c15;
 
-  jc_rls_delay #(.W($bits(samples_t)), .D(6), .STYLE("lut")) u_samples_c7 (
+  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(6), .STYLE("lut")) u_samples_c7 (
     .clk, .in(samples_c1), .out(samples_c7));
-  jc_rls_delay #(.W($bits(samples_t)), .D(8), .STYLE("lut")) u_samples_c15 (
+  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(8), .STYLE("lut")) u_samples_c15 (
     .clk, .in(samples_c7), .out(samples_c15));
 
   function automatic operand_t op(input logic signed [12:0] v);
@@ -96,8 +96,8 @@ module jc_rls_pipe
     forget_c1 <= !(bound <= 0 || 10'(diag_length_c0) > bound);
   end
 
-  jc_rls_delay #(.W($bits(slot_t)), .D(6)) u_slot_c6 (.clk, .in(slot_c0), .out(slot_c6));
-  jc_rls_delay #(.W(1), .D(5)) u_forget_c6 (.clk, .in(forget_c1), .out(forget_c6));
+  jc_rls_pipe_delay #(.W($bits(slot_t)), .D(6)) u_slot_c6 (.clk, .in(slot_c0), .out(slot_c6));
+  jc_rls_pipe_delay #(.W(1), .D(5)) u_forget_c6 (.clk, .in(forget_c1), .out(forget_c6));
 
   typedef struct packed {
     slot_kind_t        kind;
@@ -124,7 +124,7 @@ module jc_rls_pipe
     align_raw_c7    <= 9'sd38 - 9'(npi_c6) - 9'(slot_c6.exponent);
   end
 
-  jc_rls_delay #(.W($bits(late_t)), .D(14), .STYLE("lut")) u_late_c21 (.clk, .in(late_c7), .out(late_c21));
+  jc_rls_pipe_delay #(.W($bits(late_t)), .D(14), .STYLE("lut")) u_late_c21 (.clk, .in(late_c7), .out(late_c21));
 
   always_ff @(posedge clk) begin
     late_c22 <= late_c21;
@@ -325,7 +325,7 @@ module jc_rls_pipe
     gamma_c12 <= gamma_c11;
   end
 
-  jc_rls_delay #(.W(4), .D(7)) u_eg_c19 (.clk, .in(eg_c12), .out(eg_c19));
+  jc_rls_pipe_delay #(.W(4), .D(7)) u_eg_c19 (.clk, .in(eg_c12), .out(eg_c19));
 
   logic [16:0] mant;
   logic [16:0] mant_c13;
@@ -373,7 +373,7 @@ module jc_rls_pipe
   product_t [5:0] k_c19;
   operand_t [5:0] k_c20;
 
-  jc_rls_delay #(.W($bits(pi18_c7)), .D(11), .STYLE("lut")) u_pi18_c18 (
+  jc_rls_pipe_delay #(.W($bits(pi18_c7)), .D(11), .STYLE("lut")) u_pi18_c18 (
     .clk, .in(pi18_c7), .out(pi18_c18));
 
   always_ff @(posedge clk) begin
@@ -392,9 +392,9 @@ module jc_rls_pipe
   tap_t     [5:0]   taps_old_c14;
   operand_t [5:0]   h18_c15;
 
-  jc_rls_delay #(.W($bits(taps_t)), .D(14), .STYLE("lut")) u_taps_c14 (
+  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(14), .STYLE("lut")) u_taps_c14 (
     .clk, .in(taps_c28), .out(taps_c14));
-  jc_rls_delay #(.W($bits(taps_t)), .D(10), .STYLE("lut")) u_taps_c24 (
+  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(10), .STYLE("lut")) u_taps_c24 (
     .clk, .in(taps_c14), .out(taps_c24));
 
   assign taps_old_c14 = taps_c14;
@@ -436,7 +436,7 @@ module jc_rls_pipe
     jc_rls_add #(.W(32)) u_six (.a(fit_four_c18[p]), .b(fit_last_c18[p]), .sub(1'b0), .sum(fit_six[p]));
   end
 
-  jc_rls_delay #(.W($bits(csample_t)), .D(4)) u_y_c19 (.clk, .in(samples_c15.y), .out(y_c19));
+  jc_rls_pipe_delay #(.W($bits(csample_t)), .D(4)) u_y_c19 (.clk, .in(samples_c15.y), .out(y_c19));
 
   always_ff @(posedge clk) begin
     fit_pair_c17 <= fit_pair;
@@ -501,7 +501,7 @@ module jc_rls_pipe
   pstate_t          old_c22;
   mword_t   [8:0]   old_c22_words, old_c23, old_c24;
 
-  jc_rls_delay #(.W($bits(pstate_t)), .D(23), .STYLE("block")) u_old_c22 (
+  jc_rls_pipe_delay #(.W($bits(pstate_t)), .D(23), .STYLE("block")) u_old_c22 (
     .clk, .in(fresh_c27), .out(old_c22));
 
   assign old_c22_words = old_c22;
@@ -683,7 +683,7 @@ module jc_rls_pipe
 
   lag_one_t lag_one_c24;
 
-  jc_rls_delay #(.W($bits(lag_one_t)), .D(9), .STYLE("lut")) u_lag_one_c24 (
+  jc_rls_pipe_delay #(.W($bits(lag_one_t)), .D(9), .STYLE("lut")) u_lag_one_c24 (
     .clk, .in({samples_c15.u[1], samples_c15.u[2], samples_c15.n2i}), .out(lag_one_c24));
 
   // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
@@ -708,7 +708,7 @@ module jc_rls_pipe
   sum_t [2:0]      spec_old, spec_drop, spec_kept, spec_kept_c27, spec_new;
   logic [2:0]      spec_extra;
 
-  jc_rls_delay #(.W($bits(spectrum_t)), .D(26), .STYLE("block")) u_spec_c26 (
+  jc_rls_pipe_delay #(.W($bits(spectrum_t)), .D(26), .STYLE("block")) u_spec_c26 (
     .clk, .in(spec_c28), .out(spec_old_c26));
 
   assign spec_old   = spec_old_c26;

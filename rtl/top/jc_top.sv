@@ -132,6 +132,18 @@ module jc_top
   logic        [GROUPS-1:0]         group_rec_valid;
   logic        [GROUPS-1:0]         group_rec_ready;
 
+  // Groups 0 to 6 take turns on one pipelined RLS datapath, each a cycle
+  // after the last, and group 7 keeps its own core.
+  localparam int SHARED = 7;
+
+  logic                  [GROUPS-1:0][2:0] slot_phase;
+  jc_rls_pkg::slot_t     [GROUPS-1:0]      core_slot;
+  jc_rls_pkg::csample_t  [GROUPS-1:0][2:0] core_u;
+  jc_rls_pkg::csample_t  [GROUPS-1:0]      core_y;
+  jc_rls_pkg::pstate_t   [GROUPS-1:0]      core_tail_p;
+  jc_rls_pkg::taps_t     [GROUPS-1:0]      core_tail_taps;
+  jc_rls_pkg::spectrum_t [GROUPS-1:0]      core_tail_spectrum;
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     jc_group #(.GROUP(g)) group (
       .est_clk,
@@ -152,7 +164,7 @@ module jc_top
       .stat        (group_stat[g])
     );
 
-    jc_rls #(.GROUP(g)) rls (
+    jc_rls #(.GROUP(g), .SHARED_CORE(g < SHARED), .PHASE_OFFSET(g < SHARED ? g : 0)) rls (
       .est_clk,
       .est_rst_n,
       .job         (job[g]),
@@ -175,15 +187,37 @@ module jc_top
       .rec_ready   (group_rec_ready[g]),
       .cfg         (est_cfg),
       .stat        (est_stat[g]),
-      .slot_phase         (),
-      .core_slot          (),
-      .core_u             (),
-      .core_y             (),
-      .core_tail_p        ('0),
-      .core_tail_taps     ('0),
-      .core_tail_spectrum ('0)
+      .slot_phase         (slot_phase[g]),
+      .core_slot          (core_slot[g]),
+      .core_u             (core_u[g]),
+      .core_y             (core_y[g]),
+      .core_tail_p        (core_tail_p[g]),
+      .core_tail_taps     (core_tail_taps[g]),
+      .core_tail_spectrum (core_tail_spectrum[g])
     );
   end
+
+  // SHARED RLS PIPELINE
+  jc_rls_pipe rls_pipe (
+    .clk           (est_clk),
+    .phase0        (slot_phase[0]),
+    .slot          (core_slot[SHARED-1:0]),
+    .u             (core_u[SHARED-1:0]),
+    .y             (core_y[SHARED-1:0]),
+    .lambda_shift  (est_cfg.lambda_shift),
+    .p_bound_log2  (est_cfg.p_bound_log2),
+    .tail_p        (core_tail_p[SHARED-1:0]),
+    .tail_taps     (core_tail_taps[SHARED-1:0]),
+    .tail_spectrum (core_tail_spectrum[SHARED-1:0])
+  );
+
+  assign core_tail_p[GROUPS-1]        = '0;
+  assign core_tail_taps[GROUPS-1]     = '0;
+  assign core_tail_spectrum[GROUPS-1] = '0;
+
+  // Only group 0's phase is needed, and group 7's core signals stay inside it.
+  logic unused_core;
+  assign unused_core = ^{slot_phase[GROUPS-1:1], core_slot[GROUPS-1], core_u[GROUPS-1], core_y[GROUPS-1]};
 
   // RECORD COLLECTOR
   est_rec_t    rec;

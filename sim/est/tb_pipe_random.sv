@@ -1,5 +1,5 @@
 // Shared pipeline against seven jc_rls_core on random slot streams.
-module tb_pipe;
+module tb_pipe_random;
   import jc_rls_pkg::*;
 
   logic clk = 1'b0;

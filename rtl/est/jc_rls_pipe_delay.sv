@@ -1,5 +1,5 @@
 // Fixed delay of a word, in flip-flops, LUT RAM or block RAM.
-module jc_rls_delay #(
+module jc_rls_pipe_delay #(
   parameter int    W     = 8,
   parameter int    D     = 1,      // cycles, out(t) = in(t - D)
   parameter string STYLE = "ff"    // "ff", "lut" (D up to 33) or "block" (D from 3 to 33)

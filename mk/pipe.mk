@@ -1,0 +1,56 @@
+# SHARED RLS PIPELINE
+EST_PIPE_BUILD := $(BUILD)/pipe
+EST_PIPE_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_pipe_delay.sv \
+              rtl/est/jc_rls_pipe.sv
+EST_PIPE_SEED  := rtl/est/jc_rls_seed.hex
+
+# LINT
+# Verilator, then slang as the synthesis reads it. A copy with a five-bit
+# n_pi must fail.
+EST_PIPE_LINT = verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM sim/ecp5/ecp5.vlt $(EST_CELLS) \
+  $(1) --top-module jc_rls_pipe
+
+TESTS += lint-pipe
+test-lint-pipe:
+	@scripts/run_test lint-pipe 120 sh -c '$(call EST_PIPE_LINT,$(EST_PIPE_RTL)) && \
+	  TMPDIR=/tmp yosys -q -p "read_slang -v $(EST_LIB) $(EST_PIPE_RTL) --top jc_rls_pipe; hierarchy -check" && \
+	  mkdir -p $(EST_PIPE_BUILD)/bad && \
+	  sed "s/logic \[3:0\]           npi_next;/logic [4:0]           npi_next;/" rtl/est/jc_rls_pipe.sv \
+	    > $(EST_PIPE_BUILD)/bad/jc_rls_pipe.sv && ! cmp -s rtl/est/jc_rls_pipe.sv $(EST_PIPE_BUILD)/bad/jc_rls_pipe.sv && \
+	  { ! $(call EST_PIPE_LINT,$(filter-out rtl/est/jc_rls_pipe.sv,$(EST_PIPE_RTL)) $(EST_PIPE_BUILD)/bad/jc_rls_pipe.sv) \
+	      > $(EST_PIPE_BUILD)/bad/lint.log 2>&1; } && grep -m1 "Warning-WIDTH" $(EST_PIPE_BUILD)/bad/lint.log'
+
+# RANDOM SLOTS AGAINST SEVEN CORES
+EST_PIPE_TB := $(EST_PIPE_BUILD)/random/Vtb_pipe_random
+
+$(EST_PIPE_TB): sim/est/tb_pipe_random.sv $(EST_CELLS) $(EST_PIPE_RTL) rtl/est/jc_rls_recip.sv rtl/est/jc_rls_core.sv $(EST_PIPE_SEED)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_pipe_random -Mdir $(dir $@) \
+	  -CFLAGS -O1 $(abspath $(EST_CELLS) $(EST_PIPE_RTL) rtl/est/jc_rls_recip.sv rtl/est/jc_rls_core.sv sim/est/tb_pipe_random.sv) \
+	  -o Vtb_pipe_random > $(dir $@)build.log
+
+# Two seeds, one with forgetting never stopped, then a flipped P bit in the
+# reference, which must fail.
+TESTS += est-pipe-random
+test-est-pipe-random: $(EST_PIPE_TB)
+	@scripts/run_test est-pipe-random 300 sh -c '$(EST_PIPE_TB) +seed=1 +cycles=40000 | tee /dev/stderr | grep -q "^PASS" && \
+	  $(EST_PIPE_TB) +seed=2 +cycles=40000 +no_bound | tee /dev/stderr | grep -q "^PASS" && \
+	  $(EST_PIPE_TB) +seed=3 +cycles=4000 +fault | tee /dev/stderr | grep -q "^FAIL"'
+
+# OUT-OF-CONTEXT AREA AND TIMING
+EST_PIPE_OOC      := $(EST_PIPE_BUILD)/ooc
+EST_PIPE_OOC_FREQ ?= 123
+EST_PIPE_OOC_SEED ?= 1
+
+.PHONY: est-pipe-ooc est-pipe-synth
+est-pipe-synth: $(EST_PIPE_RTL) $(EST_PIPE_SEED)
+	@mkdir -p $(EST_PIPE_OOC)
+	TMPDIR=/tmp yosys -q -l $(EST_PIPE_OOC)/yosys.log -p "read_slang -v $(EST_LIB) $(EST_PIPE_RTL) --top jc_rls_pipe \
+	  -G SEED_FILE=\"$(EST_PIPE_SEED)\"; synth_ecp5 -top jc_rls_pipe -json $(EST_PIPE_OOC)/jc_rls_pipe.json; stat"
+
+est-pipe-ooc: est-pipe-synth
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(EST_PIPE_OOC_FREQ) --placer static \
+	  --seed $(EST_PIPE_OOC_SEED) --json $(EST_PIPE_OOC)/jc_rls_pipe.json --report $(EST_PIPE_OOC)/report-$(EST_PIPE_OOC_SEED).json \
+	  -l $(EST_PIPE_OOC)/nextpnr-$(EST_PIPE_OOC_SEED).log
+
+RELEASE += est-pipe-ooc
