@@ -1,0 +1,89 @@
+// Pipelined RLS datapath beside seven reference cores on the same inputs.
+module tb_pipe_top
+  import jc_rls_pkg::*;
+#(
+  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+) (
+  input  logic                     clk,
+  input  logic [2:0]               phase0,
+  input  slot_t     [6:0]          slot,
+  input  csample_t  [6:0][2:0]     u,
+  input  csample_t  [6:0]          y,
+  input  logic [4:0]               lambda_shift,
+  input  logic signed [5:0]        p_bound_log2,
+  input  logic [1:0]               plant,          // planted fault, 0 for none
+
+  output pstate_t   [6:0]          ref_p,
+  output taps_t     [6:0]          ref_taps,
+  output spectrum_t [6:0]          ref_spectrum,
+  output pstate_t   [6:0]          dut_p,
+  output taps_t     [6:0]          dut_taps,
+  output spectrum_t [6:0]          dut_spectrum
+);
+
+  // REFERENCE CORES
+  for (genvar g = 0; g < 7; g++) begin : g_ref
+    logic [2:0] phase;
+
+    assign phase = 3'((int'(phase0) + 7 - g) % 7);
+
+    jc_rls_core #(.SEED_FILE(SEED_FILE)) u_core (
+      .clk           (clk),
+      .phase         (phase),
+      .slot          (slot[g]),
+      .u             (u[g]),
+      .y             (y[g]),
+      .lambda_shift  (lambda_shift),
+      .p_bound_log2  (p_bound_log2),
+      .tail_p        (ref_p[g]),
+      .tail_taps     (ref_taps[g]),
+      .tail_spectrum (ref_spectrum[g])
+    );
+  end
+
+  // PLANTED FAULTS
+  // Fault 1 flips the lowest bit of group 3's real feedback. Fault 2 gives
+  // the pipeline group 5's inputs a cycle late, which only shows because the
+  // inputs change in every cycle.
+  slot_t          late_slot;
+  csample_t [2:0] late_u;
+  csample_t       late_y;
+
+  always_ff @(posedge clk) begin
+    late_slot <= slot[5];
+    late_u    <= u[5];
+    late_y    <= y[5];
+  end
+
+  slot_t     [6:0]      dut_slot;
+  csample_t  [6:0][2:0] dut_u;
+  csample_t  [6:0]      dut_y;
+
+  always_comb begin
+    dut_slot = slot;
+    dut_u    = u;
+    dut_y    = y;
+    if (plant == 2'd1)
+      dut_y[3].re[0] = !y[3].re[0];
+    if (plant == 2'd2) begin
+      dut_slot[5] = late_slot;
+      dut_u[5]    = late_u;
+      dut_y[5]    = late_y;
+    end
+  end
+
+  // PIPELINE
+  jc_rls_pipe #(.SEED_FILE(SEED_FILE)) u_pipe (
+    .clk           (clk),
+    .phase0        (phase0),
+    .slot          (dut_slot),
+    .u             (dut_u),
+    .y             (dut_y),
+    .lambda_shift  (lambda_shift),
+    .p_bound_log2  (p_bound_log2),
+    .tail_p        (dut_p),
+    .tail_taps     (dut_taps),
+    .tail_spectrum (dut_spectrum)
+  );
+
+endmodule
