@@ -27,7 +27,8 @@ PIPE_CYCLES ?= 2000000
 PIPE_CHECK = $(MAKE) --no-print-directory pipe-tb PIPE_RTL='$(PIPE_RTL)' && \
   $(PIPE_TB) cycles=$(PIPE_CYCLES) require=1 && \
   { ! $(PIPE_TB) cycles=60000 plant=1 > $(PIPE_DIR)/plant1.log; } && grep -q "^planted fault seen in group 3" $(PIPE_DIR)/plant1.log && \
-  { ! $(PIPE_TB) cycles=60000 plant=2 > $(PIPE_DIR)/plant2.log; } && grep -q "^planted fault seen in group 5" $(PIPE_DIR)/plant2.log
+  { ! $(PIPE_TB) cycles=60000 plant=2 > $(PIPE_DIR)/plant2.log; } && grep -q "^planted fault seen in group 5" $(PIPE_DIR)/plant2.log && \
+  { ! $(PIPE_TB) cycles=60000 plant=3 > $(PIPE_DIR)/plant3.log; } && grep -q "^planted fault seen in group 0" $(PIPE_DIR)/plant3.log
 
 PIPE_NAME ?= est-pipe-diff
 

@@ -1,8 +1,11 @@
 // Differential test of jc_rls_pipe against seven jc_rls_core on the same slots.
 //
-// Usage: tb_pipe [cycles=N] [seed=N] [plant=K] [live=1] [require=1] [stop=1]
+// Usage: tb_pipe [cycles=N] [seed=N] [plant=K] [live=1] [require=1] [stop=1] [arm=N]
 // plant=1 flips a feedback bit of group 3 into the pipeline, plant=2 gives it
-// group 5's inputs a cycle late. live=1 also changes the settings while
+// group 5's inputs a cycle late, plant=3 shows group 0's outputs a cycle late.
+// Comparison of a group starts once it has taken arm slots (8 by default,
+// when every chain's first INIT is on the tail), because neither design has
+// a reset and both start from random values. live=1 also changes the settings while
 // updates are in flight. require=1 fails the run when the stimulus misses a
 // case it must reach.
 
@@ -536,6 +539,7 @@ struct Options {
     bool live = false;
     bool require = false;
     bool stop = false;
+    int arm = 8;
 };
 
 // Settings of the epochs: the defaults, then settings that stop forgetting
@@ -753,8 +757,7 @@ int Bench::run()
                 streams_[g]->observe(taken_chain_[g], taken_slot_[g], p, settings_);
                 pending_[g] = false;
             }
-            // Every chain has had its first INIT on the tail from slot 8 on.
-            if (streams_[g]->taken() > 8 && (phase == 6 || phase == 0))
+            if (streams_[g]->taken() > options_.arm && (phase == 6 || phase == 0))
                 compare(g, phase);
         }
         if (options_.stop && errors_)
@@ -837,7 +840,7 @@ int Bench::run()
                                 field_errors_[g][i]);
             std::printf("\n");
         }
-        const int planted = options_.plant == 1 ? 3 : options_.plant == 2 ? 5 : -1;
+        const int planted = options_.plant == 1 ? 3 : options_.plant == 2 ? 5 : options_.plant == 3 ? 0 : -1;
         if (planted >= 0 && group_errors_[planted])
             std::printf("planted fault seen in group %d\n", planted);
         failures++;
@@ -873,6 +876,8 @@ int main(int argc, char** argv)
             options.require = value != 0;
         else if (key == "stop")
             options.stop = value != 0;
+        else if (key == "arm")
+            options.arm = int(value);
         else {
             std::fprintf(stderr, "unknown option %s\n", key.c_str());
             return 2;

@@ -44,7 +44,8 @@ module tb_pipe_top
   // PLANTED FAULTS
   // Fault 1 flips the lowest bit of group 3's real feedback. Fault 2 gives
   // the pipeline group 5's inputs a cycle late, which only shows because the
-  // inputs change in every cycle.
+  // inputs change in every cycle. Fault 3 shows group 0's pipeline outputs a
+  // cycle late.
   slot_t          late_slot;
   csample_t [2:0] late_u;
   csample_t       late_y;
@@ -73,6 +74,10 @@ module tb_pipe_top
   end
 
   // PIPELINE
+  pstate_t   [6:0] pipe_p;
+  taps_t     [6:0] pipe_taps;
+  spectrum_t [6:0] pipe_spectrum;
+
   jc_rls_pipe #(.SEED_FILE(SEED_FILE)) u_pipe (
     .clk           (clk),
     .phase0        (phase0),
@@ -81,9 +86,30 @@ module tb_pipe_top
     .y             (dut_y),
     .lambda_shift  (lambda_shift),
     .p_bound_log2  (p_bound_log2),
-    .tail_p        (dut_p),
-    .tail_taps     (dut_taps),
-    .tail_spectrum (dut_spectrum)
+    .tail_p        (pipe_p),
+    .tail_taps     (pipe_taps),
+    .tail_spectrum (pipe_spectrum)
   );
+
+  pstate_t   late_p;
+  taps_t     late_taps;
+  spectrum_t late_spectrum;
+
+  always_ff @(posedge clk) begin
+    late_p        <= pipe_p[0];
+    late_taps     <= pipe_taps[0];
+    late_spectrum <= pipe_spectrum[0];
+  end
+
+  always_comb begin
+    dut_p        = pipe_p;
+    dut_taps     = pipe_taps;
+    dut_spectrum = pipe_spectrum;
+    if (plant == 2'd3) begin
+      dut_p[0]        = late_p;
+      dut_taps[0]     = late_taps;
+      dut_spectrum[0] = late_spectrum;
+    end
+  end
 
 endmodule
