@@ -41,3 +41,17 @@ test-est-pipe-diff:
 .PHONY: est-pipe-standin
 est-pipe-standin:
 	@$(MAKE) --no-print-directory test-est-pipe-diff PIPE_RTL=sim/est/jc_rls_pipe_standin.sv PIPE_NAME=est-pipe-standin
+
+# LONG RUNS
+# Three more seeds at five times the length. The live run also changes the
+# settings while updates are in flight.
+.PHONY: est-pipe-long est-pipe-live
+est-pipe-long: pipe-tb
+	@for seed in 2 3 4; do $(PIPE_TB) cycles=10000000 seed=$$seed require=1 > $(PIPE_DIR)/long$$seed.log || \
+	  { tail -n 30 $(PIPE_DIR)/long$$seed.log; exit 1; }; tail -n 1 $(PIPE_DIR)/long$$seed.log; done
+
+est-pipe-live: pipe-tb
+	$(PIPE_TB) cycles=$(PIPE_CYCLES) seed=5 live=1 > $(PIPE_DIR)/live.log || { tail -n 30 $(PIPE_DIR)/live.log; exit 1; }
+	@tail -n 1 $(PIPE_DIR)/live.log
+
+RELEASE += est-pipe-long
