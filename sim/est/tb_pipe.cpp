@@ -559,6 +559,8 @@ public:
 private:
     void drive(int g, const Slot& slot);
     void compare(int g, int phase);
+    int64_t word(bool reference, int g, int index);
+    static std::string field_name(int index);
     void mismatch(int g, int phase, const char* group_name, const char* field, int64_t expected, int64_t got);
     Settings epoch_settings(int epoch);
 
@@ -579,6 +581,8 @@ private:
     int64_t field_errors_[GROUPS][P_WORDS + TAP_WORDS + SPECTRUM_WORDS] = {};
     int64_t stale_errors_ = 0;
     int64_t settings_cycle_ = 0;   // last change
+    int64_t last_run_ = -1000;
+    int64_t late_changes_ = 0;
 };
 
 Bench::Bench(const Options& options) : options_(options), random_(options.seed * 1000003 + 17)
@@ -631,10 +635,42 @@ void Bench::mismatch(int g, int phase, const char* group_name, const char* field
                     PRId64 "\n", chain, g, settings_.lambda_shift, settings_.p_bound_log2, settings_cycle_);
         std::printf("  last slots of the chain, oldest first (the last one was taken in the phase 6 just before):\n%s",
                     streams_[g]->describe(chain).c_str());
+        std::printf("  every compared word of the group in this cycle, expected and got:\n");
+        const int words = phase == 0 ? P_WORDS + TAP_WORDS + SPECTRUM_WORDS : P_WORDS;
+        for (int i = 0; i < words; i++) {
+            const int64_t expected_word = word(true, g, i), got_word = word(false, g, i);
+            std::printf("    %-14s %16" PRId64 " %16" PRId64 "%s\n", field_name(i).c_str(), expected_word, got_word,
+                        expected_word != got_word ? "  differs" : "");
+        }
     } else if (errors_ <= 20) {
         std::printf("MISMATCH group %d cycle %" PRId64 " phase %d field %s.%s expected %" PRId64 " got %" PRId64 "\n",
                     g, cycle_, phase, group_name, field, expected, got);
     }
+}
+
+std::string Bench::field_name(int index)
+{
+    if (index < P_WORDS)
+        return std::string("tail_p.") + P_NAME[index];
+    if (index < P_WORDS + TAP_WORDS)
+        return std::string("tail_taps.") + TAP_NAME[index - P_WORDS];
+    return std::string("tail_spectrum.") + SPECTRUM_NAME[index - P_WORDS - TAP_WORDS];
+}
+
+int64_t Bench::word(bool reference, int g, int index)
+{
+    if (index < P_WORDS) {
+        const int low = g * P_WORDS * P_BITS + (P_WORDS - 1 - index) * P_BITS;
+        return sext(get_bits(reference ? top_->ref_p : top_->dut_p, low, P_BITS), P_BITS);
+    }
+    index -= P_WORDS;
+    if (index < TAP_WORDS) {
+        const int low = g * TAP_WORDS * TAP_BITS + (TAP_WORDS - 1 - index) * TAP_BITS;
+        return sext(get_bits(reference ? top_->ref_taps : top_->dut_taps, low, TAP_BITS), TAP_BITS);
+    }
+    index -= TAP_WORDS;
+    const int low = g * SPECTRUM_WORDS * SPECTRUM_BITS + (SPECTRUM_WORDS - 1 - index) * SPECTRUM_BITS;
+    return sext(get_bits(reference ? top_->ref_spectrum : top_->dut_spectrum, low, SPECTRUM_BITS), SPECTRUM_BITS);
 }
 
 void Bench::compare(int g, int phase)
@@ -697,8 +733,14 @@ int Bench::run()
         // A new epoch's settings arrive while every group issues hold
         // rounds, unless live changes are asked for.
         const int64_t into = cycle_ % epoch_cycles;
-        const bool quiet = cycle_ >= epoch_cycles && (into < QUIET_AFTER || into >= epoch_cycles - QUIET_BEFORE);
+        const bool quiet = into >= epoch_cycles - QUIET_BEFORE || (cycle_ >= epoch_cycles && into < QUIET_AFTER);
         if (cycle_ > 0 && into == 0) {
+            // An update reads the settings up to about 30 cycles after its
+            // slot, so a quiet change needs the last RUN slot well before.
+            if (!options_.live && cycle_ - last_run_ < 40) {
+                std::printf("settings changed %" PRId64 " cycles after a RUN slot\n", cycle_ - last_run_);
+                late_changes_++;
+            }
             epoch++;
             settings_ = epoch_settings(epoch);
             settings_cycle_ = cycle_;
@@ -728,6 +770,8 @@ int Bench::run()
                 slot = streams_[g]->next(settings_, quiet);
                 taken_slot_[g] = slot;
                 pending_[g] = true;
+                if (slot.kind == RUN)
+                    last_run_ = cycle_;
             } else {
                 slot.kind = random_.below(8);
                 slot.exponent = random_.below(256) - 128;
@@ -823,6 +867,11 @@ int Bench::run()
                 std::printf("stimulus did not reach: %s\n", need.what);
                 failures++;
             }
+    }
+
+    if (late_changes_) {
+        std::printf("settings changed close to a RUN slot %" PRId64 " times\n", late_changes_);
+        failures++;
     }
 
     if (errors_) {
