@@ -1,6 +1,6 @@
 # PIPELINED RLS DATAPATH AGAINST SEVEN CORES
 PIPE_BUILD := $(BUILD)/pipetest
-PIPE_RTL   ?= $(wildcard rtl/est/jc_rls_pipe*.sv)
+PIPE_RTL   ?= rtl/est/jc_rls_pipe.sv rtl/est/jc_rls_delay.sv
 PIPE_REF   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
               rtl/est/jc_rls_core.sv
 PIPE_MODEL := model/src/signal/traffic.cpp model/src/signal/fft.cpp
@@ -15,7 +15,6 @@ PIPE_TB  = $(PIPE_DIR)/Vtb_pipe_top
 .PHONY: pipe-tb
 pipe-tb: $(PIPE_SRC)
 	@mkdir -p $(PIPE_DIR)
-	@test -n "$(PIPE_RTL)" || { echo "no pipeline source (rtl/est/jc_rls_pipe*.sv)"; exit 1; }
 	verilator --cc --exe --build -j 2 -Wno-fatal --x-initial unique --top-module tb_pipe_top \
 	  -GSEED_FILE='"$(PIPE_SEED)"' -Mdir $(PIPE_DIR) -CFLAGS "-O2 -std=c++17 -I$(abspath model/src)" \
 	  $(PIPE_REF) $(PIPE_RTL) sim/est/tb_pipe_top.sv $(abspath sim/est/tb_pipe.cpp) $(abspath $(PIPE_MODEL)) \
@@ -24,7 +23,7 @@ pipe-tb: $(PIPE_SRC)
 # The clean run must reach every stimulus case. Each planted fault must be
 # reported in its own group.
 PIPE_CYCLES ?= 2000000
-PIPE_CHECK = $(MAKE) --no-print-directory pipe-tb PIPE_RTL='$(PIPE_RTL)' && \
+PIPE_CHECK = $(MAKE) --no-print-directory pipe-tb PIPE_RTL="$(PIPE_RTL)" && \
   $(PIPE_TB) cycles=$(PIPE_CYCLES) require=1 && \
   { ! $(PIPE_TB) cycles=60000 plant=1 > $(PIPE_DIR)/plant1.log; } && grep -q "^planted fault seen in group 3" $(PIPE_DIR)/plant1.log && \
   { ! $(PIPE_TB) cycles=60000 plant=2 > $(PIPE_DIR)/plant2.log; } && grep -q "^planted fault seen in group 5" $(PIPE_DIR)/plant2.log && \
