@@ -1,6 +1,7 @@
 # SHARED RLS PIPELINE
 EST_PIPE_BUILD := $(BUILD)/pipe
 EST_PIPE_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_pipe_delay.sv \
+              rtl/est/jc_rls_pipe_add.sv \
               rtl/est/jc_rls_pipe.sv
 EST_PIPE_SEED  := rtl/est/jc_rls_seed.hex
 
@@ -26,6 +27,7 @@ EST_PIPE_TB := $(EST_PIPE_BUILD)/random/Vtb_pipe_random
 $(EST_PIPE_TB): sim/est/tb_pipe_random.sv $(EST_CELLS) $(EST_PIPE_RTL) rtl/est/jc_rls_recip.sv rtl/est/jc_rls_core.sv $(EST_PIPE_SEED)
 	@mkdir -p $(dir $@)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_pipe_random -Mdir $(dir $@) \
+	  -GSEED_FILE='"$(abspath $(EST_PIPE_SEED))"' \
 	  -CFLAGS -O1 $(abspath $(EST_CELLS) $(EST_PIPE_RTL) rtl/est/jc_rls_recip.sv rtl/est/jc_rls_core.sv sim/est/tb_pipe_random.sv) \
 	  -o Vtb_pipe_random > $(dir $@)build.log
 
@@ -33,9 +35,10 @@ $(EST_PIPE_TB): sim/est/tb_pipe_random.sv $(EST_CELLS) $(EST_PIPE_RTL) rtl/est/j
 # reference, which must fail.
 TESTS += est-pipe-random
 test-est-pipe-random: $(EST_PIPE_TB)
-	@scripts/run_test est-pipe-random 300 sh -c '$(EST_PIPE_TB) +seed=1 +cycles=40000 | tee /dev/stderr | grep -q "^PASS" && \
-	  $(EST_PIPE_TB) +seed=2 +cycles=40000 +no_bound | tee /dev/stderr | grep -q "^PASS" && \
-	  $(EST_PIPE_TB) +seed=3 +cycles=4000 +fault | tee /dev/stderr | grep -q "^FAIL"'
+	@scripts/run_test est-pipe-random 300 sh -c 'cd $(dir $(EST_PIPE_TB)) && \
+	  ./Vtb_pipe_random +seed=1 +cycles=40000 > seed1.log; grep -E "errors$$|^(PASS|FAIL)" seed1.log; grep -q "^PASS" seed1.log && \
+	  ./Vtb_pipe_random +seed=2 +cycles=40000 +no_bound > seed2.log; grep -E "errors$$|^(PASS|FAIL)" seed2.log; grep -q "^PASS" seed2.log && \
+	  ./Vtb_pipe_random +seed=3 +cycles=4000 +fault > fault.log; grep -E "errors$$|^(PASS|FAIL)" fault.log; grep -q "^FAIL" fault.log'
 
 # OUT-OF-CONTEXT AREA AND TIMING
 EST_PIPE_OOC      := $(EST_PIPE_BUILD)/ooc
@@ -54,3 +57,17 @@ est-pipe-ooc: est-pipe-synth
 	  -l $(EST_PIPE_OOC)/nextpnr-$(EST_PIPE_OOC_SEED).log
 
 RELEASE += est-pipe-ooc
+
+# GATED CARRY CHAIN AGAINST THE PLAIN SUM
+# Elaborated by Yosys and simulated with the carry cell model, as for the
+# adder test in mk/est.mk. fault=1 spoils the reference and must fail.
+EST_PIPE_ADD := $(EST_PIPE_BUILD)/add
+
+TESTS += est-pipe-add
+test-est-pipe-add:
+	@scripts/run_test est-pipe-add 120 sh -c 'mkdir -p $(EST_PIPE_ADD) && \
+	  TMPDIR=/tmp yosys -q -p "read_slang rtl/est/jc_rls_add.sv rtl/est/jc_rls_pipe_add.sv --top jc_rls_pipe_add \
+	    -G W=41; proc; opt_clean; write_verilog -noattr $(EST_PIPE_ADD)/elab.v" && \
+	  iverilog -g2012 -o $(EST_PIPE_ADD)/tb.vvp $(EST_CELLS) $(EST_PIPE_ADD)/elab.v sim/est/tb_pipe_add.sv && \
+	  vvp -n $(EST_PIPE_ADD)/tb.vvp | tee $(EST_PIPE_ADD)/good.out | grep -q "^PASS" && \
+	  vvp -n $(EST_PIPE_ADD)/tb.vvp +fault=1 | tee $(EST_PIPE_ADD)/bad.out | grep -q "^FAIL"'

@@ -75,9 +75,9 @@ module jc_rls_pipe
 
   samples_t samples_c7, samples_c15;
 
-  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(6), .STYLE("lut")) u_samples_c7 (
+  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(6)) u_samples_c7 (
     .clk, .in(samples_c1), .out(samples_c7));
-  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(8), .STYLE("lut")) u_samples_c15 (
+  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(8)) u_samples_c15 (
     .clk, .in(samples_c7), .out(samples_c15));
 
   function automatic operand_t op(input logic signed [12:0] v);
@@ -124,7 +124,7 @@ module jc_rls_pipe
     align_raw_c7    <= 9'sd38 - 9'(npi_c6) - 9'(slot_c6.exponent);
   end
 
-  jc_rls_pipe_delay #(.W($bits(late_t)), .D(14), .STYLE("lut")) u_late_c21 (.clk, .in(late_c7), .out(late_c21));
+  jc_rls_pipe_delay #(.W($bits(late_t)), .D(14)) u_late_c21 (.clk, .in(late_c7), .out(late_c21));
 
   always_ff @(posedge clk) begin
     late_c22 <= late_c21;
@@ -373,7 +373,7 @@ module jc_rls_pipe
   product_t [5:0] k_c19;
   operand_t [5:0] k_c20;
 
-  jc_rls_pipe_delay #(.W($bits(pi18_c7)), .D(11), .STYLE("lut")) u_pi18_c18 (
+  jc_rls_pipe_delay #(.W($bits(pi18_c7)), .D(11)) u_pi18_c18 (
     .clk, .in(pi18_c7), .out(pi18_c18));
 
   always_ff @(posedge clk) begin
@@ -540,10 +540,10 @@ module jc_rls_pipe
   end
 
   // P UPDATE
-  // Source words in cycle 24: the old word, or on a reset or lag move the
-  // word that takes its place. One add or subtract per word gives all
-  // cases: the renormalized word is 0 + shifted, an update is source -
-  // shifted, and other slots pass the source.
+  // Source words in cycle 24: the old word, zero in a renormalization, or on
+  // a reset or lag move the word that takes its place. One add or subtract
+  // per word gives all cases: the renormalized word is 0 + shifted, an
+  // update is source - shifted, and other slots pass the source.
   function automatic mword_t larger(input mword_t a, input mword_t b);
     return (a > b) ? a : b;
   endfunction
@@ -560,6 +560,9 @@ module jc_rls_pipe
   mword_t [8:0] source;
   logic         init, up, down, pre_run, pre_renorm;
 
+  assign pre_run    = late_c24.kind == SLOT_RUN;
+  assign pre_renorm = late_c24.kind == SLOT_RENORM;
+
   always_comb begin
     init = late_c24.kind == SLOT_INIT;
     up   = late_c24.kind == SLOT_LAG_UP;
@@ -573,17 +576,15 @@ module jc_rls_pipe
     source[P12R] = down ? old_c24[P01R] : (up || init) ? '0 : old_c24[P12R];
     source[P22]  = up ? larger_last_c24 : down ? old_c24[P11] : init ? DIAG_INIT : old_c24[P22];
     source[P12I] = down ? old_c24[P01I] : (up || init) ? '0 : old_c24[P12I];
+    if (pre_renorm)
+      source = '0;
   end
 
-  assign pre_run    = late_c24.kind == SLOT_RUN;
-  assign pre_renorm = late_c24.kind == SLOT_RENORM;
-
-  wide_t [8:0] pre_a, pre_b, pre_sum, pre_c25;
+  wide_t [8:0] pre_sum, pre_c25;
 
   for (genvar w = 0; w < 9; w++) begin : g_pre
-    assign pre_a[w] = pre_renorm ? '0 : wide_t'(source[w]);
-    assign pre_b[w] = (pre_run || pre_renorm) ? wide_t'(p_shifted_c24[w]) : '0;
-    jc_rls_add #(.W(40)) u_pre (.a(pre_a[w]), .b(pre_b[w]), .sub(pre_run), .sum(pre_sum[w]));
+    jc_rls_pipe_add #(.W(40)) u_pre (.a(wide_t'(source[w])), .b(wide_t'(p_shifted_c24[w])),
+                                     .enable(pre_run || pre_renorm), .sub(pre_run), .sum(pre_sum[w]));
   end
 
   always_ff @(posedge clk)
@@ -598,8 +599,9 @@ module jc_rls_pipe
   assign forget_on = runs(late_c25.kind) && late_c25.forget;
 
   for (genvar w = 0; w < 9; w++) begin : g_forget
-    assign forget_step[w] = forget_on ? 41'(down_m(pre_c25[w], lambda_shift)) : '0;
-    jc_rls_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .sub(1'b0), .sum(forgot_sum[w]));
+    assign forget_step[w] = 41'(down_m(pre_c25[w], lambda_shift));
+    jc_rls_pipe_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .enable(forget_on), .sub(1'b0),
+                                        .sum(forgot_sum[w]));
   end
 
   always_ff @(posedge clk)
@@ -683,7 +685,7 @@ module jc_rls_pipe
 
   lag_one_t lag_one_c24;
 
-  jc_rls_pipe_delay #(.W($bits(lag_one_t)), .D(9), .STYLE("lut")) u_lag_one_c24 (
+  jc_rls_pipe_delay #(.W($bits(lag_one_t)), .D(9)) u_lag_one_c24 (
     .clk, .in({samples_c15.u[1], samples_c15.u[2], samples_c15.n2i}), .out(lag_one_c24));
 
   // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
@@ -718,10 +720,12 @@ module jc_rls_pipe
     logic signed [31:0] high, dropped;
     assign high         = spec_old[s][43:12];
     assign dropped      = high >>> spec_extra;
-    assign spec_drop[s] = (runs(late_c26.kind) && late_c26.forget) ? sum_t'(dropped) : '0;
-    jc_rls_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]), .sub(1'b1), .sum(spec_kept[s]));
-    jc_rls_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(runs(kind_c27) ? WW'(spec_pair_c27[s]) : '0),
-                                     .sub(1'b0), .sum(spec_new[s]));
+    assign spec_drop[s] = sum_t'(dropped);
+    jc_rls_pipe_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]),
+                                             .enable(runs(late_c26.kind) && late_c26.forget), .sub(1'b1),
+                                             .sum(spec_kept[s]));
+    jc_rls_pipe_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(WW'(spec_pair_c27[s])), .enable(runs(kind_c27)),
+                                          .sub(1'b0), .sum(spec_new[s]));
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,9 @@
 // Shared pipeline against seven jc_rls_core on random slot streams.
-module tb_pipe_random;
+module tb_pipe_random
   import jc_rls_pkg::*;
+#(
+  parameter string SEED_FILE = "rtl/est/jc_rls_seed.hex"
+);
 
   logic clk = 1'b0;
   always #5 clk = !clk;
@@ -115,12 +118,12 @@ module tb_pipe_random;
   spectrum_t [6:0] core_spectrum, pipe_spectrum;
 
   for (genvar g = 0; g < 7; g++) begin : g_core
-    jc_rls_core #(.SEED_FILE("rtl/est/jc_rls_seed.hex")) core (
+    jc_rls_core #(.SEED_FILE(SEED_FILE)) core (
       .clk, .phase(phase[g]), .slot(slot[g]), .u(u[g]), .y(y[g]), .lambda_shift, .p_bound_log2,
       .tail_p(core_p[g]), .tail_taps(core_taps[g]), .tail_spectrum(core_spectrum[g]));
   end
 
-  jc_rls_pipe #(.SEED_FILE("rtl/est/jc_rls_seed.hex")) pipe (
+  jc_rls_pipe #(.SEED_FILE(SEED_FILE)) pipe (
     .clk, .phase0(phase[0]), .slot, .u, .y, .lambda_shift, .p_bound_log2,
     .tail_p(pipe_p), .tail_taps(pipe_taps), .tail_spectrum(pipe_spectrum));
 
