@@ -1,7 +1,7 @@
 # SHARED RLS PIPELINE
 EST_PIPE_BUILD := $(BUILD)/pipe
 EST_PIPE_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_pipe_delay.sv \
-              rtl/est/jc_rls_pipe_add.sv \
+              rtl/est/jc_rls_pipe_add.sv rtl/est/jc_rls_pipe_mul.sv \
               rtl/est/jc_rls_pipe.sv
 EST_PIPE_SEED  := rtl/est/jc_rls_seed.hex
 
@@ -71,3 +71,18 @@ test-est-pipe-add:
 	  iverilog -g2012 -o $(EST_PIPE_ADD)/tb.vvp $(EST_CELLS) $(EST_PIPE_ADD)/elab.v sim/est/tb_pipe_add.sv && \
 	  vvp -n $(EST_PIPE_ADD)/tb.vvp | tee $(EST_PIPE_ADD)/good.out | grep -q "^PASS" && \
 	  vvp -n $(EST_PIPE_ADD)/tb.vvp +fault=1 | tee $(EST_PIPE_ADD)/bad.out | grep -q "^FAIL"'
+
+# MULTIPLIER WITH REGISTERED OPERANDS
+# Elaborated by Yosys into the MULT18X18D cell and simulated with its model in
+# Icarus. fault=1 compares with the operands of the wrong edge and must fail.
+EST_PIPE_MUL := $(EST_PIPE_BUILD)/mul
+
+TESTS += est-pipe-mul
+test-est-pipe-mul:
+	@scripts/run_test est-pipe-mul 120 sh -c 'mkdir -p $(EST_PIPE_MUL) && \
+	  TMPDIR=/tmp yosys -q -p "read_slang -v $(EST_LIB) rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_pipe_mul.sv \
+	    --top jc_rls_pipe_mul; proc; opt_clean; write_verilog -noattr $(EST_PIPE_MUL)/elab.v" && \
+	  grep -q "MULT18X18D" $(EST_PIPE_MUL)/elab.v && \
+	  iverilog -g2012 -o $(EST_PIPE_MUL)/tb.vvp sim/ecp5/MULT18X18D.sv $(EST_PIPE_MUL)/elab.v sim/est/tb_pipe_mul.sv && \
+	  vvp -n $(EST_PIPE_MUL)/tb.vvp | tee $(EST_PIPE_MUL)/good.out | grep -q "^PASS" && \
+	  vvp -n $(EST_PIPE_MUL)/tb.vvp +fault=1 | tee $(EST_PIPE_MUL)/bad.out | grep -q "^FAIL"'

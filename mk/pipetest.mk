@@ -1,6 +1,6 @@
 # PIPELINED RLS DATAPATH AGAINST SEVEN CORES
 PIPE_BUILD := $(BUILD)/pipetest
-PIPE_RTL   ?= rtl/est/jc_rls_pipe.sv rtl/est/jc_rls_pipe_delay.sv rtl/est/jc_rls_pipe_add.sv
+PIPE_RTL   ?= $(wildcard rtl/est/jc_rls_pipe*.sv)
 PIPE_REF   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
               rtl/est/jc_rls_core.sv
 PIPE_MODEL := model/src/signal/traffic.cpp model/src/signal/fft.cpp

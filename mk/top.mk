@@ -45,7 +45,7 @@ test-pintest-bad: test-pintest
 
 # ECP5 PRIMITIVE MODELS
 # Each model has a unit test run in Verilator and in Icarus.
-ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F CCU2C
+ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F CCU2C MULT18X18D
 ECP5_SIM    := $(BUILD)/ecp5
 VERILATOR_SIM_FLAGS := --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 

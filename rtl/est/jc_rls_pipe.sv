@@ -19,7 +19,8 @@ module jc_rls_pipe
   // A slot is taken in the cycle before its cycle 0, and a name ending in
   // _cN holds the slot's value in its cycle N. Every chain comes back after
   // 28 cycles, so the state written for a slot in cycle 27 is the state that
-  // the chain's next slot reads in its cycle 0.
+  // the chain's next slot reads in its cycle 0. A product is read from its
+  // multiplier in the cycle after its operands are loaded.
 
   // Word positions in pstate_t, taps_t and spectrum_t read as arrays
   localparam int P00 = 8, P01R = 7, P01I = 6, P02R = 5, P11 = 4, P02I = 3, P12R = 2, P22 = 1, P12I = 0;
@@ -33,12 +34,38 @@ module jc_rls_pipe
     return kind == SLOT_RUN;
   endfunction
 
+  function automatic operand_t op(input logic signed [12:0] v);
+    return operand_t'(v);
+  endfunction
+
+  // SETTINGS
+  // Local copies keep the quasi-static settings off long routes. A change
+  // reaches the datapath a cycle later than the ports.
+  logic [4:0]        lambda_q;
+  logic signed [5:0] bound_log2_q;
+  logic signed [34:0] gamma_base;
+
+  always_ff @(posedge clk) begin
+    lambda_q     <= lambda_shift;
+    bound_log2_q <= p_bound_log2;
+    case (lambda_shift)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
+                gamma_base <= 35'sd131072 - 35'sd128;
+      5'd11:    gamma_base <= 35'sd131072 - 35'sd64;
+      5'd12:    gamma_base <= 35'sd131072 - 35'sd32;
+      5'd13:    gamma_base <= 35'sd131072 - 35'sd16;
+      5'd14:    gamma_base <= 35'sd131072 - 35'sd8;
+      5'd15:    gamma_base <= 35'sd131072 - 35'sd4;
+      default:  gamma_base <= 35'sd131072 - 35'sd2;
+    endcase
+  end
+
   // SLOT INTAKE
   // Group g is in phase 6 when phase0 is (6 + g) mod 7.
-  logic [2:0] taking;
-  slot_t      slot_c0;
+  logic [2:0]     taking;
+  slot_t          slot_c0;
   csample_t [2:0] u_c0;
-  csample_t   y_c0;
+  csample_t       y_c0;
 
   assign taking = (phase0 == 3'd6) ? 3'd0 : phase0 + 3'd1;
 
@@ -60,29 +87,24 @@ module jc_rls_pipe
     csample_t       y;
   } samples_t;
 
-  samples_t samples_c1;
-  nsample_t n0r_c1, n1r_c1;
+  samples_t samples_next, samples_c1, samples_c6, samples_c14;
+  nsample_t n0r_next, n1r_next;
 
-  always_ff @(posedge clk) begin
-    samples_c1.u   <= u_c0;
-    samples_c1.n0i <= -13'(u_c0[0].im);
-    samples_c1.n1i <= -13'(u_c0[1].im);
-    samples_c1.n2i <= -13'(u_c0[2].im);
-    samples_c1.y   <= y_c0;
-    n0r_c1         <= -13'(u_c0[0].re);
-    n1r_c1         <= -13'(u_c0[1].re);
+  always_comb begin
+    samples_next.u   = u_c0;
+    samples_next.n0i = -13'(u_c0[0].im);
+    samples_next.n1i = -13'(u_c0[1].im);
+    samples_next.n2i = -13'(u_c0[2].im);
+    samples_next.y   = y_c0;
+    n0r_next         = -13'(u_c0[0].re);
+    n1r_next         = -13'(u_c0[1].re);
   end
 
-  samples_t samples_c7, samples_c15;
+  always_ff @(posedge clk)
+    samples_c1 <= samples_next;
 
-  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(6)) u_samples_c7 (
-    .clk, .in(samples_c1), .out(samples_c7));
-  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(8)) u_samples_c15 (
-    .clk, .in(samples_c7), .out(samples_c15));
-
-  function automatic operand_t op(input logic signed [12:0] v);
-    return operand_t'(v);
-  endfunction
+  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(5)) u_samples_c6 (.clk, .in(samples_c1), .out(samples_c6));
+  jc_rls_pipe_delay #(.W($bits(samples_t)), .D(8)) u_samples_c14 (.clk, .in(samples_c6), .out(samples_c14));
 
   // CONTROL
   slot_t      slot_c6;
@@ -92,7 +114,7 @@ module jc_rls_pipe
   // Forgetting stops when a diagonal of the old P reaches 2^bound.
   always_ff @(posedge clk) begin
     logic signed [9:0] bound;
-    bound = 10'(p_bound_log2) + 10'sd34 - 10'(slot_c0.exponent);
+    bound = 10'(bound_log2_q) + 10'sd34 - 10'(slot_c0.exponent);
     forget_c1 <= !(bound <= 0 || 10'(diag_length_c0) > bound);
   end
 
@@ -107,9 +129,9 @@ module jc_rls_pipe
     logic signed [7:0] t_shift;   // tap step, n_pi + E - 15
   } late_t;
 
-  late_t             late_c7, late_c21, late_c22, late_c23, late_c24, late_c25;
+  late_t             late_c7, late_c20, late_c21, late_c22, late_c23, late_c24, late_c25;
   /* verilator lint_off UNUSEDSIGNAL */
-  late_t             late_c26;   // shift amounts end in cycle 21
+  late_t             late_c26;    // shift amounts end in cycle 20
   /* verilator lint_on UNUSEDSIGNAL */
   slot_kind_t        kind_c27;
   logic [3:0]        npi_c6;
@@ -124,9 +146,10 @@ module jc_rls_pipe
     align_raw_c7    <= 9'sd38 - 9'(npi_c6) - 9'(slot_c6.exponent);
   end
 
-  jc_rls_pipe_delay #(.W($bits(late_t)), .D(14)) u_late_c21 (.clk, .in(late_c7), .out(late_c21));
+  jc_rls_pipe_delay #(.W($bits(late_t)), .D(13)) u_late_c20 (.clk, .in(late_c7), .out(late_c20));
 
   always_ff @(posedge clk) begin
+    late_c21 <= late_c20;
     late_c22 <= late_c21;
     late_c23 <= late_c22;
     late_c24 <= late_c23;
@@ -139,7 +162,7 @@ module jc_rls_pipe
   // Step 1 on the state written in cycle 27 of the chain's last slot.
   pstate_t          fresh_c27;
   mword_t   [8:0]   fresh_words;
-  operand_t [8:0]   p18_c0, p18_c1;
+  operand_t [8:0]   p18_c0;
 
   assign fresh_words = fresh_c27;
 
@@ -147,7 +170,6 @@ module jc_rls_pipe
     logic [35:0] ored;
     for (int i = 0; i < 9; i++)
       p18_c0[i] <= p_op(fresh_words[i]);
-    p18_c1 <= p18_c0;
     ored = fresh_c27.p00 | fresh_c27.p11 | fresh_c27.p22;
     diag_length_c0 <= '0;
     for (int i = 0; i < 36; i++)
@@ -157,43 +179,48 @@ module jc_rls_pipe
 
   // P TIMES CONJUGATE REGRESSOR
   // Part k of pi is the sum of five products of a P word and a sample or
-  // negated sample. Parts are pi0r pi0i pi1r pi1i pi2r pi2i.
+  // negated sample, loaded in cycle 0. Parts are pi0r pi0i pi1r pi1i pi2r
+  // pi2i.
   operand_t s_u0r, s_u1r, s_u1i, s_u2r, s_u2i, s_n0r, s_n0i, s_n1r, s_n1i, s_n2i;
 
-  assign s_u0r = op(13'(samples_c1.u[0].re));
-  assign s_u1r = op(13'(samples_c1.u[1].re));
-  assign s_u1i = op(13'(samples_c1.u[1].im));
-  assign s_u2r = op(13'(samples_c1.u[2].re));
-  assign s_u2i = op(13'(samples_c1.u[2].im));
-  assign s_n0r = op(n0r_c1);
-  assign s_n0i = op(samples_c1.n0i);
-  assign s_n1r = op(n1r_c1);
-  assign s_n1i = op(samples_c1.n1i);
-  assign s_n2i = op(samples_c1.n2i);
+  assign s_u0r = op(13'(samples_next.u[0].re));
+  assign s_u1r = op(13'(samples_next.u[1].re));
+  assign s_u1i = op(13'(samples_next.u[1].im));
+  assign s_u2r = op(13'(samples_next.u[2].re));
+  assign s_u2i = op(13'(samples_next.u[2].im));
+  assign s_n0r = op(n0r_next);
+  assign s_n0i = op(samples_next.n0i);
+  assign s_n1r = op(n1r_next);
+  assign s_n1i = op(samples_next.n1i);
+  assign s_n2i = op(samples_next.n2i);
 
   operand_t [5:0][4:0] pv_p, pv_s;
 
   always_comb begin
-    pv_p[0] = {p18_c1[P02I], p18_c1[P02R], p18_c1[P01I], p18_c1[P01R], p18_c1[P00]};
+    pv_p[0] = {p18_c0[P02I], p18_c0[P02R], p18_c0[P01I], p18_c0[P01R], p18_c0[P00]};
     pv_s[0] = {s_u2i,        s_u2r,        s_u1i,        s_u1r,        s_u0r};
-    pv_p[1] = {p18_c1[P02R], p18_c1[P02I], p18_c1[P01R], p18_c1[P01I], p18_c1[P00]};
+    pv_p[1] = {p18_c0[P02R], p18_c0[P02I], p18_c0[P01R], p18_c0[P01I], p18_c0[P00]};
     pv_s[1] = {s_n2i,        s_u2r,        s_n1i,        s_u1r,        s_n0i};
-    pv_p[2] = {p18_c1[P12I], p18_c1[P12R], p18_c1[P11],  p18_c1[P01I], p18_c1[P01R]};
+    pv_p[2] = {p18_c0[P12I], p18_c0[P12R], p18_c0[P11],  p18_c0[P01I], p18_c0[P01R]};
     pv_s[2] = {s_u2i,        s_u2r,        s_u1r,        s_n0i,        s_u0r};
-    pv_p[3] = {p18_c1[P12R], p18_c1[P12I], p18_c1[P11],  p18_c1[P01R], p18_c1[P01I]};
+    pv_p[3] = {p18_c0[P12R], p18_c0[P12I], p18_c0[P11],  p18_c0[P01R], p18_c0[P01I]};
     pv_s[3] = {s_n2i,        s_u2r,        s_n1i,        s_n0i,        s_n0r};
-    pv_p[4] = {p18_c1[P22],  p18_c1[P12I], p18_c1[P12R], p18_c1[P02I], p18_c1[P02R]};
+    pv_p[4] = {p18_c0[P22],  p18_c0[P12I], p18_c0[P12R], p18_c0[P02I], p18_c0[P02R]};
     pv_s[4] = {s_u2r,        s_n1i,        s_u1r,        s_n0i,        s_u0r};
-    pv_p[5] = {p18_c1[P22],  p18_c1[P12R], p18_c1[P12I], p18_c1[P02R], p18_c1[P02I]};
+    pv_p[5] = {p18_c0[P22],  p18_c0[P12R], p18_c0[P12I], p18_c0[P02R], p18_c0[P02I]};
     pv_s[5] = {s_n2i,        s_n1i,        s_n1r,        s_n0i,        s_n0r};
   end
 
-  product_t [5:0][4:0] pv_c2;
+  product_t [5:0][4:0] pv_c1, pv_c2;
+
+  for (genvar k = 0; k < 6; k++) begin : g_pv
+    for (genvar j = 0; j < 5; j++) begin : g_term
+      jc_rls_pipe_mul u_mul (.clk, .a(pv_p[k][j]), .b(pv_s[k][j]), .product(pv_c1[k][j]));
+    end
+  end
 
   always_ff @(posedge clk)
-    for (int k = 0; k < 6; k++)
-      for (int j = 0; j < 5; j++)
-        pv_c2[k][j] <= pv_p[k][j] * pv_s[k][j];
+    pv_c2 <= pv_c1;
 
   // Five-term sums over three cycles. Each term is below 2^28, so 32-bit
   // sums are exact.
@@ -218,12 +245,12 @@ module jc_rls_pipe
     end
 
   // PI NORMALIZATION
-  // n_pi in cycle 5, the rounding in cycle 6. Each part has its own copy of
-  // n_pi, to keep the shift fan-out local.
+  // n_pi in cycle 5, the rounding in cycle 6 straight into the Q operands.
+  // Each part has its own copy of n_pi, to keep the shift fan-out local.
   logic [3:0]           npi_next;
   (* keep *) logic [3:0] npi_copy_c6 [6];
   part_t [5:0]          part_c6;
-  operand_t [5:0]       pi18_c7;
+  operand_t [5:0]       pi18_next, pi18_c7;
 
   always_comb begin
     logic [31:0] ored;
@@ -236,27 +263,30 @@ module jc_rls_pipe
         npi_next = 4'(b - 15);
   end
 
+  always_comb
+    for (int k = 0; k < 6; k++)
+      pi18_next[k] = pi_op(part_c6[k], npi_copy_c6[k]);
+
   always_ff @(posedge clk) begin
     npi_c6 <= npi_next;
     for (int k = 0; k < 6; k++)
       npi_copy_c6[k] <= npi_next;
     part_c6 <= part_c5;
-    for (int k = 0; k < 6; k++)
-      pi18_c7[k] <= pi_op(part_c6[k], npi_copy_c6[k]);
+    pi18_c7 <= pi18_next;
   end
 
   // QUADRATIC FORM
   // q = sum of Re(u_i pi18_i) in cycles 7 to 9, then gamma scaled by
   // 2^-(A-17) in cycle 10, as in jc_rls_core.
   operand_t [5:0] q_s;
-  product_t [5:0] q_c8;
+  product_t [5:0] q_c7, q_c8;
 
-  assign q_s = {op(samples_c7.n2i), op(13'(samples_c7.u[2].re)), op(samples_c7.n1i),
-                op(13'(samples_c7.u[1].re)), op(samples_c7.n0i), op(13'(samples_c7.u[0].re))};
+  assign q_s = {op(samples_c6.n2i), op(13'(samples_c6.u[2].re)), op(samples_c6.n1i),
+                op(13'(samples_c6.u[1].re)), op(samples_c6.n0i), op(13'(samples_c6.u[0].re))};
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < 6; k++)
-      q_c8[k] <= pi18_c7[k] * q_s[k];
+  for (genvar k = 0; k < 6; k++) begin : g_q
+    jc_rls_pipe_mul u_mul (.clk, .a(pi18_next[k]), .b(q_s[k]), .product(q_c7[k]));
+  end
 
   part_t [2:0] q_pair, q_pair_c9;
   part_t       q_four, q_six;
@@ -271,25 +301,13 @@ module jc_rls_pipe
   logic signed [33:0] quad_c10;
   logic               quad_up_c8, quad_up_c9, quad_up_c10;
   logic [5:0]         quad_down_c8, quad_down_c9, quad_down_c10;
-  logic signed [34:0] gamma_base;
   logic signed [34:0] quad_scaled;
   logic signed [34:0] gamma_c11;
-
-  always_comb
-    case (lambda_shift)
-      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
-                gamma_base = 35'sd131072 - 35'sd128;
-      5'd11:    gamma_base = 35'sd131072 - 35'sd64;
-      5'd12:    gamma_base = 35'sd131072 - 35'sd32;
-      5'd13:    gamma_base = 35'sd131072 - 35'sd16;
-      5'd14:    gamma_base = 35'sd131072 - 35'sd8;
-      5'd15:    gamma_base = 35'sd131072 - 35'sd4;
-      default:  gamma_base = 35'sd131072 - 35'sd2;
-    endcase
 
   assign quad_scaled = quad_up_c10 ? 35'(quad_c10) <<< 1 : 35'(quad_c10 >>> quad_down_c10);
 
   always_ff @(posedge clk) begin
+    q_c8          <= q_c7;
     q_pair_c9     <= q_pair;
     quad_c10      <= 34'(q_six);
     quad_up_c8    <= align_raw_c7 <= 9'sd16;
@@ -302,95 +320,95 @@ module jc_rls_pipe
   end
 
   // RECIPROCAL
-  // Leading one in cycle 11, mantissa and seed read in cycle 12, the two
-  // Newton products in cycles 14 and 16, r in cycle 17.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [34:0] gamma_c12;   // the mantissa is bits 23 to 0
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]         lead_c12;
-  logic               floor_c12;
-  logic signed [3:0]  eg_c12, eg_c19;
+  // Leading one, mantissa and seed address in cycle 11, the Newton products
+  // in cycles 13 and 15, r in cycle 16.
+  logic [2:0]        lead;
+  logic              floor_hit;
+  logic signed [3:0] eg_c12, eg_c18;
+  logic [16:0]       mant;
 
-  always_ff @(posedge clk) begin
-    logic [2:0] t;
-    t = '0;
+  always_comb begin
+    lead = '0;
     for (int b = 1; b < 8; b++)
       if (gamma_c11[16+b])
-        t = 3'(b);
+        lead = 3'(b);
     if (gamma_c11[34:24] != '0)
-      t = 3'd7;
-    floor_c12 <= gamma_c11[34] || gamma_c11[34:16] == '0;
-    lead_c12  <= t;
-    eg_c12    <= (gamma_c11[34] || gamma_c11[34:16] == '0) ? -4'sd1 : 4'(t) - 4'sd1;
-    gamma_c12 <= gamma_c11;
+      lead = 3'd7;
+    floor_hit = gamma_c11[34] || gamma_c11[34:16] == '0;
+    if (floor_hit)
+      mant = 17'h10000;
+    else
+      mant = 17'(gamma_c11[23:0] >> lead);
   end
 
-  jc_rls_pipe_delay #(.W(4), .D(7)) u_eg_c19 (.clk, .in(eg_c12), .out(eg_c19));
+  jc_rls_pipe_delay #(.W(4), .D(6)) u_eg_c18 (.clk, .in(eg_c12), .out(eg_c18));
 
-  logic [16:0] mant;
-  logic [16:0] mant_c13;
-  logic [15:0] seed_c13;
+  logic [16:0] mant_c12;
+  logic [15:0] seed_c12, seed_c13, seed_c14;
 
   (* ram_style = "block" *) logic [15:0] seed_rom [1024];
   initial $readmemh(SEED_FILE, seed_rom);
 
-  always_comb
-    if (floor_c12)
-      mant = 17'h10000;
-    else
-      mant = 17'(gamma_c12[23:0] >> lead_c12);
-
   // The seed address comes straight from the shifter, so the block RAM's own
   // address register is this stage's register.
   always_ff @(posedge clk) begin
-    seed_c13 <= seed_rom[mant[15:6]];
-    mant_c13 <= mant;
+    seed_c12 <= seed_rom[mant[15:6]];
+    mant_c12 <= mant;
+    eg_c12   <= floor_hit ? -4'sd1 : 4'(lead) - 4'sd1;
+    seed_c13 <= seed_c12;
+    seed_c14 <= seed_c13;
   end
 
-  operand_t n1_seed_c14, n1_mant_c14, n2_seed_c15, n2_seed_c16, n2_step_c16, r_c18;
-  product_t n1_c15, n2_c17;
+  // d = round(2^33 - g r0, 16), then r = round(r0 d, 16).
+  product_t n1_c13, n1_c14, n2_c15, n2_c16;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] n1_diff;   // d is bits 33 to 16
   logic signed [36:0] n2_round;  // r is bits 33 to 16
   /* verilator lint_on UNUSEDSIGNAL */
+  operand_t r_next;
 
-  assign n1_diff  = 37'sh2_0000_8000 - 37'(n1_c15);
-  assign n2_round = (37'(n2_c17) + 37'sh8000) >>> 16;
+  jc_rls_pipe_mul u_newton_1 (.clk, .a(operand_t'(seed_c12)), .b(operand_t'(mant_c12)), .product(n1_c13));
+
+  assign n1_diff = 37'sh2_0000_8000 - 37'(n1_c14);
+
+  jc_rls_pipe_mul u_newton_2 (.clk, .a(operand_t'(seed_c14)), .b(operand_t'(n1_diff[33:16])), .product(n2_c15));
+
+  assign n2_round = (37'(n2_c16) + 37'sh8000) >>> 16;
+  assign r_next   = operand_t'(n2_round);
 
   always_ff @(posedge clk) begin
-    n1_seed_c14 <= operand_t'(seed_c13);
-    n1_mant_c14 <= operand_t'(mant_c13);
-    n1_c15      <= n1_seed_c14 * n1_mant_c14;
-    n2_seed_c15 <= n1_seed_c14;
-    n2_seed_c16 <= n2_seed_c15;
-    n2_step_c16 <= operand_t'(n1_diff[33:16]);
-    n2_c17      <= n2_seed_c16 * n2_step_c16;
-    r_c18       <= operand_t'(n2_round);
+    n1_c14 <= n1_c13;
+    n2_c16 <= n2_c15;
   end
 
   // GAIN VECTOR
-  operand_t [5:0] pi18_c18, pi18_c19, pi18_c20;
-  product_t [5:0] k_c19;
-  operand_t [5:0] k_c20;
+  // Products in cycle 17, rounding in 18, and k is loaded into the P update
+  // and tap step multipliers in 19.
+  operand_t [5:0] pi18_c16, pi18_c17, pi18_c18, pi18_c19;
+  product_t [5:0] k_c17, k_c18;
+  operand_t [5:0] k_c19;
 
-  jc_rls_pipe_delay #(.W($bits(pi18_c7)), .D(11)) u_pi18_c18 (
-    .clk, .in(pi18_c7), .out(pi18_c18));
+  jc_rls_pipe_delay #(.W($bits(pi18_c7)), .D(9)) u_pi18_c16 (.clk, .in(pi18_c7), .out(pi18_c16));
+
+  for (genvar k = 0; k < 6; k++) begin : g_k
+    jc_rls_pipe_mul u_mul (.clk, .a(pi18_c16[k]), .b(r_next), .product(k_c17[k]));
+  end
 
   always_ff @(posedge clk) begin
+    pi18_c17 <= pi18_c16;
+    pi18_c18 <= pi18_c17;
     pi18_c19 <= pi18_c18;
-    pi18_c20 <= pi18_c19;
-    for (int k = 0; k < 6; k++) begin
-      k_c19[k] <= pi18_c18[k] * r_c18;
-      k_c20[k] <= k_op(k_c19[k], eg_c19);
-    end
+    k_c18    <= k_c17;
+    for (int k = 0; k < 6; k++)
+      k_c19[k] <= k_op(k_c18[k], eg_c18);
   end
 
   // A-PRIORI ERROR
-  // Taps of the chain's last slot, rounded in cycle 14, products in 15, the
-  // six-term sums in 16 to 18 and e in 19.
+  // Taps of the chain's last slot, rounded into the multipliers in cycle
+  // 14, products in 15, the six-term sums in 16 to 18 and e in 19.
   taps_t            taps_c14, taps_c24, taps_c28;
   tap_t     [5:0]   taps_old_c14;
-  operand_t [5:0]   h18_c15;
+  operand_t [5:0]   h18;
 
   jc_rls_pipe_delay #(.W($bits(taps_t)), .D(14), .STYLE("lut")) u_taps_c14 (
     .clk, .in(taps_c28), .out(taps_c14));
@@ -399,33 +417,32 @@ module jc_rls_pipe
 
   assign taps_old_c14 = taps_c14;
 
-  always_ff @(posedge clk)
+  always_comb
     for (int k = 0; k < 6; k++)
-      h18_c15[k] <= h_op(taps_old_c14[tap_index(k)]);
+      h18[k] = h_op(taps_old_c14[tap_index(k)]);
 
   // h18 parts are h0r h0i h1r h1i h2r h2i
-  operand_t [1:0][5:0] fit_h, fit_s;
-  product_t [1:0][5:0] fit_c16;
+  operand_t [1:0][5:0] fit_s;
+  product_t [1:0][5:0] fit_c15, fit_c16;
 
   always_comb begin
-    fit_h[0] = {h18_c15[5], h18_c15[4], h18_c15[3], h18_c15[2], h18_c15[1], h18_c15[0]};
-    fit_s[0] = {op(samples_c15.n2i), op(13'(samples_c15.u[2].re)), op(samples_c15.n1i),
-                op(13'(samples_c15.u[1].re)), op(samples_c15.n0i), op(13'(samples_c15.u[0].re))};
-    fit_h[1] = {h18_c15[5], h18_c15[4], h18_c15[3], h18_c15[2], h18_c15[1], h18_c15[0]};
-    fit_s[1] = {op(13'(samples_c15.u[2].re)), op(13'(samples_c15.u[2].im)), op(13'(samples_c15.u[1].re)),
-                op(13'(samples_c15.u[1].im)), op(13'(samples_c15.u[0].re)), op(13'(samples_c15.u[0].im))};
+    fit_s[0] = {op(samples_c14.n2i), op(13'(samples_c14.u[2].re)), op(samples_c14.n1i),
+                op(13'(samples_c14.u[1].re)), op(samples_c14.n0i), op(13'(samples_c14.u[0].re))};
+    fit_s[1] = {op(13'(samples_c14.u[2].re)), op(13'(samples_c14.u[2].im)), op(13'(samples_c14.u[1].re)),
+                op(13'(samples_c14.u[1].im)), op(13'(samples_c14.u[0].re)), op(13'(samples_c14.u[0].im))};
   end
 
-  always_ff @(posedge clk)
-    for (int p = 0; p < 2; p++)
-      for (int k = 0; k < 6; k++)
-        fit_c16[p][k] <= fit_h[p][k] * fit_s[p][k];
+  for (genvar p = 0; p < 2; p++) begin : g_fit_mul
+    for (genvar k = 0; k < 6; k++) begin : g_term
+      jc_rls_pipe_mul u_mul (.clk, .a(h18[k]), .b(fit_s[p][k]), .product(fit_c15[p][k]));
+    end
+  end
 
   part_t [1:0][2:0] fit_pair, fit_pair_c17;
   part_t [1:0]      fit_four, fit_four_c18, fit_last_c18, fit_six;
   csample_t         y_c19;
   part_t [1:0]      fit_c19;
-  operand_t         e_re_c20, e_im_c20;
+  operand_t         e_re, e_im;
 
   for (genvar p = 0; p < 2; p++) begin : g_fit
     for (genvar i = 0; i < 3; i++) begin : g_pair
@@ -436,51 +453,63 @@ module jc_rls_pipe
     jc_rls_add #(.W(32)) u_six (.a(fit_four_c18[p]), .b(fit_last_c18[p]), .sub(1'b0), .sum(fit_six[p]));
   end
 
-  jc_rls_pipe_delay #(.W($bits(csample_t)), .D(4)) u_y_c19 (.clk, .in(samples_c15.y), .out(y_c19));
+  jc_rls_pipe_delay #(.W($bits(csample_t)), .D(5)) u_y_c19 (.clk, .in(samples_c14.y), .out(y_c19));
+
+  assign e_re = e_op(y_c19.re, 34'(fit_c19[0]));
+  assign e_im = e_op(y_c19.im, 34'(fit_c19[1]));
 
   always_ff @(posedge clk) begin
+    fit_c16      <= fit_c15;
     fit_pair_c17 <= fit_pair;
     for (int p = 0; p < 2; p++) begin
       fit_four_c18[p] <= fit_four[p];
       fit_last_c18[p] <= fit_pair_c17[p][2];
     end
-    fit_c19  <= fit_six;
-    e_re_c20 <= e_op(y_c19.re, 34'(fit_c19[0]));
-    e_im_c20 <= e_op(y_c19.im, 34'(fit_c19[1]));
+    fit_c19 <= fit_six;
   end
 
   // P UPDATE AND TAP STEP PRODUCTS
-  // w_ij = k_i conj(pi18_j): real-type words take kr pr + ki pi, the
-  // imaginary parts ki pr - kr pi. The tap step of tap i is k_i e. Both
-  // differences are formed from two products, because k and e can sit at
-  // -2^17, whose negation does not fit 18 bits.
+  // Loaded in cycle 19. w_ij = k_i conj(pi18_j): real-type words take
+  // kr pr + ki pi, the imaginary parts ki pr - kr pi. The tap step of tap i
+  // is k_i e. Both differences are formed from two products, because k and
+  // e can sit at -2^17, whose negation does not fit 18 bits.
+
   // Indexed by word position: p12i p22 p12r p02i p11 p02r p01i p01r p00
   localparam int WORD_ROW  [9] = '{1, 2, 1, 0, 1, 0, 0, 0, 0};   // i
   localparam int WORD_COL  [9] = '{2, 2, 2, 2, 1, 2, 1, 1, 0};   // j
   localparam bit WORD_IMAG [9] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
 
-  product_t [8:0] pu_a_c21, pu_b_c21;
-  product_t [5:0] t_a_c21, t_b_c21;
+  product_t [8:0] pu_a_c20, pu_b_c20, pu_a_c21, pu_b_c21;
+  product_t [5:0] t_a_c20, t_b_c20, t_a_c21, t_b_c21;
+
+  for (genvar w = 0; w < 9; w++) begin : g_pu
+    localparam int I = WORD_ROW[w];
+    localparam int J = WORD_COL[w];
+
+    if (WORD_IMAG[w]) begin : g_imag
+      jc_rls_pipe_mul u_mul_a (.clk, .a(k_c19[2*I+1]), .b(pi18_c19[2*J]), .product(pu_a_c20[w]));
+      jc_rls_pipe_mul u_mul_b (.clk, .a(k_c19[2*I]), .b(pi18_c19[2*J+1]), .product(pu_b_c20[w]));
+    end else begin : g_real
+      jc_rls_pipe_mul u_mul_a (.clk, .a(k_c19[2*I]), .b(pi18_c19[2*J]), .product(pu_a_c20[w]));
+      jc_rls_pipe_mul u_mul_b (.clk, .a(k_c19[2*I+1]), .b(pi18_c19[2*J+1]), .product(pu_b_c20[w]));
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_t
+    localparam int RE = 5 - 2 * i;   // tap_index(2i)
+    localparam int IM = 4 - 2 * i;   // tap_index(2i+1)
+
+    jc_rls_pipe_mul u_mul_re_a (.clk, .a(k_c19[2*i]), .b(e_re), .product(t_a_c20[RE]));
+    jc_rls_pipe_mul u_mul_re_b (.clk, .a(k_c19[2*i+1]), .b(e_im), .product(t_b_c20[RE]));
+    jc_rls_pipe_mul u_mul_im_a (.clk, .a(k_c19[2*i]), .b(e_im), .product(t_a_c20[IM]));
+    jc_rls_pipe_mul u_mul_im_b (.clk, .a(k_c19[2*i+1]), .b(e_re), .product(t_b_c20[IM]));
+  end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < 9; w++) begin
-      int i, j;
-      i = WORD_ROW[w];
-      j = WORD_COL[w];
-      if (WORD_IMAG[w]) begin
-        pu_a_c21[w] <= k_c20[2*i+1] * pi18_c20[2*j];
-        pu_b_c21[w] <= k_c20[2*i] * pi18_c20[2*j+1];
-      end else begin
-        pu_a_c21[w] <= k_c20[2*i] * pi18_c20[2*j];
-        pu_b_c21[w] <= k_c20[2*i+1] * pi18_c20[2*j+1];
-      end
-    end
-    for (int i = 0; i < 3; i++) begin
-      t_a_c21[tap_index(2*i)]   <= k_c20[2*i] * e_re_c20;
-      t_b_c21[tap_index(2*i)]   <= k_c20[2*i+1] * e_im_c20;
-      t_a_c21[tap_index(2*i+1)] <= k_c20[2*i] * e_im_c20;
-      t_b_c21[tap_index(2*i+1)] <= k_c20[2*i+1] * e_re_c20;
-    end
+    pu_a_c21 <= pu_a_c20;
+    pu_b_c21 <= pu_b_c20;
+    t_a_c21  <= t_a_c20;
+    t_b_c21  <= t_b_c20;
   end
 
   step_t [8:0] w_c22;
@@ -513,25 +542,35 @@ module jc_rls_pipe
 
   // SHIFTERS
   // Amounts in cycle 21, values in 22, results registered in 23. A
-  // renormalization shifts the old words instead of w.
-  logic signed [7:0] p_amount, t_amount;
-  step_t    [8:0]    p_value;
-  shifted_t [8:0]    p_shifted, p_shifted_c24;
-  shifted_t [5:0]    t_shifted, t_shifted_c24;
+  // renormalization shifts the old words instead of w. Every shifter and
+  // every word of the update below decodes its own copy of the slot's
+  // controls, to keep their fan-out local.
+  (* keep *) logic signed [7:0] p_amount_c21 [9];
+  (* keep *) logic signed [7:0] t_amount_c21 [6];
+  (* keep *) logic              renorm_c22 [9];
+  step_t    [8:0]               p_value;
+  shifted_t [8:0]               p_shifted, p_shifted_c24;
+  shifted_t [5:0]               t_shifted, t_shifted_c24;
 
-  assign p_amount = (late_c21.kind == SLOT_RENORM) ? -8'(late_c21.shift) : late_c21.p_shift;
-  assign t_amount = late_c21.t_shift;
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 9; w++) begin
+      p_amount_c21[w] <= (late_c20.kind == SLOT_RENORM) ? -8'(late_c20.shift) : late_c20.p_shift;
+      renorm_c22[w]   <= late_c21.kind == SLOT_RENORM;
+    end
+    for (int k = 0; k < 6; k++)
+      t_amount_c21[k] <= late_c20.t_shift;
+  end
 
   always_comb
     for (int w = 0; w < 9; w++)
-      p_value[w] = (late_c22.kind == SLOT_RENORM) ? step_t'(old_c22_words[w]) : w_c22[w];
+      p_value[w] = renorm_c22[w] ? step_t'(old_c22_words[w]) : w_c22[w];
 
   for (genvar w = 0; w < 9; w++) begin : g_p_shift
-    jc_rls_shift u_shift (.clk, .value(p_value[w]), .amount(p_amount), .result(p_shifted[w]));
+    jc_rls_shift u_shift (.clk, .value(p_value[w]), .amount(p_amount_c21[w]), .result(p_shifted[w]));
   end
 
   for (genvar k = 0; k < 6; k++) begin : g_t_shift
-    jc_rls_shift u_shift (.clk, .value(step_c22[k]), .amount(t_amount), .result(t_shifted[k]));
+    jc_rls_shift u_shift (.clk, .value(step_c22[k]), .amount(t_amount_c21[k]), .result(t_shifted[k]));
   end
 
   always_ff @(posedge clk) begin
@@ -551,40 +590,45 @@ module jc_rls_pipe
   localparam mword_t DIAG_INIT = mword_t'(36'sd1 <<< 32);
 
   mword_t larger_first_c24, larger_last_c24;   // max(p00, p11), max(p11, p22)
+  (* keep *) slot_kind_t kind_c24 [9];
 
   always_ff @(posedge clk) begin
     larger_first_c24 <= larger(old_c23[P00], old_c23[P11]);
     larger_last_c24  <= larger(old_c23[P11], old_c23[P22]);
+    for (int w = 0; w < 9; w++)
+      kind_c24[w] <= late_c23.kind;
   end
 
   mword_t [8:0] source;
-  logic         init, up, down, pre_run, pre_renorm;
-
-  assign pre_run    = late_c24.kind == SLOT_RUN;
-  assign pre_renorm = late_c24.kind == SLOT_RENORM;
+  logic   [8:0] init, up, down, pre_run, pre_renorm;
 
   always_comb begin
-    init = late_c24.kind == SLOT_INIT;
-    up   = late_c24.kind == SLOT_LAG_UP;
-    down = late_c24.kind == SLOT_LAG_DN;
-    source[P00]  = up ? old_c24[P11] : down ? larger_first_c24 : init ? DIAG_INIT : old_c24[P00];
-    source[P01R] = up ? old_c24[P12R] : (down || init) ? '0 : old_c24[P01R];
-    source[P01I] = up ? old_c24[P12I] : (down || init) ? '0 : old_c24[P01I];
-    source[P02R] = (up || down || init) ? '0 : old_c24[P02R];
-    source[P11]  = up ? old_c24[P22] : down ? old_c24[P00] : init ? DIAG_INIT : old_c24[P11];
-    source[P02I] = (up || down || init) ? '0 : old_c24[P02I];
-    source[P12R] = down ? old_c24[P01R] : (up || init) ? '0 : old_c24[P12R];
-    source[P22]  = up ? larger_last_c24 : down ? old_c24[P11] : init ? DIAG_INIT : old_c24[P22];
-    source[P12I] = down ? old_c24[P01I] : (up || init) ? '0 : old_c24[P12I];
-    if (pre_renorm)
-      source = '0;
+    for (int w = 0; w < 9; w++) begin
+      init[w]       = kind_c24[w] == SLOT_INIT;
+      up[w]         = kind_c24[w] == SLOT_LAG_UP;
+      down[w]       = kind_c24[w] == SLOT_LAG_DN;
+      pre_run[w]    = kind_c24[w] == SLOT_RUN;
+      pre_renorm[w] = kind_c24[w] == SLOT_RENORM;
+    end
+    source[P00]  = up[P00] ? old_c24[P11] : down[P00] ? larger_first_c24 : init[P00] ? DIAG_INIT : old_c24[P00];
+    source[P01R] = up[P01R] ? old_c24[P12R] : (down[P01R] || init[P01R]) ? '0 : old_c24[P01R];
+    source[P01I] = up[P01I] ? old_c24[P12I] : (down[P01I] || init[P01I]) ? '0 : old_c24[P01I];
+    source[P02R] = (up[P02R] || down[P02R] || init[P02R]) ? '0 : old_c24[P02R];
+    source[P11]  = up[P11] ? old_c24[P22] : down[P11] ? old_c24[P00] : init[P11] ? DIAG_INIT : old_c24[P11];
+    source[P02I] = (up[P02I] || down[P02I] || init[P02I]) ? '0 : old_c24[P02I];
+    source[P12R] = down[P12R] ? old_c24[P01R] : (up[P12R] || init[P12R]) ? '0 : old_c24[P12R];
+    source[P22]  = up[P22] ? larger_last_c24 : down[P22] ? old_c24[P11] : init[P22] ? DIAG_INIT : old_c24[P22];
+    source[P12I] = down[P12I] ? old_c24[P01I] : (up[P12I] || init[P12I]) ? '0 : old_c24[P12I];
+    for (int w = 0; w < 9; w++)
+      if (pre_renorm[w])
+        source[w] = '0;
   end
 
   wide_t [8:0] pre_sum, pre_c25;
 
   for (genvar w = 0; w < 9; w++) begin : g_pre
     jc_rls_pipe_add #(.W(40)) u_pre (.a(wide_t'(source[w])), .b(wide_t'(p_shifted_c24[w])),
-                                     .enable(pre_run || pre_renorm), .sub(pre_run), .sum(pre_sum[w]));
+                                     .enable(pre_run[w] || pre_renorm[w]), .sub(pre_run[w]), .sum(pre_sum[w]));
   end
 
   always_ff @(posedge clk)
@@ -593,14 +637,21 @@ module jc_rls_pipe
   // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
   // 25. The limits follow in cycle 26.
   typedef logic signed [40:0] forgot_t;
-  forgot_t [8:0] forget_step, forgot_sum, forgot_c26;
-  logic          forget_on;
+  forgot_t [8:0]         forget_step, forgot_sum, forgot_c26;
+  (* keep *) logic       forget_c25 [9];
+  (* keep *) logic [4:0] lambda_c25 [9];
+  (* keep *) logic       run_c26 [9];
 
-  assign forget_on = runs(late_c25.kind) && late_c25.forget;
+  always_ff @(posedge clk)
+    for (int w = 0; w < 9; w++) begin
+      forget_c25[w] <= runs(late_c24.kind) && late_c24.forget;
+      lambda_c25[w] <= lambda_q;
+      run_c26[w]    <= runs(late_c25.kind);
+    end
 
   for (genvar w = 0; w < 9; w++) begin : g_forget
-    assign forget_step[w] = 41'(down_m(pre_c25[w], lambda_shift));
-    jc_rls_pipe_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .enable(forget_on), .sub(1'b0),
+    assign forget_step[w] = 41'(down_m(pre_c25[w], lambda_c25[w]));
+    jc_rls_pipe_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .enable(forget_c25[w]), .sub(1'b0),
                                         .sum(forgot_sum[w]));
   end
 
@@ -615,9 +666,9 @@ module jc_rls_pipe
       logic signed [40:0] v;
       diag = w == P00 || w == P11 || w == P22;
       v = forgot_c26[w];
-      if (runs(late_c26.kind) && diag && (v[40] || v == '0))
+      if (run_c26[w] && diag && (v[40] || v == '0))
         fresh_next[w] = mword_t'(1);
-      else if (runs(late_c26.kind) && v[40:35] != {6{v[40]}})
+      else if (run_c26[w] && v[40:35] != {6{v[40]}})
         fresh_next[w] = {v[40], {35{!v[40]}}};
       else
         fresh_next[w] = mword_t'(v);
@@ -637,33 +688,43 @@ module jc_rls_pipe
     return v[31:0];
   endfunction
 
-  tap_t [5:0] taps_old_c24, taps_sum_c25;
-  taps_t      taps_c25, taps_c26, taps_c27, taps_moved;
+  tap_t [5:0]             taps_old_c24, taps_sum_c25;
+  taps_t                  taps_c25, taps_c26, taps_c27, taps_moved;
+  (* keep *) logic       tap_run_c24 [6];
+  (* keep *) slot_kind_t tap_kind_c25 [3];
 
   assign taps_old_c24 = taps_c24;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++)
-      taps_sum_c25[k] <= runs(late_c24.kind) ? tap_add(taps_old_c24[k], t_shifted_c24[k]) : taps_old_c24[k];
+      tap_run_c24[k] <= runs(late_c23.kind);
+    for (int i = 0; i < 3; i++)
+      tap_kind_c25[i] <= late_c24.kind;
+    for (int k = 0; k < 6; k++)
+      taps_sum_c25[k] <= tap_run_c24[k] ? tap_add(taps_old_c24[k], t_shifted_c24[k]) : taps_old_c24[k];
   end
 
   assign taps_c25 = taps_sum_c25;
 
+  // Tap i takes its word from the kind's copy i.
   always_comb begin
     taps_moved = taps_c25;
-    case (late_c25.kind)
-      SLOT_INIT:
-        taps_moved = '0;
-      SLOT_LAG_UP: begin
-        taps_moved.h0r = taps_c25.h1r;  taps_moved.h0i = taps_c25.h1i;
-        taps_moved.h1r = taps_c25.h2r;  taps_moved.h1i = taps_c25.h2i;
-        taps_moved.h2r = '0;            taps_moved.h2i = '0;
-      end
-      SLOT_LAG_DN: begin
-        taps_moved.h1r = taps_c25.h0r;  taps_moved.h1i = taps_c25.h0i;
-        taps_moved.h2r = taps_c25.h1r;  taps_moved.h2i = taps_c25.h1i;
-        taps_moved.h0r = '0;            taps_moved.h0i = '0;
-      end
+    case (tap_kind_c25[0])
+      SLOT_INIT:   {taps_moved.h0r, taps_moved.h0i} = '0;
+      SLOT_LAG_UP: {taps_moved.h0r, taps_moved.h0i} = {taps_c25.h1r, taps_c25.h1i};
+      SLOT_LAG_DN: {taps_moved.h0r, taps_moved.h0i} = '0;
+      default: ;
+    endcase
+    case (tap_kind_c25[1])
+      SLOT_INIT:   {taps_moved.h1r, taps_moved.h1i} = '0;
+      SLOT_LAG_UP: {taps_moved.h1r, taps_moved.h1i} = {taps_c25.h2r, taps_c25.h2i};
+      SLOT_LAG_DN: {taps_moved.h1r, taps_moved.h1i} = {taps_c25.h0r, taps_c25.h0i};
+      default: ;
+    endcase
+    case (tap_kind_c25[2])
+      SLOT_INIT:   {taps_moved.h2r, taps_moved.h2i} = '0;
+      SLOT_LAG_UP: {taps_moved.h2r, taps_moved.h2i} = '0;
+      SLOT_LAG_DN: {taps_moved.h2r, taps_moved.h2i} = {taps_c25.h1r, taps_c25.h1i};
       default: ;
     endcase
   end
@@ -675,56 +736,75 @@ module jc_rls_pipe
   end
 
   // REFERENCE SPECTRUM
-  // Products of u1 and u2 in cycle 24 and their pair sums in 25. The old
-  // sums come back in cycle 26, forget in 26 and take the pairs in 27.
+  // Products of u1 and u2 loaded in cycle 23, pair sums in 25. The old sums
+  // come back in cycle 26, forget in 26 and take the pairs in 27.
   typedef struct packed {
     csample_t u1;
     csample_t u2;
     nsample_t n2i;
   } lag_one_t;
 
-  lag_one_t lag_one_c24;
+  lag_one_t lag_one_c23;
 
-  jc_rls_pipe_delay #(.W($bits(lag_one_t)), .D(9)) u_lag_one_c24 (
-    .clk, .in({samples_c15.u[1], samples_c15.u[2], samples_c15.n2i}), .out(lag_one_c24));
+  jc_rls_pipe_delay #(.W($bits(lag_one_t)), .D(9)) u_lag_one_c23 (
+    .clk, .in({samples_c14.u[1], samples_c14.u[2], samples_c14.n2i}), .out(lag_one_c23));
 
   // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
   typedef logic signed [25:0] pair_t;
 
-  product_t [2:0][1:0] spec_c25;
+  operand_t [2:0][1:0] spec_a, spec_b;
+  product_t [2:0][1:0] spec_c24, spec_c25;
   pair_t    [2:0]      spec_pair_c26, spec_pair_c27;
 
+  always_comb begin
+    spec_a[SW_W]  = {op(13'(lag_one_c23.u1.im)), op(13'(lag_one_c23.u1.re))};
+    spec_b[SW_W]  = {op(13'(lag_one_c23.u1.im)), op(13'(lag_one_c23.u1.re))};
+    spec_a[SW_CR] = {op(13'(lag_one_c23.u1.im)), op(13'(lag_one_c23.u1.re))};
+    spec_b[SW_CR] = {op(13'(lag_one_c23.u2.im)), op(13'(lag_one_c23.u2.re))};
+    spec_a[SW_CI] = {op(13'(lag_one_c23.u1.re)), op(13'(lag_one_c23.u1.im))};
+    spec_b[SW_CI] = {op(lag_one_c23.n2i),        op(13'(lag_one_c23.u2.re))};
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_spec_mul
+    for (genvar i = 0; i < 2; i++) begin : g_term
+      jc_rls_pipe_mul u_mul (.clk, .a(spec_a[s][i]), .b(spec_b[s][i]), .product(spec_c24[s][i]));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    spec_c25[SW_W][0]  <= op(13'(lag_one_c24.u1.re)) * op(13'(lag_one_c24.u1.re));
-    spec_c25[SW_W][1]  <= op(13'(lag_one_c24.u1.im)) * op(13'(lag_one_c24.u1.im));
-    spec_c25[SW_CR][0] <= op(13'(lag_one_c24.u1.re)) * op(13'(lag_one_c24.u2.re));
-    spec_c25[SW_CR][1] <= op(13'(lag_one_c24.u1.im)) * op(13'(lag_one_c24.u2.im));
-    spec_c25[SW_CI][0] <= op(13'(lag_one_c24.u1.im)) * op(13'(lag_one_c24.u2.re));
-    spec_c25[SW_CI][1] <= op(13'(lag_one_c24.u1.re)) * op(lag_one_c24.n2i);
+    spec_c25 <= spec_c24;
     for (int s = 0; s < 3; s++)
       spec_pair_c26[s] <= 26'(spec_c25[s][0]) + 26'(spec_c25[s][1]);
     spec_pair_c27 <= spec_pair_c26;
   end
 
-  spectrum_t       spec_old_c26, spec_c28;
-  sum_t [2:0]      spec_old, spec_drop, spec_kept, spec_kept_c27, spec_new;
-  logic [2:0]      spec_extra;
+  spectrum_t             spec_old_c26, spec_c28;
+  sum_t [2:0]            spec_old, spec_drop, spec_kept, spec_kept_c27, spec_new;
+  logic [2:0]            spec_extra;
+  (* keep *) logic       spec_forget_c26 [3];
+  (* keep *) logic       spec_run_c27 [3];
 
   jc_rls_pipe_delay #(.W($bits(spectrum_t)), .D(26), .STYLE("block")) u_spec_c26 (
     .clk, .in(spec_c28), .out(spec_old_c26));
 
-  assign spec_old   = spec_old_c26;
-  assign spec_extra = (lambda_shift < 5'd10) ? 3'd0 : (lambda_shift > 5'd16) ? 3'd6 : 3'(lambda_shift - 5'd10);
+  always_ff @(posedge clk) begin
+    spec_extra <= (lambda_q < 5'd10) ? 3'd0 : (lambda_q > 5'd16) ? 3'd6 : 3'(lambda_q - 5'd10);
+    for (int s = 0; s < 3; s++) begin
+      spec_forget_c26[s] <= runs(late_c25.kind) && late_c25.forget;
+      spec_run_c27[s]    <= runs(late_c26.kind);
+    end
+  end
+
+  assign spec_old = spec_old_c26;
 
   for (genvar s = 0; s < 3; s++) begin : g_spec
     logic signed [31:0] high, dropped;
     assign high         = spec_old[s][43:12];
     assign dropped      = high >>> spec_extra;
     assign spec_drop[s] = sum_t'(dropped);
-    jc_rls_pipe_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]),
-                                             .enable(runs(late_c26.kind) && late_c26.forget), .sub(1'b1),
-                                             .sum(spec_kept[s]));
-    jc_rls_pipe_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(WW'(spec_pair_c27[s])), .enable(runs(kind_c27)),
+    jc_rls_pipe_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]), .enable(spec_forget_c26[s]),
+                                             .sub(1'b1), .sum(spec_kept[s]));
+    jc_rls_pipe_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(WW'(spec_pair_c27[s])), .enable(spec_run_c27[s]),
                                           .sub(1'b0), .sum(spec_new[s]));
   end
 
