@@ -16,5 +16,6 @@ Specification
    spec/correlator
    spec/estimator
    spec/estimator_rtl
+   spec/estimator_pipe
    spec/correction_tx
    spec/udp

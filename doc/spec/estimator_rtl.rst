@@ -3,7 +3,9 @@ Estimator RTL
 
 Each group's ``jc_rls`` runs the RLS recursion of the estimator chapter for its
 four chains on fourteen MULT18X18D, one update slot every 7 cycles of
-``est_clk``, chains in turn. It is built from five modules:
+``est_clk``, chains in turn. In the image only group 7 does so, and groups 0 to
+6 hand their slots to the shared pipeline of the next chapter, which returns
+the same state. It is built from five modules:
 
 * ``jc_rls`` sequences jobs, fetches configuration rows and samples, forms the
   regressor, applies the skip rule, tracks lag, hold and corrections, and

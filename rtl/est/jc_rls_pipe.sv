@@ -247,8 +247,10 @@ module jc_rls_pipe
   // PI NORMALIZATION
   // n_pi in cycle 5, the rounding in cycle 6 straight into the Q operands.
   // Each part has its own copy of n_pi, to keep the shift fan-out local.
+  // A copy is a kept register in its own block, since synthesis merges
+  // equal registers otherwise.
   logic [3:0]           npi_next;
-  (* keep *) logic [3:0] npi_copy_c6 [6];
+  logic [5:0][3:0]      npi_copy_c6;
   part_t [5:0]          part_c6;
   operand_t [5:0]       pi18_next, pi18_c7;
 
@@ -267,10 +269,17 @@ module jc_rls_pipe
     for (int k = 0; k < 6; k++)
       pi18_next[k] = pi_op(part_c6[k], npi_copy_c6[k]);
 
+  for (genvar k = 0; k < 6; k++) begin : g_npi
+    logic [3:0] copy;
+
+    (* keep *) always_ff @(posedge clk)
+      copy <= npi_next;
+
+    assign npi_copy_c6[k] = copy;
+  end
+
   always_ff @(posedge clk) begin
-    npi_c6 <= npi_next;
-    for (int k = 0; k < 6; k++)
-      npi_copy_c6[k] <= npi_next;
+    npi_c6  <= npi_next;
     part_c6 <= part_c5;
     pi18_c7 <= pi18_next;
   end
@@ -543,34 +552,36 @@ module jc_rls_pipe
   // SHIFTERS
   // Amounts in cycle 21, values in 22, results registered in 23. A
   // renormalization shifts the old words instead of w. Every shifter and
-  // every word of the update below decodes its own copy of the slot's
+  // every word of the update below decodes its own kept copy of the slot's
   // controls, to keep their fan-out local.
-  (* keep *) logic signed [7:0] p_amount_c21 [9];
-  (* keep *) logic signed [7:0] t_amount_c21 [6];
-  (* keep *) logic              renorm_c22 [9];
-  step_t    [8:0]               p_value;
-  shifted_t [8:0]               p_shifted, p_shifted_c24;
-  shifted_t [5:0]               t_shifted, t_shifted_c24;
+  logic signed [7:0] p_amount;
+  shifted_t [8:0]    p_shifted, p_shifted_c24;
+  shifted_t [5:0]    t_shifted, t_shifted_c24;
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 9; w++) begin
-      p_amount_c21[w] <= (late_c20.kind == SLOT_RENORM) ? -8'(late_c20.shift) : late_c20.p_shift;
-      renorm_c22[w]   <= late_c21.kind == SLOT_RENORM;
-    end
-    for (int k = 0; k < 6; k++)
-      t_amount_c21[k] <= late_c20.t_shift;
-  end
-
-  always_comb
-    for (int w = 0; w < 9; w++)
-      p_value[w] = renorm_c22[w] ? step_t'(old_c22_words[w]) : w_c22[w];
+  assign p_amount = (late_c20.kind == SLOT_RENORM) ? -8'(late_c20.shift) : late_c20.p_shift;
 
   for (genvar w = 0; w < 9; w++) begin : g_p_shift
-    jc_rls_shift u_shift (.clk, .value(p_value[w]), .amount(p_amount_c21[w]), .result(p_shifted[w]));
+    logic signed [7:0] amount_c21;
+    logic              renorm_c22;
+    step_t             value;
+
+    (* keep *) always_ff @(posedge clk) begin
+      amount_c21 <= p_amount;
+      renorm_c22 <= late_c21.kind == SLOT_RENORM;
+    end
+
+    assign value = renorm_c22 ? step_t'(old_c22_words[w]) : w_c22[w];
+
+    jc_rls_shift u_shift (.clk, .value(value), .amount(amount_c21), .result(p_shifted[w]));
   end
 
   for (genvar k = 0; k < 6; k++) begin : g_t_shift
-    jc_rls_shift u_shift (.clk, .value(step_c22[k]), .amount(t_amount_c21[k]), .result(t_shifted[k]));
+    logic signed [7:0] amount_c21;
+
+    (* keep *) always_ff @(posedge clk)
+      amount_c21 <= late_c20.t_shift;
+
+    jc_rls_shift u_shift (.clk, .value(step_c22[k]), .amount(amount_c21), .result(t_shifted[k]));
   end
 
   always_ff @(posedge clk) begin
@@ -590,13 +601,20 @@ module jc_rls_pipe
   localparam mword_t DIAG_INIT = mword_t'(36'sd1 <<< 32);
 
   mword_t larger_first_c24, larger_last_c24;   // max(p00, p11), max(p11, p22)
-  (* keep *) slot_kind_t kind_c24 [9];
+  slot_kind_t [8:0] kind_c24;
 
   always_ff @(posedge clk) begin
     larger_first_c24 <= larger(old_c23[P00], old_c23[P11]);
     larger_last_c24  <= larger(old_c23[P11], old_c23[P22]);
-    for (int w = 0; w < 9; w++)
-      kind_c24[w] <= late_c23.kind;
+  end
+
+  for (genvar w = 0; w < 9; w++) begin : g_kind
+    slot_kind_t copy;
+
+    (* keep *) always_ff @(posedge clk)
+      copy <= late_c23.kind;
+
+    assign kind_c24[w] = copy;
   end
 
   mword_t [8:0] source;
@@ -638,20 +656,21 @@ module jc_rls_pipe
   // 25. The limits follow in cycle 26.
   typedef logic signed [40:0] forgot_t;
   forgot_t [8:0]         forget_step, forgot_sum, forgot_c26;
-  (* keep *) logic       forget_c25 [9];
-  (* keep *) logic [4:0] lambda_c25 [9];
-  (* keep *) logic       run_c26 [9];
-
-  always_ff @(posedge clk)
-    for (int w = 0; w < 9; w++) begin
-      forget_c25[w] <= runs(late_c24.kind) && late_c24.forget;
-      lambda_c25[w] <= lambda_q;
-      run_c26[w]    <= runs(late_c25.kind);
-    end
+  logic    [8:0]         run_c26;
 
   for (genvar w = 0; w < 9; w++) begin : g_forget
-    assign forget_step[w] = 41'(down_m(pre_c25[w], lambda_c25[w]));
-    jc_rls_pipe_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .enable(forget_c25[w]), .sub(1'b0),
+    logic       forget_c25, run;
+    logic [4:0] lambda_c25;
+
+    (* keep *) always_ff @(posedge clk) begin
+      forget_c25 <= runs(late_c24.kind) && late_c24.forget;
+      lambda_c25 <= lambda_q;
+      run        <= runs(late_c25.kind);
+    end
+
+    assign run_c26[w]     = run;
+    assign forget_step[w] = 41'(down_m(pre_c25[w], lambda_c25));
+    jc_rls_pipe_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .enable(forget_c25), .sub(1'b0),
                                         .sum(forgot_sum[w]));
   end
 
@@ -688,20 +707,29 @@ module jc_rls_pipe
     return v[31:0];
   endfunction
 
-  tap_t [5:0]             taps_old_c24, taps_sum_c25;
-  taps_t                  taps_c25, taps_c26, taps_c27, taps_moved;
-  (* keep *) logic       tap_run_c24 [6];
-  (* keep *) slot_kind_t tap_kind_c25 [3];
+  tap_t [5:0]       taps_old_c24, taps_sum_c25;
+  taps_t            taps_c25, taps_c26, taps_c27, taps_moved;
+  slot_kind_t [2:0] tap_kind_c25;
 
   assign taps_old_c24 = taps_c24;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++)
-      tap_run_c24[k] <= runs(late_c23.kind);
-    for (int i = 0; i < 3; i++)
-      tap_kind_c25[i] <= late_c24.kind;
-    for (int k = 0; k < 6; k++)
-      taps_sum_c25[k] <= tap_run_c24[k] ? tap_add(taps_old_c24[k], t_shifted_c24[k]) : taps_old_c24[k];
+  for (genvar k = 0; k < 6; k++) begin : g_tap
+    logic run_c24;
+
+    (* keep *) always_ff @(posedge clk)
+      run_c24 <= runs(late_c23.kind);
+
+    always_ff @(posedge clk)
+      taps_sum_c25[k] <= run_c24 ? tap_add(taps_old_c24[k], t_shifted_c24[k]) : taps_old_c24[k];
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_tap_kind
+    slot_kind_t copy;
+
+    (* keep *) always_ff @(posedge clk)
+      copy <= late_c24.kind;
+
+    assign tap_kind_c25[i] = copy;
   end
 
   assign taps_c25 = taps_sum_c25;
@@ -780,31 +808,28 @@ module jc_rls_pipe
 
   spectrum_t             spec_old_c26, spec_c28;
   sum_t [2:0]            spec_old, spec_drop, spec_kept, spec_kept_c27, spec_new;
-  logic [2:0]            spec_extra;
-  (* keep *) logic       spec_forget_c26 [3];
-  (* keep *) logic       spec_run_c27 [3];
-
   jc_rls_pipe_delay #(.W($bits(spectrum_t)), .D(26), .STYLE("block")) u_spec_c26 (
     .clk, .in(spec_c28), .out(spec_old_c26));
-
-  always_ff @(posedge clk) begin
-    spec_extra <= (lambda_q < 5'd10) ? 3'd0 : (lambda_q > 5'd16) ? 3'd6 : 3'(lambda_q - 5'd10);
-    for (int s = 0; s < 3; s++) begin
-      spec_forget_c26[s] <= runs(late_c25.kind) && late_c25.forget;
-      spec_run_c27[s]    <= runs(late_c26.kind);
-    end
-  end
 
   assign spec_old = spec_old_c26;
 
   for (genvar s = 0; s < 3; s++) begin : g_spec
+    logic               forget_c26, run_c27;
+    logic [2:0]         extra;
     logic signed [31:0] high, dropped;
+
+    (* keep *) always_ff @(posedge clk) begin
+      forget_c26 <= runs(late_c25.kind) && late_c25.forget;
+      run_c27    <= runs(late_c26.kind);
+      extra      <= (lambda_q < 5'd10) ? 3'd0 : (lambda_q > 5'd16) ? 3'd6 : 3'(lambda_q - 5'd10);
+    end
+
     assign high         = spec_old[s][43:12];
-    assign dropped      = high >>> spec_extra;
+    assign dropped      = high >>> extra;
     assign spec_drop[s] = sum_t'(dropped);
-    jc_rls_pipe_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]), .enable(spec_forget_c26[s]),
+    jc_rls_pipe_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]), .enable(forget_c26),
                                              .sub(1'b1), .sum(spec_kept[s]));
-    jc_rls_pipe_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(WW'(spec_pair_c27[s])), .enable(spec_run_c27[s]),
+    jc_rls_pipe_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(WW'(spec_pair_c27[s])), .enable(run_c27),
                                           .sub(1'b0), .sum(spec_new[s]));
   end
 
