@@ -61,19 +61,40 @@ module jc_rls_pipe
   end
 
   // SLOT INTAKE
-  // Group g is in phase 6 when phase0 is (6 + g) mod 7.
+  // Group g is in phase 6 when phase0 is (6 + g) mod 7. Each group's inputs
+  // are registered in its phase 6 and cleared otherwise, so that cycle 0
+  // ORs the seven registers instead of decoding a select.
+  typedef struct packed {
+    slot_t          slot;
+    csample_t [2:0] u;
+    csample_t       y;
+  } intake_t;
+
   logic [2:0]     taking;
+  intake_t        intake [7];
+  intake_t        intake_c0;
   slot_t          slot_c0;
   csample_t [2:0] u_c0;
   csample_t       y_c0;
 
   assign taking = (phase0 == 3'd6) ? 3'd0 : phase0 + 3'd1;
 
-  always_ff @(posedge clk) begin
-    slot_c0 <= slot[taking];
-    u_c0    <= u[taking];
-    y_c0    <= y[taking];
+  always_ff @(posedge clk)
+    for (int g = 0; g < 7; g++)
+      if (taking == 3'(g))
+        intake[g] <= '{slot: slot[g], u: u[g], y: y[g]};
+      else
+        intake[g] <= '0;
+
+  always_comb begin
+    intake_c0 = '0;
+    for (int g = 0; g < 7; g++)
+      intake_c0 |= intake[g];
   end
+
+  assign slot_c0 = intake_c0.slot;
+  assign u_c0    = intake_c0.u;
+  assign y_c0    = intake_c0.y;
 
   // Negated samples, so that every sum of products is a plain sum. A 12-bit
   // sample negates into 13 bits without overflow.
@@ -333,7 +354,7 @@ module jc_rls_pipe
   // in cycles 13 and 15, r in cycle 16.
   logic [2:0]        lead;
   logic              floor_hit;
-  logic signed [3:0] eg_c12, eg_c18;
+  logic signed [3:0] eg_c12, eg_c17;
   logic [16:0]       mant;
 
   always_comb begin
@@ -350,7 +371,7 @@ module jc_rls_pipe
       mant = 17'(gamma_c11[23:0] >> lead);
   end
 
-  jc_rls_pipe_delay #(.W(4), .D(6)) u_eg_c18 (.clk, .in(eg_c12), .out(eg_c18));
+  jc_rls_pipe_delay #(.W(4), .D(5)) u_eg_c17 (.clk, .in(eg_c12), .out(eg_c17));
 
   logic [16:0] mant_c12;
   logic [15:0] seed_c12, seed_c13, seed_c14;
@@ -408,7 +429,16 @@ module jc_rls_pipe
     pi18_c18 <= pi18_c17;
     pi18_c19 <= pi18_c18;
     k_c18    <= k_c17;
-    for (int k = 0; k < 6; k++)
+  end
+
+  // Each part rounds with its own copy of eg.
+  for (genvar k = 0; k < 6; k++) begin : g_gain
+    logic signed [3:0] eg_c18;
+
+    (* keep *) always_ff @(posedge clk)
+      eg_c18 <= eg_c17;
+
+    always_ff @(posedge clk)
       k_c19[k] <= k_op(k_c18[k], eg_c18);
   end
 
