@@ -247,6 +247,7 @@ module jc_rls_pipe
   // sums are exact.
   part_t [5:0] pair_a, pair_b, pair_ab;
   part_t [5:0] pair_a_c3, pair_b_c3, fifth_c3, four_c4, fifth_c4, part_c5, part_sum;
+  logic  [5:0][30:16] magnitude_c5;   // bits of a(v) that set n_pi
 
   for (genvar k = 0; k < 6; k++) begin : g_pi
     jc_rls_add #(.W(32)) u_pair_a (.a(32'(pv_c2[k][0])), .b(32'(pv_c2[k][1])), .sub(1'b0), .sum(pair_a[k]));
@@ -263,10 +264,12 @@ module jc_rls_pipe
       four_c4[k]   <= pair_ab[k];
       fifth_c4[k]  <= fifth_c3[k];
       part_c5[k]   <= part_sum[k];
+      magnitude_c5[k] <= ones_mag(part_sum[k])[30:16];
     end
 
   // PI NORMALIZATION
-  // n_pi in cycle 5, the rounding in cycle 6 straight into the Q operands.
+  // n_pi in cycle 5 from the magnitudes formed with the sums, the rounding
+  // in cycle 6 straight into the Q operands.
   // Each part has its own copy of n_pi, to keep the shift fan-out local.
   // A copy is a kept register in its own block, since synthesis merges
   // equal registers otherwise.
@@ -276,10 +279,10 @@ module jc_rls_pipe
   operand_t [5:0]       pi18_next, pi18_c7;
 
   always_comb begin
-    logic [31:0] ored;
+    logic [30:16] ored;
     ored = '0;
     for (int k = 0; k < 6; k++)
-      ored |= ones_mag(part_c5[k]);
+      ored |= magnitude_c5[k];
     npi_next = '0;
     for (int b = 16; b < 31; b++)
       if (ored[b])
