@@ -73,16 +73,17 @@ cycle.
    * - 17, 18
      - Gain products, gain rounding
    * - 19
-     - ``k`` and ``e`` loaded into the P update and tap step multipliers
+     - ``k`` loaded into the P update multipliers, ``e`` registered
    * - 20, 21
-     - Products, ``w`` and the tap steps
+     - P update products and ``w``
    * - 21 to 23
      - Shifter amounts, then the two shifter stages
    * - 24 to 26
      - Source word and subtraction, forgetting, limits. ``M`` is complete in
        cycle 27.
-   * - 24, 25
-     - New taps, lag move and clears. The taps are complete in cycle 26.
+   * - 20 to 26
+     - Tap step products and sums, shifts, new taps, lag move and clears.
+       The taps are complete in cycle 27.
    * - 23 to 27
      - Spectrum products, pair sums, forgetting and sums. ``W`` and ``C`` are
        complete in cycle 28.
@@ -138,7 +139,7 @@ State storage
      - 324
      - Nine block RAMs in 36-bit mode, 32 entries used, then two flip-flop
        stages to cycle 24
-   * - Taps, from cycle 28 to 14 and 14 to 24
+   * - Taps, from cycle 28 to 14 and 14 to 25
      - 192
      - Two LUT RAM delay lines of 16 entries (96 TRELLIS_DPR16X4)
    * - ``W``, ``C``, from cycle 28 back to cycle 26

@@ -152,7 +152,7 @@ module jc_rls_pipe
 
   late_t             late_c7, late_c20, late_c21, late_c22, late_c23, late_c24, late_c25;
   /* verilator lint_off UNUSEDSIGNAL */
-  late_t             late_c26;    // shift amounts end in cycle 20
+  late_t             late_c26;    // shift amounts end in cycle 21
   /* verilator lint_on UNUSEDSIGNAL */
   slot_kind_t        kind_c27;
   logic [3:0]        npi_c6;
@@ -448,14 +448,14 @@ module jc_rls_pipe
   // A-PRIORI ERROR
   // Taps of the chain's last slot, rounded into the multipliers in cycle
   // 14, products in 15, the six-term sums in 16 to 18 and e in 19.
-  taps_t            taps_c14, taps_c24, taps_c28;
+  taps_t            taps_c14, taps_c25, taps_c28;
   tap_t     [5:0]   taps_old_c14;
   operand_t [5:0]   h18;
 
   jc_rls_pipe_delay #(.W($bits(taps_t)), .D(14), .STYLE("lut")) u_taps_c14 (
     .clk, .in(taps_c28), .out(taps_c14));
-  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(10), .STYLE("lut")) u_taps_c24 (
-    .clk, .in(taps_c14), .out(taps_c24));
+  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(11), .STYLE("lut")) u_taps_c25 (
+    .clk, .in(taps_c14), .out(taps_c25));
 
   assign taps_old_c14 = taps_c14;
 
@@ -484,7 +484,7 @@ module jc_rls_pipe
   part_t [1:0]      fit_four, fit_four_c18, fit_last_c18, fit_six;
   csample_t         y_c19;
   part_t [1:0]      fit_c19;
-  operand_t         e_re, e_im;
+  operand_t         e_re_c20, e_im_c20;
 
   for (genvar p = 0; p < 2; p++) begin : g_fit
     for (genvar i = 0; i < 3; i++) begin : g_pair
@@ -497,8 +497,6 @@ module jc_rls_pipe
 
   jc_rls_pipe_delay #(.W($bits(csample_t)), .D(5)) u_y_c19 (.clk, .in(samples_c14.y), .out(y_c19));
 
-  assign e_re = e_op(y_c19.re, 34'(fit_c19[0]));
-  assign e_im = e_op(y_c19.im, 34'(fit_c19[1]));
 
   always_ff @(posedge clk) begin
     fit_c16      <= fit_c15;
@@ -507,11 +505,14 @@ module jc_rls_pipe
       fit_four_c18[p] <= fit_four[p];
       fit_last_c18[p] <= fit_pair_c17[p][2];
     end
-    fit_c19 <= fit_six;
+    fit_c19  <= fit_six;
+    e_re_c20 <= e_op(y_c19.re, 34'(fit_c19[0]));
+    e_im_c20 <= e_op(y_c19.im, 34'(fit_c19[1]));
   end
 
   // P UPDATE AND TAP STEP PRODUCTS
-  // Loaded in cycle 19. w_ij = k_i conj(pi18_j): real-type words take
+  // The P update's are loaded in cycle 19, the tap steps' in 20, after e
+  // has been registered. w_ij = k_i conj(pi18_j): real-type words take
   // kr pr + ki pi, the imaginary parts ki pr - kr pi. The tap step of tap i
   // is k_i e. Both differences are formed from two products, because k and
   // e can sit at -2^17, whose negation does not fit 18 bits.
@@ -522,7 +523,8 @@ module jc_rls_pipe
   localparam bit WORD_IMAG [9] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
 
   product_t [8:0] pu_a_c20, pu_b_c20, pu_a_c21, pu_b_c21;
-  product_t [5:0] t_a_c20, t_b_c20, t_a_c21, t_b_c21;
+  product_t [5:0] t_a_c21, t_b_c21, t_a_c22, t_b_c22;
+  operand_t [5:0] k_c20;
 
   for (genvar w = 0; w < 9; w++) begin : g_pu
     localparam int I = WORD_ROW[w];
@@ -541,28 +543,29 @@ module jc_rls_pipe
     localparam int RE = 5 - 2 * i;   // tap_index(2i)
     localparam int IM = 4 - 2 * i;   // tap_index(2i+1)
 
-    jc_rls_pipe_mul u_mul_re_a (.clk, .a(k_c19[2*i]), .b(e_re), .product(t_a_c20[RE]));
-    jc_rls_pipe_mul u_mul_re_b (.clk, .a(k_c19[2*i+1]), .b(e_im), .product(t_b_c20[RE]));
-    jc_rls_pipe_mul u_mul_im_a (.clk, .a(k_c19[2*i]), .b(e_im), .product(t_a_c20[IM]));
-    jc_rls_pipe_mul u_mul_im_b (.clk, .a(k_c19[2*i+1]), .b(e_re), .product(t_b_c20[IM]));
+    jc_rls_pipe_mul u_mul_re_a (.clk, .a(k_c20[2*i]), .b(e_re_c20), .product(t_a_c21[RE]));
+    jc_rls_pipe_mul u_mul_re_b (.clk, .a(k_c20[2*i+1]), .b(e_im_c20), .product(t_b_c21[RE]));
+    jc_rls_pipe_mul u_mul_im_a (.clk, .a(k_c20[2*i]), .b(e_im_c20), .product(t_a_c21[IM]));
+    jc_rls_pipe_mul u_mul_im_b (.clk, .a(k_c20[2*i+1]), .b(e_re_c20), .product(t_b_c21[IM]));
   end
 
   always_ff @(posedge clk) begin
     pu_a_c21 <= pu_a_c20;
     pu_b_c21 <= pu_b_c20;
-    t_a_c21  <= t_a_c20;
-    t_b_c21  <= t_b_c20;
+    k_c20    <= k_c19;
+    t_a_c22  <= t_a_c21;
+    t_b_c22  <= t_b_c21;
   end
 
   step_t [8:0] w_c22;
-  step_t [5:0] step_c22;
+  step_t [5:0] step_c23;
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 9; w++)
       w_c22[w] <= WORD_IMAG[w] ? 37'(pu_a_c21[w]) - 37'(pu_b_c21[w]) : 37'(pu_a_c21[w]) + 37'(pu_b_c21[w]);
     for (int i = 0; i < 3; i++) begin
-      step_c22[tap_index(2*i)]   <= 37'(t_a_c21[tap_index(2*i)]) - 37'(t_b_c21[tap_index(2*i)]);
-      step_c22[tap_index(2*i+1)] <= 37'(t_a_c21[tap_index(2*i+1)]) + 37'(t_b_c21[tap_index(2*i+1)]);
+      step_c23[tap_index(2*i)]   <= 37'(t_a_c22[tap_index(2*i)]) - 37'(t_b_c22[tap_index(2*i)]);
+      step_c23[tap_index(2*i+1)] <= 37'(t_a_c22[tap_index(2*i+1)]) + 37'(t_b_c22[tap_index(2*i+1)]);
     end
   end
 
@@ -583,13 +586,14 @@ module jc_rls_pipe
   end
 
   // SHIFTERS
-  // Amounts in cycle 21, values in 22, results registered in 23. A
+  // Amounts in cycle 21, values in 22, results registered in 23, and a
+  // cycle later for the tap steps. A
   // renormalization shifts the old words instead of w. Every shifter and
   // every word of the update below decodes its own kept copy of the slot's
   // controls, to keep their fan-out local.
   logic signed [7:0] p_amount;
   shifted_t [8:0]    p_shifted, p_shifted_c24;
-  shifted_t [5:0]    t_shifted, t_shifted_c24;
+  shifted_t [5:0]    t_shifted, t_shifted_c25;
 
   assign p_amount = (late_c20.kind == SLOT_RENORM) ? -8'(late_c20.shift) : late_c20.p_shift;
 
@@ -609,17 +613,17 @@ module jc_rls_pipe
   end
 
   for (genvar k = 0; k < 6; k++) begin : g_t_shift
-    logic signed [7:0] amount_c21;
+    logic signed [7:0] amount_c22;
 
     (* keep *) always_ff @(posedge clk)
-      amount_c21 <= late_c20.t_shift;
+      amount_c22 <= late_c21.t_shift;
 
-    jc_rls_shift u_shift (.clk, .value(step_c22[k]), .amount(amount_c21), .result(t_shifted[k]));
+    jc_rls_shift u_shift (.clk, .value(step_c23[k]), .amount(amount_c22), .result(t_shifted[k]));
   end
 
   always_ff @(posedge clk) begin
     p_shifted_c24 <= p_shifted;
-    t_shifted_c24 <= t_shifted;
+    t_shifted_c25 <= t_shifted;
   end
 
   // P UPDATE
@@ -730,8 +734,8 @@ module jc_rls_pipe
     fresh_c27 <= fresh_next;
 
   // TAPS
-  // New taps in cycle 24, the lag move and clears in cycle 25, then two
-  // cycles to the tail in cycle 28.
+  // New taps in cycle 25, the lag move and clears in cycle 26, then a cycle
+  // to the tail in cycle 28.
   function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
     logic signed [XW:0] v;
     v = (XW+1)'(h) + (XW+1)'(d);
@@ -740,59 +744,58 @@ module jc_rls_pipe
     return v[31:0];
   endfunction
 
-  tap_t [5:0]       taps_old_c24, taps_sum_c25;
-  taps_t            taps_c25, taps_c26, taps_c27, taps_moved;
-  slot_kind_t [2:0] tap_kind_c25;
+  tap_t [5:0]       taps_old_c25, taps_sum_c26;
+  taps_t            taps_c26, taps_c27, taps_moved;
+  slot_kind_t [2:0] tap_kind_c26;
 
-  assign taps_old_c24 = taps_c24;
+  assign taps_old_c25 = taps_c25;
 
   for (genvar k = 0; k < 6; k++) begin : g_tap
-    logic run_c24;
+    logic run_c25;
 
     (* keep *) always_ff @(posedge clk)
-      run_c24 <= runs(late_c23.kind);
+      run_c25 <= runs(late_c24.kind);
 
     always_ff @(posedge clk)
-      taps_sum_c25[k] <= run_c24 ? tap_add(taps_old_c24[k], t_shifted_c24[k]) : taps_old_c24[k];
+      taps_sum_c26[k] <= run_c25 ? tap_add(taps_old_c25[k], t_shifted_c25[k]) : taps_old_c25[k];
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_tap_kind
     slot_kind_t copy;
 
     (* keep *) always_ff @(posedge clk)
-      copy <= late_c24.kind;
+      copy <= late_c25.kind;
 
-    assign tap_kind_c25[i] = copy;
+    assign tap_kind_c26[i] = copy;
   end
 
-  assign taps_c25 = taps_sum_c25;
+  assign taps_c26 = taps_sum_c26;
 
   // Tap i takes its word from the kind's copy i.
   always_comb begin
-    taps_moved = taps_c25;
-    case (tap_kind_c25[0])
+    taps_moved = taps_c26;
+    case (tap_kind_c26[0])
       SLOT_INIT:   {taps_moved.h0r, taps_moved.h0i} = '0;
-      SLOT_LAG_UP: {taps_moved.h0r, taps_moved.h0i} = {taps_c25.h1r, taps_c25.h1i};
+      SLOT_LAG_UP: {taps_moved.h0r, taps_moved.h0i} = {taps_c26.h1r, taps_c26.h1i};
       SLOT_LAG_DN: {taps_moved.h0r, taps_moved.h0i} = '0;
       default: ;
     endcase
-    case (tap_kind_c25[1])
+    case (tap_kind_c26[1])
       SLOT_INIT:   {taps_moved.h1r, taps_moved.h1i} = '0;
-      SLOT_LAG_UP: {taps_moved.h1r, taps_moved.h1i} = {taps_c25.h2r, taps_c25.h2i};
-      SLOT_LAG_DN: {taps_moved.h1r, taps_moved.h1i} = {taps_c25.h0r, taps_c25.h0i};
+      SLOT_LAG_UP: {taps_moved.h1r, taps_moved.h1i} = {taps_c26.h2r, taps_c26.h2i};
+      SLOT_LAG_DN: {taps_moved.h1r, taps_moved.h1i} = {taps_c26.h0r, taps_c26.h0i};
       default: ;
     endcase
-    case (tap_kind_c25[2])
+    case (tap_kind_c26[2])
       SLOT_INIT:   {taps_moved.h2r, taps_moved.h2i} = '0;
       SLOT_LAG_UP: {taps_moved.h2r, taps_moved.h2i} = '0;
-      SLOT_LAG_DN: {taps_moved.h2r, taps_moved.h2i} = {taps_c25.h1r, taps_c25.h1i};
+      SLOT_LAG_DN: {taps_moved.h2r, taps_moved.h2i} = {taps_c26.h1r, taps_c26.h1i};
       default: ;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    taps_c26 <= taps_moved;
-    taps_c27 <= taps_c26;
+    taps_c27 <= taps_moved;
     taps_c28 <= taps_c27;
   end
 

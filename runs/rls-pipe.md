@@ -1,0 +1,131 @@
+# Shared RLS pipeline runs
+
+`jc_rls_pipe` replaces the cores of groups 0 to 6 with one datapath that takes
+a slot every cycle (specification, shared RLS pipeline chapter). It is
+synthesized and placed alone, full size (seven groups, 28 chains, 92
+multipliers, every sample), with its ports left unplaced:
+
+    make est-pipe-ooc EST_PIPE_OOC=build/pipe/runN          # EST_PIPE_OOC_SEED=1
+    yosys: read_slang ...; synth_ecp5 -top jc_rls_pipe
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 123 --placer static --seed 1
+
+The target is 123 MHz, a third above the 92.16 MHz of `est_clk`, and an area
+well under 20,000 LUT sites. The figures are nextpnr's utilisation lines and
+its final "Max frequency" line after routing. Every commit in the table passed
+`est-pipe-random` (seven `jc_rls_core` against the pipeline on random slot
+streams, two settings, and a planted fault), and commits 20653e6, b90218e,
+1a04ebe, d8b41c8 and RUN5COMMIT also passed `est-pipe-diff` (2,000,000 cycles of
+wrapper-like slot streams, 3,999,887 P and 1,999,943 tap and spectrum
+comparisons, three planted faults).
+
+## Runs
+
+| Run | Commit | COMB | FF | DSP | EBR | LUT RAM | Max frequency | Critical path |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 20653e6 | 20,169 | 13,957 | 92 | 14 | 214 | 96.36 MHz | tap step multiplier: `e` to six multipliers, 3.9 ns in, 3.1 ns through, 3.1 ns out |
+| 2 | 1a04ebe | 18,665 | 16,958 | 92 | 14 | 96 | 110.98 MHz | one shifter decode shared by nine P shifters, because synthesis merged their amount copies |
+| 3 | 3b05a2b | 19,249 | 17,334 | 92 | 14 | 96 | 119.03 MHz | gain rounding from one `eg` register for all six parts |
+| 4 | d8b41c8 | 18,844 | 18,033 | 92 | 14 | 96 | 119.46 MHz | `nπ`: magnitudes, OR and encoding of the six parts, 6.7 ns of routing |
+| 5 | RUN5COMMIT | 18,906 | 18,123 | 92 | 14 | 96 | RUN5S1 | RUN5PATH |
+| 5, seed 2 | RUN5COMMIT | 18,906 | 18,123 | 92 | 14 | 96 | RUN5S2 | RUN5PATH2 |
+
+LUT RAM counts TRELLIS_DPR16X4. nextpnr places each in six LUT sites (four
+RAM LUTs and two for its write port), which are part of the COMB figure.
+
+## Causes and fixes
+
+Run 1 was the plain pipeline: every product a MULT18X18D between fabric
+registers, delays in LUT RAM. The multiplier paths failed, with about 3.5 ns
+of routing on each side of the 3.07 ns multiplier. From run 2 the operands are
+registered inside the MULT18X18D (`jc_rls_pipe_mul`), so a product leaves the
+multiplier 3.05 ns after the edge and the route in ends the cycle before. That
+cost a cycle for the gain vector, which feeds 30 multipliers from six rounding
+units, and the reciprocal's leading one and seed address now share a cycle to
+pay for it. Run 2 also moved the short delay lines from LUT RAM to flip-flops
+(118 fewer TRELLIS_DPR16X4, 708 LUT sites) and folded the operand gates of the
+P update, forgetting and spectrum sums into the carry chains' LUTs
+(`jc_rls_pipe_add`).
+
+Runs 2 and 3 were limited by copies that synthesis had merged: `(* keep *)` on
+an array of registers keeps the wires but not separate registers, so the nine
+P shifters shared one decode of their amount. Every copy is now a kept
+register in its own generate block, which costs 584 LUT sites, because the
+shifters no longer share their decode logic. Run 3's slack histogram also
+showed a few hundred endpoints failing by up to 3 ns, which were the input
+ports: each group's slot went through a 7-to-1 multiplexer selected from
+group 0's phase. From run 4 each group's inputs are registered in its own
+phase 6 and cleared otherwise, and cycle 0 ORs the seven registers, which is
+exact. Run 4, which also gives every gain rounding its own copy of `eg`, is
+405 LUT sites smaller than run 3.
+
+Run 4 stopped on `nπ`, the OR of six 32-bit magnitudes and its encoding.
+From run 5 the magnitudes are formed and registered with the five-term sums.
+
+RUN5TEXT
+
+## Before and after
+
+The before column is seven `jc_rls` instances of `runs/rls-lean.md` run 9
+(de8fd9c, 10,021 LUT sites and 6,373 flip-flops each). Their wrappers stay in
+the image, so the after column adds seven wrappers, synthesized alone with
+`SHARED_CORE = 1` in Yosys at d8b41c8 (831 LUT4, 168 CCU2C, 22
+TRELLIS_DPR16X4 and 532 flip-flops each, about 1,300 LUT sites by the
+estimate of `runs/rls-lean.md`), to the pipeline of run 5.
+
+| | Seven `jc_rls` with cores | Seven wrappers and the pipeline |
+|---|---|---|
+| LUT sites | 70,147 | about 28,000 (9,100 + 18,906) |
+| Flip-flops | 44,611 | about 21,800 (3,724 + 18,123) |
+| MULT18X18D | 98 | 92 |
+| DP16KD | 7 | 14 |
+| Max frequency, seed 1 | 100.12 MHz | RUN5S1 |
+
+The whole image packs with the pipeline. `make test-fit-top` at 3b05a2b (run 3's
+pipeline, flat synthesis of `jc_top` in 659 s):
+
+    TRELLIS_FF          42400 of    83640   50.7%
+    TRELLIS_COMB        59615 of    83640   71.3%
+    DP16KD                151 of      208   72.6%
+    MULT18X18D             76 of      156   48.7%
+
+against 108,748 LUT sites (130%) and 73,689 flip-flops (88%) at 88870fa
+(`runs/impl-first.md`). These figures are low by the parts of the pipeline
+whose results no unit reads yet: the extraction is not built, so nothing reads
+`tail_taps`, `tail_spectrum` or the off-diagonal P words, and synthesis removes
+the a-priori error, the tap steps and the reference spectrum (30 multipliers,
+four block RAMs, the tap LUT RAM, six of the fifteen shifters and their logic,
+about 5,500 LUT sites by the pipeline's own figures).
+
+## Storage
+
+`M` of the 28 chains lives in nine block RAMs used as 36-bit delay lines from
+cycle 27 to cycle 22 of the chain's next slot, and `W` and `C` in four more.
+Only 32 of 512 entries are used, because a block RAM port moves one 36-bit word
+a cycle and the loop needs nine words of `M` a cycle. The taps (192 bits a
+chain, delays of 14 and 10 cycles) are in 96 TRELLIS_DPR16X4, which take 576
+LUT sites where flip-flops would take 4,608. The short delay lines (samples,
+`π18`, slot controls, 5 to 14 cycles) are flip-flops, about 4,000 of them,
+because the image has more flip-flops to spare than LUT sites. The block RAM
+count of the image is 151 with the extraction's unused parts removed and 155
+with them, against the plan's 155.
+
+## Where the area is
+
+From Yosys at 2dd319d: 12,914 LUT4, 2,370 CCU2C and 96 TRELLIS_DPR16X4. The
+fifteen `jc_rls_shift` instances (nine P steps, six tap steps) take about
+7,300 LUT sites (452 LUT4 and 23 CCU2C each in the hierarchical synthesis),
+the carry chains of the sums about 4,000, and the rest is the intake, the
+twelve variable roundings (`π18` and gain), the P update's source words,
+forgetting shifts by `m` and limits, and the tap and spectrum logic.
+
+## Not run or not met
+
+- RUN5NOTMET
+- Only seed 1 was run for runs 1 to 4.
+- Hold time is not reported by the out-of-context run.
+- The whole image was packed but not placed or routed.
+- The LUT-site aim of well under 20,000 is met only narrowly (18,906). The
+  shifters, which the recursion needs once per word and slot, are 39% of it.
+- The MULT18X18D operand registers and their simulation model
+  (`sim/ecp5/MULT18X18D.sv`) are checked against each other
+  (`est-pipe-mul`), not against the device.
