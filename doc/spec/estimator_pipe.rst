@@ -201,5 +201,37 @@ Tests
        with its model against the plain product, then the wrong edge's
        operands, which must fail
 
+Resources and timing
+--------------------
+
 ``make est-pipe-ooc`` synthesizes the pipeline alone and places and routes it
-out of context at 123 MHz (release runs). Its record is ``runs/rls-pipe.md``.
+out of context at 123 MHz (release runs). Run 6 of ``runs/rls-pipe.md``
+(commit ddf601b) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 6
+     - Seven ``jc_rls_core`` (their share of ``runs/rls-lean.md`` run 9)
+   * - LUT sites (TRELLIS_COMB)
+     - 18,886
+     - about 61,000
+   * - Flip-flops
+     - 18,083
+     - about 40,900
+   * - MULT18X18D
+     - 92
+     - 98
+   * - DP16KD
+     - 14
+     - 7
+   * - TRELLIS_DPR16X4
+     - 96
+     - 
+   * - Max frequency, seeds 1 and 2
+     - 124.70 MHz, 129.03 MHz
+     - 100.12 MHz, 101.26 MHz
+
+Both seeds stop on the rounding of ``π18`` into the quadratic-form
+multipliers. The fifteen shifters are about 39% of the LUT sites.

@@ -32,7 +32,7 @@ in the known issues below.
 | `make tb-full`, `make tb-coverage` | Full-length top-level run with DDDSU bursts, and line coverage |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, placement picture |
-| `make link-ooc`, `group-ooc`, `est-ooc`, ... | Each unit timed alone out of context |
+| `make link-ooc`, `group-ooc`, `est-ooc`, `est-pipe-ooc`, ... | Each unit timed alone out of context |
 | `make release` | Every long run above |
 
 Every result can be rebuilt from the committed files with `make release` and
@@ -58,6 +58,9 @@ Met:
   models. Relock after a lane slip or a clock gap takes 115 us, resume after
   the worst-phase clock return 834 us, worst latency in the full-length DDDSU
   run 435 us against 500 us (`runs/tb-top.md`).
+- The shared RLS pipeline of groups 0 to 6 meets 123 MHz out of context on
+  the two seeds run, in 18,886 LUT sites, and matches seven estimator cores on
+  every compared word (`runs/rls-pipe.md`).
 - Every unit except the estimator meets its out-of-context target on four
   seeds (`runs/link-ooc.md`, `runs/group-ooc.md`, `runs/out-ooc.md`,
   `runs/ctl-ooc.md`).
@@ -76,11 +79,13 @@ Met:
   by that much. No clock has been timed on the whole device, no crossing has
   been checked on the routed image, no bitstream exists and no placement
   picture of the image exists.
-- **The estimator misses its timing target.** It reaches 100.1 MHz (seed 1)
-  and 101.3 MHz (seed 2) out of context against 123 MHz
-  (`runs/rls-lean.md`); the first build reached 105.8 MHz
+- **Group 7's estimator core misses its timing target.** `jc_rls` with its
+  own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
+  against 123 MHz (`runs/rls-lean.md`); the first build reached 105.8 MHz
   (`runs/rls-ooc.md`). Both are above the 92.16 MHz clock but without the
-  margin the full device needs.
+  margin the full device needs. Groups 0 to 6 use the shared RLS pipeline,
+  which meets 123 MHz out of context on seeds 1 and 2 (124.70 and
+  129.03 MHz, `runs/rls-pipe.md`).
 - **The estimator's extraction is not built.** Gain, phase and delay
   estimates and corrections stay at their reset values, and the lag never
   moves by the fitted delay. The testbench cases `tb_large_lag`,
@@ -99,8 +104,10 @@ Met:
   restart. In the link's own smoke test that took 299 us to the first frame,
   against the 250 us budget. The top-level slip cases relocked in 115 us
   (`runs/link-ooc.md`, `runs/tb-top.md`).
-- **CI takes longer than its twenty-minute aim,** because the whole-design
-  synthesis alone takes about 20 minutes with the current estimator.
+- **CI has not been timed since the shared pipeline.** It took 21.4 minutes
+  with eight estimator cores. The whole-design synthesis now takes 659 s
+  (3b05a2b) instead of about 20 minutes, and the pipeline's own tests add
+  about four minutes (`runs/rls-pipe.md`).
 - **Hold timing is not reported** by nextpnr-ecp5 in any of the runs, and I/O
   timing rests on the assumed ASIC, PHY and board figures marked in the
   specification.

@@ -14,7 +14,7 @@ well under 20,000 LUT sites. The figures are nextpnr's utilisation lines and
 its final "Max frequency" line after routing. Every commit in the table passed
 `est-pipe-random` (seven `jc_rls_core` against the pipeline on random slot
 streams, two settings, and a planted fault), and commits 20653e6, b90218e,
-1a04ebe, d8b41c8 and RUN5COMMIT also passed `est-pipe-diff` (2,000,000 cycles of
+1a04ebe, d8b41c8 and ddf601b also passed `est-pipe-diff` (2,000,000 cycles of
 wrapper-like slot streams, 3,999,887 P and 1,999,943 tap and spectrum
 comparisons, three planted faults).
 
@@ -26,8 +26,10 @@ comparisons, three planted faults).
 | 2 | 1a04ebe | 18,665 | 16,958 | 92 | 14 | 96 | 110.98 MHz | one shifter decode shared by nine P shifters, because synthesis merged their amount copies |
 | 3 | 3b05a2b | 19,249 | 17,334 | 92 | 14 | 96 | 119.03 MHz | gain rounding from one `eg` register for all six parts |
 | 4 | d8b41c8 | 18,844 | 18,033 | 92 | 14 | 96 | 119.46 MHz | `nπ`: magnitudes, OR and encoding of the six parts, 6.7 ns of routing |
-| 5 | RUN5COMMIT | 18,906 | 18,123 | 92 | 14 | 96 | RUN5S1 | RUN5PATH |
-| 5, seed 2 | RUN5COMMIT | 18,906 | 18,123 | 92 | 14 | 96 | RUN5S2 | RUN5PATH2 |
+| 5 | 2dd319d | 18,906 | 18,123 | 92 | 14 | 96 | 126.25 MHz | `π18` rounding from an `nπ` copy into a Q multiplier (7.92 ns, 5.7 ns routing) |
+| 5, seed 2 | 2dd319d | 18,906 | 18,123 | 92 | 14 | 96 | 118.62 MHz | `e` rounding into six tap step multipliers (8.43 ns, 6.0 ns routing) |
+| 6 | ddf601b | 18,886 | 18,083 | 92 | 14 | 96 | 124.70 MHz | `π18` rounding from an `nπ` copy into a Q multiplier (8.02 ns, 5.7 ns routing) |
+| 6, seed 2 | ddf601b | 18,886 | 18,083 | 92 | 14 | 96 | 129.03 MHz | the same (7.75 ns, 5.6 ns routing) |
 
 LUT RAM counts TRELLIS_DPR16X4. nextpnr places each in six LUT sites (four
 RAM LUTs and two for its write port), which are part of the COMB figure.
@@ -60,8 +62,22 @@ exact. Run 4, which also gives every gain rounding its own copy of `eg`, is
 
 Run 4 stopped on `nπ`, the OR of six 32-bit magnitudes and its encoding.
 From run 5 the magnitudes are formed and registered with the five-term sums.
+Run 5 met 123 MHz on seed 1 but not on seed 2, which stopped on the error
+`e`, rounded and sent to six multipliers in one cycle. The tap steps are off
+the recursion, so from run 6 `e` is registered first and the tap step
+multipliers take `k` and `e` a cycle later, which leaves the taps complete in
+cycle 27, still before the tail reads them in cycle 28.
 
-RUN5TEXT
+Run 6 meets 123 MHz on both seeds with no failing endpoint (worst slack
++111 ps on seed 1 and +380 ps on seed 2). Both stop on the `π18` rounding,
+which feeds a quadratic-form multiplier in the same cycle, because the
+recursion leaves no cycle to register it first.
+
+    Info: Max frequency for clock 'clk': 124.70 MHz (PASS at 123.00 MHz)     seed 1
+    Info: Max frequency for clock 'clk': 129.03 MHz (PASS at 123.00 MHz)     seed 2
+    Info:          TRELLIS_FF:   18083/  83640    21%
+    Info:        TRELLIS_COMB:   18886/  83640    22%
+    Info:        TRELLIS_RAMW:      96/  10455     0%
 
 ## Before and after
 
@@ -69,16 +85,16 @@ The before column is seven `jc_rls` instances of `runs/rls-lean.md` run 9
 (de8fd9c, 10,021 LUT sites and 6,373 flip-flops each). Their wrappers stay in
 the image, so the after column adds seven wrappers, synthesized alone with
 `SHARED_CORE = 1` in Yosys at d8b41c8 (831 LUT4, 168 CCU2C, 22
-TRELLIS_DPR16X4 and 532 flip-flops each, about 1,300 LUT sites by the
-estimate of `runs/rls-lean.md`), to the pipeline of run 5.
+TRELLIS_DPR16X4 and 532 flip-flops each, about 1,300 LUT sites with six
+sites per LUT RAM as nextpnr places them), to the pipeline of run 6.
 
 | | Seven `jc_rls` with cores | Seven wrappers and the pipeline |
 |---|---|---|
-| LUT sites | 70,147 | about 28,000 (9,100 + 18,906) |
-| Flip-flops | 44,611 | about 21,800 (3,724 + 18,123) |
+| LUT sites | 70,147 | about 28,000 (9,100 + 18,886) |
+| Flip-flops | 44,611 | about 21,800 (3,724 + 18,083) |
 | MULT18X18D | 98 | 92 |
 | DP16KD | 7 | 14 |
-| Max frequency, seed 1 | 100.12 MHz | RUN5S1 |
+| Max frequency, seed 1 | 100.12 MHz | 124.70 MHz (pipeline) |
 
 The whole image packs with the pipeline. `make test-fit-top` at 3b05a2b (run 3's
 pipeline, flat synthesis of `jc_top` in 659 s):
@@ -111,7 +127,7 @@ with them, against the plan's 155.
 
 ## Where the area is
 
-From Yosys at 2dd319d: 12,914 LUT4, 2,370 CCU2C and 96 TRELLIS_DPR16X4. The
+From Yosys at ddf601b: 12,890 LUT4, 2,371 CCU2C and 96 TRELLIS_DPR16X4. The
 fifteen `jc_rls_shift` instances (nine P steps, six tap steps) take about
 7,300 LUT sites (452 LUT4 and 23 CCU2C each in the hierarchical synthesis),
 the carry chains of the sums about 4,000, and the rest is the intake, the
@@ -120,11 +136,11 @@ forgetting shifts by `m` and limits, and the tap and spectrum logic.
 
 ## Not run or not met
 
-- RUN5NOTMET
-- Only seed 1 was run for runs 1 to 4.
+- Only seed 1 was run for runs 1 to 4, seeds 1 and 2 for runs 5 and 6, and
+  seeds 3 and 4 for none.
 - Hold time is not reported by the out-of-context run.
 - The whole image was packed but not placed or routed.
-- The LUT-site aim of well under 20,000 is met only narrowly (18,906). The
+- The LUT-site aim of well under 20,000 is met only narrowly (18,886). The
   shifters, which the recursion needs once per word and slot, are 39% of it.
 - The MULT18X18D operand registers and their simulation model
   (`sim/ecp5/MULT18X18D.sv`) are checked against each other
