@@ -91,9 +91,11 @@ cycle.
 The P words written in cycle 26 are rounded for the chain's next slot in cycle
 27, which is that slot's cycle -1, and wait a cycle in cycle 0. The words must
 be complete in cycle 27 because the wrapper reads ``p00`` and ``p11`` in phase
-6, so the recursion has no cycle to spare. The gain vector's fan-out to 30
-multipliers gets a cycle of its own (cycle 19) because the reciprocal's
-leading one and mantissa share cycle 11.
+6, so the recursion has no cycle to spare. The gain vector reaches its 18 P
+update multipliers in a cycle of its own (cycle 19), which the reciprocal pays
+for by finding the leading one and the mantissa in one cycle. The tap steps
+are off the recursion and take ``k`` and ``e`` a cycle later still, after
+``e`` has been registered.
 
 Multipliers
 -----------
@@ -102,9 +104,9 @@ Every product has its own MULT18X18D, 92 in all: 30 for P·v, 6 for the
 quadratic form, 2 for the Newton step, 6 for the gain vector, 12 for the
 a-priori error, 18 for the P update, 12 for the tap steps and 6 for the
 reference spectrum. ``jc_rls_pipe_mul`` registers both operands inside the
-MULT18X18D, so the route into the multiplier is the only delay of the cycle in
-which the operands are formed or loaded, and the product leaves the multiplier
-at the start of the next cycle. Synthesis does not pack fabric registers into
+MULT18X18D, so the cycle in which an operand is formed ends at the
+multiplier's input, and the product leaves the multiplier 3.05 ns into the
+next cycle. Synthesis does not pack fabric registers into
 the multiplier, so the module instantiates the cell, and its simulation twin is
 the plain product of the operands of the last edge. ``sim/ecp5/MULT18X18D.sv``
 models the cell for the four-state runs and stops on any setting it does not

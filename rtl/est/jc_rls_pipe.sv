@@ -269,10 +269,9 @@ module jc_rls_pipe
 
   // PI NORMALIZATION
   // n_pi in cycle 5 from the magnitudes formed with the sums, the rounding
-  // in cycle 6 straight into the Q operands.
-  // Each part has its own copy of n_pi, to keep the shift fan-out local.
-  // A copy is a kept register in its own block, since synthesis merges
-  // equal registers otherwise.
+  // in cycle 6 straight into the Q operands. Each part rounds with its own
+  // copy of n_pi. A copy is a kept register in its own block, because
+  // synthesis merges equal registers otherwise.
   logic [3:0]           npi_next;
   logic [5:0][3:0]      npi_copy_c6;
   part_t [5:0]          part_c6;
@@ -415,8 +414,8 @@ module jc_rls_pipe
   end
 
   // GAIN VECTOR
-  // Products in cycle 17, rounding in 18, and k is loaded into the P update
-  // and tap step multipliers in 19.
+  // Products in cycle 17, rounding in 18. k is loaded into the P update
+  // multipliers in cycle 19 and into the tap step multipliers in 20.
   operand_t [5:0] pi18_c16, pi18_c17, pi18_c18, pi18_c19;
   product_t [5:0] k_c17, k_c18;
   operand_t [5:0] k_c19;
@@ -587,10 +586,9 @@ module jc_rls_pipe
 
   // SHIFTERS
   // Amounts in cycle 21, values in 22, results registered in 23, and a
-  // cycle later for the tap steps. A
-  // renormalization shifts the old words instead of w. Every shifter and
-  // every word of the update below decodes its own kept copy of the slot's
-  // controls, to keep their fan-out local.
+  // cycle later for the tap steps. A renormalization shifts the old words
+  // instead of w. Every shifter and every word of the update below decodes
+  // its own kept copy of the slot's controls, to keep their fan-out local.
   logic signed [7:0] p_amount;
   shifted_t [8:0]    p_shifted, p_shifted_c24;
   shifted_t [5:0]    t_shifted, t_shifted_c25;
@@ -877,10 +875,11 @@ module jc_rls_pipe
   // TAIL STATE
   // A group reads P in its phases 6 and 0, which are cycles 27 and 28 of
   // its slot, and the taps and sums in phase 0. Taps and sums are one bus
-  // that every group reads in its own phase 0. P words of groups 0 and 1
-  // (p00 to p02i) are written in cycle 26 into one of three registers, so
-  // that neighbouring groups never share one, and the words of group 2 into
-  // a register per group in cycle 27, as in jc_rls_core.
+  // that every group reads in its own phase 0. As in jc_rls_core, p00 to
+  // p02i are new in phase 6 and p12r, p22 and p12i only in phase 0. The
+  // first six go in cycle 26 into one of three registers, so that
+  // neighbouring groups never share one, and the last three into a
+  // register per group in cycle 27.
   localparam int COLOUR [7] = '{0, 1, 2, 0, 1, 2, 1};
 
   typedef logic [6*MW-1:0] upper_t;   // p00 to p02i
