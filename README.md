@@ -76,7 +76,10 @@ Met:
   cores at 88870fa (`runs/impl-first.md`). Until the extraction reads the
   pipeline's taps and reference spectrum, synthesis removes their logic (about
   5,500 LUT sites, 30 multipliers and 4 block RAMs), so the figures will grow
-  by that much. No clock has been timed on the whole device, no crossing has
+  by that much. In the synthesized netlist the wrappers' slot kind and shift
+  bits come out undefined (group 7's at 3b05a2b, all of them at ca628cf,
+  where synthesis then drops the pipeline's P update), for a reason not yet
+  found (`runs/rls-pipe.md`). No clock has been timed on the whole device, no crossing has
   been checked on the routed image, no bitstream exists and no placement
   picture of the image exists.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its

@@ -112,6 +112,20 @@ the a-priori error, the tap steps and the reference spectrum (30 multipliers,
 four block RAMs, the tap LUT RAM, six of the fifteen shifters and their logic,
 about 5,500 LUT sites by the pipeline's own figures).
 
+A second `make test-fit-top` at ca628cf (run 6's pipeline) packed into
+50,792 LUT sites (60.7%), 38,900 flip-flops, 150 DP16KD and only 50
+MULT18X18D. That figure is not valid. In its netlist the slot kind and shift
+bits of every wrapper are undefined (`x` in the JSON netnames), so synthesis
+dropped the pipeline's reciprocal, gain vector and P update (26 multipliers).
+In the netlist of 3b05a2b, resynthesized from an archive of that commit, the
+shared wrappers' slot bits are driven and the pipeline keeps its 62
+multipliers of the recursion, but group 7's wrapper, which drives its own core,
+already has the same undefined kind and shift bits. The elaborated design
+(`proc; flatten; opt_clean`) drives all of them, so the loss happens in
+synthesis. Its cause was not found. The first run of that `test-fit-top` ended
+in a segmentation fault of Yosys in `opt_clean` after 45 s, and the rerun
+passed.
+
 ## Storage
 
 `M` of the 28 chains lives in nine block RAMs used as 36-bit delay lines from
@@ -139,7 +153,9 @@ forgetting shifts by `m` and limits, and the tap and spectrum logic.
 - Only seed 1 was run for runs 1 to 4, seeds 1 and 2 for runs 5 and 6, and
   seeds 3 and 4 for none.
 - Hold time is not reported by the out-of-context run.
-- The whole image was packed but not placed or routed.
+- The whole image was packed but not placed or routed, and no simulation of
+  the synthesized netlist was run, which would show whether the undefined slot
+  bits above break the estimators in the image.
 - The LUT-site aim of well under 20,000 is met only narrowly (18,886). The
   shifters, which the recursion needs once per word and slot, are 39% of it.
 - The MULT18X18D operand registers and their simulation model
