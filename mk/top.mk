@@ -45,7 +45,7 @@ test-pintest-bad: test-pintest
 
 # ECP5 PRIMITIVE MODELS
 # Each model has a unit test run in Verilator and in Icarus.
-ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F CCU2C
+ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F CCU2C MULT18X18D
 ECP5_SIM    := $(BUILD)/ecp5
 VERILATOR_SIM_FLAGS := --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 
@@ -98,7 +98,7 @@ unit_files = $(if $(call unit_real,$(1),$(2)),$(wildcard rtl/$(1)/*.sv),\
 TOP_UNIT_SRC := \
   $(call unit_files,link,jc_link_rx) \
   $(call unit_files,group,jc_group) \
-  $(call unit_files,est,jc_rls) \
+  $(call unit_files,est,jc_rls,jc_rls_pipe) $(if $(call unit_real,est,jc_rls),,rtl/est/jc_rls_pkg.sv) \
   $(call unit_files,out,jc_cor_tx,jc_udp_tx) \
   $(call unit_files,ctl,jc_ctl)
 
