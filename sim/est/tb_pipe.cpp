@@ -1,11 +1,13 @@
 // Differential test of jc_rls_pipe against seven jc_rls_core on the same slots.
 //
-// Usage: tb_pipe [cycles=N] [seed=N] [plant=K] [live=1] [require=1] [stop=1] [arm=N]
+// Usage: tb_pipe [cycles=N] [seed=N] [plant=K] [live=1] [require=1] [stop=1] [arm=N] [random=P]
 // plant=1 flips a feedback bit of group 3 into the pipeline, plant=2 gives it
 // group 5's inputs a cycle late, plant=3 shows group 0's outputs a cycle late.
+// live=2 changes only lambda_shift in flight, live=3 only p_bound_log2.
 // Comparison of a group starts once it has taken arm slots (8 by default,
 // when every chain's first INIT is on the tail), because neither design has
-// a reset and both start from random values. live=1 also changes the settings while
+// a reset and both start from random values. random=P makes P percent of the
+// jobs rounds of random slots (6 by default). live=1 also changes the settings while
 // updates are in flight. require=1 fails the run when the stimulus misses a
 // case it must reach.
 
@@ -151,8 +153,8 @@ struct Coverage {
 // random slots instead.
 class GroupStream {
 public:
-    GroupStream(int group, uint64_t seed, Coverage& coverage)
-        : group_(group), random_(seed), source_(seed * 31 + 7), coverage_(coverage)
+    GroupStream(uint64_t seed, int random_share, Coverage& coverage)
+        : random_share_(random_share), random_(seed), source_(seed * 31 + 7), coverage_(coverage)
     {
         for (Chain& chain : chains_)
             chain.level = pick_level();
@@ -191,7 +193,7 @@ private:
     void fill_garbage(Slot& slot);
     int limit_or_usual(int usual);
 
-    int group_;
+    int random_share_;
     Random random_;
     WindowSource source_;
     Coverage& coverage_;
@@ -297,10 +299,10 @@ void GroupStream::plan_job(const Settings& settings)
 {
     coverage_.jobs++;
     job_++;
-    if (job_ > 1 && random_.below(100) < 6) {
+    if (job_ > 1 && random_.below(100) < random_share_) {
         coverage_.random_jobs++;
         stage_ = RANDOM_STAGE;
-        rounds_left_ = 16 + random_.below(16);
+        rounds_left_ = 32 + random_.below(128);
         return;
     }
 
@@ -536,10 +538,11 @@ struct Options {
     int64_t cycles = 3000000;
     uint64_t seed = 1;
     int plant = 0;
-    bool live = false;
+    int live = 0;   // 1 both settings, 2 lambda_shift only, 3 p_bound_log2 only
     bool require = false;
     bool stop = false;
     int arm = 8;
+    int random_share = 6;
 };
 
 // Settings of the epochs: the defaults, then settings that stop forgetting
@@ -592,7 +595,7 @@ Bench::Bench(const Options& options) : options_(options), random_(options.seed *
     context_->randSeed(int(options.seed % 1000000) + 1);
     top_.reset(new Vtb_pipe_top(context_.get()));
     for (int g = 0; g < GROUPS; g++) {
-        streams_.emplace_back(new GroupStream(g, options.seed * 101 + g, coverage_));
+        streams_.emplace_back(new GroupStream(options.seed * 101 + g, options.random_share, coverage_));
         group_first_[g] = -1;
     }
     settings_ = epoch_settings(0);
@@ -721,8 +724,9 @@ int Bench::run()
     const int64_t epochs = std::max<int64_t>(FIXED_EPOCHS, options_.cycles / 400000);
     const int64_t epoch_cycles = std::max<int64_t>(options_.cycles / epochs, 2000);
     int epoch = 0;
-    std::printf("cycles %" PRId64 ", seed %" PRIu64 ", plant %d, %s settings changes, epochs of %" PRId64 " cycles\n",
-                options_.cycles, options_.seed, options_.plant, options_.live ? "live" : "quiet", epoch_cycles);
+    std::printf("cycles %" PRId64 ", seed %" PRIu64 ", plant %d, %s settings changes, epochs of %" PRId64
+                " cycles, %d%% random jobs\n", options_.cycles, options_.seed, options_.plant,
+                options_.live ? "live" : "quiet", epoch_cycles, options_.random_share);
 
     top_->plant = options_.plant;
     top_->lambda_shift = settings_.lambda_shift;
@@ -749,8 +753,10 @@ int Bench::run()
                         settings_.lambda_shift, settings_.p_bound_log2, settings_.p_init_log2 + 2);
         } else if (options_.live && random_.below(4000) == 0) {
             const Settings live = epoch_settings(FIXED_EPOCHS);
-            settings_.lambda_shift = live.lambda_shift;
-            settings_.p_bound_log2 = live.p_bound_log2;
+            if (options_.live != 3)
+                settings_.lambda_shift = live.lambda_shift;
+            if (options_.live != 2)
+                settings_.p_bound_log2 = live.p_bound_log2;
             settings_cycle_ = cycle_;
             coverage_.live_changes++;
         }
@@ -920,13 +926,15 @@ int main(int argc, char** argv)
         else if (key == "plant")
             options.plant = int(value);
         else if (key == "live")
-            options.live = value != 0;
+            options.live = int(value);
         else if (key == "require")
             options.require = value != 0;
         else if (key == "stop")
             options.stop = value != 0;
         else if (key == "arm")
             options.arm = int(value);
+        else if (key == "random")
+            options.random_share = int(value);
         else {
             std::fprintf(stderr, "unknown option %s\n", key.c_str());
             return 2;
