@@ -3,7 +3,7 @@ PIPE_BUILD := $(BUILD)/pipetest
 PIPE_RTL   ?= rtl/est/jc_rls_pipe.sv rtl/est/jc_rls_delay.sv
 PIPE_REF   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
               rtl/est/jc_rls_core.sv
-PIPE_MODEL := model/src/signal/traffic.cpp model/src/signal/fft.cpp
+PIPE_MODEL := model/src/signal/traffic.cpp model/src/signal/fft.cpp model/src/tracker/rls.cpp
 PIPE_SRC   := sim/est/tb_pipe_top.sv sim/est/tb_pipe.cpp $(PIPE_REF) $(PIPE_RTL) $(PIPE_MODEL) rtl/est/jc_rls_seed.hex
 PIPE_SEED  := $(abspath rtl/est/jc_rls_seed.hex)
 

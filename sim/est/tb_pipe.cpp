@@ -16,6 +16,7 @@
 
 #include "signal/random.h"
 #include "signal/traffic.h"
+#include "tracker/rls.h"
 
 #include <algorithm>
 #include <cinttypes>
@@ -35,8 +36,6 @@ namespace {
 constexpr int GROUPS = 7;
 constexpr int CHAINS = 4;
 constexpr int SAMPLES = 512;
-constexpr int EXPONENT_MIN = -100;
-constexpr int EXPONENT_MAX = 7;
 
 // SLOT KINDS (jc_rls_pkg)
 enum Kind { HOLD = 0, RUN = 1, INIT = 2, RENORM = 3, LAG_UP = 4, LAG_DN = 5, KINDS = 6 };
@@ -143,6 +142,10 @@ struct Coverage {
     int64_t resets = 0, mid_inits = 0, moves_up = 0, moves_down = 0, jobs = 0, random_jobs = 0;
     int64_t p_saturated = 0, tap_saturated = 0, diag_at_one = 0;
     int64_t compares_p = 0, compares_taps = 0, compares_spectrum = 0;
+    int64_t norm_shift[16] = {};     // n_pi of every RUN slot, from the reference cores
+    int64_t gain_exponent[9] = {};   // eg from -1 to 6, then above
+    int64_t error_saturated = 0, gain_saturated = 0, diag_clamped = 0, gamma_floor = 0;
+    int64_t model_checked = 0, model_mismatches = 0;
     int64_t settings_changes = 0, live_changes = 0;
 };
 
@@ -164,7 +167,8 @@ public:
 
     // The chain's state before the slot it has just been given, as the
     // reference shows it in the next phase 0.
-    void observe(int chain, const Slot& slot, const int64_t* p, const Settings& settings);
+    // words are the P words, taps and spectrum in port order.
+    void observe(int chain, const Slot& slot, const int64_t* words, const Settings& settings);
 
     int turn() const { return turn_; }
     int64_t taken() const { return taken_; }
@@ -182,6 +186,11 @@ private:
         int move = 0;
         uint64_t diag_max = 0;   // raw 36 bits, as the wrapper measures it
         int last_forget = -1;
+        bool random_state = false;   // random slots since the last INIT
+        bool expect_valid = false;   // model state after the last RUN slot
+        RlsState expect;
+        RlsTrace expect_trace;
+        int expect_exponent = 0;
         Window window;
         std::deque<Slot> history;
     };
@@ -467,6 +476,11 @@ Slot GroupStream::next(const Settings& settings, bool quiet)
         }
     }
 
+    if (stage_ == RANDOM_STAGE && !quiet_round_)
+        chain.random_state = true;
+    else if (slot.kind == INIT)
+        chain.random_state = false;
+
     coverage_.kinds[slot.kind]++;
     chain.history.push_back(slot);
     if (chain.history.size() > 6)
@@ -476,10 +490,57 @@ Slot GroupStream::next(const Settings& settings, bool quiet)
     return slot;
 }
 
-void GroupStream::observe(int c, const Slot& slot, const int64_t* p, const Settings& settings)
+void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const Settings& settings)
 {
     Chain& chain = chains_[c];
+    const int64_t* p = words;
+    const int64_t* taps = words + P_WORDS;
+    const int64_t* spectrum = words + P_WORDS + TAP_WORDS;
     const uint64_t mask = (uint64_t(1) << 36) - 1;
+
+    // STATE AS THE MODEL SEES IT
+    RlsState state;
+    state.diag[0] = p[0];
+    state.diag[1] = p[4];
+    state.diag[2] = p[7];
+    state.off_re[0] = p[1];
+    state.off_im[0] = p[2];
+    state.off_re[1] = p[3];
+    state.off_im[1] = p[5];
+    state.off_re[2] = p[6];
+    state.off_im[2] = p[8];
+    for (int i = 0; i < 3; i++) {
+        state.tap_re[i] = taps[2 * i];
+        state.tap_im[i] = taps[2 * i + 1];
+    }
+    state.power = spectrum[0];
+    state.lag_one_re = spectrum[1];
+    state.lag_one_im = spectrum[2];
+    state.exponent = slot.exponent;
+
+    // The reference core's state after a RUN slot must be the model's, so
+    // that the stimulus is known to drive the datapath as specified.
+    if (chain.expect_valid) {
+        chain.expect.exponent = slot.exponent;
+        const RlsState& e = chain.expect;
+        bool same = e.power == state.power && e.lag_one_re == state.lag_one_re && e.lag_one_im == state.lag_one_im;
+        for (int i = 0; i < 3; i++)
+            same = same && e.tap_re[i] == state.tap_re[i] && e.tap_im[i] == state.tap_im[i]
+                && e.diag[i] == state.diag[i] && e.off_re[i] == state.off_re[i] && e.off_im[i] == state.off_im[i];
+        coverage_.model_checked++;
+        if (!same) {
+            const RlsTrace& t = chain.expect_trace;
+            if (coverage_.model_mismatches < 5)
+                std::printf("model and reference core differ after a RUN slot of chain %d at exponent %d, level %s, "
+                            "n_pi %d, eg %d, gamma %" PRId64 ": diag %" PRId64 " %" PRId64 " %" PRId64 " against %"
+                            PRId64 " %" PRId64 " %" PRId64 ", tap 0 %" PRId64 " %" PRId64 " against %" PRId64 " %"
+                            PRId64 "\n", c, chain.expect_exponent, LEVEL_NAME[chain.level], t.norm_shift,
+                            t.gamma_exponent, t.gamma, state.diag[0], state.diag[1], state.diag[2], e.diag[0],
+                            e.diag[1], e.diag[2], state.tap_re[0], state.tap_im[0], e.tap_re[0], e.tap_im[0]);
+            coverage_.model_mismatches++;
+        }
+        chain.expect_valid = false;
+    }
 
     // Largest diagonal as the wrapper measures it, signed
     const int64_t p00 = p[0], p11 = p[4], p22 = p[7];
@@ -518,6 +579,41 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* p, const Setti
                       : true_log2 < 3 ? 4 : 5;
         coverage_.diag_bins[bin]++;
     }
+
+    // MODEL UPDATE
+    // Not after random slots, whose states (negative diagonals, say) lie
+    // outside the specification's.
+    if (chain.random_state)
+        return;
+    RlsConfig config;
+    config.lambda_shift = settings.lambda_shift;
+    config.p_bound_log2 = settings.p_bound_log2;
+    const int reg_re[3] = {slot.u[0][0], slot.u[1][0], slot.u[2][0]};
+    const int reg_im[3] = {slot.u[0][1], slot.u[1][1], slot.u[2][1]};
+    RlsTrace trace;
+    rls_update(state, reg_re, reg_im, slot.y[0], slot.y[1], config, &trace);
+    chain.expect = state;
+    chain.expect_trace = trace;
+    chain.expect_exponent = slot.exponent;
+
+    // The reciprocal covers eg up to 6, which P within 2^2 keeps to. A
+    // larger P (exponent 7 after a reset, say) goes beyond it, and there the
+    // core is only compared with the pipeline.
+    chain.expect_valid = trace.gamma_exponent <= 6;
+
+    coverage_.gain_exponent[std::clamp(trace.gamma_exponent + 1, 0, 8)]++;
+    const int64_t high = (int64_t(1) << 17) - 1, low = -(int64_t(1) << 17);
+    if (trace.error_re == high || trace.error_re == low || trace.error_im == high || trace.error_im == low)
+        coverage_.error_saturated++;
+    for (int i = 0; i < 3; i++)
+        if (trace.gain_re[i] == high || trace.gain_re[i] == low || trace.gain_im[i] == high || trace.gain_im[i] == low) {
+            coverage_.gain_saturated++;
+            break;
+        }
+    if (trace.diag_clamped)
+        coverage_.diag_clamped++;
+    if (trace.gamma_exponent == -1)
+        coverage_.gamma_floor++;
 }
 
 std::string GroupStream::describe(int c) const
@@ -800,13 +896,14 @@ int Bench::run()
         for (int g = 0; g < GROUPS; g++) {
             const int phase = (phase0 - g + 7) % 7;
             if (phase == 0 && pending_[g]) {
-                int64_t p[P_WORDS];
-                for (int i = 0; i < P_WORDS; i++)
-                    p[i] = sext(get_bits(top_->ref_p, g * P_WORDS * P_BITS + (P_WORDS - 1 - i) * P_BITS, P_BITS),
-                                P_BITS);
-                streams_[g]->observe(taken_chain_[g], taken_slot_[g], p, settings_);
+                int64_t words[P_WORDS + TAP_WORDS + SPECTRUM_WORDS];
+                for (int i = 0; i < P_WORDS + TAP_WORDS + SPECTRUM_WORDS; i++)
+                    words[i] = word(true, g, i);
+                streams_[g]->observe(taken_chain_[g], taken_slot_[g], words, settings_);
                 pending_[g] = false;
             }
+            if (phase == 5 && streams_[g]->taken() > options_.arm && ((top_->ref_run >> g) & 1))
+                coverage_.norm_shift[(top_->ref_npi >> (4 * g)) & 15]++;
             if (streams_[g]->taken() > options_.arm && (phase == 6 || phase == 0))
                 compare(g, phase);
         }
@@ -841,6 +938,17 @@ int Bench::run()
                 c.renorm_nonzero, c.shift_low, c.shift_high, c.renorm_clamped, c.forced_limits);
     std::printf("saturated words seen: P %" PRId64 ", taps %" PRId64 ", diagonal at 1: %" PRId64 "\n", c.p_saturated,
                 c.tap_saturated, c.diag_at_one);
+    std::printf("RUN slots checked against the model %" PRId64 ", differing from the reference core %" PRId64 "\n",
+                c.model_checked, c.model_mismatches);
+    std::printf("n_pi of RUN slots from 0 to 15:");
+    for (int i = 0; i < 16; i++)
+        std::printf(" %" PRId64, c.norm_shift[i]);
+    std::printf("\nof the RUN slots the model followed, eg from -1 to 6 and above (not checked):");
+    for (int i = 0; i < 9; i++)
+        std::printf(" %" PRId64, c.gain_exponent[i]);
+    std::printf("\nsaturated: error %" PRId64 ", gain %" PRId64 "; diagonal clamped to 1 %" PRId64
+                ", gamma at its floor %" PRId64 "\n", c.error_saturated, c.gain_saturated, c.diag_clamped,
+                c.gamma_floor);
     std::printf("settings changes %" PRId64 " between epochs, %" PRId64 " live\n", c.settings_changes,
                 c.live_changes);
     std::printf("compares: tail_p %" PRId64 ", tail_taps %" PRId64 ", tail_spectrum %" PRId64 "\n", c.compares_p,
@@ -866,6 +974,11 @@ int Bench::run()
             {"INIT mid-window", c.mid_inits > 0},
             {"saturated taps", c.tap_saturated > 0},
             {"saturated P words", c.p_saturated > 0},
+            {"n_pi of 0 and of 12 or more", c.norm_shift[0] > 0 && c.norm_shift[12] + c.norm_shift[13]
+                                                + c.norm_shift[14] + c.norm_shift[15] > 0},
+            {"saturated a-priori error", c.error_saturated > 0},
+            {"diagonal at 1", c.diag_at_one > 0},
+            {"RUN slots checked against the model", c.model_checked > 0},
             {"every fixed settings epoch", c.settings_changes >= FIXED_EPOCHS - 1},
         };
         for (const Need& need : needs)
@@ -873,6 +986,11 @@ int Bench::run()
                 std::printf("stimulus did not reach: %s\n", need.what);
                 failures++;
             }
+    }
+
+    if (c.model_mismatches && !options_.live) {
+        std::printf("reference core and model differ on %" PRId64 " RUN slots\n", c.model_mismatches);
+        failures++;
     }
 
     if (late_changes_) {

@@ -18,7 +18,9 @@ module tb_pipe_top
   output spectrum_t [6:0]          ref_spectrum,
   output pstate_t   [6:0]          dut_p,
   output taps_t     [6:0]          dut_taps,
-  output spectrum_t [6:0]          dut_spectrum
+  output spectrum_t [6:0]          dut_spectrum,
+  output logic [6:0][3:0]          ref_npi,        // n_pi of each core's update, phase 5
+  output logic [6:0]               ref_run         // that update is a RUN slot
 );
 
   // REFERENCE CORES
@@ -39,6 +41,10 @@ module tb_pipe_top
       .tail_taps     (ref_taps[g]),
       .tail_spectrum (ref_spectrum[g])
     );
+
+    // Coverage only, the pipeline's own values are not looked at.
+    assign ref_npi[g] = u_core.npi_now;
+    assign ref_run[g] = u_core.sc[0].kind == SLOT_RUN;
   end
 
   // PLANTED FAULTS
