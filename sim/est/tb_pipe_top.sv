@@ -84,7 +84,12 @@ module tb_pipe_top
   taps_t     [6:0] pipe_taps;
   spectrum_t [6:0] pipe_spectrum;
 
+  // The synthesized netlist has its seed table built in and no parameter.
+`ifdef PIPE_NETLIST
+  jc_rls_pipe u_pipe (
+`else
   jc_rls_pipe #(.SEED_FILE(SEED_FILE)) u_pipe (
+`endif
     .clk           (clk),
     .phase0        (phase0),
     .slot          (dut_slot),
