@@ -15,5 +15,7 @@ Specification
    spec/budgets
    spec/correlator
    spec/estimator
+   spec/estimator_rtl
+   spec/estimator_pipe
    spec/correction_tx
    spec/udp
