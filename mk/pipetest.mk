@@ -58,18 +58,18 @@ RELEASE += est-pipe-long
 
 # ELABORATED NETLIST AGAINST THE CORES
 # The pipeline as Yosys reads it (slang front end, processes, flattened, with
-# the device's carry chains) takes the place of the RTL. It shows where the
+# the device's carry chains and multipliers) takes the place of the RTL. It shows where the
 # synthesis front end and Verilator read the same source differently.
 PIPE_NET_DIR := $(PIPE_BUILD)/netlist
 
 .PHONY: est-pipe-netlist
 est-pipe-netlist: $(PIPE_SRC)
 	@mkdir -p $(PIPE_NET_DIR)
-	TMPDIR=/tmp yosys -q -l $(PIPE_NET_DIR)/yosys.log -p "read_slang $(PIPE_REF) $(PIPE_RTL) --top jc_rls_pipe \
+	TMPDIR=/tmp yosys -q -l $(PIPE_NET_DIR)/yosys.log -p "read_slang -v $(EST_LIB) $(PIPE_REF) $(PIPE_RTL) --top jc_rls_pipe \
 	  -G SEED_FILE=\"$(PIPE_SEED)\"; proc; flatten; bwmuxmap; opt_clean; write_verilog -noattr $(PIPE_NET_DIR)/jc_rls_pipe.v"
 	verilator --cc --exe --build -j 2 -Wno-fatal --x-initial unique +define+PIPE_NETLIST --top-module tb_pipe_top \
 	  -GSEED_FILE='"$(PIPE_SEED)"' -Mdir $(PIPE_NET_DIR) -CFLAGS "-O1 -std=c++17 -I$(abspath model/src)" \
-	  sim/ecp5/ecp5.vlt $(EST_CELLS) $(PIPE_REF) $(PIPE_NET_DIR)/jc_rls_pipe.v sim/est/tb_pipe_top.sv \
+	  sim/ecp5/ecp5.vlt $(EST_CELLS) sim/ecp5/MULT18X18D.sv $(PIPE_REF) $(PIPE_NET_DIR)/jc_rls_pipe.v sim/est/tb_pipe_top.sv \
 	  $(abspath sim/est/tb_pipe.cpp) $(abspath $(PIPE_MODEL)) -o Vtb_pipe_top > $(PIPE_NET_DIR)/build.log 2>&1 || \
 	  { tail -n 30 $(PIPE_NET_DIR)/build.log; exit 1; }
 	$(PIPE_NET_DIR)/Vtb_pipe_top cycles=300000 > $(PIPE_NET_DIR)/run.log || { head -n 40 $(PIPE_NET_DIR)/run.log; exit 1; }
