@@ -20,12 +20,14 @@ pipe-tb: $(PIPE_SRC)
 	  $(PIPE_REF) $(PIPE_RTL) sim/est/tb_pipe_top.sv $(abspath sim/est/tb_pipe.cpp) $(abspath $(PIPE_MODEL)) \
 	  -o Vtb_pipe_top > $(PIPE_DIR)/build.log 2>&1 || { tail -n 30 $(PIPE_DIR)/build.log; exit 1; }
 
-# The clean run must reach every stimulus case. A shorter run makes most jobs
-# random slots. Each planted fault must be reported in its own group.
+# The clean run must reach every stimulus case, and a run too short to reach
+# them must fail. A shorter run makes most jobs random slots. Each planted
+# fault must be reported in its own group.
 PIPE_CYCLES ?= 2000000
 PIPE_CHECK = $(MAKE) --no-print-directory pipe-tb PIPE_RTL="$(PIPE_RTL)" && \
   $(PIPE_TB) cycles=$(PIPE_CYCLES) require=1 && \
   $(PIPE_TB) cycles=400000 seed=7 random=60 && \
+  { ! $(PIPE_TB) cycles=20000 require=1 > $(PIPE_DIR)/short.log; } && grep -q "^stimulus did not reach" $(PIPE_DIR)/short.log && \
   { ! $(PIPE_TB) cycles=60000 plant=1 > $(PIPE_DIR)/plant1.log; } && grep -q "^planted fault seen in group 3" $(PIPE_DIR)/plant1.log && \
   { ! $(PIPE_TB) cycles=60000 plant=2 > $(PIPE_DIR)/plant2.log; } && grep -q "^planted fault seen in group 5" $(PIPE_DIR)/plant2.log && \
   { ! $(PIPE_TB) cycles=60000 plant=3 > $(PIPE_DIR)/plant3.log; } && grep -q "^planted fault seen in group 0" $(PIPE_DIR)/plant3.log

@@ -1,0 +1,55 @@
+# jc_rls_pipe against seven jc_rls_core
+
+The testbench (`sim/est/tb_pipe_top.sv`, `sim/est/tb_pipe.cpp`, `mk/pipetest.mk`) drives the pipeline and seven reference cores with the same slot streams and compares every group's `tail_p` in its phases 6 and 0 and its `tail_taps` and `tail_spectrum` in phase 0. The streams follow the wrapper's job sequence (INIT, measure, RENORM with the shift from the measured diagonal, 512 sample rounds, settle, lag moves, hold rounds), with OFDM and random samples at ten levels, mid-window INITs, exponents put at -100 and 7, and jobs of random slots. Inputs change in every cycle and are a slot only in the group's phase 6. Settings change between epochs while every group issues hold rounds.
+
+Before any comparison the stimulus was brought up against a stand-in of seven cores behind the pipeline's ports (`make est-pipe-standin`, 90 s, pass). Every wrapper-like RUN slot is also checked one step against the C++ model, from the reference core's state. This confirmed the slot packing and which chain is on the tail, with 923,618 slots in agreement on seed 1.
+
+## Runs
+
+| Run | Pipeline | Cycles | Comparisons of tail_p | Result |
+|---|---|---|---|---|
+| `make test-est-pipe-diff` | 20653e6 | 2,000,000 + 3 x 60,000 planted | 3,999,887 | pass |
+| `tb_pipe seed=2,3,4` (est-pipe-long) | 20653e6 | 10,000,000 each | 19,999,887 each | pass |
+| `tb_pipe seed=7 random=60` | b90218e | 400,000, 86,328 random slots | 799,887 | pass |
+| `make test-est-pipe-diff` | b90218e | as above | 3,999,887 | pass, 131 s |
+| `make test-est-pipe-diff` | 3b05a2b | as above, with the random run | 3,999,887 | pass, 157 s |
+| `tb_pipe seed=5 live=1` (est-pipe-live) | 20653e6 | 2,000,000 | 3,999,887 | fail |
+| `tb_pipe live=2`, lambda_shift only | 20653e6 | 300,000 | | fail |
+| `tb_pipe live=3`, p_bound_log2 only | 20653e6 | 300,000 | 599,887 | pass |
+| elaborated netlist of the pipeline | b90218e | 300,000 | | fail |
+| elaborated netlists of pipeline and stand-in, plain sums | b90218e | 100,000 | | fail, same counts |
+| both netlists, two front-end fixes in a scratch copy | b90218e | 300,000 | 599,887 | pass |
+
+Each planted fault was reported in its own group: a flipped feedback bit of group 3 (first at cycle 178, `tail_taps.h0r` expected 3959444, got 3957748), group 5's inputs a cycle late (cycle 60, `tail_p.p00` expected 4294967296, got 0) and group 0's outputs a cycle late (cycle 147).
+
+## Settings changed in flight
+
+A change of `lambda_shift` while updates are in flight is applied at different cycles by the pipeline and by the core, and the states part for good after it.
+
+```
+FIRST MISMATCH group 0 cycle 13894 phase 6 field tail_p.p00 expected 4424764915 got 4425575064
+  chain 0 of group 0, lambda_shift 12, p_bound_log2 0, settings last changed in cycle 13892
+```
+
+With both settings changing, the first difference was in group 6's reference sums nine cycles after the change (`tail_spectrum.w` expected 1429201119, got 1429135729). Changes of `p_bound_log2` alone gave no difference. The core itself reads `lambda_shift` in several cycles of an update, so neither design applies one value to a whole update. The specification does not say when a new setting takes effect, and the CI test changes settings only between epochs.
+
+## Elaborated netlist
+
+The netlist run (`make est-pipe-netlist`) puts the pipeline as Yosys reads it (slang front end, `proc`, `flatten`, device carry chains and multipliers) in place of the RTL. It failed at the first RUN slot. With the plain sums in place of the carry chains, the netlists of the pipeline and of the stand-in of seven cores failed in the same cycles with the same counts, so the cause lies in code that both share.
+
+```
+FIRST MISMATCH group 6 cycle 173 phase 6 field tail_p.p00 expected 4295480332 got 4295480335
+```
+
+We found two places where the front end and Verilator read the same source differently.
+
+- `p_op` and `h_op` in `jc_rls_pkg.sv` add the rounding bit as `19'(m[17])` and `19'(h[13])`. Inside these functions the front end sign-extends the bit of the signed argument, so a set rounding bit subtracts one where Verilator adds one. Outside a function it zero-extends, as the language requires for a bit-select. Over 200,000 random words 99,524 P operands and 99,889 tap operands differed, each by 2.
+- `jc_rls_shift.sv` reads `keeps[3'(-coarse_q)]`. The cast keeps the sign, so the index is a signed 3-bit value and 4 and 5 are out of range, which the front end reads as unknown. Verilator takes the bits as 4 and 5. Left shifts by 24 to 38 are affected, which a renormalization makes when the largest diagonal has 9 bits or fewer. The shifter's own test fails 1,173 of 75,600 shifts on the netlist.
+
+In a scratch copy we wrote the rounding bit as `{18'd0, m[17]}` (and the same for `h`) and the index as `unsigned'(3'(-coarse_q))`. Both netlists then matched the cores on 300,000 cycles. With only the first change the pipeline's netlist still failed, first at a RENORM slot with shift -36. The committed RTL is unchanged, so `est-pipe-netlist` fails until these lines are changed in the shared files.
+
+## Not covered
+
+- Exponents outside [-100, 7], slot kinds 6 and 7, and `lambda_shift` and `p_bound_log2` outside their register ranges are not driven.
+- At exponent 7 with full-scale input `eg` reaches 11, beyond the reciprocal's range, and the core differs from the model there (291 RUN slots on seed 1). These steps are compared between core and pipeline only.
+- The netlist run stops after `proc`, so later synthesis passes and the mapped netlist are not simulated.
