@@ -1,16 +1,3 @@
-// Differential test of jc_rls_pipe against seven jc_rls_core on the same slots.
-//
-// Usage: tb_pipe [cycles=N] [seed=N] [plant=K] [live=1] [require=1] [stop=1] [arm=N] [random=P]
-// plant=1 flips a feedback bit of group 3 into the pipeline, plant=2 gives it
-// group 5's inputs a cycle late, plant=3 shows group 0's outputs a cycle late.
-// live=2 changes only lambda_shift in flight, live=3 only p_bound_log2.
-// Comparison of a group starts once it has taken arm slots (8 by default,
-// when every chain's first INIT is on the tail), because neither design has
-// a reset and both start from random values. random=P makes P percent of the
-// jobs rounds of random slots (6 by default). live=1 also changes the settings while
-// updates are in flight. require=1 fails the run when the stimulus misses a
-// case it must reach.
-
 #include "Vtb_pipe_top.h"
 #include "verilated.h"
 
@@ -630,15 +617,20 @@ std::string GroupStream::describe(int c) const
 }
 
 // BENCH
+// Arguments are key=value, for example tb_pipe cycles=400000 seed=7 random=60.
 struct Options {
     int64_t cycles = 3000000;
     uint64_t seed = 1;
-    int plant = 0;
-    int live = 0;   // 1 both settings, 2 lambda_shift only, 3 p_bound_log2 only
-    bool require = false;
-    bool stop = false;
+    int plant = 0;            // 1 group 3's feedback bit, 2 group 5's inputs late, 3 group 0's outputs late
+    int live = 0;             // settings changed in flight: 1 both, 2 lambda_shift, 3 p_bound_log2
+    bool require = false;     // fail when the stimulus misses a case it must reach
+    bool stop = false;        // stop at the first mismatch
+    int random_share = 6;     // percent of jobs that are random slots
+
+    // Neither design has a reset and both start from random values, so a
+    // group is compared once it has taken this many slots, when every
+    // chain's first INIT is on the tail.
     int arm = 8;
-    int random_share = 6;
 };
 
 // Settings of the epochs: the defaults, then settings that stop forgetting
