@@ -13,12 +13,16 @@ Before any comparison the stimulus was brought up against a stand-in of seven co
 | `tb_pipe seed=7 random=60` | b90218e | 400,000, 86,328 random slots | 799,887 | pass |
 | `make test-est-pipe-diff` | b90218e | as above | 3,999,887 | pass, 131 s |
 | `make test-est-pipe-diff` | 3b05a2b | as above, with the random run | 3,999,887 | pass, 157 s |
+| `make test-est-pipe-diff` | 3b05a2b | as above, with the short run that must fail | 3,999,887 | pass, 96 s |
 | `tb_pipe seed=5 live=1` (est-pipe-live) | 20653e6 | 2,000,000 | 3,999,887 | fail |
 | `tb_pipe live=2`, lambda_shift only | 20653e6 | 300,000 | | fail |
 | `tb_pipe live=3`, p_bound_log2 only | 20653e6 | 300,000 | 599,887 | pass |
+| `tb_pipe seed=5 live=1`, `live=2`, `live=3` | 3b05a2b | 2,000,000, 300,000, 300,000 | | fail, fail, fail |
 | elaborated netlist of the pipeline | b90218e | 300,000 | | fail |
 | elaborated netlists of pipeline and stand-in, plain sums | b90218e | 100,000 | | fail, same counts |
 | both netlists, two front-end fixes in a scratch copy | b90218e | 300,000 | 599,887 | pass |
+| `make est-pipe-netlist` | 3b05a2b | 300,000 | | fail |
+| the same with the two fixes in a scratch copy | 3b05a2b | 300,000 | 599,887 | pass |
 
 Each planted fault was reported in its own group: a flipped feedback bit of group 3 (first at cycle 178, `tail_taps.h0r` expected 3959444, got 3957748), group 5's inputs a cycle late (cycle 60, `tail_p.p00` expected 4294967296, got 0) and group 0's outputs a cycle late (cycle 147).
 
@@ -31,7 +35,13 @@ FIRST MISMATCH group 0 cycle 13894 phase 6 field tail_p.p00 expected 4424764915 
   chain 0 of group 0, lambda_shift 12, p_bound_log2 0, settings last changed in cycle 13892
 ```
 
-With both settings changing, the first difference was in group 6's reference sums nine cycles after the change (`tail_spectrum.w` expected 1429201119, got 1429135729). Changes of `p_bound_log2` alone gave no difference. The core itself reads `lambda_shift` in several cycles of an update, so neither design applies one value to a whole update. The specification does not say when a new setting takes effect, and the CI test changes settings only between epochs.
+With both settings changing, the first difference was in group 6's reference sums nine cycles after the change (`tail_spectrum.w` expected 1429201119, got 1429135729). At 20653e6 changes of `p_bound_log2` alone gave no difference. From 3b05a2b they do, first in the update whose cycle 0 (where the core reads the bound) is the cycle of the change.
+
+```
+FIRST MISMATCH group 2 cycle 77883 phase 6 field tail_p.p00 expected 4297064448 got 4294967296
+  chain 2 of group 2, lambda_shift 11, p_bound_log2 1, settings last changed in cycle 77856
+```
+ The core itself reads `lambda_shift` in several cycles of an update, so neither design applies one value to a whole update. The specification does not say when a new setting takes effect, and the CI test changes settings only between epochs.
 
 ## Elaborated netlist
 
