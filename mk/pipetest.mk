@@ -50,10 +50,10 @@ est-pipe-standin:
 .PHONY: est-pipe-long est-pipe-live
 est-pipe-long: pipe-tb
 	@for seed in 2 3 4; do $(PIPE_TB) cycles=10000000 seed=$$seed require=1 > $(PIPE_DIR)/long$$seed.log || \
-	  { tail -n 30 $(PIPE_DIR)/long$$seed.log; exit 1; }; tail -n 1 $(PIPE_DIR)/long$$seed.log; done
+	  { head -n 40 $(PIPE_DIR)/long$$seed.log; tail -n 12 $(PIPE_DIR)/long$$seed.log; exit 1; }; tail -n 1 $(PIPE_DIR)/long$$seed.log; done
 
 est-pipe-live: pipe-tb
-	$(PIPE_TB) cycles=$(PIPE_CYCLES) seed=5 live=1 > $(PIPE_DIR)/live.log || { tail -n 30 $(PIPE_DIR)/live.log; exit 1; }
+	$(PIPE_TB) cycles=$(PIPE_CYCLES) seed=5 live=1 > $(PIPE_DIR)/live.log || { head -n 40 $(PIPE_DIR)/live.log; tail -n 12 $(PIPE_DIR)/live.log; exit 1; }
 	@tail -n 1 $(PIPE_DIR)/live.log
 
 RELEASE += est-pipe-long
