@@ -81,6 +81,15 @@ int bitlen(uint64_t value)
     return length;
 }
 
+std::string field_name(int index)
+{
+    if (index < P_WORDS)
+        return std::string("tail_p.") + P_NAME[index];
+    if (index < P_WORDS + TAP_WORDS)
+        return std::string("tail_taps.") + TAP_NAME[index - P_WORDS];
+    return std::string("tail_spectrum.") + SPECTRUM_NAME[index - P_WORDS - TAP_WORDS];
+}
+
 struct Slot {
     int kind = HOLD;
     int exponent = 0;
@@ -132,7 +141,7 @@ struct Coverage {
     int64_t norm_shift[16] = {};     // n_pi of every RUN slot, from the reference cores
     int64_t gain_exponent[9] = {};   // eg from -1 to 6, then above
     int64_t error_saturated = 0, gain_saturated = 0, diag_clamped = 0, gamma_floor = 0;
-    int64_t model_checked = 0, model_mismatches = 0;
+    int64_t model_checked = 0, model_mismatches = 0, model_outside = 0;
     int64_t settings_changes = 0, live_changes = 0;
 };
 
@@ -517,13 +526,25 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const S
         coverage_.model_checked++;
         if (!same) {
             const RlsTrace& t = chain.expect_trace;
-            if (coverage_.model_mismatches < 5)
+            if (coverage_.model_mismatches < 5) {
                 std::printf("model and reference core differ after a RUN slot of chain %d at exponent %d, level %s, "
-                            "n_pi %d, eg %d, gamma %" PRId64 ": diag %" PRId64 " %" PRId64 " %" PRId64 " against %"
-                            PRId64 " %" PRId64 " %" PRId64 ", tap 0 %" PRId64 " %" PRId64 " against %" PRId64 " %"
-                            PRId64 "\n", c, chain.expect_exponent, LEVEL_NAME[chain.level], t.norm_shift,
-                            t.gamma_exponent, t.gamma, state.diag[0], state.diag[1], state.diag[2], e.diag[0],
-                            e.diag[1], e.diag[2], state.tap_re[0], state.tap_im[0], e.tap_re[0], e.tap_im[0]);
+                            "n_pi %d, eg %d, gamma %" PRId64 ":", c, chain.expect_exponent, LEVEL_NAME[chain.level],
+                            t.norm_shift, t.gamma_exponent, t.gamma);
+                const int64_t core_words[] = {state.diag[0], state.off_re[0], state.off_im[0], state.off_re[1],
+                                              state.diag[1], state.off_im[1], state.off_re[2], state.diag[2],
+                                              state.off_im[2], state.tap_re[0], state.tap_im[0], state.tap_re[1],
+                                              state.tap_im[1], state.tap_re[2], state.tap_im[2], state.power,
+                                              state.lag_one_re, state.lag_one_im};
+                const int64_t model_words[] = {e.diag[0], e.off_re[0], e.off_im[0], e.off_re[1], e.diag[1],
+                                               e.off_im[1], e.off_re[2], e.diag[2], e.off_im[2], e.tap_re[0],
+                                               e.tap_im[0], e.tap_re[1], e.tap_im[1], e.tap_re[2], e.tap_im[2],
+                                               e.power, e.lag_one_re, e.lag_one_im};
+                for (int i = 0; i < P_WORDS + TAP_WORDS + SPECTRUM_WORDS; i++)
+                    if (core_words[i] != model_words[i])
+                        std::printf(" %s core %" PRId64 " model %" PRId64, field_name(i).c_str(), core_words[i],
+                                    model_words[i]);
+                std::printf("\n");
+            }
             coverage_.model_mismatches++;
         }
         chain.expect_valid = false;
@@ -583,10 +604,17 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const S
     chain.expect_trace = trace;
     chain.expect_exponent = slot.exponent;
 
-    // The reciprocal covers eg up to 6, which P within 2^2 keeps to. A
-    // larger P (exponent 7 after a reset, say) goes beyond it, and there the
+    // The model is followed only inside the specification's range: eg up to
+    // 6, which a P within 2^2 keeps to, and a P whose off-diagonal words are
+    // within its largest diagonal, as a positive definite P has. Exponent 7
+    // with full-scale input leaves it (P is 2^5 after a reset), and there the
     // core is only compared with the pipeline.
-    chain.expect_valid = trace.gamma_exponent <= 6;
+    bool inside = trace.gamma_exponent <= 6 && slot.exponent < EXPONENT_MAX && largest > 0;
+    for (int word : {1, 2, 3, 5, 6, 8})
+        inside = inside && std::abs(p[word]) <= largest;
+    chain.expect_valid = inside;
+    if (!inside)
+        coverage_.model_outside++;
 
     coverage_.gain_exponent[std::clamp(trace.gamma_exponent + 1, 0, 8)]++;
     const int64_t high = (int64_t(1) << 17) - 1, low = -(int64_t(1) << 17);
@@ -651,7 +679,6 @@ private:
     void drive(int g, const Slot& slot);
     void compare(int g, int phase);
     int64_t word(bool reference, int g, int index);
-    static std::string field_name(int index);
     void mismatch(int g, int phase, const char* group_name, const char* field, int64_t expected, int64_t got);
     Settings epoch_settings(int epoch);
 
@@ -737,15 +764,6 @@ void Bench::mismatch(int g, int phase, const char* group_name, const char* field
         std::printf("MISMATCH group %d cycle %" PRId64 " phase %d field %s.%s expected %" PRId64 " got %" PRId64 "\n",
                     g, cycle_, phase, group_name, field, expected, got);
     }
-}
-
-std::string Bench::field_name(int index)
-{
-    if (index < P_WORDS)
-        return std::string("tail_p.") + P_NAME[index];
-    if (index < P_WORDS + TAP_WORDS)
-        return std::string("tail_taps.") + TAP_NAME[index - P_WORDS];
-    return std::string("tail_spectrum.") + SPECTRUM_NAME[index - P_WORDS - TAP_WORDS];
 }
 
 int64_t Bench::word(bool reference, int g, int index)
@@ -930,8 +948,9 @@ int Bench::run()
                 c.renorm_nonzero, c.shift_low, c.shift_high, c.renorm_clamped, c.forced_limits);
     std::printf("saturated words seen: P %" PRId64 ", taps %" PRId64 ", diagonal at 1: %" PRId64 "\n", c.p_saturated,
                 c.tap_saturated, c.diag_at_one);
-    std::printf("RUN slots checked against the model %" PRId64 ", differing from the reference core %" PRId64 "\n",
-                c.model_checked, c.model_mismatches);
+    std::printf("RUN slots checked against the model %" PRId64 ", differing from the reference core %" PRId64
+                ", outside the specification's range and not checked %" PRId64 "\n", c.model_checked,
+                c.model_mismatches, c.model_outside);
     std::printf("n_pi of RUN slots from 0 to 15:");
     for (int i = 0; i < 16; i++)
         std::printf(" %" PRId64, c.norm_shift[i]);
