@@ -152,8 +152,9 @@ struct Coverage {
 // random slots instead.
 class GroupStream {
 public:
-    GroupStream(uint64_t seed, int random_share, Coverage& coverage)
-        : random_share_(random_share), random_(seed), source_(seed * 31 + 7), coverage_(coverage)
+    GroupStream(uint64_t seed, int random_share, bool model_everywhere, Coverage& coverage)
+        : random_share_(random_share), model_everywhere_(model_everywhere), random_(seed), source_(seed * 31 + 7),
+          coverage_(coverage)
     {
         for (Chain& chain : chains_)
             chain.level = pick_level();
@@ -199,6 +200,7 @@ private:
     int limit_or_usual(int usual);
 
     int random_share_;
+    bool model_everywhere_;
     Random random_;
     WindowSource source_;
     Coverage& coverage_;
@@ -612,6 +614,7 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const S
     bool inside = trace.gamma_exponent <= 6 && slot.exponent < EXPONENT_MAX && largest > 0;
     for (int word : {1, 2, 3, 5, 6, 8})
         inside = inside && std::abs(p[word]) <= largest;
+    inside = inside || model_everywhere_;
     chain.expect_valid = inside;
     if (!inside)
         coverage_.model_outside++;
@@ -654,6 +657,7 @@ struct Options {
     bool require = false;     // fail when the stimulus misses a case it must reach
     bool stop = false;        // stop at the first mismatch
     int random_share = 6;     // percent of jobs that are random slots
+    bool model_everywhere = false;   // follow the model outside the specification's range too
 
     // Neither design has a reset and both start from random values, so a
     // group is compared once it has taken this many slots, when every
@@ -710,7 +714,8 @@ Bench::Bench(const Options& options) : options_(options), random_(options.seed *
     context_->randSeed(int(options.seed % 1000000) + 1);
     top_.reset(new Vtb_pipe_top(context_.get()));
     for (int g = 0; g < GROUPS; g++) {
-        streams_.emplace_back(new GroupStream(options.seed * 101 + g, options.random_share, coverage_));
+        streams_.emplace_back(new GroupStream(options.seed * 101 + g, options.random_share, options.model_everywhere,
+                                              coverage_));
         group_first_[g] = -1;
     }
     settings_ = epoch_settings(0);
@@ -1064,6 +1069,8 @@ int main(int argc, char** argv)
             options.arm = int(value);
         else if (key == "random")
             options.random_share = int(value);
+        else if (key == "model_everywhere")
+            options.model_everywhere = value != 0;
         else {
             std::fprintf(stderr, "unknown option %s\n", key.c_str());
             return 2;
