@@ -14,6 +14,10 @@ Before any comparison the stimulus was brought up against a stand-in of seven co
 | `make test-est-pipe-diff` | b90218e | as above | 3,999,887 | pass, 131 s |
 | `make test-est-pipe-diff` | 3b05a2b | as above, with the random run | 3,999,887 | pass, 157 s |
 | `make test-est-pipe-diff` | 3b05a2b | as above, with the short run that must fail | 3,999,887 | pass, 96 s |
+| `make test-est-pipe-diff` | d8b41c8 | as above | 3,999,887 | pass, 150 s |
+| `tb_pipe seed=2,3` | d8b41c8 | 10,000,000 each | 19,999,887 each | pipeline pass, model check fail (see below) |
+| `tb_pipe seed=2` after the model check's fix | d8b41c8 | 10,000,000 | 19,999,887 | pass |
+| `make test-est-pipe-diff` | 2dd319d | as above | 3,999,887 | pass, 160 s |
 | `tb_pipe seed=5 live=1` (est-pipe-live) | 20653e6 | 2,000,000 | 3,999,887 | fail |
 | `tb_pipe live=2`, lambda_shift only | 20653e6 | 300,000 | | fail |
 | `tb_pipe live=3`, p_bound_log2 only | 20653e6 | 300,000 | 599,887 | pass |
@@ -57,6 +61,10 @@ We found two places where the front end and Verilator read the same source diffe
 - `jc_rls_shift.sv` reads `keeps[3'(-coarse_q)]`. The cast keeps the sign, so the index is a signed 3-bit value and 4 and 5 are out of range, which the front end reads as unknown. Verilator takes the bits as 4 and 5. Left shifts by 24 to 38 are affected, which a renormalization makes when the largest diagonal has 9 bits or fewer. The shifter's own test fails 1,173 of 75,600 shifts on the netlist.
 
 In a scratch copy we wrote the rounding bit as `{18'd0, m[17]}` (and the same for `h`) and the index as `unsigned'(3'(-coarse_q))`. Both netlists then matched the cores on 300,000 cycles. With only the first change the pipeline's netlist still failed, first at a RENORM slot with shift -36. The committed RTL is unchanged, so `est-pipe-netlist` fails until these lines are changed in the shared files.
+
+## Model check outside the specification's range
+
+The 10,000,000-cycle runs at d8b41c8 compared the pipeline without a difference, but their model check failed on 1 (seed 2) and 3 (seed 3) RUN slots. Each was at exponent 7 with full-scale input, after the state had left the range the specification relies on: every diagonal clamped to 1, saturated taps and `n_pi` of 15. The check now follows the model only with `eg` up to 6, an exponent below 7 and off-diagonal words within the largest diagonal. Seed 2 then passed with 5,261,554 RUN slots checked and 109,571 left out. With `model_everywhere=1` seed 3 shows 3,216 RUN slots where core and model differ. The first five are at exponent 7 with `eg` from 7 to 11, beyond the reciprocal's range. The rest were not looked at one by one.
 
 ## Not covered
 
