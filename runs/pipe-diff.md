@@ -27,6 +27,7 @@ Before any comparison the stimulus was brought up against a stand-in of seven co
 | both netlists, two front-end fixes in a scratch copy | b90218e | 300,000 | 599,887 | pass |
 | `make est-pipe-netlist` | 3b05a2b | 300,000 | | fail |
 | the same with the two fixes in a scratch copy | 3b05a2b | 300,000 | 599,887 | pass |
+| the same with the two fixes in a scratch copy | 2dd319d | 300,000 | 599,887 | pass |
 
 Each planted fault was reported in its own group: a flipped feedback bit of group 3 (first at cycle 178, `tail_taps.h0r` expected 3959444, got 3957748), group 5's inputs a cycle late (cycle 60, `tail_p.p00` expected 4294967296, got 0) and group 0's outputs a cycle late (cycle 147).
 
