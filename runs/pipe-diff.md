@@ -18,6 +18,9 @@ Before any comparison the stimulus was brought up against a stand-in of seven co
 | `tb_pipe seed=2,3` | d8b41c8 | 10,000,000 each | 19,999,887 each | pipeline pass, model check fail (see below) |
 | `tb_pipe seed=2` after the model check's fix | d8b41c8 | 10,000,000 | 19,999,887 | pass |
 | `make test-est-pipe-diff` | 2dd319d | as above | 3,999,887 | pass, 160 s |
+| `make est-pipe-long`, seeds 2, 3 and 4 | 2dd319d | 10,000,000 each | 19,999,887 each | pass |
+| `make test-est-pipe-diff` | ddf601b | as above | 3,999,887 | pass, 176 s |
+| `tb_pipe seed=5 live=2`, `live=3` | ddf601b | 300,000 each | | fail, fail |
 | `tb_pipe seed=5 live=1` (est-pipe-live) | 20653e6 | 2,000,000 | 3,999,887 | fail |
 | `tb_pipe live=2`, lambda_shift only | 20653e6 | 300,000 | | fail |
 | `tb_pipe live=3`, p_bound_log2 only | 20653e6 | 300,000 | 599,887 | pass |
@@ -65,7 +68,7 @@ In a scratch copy we wrote the rounding bit as `{18'd0, m[17]}` (and the same fo
 
 ## Model check outside the specification's range
 
-The 10,000,000-cycle runs at d8b41c8 compared the pipeline without a difference, but their model check failed on 1 (seed 2) and 3 (seed 3) RUN slots. Each was at exponent 7 with full-scale input, after the state had left the range the specification relies on: every diagonal clamped to 1, saturated taps and `n_pi` of 15. The check now follows the model only with `eg` up to 6, an exponent below 7 and off-diagonal words within the largest diagonal. Seed 2 then passed with 5,261,554 RUN slots checked and 109,571 left out. With `model_everywhere=1` seed 3 shows 3,216 RUN slots where core and model differ. The first five are at exponent 7 with `eg` from 7 to 11, beyond the reciprocal's range. The rest were not looked at one by one.
+The 10,000,000-cycle runs at d8b41c8 compared the pipeline without a difference, but their model check failed on 1 (seed 2) and 3 (seed 3) RUN slots. Each was at exponent 7 with full-scale input, after the state had left the range the specification relies on: every diagonal clamped to 1, saturated taps and `n_pi` of 15. The check now follows the model only with `eg` up to 6, an exponent below 7 and off-diagonal words within the largest diagonal. `make est-pipe-long` then passed on seeds 2, 3 and 4 with 5,261,554, 5,397,080 and 5,447,600 RUN slots checked and 109,571, 89,757 and 103,593 left out. With `model_everywhere=1` seed 3 shows 3,216 RUN slots where core and model differ. The first five are at exponent 7 with `eg` from 7 to 11, beyond the reciprocal's range. The rest were not looked at one by one.
 
 ## Not covered
 
