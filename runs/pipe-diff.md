@@ -18,6 +18,7 @@ Before any comparison the stimulus was brought up against a stand-in of seven co
 | `make test-est-pipe-diff` | 2dd319d | as above | 3,999,887 | pass, 160 s |
 | `make est-pipe-long`, seeds 2, 3 and 4 | 2dd319d | 10,000,000 each | 19,999,887 each | pass |
 | `make test-est-pipe-diff` | ddf601b | as above | 3,999,887 | pass, 176 s |
+| `make test-est-pipe-diff` | ca628cf | as above | 3,999,887 | pass, 192 s |
 
 The CI times include the Verilator build. Each planted fault was reported in its own group: a flipped feedback bit of group 3 (first at cycle 178, `tail_taps.h0r` expected 3959444, got 3957748), group 5's inputs a cycle late (cycle 60, `tail_p.p00` expected 4294967296, got 0) and group 0's outputs a cycle late (cycle 147).
 
@@ -28,9 +29,9 @@ The model check of the long runs at d8b41c8 failed on 1 (seed 2) and 3 (seed 3) 
 | Run | Pipeline | Cycles | Result |
 |---|---|---|---|
 | `tb_pipe seed=5 live=1`, both settings | 20653e6, 3b05a2b | 2,000,000 | fail |
-| `tb_pipe seed=5 live=2`, `lambda_shift` only | 20653e6 to ddf601b | 300,000 | fail |
+| `tb_pipe seed=5 live=2`, `lambda_shift` only | 20653e6 to ca628cf | 300,000 | fail |
 | `tb_pipe seed=5 live=3`, `p_bound_log2` only | 20653e6 | 300,000 | pass |
-| `tb_pipe seed=5 live=3`, `p_bound_log2` only | 3b05a2b to ddf601b | 300,000 | fail |
+| `tb_pipe seed=5 live=3`, `p_bound_log2` only | 3b05a2b to ca628cf | 300,000 | fail |
 
 A change of `lambda_shift` while updates are in flight is applied in other cycles by the pipeline than by the core, and the states part for good after it. The first difference at ddf601b is below.
 
