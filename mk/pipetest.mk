@@ -3,7 +3,7 @@ PIPE_BUILD := $(BUILD)/pipetest
 PIPE_RTL   ?= $(wildcard rtl/est/jc_rls_pipe*.sv)
 PIPE_REF   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
               rtl/est/jc_rls_core.sv
-PIPE_MODEL := model/src/signal/traffic.cpp model/src/signal/fft.cpp
+PIPE_MODEL := model/src/signal/traffic.cpp model/src/signal/fft.cpp model/src/tracker/rls.cpp
 PIPE_SRC   := sim/est/tb_pipe_top.sv sim/est/tb_pipe.cpp $(PIPE_REF) $(PIPE_RTL) $(PIPE_MODEL) rtl/est/jc_rls_seed.hex
 PIPE_SEED  := $(abspath rtl/est/jc_rls_seed.hex)
 
@@ -20,11 +20,14 @@ pipe-tb: $(PIPE_SRC)
 	  $(PIPE_REF) $(PIPE_RTL) sim/est/tb_pipe_top.sv $(abspath sim/est/tb_pipe.cpp) $(abspath $(PIPE_MODEL)) \
 	  -o Vtb_pipe_top > $(PIPE_DIR)/build.log 2>&1 || { tail -n 30 $(PIPE_DIR)/build.log; exit 1; }
 
-# The clean run must reach every stimulus case. Each planted fault must be
-# reported in its own group.
+# The clean run must reach every stimulus case, and a run too short to reach
+# them must fail. A shorter run makes most jobs random slots. Each planted
+# fault must be reported in its own group.
 PIPE_CYCLES ?= 2000000
 PIPE_CHECK = $(MAKE) --no-print-directory pipe-tb PIPE_RTL="$(PIPE_RTL)" && \
   $(PIPE_TB) cycles=$(PIPE_CYCLES) require=1 && \
+  $(PIPE_TB) cycles=400000 seed=7 random=60 && \
+  { ! $(PIPE_TB) cycles=20000 require=1 > $(PIPE_DIR)/short.log; } && grep -q "^stimulus did not reach" $(PIPE_DIR)/short.log && \
   { ! $(PIPE_TB) cycles=60000 plant=1 > $(PIPE_DIR)/plant1.log; } && grep -q "^planted fault seen in group 3" $(PIPE_DIR)/plant1.log && \
   { ! $(PIPE_TB) cycles=60000 plant=2 > $(PIPE_DIR)/plant2.log; } && grep -q "^planted fault seen in group 5" $(PIPE_DIR)/plant2.log && \
   { ! $(PIPE_TB) cycles=60000 plant=3 > $(PIPE_DIR)/plant3.log; } && grep -q "^planted fault seen in group 0" $(PIPE_DIR)/plant3.log
@@ -47,10 +50,31 @@ est-pipe-standin:
 .PHONY: est-pipe-long est-pipe-live
 est-pipe-long: pipe-tb
 	@for seed in 2 3 4; do $(PIPE_TB) cycles=10000000 seed=$$seed require=1 > $(PIPE_DIR)/long$$seed.log || \
-	  { tail -n 30 $(PIPE_DIR)/long$$seed.log; exit 1; }; tail -n 1 $(PIPE_DIR)/long$$seed.log; done
+	  { head -n 40 $(PIPE_DIR)/long$$seed.log; tail -n 12 $(PIPE_DIR)/long$$seed.log; exit 1; }; tail -n 1 $(PIPE_DIR)/long$$seed.log; done
 
 est-pipe-live: pipe-tb
-	$(PIPE_TB) cycles=$(PIPE_CYCLES) seed=5 live=1 > $(PIPE_DIR)/live.log || { tail -n 30 $(PIPE_DIR)/live.log; exit 1; }
+	$(PIPE_TB) cycles=$(PIPE_CYCLES) seed=5 live=1 > $(PIPE_DIR)/live.log || { head -n 40 $(PIPE_DIR)/live.log; tail -n 12 $(PIPE_DIR)/live.log; exit 1; }
 	@tail -n 1 $(PIPE_DIR)/live.log
 
 RELEASE += est-pipe-long
+
+# ELABORATED NETLIST AGAINST THE CORES
+# The pipeline as Yosys reads it (slang front end, processes, flattened, with
+# the device's carry chains and multipliers) takes the place of the RTL. It shows where the
+# synthesis front end and Verilator read the same source differently.
+PIPE_NET_DIR := $(PIPE_BUILD)/netlist
+
+.PHONY: est-pipe-netlist
+est-pipe-netlist: $(PIPE_SRC)
+	@mkdir -p $(PIPE_NET_DIR)
+	TMPDIR=/tmp yosys -q -l $(PIPE_NET_DIR)/yosys.log -p "read_slang -v $(EST_LIB) $(PIPE_REF) $(PIPE_RTL) --top jc_rls_pipe \
+	  -G SEED_FILE=\"$(PIPE_SEED)\"; proc; flatten; bwmuxmap; opt_clean; write_verilog -noattr $(PIPE_NET_DIR)/jc_rls_pipe.v"
+	verilator --cc --exe --build -j 2 -Wno-fatal --x-initial unique +define+PIPE_NETLIST --top-module tb_pipe_top \
+	  -GSEED_FILE='"$(PIPE_SEED)"' -Mdir $(PIPE_NET_DIR) -CFLAGS "-O1 -std=c++17 -I$(abspath model/src)" \
+	  sim/ecp5/ecp5.vlt $(EST_CELLS) sim/ecp5/MULT18X18D.sv $(PIPE_REF) $(PIPE_NET_DIR)/jc_rls_pipe.v sim/est/tb_pipe_top.sv \
+	  $(abspath sim/est/tb_pipe.cpp) $(abspath $(PIPE_MODEL)) -o Vtb_pipe_top > $(PIPE_NET_DIR)/build.log 2>&1 || \
+	  { tail -n 30 $(PIPE_NET_DIR)/build.log; exit 1; }
+	$(PIPE_NET_DIR)/Vtb_pipe_top cycles=300000 > $(PIPE_NET_DIR)/run.log || { head -n 40 $(PIPE_NET_DIR)/run.log; exit 1; }
+	@tail -n 1 $(PIPE_NET_DIR)/run.log
+
+RELEASE += est-pipe-netlist

@@ -1,19 +1,9 @@
-// Differential test of jc_rls_pipe against seven jc_rls_core on the same slots.
-//
-// Usage: tb_pipe [cycles=N] [seed=N] [plant=K] [live=1] [require=1] [stop=1] [arm=N]
-// plant=1 flips a feedback bit of group 3 into the pipeline, plant=2 gives it
-// group 5's inputs a cycle late, plant=3 shows group 0's outputs a cycle late.
-// Comparison of a group starts once it has taken arm slots (8 by default,
-// when every chain's first INIT is on the tail), because neither design has
-// a reset and both start from random values. live=1 also changes the settings while
-// updates are in flight. require=1 fails the run when the stimulus misses a
-// case it must reach.
-
 #include "Vtb_pipe_top.h"
 #include "verilated.h"
 
 #include "signal/random.h"
 #include "signal/traffic.h"
+#include "tracker/rls.h"
 
 #include <algorithm>
 #include <cinttypes>
@@ -33,8 +23,6 @@ namespace {
 constexpr int GROUPS = 7;
 constexpr int CHAINS = 4;
 constexpr int SAMPLES = 512;
-constexpr int EXPONENT_MIN = -100;
-constexpr int EXPONENT_MAX = 7;
 
 // SLOT KINDS (jc_rls_pkg)
 enum Kind { HOLD = 0, RUN = 1, INIT = 2, RENORM = 3, LAG_UP = 4, LAG_DN = 5, KINDS = 6 };
@@ -93,6 +81,15 @@ int bitlen(uint64_t value)
     return length;
 }
 
+std::string field_name(int index)
+{
+    if (index < P_WORDS)
+        return std::string("tail_p.") + P_NAME[index];
+    if (index < P_WORDS + TAP_WORDS)
+        return std::string("tail_taps.") + TAP_NAME[index - P_WORDS];
+    return std::string("tail_spectrum.") + SPECTRUM_NAME[index - P_WORDS - TAP_WORDS];
+}
+
 struct Slot {
     int kind = HOLD;
     int exponent = 0;
@@ -141,6 +138,10 @@ struct Coverage {
     int64_t resets = 0, mid_inits = 0, moves_up = 0, moves_down = 0, jobs = 0, random_jobs = 0;
     int64_t p_saturated = 0, tap_saturated = 0, diag_at_one = 0;
     int64_t compares_p = 0, compares_taps = 0, compares_spectrum = 0;
+    int64_t norm_shift[16] = {};     // n_pi of every RUN slot, from the reference cores
+    int64_t gain_exponent[9] = {};   // eg from -1 to 6, then above
+    int64_t error_saturated = 0, gain_saturated = 0, diag_clamped = 0, gamma_floor = 0;
+    int64_t model_checked = 0, model_mismatches = 0, model_outside = 0;
     int64_t settings_changes = 0, live_changes = 0;
 };
 
@@ -151,8 +152,9 @@ struct Coverage {
 // random slots instead.
 class GroupStream {
 public:
-    GroupStream(int group, uint64_t seed, Coverage& coverage)
-        : group_(group), random_(seed), source_(seed * 31 + 7), coverage_(coverage)
+    GroupStream(uint64_t seed, int random_share, bool model_everywhere, Coverage& coverage)
+        : random_share_(random_share), model_everywhere_(model_everywhere), random_(seed), source_(seed * 31 + 7),
+          coverage_(coverage)
     {
         for (Chain& chain : chains_)
             chain.level = pick_level();
@@ -162,7 +164,8 @@ public:
 
     // The chain's state before the slot it has just been given, as the
     // reference shows it in the next phase 0.
-    void observe(int chain, const Slot& slot, const int64_t* p, const Settings& settings);
+    // words are the P words, taps and spectrum in port order.
+    void observe(int chain, const Slot& slot, const int64_t* words, const Settings& settings);
 
     int turn() const { return turn_; }
     int64_t taken() const { return taken_; }
@@ -180,6 +183,11 @@ private:
         int move = 0;
         uint64_t diag_max = 0;   // raw 36 bits, as the wrapper measures it
         int last_forget = -1;
+        bool random_state = false;   // random slots since the last INIT
+        bool expect_valid = false;   // model state after the last RUN slot
+        RlsState expect;
+        RlsTrace expect_trace;
+        int expect_exponent = 0;
         Window window;
         std::deque<Slot> history;
     };
@@ -191,7 +199,8 @@ private:
     void fill_garbage(Slot& slot);
     int limit_or_usual(int usual);
 
-    int group_;
+    int random_share_;
+    bool model_everywhere_;
     Random random_;
     WindowSource source_;
     Coverage& coverage_;
@@ -297,10 +306,10 @@ void GroupStream::plan_job(const Settings& settings)
 {
     coverage_.jobs++;
     job_++;
-    if (job_ > 1 && random_.below(100) < 6) {
+    if (job_ > 1 && random_.below(100) < random_share_) {
         coverage_.random_jobs++;
         stage_ = RANDOM_STAGE;
-        rounds_left_ = 16 + random_.below(16);
+        rounds_left_ = 32 + random_.below(128);
         return;
     }
 
@@ -465,6 +474,11 @@ Slot GroupStream::next(const Settings& settings, bool quiet)
         }
     }
 
+    if (stage_ == RANDOM_STAGE && !quiet_round_)
+        chain.random_state = true;
+    else if (slot.kind == INIT)
+        chain.random_state = false;
+
     coverage_.kinds[slot.kind]++;
     chain.history.push_back(slot);
     if (chain.history.size() > 6)
@@ -474,10 +488,69 @@ Slot GroupStream::next(const Settings& settings, bool quiet)
     return slot;
 }
 
-void GroupStream::observe(int c, const Slot& slot, const int64_t* p, const Settings& settings)
+void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const Settings& settings)
 {
     Chain& chain = chains_[c];
+    const int64_t* p = words;
+    const int64_t* taps = words + P_WORDS;
+    const int64_t* spectrum = words + P_WORDS + TAP_WORDS;
     const uint64_t mask = (uint64_t(1) << 36) - 1;
+
+    // STATE AS THE MODEL SEES IT
+    RlsState state;
+    state.diag[0] = p[0];
+    state.diag[1] = p[4];
+    state.diag[2] = p[7];
+    state.off_re[0] = p[1];
+    state.off_im[0] = p[2];
+    state.off_re[1] = p[3];
+    state.off_im[1] = p[5];
+    state.off_re[2] = p[6];
+    state.off_im[2] = p[8];
+    for (int i = 0; i < 3; i++) {
+        state.tap_re[i] = taps[2 * i];
+        state.tap_im[i] = taps[2 * i + 1];
+    }
+    state.power = spectrum[0];
+    state.lag_one_re = spectrum[1];
+    state.lag_one_im = spectrum[2];
+    state.exponent = slot.exponent;
+
+    // The reference core's state after a RUN slot must be the model's, so
+    // that the stimulus is known to drive the datapath as specified.
+    if (chain.expect_valid) {
+        chain.expect.exponent = slot.exponent;
+        const RlsState& e = chain.expect;
+        bool same = e.power == state.power && e.lag_one_re == state.lag_one_re && e.lag_one_im == state.lag_one_im;
+        for (int i = 0; i < 3; i++)
+            same = same && e.tap_re[i] == state.tap_re[i] && e.tap_im[i] == state.tap_im[i]
+                && e.diag[i] == state.diag[i] && e.off_re[i] == state.off_re[i] && e.off_im[i] == state.off_im[i];
+        coverage_.model_checked++;
+        if (!same) {
+            const RlsTrace& t = chain.expect_trace;
+            if (coverage_.model_mismatches < 5) {
+                std::printf("model and reference core differ after a RUN slot of chain %d at exponent %d, level %s, "
+                            "n_pi %d, eg %d, gamma %" PRId64 ":", c, chain.expect_exponent, LEVEL_NAME[chain.level],
+                            t.norm_shift, t.gamma_exponent, t.gamma);
+                const int64_t core_words[] = {state.diag[0], state.off_re[0], state.off_im[0], state.off_re[1],
+                                              state.diag[1], state.off_im[1], state.off_re[2], state.diag[2],
+                                              state.off_im[2], state.tap_re[0], state.tap_im[0], state.tap_re[1],
+                                              state.tap_im[1], state.tap_re[2], state.tap_im[2], state.power,
+                                              state.lag_one_re, state.lag_one_im};
+                const int64_t model_words[] = {e.diag[0], e.off_re[0], e.off_im[0], e.off_re[1], e.diag[1],
+                                               e.off_im[1], e.off_re[2], e.diag[2], e.off_im[2], e.tap_re[0],
+                                               e.tap_im[0], e.tap_re[1], e.tap_im[1], e.tap_re[2], e.tap_im[2],
+                                               e.power, e.lag_one_re, e.lag_one_im};
+                for (int i = 0; i < P_WORDS + TAP_WORDS + SPECTRUM_WORDS; i++)
+                    if (core_words[i] != model_words[i])
+                        std::printf(" %s core %" PRId64 " model %" PRId64, field_name(i).c_str(), core_words[i],
+                                    model_words[i]);
+                std::printf("\n");
+            }
+            coverage_.model_mismatches++;
+        }
+        chain.expect_valid = false;
+    }
 
     // Largest diagonal as the wrapper measures it, signed
     const int64_t p00 = p[0], p11 = p[4], p22 = p[7];
@@ -516,6 +589,49 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* p, const Setti
                       : true_log2 < 3 ? 4 : 5;
         coverage_.diag_bins[bin]++;
     }
+
+    // MODEL UPDATE
+    // Not after random slots, whose states (negative diagonals, say) lie
+    // outside the specification's.
+    if (chain.random_state)
+        return;
+    RlsConfig config;
+    config.lambda_shift = settings.lambda_shift;
+    config.p_bound_log2 = settings.p_bound_log2;
+    const int reg_re[3] = {slot.u[0][0], slot.u[1][0], slot.u[2][0]};
+    const int reg_im[3] = {slot.u[0][1], slot.u[1][1], slot.u[2][1]};
+    RlsTrace trace;
+    rls_update(state, reg_re, reg_im, slot.y[0], slot.y[1], config, &trace);
+    chain.expect = state;
+    chain.expect_trace = trace;
+    chain.expect_exponent = slot.exponent;
+
+    // The model is followed only inside the specification's range: eg up to
+    // 6, which a P within 2^2 keeps to, and a P whose off-diagonal words are
+    // within its largest diagonal, as a positive definite P has. Exponent 7
+    // with full-scale input leaves it (P is 2^5 after a reset), and there the
+    // core is only compared with the pipeline.
+    bool inside = trace.gamma_exponent <= 6 && slot.exponent < EXPONENT_MAX && largest > 0;
+    for (int word : {1, 2, 3, 5, 6, 8})
+        inside = inside && std::abs(p[word]) <= largest;
+    inside = inside || model_everywhere_;
+    chain.expect_valid = inside;
+    if (!inside)
+        coverage_.model_outside++;
+
+    coverage_.gain_exponent[std::clamp(trace.gamma_exponent + 1, 0, 8)]++;
+    const int64_t high = (int64_t(1) << 17) - 1, low = -(int64_t(1) << 17);
+    if (trace.error_re == high || trace.error_re == low || trace.error_im == high || trace.error_im == low)
+        coverage_.error_saturated++;
+    for (int i = 0; i < 3; i++)
+        if (trace.gain_re[i] == high || trace.gain_re[i] == low || trace.gain_im[i] == high || trace.gain_im[i] == low) {
+            coverage_.gain_saturated++;
+            break;
+        }
+    if (trace.diag_clamped)
+        coverage_.diag_clamped++;
+    if (trace.gamma_exponent == -1)
+        coverage_.gamma_floor++;
 }
 
 std::string GroupStream::describe(int c) const
@@ -532,13 +648,20 @@ std::string GroupStream::describe(int c) const
 }
 
 // BENCH
+// Arguments are key=value, for example tb_pipe cycles=400000 seed=7 random=60.
 struct Options {
     int64_t cycles = 3000000;
     uint64_t seed = 1;
-    int plant = 0;
-    bool live = false;
-    bool require = false;
-    bool stop = false;
+    int plant = 0;            // 1 group 3's feedback bit, 2 group 5's inputs late, 3 group 0's outputs late
+    int live = 0;             // settings changed in flight: 1 both, 2 lambda_shift, 3 p_bound_log2
+    bool require = false;     // fail when the stimulus misses a case it must reach
+    bool stop = false;        // stop at the first mismatch
+    int random_share = 6;     // percent of jobs that are random slots
+    bool model_everywhere = false;   // follow the model outside the specification's range too
+
+    // Neither design has a reset and both start from random values, so a
+    // group is compared once it has taken this many slots, when every
+    // chain's first INIT is on the tail.
     int arm = 8;
 };
 
@@ -560,7 +683,6 @@ private:
     void drive(int g, const Slot& slot);
     void compare(int g, int phase);
     int64_t word(bool reference, int g, int index);
-    static std::string field_name(int index);
     void mismatch(int g, int phase, const char* group_name, const char* field, int64_t expected, int64_t got);
     Settings epoch_settings(int epoch);
 
@@ -592,7 +714,8 @@ Bench::Bench(const Options& options) : options_(options), random_(options.seed *
     context_->randSeed(int(options.seed % 1000000) + 1);
     top_.reset(new Vtb_pipe_top(context_.get()));
     for (int g = 0; g < GROUPS; g++) {
-        streams_.emplace_back(new GroupStream(g, options.seed * 101 + g, coverage_));
+        streams_.emplace_back(new GroupStream(options.seed * 101 + g, options.random_share, options.model_everywhere,
+                                              coverage_));
         group_first_[g] = -1;
     }
     settings_ = epoch_settings(0);
@@ -646,15 +769,6 @@ void Bench::mismatch(int g, int phase, const char* group_name, const char* field
         std::printf("MISMATCH group %d cycle %" PRId64 " phase %d field %s.%s expected %" PRId64 " got %" PRId64 "\n",
                     g, cycle_, phase, group_name, field, expected, got);
     }
-}
-
-std::string Bench::field_name(int index)
-{
-    if (index < P_WORDS)
-        return std::string("tail_p.") + P_NAME[index];
-    if (index < P_WORDS + TAP_WORDS)
-        return std::string("tail_taps.") + TAP_NAME[index - P_WORDS];
-    return std::string("tail_spectrum.") + SPECTRUM_NAME[index - P_WORDS - TAP_WORDS];
 }
 
 int64_t Bench::word(bool reference, int g, int index)
@@ -721,8 +835,9 @@ int Bench::run()
     const int64_t epochs = std::max<int64_t>(FIXED_EPOCHS, options_.cycles / 400000);
     const int64_t epoch_cycles = std::max<int64_t>(options_.cycles / epochs, 2000);
     int epoch = 0;
-    std::printf("cycles %" PRId64 ", seed %" PRIu64 ", plant %d, %s settings changes, epochs of %" PRId64 " cycles\n",
-                options_.cycles, options_.seed, options_.plant, options_.live ? "live" : "quiet", epoch_cycles);
+    std::printf("cycles %" PRId64 ", seed %" PRIu64 ", plant %d, %s settings changes, epochs of %" PRId64
+                " cycles, %d%% random jobs\n", options_.cycles, options_.seed, options_.plant,
+                options_.live ? "live" : "quiet", epoch_cycles, options_.random_share);
 
     top_->plant = options_.plant;
     top_->lambda_shift = settings_.lambda_shift;
@@ -749,8 +864,10 @@ int Bench::run()
                         settings_.lambda_shift, settings_.p_bound_log2, settings_.p_init_log2 + 2);
         } else if (options_.live && random_.below(4000) == 0) {
             const Settings live = epoch_settings(FIXED_EPOCHS);
-            settings_.lambda_shift = live.lambda_shift;
-            settings_.p_bound_log2 = live.p_bound_log2;
+            if (options_.live != 3)
+                settings_.lambda_shift = live.lambda_shift;
+            if (options_.live != 2)
+                settings_.p_bound_log2 = live.p_bound_log2;
             settings_cycle_ = cycle_;
             coverage_.live_changes++;
         }
@@ -794,13 +911,14 @@ int Bench::run()
         for (int g = 0; g < GROUPS; g++) {
             const int phase = (phase0 - g + 7) % 7;
             if (phase == 0 && pending_[g]) {
-                int64_t p[P_WORDS];
-                for (int i = 0; i < P_WORDS; i++)
-                    p[i] = sext(get_bits(top_->ref_p, g * P_WORDS * P_BITS + (P_WORDS - 1 - i) * P_BITS, P_BITS),
-                                P_BITS);
-                streams_[g]->observe(taken_chain_[g], taken_slot_[g], p, settings_);
+                int64_t words[P_WORDS + TAP_WORDS + SPECTRUM_WORDS];
+                for (int i = 0; i < P_WORDS + TAP_WORDS + SPECTRUM_WORDS; i++)
+                    words[i] = word(true, g, i);
+                streams_[g]->observe(taken_chain_[g], taken_slot_[g], words, settings_);
                 pending_[g] = false;
             }
+            if (phase == 5 && streams_[g]->taken() > options_.arm && ((top_->ref_run >> g) & 1))
+                coverage_.norm_shift[(top_->ref_npi >> (4 * g)) & 15]++;
             if (streams_[g]->taken() > options_.arm && (phase == 6 || phase == 0))
                 compare(g, phase);
         }
@@ -835,6 +953,18 @@ int Bench::run()
                 c.renorm_nonzero, c.shift_low, c.shift_high, c.renorm_clamped, c.forced_limits);
     std::printf("saturated words seen: P %" PRId64 ", taps %" PRId64 ", diagonal at 1: %" PRId64 "\n", c.p_saturated,
                 c.tap_saturated, c.diag_at_one);
+    std::printf("RUN slots checked against the model %" PRId64 ", differing from the reference core %" PRId64
+                ", outside the specification's range and not checked %" PRId64 "\n", c.model_checked,
+                c.model_mismatches, c.model_outside);
+    std::printf("n_pi of RUN slots from 0 to 15:");
+    for (int i = 0; i < 16; i++)
+        std::printf(" %" PRId64, c.norm_shift[i]);
+    std::printf("\nof the RUN slots the model followed, eg from -1 to 6 and above (not checked):");
+    for (int i = 0; i < 9; i++)
+        std::printf(" %" PRId64, c.gain_exponent[i]);
+    std::printf("\nsaturated: error %" PRId64 ", gain %" PRId64 "; diagonal clamped to 1 %" PRId64
+                ", gamma at its floor %" PRId64 "\n", c.error_saturated, c.gain_saturated, c.diag_clamped,
+                c.gamma_floor);
     std::printf("settings changes %" PRId64 " between epochs, %" PRId64 " live\n", c.settings_changes,
                 c.live_changes);
     std::printf("compares: tail_p %" PRId64 ", tail_taps %" PRId64 ", tail_spectrum %" PRId64 "\n", c.compares_p,
@@ -860,6 +990,11 @@ int Bench::run()
             {"INIT mid-window", c.mid_inits > 0},
             {"saturated taps", c.tap_saturated > 0},
             {"saturated P words", c.p_saturated > 0},
+            {"n_pi of 0 and of 12 or more", c.norm_shift[0] > 0 && c.norm_shift[12] + c.norm_shift[13]
+                                                + c.norm_shift[14] + c.norm_shift[15] > 0},
+            {"saturated a-priori error", c.error_saturated > 0},
+            {"diagonal at 1", c.diag_at_one > 0},
+            {"RUN slots checked against the model", c.model_checked > 0},
             {"every fixed settings epoch", c.settings_changes >= FIXED_EPOCHS - 1},
         };
         for (const Need& need : needs)
@@ -867,6 +1002,11 @@ int Bench::run()
                 std::printf("stimulus did not reach: %s\n", need.what);
                 failures++;
             }
+    }
+
+    if (c.model_mismatches && !options_.live) {
+        std::printf("reference core and model differ on %" PRId64 " RUN slots\n", c.model_mismatches);
+        failures++;
     }
 
     if (late_changes_) {
@@ -920,13 +1060,17 @@ int main(int argc, char** argv)
         else if (key == "plant")
             options.plant = int(value);
         else if (key == "live")
-            options.live = value != 0;
+            options.live = int(value);
         else if (key == "require")
             options.require = value != 0;
         else if (key == "stop")
             options.stop = value != 0;
         else if (key == "arm")
             options.arm = int(value);
+        else if (key == "random")
+            options.random_share = int(value);
+        else if (key == "model_everywhere")
+            options.model_everywhere = value != 0;
         else {
             std::fprintf(stderr, "unknown option %s\n", key.c_str());
             return 2;
