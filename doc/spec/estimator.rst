@@ -494,6 +494,65 @@ bits each, which fit one EBR in 1024x18 mode). Row ``r`` of the bias tables is
 the block with ``sinc(B) = r/16``, and column ``c`` is the raw delay ``c/32``.
 The seed ROM is given by its formula above.
 
+Shared unit
+~~~~~~~~~~~
+
+One ``jc_extract`` at the top level serves the eight group estimators in turn.
+Each estimator offers the chain whose state its ring presents, and the unit
+copies the taps, the spectrum and the lag in the cycle it takes the request.
+It then works on that request alone and returns one result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``req_valid[g]``
+     - 1 each
+     - in
+     - Requester ``g`` offers ``req[g]``
+   * - ``req[g]``
+     - ``ext_req_t``
+     - in
+     - Taps (``taps_t``), spectrum (``spectrum_t``) and lag of one chain
+   * - ``req_ack[g]``
+     - 1 each
+     - out
+     - ``req[g]`` is taken in this cycle
+   * - ``res_valid[g]``
+     - 1 each
+     - out
+     - One-cycle strobe, ``res`` belongs to requester ``g``
+   * - ``res``
+     - ``ext_result_t``
+     - out
+     - ``valid``, ``gain``, ``phase``, ``delay`` and ``fraction`` as returned
+       by the steps above, all zero when the fit is void
+
+The handshake follows these rules:
+
+* A request is taken in a cycle in which ``req_valid[g]`` and ``req_ack[g]``
+  are both high, and ``req[g]`` is sampled in that cycle. ``req_ack`` is
+  asserted only together with ``req_valid``, for one requester at a time.
+* A requester may lower ``req_valid`` or change ``req`` in any cycle in which
+  it is not acknowledged. The estimators use this to offer whichever of their
+  pending chains passes through the ring's output.
+* The unit works on one request at a time. Its result comes as a one-cycle
+  ``res_valid[g]`` with ``res``, and no request is taken before that cycle.
+* Requesters are served in round-robin order. After requester ``g`` is
+  served, the next request taken is from the first requester after ``g`` in
+  the order ``g+1, g+2, ...`` (modulo 8) whose ``req_valid`` is high in the
+  cycle the unit picks it. The pick is registered, so it is acknowledged in
+  the next cycle if ``req_valid`` is still high there, and picked again
+  otherwise.
+* While ``rst_n`` is low no request is taken and no result is given, and a
+  request in work is dropped.
+
+The formats ``ext_req_t`` and ``ext_result_t`` are in
+``rtl/est/jc_extract_pkg.sv``.
+
 Lag tracking and reset
 ----------------------
 
