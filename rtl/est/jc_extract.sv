@@ -19,8 +19,676 @@ module jc_extract
   output ext_result_t                res
 );
 
-  assign req_ack   = '0;
-  assign res_valid = '0;
-  assign res       = '0;
+  localparam int IW = $clog2(REQUESTERS);
+  localparam int CW = 36;                 // CORDIC word
+  localparam int ZW = 25;                 // angle, 2^24 per turn
+  localparam int RW = 37;                 // divider remainder
+  localparam int MW2 = 34;                // shift-and-add accumulator
+  localparam int TW = 14;                 // table values and their differences
+
+  localparam logic signed [ZW-1:0] QUARTER = ZW'(1 <<< 22);
+  localparam logic [14:0] GAIN_K14  = 15'd26981;
+  localparam int          OCTAVE    = 6165;
+  localparam int          GAIN_TOP  = 11 * OCTAVE - 8873;   // bit length 36, less 20 log10(K^2)
+  localparam logic [9:0]  RHO_MAX   = 10'd959;
+  localparam logic [11:0] RAW_MAX   = 12'd3967;
+
+  typedef logic signed [CW-1:0] word_t;
+  typedef logic signed [ZW-1:0] angle_t;
+  typedef logic signed [28:0]   tap_bits_t;   // tap bits 31:3, enough for round(h, 4)
+
+  function automatic logic signed [ZW-1:0] atan(input logic [3:0] i);
+    case (i)
+      4'd0:  return 25'sd2097152;
+      4'd1:  return 25'sd1238021;
+      4'd2:  return 25'sd654136;
+      4'd3:  return 25'sd332050;
+      4'd4:  return 25'sd166669;
+      4'd5:  return 25'sd83416;
+      4'd6:  return 25'sd41718;
+      4'd7:  return 25'sd20860;
+      4'd8:  return 25'sd10430;
+      4'd9:  return 25'sd5215;
+      4'd10: return 25'sd2608;
+      4'd11: return 25'sd1304;
+      4'd12: return 25'sd652;
+      4'd13: return 25'sd326;
+      4'd14: return 25'sd163;
+      default: return 25'sd81;
+    endcase
+  endfunction
+
+  // ARBITER
+  // The pick is registered, also while busy, and the request is taken in
+  // the next idle cycle if it is still offered.
+  logic [IW-1:0] pick, last;
+  logic          picked;
+  logic          idle;
+  logic          take;
+
+  function automatic logic [IW-1:0] after(input logic [REQUESTERS-1:0] valid, input logic [IW-1:0] from);
+    logic [IW-1:0] chosen;
+    chosen = from;
+    for (int k = REQUESTERS; k >= 1; k--)
+      if (valid[(int'(from) + k) % REQUESTERS])
+        chosen = IW'((int'(from) + k) % REQUESTERS);
+    return chosen;
+  endfunction
+
+  assign take = idle && picked && req_valid[pick];
+
+  always_comb begin
+    req_ack = '0;
+    req_ack[pick] = take;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pick   <= '0;
+      last   <= IW'(REQUESTERS - 1);
+      picked <= 1'b0;
+    end else if (take) begin
+      last   <= pick;
+      picked <= 1'b0;
+    end else begin
+      pick   <= after(req_valid, last);
+      picked <= |req_valid;
+    end
+
+  // SEQUENCE
+  typedef enum logic [4:0] {
+    E_IDLE,
+    E_SCALE,     // spectrum shifted until W < 2^30
+    E_CENTRE,    // vectoring of C
+    E_TAP0,      // load of t0
+    E_ROT0,      // t0 turned by the centre
+    E_TAP2,
+    E_ROT2,      // t2 turned back by the centre
+    E_SUM,       // S = a + c, D = c - a
+    E_SUM_B,     // S += b
+    E_VECTOR,    // vectoring of S, directions recorded
+    E_DIFF,      // void test, load of D
+    E_FOLLOW,    // D through the recorded rotations
+    E_DIVIDE,    // raw delay
+    E_TABLE,     // bias tables
+    E_PHASE,     // centre times fraction
+    E_DONE
+  } engine_t;
+
+  engine_t     state;
+  logic [4:0]  step;             // CORDIC: 0 pre-rotation, 1 to 16 micro-rotations
+  logic        pass_end;
+
+  assign idle     = state == E_IDLE;
+  assign pass_end = step == 5'd16;
+
+  // REQUEST COPY
+  logic [IW-1:0]      owner;
+  logic [43:0]        power;
+  logic signed [43:0] lag_one_re, lag_one_im;
+  tap_bits_t          tap [6];       // h0r h0i h1r h1i h2r h2i
+  logic signed [7:0]  lag;
+  logic               power_big;
+
+  assign power_big = |power[43:30];
+
+  always_ff @(posedge clk)
+    if (take) begin
+      owner      <= pick;
+      power      <= req[pick].spectrum.w;
+      lag_one_re <= req[pick].spectrum.cr;
+      lag_one_im <= req[pick].spectrum.ci;
+      tap[0]     <= req[pick].taps.h0r[31:3];
+      tap[1]     <= req[pick].taps.h0i[31:3];
+      tap[2]     <= req[pick].taps.h1r[31:3];
+      tap[3]     <= req[pick].taps.h1i[31:3];
+      tap[4]     <= req[pick].taps.h2r[31:3];
+      tap[5]     <= req[pick].taps.h2i[31:3];
+      lag        <= req[pick].lag;
+    end else if (state == E_SCALE && power_big) begin
+      power      <= power >> 1;
+      lag_one_re <= lag_one_re >>> 1;
+      lag_one_im <= lag_one_im >>> 1;
+    end
+
+  // CORDIC
+  // x and y each take a + (b or ~b) + carry. A tap is loaded as its bits
+  // 31:3 halved with bit 3 as the carry, which is round(h, 4).
+  word_t        x, y;
+  angle_t       z;
+  angle_t       centre;
+  word_t        a_re, a_im;          // t0 turned, then D
+  logic [1:0]   turn;                // quarter turn of the S vectoring: turned, counter-clockwise
+  logic [15:0]  directions;          // micro-rotations of the S vectoring
+  logic [3:0]   shift;
+  logic         up;                  // x -= y >> i, y += x >> i, z -= atan
+  logic         pre, turned, counter_clockwise;
+
+  typedef enum logic [2:0] {B_SHIFT, B_A, B_B, B_TAP0, B_TAP2, B_SPECTRUM} b_source_t;
+
+  b_source_t    b_sel;
+  logic         keep;                // a is the register, else zero
+  logic         x_neg, y_neg;
+  logic         x_carry, y_carry;
+  word_t        x_b, y_b, x_next, y_next;
+  word_t        b_re, b_im;          // scaled t1
+
+  assign pre   = step == 5'd0;
+  assign shift = pre ? 4'd0 : 4'(step - 5'd1);
+
+  always_comb begin
+    up = 1'b0;
+    turned = 1'b0;
+    counter_clockwise = 1'b0;
+    case (state)
+      E_CENTRE, E_VECTOR: begin
+        up = y[CW-1];
+        turned = x[CW-1];
+        counter_clockwise = y[CW-1];
+      end
+      E_ROT0, E_ROT2: begin
+        up = !z[ZW-1];
+        turned = z > QUARTER || z < -QUARTER;
+        counter_clockwise = z > QUARTER;
+      end
+      E_FOLLOW: begin
+        up = directions[shift];
+        turned = turn[1];
+        counter_clockwise = turn[0];
+      end
+      default: ;
+    endcase
+  end
+
+  function automatic word_t tap_half(input tap_bits_t t);
+    return CW'(t >>> 1);
+  endfunction
+
+  always_comb begin
+    b_sel   = B_SHIFT;
+    keep    = 1'b1;
+    x_neg   = 1'b0;
+    y_neg   = 1'b0;
+    x_carry = 1'b0;
+    y_carry = 1'b0;
+    case (state)
+      E_SCALE: begin
+        b_sel = B_SPECTRUM;
+        keep  = 1'b0;
+      end
+      E_TAP0: begin
+        b_sel   = B_TAP0;
+        keep    = 1'b0;
+        x_carry = tap[0][0];
+        y_carry = tap[1][0];
+      end
+      E_TAP2: begin
+        b_sel   = B_TAP2;
+        keep    = 1'b0;
+        x_carry = tap[4][0];
+        y_carry = tap[5][0];
+      end
+      E_SUM:   b_sel = B_A;
+      E_SUM_B: b_sel = B_B;
+      E_DIFF: begin
+        b_sel = B_A;
+        keep  = 1'b0;
+      end
+      default:
+        // A quarter turn is (-y, x) counter-clockwise, else (y, -x).
+        if (pre) begin
+          keep  = 1'b0;
+          x_neg = counter_clockwise;
+          y_neg = !counter_clockwise;
+        end else begin
+          x_neg = up;
+          y_neg = !up;
+        end
+    endcase
+  end
+
+  always_comb
+    case (b_sel)
+      B_A:        begin x_b = a_re;               y_b = a_im;               end
+      B_B:        begin x_b = b_re;               y_b = b_im;               end
+      B_TAP0:     begin x_b = tap_half(tap[0]);   y_b = tap_half(tap[1]);   end
+      B_TAP2:     begin x_b = tap_half(tap[4]);   y_b = tap_half(tap[5]);   end
+      B_SPECTRUM: begin x_b = lag_one_re[CW-1:0]; y_b = lag_one_im[CW-1:0]; end
+      default:    begin x_b = y >>> shift;        y_b = x >>> shift;        end
+    endcase
+
+  // One carry chain each, the carry entering below the word. A subtraction
+  // is the inverted operand with a carry of one.
+  logic [CW:0] x_sum, y_sum;
+  assign x_sum  = {keep ? x : '0, 1'b1} + {x_neg ? ~x_b : x_b, x_carry ^ x_neg};
+  assign y_sum  = {keep ? y : '0, 1'b1} + {y_neg ? ~y_b : y_b, y_carry ^ y_neg};
+  assign x_next = x_sum[CW:1];
+  assign y_next = y_sum[CW:1];
+
+  logic cordic_pass, xy_load;
+  assign cordic_pass = state == E_CENTRE || state == E_ROT0 || state == E_ROT2
+                    || state == E_VECTOR || state == E_FOLLOW;
+  assign xy_load = (cordic_pass && !(pre && !turned))
+                || state == E_TAP0 || state == E_TAP2 || state == E_SUM || state == E_SUM_B
+                || (state == E_SCALE && !power_big) || (state == E_DIFF && x > 0);
+
+  always_ff @(posedge clk) begin
+    if (xy_load) begin
+      x <= x_next;
+      y <= y_next;
+    end
+
+    // angle
+    case (state)
+      E_CENTRE, E_VECTOR:
+        if (pre)
+          z <= !turned ? '0 : counter_clockwise ? -QUARTER : QUARTER;
+        else
+          z <= up ? z - atan(shift) : z + atan(shift);
+      E_ROT0, E_ROT2:
+        if (pre) begin
+          if (turned)
+            z <= counter_clockwise ? z - QUARTER : z + QUARTER;
+        end else
+          z <= up ? z - atan(shift) : z + atan(shift);
+      E_TAP2:
+        z <= -centre;
+      default: ;
+    endcase
+
+    if (state == E_TAP0)
+      centre <= z;
+
+    if (state == E_VECTOR) begin
+      if (pre)
+        turn <= {turned, counter_clockwise};
+      else
+        directions[shift] <= up;
+    end
+
+    // a, then D
+    if (state == E_TAP2) begin
+      a_re <= x;
+      a_im <= y;
+    end
+    if (state == E_SUM) begin
+      a_re <= x - a_re;
+      a_im <= y - a_im;
+    end
+  end
+
+  // SHIFT AND ADD
+  // acc = (acc + bit * operand) >> 1 for every multiplier bit but the last,
+  // which is added (or subtracted, for a signed multiplier) without a shift,
+  // so the result is floor(operand * multiplier / 2^last).
+  logic signed [31:0]  mul_op;
+  logic [14:0]         mul_bits;
+  logic [3:0]          mul_count, mul_last;
+  logic                mul_signed, mul_busy;
+  logic signed [MW2-1:0] acc;
+  logic                mul_start;
+  logic signed [31:0]  mul_load;
+  logic [14:0]         mul_load_bits;
+  logic signed [12:0]  fraction;
+  tap_bits_t           tap_mid;
+
+  assign tap_mid = (state == E_TAP0) ? tap[2] : tap[3];
+
+  always_comb begin
+    mul_start     = 1'b0;
+    mul_load      = 32'(tap_mid >>> 1) + 32'(tap_mid[0]);
+    mul_load_bits = GAIN_K14;
+    if (state == E_SCALE && !power_big) begin
+      mul_start = 1'b1;
+      mul_load  = 32'(power[30:0]);
+    end
+    if (state == E_TAP0 || state == E_TAP2)
+      mul_start = 1'b1;
+    if (state == E_TABLE && table_done) begin
+      mul_start     = 1'b1;
+      mul_load      = 32'(centre);
+      mul_load_bits = 15'(fraction);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      mul_busy <= 1'b0;
+    else if (mul_start)
+      mul_busy <= 1'b1;
+    else if (mul_busy && mul_count == mul_last)
+      mul_busy <= 1'b0;
+
+  always_ff @(posedge clk) begin
+    logic signed [MW2-1:0] addend, sum;
+    if (mul_start) begin
+      mul_op     <= mul_load;
+      mul_bits   <= mul_load_bits;
+      mul_count  <= '0;
+      mul_last   <= (state == E_TABLE) ? 4'd12 : 4'd14;
+      mul_signed <= state == E_TABLE;
+      acc        <= '0;
+    end else if (mul_busy) begin
+      addend = mul_bits[0] ? MW2'(mul_op) : '0;
+      if (mul_count == mul_last) begin
+        sum = (mul_signed) ? acc - addend : acc + addend;
+        acc <= sum;
+      end else begin
+        sum = acc + addend;
+        acc <= sum >>> 1;
+      end
+      mul_bits  <= mul_bits >> 1;
+      mul_count <= mul_count + 4'd1;
+    end
+  end
+
+  // Products of the CORDIC gain, kept where the next product starts
+  logic [30:0] energy;               // scaleK(W >> s)
+
+  always_ff @(posedge clk) begin
+    if (state == E_TAP0)
+      energy <= acc[30:0];
+    if (state == E_TAP2)
+      b_re <= CW'(acc);
+  end
+  assign b_im = CW'(acc);
+
+  // DIVIDER
+  // Restoring, one quotient bit a cycle after a first comparison that finds
+  // a quotient too large for its field.
+  logic [RW-1:0]  rem;
+  logic [11:0]    quotient;
+  logic [3:0]     div_left;
+  logic           div_compare, div_busy, div_over, div_start, div_by_mag;
+  logic [RW-1:0]  divisor;
+  logic [RW:0]    trial;
+  logic [CW-1:0]  magnitude;         // mS
+  always_ff @(posedge clk)
+    if (state == E_DIFF)
+      magnitude <= x;
+  logic           negative;
+  word_t          x_abs;
+
+  assign x_abs     = x[CW-1] ? -x : x;
+  assign div_start = state == E_TAP0 || (state == E_DIVIDE && step == 5'd0);
+  assign divisor   = div_by_mag ? RW'(magnitude) : RW'(energy);
+  assign trial     = {1'b0, div_compare ? rem : {rem[RW-2:0], 1'b0}} - {1'b0, divisor};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      div_busy <= 1'b0;
+    else if (div_start)
+      div_busy <= 1'b1;
+    else if (div_busy && !div_compare && div_left == 4'd1)
+      div_busy <= 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (div_start) begin
+      rem         <= RW'(x_abs);
+      quotient    <= '0;
+      div_compare <= 1'b1;
+      div_left    <= (state == E_TAP0) ? 4'd10 : 4'd12;
+      div_by_mag  <= state == E_DIVIDE;
+      negative    <= x[CW-1];
+    end else if (div_busy) begin
+      if (div_compare) begin
+        div_over    <= !trial[RW];
+        div_compare <= 1'b0;
+      end else begin
+        if (!trial[RW])
+          rem <= trial[RW-1:0];
+        else
+          rem <= {rem[RW-2:0], 1'b0};
+        quotient <= {quotient[10:0], !trial[RW]};
+        div_left <= div_left - 4'd1;
+      end
+    end
+  end
+
+  logic [9:0]  rho;
+  logic [11:0] raw;
+
+  always_ff @(posedge clk)
+    if (state == E_TAP2)
+      rho <= (div_over || quotient[9:0] > RHO_MAX) ? RHO_MAX : quotient[9:0];
+
+  assign raw = (div_over || quotient > RAW_MAX) ? RAW_MAX : quotient;
+
+  // TABLES
+  // One ROM word holds LOG_DB (35:23), CORRECTION_GAIN (22:12) and
+  // CORRECTION_DELAY (11:0), so every read gives both corrections.
+  logic [35:0] rom [512];
+  logic [35:0] rom_q;
+  logic [8:0]  rom_addr;
+
+  initial $readmemh(ROM_FILE, rom);
+
+  always_ff @(posedge clk)
+    rom_q <= rom[rom_addr];
+
+  logic [4:0]  tab_step;
+  logic        table_done;
+  logic [3:0]  row;
+  logic [4:0]  column;
+  logic [5:0]  row_frac;
+  logic [6:0]  column_frac;
+  logic [CW-1:0] normal;             // mS shifted up to its top bit
+
+  assign row         = rho[9:6];
+  assign row_frac    = rho[5:0];
+  assign column      = raw[11:7];
+  assign column_frac = raw[6:0];
+
+  // Both tables are interpolated in step, one lane each. The ROM data
+  // follows its address by a cycle.
+  //   step 0 to 3   read (r, c), (r, c+1), (r+1, c), (r+1, c+1)
+  //   step 3 to 9   row r over the column fraction
+  //   step 10       row r value
+  //   step 11 to 17 row r+1 over the column fraction
+  //   step 18       row r+1 value
+  //   step 20 to 25 over the row fraction
+  //   step 26       result, in low
+  typedef logic signed [TW-1:0] lane_t;
+  lane_t low   [2];     // delay, gain
+  lane_t high  [2];
+  lane_t delta [2];
+  lane_t delta_next [2];
+  lane_t part  [2];
+  lane_t rom_value [2];
+  logic  bit_now, stepping;
+
+  assign rom_value[0] = TW'({1'b0, rom_q[11:0]});
+  assign rom_value[1] = TW'($signed(rom_q[22:12]));
+  assign table_done   = tab_step == 5'd27;
+
+  always_comb begin
+    rom_addr = normal[34:26];
+    if (state == E_TABLE)
+      case (tab_step)
+        5'd0: rom_addr = {row, column};
+        5'd1: rom_addr = {row, column + 5'd1};
+        5'd2: rom_addr = {row + 4'd1, column};
+        5'd3: rom_addr = {row + 4'd1, column + 5'd1};
+        default: ;
+      endcase
+  end
+
+  always_comb begin
+    stepping = 1'b0;
+    bit_now  = 1'b0;
+    if (tab_step >= 5'd3 && tab_step <= 5'd9) begin
+      stepping = 1'b1;
+      bit_now  = column_frac[3'(tab_step - 5'd3)];
+    end
+    if (tab_step >= 5'd11 && tab_step <= 5'd17) begin
+      stepping = 1'b1;
+      bit_now  = column_frac[3'(tab_step - 5'd11)];
+    end
+    if (tab_step >= 5'd20 && tab_step <= 5'd25) begin
+      stepping = 1'b1;
+      bit_now  = row_frac[3'(tab_step - 5'd20)];
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (state == E_TABLE)
+      for (int t = 0; t < 2; t++) begin
+        case (tab_step)
+          5'd1:  low[t]        <= rom_value[t];
+          5'd2:  delta[t]      <= rom_value[t] - low[t];
+          5'd3:  high[t]       <= rom_value[t];
+          5'd4:  delta_next[t] <= rom_value[t] - high[t];
+          5'd10: begin low[t] <= low[t] + part[t]; delta[t] <= delta_next[t]; end
+          5'd18: high[t]       <= high[t] + part[t];
+          5'd19: delta[t]      <= high[t] - low[t];
+          5'd26: low[t]        <= low[t] + part[t];
+          default: ;
+        endcase
+        if (tab_step == 5'd2 || tab_step == 5'd10 || tab_step == 5'd19)
+          part[t] <= '0;
+        else if (stepping)
+          part[t] <= (part[t] + (bit_now ? delta[t] : lane_t'(0))) >>> 1;
+      end
+
+  assign fraction = negative ? -13'(low[0]) : 13'(low[0]);
+
+  // GAIN EXPONENT
+  // mS is shifted up until its top bit is set, one octave less a shift. It
+  // has 58 cycles before the phase step reads LOG_DB at the nine bits below
+  // the top one, and needs at most 35.
+  logic signed [19:0] octaves;
+  logic [12:0]        log_db;
+
+  always_ff @(posedge clk) begin
+    if (state == E_DIFF) begin
+      normal  <= x;
+      octaves <= 20'(GAIN_TOP);
+    end else if (!normal[CW-1]) begin
+      normal  <= normal << 1;
+      octaves <= octaves - 20'(OCTAVE);
+    end
+    if (state == E_PHASE)
+      log_db <= rom_q[35:23];
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state     <= E_IDLE;
+      step      <= '0;
+      tab_step  <= '0;
+      res_valid <= '0;
+      res       <= '0;
+    end else begin
+      res_valid <= '0;
+      case (state)
+        E_IDLE:
+          if (take)
+            state <= E_SCALE;
+
+        E_SCALE:
+          if (!power_big) begin
+            step  <= '0;
+            state <= E_CENTRE;
+          end
+
+        E_CENTRE:
+          if (pass_end)
+            state <= E_TAP0;
+          else
+            step <= step + 5'd1;
+
+        E_TAP0: begin
+          step  <= '0;
+          state <= E_ROT0;
+        end
+
+        E_ROT0:
+          if (pass_end)
+            state <= E_TAP2;
+          else
+            step <= step + 5'd1;
+
+        E_TAP2: begin
+          step  <= '0;
+          state <= E_ROT2;
+        end
+
+        E_ROT2:
+          if (pass_end)
+            state <= E_SUM;
+          else
+            step <= step + 5'd1;
+
+        E_SUM:
+          state <= E_SUM_B;
+
+        E_SUM_B: begin
+          step  <= '0;
+          state <= E_VECTOR;
+        end
+
+        E_VECTOR:
+          if (pass_end)
+            state <= E_DIFF;
+          else
+            step <= step + 5'd1;
+
+        E_DIFF:
+          if (x > 0) begin
+            step  <= '0;
+            state <= E_FOLLOW;
+          end else begin
+            res                <= '0;
+            res_valid[owner]   <= 1'b1;
+            state              <= E_IDLE;
+          end
+
+        E_FOLLOW:
+          if (pass_end) begin
+            step  <= '0;
+            state <= E_DIVIDE;
+          end else
+            step <= step + 5'd1;
+
+        E_DIVIDE: begin
+          step <= 5'd1;
+          if (step != 5'd0 && !div_busy) begin
+            tab_step <= '0;
+            state    <= E_TABLE;
+          end
+        end
+
+        E_TABLE:
+          if (table_done)
+            state <= E_PHASE;
+          else
+            tab_step <= tab_step + 5'd1;
+
+        E_PHASE:
+          if (!mul_busy)
+            state <= E_DONE;
+
+        E_DONE: begin
+            logic signed [20:0] gain_sum;
+            logic signed [25:0] phase_sum;
+            logic signed [19:0] delay_sum;
+            logic signed [13:0] fraction_rounded;
+            gain_sum  = 21'(octaves) + 21'(log_db) + 21'(low[1]);
+            phase_sum = 26'(z) + 26'(acc) + 26'sd128;
+            fraction_rounded = (14'(fraction) + 14'sd2) >>> 2;
+            delay_sum = 20'(lag) * 20'sd1024 + 20'(fraction_rounded);
+            res.valid    <= 1'b1;
+            res.gain     <= 16'(saturate(64'(gain_sum), 16));
+            res.phase    <= phase_sum[23:8];
+            res.delay    <= 16'(saturate(64'(delay_sum), 16));
+            res.fraction <= fraction;
+            res_valid[owner] <= 1'b1;
+            state <= E_IDLE;
+          end
+
+        default: state <= E_IDLE;
+      endcase
+    end
 
 endmodule
