@@ -3,10 +3,11 @@ EST_BUILD := $(BUILD)/est
 EST_MODEL ?= model/src
 EST_PKG   ?= rtl/common/jc_pkg.sv rtl/est/jc_est_pkg.sv
 EST_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
-             rtl/est/jc_rls_core.sv rtl/est/jc_rls.sv
+             rtl/est/jc_rls_core.sv rtl/est/jc_rls.sv rtl/est/jc_extract.sv
 EST_CELLS := sim/ecp5/CCU2C.sv
 EST_LIB   := /usr/local/share/yosys/ecp5/cells_bb.v
 EST_SEED  := rtl/est/jc_rls_seed.hex
+EST_ROM   := rtl/est/jc_extract_rom.hex
 
 # Seed table from its formula. The committed table is written only on request
 # (make est-seed-regen); the test below checks it against the generator.
@@ -28,22 +29,28 @@ test-lint-est:
 	  TMPDIR=/tmp yosys -q -p "read_slang -v $(EST_LIB) $(EST_PKG) $(EST_RTL) --top jc_rls; hierarchy -check"'
 
 # SMOKE TEST AGAINST THE MODEL
-EST_TB_MODEL := $(EST_MODEL)/tracker/rls.cpp $(EST_MODEL)/signal/traffic.cpp $(EST_MODEL)/signal/fft.cpp
-EST_TB := $(EST_BUILD)/tb_rls/Vjc_rls
+EST_TB_MODEL := $(EST_MODEL)/tracker/rls.cpp $(EST_MODEL)/tracker/extract.cpp $(EST_MODEL)/tracker/tables.cpp \
+  $(EST_MODEL)/signal/traffic.cpp $(EST_MODEL)/signal/fft.cpp
+EST_TB := $(EST_BUILD)/tb_rls/Vtb_rls_top
 
-$(EST_TB): sim/est/tb_rls.cpp $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_TB_MODEL)
+# The group estimator with an extraction unit of its own (sim/est/tb_rls_top.sv)
+$(EST_TB): sim/est/tb_rls.cpp sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_ROM) \
+    $(EST_TB_MODEL)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --top-module jc_rls \
-	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -Mdir $(dir $@) \
+	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --top-module tb_rls_top \
+	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -GROM_FILE='"$(abspath $(EST_ROM))"' -Mdir $(dir $@) \
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" \
-	  $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(abspath sim/est/tb_rls.cpp) $(abspath $(EST_TB_MODEL)) -o Vjc_rls > $(dir $@)build.log
+	  $(EST_CELLS) $(EST_PKG) $(EST_RTL) sim/est/tb_rls_top.sv $(abspath sim/est/tb_rls.cpp) \
+	  $(abspath $(EST_TB_MODEL)) -o Vtb_rls_top > $(dir $@)build.log
 
-# Four jobs of four chains at lags 1, 20, 0 and -3 with two lag moves, the
-# same with the second settings (forgetting stopped, a re-acquisition), then a
-# run with one model tap corrupted, which must fail.
+# Four jobs of four chains at lags 1, 20, 0 and -3 with two forced lag moves
+# and the moves back by the fitted fraction, the same with the second settings
+# (forgetting stopped, a re-acquisition), then a run with one model tap
+# corrupted and one with one expected phase corrupted, which must fail.
 TESTS += est-smoke
 test-est-smoke: $(EST_TB)
-	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && $(EST_TB) 4 7 0 1 && ! $(EST_TB) 2 5 1'
+	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && $(EST_TB) 4 7 0 1 && ! $(EST_TB) 2 5 1 && \
+	  { ! $(EST_TB) 4 5 2 > $(EST_BUILD)/smoke_phase_fault.log; } && grep "record phase" $(EST_BUILD)/smoke_phase_fault.log'
 
 # OUT-OF-CONTEXT TIMING
 EST_OOC      := $(EST_BUILD)/ooc

@@ -551,7 +551,7 @@ The handshake follows these rules:
   request in work is dropped.
 
 The formats ``ext_req_t`` and ``ext_result_t`` are in
-``rtl/est/jc_extract_pkg.sv``.
+``rtl/est/jc_rls_pkg.sv``.
 
 Lag tracking and reset
 ----------------------

@@ -1,7 +1,6 @@
 // Tap-to-estimate extraction shared by the group estimators.
 module jc_extract
   import jc_rls_pkg::*;
-  import jc_extract_pkg::*;
 #(
   parameter int    REQUESTERS = 8,
   parameter string ROM_FILE   = "rtl/est/jc_extract_rom.hex"
@@ -19,7 +18,7 @@ module jc_extract
   output ext_result_t                res
 );
 
-  localparam int IW = $clog2(REQUESTERS);
+  localparam int IW = (REQUESTERS > 1) ? $clog2(REQUESTERS) : 1;
   localparam int CW = 36;                 // CORDIC word
   localparam int ZW = 25;                 // angle, 2^24 per turn
   localparam int RW = 37;                 // divider remainder
@@ -117,6 +116,8 @@ module jc_extract
 
   engine_t     state;
   logic [4:0]  step;             // CORDIC: 0 pre-rotation, 1 to 16 micro-rotations
+  logic [4:0]  tab_step;         // table interpolation
+  logic        table_done;
   logic        pass_end;
 
   assign idle     = state == E_IDLE;
@@ -259,7 +260,9 @@ module jc_extract
 
   // One carry chain each, the carry entering below the word. A subtraction
   // is the inverted operand with a carry of one.
-  logic [CW:0] x_sum, y_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CW:0] x_sum, y_sum;           // bit 0 only carries in
+  /* verilator lint_on UNUSEDSIGNAL */
   assign x_sum  = {keep ? x : '0, 1'b1} + {x_neg ? ~x_b : x_b, x_carry ^ x_neg};
   assign y_sum  = {keep ? y : '0, 1'b1} + {y_neg ? ~y_b : y_b, y_carry ^ y_neg};
   assign x_next = x_sum[CW:1];
@@ -466,8 +469,6 @@ module jc_extract
   always_ff @(posedge clk)
     rom_q <= rom[rom_addr];
 
-  logic [4:0]  tab_step;
-  logic        table_done;
   logic [3:0]  row;
   logic [4:0]  column;
   logic [5:0]  row_frac;
@@ -671,11 +672,13 @@ module jc_extract
 
         E_DONE: begin
             logic signed [20:0] gain_sum;
-            logic signed [25:0] phase_sum;
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [23:0]        phase_sum;   // angle modulo a turn, rounded at bit 8
+            /* verilator lint_on UNUSEDSIGNAL */
             logic signed [19:0] delay_sum;
             logic signed [13:0] fraction_rounded;
             gain_sum  = 21'(octaves) + 21'(log_db) + 21'(low[1]);
-            phase_sum = 26'(z) + 26'(acc) + 26'sd128;
+            phase_sum = z[23:0] + acc[23:0] + 24'd128;
             fraction_rounded = (14'(fraction) + 14'sd2) >>> 2;
             delay_sum = 20'(lag) * 20'sd1024 + 20'(fraction_rounded);
             res.valid    <= 1'b1;

@@ -34,6 +34,12 @@ module jc_rls
   output logic                  rec_valid,
   input  logic                  rec_ready,
 
+  output logic                  ext_req_valid,
+  output ext_req_t              ext_req,
+  input  logic                  ext_req_ack,
+  input  logic                  ext_res_valid,
+  input  ext_result_t           ext_res,
+
   input  est_cfg_t              cfg,
   output est_stat_t             stat,
 
@@ -87,7 +93,8 @@ module jc_rls
     S_SETTLE,    // last updates finish
     S_LAG,       // lag moves
     S_SNAP,      // state after the window for the records
-    S_RECORD
+    S_RECORD,
+    S_EXTRACT    // results of the shared extraction unit
   } state_t;
 
   state_t       state;
@@ -128,17 +135,9 @@ module jc_rls
   logic signed [7:0]  fit_lag  [4];
   logic [31:0]        diag_top [4];
 
-  // EXTRACTION
-  // Not built yet: every fit reads as void, so estimates keep their last
-  // value and the lag never moves by the fraction.
+  // EXTRACTION RESULTS
   logic               fit_valid [4];
   logic signed [12:0] fit_fraction [4];
-
-  always_comb
-    for (int c = 0; c < 4; c++) begin
-      fit_valid[c]    = 1'b0;
-      fit_fraction[c] = '0;
-    end
 
   // DIAGONAL MEASURE
   // The chain issued in a period has its state complete by the next phase 0.
@@ -342,6 +341,64 @@ module jc_rls
     );
   end
 
+  // EXTRACTION REQUESTS
+  // In phase 0 the ring's output holds the chain whose slot was taken in
+  // phase 6. Once the window's updates have finished, each updated chain is
+  // copied from there and offered to the shared unit until it is taken.
+  // One request at most is in the unit, so results come back in order.
+  logic [3:0] ext_pending;       // updated, not copied yet
+  logic [3:0] ext_waiting;       // updated, no result yet
+  logic [1:0] ext_chain;         // chain offered
+  logic [1:0] ext_flight;        // chain in the unit
+  logic [1:0] tail_chain;
+  logic       ext_copy;
+
+  assign tail_chain = turn - 2'd1;
+  assign ext_copy   = state == S_EXTRACT && phase == 3'd0 && !ext_req_valid && ext_pending[tail_chain];
+
+  // The extraction reads round(h, 4) only, so bits 2:0 are not copied.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic tap_t tap_top(input tap_t h);
+    return {h[31:3], 3'b000};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      ext_req_valid <= 1'b0;
+      ext_pending   <= '0;
+      ext_waiting   <= '0;
+      ext_chain     <= '0;
+      ext_flight    <= '0;
+    end else begin
+      if (state == S_SETTLE && round_end) begin
+        ext_pending <= mode_run;
+        ext_waiting <= mode_run;
+      end
+      if (ext_req_valid && ext_req_ack) begin
+        ext_req_valid <= 1'b0;
+        ext_flight    <= ext_chain;
+      end else if (ext_copy) begin
+        ext_req_valid <= 1'b1;
+        ext_chain     <= tail_chain;
+        ext_pending[tail_chain] <= 1'b0;
+      end
+      if (ext_res_valid)
+        ext_waiting[ext_flight] <= 1'b0;
+    end
+
+  always_ff @(posedge est_clk)
+    if (ext_copy) begin
+      ext_req.taps.h0r <= tap_top(tail_taps.h0r);
+      ext_req.taps.h0i <= tap_top(tail_taps.h0i);
+      ext_req.taps.h1r <= tap_top(tail_taps.h1r);
+      ext_req.taps.h1i <= tap_top(tail_taps.h1i);
+      ext_req.taps.h2r <= tap_top(tail_taps.h2r);
+      ext_req.taps.h2i <= tap_top(tail_taps.h2i);
+      ext_req.spectrum <= tail_spectrum;
+      ext_req.lag      <= lag_use[tail_chain];
+    end
+
   // SEQUENCE
   function automatic logic signed [15:0] sat16(input logic signed [15:0] target,
                                                 input logic signed [15:0] estimate);
@@ -350,6 +407,13 @@ module jc_rls
     if (d[16] == d[15])
       return d[15:0];
     return d[16] ? 16'sh8000 : 16'sh7FFF;
+  endfunction
+
+  // |f| > 4 move_threshold, f in Q1.12 and the threshold in 2^-10 sample
+  function automatic logic fraction_beyond(input logic signed [12:0] f, input logic [9:0] threshold);
+    logic [13:0] size;
+    size = f[12] ? 14'(-14'(f)) : 14'(f);
+    return size > {2'b00, threshold, 2'b00};
   endfunction
 
   always_ff @(posedge est_clk or negedge est_rst_n)
@@ -391,8 +455,21 @@ module jc_rls
         cor_delay[c] <= '0;
         updates[c]   <= '0;
         fit_lag[c]   <= '0;
+        fit_valid[c]    <= 1'b0;
+        fit_fraction[c] <= '0;
       end
     end else begin
+      // A void result keeps the last estimate.
+      if (ext_res_valid) begin
+        fit_valid[ext_flight]    <= ext_res.valid;
+        fit_fraction[ext_flight] <= ext_res.fraction;
+        if (ext_res.valid) begin
+          est_gain[ext_flight]  <= ext_res.gain;
+          est_phase[ext_flight] <= ext_res.phase;
+          est_delay[ext_flight] <= ext_res.delay;
+        end
+      end
+
       case (state)
         S_BOOT:
           if (round_end) begin
@@ -507,16 +584,19 @@ module jc_rls
           end
         end
 
-        S_SETTLE:
-          if (round_end) begin
+        // The lag moves and corrections wait for every updated chain's
+        // result and start on a round, like the slots that move the lag.
+        S_SETTLE, S_EXTRACT:
+          if (round_end && state == S_SETTLE && mode_run != 0)
+            state <= S_EXTRACT;
+          else if (round_end && ext_waiting == 0) begin
             for (int c = 0; c < 4; c++) begin
               flag_held[c] <= 1'b0;
               if (mode_run[c]) begin
-                if (fit_valid[c] && (fit_fraction[c] > 13'(cfg.move_threshold) * 4
-                                     || fit_fraction[c] < -13'(cfg.move_threshold) * 4)) begin
+                if (fit_valid[c] && fraction_beyond(fit_fraction[c], cfg.move_threshold)) begin
                   logic       up;
                   logic [2:0] count;
-                  up    = fit_fraction[c] > 0;
+                  up    = !fit_fraction[c][12];
                   count = (moves[c] != 0 && move_up[c] == up) ? 3'(moves[c]) + 3'd1 : 3'd1;
                   move_up[c]     <= up;
                   move_dir_up[c] <= up;

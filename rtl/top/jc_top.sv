@@ -132,6 +132,23 @@ module jc_top
   logic        [GROUPS-1:0]         group_rec_valid;
   logic        [GROUPS-1:0]         group_rec_ready;
 
+  // Shared extraction unit
+  logic                    [GROUPS-1:0] ext_req_valid;
+  jc_rls_pkg::ext_req_t    [GROUPS-1:0] ext_req;
+  logic                    [GROUPS-1:0] ext_req_ack;
+  logic                    [GROUPS-1:0] ext_res_valid;
+  jc_rls_pkg::ext_result_t              ext_res;
+
+  jc_extract #(.REQUESTERS(GROUPS)) extraction (
+    .clk       (est_clk),
+    .rst_n     (est_rst_n),
+    .req_valid (ext_req_valid),
+    .req       (ext_req),
+    .req_ack   (ext_req_ack),
+    .res_valid (ext_res_valid),
+    .res       (ext_res)
+  );
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     jc_group #(.GROUP(g)) group (
       .est_clk,
@@ -173,6 +190,11 @@ module jc_top
       .rec         (group_rec[g]),
       .rec_valid   (group_rec_valid[g]),
       .rec_ready   (group_rec_ready[g]),
+      .ext_req_valid (ext_req_valid[g]),
+      .ext_req       (ext_req[g]),
+      .ext_req_ack   (ext_req_ack[g]),
+      .ext_res_valid (ext_res_valid[g]),
+      .ext_res,
       .cfg         (est_cfg),
       .stat        (est_stat[g]),
       .slot_phase         (),

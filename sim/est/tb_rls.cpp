@@ -5,21 +5,26 @@
 // and the chain's RTL state (P words, taps, reference sums) is compared with
 // it in the cycle after the chain's next slot is taken, 29 cycles later. Records are
 // checked against a job-level reference of acquisition, hold and skips.
-// FAULT = 1 corrupts one model tap once, to show that the comparison fails.
-// Lag moves come from the extraction, which is not built, so job 1 forces a
-// move up on chain 0 and down on chain 1 through the sequencer's registers.
+// FAULT = 1 corrupts one model tap once, and FAULT = 2 one expected phase, to
+// show that the comparisons fail.
+// The fitted fractions of these delays stay inside the move threshold, so
+// job 1 forces a move up on chain 0 and down on chain 1 through the
+// sequencer's registers. Each updated chain's gain, phase and delay in the
+// record are compared with the model's extraction of the state after its
+// last update, through the group's own jc_extract.
 // VARIANT = 1 uses lambda_shift 10, a P bound that stops forgetting, a
 // smaller initial P and re-acquisition after one far peak, and moves chain
 // 2's peak by three lags from job 2 on. With TB_TRACE=c in the environment
 // the first update of chain c is printed cycle by cycle beside the model's
 // intermediate values.
 
-#include "Vjc_rls.h"
-#include "Vjc_rls___024root.h"
+#include "Vtb_rls_top.h"
+#include "Vtb_rls_top___024root.h"
 #include "verilated.h"
 
 #include "signal/traffic.h"
 #include "tracker/fixed.h"
+#include "tracker/extract.h"
 #include "tracker/rls.h"
 
 #include <cstdint>
@@ -100,7 +105,7 @@ struct JobPlan {
 
 class Bench {
 public:
-    Bench(uint64_t seed, bool fault, int variant) : source_(seed), random_(seed * 7 + 1), fault_(fault), variant_(variant)
+    Bench(uint64_t seed, int fault, int variant) : source_(seed), random_(seed * 7 + 1), fault_(fault), variant_(variant)
     {
         if (variant_ == 1) {
             settings_.lambda_shift = 10;
@@ -108,7 +113,7 @@ public:
             settings_.p_init_log2 = -2;
             settings_.reacq_windows = 1;
         }
-        top_.reset(new Vjc_rls);
+        top_.reset(new Vtb_rls_top);
         for (int c = 0; c < CHAINS; c++)
             for (int h = 0; h < 2; h++)
                 for (int n = 0; n < SAMPLES; n++)
@@ -125,10 +130,10 @@ private:
     void expect_records(const JobPlan& plan);
     void fail(const char* what, int chain, int64_t rtl, int64_t model);
 
-    std::unique_ptr<Vjc_rls> top_;
+    std::unique_ptr<Vtb_rls_top> top_;
     WindowSource source_;
     Random random_;
-    bool fault_;
+    int fault_;
     int variant_;
     bool fault_done_ = false;
     Settings settings_;
@@ -167,6 +172,12 @@ private:
     int far_count_[CHAINS] = {};
     void trace_cycle();
     void trace_model(const RlsState& m, const int* reg_re, const int* reg_im, int y_re, int y_im);
+    RlsState fit_state_[CHAINS];
+    int fit_lag_[CHAINS] = {};
+    int est_gain_[CHAINS] = {}, est_phase_[CHAINS] = {}, est_delay_[CHAINS] = {};
+    int64_t estimates_checked_ = 0;
+    int move_count_[CHAINS] = {}, move_sign_[CHAINS] = {};
+    int natural_moves_ = 0;
     int64_t slots_checked_ = 0;
     int64_t updates_checked_ = 0;
     int64_t stopped_ = 0;
@@ -242,21 +253,21 @@ void Bench::check_slot()
     auto* root = top_->rootp;
     // forced lag moves at the start of job 1's lag round
     constexpr int S_LAG = 11;
-    if (job_index_ == 1 && !moved_ && root->jc_rls__DOT__state == S_LAG && root->jc_rls__DOT__phase == 0) {
-        root->jc_rls__DOT__do_move = 0x3;
-        root->jc_rls__DOT__move_dir_up = 0x1;
+    if (job_index_ == 1 && !moved_ && root->tb_rls_top__DOT__group__DOT__state == S_LAG && root->tb_rls_top__DOT__group__DOT__phase == 0) {
+        root->tb_rls_top__DOT__group__DOT__do_move = 0x3;
+        root->tb_rls_top__DOT__group__DOT__move_dir_up = 0x1;
         expect_lag_[0]++;
         expect_lag_[1]--;
         moved_ = true;
     }
-    const int phase = root->jc_rls__DOT__phase;
+    const int phase = root->tb_rls_top__DOT__group__DOT__phase;
     if (phase == 6) {
         // SLOT BEING TAKEN, applied after the compare in the next cycle
         pending_.valid = true;
-        pending_.chain = root->jc_rls__DOT__turn;
-        pending_.slot = root->jc_rls__DOT__slot;
-        pending_.n = int16_t(root->jc_rls__DOT__sample << 5) >> 5;
-        pending_.lag = int8_t(root->jc_rls__DOT__lag_use[pending_.chain]);
+        pending_.chain = root->tb_rls_top__DOT__group__DOT__turn;
+        pending_.slot = root->tb_rls_top__DOT__group__DOT__slot;
+        pending_.n = int16_t(root->tb_rls_top__DOT__group__DOT__sample << 5) >> 5;
+        pending_.lag = int8_t(root->tb_rls_top__DOT__group__DOT__lag_use[pending_.chain]);
         return;
     }
     if (phase != 0 || !pending_.valid)
@@ -266,9 +277,9 @@ void Bench::check_slot()
 
     // STATE AFTER THE CHAIN'S PREVIOUS SLOT
     if (state_known_[c]) {
-        const auto& p = root->jc_rls__DOT__tail_p;
-        const auto& t = root->jc_rls__DOT__tail_taps;
-        const auto& s = root->jc_rls__DOT__tail_spectrum;
+        const auto& p = root->tb_rls_top__DOT__group__DOT__tail_p;
+        const auto& t = root->tb_rls_top__DOT__group__DOT__tail_taps;
+        const auto& s = root->tb_rls_top__DOT__group__DOT__tail_spectrum;
         const RlsState& m = state_[c];
         const int64_t rtl_words[9] = {sext(bits(p, 288, 36), 36), sext(bits(p, 252, 36), 36),
                                       sext(bits(p, 216, 36), 36), sext(bits(p, 180, 36), 36),
@@ -334,8 +345,10 @@ void Bench::check_slot()
         }
         RlsTrace trace;
         rls_update(m, reg_re, reg_im, y_re_[c][n], y_im_[c][n], rls_config_, &trace);
+        fit_state_[c] = m;
+        fit_lag_[c] = lag;
         stopped_ += !trace.forgetting;
-        if (fault_ && !fault_done_ && updates_checked_ == 3000) {
+        if (fault_ == 1 && !fault_done_ && updates_checked_ == 3000) {
             m.tap_re[1] += 1;
             fault_done_ = true;
         }
@@ -388,24 +401,24 @@ void Bench::trace_model(const RlsState& st, const int* reg_re, const int* reg_im
 void Bench::trace_cycle()
 {
     auto* r = top_->rootp;
-    const int ph = r->jc_rls__DOT__phase;
+    const int ph = r->tb_rls_top__DOT__group__DOT__phase;
     std::printf("cyc %lld ph %d pi %d %d %d %d %d %d gamma %lld quad %lld r %d e %d %d k %d %d %d %d\n",
-                (long long)cycle_, ph, int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[0]),
-                int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[1]), int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[2]),
-                int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[3]), int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[4]),
-                int(r->jc_rls__DOT__g_own__DOT__core__DOT__pi_part[5]), (long long)r->jc_rls__DOT__g_own__DOT__core__DOT__gamma,
-                (long long)sext(r->jc_rls__DOT__g_own__DOT__core__DOT__quad, 34), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__rc_r_now, 18)),
-                int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__e_re, 18)), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__e_im, 18)),
-                int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[0], 18)), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[1], 18)),
-                int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[2], 18)), int(sext(r->jc_rls__DOT__g_own__DOT__core__DOT__k_now[3], 18)));
+                (long long)cycle_, ph, int(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pi_part[0]),
+                int(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pi_part[1]), int(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pi_part[2]),
+                int(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pi_part[3]), int(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pi_part[4]),
+                int(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pi_part[5]), (long long)r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__gamma,
+                (long long)sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__quad, 34), int(sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__rc_r_now, 18)),
+                int(sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__e_re, 18)), int(sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__e_im, 18)),
+                int(sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__k_now[0], 18)), int(sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__k_now[1], 18)),
+                int(sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__k_now[2], 18)), int(sext(r->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__k_now[3], 18)));
     auto* c = r;
     std::printf("    w %lld %lld %lld sh %lld %lld %lld pre %lld %lld %lld fresh %lld %lld %lld\n",
-                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__w_sum[0], 37), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__w_sum[1], 37),
-                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__w_sum[2], 37), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__sh_q[0], 38),
-                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__sh_q[1], 38), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__sh_q[2], 38),
-                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__pre[0], 40), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__pre[1], 40),
-                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__pre[2], 40), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__fresh[0], 36),
-                (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__fresh[1], 36), (long long)sext(c->jc_rls__DOT__g_own__DOT__core__DOT__fresh[2], 36));
+                (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__w_sum[0], 37), (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__w_sum[1], 37),
+                (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__w_sum[2], 37), (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__sh_q[0], 38),
+                (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__sh_q[1], 38), (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__sh_q[2], 38),
+                (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pre[0], 40), (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pre[1], 40),
+                (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__pre[2], 40), (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__fresh[0], 36),
+                (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__fresh[1], 36), (long long)sext(c->tb_rls_top__DOT__group__DOT__g_own__DOT__core__DOT__fresh[2], 36));
 }
 
 void Bench::make_job(int index, JobPlan& plan)
@@ -463,6 +476,8 @@ int Bench::run(int jobs)
             far_count_[c] = far ? far_count_[c] + 1 : 0;
             if (!lag_known_[c] || (far && far_count_[c] >= settings_.reacq_windows)) {
                 reacq_[c] = true;
+                move_count_[c] = 0;
+                move_sign_[c] = 0;
                 expect_lag_[c] = plan.peak_lag[c];
                 lag_known_[c] = true;
                 far_count_[c] = 0;
@@ -537,9 +552,29 @@ int Bench::run(int jobs)
                         fail("record skipped", c, skipped, expect_skip);
                     if (updated && lag != expect_lag_[c] - moved_by)
                         fail("record lag", c, lag, expect_lag_[c]);
-                    const bool expect_moved = j == 1 && c < 2;
+                    // lag tracking on the model's fraction, as the tracker does it
+                    int natural = 0;
+                    if (updated) {
+                        const Extraction e = extract(fit_state_[c], fit_lag_[c]);
+                        if (e.valid && std::abs(e.fraction) > settings_.move_threshold * 4) {
+                            const int sign = e.fraction > 0 ? 1 : -1;
+                            move_count_[c] = move_sign_[c] == sign ? move_count_[c] + 1 : 1;
+                            move_sign_[c] = sign;
+                            if (move_count_[c] >= settings_.move_windows) {
+                                natural = sign;
+                                move_count_[c] = 0;
+                            }
+                        } else {
+                            move_count_[c] = 0;
+                        }
+                    }
+                    const bool expect_moved = (j == 1 && c < 2) || natural != 0;
                     if (bool(flags & 0x40) != expect_moved)
                         fail("record lag_moved", c, flags, expect_moved);
+                    if (natural != 0 && !(j == 1 && c < 2)) {
+                        expect_lag_[c] += natural;
+                        natural_moves_++;
+                    }
                     if (p_exp != state_[c].exponent)
                         fail("record p_exp", c, p_exp, state_[c].exponent);
                     const int expect_flags = (updated ? 4 : 0) | (plan.present[c] && !plan.excite[c] ? 8 : 0)
@@ -548,6 +583,26 @@ int Bench::run(int jobs)
                         fail("record reacq", c, flags, reacq_[c]);
                     if ((flags & 0x1C) != expect_flags)
                         fail("record flags", c, flags, expect_flags);
+                    if (updated) {
+                        const Extraction e = extract(fit_state_[c], fit_lag_[c]);
+                        if (e.valid) {
+                            est_gain_[c] = e.gain;
+                            est_phase_[c] = e.phase;
+                            est_delay_[c] = e.delay;
+                        }
+                        if (fault_ == 2 && estimates_checked_ == 5)
+                            est_phase_[c] += 1;
+                        estimates_checked_++;
+                    }
+                    const int gain = int(sext(bits(r, 144, 16), 16));
+                    const int phase = int(sext(bits(r, 128, 16), 16));
+                    const int delay = int(sext(bits(r, 112, 16), 16));
+                    if (gain != est_gain_[c])
+                        fail("record gain", c, gain, est_gain_[c]);
+                    if (phase != est_phase_[c])
+                        fail("record phase", c, phase, est_phase_[c]);
+                    if (delay != est_delay_[c])
+                        fail("record delay", c, delay, est_delay_[c]);
                     const uint32_t diag_top = uint32_t(bits(r, 0, 32));
                     const uint32_t expect_diag = uint32_t(rls_diag_max(state_[c]) >> 4);
                     if (diag_top != expect_diag)
@@ -569,17 +624,18 @@ int Bench::run(int jobs)
         std::printf("FAIL %d mismatches\n", errors_);
         return 1;
     }
-    if (updates_checked_ == 0) {
-        std::printf("FAIL no update was compared\n");
+    if (updates_checked_ == 0 || estimates_checked_ == 0) {
+        std::printf("FAIL no update or no estimate was compared\n");
         return 1;
     }
     if (variant_ == 1 && stopped_ == 0) {
         std::printf("FAIL forgetting never stopped in the variant meant to stop it\n");
         return 1;
     }
-    std::printf("forgetting stopped in %lld updates\n", (long long)stopped_);
-    std::printf("PASS %lld slots and %lld updates bit-exact\n", (long long)slots_checked_,
-                (long long)updates_checked_);
+    std::printf("forgetting stopped in %lld updates, %d lag moves by the fitted fraction\n", (long long)stopped_,
+                natural_moves_);
+    std::printf("PASS %lld slots, %lld updates and %lld estimates bit-exact\n", (long long)slots_checked_,
+                (long long)updates_checked_, (long long)estimates_checked_);
     return 0;
 }
 
@@ -590,7 +646,7 @@ int main(int argc, char** argv)
     Verilated::commandArgs(argc, argv);
     const int jobs = argc > 1 ? std::atoi(argv[1]) : 3;
     const uint64_t seed = argc > 2 ? std::strtoull(argv[2], nullptr, 10) : 5;
-    const bool fault = argc > 3 && std::atoi(argv[3]) == 1;
+    const int fault = argc > 3 ? std::atoi(argv[3]) : 0;
     const int variant = argc > 4 ? std::atoi(argv[4]) : 0;
     Bench bench(seed, fault, variant);
     return bench.run(jobs);
