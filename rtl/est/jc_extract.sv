@@ -160,7 +160,8 @@ module jc_extract
   angle_t       centre;
   word_t        a_re, a_im;          // t0 turned, then D
   logic [1:0]   turn;                // quarter turn of the S vectoring: turned, counter-clockwise
-  logic [15:0]  directions;          // micro-rotations of the S vectoring
+  logic [15:0]  directions;          // micro-rotations of the S vectoring, first in bit 0
+  logic         z_over, z_under;     // angle to turn beyond a quarter, found at the load
   logic [3:0]   shift;
   logic         up;                  // x -= y >> i, y += x >> i, z -= atan
   logic         pre, turned, counter_clockwise;
@@ -174,8 +175,16 @@ module jc_extract
   word_t        x_b, y_b, x_next, y_next;
   word_t        b_re, b_im;          // scaled t1
 
-  assign pre   = step == 5'd0;
-  assign shift = pre ? 4'd0 : 4'(step - 5'd1);
+  assign pre = step == 5'd0;
+
+  // The shift amount is a register of its own, off the path from the step
+  // count into the shifters.
+  always_ff @(posedge clk)
+    if ((state == E_CENTRE || state == E_ROT0 || state == E_ROT2 || state == E_VECTOR || state == E_FOLLOW)
+        && step != 5'd0 && !pass_end)
+      shift <= shift + 4'd1;
+    else
+      shift <= '0;
 
   always_comb begin
     up = 1'b0;
@@ -189,11 +198,11 @@ module jc_extract
       end
       E_ROT0, E_ROT2: begin
         up = !z[ZW-1];
-        turned = z > QUARTER || z < -QUARTER;
-        counter_clockwise = z > QUARTER;
+        turned = z_over || z_under;
+        counter_clockwise = z_over;
       end
       E_FOLLOW: begin
-        up = directions[shift];
+        up = directions[0];
         turned = turn[1];
         counter_clockwise = turn[0];
       end
@@ -273,7 +282,7 @@ module jc_extract
                     || state == E_VECTOR || state == E_FOLLOW;
   assign xy_load = (cordic_pass && !(pre && !turned))
                 || state == E_TAP0 || state == E_TAP2 || state == E_SUM || state == E_SUM_B
-                || (state == E_SCALE && !power_big) || (state == E_DIFF && x > 0);
+                || (state == E_SCALE && !power_big) || state == E_DIFF;
 
   always_ff @(posedge clk) begin
     if (xy_load) begin
@@ -299,15 +308,24 @@ module jc_extract
       default: ;
     endcase
 
-    if (state == E_TAP0)
-      centre <= z;
+    if (state == E_TAP0) begin
+      centre  <= z;
+      z_over  <= z > QUARTER;
+      z_under <= z < -QUARTER;
+    end
+    if (state == E_TAP2) begin
+      z_over  <= centre < -QUARTER;
+      z_under <= centre > QUARTER;
+    end
 
     if (state == E_VECTOR) begin
       if (pre)
         turn <= {turned, counter_clockwise};
       else
-        directions[shift] <= up;
+        directions <= {up, directions[15:1]};
     end
+    if (state == E_FOLLOW && !pre)
+      directions <= directions >> 1;
 
     // a, then D
     if (state == E_TAP2) begin
@@ -500,7 +518,7 @@ module jc_extract
 
   assign rom_value[0] = TW'({1'b0, rom_q[11:0]});
   assign rom_value[1] = TW'($signed(rom_q[22:12]));
-  assign table_done   = tab_step == 5'd27;
+  assign table_done   = tab_step == 5'd28;
 
   always_comb begin
     rom_addr = normal[34:26];
@@ -551,8 +569,6 @@ module jc_extract
           part[t] <= (part[t] + (bit_now ? delta[t] : lane_t'(0))) >>> 1;
       end
 
-  assign fraction = negative ? -13'(low[0]) : 13'(low[0]);
-
   // GAIN EXPONENT
   // mS is shifted up until its top bit is set, one octave less a shift. It
   // has 58 cycles before the phase step reads LOG_DB at the nine bits below
@@ -570,6 +586,25 @@ module jc_extract
     end
     if (state == E_PHASE)
       log_db <= rom_q[35:23];
+  end
+
+  // OUTPUT TERMS
+  // Formed while the phase product runs, so that the last cycle has one
+  // adder and the saturations.
+  logic signed [20:0] gain_sum;
+  logic [23:0]        phase_base;      // angle of S and the rounding half, modulo a turn
+  logic signed [19:0] delay_sum;
+
+  always_ff @(posedge clk) begin
+    if (state == E_TABLE && tab_step == 5'd27)
+      fraction <= negative ? -13'(low[0]) : 13'(low[0]);
+    if (state == E_PHASE) begin
+      logic signed [13:0] fraction_rounded;
+      fraction_rounded = (14'(fraction) + 14'sd2) >>> 2;
+      gain_sum   <= 21'(octaves) + 21'(log_db) + 21'(low[1]);
+      phase_base <= z[23:0] + 24'd128;
+      delay_sum  <= 20'(lag) * 20'sd1024 + 20'(fraction_rounded);
+    end
   end
 
   // SEQUENCE
@@ -671,16 +706,10 @@ module jc_extract
             state <= E_DONE;
 
         E_DONE: begin
-            logic signed [20:0] gain_sum;
             /* verilator lint_off UNUSEDSIGNAL */
-            logic [23:0]        phase_sum;   // angle modulo a turn, rounded at bit 8
+            logic [23:0] phase_sum;   // bits 7:0 are rounded off
             /* verilator lint_on UNUSEDSIGNAL */
-            logic signed [19:0] delay_sum;
-            logic signed [13:0] fraction_rounded;
-            gain_sum  = 21'(octaves) + 21'(log_db) + 21'(low[1]);
-            phase_sum = z[23:0] + acc[23:0] + 24'd128;
-            fraction_rounded = (14'(fraction) + 14'sd2) >>> 2;
-            delay_sum = 20'(lag) * 20'sd1024 + 20'(fraction_rounded);
+            phase_sum = phase_base + acc[23:0];
             res.valid    <= 1'b1;
             res.gain     <= 16'(saturate(64'(gain_sum), 16));
             res.phase    <= phase_sum[23:8];
