@@ -58,10 +58,9 @@ module jc_extract
   endfunction
 
   // ARBITER
-  // The pick is registered, also while busy, and the request is taken in
-  // the next idle cycle if it is still offered.
-  logic [IW-1:0] pick, last;
-  logic          picked;
+  // An offer is taken in its own cycle, because an estimator's ring shows
+  // a chain's state for one cycle only.
+  logic [IW-1:0] winner, last;
   logic          idle;
   logic          take;
 
@@ -74,25 +73,19 @@ module jc_extract
     return chosen;
   endfunction
 
-  assign take = idle && picked && req_valid[pick];
+  assign winner = after(req_valid, last);
+  assign take   = idle && |req_valid;
 
   always_comb begin
     req_ack = '0;
-    req_ack[pick] = take;
+    req_ack[winner] = take;
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pick   <= '0;
-      last   <= IW'(REQUESTERS - 1);
-      picked <= 1'b0;
-    end else if (take) begin
-      last   <= pick;
-      picked <= 1'b0;
-    end else begin
-      pick   <= after(req_valid, last);
-      picked <= |req_valid;
-    end
+    if (!rst_n)
+      last <= IW'(REQUESTERS - 1);
+    else if (take)
+      last <= winner;
 
   // SEQUENCE
   typedef enum logic [4:0] {
@@ -135,17 +128,17 @@ module jc_extract
 
   always_ff @(posedge clk)
     if (take) begin
-      owner      <= pick;
-      power      <= req[pick].spectrum.w;
-      lag_one_re <= req[pick].spectrum.cr;
-      lag_one_im <= req[pick].spectrum.ci;
-      tap[0]     <= req[pick].taps.h0r[31:3];
-      tap[1]     <= req[pick].taps.h0i[31:3];
-      tap[2]     <= req[pick].taps.h1r[31:3];
-      tap[3]     <= req[pick].taps.h1i[31:3];
-      tap[4]     <= req[pick].taps.h2r[31:3];
-      tap[5]     <= req[pick].taps.h2i[31:3];
-      lag        <= req[pick].lag;
+      owner      <= winner;
+      power      <= req[winner].spectrum.w;
+      lag_one_re <= req[winner].spectrum.cr;
+      lag_one_im <= req[winner].spectrum.ci;
+      tap[0]     <= req[winner].taps.h0r[31:3];
+      tap[1]     <= req[winner].taps.h0i[31:3];
+      tap[2]     <= req[winner].taps.h1r[31:3];
+      tap[3]     <= req[winner].taps.h1i[31:3];
+      tap[4]     <= req[winner].taps.h2r[31:3];
+      tap[5]     <= req[winner].taps.h2i[31:3];
+      lag        <= req[winner].lag;
     end else if (state == E_SCALE && power_big) begin
       power      <= power >> 1;
       lag_one_re <= lag_one_re >>> 1;

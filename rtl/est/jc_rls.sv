@@ -344,24 +344,14 @@ module jc_rls
   // EXTRACTION REQUESTS
   // In phase 0 the ring's output holds the chain whose slot was taken in
   // phase 6. Once the window's updates have finished, each updated chain is
-  // copied from there and offered to the shared unit until it is taken.
-  // One request at most is in the unit, so results come back in order.
-  logic [3:0] ext_pending;       // updated, not copied yet
+  // offered to the shared unit in that cycle, round after round, until the
+  // unit takes it. The offer is the ring's output itself, so a shared core's
+  // groups offer on the same wires. One request at most is in the unit, so
+  // results come back in order.
+  logic [3:0] ext_pending;       // updated, not taken yet
   logic [3:0] ext_waiting;       // updated, no result yet
   logic [1:0] ext_chain;         // chain offered
   logic [1:0] ext_flight;        // chain in the unit
-  logic [1:0] tail_chain;
-  logic       ext_copy;
-
-  assign tail_chain = turn - 2'd1;
-  assign ext_copy   = state == S_EXTRACT && phase == 3'd0 && !ext_req_valid && ext_pending[tail_chain];
-
-  // The extraction reads round(h, 4) only, so bits 2:0 are not copied.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic tap_t tap_top(input tap_t h);
-    return {h[31:3], 3'b000};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
@@ -371,33 +361,28 @@ module jc_rls
       ext_chain     <= '0;
       ext_flight    <= '0;
     end else begin
+      ext_req_valid <= state == S_EXTRACT && phase == 3'd6 && ext_pending[turn];
+      ext_chain     <= turn;
       if (state == S_SETTLE && round_end) begin
         ext_pending <= mode_run;
         ext_waiting <= mode_run;
       end
       if (ext_req_valid && ext_req_ack) begin
-        ext_req_valid <= 1'b0;
-        ext_flight    <= ext_chain;
-      end else if (ext_copy) begin
-        ext_req_valid <= 1'b1;
-        ext_chain     <= tail_chain;
-        ext_pending[tail_chain] <= 1'b0;
+        ext_pending[ext_chain] <= 1'b0;
+        ext_flight             <= ext_chain;
       end
       if (ext_res_valid)
         ext_waiting[ext_flight] <= 1'b0;
     end
 
-  always_ff @(posedge est_clk)
-    if (ext_copy) begin
-      ext_req.taps.h0r <= tap_top(tail_taps.h0r);
-      ext_req.taps.h0i <= tap_top(tail_taps.h0i);
-      ext_req.taps.h1r <= tap_top(tail_taps.h1r);
-      ext_req.taps.h1i <= tap_top(tail_taps.h1i);
-      ext_req.taps.h2r <= tap_top(tail_taps.h2r);
-      ext_req.taps.h2i <= tap_top(tail_taps.h2i);
-      ext_req.spectrum <= tail_spectrum;
-      ext_req.lag      <= lag_use[tail_chain];
-    end
+  // The extraction reads round(h, 4) only, so bits 2:0 are not offered.
+  always_comb begin
+    ext_req.taps     = tail_taps;
+    ext_req.spectrum = tail_spectrum;
+    ext_req.lag      = lag_use[ext_chain];
+    {ext_req.taps.h0r[2:0], ext_req.taps.h0i[2:0], ext_req.taps.h1r[2:0],
+     ext_req.taps.h1i[2:0], ext_req.taps.h2r[2:0], ext_req.taps.h2i[2:0]} = '0;
+  end
 
   // SEQUENCE
   function automatic logic signed [15:0] sat16(input logic signed [15:0] target,
