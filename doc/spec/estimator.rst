@@ -489,18 +489,29 @@ Tables
 ``model/tools/est_tables.cpp`` writes every table and constant into
 ``model/src/tracker/tables.cpp``, which is committed. The tables are
 ``RHO2_EXPECT`` (64 x 6 bits, for the correlator), ``CORDIC_ATAN`` (16 x 22 bits),
-``LOG_DB`` (512 x 13 bits), ``CORRECTION_DELAY`` and ``CORRECTION_GAIN`` (16 x 32 x 13
-bits each, which fit one EBR in 1024x18 mode). Row ``r`` of the bias tables is
+``LOG_DB`` (512 x 13 bits), ``CORRECTION_DELAY`` and ``CORRECTION_GAIN`` (16 x 32
+each, 12 and 11 bits of value). The three share one EBR in the RTL (see
+the ROM below). Row ``r`` of the bias tables is
 the block with ``sinc(B) = r/16``, and column ``c`` is the raw delay ``c/32``.
 The seed ROM is given by its formula above.
 
 Shared unit
 ~~~~~~~~~~~
 
-One ``jc_extract`` at the top level serves the eight group estimators in turn.
-Each estimator offers the chain whose state its ring presents, and the unit
-copies the taps, the spectrum and the lag in the cycle it takes the request.
-It then works on that request alone and returns one result.
+One ``jc_extract`` at the top level serves the eight group estimators. It
+works on one chain at a time, one CORDIC micro-rotation, divider step or
+shift-and-add step a cycle, and holds no multiplier. Its datapath is a CORDIC
+pair of 36-bit words with a 25-bit angle, a 37-bit restoring divider, a
+shift-and-add accumulator for the constant ``K14`` and the phase term, two
+14-bit interpolation lanes and one ROM.
+
+Each estimator offers its updated chains after the window's last update. In
+phase 0 the output of its state ring holds the chain whose slot was taken in
+phase 6, and the estimator offers that output itself, with the chain's lag,
+when the chain is still pending. Groups that share one RLS core offer on the
+same wires at different phases, so after synthesis the unit's request
+multiplexer has one input per core. The unit picks a requester a cycle ahead,
+so the select of that multiplexer is a register.
 
 .. list-table::
    :header-rows: 1
@@ -512,11 +523,12 @@ It then works on that request alone and returns one result.
    * - ``req_valid[g]``
      - 1 each
      - in
-     - Requester ``g`` offers ``req[g]``
+     - Requester ``g`` offers ``req[g]`` in this cycle
    * - ``req[g]``
      - ``ext_req_t``
      - in
-     - Taps (``taps_t``), spectrum (``spectrum_t``) and lag of one chain
+     - Taps (``taps_t``, bits 2:0 unused), spectrum (``spectrum_t``) and lag
+       of one chain
    * - ``req_ack[g]``
      - 1 each
      - out
@@ -531,27 +543,126 @@ It then works on that request alone and returns one result.
      - ``valid``, ``gain``, ``phase``, ``delay`` and ``fraction`` as returned
        by the steps above, all zero when the fit is void
 
+The formats ``ext_req_t`` and ``ext_result_t`` are in ``rtl/est/jc_rls_pkg.sv``.
 The handshake follows these rules:
 
-* A request is taken in a cycle in which ``req_valid[g]`` and ``req_ack[g]``
-  are both high, and ``req[g]`` is sampled in that cycle. ``req_ack`` is
-  asserted only together with ``req_valid``, for one requester at a time.
-* A requester may lower ``req_valid`` or change ``req`` in any cycle in which
-  it is not acknowledged. The estimators use this to offer whichever of their
-  pending chains passes through the ring's output.
-* The unit works on one request at a time. Its result comes as a one-cycle
-  ``res_valid[g]`` with ``res``, and no request is taken before that cycle.
-* Requesters are served in round-robin order. After requester ``g`` is
-  served, the next request taken is from the first requester after ``g`` in
-  the order ``g+1, g+2, ...`` (modulo 8) whose ``req_valid`` is high in the
-  cycle the unit picks it. The pick is registered, so it is acknowledged in
-  the next cycle if ``req_valid`` is still high there, and picked again
-  otherwise.
-* While ``rst_n`` is low no request is taken and no result is given, and a
+* ``req[g]`` is sampled in a cycle in which ``req_valid[g]`` and
+  ``req_ack[g]`` are both high. At most one bit of ``req_ack`` is high.
+* The unit picks in every cycle in which it takes nothing. The pick is the
+  first requester after the one served last, in the order ``g+1, g+2, ...``
+  modulo 8, whose ``req_valid`` is high in that cycle. The pick is
+  registered, and the next cycle acknowledges it if the unit is idle and its
+  ``req_valid`` is still high.
+* An acknowledgement therefore only comes in a cycle whose previous cycle
+  also had ``req_valid`` high, and ``req`` needs to be valid only in such
+  cycles. The estimators raise ``req_valid`` in phases 6 and 0 and have the
+  chain at the ring output in phase 0.
+* A requester may change ``req`` or lower ``req_valid`` in any cycle in
+  which it is not acknowledged. An offer that is not taken is made again
+  later.
+* The result comes as a one-cycle ``res_valid[g]`` with ``res``. The unit is
+  idle again in that cycle, so a request picked before can be taken there.
+* While ``rst_n`` is low no offer is taken and no result is given, and a
   request in work is dropped.
 
-The formats ``ext_req_t`` and ``ext_result_t`` are in
-``rtl/est/jc_rls_pkg.sv``.
+The estimator keeps a chain pending from the end of its updates until the
+unit takes it, and waits for every updated chain's result before it moves
+lags and forms corrections. Only one of its requests is in the unit at a
+time, so results come back in the order taken.
+
+Cycles
+~~~~~~
+
+With ``s = max(0, bitlen(W) - 30)`` a result comes ``151 + s`` cycles after
+the offer is taken, at most 165, and a void result ``75 + s`` cycles after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Offer taken
+     - 1
+   * - ``W`` and ``C`` shifted by one bit a cycle, then loaded
+     - ``s + 1``
+   * - Vectoring of ``C``, with ``scaleK(W >> s)`` alongside
+     - 17
+   * - ``t0`` loaded and turned by ``θ``, with ``rho`` and ``scaleK(t1r)``
+       alongside
+     - 18
+   * - ``t2`` loaded and turned by ``-θ``, with ``scaleK(t1i)`` alongside
+     - 18
+   * - ``S`` and ``D``
+     - 2
+   * - Vectoring of ``S``, directions recorded
+     - 17
+   * - Void test, ``D`` through the recorded rotations
+     - 18
+   * - Raw delay, a comparison and 12 steps
+     - 15
+   * - Four ROM reads and the interpolation of both tables
+     - 29
+   * - Phase term, a 13-step signed product, and the output sums
+     - 14
+   * - Result
+     - 1
+
+The gain's bit length and LOG_DB address come from shifting ``mS`` up until
+its top bit is set, one octave less a shift. This takes at most 35 cycles and
+runs from the void test on, while the unit has 59 cycles before it reads the
+ROM for LOG_DB.
+
+Waiting time
+~~~~~~~~~~~~
+
+An idle unit takes the next offer. A pending chain comes round at its
+estimator's ring output every 28 cycles, so an idle unit waits at most 27
+cycles for an offer that it can acknowledge while any chain is pending. When all eight groups finish
+their windows together, their 32 chains are served within
+``32 × (165 + 27) = 6,144`` cycles, 66.7 µs at 92.16 MHz, after the last
+update. This is also the longest wait of any one chain. One group alone has
+its four results within ``4 × 192 = 768`` cycles, 8.3 µs. The groups receive
+their windows about one frame apart, so in normal traffic their jobs end at
+different times and the unit is mostly idle when a group finishes.
+
+Word widths
+~~~~~~~~~~~
+
+The unit gives the model's integers for every state in which ``C >> s`` and
+the taps fit the words below, which holds for every state the recursion
+reaches, since ``|C|`` stays within a fraction of a percent of ``W``.
+
+* ``C >> s`` enters the CORDIC as 36 bits and grows by at most ``√2 K``, so
+  ``|Re C >> s|`` and ``|Im C >> s|`` must be below 2^33.
+* The centre and the angle of ``S`` stay within ``±(2^22 + ΣATAN)``, below
+  2^24, so the 25-bit angle never wraps. The phase needs its sum only modulo
+  2^24.
+* ``round(h, 4)`` is at most 2^27 in magnitude, so ``S`` and ``D`` stay below
+  2^31 after every CORDIC step.
+
+ROM
+~~~
+
+One 512 x 36 block RAM holds all three tables, so each read gives both
+corrections. ``model/tools/extract_rom.cpp`` writes it from the model's tables
+into ``rtl/est/jc_extract_rom.hex``, and the CI test ``extract-rom`` checks the
+committed file against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Table
+     - Address
+   * - 35:23
+     - ``LOG_DB``, unsigned
+     - ``idx``
+   * - 22:12
+     - ``CORRECTION_GAIN``, signed
+     - ``row · 32 + col``
+   * - 11:0
+     - ``CORRECTION_DELAY``, unsigned
+     - ``row · 32 + col``
 
 Lag tracking and reset
 ----------------------
@@ -737,10 +848,9 @@ Derived margins
 ---------------
 
 * **Throughput.** An event is 2,048 update slots of 7 cycles, 14,336 cycles or
-  155.6 µs at 92.16 MHz. With one CORDIC micro-rotation or divider step a
-  cycle, the extraction takes about 110 cycles a chain (four CORDIC passes of
-  16, a 10-step and a 12-step division, the tables), so four chains add about
-  5 µs.
+  155.6 µs at 92.16 MHz. The shared extraction unit takes at most 165 cycles
+  a chain and serves all 32 chains within 6,144 cycles, 66.7 µs, so it is
+  free again long before the next event's updates end.
 * **Multipliers.** 92 products in 98 slots per update.
 * **Recursion.** P is ready 2 cycles before the next update of the chain needs
   it, and the taps 2 cycles before the next a-priori error.

@@ -69,7 +69,12 @@ Since the state never leaves the core, a job is a sequence of rounds:
      - ``job_done`` at the end of the last one
    * - Settle
      - hold
-     - Last updates finish, lag and hold decisions
+     - Last updates finish
+   * - Extraction
+     - hold
+     - Updated chains offered to the shared extraction unit until every
+       result is back, then lag and hold decisions. Whole rounds, none when
+       no chain was updated
    * - Lag
      - lag moves
      -
@@ -82,8 +87,10 @@ fetch, the alignment to chain 0 and the four records. Back to back, the smoke
 test's jobs finish 14,532 cycles (157.7 µs) apart, which is 75.7% of the
 208.33 µs average event interval. In a burst of 150 µs events the estimator
 falls behind by 7.7 µs per event, 92 µs over twelve events, against the 62 µs
-of the architecture's latency table. The extraction, when built, adds its own
-time to every event.
+of the architecture's latency table. The extraction adds whole rounds to every
+job with an updated chain. In the smoke test (commit e4360af), where the
+group has the unit to itself, jobs of four updated chains finish 15,008
+cycles apart instead of 14,532, which is 17 rounds more.
 
 One power-up round of ``SLOT_INIT`` runs after reset.
 
@@ -403,19 +410,24 @@ The CI tests of the unit are in ``mk/est.mk``:
        in Icarus against the plain sum, 40,072 sums, then against a spoiled
        reference, which must fail
    * - ``est-smoke``
-     - ``jc_rls`` in Verilator against the model's ``rls_reset``,
-       ``rls_renormalize``, ``rls_update`` and ``rls_shift_lag``
+     - ``jc_rls`` with a ``jc_extract`` of its own (``sim/est/tb_rls_top.sv``)
+       in Verilator against the model's ``rls_reset``, ``rls_renormalize``,
+       ``rls_update``, ``rls_shift_lag`` and ``extract``
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
 applies every slot the RTL takes to the model's state of that chain and
 compares the chain's nine P words, six tap words and three reference sums in
-the phase 0 after the slot's update. It also checks every record's flags, lag, skip count, block exponent
-and largest diagonal. The lag moves come from the extraction, which is not
-built, so job 1 forces a move up and a move down through the sequencer's
-registers. A second run uses ``lambda_shift`` 10, a P bound that stops
+the phase 0 after the slot's update. It also checks every record's flags, lag,
+skip count, block exponent and largest diagonal, and the gain, phase and delay
+against the model's extraction of the chain's state after its last update.
+The fitted fractions of these delays stay within the move threshold, so job 1
+forces a move up and a move down through the sequencer's registers. The lag
+tracking then moves both chains back by their fitted fraction, and the
+expected ``lag_moved`` flags and lags follow the tracker's move rule on the
+model's fraction. A second run uses ``lambda_shift`` 10, a P bound that stops
 forgetting and re-acquisition after one far peak. A third run corrupts one
-model tap and must fail.
+model tap and a fourth one expected phase, and both must fail.
 
 At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
 7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
@@ -457,10 +469,17 @@ target. Its limit is the gain vector, which is rounded and sent to the operand
 registers of all fourteen lanes in one cycle. The area is about 3.7 times the
 budget, so eight instances do not fit the device beside the other units.
 
-Not built yet
--------------
+Extraction
+----------
 
-The extraction (CORDIC, divider and tables) is not built. Every fit reads as
-void, so the estimates and corrections keep their reset values, the lag never
-moves by the fitted fraction, and ``tail_taps`` and ``tail_spectrum`` of the
-core are only read by the testbench.
+The extraction is the shared unit of the estimator chapter. After the last
+update round the sequencer marks every updated chain pending and, in each
+phase 0 of the extraction rounds, offers the chain at the ring output if it is
+pending. The offer is the core's ``tail_taps`` and ``tail_spectrum`` with bits
+2:0 of the taps cleared, and the chain's lag. A result updates the chain's
+estimate when it is valid and always sets the fraction that the lag move
+reads. Once no result is missing, the decisions of the former settle round
+run at the end of a round: lag moves, the hold count and the correction.
+
+At commit e4360af the smoke test's two runs compared 14 estimates each, all
+bit-exact, with one and two lag moves by the fitted fraction.

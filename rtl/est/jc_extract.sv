@@ -58,9 +58,12 @@ module jc_extract
   endfunction
 
   // ARBITER
-  // An offer is taken in its own cycle, because an estimator's ring shows
-  // a chain's state for one cycle only.
-  logic [IW-1:0] winner, last;
+  // The pick is registered, also while busy, and the request is taken in
+  // the next idle cycle if it is still req[pick]. The data multiplexer thus
+  // has a registered select, which keeps the round-robin logic out of its
+  // 314 bit cones.
+  logic [IW-1:0] pick, last;
+  logic          picked;
   logic          idle;
   logic          take;
 
@@ -73,19 +76,25 @@ module jc_extract
     return chosen;
   endfunction
 
-  assign winner = after(req_valid, last);
-  assign take   = idle && |req_valid;
+  assign take = idle && picked && req_valid[pick];
 
   always_comb begin
     req_ack = '0;
-    req_ack[winner] = take;
+    req_ack[pick] = take;
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      last <= IW'(REQUESTERS - 1);
-    else if (take)
-      last <= winner;
+    if (!rst_n) begin
+      pick   <= '0;
+      last   <= IW'(REQUESTERS - 1);
+      picked <= 1'b0;
+    end else if (take) begin
+      last   <= pick;
+      picked <= 1'b0;
+    end else begin
+      pick   <= after(req_valid, last);
+      picked <= |req_valid;
+    end
 
   // SEQUENCE
   typedef enum logic [4:0] {
@@ -128,17 +137,17 @@ module jc_extract
 
   always_ff @(posedge clk)
     if (take) begin
-      owner      <= winner;
-      power      <= req[winner].spectrum.w;
-      lag_one_re <= req[winner].spectrum.cr;
-      lag_one_im <= req[winner].spectrum.ci;
-      tap[0]     <= req[winner].taps.h0r[31:3];
-      tap[1]     <= req[winner].taps.h0i[31:3];
-      tap[2]     <= req[winner].taps.h1r[31:3];
-      tap[3]     <= req[winner].taps.h1i[31:3];
-      tap[4]     <= req[winner].taps.h2r[31:3];
-      tap[5]     <= req[winner].taps.h2i[31:3];
-      lag        <= req[winner].lag;
+      owner      <= pick;
+      power      <= req[pick].spectrum.w;
+      lag_one_re <= req[pick].spectrum.cr;
+      lag_one_im <= req[pick].spectrum.ci;
+      tap[0]     <= req[pick].taps.h0r[31:3];
+      tap[1]     <= req[pick].taps.h0i[31:3];
+      tap[2]     <= req[pick].taps.h1r[31:3];
+      tap[3]     <= req[pick].taps.h1i[31:3];
+      tap[4]     <= req[pick].taps.h2r[31:3];
+      tap[5]     <= req[pick].taps.h2i[31:3];
+      lag        <= req[pick].lag;
     end else if (state == E_SCALE && power_big) begin
       power      <= power >> 1;
       lag_one_re <= lag_one_re >>> 1;

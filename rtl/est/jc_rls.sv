@@ -344,10 +344,12 @@ module jc_rls
   // EXTRACTION REQUESTS
   // In phase 0 the ring's output holds the chain whose slot was taken in
   // phase 6. Once the window's updates have finished, each updated chain is
-  // offered to the shared unit in that cycle, round after round, until the
-  // unit takes it. The offer is the ring's output itself, so a shared core's
-  // groups offer on the same wires. One request at most is in the unit, so
-  // results come back in order.
+  // offered to the shared unit round after round until the unit takes it.
+  // The offer is the ring's output itself, so a shared core's groups offer
+  // on the same wires. The unit picks a cycle ahead and takes the request in
+  // the cycle after, so req_valid is raised in phase 6 and phase 0, and the
+  // request can only be taken in phase 0. One request at most is in the
+  // unit, so results come back in order.
   logic [3:0] ext_pending;       // updated, not taken yet
   logic [3:0] ext_waiting;       // updated, no result yet
   logic [1:0] ext_chain;         // chain offered
@@ -361,8 +363,11 @@ module jc_rls
       ext_chain     <= '0;
       ext_flight    <= '0;
     end else begin
-      ext_req_valid <= state == S_EXTRACT && phase == 3'd6 && ext_pending[turn];
-      ext_chain     <= turn;
+      if (phase == 3'd5 || phase == 3'd6) begin
+        ext_req_valid <= state == S_EXTRACT && ext_pending[turn];
+        ext_chain     <= turn;
+      end else
+        ext_req_valid <= 1'b0;
       if (state == S_SETTLE && round_end) begin
         ext_pending <= mode_run;
         ext_waiting <= mode_run;
