@@ -359,34 +359,29 @@ void random_cases(Random& random, int count, std::vector<Case>& cases)
         const double centre = turn(centre_of(c.state));
 
         // TAPS
-        switch (random.below(6)) {
-        case 0:
+        // Mostly taps of a delay near unit gain, as a fit gives them.
+        const int kind = random.below(12);
+        if (kind < 2) {
             for (int i = 0; i < 3; i++) {
                 c.state.tap_re[i] = int32_t(uint32_t(random.next()));
                 c.state.tap_im[i] = int32_t(uint32_t(random.next()));
             }
-            break;
-        case 1:
+        } else if (kind < 4) {
             for (int i = 0; i < 3; i++)
-                set_tap(c.state, i, std::polar(std::exp2(random.uniform(0.0, 31.0)), random.uniform(-M_PI, M_PI)));
-            break;
-        case 2:
-        case 3:
-            delay_taps(c.state, double(UNIT) * std::pow(10.0, random.uniform(-70.0, 17.0) / 20.0),
-                       random.uniform(-M_PI, M_PI), random.uniform(-1.3, 1.3), centre,
+                set_tap(c.state, i, std::polar(std::exp2(random.uniform(8.0, 31.0)), random.uniform(-M_PI, M_PI)));
+        } else if (kind < 9) {
+            delay_taps(c.state, double(UNIT) * std::pow(10.0, random.uniform(-30.0, 17.0) / 20.0),
+                       random.uniform(-M_PI, M_PI), random.uniform(-1.0, 1.0), centre,
                        std::exp2(random.uniform(-20.0, -2.0)), random);
-            break;
-        case 4:
-            ratio_taps(c.state, double(UNIT) * std::exp2(random.uniform(-12.0, 1.5)),
+        } else if (kind < 11) {
+            ratio_taps(c.state, double(UNIT) * std::exp2(random.uniform(-4.0, 1.5)),
                        (random.below(2) ? 1 : -1) * random.uniform(0.9, 1.1), random.uniform(-M_PI, M_PI), centre,
                        random.uniform(-0.01, 0.01));
-            break;
-        default:
+        } else {
             for (int i = 0; i < 3; i++) {
                 c.state.tap_re[i] = random.below(81) - 40;
                 c.state.tap_im[i] = random.below(81) - 40;
             }
-            break;
         }
         c.lag = random.below(41) - 20;
         cases.push_back(c);

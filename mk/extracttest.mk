@@ -1,0 +1,41 @@
+# EXTRACTION UNIT TESTBENCH
+# jc_extract against the model's extract() on edge, random and traced states,
+# with eight requesters in contention. The model library's rule is in
+# mk/model.mk, which is read after this file.
+XT_BUILD := $(BUILD)/extracttest
+XT_BIN   := $(XT_BUILD)/obj/Vjc_extract
+XT_LIB   := $(BUILD)/model/libjcmodel.a
+XT_PKG   := rtl/est/jc_rls_pkg.sv rtl/est/jc_extract_pkg.sv
+XT_RTL   := $(XT_PKG) $(filter-out $(XT_PKG),$(sort $(wildcard rtl/est/jc_extract*.sv)))
+XT_ROM   := rtl/est/jc_extract_rom.hex
+XT_TB    := sim/est/tb_extract.cpp sim/est/extract_cases.cpp
+XT_HDR   := sim/est/extract_cases.h sim/est/extract_port.h
+
+# Worst wait of a chain from raised to result with every requester offering
+# its four chains at once, as the shared unit's section of the estimator
+# specification gives it.
+XT_WAIT_BOUND ?=
+
+$(XT_BIN): $(XT_RTL) $(XT_TB) $(XT_HDR) $(XT_LIB)
+	@mkdir -p $(XT_BUILD)
+	verilator --cc --exe --build -j 2 -Wno-fatal --top-module jc_extract \
+	  -GROM_FILE='"$(abspath $(XT_ROM))"' -Mdir $(XT_BUILD)/obj \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath sim/est)" -LDFLAGS "$(abspath $(XT_LIB))" \
+	  $(XT_RTL) $(abspath $(XT_TB)) -o Vjc_extract > $(XT_BUILD)/build.log 2>&1 || { tail -30 $(XT_BUILD)/build.log; exit 1; }
+
+.PHONY: extracttest-build
+extracttest-build: $(XT_BIN)
+
+# The clean run, then two planted faults that must be reported: one tap bit of
+# requester 3 flipped on the way to the unit only, and requester 5's results
+# credited to requester 6.
+TESTS += est-extract
+test-est-extract:
+	@scripts/run_test est-extract 400 sh -c '$(MAKE) --no-print-directory $(XT_BIN) && \
+	  $(XT_BIN) --wait-bound "$(XT_WAIT_BOUND)" && \
+	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault input > $(XT_BUILD)/fault_input.log; } && \
+	  grep -q "^ERROR .*requester 3, .* rtl .* model" $(XT_BUILD)/fault_input.log && \
+	  echo "planted input fault reported: $$(grep -c "^ERROR" $(XT_BUILD)/fault_input.log) errors" && \
+	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault route > $(XT_BUILD)/fault_route.log; } && \
+	  grep -q "^ERROR .*result strobe to requester 6" $(XT_BUILD)/fault_route.log && \
+	  echo "planted routing fault reported: $$(grep -c "^ERROR" $(XT_BUILD)/fault_route.log) errors"'
