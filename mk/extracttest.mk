@@ -28,14 +28,26 @@ extracttest-build: $(XT_BIN)
 
 # The clean run, then two planted faults that must be reported: one tap bit of
 # requester 3 flipped on the way to the unit only, and requester 5's results
-# credited to requester 6.
+# credited to requester 6. A build that fails leaves no result, which the
+# summary counts as a failure.
 TESTS += est-extract
-test-est-extract:
-	@scripts/run_test est-extract 400 sh -c '$(MAKE) --no-print-directory $(XT_BIN) && \
-	  $(XT_BIN) --wait-bound "$(XT_WAIT_BOUND)" && \
+test-est-extract: $(XT_BIN)
+	@scripts/run_test est-extract 400 sh -c '$(XT_BIN) --wait-bound "$(XT_WAIT_BOUND)" && \
 	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault input > $(XT_BUILD)/fault_input.log; } && \
 	  grep -q "^ERROR .*requester 3, .* rtl .* model" $(XT_BUILD)/fault_input.log && \
 	  echo "planted input fault reported: $$(grep -c "^ERROR" $(XT_BUILD)/fault_input.log) errors" && \
 	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault route > $(XT_BUILD)/fault_route.log; } && \
 	  grep -q "^ERROR .*result strobe to requester 6" $(XT_BUILD)/fault_route.log && \
 	  echo "planted routing fault reported: $$(grep -c "^ERROR" $(XT_BUILD)/fault_route.log) errors"'
+
+# LONG RUNS
+# Four more seeds with ten times the random states and more traced windows.
+.PHONY: extracttest-long
+extracttest-long: $(XT_BIN)
+	@for seed in 2 3 4 5; do \
+	  $(XT_BIN) --seed $$seed --random 200000 --trace-windows 40 --wait-bound "$(XT_WAIT_BOUND)" \
+	    > $(XT_BUILD)/long_$$seed.log || { tail -40 $(XT_BUILD)/long_$$seed.log; exit 1; }; \
+	  grep -E "^cases|worst wait [0-9]" $(XT_BUILD)/long_$$seed.log; \
+	done
+
+RELEASE += extracttest-long

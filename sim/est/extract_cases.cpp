@@ -27,7 +27,7 @@ const char* const BIN_NAMES[BIN_COUNT] = {
     "rotation quarter turn up", "rotation quarter turn down",
     "gain saturated",        "magnitude under 10 bits",
     "lag -20",               "lag 20",
-    "negative lag",
+    "negative lag",          "delay saturated",
 };
 
 namespace {
@@ -187,6 +187,8 @@ bool evaluate(Case& c)
         mark(BIN_LAG_HIGH);
     if (c.lag < 0)
         mark(BIN_LAG_NEGATIVE);
+    if (c.expect.valid && (c.expect.delay == 32767 || c.expect.delay == -32768))
+        mark(BIN_DELAY_SATURATED);
     c.bins = bins;
     return consistent;
 }
@@ -327,6 +329,22 @@ void edge_cases(std::vector<Case>& cases)
         c.state.tap_im[1] = UNIT / 3;
         c.lag = lag;
         cases.push_back(c);
+    }
+
+    // LAGS AT THE FORMAT LIMITS
+    // Beyond the lags in use, so the delay saturates.
+    for (int lag : {-128, -33, -32, -31, 31, 32, 33, 127}) {
+        for (int sign : {1, -1}) {
+            Case c;
+            c.source = EDGE;
+            c.label = "lag at the format limit";
+            c.state.power = w;
+            c.state.tap_re[0] = sign > 0 ? 0 : UNIT / 2;
+            c.state.tap_re[1] = UNIT / 2;
+            c.state.tap_re[2] = sign > 0 ? UNIT / 2 : 0;
+            c.lag = lag;
+            cases.push_back(c);
+        }
     }
 }
 

@@ -48,6 +48,7 @@ enum Bin {
     BIN_LAG_LOW,              // lag -20
     BIN_LAG_HIGH,             // lag 20
     BIN_LAG_NEGATIVE,
+    BIN_DELAY_SATURATED,      // lag beyond 31 samples
     BIN_COUNT
 };
 

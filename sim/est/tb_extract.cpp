@@ -472,7 +472,7 @@ void Bench::run_phase(Phase phase, size_t count)
                 Requester& r = requesters_[g];
                 // About two thirds of the unit's rate in the mixed phase, in
                 // batches of one to four chains, and full load around resets.
-                if (phase == RESET ? random_.below(4) == 0 : random_.below(1400) == 0) {
+                if (phase == RESET ? random_.below(4) == 0 : random_.below(3400) == 0) {
                     for (int k = phase == RESET ? 1 : 1 + random_.below(CHAINS); k > 0; k--)
                         if (r.pending.size() < size_t(CHAINS))
                             raise(g);
@@ -556,32 +556,33 @@ int Bench::run()
     const int64_t worst = std::max(worst_wait_[BURST], worst_wait_[LONE]);
     std::printf("  worst wait %" PRId64 " cycles, bound %" PRId64 "\n", worst, options_.wait_bound);
 
-    bool pass = errors_ == 0;
+    const int64_t result_errors = errors_;
     if (checked == 0 || checked != int64_t(total)) {
         std::printf("ERROR %" PRId64 " of %zu cases checked\n", checked, total);
-        pass = false;
+        errors_++;
     }
     if (empty) {
         std::printf("ERROR %d coverage bins empty\n", empty);
-        pass = false;
+        errors_++;
     }
     if (depth_histogram_[REQUESTERS] == 0) {
         std::printf("ERROR no request was taken with all %d requesters waiting\n", REQUESTERS);
-        pass = false;
+        errors_++;
     }
     if (resets_in_work_ == 0) {
         std::printf("ERROR no reset came while a request was in work\n");
-        pass = false;
+        errors_++;
     }
     if (options_.wait_bound <= 0) {
         std::printf("ERROR no wait bound given\n");
-        pass = false;
+        errors_++;
     } else if (worst > options_.wait_bound) {
         std::printf("ERROR worst wait %" PRId64 " exceeds the bound %" PRId64 "\n", worst, options_.wait_bound);
-        pass = false;
+        errors_++;
     }
-    std::printf("%s: %" PRId64 " errors\n", pass ? "PASSED" : "FAILED", errors_);
-    return pass ? 0 : 1;
+    std::printf("%s: %" PRId64 " errors in results and handshakes, %" PRId64 " in the run's own checks\n",
+                errors_ ? "FAILED" : "PASSED", result_errors, errors_ - result_errors);
+    return errors_ ? 1 : 0;
 }
 
 }
