@@ -1,4 +1,6 @@
 #pragma once
+#include <algorithm>
+#include <array>
 #include <cstdint>
 #include <memory>
 
@@ -44,6 +46,8 @@ public:
     // in it, then takes the rising edge.
     void clock()
     {
+        for (size_t i = 0; i < bus_.size(); i++)
+            top_->req[i] = bus_[i];
         top_->clk = 0;
         top_->eval();
         valid_ = top_->req_valid;
@@ -69,12 +73,14 @@ private:
 
     void put(int& at, int width, uint64_t value)
     {
-        for (int i = 0; i < width; i++, at++) {
-            const uint32_t mask = 1u << (at % 32);
-            if ((value >> i) & 1)
-                top_->req[at / 32] |= mask;
-            else
-                top_->req[at / 32] &= ~mask;
+        while (width > 0) {
+            const int bit = at % 32, count = std::min(width, 32 - bit);
+            const uint32_t mask = uint32_t(((uint64_t(1) << count) - 1) << bit);
+            uint32_t& word = bus_[size_t(at / 32)];
+            word = (word & ~mask) | (uint32_t(value << bit) & mask);
+            value >>= count;
+            width -= count;
+            at += count;
         }
     }
 
@@ -86,6 +92,7 @@ private:
     }
 
     std::unique_ptr<Vjc_extract> top_;
+    std::array<uint32_t, (PORT_REQUESTERS * REQUEST_BITS + 31) / 32> bus_{};
     uint8_t valid_ = 0, ack_ = 0, strobe_ = 0;
     PortResult result_;
 };
