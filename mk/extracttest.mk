@@ -35,10 +35,10 @@ test-est-extract: $(XT_BIN)
 	@scripts/run_test est-extract 400 sh -c '$(XT_BIN) --wait-bound "$(XT_WAIT_BOUND)" && \
 	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault input > $(XT_BUILD)/fault_input.log; } && \
 	  grep -q "^ERROR .*requester 3, .* rtl .* model" $(XT_BUILD)/fault_input.log && \
-	  echo "planted input fault reported: $$(grep -c "^ERROR" $(XT_BUILD)/fault_input.log) errors" && \
+	  echo "planted input fault reported: $$(tail -n 1 $(XT_BUILD)/fault_input.log)" && \
 	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault route > $(XT_BUILD)/fault_route.log; } && \
 	  grep -q "^ERROR .*result strobe to requester 6" $(XT_BUILD)/fault_route.log && \
-	  echo "planted routing fault reported: $$(grep -c "^ERROR" $(XT_BUILD)/fault_route.log) errors"'
+	  echo "planted routing fault reported: $$(tail -n 1 $(XT_BUILD)/fault_route.log)"'
 
 # LONG RUNS
 # Four more seeds with ten times the random states and more traced windows.

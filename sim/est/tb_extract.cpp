@@ -38,9 +38,10 @@ struct Options {
 // TRAFFIC PHASES
 // LONE: one request at a time. BURST: every requester raises its four chains
 // at once. MIXED: chains arrive at random, offers are withdrawn at random.
-// RESET: MIXED at full load with resets in between.
-enum Phase { LONE, BURST, MIXED, RESET, PHASE_COUNT };
-const char* const PHASE_NAMES[PHASE_COUNT] = {"lone", "burst", "mixed", "reset"};
+// RESET: MIXED at full load with resets in between. SLOWEST: BURST on copies
+// of the state that took longest.
+enum Phase { LONE, BURST, MIXED, RESET, SLOWEST, PHASE_COUNT };
+const char* const PHASE_NAMES[PHASE_COUNT] = {"lone", "burst", "mixed", "reset", "slowest"};
 
 struct Pending {
     const Case* c = nullptr;
@@ -120,6 +121,9 @@ private:
     int64_t first_after_reset_[REQUESTERS] = {};
     bool dropped_once_ = false;
     int64_t last_activity_ = 0;
+    int64_t slowest_service_ = 0;
+    const Case* slowest_ = nullptr;
+    std::deque<Case> copies_;
     bool stalled_ = false;
 };
 
@@ -290,7 +294,11 @@ void Bench::returned(int g, const PortResult& result)
         lone_max_ = std::max(lone_max_, wait);
     }
     Requester& r = requesters_[g];
-    if (phase_ == BURST && --r.batch_left == 0)
+    if (service > slowest_service_) {
+        slowest_service_ = service;
+        slowest_ = flight_.c;
+    }
+    if ((phase_ == BURST || phase_ == SLOWEST) && --r.batch_left == 0)
         worst_batch_ = std::max(worst_batch_, cycle_ - r.batch_start + 1);
     compare(g, *flight_.c, result);
 }
@@ -448,10 +456,11 @@ void Bench::run_phase(Phase phase, size_t count)
             step();
             break;
         }
-        case BURST: {
+        case BURST:
+        case SLOWEST: {
             // Four chains on every requester, raised in the same cycle or in
             // a random order a few cycles apart, each round until all return.
-            const bool together = random_.below(2) == 0;
+            const bool together = phase == SLOWEST || random_.below(2) == 0;
             const int dwell = 1 + random_.below(7);
             for (Requester& r : requesters_) {
                 r.gap = together ? 0 : random_.below(40);
@@ -517,6 +526,16 @@ int Bench::run()
     run_phase(BURST, std::max<size_t>(queue_.size() / 3, 32 * 30));
     run_phase(RESET, 3000);
     run_phase(MIXED, queue_.size());
+
+    // Every requester's four chains at once, all with the state that took
+    // longest, for the worst wait.
+    if (slowest_) {
+        for (int i = 0; i < 8 * REQUESTERS * CHAINS; i++) {
+            copies_.push_back(*slowest_);
+            queue_.push_back(&copies_.back());
+        }
+        run_phase(SLOWEST, queue_.size());
+    }
     for (int i = 0; i < 200; i++)
         step();
 
@@ -524,7 +543,8 @@ int Bench::run()
     int64_t checked = 0;
     for (int s = 0; s < SOURCE_COUNT; s++)
         checked += checked_[s];
-    std::printf("cases %zu, results checked %" PRId64 " in %" PRId64 " cycles\n", total, checked, cycle_);
+    std::printf("cases %zu and %zu copies of the slowest, results checked %" PRId64 " in %" PRId64 " cycles\n",
+                total, copies_.size(), checked, cycle_);
     const char* const source_names[SOURCE_COUNT] = {"edge", "random", "trace"};
     for (int s = 0; s < SOURCE_COUNT; s++)
         std::printf("  %-7s %7" PRId64 " checked, %6" PRId64 " failed\n", source_names[s], checked_[s], failed_[s]);
@@ -551,6 +571,9 @@ int Bench::run()
         std::printf("  taken to result: %" PRId64 " to %" PRId64 " cycles\n", service_min_, service_max_);
     std::printf("  four chains of a requester in a burst, first raised to last result: worst %" PRId64 " cycles\n",
                 worst_batch_);
+    if (slowest_)
+        std::printf("  slowest state: %s, lag %d, %" PRId64 " cycles taken to result\n", slowest_->label.c_str(),
+                    slowest_->lag, slowest_service_);
     std::printf("  requesters with chains pending when one was taken:");
     for (int d = 1; d <= REQUESTERS; d++)
         std::printf(" %d:%" PRId64, d, depth_histogram_[d]);
@@ -562,7 +585,7 @@ int Bench::run()
                 resets_, resets_in_work_, first_cycle_offers_, taken_first_cycles_);
     // Offers lowered at random lengthen the mixed phases' waits, so the bound
     // is held against the lone and burst phases, where every chain is offered.
-    const int64_t worst = std::max(worst_wait_[BURST], worst_wait_[LONE]);
+    const int64_t worst = std::max({worst_wait_[BURST], worst_wait_[SLOWEST], worst_wait_[LONE]});
     std::printf("  worst wait %" PRId64 " cycles, bound %" PRId64 "\n", worst, options_.wait_bound);
 
     std::printf("  first requester taken after a reset:");
@@ -570,7 +593,7 @@ int Bench::run()
         std::printf(" %d:%" PRId64, g, first_after_reset_[g]);
     std::printf("\n");
     const int64_t result_errors = errors_;
-    if (checked == 0 || checked != int64_t(total)) {
+    if (checked == 0 || checked != int64_t(total + copies_.size())) {
         std::printf("ERROR %" PRId64 " of %zu cases checked\n", checked, total);
         errors_++;
     }
