@@ -8,7 +8,6 @@
 #include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
-#include <cstring>
 #include <deque>
 #include <string>
 #include <vector>
@@ -116,7 +115,7 @@ private:
     int64_t depth_histogram_[REQUESTERS + 1] = {};
     int64_t order_checked_ = 0;
     int64_t offer_changes_ = 0, withdrawals_ = 0;
-    int64_t resets_ = 0, resets_in_work_ = 0, dropped_by_reset_ = 0, first_cycle_offers_ = 0;
+    int64_t resets_ = 0, resets_in_work_ = 0, first_cycle_offers_ = 0;
     int64_t taken_first_cycles_ = 0;
     int64_t first_after_reset_[REQUESTERS] = {};
     bool dropped_once_ = false;
@@ -271,7 +270,6 @@ void Bench::taken(int g)
     owner_ = g;
     last_served_ = g;
     flight_ = r.pending[size_t(r.offer)];
-    flight_.c = r.pending[size_t(r.offer)].c;
     r.pending.erase(r.pending.begin() + r.offer);
     service_start_ = cycle_;
     r.offer = -1;
@@ -423,7 +421,6 @@ void Bench::reset_pulse(int cycles)
     if (working_) {
         // A request in work is dropped, so the estimator offers it again.
         resets_in_work_++;
-        dropped_by_reset_++;
         requesters_[owner_].pending.push_back(flight_);
         working_ = false;
     }
