@@ -53,6 +53,8 @@ struct Requester {
     int dwell = 1;              // cycles an offer stays before the next one
     int64_t dwell_left = 0;
     int64_t withdrawn = 0;      // cycles the offer stays down
+    int window = 7;             // cycles of every seven in which the offer shows
+    bool shown = false;         // req_valid this cycle
     int64_t gap = 0;            // cycles before the next burst starts
     int64_t batch_start = 0;
     int batch_left = 0;         // chains of the burst not yet returned
@@ -190,7 +192,8 @@ void Bench::raise(int g)
 }
 
 // Each requester offers its pending chains in turn, as the estimator's ring
-// presents them, and in the mixed phases lowers its offer now and then.
+// presents them. In the mixed phases the offer shows only in part of every
+// seven cycles, and is lowered now and then.
 void Bench::offer()
 {
     for (int g = 0; g < REQUESTERS; g++) {
@@ -210,8 +213,9 @@ void Bench::offer()
             r.dwell_left = r.dwell;
         }
         offer_changes_ += before >= 0 && r.offer >= 0 && before != r.offer;
+        r.shown = r.offer >= 0 && (cycle_ + g) % 7 < r.window;
 
-        if (r.offer >= 0) {
+        if (r.shown) {
             RlsState state = r.pending[size_t(r.offer)].c->state;
             if (options_.fault == FAULT_INPUT && g == 3)
                 state.tap_re[1] ^= int64_t(1) << 20;
@@ -234,7 +238,7 @@ void Bench::offer()
 void Bench::taken(int g)
 {
     Requester& r = requesters_[g];
-    if (r.offer < 0) {
+    if (!r.shown) {
         error("requester %d: acknowledged with req_valid low", g);
         return;
     }
@@ -463,6 +467,7 @@ void Bench::run_phase(Phase phase, size_t count)
                 r.gap = together ? 0 : random_.below(40);
                 r.batch_left = 0;
                 r.dwell = dwell;
+                r.window = 7;
             }
             int64_t round_start = cycle_;
             do {
@@ -492,6 +497,7 @@ void Bench::run_phase(Phase phase, size_t count)
                         if (r.pending.size() < size_t(CHAINS))
                             raise(g);
                     r.dwell = 1 + random_.below(7);
+                    r.window = random_.below(3) == 0 ? 7 : 2 + random_.below(5);
                 }
             }
             step();
