@@ -5,7 +5,7 @@
 XT_BUILD := $(BUILD)/extracttest
 XT_BIN   := $(XT_BUILD)/obj/Vjc_extract
 XT_LIB   := $(BUILD)/model/libjcmodel.a
-XT_PKG   := rtl/est/jc_rls_pkg.sv $(wildcard rtl/est/jc_extract_pkg.sv)
+XT_PKG   := rtl/common/jc_pkg.sv rtl/est/jc_rls_pkg.sv $(wildcard rtl/est/jc_extract_pkg.sv)
 XT_RTL   := $(XT_PKG) $(filter-out $(XT_PKG),$(sort $(wildcard rtl/est/jc_extract*.sv)))
 XT_ROM   := rtl/est/jc_extract_rom.hex
 XT_TB    := sim/est/tb_extract.cpp sim/est/extract_cases.cpp
