@@ -16,7 +16,7 @@ XT_HDR   := sim/est/extract_cases.h sim/est/extract_port.h
 # specification gives it.
 XT_WAIT_BOUND ?=
 
-$(XT_BIN): $(XT_RTL) $(XT_TB) $(XT_HDR) $(XT_LIB)
+$(XT_BIN): $(XT_RTL) $(XT_ROM) $(XT_TB) $(XT_HDR) $(XT_LIB)
 	@mkdir -p $(XT_BUILD)
 	verilator --cc --exe --build -j 2 -Wno-fatal --top-module jc_extract \
 	  -GROM_FILE='"$(abspath $(XT_ROM))"' -Mdir $(XT_BUILD)/obj \
