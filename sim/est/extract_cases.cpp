@@ -202,7 +202,7 @@ void edge_cases(std::vector<Case>& cases)
     };
     const Taps taps[] = {
         {"zero taps", {0, 0, 0}, {0, 0, 0}},
-        {"taps that round to zero", {7, -8, 8}, {-7, 3, -1}},
+        {"taps that round to zero", {7, -8, 7}, {-7, 3, -1}},
         {"taps that round to one", {-9, 8, 24}, {-24, -9, 9}},
         {"largest taps", {TAP_MAX, TAP_MAX, TAP_MAX}, {TAP_MAX, TAP_MAX, TAP_MAX}},
         {"smallest taps", {TAP_MIN, TAP_MIN, TAP_MIN}, {TAP_MIN, TAP_MIN, TAP_MIN}},
