@@ -31,6 +31,7 @@ struct Options {
     int random = 20000;
     int trace_windows = 12;
     int64_t wait_bound = 0;
+    bool registered_pick = true;   // pick made a cycle before the acknowledgement
     Fault fault = FAULT_NONE;
 };
 
@@ -246,21 +247,23 @@ void Bench::taken(int g)
         error("requester %d: taken while requester %d's request is in work", g, owner_);
 
     // ROUND-ROBIN ORDER
-    // The pick is registered, so the requester acknowledged must be the first
-    // after the last one served with req_valid high in the cycle before.
+    // The requester acknowledged must be the first after the last one served
+    // with req_valid high in the cycle of the pick, which is the cycle before
+    // for a registered pick.
     if (last_served_ < 0)
         first_after_reset_[g]++;
     if (last_served_ >= 0) {
+        const uint8_t basis = options_.registered_pick ? offered_before_ : port_.offered();
         int expected = -1;
         for (int k = 1; k <= REQUESTERS && expected < 0; k++) {
             const int h = (last_served_ + k) % REQUESTERS;
-            if ((offered_before_ >> h) & 1)
+            if ((basis >> h) & 1)
                 expected = h;
         }
         order_checked_++;
         if (expected != g)
-            error("requester %d taken after %d, round-robin order gives %d (req_valid before %02x)", g, last_served_,
-                  expected, offered_before_);
+            error("requester %d taken after %d, round-robin order gives %d (req_valid %s %02x)", g, last_served_,
+                  expected, options_.registered_pick ? "in the cycle before" : "in the cycle", basis);
     }
     if (cycle_ == reset_end_)
         taken_first_cycles_++;
@@ -314,8 +317,13 @@ void Bench::sample()
         error("res_valid %02x strobes more than one requester", strobe);
     if (ack & ~offered)
         error("req_ack %02x with req_valid %02x", ack, offered);
-    if (in_reset_ && (ack || strobe))
+    if (in_reset_ && (ack || strobe)) {
+        // Counted as neither taken nor returned, since the unit is held in
+        // reset, so that one fault is not reported again as an order error.
         error("req_ack %02x or res_valid %02x while rst_n is low", ack, strobe);
+        offered_before_ = offered;
+        return;
+    }
 
     // RESULT FIRST
     // A request can be taken in the cycle of the previous result.
@@ -646,7 +654,14 @@ int main(int argc, char** argv)
             options.trace_windows = std::atoi(value());
         else if (arg == "--wait-bound")
             options.wait_bound = std::atoll(value());
-        else if (arg == "--fault") {
+        else if (arg == "--pick") {
+            const std::string kind = value();
+            if (kind != "registered" && kind != "same-cycle") {
+                std::fprintf(stderr, "unknown pick %s\n", kind.c_str());
+                return 2;
+            }
+            options.registered_pick = kind == "registered";
+        } else if (arg == "--fault") {
             const std::string kind = value();
             options.fault = kind == "input" ? FAULT_INPUT : kind == "route" ? FAULT_ROUTE
                           : kind == "drop" ? FAULT_DROP : FAULT_NONE;
@@ -657,7 +672,7 @@ int main(int argc, char** argv)
         } else if (arg.rfind("+verilator", 0) != 0) {
             std::fprintf(stderr,
                          "usage: tb_extract [--seed S] [--random N] [--trace-windows N] --wait-bound CYCLES "
-                         "[--fault input|route|drop]\n");
+                         "[--pick registered|same-cycle] [--fault input|route|drop]\n");
             return 2;
         }
     }
