@@ -11,10 +11,9 @@ XT_ROM   := rtl/est/jc_extract_rom.hex
 XT_TB    := sim/est/tb_extract.cpp sim/est/extract_cases.cpp
 XT_HDR   := sim/est/extract_cases.h sim/est/extract_port.h
 
-# Worst wait of a chain from raised to result with every requester offering
-# its four chains at once, as the shared unit's section of the estimator
-# specification gives it.
-XT_WAIT_BOUND ?=
+# Longest wait of a chain from the end of its updates to its result, with all
+# eight groups finishing together: 32 x (165 + 27) cycles.
+XT_WAIT_BOUND ?= 6144
 
 $(XT_BIN): $(XT_RTL) $(XT_ROM) $(XT_TB) $(XT_HDR) $(XT_LIB)
 	@mkdir -p $(XT_BUILD)

@@ -23,6 +23,9 @@ constexpr int64_t LOST_AFTER = 100000;   // cycles in work, or with nothing movi
 // A requester picks which of its chains to offer, so one chain can wait many
 // turns of its requester while the unit is fair. Its own limit is wider.
 constexpr int64_t NEVER_TAKEN = 1000000;
+// Cycles from the acknowledgement to the result, each plus the spectrum shift.
+constexpr int64_t RESULT_CYCLES = 151;
+constexpr int64_t VOID_CYCLES = 75;
 
 enum Fault { FAULT_NONE, FAULT_INPUT, FAULT_ROUTE, FAULT_DROP };
 
@@ -46,6 +49,7 @@ const char* const PHASE_NAMES[PHASE_COUNT] = {"lone", "burst", "mixed", "reset",
 struct Pending {
     const Case* c = nullptr;
     int64_t raised = 0;
+    int slot = 0;               // place in the estimator's ring
 };
 
 struct Requester {
@@ -55,6 +59,8 @@ struct Requester {
     int64_t dwell_left = 0;
     int64_t withdrawn = 0;      // cycles the offer stays down
     int window = 7;             // cycles of every seven in which the offer shows
+    bool ring = false;          // offers as the estimator's ring presents them
+    int ring_offset = 0;
     bool shown = false;         // req_valid this cycle
     int64_t gap = 0;            // cycles before the next burst starts
     int64_t batch_start = 0;
@@ -120,6 +126,9 @@ private:
     int64_t offer_changes_ = 0, withdrawals_ = 0;
     int64_t resets_ = 0, resets_in_work_ = 0, first_cycle_offers_ = 0;
     int64_t taken_first_cycles_ = 0;
+    int64_t ring_offers_ = 0;
+    int64_t rounds_ = 0;
+    int64_t timed_ = 0;
     int64_t first_after_reset_[REQUESTERS] = {};
     bool dropped_once_ = false;
     int64_t last_activity_ = 0;
@@ -188,7 +197,11 @@ void Bench::raise(int g)
     const Case* c = next_case();
     if (!c)
         return;
-    requesters_[g].pending.push_back(Pending{c, cycle_});
+    auto& pending = requesters_[g].pending;
+    int slot = 0;
+    while (std::any_of(pending.begin(), pending.end(), [slot](const Pending& p) { return p.slot == slot; }))
+        slot++;
+    pending.push_back(Pending{c, cycle_, slot});
     requests_[phase_]++;
 }
 
@@ -216,13 +229,31 @@ void Bench::offer()
         offer_changes_ += before >= 0 && r.offer >= 0 && before != r.offer;
         r.shown = r.offer >= 0 && (cycle_ + g) % 7 < r.window;
 
-        if (r.shown) {
+        // RING OFFERS
+        // A chain shows at the ring output in phase 0 of its slot of 28
+        // cycles, and req_valid is raised from phase 6 before it, when req
+        // still holds another chain's state.
+        bool early = false;
+        if (r.ring) {
+            const int place = int((cycle_ + r.ring_offset) % 28), phase = place % 7;
+            const int slot = phase == 6 ? (place / 7 + 1) % CHAINS : place / 7;
+            r.offer = -1;
+            for (size_t i = 0; i < r.pending.size(); i++)
+                if (r.pending[i].slot == slot && (phase == 0 || phase == 6))
+                    r.offer = int(i);
+            r.shown = r.offer >= 0;
+            early = r.shown && phase == 6;
+            ring_offers_ += r.shown;
+        }
+
+        if (r.shown && !early) {
             RlsState state = r.pending[size_t(r.offer)].c->state;
             if (options_.fault == FAULT_INPUT && g == 3)
                 state.tap_re[1] ^= int64_t(1) << 20;
             port_.request(g, true, state, r.pending[size_t(r.offer)].c->lag);
         } else {
-            // Noise on a lowered request, which the engine must not take.
+            // Noise on a lowered request, and on the cycle before a ring
+            // offer, which the engine must not take.
             RlsState noise;
             for (int i = 0; i < 3; i++) {
                 noise.tap_re[i] = int32_t(uint32_t(random_.next()));
@@ -231,7 +262,7 @@ void Bench::offer()
             noise.power = int64_t(random_.next() >> 20);
             noise.lag_one_re = int64_t(random_.next()) >> 21;
             noise.lag_one_im = int64_t(random_.next()) >> 21;
-            port_.request(g, false, noise, random_.below(256) - 128);
+            port_.request(g, r.shown, noise, random_.below(256) - 128);
         }
     }
 }
@@ -306,6 +337,15 @@ void Bench::returned(int g, const PortResult& result)
     if ((phase_ == BURST || phase_ == SLOWEST) && --r.batch_left == 0)
         worst_batch_ = std::max(worst_batch_, cycle_ - r.batch_start + 1);
     compare(g, *flight_.c, result);
+
+    const Case& c = *flight_.c;
+    const int shift = std::max(0, bit_length(uint64_t(c.state.power)) - 30);
+    const int64_t expected = (c.expect.valid ? RESULT_CYCLES : VOID_CYCLES) + shift;
+    if (service != expected)
+        error("requester %d, case \"%s\": result %" PRId64 " cycles after it was taken, expected %" PRId64, g,
+              c.label.c_str(), service, expected);
+    else
+        timed_++;
 }
 
 void Bench::sample()
@@ -469,13 +509,17 @@ void Bench::run_phase(Phase phase, size_t count)
         case SLOWEST: {
             // Four chains on every requester, raised in the same cycle or in
             // a random order a few cycles apart, each round until all return.
+            // Every other round offers as the rings do.
             const bool together = phase == SLOWEST || random_.below(2) == 0;
+            const bool ring = (rounds_++ & 1) != 0;
             const int dwell = 1 + random_.below(7);
             for (Requester& r : requesters_) {
                 r.gap = together ? 0 : random_.below(40);
                 r.batch_left = 0;
                 r.dwell = dwell;
                 r.window = 7;
+                r.ring = ring;
+                r.ring_offset = random_.below(28);
             }
             int64_t round_start = cycle_;
             do {
@@ -490,6 +534,8 @@ void Bench::run_phase(Phase phase, size_t count)
                 }
                 step();
             } while ((busy() || cycle_ - round_start <= 40) && !stalled_);
+            for (Requester& r : requesters_)
+                r.ring = false;
             for (int i = random_.below(30); i > 0; i--)
                 step();
             break;
@@ -579,7 +625,9 @@ int Bench::run()
     if (lone_max_ > 0)
         std::printf("  lone request, raised to result: %" PRId64 " to %" PRId64 " cycles\n", lone_min_, lone_max_);
     if (service_max_ > 0)
-        std::printf("  taken to result: %" PRId64 " to %" PRId64 " cycles\n", service_min_, service_max_);
+        std::printf("  taken to result: %" PRId64 " to %" PRId64 " cycles, %" PRId64 " of them exactly %" PRId64
+                    " or %" PRId64 " plus the spectrum shift\n",
+                    service_min_, service_max_, timed_, RESULT_CYCLES, VOID_CYCLES);
     std::printf("  four chains of a requester in a burst, first raised to last result: worst %" PRId64 " cycles\n",
                 worst_batch_);
     if (slowest_)
@@ -589,8 +637,8 @@ int Bench::run()
     for (int d = 1; d <= REQUESTERS; d++)
         std::printf(" %d:%" PRId64, d, depth_histogram_[d]);
     std::printf("\n  round-robin picks checked %" PRId64 ", offers changed while waiting %" PRId64
-                ", offers lowered %" PRId64 "\n",
-                order_checked_, offer_changes_, withdrawals_);
+                ", offers lowered %" PRId64 ", ring offer cycles %" PRId64 "\n",
+                order_checked_, offer_changes_, withdrawals_, ring_offers_);
     std::printf("  resets %" PRId64 ", %" PRId64 " with a request in work, requesters offering in the first cycle "
                 "after a reset %" PRId64 ", taken in that cycle %" PRId64 "\n",
                 resets_, resets_in_work_, first_cycle_offers_, taken_first_cycles_);
