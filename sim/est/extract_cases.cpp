@@ -1,5 +1,6 @@
 #include "extract_cases.h"
 
+#include "signal/scenario.h"
 #include "signal/traffic.h"
 #include "tracker/fixed.h"
 #include "tracker/tables.h"
@@ -411,28 +412,34 @@ void trace_cases(uint64_t seed, int windows, std::vector<Case>& cases)
     struct Load {
         const char* label;
         Traffic traffic;
+        bool closed;
     };
     const Load loads[] = {
-        {"full load", full_load()},
-        {"lower half", partial_load(0, 137)},
-        {"block at the top edge", partial_load(213, 60)},
-        {"block at the bottom edge", partial_load(0, 60)},
-        {"mirrored blocks", mirrored_blocks(10, 30.72e6)},
-        {"idle", idle_traffic()},
+        {"full load", full_load(), false},
+        {"full load, closed loop", full_load(), true},
+        {"lower half", partial_load(0, 137), false},
+        {"block at the top edge", partial_load(213, 60), false},
+        {"block at the bottom edge", partial_load(0, 60), false},
+        {"mirrored blocks", mirrored_blocks(10, 30.72e6), false},
+        {"idle", idle_traffic(), false},
     };
     Random random(seed * 31 + 7);
     for (const Load& load : loads) {
-        // OPEN LOOP
         // Every window is taken as exciting so that narrow spectra are fitted
-        // too; the lag follows the estimator's own, so it never re-acquires.
-        GroupEstimator estimator;
+        // too, and the lag follows the estimator's own, so it never
+        // re-acquires. The closed loop applies each correction as the ASIC
+        // would, after a hold of two windows.
+        EstConfig config;
+        config.hold_windows = 2;
+        GroupEstimator estimator(config);
         ChainTarget targets[GROUP_CHAINS];
-        Response truth[GROUP_CHAINS];
+        Response truth[GROUP_CHAINS], corrector[GROUP_CHAINS];
         for (int i = 0; i < GROUP_CHAINS; i++) {
             const int lag = random.below(41) - 20;
             truth[i] = Response{random.uniform(-9.0, 6.0), random.uniform(-180.0, 180.0),
                                 lag + random.uniform(-0.7, 0.7)};
             targets[i].base_lag = lag;
+            targets[i].delay = lag * 1024;
         }
         estimator.power_up(targets);
         struct Last {
@@ -450,7 +457,7 @@ void trace_cases(uint64_t seed, int windows, std::vector<Case>& cases)
             EstJob job;
             job.event_id = uint16_t(w);
             for (int i = 0; i < GROUP_CHAINS; i++) {
-                source.make(load.traffic, truth[i], Response(), window[i]);
+                source.make(load.traffic, truth[i], load.closed ? corrector[i] : Response(), window[i]);
                 views[i] = WindowSamples{window[i].x_re, window[i].x_im, window[i].y_re, window[i].y_im};
                 job.present[i] = true;
                 job.excite[i] = true;
@@ -472,6 +479,9 @@ void trace_cases(uint64_t seed, int windows, std::vector<Case>& cases)
                 }
                 c.label = std::string(load.label) + " window " + std::to_string(w);
                 cases.push_back(c);
+                if (load.closed && records[i].flags.updated && !records[i].flags.held)
+                    corrector[i] = Response{gain_db(records[i].cor_gain), phase_deg(records[i].cor_phase),
+                                            delay_samples(records[i].cor_delay)};
             }
         }
     }
