@@ -11,13 +11,17 @@ XT_ROM   := rtl/est/jc_extract_rom.hex
 XT_TB    := sim/est/tb_extract.cpp sim/est/extract_cases.cpp
 XT_HDR   := sim/est/extract_cases.h sim/est/extract_port.h
 
+# Registers start random, so a result that leans on a register no reset or
+# request has loaded differs between runs.
+XT_RUN := +verilator+rand+reset+2 +verilator+seed+7
+
 # Longest wait of a chain from the end of its updates to its result, with all
 # eight groups finishing together: 32 x (165 + 27) cycles.
 XT_WAIT_BOUND ?= 6144
 
 $(XT_BIN): $(XT_RTL) $(XT_ROM) $(XT_TB) $(XT_HDR) $(XT_LIB)
 	@mkdir -p $(XT_BUILD)
-	verilator --cc --exe --build -j 2 -Wno-fatal --top-module jc_extract \
+	verilator --cc --exe --build -j 2 -Wno-fatal --x-assign unique --x-initial unique --top-module jc_extract \
 	  -GROM_FILE='"$(abspath $(XT_ROM))"' -Mdir $(XT_BUILD)/obj \
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath sim/est)" -LDFLAGS "$(abspath $(XT_LIB))" \
 	  $(XT_RTL) $(abspath $(XT_TB)) -o Vjc_extract > $(XT_BUILD)/build.log 2>&1 || { tail -30 $(XT_BUILD)/build.log; exit 1; }
@@ -31,7 +35,7 @@ extracttest-build: $(XT_BIN)
 # summary counts as a failure.
 TESTS += est-extract
 test-est-extract: $(XT_BIN)
-	@scripts/run_test est-extract 400 sh -c '$(XT_BIN) --wait-bound "$(XT_WAIT_BOUND)" && \
+	@scripts/run_test est-extract 400 sh -c '$(XT_BIN) $(XT_RUN) --wait-bound "$(XT_WAIT_BOUND)" && \
 	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault input > $(XT_BUILD)/fault_input.log; } && \
 	  grep -q "^ERROR .*requester 3, .* rtl .* model" $(XT_BUILD)/fault_input.log && \
 	  echo "planted input fault reported: $$(tail -n 1 $(XT_BUILD)/fault_input.log)" && \
@@ -44,7 +48,7 @@ test-est-extract: $(XT_BIN)
 .PHONY: extracttest-long
 extracttest-long: $(XT_BIN)
 	@for seed in 2 3 4 5; do \
-	  $(XT_BIN) --seed $$seed --random 200000 --trace-windows 40 --wait-bound "$(XT_WAIT_BOUND)" \
+	  $(XT_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed --seed $$seed --random 200000 --trace-windows 40 --wait-bound "$(XT_WAIT_BOUND)" \
 	    > $(XT_BUILD)/long_$$seed.log || { tail -40 $(XT_BUILD)/long_$$seed.log; exit 1; }; \
 	  grep -E "^cases|worst wait [0-9]" $(XT_BUILD)/long_$$seed.log; \
 	done

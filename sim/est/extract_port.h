@@ -22,7 +22,14 @@ struct PortResult {
 // own ports.
 class ExtractPort {
 public:
-    ExtractPort() : top_(new Vjc_extract) {}
+    // The model sees its reset as an edge, so rst_n starts high and the first
+    // cycle lowers it, as a power-up reset holds the registers.
+    ExtractPort() : top_(new Vjc_extract)
+    {
+        top_->clk = 0;
+        top_->rst_n = 1;
+        top_->eval();
+    }
     ~ExtractPort() { top_->final(); }
 
     void reset(bool asserted) { top_->rst_n = !asserted; }

@@ -684,6 +684,7 @@ int Bench::run()
 
 int main(int argc, char** argv)
 {
+    Verilated::commandArgs(argc, argv);
     Options options;
     for (int i = 1; i < argc; i++) {
         const std::string arg = argv[i];
