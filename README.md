@@ -85,12 +85,12 @@ Met:
   (`runs/rls-lean.md`); the first build reached 105.8 MHz
   (`runs/rls-ooc.md`). Both are above the 92.16 MHz clock but without the
   margin the full device needs.
-- **The estimator's extraction is not built.** Gain, phase and delay
-  estimates and corrections stay at their reset values, and the lag never
-  moves by the fitted delay. The testbench cases `tb_large_lag`,
-  `tb_cfg_every_window` and `tb_cfg_double_commit` fail on their bit-exact
-  estimate check for this reason. Their other checks (skip count, lag,
-  configuration consistency, double commit) pass.
+- **The shared extraction unit adds to the correction latency.** One unit
+  serves all eight groups, at most 165 cycles a chain. When all eight groups
+  finish a window together, the last of their 32 results comes up to 6,144
+  cycles (66.7 us) after the last update (`doc/spec/estimator.rst`). The
+  latency budget's extraction line (92 cycles a chain, 3.99 us for four
+  chains) predates the shared unit and has not been redone.
 - **The area-lean estimator's carry chains are simulated as plain sums** in
   the Verilator testbenches, because simulating the carry cells made the
   build run for over 30 minutes. The chains themselves are checked only by
