@@ -22,7 +22,7 @@ module jc_extract
   localparam int CW = 36;                 // CORDIC word
   localparam int ZW = 25;                 // angle, 2^24 per turn
   localparam int RW = 37;                 // divider remainder
-  localparam int MW2 = 34;                // shift-and-add accumulator
+  localparam int ACCW = 34;               // shift-and-add accumulator
   localparam int TW = 14;                 // table values and their differences
 
   localparam logic signed [ZW-1:0] QUARTER = ZW'(1 <<< 22);
@@ -59,9 +59,9 @@ module jc_extract
 
   // ARBITER
   // The pick is registered, also while busy, and the request is taken in
-  // the next idle cycle if it is still req[pick]. The data multiplexer thus
-  // has a registered select, which keeps the round-robin logic out of its
-  // 314 bit cones.
+  // the next idle cycle if it is still offered. The registered select keeps
+  // the round-robin logic out of the request multiplexer, which synthesis
+  // otherwise copies into each of its 314 bit cones.
   logic [IW-1:0] pick, last;
   logic          picked;
   logic          idle;
@@ -348,7 +348,7 @@ module jc_extract
   logic [14:0]         mul_bits;
   logic [3:0]          mul_count, mul_last;
   logic                mul_signed, mul_busy;
-  logic signed [MW2-1:0] acc;
+  logic signed [ACCW-1:0] acc;
   logic                mul_start;
   logic signed [31:0]  mul_load;
   logic [14:0]         mul_load_bits;
@@ -383,7 +383,7 @@ module jc_extract
       mul_busy <= 1'b0;
 
   always_ff @(posedge clk) begin
-    logic signed [MW2-1:0] addend, sum;
+    logic signed [ACCW-1:0] addend, sum;
     if (mul_start) begin
       mul_op     <= mul_load;
       mul_bits   <= mul_load_bits;
@@ -392,7 +392,7 @@ module jc_extract
       mul_signed <= state == E_TABLE;
       acc        <= '0;
     end else if (mul_busy) begin
-      addend = mul_bits[0] ? MW2'(mul_op) : '0;
+      addend = mul_bits[0] ? ACCW'(mul_op) : '0;
       if (mul_count == mul_last) begin
         sum = (mul_signed) ? acc - addend : acc + addend;
         acc <= sum;
