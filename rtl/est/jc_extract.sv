@@ -166,18 +166,21 @@ module jc_extract
   logic         z_over, z_under;     // angle to turn beyond a quarter, found at the load
   logic [3:0]   shift;
   logic         up;                  // x -= y >> i, y += x >> i, z -= atan
-  logic         pre, turned, counter_clockwise;
+  logic         turned, counter_clockwise;
 
   typedef enum logic [2:0] {B_SHIFT, B_A, B_B, B_TAP0, B_TAP2, B_SPECTRUM} b_source_t;
 
+  // Operand controls are registers, set from the next state, so that no
+  // state decoding sits in front of the operand multiplexers.
   b_source_t    b_sel;
+  logic         load;                // a is zero, the register is loaded
+  logic         pre;                 // first cycle of a CORDIC pass, the quarter turn
+  logic         vectoring, rotating, following;
   logic         keep;                // a is the register, else zero
   logic         x_neg, y_neg;
   logic         x_carry, y_carry;
   word_t        x_b, y_b, x_next, y_next;
   word_t        b_re, b_im;          // scaled t1
-
-  assign pre = step == 5'd0;
 
   // The shift amount is a register of its own, off the path from the step
   // count into the shifters.
@@ -192,71 +195,38 @@ module jc_extract
     up = 1'b0;
     turned = 1'b0;
     counter_clockwise = 1'b0;
-    case (state)
-      E_CENTRE, E_VECTOR: begin
-        up = y[CW-1];
-        turned = x[CW-1];
-        counter_clockwise = y[CW-1];
-      end
-      E_ROT0, E_ROT2: begin
-        up = !z[ZW-1];
-        turned = z_over || z_under;
-        counter_clockwise = z_over;
-      end
-      E_FOLLOW: begin
-        up = directions[0];
-        turned = turn[1];
-        counter_clockwise = turn[0];
-      end
-      default: ;
-    endcase
+    if (vectoring) begin
+      up = y[CW-1];
+      turned = x[CW-1];
+      counter_clockwise = y[CW-1];
+    end
+    if (rotating) begin
+      up = !z[ZW-1];
+      turned = z_over || z_under;
+      counter_clockwise = z_over;
+    end
+    if (following) begin
+      up = directions[0];
+      turned = turn[1];
+      counter_clockwise = turn[0];
+    end
   end
 
   function automatic word_t tap_half(input tap_bits_t t);
     return CW'(t >>> 1);
   endfunction
 
+  // A quarter turn is (-y, x) counter-clockwise, else (y, -x).
   always_comb begin
-    b_sel   = B_SHIFT;
-    keep    = 1'b1;
+    keep    = !(load || pre);
     x_neg   = 1'b0;
     y_neg   = 1'b0;
-    x_carry = 1'b0;
-    y_carry = 1'b0;
-    case (state)
-      E_SCALE: begin
-        b_sel = B_SPECTRUM;
-        keep  = 1'b0;
-      end
-      E_TAP0: begin
-        b_sel   = B_TAP0;
-        keep    = 1'b0;
-        x_carry = tap[0][0];
-        y_carry = tap[1][0];
-      end
-      E_TAP2: begin
-        b_sel   = B_TAP2;
-        keep    = 1'b0;
-        x_carry = tap[4][0];
-        y_carry = tap[5][0];
-      end
-      E_SUM:   b_sel = B_A;
-      E_SUM_B: b_sel = B_B;
-      E_DIFF: begin
-        b_sel = B_A;
-        keep  = 1'b0;
-      end
-      default:
-        // A quarter turn is (-y, x) counter-clockwise, else (y, -x).
-        if (pre) begin
-          keep  = 1'b0;
-          x_neg = counter_clockwise;
-          y_neg = !counter_clockwise;
-        end else begin
-          x_neg = up;
-          y_neg = !up;
-        end
-    endcase
+    x_carry = (b_sel == B_TAP0) ? tap[0][0] : (b_sel == B_TAP2) ? tap[4][0] : 1'b0;
+    y_carry = (b_sel == B_TAP0) ? tap[1][0] : (b_sel == B_TAP2) ? tap[5][0] : 1'b0;
+    if (b_sel == B_SHIFT) begin
+      x_neg = pre ? counter_clockwise : up;
+      y_neg = pre ? !counter_clockwise : !up;
+    end
   end
 
   always_comb
@@ -610,119 +580,127 @@ module jc_extract
   end
 
   // SEQUENCE
+  engine_t    state_next;
+  logic [4:0] step_next, tab_next;
+
+  always_comb begin
+    state_next = state;
+    step_next  = step;
+    tab_next   = tab_step;
+    case (state)
+      E_IDLE:
+        if (take)
+          state_next = E_SCALE;
+
+      E_SCALE:
+        if (!power_big) begin
+          step_next  = '0;
+          state_next = E_CENTRE;
+        end
+
+      E_CENTRE, E_ROT0, E_ROT2, E_VECTOR, E_FOLLOW:
+        if (!pass_end)
+          step_next = step + 5'd1;
+        else begin
+          step_next = '0;
+          case (state)
+            E_CENTRE: state_next = E_TAP0;
+            E_ROT0:   state_next = E_TAP2;
+            E_ROT2:   state_next = E_SUM;
+            E_VECTOR: state_next = E_DIFF;
+            default:  state_next = E_DIVIDE;
+          endcase
+        end
+
+      E_TAP0, E_TAP2: begin
+        step_next  = '0;
+        state_next = (state == E_TAP0) ? E_ROT0 : E_ROT2;
+      end
+
+      E_SUM:
+        state_next = E_SUM_B;
+
+      E_SUM_B:
+        state_next = E_VECTOR;
+
+      E_DIFF:
+        state_next = (x > 0) ? E_FOLLOW : E_IDLE;
+
+      E_DIVIDE: begin
+        step_next = 5'd1;
+        if (step != 5'd0 && !div_busy) begin
+          tab_next   = '0;
+          state_next = E_TABLE;
+        end
+      end
+
+      E_TABLE:
+        if (table_done)
+          state_next = E_PHASE;
+        else
+          tab_next = tab_step + 5'd1;
+
+      E_PHASE:
+        if (!mul_busy)
+          state_next = E_DONE;
+
+      default:
+        state_next = E_IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state     <= E_IDLE;
       step      <= '0;
       tab_step  <= '0;
+      b_sel     <= B_SHIFT;
+      load      <= 1'b0;
+      pre       <= 1'b0;
+      vectoring <= 1'b0;
+      rotating  <= 1'b0;
+      following <= 1'b0;
       res_valid <= '0;
       res       <= '0;
     end else begin
-      res_valid <= '0;
-      case (state)
-        E_IDLE:
-          if (take)
-            state <= E_SCALE;
+      state     <= state_next;
+      step      <= step_next;
+      tab_step  <= tab_next;
 
-        E_SCALE:
-          if (!power_big) begin
-            step  <= '0;
-            state <= E_CENTRE;
-          end
-
-        E_CENTRE:
-          if (pass_end)
-            state <= E_TAP0;
-          else
-            step <= step + 5'd1;
-
-        E_TAP0: begin
-          step  <= '0;
-          state <= E_ROT0;
-        end
-
-        E_ROT0:
-          if (pass_end)
-            state <= E_TAP2;
-          else
-            step <= step + 5'd1;
-
-        E_TAP2: begin
-          step  <= '0;
-          state <= E_ROT2;
-        end
-
-        E_ROT2:
-          if (pass_end)
-            state <= E_SUM;
-          else
-            step <= step + 5'd1;
-
-        E_SUM:
-          state <= E_SUM_B;
-
-        E_SUM_B: begin
-          step  <= '0;
-          state <= E_VECTOR;
-        end
-
-        E_VECTOR:
-          if (pass_end)
-            state <= E_DIFF;
-          else
-            step <= step + 5'd1;
-
-        E_DIFF:
-          if (x > 0) begin
-            step  <= '0;
-            state <= E_FOLLOW;
-          end else begin
-            res                <= '0;
-            res_valid[owner]   <= 1'b1;
-            state              <= E_IDLE;
-          end
-
-        E_FOLLOW:
-          if (pass_end) begin
-            step  <= '0;
-            state <= E_DIVIDE;
-          end else
-            step <= step + 5'd1;
-
-        E_DIVIDE: begin
-          step <= 5'd1;
-          if (step != 5'd0 && !div_busy) begin
-            tab_step <= '0;
-            state    <= E_TABLE;
-          end
-        end
-
-        E_TABLE:
-          if (table_done)
-            state <= E_PHASE;
-          else
-            tab_step <= tab_step + 5'd1;
-
-        E_PHASE:
-          if (!mul_busy)
-            state <= E_DONE;
-
-        E_DONE: begin
-            /* verilator lint_off UNUSEDSIGNAL */
-            logic [23:0] phase_sum;   // bits 7:0 are rounded off
-            /* verilator lint_on UNUSEDSIGNAL */
-            phase_sum = phase_base + acc[23:0];
-            res.valid    <= 1'b1;
-            res.gain     <= 16'(saturate(64'(gain_sum), 16));
-            res.phase    <= phase_sum[23:8];
-            res.delay    <= 16'(saturate(64'(delay_sum), 16));
-            res.fraction <= fraction;
-            res_valid[owner] <= 1'b1;
-            state <= E_IDLE;
-          end
-
-        default: state <= E_IDLE;
+      // operand controls of the next state
+      case (state_next)
+        E_SCALE:         b_sel <= B_SPECTRUM;
+        E_TAP0:          b_sel <= B_TAP0;
+        E_TAP2:          b_sel <= B_TAP2;
+        E_SUM, E_DIFF:   b_sel <= B_A;
+        E_SUM_B:         b_sel <= B_B;
+        default:         b_sel <= B_SHIFT;
       endcase
+      load      <= state_next == E_SCALE || state_next == E_TAP0 || state_next == E_TAP2 || state_next == E_DIFF;
+      pre       <= step_next == 5'd0 && (state_next == E_CENTRE || state_next == E_ROT0 || state_next == E_ROT2
+                                         || state_next == E_VECTOR || state_next == E_FOLLOW);
+      vectoring <= state_next == E_CENTRE || state_next == E_VECTOR;
+      rotating  <= state_next == E_ROT0 || state_next == E_ROT2;
+      following <= state_next == E_FOLLOW;
+
+      // results
+      res_valid <= '0;
+      if (state == E_DIFF && !(x > 0)) begin
+        res              <= '0;
+        res_valid[owner] <= 1'b1;
+      end
+      if (state == E_DONE) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [23:0] phase_sum;   // bits 7:0 are rounded off
+        /* verilator lint_on UNUSEDSIGNAL */
+        phase_sum = phase_base + acc[23:0];
+        res.valid    <= 1'b1;
+        res.gain     <= 16'(saturate(64'(gain_sum), 16));
+        res.phase    <= phase_sum[23:8];
+        res.delay    <= 16'(saturate(64'(delay_sum), 16));
+        res.fraction <= fraction;
+        res_valid[owner] <= 1'b1;
+      end
     end
 
 endmodule
