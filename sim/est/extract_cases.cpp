@@ -332,6 +332,36 @@ void edge_cases(std::vector<Case>& cases)
         cases.push_back(c);
     }
 
+    // C AT THE WORD LIMIT
+    // Far beyond any state the recursion reaches, but within the words the
+    // unit is built for: each part of C >> s below 2^33.
+    Random random(99);
+    for (int shift : {0, 3, 10}) {
+        const int64_t limit = ((int64_t(1) << 33) - 1) << shift;
+        const int64_t power = (int64_t(1) << (29 + shift)) + (int64_t(1) << (28 + shift));
+        const int64_t parts[][2] = {{limit, 0}, {-limit, 0}, {0, limit}, {0, -limit}, {limit, limit},
+                                    {-limit, -limit}, {-limit, limit}, {limit, -limit}};
+        for (int k = 0; k < 48; k++) {
+            Case c;
+            c.source = EDGE;
+            c.label = "C at the word limit";
+            // W keeps the shift, so C >> s stays within the limit.
+            const int64_t low = shift ? int64_t(1) << (29 + shift) : 0;
+            c.state.power = k < 8 || random.below(2) ? power : low + int64_t(random.next() >> (35 - shift));
+            if (k < 8) {
+                c.state.lag_one_re = parts[k][0];
+                c.state.lag_one_im = parts[k][1];
+            } else {
+                c.state.lag_one_re = int64_t(random.uniform(-1.0, 1.0) * double(limit));
+                c.state.lag_one_im = int64_t(random.uniform(-1.0, 1.0) * double(limit));
+            }
+            delay_taps(c.state, double(UNIT), random.uniform(-M_PI, M_PI), random.uniform(-0.8, 0.8),
+                       turn(centre_of(c.state)), 0.01, random);
+            c.lag = random.below(41) - 20;
+            cases.push_back(c);
+        }
+    }
+
     // LAGS AT THE FORMAT LIMITS
     // Beyond the lags in use, so the delay saturates.
     for (int lag : {-128, -33, -32, -31, 31, 32, 33, 127}) {
