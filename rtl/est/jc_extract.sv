@@ -580,8 +580,12 @@ module jc_extract
   end
 
   // SEQUENCE
-  engine_t    state_next;
+  // The operand controls take E_SCALE's values throughout E_IDLE, which
+  // loads nothing, so they do not wait for the request to be taken.
+  engine_t    state_next, control_next;
   logic [4:0] step_next, tab_next;
+
+  assign control_next = (state == E_IDLE) ? E_SCALE : state_next;
 
   always_comb begin
     state_next = state;
@@ -668,7 +672,7 @@ module jc_extract
       tab_step  <= tab_next;
 
       // operand controls of the next state
-      case (state_next)
+      case (control_next)
         E_SCALE:         b_sel <= B_SPECTRUM;
         E_TAP0:          b_sel <= B_TAP0;
         E_TAP2:          b_sel <= B_TAP2;
@@ -676,12 +680,14 @@ module jc_extract
         E_SUM_B:         b_sel <= B_B;
         default:         b_sel <= B_SHIFT;
       endcase
-      load      <= state_next == E_SCALE || state_next == E_TAP0 || state_next == E_TAP2 || state_next == E_DIFF;
-      pre       <= step_next == 5'd0 && (state_next == E_CENTRE || state_next == E_ROT0 || state_next == E_ROT2
-                                         || state_next == E_VECTOR || state_next == E_FOLLOW);
-      vectoring <= state_next == E_CENTRE || state_next == E_VECTOR;
-      rotating  <= state_next == E_ROT0 || state_next == E_ROT2;
-      following <= state_next == E_FOLLOW;
+      load      <= control_next == E_SCALE || control_next == E_TAP0 || control_next == E_TAP2
+                   || control_next == E_DIFF;
+      pre       <= step_next == 5'd0 && (control_next == E_CENTRE || control_next == E_ROT0
+                                         || control_next == E_ROT2 || control_next == E_VECTOR
+                                         || control_next == E_FOLLOW);
+      vectoring <= control_next == E_CENTRE || control_next == E_VECTOR;
+      rotating  <= control_next == E_ROT0 || control_next == E_ROT2;
+      following <= control_next == E_FOLLOW;
 
       // results
       res_valid <= '0;
