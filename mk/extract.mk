@@ -49,5 +49,5 @@ est-extract-ooc: $(EXT_RTL) $(EXT_ROM)
 RELEASE += est-extract-ooc
 
 # The unit testbench's bound is the specification's wait for 32 chains
-# offered together: 32 x (165 + 27) cycles.
-XT_WAIT_BOUND := 6144
+# offered together: 32 x (166 + 27) cycles.
+XT_WAIT_BOUND := 6176

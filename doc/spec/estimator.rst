@@ -573,8 +573,8 @@ time, so results come back in the order taken.
 Cycles
 ~~~~~~
 
-With ``s = max(0, bitlen(W) - 30)`` a result comes ``151 + s`` cycles after
-the offer is taken, at most 165, and a void result ``75 + s`` cycles after.
+With ``s = max(0, bitlen(W) - 30)`` a result comes ``152 + s`` cycles after
+the offer is taken, at most 166, and a void result ``75 + s`` cycles after.
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +600,9 @@ the offer is taken, at most 165, and a void result ``75 + s`` cycles after.
      - 18
    * - Raw delay, a comparison and 12 steps
      - 15
-   * - Four ROM reads and the interpolation of both tables
-     - 29
+   * - Four ROM reads through the block RAM's output register and the
+       interpolation of both tables
+     - 30
    * - Phase term, a 13-step signed product, and the output sums
      - 14
    * - Result
@@ -609,7 +610,7 @@ the offer is taken, at most 165, and a void result ``75 + s`` cycles after.
 
 The gain's bit length and LOG_DB address come from shifting ``mS`` up until
 its top bit is set, one octave less a shift. This takes at most 35 cycles and
-runs from the void test on, while the unit has 59 cycles before it reads the
+runs from the void test on, while the unit has 62 cycles before it reads the
 ROM for LOG_DB.
 
 Waiting time
@@ -617,11 +618,12 @@ Waiting time
 
 An idle unit takes the next offer. A pending chain comes round at its
 estimator's ring output every 28 cycles, so an idle unit waits at most 27
-cycles for an offer that it can acknowledge while any chain is pending. When all eight groups finish
-their windows together, their 32 chains are served within
-``32 × (165 + 27) = 6,144`` cycles, 66.7 µs at 92.16 MHz, after the last
+cycles for an offer that it can acknowledge while any chain is pending. When
+all eight groups finish their windows together, their 32 chains are served
+within
+``32 × (166 + 27) = 6,176`` cycles, 67.0 µs at 92.16 MHz, after the last
 update. This is also the longest wait of any one chain. One group alone has
-its four results within ``4 × 192 = 768`` cycles, 8.3 µs. The groups receive
+its four results within ``4 × 193 = 772`` cycles, 8.4 µs. The groups receive
 their windows about one frame apart, so in normal traffic their jobs end at
 different times and the unit is mostly idle when a group finishes.
 
@@ -848,8 +850,8 @@ Derived margins
 ---------------
 
 * **Throughput.** An event is 2,048 update slots of 7 cycles, 14,336 cycles or
-  155.6 µs at 92.16 MHz. The shared extraction unit takes at most 165 cycles
-  a chain and serves all 32 chains within 6,144 cycles, 66.7 µs, so it is
+  155.6 µs at 92.16 MHz. The shared extraction unit takes at most 166 cycles
+  a chain and serves all 32 chains within 6,176 cycles, 67.0 µs, so it is
   free again long before the next event's updates end.
 * **Multipliers.** 92 products in 98 slots per update.
 * **Recursion.** P is ready 2 cycles before the next update of the chain needs

@@ -451,13 +451,15 @@ module jc_extract
   // One ROM word holds LOG_DB (35:23), CORRECTION_GAIN (22:12) and
   // CORRECTION_DELAY (11:0), so every read gives both corrections.
   logic [35:0] rom [512];
-  logic [35:0] rom_q;
+  logic [35:0] rom_read, rom_q;      // rom_q is the block RAM's output register
   logic [8:0]  rom_addr;
 
   initial $readmemh(ROM_FILE, rom);
 
-  always_ff @(posedge clk)
-    rom_q <= rom[rom_addr];
+  always_ff @(posedge clk) begin
+    rom_read <= rom[rom_addr];
+    rom_q    <= rom_read;
+  end
 
   logic [3:0]  row;
   logic [4:0]  column;
@@ -471,14 +473,14 @@ module jc_extract
   assign column_frac = raw[6:0];
 
   // Both tables are interpolated in step, one lane each. The ROM data
-  // follows its address by a cycle.
+  // follows its address by two cycles.
   //   step 0 to 3   read (r, c), (r, c+1), (r+1, c), (r+1, c+1)
-  //   step 3 to 9   row r over the column fraction
-  //   step 10       row r value
-  //   step 11 to 17 row r+1 over the column fraction
-  //   step 18       row r+1 value
-  //   step 20 to 25 over the row fraction
-  //   step 26       result, in low
+  //   step 4 to 10  row r over the column fraction
+  //   step 11       row r value
+  //   step 12 to 18 row r+1 over the column fraction
+  //   step 19       row r+1 value
+  //   step 21 to 26 over the row fraction
+  //   step 27       result, in low
   typedef logic signed [TW-1:0] lane_t;
   lane_t low   [2];     // delay, gain
   lane_t high  [2];
@@ -490,7 +492,7 @@ module jc_extract
 
   assign rom_value[0] = TW'({1'b0, rom_q[11:0]});
   assign rom_value[1] = TW'($signed(rom_q[22:12]));
-  assign table_done   = tab_step == 5'd28;
+  assign table_done   = tab_step == 5'd29;
 
   always_comb begin
     rom_addr = normal[34:26];
@@ -507,17 +509,17 @@ module jc_extract
   always_comb begin
     stepping = 1'b0;
     bit_now  = 1'b0;
-    if (tab_step >= 5'd3 && tab_step <= 5'd9) begin
+    if (tab_step >= 5'd4 && tab_step <= 5'd10) begin
       stepping = 1'b1;
-      bit_now  = column_frac[3'(tab_step - 5'd3)];
+      bit_now  = column_frac[3'(tab_step - 5'd4)];
     end
-    if (tab_step >= 5'd11 && tab_step <= 5'd17) begin
+    if (tab_step >= 5'd12 && tab_step <= 5'd18) begin
       stepping = 1'b1;
-      bit_now  = column_frac[3'(tab_step - 5'd11)];
+      bit_now  = column_frac[3'(tab_step - 5'd12)];
     end
-    if (tab_step >= 5'd20 && tab_step <= 5'd25) begin
+    if (tab_step >= 5'd21 && tab_step <= 5'd26) begin
       stepping = 1'b1;
-      bit_now  = row_frac[3'(tab_step - 5'd20)];
+      bit_now  = row_frac[3'(tab_step - 5'd21)];
     end
   end
 
@@ -525,17 +527,17 @@ module jc_extract
     if (state == E_TABLE)
       for (int t = 0; t < 2; t++) begin
         case (tab_step)
-          5'd1:  low[t]        <= rom_value[t];
-          5'd2:  delta[t]      <= rom_value[t] - low[t];
-          5'd3:  high[t]       <= rom_value[t];
-          5'd4:  delta_next[t] <= rom_value[t] - high[t];
-          5'd10: begin low[t] <= low[t] + part[t]; delta[t] <= delta_next[t]; end
-          5'd18: high[t]       <= high[t] + part[t];
-          5'd19: delta[t]      <= high[t] - low[t];
-          5'd26: low[t]        <= low[t] + part[t];
+          5'd2:  low[t]        <= rom_value[t];
+          5'd3:  delta[t]      <= rom_value[t] - low[t];
+          5'd4:  high[t]       <= rom_value[t];
+          5'd5:  delta_next[t] <= rom_value[t] - high[t];
+          5'd11: begin low[t] <= low[t] + part[t]; delta[t] <= delta_next[t]; end
+          5'd19: high[t]       <= high[t] + part[t];
+          5'd20: delta[t]      <= high[t] - low[t];
+          5'd27: low[t]        <= low[t] + part[t];
           default: ;
         endcase
-        if (tab_step == 5'd2 || tab_step == 5'd10 || tab_step == 5'd19)
+        if (tab_step == 5'd3 || tab_step == 5'd11 || tab_step == 5'd20)
           part[t] <= '0;
         else if (stepping)
           part[t] <= (part[t] + (bit_now ? delta[t] : lane_t'(0))) >>> 1;
@@ -543,7 +545,7 @@ module jc_extract
 
   // GAIN EXPONENT
   // mS is shifted up until its top bit is set, one octave less a shift. It
-  // has 58 cycles before the phase step reads LOG_DB at the nine bits below
+  // has 62 cycles before the phase step reads LOG_DB at the nine bits below
   // the top one, and needs at most 35.
   logic signed [19:0] octaves;
   logic [12:0]        log_db;
@@ -568,7 +570,7 @@ module jc_extract
   logic signed [19:0] delay_sum;
 
   always_ff @(posedge clk) begin
-    if (state == E_TABLE && tab_step == 5'd27)
+    if (state == E_TABLE && tab_step == 5'd28)
       fraction <= negative ? -13'(low[0]) : 13'(low[0]);
     if (state == E_PHASE) begin
       logic signed [13:0] fraction_rounded;

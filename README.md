@@ -86,9 +86,9 @@ Met:
   (`runs/rls-ooc.md`). Both are above the 92.16 MHz clock but without the
   margin the full device needs.
 - **The shared extraction unit adds to the correction latency.** One unit
-  serves all eight groups, at most 165 cycles a chain. When all eight groups
-  finish a window together, the last of their 32 results comes up to 6,144
-  cycles (66.7 us) after the last update (`doc/spec/estimator.rst`). The
+  serves all eight groups, at most 166 cycles a chain. When all eight groups
+  finish a window together, the last of their 32 results comes up to 6,176
+  cycles (67.0 us) after the last update (`doc/spec/estimator.rst`). The
   latency budget's extraction line (92 cycles a chain, 3.99 us for four
   chains) predates the shared unit and has not been redone.
 - **The area-lean estimator's carry chains are simulated as plain sums** in
