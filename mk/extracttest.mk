@@ -15,9 +15,12 @@ XT_HDR   := sim/est/extract_cases.h sim/est/extract_port.h
 # request has loaded differs between runs.
 XT_RUN := +verilator+rand+reset+2 +verilator+seed+7
 
-# Longest wait of a chain from the end of its updates to its result, with all
-# eight groups finishing together: 32 x (165 + 27) cycles.
-XT_WAIT_BOUND ?= 6144
+# Cycles from a request taken to its result, and to a void result, each plus
+# the spectrum shift. The longest wait of a chain from the end of its updates
+# to its result, with all eight groups finishing together, is 32 x (166 + 27).
+XT_CYCLES     ?= 152 75
+XT_WAIT_BOUND ?= 6176
+XT_LIMITS      = --cycles $(XT_CYCLES) --wait-bound $(XT_WAIT_BOUND)
 
 $(XT_BIN): $(XT_RTL) $(XT_ROM) $(XT_TB) $(XT_HDR) $(XT_LIB)
 	@mkdir -p $(XT_BUILD)
@@ -35,11 +38,11 @@ extracttest-build: $(XT_BIN)
 # summary counts as a failure.
 TESTS += est-extract
 test-est-extract: $(XT_BIN)
-	@scripts/run_test est-extract 400 sh -c '$(XT_BIN) $(XT_RUN) --wait-bound "$(XT_WAIT_BOUND)" && \
-	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault input > $(XT_BUILD)/fault_input.log; } && \
+	@scripts/run_test est-extract 400 sh -c '$(XT_BIN) $(XT_RUN) $(XT_LIMITS) && \
+	  { ! $(XT_BIN) --random 2000 $(XT_LIMITS) --fault input > $(XT_BUILD)/fault_input.log; } && \
 	  grep -q "^ERROR .*requester 3, .* rtl .* model" $(XT_BUILD)/fault_input.log && \
 	  echo "planted input fault reported: $$(tail -n 1 $(XT_BUILD)/fault_input.log)" && \
-	  { ! $(XT_BIN) --random 2000 --wait-bound "$(XT_WAIT_BOUND)" --fault route > $(XT_BUILD)/fault_route.log; } && \
+	  { ! $(XT_BIN) --random 2000 $(XT_LIMITS) --fault route > $(XT_BUILD)/fault_route.log; } && \
 	  grep -q "^ERROR .*result strobe to requester 6" $(XT_BUILD)/fault_route.log && \
 	  echo "planted routing fault reported: $$(tail -n 1 $(XT_BUILD)/fault_route.log)"'
 
@@ -48,7 +51,7 @@ test-est-extract: $(XT_BIN)
 .PHONY: extracttest-long
 extracttest-long: $(XT_BIN)
 	@for seed in 2 3 4 5; do \
-	  $(XT_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed --seed $$seed --random 200000 --trace-windows 40 --wait-bound "$(XT_WAIT_BOUND)" \
+	  $(XT_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed --seed $$seed --random 200000 --trace-windows 40 $(XT_LIMITS) \
 	    > $(XT_BUILD)/long_$$seed.log || { tail -40 $(XT_BUILD)/long_$$seed.log; exit 1; }; \
 	  grep -E "^cases|worst wait [0-9]" $(XT_BUILD)/long_$$seed.log; \
 	done

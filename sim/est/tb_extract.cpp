@@ -23,9 +23,6 @@ constexpr int64_t LOST_AFTER = 100000;   // cycles in work, or with nothing movi
 // A requester picks which of its chains to offer, so one chain can wait many
 // turns of its requester while the unit is fair. Its own limit is wider.
 constexpr int64_t NEVER_TAKEN = 1000000;
-// Cycles from the acknowledgement to the result, each plus the spectrum shift.
-constexpr int64_t RESULT_CYCLES = 151;
-constexpr int64_t VOID_CYCLES = 75;
 
 enum Fault { FAULT_NONE, FAULT_INPUT, FAULT_ROUTE, FAULT_DROP };
 
@@ -34,6 +31,8 @@ struct Options {
     int random = 20000;
     int trace_windows = 12;
     int64_t wait_bound = 0;
+    int64_t result_cycles = 0;     // acknowledgement to result, plus the spectrum shift
+    int64_t void_cycles = 0;       // the same for a void result
     bool registered_pick = true;   // pick made a cycle before the acknowledgement
     Fault fault = FAULT_NONE;
 };
@@ -340,7 +339,7 @@ void Bench::returned(int g, const PortResult& result)
 
     const Case& c = *flight_.c;
     const int shift = std::max(0, bit_length(uint64_t(c.state.power)) - 30);
-    const int64_t expected = (c.expect.valid ? RESULT_CYCLES : VOID_CYCLES) + shift;
+    const int64_t expected = (c.expect.valid ? options_.result_cycles : options_.void_cycles) + shift;
     if (service != expected)
         error("requester %d, case \"%s\": result %" PRId64 " cycles after it was taken, expected %" PRId64, g,
               c.label.c_str(), service, expected);
@@ -627,7 +626,7 @@ int Bench::run()
     if (service_max_ > 0)
         std::printf("  taken to result: %" PRId64 " to %" PRId64 " cycles, %" PRId64 " of them exactly %" PRId64
                     " or %" PRId64 " plus the spectrum shift\n",
-                    service_min_, service_max_, timed_, RESULT_CYCLES, VOID_CYCLES);
+                    service_min_, service_max_, timed_, options_.result_cycles, options_.void_cycles);
     std::printf("  four chains of a requester in a burst, first raised to last result: worst %" PRId64 " cycles\n",
                 worst_batch_);
     if (slowest_)
@@ -668,6 +667,10 @@ int Bench::run()
         std::printf("ERROR no reset came while a request was in work\n");
         errors_++;
     }
+    if (options_.result_cycles <= 0 || options_.void_cycles <= 0) {
+        std::printf("ERROR no cycle counts given\n");
+        errors_++;
+    }
     if (options_.wait_bound <= 0) {
         std::printf("ERROR no wait bound given\n");
         errors_++;
@@ -703,7 +706,10 @@ int main(int argc, char** argv)
             options.trace_windows = std::atoi(value());
         else if (arg == "--wait-bound")
             options.wait_bound = std::atoll(value());
-        else if (arg == "--pick") {
+        else if (arg == "--cycles") {
+            options.result_cycles = std::atoll(value());
+            options.void_cycles = std::atoll(value());
+        } else if (arg == "--pick") {
             const std::string kind = value();
             if (kind != "registered" && kind != "same-cycle") {
                 std::fprintf(stderr, "unknown pick %s\n", kind.c_str());
@@ -721,7 +727,7 @@ int main(int argc, char** argv)
         } else if (arg.rfind("+verilator", 0) != 0) {
             std::fprintf(stderr,
                          "usage: tb_extract [--seed S] [--random N] [--trace-windows N] --wait-bound CYCLES "
-                         "[--pick registered|same-cycle] [--fault input|route|drop]\n");
+                         "--cycles RESULT VOID [--pick registered|same-cycle] [--fault input|route|drop]\n");
             return 2;
         }
     }
