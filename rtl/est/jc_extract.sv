@@ -135,8 +135,10 @@ module jc_extract
 
   assign power_big = |power[43:30];
 
+  // The copy is loaded in every idle cycle, so that its enable does not
+  // wait for the request to be taken. Only the cycle that takes it counts.
   always_ff @(posedge clk)
-    if (take) begin
+    if (idle) begin
       owner      <= pick;
       power      <= req[pick].spectrum.w;
       lag_one_re <= req[pick].spectrum.cr;
