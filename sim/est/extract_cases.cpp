@@ -1,5 +1,6 @@
 #include "extract_cases.h"
 
+#include "signal/scenario.h"
 #include "signal/traffic.h"
 #include "tracker/fixed.h"
 #include "tracker/tables.h"
@@ -331,6 +332,36 @@ void edge_cases(std::vector<Case>& cases)
         cases.push_back(c);
     }
 
+    // C AT THE WORD LIMIT
+    // Far beyond any state the recursion reaches, but within the words the
+    // unit is built for: each part of C >> s below 2^33.
+    Random random(99);
+    for (int shift : {0, 3, 10}) {
+        const int64_t limit = ((int64_t(1) << 33) - 1) << shift;
+        const int64_t power = (int64_t(1) << (29 + shift)) + (int64_t(1) << (28 + shift));
+        const int64_t parts[][2] = {{limit, 0}, {-limit, 0}, {0, limit}, {0, -limit}, {limit, limit},
+                                    {-limit, -limit}, {-limit, limit}, {limit, -limit}};
+        for (int k = 0; k < 48; k++) {
+            Case c;
+            c.source = EDGE;
+            c.label = "C at the word limit";
+            // W keeps the shift, so C >> s stays within the limit.
+            const int64_t low = shift ? int64_t(1) << (29 + shift) : 0;
+            c.state.power = k < 8 || random.below(2) ? power : low + int64_t(random.next() >> (35 - shift));
+            if (k < 8) {
+                c.state.lag_one_re = parts[k][0];
+                c.state.lag_one_im = parts[k][1];
+            } else {
+                c.state.lag_one_re = int64_t(random.uniform(-1.0, 1.0) * double(limit));
+                c.state.lag_one_im = int64_t(random.uniform(-1.0, 1.0) * double(limit));
+            }
+            delay_taps(c.state, double(UNIT), random.uniform(-M_PI, M_PI), random.uniform(-0.8, 0.8),
+                       turn(centre_of(c.state)), 0.01, random);
+            c.lag = random.below(41) - 20;
+            cases.push_back(c);
+        }
+    }
+
     // LAGS AT THE FORMAT LIMITS
     // Beyond the lags in use, so the delay saturates.
     for (int lag : {-128, -33, -32, -31, 31, 32, 33, 127}) {
@@ -411,28 +442,34 @@ void trace_cases(uint64_t seed, int windows, std::vector<Case>& cases)
     struct Load {
         const char* label;
         Traffic traffic;
+        bool closed;
     };
     const Load loads[] = {
-        {"full load", full_load()},
-        {"lower half", partial_load(0, 137)},
-        {"block at the top edge", partial_load(213, 60)},
-        {"block at the bottom edge", partial_load(0, 60)},
-        {"mirrored blocks", mirrored_blocks(10, 30.72e6)},
-        {"idle", idle_traffic()},
+        {"full load", full_load(), false},
+        {"full load, closed loop", full_load(), true},
+        {"lower half", partial_load(0, 137), false},
+        {"block at the top edge", partial_load(213, 60), false},
+        {"block at the bottom edge", partial_load(0, 60), false},
+        {"mirrored blocks", mirrored_blocks(10, 30.72e6), false},
+        {"idle", idle_traffic(), false},
     };
     Random random(seed * 31 + 7);
     for (const Load& load : loads) {
-        // OPEN LOOP
         // Every window is taken as exciting so that narrow spectra are fitted
-        // too; the lag follows the estimator's own, so it never re-acquires.
-        GroupEstimator estimator;
+        // too, and the lag follows the estimator's own, so it never
+        // re-acquires. The closed loop applies each correction as the ASIC
+        // would, after a hold of two windows.
+        EstConfig config;
+        config.hold_windows = 2;
+        GroupEstimator estimator(config);
         ChainTarget targets[GROUP_CHAINS];
-        Response truth[GROUP_CHAINS];
+        Response truth[GROUP_CHAINS], corrector[GROUP_CHAINS];
         for (int i = 0; i < GROUP_CHAINS; i++) {
             const int lag = random.below(41) - 20;
             truth[i] = Response{random.uniform(-9.0, 6.0), random.uniform(-180.0, 180.0),
                                 lag + random.uniform(-0.7, 0.7)};
             targets[i].base_lag = lag;
+            targets[i].delay = lag * 1024;
         }
         estimator.power_up(targets);
         struct Last {
@@ -450,7 +487,7 @@ void trace_cases(uint64_t seed, int windows, std::vector<Case>& cases)
             EstJob job;
             job.event_id = uint16_t(w);
             for (int i = 0; i < GROUP_CHAINS; i++) {
-                source.make(load.traffic, truth[i], Response(), window[i]);
+                source.make(load.traffic, truth[i], load.closed ? corrector[i] : Response(), window[i]);
                 views[i] = WindowSamples{window[i].x_re, window[i].x_im, window[i].y_re, window[i].y_im};
                 job.present[i] = true;
                 job.excite[i] = true;
@@ -472,6 +509,9 @@ void trace_cases(uint64_t seed, int windows, std::vector<Case>& cases)
                 }
                 c.label = std::string(load.label) + " window " + std::to_string(w);
                 cases.push_back(c);
+                if (load.closed && records[i].flags.updated && !records[i].flags.held)
+                    corrector[i] = Response{gain_db(records[i].cor_gain), phase_deg(records[i].cor_phase),
+                                            delay_samples(records[i].cor_delay)};
             }
         }
     }
