@@ -90,7 +90,7 @@ test's jobs finish 14,532 cycles (157.7 µs) apart, which is 75.7% of the
 208.33 µs average event interval. In a burst of 150 µs events the estimator
 falls behind by 7.7 µs per event, 92 µs over twelve events, against the 62 µs
 of the architecture's latency table. The extraction adds whole rounds to every
-job with an updated chain. In the smoke test (commit e4360af), where the
+job with an updated chain. In the smoke test (commit 11f8eb6), where the
 group has the unit to itself, jobs of four updated chains finish 15,008
 cycles apart instead of 14,532, which is 17 rounds more.
 
@@ -475,13 +475,14 @@ Extraction
 ----------
 
 The extraction is the shared unit of the estimator chapter. After the last
-update round the sequencer marks every updated chain pending and, in each
-phase 0 of the extraction rounds, offers the chain at the ring output if it is
-pending. The offer is the core's ``tail_taps`` and ``tail_spectrum`` with bits
-2:0 of the taps cleared, and the chain's lag. A result updates the chain's
+update round the sequencer marks every updated chain pending. In the
+extraction rounds it raises ``ext_req_valid`` in phases 6 and 0 when the chain
+that will be at the ring output in phase 0 is pending, and the unit can only
+take it in phase 0. The offer is the core's ``tail_taps`` and
+``tail_spectrum`` with bits 2:0 of the taps cleared, and the chain's lag. A result updates the chain's
 estimate when it is valid and always sets the fraction that the lag move
 reads. Once no result is missing, the decisions of the former settle round
 run at the end of a round: lag moves, the hold count and the correction.
 
-At commit e4360af the smoke test's two runs compared 14 estimates each, all
+At commit 11f8eb6 the smoke test's two runs compared 14 estimates each, all
 bit-exact, with one and two lag moves by the fitted fraction.
