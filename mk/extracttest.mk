@@ -46,6 +46,20 @@ test-est-extract: $(XT_BIN)
 	  grep -q "^ERROR .*result strobe to requester 6" $(XT_BUILD)/fault_route.log && \
 	  echo "planted routing fault reported: $$(tail -n 1 $(XT_BUILD)/fault_route.log)"'
 
+# LINE COVERAGE
+# The CI run's stimulus on a build with line coverage, summarized per file.
+XT_COV := $(XT_BUILD)/coverage
+
+.PHONY: extracttest-coverage
+extracttest-coverage: $(XT_RTL) $(XT_ROM) $(XT_TB) $(XT_HDR) $(XT_LIB)
+	@mkdir -p $(XT_COV)
+	verilator --cc --exe --build -j 2 -Wno-fatal --coverage-line --x-assign unique --x-initial unique \
+	  --top-module jc_extract -GROM_FILE='"$(abspath $(XT_ROM))"' -Mdir $(XT_COV)/obj \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath sim/est)" -LDFLAGS "$(abspath $(XT_LIB))" \
+	  $(XT_RTL) $(abspath $(XT_TB)) -o Vjc_extract > $(XT_COV)/build.log 2>&1 || { tail -30 $(XT_COV)/build.log; exit 1; }
+	$(XT_COV)/obj/Vjc_extract $(XT_RUN) $(XT_LIMITS) --coverage-file $(XT_COV)/coverage.dat > $(XT_COV)/run.log
+	verilator_coverage --annotate $(XT_COV)/annotated --annotate-min 1 $(XT_COV)/coverage.dat | tee $(XT_COV)/summary.txt
+
 # LONG RUNS
 # Four more seeds with ten times the random states and more traced windows.
 .PHONY: extracttest-long

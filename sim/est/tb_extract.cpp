@@ -34,6 +34,7 @@ struct Options {
     int64_t result_cycles = 0;     // acknowledgement to result, plus the spectrum shift
     int64_t void_cycles = 0;       // the same for a void result
     bool registered_pick = true;   // pick made a cycle before the acknowledgement
+    std::string coverage_file = "coverage.dat";
     Fault fault = FAULT_NONE;
 };
 
@@ -709,6 +710,8 @@ int main(int argc, char** argv)
         else if (arg == "--cycles") {
             options.result_cycles = std::atoll(value());
             options.void_cycles = std::atoll(value());
+        } else if (arg == "--coverage-file") {
+            options.coverage_file = value();
         } else if (arg == "--pick") {
             const std::string kind = value();
             if (kind != "registered" && kind != "same-cycle") {
@@ -727,10 +730,15 @@ int main(int argc, char** argv)
         } else if (arg.rfind("+verilator", 0) != 0) {
             std::fprintf(stderr,
                          "usage: tb_extract [--seed S] [--random N] [--trace-windows N] --wait-bound CYCLES "
-                         "--cycles RESULT VOID [--pick registered|same-cycle] [--fault input|route|drop]\n");
+                         "--cycles RESULT VOID [--pick registered|same-cycle] [--fault input|route|drop] "
+                         "[--coverage-file FILE]\n");
             return 2;
         }
     }
     Bench bench(options);
-    return bench.run();
+    const int status = bench.run();
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write(options.coverage_file.c_str());
+#endif
+    return status;
 }
