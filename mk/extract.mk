@@ -47,7 +47,3 @@ est-extract-ooc: $(EXT_RTL) $(EXT_ROM)
 	  -l $(EXT_OOC)/nextpnr.log
 
 RELEASE += est-extract-ooc
-
-# The unit testbench's bound is the specification's wait for 32 chains
-# offered together: 32 x (166 + 27) cycles.
-XT_WAIT_BOUND := 6176
