@@ -1,0 +1,43 @@
+# Top-level runs with the shared extraction unit
+
+The top-level testbench was built at ea36477, with the shared RLS pipeline for
+groups 0 to 6 and the shared extraction unit, and run for every CI case of
+`mk/tb.mk` and for the full-length release run. The RTL is the same through
+93db446.
+
+```
+make tb-build TB_JOBS=2
+make test-<case> for the 19 cases of TB_CASES, two at a time
+make test-tb_xcheck test-tb_plant
+make tb-full
+```
+
+## Result
+
+All 19 cases pass, and so do `tb_xcheck` (Icarus four-state run) and `tb_plant`
+(every planted expectation caught). The three cases that were listed as known
+failures because the extraction was missing now pass their bit-exact estimate
+check, and they are off the list.
+
+| Case | Records equal to the model | Worst latency |
+|---|---|---|
+| `tb_large_lag` | 96 of 96 | 377.5 us |
+| `tb_cfg_every_window` | 160 of 160 | 407.4 us |
+| `tb_cfg_double_commit` | 128 of 128 | 392.4 us |
+| `tb_smoke` | 96 of 96 | 356.5 us |
+| `tb_full` (four DDDSU periods) | 1,536 of 1,536 | 429.6 us |
+
+```
+tb: 5355 correction frames, 1536 fresh, worst latency 429.6 us, peak backlog 124.7 us
+PASS est_model                1536
+PASS cor_latency              1536
+```
+
+An earlier build at 5dd8dd8, before the last timing changes of the unit,
+passed the same 19 cases with the same record counts.
+
+## Not run
+
+Line coverage (`make tb-coverage`) was not rerun. The whole image was not
+synthesized, placed or routed with the unit, so its share of the image's LUT
+sites and its timing inside the image are not known.
