@@ -66,20 +66,15 @@ Met:
 
 ## Known issues
 
-- **The image does not fit the device.** Packing asks for more LUT sites than
-  the device's 83,640: 146,259 with the first estimator and groups (175%,
-  0695107, `runs/synth-units.md`), and 108,748 (130%) at 88870fa with the
-  area-lean groups and estimator (`runs/impl-first.md`). The eight estimators
-  are the cause: each
-  takes 10,021 LUT sites out of context after the area work, against the
-  plan's 2,700 (`runs/rls-lean.md`), and the remaining cost is in operand
-  multiplexers, three shifters, the single-cycle roundings the 28-cycle
-  recursion forces, and the carry chains. Two attempts (the first build and
-  the area work) have missed the budget; the next needs a new multiplier lane
-  plan or the DSP slices' ALU54B adders. So the image has not been placed or
-  routed, no clock has been timed on the whole device, no crossing has been
-  checked on the routed image, no bitstream exists and no placement picture
-  of the image exists. The CI test `fit-top` fails for this reason.
+- **The image packs but has not been placed.** With groups 0 to 6 on the
+  shared RLS pipeline and one shared extraction unit, packing takes 80,929 of
+  the device's 83,640 LUT sites (96.8%), 57,384 flip-flops, 156 EBRs against
+  the plan's 155, and 106 multipliers (`runs/extract-tb.md`). Earlier builds
+  asked for 146,259 (175%, 0695107, `runs/synth-units.md`) and 108,748 (130%,
+  88870fa, `runs/impl-first.md`). The image has not been placed or routed, so
+  no clock has been timed on the whole device, no crossing has been checked on
+  the routed image, no bitstream exists and no placement picture of the image
+  exists.
 - **The estimator misses its timing target.** It reaches 100.1 MHz (seed 1)
   and 101.3 MHz (seed 2) out of context against 123 MHz
   (`runs/rls-lean.md`); the first build reached 105.8 MHz

@@ -36,8 +36,25 @@ PASS cor_latency              1536
 An earlier build at 5dd8dd8, before the last timing changes of the unit,
 passed the same 19 cases with the same record counts.
 
+## Whole image
+
+`make test-synth-top test-pack-top test-fit-top` ran at 0919966, with groups 0
+to 6 on the shared pipeline and the shared extraction unit. Synthesis took
+662 s and all three tests pass, so `fit-top` is off the known failures.
+
+```
+LUT4                                    54652
+carry cells (CCU2C)                      8900
+flip-flops (TRELLIS_FF)                 57384
+distributed RAM (TRELLIS_DPR16X4)         638
+EBR (DP16KD, PDPW16KD)                    156
+multipliers (MULT18X18D)                  106
+Info: 	        TRELLIS_COMB:   80929/  83640    96%
+```
+
+The 156 EBRs are one more than the plan's 155, the device has 208.
+
 ## Not run
 
 Line coverage (`make tb-coverage`) was not rerun. The whole image was not
-synthesized, placed or routed with the unit, so its share of the image's LUT
-sites and its timing inside the image are not known.
+placed or routed, so the unit's timing inside the image is not known.
