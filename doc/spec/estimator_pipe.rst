@@ -73,16 +73,17 @@ cycle.
    * - 17, 18
      - Gain products, gain rounding
    * - 19
-     - ``k`` and ``e`` loaded into the P update and tap step multipliers
+     - ``k`` loaded into the P update multipliers, ``e`` registered
    * - 20, 21
-     - Products, ``w`` and the tap steps
+     - P update products and ``w``
    * - 21 to 23
      - Shifter amounts, then the two shifter stages
    * - 24 to 26
      - Source word and subtraction, forgetting, limits. ``M`` is complete in
        cycle 27.
-   * - 24, 25
-     - New taps, lag move and clears. The taps are complete in cycle 26.
+   * - 20 to 26
+     - Tap step products and sums, shifts, new taps, lag move and clears.
+       The taps are complete in cycle 27.
    * - 23 to 27
      - Spectrum products, pair sums, forgetting and sums. ``W`` and ``C`` are
        complete in cycle 28.
@@ -90,9 +91,11 @@ cycle.
 The P words written in cycle 26 are rounded for the chain's next slot in cycle
 27, which is that slot's cycle -1, and wait a cycle in cycle 0. The words must
 be complete in cycle 27 because the wrapper reads ``p00`` and ``p11`` in phase
-6, so the recursion has no cycle to spare. The gain vector's fan-out to 30
-multipliers gets a cycle of its own (cycle 19) because the reciprocal's
-leading one and mantissa share cycle 11.
+6, so the recursion has no cycle to spare. The gain vector reaches its 18 P
+update multipliers in a cycle of its own (cycle 19), which the reciprocal pays
+for by finding the leading one and the mantissa in one cycle. The tap steps
+are off the recursion and take ``k`` and ``e`` a cycle later still, after
+``e`` has been registered.
 
 Multipliers
 -----------
@@ -101,9 +104,9 @@ Every product has its own MULT18X18D, 92 in all: 30 for P·v, 6 for the
 quadratic form, 2 for the Newton step, 6 for the gain vector, 12 for the
 a-priori error, 18 for the P update, 12 for the tap steps and 6 for the
 reference spectrum. ``jc_rls_pipe_mul`` registers both operands inside the
-MULT18X18D, so the route into the multiplier is the only delay of the cycle in
-which the operands are formed or loaded, and the product leaves the multiplier
-at the start of the next cycle. Synthesis does not pack fabric registers into
+MULT18X18D, so the cycle in which an operand is formed ends at the
+multiplier's input, and the product leaves the multiplier 3.05 ns into the
+next cycle. Synthesis does not pack fabric registers into
 the multiplier, so the module instantiates the cell, and its simulation twin is
 the plain product of the operands of the last edge. ``sim/ecp5/MULT18X18D.sv``
 models the cell for the four-state runs and stops on any setting it does not
@@ -138,7 +141,7 @@ State storage
      - 324
      - Nine block RAMs in 36-bit mode, 32 entries used, then two flip-flop
        stages to cycle 24
-   * - Taps, from cycle 28 to 14 and 14 to 24
+   * - Taps, from cycle 28 to 14 and 14 to 25
      - 192
      - Two LUT RAM delay lines of 16 entries (96 TRELLIS_DPR16X4)
    * - ``W``, ``C``, from cycle 28 back to cycle 26
@@ -200,5 +203,37 @@ Tests
        with its model against the plain product, then the wrong edge's
        operands, which must fail
 
+Resources and timing
+--------------------
+
 ``make est-pipe-ooc`` synthesizes the pipeline alone and places and routes it
-out of context at 123 MHz (release runs). Its record is ``runs/rls-pipe.md``.
+out of context at 123 MHz (release runs). Run 6 of ``runs/rls-pipe.md``
+(commit ddf601b) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 6
+     - Seven ``jc_rls_core`` (their share of ``runs/rls-lean.md`` run 9)
+   * - LUT sites (TRELLIS_COMB)
+     - 18,886
+     - about 61,000
+   * - Flip-flops
+     - 18,083
+     - about 40,900
+   * - MULT18X18D
+     - 92
+     - 98
+   * - DP16KD
+     - 14
+     - 7
+   * - TRELLIS_DPR16X4
+     - 96
+     - 
+   * - Max frequency, seeds 1 and 2
+     - 124.70 MHz, 129.03 MHz
+     - 100.12 MHz, 101.26 MHz
+
+Both seeds stop on the rounding of ``π18`` into the quadratic-form
+multipliers. The fifteen shifters are about 39% of the LUT sites.
