@@ -347,7 +347,7 @@ module jc_rls
   // offered to the shared unit round after round until the unit takes it.
   // The offer is the ring's output itself, so a shared core's groups offer
   // on the same wires. The unit picks a cycle ahead and takes the request in
-  // the cycle after, so req_valid is raised in phase 6 and phase 0, and the
+  // the cycle after, so ext_req_valid is raised in phases 6 and 0, and the
   // request can only be taken in phase 0. One request at most is in the
   // unit, so results come back in order.
   logic [3:0] ext_pending;       // updated, not taken yet

@@ -70,9 +70,9 @@ Met:
 ## Known issues
 
 - **The image has not been placed or routed.** With groups 0 to 6 on the
-  shared RLS pipeline and one shared extraction unit, packing takes 80,929 of
-  the device's 83,640 LUT sites (96.8%), 57,384 flip-flops, 156 EBRs against
-  the plan's 155, and 106 multipliers at 0919966 (`runs/extract-tb.md`).
+  shared RLS pipeline and one shared extraction unit, packing takes 80,873 of
+  the device's 83,640 LUT sites (96.7%), 57,434 flip-flops, 156 EBRs against
+  the plan's 155, and 106 multipliers at 1b4fefd (`runs/extract-tb.md`).
   Before the extraction read the taps and reference spectrum, synthesis
   removed their logic and packing asked for 59,615 LUT sites (71.3%) at
   3b05a2b (`runs/rls-pipe.md`); eight estimator cores asked for 108,748

@@ -34,25 +34,33 @@ PASS cor_latency              1536
 ```
 
 An earlier build at 5dd8dd8, before the last timing changes of the unit,
-passed the same 19 cases with the same record counts.
+passed the same 19 cases with the same record counts, and so did a build at
+1b4fefd, after the shared pipeline's final schedule was merged.
 
 ## Whole image
 
-`make test-synth-top test-pack-top test-fit-top` ran at 0919966, with groups 0
-to 6 on the shared pipeline and the shared extraction unit. Synthesis took
-662 s and all three tests pass, so `fit-top` is off the known failures.
+`make test-synth-top test-pack-top test-fit-top` ran at 0919966 and again at
+1b4fefd, with groups 0 to 6 on the shared pipeline and the shared extraction
+unit. All three tests pass both times, so `fit-top` is off the known failures.
+The figures below are from 1b4fefd (synthesis 712 s). At 0919966 packing took
+80,929 LUT sites.
 
 ```
-LUT4                                    54652
-carry cells (CCU2C)                      8900
-flip-flops (TRELLIS_FF)                 57384
+LUT4                                    54566
+carry cells (CCU2C)                      8910
+flip-flops (TRELLIS_FF)                 57434
 distributed RAM (TRELLIS_DPR16X4)         638
 EBR (DP16KD, PDPW16KD)                    156
 multipliers (MULT18X18D)                  106
-Info: 	        TRELLIS_COMB:   80929/  83640    96%
+Info: 	        TRELLIS_COMB:   80873/  83640    96%
 ```
 
-The 156 EBRs are one more than the plan's 155, the device has 208.
+The 156 EBRs are one more than the plan's 155, the device has 208. Without
+the extraction, synthesis removed the taps' and reference spectrum's logic of
+the RLS datapaths, and the image took 59,615 LUT sites at 3b05a2b (run record
+of the shared pipeline). Most of the 21,258 more are that logic. The unit
+itself took 2,423 LUT4 and 389 CCU2C when synthesized with two request
+sources (`runs/extract-ooc.md`).
 
 ## Not run
 
