@@ -46,6 +46,40 @@ test-est-extract: $(XT_BIN)
 	  grep -q "^ERROR .*result strobe to requester 6" $(XT_BUILD)/fault_route.log && \
 	  echo "planted routing fault reported: $$(tail -n 1 $(XT_BUILD)/fault_route.log)"'
 
+# THE UNIT AS SYNTHESIS READS IT
+# Yosys elaborates the unit (read_slang, proc), and both benches run on that
+# netlist: the bench above, and a four-state Icarus run on vectors from the
+# model with unknown request data outside the acknowledged cycle, checking
+# that no acknowledgement or strobe is unknown after reset. A vector with
+# one expected value changed must fail.
+XT_ELAB     := $(XT_BUILD)/elab
+XT_ELAB_V   := $(XT_ELAB)/jc_extract.v
+XT_ELAB_BIN := $(XT_ELAB)/obj/Vjc_extract
+
+$(XT_ELAB_V): $(XT_RTL) $(XT_ROM)
+	@mkdir -p $(XT_ELAB)
+	TMPDIR=/tmp yosys -q -l $(XT_ELAB)/yosys.log -p "read_slang $(XT_RTL) --top jc_extract \
+	  -G ROM_FILE=\"$(XT_ROM)\"; proc; opt_clean; write_verilog -noattr $@"
+
+$(XT_ELAB_BIN): $(XT_ELAB_V) $(XT_TB) $(XT_HDR) $(XT_LIB)
+	verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint --x-assign unique --x-initial unique \
+	  --top-module jc_extract -Mdir $(XT_ELAB)/obj \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath sim/est)" -LDFLAGS "$(abspath $(XT_LIB))" \
+	  $(abspath $(XT_ELAB_V)) $(abspath $(XT_TB)) -o Vjc_extract > $(XT_ELAB)/build.log 2>&1 || { tail -30 $(XT_ELAB)/build.log; exit 1; }
+
+TESTS += est-extract-elab
+test-est-extract-elab: $(XT_ELAB_BIN) $(XT_BIN)
+	@scripts/run_test est-extract-elab 400 sh -c 'bench=0; \
+	  $(XT_ELAB_BIN) $(XT_RUN) $(XT_LIMITS) > $(XT_ELAB)/bench.log || bench=1; \
+	  grep -E "^  (edge|random|trace) |^(PASSED|FAILED)" $(XT_ELAB)/bench.log; \
+	  $(XT_BIN) --vectors $(XT_ELAB)/vectors.txt 400 && \
+	  iverilog -g2012 -o $(XT_ELAB)/x.vvp $(XT_ELAB_V) sim/est/tb_extract_x.sv || exit 1; \
+	  vvp -n $(XT_ELAB)/x.vvp +vectors=$(XT_ELAB)/vectors.txt > $(XT_ELAB)/x.log; \
+	  grep -E "^(ERROR|PASS|FAIL)" $(XT_ELAB)/x.log | tail -n 5; \
+	  vvp -n $(XT_ELAB)/x.vvp +vectors=$(XT_ELAB)/vectors.txt +fault=5 > $(XT_ELAB)/x_fault.log; \
+	  grep -q "^FAIL" $(XT_ELAB)/x_fault.log && echo "planted vector fault reported" || exit 1; \
+	  grep -q "^PASS" $(XT_ELAB)/x.log && test $$bench -eq 0'
+
 # LINE COVERAGE
 # The CI run's stimulus on a build with line coverage, summarized per file.
 XT_COV := $(XT_BUILD)/coverage

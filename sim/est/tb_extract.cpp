@@ -35,6 +35,8 @@ struct Options {
     int64_t void_cycles = 0;       // the same for a void result
     bool registered_pick = true;   // pick made a cycle before the acknowledgement
     std::string coverage_file = "coverage.dat";
+    std::string vector_file;       // write vectors for the four-state run instead
+    int vector_count = 0;
     Fault fault = FAULT_NONE;
 };
 
@@ -72,6 +74,7 @@ public:
     explicit Bench(const Options& options) : options_(options), random_(options.seed * 977 + 3) {}
 
     int run();
+    int write_vectors();
 
 private:
     void build_cases();
@@ -569,6 +572,38 @@ void Bench::run_phase(Phase phase, size_t count)
         step();
 }
 
+// Half the vectors spread over the edge and traced states, half over the
+// random ones, each line the request and the model's result.
+int Bench::write_vectors()
+{
+    build_cases();
+    FILE* file = std::fopen(options_.vector_file.c_str(), "w");
+    if (!file) {
+        std::perror(options_.vector_file.c_str());
+        return 1;
+    }
+    std::vector<const Case*> fixed, random;
+    for (const Case& c : cases_)
+        (c.source == RANDOM ? random : fixed).push_back(&c);
+    const int half = options_.vector_count / 2;
+    std::vector<const Case*> chosen;
+    for (int i = 0; i < half; i++) {
+        chosen.push_back(fixed[fixed.size() * size_t(i) / size_t(half)]);
+        chosen.push_back(random[random.size() * size_t(i) / size_t(half)]);
+    }
+    for (const Case* c : chosen) {
+        const RlsState& s = c->state;
+        for (int i = 0; i < 3; i++)
+            std::fprintf(file, "%" PRId64 " %" PRId64 " ", s.tap_re[i], s.tap_im[i]);
+        std::fprintf(file, "%" PRId64 " %" PRId64 " %" PRId64 " %d %d %d %d %d %d\n", s.power, s.lag_one_re,
+                     s.lag_one_im, c->lag, c->expect.valid, c->expect.gain, c->expect.phase, c->expect.delay,
+                     c->expect.fraction);
+    }
+    std::fclose(file);
+    std::printf("%zu vectors written to %s\n", chosen.size(), options_.vector_file.c_str());
+    return errors_ ? 1 : 0;
+}
+
 int Bench::run()
 {
     build_cases();
@@ -710,6 +745,9 @@ int main(int argc, char** argv)
         else if (arg == "--cycles") {
             options.result_cycles = std::atoll(value());
             options.void_cycles = std::atoll(value());
+        } else if (arg == "--vectors") {
+            options.vector_file = value();
+            options.vector_count = std::atoi(value());
         } else if (arg == "--coverage-file") {
             options.coverage_file = value();
         } else if (arg == "--pick") {
@@ -731,11 +769,13 @@ int main(int argc, char** argv)
             std::fprintf(stderr,
                          "usage: tb_extract [--seed S] [--random N] [--trace-windows N] --wait-bound CYCLES "
                          "--cycles RESULT VOID [--pick registered|same-cycle] [--fault input|route|drop] "
-                         "[--coverage-file FILE]\n");
+                         "[--coverage-file FILE] [--vectors FILE COUNT]\n");
             return 2;
         }
     }
     Bench bench(options);
+    if (!options.vector_file.empty())
+        return bench.write_vectors();
     const int status = bench.run();
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write(options.coverage_file.c_str());
