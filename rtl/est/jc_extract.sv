@@ -329,9 +329,12 @@ module jc_extract
 
   assign tap_mid = (state == E_TAP0) ? tap[2] : tap[3];
 
+  // round(t1, 4) as half of bits 31:3 plus bit 3. The carry is a
+  // concatenation, because Yosys' reading of a size cast of a bit of a
+  // signed word sign-extends it.
   always_comb begin
     mul_start     = 1'b0;
-    mul_load      = 32'(tap_mid >>> 1) + 32'(tap_mid[0]);
+    mul_load      = 32'(tap_mid >>> 1) + $signed({31'b0, tap_mid[0]});
     mul_load_bits = GAIN_K14;
     if (state == E_SCALE && !power_big) begin
       mul_start = 1'b1;
