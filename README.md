@@ -70,18 +70,15 @@ Met:
 ## Known issues
 
 - **The image has not been placed or routed.** With groups 0 to 6 on the
-  shared RLS pipeline, packing asks for 59,615 LUT sites (71.3%), 42,400
-  flip-flops (50.7%), 151 DP16KD and 76 MULT18X18D at 3b05a2b
-  (`runs/rls-pipe.md`), against 108,748 LUT sites (130%) with eight estimator
-  cores at 88870fa (`runs/impl-first.md`). Until the extraction reads the
-  pipeline's taps and reference spectrum, synthesis removes their logic (about
-  5,500 LUT sites, 30 multipliers and 4 block RAMs), so the figures will grow
-  by that much. In the synthesized netlist the wrappers' slot kind and shift
-  bits come out undefined (group 7's at 3b05a2b, all of them at ca628cf,
-  where synthesis then drops the pipeline's P update), for a reason not yet
-  found (`runs/rls-pipe.md`). No clock has been timed on the whole device, no crossing has
-  been checked on the routed image, no bitstream exists and no placement
-  picture of the image exists.
+  shared RLS pipeline and one shared extraction unit, packing takes 80,873 of
+  the device's 83,640 LUT sites (96.7%), 57,434 flip-flops, 156 EBRs against
+  the plan's 155, and 106 multipliers at 1b4fefd (`runs/extract-tb.md`).
+  Before the extraction read the taps and reference spectrum, synthesis
+  removed their logic and packing asked for 59,615 LUT sites (71.3%) at
+  3b05a2b (`runs/rls-pipe.md`); eight estimator cores asked for 108,748
+  (130%) at 88870fa (`runs/impl-first.md`). No clock has been timed on the
+  whole device, no crossing has been checked on the routed image, no
+  bitstream exists and no placement picture of the image exists.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
   against 123 MHz (`runs/rls-lean.md`); the first build reached 105.8 MHz
@@ -89,12 +86,12 @@ Met:
   margin the full device needs. Groups 0 to 6 use the shared RLS pipeline,
   which meets 123 MHz out of context on seeds 1 and 2 (124.70 and
   129.03 MHz, `runs/rls-pipe.md`).
-- **The estimator's extraction is not built.** Gain, phase and delay
-  estimates and corrections stay at their reset values, and the lag never
-  moves by the fitted delay. The testbench cases `tb_large_lag`,
-  `tb_cfg_every_window` and `tb_cfg_double_commit` fail on their bit-exact
-  estimate check for this reason. Their other checks (skip count, lag,
-  configuration consistency, double commit) pass.
+- **The shared extraction unit adds to the correction latency.** One unit
+  serves all eight groups, at most 166 cycles a chain. When all eight groups
+  finish a window together, the last of their 32 results comes up to 6,176
+  cycles (67.0 us) after the last update (`doc/spec/estimator.rst`). The
+  latency budget's extraction line (92 cycles a chain, 3.99 us for four
+  chains) predates the shared unit and has not been redone.
 - **The area-lean estimator's carry chains are simulated as plain sums** in
   the Verilator testbenches, because simulating the carry cells made the
   build run for over 30 minutes. The chains themselves are checked only by
