@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, working concrete cases through it. A second reading
-of the plan against the requirements found four more cases (rows S1 to S4). Each
-row gives the failing case, its severity, the fix and the test or run that
+of the plan against the requirements found four more cases (rows S1 to S4). The
+change to one shared RLS pipeline and one shared extraction unit was worked
+through the same way before it was built (rows E1 to E4). Each row gives the failing case, its severity, the fix and the test or run that
 covers it. The status column says whether that test exists and what it last
 showed.
 
@@ -182,3 +183,53 @@ showed.
      - Closed-loop model test ``model-tracker_closed_loop``
      - settles within 0.006 dB and 0.08 degree of the target; with the
        reference taken before the corrector it ends 1.5 dB off
+   * - E1
+     - One pipeline that takes a slot every cycle for all eight groups gives
+       each group a slot every 8 cycles. An event then takes 2,048 x 8
+       cycles, 177.8 µs, against events 150 µs apart, so a burst of 12 events
+       leaves the last one about 306 µs behind and its corrections miss
+       0.5 ms.
+     - high
+     - The pipeline serves groups 0 to 6, so each keeps its slot every 7
+       cycles and its 155.6 µs event. Group 7 keeps its own fourteen-multiplier
+       core, 106 multipliers in all.
+     - Differential testbench ``est-pipe-diff`` (pipeline against seven
+       cores); full-length run ``make tb-full``
+     - ``est-pipe-diff`` passes, 3,999,887 P and 1,999,943 tap and spectrum
+       comparisons (``runs/pipe-diff.md``). ``tb-full`` worst latency 429.6 µs
+       (``runs/extract-tb.md``)
+   * - E2
+     - The pipeline finds the group in phase 6 from group 0's phase. If two
+       wrappers counted the same phase, for example after one was reset alone,
+       the pipeline would take one group's slot in place of another's and
+       update a chain with another chain's samples, with no error seen.
+     - high
+     - Each wrapper's phase counter starts at (7 - g) mod 7 from the shared
+       estimator reset, and nothing resets one wrapper alone. Each group's
+       inputs are registered in its own phase 6 and cleared otherwise.
+     - Top-level testbench case ``tb_reset_est`` (a 20 µs estimator reset
+       in mid traffic, then the records and corrections of the following
+       events against the model)
+     - passes with the other 18 CI cases (``runs/extract-tb.md``)
+   * - E3
+     - All eight groups can end their updates within a few cycles of each
+       other, for example behind a burst. With one shared extraction unit the
+       last chain then waits for 31 others.
+     - medium
+     - The wait is bounded at 32 x (166 + 27) = 6,176 cycles, 67.0 µs, and
+       counted in the latency budget.
+     - Extraction testbench ``est-extract`` with every requester at once;
+       ``make tb-full``
+     - worst wait measured 5,399 cycles; ``tb-full`` worst latency 429.6 µs
+   * - E4
+     - A setting written over SPI while updates are in flight is used by a
+       standalone core from the next cycle of each step, but by the pipeline
+       in other cycles, so group 7 and groups 0 to 6 would part for good after
+       one write.
+     - medium
+     - Each group takes the estimator settings when it accepts a job and
+       holds them to its next job. The pipeline carries each slot's settings
+       with it.
+     - ``est-pipe-diff`` run with settings changed between jobs; the first
+       version of the testbench showed the case (``runs/pipe-diff.md``)
+     - case shown; the fix is not merged yet
