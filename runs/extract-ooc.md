@@ -17,8 +17,11 @@ make est-extract-ooc EXT_OOC_SEED=<n>
 
 ## Result
 
-All four seeds meet 123 MHz at 2d5c108. nextpnr exits with an error when the
-clock fails, so the target fails the make run.
+All four seeds meet 123 MHz at 2d5c108. At 0cb142e, which fixes a rounding
+that Yosys read differently from the simulators, seeds 1 and 3 were run again
+and meet it too (131.27 and 131.08 MHz, 4,565 COMB cells); seeds 2 and 4 were
+not rerun. nextpnr exits with an error when the clock fails, so the target
+fails the make run.
 
 | Seed | Achieved | TRELLIS_COMB | FF | EBR (DP16KD) | MULT18X18D |
 |---|---|---|---|---|---|
@@ -55,6 +58,7 @@ on the commits named, with the same command.
 | 76db4f7 | Controls take E_SCALE's values while idle | 4,628 | 1,212 | 129.85 MHz | 126.69 (2), 124.35 (3), 124.52 (4) |
 | d79df2b | ROM output register | 4,598 | 1,248 | 135.72 MHz | 131.10 (2), 123.46 (3), 130.82 (4) |
 | 2d5c108 | Request copy loads in every idle cycle | 4,566 | 1,248 | 131.23 MHz | 131.70 (2), 130.34 (3), 133.07 (4) |
+| 0cb142e | Rounding carry of t1 as a concatenation (netlist fault, see `runs/extract-tb.md`) | 4,565 | 1,248 | 131.27 MHz | 131.08 (3) |
 
 The first engine was limited by the step count decoded into the shift amount
 and the micro-rotation direction, in front of the shifters and the x adder.

@@ -34,8 +34,9 @@ PASS cor_latency              1536
 ```
 
 An earlier build at 5dd8dd8, before the last timing changes of the unit,
-passed the same 19 cases with the same record counts, and so did a build at
-1b4fefd, after the shared pipeline's final schedule was merged.
+passed the same 19 cases with the same record counts, and so did builds at
+1b4fefd, after the shared pipeline's final schedule was merged, and at
+0cb142e, after the netlist fix below.
 
 ## Whole image
 
@@ -61,6 +62,27 @@ the RLS datapaths, and the image took 59,615 LUT sites at 3b05a2b (run record
 of the shared pipeline). Most of the 21,258 more are that logic. The unit
 itself took 2,423 LUT4 and 389 CCU2C when synthesized with two request
 sources (`runs/extract-ooc.md`).
+
+## Elaborated netlist
+
+The unit testbench's `est-extract-elab` runs the unit as Yosys elaborates it
+(read_slang, proc). At b862881 it failed: 94 of 1,036 edge cases and 249 of
+3,280 random cases, all traced states passing, while every Verilator run of
+the RTL passed.
+
+```
+  edge       1036 checked,     94 failed
+  random     3280 checked,    249 failed
+  trace       336 checked,      0 failed
+```
+
+The scaled middle tap `scaleK(t1)` was off by about 3 for odd negative words.
+The rounding `32'(tap_mid >>> 1) + 32'(tap_mid[0])` was elaborated with
+bit 3 sign-extended, so one was subtracted instead of added, and the
+synthesized image carried the same fault. At 0cb142e the carry is a
+concatenation, and the test passes (1,292 edge, 20,000 random and 336 traced
+cases, 400 four-state vectors). No other size cast of a bit or part of a
+signed word is left in the unit.
 
 ## Not run
 
