@@ -72,13 +72,17 @@ Met:
 - **The image has not been placed or routed.** With groups 0 to 6 on the
   shared RLS pipeline and one shared extraction unit, packing takes 80,873 of
   the device's 83,640 LUT sites (96.7%), 57,434 flip-flops, 156 EBRs against
-  the plan's 155, and 106 multipliers at 1b4fefd (`runs/extract-tb.md`).
-  Before the extraction read the taps and reference spectrum, synthesis
-  removed their logic and packing asked for 59,615 LUT sites (71.3%) at
-  3b05a2b (`runs/rls-pipe.md`); eight estimator cores asked for 108,748
-  (130%) at 88870fa (`runs/impl-first.md`). No clock has been timed on the
-  whole device, no crossing has been checked on the routed image, no
-  bitstream exists and no placement picture of the image exists.
+  the plan's 155, and 106 multipliers at 1b4fefd (`runs/extract-tb.md`), so
+  `fit-top` passes. This figure is not valid: in the synthesized netlist the
+  wrappers' slot kind and shift bits come out undefined (group 7's at
+  3b05a2b, all of them at ca628cf, where synthesis then drops the pipeline's
+  P update), for a reason not yet found (`runs/rls-pipe.md`), so the image
+  with all its logic needs more. Before the extraction read the taps and
+  reference spectrum, packing asked for 59,615 LUT sites (71.3%) at 3b05a2b,
+  and eight estimator cores asked for 108,748 (130%) at 88870fa
+  (`runs/impl-first.md`). No clock has been timed on the whole device, no
+  crossing has been checked on the routed image, no bitstream exists and no
+  placement picture of the image exists.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
   against 123 MHz (`runs/rls-lean.md`); the first build reached 105.8 MHz

@@ -56,7 +56,12 @@ multipliers (MULT18X18D)                  106
 Info: 	        TRELLIS_COMB:   80873/  83640    96%
 ```
 
-The 156 EBRs are one more than the plan's 155, the device has 208. Without
+The 156 EBRs are one more than the plan's 155, the device has 208. These
+figures are not valid as a measure of the image: the shared pipeline's run
+record finds the wrappers' slot kind and shift bits undefined in the
+synthesized netlist and the pipeline's P update dropped at ca628cf, which is
+in this build. The `fit-top` pass therefore does not show that the image
+fits. Without
 the extraction, synthesis removed the taps' and reference spectrum's logic of
 the RLS datapaths, and the image took 59,615 LUT sites at 3b05a2b (run record
 of the shared pipeline). Most of the 21,258 more are that logic. The unit
