@@ -78,15 +78,20 @@ of the same steps.
    * - RLS over the group's event
      - 156.25
      - 155.6
-   * - Extraction of four chains
+   * - Extraction of four chains (shared unit, one group alone)
      - 3.99
-     - 4
+     - 8.4
    * - Correction queue and frame
      - 0.87
      - 14
    * - Total
      - 390.69
-     - 399
+     - 403
+
+The model column was computed with the earlier per-group extraction of 92
+cycles a chain. The shared unit takes up to 8.4 µs for a group alone, and the
+top-level testbench's full-length run, which includes it, gave a worst latency
+of 429.6 µs (``runs/extract-tb.md``).
 
 The correction queue is short because the eight groups finish their jobs at
 different times. If all eight finished together, 32 corrections would take
@@ -284,8 +289,10 @@ Model settings
      - 2,048 × 7 + 64 cycles
      - A frozen slot takes its place in the interleave
    * - Extraction
-     - 92 cycles per chain
-     - Separate unit, overlaps the next job
+     - at most 166 cycles per chain
+     - One unit shared by the eight groups, 772 cycles (8.4 µs) for one
+       group alone and at most 6,176 cycles (67.0 µs) when all eight finish
+       together. The group waits for its results before its next job.
    * - Record collection and crossing to ``cor_clk``
      - 4 ``est_clk`` + 6 ``cor_clk`` cycles
      -
