@@ -39,9 +39,9 @@ showed.
      - Model test ``model-tracker_lags`` and the acceptance lags run;
        testbench case ``tb_large_lag``
      - model: 2, 3 and 21 skips at lags 0, 2 and 20, and a fit that reads
-       the other half instead comes out 0.35 dB low. Testbench: skip count
-       and lag equal the model, the estimate check fails because the
-       estimator's extraction is not built (``runs/tb-top.md``)
+       the other half instead comes out 0.35 dB low. Testbench: skip count,
+       lag and estimates equal the model in 96 of 96 records
+       (``runs/extract-tb.md``)
    * - 3
      - With captures only in downlink, 4,800 windows a second cannot be met if
        events are 208.33 µs apart, and queuing in the ASIC breaks 0.5 ms.
@@ -102,8 +102,8 @@ showed.
      - The configuration table has a shadow bank swapped at a window boundary
        by a commit. A history read freezes its chain's ring by handshake.
      - Testbench cases ``tb_cfg_every_window`` and ``tb_history_dump``
-     - history dump passes. Every fetched row is consistent (128 of 128), and
-       the estimate check fails because the extraction is not built
+     - history dump passes. Every fetched row is consistent, and 160 of 160
+       records equal the model (``runs/extract-tb.md``)
    * - 9
      - A Gray write pointer changing every 6.67 ns, bounded by one ``est_clk``
        period (10.85 ns), can be read as a word never written.
@@ -172,7 +172,8 @@ showed.
      - Control unit testbench (``sim-ctl``), Murphi model of the commit
        (``make ctl-model``), testbench case ``tb_cfg_double_commit``
      - the second commit keeps the earlier rows in all three. The testbench
-       case's estimate check fails because the extraction is not built
+       case gives 128 of 128 records equal to the model
+       (``runs/extract-tb.md``)
    * - S4
      - The plan says only that the ASIC captures "baseband". If the reference
        is taken before the ASIC's corrector, the loop settles halfway, with
