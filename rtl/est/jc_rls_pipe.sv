@@ -9,8 +9,8 @@ module jc_rls_pipe
   input  slot_t     [6:0]          slot,
   input  csample_t  [6:0][2:0]     u,
   input  csample_t  [6:0]          y,
-  input  logic [4:0]               lambda_shift,
-  input  logic signed [5:0]        p_bound_log2,
+  input  logic [6:0][4:0]          lambda_shift,  // per group
+  input  logic signed [6:0][5:0]   p_bound_log2,  // per group
   output pstate_t   [6:0]          tail_p,
   output taps_t     [6:0]          tail_taps,
   output spectrum_t [6:0]          tail_spectrum
@@ -38,36 +38,18 @@ module jc_rls_pipe
     return operand_t'(v);
   endfunction
 
-  // SETTINGS
-  // Local copies keep the quasi-static settings off long routes. A change
-  // reaches the datapath a cycle later than the ports.
-  logic [4:0]        lambda_q;
-  logic signed [5:0] bound_log2_q;
-  logic signed [34:0] gamma_base;
-
-  always_ff @(posedge clk) begin
-    lambda_q     <= lambda_shift;
-    bound_log2_q <= p_bound_log2;
-    case (lambda_shift)
-      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
-                gamma_base <= 35'sd131072 - 35'sd128;
-      5'd11:    gamma_base <= 35'sd131072 - 35'sd64;
-      5'd12:    gamma_base <= 35'sd131072 - 35'sd32;
-      5'd13:    gamma_base <= 35'sd131072 - 35'sd16;
-      5'd14:    gamma_base <= 35'sd131072 - 35'sd8;
-      5'd15:    gamma_base <= 35'sd131072 - 35'sd4;
-      default:  gamma_base <= 35'sd131072 - 35'sd2;
-    endcase
-  end
-
   // SLOT INTAKE
   // Group g is in phase 6 when phase0 is (6 + g) mod 7. Each group's inputs
   // are registered in its phase 6 and cleared otherwise, so that cycle 0
-  // ORs the seven registers instead of decoding a select.
+  // ORs the seven registers instead of decoding a select. The group's
+  // settings are taken with its slot and travel with it, so every step of
+  // an update uses the settings of its own group.
   typedef struct packed {
-    slot_t          slot;
-    csample_t [2:0] u;
-    csample_t       y;
+    slot_t             slot;
+    csample_t [2:0]    u;
+    csample_t          y;
+    logic [4:0]        lambda;
+    logic signed [5:0] bound_log2;
   } intake_t;
 
   logic [2:0]     taking;
@@ -76,13 +58,14 @@ module jc_rls_pipe
   slot_t          slot_c0;
   csample_t [2:0] u_c0;
   csample_t       y_c0;
+  logic [4:0]     lambda_c0;
 
   assign taking = (phase0 == 3'd6) ? 3'd0 : phase0 + 3'd1;
 
   always_ff @(posedge clk)
     for (int g = 0; g < 7; g++)
       if (taking == 3'(g))
-        intake[g] <= '{slot: slot[g], u: u[g], y: y[g]};
+        intake[g] <= '{slot: slot[g], u: u[g], y: y[g], lambda: lambda_shift[g], bound_log2: p_bound_log2[g]};
       else
         intake[g] <= '0;
 
@@ -95,6 +78,7 @@ module jc_rls_pipe
   assign slot_c0 = intake_c0.slot;
   assign u_c0    = intake_c0.u;
   assign y_c0    = intake_c0.y;
+  assign lambda_c0 = intake_c0.lambda;
 
   // Negated samples, so that every sum of products is a plain sum. A 12-bit
   // sample negates into 13 bits without overflow.
@@ -129,17 +113,19 @@ module jc_rls_pipe
 
   // CONTROL
   slot_t      slot_c6;
+  logic [4:0] lambda_c6;
   logic       forget_c1, forget_c6;
   logic [5:0] diag_length_c0;   // largest diagonal of the old P
 
   // Forgetting stops when a diagonal of the old P reaches 2^bound.
   always_ff @(posedge clk) begin
     logic signed [9:0] bound;
-    bound = 10'(bound_log2_q) + 10'sd34 - 10'(slot_c0.exponent);
+    bound = 10'(intake_c0.bound_log2) + 10'sd34 - 10'(slot_c0.exponent);
     forget_c1 <= !(bound <= 0 || 10'(diag_length_c0) > bound);
   end
 
-  jc_rls_pipe_delay #(.W($bits(slot_t)), .D(6)) u_slot_c6 (.clk, .in(slot_c0), .out(slot_c6));
+  jc_rls_pipe_delay #(.W($bits(slot_t) + 5), .D(6)) u_slot_c6 (.clk, .in({slot_c0, lambda_c0}),
+                                                               .out({slot_c6, lambda_c6}));
   jc_rls_pipe_delay #(.W(1), .D(5)) u_forget_c6 (.clk, .in(forget_c1), .out(forget_c6));
 
   typedef struct packed {
@@ -148,6 +134,7 @@ module jc_rls_pipe
     logic              forget;
     logic signed [7:0] p_shift;   // P step, 2 n_pi + E - 20
     logic signed [7:0] t_shift;   // tap step, n_pi + E - 15
+    logic [4:0]        lambda;
   } late_t;
 
   late_t             late_c7, late_c20, late_c21, late_c22, late_c23, late_c24, late_c25;
@@ -164,6 +151,7 @@ module jc_rls_pipe
     late_c7.forget  <= forget_c6;
     late_c7.p_shift <= 8'(2 * int'(npi_c6) + int'(slot_c6.exponent) - 20);
     late_c7.t_shift <= 8'(int'(npi_c6) + int'(slot_c6.exponent) - 15);
+    late_c7.lambda  <= lambda_c6;
     align_raw_c7    <= 9'sd38 - 9'(npi_c6) - 9'(slot_c6.exponent);
   end
 
@@ -335,6 +323,8 @@ module jc_rls_pipe
   logic [5:0]         quad_down_c8, quad_down_c9, quad_down_c10;
   logic signed [34:0] quad_scaled;
   logic signed [34:0] gamma_c11;
+  logic [4:0]         lambda_c8, lambda_c9;
+  logic signed [34:0] gamma_base_c10;   // lambda at A = 17
 
   assign quad_scaled = quad_up_c10 ? 35'(quad_c10) <<< 1 : 35'(quad_c10 >>> quad_down_c10);
 
@@ -348,7 +338,19 @@ module jc_rls_pipe
     quad_down_c9  <= quad_down_c8;
     quad_up_c10   <= quad_up_c9;
     quad_down_c10 <= quad_down_c9;
-    gamma_c11     <= gamma_base + quad_scaled;
+    lambda_c8     <= late_c7.lambda;
+    lambda_c9     <= lambda_c8;
+    case (lambda_c9)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
+                gamma_base_c10 <= 35'sd131072 - 35'sd128;
+      5'd11:    gamma_base_c10 <= 35'sd131072 - 35'sd64;
+      5'd12:    gamma_base_c10 <= 35'sd131072 - 35'sd32;
+      5'd13:    gamma_base_c10 <= 35'sd131072 - 35'sd16;
+      5'd14:    gamma_base_c10 <= 35'sd131072 - 35'sd8;
+      5'd15:    gamma_base_c10 <= 35'sd131072 - 35'sd4;
+      default:  gamma_base_c10 <= 35'sd131072 - 35'sd2;
+    endcase
+    gamma_c11     <= gamma_base_c10 + quad_scaled;
   end
 
   // RECIPROCAL
@@ -699,7 +701,7 @@ module jc_rls_pipe
 
     (* keep *) always_ff @(posedge clk) begin
       forget_c25 <= runs(late_c24.kind) && late_c24.forget;
-      lambda_c25 <= lambda_q;
+      lambda_c25 <= late_c24.lambda;
       run        <= runs(late_c25.kind);
     end
 
@@ -855,7 +857,7 @@ module jc_rls_pipe
     (* keep *) always_ff @(posedge clk) begin
       forget_c26 <= runs(late_c25.kind) && late_c25.forget;
       run_c27    <= runs(late_c26.kind);
-      extra      <= (lambda_q < 5'd10) ? 3'd0 : (lambda_q > 5'd16) ? 3'd6 : 3'(lambda_q - 5'd10);
+      extra      <= (late_c25.lambda < 5'd10) ? 3'd0 : (late_c25.lambda > 5'd16) ? 3'd6 : 3'(late_c25.lambda - 5'd10);
     end
 
     assign high         = spec_old[s][43:12];

@@ -132,9 +132,39 @@ module jc_top
   logic        [GROUPS-1:0]         group_rec_valid;
   logic        [GROUPS-1:0]         group_rec_ready;
 
+  // SETTINGS PER GROUP
+  // A group takes the estimator settings when it accepts a job and keeps
+  // them until its next one, because the shared pipeline and group 7's core
+  // would apply a change in flight in different cycles. Until its first
+  // job a group follows est_cfg, so the boot round sees the settings too.
+  est_cfg_t    [GROUPS-1:0]         group_est_cfg;
+  logic        [GROUPS-1:0]         job_running;
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      group_est_cfg <= {GROUPS{EST_CFG_DEFAULT}};
+      job_running   <= '0;
+    end else
+      for (int g = 0; g < GROUPS; g++) begin
+        if (job_ready[g] || !job_running[g])
+          group_est_cfg[g] <= est_cfg;
+        if (job_valid[g] && job_ready[g])
+          job_running[g] <= 1'b1;
+        else if (job_ready[g])
+          job_running[g] <= 1'b0;
+      end
+
   // Groups 0 to 6 take turns on one pipelined RLS datapath, each a cycle
   // after the last, and group 7 keeps its own core.
   localparam int SHARED = 7;
+
+  logic [SHARED-1:0][4:0] pipe_lambda_shift;
+  logic signed [SHARED-1:0][5:0] pipe_p_bound_log2;
+
+  for (genvar g = 0; g < SHARED; g++) begin : g_pipe_settings
+    assign pipe_lambda_shift[g] = group_est_cfg[g].lambda_shift;
+    assign pipe_p_bound_log2[g] = group_est_cfg[g].p_bound_log2;
+  end
 
   logic                  [GROUPS-1:0][2:0] slot_phase;
   jc_rls_pkg::slot_t     [GROUPS-1:0]      core_slot;
@@ -185,7 +215,7 @@ module jc_top
       .rec         (group_rec[g]),
       .rec_valid   (group_rec_valid[g]),
       .rec_ready   (group_rec_ready[g]),
-      .cfg         (est_cfg),
+      .cfg         (group_est_cfg[g]),
       .stat        (est_stat[g]),
       .slot_phase         (slot_phase[g]),
       .core_slot          (core_slot[g]),
@@ -204,8 +234,8 @@ module jc_top
     .slot          (core_slot[SHARED-1:0]),
     .u             (core_u[SHARED-1:0]),
     .y             (core_y[SHARED-1:0]),
-    .lambda_shift  (est_cfg.lambda_shift),
-    .p_bound_log2  (est_cfg.p_bound_log2),
+    .lambda_shift  (pipe_lambda_shift),
+    .p_bound_log2  (pipe_p_bound_log2),
     .tail_p        (core_tail_p[SHARED-1:0]),
     .tail_taps     (core_tail_taps[SHARED-1:0]),
     .tail_spectrum (core_tail_spectrum[SHARED-1:0])

@@ -9,8 +9,8 @@ module jc_rls_pipe
   input  slot_t     [6:0]          slot,
   input  csample_t  [6:0][2:0]     u,
   input  csample_t  [6:0]          y,
-  input  logic [4:0]               lambda_shift,
-  input  logic signed [5:0]        p_bound_log2,
+  input  logic [6:0][4:0]          lambda_shift,
+  input  logic signed [6:0][5:0]   p_bound_log2,
   output pstate_t   [6:0]          tail_p,
   output taps_t     [6:0]          tail_taps,
   output spectrum_t [6:0]          tail_spectrum
@@ -27,8 +27,8 @@ module jc_rls_pipe
       .slot          (slot[g]),
       .u             (u[g]),
       .y             (y[g]),
-      .lambda_shift  (lambda_shift),
-      .p_bound_log2  (p_bound_log2),
+      .lambda_shift  (lambda_shift[g]),
+      .p_bound_log2  (p_bound_log2[g]),
       .tail_p        (tail_p[g]),
       .tail_taps     (tail_taps[g]),
       .tail_spectrum (tail_spectrum[g])

@@ -10,8 +10,8 @@ module tb_pipe_random
 
   int unsigned seed;
   int          cycles;
-  logic [4:0]  lambda_shift;
-  logic signed [5:0] p_bound_log2;
+  logic [6:0][4:0]        lambda_shift;    // per group
+  logic signed [6:0][5:0] p_bound_log2;
   bit          fault;
 
   initial begin
@@ -19,10 +19,12 @@ module tb_pipe_random
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 20000;
     fault = $test$plusargs("fault");
     void'($urandom(seed));
-    lambda_shift = 5'(10 + $urandom_range(0, 6));
-    p_bound_log2 = 6'($signed($urandom_range(0, 4)) - 2);
-    if ($test$plusargs("no_bound"))
-      p_bound_log2 = 6'sd2;
+    for (int g = 0; g < 7; g++) begin
+      lambda_shift[g] = 5'(10 + $urandom_range(0, 6));
+      p_bound_log2[g] = 6'($signed($urandom_range(0, 4)) - 2);
+      if ($test$plusargs("no_bound"))
+        p_bound_log2[g] = 6'sd2;
+    end
   end
 
   // PHASES
@@ -119,7 +121,8 @@ module tb_pipe_random
 
   for (genvar g = 0; g < 7; g++) begin : g_core
     jc_rls_core #(.SEED_FILE(SEED_FILE)) core (
-      .clk, .phase(phase[g]), .slot(slot[g]), .u(u[g]), .y(y[g]), .lambda_shift, .p_bound_log2,
+      .clk, .phase(phase[g]), .slot(slot[g]), .u(u[g]), .y(y[g]), .lambda_shift(lambda_shift[g]),
+      .p_bound_log2(p_bound_log2[g]),
       .tail_p(core_p[g]), .tail_taps(core_taps[g]), .tail_spectrum(core_spectrum[g]));
   end
 
@@ -170,8 +173,10 @@ module tb_pipe_random
 
   initial begin
     wait (t == cycles);
-    $display("lambda_shift %0d, p_bound_log2 %0d: %0d comparisons, %0d group 0 updates (%0d forgetting), %0d errors",
-             lambda_shift, p_bound_log2, compared, runs_seen, forgetting, errors);
+    for (int g = 0; g < 7; g++)
+      $display("group %0d: lambda_shift %0d, p_bound_log2 %0d", g, lambda_shift[g], $signed(p_bound_log2[g]));
+    $display("%0d comparisons, %0d group 0 updates (%0d forgetting), %0d errors",
+             compared, runs_seen, forgetting, errors);
     if (errors == 0 && compared > 0)
       $display("PASS");
     else
