@@ -21,12 +21,17 @@ pipe-tb: $(PIPE_SRC)
 	  -o Vtb_pipe_top > $(PIPE_DIR)/build.log 2>&1 || { tail -n 30 $(PIPE_DIR)/build.log; exit 1; }
 
 # The clean run must reach every stimulus case, and a run too short to reach
-# them must fail. A shorter run makes most jobs random slots. Each planted
-# fault must be reported in its own group.
+# them must fail. A shorter run makes most jobs random slots. The live run
+# writes settings at any time and each group takes them between its jobs,
+# while the others run. Taken at once instead, they must fail the run. Each
+# planted fault must be reported in its own group.
 PIPE_CYCLES ?= 2000000
 PIPE_CHECK = $(MAKE) --no-print-directory pipe-tb PIPE_RTL="$(PIPE_RTL)" && \
   $(PIPE_TB) cycles=$(PIPE_CYCLES) require=1 && \
   $(PIPE_TB) cycles=400000 seed=7 random=60 && \
+  $(PIPE_TB) cycles=600000 seed=5 live=1 && \
+  { ! $(PIPE_TB) cycles=100000 seed=5 live=1 anytime=1 > $(PIPE_DIR)/anytime.log; } && \
+    grep -q "^settings changed close to a RUN slot" $(PIPE_DIR)/anytime.log && \
   { ! $(PIPE_TB) cycles=20000 require=1 > $(PIPE_DIR)/short.log; } && grep -q "^stimulus did not reach" $(PIPE_DIR)/short.log && \
   { ! $(PIPE_TB) cycles=60000 plant=1 > $(PIPE_DIR)/plant1.log; } && grep -q "^planted fault seen in group 3" $(PIPE_DIR)/plant1.log && \
   { ! $(PIPE_TB) cycles=60000 plant=2 > $(PIPE_DIR)/plant2.log; } && grep -q "^planted fault seen in group 5" $(PIPE_DIR)/plant2.log && \
@@ -45,8 +50,7 @@ est-pipe-standin:
 	@$(MAKE) --no-print-directory test-est-pipe-diff PIPE_RTL=sim/est/jc_rls_pipe_standin.sv PIPE_NAME=est-pipe-standin
 
 # LONG RUNS
-# Three more seeds at five times the length. The live run also changes the
-# settings while updates are in flight.
+# Three more seeds at five times the length, and a long live run.
 .PHONY: est-pipe-long est-pipe-live
 est-pipe-long: pipe-tb
 	@for seed in 2 3 4; do $(PIPE_TB) cycles=10000000 seed=$$seed require=1 > $(PIPE_DIR)/long$$seed.log || \
@@ -56,7 +60,7 @@ est-pipe-live: pipe-tb
 	$(PIPE_TB) cycles=$(PIPE_CYCLES) seed=5 live=1 > $(PIPE_DIR)/live.log || { head -n 40 $(PIPE_DIR)/live.log; tail -n 12 $(PIPE_DIR)/live.log; exit 1; }
 	@tail -n 1 $(PIPE_DIR)/live.log
 
-RELEASE += est-pipe-long
+RELEASE += est-pipe-long est-pipe-live
 
 # ELABORATED NETLIST AGAINST THE CORES
 # The pipeline as Yosys reads it (slang front end, processes, flattened, with

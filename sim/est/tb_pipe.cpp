@@ -143,6 +143,7 @@ struct Coverage {
     int64_t error_saturated = 0, gain_saturated = 0, diag_clamped = 0, gamma_floor = 0;
     int64_t model_checked = 0, model_mismatches = 0, model_outside = 0;
     int64_t settings_changes = 0, live_changes = 0;
+    int64_t group_changes = 0, changes_beside_runs = 0;
 };
 
 // SLOT STREAM OF ONE GROUP
@@ -169,6 +170,8 @@ public:
 
     int turn() const { return turn_; }
     int64_t taken() const { return taken_; }
+    // Between jobs, where the group takes new settings
+    bool idle() const { return stage_ == BOOT || stage_ == TAIL; }
     std::string describe(int chain) const;
 
 private:
@@ -653,7 +656,8 @@ struct Options {
     int64_t cycles = 3000000;
     uint64_t seed = 1;
     int plant = 0;            // 1 group 3's feedback bit, 2 group 5's inputs late, 3 group 0's outputs late
-    int live = 0;             // settings changed in flight: 1 both, 2 lambda_shift, 3 p_bound_log2
+    int live = 0;             // settings written at any time: 1 both, 2 lambda_shift, 3 p_bound_log2
+    bool anytime = false;     // with live, a group takes them at once instead of between jobs
     bool require = false;     // fail when the stimulus misses a case it must reach
     bool stop = false;        // stop at the first mismatch
     int random_share = 6;     // percent of jobs that are random slots
@@ -681,6 +685,7 @@ public:
 
 private:
     void drive(int g, const Slot& slot);
+    void drive_settings();
     void compare(int g, int phase);
     int64_t word(bool reference, int g, int index);
     void mismatch(int g, int phase, const char* group_name, const char* field, int64_t expected, int64_t got);
@@ -692,7 +697,8 @@ private:
     Random random_;
     Coverage coverage_;
     std::vector<std::unique_ptr<GroupStream>> streams_;
-    Settings settings_;
+    Settings settings_;                   // as written
+    Settings group_settings_[GROUPS];     // as each group uses them
     int64_t cycle_ = 0;
     Slot taken_slot_[GROUPS];
     int taken_chain_[GROUPS] = {};
@@ -702,8 +708,9 @@ private:
     int64_t group_first_[GROUPS];
     int64_t field_errors_[GROUPS][P_WORDS + TAP_WORDS + SPECTRUM_WORDS] = {};
     int64_t stale_errors_ = 0;
-    int64_t settings_cycle_ = 0;   // last change
+    int64_t settings_cycle_[GROUPS] = {};   // last change of the group's settings
     int64_t last_run_ = -1000;
+    int64_t group_last_run_[GROUPS];
     int64_t late_changes_ = 0;
 };
 
@@ -717,8 +724,11 @@ Bench::Bench(const Options& options) : options_(options), random_(options.seed *
         streams_.emplace_back(new GroupStream(options.seed * 101 + g, options.random_share, options.model_everywhere,
                                               coverage_));
         group_first_[g] = -1;
+        group_last_run_[g] = -1000;
     }
     settings_ = epoch_settings(0);
+    for (Settings& settings : group_settings_)
+        settings = settings_;
 }
 
 Settings Bench::epoch_settings(int epoch)
@@ -744,6 +754,17 @@ void Bench::drive(int g, const Slot& slot)
     put_bits(top_->y, g * SAMPLE_BITS, SAMPLE_BITS, (uint64_t(slot.y[0] & 4095) << 12) | uint64_t(slot.y[1] & 4095));
 }
 
+void Bench::drive_settings()
+{
+    uint64_t lambda = 0, bound = 0;
+    for (int g = 0; g < GROUPS; g++) {
+        lambda |= uint64_t(group_settings_[g].lambda_shift & 31) << (5 * g);
+        bound |= uint64_t(group_settings_[g].p_bound_log2 & 63) << (6 * g);
+    }
+    top_->lambda_shift = lambda;
+    top_->p_bound_log2 = bound;
+}
+
 void Bench::mismatch(int g, int phase, const char* group_name, const char* field, int64_t expected, int64_t got)
 {
     errors_++;
@@ -755,7 +776,8 @@ void Bench::mismatch(int g, int phase, const char* group_name, const char* field
         std::printf("FIRST MISMATCH group %d cycle %" PRId64 " phase %d field %s.%s expected %" PRId64 " got %" PRId64
                     "\n", g, cycle_, phase, group_name, field, expected, got);
         std::printf("  chain %d of group %d, lambda_shift %d, p_bound_log2 %d, settings last changed in cycle %"
-                    PRId64 "\n", chain, g, settings_.lambda_shift, settings_.p_bound_log2, settings_cycle_);
+                    PRId64 "\n", chain, g, group_settings_[g].lambda_shift, group_settings_[g].p_bound_log2,
+                    settings_cycle_[g]);
         std::printf("  last slots of the chain, oldest first (the last one was taken in the phase 6 just before):\n%s",
                     streams_[g]->describe(chain).c_str());
         std::printf("  every compared word of the group in this cycle, expected and got:\n");
@@ -840,13 +862,13 @@ int Bench::run()
                 options_.live ? "live" : "quiet", epoch_cycles, options_.random_share);
 
     top_->plant = options_.plant;
-    top_->lambda_shift = settings_.lambda_shift;
-    top_->p_bound_log2 = settings_.p_bound_log2 & 63;
+    drive_settings();
 
     for (cycle_ = 0; cycle_ < options_.cycles; cycle_++) {
         // SETTINGS
-        // A new epoch's settings arrive while every group issues hold
-        // rounds, unless live changes are asked for.
+        // A new epoch's settings are written while every group issues hold
+        // rounds. Live changes are written at any time, and each group takes
+        // them between its jobs.
         const int64_t into = cycle_ % epoch_cycles;
         const bool quiet = into >= epoch_cycles - QUIET_BEFORE || (cycle_ >= epoch_cycles && into < QUIET_AFTER);
         if (cycle_ > 0 && into == 0) {
@@ -858,7 +880,6 @@ int Bench::run()
             }
             epoch++;
             settings_ = epoch_settings(epoch);
-            settings_cycle_ = cycle_;
             coverage_.settings_changes++;
             std::printf("cycle %" PRId64 ": lambda_shift %d, p_bound_log2 %d, INIT exponent %d\n", cycle_,
                         settings_.lambda_shift, settings_.p_bound_log2, settings_.p_init_log2 + 2);
@@ -868,11 +889,35 @@ int Bench::run()
                 settings_.lambda_shift = live.lambda_shift;
             if (options_.live != 2)
                 settings_.p_bound_log2 = live.p_bound_log2;
-            settings_cycle_ = cycle_;
             coverage_.live_changes++;
         }
-        top_->lambda_shift = settings_.lambda_shift;
-        top_->p_bound_log2 = settings_.p_bound_log2 & 63;
+        for (int g = 0; g < GROUPS; g++) {
+            Settings& used = group_settings_[g];
+            const bool takes = !options_.live || options_.anytime || streams_[g]->idle();
+            if (!takes || (used.lambda_shift == settings_.lambda_shift && used.p_bound_log2 == settings_.p_bound_log2
+                           && used.p_init_log2 == settings_.p_init_log2))
+                continue;
+            // A group's update reads its settings up to about 30 cycles
+            // after the slot, so a change needs the group's last RUN slot
+            // well before.
+            if (options_.live && cycle_ - group_last_run_[g] < 40) {
+                if (late_changes_ < 5)
+                    std::printf("settings of group %d changed %" PRId64 " cycles after its RUN slot\n", g,
+                                cycle_ - group_last_run_[g]);
+                late_changes_++;
+            }
+            if (options_.live) {
+                coverage_.group_changes++;
+                for (int other = 0; other < GROUPS; other++)
+                    if (other != g && cycle_ - group_last_run_[other] < 28) {
+                        coverage_.changes_beside_runs++;
+                        break;
+                    }
+            }
+            used = settings_;
+            settings_cycle_[g] = cycle_;
+        }
+        drive_settings();
 
         // INPUTS
         // A group's inputs change in every cycle and are a slot only in its
@@ -884,11 +929,13 @@ int Bench::run()
             Slot slot;
             if (phase == 6) {
                 taken_chain_[g] = streams_[g]->turn();
-                slot = streams_[g]->next(settings_, quiet);
+                slot = streams_[g]->next(group_settings_[g], quiet);
                 taken_slot_[g] = slot;
                 pending_[g] = true;
-                if (slot.kind == RUN)
+                if (slot.kind == RUN) {
                     last_run_ = cycle_;
+                    group_last_run_[g] = cycle_;
+                }
             } else {
                 slot.kind = random_.below(8);
                 slot.exponent = random_.below(256) - 128;
@@ -914,7 +961,7 @@ int Bench::run()
                 int64_t words[P_WORDS + TAP_WORDS + SPECTRUM_WORDS];
                 for (int i = 0; i < P_WORDS + TAP_WORDS + SPECTRUM_WORDS; i++)
                     words[i] = word(true, g, i);
-                streams_[g]->observe(taken_chain_[g], taken_slot_[g], words, settings_);
+                streams_[g]->observe(taken_chain_[g], taken_slot_[g], words, group_settings_[g]);
                 pending_[g] = false;
             }
             if (phase == 5 && streams_[g]->taken() > options_.arm && ((top_->ref_run >> g) & 1))
@@ -965,8 +1012,9 @@ int Bench::run()
     std::printf("\nsaturated: error %" PRId64 ", gain %" PRId64 "; diagonal clamped to 1 %" PRId64
                 ", gamma at its floor %" PRId64 "\n", c.error_saturated, c.gain_saturated, c.diag_clamped,
                 c.gamma_floor);
-    std::printf("settings changes %" PRId64 " between epochs, %" PRId64 " live\n", c.settings_changes,
-                c.live_changes);
+    std::printf("settings changes %" PRId64 " between epochs, %" PRId64 " live; taken by a group %" PRId64
+                ", of them beside another group's updates %" PRId64 "\n", c.settings_changes, c.live_changes,
+                c.group_changes, c.changes_beside_runs);
     std::printf("compares: tail_p %" PRId64 ", tail_taps %" PRId64 ", tail_spectrum %" PRId64 "\n", c.compares_p,
                 c.compares_taps, c.compares_spectrum);
 
@@ -1006,6 +1054,11 @@ int Bench::run()
 
     if (c.model_mismatches && !options_.live) {
         std::printf("reference core and model differ on %" PRId64 " RUN slots\n", c.model_mismatches);
+        failures++;
+    }
+
+    if (options_.live && !options_.anytime && c.changes_beside_runs == 0) {
+        std::printf("no group took new settings beside another group's updates\n");
         failures++;
     }
 
@@ -1061,6 +1114,8 @@ int main(int argc, char** argv)
             options.plant = int(value);
         else if (key == "live")
             options.live = int(value);
+        else if (key == "anytime")
+            options.anytime = value != 0;
         else if (key == "require")
             options.require = value != 0;
         else if (key == "stop")

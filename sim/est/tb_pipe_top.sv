@@ -9,8 +9,8 @@ module tb_pipe_top
   input  slot_t     [6:0]          slot,
   input  csample_t  [6:0][2:0]     u,
   input  csample_t  [6:0]          y,
-  input  logic [4:0]               lambda_shift,
-  input  logic signed [5:0]        p_bound_log2,
+  input  logic [6:0][4:0]          lambda_shift,   // per group
+  input  logic signed [6:0][5:0]   p_bound_log2,
   input  logic [1:0]               plant,          // planted fault, 0 for none
 
   output pstate_t   [6:0]          ref_p,
@@ -35,8 +35,8 @@ module tb_pipe_top
       .slot          (slot[g]),
       .u             (u[g]),
       .y             (y[g]),
-      .lambda_shift  (lambda_shift),
-      .p_bound_log2  (p_bound_log2),
+      .lambda_shift  (lambda_shift[g]),
+      .p_bound_log2  (p_bound_log2[g]),
       .tail_p        (ref_p[g]),
       .tail_taps     (ref_taps[g]),
       .tail_spectrum (ref_spectrum[g])
