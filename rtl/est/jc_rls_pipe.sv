@@ -114,19 +114,38 @@ module jc_rls_pipe
   // CONTROL
   slot_t      slot_c6;
   logic [4:0] lambda_c6;
-  logic       forget_c1, forget_c6;
-  logic [5:0] diag_length_c0;   // largest diagonal of the old P
+  logic       forget_c3, forget_c6;
 
-  // Forgetting stops when a diagonal of the old P reaches 2^bound.
+  // Forgetting stops when a diagonal of the old P reaches 2^bound. The
+  // length of the largest diagonal is found six bits at a time in cycle 0
+  // and put together in cycle 1, because one 36-bit encoder after the OR
+  // limited the clock. The flag is not needed before cycle 24.
+  logic [35:0]       diag_or_c0;          // OR of the old diagonals
+  logic [5:0][2:0]   chunk_length_c1;
+  logic [5:0]        diag_length_c2;      // length of the largest
+  logic signed [9:0] bound_c1, bound_c2;
+
   always_ff @(posedge clk) begin
-    logic signed [9:0] bound;
-    bound = 10'(intake_c0.bound_log2) + 10'sd34 - 10'(slot_c0.exponent);
-    forget_c1 <= !(bound <= 0 || 10'(diag_length_c0) > bound);
+    for (int k = 0; k < 6; k++) begin
+      chunk_length_c1[k] <= '0;
+      for (int i = 0; i < 6; i++)
+        if (diag_or_c0[6*k+i])
+          chunk_length_c1[k] <= 3'(i + 1);
+    end
+    bound_c1 <= 10'(intake_c0.bound_log2) + 10'sd34 - 10'(slot_c0.exponent);
+
+    diag_length_c2 <= '0;
+    for (int k = 0; k < 6; k++)
+      if (chunk_length_c1[k] != '0)
+        diag_length_c2 <= 6'(6 * k) + 6'(chunk_length_c1[k]);
+    bound_c2 <= bound_c1;
+
+    forget_c3 <= !(bound_c2 <= 0 || 10'(diag_length_c2) > bound_c2);
   end
 
   jc_rls_pipe_delay #(.W($bits(slot_t) + 5), .D(6)) u_slot_c6 (.clk, .in({slot_c0, lambda_c0}),
                                                                .out({slot_c6, lambda_c6}));
-  jc_rls_pipe_delay #(.W(1), .D(5)) u_forget_c6 (.clk, .in(forget_c1), .out(forget_c6));
+  jc_rls_pipe_delay #(.W(1), .D(3)) u_forget_c6 (.clk, .in(forget_c3), .out(forget_c6));
 
   typedef struct packed {
     slot_kind_t        kind;
@@ -176,14 +195,9 @@ module jc_rls_pipe
   assign fresh_words = fresh_c27;
 
   always_ff @(posedge clk) begin
-    logic [35:0] ored;
     for (int i = 0; i < 9; i++)
       p18_c0[i] <= p_op(fresh_words[i]);
-    ored = fresh_c27.p00 | fresh_c27.p11 | fresh_c27.p22;
-    diag_length_c0 <= '0;
-    for (int i = 0; i < 36; i++)
-      if (ored[i])
-        diag_length_c0 <= 6'(i + 1);
+    diag_or_c0 <= fresh_c27.p00 | fresh_c27.p11 | fresh_c27.p22;
   end
 
   // P TIMES CONJUGATE REGRESSOR
