@@ -698,6 +698,11 @@ Group, correlator and estimator registers
      - 25:24
      - ``est_cfg.reacq_windows``, windows with a far peak to re-acquire
 
+Each group takes the ``EST_`` settings when it accepts a job and keeps them
+until its next job, so a write takes effect in every group at that group's
+next job. A job that is running when the write arrives finishes with the old
+values.
+
 The ``REC_`` counters count records with the ``updated``, ``frozen``,
 ``no_window``, ``held``, ``lag_moved`` and ``reacq`` flags set, and
 ``REC_RECORDS`` counts every record. ``EST_REACQS`` and ``EST_LAG_MOVES``

@@ -572,7 +572,7 @@ Registers
 ---------
 
 The correlator's settings are one ``corr_cfg_t`` and the estimator's one
-``est_cfg_t``, both in ``rtl/est/jc_est_pkg.sv`` and shared by all groups. The
+``est_cfg_t``, both in ``rtl/est/jc_est_pkg.sv`` and written once for all groups. The
 per-chain targets, base lag and enable come from the configuration table
 (``cfg_row_t``). The correlator chapter gives the meaning of its fields.
 
@@ -648,6 +648,22 @@ per-chain targets, base lag and enable come from the configuration table
      - 614
      - 512 to 1023
      - Fractional delay beyond which the lag moves, LSB 2^-10 sample
+
+A write to the estimator settings can reach ``est_clk`` at any time, but a
+group takes them only when it accepts a job and keeps them until it accepts
+its next one. Every update, decision and record of a job therefore uses one
+set of settings, and a group that is running a job when a write arrives
+finishes that job with the old values. Before its first job after a reset of
+``est_clk``'s domain a group follows the registers, so its boot round sees
+the values in force.
+
+``jc_top`` keeps one copy of ``est_cfg`` per group for this. The copy follows
+``est_cfg`` while the group asserts ``job_ready`` and holds from the cycle in
+which the group accepts a job, and the group's ``jc_rls`` and its slots in the
+shared pipeline take their settings from it. The rule matters because an
+update reads ``lambda_shift`` in several cycles, and a change in flight would
+be applied in other cycles by the shared pipeline than by group 7's own core.
+The C++ model runs with fixed settings, so the rule does not change it.
 
 Model traces
 ------------

@@ -55,9 +55,12 @@ cycle.
    * - Cycles
      - Step
    * - 27 of the last slot
-     - P operands (step 1), largest diagonal for the forgetting test
+     - P operands (step 1), OR of the old diagonals
    * - 0
-     - Forgetting test, P·v operands loaded (30 multipliers)
+     - P·v operands loaded (30 multipliers)
+   * - 0 to 2
+     - Forgetting test. The length of the largest diagonal is found six bits
+       at a time, then put together and compared with the bound.
    * - 1 to 4
      - P·v products, five-term sums of the six parts of ``π``
    * - 5, 6
@@ -124,9 +127,17 @@ The slot's kind, shift and forgetting flag and the two step shifts travel with
 the slot in a flip-flop delay line. Where they fan out widely, they are
 registered once per user a cycle ahead: every shifter has its own amount
 register, and every P word, tap pair and spectrum sum decodes its own copy of
-the kind. ``lambda_shift`` and ``p_bound_log2`` are registered in the pipeline
-and reach the datapath one cycle after the ports, which is within the settling
-time that the settings already need.
+the kind.
+
+Each group has its own ``lambda_shift`` and ``p_bound_log2`` port. Both are
+registered with the group's slot in its phase 6 and travel with the slot, so
+every step of an update uses its own group's settings: the bound in cycle 0,
+``λ`` in ``γ`` in cycle 10, and ``m`` in the forgetting of ``M`` in cycle 25
+and of the spectrum in cycle 26. A group's settings can change
+between any two of its slots without touching the updates of other groups or
+its own updates in flight. Since ``jc_rls_core`` reads ``lambda_shift`` in
+several cycles of an update, group 7 matches only because the top level holds
+every group's settings through a job (estimator chapter, Registers).
 
 State storage
 -------------
@@ -190,11 +201,14 @@ Tests
        five-bit ``nπ``, which must fail
    * - ``est-pipe-random``
      - ``jc_rls_pipe`` against seven ``jc_rls_core`` on random slot streams
-       whose inputs change every cycle, two settings, then a flipped P bit in
-       the reference, which must fail
+       whose inputs change every cycle, random settings per group, then a
+       flipped P bit in the reference, which must fail
    * - ``est-pipe-diff``
      - The differential testbench of ``mk/pipetest.mk``: wrapper-like slot
-       streams, 2,000,000 cycles, three planted faults
+       streams, 2,000,000 cycles, then 600,000 cycles in which settings are
+       written at any time and each group takes them between its jobs, the
+       same with every group taking them at once, which must fail, and three
+       planted faults
    * - ``est-pipe-add``
      - ``jc_rls_pipe_add`` elaborated by Yosys and simulated with the CCU2C
        model against the plain sum, then a spoiled reference

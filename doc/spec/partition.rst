@@ -150,7 +150,7 @@ clock.
      - ``group_cfg_t``, ``est_clk``, one copy for all eight
      - ``group_stat_t``, ``est_clk``, one per group
    * - ``jc_rls``
-     - ``est_cfg_t``, ``est_clk``, one copy for all eight
+     - ``est_cfg_t``, ``est_clk``, one copy per group, held through a job
      - ``est_stat_t``, ``est_clk``, one per group
    * - ``jc_cor_tx``
      - ``cor_cfg_t``, ``cor_clk``
