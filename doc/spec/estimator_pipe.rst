@@ -221,20 +221,20 @@ Resources and timing
 --------------------
 
 ``make est-pipe-ooc`` synthesizes the pipeline alone and places and routes it
-out of context at 123 MHz (release runs). Run 6 of ``runs/rls-pipe.md``
-(commit ddf601b) gives:
+out of context at 123 MHz (release runs). Run 8 of ``runs/rls-pipe.md``
+(commit 27b43a5, seed 1) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 6
+     - Run 8
      - Seven ``jc_rls_core`` (their share of ``runs/rls-lean.md`` run 9)
    * - LUT sites (TRELLIS_COMB)
-     - 18,886
+     - 19,022
      - about 61,000
    * - Flip-flops
-     - 18,083
+     - 18,339
      - about 40,900
    * - MULT18X18D
      - 92
@@ -245,9 +245,10 @@ out of context at 123 MHz (release runs). Run 6 of ``runs/rls-pipe.md``
    * - TRELLIS_DPR16X4
      - 96
      - 
-   * - Max frequency, seeds 1 and 2
-     - 124.70 MHz, 129.03 MHz
-     - 100.12 MHz, 101.26 MHz
+   * - Max frequency, seed 1
+     - 124.58 MHz
+     - 100.12 MHz
 
-Both seeds stop on the rounding of ``π18`` into the quadratic-form
-multipliers. The fifteen shifters are about 39% of the LUT sites.
+Seed 1 stops on the scaling of ``q`` and its sum with ``λ`` into ``γ``. Seed 2
+was run only up to run 6 (129.03 MHz). The fifteen shifters are about 39% of
+the LUT sites.

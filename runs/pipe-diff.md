@@ -19,6 +19,9 @@ Before any comparison the stimulus was brought up against a stand-in of seven co
 | `make est-pipe-long`, seeds 2, 3 and 4 | 2dd319d | 10,000,000 each | 19,999,887 each | pass |
 | `make test-est-pipe-diff` | ddf601b | as above | 3,999,887 | pass, 176 s |
 | `make test-est-pipe-diff` | ca628cf | as above | 3,999,887 | pass, 192 s |
+| `make test-est-pipe-diff` | f0e41b0 with cddf9b6, settings per group | as above, with the live run below | 3,999,887 | pass, 80 s |
+| `make test-est-pipe-diff` | 27b43a5 | as above | 3,999,887 | pass, 188 s |
+| `make est-pipe-standin` | cddf9b6 | as above, seven cores behind the pipeline's ports | 3,999,887 | pass, 221 s |
 
 The CI times include the Verilator build. Each planted fault was reported in its own group: a flipped feedback bit of group 3 (first at cycle 178, `tail_taps.h0r` expected 3959444, got 3957748), group 5's inputs a cycle late (cycle 60, `tail_p.p00` expected 4294967296, got 0) and group 0's outputs a cycle late (cycle 147).
 
@@ -47,7 +50,28 @@ FIRST MISMATCH group 2 cycle 77883 phase 6 field tail_p.p00 expected 4297064448 
   chain 2 of group 2, lambda_shift 11, p_bound_log2 1, settings last changed in cycle 77856
 ```
 
-The core itself reads `lambda_shift` in several cycles of an update, so neither design applies one value to a whole update. The estimator specification does not say when a new setting takes effect, and the CI test changes settings only between epochs.
+The core itself reads `lambda_shift` in several cycles of an update, so neither design applies one value to a whole update. The estimator specification did not say when a new setting takes effect, and the CI test changed settings only between epochs.
+
+### Settings per group, taken between jobs
+
+The specification now has each group take the estimator settings when it accepts a job and keep them until its next job (estimator chapter, Registers). The pipeline has a `lambda_shift` and a `p_bound_log2` port per group, takes them with the group's slot in its phase 6 and carries them with the slot (f0e41b0). The testbench gives every reference core its own group's settings. In the live runs the settings are written at any time, and a group takes the written values only while its stream is between jobs (boot, or the hold rounds after the settle and lag rounds). Other groups run their windows meanwhile. The testbench fails a live run in which a group's settings change within 40 cycles of its own RUN slot, or in which no group takes new settings while another group has an update in flight.
+
+| Run | Pipeline | Cycles | Written, taken by a group, taken beside another group's updates | Result |
+|---|---|---|---|---|
+| `tb_pipe seed=5 live=1` (in `est-pipe-diff`) | f0e41b0 | 600,000 | 144, 278, 264 | pass, 1,199,887 `tail_p` comparisons |
+| `tb_pipe seed=5 live=1` | f0e41b0 | 2,000,000 | 521, 928, 914 | pass |
+| `tb_pipe seed=5 live=2`, `lambda_shift` only | f0e41b0 | 300,000 | 65, 129, 112 | pass |
+| `tb_pipe seed=5 live=3`, `p_bound_log2` only | f0e41b0 | 300,000 | 65, 134, 117 | pass |
+| `tb_pipe seed=5 live=1 anytime=1`, every group takes them at once | f0e41b0 | 300,000 | 65, 504, 455 | fail, as it must |
+
+In the live runs the model check found no RUN slot where core and model differ (317,918 checked at 600,000 cycles, 980,737 at 2,000,000). The `anytime` run shows what the rule prevents. Its guard reports the first late change in group 0, ten cycles after a RUN slot, and the first mismatch follows.
+
+```
+settings of group 0 changed 10 cycles after its RUN slot
+FIRST MISMATCH group 6 cycle 13900 phase 6 field tail_p.p00 expected 28508718 got 28503499
+```
+
+`est-pipe-diff` runs it for 100,000 cycles and requires the guard's failure.
 
 ## Elaborated netlist
 
@@ -75,5 +99,6 @@ In a scratch copy we wrote the rounding bit as `{18'd0, m[17]}` (and the same fo
 ## Not covered
 
 - Exponents outside [-100, 7], slot kinds 6 and 7, and `lambda_shift` and `p_bound_log2` outside their register ranges are not driven.
+- The per-group copies of `est_cfg` in `jc_top` are not driven by this testbench, which models the rule in its own stimulus. No top-level case writes an estimator setting during a job.
 - Steps outside the specification's range are compared between core and pipeline only, not with the model.
 - The netlist run stops after `proc`, so later synthesis passes and the mapped netlist are not simulated.

@@ -30,6 +30,8 @@ comparisons, three planted faults).
 | 5, seed 2 | 2dd319d | 18,906 | 18,123 | 92 | 14 | 96 | 118.62 MHz | `e` rounding into six tap step multipliers (8.43 ns, 6.0 ns routing) |
 | 6 | ddf601b | 18,886 | 18,083 | 92 | 14 | 96 | 124.70 MHz | `π18` rounding from an `nπ` copy into a Q multiplier (8.02 ns, 5.7 ns routing) |
 | 6, seed 2 | ddf601b | 18,886 | 18,083 | 92 | 14 | 96 | 129.03 MHz | the same (7.75 ns, 5.6 ns routing) |
+| 7 | f0e41b0 | 18,968 | 18,269 | 92 | 14 | 96 | 119.60 MHz | length of the largest old diagonal for the forgetting test, a 36-bit encoder after the OR (8.36 ns, 6.4 ns routing) |
+| 8 | 27b43a5 | 19,022 | 18,339 | 92 | 14 | 96 | 124.58 MHz | `q` scaled and added to `λ` into `γ` (8.03 ns, 4.7 ns routing) |
 
 LUT RAM counts TRELLIS_DPR16X4. nextpnr places each in six LUT sites (four
 RAM LUTs and two for its write port), which are part of the COMB figure.
@@ -78,6 +80,38 @@ recursion leaves no cycle to register it first.
     Info:          TRELLIS_FF:   18083/  83640    21%
     Info:        TRELLIS_COMB:   18886/  83640    22%
     Info:        TRELLIS_RAMW:      96/  10455     0%
+
+## Settings per group (runs 7 and 8)
+
+From f0e41b0 each group has its own `lambda_shift` and `p_bound_log2` port,
+taken with the group's slot in its phase 6 and carried with it: five bits of
+`λ` through the slot and control delay lines to cycle 25, and the bound to the
+forgetting test in cycle 0, where it now comes out of the intake OR like the
+exponent. That cost 186 flip-flops and 82 LUT sites. Run 7 failed at
+119.60 MHz on a path that the change did not touch: the OR of the three old
+diagonals and the 36-bit leading-one encoder behind it, from `fresh_c27` to
+the length register, seven logic levels and 6.4 ns of routing. In run 6 this
+path had passed.
+
+The forgetting flag is not needed before cycle 24, so from 27b43a5 the OR is
+registered in cycle 27, the length is found six bits at a time in cycle 0 and
+put together in cycle 1, and the bound is compared in cycle 2. Run 8 meets
+123 MHz on seed 1 with every endpoint's slack positive (lowest histogram bin
+from +103 ps).
+
+    ERROR: Max frequency for clock 'clk': 119.60 MHz (FAIL at 123.00 MHz)    run 7, seed 1
+    Info: Max frequency for clock 'clk': 124.58 MHz (PASS at 123.00 MHz)     run 8, seed 1
+    Info:          TRELLIS_FF:   18339/  83640    21%
+    Info:        TRELLIS_COMB:   19022/  83640    22%
+
+| | Run 6 (ddf601b) | Run 7 (f0e41b0) | Run 8 (27b43a5) |
+|---|---|---|---|
+| LUT sites | 18,886 | 18,968 | 19,022 |
+| Flip-flops | 18,083 | 18,269 | 18,339 |
+| Max frequency, seed 1 | 124.70 MHz | 119.60 MHz | 124.58 MHz |
+
+Both commits passed `lint-pipe`, `est-pipe-random` (random settings per
+group) and `est-pipe-diff` with its new live run (`runs/pipe-diff.md`).
 
 ## Before and after
 
@@ -150,13 +184,14 @@ forgetting shifts by `m` and limits, and the tap and spectrum logic.
 
 ## Not run or not met
 
-- Only seed 1 was run for runs 1 to 4, seeds 1 and 2 for runs 5 and 6, and
-  seeds 3 and 4 for none.
+- Only seed 1 was run for runs 1 to 4, 7 and 8, seeds 1 and 2 for runs 5
+  and 6, and seeds 3 and 4 for none.
 - Hold time is not reported by the out-of-context run.
 - The whole image was packed but not placed or routed, and no simulation of
   the synthesized netlist was run, which would show whether the undefined slot
   bits above break the estimators in the image.
-- The LUT-site aim of well under 20,000 is met only narrowly (18,886). The
+- The LUT-site aim of well under 20,000 is met only narrowly (19,022 in
+  run 8). The
   shifters, which the recursion needs once per word and slot, are 39% of it.
 - The MULT18X18D operand registers and their simulation model
   (`sim/ecp5/MULT18X18D.sv`) are checked against each other
