@@ -231,6 +231,9 @@ showed.
      - Each group takes the estimator settings when it accepts a job and
        holds them to its next job. The pipeline carries each slot's settings
        with it.
-     - ``est-pipe-diff`` run with settings changed between jobs; the first
-       version of the testbench showed the case (``runs/pipe-diff.md``)
-     - case shown; the fix is not merged yet
+     - ``est-pipe-diff``, with a 600,000-cycle run that writes settings at
+       any time while each group takes them between its own jobs, and a run
+       in which every group takes them at once, which must fail
+     - passes, and the run that takes them at once fails as it must
+       (``runs/pipe-diff.md``). No top-level case writes an estimator
+       setting during a job
