@@ -82,9 +82,9 @@ module jc_rls
   typedef enum logic [3:0] {
     S_BOOT,      // initial state of every chain
     S_IDLE,
-    S_CONFIG,    // four configuration rows
-    S_PLAN,      // far peaks
-    S_DECIDE,    // acquisition decisions
+    S_CONFIG,    // four configuration rows, each chain decided after its row
+    S_PLAN,      // last chain's decision
+    S_DECIDE,    // lags and exponents of the decisions
     S_ALIGN,     // wait for chain 0's turn
     S_RESET,     // reset slots of re-acquiring chains
     S_MEASURE,   // largest diagonals after the resets
@@ -101,25 +101,26 @@ module jc_rls
   /* verilator lint_off UNUSEDSIGNAL */
   est_job_t     cur_job;       // peak_far is not used, the lag is compared here
   /* verilator lint_on UNUSEDSIGNAL */
-  logic               row_enable [4];   // configuration rows of the job
-  logic signed [7:0]  row_base   [4];
-  logic signed [15:0] row_gain   [4], row_phase [4], row_delay [4];
   logic [1:0]   row_index;
   logic         row_wait;
   logic signed [10:0] sample;  // n of the round, -2 and -1 prime the regressor
   logic [2:0]   rec_index;
   logic         snap_done;     // last chain's diagonal is measured in phase 2
+  logic         boot_slot;     // phase 6 of the power-up round
+
+  assign boot_slot = state == S_BOOT && phase == 3'd6;
 
   // CHAIN STATE
+  // lag_use and exponent reach the ports and the core, so each chain has its
+  // own register. The rest is read for one chain at a time.
   logic signed [7:0]  lag_use  [4];
+  logic signed [7:0]  lag_next [4];   // lag_use from S_DECIDE or the move
   logic signed [7:0]  exponent [4];
   logic               acquired [4];
   logic [5:0]         hold     [4];
   logic [1:0]         far      [4];
   logic [1:0]         moves    [4];
   logic               move_up  [4];
-  logic signed [15:0] est_gain [4], est_phase [4], est_delay [4];
-  logic signed [15:0] cor_gain [4], cor_phase [4], cor_delay [4];
 
   // JOB RESULTS
   logic [3:0]         mode_run;      // window updates the chain
@@ -129,35 +130,58 @@ module jc_rls
   logic [3:0]         do_move;
   logic [3:0]         move_dir_up;
   logic [3:0]         flag_held;
-  logic [9:0]         updates  [4];
-  logic [3:0]         far_peak;      // peak two or more lags from L
-  logic [3:0]         updating;      // present, enabled and exciting
-  logic signed [7:0]  fit_lag  [4];
-  logic [31:0]        diag_top [4];
 
-  // EXTRACTION RESULTS
-  logic               fit_valid [4];
-  logic signed [12:0] fit_fraction [4];
+  // CHAIN IN WORK
+  // The chain of the last configuration row or of the last extraction
+  // result, never both at once.
+  logic [1:0]         focus;
+  logic signed [7:0]  lag_focus;
+  logic [5:0]         hold_focus;
+
+  assign lag_focus  = lag_use[focus];
+  assign hold_focus = hold[focus];
+
+  // Plain copies of the job's per-chain fields, indexed by chain below
+  logic [3:0]        job_half, job_present, job_excite;
+  logic signed [7:0] job_peak [4];
+
+  assign job_half    = cur_job.half;
+  assign job_present = cur_job.present;
+  assign job_excite  = cur_job.excite;
+
+  for (genvar c = 0; c < 4; c++) begin : g_peak
+    assign job_peak[c] = cur_job.peak_lag[c];
+  end
+
+  logic signed [7:0] exp_turn;
+
+  assign exp_turn = exponent[turn];
 
   // DIAGONAL MEASURE
   // The chain issued in a period has its state complete by the next phase 0.
   // Its largest diagonal, length and renormalization shift follow over seven
-  // phases and are kept per chain.
+  // phases. The exponent is the one the core took with the slot. Only the
+  // measures of the measure and snapshot rounds are used, and no exponent
+  // changes between those slots and their measure.
   /* verilator lint_off UNUSEDSIGNAL */
   pstate_t           tail_p;           // only the diagonal is used here
   taps_t             tail_taps;        // for the extraction
   spectrum_t         tail_spectrum;    // for the extraction
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]        measured;
+  logic signed [7:0] measured_exp;
   logic [35:0]       max01, max012;
   logic [5:0]        max_length;
-  logic signed [6:0] renorm_shift [4];
-  logic signed [8:0] measure_shift, measure_exp, measure_target, measure_clamped;
+  logic signed [8:0] measure_shift, measure_target, measure_clamped;
+
+  logic [31:0]       diag_ram  [4];
+  logic signed [6:0] shift_ram [4];
 
   always_ff @(posedge est_clk) begin
     if (phase == 3'd6) begin
-      measured <= turn;
-      max01    <= ($signed(tail_p.p11) > $signed(tail_p.p00)) ? 36'(tail_p.p11) : 36'(tail_p.p00);
+      measured     <= turn;
+      measured_exp <= exp_turn;
+      max01        <= ($signed(tail_p.p11) > $signed(tail_p.p00)) ? 36'(tail_p.p11) : 36'(tail_p.p00);
     end
     if (phase == 3'd0)
       max012 <= ($signed(tail_p.p22) > $signed(max01)) ? 36'(tail_p.p22) : max01;
@@ -169,11 +193,10 @@ module jc_rls
     end
     if (phase == 3'd2) begin
       measure_shift <= (max_length == 0 || max_length == 6'd33) ? 9'sd0 : 9'(max_length) - 9'sd33;
-      measure_exp   <= 9'(exponent[measured]);
-      diag_top[measured] <= max012[35:4];
+      diag_ram[measured] <= max012[35:4];
     end
     if (phase == 3'd3)
-      measure_target <= measure_exp + measure_shift;
+      measure_target <= 9'(measured_exp) + measure_shift;
     if (phase == 3'd4) begin
       measure_clamped <= measure_target;
       if (measure_target < 9'(EXPONENT_MIN))
@@ -182,7 +205,7 @@ module jc_rls
         measure_clamped <= 9'(EXPONENT_MAX);
     end
     if (phase == 3'd5)
-      renorm_shift[measured] <= 7'(measure_clamped - measure_exp);
+      shift_ram[measured] <= 7'(measure_clamped - 9'(measured_exp));
   end
 
   // SAMPLE FETCH
@@ -194,20 +217,18 @@ module jc_rls
   logic              fetch;
   logic              odd_ref_d1, odd_ref_d2, odd_fb_d1, odd_fb_d2;
   csample_t          x_new, y_new;
-  csample_t          hist1 [4], hist2 [4];
+  csample_t [1:0]    hist_ram [4];     // x(j-1) and x(j-2) of each chain
 
-  logic signed [10:0] first_index;
   logic signed [7:0]  lag_turn;
 
-  // The indices of the period's chain are formed in phases 0 and 1, ahead
-  // of the read in phase 3.
+  // The index of the period's chain is formed in phases 0 and 1, ahead of
+  // the read in phase 3. An update needs 0 <= n - L - 1 <= 509, which is
+  // 2 <= ref_index <= 511.
   always_ff @(posedge est_clk) begin
     if (phase == 3'd0)
       lag_turn <= lag_use[turn];
-    if (phase == 3'd1) begin
-      ref_index   <= sample - 11'(lag_turn) + 11'sd1;
-      first_index <= sample - 11'(lag_turn) - 11'sd1;
-    end
+    if (phase == 3'd1)
+      ref_index <= sample - 11'(lag_turn) + 11'sd1;
   end
   always_ff @(posedge est_clk)
     if (phase == 3'd2)
@@ -223,25 +244,12 @@ module jc_rls
   always_ff @(posedge est_clk)
     if (phase == 3'd3) begin
       read_inside <= fetch_round && mode_run[turn] && ref_inside;
-      run_next    <= state == S_RUN && mode_run[turn] && first_index >= 0
-                     && first_index <= 11'sd509;
+      run_next    <= state == S_RUN && mode_run[turn] && ref_index >= 11'sd2 && ref_index <= 11'sd511;
     end
   assign fetch      = fetch_round && phase == 3'd3 && mode_run[turn];
 
   assign rd_en       = fetch;
   assign rd_chain    = turn;
-  // Plain copies of the job's per-chain fields, indexed by chain below
-  logic [3:0]        job_half, job_present, job_excite;
-  logic signed [7:0] job_peak [4];
-
-  assign job_half    = cur_job.half;
-  assign job_present = cur_job.present;
-  assign job_excite  = cur_job.excite;
-
-  for (genvar c = 0; c < 4; c++) begin : g_peak
-    assign job_peak[c] = cur_job.peak_lag[c];
-  end
-
   assign rd_fb_addr  = {job_half[turn], sample[8:1]};
   assign rd_ref_addr = {job_half[turn], ref_inside ? ref_index[8:1] : sample[8:1]};
 
@@ -265,20 +273,22 @@ module jc_rls
   slot_t           slot;
   csample_t [2:0]  slot_u;
   csample_t        slot_y;
+  csample_t [1:0]  hist_turn;
   logic            run_now;
 
-  assign run_now = state == S_RUN && run_next;
+  assign run_now   = state == S_RUN && run_next;
+  assign hist_turn = hist_ram[turn];
 
   always_comb begin
     slot.kind     = SLOT_HOLD;
-    slot.exponent = exponent[turn];
+    slot.exponent = exp_turn;
     slot.shift    = '0;
     case (state)
       S_BOOT:   slot.kind = SLOT_INIT;
       S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;
       S_RENORM: if (mode_run[turn]) begin
         slot.kind  = SLOT_RENORM;
-        slot.shift = renorm_shift[turn];
+        slot.shift = shift_ram[turn];
       end
       S_RUN:    if (run_now) slot.kind = SLOT_RUN;
       S_LAG:
@@ -289,16 +299,14 @@ module jc_rls
       default: ;
     endcase
     slot_u[0] = x_new;
-    slot_u[1] = hist1[turn];
-    slot_u[2] = hist2[turn];
+    slot_u[1] = hist_turn[0];
+    slot_u[2] = hist_turn[1];
     slot_y = y_new;
   end
 
   always_ff @(posedge est_clk)
-    if (phase == 3'd6 && read_inside) begin
-      hist1[turn] <= x_new;
-      hist2[turn] <= hist1[turn];
-    end
+    if (phase == 3'd6 && read_inside)
+      hist_ram[turn] <= {hist_turn[0], x_new};
 
   // RLS CORE
   assign slot_phase = phase;
@@ -380,11 +388,13 @@ module jc_rls
         ext_waiting[ext_flight] <= 1'b0;
     end
 
-  // The extraction reads round(h, 4) only, so bits 2:0 are not offered.
+  // The extraction reads round(h, 4) only, so bits 2:0 are not offered. In
+  // phase 0, where an offer is taken, lag_turn still holds the lag of the
+  // chain at the ring output.
   always_comb begin
     ext_req.taps     = tail_taps;
     ext_req.spectrum = tail_spectrum;
-    ext_req.lag      = lag_use[ext_chain];
+    ext_req.lag      = lag_turn;
     {ext_req.taps.h0r[2:0], ext_req.taps.h0i[2:0], ext_req.taps.h1r[2:0],
      ext_req.taps.h1i[2:0], ext_req.taps.h2r[2:0], ext_req.taps.h2i[2:0]} = '0;
   end
@@ -415,60 +425,11 @@ module jc_rls
       rec_index <= '0;
       snap_done <= 1'b0;
       cur_job   <= '0;
-      mode_run  <= '0;
-      mode_frozen <= '0;
-      mode_none <= '0;
-      do_reset  <= '0;
-      do_move   <= '0;
-      move_dir_up <= '0;
-      flag_held <= '0;
-      far_peak  <= '0;
-      updating  <= '0;
-      for (int c = 0; c < 4; c++) begin
-        row_enable[c] <= 1'b0;
-        row_base[c]   <= '0;
-        row_gain[c]   <= '0;
-        row_phase[c]  <= '0;
-        row_delay[c]  <= '0;
-        lag_use[c]   <= '0;
-        exponent[c]  <= '0;
-        acquired[c]  <= 1'b0;
-        hold[c]      <= '0;
-        far[c]       <= '0;
-        moves[c]     <= '0;
-        move_up[c]   <= 1'b0;
-        est_gain[c]  <= '0;
-        est_phase[c] <= '0;
-        est_delay[c] <= '0;
-        cor_gain[c]  <= '0;
-        cor_phase[c] <= '0;
-        cor_delay[c] <= '0;
-        updates[c]   <= '0;
-        fit_lag[c]   <= '0;
-        fit_valid[c]    <= 1'b0;
-        fit_fraction[c] <= '0;
-      end
-    end else begin
-      // A void result keeps the last estimate.
-      if (ext_res_valid) begin
-        fit_valid[ext_flight]    <= ext_res.valid;
-        fit_fraction[ext_flight] <= ext_res.fraction;
-        if (ext_res.valid) begin
-          est_gain[ext_flight]  <= ext_res.gain;
-          est_phase[ext_flight] <= ext_res.phase;
-          est_delay[ext_flight] <= ext_res.delay;
-        end
-      end
-
+    end else
       case (state)
         S_BOOT:
-          if (round_end) begin
-            for (int c = 0; c < 4; c++) begin
-              exponent[c] <= 8'(cfg.p_init_log2) + 8'sd2;
-              hold[c]     <= cfg.hold_windows;
-            end
+          if (round_end)
             state <= S_IDLE;
-          end
 
         S_IDLE:
           if (job_valid) begin
@@ -482,59 +443,17 @@ module jc_rls
           if (!row_wait)
             row_wait <= 1'b1;
           else if (cfg_ack) begin
-            row_enable[row_index] <= cfg_row.enable;
-            row_base[row_index]   <= cfg_row.base_lag;
-            row_gain[row_index]   <= cfg_row.gain_target;
-            row_phase[row_index]  <= cfg_row.phase_target;
-            row_delay[row_index]  <= cfg_row.delay_target;
             row_wait  <= 1'b0;
             row_index <= row_index + 2'd1;
             if (row_index == 2'd3)
               state <= S_PLAN;
           end
 
-        S_PLAN: begin
-          for (int c = 0; c < 4; c++) begin
-            logic signed [8:0] gap;
-            gap = 9'(job_peak[c]) - 9'(lag_use[c]);
-            far_peak[c] <= gap >= 9'sd2 || gap <= -9'sd2;
-            updating[c] <= job_present[c] && row_enable[c] && job_excite[c];
-          end
+        S_PLAN:
           state <= S_DECIDE;
-        end
 
-        S_DECIDE: begin
-          for (int c = 0; c < 4; c++) begin
-            logic present, excite, run, reset;
-            present = job_present[c] && row_enable[c];
-            excite  = job_excite[c];
-            run     = updating[c];
-            reset   = run && (!acquired[c] || (far_peak[c] && far[c] + 2'd1 >= cfg.reacq_windows));
-            mode_run[c]    <= run;
-            mode_frozen[c] <= present && !excite;
-            mode_none[c]   <= !present;
-            do_reset[c]    <= reset;
-            do_move[c]     <= 1'b0;
-            updates[c]     <= '0;
-            if (!acquired[c])
-              lag_use[c] <= row_base[c];
-            if (run) begin
-              if (reset) begin
-                lag_use[c]  <= job_peak[c];
-                exponent[c] <= 8'(cfg.p_init_log2) + 8'sd2;
-                acquired[c] <= 1'b1;
-                hold[c]     <= cfg.hold_windows;
-                far[c]      <= '0;
-                moves[c]    <= '0;
-                move_up[c]  <= 1'b0;
-              end else if (far_peak[c])
-                far[c] <= far[c] + 2'd1;
-              else
-                far[c] <= '0;
-            end
-          end
+        S_DECIDE:
           state <= S_ALIGN;
-        end
 
         S_ALIGN:
           if (round_end) begin
@@ -552,71 +471,29 @@ module jc_rls
           if (round_end)
             state <= S_RENORM;
 
-        S_RENORM: begin
-          if (phase == 3'd6 && mode_run[turn])
-            exponent[turn] <= exponent[turn] + 8'(renorm_shift[turn]);
+        S_RENORM:
           if (round_end) begin
             sample <= sample + 11'sd1;
             state  <= S_RUN;
           end
-        end
 
-        S_RUN: begin
-          if (phase == 3'd6) begin
-            if (run_now)
-              updates[turn] <= updates[turn] + 10'd1;
-            fit_lag[turn] <= lag_use[turn];
-          end
+        S_RUN:
           if (round_end) begin
             sample <= sample + 11'sd1;
             if (sample == 11'sd511)
               state <= S_SETTLE;
           end
-        end
 
-        // The lag moves and corrections wait for every updated chain's
-        // result and start on a round, like the slots that move the lag.
+        // Lag moves start on a round once every updated chain's result is in.
         S_SETTLE, S_EXTRACT:
           if (round_end && state == S_SETTLE && mode_run != 0)
             state <= S_EXTRACT;
-          else if (round_end && ext_waiting == 0) begin
-            for (int c = 0; c < 4; c++) begin
-              flag_held[c] <= 1'b0;
-              if (mode_run[c]) begin
-                if (fit_valid[c] && fraction_beyond(fit_fraction[c], cfg.move_threshold)) begin
-                  logic       up;
-                  logic [2:0] count;
-                  up    = !fit_fraction[c][12];
-                  count = (moves[c] != 0 && move_up[c] == up) ? 3'(moves[c]) + 3'd1 : 3'd1;
-                  move_up[c]     <= up;
-                  move_dir_up[c] <= up;
-                  if (count >= 3'(cfg.move_windows)) begin
-                    do_move[c] <= 1'b1;
-                    moves[c]   <= '0;
-                  end else
-                    moves[c] <= 2'(count);
-                end else
-                  moves[c] <= '0;
-                if (hold[c] != 0) begin
-                  hold[c]      <= hold[c] - 6'd1;
-                  flag_held[c] <= 1'b1;
-                end else begin
-                  cor_gain[c]  <= sat16(row_gain[c], est_gain[c]);
-                  cor_phase[c] <= row_phase[c] - est_phase[c];
-                  cor_delay[c] <= sat16(row_delay[c], est_delay[c]);
-                end
-              end else if (hold[c] != 0)
-                flag_held[c] <= 1'b1;
-            end
+          else if (round_end && ext_waiting == 0)
             state <= S_LAG;
-          end
 
-        S_LAG: begin
-          if (phase == 3'd6 && do_move[turn])
-            lag_use[turn] <= move_dir_up[turn] ? lag_use[turn] + 8'sd1 : lag_use[turn] - 8'sd1;
+        S_LAG:
           if (round_end)
             state <= S_SNAP;
-        end
 
         S_SNAP: begin
           if (round_end)
@@ -637,41 +514,263 @@ module jc_rls
 
         default: state <= S_IDLE;
       endcase
-    end
 
   assign job_ready = state == S_IDLE;
   assign job_done  = state == S_RUN && round_end && sample == 11'sd511;
   assign cfg_req   = state == S_CONFIG && !row_wait;
   assign cfg_chain = 5'(GROUP * 4) + 5'(row_index);
 
+  // TARGETS
+  // Each row's targets are kept for the correction, and its enable and base
+  // lag for the decision in the next cycle.
+  logic [47:0]       target_ram [4];
+  logic [47:0]       target_focus;
+  logic              row_taken;
+  logic              row_enable;
+  logic signed [7:0] row_base;
+
+  always_ff @(posedge est_clk)
+    if (state == S_CONFIG && row_wait && cfg_ack)
+      target_ram[row_index] <= {cfg_row.gain_target, cfg_row.phase_target, cfg_row.delay_target};
+
+  assign target_focus = target_ram[focus];
+
+  always_ff @(posedge est_clk) begin
+    if (state == S_CONFIG && row_wait && cfg_ack) begin
+      row_enable <= cfg_row.enable;
+      row_base   <= cfg_row.base_lag;
+    end
+  end
+
+  // ACQUISITION DECISION
+  // Frozen and missing windows leave the counters alone. A chain that has
+  // not acquired, or whose peak stayed far for reacq_windows windows, is
+  // reset at the correlator's peak.
+  logic              decide_present, decide_excite, decide_run, decide_reset, decide_far;
+  logic signed [8:0] decide_gap;
+  logic signed [7:0] decide_lag;
+
+  always_comb begin
+    decide_present = job_present[focus] && row_enable;
+    decide_excite  = job_excite[focus];
+    decide_run     = decide_present && decide_excite;
+    decide_gap     = 9'(job_peak[focus]) - 9'(lag_focus);
+    decide_far     = decide_gap >= 9'sd2 || decide_gap <= -9'sd2;
+    decide_reset   = decide_run && (!acquired[focus] || (decide_far && far[focus] + 2'd1 >= cfg.reacq_windows));
+    decide_lag     = lag_focus;
+    if (!acquired[focus])
+      decide_lag = row_base;
+    if (decide_reset)
+      decide_lag = job_peak[focus];
+  end
+
+  // RESULT OF THE EXTRACTION
+  // A result is registered, then decides the lag move and the hold, and the
+  // correction follows from the stored estimate in the cycle after. The
+  // decision round comes a cycle or more after the result, so the move is
+  // set before it. A void result keeps the last estimate.
+  logic        result_taken, result_move, correction_due;
+  ext_result_t result;
+
+  always_ff @(posedge est_clk)
+    if (state == S_BOOT)
+      result <= '0;
+    else if (ext_res_valid)
+      result <= ext_res;
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      row_taken      <= 1'b0;
+      result_taken   <= 1'b0;
+      correction_due <= 1'b0;
+    end else begin
+      row_taken      <= state == S_CONFIG && row_wait && cfg_ack;
+      result_taken   <= ext_res_valid;
+      correction_due <= result_taken && hold_focus == 0;
+    end
+
+  assign result_move = result.valid && fraction_beyond(result.fraction, cfg.move_threshold);
+
+  // ESTIMATES AND CORRECTIONS
+  // Both are cleared in the power-up round, one chain a slot.
+  logic [47:0] estimate_ram   [4];
+  logic [47:0] correction_ram [4];
+  logic [47:0] estimate_read, correction_write;
+  logic [1:0]  estimate_address, record_chain;
+
+  assign record_chain     = rec_index[1:0];
+  assign estimate_address = state == S_RECORD ? record_chain : focus;
+  assign estimate_read    = estimate_ram[estimate_address];
+
+  always_ff @(posedge est_clk)
+    if (boot_slot || (result_taken && result.valid))
+      estimate_ram[boot_slot ? turn : focus] <= {result.gain, result.phase, result.delay};
+
+  always_comb begin
+    correction_write[47:32] = sat16(target_focus[47:32], estimate_read[47:32]);
+    correction_write[31:16] = target_focus[31:16] - estimate_read[31:16];
+    correction_write[15:0]  = sat16(target_focus[15:0], estimate_read[15:0]);
+    if (state == S_BOOT)
+      correction_write = '0;
+  end
+
+  always_ff @(posedge est_clk)
+    if (boot_slot || correction_due)
+      correction_ram[boot_slot ? turn : focus] <= correction_write;
+
+  // CHAIN STATE UPDATES
+  logic signed [7:0] lag_step;
+  logic signed [7:0] exponent_write;
+  logic              lag_commit;
+
+  assign lag_step       = move_dir_up[turn] ? lag_turn + 8'sd1 : lag_turn - 8'sd1;
+  assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_ram[turn]) : 8'(cfg.p_init_log2) + 8'sd2;
+  assign lag_commit     = state == S_LAG && phase == 3'd6;
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      focus       <= '0;
+      mode_run    <= '0;
+      mode_frozen <= '0;
+      mode_none   <= '0;
+      do_reset    <= '0;
+      do_move     <= '0;
+      move_dir_up <= '0;
+      flag_held   <= '0;
+      for (int c = 0; c < 4; c++) begin
+        lag_use[c]  <= '0;
+        lag_next[c] <= '0;
+        exponent[c] <= '0;
+        acquired[c] <= 1'b0;
+        hold[c]     <= '0;
+        far[c]      <= '0;
+        moves[c]    <= '0;
+        move_up[c]  <= 1'b0;
+      end
+    end else begin
+      if (state == S_CONFIG && row_wait && cfg_ack)
+        focus <= row_index;
+      if (ext_res_valid)
+        focus <= ext_flight;
+
+      // power-up
+      if (state == S_BOOT && round_end)
+        for (int c = 0; c < 4; c++) begin
+          exponent[c] <= exponent_write;
+          hold[c]     <= cfg.hold_windows;
+        end
+
+      // decision of the chain whose row came in the last cycle
+      if (row_taken) begin
+        mode_run[focus]    <= decide_run;
+        mode_frozen[focus] <= decide_present && !decide_excite;
+        mode_none[focus]   <= !decide_present;
+        do_reset[focus]    <= decide_reset;
+        do_move[focus]     <= 1'b0;
+        flag_held[focus]   <= !decide_run && hold_focus != 0;
+        lag_next[focus]    <= decide_lag;
+        if (decide_run) begin
+          if (decide_reset) begin
+            acquired[focus] <= 1'b1;
+            hold[focus]     <= cfg.hold_windows;
+            far[focus]      <= '0;
+            moves[focus]    <= '0;
+            move_up[focus]  <= 1'b0;
+          end else if (decide_far)
+            far[focus] <= far[focus] + 2'd1;
+          else
+            far[focus] <= '0;
+        end
+      end
+
+      if (state == S_DECIDE)
+        for (int c = 0; c < 4; c++) begin
+          lag_use[c] <= lag_next[c];
+          if (do_reset[c])
+            exponent[c] <= exponent_write;
+        end
+
+      if (state == S_RENORM && phase == 3'd6 && mode_run[turn])
+        exponent[turn] <= exponent_write;
+
+      // lag move and hold of the chain whose result came in the last cycle
+      if (result_taken) begin
+        if (result_move) begin
+          logic       up;
+          logic [2:0] count;
+          up    = !result.fraction[12];
+          count = (moves[focus] != 0 && move_up[focus] == up) ? 3'(moves[focus]) + 3'd1 : 3'd1;
+          move_up[focus]     <= up;
+          move_dir_up[focus] <= up;
+          if (count >= 3'(cfg.move_windows)) begin
+            do_move[focus] <= 1'b1;
+            moves[focus]   <= '0;
+          end else
+            moves[focus] <= 2'(count);
+        end else
+          moves[focus] <= '0;
+        if (hold_focus != 0) begin
+          hold[focus]      <= hold_focus - 6'd1;
+          flag_held[focus] <= 1'b1;
+        end
+      end
+
+      // The step is formed in phase 5 from lag_turn, loaded in phase 0.
+      if (state == S_LAG && phase == 3'd5)
+        lag_next[turn] <= lag_step;
+      if (lag_commit && do_move[turn])
+        lag_use[turn] <= lag_next[turn];
+    end
+
   always_comb
     for (int c = 0; c < 4; c++)
       lag[c] = lag_use[c];
 
+  // RECORD FIELDS
+  // The lag of an updated chain is the one of its updates, written in every
+  // update round, and any other chain's is written after the lag round. The
+  // exponent does not change after the renormalization.
+  logic [15:0] window_ram [4];        // exponent and lag
+  logic [15:0] window_read;
+  logic [9:0]  skip_ram   [4];
+  logic [9:0]  skip_read;
+  logic [1:0]  skip_address;
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd6 && (state == S_RUN || (state == S_SNAP && !mode_run[turn])))
+      window_ram[turn] <= {exp_turn, lag_turn};
+
+  assign window_read = window_ram[record_chain];
+
+  // Skipped updates of an updated chain, cleared in the reset round
+  assign skip_address = state == S_RECORD ? record_chain : turn;
+  assign skip_read    = skip_ram[skip_address];
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd6 && (state == S_RESET || state == S_RUN))
+      skip_ram[turn] <= state == S_RESET ? 10'd0 : skip_read + 10'(mode_run[turn] && !run_next);
+
   // RECORDS
+  logic [47:0] correction_read;
+
+  assign correction_read = correction_ram[record_chain];
+
   always_comb begin
-    logic [1:0] c;
-    c = rec_index[1:0];
     rec = '0;
-    rec.chain           = 5'(GROUP * 4) + 5'(c);
+    rec.chain           = 5'(GROUP * 4) + 5'(record_chain);
     rec.carrier         = cur_job.carrier;
     rec.event_id        = cur_job.event_id;
-    rec.flags.updated   = mode_run[c];
-    rec.flags.frozen    = mode_frozen[c];
-    rec.flags.no_window = mode_none[c];
-    rec.flags.reacq     = do_reset[c];
-    rec.flags.lag_moved = do_move[c];
-    rec.flags.held      = flag_held[c];
-    rec.gain            = est_gain[c];
-    rec.phase           = est_phase[c];
-    rec.delay           = est_delay[c];
-    rec.cor_gain        = cor_gain[c];
-    rec.cor_phase       = cor_phase[c];
-    rec.cor_delay       = cor_delay[c];
-    rec.lag             = mode_run[c] ? fit_lag[c] : lag_use[c];
-    rec.p_exp           = exponent[c];
-    rec.skipped         = mode_run[c] ? 16'(10'd512 - updates[c]) : '0;
-    rec.p_diag_max      = diag_top[c];
+    rec.flags.updated   = mode_run[record_chain];
+    rec.flags.frozen    = mode_frozen[record_chain];
+    rec.flags.no_window = mode_none[record_chain];
+    rec.flags.reacq     = do_reset[record_chain];
+    rec.flags.lag_moved = do_move[record_chain];
+    rec.flags.held      = flag_held[record_chain];
+    {rec.gain, rec.phase, rec.delay}             = estimate_read;
+    {rec.cor_gain, rec.cor_phase, rec.cor_delay} = correction_read;
+    {rec.p_exp, rec.lag} = window_read;
+    rec.skipped         = 16'(skip_read);
+    rec.p_diag_max      = diag_ram[record_chain];
   end
 
   assign rec_valid = state == S_RECORD;
