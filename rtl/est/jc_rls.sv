@@ -168,32 +168,53 @@ module jc_rls
   taps_t             tail_taps;        // for the extraction
   spectrum_t         tail_spectrum;    // for the extraction
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]        measured;
   logic signed [7:0] measured_exp;
   logic [35:0]       max01, max012;
-  logic [5:0]        max_length;
   logic signed [8:0] measure_shift, measure_target, measure_clamped;
 
-  logic [31:0]       diag_ram  [4];
-  logic signed [6:0] shift_ram [4];
+  // The diagonals of the snapshot round reach the line's head in chain order
+  // by the record state, which shifts it on each record taken. The
+  // renormalization shift of the chain in turn was found three periods
+  // earlier.
+  logic [31:0]       diag_line  [4];
+  logic signed [6:0] shift_line [4];
+
+  // The top one is found in two steps, a position within each group of four
+  // bits in phase 1 and the top group in phase 2.
+  logic [8:0]        group_any;
+  logic [1:0]        group_place [9];
+
+  function automatic logic [1:0] place_of(input logic [3:1] bits);
+    return bits[3] ? 2'd3 : bits[2] ? 2'd2 : bits[1] ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [5:0] top_one(input logic [8:0] any, input logic [1:0] place [9]);
+    logic [5:0] position;
+    position = '0;
+    for (int g = 0; g < 9; g++)
+      if (any[g])
+        position = {4'(g), place[g]};
+    return position;
+  endfunction
 
   always_ff @(posedge est_clk) begin
     if (phase == 3'd6) begin
-      measured     <= turn;
       measured_exp <= exp_turn;
       max01        <= ($signed(tail_p.p11) > $signed(tail_p.p00)) ? 36'(tail_p.p11) : 36'(tail_p.p00);
     end
     if (phase == 3'd0)
       max012 <= ($signed(tail_p.p22) > $signed(max01)) ? 36'(tail_p.p22) : max01;
-    if (phase == 3'd1) begin
-      max_length <= '0;
-      for (int i = 0; i < 36; i++)
-        if (max012[i])
-          max_length <= 6'(i + 1);
-    end
+    if (phase == 3'd1)
+      for (int g = 0; g < 9; g++) begin
+        group_any[g]   <= max012[4*g +: 4] != 0;
+        group_place[g] <= place_of(max012[4*g+1 +: 3]);
+      end
+
+    // length less 33, 0 for lengths 0 and 33
     if (phase == 3'd2) begin
-      measure_shift <= (max_length == 0 || max_length == 6'd33) ? 9'sd0 : 9'(max_length) - 9'sd33;
-      diag_ram[measured] <= max012[35:4];
+      logic [5:0] top;
+      top = top_one(group_any, group_place);
+      measure_shift <= (group_any == 0 || top == 6'd32) ? 9'sd0 : 9'($signed({~top[5], top[4:0]}));
     end
     if (phase == 3'd3)
       measure_target <= 9'(measured_exp) + measure_shift;
@@ -204,9 +225,19 @@ module jc_rls
       if (measure_target > 9'(EXPONENT_MAX))
         measure_clamped <= 9'(EXPONENT_MAX);
     end
-    if (phase == 3'd5)
-      shift_ram[measured] <= 7'(measure_clamped - 9'(measured_exp));
+    if (phase == 3'd5) begin
+      shift_line[0] <= 7'(measure_clamped - 9'(measured_exp));
+      for (int k = 1; k < 4; k++)
+        shift_line[k] <= shift_line[k-1];
+    end
   end
+
+  always_ff @(posedge est_clk)
+    if ((phase == 3'd2 && state != S_RECORD) || (rec_valid && rec_ready)) begin
+      diag_line[3] <= max012[35:4];
+      for (int k = 0; k < 3; k++)
+        diag_line[k] <= diag_line[k+1];
+    end
 
   // SAMPLE FETCH
   // The slot of chain `turn` is read in phase 3 and taken in phase 6. The
@@ -288,7 +319,7 @@ module jc_rls
       S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;
       S_RENORM: if (mode_run[turn]) begin
         slot.kind  = SLOT_RENORM;
-        slot.shift = shift_ram[turn];
+        slot.shift = shift_line[3];
       end
       S_RUN:    if (run_now) slot.kind = SLOT_RUN;
       S_LAG:
@@ -411,9 +442,9 @@ module jc_rls
 
   // |f| > 4 move_threshold, f in Q1.12 and the threshold in 2^-10 sample
   function automatic logic fraction_beyond(input logic signed [12:0] f, input logic [9:0] threshold);
-    logic [13:0] size;
-    size = f[12] ? 14'(-14'(f)) : 14'(f);
-    return size > {2'b00, threshold, 2'b00};
+    logic signed [13:0] limit;
+    limit = $signed({2'b00, threshold, 2'b00});
+    return 14'(f) > limit || 14'(f) + limit < 0;
   endfunction
 
   always_ff @(posedge est_clk or negedge est_rst_n)
@@ -555,7 +586,7 @@ module jc_rls
     decide_excite  = job_excite[focus];
     decide_run     = decide_present && decide_excite;
     decide_gap     = 9'(job_peak[focus]) - 9'(lag_focus);
-    decide_far     = decide_gap >= 9'sd2 || decide_gap <= -9'sd2;
+    decide_far     = !(decide_gap[8:1] == 0 || decide_gap == '1);   // not -1, 0 or 1
     decide_reset   = decide_run && (!acquired[focus] || (decide_far && far[focus] + 2'd1 >= cfg.reacq_windows));
     decide_lag     = lag_focus;
     if (!acquired[focus])
@@ -619,13 +650,36 @@ module jc_rls
       correction_ram[boot_slot ? turn : focus] <= correction_write;
 
   // CHAIN STATE UPDATES
-  logic signed [7:0] lag_step;
-  logic signed [7:0] exponent_write;
-  logic              lag_commit;
+  // Every per-chain register takes one shared write value, so a chain only
+  // adds its enable.
+  logic signed [7:0] lag_step, lag_write, exponent_write;
+  logic [5:0]        hold_write;
+  logic [1:0]        far_write, moves_write, moves_count;
+  logic              move_direction, move_done, flag_write;
+  logic [3:0]        at_focus, at_turn;
 
-  assign lag_step       = move_dir_up[turn] ? lag_turn + 8'sd1 : lag_turn - 8'sd1;
-  assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_ram[turn]) : 8'(cfg.p_init_log2) + 8'sd2;
-  assign lag_commit     = state == S_LAG && phase == 3'd6;
+  assign lag_step       = lag_turn + (move_dir_up[turn] ? 8'sd1 : -8'sd1);
+  assign lag_write      = state == S_LAG ? lag_step : decide_lag;
+  assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[3]) : 8'(cfg.p_init_log2) + 8'sd2;
+  assign hold_write     = result_taken ? hold_focus - 6'd1 : cfg.hold_windows;
+  assign far_write      = (decide_far && !decide_reset) ? far[focus] + 2'd1 : 2'd0;
+  assign flag_write     = result_taken || (!decide_run && hold_focus != 0);
+
+  // A move counts up while f keeps its sign and moves the lag at move_windows.
+  always_comb begin
+    logic [2:0] count;
+    move_direction = !result.fraction[12];
+    count          = (moves[focus] != 0 && move_up[focus] == move_direction) ? 3'(moves[focus]) + 3'd1 : 3'd1;
+    move_done      = count >= 3'(cfg.move_windows);
+    moves_count    = 2'(count);
+  end
+  assign moves_write = (result_taken && result_move && !move_done) ? moves_count : 2'd0;
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      at_focus[c] = focus == 2'(c);
+      at_turn[c]  = turn == 2'(c);
+    end
 
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
@@ -653,73 +707,48 @@ module jc_rls
       if (ext_res_valid)
         focus <= ext_flight;
 
-      // power-up
-      if (state == S_BOOT && round_end)
-        for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic row_here, result_here;
+        row_here    = row_taken && at_focus[c];
+        result_here = result_taken && at_focus[c];
+
+        // decision of the chain whose row came in the last cycle
+        if (row_here) begin
+          mode_run[c]    <= decide_run;
+          mode_frozen[c] <= decide_present && !decide_excite;
+          mode_none[c]   <= !decide_present;
+          do_reset[c]    <= decide_reset;
+        end
+        if (row_here && decide_reset)
+          acquired[c] <= 1'b1;
+        if (row_here && decide_run)
+          far[c] <= far_write;
+
+        // lag move and hold of the chain whose result came in the last cycle
+        if (row_here || (result_here && result_move && move_done))
+          do_move[c] <= result_taken;
+        if (result_here && result_move)
+          move_dir_up[c] <= move_direction;
+        if ((row_here && decide_reset) || (result_here && result_move))
+          move_up[c] <= result_taken && move_direction;
+        if ((row_here && decide_reset) || result_here)
+          moves[c] <= moves_write;
+        if (row_here || (result_here && hold_focus != 0))
+          flag_held[c] <= flag_write;
+        if ((state == S_BOOT && round_end) || (row_here && decide_reset) || (result_here && hold_focus != 0))
+          hold[c] <= hold_write;
+
+        // power-up, reset and renormalization
+        if ((state == S_BOOT && round_end) || (state == S_DECIDE && do_reset[c])
+            || (state == S_RENORM && phase == 3'd6 && mode_run[c] && at_turn[c]))
           exponent[c] <= exponent_write;
-          hold[c]     <= cfg.hold_windows;
-        end
 
-      // decision of the chain whose row came in the last cycle
-      if (row_taken) begin
-        mode_run[focus]    <= decide_run;
-        mode_frozen[focus] <= decide_present && !decide_excite;
-        mode_none[focus]   <= !decide_present;
-        do_reset[focus]    <= decide_reset;
-        do_move[focus]     <= 1'b0;
-        flag_held[focus]   <= !decide_run && hold_focus != 0;
-        lag_next[focus]    <= decide_lag;
-        if (decide_run) begin
-          if (decide_reset) begin
-            acquired[focus] <= 1'b1;
-            hold[focus]     <= cfg.hold_windows;
-            far[focus]      <= '0;
-            moves[focus]    <= '0;
-            move_up[focus]  <= 1'b0;
-          end else if (decide_far)
-            far[focus] <= far[focus] + 2'd1;
-          else
-            far[focus] <= '0;
-        end
-      end
-
-      if (state == S_DECIDE)
-        for (int c = 0; c < 4; c++) begin
+        // The step is formed in phase 5 from lag_turn, loaded in phase 0.
+        if (row_here || (state == S_LAG && phase == 3'd5 && at_turn[c]))
+          lag_next[c] <= lag_write;
+        if (state == S_DECIDE || (state == S_LAG && phase == 3'd6 && do_move[c] && at_turn[c]))
           lag_use[c] <= lag_next[c];
-          if (do_reset[c])
-            exponent[c] <= exponent_write;
-        end
-
-      if (state == S_RENORM && phase == 3'd6 && mode_run[turn])
-        exponent[turn] <= exponent_write;
-
-      // lag move and hold of the chain whose result came in the last cycle
-      if (result_taken) begin
-        if (result_move) begin
-          logic       up;
-          logic [2:0] count;
-          up    = !result.fraction[12];
-          count = (moves[focus] != 0 && move_up[focus] == up) ? 3'(moves[focus]) + 3'd1 : 3'd1;
-          move_up[focus]     <= up;
-          move_dir_up[focus] <= up;
-          if (count >= 3'(cfg.move_windows)) begin
-            do_move[focus] <= 1'b1;
-            moves[focus]   <= '0;
-          end else
-            moves[focus] <= 2'(count);
-        end else
-          moves[focus] <= '0;
-        if (hold_focus != 0) begin
-          hold[focus]      <= hold_focus - 6'd1;
-          flag_held[focus] <= 1'b1;
-        end
       end
-
-      // The step is formed in phase 5 from lag_turn, loaded in phase 0.
-      if (state == S_LAG && phase == 3'd5)
-        lag_next[turn] <= lag_step;
-      if (lag_commit && do_move[turn])
-        lag_use[turn] <= lag_next[turn];
     end
 
   always_comb
@@ -732,9 +761,6 @@ module jc_rls
   // exponent does not change after the renormalization.
   logic [15:0] window_ram [4];        // exponent and lag
   logic [15:0] window_read;
-  logic [9:0]  skip_ram   [4];
-  logic [9:0]  skip_read;
-  logic [1:0]  skip_address;
 
   always_ff @(posedge est_clk)
     if (phase == 3'd6 && (state == S_RUN || (state == S_SNAP && !mode_run[turn])))
@@ -742,13 +768,19 @@ module jc_rls
 
   assign window_read = window_ram[record_chain];
 
-  // Skipped updates of an updated chain, cleared in the reset round
-  assign skip_address = state == S_RECORD ? record_chain : turn;
-  assign skip_read    = skip_ram[skip_address];
+  // Skipped updates of each chain, with the chain in turn at the head in
+  // the reset and update rounds and the chain of the record after them
+  logic [9:0] skip_line [4];
+  logic       skip_step;
+
+  assign skip_step = (phase == 3'd6 && (state == S_RESET || state == S_RUN)) || (rec_valid && rec_ready);
 
   always_ff @(posedge est_clk)
-    if (phase == 3'd6 && (state == S_RESET || state == S_RUN))
-      skip_ram[turn] <= state == S_RESET ? 10'd0 : skip_read + 10'(mode_run[turn] && !run_next);
+    if (skip_step) begin
+      for (int k = 0; k < 3; k++)
+        skip_line[k] <= skip_line[k+1];
+      skip_line[3] <= state == S_RESET ? 10'd0 : skip_line[0] + 10'(state == S_RUN && mode_run[turn] && !run_next);
+    end
 
   // RECORDS
   logic [47:0] correction_read;
@@ -769,8 +801,8 @@ module jc_rls
     {rec.gain, rec.phase, rec.delay}             = estimate_read;
     {rec.cor_gain, rec.cor_phase, rec.cor_delay} = correction_read;
     {rec.p_exp, rec.lag} = window_read;
-    rec.skipped         = 16'(skip_read);
-    rec.p_diag_max      = diag_ram[record_chain];
+    rec.skipped         = 16'(skip_line[0]);
+    rec.p_diag_max      = diag_line[0];
   end
 
   assign rec_valid = state == S_RECORD;
