@@ -10,7 +10,9 @@ module jc_rls
   parameter int    PHASE_OFFSET = 0       // 0 to 6
 ) (
   input  logic                  est_clk,
-  input  logic                  est_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                  est_rst_n,     // also holds the history ring
+  /* verilator lint_on SYNCASYNCNET */
 
   input  est_job_t              job,
   input  logic                  job_valid,
@@ -133,13 +135,14 @@ module jc_rls
 
   // CHAIN IN WORK
   // The chain of the last configuration row or of the last extraction
-  // result, never both at once.
-  logic [1:0]         focus;
-  logic signed [7:0]  lag_focus;
+  // result, never both at once. Its state is copied when the row or the
+  // result comes, and the decision is made from the copy in the next cycle.
+  logic [1:0]         focus, pick;
+  logic               pick_load;
+  logic signed [7:0]  lag_focus, peak_focus;
+  logic               present_focus, excite_focus, acquired_focus, move_up_focus;
   logic [5:0]         hold_focus;
-
-  assign lag_focus  = lag_use[focus];
-  assign hold_focus = hold[focus];
+  logic [1:0]         far_focus, moves_focus;
 
   // Plain copies of the job's per-chain fields, indexed by chain below
   logic [3:0]        job_half, job_present, job_excite;
@@ -184,8 +187,10 @@ module jc_rls
   logic [8:0]        group_any;
   logic [1:0]        group_place [9];
 
+  // Written as gates, because a select of constants becomes a set or reset
+  // on every flip-flop.
   function automatic logic [1:0] place_of(input logic [3:1] bits);
-    return bits[3] ? 2'd3 : bits[2] ? 2'd2 : bits[1] ? 2'd1 : 2'd0;
+    return {bits[3] | bits[2], bits[3] | (!bits[2] & bits[1])};
   endfunction
 
   function automatic logic [5:0] top_one(input logic [8:0] any, input logic [1:0] place [9]);
@@ -195,6 +200,15 @@ module jc_rls
       if (any[g])
         position = {4'(g), place[g]};
     return position;
+  endfunction
+
+  // Limits of the exponent as bit tests, t < -100 and t > 7
+  function automatic logic below_min(input logic [8:2] t);
+    return t[8] && (!t[7] || (!t[6] && !t[5] && !(t[4] && t[3] && t[2])));
+  endfunction
+
+  function automatic logic above_max(input logic [8:3] t);
+    return !t[8] && t[7:3] != 0;
   endfunction
 
   always_ff @(posedge est_clk) begin
@@ -220,9 +234,9 @@ module jc_rls
       measure_target <= 9'(measured_exp) + measure_shift;
     if (phase == 3'd4) begin
       measure_clamped <= measure_target;
-      if (measure_target < 9'(EXPONENT_MIN))
+      if (below_min(measure_target[8:2]))
         measure_clamped <= 9'(EXPONENT_MIN);
-      if (measure_target > 9'(EXPONENT_MAX))
+      if (above_max(measure_target[8:3]))
         measure_clamped <= 9'(EXPONENT_MAX);
     end
     if (phase == 3'd5) begin
@@ -248,7 +262,7 @@ module jc_rls
   logic              fetch;
   logic              odd_ref_d1, odd_ref_d2, odd_fb_d1, odd_fb_d2;
   csample_t          x_new, y_new;
-  csample_t [1:0]    hist_ram [4];     // x(j-1) and x(j-2) of each chain
+  csample_t          hist1 [4], hist2 [4];   // x(j-1) and x(j-2), chain in turn first
 
   logic signed [7:0]  lag_turn;
 
@@ -263,7 +277,7 @@ module jc_rls
   end
   always_ff @(posedge est_clk)
     if (phase == 3'd2)
-      ref_inside <= ref_index >= 0 && ref_index <= 11'sd511;
+      ref_inside <= ref_index[10:9] == 2'b00;   // 0 to 511
 
   logic fetch_round;
   assign fetch_round = state == S_RESET || state == S_RENORM || state == S_RUN;
@@ -275,7 +289,7 @@ module jc_rls
   always_ff @(posedge est_clk)
     if (phase == 3'd3) begin
       read_inside <= fetch_round && mode_run[turn] && ref_inside;
-      run_next    <= state == S_RUN && mode_run[turn] && ref_index >= 11'sd2 && ref_index <= 11'sd511;
+      run_next    <= state == S_RUN && mode_run[turn] && ref_index[10:9] == 2'b00 && ref_index[8:1] != 0;
     end
   assign fetch      = fetch_round && phase == 3'd3 && mode_run[turn];
 
@@ -304,11 +318,9 @@ module jc_rls
   slot_t           slot;
   csample_t [2:0]  slot_u;
   csample_t        slot_y;
-  csample_t [1:0]  hist_turn;
   logic            run_now;
 
   assign run_now   = state == S_RUN && run_next;
-  assign hist_turn = hist_ram[turn];
 
   always_comb begin
     slot.kind     = SLOT_HOLD;
@@ -330,14 +342,23 @@ module jc_rls
       default: ;
     endcase
     slot_u[0] = x_new;
-    slot_u[1] = hist_turn[0];
-    slot_u[2] = hist_turn[1];
+    slot_u[1] = hist1[0];
+    slot_u[2] = hist2[0];
     slot_y = y_new;
   end
 
+  // The history turns with the slots, so the chain in turn is always at the
+  // head. It holds while the reset holds the turn, because a shared core's
+  // group can be reset in phase 6.
   always_ff @(posedge est_clk)
-    if (phase == 3'd6 && read_inside)
-      hist_ram[turn] <= {hist_turn[0], x_new};
+    if (phase == 3'd6 && est_rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        hist1[k] <= hist1[k+1];
+        hist2[k] <= hist2[k+1];
+      end
+      hist1[3] <= read_inside ? x_new : hist1[0];
+      hist2[3] <= read_inside ? hist1[0] : hist2[0];
+    end
 
   // RLS CORE
   assign slot_phase = phase;
@@ -582,17 +603,17 @@ module jc_rls
   logic signed [7:0] decide_lag;
 
   always_comb begin
-    decide_present = job_present[focus] && row_enable;
-    decide_excite  = job_excite[focus];
+    decide_present = present_focus && row_enable;
+    decide_excite  = excite_focus;
     decide_run     = decide_present && decide_excite;
-    decide_gap     = 9'(job_peak[focus]) - 9'(lag_focus);
+    decide_gap     = 9'(peak_focus) - 9'(lag_focus);
     decide_far     = !(decide_gap[8:1] == 0 || decide_gap == '1);   // not -1, 0 or 1
-    decide_reset   = decide_run && (!acquired[focus] || (decide_far && far[focus] + 2'd1 >= cfg.reacq_windows));
+    decide_reset   = decide_run && (!acquired_focus || (decide_far && far_focus + 2'd1 >= cfg.reacq_windows));
     decide_lag     = lag_focus;
-    if (!acquired[focus])
+    if (!acquired_focus)
       decide_lag = row_base;
     if (decide_reset)
-      decide_lag = job_peak[focus];
+      decide_lag = peak_focus;
   end
 
   // RESULT OF THE EXTRACTION
@@ -649,6 +670,22 @@ module jc_rls
     if (boot_slot || correction_due)
       correction_ram[boot_slot ? turn : focus] <= correction_write;
 
+  assign pick      = ext_res_valid ? ext_flight : row_index;
+  assign pick_load = (state == S_CONFIG && row_wait && cfg_ack) || ext_res_valid;
+
+  always_ff @(posedge est_clk)
+    if (pick_load) begin
+      lag_focus      <= lag_use[pick];
+      peak_focus     <= job_peak[pick];
+      present_focus  <= job_present[pick];
+      excite_focus   <= job_excite[pick];
+      acquired_focus <= acquired[pick];
+      hold_focus     <= hold[pick];
+      far_focus      <= far[pick];
+      moves_focus    <= moves[pick];
+      move_up_focus  <= move_up[pick];
+    end
+
   // CHAIN STATE UPDATES
   // Every per-chain register takes one shared write value, so a chain only
   // adds its enable.
@@ -662,14 +699,14 @@ module jc_rls
   assign lag_write      = state == S_LAG ? lag_step : decide_lag;
   assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[3]) : 8'(cfg.p_init_log2) + 8'sd2;
   assign hold_write     = result_taken ? hold_focus - 6'd1 : cfg.hold_windows;
-  assign far_write      = (decide_far && !decide_reset) ? far[focus] + 2'd1 : 2'd0;
+  assign far_write      = (decide_far && !decide_reset) ? far_focus + 2'd1 : 2'd0;
   assign flag_write     = result_taken || (!decide_run && hold_focus != 0);
 
   // A move counts up while f keeps its sign and moves the lag at move_windows.
   always_comb begin
     logic [2:0] count;
     move_direction = !result.fraction[12];
-    count          = (moves[focus] != 0 && move_up[focus] == move_direction) ? 3'(moves[focus]) + 3'd1 : 3'd1;
+    count          = (moves_focus != 0 && move_up_focus == move_direction) ? 3'(moves_focus) + 3'd1 : 3'd1;
     move_done      = count >= 3'(cfg.move_windows);
     moves_count    = 2'(count);
   end
@@ -702,10 +739,8 @@ module jc_rls
         move_up[c]  <= 1'b0;
       end
     end else begin
-      if (state == S_CONFIG && row_wait && cfg_ack)
-        focus <= row_index;
-      if (ext_res_valid)
-        focus <= ext_flight;
+      if (pick_load)
+        focus <= pick;
 
       for (int c = 0; c < 4; c++) begin
         logic row_here, result_here;
