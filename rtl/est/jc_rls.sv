@@ -162,28 +162,30 @@ module jc_rls
 
   // DIAGONAL MEASURE
   // The chain issued in a period has its state complete by the next phase 0.
-  // Its largest diagonal, length and renormalization shift follow over seven
-  // phases. The exponent is the one the core took with the slot. Only the
-  // measures of the measure and snapshot rounds are used, and no exponent
-  // changes between those slots and their measure.
+  // Its largest diagonal, length and renormalization shift follow over the
+  // next seven cycles, with one comparator for the three diagonals. The
+  // exponent is the one the core took with the slot. Only the measures of the
+  // measure and snapshot rounds are used, and no exponent changes between
+  // those slots and their measure.
   /* verilator lint_off UNUSEDSIGNAL */
   pstate_t           tail_p;           // only the diagonal is used here
   taps_t             tail_taps;        // for the extraction
   spectrum_t         tail_spectrum;    // for the extraction
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [7:0] measured_exp;
-  logic [35:0]       max01, max012;
+  logic [35:0]       max_run;          // largest diagonal so far
+  logic [35:0]       max_next;         // next diagonal to compare
   logic signed [8:0] measure_shift, measure_target, measure_clamped;
 
   // The diagonals of the snapshot round reach the line's head in chain order
   // by the record state, which shifts it on each record taken. The
   // renormalization shift of the chain in turn was found three periods
-  // earlier.
+  // earlier, less a cycle.
   logic [31:0]       diag_line  [4];
-  logic signed [6:0] shift_line [4];
+  logic signed [6:0] shift_line [3];
 
   // The top one is found in two steps, a position within each group of four
-  // bits in phase 1 and the top group in phase 2.
+  // bits in phase 2 and the top group in phase 3.
   logic [8:0]        group_any;
   logic [1:0]        group_place [9];
 
@@ -212,43 +214,49 @@ module jc_rls
   endfunction
 
   always_ff @(posedge est_clk) begin
+    // p00 and p11 in phase 6, p22 in phase 0, and the larger kept in phases
+    // 0 and 1
     if (phase == 3'd6) begin
       measured_exp <= exp_turn;
-      max01        <= ($signed(tail_p.p11) > $signed(tail_p.p00)) ? 36'(tail_p.p11) : 36'(tail_p.p00);
+      max_run      <= tail_p.p00;
+      max_next     <= tail_p.p11;
     end
     if (phase == 3'd0)
-      max012 <= ($signed(tail_p.p22) > $signed(max01)) ? 36'(tail_p.p22) : max01;
-    if (phase == 3'd1)
+      max_next <= tail_p.p22;
+    if ((phase == 3'd0 || phase == 3'd1) && $signed(max_next) > $signed(max_run))
+      max_run <= max_next;
+
+    if (phase == 3'd2)
       for (int g = 0; g < 9; g++) begin
-        group_any[g]   <= max012[4*g +: 4] != 0;
-        group_place[g] <= place_of(max012[4*g+1 +: 3]);
+        group_any[g]   <= max_run[4*g +: 4] != 0;
+        group_place[g] <= place_of(max_run[4*g+1 +: 3]);
       end
 
     // length less 33, 0 for lengths 0 and 33
-    if (phase == 3'd2) begin
+    if (phase == 3'd3) begin
       logic [5:0] top;
       top = top_one(group_any, group_place);
       measure_shift <= (group_any == 0 || top == 6'd32) ? 9'sd0 : 9'($signed({~top[5], top[4:0]}));
     end
-    if (phase == 3'd3)
+    if (phase == 3'd4)
       measure_target <= 9'(measured_exp) + measure_shift;
-    if (phase == 3'd4) begin
+    if (phase == 3'd5) begin
       measure_clamped <= measure_target;
       if (below_min(measure_target[8:2]))
         measure_clamped <= 9'(EXPONENT_MIN);
       if (above_max(measure_target[8:3]))
         measure_clamped <= 9'(EXPONENT_MAX);
     end
-    if (phase == 3'd5) begin
+    if (phase == 3'd6) begin
       shift_line[0] <= 7'(measure_clamped - 9'(measured_exp));
-      for (int k = 1; k < 4; k++)
+      for (int k = 1; k < 3; k++)
         shift_line[k] <= shift_line[k-1];
     end
   end
 
   always_ff @(posedge est_clk)
     if ((phase == 3'd2 && state != S_RECORD) || (rec_valid && rec_ready)) begin
-      diag_line[3] <= max012[35:4];
+      diag_line[3] <= max_run[35:4];
       for (int k = 0; k < 3; k++)
         diag_line[k] <= diag_line[k+1];
     end
@@ -331,7 +339,7 @@ module jc_rls
       S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;
       S_RENORM: if (mode_run[turn]) begin
         slot.kind  = SLOT_RENORM;
-        slot.shift = shift_line[3];
+        slot.shift = shift_line[2];
       end
       S_RUN:    if (run_now) slot.kind = SLOT_RUN;
       S_LAG:
@@ -697,7 +705,7 @@ module jc_rls
 
   assign lag_step       = lag_turn + (move_dir_up[turn] ? 8'sd1 : -8'sd1);
   assign lag_write      = state == S_LAG ? lag_step : decide_lag;
-  assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[3]) : 8'(cfg.p_init_log2) + 8'sd2;
+  assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[2]) : 8'(cfg.p_init_log2) + 8'sd2;
   assign hold_write     = result_taken ? hold_focus - 6'd1 : cfg.hold_windows;
   assign far_write      = (decide_far && !decide_reset) ? far_focus + 2'd1 : 2'd0;
   assign flag_write     = result_taken || (!decide_run && hold_focus != 0);

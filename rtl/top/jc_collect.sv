@@ -40,6 +40,23 @@ module jc_collect
     if (rst_n && found) rec_in_ready[pick] = 1'b1;
   end
 
+  // RECORD SELECT
+  // A case on the pick, because an indexed select of the packed input is
+  // built as a shifter across all eight records, at three times the area.
+  est_rec_t picked;
+
+  always_comb
+    case (pick)
+      3'd0:    picked = rec_in[0];
+      3'd1:    picked = rec_in[1];
+      3'd2:    picked = rec_in[2];
+      3'd3:    picked = rec_in[3];
+      3'd4:    picked = rec_in[4];
+      3'd5:    picked = rec_in[5];
+      3'd6:    picked = rec_in[6];
+      default: picked = rec_in[7];
+    endcase
+
   // OUTPUT REGISTERS
   // A record for a chain with no window in the event carries no fresh
   // estimate, so it goes to the streamer and the history but not to the
@@ -51,20 +68,20 @@ module jc_collect
       cor_valid <= 1'b0;
     end else begin
       rec_valid <= found;
-      cor_valid <= found && !rec_in[pick].flags.no_window;
+      cor_valid <= found && !picked.flags.no_window;
       if (found) last <= pick;
     end
 
   always_ff @(posedge clk)
     if (found) begin
-      rec           <= rec_in[pick];
-      cor.chain     <= rec_in[pick].chain;
-      cor.carrier   <= rec_in[pick].carrier;
-      cor.held      <= rec_in[pick].flags.held;
-      cor.event_id  <= rec_in[pick].event_id;
-      cor.gain      <= rec_in[pick].cor_gain;
-      cor.phase     <= rec_in[pick].cor_phase;
-      cor.delay     <= rec_in[pick].cor_delay;
+      rec           <= picked;
+      cor.chain     <= picked.chain;
+      cor.carrier   <= picked.carrier;
+      cor.held      <= picked.flags.held;
+      cor.event_id  <= picked.event_id;
+      cor.gain      <= picked.cor_gain;
+      cor.phase     <= picked.cor_phase;
+      cor.delay     <= picked.cor_delay;
     end
 
 endmodule
