@@ -10,7 +10,9 @@ module jc_rls
   parameter int    PHASE_OFFSET = 0       // 0 to 6
 ) (
   input  logic                  est_clk,
-  input  logic                  est_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                  est_rst_n,     // also holds the history ring
+  /* verilator lint_on SYNCASYNCNET */
 
   input  est_job_t              job,
   input  logic                  job_valid,
@@ -82,9 +84,9 @@ module jc_rls
   typedef enum logic [3:0] {
     S_BOOT,      // initial state of every chain
     S_IDLE,
-    S_CONFIG,    // four configuration rows
-    S_PLAN,      // far peaks
-    S_DECIDE,    // acquisition decisions
+    S_CONFIG,    // four configuration rows, each chain decided after its row
+    S_PLAN,      // last chain's decision
+    S_DECIDE,    // lags and exponents of the decisions
     S_ALIGN,     // wait for chain 0's turn
     S_RESET,     // reset slots of re-acquiring chains
     S_MEASURE,   // largest diagonals after the resets
@@ -101,25 +103,26 @@ module jc_rls
   /* verilator lint_off UNUSEDSIGNAL */
   est_job_t     cur_job;       // peak_far is not used, the lag is compared here
   /* verilator lint_on UNUSEDSIGNAL */
-  logic               row_enable [4];   // configuration rows of the job
-  logic signed [7:0]  row_base   [4];
-  logic signed [15:0] row_gain   [4], row_phase [4], row_delay [4];
   logic [1:0]   row_index;
   logic         row_wait;
   logic signed [10:0] sample;  // n of the round, -2 and -1 prime the regressor
   logic [2:0]   rec_index;
   logic         snap_done;     // last chain's diagonal is measured in phase 2
+  logic         boot_slot;     // phase 6 of the power-up round
+
+  assign boot_slot = state == S_BOOT && phase == 3'd6;
 
   // CHAIN STATE
+  // lag_use and exponent reach the ports and the core, so each chain has its
+  // own register. The rest is read for one chain at a time.
   logic signed [7:0]  lag_use  [4];
+  logic signed [7:0]  lag_next [4];   // lag_use from S_DECIDE or the move
   logic signed [7:0]  exponent [4];
   logic               acquired [4];
   logic [5:0]         hold     [4];
   logic [1:0]         far      [4];
   logic [1:0]         moves    [4];
   logic               move_up  [4];
-  logic signed [15:0] est_gain [4], est_phase [4], est_delay [4];
-  logic signed [15:0] cor_gain [4], cor_phase [4], cor_delay [4];
 
   // JOB RESULTS
   logic [3:0]         mode_run;      // window updates the chain
@@ -129,107 +132,18 @@ module jc_rls
   logic [3:0]         do_move;
   logic [3:0]         move_dir_up;
   logic [3:0]         flag_held;
-  logic [9:0]         updates  [4];
-  logic [3:0]         far_peak;      // peak two or more lags from L
-  logic [3:0]         updating;      // present, enabled and exciting
-  logic signed [7:0]  fit_lag  [4];
-  logic [31:0]        diag_top [4];
 
-  // EXTRACTION RESULTS
-  logic               fit_valid [4];
-  logic signed [12:0] fit_fraction [4];
+  // CHAIN IN WORK
+  // The chain of the last configuration row or of the last extraction
+  // result, never both at once. Its state is copied when the row or the
+  // result comes, and the decision is made from the copy in the next cycle.
+  logic [1:0]         focus, pick;
+  logic               pick_load;
+  logic signed [7:0]  lag_focus, peak_focus;
+  logic               present_focus, excite_focus, acquired_focus, move_up_focus;
+  logic [5:0]         hold_focus;
+  logic [1:0]         far_focus, moves_focus;
 
-  // DIAGONAL MEASURE
-  // The chain issued in a period has its state complete by the next phase 0.
-  // Its largest diagonal, length and renormalization shift follow over seven
-  // phases and are kept per chain.
-  /* verilator lint_off UNUSEDSIGNAL */
-  pstate_t           tail_p;           // only the diagonal is used here
-  taps_t             tail_taps;        // for the extraction
-  spectrum_t         tail_spectrum;    // for the extraction
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]        measured;
-  logic [35:0]       max01, max012;
-  logic [5:0]        max_length;
-  logic signed [6:0] renorm_shift [4];
-  logic signed [8:0] measure_shift, measure_exp, measure_target, measure_clamped;
-
-  always_ff @(posedge est_clk) begin
-    if (phase == 3'd6) begin
-      measured <= turn;
-      max01    <= ($signed(tail_p.p11) > $signed(tail_p.p00)) ? 36'(tail_p.p11) : 36'(tail_p.p00);
-    end
-    if (phase == 3'd0)
-      max012 <= ($signed(tail_p.p22) > $signed(max01)) ? 36'(tail_p.p22) : max01;
-    if (phase == 3'd1) begin
-      max_length <= '0;
-      for (int i = 0; i < 36; i++)
-        if (max012[i])
-          max_length <= 6'(i + 1);
-    end
-    if (phase == 3'd2) begin
-      measure_shift <= (max_length == 0 || max_length == 6'd33) ? 9'sd0 : 9'(max_length) - 9'sd33;
-      measure_exp   <= 9'(exponent[measured]);
-      diag_top[measured] <= max012[35:4];
-    end
-    if (phase == 3'd3)
-      measure_target <= measure_exp + measure_shift;
-    if (phase == 3'd4) begin
-      measure_clamped <= measure_target;
-      if (measure_target < 9'(EXPONENT_MIN))
-        measure_clamped <= 9'(EXPONENT_MIN);
-      if (measure_target > 9'(EXPONENT_MAX))
-        measure_clamped <= 9'(EXPONENT_MAX);
-    end
-    if (phase == 3'd5)
-      renorm_shift[measured] <= 7'(measure_clamped - measure_exp);
-  end
-
-  // SAMPLE FETCH
-  // The slot of chain `turn` is read in phase 3 and taken in phase 6. The
-  // reset and renormalization rounds count as samples -2 and -1, so that
-  // x(n-L) and x(n-L-1) are already held for the first update at any lag.
-  logic signed [10:0] ref_index;
-  logic              ref_inside;
-  logic              fetch;
-  logic              odd_ref_d1, odd_ref_d2, odd_fb_d1, odd_fb_d2;
-  csample_t          x_new, y_new;
-  csample_t          hist1 [4], hist2 [4];
-
-  logic signed [10:0] first_index;
-  logic signed [7:0]  lag_turn;
-
-  // The indices of the period's chain are formed in phases 0 and 1, ahead
-  // of the read in phase 3.
-  always_ff @(posedge est_clk) begin
-    if (phase == 3'd0)
-      lag_turn <= lag_use[turn];
-    if (phase == 3'd1) begin
-      ref_index   <= sample - 11'(lag_turn) + 11'sd1;
-      first_index <= sample - 11'(lag_turn) - 11'sd1;
-    end
-  end
-  always_ff @(posedge est_clk)
-    if (phase == 3'd2)
-      ref_inside <= ref_index >= 0 && ref_index <= 11'sd511;
-
-  logic fetch_round;
-  assign fetch_round = state == S_RESET || state == S_RENORM || state == S_RUN;
-
-  // Decisions for the slot taken in phase 6, registered at the read
-  logic read_inside;   // x(j) was read, the history moves on
-  logic run_next;      // the slot runs an update
-
-  always_ff @(posedge est_clk)
-    if (phase == 3'd3) begin
-      read_inside <= fetch_round && mode_run[turn] && ref_inside;
-      run_next    <= state == S_RUN && mode_run[turn] && first_index >= 0
-                     && first_index <= 11'sd509;
-    end
-  assign fetch      = fetch_round && phase == 3'd3 && mode_run[turn];
-
-  assign rd_en       = fetch;
-  assign rd_chain    = turn;
   // Plain copies of the job's per-chain fields, indexed by chain below
   logic [3:0]        job_half, job_present, job_excite;
   logic signed [7:0] job_peak [4];
@@ -242,6 +156,153 @@ module jc_rls
     assign job_peak[c] = cur_job.peak_lag[c];
   end
 
+  logic signed [7:0] exp_turn;
+
+  assign exp_turn = exponent[turn];
+
+  // DIAGONAL MEASURE
+  // The chain issued in a period has its state complete by the next phase 0.
+  // Its largest diagonal, length and renormalization shift follow over the
+  // next seven cycles, with one comparator for the three diagonals. The
+  // exponent is the one the core took with the slot. Only the measures of the
+  // measure and snapshot rounds are used, and no exponent changes between
+  // those slots and their measure.
+  /* verilator lint_off UNUSEDSIGNAL */
+  pstate_t           tail_p;           // only the diagonal is used here
+  taps_t             tail_taps;        // for the extraction
+  spectrum_t         tail_spectrum;    // for the extraction
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [7:0] measured_exp;
+  logic [35:0]       max_run;          // largest diagonal so far
+  logic [35:0]       max_next;         // next diagonal to compare
+  logic signed [8:0] measure_shift, measure_target, measure_clamped;
+
+  // The diagonals of the snapshot round reach the line's head in chain order
+  // by the record state, which shifts it on each record taken. The
+  // renormalization shift of the chain in turn was found three periods
+  // earlier, less a cycle.
+  logic [31:0]       diag_line  [4];
+  logic signed [6:0] shift_line [3];
+
+  // The top one is found in two steps, a position within each group of four
+  // bits in phase 2 and the top group in phase 3.
+  logic [8:0]        group_any;
+  logic [1:0]        group_place [9];
+
+  // Written as gates, because a select of constants becomes a set or reset
+  // on every flip-flop.
+  function automatic logic [1:0] place_of(input logic [3:1] bits);
+    return {bits[3] | bits[2], bits[3] | (!bits[2] & bits[1])};
+  endfunction
+
+  function automatic logic [5:0] top_one(input logic [8:0] any, input logic [1:0] place [9]);
+    logic [5:0] position;
+    position = '0;
+    for (int g = 0; g < 9; g++)
+      if (any[g])
+        position = {4'(g), place[g]};
+    return position;
+  endfunction
+
+  // Limits of the exponent as bit tests, t < -100 and t > 7
+  function automatic logic below_min(input logic [8:2] t);
+    return t[8] && (!t[7] || (!t[6] && !t[5] && !(t[4] && t[3] && t[2])));
+  endfunction
+
+  function automatic logic above_max(input logic [8:3] t);
+    return !t[8] && t[7:3] != 0;
+  endfunction
+
+  always_ff @(posedge est_clk) begin
+    // p00 and p11 in phase 6, p22 in phase 0, and the larger kept in phases
+    // 0 and 1
+    if (phase == 3'd6) begin
+      measured_exp <= exp_turn;
+      max_run      <= tail_p.p00;
+      max_next     <= tail_p.p11;
+    end
+    if (phase == 3'd0)
+      max_next <= tail_p.p22;
+    if ((phase == 3'd0 || phase == 3'd1) && $signed(max_next) > $signed(max_run))
+      max_run <= max_next;
+
+    if (phase == 3'd2)
+      for (int g = 0; g < 9; g++) begin
+        group_any[g]   <= max_run[4*g +: 4] != 0;
+        group_place[g] <= place_of(max_run[4*g+1 +: 3]);
+      end
+
+    // length less 33, 0 for lengths 0 and 33
+    if (phase == 3'd3) begin
+      logic [5:0] top;
+      top = top_one(group_any, group_place);
+      measure_shift <= (group_any == 0 || top == 6'd32) ? 9'sd0 : 9'($signed({~top[5], top[4:0]}));
+    end
+    if (phase == 3'd4)
+      measure_target <= 9'(measured_exp) + measure_shift;
+    if (phase == 3'd5) begin
+      measure_clamped <= measure_target;
+      if (below_min(measure_target[8:2]))
+        measure_clamped <= 9'(EXPONENT_MIN);
+      if (above_max(measure_target[8:3]))
+        measure_clamped <= 9'(EXPONENT_MAX);
+    end
+    if (phase == 3'd6) begin
+      shift_line[0] <= 7'(measure_clamped - 9'(measured_exp));
+      for (int k = 1; k < 3; k++)
+        shift_line[k] <= shift_line[k-1];
+    end
+  end
+
+  always_ff @(posedge est_clk)
+    if ((phase == 3'd2 && state != S_RECORD) || (rec_valid && rec_ready)) begin
+      diag_line[3] <= max_run[35:4];
+      for (int k = 0; k < 3; k++)
+        diag_line[k] <= diag_line[k+1];
+    end
+
+  // SAMPLE FETCH
+  // The slot of chain `turn` is read in phase 3 and taken in phase 6. The
+  // reset and renormalization rounds count as samples -2 and -1, so that
+  // x(n-L) and x(n-L-1) are already held for the first update at any lag.
+  logic signed [10:0] ref_index;
+  logic              ref_inside;
+  logic              fetch;
+  logic              odd_ref_d1, odd_ref_d2, odd_fb_d1, odd_fb_d2;
+  csample_t          x_new, y_new;
+  csample_t          hist1 [4], hist2 [4];   // x(j-1) and x(j-2), chain in turn first
+
+  logic signed [7:0]  lag_turn;
+
+  // The index of the period's chain is formed in phases 0 and 1, ahead of
+  // the read in phase 3. An update needs 0 <= n - L - 1 <= 509, which is
+  // 2 <= ref_index <= 511.
+  always_ff @(posedge est_clk) begin
+    if (phase == 3'd0)
+      lag_turn <= lag_use[turn];
+    if (phase == 3'd1)
+      ref_index <= sample - 11'(lag_turn) + 11'sd1;
+  end
+  always_ff @(posedge est_clk)
+    if (phase == 3'd2)
+      ref_inside <= ref_index[10:9] == 2'b00;   // 0 to 511
+
+  logic fetch_round;
+  assign fetch_round = state == S_RESET || state == S_RENORM || state == S_RUN;
+
+  // Decisions for the slot taken in phase 6, registered at the read
+  logic read_inside;   // x(j) was read, the history moves on
+  logic run_next;      // the slot runs an update
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd3) begin
+      read_inside <= fetch_round && mode_run[turn] && ref_inside;
+      run_next    <= state == S_RUN && mode_run[turn] && ref_index[10:9] == 2'b00 && ref_index[8:1] != 0;
+    end
+  assign fetch      = fetch_round && phase == 3'd3 && mode_run[turn];
+
+  assign rd_en       = fetch;
+  assign rd_chain    = turn;
   assign rd_fb_addr  = {job_half[turn], sample[8:1]};
   assign rd_ref_addr = {job_half[turn], ref_inside ? ref_index[8:1] : sample[8:1]};
 
@@ -267,18 +328,18 @@ module jc_rls
   csample_t        slot_y;
   logic            run_now;
 
-  assign run_now = state == S_RUN && run_next;
+  assign run_now   = state == S_RUN && run_next;
 
   always_comb begin
     slot.kind     = SLOT_HOLD;
-    slot.exponent = exponent[turn];
+    slot.exponent = exp_turn;
     slot.shift    = '0;
     case (state)
       S_BOOT:   slot.kind = SLOT_INIT;
       S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;
       S_RENORM: if (mode_run[turn]) begin
         slot.kind  = SLOT_RENORM;
-        slot.shift = renorm_shift[turn];
+        slot.shift = shift_line[2];
       end
       S_RUN:    if (run_now) slot.kind = SLOT_RUN;
       S_LAG:
@@ -289,15 +350,22 @@ module jc_rls
       default: ;
     endcase
     slot_u[0] = x_new;
-    slot_u[1] = hist1[turn];
-    slot_u[2] = hist2[turn];
+    slot_u[1] = hist1[0];
+    slot_u[2] = hist2[0];
     slot_y = y_new;
   end
 
+  // The history turns with the slots, so the chain in turn is always at the
+  // head. It holds while the reset holds the turn, because a shared core's
+  // group can be reset in phase 6.
   always_ff @(posedge est_clk)
-    if (phase == 3'd6 && read_inside) begin
-      hist1[turn] <= x_new;
-      hist2[turn] <= hist1[turn];
+    if (phase == 3'd6 && est_rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        hist1[k] <= hist1[k+1];
+        hist2[k] <= hist2[k+1];
+      end
+      hist1[3] <= read_inside ? x_new : hist1[0];
+      hist2[3] <= read_inside ? hist1[0] : hist2[0];
     end
 
   // RLS CORE
@@ -380,11 +448,13 @@ module jc_rls
         ext_waiting[ext_flight] <= 1'b0;
     end
 
-  // The extraction reads round(h, 4) only, so bits 2:0 are not offered.
+  // The extraction reads round(h, 4) only, so bits 2:0 are not offered. In
+  // phase 0, where an offer is taken, lag_turn still holds the lag of the
+  // chain at the ring output.
   always_comb begin
     ext_req.taps     = tail_taps;
     ext_req.spectrum = tail_spectrum;
-    ext_req.lag      = lag_use[ext_chain];
+    ext_req.lag      = lag_turn;
     {ext_req.taps.h0r[2:0], ext_req.taps.h0i[2:0], ext_req.taps.h1r[2:0],
      ext_req.taps.h1i[2:0], ext_req.taps.h2r[2:0], ext_req.taps.h2i[2:0]} = '0;
   end
@@ -401,9 +471,9 @@ module jc_rls
 
   // |f| > 4 move_threshold, f in Q1.12 and the threshold in 2^-10 sample
   function automatic logic fraction_beyond(input logic signed [12:0] f, input logic [9:0] threshold);
-    logic [13:0] size;
-    size = f[12] ? 14'(-14'(f)) : 14'(f);
-    return size > {2'b00, threshold, 2'b00};
+    logic signed [13:0] limit;
+    limit = $signed({2'b00, threshold, 2'b00});
+    return 14'(f) > limit || 14'(f) + limit < 0;
   endfunction
 
   always_ff @(posedge est_clk or negedge est_rst_n)
@@ -415,60 +485,11 @@ module jc_rls
       rec_index <= '0;
       snap_done <= 1'b0;
       cur_job   <= '0;
-      mode_run  <= '0;
-      mode_frozen <= '0;
-      mode_none <= '0;
-      do_reset  <= '0;
-      do_move   <= '0;
-      move_dir_up <= '0;
-      flag_held <= '0;
-      far_peak  <= '0;
-      updating  <= '0;
-      for (int c = 0; c < 4; c++) begin
-        row_enable[c] <= 1'b0;
-        row_base[c]   <= '0;
-        row_gain[c]   <= '0;
-        row_phase[c]  <= '0;
-        row_delay[c]  <= '0;
-        lag_use[c]   <= '0;
-        exponent[c]  <= '0;
-        acquired[c]  <= 1'b0;
-        hold[c]      <= '0;
-        far[c]       <= '0;
-        moves[c]     <= '0;
-        move_up[c]   <= 1'b0;
-        est_gain[c]  <= '0;
-        est_phase[c] <= '0;
-        est_delay[c] <= '0;
-        cor_gain[c]  <= '0;
-        cor_phase[c] <= '0;
-        cor_delay[c] <= '0;
-        updates[c]   <= '0;
-        fit_lag[c]   <= '0;
-        fit_valid[c]    <= 1'b0;
-        fit_fraction[c] <= '0;
-      end
-    end else begin
-      // A void result keeps the last estimate.
-      if (ext_res_valid) begin
-        fit_valid[ext_flight]    <= ext_res.valid;
-        fit_fraction[ext_flight] <= ext_res.fraction;
-        if (ext_res.valid) begin
-          est_gain[ext_flight]  <= ext_res.gain;
-          est_phase[ext_flight] <= ext_res.phase;
-          est_delay[ext_flight] <= ext_res.delay;
-        end
-      end
-
+    end else
       case (state)
         S_BOOT:
-          if (round_end) begin
-            for (int c = 0; c < 4; c++) begin
-              exponent[c] <= 8'(cfg.p_init_log2) + 8'sd2;
-              hold[c]     <= cfg.hold_windows;
-            end
+          if (round_end)
             state <= S_IDLE;
-          end
 
         S_IDLE:
           if (job_valid) begin
@@ -482,59 +503,17 @@ module jc_rls
           if (!row_wait)
             row_wait <= 1'b1;
           else if (cfg_ack) begin
-            row_enable[row_index] <= cfg_row.enable;
-            row_base[row_index]   <= cfg_row.base_lag;
-            row_gain[row_index]   <= cfg_row.gain_target;
-            row_phase[row_index]  <= cfg_row.phase_target;
-            row_delay[row_index]  <= cfg_row.delay_target;
             row_wait  <= 1'b0;
             row_index <= row_index + 2'd1;
             if (row_index == 2'd3)
               state <= S_PLAN;
           end
 
-        S_PLAN: begin
-          for (int c = 0; c < 4; c++) begin
-            logic signed [8:0] gap;
-            gap = 9'(job_peak[c]) - 9'(lag_use[c]);
-            far_peak[c] <= gap >= 9'sd2 || gap <= -9'sd2;
-            updating[c] <= job_present[c] && row_enable[c] && job_excite[c];
-          end
+        S_PLAN:
           state <= S_DECIDE;
-        end
 
-        S_DECIDE: begin
-          for (int c = 0; c < 4; c++) begin
-            logic present, excite, run, reset;
-            present = job_present[c] && row_enable[c];
-            excite  = job_excite[c];
-            run     = updating[c];
-            reset   = run && (!acquired[c] || (far_peak[c] && far[c] + 2'd1 >= cfg.reacq_windows));
-            mode_run[c]    <= run;
-            mode_frozen[c] <= present && !excite;
-            mode_none[c]   <= !present;
-            do_reset[c]    <= reset;
-            do_move[c]     <= 1'b0;
-            updates[c]     <= '0;
-            if (!acquired[c])
-              lag_use[c] <= row_base[c];
-            if (run) begin
-              if (reset) begin
-                lag_use[c]  <= job_peak[c];
-                exponent[c] <= 8'(cfg.p_init_log2) + 8'sd2;
-                acquired[c] <= 1'b1;
-                hold[c]     <= cfg.hold_windows;
-                far[c]      <= '0;
-                moves[c]    <= '0;
-                move_up[c]  <= 1'b0;
-              end else if (far_peak[c])
-                far[c] <= far[c] + 2'd1;
-              else
-                far[c] <= '0;
-            end
-          end
+        S_DECIDE:
           state <= S_ALIGN;
-        end
 
         S_ALIGN:
           if (round_end) begin
@@ -552,71 +531,29 @@ module jc_rls
           if (round_end)
             state <= S_RENORM;
 
-        S_RENORM: begin
-          if (phase == 3'd6 && mode_run[turn])
-            exponent[turn] <= exponent[turn] + 8'(renorm_shift[turn]);
+        S_RENORM:
           if (round_end) begin
             sample <= sample + 11'sd1;
             state  <= S_RUN;
           end
-        end
 
-        S_RUN: begin
-          if (phase == 3'd6) begin
-            if (run_now)
-              updates[turn] <= updates[turn] + 10'd1;
-            fit_lag[turn] <= lag_use[turn];
-          end
+        S_RUN:
           if (round_end) begin
             sample <= sample + 11'sd1;
             if (sample == 11'sd511)
               state <= S_SETTLE;
           end
-        end
 
-        // The lag moves and corrections wait for every updated chain's
-        // result and start on a round, like the slots that move the lag.
+        // Lag moves start on a round once every updated chain's result is in.
         S_SETTLE, S_EXTRACT:
           if (round_end && state == S_SETTLE && mode_run != 0)
             state <= S_EXTRACT;
-          else if (round_end && ext_waiting == 0) begin
-            for (int c = 0; c < 4; c++) begin
-              flag_held[c] <= 1'b0;
-              if (mode_run[c]) begin
-                if (fit_valid[c] && fraction_beyond(fit_fraction[c], cfg.move_threshold)) begin
-                  logic       up;
-                  logic [2:0] count;
-                  up    = !fit_fraction[c][12];
-                  count = (moves[c] != 0 && move_up[c] == up) ? 3'(moves[c]) + 3'd1 : 3'd1;
-                  move_up[c]     <= up;
-                  move_dir_up[c] <= up;
-                  if (count >= 3'(cfg.move_windows)) begin
-                    do_move[c] <= 1'b1;
-                    moves[c]   <= '0;
-                  end else
-                    moves[c] <= 2'(count);
-                end else
-                  moves[c] <= '0;
-                if (hold[c] != 0) begin
-                  hold[c]      <= hold[c] - 6'd1;
-                  flag_held[c] <= 1'b1;
-                end else begin
-                  cor_gain[c]  <= sat16(row_gain[c], est_gain[c]);
-                  cor_phase[c] <= row_phase[c] - est_phase[c];
-                  cor_delay[c] <= sat16(row_delay[c], est_delay[c]);
-                end
-              end else if (hold[c] != 0)
-                flag_held[c] <= 1'b1;
-            end
+          else if (round_end && ext_waiting == 0)
             state <= S_LAG;
-          end
 
-        S_LAG: begin
-          if (phase == 3'd6 && do_move[turn])
-            lag_use[turn] <= move_dir_up[turn] ? lag_use[turn] + 8'sd1 : lag_use[turn] - 8'sd1;
+        S_LAG:
           if (round_end)
             state <= S_SNAP;
-        end
 
         S_SNAP: begin
           if (round_end)
@@ -637,41 +574,278 @@ module jc_rls
 
         default: state <= S_IDLE;
       endcase
-    end
 
   assign job_ready = state == S_IDLE;
   assign job_done  = state == S_RUN && round_end && sample == 11'sd511;
   assign cfg_req   = state == S_CONFIG && !row_wait;
   assign cfg_chain = 5'(GROUP * 4) + 5'(row_index);
 
+  // TARGETS
+  // Each row's targets are kept for the correction, and its enable and base
+  // lag for the decision in the next cycle.
+  logic [47:0]       target_ram [4];
+  logic [47:0]       target_focus;
+  logic              row_taken;
+  logic              row_enable;
+  logic signed [7:0] row_base;
+
+  always_ff @(posedge est_clk)
+    if (state == S_CONFIG && row_wait && cfg_ack)
+      target_ram[row_index] <= {cfg_row.gain_target, cfg_row.phase_target, cfg_row.delay_target};
+
+  assign target_focus = target_ram[focus];
+
+  always_ff @(posedge est_clk) begin
+    if (state == S_CONFIG && row_wait && cfg_ack) begin
+      row_enable <= cfg_row.enable;
+      row_base   <= cfg_row.base_lag;
+    end
+  end
+
+  // ACQUISITION DECISION
+  // Frozen and missing windows leave the counters alone. A chain that has
+  // not acquired, or whose peak stayed far for reacq_windows windows, is
+  // reset at the correlator's peak.
+  logic              decide_present, decide_excite, decide_run, decide_reset, decide_far;
+  logic signed [8:0] decide_gap;
+  logic signed [7:0] decide_lag;
+
+  always_comb begin
+    decide_present = present_focus && row_enable;
+    decide_excite  = excite_focus;
+    decide_run     = decide_present && decide_excite;
+    decide_gap     = 9'(peak_focus) - 9'(lag_focus);
+    decide_far     = !(decide_gap[8:1] == 0 || decide_gap == '1);   // not -1, 0 or 1
+    decide_reset   = decide_run && (!acquired_focus || (decide_far && far_focus + 2'd1 >= cfg.reacq_windows));
+    decide_lag     = lag_focus;
+    if (!acquired_focus)
+      decide_lag = row_base;
+    if (decide_reset)
+      decide_lag = peak_focus;
+  end
+
+  // RESULT OF THE EXTRACTION
+  // A result is registered, then decides the lag move and the hold, and the
+  // correction follows from the stored estimate in the cycle after. The
+  // decision round comes a cycle or more after the result, so the move is
+  // set before it. A void result keeps the last estimate.
+  logic        result_taken, result_move, correction_due;
+  ext_result_t result;
+
+  always_ff @(posedge est_clk)
+    if (state == S_BOOT)
+      result <= '0;
+    else if (ext_res_valid)
+      result <= ext_res;
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      row_taken      <= 1'b0;
+      result_taken   <= 1'b0;
+      correction_due <= 1'b0;
+    end else begin
+      row_taken      <= state == S_CONFIG && row_wait && cfg_ack;
+      result_taken   <= ext_res_valid;
+      correction_due <= result_taken && hold_focus == 0;
+    end
+
+  assign result_move = result.valid && fraction_beyond(result.fraction, cfg.move_threshold);
+
+  // ESTIMATES AND CORRECTIONS
+  // Both are cleared in the power-up round, one chain a slot.
+  logic [47:0] estimate_ram   [4];
+  logic [47:0] correction_ram [4];
+  logic [47:0] estimate_read, correction_write;
+  logic [1:0]  estimate_address, record_chain;
+
+  assign record_chain     = rec_index[1:0];
+  assign estimate_address = state == S_RECORD ? record_chain : focus;
+  assign estimate_read    = estimate_ram[estimate_address];
+
+  always_ff @(posedge est_clk)
+    if (boot_slot || (result_taken && result.valid))
+      estimate_ram[boot_slot ? turn : focus] <= {result.gain, result.phase, result.delay};
+
+  always_comb begin
+    correction_write[47:32] = sat16(target_focus[47:32], estimate_read[47:32]);
+    correction_write[31:16] = target_focus[31:16] - estimate_read[31:16];
+    correction_write[15:0]  = sat16(target_focus[15:0], estimate_read[15:0]);
+    if (state == S_BOOT)
+      correction_write = '0;
+  end
+
+  always_ff @(posedge est_clk)
+    if (boot_slot || correction_due)
+      correction_ram[boot_slot ? turn : focus] <= correction_write;
+
+  assign pick      = ext_res_valid ? ext_flight : row_index;
+  assign pick_load = (state == S_CONFIG && row_wait && cfg_ack) || ext_res_valid;
+
+  always_ff @(posedge est_clk)
+    if (pick_load) begin
+      lag_focus      <= lag_use[pick];
+      peak_focus     <= job_peak[pick];
+      present_focus  <= job_present[pick];
+      excite_focus   <= job_excite[pick];
+      acquired_focus <= acquired[pick];
+      hold_focus     <= hold[pick];
+      far_focus      <= far[pick];
+      moves_focus    <= moves[pick];
+      move_up_focus  <= move_up[pick];
+    end
+
+  // CHAIN STATE UPDATES
+  // Every per-chain register takes one shared write value, so a chain only
+  // adds its enable.
+  logic signed [7:0] lag_step, lag_write, exponent_write;
+  logic [5:0]        hold_write;
+  logic [1:0]        far_write, moves_write, moves_count;
+  logic              move_direction, move_done, flag_write;
+  logic [3:0]        at_focus, at_turn;
+
+  assign lag_step       = lag_turn + (move_dir_up[turn] ? 8'sd1 : -8'sd1);
+  assign lag_write      = state == S_LAG ? lag_step : decide_lag;
+  assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[2]) : 8'(cfg.p_init_log2) + 8'sd2;
+  assign hold_write     = result_taken ? hold_focus - 6'd1 : cfg.hold_windows;
+  assign far_write      = (decide_far && !decide_reset) ? far_focus + 2'd1 : 2'd0;
+  assign flag_write     = result_taken || (!decide_run && hold_focus != 0);
+
+  // A move counts up while f keeps its sign and moves the lag at move_windows.
+  always_comb begin
+    logic [2:0] count;
+    move_direction = !result.fraction[12];
+    count          = (moves_focus != 0 && move_up_focus == move_direction) ? 3'(moves_focus) + 3'd1 : 3'd1;
+    move_done      = count >= 3'(cfg.move_windows);
+    moves_count    = 2'(count);
+  end
+  assign moves_write = (result_taken && result_move && !move_done) ? moves_count : 2'd0;
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      at_focus[c] = focus == 2'(c);
+      at_turn[c]  = turn == 2'(c);
+    end
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      focus       <= '0;
+      mode_run    <= '0;
+      mode_frozen <= '0;
+      mode_none   <= '0;
+      do_reset    <= '0;
+      do_move     <= '0;
+      move_dir_up <= '0;
+      flag_held   <= '0;
+      for (int c = 0; c < 4; c++) begin
+        lag_use[c]  <= '0;
+        lag_next[c] <= '0;
+        exponent[c] <= '0;
+        acquired[c] <= 1'b0;
+        hold[c]     <= '0;
+        far[c]      <= '0;
+        moves[c]    <= '0;
+        move_up[c]  <= 1'b0;
+      end
+    end else begin
+      if (pick_load)
+        focus <= pick;
+
+      for (int c = 0; c < 4; c++) begin
+        logic row_here, result_here;
+        row_here    = row_taken && at_focus[c];
+        result_here = result_taken && at_focus[c];
+
+        // decision of the chain whose row came in the last cycle
+        if (row_here) begin
+          mode_run[c]    <= decide_run;
+          mode_frozen[c] <= decide_present && !decide_excite;
+          mode_none[c]   <= !decide_present;
+          do_reset[c]    <= decide_reset;
+        end
+        if (row_here && decide_reset)
+          acquired[c] <= 1'b1;
+        if (row_here && decide_run)
+          far[c] <= far_write;
+
+        // lag move and hold of the chain whose result came in the last cycle
+        if (row_here || (result_here && result_move && move_done))
+          do_move[c] <= result_taken;
+        if (result_here && result_move)
+          move_dir_up[c] <= move_direction;
+        if ((row_here && decide_reset) || (result_here && result_move))
+          move_up[c] <= result_taken && move_direction;
+        if ((row_here && decide_reset) || result_here)
+          moves[c] <= moves_write;
+        if (row_here || (result_here && hold_focus != 0))
+          flag_held[c] <= flag_write;
+        if ((state == S_BOOT && round_end) || (row_here && decide_reset) || (result_here && hold_focus != 0))
+          hold[c] <= hold_write;
+
+        // power-up, reset and renormalization
+        if ((state == S_BOOT && round_end) || (state == S_DECIDE && do_reset[c])
+            || (state == S_RENORM && phase == 3'd6 && mode_run[c] && at_turn[c]))
+          exponent[c] <= exponent_write;
+
+        // The step is formed in phase 5 from lag_turn, loaded in phase 0.
+        if (row_here || (state == S_LAG && phase == 3'd5 && at_turn[c]))
+          lag_next[c] <= lag_write;
+        if (state == S_DECIDE || (state == S_LAG && phase == 3'd6 && do_move[c] && at_turn[c]))
+          lag_use[c] <= lag_next[c];
+      end
+    end
+
   always_comb
     for (int c = 0; c < 4; c++)
       lag[c] = lag_use[c];
 
+  // RECORD FIELDS
+  // The lag of an updated chain is the one of its updates, written in every
+  // update round, and any other chain's is written after the lag round. The
+  // exponent does not change after the renormalization.
+  logic [15:0] window_ram [4];        // exponent and lag
+  logic [15:0] window_read;
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd6 && (state == S_RUN || (state == S_SNAP && !mode_run[turn])))
+      window_ram[turn] <= {exp_turn, lag_turn};
+
+  assign window_read = window_ram[record_chain];
+
+  // Skipped updates of each chain, with the chain in turn at the head in
+  // the reset and update rounds and the chain of the record after them
+  logic [9:0] skip_line [4];
+  logic       skip_step;
+
+  assign skip_step = (phase == 3'd6 && (state == S_RESET || state == S_RUN)) || (rec_valid && rec_ready);
+
+  always_ff @(posedge est_clk)
+    if (skip_step) begin
+      for (int k = 0; k < 3; k++)
+        skip_line[k] <= skip_line[k+1];
+      skip_line[3] <= state == S_RESET ? 10'd0 : skip_line[0] + 10'(state == S_RUN && mode_run[turn] && !run_next);
+    end
+
   // RECORDS
+  logic [47:0] correction_read;
+
+  assign correction_read = correction_ram[record_chain];
+
   always_comb begin
-    logic [1:0] c;
-    c = rec_index[1:0];
     rec = '0;
-    rec.chain           = 5'(GROUP * 4) + 5'(c);
+    rec.chain           = 5'(GROUP * 4) + 5'(record_chain);
     rec.carrier         = cur_job.carrier;
     rec.event_id        = cur_job.event_id;
-    rec.flags.updated   = mode_run[c];
-    rec.flags.frozen    = mode_frozen[c];
-    rec.flags.no_window = mode_none[c];
-    rec.flags.reacq     = do_reset[c];
-    rec.flags.lag_moved = do_move[c];
-    rec.flags.held      = flag_held[c];
-    rec.gain            = est_gain[c];
-    rec.phase           = est_phase[c];
-    rec.delay           = est_delay[c];
-    rec.cor_gain        = cor_gain[c];
-    rec.cor_phase       = cor_phase[c];
-    rec.cor_delay       = cor_delay[c];
-    rec.lag             = mode_run[c] ? fit_lag[c] : lag_use[c];
-    rec.p_exp           = exponent[c];
-    rec.skipped         = mode_run[c] ? 16'(10'd512 - updates[c]) : '0;
-    rec.p_diag_max      = diag_top[c];
+    rec.flags.updated   = mode_run[record_chain];
+    rec.flags.frozen    = mode_frozen[record_chain];
+    rec.flags.no_window = mode_none[record_chain];
+    rec.flags.reacq     = do_reset[record_chain];
+    rec.flags.lag_moved = do_move[record_chain];
+    rec.flags.held      = flag_held[record_chain];
+    {rec.gain, rec.phase, rec.delay}             = estimate_read;
+    {rec.cor_gain, rec.cor_phase, rec.cor_delay} = correction_read;
+    {rec.p_exp, rec.lag} = window_read;
+    rec.skipped         = 16'(skip_line[0]);
+    rec.p_diag_max      = diag_line[0];
   end
 
   assign rec_valid = state == S_RECORD;
