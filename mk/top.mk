@@ -66,9 +66,9 @@ test-ecp5-$(call ecp5_lower,$(1)):
 endef
 $(foreach m,$(ECP5_MODELS),$(eval $(call ECP5_MODEL_TEST,$(m))))
 
-# Two deliberately wrong copies of the models must fail their tests: the
-# PLL with every output divider one larger, and the gearing with its bit order
-# reversed.
+# Three deliberately wrong copies of the models must fail their tests: the
+# PLL with every output divider one larger, the gearing with its bit order
+# reversed, and the multiplier with its operands never sign-extended.
 TESTS += ecp5-models-bad
 test-ecp5-models-bad:
 	@scripts/run_test ecp5-models-bad 300 sh -c '\
@@ -82,7 +82,12 @@ test-ecp5-models-bad:
 	    ! grep -q "^PASS" $(ECP5_SIM)/bad/pll.out && grep -q "^FAIL" $(ECP5_SIM)/bad/pll.out; } && \
 	  { vvp -n $(ECP5_SIM)/bad/iddr.vvp > $(ECP5_SIM)/bad/iddr.out; \
 	    ! grep -q "^PASS" $(ECP5_SIM)/bad/iddr.out && grep -q "^FAIL" $(ECP5_SIM)/bad/iddr.out; } && \
-	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out | head -4'
+	  sed "s/{19{a_signed \& a_use\[17\]}}/{19{1'"'"'b0}}/" sim/ecp5/MULT18X18D.sv > $(ECP5_SIM)/bad/MULT18X18D.sv && \
+	  ! cmp -s sim/ecp5/MULT18X18D.sv $(ECP5_SIM)/bad/MULT18X18D.sv && \
+	  iverilog -g2012 -o $(ECP5_SIM)/bad/mult.vvp $(ECP5_SIM)/bad/MULT18X18D.sv sim/ecp5/tests/tb_mult18x18d.sv && \
+	  { vvp -n $(ECP5_SIM)/bad/mult.vvp > $(ECP5_SIM)/bad/mult.out; \
+	    ! grep -q "^PASS" $(ECP5_SIM)/bad/mult.out && grep -q "^FAIL" $(ECP5_SIM)/bad/mult.out; } && \
+	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out $(ECP5_SIM)/bad/mult.out | head -6'
 
 # TOP-LEVEL SOURCES
 # A unit whose module is not in rtl/, or that is named in TOP_STANDINS, is
