@@ -293,9 +293,9 @@ work, so one set of adders and compares serves them all.
 * Every per-chain register takes one shared write value and adds only its
   own enable.
 
-The estimator settings are therefore read per chain, when its row or result is
-handled, rather than once per job. A setting written while a job runs can
-apply to some of its chains only.
+The estimator settings are read for each chain when its row or result is
+handled. A group's settings hold from the job's acceptance to the next job
+(estimator chapter, Registers), so every chain of a job reads the same values.
 
 .. list-table::
    :header-rows: 1

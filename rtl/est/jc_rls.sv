@@ -628,7 +628,9 @@ module jc_rls
   // A result is registered, then decides the lag move and the hold, and the
   // correction follows from the stored estimate in the cycle after. The
   // decision round comes a cycle or more after the result, so the move is
-  // set before it. A void result keeps the last estimate.
+  // set before it. A void result keeps the last estimate. The register is
+  // cleared in the power-up round, where it gives the zeros that clear the
+  // estimates.
   logic        result_taken, result_move, correction_due;
   ext_result_t result;
 

@@ -68,6 +68,18 @@ TRELLIS_COMB        71713 of    83640   85.7%
 TRELLIS_RAMW          782 of    10455    7.5%
 ```
 
+In this netlist, as in the earlier ones, the wires named
+`g_group[g].rls.slot` (and `core_slot`) show the slot kind and shift bits as
+undefined. A trace through the netlist finds every bit of the pipeline's
+`slot_c0` fed by its seven groups' intake flip-flops, whose inputs are driven,
+the shift bits straight from the shift line's flip-flops and the kind bits
+from LUTs, and all 106 multipliers are kept. Stopping the synthesis after each
+of its stages shows the shift bits go undefined in `map_ffram` and the kind
+bits in `map_ffs`, both of which replace undriven wires with undefined values.
+The named wires seem to keep only the name once the multiplexer behind them is
+folded into the reading flip-flops' enable and clear, but the synthesized
+netlist was not simulated, so this is not shown.
+
 ## Causes and fixes
 
 The old wrapper made every decision for the four chains at once: the
@@ -108,6 +120,8 @@ area. The arbiter, the registers and the cycle of every grant are unchanged.
 | 19 top-level cases of `mk/tb.mk` at c2990d7 | all pass |
 | `make tb-full` at c2990d7 | pass, 1,536 of 1,536 records equal to the model, worst latency 429.6 us, peak backlog 124.7 us, as at 0919966 |
 | `make test-tb_plant test-tb_xcheck test-tb_checker test-tb_coverage_report` at c2990d7 | all pass (`tb_plant` 267 s, `tb_xcheck` 146 s) |
+| `make test-lint-top test-tb-collect` at c2990d7 | pass |
+| `make test-lint-est test-est-smoke` and the 19 top-level cases at 5d183e3, with the settings copy per group | all pass |
 
 A side-by-side testbench, kept in the build folder, ran the new and the
 0919966 wrapper in the smoke test's bench with the same inputs and compared
@@ -135,10 +149,11 @@ the specification's latency text are unchanged.
   correction RAM 216. Removing a block and synthesizing again moves the total
   by up to about 50 LUT4 more than the block's own logic, so these shares are
   rough.
-- The estimator settings are now read per chain when its row or result is
-  handled. A setting written while a job runs can apply to some of its chains
-  only, where before it applied to all or none. The side-by-side runs kept the
-  settings fixed.
+- The estimator settings are read per chain when its row or result is
+  handled, not once per job. Since f0e41b0 each group keeps its own copy of
+  the settings, which holds through a job, so this changes nothing at the
+  ports. The
+  side-by-side runs kept the settings fixed.
 - The pipeline tests of `mk/pipe.mk` and `mk/pipetest.mk` do not build
   `jc_rls`, so they were not rerun.
 - The side-by-side testbench is not part of the project's tests.
