@@ -122,6 +122,8 @@ area. The arbiter, the registers and the cycle of every grant are unchanged.
 | `make test-tb_plant test-tb_xcheck test-tb_checker test-tb_coverage_report` at c2990d7 | all pass (`tb_plant` 267 s, `tb_xcheck` 146 s) |
 | `make test-lint-top test-tb-collect` at c2990d7 | pass |
 | `make test-lint-est test-est-smoke` and the 19 top-level cases at 5d183e3, with the settings copy per group | all pass |
+| `make tb-full` at 013b707 | pass, 1,536 of 1,536 records, worst latency 429.6 us, peak backlog 124.7 us |
+| `make test-lint-pipe test-est-pipe-random` at 013b707 | pass |
 
 A side-by-side testbench, kept in the build folder, ran the new and the
 0919966 wrapper in the smoke test's bench with the same inputs and compared
@@ -155,5 +157,8 @@ the specification's latency text are unchanged.
   ports. The
   side-by-side runs kept the settings fixed.
 - The pipeline tests of `mk/pipe.mk` and `mk/pipetest.mk` do not build
-  `jc_rls`, so they were not rerun.
+  `jc_rls`. Only `lint-pipe` and `est-pipe-random` were run, and
+  `est-pipe-diff` and the others were not.
+- The whole image was synthesized and packed at c2990d7 only, before the
+  settings copy per group came in with 5d183e3.
 - The side-by-side testbench is not part of the project's tests.
