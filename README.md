@@ -14,11 +14,12 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
     make test
 
 `.ci/run` installs what the tests need and runs this command. It runs every CI
-test six at a time and closes with a pass and fail count. At 88870fa it took
-21.4 minutes on 15 cores: 101 passed, 0 failed and 4 known failures. A test listed in
+test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
-does not fail the run, and a listed test that passes does. The same tests are
-in the known issues below.
+does not fail the run, and a listed test that passes does. The list is empty
+now. At 5d183e3 a clean clone took 15.5 minutes on 15 cores (114 passed, and
+two model-port tests failed that 97136af fixed); the figure for the final
+commit of this landing is in the known issues.
 
 ## Other targets
 
@@ -51,55 +52,79 @@ Met:
   partial-load runs (`runs/model-acceptance.md`).
 - One hour of drifting traffic on four chains keeps every state bounded: P
   diagonal 0.00077 to 0.86, block exponent -9 to 1 (`runs/model-acceptance.md`).
-- The scheduling model keeps the worst correction latency at 416 to 422 us with
-  the correlator as built, and loses one window for one failed frame
-  (`runs/sched-model.md`, `runs/group-ooc.md`).
+- The whole main path is built at full size: link receiver, eight groups of
+  window buffers and correlators, the shared RLS pipeline for groups 0 to 6
+  (92 multipliers, one slot a cycle), group 7's own fourteen-multiplier core,
+  one shared extraction unit, correction transmitter, UDP streamer and control
+  unit.
 - The top-level testbench runs the whole design through the ECP5 cell and PLL
-  models. Relock after a lane slip or a clock gap takes 115 us, resume after
-  the worst-phase clock return 834 us, worst latency in the full-length DDDSU
-  run 435 us against 500 us (`runs/tb-top.md`).
-- The shared RLS pipeline of groups 0 to 6 meets 123 MHz out of context on
-  the two seeds run, in 18,886 LUT sites, and matches seven estimator cores on
-  every compared word (`runs/rls-pipe.md`).
-- Every unit except the estimator meets its out-of-context target on four
-  seeds (`runs/link-ooc.md`, `runs/group-ooc.md`, `runs/out-ooc.md`,
-  `runs/ctl-ooc.md`).
-- The pin plan is checked against the device database, and the whole design
-  synthesizes and packs (`runs/synth-units.md`).
+  models, and all 19 CI cases pass bit-exact against the model, the three that
+  waited for the extraction included (96, 160 and 128 records). The
+  full-length DDDSU run gives 1,536 of 1,536 records equal to the model and a
+  worst latency of 429.6 us against 500 us (`runs/extract-tb.md`,
+  `runs/rls-wrapper.md`). Relock after a lane slip or a clock gap takes 115 us
+  and resume after the worst-phase clock return 834 us (`runs/tb-top.md`).
+- The shared pipeline matches seven estimator cores on every compared word
+  (3,999,887 P and 1,999,943 tap and spectrum comparisons, with settings
+  written while groups run) and meets 123 MHz out of context at 124.58 MHz in
+  19,022 LUT sites (`runs/pipe-diff.md`, `runs/rls-pipe.md`).
+- The extraction unit is bit-exact with the model on 21,628 results, in RTL
+  and as the synthesis front end elaborates it, and meets 123 MHz out of
+  context on four seeds (`runs/extract-ooc.md`).
+- Every other unit except group 7's core meets its out-of-context target
+  (`runs/link-ooc.md`, `runs/group-ooc.md`, `runs/out-ooc.md`,
+  `runs/ctl-ooc.md`, `runs/rls-wrapper.md`).
+- The image fits the device at packing: 71,356 of 83,640 LUT sites (85.3%),
+  56,209 flip-flops (67%), 156 DP16KD and 106 MULT18X18D at 5d183e3, against
+  130% with eight estimator cores (`runs/impl-shared.md`).
+- The pin plan is checked against the device database (`runs/synth-units.md`).
 
 ## Known issues
 
-- **The image has not been placed or routed.** With groups 0 to 6 on the
-  shared RLS pipeline and one shared extraction unit, packing takes 80,873 of
-  the device's 83,640 LUT sites (96.7%), 57,434 flip-flops, 156 EBRs against
-  the plan's 155, and 106 multipliers at 1b4fefd (`runs/extract-tb.md`), so
-  `fit-top` passes. This figure is not valid: in the synthesized netlist the
-  wrappers' slot kind and shift bits come out undefined (group 7's at
-  3b05a2b, all of them at ca628cf, where synthesis then drops the pipeline's
-  P update), for a reason not yet found (`runs/rls-pipe.md`), so the image
-  with all its logic needs more. Before the extraction read the taps and
-  reference spectrum, packing asked for 59,615 LUT sites (71.3%) at 3b05a2b,
-  and eight estimator cores asked for 108,748 (130%) at 88870fa
-  (`runs/impl-first.md`). No clock has been timed on the whole device, no
-  crossing has been checked on the routed image, no bitstream exists and no
-  placement picture of the image exists.
+- **The image has not been placed or routed.** At 85% of the LUT sites, the
+  static placer's strict legalisation did not finish in 50 minutes, and the
+  heap placer stops in its first legalisation unless its attempt limit is
+  lifted, after which one analytical iteration takes about ten minutes
+  (`runs/impl-shared.md`). Half of the flip-flops are fed by other
+  flip-flops. So no clock has been timed on the whole device, no crossing has
+  been checked on the routed image, no bitstream exists and no placement
+  picture of the image exists. The next steps (delay lines and rings in LUT
+  RAM, fewer shifter LUTs, region constraints) are in that record.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
-  against 123 MHz (`runs/rls-lean.md`); the first build reached 105.8 MHz
-  (`runs/rls-ooc.md`). Both are above the 92.16 MHz clock but without the
-  margin the full device needs. Groups 0 to 6 use the shared RLS pipeline,
-  which meets 123 MHz out of context on seeds 1 and 2 (124.70 and
-  129.03 MHz, `runs/rls-pipe.md`).
-- **The shared extraction unit adds to the correction latency.** One unit
-  serves all eight groups, at most 166 cycles a chain. When all eight groups
-  finish a window together, the last of their 32 results comes up to 6,176
-  cycles (67.0 us) after the last update (`doc/spec/estimator.rst`). The
-  latency budget's extraction line (92 cycles a chain, 3.99 us for four
-  chains) predates the shared unit and has not been redone.
+  against 123 MHz (`runs/rls-lean.md`). That is above the 92.16 MHz clock but
+  without the margin the full device needs. The pipeline of groups 0 to 6
+  meets 123 MHz on the seed run (`runs/rls-pipe.md`).
+- **The estimator's LUT budget is not met.** The plan gives eight
+  estimators 2,700 LUTs each, 21,600 in all. Three attempts missed it: the
+  first core (12,828 sites each), the area work on it (10,021 each,
+  `runs/rls-lean.md`), and the shared pipeline, which with group 7's core,
+  eight wrappers and the extraction unit takes about 43,000 sites
+  (`runs/rls-pipe.md`, `runs/rls-wrapper.md`, `runs/extract-ooc.md`). The
+  cause is the update itself: fifteen variable shifts of 37-bit words, twelve
+  variable roundings and about sixty exact additions every slot, with the
+  recursion forbidding any sharing across the 28 cycles.
+- **The synthesized netlist has been simulated only as the front end
+  elaborates it.** The synthesis front end read three casts differently from
+  Verilator (a one-bit cast sign-extended, an out-of-range signed index),
+  which the unit netlist tests found and 1cd7e52 and 0cb142e fixed. The
+  top-level testbench's `tb_large_lag` case passes on the elaborated netlist
+  on the `netlist` work, which is not merged yet; the fully mapped netlist has
+  not been simulated. In the mapped netlist the wires named for the wrappers'
+  slot bits show undefined values, which traced back to names left after
+  flip-flop mapping, with all 106 multipliers kept; no simulation has proven
+  it.
+- **The shared extraction unit adds to the correction latency.** When all
+  eight groups finish a window together, the last of their 32 results comes
+  up to 6,176 cycles (67.0 us) after the last update, and the extraction does
+  not overlap the group's next job (`doc/spec/estimator.rst`,
+  `doc/spec/budgets.rst`). The full-length run stays at 429.6 us.
+- **No top-level case writes an estimator setting while a job runs.** The
+  per-job rule is checked by the pipeline's differential testbench only.
 - **The area-lean estimator's carry chains are simulated as plain sums** in
-  the Verilator testbenches, because simulating the carry cells made the
-  build run for over 30 minutes. The chains themselves are checked only by
-  `est-add`, against the project's carry-cell model (`runs/rls-lean.md`).
+  the Verilator testbenches. The chains themselves are checked only by
+  `est-add` and `est-pipe-add` against the project's carry-cell model
+  (`runs/rls-lean.md`).
 - **The correlator is slower than the latency budget's line.** The last window
   of an event is correlated about 36 us after its frame, against 12.5 us in the
   budget. The total worst latency stays inside 0.5 ms (`runs/group-ooc.md`).
@@ -108,13 +133,11 @@ Met:
   restart. In the link's own smoke test that took 299 us to the first frame,
   against the 250 us budget. The top-level slip cases relocked in 115 us
   (`runs/link-ooc.md`, `runs/tb-top.md`).
-- **CI has not been timed since the shared pipeline.** It took 21.4 minutes
-  with eight estimator cores. The whole-design synthesis now takes 659 s
-  (3b05a2b) instead of about 20 minutes, and the pipeline's own tests add
-  about four minutes (`runs/rls-pipe.md`).
 - **Hold timing is not reported** by nextpnr-ecp5 in any of the runs, and I/O
   timing rests on the assumed ASIC, PHY and board figures marked in the
   specification.
+- **EBR count.** The image uses 156 DP16KD against the plan's 155 (the device
+  has 208).
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Reset of the UDP streamer's settings handshake:** its two ends and the
   drop counters reset each side alone, so an Ethernet-only reset can briefly
