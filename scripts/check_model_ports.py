@@ -2,7 +2,8 @@
 import re
 import sys
 
-LIBRARIES = ["/usr/local/share/yosys/ecp5/cells_bb.v", "/usr/local/share/yosys/ecp5/ccu2c_sim.vh"]
+LIBRARIES = ["/usr/local/share/yosys/ecp5/cells_bb.v", "/usr/local/share/yosys/ecp5/ccu2c_sim.vh",
+             "/usr/local/share/yosys/ecp5/cells_sim.v"]
 PARAMETER = r"parameter\s+(?:\[[^\]]*\]\s*)?(?:\w+\s+)?(\w+)\s*="
 
 
