@@ -24,10 +24,12 @@ NET_EXPOSE := $(foreach p,$(NET_PROBES),select -assert-count 1 jc_top/w:$(p);) \
 # The extraction unit's result register is cut into an output and an input
 # port, which the shell joins again. With +netlist_plant the shell flips the
 # gain's LSB on the way, so a planted run of the same build must fail
-# est_model. The cut is made at the register's own name: cutting ext_res, an
-# alias of it, leaves the register open and ties ext_res to the new input.
+# est_model. The cut needs the register's own name on the flip-flops' outputs,
+# which holds after proc and opt_clean but not in the mapped netlist. Cutting
+# an alias of it (ext_res) leaves the register open and ties the alias to the
+# new input.
 NET_CUT := select -assert-count 1 jc_top/w:extraction.res; expose -cut -sep _ jc_top/w:extraction.res; \
-  cd jc_top; rename extraction.res ext_res_o; rename extraction.res_i ext_res_i; cd ..; rename jc_top jc_top_net
+  cd jc_top; rename extraction.res ext_res_o; rename extraction.res_i ext_res_i; cd ..
 
 NET_PKG   = rtl/common/jc_pkg.sv rtl/link/jc_link_pkg.sv rtl/est/jc_rls_pkg.sv
 NET_TB    = $(NET_PKG) tb/top/jc_top_shell.sv $(TB_SV)
@@ -58,7 +60,8 @@ NET_ELAB := $(NET_BUILD)/elab
 $(NET_ELAB)/jc_top_net.v: $$(TOP_SRC) mk/netlist.mk
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(NET_ELAB)/yosys.log -p "read_slang -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
-	  proc; flatten; bwmuxmap; opt_clean; $(NET_EXPOSE); $(NET_CUT); write_verilog -noattr $@"
+	  proc; flatten; bwmuxmap; opt_clean; $(NET_EXPOSE); $(NET_CUT); rename jc_top jc_top_net; \
+	  write_verilog -noattr $@"
 
 $(NET_ELAB)/obj/Vtb_top: $(NET_ELAB)/jc_top_net.v $$(NET_TB) $$(TB_CPP) $$(TB_HDR) $$(MODEL_LIB) \
   $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS)))
@@ -83,19 +86,22 @@ test-tb_netlist_elab: $$(MODEL_LIB)
 	  $(MAKE) --no-print-directory $(NET_ELAB)/obj/Vtb_top && $(call net_run,$(NET_ELAB))'
 
 # MAPPED NETLIST
-# synth_ecp5 as flow/synth.sh runs it. The probes must be made ports before
-# synthesis, because several of them (job_valid, job_done, cfg_ack,
-# rec_valid) keep no name in the mapped netlist. Their unused bits then stay
-# in the netlist, so its cell counts are compared with flow/synth.sh's.
+# synth_ecp5 as flow/synth.sh runs it, after the same proc, flatten and
+# opt_clean that it starts with itself. The probes and the cut are made before
+# synthesis, because several probes (job_valid, job_done, cfg_ack, rec_valid)
+# keep no name in the mapped netlist. Their unused bits then stay in the
+# netlist and no optimization crosses the cut, so the cell counts are compared
+# with flow/synth.sh's in the run record.
 NET_MAPPED := $(NET_BUILD)/mapped
 
 $(NET_MAPPED)/jc_top.json: $$(TOP_SRC) mk/netlist.mk
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/yosys.log -p "read_slang -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
-	  $(NET_EXPOSE); synth_ecp5 -top jc_top -nowidelut -json $@; tee -q -o $(NET_MAPPED)/stat.txt stat"
+	  proc; flatten; opt_clean; $(NET_EXPOSE); $(NET_CUT); \
+	  synth_ecp5 -top jc_top -nowidelut -json $@; tee -q -o $(NET_MAPPED)/stat.txt stat"
 
 $(NET_MAPPED)/jc_top_net.v: $(NET_MAPPED)/jc_top.json
-	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/write.log -p "read_json $<; $(NET_CUT); write_verilog -noattr $@"
+	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/write.log -p "read_json $<; rename jc_top jc_top_net; write_verilog -noattr $@"
 
 # The installed Yosys models every mapped cell except the block RAM (a black
 # box in cells_sim.v) and the I/O, clock and multiplier cells, which take the
