@@ -94,7 +94,7 @@ test-tb_netlist_elab: $$(MODEL_LIB)
 # with flow/synth.sh's in the run record.
 NET_MAPPED := $(NET_BUILD)/mapped
 
-$(NET_MAPPED)/jc_top.json: $$(TOP_SRC) mk/netlist.mk
+$(NET_MAPPED)/jc_top.json: $$(TOP_SRC)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/yosys.log -p "read_slang -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
 	  proc; flatten; opt_clean; $(NET_EXPOSE); $(NET_CUT); \
@@ -107,9 +107,11 @@ $(NET_MAPPED)/jc_top_net.v: $(NET_MAPPED)/jc_top.json
 # box in cells_sim.v) and the I/O, clock and multiplier cells, which take the
 # project's own models. Its common and carry files are read in place of
 # cells_sim.v to leave that black box out, and NO_INCLUDES skips the
-# technology-mapping wrappers that cells_sim.v would otherwise read twice.
+# technology-mapping wrappers that cells_sim.v would otherwise read twice. The
+# three tristate pads stay as generic $_TBUF_ cells, modelled in simcells.v.
 NET_YOSYS_SIM := /usr/local/share/yosys/ecp5
 NET_MAPPED_MODELS := +define+NO_INCLUDES $(NET_YOSYS_SIM)/common_sim.vh $(NET_YOSYS_SIM)/ccu2c_sim.vh \
+  /usr/local/share/yosys/simcells.v \
   $(addprefix sim/ecp5/,EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv DELAYF.sv ODDRX1F.sv MULT18X18D.sv DP16KD.sv)
 
 $(NET_MAPPED)/obj/Vtb_top: $(NET_MAPPED)/jc_top_net.v $$(NET_TB) $$(TB_CPP) $$(TB_HDR) $$(MODEL_LIB) \
