@@ -109,8 +109,8 @@ Met:
   Verilator (a one-bit cast sign-extended, an out-of-range signed index),
   which the unit netlist tests found and 1cd7e52 and 0cb142e fixed. The
   top-level testbench's `tb_large_lag` case passes on the elaborated netlist
-  on the `netlist` work, which is not merged yet; the fully mapped netlist has
-  not been simulated. In the mapped netlist the wires named for the wrappers'
+  in CI (`tb_netlist_elab`); the fully mapped netlist has not been simulated
+  through a whole case. In the mapped netlist the wires named for the wrappers'
   slot bits show undefined values, which traced back to names left after
   flip-flop mapping, with all 106 multipliers kept; no simulation has proven
   it.
