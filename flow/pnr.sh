@@ -4,7 +4,9 @@ set -euo pipefail
 synth=$1; out=$2; seed=$3
 mkdir -p "$out"
 lpf=constraints/jc_top.lpf
-opts="--85k --package CABGA756 --speed 8 --placer static --seed $seed"
+# The heap placer gives up after 10,000 tries per cell on this netlist unless
+# its limit is lifted, and the static placer's legalisation does not finish.
+opts="--85k --package CABGA756 --speed 8 --placer heap --placer-heap-cell-placement-timeout 0 --seed $seed"
 
 hash=$( (cat flow/pnr.sh "$lpf" "$synth/jc_top.json"; echo "$opts") | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/pnr.hash" 2>/dev/null)" = "$hash" ]; then
