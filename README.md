@@ -74,20 +74,22 @@ Met:
 - Every other unit except group 7's core meets its out-of-context target
   (`runs/link-ooc.md`, `runs/group-ooc.md`, `runs/out-ooc.md`,
   `runs/ctl-ooc.md`, `runs/rls-wrapper.md`).
-- The image fits the device at packing: 71,356 of 83,640 LUT sites (85.3%),
-  56,209 flip-flops (67%), 156 DP16KD and 106 MULT18X18D at 5d183e3, against
-  130% with eight estimator cores (`runs/impl-shared.md`).
+- The image fits the device and has been placed: 71,356 of 83,640 LUT sites
+  (85.3%), 56,209 flip-flops (67%), 156 DP16KD and 106 MULT18X18D at 5d183e3,
+  against 130% with eight estimator cores (`runs/impl-shared.md`).
 - The pin plan is checked against the device database (`runs/synth-units.md`).
 
 ## Known issues
 
-- **The image has not been placed or routed.** At 85% of the LUT sites, the
-  static placer's strict legalisation did not finish in 50 minutes, and the
-  heap placer stops in its first legalisation unless its attempt limit is
-  lifted, after which one analytical iteration takes about ten minutes
-  (`runs/impl-shared.md`). Half of the flip-flops are fed by other
-  flip-flops. So no clock has been timed on the whole device, no crossing has
-  been checked on the routed image, no bitstream exists and no placement
+- **The image has been placed but not routed, and misses timing after
+  placement.** At 85% of the LUT sites the static placer's legalisation did
+  not finish, and the heap placer gave up at its default attempt limit. With
+  the limit lifted (`flow/pnr.sh` now does so) the heap placer placed
+  5d183e3 on seeds 1 and 2 in about 40 minutes. Routing of seed 1 had not
+  finished at this landing. nextpnr's estimate after placement gives
+  `est_clk` 53.4 MHz against 92.16 MHz, `cor_clk` 117.8 MHz against
+  122.88 MHz and `link_clk` 136.8 MHz against 150 MHz (`runs/impl-shared.md`).
+  No routed timing, hold figure, routed crossing check, bitstream or placement
   picture of the image exists. The next steps (delay lines and rings in LUT
   RAM, fewer shifter LUTs, region constraints) are in that record.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its

@@ -2,9 +2,11 @@
 
 With groups 0 to 6 on the shared RLS pipeline, one shared extraction unit and
 the smaller estimator wrappers, the image fits the device at packing for the
-first time. It has not yet been placed: both of nextpnr's placers stall or
-give up in legalisation at this utilisation. No routing, timing, crossing
-check, bitstream or placement picture of the image exists.
+first time, and it has been placed: the heap placer, with its attempt limit
+lifted, placed 5d183e3 on seeds 1 and 2. Routing of seed 1 had not finished
+when this record was written, so no routed timing, crossing check, bitstream
+or placement picture of the image exists yet. nextpnr's estimate after
+placement misses three clocks, the estimator clock by far.
 
 ## Flow
 
@@ -14,8 +16,10 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer <static|heap> --seed <n
   --json build/impl/synth/jc_top.json --lpf constraints/jc_top.lpf --report ... --write ...
 ```
 
-`make pnr` runs the static placer through `flow/pnr.sh`. The heap runs below
-were started by hand on the same netlist with the options given.
+`make pnr` ran the static placer through `flow/pnr.sh` until the runs below,
+and runs the heap placer with `--placer-heap-cell-placement-timeout 0` since.
+The heap runs below were started by hand on the same netlist with the options
+given.
 
 ## Packing
 
@@ -43,7 +47,8 @@ pipeline's delay lines (about 3,800).
 | b73c6a5 (85.7%) | static, seed 1 | Strict legalisation of 84,634 cells had not finished after about 50 minutes. Stopped. |
 | b73c6a5 | heap, seeds 1 and 2 (default, `--placer-heap-beta 0.95`, `--placer-heap-no-ctrl-set`, `--placer-heap-cell-placement-timeout 50` and `200000`) | Every run stopped in its first legalisation: `Unable to find legal placement for cell 'g_group[0].group.u_corr.minus_sum[1]_TRELLIS_FF_Q_71' of type 'TRELLIS_FF' after 10001 attempts`. |
 | 5d183e3 (85.3%) | heap, seed 3 | The same error on `ctl.regs.udp_cfg_TRELLIS_FF_Q_143`. |
-| 5d183e3 | heap, seed 1, `--placer-heap-cell-placement-timeout 0` (and `-1`) | No attempt limit printed. The first analytical iteration took 596 s (`legal = 3143718` against `solved = 33244`). See the status below. |
+| 5d183e3 | heap, seed 1, `--placer-heap-cell-placement-timeout 0` (and `-1`, stopped as a duplicate) | No attempt limit printed. Placed: 19 analytical iterations in 1,400 s (1,154 s of it strict legalisation, 596 s in the first iteration alone), then 37 refinement iterations in 1,051 s. Routing of 328,354 arcs started and had about 307,700 left after 280 s. |
+| 5d183e3 | heap, seed 2, `--placer-heap-cell-placement-timeout 0` | Placed, in refinement when this record was written. |
 | d79a5d3 (69%, not a valid image) | heap, seed 1 | Legalised and went on to annealing within 15 minutes. |
 
 The netlist of d79a5d3 is not the image: with no extraction reading the taps
@@ -60,6 +65,31 @@ The attempt limit printed by the heap placer stayed at 10,000 for the 84,825
 cells of this netlist whatever value the option had, while the 69% netlist
 printed 236,082,329. Only 0 and -1 lifted it.
 
+## Timing after placement
+
+nextpnr's estimate after placement, seed 1 (before routing, so it rests on
+the placer's delay model):
+
+| Clock | Constraint | Estimate after placement |
+|---|---|---|
+| `est_clk` | 92.16 MHz | 53.44 MHz, fail |
+| `cor_clk` | 122.88 MHz | 117.81 MHz, fail |
+| `link_clk` | 150 MHz | 136.80 MHz, fail |
+| `eth_clk` | 125 MHz | 128.02 MHz |
+| `ctl_clk` | 61.44 MHz | 68.52 MHz |
+
+```
+Info: Max frequency for clock       '$glbnet$est_clk': 53.44 MHz (FAIL at 92.17 MHz)
+Info: [ -7864,  -6685) |+
+```
+
+The slack histogram has a few hundred endpoints below -2 ns and a tail to
+-7.9 ns, against most endpoints between 0 and 11 ns. The paths behind it are
+printed only at the end of the run, so they are not known yet. The units met
+123 MHz alone except group 7's core (100.1 MHz), so the loss comes from the
+whole device's spread: the pipeline's 92 multipliers, its block RAM and the
+seven wrappers it serves sit wherever the placer found room at 85%.
+
 ## Next
 
 The image needs room. The steps that follow from the figures above:
@@ -75,5 +105,5 @@ The image needs room. The steps that follow from the figures above:
 
 ## Not run
 
-Routing, timing of any clock on the whole device, hold, the routed crossing
-check, the bitstream and the placement picture all wait for a placement.
+Routed timing of any clock, hold, the routed crossing check, the bitstream and
+the placement picture wait for a routed run.
