@@ -17,9 +17,8 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty
-now. At 5d183e3 a clean clone took 15.5 minutes on 15 cores (114 passed, and
-two model-port tests failed that 97136af fixed); the figure for the final
-commit of this landing is in the known issues.
+now. At 5c00683 a clean clone with an empty HOME took 15.1 minutes on 15
+cores: 118 passed, 0 failed.
 
 ## Other targets
 
