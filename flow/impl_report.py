@@ -63,7 +63,9 @@ else:
 
 # PLACEMENT PICTURE
 COLOURS = [
-    (r"^link_rx", (220, 60, 60)),
+    (r"^rls_pipe", (200, 0, 200)),
+    (r"^extraction", (120, 60, 0)),
+    (r"^link", (220, 60, 60)),
     (r"group\[?_?0\]?|groups\[0\]", (31, 119, 180)),
     (r"group\[?_?1\]?|groups\[1\]", (255, 127, 14)),
     (r"group\[?_?2\]?|groups\[2\]", (44, 160, 44)),
@@ -93,8 +95,10 @@ def write_png(path, pixels, width, height):
     path.write_bytes(png)
 
 
-if routed.exists():
-    netlist = json.loads(routed.read_text())
+# A run with --no-route writes placed.json, which is enough for the picture.
+placed = routed if routed.exists() else run_dir / "placed.json"
+if placed.exists():
+    netlist = json.loads(placed.read_text())
     top = next(iter(netlist["modules"].values()))
     tiles = {}
     for name, cell in top["cells"].items():
