@@ -3,9 +3,9 @@
 # The case is tb_large_lag and not tb_smoke, because tb_smoke's windows are
 # unrelated noise and every fit in it is void, so its est_model check passes
 # even with the extraction result disconnected. tb_large_lag is as short and
-# its records carry real estimates. TOP_SRC, ECP5_MODELS and the testbench's variables come from
-# mk/top.mk and mk/tb.mk, which are read after this file, so the rules use
-# second expansion and the recipes recursive variables.
+# its records carry real estimates. TOP_SRC, ECP5_MODELS and the testbench's
+# variables come from mk/top.mk and mk/tb.mk, which are read after this file,
+# so the rules use second expansion and the recipes recursive variables.
 .SECONDEXPANSION:
 
 NET_BUILD := $(BUILD)/netlist
@@ -33,6 +33,7 @@ NET_CUT := select -assert-count 1 jc_top/w:extraction.res; expose -cut -sep _ jc
 
 NET_PKG   = rtl/common/jc_pkg.sv rtl/link/jc_link_pkg.sv rtl/est/jc_rls_pkg.sv
 NET_TB    = $(NET_PKG) tb/top/jc_top_shell.sv $(TB_SV)
+
 # The netlist makes about 70 MB of C++. GCC's full redundancy elimination
 # takes most of its compile time at -O1 for no gain in run time, so it is
 # turned off, and the run-once code is built without optimization.
