@@ -105,16 +105,15 @@ Met:
   cause is the update itself: fifteen variable shifts of 37-bit words, twelve
   variable roundings and about sixty exact additions every slot, with the
   recursion forbidding any sharing across the 28 cycles.
-- **The synthesized netlist has been simulated only as the front end
-  elaborates it.** The synthesis front end read three casts differently from
+- **The synthesized netlist has been simulated on one case, at an earlier
+  commit.** The synthesis front end read three casts differently from
   Verilator (a one-bit cast sign-extended, an out-of-range signed index),
   which the unit netlist tests found and 1cd7e52 and 0cb142e fixed. The
-  top-level testbench's `tb_large_lag` case passes on the elaborated netlist
-  in CI (`tb_netlist_elab`); the fully mapped netlist has not been simulated
-  through a whole case. In the mapped netlist the wires named for the wrappers'
-  slot bits show undefined values, which traced back to names left after
-  flip-flop mapping, with all 106 multipliers kept; no simulation has proven
-  it.
+  top-level case `tb_large_lag` runs in CI on the elaborated netlist
+  (`tb_netlist_elab`), and at 5e3b06f it passed all 35 checks on the fully
+  mapped netlist too (`make tb-netlist`, `runs/tb-netlist.md`). The mapped run
+  was not repeated after the wrapper and settings changes, and no other case
+  has run on a netlist.
 - **The shared extraction unit adds to the correction latency.** When all
   eight groups finish a window together, the last of their 32 results comes
   up to 6,176 cycles (67.0 us) after the last update, and the extraction does
