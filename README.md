@@ -17,7 +17,7 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty
-now. At 5c00683 a clean clone with an empty HOME took 15.1 minutes on 15
+now. At 9e846c4 a clean clone with an empty HOME took 15.3 minutes on 15
 cores: 118 passed, 0 failed.
 
 ## Other targets
