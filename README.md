@@ -30,6 +30,7 @@ cores: 118 passed, 0 failed.
 | `make model` | Murphi checks of the window buffer protocol (needs the `rumur` package) |
 | `make ctl-model` | Murphi checks of the configuration table commit and the history freeze |
 | `make tb-full`, `make tb-coverage` | Full-length top-level run with DDDSU bursts, and line coverage |
+| `make tb-netlist` | Top-level case `tb_large_lag` on the fully mapped netlist (about 35 minutes) |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, placement picture |
 | `make link-ooc`, `group-ooc`, `est-ooc`, `est-pipe-ooc`, ... | Each unit timed alone out of context |
