@@ -51,6 +51,10 @@ FAIL est_model                96 of 96
 
 Every line that the testbench prints about the traffic is the same as in the RTL run, for `tb_large_lag` on both netlists and for `tb_smoke` on the elaborated one: 96 fresh corrections of 306 frames, worst latency 377.5 us and peak backlog 65.5 us in `tb_large_lag` (308 frames, 356.5 us and 51.6 us in `tb_smoke`), the same raw parts at the same times and the same control unit counts. Only the link notes differ, by the stand-in for `link.link_up` (frame lock noted at 340.051 us instead of 340.100 us) and, on the elaborated netlist, by the random values the monitor sees before the control reset. No record, correction or stream field differed, so there is no mismatch to report at 5e3b06f.
 
+## After merging main
+
+Main at bbad29a carries later estimator, collector and top-level changes. `test-tb_netlist_elab` passed there as well, in 322 s with a load average of 5 to 8, with the same traffic figures and the same planted failure. The mapped netlist was not run again at bbad29a, so its result holds for 5e3b06f only.
+
 ## Build time of the elaborated netlist
 
 The elaborated netlist has 218,000 lines and makes 73 MB of C++. With the testbench's flags (`-O1` over every file) the C++ took about six minutes with two jobs, which alone broke the five-minute budget. GCC's full redundancy elimination took most of it: one 2 MB file compiled in 18.7 s at `-O1`, 7.2 s at `-O1 -fno-tree-fre` and 7.5 s at `-O0`. The netlist build now compiles the evaluation code at `-O1 -fno-tree-fre` and the run-once code at `-O0`.
@@ -88,6 +92,6 @@ The installed Yosys has no simulation model of DP16KD, so `sim/ecp5/DP16KD.sv` w
 - The RTL's own assertions (`ifndef SYNTHESIS` in `jc_group_sched` and `jc_afifo`) are not in any netlist.
 - Netlist runs are zero-delay. In the mapped netlist every flip-flop starts at its reset value, as TRELLIS_FF's model sets it, not at a random value.
 - Slang warns that the asynchronous load value is missing for local variables in the reset branches of `jc_rls`, `jc_group_corr` and `jc_group_stream` (in every group) and of `jc_extract`. No mismatch came from them in these runs.
-- `ecp5-ports` fails on this branch, and with the unchanged check script on main, because `sim/ecp5/MULT18X18D.sv` lacks the shift and cascade ports (SRIA, SRIB, SROA, SROB, ROA, ROB, ROC) and SIGNEDP of the installed declaration. The mapped netlist connects none of them, so the model serves this run.
+- At 5e3b06f `ecp5-ports` failed, because `sim/ecp5/MULT18X18D.sv` lacked the shift and cascade ports (SRIA, SRIB, SROA, SROB, ROA, ROB, ROC) and SIGNEDP of the installed declaration. The mapped netlist connects none of them, so the model served this run. The model on main at bbad29a has them and passes the port check.
 - Block RAM collisions (a write and a read of the same row in one cycle on different ports) return the old data in the model. The tests leave them out, because the cell's result is not defined by anything we read.
 - The shell joins its struct-typed signals to the netlist's flat ports by name. The testbench's flags turn Verilator's width warnings off, so a probe whose width changed in the RTL would be cut or padded without a message. The checks would most likely fail then, but no step compares the widths.
