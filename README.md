@@ -89,8 +89,8 @@ Met:
   finished at this landing. nextpnr's estimate after placement gives
   `est_clk` 53.4 MHz against 92.16 MHz, `cor_clk` 117.8 MHz against
   122.88 MHz and `link_clk` 136.8 MHz against 150 MHz (`runs/impl-shared.md`).
-  No routed timing, hold figure, routed crossing check, bitstream or placement
-  picture of the image exists. The next steps (delay lines and rings in LUT
+  No routed timing, hold figure, routed crossing check or bitstream of the
+  image exists; the placement picture is in the record. The next steps (delay lines and rings in LUT
   RAM, fewer shifter LUTs, region constraints) are in that record.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context

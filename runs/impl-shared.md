@@ -65,6 +65,21 @@ The attempt limit printed by the heap placer stayed at 10,000 for the 84,825
 cells of this netlist whatever value the option had, while the 69% netlist
 printed 236,082,329. Only 0 and -1 lifted it.
 
+## Placement picture
+
+![Placement of 5d183e3, heap placer, seed 1](impl-shared-placement.png)
+
+A run with `--no-route` (same netlist, seed 1, same options) wrote the placed
+netlist, from which `flow/impl_report.py` drew the picture: one square per
+tile, coloured by the unit that has most cells in it. Magenta is the shared
+RLS pipeline, cyan group 7 (its window buffers, correlator, wrapper and own
+core), red the link receiver, brown the extraction unit, dark grey the control
+unit, black the output units, and the other colours groups 0 to 6. The
+pipeline fills the left third of the device, group 7's core sits next to it,
+and groups 0 to 6 are spread over the right half, so every wrapper of groups
+0 to 6 talks to the pipeline across half the die. That is a likely part of
+the estimator clock's loss and a case for region constraints.
+
 ## Timing after placement
 
 nextpnr's estimate after placement, seed 1 (before routing, so it rests on
@@ -105,5 +120,5 @@ The image needs room. The steps that follow from the figures above:
 
 ## Not run
 
-Routed timing of any clock, hold, the routed crossing check, the bitstream and
-the placement picture wait for a routed run.
+Routed timing of any clock, hold, the routed crossing check and the bitstream
+wait for a routed run. The picture is of the placement only.
