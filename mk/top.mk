@@ -164,8 +164,9 @@ test-synth-top:
 TESTS += pack-top
 test-pack-top: test-synth-top
 	@scripts/run_test pack-top 600 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-	  --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf --pack-only \
+	  --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf --pre-pack flow/floorplan.py --pack-only \
 	  -l $(TOP_BUILD)/pack.log > /dev/null 2>&1 && grep -q "Program finished normally" $(TOP_BUILD)/pack.log && \
+	  grep "^floorplan:" $(TOP_BUILD)/pack.log && \
 	  grep -E "^Info:\s+(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|ECLKSYNCB|CLKDIVF):" $(TOP_BUILD)/pack.log'
 
 # UNIT RESOURCES
@@ -195,6 +196,17 @@ test-fit-report-bad: test-pack-top
 	@scripts/run_test fit-report-bad 60 sh -c 'sed "/Device utilisation/,\$$d" $(TOP_BUILD)/pack.log \
 	  > $(TOP_BUILD)/pack-cut.log && ! $(PYTHON) scripts/pack_fit.py $(TOP_BUILD)/pack-cut.log \
 	  > $(TOP_BUILD)/pack-cut.out && grep "no utilisation section" $(TOP_BUILD)/pack-cut.out'
+
+# The floorplan must stop the run when a rule takes a different number of
+# cells than it expects: a copy that expects 91 pipeline multipliers.
+TESTS += floorplan-bad
+test-floorplan-bad: test-synth-top
+	@scripts/run_test floorplan-bad 300 sh -c 'mkdir -p $(TOP_BUILD) && \
+	  sed "s/, 92, None)/, 91, None)/" flow/floorplan.py > $(TOP_BUILD)/floorplan_bad.py && \
+	  ! cmp -s flow/floorplan.py $(TOP_BUILD)/floorplan_bad.py && \
+	  ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf \
+	    --pre-pack $(TOP_BUILD)/floorplan_bad.py --pack-only > $(TOP_BUILD)/floorplan_bad.log 2>&1 && \
+	  grep "floorplan: MULT18X18D rule" $(TOP_BUILD)/floorplan_bad.log'
 
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad
