@@ -165,8 +165,8 @@ TESTS += pack-top
 test-pack-top: test-synth-top
 	@scripts/run_test pack-top 600 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 	  --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf --pre-pack flow/floorplan.py --pack-only \
-	  -l $(TOP_BUILD)/pack.log > /dev/null 2>&1 && grep -q "Program finished normally" $(TOP_BUILD)/pack.log && \
-	  grep "^floorplan:" $(TOP_BUILD)/pack.log && \
+	  -l $(TOP_BUILD)/pack.log > $(TOP_BUILD)/pack.out 2>&1 && grep -q "Program finished normally" $(TOP_BUILD)/pack.log && \
+	  grep "^floorplan:" $(TOP_BUILD)/pack.out && \
 	  grep -E "^Info:\s+(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|ECLKSYNCB|CLKDIVF):" $(TOP_BUILD)/pack.log'
 
 # UNIT RESOURCES
