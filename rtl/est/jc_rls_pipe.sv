@@ -467,9 +467,9 @@ module jc_rls_pipe
   tap_t     [5:0]   taps_old_c14;
   operand_t [5:0]   h18;
 
-  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(14), .STYLE("lut")) u_taps_c14 (
+  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(14), .STYLE("block")) u_taps_c14 (
     .clk, .in(taps_c28), .out(taps_c14));
-  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(11), .STYLE("lut")) u_taps_c25 (
+  jc_rls_pipe_delay #(.W($bits(taps_t)), .D(11), .STYLE("block")) u_taps_c25 (
     .clk, .in(taps_c14), .out(taps_c25));
 
   assign taps_old_c14 = taps_c14;

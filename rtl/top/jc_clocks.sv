@@ -1,9 +1,7 @@
 // Reference and Ethernet PLLs and the reset of every clock domain.
 module jc_clocks
   import jc_clocks_pkg::*;
-#(
-  parameter int EST_COPIES = 1
-) (
+(
   input  logic         ref_clk,         // 122.88 MHz pad
   input  logic         xtal_25m,        // 25 MHz pad
   input  logic         board_reset_n,
@@ -19,7 +17,7 @@ module jc_clocks
   output logic         link_arst_n,     // asynchronous, released by jc_link_rx in link_clk
   output logic         ref_locked,      // asynchronous level
   output logic         eth_locked,      // asynchronous level
-  output logic [EST_COPIES-1:0] est_rst_n,   // one copy per unit
+  output logic         est_rst_n,
   output logic         ctl_rst_n,
   output logic         cor_rst_n,
   output logic         eth_rst_n,
@@ -151,7 +149,7 @@ module jc_clocks
 
   // DOMAIN RESETS
   jc_reset_sync ctl_sync (.clk(ctl_clk), .arst_n(ctl_arst_n), .rst_n(ctl_rst_n));
-  jc_reset_sync #(.COPIES(EST_COPIES)) est_sync (.clk(est_clk), .arst_n(est_arst_n), .rst_n(est_rst_n));
+  jc_reset_sync est_sync (.clk(est_clk), .arst_n(est_arst_n), .rst_n(est_rst_n));
   jc_reset_sync cor_sync (.clk(cor_clk), .arst_n(cor_arst_n), .rst_n(cor_rst_n));
   jc_reset_sync eth_sync (.clk(eth_clk), .arst_n(eth_arst_n), .rst_n(eth_rst_n));
 

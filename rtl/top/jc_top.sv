@@ -56,20 +56,10 @@ module jc_top
   logic         ctl_rst_n;
   logic         cor_rst_n;
   logic         eth_rst_n;
-
-  // The estimator domain's reset reaches about 6,700 flops. Each unit takes
-  // its own copy of the synchronizer's last flop, and est_rst_n is copy 0.
-  localparam int EST_RESETS = 2 * GROUPS + 7;
-  localparam int RST_LINK = 1, RST_EXTRACT = 2, RST_COLLECT = 3, RST_COR = 4, RST_UDP = 5, RST_CTL = 6;
-  localparam int RST_GROUP = 7, RST_RLS = 7 + GROUPS;
-
-  logic [EST_RESETS-1:0] est_rst_copy_n;
-
-  assign est_rst_n = est_rst_copy_n[0];
   clocks_cfg_t  clocks_cfg;
   clocks_stat_t clocks_stat;
 
-  jc_clocks #(.EST_COPIES(EST_RESETS)) clocks (
+  jc_clocks clocks (
     .ref_clk,
     .xtal_25m,
     .board_reset_n,
@@ -81,7 +71,7 @@ module jc_top
     .link_arst_n,
     .ref_locked,
     .eth_locked,
-    .est_rst_n      (est_rst_copy_n),
+    .est_rst_n,
     .ctl_rst_n,
     .cor_rst_n,
     .eth_rst_n,
@@ -111,7 +101,7 @@ module jc_top
     .ctl_clk,
     .ctl_rst_n,
     .est_clk,
-    .est_rst_n (est_rst_copy_n[RST_LINK]),
+    .est_rst_n,
     .cfg     (link_cfg),
     .stat    (link_stat),
     .dfr,
@@ -151,7 +141,7 @@ module jc_top
 
   jc_extract #(.REQUESTERS(GROUPS)) extraction (
     .clk       (est_clk),
-    .rst_n     (est_rst_copy_n[RST_EXTRACT]),
+    .rst_n     (est_rst_n),
     .req_valid (ext_req_valid),
     .req       (ext_req),
     .req_ack   (ext_req_ack),
@@ -204,7 +194,7 @@ module jc_top
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     jc_group #(.GROUP(g)) group (
       .est_clk,
-      .est_rst_n   (est_rst_copy_n[RST_GROUP + g]),
+      .est_rst_n,
       .dfr,
       .job         (job[g]),
       .job_valid   (job_valid[g]),
@@ -223,7 +213,7 @@ module jc_top
 
     jc_rls #(.GROUP(g), .SHARED_CORE(g < SHARED), .PHASE_OFFSET(g < SHARED ? g : 0)) rls (
       .est_clk,
-      .est_rst_n   (est_rst_copy_n[RST_RLS + g]),
+      .est_rst_n,
       .job         (job[g]),
       .job_valid   (job_valid[g]),
       .job_ready   (job_ready[g]),
@@ -289,7 +279,7 @@ module jc_top
 
   jc_collect collect (
     .clk          (est_clk),
-    .rst_n        (est_rst_copy_n[RST_COLLECT]),
+    .rst_n        (est_rst_n),
     .rec_in       (group_rec),
     .rec_in_valid (group_rec_valid),
     .rec_in_ready (group_rec_ready),
@@ -305,7 +295,7 @@ module jc_top
 
   jc_cor_tx cor_tx (
     .est_clk,
-    .est_rst_n   (est_rst_copy_n[RST_COR]),
+    .est_rst_n,
     .cor,
     .cor_valid,
     .cor_clk,
@@ -322,7 +312,7 @@ module jc_top
 
   jc_udp_tx udp_tx (
     .est_clk,
-    .est_rst_n    (est_rst_copy_n[RST_UDP]),
+    .est_rst_n,
     .dfr,
     .rec,
     .rec_valid,
@@ -351,7 +341,7 @@ module jc_top
     .ctl_clk,
     .ctl_rst_n,
     .est_clk,
-    .est_rst_n      (est_rst_copy_n[RST_CTL]),
+    .est_rst_n,
     .cor_clk,
     .cor_rst_n,
     .eth_clk,
