@@ -16,11 +16,17 @@ module jc_collect
 );
 
   // ARBITER
-  // The search starts one past the last grant, so each waiting stream is
-  // served within eight cycles.
+  // The grant is registered, so no path runs from one group's record valid
+  // through the search to another group's ready in one cycle. A stream is
+  // granted in the cycle after its valid is seen and is left out of the
+  // next search while its record is taken. The search starts one past the
+  // last grant, so each waiting stream is served within nine cycles.
   logic [$clog2(GROUPS)-1:0] last;
   logic [$clog2(GROUPS)-1:0] pick;
   logic                      found;
+  logic [GROUPS-1:0]         grant;    // one-hot
+  logic [$clog2(GROUPS)-1:0] granted;
+  logic                      taken;
 
   always_comb begin
     pick  = last;
@@ -28,25 +34,37 @@ module jc_collect
     for (int step = 1; step <= GROUPS; step++) begin
       logic [$clog2(GROUPS)-1:0] candidate;
       candidate = last + ($clog2(GROUPS))'(step);
-      if (!found && rec_in_valid[candidate]) begin
+      if (!found && rec_in_valid[candidate] && !grant[candidate]) begin
         pick  = candidate;
         found = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    rec_in_ready = '0;
-    if (rst_n && found) rec_in_ready[pick] = 1'b1;
-  end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      grant   <= '0;
+      granted <= '0;
+      last    <= '0;
+    end else begin
+      grant <= '0;
+      if (found) begin
+        grant[pick] <= 1'b1;
+        granted     <= pick;
+        last        <= pick;
+      end
+    end
+
+  assign rec_in_ready = rst_n ? grant : '0;
+  assign taken        = |(rec_in_ready & rec_in_valid);
 
   // RECORD SELECT
-  // A case on the pick, because an indexed select of the packed input is
+  // A case on the grant, because an indexed select of the packed input is
   // built as a shifter across all eight records, at three times the area.
   est_rec_t picked;
 
   always_comb
-    case (pick)
+    case (granted)
       3'd0:    picked = rec_in[0];
       3'd1:    picked = rec_in[1];
       3'd2:    picked = rec_in[2];
@@ -63,17 +81,15 @@ module jc_collect
   // correction transmitter, which keeps repeating the held value.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      last      <= '0;
       rec_valid <= 1'b0;
       cor_valid <= 1'b0;
     end else begin
-      rec_valid <= found;
-      cor_valid <= found && !picked.flags.no_window;
-      if (found) last <= pick;
+      rec_valid <= taken;
+      cor_valid <= taken && !picked.flags.no_window;
     end
 
   always_ff @(posedge clk)
-    if (found) begin
+    if (taken) begin
       rec           <= picked;
       cor.chain     <= picked.chain;
       cor.carrier   <= picked.carrier;

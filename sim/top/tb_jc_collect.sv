@@ -53,7 +53,9 @@ module tb_jc_collect;
       end else if (!rec_in_valid[g] && sent[g] < RECORDS && ($urandom % 3) == 0) begin
         rec_in[g]       <= make_record(g, sent[g]);
         rec_in_valid[g] <= 1'b1;
-      end else if (rec_in_valid[g] && rst_n) begin
+      end else if (!rst_n) begin
+        wait_cycles[g] <= 0;
+      end else if (rec_in_valid[g]) begin
         wait_cycles[g] <= wait_cycles[g] + 1;
         if (wait_cycles[g] + 1 > worst_wait) worst_wait = wait_cycles[g] + 1;
       end
@@ -162,7 +164,9 @@ module tb_jc_collect;
       $display("FAIL %0d corrections, expected %0d", corrections, expected_corrections);
       errors++;
     end
-    if (worst_wait > GROUPS) begin
+    // the grant is registered, so a stream can wait one cycle more than
+    // there are streams
+    if (worst_wait > GROUPS + 1) begin
       $display("FAIL a stream waited %0d cycles", worst_wait);
       errors++;
     end
