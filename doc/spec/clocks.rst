@@ -243,7 +243,8 @@ Rules at the ports
   nothing until both sides are released.
 - A port with back-pressure accepts nothing while the logic behind it is in
   reset. ``jc_collect`` holds every ``rec_in_ready`` low while ``est_rst_n`` is
-  low and grants in the first cycle after release.
+  low. Its grant is registered, so the first grant is raised at the first
+  clock edge after release.
 - A bus without back-pressure into a domain in reset loses what it carries,
   and the sink counts it where the specification of that unit says so.
 - ``jc_hs_bus`` clears its destination to zero in reset, so the control unit
@@ -360,8 +361,9 @@ Tests
        for the board reset, for loss of the crystal and of the reference, and
        that every synchronized reset rises only at an edge of its own clock.
    * - ``tb-collect``
-     - Order, fairness, corrections and a reset in mid-traffic of
-       ``jc_collect``, with a grant in the first cycle after the reset
+     - Order, fairness (a stream waits at most nine cycles), corrections and
+       a reset in mid-traffic of ``jc_collect``, with a grant in the first
+       cycle after the reset
    * - ``ecp5-ehxplll``
      - Both PLL settings in the model: periods, phase to the input, the
        90 degree copy, lock, a 246 ppm step of the input, loss and relock
