@@ -72,6 +72,7 @@ pipe_mult_sites = run(mult, 10, B8) + run(mult, 34, B8, reverse=True)[:30] + run
 EBR_RULES = [
     (r"rls_pipe\.u_old_c22\.", 9, run(ebr, 22, range(0, 3))),
     (r"rls_pipe\.seed_rom\.", 1, run(ebr, 22, [6])),
+    (r"rls_pipe\.u_taps_c(14|25)\.", 12, run(ebr, 22, range(3, 6))),
     (r"rls_pipe\.u_spec_c26\.", 4, run(ebr, 46, [6])),
     (r"extraction\.", 1, run(ebr, 22, [8])),
     (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [9])),
