@@ -15,11 +15,13 @@ XT_HDR   := sim/est/extract_cases.h sim/est/extract_port.h
 # request has loaded differs between runs.
 XT_RUN := +verilator+rand+reset+2 +verilator+seed+7
 
-# Cycles from a request taken to its result, and to a void result, each plus
-# the spectrum shift. The longest wait of a chain from the end of its updates
-# to its result, with all eight groups finishing together, is 32 x (166 + 27).
+# Cycles from an acknowledgement to its result, and to a void result, each
+# plus the spectrum shift. The longest wait of a chain from the end of its
+# updates to its result, with all eight groups finishing together, is
+# 32 x (167 + 27), the unit being busy from the cycle before the
+# acknowledgement.
 XT_CYCLES     ?= 152 75
-XT_WAIT_BOUND ?= 6176
+XT_WAIT_BOUND ?= 6208
 XT_LIMITS      = --cycles $(XT_CYCLES) --wait-bound $(XT_WAIT_BOUND)
 
 $(XT_BIN): $(XT_RTL) $(XT_ROM) $(XT_TB) $(XT_HDR) $(XT_LIB)

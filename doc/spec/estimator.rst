@@ -513,7 +513,11 @@ phase 6, and the estimator offers that output itself, with the chain's lag,
 when the chain is still pending. Groups that share one RLS core offer on the
 same wires at different phases, so after synthesis the unit's request
 multiplexer has one input per core. The unit picks a requester a cycle ahead,
-so the select of that multiplexer is a register.
+so the select of that multiplexer is a register. The cycle that samples the
+offer only loads the arbiter's registers. The acknowledgement, the unit's
+state and its datapath follow from a register in the next cycle, so the
+select of the request valids and the wires that reach every group and the
+datapath fall in different cycles.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +538,7 @@ so the select of that multiplexer is a register.
    * - ``req_ack[g]``
      - 1 each
      - out
-     - ``req[g]`` is taken in this cycle
+     - ``req[g]`` was taken in the cycle before
    * - ``res_valid[g]``
      - 1 each
      - out
@@ -548,20 +552,21 @@ so the select of that multiplexer is a register.
 The formats ``ext_req_t`` and ``ext_result_t`` are in ``rtl/est/jc_rls_pkg.sv``.
 The handshake follows these rules:
 
-* ``req[g]`` is sampled in a cycle in which ``req_valid[g]`` and
-  ``req_ack[g]`` are both high. At most one bit of ``req_ack`` is high.
 * The unit picks in every cycle in which it takes nothing. The pick is the
   first requester after the one served last, in the order ``g+1, g+2, ...``
   modulo 8, whose ``req_valid`` is high in that cycle. The pick is
-  registered, and the next cycle acknowledges it if the unit is idle and its
+  registered, and the next cycle takes it if the unit is idle and its
   ``req_valid`` is still high.
-* An acknowledgement therefore only comes in a cycle whose previous cycle
-  also had ``req_valid`` high, and ``req`` needs to be valid only in such
-  cycles. The estimators raise ``req_valid`` in phases 6 and 0 and have the
-  chain at the ring output in phase 0.
-* A requester may change ``req`` or lower ``req_valid`` in any cycle in
-  which it is not acknowledged. An offer that is not taken is made again
-  later.
+* ``req[g]`` is sampled in the cycle that takes it, and ``req_ack[g]`` is
+  high in the cycle after. At most one bit of ``req_ack`` is high, and the
+  unit takes nothing in the cycle of an acknowledgement.
+* A take therefore only comes in a cycle whose previous cycle also had
+  ``req_valid`` high, and ``req`` needs to be valid only in such cycles. The
+  estimators raise ``req_valid`` in phases 6 and 0, have the chain at the
+  ring output in phase 0 and see the acknowledgement in phase 1.
+* A requester may change ``req`` or lower ``req_valid`` in any cycle, but
+  it must treat an offer shown in one cycle as taken when ``req_ack`` comes
+  in the next. An offer that is not taken is made again later.
 * The result comes as a one-cycle ``res_valid[g]`` with ``res``. The unit is
   idle again in that cycle, so a request picked before can be taken there.
 * While ``rst_n`` is low no offer is taken and no result is given, and a
@@ -576,14 +581,15 @@ Cycles
 ~~~~~~
 
 With ``s = max(0, bitlen(W) - 30)`` a result comes ``152 + s`` cycles after
-the offer is taken, at most 166, and a void result ``75 + s`` cycles after.
+the acknowledgement, at most 166, and a void result ``75 + s`` cycles after.
+The unit is busy for one cycle more, from the cycle that samples the offer.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Offer taken
+   * - Offer acknowledged, the sequence starts
      - 1
    * - ``W`` and ``C`` shifted by one bit a cycle, then loaded
      - ``s + 1``
@@ -620,12 +626,13 @@ Waiting time
 
 An idle unit takes the next offer. A pending chain comes round at its
 estimator's ring output every 28 cycles, so an idle unit waits at most 27
-cycles for an offer that it can acknowledge while any chain is pending. When
-all eight groups finish their windows together, their 32 chains are served
-within
-``32 × (166 + 27) = 6,176`` cycles, 67.0 µs at 92.16 MHz, after the last
+cycles for an offer that it can take while any chain is pending. From the
+cycle that samples an offer to its result the unit is busy for at most
+``1 + 166 = 167`` cycles. When all eight groups finish their windows
+together, their 32 chains are served within
+``32 × (167 + 27) = 6,208`` cycles, 67.4 µs at 92.16 MHz, after the last
 update. This is also the longest wait of any one chain. One group alone has
-its four results within ``4 × 193 = 772`` cycles, 8.4 µs. The groups receive
+its four results within ``4 × 194 = 776`` cycles, 8.4 µs. The groups receive
 their windows about one frame apart, so in normal traffic their jobs end at
 different times and the unit is mostly idle when a group finishes.
 
@@ -868,8 +875,8 @@ Derived margins
 ---------------
 
 * **Throughput.** An event is 2,048 update slots of 7 cycles, 14,336 cycles or
-  155.6 µs at 92.16 MHz. The shared extraction unit takes at most 166 cycles
-  a chain and serves all 32 chains within 6,176 cycles, 67.0 µs, so it is
+  155.6 µs at 92.16 MHz. The shared extraction unit takes at most 167 cycles
+  a chain and serves all 32 chains within 6,208 cycles, 67.4 µs, so it is
   free again long before the next event's updates end.
 * **Multipliers.** 92 products in 98 slots per update.
 * **Recursion.** P is ready 2 cycles before the next update of the chain needs

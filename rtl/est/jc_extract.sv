@@ -62,10 +62,16 @@ module jc_extract
   // the next idle cycle if it is still offered. The registered select keeps
   // the round-robin logic out of the request multiplexer, which synthesis
   // otherwise copies into each of its 314 bit cones.
+  //
+  // The take only loads registers of the arbiter. The acknowledgement and
+  // the start of the sequence follow from its register in the next cycle,
+  // because the request valids come from every group across the die and the
+  // state and datapath sit elsewhere.
   logic [IW-1:0] pick, last;
   logic          picked;
   logic          idle;
-  logic          take;
+  logic          take;           // offer of the pick sampled in this cycle
+  logic          accepted;       // take of the cycle before
 
   function automatic logic [IW-1:0] after(input logic [REQUESTERS-1:0] valid, input logic [IW-1:0] from);
     logic [IW-1:0] chosen;
@@ -78,22 +84,25 @@ module jc_extract
 
   assign take = idle && picked && req_valid[pick];
 
-  always_comb begin
-    req_ack = '0;
-    req_ack[pick] = take;
-  end
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pick   <= '0;
-      last   <= IW'(REQUESTERS - 1);
-      picked <= 1'b0;
-    end else if (take) begin
-      last   <= pick;
-      picked <= 1'b0;
+      pick     <= '0;
+      last     <= IW'(REQUESTERS - 1);
+      picked   <= 1'b0;
+      accepted <= 1'b0;
+      req_ack  <= '0;
     end else begin
-      pick   <= after(req_valid, last);
-      picked <= |req_valid;
+      accepted <= take;
+      for (int k = 0; k < REQUESTERS; k++)
+        req_ack[k] <= take && pick == IW'(k);
+
+      if (take) begin
+        last   <= pick;
+        picked <= 1'b0;
+      end else begin
+        pick   <= after(req_valid, last);
+        picked <= |req_valid;
+      end
     end
 
   // SEQUENCE
@@ -122,7 +131,7 @@ module jc_extract
   logic        table_done;
   logic        pass_end;
 
-  assign idle     = state == E_IDLE;
+  assign idle     = state == E_IDLE && !accepted;
   assign pass_end = step == 5'd16;
 
   // REQUEST COPY
@@ -136,7 +145,8 @@ module jc_extract
   assign power_big = |power[43:30];
 
   // The copy is loaded in every idle cycle, so that its enable does not
-  // wait for the request to be taken. Only the cycle that takes it counts.
+  // wait for the request to be taken. Only the cycle that takes it counts,
+  // and the copy holds in the accepted cycle after it.
   always_ff @(posedge clk)
     if (idle) begin
       owner      <= pick;
@@ -600,7 +610,7 @@ module jc_extract
     tab_next   = tab_step;
     case (state)
       E_IDLE:
-        if (take)
+        if (accepted)
           state_next = E_SCALE;
 
       E_SCALE:

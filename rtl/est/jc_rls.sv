@@ -416,8 +416,10 @@ module jc_rls
   // The offer is the ring's output itself, so a shared core's groups offer
   // on the same wires. The unit picks a cycle ahead and takes the request in
   // the cycle after, so ext_req_valid is raised in phases 6 and 0, and the
-  // request can only be taken in phase 0. One request at most is in the
-  // unit, so results come back in order.
+  // request can only be taken in phase 0. Its acknowledgement is registered
+  // and comes in phase 1, with ext_req_valid already low and ext_chain still
+  // the chain offered. One request at most is in the unit, so results come
+  // back in order.
   logic [3:0] ext_pending;       // updated, not taken yet
   logic [3:0] ext_waiting;       // updated, no result yet
   logic [1:0] ext_chain;         // chain offered
@@ -440,7 +442,7 @@ module jc_rls
         ext_pending <= mode_run;
         ext_waiting <= mode_run;
       end
-      if (ext_req_valid && ext_req_ack) begin
+      if (ext_req_ack) begin
         ext_pending[ext_chain] <= 1'b0;
         ext_flight             <= ext_chain;
       end

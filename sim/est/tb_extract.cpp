@@ -33,7 +33,7 @@ struct Options {
     int64_t wait_bound = 0;
     int64_t result_cycles = 0;     // acknowledgement to result, plus the spectrum shift
     int64_t void_cycles = 0;       // the same for a void result
-    bool registered_pick = true;   // pick made a cycle before the acknowledgement
+    bool registered_pick = true;   // pick made a cycle before the take
     std::string coverage_file = "coverage.dat";
     std::string vector_file;       // write vectors for the four-state run instead
     int vector_count = 0;
@@ -64,6 +64,8 @@ struct Requester {
     bool ring = false;          // offers as the estimator's ring presents them
     int ring_offset = 0;
     bool shown = false;         // req_valid this cycle
+    bool shown_before = false;  // req_valid in the cycle before, with the offer then
+    int offer_before = -1;
     int64_t gap = 0;            // cycles before the next burst starts
     int64_t batch_start = 0;
     int batch_left = 0;         // chains of the burst not yet returned
@@ -83,6 +85,7 @@ private:
     void offer();
     void step();
     void sample();
+    void remember(uint8_t offered);
     void taken(int g);
     void returned(int g, const PortResult& result);
     void compare(int g, const Case& c, const PortResult& result);
@@ -109,6 +112,7 @@ private:
     int64_t service_start_ = 0;
     int last_served_ = -1;          // unknown after a reset
     uint8_t offered_before_ = 0;    // req_valid in the cycle before
+    uint8_t offered_earlier_ = 0;   // and in the cycle before that
     int64_t reset_end_ = -10;
 
     // RESULTS
@@ -270,11 +274,13 @@ void Bench::offer()
     }
 }
 
+// The acknowledgement is registered, so it names the offer of the cycle
+// before, which is the cycle the unit sampled.
 void Bench::taken(int g)
 {
     Requester& r = requesters_[g];
-    if (!r.shown) {
-        error("requester %d: acknowledged with req_valid low", g);
+    if (!r.shown_before || r.offer_before < 0 || r.offer_before >= int(r.pending.size())) {
+        error("requester %d: acknowledged with req_valid low in the cycle before", g);
         return;
     }
     if (working_)
@@ -282,12 +288,12 @@ void Bench::taken(int g)
 
     // ROUND-ROBIN ORDER
     // The requester acknowledged must be the first after the last one served
-    // with req_valid high in the cycle of the pick, which is the cycle before
-    // for a registered pick.
+    // with req_valid high in the cycle of the pick, which is the cycle of the
+    // take, or the cycle before it for a registered pick.
     if (last_served_ < 0)
         first_after_reset_[g]++;
     if (last_served_ >= 0) {
-        const uint8_t basis = options_.registered_pick ? offered_before_ : port_.offered();
+        const uint8_t basis = options_.registered_pick ? offered_earlier_ : offered_before_;
         int expected = -1;
         for (int k = 1; k <= REQUESTERS && expected < 0; k++) {
             const int h = (last_served_ + k) % REQUESTERS;
@@ -297,9 +303,9 @@ void Bench::taken(int g)
         order_checked_++;
         if (expected != g)
             error("requester %d taken after %d, round-robin order gives %d (req_valid %s %02x)", g, last_served_,
-                  expected, options_.registered_pick ? "in the cycle before" : "in the cycle", basis);
+                  expected, options_.registered_pick ? "two cycles before" : "in the cycle before", basis);
     }
-    if (cycle_ == reset_end_)
+    if (cycle_ == reset_end_ + 1)
         taken_first_cycles_++;
 
     int depth = 0;
@@ -310,8 +316,8 @@ void Bench::taken(int g)
     working_ = true;
     owner_ = g;
     last_served_ = g;
-    flight_ = r.pending[size_t(r.offer)];
-    r.pending.erase(r.pending.begin() + r.offer);
+    flight_ = r.pending[size_t(r.offer_before)];
+    r.pending.erase(r.pending.begin() + r.offer_before);
     service_start_ = cycle_;
     r.offer = -1;
 }
@@ -358,13 +364,13 @@ void Bench::sample()
         error("req_ack %02x acknowledges more than one requester", ack);
     if (strobe & (strobe - 1))
         error("res_valid %02x strobes more than one requester", strobe);
-    if (ack & ~offered)
-        error("req_ack %02x with req_valid %02x", ack, offered);
+    if (ack & ~offered_before_)
+        error("req_ack %02x with req_valid %02x in the cycle before", ack, offered_before_);
     if (in_reset_ && (ack || strobe)) {
         // Counted as neither taken nor returned, since the unit is held in
         // reset, so that one fault is not reported again as an order error.
         error("req_ack %02x or res_valid %02x while rst_n is low", ack, strobe);
-        offered_before_ = offered;
+        remember(offered);
         return;
     }
 
@@ -385,9 +391,21 @@ void Bench::sample()
     for (int g = 0; g < REQUESTERS; g++)
         if ((ack >> g) & 1)
             taken(g);
-    offered_before_ = offered;
+    remember(offered);
     if (ack || strobe)
         last_activity_ = cycle_;
+}
+
+// A taken offer is gone from the cycle after, so an acknowledgement there is
+// reported.
+void Bench::remember(uint8_t offered)
+{
+    offered_earlier_ = offered_before_;
+    offered_before_ = offered;
+    for (Requester& r : requesters_) {
+        r.shown_before = r.shown && r.offer >= 0;
+        r.offer_before = r.offer;
+    }
 }
 
 void Bench::compare(int g, const Case& c, const PortResult& result)

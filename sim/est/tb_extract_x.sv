@@ -92,7 +92,8 @@ module tb_extract_x;
 
       // OFFER
       // Odd vectors offer as an estimator's ring does: req_valid for two
-      // cycles, with the state known only in the second.
+      // cycles, with the state known only in the second. The acknowledgement
+      // is registered and names the offer of the cycle before it.
       cycles = 0;
       forever begin
         if (count % 2) begin
@@ -100,10 +101,18 @@ module tb_extract_x;
           #4;
           if (req_ack !== 8'h00) begin
             errors++;
-            $display("ERROR vector %0d: req_ack %b in the first cycle of the offer", count, req_ack);
+            $display("ERROR vector %0d: req_ack %b before the offer", count, req_ack);
           end
           @(negedge clk);
           offer(g, value, 1'b1);
+          #4;
+          if (req_ack !== 8'h00) begin
+            errors++;
+            $display("ERROR vector %0d: req_ack %b after the first cycle of the offer", count, req_ack);
+          end
+          @(negedge clk);
+          req_valid = '0;
+          req = 'x;
           #4;
           if (req_ack !== 8'h00) begin
             if (req_ack !== 8'(1) << g) begin
@@ -114,16 +123,14 @@ module tb_extract_x;
             break;
           end
           @(negedge clk);
-          req_valid = '0;
-          req = 'x;
-          repeat (5) @(negedge clk);
+          repeat (4) @(negedge clk);
         end else begin
           offer(g, value, 1'b1);
           #4;
           if (req_ack !== 8'h00) begin
-            if (req_ack !== 8'(1) << g) begin
+            if (req_ack !== 8'(1) << g || cycles == 0) begin
               errors++;
-              $display("ERROR vector %0d: req_ack %b", count, req_ack);
+              $display("ERROR vector %0d: req_ack %b in cycle %0d of the offer", count, req_ack, cycles);
             end
             @(negedge clk);
             break;
