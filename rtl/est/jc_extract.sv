@@ -63,10 +63,10 @@ module jc_extract
   // the round-robin logic out of the request multiplexer, which synthesis
   // otherwise copies into each of its 314 bit cones.
   //
-  // The take only loads registers of the arbiter. The acknowledgement and
-  // the start of the sequence follow from its register in the next cycle,
-  // because the request valids come from every group across the die and the
-  // state and datapath sit elsewhere.
+  // The take only loads the arbiter's registers. The acknowledgement and
+  // the start of the sequence follow from the accepted flag in the next
+  // cycle, because the request valids come from every group across the die
+  // and the state and datapath sit elsewhere.
   logic [IW-1:0] pick, last;
   logic          picked;
   logic          idle;
@@ -90,11 +90,8 @@ module jc_extract
       last     <= IW'(REQUESTERS - 1);
       picked   <= 1'b0;
       accepted <= 1'b0;
-      req_ack  <= '0;
     end else begin
       accepted <= take;
-      for (int k = 0; k < REQUESTERS; k++)
-        req_ack[k] <= take && pick == IW'(k);
 
       if (take) begin
         last   <= pick;
@@ -165,6 +162,14 @@ module jc_extract
       lag_one_re <= lag_one_re >>> 1;
       lag_one_im <= lag_one_im >>> 1;
     end
+
+  // ACKNOWLEDGEMENT
+  // Decoded from the accepted flag and the copy's owner. Registers fed from
+  // the take instead made synthesis build the request multiplexer a tenth
+  // larger.
+  always_comb
+    for (int k = 0; k < REQUESTERS; k++)
+      req_ack[k] = accepted && owner == IW'(k);
 
   // CORDIC
   // x and y each take a + (b or ~b) + carry. A tap is loaded as its bits
