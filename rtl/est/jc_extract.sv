@@ -141,22 +141,33 @@ module jc_extract
 
   assign power_big = |power[43:30];
 
+  // The multiplexer is written on the decoded pick, so that synthesis
+  // shares eight select lines over all 314 bits. A plain index came out
+  // larger once the acknowledgement no longer decoded the pick.
+  ext_req_t offer;
+
+  always_comb begin
+    offer = '0;
+    for (int k = 0; k < REQUESTERS; k++)
+      offer = offer | (req[k] & {$bits(ext_req_t){pick == IW'(k)}});
+  end
+
   // The copy is loaded in every idle cycle, so that its enable does not
   // wait for the request to be taken. Only the cycle that takes it counts,
   // and the copy holds in the accepted cycle after it.
   always_ff @(posedge clk)
     if (idle) begin
       owner      <= pick;
-      power      <= req[pick].spectrum.w;
-      lag_one_re <= req[pick].spectrum.cr;
-      lag_one_im <= req[pick].spectrum.ci;
-      tap[0]     <= req[pick].taps.h0r[31:3];
-      tap[1]     <= req[pick].taps.h0i[31:3];
-      tap[2]     <= req[pick].taps.h1r[31:3];
-      tap[3]     <= req[pick].taps.h1i[31:3];
-      tap[4]     <= req[pick].taps.h2r[31:3];
-      tap[5]     <= req[pick].taps.h2i[31:3];
-      lag        <= req[pick].lag;
+      power      <= offer.spectrum.w;
+      lag_one_re <= offer.spectrum.cr;
+      lag_one_im <= offer.spectrum.ci;
+      tap[0]     <= offer.taps.h0r[31:3];
+      tap[1]     <= offer.taps.h0i[31:3];
+      tap[2]     <= offer.taps.h1r[31:3];
+      tap[3]     <= offer.taps.h1i[31:3];
+      tap[4]     <= offer.taps.h2r[31:3];
+      tap[5]     <= offer.taps.h2i[31:3];
+      lag        <= offer.lag;
     end else if (state == E_SCALE && power_big) begin
       power      <= power >> 1;
       lag_one_re <= lag_one_re >>> 1;
@@ -164,9 +175,7 @@ module jc_extract
     end
 
   // ACKNOWLEDGEMENT
-  // Decoded from the accepted flag and the copy's owner. Registers fed from
-  // the take instead made synthesis build the request multiplexer a tenth
-  // larger.
+  // Decoded from registers, the accepted flag and the copy's owner
   always_comb
     for (int k = 0; k < REQUESTERS; k++)
       req_ack[k] = accepted && owner == IW'(k);
