@@ -503,9 +503,9 @@ works on one chain at a time, one CORDIC micro-rotation, divider step or
 shift-and-add step a cycle, and holds no multiplier. Its datapath is a CORDIC
 pair of 36-bit words with a 25-bit angle, a 37-bit restoring divider, a
 shift-and-add accumulator for the constant ``K14`` and the phase term, two
-14-bit interpolation lanes and one ROM. Alone it takes 4,566 COMB cells, 1,248
-flip-flops and one EBR, and reaches 130.3 MHz or more on four seeds
-(``runs/extract-ooc.md``, commit 2d5c108).
+14-bit interpolation lanes and one ROM. Alone it takes 4,557 COMB cells, 1,249
+flip-flops and one EBR, and reaches 126.4 MHz or more on four seeds
+(``runs/extract-take.md``, commit 3d24881).
 
 Each estimator offers its updated chains after the window's last update. In
 phase 0 the output of its state ring holds the chain whose slot was taken in
