@@ -217,11 +217,13 @@ showed.
        other, for example behind a burst. With one shared extraction unit the
        last chain then waits for 31 others.
      - medium
-     - The wait is bounded at 32 x (166 + 27) = 6,176 cycles, 67.0 µs, and
+     - The wait is bounded at 32 x (167 + 27) = 6,208 cycles, 67.4 µs, and
        counted in the latency budget.
      - Extraction testbench ``est-extract`` with every requester at once;
        ``make tb-full``
-     - worst wait measured 5,399 cycles; ``tb-full`` worst latency 429.6 µs
+     - worst wait measured 5,406 cycles with the registered take
+       (``runs/extract-take.md``); ``tb-full`` worst latency 429.6 µs, last
+       run before the registered take
    * - E4
      - A setting written over SPI while updates are in flight is used by a
        standalone core from the next cycle of each step, but by the pipeline

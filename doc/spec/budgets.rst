@@ -289,9 +289,9 @@ Model settings
      - 2,048 × 7 + 64 cycles
      - A frozen slot takes its place in the interleave
    * - Extraction
-     - at most 166 cycles per chain
-     - One unit shared by the eight groups, 772 cycles (8.4 µs) for one
-       group alone and at most 6,176 cycles (67.0 µs) when all eight finish
+     - at most 167 cycles per chain
+     - One unit shared by the eight groups, 776 cycles (8.4 µs) for one
+       group alone and at most 6,208 cycles (67.4 µs) when all eight finish
        together. The group waits for its results before its next job.
    * - Record collection and crossing to ``cor_clk``
      - 4 ``est_clk`` + 6 ``cor_clk`` cycles

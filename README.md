@@ -117,9 +117,10 @@ Met:
   has run on a netlist.
 - **The shared extraction unit adds to the correction latency.** When all
   eight groups finish a window together, the last of their 32 results comes
-  up to 6,176 cycles (67.0 us) after the last update, and the extraction does
+  up to 6,208 cycles (67.4 us) after the last update, and the extraction does
   not overlap the group's next job (`doc/spec/estimator.rst`,
-  `doc/spec/budgets.rst`). The full-length run stays at 429.6 us.
+  `doc/spec/budgets.rst`). The full-length run gave 429.6 us before the
+  take was registered and has not been repeated since.
 - **No top-level case writes an estimator setting while a job runs.** The
   per-job rule is checked by the pipeline's differential testbench only.
 - **The area-lean estimator's carry chains are simulated as plain sums** in
