@@ -505,7 +505,7 @@ pair of 36-bit words with a 25-bit angle, a 37-bit restoring divider, a
 shift-and-add accumulator for the constant ``K14`` and the phase term, two
 14-bit interpolation lanes and one ROM. Alone it takes 4,557 COMB cells, 1,249
 flip-flops and one EBR, and reaches 126.4 MHz or more on four seeds
-(``runs/extract-take.md``, commit 3d24881).
+(``runs/extract-take.md``, commit 52bc05e).
 
 Each estimator offers its updated chains after the window's last update. In
 phase 0 the output of its state ring holds the chain whose slot was taken in

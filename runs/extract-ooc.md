@@ -58,7 +58,7 @@ on the commits named, with the same command.
 | 76db4f7 | Controls take E_SCALE's values while idle | 4,628 | 1,212 | 129.85 MHz | 126.69 (2), 124.35 (3), 124.52 (4) |
 | d79df2b | ROM output register | 4,598 | 1,248 | 135.72 MHz | 131.10 (2), 123.46 (3), 130.82 (4) |
 | 2d5c108 | Request copy loads in every idle cycle | 4,566 | 1,248 | 131.23 MHz | 131.70 (2), 130.34 (3), 133.07 (4) |
-| 3d24881 | Take registered, acknowledgement a cycle later, multiplexer on the decoded pick (`runs/extract-take.md`) | 4,557 | 1,249 | 127.55 MHz | 135.87 (2), 126.42 (3), 130.40 (4) |
+| 52bc05e | Take registered, acknowledgement a cycle later, multiplexer on the decoded pick (`runs/extract-take.md`) | 4,557 | 1,249 | 127.55 MHz | 135.87 (2), 126.42 (3), 130.40 (4) |
 | 0cb142e | Rounding carry of t1 as a concatenation (netlist fault, see `runs/extract-tb.md`) | 4,565 | 1,248 | 131.27 MHz | 131.08 (3) |
 
 The first engine was limited by the step count decoded into the shift amount

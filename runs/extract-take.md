@@ -48,8 +48,8 @@ of that commit.
 |---|---|---|---|---|
 | 48a532c, before | 3,629 | 4,565 | 1,248 | 131.27 MHz |
 | 4715b60, `req_ack` registered from the take | 4,015 | 4,951 | 1,257 | 132.70 MHz |
-| 4d123c0, `req_ack` from `accepted` and `owner` | 3,941 | 4,877 | 1,249 | 128.47 MHz |
-| 3d24881, multiplexer on the decoded pick | 3,621 | 4,557 | 1,249 | 127.55 MHz |
+| f0f7293, `req_ack` from `accepted` and `owner` | 3,941 | 4,877 | 1,249 | 128.47 MHz |
+| 52bc05e, multiplexer on the decoded pick | 3,621 | 4,557 | 1,249 | 127.55 MHz |
 
 ```
 Info: Max frequency for clock 'clk': 127.55 MHz (PASS at 123.00 MHz)
