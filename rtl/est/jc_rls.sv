@@ -416,8 +416,8 @@ module jc_rls
   // The offer is the ring's output itself, so a shared core's groups offer
   // on the same wires. The unit picks a cycle ahead and takes the request in
   // the cycle after, so ext_req_valid is raised in phases 6 and 0, and the
-  // request can only be taken in phase 0. Its acknowledgement is registered
-  // and comes in phase 1, with ext_req_valid already low and ext_chain still
+  // request can only be taken in phase 0. The unit acknowledges it from
+  // registers in phase 1, with ext_req_valid already low and ext_chain still
   // the chain offered. One request at most is in the unit, so results come
   // back in order.
   logic [3:0] ext_pending;       // updated, not taken yet
