@@ -62,10 +62,16 @@ module jc_extract
   // the next idle cycle if it is still offered. The registered select keeps
   // the round-robin logic out of the request multiplexer, which synthesis
   // otherwise copies into each of its 314 bit cones.
+  //
+  // The take only loads the arbiter's registers. The acknowledgement and
+  // the start of the sequence follow from the accepted flag in the next
+  // cycle, because the request valids come from every group across the die
+  // and the state and datapath sit elsewhere.
   logic [IW-1:0] pick, last;
   logic          picked;
   logic          idle;
-  logic          take;
+  logic          take;           // offer of the pick sampled in this cycle
+  logic          accepted;       // take of the cycle before
 
   function automatic logic [IW-1:0] after(input logic [REQUESTERS-1:0] valid, input logic [IW-1:0] from);
     logic [IW-1:0] chosen;
@@ -78,22 +84,22 @@ module jc_extract
 
   assign take = idle && picked && req_valid[pick];
 
-  always_comb begin
-    req_ack = '0;
-    req_ack[pick] = take;
-  end
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pick   <= '0;
-      last   <= IW'(REQUESTERS - 1);
-      picked <= 1'b0;
-    end else if (take) begin
-      last   <= pick;
-      picked <= 1'b0;
+      pick     <= '0;
+      last     <= IW'(REQUESTERS - 1);
+      picked   <= 1'b0;
+      accepted <= 1'b0;
     end else begin
-      pick   <= after(req_valid, last);
-      picked <= |req_valid;
+      accepted <= take;
+
+      if (take) begin
+        last   <= pick;
+        picked <= 1'b0;
+      end else begin
+        pick   <= after(req_valid, last);
+        picked <= |req_valid;
+      end
     end
 
   // SEQUENCE
@@ -122,7 +128,7 @@ module jc_extract
   logic        table_done;
   logic        pass_end;
 
-  assign idle     = state == E_IDLE;
+  assign idle     = state == E_IDLE && !accepted;
   assign pass_end = step == 5'd16;
 
   // REQUEST COPY
@@ -135,26 +141,44 @@ module jc_extract
 
   assign power_big = |power[43:30];
 
+  // The multiplexer is written on the decoded pick, so that synthesis
+  // shares eight select lines over all 314 bits. A plain index came out
+  // larger once the acknowledgement no longer decoded the pick.
+  ext_req_t offer;
+
+  always_comb begin
+    offer = '0;
+    for (int k = 0; k < REQUESTERS; k++)
+      offer = offer | (req[k] & {$bits(ext_req_t){pick == IW'(k)}});
+  end
+
   // The copy is loaded in every idle cycle, so that its enable does not
-  // wait for the request to be taken. Only the cycle that takes it counts.
+  // wait for the request to be taken. Only the cycle that takes it counts,
+  // and the copy holds in the accepted cycle after it.
   always_ff @(posedge clk)
     if (idle) begin
       owner      <= pick;
-      power      <= req[pick].spectrum.w;
-      lag_one_re <= req[pick].spectrum.cr;
-      lag_one_im <= req[pick].spectrum.ci;
-      tap[0]     <= req[pick].taps.h0r[31:3];
-      tap[1]     <= req[pick].taps.h0i[31:3];
-      tap[2]     <= req[pick].taps.h1r[31:3];
-      tap[3]     <= req[pick].taps.h1i[31:3];
-      tap[4]     <= req[pick].taps.h2r[31:3];
-      tap[5]     <= req[pick].taps.h2i[31:3];
-      lag        <= req[pick].lag;
+      power      <= offer.spectrum.w;
+      lag_one_re <= offer.spectrum.cr;
+      lag_one_im <= offer.spectrum.ci;
+      tap[0]     <= offer.taps.h0r[31:3];
+      tap[1]     <= offer.taps.h0i[31:3];
+      tap[2]     <= offer.taps.h1r[31:3];
+      tap[3]     <= offer.taps.h1i[31:3];
+      tap[4]     <= offer.taps.h2r[31:3];
+      tap[5]     <= offer.taps.h2i[31:3];
+      lag        <= offer.lag;
     end else if (state == E_SCALE && power_big) begin
       power      <= power >> 1;
       lag_one_re <= lag_one_re >>> 1;
       lag_one_im <= lag_one_im >>> 1;
     end
+
+  // ACKNOWLEDGEMENT
+  // Decoded from registers, the accepted flag and the copy's owner
+  always_comb
+    for (int k = 0; k < REQUESTERS; k++)
+      req_ack[k] = accepted && owner == IW'(k);
 
   // CORDIC
   // x and y each take a + (b or ~b) + carry. A tap is loaded as its bits
@@ -600,7 +624,7 @@ module jc_extract
     tab_next   = tab_step;
     case (state)
       E_IDLE:
-        if (take)
+        if (accepted)
           state_next = E_SCALE;
 
       E_SCALE:
