@@ -46,7 +46,7 @@ mult = site_table("MULT18X18D")
 ebr = site_table("DP16KD")
 
 # Shared pipeline: its multipliers in the order of its cycles, snaking through
-# blocks 0 to 7 of the three rows. Row Y10 left to right holds the 30 terms
+# blocks 5 to 12 of the three rows. Row Y10 left to right holds the 30 terms
 # of P times the regressor (cycle 0) and two quadratic-form products; row Y34
 # right to left the rest of the quadratic form (6), the Newton steps (12, 14),
 # the gain (16) and the P update products (19); row Y58 left to right the tap
@@ -63,30 +63,35 @@ pipe_order = (
     + [P + "g_fit_mul[%d].g_term[%d].u_mul.u_mult" % (p, k) for p in range(2) for k in range(6)]
     + [P + "g_spec_mul[%d].g_term[%d].u_mul.u_mult" % (s, i) for s in range(3) for i in range(2)]
 )
-B8 = range(8)
+PIPE = range(5, 13)
 # Row Y34 holds 30 of its 32 sites; the two left over are its leftmost.
-pipe_mult_sites = run(mult, 10, B8) + run(mult, 34, B8, reverse=True)[:30] + run(mult, 58, B8)
+pipe_mult_sites = run(mult, 10, PIPE) + run(mult, 34, PIPE, reverse=True)[:30] + run(mult, 58, PIPE)
 
 # (pattern, expected count, sites); cells that match a pattern are placed in
 # name order, except the pipeline's multipliers, which follow pipe_order.
+# The pipeline takes the right two thirds of the multiplier rows, with its
+# rings beside the products that read them, so that the link receiver can
+# sit at its pins on the left edge. Group 7 keeps the left third.
 EBR_RULES = [
-    (r"rls_pipe\.u_old_c22\.", 9, run(ebr, 22, range(0, 3))),
-    (r"rls_pipe\.seed_rom\.", 1, run(ebr, 22, [6])),
-    (r"rls_pipe\.u_taps_c(14|25)\.", 12, run(ebr, 22, range(3, 6))),
-    (r"rls_pipe\.u_spec_c26\.", 4, run(ebr, 46, [6])),
-    (r"extraction\.", 1, run(ebr, 22, [8])),
-    (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [9])),
-    (r"g_group\[7\]\.group\.", 16, run(ebr, 46, range(8, 12))),
-    (r"g_group\[6\]\.group\.", 16, run(ebr, 46, range(0, 4))),
+    (r"rls_pipe\.u_old_c22\.", 9, run(ebr, 22, range(5, 8))),
+    (r"rls_pipe\.seed_rom\.", 1, run(ebr, 22, [11])),
+    (r"rls_pipe\.u_taps_c(14|25)\.", 12, run(ebr, 46, range(8, 11))),
+    (r"rls_pipe\.u_spec_c26\.", 4, run(ebr, 46, [12])),
+    (r"extraction\.", 1, run(ebr, 22, [4])),
+    (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [3])),
+    (r"g_group\[7\]\.group\.", 16, run(ebr, 46, range(0, 4))),
+    (r"g_group\[6\]\.group\.", 16, run(ebr, 46, range(4, 8))),
 ] + [
     (r"g_group\[%d\]\.group\." % g, 16, run(ebr, 70, [2 * g, 2 * g + 1]) + run(ebr, 82, [2 * g, 2 * g + 1]))
     for g in range(6)
 ] + [
-    (r"(udp_tx|cor_tx|ctl)\.", 12, run(ebr, 22, range(10, 13))),
+    (r"ctl\.", 6, run(ebr, 22, range(0, 2))),
+    (r"udp_tx\.", 5, run(ebr, 22, range(9, 11))),
+    (r"cor_tx\.", 1, run(ebr, 22, [12])),
 ]
 MULT_RULES = [
     (r"rls_pipe\.", 92, None),
-    (r"g_group\[7\]\.rls\.", 14, run(mult, 34, range(8, 12))),
+    (r"g_group\[7\]\.rls\.", 14, run(mult, 34, range(0, 4))),
 ]
 
 
