@@ -267,7 +267,6 @@ module jc_rls
   // x(n-L) and x(n-L-1) are already held for the first update at any lag.
   logic signed [10:0] ref_index;
   logic              ref_inside;
-  logic              fetch;
   logic              odd_ref_d1, odd_ref_d2, odd_fb_d1, odd_fb_d2;
   csample_t          x_new, y_new;
   csample_t          hist1 [4], hist2 [4];   // x(j-1) and x(j-2), chain in turn first
@@ -299,12 +298,21 @@ module jc_rls
       read_inside <= fetch_round && mode_run[turn] && ref_inside;
       run_next    <= state == S_RUN && mode_run[turn] && ref_index[10:9] == 2'b00 && ref_index[8:1] != 0;
     end
-  assign fetch      = fetch_round && phase == 3'd3 && mode_run[turn];
+  // The read leaves from flops loaded in phase 2, because the group's RAMs
+  // sit across the die. The addresses only count in phase 3 with rd_en.
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n)
+      rd_en <= 1'b0;
+    else
+      rd_en <= fetch_round && phase == 3'd2 && mode_run[turn];
 
-  assign rd_en       = fetch;
-  assign rd_chain    = turn;
-  assign rd_fb_addr  = {job_half[turn], sample[8:1]};
-  assign rd_ref_addr = {job_half[turn], ref_inside ? ref_index[8:1] : sample[8:1]};
+  always_ff @(posedge est_clk)
+    if (phase == 3'd2) begin
+      rd_fb_addr  <= {job_half[turn], sample[8:1]};
+      rd_ref_addr <= {job_half[turn], ref_index[10:9] == 2'b00 ? ref_index[8:1] : sample[8:1]};
+    end
+
+  assign rd_chain = turn;
 
   always_ff @(posedge est_clk) begin
     odd_fb_d1  <= sample[0];
@@ -485,15 +493,19 @@ module jc_rls
       rec_index <= '0;
       snap_done <= 1'b0;
       cur_job   <= '0;
+      job_ready <= 1'b0;
     end else
       case (state)
         S_BOOT:
-          if (round_end)
-            state <= S_IDLE;
+          if (round_end) begin
+            state     <= S_IDLE;
+            job_ready <= 1'b1;
+          end
 
         S_IDLE:
           if (job_valid) begin
             cur_job   <= job;
+            job_ready <= 1'b0;
             row_index <= '0;
             row_wait  <= 1'b0;
             state     <= S_CONFIG;
@@ -568,15 +580,29 @@ module jc_rls
         S_RECORD:
           if (rec_valid && rec_ready) begin
             rec_index <= rec_index + 3'd1;
-            if (rec_index == 3'd3)
-              state <= S_IDLE;
+            if (rec_index == 3'd3) begin
+              state     <= S_IDLE;
+              job_ready <= 1'b1;
+            end
           end
 
-        default: state <= S_IDLE;
+        default: begin
+          state     <= S_IDLE;
+          job_ready <= 1'b1;
+        end
       endcase
 
-  assign job_ready = state == S_IDLE;
-  assign job_done  = state == S_RUN && round_end && sample == 11'sd511;
+  // JOB HANDSHAKE
+  // job_ready follows S_IDLE above. job_done is set in phase 5 for the last
+  // round's phase 6, because both go straight into the group's scheduler
+  // across the die. Neither the state nor the sample moves between phase 5
+  // and phase 6.
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n)
+      job_done <= 1'b0;
+    else
+      job_done <= state == S_RUN && phase == 3'd5 && turn == 2'd3 && sample == 11'sd511;
+
   assign cfg_req   = state == S_CONFIG && !row_wait;
   assign cfg_chain = 5'(GROUP * 4) + 5'(row_index);
 
