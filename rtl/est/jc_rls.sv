@@ -887,4 +887,31 @@ module jc_rls
       stat.lag_move <= state == S_LAG && round_end && do_move != 0;
     end
 
+`ifndef SYNTHESIS
+  // CHECKS
+  // Each registered port must equal the state it was formed ahead of. The
+  // checks start after the first reset, past the random power-up values.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge est_clk)
+    if (!est_rst_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge est_clk)
+    if (est_rst_n && reset_seen) begin
+      if (rd_en != (fetch_round && phase == 3'd3 && mode_run[turn]))
+        $error("rd_en %0b in phase %0d of chain %0d", rd_en, phase, turn);
+      if (rd_en && rd_fb_addr != {job_half[turn], sample[8:1]})
+        $error("rd_fb_addr %0h at sample %0d of chain %0d", rd_fb_addr, sample, turn);
+      if (rd_en && rd_ref_addr != {job_half[turn], ref_inside ? ref_index[8:1] : sample[8:1]})
+        $error("rd_ref_addr %0h at sample %0d of chain %0d", rd_ref_addr, sample, turn);
+      if (job_ready != (state == S_IDLE))
+        $error("job_ready %0b in state %0d", job_ready, state);
+      if (job_done != (state == S_RUN && round_end && sample == 11'sd511))
+        $error("job_done %0b in state %0d, phase %0d, sample %0d", job_done, state, phase, sample);
+    end
+`endif
+
 endmodule

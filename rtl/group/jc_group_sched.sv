@@ -399,6 +399,19 @@ module jc_group_sched
         else $error("frame given half %0d in state %0d", alloc, state[alloc]);
     end
   end
+
+  // The count with each push added at once, as it was kept before the push
+  // was registered
+  logic [3:0] count_direct;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      count_direct <= '0;
+    else begin
+      count_direct <= count_direct + 4'(push) - 4'(job_take);
+      if (event_count != count_direct)
+        $error("event count %0d, %0d counted directly", event_count, count_direct);
+    end
 `endif
 
 endmodule
