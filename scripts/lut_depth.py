@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# usage: lut_depth.py NETLIST.json MODULE from PORT...   levels from input ports to registers and RAM inputs
-#        lut_depth.py NETLIST.json MODULE to PORT...     levels behind each output port
+# usage: lut_depth.py NETLIST.json MODULE from PORT...   levels from input ports or nets to registers and RAM inputs
+#        lut_depth.py NETLIST.json MODULE to PORT...     levels behind each output port or net
 import json
 import sys
 from collections import Counter, defaultdict
@@ -29,8 +29,8 @@ def main():
     netlist, module, mode, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     mod = json.load(open(netlist))['modules'][module]
     for port in ports:
-        if port not in mod['ports']:
-            sys.exit(f'lut_depth: {module} has no port {port}')
+        if port not in mod['ports'] and port not in mod['netnames']:
+            sys.exit(f'lut_depth: {module} has no port or net {port}')
 
     driver, sinks = {}, defaultdict(list)
     for name, cell in mod['cells'].items():
@@ -61,16 +61,17 @@ def main():
             return memo[bit]
 
         for port in ports:
-            bits = mod['ports'][port]['bits']
+            bits = (mod['ports'][port] if port in mod['ports'] else mod['netnames'][port])['bits']
             kinds = sorted({mod['cells'][driver[b][0]]['type'] for b in bits if b in driver})
             print(f'{port:14s} {len(bits):3d} bits  {max(depth(b) for b in bits)} levels  driven by {", ".join(kinds)}')
         return
 
     depth, work = {}, []
     for port in ports:
-        if mod['ports'][port]['direction'] != 'input':
+        if port in mod['ports'] and mod['ports'][port]['direction'] != 'input':
             sys.exit(f'lut_depth: {port} is not an input')
-        for bit in mod['ports'][port]['bits']:
+        start = mod['ports'][port] if port in mod['ports'] else mod['netnames'][port]
+        for bit in start['bits']:
             if not isinstance(bit, str):
                 depth[bit] = 0
                 work.append(bit)
