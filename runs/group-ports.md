@@ -51,8 +51,36 @@ them, and now has the crossing and 5 levels. The scheduler alone (the same
 synthesis with `--top jc_group_sched`) has at most 7 levels between its own
 flip-flops, 8 before.
 
+The flat image (`make test-synth-top`, at be1831a and on an export of
+48a532c) was searched the same way with a throwaway script, from every
+wrapper flip-flop (by its source file) to every flip-flop or RAM input of the
+same group's units. Before, each group had 126 to 128 such endpoints and the
+deepest were 9 to 11 levels (50 to 98 endpoints per group at 8 or more). Now
+each group has 139 to 141 and the deepest are 5 levels (6 in groups 1 and 7,
+20 and 23 endpoints). From the group's flip-flops into the wrapper the depth
+went from 1 or 2 levels to 2 or 3, the extra level being the `job_ready`
+register's load.
+
 Group 5 went from 1,536 to 1,546 LUT4 and from 2,054 to 2,055 flip-flops,
-and the wrapper from 785 to 786 LUT4 and from 977 to 997 flip-flops.
+and the wrapper from 785 to 786 LUT4 and from 977 to 997 flip-flops, each
+synthesized alone. Without the keep attributes group 5 takes 1,530 LUT4, but
+`job_done` then reaches 7 levels and `rd_en` 4 at the RAM enables.
+
+The flat image grew far more than that. Its synthesis report gives:
+
+| Synthesis of the flat image | LUT4 | TRELLIS_FF |
+|---|---|---|
+| 48a532c | 48,927 | 57,171 |
+| 48a532c with the new `jc_rls.sv` only | 48,887 | 57,331 |
+| 48a532c with the new `jc_group.sv` and `jc_group_sched.sv` only | 50,097 | 57,179 |
+| be1831a, both | 51,038 | 57,339 |
+
+So the group side costs about 1,170 LUT4 in the flat image, and both sides
+together 2,111, against 80 from the units alone. The names of the flat
+netlist's LUTs do not show where the growth sits. The keep attributes are the
+likely cause, because they are the only part of the group change that can
+stop the mapper across the units' boundaries, but no flat run without them
+was made.
 
 ## Tests
 
@@ -101,6 +129,10 @@ time or control count moved.
 | `tb_history_dump` | 35 | 562 | 192 | 380.5 | 75.5 |
 
 ## Not done
+
+- The flat image takes 2,111 more LUT4 (4.3%) than at 48a532c, see above.
+  This must be settled before the change goes into an image that is already
+  short of room, first with a flat run without the keep attributes.
 
 - The whole image was not synthesized, placed or routed again, so no figure
   from the device's timing shows the gain yet. Whether the keep attributes
