@@ -79,8 +79,11 @@ So the group side costs about 1,170 LUT4 in the flat image, and both sides
 together 2,111, against 80 from the units alone. The names of the flat
 netlist's LUTs do not show where the growth sits. The keep attributes are the
 likely cause, because they are the only part of the group change that can
-stop the mapper across the units' boundaries, but no flat run without them
-was made.
+stop the mapper across the units' boundaries. A flat run of be1831a with the
+two keep attributes removed gives 48,945 LUT4 and 57,339 flip-flops, and its
+cones from wrapper to group reach 6 to 8 levels (3 in group 7) instead of 5
+or 6. The keep attributes therefore buy about two levels for about 2,090
+LUT4, and the committed RTL still has them.
 
 ## Tests
 
@@ -132,7 +135,8 @@ time or control count moved.
 
 - The flat image takes 2,111 more LUT4 (4.3%) than at 48a532c, see above.
   This must be settled before the change goes into an image that is already
-  short of room, first with a flat run without the keep attributes.
+  short of room. Dropping the keep attributes removes it (48,945 LUT4) at
+  the cost of about two levels, and that variant was not simulated.
 
 - The whole image was not synthesized, placed or routed again, so no figure
   from the device's timing shows the gain yet. Whether the keep attributes
