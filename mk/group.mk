@@ -89,7 +89,7 @@ GROUP_SIM_BAD := $(BUILD)/group-sim-bad
 
 $(GROUP_SIM_BAD)/Vjc_group: $(GROUP_RTL) sim/group/tb_group.cpp
 	@mkdir -p $(GROUP_SIM_BAD)
-	sed "s/\[freeing\]/[1'b0]/" rtl/group/jc_group_sched.sv > $(GROUP_SIM_BAD)/jc_group_sched.sv
+	sed "s/&& freeing)/\&\& !rst_n)/" rtl/group/jc_group_sched.sv > $(GROUP_SIM_BAD)/jc_group_sched.sv
 	! cmp -s rtl/group/jc_group_sched.sv $(GROUP_SIM_BAD)/jc_group_sched.sv
 	verilator --cc --exe --build -j 2 -O2 --assert --public-flat-rw -Wno-fatal --top-module jc_group -GGROUP=2 \
 	  -Mdir $(GROUP_SIM_BAD) -CFLAGS "-O2 -std=c++17 -I$(abspath $(TRACKER_SRC))" \

@@ -82,11 +82,6 @@ module jc_group
   // multiplexer serves every chain.
   logic [8:0] ref_address, fb_address;
 
-  // rd_en and rd_chain come from the estimator across the die, so they only
-  // pick between the estimator's chain and a correlator hit formed here. The
-  // keep holds the hits apart from the mapper.
-  (* keep *) logic [CHAINS_PER_GROUP-1:0] corr_hit;
-
   assign ref_address = rd_en ? rd_ref_addr : corr_ref_addr;
   assign fb_address  = rd_en ? rd_fb_addr : corr_fb_addr;
 
@@ -96,8 +91,7 @@ module jc_group
 
     assign write_enable   = write_active && bus.row_valid && write_index[2:1] == 2'(c);
     assign write_address  = {write_index[0], bus.row};
-    assign corr_hit[c]    = corr_request && corr_chain == 2'(c);
-    assign read_enable    = rd_en ? rd_chain == 2'(c) : corr_hit[c];
+    assign read_enable    = (rd_en && rd_chain == 2'(c)) || (corr_grant && corr_chain == 2'(c));
 
     jc_group_ram u_ref (
       .clk(est_clk),

@@ -50,7 +50,6 @@ module jc_group_sched
   logic [1:0]  queue_carrier [EVENT_SLOTS];
   logic [2:0]  event_read, event_write;
   logic [3:0]  event_count;
-  logic [3:0]  event_settled;            // event_count less push_last
 
   // CORRELATION QUEUE
   logic [2:0] ready_queue [HALVES];
@@ -64,13 +63,10 @@ module jc_group_sched
   logic       start, done, own, other, higher;
   logic [1:0] chain;
   logic       end_good, end_bad, freeing;
-  logic       free0, free_chain;
+  logic       free0, free1, free_chain;
   logic [2:0] alloc;
   logic       same, newer, chain_member, carrier_match;
-  logic       joining, opening, accept, stale, arrive_close;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic       joining_ok;                // only watched by the group testbench
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic       joining, joining_ok, opening, accept, stale, arrive_close;
   logic [15:0] event_diff;
 
   assign start  = dfr.start;
@@ -90,20 +86,29 @@ module jc_group_sched
   assign end_bad  = write_active && ((done && !dfr.ok) || (start && !done));
   assign freeing  = job_done && outstanding;
 
+  // job_done frees its halves in time for a frame in the same cycle
+  assign free0 = state[{chain, 1'b0}] == HALF_FREE
+              || (state[{chain, 1'b0}] == HALF_ESTIMATING && freeing);
+  assign free1 = state[{chain, 1'b1}] == HALF_FREE
+              || (state[{chain, 1'b1}] == HALF_ESTIMATING && freeing);
+  assign free_chain = free0 || free1;
+  assign alloc      = {chain, !free0};
+
   assign event_diff    = dfr.hdr.event_id - newest;
   assign same          = open && dfr.hdr.event_id == open_event;
   assign newer         = !newest_valid || (event_diff != 16'd0 && !event_diff[15]);
   assign chain_member  = member[{chain, 1'b0}] || member[{chain, 1'b1}];
   assign carrier_match = dfr.hdr.carrier == open_carrier;
 
-  assign joining      = own && same;
+  assign joining         = own && same;
+  assign joining_ok      = joining && !chain_member && carrier_match && free_chain;
   assign opening      = own && !same && newer;
+  assign accept       = joining_ok || (opening && free_chain);
   assign stale        = own && !same && !newer;
   assign arrive_close = open && ((other && (!same || higher)) || (own && !same));
 
   // CLOSURE
   logic writer_member, writer_stays, timeout_close, all_ready, close, nonempty, push;
-  logic push_last;                       // push of the last cycle, not yet counted
   logic [HALVES-1:0] held, kept;
 
   always_comb begin
@@ -116,40 +121,12 @@ module jc_group_sched
 
   assign writer_member = write_active && member[write_index];
   assign writer_stays  = writer_member && !end_good && !end_bad;
+  assign timeout_close = expired && !writer_stays && !joining_ok;
   assign all_ready     = (kept[0] || kept[1]) && (kept[2] || kept[3])
                       && (kept[4] || kept[5]) && (kept[6] || kept[7]);
+  assign close         = open && (arrive_close || all_ready || timeout_close);
   assign nonempty      = (|kept) || (writer_member && end_good);
-
-  // ALLOCATION AND CLOSURE
-  // job_done frees its halves in time for a frame in the same cycle.
-  // Because it comes from the estimator across the die, every decision it
-  // touches is formed for both of its values (index 1 with the halves
-  // freed) and picked by freeing in one last step. The keep attributes hold
-  // that order against the mapper.
-  (* keep *) logic [1:0] option_free0, option_free_chain, option_accept, option_close, option_push;
-  logic [1:0] option_free1, option_joining_ok, option_timeout_close;
-
-  for (genvar f = 0; f < 2; f++) begin : g_option
-    assign option_free0[f] = state[{chain, 1'b0}] == HALF_FREE
-                          || (f == 1 && state[{chain, 1'b0}] == HALF_ESTIMATING);
-    assign option_free1[f] = state[{chain, 1'b1}] == HALF_FREE
-                          || (f == 1 && state[{chain, 1'b1}] == HALF_ESTIMATING);
-    assign option_free_chain[f]    = option_free0[f] || option_free1[f];
-    assign option_joining_ok[f]    = joining && !chain_member && carrier_match && option_free_chain[f];
-    assign option_accept[f]        = option_joining_ok[f] || (opening && option_free_chain[f]);
-    assign option_timeout_close[f] = expired && !writer_stays && !option_joining_ok[f];
-    assign option_close[f]         = open && (arrive_close || all_ready || option_timeout_close[f]);
-    assign option_push[f]          = option_close[f] && nonempty;
-  end
-
-  assign free0         = option_free0[freeing];
-  assign free_chain    = option_free_chain[freeing];
-  assign alloc         = {chain, !free0};
-  assign joining_ok    = option_joining_ok[freeing];
-  assign accept        = option_accept[freeing];
-  assign timeout_close = option_timeout_close[freeing];
-  assign close         = option_close[freeing];
-  assign push          = option_push[freeing];
+  assign push          = close && nonempty;
 
   // CORRELATOR AND JOB ISSUE
   logic [HALVES-1:0] head, head_waiting;
@@ -303,21 +280,15 @@ module jc_group_sched
   end
 
   // EVENT QUEUE
-  // A push is counted a cycle late and added back in front of the count's
-  // users, which takes the count's adder off the end of the closure path.
-  assign event_count = event_settled + 4'(push_last);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_read    <= '0;
-      event_write   <= '0;
-      event_settled <= '0;
-      push_last     <= 1'b0;
+      event_read  <= '0;
+      event_write <= '0;
+      event_count <= '0;
     end else begin
       if (push) event_write <= event_write + 3'd1;
       if (job_take) event_read <= event_read + 3'd1;
-      event_settled <= event_count - 4'(job_take);
-      push_last     <= push;
+      event_count <= event_count + 4'(push) - 4'(job_take);
     end
   end
 
@@ -399,19 +370,6 @@ module jc_group_sched
         else $error("frame given half %0d in state %0d", alloc, state[alloc]);
     end
   end
-
-  // The count with each push added at once, as it was kept before the push
-  // was registered
-  logic [3:0] count_direct;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      count_direct <= '0;
-    else begin
-      count_direct <= count_direct + 4'(push) - 4'(job_take);
-      if (event_count != count_direct)
-        $error("event count %0d, %0d counted directly", event_count, count_direct);
-    end
 `endif
 
 endmodule

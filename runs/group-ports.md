@@ -11,6 +11,13 @@ We took the wrapper's outputs to the group straight from flip-flops and
 moved the late signals to the end of the group's logic. Every port keeps
 the cycle it had before.
 
+The main line took the wrapper side only (`jc_rls.sv`, its port checks and
+`est-port-bad`). The group side (the last three points below) stays on the
+`jobif` branch, because it costs about 1,170 LUT4 in the flat image, which
+is at 85% of the LUT sites and does not route yet (`runs/impl-route.md`).
+The group-side columns marked "now" below therefore describe that branch,
+and on the main line the group side is as at 48a532c.
+
 - `rd_en` and both read addresses are loaded in phase 2 for the read in
   phase 3. `rd_chain` and `lag` were flip-flops already.
 - `job_done` is set in phase 5 for phase 6 of the last round. Neither the
