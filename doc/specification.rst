@@ -19,3 +19,4 @@ Specification
    spec/estimator_pipe
    spec/correction_tx
    spec/udp
+   spec/floorplan

@@ -1,0 +1,106 @@
+Floorplan
+=========
+
+Every multiplier and block RAM of the image has a fixed site, set by
+``flow/floorplan.py`` before packing, and the link receiver has a placement
+region, set by ``flow/regions.py`` before placement. The logic between them is
+placed freely by the heap placer.
+
+The LFE5U-85F has three multiplier rows (Y10, Y34 and Y58) and four block RAM
+rows (Y22, Y46, Y70 and Y82). Each row has 13 blocks of four sites, spread
+over the whole width (X4 to X120). Blocks are numbered 0 to 12 from the left
+below.
+
+Why sites are fixed
+-------------------
+
+Left to itself, the heap placer spread the shared pipeline's five-term sums of
+products over up to 100 columns and each group's window buffers over the whole
+width, so that operand registers drove multipliers 120 to 130 tiles apart and
+a group's write index crossed the die. With the sites fixed, the first
+analytical placement of the same netlist was about 55% shorter in wire and
+seven times faster (``runs/impl-route.md``).
+
+Multipliers
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Sites
+     - Order
+   * - Shared RLS pipeline (92)
+     - Blocks 5 to 12 of all three rows
+     - In the order of its cycles, snaking through the rows: Y10 left to right
+       (P times the regressor, 30 terms, then two quadratic-form products),
+       Y34 right to left (the rest of the quadratic form, both Newton steps,
+       the gain, the P update products), Y58 left to right (tap step
+       products, a-priori fit, spectrum). Terms of one sum are neighbours.
+   * - Group 7's own core (14)
+     - Blocks 0 to 3 of row Y34
+     - Name order
+
+Block RAMs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Row
+     - Blocks
+   * - Control unit (6)
+     - Y22
+     - 0 and 1
+   * - Group 7 core's reciprocal seed
+     - Y22
+     - 3
+   * - Extraction table
+     - Y22
+     - 4
+   * - Pipeline's P ring (9)
+     - Y22
+     - 5 to 7, above the P update products
+   * - UDP streamer (5)
+     - Y22
+     - 9 and 10, below the RGMII pins
+   * - Pipeline's reciprocal seed
+     - Y22
+     - 11, beside the Newton steps
+   * - Correction transmitter
+     - Y22
+     - 12, beside the correction pins
+   * - Group 7 window buffers (16)
+     - Y46
+     - 0 to 3
+   * - Group 6 window buffers (16)
+     - Y46
+     - 4 to 7
+   * - Pipeline's tap delay lines (12)
+     - Y46
+     - 8 to 10, above the fit products
+   * - Pipeline's spectrum ring (4)
+     - Y46
+     - 12
+   * - Groups 0 to 5 window buffers (16 each)
+     - Y70 and Y82
+     - Group g takes blocks 2g and 2g + 1 of both rows
+
+Link region
+-----------
+
+The lane inputs are on the left edge at X0, Y47 to Y65. Every cell whose name
+starts with ``link.`` is kept in X1 to X40, Y36 to Y80. Cells that packing
+creates without a hierarchical name (some carry cells) are not constrained.
+
+Checks
+------
+
+The floorplan script stops the run when a rule takes a different number of
+cells than it expects, when a multiplier or block RAM has no rule, or when a
+site is taken twice. ``pack-top`` in CI packs the image with it, and
+``floorplan-bad`` shows it stopping on a copy that expects 91 pipeline
+multipliers. The region script stops when it finds fewer than 1,000 link
+cells. Neither script runs in CI beyond packing, since placement takes about
+35 minutes.

@@ -55,6 +55,8 @@ Every line that the testbench prints about the traffic is the same as in the RTL
 
 Main at bbad29a carries later estimator, collector and top-level changes. `test-tb_netlist_elab` passed there as well, in 322 s with a load average of 5 to 8, with the same traffic figures and the same planted failure. The mapped netlist was not run again at bbad29a, so its result holds for 5e3b06f only.
 
+`make tb-netlist` was run again on 5fc09c9, which carries the smaller wrappers and the per-job estimator settings. The mapped netlist (48,879 LUT4, 56,313 TRELLIS_FF, 7,214 CCU2C, 782 TRELLIS_DPR16X4, 156 DP16KD, 106 MULT18X18D) passed all 35 checks of `tb_large_lag` in 293 s of run time, and the planted run failed `est_model` on 96 of 96 records with the same first record as above. Later commits (the registered collector grant, the extraction take and the wrapper's registered group ports) were run on the elaborated netlist in CI only.
+
 ## Build time of the elaborated netlist
 
 The elaborated netlist has 218,000 lines and makes 73 MB of C++. With the testbench's flags (`-O1` over every file) the C++ took about six minutes with two jobs, which alone broke the five-minute budget. GCC's full redundancy elimination took most of it: one 2 MB file compiled in 18.7 s at `-O1`, 7.2 s at `-O1 -fno-tree-fre` and 7.5 s at `-O0`. The netlist build now compiles the evaluation code at `-O1 -fno-tree-fre` and the run-once code at `-O0`.
