@@ -1,16 +1,27 @@
-# Placement region of the link receiver, run by nextpnr-ecp5 before placement
-# (--pre-place). Its lane inputs are on the left edge (X0, Y47 to Y65), and
-# without the region the heap placer spread the 150 MHz training logic from the
-# pins to the middle of the top edge. Cells that packing made without a
+# Placement regions of the units that run at their pins, run by nextpnr-ecp5
+# before placement (--pre-place). Without them the heap placer spread the
+# link receiver's 150 MHz training logic from its pins on the left edge to the
+# middle of the top edge, put the correction queue's read side 80 columns
+# from the correction pins, and stretched group 7's own core from its
+# multipliers on the left to the right edge. Cells that packing made without a
 # hierarchical name stay free.
-X0, Y0, X1, Y1 = 1, 36, 40, 80
+REGIONS = [
+    # name, cell prefix, x0, y0, x1, y1, fewest cells expected
+    ("link", "link.", 1, 36, 40, 80, 1000),         # lanes at X0, Y47 to Y65
+    ("cor", "cor_tx.", 96, 1, 125, 32, 300),         # correction pins at X126, Y11 to Y23
+    ("udp", "udp_tx.", 60, 1, 104, 24, 500),         # RGMII pins at Y0, X74 to X85
+    ("core7", "g_group[7].rls.g_own.", 1, 1, 56, 44, 5000),   # its multipliers at Y34, X4 to X36
+]
 
-ctx.createRectangularRegion("link", X0, Y0, X1, Y1)
-count = 0
-for kv in ctx.cells:
-    if kv.first.startswith("link."):
-        ctx.constrainCellToRegion(kv.first, "link")
-        count += 1
-if count < 1000:
-    raise RuntimeError("regions: only %d link cells found" % count)
-print("regions: %d link cells in X%d to X%d, Y%d to Y%d" % (count, X0, X1, Y0, Y1))
+cells = []
+for kv in ctx.cells:       # the binding's iterator works only in a plain loop
+    cells.append(kv.first)
+
+for name, prefix, x0, y0, x1, y1, fewest in REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    members = [c for c in cells if c.startswith(prefix)]
+    if len(members) < fewest:
+        raise RuntimeError("regions: only %d %s cells found" % (len(members), prefix))
+    for c in members:
+        ctx.constrainCellToRegion(c, name)
+    print("regions: %d %s cells in X%d to X%d, Y%d to Y%d" % (len(members), prefix, x0, x1, y0, y1))

@@ -14,9 +14,12 @@ if [ -f "$out/$top.json" ] && [ "$(cat "$out/synth.hash" 2>/dev/null)" = "$hash"
 fi
 rm -f "$out/synth.hash"
 
+# The slices' wide-function multiplexers are used. At a819a76 the image packed
+# into 71,061 LUT sites with them and 72,016 without, where ABC's &mfs step
+# also aborted and left its input unoptimized (runs/impl-route.md).
 yosys -l "$out/synth.log" -q -p "
   read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v $(tr '\n' ' ' < "$out/sources.txt") --top $top;
-  synth_ecp5 -top $top -nowidelut -json $out/$top.json;
+  synth_ecp5 -top $top -json $out/$top.json;
   tee -o $out/stat.txt stat"
 
 echo "$hash" > "$out/synth.hash"

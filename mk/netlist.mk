@@ -99,7 +99,7 @@ $(NET_MAPPED)/jc_top.json: $$(TOP_SRC)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/yosys.log -p "read_slang -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
 	  proc; flatten; opt_clean; $(NET_EXPOSE); $(NET_CUT); \
-	  synth_ecp5 -top jc_top -nowidelut -json $@; tee -q -o $(NET_MAPPED)/stat.txt stat"
+	  synth_ecp5 -top jc_top -json $@; tee -q -o $(NET_MAPPED)/stat.txt stat"
 
 $(NET_MAPPED)/jc_top_net.v: $(NET_MAPPED)/jc_top.json
 	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/write.log -p "read_json $<; rename jc_top jc_top_net; write_verilog -noattr $@"
