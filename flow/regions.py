@@ -1,16 +1,14 @@
 # Placement regions of the units that run at their pins, run by nextpnr-ecp5
 # before placement (--pre-place). Without them the heap placer spread the
 # link receiver's 150 MHz training logic from its pins on the left edge to the
-# middle of the top edge, put the correction queue's read side 80 columns
-# from the correction pins, and stretched group 7's own core from its
-# multipliers on the left to the right edge. Cells that packing made without a
-# hierarchical name stay free.
+# middle of the top edge, and put the correction queue's read side 80 columns
+# from the correction pins. Cells that packing made without a hierarchical
+# name stay free.
 REGIONS = [
     # name, cell prefix, x0, y0, x1, y1, fewest cells expected
     ("link", "link.", 1, 36, 40, 80, 1000),         # lanes at X0, Y47 to Y65
     ("cor", "cor_tx.", 96, 1, 125, 32, 300),         # correction pins at X126, Y11 to Y23
     ("udp", "udp_tx.", 60, 1, 104, 24, 500),         # RGMII pins at Y0, X74 to X85
-    ("core7", "g_group[7].rls.g_own.", 1, 1, 56, 44, 5000),   # its multipliers at Y34, X4 to X36
 ]
 
 cells = []
