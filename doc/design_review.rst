@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, working concrete cases through it. A second reading
 of the plan against the requirements found four more cases (rows S1 to S4). The
 change to one shared RLS pipeline and one shared extraction unit was worked
-through the same way before it was built (rows E1 to E4). Each row gives the failing case, its severity, the fix and the test or run that
+through the same way before it was built (rows E1 to E4). The first routing
+attempts of the whole image gave two more (rows I1 and I2). Each row gives the failing case, its severity, the fix and the test or run that
 covers it. The status column says whether that test exists and what it last
 showed.
 
@@ -239,3 +240,33 @@ showed.
      - passes, and the run that takes them at once fails as it must
        (``runs/pipe-diff.md``). No top-level case writes an estimator
        setting during a job
+   * - I1
+     - The image packs into 85% to 86% of the LUT sites. nextpnr's router2
+       then stalls between 31,000 and 45,000 overused wires, and router1 still
+       has half of its 328,354 arcs after 84 minutes. A build without group
+       7's own core (72%) still has 9,371 overused wires after 42
+       iterations.
+     - high
+     - None yet. The floorplan and the unit regions shorten the wiring, and
+       router2 runs with its alternate weights. The area has to come down,
+       with group 7's own core (about 11,600 LUT sites), the pipeline's
+       fifteen shifters (about 7,700) and the LUT RAMs (about 4,100) the
+       largest items.
+     - ``make pnr``
+     - open (``runs/impl-route.md``)
+   * - I2
+     - Handshakes across unit boundaries were combinational: the collector's
+       search into every wrapper's ready, the extraction unit's select of
+       eight request valids into its state and datapath load, and the
+       wrapper's ``job_done`` into its group's scheduler. With the units
+       placed apart these paths took 14 to 20 ns in the estimator clock's
+       10.85 ns.
+     - high
+     - The collector grants from a register, the extraction unit registers
+       its take, and the wrapper drives every port to its group from a
+       flip-flop with its cycle unchanged.
+     - ``tb-collect``, ``est-extract``, ``est-port-bad`` and the 19
+       top-level cases; ``flow/place_paths.py`` on a placed netlist
+     - fixed as listed, all tests pass. The scheduler still has up to 8 LUT
+       levels behind ``job_done``, and ``est_clk`` is 55 to 58 MHz after
+       placement (``runs/impl-route.md``)

@@ -208,6 +208,17 @@ test-floorplan-bad: test-synth-top
 	    --pre-pack $(TOP_BUILD)/floorplan_bad.py --pack-only > $(TOP_BUILD)/floorplan_bad.log 2>&1 && \
 	  grep "floorplan: MULT18X18D rule" $(TOP_BUILD)/floorplan_bad.log'
 
+# The region script must stop the run when a region gets too few cells: a
+# copy that looks for the link receiver under another name.
+TESTS += regions-bad
+test-regions-bad: test-synth-top
+	@scripts/run_test regions-bad 300 sh -c 'mkdir -p $(TOP_BUILD) && \
+	  sed "s/(\"link\", \"link\./(\"link\", \"nolink./" flow/regions.py > $(TOP_BUILD)/regions_bad.py && \
+	  ! cmp -s flow/regions.py $(TOP_BUILD)/regions_bad.py && \
+	  ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf \
+	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_bad.py > $(TOP_BUILD)/regions_bad.log 2>&1 && \
+	  grep "regions: only 0 nolink. cells" $(TOP_BUILD)/regions_bad.log'
+
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad
 test-synth-report-bad: test-synth-top

@@ -2,9 +2,9 @@ Floorplan
 =========
 
 Every multiplier and block RAM of the image has a fixed site, set by
-``flow/floorplan.py`` before packing, and the link receiver has a placement
-region, set by ``flow/regions.py`` before placement. The logic between them is
-placed freely by the heap placer.
+``flow/floorplan.py`` before packing, and the units that work at their pins
+have placement regions, set by ``flow/regions.py`` before placement. The
+logic between them is placed freely by the heap placer.
 
 The LFE5U-85F has three multiplier rows (Y10, Y34 and Y58) and four block RAM
 rows (Y22, Y46, Y70 and Y82). Each row has 13 blocks of four sites, spread
@@ -87,12 +87,27 @@ Block RAMs
      - Y70 and Y82
      - Group g takes blocks 2g and 2g + 1 of both rows
 
-Link region
------------
+Unit regions
+------------
 
-The lane inputs are on the left edge at X0, Y47 to Y65. Every cell whose name
-starts with ``link.`` is kept in X1 to X40, Y36 to Y80. Cells that packing
+Three units that work at their pins are kept near them. Cells that packing
 creates without a hierarchical name (some carry cells) are not constrained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Region
+     - Pins
+   * - ``link.``
+     - X1 to X40, Y36 to Y80
+     - lanes at X0, Y47 to Y65
+   * - ``cor_tx.``
+     - X96 to X125, Y1 to Y32
+     - correction pair and clock at X126, Y11 to Y23
+   * - ``udp_tx.``
+     - X60 to X104, Y1 to Y24
+     - RGMII at Y0, X74 to X85
 
 Checks
 ------
@@ -101,6 +116,8 @@ The floorplan script stops the run when a rule takes a different number of
 cells than it expects, when a multiplier or block RAM has no rule, or when a
 site is taken twice. ``pack-top`` in CI packs the image with it, and
 ``floorplan-bad`` shows it stopping on a copy that expects 91 pipeline
-multipliers. The region script stops when it finds fewer than 1,000 link
-cells. Neither script runs in CI beyond packing, since placement takes about
-35 minutes.
+multipliers. The region script stops when a region gets fewer cells than
+expected (1,000 of the link receiver, 300 of the correction transmitter, 500
+of the UDP streamer), and ``regions-bad`` shows it stopping on a copy that
+looks for the link receiver under another name. Placement itself, about 40
+minutes, is not run in CI.
