@@ -13,7 +13,7 @@ make test-ecp5-dp16kd            # block RAM model used by the mapped run
 Two netlists are made from the sources and top level of `flow/synth.sh`:
 
 - The elaborated netlist is `read_slang`, `proc`, `flatten`, `bwmuxmap` and `opt_clean`, then `write_verilog`. Carry chains, multipliers and the clock and I/O cells written in the RTL stay as cells and take the project's models in `sim/ecp5`.
-- The mapped netlist is `synth_ecp5 -top jc_top -nowidelut` as `flow/synth.sh` runs it. LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and the other logic cells take the models that the installed Yosys ships (`common_sim.vh`, `ccu2c_sim.vh`, `simcells.v` for three tristate pads), read in place. The block RAM (only a black box in the installed `cells_sim.v`), the multiplier and the clock and I/O cells take the project's models.
+- The mapped netlist is `synth_ecp5 -top jc_top` as `flow/synth.sh` runs it (with `-nowidelut` before 4a12ae1). LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and the other logic cells take the models that the installed Yosys ships (`common_sim.vh`, `ccu2c_sim.vh`, `simcells.v` for three tristate pads), read in place. The block RAM (only a black box in the installed `cells_sim.v`), the multiplier and the clock and I/O cells take the project's models.
 
 The testbench samples 17 internal buses by hierarchical name (`dut.dfr`, `dut.job`, `dut.rec`, the clocks and the domain resets, among others). Yosys makes each of them an output port of the netlist, and `tb/top/jc_top_shell.sv`, a module named `jc_top`, maps the ports back to those names, so the testbench is unchanged and no name inside a netlist is reached. One name cannot be served: `link.link_up`, the deframer's frame lock, has no load and is removed by synthesis. The shell gives the control unit's `link_stat.locked` in its place. It only moves the testbench's link notes, because no check reads it.
 
@@ -55,7 +55,7 @@ Every line that the testbench prints about the traffic is the same as in the RTL
 
 Main at bbad29a carries later estimator, collector and top-level changes. `test-tb_netlist_elab` passed there as well, in 322 s with a load average of 5 to 8, with the same traffic figures and the same planted failure. The mapped netlist was not run again at bbad29a, so its result holds for 5e3b06f only.
 
-`make tb-netlist` was run again on 5fc09c9, which carries the smaller wrappers and the per-job estimator settings. The mapped netlist (48,879 LUT4, 56,313 TRELLIS_FF, 7,214 CCU2C, 782 TRELLIS_DPR16X4, 156 DP16KD, 106 MULT18X18D) passed all 35 checks of `tb_large_lag` in 293 s of run time, and the planted run failed `est_model` on 96 of 96 records with the same first record as above. Later commits (the registered collector grant, the extraction take and the wrapper's registered group ports) were run on the elaborated netlist in CI only.
+`make tb-netlist` was run again on 5fc09c9, which carries the smaller wrappers and the per-job estimator settings. The mapped netlist (48,879 LUT4, 56,313 TRELLIS_FF, 7,214 CCU2C, 782 TRELLIS_DPR16X4, 156 DP16KD, 106 MULT18X18D) passed all 35 checks of `tb_large_lag` in 293 s of run time, and the planted run failed `est_model` on 96 of 96 records with the same first record as above. `make tb-netlist` was run once more on 4a12ae1, which carries the registered collector grant, the registered extraction take and the wrapper's registered group ports, and where the mapped netlist is synthesized with the wide-function multiplexers as `flow/synth.sh` now does (48,978 LUT4, 5,244 PFUMX, 109 L6MUX21, 7,187 CCU2C, 686 TRELLIS_DPR16X4, 56,484 TRELLIS_FF, 168 DP16KD, 106 MULT18X18D). The multiplexers take the installed `common_sim.vh` models that the build already reads. The clean run passed all 35 checks in 277 s of run time and the planted run failed `est_model` on 96 of 96 records.
 
 ## Build time of the elaborated netlist
 
