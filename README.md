@@ -17,8 +17,8 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty
-now. At 9e846c4 a clean clone with an empty HOME took 15.3 minutes on 15
-cores: 118 passed, 0 failed.
+now. At 3ec4b7e a clean clone with an empty HOME took 15.6 minutes on 15
+cores, with place-and-route runs beside it: 121 passed, 0 failed.
 
 ## Other targets
 
@@ -74,24 +74,41 @@ Met:
 - Every other unit except group 7's core meets its out-of-context target
   (`runs/link-ooc.md`, `runs/group-ooc.md`, `runs/out-ooc.md`,
   `runs/ctl-ooc.md`, `runs/rls-wrapper.md`).
-- The image fits the device and has been placed: 71,356 of 83,640 LUT sites
-  (85.3%), 56,209 flip-flops (67%), 156 DP16KD and 106 MULT18X18D at 5d183e3,
-  against 130% with eight estimator cores (`runs/impl-shared.md`).
+- The image fits the device and places: 71,061 of 83,640 LUT sites (85.0%),
+  56,380 flip-flops (67%), 168 DP16KD and 106 MULT18X18D at db6a92d, against
+  130% with eight estimator cores. With the floorplan of every multiplier and
+  block RAM and the unit regions, the heap placer places it in about 40
+  minutes, and the link, Ethernet and control clocks pass after placement
+  (`runs/impl-route.md`, `doc/spec/floorplan.rst`).
 - The pin plan is checked against the device database (`runs/synth-units.md`).
 
 ## Known issues
 
-- **The image has been placed but not routed, and misses timing after
-  placement.** At 85% of the LUT sites the static placer's legalisation did
-  not finish, and the heap placer gave up at its default attempt limit. With
-  the limit lifted (`flow/pnr.sh` now does so) the heap placer placed
-  5d183e3 on seeds 1 and 2 in about 40 minutes. Routing of seed 1 had not
-  finished at this landing. nextpnr's estimate after placement gives
-  `est_clk` 53.4 MHz against 92.16 MHz, `cor_clk` 117.8 MHz against
-  122.88 MHz and `link_clk` 136.8 MHz against 150 MHz (`runs/impl-shared.md`).
-  No routed timing, hold figure, routed crossing check or bitstream of the
-  image exists; the placement picture is in the record. The next steps (delay lines and rings in LUT
-  RAM, fewer shifter LUTs, region constraints) are in that record.
+- **The image does not route.** At db6a92d it packs into 71,061 of 83,640
+  LUT sites (85.0%), 56,380 flip-flops, 168 DP16KD and 106 MULT18X18D, and
+  with every multiplier and block RAM at a fixed site
+  (`doc/spec/floorplan.rst`) it places in about 40 minutes. Neither of
+  nextpnr's routers converges. router2 stalls near 40,000 overused wires and
+  then rises again. With its alternate weights (now in `flow/pnr.sh`) it
+  falls every iteration but slowly: 45,468 and 45,271 overused wires after 10
+  and 13 iterations at db6a92d, and 31,208 after 35 iterations on an earlier
+  netlist, when the runs were stopped. router1 had 171,657 of 328,354 arcs
+  left after 84 minutes. The congestion is spread over the whole die. A
+  diagnostic build without group 7's own core (72% of the LUT sites, not a
+  valid image) still had 7,887 overused wires after 70 iterations. So the
+  image needs far fewer LUT sites, or a placement that spreads them for
+  routing, before it can route (`runs/impl-route.md`). No routed timing,
+  hold figure, routed crossing check or bitstream of the image exists.
+- **The estimator and correction clocks miss timing after placement.**
+  nextpnr's estimate at db6a92d, seeds 1 and 2: `est_clk` 62.0 and 65.9 MHz
+  against 92.16, `cor_clk` 92.8 and 90.2 against 122.88. The link (151.7 and
+  164.0 against 150), Ethernet (130.2 and 137.0 against 125) and control
+  clocks (82.5 and 84.2 against 61.44) pass (`runs/impl-route.md`). The
+  estimator paths left over the period are in group 7's own core (two carry
+  chains in one cycle, and from its group to its wrapper), inside the
+  extraction unit and inside the pipeline. The correction clock's are in the
+  control unit's correction-clock logic, which is spread from the left to
+  the right edge.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
   against 123 MHz (`runs/rls-lean.md`). That is above the 92.16 MHz clock but
@@ -106,15 +123,25 @@ Met:
   cause is the update itself: fifteen variable shifts of 37-bit words, twelve
   variable roundings and about sixty exact additions every slot, with the
   recursion forbidding any sharing across the 28 cycles.
-- **The synthesized netlist has been simulated on one case, at an earlier
-  commit.** The synthesis front end read three casts differently from
-  Verilator (a one-bit cast sign-extended, an out-of-range signed index),
-  which the unit netlist tests found and 1cd7e52 and 0cb142e fixed. The
-  top-level case `tb_large_lag` runs in CI on the elaborated netlist
-  (`tb_netlist_elab`), and at 5e3b06f it passed all 35 checks on the fully
-  mapped netlist too (`make tb-netlist`, `runs/tb-netlist.md`). The mapped run
-  was not repeated after the wrapper and settings changes, and no other case
-  has run on a netlist.
+- **The synthesized netlist has been simulated on one case.** The synthesis
+  front end read three casts differently from Verilator (a one-bit cast
+  sign-extended, an out-of-range signed index), which the unit netlist tests
+  found and 1cd7e52 and 0cb142e fixed. The top-level case `tb_large_lag` runs
+  in CI on the elaborated netlist (`tb_netlist_elab`), and on the fully mapped
+  netlist it passed all 35 checks at 5e3b06f, 5fc09c9 and 4a12ae1, the last
+  synthesized with the wide-function multiplexers as the flow now does
+  (`make tb-netlist`, `runs/tb-netlist.md`). No other case has run on a
+  netlist.
+- **The group scheduler still decides on `job_done` through up to 8 LUT
+  levels**, behind a die crossing from the wrapper. A rewrite that cuts it to
+  5 levels was built and passed the tests, but it costs about 1,170 LUT4 in
+  the flat image and was left out (`runs/group-ports.md`).
+- **ABC's `&mfs` step can abort during synthesis** (an assertion in
+  `abc_global.h`). Yosys then keeps the mapping from before that step, which
+  cost about 1,000 LUT4 at 8737d4d and a819a76 without the wide-function
+  multiplexers. The synthesis with them did not abort at a819a76, but nothing
+  stops it from aborting on a later netlist, and the warning does not fail
+  the flow.
 - **The shared extraction unit adds to the correction latency.** When all
   eight groups finish a window together, the last of their 32 results comes
   up to 6,208 cycles (67.4 us) after the last update, and the extraction does
@@ -138,7 +165,7 @@ Met:
 - **Hold timing is not reported** by nextpnr-ecp5 in any of the runs, and I/O
   timing rests on the assumed ASIC, PHY and board figures marked in the
   specification.
-- **EBR count.** The image uses 156 DP16KD against the plan's 155 (the device
+- **EBR count.** The image uses 168 DP16KD against the plan's 155 (the device
   has 208).
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Reset of the UDP streamer's settings handshake:** its two ends and the

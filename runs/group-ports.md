@@ -12,11 +12,11 @@ moved the late signals to the end of the group's logic. Every port keeps
 the cycle it had before.
 
 The main line took the wrapper side only (`jc_rls.sv`, its port checks and
-`est-port-bad`). The group side (the last three points below) stays on the
-`jobif` branch, because it costs about 1,170 LUT4 in the flat image, which
-is at 85% of the LUT sites and does not route yet (`runs/impl-route.md`).
-The group-side columns marked "now" below therefore describe that branch,
-and on the main line the group side is as at 48a532c.
+`est-port-bad`). The group side (the last three points below) was left out,
+because it costs about 1,170 LUT4 in the flat image, which is at 85% of the
+LUT sites and does not route yet (`runs/impl-route.md`). The group-side
+columns marked "now" below therefore describe that version, and on the main
+line the group side is as at 48a532c.
 
 - `rd_en` and both read addresses are loaded in phase 2 for the read in
   phase 3. `rd_chain` and `lag` were flip-flops already.
@@ -140,10 +140,10 @@ time or control count moved.
 
 ## Not done
 
-- The flat image takes 2,111 more LUT4 (4.3%) than at 48a532c, see above.
-  This must be settled before the change goes into an image that is already
-  short of room. Dropping the keep attributes removes it (48,945 LUT4) at
-  the cost of about two levels, and that variant was not simulated.
+- The flat image with both sides takes 2,111 more LUT4 (4.3%) than at
+  48a532c, see above. The main line therefore took the wrapper side only.
+  Dropping the keep attributes would remove the growth (48,945 LUT4) at the
+  cost of about two levels, and that variant was not simulated.
 
 - The whole image was not synthesized, placed or routed again, so no figure
   from the device's timing shows the gain yet. Whether the keep attributes

@@ -67,18 +67,14 @@ printed 236,082,329. Only 0 and -1 lifted it.
 
 ## Placement picture
 
-![Placement of 5d183e3, heap placer, seed 1](impl-shared-placement.png)
-
 A run with `--no-route` (same netlist, seed 1, same options) wrote the placed
-netlist, from which `flow/impl_report.py` drew the picture: one square per
-tile, coloured by the unit that has most cells in it. Magenta is the shared
-RLS pipeline, cyan group 7 (its window buffers, correlator, wrapper and own
-core), red the link receiver, brown the extraction unit, dark grey the control
-unit, black the output units, and the other colours groups 0 to 6. The
-pipeline fills the left third of the device, group 7's core sits next to it,
-and groups 0 to 6 are spread over the right half, so every wrapper of groups
-0 to 6 talks to the pipeline across half the die. That is a likely part of
-the estimator clock's loss and a case for region constraints.
+netlist, from which `flow/impl_report.py` drew a picture: one square per
+tile, coloured by the unit that has most cells in it. The pipeline filled the
+left third of the device, group 7's core sat next to it, and groups 0 to 6
+were spread over the right half, so every wrapper of groups 0 to 6 talked to
+the pipeline across half the die. That picture is no longer kept; the one in
+`runs/impl-placement.png` is of the floorplanned image
+(`runs/impl-route.md`).
 
 ## Timing after placement
 
