@@ -1,7 +1,7 @@
 # Routing the whole image
 
 The image placed at 5d183e3 (`runs/impl-shared.md`) did not route. Both of
-nextpnr's routers ran for an hour or more without converging, so we looked for
+nextpnr's routers were stopped far from converging, so we looked for
 the cause in the placement, fixed the sites of the multipliers and block RAMs,
 cut the longest paths between units in the RTL and changed the router's
 settings. The image now places with three of its five clocks met after
@@ -102,9 +102,10 @@ the 56,000 flip-flops are fed by flip-flops.
 ## Other changes tried
 
 - One copy of the estimator reset's last flip-flop per unit (23 nets in place
-  of one net of 6,722 loads). The placer's first legalization took 964 s
-  instead of 96 s, and the single net's path was inside the period in the
-  model, so the change was taken out.
+  of one net of 6,722 loads), at 8737d4d. The placer's first analytical
+  iteration took 964 s, against 96 s for 5d183e3's netlist with the same
+  floorplan, and the single net's path was inside the period in the model, so
+  the change was taken out.
 - The pipeline's two tap delay lines moved from LUT RAM to block RAM (96
   LUT RAM cells, 576 LUT sites, for 12 block RAMs). The image packs at 70,734
   of 83,640 LUT sites (84.6%) with it and the collector change.
@@ -175,8 +176,8 @@ db6a92d is the flow as landed: the synthesis with the wide-function
 multiplexers, the mirrored floorplan, and regions for the link receiver, the
 correction transmitter and the UDP streamer (`flow/synth.sh` and
 `flow/pnr.sh` on seeds 1 and 2, run in a checkout of 4a12ae1 with db6a92d's
-`flow/regions.py`, which makes every file the same as at db6a92d). Synthesis kept `&mfs` this time. The
-image packs into 71,061 TRELLIS_COMB (85.0%), 56,380 flip-flops, 686
+`flow/regions.py`, which makes every file the same as at db6a92d). ABC's
+`&mfs` step did not abort this time. The image packs into 71,061 TRELLIS_COMB (85.0%), 56,380 flip-flops, 686
 TRELLIS_RAMW, 168 DP16KD and 106 MULT18X18D, and placed in 823 s and 570 s of
 analytical placement and 1,092 s and 980 s of annealing.
 
@@ -197,8 +198,11 @@ Info: Max frequency for clock       '$glbnet$cor_clk': 90.16 MHz (FAIL at 122.88
 
 `flow/place_paths.py` on seed 1 (placed again with `--no-route --write`,
 the same placement) finds 557 estimator endpoints above 10.85 ns, against
-5,528 above 9.5 ns on the floorplanned 5d183e3. The paths between units are
-gone except inside group 7:
+5,528 above 9.5 ns on the floorplanned 5d183e3. The paths from a wrapper
+into its group, through the collector's search and through the extraction
+unit's select are gone. What is left is inside group 7, inside the extraction
+unit and the pipeline, and a few paths that start in one group and end in
+another, whose cause was not looked at:
 
 | Model (ns) | Endpoints over 10.85 ns | From | To |
 |---|---|---|---|
