@@ -33,6 +33,7 @@ cores, with place-and-route runs beside it: 121 passed, 0 failed.
 | `make tb-netlist` | Top-level case `tb_large_lag` on the fully mapped netlist (about 35 minutes) |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, placement picture |
+| `python3 flow/place_paths.py PLACED.json CLOCK` | Rough path listing by unit from a placed netlist (nextpnr prints paths only after routing) |
 | `make link-ooc`, `group-ooc`, `est-ooc`, `est-pipe-ooc`, ... | Each unit timed alone out of context |
 | `make release` | Every long run above |
 
