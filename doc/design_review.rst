@@ -198,8 +198,8 @@ showed.
      - Differential testbench ``est-pipe-diff`` (pipeline against seven
        cores); full-length run ``make tb-full``
      - ``est-pipe-diff`` passes, 3,999,887 P and 1,999,943 tap and spectrum
-       comparisons (``runs/pipe-diff.md``). ``tb-full`` worst latency 429.6 µs
-       (``runs/extract-tb.md``)
+       comparisons (``runs/pipe-diff.md``). ``tb-full`` worst latency 429.9 µs
+       at 70e6ca0 (``runs/extract-tb.md``)
    * - E2
      - The pipeline finds the group in phase 6 from group 0's phase. If two
        wrappers counted the same phase, for example after one was reset alone,
@@ -223,8 +223,8 @@ showed.
      - Extraction testbench ``est-extract`` with every requester at once;
        ``make tb-full``
      - worst wait measured 5,406 cycles with the registered take
-       (``runs/extract-take.md``); ``tb-full`` worst latency 429.6 µs, last
-       run before the registered take
+       (``runs/extract-take.md``); ``tb-full`` worst latency 429.9 µs with
+       the registered take (``runs/extract-tb.md``)
    * - E4
      - A setting written over SPI while updates are in flight is used by a
        standalone core from the next cycle of each step, but by the pipeline

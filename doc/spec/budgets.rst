@@ -91,7 +91,7 @@ of the same steps.
 The model column was computed with the earlier per-group extraction of 92
 cycles a chain. The shared unit takes up to 8.4 µs for a group alone, and the
 top-level testbench's full-length run, which includes it, gave a worst latency
-of 429.6 µs (``runs/extract-tb.md``).
+of 429.9 µs at 70e6ca0 (``runs/extract-tb.md``).
 
 The correction queue is short because the eight groups finish their jobs at
 different times. If all eight finished together, 32 corrections would take

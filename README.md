@@ -62,8 +62,7 @@ Met:
   models, and all 19 CI cases pass bit-exact against the model, the three that
   waited for the extraction included (96, 160 and 128 records). The
   full-length DDDSU run gives 1,536 of 1,536 records equal to the model and a
-  worst latency of 429.6 us against 500 us (`runs/extract-tb.md`,
-  `runs/rls-wrapper.md`). Relock after a lane slip or a clock gap takes 115 us
+  worst latency of 429.9 us against 500 us at 70e6ca0 (`runs/extract-tb.md`). Relock after a lane slip or a clock gap takes 115 us
   and resume after the worst-phase clock return 834 us (`runs/tb-top.md`).
 - The shared pipeline matches seven estimator cores on every compared word
   (3,999,887 P and 1,999,943 tap and spectrum comparisons, with settings
@@ -147,8 +146,8 @@ Met:
   eight groups finish a window together, the last of their 32 results comes
   up to 6,208 cycles (67.4 us) after the last update, and the extraction does
   not overlap the group's next job (`doc/spec/estimator.rst`,
-  `doc/spec/budgets.rst`). The full-length run gave 429.6 us before the
-  take was registered and has not been repeated since.
+  `doc/spec/budgets.rst`). The full-length run gives 429.9 us with the
+  registered take and collector grant (429.6 us before).
 - **No top-level case writes an estimator setting while a job runs.** The
   per-job rule is checked by the pipeline's differential testbench only.
 - **The area-lean estimator's carry chains are simulated as plain sums** in

@@ -93,3 +93,16 @@ signed word is left in the unit.
 
 Line coverage (`make tb-coverage`) was not rerun. The whole image was not
 placed or routed, so the unit's timing inside the image is not known.
+
+## After the registered collector grant and extraction take
+
+`make tb-full` at 70e6ca0, which carries the collector's registered grant,
+the extraction unit's registered take and the wrapper's registered group
+ports: 1,536 of 1,536 records equal to the model, all 34 checks pass, worst
+latency 429.9 us and peak backlog 125.0 us (429.6 us and 124.7 us before),
+164 s of run time.
+
+```
+tb: 5355 correction frames, 1536 fresh, worst latency 429.9 us, peak backlog 125.0 us
+PASS est_model                1536
+```
