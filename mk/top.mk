@@ -217,7 +217,7 @@ test-regions-bad: test-synth-top
 	  ! cmp -s flow/regions.py $(TOP_BUILD)/regions_bad.py && \
 	  ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf \
 	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_bad.py > $(TOP_BUILD)/regions_bad.log 2>&1 && \
-	  grep "regions: only 0 nolink. cells" $(TOP_BUILD)/regions_bad.log'
+	  grep "regions: only 0 link cells" $(TOP_BUILD)/regions_bad.log'
 
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad

@@ -102,7 +102,8 @@ creates without a hierarchical name (some carry cells) are not constrained.
    * - ``link.``
      - X1 to X40, Y36 to Y80
      - lanes at X0, Y47 to Y65
-   * - ``cor_tx.``
+   * - ``cor_tx.``, and the control unit's correction-clock logic
+       (``ctl.tdd_unit.``, ``ctl.cap_cor.``, ``ctl.cor_acc``)
      - X96 to X125, Y1 to Y32
      - correction pair and clock at X126, Y11 to Y23
    * - ``udp_tx.``
@@ -117,7 +118,7 @@ cells than it expects, when a multiplier or block RAM has no rule, or when a
 site is taken twice. ``pack-top`` in CI packs the image with it, and
 ``floorplan-bad`` shows it stopping on a copy that expects 91 pipeline
 multipliers. The region script stops when a region gets fewer cells than
-expected (1,000 of the link receiver, 300 of the correction transmitter, 500
-of the UDP streamer), and ``regions-bad`` shows it stopping on a copy that
+expected (1,000 of the link receiver, 300 in the correction region, 500 of
+the UDP streamer), and ``regions-bad`` shows it stopping on a copy that
 looks for the link receiver under another name. Placement itself, about 40
 minutes, is not run in CI.

@@ -100,15 +100,16 @@ Met:
   routing, before it can route (`runs/impl-route.md`). No routed timing,
   hold figure, routed crossing check or bitstream of the image exists.
 - **The estimator and correction clocks miss timing after placement.**
-  nextpnr's estimate at db6a92d, seeds 1 and 2: `est_clk` 62.0 and 65.9 MHz
-  against 92.16, `cor_clk` 92.8 and 90.2 against 122.88. The link (151.7 and
-  164.0 against 150), Ethernet (130.2 and 137.0 against 125) and control
-  clocks (82.5 and 84.2 against 61.44) pass (`runs/impl-route.md`). The
+  nextpnr's estimate with the current regions (db6a92d's netlist, seeds 1
+  and 2): `est_clk` 61.4 and 63.5 MHz against 92.16, `cor_clk` 108.3 and
+  102.8 against 122.88. The link (194.6 and 179.4 against 150), Ethernet
+  (128.0 and 131.2 against 125) and control clocks (70.2 and 81.5 against
+  61.44) pass (`runs/impl-route.md`). The
   estimator paths left over the period are in group 7's own core (two carry
   chains in one cycle, and from its group to its wrapper), inside the
-  extraction unit and inside the pipeline. The correction clock's are in the
-  control unit's correction-clock logic, which is spread from the left to
-  the right edge.
+  extraction unit and inside the pipeline. The correction clock's were in
+  the control unit's correction-clock logic, which the regions now keep near
+  the correction pins.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
   against 123 MHz (`runs/rls-lean.md`). That is above the 92.16 MHz clock but

@@ -220,6 +220,27 @@ router2 with the alternate weights, seed 1: 76,023 overused wires at
 iteration 1, 46,877 at 8, 45,468 at 10. Seed 2: 77,201 at iteration 1,
 45,271 at 13. Both were stopped.
 
+## Correction-clock region
+
+The control unit keeps its correction-clock logic (the TDD unit, the
+correction counters and their capture) in its own hierarchy near the SPI
+pins, 80 to 100 columns from the correction transmitter. A region for all
+`ctl.cor_` cells as well (seed 1) raised `cor_clk` to 144.15 MHz but took the
+control-clock side of the configuration crossing along, and `ctl_clk` fell to
+55.68 MHz. The region now takes `ctl.tdd_unit.`, `ctl.cap_cor.` and
+`ctl.cor_acc` only. Placed on db6a92d's netlist with that `flow/regions.py`:
+
+| Clock (MHz) | Constraint | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `est_clk` | 92.16 | 61.36 | 63.54 |
+| `cor_clk` | 122.88 | 108.32 | 102.80 |
+| `link_clk` | 150.0 | 194.55 | 179.40 |
+| `eth_clk` | 125.0 | 128.02 | 131.22 |
+| `ctl_clk` | 61.44 | 70.22 | 81.51 |
+
+The correction clock gains 15 and 13 MHz and still fails. These runs
+were placed only (`--no-route`), not routed.
+
 ![Placement of db6a92d, seed 1](impl-placement.png)
 
 The picture is drawn by `flow/impl_report.py` from the placed netlist: one
