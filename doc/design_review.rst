@@ -268,5 +268,5 @@ showed.
      - ``tb-collect``, ``est-extract``, ``est-port-bad`` and the 19
        top-level cases; ``flow/place_paths.py`` on a placed netlist
      - fixed as listed, all tests pass. The scheduler still has up to 8 LUT
-       levels behind ``job_done``, and ``est_clk`` is 55 to 58 MHz after
+       levels behind ``job_done``, and ``est_clk`` is 61 to 66 MHz after
        placement (``runs/impl-route.md``)
