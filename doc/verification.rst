@@ -104,8 +104,8 @@ those faults.
      - Each fresh correction equals its record (values, carrier, held flag),
        every record with a window leaves as a correction, a complete event
        leaves 32, and a repeat carries the chain's last fresh correction. A
-       record with ``no_window`` gives no correction, which is what
-       ``jc_collect`` does. No chapter of the specification states it yet.
+       record with ``no_window`` gives no correction (partition chapter,
+       Record path).
    * - ``cor_latency``
      - The last bit of each fresh correction leaves within 500 µs of the end
        of its window's capture

@@ -294,8 +294,9 @@ Model settings
        group alone and at most 6,208 cycles (67.4 µs) when all eight finish
        together. The group waits for its results before its next job.
    * - Record collection and crossing to ``cor_clk``
-     - 4 ``est_clk`` + 6 ``cor_clk`` cycles
-     -
+     - 5 ``est_clk`` + 6 ``cor_clk`` cycles
+     - The model counts 4 ``est_clk`` cycles, one fewer than the record path
+       of the partition chapter takes
    * - Correction frame slot
      - 52 ``cor_clk`` cycles
      - The framer always sends, so a new correction waits for the next slot

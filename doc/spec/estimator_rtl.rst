@@ -414,7 +414,10 @@ Ports
      - One cycle, ``cfg_row`` valid with it
    * - ``rec``, ``rec_valid``, ``rec_ready``
      - out, out, in
-     - Four records per job, chains in order, each held until taken
+     - Four records per job, chains in order. ``rec_valid`` is high until the
+       record is taken, and the record is on ``rec`` in the cycle after it is
+       taken. ``rec`` is zero in every other cycle (partition chapter, Record
+       path).
    * - ``cfg``
      - in
      - ``est_cfg_t``, quasi-static

@@ -108,7 +108,9 @@ Every bus below is in ``est_clk`` unless noted.
    * - ``jc_rls``
      - ``jc_collect``
      - ``rec`` (``est_rec_t``), ``rec_valid``, ``rec_ready``
-     - One record per chain per job.
+     - One record per chain per job. A record is taken in a cycle with
+       ``rec_valid`` and ``rec_ready`` high and is on ``rec`` in the next
+       cycle only (Record path, below).
    * - ``jc_collect``
      - ``jc_cor_tx``
      - ``cor`` (``correction_t``), ``cor_valid``
@@ -118,6 +120,80 @@ Every bus below is in ``est_clk`` unless noted.
      - ``jc_udp_tx``, ``jc_ctl``
      - ``rec`` (``est_rec_t``), ``rec_valid``
      - No back-pressure. A sink that is full drops and counts.
+
+Record path
+-----------
+
+Each wrapper sends its four records a job, and the collector merges the eight
+streams into one. Records are rare (32 an event, at most one event every
+150 µs), so the collector does not select a record. Instead, each wrapper
+drives its ``rec`` port from a register that holds zero except in the cycle
+after one of its records was taken, and the collector takes the OR of the
+eight ports. The wrapper's register needs no logic in front of it, since the
+record is its load value and the clearing is the flip-flops' own synchronous
+reset.
+
+The handshake is unchanged from a plain valid and ready pair, with the data
+one cycle behind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Wrapper ``g``
+     - Collector
+   * - ``t - 1``
+     - ``rec_valid`` high
+     - The search picks stream ``g``
+   * - ``t``
+     - ``rec_valid`` high, the record is taken
+     - ``rec_ready[g]`` high from the grant register, every other ready low
+   * - ``t + 1``
+     - ``rec`` holds the record, the next record may raise ``rec_valid``
+     - ORs the eight ``rec`` ports into its output register
+   * - ``t + 2``
+     - ``rec`` is zero unless a record was taken in ``t + 1``
+     - ``rec_valid`` high with the record, ``cor_valid`` with it unless the
+       record has ``no_window``
+
+The rules below are what a testbench of the record path must check.
+
+- A wrapper's ``rec`` is nonzero only in the cycle after one of its records
+  was taken, and it then equals that record. A stream can be taken in
+  consecutive cycles (the estimator testbench does so), and the rule holds
+  cycle by cycle.
+- The collector raises at most one ``rec_ready`` in a cycle, only for a
+  stream whose ``rec_valid`` was high in the cycle before, and never for the
+  stream it granted in the cycle before. So at most one ``rec`` port is
+  nonzero in any cycle, and the OR never mixes records of two groups.
+- The output ``rec`` is the OR of the ``rec`` ports of the cycle after the
+  take, with ``chain[4:2]`` replaced by the number of the granted stream.
+  The wrappers drive the same bits, so a record is delivered exactly as the
+  wrapper formed it. ``rec`` holds its value between records.
+- ``cor`` is the correction part of the output ``rec`` (chain, carrier,
+  ``flags.held`` as ``held``, event number, ``cor_gain``, ``cor_phase`` and
+  ``cor_delay``). ``cor_valid`` is high with ``rec_valid`` for every record
+  without ``flags.no_window``. A record with ``no_window`` carries no fresh
+  estimate, so it goes to the UDP streamer and the history only, and the
+  correction transmitter keeps repeating the chain's held value.
+- Every record taken reaches ``rec_valid`` exactly once, two cycles after it
+  was taken, and the records of one stream leave in the order they were
+  taken, which is chain order within a job.
+- The search starts one past the last granted stream and skips the stream
+  granted in the cycle before. A stream whose ``rec_valid`` is high is
+  granted within nine cycles, and its record leaves at most eleven cycles
+  after ``rec_valid`` rose. That is 119 ns, against the 109 µs of margin in
+  the latency budget (budgets chapter).
+
+A reset of ``est_clk`` resets the wrappers and the collector together.
+``rec_ready`` is low while ``est_rst_n`` is low, and the collector's output
+valids and its record of the cycle after a take are cleared. A record taken in
+the cycle before the reset is therefore lost with the rest of the job, whose
+estimator state is lost anyway. A wrapper's ``rec`` register has no
+asynchronous reset and is cleared at the first clock edge in reset, because a
+take needs ``rec_ready``. The first grant comes at the first clock edge after
+release, and the wrappers send no record before their power-up round ends, so
+no record from before the reset can appear after it.
 
 Configuration and status
 ------------------------
