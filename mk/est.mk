@@ -46,11 +46,13 @@ $(EST_TB): sim/est/tb_rls.cpp sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PKG) $(ES
 # Four jobs of four chains at lags 1, 20, 0 and -3 with two forced lag moves
 # and the moves back by the fitted fraction, the same with the second settings
 # (forgetting stopped, a re-acquisition), then a run with one model tap
-# corrupted and one with one expected phase corrupted, which must fail.
+# corrupted, one with one expected phase corrupted and one with a stale value
+# put on the record port between records, which must fail.
 TESTS += est-smoke
 test-est-smoke: $(EST_TB)
 	@scripts/run_test est-smoke 300 sh -c '$(EST_TB) 4 5 && $(EST_TB) 4 7 0 1 && ! $(EST_TB) 2 5 1 && \
-	  { ! $(EST_TB) 4 5 2 > $(EST_BUILD)/smoke_phase_fault.log; } && grep "record phase" $(EST_BUILD)/smoke_phase_fault.log'
+	  { ! $(EST_TB) 4 5 2 > $(EST_BUILD)/smoke_phase_fault.log; } && grep "record phase" $(EST_BUILD)/smoke_phase_fault.log && \
+	  { ! $(EST_TB) 4 5 3 > $(EST_BUILD)/smoke_record_fault.log; } && grep "record bus not clear" $(EST_BUILD)/smoke_record_fault.log'
 
 # OUT-OF-CONTEXT TIMING
 EST_OOC      := $(EST_BUILD)/ooc

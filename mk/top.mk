@@ -245,12 +245,12 @@ test-tb-clocks:
 	  sim/top/tb_jc_clocks.sv --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/tb_clocks -o tb && \
 	  $(TOP_BUILD)/tb_clocks/tb +ecp5_pll_lock_ns=2000'
 
-# A fixed-priority collector and an Ethernet reset that ignores the Ethernet
+# A collector whose poll pointer stays at stream 0 and an Ethernet reset that ignores the Ethernet
 # PLL must each fail their testbench.
 TESTS += tb-top-bad
 test-tb-top-bad:
 	@scripts/run_test tb-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
-	  sed "s/candidate = last + /candidate = -1 + /" rtl/top/jc_collect.sv > $(TOP_BUILD)/bad/jc_collect.sv && \
+	  sed "s/pointer <= pointer + 1.b1;/pointer <= 0;/" rtl/top/jc_collect.sv > $(TOP_BUILD)/bad/jc_collect.sv && \
 	  sed "s/ctl_arst_n \& eth_locked \& !cfg.eth;/ctl_arst_n \& !cfg.eth;/" rtl/top/jc_clocks.sv > $(TOP_BUILD)/bad/jc_clocks.sv && \
 	  ! cmp -s rtl/top/jc_collect.sv $(TOP_BUILD)/bad/jc_collect.sv && \
 	  ! cmp -s rtl/top/jc_clocks.sv $(TOP_BUILD)/bad/jc_clocks.sv && \

@@ -144,7 +144,7 @@ one cycle behind:
      - Collector
    * - ``t - 1``
      - ``rec_valid`` high
-     - The search picks stream ``g``
+     - The poll pointer is at ``g``
    * - ``t``
      - ``rec_valid`` high, the record is taken
      - ``rec_ready[g]`` high from the grant register, every other ready low
@@ -166,6 +166,8 @@ The rules below are what a testbench of the record path must check.
   stream whose ``rec_valid`` was high in the cycle before, and never for the
   stream it granted in the cycle before. So at most one ``rec`` port is
   nonzero in any cycle, and the OR never mixes records of two groups.
+  A record stays offered until it is taken, so ``rec_valid`` is still high
+  when its ``rec_ready`` comes.
 - The output ``rec`` is the OR of the ``rec`` ports of the cycle after the
   take, with ``chain[4:2]`` replaced by the number of the granted stream.
   The wrappers drive the same bits, so a record is delivered exactly as the
@@ -179,11 +181,19 @@ The rules below are what a testbench of the record path must check.
 - Every record taken reaches ``rec_valid`` exactly once, two cycles after it
   was taken, and the records of one stream leave in the order they were
   taken, which is chain order within a job.
-- The search starts one past the last granted stream and skips the stream
-  granted in the cycle before. A stream whose ``rec_valid`` is high is
-  granted within nine cycles, and its record leaves at most eleven cycles
-  after ``rec_valid`` rose. That is 119 ns, against the 109 µs of margin in
-  the latency budget (budgets chapter).
+- The collector polls the streams in turn, one a cycle, from stream 0 after
+  reset, and grants the polled stream in the next cycle if its ``rec_valid``
+  is high. A stream whose ``rec_valid`` rises in cycle ``v`` is therefore
+  taken by cycle ``v + 8`` and its record leaves by cycle ``v + 10``
+  (109 ns). Every stream gets the same share, one record in eight cycles
+  when all are busy.
+- A group's four records of a job are taken within 4 × 8 = 32 cycles of its
+  first ``rec_valid``, however the other groups load the collector, and the
+  last leaves two cycles later (34 cycles, 369 ns). The group takes no new
+  job before its last record is taken, so the record phase adds at most
+  32 cycles to a job. Over a burst of twelve events that is 12 × 32 cycles
+  (4.2 µs) of backlog at most, against the 109 µs of margin in the latency
+  budget (budgets chapter).
 
 A reset of ``est_clk`` resets the wrappers and the collector together.
 ``rec_ready`` is low while ``est_rst_n`` is low, and the collector's output
@@ -191,7 +201,7 @@ valids and its record of the cycle after a take are cleared. A record taken in
 the cycle before the reset is therefore lost with the rest of the job, whose
 estimator state is lost anyway. A wrapper's ``rec`` register has no
 asynchronous reset and is cleared at the first clock edge in reset, because a
-take needs ``rec_ready``. The first grant comes at the first clock edge after
+take needs ``rec_ready``. A grant can come at the first clock edge after
 release, and the wrappers send no record before their power-up round ends, so
 no record from before the reset can appear after it.
 

@@ -857,28 +857,41 @@ module jc_rls
 
   // RECORDS
   logic [47:0] correction_read;
+  est_rec_t    record;
+  logic        record_taken;
 
   assign correction_read = correction_ram[record_chain];
 
   always_comb begin
-    rec = '0;
-    rec.chain           = 5'(GROUP * 4) + 5'(record_chain);
-    rec.carrier         = cur_job.carrier;
-    rec.event_id        = cur_job.event_id;
-    rec.flags.updated   = mode_run[record_chain];
-    rec.flags.frozen    = mode_frozen[record_chain];
-    rec.flags.no_window = mode_none[record_chain];
-    rec.flags.reacq     = do_reset[record_chain];
-    rec.flags.lag_moved = do_move[record_chain];
-    rec.flags.held      = flag_held[record_chain];
-    {rec.gain, rec.phase, rec.delay}             = estimate_read;
-    {rec.cor_gain, rec.cor_phase, rec.cor_delay} = correction_read;
-    {rec.p_exp, rec.lag} = window_read;
-    rec.skipped         = 16'(skip_line[0]);
-    rec.p_diag_max      = diag_line[0];
+    record = '0;
+    record.chain           = 5'(GROUP * 4) + 5'(record_chain);
+    record.carrier         = cur_job.carrier;
+    record.event_id        = cur_job.event_id;
+    record.flags.updated   = mode_run[record_chain];
+    record.flags.frozen    = mode_frozen[record_chain];
+    record.flags.no_window = mode_none[record_chain];
+    record.flags.reacq     = do_reset[record_chain];
+    record.flags.lag_moved = do_move[record_chain];
+    record.flags.held      = flag_held[record_chain];
+    {record.gain, record.phase, record.delay}             = estimate_read;
+    {record.cor_gain, record.cor_phase, record.cor_delay} = correction_read;
+    {record.p_exp, record.lag} = window_read;
+    record.skipped         = 16'(skip_line[0]);
+    record.p_diag_max      = diag_line[0];
   end
 
-  assign rec_valid = state == S_RECORD;
+  assign rec_valid    = state == S_RECORD;
+  assign record_taken = rec_valid && rec_ready;
+
+  // The collector ORs the eight groups' ports, so rec is zero except in the
+  // cycle after a take. The clear is the flip-flops' synchronous reset and
+  // needs no logic, and there is no asynchronous reset because a slice has
+  // only one. rec_ready is low in reset, so the first edge in reset clears it.
+  always_ff @(posedge est_clk)
+    if (record_taken)
+      rec <= record;
+    else
+      rec <= '0;
 
   // STATUS
   always_ff @(posedge est_clk or negedge est_rst_n)

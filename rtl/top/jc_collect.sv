@@ -16,64 +16,58 @@ module jc_collect
 );
 
   // ARBITER
-  // The grant is registered, so no path runs from one group's record valid
-  // through the search to another group's ready in one cycle. A stream is
-  // granted in the cycle after its valid is seen and is left out of the
-  // next search while its record is taken. The search starts one past the
-  // last grant, so each waiting stream is served within nine cycles.
-  logic [$clog2(GROUPS)-1:0] last;
-  logic [$clog2(GROUPS)-1:0] pick;
-  logic                      found;
+  // The streams are polled in turn, one a cycle, and the grant is
+  // registered, so no path runs from one group's record valid to another
+  // group's ready in one cycle. A waiting stream is granted within eight
+  // cycles, and the pointer has moved on before the next search, so a stream
+  // is never granted twice in a row.
+  logic [$clog2(GROUPS)-1:0] pointer;
   logic [GROUPS-1:0]         grant;    // one-hot
   logic [$clog2(GROUPS)-1:0] granted;
   logic                      taken;
 
-  always_comb begin
-    pick  = last;
-    found = 1'b0;
-    for (int step = 1; step <= GROUPS; step++) begin
-      logic [$clog2(GROUPS)-1:0] candidate;
-      candidate = last + ($clog2(GROUPS))'(step);
-      if (!found && rec_in_valid[candidate] && !grant[candidate]) begin
-        pick  = candidate;
-        found = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      pointer <= '0;
       grant   <= '0;
       granted <= '0;
-      last    <= '0;
     end else begin
-      grant <= '0;
-      if (found) begin
-        grant[pick] <= 1'b1;
-        granted     <= pick;
-        last        <= pick;
+      pointer <= pointer + 1'b1;
+      grant   <= '0;
+      if (rec_in_valid[pointer]) begin
+        grant[pointer] <= 1'b1;
+        granted        <= pointer;
       end
     end
 
   assign rec_in_ready = rst_n ? grant : '0;
   assign taken        = |(rec_in_ready & rec_in_valid);
 
-  // RECORD SELECT
-  // A case on the grant, because an indexed select of the packed input is
-  // built as a shifter across all eight records, at three times the area.
-  est_rec_t picked;
+  // RECORD MERGE
+  // A wrapper drives its rec_in from a register that is zero except in the
+  // cycle after its record was taken, and only one stream is taken a cycle,
+  // so an OR of the eight ports gives the record without a select. Chain
+  // bits 4:2 are the group, so they come from the grant.
+  logic                      arriving;    // a record was taken in the last cycle
+  logic [$clog2(GROUPS)-1:0] source;
+  est_rec_t                  merged;
 
-  always_comb
-    case (granted)
-      3'd0:    picked = rec_in[0];
-      3'd1:    picked = rec_in[1];
-      3'd2:    picked = rec_in[2];
-      3'd3:    picked = rec_in[3];
-      3'd4:    picked = rec_in[4];
-      3'd5:    picked = rec_in[5];
-      3'd6:    picked = rec_in[6];
-      default: picked = rec_in[7];
-    endcase
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      arriving <= 1'b0;
+    else
+      arriving <= taken;
+
+  always_ff @(posedge clk)
+    if (taken)
+      source <= granted;
+
+  always_comb begin
+    merged = '0;
+    for (int g = 0; g < GROUPS; g++)
+      merged = merged | rec_in[g];
+    merged.chain[4:2] = source;
+  end
 
   // OUTPUT REGISTERS
   // A record for a chain with no window in the event carries no fresh
@@ -84,20 +78,20 @@ module jc_collect
       rec_valid <= 1'b0;
       cor_valid <= 1'b0;
     end else begin
-      rec_valid <= taken;
-      cor_valid <= taken && !picked.flags.no_window;
+      rec_valid <= arriving;
+      cor_valid <= arriving && !merged.flags.no_window;
     end
 
   always_ff @(posedge clk)
-    if (taken) begin
-      rec           <= picked;
-      cor.chain     <= picked.chain;
-      cor.carrier   <= picked.carrier;
-      cor.held      <= picked.flags.held;
-      cor.event_id  <= picked.event_id;
-      cor.gain      <= picked.cor_gain;
-      cor.phase     <= picked.cor_phase;
-      cor.delay     <= picked.cor_delay;
-    end
+    if (arriving)
+      rec <= merged;
+
+  assign cor.chain    = rec.chain;
+  assign cor.carrier  = rec.carrier;
+  assign cor.held     = rec.flags.held;
+  assign cor.event_id = rec.event_id;
+  assign cor.gain     = rec.cor_gain;
+  assign cor.phase    = rec.cor_phase;
+  assign cor.delay    = rec.cor_delay;
 
 endmodule

@@ -136,6 +136,7 @@ private:
     int fault_;
     int variant_;
     bool fault_done_ = false;
+    bool records_spoiled_ = false;
     Settings settings_;
     RlsConfig rls_config_;
 
@@ -527,11 +528,20 @@ int Bench::run(int jobs)
         top_->job_valid = 0;
 
         // run until four records
+        // A record is on rec in the cycle after its take and rec is zero in
+        // every other cycle. rec_ready drops in about a third of the cycles.
         int taken = 0;
+        bool took = false;
         while (taken < CHAINS && cycle_ < limit) {
-            const bool took = top_->rec_valid && top_->rec_ready;
+            const auto& r = top_->rec;
+            if (!took) {
+                bool clear = true;
+                for (int w = 0; w < int(sizeof(r) / sizeof(r[0])); w++)
+                    clear = clear && r[w] == 0;
+                if (!clear)
+                    fail("record bus not clear", -1, int64_t(bits(r, 186, 5)), 0);
+            }
             if (took) {
-                const auto& r = top_->rec;
                 const int chain = int(bits(r, 186, 5));
                 const int flags = int(bits(r, 176, 8));
                 const int skipped = int(bits(r, 32, 16));
@@ -610,7 +620,15 @@ int Bench::run(int jobs)
                 }
                 taken++;
             }
+            top_->rec_ready = (random_.next() % 3) != 0;
+            took = top_->rec_valid && top_->rec_ready;
             tick();
+            if (fault_ == 3 && j == 1 && taken >= 2 && !took && !records_spoiled_) {
+                // a stale record left on the bus
+                top_->rootp->tb_rls_top__DOT__group__DOT__rec[0] = 1;
+                top_->eval();
+                records_spoiled_ = true;
+            }
         }
         if (taken < CHAINS) {
             std::printf("FAIL job %d: %d records before the time limit\n", j, taken);
