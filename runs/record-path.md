@@ -70,6 +70,11 @@ simulation flows.
 | `make test-est-smoke` | pass, 8,637 slots, 7,058 updates and 14 estimates bit-exact, records taken with `rec_ready` low in a third of the cycles. The planted run with a stale value left on `rec` between records fails with "record bus not clear" |
 | 19 top-level cases of `mk/tb.mk` | all pass (3 at a time, 3 min 15 s) |
 | `make test-est-port-bad` | pass |
+| `make test-lint-top-standins` | pass |
+| `make test-smoke-top test-smoke-top-bad` | pass |
+| `make test-tb_netlist_elab` | pass (322 s) |
+| `make test-tb_coverage_report` | pass |
+| `make tb-full` | pass, 1,536 of 1,536 records equal to the model, worst latency 433.0 µs and peak backlog 128.0 µs, against 429.9 µs and 125.0 µs at 70e6ca0 |
 | `make test-tb-collect` | fails, 4,555 errors, longest wait 8 cycles. The testbench expects the old timing and drives every stream's record at all times |
 | `make test-tb-top-bad` | pass, but its collector half shows nothing while `tb-collect` fails on the correct collector too |
 
@@ -79,5 +84,6 @@ simulation flows.
   were not changed here.
 - The scheduling model still counts 4 `est_clk` cycles for the record
   collection, one fewer than the record path takes, and its backlog does
-  not include the longer record phase.
+  not include the longer record phase. The full-length run's 3.1 µs more
+  latency and 3.0 µs more backlog are within the 4.2 µs bound.
 - No placement or timing run was made with the new path.
