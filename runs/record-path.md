@@ -74,6 +74,7 @@ simulation flows.
 | `make test-smoke-top test-smoke-top-bad` | pass |
 | `make test-tb_netlist_elab` | pass (322 s) |
 | `make test-tb_coverage_report` | pass |
+| `make test-tb_plant test-tb_xcheck test-tb_checker` | all pass (383 s, 202 s, 35 s) |
 | `make tb-full` | pass, 1,536 of 1,536 records equal to the model, worst latency 433.0 µs and peak backlog 128.0 µs, against 429.9 µs and 125.0 µs at 70e6ca0 |
 | `make test-tb-collect` | fails, 4,555 errors, longest wait 8 cycles. The testbench expects the old timing and drives every stream's record at all times |
 | `make test-tb-top-bad` | pass, but its collector half shows nothing while `tb-collect` fails on the correct collector too |
@@ -86,4 +87,6 @@ simulation flows.
   collection, one fewer than the record path takes, and its backlog does
   not include the longer record phase. The full-length run's 3.1 µs more
   latency and 3.0 µs more backlog are within the 4.2 µs bound.
-- No placement or timing run was made with the new path.
+- No placement or timing run was made with the new path, and neither
+  `synth-top` nor `synth-units` was run.
+- `tb-coverage` was not run.
