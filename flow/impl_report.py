@@ -20,10 +20,16 @@ print(f"run {run_dir}: nextpnr exit {rc}")
 if rc != "0":
     failures.append(f"nextpnr exit {rc}")
 
+# A run whose routing did not finish has only the report after placement,
+# whose frequencies are the placer's estimate.
 report_file = run_dir / "report.json"
 if not report_file.exists():
-    print("FAIL: no report.json")
+    report_file = run_dir / "placed_report.json"
+    failures.append("not routed, frequencies are estimates after placement")
+if not report_file.exists():
+    print("FAIL: no report.json or placed_report.json")
     sys.exit(1)
+print(f"figures from {report_file.name}")
 report = json.loads(report_file.read_text())
 
 # UTILIZATION

@@ -13,20 +13,51 @@ lpf=constraints/jc_top.lpf
 # after an hour (runs/impl-route.md).
 opts="--85k --package CABGA756 --speed 8 --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --router2-alt-weights --threads 4 --seed $seed"
 
-hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts") | sha256sum | cut -c1-16)
+# The router runs without timing weights. With the estimator clock far from
+# its target nearly every estimator arc is critical, and router2 then all but
+# ignores congestion on it (runs/impl-route.md). The placement stays timing
+# driven, and the report after routing is the same timing analysis.
+route_hours=${PNR_ROUTE_HOURS:-5}
+
+hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $route_hours") | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/pnr.hash" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: seed $seed up to date ($hash)"
   exit 0
 fi
-rm -f "$out/pnr.hash" "$out/report.json"
+rm -f "$out/pnr.hash" "$out/report.json" "$out/placed.json" "$out/routed.json"
 
+# PLACE
 set +e
 nextpnr-ecp5 $opts --json "$synth/jc_top.json" --lpf "$lpf" --pre-pack flow/floorplan.py --pre-place flow/regions.py \
+  --no-route --report "$out/placed_report.json" --write "$out/placed.json" \
+  --log "$out/place.log" > /dev/null 2>&1
+rc=$?
+set -e
+echo "$rc" > "$out/nextpnr.rc"
+if [ "$rc" -ne 0 ]; then
+  echo "$hash" > "$out/pnr.hash"
+  exit "$rc"
+fi
+
+# ROUTE
+# A placed netlist brings its own settings, which override the command line.
+python3 - "$out/placed.json" "$out/route_in.json" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
+settings = design["modules"]["jc_top"]["settings"]
+settings["router"] = "router2"
+settings["timing_driven"] = "0" * 32
+json.dump(design, open(sys.argv[2], "w"))
+EOF
+
+set +e
+timeout "${route_hours}h" nextpnr-ecp5 $opts --no-tmdriv --json "$out/route_in.json" --lpf "$lpf" --no-pack --no-place \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/jc_top.config" \
   --log "$out/nextpnr.log" > /dev/null 2>&1
 rc=$?
 set -e
+rm -f "$out/route_in.json"
 echo "$rc" > "$out/nextpnr.rc"
 [ "$rc" -eq 0 ] && ecppack --compress "$out/jc_top.config" "$out/jc_top.bit"
 echo "$hash" > "$out/pnr.hash"
