@@ -67,6 +67,12 @@ PIPE = range(5, 13)
 # Row Y34 holds 30 of its 32 sites; the two left over are its leftmost.
 pipe_mult_sites = run(mult, 10, PIPE) + run(mult, 34, PIPE, reverse=True)[:30] + run(mult, 58, PIPE)
 
+# Groups p and p + 4 share a correlator, so their buffers are neighbours:
+# groups 3 and 2 sit straight above groups 7 and 6 of row Y46, and the pairs
+# 1 and 5, 0 and 4 take the next blocks of rows Y70 and Y82. Group g takes
+# blocks 2k and 2k + 1 of both rows.
+UPPER_BLOCKS = {3: 0, 1: 1, 5: 2, 2: 3, 0: 4, 4: 5}
+
 # (pattern, expected count, sites); cells that match a pattern are placed in
 # name order, except the pipeline's multipliers, which follow pipe_order.
 # The pipeline takes the right two thirds of the multiplier rows, with its
@@ -82,8 +88,8 @@ EBR_RULES = [
     (r"g_group\[7\]\.group\.", 16, run(ebr, 46, range(0, 4))),
     (r"g_group\[6\]\.group\.", 16, run(ebr, 46, range(4, 8))),
 ] + [
-    (r"g_group\[%d\]\.group\." % g, 16, run(ebr, 70, [2 * g, 2 * g + 1]) + run(ebr, 82, [2 * g, 2 * g + 1]))
-    for g in range(6)
+    (r"g_group\[%d\]\.group\." % g, 16, run(ebr, 70, [2 * k, 2 * k + 1]) + run(ebr, 82, [2 * k, 2 * k + 1]))
+    for g, k in UPPER_BLOCKS.items()
 ] + [
     (r"ctl\.", 6, run(ebr, 22, range(0, 2))),
     (r"udp_tx\.", 5, run(ebr, 22, range(9, 11))),

@@ -38,7 +38,7 @@ interface-depth:
 	@echo "group outputs"
 	@$(PYTHON) scripts/lut_depth.py $(IF_DEPTH)/group.json jc_group to job_valid job rd_ref rd_fb
 	@echo "group inputs"
-	@for port in job_done job_ready rd_en rd_chain rd_ref_addr rd_fb_addr lag; do \
+	@for port in job_done job_ready rd_en rd_chain rd_ref_addr rd_fb_addr; do \
 	  $(PYTHON) scripts/lut_depth.py $(IF_DEPTH)/group.json jc_group from $$port || exit 1; done
 	@echo "wrapper inputs"
 	@for port in job_valid job rd_ref rd_fb; do \

@@ -9,7 +9,8 @@ from collections import Counter
 UNITS = [
     ("jc_clocks", "Clocks and resets"),
     ("jc_link_rx", "Link receiver and deframer"),
-    ("jc_group", "Group: window buffers, scheduler, correlator"),
+    ("jc_group", "Group: window buffers, scheduler"),
+    ("jc_group_share", "Lag correlator shared by groups p and p + 4"),
     ("jc_rls", "RLS estimator wrapper, group 7 with its own core"),
     ("jc_rls_pipe", "Shared RLS pipeline, groups 0 to 6"),
     ("jc_extract", "Shared extraction"),

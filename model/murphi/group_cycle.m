@@ -5,6 +5,7 @@ const
   HALVES: 2;
   EVENTS: 3;
   QUEUE:  4;          -- event queue, one entry per half
+  GRANT:  true;       -- a window starts only in a cycle the share unit grants
 
 type
   chain_t: 0..CHAINS-1;
@@ -105,14 +106,14 @@ end;
 
 procedure step(bus: bus_t; ok: boolean; source: source_t; c: chain_t; e: event_t;
                carrier: boolean; job_ready: boolean; job_done_in: boolean;
-               finish: boolean; due: boolean);
+               correlator: boolean; due: boolean);
 var
   start, done, own, other, end_good, end_bad, job_done: boolean;
   free0, free1, free_chain: boolean;
   alloc: half_t;
   same, newer, join, join_ok, opening, accept, arrive_close: boolean;
   member_of_chain, writer_member, writer_stays, timeout_close, all_ready: boolean;
-  close, nonempty, push, take, head_done, issue, job_take, drained: boolean;
+  close, nonempty, push, finish, take, head_done, issue, job_take, drained: boolean;
   next_job: job_rec;
   any: boolean;
   head: slot_rec;
@@ -154,8 +155,11 @@ begin
               | (writer_member & end_good);
   push := close & nonempty;
 
-  -- correlator
-  take := !correlator_busy & ready_count > 0;
+  -- correlator, shared with another group
+  -- One choice serves both ends: a busy correlator finishes, an idle one is
+  -- granted to this group. Without a grant a ready half waits.
+  finish := correlator & correlator_busy;
+  take := (correlator | !GRANT) & !correlator_busy & ready_count > 0;
 
   -- job issue
   head_done := event_count > 0
@@ -342,12 +346,12 @@ type
   action_t: 0..3 + 3 * STARTS - 1;
   estimator_t: enum { NOTHING, ACCEPT, FINISHED };
 
-ruleset action: action_t; estimator: estimator_t; finish: boolean; due: boolean do
+ruleset action: action_t; estimator: estimator_t; correlator: boolean; due: boolean do
   rule "cycle"
     (((action >= 1 & action <= 2) | action >= 3 + STARTS) -> in_flight)
     & (estimator = ACCEPT -> job_valid)
     & (estimator = FINISHED -> outstanding)
-    & (finish -> correlator_busy)
+    & (correlator -> (correlator_busy | (GRANT & ready_count > 0)))
     & (due -> (open & !expired))
   ==>
   var
@@ -388,7 +392,7 @@ ruleset action: action_t; estimator: estimator_t; finish: boolean; due: boolean 
         e := k - EVENTS * (CHAINS + 1);
       end;
     end;
-    step(bus, ok, source, c, e, false, estimator = ACCEPT, estimator = FINISHED, finish, due);
+    step(bus, ok, source, c, e, false, estimator = ACCEPT, estimator = FINISHED, correlator, due);
   end;
 end;
 

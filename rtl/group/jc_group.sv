@@ -1,4 +1,4 @@
-// Window buffers, scheduling and lag correlation for four chains.
+// Window buffers and scheduling for four chains, with a port to a shared correlator.
 module jc_group
   import jc_pkg::*;
   import jc_group_pkg::*;
@@ -22,9 +22,21 @@ module jc_group
   output logic [47:0]     rd_ref,
   output logic [47:0]     rd_fb,
 
-  input  logic [3:0][7:0] lag,             // signed, lag in use per chain
+  output logic            corr_pending,
+  input  logic            corr_free,
+  output logic            corr_take,
+  output logic [2:0]      corr_index,      // {chain, half}
+  input  logic            corr_finish,
+  input  corr_result_t    corr_result,
+  input  logic            corr_rd_request,
+  input  logic [1:0]      corr_rd_chain,
+  input  logic [8:0]      corr_rd_ref_addr,
+  input  logic [8:0]      corr_rd_fb_addr,
+  output logic            corr_rd_grant,   // read data two cycles later on rd_ref, rd_fb
 
-  input  group_cfg_t      cfg,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  group_cfg_t      cfg,             // timeout only, the share unit takes cfg.corr
+  /* verilator lint_on UNUSEDSIGNAL */
   output group_stat_t     stat
 );
 
@@ -42,37 +54,21 @@ module jc_group
   // SCHEDULER
   logic         write_active;
   logic [2:0]   write_index;
-  logic         corr_take, corr_finish;
-  logic [2:0]   corr_index;
-  corr_result_t corr_result;
 
   jc_group_sched #(.GROUP(GROUP)) u_sched (
     .clk(est_clk), .rst_n(est_rst_n),
     .dfr(bus), .timeout(cfg.timeout),
     .write_active, .write_index,
+    .corr_pending, .corr_free,
     .corr_take, .corr_index, .corr_finish, .corr_result,
     .job, .job_valid, .job_ready, .job_done,
     .stat
   );
 
-  // CORRELATOR
-  logic        corr_request, corr_grant;
-  logic [1:0]  corr_chain;
-  logic [8:0]  corr_ref_addr, corr_fb_addr;
-
-  jc_group_corr u_corr (
-    .clk(est_clk), .rst_n(est_rst_n),
-    .cfg(cfg.corr), .lag,
-    .take(corr_take), .take_index(corr_index),
-    .finish(corr_finish), .result(corr_result),
-    .rd_request(corr_request), .rd_chain(corr_chain),
-    .rd_ref_addr(corr_ref_addr), .rd_fb_addr(corr_fb_addr),
-    .rd_grant(corr_grant), .rd_ref(rd_ref), .rd_fb_signs({rd_fb[47], rd_fb[35], rd_fb[23], rd_fb[11]})
-  );
-
+  // CORRELATOR READS
   // The correlator reads only in cycles without an estimator read, so both
   // share one set of output registers.
-  assign corr_grant = corr_request && !rd_en;
+  assign corr_rd_grant = corr_rd_request && !rd_en;
 
   // WINDOW RAMS
   logic [47:0] ref_data [CHAINS_PER_GROUP];
@@ -82,8 +78,8 @@ module jc_group
   // multiplexer serves every chain.
   logic [8:0] ref_address, fb_address;
 
-  assign ref_address = rd_en ? rd_ref_addr : corr_ref_addr;
-  assign fb_address  = rd_en ? rd_fb_addr : corr_fb_addr;
+  assign ref_address = rd_en ? rd_ref_addr : corr_rd_ref_addr;
+  assign fb_address  = rd_en ? rd_fb_addr : corr_rd_fb_addr;
 
   for (genvar c = 0; c < CHAINS_PER_GROUP; c++) begin : g_chain
     logic write_enable, read_enable;
@@ -91,7 +87,7 @@ module jc_group
 
     assign write_enable   = write_active && bus.row_valid && write_index[2:1] == 2'(c);
     assign write_address  = {write_index[0], bus.row};
-    assign read_enable    = (rd_en && rd_chain == 2'(c)) || (corr_grant && corr_chain == 2'(c));
+    assign read_enable    = (rd_en && rd_chain == 2'(c)) || (corr_rd_grant && corr_rd_chain == 2'(c));
 
     jc_group_ram u_ref (
       .clk(est_clk),

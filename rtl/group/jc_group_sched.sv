@@ -16,6 +16,8 @@ module jc_group_sched
   output logic             write_active,
   output logic [2:0]       write_index,    // {chain, half}
 
+  output logic             corr_pending,   // windows wait for correlation
+  input  logic             corr_free,      // registered grant of the shared correlator
   output logic             corr_take,
   output logic [2:0]       corr_index,
   input  logic             corr_finish,
@@ -139,7 +141,10 @@ module jc_group_sched
     end
   end
 
-  assign corr_take  = !corr_busy && ready_count != 4'd0;
+  // The grant is a register of the share unit, so a take never waits on the
+  // other group's scheduler in the same cycle.
+  assign corr_pending = ready_count != 4'd0;
+  assign corr_take    = corr_free && !corr_busy && ready_count != 4'd0;
   assign corr_index = ready_queue[ready_read];
 
   assign head_done = event_count != 4'd0 && head == head_waiting;

@@ -191,6 +191,46 @@ module jc_top
   jc_rls_pkg::taps_t     [GROUPS-1:0]      core_tail_taps;
   jc_rls_pkg::spectrum_t [GROUPS-1:0]      core_tail_spectrum;
 
+  // SHARED CORRELATORS
+  // Groups p and p + 4 take turns on one correlator. Frames arrive in chain
+  // order, so group p's windows are done before group p + 4's first frame.
+  localparam int PAIRS = GROUPS / 2;
+
+  logic         [GROUPS-1:0]       corr_pending;
+  logic         [GROUPS-1:0]       corr_free;
+  logic         [GROUPS-1:0]       corr_take;
+  logic         [GROUPS-1:0][2:0]  corr_index;
+  logic         [GROUPS-1:0]       corr_finish;
+  corr_result_t [PAIRS-1:0]        corr_result;
+  logic         [GROUPS-1:0]       corr_rd_request;
+  logic         [PAIRS-1:0][1:0]   corr_rd_chain;
+  logic         [PAIRS-1:0][8:0]   corr_rd_ref_addr;
+  logic         [PAIRS-1:0][8:0]   corr_rd_fb_addr;
+  logic         [GROUPS-1:0]       corr_rd_grant;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_share
+    jc_group_share share (
+      .clk         (est_clk),
+      .rst_n       (est_rst_n),
+      .cfg         ({group_cfg.corr, group_cfg.corr}),
+      .lag         ({lag[p + PAIRS], lag[p]}),
+      .pending     ({corr_pending[p + PAIRS], corr_pending[p]}),
+      .free        ({corr_free[p + PAIRS], corr_free[p]}),
+      .take        ({corr_take[p + PAIRS], corr_take[p]}),
+      .take_index  ({corr_index[p + PAIRS], corr_index[p]}),
+      .finish      ({corr_finish[p + PAIRS], corr_finish[p]}),
+      .result      (corr_result[p]),
+      .rd_request  ({corr_rd_request[p + PAIRS], corr_rd_request[p]}),
+      .rd_chain    (corr_rd_chain[p]),
+      .rd_ref_addr (corr_rd_ref_addr[p]),
+      .rd_fb_addr  (corr_rd_fb_addr[p]),
+      .rd_grant    ({corr_rd_grant[p + PAIRS], corr_rd_grant[p]}),
+      .rd_ref      ({rd_ref[p + PAIRS], rd_ref[p]}),
+      .rd_fb_signs ({rd_fb[p + PAIRS][47], rd_fb[p + PAIRS][35], rd_fb[p + PAIRS][23], rd_fb[p + PAIRS][11],
+                     rd_fb[p][47], rd_fb[p][35], rd_fb[p][23], rd_fb[p][11]})
+    );
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     jc_group #(.GROUP(g)) group (
       .est_clk,
@@ -206,7 +246,17 @@ module jc_top
       .rd_fb_addr  (rd_fb_addr[g]),
       .rd_ref      (rd_ref[g]),
       .rd_fb       (rd_fb[g]),
-      .lag         (lag[g]),
+      .corr_pending     (corr_pending[g]),
+      .corr_free        (corr_free[g]),
+      .corr_take        (corr_take[g]),
+      .corr_index       (corr_index[g]),
+      .corr_finish      (corr_finish[g]),
+      .corr_result      (corr_result[g % PAIRS]),
+      .corr_rd_request  (corr_rd_request[g]),
+      .corr_rd_chain    (corr_rd_chain[g % PAIRS]),
+      .corr_rd_ref_addr (corr_rd_ref_addr[g % PAIRS]),
+      .corr_rd_fb_addr  (corr_rd_fb_addr[g % PAIRS]),
+      .corr_rd_grant    (corr_rd_grant[g]),
       .cfg         (group_cfg),
       .stat        (group_stat[g])
     );

@@ -1,5 +1,5 @@
-#include "Vjc_group.h"
-#include "Vjc_group___024root.h"
+#include "Vjc_group_solo.h"
+#include "Vjc_group_solo___024root.h"
 #include "verilated.h"
 
 #include "tracker/correlator.h"
@@ -16,6 +16,10 @@
 #include <random>
 #include <string>
 #include <vector>
+
+// Signals inside the group and its correlator, under the unit-test top.
+#define IN_GROUP(root, name) (root)->jc_group_solo__DOT__group__DOT__##name
+#define IN_CORR(root, name) (root)->jc_group_solo__DOT__share__DOT__u_corr__DOT__##name
 
 namespace {
 
@@ -62,7 +66,7 @@ struct BusCycle {
     bool done_next = false;       // pulse a held job_done in the next cycle
 };
 
-void drive_bus(Vjc_group& dut, const BusCycle& c)
+void drive_bus(Vjc_group_solo& dut, const BusCycle& c)
 {
     auto& w = dut.dfr;
     for (int i = 0; i < 5; i++)
@@ -177,7 +181,7 @@ struct Expect {
 };
 
 struct Tb {
-    Vjc_group dut;
+    Vjc_group_solo dut;
     std::mt19937 rng;
     uint64_t cycle = 0;
     int errors = 0;
@@ -469,18 +473,18 @@ struct Tb {
         dut.est_clk = 0;
         dut.eval();
         auto* r = dut.rootp;
-        if (r->jc_group__DOT__corr_request && !r->jc_group__DOT__corr_grant)
+        if (IN_GROUP(r, corr_rd_request) && !IN_GROUP(r, corr_rd_grant))
             refused++;
 
         // the meetings of the model cases, seen inside the scheduler
-        if (r->jc_group__DOT__u_sched__DOT__open && r->jc_group__DOT__u_sched__DOT__expired) {
-            if (r->jc_group__DOT__u_sched__DOT__writer_stays)
+        if (IN_GROUP(r, u_sched__DOT__open) && IN_GROUP(r, u_sched__DOT__expired)) {
+            if (IN_GROUP(r, u_sched__DOT__writer_stays))
                 counts["meet due writing"]++;
-            if (r->jc_group__DOT__u_sched__DOT__joining_ok)
+            if (IN_GROUP(r, u_sched__DOT__joining_ok))
                 counts["meet due join"]++;
         }
-        if (r->jc_group__DOT__u_sched__DOT__end_good && r->jc_group__DOT__u_sched__DOT__start &&
-            r->jc_group__DOT__u_sched__DOT__arrive_close)
+        if (IN_GROUP(r, u_sched__DOT__end_good) && IN_GROUP(r, u_sched__DOT__start) &&
+            IN_GROUP(r, u_sched__DOT__arrive_close))
             counts["meet done close"]++;
         if (take)
             accept_job();
@@ -490,27 +494,27 @@ struct Tb {
 
         // correlator time per window and job latency
         auto* root = dut.rootp;
-        if (root->jc_group__DOT__corr_take)
+        if (IN_GROUP(root, corr_take))
             take_cycle = cycle;
-        if (root->jc_group__DOT__corr_finish) {
+        if (IN_GROUP(root, corr_finish)) {
             window_cycles.push_back(int(cycle - take_cycle));
             auto wide = [](uint32_t v) { return int64_t(int32_t(v << 10) >> 10); };
             Inside in;
-            in.peak = root->jc_group__DOT__u_corr__DOT__peak_strength;
-            in.far = root->jc_group__DOT__u_corr__DOT__far_strength;
-            in.rho1 = root->jc_group__DOT__u_corr__DOT__saturate[0] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[0];
-            in.rho2 = root->jc_group__DOT__u_corr__DOT__saturate[1] ? 63 : root->jc_group__DOT__u_corr__DOT__rho[1];
-            in.r0 = root->jc_group__DOT__u_corr__DOT__r0;
+            in.peak = IN_CORR(root, peak_strength);
+            in.far = IN_CORR(root, far_strength);
+            in.rho1 = IN_CORR(root, saturate)[0] ? 63 : IN_CORR(root, rho)[0];
+            in.rho2 = IN_CORR(root, saturate)[1] ? 63 : IN_CORR(root, rho)[1];
+            in.r0 = IN_CORR(root, r0);
             // r = (1 - j)·R for the turned sums R kept by the correlator
-            const int64_t turned1_re = wide(root->jc_group__DOT__u_corr__DOT__turned1_re);
-            const int64_t turned1_im = wide(root->jc_group__DOT__u_corr__DOT__turned1_im);
-            const int64_t turned2_re = wide(root->jc_group__DOT__u_corr__DOT__turned2_re);
-            const int64_t turned2_im = wide(root->jc_group__DOT__u_corr__DOT__turned2_im);
+            const int64_t turned1_re = wide(IN_CORR(root, turned1_re));
+            const int64_t turned1_im = wide(IN_CORR(root, turned1_im));
+            const int64_t turned2_re = wide(IN_CORR(root, turned2_re));
+            const int64_t turned2_im = wide(IN_CORR(root, turned2_im));
             in.r1_re = turned1_re + turned1_im;
             in.r1_im = turned1_im - turned1_re;
             in.r2_re = turned2_re + turned2_im;
             in.r2_im = turned2_im - turned2_re;
-            inside[root->jc_group__DOT__u_corr__DOT__rd_chain * 2 + root->jc_group__DOT__u_corr__DOT__half] = in;
+            inside[IN_CORR(root, rd_chain) * 2 + IN_CORR(root, half)] = in;
         }
         if (dut.job_valid && !was_valid && waiting_job) {
             job_latency.push_back(int(cycle - last_done_cycle));
@@ -850,10 +854,10 @@ int main(int argc, char** argv)
         auto* r = tb.dut.rootp;
         int differ = 0;
         for (int rho1 = 0; rho1 < 64; rho1++) {
-            r->jc_group__DOT__u_corr__DOT__saturate[0] = 0;
-            r->jc_group__DOT__u_corr__DOT__rho[0] = rho1;
+            IN_CORR(r, saturate)[0] = 0;
+            IN_CORR(r, rho)[0] = rho1;
             tb.dut.eval();
-            if (r->jc_group__DOT__u_corr__DOT__rho2_expect != jc::RHO2_EXPECT[rho1])
+            if (IN_CORR(r, rho2_expect) != jc::RHO2_EXPECT[rho1])
                 differ++;
         }
         expect("entries of the rho2 table that differ from the model", differ, 0);

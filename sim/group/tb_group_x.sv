@@ -19,7 +19,7 @@ module tb_group_x;
 
   always #5 est_clk = !est_clk;
 
-  jc_group dut (
+  jc_group_solo dut (
     .est_clk, .est_rst_n, .dfr, .job, .job_valid, .job_ready, .job_done,
     .rd_en(1'b0), .rd_chain(2'd0), .rd_ref_addr(9'd0), .rd_fb_addr(9'd0), .rd_ref, .rd_fb,
     .lag({8'sd20, -8'sd5, 8'sd3, 8'sd0}), .cfg(CFG), .stat
