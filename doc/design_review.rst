@@ -6,7 +6,9 @@ requirements and the plan, working concrete cases through it. A second reading
 of the plan against the requirements found four more cases (rows S1 to S4). The
 change to one shared RLS pipeline and one shared extraction unit was worked
 through the same way before it was built (rows E1 to E4). The first routing
-attempts of the whole image gave two more (rows I1 and I2). Each row gives the failing case, its severity, the fix and the test or run that
+attempts of the whole image gave two more (rows I1 and I2). Sharing one lag
+correlator between groups p and p + 4 was worked through before it was built
+(rows C1 and C2). Each row gives the failing case, its severity, the fix and the test or run that
 covers it. The status column says whether that test exists and what it last
 showed.
 
@@ -270,3 +272,33 @@ showed.
      - fixed as listed, all tests pass. The scheduler still has up to 8 LUT
        levels behind ``job_done``, and ``est_clk`` is 61 to 66 MHz after
        placement (``runs/impl-route.md``)
+   * - C1
+     - Two groups on one correlator both have windows waiting when it
+       finishes. Frames back to back over three events do this, with group
+       6's windows of one event still queued when group 2's of the next
+       arrive. With a fixed priority for the lower group, group 6 waited
+       through four of group 2's windows (5,688 cycles, 62 µs). A grant
+       decided from both schedulers' queues in the same cycle would also
+       put a path across tens of tiles into each scheduler's take.
+     - medium
+     - The share unit grants from a register, one cycle at a time, only
+       while the correlator is idle or finishing. When both groups wait it
+       grants the group that did not start the last window.
+     - ``group-pair`` (groups 2 and 6, normal and back-to-back traffic) and
+       ``group-pair-bad``, whose copy with a fixed priority must fail
+     - passes, longest wait 2,272 cycles with no group passed twice. The
+       fixed-priority copy fails (``runs/corr-share.md``)
+   * - C2
+     - The correlator samples the lag at the take, when the owner register
+       still names the previous owner. Selecting the lag, the take index or
+       the settings by that register centres a window of group 6 on group
+       2's lags, so ``peak_far`` comes out wrong on every job after an
+       owner change.
+     - high
+     - The take index and the lag are selected by the grant register. The
+       settings and the read port are selected by the owner, which is steady
+       from the take to the finish.
+     - ``group-pair`` with different lags and thresholds per group, and
+       ``group-pair-bad``, whose copy takes the lag from the owner must fail
+     - passes, all 14 jobs equal to the groups with their own correlator.
+       The copy fails on 13 jobs (``runs/corr-share.md``)

@@ -93,6 +93,12 @@ cycles a chain. The shared unit takes up to 8.4 µs for a group alone, and the
 top-level testbench's full-length run, which includes it, gave a worst latency
 of 429.9 µs at 70e6ca0 (``runs/extract-tb.md``).
 
+The model has a correlator per group. Groups p and p + 4 now share one, and
+group p's windows are done before group p + 4's first frame ends, so the
+sharing adds a grant cycle per window and no wait in normal traffic (the
+correlator chapter gives the arithmetic). The full-length run with the shared
+correlators gave the same 429.9 µs (``runs/corr-share.md``).
+
 The correction queue is short because the eight groups finish their jobs at
 different times. If all eight finished together, 32 corrections would take
 32 × 52 ``cor_clk`` cycles, 13.5 µs. The limit is 500 µs, which leaves 109 µs

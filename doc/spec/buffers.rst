@@ -3,8 +3,9 @@ Window buffers and group scheduling
 
 Each ``jc_group`` instance (parameter ``GROUP``, 0 to 7) serves chains
 ``4*GROUP`` to ``4*GROUP+3``. It stores their windows, decides which buffer
-half each frame goes to, hands each window to its lag correlator, and gives
-the estimator one job per capture event. Everything runs on ``est_clk``.
+half each frame goes to, hands each window to the lag correlator that it
+shares with group ``GROUP`` ± 4, and gives the estimator one job per capture
+event. Everything runs on ``est_clk``.
 The correlator's arithmetic is in the correlator chapter of this
 specification. This chapter covers the memories, the ownership of each half,
 the event rule, the correlator's schedule and the ports.
@@ -77,6 +78,40 @@ its current job, and reads at most once every 7 cycles.
 The estimator always has the port. In a cycle with ``rd_en`` the RAMs of
 chain ``rd_chain`` are read at the estimator's addresses and the correlator
 does not read. A refused correlator read is repeated in the next cycle.
+
+Correlator port
+~~~~~~~~~~~~~~~
+
+The correlator sits in ``jc_group_share`` with the other group of its pair.
+Its reads use the port above, and its grant rule is in the correlator
+chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``corr_pending``
+     - out
+     - The correlation queue is not empty
+   * - ``corr_free``
+     - in
+     - Registered grant, the group may take its queue head in this cycle
+   * - ``corr_take``, ``corr_index[2:0]``
+     - out
+     - The queue head ``{chain, half}`` is taken
+   * - ``corr_finish``, ``corr_result``
+     - in
+     - The group's window is done, with its results
+   * - ``corr_rd_request``, ``corr_rd_chain[1:0]``, ``corr_rd_ref_addr[8:0]``,
+       ``corr_rd_fb_addr[8:0]``
+     - in
+     - Correlator read of one row of both RAMs
+   * - ``corr_rd_grant``
+     - out
+     - ``corr_rd_request && !rd_en``, data on ``rd_ref`` and ``rd_fb`` two
+       cycles later
 
 Half ownership
 --------------
@@ -158,8 +193,9 @@ Correlation queue
 Ready halves are correlated in the order their frames ended, which is
 ascending event and chain order. The queue holds half numbers
 (``2*chain + half``) and is eight entries deep, so it never fills. A half
-that enters the queue in a cycle is seen by the correlator from the next
-cycle.
+that enters the queue in a cycle raises ``corr_pending`` from the next
+cycle, and the queue head is taken in a cycle with ``corr_free`` while the
+group's correlator use is not busy.
 
 Group events
 ------------
@@ -292,7 +328,8 @@ in one cycle, the outcome is as follows.
    * - Timeout and a ``start`` of a newer event
      - The open event closes and the new one opens in the same cycle
    * - ``done`` with ``ok = 1`` and the correlator becoming idle
-     - The correlator takes the half in the next cycle at the earliest
+     - The half is taken in the cycle after next at the earliest, once the
+       share unit has seen ``corr_pending`` and granted
    * - Last member reaching waiting and the issue check
      - The job is offered in the next cycle
    * - ``job_done`` and the issue check
@@ -314,7 +351,7 @@ so no job crosses a reset.
 Correlator schedule
 -------------------
 
-The correlator takes one ready half at a time and runs its 64 lags in two
+The correlator takes one ready half of either group at a time and runs its 64 lags in two
 passes of 32, lags ``L`` to ``L+31`` first and ``L-32`` to ``L-1`` second,
 with ``L`` the chain's ``lag`` input sampled when the half is taken. Each
 pass reads rows 0 to 255 of both RAMs in order, the reference one sample a
@@ -360,6 +397,11 @@ We ran the scheduling model with the measured window times in place of its
 The limit is the specification's 0.5 ms. With one failed frame in group 7
 (``--fail 0:29``) the worst latency at 1,123 cycles is 415.8 µs, with one
 window lost.
+
+With two groups on one correlator, a window can wait for the other group's
+window. In normal traffic it does not, because group p's four windows are
+done before group p + 4's first frame ends. The waits and the arithmetic are
+in the correlator chapter.
 
 The correlator reads only when its row buffers have room, and keeps only
 the signs of the feedback. An estimator read refuses the correlator's read
@@ -450,7 +492,10 @@ state counts and run times are in the run record ``runs/murphi.md``.
 * ``group_cycle.m`` is the scheduler cycle by cycle, with the same
   decisions, bypass and queues as ``jc_group_sched``. Every cycle chooses a
   bus action (idle, done, start, or done with start), an estimator action
-  (none, ``job_ready``, ``job_done``), the correlator's finish and the timer.
+  (none, ``job_ready``, ``job_done``), the correlator and the timer. The
+  correlator choice finishes a busy correlator or grants an idle one, so
+  with ``GRANT`` set a ready half can wait any number of cycles for its
+  start, as it can behind the other group of its pair.
 
 Both are at two chains, two halves per chain and three event numbers, which
 is the smallest size at which frames meet in one half, two events are held
@@ -468,6 +513,16 @@ that the group can always drain. The models leave out:
 * the row data and the read port, which the ownership invariants cover,
 * the drain check in the cycle model under ``make model``, because it takes
   about eight minutes. ``make model-liveness`` runs it.
+* the wait for the grant in the cycle model under ``make model``, which runs
+  it with ``GRANT`` clear (a ready half starts in the first idle cycle)
+  because the wait takes it from 180 s to about 260 s. ``make model-grant``
+  runs it with the wait. Every scheduler decision treats the *ready* and
+  *correlating* states alike, and the finish may come at any cycle, so to
+  the scheduler a wait for the grant looks like a longer correlation and the
+  quicker run loses no decision.
+* the other group of the pair and the share unit, which the cycle model
+  replaces by the free choice of grant. Their rules are tested by the pair
+  testbench below.
 
 We had to decide the following, and the rules above say so:
 
@@ -505,7 +560,8 @@ The verification of this block needs at least the cases below. The cases
 marked *model* come from the protocol models in ``model/murphi`` and are the
 shortest traces we found for the hazard.
 
-Our own smoke testbench (``sim/group``, ``make test-group-smoke``) runs a
+Our own smoke testbench (``sim/group``, ``make test-group-smoke``) runs one
+group with a share unit of its own (``sim/group/jc_group_solo.sv``) through a
 version of every case except the burst at the estimator's full 14,336 cycles
 and the 1 ms of silence after a link loss, which it shortens to the timeout.
 It compares each job's presence bits with the frames sent, every estimator
@@ -520,6 +576,10 @@ elaborates it through reset and two events of 32 frames, and checks in every
 cycle after reset that no bit of ``job_valid``, ``job`` or ``stat`` is
 unknown. ``group-x-bad`` shows it failing on a scheduler whose ``job_valid``
 has no reset value.
+
+The pair testbench (``make test-group-pair``) runs groups 2 and 6 on one
+shared correlator beside each group with its own, on the same bus, and
+requires the same jobs from both. The correlator chapter describes it.
 
 .. list-table::
    :header-rows: 1

@@ -73,10 +73,10 @@ Block RAMs
      - 12, beside the correction pins
    * - Group 7 window buffers (16)
      - Y46
-     - 0 to 3
+     - 0 to 3, below group 3
    * - Group 6 window buffers (16)
      - Y46
-     - 4 to 7
+     - 4 to 7, below group 2
    * - Pipeline's tap delay lines (12)
      - Y46
      - 8 to 10, above the fit products
@@ -85,7 +85,16 @@ Block RAMs
      - 12
    * - Groups 0 to 5 window buffers (16 each)
      - Y70 and Y82
-     - Group g takes blocks 2g and 2g + 1 of both rows
+     - Blocks 2k and 2k + 1 of both rows, with k = 0 for group 3, 1 for
+       group 1, 2 for group 5, 3 for group 2, 4 for group 0 and 5 for
+       group 4
+
+Groups p and p + 4 share a correlator, whose read requests and addresses go
+to the window buffers of the group that owns the running window and whose
+read grant comes back in the same cycle. Their buffers are therefore placed
+together. Groups 3 and 2 sit straight above groups 7 and 6, and groups 1 and
+5, then 0 and 4, take neighbouring blocks of rows Y70 and Y82. The
+correlator itself is placed freely.
 
 Unit regions
 ------------

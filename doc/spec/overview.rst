@@ -22,7 +22,8 @@ Data path
   estimator clock, where the deframer checks each frame and writes its samples
   into the chain's window buffer.
 - Chains are grouped in fours. Each of the eight groups has its own window
-  buffers, lag correlator with excitation check, and estimator.
+  buffers and estimator. Groups p and p + 4 share a lag correlator with
+  excitation check, which they take one window at a time.
 - The estimator runs one RLS update every 7 cycles at 92.16 MHz, four chains
   interleaved sample by sample, and extracts gain, phase and delay once per
   window and chain.

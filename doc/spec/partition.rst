@@ -2,8 +2,9 @@ Design partition
 ================
 
 The top level ``jc_top`` holds the clock and reset unit, one link receiver, eight
-groups of four chains, the record collector, the correction transmitter, the UDP
-streamer and the control unit. Each unit works in one clock domain, or owns the
+groups of four chains, four lag correlators each shared by two groups, the
+record collector, the correction transmitter, the UDP streamer and the control
+unit. Each unit works in one clock domain, or owns the
 crossings at its own boundary. Shared bus types are in ``jc_pkg``.
 
 Units
@@ -32,8 +33,13 @@ Units
      - 8
      - ``rtl/group``
      - est
-     - Window buffers of four chains, half ownership and event scheduling,
-       lag correlator and excitation check
+     - Window buffers of four chains, half ownership and event scheduling
+   * - ``jc_group_share``
+     - 4
+     - ``rtl/group``
+     - est
+     - Lag correlator and excitation check shared by groups p and p + 4,
+       with its grant
    * - ``jc_rls``
      - 8
      - ``rtl/est``
@@ -95,10 +101,24 @@ Every bus below is in ``est_clk`` unless noted.
      - Address is ``{half, row}``. Data is valid exactly two cycles after
        ``rd_en``. The estimator has priority, so the port never stalls it.
    * - ``jc_rls``
-     - ``jc_group``
-     - ``lag[3:0]`` (signed 8 bits each), ``job_done``
+     - ``jc_group``, ``jc_group_share``
+     - ``job_done`` to the group, ``lag[3:0]`` (signed 8 bits each) to the
+       share unit
      - ``lag`` is the lag in use for each chain, and centres the
        correlator's search.
+   * - ``jc_group``
+     - ``jc_group_share``
+     - ``corr_pending``, ``corr_take``, ``corr_index[2:0]``,
+       ``corr_rd_grant``, with ``rd_ref`` and the feedback signs of ``rd_fb``
+     - The correlator chapter gives the grant rule. Read data comes two
+       cycles after ``corr_rd_grant``.
+   * - ``jc_group_share``
+     - ``jc_group``
+     - ``corr_free``, ``corr_finish``, ``corr_result``,
+       ``corr_rd_request``, ``corr_rd_chain``, ``corr_rd_ref_addr``,
+       ``corr_rd_fb_addr``
+     - ``corr_free`` is a register. Only the owner of the running window
+       sees a read request or a finish.
    * - ``jc_rls``
      - ``jc_ctl``
      - ``cfg_req``, ``cfg_chain[4:0]``, then ``cfg_ack``, ``cfg_row``

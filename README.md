@@ -28,6 +28,7 @@ cores, with place-and-route runs beside it: 121 passed, 0 failed.
 | `make acceptance` | Model acceptance runs: 200 step runs, partial loads, lags, idle, one hour of traffic (about 1.5 hours) |
 | `make sched-model` | Scheduling model table: latency, backlog and lost windows over DDDSU bursts |
 | `make model` | Murphi checks of the window buffer protocol (needs the `rumur` package) |
+| `make model-grant` | The cycle model with the correlator's start waiting for its grant (about 5 minutes) |
 | `make ctl-model` | Murphi checks of the configuration table commit and the history freeze |
 | `make tb-full`, `make tb-coverage` | Full-length top-level run with DDDSU bursts, and line coverage |
 | `make tb-netlist` | Top-level case `tb_large_lag` on the fully mapped netlist (about 35 minutes) |
@@ -54,7 +55,8 @@ Met:
 - One hour of drifting traffic on four chains keeps every state bounded: P
   diagonal 0.00077 to 0.86, block exponent -9 to 1 (`runs/model-acceptance.md`).
 - The whole main path is built at full size: link receiver, eight groups of
-  window buffers and correlators, the shared RLS pipeline for groups 0 to 6
+  window buffers, four lag correlators each shared by groups p and p + 4, the
+  shared RLS pipeline for groups 0 to 6
   (92 multipliers, one slot a cycle), group 7's own fourteen-multiplier core,
   one shared extraction unit, correction transmitter, UDP streamer and control
   unit.

@@ -205,3 +205,9 @@ We also ran, on 7a5d0a3 or its RTL:
   group, on estimator fields that the stand-in estimator package lacks, so
   the group was not checked in the top level. The group's own four-state
   run above stands in for it at this level only.
+
+## Since the correlator is shared
+
+`make group-ooc` now builds groups 3 and 7 with their shared correlator
+(`sim/group/jc_group_pair.sv`). Its first run, seed 1 only, is in
+`runs/corr-share.md`: 136.20 MHz after routing.

@@ -44,3 +44,30 @@ the members. The expected message was corrected; the trace is the one above.
 
 The drain check of the cycle model takes 476 s, which is over the five minutes
 allowed for `make model`, so it runs only under `make model-liveness`.
+
+## Shared correlator
+
+Once groups p and p + 4 shared one correlator, a ready half could wait for
+its start. `group_cycle.m` now has a constant `GRANT`. With it set, the
+correlator choice of each cycle finishes a busy correlator or grants an
+idle one, and a ready half waits until a grant. With it clear the start
+comes in the first idle cycle, as before. `make model` runs the copy with
+`GRANT` clear, which is the earlier model state for state, and `make
+model-grant` runs the file as it is. The planted faults run with `GRANT`
+set and are still found at once.
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| `group_cycle.m`, `GRANT` clear (`make model`) | 186,368 | 15,511,808 | 180 s | no error |
+| `group_cycle.m`, `GRANT` set (`make model-grant`) | 233,664 | 23,869,248 | 259 s | no error |
+
+```
+group_cycle: no error, 186368 states, 15511808 rules fired in 180s (180 s)
+group_cycle_grant: no error, 233664 states, 23869248 rules fired in 259s (259 s)
+```
+
+Both were run with synthesis and packing beside them on the machine. The
+first version of the grant choice fired the choice in idle cycles with an
+empty queue too, where it changes nothing. It took 271 s with 26,332,800
+rules fired, and a guard now leaves those firings out. The drain check
+(`make model-liveness`) was not run with `GRANT` set.
