@@ -512,7 +512,7 @@ that the group can always drain. The models leave out:
 * event numbers that wrap, because three numbers cannot wrap,
 * the row data and the read port, which the ownership invariants cover,
 * the drain check in the cycle model under ``make model``, because it takes
-  about eight minutes. ``make model-liveness`` runs it.
+  about eleven minutes. ``make model-liveness`` runs it.
 * the wait for the grant in the cycle model under ``make model``, which runs
   it with ``GRANT`` clear (a ready half starts in the first idle cycle)
   because the wait takes it from 180 s to about 260 s. ``make model-grant``

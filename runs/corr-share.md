@@ -114,6 +114,20 @@ and 32 DP16KD. The worst path after placement is inside the correlator
 adders in one cycle), not between the units.
 Seeds 2 to 4 were not run.
 
+## Protocol model and tests
+
+The cycle model with the correlator's start waiting for a grant passes its
+safety checks (`make model-grant`, 259 s) and its drain check (`make
+model-liveness`, 642 s), and `make model` passes (`runs/murphi.md`).
+
+These CI tests passed on this change: `lint-group`, `lint-group-bad`,
+`group-smoke`, `group-smoke-bad`, `group-x`, `group-x-bad`, `group-pair`,
+`group-pair-bad`, `lint-top`, `lint-top-standins`, the 19 top-level cases,
+`tb_plant`, `tb_xcheck`, `tb_netlist_elab`, `synth-top`, `pack-top`,
+`floorplan-bad`, `fit-top`, `fit-report-bad`, `synth-report-bad` and
+`regions-bad`. The whole `make test` was not run. `make group-sim-long` compared 5,894 windows over eight
+seeds with no difference.
+
 ## Not checked
 
 - The image was not placed or routed. Whether 77% of the LUT sites routes is
@@ -122,5 +136,3 @@ Seeds 2 to 4 were not run.
   row counters) stays, because the read data must come two cycles after the
   grant. In the image it runs between the two groups' buffers, which the
   floorplan now puts side by side, but no placed figure exists for it.
-- `make model-liveness` ran the drain check with the grant wait
-  (`runs/murphi.md`).

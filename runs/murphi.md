@@ -70,4 +70,8 @@ Both were run with synthesis and packing beside them on the machine. The
 first version of the grant choice fired the choice in idle cycles with an
 empty queue too, where it changes nothing. It took 271 s with 26,332,800
 rules fired, and a guard now leaves those firings out. The drain check
-(`make model-liveness`) was not run with `GRANT` set.
+(`make model-liveness`) runs the file as it is, so with `GRANT` set:
+
+```
+group_cycle_liveness: no error, 233664 states, 23869248 rules fired in 642s (642 s)
+```
