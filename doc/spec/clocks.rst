@@ -361,9 +361,14 @@ Tests
        for the board reset, for loss of the crystal and of the reference, and
        that every synchronized reset rises only at an edge of its own clock.
    * - ``tb-collect``
-     - Order, fairness (a stream waits at most nine cycles), corrections and
-       a reset in mid-traffic of ``jc_collect``, with a grant in the first
-       cycle after the reset
+     - ``jc_collect`` with eight wrapper models that follow the record path
+       rules of the partition chapter: the poll order and grant rules, every
+       record delivered exactly once two cycles after its take, order,
+       the wait bounds of 8 and 32 cycles, the share with every stream
+       busy, the no-window rule and two resets in mid-traffic
+   * - ``tb-collect-bad``
+     - ``tb-collect`` on 14 planted collector faults and 4 wrapper input
+       faults, each reported by its own checks
    * - ``ecp5-ehxplll``
      - Both PLL settings in the model: periods, phase to the input, the
        90 degree copy, lock, a 246 ppm step of the input, loss and relock

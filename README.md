@@ -84,17 +84,6 @@ Met:
 
 ## Known issues
 
-- **The collector's unit testbench does not follow the record path yet.**
-  `tb-collect` fails at 896f4d0 with 4,555 errors (1,546 of them "merged
-  record differs from the one taken"), because it drives every stream's
-  record at all times and expects the output one cycle after the take. The
-  wrappers now put a record on their port only in the cycle after its take,
-  and the collector ORs the eight ports and delivers two cycles after the
-  take (`doc/spec/partition.rst`, Record path). Its longest wait was
-  8 cycles. Until the testbench follows the new rule, the collector half of
-  `tb-top-bad` also passes without showing anything, because the collector
-  without the planted fault fails that testbench as well. The 19 top-level cases and
-  `est-smoke` run the record path of the real wrappers and pass.
 - **The image does not route.** At db6a92d it packs into 71,061 of 83,640
   LUT sites (85.0%), 56,380 flip-flops, 168 DP16KD and 106 MULT18X18D, and
   with every multiplier and block RAM at a fixed site
