@@ -64,6 +64,10 @@ Met:
   full-length DDDSU run gives 1,536 of 1,536 records equal to the model and a
   worst latency of 429.9 us against 500 us at 70e6ca0 (`runs/extract-tb.md`). Relock after a lane slip or a clock gap takes 115 us
   and resume after the worst-phase clock return 834 us (`runs/tb-top.md`).
+- The record collector meets every rule of the record path in its unit
+  testbench: 6,633 records delivered two cycles after their takes, longest
+  wait 8 cycles, 100 or 99 records a stream with every stream busy, and each
+  of its checks fails on a planted fault (`runs/collect-tb.md`).
 - The shared pipeline matches seven estimator cores on every compared word
   (3,999,887 P and 1,999,943 tap and spectrum comparisons, with settings
   written while groups run) and meets 123 MHz out of context at 124.58 MHz in
