@@ -55,7 +55,7 @@ pointer was at it, so the window's first cycle has no grant and its 100th
 grant falls in the cycle after the window (seen in a traced copy of the run).
 
 `make test-tb-collect-bad` builds 14 faulty copies of the collector behind one
-selector (`scripts/collect_mutants.py`) and runs 4 wrapper input faults on the
+selector (`scripts/unit_mutants.py`) and runs 4 wrapper input faults on the
 unchanged copy:
 
 | Fault | Reported by |
