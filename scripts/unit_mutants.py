@@ -43,6 +43,46 @@ UNITS = {
             ("input-all-window", [], "allwindow", ["coverage"]),
         ],
     },
+    "share": {
+        "module": "jc_group_share",
+        "rows": [
+            ("clean", [], "", []),
+            ("cfg-side0", [(".cfg(cfg[owner])", ".cfg(cfg[0])")], "", ["result"]),
+            ("lag-owner", [(".lag(lag[grant[1]])", ".lag(lag[owner])")], "", ["result"]),
+            ("index-owner", [(".take_index(take_index[grant[1]])", ".take_index(take_index[owner])")], "",
+             ["result"]),
+            ("prefer-side0", [("next_grant = last ? 2'b01 : 2'b10;", "next_grant = 2'b01;")], "",
+             ["free-order", "passed"]),
+            ("grant-both", [("next_grant = last ? 2'b01 : 2'b10;", "next_grant = 2'b11;")], "",
+             ["free-onehot", "start-while-running"]),
+            ("grant-unasked", [("else                  next_grant = pending;",
+                                "else                  next_grant = 2'b01;")], "", ["free-pending", "grant-unused"]),
+            ("grant-running", [("if ((!running || done) && grant == '0 && !started)",
+                                "if (grant == '0 && !started)")], "", ["free-busy", "start-while-running"]),
+            ("grant-at-start", [("if ((!running || done) && grant == '0 && !started)",
+                                 "if (!running || done)")], "", ["free-busy"]),
+            ("grant-late", [("assign free    = grant;", "assign free    = grant_late;\n  logic [1:0] grant_late;\n"
+                             "  always_ff @(posedge clk) grant_late <= grant;")], "", ["grant-missing"]),
+            ("read-both", [("assign rd_request = {corr_request && owner, corr_request && !owner};",
+                            "assign rd_request = {corr_request, corr_request};")], "", ["read-owner"]),
+            ("read-ungranted", [("assign corr_grant    = rd_grant[owner];", "assign corr_grant    = |rd_request;")],
+             "", ["result"]),
+            ("data-side0", [("assign corr_ref      = rd_ref[owner];", "assign corr_ref      = rd_ref[0];")], "",
+             ["result"]),
+            ("finish-side0", [("assign finish     = {done && owner, done && !owner};",
+                               "assign finish     = {1'b0, done};")], "", ["finish-owner", "timeout"]),
+            ("finish-twice", [("assign finish     = {done && owner, done && !owner};",
+                               "assign finish     = {done && owner, (done || done_late) && !owner};\n"
+                               "  logic done_late;\n  always_ff @(posedge clk) done_late <= done;")], "",
+             ["finish-owner", "count"]),
+            ("grant-reset", [("      grant   <= '0;", "      grant   <= grant;")], "", ["reset-outputs"]),
+            ("running-reset", [("\n      running <= 1'b0;", "\n      running <= running;")], "",
+             ["grant-missing", "timeout"]),
+            ("corr-no-reset", [(".clk, .rst_n,", ".clk, .rst_n(1'b1),")], "", ["reset-stale"]),
+            ("input-notake", [], "notake", ["grant-unused"]),
+            ("input-strict", [], "strict", ["coverage"]),
+        ],
+    },
 }
 
 
@@ -91,10 +131,11 @@ def write(unit, source, out):
     for kind, name in outputs:
         select.append(f"  {kind} {name}_m [{count}];")
     select.append("")
+    # Only the selected copy is clocked, so a run costs about one copy.
     for number in range(count):
         connections = ", ".join(f".{name}" if direction == "input" else f".{name}({name}_m[{number}])"
-                                for direction, _, name in ports(head))
-        select.append(f"  {module}_m{number} m{number} ({connections});")
+                                for direction, _, name in ports(head) if name != "clk")
+        select.append(f"  {module}_m{number} m{number} (.clk(clk && mutant == {number}), {connections});")
     select.append("")
     for _, name in outputs:
         select.append(f"  assign {name} = {name}_m[mutant];")

@@ -159,7 +159,8 @@ module tb_group_share;
   // A group queues its ready windows, raises pending while the queue is not
   // empty and takes its head in the cycle of its grant unless its own window
   // runs. Lags change at any time, settings only between the group's own
-  // windows. Planted input fault: notake (side 1 never takes its grant).
+  // windows. Planted input faults: notake (side 1 never takes its grant) and
+  // strict (settings that no window passes, so the run misses a case).
   typedef enum {LOW, HIGH, DRAIN} mode_t;
   mode_t mode = LOW;
 
@@ -170,10 +171,17 @@ module tb_group_share;
 
   assign take = free & pending & ~busy & (fault == "notake" ? 2'b01 : 2'b11);
 
+  // Settings that no window passes, the defaults, or a peak threshold close
+  // to the peak of a clean window, so that a window with some rows misread
+  // fails where its own correlator's passes.
   function automatic corr_cfg_t pick_cfg();
     corr_cfg_t c;
     c = {22'd16384, 10'd128, 2'd3, 6'd58, 6'd13};
-    if ($urandom % 2) c.energy_min = '1;
+    case (fault == "strict" ? 0 : $urandom % 3)
+      0: c.energy_min = '1;
+      1: c.peak_min = 10'($urandom_range(440, 470));
+      default: ;
+    endcase
     return c;
   endfunction
 
@@ -394,8 +402,15 @@ module tb_group_share;
     wait (compared[0] + compared[1] >= 16 + 2 * WINDOWS);
     mode = DRAIN;
     $display("cycle %0d: drain", cycle);
-    wait (queue[0].size() == 0 && queue[1].size() == 0 && busy == 0 && pending == 0);
+    for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
+      if (queue[0].size() == 0 && queue[1].size() == 0 && busy == 0 && pending == 0) break;
+      @(posedge clk);
+    end
     repeat (2000) @(posedge clk);
+    for (int s = 0; s < SIDES; s++)
+      if (queue[s].size() != 0 || busy[s])
+        fail("count", $sformatf("side %0d: %0d windows queued and %0d running after the drain", s, queue[s].size(),
+                                busy[s]));
 
     // totals
     for (int s = 0; s < SIDES; s++)
@@ -425,7 +440,7 @@ module tb_group_share;
   end
 
   initial begin
-    #30ms;
+    #8ms;
     $display("FAIL timeout");
     $fatal(1, "tb_group_share timed out");
   end
