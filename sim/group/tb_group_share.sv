@@ -83,7 +83,7 @@ module tb_group_share;
   // estimator read, and the data of any read is on the port two cycles after
   // it, zero otherwise. The estimator reads a quarter of the cycles.
   logic [1:0] estimator_read;
-  logic [1:0] read_stage1, read_stage2;
+  logic [1:0] read_stage1;
   logic [1:0] estimator_stage1;
   logic [1:0] address_chain [SIDES];
   logic [8:0] address_ref [SIDES], address_fb [SIDES];
@@ -125,7 +125,7 @@ module tb_group_share;
   logic         [1:0][3:0]  ref_fb_signs;
 
   for (genvar s = 0; s < SIDES; s++) begin : g_reference
-    logic       stage1, stage2;
+    logic       stage1;
     logic [1:0] chain;
     logic [8:0] ref_address, fb_address;
 
@@ -196,11 +196,14 @@ module tb_group_share;
   logic         prev_idle = 1'b1;
   logic         prev_running = 1'b0;
   int           idle_grants = 0;
+  int           idle_order_decisions = 0; // both asking of an idle correlator
+  int           together = 0;             // both sides start asking in the same cycle
+  logic [1:0]   prev_pending_seen = '0;
+  logic         both_arrive = 1'b0;
+  logic         both_next = 1'b0;         // both sides ask first after a release
   int           passed_by [SIDES];
   int           compared [SIDES];
-  int           excited = 0, not_excited = 0, order_decisions = 0, passes = 0, denied = 0, resets = 0;
-  int           worst_wait = 0;
-  int           wait_start [SIDES];
+  int           excited = 0, not_excited = 0, order_decisions = 0, passes = 0, denied = 0;
   logic         reset_since_take = 1'b0;
 
   function automatic void compare(int s);
@@ -242,6 +245,7 @@ module tb_group_share;
       if (allowed && prev_pending == 2'b11 && last_side >= 0) begin
         expected = last_side == 0 ? 2'b10 : 2'b01;
         order_decisions++;
+        if (!prev_running) idle_order_decisions++;
         if (free != expected)
           fail("free-order", $sformatf("both pending, free %b after a window of side %0d", free, last_side));
       end
@@ -312,6 +316,10 @@ module tb_group_share;
     prev_take    = take;
 
     // group sides
+    if (rst_n && pending == 2'b11 && prev_pending_seen == 2'b00) together++;
+    prev_pending_seen = pending;
+    both_arrive = rst_n && both_next;
+    if (both_arrive) both_next = 1'b0;
     for (int s = 0; s < SIDES; s++) begin
       if (!rst_n) begin
         queue[s].delete();
@@ -334,8 +342,8 @@ module tb_group_share;
         running_slot[s]  = int'(take_index[s]);
       end
 
-      // new windows
-      if (mode != DRAIN && ($urandom % (mode == LOW ? 4000 : 600)) == 0) begin
+      // new windows, at times on both sides in the same cycle
+      if (mode != DRAIN && (both_arrive || ($urandom % (mode == LOW ? 6000 : 600)) == 0)) begin
         int slot;
         slot = $urandom_range(0, 7);
         if (!queued[s][slot] && queue[s].size() < 8) begin
@@ -359,7 +367,8 @@ module tb_group_share;
   task automatic set_reset(logic value);
     @(posedge clk);
     #0.1;
-    rst_n = value;
+    rst_n     = value;
+    both_next = value;
   endtask
 
   initial begin
@@ -380,11 +389,17 @@ module tb_group_share;
     repeat (4) @(posedge clk);
     set_reset(1'b1);
 
-    // light traffic, then a reset while a window reads
+    // light traffic with both sides asking at once of an idle correlator,
+    // then a reset while a window reads
+    repeat (3) begin
+      do @(posedge clk); while (pending != 0 || busy != 0);
+      #0.1;
+      both_next = 1'b1;
+      do @(posedge clk); while (both_next);
+    end
     wait (compared[0] + compared[1] >= 16);
     do @(negedge clk); while (rd_request == 0);
     $display("cycle %0d: reset while side %0d's window reads", cycle, owner);
-    resets++;
     set_reset(1'b0);
     repeat (5) @(posedge clk);
     set_reset(1'b1);
@@ -394,7 +409,6 @@ module tb_group_share;
     wait (compared[0] + compared[1] >= 16 + WINDOWS);
     do @(negedge clk); while (free == 0);
     $display("cycle %0d: reset in the grant cycle of side %0d", cycle, free[1]);
-    resets++;
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
     set_reset(1'b1);
@@ -419,16 +433,18 @@ module tb_group_share;
                                 dut_results[s].size(), ref_results[s].size()));
 
     // the run must have exercised what it checks
-    if (excited == 0 || not_excited == 0 || order_decisions == 0 || passes == 0 || denied == 0 || idle_grants == 0 ||
-        compared[0] < WINDOWS / 2 || compared[1] < WINDOWS / 2)
-      fail("coverage", $sformatf("excited %0d, not %0d, both pending %0d, passes %0d, denied reads %0d, idle grants %0d, windows %0d and %0d",
-                                 excited, not_excited, order_decisions, passes, denied, idle_grants, compared[0],
-                                 compared[1]));
+    if (excited == 0 || not_excited == 0 || idle_order_decisions == 0 || together == 0 || passes == 0 || denied == 0 ||
+        idle_grants == 0 || compared[0] < WINDOWS / 2 || compared[1] < WINDOWS / 2)
+      fail("coverage", {$sformatf("excited %0d, not %0d, both asking of an idle correlator %0d, together %0d, passes %0d, ",
+                                  excited, not_excited, idle_order_decisions, together, passes),
+                        $sformatf("denied reads %0d, idle grants %0d, windows %0d and %0d", denied, idle_grants,
+                                  compared[0], compared[1])});
 
     $display("windows compared: %0d on side 0, %0d on side 1, %0d excited, %0d not", compared[0], compared[1], excited,
              not_excited);
-    $display("%0d grants with both pending, %0d from idle, %0d windows passing a waiting side, %0d reads denied",
-             order_decisions, idle_grants, passes, denied);
+    $display("%0d grants with both pending, %0d of them from idle, %0d grants from idle, %0d times both asking from the same cycle",
+             order_decisions, idle_order_decisions, idle_grants, together);
+    $display("%0d windows passing a waiting side, %0d reads denied", passes, denied);
 
     if (errors.num() == 0) begin
       $display("PASS tb_group_share");
