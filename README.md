@@ -70,6 +70,10 @@ Met:
   testbench: 6,633 records delivered two cycles after their takes, longest
   wait 8 cycles, 100 or 99 records a stream with every stream busy, and each
   of its checks fails on a planted fault (`runs/collect-tb.md`).
+- The correlator share unit meets every rule of its section in the unit
+  testbench: 150 windows on two sides equal to a correlator of its own per
+  group, with estimator reads, both sides asking at once and two resets, and
+  each of its checks fails on a planted fault (`runs/share-tb.md`).
 - The shared pipeline matches seven estimator cores on every compared word
   (3,999,887 P and 1,999,943 tap and spectrum comparisons, with settings
   written while groups run) and meets 123 MHz out of context at 124.58 MHz in
