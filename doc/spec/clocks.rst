@@ -367,7 +367,7 @@ Tests
        the wait bounds of 8 and 32 cycles, the share with every stream
        busy, the no-window rule and two resets in mid-traffic
    * - ``tb-collect-bad``
-     - ``tb-collect`` on 14 planted collector faults and 4 wrapper input
+     - ``tb-collect`` on 14 planted collector faults and 3 wrapper input
        faults, each reported by its own checks
    * - ``ecp5-ehxplll``
      - Both PLL settings in the model: periods, phase to the input, the

@@ -55,7 +55,8 @@ pointer was at it, so the window's first cycle has no grant and its 100th
 grant falls in the cycle after the window (seen in a traced copy of the run).
 
 `make test-tb-collect-bad` builds 14 faulty copies of the collector behind one
-selector (`scripts/unit_mutants.py`) and runs 4 wrapper input faults on the
+selector (`scripts/unit_mutants.py`), runs one of them also with wrappers that
+keep their ports through reset, and runs 3 wrapper input faults on the
 unchanged copy:
 
 | Fault | Reported by |
@@ -91,5 +92,5 @@ instead of passing without showing anything.
 - The models are wrappers as the specification describes them, not `jc_rls`.
   The real wrappers' record path is run by `est-smoke` and the top-level
   cases.
-- Build and run take about 22 s for `tb-collect` and 30 s for
+- Build and run take about 22 s for `tb-collect` and 19 to 25 s for
   `tb-collect-bad` on two cores.
