@@ -66,6 +66,14 @@ Met:
   full-length DDDSU run gives 1,536 of 1,536 records equal to the model and a
   worst latency of 429.9 us against 500 us at 70e6ca0 (`runs/extract-tb.md`). Relock after a lane slip or a clock gap takes 115 us
   and resume after the worst-phase clock return 834 us (`runs/tb-top.md`).
+- The record collector meets every rule of the record path in its unit
+  testbench: 6,633 records delivered two cycles after their takes, longest
+  wait 8 cycles, 100 or 99 records a stream with every stream busy, and each
+  of its checks fails on a planted fault (`runs/collect-tb.md`).
+- The correlator share unit meets every rule of its section in the unit
+  testbench: 150 windows on two sides equal to a correlator of its own per
+  group, with estimator reads, both sides asking at once and two resets, and
+  each of its checks fails on a planted fault (`runs/share-tb.md`).
 - The shared pipeline matches seven estimator cores on every compared word
   (3,999,887 P and 1,999,943 tap and spectrum comparisons, with settings
   written while groups run) and meets 123 MHz out of context at 124.58 MHz in
@@ -86,17 +94,6 @@ Met:
 
 ## Known issues
 
-- **The collector's unit testbench does not follow the record path yet.**
-  `tb-collect` fails at 896f4d0 with 4,555 errors (1,546 of them "merged
-  record differs from the one taken"), because it drives every stream's
-  record at all times and expects the output one cycle after the take. The
-  wrappers now put a record on their port only in the cycle after its take,
-  and the collector ORs the eight ports and delivers two cycles after the
-  take (`doc/spec/partition.rst`, Record path). Its longest wait was
-  8 cycles. Until the testbench follows the new rule, the collector half of
-  `tb-top-bad` also passes without showing anything, because the collector
-  without the planted fault fails that testbench as well. The 19 top-level cases and
-  `est-smoke` run the record path of the real wrappers and pass.
 - **The image does not route.** At db6a92d it packs into 71,061 of 83,640
   LUT sites (85.0%), 56,380 flip-flops, 168 DP16KD and 106 MULT18X18D, and
   with every multiplier and block RAM at a fixed site
