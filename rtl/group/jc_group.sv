@@ -41,9 +41,11 @@ module jc_group
 );
 
   // INPUT REGISTER
+  // Kept per group: synthesis otherwise merges the eight groups' copies into
+  // one, and every bit then fans out across the die to 32 block RAMs.
   dfr_bus_t bus;
 
-  always_ff @(posedge est_clk or negedge est_rst_n) begin
+  (* keep *) always_ff @(posedge est_clk or negedge est_rst_n) begin
     if (!est_rst_n) begin
       bus <= '0;
     end else begin
