@@ -4,14 +4,14 @@ set -euo pipefail
 synth=$1; out=$2; seed=$3
 mkdir -p "$out"
 lpf=constraints/jc_top.lpf
-# The heap placer gives up after 10,000 tries per cell on this netlist unless
-# its limit is lifted, and the static placer's legalisation does not finish.
 # flow/floorplan.py fixes the site of every multiplier and block RAM before
-# packing, and flow/regions.py keeps the link receiver at its pins. router2
-# with its alternate weights kept lowering the overuse where the default
-# weights stalled near 40,000 wires, and router1 had not finished the image
-# after an hour (runs/impl-route.md).
-opts="--85k --package CABGA756 --speed 8 --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --router2-alt-weights --threads 4 --seed $seed"
+# packing, and flow/regions.py keeps the link receiver, the correction
+# transmitter and the UDP streamer at their pins. With the sites fixed the
+# static placer legalises the image in about 15 minutes, and its placements
+# left fewer overused wires after each routing iteration than the heap
+# placer's on the same netlists. router2 with its alternate weights kept
+# lowering the overuse where the default weights stalled (runs/impl-route.md).
+opts="--85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --threads 4 --seed $seed"
 
 # The router runs without timing weights. With the estimator clock far from
 # its target nearly every estimator arc is critical, and router2 then all but
@@ -44,9 +44,11 @@ fi
 python3 - "$out/placed.json" "$out/route_in.json" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
-settings = design["modules"]["jc_top"]["settings"]
-settings["router"] = "router2"
-settings["timing_driven"] = "0" * 32
+modules = [m for m in design["modules"].values() if "settings" in m]
+if len(modules) != 1:
+    sys.exit("pnr: expected one module with settings in the placed netlist, found %d" % len(modules))
+modules[0]["settings"]["router"] = "router2"
+modules[0]["settings"]["timing_driven"] = "0" * 32
 json.dump(design, open(sys.argv[2], "w"))
 EOF
 

@@ -4,7 +4,7 @@ Floorplan
 Every multiplier and block RAM of the image has a fixed site, set by
 ``flow/floorplan.py`` before packing, and the units that work at their pins
 have placement regions, set by ``flow/regions.py`` before placement. The
-logic between them is placed freely by the heap placer.
+logic between them is placed freely by the static placer.
 
 The LFE5U-85F has three multiplier rows (Y10, Y34 and Y58) and four block RAM
 rows (Y22, Y46, Y70 and Y82). Each row has 13 blocks of four sites, spread
