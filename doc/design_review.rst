@@ -249,13 +249,17 @@ showed.
        7's own core (72%) still has 9,371 overused wires after 42
        iterations.
      - high
-     - None yet. The floorplan and the unit regions shorten the wiring, and
-       router2 runs with its alternate weights. The area has to come down,
-       with group 7's own core (about 11,600 LUT sites), the pipeline's
-       fifteen shifters (about 7,700) and the LUT RAMs (about 4,100) the
-       largest items.
+     - Partly. The floorplan and the unit regions shorten the wiring. Groups
+       p and p + 4 share one correlator and the collector ORs registered
+       record ports, which brings the image to 76.7%, and each group keeps
+       its own input register of the deframer bus. router2 runs with its
+       alternate weights and without timing weights on a static placement.
+       It still stalls near 20,000 overused wires, so the pipeline and
+       group 7's own core, the largest parts of the overuse, have to come
+       down further.
      - ``make pnr``
-     - open (``runs/impl-route.md``)
+     - open: 19,856 overused wires at iteration 30 on d4c62df, 23,060 at
+       iteration 17 on 23462b1 (``runs/impl-route.md``)
    * - I2
      - Handshakes across unit boundaries were combinational: the collector's
        search into every wrapper's ready, the extraction unit's select of

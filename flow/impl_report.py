@@ -41,8 +41,18 @@ for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
         print(f"{kind:14} {u['used']:7d} {u['available']:10d}")
 
 # CLOCKS
+# A report written without routing has no frequencies, so they are read from
+# the placement log's last summary.
+fmax = report["fmax"]
+if not fmax and (run_dir / "place.log").exists():
+    for line in (run_dir / "place.log").read_text(errors="replace").splitlines():
+        m = re.search(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)", line)
+        if m:
+            fmax[m.group(1)] = {"achieved": float(m.group(2)), "constraint": float(m.group(3))}
+if not fmax:
+    failures.append("no clock frequencies in the report or the placement log")
 print(f"{'clock':40} {'constraint MHz':>14} {'achieved MHz':>12}  result")
-for clock, f in sorted(report["fmax"].items()):
+for clock, f in sorted(fmax.items()):
     ok = f["achieved"] >= f["constraint"]
     print(f"{clock:40} {f['constraint']:14.2f} {f['achieved']:12.2f}  {'met' if ok else 'FAILED'}")
     if not ok:
@@ -71,6 +81,7 @@ else:
 COLOURS = [
     (r"^rls_pipe", (200, 0, 200)),
     (r"^extraction", (120, 60, 0)),
+    (r"^g_share", (0, 90, 90)),
     (r"^link", (220, 60, 60)),
     (r"group\[?_?0\]?|groups\[0\]", (31, 119, 180)),
     (r"group\[?_?1\]?|groups\[1\]", (255, 127, 14)),

@@ -7,7 +7,7 @@ lpf=constraints/jc_top.lpf
 # flow/floorplan.py fixes the site of every multiplier and block RAM before
 # packing, and flow/regions.py keeps the link receiver, the correction
 # transmitter and the UDP streamer at their pins. With the sites fixed the
-# static placer legalises the image in about 15 minutes, and its placements
+# static placer legalises the image in 12 to 22 minutes, and its placements
 # left fewer overused wires after each routing iteration than the heap
 # placer's on the same netlists. router2 with its alternate weights kept
 # lowering the overuse where the default weights stalled (runs/impl-route.md).

@@ -84,42 +84,45 @@ Met:
 - Every other unit except group 7's core meets its out-of-context target
   (`runs/link-ooc.md`, `runs/group-ooc.md`, `runs/out-ooc.md`,
   `runs/ctl-ooc.md`, `runs/rls-wrapper.md`).
-- The image fits the device and places: 71,061 of 83,640 LUT sites (85.0%),
-  56,380 flip-flops (67%), 168 DP16KD and 106 MULT18X18D at db6a92d, against
-  130% with eight estimator cores. With the floorplan of every multiplier and
-  block RAM and the unit regions, the heap placer places it in about 40
-  minutes, and the link, Ethernet and control clocks pass after placement
-  (`runs/impl-route.md`, `doc/spec/floorplan.rst`).
+- The image fits the device and places: 64,167 of 83,640 LUT sites (76.7%),
+  52,606 flip-flops (63%), 168 DP16KD and 106 MULT18X18D at 23462b1, with
+  four correlators each shared by two groups (85.0% with eight at db6a92d).
+  With the floorplan of every multiplier and block RAM and the unit regions
+  the static placer places it in 12 to 22 minutes, and the link, Ethernet
+  and control clocks pass after placement (`runs/impl-route.md`,
+  `doc/spec/floorplan.rst`).
 - The pin plan is checked against the device database (`runs/synth-units.md`).
 
 ## Known issues
 
-- **The image does not route.** At db6a92d it packs into 71,061 of 83,640
-  LUT sites (85.0%), 56,380 flip-flops, 168 DP16KD and 106 MULT18X18D, and
-  with every multiplier and block RAM at a fixed site
-  (`doc/spec/floorplan.rst`) it places in about 40 minutes. Neither of
-  nextpnr's routers converges. router2 stalls near 40,000 overused wires and
-  then rises again. With its alternate weights (now in `flow/pnr.sh`) it
-  falls every iteration but slowly: 45,468 and 45,271 overused wires after 10
-  and 13 iterations at db6a92d, and 31,208 after 35 iterations on an earlier
-  netlist, when the runs were stopped. router1 had 171,657 of 328,354 arcs
-  left after 84 minutes. The congestion is spread over the whole die. A
-  diagnostic build without group 7's own core (72% of the LUT sites, not a
-  valid image) still had 7,887 overused wires after 70 iterations. So the
-  image needs far fewer LUT sites, or a placement that spreads them for
-  routing, before it can route (`runs/impl-route.md`). No routed timing,
-  hold figure, routed crossing check or bitstream of the image exists.
+- **The image does not route.** At 23462b1 it packs into 64,167 of 83,640
+  LUT sites (76.7%), 52,606 flip-flops, 168 DP16KD and 106 MULT18X18D. router2
+  (alternate weights, no timing weights, as `flow/pnr.sh` runs it) lowers
+  the overuse by only a few hundred wires an iteration once it is near
+  20,000: on d4c62df's netlist the static placement had 19,856 overused wires
+  at iteration 30 and the heap placement 24,477 at iteration 24; on 23462b1
+  the static placement had 23,060 at iteration 17. router1 on the heap
+  placement of d4c62df still had 105,540 of 307,190 arcs left after 46
+  minutes. At 85% (db6a92d) the same router stood near 40,000. The overuse
+  is spread over the design in proportion to each unit's LUT sites, with the
+  shared pipeline and group 7's own core the largest parts, so the image
+  needs still fewer LUT sites in those two, or more routing iterations than
+  have been run (`runs/impl-route.md`). No routed timing, hold figure,
+  routed crossing check or bitstream of the image exists.
 - **The estimator and correction clocks miss timing after placement.**
-  nextpnr's estimate with the current regions (db6a92d's netlist, seeds 1
-  and 2): `est_clk` 61.4 and 63.5 MHz against 92.16, `cor_clk` 108.3 and
-  102.8 against 122.88. The link (194.6 and 179.4 against 150), Ethernet
-  (128.0 and 131.2 against 125) and control clocks (70.2 and 81.5 against
-  61.44) pass (`runs/impl-route.md`). The
-  estimator paths left over the period are in group 7's own core (two carry
-  chains in one cycle, and from its group to its wrapper), inside the
-  extraction unit and inside the pipeline. The correction clock's were in
-  the control unit's correction-clock logic, which the regions now keep near
-  the correction pins.
+  nextpnr's estimate at 23462b1 (seed 1): `est_clk` 45.72 MHz with the
+  static placer and 63.75 with the heap placer, against 92.16; `cor_clk`
+  104.12 and 96.64 against 122.88. The link clock passes with the static
+  placer (189.75 against 150) and fails with the heap placer (135.54); the
+  Ethernet (140.39 and 125.14 against 125) and control clocks (65.56 and
+  85.02 against 61.44) pass (`runs/impl-route.md`). The estimator paths
+  left over the period in the path model (`flow/place_paths.py`, d4c62df,
+  heap seed 1) are in group 7's own core (two carry chains in one cycle, and
+  from its group to its wrapper, 15.9 and 15.6 ns), inside the extraction
+  unit (13.7 ns), inside the pipeline (12.7 ns) and from the estimator reset
+  to the wrappers (11.5 ns). The correction clock's were in the control
+  unit's correction-clock logic, which a region keeps near the correction
+  pins.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
   against 123 MHz (`runs/rls-lean.md`). That is above the 92.16 MHz clock but

@@ -4,12 +4,14 @@ The image placed at 5d183e3 (`runs/impl-shared.md`) did not route. Both of
 nextpnr's routers were stopped far from converging, so we looked for
 the cause in the placement, fixed the sites of the multipliers and block RAMs,
 cut the longest paths between units in the RTL and changed the router's
-settings. The image now places with three of its five clocks met after
-placement, but it still does not route: at 85% of the LUT sites router2 stalls
-above 30,000 overused wires whatever we tried, and even a diagnostic build at
-72% did not converge. The image needs far fewer LUT sites, or a placement that
-spreads them for routing, and until then no routed timing, hold figure,
-crossing check or bitstream exists.
+settings. At 85% of the LUT sites router2 stalled above 30,000 overused wires
+whatever we tried. router2's congestion by net then showed the overuse spread
+over the whole design in proportion to each unit's size, so the area came
+down: the eight correlators became four shared ones and the record
+multiplexer an OR of registered ports, which took the image to 76.7%. The
+overuse after each routing iteration fell by about a quarter, and the static
+placer lowered it further, but no run has converged yet, and until one does no
+routed timing, hold figure, crossing check or bitstream exists.
 
 ## Routing the first placement
 
@@ -241,14 +243,136 @@ control-clock side of the configuration crossing along, and `ctl_clk` fell to
 The correction clock gains 15 and 13 MHz and still fails. These runs
 were placed only (`--no-route`), not routed.
 
-![Placement of db6a92d, seed 1](impl-placement.png)
+## Where the overuse is
+
+With `--router2-heatmap` router2 writes its overuse by net, by wire type and
+by tile after every iteration. On seed 1's placement of db6a92d, routed with
+the alternate weights and without timing weights:
+
+- After iteration 2 the 129,164 overused wire uses belong to 52,293 nets.
+  The 100 worst nets hold 8,784 (6.8%) and the 1,000 worst 27,446 (21%).
+  The largest single nets are the estimator reset (297), a configuration
+  table address (241) and the collector's record select (198 and less).
+- By unit the overuse follows the LUT count: pipeline 32,062 (25%), group
+  7's wrapper and core 18,675 (14%), group 0 7,941, control unit 6,788, link
+  5,392, every other group 2,600 to 3,800 and every wrapper 1,900 to 2,500.
+- By tile it covers X5 to X100 and Y6 to Y84 without a hot spot. The right
+  edge from X105 is lighter.
+- By wire type after iteration 10, with each general wire type used at 54% to
+  70%: V02 9,589 overused, H06 6,717, H02 4,374, H01 3,572, H00 2,507, and
+  10,795 tile-local wires.
+
+The same placements, routed in other ways (stopped in every case):
+
+| Run on db6a92d's netlist | Iterations | Overused wires |
+|---|---|---|
+| seed 2, router2 alternate weights, timing driven | 1, 10, 25 | 75,760, 46,667, 43,162 |
+| seed 1, router2 default weights, no timing weights | 1, 5, 6 | 120,654, 48,489, 49,948 (rising) |
+| seed 1, router2 alternate weights, no timing weights | 1, 10, 18 | 71,229, 41,877, 39,053 |
+| seed 1, router1 | after 98 minutes | 115,332 of 328,354 arcs left |
+
+router2 scales an arc's congestion cost by one minus the square of its
+criticality, with a floor of 0.05. With `est_clk` at two thirds of its
+target nearly every estimator arc is critical and its congestion is all but
+ignored, so `flow/pnr.sh` now routes without timing weights. The placement
+stays timing driven, and the timing report after routing is unchanged by
+this.
+
+The static placer on 7e82d85's netlist (seed 1) took 29 minutes, with a wire
+length of 722,730 and, after placement, `est_clk` 43.27 MHz, `cor_clk`
+99.01, `link_clk` 168.86, `eth_clk` 135.56 and `ctl_clk` 77.03. Its first
+routing iterations were no better than the heap placements' on that netlist
+(42,052 overused wires at iteration 13, against 44,998 and about 40,500 for
+the two heap placements of db6a92d).
+
+## Shared correlators and the record path
+
+Groups p and p + 4 share one correlator (`runs/corr-share.md`), and the
+wrappers hand their records over as registers that are zero outside a take,
+which the collector ORs (`runs/record-path.md`). Synthesized with
+`flow/synth.sh` at d4c62df:
+
+| Figure | db6a92d | d4c62df |
+|---|---|---|
+| LUT4 | 49,010 | 44,616 |
+| CCU2C | 7,200 | 6,300 |
+| TRELLIS_DPR16X4 | 686 | 638 |
+| TRELLIS_FF | 56,380 | 51,675 |
+| TRELLIS_COMB after packing | 71,061 (85.0%) | 63,963 (76.5%) |
+
+| Clock (MHz) after placement | Constraint | Heap seed 1 | Heap seed 2 | Static seed 1 |
+|---|---|---|---|---|
+| `est_clk` | 92.16 | 61.59 | 70.22 | 49.32 |
+| `cor_clk` | 122.88 | 111.31 | 101.50 | 99.01 |
+| `link_clk` | 150.0 | 134.03 | 167.42 | 172.80 |
+| `eth_clk` | 125.0 | 119.57 | 124.35 | 122.16 |
+| `ctl_clk` | 61.44 | 72.12 | 63.10 | 73.31 |
+
+The heap placer took 21 minutes and the static placer 22. A run of the
+heap placer with `--placer-heap-beta 0.8` gave the same placement as the
+default on this netlist, cell for cell in its final wire length and
+frequencies, so the density limit was not tried further.
+
+router2 with the alternate weights and without timing weights:
+
+| Iteration | Heap seed 1 | Static seed 1 |
+|---|---|---|
+| 1 | 62,488 | 61,081 |
+| 5 | 35,303 | 30,904 |
+| 10 | 28,870 | 24,692 |
+| 15 | 26,268 | 21,894 |
+| 20 | 25,156 | 20,680 |
+| 24 | 24,477 | 20,451 |
+| 29 | | 19,536 |
+
+At iteration 10 the heap placement of d4c62df has 28,870 overused wires
+against 41,877 for db6a92d's (seed 1, same router settings), and the static
+placement 24,692. The decrease has slowed to a few hundred wires an
+iteration. At iteration 6 of heap seed 1 the pipeline held 17,156 of the
+68,520 overused wire uses (25%) and group 7's wrapper and core 12,450 (18%),
+with the densest tiles around X5 to X60, Y42 to Y54.
+
+## One input register per group
+
+The net list by congestion showed `g_group[0].group.bus` among the worst
+nets. Synthesis had merged the eight groups' input registers of the
+deframer bus, which the plan re-registers near each group, into one set of
+124 flip-flops, and each bit then fanned out to 32 block RAMs across the die.
+The register is now kept per group (23462b1, 931 flip-flops more). Placed at
+23462b1, seed 1:
+
+| Clock (MHz) after placement | Constraint | Heap | Heap, group 7's multipliers over three rows | Static |
+|---|---|---|---|---|
+| `est_clk` | 92.16 | 63.75 | 59.96 | 45.72 |
+| `cor_clk` | 122.88 | 96.64 | 88.67 | 104.12 |
+| `link_clk` | 150.0 | 135.54 | 168.01 | 189.75 |
+| `eth_clk` | 125.0 | 125.14 | 118.68 | 140.39 |
+| `ctl_clk` | 61.44 | 85.02 | 81.12 | 65.56 |
+
+The variant with group 7's fourteen multipliers spread over blocks 0 to 3
+of all three rows (not committed) routed no better than the committed
+floorplan (29,646 overused wires at iteration 8).
+
+| Iteration | Heap | Static |
+|---|---|---|
+| 1 | 63,493 | 62,929 |
+| 5 | 33,946 | 32,848 |
+| 10 | 28,268 | 26,017 |
+| 15 | 25,883 | 23,618 |
+
+On both netlists the static placement left fewer overused wires after every
+iteration, so `flow/pnr.sh` now places with the static placer. Its estimator
+clock after placement is 18 MHz lower than the heap placer's.
+
+![Placement of 23462b1, static placer, seed 1](impl-placement.png)
 
 The picture is drawn by `flow/impl_report.py` from the placed netlist: one
 square per tile, coloured by the unit with most cells in it. Magenta is the
-shared pipeline on the right two thirds, cyan group 7 (its core on the left),
-red the link receiver at its pins, brown the extraction unit, dark grey the
-control unit, black the output units along the top right, and the other
-colours groups 0 to 6 in the lower half.
+shared pipeline in the upper two thirds on the right, cyan group 7 with its
+core on the left, red the link receiver at its pins, brown the extraction
+unit, dark grey the control unit, black the output units along the top
+right, dark teal the four shared correlators along the bottom and the other
+colours groups 0 to 6.
 
 ## Not run
 
