@@ -258,8 +258,9 @@ showed.
        group 7's own core, the largest parts of the overuse, have to come
        down further.
      - ``make pnr``
-     - open: 19,856 overused wires at iteration 30 on d4c62df, 23,060 at
-       iteration 17 on 23462b1 (``runs/impl-route.md``)
+     - open: router2 between 18,800 and 19,800 overused wires from
+       iteration 30 to 54 on d4c62df, router1 23,895 of 309,189 arcs left
+       after 106 minutes on 23462b1 (``runs/impl-route.md``)
    * - I2
      - Handshakes across unit boundaries were combinational: the collector's
        search into every wrapper's ready, the extraction unit's select of

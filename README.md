@@ -96,19 +96,19 @@ Met:
 ## Known issues
 
 - **The image does not route.** At 23462b1 it packs into 64,167 of 83,640
-  LUT sites (76.7%), 52,606 flip-flops, 168 DP16KD and 106 MULT18X18D. router2
-  (alternate weights, no timing weights, as `flow/pnr.sh` runs it) lowers
-  the overuse by only a few hundred wires an iteration once it is near
-  20,000: on d4c62df's netlist the static placement had 19,856 overused wires
-  at iteration 30 and the heap placement 24,477 at iteration 24; on 23462b1
-  the static placement had 23,060 at iteration 17. router1 on the heap
-  placement of d4c62df still had 105,540 of 307,190 arcs left after 46
-  minutes. At 85% (db6a92d) the same router stood near 40,000. The overuse
-  is spread over the design in proportion to each unit's LUT sites, with the
-  shared pipeline and group 7's own core the largest parts, so the image
-  needs still fewer LUT sites in those two, or more routing iterations than
-  have been run (`runs/impl-route.md`). No routed timing, hold figure,
-  routed crossing check or bitstream of the image exists.
+  LUT sites (76.7%), 52,606 flip-flops, 168 DP16KD and 106 MULT18X18D. Both
+  of nextpnr's routers stall before the end. router2 (alternate weights, no
+  timing weights, as `flow/pnr.sh` runs it) on the static placement of
+  d4c62df stayed between 18,800 and 19,800 overused wires from iteration 30
+  to 54; three other router2 settings did no better. router1 without timing
+  weights left 23,895 of 309,189 arcs on the static placement of 23462b1
+  after 106 minutes, gaining only 2,800 in its last ten, and 31,058 of
+  307,190 on a heap placement of d4c62df after 178 minutes. At 85%
+  (db6a92d) router2 had stood near 40,000. The overuse is spread over the
+  design in proportion to each unit's LUT sites, with the shared pipeline
+  and group 7's own core the largest parts, so those two have to shrink
+  further (`runs/impl-route.md`). No routed timing, hold figure, routed
+  crossing check or bitstream of the image exists.
 - **The estimator and correction clocks miss timing after placement.**
   nextpnr's estimate at 23462b1 (seed 1): `est_clk` 45.72 MHz with the
   static placer and 63.75 with the heap placer, against 92.16; `cor_clk`

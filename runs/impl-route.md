@@ -364,6 +364,44 @@ On both netlists the static placement left fewer overused wires after every
 iteration, so `flow/pnr.sh` now places with the static placer. Its estimator
 clock after placement is 18 MHz lower than the heap placer's.
 
+## Router settings on the static placements
+
+router2 with the alternate weights keeps the present-congestion weight
+fixed at 5 and weighs the history cost by 0.5, where its default weights
+start the present weight at 0.5 and raise it by 2 every iteration. On the static placement of d4c62df it fell to 19,126 overused
+wires at iteration 34 and then stayed between 18,800 and 19,800 up to
+iteration 54 (18,803), when it was stopped. Three changes of its
+settings, each set in the placed netlist's settings, were tried on the same
+placement:
+
+| router2 setting | Iterations | Overused wires | Against the alternate weights |
+|---|---|---|---|
+| present-congestion weight growing by 1.0 an iteration, history 1.0 | 2, 7, 9 | 42,155, 24,403, 25,307 | better early, stalled at iteration 8 and rose at 9 |
+| history weight 1.5 | 2, 7 | 47,045, 30,725 | worse (27,578 at iteration 7), stopped |
+| bounding-box margin 6, history 1.0 | 2, 9 | 45,769, 26,258 | no better (25,472 at iteration 9), stopped |
+
+router1, also without timing weights, kept lowering the number of arcs
+left on every placement, more slowly as it went:
+
+| Netlist | Placement | Arcs | 30 min | 60 min | 90 min | 120 min | At the stop |
+|---|---|---|---|---|---|---|---|
+| d4c62df | heap seed 2 | 307,190 | 131,119 | 92,707 | 72,302 | 54,942 | 31,058 at 178 min |
+| d4c62df | heap seed 1 | 307,285 | 136,429 | 93,738 | 72,391 |  | 69,798 at 96 min |
+| d4c62df | static seed 1 | 306,683 | 130,499 | 105,244 | 78,791 |  | 74,814 at 106 min |
+| 23462b1 | heap seed 1 | 309,697 | 112,101 | 72,202 | 49,192 |  | 44,975 at 96 min |
+| 23462b1 | static seed 1 | 309,189 | 89,538 | 47,798 | 30,205 |  | 23,895 at 106 min |
+| 23462b1 | static seed 2 | 309,173 | 77,708 | 60,570 |  |  | 61,633 at 76 min |
+| 23462b1 | static seed 3 | 309,285 | 72,653 | 40,718 |  |  | 31,780 at 78 min |
+
+The figures are the arcs still to route at each time. On the static seed 1
+placement of 23462b1 router1 gained only 2,800 arcs in its last ten minutes,
+and in its last two it lost 150 again.
+
+None had finished when the runs were stopped. With both routers stalled on
+the best placements, the image needs fewer LUT sites still, first in the
+shared pipeline and group 7's own core, which hold the largest shares of
+the overuse.
+
 ![Placement of 23462b1, static placer, seed 1](impl-placement.png)
 
 The picture is drawn by `flow/impl_report.py` from the placed netlist: one
