@@ -181,6 +181,16 @@ Met:
   specification.
 - **EBR count.** The image uses 168 DP16KD against the plan's 155 (the device
   has 208).
+- **The correlator share unit has no written reset rule.** The correlator
+  chapter does not say which group goes first after an estimator-domain
+  reset or what happens to a window cut by one; the unit testbench accepts
+  either side first (`runs/share-tb.md`). Its read grant still comes
+  combinationally from the owning group's `rd_en`, for which no placed
+  path figure exists.
+- **The scheduling model counts one cycle too few for a record.** It takes
+  4 `est_clk` cycles for the record collection, where the record path now
+  takes 5; the budgets chapter says so, and the model's figures were not
+  rerun (`runs/record-path.md`).
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Reset of the UDP streamer's settings handshake:** its two ends and the
   drop counters reset each side alone, so an Ethernet-only reset can briefly
