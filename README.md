@@ -18,7 +18,7 @@ test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty
 now. At da72b00 a clean clone with an empty HOME took 16.0 minutes on 15
-cores, with place-and-route runs beside it: 126 passed, 0 failed.
+cores: 126 passed, 0 failed.
 
 ## Other targets
 
