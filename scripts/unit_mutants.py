@@ -81,6 +81,7 @@ UNITS = {
             ("corr-no-reset", [(".clk, .rst_n,", ".clk, .rst_n(1'b1),")], "", ["reset-stale"]),
             ("input-notake", [], "notake", ["grant-unused"]),
             ("input-strict", [], "strict", ["coverage"]),
+            ("last-reset", [("      last    <= 1'b1;", "      last    <= 1'b0;")], "", ["reset-first"]),
         ],
     },
 }
