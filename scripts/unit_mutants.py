@@ -82,6 +82,12 @@ UNITS = {
             ("input-notake", [], "notake", ["grant-unused"]),
             ("input-strict", [], "strict", ["coverage"]),
             ("last-reset", [("      last    <= 1'b1;", "      last    <= 1'b0;")], "", ["reset-first"]),
+            ("corr-run-on", [(".clk, .rst_n,", ".clk, .rst_n(1'b1),"),
+                             ("assign rd_request = {corr_request && owner, corr_request && !owner};",
+                              "assign rd_request = {corr_request && owner, corr_request && !owner} & {2{running}};"),
+                             ("assign finish     = {done && owner, done && !owner};",
+                              "assign finish     = {done && owner, done && !owner} & {2{running}};")], "",
+             ["reset-cut"]),
         ],
     },
 }
