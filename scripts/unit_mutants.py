@@ -88,6 +88,7 @@ UNITS = {
                              ("assign finish     = {done && owner, done && !owner};",
                               "assign finish     = {done && owner, done && !owner} & {2{running}};")], "",
              ["reset-cut"]),
+            ("chain-zero", [("assign rd_chain   = corr_chain;", "assign rd_chain   = '0;")], "", ["read-window"]),
         ],
     },
 }
