@@ -206,6 +206,22 @@ module tb_group_share;
   int           excited = 0, not_excited = 0, order_decisions = 0, passes = 0, denied = 0;
   logic         reset_since_take = 1'b0;
 
+  // RESET STATE
+  logic [1:0]   own_done = '0;            // the side's own correlator has finished the side's window
+  logic [1:0]   lockstep = '0;            // no read of the side's window denied yet
+  int           lockstep_reads = 0;
+  logic         awaiting_first = 1'b0;    // no side has asked since the release
+  logic         first_armed = 1'b0;
+  logic [1:0]   first_expected = '0, first_pending = '0;
+  int           edges_since_release = 0;
+  int           releases = 0;
+  int           first_both_at_release = 0, first_both_later = 0, first_single_at_release = 0;
+  int           first_single [SIDES];
+  int           cut [SIDES];
+  int           finish_cut = 0, asked_in_reset = 0;
+  logic [1:0]   hold_request = '0;        // the side keeps asking through the reset
+  logic         quiet = 1'b0;             // no random windows until the release case has arrived
+
   function automatic void compare(int s);
     while (dut_results[s].size() != 0 && ref_results[s].size() != 0) begin
       corr_result_t got, want;
@@ -250,6 +266,39 @@ module tb_group_share;
           fail("free-order", $sformatf("both pending, free %b after a window of side %0d", free, last_side));
       end
 
+      // first grant after a release, in the cycle after the first edge that
+      // sees a side pending, to side 0 when both are
+      edges_since_release++;
+      if (first_armed) begin
+        if (free != first_expected)
+          fail("reset-first", $sformatf("free %b after pending %b at edge %0d after the release, expected %b", free,
+                                        first_pending, edges_since_release - 1, first_expected));
+        $display("cycle %0d: release %0d, pending %b at edge %0d, first grant %b", cycle, releases, first_pending,
+                 edges_since_release - 1, free);
+        first_armed = 1'b0;
+      end else if (awaiting_first && free != 0) begin
+        fail("reset-first", $sformatf("free %b after the release before any side asked", free));
+      end
+      if (awaiting_first && pending != 0) begin
+        first_pending  = pending;
+        first_expected = pending == 2'b11 ? 2'b01 : pending;
+        first_armed    = 1'b1;
+        awaiting_first = 1'b0;
+        if (pending == 2'b11 && edges_since_release == 1) first_both_at_release++;
+        else if (pending == 2'b11) first_both_later++;
+        else begin
+          first_single[pending[1]]++;
+          if (edges_since_release == 1) first_single_at_release++;
+        end
+      end
+
+      // A finish before the side's own correlator, which has every read
+      // granted at once, has finished the side's window belongs to an older
+      // window, one that a reset cut.
+      for (int s = 0; s < SIDES; s++)
+        if (finish[s] && !own_done[s] && !ref_finish[s])
+          fail("reset-cut", $sformatf("finish to side %0d before its own correlator finished the side's window", s));
+
       // a grant is always used, and no window starts while one runs
       for (int s = 0; s < SIDES; s++)
         if (free[s] && !take[s])
@@ -268,6 +317,26 @@ module tb_group_share;
           fail(reset_since_take ? "reset-stale" : "finish-owner",
                $sformatf("finish to side %0d, %s", s, running ? $sformatf("side %0d owns", owner) : "idle"));
       end
+
+      // Every read of the owner is of the chain and half it took. Until its
+      // first denied read the owner's correlator has had the same inputs as
+      // the side's own, so its requests must match that one's cycle for
+      // cycle. A window cut by a reset that ran on after a new take would not.
+      for (int s = 0; s < SIDES; s++)
+        if (running && owner == s) begin
+          if (lockstep[s] && (rd_request[s] != ref_request[s] || (rd_request[s] &&
+              (rd_chain != ref_chain[s] || rd_ref_addr != ref_ref_addr[s] || rd_fb_addr != ref_fb_addr[s]))))
+            fail("read-window", $sformatf("side %0d: request %b chain %0d rows %0h and %0h, own correlator %b %0d %0h %0h",
+                                          s, rd_request[s], rd_chain, rd_ref_addr, rd_fb_addr, ref_request[s],
+                                          ref_chain[s], ref_ref_addr[s], ref_fb_addr[s]));
+          if (rd_request[s] && (rd_chain != 2'(running_slot[s] / 2) || rd_ref_addr[8] != running_slot[s][0] ||
+                                rd_fb_addr[8] != running_slot[s][0]))
+            fail("read-window", $sformatf("side %0d reads chain %0d rows %0h and %0h, its window is chain %0d half %0d",
+                                          s, rd_chain, rd_ref_addr, rd_fb_addr, running_slot[s] / 2, running_slot[s] % 2));
+          if (lockstep[s] && rd_request[s]) lockstep_reads++;
+          if (rd_request[s] && !rd_grant[s]) lockstep[s] = 1'b0;
+        end
+
       for (int s = 0; s < SIDES; s++)
         if (finish[s]) begin
           dut_results[s].push_back(result);
@@ -297,10 +366,20 @@ module tb_group_share;
     prev_idle    = !running || finish != 0;
     prev_running = running;
     if (!rst_n) begin
-      running          = 1'b0;
-      last_side        = -1;
-      reset_since_take = 1'b1;
+      running             = 1'b0;
+      last_side           = -1;
+      reset_since_take    = 1'b1;
+      own_done            = '0;
+      awaiting_first      = 1'b1;
+      first_armed         = 1'b0;
+      edges_since_release = 0;
+      if (pending != 0) asked_in_reset++;
     end else begin
+      for (int s = 0; s < SIDES; s++) begin
+        if (take[s]) own_done[s] = 1'b0;
+        if (take[s]) lockstep[s] = 1'b1;
+        if (ref_finish[s]) own_done[s] = 1'b1;
+      end
       if (finish != 0) running = 1'b0;
       for (int s = 0; s < SIDES; s++)
         if (take[s]) begin
@@ -322,13 +401,15 @@ module tb_group_share;
     if (both_arrive) both_next = 1'b0;
     for (int s = 0; s < SIDES; s++) begin
       if (!rst_n) begin
-        queue[s].delete();
-        foreach (queued[s][i]) queued[s][i] = 1'b0;
-        busy[s]          <= 1'b0;
-        pending[s]       <= 1'b0;
+        if (!hold_request[s]) begin
+          queue[s].delete();
+          foreach (queued[s][i]) queued[s][i] = 1'b0;
+          pending[s] <= 1'b0;
+        end
+        busy[s]      <= 1'b0;
         dut_results[s].delete();
         ref_results[s].delete();
-        passed_by[s]      = 0;
+        passed_by[s]  = 0;
         continue;
       end
 
@@ -343,7 +424,7 @@ module tb_group_share;
       end
 
       // new windows, at times on both sides in the same cycle
-      if (mode != DRAIN && (both_arrive || ($urandom % (mode == LOW ? 6000 : 600)) == 0)) begin
+      if (mode != DRAIN && !quiet && (both_arrive || ($urandom % (mode == LOW ? 6000 : 600)) == 0)) begin
         int slot;
         slot = $urandom_range(0, 7);
         if (!queued[s][slot] && queue[s].size() < 8) begin
@@ -364,12 +445,64 @@ module tb_group_share;
   end
 
   // SEQUENCE
-  task automatic set_reset(logic value);
+  // A window on each given side, queued between edges so that the side is
+  // pending from the next edge.
+  task automatic arrive(logic [1:0] sides);
+    for (int s = 0; s < SIDES; s++)
+      if (sides[s]) begin
+        int slot;
+        slot = $urandom_range(0, 7);
+        fill(s, slot / 2, slot % 2);
+        queued[s][slot] = 1'b1;
+        queue[s].push_back(3'(slot));
+        pending[s]    = 1'b1;
+        take_index[s] = 3'(slot);
+      end
+  endtask
+
+  // Asserted between edges, with no random windows until the release case.
+  task automatic enter_reset();
+    quiet = 1'b1;
+    rst_n = 1'b0;
+  endtask
+
+  // Released just after an edge, as the reset synchronizer does. The given
+  // sides ask from the edge delay cycles later, 0 being the first cycle
+  // after the release, and a side that asked through the reset goes on asking.
+  task automatic release_reset(logic [1:0] sides, int delay);
     @(posedge clk);
     #0.1;
-    rst_n     = value;
-    both_next = value;
+    rst_n = 1'b1;
+    releases++;
+    for (int d = 0; d < delay; d++) begin
+      @(posedge clk);
+      #0.1;
+    end
+    arrive(sides & ~hold_request);
+    hold_request = '0;
+    quiet        = 1'b0;
   endtask
+
+  // Reset while a window of the side reads, with asking sides queued in reset.
+  task automatic cut_window(int side, logic [1:0] sides, int delay, logic [1:0] asking);
+    do @(negedge clk); while (!rd_request[side]);
+    $display("cycle %0d: reset while side %0d's window reads, release case %b from edge %0d%s", cycle, side, sides,
+             delay, asking != 0 ? $sformatf(", side %0d asking through the reset", asking[1]) : "");
+    cut[side]++;
+    enter_reset();
+    repeat (2) @(posedge clk);
+    if (asking != 0) begin
+      #0.1;
+      hold_request = asking;
+      arrive(asking);
+    end
+    repeat (3) @(posedge clk);
+    release_reset(sides, delay);
+  endtask
+
+  function automatic int done_windows();
+    return compared[0] + compared[1];
+  endfunction
 
   initial begin
     if (!$value$plusargs("fault=%s", fault)) fault = "";
@@ -380,40 +513,58 @@ module tb_group_share;
       take_index[s] = '0;
       passed_by[s]  = 0;
       compared[s]   = 0;
+      first_single[s] = 0;
+      cut[s]        = 0;
       rd_ref[s]     = '0;
       rd_fb_signs[s] = '0;
     end
     pending = '0;
     estimator_read = '0;
+    quiet = 1'b1;
 
+    // both sides asking in the first cycle after the power-on reset
     repeat (4) @(posedge clk);
-    set_reset(1'b1);
+    release_reset(2'b11, 0);
 
-    // light traffic with both sides asking at once of an idle correlator,
-    // then a reset while a window reads
+    // light traffic with both sides asking at once of an idle correlator
     repeat (3) begin
       do @(posedge clk); while (pending != 0 || busy != 0);
       #0.1;
       both_next = 1'b1;
       do @(posedge clk); while (both_next);
     end
-    wait (compared[0] + compared[1] >= 16);
-    do @(negedge clk); while (rd_request == 0);
-    $display("cycle %0d: reset while side %0d's window reads", cycle, owner);
-    set_reset(1'b0);
-    repeat (5) @(posedge clk);
-    set_reset(1'b1);
 
-    // heavy traffic, then a reset between edges in a grant cycle
+    // resets while a window reads, each with its own release case
+    wait (done_windows() >= 16);
+    cut_window(0, 2'b11, 0, 2'b00);
+    wait (done_windows() >= 22);
+    cut_window(1, 2'b11, 4, 2'b00);
+    wait (done_windows() >= 28);
+    cut_window(0, 2'b10, 0, 2'b00);
+    wait (done_windows() >= 34);
+    cut_window(1, 2'b01, 0, 2'b00);
+    wait (done_windows() >= 40);
+    cut_window(0, 2'b11, 0, 2'b10);
+
+    // heavy traffic, then a reset between edges in a grant cycle and one in
+    // a finish cycle
     mode = HIGH;
-    wait (compared[0] + compared[1] >= 16 + WINDOWS);
+    wait (done_windows() >= 40 + WINDOWS);
     do @(negedge clk); while (free == 0);
     $display("cycle %0d: reset in the grant cycle of side %0d", cycle, free[1]);
-    rst_n = 1'b0;
+    enter_reset();
     repeat (3) @(posedge clk);
-    set_reset(1'b1);
+    release_reset(2'b11, 0);
 
-    wait (compared[0] + compared[1] >= 16 + 2 * WINDOWS);
+    wait (done_windows() >= 40 + WINDOWS + 10);
+    do @(negedge clk); while (finish == 0);
+    $display("cycle %0d: reset in the finish cycle of side %0d", cycle, finish[1]);
+    finish_cut++;
+    enter_reset();
+    repeat (3) @(posedge clk);
+    release_reset(2'b11, 2);
+
+    wait (done_windows() >= 40 + 2 * WINDOWS);
     mode = DRAIN;
     $display("cycle %0d: drain", cycle);
     for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
@@ -439,12 +590,27 @@ module tb_group_share;
                                   excited, not_excited, idle_order_decisions, together, passes),
                         $sformatf("denied reads %0d, idle grants %0d, windows %0d and %0d", denied, idle_grants,
                                   compared[0], compared[1])});
+    if (first_both_at_release < 3 || first_both_later == 0 || first_single[0] == 0 || first_single[1] == 0 ||
+        first_single_at_release < 2 || cut[0] < 3 || cut[1] < 2 || finish_cut == 0 || asked_in_reset == 0 ||
+        lockstep_reads == 0)
+      fail("coverage", {$sformatf("first grants after a release: both asking at the first edge %0d, both later %0d, ",
+                                  first_both_at_release, first_both_later),
+                        $sformatf("side 0 alone %0d, side 1 alone %0d, one side at the first edge %0d, ", first_single[0],
+                                  first_single[1], first_single_at_release),
+                        $sformatf("windows cut %0d and %0d, finishes cut %0d, edges asking in reset %0d, ", cut[0], cut[1],
+                                  finish_cut, asked_in_reset),
+                        $sformatf("reads compared in step %0d", lockstep_reads)});
 
     $display("windows compared: %0d on side 0, %0d on side 1, %0d excited, %0d not", compared[0], compared[1], excited,
              not_excited);
     $display("%0d grants with both pending, %0d of them from idle, %0d grants from idle, %0d times both asking from the same cycle",
              order_decisions, idle_order_decisions, idle_grants, together);
-    $display("%0d windows passing a waiting side, %0d reads denied", passes, denied);
+    $display("%0d windows passing a waiting side, %0d reads denied, %0d reads in step with the own correlator", passes,
+             denied, lockstep_reads);
+    $display("%0d releases: first grant with both asking at the first edge %0d, both later %0d, one side alone %0d and %0d",
+             releases, first_both_at_release, first_both_later, first_single[0], first_single[1]);
+    $display("%0d and %0d windows cut while reading, %0d in the finish cycle, %0d edges with a side asking in reset", cut[0],
+             cut[1], finish_cut, asked_in_reset);
 
     if (errors.num() == 0) begin
       $display("PASS tb_group_share");
