@@ -71,9 +71,11 @@ Met:
   wait 8 cycles, 100 or 99 records a stream with every stream busy, and each
   of its checks fails on a planted fault (`runs/collect-tb.md`).
 - The correlator share unit meets every rule of its section in the unit
-  testbench: 150 windows on two sides equal to a correlator of its own per
-  group, with estimator reads, both sides asking at once and two resets, and
-  each of its checks fails on a planted fault (`runs/share-tb.md`).
+  testbench, its reset rule included: 171 windows on two sides equal to a
+  correlator of its own per group, with estimator reads, both sides asking at
+  once and eight releases, each giving its first grant to the side and in the
+  cycle the rule gives, and each of its checks fails on a planted fault
+  (`runs/share-tb.md`, 1f97c27).
 - The shared pipeline matches seven estimator cores on every compared word
   (3,999,887 P and 1,999,943 tap and spectrum comparisons, with settings
   written while groups run) and meets 123 MHz out of context at 124.58 MHz in
@@ -181,10 +183,7 @@ Met:
   specification.
 - **EBR count.** The image uses 168 DP16KD against the plan's 155 (the device
   has 208).
-- **The correlator share unit has no written reset rule.** The correlator
-  chapter does not say which group goes first after an estimator-domain
-  reset or what happens to a window cut by one; the unit testbench accepts
-  either side first (`runs/share-tb.md`). Its read grant still comes
+- **The correlator share unit's read grant.** Its read grant still comes
   combinationally from the owning group's `rd_en`, for which no placed
   path figure exists.
 - **The scheduling model counts one cycle too few for a record.** It takes

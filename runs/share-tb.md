@@ -3,7 +3,8 @@
 `jc_group_share` lets groups p and p + 4 take turns on one correlator. Its
 rules are in the correlator chapter (Sharing between two groups). The unit
 testbench `sim/group/tb_group_share.sv` was written from that section and run
-at 4912601.
+at 4912601. At 1f97c27 the chapter gained a reset rule (its Reset section) and
+the testbench checks it, which is the second part of this record.
 
 ## Testbench
 
@@ -92,10 +93,10 @@ All 20 rows gave the expected result.
 
 ## Not checked
 
-- The correlator chapter gives no rule for reset. The testbench takes the
-  rule of the record path (outputs quiet in reset, nothing of a window cut by
-  the reset after it) and accepts either side first when both ask right after
-  a release, since no last side is defined then.
+- At 4912601 the correlator chapter gave no rule for reset. The testbench
+  took the rule of the record path (outputs quiet in reset, nothing of a
+  window cut by the reset after it) and accepted either side first when both
+  asked right after a release. The reset rule below replaces this.
 - The wait bound of 2,670 cycles in the chapter assumes windows of at most
   1,334 cycles. With a quarter of the reads denied, windows here take longer,
   so only the structural bound (one window of the other side) is checked.
@@ -105,3 +106,117 @@ All 20 rows gave the expected result.
 - The reference is the same `jc_group_corr`, so the testbench checks the
   routing around it, not the correlator's arithmetic, which the group tests
   compare with the C++ model.
+
+# Reset rule at 1f97c27
+
+## Cause
+
+The chapter said nothing about an estimator-domain reset, so the testbench
+took no last side after a release and let either side go first. We read the
+unit and found a rule already in it:
+
+- `grant`, `running` and `owner` reset to 0 and `last` to 1, asynchronously.
+  `free`, `finish` and `rd_request` are therefore low in reset, and after the
+  release the unit acts as though side 1 had started the last window, so side 0
+  goes first when both wait.
+- `jc_group_corr` resets to idle with `finish` and `result` at 0, so the
+  window in progress gives no finish.
+- Both schedulers (`jc_group_sched`) reset on the same `est_rst_n` as the
+  share unit (`rtl/top/jc_top.sv`, `rtl/group/jc_group.sv`). Every half
+  becomes free and the correlation queue empties, so a cut window is dropped
+  and `corr_pending` stays low until a frame that starts after the release
+  has been written.
+
+Nothing in this was wrong, so the RTL is unchanged. The chapter now states the
+rule and the testbench checks it exactly.
+
+## Testbench changes
+
+Eight releases, each of which must give its first grant as the rule says:
+
+| Release | Reset | Sides asking | First grant |
+|---|---|---|---|
+| 1 | power-on | both, first cycle after the release | side 0 |
+| 2 | side 0's window reading | both, first cycle | side 0 |
+| 3 | side 1's window reading | both, four cycles later | side 0 |
+| 4 | side 0's window reading | side 1 alone, first cycle | side 1 |
+| 5 | side 1's window reading | side 0 alone, first cycle | side 0 |
+| 6 | side 0's window reading | side 1 from inside the reset, side 0 from the first cycle | side 0 |
+| 7 | grant cycle, between edges | both, first cycle | side 0 |
+| 8 | finish cycle, between edges | both, two cycles later | side 0 |
+
+No random window arrives between a reset and its release case. New checks:
+
+- `reset-first`: no `free` after the release before a side asks, and `free`
+  in the cycle after the first edge that sees a side pending, to side 0 when
+  both are pending and to the single side otherwise. `free-order` still
+  applies from the first take after the release.
+- `reset-cut`: no `finish` to a side before the side's own correlator has
+  finished the window the side took since the release. That correlator has
+  every read granted at once, so it is never later.
+- `read-window`: every read of the owner is of the chain and half it took,
+  and until its first denied read the owner's requests and addresses equal
+  those of the side's own correlator in every cycle.
+- `coverage` also needs each release case above, windows cut on both sides,
+  a reset in a finish cycle, a side pending in reset and reads compared in
+  step.
+
+## Results
+
+`make test-tb-group-share` at 1f97c27:
+
+    cycle 6: release 1, pending 11 at edge 1, first grant 01
+    cycle 57541: release 3, pending 11 at edge 5, first grant 01
+    cycle 66477: release 4, pending 10 at edge 1, first grant 10
+    cycle 111040: release 6, pending 11 at edge 1, first grant 01
+    windows compared: 83 on side 0, 88 on side 1, 112 excited, 59 not
+    137 windows passing a waiting side, 40725 reads denied, 609 reads in step with the own correlator
+    8 releases: first grant with both asking at the first edge 4, both later 2, one side alone 1 and 1
+    3 and 2 windows cut while reading, 1 in the finish cycle, 6 edges with a side asking in reset
+    PASS tb_group_share
+
+Seeds 1 to 20 of the same build (`+verilator+seed+N`) passed, with 168 to
+174 windows compared and 608 to 742 reads compared in step. The run takes
+3 ms of simulated time against 2 ms before.
+
+`make test-tb-group-share-bad` has three rows more, added to the table before
+they were run:
+
+| Fault | Reported by |
+|-------|-------------|
+| `last` reset to 0, side 1 first after a release | `reset-first` |
+| correlator not reset, its reads and finish gated by `running` | `reset-cut` |
+| read chain tied to 0 | `read-window` |
+
+All 23 rows gave the expected result, in 94 to 162 s over four runs on a
+shared machine. Besides the checks each row names, the logs show `reset-cut`
+and `read-window` also reporting the correlator that is not reset, the lag or
+take index from the owner register and the gated correlator. No earlier row
+changed its result.
+
+| | before (4912601) | after (1f97c27) |
+|---|---|---|
+| Releases checked | 3, either side first | 8, side and cycle of the first grant |
+| Windows cut by a reset | 1 | 5 reading, 1 in its finish cycle |
+| Fault rows | 20 | 23 |
+| Windows compared, seeds 1 to 20 | 145 to 150 | 168 to 174 |
+
+`make test-group-pair` and `make test-group-pair-bad` passed at 1f97c27 with
+the RTL unchanged.
+
+## Not checked
+
+- The pair testbench (`tb_group_pair`) has only the power-on reset, so the
+  rule is checked on the share unit between group models, not between two
+  real schedulers. The top-level case `tb_reset_est` resets the estimator
+  domain in traffic but checks records and corrections, not the grant order.
+- Release 3 and release 8 have no request in the first cycle after the
+  release, because they test both sides asking later. The other six have one.
+- `read-window` compares reads cycle for cycle only until the first denied
+  read, 609 reads over 171 windows in the default run. After that it checks the chain and
+  half only, so a cut window that ran on from the same chain and half with
+  its second pass would be seen by `reset-cut` or `result` alone.
+- `reset-cut` rests on the correlator never finishing sooner with fewer
+  reads granted. That holds for every run here but is not proved.
+- Reset recovery and removal timing of `est_rst_n` at these flip-flops is a
+  place-and-route matter, and the image does not route yet.
