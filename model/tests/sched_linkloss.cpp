@@ -16,6 +16,15 @@ sched::Scenario bursts(int periods)
     return sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
 }
 
+// Frozen windows, which the design keeps up with at full load, so that the
+// latency check sees the link loss alone. sched_budget runs exciting windows.
+sched::Settings frozen()
+{
+    sched::Settings settings;
+    settings.exciting = false;
+    return settings;
+}
+
 // Resume means taking a frame within 1 ms of the clock's return.
 bool resumes(const sched::Result& result)
 {
@@ -51,7 +60,7 @@ int main()
     sched::Scenario scenario = bursts(2);
     int64_t gap_word = 200 * 150;
     scenario.gaps.push_back({gap_word, 50 * 150});
-    sched::Result result = sched::run(scenario);
+    sched::Result result = sched::run(scenario, frozen());
     std::printf("50 us gap: %s\n", sched::describe(result).c_str());
     check(result.losses.size() == 1, "one link loss");
     const sched::LossResult& loss = result.losses[0];
@@ -69,7 +78,7 @@ int main()
     sched::Scenario short_gap = bursts(1);
     int64_t inside = link::frame_word_index(link::frame_slots(link::plan_bursts(link::BurstPlan{})), 3, 20, 610);
     short_gap.gaps.push_back({inside, 15});
-    sched::Result short_result = sched::run(short_gap);
+    sched::Result short_result = sched::run(short_gap, frozen());
     check(short_result.losses.size() == 1 && resumes(short_result), "100 ns gap loses and resumes the link");
     bool gapped_lost = false;
     for (const sched::WindowResult& window : short_result.windows)
@@ -81,7 +90,7 @@ int main()
     for (bool frame_lane : {false, true}) {
         sched::Scenario slipped = bursts(1);
         slipped.slips.push_back({gap_word, frame_lane});
-        sched::Result slip_result = sched::run(slipped);
+        sched::Result slip_result = sched::run(slipped, frozen());
         std::printf("%s slip: %s\n", frame_lane ? "frame-lane" : "data-lane", sched::describe(slip_result).c_str());
         bool quick = !slip_result.losses.empty() &&
                      slip_result.losses[0].detected - gap_word * link_word_ticks < from_us(15);
@@ -97,7 +106,7 @@ int main()
     for (int back_us = 100; back_us <= 2600; back_us += 100) {
         sched::Scenario phase = bursts(2);
         phase.gaps.push_back({int64_t(back_us - 50) * 150, 50 * 150});
-        if (!resumes(sched::run(phase)))
+        if (!resumes(sched::run(phase, frozen())))
             ++late;
     }
     check(late == 0, "resume within 1 ms for clock returns every 100 us of a period");
@@ -110,7 +119,7 @@ int main()
     std::vector<link::CaptureEvent> events = link::plan_bursts(plan);
     int64_t last_start = events[11].first_word + 31 * link::slot_words;
     for (int relock_us : {250, 300}) {
-        sched::Settings settings;
+        sched::Settings settings = frozen();
         settings.relock_cycles = relock_us * 9216 / 100;
         sched::Scenario worst = bursts(2);
         int64_t back = last_start - int64_t(relock_us) * 150 + 1;
@@ -128,7 +137,7 @@ int main()
     }
 
     // A 1 MS RELOCK MUST FAIL THE RESUME CHECK
-    sched::Settings slow;
+    sched::Settings slow = frozen();
     slow.relock_cycles = 92160;
     sched::Result slow_result = sched::run(scenario, slow);
     check(!resumes(slow_result), "a 1 ms relock misses the resume limit");

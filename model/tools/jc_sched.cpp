@@ -2,6 +2,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <algorithm>
+#include <random>
 #include <string>
 
 #include "link/capture.h"
@@ -16,8 +17,9 @@ void usage()
     std::fprintf(stderr,
                  "usage: jc_sched [--rule group|later-event] [--periods N] [--fail EVENT:CHAIN] [--gap START_US:LENGTH_US]\n"
                  "                [--slip AT_US:data|frame] [--job-overhead N] [--correlate-overhead N]\n"
-                 "                [--send-delay WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
-                 "       jc_sched --table\n");
+                 "                [--correlate N] [--extract N] [--frozen] [--earlier]\n"
+                 "                [--send-delay WORDS] [--stall WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
+                 "       jc_sched [--earlier] --table\n");
     std::exit(2);
 }
 
@@ -40,13 +42,32 @@ struct Extra {
 
 sched::Settings settings;
 int64_t send_delay = link::BurstPlan{}.send_delay_words;
+int stall_words = 0;
 
 sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_chain, const Extra& extra = {})
 {
     link::BurstPlan plan;
     plan.periods = periods;
     plan.send_delay_words = send_delay;
-    sched::Scenario scenario = sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
+    std::vector<link::FrameSlot> slots = link::frame_slots(link::plan_bursts(plan));
+
+    // Random idle words after each frame, as the top-level testbench sends
+    // them. The send delay is shortened by the most they can add.
+    if (stall_words > 0) {
+        std::mt19937 random(7);
+        std::uniform_int_distribution<int> stall(0, stall_words);
+        int64_t shift = 0;
+        unsigned event = slots.front().header.event;
+        for (link::FrameSlot& slot : slots) {
+            if (slot.header.event != event) {
+                shift = 0;
+                event = slot.header.event;
+            }
+            slot.first_word += shift - int64_t(stall_words) * 32;
+            shift += stall(random);
+        }
+    }
+    sched::Scenario scenario = sched::make_scenario(slots);
     scenario.gaps = extra.gaps;
     scenario.slips = extra.slips;
     if (fail_chain >= 0 && !sched::set_fault(scenario, unsigned(fail_event), unsigned(fail_chain),
@@ -59,21 +80,32 @@ sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_c
     return sched::run(scenario, chosen);
 }
 
+// The earlier model has no frozen windows, so its table keeps the earlier columns.
 void print_table(int periods)
 {
-    std::printf("| Rule | Case | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | "
-                "Windows lost | No free half | Longest hold (us) | Least slack (us) |\n");
-    std::printf("|---|---|---|---|---|---|---|---|---|---|\n");
-    for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::later_event}) {
-        for (const Case& c : cases) {
-            sched::Result result = run_case(rule, periods, 0, c.chain);
-            const sched::Summary& s = result.summary;
-            std::printf("| %s | %s | %.1f | %u, %u | %.1f | %d | %d | %d | %.1f | %.1f |\n",
-                        rule == sched::Rule::group_close ? "group close" : "later event", c.name, s.worst_latency_us,
-                        s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs, s.lost, s.no_free_half,
-                        s.longest_hold_us, s.least_slack_us);
+    bool sequence = settings.estimator == sched::Estimator::sequence;
+    std::printf("| Rule | %sCase | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | "
+                "Windows lost | No free half | Longest hold (us) | Least slack (us) |\n",
+                sequence ? "Windows | " : "");
+    std::printf("|---|---|---|---|---|---|---|---|---|---|%s\n", sequence ? "---|" : "");
+    sched::Settings given = settings;
+    for (bool exciting : {true, false}) {
+        if (!sequence && !exciting)
+            break;
+        settings.exciting = exciting;
+        for (sched::Rule rule : {sched::Rule::group_close, sched::Rule::later_event}) {
+            for (const Case& c : cases) {
+                sched::Result result = run_case(rule, periods, 0, c.chain);
+                const sched::Summary& s = result.summary;
+                std::printf("| %s | %s%s | %.1f | %u, %u | %.1f | %d | %d | %d | %.1f | %.1f |\n",
+                            rule == sched::Rule::group_close ? "group close" : "later event",
+                            sequence ? (exciting ? "updating | " : "frozen | ") : "", c.name, s.worst_latency_us,
+                            s.worst_event, s.worst_chain, s.peak_backlog_us, s.peak_queued_jobs, s.lost,
+                            s.no_free_half, s.longest_hold_us, s.least_slack_us);
+            }
         }
     }
+    settings = given;
 }
 
 void trace(const sched::Result& result, unsigned event, unsigned chain)
@@ -86,21 +118,22 @@ void trace(const sched::Result& result, unsigned event, unsigned chain)
             return;
         }
         const sched::JobResult& job = result.jobs[size_t(window.job)];
-        Ticks frame_end = window.claimed + Ticks(link::frame_words - 4) * link_word_ticks;
         std::printf("| Step | From (us) | To (us) | Time (us) |\n|---|---|---|---|\n");
         auto row = [](const char* step, Ticks from, Ticks to) {
             std::printf("| %s | %.2f | %.2f | %.2f |\n", step, to_us(from), to_us(to), to_us(to - from));
         };
+        Ticks closed = std::max(job.closed, window.done);
         row("Capture end to header accepted", window.capture_end, window.claimed);
         row("Rest of the frame and CRC", window.claimed, window.done);
-        row("Group close", window.done, job.closed > window.done ? job.closed : window.done);
-        row("Correlation of the group's windows", std::max(job.closed, window.done), job.runnable);
-        row("Wait for the estimator", job.runnable, job.started);
-        row("RLS over the group's event", job.started, job.finished);
-        row("Extraction", job.finished, window.record);
+        row("Group close", window.done, closed);
+        row("Correlation of the group's windows", closed, std::max(closed, job.runnable));
+        row("Wait for the estimator", std::max(closed, job.runnable), job.started);
+        row("Configuration rows and first rounds", job.started, job.updating);
+        row("RLS over the group's event", job.updating, job.updated);
+        row("Extraction", job.updated, std::max(job.updated, job.extracted));
+        row("Lag, snapshot and record collection", std::max(job.updated, job.extracted), window.record);
         row("Correction queue and frame", window.record, window.correction);
         row("Total", window.capture_end, window.correction);
-        (void)frame_end;
         return;
     }
     std::printf("no window for event %u chain %u\n", event, chain);
@@ -120,6 +153,11 @@ int main(int argc, char** argv)
     int trace_event = -1;
     int trace_chain = -1;
     Extra extra;
+
+    // The earlier settings go first, so that the other options apply on top.
+    for (int i = 1; i < argc; ++i)
+        if (std::string(argv[i]) == "--earlier")
+            settings = sched::earlier_settings();
 
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -154,8 +192,18 @@ int main(int argc, char** argv)
             settings.job_overhead = std::atoi(argv[++i]);
         } else if (arg == "--correlate-overhead" && i + 1 < argc) {
             settings.correlate_overhead = std::atoi(argv[++i]);
+        } else if (arg == "--correlate" && i + 1 < argc) {
+            settings.correlate_cycles = std::atoi(argv[++i]);
+        } else if (arg == "--extract" && i + 1 < argc) {
+            settings.extract_cycles = std::atoi(argv[++i]);
+        } else if (arg == "--frozen") {
+            settings.exciting = false;
+        } else if (arg == "--earlier") {
+            // taken above
         } else if (arg == "--send-delay" && i + 1 < argc) {
             send_delay = std::atoll(argv[++i]);
+        } else if (arg == "--stall" && i + 1 < argc) {
+            stall_words = std::atoi(argv[++i]);
         } else if (arg == "--trace" && i + 1 < argc) {
             if (std::sscanf(argv[++i], "%d:%d", &trace_event, &trace_chain) != 2)
                 usage();
@@ -179,6 +227,8 @@ int main(int argc, char** argv)
 
     sched::Result result = run_case(rule, periods, fail_event, fail_chain, extra);
     std::printf("%s\n", sched::describe(result).c_str());
+    std::printf("peak wait from the last frame to the job %.1f us, peak extraction after the last update %.1f us\n",
+                result.summary.peak_frame_wait_us, result.summary.peak_extract_wait_us);
     for (const sched::LossResult& loss : result.losses)
         std::printf("link loss seen %.2f us, clock back %.2f us, relocked %.2f us, first frame %.2f us, "
                     "first fresh correction %.2f us\n",
@@ -189,11 +239,12 @@ int main(int argc, char** argv)
         trace(result, unsigned(trace_event), unsigned(trace_chain));
 
     if (jobs) {
-        std::printf("job group event reason windows opened closed runnable started finished (us)\n");
+        std::printf("job group event reason windows opened closed runnable started updated extracted finished (us)\n");
         for (const sched::JobResult& job : result.jobs)
-            std::printf("%3d %d %5u %-11s %d %8.1f %8.1f %8.1f %8.1f %8.1f\n", job.id, job.group, job.event,
-                        sched::reason_name(job.reason), job.windows, to_us(job.opened), to_us(job.closed),
-                        to_us(job.runnable), to_us(job.started), to_us(job.finished));
+            std::printf("%3d %d %5u %-11s %d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f\n", job.id, job.group,
+                        job.event, sched::reason_name(job.reason), job.windows, to_us(job.opened), to_us(job.closed),
+                        to_us(job.runnable), to_us(job.started), to_us(job.updated), to_us(job.extracted),
+                        to_us(job.finished));
     }
     if (windows) {
         std::printf("event chain outcome job claimed freed latency (us)\n");

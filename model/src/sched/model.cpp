@@ -55,6 +55,20 @@ const char* reason_name(CloseReason reason)
     return "?";
 }
 
+Settings earlier_settings()
+{
+    Settings settings;
+    settings.estimator = Estimator::fixed;
+    settings.shared_correlator = false;
+    settings.correlate_cycles = 512;
+    settings.correlate_overhead = 24;
+    settings.job_overhead = 64;
+    settings.extract_cycles = 92;
+    settings.polled_records = false;
+    settings.collect_cycles = 4;
+    return settings;
+}
+
 namespace {
 
 constexpr int group_count = 8;
@@ -67,12 +81,40 @@ struct Half {
     unsigned event = 0;
     int frame = -1;
     int job = -1;
-    int64_t correlated = 0;
+    int64_t ready = 0;          // first cycle in the correlation queue
+    int64_t correlated = 0;     // first cycle waiting for the estimator
 };
 
 struct Job {
     JobResult result;
     std::vector<std::pair<int, int>> halves;        // chain, half
+    std::vector<std::pair<int, int>> frames;        // chain, frame
+    int64_t closed = 0;
+};
+
+// jc_rls job states
+enum class EstState { boot, idle, config, plan, decide, align, reset, measure, renorm, run, settle, extract, lag,
+                      snap, record };
+
+struct Sequence {
+    EstState state = EstState::boot;
+    bool job_ready = false;
+    int job = -1;
+    int row = 0;
+    bool row_wait = false;
+    int extra = 0;              // job_overhead cycles left
+    int sample = 0;
+    bool job_done = false;
+    unsigned run = 0;           // chains that update
+    bool snap_done = false;
+    int records = 0;
+
+    // extraction requests
+    bool offer = false;
+    int offer_chain = 0;
+    int flight = 0;
+    unsigned pending = 0;
+    unsigned waiting = 0;
 };
 
 struct Group {
@@ -80,13 +122,65 @@ struct Group {
     unsigned event = 0;
     int64_t opened = 0;
     std::deque<int> queue;
-    int running = -1;
-    int64_t busy_until = 0;
     std::deque<std::pair<int, int>> correlate;
+
+    // correlator of its own
     int correlating_chain = -1;
     int correlating_half = -1;
     int64_t correlate_until = 0;
+
+    // share unit side
+    bool corr_busy = false;
+
+    // fixed estimator
+    int running = -1;
+    int64_t busy_until = 0;
+
+    // job issue
+    bool job_valid = false;
+    int offered = -1;
+    bool outstanding = false;
+    Sequence estimator;
 };
+
+// jc_group_share, one per pair of groups p and p + 4
+struct Share {
+    bool running = false;
+    int owner = 0;              // side
+    int last = 1;
+    unsigned grant = 0;         // one bit per side
+    int chain = -1;
+    int half = -1;
+    int64_t finish = 0;
+};
+
+// jc_extract arbiter and sequence
+struct Extraction {
+    int pick = 0;
+    int last = group_count - 1;
+    bool picked = false;
+    bool accepted = false;
+    int owner = 0;
+    int64_t result = -1;        // cycle of res_valid
+};
+
+// jc_ctl_table row server
+struct Table {
+    int scan = 0;
+    int select = 0;
+    int phase = 0;
+    bool have_first = false;
+    bool have_second = false;
+    unsigned ack = 0;
+    unsigned pending = 0;
+};
+
+// Groups 0 to 6 take turns on the shared pipeline a cycle apart, and group 7
+// has its own core at offset 0.
+int phase_offset(int g)
+{
+    return g < group_count - 1 ? g : 0;
+}
 
 enum class FrameState { waiting, marked, accepted, finished, ignored };
 
@@ -115,7 +209,8 @@ class Simulator {
 public:
     Simulator(const Scenario& scenario, const Settings& settings)
         : scenario_(scenario), settings_(settings), chains_(link::event_chains),
-          groups_(group_count), frame_state_(scenario.frames.size(), FrameState::waiting)
+          groups_(group_count), shares_(group_count / 2),
+          frame_state_(scenario.frames.size(), FrameState::waiting)
     {
         result_.windows.resize(scenario.frames.size());
         for (size_t f = 0; f < scenario.frames.size(); ++f) {
@@ -210,8 +305,20 @@ private:
     void finish_frame(int frame, Outcome outcome);
     void close(int group, CloseReason reason);
     void free_half(int chain, int half, Outcome outcome);
-    void step_group(int g);
+    void step_timeout(int g);
+    void step_own_correlator(int g);
+    void step_share(int pair);
+    void step_fixed(int g);
     bool idle() const;
+
+    // ESTIMATOR SEQUENCE
+    int slot_phase(int g) const { return int((cycle_ + (7 - phase_offset(g)) % 7) % 7); }
+    int slot_turn(int g) const { return int((cycle_ + (7 - phase_offset(g)) % 7) / 7 % 4); }
+    void drop_empty_jobs(int g);
+    bool head_done(int g) const;
+    void issue(int g);
+    void free_job(int g);
+    void step_sequence();
 
     const Scenario& scenario_;
     const Settings& settings_;
@@ -219,10 +326,14 @@ private:
 
     std::vector<std::array<Half, 2>> chains_;
     std::vector<Group> groups_;
+    std::vector<Share> shares_;
+    Extraction extraction_;
+    Table table_;
+    int record_grant_ = -1;
     std::vector<Job> jobs_;
     std::vector<FrameState> frame_state_;
     std::multimap<int64_t, Action> actions_;
-    std::vector<std::pair<Ticks, int>> records_;       // record ready, frame
+    std::vector<std::pair<Ticks, int>> records_;       // crossing to cor_clk, frame
 
     std::vector<KeyWord> keys_;
     size_t next_key_ = 0;
@@ -390,7 +501,7 @@ void Simulator::accept(int frame)
     window.claimed = now_;
     for (int i = 0; i < 2; ++i) {
         if (halves[size_t(i)].state == HalfState::free) {
-            halves[size_t(i)] = {HalfState::writing, event, frame, -1, 0};
+            halves[size_t(i)] = {HalfState::writing, event, frame, -1, 0, 0};
             return;
         }
     }
@@ -413,6 +524,7 @@ void Simulator::finish_frame(int frame, Outcome outcome)
             return;
         }
         half.state = HalfState::ready;
+        half.ready = cycle_ + 1;
         result_.windows[size_t(frame)].done = now_;
         groups_[size_t(g)].correlate.push_back({int(chain), i});
 
@@ -445,6 +557,7 @@ void Simulator::close(int g, CloseReason reason)
     job.result.reason = reason;
     job.result.opened = group.opened * est_cycle_ticks;
     job.result.closed = now_;
+    job.closed = cycle_;
     for (int c = g * group_chains; c < (g + 1) * group_chains; ++c) {
         for (int i = 0; i < 2; ++i) {
             Half& half = chains_[size_t(c)][size_t(i)];
@@ -460,16 +573,18 @@ void Simulator::close(int g, CloseReason reason)
     jobs_.push_back(job);
 }
 
-void Simulator::step_group(int g)
+void Simulator::step_timeout(int g)
 {
     Group& group = groups_[size_t(g)];
-
-    // timeout
     int timeout = settings_.rule == Rule::group_close ? settings_.close_timeout : settings_.later_event_timeout;
     if (group.open && cycle_ >= group.opened + timeout)
         close(g, CloseReason::timeout);
+}
 
-    // correlator
+// CORRELATORS
+void Simulator::step_own_correlator(int g)
+{
+    Group& group = groups_[size_t(g)];
     if (group.correlating_chain >= 0 && cycle_ >= group.correlate_until) {
         Half& half = chains_[size_t(group.correlating_chain)][size_t(group.correlating_half)];
         if (half.state == HalfState::correlating) {
@@ -489,11 +604,78 @@ void Simulator::step_group(int g)
         group.correlating_half = index;
         group.correlate_until = cycle_ + settings_.correlate_cycles + settings_.correlate_overhead;
     }
+}
+
+// A grant is registered and lasts one cycle. It is given only while the
+// correlator is idle or finishing, and both sides waiting, to the side that
+// did not start the last window.
+void Simulator::step_share(int pair)
+{
+    Share& share = shares_[size_t(pair)];
+    const int sides[2] = {pair, pair + group_count / 2};
+    bool done = share.running && share.finish == cycle_;
+
+    bool pending[2];
+    bool take[2];
+    for (int side = 0; side < 2; ++side) {
+        Group& group = groups_[size_t(sides[side])];
+        while (!group.correlate.empty()) {
+            auto [chain, index] = group.correlate.front();
+            if (chains_[size_t(chain)][size_t(index)].state == HalfState::ready)
+                break;
+            group.correlate.pop_front();
+        }
+        pending[side] = !group.correlate.empty() &&
+                        chains_[size_t(group.correlate.front().first)][size_t(group.correlate.front().second)].ready <=
+                            cycle_;
+        take[side] = (share.grant >> side & 1) && !group.corr_busy && pending[side];
+    }
+    bool started = take[0] || take[1];
+
+    unsigned next_grant = 0;
+    if ((!share.running || done) && share.grant == 0 && !started) {
+        if (pending[0] && pending[1])
+            next_grant = share.last ? 1u : 2u;
+        else
+            next_grant = (pending[0] ? 1u : 0u) | (pending[1] ? 2u : 0u);
+    }
+
+    if (done) {
+        Half& half = chains_[size_t(share.chain)][size_t(share.half)];
+        if (half.state == HalfState::correlating) {
+            half.state = HalfState::waiting;
+            half.correlated = cycle_ + 1;
+        }
+        groups_[size_t(sides[share.owner])].corr_busy = false;
+        share.running = false;
+    }
+    for (int side = 0; side < 2; ++side) {
+        if (!take[side])
+            continue;
+        Group& group = groups_[size_t(sides[side])];
+        auto [chain, index] = group.correlate.front();
+        group.correlate.pop_front();
+        chains_[size_t(chain)][size_t(index)].state = HalfState::correlating;
+        group.corr_busy = true;
+        share.running = true;
+        share.owner = side;
+        share.last = side;
+        share.chain = chain;
+        share.half = index;
+        share.finish = cycle_ + settings_.correlate_cycles + settings_.correlate_overhead;
+    }
+    share.grant = next_grant;
+}
+
+// FIXED ESTIMATOR JOB
+void Simulator::step_fixed(int g)
+{
+    Group& group = groups_[size_t(g)];
 
     // estimator finishes
     if (group.running >= 0 && cycle_ >= group.busy_until) {
         Job& job = jobs_[size_t(group.running)];
-        job.result.finished = now_;
+        job.result.finished = job.result.updated = now_;
         int order = 0;
         for (auto [chain, index] : job.halves) {
             Half& half = chains_[size_t(chain)][size_t(index)];
@@ -502,8 +684,12 @@ void Simulator::step_group(int g)
             result_.windows[size_t(frame)].job = job.result.id;
             free_half(chain, index, Outcome::estimated);
             ++order;
-            records_.push_back({now_ + Ticks(order) * settings_.extract_cycles * est_cycle_ticks, frame});
+            records_.push_back({now_ + (Ticks(order) * settings_.extract_cycles + settings_.collect_cycles) *
+                                           est_cycle_ticks,
+                                frame});
         }
+        job.result.extracted = job.result.recording =
+            now_ + Ticks(order) * settings_.extract_cycles * est_cycle_ticks;
         group.running = -1;
     }
 
@@ -543,7 +729,7 @@ void Simulator::step_group(int g)
             chains_[size_t(chain)][size_t(index)].state = HalfState::estimating;
         job.result.windows = int(job.halves.size());
         job.result.runnable = runnable * est_cycle_ticks;
-        job.result.started = now_;
+        job.result.started = job.result.updating = now_;
         group.running = job.result.id;
         group.busy_until = cycle_ + int64_t(settings_.updates_per_job) * settings_.update_interval +
                            settings_.job_overhead;
@@ -551,14 +737,337 @@ void Simulator::step_group(int g)
     }
 }
 
+// ESTIMATOR SEQUENCE
+void Simulator::drop_empty_jobs(int g)
+{
+    Group& group = groups_[size_t(g)];
+    while (!group.queue.empty()) {
+        Job& job = jobs_[size_t(group.queue.front())];
+        bool kept = false;
+        for (auto [chain, index] : job.halves)
+            kept = kept || chains_[size_t(chain)][size_t(index)].job == job.result.id;
+        if (kept)
+            return;
+        job.halves.clear();
+        job.result.started = job.result.finished = job.result.runnable = now_;
+        group.queue.pop_front();
+    }
+}
+
+bool Simulator::head_done(int g) const
+{
+    const Group& group = groups_[size_t(g)];
+    if (group.queue.empty())
+        return false;
+    const Job& job = jobs_[size_t(group.queue.front())];
+    if (job.closed >= cycle_)
+        return false;
+    for (auto [chain, index] : job.halves) {
+        const Half& half = chains_[size_t(chain)][size_t(index)];
+        if (half.job == job.result.id && (half.state != HalfState::waiting || half.correlated > cycle_))
+            return false;
+    }
+    return true;
+}
+
+void Simulator::issue(int g)
+{
+    Group& group = groups_[size_t(g)];
+    Job& job = jobs_[size_t(group.queue.front())];
+    std::vector<std::pair<int, int>> kept;
+    int64_t runnable = job.closed;
+    for (auto [chain, index] : job.halves) {
+        const Half& half = chains_[size_t(chain)][size_t(index)];
+        if (half.job != job.result.id)
+            continue;
+        kept.push_back({chain, index});
+        job.frames.push_back({chain, half.frame});
+        runnable = std::max(runnable, half.correlated);
+    }
+    job.halves = kept;
+    job.result.windows = int(kept.size());
+    job.result.runnable = runnable * est_cycle_ticks;
+
+    // older halves go back
+    for (int c = g * group_chains; c < (g + 1) * group_chains; ++c)
+        for (int i = 0; i < 2; ++i) {
+            Half& half = chains_[size_t(c)][size_t(i)];
+            if ((half.state == HalfState::ready || half.state == HalfState::waiting) && half.job != job.result.id &&
+                older(half.event, job.result.event))
+                free_half(c, i, Outcome::stale);
+        }
+
+    group.job_valid = true;
+    group.offered = job.result.id;
+}
+
+// job_done frees the halves in time for a frame in the same cycle.
+void Simulator::free_job(int g)
+{
+    Sequence& estimator = groups_[size_t(g)].estimator;
+    if (!estimator.job_done || estimator.job < 0)
+        return;
+    Job& job = jobs_[size_t(estimator.job)];
+    job.result.updated = now_;
+    for (auto [chain, index] : job.halves) {
+        Half& half = chains_[size_t(chain)][size_t(index)];
+        if (half.state != HalfState::estimating || half.job != job.result.id)
+            continue;
+        WindowResult& window = result_.windows[size_t(half.frame)];
+        window.outcome = Outcome::estimated;
+        window.job = job.result.id;
+        free_half(chain, index, Outcome::estimated);
+    }
+}
+
+int next_after(unsigned valid, int from)
+{
+    for (int k = 1; k <= group_count; ++k) {
+        int index = (from + k) % group_count;
+        if (valid >> index & 1)
+            return index;
+    }
+    return from;
+}
+
+// Every register below takes its next value from the values at the start of
+// the cycle, as in the RTL.
+void Simulator::step_sequence()
+{
+    unsigned offers = 0;
+    unsigned row_requests = 0;
+    unsigned record_valid = 0;
+    for (int g = 0; g < group_count; ++g) {
+        const Sequence& estimator = groups_[size_t(g)].estimator;
+        offers |= unsigned(estimator.offer) << g;
+        row_requests |= unsigned(estimator.state == EstState::config && !estimator.row_wait) << g;
+        record_valid |= unsigned(estimator.state == EstState::record) << g;
+    }
+
+    // extraction unit
+    Extraction& unit = extraction_;
+    bool unit_idle = !unit.accepted && cycle_ >= unit.result;
+    bool unit_take = unit_idle && unit.picked && (offers >> unit.pick & 1);
+    int ack_group = unit.accepted ? unit.owner : -1;
+    int result_group = unit.result == cycle_ ? unit.owner : -1;
+    if (unit_idle)
+        unit.owner = unit.pick;
+    if (unit_take) {
+        unit.last = unit.pick;
+        unit.picked = false;
+        unit.result = cycle_ + settings_.extract_cycles;
+    } else {
+        unit.pick = next_after(offers, unit.last);
+        unit.picked = offers != 0;
+    }
+    unit.accepted = unit_take;
+
+    // configuration rows
+    Table& table = table_;
+    unsigned row_ack = table.ack;
+    unsigned next_ack = table.have_second ? 1u << table.select : 0u;
+    unsigned next_pending = table.pending;
+    for (int g = 0; g < group_count; ++g) {
+        if (row_ack >> g & 1)
+            next_pending &= ~(1u << g);
+        if ((row_requests >> g & 1) && !(table.pending >> g & 1))
+            next_pending |= 1u << g;
+    }
+    table.have_first = table.phase == 1;
+    table.have_second = table.phase == 2;
+    if (table.phase == 0) {
+        if ((table.pending >> table.scan & 1) && !(table.ack >> table.scan & 1)) {
+            table.select = table.scan;
+            table.phase = 1;
+        } else {
+            table.scan = (table.scan + 1) % group_count;
+        }
+    } else if (table.phase == 1) {
+        table.phase = 2;
+    } else {
+        table.phase = 0;
+        table.scan = (table.scan + 1) % group_count;
+    }
+    table.ack = next_ack;
+    table.pending = next_pending;
+
+    // record collector
+    int record_ready = record_grant_;
+    int pointer = int(cycle_ % group_count);
+    record_grant_ = (record_valid >> pointer & 1) ? pointer : -1;
+
+    for (int g = 0; g < group_count; ++g) {
+        Group& group = groups_[size_t(g)];
+        Sequence& estimator = group.estimator;
+        int phase = slot_phase(g);
+        int turn = slot_turn(g);
+        bool round_end = phase == 6 && turn == 3;
+
+        // job issue
+        bool job_valid = group.job_valid;
+        bool job_take = job_valid && estimator.job_ready;
+        drop_empty_jobs(g);
+        bool outstanding = job_take || (group.outstanding && !estimator.job_done);
+        if (!job_valid && !group.outstanding && head_done(g)) {
+            issue(g);
+        } else if (job_take) {
+            Job& job = jobs_[size_t(group.offered)];
+            for (auto [chain, index] : job.halves)
+                chains_[size_t(chain)][size_t(index)].state = HalfState::estimating;
+            job.result.started = now_;
+            group.queue.pop_front();
+            group.job_valid = false;
+        }
+        group.outstanding = outstanding;
+
+        // extraction requests
+        bool offer = false;
+        int offer_chain = estimator.offer_chain;
+        if (phase == 5 || phase == 6) {
+            offer = estimator.state == EstState::extract && (estimator.pending >> turn & 1);
+            offer_chain = turn;
+        }
+        unsigned pending = estimator.pending;
+        unsigned waiting = estimator.waiting;
+        if (estimator.state == EstState::settle && round_end)
+            pending = waiting = estimator.run;
+        if (ack_group == g) {
+            pending &= ~(1u << estimator.offer_chain);
+            estimator.flight = estimator.offer_chain;
+        }
+        if (result_group == g) {
+            waiting &= ~(1u << estimator.flight);
+            if (estimator.job >= 0)
+                jobs_[size_t(estimator.job)].result.extracted = now_;
+        }
+        bool job_done = estimator.state == EstState::run && phase == 5 && turn == 3 && estimator.sample == 511;
+
+        // job sequence
+        Ticks next = now_ + est_cycle_ticks;
+        switch (estimator.state) {
+        case EstState::boot:
+            if (round_end) {
+                estimator.state = EstState::idle;
+                estimator.job_ready = true;
+            }
+            break;
+        case EstState::idle:
+            if (job_valid) {
+                estimator.job = group.offered;
+                estimator.job_ready = false;
+                estimator.row = 0;
+                estimator.row_wait = false;
+                estimator.run = 0;
+                if (settings_.exciting)
+                    for (auto [chain, index] : jobs_[size_t(group.offered)].halves)
+                        estimator.run |= 1u << (chain % group_chains);
+                estimator.state = EstState::config;
+            }
+            break;
+        case EstState::config:
+            if (!estimator.row_wait) {
+                estimator.row_wait = true;
+            } else if (row_ack >> g & 1) {
+                estimator.row_wait = false;
+                if (estimator.row == group_chains - 1) {
+                    estimator.state = EstState::plan;
+                    estimator.extra = settings_.job_overhead;
+                }
+                ++estimator.row;
+            }
+            break;
+        case EstState::plan:
+            if (estimator.extra > 0)
+                --estimator.extra;
+            else
+                estimator.state = EstState::decide;
+            break;
+        case EstState::decide:
+            estimator.state = EstState::align;
+            break;
+        case EstState::align:
+            if (round_end)
+                estimator.state = EstState::reset;
+            break;
+        case EstState::reset:
+            if (round_end)
+                estimator.state = EstState::measure;
+            break;
+        case EstState::measure:
+            if (round_end)
+                estimator.state = EstState::renorm;
+            break;
+        case EstState::renorm:
+            if (round_end) {
+                estimator.sample = 0;
+                estimator.state = EstState::run;
+                jobs_[size_t(estimator.job)].result.updating = now_;
+            }
+            break;
+        case EstState::run:
+            if (round_end) {
+                if (estimator.sample == 511)
+                    estimator.state = EstState::settle;
+                ++estimator.sample;
+            }
+            break;
+        case EstState::settle:
+        case EstState::extract:
+            if (round_end && estimator.state == EstState::settle && estimator.run != 0)
+                estimator.state = EstState::extract;
+            else if (round_end && estimator.waiting == 0)
+                estimator.state = EstState::lag;
+            break;
+        case EstState::lag:
+            if (round_end)
+                estimator.state = EstState::snap;
+            break;
+        case EstState::snap:
+            if (round_end)
+                estimator.snap_done = true;
+            if (estimator.snap_done && phase == 3) {
+                estimator.snap_done = false;
+                estimator.records = 0;
+                estimator.state = EstState::record;
+                jobs_[size_t(estimator.job)].result.recording = next;
+            }
+            break;
+        case EstState::record:
+            if (record_ready == g || !settings_.polled_records) {
+                Job& job = jobs_[size_t(estimator.job)];
+                for (auto [chain, frame] : job.frames)
+                    if (chain % group_chains == estimator.records &&
+                        result_.windows[size_t(frame)].outcome == Outcome::estimated)
+                        records_.push_back({now_ + Ticks(settings_.collect_cycles - 1) * est_cycle_ticks, frame});
+                if (estimator.records == group_chains - 1) {
+                    estimator.state = EstState::idle;
+                    estimator.job_ready = true;
+                    job.result.finished = next;
+                }
+                ++estimator.records;
+            }
+            break;
+        }
+
+        estimator.offer = offer;
+        estimator.offer_chain = offer_chain;
+        estimator.pending = pending;
+        estimator.waiting = waiting;
+        estimator.job_done = job_done;
+    }
+}
+
 bool Simulator::idle() const
 {
     if (next_key_ < keys_.size() || !actions_.empty())
         return false;
-    for (const Group& group : groups_)
+    for (const Group& group : groups_) {
+        const EstState state = group.estimator.state;
         if (group.open || group.running >= 0 || !group.queue.empty() || group.correlating_chain >= 0 ||
-            !group.correlate.empty())
+            !group.correlate.empty() || group.corr_busy || group.job_valid || group.outstanding ||
+            (state != EstState::idle && state != EstState::boot))
             return false;
+    }
     return true;
 }
 
@@ -574,6 +1083,10 @@ Result Simulator::run()
 
     for (cycle_ = 0; cycle_ < limit; ++cycle_) {
         now_ = cycle_ * est_cycle_ticks;
+
+        if (settings_.estimator == Estimator::sequence)
+            for (int g = 0; g < group_count; ++g)
+                free_job(g);
 
         // link FIFO
         int64_t arrived = now_ / link_word_ticks;
@@ -616,7 +1129,18 @@ Result Simulator::run()
         }
 
         for (int g = 0; g < group_count; ++g)
-            step_group(g);
+            step_timeout(g);
+        if (settings_.shared_correlator)
+            for (int pair = 0; pair < group_count / 2; ++pair)
+                step_share(pair);
+        else
+            for (int g = 0; g < group_count; ++g)
+                step_own_correlator(g);
+        if (settings_.estimator == Estimator::fixed)
+            for (int g = 0; g < group_count; ++g)
+                step_fixed(g);
+        else
+            step_sequence();
 
         if (idle() && now_ > last_gap)
             break;
@@ -625,9 +1149,8 @@ Result Simulator::run()
     // FRAMER
     std::stable_sort(records_.begin(), records_.end());
     int64_t next_slot = 0;
-    const Ticks cdc = Ticks(settings_.collect_cycles) * est_cycle_ticks;
     for (auto [ready, frame] : records_) {
-        int64_t arrival = (ready + cdc + cor_cycle_ticks - 1) / cor_cycle_ticks + settings_.crossing_cycles;
+        int64_t arrival = (ready + cor_cycle_ticks - 1) / cor_cycle_ticks + settings_.crossing_cycles;
         int64_t slot = std::max(arrival, next_slot);
         slot = (slot + settings_.cor_slot_cycles - 1) / settings_.cor_slot_cycles * settings_.cor_slot_cycles;
         result_.windows[size_t(frame)].record = ready;
@@ -677,8 +1200,20 @@ Result Simulator::run()
 
     for (const Job& job : jobs_)
         result_.jobs.push_back(job.result);
-    for (const JobResult& job : result_.jobs)
+    std::vector<Ticks> last_frame(result_.jobs.size(), -1);
+    for (const WindowResult& window : result_.windows)
+        if (window.job >= 0)
+            last_frame[size_t(window.job)] = std::max(last_frame[size_t(window.job)], window.done);
+    for (const JobResult& job : result_.jobs) {
+        if (job.windows == 0)
+            continue;
         summary.peak_backlog_us = std::max(summary.peak_backlog_us, to_us(job.started - job.runnable));
+        if (last_frame[size_t(job.id)] >= 0)
+            summary.peak_frame_wait_us =
+                std::max(summary.peak_frame_wait_us, to_us(job.started - last_frame[size_t(job.id)]));
+        if (job.extracted > job.updated)
+            summary.peak_extract_wait_us = std::max(summary.peak_extract_wait_us, to_us(job.extracted - job.updated));
+    }
 
     // jobs ahead of each job when it became runnable, the running one included
     for (const JobResult& job : result_.jobs) {
@@ -695,6 +1230,8 @@ Result Simulator::run()
 
 Result run(const Scenario& scenario, const Settings& settings)
 {
+    if (settings.estimator == Estimator::sequence && settings.extract_cycles < 2)
+        throw std::invalid_argument("an extraction takes at least two cycles");
     Simulator simulator(scenario, settings);
     return simulator.run();
 }

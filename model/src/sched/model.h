@@ -16,8 +16,15 @@ enum class Rule {
     later_event,        // complete, a later event of the group, or 150 us
 };
 
+// Estimator job
+enum class Estimator {
+    sequence,           // jc_rls job sequence, one extraction unit for all groups
+    fixed,              // 2,048 x 7 + job_overhead cycles, extraction per group after the job
+};
+
 struct Settings {
     Rule rule = Rule::group_close;
+    Estimator estimator = Estimator::sequence;
 
     // link FIFO and deframer, est_clk cycles
     int fifo_latency = 4;
@@ -28,18 +35,21 @@ struct Settings {
     // group
     int close_timeout = 3687;           // 40 us
     int later_event_timeout = 13824;    // 150 us
-    int correlate_cycles = 512;
-    int correlate_overhead = 24;
+    bool shared_correlator = true;      // groups p and p + 4 on one correlator
+    int correlate_cycles = 1334;        // take to finish
+    int correlate_overhead = 0;
 
     // estimator
     int updates_per_job = 2048;
     int update_interval = 7;
-    int job_overhead = 64;
-    int extract_cycles = 92;            // per chain
+    int job_overhead = 0;               // added before the updates
+    int extract_cycles = 167;           // per chain, offer taken to result
+    bool exciting = true;               // every window updates its chain
 
-    // corrections, cor_clk cycles after the est_clk record
-    int collect_cycles = 4;
-    int crossing_cycles = 6;
+    // corrections
+    bool polled_records = true;         // collector polls one group a cycle, else takes every cycle
+    int collect_cycles = 5;             // record valid to the crossing, est_clk
+    int crossing_cycles = 6;            // cor_clk
     int cor_slot_cycles = 52;
     int cor_frame_cycles = 48;
 
@@ -49,6 +59,10 @@ struct Settings {
     int frame_lane_loss_words = 8;
     int header_loss_frames = 2;
 };
+
+// The model before it followed the design: a correlator and an extraction
+// unit per group, 64 cycles per job and 4 cycles for the record collection.
+Settings earlier_settings();
 
 enum class FrameFault { none, bad_crc, bad_header };
 
@@ -97,7 +111,7 @@ struct WindowResult {
     Ticks claimed = -1;         // header accepted, half taken
     Ticks done = -1;            // frame checked
     Ticks freed = -1;
-    Ticks record = -1;          // extraction finished
+    Ticks record = -1;          // record enters the crossing to cor_clk
     Ticks correction = -1;      // last bit of the correction frame sent
     double latency_us() const { return correction < 0 ? -1 : to_us(correction - capture_end); }
 };
@@ -111,8 +125,12 @@ struct JobResult {
     Ticks opened = 0;
     Ticks closed = 0;
     Ticks runnable = 0;         // closed and every window correlated
-    Ticks started = 0;
-    Ticks finished = 0;
+    Ticks started = 0;          // taken by the estimator
+    Ticks updating = 0;         // first update round
+    Ticks updated = 0;          // last update, halves freed
+    Ticks extracted = 0;        // last extraction result
+    Ticks recording = 0;        // first record offered
+    Ticks finished = 0;         // estimator ready for the next job
 };
 
 struct LossResult {
@@ -128,6 +146,8 @@ struct Summary {
     unsigned worst_event = 0;
     unsigned worst_chain = 0;
     double peak_backlog_us = 0;
+    double peak_frame_wait_us = 0;  // last good frame of a job to the job's start
+    double peak_extract_wait_us = 0;        // last update to last extraction result
     int peak_queued_jobs = 0;       // jobs ahead, the running one included
     double longest_hold_us = 0;     // half taken to half freed
     double least_slack_us = 0;      // a chain's window k+2 taken after its window k was freed
