@@ -808,7 +808,7 @@ void Simulator::free_job(int g)
     if (!estimator.job_done || estimator.job < 0)
         return;
     Job& job = jobs_[size_t(estimator.job)];
-    job.result.updated = now_;
+    job.result.updated = job.result.extracted = now_;
     for (auto [chain, index] : job.halves) {
         Half& half = chains_[size_t(chain)][size_t(index)];
         if (half.state != HalfState::estimating || half.job != job.result.id)

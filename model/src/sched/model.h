@@ -128,7 +128,7 @@ struct JobResult {
     Ticks started = 0;          // taken by the estimator
     Ticks updating = 0;         // first update round
     Ticks updated = 0;          // last update, halves freed
-    Ticks extracted = 0;        // last extraction result
+    Ticks extracted = 0;        // last extraction result, or the last update
     Ticks recording = 0;        // first record offered
     Ticks finished = 0;         // estimator ready for the next job
 };
