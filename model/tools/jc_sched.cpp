@@ -15,7 +15,8 @@ namespace {
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: jc_sched [--rule group|later-event] [--periods N] [--fail EVENT:CHAIN] [--gap START_US:LENGTH_US]\n"
+                 "usage: jc_sched [--rule group|later-event] [--periods N] [--events N] [--fail EVENT:CHAIN]\n"
+                 "                [--gap START_US:LENGTH_US]\n"
                  "                [--slip AT_US:data|frame] [--job-overhead N] [--correlate-overhead N]\n"
                  "                [--correlate N] [--extract N] [--frozen] [--earlier]\n"
                  "                [--send-delay WORDS] [--stall WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
@@ -43,11 +44,13 @@ struct Extra {
 sched::Settings settings;
 int64_t send_delay = link::BurstPlan{}.send_delay_words;
 int stall_words = 0;
+int events_per_period = link::BurstPlan{}.events_per_period;
 
 sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_chain, const Extra& extra = {})
 {
     link::BurstPlan plan;
     plan.periods = periods;
+    plan.events_per_period = events_per_period;
     plan.send_delay_words = send_delay;
     std::vector<link::FrameSlot> slots = link::frame_slots(link::plan_bursts(plan));
 
@@ -171,6 +174,8 @@ int main(int argc, char** argv)
                 usage();
         } else if (arg == "--periods" && i + 1 < argc) {
             periods = std::atoi(argv[++i]);
+        } else if (arg == "--events" && i + 1 < argc) {
+            events_per_period = std::atoi(argv[++i]);
         } else if (arg == "--fail" && i + 1 < argc) {
             if (std::sscanf(argv[++i], "%d:%d", &fail_event, &fail_chain) != 2)
                 usage();
@@ -217,7 +222,7 @@ int main(int argc, char** argv)
             usage();
         }
     }
-    if (periods < 1)
+    if (periods < 1 || events_per_period < 1)
         usage();
 
     if (table) {
@@ -245,6 +250,15 @@ int main(int argc, char** argv)
                         job.event, sched::reason_name(job.reason), job.windows, to_us(job.opened), to_us(job.closed),
                         to_us(job.runnable), to_us(job.started), to_us(job.updated), to_us(job.extracted),
                         to_us(job.finished));
+
+        auto cycles = [](Ticks from, Ticks to) { return (long long)((to - from) / est_cycle_ticks); };
+        std::printf("job group cycles: first rounds, updates, extraction, rounds after, records\n");
+        for (const sched::JobResult& job : result.jobs)
+            if (job.windows > 0)
+                std::printf("%3d %d %5lld %6lld %5lld %5lld %5lld\n", job.id, job.group,
+                            cycles(job.started, job.updating), cycles(job.updating, job.updated),
+                            cycles(job.updated, job.extracted), cycles(job.extracted, job.recording),
+                            cycles(job.recording, job.finished));
     }
     if (windows) {
         std::printf("event chain outcome job claimed freed latency (us)\n");
