@@ -168,8 +168,7 @@ struct Extraction {
 struct Table {
     int scan = 0;
     int select = 0;
-    int phase = 0;
-    bool have_first = false;
+    int phase = 0;              // 0 polling, 1 and 2 reading the row's words
     bool have_second = false;
     unsigned ack = 0;
     unsigned pending = 0;
@@ -873,7 +872,6 @@ void Simulator::step_sequence()
         if ((row_requests >> g & 1) && !(table.pending >> g & 1))
             next_pending |= 1u << g;
     }
-    table.have_first = table.phase == 1;
     table.have_second = table.phase == 2;
     if (table.phase == 0) {
         if ((table.pending >> table.scan & 1) && !(table.ack >> table.scan & 1)) {

@@ -44,11 +44,11 @@ struct Settings {
     int update_interval = 7;
     int job_overhead = 0;               // added before the updates
     int extract_cycles = 167;           // per chain, offer taken to result
-    bool exciting = true;               // every window updates its chain
+    bool exciting = true;               // every window updates its chain, job sequence only
 
     // corrections
     bool polled_records = true;         // collector polls one group a cycle, else takes every cycle
-    int collect_cycles = 5;             // record valid to the crossing, est_clk
+    int collect_cycles = 5;             // record offered to the crossing, est_clk
     int crossing_cycles = 6;            // cor_clk
     int cor_slot_cycles = 52;
     int cor_frame_cycles = 48;
@@ -126,7 +126,7 @@ struct JobResult {
     Ticks closed = 0;
     Ticks runnable = 0;         // closed and every window correlated
     Ticks started = 0;          // taken by the estimator
-    Ticks updating = 0;         // first update round
+    Ticks updating = 0;         // update rounds start
     Ticks updated = 0;          // last update, halves freed
     Ticks extracted = 0;        // last extraction result, or the last update
     Ticks recording = 0;        // first record offered
