@@ -8,10 +8,17 @@ those sizes for the capture contract of the link chapter, bursts of 12 events
 150 µs apart in a DDDSU pattern at 30 kHz subcarrier spacing.
 
 Figures marked *(model)* come from the scheduling model in ``model/src/sched``,
-run through ``build/model/bin/jc_sched`` (``make cmodel``). The model counts
-time exactly in ``est_clk`` cycles, ``link_clk`` words and ``cor_clk`` cycles.
-Its settings are listed once, at the end of this chapter. Every other figure is
-arithmetic shown next to it.
+run through ``build/model/bin/jc_sched`` (``make cmodel``) at commit 5b4b442.
+The model counts time exactly in ``est_clk`` cycles, ``link_clk`` words and
+``cor_clk`` cycles, and steps the estimator's job sequence, the shared
+extraction unit, the correlator share units and the record collector cycle by
+cycle as the RTL does. Its settings are listed once, at the end of this
+chapter, and its runs are recorded in ``runs/sched-model.md``. Every other
+figure is arithmetic shown next to it.
+
+A window *updates* its chain when it passes the excitation check of the
+correlator chapter, and it is *frozen* otherwise. Updating windows are the
+worst case, because only they are extracted.
 
 Link load
 ---------
@@ -36,73 +43,141 @@ Estimator load and burst backlog
 --------------------------------
 
 A group event is four windows of 512 samples, 2,048 updates at one update
-every 7 cycles. That is 14,336 cycles, 155.6 µs at 92.16 MHz.
+every 7 cycles. That is 14,336 cycles, 155.6 µs at 92.16 MHz, so the update
+rounds alone already fall 5.6 µs behind events 150 µs apart. The rest of a
+job adds to them, because the group takes its next job only when the records
+of the last one are out. For one group alone *(model, jc_sched --periods 1
+--events 1 --jobs)*:
 
-- With events 150 µs apart the estimator falls 5.6 µs behind per event. The
-  twelfth event of a burst waits behind 11 others, 11 × 5.56 = 61.1 µs.
-- With the model's per-job overhead of 64 cycles a job takes 14,400 cycles
-  (156.25 µs). The twelfth event then waits 11 × 6.25 = 68.75 µs, and the model
-  reports a peak backlog of 68.8 µs *(model)*.
-- Twelve jobs use 1.875 ms of each 2.5 ms period (75%), so the backlog clears
-  during the uplink long before the next burst. A 40-period run
-  (``jc_sched --periods 40``, 480 events) shows the same worst latency,
-  390.7 µs, as a two-period run *(model)*.
+.. list-table::
+   :header-rows: 1
+
+   * - Step of a job
+     - Cycles
+   * - Configuration rows, plan, alignment to the round, three priming rounds
+     - 131 to 154
+   * - Update rounds
+     - 14,336
+   * - Settle round and four extractions, to the last result
+     - 728 (updating windows only)
+   * - Round end, lag and snapshot rounds
+     - 89
+   * - Four records through the collector
+     - 26 to 33
+
+- With updating windows a job takes about 15,330 cycles (166.3 µs), so the
+  estimator falls 16.3 µs behind per event. The budget is missed (next
+  section).
+- With frozen windows a job takes about 14,600 cycles (158.4 µs), 8.4 µs
+  behind per event. The model's peak wait from a job being ready (closed and
+  correlated) to its start is 91.4 µs *(model, make sched-model)*.
+- Twelve jobs of updating windows use 2.0 ms of each 2.5 ms period (80%), so
+  the average rate is not what fails. The backlog clears in the uplink before
+  the next burst, and a 40-period run (``jc_sched --periods 40``, 480 events)
+  gives the same worst latency as a two-period run, 525.4 µs with updating
+  windows and 447.0 µs with frozen ones *(model)*.
+
+Budget missed with updating windows
+-----------------------------------
+
+At full DDDSU load with every window updating its chain, the design as built
+misses two budgets. The worst correction latency is 525.3 µs against 500 µs,
+and 112 of 768 windows are lost for want of a free half, against none. The
+least half slack is −57.4 µs *(model, make sched-model and sched_budget)*.
+A copy of the top-level testbench whose full-length run sends exciting
+windows showed the same in the RTL, with 160 of 1,536 windows lost and a worst
+latency of 511.7 µs (``runs/sched-model.md``).
+
+The cause is the job length. The extraction and the rounds after the updates
+add about 850 cycles a job, and the group takes no job while they run. The
+half slack that frozen windows leave is 6.1 µs, and the model loses windows
+from 10 cycles of extraction a chain on *(model, jc_sched --extract N)*. The
+budget needs a shorter job, for example one that lets the group take its next
+job while its extraction and records run. That is a change of the estimator,
+and until it is made the budget stays missed. The limits are unchanged.
+
+``sched_budget`` checks the budget on updating windows and fails. It is in
+the known failures. The other model tests run on frozen windows, which the
+design keeps up with.
 
 Correction latency
 ------------------
 
 Latency runs from a window's last sample to the last bit of its correction
-frame. The worst window is the last chain of the last event of a burst. Its
-steps are below *(model, jc_sched --trace 11:31)*, with the first estimates
-of the same steps.
+frame. The worst window is one of the last group of the last event of a
+burst. Its steps are below *(model, jc_sched --frozen --trace 11:31 and
+jc_sched --trace 11:28)*, with the first estimates of the same steps. With
+updating windows, chains 29 to 31 of event 11 found no free half, so chain 28
+waited 35.9 µs for the group's timeout and had the extraction to itself.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Model (µs)
+     - Frozen, event 11 chain 31 (µs)
+     - Updating, event 11 chain 28 (µs)
      - First estimate (µs)
    * - Capture end to the frame's header accepted (send delay 2,504 words,
-       then 31 frame slots)
+       then the earlier frame slots)
      - 145.96
+     - 133.46
      - 150 with the next step
    * - Rest of the frame, link FIFO and CRC check
      - 4.10
+     - 4.10
      - 1
+   * - Group close
+     - 0
+     - 35.90
+     -
    * - Correlation of the group's windows after the last one
-     - 10.76
+     - 45.46
+     - 0
      - 12.5
    * - Wait for the estimator
-     - 68.75
+     - 91.37
+     - 190.86
      - 62
+   * - Configuration rows and first rounds
+     - 1.41
+     - 1.45
+     -
    * - RLS over the group's event
-     - 156.25
+     - 155.56
+     - 155.56
      - 155.6
-   * - Extraction of four chains (shared unit, one group alone)
-     - 3.99
+   * - Extraction
+     - 0
+     - 2.20
      - 8.4
+   * - Lag, snapshot and record collection
+     - 1.31
+     - 0.98
+     -
    * - Correction queue and frame
-     - 0.87
+     - 1.79
+     - 0.74
      - 14
    * - Total
-     - 390.69
+     - 446.97
+     - 525.26
      - 403
 
-The model column was computed with the earlier per-group extraction of 92
-cycles a chain. The shared unit takes up to 8.4 µs for a group alone, and the
-top-level testbench's full-length run, which includes it, gave a worst latency
-of 429.9 µs at 70e6ca0 (``runs/extract-tb.md``).
-
-The model has a correlator per group. Groups p and p + 4 now share one, and
-group p's windows are done before group p + 4's first frame ends, so the
-sharing adds a grant cycle per window and no wait in normal traffic (the
-correlator chapter gives the arithmetic). The full-length run with the shared
-correlators gave the same 429.9 µs (``runs/corr-share.md``).
+The top-level testbench's full-length run (``make tb-full``) gives a worst
+latency of 433.0 µs and a peak wait of 128.0 µs from a job's last frame to its
+start (``runs/record-path.md``). Its windows are frozen, and its frames are
+sent 1,280 words earlier than the contract's latest with random idle words
+between them. The model with the same frame plan, frozen windows and the
+correlator time measured at small lags gives 433.3 µs at the same window (event 35,
+chain 31) and 128.2 µs *(model, jc_sched --frozen --periods 4 --stall 40
+--correlate 1116)*. The frozen worst case above is 13.7 µs longer because the
+frames come as late as the contract allows and each window takes the
+correlator's longest time.
 
 The correction queue is short because the eight groups finish their jobs at
 different times. If all eight finished together, 32 corrections would take
-32 × 52 ``cor_clk`` cycles, 13.5 µs. The limit is 500 µs, which leaves 109 µs
-of margin, and 103 µs with one failed frame in group 7 (next section).
+32 × 52 ``cor_clk`` cycles, 13.5 µs. With frozen windows the limit of 500 µs
+leaves 53.0 µs of margin, and 53.3 µs with one failed frame in group 7.
 
 Group closing after a lost frame
 --------------------------------
@@ -115,8 +190,10 @@ later event's window for the same group, or 150 µs (the later-event rule in
 the model).
 
 We ran 24 events (two bursts) with no fault and with one frame failing its
-CRC in event 0, under both rules *(model, make sched-model, which runs
-jc_sched --table --periods 2)*.
+CRC in event 0, under both rules, on frozen windows *(model, make sched-model,
+which runs jc_sched --table --periods 2)*. The same table with updating
+windows is in ``runs/sched-model.md``. There both rules lose windows without
+any fault, so it shows the missed budget, not the rule.
 
 .. list-table::
    :header-rows: 1
@@ -130,71 +207,72 @@ jc_sched --table --periods 2)*.
      - Least half slack (µs)
    * - Group close
      - none
-     - 390.7
-     - 68.8
+     - 447.0
+     - 91.4
      - 0
      - 0
-     - 60.1
+     - 6.1
    * - Group close
      - chain 1 (group 0)
-     - 390.7
-     - 68.8
+     - 447.0
+     - 91.4
      - 1
      - 0
-     - 60.1
+     - 6.1
    * - Group close
      - chain 29 (group 7)
-     - 396.6
-     - 74.7
+     - 446.7
+     - 91.4
      - 1
      - 0
-     - 54.2
+     - 6.1
    * - Group close
      - chain 31 (group 7)
-     - 396.6
-     - 74.7
+     - 446.7
+     - 91.4
      - 1
      - 0
-     - 54.2
+     - 6.1
    * - Earlier rule
      - none
-     - 390.7
-     - 68.8
+     - 447.0
+     - 91.4
      - 0
      - 0
-     - 60.1
+     - 6.1
    * - Earlier rule
      - chain 1 (group 0)
-     - 395.3
-     - 185.1
+     - 447.0
+     - 170.8
      - 14
      - 13
-     - −62.5
+     - −81.6
    * - Earlier rule
      - chain 29 (group 7)
-     - 512.1
-     - 185.1
+     - 534.1
+     - 170.9
      - 14
      - 13
-     - −62.5
+     - −81.6
    * - Earlier rule
      - chain 31 (group 7)
-     - 511.3
-     - 185.1
+     - 534.1
+     - 170.9
      - 15
      - 14
-     - −62.5
+     - −81.6
 
 Under the group close rule the failed window is the only one lost. Group 7
 closes event 0 when event 1's first frame arrives, 16.7 µs later than it would
-have closed complete. Its windows are correlated by then, so the job starts
-only 5.9 µs later, and that delay carries through the burst as backlog.
+have closed complete. Its three windows are correlated by then, and the job
+starts 14.5 µs sooner than with four, because the correlation of a fourth
+window would have taken longer than the wait for the close.
 
 Under the earlier rule the group holds event 0 for about 150 µs, so event 2
-finds both halves of a chain taken. From then on the group loses one to three
-windows in every third event until the burst ends (13 windows more), and it
-recovers only in the uplink. In the last event chain 28 finds no half, so the
-group waits 133 µs for its timeout, which puts its correction at 512.1 µs.
+finds both halves of a chain taken. From then on the group loses windows in
+later events until the burst ends (13 windows more), and it recovers only in
+the uplink. In the last event chain 28 finds no half, so the group waits
+133 µs for its timeout, which puts its correction at 534.1 µs.
 
 Window buffer halves
 --------------------
@@ -204,18 +282,22 @@ of event k, because events start at least 22,500 words apart and a chain's
 frame sits at the same place in every event. Two halves are enough when a half
 is always freed within 300 µs.
 
-- The longest time from a half being taken to being freed is 252.4 µs, and
-  258.3 µs with one failed frame in group 7 *(model, make sched-model)*.
-- The least slack between a half being freed and the same chain's window k+2
-  arriving is 60.1 µs, and 54.2 µs with one failed frame *(model)*.
-- The half budget sets the estimator's per-job overhead. With a failed frame
-  in group 7, windows are first lost for want of a half at 580 cycles of
-  overhead, with none lost at 560 *(model, jc_sched --job-overhead N --fail
-  0:29)*. Without a fault the limit is between 600 and 620 cycles. We budget
-  the per-job overhead at 512 cycles at most.
-- Correlation overhead matters less, because correlation overlaps the arrival
-  of the group's frames. At 256 cycles per window the worst latency is
-  400.6 µs and the slack 50.1 µs *(model, jc_sched --correlate-overhead 256)*.
+- With frozen windows the least slack between a half being freed and the
+  same chain's window k+2 arriving is 6.1 µs, with or without one failed
+  frame in group 7 *(model, make sched-model)*. A half is freed at the job's
+  last update, so the extraction and the rounds after it do not hold it, but
+  they delay the next job and so the freeing of every later half.
+- With updating windows the least slack is −57.4 µs and windows are lost
+  (Budget missed with updating windows).
+- The halves set the time a job may take. With frozen windows up to 56 more
+  cycles a job still lose no window, and 64 more lose 16 *(model, jc_sched
+  --frozen --job-overhead N)*. The earlier budget of 512 cycles of per-job
+  overhead was set with a job of 2,048 × 7 + 64 cycles and a correlator of
+  536 cycles a window, and it no longer holds.
+- Correlation matters through the first event of a burst, whose job cannot
+  start before its last window is correlated. At 1,109 cycles a window (the least measured)
+  the frozen slack is 15.9 µs, and at 1,334 (the most over the lag range)
+  6.1 µs *(model, jc_sched --frozen --correlate N)*.
 
 Link FIFO
 ---------
@@ -286,23 +368,26 @@ Model settings
      - 2 cycles each
      -
    * - Correlation per window
-     - 512 + 24 cycles
-     - The overhead covers the estimator's read-port priority
+     - 1,334 cycles from take to finish
+     - One correlator for groups p and p + 4, with the share unit's
+       registered grant
    * - Group close timeout
      - 3,687 cycles
      - 40 µs, 13,824 cycles (150 µs) for the earlier rule
    * - Estimator job
-     - 2,048 × 7 + 64 cycles
-     - A frozen slot takes its place in the interleave
+     - The job sequence of ``jc_rls``
+     - Configuration rows through the table's row server, priming rounds,
+       2,048 × 7 cycles of updates, settle, extraction, lag and snapshot
+       rounds, four records. The halves are freed at the last update.
    * - Extraction
-     - at most 167 cycles per chain
-     - One unit shared by the eight groups, 776 cycles (8.4 µs) for one
-       group alone and at most 6,208 cycles (67.4 µs) when all eight finish
-       together. The group waits for its results before its next job.
+     - 167 cycles per chain, offer taken to result
+     - One unit shared by the eight groups, with its round-robin pick. A
+       group offers a chain in two cycles of its slot and waits for its
+       results before its next job.
    * - Record collection and crossing to ``cor_clk``
      - 5 ``est_clk`` + 6 ``cor_clk`` cycles
-     - The model counts 4 ``est_clk`` cycles, one fewer than the record path
-       of the partition chapter takes
+     - From the record offered, when the collector polls its group at once.
+       The poll adds up to 7 cycles, and a group's records are 8 cycles apart.
    * - Correction frame slot
      - 52 ``cor_clk`` cycles
      - The framer always sends, so a new correction waits for the next slot

@@ -64,7 +64,9 @@ Met:
   models, and all 19 CI cases pass bit-exact against the model, the three that
   waited for the extraction included (96, 160 and 128 records). The
   full-length DDDSU run gives 1,536 of 1,536 records equal to the model and a
-  worst latency of 429.9 us against 500 us at 70e6ca0 (`runs/extract-tb.md`). Relock after a lane slip or a clock gap takes 115 us
+  worst latency of 429.9 us against 500 us at 70e6ca0 (`runs/extract-tb.md`),
+  433.0 us at 0ca2aff. Its windows fail the excitation check, so no chain is
+  extracted (see the known issue on updating windows). Relock after a lane slip or a clock gap takes 115 us
   and resume after the worst-phase clock return 834 us (`runs/tb-top.md`).
 - The record collector meets every rule of the record path in its unit
   testbench: 6,633 records delivered two cycles after their takes, longest
@@ -170,7 +172,8 @@ Met:
   (`runs/rls-lean.md`).
 - **The correlator is slower than the latency budget's line.** The last window
   of an event is correlated about 36 us after its frame, against 12.5 us in the
-  budget. The total worst latency stays inside 0.5 ms (`runs/group-ooc.md`).
+  budget. The total worst latency stays inside 0.5 ms with frozen windows
+  only (`runs/group-ooc.md`, `runs/sched-model.md`).
 - **The frame-lane slip can exceed the relock budget.** When a fresh lock
   fails every header, the receiver tries the other lane-skew range on the next
   restart. In the link's own smoke test that took 299 us to the first frame,
@@ -187,10 +190,16 @@ Met:
   either side first (`runs/share-tb.md`). Its read grant still comes
   combinationally from the owning group's `rd_en`, for which no placed
   path figure exists.
-- **The scheduling model counts one cycle too few for a record.** It takes
-  4 `est_clk` cycles for the record collection, where the record path now
-  takes 5; the budgets chapter says so, and the model's figures were not
-  rerun (`runs/record-path.md`).
+- **The latency and half budgets are missed with updating windows.** At full
+  DDDSU load with every window passing the excitation check, a group's job
+  (configuration, 2,048 updates, settle, extraction of four chains, lag,
+  snapshot and records) takes about 166 us against 150 us between events. The
+  scheduling model loses 112 of 768 windows for want of a half, with a worst
+  latency of 525.3 us and a least half slack of -57.4 us, and `sched_budget`
+  fails (known failure). A copy of the full-length testbench with exciting
+  windows lost 160 of 1,536 windows, worst latency 511.7 us. Frozen windows,
+  as in `tb-full`, stay inside at 447.0 us with 6.1 us of slack
+  (`doc/spec/budgets.rst`, `runs/sched-model.md`).
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Reset of the UDP streamer's settings handshake:** its two ends and the
   drop counters reset each side alone, so an Ethernet-only reset can briefly
