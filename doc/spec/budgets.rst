@@ -167,12 +167,12 @@ The top-level testbench's full-length run (``make tb-full``) gives a worst
 latency of 433.0 µs and a peak wait of 128.0 µs from a job's last frame to its
 start (``runs/record-path.md``). Its windows are frozen, and its frames are
 sent 1,280 words earlier than the contract's latest with random idle words
-between them. The model with the same frame plan, frozen windows and the
-correlator time measured at small lags gives 433.3 µs at the same window (event 35,
-chain 31) and 128.2 µs *(model, jc_sched --frozen --periods 4 --stall 40
---correlate 1116)*. The frozen worst case above is 13.7 µs longer because the
-frames come as late as the contract allows and each window takes the
-correlator's longest time.
+between them. The model with the same frame plan, frozen windows and a
+correlator time within the range measured at small lags gives 433.3 µs at the
+same window (event 35, chain 31) and 128.2 µs *(model, jc_sched --frozen
+--periods 4 --stall 40 --correlate 1116)*. The frozen worst case above is
+13.7 µs longer because the frames come as late as the contract allows and
+each window takes the correlator's longest time.
 
 The correction queue is short because the eight groups finish their jobs at
 different times. If all eight finished together, 32 corrections would take
@@ -295,9 +295,9 @@ is always freed within 300 µs.
   overhead was set with a job of 2,048 × 7 + 64 cycles and a correlator of
   536 cycles a window, and it no longer holds.
 - Correlation matters through the first event of a burst, whose job cannot
-  start before its last window is correlated. At 1,109 cycles a window (the least measured)
-  the frozen slack is 15.9 µs, and at 1,334 (the most over the lag range)
-  6.1 µs *(model, jc_sched --frozen --correlate N)*.
+  start before its last window is correlated. At 1,109 cycles a window (the
+  least measured) the frozen slack is 15.9 µs, and at 1,334 (the most over
+  the lag range) 6.1 µs *(model, jc_sched --frozen --correlate N)*.
 
 Link FIFO
 ---------

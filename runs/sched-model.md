@@ -78,8 +78,7 @@ each frame.
 
 The model run with the same frame plan, frozen windows and a correlator time
 within the range measured at small lags, 1,109 to 1,123 cycles (`--frozen
---periods 4 --stall 40 --correlate 1116`)
-gives:
+--periods 4 --stall 40 --correlate 1116`) gives:
 
 ```
 worst latency 433.3 us (event 35 chain 31), peak backlog 92.7 us, 1 queued, 1536 estimated, 0 lost (0 no free half), ...
