@@ -108,6 +108,14 @@ tb-full: $(TB_BIN)
 	$(TB_BIN) +case=tb_full $(TB_RUN_FLAGS) | tee $(BUILD)/runs/tb-full.txt; \
 	  grep -E "worst latency|^(PASS|FAIL) " $(BUILD)/runs/tb-full.txt
 
+# tb-full-excite is the same run with exciting windows, so that every job
+# waits for its extraction results. It fails today (README known issues).
+.PHONY: tb-full-excite
+tb-full-excite: $(TB_BIN)
+	@mkdir -p $(BUILD)/runs
+	$(TB_BIN) +case=tb_full_excite $(TB_RUN_FLAGS) > $(BUILD)/runs/tb-full-excite.txt 2>&1; \
+	  status=$$?; grep -E "worst latency|^(PASS|FAIL) " $(BUILD)/runs/tb-full-excite.txt; exit $$status
+
 # tb-coverage builds the testbench with line coverage, runs every CI case
 # and the full run, and requires 90% of the RTL's lines.
 TB_COV := $(BUILD)/tb-cov
@@ -126,7 +134,7 @@ tb-coverage: $(TB_COV)/obj/Vtb_top
 	verilator_coverage --write-info $(TB_COV)/coverage.info $(TB_COV)/data/*.dat
 	$(PYTHON) tb/top/coverage.py $(TB_COV)/coverage.info | tee $(BUILD)/runs/tb-coverage.txt
 
-RELEASE += tb-full tb-coverage
+RELEASE += tb-full tb-full-excite tb-coverage
 
 # The coverage report must fail on an info file with one line hit in two.
 TESTS += tb_coverage_report

@@ -387,6 +387,15 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // The same bursts with every window passing the excitation check, so
+    // that every job waits for its four extraction results.
+    if (name == "tb_full_excite") {
+        c.events = 48;
+        c.window = [](const link::FrameHeader& header) { return tb::delayed_window(header, 0, 1500); };
+        c.params["end_us"] = 10900;
+        return true;
+    }
+
     // One exciting window ends the hold, so that the targets show in the
     // corrections within the run.
     if (name == "tb_cfg_every_window") {

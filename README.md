@@ -30,7 +30,7 @@ cores: 126 passed, 0 failed.
 | `make model` | Murphi checks of the window buffer protocol (needs the `rumur` package) |
 | `make model-grant` | The cycle model with the correlator's start waiting for its grant (about 5 minutes) |
 | `make ctl-model` | Murphi checks of the configuration table commit and the history freeze |
-| `make tb-full`, `make tb-coverage` | Full-length top-level run with DDDSU bursts, and line coverage |
+| `make tb-full`, `make tb-full-excite`, `make tb-coverage` | Full-length top-level runs with DDDSU bursts (noise windows, and exciting windows that every job extracts), and line coverage |
 | `make tb-netlist` | Top-level case `tb_large_lag` on the fully mapped netlist (about 35 minutes) |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, placement picture |
@@ -195,8 +195,11 @@ Met:
   snapshot and records) takes about 166 us against 150 us between events. The
   scheduling model loses 112 of 768 windows for want of a half, with a worst
   latency of 525.3 us and a least half slack of -57.4 us, and `sched_budget`
-  fails (known failure). A copy of the full-length testbench with exciting
-  windows lost 160 of 1,536 windows, worst latency 511.7 us. Frozen windows,
+  fails (known failure). The full-length testbench with exciting windows
+  (`make tb-full-excite`, a release run that fails) gives a worst latency of
+  511.7 us, 12 of 1,376 fresh corrections over 500 us and 96 of 384 jobs
+  without all their windows (`job_present`); its `est_model` check passes on
+  1,536 records (`runs/tb-top.md`). Frozen windows,
   as in `tb-full`, stay inside at 447.0 us with 6.1 us of slack
   (`doc/spec/budgets.rst`, `runs/sched-model.md`).
 - **Not built yet:** the second carrier's state set (a later requirement).

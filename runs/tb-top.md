@@ -101,6 +101,34 @@ Line coverage of `rtl/` over the 19 cases and the full run is 95.2% (2,909 of 3,
 | rtl/ctl/jc_ctl_regs.sv | 320 | 363 | 88.2% | registers never written or read |
 | rtl/ctl/jc_ctl_spi.sv | 104 | 117 | 88.9% | no short frame, bad command or late read |
 
+## Full load with exciting windows
+
+`tb_full`'s windows are unrelated noise, so they fail the excitation check, no
+chain updates and no job waits for the shared extraction unit. `tb_full_excite`
+sends the same four DDDSU periods with a delayed copy of the reference in every
+feedback window (`delayed_window(header, 0, 1500)`, as `tb_cfg_every_window`
+does), so every job updates its four chains and waits for their four results.
+It was run with `make tb-full-excite` on the tree of 626efd6 with this case added.
+
+```
+tb: 5205 correction frames, 1376 fresh, worst latency 511.7 us, peak backlog 201.2 us
+FAIL cor_event                12 of 48
+FAIL cor_latency              12 of 1376
+PASS est_model                1536
+FAIL job_offer                96 of 384
+FAIL job_present              96 of 384
+FAIL tb_full_excite
+```
+
+The run fails. Every job takes about 166 us against 150 us between events,
+so the backlog grows through each burst to 201.2 us, windows of later events
+find no free half and are lost (96 of 384 jobs lack a window), and 12
+corrections leave more than 500 us after their capture. The scheduling model
+gives the same picture (525.3 us and 112 of 768 windows lost over two
+periods, `runs/sched-model.md`). The records that are made still equal the
+model. The case stays in as a failing release run until the job sequence is
+fixed (README known issues).
+
 ## Build options
 
 We measured the C++ optimization level of the Verilated model on `tb_smoke`, one build job pair and one case at a time, with other work on the machine. `-O2` costs more than five times the build time for 5% of run time, so the testbench stays at `-O1`.
