@@ -146,8 +146,9 @@ Met:
   sign-extended, an out-of-range signed index), which the unit netlist tests
   found and 1cd7e52 and 0cb142e fixed. The top-level case `tb_large_lag` runs
   in CI on the elaborated netlist (`tb_netlist_elab`), and on the fully mapped
-  netlist it passed all 35 checks at 5e3b06f, 5fc09c9 and 4a12ae1, the last
-  synthesized with the wide-function multiplexers as the flow now does
+  netlist it passed all 35 checks at 5e3b06f, 5fc09c9, 4a12ae1 and 0ca2aff,
+  the last two synthesized with the wide-function multiplexers as the flow
+  does
   (`make tb-netlist`, `runs/tb-netlist.md`). No other case has run on a
   netlist.
 - **The group scheduler still decides on `job_done` through up to 8 LUT

@@ -57,6 +57,8 @@ Main at bbad29a carries later estimator, collector and top-level changes. `test-
 
 `make tb-netlist` was run again on 5fc09c9, which carries the smaller wrappers and the per-job estimator settings. The mapped netlist (48,879 LUT4, 56,313 TRELLIS_FF, 7,214 CCU2C, 782 TRELLIS_DPR16X4, 156 DP16KD, 106 MULT18X18D) passed all 35 checks of `tb_large_lag` in 293 s of run time, and the planted run failed `est_model` on 96 of 96 records with the same first record as above. `make tb-netlist` was run once more on 4a12ae1, which carries the registered collector grant, the registered extraction take and the wrapper's registered group ports, and where the mapped netlist is synthesized with the wide-function multiplexers as `flow/synth.sh` now does (48,978 LUT4, 5,244 PFUMX, 109 L6MUX21, 7,187 CCU2C, 686 TRELLIS_DPR16X4, 56,484 TRELLIS_FF, 168 DP16KD, 106 MULT18X18D). The multiplexers take the installed `common_sim.vh` models that the build already reads. The clean run passed all 35 checks in 277 s of run time and the planted run failed `est_model` on 96 of 96 records.
 
+`make tb-netlist` was run again on 0ca2aff, whose RTL is that of 23462b1: four correlators each shared by two groups, the record path as an OR of registered wrapper ports and the kept group input registers (44,701 LUT4, 4,765 PFUMX, 6,302 CCU2C, 638 TRELLIS_DPR16X4, 52,706 TRELLIS_FF, 168 DP16KD, 106 MULT18X18D). The clean run passed all 35 checks of `tb_large_lag`, and the planted run failed `est_model` on 96 of 96 records with the same first record as above.
+
 ## Build time of the elaborated netlist
 
 The elaborated netlist has 218,000 lines and makes 73 MB of C++. With the testbench's flags (`-O1` over every file) the C++ took about six minutes with two jobs, which alone broke the five-minute budget. GCC's full redundancy elimination took most of it: one 2 MB file compiled in 18.7 s at `-O1`, 7.2 s at `-O1 -fno-tree-fre` and 7.5 s at `-O0`. The netlist build now compiles the evaluation code at `-O1 -fno-tree-fre` and the run-once code at `-O0`.
