@@ -13,30 +13,46 @@ lpf=constraints/jc_top.lpf
 # lowering the overuse where the default weights stalled (runs/impl-route.md).
 opts="--85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --threads 4 --seed $seed"
 
-# The router runs without timing weights. With the estimator clock far from
-# its target nearly every estimator arc is critical, and router2 then all but
-# ignores congestion on it (runs/impl-route.md). The placement stays timing
-# driven, and the report after routing is the same timing analysis.
+# Neither the placer nor the router uses timing weights. With the estimator
+# clock far from its target nearly every estimator arc is critical, router2
+# then all but ignores congestion on it, and a placement without timing
+# weights left about a sixth fewer overused wires after the same number of
+# routing iterations (runs/impl-route.md). It costs the control and Ethernet
+# clocks their pass after placement, so PNR_PLACE_TIMING=1 places with timing
+# weights again. The reports after placement and after routing are the same
+# timing analysis.
 route_hours=${PNR_ROUTE_HOURS:-5}
+place_opts=--no-tmdriv
+[ "${PNR_PLACE_TIMING:-0}" = 1 ] && place_opts=
 
-hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $route_hours") | sha256sum | cut -c1-16)
+place_hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $place_opts") | sha256sum | cut -c1-16)
+hash=$( (echo "$place_hash $route_hours") | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/pnr.hash" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: seed $seed up to date ($hash)"
   exit 0
 fi
-rm -f "$out/pnr.hash" "$out/report.json" "$out/placed.json" "$out/routed.json"
+rm -f "$out/pnr.hash" "$out/report.json" "$out/routed.json"
 
 # PLACE
-set +e
-nextpnr-ecp5 $opts --json "$synth/jc_top.json" --lpf "$lpf" --pre-pack flow/floorplan.py --pre-place flow/regions.py \
-  --no-route --report "$out/placed_report.json" --write "$out/placed.json" \
-  --log "$out/place.log" > /dev/null 2>&1
-rc=$?
-set -e
-echo "$rc" > "$out/nextpnr.rc"
-if [ "$rc" -ne 0 ]; then
-  echo "$hash" > "$out/pnr.hash"
-  exit "$rc"
+# A placement of the same inputs is kept, so that a new routing time limit
+# does not place again.
+if [ -f "$out/placed.json" ] && [ "$(cat "$out/place.hash" 2>/dev/null)" = "$place_hash" ]; then
+  echo "pnr: seed $seed placement up to date ($place_hash)"
+else
+  rm -f "$out/place.hash" "$out/placed.json"
+  set +e
+  nextpnr-ecp5 $opts $place_opts --json "$synth/jc_top.json" --lpf "$lpf" --pre-pack flow/floorplan.py --pre-place flow/regions.py \
+    --no-route --report "$out/placed_report.json" --write "$out/placed.json" \
+    --log "$out/place.log" > /dev/null 2>&1
+  rc=$?
+  set -e
+  echo "$rc" > "$out/nextpnr.rc"
+  if [ "$rc" -ne 0 ]; then
+    rm -f "$out/placed.json"
+    echo "$hash" > "$out/pnr.hash"
+    exit "$rc"
+  fi
+  echo "$place_hash" > "$out/place.hash"
 fi
 
 # ROUTE
