@@ -19,8 +19,10 @@ void usage()
                  "                [--gap START_US:LENGTH_US]\n"
                  "                [--slip AT_US:data|frame] [--job-overhead N] [--correlate-overhead N]\n"
                  "                [--correlate N] [--extract N] [--frozen] [--earlier]\n"
+                 "                [--lag-move next|round|priming] [--lean] [--own-correlator] [--close-timeout N]\n"
                  "                [--send-delay WORDS] [--stall WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
-                 "       jc_sched [--earlier] --table\n");
+                 "       jc_sched [--earlier] --table\n"
+                 "       jc_sched [settings] --row LABEL\n");
     std::exit(2);
 }
 
@@ -111,6 +113,30 @@ void print_table(int periods)
     settings = given;
 }
 
+// One line for a candidate, each cell giving the four cases in turn
+void print_row(const char* label, int periods)
+{
+    std::string lost, latency, slack, backlog;
+    int stalls = 0;
+    char cell[32];
+    for (const Case& c : cases) {
+        sched::Result result = run_case(sched::Rule::group_close, periods, 0, c.chain);
+        const sched::Summary& s = result.summary;
+        const char* gap = c.chain < 0 ? "" : " / ";
+        std::snprintf(cell, sizeof cell, "%s%d", gap, s.lost);
+        lost += cell;
+        std::snprintf(cell, sizeof cell, "%s%.1f", gap, s.worst_latency_us);
+        latency += cell;
+        std::snprintf(cell, sizeof cell, "%s%.1f", gap, s.least_slack_us);
+        slack += cell;
+        std::snprintf(cell, sizeof cell, "%s%.1f", gap, s.peak_backlog_us);
+        backlog += cell;
+        stalls += s.capture_stalls;
+    }
+    std::printf("| %s | %s | %s | %s | %s | %d |\n", label, lost.c_str(), latency.c_str(), slack.c_str(),
+                backlog.c_str(), stalls);
+}
+
 void trace(const sched::Result& result, unsigned event, unsigned chain)
 {
     for (const sched::WindowResult& window : result.windows) {
@@ -153,6 +179,7 @@ int main(int argc, char** argv)
     bool windows = false;
     bool jobs = false;
     bool table = false;
+    const char* row = nullptr;
     int trace_event = -1;
     int trace_chain = -1;
     Extra extra;
@@ -203,6 +230,22 @@ int main(int argc, char** argv)
             settings.extract_cycles = std::atoi(argv[++i]);
         } else if (arg == "--frozen") {
             settings.exciting = false;
+        } else if (arg == "--lag-move" && i + 1 < argc) {
+            std::string value = argv[++i];
+            if (value == "next")
+                settings.lag_move = sched::LagMove::next_window;
+            else if (value == "round")
+                settings.lag_move = sched::LagMove::extra_round;
+            else if (value == "priming")
+                settings.lag_move = sched::LagMove::priming;
+            else
+                usage();
+        } else if (arg == "--lean") {
+            settings.lean = true;
+        } else if (arg == "--own-correlator") {
+            settings.shared_correlator = false;
+        } else if (arg == "--close-timeout" && i + 1 < argc) {
+            settings.close_timeout = std::atoi(argv[++i]);
         } else if (arg == "--earlier") {
             // taken above
         } else if (arg == "--send-delay" && i + 1 < argc) {
@@ -218,6 +261,8 @@ int main(int argc, char** argv)
             jobs = true;
         } else if (arg == "--table") {
             table = true;
+        } else if (arg == "--row" && i + 1 < argc) {
+            row = argv[++i];
         } else {
             usage();
         }
@@ -225,15 +270,25 @@ int main(int argc, char** argv)
     if (periods < 1 || events_per_period < 1)
         usage();
 
+    if (settings.estimator == sched::Estimator::fixed &&
+        (settings.lag_move != sched::LagMove::next_window || settings.lean)) {
+        std::fprintf(stderr, "--lag-move and --lean need the job sequence, not --earlier\n");
+        return 2;
+    }
     if (table) {
         print_table(periods);
+        return 0;
+    }
+    if (row) {
+        print_row(row, periods);
         return 0;
     }
 
     sched::Result result = run_case(rule, periods, fail_event, fail_chain, extra);
     std::printf("%s\n", sched::describe(result).c_str());
-    std::printf("peak wait from the last frame to the job %.1f us, peak extraction after the last update %.1f us\n",
-                result.summary.peak_frame_wait_us, result.summary.peak_extract_wait_us);
+    std::printf("peak wait from the last frame to the job %.1f us, peak extraction after the last update %.1f us, "
+                "%d snapshot waits\n",
+                result.summary.peak_frame_wait_us, result.summary.peak_extract_wait_us, result.summary.capture_stalls);
     for (const sched::LossResult& loss : result.losses)
         std::printf("link loss seen %.2f us, clock back %.2f us, relocked %.2f us, first frame %.2f us, "
                     "first fresh correction %.2f us\n",
@@ -252,13 +307,21 @@ int main(int argc, char** argv)
                         to_us(job.finished));
 
         auto cycles = [](Ticks from, Ticks to) { return (long long)((to - from) / est_cycle_ticks); };
-        std::printf("job group cycles: first rounds, updates, extraction, rounds after, records\n");
-        for (const sched::JobResult& job : result.jobs)
-            if (job.windows > 0)
-                std::printf("%3d %d %5lld %6lld %5lld %5lld %5lld\n", job.id, job.group,
-                            cycles(job.started, job.updating), cycles(job.updating, job.updated),
-                            cycles(job.updated, job.extracted), cycles(job.extracted, job.recording),
-                            cycles(job.recording, job.finished));
+        // Records beside the next job start after the estimator is ready.
+        std::printf("job group cycles: first rounds, updates, extraction, rounds after, records, "
+                    "last update to ready\n");
+        for (const sched::JobResult& job : result.jobs) {
+            if (job.windows == 0)
+                continue;
+            std::printf("%3d %d %5lld %6lld %5lld %5lld ", job.id, job.group, cycles(job.started, job.updating),
+                        cycles(job.updating, job.updated), cycles(job.updated, job.extracted),
+                        cycles(job.extracted, job.recording));
+            if (job.recording <= job.finished)
+                std::printf("%5lld", cycles(job.recording, job.finished));
+            else
+                std::printf("aside");
+            std::printf(" %5lld\n", cycles(job.updated, job.finished));
+        }
     }
     if (windows) {
         std::printf("event chain outcome job claimed freed latency (us)\n");

@@ -115,6 +115,22 @@ struct Sequence {
     int flight = 0;
     unsigned pending = 0;
     unsigned waiting = 0;
+    int64_t last_result = -1;
+
+    int64_t tail_end = -1;      // round end that made the estimator ready
+    bool direct = false;        // job started with its reset round
+
+    // Job behind the running one, with its extraction inputs in a snapshot
+    // and its records still to give
+    int aside = -1;
+    unsigned aside_run = 0;
+    int64_t capture = -1;       // round end of the snapshot
+    bool captured = false;
+    unsigned aside_pending = 0;
+    unsigned aside_waiting = 0;
+    int aside_flight = 0;
+    int64_t records_from = -1;
+    int aside_records = 0;
 };
 
 struct Group {
@@ -139,6 +155,7 @@ struct Group {
     // job issue
     bool job_valid = false;
     int offered = -1;
+    int64_t offered_at = 0;
     bool outstanding = false;
     Sequence estimator;
 };
@@ -317,6 +334,14 @@ private:
     bool head_done(int g) const;
     void issue(int g);
     void free_job(int g);
+    void set_aside(Sequence& estimator, int64_t capture);
+    void end_tail(Sequence& estimator, bool records);
+    void start_records(Sequence& estimator, int64_t from);
+    bool aside_record(const Sequence& estimator) const
+    {
+        return estimator.aside >= 0 && estimator.records_from >= 0 && cycle_ >= estimator.records_from &&
+               estimator.aside_records < group_chains;
+    }
     void step_sequence();
 
     const Scenario& scenario_;
@@ -344,6 +369,8 @@ private:
     LinkState link_ = LinkState::up;
     Ticks relock_end_ = 0;
     int header_failures_ = 0;
+
+    int capture_stalls_ = 0;
 
     int64_t cycle_ = 0;
     Ticks now_ = 0;
@@ -798,6 +825,7 @@ void Simulator::issue(int g)
 
     group.job_valid = true;
     group.offered = job.result.id;
+    group.offered_at = cycle_;
 }
 
 // job_done frees the halves in time for a frame in the same cycle.
@@ -819,6 +847,53 @@ void Simulator::free_job(int g)
     }
 }
 
+int lowest_bit(unsigned bits)
+{
+    int index = 0;
+    while (!(bits >> index & 1))
+        ++index;
+    return index;
+}
+
+// The snapshot holds the extraction inputs of a job's updated chains while
+// the next job runs.
+void Simulator::set_aside(Sequence& estimator, int64_t capture)
+{
+    estimator.aside = estimator.job;
+    estimator.aside_run = estimator.run;
+    estimator.capture = capture;
+    estimator.captured = false;
+    estimator.aside_records = 0;
+    estimator.records_from = -1;
+    if (settings_.lag_move == LagMove::extra_round)
+        estimator.state = EstState::lag;
+    else
+        end_tail(estimator, false);
+}
+
+// Records alone go beside the next job once the next round has measured the
+// state after the lag move.
+void Simulator::end_tail(Sequence& estimator, bool records)
+{
+    estimator.state = EstState::idle;
+    estimator.job_ready = true;
+    estimator.tail_end = cycle_;
+    jobs_[size_t(estimator.job)].result.finished = now_ + est_cycle_ticks;
+    if (records) {
+        estimator.aside = estimator.job;
+        estimator.aside_run = 0;
+        estimator.captured = true;
+        estimator.aside_records = 0;
+        start_records(estimator, cycle_ + 28 + 4);
+    }
+}
+
+void Simulator::start_records(Sequence& estimator, int64_t from)
+{
+    estimator.records_from = from;
+    jobs_[size_t(estimator.aside)].result.recording = from * est_cycle_ticks;
+}
+
 int next_after(unsigned valid, int from)
 {
     for (int k = 1; k <= group_count; ++k) {
@@ -833,6 +908,9 @@ int next_after(unsigned valid, int from)
 // the cycle, as in the RTL.
 void Simulator::step_sequence()
 {
+    const bool deferred = settings_.lag_move != LagMove::next_window;
+    const bool lean = settings_.lean;
+
     unsigned offers = 0;
     unsigned row_requests = 0;
     unsigned record_valid = 0;
@@ -840,7 +918,7 @@ void Simulator::step_sequence()
         const Sequence& estimator = groups_[size_t(g)].estimator;
         offers |= unsigned(estimator.offer) << g;
         row_requests |= unsigned(estimator.state == EstState::config && !estimator.row_wait) << g;
-        record_valid |= unsigned(estimator.state == EstState::record) << g;
+        record_valid |= unsigned(estimator.state == EstState::record || aside_record(estimator)) << g;
     }
 
     // extraction unit
@@ -906,7 +984,7 @@ void Simulator::step_sequence()
         bool job_take = job_valid && estimator.job_ready;
         drop_empty_jobs(g);
         bool outstanding = job_take || (group.outstanding && !estimator.job_done);
-        if (!job_valid && !group.outstanding && head_done(g)) {
+        if (!job_valid && (lean || !group.outstanding) && head_done(g)) {
             issue(g);
         } else if (job_take) {
             Job& job = jobs_[size_t(group.offered)];
@@ -919,24 +997,66 @@ void Simulator::step_sequence()
         group.outstanding = outstanding;
 
         // extraction requests
+        // A snapshot can be offered in any cycle, the ring's output only in
+        // the chain's own phases.
         bool offer = false;
         int offer_chain = estimator.offer_chain;
-        if (phase == 5 || phase == 6) {
+        if (deferred) {
+            offer = estimator.captured && estimator.aside_pending != 0;
+            if (offer)
+                offer_chain = lowest_bit(estimator.aside_pending);
+        } else if (phase == 5 || phase == 6) {
             offer = estimator.state == EstState::extract && (estimator.pending >> turn & 1);
             offer_chain = turn;
         }
         unsigned pending = estimator.pending;
         unsigned waiting = estimator.waiting;
-        if (estimator.state == EstState::settle && round_end)
+        unsigned aside_pending = estimator.aside_pending;
+        unsigned aside_waiting = estimator.aside_waiting;
+        if (!deferred && !lean && estimator.state == EstState::settle && round_end)
             pending = waiting = estimator.run;
-        if (ack_group == g) {
+        if (!deferred && lean && estimator.state == EstState::run && round_end && estimator.sample == 511)
+            pending = waiting = estimator.run;
+        if (ack_group == g && deferred) {
+            aside_pending &= ~(1u << estimator.offer_chain);
+            estimator.aside_flight = estimator.offer_chain;
+        } else if (ack_group == g) {
             pending &= ~(1u << estimator.offer_chain);
             estimator.flight = estimator.offer_chain;
         }
-        if (result_group == g) {
+        if (result_group == g && deferred) {
+            aside_waiting &= ~(1u << estimator.aside_flight);
+            Job& job = jobs_[size_t(estimator.aside)];
+            job.result.extracted = now_;
+            if (aside_waiting == 0)
+                start_records(estimator, std::max(cycle_ + 3, estimator.capture + 4));
+        } else if (result_group == g) {
             waiting &= ~(1u << estimator.flight);
+            estimator.last_result = cycle_;
             if (estimator.job >= 0)
                 jobs_[size_t(estimator.job)].result.extracted = now_;
+        }
+
+        // snapshot taken
+        if (deferred && estimator.aside >= 0 && !estimator.captured && cycle_ >= estimator.capture) {
+            estimator.captured = true;
+            aside_pending = aside_waiting = estimator.aside_run;
+            if (estimator.aside_run == 0)
+                start_records(estimator, cycle_ + 4);
+        }
+
+        // records beside the running job
+        if (aside_record(estimator) && (record_ready == g || !settings_.polled_records)) {
+            Job& job = jobs_[size_t(estimator.aside)];
+            for (auto [chain, frame] : job.frames)
+                if (chain % group_chains == estimator.aside_records &&
+                    result_.windows[size_t(frame)].outcome == Outcome::estimated)
+                    records_.push_back({now_ + Ticks(settings_.collect_cycles - 1) * est_cycle_ticks, frame});
+            if (++estimator.aside_records == group_chains) {
+                estimator.aside = -1;
+                estimator.captured = false;
+                estimator.records_from = -1;
+            }
         }
         bool job_done = estimator.state == EstState::run && phase == 5 && turn == 3 && estimator.sample == 511;
 
@@ -959,7 +1079,9 @@ void Simulator::step_sequence()
                 if (settings_.exciting)
                     for (auto [chain, index] : jobs_[size_t(group.offered)].halves)
                         estimator.run |= 1u << (chain % group_chains);
-                estimator.state = EstState::config;
+                estimator.direct = lean && estimator.tail_end == cycle_ - 1 &&
+                                   group.offered_at + settings_.lean_lead <= estimator.tail_end;
+                estimator.state = estimator.direct ? EstState::reset : EstState::config;
             }
             break;
         case EstState::config:
@@ -989,7 +1111,7 @@ void Simulator::step_sequence()
             break;
         case EstState::reset:
             if (round_end)
-                estimator.state = EstState::measure;
+                estimator.state = lean ? EstState::renorm : EstState::measure;
             break;
         case EstState::measure:
             if (round_end)
@@ -1004,20 +1126,46 @@ void Simulator::step_sequence()
             break;
         case EstState::run:
             if (round_end) {
-                if (estimator.sample == 511)
+                if (estimator.sample == 511) {
                     estimator.state = EstState::settle;
+                    if (lean && !deferred && estimator.run != 0)
+                        estimator.state = EstState::extract;
+                    else if (lean && !deferred && estimator.aside < 0)
+                        end_tail(estimator, true);
+                    else if (lean && deferred && estimator.aside < 0)
+                        set_aside(estimator, cycle_ + 28);
+                    else if (lean)
+                        ++capture_stalls_;
+                }
                 ++estimator.sample;
             }
             break;
         case EstState::settle:
         case EstState::extract:
-            if (round_end && estimator.state == EstState::settle && estimator.run != 0)
-                estimator.state = EstState::extract;
-            else if (round_end && estimator.waiting == 0)
-                estimator.state = EstState::lag;
+            if (!deferred && !lean) {
+                if (round_end && estimator.state == EstState::settle && estimator.run != 0)
+                    estimator.state = EstState::extract;
+                else if (round_end && estimator.waiting == 0)
+                    estimator.state = EstState::lag;
+            } else if (!deferred) {
+                // The decisions of the next job follow the last result.
+                if (round_end && estimator.waiting == 0 && cycle_ >= estimator.last_result + 8) {
+                    if (estimator.aside < 0)
+                        end_tail(estimator, true);
+                    else
+                        ++capture_stalls_;
+                }
+            } else if (round_end) {
+                if (estimator.aside < 0)
+                    set_aside(estimator, cycle_);
+                else
+                    ++capture_stalls_;
+            }
             break;
         case EstState::lag:
-            if (round_end)
+            if (round_end && deferred)
+                end_tail(estimator, false);
+            else if (round_end)
                 estimator.state = EstState::snap;
             break;
         case EstState::snap:
@@ -1051,6 +1199,8 @@ void Simulator::step_sequence()
         estimator.offer_chain = offer_chain;
         estimator.pending = pending;
         estimator.waiting = waiting;
+        estimator.aside_pending = aside_pending;
+        estimator.aside_waiting = aside_waiting;
         estimator.job_done = job_done;
     }
 }
@@ -1063,7 +1213,7 @@ bool Simulator::idle() const
         const EstState state = group.estimator.state;
         if (group.open || group.running >= 0 || !group.queue.empty() || group.correlating_chain >= 0 ||
             !group.correlate.empty() || group.corr_busy || group.job_valid || group.outstanding ||
-            (state != EstState::idle && state != EstState::boot))
+            group.estimator.aside >= 0 || (state != EstState::idle && state != EstState::boot))
             return false;
     }
     return true;
@@ -1166,6 +1316,7 @@ Result Simulator::run()
     // SUMMARY
     Summary& summary = result_.summary;
     summary.fifo_peak_words = peak_fifo;
+    summary.capture_stalls = capture_stalls_;
     for (const WindowResult& window : result_.windows) {
         if (window.correction >= 0) {
             ++summary.corrections;

@@ -22,6 +22,13 @@ enum class Estimator {
     fixed,              // 2,048 x 7 + job_overhead cycles, extraction per group after the job
 };
 
+// Lag move decided from the extraction of window k, job sequence only
+enum class LagMove {
+    next_window,        // applied before window k + 1, so the next job waits for the extraction
+    extra_round,        // before window k + 2, in a lag round after the settle round
+    priming,            // before window k + 2, in the reset round of the next job
+};
+
 struct Settings {
     Rule rule = Rule::group_close;
     Estimator estimator = Estimator::sequence;
@@ -45,6 +52,9 @@ struct Settings {
     int job_overhead = 0;               // added before the updates
     int extract_cycles = 167;           // per chain, offer taken to result
     bool exciting = true;               // every window updates its chain, job sequence only
+    LagMove lag_move = LagMove::next_window;
+    bool lean = false;                  // least job sequence with the same slots
+    int lean_lead = 48;                 // cycles a waiting job needs for its rows and decisions
 
     // corrections
     bool polled_records = true;         // collector polls one group a cycle, else takes every cycle
@@ -59,6 +69,12 @@ struct Settings {
     int frame_lane_loss_words = 8;
     int header_loss_frames = 2;
 };
+
+// The lean sequence is the least that jc_rls could take with the same slots.
+// The next job is offered while one runs, and its rows and decisions are
+// made before the last one ends. It then starts with its reset round, which
+// also carries the lag moves. There is no settle, snapshot or measure round,
+// and the records go beside the next job.
 
 // The model before it followed the design: a correlator and an extraction
 // unit per group, 64 cycles per job and 4 cycles for the record collection.
@@ -152,6 +168,7 @@ struct Summary {
     double longest_hold_us = 0;     // half taken to half freed
     double least_slack_us = 0;      // a chain's window k+2 taken after its window k was freed
     int fifo_peak_words = 0;
+    int capture_stalls = 0;         // a job's tail waited for the snapshot of the job before
     int estimated = 0;
     int lost = 0;                   // every window that did not reach a correction
     int no_free_half = 0;
