@@ -92,13 +92,87 @@ The cause is the job length. The extraction and the rounds after the updates
 add about 850 cycles a job, and the group takes no job while they run. The
 half slack that frozen windows leave is 6.1 µs, and the model loses windows
 from 10 cycles of extraction a chain on *(model, jc_sched --extract N)*. The
-budget needs a shorter job, for example one that lets the group take its next
-job while its extraction and records run. That is a change of the estimator,
-and until it is made the budget stays missed. The limits are unchanged.
+fix we recommend is in the next section. It changes the estimator, and until
+it is made the budget stays missed. The limits are unchanged.
 
 ``sched_budget`` checks the budget on updating windows and fails. It is in
 the known failures. The other model tests run on frozen windows, which the
 design keeps up with.
+
+Recommended fix
+---------------
+
+We recommend that the lag move decided from window k be made before window
+k + 2 instead of k + 1, by the reset round of the job after next. The next
+job then starts after the settle round, while the extraction, the move
+decisions and the records of the last job run beside it. A record still waits
+for its extraction and for the shared unit, so its latency keeps both. This
+and the other candidates were run in the model at 37e7bd5 *(model, make
+sched-candidates)*, and ``runs/sched-model.md`` lists them with the changes
+that the bit-exact model, ``jc_rls`` and ``jc_extract`` would need.
+
+The halves set the limit. A chain's window k + 2 arrives 2 × 13,824 cycles
+after its window k. In a burst the group's jobs run back to back, so the half
+of window k is freed k job lengths ``J`` after the first job's start, plus
+the first rounds ``H`` and the 14,336 update cycles. The first job starts
+``W`` after the chain's first window of the burst, once the group's four
+windows have been correlated one after another. The least slack is at
+k = 9, whose window k + 2 is the last of the burst:
+
+.. code-block:: text
+
+   slack = 2 × 13,824 − W − H − 14,336 − 9 × (J − 13,824)
+
+With ``W`` = 5,723 cycles (62.1 µs for chain 0) and ``H`` = 139 cycles
+*(model)*, the slack stays positive while ``J`` is below 14,651 cycles, which
+leaves a job at most 315 cycles beyond its updates, its first rounds
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - ``J`` (cycles)
+     - Slack by the sum (µs)
+     - Slack in the model (µs)
+   * - As built, updating windows
+     - about 15,330
+     - −66.2
+     - −57.4
+   * - As built, frozen windows
+     - about 14,600
+     - 5.1
+     - 6.1
+   * - Move before window k + 2, updating windows
+     - 14,504
+     - 14.4
+     - 14.3
+
+The model's as-built figure is less negative because lost windows shorten
+the later jobs. With the fix a job is 139 cycles of first rounds, 14,336
+update cycles and 29 cycles to the end of the settle round. That is 157.4 µs,
+7.4 µs more than the event interval against 16.3 µs as built.
+
+- No window is lost, with or without one failed frame in group 0 or group 7,
+  apart from the failed frame itself *(model)*.
+- The worst latency is 443.6 µs (event 11, chain 31), 56.4 µs inside the
+  limit. Of that the extraction is 7.6 µs and the wait for the estimator
+  81.3 µs *(model, jc_sched --lag-move priming --trace 11:31)*.
+- A job may grow by 112 cycles before the slack falls to 2.1 µs, and 140 lose
+  windows. Each correlator cycle adds four cycles to ``W``, so the
+  correlation may take about 1,550 cycles a window (4.3 µs of slack) against
+  the 1,334 that the correlator chapter gives. The shared unit must serve 32
+  chains within an event, which holds up to about 430 cycles an extraction
+  *(model)*.
+- 40 periods give the same figures, and the testbench's frame plan gives
+  429.9 µs and 22.5 µs of slack *(model)*.
+
+Moving the lag one window later leaves one more window per move fitted
+beyond the move threshold, so ``make acceptance`` must be run again on the
+changed model before the RTL follows. The least job sequence (no measure or
+snapshot round, rows read ahead, records beside the next job) adds 11 µs of
+slack on top, and a correlator twice as fast 29 µs, but neither fixes the
+budget alone *(model)*.
 
 Correction latency
 ------------------

@@ -267,6 +267,212 @@ clock returns every 100 µs of a period, on frozen windows. The same test keeps
 the 300 µs case as a check that must fail. The figures are the same with the
 model as built.
 
+## Design changes for the budget with updating windows
+
+The job as built holds its group's estimator for about 1,000 cycles beyond
+the 14,336 update cycles, most of it in the extraction, and the halves allow
+about 315 (see the budgets chapter). We stepped the candidate changes below
+in the model at 37e7bd5. The table is the output of `make sched-candidates`
+(`scripts/sched_candidates`, at 4c6d46a), and each row gives its `jc_sched`
+options. Every row runs the bursts of the burst table with updating windows
+under the group close rule, and each cell gives the four cases in turn: no
+fault, chain 1 fails (group 0), chain 29 fails (group 7), chain 31 fails
+(group 7, last).
+
+- `--lag-move round` (candidate 1). The lag move decided from window k is
+  made before window k + 2. The job ends with its settle round and one lag
+  round, which makes the moves decided from window k − 1. The extraction
+  inputs of the updated chains are taken in the settle round, and their
+  extraction, the move decisions and the four records run beside the next
+  job.
+- `--lag-move priming` (candidate 2). The same without the lag round. The
+  next job's reset round gives a chain that is not reset its lag move.
+- `--lean` (candidate 3). The least sequence with the same slots, counted
+  below, with the move still made before window k + 1.
+- `--own-correlator` (candidate 4). A correlator per group, at the same
+  1,334 cycles a window.
+- `--close-timeout N`, `--correlate N`, `--extract N` and `--job-overhead N`
+  for the other settings.
+
+In the model a group keeps the extraction inputs of one job (a snapshot),
+offers them to the shared unit in any cycle, and gives its records from 3
+cycles after the last result. A job's settle round waits while the snapshot
+of the job before is still in use. The last column counts those waits in
+rounds.
+
+| Candidate | Options | Windows lost | Worst latency (us) | Least half slack (us) | Peak backlog (us) | Snapshot waits (rounds) |
+|---|---|---|---|---|---|---|
+| As built | none | 112 / 109 / 109 / 113 | 525.3 / 525.3 / 535.8 / 553.2 | -57.4 / -57.4 / -68.0 / -89.6 | 216.2 / 216.5 / 216.1 / 234.3 | 0 |
+| As built, frozen windows | --frozen | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 6.1 / 6.1 / 6.1 / 6.1 | 91.4 / 91.4 / 91.4 / 91.4 | 0 |
+| 1. Move before k + 2, lag round after the settle round | --lag-move round | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 11.6 / 11.6 / 11.6 / 11.6 | 84.7 / 84.7 / 84.7 / 84.7 | 0 |
+| 2. Move before k + 2, in the next job's reset round | --lag-move priming | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 3. Least sequence, move before k + 1 | --lean | 80 / 80 / 86 / 79 | 507.5 / 507.5 / 516.0 / 507.2 | -43.7 / -43.7 / -61.5 / -43.7 | 169.0 / 169.0 / 196.8 / 173.3 | 0 |
+| 1 and 3 | --lag-move round --lean | 0 / 1 / 1 / 1 | 433.1 / 433.1 / 433.1 / 433.1 | 22.8 / 22.8 / 22.8 / 22.8 | 71.9 / 71.9 / 71.9 / 71.9 | 0 |
+| 2 and 3 | --lag-move priming --lean | 0 / 1 / 1 / 1 | 429.8 / 429.8 / 429.8 / 429.8 | 25.5 / 25.5 / 25.5 / 25.5 | 68.6 / 68.6 / 68.6 / 68.6 | 0 |
+| 4. A correlator per group | --own-correlator | 100 / 97 / 97 / 101 | 525.3 / 525.3 / 535.8 / 553.2 | -57.3 / -57.3 / -68.0 / -89.6 | 216.2 / 216.6 / 216.2 / 234.3 | 0 |
+| 4 and 1 | --own-correlator --lag-move round | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 11.6 / 11.6 / 11.6 / 11.6 | 84.7 / 84.7 / 84.7 / 84.7 | 0 |
+| 4 and 2 | --own-correlator --lag-move priming | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.4 / 14.4 / 14.4 / 14.4 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| As built, close timeout 150 us | --close-timeout 13824 | 112 / 109 / 109 / 113 | 525.3 / 525.3 / 535.8 / 553.2 | -57.4 / -57.4 / -68.0 / -89.6 | 216.2 / 216.5 / 216.1 / 234.3 | 0 |
+| 2, close timeout 20 us | --lag-move priming --close-timeout 1844 | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, close timeout 150 us | --lag-move priming --close-timeout 13824 | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| As built, correlator 667 cycles | --correlate 667 | 64 / 65 / 65 / 65 | 505.4 / 505.4 / 505.1 / 505.1 | -31.9 / -31.9 / -31.9 / -31.9 | 176.8 / 176.8 / 176.8 / 176.8 | 0 |
+| 2, correlator 667 cycles | --lag-move priming --correlate 667 | 0 / 1 / 1 / 1 | 414.8 / 414.8 / 414.8 / 414.8 | 43.2 / 43.2 / 43.2 / 43.2 | 81.4 / 81.4 / 81.4 / 81.4 | 0 |
+| 2, correlator 1,109 cycles | --lag-move priming --correlate 1109 | 0 / 1 / 1 / 1 | 433.9 / 433.9 / 433.6 / 433.6 | 24.1 / 24.1 / 24.1 / 24.1 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, correlator 1,550 cycles | --lag-move priming --correlate 1550 | 0 / 1 / 1 / 1 | 453.5 / 453.5 / 453.5 / 453.5 | 4.3 / 4.3 / 4.3 / 4.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, correlator 1,600 cycles | --lag-move priming --correlate 1600 | 2 / 2 / 3 / 3 | 458.0 / 458.0 / 455.6 / 455.6 | -0.0 / -0.0 / -0.0 / -0.0 | 97.3 / 97.3 / 97.3 / 97.3 | 0 |
+| 2, correlator 2,000 cycles | --lag-move priming --correlate 2000 | 192 / 185 / 185 / 185 | 464.4 / 464.4 / 466.3 / 466.3 | -39.0 / -42.5 / -40.8 / -40.8 | 5.6 / 5.6 / 5.5 / 5.5 | 0 |
+| 4 and 2, correlator 1,600 cycles | --own-correlator --lag-move priming --correlate 1600 | 0 / 1 / 1 / 1 | 455.0 / 455.0 / 454.7 / 454.7 | 2.8 / 2.8 / 2.8 / 2.8 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 4 and 2, correlator 2,000 cycles | --own-correlator --lag-move priming --correlate 2000 | 64 / 63 / 63 / 63 | 467.8 / 467.8 / 467.8 / 467.8 | -14.6 / -14.6 / -14.6 / -14.6 | 124.8 / 124.8 / 124.8 / 124.8 | 0 |
+| 2, extraction 300 cycles | --lag-move priming --extract 300 | 0 / 1 / 1 / 1 | 449.2 / 449.2 / 449.2 / 449.2 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, extraction 500 cycles | --lag-move priming --extract 500 | 64 / 63 / 65 / 65 | 660.5 / 660.8 / 660.5 / 660.5 | -46.8 / -47.0 / -46.6 / -46.6 | 198.8 / 198.6 / 198.7 / 198.7 | 15756 |
+| 2, 56 more cycles a job | --lag-move priming --job-overhead 56 | 0 / 1 / 1 / 1 | 450.8 / 450.8 / 450.5 / 450.5 | 8.2 / 8.2 / 8.2 / 8.2 | 88.0 / 88.0 / 88.0 / 88.0 | 0 |
+| 2, 112 more cycles a job | --lag-move priming --job-overhead 112 | 0 / 1 / 1 / 1 | 458.0 / 458.0 / 457.7 / 457.7 | 2.1 / 2.1 / 2.1 / 2.1 | 94.7 / 94.7 / 94.7 / 94.7 | 0 |
+| 2, 140 more cycles a job | --lag-move priming --job-overhead 140 | 16 / 16 / 16 / 16 | 459.7 / 459.7 / 459.4 / 459.4 | -0.9 / -0.9 / -0.9 / -0.9 | 108.4 / 108.4 / 108.4 / 108.4 | 0 |
+| 2, frozen windows | --lag-move priming --frozen | 0 / 1 / 1 / 1 | 436.4 / 436.4 / 436.1 / 436.1 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+
+- Candidates 1 and 2 meet every budget in every case, and the only window
+  lost is the failed frame. Candidate 2 gives 443.6 µs, 14.3 µs of half
+  slack and a peak backlog of 81.3 µs.
+- Candidate 3 alone misses, because the extraction (about 700 cycles) stays
+  on the job's path. With 1 or 2 it adds 11 µs of half slack.
+- Sharing the correlator costs nothing at 1,334 cycles a window. A correlator
+  per group only matters from about 1,600 cycles on, and at 2,000 cycles the
+  shared one can no longer serve 8 windows in 13,824 cycles.
+- The close timeout makes no difference from 20 to 150 µs, because the group
+  closes on the next group's frame.
+- After the job length, the correlation time matters most. The first job of a
+  burst waits for its four windows to be correlated one after another, and
+  each cycle of a window costs about 4 cycles of half slack. With candidate 2
+  the slack is gone at about 1,600 cycles, and a correlator twice as fast
+  (667) gives 43.2 µs. Alone it does not fix the budget.
+- With candidate 2 the extraction time only adds latency until the shared
+  unit is full. At 500 cycles a chain, 32 chains take longer than an event
+  and the snapshots wait.
+- Candidate 2 keeps its halves with up to 112 more cycles a job (2.1 µs of
+  slack) and loses 16 windows with 140 more.
+
+Candidate 2 over 40 periods (`--lag-move priming --periods 40`, 480 events)
+gives 443.7 µs, 0 of 15,360 windows lost and 14.3 µs of slack. With the
+testbench's frame plan (`--lag-move priming --periods 4 --stall 40
+--correlate 1116`) it gives 429.9 µs, none lost and 22.5 µs. Its worst
+window (`--lag-move priming --trace 11:31`):
+
+```
+| Wait for the estimator | 1852.56 | 1933.81 | 81.25 |
+| Configuration rows and first rounds | 1933.81 | 1935.32 | 1.51 |
+| RLS over the group's event | 1935.32 | 2090.87 | 155.56 |
+| Extraction | 2090.87 | 2098.47 | 7.60 |
+| Lag, snapshot and record collection | 2098.47 | 2098.83 | 0.36 |
+| Correction queue and frame | 2098.83 | 2100.62 | 1.79 |
+| Total | 1657.03 | 2100.62 | 443.59 |
+```
+
+### Job sequence, step by step
+
+The cycles of `jc_rls.sv`'s sequence as the model steps it (`jc_sched
+--periods 1 --events 2 --jobs`, with and without `--lean`), and the least
+that the same slots need.
+
+| Step | As built (cycles) | Least | How |
+|---|---|---|---|
+| Job take, four configuration rows, plan, decisions, wait for the round end | 47 to 70 | 0 | The rows are read and the chains decided while the job before runs |
+| Reset round, first priming read | 28 | 28 | Also carries the lag moves |
+| Measure round | 28 | 0 | The shift comes from the measure in the reset round, from `p_init_log2` after a reset, or from the two diagonals a move keeps |
+| Renormalization round, second priming read | 28 | 28 | |
+| Update rounds | 14,336 | 14,336 | |
+| Settle round | 29 | 0 | The ring's output shows each chain's final state in phase 0 of the next round, whatever slot that round carries |
+| Four extractions | about 700 | about 700 | Off the path with candidate 1 or 2 |
+| Round end, lag and snapshot rounds | 62 to 89 | 0 | Moves in the next reset round, the record diagonals measured there |
+| Four records | 26 to 33 | 0 | Beside the next job |
+
+With the move before window k + 1 the least sequence holds the estimator
+for 14,336 + about 785 cycles a job of updating windows, against 14,336 +
+about 1,000 as built, and with candidate 2 for 14,336 + 57. The lean head needs `jc_group_sched` to offer the next job while one runs
+(today it offers none while a job is outstanding), a second set of decision
+registers, and the measure unit to leave out the diagonal that a move
+drops. The model takes the head as overlapped when the next job was offered
+48 cycles or more before the last job's tail ends, enough for four rows.
+
+### What candidate 2 changes
+
+For the bit-exact model candidates 1 and 2 are the same, since both make the
+move between window k + 1 and window k + 2. In `model/src/tracker`:
+
+- `ChainState` gains `move_due` and `move_next` (−1, 0 or +1).
+- At the start of every job, whatever the chain's window, the acquisition
+  compares `peak_lag` with `lag + move_due`. A reset clears both moves with
+  the counters. Otherwise `lag += move_due` and `rls_shift_lag(move_due)`.
+  Then `move_due = move_next` and `move_next = 0`.
+- After the extraction, a window fitted while `move_due` is set counts no
+  move and clears the counter, because its lag is about to change. Without
+  this, `move_windows = 1` would move the lag twice. Otherwise a move sets
+  `move_next` and flags the record `lag_moved`, and the lag is not changed.
+- `lag` and `p_diag_max` of the record are taken at the end of the job as
+  now, which no longer includes the window's own move.
+- `sim/est/tb_rls.cpp` keeps its own copy of the move rule and changes with
+  it. The correlator's centre in `ChainRun` stays the lag after the last
+  job. In the RTL it is the lag at the correlator's take, which already
+  depends on timing.
+
+In `jc_rls.sv`:
+
+- The job sequence ends with `S_SETTLE`, and `job_ready` rises at its round
+  end. `S_EXTRACT`, `S_LAG`, `S_SNAP` and `S_RECORD` leave the job sequence.
+  The settle round also waits while the last job's results or records are
+  out, which cannot happen within the unit's 6,208-cycle bound.
+- In the settle round every updated chain is offered from the ring output in
+  phases 6 and 0, as `S_EXTRACT` does now, and the diagonals for the records
+  are measured.
+- The decision reads `lag_use` plus the chain's due move for `decide_gap`
+  and `decide_lag`. `S_RESET` gives `SLOT_LAG_UP` or `SLOT_LAG_DN` to a
+  chain with a due move that is not reset, and `stat.lag_move` pulses
+  there. A pending move carries the parity of the job whose result decided
+  it and is made by the job of the same parity after, because a result can
+  come before or after the next job's decision.
+- Results are handled beside the next job. A result whose window lag (kept
+  per chain from the offer) differs from `lag_use` plus the pending move
+  counts no move. A result of a job before the chain's last reset counts no
+  move, and a reset decided while a result of the chain is out loads the
+  hold counter after that result, so that the order of the model is kept.
+- A record sequence gives the four records from 3 cycles after the last
+  result. The finished job's flags, event, carrier, exponent and lag, skip
+  count and largest diagonal are kept apart from the running job's, about
+  75 bits a chain. `hold_windows`, `move_windows` and `move_threshold` are
+  kept with them, because the next job may take new settings.
+
+The extraction inputs must outlive the settle round. A snapshot in each
+group is 4 × 314 bits, 10,048 flip-flops for the eight groups, or about
+3,800 LUT sites as distributed RAM, on a device whose image already packs
+into 85% of its LUTs (`runs/impl-route.md`). A queue of 32 requests at the
+shared unit is cheaper: two DP16KD as 72-bit words, five words a request,
+written from the unit's request copy at most once every five cycles and read
+back into it before the sequence starts. A group has at most four requests
+in it, and the result carries the chain. That is 170 of 208 EBRs, and about
+5 more cycles an extraction. The model's snapshot offers in any cycle and
+the unit picks round-robin, where a queue serves in the order taken. The two
+differ only when groups collide, which these bursts do not.
+
+`make acceptance` would have to show on the changed model:
+
+- the step runs at or above 95% within the targets, with every miss listed
+  (today 200 of 200 at full load and 50 of 50 on each partial load),
+- lags 0, 2 and 20 within the targets with the same skip counts, and no
+  move, reset or update in the idle stretches,
+- the hour run bounded (no clamp, a bit of mantissa headroom, exponents
+  inside their limits), with about the same 13 to 16 lag moves a chain,
+  none undone within a few windows, and at least today's 97.3% to 97.7% of
+  updated windows within the targets. It should also count the windows
+  fitted with a move due and their errors, since each move now has one more
+  window fitted beyond the threshold.
+
+`tracker_lag_tracking` would need cases with `move_windows` 1 and 3 and a
+re-acquisition while a move is due. The `jc_rls` testbench
+(`sim/est/tb_rls.cpp`) forces its moves through `do_move` in job 1's lag
+round, and both the forcing and its reference move to job 3's reset round.
+The top-level testbench delays its windows by whole samples, so it makes no
+move of its own. It would need a case whose delay crosses a sample boundary,
+with frozen windows between a move's decision and the job that makes it.
+
 ## Tests
 
 | Test | Result |
@@ -275,6 +481,7 @@ model as built.
 | `sched_linkloss` (frozen windows) | 18 of 18 checks pass |
 | `sched_budget` (updating windows) | fails 3 of 4 checks, listed as a known failure |
 | `make test-sched-record` | passes, and its copy with 612.4 changed to 602.4 is refused |
+| `make test-sched-candidates-record` | passes, and its copy with 443.6 changed to 443.9 is refused |
 
 Besides the rule and relock checks, `sched_rule` checks the new parts:
 
@@ -311,3 +518,10 @@ The first of them has no input on which it was seen to fail.
 - Jobs that finish while the link is down still send their corrections,
   because their windows were whole. The specification should say whether that
   is wanted.
+- The candidates are model runs only. Neither the RTL nor the bit-exact
+  model was changed, and `make acceptance` was not run.
+- The capture in the settle round, the lean head's 48 cycles and the
+  dropped measure round follow from reading `jc_rls.sv` and
+  `jc_rls_core.sv`, not from a simulation of a changed design.
+- The costs of the snapshot and of the request queue are estimates. Neither
+  was written or synthesized.
