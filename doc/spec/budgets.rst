@@ -103,13 +103,15 @@ Recommended fix
 ---------------
 
 We recommend that the lag move decided from window k be made before window
-k + 2 instead of k + 1, by the reset round of the job after next. The next
-job then starts after the settle round, while the extraction, the move
-decisions and the records of the last job run beside it. A record still waits
-for its extraction and for the shared unit, so its latency keeps both. This
-and the other candidates were run in the model at 37e7bd5 *(model, make
-sched-candidates)*, and ``runs/sched-model.md`` lists them with the changes
-that the bit-exact model, ``jc_rls`` and ``jc_extract`` would need.
+k + 2 instead of k + 1, in the reset round of job k + 2. The next job then
+starts after the settle round, while the extraction, the move decisions and
+the records of the last job run beside it. The settle round hands each
+updated chain's extraction inputs to a queue of 32 requests at the shared
+unit (two more EBRs). A record still waits for its extraction and for the
+shared unit, so its latency keeps both. This and the other candidates were
+run in the model at 37e7bd5 *(model, make sched-candidates)*, and
+``runs/sched-model.md`` lists them with the changes that the bit-exact
+model, ``jc_rls`` and ``jc_extract`` would need.
 
 The halves set the limit. A chain's window k + 2 arrives 2 × 13,824 cycles
 after its window k. In a burst the group's jobs run back to back, so the half

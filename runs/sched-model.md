@@ -2,7 +2,9 @@
 
 These runs decide the group closing rule and the relock budget, and they check
 the latency, backlog and half budgets against the design as built. The model
-was built at commit 5b4b442 by `make cmodel` (g++ 12, `-O2`).
+was built at commit 5b4b442 by `make cmodel` (g++ 12, `-O2`). The design
+changes at the end were run at 37e7bd5, whose default settings print the same
+burst table.
 
 ```
 make sched-model                      # build/model/bin/jc_sched --table --periods 2
@@ -15,6 +17,8 @@ build/model/bin/jc_sched [--frozen] --correlate N
 build/model/bin/jc_sched [--frozen] --periods 40
 build/model/bin/jc_sched [--frozen] --periods 1 --events 1 --jobs
 build/model/bin/jc_sched [--frozen] --periods 4 --stall 40 --correlate 1116 [--extract 155]
+make sched-candidates                 # scripts/sched_candidates build/model/bin/jc_sched
+build/model/bin/jc_sched [--lag-move next|round|priming] [--lean] [--own-correlator] --row LABEL
 build/model/tests/sched_rule
 build/model/tests/sched_linkloss
 build/model/tests/sched_budget
@@ -273,7 +277,7 @@ The job as built holds its group's estimator for about 1,000 cycles beyond
 the 14,336 update cycles, most of it in the extraction, and the halves allow
 about 315 (see the budgets chapter). We stepped the candidate changes below
 in the model at 37e7bd5. The table is the output of `make sched-candidates`
-(`scripts/sched_candidates`, at 4c6d46a), and each row gives its `jc_sched`
+(`scripts/sched_candidates`, at 0dff917), and each row gives its `jc_sched`
 options. Every row runs the bursts of the burst table with updating windows
 under the group close rule, and each cell gives the four cases in turn: no
 fault, chain 1 fails (group 0), chain 29 fails (group 7), chain 31 fails
@@ -369,29 +373,30 @@ window (`--lag-move priming --trace 11:31`):
 
 ### Job sequence, step by step
 
-The cycles of `jc_rls.sv`'s sequence as the model steps it (`jc_sched
---periods 1 --events 2 --jobs`, with and without `--lean`), and the least
-that the same slots need.
+The cycles of `jc_rls.sv`'s sequence as the model steps it over the two
+periods (`jc_sched --jobs`), and the least that the same slots need
+(`jc_sched --lean --periods 1 --events 2 --jobs` for the second job).
 
 | Step | As built (cycles) | Least | How |
 |---|---|---|---|
-| Job take, four configuration rows, plan, decisions, wait for the round end | 47 to 70 | 0 | The rows are read and the chains decided while the job before runs |
+| Job take, four configuration rows, plan, decisions, wait for the round end | 44 to 70 | 0 | The rows are read and the chains decided while the job before runs |
 | Reset round, first priming read | 28 | 28 | Also carries the lag moves |
 | Measure round | 28 | 0 | The shift comes from the measure in the reset round, from `p_init_log2` after a reset, or from the two diagonals a move keeps |
 | Renormalization round, second priming read | 28 | 28 | |
 | Update rounds | 14,336 | 14,336 | |
 | Settle round | 29 | 0 | The ring's output shows each chain's final state in phase 0 of the next round, whatever slot that round carries |
 | Four extractions | about 700 | about 700 | Off the path with candidate 1 or 2 |
-| Round end, lag and snapshot rounds | 62 to 89 | 0 | Moves in the next reset round, the record diagonals measured there |
+| Round end, lag and snapshot rounds | 68 to 89 | 0 | Moves in the next reset round, the record diagonals measured there |
 | Four records | 26 to 33 | 0 | Beside the next job |
 
 With the move before window k + 1 the least sequence holds the estimator
 for 14,336 + about 785 cycles a job of updating windows, against 14,336 +
-about 1,000 as built, and with candidate 2 for 14,336 + 57. The lean head needs `jc_group_sched` to offer the next job while one runs
-(today it offers none while a job is outstanding), a second set of decision
-registers, and the measure unit to leave out the diagonal that a move
-drops. The model takes the head as overlapped when the next job was offered
-48 cycles or more before the last job's tail ends, enough for four rows.
+about 1,000 as built, and with candidate 2 for 14,336 + 57. The lean head
+needs `jc_group_sched` to offer the next job while one runs (today it offers
+none while a job is outstanding), a second set of decision registers, and
+the measure unit to leave out the diagonal that a move drops. The model
+takes the head as overlapped when the next job was offered 48 cycles or more
+before the last job's tail ends, enough for four rows.
 
 ### What candidate 2 changes
 
@@ -481,6 +486,7 @@ with frozen windows between a move's decision and the job that makes it.
 | `sched_linkloss` (frozen windows) | 18 of 18 checks pass |
 | `sched_budget` (updating windows) | fails 3 of 4 checks, listed as a known failure |
 | `make test-sched-record` | passes, and its copy with 612.4 changed to 602.4 is refused |
+| `sched_lag_move` (updating windows, moves before window k + 2 and the least sequence) | 16 of 16 checks pass |
 | `make test-sched-candidates-record` | passes, and its copy with 443.6 changed to 443.9 is refused |
 
 Besides the rule and relock checks, `sched_rule` checks the new parts:
@@ -494,6 +500,14 @@ Besides the rule and relock checks, `sched_rule` checks the new parts:
   to 2,500 cycles a window makes group p + 4 wait.
 
 The first of them has no input on which it was seen to fail.
+
+`sched_lag_move` checks that with the move before window k + 2 (lag round or
+reset round) the budget is met, a job starts before the results of the job
+before, every record follows its job's extraction and no snapshot waits, and
+that the least sequence takes a waiting job straight to its reset round. Each
+of these checks fails on an input shown in the test: the sequence as built,
+a record moved to the last update, an extraction of 500 cycles and the
+sequence without `--lean`.
 
 ## Not checked
 
