@@ -73,6 +73,7 @@ namespace {
 
 constexpr int group_count = 8;
 constexpr int group_chains = 4;
+constexpr int round_cycles = 28;
 
 enum class HalfState { free, writing, ready, correlating, waiting, estimating };
 
@@ -118,7 +119,6 @@ struct Sequence {
     int64_t last_result = -1;
 
     int64_t tail_end = -1;      // round end that made the estimator ready
-    bool direct = false;        // job started with its reset round
 
     // Job behind the running one, with its extraction inputs in a snapshot
     // and its records still to give
@@ -871,8 +871,8 @@ void Simulator::set_aside(Sequence& estimator, int64_t capture)
         end_tail(estimator, false);
 }
 
-// Records alone go beside the next job once the next round has measured the
-// state after the lag move.
+// With records set, the job's records alone go beside the next job, once the
+// next round has measured the state after the lag move.
 void Simulator::end_tail(Sequence& estimator, bool records)
 {
     estimator.state = EstState::idle;
@@ -884,7 +884,7 @@ void Simulator::end_tail(Sequence& estimator, bool records)
         estimator.aside_run = 0;
         estimator.captured = true;
         estimator.aside_records = 0;
-        start_records(estimator, cycle_ + 28 + 4);
+        start_records(estimator, cycle_ + round_cycles + 4);
     }
 }
 
@@ -1079,9 +1079,9 @@ void Simulator::step_sequence()
                 if (settings_.exciting)
                     for (auto [chain, index] : jobs_[size_t(group.offered)].halves)
                         estimator.run |= 1u << (chain % group_chains);
-                estimator.direct = lean && estimator.tail_end == cycle_ - 1 &&
-                                   group.offered_at + settings_.lean_lead <= estimator.tail_end;
-                estimator.state = estimator.direct ? EstState::reset : EstState::config;
+                bool direct = lean && estimator.tail_end == cycle_ - 1 &&
+                              group.offered_at + settings_.lean_lead <= estimator.tail_end;
+                estimator.state = direct ? EstState::reset : EstState::config;
             }
             break;
         case EstState::config:
@@ -1133,7 +1133,7 @@ void Simulator::step_sequence()
                     else if (lean && !deferred && estimator.aside < 0)
                         end_tail(estimator, true);
                     else if (lean && deferred && estimator.aside < 0)
-                        set_aside(estimator, cycle_ + 28);
+                        set_aside(estimator, cycle_ + round_cycles);
                     else if (lean)
                         ++capture_stalls_;
                 }
