@@ -109,7 +109,7 @@ the records of the last job run beside it. The settle round hands each
 updated chain's extraction inputs to a queue of 32 requests at the shared
 unit (two more EBRs). A record still waits for its extraction and for the
 shared unit, so its latency keeps both. This and the other candidates were
-run in the model at 37e7bd5 *(model, make sched-candidates)*, and
+run in the model at bfd4c3d *(model, make sched-candidates)*, and
 ``runs/sched-model.md`` lists them with the changes that the bit-exact
 model, ``jc_rls`` and ``jc_extract`` would need.
 

@@ -3,7 +3,7 @@
 These runs decide the group closing rule and the relock budget, and they check
 the latency, backlog and half budgets against the design as built. The model
 was built at commit 5b4b442 by `make cmodel` (g++ 12, `-O2`). The design
-changes at the end were run at 37e7bd5, whose default settings print the same
+changes at the end were run at bfd4c3d, whose default settings print the same
 burst table.
 
 ```
@@ -276,7 +276,7 @@ model as built.
 The job as built holds its group's estimator for about 1,000 cycles beyond
 the 14,336 update cycles, most of it in the extraction, and the halves allow
 about 315 (see the budgets chapter). We stepped the candidate changes below
-in the model at 37e7bd5. The table is the output of `make sched-candidates`
+in the model at bfd4c3d. The table is the output of `make sched-candidates`
 (`scripts/sched_candidates`, at 0dff917), and each row gives its `jc_sched`
 options. Every row runs the bursts of the burst table with updating windows
 under the group close rule, and each cell gives the four cases in turn: no
