@@ -200,9 +200,15 @@ Met:
   (`make tb-full-excite`, a release run that fails) gives a worst latency of
   511.7 us, 12 of 1,376 fresh corrections over 500 us and 96 of 384 jobs
   without all their windows (`job_present`); its `est_model` check passes on
-  1,536 records (`runs/tb-top.md`). Frozen windows,
-  as in `tb-full`, stay inside at 447.0 us with 6.1 us of slack
-  (`doc/spec/budgets.rst`, `runs/sched-model.md`).
+  1,536 records (`runs/tb-top.md`). Frozen windows, as in `tb-full`, stay
+  inside at 447.0 us with 6.1 us of slack (`doc/spec/budgets.rst`,
+  `runs/sched-model.md`). The cause is that a job waits for its four
+  extraction results, because the lag move they decide comes before the
+  next window. In the model, applying that move before window k + 2, in the
+  reset round of the job after next, meets every budget (no window lost,
+  443.6 us, 14.3 us of half slack, `make sched-candidates`). That change
+  alters the bit-exact model, `jc_rls` and the extraction requests, needs the
+  design review and the numerics acceptance first, and is not built.
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Reset of the UDP streamer's settings handshake:** its two ends and the
   drop counters reset each side alone, so an Ethernet-only reset can briefly
