@@ -8,8 +8,10 @@ change to one shared RLS pipeline and one shared extraction unit was worked
 through the same way before it was built (rows E1 to E4). The first routing
 attempts of the whole image gave two more (rows I1 and I2). Sharing one lag
 correlator between groups p and p + 4 was worked through before it was built
-(rows C1 and C2). Each row gives the failing case, its severity, the fix and the test or run that
-covers it. The status column says whether that test exists and what it last
+(rows C1 and C2). Moving the lag move one window later, with the extraction,
+the move decisions and the records beside the next job, was worked through
+before it was built (rows L1 to L6). Each row gives the failing case, its
+severity, the fix and the test or run that covers it. The status column says whether that test exists and what it last
 showed.
 
 .. list-table::
@@ -307,3 +309,105 @@ showed.
        ``group-pair-bad``, whose copy takes the lag from the owner must fail
      - passes, all 14 jobs equal to the groups with their own correlator.
        The copy fails on 13 jobs (``runs/corr-share.md``)
+   * - L1
+     - The queue is written from the extraction unit's request copy, which
+       is also its working register for the 167 cycles of a chain, and a
+       settle-round offer lasts one cycle on the shared pipeline's wires.
+       Group 1 loses its four frames in events 0 and 1. Its event 2 job is
+       runnable at 402.6 µs, 1.9 µs after group 0's starts (``jc_sched
+       --lag-move priming --periods 1 --jobs``), and the two run back to
+       back through the burst. If the unit queues a group's four offers
+       before it starts, every settle round of group 1 falls in the
+       167 cycles of group 0's first chain. If it starts at once, group 0's
+       own chains 1 to 3 find the copy busy. No offer is retried, because the
+       next job's updates overwrite the taps, so those windows get no
+       estimate and no correction.
+     - high
+     - The queue has its own 314-bit input register, written into the queue
+       in five cycles. An offer that it cannot take is not acknowledged, and
+       the settle round repeats, holding every slot, until every updated
+       chain of the job is queued. A group has at most four requests queued,
+       so 32 entries are enough. The result carries the chain.
+     - ``est-extract`` with two groups' settle rounds 170 cycles apart while
+       the unit is busy, and with all eight groups in one round; the
+       scheduling model with the queue, its write rate and the repeats, run
+       with group 1's frames of events 0 and 1 failed
+     - not built
+   * - L2
+     - Window j + 1 of a chain decides a move (its second fit beyond the
+       threshold) and job j + 2 re-acquires the chain (its third far peak),
+       as a delay step of two samples or more can give. The model flags
+       record j + 1 ``lag_moved``, and the reset of job j + 2 cancels the
+       move. In a burst job j + 2's decision comes about 50 cycles after job
+       j + 1's settle round and the first result about 150 cycles after, so
+       the RTL counts no move for j + 1 and leaves the flag clear. With the group idle between the jobs the result comes
+       first and the flag is set. The record depends on timing and cannot
+       match the model in both cases.
+     - high
+     - ``lag_moved`` flags the record of the job whose reset round makes the
+       move, in the model and in the RTL, as ``reacq`` does. A result only
+       sets a pending move, and a reset clears a pending move unflagged.
+       ``stat.lag_move`` pulses in that reset round.
+     - Model test ``model-tracker_lag_tracking`` with that sequence;
+       ``est-smoke`` with the same windows back to back and with the group
+       idle between jobs, records against the model
+     - not built
+   * - L3
+     - A chain's hold counter is 1. Its window k updates, and the model
+       counts the hold down to 0. Window k + 1 is frozen, so the model's
+       record k + 1 is not held. In a burst the RTL decides job k + 1's rows
+       before job k's result has counted the hold down and sets ``held`` on
+       record k + 1 from the old count.
+     - medium
+     - The held flag of a chain that does not update is set at the job's
+       settle round, when every result of the job before is in, not at its
+       row.
+     - ``est-smoke`` with a hold that ends on an updated window followed by
+       a frozen one, jobs back to back
+     - not built
+   * - L4
+     - The sequencer has one chain in work and one write value for every
+       per-chain register, because rows and results never came together.
+       Events 160 µs apart, which the link contract allows, leave the group
+       idle about 240 cycles after its settle round, so job k + 1's rows are
+       fetched while job k's results come about every 172 cycles. When a row
+       is acknowledged in the cycle of a result, the result takes the chain
+       in work, and the row's chain is never decided and runs job k + 1 with
+       job k's modes.
+     - high
+     - A result that comes while a row is in work waits in the result
+       register until the row's decision is made. The rows of a job take
+       about 70 cycles and two results of one group are at least 172 cycles
+       apart, so one register is enough.
+     - ``est-smoke`` with the next job offered at every cycle offset over
+       the last job's extraction, records against the model
+     - not built
+   * - L5
+     - A commit changes chain 5's gain target between the row fetches of
+       jobs k and k + 1. In a burst job k + 1 writes its rows about 100
+       cycles before job k's first result, so job k's corrections are formed
+       with job k + 1's targets. The model uses job k's rows, so the records
+       differ after every such commit. A reset that job k + 1 decides while
+       a result is out would also load the finished job's ``hold_windows``
+       from the copy kept for that job's results.
+     - medium
+     - The finished job's targets (4 x 48 bits) are kept with its flags and
+       settings. A deferred reset loads the ``hold_windows`` of the job that
+       decided it.
+     - ``tb_cfg_every_window`` with updating windows in a burst; a run of
+       ``est-smoke`` that changes ``hold_windows`` at a re-acquisition
+     - not built
+   * - L6
+     - A chain at lag 127 whose fit stays beyond the threshold moves up.
+       The RTL forms the lag in 8 bits and wraps to -128, while the model
+       goes to 128, and the new rule's sums of the lag and a pending move
+       wrap the same way. A correlator search centred above 96 gives peak
+       lags beyond 127, which wrap in ``est_job_t``. The design as built has
+       the same wrap, which the new rule inherits.
+     - low
+     - The lag is limited to -96 to 96 wherever it is set (base lag,
+       re-acquisition and move), in the model and in the RTL, and a move
+       beyond the limit counts as none.
+     - Model test ``model-tracker_lag_tracking`` and ``est-smoke`` with a
+       chain at lag 96 moving up
+     - not built

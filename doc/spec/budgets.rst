@@ -113,6 +113,54 @@ run in the model at bfd4c3d *(model, make sched-candidates)*, and
 ``runs/sched-model.md`` lists them with the changes that the bit-exact
 model, ``jc_rls`` and ``jc_extract`` would need.
 
+Working the change through case by case (design review, rows L1 to L6) adds
+these rules, which the model runs above do not include:
+
+- The queue has its own 314-bit input register, written into the queue in
+  five cycles, apart from the unit's request copy, which is busy for the
+  167 cycles of every chain. A settle-round offer lasts one cycle on the
+  shared pipeline's wires, so an offer that the queue cannot take is not
+  acknowledged, and the settle round repeats, holding every slot, until
+  every updated chain of the job is queued. A group has at most four
+  requests queued, so 32 entries are enough, and the result carries the
+  chain.
+- A pending move carries the parity of the job that decided it and is made
+  by the next job of that parity. A reset clears both pending moves, and a
+  result of a job before the chain's last reset counts no move.
+- ``lag_moved`` flags the record of the job whose reset round makes the
+  move, in the model and in the RTL, so that a move cancelled by a reset
+  flags no record whichever of the result and the reset decision comes
+  first.
+- The held flag of a chain that does not update is set at the settle round,
+  after every result of the job before, and not at its row.
+- A result that comes while a configuration row is in work waits in the
+  result register until the row's decision is made.
+- The finished job's flags, event, carrier, exponent, lag, skip count,
+  largest diagonal, targets and lag settings are kept apart from the running
+  job's. A reset decided while a result of the chain is out loads the hold
+  counter after that result, with the ``hold_windows`` of the job that
+  decided the reset.
+- The lag is limited to -96 to 96 wherever it is set, so that the
+  correlator's search and the sums of a lag and a pending move stay inside
+  8 bits. A move beyond the limit counts as none.
+
+Groups collide at the queue only when one has lost whole events. If group 1
+loses its four frames in events 0 and 1, its event 2 job is runnable at
+402.6 µs, 1.9 µs after group 0's starts *(model, jc_sched --lag-move
+priming --periods 1 --jobs)*, and the two run back to back for the rest of
+the burst. Their settle rounds are about six rounds apart, so the input
+register takes group 1's offers while the unit works on group 0's chains,
+and no round repeats. Settle rounds repeat only where two fall in the same
+round. The later group then needs one more round a job, at most
+9 × 28 = 252 cycles (2.7 µs) of half slack over a burst. A group overtakes
+another only by losing about 2.25 events for each group between them
+(16.7 µs of spacing against 7.4 µs of backlog an event), which takes its
+own jobs out of the worst backlog, so a collision does not fall on the
+worst window of a burst, whose group has lost nothing. When all eight
+groups finish together, the last of 32 results comes about
+32 × 172 = 5,504 cycles (59.7 µs) after its updates, inside the 6,208-cycle
+bound of the estimator chapter.
+
 The halves set the limit. A chain's window k + 2 arrives 2 × 13,824 cycles
 after its window k. In a burst the group's jobs run back to back, so the half
 of window k is freed k job lengths ``J`` after the first job's start, plus
@@ -126,8 +174,8 @@ k = 9, whose window k + 2 is the last of the burst:
    slack = 2 × 13,824 − W − H − 14,336 − 9 × (J − 13,824)
 
 With ``W`` = 5,723 cycles (62.1 µs for chain 0) and ``H`` = 139 cycles
-*(model)*, the slack stays positive while ``J`` is below 14,651 cycles, which
-leaves a job at most 315 cycles beyond its updates, its first rounds
+*(model)*, the slack stays positive while ``J`` is at most 14,651 cycles,
+which leaves a job at most 315 cycles beyond its updates, its first rounds
 included.
 
 .. list-table::
@@ -161,11 +209,13 @@ update cycles and 29 cycles to the end of the settle round. That is 157.4 µs,
   limit. Of that the extraction is 7.6 µs and the wait for the estimator
   81.3 µs *(model, jc_sched --lag-move priming --trace 11:31)*.
 - A job may grow by 112 cycles before the slack falls to 2.1 µs, and 140 lose
-  windows. Each correlator cycle adds four cycles to ``W``, so the
-  correlation may take about 1,550 cycles a window (4.3 µs of slack) against
-  the 1,334 that the correlator chapter gives. The shared unit must serve 32
-  chains within an event, which holds up to about 430 cycles an extraction
-  *(model)*.
+  windows. Up to about 1,550 cycles a window each correlator cycle costs
+  about four cycles of slack through ``W``, so the correlation may take about
+  1,550 cycles (4.3 µs of slack) against the 1,334 that the correlator
+  chapter gives. Beyond that the shared correlator falls behind, and at
+  1,600 cycles the slack is gone, where four cycles each would leave
+  2.9 µs. The shared unit must serve 32 chains within an event, which holds
+  up to about 430 cycles an extraction *(model)*.
 - 40 periods give the same figures, and the testbench's frame plan gives
   429.9 µs and 22.5 µs of slack *(model)*.
 
