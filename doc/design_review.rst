@@ -55,9 +55,13 @@ showed.
        takes 155.6 µs an event and falls at most 62 µs behind in a burst.
      - Scheduling model run (``runs/sched-model.md``); full-length Verilator
        run with DDDSU bursts reporting worst latency and peak backlog
-     - Scheduling model 390.7 us worst latency, 68.8 us peak backlog.
-       Full-length testbench run (``make tb-full``, 48 events) 435.1 us worst
-       latency, 130.1 us peak backlog (``runs/tb-top.md``)
+     - Met with frozen windows only. With the model as built, frozen
+       windows give 447.0 us worst latency and 6.1 us of half slack, and
+       updating windows lose 112 of 768 windows at 525.3 us
+       (``runs/sched-model.md``). ``make tb-full`` (noise windows, 48
+       events) 433.0 us. ``make tb-full-excite`` (updating windows) fails
+       at 511.7 us with 96 of 384 jobs short of a window
+       (``runs/tb-top.md``). The fix is rows L1 to L6, not built.
    * - 4
      - A CRC failure on one chain makes its group pair event k with event
        k+1, and three chains then miss 500 µs on every later event.
