@@ -50,7 +50,7 @@ tb-build: $(TB_BIN)
 TB_CASES := tb_smoke tb_stall tb_drift tb_corrupt \
   tb_crc_mid_group tb_large_lag tb_idle_1ms tb_slip_data_lane tb_slip_frame_lane tb_clock_gap \
   tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase \
-  tb_cfg_every_window tb_cfg_double_commit tb_history_dump
+  tb_cfg_every_window tb_cfg_double_commit tb_history_dump tb_setting_mid_job
 
 TESTS += $(TB_CASES)
 $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
@@ -72,10 +72,31 @@ TB_PLANTS := \
   tb_history_dump:history,history_newest \
   tb_reset_est:reset_refused,reset_recovery \
   tb_reset_ctl:reset_first_access \
-  tb_relock_worst_phase:worst_phase
+  tb_relock_worst_phase:worst_phase \
+  tb_setting_mid_job:setting_delivery,setting_seen,setting_kept,setting_edge \
+  tb_setting_mid_job:est_model,setting_kept@setting_now \
+  tb_setting_mid_job:est_model,setting_kept@setting_late
+
+# PLANTED RTL
+# An entry ending in @NAME runs its case on a testbench built from a copy of
+# the RTL in which tests/cases/tb_planted_NAME.sed plants a fault. The script
+# must change exactly one file.
+TB_PLANTED := $(TB_BUILD)/planted
+TB_RTL_PLANTS := $(sort $(foreach p,$(TB_PLANTS),$(if $(findstring @,$(p)),$(lastword $(subst @, ,$(p))))))
+
+$(TB_PLANTED)/%/obj/Vtb_top: tests/cases/tb_planted_%.sed $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) \
+  $$(TB_TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+	@rm -rf $(TB_PLANTED)/$* && mkdir -p $(TB_PLANTED)/$*
+	@for f in $(TB_TOP_SRC); do mkdir -p $(TB_PLANTED)/$*/$$(dirname $$f); sed -f $< $$f > $(TB_PLANTED)/$*/$$f; done
+	@changed=0; for f in $(TB_TOP_SRC); do cmp -s $$f $(TB_PLANTED)/$*/$$f || changed=$$((changed+1)); done; \
+	  [ $$changed -eq 1 ] || { echo "$< changed $$changed files, expected 1"; exit 1; }
+	verilator $(TB_VFLAGS) sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) \
+	  $(addprefix $(TB_PLANTED)/$*/,$(TB_TOP_SRC)) $(TB_SV) $(abspath $(TB_CPP)) --top-module tb_top \
+	  -Mdir $(TB_PLANTED)/$*/obj -o Vtb_top > $(TB_PLANTED)/$*/verilator.log 2>&1 \
+	  || { tail -40 $(TB_PLANTED)/$*/verilator.log; exit 1; }
 
 TESTS += tb_plant
-test-tb_plant: $(TB_BIN)
+test-tb_plant: $(TB_BIN) $(foreach p,$(TB_RTL_PLANTS),$(TB_PLANTED)/$(p)/obj/Vtb_top)
 	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant 900 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS)
 
 # FOUR-STATE RUN

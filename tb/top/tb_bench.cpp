@@ -141,6 +141,10 @@ struct Case {
         {"history_chain", -1},
         {"history_at_us", 400},
         {"hold_windows", -1},
+        {"setting_writes", 0},
+        {"setting_first_us", 396},
+        {"setting_all_us", 522},
+        {"setting_edge_us", 700},
     };
     int events = 3;
     int stall_words = 40;           // most idle words added after a frame
@@ -174,6 +178,25 @@ struct Frame {
     double capture_ns = 0;
 };
 
+// Mirrors est_cfg_t
+struct Settings {
+    int lambda_shift = 14;
+    int p_bound_log2 = 0;
+    int p_init_log2 = -1;
+    int hold_windows = 16;
+    int move_windows = 2;
+    int reacq_windows = 3;
+    int move_threshold = 614;
+
+    bool operator==(const Settings& o) const
+    {
+        return lambda_shift == o.lambda_shift && p_bound_log2 == o.p_bound_log2 && p_init_log2 == o.p_init_log2 &&
+               hold_windows == o.hold_windows && move_windows == o.move_windows &&
+               reacq_windows == o.reacq_windows && move_threshold == o.move_threshold;
+    }
+    bool operator!=(const Settings& o) const { return !(*this == o); }
+};
+
 struct Job {
     int group;
     unsigned event;
@@ -181,6 +204,16 @@ struct Job {
     double time;
     bool done = false;
     bool aborted = false;       // an est reset ended it
+
+    // Settings taken at the accept, and how the records compared with the
+    // model run on the settings before or after each write that met the job.
+    bool has_settings = false;
+    Settings settings;
+    double previous = -1;       // the group's last accept before this one
+    int records = 0;
+    int records_equal = 0;
+    std::map<int, int> seen;    // change index, records the older settings would change
+    std::map<int, int> kept;    // change index, records the newer settings would change
 };
 
 struct Record {
@@ -267,6 +300,25 @@ struct Bench {
         codec::EstimateRecord record;
     };
     std::vector<History> history;
+
+    // estimator settings as est_clk shows them
+    bool settings_known = false;
+    Settings est_settings;
+    struct SettingChange {
+        double time;
+        Settings before;
+        Settings after;
+        int write;
+    };
+    std::vector<SettingChange> setting_changes;
+    struct SettingWrite {
+        double time;            // last SCK rise of the word
+        int address;
+        uint32_t data;
+        int group;              // group whose accept the write aims at, or -1
+        int change = -1;
+    };
+    std::vector<SettingWrite> setting_writes;
 
 #ifdef TB_TRACKER_MODEL
     // Bit-exact model: one estimator per group, fed the jobs the design ran
@@ -405,6 +457,18 @@ bool make_case(const std::string& name, Case& c)
         c.params["commits"] = 2;
         c.params["cfg_at_us"] = 400;
         c.params["end_us"] = 1250;
+        return true;
+    }
+
+    // Estimator settings written while jobs run: while group 0 alone runs,
+    // while every group runs, and on the accepts of every group in events 2
+    // and 3.
+    if (name == "tb_setting_mid_job") {
+        c.events = 5;
+        c.params["hold_windows"] = 1;
+        c.window = [](const link::FrameHeader& header) { return tb::delayed_window(header, 0, 1500); };
+        c.params["setting_writes"] = 1;
+        c.params["end_us"] = 1350;
         return true;
     }
 
@@ -567,7 +631,48 @@ void reset_model()
         b.estimators[size_t(g)].power_up(&b.rows[size_t(4 * g)]);
 }
 
-void compare_model(const codec::EstimateRecord& r)
+jc::EstConfig model_config(const Settings& settings)
+{
+    jc::EstConfig config;
+    config.rls.lambda_shift = settings.lambda_shift;
+    config.rls.p_bound_log2 = settings.p_bound_log2;
+    config.rls.p_init_log2 = settings.p_init_log2;
+    config.hold_windows = settings.hold_windows;
+    config.move_windows = settings.move_windows;
+    config.reacq_windows = settings.reacq_windows;
+    config.move_threshold = settings.move_threshold;
+    return config;
+}
+
+codec::EstimateRecord model_record(const jc::EstRecord& m)
+{
+    codec::EstimateRecord want;
+    want.chain = unsigned(m.chain);
+    want.carrier = unsigned(m.carrier);
+    want.flags = uint8_t(m.flags.bits());
+    want.event = m.event_id;
+    want.gain = m.gain;
+    want.phase = m.phase;
+    want.delay = m.delay;
+    want.cor_gain = m.cor_gain;
+    want.cor_phase = m.cor_phase;
+    want.cor_delay = m.cor_delay;
+    want.lag = int8_t(m.lag);
+    want.p_exp = int8_t(m.p_exp);
+    want.skipped = uint16_t(m.skipped);
+    want.p_diag_max = m.p_diag_max;
+    return want;
+}
+
+Job* job_of(int group, unsigned event)
+{
+    for (size_t i = bench->jobs.size(); i-- > 0;)
+        if (bench->jobs[i].group == group && bench->jobs[i].event == event)
+            return &bench->jobs[i];
+    return nullptr;
+}
+
+void compare_model(const codec::EstimateRecord& r, double now)
 {
     Bench& b = *bench;
     if (b.estimators.empty())
@@ -594,24 +699,43 @@ void compare_model(const codec::EstimateRecord& r)
         }
     }
     jc::WindowSamples samples{x_re.data(), x_im.data(), y_re.data(), y_im.data()};
-    jc::EstRecord m;
-    b.estimators[size_t(group)].run_one(index, job, samples, b.rows[r.chain], group, m);
+    jc::GroupEstimator& estimator = b.estimators[size_t(group)];
 
-    codec::EstimateRecord want;
-    want.chain = unsigned(m.chain);
-    want.carrier = unsigned(m.carrier);
-    want.flags = uint8_t(m.flags.bits());
-    want.event = m.event_id;
-    want.gain = int16_t(m.gain ^ b.plant("est_model"));
-    want.phase = m.phase;
-    want.delay = m.delay;
-    want.cor_gain = m.cor_gain;
-    want.cor_phase = m.cor_phase;
-    want.cor_delay = m.cor_delay;
-    want.lag = int8_t(m.lag);
-    want.p_exp = int8_t(m.p_exp);
-    want.skipped = uint16_t(m.skipped);
-    want.p_diag_max = m.p_diag_max;
+    // A write that reached est_clk between the group's last accept and this
+    // one must change the records against the settings before it, and one
+    // that reached it while the job ran against the settings after it.
+    // Otherwise the write went unseen by this case.
+    Job* owner = job_of(group, r.event);
+    if (owner && owner->has_settings && param("setting_writes") > 0) {
+        std::vector<std::pair<std::map<int, int>*, int>> others;
+        for (size_t k = 0; k < b.setting_changes.size(); ++k) {
+            const Bench::SettingChange& change = b.setting_changes[k];
+            if (change.time > owner->previous && change.time <= owner->time && change.before != owner->settings)
+                others.push_back({&owner->seen, int(k)});
+            if (change.time > owner->time && change.time <= now && change.after != owner->settings)
+                others.push_back({&owner->kept, int(k)});
+        }
+        for (const auto& [list, k] : others) {
+            const Bench::SettingChange& change = b.setting_changes[size_t(k)];
+            jc::GroupEstimator other = estimator;
+            other.set_config(model_config(list == &owner->seen ? change.before : change.after));
+            jc::EstRecord m;
+            other.run_one(index, job, samples, b.rows[r.chain], group, m);
+            (*list)[k] += !(model_record(m) == r);
+        }
+    }
+
+    if (owner && owner->has_settings)
+        estimator.set_config(model_config(owner->settings));
+    jc::EstRecord m;
+    estimator.run_one(index, job, samples, b.rows[r.chain], group, m);
+
+    codec::EstimateRecord want = model_record(m);
+    want.gain = int16_t(want.gain ^ b.plant("est_model"));
+    if (owner) {
+        owner->records++;
+        owner->records_equal += want == r;
+    }
     b.checks.expect("est_model", want == r,
                     format("chain %u event %u: design gain %d phase %d delay %d flags %02x lag %d skipped %u p_exp %d, "
                            "model %d %d %d %02x %d %u %d",
@@ -621,7 +745,7 @@ void compare_model(const codec::EstimateRecord& r)
 #else
 void reset_model() {}
 
-void compare_model(const codec::EstimateRecord&)
+void compare_model(const codec::EstimateRecord&, double)
 {
     bench->checks.fail("est_model", "the tracker model is not in this build, so no record was compared");
 }
@@ -925,6 +1049,11 @@ void tb_job(double now, int group, int event, int carrier, int bits, unsigned lo
         fields.peak_lag[c] = int8_t(peak_lag >> (8 * c));
     }
 #endif
+    for (const Job& earlier : bench->jobs)
+        if (earlier.group == group)
+            job.previous = earlier.time;
+    job.has_settings = bench->settings_known;
+    job.settings = bench->est_settings;
     bench->open_job[group] = bench->jobs.size();
     bench->jobs.push_back(job);
 
@@ -993,7 +1122,7 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
     bench->checks.expect("record_job", in_job, format("record of event %d chain %d without its job", event, chain));
 
     check_targets(r);
-    compare_model(r);
+    compare_model(r, now);
 
     if (bench->settings.idle)
         bench->checks.expect("idle_state", bool(flags & (codec::flag_reacq | codec::flag_lag_moved)) == bench->planted("idle_state"),
@@ -1090,6 +1219,76 @@ void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int 
 void tb_target(double now, int commit, int chain, int gain, int phase, int delay)
 {
     bench->targets[chain].push_back({commit, int16_t(gain), int16_t(phase), int16_t(delay), now});
+}
+
+// ESTIMATOR SETTINGS
+// est_cfg as every group takes it. From the case's first setting write on,
+// each change must be the oldest write not yet seen, with its written
+// fields, and arrive within the decision point (four ctl_clk cycles after
+// the SCK rise) and the est handshake (20 ctl_clk cycles), plus the est_clk
+// edge that shows it.
+int signed6(int value) { return ((value & 63) ^ 32) - 32; }
+
+void tb_est_settings(double now, int lambda_shift, int p_bound_log2, int p_init_log2, int hold_windows,
+                     int move_windows, int reacq_windows, int move_threshold)
+{
+    Bench& b = *bench;
+    Settings seen;
+    seen.lambda_shift = lambda_shift;
+    seen.p_bound_log2 = signed6(p_bound_log2);
+    seen.p_init_log2 = signed6(p_init_log2);
+    seen.hold_windows = hold_windows;
+    seen.move_windows = move_windows;
+    seen.reacq_windows = reacq_windows;
+    seen.move_threshold = move_threshold;
+    if (!b.settings_known || seen == b.est_settings || b.setting_writes.empty()) {
+        b.settings_known = true;
+        b.est_settings = seen;
+        return;
+    }
+
+    int write = -1;
+    for (size_t w = 0; w < b.setting_writes.size() && write < 0; ++w)
+        if (b.setting_writes[w].change < 0)
+            write = int(w);
+    b.setting_changes.push_back({now, b.est_settings, seen, write});
+
+    if (param("setting_writes") > 0 && write < 0)
+        b.checks.fail("setting_delivery", format("est_cfg changed at %.3f us without a setting write", now / 1000));
+    if (param("setting_writes") > 0 && write >= 0) {
+        Bench::SettingWrite& w = b.setting_writes[size_t(write)];
+        w.change = int(b.setting_changes.size()) - 1;
+        Settings want = b.est_settings;
+        if (w.address == 0x0280)
+            want.lambda_shift = int(w.data & 31);
+        if (w.address == 0x0281) {
+            want.p_bound_log2 = signed6(int(w.data));
+            want.p_init_log2 = signed6(int(w.data >> 8));
+        }
+        if (w.address == 0x0282)
+            want.hold_windows = int(w.data & 63);
+        if (w.address == 0x0283) {
+            want.move_threshold = int(w.data & 1023);
+            want.move_windows = int(w.data >> 16 & 3);
+            want.reacq_windows = int(w.data >> 24 & 3);
+        }
+        want.lambda_shift ^= b.plant("setting_delivery");
+        double limit = 24 * 1000 / 61.44 + 1000 / 92.16;
+        double latency = now - w.time;
+        b.checks.expect("setting_delivery", seen == want && latency <= limit,
+                        format("write %d of 0x%08x to 0x%04x reached est_cfg %.1f ns after its last SCK rise "
+                               "(limit %.1f ns) %s the written fields",
+                               write, w.data, w.address, latency, limit, seen == want ? "with" : "without"));
+        std::printf("tb: setting write %d (0x%04x = 0x%08x) reached est_cfg at %.3f us, %.1f ns after its last SCK "
+                    "rise\n",
+                    write, w.address, w.data, now / 1000, latency);
+    }
+    b.est_settings = seen;
+}
+
+void tb_setting_write(double now, int address, int data, int group)
+{
+    bench->setting_writes.push_back({now, address, uint32_t(data), group});
 }
 
 void tb_history_start(double now, int chain)
@@ -1395,6 +1594,87 @@ void check_corrections()
                 b.corrections.size(), fresh, b.worst_latency_us, b.peak_backlog_us);
 }
 
+// Every job that met a write must show which settings it ran on. The
+// writes aimed at no accept come early enough for every group to take them
+// in its next job, and each meets a running job. Of the writes aimed at an
+// accept, one must arrive at the accept's edge and one an edge later.
+void check_settings()
+{
+    Bench& b = *bench;
+    if (param("setting_writes") <= 0)
+        return;
+
+    for (const Bench::SettingWrite& w : b.setting_writes)
+        if (w.change < 0)
+            b.checks.fail("setting_delivery", format("write of 0x%08x to 0x%04x at %.3f us never reached est_cfg",
+                                                     w.data, w.address, w.time / 1000));
+
+    std::map<int, std::set<int>> seen_by;
+    std::map<int, std::set<int>> kept_by;
+    for (const Job& job : b.jobs) {
+        if (job.aborted || job.records < 4)
+            continue;
+        bool equal = job.records_equal == 4;
+        for (const auto& [k, differ] : job.seen) {
+            b.checks.expect("setting_seen", equal && (differ > 0) != b.planted("setting_seen"),
+                            format("group %d event %u after write %d: %d of 4 records equal the model on the new "
+                                   "settings, %d of 4 differ on the old",
+                                   job.group, job.event, b.setting_changes[size_t(k)].write, job.records_equal,
+                                   differ));
+            if (equal && differ > 0)
+                seen_by[k].insert(job.group);
+        }
+        for (const auto& [k, differ] : job.kept) {
+            b.checks.expect("setting_kept", equal && (differ > 0) != b.planted("setting_kept"),
+                            format("group %d event %u running at write %d: %d of 4 records equal the model on the "
+                                   "old settings, %d of 4 differ on the new",
+                                   job.group, job.event, b.setting_changes[size_t(k)].write, job.records_equal,
+                                   differ));
+            if (equal && differ > 0)
+                kept_by[k].insert(job.group);
+        }
+    }
+
+    const double est_ns = 1000 / 92.16 * (1 + param("ref_ppm") * 1e-6);
+    bool at_accept = false;
+    bool after_accept = false;
+    for (size_t w = 0; w < b.setting_writes.size(); ++w) {
+        const Bench::SettingWrite& write = b.setting_writes[w];
+        if (write.change < 0)
+            continue;
+        int k = write.change;
+        double time = b.setting_changes[size_t(k)].time;
+        if (write.group < 0) {
+            b.checks.expect("setting_seen", seen_by[k].size() == 8,
+                            format("write %zu was taken by %zu of 8 groups in their next job", w, seen_by[k].size()));
+            b.checks.expect("setting_kept", !kept_by[k].empty(), format("write %zu met no running job", w));
+            std::printf("tb: setting write %zu taken by %zu groups in their next job, kept out of %zu running jobs\n",
+                        w, seen_by[k].size(), kept_by[k].size());
+            continue;
+        }
+
+        const Job* nearest = nullptr;
+        for (const Job& job : b.jobs)
+            if (job.group == write.group && (!nearest || std::fabs(job.time - time) < std::fabs(nearest->time - time)))
+                nearest = &job;
+        if (!nearest)
+            continue;
+        long edges = std::lround((time - nearest->time) / est_ns);
+        bool seen = nearest->seen.count(k) && nearest->seen.at(k) > 0 && nearest->records_equal == 4;
+        bool kept = nearest->kept.count(k) && nearest->kept.at(k) > 0 && nearest->records_equal == 4;
+        at_accept = at_accept || (edges == 0 && seen);
+        after_accept = after_accept || (edges == 1 && kept);
+        std::printf("tb: setting write %zu reached est_cfg %+ld est_clk edges from group %d's accept of event %u, "
+                    "which %s\n",
+                    w, edges, write.group, nearest->event,
+                    seen ? "took it" : kept ? "kept the old settings" : "shows neither");
+    }
+    b.checks.expect("setting_edge", at_accept && after_accept && !b.planted("setting_edge"),
+                    format("of the writes aimed at an accept, %s reached est_cfg at the accept's edge with the job "
+                           "taking it and %s one edge later with the job keeping the old settings",
+                           at_accept ? "one" : "none", after_accept ? "one" : "none"));
+}
+
 void check_history()
 {
     Bench& b = *bench;
@@ -1464,6 +1744,7 @@ extern "C" int tb_end(double now)
     check_corrections();
     check_udp();
     check_history();
+    check_settings();
     for (const Bench::Deferred& d : b.deferred) {
         bool in_reset = false;
         for (const Window& w : b.tolerated)

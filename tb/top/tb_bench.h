@@ -52,5 +52,8 @@ void tb_cor_edge(double now, double setup, double hold);
 void tb_rgmii(double now, int rise_data, int rise_ctl, int fall_data, int fall_ctl);
 void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int gain, int phase, int delay);
 void tb_target(double now, int commit, int chain, int gain, int phase, int delay);
+void tb_est_settings(double now, int lambda_shift, int p_bound_log2, int p_init_log2, int hold_windows,
+                     int move_windows, int reacq_windows, int move_threshold);
+void tb_setting_write(double now, int address, int data, int group);
 int tb_end(double now);
 }

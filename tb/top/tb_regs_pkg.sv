@@ -32,6 +32,7 @@ package tb_regs_pkg;
   // GROUPS AND ESTIMATORS
   localparam shortint unsigned A_GROUP_TIMEOUT = 16'h0200;
   localparam shortint unsigned A_EST_LAMBDA    = 16'h0280;
+  localparam shortint unsigned A_EST_P_LOG2    = 16'h0281;
   localparam shortint unsigned A_EST_HOLD      = 16'h0282;
 
   // CORRECTIONS

@@ -33,6 +33,10 @@ module tb_top;
                                           input int base_lag, input int gain, input int phase, input int delay);
   import "DPI-C" function void tb_target(input real now, input int commit, input int chain, input int gain,
                                          input int phase, input int delay);
+  import "DPI-C" function void tb_est_settings(input real now, input int lambda_shift, input int p_bound_log2,
+                                               input int p_init_log2, input int hold_windows, input int move_windows,
+                                               input int reacq_windows, input int move_threshold);
+  import "DPI-C" function void tb_setting_write(input real now, input int address, input int data, input int group);
   import "DPI-C" function void tb_history(input int chain, input int index, input int word0, input int word1,
                                           input int word2);
   import "DPI-C" function void tb_history_start(input real now, input int chain);
@@ -207,7 +211,50 @@ module tb_top;
 
   logic [7:0] job_offered = '0;
 
+  // The estimator settings are reported before the jobs of the same edge,
+  // because a job takes the value that est_cfg holds at its accept.
+  jc_est_pkg::est_cfg_t settings_last;
+  logic                 settings_reported = 1'b0;
+  real                  settings_changed_at = 0.0;
+
+  // First record of each group's running job while its next job waits, and
+  // the time from it to that job's accept, for placing setting writes.
+  logic [7:0]  record_begun = '0;
+  real         record_begun_at [8];
+  int unsigned record_begins [8];
+  real         record_to_accept = 0.0;
+
+  initial
+    for (int g = 0; g < 8; g++) begin
+      record_begun_at[g] = 0.0;
+      record_begins[g]   = 0;
+    end
+
   always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
+    if (!settings_reported || dut.est_cfg != settings_last) begin
+      tb_est_settings($realtime, int'(dut.est_cfg.lambda_shift), int'(dut.est_cfg.p_bound_log2),
+                      int'(dut.est_cfg.p_init_log2), int'(dut.est_cfg.hold_windows), int'(dut.est_cfg.move_windows),
+                      int'(dut.est_cfg.reacq_windows), int'(dut.est_cfg.move_threshold));
+      if (settings_reported) settings_changed_at = $realtime;
+      settings_last     = dut.est_cfg;
+      settings_reported = 1'b1;
+    end
+
+    for (int g = 0; g < 8; g++) begin
+      if (dut.group_rec_valid[g] && dut.group_rec_ready[g] && !record_begun[g]) begin
+        record_begun[g] = 1'b1;
+        if (dut.job_valid[g]) begin
+          record_begun_at[g] = $realtime;
+          record_begins[g]++;
+        end
+      end
+      if (dut.job_valid[g] && dut.job_ready[g]) begin
+        if (record_begun_at[g] > 0.0) record_to_accept = $realtime - record_begun_at[g];
+        record_begun[g]    = 1'b0;
+        record_begun_at[g] = 0.0;
+      end
+    end
+
     if (dut.dfr.start || dut.dfr.row_valid || dut.dfr.done)
       tb_dfr($realtime, {28'd0, dut.dfr.start, dut.dfr.row_valid, dut.dfr.done, dut.dfr.ok},
              int'(dut.dfr.hdr.chain), int'(dut.dfr.hdr.carrier), int'(dut.dfr.hdr.event_id),
@@ -520,6 +567,70 @@ module tb_top;
           $sformatf("chain 0 active row word 0 reads 0x%08x after chain 1's commit", word0));
   endtask
 
+  // ESTIMATOR SETTING WRITES
+  // A write aimed at a group's accept holds SCK low before the last bit of
+  // its word until the group's running job gives its first record, then
+  // places the rise so that the setting reaches est_cfg offset est_clk
+  // periods from the accept. The SPI target has no frame timeout, so the
+  // held clock is legal. The time from the SCK rise to est_cfg is the mean
+  // of the writes before.
+  real setting_latency  = 0.0;
+  int  setting_arrivals = 0;
+
+  task automatic setting_write(input shortint unsigned addr, input int unsigned data, input int group = -1,
+                               input real offset = 0.0);
+    logic [55:0] bits;
+    real         est_ns;
+    real         rise;
+    real         at;
+    int unsigned begins;
+
+    est_ns = 1000.0 / 92.16 * (1.0 + tb_param("ref_ppm") * 1.0e-6);
+    bits = {CMD_WRITE, addr, data};
+    spi_cs_n = 1'b0;
+    #(spi_ns);
+    for (int b = 55; b >= 0; b--) begin
+      spi_mosi = bits[b];
+      #(spi_ns / 2.0);
+      if (b == 0 && group >= 0) begin
+        begins = record_begins[group];
+        wait (record_begins[group] != begins);
+        at = record_begun_at[group] + record_to_accept - setting_latency + offset * est_ns;
+        if (at > $realtime) #(at - $realtime);
+        else tb_note($sformatf("setting write for group %0d placed %.1f ns late", group, $realtime - at));
+      end
+      spi_sck = 1'b1;
+      rise = $realtime;
+      if (b == 0) tb_setting_write(rise, int'(addr), int'(data), group);
+      #(spi_ns / 2.0);
+      spi_sck = 1'b0;
+    end
+    #(spi_ns / 2.0);
+    spi_cs_n = 1'b1;
+
+    for (int poll = 0; poll < 200 && settings_changed_at <= rise; poll++) #(10.0);
+    if (settings_changed_at > rise) begin
+      setting_latency = (setting_latency * setting_arrivals + settings_changed_at - rise) / (setting_arrivals + 1);
+      setting_arrivals++;
+    end
+    #(spi_ns);
+  endtask
+
+  // The first write reaches est_clk while group 0 alone runs a job and
+  // changes two settings, the second while every group runs one. The rest
+  // toggle the forgetting exponent on each group's accept in events 2 and 3,
+  // aimed alternately at the accept's edge and the edge after it.
+  task automatic setting_writes();
+    real dither [3] = '{0.0, 0.33, -0.33};
+    wait_until(tb_param("setting_first_us") * 1000.0);
+    setting_write(A_EST_P_LOG2, {18'd0, 6'(-3), 2'd0, 6'(-10)});
+    wait_until(tb_param("setting_all_us") * 1000.0);
+    setting_write(A_EST_LAMBDA, 32'd12);
+    wait_until(tb_param("setting_edge_us") * 1000.0);
+    for (int k = 0; k < 16; k++)
+      setting_write(A_EST_LAMBDA, k % 2 == 0 ? 32'd13 : 32'd12, k % 8, real'(k % 2) + dither[(k / 2) % 3]);
+  endtask
+
   // A whole ring read in one burst while records keep arriving.
   task automatic history_dump(input int chain);
     byte unsigned frame[$];
@@ -558,6 +669,8 @@ module tb_top;
       if (tb_param("commits") == 2.0 && case_name == "tb_cfg_double_commit") cfg_double_commit();
       else cfg_every_window();
     end
+
+    if (tb_param("setting_writes") > 0.0) setting_writes();
 
     if (tb_param("history_chain") >= 0.0) begin
       wait_until(tb_param("history_at_us") * 1000.0);

@@ -128,6 +128,10 @@ public:
     const ChainStatistics& statistics(int index) const { return statistics_[index]; }
     const EstConfig& config() const { return config_; }
 
+    // The design takes its settings when a group accepts a job, so a caller
+    // that follows setting writes sets them here between jobs.
+    void set_config(const EstConfig& config) { config_ = config; }
+
 private:
     void run_chain(int index, const EstJob& job, const WindowSamples& window, const ChainTarget& target,
                    EstRecord& record);
