@@ -238,10 +238,13 @@ showed.
        with it.
      - ``est-pipe-diff``, with a 600,000-cycle run that writes settings at
        any time while each group takes them between its own jobs, and a run
-       in which every group takes them at once, which must fail
+       in which every group takes them at once, which must fail.
+       ``tb_setting_mid_job`` in ``tb_plant``
      - passes, and the run that takes them at once fails as it must
-       (``runs/pipe-diff.md``). No top-level case writes an estimator
-       setting during a job
+       (``runs/pipe-diff.md``). The top-level case ``tb_setting_mid_job``
+       writes settings during jobs and on accepts and passes, and fails on
+       RTL copies that take them at once or a cycle late
+       (``runs/tb-top.md``)
    * - I1
      - The image packs into 85% to 86% of the LUT sites. nextpnr's router2
        then stalls between 31,000 and 45,000 overused wires, and router1 still

@@ -83,7 +83,17 @@ those faults.
        present or disabled in the row the estimator fetched
    * - ``est_model``
      - Every record with the model's group estimator, run on the design's own
-       jobs and the configuration rows the estimator fetched
+       jobs, the configuration rows the estimator fetched and the value of
+       ``est_cfg`` in the cycle the group accepted the job
+   * - ``setting_delivery``, ``setting_seen``, ``setting_kept``,
+       ``setting_edge``
+     - Every estimator setting write reaches ``est_cfg`` with its fields
+       within 24 ``ctl_clk`` cycles of the last SCK rise of its word (decision
+       point and est handshake). A job accepted after a write gives records
+       equal to the model on the new settings and unequal to the model on the
+       old, and a job running at a write the reverse. Of the writes aimed at
+       an accept, one reaches ``est_cfg`` in the accept cycle and is taken,
+       and one a cycle later and is not.
    * - ``skip_count``, ``idle_state``
      - Lag case: ``max(|L|+1, 2)`` skipped updates per fitted window, as the
        estimator chapter gives (the plan's "lag plus two" counts one too
@@ -139,6 +149,13 @@ Every check is seen to fail once. ``TB_PLANT=name`` (a comma-separated list)
 makes the testbench plant a wrong expectation or a corrupted input for each
 named check. The CI test ``tb_plant`` requires each listed check to pass in
 the clean run of its case and fail in the planted run.
+
+An entry of ``tb_plant`` that ends in ``@NAME`` runs its case on a testbench
+built from a copy of the RTL in which ``tests/cases/tb_planted_NAME.sed``
+plants a fault, and the script must change exactly one file. In
+``setting_now`` every group follows ``est_cfg`` at all times, and in
+``setting_late`` a group takes the settings one cycle after its accept. Both
+must fail ``est_model`` and ``setting_kept`` in ``tb_setting_mid_job``.
 
 The CI test ``tb_checker`` drives the same checks without Verilator. It
 takes the full-run case, feeds the deframer bus, jobs, records, correction
@@ -215,11 +232,27 @@ review that the case covers.
      - Chain 9's whole ring read in one 410 µs burst from 950 µs, while
        records keep coming
      - 8
+   * - ``tb_setting_mid_job``
+     - Five events of fitted windows. ``EST_P_LOG2`` (P bound 2^-10, P after
+       a reset 2^-3) is written while group 0 alone runs a job and
+       ``EST_LAMBDA`` (m = 12) while every group runs one. Then ``EST_LAMBDA``
+       toggles between 13 and 12 on every group's accept in events 2 and 3
+     - E4
 
-Both configuration cases send fitted windows (the feedback is the reference
-at half amplitude, lag 0) and set the hold to one window, so that the targets
-reach the corrections within the run. A held correction repeats the last one
-before the chain's reset and is left out of ``cfg_consistent``.
+Both configuration cases and the setting case send fitted windows (the
+feedback is the reference at half amplitude, lag 0) and set the hold to one
+window, so that the targets reach the corrections within the run. A held
+correction repeats the last one before the chain's reset and is left out of
+``cfg_consistent``.
+
+The setting case aims a write at an accept by holding SCK low before the last
+bit of the word. While a group's next job waits, its accept follows the first
+record of the running job by a fixed time, and the time from the SCK rise to
+``est_cfg`` is the mean of the writes before, so the rise can be placed. The
+SCK rise is taken on ``ctl_clk`` and crosses to ``est_clk`` through two
+flops, so the arrival still moves by a cycle or two. The writes therefore aim
+alternately at the accept cycle and the one after, with a third of an
+``est_clk`` period of dither, and the run reports where each one landed.
 
 Running
 ~~~~~~~

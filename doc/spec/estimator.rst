@@ -844,7 +844,9 @@ which the group accepts a job, and the group's ``jc_rls`` and its slots in the
 shared pipeline take their settings from it. The rule matters because an
 update reads ``lambda_shift`` in several cycles, and a change in flight would
 be applied in other cycles by the shared pipeline than by group 7's own core.
-The C++ model runs with fixed settings, so the rule does not change it.
+The C++ model takes a job's settings through ``GroupEstimator::set_config``
+before the job, and the top-level testbench gives it the value of ``est_cfg``
+in each group's accept cycle.
 
 Model traces
 ------------

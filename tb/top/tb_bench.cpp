@@ -702,9 +702,9 @@ void compare_model(const codec::EstimateRecord& r, double now)
     jc::GroupEstimator& estimator = b.estimators[size_t(group)];
 
     // A write that reached est_clk between the group's last accept and this
-    // one must change the records against the settings before it, and one
-    // that reached it while the job ran against the settings after it.
-    // Otherwise the write went unseen by this case.
+    // one must give other records on the settings before it, and one that
+    // reached it while the job ran other records on the settings after it,
+    // or the case cannot tell which settings the job ran on.
     Job* owner = job_of(group, r.event);
     if (owner && owner->has_settings && param("setting_writes") > 0) {
         std::vector<std::pair<std::map<int, int>*, int>> others;

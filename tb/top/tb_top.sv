@@ -571,7 +571,7 @@ module tb_top;
   // A write aimed at a group's accept holds SCK low before the last bit of
   // its word until the group's running job gives its first record, then
   // places the rise so that the setting reaches est_cfg offset est_clk
-  // periods from the accept. The SPI target has no frame timeout, so the
+  // periods from the accept. The interface sets no lowest SCK rate, so the
   // held clock is legal. The time from the SCK rise to est_cfg is the mean
   // of the writes before.
   real setting_latency  = 0.0;
