@@ -28,7 +28,9 @@ comma := ,
 # The tracker model joins the build once its sources are in the tree.
 TB_TRACKER := $(if $(wildcard model/src/tracker/tracker.h),-DTB_TRACKER_MODEL)
 
-TB_VFLAGS := --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
+# TB_RTL_PROBES lets the testbench reach RTL signals that the netlist shell
+# does not carry.
+TB_VFLAGS := --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) +define+TB_RTL_PROBES \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
   -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath tb/top) $(TB_TRACKER)" \
   '+define+TB_STAND_INS="$(or $(subst $(space),$(comma),$(notdir $(TB_STUBS))),none)"'  \

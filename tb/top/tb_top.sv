@@ -212,13 +212,19 @@ module tb_top;
   logic [7:0] job_offered = '0;
 
   // The estimator settings are reported before the jobs of the same edge,
-  // because a job takes the value that est_cfg holds at its accept.
+  // because a job takes the value that est_cfg holds at its accept. The
+  // netlist shell has no est_cfg probe, so on a netlist the model keeps the
+  // configured settings and the setting case cannot pass.
+  real settings_changed_at = 0.0;
+`ifdef TB_RTL_PROBES
   jc_est_pkg::est_cfg_t settings_last;
   logic                 settings_reported = 1'b0;
-  real                  settings_changed_at = 0.0;
+`endif
 
   // First record of each group's running job while its next job waits, and
-  // the time from it to that job's accept, for placing setting writes.
+  // the time from it to that job's accept, for placing setting writes. The
+  // collector passes the last record of a job after the next accept, so only
+  // records seen while a job waits count.
   logic [7:0]  record_begun = '0;
   real         record_begun_at [8];
   int unsigned record_begins [8];
@@ -231,6 +237,7 @@ module tb_top;
     end
 
   always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
+`ifdef TB_RTL_PROBES
     if (!settings_reported || dut.est_cfg != settings_last) begin
       tb_est_settings($realtime, int'(dut.est_cfg.lambda_shift), int'(dut.est_cfg.p_bound_log2),
                       int'(dut.est_cfg.p_init_log2), int'(dut.est_cfg.hold_windows), int'(dut.est_cfg.move_windows),
@@ -239,14 +246,13 @@ module tb_top;
       settings_last     = dut.est_cfg;
       settings_reported = 1'b1;
     end
+`endif
 
     for (int g = 0; g < 8; g++) begin
-      if (dut.group_rec_valid[g] && dut.group_rec_ready[g] && !record_begun[g]) begin
-        record_begun[g] = 1'b1;
-        if (dut.job_valid[g]) begin
-          record_begun_at[g] = $realtime;
-          record_begins[g]++;
-        end
+      if (dut.rec_valid && int'(dut.rec.chain) / 4 == g && dut.job_valid[g] && !record_begun[g]) begin
+        record_begun[g]    = 1'b1;
+        record_begun_at[g] = $realtime;
+        record_begins[g]++;
       end
       if (dut.job_valid[g] && dut.job_ready[g]) begin
         if (record_begun_at[g] > 0.0) record_to_accept = $realtime - record_begun_at[g];
@@ -594,9 +600,10 @@ module tb_top;
       #(spi_ns / 2.0);
       if (b == 0 && group >= 0) begin
         begins = record_begins[group];
-        wait (record_begins[group] != begins);
+        for (int poll = 0; poll < 40000 && record_begins[group] == begins; poll++) #(5.0);
         at = record_begun_at[group] + record_to_accept - setting_latency + offset * est_ns;
-        if (at > $realtime) #(at - $realtime);
+        if (record_begins[group] == begins) tb_note($sformatf("no record of group %0d within 200 us", group));
+        else if (at > $realtime) #(at - $realtime);
         else tb_note($sformatf("setting write for group %0d placed %.1f ns late", group, $realtime - at));
       end
       spi_sck = 1'b1;
