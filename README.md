@@ -68,6 +68,10 @@ Met:
   433.0 us at 0ca2aff. Its windows fail the excitation check, so no chain is
   extracted (see the known issue on updating windows). Relock after a lane slip or a clock gap takes 115 us
   and resume after the worst-phase clock return 834 us (`runs/tb-top.md`).
+- Estimator settings are taken per job at the top level. `tb_setting_mid_job`
+  writes them while jobs run and on 16 accepts, and all 160 records equal the
+  model on each job's own settings. It fails on RTL copies that take the
+  settings at once or one cycle after the accept (`runs/tb-top.md`).
 - The record collector meets every rule of the record path in its unit
   testbench: 6,633 records delivered two cycles after their takes, longest
   wait 8 cycles, 100 or 99 records a stream with every stream busy, and each
@@ -166,8 +170,6 @@ Met:
   not overlap the group's next job (`doc/spec/estimator.rst`,
   `doc/spec/budgets.rst`). The full-length run gives 429.9 us with the
   registered take and collector grant (429.6 us before).
-- **No top-level case writes an estimator setting while a job runs.** The
-  per-job rule is checked by the pipeline's differential testbench only.
 - **The area-lean estimator's carry chains are simulated as plain sums** in
   the Verilator testbenches. The chains themselves are checked only by
   `est-add` and `est-pipe-add` against the project's carry-cell model

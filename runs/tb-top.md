@@ -116,3 +116,67 @@ We measured the C++ optimization level of the Verilated model on `tb_smoke`, one
 - For software resets the first SPI access after the release comes about 3 us later, since the release is itself an SPI write. Only the board reset has an access in the first `ctl_clk` cycle after it.
 - The correlator's results in each job (excitation, peak lag) are taken from the design and are not compared with the model's correlator here. The group's own testbench compares them.
 - The testbench never changes the capture offset, the carrier or the frame numbering, and sends no narrowband or two-block traffic.
+
+## Estimator settings written during jobs
+
+This run adds `tb_setting_mid_job`, the first top-level case that writes estimator settings while jobs run. It was made on the `settest` branch at commit 8539e8b (main 626efd6 merged), built by `make tb-build` with Verilator 5.046, `TB_JOBS=2`.
+
+```
+make -j2 TB_JOBS=2 test-tb_smoke ... test-tb_setting_mid_job test-tb_checker    # the 20 cases
+make TB_JOBS=2 test-tb_plant test-tb_netlist_elab
+```
+
+The case sends five events of fitted windows (feedback at half amplitude, lag 0) with the hold at one window. Three kinds of write reach `est_cfg`:
+
+- `EST_P_LOG2` (P bound 2^-10, P after a reset 2^-3) while group 0 alone runs a job.
+- `EST_LAMBDA` (m = 12) while all eight groups run one.
+- `EST_LAMBDA` toggled between 13 and 12 on the accept of every group in events 2 and 3. SCK is held low before the last bit of the word until the group's running job gives its first record, and the rise is then placed from the measured record-to-accept time and the mean SCK-to-`est_cfg` time of the writes before.
+
+The model could not follow a setting change, because `GroupEstimator` kept the configuration it was built with. It now has `set_config`, which only replaces that configuration. The testbench calls it before each record with the value of `est_cfg` in the cycle the group accepted the job. The other 19 cases give the same results as before, because their settings do not change after the configuration.
+
+For each job that met a write, the testbench also runs the model on the other settings (those before the write for a job accepted after it, those after the write for a job running at it). The design's records must equal the model on the job's own settings and differ from the other run, so the case shows which settings every job used.
+
+### Results
+
+`tb_setting_mid_job` passed in 26 s of wall time, with a second case running beside it: 160 of 160 records equal the model, and all 160 fresh corrections equal their records.
+
+```
+PASS est_model                160
+PASS setting_delivery         18
+PASS setting_edge             1
+PASS setting_kept             83
+PASS setting_seen             90
+tb: setting write 0 taken by 8 groups in their next job, kept out of 1 running jobs
+tb: setting write 1 taken by 8 groups in their next job, kept out of 8 running jobs
+tb: setting write 2 reached est_cfg +0 est_clk edges from group 0's accept of event 2, which took it
+tb: setting write 3 reached est_cfg +1 est_clk edges from group 1's accept of event 2, which kept the old settings
+```
+
+Every write reached `est_cfg` 131.3 to 149.6 ns after the SCK rise of its last bit. The limit is 401.5 ns: four `ctl_clk` cycles to the decision point, 20 for the est handshake and one `est_clk` edge for the monitor. Of the 16 writes aimed at an accept, 9 arrived in the accept cycle and were taken, 3 arrived one cycle later and were not, and 4 arrived two cycles later and were not. None arrived a cycle early. The SCK rise is sampled on `ctl_clk` and crosses to `est_clk` through two flops, so the aim moves by a cycle or two. The alternating aim with a third of a period of dither hit both cycles at the boundary.
+
+The other 19 cases and `tb_checker` passed. `tb_netlist_elab` builds and passes (264 s) with the testbench, because the `est_cfg` monitor is only compiled with `TB_RTL_PROBES`, which the netlist build does not set.
+
+### Planted runs
+
+`tb_plant` ran the case with each of its four checks planted, and on two copies of `rtl/top/jc_top.sv` planted by `tests/cases/tb_planted_setting_now.sed` (every group follows `est_cfg` at all times) and `tests/cases/tb_planted_setting_late.sed` (a group takes the settings one cycle after its accept). All 56 listed checks were caught, 8 of them new.
+
+| Testbench | est_model | setting_kept | setting_seen | setting_edge | setting_delivery |
+|---|---|---|---|---|---|
+| RTL | pass | pass | pass | pass | pass |
+| Expectations planted | pass | 81 of 83 fail | 88 of 90 fail | fail | 18 of 18 fail |
+| setting_now | 160 of 160 fail | 83 of 83 fail | 90 of 90 fail | fail | pass |
+| setting_late | 32 of 160 fail | 17 of 83 fail | 26 of 90 fail | fail | pass |
+
+In `setting_late`, the 32 failing records are the jobs of the three writes that arrived one cycle after the accept (group 1 and group 7 in event 2, group 0 in event 3) and the later jobs of those groups. A case that wrote only in the middle of jobs would have passed this copy.
+
+### CI time
+
+The case takes 21 to 26 s. `tb_plant` took 402 s, against 398 s in the earlier record with 48 checks. It now also needs two more testbench builds, which took 3.1 min together with `-j 2` (about 2.6 min of CPU each).
+
+### Not checked
+
+- Only `lambda_shift`, `p_bound_log2` and `p_init_log2` change during jobs. `hold_windows` and the `EST_LAG` fields are written only in the configuration, before the first job.
+- The writes aimed at an accept all meet a job that was already waiting for the estimator. The case has no write on an accept that follows at once when `job_valid` rises on an idle estimator.
+- No write arrived a cycle before an accept, so that cycle was not tried.
+- One seed only. The placement is worked out again on every run, but a change of the record path's timing can move where the writes land, and `setting_edge` then fails.
+- The case cannot run on a netlist, because the netlist shell has no `est_cfg` probe.
