@@ -9,21 +9,21 @@ lpf=constraints/jc_top.lpf
 # transmitter and the UDP streamer at their pins. With the sites fixed the
 # static placer legalises the image in 12 to 22 minutes, and its placements
 # left fewer overused wires after each routing iteration than the heap
-# placer's on the same netlists. router2 with its alternate weights kept
-# lowering the overuse where the default weights stalled (runs/impl-route.md).
-opts="--85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --threads 4 --seed $seed"
+# placer's on the same netlists. router2, with either weights, stalled at
+# 16,000 to 21,000 overused wires on this image; router1 routed it to the end
+# in 214 minutes (runs/impl-route.md).
+opts="--85k --package CABGA756 --speed 8 --placer static --router router1 --threads 4 --seed $seed"
 
-# Neither the placer nor the router uses timing weights. With the estimator
-# clock far from its target nearly every estimator arc is critical, router2
-# then all but ignores congestion on it, and a placement without timing
-# weights left about a sixth fewer overused wires after the same number of
-# routing iterations (runs/impl-route.md). It costs the control and Ethernet
-# clocks their pass after placement, so PNR_PLACE_TIMING=1 places with timing
-# weights again. The reports after placement and after routing are the same
-# timing analysis.
+# The placer uses timing weights and the router does not. With the estimator
+# clock far from its target nearly every estimator arc is critical, and
+# router2 then all but ignored congestion on it. router1 routed a placement
+# made with timing weights as quickly as one without, and on seed 1 the
+# placement with them met the control, Ethernet and correction clocks, which
+# the other missed (runs/impl-route.md). PNR_PLACE_TIMING=0 places without
+# them.
 route_hours=${PNR_ROUTE_HOURS:-5}
-place_opts=--no-tmdriv
-[ "${PNR_PLACE_TIMING:-0}" = 1 ] && place_opts=
+place_opts=
+[ "${PNR_PLACE_TIMING:-1}" = 0 ] && place_opts=--no-tmdriv
 
 place_hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $place_opts") | sha256sum | cut -c1-16)
 hash=$( (echo "$place_hash $route_hours") | sha256sum | cut -c1-16)
@@ -63,20 +63,54 @@ design = json.load(open(sys.argv[1]))
 modules = [m for m in design["modules"].values() if "settings" in m]
 if len(modules) != 1:
     sys.exit("pnr: expected one module with settings in the placed netlist, found %d" % len(modules))
-modules[0]["settings"]["router"] = "router2"
+modules[0]["settings"]["router"] = "router1"
 modules[0]["settings"]["timing_driven"] = "0" * 32
 json.dump(design, open(sys.argv[2], "w"))
 EOF
 
+# The routing run reads its netlist packed, so the clock constraints that the
+# packer derives through the PLLs are not made again: it writes its own
+# report (route_report.json) against the default 12 MHz. The timing stage
+# below analyses the routed netlist against every derived constraint.
 set +e
 timeout "${route_hours}h" nextpnr-ecp5 $opts --no-tmdriv --json "$out/route_in.json" --lpf "$lpf" --no-pack --no-place \
-  --report "$out/report.json" --detailed-timing-report \
+  --report "$out/route_report.json" \
   --write "$out/routed.json" --textcfg "$out/jc_top.config" \
   --log "$out/nextpnr.log" > /dev/null 2>&1
 rc=$?
 set -e
 rm -f "$out/route_in.json"
-echo "$rc" > "$out/nextpnr.rc"
-[ "$rc" -eq 0 ] && ecppack --compress "$out/jc_top.config" "$out/jc_top.bit"
+echo "$rc" > "$out/route.rc"
+if [ "$rc" -ne 0 ]; then
+  echo "$rc" > "$out/nextpnr.rc"
+  echo "$hash" > "$out/pnr.hash"
+  exit "$rc"
+fi
+ecppack --compress "$out/jc_top.config" "$out/jc_top.bit"
+
+# TIMING
+# The placement log names every clock net with the frequency the packer
+# derived for it; each becomes a FREQUENCY NET line of the timing stage's
+# constraint file. A clock of the placement log that the routed netlist does
+# not hold, or a placement log without clocks, stops the flow.
+echo 1 > "$out/nextpnr.rc"
+python3 flow/route_lpf.py "$out/place.log" "$out/routed.json" "$lpf" > "$out/route.lpf"
+set +e
+nextpnr-ecp5 $opts --no-tmdriv --json "$out/routed.json" --lpf "$out/route.lpf" --no-pack --no-place \
+  --report "$out/report.json" --detailed-timing-report \
+  --log "$out/timing.log" > /dev/null 2>&1
+trc=$?
+set -e
+# A timing stage that failed on a missed clock still writes its report and
+# ends normally; anything else is a failure of the flow.
+if [ ! -f "$out/report.json" ] || ! grep -q "Program finished normally" "$out/timing.log"; then
+  echo "pnr: timing stage failed (exit $trc), see $out/timing.log" >&2
+  rm -f "$out/report.json"
+  echo 1 > "$out/nextpnr.rc"
+  echo "$hash" > "$out/pnr.hash"
+  exit 1
+fi
+echo "$trc" > "$out/timing.rc"
+echo 0 > "$out/nextpnr.rc"
 echo "$hash" > "$out/pnr.hash"
-exit "$rc"
+exit 0

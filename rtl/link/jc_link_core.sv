@@ -75,11 +75,21 @@ module jc_link_core
   link_pair_t             wr_data;
   logic                   wr_full;
 
+  // The skew range changes only while the link domain is held in reset, at
+  // least 500 control cycles before its release. It is synchronized in the
+  // heartbeat domain, which runs through that reset, so the training logic
+  // reads a settled level from its first cycle.
+  logic skew_range_link;
+
+  jc_sync_bits #(.WIDTH(1)) sync_skew (
+    .clk(link_clk), .rst_n(heartbeat_rst_n), .d(skew_range), .q(skew_range_link)
+  );
+
   jc_link_train train (
     .link_clk     (link_clk),
     .link_rst_n   (link_rst_n),
     .nibble       (nibble),
-    .skew_range   (skew_range),
+    .skew_range   (skew_range_link),
     .trained      (trained),
     .frame_slip   (frame_slip),
     .lane_slip    (lane_slip),
@@ -120,11 +130,15 @@ module jc_link_core
   );
 
   // DEFRAMER
-  logic link_hold;
+  // The release is synchronized as it leaves its flop, with no gate before
+  // the first stage.
+  logic link_hold, link_run;
 
-  jc_sync_bits #(.WIDTH(1), .INIT(1'b1)) sync_hold (
-    .clk(est_clk), .rst_n(est_rst_n), .d(!link_release), .q(link_hold)
+  jc_sync_bits #(.WIDTH(1)) sync_release (
+    .clk(est_clk), .rst_n(est_rst_n), .d(link_release), .q(link_run)
   );
+
+  assign link_hold = !link_run;
 
   logic header_good_raw, header_error_raw, frame_ok_raw, crc_error_raw, cut_frame_raw;
 
