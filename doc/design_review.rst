@@ -121,8 +121,9 @@ showed.
        bits is checked as well.
      - ``flow/cdc_check.py`` on every routed run; CI test
        ``flow-cdc-selftest`` shows it failing on a planted long path
-     - self-test passes and fails as planted. Not yet run on the routed
-       image, which does not fit the device
+     - self-test passes and fails as planted. On the routed image it
+       failed at 71642b0 on two crossings (fixed) and passed on seeds 1 to
+       4 at ac7b50c (``runs/impl-route.md``)
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.

@@ -99,7 +99,8 @@ correlator itself is placed freely.
 Unit regions
 ------------
 
-Three units that work at their pins are kept near them. Cells that packing
+Three units that work at their pins are kept near them, and group 7's own
+RLS core is kept beside its multipliers and block RAM. Cells that packing
 creates without a hierarchical name (some carry cells) are not constrained.
 
 .. list-table::
@@ -118,6 +119,9 @@ creates without a hierarchical name (some carry cells) are not constrained.
    * - ``udp_tx.``
      - X60 to X104, Y1 to Y24
      - RGMII at Y0, X74 to X85
+   * - ``g_group[7].rls.``
+     - X1 to X56, Y4 to Y64
+     - none (its multipliers at Y34, X4 to X32)
 
 Checks
 ------
@@ -128,6 +132,6 @@ site is taken twice. ``pack-top`` in CI packs the image with it, and
 ``floorplan-bad`` shows it stopping on a copy that expects 91 pipeline
 multipliers. The region script stops when a region gets fewer cells than
 expected (1,000 of the link receiver, 300 in the correction region, 500 of
-the UDP streamer), and ``regions-bad`` shows it stopping on a copy that
+the UDP streamer, 10,000 of group 7's core), and ``regions-bad`` shows it stopping on a copy that
 looks for the link receiver under another name. Placement itself, about 40
 minutes, is not run in CI.

@@ -92,45 +92,26 @@ Met:
 - Every other unit except group 7's core meets its out-of-context target
   (`runs/link-ooc.md`, `runs/group-ooc.md`, `runs/out-ooc.md`,
   `runs/ctl-ooc.md`, `runs/rls-wrapper.md`).
-- The image fits the device and places: 64,167 of 83,640 LUT sites (76.7%),
-  52,606 flip-flops (63%), 168 DP16KD and 106 MULT18X18D at 23462b1, with
-  four correlators each shared by two groups (85.0% with eight at db6a92d).
-  With the floorplan of every multiplier and block RAM and the unit regions
-  the static placer places it in 12 to 22 minutes, and the link, Ethernet
-  and control clocks pass after placement (`runs/impl-route.md`,
-  `doc/spec/floorplan.rst`).
+- The image places and routes. At ac7b50c it takes 63,838 of 83,640 LUT
+  sites (76.3%), 52,608 flip-flops, 168 DP16KD and 106 MULT18X18D, and
+  `make pnr-seeds` (static placer with timing weights, router1) routed it on
+  all four seeds in 88 to 118 minutes, packed every bitstream, and the routed
+  crossing check passed on all four. The link clock (185 to 211 MHz against
+  150) and the control clock (76 to 80 against 61.44) pass on every seed
+  (`runs/impl-route.md`, `doc/spec/floorplan.rst`).
 - The pin plan is checked against the device database (`runs/synth-units.md`).
 
 ## Known issues
 
-- **The image does not route.** At 23462b1 it packs into 64,167 of 83,640
-  LUT sites (76.7%), 52,606 flip-flops, 168 DP16KD and 106 MULT18X18D. Both
-  of nextpnr's routers stall before the end. router2 (alternate weights, no
-  timing weights, as `flow/pnr.sh` runs it) on the static placement of
-  d4c62df stayed between 18,800 and 19,800 overused wires from iteration 30
-  to 54; three other router2 settings did no better. router1 without timing
-  weights left 23,895 of 309,189 arcs on the static placement of 23462b1
-  after 106 minutes, gaining only 2,800 in its last ten, and 31,058 of
-  307,190 on a heap placement of d4c62df after 178 minutes. At 85%
-  (db6a92d) router2 had stood near 40,000. The overuse is spread over the
-  design in proportion to each unit's LUT sites, with the shared pipeline
-  and group 7's own core the largest parts, so those two have to shrink
-  further (`runs/impl-route.md`). No routed timing, hold figure, routed
-  crossing check or bitstream of the image exists.
-- **The estimator and correction clocks miss timing after placement.**
-  nextpnr's estimate at 23462b1 (seed 1): `est_clk` 45.72 MHz with the
-  static placer and 63.75 with the heap placer, against 92.16; `cor_clk`
-  104.12 and 96.64 against 122.88. The link clock passes with the static
-  placer (189.75 against 150) and fails with the heap placer (135.54); the
-  Ethernet (140.39 and 125.14 against 125) and control clocks (65.56 and
-  85.02 against 61.44) pass (`runs/impl-route.md`). The estimator paths
-  left over the period in the path model (`flow/place_paths.py`, d4c62df,
-  heap seed 1) are in group 7's own core (two carry chains in one cycle, and
-  from its group to its wrapper, 15.9 and 15.6 ns), inside the extraction
-  unit (13.7 ns), inside the pipeline (12.7 ns) and from the estimator reset
-  to the wrappers (11.5 ns). The correction clock's were in the control
-  unit's correction-clock logic, which a region keeps near the correction
-  pins.
+- **The routed image misses three clocks.** At ac7b50c, seeds 1 to 4:
+  `est_clk` 64.27, 60.34, 62.05 and 66.23 MHz against 92.17; `eth_clk`
+  121.71, 100.79, 118.19 and 122.03 against 125; `cor_clk` 129.55 (met),
+  115.62, 116.01 and 119.06 against 122.88 (`runs/impl-route.md`). The
+  estimator clock's worst path is inside group 7's own core, from its `pos`
+  register through the `g_pre` carry chains, after a region at ac7b50c kept
+  the core beside its multipliers (51.90 MHz before, at 71642b0). The
+  release bar of every clock met on the committed seed and one other is not
+  met.
 - **Group 7's estimator core misses its timing target.** `jc_rls` with its
   own core reaches 100.1 MHz (seed 1) and 101.3 MHz (seed 2) out of context
   against 123 MHz (`runs/rls-lean.md`). That is above the 92.16 MHz clock but
@@ -184,7 +165,8 @@ Met:
   restart. In the link's own smoke test that took 299 us to the first frame,
   against the 250 us budget. The top-level slip cases relocked in 115 us
   (`runs/link-ooc.md`, `runs/tb-top.md`).
-- **Hold timing is not reported** by nextpnr-ecp5 in any of the runs, and I/O
+- **Hold timing is not reported**: nextpnr-ecp5 has no hold analysis, so
+  none of the routed runs has a hold figure, and I/O
   timing rests on the assumed ASIC, PHY and board figures marked in the
   specification.
 - **EBR count.** The image uses 168 DP16KD against the plan's 155 (the device

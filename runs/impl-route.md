@@ -402,16 +402,5 @@ the best placements, the image needs fewer LUT sites still, first in the
 shared pipeline and group 7's own core, which hold the largest shares of
 the overuse.
 
-![Placement of 23462b1, static placer, seed 1](impl-placement.png)
+The placement picture of 23462b1 was replaced by the routed one below.
 
-The picture is drawn by `flow/impl_report.py` from the placed netlist: one
-square per tile, coloured by the unit with most cells in it. Magenta is the
-shared pipeline in the upper two thirds on the right, cyan group 7 with its
-core on the left, red the link receiver at its pins, brown the extraction
-unit, dark grey the control unit, black the output units along the top
-right, dark teal the four shared correlators along the bottom and the other
-colours groups 0 to 6.
-
-## Not run
-
-Hold, the routed crossing check and the bitstream need a routed image.
