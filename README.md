@@ -16,9 +16,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 `.ci/run` installs what the tests need and runs this command. It runs every CI
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
-does not fail the run, and a listed test that passes does. The list is empty
-now. At da72b00 a clean clone with an empty HOME took 16.0 minutes on 15
-cores: 126 passed, 0 failed.
+does not fail the run, and a listed test that passes does. It holds
+`model-sched_budget` (updating-window budgets, see the known issues). At ac7b50c a clean clone with an empty HOME took 12.7 minutes on 15
+cores: 129 passed, 0 failed, and the one known failure.
 
 ## Other targets
 
@@ -193,6 +193,11 @@ Met:
   443.6 us, 14.3 us of half slack, `make sched-candidates`). That change
   alters the bit-exact model, `jc_rls` and the extraction requests, needs the
   design review and the numerics acceptance first, and is not built.
+- **A chain's lag wraps in 8 bits.** A chain at lag 127 that moves up
+  wraps to -128 in the RTL while the model goes to 128, and a correlator
+  search centred above 96 gives peak lags that wrap in `est_job_t`
+  (`doc/design_review.rst`, row L6). The fix, a limit of -96 to 96 wherever
+  the lag is set, is not built, and no test drives a lag that far.
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Reset of the UDP streamer's settings handshake:** its two ends and the
   drop counters reset each side alone, so an Ethernet-only reset can briefly
