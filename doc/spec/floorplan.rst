@@ -132,6 +132,6 @@ site is taken twice. ``pack-top`` in CI packs the image with it, and
 ``floorplan-bad`` shows it stopping on a copy that expects 91 pipeline
 multipliers. The region script stops when a region gets fewer cells than
 expected (1,000 of the link receiver, 300 in the correction region, 500 of
-the UDP streamer, 10,000 of group 7's core), and ``regions-bad`` shows it stopping on a copy that
-looks for the link receiver under another name. Placement itself, about 40
+the UDP streamer, 10,000 of group 7's core), and ``regions-bad`` shows it
+stopping on a copy that looks for the link receiver under another name. Placement itself, about 40
 minutes, is not run in CI.

@@ -17,8 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. It holds
-`model-sched_budget` (updating-window budgets, see the known issues). At ac7b50c a clean clone with an empty HOME took 12.7 minutes on 15
-cores: 129 passed, 0 failed, and the one known failure.
+`model-sched_budget` (updating-window budgets, see the known issues). At
+ac7b50c a clean clone with an empty HOME took 12.7 minutes on 15 cores: 129
+passed, 0 failed, and the one known failure.
 
 ## Other targets
 

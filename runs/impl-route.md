@@ -402,5 +402,128 @@ the best placements, the image needs fewer LUT sites still, first in the
 shared pipeline and group 7's own core, which hold the largest shares of
 the overuse.
 
-The placement picture of 23462b1 was replaced by the routed one below.
+The placement picture of 23462b1 was replaced by the routed one at the end
+of this record.
 
+## The first routed image (71642b0)
+
+The netlist of 71642b0 (RTL unchanged since 23462b1) routed to the end on
+every placement we gave router1 without timing weights. We placed it three
+times side by side with the static placer and routed each placement
+straight after, one core each:
+
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --threads 4 --seed N \
+      [--no-tmdriv] --pre-pack flow/floorplan.py --pre-place flow/regions.py --no-route ...
+    nextpnr-ecp5 ... --router router1 --no-tmdriv --no-pack --no-place --write routed.json ...
+
+| Placement | HPWL | Arcs | Left at 30 min | 60 min | 80 min | Router1 time | Whole run |
+|---|---|---|---|---|---|---|---|
+| seed 1, no timing weights | 692,287 | 309,596 | 44,690 | 16,128 | 2,536 | 4,965 s | 90 min |
+| seed 2, no timing weights | 695,065 | 309,499 | 44,122 | 14,366 | 4,630 | 5,308 s | 96 min |
+| seed 1, timing weights | 718,167 | 309,190 | 44,287 | 23,503 | 9,523 | 6,185 s | 114 min |
+
+The same seed 1 placement without timing weights had routed once before,
+in 12,858 s of router1 with 71,463 arcs left at 30 minutes, on a slower
+machine of the same kind. The earlier runs in the table above were
+stopped at 76 to 178 minutes, most of them before the point where these
+finished, so router1 on the static placements was slow rather than
+stalled.
+
+A routed netlist read back without packing keeps none of the clock
+constraints that the packer derives through the PLLs, so the routing run
+times every clock against the default 12 MHz. `flow/pnr.sh` now ends with
+a timing stage: `flow/route_lpf.py` adds a `FREQUENCY NET` line for every
+clock of the placement log to the LPF, and nextpnr analyses the routed
+netlist against it (`timing.log`, `report.json`, about 90 s).
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 1, timing weights |
+|---|---|---|---|---|
+| `est_clk` | 92.17 | 56.05 | 55.09 | 51.90 |
+| `cor_clk` | 122.88 | 130.51 | 120.70 | 131.58 |
+| `eth_clk` | 125.00 | 103.16 | 100.50 | 126.81 |
+| `ctl_clk` | 61.44 | 40.95 | 38.93 | 83.12 |
+| `link_clk` | 150.01 | 195.77 | 195.81 | 196.35 |
+
+The PLL gives the estimator clock as 92.17 MHz, which the packer uses in
+place of the 92.16 of the plan. Utilization is the same in all three:
+64,167 of 83,640 LUT sites, 52,606 flip-flops, 638 of 10,455 distributed
+RAM slices, 168 DP16KD, 106 MULT18X18D, 2 EHXPLLL, 40 I/O, 14 IOLOGIC and 6
+SIOLOGIC. Every bitstream packed (`ecppack --compress`).
+
+The placement with timing weights meets every clock but the estimator
+clock. Without them the control clock lost its worst path to 20 ns of
+routing through the register file's counters (`ctl.regs.counters` to a
+distributed RAM, 4.1 ns of logic) and the Ethernet clock to the streamer's
+queue read, so `flow/pnr.sh` places with timing weights again. The
+estimator clock's worst path is in group 7's own core in all three:
+
+    Source g_group[7].rls.g_own.core.phase_pu ... (44,43)
+    routing  4.89  Net ... (44,43) -> (115,41)   u_spec_forget.g_slice[20]
+    routing  2.74  Net ... (115,41) -> (57,41)   u_spec_forget.g_slice[18]
+    routing  2.95  Net ... (57,41) -> (113,36)   u_spec_forget.g_slice[2]
+    ... carry chains u_spec_forget and u_spec_add, endpoint spec_ring
+
+Of its 16,503 placed cells, 1,252 lay between columns 60 and 124, among the
+shared pipeline's, and the path crossed the die three times. The next
+run keeps `g_group[7].rls.` in a region of columns 1 to 56, rows 4 to 64,
+which holds its multipliers and block RAM.
+
+### Crossing check
+
+`flow/cdc_check.py` on the routed netlists listed 62 buses of 1,016
+crossing paths and 57 reset paths, and failed on two, the same in all
+three runs:
+
+- the lane-skew range, a control-clock flop, went through logic into the
+  training logic's `window_start` and `frame_match` flops of the link
+  clock (5.8 ns);
+- the link release reached the first stage of its estimator-clock
+  synchronizer through an inverter.
+
+Both were fixed at ac7b50c. The skew range changes only while the link
+domain is held in reset, more than 500 control cycles before its release,
+and now passes a two-flop synchronizer in the heartbeat domain, which
+runs through that reset. The release enters its synchronizer from its
+flop, and the inversion follows the second stage.
+
+## The routed image at ac7b50c
+
+ac7b50c adds the two synchronizers, the group 7 region and placement with
+timing weights. We ran `flow/pnr.sh` on seeds 1 to 4 side by side (static
+placer, router1 without timing weights, timing stage as above). All four
+routed and packed a bitstream, and the crossing check passed on all four.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| `est_clk` | 92.17 | 64.27 | 60.34 | 62.05 | 66.23 |
+| `cor_clk` | 122.88 | 129.55 | 115.62 | 116.01 | 119.06 |
+| `eth_clk` | 125.00 | 121.71 | 100.79 | 118.19 | 122.03 |
+| `ctl_clk` | 61.44 | 80.39 | 76.42 | 77.92 | 77.74 |
+| `link_clk` | 150.01 | 210.84 | 188.82 | 192.94 | 185.36 |
+| Router1 time | | 4,569 s | 5,151 s | 6,001 s | 6,374 s |
+| Whole run | | 88 min | 99 min | 113 min | 118 min |
+
+Utilization on seed 1: 63,838 of 83,640 LUT sites (76.3%), 52,608
+flip-flops, 638 distributed RAM slices, 168 DP16KD, 106 MULT18X18D.
+
+The region raised the estimator clock from 51.90 to 64.27 MHz on seed 1.
+Its worst path now stays inside group 7's core, from the `pos` register
+through the `g_pre` carry chains, with short nets (1.48 ns the longest at
+its start), so what is left is the core's logic depth: the core reaches
+about 100 MHz alone (`runs/rls-lean.md`), and the full device takes the
+rest. No seed meets the estimator, Ethernet and correction clocks together;
+seed 1 misses the Ethernet clock by 0.22 ns. The release bar of every
+clock met on the committed seed and one other is not met.
+
+![Placement of ac7b50c, static placer, seed 1](impl-placement.png)
+
+The picture is drawn by `flow/impl_report.py` from the routed netlist of
+seed 1 at ac7b50c: one square per tile, coloured by the unit with most
+cells in it. Magenta is the shared pipeline, cyan group 7 with its core
+on the left, red the link receiver at its pins, brown the extraction unit,
+dark grey the control unit, black the output units, dark teal the four
+shared correlators along the bottom and the other colours groups 0 to 6.
+
+## Not reported
+
+nextpnr-ecp5 has no hold analysis, so no hold figure exists for any run.
