@@ -4,7 +4,7 @@
 TB_BUILD := $(BUILD)/tb
 TB_BIN   := $(TB_BUILD)/obj/Vtb_top
 TB_SV    := tb/top/tb_regs_pkg.sv tb/top/tb_top.sv
-TB_CPP   := tb/top/tb_bench.cpp
+TB_CPP   := tb/top/tb_bench.cpp tb/top/tb_traffic.cpp
 TB_HDR   := tb/top/tb_bench.h
 TB_SEED  ?= 1
 TB_JOBS  ?= 4
@@ -52,7 +52,8 @@ tb-build: $(TB_BIN)
 TB_CASES := tb_smoke tb_stall tb_drift tb_corrupt \
   tb_crc_mid_group tb_large_lag tb_idle_1ms tb_slip_data_lane tb_slip_frame_lane tb_clock_gap \
   tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase \
-  tb_cfg_every_window tb_cfg_double_commit tb_history_dump tb_setting_mid_job
+  tb_cfg_every_window tb_cfg_double_commit tb_history_dump tb_setting_mid_job \
+  tb_burst_excite tb_lag_limit
 
 TESTS += $(TB_CASES)
 $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
@@ -77,7 +78,17 @@ TB_PLANTS := \
   tb_relock_worst_phase:worst_phase \
   tb_setting_mid_job:setting_delivery,setting_seen,setting_kept,setting_edge \
   tb_setting_mid_job:est_model,setting_kept@setting_now \
-  tb_setting_mid_job:est_model,setting_kept@setting_late
+  tb_setting_mid_job:est_model,setting_kept@setting_late \
+  tb_smoke:excite_updated \
+  tb_burst_excite:excite_updated
+
+# The lag limit's checks, apart because the case fails until the limit is
+# built.
+TB_PLANTS_LAG := tb_lag_limit:lag_limit,lag_at_limit
+
+TESTS += tb_plant_lag_limit
+test-tb_plant_lag_limit: $(TB_BIN)
+	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant_lag_limit 300 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS_LAG)
 
 # PLANTED RTL
 # An entry ending in @NAME runs its case on a testbench built from a copy of

@@ -160,6 +160,12 @@ struct Case {
     int lag = 0;                    // expected integer lag of every chain, or -1 for none
     bool idle = false;
     bool worst_phase = false;
+
+    // Whether each window must update its chain (1), stay frozen (0) or is
+    // not judged (-1), the chains' base lags, and the lag limit to hold
+    std::function<int(const link::FrameHeader&)> updates;
+    std::array<int, 32> base_lag{};
+    int lag_limit = 0;
 };
 
 struct Frame {
@@ -326,6 +332,11 @@ struct Bench {
     std::vector<jc::GroupEstimator> estimators;
     std::array<jc::ChainTarget, 32> rows{};
     std::map<std::pair<int, unsigned>, jc::EstJob> running;   // by group and event
+
+    // A job's rows are fetched after its accept and may come before the
+    // last records of the job before, so each job keeps its own.
+    std::map<std::pair<int, unsigned>, std::array<jc::ChainTarget, 4>> job_rows;
+    std::map<int, unsigned> accepted;                         // last accepted event by group
 #endif
 
     bool planted(const std::string& check) const { return plants.count(check) != 0; }
@@ -342,6 +353,13 @@ double param(const std::string& name)
         std::exit(2);
     }
     return it->second;
+}
+
+// Delay of a window in tb_lag_limit
+double limit_delay(const link::FrameHeader& header)
+{
+    double delay = 93.0 + 0.5 * header.event + 0.1 * (header.chain % 4);
+    return header.chain < 4 ? delay : header.chain < 8 ? -delay : 0;
 }
 
 // CASES
@@ -489,8 +507,62 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // EXCITING OFDM TRAFFIC
+    // Every chain has its own gain, phase and delay, drifting a little each
+    // event. The delay stays within half a sample of lag 0 and inside the
+    // move threshold.
+    auto fitted = [](const link::FrameHeader& header) {
+        double chain = header.chain, event = header.event;
+        return tb::ofdm_window(1000u * header.event + header.chain + 1, -1.5 + 0.1 * chain + 0.01 * event,
+                               -170.0 + 11.0 * chain + 0.5 * event, 0.4 * std::sin(chain) + 0.005 * event);
+    };
+
+    // Half the windows fit and half are noise, alternating by chain and
+    // event, so every job has both and waits for its extraction results.
+    if (name == "tb_smoke") {
+        auto fits = [](const link::FrameHeader& header) { return int((header.chain + header.event) % 2 == 0); };
+        c.window = [fitted, fits](const link::FrameHeader& header) {
+            return fits(header) ? fitted(header) : link::test_window(header);
+        };
+        c.updates = fits;
+        return true;
+    }
+
+    // A whole DDDSU burst of twelve events with every window fitting, so the
+    // job sequence, both RLS cores and the extraction unit run at full load.
+    if (name == "tb_burst_excite") {
+        c.events = 12;
+        c.window = fitted;
+        c.updates = [](const link::FrameHeader&) { return 1; };
+        c.params["end_us"] = 2700;
+        return true;
+    }
+
+    // Group 0 starts at base lag 93 and group 1 at -93, and their delays grow
+    // by half a sample each event, to 98.8 samples either way by the last
+    // one. The lags must stop at the limit while the delays move on.
+    if (name == "tb_lag_limit") {
+        c.events = 12;
+        for (int chain = 0; chain < 4; ++chain) {
+            c.base_lag[size_t(chain)] = 93;
+            c.base_lag[size_t(chain + 4)] = -93;
+        }
+        c.lag_limit = 96;
+        c.window = [fitted](const link::FrameHeader& header) {
+            if (header.chain >= 8)
+                return fitted(header);
+            return tb::ofdm_window(1000u * header.event + header.chain + 1, -0.5, 30.0, limit_delay(header));
+        };
+        // The first window of a chain is correlated around lag 0, because
+        // the group boots before the table holds the base lags.
+        c.updates = [](const link::FrameHeader& header) { return header.chain < 8 && header.event == 0 ? -1 : 1; };
+        c.params["end_us"] = 2700;
+        return true;
+    }
+
     return false;
 }
+
 
 // FRAME PLAN
 void build_frames()
@@ -627,6 +699,72 @@ void check_targets(const codec::EstimateRecord& r)
     last = std::max(last, found);
 }
 
+// EXCITING WINDOWS AND THE LAG LIMIT
+// A window of a case that knows its traffic must update its chain or stay
+// frozen as made, and no record may carry a lag beyond the limit.
+void check_window_use(const codec::EstimateRecord& r)
+{
+    Bench& b = *bench;
+    auto it = b.frame_index.find({r.event, r.chain});
+    if (!b.settings.updates || it == b.frame_index.end() || (r.flags & codec::flag_no_window))
+        return;
+    const Frame& frame = b.frames[it->second];
+    int want = b.settings.updates(frame.slot.header);
+    if (want >= 0) {
+        bool updated = (r.flags & codec::flag_updated) != 0;
+        b.checks.expect("excite_updated", updated == (want != b.plant("excite_updated")),
+                        format("chain %u event %u window made to %s was %s (flags %02x)", r.chain, r.event,
+                               want ? "fit" : "stay frozen", updated ? "fitted" : "not fitted", r.flags));
+    }
+
+    int limit = b.settings.lag_limit - b.plant("lag_limit");
+    if (b.settings.lag_limit > 0 && b.settings.base_lag[r.chain] != 0)
+        std::printf("tb: chain %u event %u lag %d flags %02x window delay %.1f\n", r.chain, r.event, r.lag, r.flags,
+                    limit_delay(frame.slot.header));
+    if (b.settings.lag_limit > 0)
+        b.checks.expect("lag_limit", std::abs(int(r.lag)) <= limit,
+                        format("chain %u event %u lag %d beyond the limit of %d (window delay %.1f)", r.chain,
+                               r.event, r.lag, limit, limit_delay(frame.slot.header)));
+}
+
+// Each chain driven beyond the limit must reach it and stay there to its
+// last record.
+void check_lag_limit()
+{
+    Bench& b = *bench;
+    int limit = b.settings.lag_limit;
+    if (limit <= 0)
+        return;
+    for (int chain = 0; chain < 32; ++chain) {
+        int side = b.settings.base_lag[size_t(chain)];
+        if (std::abs(side) < limit / 2)
+            continue;
+        int edge = side > 0 ? limit : -limit;
+        int reached = -1, left = 0, records = 0;
+        double beyond = 0;
+        for (const Record& record : b.records) {
+            const codec::EstimateRecord& r = record.record;
+            if (int(r.chain) != chain || !(r.flags & codec::flag_updated))
+                continue;
+            records++;
+            if (r.lag == edge && reached < 0)
+                reached = int(r.event);
+            if (reached >= 0 && r.lag != edge)
+                left++;
+            auto it = b.frame_index.find({r.event, r.chain});
+            if (reached >= 0 && it != b.frame_index.end())
+                beyond = std::max(beyond, std::abs(limit_delay(b.frames[it->second].slot.header)));
+        }
+        b.checks.expect("lag_at_limit",
+                        reached >= 0 && left == b.plant("lag_at_limit") && beyond >= limit + 1.5,
+                        format("chain %d: %d updated records, lag %d first reached in event %d, %d records off it "
+                               "later, delay up to %.1f at the limit",
+                               chain, records, edge, reached, left, beyond));
+        std::printf("tb: chain %d reached lag %d in event %d and held it to delay %.1f\n", chain, edge, reached,
+                    beyond);
+    }
+}
+
 // BIT-EXACT MODEL
 #ifdef TB_TRACKER_MODEL
 void reset_model()
@@ -736,8 +874,12 @@ void compare_model(const codec::EstimateRecord& r, double now)
 
     if (owner && owner->has_settings)
         estimator.set_config(model_config(owner->settings));
+    jc::ChainTarget row = b.rows[r.chain];
+    auto rows = b.job_rows.find({group, r.event});
+    if (rows != b.job_rows.end())
+        row = rows->second[size_t(index)];
     jc::EstRecord m;
-    estimator.run_one(index, job, samples, b.rows[r.chain], group, m);
+    estimator.run_one(index, job, samples, row, group, m);
 
     codec::EstimateRecord want = model_record(m);
     want.gain = int16_t(want.gain ^ b.plant("est_model"));
@@ -1048,6 +1190,10 @@ void tb_job(double now, int group, int event, int carrier, int bits, unsigned lo
     // jobs are kept by event.
     jc::EstJob& fields = bench->running[{group, unsigned(event)}];
     fields = jc::EstJob();
+    bench->accepted[group] = unsigned(event);
+    bench->job_rows[{group, unsigned(event)}] = {bench->rows[size_t(4 * group)], bench->rows[size_t(4 * group + 1)],
+                                                  bench->rows[size_t(4 * group + 2)],
+                                                  bench->rows[size_t(4 * group + 3)]};
     fields.event_id = uint16_t(event);
     fields.carrier = carrier;
     for (int c = 0; c < 4; ++c) {
@@ -1137,6 +1283,8 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
         bench->checks.expect("idle_state", bool(flags & (codec::flag_reacq | codec::flag_lag_moved)) == bench->planted("idle_state"),
                              format("idle window of event %d chain %d moved the lag or re-acquired (flags %02x)",
                                     event, chain, flags));
+    check_window_use(r);
+
     if (bench->settings.lag > 0 && (flags & codec::flag_updated)) {
         int want = std::max(std::abs(bench->settings.lag) + 1, 2) + bench->plant("skip_count");
         bench->checks.expect("skip_count", skipped == want,
@@ -1211,7 +1359,6 @@ void tb_est_reset(double now)
 void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int gain, int phase, int delay)
 {
     (void)now;
-    (void)group;
     bench->enabled[size_t(chain & 31)] = enable != 0;
 #ifdef TB_TRACKER_MODEL
     jc::ChainTarget& row = bench->rows[size_t(chain & 31)];
@@ -1220,8 +1367,11 @@ void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int 
     row.gain = int16_t(gain);
     row.phase = int16_t(phase);
     row.delay = int16_t(delay);
+    auto job = bench->accepted.find(group);
+    if (job != bench->accepted.end())
+        bench->job_rows[{group, job->second}][size_t(chain & 3)] = row;
 #else
-    (void)chain, (void)enable, (void)base_lag, (void)gain, (void)phase, (void)delay;
+    (void)group, (void)chain, (void)enable, (void)base_lag, (void)gain, (void)phase, (void)delay;
 #endif
 }
 
@@ -1321,6 +1471,8 @@ void tb_history(int chain, int index, int word0, int word1, int word2)
 }
 
 int tb_planted(const char* name) { return bench->planted(name) ? 1 : 0; }
+
+int tb_base_lag(int chain) { return bench->settings.base_lag[size_t(chain & 31)]; }
 
 void tb_note(const char* message) { std::printf("tb: %s\n", message); }
 
@@ -1754,6 +1906,7 @@ extern "C" int tb_end(double now)
     check_udp();
     check_history();
     check_settings();
+    check_lag_limit();
     for (const Bench::Deferred& d : b.deferred) {
         bool in_reset = false;
         for (const Window& w : b.tolerated)

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <cstdarg>
+#include <cstdint>
 #include <map>
 #include <string>
 #include <vector>
@@ -29,6 +30,10 @@ private:
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 
 jc::link::Window delayed_window(const jc::link::FrameHeader& header, int lag, int amplitude);
+
+// Full-load OFDM from the model's traffic source, one symbol a window, with
+// the chain's gain, phase and delay applied to the feedback
+jc::link::Window ofdm_window(uint64_t seed, double gain_db, double phase_deg, double delay);
 
 double frame_end_ns(unsigned event, unsigned chain);
 

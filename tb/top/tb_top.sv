@@ -28,6 +28,7 @@ module tb_top;
   import "DPI-C" function void tb_check(input string name, input int pass, input string message);
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function int  tb_planted(input string name);
+  import "DPI-C" function int  tb_base_lag(input int chain);
   import "DPI-C" function void tb_est_reset(input real now);
   import "DPI-C" function void tb_cfg_row(input real now, input int group, input int chain, input int enable,
                                           input int base_lag, input int gain, input int phase, input int delay);
@@ -520,7 +521,7 @@ module tb_top;
     for (int c = first; c < first + count; c++) begin
       int unsigned word0;
       int unsigned word1;
-      word0 = {1'b1, 7'd0, 8'd0, 16'(target_gain(commit, c))};
+      word0 = {1'b1, 7'd0, 8'(tb_base_lag(c)), 16'(target_gain(commit, c))};
       word1 = {16'(target_phase(commit, c)), 16'(target_delay(commit, c))};
       frame.push_back(word0[31:24]);
       frame.push_back(word0[23:16]);
