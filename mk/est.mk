@@ -54,6 +54,44 @@ test-est-smoke: $(EST_TB)
 	  { ! $(EST_TB) 4 5 2 > $(EST_BUILD)/smoke_phase_fault.log; } && grep "record phase" $(EST_BUILD)/smoke_phase_fault.log && \
 	  { ! $(EST_TB) 4 5 3 > $(EST_BUILD)/smoke_record_fault.log; } && grep "record bus not clear" $(EST_BUILD)/smoke_record_fault.log'
 
+# JOB SEQUENCE AGAINST THE MODEL
+# The same group against GroupEstimator, with jobs offered back to back, after
+# idle gaps and at every cycle offset over the last job's extraction
+# (sim/est/tb_jobseq.cpp). The model library's rule is in mk/model.mk.
+EST_SEQ_TB  := $(EST_BUILD)/tb_jobseq/Vtb_rls_top
+EST_SEQ_LIB := $(BUILD)/model/libjcmodel.a
+
+$(EST_SEQ_TB): sim/est/tb_jobseq.cpp sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_ROM) \
+    $(EST_SEQ_LIB)
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -Wno-fatal --x-assign unique --x-initial unique --top-module tb_rls_top \
+	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -GROM_FILE='"$(abspath $(EST_ROM))"' -Mdir $(dir $@) \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" -LDFLAGS "$(abspath $(EST_SEQ_LIB))" \
+	  $(EST_CELLS) $(EST_PKG) $(EST_RTL) sim/est/tb_rls_top.sv $(abspath sim/est/tb_jobseq.cpp) \
+	  -o Vtb_rls_top > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+# Rows L2 to L5 of the design review: the script with the group idle between
+# jobs and back to back, and the offset sweep. A run with one expected
+# lag_moved flag inverted and one expecting another hold must fail.
+TESTS += est-jobseq
+test-est-jobseq: $(EST_SEQ_TB)
+	@scripts/run_test est-jobseq 500 sh -c '$(EST_SEQ_TB) script gap +verilator+rand+reset+2 && \
+	  $(EST_SEQ_TB) script burst +verilator+rand+reset+2 && $(EST_SEQ_TB) script sweep +verilator+rand+reset+2 && \
+	  { ! $(EST_SEQ_TB) script burst 1 > $(EST_BUILD)/jobseq_fault1.log; } && \
+	  grep -q "^ERROR .*record job 5 chain 0" $(EST_BUILD)/jobseq_fault1.log && \
+	  { ! $(EST_SEQ_TB) script burst 2 > $(EST_BUILD)/jobseq_fault2.log; } && \
+	  grep -q "^MISSING scenario: chain 2" $(EST_BUILD)/jobseq_fault2.log && echo "both planted expectations fail"'
+
+# Row L6: chains held at lags 96 and -96 while their delays move beyond, a
+# base lag and a peak beyond the limit, back to back and after gaps. A run
+# with the limit one short must fail.
+TESTS += est-lag-limit
+test-est-lag-limit: $(EST_SEQ_TB)
+	@scripts/run_test est-lag-limit 300 sh -c '$(EST_SEQ_TB) limit burst +verilator+rand+reset+2 && \
+	  $(EST_SEQ_TB) limit gap +verilator+rand+reset+2 && \
+	  { ! $(EST_SEQ_TB) limit burst 2 > $(EST_BUILD)/limit_fault.log; } && \
+	  grep -q "^ERROR .*beyond the limit of 96" $(EST_BUILD)/limit_fault.log && echo "planted limit fails"'
+
 # OUT-OF-CONTEXT TIMING
 EST_OOC      := $(EST_BUILD)/ooc
 EST_OOC_FREQ ?= 123
