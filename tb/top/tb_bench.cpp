@@ -337,6 +337,7 @@ struct Bench {
     // last records of the job before, so each job keeps its own.
     std::map<std::pair<int, unsigned>, std::array<jc::ChainTarget, 4>> job_rows;
     std::map<int, unsigned> accepted;                         // last accepted event by group
+    int rows_overtaken = 0;
 #endif
 
     bool planted(const std::string& check) const { return plants.count(check) != 0; }
@@ -879,6 +880,13 @@ void compare_model(const codec::EstimateRecord& r, double now)
     auto rows = b.job_rows.find({group, r.event});
     if (rows != b.job_rows.end())
         row = rows->second[size_t(index)];
+
+    // Records formed after the next job fetched another target for the chain
+    auto next = b.job_rows.find({group, b.accepted[group]});
+    if (b.accepted[group] != r.event && next != b.job_rows.end()) {
+        const jc::ChainTarget& later = next->second[size_t(index)];
+        b.rows_overtaken += later.gain != row.gain || later.phase != row.phase || later.delay != row.delay;
+    }
     jc::EstRecord m;
     estimator.run_one(index, job, samples, row, group, m);
 
@@ -1630,6 +1638,11 @@ void check_estimates()
 
     if (b.records.empty())
         b.checks.fail("est_model", "no estimate record came out of the design, nothing to compare");
+#ifdef TB_TRACKER_MODEL
+    if (param("commits") > 0)
+        std::printf("tb: %d records formed after the next job of their group fetched another target\n",
+                    b.rows_overtaken);
+#endif
 }
 
 void check_corrections()
