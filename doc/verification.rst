@@ -98,6 +98,13 @@ those faults.
      - Lag case: ``max(|L|+1, 2)`` skipped updates per fitted window, as the
        estimator chapter gives (the plan's "lag plus two" counts one too
        many). Idle case: no lag move and no re-acquisition.
+   * - ``excite_updated``
+     - In the cases that send OFDM windows, every record of a window made to
+       fit is flagged ``updated`` and every record of a noise window is not
+   * - ``lag_limit``, ``lag_at_limit``
+     - Limit case: no record carries a lag beyond ±96, and each chain driven
+       beyond the limit reaches it, keeps it in every later updated record and
+       is fitted there at a delay at least 1.5 samples beyond it
    * - ``cfg_consistent``, ``cfg_order``, ``cfg_double_commit``,
        ``cfg_write``, ``cfg_commit``
      - Every correction equals a committed target minus the estimate, with
@@ -179,7 +186,9 @@ review that the case covers.
      - Stimulus
      - Review
    * - ``tb_smoke``
-     - Three events on all 32 chains
+     - Three events on all 32 chains. Chain ``c`` of event ``e`` carries
+       full-load OFDM from the model's window source when ``c + e`` is even
+       and noise otherwise
      -
    * - ``tb_stall``
      - Four events with up to 60 idle words after each frame
@@ -232,6 +241,15 @@ review that the case covers.
      - Chain 9's whole ring read in one 410 µs burst from 950 µs, while
        records keep coming
      - 8
+   * - ``tb_burst_excite``
+     - A whole burst of twelve events 150 µs apart, every window full-load
+       OFDM that updates its chain
+     - 3, L1
+   * - ``tb_lag_limit``
+     - Eight events. Groups 0 and 1 start at base lags 95 and -95 with their
+       delays growing by half a sample each event, to 98.8 samples either
+       way. The other groups carry OFDM near lag 0
+     - L6
    * - ``tb_setting_mid_job``
      - Five events of fitted windows. ``EST_P_LOG2`` (P bound 2^-10, P after
        a reset 2^-3) is written while group 0 alone runs a job and
@@ -241,7 +259,15 @@ review that the case covers.
 
 Both configuration cases and the setting case send fitted windows (the
 feedback is the reference at half amplitude, lag 0) and set the hold to one
-window, so that the targets reach the corrections within the run. A held
+window, so that the targets reach the corrections within the run. Each job's
+records are compared with the model on the rows that job fetched, because a
+job's rows may come before the last records of the job before.
+
+The OFDM windows give every chain its own gain, phase and delay, with the
+delay within half a sample of lag 0 and a small drift each event, so no lag
+moves. In ``tb_lag_limit`` the first window of groups 0 and 1 is correlated
+around lag 0, because the groups boot before the table holds the base lags,
+and it is not judged by ``excite_updated``. A held
 correction repeats the last one before the chain's reset and is left out of
 ``cfg_consistent``.
 

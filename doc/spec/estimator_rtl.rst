@@ -485,6 +485,10 @@ The CI tests of the unit are in ``mk/est.mk``:
      - ``jc_rls`` with a ``jc_extract`` of its own (``sim/est/tb_rls_top.sv``)
        in Verilator against the model's ``rls_reset``, ``rls_renormalize``,
        ``rls_update``, ``rls_shift_lag`` and ``extract``
+   * - ``est-jobseq``, ``est-lag-limit``
+     - The same group's records against ``GroupEstimator`` with jobs back to
+       back, after idle gaps and at every offset over the last job's
+       extraction, and chains held at the lag limit
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
@@ -505,6 +509,38 @@ At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
 7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
 Twelve-job runs of both settings at traffic seeds 11, 12 and 13 compared
 139,200 updates, all bit-exact.
+
+``est-jobseq`` and ``est-lag-limit`` run the same group against the model's
+``GroupEstimator`` (``sim/est/tb_jobseq.cpp``), which is given each job's
+windows, settings and rows, and compare every field of every record. The
+jobs are offered after an idle gap of about 1,500 cycles, back to back (the
+next job is raised in the cycle after the last accept), or one cycle later on
+each job over every offset from 300 cycles before the first record of a job
+to 50 cycles after its last. The settings follow the next job's only while
+``job_ready`` is high, as ``jc_top``'s copy does, and every job has its own
+targets. The plans are these:
+
+- Chain 0 fits 0.85 sample from its lag, and the move threshold drops from
+  1000 to 614 in job 4, so jobs 4 and 5 fit beyond it and job 5 decides a
+  move, while its peak is far in jobs 4 to 6 and job 6 re-acquires (review
+  row L2).
+- Chain 1 has a hold of two windows that ends on job 1's update, and job 2
+  is frozen and must not be held (L3).
+- Chain 2 re-acquires in job 5, whose settings raise ``hold_windows`` from
+  2 to 5, and its records of jobs 5 to 9 must be held (L5).
+- Chain 3 changes between updated, frozen and missing windows, and the sweep
+  alternates ``hold_windows`` and the move threshold, so a row decided with
+  the modes or settings of another job shows (L4).
+- In ``est-lag-limit`` chains 0 and 1 sit at lags 96 and -96 with their
+  delays 0.8 sample beyond and then peaks of 100 and -100, chain 2 has a base
+  lag of 110 and frozen windows before it acquires at 96, and chain 3
+  re-acquires from 96 at a peak of -120. No record may carry a lag beyond
+  ±96 (L6).
+
+Each run also checks that its scenario shows in the model's records, so a
+plan that stops reaching its case fails. A run with one expected
+``lag_moved`` flag inverted, one that expects another hold and one with the
+limit one short must fail.
 
 Resources and timing
 --------------------
