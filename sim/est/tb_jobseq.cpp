@@ -609,7 +609,14 @@ int Bench::run()
                 "before, %d rows acknowledged while results of the job before were due, %lld cycles\n",
                 plan_name_.c_str(), timing_.c_str(), jobs, (long long)records, overlapped_, rows_beside_results_,
                 (long long)cycle_);
-    const int missing_scenarios = timing_ == "sweep" ? 0 : scenario_checks();
+    int missing_scenarios = timing_ == "sweep" ? 0 : scenario_checks();
+
+    // Once the next job may start before the records of the last one, the
+    // sweep must fetch rows while results are due.
+    if (timing_ == "sweep" && overlapped_ > 0 && rows_beside_results_ == 0) {
+        std::printf("MISSING scenario: jobs overlap but no row came while results of the job before were due (L4)\n");
+        missing_scenarios++;
+    }
     if (errors_ || missing_scenarios) {
         std::printf("FAIL %d mismatches, %d scenarios missing\n", errors_, missing_scenarios);
         return 1;
