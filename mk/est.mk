@@ -64,7 +64,7 @@ EST_SEQ_LIB := $(BUILD)/model/libjcmodel.a
 $(EST_SEQ_TB): sim/est/tb_jobseq.cpp sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_ROM) \
     $(EST_SEQ_LIB)
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -j 2 -Wno-fatal --x-assign unique --x-initial unique --top-module tb_rls_top \
+	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --x-assign unique --x-initial unique --top-module tb_rls_top \
 	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -GROM_FILE='"$(abspath $(EST_ROM))"' -Mdir $(dir $@) \
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" -LDFLAGS "$(abspath $(EST_SEQ_LIB))" \
 	  $(EST_CELLS) $(EST_PKG) $(EST_RTL) sim/est/tb_rls_top.sv $(abspath sim/est/tb_jobseq.cpp) \

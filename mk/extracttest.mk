@@ -48,6 +48,43 @@ test-est-extract: $(XT_BIN)
 	  grep -q "^ERROR .*result strobe to requester 6" $(XT_BUILD)/fault_route.log && \
 	  echo "planted routing fault reported: $$(tail -n 1 $(XT_BUILD)/fault_route.log)"'
 
+# REQUEST QUEUE
+# Eight groups' settle-round offers through jc_extract_queue into the unit,
+# as jc_top joins them (sim/est/tb_extract_queue_top.sv): two groups' settle
+# rounds 170 cycles apart while the unit is busy, a second group at every
+# offset from 0 to 400 cycles, and all eight groups in one round. Then a run
+# with one expected result spoiled and one whose groups drop an offer that
+# was not acknowledged, which must both fail.
+XQ_BUILD := $(XT_BUILD)/queue
+XQ_BIN   := $(XQ_BUILD)/obj/Vtb_extract_queue_top
+XQ_RTL   := rtl/common/jc_pkg.sv rtl/est/jc_rls_pkg.sv rtl/est/jc_extract.sv rtl/est/jc_extract_queue.sv \
+            sim/est/tb_extract_queue_top.sv
+XQ_TB    := sim/est/tb_extract_queue.cpp sim/est/extract_cases.cpp
+
+$(XQ_BIN): $(XQ_RTL) $(XT_ROM) $(XQ_TB) sim/est/extract_cases.h $(XT_LIB)
+	@mkdir -p $(XQ_BUILD)
+	verilator --cc --exe --build -j 2 -Wno-fatal --x-assign unique --x-initial unique --top-module tb_extract_queue_top \
+	  -GROM_FILE='"$(abspath $(XT_ROM))"' -Mdir $(XQ_BUILD)/obj \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath sim/est)" -LDFLAGS "$(abspath $(XT_LIB))" \
+	  $(XQ_RTL) $(abspath $(XQ_TB)) -o Vtb_extract_queue_top > $(XQ_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(XQ_BUILD)/build.log; exit 1; }
+
+TESTS += est-extract-queue
+test-est-extract-queue: $(XQ_BIN)
+	@scripts/run_test est-extract-queue 300 sh -c '$(XQ_BIN) $(XT_RUN) && \
+	  { ! $(XQ_BIN) 1 > $(XQ_BUILD)/fault_result.log; } && grep -q "^ERROR .*group .* chain .*: rtl" $(XQ_BUILD)/fault_result.log && \
+	  { ! $(XQ_BIN) 2 > $(XQ_BUILD)/fault_drop.log; } && grep -q "^ERROR .*not queued" $(XQ_BUILD)/fault_drop.log && \
+	  echo "planted result and dropped offer reported"'
+
+# The budgets chapter counts one more settle round for a group whose round
+# meets another's. The pair sweep alone, each group of a pair allowed one
+# repeated round, then with none allowed, which must fail.
+TESTS += est-extract-queue-rounds
+test-est-extract-queue-rounds: $(XQ_BIN)
+	@scripts/run_test est-extract-queue-rounds 300 sh -c '$(XQ_BIN) rounds $(XT_RUN) && \
+	  { ! $(XQ_BIN) 3 rounds > $(XQ_BUILD)/fault_rounds.log; } && grep -q "^ERROR .*one more round each" $(XQ_BUILD)/fault_rounds.log && \
+	  echo "no repeat allowed fails"'
+
 # THE UNIT AS SYNTHESIS READS IT
 # Yosys elaborates the unit (read_slang, proc), and both benches run on that
 # netlist: the bench above, and a four-state Icarus run on vectors from the

@@ -8,6 +8,7 @@
 // FAULT = 1 spoils one expected record, FAULT = 2 one scenario expectation.
 
 #include "Vtb_rls_top.h"
+#include "Vtb_rls_top___024root.h"
 #include "verilated.h"
 
 #include "signal/random.h"
@@ -218,6 +219,7 @@ private:
     int64_t sweep_last_ = 0;
     int overlapped_ = 0;       // jobs accepted before the last record of the job before
     int rows_beside_results_ = 0;
+    int rows_on_results_ = 0;
     int errors_ = 0;
 };
 
@@ -291,9 +293,11 @@ void Bench::drive()
         top_->cfg_row = word;
         top_->cfg_ack = 1;
         cfg_wait_ = -1;
-        // a row acknowledged while an extraction result of the job before is due
+        // a row acknowledged while an extraction result of the job before is
+        // due, and in the cycle of a result
         if (accepted_ > 0 && records_of_[size_t(accepted_ - 1)] < CHAINS)
             rows_beside_results_++;
+        rows_on_results_ += top_->rootp->tb_rls_top__DOT__ext_res_valid;
     }
 
     top_->rec_ready = (random_.next() % 3) != 0;
@@ -369,8 +373,12 @@ void Bench::accept(int k)
     // The window of job k + 1 goes to the half that job k - 1 has freed.
     fill_half(k + 1);
 
+    // After a gap the next offer waits for the records, and the sweep's
+    // first for job 0's span.
     if (timing_ == "burst")
         offer_at_ = cycle_ + 1;
+    if (timing_ == "gap" || (timing_ == "sweep" && k == 0))
+        offer_at_ = INT64_MAX;
     if (timing_ == "sweep" && k >= 1)
         offer_at_ = cycle_ + sweep_first_ + (k - 1);
 }
@@ -558,8 +566,7 @@ int Bench::run()
     for (;;) {
         tick();
         const int done = accepted_ >= 0 ? records_of_[size_t(accepted_)] : 0;
-        if (timing_ == "gap" && accepted_ >= 0 && done == CHAINS && offered_ == accepted_ + 1 &&
-            offer_at_ <= accept_cycle_[size_t(accepted_)])
+        if (timing_ == "gap" && accepted_ >= 0 && done == CHAINS && offer_at_ == INT64_MAX)
             offer_at_ = cycle_ + 1500 + 37 * accepted_;
         if (timing_ == "sweep" && !calibrated && accepted_ == 0 && done == CHAINS) {
             // Job 0 alone gives the span of its results.
@@ -606,15 +613,16 @@ int Bench::run()
     for (int n : records_of_)
         records += n;
     std::printf("%s %s: %d jobs, %lld records compared, %d jobs accepted before the last record of the job "
-                "before, %d rows acknowledged while results of the job before were due, %lld cycles\n",
+                "before, %d rows acknowledged while results of the job before were due, %d of them in the cycle "
+                "of a result, %lld cycles\n",
                 plan_name_.c_str(), timing_.c_str(), jobs, (long long)records, overlapped_, rows_beside_results_,
-                (long long)cycle_);
+                rows_on_results_, (long long)cycle_);
     int missing_scenarios = timing_ == "sweep" ? 0 : scenario_checks();
 
     // Once the next job may start before the records of the last one, the
     // sweep must fetch rows while results are due.
-    if (timing_ == "sweep" && overlapped_ > 0 && rows_beside_results_ == 0) {
-        std::printf("MISSING scenario: jobs overlap but no row came while results of the job before were due (L4)\n");
+    if (timing_ == "sweep" && overlapped_ > 0 && rows_on_results_ == 0) {
+        std::printf("MISSING scenario: jobs overlap but no row came in the cycle of a result (L4)\n");
         missing_scenarios++;
     }
     if (errors_ || missing_scenarios) {

@@ -366,9 +366,6 @@ double limit_delay(const link::FrameHeader& header)
 // CASES
 bool make_case(const std::string& name, Case& c)
 {
-    if (name == "tb_smoke")
-        return true;
-
     if (name == "tb_stall") {
         c.stall_words = 60;
         c.events = 4;
