@@ -1275,6 +1275,11 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
     r.p_diag_max = uint32_t(p_diag_max);
     bench->records.push_back({r, now});
     bench->records.back().enabled = bench->enabled[size_t(chain & 31)];
+#ifdef TB_TRACKER_MODEL
+    auto rows = bench->job_rows.find({chain / 4, unsigned(event)});
+    if (rows != bench->job_rows.end())
+        bench->records.back().enabled = rows->second[size_t(chain & 3)].enable;
+#endif
 
     // A record belongs to a job of its group that is running.
     bool in_job = false;
