@@ -894,10 +894,11 @@ void compare_model(const codec::EstimateRecord& r, double now)
         owner->records_equal += want == r;
     }
     b.checks.expect("est_model", want == r,
-                    format("chain %u event %u: design gain %d phase %d delay %d flags %02x lag %d skipped %u p_exp %d, "
-                           "model %d %d %d %02x %d %u %d",
-                           r.chain, r.event, r.gain, r.phase, r.delay, r.flags, r.lag, r.skipped, r.p_exp, want.gain,
-                           want.phase, want.delay, want.flags, want.lag, want.skipped, want.p_exp));
+                    format("chain %u event %u: design gain %d phase %d delay %d cor %d %d %d flags %02x lag %d skipped "
+                           "%u p_exp %d, model %d %d %d cor %d %d %d %02x %d %u %d",
+                           r.chain, r.event, r.gain, r.phase, r.delay, r.cor_gain, r.cor_phase, r.cor_delay, r.flags,
+                           r.lag, r.skipped, r.p_exp, want.gain, want.phase, want.delay, want.cor_gain, want.cor_phase,
+                           want.cor_delay, want.flags, want.lag, want.skipped, want.p_exp));
 }
 #else
 void reset_model() {}
