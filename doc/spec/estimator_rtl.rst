@@ -489,6 +489,9 @@ The CI tests of the unit are in ``mk/est.mk``:
      - The same group's records against ``GroupEstimator`` with jobs back to
        back, after idle gaps and at every offset over the last job's
        extraction, and chains held at the lag limit
+   * - ``est-extract-queue``, ``est-extract-queue-rounds``
+     - Eight groups' settle-round offers through the request queue and the
+       shared unit against ``extract()``
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
@@ -541,6 +544,29 @@ Each run also checks that its scenario shows in the model's records, so a
 plan that stops reaching its case fails. A run with one expected
 ``lag_moved`` flag inverted, one that expects another hold and one with the
 limit one short must fail.
+
+``est-extract-queue`` drives ``jc_extract_queue`` and ``jc_extract`` as
+``jc_top`` joins them (``sim/est/tb_extract_queue_top.sv``) from eight
+emulated groups. Each group keeps ``jc_rls``'s slot cadence at its phase
+offset (0 to 6 for groups 0 to 6, 0 for group 7), raises an updated chain's
+offer in phases 6 and 0 with the request valid only in phase 0, and repeats
+its settle round, holding every slot, until every updated chain is
+acknowledged. The states come from the model's edge, traced and random
+extraction cases, and every result must equal ``extract()``, reach the group
+that offered it with its chain, and come within 6,208 cycles of the group's
+updates. The runs are these:
+
+- Groups 0 and 1 with settle rounds 170 cycles apart, while the unit works
+  on group 0's chains. No round may repeat.
+- Five pairs of groups, groups 0 and 7 among them, at every offset from 0 to
+  400 cycles. No round may repeat where the rounds cannot meet (63 cycles or
+  more apart).
+- All eight groups in one round, six times, with four or fewer chains each.
+
+A run with one expected result spoiled and one whose groups drop an offer
+that was not acknowledged must fail. ``est-extract-queue-rounds`` runs the
+pair sweep alone and requires that each group of a pair repeats one round at
+most, as the budgets chapter counts. With none allowed it must fail.
 
 Resources and timing
 --------------------
