@@ -491,7 +491,7 @@ The CI tests of the unit are in ``mk/est.mk``:
        extraction, and chains held at the lag limit
    * - ``est-extract-queue``, ``est-extract-queue-rounds``
      - Eight groups' settle-round offers through the request queue and the
-       shared unit against ``extract()``
+       shared unit against ``extract()`` (in ``mk/extracttest.mk``)
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
