@@ -75,10 +75,11 @@ module jc_link_core
   link_pair_t             wr_data;
   logic                   wr_full;
 
-  // The skew range changes only while the link domain is held in reset, at
-  // least 500 control cycles before its release. It is synchronized in the
-  // heartbeat domain, which runs through that reset, so the training logic
-  // reads a settled level from its first cycle.
+  // The skew range changes while the link domain is held in reset, at least
+  // 500 control cycles before its release, or flips once in RUN, where the
+  // training logic moves its slips in the cycle it sees the new level. It is
+  // synchronized in the heartbeat domain, which runs through the reset, so
+  // the training logic reads a settled level from its first cycle.
   logic skew_range_link;
 
   jc_sync_bits #(.WIDTH(1)) sync_skew (

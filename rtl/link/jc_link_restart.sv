@@ -23,7 +23,7 @@ module jc_link_restart
   output logic                       cdiv_rst,
   output logic                       iddr_rst,
   output logic                       link_release,        // releases the link domain reset
-  output logic                       skew_range,          // changes only while link_release is low
+  output logic                       skew_range,          // flips in RUN at most once a lock
   output logic                       delay_loadn,
   output logic                       delay_direction,
   output logic [LINK_LANES-1:0]      delay_move,
@@ -55,7 +55,10 @@ module jc_link_restart
   );
 
   // The slips are stable from two link_clk cycles before trained rises and
-  // are sampled only after trained has passed the synchronizer.
+  // are sampled only after trained has passed the synchronizer. A range flip
+  // moves the held copies as the training logic moves its own.
+  logic range_flip;
+
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n) begin
       frame_slip_ctl <= '0;
@@ -63,6 +66,10 @@ module jc_link_restart
     end else if (state == RESTART_TRAIN && trained_ctl) begin
       frame_slip_ctl <= frame_slip;
       lane_slip_ctl  <= lane_slip;
+    end else if (range_flip) begin
+      frame_slip_ctl <= skew_range ? frame_slip_ctl - 2'd1 : frame_slip_ctl + 2'd1;
+      for (int l = 0; l < LANES; l++)
+        lane_slip_ctl[l] <= skew_range ? lane_slip_ctl[l] + 2'd1 : lane_slip_ctl[l] - 2'd1;
     end
 
   // CLOCK DETECTOR
@@ -101,18 +108,32 @@ module jc_link_restart
   logic [3:0] header_run;
   logic       header_fail;
   logic       header_seen;    // a header has passed since the lanes trained
+  logic       range_tried;    // the range has been flipped in this lock
 
   assign header_fail = header_error_limit != '0 && header_run >= header_error_limit;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
-    if (!rst_n)                                   header_run <= '0;
-    else if (state != RESTART_RUN || header_good) header_run <= '0;
-    else if (header_bad && header_run != '1)      header_run <= header_run + 4'd1;
+    if (!rst_n)                                                 header_run <= '0;
+    else if (state != RESTART_RUN || header_good || range_flip) header_run <= '0;
+    else if (header_bad && header_run != '1)                    header_run <= header_run + 4'd1;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n)                    header_seen <= 1'b0;
     else if (state != RESTART_RUN) header_seen <= 1'b0;
     else if (header_good)          header_seen <= 1'b1;
+
+  // RANGE FLIP
+  // Headers that fail from the start of a lock suggest a data lane outside
+  // the skew range in use. The range is flipped in place once a lock, and the
+  // training logic moves its windows with it, so the lock goes on without a
+  // restart. Failures after the flip are a loss.
+  assign range_flip = state == RESTART_RUN && header_fail && !header_seen && !range_tried &&
+                      !absent && !hold && !lane_fail_ctl;
+
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n)                    range_tried <= 1'b0;
+    else if (state != RESTART_RUN) range_tried <= 1'b0;
+    else if (range_flip)           range_tried <= 1'b1;
 
   logic [9:0] timer;
 
@@ -195,7 +216,8 @@ module jc_link_restart
 
         RESTART_TRAIN, RESTART_RUN: begin
           if (state == RESTART_TRAIN && trained_ctl) state <= RESTART_RUN;
-          if (absent || hold || (state == RESTART_RUN && (lane_fail_ctl || header_fail))) begin
+          if (range_flip) skew_range <= !skew_range;
+          if (absent || hold || (state == RESTART_RUN && (lane_fail_ctl || (header_fail && !range_flip)))) begin
             state        <= RESTART_LOST;
             timer        <= '0;
             link_release <= 1'b0;
@@ -203,11 +225,6 @@ module jc_link_restart
             loss_clock   <= absent;
             loss_lane    <= !absent && state == RESTART_RUN && lane_fail_ctl;
             loss_header  <= !absent && state == RESTART_RUN && !lane_fail_ctl && header_fail;
-
-            // Headers that fail from the start of a lock suggest a data lane
-            // outside its skew range, so the next restart tries the other one.
-            if (!absent && state == RESTART_RUN && !lane_fail_ctl && header_fail && !header_seen)
-              skew_range <= !skew_range;
           end
         end
 

@@ -6,7 +6,7 @@ module jc_link_train
   input  logic                        link_clk,
   input  logic                        link_rst_n,
   input  logic [LINK_LANES-1:0][3:0]  nibble,
-  input  logic                        skew_range,    // constant while out of reset
+  input  logic                        skew_range,    // flips at most once while trained
 
   output logic                        trained,
   output logic [1:0]                  frame_slip,
@@ -36,12 +36,16 @@ module jc_link_train
   // ALIGNED OUTPUT
   // A data lane window starts at 2 + frame_slip + lane_slip. The frame lane
   // window starts at 4 + frame_slip, which places every data lane between two
-  // bits early and one bit late against the frame lane, or with skew_range
-  // at 3 + frame_slip, which moves that range one bit later.
+  // bits early and one bit late against the frame lane, or with the range
+  // set at 3 + frame_slip, which moves that range one bit later.
+  logic                       range_used;   // skew_range, taken with the slips
   logic [2:0]                 frame_base;
   logic [LINK_LANES-1:0][3:0] window_start;
 
-  assign frame_base = skew_range ? 3'd3 : 3'd4;
+  always_ff @(posedge link_clk)
+    range_used <= skew_range;
+
+  assign frame_base = range_used ? 3'd3 : 3'd4;
 
   always_ff @(posedge link_clk) begin
     window_start[FRAME_LANE] <= 4'(frame_base) + 4'(frame_slip);
@@ -61,7 +65,7 @@ module jc_link_train
 
   logic [6:0] frame_span;       // the seven bits that hold the four candidates
 
-  assign frame_span = skew_range ? history[FRAME_LANE][9:3] : history[FRAME_LANE][10:4];
+  assign frame_span = range_used ? history[FRAME_LANE][9:3] : history[FRAME_LANE][10:4];
 
   for (genvar c = 0; c < 4; c++) begin : g_frame_candidate
     always_ff @(posedge link_clk)
@@ -150,7 +154,16 @@ module jc_link_train
           end
         end
 
-        default: ;
+        // A flip of the range keeps every window on its bit. The frame
+        // window stays put, or moves by a whole word when frame_slip wraps,
+        // and a lane at the end that the new range drops moves by a whole
+        // word to its other end.
+        default:
+          if (range_used != skew_range) begin
+            frame_slip <= skew_range ? frame_slip + 2'd1 : frame_slip - 2'd1;
+            for (int l = 0; l < LANES; l++)
+              lane_slip[l] <= skew_range ? lane_slip[l] - 2'd1 : lane_slip[l] + 2'd1;
+          end
       endcase
     end
 

@@ -319,7 +319,7 @@ module tb_link_rx;
     while (!(in_frame && next_row > 60)) @(posedge est_clk);
   endtask
 
-  task automatic check_recovery(string what, longint since, longint relock_us = 300);
+  task automatic check_recovery(string what, longint since, longint relock_us = 250);
     longint back;
     while (stat.state != RESTART_RUN && $time < since + 1000 * US) @(posedge ctl_clk);
     back = $time;
@@ -328,6 +328,47 @@ module tb_link_rx;
              $time, what, (back - since) / 1000, (last_accept_time - since) / 1000);
     if (back - since > relock_us * US) fail($sformatf("%s: relock took %0d ns", what, (back - since) / 1000));
     if (last_accept_time - since > 1000 * US) fail($sformatf("%s: resume took %0d ns", what, (last_accept_time - since) / 1000));
+    check_slips(what);
+  endtask
+
+  // The held slips must equal the training logic's, and each data lane's
+  // slip must put its window on the skew the board gives it.
+  function automatic void check_slips(string what);
+    int offset;
+    if (stat.frame_slip != dut.core.train.frame_slip || stat.lane_slip != dut.core.train.lane_slip)
+      fail($sformatf("%s: held slips differ from the training logic's", what));
+    for (int l = 0; l < LANES; l++) begin
+      offset = skew[l] - skew[FRAME_LANE] + 2 - int'(stat.skew_range);
+      if (offset < 0 || offset > 3)
+        fail($sformatf("%s: lane %0d is %0d bits from the frame lane, outside the range in use", what, l,
+                       skew[l] - skew[FRAME_LANE]));
+      else if (int'(stat.lane_slip[l]) != offset)
+        fail($sformatf("%s: lane %0d slip %0d, expected %0d", what, l, stat.lane_slip[l], offset));
+    end
+  endfunction
+
+  // A lock in the wrong skew range must flip the range in place, with no
+  // further loss, within the relock budget.
+  task automatic check_range_flip(string what, longint since);
+    bit     range_before;
+    int     losses;
+    longint back;
+    longint flipped;
+    while (stat.state != RESTART_RUN && $time < since + 1000 * US) @(posedge ctl_clk);
+    back = $time;
+    range_before = stat.skew_range;
+    losses = pulse_loss_clock + pulse_loss_lane + pulse_loss_header;
+    while (stat.skew_range == range_before && $time < since + 1000 * US) @(posedge ctl_clk);
+    flipped = $time;
+    if (stat.skew_range == range_before) fail($sformatf("%s: the skew range never flipped", what));
+    wait_accepts(1, 1000, what);
+    $display("%0t %s: trained %0d ns after the event, range flipped after %0d ns, next frame accepted after %0d ns",
+             $time, what, (back - since) / 1000, (flipped - since) / 1000, (last_accept_time - since) / 1000);
+    if (pulse_loss_clock + pulse_loss_lane + pulse_loss_header != losses || stat.state != RESTART_RUN)
+      fail($sformatf("%s: the link was lost again instead of flipping the range in place", what));
+    if (flipped - since > 250 * US) fail($sformatf("%s: relock took %0d ns", what, (flipped - since) / 1000));
+    if (last_accept_time - since > 1000 * US) fail($sformatf("%s: resume took %0d ns", what, (last_accept_time - since) / 1000));
+    check_slips(what);
   endtask
 
   function automatic void check_delays();
@@ -380,6 +421,7 @@ module tb_link_rx;
     if (!stat.skew_range) fail("bring-up with a lane two bits late did not move the skew range");
     $display("%0t bring-up: %0d frames accepted, slips frame %0d lanes %p", $time, done_ok, stat.frame_slip, stat.lane_slip);
     check_delays();
+    check_slips("bring-up");
     if (!link_up) fail("link_up low while frames pass");
 
     // CRC error
@@ -421,9 +463,9 @@ module tb_link_rx;
     skew[FRAME_LANE] = skew[FRAME_LANE] + 1;
     while (pulse_loss_lane == count_before && $time < mark + 50 * US) @(posedge ctl_clk);
     if (pulse_loss_lane == count_before) fail("frame lane slip: no loss reported");
-    // The slip puts three lanes two bits early, so the skew range moves back
-    // after one round of failed headers.
-    check_recovery("frame lane slip", mark, 1000);
+    // The slip puts three lanes two bits early, so the lock in the range
+    // kept fails its first headers and the range flips back in place.
+    check_range_flip("frame lane slip", mark);
     if (stat.skew_range) fail("frame lane slip did not move the skew range back");
 
     // 100 ns clock gap in mid-frame
