@@ -160,6 +160,11 @@ struct Case {
     int lag = 0;                    // expected integer lag of every chain, or -1 for none
     bool idle = false;
     bool worst_phase = false;
+
+    // Lane skew of the board, as slips before the link trains, and whether
+    // the fault leaves the receiver in the wrong skew range.
+    std::vector<link::Slip> board_slips;
+    bool range_flip = false;
 };
 
 struct Frame {
@@ -247,6 +252,7 @@ struct Bench {
 
     // link state
     std::vector<std::pair<double, int>> link_changes;
+    std::vector<std::pair<double, int>> range_changes;
     std::vector<Window> tolerated;
     Frame* current = nullptr;
 
@@ -418,6 +424,19 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // The board puts data lane 6 one bit late, inside the first skew range.
+    // An early slip of the frame lane then puts it two bits late, so the
+    // range kept through the loss is wrong and the receiver must flip it.
+    if (name == "tb_slip_skew_range") {
+        c.events = 4;
+        c.needs_relock = true;
+        c.range_flip = true;
+        c.board_slips = {{1, 6, true}};
+        c.slips = {{-1, link::frame_lane, false}};
+        c.params["end_us"] = 1250;
+        return true;
+    }
+
     const std::map<std::string, int> domains = {
         {"tb_reset_link", 0}, {"tb_reset_est", 1}, {"tb_reset_ctl", 2}, {"tb_reset_cor", 3}, {"tb_reset_eth", 4},
     };
@@ -554,6 +573,8 @@ void build_frames()
         bench->fault_start = gap.first_word;
         bench->fault_word = gap.first_word + gap.words;
     }
+    for (const link::Slip& slip : c.board_slips)
+        faults.slips.push_back(slip);
 
     for (const link::FrameSlot& slot : slots) {
         Frame frame;
@@ -938,12 +959,15 @@ int tb_link_word(long long index, double now, unsigned long long* bits)
 void tb_link_state(double now, int state)
 {
     bool trained = state & 2, locked = state & 1;
+    int range = state >> 2 & 1;
     if (!bench->link_changes.empty() && bench->link_changes.back().second == trained)
         ;
     else
         bench->link_changes.push_back({now, trained});
-    std::printf("tb: link %s, %s at %.3f us\n", trained ? "trained" : "not trained",
-                locked ? "frame lock" : "no frame lock", now / 1000);
+    if (range != (bench->range_changes.empty() ? 0 : bench->range_changes.back().second))
+        bench->range_changes.push_back({now, range});
+    std::printf("tb: link %s, %s, skew range %d at %.3f us\n", trained ? "trained" : "not trained",
+                locked ? "frame lock" : "no frame lock", range, now / 1000);
 }
 
 void tb_reset_window(double start, double stop, int domain)
@@ -1340,6 +1364,36 @@ double tb::frame_end_ns(unsigned event, unsigned chain)
 // END OF RUN
 namespace {
 
+// A lock in the wrong skew range must flip the range once, in place, with
+// the lanes staying trained from that lock to the end of the run. Relock
+// ends at the flip or at the last time the lanes trained, whichever is
+// later, and the frames before it may be lost.
+double check_range_flip(double fault, double trained_at)
+{
+    Bench& b = *bench;
+    std::vector<double> flips;
+    for (const auto& [time, range] : b.range_changes)
+        if (time >= fault)
+            flips.push_back(time);
+    bool in_place = trained_at >= 0 && flips.size() == 1 && flips[0] > trained_at;
+    double last_trained = trained_at;
+    for (const auto& [time, state] : b.link_changes) {
+        if (state == 0 && time > trained_at)
+            in_place = false;
+        if (state == 1 && time > trained_at)
+            last_trained = time;
+    }
+    int range = b.range_changes.empty() ? 0 : b.range_changes.back().second;
+    b.checks.expect("range_flip", (in_place && range == 1) != b.planted("range_flip"),
+                    format("%zu range changes after the fault, %s, range %d at the end", flips.size(),
+                           in_place ? "in place" : "not in place", range));
+    if (flips.empty())
+        return last_trained;
+    std::printf("tb: skew range flipped %.1f us after the slip, lanes trained %.1f us after it\n",
+                (flips.back() - fault) / 1000, (last_trained - fault) / 1000);
+    return std::max(last_trained, flips.back());
+}
+
 void check_link()
 {
     Bench& b = *bench;
@@ -1358,6 +1412,8 @@ void check_link()
             up = time;
     }
     b.checks.expect("link_loss", (down >= 0) != b.planted("link_loss"), "the link never went down after the fault");
+    if (c.range_flip)
+        up = check_range_flip(fault, up);
 
     double limit = param("relock_limit_us");
     if (b.planted("relock_time"))

@@ -188,13 +188,13 @@ module tb_top;
     end
   end
 
-  // Link state is reported as frame lock in bit 0 and trained lanes in bit 1,
-  // sampled on ctl_clk, where the trained flag lives.
-  logic [1:0] link_state = 2'b11;
+  // Link state is reported as frame lock in bit 0, trained lanes in bit 1 and
+  // the skew range in bit 2, sampled on ctl_clk, where the last two live.
+  logic [2:0] link_state = 3'b011;
 
   always @(posedge dut.ctl_clk)
-    if ({dut.link_stat.trained, dut.link.link_up} != link_state) begin
-      link_state = {dut.link_stat.trained, dut.link.link_up};
+    if ({dut.link_stat.skew_range, dut.link_stat.trained, dut.link.link_up} != link_state) begin
+      link_state = {dut.link_stat.skew_range, dut.link_stat.trained, dut.link.link_up};
       tb_link_state($realtime, int'(link_state));
     end
 
