@@ -459,6 +459,11 @@ first frame, so a relock that ends just after the last frame start waits
   frame 970.9 µs after the clock returns at the worst phase *(model)*.
 - Clock returns every 100 µs across a period all resume within 1 ms with the
   250 µs budget *(model, model/tests/sched_linkloss.cpp)*.
+- A lock in the wrong lane-skew range, after a slip or a reset of the
+  restart controller, loses the first two frames after training before it
+  flips the range in place. At the worst phase that is 979.2 µs, by
+  arithmetic in the receiver chapter. The model does not simulate the
+  range.
 
 The relock itself should be much shorter than the budget. The lanes can
 retrain in the idle stretch between events, which is at least

@@ -154,16 +154,33 @@ window starts at ``3 + frame_slip`` and the range is one bit early to two bits
 late. A lane outside the range in use trains one word off, and every header
 then fails its sync check.
 
-The restart controller keeps ``skew_range`` and flips it when the link is lost
-on failed headers before any header has passed since the lanes trained. The
-next restart then tries the other range. A loss on headers after good ones,
-which is what a slip gives, leaves the range alone, because the retrain
-finds the slipped lane inside it. The range is kept across every loss and
-returns to the two-bits-early setting only on a reset of the restart
-controller. The lane to lane skew at the pads, after the lane delays, must
-therefore fit in one of the two ranges, which is a spread of three bits.
-``stat`` shows the slips and the range, from which the range left on each
-lane can be read.
+The restart controller keeps ``skew_range`` across losses. When the first
+``cfg.header_error_limit`` headers of a lock fail before any has passed, it
+flips the range in place, in RUN and without a restart. The training logic
+sees the new level through its synchronizer and moves its slips in the same
+cycle, so that every window stays on its bit:
+
+- From the early range to the late one, ``frame_slip`` goes up by one and
+  every ``lane_slip`` down by one, modulo four.
+- From the late range to the early one, the other way round.
+
+A lane at the end of the old range that the new one drops (slip 0 going to
+3, or 3 going to 0) moves its window by one whole word, which is the
+correction, and every other window stays where it was. When ``frame_slip``
+wraps, all windows move by one word together and the frame in flight gains
+or loses a word. That frame has already failed its header and is skipped.
+The held slips in ``stat`` are moved the same way in ``ctl_clk``.
+
+The header run starts again after the flip. Another ``header_error_limit``
+failures in the same lock, with none passed, are a loss, which leaves the
+range as it is, and the next lock tries both ranges again from the one kept.
+A loss on headers after good ones, which is what a slip gives, also leaves
+the range alone, because the retrain finds the slipped lane inside it or
+flips. The range returns to the two-bits-early setting only on a reset of
+the restart controller. The lane to lane skew at the pads, after the lane
+delays, must therefore fit in one of the two ranges, which is a spread of
+three bits. ``stat`` shows the slips and the range, from which the range
+left on each lane can be read.
 
 Frame lock
 ----------
@@ -344,7 +361,9 @@ The restart controller in ``ctl_clk`` steps through these states, which
 The link is lost in TRAIN or RUN when the clock detector reports the clock
 absent, or when ``cfg.hold`` is set. In RUN it is also lost when
 ``lane_fail`` is set, or when ``cfg.header_error_limit`` headers in a row have
-failed. A frame that passes its header clears that run. Each loss gives one
+failed, unless that run is the first of a lock with no header passed, which
+flips the skew range instead (see word alignment). A frame that passes its
+header clears that run. Each loss gives one
 of the pulses ``loss_clock``, ``loss_lane`` or ``loss_header``, in that
 order of precedence. ``cfg.hold`` gives none.
 
@@ -400,12 +419,57 @@ an event started, and ``trained`` followed after 133.9 µs and the first
 accepted frame after 154.3 µs.
 
 The skew range is kept across a loss, so a relock after the clock returns
-takes one round. A round that ends in failed headers before any good one
-adds a second round with the other range. That happens after a slip that
-leaves a lane outside the range in use, or after a reset of the restart
-controller on a board that needs the later range, never after a clock loss.
-The frames of one event are then lost and the first frame of the following
-event is accepted, and that relock falls outside the 250 µs budget.
+needs no flip. A flip is needed after a slip that leaves a lane outside the
+range in use, or after a reset of the restart controller on a board that
+needs the later range. The lanes train as above, the first two frames that
+start after ``trained`` fail their headers, and the range flips in place
+while the second is still on the link. Every later frame is accepted. For
+this case we count from the slip to the flip. The worst case is a
+frame-lane slip at the start of an event, with the next event at the
+shortest spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Slip seen after 8 words, through the synchronizer
+     - 0.2 µs
+   * - LOST, 64 cycles
+     - 1.0 µs
+   * - Delay load and SYNC, 548 cycles
+     - 9.0 µs
+   * - Frame lane, 64 words and the pipeline
+     - 0.5 µs
+   * - Rest of the event in progress, 20,000 words
+     - 133.3 µs
+   * - Data lanes, 64 idle words
+     - 0.5 µs
+   * - Rest of the idle stretch, 2,436 words
+     - 16.2 µs
+   * - First frame slot, header failed
+     - 4.2 µs
+   * - Second header failed, crossing to ``ctl_clk`` and back, flip
+     - 0.2 µs
+   * - Total
+     - 165.1 µs
+
+This leaves 84.9 µs of the 250 µs relock budget. The first frame taken is
+the third of the event, which starts 8.3 µs after the first and ends
+173.2 µs after the slip. When the next event comes later, the flip waits for its frames, but
+the receiver still loses exactly the first two frames after ``trained``.
+Against the worst phase of the budgets chapter that adds two frame slots,
+8.3 µs, to the 970.9 µs resume, which gives 979.2 µs, inside the 1 ms. In
+the smoke testbench the frame-lane slip that needs the flip trained after
+128.6 µs, flipped the range after 149.1 µs and had its next frame accepted
+after 157.3 µs. Before the flip was made in place, the same case took a
+second restart and a second event, 299.0 µs to the first frame. The
+top-level case ``tb_slip_skew_range`` flipped after 131.5 µs
+(``runs/link-relock.md``, b4d0ab1 and 294aef8).
+
+Two header errors on the first two frames of a lock in the right range also
+flip it. The next two headers then fail, the link is lost and the next lock
+flips back, which costs one relock.
 
 A loss with the clock running first takes its detection time. A slip on the
 frame lane is seen after ``cfg.lane_error_limit`` words (53 ns at the
@@ -469,7 +533,8 @@ Crossings
      - link
      - ctl
      - Stable from two cycles before ``trained`` rises, sampled only after
-       ``trained`` has passed the synchronizer
+       ``trained`` has passed the synchronizer. A range flip moves both
+       copies by the same rule, with nothing crossing
    * - ``link_release``
      - ctl
      - link
@@ -481,8 +546,9 @@ Crossings
    * - ``skew_range``
      - ctl
      - link
-     - Changes only in the cycle that drops ``link_release``, so it is
-       constant whenever the link domain is out of reset
+     - ``jc_sync_bits`` in the heartbeat reset. Changes while the link
+       domain is in reset, or flips once in RUN, where the training logic
+       moves its slips in the cycle it sees the new level
    * - Header passed, header failed
      - est
      - ctl
@@ -522,7 +588,8 @@ takes effect at the next restart, which ``hold`` can force.
    * - ``header_error_limit``
      - 4
      - 2
-     - Failed headers in a row before a loss, 0 disables the check
+     - Failed headers in a row before a loss, or before the range flip of a
+       lock with no header passed. 0 disables both
    * - ``lane_delay[10:0]``
      - 11 x 7
      - 0

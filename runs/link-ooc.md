@@ -85,6 +85,34 @@ unchanged.
 
 Frequencies in the table are seed 1 unless noted.
 
+## Skew range flipped in place
+
+At b4d0ab1 a lock in the wrong lane-skew range flips the range in place
+instead of restarting (`doc/spec/receiver.rst`, word alignment). This adds a
+registered copy of the range and a modulo-four step of every slip in
+`jc_link_train`, and in `jc_link_restart` a flag and the same step of the
+held slips. We ran `make link-ooc` on the four seeds before and after, with
+the same tools as above. The earlier tree is 07f236a, whose link RTL also
+carries the two synchronizers of ac7b50c, so its figures are not those of the
+result table above.
+
+| Seed | 07f236a `link_clk` | `est_clk` | `ctl_clk` | b4d0ab1 `link_clk` | `est_clk` | `ctl_clk` |
+|---|---|---|---|---|---|---|
+| 1 | 247.9 | 152.1 | 207.6 | 244.1 | 168.6 | 193.7 |
+| 2 | 256.8 | 159.3 | 202.3 | 232.9 | 164.2 | 167.7 |
+| 3 | 233.8 | 168.0 | 198.0 | 240.0 | 173.8 | 193.3 |
+| 4 | 229.2 | 168.2 | 205.2 | 245.2 | 156.8 | 174.5 |
+
+    seed 1: ctl_clk 193.7 MHz (PASS at 82), est_clk 168.6 MHz (PASS at 123), link_clk 244.1 MHz (PASS at 200), nextpnr exit 0
+    met on seed 1 and on seeds 2 3 4
+
+The lowest `link_clk` is 232.9 MHz (seed 2), 16% over its 200 MHz target,
+and `ctl_clk` stays above twice its target. The change costs 84 LUT4 and
+2 flip-flops (2,380 to 2,464 LUT4, 1,437 to 1,439 TRELLIS_FF in Yosys, 2,776 to
+2,860 TRELLIS_COMB after packing). The held-slips crossing is now the longest
+link-to-control path on seed 1 at 1.66 ns, because the held copies have a mux
+in front of them, against a bound of two `ctl_clk` periods.
+
 ## Input cells on pins
 
 To see the excluded cells work, `make link-io-trial` places the whole

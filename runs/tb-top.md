@@ -208,3 +208,13 @@ The case takes 21 to 26 s. `tb_plant` took 402 s, against 398 s in the earlier r
 - No write arrived a cycle before an accept, so that cycle was not tried.
 - One seed only. The placement is worked out again on every run, but a change of the record path's timing can move where the writes land, and `setting_edge` then fails.
 - The case cannot run on a netlist, because the netlist shell has no `est_cfg` probe.
+
+## Frame-lane slip in the wrong skew range
+
+`tb_slip_skew_range` was added at 294aef8 with the in-place range flip of the
+link receiver. The board puts data lane 6 one bit late, and an early slip of
+the frame lane in event 1 puts it two bits late, outside the range kept
+through the loss. It passed with a relock of 131.5 us to the flip (lanes
+trained after 115.0 us) and the first frame after it done 140.0 us after the
+slip, and `tb_plant` caught each of its four checks planted. The cause, the
+fix and the other runs are in `runs/link-relock.md`.

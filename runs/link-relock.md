@@ -1,0 +1,104 @@
+# Link relock in the wrong skew range
+
+The link smoke testbench (`make test-link-smoke`) slips the frame lane by one
+bit in mid-event on a board whose lanes sit from one bit early to two bits late
+of the frame lane. After the slip three lanes are two bits early, so the
+range kept through the loss (one bit early to two bits late) is the wrong one.
+At 07f236a the next frame was accepted 299.0 us after the slip, against the
+250 us relock budget.
+
+## Cause
+
+The receiver only learns the range from failed headers, which need frames,
+and at 07f236a it answered them with a second restart. A restart resets the
+gearing, so the data lanes had to retrain on 64 idle words, which meant
+waiting out the whole event that had just begun. A trace of the old run
+(state changes of `stat.state` and the loss pulses, times after the slip):
+
+| Step | Time after the slip (us) |
+|---|---|
+| `loss_lane`, 8 bad words and the synchronizer | 0.14 |
+| LOST 1.06, WAIT, delay load 8.41, SYNC 0.52 | 10.15 |
+| TRAIN: rest of the event and 64 idle words, `trained` | 128.6 |
+| Idle stretch, first header fails | 144.9 |
+| Second header fails, `loss_header`, range flipped | 149.1 |
+| LOST, delay load, SYNC, TRAIN again | 159.1 |
+| TRAIN: the whole next event and 64 idle words, `trained` | 278.6 |
+| Idle stretch and the first frame of the next event, accepted | 299.0 |
+
+So the second round cost a full event period (150 us) on top of the first.
+
+## Fix
+
+The range is flipped in place (b4d0ab1). When the first
+`header_error_limit` headers of a lock fail with none passed, the restart
+controller flips `skew_range` and stays in RUN. The training logic sees the
+flip through its synchronizer and steps `frame_slip` by one and every
+`lane_slip` the other way, modulo four, in the same cycle, which keeps every
+window on its bit and moves the lanes that the old range dropped by one word.
+The held slips in `ctl_clk` are stepped by the same rule. A second run of
+failures in the lock is a loss, as before. The worst case is 165.1 us from
+the slip to the flip, and two frames are lost (`doc/spec/receiver.rst`,
+relock time).
+
+## Results
+
+Smoke testbench, frame-lane slip, times after the slip:
+
+| | 07f236a | b4d0ab1 |
+|---|---|---|
+| Lanes trained | 128.6 us | 128.6 us |
+| Range flipped | 149.1 us, with a restart | 149.1 us, in place |
+| Next frame accepted | 299.0 us | 157.3 us |
+| Link losses in the case | 2 (lane, header) | 1 (lane) |
+| Bring-up, 6 frames accepted | 325.1 us | 183.5 us |
+
+    460511975 frame lane slip: trained 128590 ns after the event, range flipped after 149114 ns, next frame accepted after 157314 ns
+
+The testbench now requires the flip within 250 us, no second loss, and held
+slips equal to the training logic's and to the board's skew after every
+relock. The planted copy `link_planted_range` (lane slips not stepped) fails
+it: `ERROR frame lane slip: the link was lost again instead of flipping the
+range in place`.
+
+Top-level case `tb_slip_skew_range` (`make test-tb_slip_skew_range`, seed 1)
+puts data lane 6 one bit late from word 1 and slips the frame lane one bit
+early in event 1, chain 5:
+
+    tb: skew range flipped 131.5 us after the slip, lanes trained 115.0 us after it
+    tb: relock 131.5 us after the slip (down at 513.101 us, up at 644.435 us)
+    tb: first frame after relock (event 2 chain 2) done 140.0 us after the fault
+
+All of its checks pass, 104 records equal the model, and `tb_plant` catches
+each of `link_loss`, `relock_time`, `resume` and `range_flip` planted. Built
+once with the `jc_link_restart.sv` of 07f236a, the same case fails
+`relock_time` (265.1 us) and `range_flip` (not in place).
+
+## Tests run at 294aef8
+
+Each with the result it gave, TB_JOBS=1 and at most two at a time.
+
+| Test | Result |
+|---|---|
+| lint-link, link-ooc-summary, link-smoke, link-smoke-randinit | pass |
+| link-planted-clock, -crc, -window, -range | pass (each fault caught) |
+| The 21 cases of TB_CASES, `tb_slip_skew_range` included | 21 pass |
+| tb_plant | pass, 60 checks caught |
+| tb_checker, tb_coverage_report, tb_xcheck, tb_netlist_elab | pass |
+| lint-top, smoke-top | pass |
+| synth-top, pack-top, fit-top | pass, 44,835 LUT4, 52,610 TRELLIS_FF, 64,196 TRELLIS_COMB packed |
+| `make link-ooc`, seeds 1 to 4 | pass (`runs/link-ooc.md`) |
+
+The relock figures of the other link cases are unchanged: 115.0 us for
+both slips, 114.9 us for the clock gap, and 117.7 us with resume 834.1 us
+for the worst phase.
+
+## Not checked
+
+- The 979.2 us resume of a wrong-range lock at the worst phase is arithmetic.
+  The scheduling model does not simulate the skew range, and no testbench
+  case puts a wrong-range lock at that phase.
+- No case sends two header errors on the first frames of a lock in the right
+  range, which flips it wrongly and costs a relock.
+- The in-place flip was not tried on the routed image. The synchronizer on
+  `skew_range` is the one the routed crossing check passed at ac7b50c.
