@@ -132,6 +132,10 @@ those faults.
        of the clock's return (or of the slip), and takes the first frame that
        starts after training within 1 ms. In the worst-phase case the
        training must just miss the last frame of a burst.
+   * - ``range_flip``
+     - In a case that leaves the receiver in the wrong skew range, the range
+       flips exactly once after the fault, while the lanes stay trained, and
+       ends in the late setting. Relock is then counted to the flip.
    * - ``spi_id``, ``spi_configure``
      - The ID register, and read-back of a configured register
    * - ``reset_refused``, ``reset_recovery``, ``reset_first_access``
@@ -207,6 +211,11 @@ review that the case covers.
    * - ``tb_clock_gap``
      - The forwarded clock stops for 15 words (100 ns) in chain 5's frame of
        event 1
+     - 6
+   * - ``tb_slip_skew_range``
+     - Data lane 6 one bit late from the start, then a one-bit early slip on
+       the frame lane in chain 5's frame of event 1, which puts lane 6 two
+       bits late, outside the skew range in use
      - 6
    * - ``tb_relock_worst_phase``
      - A 1 µs gap placed, from a relock of 115 µs, so that training ends just
