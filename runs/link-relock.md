@@ -55,6 +55,11 @@ Smoke testbench, frame-lane slip, times after the slip:
 
     460511975 frame lane slip: trained 128590 ns after the event, range flipped after 149114 ns, next frame accepted after 157314 ns
 
+In this run the flip from the late range to the early one took
+`frame_slip` from 0 to 3, so the whole-word move of every window at a wrap
+was exercised, and the frame after it was accepted. The bring-up flip, from
+the early range to the late one, took it from 0 to 1 without a wrap.
+
 The testbench now requires the flip within 250 us, no second loss, and held
 slips equal to the training logic's and to the board's skew after every
 relock. The planted copy `link_planted_range` (lane slips not stepped) fails
