@@ -205,8 +205,15 @@ module jc_ctl
     .dst_clk(eth_clk), .dst_rst_n(eth_pair_eth_n), .dst_data(eth_bus), .dst_update(eth_update)
   );
 
-  always_ff @(posedge eth_clk or negedge eth_rst_n)
-    if (!eth_rst_n)      udp_cfg <= jc_out_pkg::UDP_CFG_DEFAULT;
+  // The copy keeps its value through a reset of the Ethernet domain alone, so
+  // the streamer never sends the defaults between the reset and the resend.
+  // It is cleared only with ctl_rst_n, which also resets the Ethernet domain.
+  logic eth_copy_rst_n;
+
+  jc_reset_sync eth_copy_sync (.clk(eth_clk), .arst_n(ctl_rst_n), .rst_n(eth_copy_rst_n));
+
+  always_ff @(posedge eth_clk or negedge eth_copy_rst_n)
+    if (!eth_copy_rst_n) udp_cfg <= jc_out_pkg::UDP_CFG_DEFAULT;
     else if (eth_update) udp_cfg <= eth_bus;
 
   // EVENT COUNTS FROM EST_CLK

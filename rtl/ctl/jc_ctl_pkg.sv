@@ -173,6 +173,10 @@ package jc_ctl_pkg;
   localparam int TDD_SYM_CYCLES  = 4384;
   localparam int TDD_FRAME_CYCLES = TDD_SLOTS * TDD_SLOT_CYCLES;
 
+  // Earliest end of a 512-sample window in symbol 0 of a slot, after the
+  // 352-sample cyclic prefix. Each later symbol adds TDD_SYM_CYCLES.
+  localparam int TDD_WINDOW_END  = 352 + 512;
+
   typedef struct packed {
     logic        locked;       // last radio frame pulse came on the expected boundary
     logic [4:0]  slot;

@@ -98,8 +98,9 @@ module jc_ctl_tdd
     end
 
   // CAPTURE TIME CROSSING
-  // The end of the capture symbol stands for the window's last sample, since
-  // the header gives only the symbol.
+  // The header gives only the capture symbol, so the window is taken to end
+  // at the earliest point that symbol allows, right after the cyclic prefix.
+  // A late correction is then never missed.
   logic        cap_new;
   logic [15:0] cap_event;
   logic [4:0]  cap_slot;
@@ -138,9 +139,9 @@ module jc_ctl_tdd
       if (cap_new) cap_end <= (cap_sum >= 22'(TDD_FRAME_CYCLES)) ? 21'(cap_sum - 22'(TDD_FRAME_CYCLES)) : cap_sum[20:0];
     end
 
-  // slot * 61440 + 4448 + symbol * 4384
+  // slot * 61440 + 864 + symbol * 4384
   assign cap_sum = ({1'b0, cap_slot, 16'h0} - {5'h0, cap_slot, 12'h0})
-                 + 22'(TDD_SYM0_CYCLES)
+                 + 22'(TDD_WINDOW_END)
                  + {6'h0, cap_symbol, 12'h0} + {10'h0, cap_symbol, 8'h0} + {13'h0, cap_symbol, 5'h0};
 
   logic [36:0] cap_cor;
@@ -156,7 +157,7 @@ module jc_ctl_tdd
   // Sixteen entries indexed by the low event bits, in distributed RAM, with
   // the valid bits in flops so that a reset empties the table.
   logic [15:0]       entry_valid;
-  logic [32:0]       entry [16];       // event bits 15:4, capture symbol end
+  logic [32:0]       entry [16];       // event bits 15:4, window end
 
   always_ff @(posedge cor_clk)
     if (cap_update) entry[cap_cor[24:21]] <= {cap_cor[36:25], cap_cor[20:0]};

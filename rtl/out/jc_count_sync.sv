@@ -31,6 +31,8 @@ module jc_count_sync #(
   // new count. The routed bit spread is bounded like a FIFO pointer.
   logic [WIDTH-1:0] gray_sync;
   logic [WIDTH-1:0] binary;
+  logic [WIDTH-1:0] binary_q;
+  logic             src_up;
 
   jc_sync_bits #(.WIDTH(WIDTH)) sync (
     .clk(dst_clk), .rst_n(dst_rst_n), .d(count_gray), .q(gray_sync)
@@ -40,8 +42,28 @@ module jc_count_sync #(
   always_comb
     for (int i = 0; i < WIDTH; i++) binary[i] = ^(gray_sync >> i);
 
+  // SOURCE RESET
+  // The source's reset clears the count in several bits at once, and a sample
+  // can catch that half done. src_live is cleared by the same reset, so it
+  // reaches src_up no later than such a sample reaches binary_q, and the
+  // sample never gets to dst_count, which shows 0 while the source is in reset.
+  logic src_live;
+
+  always_ff @(posedge src_clk or negedge src_rst_n)
+    if (!src_rst_n) src_live <= 1'b0;
+    else            src_live <= 1'b1;
+
+  jc_sync_bits #(.WIDTH(1)) sync_live (
+    .clk(dst_clk), .rst_n(dst_rst_n), .d(src_live), .q(src_up)
+  );
+
   always_ff @(posedge dst_clk or negedge dst_rst_n)
-    if (!dst_rst_n) dst_count <= '0;
-    else            dst_count <= binary;
+    if (!dst_rst_n) begin
+      binary_q  <= '0;
+      dst_count <= '0;
+    end else begin
+      binary_q  <= binary;
+      dst_count <= src_up ? binary_q : '0;
+    end
 
 endmodule

@@ -28,11 +28,11 @@ module jc_udp_tx
   logic       raw_enable;
   logic [4:0] raw_chain;
 
-  jc_hs_bus #(.WIDTH(7)) settings (
-    .src_clk(eth_clk), .src_rst_n(eth_rst_n), .src_load(1'b1),
-    .src_data({cfg.est_enable, cfg.raw_enable, cfg.raw_chain}), .src_busy(),
+  jc_settings_bus #(.WIDTH(7)) settings (
+    .src_clk(eth_clk), .src_rst_n(eth_rst_n),
+    .src_data({cfg.est_enable, cfg.raw_enable, cfg.raw_chain}),
     .dst_clk(est_clk), .dst_rst_n(est_rst_n),
-    .dst_data({est_enable, raw_enable, raw_chain}), .dst_update()
+    .dst_data({est_enable, raw_enable, raw_chain})
   );
 
   // ESTIMATE PACKETS
