@@ -52,7 +52,8 @@ tb-build: $(TB_BIN)
 TB_CASES := tb_smoke tb_stall tb_drift tb_corrupt \
   tb_crc_mid_group tb_large_lag tb_idle_1ms tb_slip_data_lane tb_slip_frame_lane tb_clock_gap \
   tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase \
-  tb_cfg_every_window tb_cfg_double_commit tb_history_dump tb_setting_mid_job
+  tb_cfg_every_window tb_cfg_double_commit tb_history_dump tb_setting_mid_job \
+  tb_reset_eth_setting tb_cor_late
 
 TESTS += $(TB_CASES)
 $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
@@ -77,7 +78,11 @@ TB_PLANTS := \
   tb_relock_worst_phase:worst_phase \
   tb_setting_mid_job:setting_delivery,setting_seen,setting_kept,setting_edge \
   tb_setting_mid_job:est_model,setting_kept@setting_now \
-  tb_setting_mid_job:est_model,setting_kept@setting_late
+  tb_setting_mid_job:est_model,setting_kept@setting_late \
+  tb_reset_eth_setting:udp_setting_offered,udp_setting_mid_write,udp_setting_kept,eth_first_access,udp_raw_settings \
+  tb_reset_eth_setting:udp_setting_kept@eth_copy_reset \
+  tb_cor_late:cor_late_marked,cor_late_inside \
+  tb_cor_late:cor_late_marked@late_symbol_end
 
 # PLANTED RTL
 # An entry ending in @NAME runs its case on a testbench built from a copy of

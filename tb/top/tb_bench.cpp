@@ -145,6 +145,18 @@ struct Case {
         {"setting_first_us", 396},
         {"setting_all_us", 522},
         {"setting_edge_us", 700},
+        {"eth_setting_reset", 0},
+        {"eth_reset_at_us", 530},
+        {"eth_reset_after_ns", 100},
+        {"cut_chain", 9},
+        {"first_chain", 13},
+        {"first_access_ns", 0},
+        {"late_check", 0},
+        {"align_tdd", 0},
+        {"tdd_base_us", 0},
+        {"extra_send_us", 0},
+        {"late_window_us", 29.17},
+        {"inside_window_us", 10},
     };
     int events = 3;
     int stall_words = 40;           // most idle words added after a frame
@@ -489,6 +501,31 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // The Ethernet PLL loses lock in the middle of a write to UDP_CONTROL,
+    // which changes the raw chain, and a second write is decided in the first
+    // cycle the domain is ready again.
+    if (name == "tb_reset_eth_setting") {
+        c.events = 4;
+        c.params["eth_setting_reset"] = 1;
+        c.params["end_us"] = 1400;
+        return true;
+    }
+
+    // One event whose frames come extra_send_us late, with the radio frame
+    // pulse on the capture timeline, so that the corrections of the last
+    // groups leave just after the limit and those before them just inside.
+    if (name == "tb_cor_late") {
+        c.events = 1;
+        c.params["late_check"] = 1;
+        c.params["align_tdd"] = 1;
+        c.params["drift_start_ppm"] = 0;
+        c.params["drift_end_ppm"] = 0;
+        c.params["extra_send_us"] = 140;
+        c.params["latency_limit_us"] = 600;
+        c.params["end_us"] = 1000;
+        return true;
+    }
+
     return false;
 }
 
@@ -500,7 +537,8 @@ void build_frames()
     link::BurstPlan plan;
     plan.events_per_period = std::min(c.events, 12);
     plan.periods = (c.events + 11) / 12;
-    plan.send_delay_words = link::BurstPlan{}.send_delay_words - int64_t(c.stall_words) * 32;
+    plan.send_delay_words = link::BurstPlan{}.send_delay_words - int64_t(c.stall_words) * 32 +
+                            int64_t(param("extra_send_us") * 150);
     std::vector<link::CaptureEvent> events = link::plan_bursts(plan);
     events.resize(size_t(c.events));
     std::vector<link::FrameSlot> slots = link::frame_slots(events);
@@ -526,6 +564,11 @@ void build_frames()
         slot.first_word += lead;
         slot.capture_end += lead * link_word_ticks;
     }
+
+    // Slot 0 of the plan starts with link word lead
+    c.params["tdd_base_us"] = param("link_start_us") + double(lead) / 150;
+    if (param("align_tdd") > 0)
+        c.params["radio_frame_us"] = param("tdd_base_us");
 
     // Faults
     link::Faults faults;
@@ -786,6 +829,305 @@ void defer(const std::string& name, bool ok, const std::string& message, double 
         bench->deferred.push_back({name, message, since < 0 ? now : since, now});
 }
 
+// STREAM SETTINGS ACROSS AN ETHERNET RESET
+// Settings are packed as est_enable, raw_enable and the raw chain, bits 6, 5
+// and 4:0, on the Ethernet side (udp_cfg) and on the est_clk side of the
+// streamer's crossing.
+struct UdpSettings {
+    struct Change {
+        double time;
+        int bits;
+    };
+    std::vector<Change> sides[2];
+    std::vector<std::pair<double, bool>> eth_levels;    // eth_rst_n edges
+    struct Write {
+        double time;        // last SCK rise
+        int bits;
+        int kind;           // 1 cut by the reset, 2 first access after it
+    };
+    std::vector<Write> writes;
+    double ready = -1;
+    double decided = -1;
+    bool accepted = false;
+    std::vector<std::pair<unsigned, unsigned>> raw_parts;     // event, chain
+};
+
+UdpSettings udp_settings;
+
+int udp_bits(uint32_t control) { return int((control & 1) << 6 | (control >> 1 & 1) << 5 | (control >> 8 & 31)); }
+
+int side_at(int side, double time)
+{
+    int bits = -1;
+    for (const UdpSettings::Change& change : udp_settings.sides[side])
+        if (change.time <= time)
+            bits = change.bits;
+    return bits;
+}
+
+bool eth_up_at(double time)
+{
+    bool up = true;
+    for (const auto& [at, level] : udp_settings.eth_levels)
+        if (at <= time)
+            up = level;
+    return up;
+}
+
+// The raw copy takes the est_clk side's settings at the frame's start. A
+// build without the probe has only the configured chain.
+bool raw_selected(const Frame& f, unsigned chain)
+{
+    if (udp_settings.sides[1].empty())
+        return f.slot.header.chain == chain;
+    int bits = side_at(1, f.start_time);
+    return f.started && bits >= 0 && (bits >> 5 & 1) && unsigned(bits & 31) == f.slot.header.chain;
+}
+
+void raw_part_seen(unsigned event, unsigned chain, double now)
+{
+    (void)now;
+    udp_settings.raw_parts.push_back({event, chain});
+}
+
+void check_udp_settings()
+{
+    Bench& b = *bench;
+    UdpSettings& u = udp_settings;
+    if (param("eth_setting_reset") <= 0)
+        return;
+    if (u.sides[1].empty()) {
+        b.checks.fail("udp_setting_offered", "the est_clk side of the settings crossing was not probed");
+        return;
+    }
+
+    // Every value the est_clk side takes was held on the Ethernet side, out
+    // of reset, in the 500 ns before.
+    for (size_t k = 1; k < u.sides[1].size(); ++k) {
+        const UdpSettings::Change& change = u.sides[1][k];
+        bool offered = false;
+        for (double t = change.time - 500; t <= change.time && !offered; t += 0.5)
+            offered = eth_up_at(t) && side_at(0, t) == change.bits;
+        b.checks.expect("udp_setting_offered", offered != b.planted("udp_setting_offered"),
+                        format("est_clk side took settings 0x%02x at %.3f us, which the Ethernet side did not hold "
+                               "out of reset in the 500 ns before",
+                               change.bits, change.time / 1000));
+    }
+
+    const UdpSettings::Write* cut = nullptr;
+    const UdpSettings::Write* first = nullptr;
+    for (const UdpSettings::Write& w : u.writes)
+        (w.kind == 1 ? cut : first) = &w;
+    double reset_start = -1, reset_end = -1;
+    for (const auto& [at, level] : u.eth_levels) {
+        if (!level && cut && at > cut->time && reset_start < 0)
+            reset_start = at;
+        if (level && reset_start >= 0 && reset_end < 0)
+            reset_end = at;
+    }
+    if (!cut || !first || reset_start < 0 || reset_end < 0) {
+        b.checks.fail("udp_setting_mid_write", "the cut write, the Ethernet reset or the first access did not happen");
+        return;
+    }
+
+    // The reset must fall between the cut write's last SCK rise and the
+    // est_clk side taking its value.
+    int before = side_at(1, cut->time);
+    double taken = -1;
+    for (const UdpSettings::Change& change : u.sides[1])
+        if (change.time > cut->time && change.bits == cut->bits && taken < 0)
+            taken = change.time;
+    b.checks.expect("udp_setting_mid_write",
+                    reset_start > cut->time && (taken < 0 || taken > reset_start) && !b.planted("udp_setting_mid_write"),
+                    format("Ethernet reset at %.3f us, cut write's SCK rise at %.3f us, its value on the est_clk side "
+                           "at %.3f us",
+                           reset_start / 1000, cut->time / 1000, taken / 1000));
+    std::printf("tb: Ethernet reset from %.3f to %.3f us, %.1f ns after the cut write's SCK rise; Ethernet side "
+                "0x%02x, est_clk side 0x%02x at the reset; cut value 0x%02x on the est_clk side at %.3f us\n",
+                reset_start / 1000, reset_end / 1000, reset_start - cut->time, side_at(0, reset_start),
+                side_at(1, reset_start), cut->bits, taken / 1000);
+
+    // From the cut write on, both sides hold only the value before it, the
+    // cut value and the first access's value, in that order, and end on the
+    // last.
+    std::vector<int> allowed = {before, cut->bits, first->bits};
+    for (int side = 0; side < 2; ++side) {
+        size_t step = 0;
+        for (const UdpSettings::Change& change : u.sides[side]) {
+            if (change.time <= cut->time)
+                continue;
+            while (step < allowed.size() && allowed[step] != change.bits)
+                step++;
+            b.checks.expect("udp_setting_kept", step < allowed.size(),
+                            format("%s side shows 0x%02x at %.3f us, expected 0x%02x, 0x%02x, 0x%02x in order",
+                                   side ? "est_clk" : "Ethernet", change.bits, change.time / 1000, before, cut->bits,
+                                   first->bits));
+            if (step == allowed.size())
+                step = 0;
+        }
+        int last = u.sides[side].back().bits;
+        b.checks.expect("udp_setting_kept", last == (first->bits ^ b.plant("udp_setting_kept")),
+                        format("%s side ends on 0x%02x, the first access wrote 0x%02x", side ? "est_clk" : "Ethernet",
+                               last, first->bits));
+    }
+
+    // The first access is decided in the first cycle the domain is ready,
+    // is taken, and its value reaches the est_clk side within 2 us.
+    double arrival = -1;
+    for (const UdpSettings::Change& change : u.sides[1])
+        if (change.time > first->time && change.bits == first->bits && arrival < 0)
+            arrival = change.time;
+    bool same_cycle = std::fabs(u.decided - u.ready) < 1 && u.ready > 0;
+    b.checks.expect("eth_first_access",
+                    same_cycle && u.accepted && arrival > 0 && arrival - u.decided < 2000 &&
+                        !b.planted("eth_first_access"),
+                    format("domain ready at %.3f us, write decided at %.3f us and %s, on the est_clk side at %.3f us",
+                           u.ready / 1000, u.decided / 1000, u.accepted ? "taken" : "refused", arrival / 1000));
+    std::printf("tb: first access after the Ethernet reset decided at %.3f us, the domain ready at %.3f us, %s; on the "
+                "est_clk side %.1f ns later\n",
+                u.decided / 1000, u.ready / 1000, u.accepted ? "taken" : "refused", arrival - u.decided);
+
+    // Every raw part is of a frame whose start found its chain selected.
+    int parts = 0;
+    for (const auto& [event, chain] : u.raw_parts) {
+        auto it = b.frame_index.find({event, chain});
+        bool selected = it != b.frame_index.end() && raw_selected(b.frames[it->second], chain);
+        b.checks.expect("udp_raw_settings", selected != b.planted("udp_raw_settings"),
+                        format("raw part of event %u chain %u, which the est_clk side had not selected", event, chain));
+        parts++;
+    }
+    if (parts == 0)
+        b.checks.fail("udp_raw_settings", "no raw part was sent");
+}
+
+// LATE CORRECTIONS
+// Every fresh correction reported by the transmitter, with the late check's
+// mark. A window's own last sample is its capture end on the link plan, and
+// the header gives the earliest end its symbol allows.
+struct LateCheck {
+    struct Sent {
+        double time;
+        unsigned chain;
+        unsigned event;
+        int mark = -1;      // 1 late, 2 untimed, 0 neither
+    };
+    std::vector<Sent> sent;
+    int late_count = -1;
+    int untimed_count = -1;
+};
+
+LateCheck late_check;
+
+void check_late()
+{
+    Bench& b = *bench;
+    LateCheck& l = late_check;
+    if (param("late_check") <= 0)
+        return;
+    if (l.sent.empty() || l.late_count < 0) {
+        b.checks.fail("cor_late_marked", "no fresh correction or late count was seen");
+        return;
+    }
+
+    double limit = 500;
+    double base = param("tdd_base_us") * 1000;
+    int marked = 0;
+    int untimed = 0;
+    int late_near = 0;
+    int inside_near = 0;
+    for (LateCheck::Sent& s : l.sent) {
+        auto it = b.frame_index.find({s.event, s.chain});
+        if (it == b.frame_index.end())
+            continue;
+        const Frame& f = b.frames[it->second];
+        double capture = word_ns(f.slot.first_word) -
+                         double(f.slot.first_word * link_word_ticks - f.slot.capture_end) / 230.4;
+        double own = (s.time - capture) / 1000;
+        double earliest_end = base + (61440.0 * f.slot.header.slot + 864 + 4384.0 * f.slot.header.symbol) / 0.12288;
+        double bound = (s.time - earliest_end) / 1000;
+        int mark = std::max(s.mark, 0);
+        bool late = mark == 1;
+        marked += late;
+        untimed += mark == 2;
+        std::printf("tb: correction of chain %u event %u left %.2f us after its window, %.2f us after the earliest "
+                    "end of its symbol, %s\n",
+                    s.chain, s.event, own, bound, late ? "marked late" : mark == 2 ? "untimed" : "not marked");
+        if (own > limit) {
+            b.checks.expect("cor_late_marked", late != b.planted("cor_late_marked"),
+                            format("chain %u event %u left %.2f us after its window and was not marked late",
+                                   s.chain, s.event, own));
+            late_near += own - limit <= param("late_window_us");
+        }
+        if (bound <= limit) {
+            b.checks.expect("cor_late_inside", (mark == 0) != b.planted("cor_late_inside"),
+                            format("chain %u event %u left %.2f us after the earliest end of its window's symbol and "
+                                   "was marked %s",
+                                   s.chain, s.event, bound, late ? "late" : "untimed"));
+            inside_near += limit - own <= param("inside_window_us") && own <= limit;
+        }
+    }
+    b.checks.expect("cor_late_marked", late_near > 0 && l.late_count == marked && untimed == 0,
+                    format("%d corrections late by at most %.2f us, COR_LATE %d against %d marks, %d untimed",
+                           late_near, param("late_window_us"), l.late_count, marked, untimed));
+    b.checks.expect("cor_late_inside", inside_near > 0 && l.untimed_count == 0,
+                    format("%d corrections within %.0f us inside the limit, COR_UNTIMED %d", inside_near,
+                           param("inside_window_us"), l.untimed_count));
+    std::printf("tb: %zu fresh corrections, %d marked late (COR_LATE %d), %d late by at most %.2f us, %d inside by at "
+                "most %.0f us\n",
+                l.sent.size(), marked, l.late_count, late_near, param("late_window_us"), inside_near,
+                param("inside_window_us"));
+}
+
+}
+
+extern "C" {
+
+void tb_udp_settings(double now, int side, int bits)
+{
+    udp_settings.sides[side & 1].push_back({now, bits});
+}
+
+void tb_eth_level(double now, int up)
+{
+    udp_settings.eth_levels.push_back({now, up != 0});
+}
+
+void tb_udp_write(double now, int data, int kind)
+{
+    udp_settings.writes.push_back({now, udp_bits(uint32_t(data)), kind});
+}
+
+void tb_first_access(double ready, double decided, int accepted)
+{
+    if (udp_settings.ready >= 0)
+        return;
+    udp_settings.ready = ready;
+    udp_settings.decided = decided;
+    udp_settings.accepted = accepted != 0;
+}
+
+void tb_cor_sent(double now, int chain, int event)
+{
+    late_check.sent.push_back({now, unsigned(chain), unsigned(event)});
+}
+
+void tb_cor_mark(double now, int late, int untimed)
+{
+    (void)now;
+    if (!late_check.sent.empty() && late_check.sent.back().mark < 0)
+        late_check.sent.back().mark = late ? 1 : untimed ? 2 : 0;
+}
+
+void tb_cor_counts(int late, int untimed)
+{
+    late_check.late_count = late;
+    late_check.untimed_count = untimed;
+}
+
+}
+
+namespace {
+
 // RGMII
 void finish_rgmii(double now)
 {
@@ -859,6 +1201,7 @@ void finish_rgmii(double now)
                                  format("raw part %u of event %u chain %u differs from the model", part.part,
                                         part.header.event, part.header.chain));
             bench->raw_parts++;
+            raw_part_seen(part.header.event, part.header.chain, now);
             std::printf("tb: raw part %u of event %u chain %u at %.3f us\n", part.part, part.header.event,
                         part.header.chain, now / 1000);
         } else {
@@ -1728,7 +2071,7 @@ void check_udp()
     int want = 0;
     unsigned chain = unsigned(param("raw_chain"));
     for (const Frame& f : b.frames)
-        if (f.ok && f.slot.header.chain == chain && f.done_time < word_ns(b.last_frame_word) && !tolerated(f, 50000))
+        if (f.ok && raw_selected(f, chain) && f.done_time < word_ns(b.last_frame_word) && !tolerated(f, 50000))
             want += codec::raw_parts;
     want += b.plant("udp_raw_count") * 1000;
     b.checks.expect("udp_raw_count", b.raw_parts >= want && want > 0,
@@ -1754,6 +2097,8 @@ extern "C" int tb_end(double now)
     check_udp();
     check_history();
     check_settings();
+    check_udp_settings();
+    check_late();
     for (const Bench::Deferred& d : b.deferred) {
         bool in_reset = false;
         for (const Window& w : b.tolerated)

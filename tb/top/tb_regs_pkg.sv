@@ -38,6 +38,8 @@ package tb_regs_pkg;
   // CORRECTIONS
   localparam shortint unsigned A_COR_CONTROL = 16'h0300;
   localparam shortint unsigned A_COR_SENT    = 16'h0310;
+  localparam shortint unsigned A_COR_LATE    = 16'h0312;
+  localparam shortint unsigned A_COR_UNTIMED = 16'h0316;
 
   // UDP
   localparam shortint unsigned A_UDP_CONTROL    = 16'h0400;

@@ -42,6 +42,13 @@ module tb_top;
   import "DPI-C" function void tb_history_start(input real now, input int chain);
   import "DPI-C" function void tb_reset_window(input real start, input real stop, input int domain);
   import "DPI-C" function int  tb_end(input real now);
+  import "DPI-C" function void tb_udp_settings(input real now, input int side, input int bits);
+  import "DPI-C" function void tb_eth_level(input real now, input int up);
+  import "DPI-C" function void tb_udp_write(input real now, input int data, input int kind);
+  import "DPI-C" function void tb_first_access(input real ready, input real decided, input int accepted);
+  import "DPI-C" function void tb_cor_sent(input real now, input int chain, input int event_id);
+  import "DPI-C" function void tb_cor_mark(input real now, input int late, input int untimed);
+  import "DPI-C" function void tb_cor_counts(input int late, input int untimed);
 
   // PINS
   logic       link_clk_in = 1'b0;
@@ -108,8 +115,9 @@ module tb_top;
   // BOARD CLOCKS
   // Each edge is placed at its exact time, so rounding to the picosecond
   // never builds up into a frequency error.
-  real ref_half;
-  real xtal_half;
+  real  ref_half;
+  real  xtal_half;
+  logic xtal_hold = 1'b0;         // stops the crystal, so the Ethernet PLL loses lock
 
   initial begin
     real t;
@@ -129,7 +137,7 @@ module tb_top;
     t = 3.0;
     forever begin
       t = t + xtal_half;
-      #(t - $realtime) xtal_25m = !xtal_25m;
+      #(t - $realtime) if (!xtal_hold) xtal_25m = !xtal_25m;
     end
   end
 
@@ -652,6 +660,151 @@ module tb_top;
       tb_history(chain, r, int'(words[4*r]), int'(words[4*r + 1]), int'(words[4*r + 2]));
   endtask
 
+  // ETHERNET RESET IN A SETTINGS WRITE
+  // The crystal stops after one of its rising edges, and the PLL model drops
+  // LOCK four input periods later, which resets the Ethernet domain alone at
+  // a time chosen to the nanosecond. The SCK rise of the cut write is placed
+  // eth_reset_after_ns before that. The crystal runs again once LOCK is low,
+  // and the PLL locks again about 10 us later.
+  task automatic settings_write_cut(input int unsigned data);
+    logic [55:0] bits;
+    real         lock_drop;
+
+    bits = {CMD_WRITE, A_UDP_CONTROL, data};
+    spi_cs_n = 1'b0;
+    #(spi_ns);
+    for (int b = 55; b >= 0; b--) begin
+      spi_mosi = bits[b];
+      #(spi_ns / 2.0);
+      if (b == 0) begin
+        @(posedge xtal_25m);
+        xtal_hold = 1'b1;
+        lock_drop = $realtime + 8.0 * xtal_half;
+        wait_until(lock_drop - tb_param("eth_reset_after_ns"));
+        tb_udp_write($realtime, int'(data), 1);
+      end
+      spi_sck = 1'b1;
+      #(spi_ns / 2.0);
+      spi_sck = 1'b0;
+    end
+    #(spi_ns / 2.0);
+    spi_cs_n = 1'b1;
+    #(spi_ns);
+  endtask
+
+  // The write's last bit waits for the release, and its SCK rise comes
+  // first_access_ns after the request of the configuration resend falls, so
+  // that the write is decided in the first ctl_clk cycle with the domain ready.
+  task automatic settings_write_first(input int unsigned data);
+    logic [55:0] bits;
+
+    bits = {CMD_WRITE, A_UDP_CONTROL, data};
+    spi_cs_n = 1'b0;
+    #(spi_ns);
+    for (int b = 55; b >= 0; b--) begin
+      spi_mosi = bits[b];
+      #(spi_ns / 2.0);
+      if (b == 0) begin
+        wait (dut.eth_rst_n === 1'b1);
+`ifdef TB_RTL_PROBES
+        @(negedge dut.ctl.eth_cfg_bus.req);
+`endif
+        #(tb_param("first_access_ns"));
+        tb_udp_write($realtime, int'(data), 2);
+      end
+      spi_sck = 1'b1;
+      #(spi_ns / 2.0);
+      spi_sck = 1'b0;
+    end
+    #(spi_ns / 2.0);
+    spi_cs_n = 1'b1;
+    #(spi_ns);
+  endtask
+
+  task automatic eth_setting_reset();
+    int unsigned data;
+    real         start;
+
+    wait_until(tb_param("eth_reset_at_us") * 1000.0);
+    start = $realtime;
+    fork
+      settings_write_cut({19'd0, 5'(int'(tb_param("cut_chain"))), 6'd0, 2'b11});
+      begin
+        wait (dut.eth_locked === 1'b0);
+        #(100.0);
+        xtal_hold = 1'b0;
+      end
+    join
+    settings_write_first({19'd0, 5'(int'(tb_param("first_chain"))), 6'd0, 2'b11});
+    spi_read(A_STATUS, data);
+    tb_note($sformatf("status 0x%02x after the first access", spi_status));
+    spi_read(A_ERROR_INFO, data);
+    tb_note($sformatf("ERROR_INFO 0x%08x after the first access", data));
+    clear_error();
+    tb_reset_window(start, $realtime, DOMAIN_ETH);
+  endtask
+
+  // Stream settings on both sides of the streamer's crossing, and the first
+  // ctl_clk cycle with the Ethernet domain ready after its reset against the
+  // cycle that decides the first write after it.
+  logic [6:0] udp_eth_bits = 7'h7F;
+  logic [6:0] udp_est_bits = 7'h7F;
+  logic       eth_watch    = 1'b0;
+  real        eth_ready_at = -1.0;
+  real        eth_write_at = -1.0;
+  int         eth_accepted = 0;
+
+  always @(posedge dut.eth_clk)
+    if (udp_eth_bits != {dut.udp_cfg.est_enable, dut.udp_cfg.raw_enable, dut.udp_cfg.raw_chain}) begin
+      udp_eth_bits = {dut.udp_cfg.est_enable, dut.udp_cfg.raw_enable, dut.udp_cfg.raw_chain};
+      tb_udp_settings($realtime, 0, int'(udp_eth_bits));
+    end
+
+  always @(dut.eth_rst_n) if (eth_started) tb_eth_level($realtime, int'(dut.eth_rst_n === 1'b1));
+
+`ifdef TB_RTL_PROBES
+  always @(posedge dut.est_clk)
+    if (udp_est_bits != {dut.udp_tx.est_enable, dut.udp_tx.raw_enable, dut.udp_tx.raw_chain}) begin
+      udp_est_bits = {dut.udp_tx.est_enable, dut.udp_tx.raw_enable, dut.udp_tx.raw_chain};
+      tb_udp_settings($realtime, 1, int'(udp_est_bits));
+    end
+
+  always @(posedge dut.ctl_clk) if (eth_started) begin
+    if (dut.eth_rst_n === 1'b0 && !eth_watch) begin
+      eth_watch    = 1'b1;
+      eth_ready_at = -1.0;
+      eth_write_at = -1.0;
+    end
+    if (eth_watch && dut.eth_rst_n === 1'b1) begin
+      if (dut.ctl.regs.eth_ok && eth_ready_at < 0.0) eth_ready_at = $realtime;
+      if (dut.ctl.regs.bus_write && eth_write_at < 0.0) begin
+        eth_write_at = $realtime;
+        eth_accepted = int'(dut.ctl.eth_write);
+      end
+      if (eth_ready_at > 0.0 && eth_write_at > 0.0) begin
+        tb_first_access(eth_ready_at, eth_write_at, eth_accepted);
+        eth_watch = 1'b0;
+      end
+    end
+  end
+
+  // LATE CORRECTIONS
+  // Every fresh correction the transmitter reports, and the late check's
+  // answer four cycles later.
+  always @(posedge dut.cor_clk) if (cor_started && dut.cor_rst_n) begin
+    if (dut.cor_stat.sent) tb_cor_sent($realtime, int'(dut.cor_stat.sent_chain), int'(dut.cor_stat.sent_event));
+    if (dut.ctl.cor_late || dut.ctl.tdd_untimed) tb_cor_mark($realtime, int'(dut.ctl.cor_late), int'(dut.ctl.tdd_untimed));
+  end
+`endif
+
+  task automatic cor_late_counts();
+    int unsigned late;
+    int unsigned untimed;
+    spi_read(A_COR_LATE, late);
+    spi_read(A_COR_UNTIMED, untimed);
+    tb_cor_counts(int'(late), int'(untimed));
+  endtask
+
   // RUN
   int failures;
 
@@ -679,12 +832,15 @@ module tb_top;
 
     if (tb_param("setting_writes") > 0.0) setting_writes();
 
+    if (tb_param("eth_setting_reset") > 0.0) eth_setting_reset();
+
     if (tb_param("history_chain") >= 0.0) begin
       wait_until(tb_param("history_at_us") * 1000.0);
       history_dump(int'(tb_param("history_chain")));
     end
 
     wait_until(end_us * 1000.0);
+    if (tb_param("late_check") > 0.0) cor_late_counts();
     spi_read(A_LINK_FRAMES_OK, data);
     tb_note($sformatf("control unit counts: link frames %0d", data));
     spi_read(A_LINK_CRC_ERRORS, data);
