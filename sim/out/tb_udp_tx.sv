@@ -340,6 +340,24 @@ module tb_udp_tx;
     return missing;
   endfunction
 
+  // SETTINGS MONITOR
+  // During the reset sweep every value on the est_clk side must be one the
+  // eth_clk side offered, or the reset value while est_clk is in reset.
+  bit       settings_sweep   = 1'b0;
+  int       settings_pending = 0;
+  int       settings_bad     = 0;
+  logic [6:0] settings_seen  = '0;
+
+  always @(posedge est_clk) if (settings_sweep) begin
+    if ({dut.est_enable, dut.raw_enable, dut.raw_chain} != settings_seen) begin
+      settings_seen = {dut.est_enable, dut.raw_enable, dut.raw_chain};
+      if (!(settings_seen == 7'h6A || settings_seen == 7'h75 || (settings_seen == '0 && !dut.settings.dst_live))) begin
+        settings_bad++;
+        fail($sformatf("est_clk side took settings 0x%02x, which the eth_clk side never offered", settings_seen));
+      end
+    end
+  end
+
   // SEQUENCE
   initial begin
     void'($urandom(11));
@@ -493,6 +511,43 @@ module tb_udp_tx;
     wait_quiet(150);
     if (last_est_counter != 0 || last_raw_counter != 3) fail("counters did not restart at 0");
     if (records_expected.size() != 0) fail("records left unsent after the est_clk reset");
+
+    // Stream settings across resets of either end
+    // Each reset starts a little later after the crossing's request rises
+    // than the one before, so that the sweep puts one in every est_clk phase
+    // of a transfer. The est_clk side may only show what the eth_clk side
+    // offered, keeps its settings through an eth_clk reset, and has the new
+    // ones within 1 us of either release.
+    settings_seen  = {dut.est_enable, dut.raw_enable, dut.raw_chain};
+    settings_sweep = 1'b1;
+    for (int k = 0; k < 48; k++) begin
+      cfg.raw_chain = (k % 2 == 0) ? 5'h0A : 5'h15;
+      @(posedge dut.settings.req);
+      #(k * 1250);
+      if (k % 4 == 3) begin
+        est_rst_n = 1'b0;
+        #30ns;
+        @(posedge est_clk);
+        #100;
+        est_rst_n = 1'b1;
+      end else begin
+        if (dut.settings.req_d && !dut.settings.ack) settings_pending++;
+        eth_rst_n = 1'b0;
+        #30ns;
+        @(posedge eth_clk);
+        #100;
+        eth_rst_n = 1'b1;
+      end
+      #1us;
+      if (dut.raw_chain != cfg.raw_chain || !dut.raw_enable || !dut.est_enable)
+        fail($sformatf("settings reset %0d: est_clk side holds chain %0d, enables %0d%0d, 1 us after the release",
+                       k, dut.raw_chain, dut.est_enable, dut.raw_enable));
+    end
+    settings_sweep = 1'b0;
+    $display("settings resets: 36 eth_clk, 12 est_clk, %0d eth_clk resets with a request about to be taken, %0d bad values",
+             settings_pending, settings_bad);
+    if (settings_pending == 0) fail("no eth_clk reset met a request about to be taken");
+    wait_quiet(20);
 
     $display("frames good %0d cut %0d, estimate packets %0d, raw packets %0d, records %0d, smallest gap %0d bytes",
              frames_good, frames_cut, est_packets, raw_packets, records_seen, min_gap);

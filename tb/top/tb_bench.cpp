@@ -147,7 +147,7 @@ struct Case {
         {"setting_edge_us", 700},
         {"eth_setting_reset", 0},
         {"eth_reset_at_us", 530},
-        {"eth_reset_after_ns", 100},
+        {"eth_reset_after_ns", 140},
         {"cut_chain", 9},
         {"first_chain", 13},
         {"first_access_ns", 0},
@@ -520,7 +520,7 @@ bool make_case(const std::string& name, Case& c)
         c.params["align_tdd"] = 1;
         c.params["drift_start_ppm"] = 0;
         c.params["drift_end_ppm"] = 0;
-        c.params["extra_send_us"] = 140;
+        c.params["extra_send_us"] = 168.6;
         c.params["latency_limit_us"] = 600;
         c.params["end_us"] = 1000;
         return true;
@@ -942,10 +942,15 @@ void check_udp_settings()
                     format("Ethernet reset at %.3f us, cut write's SCK rise at %.3f us, its value on the est_clk side "
                            "at %.3f us",
                            reset_start / 1000, cut->time / 1000, taken / 1000));
+    double eth_taken = -1;
+    for (const UdpSettings::Change& change : u.sides[0])
+        if (change.time > cut->time && change.bits == cut->bits && eth_taken < 0)
+            eth_taken = change.time;
     std::printf("tb: Ethernet reset from %.3f to %.3f us, %.1f ns after the cut write's SCK rise; Ethernet side "
-                "0x%02x, est_clk side 0x%02x at the reset; cut value 0x%02x on the est_clk side at %.3f us\n",
+                "0x%02x, est_clk side 0x%02x at the reset; cut value 0x%02x on the Ethernet side %.1f ns and on the "
+                "est_clk side %.1f ns after the SCK rise\n",
                 reset_start / 1000, reset_end / 1000, reset_start - cut->time, side_at(0, reset_start),
-                side_at(1, reset_start), cut->bits, taken / 1000);
+                side_at(1, reset_start), cut->bits, eth_taken - cut->time, taken - cut->time);
 
     // From the cut write on, both sides hold only the value before it, the
     // cut value and the first access's value, in that order, and end on the

@@ -663,11 +663,12 @@ module tb_top;
   // ETHERNET RESET IN A SETTINGS WRITE
   // The crystal stops after one of its rising edges, and the PLL model drops
   // LOCK four input periods later, which resets the Ethernet domain alone at
-  // a time chosen to the nanosecond. The SCK rise of the cut write is placed
-  // eth_reset_after_ns before that. The crystal runs again once LOCK is low,
-  // and the PLL locks again about 10 us later.
+  // a time chosen to the nanosecond. The SCK rise of the cut write comes
+  // eth_reset_after_ns before the drop. The crystal runs again once LOCK is
+  // low, and the PLL locks again about 10 us later.
   task automatic settings_write_cut(input int unsigned data);
     logic [55:0] bits;
+    real         last_rise;
     real         lock_drop;
 
     bits = {CMD_WRITE, A_UDP_CONTROL, data};
@@ -677,9 +678,18 @@ module tb_top;
       spi_mosi = bits[b];
       #(spi_ns / 2.0);
       if (b == 0) begin
-        @(posedge xtal_25m);
-        xtal_hold = 1'b1;
-        lock_drop = $realtime + 8.0 * xtal_half;
+        // Rising edges of the crystal fall at 3 ns plus odd multiples of its
+        // half period.
+        last_rise = $realtime + tb_param("eth_reset_after_ns") - 8.0 * xtal_half;
+        last_rise = 3.0 + xtal_half * (2.0 * $ceil((last_rise - 3.0 - xtal_half) / (2.0 * xtal_half)) + 1.0);
+        if (last_rise < $realtime) last_rise = last_rise + 2.0 * xtal_half;
+        lock_drop = last_rise + 8.0 * xtal_half;
+        fork
+          begin
+            wait_until(last_rise + 1.0);
+            xtal_hold = 1'b1;
+          end
+        join_none
         wait_until(lock_drop - tb_param("eth_reset_after_ns"));
         tb_udp_write($realtime, int'(data), 1);
       end
