@@ -119,12 +119,33 @@ those faults.
    * - ``cor_latency``
      - The last bit of each fresh correction leaves within 500 µs of the end
        of its window's capture
+   * - ``cor_late_marked``, ``cor_late_inside``
+     - Late case: every fresh correction that leaves more than 500 µs after its
+       window's own capture end is marked late, and every one that leaves
+       within 500 µs of the earliest end its slot and symbol allow is not.
+       ``COR_LATE`` equals the number of marks and ``COR_UNTIMED`` is 0. At
+       least one marked correction must be late by no more than 29.17 µs,
+       where the old symbol-end rule missed it, and at least one unmarked one
+       must be within 10 µs inside the limit.
    * - ``udp_wire``, ``udp_frame``, ``udp_address``, ``udp_counter``
      - Preamble and FCS, IPv4 and UDP headers, the configured addresses and
        ports, and a DROP counter that steps by one within each stream
    * - ``udp_raw``, ``udp_raw_count``
      - Every raw part with the model's window, and four parts for every good
-       frame of the raw chain
+       frame whose start found its chain selected on the streamer's
+       ``est_clk`` side (the configured chain on a netlist, which has no
+       probe there)
+   * - ``udp_setting_offered``, ``udp_setting_mid_write``,
+       ``udp_setting_kept``, ``eth_first_access``, ``udp_raw_settings``
+     - Ethernet reset case: every value of the stream settings on the
+       streamer's ``est_clk`` side was held by ``udp_cfg`` out of reset in
+       the 500 ns before. The reset falls after the SCK rise of a
+       ``UDP_CONTROL`` write and before its value is on the ``est_clk`` side.
+       From that write on, both sides hold only the old value, the written
+       one and the next write's, in that order, and end on the last. The next
+       write is decided in the first ``ctl_clk`` cycle in which the domain is
+       ready, is taken, and reaches the ``est_clk`` side within 2 µs. Every
+       raw part is of a frame whose start found its chain selected.
    * - ``udp_estimates``, ``udp_estimate_count``
      - The estimate stream carries the records of the internal bus in order
    * - ``link_loss``, ``relock_time``, ``resume``, ``worst_phase``
@@ -141,9 +162,29 @@ those faults.
        ``ctl_clk`` cycle after ``ctl_rst_n`` rises is taken.
 
 A software reset is ended by an SPI write, so for those domains the first
-access after the release is the next SPI frame, about 3 µs later. Only the
-board reset lets the testbench start a frame in the first cycle after the
-release. The run prints the status byte of that first access.
+access after the release is the next SPI frame, about 3 µs later. The board
+reset lets the testbench start a frame in the first cycle after the release,
+and the Ethernet reset case ends its reset through the Ethernet PLL instead.
+The run prints the status byte of that first access.
+
+The Ethernet reset case stops the crystal after one of its rising edges, and
+the PLL model drops ``LOCK`` four input periods (160 ns) later, so the reset of
+the Ethernet domain alone starts at a time chosen to a few nanoseconds. The
+SCK rise of a ``UDP_CONTROL`` write that changes the raw chain from 5 to 9 is
+placed 140 ns before it, when the new value is in ``udp_cfg`` and not yet on
+the streamer's ``est_clk`` side. The crystal runs again once ``LOCK`` is low,
+and the PLL locks again 10 µs later. A second write, to chain 13, holds SCK
+low before its last bit and raises it when the request of the control unit's
+configuration re-send falls, which puts its decision in the first ``ctl_clk``
+cycle with the domain ready. The case reads both sides of the crossing through
+probes, so it runs on the RTL only.
+
+The late case sends one event with its frames 168.6 µs later than the
+contract allows and puts the radio frame pulse on the capture timeline of the
+frame plan, without link drift. Group 6's corrections then leave about 8 µs
+inside the limit and group 7's about 8 µs beyond it. Its window starts right
+after the cyclic prefix of symbol 0, so the earliest end is the window's own
+end, and the check's answer must be exact.
 
 Every check is seen to fail once. ``TB_PLANT=name`` (a comma-separated list)
 makes the testbench plant a wrong expectation or a corrupted input for each
@@ -155,7 +196,12 @@ built from a copy of the RTL in which ``tests/cases/tb_planted_NAME.sed``
 plants a fault, and the script must change exactly one file. In
 ``setting_now`` every group follows ``est_cfg`` at all times, and in
 ``setting_late`` a group takes the settings one cycle after its accept. Both
-must fail ``est_model`` and ``setting_kept`` in ``tb_setting_mid_job``.
+must fail ``est_model`` and ``setting_kept`` in ``tb_setting_mid_job``. In
+``eth_copy_reset`` the control unit's Ethernet copy of the UDP registers
+takes its reset values on every Ethernet reset, and ``udp_setting_kept`` must
+fail in ``tb_reset_eth_setting``. In ``late_symbol_end`` the late check takes
+the end of the capture symbol as the window's end, as it did before, and
+``cor_late_marked`` must fail in ``tb_cor_late``.
 
 The CI test ``tb_checker`` drives the same checks without Verilator. It
 takes the full-run case, feeds the deframer bus, jobs, records, correction
@@ -221,6 +267,15 @@ review that the case covers.
      - The board reset for 20 µs at 530 µs, a write started in the first
        ``ctl_clk`` cycle after it, then the configuration again
      - 7
+   * - ``tb_reset_eth_setting``
+     - The Ethernet PLL loses lock at about 536 µs, 140 ns after the SCK rise
+       of a write of the raw chain, and locks again 10 µs later. A second
+       write is decided in the first cycle the domain is ready
+     - 7
+   * - ``tb_cor_late``
+     - One event, sent 168.6 µs late, with the radio frame pulse on its
+       capture timeline
+     -
    * - ``tb_cfg_every_window``
      - Six commits 150 µs apart under traffic, each with new targets for eight
        chains (a burst of all 32 rows takes 205 µs at 10 MHz)

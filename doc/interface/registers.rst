@@ -743,6 +743,15 @@ Correction and TDD registers
      - 15:0
      - ``cor_stat.fresh_count``, ``repeat_count`` and ``drop_count``
 
+``COR_LATE`` counts fresh corrections that left more than 0.5 ms (61,440
+``cor_clk`` cycles) after the earliest end that their window's capture slot
+and symbol allow, slot × 61,440 + 864 + symbol × 4,384 cycles into the radio
+frame, as the TDD counters show it. Each count also sets ``IRQ_STATUS`` bit 9.
+No late correction goes uncounted, but one that left up to 3,584 cycles
+(29.2 µs) inside the limit is counted when its window ended late in its
+symbol. ``COR_UNTIMED`` counts fresh corrections that could not be judged,
+because their event had no capture time or no radio frame pulse had been seen.
+
 UDP registers
 ~~~~~~~~~~~~~
 
@@ -780,6 +789,14 @@ UDP registers
      - 15:0
      - ``udp_stat.est_sent``, ``est_dropped``, ``raw_sent``, ``raw_dropped``
        and ``rec_dropped`` in address order
+
+A reset of the Ethernet domain alone, by ``SOFT_RESET`` bit 4 or by the
+Ethernet PLL losing lock, leaves every UDP setting as written. The streamer's
+Ethernet side keeps its copy of these registers, and the estimator side keeps
+the stream enables and the raw chain, so the streams go on with the same
+settings once the domain is ready again. ``UDP_EST_SENT`` and
+``UDP_RAW_SENT`` restart at 0, and the three drop counts restart at 0 only with
+the estimator domain's reset.
 
 MDIO registers
 ~~~~~~~~~~~~~~
@@ -947,5 +964,14 @@ Where requests meet
    * - Register write and the est unit's own reset at the same moment
      - The write may be accepted or refused. An accepted value stays in the ctl
        copy and reaches the unit when its reset ends.
+   * - ``UDP_CONTROL`` write and an Ethernet reset while the write crosses
+       to the streamer
+     - The write was accepted before the reset. The estimator side holds the
+       old settings or the new ones, each whole, through the reset, and has
+       the new ones within 1 µs of status bit 4 clearing. No other value is
+       seen on either side of the streamer.
+   * - UDP register write decided in the first ``ctl_clk`` cycle in which
+       status bit 4 reads clear after an Ethernet reset
+     - Taken. The value reaches the streamer's estimator side within 2 µs.
    * - Reads of other registers in any order
      - The order is free. Reads have no side effects except the history freeze.

@@ -204,9 +204,10 @@ two resets, so a dual-clock FIFO needs no crossing reset.
 As built, no unit takes these outputs. ``jc_ctl`` makes its own pair for each
 domain, because its pairs must also reset on the control unit's software reset.
 The other crossings are ``jc_afifo`` instances, which pair their resets, and the
-settings handshake and drop counters inside ``jc_udp_tx`` and ``jc_cor_tx``,
-which reset each end with its own domain reset. The three ``ctl_`` resets still
-drive the domain bits of ``clocks_stat``, and synthesis removes the other four.
+settings crossing and drop counters inside ``jc_udp_tx`` and ``jc_cor_tx``,
+which reset each end with its own domain reset and follow the last rule of the
+next section. The three ``ctl_`` resets still drive the domain bits of
+``clocks_stat``, and synthesis removes the other four.
 
 Crossings inside jc_clocks
 --------------------------
@@ -250,6 +251,13 @@ Rules at the ports
 - ``jc_hs_bus`` clears its destination to zero in reset, so the control unit
   must send a domain's configuration again after that domain's reset and
   refuse its registers until then.
+- A crossing whose ends reset each alone (``jc_settings_bus``,
+  ``jc_count_sync``) keeps its source word unchanged through the source's
+  reset, starts no transfer while the other end is in reset, and after the
+  source's reset waits until any transfer begun before it has ended. Each end
+  reads the other's reset from a flop that the reset clears, through two
+  flops. A transfer whose request was raised before a reset can still end in
+  the first three destination cycles of it, with the whole word loaded before.
 
 Effect of each reset alone
 --------------------------
@@ -272,7 +280,9 @@ Effect of each reset alone
        reset state. Every half is free and the chains' RLS state is lost.
      - Link FIFO, correction FIFO and UDP input FIFOs flushed from both
        sides. Control handshakes to est reset at both ends and are refused
-       until the configuration has been sent again.
+       until the configuration has been sent again. The UDP stream settings
+       read 0 on the est side until the settings crossing delivers them
+       again, and the drop counts read 0 on the Ethernet side.
      - Correction output keeps repeating the held table, which lives in
        ``cor_clk``. Packets already handed to the Ethernet side are finished
        or dropped as the UDP streamer's specification says.
@@ -284,9 +294,11 @@ Effect of each reset alone
      - ``cor_data`` low (idle). ``cor_clk_out`` keeps running, since its
        ``ODDRX1F`` has constant inputs and no reset.
    * - eth (software bit or Ethernet PLL unlocked)
-     - MAC and packet buffers reset
+     - MAC and packet buffers reset. ``udp_cfg`` keeps its values.
      - UDP input FIFOs flushed from both sides. Control handshakes to eth
-       reset at both ends.
+       reset at both ends. The stream settings on the est side are kept, and
+       the UDP settings crossing starts again 15 ``eth_clk`` cycles after the
+       release.
      - ``phy_reset_n`` low, RGMII transmit idle
    * - ctl (board reset or reference PLL unlocked)
      - Every domain resets with it

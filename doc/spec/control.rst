@@ -236,10 +236,18 @@ Pair resets
      - capture time handshake and the capture table
 
 The unit configuration outputs in other domains (``group_cfg``, ``est_cfg``,
-``cor_cfg``, ``udp_cfg``) are reset only by their own domain's reset, to the
-values in the register map. A ctl reset alone therefore never makes a unit see
-its reset values for a moment. The ctl copy is sent again when the pair comes
-out of reset, and that re-send delivers whatever the ctl copy then holds.
+``cor_cfg``) are reset only by their own domain's reset, to the values in the
+register map. A ctl reset alone therefore never makes a unit see its reset
+values for a moment. The ctl copy is sent again when the pair comes out of
+reset, and that re-send delivers whatever the ctl copy then holds.
+
+``udp_cfg`` is reset only by ``ctl_rst_n``, taken into ``eth_clk`` through its
+own reset synchronizer, and keeps its values through a reset of the Ethernet
+domain alone. The UDP streamer reloads its settings crossing from ``udp_cfg``
+after its own reset, so with the register's reset values there the estimate
+and raw streams would stop between the release and the re-send, and the
+est side would briefly take the defaults. ``ctl_rst_n`` also resets the
+Ethernet domain, so the copy is never cleared while the streamer runs.
 
 Reset of each domain alone
 --------------------------
@@ -280,8 +288,8 @@ Reset of each domain alone
        is involved. ``SOFT_RESET`` bit 0 reaches the link unit as
        ``link_cfg.hold`` and sets status byte bit 0 while it is set.
    * - eth (``eth_rst_n``)
-     - The eth ends of the UDP crossings are reset and ``udp_cfg`` takes its
-       reset values. The ctl copy is re-sent when eth comes back.
+     - The eth ends of the UDP crossings are reset. ``udp_cfg`` keeps its
+       values, and the ctl copy is re-sent when eth comes back.
        ``phy_reset_n`` is held low. UDP registers and MDIO commands are
        refused until status bit 4 clears. An MDIO transaction in progress
        completes on the wire, and a read then returns the pull-up value
@@ -296,7 +304,8 @@ release, one load cycle and a full four-phase handshake, which is at most
 (``sim-ctl``) saw 13 cycles for est and for cor. For link the bit
 clears two or three cycles after release. In every case an access whose
 decision point falls in the first ``ctl_clk`` cycle after a reset ends is
-refused. An access that meets the assertion of a reset may be accepted or
+refused, and one decided in the first cycle in which the bit reads clear is
+taken. An access that meets the assertion of a reset may be accepted or
 refused, and an accepted write then stays in its ctl copy and is delivered when
 the domain comes back.
 
@@ -451,16 +460,28 @@ Late corrections
 ~~~~~~~~~~~~~~~~
 
 A correction must leave within 0.5 ms of its window's last sample. The header
-gives only the capture slot and symbol, so we take the end of the capture symbol
-as the last sample. A correction is therefore marked late when it leaves more
-than 61,440 cycles after the end of its capture symbol, measured modulo one
-radio frame. A correction that is up to one symbol (35.7 µs) beyond the real
-limit can go unmarked if the window ended early in its symbol.
+gives the capture slot and symbol but not where in the symbol the window lies.
+The window is 512 samples inside the symbol's useful part, after the cyclic
+prefix of 352 samples in symbol 0 and 288 in the others, so it ends no earlier
+than
+
+  slot × 61,440 + 864 + symbol × 4,384 cycles
+
+into the radio frame. We take that earliest end as the window's last sample.
+A correction is marked late when it leaves more than 61,440 cycles after it,
+measured modulo one radio frame, so a late correction is never left unmarked.
+For a window at the start of its useful part the mark is exact. A window that
+ends later in its symbol makes the check pessimistic by the difference, at
+most 4,096 − 512 = 3,584 cycles (29.2 µs), and a correction that leaves up to
+that much inside the limit can then be marked late. The bound rests on the
+window lying after the cyclic prefix, as the link chapter assumes. A window
+that started inside the prefix could end up to 352 cycles (2.9 µs) earlier,
+and a correction late by less than that would go unmarked.
 
 The capture time comes from the deframer bus. On every frame start whose event
-number differs from the last one, the end of its capture symbol is computed in
-``est_clk`` (slot × 61,440 + 4,448 + symbol × 4,384, modulo the frame) and sent
-to ``cor_clk``, where a 16-entry table indexed by the low event bits keeps it.
+number differs from the last one, the window end is computed in ``est_clk``
+(the sum above, modulo the frame) and sent to ``cor_clk``, where a 16-entry
+table indexed by the low event bits keeps it.
 
 Interface with the correction transmitter, all in ``cor_clk``:
 

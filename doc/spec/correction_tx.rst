@@ -198,9 +198,10 @@ Late corrections
 The TDD slot counters are in the control unit, in ``cor_clk``, so we give the
 control unit the time at which each fresh correction leaves rather than take a
 late flag from it. ``sent`` with ``sent_chain`` and ``sent_event`` marks that
-time. The control unit decides lateness by comparing it with the end of the
-capture of that event plus one slot (0.5 ms). To do so it needs the capture
-slot and symbol of each event number, which the frame header carries on the
+time. The control unit decides lateness by comparing it with the earliest
+window end that the event's capture slot and symbol allow, plus one slot
+(0.5 ms), as the control chapter derives. To do so it needs the capture slot
+and symbol of each event number, which the frame header carries on the
 deframer bus. Repeat frames are never late, since they carry no new
 correction, and raise no ``sent``.
 

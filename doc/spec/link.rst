@@ -192,7 +192,8 @@ Capture events and bursts
 These limits are the ASIC's contract *(ASIC)*.
 
 - A capture event is one 512-sample capture on all 32 chains at once, in one
-  downlink symbol.
+  downlink symbol. The window lies in the symbol's useful part, after its
+  cyclic prefix *(assumed, to be confirmed with the ASIC)*.
 - Its 32 frames are sent back to back in ascending chain order and end within
   150 µs of the end of capture.
 - Events start at least 22,500 link words (150 µs) apart.

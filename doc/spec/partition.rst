@@ -322,9 +322,12 @@ the open pins at the top level.
        ``est_eth_rst_n``, ``eth_est_rst_n``)
      - Every unit that owns a crossing resets it itself. ``jc_afifo`` builds
        its pair from its two resets, and ``jc_ctl`` builds one pair per
-       domain. The settings handshake of ``jc_udp_tx`` and the drop counters
-       of ``jc_udp_tx`` and ``jc_cor_tx`` reset each end with its own domain
-       reset instead of a pair. The first three still drive ``clocks_stat``.
+       domain. The settings crossing of ``jc_udp_tx`` (``jc_settings_bus``)
+       and the drop counters of ``jc_udp_tx`` and ``jc_cor_tx``
+       (``jc_count_sync``) reset each end with its own domain reset, and each
+       end learns of the other's reset through a synchronized flop, so neither
+       takes a transfer while the other is in reset (UDP streamer chapter,
+       Settings crossing). The first three still drive ``clocks_stat``.
    * - ``jc_link_rx.link_up``
      - The control unit takes the same state in ``ctl_clk`` from
        ``link_stat.state`` and ``link_stat.locked``.

@@ -25,8 +25,9 @@ In ``est_clk``:
   windows. A descriptor holds the slot, the record count or window header, and
   the packet counter. A slot is free again when the sender pops its
   descriptor, so the queue's full flag is the buffer-full test.
-- The stream enables and the raw chain cross from ``eth_clk`` through a
-  ``jc_hs_bus`` that reloads continuously.
+- The stream enables and the raw chain cross from ``eth_clk`` through
+  ``jc_settings_bus``, a four-phase handshake that reloads continuously and
+  whose ends are reset each by its own domain (Settings crossing, below).
 
 In ``eth_clk``:
 
@@ -313,19 +314,69 @@ Resets
        the frame early and the host discards it on its FCS. The stream enables
        read as 0 from the reset until the settings handshake completes after
        it, so records and frames offered in that time are ignored and not
-       counted. ``est_dropped``, ``raw_dropped`` and ``rec_dropped`` restart at
-       0.
+       counted. The ``eth_clk`` end starts no settings transfer while
+       ``est_clk`` is in reset. ``est_dropped``, ``raw_dropped`` and
+       ``rec_dropped`` read 0 from at most four ``eth_clk`` cycles after the
+       reset starts, and count from 0 again after it.
    * - ``eth_clk`` alone
      - The sender stops at once and cuts the frame on the line. The descriptor
        queues are flushed from both sides, so every buffered packet is lost and
        its counter value shows as a gap. The ``est_clk`` side goes on forming
        packets. A packet that closes while ``eth_clk`` is in reset, or in the
        first three ``est_clk`` cycles after, finds its queue closed and is
-       dropped and counted. The ``est_clk`` side keeps the last stream
-       settings. ``est_sent`` and ``raw_sent`` restart at 0.
+       dropped and counted. The ``est_clk`` side keeps its stream settings
+       through the reset and after it, since ``udp_cfg`` keeps its values too
+       (control chapter). A settings transfer whose request was raised before
+       the reset may still be taken in the first three ``est_clk`` cycles of
+       it, and it then carries the whole word loaded before the reset. After
+       the release the ``eth_clk`` end waits 15 cycles before it loads the
+       crossing again. ``est_sent`` and ``raw_sent`` restart at 0, and the drop
+       counts show the ``est_clk`` totals again after the release.
 
 ``rgmii_txc`` keeps running through both resets, and ``rgmii_tx_ctl`` is low
 from the cycle after the reset starts.
+
+Settings crossing
+-----------------
+
+``jc_settings_bus`` moves ``est_enable``, ``raw_enable`` and ``raw_chain`` with
+a four-phase request and acknowledge. The ``eth_clk`` end loads ``hold`` and
+raises the request in the same cycle, only while the request and the
+synchronized acknowledge are both low. The ``est_clk`` end takes ``hold`` in
+the cycle after it sees the request and raises the acknowledge. A word is
+therefore taken only while it is stable, and always whole.
+
+Each end is reset by its own domain alone, and the crossing keeps that rule
+through a reset of either end:
+
+- ``hold`` has no reset. A reset of ``eth_clk`` drops the request at once and
+  leaves ``hold`` as it was, so a word that the ``est_clk`` end takes while
+  the request's fall is still in its synchronizer is the last word loaded
+  before the reset.
+- The ``est_clk`` end sees the request low within two ``est_clk`` cycles plus
+  the routed bound of 8.0 ns, takes at most one word in that time and drops
+  its acknowledge a cycle later. It is idle with the acknowledge low at most
+  4 × 10.85 + 8.0 = 51.4 ns after the reset starts.
+- ``eth_rst_n`` is low for at least two ``eth_clk`` periods (16 ns), and the
+  ``eth_clk`` end then waits 15 cycles (120 ns) before its first load while
+  its acknowledge synchronizer runs. ``hold`` therefore never changes while
+  the ``est_clk`` end may sample it, and no acknowledge from before the reset
+  completes a new transfer.
+- A flop that the ``est_clk`` reset clears (``dst_live``) reaches the
+  ``eth_clk`` end through two flops, and that end loads only while it reads 1.
+  A reset of ``est_clk`` clears the acknowledge and the destination's request
+  synchronizer, so a request raised before it is taken again after the
+  release, from a ``hold`` that has not changed.
+
+The drop counters follow the same rule. ``jc_count_sync`` takes the Gray count
+through one register more than before (``binary_q``), and a flop cleared by
+the ``est_clk`` reset (``src_live``) reaches the ``eth_clk`` side through two
+flops. The reset clears the Gray count in several bits at once, and a sample
+can catch that half done, but ``src_live`` arrives no later than such a sample
+reaches ``binary_q``, so ``dst_count`` shows the old count and then 0, never a
+mixed value. This holds while the routed delay of ``src_live`` is within one
+``eth_clk`` period of that of the Gray bits, which the 8.0 ns bound on both
+gives.
 
 Clock crossings
 ---------------
@@ -357,9 +408,9 @@ Clock crossings
      - None in the fabric
    * - ``settings.hold`` to ``settings.dst_data``
      - ``eth_clk``, ``est_clk``
-     - ``jc_hs_bus``, 7 bits
+     - ``jc_settings_bus``, 7 bits
      - Two ``est_clk`` periods (21.7 ns)
-   * - ``settings`` request and acknowledge
+   * - ``settings`` request, acknowledge and ``dst_live``
      - both ways
      - Two-flop synchronizers
      - 8.0 ns
@@ -367,6 +418,10 @@ Clock crossings
      - ``est_clk``, ``eth_clk``
      - Gray counters, 16 bits
      - 8.0 ns, and the spread between bits
+   * - ``src_live`` of each drop counter
+     - ``est_clk``, ``eth_clk``
+     - Two-flop synchronizer
+     - 8.0 ns
    * - ``est_rst_n & eth_rst_n`` to ``flush_sync`` and the queues' reset
        synchronizers
      - both
@@ -437,6 +492,17 @@ it checks at every packet choice where both streams wait that the sender
 changes stream (two such choices in the last run). It does not check a packet
 closing in the first ``est_clk`` cycles after an ``eth_clk`` reset, which the
 tests of record must cover.
+
+Its last part resets the two ends of the settings crossing 48 times, 36 times
+``eth_clk`` and 12 times ``est_clk``, after the raw chain has changed. Each
+reset starts 1.25 ns later after the crossing's request rises than the one
+before, so the resets fall in every ``est_clk`` phase of a transfer. Every
+value on the ``est_clk`` side must be one the ``eth_clk`` side offered, or 0
+while ``est_clk`` itself is in reset, and the new settings must be there 1 µs
+after each release. At 2b11173 (``sim-out-udp``) 6 of
+the ``eth_clk`` resets met a request that the ``est_clk`` end was about to
+take, and no wrong value was seen. ``planted-out`` clears ``hold`` in reset, as
+the handshake did before, and the sweep catches it.
 
 ``x-out`` runs the unit in Icarus with four-state values and checks that no
 output or status bit is unknown after reset, and ``planted-out`` plants faults

@@ -740,8 +740,15 @@ module tb_top;
     fork
       settings_write_cut({19'd0, 5'(int'(tb_param("cut_chain"))), 6'd0, 2'b11});
       begin
+        // The netlist has no probe of the lock, which drops 160 ns after
+        // the crystal stops.
+`ifdef TB_RTL_PROBES
         wait (dut.eth_locked === 1'b0);
         #(100.0);
+`else
+        wait (xtal_hold === 1'b1);
+        #(400.0);
+`endif
         xtal_hold = 1'b0;
       end
     join
@@ -764,15 +771,15 @@ module tb_top;
   real        eth_write_at = -1.0;
   int         eth_accepted = 0;
 
+  always @(dut.eth_rst_n) if (eth_started) tb_eth_level($realtime, int'(dut.eth_rst_n === 1'b1));
+
+`ifdef TB_RTL_PROBES
   always @(posedge dut.eth_clk)
     if (udp_eth_bits != {dut.udp_cfg.est_enable, dut.udp_cfg.raw_enable, dut.udp_cfg.raw_chain}) begin
       udp_eth_bits = {dut.udp_cfg.est_enable, dut.udp_cfg.raw_enable, dut.udp_cfg.raw_chain};
       tb_udp_settings($realtime, 0, int'(udp_eth_bits));
     end
 
-  always @(dut.eth_rst_n) if (eth_started) tb_eth_level($realtime, int'(dut.eth_rst_n === 1'b1));
-
-`ifdef TB_RTL_PROBES
   always @(posedge dut.est_clk)
     if (udp_est_bits != {dut.udp_tx.est_enable, dut.udp_tx.raw_enable, dut.udp_tx.raw_chain}) begin
       udp_est_bits = {dut.udp_tx.est_enable, dut.udp_tx.raw_enable, dut.udp_tx.raw_chain};
