@@ -620,9 +620,12 @@ module tb_ctl;
     check("cor configuration back", 32'(cor_cfg.repeat_gap), 32'h0200);
 
     // Eth reset alone
+    write1(A_UDP_SRC_PORT, 32'd2345);
+    #1us;
     write1(A_SOFT_RESET, 32'h10);
     #1us;
     check("PHY held in eth reset", 32'(phy_reset_n), 0);
+    check("udp copy kept in eth reset", 32'(udp_cfg.src_port), 32'd2345);
     write1(A_UDP_SRC_PORT, 32'd1234);
     read1(A_ERROR_INFO, value);
     check("udp write refused in eth reset", value, {12'h0, CAUSE_NOT_READY, 1'b1, A_UDP_SRC_PORT});
