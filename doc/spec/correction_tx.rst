@@ -187,9 +187,9 @@ Resources
 ---------
 
 The unit uses one EBR (the held table) and 72 distributed-RAM cells (the
-queue). The out-of-context runs give 1,281 LUT sites and 523 flip-flops, and
-``cor_clk`` closes at 165.4 MHz or more on four seeds against the 163 MHz
-target (``runs/out-ooc.md``). The queue's distributed RAM and read mux are most
+queue). The out-of-context runs at 88cc6a9 give 1,298 LUT sites and 542
+flip-flops, and ``cor_clk`` closes at 171.5 MHz or more on four seeds against
+the 163 MHz target (``runs/out-ooc.md``). The queue's distributed RAM and read mux are most
 of the logic.
 
 Late corrections

@@ -41,8 +41,9 @@ In ``eth_clk``:
   so it rises 2 ns after each data change.
 
 The unit uses 5 EBRs and 76 distributed-RAM cells. The out-of-context runs
-give 2,158 LUT sites and 1,204 flip-flops, and ``eth_clk`` closes at 167.9 MHz
-or more on four seeds against the 166 MHz target (``runs/out-ooc.md``).
+at 88cc6a9 give 2,339 LUT sites and 1,260 flip-flops, and ``eth_clk`` closes
+at 169.2 MHz or more on four seeds against the 166 MHz target
+(``runs/out-ooc.md``).
 
 Ports
 -----

@@ -106,6 +106,53 @@ If the full image misses `eth_clk` here, the EBR output register
 (DP16KD REGMODE OUTREG) is the next step, which Yosys does not infer from the
 RTL.
 
+## Reset rework of the settings crossing and the drop counters
+
+At 88cc6a9 the streamer's settings crossing became `jc_settings_bus`, whose
+source word has no reset and whose source waits 15 cycles after its reset, and
+`jc_count_sync` gained one register stage and a synchronized source-reset flop
+that clears `dst_count`. Both units were run again on seeds 1 to 4 with the
+same make targets. Every clock still meets its target on every seed.
+
+| Unit | Seed | Before | After | `est_clk` after |
+|---|---|---|---|---|
+| `jc_cor_tx`, `cor_clk` 163 MHz | 1 | 175.69 MHz | 172.06 MHz | 223.61 MHz |
+| `jc_cor_tx`, `cor_clk` 163 MHz | 2 | 179.50 MHz | 171.53 MHz | 226.14 MHz |
+| `jc_cor_tx`, `cor_clk` 163 MHz | 3 | 183.89 MHz | 173.46 MHz | 217.16 MHz |
+| `jc_cor_tx`, `cor_clk` 163 MHz | 4 | 165.43 MHz | 173.37 MHz | 222.17 MHz |
+| `jc_udp_tx`, `eth_clk` 166 MHz | 1 | 167.87 MHz | 170.13 MHz | 182.42 MHz |
+| `jc_udp_tx`, `eth_clk` 166 MHz | 2 | 173.49 MHz | 169.20 MHz | 179.24 MHz |
+| `jc_udp_tx`, `eth_clk` 166 MHz | 3 | 172.77 MHz | 180.64 MHz | 187.93 MHz |
+| `jc_udp_tx`, `eth_clk` 166 MHz | 4 | 174.98 MHz | 171.64 MHz | 185.94 MHz |
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | LUT4 | PFUMX | L6MUX21 |
+|---|---|---|---|---|---|
+| `jc_cor_tx` before | 1,281 | 523 | 643 | 156 | |
+| `jc_cor_tx` after | 1,298 | 542 | 660 | 158 | |
+| `jc_udp_tx` before | 2,158 | 1,204 | 1,312 | 256 | 42 |
+| `jc_udp_tx` after | 2,339 | 1,260 | 1,493 | 363 | 109 |
+
+The new logic adds no level on a timed path. The source's load condition is
+three flops into one LUT, as before, and `dst_count` is now a register of
+`binary_q` and one flag instead of the Gray reduction itself. The worst
+`eth_clk` and `cor_clk` paths are the same as before (the raw window EBR's
+unregistered output, and the correction queue's distributed RAM read). The
+worst crossing path in any run is 1.14 ns (`raw_drops.count_gray` into its
+synchronizer), and the settings word `settings.hold` reaches `est_clk` in
+1.13 ns against its bound of 21.7 ns:
+
+    Info:   clk-to-q  0.40  0.40 Source settings.hold_TRELLIS_FF_Q_4.Q
+    Info:    routing  0.74  1.13 Net settings.hold[4] (32,3) -> (32,2)
+
+The streamer grew by 181 LUT4 and 56 flip-flops. The drop counters account
+for 48 flip-flops and about 48 LUT4. The rest of the LUT4 growth comes with
+107 more PFUMX and 67 more L6MUX21, a different mapping of the wide
+multiplexers by ABC, which we did not trace further. The full image packs into
+64,535 TRELLIS_COMB and 52,685 flip-flops at the same commit (`pack-top`),
+against 64,167 and 52,606 in `runs/impl-route.md`. The image was not placed
+and routed again, so its `eth_clk` and `cor_clk` figures there are unchanged
+and unchecked for this change.
+
 ## Not checked here
 
 - Hold time. nextpnr reports setup only in these runs.
