@@ -251,13 +251,15 @@ Rules at the ports
 - ``jc_hs_bus`` clears its destination to zero in reset, so the control unit
   must send a domain's configuration again after that domain's reset and
   refuse its registers until then.
-- A crossing whose ends reset each alone (``jc_settings_bus``,
-  ``jc_count_sync``) keeps its source word unchanged through the source's
-  reset, starts no transfer while the other end is in reset, and after the
-  source's reset waits until any transfer begun before it has ended. Each end
-  reads the other's reset from a flop that the reset clears, through two
-  flops. A transfer whose request was raised before a reset can still end in
-  the first three destination cycles of it, with the whole word loaded before.
+- A crossing whose ends reset each alone never lets one end see a word that
+  the other end's reset has half cleared. ``jc_settings_bus`` keeps its source
+  word unchanged through the source's reset, waits after that reset until any
+  transfer begun before it has ended, and starts no transfer while a flop
+  cleared by the destination's reset reads 0 through two flops. A transfer
+  whose request was raised before a source reset can still end in the first
+  three destination cycles of it, with the whole word loaded before.
+  ``jc_count_sync`` clears its destination count from a flop cleared by the
+  source's reset, through two flops, before a half-cleared count can reach it.
 
 Effect of each reset alone
 --------------------------

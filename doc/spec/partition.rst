@@ -324,9 +324,10 @@ the open pins at the top level.
        its pair from its two resets, and ``jc_ctl`` builds one pair per
        domain. The settings crossing of ``jc_udp_tx`` (``jc_settings_bus``)
        and the drop counters of ``jc_udp_tx`` and ``jc_cor_tx``
-       (``jc_count_sync``) reset each end with its own domain reset, and each
-       end learns of the other's reset through a synchronized flop, so neither
-       takes a transfer while the other is in reset (UDP streamer chapter,
+       (``jc_count_sync``) reset each end with its own domain reset. A
+       synchronized flop cleared by the other end's reset, and a source word
+       that keeps its value through the source's reset, keep either end from
+       taking a transfer while the other is in reset (UDP streamer chapter,
        Settings crossing). The first three still drive ``clocks_stat``.
    * - ``jc_link_rx.link_up``
      - The control unit takes the same state in ``ctl_clk`` from

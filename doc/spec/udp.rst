@@ -500,10 +500,10 @@ reset starts 1.25 ns later after the crossing's request rises than the one
 before, so the resets fall in every ``est_clk`` phase of a transfer. Every
 value on the ``est_clk`` side must be one the ``eth_clk`` side offered, or 0
 while ``est_clk`` itself is in reset, and the new settings must be there 1 µs
-after each release. At 2b11173 (``sim-out-udp``) 6 of
-the ``eth_clk`` resets met a request that the ``est_clk`` end was about to
-take, and no wrong value was seen. ``planted-out`` clears ``hold`` in reset, as
-the handshake did before, and the sweep catches it.
+after each release. At 2b11173 (``sim-out-udp``) 6 of the ``eth_clk`` resets
+met a request that the ``est_clk`` end was about to take, and no wrong value
+was seen. ``planted-out`` clears ``hold`` in reset, as the handshake did
+before, and the sweep catches it.
 
 ``x-out`` runs the unit in Icarus with four-state values and checks that no
 output or status bit is unknown after reset, and ``planted-out`` plants faults

@@ -97,7 +97,7 @@ other than the two offered ones (or 0 while `est_clk` was in reset) was seen.
 | `eth_copy_reset`: `udp_cfg` reset by `eth_rst_n`, as before | `tb_reset_eth_setting` | `udp_setting_kept` fails, Ethernet side 0x00 after the reset |
 | the same copy of `jc_ctl.sv` | `sim-ctl` built by hand | `udp copy kept in eth reset` fails, 0xc000 for 0x0929 |
 | `late_symbol_end`: the end of the capture symbol, as before | `tb_cor_late` | `cor_late_marked` fails 4 of 5, no mark on group 7 |
-| each of the seven new expectations | `tb_plant` | caught |
+| each of the seven new expectations | `tb_plant` | caught, 65 of 65 listed checks in all (404 s) |
 
 ## Full image
 
