@@ -108,10 +108,9 @@ units is in `runs/out-ooc.md`. The image was not placed and routed again.
 
 ## Not run or not checked
 
-- `tb_netlist_elab` was not run on these commits. The new monitors and the
-  lock wait are compiled only with `TB_RTL_PROBES`, so the netlist build should
-  be unaffected, but that is not shown.
-- The full CI (`make test`) was not run, only the tests listed above.
+- The full CI (`make test`) was not run, only the tests listed above and
+  `tb_netlist_elab` (168 s), `smoke-top`, `smoke-top-bad`, `tb-top-bad` and
+  `tb-clocks`, which also passed.
 - Neither top-level case can run on a netlist, because both read probes.
 - The claim that `src_live` reaches the drop counter's synchronizer no later
   than a half-cleared Gray sample rests on the 8.0 ns routed bound of both,
