@@ -1,8 +1,9 @@
 # Resets of one domain at the UDP streamer, and the late-correction mark
 
 These runs cover two fixes on the `out-reset` branch. The RTL is as at
-88cc6a9, the testbenches as at 2b11173 (sim/out) and 43fb6bf (top level),
-built with Verilator 5.046 and `TB_JOBS=2`, Yosys 0.69 and nextpnr-ecp5 0.11.1.
+88cc6a9, the testbenches as at 2b11173 (sim/out), 05a4262 (sim/ctl) and
+43fb6bf (top level), built with Verilator 5.046 and `TB_JOBS=2`, Yosys 0.69
+and nextpnr-ecp5 0.11.1.
 
 ## Settings crossing and drop counters
 
