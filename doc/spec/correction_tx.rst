@@ -187,9 +187,9 @@ Resources
 ---------
 
 The unit uses one EBR (the held table) and 72 distributed-RAM cells (the
-queue). The out-of-context runs give 1,281 LUT sites and 523 flip-flops, and
-``cor_clk`` closes at 165.4 MHz or more on four seeds against the 163 MHz
-target (``runs/out-ooc.md``). The queue's distributed RAM and read mux are most
+queue). The out-of-context runs at 88cc6a9 give 1,298 LUT sites and 542
+flip-flops, and ``cor_clk`` closes at 171.5 MHz or more on four seeds against
+the 163 MHz target (``runs/out-ooc.md``). The queue's distributed RAM and read mux are most
 of the logic.
 
 Late corrections
@@ -198,9 +198,10 @@ Late corrections
 The TDD slot counters are in the control unit, in ``cor_clk``, so we give the
 control unit the time at which each fresh correction leaves rather than take a
 late flag from it. ``sent`` with ``sent_chain`` and ``sent_event`` marks that
-time. The control unit decides lateness by comparing it with the end of the
-capture of that event plus one slot (0.5 ms). To do so it needs the capture
-slot and symbol of each event number, which the frame header carries on the
+time. The control unit decides lateness by comparing it with the earliest
+window end that the event's capture slot and symbol allow, plus one slot
+(0.5 ms), as the control chapter derives. To do so it needs the capture slot
+and symbol of each event number, which the frame header carries on the
 deframer bus. Repeat frames are never late, since they carry no new
 correction, and raise no ``sent``.
 
