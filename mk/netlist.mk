@@ -128,6 +128,23 @@ tb-netlist: $(NET_MAPPED)/obj/Vtb_top
 
 RELEASE += tb-netlist
 
+# SMOKE CASE ON THE MAPPED NETLIST
+# The same build runs tb_smoke. Its fits are void, so the extraction plant
+# does not show in it. Its planted run instead plants the expectation of every
+# check that the CI plant list gives tb_smoke, and each one must pass clean
+# and fail planted on the netlist, as tb_plant requires on the RTL.
+NET_SMOKE := $(NET_BUILD)/smoke
+
+.PHONY: tb-netlist-smoke
+tb-netlist-smoke: $(NET_MAPPED)/obj/Vtb_top
+	@mkdir -p $(BUILD)/runs
+	@{ tb/top/plant.sh $(NET_MAPPED)/obj/Vtb_top $(NET_SMOKE) $(filter tb_smoke:%,$(TB_PLANTS)); planted=$$?; \
+	  grep -E "^(PASS|FAIL) " $(NET_SMOKE)/tb_smoke.clean; tail -n 2 $(NET_SMOKE)/tb_smoke.clean; \
+	  test $$planted = 0 && grep -q "^PASS tb_smoke$$" $(NET_SMOKE)/tb_smoke.clean; } \
+	  > $(BUILD)/runs/tb-netlist-smoke.txt 2>&1; status=$$?; cat $(BUILD)/runs/tb-netlist-smoke.txt; exit $$status
+
+RELEASE += tb-netlist-smoke
+
 # BLOCK RAM MODEL
 # Tested like the other cell models, in Verilator and Icarus. A copy whose
 # 36-bit read swaps its two rows must fail.
