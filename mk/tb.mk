@@ -103,24 +103,43 @@ test-tb_plant: $(TB_BIN) $(foreach p,$(TB_RTL_PLANTS),$(TB_PLANTED)/$(p)/obj/Vtb
 
 # FOUR-STATE RUN
 # Icarus cannot read the unit sources, so Yosys elaborates the top level to
-# plain Verilog first and the ECP5 cells stay as their sim/ecp5 models. The
-# same run sampled from time zero must see the unknown outputs before reset.
+# plain Verilog first and the ECP5 cells stay as their sim/ecp5 models. Every
+# output is checked in each reset that holds it and in the first cycle after.
+# Three planted runs must fail: one that samples from time zero, before any
+# reset, and two RTL copies whose sed script leaves one output's register
+# without its reset (the script's name is the output that must show X).
 TB_X := $(TB_BUILD)/icarus
+TB_X_PLANTS := $(patsubst tests/cases/tb_xcheck_planted_%.sed,%,$(wildcard tests/cases/tb_xcheck_planted_*.sed))
+TB_X_VVP = iverilog -g2012 -o $(2) -s tb_xcheck tb/top/tb_xcheck.v $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $(1)
 
 $(TB_X)/jc_top_rtl.v: $$(TOP_SRC)
 	@mkdir -p $(dir $@)
 	$(call smoke_elab,$(TOP_SRC),$@)
 
 $(TB_X)/xcheck.vvp: $(TB_X)/jc_top_rtl.v tb/top/tb_xcheck.v
-	iverilog -g2012 -o $@ -s tb_xcheck tb/top/tb_xcheck.v $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) $<
+	$(call TB_X_VVP,$<,$@)
+
+$(TB_X)/planted/%/xcheck.vvp: tests/cases/tb_xcheck_planted_%.sed $$(TOP_SRC) tb/top/tb_xcheck.v
+	@rm -rf $(TB_X)/planted/$* && mkdir -p $(TB_X)/planted/$*
+	@for f in $(TOP_SRC); do mkdir -p $(TB_X)/planted/$*/$$(dirname $$f); sed -f $< $$f > $(TB_X)/planted/$*/$$f; done
+	@changed=0; for f in $(TOP_SRC); do cmp -s $$f $(TB_X)/planted/$*/$$f || changed=$$((changed+1)); done; \
+	  [ $$changed -eq 1 ] || { echo "$< changed $$changed files, expected 1"; exit 1; }
+	$(call smoke_elab,$(addprefix $(TB_X)/planted/$*/,$(TOP_SRC)),$(TB_X)/planted/$*/jc_top_rtl.v)
+	$(call TB_X_VVP,$(TB_X)/planted/$*/jc_top_rtl.v,$@)
 
 TESTS += tb_xcheck
 test-tb_xcheck:
-	@scripts/run_test tb_xcheck 300 sh -c '$(MAKE) --no-print-directory $(TB_X)/xcheck.vvp && \
+	@scripts/run_test tb_xcheck 600 sh -c '$(MAKE) --no-print-directory $(TB_X)/xcheck.vvp \
+	    $(foreach p,$(TB_X_PLANTS),$(TB_X)/planted/$(p)/xcheck.vvp) && \
 	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 | tee $(TB_X)/clean.out && grep -q "^PASS" $(TB_X)/clean.out && \
-	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 +settle_us=0 > $(TB_X)/planted.out && \
-	  grep -q "^FAIL" $(TB_X)/planted.out && ! grep -q "^PASS" $(TB_X)/planted.out && \
-	  echo "planted: sampling from time zero fails as it must" && tail -2 $(TB_X)/planted.out'
+	  vvp -n $(TB_X)/xcheck.vvp +ecp5_pll_lock_ns=2000 +from_zero +end_us=3 > $(TB_X)/planted.out; \
+	  grep -q "^FAIL running" $(TB_X)/planted.out && ! grep -q "^PASS\|^CUT" $(TB_X)/planted.out && \
+	  echo "planted: sampling from time zero fails as it must" && grep -m 2 "^FAIL" $(TB_X)/planted.out && \
+	  [ -n "$(TB_X_PLANTS)" ] && for p in $(TB_X_PLANTS); do \
+	    vvp -n $(TB_X)/planted/$$p/xcheck.vvp +ecp5_pll_lock_ns=2000 +end_us=12 > $(TB_X)/planted/$$p/run.out; \
+	    grep -q "^FAIL in reset $$p is" $(TB_X)/planted/$$p/run.out && ! grep -q "^PASS\|^CUT" $(TB_X)/planted/$$p/run.out && \
+	    echo "planted $$p: caught" && grep -m 1 "^FAIL in reset $$p is" $(TB_X)/planted/$$p/run.out && \
+	    { grep -m 1 "^FAIL first cycle $$p is" $(TB_X)/planted/$$p/run.out || true; } || exit 1; done'
 
 # RELEASE RUNS
 # tb-full runs four DDDSU periods at full load and records the worst
@@ -139,9 +158,14 @@ tb-full-excite: $(TB_BIN)
 	$(TB_BIN) +case=tb_full_excite $(TB_RUN_FLAGS) > $(BUILD)/runs/tb-full-excite.txt 2>&1; \
 	  status=$$?; grep -E "worst latency|^(PASS|FAIL) " $(BUILD)/runs/tb-full-excite.txt; exit $$status
 
-# tb-coverage builds the testbench with line coverage, runs every CI case
-# and the full run, and requires 90% of the RTL's lines.
+# tb-coverage builds the testbench with line coverage, runs every CI case and
+# both full runs, and requires 90% of the RTL's lines. tb_full_excite is the
+# only run in which the estimators update, so without it the update and
+# extraction lines count as missed. It fails its latency checks (README known
+# issues), so the verdict of a case does not stop the count, but every case
+# must run to its verdict and leave its data file.
 TB_COV := $(BUILD)/tb-cov
+TB_COV_CASES := $(TB_CASES) tb_full tb_full_excite
 
 $(TB_COV)/obj/Vtb_top: $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS))) $$(TB_TOP_SRC) $(TB_SV) $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
 	@mkdir -p $(TB_COV)
@@ -151,11 +175,16 @@ $(TB_COV)/obj/Vtb_top: $$(addprefix sim/ecp5/,$$(addsuffix .sv,$$(ECP5_MODELS)))
 
 tb-coverage: $(TB_COV)/obj/Vtb_top
 	@mkdir -p $(TB_COV)/data $(BUILD)/runs
-	rm -f $(TB_COV)/data/*.dat
-	echo $(TB_CASES) tb_full | tr ' ' '\n' | xargs -P 2 -I{} sh -c '$(TB_COV)/obj/Vtb_top +case={} $(TB_RUN_FLAGS) \
+	rm -f $(TB_COV)/data/*.dat $(TB_COV)/data/*.out
+	echo $(TB_COV_CASES) | tr ' ' '\n' | xargs -P 2 -I{} sh -c '$(TB_COV)/obj/Vtb_top +case={} $(TB_RUN_FLAGS) \
 	  +verilator+coverage+file+$(TB_COV)/data/{}.dat > $(TB_COV)/data/{}.out 2>&1; true'
+	@missing=0; for c in $(TB_COV_CASES); do \
+	  verdict=$$(grep -E "^(PASS|FAIL) $$c$$" $(TB_COV)/data/$$c.out); \
+	  if [ -s $(TB_COV)/data/$$c.dat ] && [ -n "$$verdict" ]; then echo "$$verdict"; \
+	  else echo "NOT RUN $$c"; missing=1; fi; done; exit $$missing
 	verilator_coverage --write-info $(TB_COV)/coverage.info $(TB_COV)/data/*.dat
-	$(PYTHON) tb/top/coverage.py $(TB_COV)/coverage.info | tee $(BUILD)/runs/tb-coverage.txt
+	@$(PYTHON) tb/top/coverage.py $(TB_COV)/coverage.info > $(BUILD)/runs/tb-coverage.txt; \
+	  status=$$?; cat $(BUILD)/runs/tb-coverage.txt; exit $$status
 
 RELEASE += tb-full tb-full-excite tb-coverage
 

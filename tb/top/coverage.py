@@ -24,6 +24,7 @@ def main():
     parser.add_argument("info")
     parser.add_argument("--under", default="rtl/")
     parser.add_argument("--target", type=float, default=90.0)
+    parser.add_argument("--missed", action="store_true", help="list the lines never hit, by file")
     args = parser.parse_args()
 
     lines = read_info(args.info)
@@ -43,8 +44,36 @@ def main():
         print(f"| {path} | {hit} | {total} | {100.0 * hit / total:.1f}% |")
     hit = sum(r[1] for r in rows)
     total = sum(r[2] for r in rows)
+    print(f"| total | {hit} | {total} | {100.0 * hit / total:.1f}% |")
+
+    units = defaultdict(lambda: [0, 0])
+    for path, unit_hit, unit_total in rows:
+        unit = path[len(args.under):].split("/")[0] if "/" in path[len(args.under):] else "."
+        units[unit][0] += unit_hit
+        units[unit][1] += unit_total
+    print()
+    print("| Unit | Lines hit | Lines | Coverage |")
+    print("|---|---|---|---|")
+    for unit, (unit_hit, unit_total) in sorted(units.items()):
+        print(f"| {args.under}{unit} | {unit_hit} | {unit_total} | {100.0 * unit_hit / unit_total:.1f}% |")
+    print(f"| total | {hit} | {total} | {100.0 * hit / total:.1f}% |")
     share = 100.0 * hit / total
-    print(f"| total | {hit} | {total} | {share:.1f}% |")
+
+    if args.missed:
+        print()
+        for source, hits in sorted(lines.items()):
+            if args.under not in source:
+                continue
+            missed = sorted(n for n, h in hits.items() if h == 0)
+            spans = []
+            for n in missed:
+                if spans and n == spans[-1][1] + 1:
+                    spans[-1][1] = n
+                else:
+                    spans.append([n, n])
+            if spans:
+                text = ", ".join(f"{a}" if a == b else f"{a}-{b}" for a, b in spans)
+                print(f"{source[source.find(args.under):]}: {text}")
     verdict = "PASS" if share >= args.target else "FAIL"
     print(f"{verdict} line coverage of {args.under} {share:.1f}%, target {args.target:.0f}%")
     return 0 if share >= args.target else 1
