@@ -140,5 +140,102 @@ package pin of each are in the pin and bank plan.
      - 
      - Board reset, asynchronous, resets every domain
 
+Outputs in reset
+~~~~~~~~~~~~~~~~
+
+Every output comes from a register or an output cell of its own domain, so it
+holds a defined level in reset and in the first cycle after. The board
+controller can rely on the levels below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Held by
+     - Level
+   * - ``cor_clk_out``
+     - ``cor_rst_n`` has no effect
+     - Keeps running, because its ``ODDRX1F`` has constant inputs and no reset
+   * - ``cor_data[1:0]``
+     - ``cor_rst_n``
+     - Low from the first ``cor_clk`` edge of the reset, so a frame in flight
+       is cut
+   * - ``rgmii_txc``
+     - ``eth_rst_n`` has no effect
+     - Keeps running
+   * - ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - ``eth_rst_n``, and ``est_rst_n`` through the sender's flush
+     - Low, so a frame on the line is cut
+   * - ``mdc``, ``mdio``
+     - ``ctl_rst_n`` and the ctl software reset (``SOFT_RESET`` bit 2)
+     - ``mdc`` low and ``mdio`` released, so a transaction in progress is cut
+   * - ``phy_reset_n``
+     - ``eth_rst_n``, ``ctl_rst_n``, the ctl software reset and
+       ``PHY_CONTROL`` bit 0
+     - Low. It rises one ``ctl_clk`` cycle after the control unit sees the
+       Ethernet domain out of reset (two synchronizer flops)
+   * - ``spi_miso``
+     - ``ctl_rst_n``, and ``spi_cs_n`` high
+     - High impedance. The ctl software reset leaves the SPI target working
+   * - ``irq_n``
+     - ``ctl_rst_n``
+     - Released. ``IRQ_ENABLE`` and ``IRQ_STATUS`` are global registers, so
+       the ctl software reset does not release it
+
+The four-state run ``tb_xcheck`` checks each of these levels in every reset
+that holds the output, and that no output is unknown in the first cycle after
+the reset ends (verification plan, Four-state run). The design has no LED or
+other status pin. Status is read over SPI and signalled on ``irq_n``.
+
+Where traffic meets
+-------------------
+
+Several units serve more than one requester. The outcome in each case is
+given below, and where the order is free the table says so. Register accesses
+are covered in the register section (Where requests meet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Groups p and p + 4 both have a window to correlate
+     - The shared correlator is granted to the side that did not start the
+       last window, one window at a time. Every window is correlated, and the
+       eight windows of a pair take at most 10,680 ``est_clk`` cycles an
+       event. Which group's window goes first is free and is not visible at
+       the ports, because each group keeps its own queue and results
+   * - Several estimators offer an updated chain to the extraction unit
+     - One chain at a time, round robin from the requester served last. Each
+       estimator has one request in the unit at a time, so its results come
+       back in the order it offered them. The order between groups is free
+       and shows only in the time of the records
+   * - Several groups offer a record to the collector
+     - The streams are polled in turn, one a cycle. A record leaves at most
+       10 ``est_clk`` cycles after it is offered, and a job's four records
+       within 34 cycles. Records of one group leave in chain order. The order
+       between groups is free, and every record carries its chain and event
+   * - A fresh correction and a repeat are both due
+     - The fresh correction goes first. The choice is made at the end of each
+       gap, and a repeat frame on the lanes is never cut
+   * - Two corrections for one chain in the queue
+     - Both are sent in order, and repeats then carry the later one
+   * - A correction arrives while the correction queue is full
+     - It is dropped and counted in ``COR_DROPS``
+   * - An estimate packet and a raw packet are both ready
+     - The sender alternates between the streams at packet boundaries. A raw
+       window's four parts can therefore have estimate packets between them.
+       Within a stream, packets leave in counter order
+   * - A record arrives in the cycle its estimate packet times out
+     - It goes into the next packet
+   * - A raw window starts while both raw slots are taken
+     - The window is dropped and counted in ``UDP_RAW_DROPPED``, even if a
+       slot frees before it ends
+   * - A record arrives while the streamer's record queue is full
+     - It is dropped and counted in ``UDP_REC_DROPPED``. It still reaches the
+       correction transmitter and the history
+   * - A record of a chain whose history is frozen for a read
+     - It reaches the correction transmitter and the UDP streamer, and is
+       dropped from the history only (register section)
 
 .. include:: interface/registers.rst

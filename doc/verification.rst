@@ -269,11 +269,64 @@ Four-state run
 ~~~~~~~~~~~~~~
 
 Icarus cannot read the unit sources, so ``tb_xcheck`` has Yosys elaborate the
-top level to plain Verilog (``proc``, ``flatten``) and simulates that with the
-same ECP5 models. From 8 µs to 40 µs, with idle words on the link and no SPI
-traffic, every control output must be 0 or 1, ``spi_miso`` must be released
-and ``irq_n`` low or released. The same run sampled from time zero must see
-the unknown outputs before the reset, which shows the check failing.
+top level to plain Verilog (``proc``, hierarchy kept) and simulates that with
+the same ECP5 models. Idle words run on the link, ``mdio`` and ``irq_n`` have
+the board's pull-ups, and the run goes through these resets:
+
+- the board reset at power-up, falling from X at 1 ns and released at 200 ns,
+- each ``SOFT_RESET`` bit alone (link, est, ctl, cor, eth), set and cleared
+  by two SPI writes about 6 µs apart, with the domain's status bit required
+  in the status byte of the clearing write,
+- the board reset again in mid-run, with ``spi_cs_n`` falling during it and a
+  status frame clocked once ``ctl_rst_n`` rises.
+
+Every output is checked three ways. In each reset that holds it, 0.2 ns after
+every rising edge of its domain's clock, it must show its level in reset
+(interface, Outputs in reset). In both halves of the first clock cycle after
+that reset ends it must be 0 or 1 (``spi_miso`` may also float). From its
+first check in reset to the end of the run it must never be unknown, sampled
+at each of its changes and each reference clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Reset checked
+     - Level checked in reset
+   * - ``cor_clk_out``, ``cor_data``
+     - ``cor_rst_n``
+     - running, ``00``
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
+     - ``eth_rst_n``
+     - running, ``0``, ``0000``
+   * - ``mdc``, ``mdio``
+     - control unit logic reset (``ctl_rst_n`` or ``SOFT_RESET`` bit 2)
+     - ``0``, released
+   * - ``phy_reset_n``
+     - ``eth_rst_n`` and the control unit logic reset
+     - ``0``
+   * - ``spi_miso``, ``irq_n``
+     - ``ctl_rst_n``
+     - high impedance, released
+
+The run is about 91 µs. Each output must be checked in at least two resets and
+four first-cycle halves, or the run fails. The est and link resets hold no
+output, so in them only the continuous check applies.
+
+The check in reset starts at the second edge of each clock. A flop whose
+asynchronous reset is already low when the simulation starts sees no reset
+edge and takes its reset value at its first clock edge, where the output cell
+has already sampled the X it held. The device starts every flop at its reset
+value after configuration, so that first edge is left out.
+
+Three planted runs must fail. Sampling from time zero (``+from_zero``) must
+report unknown outputs before the first reset. Two RTL copies made by
+``tests/cases/tb_xcheck_planted_NAME.sed``, each changing exactly one file,
+leave one output's register without its reset value (the UDP sender's
+``tx_byte`` and the MDIO master's ``mdc``), and the run must fail its reset
+check on output ``NAME``. The ``rgmii_txd`` copy also fails the first-cycle
+check, because the output cell samples the unreset byte at the first edge
+after the release.
 
 Implementation checks
 ---------------------
@@ -294,7 +347,15 @@ Release runs
 - ``make tb-full``: four DDDSU periods at full load (48 events) through the
   top-level testbench, reporting the worst correction latency and the peak
   estimator backlog.
-- ``make tb-coverage``: every testbench case and the full run with Verilator
-  line coverage. The report lists each RTL file and requires 90% of the lines
-  under ``rtl/``. The CI test ``tb_coverage_report`` shows the report failing
-  on a half-covered file and on an empty one.
+- ``make tb-full-excite``: the same four periods with exciting windows, so
+  that every job updates its chains and waits for the extraction.
+- ``make tb-coverage``: every CI case and both full runs with Verilator line
+  coverage. Every case must run to its verdict and leave its data file. The
+  report lists each RTL file and unit and requires 90% of the lines under
+  ``rtl/``. The CI test ``tb_coverage_report`` shows the report failing on a
+  half-covered file and on an empty one.
+- ``make tb-netlist``: ``tb_large_lag`` on the mapped netlist, with a planted
+  run that flips the extraction result's LSB and must fail ``est_model``.
+- ``make tb-netlist-smoke``: ``tb_smoke`` on the same netlist. Every check that
+  ``tb_plant`` plants in ``tb_smoke`` must pass in the clean run and fail in
+  the planted one.

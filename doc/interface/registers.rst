@@ -29,12 +29,30 @@ for an access to be accepted.
      - bits 1, 2 and 5 clear
    * - history
      - bits 1 and 2 clear
+   * - mdio
+     - bit 2 clear, and for a write ``phy_reset_n`` high (else "not ready")
+       and no transaction running (else "busy")
 
 A write to an address with no register, or to a read-only register, is
 refused with cause "unmapped". So is a read of an address with no register.
 
 Reset values of global registers come back only with ``ctl_rst_n``. All
-other registers also come back with the ctl software reset.
+other registers also come back with the ctl software reset. A reset of the
+est, cor or eth domain alone keeps every register value, and the control unit
+sends the values of that domain's registers to the unit again when its reset
+ends. No hardware source changes an RW register, so it reads back the last accepted
+write. The W1C bits of ``IRQ_STATUS`` and ``STATUS`` are set by events.
+
+Only these accesses have a side effect beyond the register's own value:
+
+- a write to ``SOFT_RESET`` holds or releases domains,
+- a write to ``MDIO_COMMAND`` starts an MDIO transaction,
+- a write of 1 to ``TABLE_COMMIT`` bit 0 starts a commit,
+- a write to ``STATUS`` bit 7 or to ``IRQ_STATUS`` clears sticky bits,
+- a write to ``PHY_CONTROL`` bit 0 drives ``phy_reset_n``,
+- a read of ``HISTORY`` freezes that chain's ring until the frame ends or
+  another chain is read,
+- every refused access sets the sticky error.
 
 Register map
 ~~~~~~~~~~~~
@@ -421,7 +439,7 @@ Register map
      - ``MDIO_COMMAND``
      - RW
      - ``0x00000000``
-     - ctl
+     - mdio
    * - ``0x0501``
      - ``MDIO_STATUS``
      - RO
@@ -813,9 +831,13 @@ MDIO registers
      - Hold the PHY in reset
 
 An accepted write to ``MDIO_COMMAND`` starts a transaction, and a read returns
-the last accepted command. A write is refused with cause "busy" while a
-transaction runs, and with cause "not ready" while ``phy_reset_n`` is low. ``phy_reset_n`` is low while ``PHY_CONTROL`` bit 0 is
-set or the Ethernet domain is in reset, and also during the ctl reset.
+the last accepted command with bits 31:27 zero. A write is refused with cause
+"busy" while a transaction runs, and with cause "not ready" while
+``phy_reset_n`` is low. ``phy_reset_n`` is low while ``PHY_CONTROL`` bit 0 is
+set or the Ethernet domain is in reset, and also during the ctl reset and the
+ctl software reset. The end of a transaction sets ``IRQ_STATUS`` bit 12. During
+a read transaction the data bits of ``MDIO_STATUS`` shift in as they arrive, so
+they are valid only once bit 31 is clear.
 
 Table and history registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,7 +850,8 @@ Table and history registers
      - Field
    * - ``TABLE_COMMIT``
      - 0
-     - Writing 1 commits the shadow bank. Writing 0 does nothing.
+     - Writing 1 commits the shadow bank. Writing 0 does nothing. A read
+       returns zero and is refused like a table read.
    * - ``TABLE_STATUS``
      - 0
      - Busy
@@ -925,6 +948,10 @@ Where requests meet
      - The bit stays set.
    * - Sticky error clear in the same cycle as a refusal
      - The error stays set, and ``ERROR_INFO`` holds the new refusal.
+   * - Write refused in the same cycle as an SPI frame error (late read
+       word, frame ended inside a write word, unknown command)
+     - The error is set. If it was clear, ``ERROR_INFO`` holds the write's
+       refusal and the frame error is not recorded.
    * - Two writes to registers bound for one domain closer than the handshake
      - The second is refused with cause "busy". The handshake takes at most 20
        ``ctl_clk`` cycles, and one word at 10 MHz takes 196, so bursts at full
@@ -944,6 +971,52 @@ Where requests meet
        at the next CS falling edge.
    * - MDIO command while a transaction runs
      - Refused with cause "busy".
+   * - Other SPI accesses while an MDIO transaction runs
+     - Served as usual, because the MDIO master runs on its own.
+       ``MDIO_STATUS`` reads show bit 31 set and, in a read transaction, the
+       data bits shifting in.
+   * - ``PHY_CONTROL`` bit 0 set, or an Ethernet reset, during an MDIO
+       transaction
+     - The transaction completes on the wire and sets ``IRQ_STATUS`` bit 12.
+       A read then returns the level of the line, ``0xFFFF`` with the board
+       pull-up while the PHY is in reset.
+   * - Ctl software reset during an MDIO transaction
+     - The transaction is cut at once. ``mdc`` goes low, ``mdio`` is released,
+       no completion is signalled and ``MDIO_STATUS`` reads zero afterwards.
+   * - Table shadow write while groups fetch rows
+     - No conflict. SPI writes go to the shadow bank and the groups read the
+       active bank. A ``TABLE_ACTIVE`` read of the row a group is fetching
+       returns the same value the group gets.
+   * - Row requests of several groups at once
+     - Served one row every three ``est_clk`` cycles, scanning the groups in
+       turn. A request is answered at most 27 ``est_clk`` cycles after it is
+       made while the table is ready, and waits while the table clears. The
+       order between groups is free.
+   * - ``EST_`` register write while a group runs a job
+     - The job finishes with the values it took at its accept. The new value
+       applies from that group's next accept (estimator registers above).
+   * - ``GROUP_TIMEOUT`` write while a group has an event open
+     - A group loads the timeout when it opens an event, so the new value
+       applies from the next event it opens.
+   * - ``CORR_`` register write while a window is correlated
+     - A window is judged on the values in ``est_clk`` at its check step, at
+       the end of its correlation. The three registers are separate writes,
+       so a window that meets a series of them can be judged on a mix of old
+       and new fields. Change them between bursts if that matters.
+   * - ``COR_CONTROL`` write while a frame is sent
+     - The frame is never altered. With ``enable`` cleared the frame in flight
+       is finished. A new ``repeat_gap`` applies from the next gap.
+   * - ``UDP_`` address or port write while a frame is sent
+     - Taken between frames, so one frame never mixes two settings.
+   * - ``UDP_CONTROL`` write while a raw window is copied
+     - The enables reach ``est_clk`` within about four cycles. A new
+       ``raw_chain`` applies from the next window start.
+   * - ``LINK_DELAYn`` write while the link runs
+     - Takes effect at the next restart of the link, which ``SOFT_RESET``
+       bit 0 can force. ``LINK_CONTROL`` and the header limit apply from the
+       next ``ctl_clk`` cycle. The lane error limit crosses to ``link_clk``
+       on a handshake that reloads whenever it is free, so it applies a few
+       cycles later.
    * - Register write and the est unit's own reset at the same moment
      - The write may be accepted or refused. An accepted value stays in the ctl
        copy and reaches the unit when its reset ends.

@@ -16,30 +16,38 @@ Clocks
    * - Clock
      - Frequency
      - Source
+     - Reset
      - Users
    * - ``link_clk``
      - 150 MHz
      - ``link_clk_in`` through ``ECLKSYNCB`` and ``CLKDIVF`` (``DIV "2.0"``)
+     - ``link_arst_n`` and the link unit's own restart
      - IDDRX2F gearing, lane training, word alignment, link FIFO write
    * - ``est_clk``
      - 92.16 MHz
      - Reference PLL ``CLKOS``
+     - ``est_rst_n``
      - Deframer, groups, estimators, collector, history write
    * - ``ctl_clk``
      - 61.44 MHz
      - Reference PLL ``CLKOS2``
+     - ``ctl_rst_n``, and the ctl software reset for all but the SPI target
+       and the global registers
      - SPI target, registers, health, MDIO
    * - ``cor_clk``
      - 122.88 MHz
      - Reference PLL ``CLKOP``
+     - ``cor_rst_n``
      - Correction framer and output, TDD slot counters
    * - ``eth_clk``
      - 125 MHz
      - Ethernet PLL ``CLKOP``
+     - ``eth_rst_n``
      - UDP streamer, MAC, RGMII data
    * - ``eth_clk90``
      - 125 MHz, 2 ns after ``eth_clk``
      - Ethernet PLL ``CLKOS``
+     - none, it clocks only the ``rgmii_txc`` output cell
      - RGMII ``TXC`` through ``ODDRX1F``
 
 The three reference clocks are related, but every crossing between domains is
@@ -274,8 +282,8 @@ Effect of each reset alone
        sides. Control handshakes to est reset at both ends and are refused
        until the configuration has been sent again.
      - Correction output keeps repeating the held table, which lives in
-       ``cor_clk``. Packets already handed to the Ethernet side are finished
-       or dropped as the UDP streamer's specification says.
+       ``cor_clk``. The UDP sender is flushed with the est side, so a frame
+       on the line is cut and ``rgmii_tx_ctl`` is low until the reset ends.
    * - cor
      - Framer, held table state and TDD slot counters reset. The counters
        lock again on the next ``radio_frame`` pulse.
@@ -291,8 +299,18 @@ Effect of each reset alone
    * - ctl (board reset or reference PLL unlocked)
      - Every domain resets with it
      - Every crossing resets at both ends
-     - ``spi_miso`` high impedance, ``irq_n`` released, ``phy_reset_n`` low,
-       ``cor_data`` low
+     - ``spi_miso`` high impedance, ``irq_n`` released, ``phy_reset_n`` and
+       ``mdc`` low, ``mdio`` released, ``cor_data``, ``rgmii_tx_ctl`` and
+       ``rgmii_txd`` low. Both forwarded clocks keep running
+   * - ctl software reset (``SOFT_RESET`` bit 2)
+     - The control unit's logic resets, except the SPI target and the global
+       registers. No other domain resets
+     - The control unit's ends of its est, cor and eth crossings reset, so
+       the table is cleared, the history emptied and every configuration
+       sent again when the bit clears (control chapter)
+     - ``phy_reset_n`` and ``mdc`` low and ``mdio`` released. ``spi_miso``
+       and ``irq_n`` keep working. Corrections keep repeating, and no chain
+       gets a fresh one until the table is written and committed again
 
 Simulation models
 -----------------
@@ -376,6 +394,11 @@ Tests
      - Icarus runs ``jc_top`` with the primitive models and checks that no
        output is unknown after every domain has left reset, and that
        ``spi_miso`` floats while ``spi_cs_n`` is high
+   * - ``tb_xcheck``
+     - Icarus runs ``jc_top`` through the board reset, each software reset
+       bit alone and a board reset in mid-run, and checks every output's
+       level in each reset that holds it and in the first cycle after
+       (verification plan)
    * - ``ecp5-<cell>``
      - One testbench per model, run in Verilator and in Icarus
    * - ``ecp5-ports``
