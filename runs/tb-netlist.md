@@ -59,6 +59,43 @@ Main at bbad29a carries later estimator, collector and top-level changes. `test-
 
 `make tb-netlist` was run again on 0ca2aff, whose RTL is that of 23462b1: four correlators each shared by two groups, the record path as an OR of registered wrapper ports and the kept group input registers (44,701 LUT4, 4,765 PFUMX, 6,302 CCU2C, 638 TRELLIS_DPR16X4, 52,706 TRELLIS_FF, 168 DP16KD, 106 MULT18X18D). The clean run passed all 35 checks of `tb_large_lag`, and the planted run failed `est_model` on 96 of 96 records with the same first record as above.
 
+## Smoke case on the mapped netlist
+
+`make tb-netlist-smoke` (release target, in `make release`) runs `tb_smoke` on the same mapped netlist as `make tb-netlist`. Its fits are void, so flipping the extraction result shows in none of its records, and its planted run plants the expectations instead: every one of the 31 checks that `tb_plant` plants in `tb_smoke` on the RTL must pass in the clean netlist run and fail in the planted one. Both targets were run once on e6dfb94, the commit that adds the smoke target, from an empty build folder, with two jobs on a machine loaded by other work (load average 12 to 25 on 15 cores). The later commits of this branch change no RTL, no testbench source and no netlist rule, so the runs hold for them as well.
+
+```
+make tb-netlist-smoke NET_JOBS=2      # builds the mapped netlist, then tb_smoke clean and planted
+make tb-netlist                       # tb_large_lag clean and planted on the same build
+```
+
+The mapped netlist has 45,038 LUT4, 4,959 PFUMX, 129 L6MUX21, 6,310 CCU2C, 638 TRELLIS_DPR16X4, 52,708 TRELLIS_FF, 168 DP16KD and 106 MULT18X18D (110,094 cells, 1.49 million lines of Verilog).
+
+| Netlist | Case | Checks | Planted run | Yosys | Build | Run |
+|---|---|---|---|---|---|---|
+| mapped, e6dfb94 | tb_smoke | 33 pass | 31 of 31 planted checks fail | 6.5 min | 11.4 min | 165 s |
+| mapped, e6dfb94 | tb_large_lag | 35 pass | est_model fails 96 of 96 | | | 160 s |
+
+```
+PASS tb_smoke
+tb: 308 correction frames, 96 fresh, worst latency 357.2 us, peak backlog 52.1 us
+tb: 17 Ethernet frames, 12 raw parts, 96 streamed records
+caught      cor_frame in tb_smoke
+caught      udp_wire in tb_smoke
+caught      spi_id in tb_smoke
+```
+
+```
+PASS tb_large_lag
+tb: 305 correction frames, 96 fresh, worst latency 378.4 us, peak backlog 66.1 us
+planted run: exit 1, 1 est_model failure line
+FAIL est_model                96 of 96
+     chain 0 event 0: design gain -6263 phase 1 delay 20480 flags a4 lag 20 skipped 21 p_exp 1, model -6264 1 20480 a4 20 21 1
+```
+
+The whole `make tb-netlist-smoke` took 21.5 minutes of wall time from an empty build folder, against the 35 minutes given for `make tb-netlist` at 5e3b06f, where Verilator and the C++ compile took 20 minutes on their own.
+
+What the smoke run adds is the stimulus of `tb_smoke` (unrelated noise windows, the raw stream of chain 5, the SPI configuration and the repeat frames) on the synthesized logic. What it does not show is a fault in the extraction path, which only `tb_large_lag` exercises, so both targets stay.
+
 ## Build time of the elaborated netlist
 
 The elaborated netlist has 218,000 lines and makes 73 MB of C++. With the testbench's flags (`-O1` over every file) the C++ took about six minutes with two jobs, which alone broke the five-minute budget. GCC's full redundancy elimination took most of it: one 2 MB file compiled in 18.7 s at `-O1`, 7.2 s at `-O1 -fno-tree-fre` and 7.5 s at `-O0`. The netlist build now compiles the evaluation code at `-O1 -fno-tree-fre` and the run-once code at `-O0`.
@@ -92,7 +129,7 @@ The installed Yosys has no simulation model of DP16KD, so `sim/ecp5/DP16KD.sv` w
 
 ## Not run and open points
 
-- The targets run only `tb_large_lag`, and `tb_smoke` was run once by hand on the elaborated netlist. The stalls, errors, resets and drifting clocks of the other 17 cases have not been run on a netlist.
+- The targets run `tb_large_lag` and `tb_smoke`, and `tb_smoke` was also run once by hand on the elaborated netlist. The stalls, errors, resets and drifting clocks of the other 18 CI cases have not been run on a netlist.
 - The RTL's own assertions (`ifndef SYNTHESIS` in `jc_group_sched` and `jc_afifo`) are not in any netlist.
 - Netlist runs are zero-delay. In the mapped netlist every flip-flop starts at its reset value, as TRELLIS_FF's model sets it, not at a random value.
 - Slang warns that the asynchronous load value is missing for local variables in the reset branches of `jc_rls`, `jc_group_corr` and `jc_group_stream` (in every group) and of `jc_extract`. No mismatch came from them in these runs.
