@@ -1,6 +1,6 @@
 # Four-state run of the top level
 
-`tb_xcheck` used to sample the ten outputs from 8 µs to 40 µs after one board reset, with the link idle and no SPI traffic. It never looked at an output while its domain was in reset, never at the first cycle after a release, and never at a reset of one domain alone. We extended it so that each output is checked in every reset that holds it and in both halves of the first clock cycle after that reset ends, through the board reset at power-up, each `SOFT_RESET` bit alone and a board reset in mid-run with an SPI frame across it (verification plan, Four-state run). The run was made on b8ae28f with Icarus and the Yosys elaboration of the whole top level (`make test-tb_xcheck`), and again unchanged on 3e14d11.
+`tb_xcheck` used to sample the ten outputs from 8 µs to 40 µs after one board reset, with the link idle and no SPI traffic. It never looked at an output while its domain was in reset, never at the first cycle after a release, and never at a reset of one domain alone. We extended it so that each output is checked in every reset that holds it and in both halves of the first clock cycle after that reset ends, through the board reset at power-up, each `SOFT_RESET` bit alone and a board reset in mid-run with an SPI frame across it (verification plan, Four-state run). The run was made on b8ae28f with Icarus and the Yosys elaboration of the whole top level (`make test-tb_xcheck`), and the CI test passed again on 6cb6470 in 119 s.
 
 ## Result
 
