@@ -126,12 +126,33 @@ those faults.
    * - ``cor_latency``
      - The last bit of each fresh correction leaves within 500 µs of the end
        of its window's capture
+   * - ``cor_late_marked``, ``cor_late_inside``
+     - Late case: every fresh correction that leaves more than 500 µs after its
+       window's own capture end is marked late, and every one that leaves
+       within 500 µs of the earliest end its slot and symbol allow is not.
+       ``COR_LATE`` equals the number of marks and ``COR_UNTIMED`` is 0. At
+       least one marked correction must be late by no more than 29.17 µs,
+       where the old symbol-end rule missed it, and at least one unmarked one
+       must be within 10 µs inside the limit.
    * - ``udp_wire``, ``udp_frame``, ``udp_address``, ``udp_counter``
      - Preamble and FCS, IPv4 and UDP headers, the configured addresses and
        ports, and a DROP counter that steps by one within each stream
    * - ``udp_raw``, ``udp_raw_count``
      - Every raw part with the model's window, and four parts for every good
-       frame of the raw chain
+       frame whose start found its chain selected on the streamer's
+       ``est_clk`` side (the configured chain on a netlist, which has no
+       probe there)
+   * - ``udp_setting_offered``, ``udp_setting_mid_write``,
+       ``udp_setting_kept``, ``eth_first_access``, ``udp_raw_settings``
+     - Ethernet reset case: every value of the stream settings on the
+       streamer's ``est_clk`` side was held by ``udp_cfg`` out of reset in
+       the 500 ns before. The reset falls after the SCK rise of a
+       ``UDP_CONTROL`` write and before its value is on the ``est_clk`` side.
+       From that write on, both sides hold only the old value, the written
+       one and the next write's, in that order, and end on the last. The next
+       write is decided in the first ``ctl_clk`` cycle in which the domain is
+       ready, is taken, and reaches the ``est_clk`` side within 2 µs. Every
+       raw part is of a frame whose start found its chain selected.
    * - ``udp_estimates``, ``udp_estimate_count``
      - The estimate stream carries the records of the internal bus in order
    * - ``link_loss``, ``relock_time``, ``resume``, ``worst_phase``
@@ -139,6 +160,10 @@ those faults.
        of the clock's return (or of the slip), and takes the first frame that
        starts after training within 1 ms. In the worst-phase case the
        training must just miss the last frame of a burst.
+   * - ``range_flip``
+     - In a case that leaves the receiver in the wrong skew range, the range
+       flips exactly once after the fault, while the lanes stay trained, and
+       ends in the late setting. Relock is then counted to the flip.
    * - ``spi_id``, ``spi_configure``
      - The ID register, and read-back of a configured register
    * - ``reset_refused``, ``reset_recovery``, ``reset_first_access``
@@ -148,9 +173,29 @@ those faults.
        ``ctl_clk`` cycle after ``ctl_rst_n`` rises is taken.
 
 A software reset is ended by an SPI write, so for those domains the first
-access after the release is the next SPI frame, about 3 µs later. Only the
-board reset lets the testbench start a frame in the first cycle after the
-release. The run prints the status byte of that first access.
+access after the release is the next SPI frame, about 3 µs later. The board
+reset lets the testbench start a frame in the first cycle after the release,
+and the Ethernet reset case ends its reset through the Ethernet PLL instead.
+The run prints the status byte of that first access.
+
+The Ethernet reset case stops the crystal after one of its rising edges, and
+the PLL model drops ``LOCK`` four input periods (160 ns) later, so the reset of
+the Ethernet domain alone starts at a time chosen to a few nanoseconds. The
+SCK rise of a ``UDP_CONTROL`` write that changes the raw chain from 5 to 9 is
+placed 140 ns before it, when the new value is in ``udp_cfg`` and not yet on
+the streamer's ``est_clk`` side. The crystal runs again once ``LOCK`` is low,
+and the PLL locks again 10 µs later. A second write, to chain 13, holds SCK
+low before its last bit and raises it when the request of the control unit's
+configuration re-send falls, which puts its decision in the first ``ctl_clk``
+cycle with the domain ready. The case reads both sides of the crossing through
+probes, so it runs on the RTL only.
+
+The late case sends one event with its frames 168.6 µs later than the
+contract allows and puts the radio frame pulse on the capture timeline of the
+frame plan, without link drift. Group 6's corrections then leave about 8 µs
+inside the limit and group 7's about 8 µs beyond it. Its window starts right
+after the cyclic prefix of symbol 0, so the earliest end is the window's own
+end, and the check's answer must be exact.
 
 Every check is seen to fail once. ``TB_PLANT=name`` (a comma-separated list)
 makes the testbench plant a wrong expectation or a corrupted input for each
@@ -162,7 +207,12 @@ built from a copy of the RTL in which ``tests/cases/tb_planted_NAME.sed``
 plants a fault, and the script must change exactly one file. In
 ``setting_now`` every group follows ``est_cfg`` at all times, and in
 ``setting_late`` a group takes the settings one cycle after its accept. Both
-must fail ``est_model`` and ``setting_kept`` in ``tb_setting_mid_job``.
+must fail ``est_model`` and ``setting_kept`` in ``tb_setting_mid_job``. In
+``eth_copy_reset`` the control unit's Ethernet copy of the UDP registers
+takes its reset values on every Ethernet reset, and ``udp_setting_kept`` must
+fail in ``tb_reset_eth_setting``. In ``late_symbol_end`` the late check takes
+the end of the capture symbol as the window's end, as it did before, and
+``cor_late_marked`` must fail in ``tb_cor_late``.
 
 The CI test ``tb_checker`` drives the same checks without Verilator. It
 takes the full-run case, feeds the deframer bus, jobs, records, correction
@@ -217,6 +267,11 @@ review that the case covers.
      - The forwarded clock stops for 15 words (100 ns) in chain 5's frame of
        event 1
      - 6
+   * - ``tb_slip_skew_range``
+     - Data lane 6 one bit late from the start, then a one-bit early slip on
+       the frame lane in chain 5's frame of event 1, which puts lane 6 two
+       bits late, outside the skew range in use
+     - 6
    * - ``tb_relock_worst_phase``
      - A 1 µs gap placed, from a relock of 115 µs, so that training ends just
        after the last frame of a full DDDSU burst starts, then the next burst
@@ -230,6 +285,15 @@ review that the case covers.
      - The board reset for 20 µs at 530 µs, a write started in the first
        ``ctl_clk`` cycle after it, then the configuration again
      - 7
+   * - ``tb_reset_eth_setting``
+     - The Ethernet PLL loses lock at about 536 µs, 140 ns after the SCK rise
+       of a write of the raw chain, and locks again 10 µs later. A second
+       write is decided in the first cycle the domain is ready
+     - 7
+   * - ``tb_cor_late``
+     - One event, sent 168.6 µs late, with the radio frame pulse on its
+       capture timeline
+     -
    * - ``tb_cfg_every_window``
      - Six commits 150 µs apart under traffic, each with new targets for eight
        chains (a burst of all 32 rows takes 205 µs at 10 MHz)
@@ -295,11 +359,64 @@ Four-state run
 ~~~~~~~~~~~~~~
 
 Icarus cannot read the unit sources, so ``tb_xcheck`` has Yosys elaborate the
-top level to plain Verilog (``proc``, ``flatten``) and simulates that with the
-same ECP5 models. From 8 µs to 40 µs, with idle words on the link and no SPI
-traffic, every control output must be 0 or 1, ``spi_miso`` must be released
-and ``irq_n`` low or released. The same run sampled from time zero must see
-the unknown outputs before the reset, which shows the check failing.
+top level to plain Verilog (``proc``, hierarchy kept) and simulates that with
+the same ECP5 models. Idle words run on the link, ``mdio`` and ``irq_n`` have
+the board's pull-ups, and the run goes through these resets:
+
+- the board reset at power-up, falling from X at 1 ns and released at 200 ns,
+- each ``SOFT_RESET`` bit alone (link, est, ctl, cor, eth), set and cleared
+  by two SPI writes about 6 µs apart, with the domain's status bit required
+  in the status byte of the clearing write,
+- the board reset again in mid-run, with ``spi_cs_n`` falling during it and a
+  status frame clocked once ``ctl_rst_n`` rises.
+
+Every output is checked three ways. In each reset that holds it, 0.2 ns after
+every rising edge of its domain's clock, it must show its level in reset
+(interface, Outputs in reset). In both halves of the first clock cycle after
+that reset ends it must be 0 or 1 (``spi_miso`` may also float). From its
+first check in reset to the end of the run it must never be unknown, sampled
+at each of its changes and each reference clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Reset checked
+     - Level checked in reset
+   * - ``cor_clk_out``, ``cor_data``
+     - ``cor_rst_n``
+     - running, ``00``
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
+     - ``eth_rst_n``
+     - running, ``0``, ``0000``
+   * - ``mdc``, ``mdio``
+     - control unit logic reset (``ctl_rst_n`` or ``SOFT_RESET`` bit 2)
+     - ``0``, released
+   * - ``phy_reset_n``
+     - ``eth_rst_n`` and the control unit logic reset
+     - ``0``
+   * - ``spi_miso``, ``irq_n``
+     - ``ctl_rst_n``
+     - high impedance, released
+
+The run is about 91 µs. Each output must be checked in at least two resets and
+four first-cycle halves, or the run fails. The est and link resets hold no
+output, so in them only the continuous check applies.
+
+The check in reset starts at the second edge of each clock. A flop whose
+asynchronous reset is already low when the simulation starts sees no reset
+edge and takes its reset value at its first clock edge, where the output cell
+has already sampled the X it held. The device starts every flop at its reset
+value after configuration, so that first edge is left out.
+
+Three planted runs must fail. Sampling from time zero (``+from_zero``) must
+report unknown outputs before the first reset. Two RTL copies made by
+``tests/cases/tb_xcheck_planted_NAME.sed``, each changing exactly one file,
+leave one output's register without its reset value (the UDP sender's
+``tx_byte`` and the MDIO master's ``mdc``), and the run must fail its reset
+check on output ``NAME``. The ``rgmii_txd`` copy also fails the first-cycle
+check, because the output cell samples the unreset byte at the first edge
+after the release.
 
 Implementation checks
 ---------------------
@@ -320,7 +437,15 @@ Release runs
 - ``make tb-full``: four DDDSU periods at full load (48 events) through the
   top-level testbench, reporting the worst correction latency and the peak
   estimator backlog.
-- ``make tb-coverage``: every testbench case and the full run with Verilator
-  line coverage. The report lists each RTL file and requires 90% of the lines
-  under ``rtl/``. The CI test ``tb_coverage_report`` shows the report failing
-  on a half-covered file and on an empty one.
+- ``make tb-full-excite``: the same four periods with exciting windows, so
+  that every job updates its chains and waits for the extraction.
+- ``make tb-coverage``: every CI case and both full runs with Verilator line
+  coverage. Every case must run to its verdict and leave its data file. The
+  report lists each RTL file and unit and requires 90% of the lines under
+  ``rtl/``. The CI test ``tb_coverage_report`` shows the report failing on a
+  half-covered file and on an empty one.
+- ``make tb-netlist``: ``tb_large_lag`` on the mapped netlist, with a planted
+  run that flips the extraction result's LSB and must fail ``est_model``.
+- ``make tb-netlist-smoke``: ``tb_smoke`` on the same netlist. Every check that
+  ``tb_plant`` plants in ``tb_smoke`` must pass in the clean run and fail in
+  the planted one.
