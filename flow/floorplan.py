@@ -84,6 +84,7 @@ EBR_RULES = [
     (r"rls_pipe\.u_taps_c(14|25)\.", 12, run(ebr, 46, range(8, 11))),
     (r"rls_pipe\.u_spec_c26\.", 4, run(ebr, 46, [12])),
     (r"extraction\.", 1, run(ebr, 22, [4])),
+    (r"extract_queue\.", 2, run(ebr, 22, [4])[1:3]),
     (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [3])),
     (r"g_group\[7\]\.group\.", 16, run(ebr, 46, range(0, 4))),
     (r"g_group\[6\]\.group\.", 16, run(ebr, 46, range(4, 8))),

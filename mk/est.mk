@@ -3,7 +3,7 @@ EST_BUILD := $(BUILD)/est
 EST_MODEL ?= model/src
 EST_PKG   ?= rtl/common/jc_pkg.sv rtl/est/jc_est_pkg.sv
 EST_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_recip.sv \
-             rtl/est/jc_rls_core.sv rtl/est/jc_rls.sv rtl/est/jc_extract.sv
+             rtl/est/jc_rls_core.sv rtl/est/jc_rls.sv rtl/est/jc_extract.sv rtl/est/jc_extract_queue.sv
 EST_CELLS := sim/ecp5/CCU2C.sv
 EST_LIB   := /usr/local/share/yosys/ecp5/cells_bb.v
 EST_SEED  := rtl/est/jc_rls_seed.hex

@@ -15,7 +15,7 @@ TB_STAND_INS ?=
 TB_STUB_link  := rtl/link/jc_link_pkg.sv sim/stub/jc_link_rx.sv
 TB_STUB_group := rtl/group/jc_group_pkg.sv sim/stub/jc_group.sv sim/stub/jc_group_share.sv
 TB_STUB_est   := rtl/est/jc_est_pkg.sv rtl/est/jc_rls_pkg.sv sim/stub/jc_rls.sv sim/stub/jc_rls_pipe.sv \
-  sim/stub/jc_extract.sv
+  sim/stub/jc_extract.sv sim/stub/jc_extract_queue.sv
 TB_STUB_out   := rtl/out/jc_out_pkg.sv sim/stub/jc_cor_tx.sv sim/stub/jc_udp_tx.sv
 TB_STUB_ctl   := rtl/ctl/jc_ctl_pkg.sv sim/stub/jc_ctl.sv
 TB_TOP_ALL = $(filter-out $(foreach u,$(TB_STAND_INS),rtl/$(u)/%),$(TOP_SRC)) \

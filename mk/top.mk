@@ -103,7 +103,7 @@ unit_files = $(if $(call unit_real,$(1),$(2)),$(wildcard rtl/$(1)/*.sv),\
 TOP_UNIT_SRC := \
   $(call unit_files,link,jc_link_rx) \
   $(call unit_files,group,jc_group,jc_group_share) \
-  $(call unit_files,est,jc_rls,jc_rls_pipe jc_extract) $(if $(call unit_real,est,jc_rls),,rtl/est/jc_rls_pkg.sv) \
+  $(call unit_files,est,jc_rls,jc_rls_pipe jc_extract jc_extract_queue) $(if $(call unit_real,est,jc_rls),,rtl/est/jc_rls_pkg.sv) \
   $(call unit_files,out,jc_cor_tx,jc_udp_tx) \
   $(call unit_files,ctl,jc_ctl)
 

@@ -38,9 +38,11 @@ module jc_rls
 
   output logic                  ext_req_valid,
   output ext_req_t              ext_req,
+  output logic [1:0]            ext_req_chain,
   input  logic                  ext_req_ack,
   input  logic                  ext_res_valid,
   input  ext_result_t           ext_res,
+  input  logic [1:0]            ext_res_chain,
 
   input  est_cfg_t              cfg,
   output est_stat_t             stat,
@@ -56,6 +58,7 @@ module jc_rls
 
   localparam int EXPONENT_MIN = -100;
   localparam int EXPONENT_MAX = 7;
+  localparam logic signed [7:0] LAG_LIMIT = 8'sd96;
 
   // SLOT CADENCE
   // One slot every 7 cycles, chains in turn. The core takes a slot in
@@ -92,11 +95,7 @@ module jc_rls
     S_MEASURE,   // largest diagonals after the resets
     S_RENORM,    // block exponent
     S_RUN,       // 512 update rounds
-    S_SETTLE,    // last updates finish
-    S_LAG,       // lag moves
-    S_SNAP,      // state after the window for the records
-    S_RECORD,
-    S_EXTRACT    // results of the shared extraction unit
+    S_SETTLE     // last updates finish, updated chains queued for extraction
   } state_t;
 
   state_t       state;
@@ -106,8 +105,8 @@ module jc_rls
   logic [1:0]   row_index;
   logic         row_wait;
   logic signed [10:0] sample;  // n of the round, -2 and -1 prime the regressor
-  logic [2:0]   rec_index;
-  logic         snap_done;     // last chain's diagonal is measured in phase 2
+  logic         settle_end;    // settle round ended, the handoff is decided in phase 3
+  logic         parity;        // of the running job
   logic         boot_slot;     // phase 6 of the power-up round
 
   assign boot_slot = state == S_BOOT && phase == 3'd6;
@@ -124,23 +123,28 @@ module jc_rls
   logic [1:0]         moves    [4];
   logic               move_up  [4];
 
-  // JOB RESULTS
+  // Pending lag moves, one per job parity. A move decided from a job's
+  // result is made in the reset round of the next job of the same parity.
+  logic [3:0]         pend_valid [2];
+  logic [3:0]         pend_up    [2];
+
+  // RUNNING JOB
   logic [3:0]         mode_run;      // window updates the chain
   logic [3:0]         mode_frozen;
   logic [3:0]         mode_none;
   logic [3:0]         do_reset;
-  logic [3:0]         do_move;
+  logic [3:0]         do_move;       // pending move made in this job's reset round
   logic [3:0]         move_dir_up;
-  logic [3:0]         flag_held;
 
   // CHAIN IN WORK
   // The chain of the last configuration row or of the last extraction
   // result, never both at once. Its state is copied when the row or the
-  // result comes, and the decision is made from the copy in the next cycle.
+  // result is taken, and the decision is made from the copy in the next cycle.
   logic [1:0]         focus, pick;
   logic               pick_load;
   logic signed [7:0]  lag_focus, peak_focus;
   logic               present_focus, excite_focus, acquired_focus, move_up_focus;
+  logic               due_focus, due_up_focus;
   logic [5:0]         hold_focus;
   logic [1:0]         far_focus, moves_focus;
 
@@ -177,8 +181,8 @@ module jc_rls
   logic [35:0]       max_next;         // next diagonal to compare
   logic signed [8:0] measure_shift, measure_target, measure_clamped;
 
-  // The diagonals of the snapshot round reach the line's head in chain order
-  // by the record state, which shifts it on each record taken. The
+  // The diagonals of the settle round reach the line in chain order by
+  // phase 3 of the next round, where the handoff copies them. The
   // renormalization shift of the chain in turn was found three periods
   // earlier, less a cycle.
   logic [31:0]       diag_line  [4];
@@ -255,7 +259,7 @@ module jc_rls
   end
 
   always_ff @(posedge est_clk)
-    if ((phase == 3'd2 && state != S_RECORD) || (rec_valid && rec_ready)) begin
+    if (phase == 3'd2) begin
       diag_line[3] <= max_run[35:4];
       for (int k = 0; k < 3; k++)
         diag_line[k] <= diag_line[k+1];
@@ -344,17 +348,18 @@ module jc_rls
     slot.shift    = '0;
     case (state)
       S_BOOT:   slot.kind = SLOT_INIT;
-      S_RESET:  if (do_reset[turn]) slot.kind = SLOT_INIT;
+      S_RESET:
+        if (do_reset[turn])
+          slot.kind = SLOT_INIT;
+        else if (do_move[turn] && move_dir_up[turn])
+          slot.kind = SLOT_LAG_UP;
+        else if (do_move[turn])
+          slot.kind = SLOT_LAG_DN;
       S_RENORM: if (mode_run[turn]) begin
         slot.kind  = SLOT_RENORM;
         slot.shift = shift_line[2];
       end
       S_RUN:    if (run_now) slot.kind = SLOT_RUN;
-      S_LAG:
-        if (do_move[turn] && move_dir_up[turn])
-          slot.kind = SLOT_LAG_UP;
-        else if (do_move[turn])
-          slot.kind = SLOT_LAG_DN;
       default: ;
     endcase
     slot_u[0] = x_new;
@@ -419,44 +424,42 @@ module jc_rls
 
   // EXTRACTION REQUESTS
   // In phase 0 the ring's output holds the chain whose slot was taken in
-  // phase 6. Once the window's updates have finished, each updated chain is
-  // offered to the shared unit round after round until the unit takes it.
-  // The offer is the ring's output itself, so a shared core's groups offer
-  // on the same wires. The unit picks a cycle ahead and takes the request in
-  // the cycle after, so ext_req_valid is raised in phases 6 and 0, and the
-  // request can only be taken in phase 0. The unit acknowledges it from
-  // registers in phase 1, with ext_req_valid already low and ext_chain still
-  // the chain offered. One request at most is in the unit, so results come
-  // back in order.
-  logic [3:0] ext_pending;       // updated, not taken yet
-  logic [3:0] ext_waiting;       // updated, no result yet
+  // phase 6. In the settle round each updated chain is offered to the
+  // extraction queue, and the round repeats, holding every slot, until the
+  // queue has taken all of them. The offer is the ring's output itself, so a
+  // shared core's groups offer on the same wires. The queue picks a cycle
+  // ahead and takes the offer in the cycle after, so ext_req_valid is raised
+  // in phases 6 and 0 and an offer can only be taken in phase 0. It is
+  // acknowledged from registers in phase 1, with ext_req_valid already low
+  // and ext_chain still the chain offered. No chain is offered while the
+  // last job's results or records are out, so every result that comes
+  // belongs to the finished job.
+  logic [3:0] ext_pending;       // updated, not queued yet
+  logic [3:0] done_waiting;      // finished job's updated chains without a result
   logic [1:0] ext_chain;         // chain offered
-  logic [1:0] ext_flight;        // chain in the unit
+  logic       rec_due;           // finished job's records not all taken
+  logic       done_free;
+
+  assign done_free = !rec_due;
 
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
       ext_req_valid <= 1'b0;
       ext_pending   <= '0;
-      ext_waiting   <= '0;
       ext_chain     <= '0;
-      ext_flight    <= '0;
     end else begin
       if (phase == 3'd5 || phase == 3'd6) begin
-        ext_req_valid <= state == S_EXTRACT && ext_pending[turn];
+        ext_req_valid <= state == S_SETTLE && ext_pending[turn] && done_free;
         ext_chain     <= turn;
       end else
         ext_req_valid <= 1'b0;
-      if (state == S_SETTLE && round_end) begin
+      if (state == S_RUN && round_end && sample == 11'sd511)
         ext_pending <= mode_run;
-        ext_waiting <= mode_run;
-      end
-      if (ext_req_ack) begin
+      if (ext_req_ack)
         ext_pending[ext_chain] <= 1'b0;
-        ext_flight             <= ext_chain;
-      end
-      if (ext_res_valid)
-        ext_waiting[ext_flight] <= 1'b0;
     end
+
+  assign ext_req_chain = ext_chain;
 
   // The extraction reads round(h, 4) only, so bits 2:0 are not offered. In
   // phase 0, where an offer is taken, lag_turn still holds the lag of the
@@ -486,16 +489,32 @@ module jc_rls
     return 14'(f) > limit || 14'(f) + limit < 0;
   endfunction
 
+  function automatic logic signed [7:0] limit_lag(input logic signed [7:0] value);
+    if (value > LAG_LIMIT)
+      return LAG_LIMIT;
+    if (value < -LAG_LIMIT)
+      return -LAG_LIMIT;
+    return value;
+  endfunction
+
+  // The job ends after the settle round, in phase 3 of the next round, once
+  // every updated chain is queued and the last job's records are out. Its
+  // results, lag decisions and records then run beside the next job.
+  logic handoff;
+
+  assign handoff = state == S_SETTLE && settle_end && phase == 3'd3 && turn == 2'd0
+                && ext_pending == 0 && done_free;
+
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
-      state     <= S_BOOT;
-      row_index <= '0;
-      row_wait  <= 1'b0;
-      sample    <= '0;
-      rec_index <= '0;
-      snap_done <= 1'b0;
-      cur_job   <= '0;
-      job_ready <= 1'b0;
+      state      <= S_BOOT;
+      row_index  <= '0;
+      row_wait   <= 1'b0;
+      sample     <= '0;
+      settle_end <= 1'b0;
+      parity     <= 1'b0;
+      cur_job    <= '0;
+      job_ready  <= 1'b0;
     end else
       case (state)
         S_BOOT:
@@ -510,6 +529,7 @@ module jc_rls
             job_ready <= 1'b0;
             row_index <= '0;
             row_wait  <= 1'b0;
+            parity    <= !parity;
             state     <= S_CONFIG;
           end
 
@@ -554,39 +574,20 @@ module jc_rls
         S_RUN:
           if (round_end) begin
             sample <= sample + 11'sd1;
-            if (sample == 11'sd511)
-              state <= S_SETTLE;
-          end
-
-        // Lag moves start on a round once every updated chain's result is in.
-        S_SETTLE, S_EXTRACT:
-          if (round_end && state == S_SETTLE && mode_run != 0)
-            state <= S_EXTRACT;
-          else if (round_end && ext_waiting == 0)
-            state <= S_LAG;
-
-        S_LAG:
-          if (round_end)
-            state <= S_SNAP;
-
-        S_SNAP: begin
-          if (round_end)
-            snap_done <= 1'b1;
-          if (snap_done && phase == 3'd3) begin
-            snap_done <= 1'b0;
-            rec_index <= '0;
-            state     <= S_RECORD;
-          end
-        end
-
-        S_RECORD:
-          if (rec_valid && rec_ready) begin
-            rec_index <= rec_index + 3'd1;
-            if (rec_index == 3'd3) begin
-              state     <= S_IDLE;
-              job_ready <= 1'b1;
+            if (sample == 11'sd511) begin
+              settle_end <= 1'b0;
+              state      <= S_SETTLE;
             end
           end
+
+        S_SETTLE:
+          if (round_end)
+            settle_end <= 1'b1;
+          else if (handoff) begin
+            state     <= S_IDLE;
+            job_ready <= 1'b1;
+          end else if (phase == 3'd3 && turn == 2'd0)
+            settle_end <= 1'b0;
 
         default: begin
           state     <= S_IDLE;
@@ -608,10 +609,25 @@ module jc_rls
   assign cfg_req   = state == S_CONFIG && !row_wait;
   assign cfg_chain = 5'(GROUP * 4) + 5'(row_index);
 
+  // FINISHED JOB
+  // Everything its records and results read that the running job changes
+  // is copied at the handoff. The targets and the record's exponent and lag
+  // are kept in two banks by job parity instead.
+  logic [3:0]        done_run, done_frozen, done_none, done_reset, done_moved, done_held;
+  logic [3:0]        done_due;           // fitted while a move was due, counts no move
+  logic [3:0]        deferred;           // reset decided while the chain's result was out
+  logic              done_parity;
+  logic [15:0]       done_event;
+  logic [1:0]        done_carrier;
+  logic [9:0]        done_threshold;
+  logic [1:0]        done_move_windows;
+  logic [9:0]        skip_done [4];
+  logic [31:0]       diag_done [4];
+
   // TARGETS
-  // Each row's targets are kept for the correction, and its enable and base
-  // lag for the decision in the next cycle.
-  logic [47:0]       target_ram [4];
+  // Each row's targets are kept for the corrections of its job, and its
+  // enable and base lag for the decision in the next cycle.
+  logic [47:0]       target_ram [8];
   logic [47:0]       target_focus;
   logic              row_taken;
   logic              row_enable;
@@ -619,9 +635,9 @@ module jc_rls
 
   always_ff @(posedge est_clk)
     if (state == S_CONFIG && row_wait && cfg_ack)
-      target_ram[row_index] <= {cfg_row.gain_target, cfg_row.phase_target, cfg_row.delay_target};
+      target_ram[{parity, row_index}] <= {cfg_row.gain_target, cfg_row.phase_target, cfg_row.delay_target};
 
-  assign target_focus = target_ram[focus];
+  assign target_focus = target_ram[{done_parity, focus}];
 
   always_ff @(posedge est_clk) begin
     if (state == S_CONFIG && row_wait && cfg_ack) begin
@@ -633,53 +649,66 @@ module jc_rls
   // ACQUISITION DECISION
   // Frozen and missing windows leave the counters alone. A chain that has
   // not acquired, or whose peak stayed far for reacq_windows windows, is
-  // reset at the correlator's peak.
+  // reset at the correlator's peak. The peak is compared with the lag that
+  // this job's reset round leaves, after its pending move.
   logic              decide_present, decide_excite, decide_run, decide_reset, decide_far;
   logic signed [8:0] decide_gap;
-  logic signed [7:0] decide_lag;
+  logic signed [7:0] decide_lag, lag_moved_to;
 
   always_comb begin
+    lag_moved_to   = due_focus ? lag_focus + (due_up_focus ? 8'sd1 : -8'sd1) : lag_focus;
     decide_present = present_focus && row_enable;
     decide_excite  = excite_focus;
     decide_run     = decide_present && decide_excite;
-    decide_gap     = 9'(peak_focus) - 9'(lag_focus);
+    decide_gap     = 9'(peak_focus) - 9'(lag_moved_to);
     decide_far     = !(decide_gap[8:1] == 0 || decide_gap == '1);   // not -1, 0 or 1
     decide_reset   = decide_run && (!acquired_focus || (decide_far && far_focus + 2'd1 >= cfg.reacq_windows));
-    decide_lag     = lag_focus;
+    decide_lag     = lag_moved_to;
     if (!acquired_focus)
-      decide_lag = row_base;
+      decide_lag = limit_lag(row_base);
     if (decide_reset)
-      decide_lag = peak_focus;
+      decide_lag = limit_lag(peak_focus);
   end
 
   // RESULT OF THE EXTRACTION
-  // A result is registered, then decides the lag move and the hold, and the
-  // correction follows from the stored estimate in the cycle after. The
-  // decision round comes a cycle or more after the result, so the move is
-  // set before it. A void result keeps the last estimate. The register is
-  // cleared in the power-up round, where it gives the zeros that clear the
-  // estimates.
-  logic        result_taken, result_move, correction_due;
+  // A result waits in its register while a configuration row is in work,
+  // then decides the lag move and the hold, and the correction follows from
+  // the stored estimate in the cycle after. A void result keeps the last
+  // estimate. The register is cleared in the power-up round, where it gives
+  // the zeros that clear the estimates.
+  logic        result_full, result_start, result_taken, result_move, result_counts, correction_due;
+  logic        row_window;
+  logic [1:0]  result_chain;
   ext_result_t result;
+
+  assign row_window   = state == S_CONFIG || state == S_PLAN || (state == S_IDLE && job_valid);
+  assign result_start = result_full && !row_window && !result_taken && !correction_due;
 
   always_ff @(posedge est_clk)
     if (state == S_BOOT)
       result <= '0;
-    else if (ext_res_valid)
-      result <= ext_res;
+    else if (ext_res_valid) begin
+      result       <= ext_res;
+      result_chain <= ext_res_chain;
+    end
 
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
       row_taken      <= 1'b0;
+      result_full    <= 1'b0;
       result_taken   <= 1'b0;
       correction_due <= 1'b0;
     end else begin
       row_taken      <= state == S_CONFIG && row_wait && cfg_ack;
-      result_taken   <= ext_res_valid;
+      result_full    <= ext_res_valid || (result_full && !result_start);
+      result_taken   <= result_start;
       correction_due <= result_taken && hold_focus == 0;
     end
 
-  assign result_move = result.valid && fraction_beyond(result.fraction, cfg.move_threshold);
+  // A window fitted while a move was due counts no move, nor does one whose
+  // chain was reset by the running job after it.
+  assign result_counts = !done_due[focus] && !deferred[focus];
+  assign result_move   = result_counts && result.valid && fraction_beyond(result.fraction, done_threshold);
 
   // ESTIMATES AND CORRECTIONS
   // Both are cleared in the power-up round, one chain a slot.
@@ -687,9 +716,11 @@ module jc_rls
   logic [47:0] correction_ram [4];
   logic [47:0] estimate_read, correction_write;
   logic [1:0]  estimate_address, record_chain;
+  logic [1:0]  rec_index;
+  logic        rec_active;
 
-  assign record_chain     = rec_index[1:0];
-  assign estimate_address = state == S_RECORD ? record_chain : focus;
+  assign record_chain     = rec_index;
+  assign estimate_address = rec_active ? record_chain : focus;
   assign estimate_read    = estimate_ram[estimate_address];
 
   always_ff @(posedge est_clk)
@@ -708,8 +739,8 @@ module jc_rls
     if (boot_slot || correction_due)
       correction_ram[boot_slot ? turn : focus] <= correction_write;
 
-  assign pick      = ext_res_valid ? ext_flight : row_index;
-  assign pick_load = (state == S_CONFIG && row_wait && cfg_ack) || ext_res_valid;
+  assign pick      = result_start ? result_chain : row_index;
+  assign pick_load = (state == S_CONFIG && row_wait && cfg_ack) || result_start;
 
   always_ff @(posedge est_clk)
     if (pick_load) begin
@@ -722,31 +753,32 @@ module jc_rls
       far_focus      <= far[pick];
       moves_focus    <= moves[pick];
       move_up_focus  <= move_up[pick];
+      due_focus      <= pend_valid[parity][pick];
+      due_up_focus   <= pend_up[parity][pick];
     end
 
   // CHAIN STATE UPDATES
   // Every per-chain register takes one shared write value, so a chain only
-  // adds its enable.
-  logic signed [7:0] lag_step, lag_write, exponent_write;
+  // adds its enable. Rows and results are never in work together.
+  logic signed [7:0] exponent_write;
   logic [5:0]        hold_write;
   logic [1:0]        far_write, moves_write, moves_count;
-  logic              move_direction, move_done, flag_write;
+  logic              move_direction, move_done, move_inside;
   logic [3:0]        at_focus, at_turn;
 
-  assign lag_step       = lag_turn + (move_dir_up[turn] ? 8'sd1 : -8'sd1);
-  assign lag_write      = state == S_LAG ? lag_step : decide_lag;
   assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[2]) : 8'(cfg.p_init_log2) + 8'sd2;
-  assign hold_write     = result_taken ? hold_focus - 6'd1 : cfg.hold_windows;
+  assign hold_write     = (result_taken && !deferred[focus]) ? hold_focus - 6'd1 : cfg.hold_windows;
   assign far_write      = (decide_far && !decide_reset) ? far_focus + 2'd1 : 2'd0;
-  assign flag_write     = result_taken || (!decide_run && hold_focus != 0);
 
-  // A move counts up while f keeps its sign and moves the lag at move_windows.
+  // A move counts up while f keeps its sign and is decided at move_windows.
+  // A move that would take the lag beyond its limit counts as none.
   always_comb begin
     logic [2:0] count;
     move_direction = !result.fraction[12];
     count          = (moves_focus != 0 && move_up_focus == move_direction) ? 3'(moves_focus) + 3'd1 : 3'd1;
-    move_done      = count >= 3'(cfg.move_windows);
+    move_done      = count >= 3'(done_move_windows);
     moves_count    = 2'(count);
+    move_inside    = move_direction ? lag_focus < LAG_LIMIT : lag_focus > -LAG_LIMIT;
   end
   assign moves_write = (result_taken && result_move && !move_done) ? moves_count : 2'd0;
 
@@ -765,7 +797,11 @@ module jc_rls
       do_reset    <= '0;
       do_move     <= '0;
       move_dir_up <= '0;
-      flag_held   <= '0;
+      deferred    <= '0;
+      for (int k = 0; k < 2; k++) begin
+        pend_valid[k] <= '0;
+        pend_up[k]    <= '0;
+      end
       for (int c = 0; c < 4; c++) begin
         lag_use[c]  <= '0;
         lag_next[c] <= '0;
@@ -791,24 +827,35 @@ module jc_rls
           mode_frozen[c] <= decide_present && !decide_excite;
           mode_none[c]   <= !decide_present;
           do_reset[c]    <= decide_reset;
+          do_move[c]     <= due_focus && !decide_reset;
+          move_dir_up[c] <= due_up_focus;
+          lag_next[c]    <= decide_lag;
+          pend_valid[parity][c] <= 1'b0;
         end
-        if (row_here && decide_reset)
-          acquired[c] <= 1'b1;
+        if (row_here && decide_reset) begin
+          acquired[c]            <= 1'b1;
+          pend_valid[!parity][c] <= 1'b0;
+          deferred[c]            <= done_waiting[c];
+        end
         if (row_here && decide_run)
           far[c] <= far_write;
 
         // lag move and hold of the chain whose result came in the last cycle
-        if (row_here || (result_here && result_move && move_done))
-          do_move[c] <= result_taken;
-        if (result_here && result_move)
-          move_dir_up[c] <= move_direction;
+        if (result_here && result_move && move_done && move_inside) begin
+          pend_valid[done_parity][c] <= 1'b1;
+          pend_up[done_parity][c]    <= move_direction;
+        end
         if ((row_here && decide_reset) || (result_here && result_move))
           move_up[c] <= result_taken && move_direction;
-        if ((row_here && decide_reset) || result_here)
+        if ((row_here && decide_reset) || (result_here && !deferred[c]))
           moves[c] <= moves_write;
-        if (row_here || (result_here && hold_focus != 0))
-          flag_held[c] <= flag_write;
-        if ((state == S_BOOT && round_end) || (row_here && decide_reset) || (result_here && hold_focus != 0))
+        if (result_here)
+          deferred[c] <= 1'b0;
+
+        // A reset decided while the chain's result is out loads the hold
+        // after that result, with this job's hold_windows.
+        if ((state == S_BOOT && round_end) || (row_here && decide_reset && !done_waiting[c])
+            || (result_here && (hold_focus != 0 || deferred[c])))
           hold[c] <= hold_write;
 
         // power-up, reset and renormalization
@@ -816,10 +863,7 @@ module jc_rls
             || (state == S_RENORM && phase == 3'd6 && mode_run[c] && at_turn[c]))
           exponent[c] <= exponent_write;
 
-        // The step is formed in phase 5 from lag_turn, loaded in phase 0.
-        if (row_here || (state == S_LAG && phase == 3'd5 && at_turn[c]))
-          lag_next[c] <= lag_write;
-        if (state == S_DECIDE || (state == S_LAG && phase == 3'd6 && do_move[c] && at_turn[c]))
+        if (state == S_DECIDE)
           lag_use[c] <= lag_next[c];
       end
     end
@@ -829,24 +873,23 @@ module jc_rls
       lag[c] = lag_use[c];
 
   // RECORD FIELDS
-  // The lag of an updated chain is the one of its updates, written in every
-  // update round, and any other chain's is written after the lag round. The
-  // exponent does not change after the renormalization.
-  logic [15:0] window_ram [4];        // exponent and lag
+  // Exponent and lag of every chain are written in every update round, into
+  // the bank of the job's parity. Neither changes after the renormalization.
+  logic [15:0] window_ram [8];        // exponent and lag
   logic [15:0] window_read;
 
   always_ff @(posedge est_clk)
-    if (phase == 3'd6 && (state == S_RUN || (state == S_SNAP && !mode_run[turn])))
-      window_ram[turn] <= {exp_turn, lag_turn};
+    if (phase == 3'd6 && state == S_RUN)
+      window_ram[{parity, turn}] <= {exp_turn, lag_turn};
 
-  assign window_read = window_ram[record_chain];
+  assign window_read = window_ram[{done_parity, record_chain}];
 
   // Skipped updates of each chain, with the chain in turn at the head in
-  // the reset and update rounds and the chain of the record after them
+  // the reset and update rounds
   logic [9:0] skip_line [4];
   logic       skip_step;
 
-  assign skip_step = (phase == 3'd6 && (state == S_RESET || state == S_RUN)) || (rec_valid && rec_ready);
+  assign skip_step = phase == 3'd6 && (state == S_RESET || state == S_RUN);
 
   always_ff @(posedge est_clk)
     if (skip_step) begin
@@ -855,32 +898,99 @@ module jc_rls
       skip_line[3] <= state == S_RESET ? 10'd0 : skip_line[0] + 10'(state == S_RUN && mode_run[turn] && !run_next);
     end
 
+  // HANDOFF
+  // The held flag of a chain that does not update is set here, after every
+  // result of the job before. An updated chain's is set by its result.
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      done_run     <= '0;
+      done_frozen  <= '0;
+      done_none    <= '0;
+      done_reset   <= '0;
+      done_moved   <= '0;
+      done_held    <= '0;
+      done_due     <= '0;
+      done_waiting <= '0;
+      done_parity  <= 1'b0;
+    end else begin
+      if (handoff) begin
+        done_run     <= mode_run;
+        done_frozen  <= mode_frozen;
+        done_none    <= mode_none;
+        done_reset   <= do_reset;
+        done_moved   <= do_move;
+        done_due     <= pend_valid[!parity];
+        done_waiting <= mode_run;
+        done_parity  <= parity;
+        for (int c = 0; c < 4; c++)
+          done_held[c] <= !mode_run[c] && hold[c] != 0;
+      end
+      for (int c = 0; c < 4; c++)
+        if (result_taken && at_focus[c]) begin
+          done_held[c]    <= hold_focus != 0;
+          done_waiting[c] <= 1'b0;
+        end
+    end
+
+  always_ff @(posedge est_clk)
+    if (handoff) begin
+      done_event        <= cur_job.event_id;
+      done_carrier      <= cur_job.carrier;
+      done_threshold    <= cfg.move_threshold;
+      done_move_windows <= cfg.move_windows;
+      skip_done         <= skip_line;
+      diag_done         <= diag_line;
+    end
+
   // RECORDS
+  // The four records of the finished job follow its last result and
+  // correction, chains in order.
   logic [47:0] correction_read;
   est_rec_t    record;
   logic        record_taken;
+
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
+      rec_due    <= 1'b0;
+      rec_active <= 1'b0;
+      rec_index  <= '0;
+    end else begin
+      if (handoff) begin
+        rec_due   <= 1'b1;
+        rec_index <= '0;
+      end
+      if (rec_due && !rec_active && done_waiting == 0 && !result_full && !result_taken && !correction_due)
+        rec_active <= 1'b1;
+      if (record_taken) begin
+        rec_index <= rec_index + 2'd1;
+        if (rec_index == 2'd3) begin
+          rec_active <= 1'b0;
+          rec_due    <= 1'b0;
+        end
+      end
+    end
 
   assign correction_read = correction_ram[record_chain];
 
   always_comb begin
     record = '0;
     record.chain           = 5'(GROUP * 4) + 5'(record_chain);
-    record.carrier         = cur_job.carrier;
-    record.event_id        = cur_job.event_id;
-    record.flags.updated   = mode_run[record_chain];
-    record.flags.frozen    = mode_frozen[record_chain];
-    record.flags.no_window = mode_none[record_chain];
-    record.flags.reacq     = do_reset[record_chain];
-    record.flags.lag_moved = do_move[record_chain];
-    record.flags.held      = flag_held[record_chain];
+    record.carrier         = done_carrier;
+    record.event_id        = done_event;
+    record.flags.updated   = done_run[record_chain];
+    record.flags.frozen    = done_frozen[record_chain];
+    record.flags.no_window = done_none[record_chain];
+    record.flags.reacq     = done_reset[record_chain];
+    record.flags.lag_moved = done_moved[record_chain];
+    record.flags.held      = done_held[record_chain];
     {record.gain, record.phase, record.delay}             = estimate_read;
     {record.cor_gain, record.cor_phase, record.cor_delay} = correction_read;
     {record.p_exp, record.lag} = window_read;
-    record.skipped         = 16'(skip_line[0]);
-    record.p_diag_max      = diag_line[0];
+    record.skipped         = 16'(skip_done[record_chain]);
+    record.p_diag_max      = diag_done[record_chain];
   end
 
-  assign rec_valid    = state == S_RECORD;
+  assign rec_valid    = rec_active;
   assign record_taken = rec_valid && rec_ready;
 
   // The collector ORs the eight groups' ports, so rec is zero except in the
@@ -894,12 +1004,13 @@ module jc_rls
       rec <= '0;
 
   // STATUS
+  // Both pulses come in the reset round that makes the reset or the move.
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n)
       stat <= '0;
     else begin
       stat.reacq    <= state == S_RESET && round_end && do_reset != 0;
-      stat.lag_move <= state == S_LAG && round_end && do_move != 0;
+      stat.lag_move <= state == S_RESET && round_end && do_move != 0;
     end
 
 `ifndef SYNTHESIS
@@ -926,6 +1037,14 @@ module jc_rls
         $error("job_ready %0b in state %0d", job_ready, state);
       if (job_done != (state == S_RUN && round_end && sample == 11'sd511))
         $error("job_done %0b in state %0d, phase %0d, sample %0d", job_done, state, phase, sample);
+      // A result belongs to a chain of the finished job that waits for it,
+      // and one register holds it while the rows are in work.
+      if (ext_res_valid && !done_waiting[ext_res_chain])
+        $error("extraction result for chain %0d, which waits for none", ext_res_chain);
+      if (ext_res_valid && result_full)
+        $error("extraction result for chain %0d while the last one waits", ext_res_chain);
+      if (row_taken && (result_taken || correction_due))
+        $error("configuration row and extraction result in work together");
     end
 `endif
 

@@ -132,20 +132,39 @@ module jc_top
   logic        [GROUPS-1:0]         group_rec_valid;
   logic        [GROUPS-1:0]         group_rec_ready;
 
-  // Shared extraction unit
-  logic                    [GROUPS-1:0] ext_req_valid;
-  jc_rls_pkg::ext_req_t    [GROUPS-1:0] ext_req;
-  logic                    [GROUPS-1:0] ext_req_ack;
-  logic                    [GROUPS-1:0] ext_res_valid;
-  jc_rls_pkg::ext_result_t              ext_res;
+  // Shared extraction unit behind its request queue
+  logic                    [GROUPS-1:0]      ext_req_valid;
+  jc_rls_pkg::ext_req_t    [GROUPS-1:0]      ext_req;
+  logic                    [GROUPS-1:0][1:0] ext_req_chain;
+  logic                    [GROUPS-1:0]      ext_req_ack;
+  logic                    [GROUPS-1:0]      ext_res_valid;
+  logic                    [1:0]             ext_res_chain;
+  jc_rls_pkg::ext_result_t                   ext_res;
+  logic                                      unit_valid, unit_ack, unit_res_valid;
+  jc_rls_pkg::ext_req_t                      unit_req;
 
-  jc_extract #(.REQUESTERS(GROUPS)) extraction (
+  jc_extract_queue #(.REQUESTERS(GROUPS)) extract_queue (
+    .clk            (est_clk),
+    .rst_n          (est_rst_n),
+    .req_valid      (ext_req_valid),
+    .req            (ext_req),
+    .req_chain      (ext_req_chain),
+    .req_ack        (ext_req_ack),
+    .unit_valid,
+    .unit_req,
+    .unit_ack,
+    .unit_res_valid,
+    .res_valid      (ext_res_valid),
+    .res_chain      (ext_res_chain)
+  );
+
+  jc_extract #(.REQUESTERS(1)) extraction (
     .clk       (est_clk),
     .rst_n     (est_rst_n),
-    .req_valid (ext_req_valid),
-    .req       (ext_req),
-    .req_ack   (ext_req_ack),
-    .res_valid (ext_res_valid),
+    .req_valid (unit_valid),
+    .req       (unit_req),
+    .req_ack   (unit_ack),
+    .res_valid (unit_res_valid),
     .res       (ext_res)
   );
 
@@ -284,9 +303,11 @@ module jc_top
       .rec_ready   (group_rec_ready[g]),
       .ext_req_valid (ext_req_valid[g]),
       .ext_req       (ext_req[g]),
+      .ext_req_chain (ext_req_chain[g]),
       .ext_req_ack   (ext_req_ack[g]),
       .ext_res_valid (ext_res_valid[g]),
       .ext_res,
+      .ext_res_chain,
       .cfg         (group_est_cfg[g]),
       .stat        (est_stat[g]),
       .slot_phase         (slot_phase[g]),

@@ -9,7 +9,7 @@
 // show that the comparisons fail.
 // The fitted fractions of these delays stay inside the move threshold, so
 // job 1 forces a move up on chain 0 and down on chain 1 through the
-// sequencer's registers. Each updated chain's gain, phase and delay in the
+// sequencer's pending moves, which job 3's reset round makes. Each updated chain's gain, phase and delay in the
 // record are compared with the model's extraction of the state after its
 // last update, through the group's own jc_extract.
 // VARIANT = 1 uses lambda_shift 10, a P bound that stops forgetting, a
@@ -27,6 +27,7 @@
 #include "tracker/extract.h"
 #include "tracker/rls.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -178,6 +179,8 @@ private:
     int est_gain_[CHAINS] = {}, est_phase_[CHAINS] = {}, est_delay_[CHAINS] = {};
     int64_t estimates_checked_ = 0;
     int move_count_[CHAINS] = {}, move_sign_[CHAINS] = {};
+    int move_due_[CHAINS] = {}, move_next_[CHAINS] = {};
+    bool moved_flag_[CHAINS] = {};
     int natural_moves_ = 0;
     int64_t slots_checked_ = 0;
     int64_t updates_checked_ = 0;
@@ -252,13 +255,13 @@ void Bench::drive_buffer()
 void Bench::check_slot()
 {
     auto* root = top_->rootp;
-    // forced lag moves at the start of job 1's lag round
-    constexpr int S_LAG = 11;
-    if (job_index_ == 1 && !moved_ && root->tb_rls_top__DOT__group__DOT__state == S_LAG && root->tb_rls_top__DOT__group__DOT__phase == 0) {
-        root->tb_rls_top__DOT__group__DOT__do_move = 0x3;
-        root->tb_rls_top__DOT__group__DOT__move_dir_up = 0x1;
-        expect_lag_[0]++;
-        expect_lag_[1]--;
+    // Forced lag moves, pending from job 1 as if its results had decided
+    // them, so that job 3's reset round makes them.
+    constexpr int S_RUN = 9;
+    if (job_index_ == 1 && !moved_ && root->tb_rls_top__DOT__group__DOT__state == S_RUN) {
+        const int parity = root->tb_rls_top__DOT__group__DOT__parity;
+        root->tb_rls_top__DOT__group__DOT__pend_valid[parity] |= 0x3;
+        root->tb_rls_top__DOT__group__DOT__pend_up[parity] = (root->tb_rls_top__DOT__group__DOT__pend_up[parity] & ~0x3) | 0x1;
         moved_ = true;
     }
     const int phase = root->tb_rls_top__DOT__group__DOT__phase;
@@ -469,20 +472,33 @@ int Bench::run(int jobs)
         JobPlan plan;
         job_index_ = j;
         make_job(j, plan);
+
+        // The move decided two jobs before is made in this job's reset round,
+        // unless the chain is reset, and the peak is compared with the lag
+        // after it.
         for (int c = 0; c < CHAINS; c++) {
             reacq_[c] = false;
-            if (!(plan.present[c] && plan.excite[c]))
-                continue;
-            const bool far = lag_known_[c] && std::abs(plan.peak_lag[c] - expect_lag_[c]) >= 2;
-            far_count_[c] = far ? far_count_[c] + 1 : 0;
-            if (!lag_known_[c] || (far && far_count_[c] >= settings_.reacq_windows)) {
-                reacq_[c] = true;
-                move_count_[c] = 0;
-                move_sign_[c] = 0;
-                expect_lag_[c] = plan.peak_lag[c];
-                lag_known_[c] = true;
-                far_count_[c] = 0;
+            moved_flag_[c] = false;
+            if (plan.present[c] && plan.excite[c]) {
+                const bool far = lag_known_[c] && std::abs(plan.peak_lag[c] - (expect_lag_[c] + move_due_[c])) >= 2;
+                far_count_[c] = far ? far_count_[c] + 1 : 0;
+                if (!lag_known_[c] || (far && far_count_[c] >= settings_.reacq_windows)) {
+                    reacq_[c] = true;
+                    move_count_[c] = 0;
+                    move_sign_[c] = 0;
+                    move_due_[c] = 0;
+                    move_next_[c] = 0;
+                    expect_lag_[c] = std::clamp(plan.peak_lag[c], -96, 96);
+                    lag_known_[c] = true;
+                    far_count_[c] = 0;
+                }
             }
+            if (move_due_[c] != 0) {
+                expect_lag_[c] += move_due_[c];
+                moved_flag_[c] = true;
+            }
+            move_due_[c] = move_next_[c];
+            move_next_[c] = 0;
         }
 
         // job record, est_job_t most significant field first. A tree whose
@@ -553,38 +569,36 @@ int Bench::run(int jobs)
                 } else {
                     const bool updated = plan.present[c] && plan.excite[c];
                     int expect_skip = 0;
-                    const int moved_by = (j == 1 && c < 2) ? (c == 0 ? 1 : -1) : 0;
-                    if (updated) {
-                        const int l = expect_lag_[c] - moved_by;
-                        expect_skip = std::max(std::abs(l) + 1, 2);
-                    }
+                    if (updated)
+                        expect_skip = std::max(std::abs(expect_lag_[c]) + 1, 2);
                     if (skipped != expect_skip)
                         fail("record skipped", c, skipped, expect_skip);
-                    if (updated && lag != expect_lag_[c] - moved_by)
+                    if (lag != expect_lag_[c])
                         fail("record lag", c, lag, expect_lag_[c]);
-                    // lag tracking on the model's fraction, as the tracker does it
-                    int natural = 0;
+                    // Lag tracking on the model's fraction, as the tracker does
+                    // it. A window fitted while a move is due counts none, and
+                    // a decided move is made two jobs later.
                     if (updated) {
                         const Extraction e = extract(fit_state_[c], fit_lag_[c]);
-                        if (e.valid && std::abs(e.fraction) > settings_.move_threshold * 4) {
+                        if (move_due_[c] == 0 && e.valid && std::abs(e.fraction) > settings_.move_threshold * 4) {
                             const int sign = e.fraction > 0 ? 1 : -1;
                             move_count_[c] = move_sign_[c] == sign ? move_count_[c] + 1 : 1;
                             move_sign_[c] = sign;
                             if (move_count_[c] >= settings_.move_windows) {
-                                natural = sign;
                                 move_count_[c] = 0;
+                                if (std::abs(expect_lag_[c] + sign) <= 96) {
+                                    move_next_[c] = sign;
+                                    natural_moves_++;
+                                }
                             }
                         } else {
                             move_count_[c] = 0;
                         }
                     }
-                    const bool expect_moved = (j == 1 && c < 2) || natural != 0;
-                    if (bool(flags & 0x40) != expect_moved)
-                        fail("record lag_moved", c, flags, expect_moved);
-                    if (natural != 0 && !(j == 1 && c < 2)) {
-                        expect_lag_[c] += natural;
-                        natural_moves_++;
-                    }
+                    if (j == 1 && c < 2)
+                        move_next_[c] = c == 0 ? 1 : -1;
+                    if (bool(flags & 0x40) != moved_flag_[c])
+                        fail("record lag_moved", c, flags, moved_flag_[c]);
                     if (p_exp != state_[c].exponent)
                         fail("record p_exp", c, p_exp, state_[c].exponent);
                     const int expect_flags = (updated ? 4 : 0) | (plan.present[c] && !plan.excite[c] ? 8 : 0)
@@ -621,6 +635,8 @@ int Bench::run(int jobs)
                 taken++;
             }
             top_->rec_ready = (random_.next() % 3) != 0;
+            if (fault_ == 3 && j == 1 && taken >= 2 && !records_spoiled_)
+                top_->rec_ready = 0;
             took = top_->rec_valid && top_->rec_ready;
             tick();
             if (fault_ == 3 && j == 1 && taken >= 2 && !took && !records_spoiled_) {
@@ -650,7 +666,7 @@ int Bench::run(int jobs)
         std::printf("FAIL forgetting never stopped in the variant meant to stop it\n");
         return 1;
     }
-    std::printf("forgetting stopped in %lld updates, %d lag moves by the fitted fraction\n", (long long)stopped_,
+    std::printf("forgetting stopped in %lld updates, %d lag moves decided by the fitted fraction\n", (long long)stopped_,
                 natural_moves_);
     std::printf("PASS %lld slots, %lld updates and %lld estimates bit-exact\n", (long long)slots_checked_,
                 (long long)updates_checked_, (long long)estimates_checked_);

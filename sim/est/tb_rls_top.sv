@@ -37,15 +37,18 @@ module tb_rls_top
 );
 
   logic        ext_req_valid, ext_req_ack, ext_res_valid;
+  logic [1:0]  ext_req_chain, ext_res_chain;
   ext_req_t    ext_req;
   ext_result_t ext_res;
+  logic        unit_valid, unit_ack, unit_res_valid;
+  ext_req_t    unit_req;
 
   jc_rls #(.GROUP(0), .SEED_FILE(SEED_FILE)) group (
     .est_clk, .est_rst_n, .job, .job_valid, .job_ready, .job_done,
     .rd_en, .rd_chain, .rd_ref_addr, .rd_fb_addr, .rd_ref, .rd_fb, .lag,
     .cfg_req, .cfg_chain, .cfg_ack, .cfg_row,
     .rec, .rec_valid, .rec_ready,
-    .ext_req_valid, .ext_req, .ext_req_ack, .ext_res_valid, .ext_res,
+    .ext_req_valid, .ext_req, .ext_req_chain, .ext_req_ack, .ext_res_valid, .ext_res, .ext_res_chain,
     .cfg, .stat,
     .slot_phase         (),
     .core_slot          (),
@@ -56,13 +59,28 @@ module tb_rls_top
     .core_tail_spectrum ('0)
   );
 
+  jc_extract_queue #(.REQUESTERS(1)) extract_queue (
+    .clk            (est_clk),
+    .rst_n          (est_rst_n),
+    .req_valid      (ext_req_valid),
+    .req            (ext_req),
+    .req_chain      (ext_req_chain),
+    .req_ack        (ext_req_ack),
+    .unit_valid,
+    .unit_req,
+    .unit_ack,
+    .unit_res_valid,
+    .res_valid      (ext_res_valid),
+    .res_chain      (ext_res_chain)
+  );
+
   jc_extract #(.REQUESTERS(1), .ROM_FILE(ROM_FILE)) extraction (
     .clk       (est_clk),
     .rst_n     (est_rst_n),
-    .req_valid (ext_req_valid),
-    .req       (ext_req),
-    .req_ack   (ext_req_ack),
-    .res_valid (ext_res_valid),
+    .req_valid (unit_valid),
+    .req       (unit_req),
+    .req_ack   (unit_ack),
+    .res_valid (unit_res_valid),
     .res       (ext_res)
   );
 

@@ -35,9 +35,11 @@ module jc_rls
 
   output logic                  ext_req_valid,
   output ext_req_t              ext_req,
+  output logic [1:0]            ext_req_chain,
   input  logic                  ext_req_ack,
   input  logic                  ext_res_valid,
   input  ext_result_t           ext_res,
+  input  logic [1:0]            ext_res_chain,
 
   input  est_cfg_t              cfg,
   output est_stat_t             stat,
@@ -54,7 +56,7 @@ module jc_rls
   logic unused;
   assign unused = ^{est_clk, est_rst_n, job, job_valid, rd_ref, rd_fb, cfg_ack, cfg_row,
                     rec_ready, cfg, GROUP[0], SHARED_CORE, PHASE_OFFSET[0], core_tail_p,
-                    core_tail_taps, core_tail_spectrum, ext_req_ack, ext_res_valid, ext_res};
+                    core_tail_taps, core_tail_spectrum, ext_req_ack, ext_res_valid, ext_res, ext_res_chain};
 
   assign job_ready   = 1'b0;
   assign job_done    = 1'b0;
@@ -74,5 +76,6 @@ module jc_rls
   assign core_y      = '0;
   assign ext_req_valid = 1'b0;
   assign ext_req     = '0;
+  assign ext_req_chain = '0;
 
 endmodule
