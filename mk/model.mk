@@ -34,3 +34,24 @@ cmodel: $(MODEL_LIB) $(MODEL_TESTS) $(MODEL_TOOLS)
 TESTS += $(patsubst model/tests/%.cpp,model-%,$(wildcard model/tests/*.cpp))
 test-model-%: $(MODEL_BUILD)/tests/%
 	@scripts/run_test model-$* 300 $<
+
+# LAG RULE CHECKS ON PLANTED COPIES
+# Each copy of tracker.cpp carries one fault against the move and limit rules
+# of the lag tracking, and tracker_lag_tracking must fail on it with every
+# check that the case's "# expect:" lines name.
+MODEL_LAG_BAD := $(patsubst tests/cases/model_lag_bad_%.sed,%,$(wildcard tests/cases/model_lag_bad_*.sed))
+TESTS += $(addprefix model-lag-bad-,$(MODEL_LAG_BAD))
+test-model-lag-bad-%: $(MODEL_LIB) model/tests/tracker_lag_tracking.cpp
+	@scripts/run_test model-lag-bad-$* 300 sh -c '\
+	  dir=$(MODEL_BUILD)/lag-bad/$*; case=tests/cases/model_lag_bad_$*.sed; \
+	  rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	  sed -f $$case model/src/tracker/tracker.cpp > $$dir/tracker.cpp || exit 1; \
+	  if cmp -s model/src/tracker/tracker.cpp $$dir/tracker.cpp; then echo "fault not planted"; exit 1; fi; \
+	  $(CXX) $(MODEL_CXXFLAGS) -c $$dir/tracker.cpp -o $$dir/tracker.o || exit 1; \
+	  $(CXX) $(MODEL_CXXFLAGS) model/tests/tracker_lag_tracking.cpp $$dir/tracker.o $(MODEL_LIB) -o $$dir/test || exit 1; \
+	  if $$dir/test > $$dir/run.log; then cat $$dir/run.log; echo "passed with the fault planted"; exit 1; fi; \
+	  cat $$dir/run.log; \
+	  grep "^# expect: " $$case | cut -c11- > $$dir/expect || exit 1; \
+	  test -s $$dir/expect || exit 1; \
+	  while read -r check; do grep -q "^FAIL $$check" $$dir/run.log || { echo "not caught: $$check"; exit 1; }; done < $$dir/expect; \
+	  echo "planted fault caught"'

@@ -104,6 +104,8 @@ struct HourStats {
     RunCounts counts;
     int lag_min = 1000, lag_max = -1000;
     double within = 0, judged = 0;
+    double due_within = 0, due_judged = 0;     // fitted while a move was due
+    int64_t undone = 0;                         // moves back within 48 windows
 };
 
 std::vector<TrafficSegment> hour_traffic(uint64_t seed, double seconds)
@@ -171,9 +173,23 @@ int run_hour(double seconds, int chains)
     parallel_for(chains, [&](int c) {
         ChainRun run(scenarios[c], estimator, c, CorrConfig());
         HourStats& st = stats[c];
+        int last_lag = scenarios[c].target.base_lag;
+        int last_move = 0;
+        int64_t last_move_window = -1000;
         for (int64_t i = 0; i < windows; i++) {
             run.step();
             const EstRecord& record = run.record();
+            if (record.flags.lag_moved) {
+                const int move = record.lag - last_lag;
+                if (move == -last_move && i - last_move_window <= 48)
+                    st.undone++;
+                last_move = move;
+                last_move_window = i;
+            }
+            if (record.flags.reacq)
+                last_move = 0;
+            last_lag = record.lag;
+            const bool move_due = estimator.chain(c).move_due != 0;
             st.lag_min = std::min(st.lag_min, int(record.lag));
             st.lag_max = std::max(st.lag_max, int(record.lag));
             if (record.flags.updated && !record.flags.held && run.time() > 1.0) {
@@ -183,6 +199,10 @@ int run_hour(double seconds, int chains)
                              && std::fabs(delay_samples(record.delay) - truth.delay) <= 0.01;
                 st.within += ok;
                 st.judged += 1;
+                if (move_due) {
+                    st.due_within += ok;
+                    st.due_judged += 1;
+                }
             }
             if ((i + 1) % (4800 * 300) == 0) {
                 const ChainStatistics& cs = estimator.statistics(c);
@@ -214,6 +234,10 @@ int run_hour(double seconds, int chains)
                         "%.0f\n", 100.0 * st.within / st.judged, st.judged);
         else
             std::printf("    no updated window after the first second\n");
+        std::printf("    fitted with a move due: %.0f updated windows, %.1f%% within the targets; %lld moves undone "
+                    "within 48 windows\n",
+                    st.due_judged, st.due_judged > 0 ? 100.0 * st.due_within / st.due_judged : 0.0,
+                    (long long)st.undone);
         bounded = bounded && cs.diag_clamped == 0 && headroom >= 1 && cs.exponent_max <= EXPONENT_MAX
                && cs.exponent_min > EXPONENT_MIN && cs.diag_max <= 4.0;
     }

@@ -7,6 +7,11 @@
 
 namespace jc {
 
+int limit_lag(int lag)
+{
+    return std::clamp(lag, -LAG_LIMIT, LAG_LIMIT);
+}
+
 int16_t correction_gain(int target, int estimate)
 {
     return int16_t(saturate(int64_t(target) - estimate, 16));
@@ -48,7 +53,7 @@ void GroupEstimator::power_up(const ChainTarget targets[GROUP_CHAINS])
     for (int i = 0; i < GROUP_CHAINS; i++) {
         chains_[i] = ChainState();
         rls_reset(chains_[i].rls, config_.rls);
-        chains_[i].lag = targets[i].base_lag;
+        chains_[i].lag = limit_lag(targets[i].base_lag);
         chains_[i].hold = config_.hold_windows;
         statistics_[i] = ChainStatistics();
     }
@@ -57,11 +62,13 @@ void GroupEstimator::power_up(const ChainTarget targets[GROUP_CHAINS])
 void GroupEstimator::reset_chain(ChainState& chain, const EstJob& job, int index)
 {
     rls_reset(chain.rls, config_.rls);
-    chain.lag = job.peak_lag[index];
+    chain.lag = limit_lag(job.peak_lag[index]);
     chain.acquired = true;
     chain.hold = config_.hold_windows;
     chain.move_count = 0;
     chain.move_sign = 0;
+    chain.move_due = 0;
+    chain.move_next = 0;
     chain.far_count = 0;
 }
 
@@ -92,6 +99,35 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
 {
     ChainState& chain = chains_[index];
     ChainStatistics& stats = statistics_[index];
+    const bool updating = job.present[index] && target.enable && job.excite[index];
+
+    // ACQUISITION
+    // The peak is compared with the lag that this job's reset round leaves,
+    // and a reset drops every pending move.
+    if (updating) {
+        if (!chain.acquired) {
+            reset_chain(chain, job, index);
+            record.flags.reacq = true;
+        } else if (std::abs(job.peak_lag[index] - (chain.lag + chain.move_due)) >= 2) {
+            if (++chain.far_count >= config_.reacq_windows) {
+                reset_chain(chain, job, index);
+                record.flags.reacq = true;
+            }
+        } else {
+            chain.far_count = 0;
+        }
+    }
+
+    // PENDING MOVE
+    // A move decided by job k is made in the reset round of job k + 2,
+    // whatever window the chain has in that job, and flags its record.
+    if (chain.move_due != 0) {
+        chain.lag += chain.move_due;
+        rls_shift_lag(chain.rls, chain.move_due);
+        record.flags.lag_moved = true;
+    }
+    chain.move_due = chain.move_next;
+    chain.move_next = 0;
     int fitted_lag = chain.lag;
 
     // FROZEN SLOTS
@@ -101,19 +137,6 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
         record.flags.frozen = true;
     } else {
         record.flags.updated = true;
-
-        // ACQUISITION
-        if (!chain.acquired) {
-            reset_chain(chain, job, index);
-            record.flags.reacq = true;
-        } else if (std::abs(job.peak_lag[index] - chain.lag) >= 2) {
-            if (++chain.far_count >= config_.reacq_windows) {
-                reset_chain(chain, job, index);
-                record.flags.reacq = true;
-            }
-        } else {
-            chain.far_count = 0;
-        }
 
         // UPDATES
         rls_renormalize(chain.rls);
@@ -147,16 +170,17 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
         }
 
         // LAG TRACKING
+        // A window fitted while a move is due counts none, because its lag
+        // is about to change. A move past the lag limit counts none either.
         const int threshold = config_.move_threshold * 4;
-        if (result.valid && std::abs(result.fraction) > threshold) {
+        if (chain.move_due == 0 && result.valid && std::abs(result.fraction) > threshold) {
             const int sign = result.fraction > 0 ? 1 : -1;
             chain.move_count = chain.move_sign == sign ? chain.move_count + 1 : 1;
             chain.move_sign = sign;
             if (chain.move_count >= config_.move_windows) {
-                chain.lag += sign;
-                rls_shift_lag(chain.rls, sign);
                 chain.move_count = 0;
-                record.flags.lag_moved = true;
+                if (limit_lag(chain.lag + sign) == chain.lag + sign)
+                    chain.move_next = sign;
             }
         } else {
             chain.move_count = 0;

@@ -9,6 +9,7 @@ namespace jc {
 
 constexpr int GROUP_CHAINS = 4;
 constexpr int SAMPLES = 512;
+constexpr int LAG_LIMIT = 96;   // keeps the correlator's search and a lag plus a move in 8 bits
 
 struct EstConfig {
     RlsConfig rls;
@@ -82,6 +83,8 @@ struct ChainState {
     int hold = 0;
     int move_count = 0;
     int move_sign = 0;
+    int move_due = 0;       // made by the next job
+    int move_next = 0;      // decided by the last job, made by the job after next
     int far_count = 0;
     int16_t gain = 0, phase = 0, delay = 0;
     int16_t cor_gain = 0, cor_phase = 0, cor_delay = 0;
@@ -146,6 +149,8 @@ private:
 
 // Correlator results of a group's windows gathered into a job.
 EstJob make_job(uint16_t event_id, const bool present[GROUP_CHAINS], const CorrResult results[GROUP_CHAINS]);
+
+int limit_lag(int lag);
 
 int16_t correction_gain(int target, int estimate);
 int16_t correction_phase(int target, int estimate);
