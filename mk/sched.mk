@@ -15,7 +15,7 @@ test-sched-candidates-record: $(MODEL_BUILD)/bin/jc_sched
 	@mkdir -p $(BUILD)/runs
 	@scripts/run_test sched-candidates-record 180 sh -c '\
 	  scripts/sched_candidates $< > $(BUILD)/runs/candidates.txt || exit 1; \
-	  test $$(wc -l < $(BUILD)/runs/candidates.txt) -eq 29 || exit 1; \
+	  test $$(wc -l < $(BUILD)/runs/candidates.txt) -eq 35 || exit 1; \
 	  grep -vxFf runs/sched-model.md $(BUILD)/runs/candidates.txt; test $$? -eq 1 || exit 1; \
 	  sed "s/| 443.6 \/ 443.6 \/ 443.3/| 443.9 \/ 443.6 \/ 443.3/" runs/sched-model.md > $(BUILD)/runs/candidates-bad.md || exit 1; \
 	  ! cmp -s runs/sched-model.md $(BUILD)/runs/candidates-bad.md || exit 1; \

@@ -36,6 +36,6 @@ test-sched-record: $(MODEL_BUILD)/bin/jc_sched
 	  $< --table --periods 2 > $(BUILD)/runs/sched-table.txt || exit 1; \
 	  test -s $(BUILD)/runs/sched-table.txt || exit 1; \
 	  grep -vxFf runs/sched-model.md $(BUILD)/runs/sched-table.txt; test $$? -eq 1 || exit 1; \
-	  sed "s/| 612.4 |/| 602.4 |/" runs/sched-model.md > $(BUILD)/runs/sched-bad.md || exit 1; \
+	  sed "s/| 529.1 |/| 519.1 |/" runs/sched-model.md > $(BUILD)/runs/sched-bad.md || exit 1; \
 	  grep -vxFf $(BUILD)/runs/sched-bad.md $(BUILD)/runs/sched-table.txt >/dev/null; test $$? -eq 0 || exit 1; \
 	  echo "run record matches the model"'

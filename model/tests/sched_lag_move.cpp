@@ -17,11 +17,12 @@ sched::Scenario bursts(int periods, int events = 12)
     return sched::make_scenario(link::frame_slots(link::plan_bursts(plan)));
 }
 
-sched::Settings deferred(sched::LagMove move, bool lean = false)
+sched::Settings deferred(sched::LagMove move, bool lean = false, bool queue = true)
 {
     sched::Settings settings;
     settings.lag_move = move;
     settings.lean = lean;
+    settings.request_queue = queue;
     return settings;
 }
 
@@ -70,21 +71,30 @@ bool lean_heads(const sched::Result& result)
 int main()
 {
     // MOVE BEFORE WINDOW K + 2
-    for (sched::LagMove move : {sched::LagMove::extra_round, sched::LagMove::priming}) {
-        const char* name = move == sched::LagMove::extra_round ? "lag round" : "reset round";
-        sched::Result result = sched::run(bursts(2), deferred(move));
+    struct Variant {
+        const char* name;
+        sched::LagMove move;
+        bool queue;
+    };
+    const Variant variants[] = {{"lag round, snapshot", sched::LagMove::extra_round, false},
+                                {"reset round, snapshot", sched::LagMove::priming, false},
+                                {"reset round, request queue", sched::LagMove::priming, true}};
+    for (const Variant& variant : variants) {
+        const char* name = variant.name;
+        sched::Result result = sched::run(bursts(2), deferred(variant.move, false, variant.queue));
         std::printf("%s: %s\n", name, sched::describe(result).c_str());
         check(within_budget(result), "moves two windows later: 768 estimated, within 500 us, halves free in time");
         check(overlaps_extraction(result), "a job starts before the results of the group's job before");
         check(records_after_results(result), "every record follows its job's extraction");
-        check(result.summary.capture_stalls == 0, "no job waits for the snapshot of the job before");
+        check(result.summary.capture_stalls == 0, "no job waits for the results or records of the job before");
     }
 
-    // The as-built sequence fails the overlap and budget checks, and a record
-    // moved ahead of its extraction fails the order check.
-    sched::Result built = sched::run(bursts(2));
-    check(!overlaps_extraction(built), "as built, no job starts before the results of the job before");
-    check(!within_budget(built), "as built, the budget is missed");
+    // The sequence with the move before window k + 1 fails the overlap and
+    // budget checks, and a record moved ahead of its extraction fails the
+    // order check.
+    sched::Result before = sched::run(bursts(2), deferred(sched::LagMove::next_window));
+    check(!overlaps_extraction(before), "move before k + 1: no job starts before the results of the job before");
+    check(!within_budget(before), "move before k + 1: the budget is missed");
     sched::Result early = sched::run(bursts(1, 1), deferred(sched::LagMove::priming));
     for (sched::WindowResult& window : early.windows)
         if (window.job >= 0)
@@ -95,7 +105,7 @@ int main()
     sched::Settings slow = deferred(sched::LagMove::priming);
     slow.extract_cycles = 500;
     sched::Result starved = sched::run(bursts(1), slow);
-    check(starved.summary.capture_stalls > 0, "500 cycles an extraction: snapshots wait");
+    check(starved.summary.capture_stalls > 0, "500 cycles an extraction: settle rounds wait for the job before");
 
     // LEAST SEQUENCE
     sched::Result lean = sched::run(bursts(2), deferred(sched::LagMove::priming, true));

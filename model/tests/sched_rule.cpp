@@ -135,7 +135,12 @@ int main()
     check(!records_polled(sched::run(bursts(1, 1), unpolled)), "a collector that takes every cycle fails the poll check");
 
     // NEXT JOB WAITS FOR THE RESULTS
-    check(jobs_wait_for_results(sched::run(bursts(2))), "every job starts after the results of the group's job before");
+    // Only with the move before window k + 1. With the move before k + 2 the
+    // next job starts beside the results (sched_lag_move).
+    sched::Settings next_window;
+    next_window.lag_move = sched::LagMove::next_window;
+    check(jobs_wait_for_results(sched::run(bursts(2), next_window)),
+          "move before window k + 1: every job starts after the results of the group's job before");
     sched::Result earlier = sched::run(bursts(2), sched::earlier_settings());
     check(!jobs_wait_for_results(earlier), "per-group extraction of the earlier model fails the same check");
 

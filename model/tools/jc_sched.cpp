@@ -15,11 +15,12 @@ namespace {
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: jc_sched [--rule group|later-event] [--periods N] [--events N] [--fail EVENT:CHAIN]\n"
-                 "                [--gap START_US:LENGTH_US]\n"
+                 "usage: jc_sched [--rule group|later-event] [--periods N] [--events N] [--fail EVENT:CHAIN]...\n"
+                 "                [--fail-group EVENT:GROUP]... [--gap START_US:LENGTH_US]\n"
                  "                [--slip AT_US:data|frame] [--job-overhead N] [--correlate-overhead N]\n"
                  "                [--correlate N] [--extract N] [--frozen] [--earlier]\n"
-                 "                [--lag-move next|round|priming] [--lean] [--own-correlator] [--close-timeout N]\n"
+                 "                [--lag-move next|round|priming] [--snapshot] [--queue-write N] [--no-repeat]\n"
+                 "                [--lean] [--own-correlator] [--close-timeout N]\n"
                  "                [--send-delay WORDS] [--stall WORDS] [--trace EVENT:CHAIN] [--windows] [--jobs]\n"
                  "       jc_sched [--earlier] --table\n"
                  "       jc_sched [settings] --row LABEL\n");
@@ -41,6 +42,7 @@ const Case cases[] = {
 struct Extra {
     std::vector<link::ClockGap> gaps;
     std::vector<sched::SlipInput> slips;
+    std::vector<std::pair<int, int>> failures;      // event, chain
 };
 
 sched::Settings settings;
@@ -75,10 +77,14 @@ sched::Result run_case(sched::Rule rule, int periods, int fail_event, int fail_c
     sched::Scenario scenario = sched::make_scenario(slots);
     scenario.gaps = extra.gaps;
     scenario.slips = extra.slips;
-    if (fail_chain >= 0 && !sched::set_fault(scenario, unsigned(fail_event), unsigned(fail_chain),
-                                             sched::FrameFault::bad_crc)) {
-        std::fprintf(stderr, "no frame for event %d chain %d\n", fail_event, fail_chain);
-        std::exit(2);
+    std::vector<std::pair<int, int>> failures = extra.failures;
+    if (fail_chain >= 0)
+        failures.push_back({fail_event, fail_chain});
+    for (auto [event, chain] : failures) {
+        if (!sched::set_fault(scenario, unsigned(event), unsigned(chain), sched::FrameFault::bad_crc)) {
+            std::fprintf(stderr, "no frame for event %d chain %d\n", event, chain);
+            std::exit(2);
+        }
     }
     sched::Settings chosen = settings;
     chosen.rule = rule;
@@ -114,13 +120,13 @@ void print_table(int periods)
 }
 
 // One line for a candidate, each cell giving the four cases in turn
-void print_row(const char* label, int periods)
+void print_row(const char* label, int periods, const Extra& extra)
 {
     std::string lost, latency, slack, backlog;
     int stalls = 0;
     char cell[32];
     for (const Case& c : cases) {
-        sched::Result result = run_case(sched::Rule::group_close, periods, 0, c.chain);
+        sched::Result result = run_case(sched::Rule::group_close, periods, 0, c.chain, extra);
         const sched::Summary& s = result.summary;
         const char* gap = c.chain < 0 ? "" : " / ";
         std::snprintf(cell, sizeof cell, "%s%d", gap, s.lost);
@@ -131,7 +137,7 @@ void print_row(const char* label, int periods)
         slack += cell;
         std::snprintf(cell, sizeof cell, "%s%.1f", gap, s.peak_backlog_us);
         backlog += cell;
-        stalls += s.capture_stalls;
+        stalls += s.capture_stalls + s.settle_repeats;
     }
     std::printf("| %s | %s | %s | %s | %s | %d |\n", label, lost.c_str(), latency.c_str(), slack.c_str(),
                 backlog.c_str(), stalls);
@@ -174,8 +180,6 @@ int main(int argc, char** argv)
 {
     sched::Rule rule = sched::Rule::group_close;
     int periods = 2;
-    int fail_event = 0;
-    int fail_chain = -1;
     bool windows = false;
     bool jobs = false;
     bool table = false;
@@ -204,8 +208,16 @@ int main(int argc, char** argv)
         } else if (arg == "--events" && i + 1 < argc) {
             events_per_period = std::atoi(argv[++i]);
         } else if (arg == "--fail" && i + 1 < argc) {
-            if (std::sscanf(argv[++i], "%d:%d", &fail_event, &fail_chain) != 2)
+            int event = 0, chain = 0;
+            if (std::sscanf(argv[++i], "%d:%d", &event, &chain) != 2)
                 usage();
+            extra.failures.push_back({event, chain});
+        } else if (arg == "--fail-group" && i + 1 < argc) {
+            int event = 0, group = 0;
+            if (std::sscanf(argv[++i], "%d:%d", &event, &group) != 2 || group < 0 || group > 7)
+                usage();
+            for (int chain = 4 * group; chain < 4 * group + 4; ++chain)
+                extra.failures.push_back({event, chain});
         } else if (arg == "--gap" && i + 1 < argc) {
             double start = 0, length = 0;
             if (std::sscanf(argv[++i], "%lf:%lf", &start, &length) != 2 || length <= 0)
@@ -240,6 +252,12 @@ int main(int argc, char** argv)
                 settings.lag_move = sched::LagMove::priming;
             else
                 usage();
+        } else if (arg == "--snapshot") {
+            settings.request_queue = false;
+        } else if (arg == "--queue-write" && i + 1 < argc) {
+            settings.queue_write_cycles = std::atoi(argv[++i]);
+        } else if (arg == "--no-repeat") {
+            settings.settle_repeat = false;
         } else if (arg == "--lean") {
             settings.lean = true;
         } else if (arg == "--own-correlator") {
@@ -280,15 +298,16 @@ int main(int argc, char** argv)
         return 0;
     }
     if (row) {
-        print_row(row, periods);
+        print_row(row, periods, extra);
         return 0;
     }
 
-    sched::Result result = run_case(rule, periods, fail_event, fail_chain, extra);
+    sched::Result result = run_case(rule, periods, 0, -1, extra);
     std::printf("%s\n", sched::describe(result).c_str());
     std::printf("peak wait from the last frame to the job %.1f us, peak extraction after the last update %.1f us, "
-                "%d snapshot waits\n",
-                result.summary.peak_frame_wait_us, result.summary.peak_extract_wait_us, result.summary.capture_stalls);
+                "%d rounds waiting for the job before, %d settle rounds repeated, %d requests queued at most\n",
+                result.summary.peak_frame_wait_us, result.summary.peak_extract_wait_us, result.summary.capture_stalls,
+                result.summary.settle_repeats, result.summary.queue_peak);
     for (const sched::LossResult& loss : result.losses)
         std::printf("link loss seen %.2f us, clock back %.2f us, relocked %.2f us, first frame %.2f us, "
                     "first fresh correction %.2f us\n",

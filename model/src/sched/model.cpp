@@ -38,6 +38,7 @@ const char* outcome_name(Outcome outcome)
     case Outcome::bad_header: return "bad header";
     case Outcome::cut: return "cut";
     case Outcome::no_free_half: return "no free half";
+    case Outcome::not_extracted: return "not extracted";
     case Outcome::link_down: return "link down";
     case Outcome::stale: return "stale";
     case Outcome::empty: return "not seen";
@@ -66,6 +67,7 @@ Settings earlier_settings()
     settings.extract_cycles = 92;
     settings.polled_records = false;
     settings.collect_cycles = 4;
+    settings.lag_move = LagMove::next_window;
     return settings;
 }
 
@@ -126,6 +128,8 @@ struct Sequence {
     unsigned aside_run = 0;
     int64_t capture = -1;       // round end of the snapshot
     bool captured = false;
+    bool aside_closed = false;  // every updated chain queued
+    int64_t settle_check = -1;  // the last offer of a settle round acknowledged or not
     unsigned aside_pending = 0;
     unsigned aside_waiting = 0;
     int aside_flight = 0;
@@ -179,6 +183,25 @@ struct Extraction {
     bool accepted = false;
     int owner = 0;
     int64_t result = -1;        // cycle of res_valid
+};
+
+// Request queue at the shared unit, with its input register and arbiter
+struct RequestQueue {
+    struct Entry {
+        int group;
+        int chain;
+        int64_t ready;
+    };
+    int pick = 0;
+    int last = group_count - 1;
+    bool picked = false;
+    bool accepted = false;
+    int owner = 0;
+    int64_t written = 0;        // input register free again
+    std::deque<Entry> entries;
+    int64_t result = -1;        // unit's result for the head taken last
+    int group = 0;
+    int chain = 0;
 };
 
 // jc_ctl_table row server
@@ -352,6 +375,7 @@ private:
     std::vector<Group> groups_;
     std::vector<Share> shares_;
     Extraction extraction_;
+    RequestQueue queue_;
     Table table_;
     int record_grant_ = -1;
     std::vector<Job> jobs_;
@@ -371,6 +395,8 @@ private:
     int header_failures_ = 0;
 
     int capture_stalls_ = 0;
+    int settle_repeats_ = 0;
+    int queue_peak_ = 0;
 
     int64_t cycle_ = 0;
     Ticks now_ = 0;
@@ -910,6 +936,7 @@ void Simulator::step_sequence()
 {
     const bool deferred = settings_.lag_move != LagMove::next_window;
     const bool lean = settings_.lean;
+    const bool queued = deferred && settings_.request_queue && !lean;
 
     unsigned offers = 0;
     unsigned row_requests = 0;
@@ -922,22 +949,61 @@ void Simulator::step_sequence()
     }
 
     // extraction unit
-    Extraction& unit = extraction_;
-    bool unit_idle = !unit.accepted && cycle_ >= unit.result;
-    bool unit_take = unit_idle && unit.picked && (offers >> unit.pick & 1);
-    int ack_group = unit.accepted ? unit.owner : -1;
-    int result_group = unit.result == cycle_ ? unit.owner : -1;
-    if (unit_idle)
-        unit.owner = unit.pick;
-    if (unit_take) {
-        unit.last = unit.pick;
-        unit.picked = false;
-        unit.result = cycle_ + settings_.extract_cycles;
+    int ack_group = -1;
+    int result_group = -1;
+    int result_chain = 0;
+    if (!queued) {
+        Extraction& unit = extraction_;
+        bool unit_idle = !unit.accepted && cycle_ >= unit.result;
+        bool unit_take = unit_idle && unit.picked && (offers >> unit.pick & 1);
+        ack_group = unit.accepted ? unit.owner : -1;
+        result_group = unit.result == cycle_ ? unit.owner : -1;
+        if (unit_idle)
+            unit.owner = unit.pick;
+        if (unit_take) {
+            unit.last = unit.pick;
+            unit.picked = false;
+            unit.result = cycle_ + settings_.extract_cycles;
+        } else {
+            unit.pick = next_after(offers, unit.last);
+            unit.picked = offers != 0;
+        }
+        unit.accepted = unit_take;
     } else {
-        unit.pick = next_after(offers, unit.last);
-        unit.picked = offers != 0;
+        // The input register picks and takes as the unit did, and is busy
+        // while it writes the request into the queue. The unit serves the
+        // queue in order, and the result carries the chain.
+        RequestQueue& queue = queue_;
+        const bool writing = cycle_ < queue.written;
+        const int held = int(queue.entries.size());
+        bool register_free = !queue.accepted && !writing && held < settings_.queue_entries;
+        bool take = register_free && queue.picked && (offers >> queue.pick & 1);
+        ack_group = queue.accepted ? queue.owner : -1;
+        if (register_free)
+            queue.owner = queue.pick;
+        if (take) {
+            queue.last = queue.pick;
+            queue.picked = false;
+            queue.written = cycle_ + settings_.queue_write_cycles;
+            queue.entries.push_back({queue.pick, groups_[size_t(queue.pick)].estimator.offer_chain, queue.written});
+            queue_peak_ = std::max(queue_peak_, int(queue.entries.size()));
+        } else {
+            queue.pick = next_after(offers, queue.last);
+            queue.picked = offers != 0;
+        }
+        queue.accepted = take;
+
+        if (queue.result == cycle_) {
+            result_group = queue.group;
+            result_chain = queue.chain;
+        }
+        if (cycle_ >= queue.result && !queue.entries.empty() && queue.entries.front().ready <= cycle_) {
+            queue.group = queue.entries.front().group;
+            queue.chain = queue.entries.front().chain;
+            queue.result = cycle_ + settings_.queue_read_cycles + settings_.extract_cycles;
+            queue.entries.pop_front();
+        }
     }
-    unit.accepted = unit_take;
 
     // configuration rows
     Table& table = table_;
@@ -1001,7 +1067,14 @@ void Simulator::step_sequence()
         // the chain's own phases.
         bool offer = false;
         int offer_chain = estimator.offer_chain;
-        if (deferred) {
+        const bool aside_free = estimator.aside < 0 || estimator.aside == estimator.job;
+        if (queued) {
+            if ((phase == 5 || phase == 6) && estimator.state == EstState::settle && aside_free &&
+                (estimator.pending >> turn & 1)) {
+                offer = true;
+                offer_chain = turn;
+            }
+        } else if (deferred) {
             offer = estimator.captured && estimator.aside_pending != 0;
             if (offer)
                 offer_chain = lowest_bit(estimator.aside_pending);
@@ -1017,14 +1090,30 @@ void Simulator::step_sequence()
             pending = waiting = estimator.run;
         if (!deferred && lean && estimator.state == EstState::run && round_end && estimator.sample == 511)
             pending = waiting = estimator.run;
-        if (ack_group == g && deferred) {
+        if (ack_group == g && queued) {
+            pending &= ~(1u << estimator.offer_chain);
+            if (estimator.aside < 0) {
+                estimator.aside = estimator.job;
+                estimator.aside_run = estimator.run;
+                estimator.aside_records = 0;
+                estimator.records_from = -1;
+                estimator.aside_closed = false;
+                aside_waiting = 0;
+            }
+            aside_waiting |= 1u << estimator.offer_chain;
+        } else if (ack_group == g && deferred) {
             aside_pending &= ~(1u << estimator.offer_chain);
             estimator.aside_flight = estimator.offer_chain;
         } else if (ack_group == g) {
             pending &= ~(1u << estimator.offer_chain);
             estimator.flight = estimator.offer_chain;
         }
-        if (result_group == g && deferred) {
+        if (result_group == g && queued) {
+            aside_waiting &= ~(1u << result_chain);
+            jobs_[size_t(estimator.aside)].result.extracted = now_;
+            if (aside_waiting == 0 && estimator.aside_closed)
+                start_records(estimator, cycle_ + 3);
+        } else if (result_group == g && deferred) {
             aside_waiting &= ~(1u << estimator.aside_flight);
             Job& job = jobs_[size_t(estimator.aside)];
             job.result.extracted = now_;
@@ -1038,7 +1127,7 @@ void Simulator::step_sequence()
         }
 
         // snapshot taken
-        if (deferred && estimator.aside >= 0 && !estimator.captured && cycle_ >= estimator.capture) {
+        if (!queued && deferred && estimator.aside >= 0 && !estimator.captured && cycle_ >= estimator.capture) {
             estimator.captured = true;
             aside_pending = aside_waiting = estimator.aside_run;
             if (estimator.aside_run == 0)
@@ -1055,6 +1144,7 @@ void Simulator::step_sequence()
             if (++estimator.aside_records == group_chains) {
                 estimator.aside = -1;
                 estimator.captured = false;
+                estimator.aside_closed = false;
                 estimator.records_from = -1;
             }
         }
@@ -1128,6 +1218,8 @@ void Simulator::step_sequence()
             if (round_end) {
                 if (estimator.sample == 511) {
                     estimator.state = EstState::settle;
+                    if (queued)
+                        pending = estimator.run;
                     if (lean && !deferred && estimator.run != 0)
                         estimator.state = EstState::extract;
                     else if (lean && !deferred && estimator.aside < 0)
@@ -1142,7 +1234,43 @@ void Simulator::step_sequence()
             break;
         case EstState::settle:
         case EstState::extract:
-            if (!deferred && !lean) {
+            if (queued) {
+                // The last offer of a round is taken in the first cycle of
+                // the next and acknowledged in the second, so the round's
+                // outcome is known then.
+                if (cycle_ == estimator.settle_check) {
+                    if (pending != 0 && !settings_.settle_repeat && aside_free) {
+                        Job& job = jobs_[size_t(estimator.job)];
+                        for (auto [chain, frame] : job.frames)
+                            if (pending >> (chain % group_chains) & 1)
+                                result_.windows[size_t(frame)].outcome = Outcome::not_extracted;
+                        pending = 0;
+                    }
+                    if (pending == 0 && aside_free) {
+                        if (estimator.aside < 0) {
+                            estimator.aside = estimator.job;
+                            estimator.aside_run = 0;
+                            estimator.aside_records = 0;
+                            estimator.records_from = -1;
+                            aside_waiting = 0;
+                        }
+                        estimator.aside_closed = true;
+                        estimator.captured = true;
+                        estimator.state = EstState::idle;
+                        estimator.job_ready = true;
+                        estimator.tail_end = cycle_;
+                        jobs_[size_t(estimator.job)].result.finished = now_ + est_cycle_ticks;
+                        if (aside_waiting == 0)
+                            start_records(estimator, cycle_ + 3);
+                    } else if (!aside_free) {
+                        ++capture_stalls_;
+                    } else {
+                        ++settle_repeats_;
+                    }
+                }
+                if (round_end)
+                    estimator.settle_check = cycle_ + 2;
+            } else if (!deferred && !lean) {
                 if (round_end && estimator.state == EstState::settle && estimator.run != 0)
                     estimator.state = EstState::extract;
                 else if (round_end && estimator.waiting == 0)
@@ -1317,6 +1445,8 @@ Result Simulator::run()
     Summary& summary = result_.summary;
     summary.fifo_peak_words = peak_fifo;
     summary.capture_stalls = capture_stalls_;
+    summary.settle_repeats = settle_repeats_;
+    summary.queue_peak = queue_peak_;
     for (const WindowResult& window : result_.windows) {
         if (window.correction >= 0) {
             ++summary.corrections;

@@ -26,7 +26,7 @@ enum class Estimator {
 enum class LagMove {
     next_window,        // applied before window k + 1, so the next job waits for the extraction
     extra_round,        // before window k + 2, in a lag round after the settle round
-    priming,            // before window k + 2, in the reset round of the next job
+    priming,            // before window k + 2, in the reset round of job k + 2
 };
 
 struct Settings {
@@ -52,9 +52,16 @@ struct Settings {
     int job_overhead = 0;               // added before the updates
     int extract_cycles = 167;           // per chain, offer taken to result
     bool exciting = true;               // every window updates its chain, job sequence only
-    LagMove lag_move = LagMove::next_window;
+    LagMove lag_move = LagMove::priming;
     bool lean = false;                  // least job sequence with the same slots
     int lean_lead = 48;                 // cycles a waiting job needs for its rows and decisions
+
+    // extraction requests with a deferred move
+    bool request_queue = true;          // settle-round offers into the unit's queue, else a snapshot per group
+    int queue_entries = 32;
+    int queue_write_cycles = 5;         // input register into the queue
+    int queue_read_cycles = 5;          // queue head into the unit's request copy
+    bool settle_repeat = true;          // else an offer that the queue refuses is lost
 
     // corrections
     bool polled_records = true;         // collector polls one group a cycle, else takes every cycle
@@ -70,7 +77,14 @@ struct Settings {
     int header_loss_frames = 2;
 };
 
+// With a deferred move the job ends at its settle round. Each updated chain
+// is offered from the ring output in its own slot, and the queue's input
+// register takes one offer at a time. The settle round repeats until every
+// updated chain is queued and the job before has given its records. The
+// results and records of the job go beside the next job.
+
 // The lean sequence is the least that jc_rls could take with the same slots.
+// It takes its extraction inputs in a snapshot, with or without the queue.
 // The next job is offered while one runs, and its rows and decisions are
 // made before the last one ends. It then starts with its reset round, which
 // also carries the lag moves. There is no settle, snapshot or measure round,
@@ -107,6 +121,7 @@ enum class Outcome {
     bad_header,
     cut,
     no_free_half,
+    not_extracted,      // its offer was refused and not repeated
     link_down,          // not taken, or discarded as a partial window
     stale,              // freed by a newer event before it ran
     empty,
@@ -168,7 +183,9 @@ struct Summary {
     double longest_hold_us = 0;     // half taken to half freed
     double least_slack_us = 0;      // a chain's window k+2 taken after its window k was freed
     int fifo_peak_words = 0;
-    int capture_stalls = 0;         // a job's tail waited for the snapshot of the job before
+    int capture_stalls = 0;         // rounds a job's tail waited for the results or records of the job before
+    int settle_repeats = 0;         // settle rounds repeated for an offer that the queue refused
+    int queue_peak = 0;             // requests in the queue and its input register
     int estimated = 0;
     int lost = 0;                   // every window that did not reach a correction
     int no_free_half = 0;

@@ -4,7 +4,10 @@ These runs decide the group closing rule and the relock budget, and they check
 the latency, backlog and half budgets against the design as built. The model
 was built at commit 5b4b442 by `make cmodel` (g++ 12, `-O2`). The design
 changes at the end were run at bfd4c3d, whose default settings print the same
-burst table.
+burst table. The job sequence with the move before window k + 2 and the
+request queue (rows L1 to L6 of the design review) became the model's default
+later. Its runs are in the next section, and the sections after it keep the
+runs of the sequence before the change, which `--lag-move next` still selects.
 
 ```
 make sched-model                      # build/model/bin/jc_sched --table --periods 2
@@ -17,11 +20,14 @@ build/model/bin/jc_sched [--frozen] --correlate N
 build/model/bin/jc_sched [--frozen] --periods 40
 build/model/bin/jc_sched [--frozen] --periods 1 --events 1 --jobs
 build/model/bin/jc_sched [--frozen] --periods 4 --stall 40 --correlate 1116 [--extract 155]
+build/model/bin/jc_sched [--queue-write N] [--no-repeat] [--fail-group EVENT:GROUP]...
 make sched-candidates                 # scripts/sched_candidates build/model/bin/jc_sched
-build/model/bin/jc_sched [--lag-move next|round|priming] [--lean] [--own-correlator] --row LABEL
+build/model/bin/jc_sched [--lag-move next|round|priming] [--snapshot] [--lean] [--own-correlator] --row LABEL
 build/model/tests/sched_rule
 build/model/tests/sched_linkloss
 build/model/tests/sched_budget
+build/model/tests/sched_lag_move
+build/model/tests/sched_queue
 ```
 
 Each run is two DDDSU periods of 12 events 150 µs apart (24 events, 768
@@ -30,6 +36,91 @@ unless the command says otherwise. The settings are those of the budget
 chapter. "Updating" windows pass the excitation check, so every chain runs its
 updates and its extraction. "Frozen" windows fail it, so the jobs run their
 update rounds with no chain updating and skip the extraction.
+
+## Job sequence with the move before window k + 2
+
+The job now ends with its settle round. In that round every updated chain is
+offered from the ring output in its own slot, and the queue's input register
+at the shared unit takes one offer at a time. The register writes a request
+into the queue in 5 cycles, and the unit reads the head into its request copy
+in 5 more before the 167 cycles of the extraction. The results carry the
+chain, and a group gives its four records from 3 cycles after the last
+result, beside its next job. A settle round repeats while an updated chain
+is not yet queued, and also while the job before still has results or
+records out. The lag moves are made in the reset round of the next job but
+one, which needs no cycles of its own.
+
+A group offers its chains 7 cycles apart, so a write of 5 cycles takes all
+four in one settle round. With a write of 10 cycles every settle round of
+updating windows repeats once (`--queue-write 10`, 192 repeats in 192 jobs),
+which costs 2.7 µs of half slack. Without the repeat (`--no-repeat`) those
+windows get no estimate, as in the failing case of review row L1.
+
+The steps of a group alone (`jc_sched --periods 1 --events 1 --jobs`):
+
+| Step | Cycles |
+|---|---|
+| Configuration rows, plan, alignment, three priming rounds | 131 to 154 |
+| Update rounds | 14,336 |
+| Settle round, to the job's end | 31 |
+| Four extractions beside the next job, to the last result | 701 |
+| Four records beside the next job | 26 to 33 from 3 cycles after the last result |
+
+A job of updating windows now takes the same 14,500 or so cycles as one of
+frozen windows, 157.4 µs against 150 µs between events. `sched_budget`
+passes:
+
+```
+as built: worst latency 443.6 us (event 11 chain 31), peak backlog 81.4 us, 1 queued, 768 estimated, 0 lost (0 no free half), longest hold 300.5 us, least slack 14.3 us, FIFO peak 7 words
+move before window k + 1: worst latency 525.3 us (event 11 chain 28), peak backlog 216.2 us, 2 queued, 656 estimated, 112 lost (112 no free half), longest hold 391.8 us, least slack -57.4 us, FIFO peak 7 words
+```
+
+| Run | Worst latency | Windows lost | Peak backlog | Least slack |
+|---|---|---|---|---|
+| Before the change, updating windows | 525.3 µs | 112 | 216.2 µs | −57.4 µs |
+| Before the change, frozen windows | 447.0 µs | 0 | 91.4 µs | 6.1 µs |
+| As built, updating windows | 443.6 µs | 0 | 81.4 µs | 14.3 µs |
+| As built, frozen windows | 436.4 µs | 0 | 81.4 µs | 14.3 µs |
+| As built, updating, 40 periods (15,360 windows) | 443.7 µs | 0 | 81.4 µs | 14.3 µs |
+| As built, updating, testbench frame plan (`--periods 4 --stall 40 --correlate 1116`) | 429.9 µs | 0 | 82.6 µs | 22.5 µs |
+
+The worst window's steps (`jc_sched --trace 11:31`). The extraction row
+includes the queue's write and read of every chain before it.
+
+```
+| Wait for the estimator | 1852.56 | 1933.83 | 81.27 |
+| Configuration rows and first rounds | 1933.83 | 1935.32 | 1.49 |
+| RLS over the group's event | 1935.32 | 2090.87 | 155.56 |
+| Extraction | 2090.87 | 2098.48 | 7.61 |
+| Lag, snapshot and record collection | 2098.48 | 2098.83 | 0.35 |
+| Correction queue and frame | 2098.83 | 2100.62 | 1.79 |
+| Total | 1657.03 | 2100.62 | 443.59 |
+```
+
+Group 1 losing its four frames in events 0 and 1 (`--fail-group 0:1
+--fail-group 1:1 --jobs`) makes its event 2 job runnable at 402.6 µs, while
+group 0's starts at 400.8 µs. The two groups then run back to back, their
+settle rounds 1.8 µs (about six rounds) apart. Up to 6 requests are in the
+queue, no settle round repeats, and only the 8 failed windows are lost, at a
+worst latency of 443.6 µs and 14.3 µs of slack.
+
+Margins of the built sequence, updating windows:
+
+| Setting | Windows lost | Worst latency (µs) | Least slack (µs) |
+|---|---|---|---|
+| 56 more cycles a job (`--job-overhead 56`) | 0 | 450.8 | 8.2 |
+| 112 more cycles a job | 0 | 458.0 | 2.1 |
+| 140 more cycles a job | 16 | 459.7 | −0.9 |
+| Correlator 1,109 cycles a window | 0 | 433.9 | 24.1 |
+| Correlator 1,550 cycles | 0 | 453.5 | 4.3 |
+| Correlator 1,600 cycles | 2 | 458.0 | −0.0 |
+| Extraction 300 cycles a chain | 0 | 449.2 | 14.3 |
+| Extraction 430 cycles | 0 | 470.4 | 14.3 |
+| Extraction 500 cycles | 14 | 666.9 | −13.3 |
+
+At 500 cycles a chain the queue holds up to 31 requests, and settle rounds
+wait 3,149 rounds in all for the results of the job before. At 430 cycles it
+holds 7.
 
 ## The model as built
 
@@ -125,7 +216,7 @@ The remaining difference is within 0.5 µs and one window. The testbench's
 clocks drift by up to 100 ppm, and its correlator time varies by a few cycles
 with the lag and the estimator's reads.
 
-## Budget missed with updating windows
+## Budget missed with updating windows, before the change
 
 With updating windows a job holds the group's estimator for about 15,330
 cycles (166.3 µs), against 13,824 cycles between events. The steps of a group
@@ -140,7 +231,8 @@ alone, from one event (`jc_sched --periods 1 --events 1 --jobs`):
 | Four records | 26 to 33 |
 
 The estimator falls 16.3 µs behind per event, so by the end of a burst the
-two halves of a chain no longer cover the wait. `sched_budget` fails:
+two halves of a chain no longer cover the wait. `sched_budget` failed on this
+sequence:
 
 ```
 as built: worst latency 525.3 us (event 11 chain 28), peak backlog 216.2 us, 2 queued, 656 estimated, 112 lost (112 no free half), longest hold 391.8 us, least slack -57.4 us, FIFO peak 7 words
@@ -172,57 +264,64 @@ rest of the burst. The group close rule closes on a complete set, on any frame
 of a later group or another event, or 40 µs (3,687 cycles) after the first
 window.
 
-This is the output of `make sched-model`, unchanged. The `sched-record` CI
-test checks that it still matches the model.
+This is the output of `make sched-model` with the sequence as built, the move
+before window k + 2 with the request queue. The `sched-record` CI test checks
+that it still matches the model.
 
 | Rule | Windows | Case | Worst latency (us) | At event, chain | Peak backlog (us) | Jobs ahead | Windows lost | No free half | Longest hold (us) | Least slack (us) |
 |---|---|---|---|---|---|---|---|---|---|---|
-| group close | updating | no fault | 525.3 | 11, 28 | 216.2 | 2 | 112 | 112 | 391.8 | -57.4 |
-| group close | updating | chain 1 fails (group 0) | 525.3 | 11, 28 | 216.5 | 2 | 109 | 108 | 392.1 | -57.4 |
-| group close | updating | chain 29 fails (group 7) | 535.8 | 11, 28 | 216.1 | 2 | 109 | 108 | 398.5 | -68.0 |
-| group close | updating | chain 31 fails (group 7, last) | 553.2 | 11, 30 | 234.3 | 2 | 113 | 112 | 420.3 | -89.6 |
-| later event | updating | no fault | 525.3 | 11, 28 | 138.4 | 1 | 112 | 112 | 391.8 | -57.4 |
-| later event | updating | chain 1 fails (group 0) | 527.0 | 11, 28 | 235.2 | 2 | 114 | 113 | 466.4 | -143.9 |
-| later event | updating | chain 29 fails (group 7) | 612.4 | 11, 31 | 235.0 | 2 | 118 | 117 | 466.0 | -143.6 |
-| later event | updating | chain 31 fails (group 7, last) | 613.7 | 11, 31 | 238.6 | 2 | 119 | 118 | 465.5 | -145.4 |
-| group close | frozen | no fault | 447.0 | 11, 31 | 91.4 | 1 | 0 | 0 | 310.5 | 6.1 |
-| group close | frozen | chain 1 fails (group 0) | 447.0 | 11, 31 | 91.4 | 1 | 1 | 0 | 310.5 | 6.1 |
-| group close | frozen | chain 29 fails (group 7) | 446.7 | 23, 31 | 91.4 | 1 | 1 | 0 | 310.5 | 6.1 |
-| group close | frozen | chain 31 fails (group 7, last) | 446.7 | 23, 31 | 91.4 | 1 | 1 | 0 | 310.5 | 6.1 |
-| later event | frozen | no fault | 447.0 | 11, 31 | 91.4 | 1 | 0 | 0 | 310.5 | 6.1 |
-| later event | frozen | chain 1 fails (group 0) | 447.0 | 11, 31 | 170.8 | 2 | 14 | 13 | 394.0 | -81.6 |
-| later event | frozen | chain 29 fails (group 7) | 534.1 | 11, 31 | 170.9 | 2 | 14 | 13 | 394.0 | -81.6 |
-| later event | frozen | chain 31 fails (group 7, last) | 534.1 | 11, 31 | 170.9 | 2 | 15 | 14 | 389.9 | -81.6 |
+| group close | updating | no fault | 443.6 | 11, 31 | 81.4 | 1 | 0 | 0 | 300.5 | 14.3 |
+| group close | updating | chain 1 fails (group 0) | 443.6 | 11, 31 | 81.4 | 1 | 1 | 0 | 300.5 | 14.3 |
+| group close | updating | chain 29 fails (group 7) | 443.3 | 23, 31 | 81.4 | 1 | 1 | 0 | 300.5 | 14.3 |
+| group close | updating | chain 31 fails (group 7, last) | 443.3 | 23, 31 | 81.4 | 1 | 1 | 0 | 300.5 | 14.3 |
+| later event | updating | no fault | 443.6 | 11, 31 | 81.4 | 1 | 0 | 0 | 300.5 | 14.3 |
+| later event | updating | chain 1 fails (group 0) | 443.6 | 11, 31 | 161.7 | 2 | 14 | 13 | 384.0 | -73.4 |
+| later event | updating | chain 29 fails (group 7) | 529.1 | 11, 31 | 161.7 | 2 | 14 | 13 | 384.0 | -73.4 |
+| later event | updating | chain 31 fails (group 7, last) | 527.0 | 11, 31 | 161.7 | 2 | 15 | 14 | 380.8 | -73.4 |
+| group close | frozen | no fault | 436.4 | 11, 31 | 81.4 | 1 | 0 | 0 | 300.5 | 14.3 |
+| group close | frozen | chain 1 fails (group 0) | 436.4 | 11, 31 | 81.4 | 1 | 1 | 0 | 300.5 | 14.3 |
+| group close | frozen | chain 29 fails (group 7) | 436.1 | 23, 31 | 81.4 | 1 | 1 | 0 | 300.5 | 14.3 |
+| group close | frozen | chain 31 fails (group 7, last) | 436.1 | 23, 31 | 81.4 | 1 | 1 | 0 | 300.5 | 14.3 |
+| later event | frozen | no fault | 436.4 | 11, 31 | 81.4 | 1 | 0 | 0 | 300.5 | 14.3 |
+| later event | frozen | chain 1 fails (group 0) | 436.4 | 11, 31 | 161.7 | 2 | 14 | 13 | 384.0 | -73.4 |
+| later event | frozen | chain 29 fails (group 7) | 523.6 | 11, 31 | 161.7 | 2 | 14 | 13 | 384.0 | -73.4 |
+| later event | frozen | chain 31 fails (group 7, last) | 523.1 | 11, 31 | 161.7 | 2 | 15 | 14 | 380.8 | -73.4 |
 
-On frozen windows the rule decides as before: the group close rule loses the
-failed window only, and the earlier rule loses 13 or 14 more for want of a
-half and reaches 534.1 µs. On updating windows both rules lose windows
-without any fault, so these rows show the missed budget, not the rule.
-`sched_rule` runs both rules on frozen windows with the chain 1 and chain 29
-failures and requires the group close rule to lose one window and keep every
-correction under 500 µs, and the earlier rule to fail that check.
+The rule decides on both kinds of window as it did on frozen windows before
+the change. The group close rule loses the failed window only. The earlier
+rule loses 13 or 14 more for want of a half and reaches 529.1 µs on updating
+and 523.6 µs on frozen windows. `sched_rule` runs both rules on frozen
+windows with the chain 1 and chain 29 failures and requires the group close
+rule to lose one window and keep every correction under 500 µs, and the
+earlier rule to fail that check.
 
-Under the earlier rule the worst frozen window (event 11, chain 31) spends its
-time as follows. Chain 28 of that event found no free half, so group 7 waited
-for its 150 µs timeout.
+Before the change the same table lost 109 to 113 windows on updating windows
+under either rule without any fault (worst 525.3 to 613.7 µs), and on frozen
+windows gave 447.0 µs and 6.1 µs of slack under the group close rule and
+534.1 µs under the earlier rule.
+
+Under the earlier rule the worst frozen window (event 11, chain 31, chain 29
+failed in event 0) spends its time as follows. Chain 28 of that event found
+no free half, so group 7 waited for its 150 µs timeout.
 
 ```
 | Capture end to header accepted | 1657.03 | 1802.99 | 145.96 |
 | Rest of the frame and CRC | 1802.99 | 1807.10 | 4.10 |
 | Group close | 1807.10 | 1940.49 | 133.40 |
 | Correlation of the group's windows | 1940.49 | 1940.49 | 0.00 |
-| Wait for the estimator | 1940.49 | 2031.69 | 91.20 |
-| Configuration rows and first rounds | 2031.69 | 2033.15 | 1.45 |
-| RLS over the group's event | 2033.15 | 2188.70 | 155.56 |
-| Extraction | 2188.70 | 2188.70 | 0.00 |
-| Lag, snapshot and record collection | 2188.70 | 2190.06 | 1.36 |
-| Correction queue and frame | 2190.06 | 2191.18 | 1.12 |
-| Total | 1657.03 | 2191.18 | 534.15 |
+| Wait for the estimator | 1940.49 | 2021.64 | 81.14 |
+| Configuration rows and first rounds | 2021.64 | 2023.12 | 1.49 |
+| RLS over the group's event | 2023.12 | 2178.68 | 155.56 |
+| Extraction | 2178.68 | 2178.68 | 0.00 |
+| Lag, snapshot and record collection | 2178.68 | 2179.38 | 0.71 |
+| Correction queue and frame | 2179.38 | 2180.60 | 1.22 |
+| Total | 1657.03 | 2180.60 | 523.57 |
 ```
 
 ## Per-job overhead and extraction time
 
-`--job-overhead N` now adds N cycles to the job sequence ahead of the update
+These tables and the next were run before the change, on the sequence that
+`--lag-move next` selects now. `--job-overhead N` adds N cycles to the job sequence ahead of the update
 rounds. On frozen windows the halves last up to 56 more cycles a job.
 
 | Added cycles a job | Frozen: worst latency (µs) | Frozen: lost | Frozen, chain 29 fails: lost | Frozen: least slack (µs) |
@@ -273,12 +372,15 @@ model as built.
 
 ## Design changes for the budget with updating windows
 
-The job as built holds its group's estimator for about 1,000 cycles beyond
-the 14,336 update cycles, most of it in the extraction, and the halves allow
-about 315 (see the budgets chapter). We stepped the candidate changes below
-in the model at bfd4c3d. The table is the output of `make sched-candidates`
-(`scripts/sched_candidates`, at 0dff917), and each row gives its `jc_sched`
-options. Every row runs the bursts of the burst table with updating windows
+The job before the change held its group's estimator for about 1,000 cycles
+beyond the 14,336 update cycles, most of it in the extraction, and the halves
+allow about 315 (see the budgets chapter). We stepped the candidate changes
+below in the model at bfd4c3d. The table is the output of `make
+sched-candidates` (`scripts/sched_candidates`). Its first 27 rows were run at
+0dff917 and printed the same figures again once the built sequence became the
+default, with `--lag-move next` and `--snapshot` added to their options to
+keep the sequences they were run on. The last 6 rows are the sequence as
+built. Each row gives its `jc_sched` options. Every row runs the bursts of the burst table with updating windows
 under the group close rule, and each cell gives the four cases in turn: no
 fault, chain 1 fails (group 0), chain 29 fails (group 7), chain 31 fails
 (group 7, last).
@@ -297,42 +399,51 @@ fault, chain 1 fails (group 0), chain 29 fails (group 7), chain 31 fails
   1,334 cycles a window.
 - `--close-timeout N`, `--correlate N`, `--extract N` and `--job-overhead N`
   for the other settings.
+- No option (built). Candidate 2 with the request queue of the previous
+  section in place of the snapshot.
 
-In the model a group keeps the extraction inputs of one job (a snapshot),
-offers them to the shared unit in any cycle, and gives its records from 3
-cycles after the last result. A job's settle round waits while the snapshot
-of the job before is still in use. The last column counts those waits in
-rounds.
+With `--snapshot` a group keeps the extraction inputs of one job (a
+snapshot), offers them to the shared unit in any cycle, and gives its records
+from 3 cycles after the last result. A job's settle round waits while the
+snapshot of the job before is still in use. The last column counts those
+waits in rounds, and for the built rows also the settle rounds repeated for
+an offer that the queue's input register could not take.
 
-| Candidate | Options | Windows lost | Worst latency (us) | Least half slack (us) | Peak backlog (us) | Snapshot waits (rounds) |
+| Candidate | Options | Windows lost | Worst latency (us) | Least half slack (us) | Peak backlog (us) | Waits and repeats (rounds) |
 |---|---|---|---|---|---|---|
-| As built | none | 112 / 109 / 109 / 113 | 525.3 / 525.3 / 535.8 / 553.2 | -57.4 / -57.4 / -68.0 / -89.6 | 216.2 / 216.5 / 216.1 / 234.3 | 0 |
-| As built, frozen windows | --frozen | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 6.1 / 6.1 / 6.1 / 6.1 | 91.4 / 91.4 / 91.4 / 91.4 | 0 |
-| 1. Move before k + 2, lag round after the settle round | --lag-move round | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 11.6 / 11.6 / 11.6 / 11.6 | 84.7 / 84.7 / 84.7 / 84.7 | 0 |
-| 2. Move before k + 2, in the next job's reset round | --lag-move priming | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| 3. Least sequence, move before k + 1 | --lean | 80 / 80 / 86 / 79 | 507.5 / 507.5 / 516.0 / 507.2 | -43.7 / -43.7 / -61.5 / -43.7 | 169.0 / 169.0 / 196.8 / 173.3 | 0 |
-| 1 and 3 | --lag-move round --lean | 0 / 1 / 1 / 1 | 433.1 / 433.1 / 433.1 / 433.1 | 22.8 / 22.8 / 22.8 / 22.8 | 71.9 / 71.9 / 71.9 / 71.9 | 0 |
-| 2 and 3 | --lag-move priming --lean | 0 / 1 / 1 / 1 | 429.8 / 429.8 / 429.8 / 429.8 | 25.5 / 25.5 / 25.5 / 25.5 | 68.6 / 68.6 / 68.6 / 68.6 | 0 |
-| 4. A correlator per group | --own-correlator | 100 / 97 / 97 / 101 | 525.3 / 525.3 / 535.8 / 553.2 | -57.3 / -57.3 / -68.0 / -89.6 | 216.2 / 216.6 / 216.2 / 234.3 | 0 |
-| 4 and 1 | --own-correlator --lag-move round | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 11.6 / 11.6 / 11.6 / 11.6 | 84.7 / 84.7 / 84.7 / 84.7 | 0 |
-| 4 and 2 | --own-correlator --lag-move priming | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.4 / 14.4 / 14.4 / 14.4 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| As built, close timeout 150 us | --close-timeout 13824 | 112 / 109 / 109 / 113 | 525.3 / 525.3 / 535.8 / 553.2 | -57.4 / -57.4 / -68.0 / -89.6 | 216.2 / 216.5 / 216.1 / 234.3 | 0 |
-| 2, close timeout 20 us | --lag-move priming --close-timeout 1844 | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| 2, close timeout 150 us | --lag-move priming --close-timeout 13824 | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| As built, correlator 667 cycles | --correlate 667 | 64 / 65 / 65 / 65 | 505.4 / 505.4 / 505.1 / 505.1 | -31.9 / -31.9 / -31.9 / -31.9 | 176.8 / 176.8 / 176.8 / 176.8 | 0 |
-| 2, correlator 667 cycles | --lag-move priming --correlate 667 | 0 / 1 / 1 / 1 | 414.8 / 414.8 / 414.8 / 414.8 | 43.2 / 43.2 / 43.2 / 43.2 | 81.4 / 81.4 / 81.4 / 81.4 | 0 |
-| 2, correlator 1,109 cycles | --lag-move priming --correlate 1109 | 0 / 1 / 1 / 1 | 433.9 / 433.9 / 433.6 / 433.6 | 24.1 / 24.1 / 24.1 / 24.1 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| 2, correlator 1,550 cycles | --lag-move priming --correlate 1550 | 0 / 1 / 1 / 1 | 453.5 / 453.5 / 453.5 / 453.5 | 4.3 / 4.3 / 4.3 / 4.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| 2, correlator 1,600 cycles | --lag-move priming --correlate 1600 | 2 / 2 / 3 / 3 | 458.0 / 458.0 / 455.6 / 455.6 | -0.0 / -0.0 / -0.0 / -0.0 | 97.3 / 97.3 / 97.3 / 97.3 | 0 |
-| 2, correlator 2,000 cycles | --lag-move priming --correlate 2000 | 192 / 185 / 185 / 185 | 464.4 / 464.4 / 466.3 / 466.3 | -39.0 / -42.5 / -40.8 / -40.8 | 5.6 / 5.6 / 5.5 / 5.5 | 0 |
-| 4 and 2, correlator 1,600 cycles | --own-correlator --lag-move priming --correlate 1600 | 0 / 1 / 1 / 1 | 455.0 / 455.0 / 454.7 / 454.7 | 2.8 / 2.8 / 2.8 / 2.8 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| 4 and 2, correlator 2,000 cycles | --own-correlator --lag-move priming --correlate 2000 | 64 / 63 / 63 / 63 | 467.8 / 467.8 / 467.8 / 467.8 | -14.6 / -14.6 / -14.6 / -14.6 | 124.8 / 124.8 / 124.8 / 124.8 | 0 |
-| 2, extraction 300 cycles | --lag-move priming --extract 300 | 0 / 1 / 1 / 1 | 449.2 / 449.2 / 449.2 / 449.2 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
-| 2, extraction 500 cycles | --lag-move priming --extract 500 | 64 / 63 / 65 / 65 | 660.5 / 660.8 / 660.5 / 660.5 | -46.8 / -47.0 / -46.6 / -46.6 | 198.8 / 198.6 / 198.7 / 198.7 | 15756 |
-| 2, 56 more cycles a job | --lag-move priming --job-overhead 56 | 0 / 1 / 1 / 1 | 450.8 / 450.8 / 450.5 / 450.5 | 8.2 / 8.2 / 8.2 / 8.2 | 88.0 / 88.0 / 88.0 / 88.0 | 0 |
-| 2, 112 more cycles a job | --lag-move priming --job-overhead 112 | 0 / 1 / 1 / 1 | 458.0 / 458.0 / 457.7 / 457.7 | 2.1 / 2.1 / 2.1 / 2.1 | 94.7 / 94.7 / 94.7 / 94.7 | 0 |
-| 2, 140 more cycles a job | --lag-move priming --job-overhead 140 | 16 / 16 / 16 / 16 | 459.7 / 459.7 / 459.4 / 459.4 | -0.9 / -0.9 / -0.9 / -0.9 | 108.4 / 108.4 / 108.4 / 108.4 | 0 |
-| 2, frozen windows | --lag-move priming --frozen | 0 / 1 / 1 / 1 | 436.4 / 436.4 / 436.1 / 436.1 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| Before the change | --lag-move next | 112 / 109 / 109 / 113 | 525.3 / 525.3 / 535.8 / 553.2 | -57.4 / -57.4 / -68.0 / -89.6 | 216.2 / 216.5 / 216.1 / 234.3 | 0 |
+| Before the change, frozen windows | --lag-move next --frozen | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 6.1 / 6.1 / 6.1 / 6.1 | 91.4 / 91.4 / 91.4 / 91.4 | 0 |
+| 1. Move before k + 2, lag round after the settle round | --lag-move round --snapshot | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 11.6 / 11.6 / 11.6 / 11.6 | 84.7 / 84.7 / 84.7 / 84.7 | 0 |
+| 2. Move before k + 2, in the next job's reset round | --lag-move priming --snapshot | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 3. Least sequence, move before k + 1 | --lag-move next --lean | 80 / 80 / 86 / 79 | 507.5 / 507.5 / 516.0 / 507.2 | -43.7 / -43.7 / -61.5 / -43.7 | 169.0 / 169.0 / 196.8 / 173.3 | 0 |
+| 1 and 3 | --lag-move round --snapshot --lean | 0 / 1 / 1 / 1 | 433.1 / 433.1 / 433.1 / 433.1 | 22.8 / 22.8 / 22.8 / 22.8 | 71.9 / 71.9 / 71.9 / 71.9 | 0 |
+| 2 and 3 | --lag-move priming --snapshot --lean | 0 / 1 / 1 / 1 | 429.8 / 429.8 / 429.8 / 429.8 | 25.5 / 25.5 / 25.5 / 25.5 | 68.6 / 68.6 / 68.6 / 68.6 | 0 |
+| 4. A correlator per group | --lag-move next --own-correlator | 100 / 97 / 97 / 101 | 525.3 / 525.3 / 535.8 / 553.2 | -57.3 / -57.3 / -68.0 / -89.6 | 216.2 / 216.6 / 216.2 / 234.3 | 0 |
+| 4 and 1 | --own-correlator --lag-move round --snapshot | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 11.6 / 11.6 / 11.6 / 11.6 | 84.7 / 84.7 / 84.7 / 84.7 | 0 |
+| 4 and 2 | --own-correlator --lag-move priming --snapshot | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.4 / 14.4 / 14.4 / 14.4 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| Before the change, close timeout 150 us | --lag-move next --close-timeout 13824 | 112 / 109 / 109 / 113 | 525.3 / 525.3 / 535.8 / 553.2 | -57.4 / -57.4 / -68.0 / -89.6 | 216.2 / 216.5 / 216.1 / 234.3 | 0 |
+| 2, close timeout 20 us | --lag-move priming --snapshot --close-timeout 1844 | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, close timeout 150 us | --lag-move priming --snapshot --close-timeout 13824 | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| Before the change, correlator 667 cycles | --lag-move next --correlate 667 | 64 / 65 / 65 / 65 | 505.4 / 505.4 / 505.1 / 505.1 | -31.9 / -31.9 / -31.9 / -31.9 | 176.8 / 176.8 / 176.8 / 176.8 | 0 |
+| 2, correlator 667 cycles | --lag-move priming --snapshot --correlate 667 | 0 / 1 / 1 / 1 | 414.8 / 414.8 / 414.8 / 414.8 | 43.2 / 43.2 / 43.2 / 43.2 | 81.4 / 81.4 / 81.4 / 81.4 | 0 |
+| 2, correlator 1,109 cycles | --lag-move priming --snapshot --correlate 1109 | 0 / 1 / 1 / 1 | 433.9 / 433.9 / 433.6 / 433.6 | 24.1 / 24.1 / 24.1 / 24.1 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, correlator 1,550 cycles | --lag-move priming --snapshot --correlate 1550 | 0 / 1 / 1 / 1 | 453.5 / 453.5 / 453.5 / 453.5 | 4.3 / 4.3 / 4.3 / 4.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, correlator 1,600 cycles | --lag-move priming --snapshot --correlate 1600 | 2 / 2 / 3 / 3 | 458.0 / 458.0 / 455.6 / 455.6 | -0.0 / -0.0 / -0.0 / -0.0 | 97.3 / 97.3 / 97.3 / 97.3 | 0 |
+| 2, correlator 2,000 cycles | --lag-move priming --snapshot --correlate 2000 | 192 / 185 / 185 / 185 | 464.4 / 464.4 / 466.3 / 466.3 | -39.0 / -42.5 / -40.8 / -40.8 | 5.6 / 5.6 / 5.5 / 5.5 | 0 |
+| 4 and 2, correlator 1,600 cycles | --own-correlator --lag-move priming --snapshot --correlate 1600 | 0 / 1 / 1 / 1 | 455.0 / 455.0 / 454.7 / 454.7 | 2.8 / 2.8 / 2.8 / 2.8 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 4 and 2, correlator 2,000 cycles | --own-correlator --lag-move priming --snapshot --correlate 2000 | 64 / 63 / 63 / 63 | 467.8 / 467.8 / 467.8 / 467.8 | -14.6 / -14.6 / -14.6 / -14.6 | 124.8 / 124.8 / 124.8 / 124.8 | 0 |
+| 2, extraction 300 cycles | --lag-move priming --snapshot --extract 300 | 0 / 1 / 1 / 1 | 449.2 / 449.2 / 449.2 / 449.2 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| 2, extraction 500 cycles | --lag-move priming --snapshot --extract 500 | 64 / 63 / 65 / 65 | 660.5 / 660.8 / 660.5 / 660.5 | -46.8 / -47.0 / -46.6 / -46.6 | 198.8 / 198.6 / 198.7 / 198.7 | 15756 |
+| 2, 56 more cycles a job | --lag-move priming --snapshot --job-overhead 56 | 0 / 1 / 1 / 1 | 450.8 / 450.8 / 450.5 / 450.5 | 8.2 / 8.2 / 8.2 / 8.2 | 88.0 / 88.0 / 88.0 / 88.0 | 0 |
+| 2, 112 more cycles a job | --lag-move priming --snapshot --job-overhead 112 | 0 / 1 / 1 / 1 | 458.0 / 458.0 / 457.7 / 457.7 | 2.1 / 2.1 / 2.1 / 2.1 | 94.7 / 94.7 / 94.7 / 94.7 | 0 |
+| 2, 140 more cycles a job | --lag-move priming --snapshot --job-overhead 140 | 16 / 16 / 16 / 16 | 459.7 / 459.7 / 459.4 / 459.4 | -0.9 / -0.9 / -0.9 / -0.9 | 108.4 / 108.4 / 108.4 / 108.4 | 0 |
+| 2, frozen windows | --lag-move priming --snapshot --frozen | 0 / 1 / 1 / 1 | 436.4 / 436.4 / 436.1 / 436.1 | 14.3 / 14.3 / 14.3 / 14.3 | 81.3 / 81.3 / 81.3 / 81.3 | 0 |
+| Built: 2 with the request queue | none | 0 / 1 / 1 / 1 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.4 / 81.4 / 81.4 / 81.4 | 0 |
+| Built, frozen windows | --frozen | 0 / 1 / 1 / 1 | 436.4 / 436.4 / 436.1 / 436.1 | 14.3 / 14.3 / 14.3 / 14.3 | 81.4 / 81.4 / 81.4 / 81.4 | 0 |
+| Built, group 1 loses events 0 and 1 | --fail-group 0:1 --fail-group 1:1 | 8 / 9 / 9 / 9 | 443.6 / 443.6 / 443.3 / 443.3 | 14.3 / 14.3 / 14.3 / 14.3 | 81.4 / 81.4 / 81.4 / 81.4 | 0 |
+| Built, queue written in 10 cycles | --queue-write 10 | 0 / 1 / 1 / 1 | 447.0 / 447.0 / 446.7 / 446.7 | 11.6 / 11.6 / 11.6 / 11.6 | 84.7 / 84.7 / 84.7 / 84.7 | 768 |
+| Built, extraction 300 cycles | --extract 300 | 0 / 1 / 1 / 1 | 449.2 / 449.2 / 449.2 / 449.2 | 14.3 / 14.3 / 14.3 / 14.3 | 81.4 / 81.4 / 81.4 / 81.4 | 0 |
+| Built, 112 more cycles a job | --job-overhead 112 | 0 / 1 / 1 / 1 | 458.0 / 458.0 / 457.7 / 457.7 | 2.1 / 2.1 / 2.1 / 2.1 | 94.7 / 94.7 / 94.7 / 94.7 | 0 |
 
 - Candidates 1 and 2 meet every budget in every case, and the only window
   lost is the failed frame. Candidate 2 gives 443.6 µs, 14.3 µs of half
@@ -399,6 +510,12 @@ takes the head as overlapped when the next job was offered 48 cycles or more
 before the last job's tail ends, enough for four rows.
 
 ### What candidate 2 changes
+
+This is the list that was worked out before the change. The bit-exact model
+now follows it, with two rules from the design review added: `lag_moved`
+flags the record of the job whose reset round makes the move (row L2), and
+the lag is limited to −96 to 96 (row L6). Its acceptance runs are in
+`runs/model-acceptance.md`.
 
 For the bit-exact model candidates 1 and 2 are the same, since both make the
 move between window k + 1 and window k + 2. In `model/src/tracker`:
@@ -484,9 +601,10 @@ with frozen windows between a move's decision and the job that makes it.
 |---|---|
 | `sched_rule` (frozen windows but the extraction checks) | 30 of 30 checks pass |
 | `sched_linkloss` (frozen windows) | 18 of 18 checks pass |
-| `sched_budget` (updating windows) | fails 3 of 4 checks, listed as a known failure |
-| `make test-sched-record` | passes, and its copy with 612.4 changed to 602.4 is refused |
-| `sched_lag_move` (updating windows, moves before window k + 2 and the least sequence) | 16 of 16 checks pass |
+| `sched_budget` (updating windows) | 5 of 5 checks pass. Before the change it failed 3 of 4 and was a known failure |
+| `make test-sched-record` | passes, and its copy with 529.1 changed to 519.1 is refused |
+| `sched_lag_move` (updating windows, moves before window k + 2 and the least sequence) | 20 of 20 checks pass |
+| `sched_queue` (updating windows, the request queue) | 7 of 7 checks pass |
 | `make test-sched-candidates-record` | passes, and its copy with 443.6 changed to 443.9 is refused |
 
 Besides the rule and relock checks, `sched_rule` checks the new parts:
@@ -494,20 +612,29 @@ Besides the rule and relock checks, `sched_rule` checks the new parts:
 - a group's four results within a round and 776 cycles of its last update,
 - records polled 8 cycles apart, which a collector that takes every cycle
   fails,
-- every job starting after the results of the job before, which the earlier
-  model fails,
+- with the move before window k + 1, every job starting after the results
+  of the job before, which the earlier model fails,
 - no wait from the share units in normal traffic, while a correlator slowed
   to 2,500 cycles a window makes group p + 4 wait.
 
 The first of them has no input on which it was seen to fail.
 
 `sched_lag_move` checks that with the move before window k + 2 (lag round or
-reset round) the budget is met, a job starts before the results of the job
-before, every record follows its job's extraction and no snapshot waits, and
-that the least sequence takes a waiting job straight to its reset round. Each
-of these checks fails on an input shown in the test: the sequence as built,
-a record moved to the last update, an extraction of 500 cycles and the
-sequence without `--lean`.
+reset round with a snapshot, and reset round with the queue) the budget is
+met, a job starts before the results of the job before, every record follows
+its job's extraction and no job waits for the one before, and that the least
+sequence takes a waiting job straight to its reset round. Each of these
+checks fails on an input shown in the test: the sequence with the move before
+window k + 1, a record moved to the last update, an extraction of 500 cycles
+and the sequence without `--lean`. `sched_budget` fails on the sequence with
+the move before window k + 1.
+
+`sched_queue` checks that every request is queued in its settle round and
+served on the nominal bursts, with at most one group's requests queued; that
+with group 1's frames of events 0 and 1 failed only those 8 windows are lost,
+within the budget, with two groups' requests queued together; and that with a
+write of 10 cycles the settle rounds repeat and every request is still served.
+The serving check fails on the same input without the repeat.
 
 ## Not checked
 
@@ -532,8 +659,15 @@ sequence without `--lean`.
 - Jobs that finish while the link is down still send their corrections,
   because their windows were whole. The specification should say whether that
   is wanted.
-- The candidates are model runs only. Neither the RTL nor the bit-exact
-  model was changed, and `make acceptance` was not run.
+- The candidates are model runs. The bit-exact model and the scheduling
+  model follow candidate 2 with the request queue. The RTL does not yet.
+- All eight groups offering in the same settle round was not run in the
+  scheduling model, because the burst plans stagger the groups by about
+  16.7 µs. Two groups 1.8 µs apart (group 1 after losing two events) and a
+  slowed input register were run.
+- The queue's read of 5 cycles into the unit's request copy, and the unit
+  waiting for it before the extraction starts, are the model's assumption
+  for the RTL, which may overlap the read with the extraction before.
 - The capture in the settle round, the lean head's 48 cycles and the
   dropped measure round follow from reading `jc_rls.sv` and
   `jc_rls_core.sv`, not from a simulation of a changed design.
