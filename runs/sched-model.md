@@ -6,7 +6,8 @@ was built at commit 5b4b442 by `make cmodel` (g++ 12, `-O2`). The design
 changes at the end were run at bfd4c3d, whose default settings print the same
 burst table. The job sequence with the move before window k + 2 and the
 request queue (rows L1 to L6 of the design review) became the model's default
-later. Its runs are in the next section, and the sections after it keep the
+at 041c717, where every figure of the next section and of the two tables
+generated from the model was run. Its runs are in the next section, and the sections after it keep the
 runs of the sequence before the change, which `--lag-move next` still selects.
 
 ```
