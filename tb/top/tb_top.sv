@@ -221,19 +221,19 @@ module tb_top;
   logic                 settings_reported = 1'b0;
 `endif
 
-  // First record of each group's running job while its next job waits, and
+  // Offer of each group's next job while its estimator still runs one, and
   // the time from it to that job's accept, for placing setting writes. The
-  // collector passes the last record of a job after the next accept, so only
-  // records seen while a job waits count.
-  logic [7:0]  record_begun = '0;
-  real         record_begun_at [8];
-  int unsigned record_begins [8];
-  real         record_to_accept = 0.0;
+  // next job is offered at the running job's last update round and taken
+  // after its settle round, so the time is steady while jobs wait.
+  logic [7:0]  offer_seen = '0;
+  real         offer_at [8];
+  int unsigned offers [8];
+  real         offer_to_accept = 0.0;
 
   initial
     for (int g = 0; g < 8; g++) begin
-      record_begun_at[g] = 0.0;
-      record_begins[g]   = 0;
+      offer_at[g] = 0.0;
+      offers[g]   = 0;
     end
 
   always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
@@ -249,15 +249,15 @@ module tb_top;
 `endif
 
     for (int g = 0; g < 8; g++) begin
-      if (dut.rec_valid && int'(dut.rec.chain) / 4 == g && dut.job_valid[g] && !record_begun[g]) begin
-        record_begun[g]    = 1'b1;
-        record_begun_at[g] = $realtime;
-        record_begins[g]++;
+      if (dut.job_valid[g] && !dut.job_ready[g] && !offer_seen[g]) begin
+        offer_seen[g] = 1'b1;
+        offer_at[g]   = $realtime;
+        offers[g]++;
       end
       if (dut.job_valid[g] && dut.job_ready[g]) begin
-        if (record_begun_at[g] > 0.0) record_to_accept = $realtime - record_begun_at[g];
-        record_begun[g]    = 1'b0;
-        record_begun_at[g] = 0.0;
+        if (offer_at[g] > 0.0) offer_to_accept = $realtime - offer_at[g];
+        offer_seen[g] = 1'b0;
+        offer_at[g]   = 0.0;
       end
     end
 
@@ -575,8 +575,8 @@ module tb_top;
 
   // ESTIMATOR SETTING WRITES
   // A write aimed at a group's accept holds SCK low before the last bit of
-  // its word until the group's running job gives its first record, then
-  // places the rise so that the setting reaches est_cfg offset est_clk
+  // its word until the group's next job is offered while the running one
+  // ends, then places the rise so that the setting reaches est_cfg offset est_clk
   // periods from the accept. The interface sets no lowest SCK rate, so the
   // held clock is legal. The time from the SCK rise to est_cfg is the mean
   // of the writes before.
@@ -599,10 +599,10 @@ module tb_top;
       spi_mosi = bits[b];
       #(spi_ns / 2.0);
       if (b == 0 && group >= 0) begin
-        begins = record_begins[group];
-        for (int poll = 0; poll < 40000 && record_begins[group] == begins; poll++) #(5.0);
-        at = record_begun_at[group] + record_to_accept - setting_latency + offset * est_ns;
-        if (record_begins[group] == begins) tb_note($sformatf("no record of group %0d within 200 us", group));
+        begins = offers[group];
+        for (int poll = 0; poll < 40000 && offers[group] == begins; poll++) #(5.0);
+        at = offer_at[group] + offer_to_accept - setting_latency + offset * est_ns;
+        if (offers[group] == begins) tb_note($sformatf("no waiting offer of group %0d within 200 us", group));
         else if (at > $realtime) #(at - $realtime);
         else tb_note($sformatf("setting write for group %0d placed %.1f ns late", group, $realtime - at));
       end
