@@ -678,30 +678,44 @@ committed file against it.
 Lag tracking and reset
 ----------------------
 
-Each chain keeps its lag ``L``, a move counter and direction, a far-peak counter
-and a hold counter. Frozen windows (``excite`` clear) and missing windows leave
-all of them alone. For an exciting window, in this order:
+Each chain keeps its lag ``L``, a move counter and direction, a far-peak
+counter, a hold counter and up to two pending moves. A move decided from
+window k is made before window k + 2, at the start of job k + 2, whatever
+window the chain has in that job. Frozen windows (``excite`` clear) and
+missing windows leave the counters alone but still make a pending move. In
+every job, in this order:
 
-1. **Acquisition.** A chain that has not acquired since power-up is reset with
-   ``L = peak_lag``. Otherwise, when ``|peak_lag - L| >= 2`` the far-peak counter
-   counts up, and at ``reacq_windows`` the chain is reset with ``L = peak_lag``
-   and flagged ``reacq``. A window with the peak within one lag clears the
-   far-peak counter. The estimator compares ``peak_lag`` with its own ``L`` and
-   does not use ``peak_far``, because the correlator may have searched around
-   the lag before the last move.
-2. **Updates** at lag ``L``, after the renormalization.
-3. **Extraction.**
-4. **Lag move.** When ``|f| > 4·move_threshold`` the move counter counts up if
+1. **Acquisition**, for an exciting window. A chain that has not acquired since
+   power-up is reset with ``L = peak_lag``. Otherwise, when
+   ``|peak_lag - (L + m)| >= 2``, where ``m`` is the move this job makes, the
+   far-peak counter counts up, and at ``reacq_windows`` the chain is reset with
+   ``L = peak_lag`` and flagged ``reacq``. A window with the peak within one
+   lag clears the far-peak counter. The estimator compares ``peak_lag`` with
+   its own lag and does not use ``peak_far``, because the correlator may have
+   searched around the lag before the last move.
+2. **Pending move.** The move decided two jobs before is made, ``L`` changes
+   by it and the record is flagged ``lag_moved``. The move decided by the last
+   job becomes the next one due.
+3. **Updates** at lag ``L``, after the renormalization, for an exciting window.
+4. **Extraction.**
+5. **Lag move.** When a move is due (the last job decided one), the window
+   counts no move and clears the counter, because its lag is about to change.
+   Otherwise, when ``|f| > 4·move_threshold`` the move counter counts up if
    the sign of ``f`` is the same as at the last count, and restarts at 1
-   otherwise. At ``move_windows`` the lag moves by the sign of ``f``, the chain is
-   flagged ``lag_moved`` and the counter clears. A window with ``|f|`` within the
-   threshold clears the counter.
-5. **Correction.** While the hold counter is above zero it counts down and the
+   otherwise. At ``move_windows`` the counter clears and, if ``L`` plus the
+   sign of ``f`` stays within the lag limit, that move is decided for the job
+   after next. A window with ``|f|`` within the threshold clears the counter.
+6. **Correction.** While the hold counter is above zero it counts down and the
    record is flagged ``held``, with the correction left as it was. Otherwise
    the correction is ``target - estimate``.
 
 A reset loads the RLS state as under Reset, sets the hold counter to
-``hold_windows`` and clears the move and far-peak counters. A lag move by
+``hold_windows``, clears the move and far-peak counters and drops both pending
+moves, so a move cancelled by a reset flags no record. The lag is limited to
+-96 to 96 wherever it is set (base lag, reset and move), which keeps the
+correlator's search and the sum of a lag and a pending move inside 8 bits.
+
+A lag move by
 ``+1`` turns the regressor ``[x(n-L+1), x(n-L), x(n-L-1)]`` into
 ``[x(n-L), x(n-L-1), x(n-L-2)]``, so the taps become ``[h1, h2, 0]`` and ``P``
 keeps its lower-right 2x2 block in the upper left, with the new diagonal set to

@@ -210,6 +210,7 @@ struct Job {
     double time;
     bool done = false;
     bool aborted = false;       // an est reset ended it
+    int enabled = -1;           // chains enabled in the rows the job fetched, -1 before its first row
 
     // Settings taken at the accept, and how the records compared with the
     // model run on the settings before or after each write that met the job.
@@ -1278,6 +1279,9 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
     r.p_diag_max = uint32_t(p_diag_max);
     bench->records.push_back({r, now});
     bench->records.back().enabled = bench->enabled[size_t(chain & 31)];
+    for (const Job& job : bench->jobs)
+        if (job.group == chain / 4 && job.event == unsigned(event) && job.enabled >= 0)
+            bench->records.back().enabled = (job.enabled >> (chain & 3)) & 1;
 
     // A record belongs to a job of its group that is running.
     bool in_job = false;
@@ -1369,6 +1373,15 @@ void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int 
 {
     (void)now;
     bench->enabled[size_t(chain & 31)] = enable != 0;
+
+    // The records of a job come after the next job has fetched its rows, so
+    // each job keeps the enables of its own.
+    auto open = bench->open_job.find(group);
+    if (open != bench->open_job.end()) {
+        Job& job = bench->jobs[open->second];
+        int bit = 1 << (chain & 3);
+        job.enabled = (job.enabled < 0 ? 0 : job.enabled & ~bit) | (enable ? bit : 0);
+    }
 #ifdef TB_TRACKER_MODEL
     jc::ChainTarget& row = bench->rows[size_t(chain & 31)];
     row.enable = enable != 0;
