@@ -58,7 +58,9 @@ Since the state never leaves the core, a job is a sequence of rounds:
      - Slots
      - Purpose
    * - Reset
-     - ``SLOT_INIT`` for chains that acquire or re-acquire, else hold
+     - ``SLOT_INIT`` for chains that acquire or re-acquire,
+       ``SLOT_LAG_UP`` or ``SLOT_LAG_DN`` for a chain whose pending move is
+       made, else hold
      - Fetches sample -2 of the regressor
    * - Measure
      - hold
@@ -71,28 +73,22 @@ Since the state never leaves the core, a job is a sequence of rounds:
      - ``job_done`` at the end of the last one
    * - Settle
      - hold
-     - Last updates finish
-   * - Extraction
-     - hold
-     - Updated chains offered to the shared extraction unit until every
-       result is back. Each result decides its chain's lag move, hold and
-       correction. Whole rounds, none when no chain was updated
-   * - Lag
-     - lag moves
-     -
-   * - Snapshot
-     - hold
-     - Largest diagonal for the records
+     - Updated chains offered to the extraction queue, largest diagonals
+       for the records. Repeats until every updated chain is queued
 
-A job takes 518 rounds, 14,504 cycles or 157.4 µs, plus the configuration
-fetch, the alignment to chain 0 and the four records. Back to back, the smoke
-test's jobs finish 14,532 cycles (157.7 µs) apart, which is 75.7% of the
-208.33 µs average event interval. In a burst of 150 µs events the estimator
-falls behind by 7.7 µs per event, 92 µs over twelve events, against the 62 µs
-of the architecture's latency table. The extraction adds whole rounds to every
-job with an updated chain. In the smoke test (commit 11f8eb6), where the
-group has the unit to itself, jobs of four updated chains finish 15,008
-cycles apart instead of 14,532, which is 17 rounds more.
+The job ends in phase 3 of the round after the settle round, where its
+flags, event, settings, skip counts and diagonals are copied for its results
+and records, and ``job_ready`` rises. The extraction results, the lag
+decisions they make and the four records of the finished job then run beside
+the next job, whose reset round makes the moves that they decide.
+
+A job takes 516 rounds plus the configuration rows and the alignment to
+chain 0, which take one or two rounds. In ``est-jobseq``'s burst run (commit
+bb31a2b), whose rows come 3 to 6 cycles after their request, jobs are
+accepted 14,476 cycles (517 rounds, 157.1 µs) apart, and 14,504 cycles
+(157.4 µs) when the rows end past the first period of a round. The last
+record of a job comes 457 to 613 cycles after the next job's accept. Neither
+the extraction nor the records add rounds to a job any more.
 
 One power-up round of ``SLOT_INIT`` runs after reset.
 
@@ -282,20 +278,48 @@ work, so one set of adders and compares serves them all.
 
 * A chain's acquisition is decided in the cycle after its configuration row
   arrives. In the row's cycle the row's enable and base lag are registered and
-  the chain's lag, peak, counters and hold are copied, so the decision reads
-  registers only. The decided lags and the exponents of reset chains are
-  written in ``S_DECIDE`` for all four chains, as the ``lag`` port and the
-  slot's exponent must not change earlier.
+  the chain's lag, peak, counters, hold and pending move of the job's parity
+  are copied, so the decision reads registers only. The peak is compared with
+  the lag after that move. The decided lags, which include the move, and the
+  exponents of reset chains are written in ``S_DECIDE`` for all four chains,
+  as the ``lag`` port and the slot's exponent must not change earlier. The
+  reset round's priming read therefore uses the moved lag.
 * A chain's lag move and hold are decided in the cycle after its extraction
-  result is registered, and its correction is formed in the cycle after that
-  from the stored target and estimate. Every result comes at least one cycle
-  before the round end that starts the lag round, so each move is set in time.
+  result is taken from the result register, and its correction is formed in
+  the cycle after that from the finished job's target and the new estimate,
+  addressed by a chain register of its own. A row's acknowledgement has
+  priority, so a result that meets one waits a cycle in the register, and a
+  row and a result are never decided in the same cycle. A row decided before
+  the result of its chain reads no register that the result writes, except
+  the hold and the chain's waiting flag, which it reads directly. Two results
+  of a group are at least 75 cycles apart, so one register is enough, and the
+  simulation checks that no result finds it full.
 * Every per-chain register takes one shared write value and adds only its
   own enable.
 
+A decided move is pending until the next job of the deciding job's parity
+makes it in its reset round, and flags that job's record ``lag_moved``. Each
+chain has one pending move per parity, because job k's result can come before
+or after job k + 1's decision. The rules that keep the records independent of
+that order are these:
+
+* A reset clears both pending moves and the move counters. A reset decided
+  while the chain's result of the finished job is still out marks the chain,
+  and that result then counts no move, uses the hold before the reset for its
+  correction and ``held`` flag, and loads ``hold_windows`` after it.
+* A result whose job was fitted while a move was due counts no move and
+  clears the counter. The finished job's flag for this is the pending move of
+  the other parity at the handoff, when every result of the job before is in.
+* A move that would take the lag beyond ±96 counts as none. The base lag and
+  a re-acquisition's peak are limited to ±96 as well.
+* The ``held`` flag of a chain that did not update is the hold counter at the
+  handoff, and that of an updated chain the counter before its result.
+
 The estimator settings are read for each chain when its row or result is
 handled. A group's settings hold from the job's acceptance to the next job
-(estimator chapter, Registers), so every chain of a job reads the same values.
+(estimator chapter, Registers). The finished job's ``move_threshold`` and
+``move_windows`` are copied at the handoff for its results, and a deferred
+reset loads the running job's ``hold_windows``, which decided it.
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +327,36 @@ handled. A group's settings hold from the job's acceptance to the next job
    * - Values
      - Storage
      - Read for
-   * - Lag, exponent, far and move counters, hold, job flags
+   * - Lag, exponent, far and move counters, hold, pending moves, running job's
+       flags
      - Registers
-     - The chain in turn, the chain in work and the record
-   * - Targets, estimates, corrections
+     - The chain in turn and the chain in work
+   * - Finished job's flags, event, carrier, move settings, skip counts and
+       largest diagonals
+     - Registers, copied at the handoff
+     - The results and the records
+   * - Targets
+     - LUT RAM, 8 x 48 bits, a bank for each job parity
+     - The chain in work
+   * - Estimates, corrections
      - LUT RAM, 4 x 48 bits each
      - The chain in work and the record
    * - Exponent and lag of the record
-     - LUT RAM, 4 x 16 bits, written in every update round and, for chains
-       that did not update, in the snapshot round
+     - LUT RAM, 8 x 16 bits, a bank for each job parity, written for every
+       chain in every update round
      - The record
    * - ``x(j-1)``, ``x(j-2)``
      - Ring of four that turns in every phase 6
      - The chain in turn, at the head
    * - Skip count
-     - Ring of four that turns in the reset and update slots and on every
-       record taken
-     - The chain in turn and the record
+     - Ring of four that turns in the reset and update slots
+     - The chain in turn
    * - Renormalization shift
      - Line of three, shifted in phase 6
      - The slot three periods after the measure
    * - Largest diagonal
-     - Line of four, shifted in phase 2 outside the record state and on every
-       record taken
-     - The records, in chain order
+     - Line of four, shifted in every phase 2
+     - The handoff, in chain order
 
 The estimates and corrections are cleared in the power-up round, one chain a
 slot. The history ring holds while ``est_rst_n`` is low, because a group with

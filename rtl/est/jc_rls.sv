@@ -138,9 +138,10 @@ module jc_rls
 
   // CHAIN IN WORK
   // The chain of the last configuration row or of the last extraction
-  // result, never both at once. Its state is copied when the row or the
-  // result is taken, and the decision is made from the copy in the next cycle.
-  logic [1:0]         focus, pick;
+  // result. Its state is copied when the row or the result is taken, and the
+  // decision is made from the copy in the next cycle. A row's acknowledgement
+  // comes first, and a result's correction keeps its chain apart.
+  logic [1:0]         focus, pick, result_focus;
   logic               pick_load;
   logic signed [7:0]  lag_focus, peak_focus;
   logic               present_focus, excite_focus, acquired_focus, move_up_focus;
@@ -637,7 +638,7 @@ module jc_rls
     if (state == S_CONFIG && row_wait && cfg_ack)
       target_ram[{parity, row_index}] <= {cfg_row.gain_target, cfg_row.phase_target, cfg_row.delay_target};
 
-  assign target_focus = target_ram[{done_parity, focus}];
+  assign target_focus = target_ram[{done_parity, result_focus}];
 
   always_ff @(posedge est_clk) begin
     if (state == S_CONFIG && row_wait && cfg_ack) begin
@@ -671,18 +672,20 @@ module jc_rls
   end
 
   // RESULT OF THE EXTRACTION
-  // A result waits in its register while a configuration row is in work,
-  // then decides the lag move and the hold, and the correction follows from
-  // the stored estimate in the cycle after. A void result keeps the last
+  // A result waits in its register while a configuration row is taken, then
+  // decides the lag move and the hold, and the correction follows from the
+  // stored estimate in the cycle after. A row decided before the result of
+  // its chain reads no register that the result writes, except the hold and
+  // the waiting flag, which it reads directly. A void result keeps the last
   // estimate. The register is cleared in the power-up round, where it gives
   // the zeros that clear the estimates.
   logic        result_full, result_start, result_taken, result_move, result_counts, correction_due;
-  logic        row_window;
+  logic        row_ack;
   logic [1:0]  result_chain;
   ext_result_t result;
 
-  assign row_window   = state == S_CONFIG || state == S_PLAN || (state == S_IDLE && job_valid);
-  assign result_start = result_full && !row_window && !result_taken && !correction_due;
+  assign row_ack      = state == S_CONFIG && row_wait && cfg_ack;
+  assign result_start = result_full && !row_ack && !result_taken && !correction_due;
 
   always_ff @(posedge est_clk)
     if (state == S_BOOT)
@@ -699,7 +702,7 @@ module jc_rls
       result_taken   <= 1'b0;
       correction_due <= 1'b0;
     end else begin
-      row_taken      <= state == S_CONFIG && row_wait && cfg_ack;
+      row_taken      <= row_ack;
       result_full    <= ext_res_valid || (result_full && !result_start);
       result_taken   <= result_start;
       correction_due <= result_taken && hold_focus == 0;
@@ -707,7 +710,7 @@ module jc_rls
 
   // A window fitted while a move was due counts no move, nor does one whose
   // chain was reset by the running job after it.
-  assign result_counts = !done_due[focus] && !deferred[focus];
+  assign result_counts = !done_due[result_focus] && !deferred[result_focus];
   assign result_move   = result_counts && result.valid && fraction_beyond(result.fraction, done_threshold);
 
   // ESTIMATES AND CORRECTIONS
@@ -720,12 +723,12 @@ module jc_rls
   logic        rec_active;
 
   assign record_chain     = rec_index;
-  assign estimate_address = rec_active ? record_chain : focus;
+  assign estimate_address = rec_active ? record_chain : result_focus;
   assign estimate_read    = estimate_ram[estimate_address];
 
   always_ff @(posedge est_clk)
     if (boot_slot || (result_taken && result.valid))
-      estimate_ram[boot_slot ? turn : focus] <= {result.gain, result.phase, result.delay};
+      estimate_ram[boot_slot ? turn : result_focus] <= {result.gain, result.phase, result.delay};
 
   always_comb begin
     correction_write[47:32] = sat16(target_focus[47:32], estimate_read[47:32]);
@@ -737,10 +740,14 @@ module jc_rls
 
   always_ff @(posedge est_clk)
     if (boot_slot || correction_due)
-      correction_ram[boot_slot ? turn : focus] <= correction_write;
+      correction_ram[boot_slot ? turn : result_focus] <= correction_write;
 
-  assign pick      = result_start ? result_chain : row_index;
-  assign pick_load = (state == S_CONFIG && row_wait && cfg_ack) || result_start;
+  assign pick      = row_ack ? row_index : result_chain;
+  assign pick_load = row_ack || result_start;
+
+  always_ff @(posedge est_clk)
+    if (result_start)
+      result_focus <= result_chain;
 
   always_ff @(posedge est_clk)
     if (pick_load) begin
@@ -759,15 +766,15 @@ module jc_rls
 
   // CHAIN STATE UPDATES
   // Every per-chain register takes one shared write value, so a chain only
-  // adds its enable. Rows and results are never in work together.
+  // adds its enable. A row and a result are never decided in the same cycle.
   logic signed [7:0] exponent_write;
   logic [5:0]        hold_write;
   logic [1:0]        far_write, moves_write, moves_count;
   logic              move_direction, move_done, move_inside;
-  logic [3:0]        at_focus, at_turn;
+  logic [3:0]        at_focus, at_result, at_turn;
 
   assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[2]) : 8'(cfg.p_init_log2) + 8'sd2;
-  assign hold_write     = (result_taken && !deferred[focus]) ? hold_focus - 6'd1 : cfg.hold_windows;
+  assign hold_write     = (result_taken && !deferred[result_focus]) ? hold_focus - 6'd1 : cfg.hold_windows;
   assign far_write      = (decide_far && !decide_reset) ? far_focus + 2'd1 : 2'd0;
 
   // A move counts up while f keeps its sign and is decided at move_windows.
@@ -784,8 +791,9 @@ module jc_rls
 
   always_comb
     for (int c = 0; c < 4; c++) begin
-      at_focus[c] = focus == 2'(c);
-      at_turn[c]  = turn == 2'(c);
+      at_focus[c]  = focus == 2'(c);
+      at_result[c] = result_focus == 2'(c);
+      at_turn[c]   = turn == 2'(c);
     end
 
   always_ff @(posedge est_clk or negedge est_rst_n)
@@ -819,7 +827,7 @@ module jc_rls
       for (int c = 0; c < 4; c++) begin
         logic row_here, result_here;
         row_here    = row_taken && at_focus[c];
-        result_here = result_taken && at_focus[c];
+        result_here = result_taken && at_result[c];
 
         // decision of the chain whose row came in the last cycle
         if (row_here) begin
@@ -926,7 +934,7 @@ module jc_rls
           done_held[c] <= !mode_run[c] && hold[c] != 0;
       end
       for (int c = 0; c < 4; c++)
-        if (result_taken && at_focus[c]) begin
+        if (result_taken && at_result[c]) begin
           done_held[c]    <= hold_focus != 0;
           done_waiting[c] <= 1'b0;
         end
@@ -1043,8 +1051,8 @@ module jc_rls
         $error("extraction result for chain %0d, which waits for none", ext_res_chain);
       if (ext_res_valid && result_full)
         $error("extraction result for chain %0d while the last one waits", ext_res_chain);
-      if (row_taken && (result_taken || correction_due))
-        $error("configuration row and extraction result in work together");
+      if (row_taken && result_taken)
+        $error("configuration row and extraction result decided together");
     end
 `endif
 
