@@ -143,7 +143,7 @@ tb-full: $(TB_BIN)
 	  grep -E "worst latency|^(PASS|FAIL) " $(BUILD)/runs/tb-full.txt
 
 # tb-full-excite is the same run with exciting windows, so that every job
-# waits for its extraction results. It fails today (README known issues).
+# has its extraction results beside the next job.
 .PHONY: tb-full-excite
 tb-full-excite: $(TB_BIN)
 	@mkdir -p $(BUILD)/runs

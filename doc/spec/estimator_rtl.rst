@@ -422,8 +422,9 @@ Ports
      - Rule
    * - ``job``, ``job_valid``, ``job_ready``
      - in, in, out
-     - ``job_ready`` is high while the estimator is idle. A job is taken in a
-       cycle with both high.
+     - ``job_ready`` is high while no job runs. It rises after the running
+       job's settle round once its updated chains are queued and the records
+       of the job before are taken. A job is taken in a cycle with both high.
    * - ``job_done``
      - out
      - One cycle, after the last buffer read of the job
@@ -442,10 +443,19 @@ Ports
    * - ``cfg_ack``, ``cfg_row``
      - in
      - One cycle, ``cfg_row`` valid with it
+   * - ``ext_req_valid``, ``ext_req``, ``ext_req_chain``, ``ext_req_ack``
+     - out, out, out, in
+     - Offer of an updated chain in phases 6 and 0 around its settle-round
+       slot, taken in phase 0 and acknowledged in phase 1. An offer that is
+       not acknowledged is made again in the repeated settle round.
+   * - ``ext_res_valid``, ``ext_res``, ``ext_res_chain``
+     - in
+     - One cycle for each result, for a chain of the finished job
    * - ``rec``, ``rec_valid``, ``rec_ready``
      - out, out, in
-     - Four records per job, chains in order. ``rec_valid`` is high until the
-       record is taken, and the record is on ``rec`` in the cycle after it is
+     - Four records per job, chains in order, after the job's last result
+       and while the next job runs. ``rec_valid`` is high until the record
+       is taken, and the record is on ``rec`` in the cycle after it is
        taken. ``rec`` is zero in every other cycle (partition chapter, Record
        path).
    * - ``cfg``
@@ -472,10 +482,10 @@ Ports
      - The last record of a job was taken
    * - ``reacq``
      - pulse
-     - A chain was reset in this job
-   * - ``lag_moved``
+     - A chain was reset in this job's reset round
+   * - ``lag_move``
      - pulse
-     - A chain's lag moved in this job
+     - A chain's lag moved in this job's reset round
    * - ``rec_wait``
      - level
      - A record waits for ``rec_ready``
@@ -512,8 +522,8 @@ The CI tests of the unit are in ``mk/est.mk``:
        in Icarus against the plain sum, 40,072 sums, then against a spoiled
        reference, which must fail
    * - ``est-smoke``
-     - ``jc_rls`` with a ``jc_extract`` of its own (``sim/est/tb_rls_top.sv``)
-       in Verilator against the model's ``rls_reset``, ``rls_renormalize``,
+     - ``jc_rls`` with a ``jc_extract`` and queue of its own
+       (``sim/est/tb_rls_top.sv``) in Verilator against the model's ``rls_reset``, ``rls_renormalize``,
        ``rls_update``, ``rls_shift_lag`` and ``extract``
    * - ``est-jobseq``, ``est-lag-limit``
      - The same group's records against ``GroupEstimator`` with jobs back to
@@ -528,10 +538,13 @@ the phase 0 after the slot's update. It also checks every record's flags, lag,
 skip count, block exponent and largest diagonal, and the gain, phase and delay
 against the model's extraction of the chain's state after its last update.
 The fitted fractions of these delays stay within the move threshold, so job 1
-forces a move up and a move down through the sequencer's registers. The lag
-tracking then moves both chains back by their fitted fraction, and the
-expected ``lag_moved`` flags and lags follow the tracker's move rule on the
-model's fraction. A second run uses ``lambda_shift`` 10, a P bound that stops
+forces a move up and a move down into the sequencer's pending moves, which
+job 3's reset round makes. The lag tracking then moves both chains back by
+their fitted fraction, and the expected ``lag_moved`` flags and lags follow
+the tracker's rule on the model's fraction, with each move made two jobs
+after the one that decided it. The smoke test offers each job only after the
+records of the one before, so it does not overlap jobs, which
+``est-jobseq`` does. A second run uses ``lambda_shift`` 10, a P bound that stops
 forgetting and re-acquisition after one far peak. A third run corrupts one
 model tap and a fourth one expected phase, and both must fail.
 
@@ -633,15 +646,35 @@ commit c2990d7 (seed 1).
 Extraction
 ----------
 
-The extraction is the shared unit of the estimator chapter. After the last
-update round the sequencer marks every updated chain pending. In the
-extraction rounds it raises ``ext_req_valid`` in phases 6 and 0 when the chain
-that will be at the ring output in phase 0 is pending, and the unit can only
-take it in phase 0. The offer is the core's ``tail_taps`` and
-``tail_spectrum`` with bits 2:0 of the taps cleared, and the chain's lag. A
-result updates the chain's estimate when it is valid, and its fraction
-decides the lag move at once. Once no result is missing, the lag round starts
-at the end of a round.
+The extraction is the shared unit of the estimator chapter, behind a request
+queue of its own (``jc_extract_queue``). After the last update round the
+sequencer marks every updated chain pending. In the settle round it raises
+``ext_req_valid`` in phases 6 and 0 when the chain that will be at the ring
+output in phase 0 is pending, and the queue can only take it in phase 0. The
+offer is the core's ``tail_taps`` and ``tail_spectrum`` with bits 2:0 of the
+taps cleared, the chain's lag and the chain. No chain is offered while the
+records of the job before are out, so every result that comes belongs to the
+finished job. The settle round repeats, holding every slot, until the queue
+has acknowledged every updated chain.
 
-At commit 11f8eb6 the smoke test's two runs compared 14 estimates each, all
-bit-exact, with one and two lag moves by the fitted fraction.
+The queue picks among the eight groups' offers a cycle ahead, round-robin,
+and takes the pick into a 316-bit input register of its own, with the group.
+The register is written into the queue as five 72-bit words in the five
+cycles after the take, and takes no offer meanwhile, so an offer made within
+five cycles of another is not acknowledged. Groups 0 and 7 offer in the same
+phase, and groups 0 to 6 one cycle apart, so two groups whose settle rounds
+meet repeat one of them. The 32 entries sit in two EBRs as 512 x 36, eight
+word slots an entry. A group has at most four chains queued, so the queue
+cannot fill. The head entry is read word by word into an output register
+while the unit works on the one before, and is offered to the unit
+(``jc_extract`` with one requester) once it is whole. The unit's result goes
+to every group with its strobe to the group that offered it and the chain.
+
+A result updates the chain's estimate when it is valid, decides the chain's
+pending move and hold, and forms its correction, beside the next job. The
+four records follow once no result of the job is missing.
+
+When the queue and the unit are both idle, the unit takes an offer 14 cycles
+after the queue took it (five words written, five read back and the unit's
+own pick). An entry queued behind another is read while the unit works on
+that one, so it adds no time.
