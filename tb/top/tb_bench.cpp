@@ -210,7 +210,6 @@ struct Job {
     double time;
     bool done = false;
     bool aborted = false;       // an est reset ended it
-    int enabled = -1;           // chains enabled in the rows the job fetched, -1 before its first row
 
     // Settings taken at the accept, and how the records compared with the
     // model run on the settings before or after each write that met the job.
@@ -367,9 +366,6 @@ double limit_delay(const link::FrameHeader& header)
 // CASES
 bool make_case(const std::string& name, Case& c)
 {
-    if (name == "tb_smoke")
-        return true;
-
     if (name == "tb_stall") {
         c.stall_words = 60;
         c.events = 4;
@@ -1279,9 +1275,11 @@ void tb_record(double now, int chain, int carrier, int flags, int event, unsigne
     r.p_diag_max = uint32_t(p_diag_max);
     bench->records.push_back({r, now});
     bench->records.back().enabled = bench->enabled[size_t(chain & 31)];
-    for (const Job& job : bench->jobs)
-        if (job.group == chain / 4 && job.event == unsigned(event) && job.enabled >= 0)
-            bench->records.back().enabled = (job.enabled >> (chain & 3)) & 1;
+#ifdef TB_TRACKER_MODEL
+    auto rows = bench->job_rows.find({chain / 4, unsigned(event)});
+    if (rows != bench->job_rows.end())
+        bench->records.back().enabled = rows->second[size_t(chain & 3)].enable;
+#endif
 
     // A record belongs to a job of its group that is running.
     bool in_job = false;
@@ -1373,15 +1371,6 @@ void tb_cfg_row(double now, int group, int chain, int enable, int base_lag, int 
 {
     (void)now;
     bench->enabled[size_t(chain & 31)] = enable != 0;
-
-    // The records of a job come after the next job has fetched its rows, so
-    // each job keeps the enables of its own.
-    auto open = bench->open_job.find(group);
-    if (open != bench->open_job.end()) {
-        Job& job = bench->jobs[open->second];
-        int bit = 1 << (chain & 3);
-        job.enabled = (job.enabled < 0 ? 0 : job.enabled & ~bit) | (enable ? bit : 0);
-    }
 #ifdef TB_TRACKER_MODEL
     jc::ChainTarget& row = bench->rows[size_t(chain & 31)];
     row.enable = enable != 0;
