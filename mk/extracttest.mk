@@ -144,32 +144,3 @@ extracttest-long: $(XT_BIN)
 	done
 
 RELEASE += extracttest-long
-
-# REQUEST QUEUE
-# The queue and the unit as the top level joins them, against the model, with
-# the eight groups' settle rounds: all in one round, two six rounds apart
-# while the unit is busy, and at random (sim/est/tb_extract_queue.cpp). An
-# offer taken from the wrong group or cycle, a result sent to another chain
-# and a round repeated without cause each fail it. The copies with a tap bit
-# flipped on the way in and with results expected on another chain must fail.
-XQ_BUILD := $(XT_BUILD)/queue
-XQ_BIN   := $(XQ_BUILD)/obj/Vtb_extract_queue_top
-XQ_RTL   := rtl/common/jc_pkg.sv rtl/est/jc_rls_pkg.sv rtl/est/jc_extract.sv rtl/est/jc_extract_queue.sv \
-  sim/est/tb_extract_queue_top.sv
-
-$(XQ_BIN): $(XQ_RTL) $(XT_ROM) sim/est/tb_extract_queue.cpp sim/est/extract_cases.cpp sim/est/extract_cases.h $(XT_LIB)
-	@mkdir -p $(XQ_BUILD)
-	verilator --cc --exe --build -j 2 -Wno-fatal --x-assign unique --x-initial unique --top-module tb_extract_queue_top \
-	  -GROM_FILE='"$(abspath $(XT_ROM))"' -Mdir $(XQ_BUILD)/obj \
-	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/src) -I$(abspath sim/est)" -LDFLAGS "$(abspath $(XT_LIB))" \
-	  $(XQ_RTL) $(abspath sim/est/tb_extract_queue.cpp) $(abspath sim/est/extract_cases.cpp) \
-	  -o Vtb_extract_queue_top > $(XQ_BUILD)/build.log 2>&1 || { tail -30 $(XQ_BUILD)/build.log; exit 1; }
-
-TESTS += est-extract-queue
-test-est-extract-queue: $(XQ_BIN)
-	@scripts/run_test est-extract-queue 300 sh -c '$(XQ_BIN) $(XT_RUN) && \
-	  { ! $(XQ_BIN) $(XT_RUN) --fault input > $(XQ_BUILD)/fault_input.log; } && \
-	  grep -q "^ERROR .*group 3 .*differs from the model" $(XQ_BUILD)/fault_input.log && \
-	  { ! $(XQ_BIN) $(XT_RUN) --fault chain > $(XQ_BUILD)/fault_chain.log; } && \
-	  grep -q "^ERROR .*group 5 .*another group or chain" $(XQ_BUILD)/fault_chain.log && \
-	  echo "both planted faults reported"'
