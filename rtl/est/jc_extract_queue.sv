@@ -35,9 +35,13 @@ module jc_extract_queue
 
   // ARBITER
   // As in the unit, the pick is registered and the offer is taken in the
-  // next cycle in which the input register is free, and the acknowledgement
-  // follows from registers. An offer that finds the register busy is not
-  // acknowledged, and its group offers it again a round later.
+  // next cycle if the input register is free, and the acknowledgement follows
+  // from registers. An offer lasts two cycles (phases 6 and 0), so the pick
+  // is made among offers in their first cycle only. One in its second cycle
+  // would be gone at the take, and another group's offer would be passed
+  // over for it. An offer that finds the register busy is not acknowledged,
+  // and its group offers it again a round later.
+  logic [REQUESTERS-1:0] valid_before;
   logic [IW-1:0]   pick, last;
   logic            picked;
   logic            in_free;
@@ -58,19 +62,21 @@ module jc_extract_queue
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pick     <= '0;
-      last     <= IW'(REQUESTERS - 1);
-      picked   <= 1'b0;
-      accepted <= 1'b0;
+      pick         <= '0;
+      last         <= IW'(REQUESTERS - 1);
+      picked       <= 1'b0;
+      accepted     <= 1'b0;
+      valid_before <= '0;
     end else begin
-      accepted <= take;
+      accepted     <= take;
+      valid_before <= req_valid;
 
       if (take) begin
         last   <= pick;
         picked <= 1'b0;
       end else begin
-        pick   <= after(req_valid, last);
-        picked <= |req_valid;
+        pick   <= after(req_valid & ~valid_before, last);
+        picked <= |(req_valid & ~valid_before);
       end
     end
 
