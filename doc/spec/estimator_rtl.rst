@@ -657,8 +657,11 @@ records of the job before are out, so every result that comes belongs to the
 finished job. The settle round repeats, holding every slot, until the queue
 has acknowledged every updated chain.
 
-The queue picks among the eight groups' offers a cycle ahead, round-robin,
-and takes the pick into a 316-bit input register of its own, with the group.
+The queue picks among the eight groups' offers a cycle ahead, round-robin
+among those in their first cycle (phase 6), and takes the pick in the next
+cycle into a 316-bit input register of its own, with the group. An offer in
+its second cycle is never picked, because it is gone at the take and another
+group's offer would be passed over for it.
 The register is written into the queue as five 72-bit words in the five
 cycles after the take, and takes no offer meanwhile, so an offer made within
 five cycles of another is not acknowledged. Groups 0 and 7 offer in the same
