@@ -21,9 +21,10 @@ $(ACC_BIN): model/tools/acceptance.cpp $(ACC_OBJ) $(ACC_HDR)
 .PHONY: acceptance acceptance-steps acceptance-hour
 acceptance: acceptance-steps acceptance-hour
 
-# Step runs at full and partial load, lags and idle, on 6 threads.
+# Step runs at full and partial load, lags, idle and delays that move the
+# lag, on 6 threads.
 acceptance-steps: $(ACC_BIN)
-	$(ACC_BIN) --threads 6 --runs 200 step partial lags idle | tee $(ACC_BUILD)/steps.txt
+	$(ACC_BIN) --threads 6 --runs 200 step partial lags idle moves | tee $(ACC_BUILD)/steps.txt
 
 # One hour of traffic on the four chains of a group, one thread each.
 acceptance-hour: $(ACC_BIN)

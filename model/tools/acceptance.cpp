@@ -55,12 +55,24 @@ StepSpec step_spec(uint64_t seed, const Traffic& traffic)
 
 // Runs count step tests on one load and lists every miss. Returns the number
 // of runs within the targets.
-int run_steps(const char* title, const Traffic& traffic, int count, uint64_t first_seed, bool required)
+// With moving set, the delay starts 0.1 to 0.3 sample off the lag and moves
+// by 0.6 sample away from it, either way, 30 ms into the run, so the chain
+// moves its lag once before the step.
+int run_steps(const char* title, const Traffic& traffic, int count, uint64_t first_seed, bool required,
+              bool moving = false)
 {
     std::vector<StepSpec> specs(count);
     std::vector<StepResult> results(count);
-    for (int i = 0; i < count; i++)
+    for (int i = 0; i < count; i++) {
         specs[i] = step_spec(first_seed + i, traffic);
+        if (moving) {
+            Random random(first_seed + i + 4099);
+            const double sign = random.uniform() < 0.5 ? -1.0 : 1.0;
+            specs[i].fraction = sign * random.uniform(0.1, 0.3);
+            specs[i].lag = 2 + random.below(3);
+            specs[i].drift.push_back(TruthStep{0.03, Response{0.0, 0.0, sign * 0.6}});
+        }
+    }
     parallel_for(count, [&](int i) { results[i] = run_step(specs[i]); });
 
     int pass = 0;
@@ -95,6 +107,16 @@ int run_steps(const char* title, const Traffic& traffic, int count, uint64_t fir
                 percentile(phases, 0.95), percentile(delays, 0.95));
     std::printf("  largest errors: %.4f dB, %.3f deg, %.4f samples; largest loop gain error %.4f dB\n", worst_gain,
                 worst_phase, worst_delay, worst_loop);
+    if (moving) {
+        int moved = 0, moves = 0, resets = 0;
+        for (const StepResult& r : results) {
+            moved += r.counts.lag_moves > 0;
+            moves += int(r.counts.lag_moves);
+            resets += int(r.counts.reacq) - 1;
+        }
+        std::printf("  %d of %d runs moved their lag, %d moves, %d re-acquisitions after the first\n", moved, count,
+                    moves, resets);
+    }
     return pass;
 }
 
@@ -311,7 +333,7 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: acceptance [--threads N] [--runs N] [--hour-seconds S] MODE...\n"
-                 "modes: step partial lags idle hour\n");
+                 "modes: step partial lags idle hour moves\n");
 }
 
 }
@@ -329,7 +351,8 @@ int main(int argc, char** argv)
             runs = std::max(1, std::atoi(argv[++i]));
         else if (arg == "--hour-seconds" && i + 1 < argc)
             hour_seconds = std::atof(argv[++i]);
-        else if (arg == "step" || arg == "partial" || arg == "lags" || arg == "idle" || arg == "hour")
+        else if (arg == "step" || arg == "partial" || arg == "lags" || arg == "idle" || arg == "hour"
+                 || arg == "moves")
             modes.push_back(arg);
         else {
             usage();
@@ -352,6 +375,9 @@ int main(int argc, char** argv)
                                    {"Partial load, 82 RB at the upper edge", partial_load(191, 82)}};
             for (int l = 0; l < 4; l++)
                 run_steps(loads[l].name, loads[l].traffic, runs / 4, 10000 + 1000 * l, false);
+        } else if (mode == "moves") {
+            failures += run_steps("Full load, delay beyond the move threshold", full_load(), runs, 20000, true, true)
+                        < 0.95 * runs;
         } else if (mode == "lags") {
             failures += run_lags();
         } else if (mode == "idle") {

@@ -94,6 +94,7 @@ StepResult run_step(const StepSpec& spec)
     scenario.traffic = spec.traffic;
     scenario.truth.base = Response{spec.gain_db, spec.phase_deg, spec.lag + spec.fraction};
     scenario.truth.steps.push_back(TruthStep{spec.settle, spec.step});
+    scenario.truth.steps.insert(scenario.truth.steps.end(), spec.drift.begin(), spec.drift.end());
     scenario.target.base_lag = spec.lag;
     scenario.target.delay = spec.lag * 1024;
     scenario.reference_after_corrector = spec.reference_after_corrector;

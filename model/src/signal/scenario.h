@@ -106,6 +106,7 @@ struct StepSpec {
     double settle = 0.1;   // seconds before the step
     double after = 0.1;    // seconds after the step
     Response step{1.0, 5.0, 0.0};
+    std::vector<TruthStep> drift;   // further changes of the truth
     EstConfig est_config;
     CorrConfig corr_config;
     bool reference_after_corrector = true;
