@@ -226,23 +226,26 @@ module tb_top;
   // the time from it to that job's accept, for placing setting writes. The
   // collector passes the last record of a job after the next accept, so only
   // records seen while a job waits count. Where the next job starts after the
-  // settle round, before the records, its accept follows the running job's
-  // job_done instead, and the later of the two marks is used.
+  // settle round, before the records, its accept follows its own offer, made
+  // while the running job ends, by the settle round, and the later of the two
+  // marks is used. job_done comes a cycle before that offer, so it cannot
+  // mark a job that waits.
   logic [7:0]  record_begun = '0;
   real         record_begun_at [8];
   int unsigned record_begins [8];
   real         record_to_accept = 0.0;
-  real         done_at [8];
-  int unsigned dones [8];
-  real         done_to_accept = 0.0;
-  logic        accept_after_done = 1'b0;
+  logic [7:0]  offer_seen = '0;
+  real         offer_at [8];
+  int unsigned offers [8];
+  real         offer_to_accept = 0.0;
+  logic        accept_after_offer = 1'b0;
 
   initial
     for (int g = 0; g < 8; g++) begin
       record_begun_at[g] = 0.0;
       record_begins[g]   = 0;
-      done_at[g]         = 0.0;
-      dones[g]           = 0;
+      offer_at[g]        = 0.0;
+      offers[g]          = 0;
     end
 
   always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
@@ -263,21 +266,23 @@ module tb_top;
         record_begun_at[g] = $realtime;
         record_begins[g]++;
       end
-      if (dut.job_done[g] && dut.job_valid[g]) begin
-        done_at[g] = $realtime;
-        dones[g]++;
+      if (dut.job_valid[g] && !dut.job_ready[g] && !offer_seen[g]) begin
+        offer_seen[g] = 1'b1;
+        offer_at[g]   = $realtime;
+        offers[g]++;
       end
       if (dut.job_valid[g] && dut.job_ready[g]) begin
-        if (done_at[g] > record_begun_at[g]) begin
-          done_to_accept    = $realtime - done_at[g];
-          accept_after_done = 1'b1;
+        if (offer_at[g] > record_begun_at[g]) begin
+          offer_to_accept    = $realtime - offer_at[g];
+          accept_after_offer = 1'b1;
         end else if (record_begun_at[g] > 0.0) begin
-          record_to_accept  = $realtime - record_begun_at[g];
-          accept_after_done = 1'b0;
+          record_to_accept   = $realtime - record_begun_at[g];
+          accept_after_offer = 1'b0;
         end
         record_begun[g]    = 1'b0;
         record_begun_at[g] = 0.0;
-        done_at[g]         = 0.0;
+        offer_seen[g]      = 1'b0;
+        offer_at[g]        = 0.0;
       end
     end
 
@@ -595,8 +600,8 @@ module tb_top;
 
   // ESTIMATOR SETTING WRITES
   // A write aimed at a group's accept holds SCK low before the last bit of
-  // its word until the group's running job gives its first record, then
-  // places the rise so that the setting reaches est_cfg offset est_clk
+  // its word until the group's next mark above (its running job's first
+  // record or its next job's waiting offer), then places the rise so that the setting reaches est_cfg offset est_clk
   // periods from the accept. The interface sets no lowest SCK rate, so the
   // held clock is legal. The time from the SCK rise to est_cfg is the mean
   // of the writes before.
@@ -610,7 +615,7 @@ module tb_top;
     real         rise;
     real         at;
     int unsigned begins;
-    logic        after_done;
+    logic        after_offer;
 
     est_ns = 1000.0 / 92.16 * (1.0 + tb_param("ref_ppm") * 1.0e-6);
     bits = {CMD_WRITE, addr, data};
@@ -620,14 +625,14 @@ module tb_top;
       spi_mosi = bits[b];
       #(spi_ns / 2.0);
       if (b == 0 && group >= 0) begin
-        after_done = accept_after_done;
-        begins = after_done ? dones[group] : record_begins[group];
-        for (int poll = 0; poll < 40000 && (after_done ? dones[group] : record_begins[group]) == begins; poll++)
+        after_offer = accept_after_offer;
+        begins = after_offer ? offers[group] : record_begins[group];
+        for (int poll = 0; poll < 40000 && (after_offer ? offers[group] : record_begins[group]) == begins; poll++)
           #(5.0);
-        at = (after_done ? done_at[group] + done_to_accept : record_begun_at[group] + record_to_accept)
+        at = (after_offer ? offer_at[group] + offer_to_accept : record_begun_at[group] + record_to_accept)
              - setting_latency + offset * est_ns;
-        if ((after_done ? dones[group] : record_begins[group]) == begins)
-          tb_note($sformatf("no %s of group %0d within 200 us", after_done ? "job_done" : "record", group));
+        if ((after_offer ? offers[group] : record_begins[group]) == begins)
+          tb_note($sformatf("no %s of group %0d within 200 us", after_offer ? "waiting offer" : "record", group));
         else if (at > $realtime) #(at - $realtime);
         else tb_note($sformatf("setting write for group %0d placed %.1f ns late", group, $realtime - at));
       end
