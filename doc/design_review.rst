@@ -55,13 +55,13 @@ showed.
        takes 155.6 µs an event and falls at most 62 µs behind in a burst.
      - Scheduling model run (``runs/sched-model.md``); full-length Verilator
        run with DDDSU bursts reporting worst latency and peak backlog
-     - Met with frozen windows only. With the model as built, frozen
-       windows give 447.0 us worst latency and 6.1 us of half slack, and
-       updating windows lose 112 of 768 windows at 525.3 us
-       (``runs/sched-model.md``). ``make tb-full`` (noise windows, 48
-       events) 433.0 us. ``make tb-full-excite`` (updating windows) fails
-       at 511.7 us with 96 of 384 jobs short of a window
-       (``runs/tb-top.md``). The fix is rows L1 to L6, not built.
+     - Met with the job sequence of rows L1 to L6. ``make tb-full-excite``
+       (updating windows, 48 events) passes with 429.1 us worst latency, no
+       window lost and 1,536 of 1,536 records equal to the model, against
+       511.7 us and 96 of 384 jobs short of a window before, and ``make
+       tb-full`` (noise windows) gives 422.4 us (``runs/jobseq-rtl.md``).
+       The scheduling model with the fix gives 443.6 us at the contract's
+       latest frames (``runs/sched-model.md``).
    * - 4
      - A CRC failure on one chain makes its group pair event k with event
        k+1, and three chains then miss 500 µs on every later event.
@@ -340,7 +340,13 @@ showed.
        the unit is busy, and with all eight groups in one round; the
        scheduling model with the queue, its write rate and the repeats, run
        with group 1's frames of events 0 and 1 failed
-     - not built
+     - ``est-extract-queue`` passes: two groups 170 cycles apart repeat no
+       round, and all eight in one round repeat at most 7 rounds for one
+       group with the last result 4,858 cycles after the updates (bound
+       6,208). ``est-extract-queue-rounds``: each group of a pair repeats
+       one round at most, once the queue's pick takes offers in their first
+       cycle only (``runs/jobseq-rtl.md``). The scheduling model with the
+       queue is in ``runs/sched-model.md``
    * - L2
      - Window j + 1 of a chain decides a move (its second fit beyond the
        threshold) and job j + 2 re-acquires the chain (its third far peak),
@@ -359,7 +365,9 @@ showed.
      - Model test ``model-tracker_lag_tracking`` with that sequence;
        ``est-smoke`` with the same windows back to back and with the group
        idle between jobs, records against the model
-     - not built
+     - ``est-jobseq`` passes back to back, after gaps and over 357 offsets,
+       with the cancelled move shown, and the model test passes
+       (``runs/jobseq-rtl.md``)
    * - L3
      - A chain's hold counter is 1. Its window k updates, and the model
        counts the hold down to 0. Window k + 1 is frozen, so the model's
@@ -372,7 +380,8 @@ showed.
        row.
      - ``est-smoke`` with a hold that ends on an updated window followed by
        a frozen one, jobs back to back
-     - not built
+     - ``est-jobseq`` passes with the hold ending on job 1's update and job
+       2 frozen and not held (``runs/jobseq-rtl.md``)
    * - L4
      - The sequencer has one chain in work and one write value for every
        per-chain register, because rows and results never came together.
@@ -389,7 +398,10 @@ showed.
        apart, so one register is enough.
      - ``est-smoke`` with the next job offered at every cycle offset over
        the last job's extraction, records against the model
-     - not built
+     - ``est-jobseq``'s sweep passes, 888 rows acknowledged while results
+       were due and 9 in the cycle of a result. The built register waits
+       only for the cycle of a row's acknowledgement
+       (``runs/jobseq-rtl.md``)
    * - L5
      - A commit changes chain 5's gain target between the row fetches of
        jobs k and k + 1. In a burst job k + 1 writes its rows about 100
@@ -404,7 +416,10 @@ showed.
        decided it.
      - ``tb_cfg_every_window`` with updating windows in a burst; a run of
        ``est-smoke`` that changes ``hold_windows`` at a re-acquisition
-     - not built
+     - ``tb_cfg_every_window`` passes with 16 records formed after the next
+       job fetched another target, and ``est-jobseq`` shows the hold of a
+       re-acquisition under the job's own ``hold_windows``
+       (``runs/jobseq-rtl.md``)
    * - L6
      - A chain at lag 127 whose fit stays beyond the threshold moves up.
        The RTL forms the lag in 8 bits and wraps to -128, while the model
@@ -418,4 +433,5 @@ showed.
        beyond the limit counts as none.
      - Model test ``model-tracker_lag_tracking`` and ``est-smoke`` with a
        chain at lag 96 moving up
-     - not built
+     - ``est-lag-limit``, ``tb_lag_limit`` and the model test pass
+       (``runs/jobseq-rtl.md``)

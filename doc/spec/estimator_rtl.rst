@@ -551,7 +551,10 @@ model tap and a fourth one expected phase, and both must fail.
 At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
 7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
 Twelve-job runs of both settings at traffic seeds 11, 12 and 13 compared
-139,200 updates, all bit-exact.
+139,200 updates, all bit-exact. With the job sequence of the move before
+window k + 2, at commit 257f014, the two runs compared 8,583 and 8,584 slots
+with the same 7,058 and 7,054 updates bit-exact, and the twelve-job runs
+139,195 updates, all bit-exact (``runs/jobseq-rtl.md``).
 
 ``est-jobseq`` and ``est-lag-limit`` run the same group against the model's
 ``GroupEstimator`` (``sim/est/tb_jobseq.cpp``), which is given each job's
@@ -642,6 +645,13 @@ per carry cell, six per LUT RAM cell):
 
 At ``SHARED_CORE = 1`` the wrapper reaches 150.92 MHz out of context at
 commit c2990d7 (seed 1).
+
+The job sequence of the move before window k + 2 adds the finished job's
+copies, the pending moves and the second banks. At ``GROUP = 0`` and
+``SHARED_CORE = 1``, synthesized alone with its hierarchy kept, the wrapper
+grows from 963 to 1,126 LUT4 and from 1,177 to 1,423 flip-flops between
+commits 07f236a and 257f014, with the same 40 distributed RAM cells
+(``runs/jobseq-rtl.md``). Its out-of-context timing was not run again.
 
 Extraction
 ----------
