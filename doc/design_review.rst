@@ -10,9 +10,10 @@ attempts of the whole image gave two more (rows I1 and I2). Sharing one lag
 correlator between groups p and p + 4 was worked through before it was built
 (rows C1 and C2). Moving the lag move one window later, with the extraction,
 the move decisions and the records beside the next job, was worked through
-before it was built (rows L1 to L6). Each row gives the failing case, its
-severity, the fix and the test or run that covers it. The status column says whether that test exists and what it last
-showed.
+before it was built (rows L1 to L6). The bit-exact and scheduling models
+follow it, and the RTL does not yet. Each row gives the failing case, its
+severity, the fix and the test or run that covers it. The status column says
+whether that test exists and what it last showed.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +56,14 @@ showed.
        takes 155.6 µs an event and falls at most 62 µs behind in a burst.
      - Scheduling model run (``runs/sched-model.md``); full-length Verilator
        run with DDDSU bursts reporting worst latency and peak backlog
-     - Met with frozen windows only. With the model as built, frozen
-       windows give 447.0 us worst latency and 6.1 us of half slack, and
-       updating windows lose 112 of 768 windows at 525.3 us
-       (``runs/sched-model.md``). ``make tb-full`` (noise windows, 48
-       events) 433.0 us. ``make tb-full-excite`` (updating windows) fails
-       at 511.7 us with 96 of 384 jobs short of a window
-       (``runs/tb-top.md``). The fix is rows L1 to L6, not built.
+     - Model: met. With the job sequence of rows L1 to L6, updating
+       windows give 443.6 us worst latency, 0 of 768 windows lost and
+       14.3 us of half slack, frozen windows 436.4 us
+       (``runs/sched-model.md``, 041c717). RTL: met with frozen windows
+       only, since it does not have rows L1 to L6 yet. ``make tb-full``
+       (noise windows, 48 events) 433.0 us. ``make tb-full-excite``
+       (updating windows) fails at 511.7 us with 96 of 384 jobs short of a
+       window (``runs/tb-top.md``).
    * - 4
      - A CRC failure on one chain makes its group pair event k with event
        k+1, and three chains then miss 500 µs on every later event.
@@ -340,7 +342,12 @@ showed.
        the unit is busy, and with all eight groups in one round; the
        scheduling model with the queue, its write rate and the repeats, run
        with group 1's frames of events 0 and 1 failed
-     - not built
+     - Model built: ``sched_queue`` passes with group 1's frames of
+       events 0 and 1 failed (only those 8 windows lost, 443.6 us, no
+       settle round repeated) and with a 10-cycle write (192 repeats,
+       every request served), and its serving check fails without the
+       repeat (``runs/sched-model.md``, 041c717). RTL and ``est-extract``
+       cases: not built
    * - L2
      - Window j + 1 of a chain decides a move (its second fit beyond the
        threshold) and job j + 2 re-acquires the chain (its third far peak),
@@ -359,7 +366,10 @@ showed.
      - Model test ``model-tracker_lag_tracking`` with that sequence;
        ``est-smoke`` with the same windows back to back and with the group
        idle between jobs, records against the model
-     - not built
+     - Model built: ``model-tracker_lag_tracking`` passes the sequence,
+       and its copy that flags the deciding record
+       (``model-lag-bad-flag_decider``) fails it. RTL and ``est-smoke``:
+       not built
    * - L3
      - A chain's hold counter is 1. Its window k updates, and the model
        counts the hold down to 0. Window k + 1 is frozen, so the model's
@@ -372,7 +382,9 @@ showed.
        row.
      - ``est-smoke`` with a hold that ends on an updated window followed by
        a frozen one, jobs back to back
-     - not built
+     - Model: sets the flag as the rule does, since it runs a chain's
+       jobs one after another (unchanged). RTL and ``est-smoke``: not
+       built
    * - L4
      - The sequencer has one chain in work and one write value for every
        per-chain register, because rows and results never came together.
@@ -389,7 +401,7 @@ showed.
        apart, so one register is enough.
      - ``est-smoke`` with the next job offered at every cycle offset over
        the last job's extraction, records against the model
-     - not built
+     - RTL only, not built. The model has no rows or results in time
    * - L5
      - A commit changes chain 5's gain target between the row fetches of
        jobs k and k + 1. In a burst job k + 1 writes its rows about 100
@@ -404,7 +416,9 @@ showed.
        decided it.
      - ``tb_cfg_every_window`` with updating windows in a burst; a run of
        ``est-smoke`` that changes ``hold_windows`` at a re-acquisition
-     - not built
+     - Model: forms each job's records with that job's targets and
+       settings (unchanged). RTL, ``tb_cfg_every_window`` and
+       ``est-smoke``: not built
    * - L6
      - A chain at lag 127 whose fit stays beyond the threshold moves up.
        The RTL forms the lag in 8 bits and wraps to -128, while the model
@@ -418,4 +432,7 @@ showed.
        beyond the limit counts as none.
      - Model test ``model-tracker_lag_tracking`` and ``est-smoke`` with a
        chain at lag 96 moving up
-     - not built
+     - Model built: ``model-tracker_lag_tracking`` passes at 96 and -96
+       and on base lags and peaks beyond the limit, and
+       ``model-lag-bad-move_limit``, ``-base_limit`` and ``-reacq_limit``
+       fail it. RTL and ``est-smoke``: not built

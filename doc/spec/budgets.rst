@@ -8,11 +8,13 @@ those sizes for the capture contract of the link chapter, bursts of 12 events
 150 µs apart in a DDDSU pattern at 30 kHz subcarrier spacing.
 
 Figures marked *(model)* come from the scheduling model in ``model/src/sched``,
-run through ``build/model/bin/jc_sched`` (``make cmodel``) at commit 5b4b442.
-The model counts time exactly in ``est_clk`` cycles, ``link_clk`` words and
-``cor_clk`` cycles, and steps the estimator's job sequence, the shared
-extraction unit, the correlator share units and the record collector cycle by
-cycle as the RTL does. Its settings are listed once, at the end of this
+run through ``build/model/bin/jc_sched`` (``make cmodel``) at commit 041c717.
+Figures of the job sequence before the move was made two windows later were
+run at 5b4b442, or with ``--lag-move next``, and say so. The model counts
+time exactly in ``est_clk`` cycles, ``link_clk`` words and ``cor_clk``
+cycles, and steps the estimator's job sequence, the shared extraction unit
+and its request queue, the correlator share units and the record collector
+cycle by cycle as the design specifies them. Its settings are listed once, at the end of this
 chapter, and its runs are recorded in ``runs/sched-model.md``. Every other
 figure is arithmetic shown next to it.
 
@@ -44,10 +46,11 @@ Estimator load and burst backlog
 
 A group event is four windows of 512 samples, 2,048 updates at one update
 every 7 cycles. That is 14,336 cycles, 155.6 µs at 92.16 MHz, so the update
-rounds alone already fall 5.6 µs behind events 150 µs apart. The rest of a
-job adds to them, because the group takes its next job only when the records
-of the last one are out. For one group alone *(model, jc_sched --periods 1
---events 1 --jobs)*:
+rounds alone already fall 5.6 µs behind events 150 µs apart. A job holds the
+group's estimator from its take to the end of its settle round, and its
+extraction, move decisions and records run beside the next job (Job
+sequence). For one group alone *(model, jc_sched --periods 1 --events 1
+--jobs)*:
 
 .. list-table::
    :header-rows: 1
@@ -58,79 +61,55 @@ of the last one are out. For one group alone *(model, jc_sched --periods 1
      - 131 to 154
    * - Update rounds
      - 14,336
-   * - Settle round and four extractions, to the last result
-     - 728 (updating windows only)
-   * - Round end, lag and snapshot rounds
-     - 89
-   * - Four records through the collector
+   * - Settle round, to the estimator ready for the next job
+     - 31
+   * - Four extractions beside the next job, to the last result (updating
+       windows only)
+     - 701
+   * - Four records beside the next job, from 3 cycles after the last result
      - 26 to 33
 
-- With updating windows a job takes about 15,330 cycles (166.3 µs), so the
-  estimator falls 16.3 µs behind per event. The budget is missed (next
-  section).
-- With frozen windows a job takes about 14,600 cycles (158.4 µs), 8.4 µs
-  behind per event. The model's peak wait from a job being ready (closed and
-  correlated) to its start is 91.4 µs *(model, make sched-model)*.
-- Twelve jobs of updating windows use 2.0 ms of each 2.5 ms period (80%), so
-  the average rate is not what fails. The backlog clears in the uplink before
-  the next burst, and a 40-period run (``jc_sched --periods 40``, 480 events)
-  gives the same worst latency as a two-period run, 525.4 µs with updating
-  windows and 447.0 µs with frozen ones *(model)*.
+- A job takes about 14,506 cycles (157.4 µs) with updating or frozen
+  windows, so the estimator falls 7.4 µs behind per event. The model's peak
+  wait from a job being ready (closed and correlated) to its start is
+  81.4 µs *(model, make sched-model)*.
+- Twelve jobs use 1.89 ms of each 2.5 ms period (76%). The backlog clears in
+  the uplink before the next burst, and a 40-period run (``jc_sched --periods
+  40``, 480 events) gives the same worst latency as a two-period run,
+  443.7 µs with updating windows and 436.5 µs with frozen ones *(model)*.
 
-Budget missed with updating windows
------------------------------------
+Job sequence
+------------
 
-At full DDDSU load with every window updating its chain, the design as built
-misses two budgets. The worst correction latency is 525.3 µs against 500 µs,
-and 112 of 768 windows are lost for want of a free half, against none. The
-least half slack is −57.4 µs *(model, make sched-model and sched_budget)*.
-A copy of the top-level testbench whose full-length run sends exciting
-windows showed the same in the RTL, with 160 of 1,536 windows lost and a worst
-latency of 511.7 µs (``runs/sched-model.md``).
+A job ends with its settle round. The lag move decided from window k is made
+before window k + 2, in the reset round of job k + 2, so the next job can
+start after the settle round while the extraction, the move decisions and
+the records of the last job run beside it. A record still waits for its
+extraction and for the shared unit, so its latency keeps both. The rules of
+the lag move are in the estimator chapter (Lag tracking and reset).
 
-The cause is the job length. The extraction and the rounds after the updates
-add about 850 cycles a job, and the group takes no job while they run. The
-half slack that frozen windows leave is 6.1 µs, and the model loses windows
-from 10 cycles of extraction a chain on *(model, jc_sched --extract N)*. The
-fix we recommend is in the next section. It changes the estimator, and until
-it is made the budget stays missed. The limits are unchanged.
-
-``sched_budget`` checks the budget on updating windows and fails. It is in
-the known failures. The other model tests run on frozen windows, which the
-design keeps up with.
-
-Recommended fix
----------------
-
-We recommend that the lag move decided from window k be made before window
-k + 2 instead of k + 1, in the reset round of job k + 2. The next job then
-starts after the settle round, while the extraction, the move decisions and
-the records of the last job run beside it. The settle round hands each
-updated chain's extraction inputs to a queue of 32 requests at the shared
-unit (two more EBRs). A record still waits for its extraction and for the
-shared unit, so its latency keeps both. This and the other candidates were
-run in the model at bfd4c3d *(model, make sched-candidates)*, and
-``runs/sched-model.md`` lists them with the changes that the bit-exact
-model, ``jc_rls`` and ``jc_extract`` would need.
-
-Working the change through case by case (design review, rows L1 to L6) adds
-these rules, which the model runs above do not include:
-
-- The queue has its own 314-bit input register, written into the queue in
-  five cycles, apart from the unit's request copy, which is busy for the
-  167 cycles of every chain. A settle-round offer lasts one cycle on the
-  shared pipeline's wires, so an offer that the queue cannot take is not
-  acknowledged, and the settle round repeats, holding every slot, until
-  every updated chain of the job is queued. A group has at most four
-  requests queued, so 32 entries are enough, and the result carries the
-  chain.
+- The settle round offers each updated chain from the ring output in its own
+  slot. The shared unit has a queue of 32 requests (two EBRs) with its own
+  314-bit input register, which takes one offer and writes it into the queue
+  in 5 cycles. A group's chains are offered 7 cycles apart, so the register
+  takes all four of them in one settle round when no other group offers.
+- An offer lasts one cycle on the shared pipeline's wires. An offer that the
+  register cannot take is not acknowledged, and the settle round repeats,
+  holding every slot, until every updated chain of the job is queued.
+- The unit serves the queue in order. It reads the head into its request
+  copy in 5 cycles and gives the result 167 cycles later. The result carries
+  the chain. A group has at most four requests queued, so 32 entries are
+  enough.
+- A group gives the four records of a job from 3 cycles after the job's last
+  result. The settle round of the next job also repeats while the last job
+  still has results or records out, which does not happen within the unit's
+  6,208-cycle bound.
 - A pending move carries the parity of the job that decided it and is made
   by the next job of that parity. A reset clears both pending moves, and a
-  result of a job before the chain's last reset counts no move.
-- ``lag_moved`` flags the record of the job whose reset round makes the
-  move, in the model and in the RTL, so that a move cancelled by a reset
-  flags no record whichever of the result and the reset decision comes
-  first.
+  result of a job before the chain's last reset decides no move.
+- ``lag_moved`` flags the record of the job whose reset round makes the move,
+  so that a move cancelled by a reset flags no record whichever of the
+  result and the reset decision comes first.
 - The held flag of a chain that does not update is set at the settle round,
   after every result of the job before, and not at its row.
 - A result that comes while a configuration row is in work waits in the
@@ -144,22 +123,44 @@ these rules, which the model runs above do not include:
   correlator's search and the sums of a lag and a pending move stay inside
   8 bits. A move beyond the limit counts as none.
 
+The scheduling model steps the queue, its input register, its write and read
+times and the repeated settle rounds. The bit-exact model makes the moves two
+jobs later with the flags, the limit and the reset rule above. The other
+rules keep the RTL's records equal to the model's, which takes the jobs of a
+chain one after another.
+
 Groups collide at the queue only when one has lost whole events. If group 1
 loses its four frames in events 0 and 1, its event 2 job is runnable at
-402.6 µs, 1.9 µs after group 0's starts *(model, jc_sched --lag-move
-priming --periods 1 --jobs)*, and the two run back to back for the rest of
-the burst. Their settle rounds are about six rounds apart, so the input
-register takes group 1's offers while the unit works on group 0's chains,
-and no round repeats. Settle rounds repeat only where two fall in the same
-round. The later group then needs one more round a job, at most
-9 × 28 = 252 cycles (2.7 µs) of half slack over a burst. A group overtakes
-another only by losing about 2.25 events for each group between them
-(16.7 µs of spacing against 7.4 µs of backlog an event), which takes its
-own jobs out of the worst backlog, so a collision does not fall on the
-worst window of a burst, whose group has lost nothing. When all eight
-groups finish together, the last of 32 results comes about
-32 × 172 = 5,504 cycles (59.7 µs) after its updates, inside the 6,208-cycle
-bound of the estimator chapter.
+402.6 µs, 1.8 µs after group 0's starts, and the two run back to back for
+the rest of the burst. Their settle rounds are about six rounds apart, so the
+input register takes group 1's offers while the unit works on group 0's
+chains. No settle round repeats, up to 6 requests are queued, and only the 8
+failed windows are lost *(model, jc_sched --fail-group 0:1 --fail-group 1:1
+--jobs, and sched_queue)*. Settle rounds repeat only where two fall in the
+same round. The later group then needs one more round a job, at most
+9 × 28 = 252 cycles (2.7 µs) of half slack over a burst. A register that
+took 10 cycles a write would repeat every settle round of updating windows
+and cost the same 2.7 µs *(model, jc_sched --queue-write 10)*. A group
+overtakes another only by losing about 2.25 events for each group between
+them (16.7 µs of spacing against 7.4 µs of backlog an event), which takes its
+own jobs out of the worst backlog, so a collision does not fall on the worst
+window of a burst, whose group has lost nothing. When all eight groups
+finish together, the last of 32 results comes about 32 × 172 = 5,504 cycles
+(59.7 µs) after its updates, inside the 6,208-cycle bound of the estimator
+chapter.
+
+Before this sequence the group took no job while its extraction and the
+rounds after the updates ran, about 850 cycles a job. With every window
+updating its chain a job took about 15,330 cycles (166.3 µs), the worst
+latency was 525.3 µs and 112 of 768 windows were lost for want of a half,
+with −57.4 µs of half slack *(model, jc_sched --lag-move next)*. A copy of
+the top-level testbench whose full-length run sends exciting windows showed
+the same in the RTL before the change, with 160 of 1,536 windows lost and a
+worst latency of 511.7 µs. The candidates for the fix are compared in
+``runs/sched-model.md``.
+
+Half slack
+----------
 
 The halves set the limit. A chain's window k + 2 arrives 2 × 13,824 cycles
 after its window k. In a burst the group's jobs run back to back, so the half
@@ -185,29 +186,29 @@ included.
      - ``J`` (cycles)
      - Slack by the sum (µs)
      - Slack in the model (µs)
-   * - As built, updating windows
+   * - Move before window k + 1, updating windows
      - about 15,330
      - −66.2
      - −57.4
-   * - As built, frozen windows
+   * - Move before window k + 1, frozen windows
      - about 14,600
      - 5.1
      - 6.1
-   * - Move before window k + 2, updating windows
-     - 14,504
+   * - As built, updating or frozen windows
+     - 14,506
      - 14.4
      - 14.3
 
-The model's as-built figure is less negative because lost windows shorten
-the later jobs. With the fix a job is 139 cycles of first rounds, 14,336
-update cycles and 29 cycles to the end of the settle round. That is 157.4 µs,
-7.4 µs more than the event interval against 16.3 µs as built.
+The figure before the change is less negative in the model because lost
+windows shorten the later jobs. As built, a job is 139 cycles of first
+rounds, 14,336 update cycles and 31 cycles to the end of the settle round.
 
 - No window is lost, with or without one failed frame in group 0 or group 7,
   apart from the failed frame itself *(model)*.
 - The worst latency is 443.6 µs (event 11, chain 31), 56.4 µs inside the
-  limit. Of that the extraction is 7.6 µs and the wait for the estimator
-  81.3 µs *(model, jc_sched --lag-move priming --trace 11:31)*.
+  limit. Of that the extraction is 7.6 µs, the queue's writes and reads
+  included, and the wait for the estimator 81.3 µs *(model, jc_sched
+  --trace 11:31)*.
 - A job may grow by 112 cycles before the slack falls to 2.1 µs, and 140 lose
   windows. Up to about 1,550 cycles a window each correlator cycle costs
   about four cycles of slack through ``W``, so the correlation may take about
@@ -215,38 +216,36 @@ update cycles and 29 cycles to the end of the settle round. That is 157.4 µs,
   chapter gives. Beyond that the shared correlator falls behind, and at
   1,600 cycles the slack is gone, where four cycles each would leave
   2.9 µs. The shared unit must serve 32 chains within an event, which holds
-  up to about 430 cycles an extraction *(model)*.
+  up to about 430 cycles an extraction, with at most 7 requests queued
+  *(model)*.
 - 40 periods give the same figures, and the testbench's frame plan gives
   429.9 µs and 22.5 µs of slack *(model)*.
 
 Moving the lag one window later leaves one more window per move fitted
-beyond the move threshold, so ``make acceptance`` must be run again on the
-changed model before the RTL follows. The least job sequence (no measure or
-snapshot round, rows read ahead, records beside the next job) adds 11 µs of
-slack on top, and a correlator twice as fast 29 µs, but neither fixes the
-budget alone *(model)*.
+beyond the move threshold. ``make acceptance`` was run on the changed model
+(``runs/model-acceptance.md``).
 
 Correction latency
 ------------------
 
 Latency runs from a window's last sample to the last bit of its correction
 frame. The worst window is one of the last group of the last event of a
-burst. Its steps are below *(model, jc_sched --frozen --trace 11:31 and
-jc_sched --trace 11:28)*, with the first estimates of the same steps. With
-updating windows, chains 29 to 31 of event 11 found no free half, so chain 28
-waited 35.9 µs for the group's timeout and had the extraction to itself.
+burst. Its steps are below *(model, jc_sched --trace 11:31 and jc_sched
+--frozen --trace 11:31)*, with the first estimates of the same steps. The
+extraction runs beside the group's next job, so it adds to the latency of
+updating windows only.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
+     - Updating, event 11 chain 31 (µs)
      - Frozen, event 11 chain 31 (µs)
-     - Updating, event 11 chain 28 (µs)
      - First estimate (µs)
    * - Capture end to the frame's header accepted (send delay 2,504 words,
        then the earlier frame slots)
      - 145.96
-     - 133.46
+     - 145.96
      - 150 with the next step
    * - Rest of the frame, link FIFO and CRC check
      - 4.10
@@ -254,56 +253,62 @@ waited 35.9 µs for the group's timeout and had the extraction to itself.
      - 1
    * - Group close
      - 0
-     - 35.90
+     - 0
      -
    * - Correlation of the group's windows after the last one
      - 45.46
-     - 0
+     - 45.46
      - 12.5
    * - Wait for the estimator
-     - 91.37
-     - 190.86
+     - 81.27
+     - 81.27
      - 62
    * - Configuration rows and first rounds
-     - 1.41
-     - 1.45
+     - 1.49
+     - 1.49
      -
    * - RLS over the group's event
      - 155.56
      - 155.56
      - 155.6
-   * - Extraction
+   * - Extraction, the queue's write and read included
+     - 7.61
      - 0
-     - 2.20
      - 8.4
-   * - Lag, snapshot and record collection
-     - 1.31
-     - 0.98
+   * - Record collection
+     - 0.35
+     - 0.75
      -
    * - Correction queue and frame
      - 1.79
-     - 0.74
+     - 1.80
      - 14
    * - Total
-     - 446.97
-     - 525.26
+     - 443.59
+     - 436.39
      - 403
 
-The top-level testbench's full-length run (``make tb-full``) gives a worst
-latency of 433.0 µs and a peak wait of 128.0 µs from a job's last frame to its
-start (``runs/record-path.md``). Its windows are frozen, and its frames are
-sent 1,280 words earlier than the contract's latest with random idle words
-between them. The model with the same frame plan, frozen windows and a
-correlator time within the range measured at small lags gives 433.3 µs at the
-same window (event 35, chain 31) and 128.2 µs *(model, jc_sched --frozen
---periods 4 --stall 40 --correlate 1116)*. The frozen worst case above is
-13.7 µs longer because the frames come as late as the contract allows and
-each window takes the correlator's longest time.
+Before the change the same window took 446.97 µs with frozen windows, and
+with updating windows chain 28 of event 11 took 525.26 µs, because chains 29
+to 31 found no free half and the group waited 35.9 µs for its timeout
+*(model, jc_sched --lag-move next)*.
+
+The top-level testbench's full-length run (``make tb-full``) on the RTL
+before the change gives a worst latency of 433.0 µs and a peak wait of
+128.0 µs from a job's last frame to its start (``runs/record-path.md``). Its
+windows are frozen, and its frames are sent 1,280 words earlier than the
+contract's latest with random idle words between them. The model before the
+change, with the same frame plan, frozen windows and a correlator time
+within the range measured at small lags, gave 433.3 µs at the same window
+(event 35, chain 31) and 128.2 µs *(model, jc_sched --lag-move next --frozen
+--periods 4 --stall 40 --correlate 1116)*. The model as built gives 422.7 µs
+and 118.2 µs on the same plan.
 
 The correction queue is short because the eight groups finish their jobs at
 different times. If all eight finished together, 32 corrections would take
-32 × 52 ``cor_clk`` cycles, 13.5 µs. With frozen windows the limit of 500 µs
-leaves 53.0 µs of margin, and 53.3 µs with one failed frame in group 7.
+32 × 52 ``cor_clk`` cycles, 13.5 µs. With updating windows the limit of
+500 µs leaves 56.4 µs of margin, and 56.7 µs with one failed frame in
+group 7. Frozen windows leave 63.6 µs.
 
 Group closing after a lost frame
 --------------------------------
@@ -316,10 +321,10 @@ later event's window for the same group, or 150 µs (the later-event rule in
 the model).
 
 We ran 24 events (two bursts) with no fault and with one frame failing its
-CRC in event 0, under both rules, on frozen windows *(model, make sched-model,
-which runs jc_sched --table --periods 2)*. The same table with updating
-windows is in ``runs/sched-model.md``. There both rules lose windows without
-any fault, so it shows the missed budget, not the rule.
+CRC in event 0, under both rules, on updating windows *(model, make
+sched-model, which runs jc_sched --table --periods 2)*. Frozen windows give
+the same windows lost and slack, and a latency 7.2 µs shorter, because they
+skip the extraction (``runs/sched-model.md``).
 
 .. list-table::
    :header-rows: 1
@@ -333,60 +338,60 @@ any fault, so it shows the missed budget, not the rule.
      - Least half slack (µs)
    * - Group close
      - none
-     - 447.0
-     - 91.4
+     - 443.6
+     - 81.4
      - 0
      - 0
-     - 6.1
+     - 14.3
    * - Group close
      - chain 1 (group 0)
-     - 447.0
-     - 91.4
+     - 443.6
+     - 81.4
      - 1
      - 0
-     - 6.1
+     - 14.3
    * - Group close
      - chain 29 (group 7)
-     - 446.7
-     - 91.4
+     - 443.3
+     - 81.4
      - 1
      - 0
-     - 6.1
+     - 14.3
    * - Group close
      - chain 31 (group 7)
-     - 446.7
-     - 91.4
+     - 443.3
+     - 81.4
      - 1
      - 0
-     - 6.1
+     - 14.3
    * - Earlier rule
      - none
-     - 447.0
-     - 91.4
+     - 443.6
+     - 81.4
      - 0
      - 0
-     - 6.1
+     - 14.3
    * - Earlier rule
      - chain 1 (group 0)
-     - 447.0
-     - 170.8
+     - 443.6
+     - 161.7
      - 14
      - 13
-     - −81.6
+     - −73.4
    * - Earlier rule
      - chain 29 (group 7)
-     - 534.1
-     - 170.9
+     - 529.1
+     - 161.7
      - 14
      - 13
-     - −81.6
+     - −73.4
    * - Earlier rule
      - chain 31 (group 7)
-     - 534.1
-     - 170.9
+     - 527.0
+     - 161.7
      - 15
      - 14
-     - −81.6
+     - −73.4
 
 Under the group close rule the failed window is the only one lost. Group 7
 closes event 0 when event 1's first frame arrives, 16.7 µs later than it would
@@ -398,7 +403,7 @@ Under the earlier rule the group holds event 0 for about 150 µs, so event 2
 finds both halves of a chain taken. From then on the group loses windows in
 later events until the burst ends (13 windows more), and it recovers only in
 the uplink. In the last event chain 28 finds no half, so the group waits
-133 µs for its timeout, which puts its correction at 534.1 µs.
+133 µs for its timeout, which puts its correction at 529.1 µs.
 
 Window buffer halves
 --------------------
@@ -408,22 +413,20 @@ of event k, because events start at least 22,500 words apart and a chain's
 frame sits at the same place in every event. Two halves are enough when a half
 is always freed within 300 µs.
 
-- With frozen windows the least slack between a half being freed and the
-  same chain's window k+2 arriving is 6.1 µs, with or without one failed
-  frame in group 7 *(model, make sched-model)*. A half is freed at the job's
-  last update, so the extraction and the rounds after it do not hold it, but
-  they delay the next job and so the freeing of every later half.
-- With updating windows the least slack is −57.4 µs and windows are lost
-  (Budget missed with updating windows).
-- The halves set the time a job may take. With frozen windows up to 56 more
-  cycles a job still lose no window, and 64 more lose 16 *(model, jc_sched
-  --frozen --job-overhead N)*. The earlier budget of 512 cycles of per-job
+- The least slack between a half being freed and the same chain's window k+2
+  arriving is 14.3 µs with updating or frozen windows, with or without one
+  failed frame in group 0 or group 7 *(model, make sched-model)*. A half is
+  freed at the job's last update, and the next job starts after the settle
+  round, so only the settle round lies between the updates of two jobs.
+- The halves set the time a job may take. Up to 112 more cycles a job still
+  lose no window, and 140 more lose 16 *(model, jc_sched --job-overhead N,
+  the same with --frozen)*. The earlier budget of 512 cycles of per-job
   overhead was set with a job of 2,048 × 7 + 64 cycles and a correlator of
   536 cycles a window, and it no longer holds.
 - Correlation matters through the first event of a burst, whose job cannot
   start before its last window is correlated. At 1,109 cycles a window (the
-  least measured) the frozen slack is 15.9 µs, and at 1,334 (the most over
-  the lag range) 6.1 µs *(model, jc_sched --frozen --correlate N)*.
+  least measured) the slack is 24.1 µs, and at 1,334 (the most over the lag
+  range) 14.3 µs *(model, jc_sched --correlate N)*.
 
 Link FIFO
 ---------
@@ -501,15 +504,20 @@ Model settings
      - 3,687 cycles
      - 40 µs, 13,824 cycles (150 µs) for the earlier rule
    * - Estimator job
-     - The job sequence of ``jc_rls``
+     - The sequence under Job sequence
      - Configuration rows through the table's row server, priming rounds,
-       2,048 × 7 cycles of updates, settle, extraction, lag and snapshot
-       rounds, four records. The halves are freed at the last update.
+       2,048 × 7 cycles of updates and the settle round, repeated until
+       every updated chain is queued and the job before has given its
+       records. The halves are freed at the last update.
+   * - Extraction request queue
+     - 32 entries, 5 cycles a write, 5 cycles a read
+     - One input register for the eight groups, with a registered
+       round-robin pick among the offers. A group offers a chain in two
+       cycles of its slot, and the register takes it in the second.
    * - Extraction
-     - 167 cycles per chain, offer taken to result
-     - One unit shared by the eight groups, with its round-robin pick. A
-       group offers a chain in two cycles of its slot and waits for its
-       results before its next job.
+     - 167 cycles per chain, from the queue's read to the result
+     - One unit shared by the eight groups, serving the queue in order.
+       A group gives its records from 3 cycles after its last result.
    * - Record collection and crossing to ``cor_clk``
      - 5 ``est_clk`` + 6 ``cor_clk`` cycles
      - From the record offered, when the collector polls its group at once.

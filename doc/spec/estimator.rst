@@ -678,27 +678,49 @@ committed file against it.
 Lag tracking and reset
 ----------------------
 
-Each chain keeps its lag ``L``, a move counter and direction, a far-peak counter
-and a hold counter. Frozen windows (``excite`` clear) and missing windows leave
-all of them alone. For an exciting window, in this order:
+Each chain keeps its lag ``L``, a move counter and direction, a far-peak counter,
+a hold counter and a pending move. A move decided from window k is made at the
+start of job k + 2, in its reset round, so that the extraction and the move
+decision of a job can run beside the next job. Every job, in this order:
 
-1. **Acquisition.** A chain that has not acquired since power-up is reset with
-   ``L = peak_lag``. Otherwise, when ``|peak_lag - L| >= 2`` the far-peak counter
+1. **Acquisition**, exciting windows only. A chain that has not acquired since
+   power-up is reset with ``L = peak_lag``. Otherwise, when ``|peak_lag - (L +
+   d)| >= 2``, where ``d`` is the move due in this job, the far-peak counter
    counts up, and at ``reacq_windows`` the chain is reset with ``L = peak_lag``
    and flagged ``reacq``. A window with the peak within one lag clears the
-   far-peak counter. The estimator compares ``peak_lag`` with its own ``L`` and
+   far-peak counter. The estimator compares ``peak_lag`` with its own lag and
    does not use ``peak_far``, because the correlator may have searched around
    the lag before the last move.
-2. **Updates** at lag ``L``, after the renormalization.
-3. **Extraction.**
-4. **Lag move.** When ``|f| > 4·move_threshold`` the move counter counts up if
-   the sign of ``f`` is the same as at the last count, and restarts at 1
-   otherwise. At ``move_windows`` the lag moves by the sign of ``f``, the chain is
-   flagged ``lag_moved`` and the counter clears. A window with ``|f|`` within the
+2. **Pending move**, whatever the chain's window. A chain that was not reset
+   makes the move due, ``L = L + d``, moves its state as below and is flagged
+   ``lag_moved``. Then the move decided by the job before, if any, becomes
+   due in the next job.
+3. **Updates** at lag ``L``, after the renormalization, exciting windows
+   only, then the **extraction**.
+4. **Lag move.** A window fitted while a move is due counts no move and clears
+   the move counter, because its lag is about to change. Otherwise, when
+   ``|f| > 4·move_threshold`` the move counter counts up if the sign of ``f``
+   is the same as at the last count, and restarts at 1 otherwise. At
+   ``move_windows`` the counter clears and a move by the sign of ``f`` is
+   decided, to be made two jobs later. A window with ``|f|`` within the
    threshold clears the counter.
 5. **Correction.** While the hold counter is above zero it counts down and the
    record is flagged ``held``, with the correction left as it was. Otherwise
-   the correction is ``target - estimate``.
+   the correction is ``target - estimate``. A chain that did not update is
+   flagged ``held`` while its counter is above zero.
+
+The lag is limited to -96 to 96 wherever it is set, so the correlator's
+search of 64 lags around it and the sum ``L + d`` stay within 8 bits. A
+``base_lag`` or ``peak_lag`` beyond the limit gives the limit, and a move that
+would leave it is not decided and sets no pending move.
+
+The flag ``lag_moved`` is on the record of the job that makes the move, not of
+the one that decided it. A reset clears both pending moves, so a move that a
+re-acquisition cancels flags no record. The model keeps the moves as
+``move_next`` (decided by the last job) and ``move_due``. The design keeps
+each pending move with the parity of the job that decided it, because the
+result of job k can come before or after the decisions of job k + 1, and a
+result of a job from before the chain's last reset decides no move.
 
 A reset loads the RLS state as under Reset, sets the hold counter to
 ``hold_windows`` and clears the move and far-peak counters. A lag move by

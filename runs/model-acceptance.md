@@ -5,15 +5,76 @@ extraction and lag tracking) against the requirements' convergence target and
 the review findings, on synthetic traffic from `model/src/signal`. The RTL is
 not involved.
 
+## Lag move before window k + 2
+
+At f508e7d the tracker makes the lag move decided from window k in job k + 2
+instead of k + 1, flags the record of the job that makes it, and limits the
+lag to -96 to 96 (design review rows L2 and L6, estimator chapter). We ran
+`make acceptance` in full on that commit. The hour run was also made on
+8e66e3f, which has the same tracker, and gave the same output line for line.
+The figures before the change are those of the sections below, from 86c60bf.
+
+| Run | Before (86c60bf) | After (f508e7d) |
+|---|---|---|
+| Full load, 200 step runs within target | 200, 95th percentile 0.0082 dB, 0.186 deg, 0.0015 | the same, line for line |
+| Partial loads, 4 x 50 runs | 50 of 50 each | the same, line for line |
+| Lags 0, 2 and 20 | 10 of 10, skip counts right | the same |
+| Idle 1 ms and 100 ms | no move, reset or update | the same |
+| Delay moved 0.6 sample 30 ms in, 200 runs | not run | 200 of 200, every run moved once; 95th percentile 0.0078 dB, 0.137 deg, 0.0011; largest 0.0139 dB, 0.335 deg, 0.0013 |
+| Hour, lag moves on chains 0 to 3 | 16, 14, 13, 14 | 16, 14, 13, 14 |
+| Hour, updated windows within target | 97.3%, 97.7%, 97.6%, 97.6% | 97.3%, 97.7%, 97.6%, 97.6% |
+| Hour, states bounded | yes, 1 bit of mantissa headroom | yes, 1 bit |
+
+The step runs at full and partial load never move the lag, since their
+fractional delay stays within the move threshold of 0.6 sample and the chain
+acquires at the correlator's peak, so their output is unchanged. The new
+`moves` run (in `make acceptance-steps`) starts the delay 0.1 to 0.3 sample
+off the lag at lags 2 to 4 and moves it 0.6 sample further 30 ms in, so each
+run moves its lag once before the step. The same runner built outside the
+tree with the tracker of 07f236a, before the change, gave the same figures to
+the last digit. The estimate settles
+within the 140 ms between the move and the check, so the window of delay
+does not show there.
+
+```
+Full load, delay beyond the move threshold: 200 runs, step of 1 dB and 5 degrees, estimate 100 ms after it
+  within 0.1 dB, 0.5 deg and 0.01 sample: 200 of 200 (100.0%), target met
+  95th percentile errors: 0.0078 dB, 0.137 deg, 0.0011 samples
+  largest errors: 0.0139 dB, 0.335 deg, 0.0013 samples; largest loop gain error 0.0139 dB
+  200 of 200 runs moved their lag, 200 moves, 0 re-acquisitions after the first
+```
+
+In the hour run the moves are the same in number and the lag range the same.
+The largest mantissas differ in the last digits (chain 0 8,840,979,292
+against 8,840,977,876) and chain 2 updated 2 windows fewer, since every state
+after a move now differs. The run counts the windows fitted while a move was
+due, each move's one more window fitted beyond the threshold. Of those 57
+windows 21 were within the targets (18.8%, 50.0%, 46.2% and 35.7% on chains
+0 to 3), against 97.3% or more of all updated windows. One move on chain 3
+was undone within 48 windows, a count that the run before the change did not
+make.
+
+```
+  chain 0: 17280000 windows, 10338342 updated, 6941658 frozen, 1 re-acquisitions, 16 lag moves, lag 1 to 3
+    fitted with a move due: 16 updated windows, 18.8% within the targets; 0 moves undone within 48 windows
+  chain 3: 17280000 windows, 10176973 updated, 7103027 frozen, 1 re-acquisitions, 14 lag moves, lag 1 to 3
+    fitted with a move due: 14 updated windows, 35.7% within the targets; 1 moves undone within 48 windows
+  states bounded: yes
+```
+
+On this machine, shared with other jobs, `make acceptance-steps` took about
+3 minutes with its build, and the hour run 26 minutes on 8e66e3f and
+38 minutes on f508e7d.
+
 ## Command and build
 
-The runs were made on commit 86c60bf. Later commits add trace fields and an
+The runs below were made on commit 86c60bf. Later commits add trace fields and an
 update observer to the model for the trace tool, and a test, without changing
 any result: `make acceptance-steps` and `make acceptance-hour` on commit 11da2de
 printed the same output line for line. The merge of main that followed touches
 no file of the tracker model.
 
-    make acceptance-steps    # step, partial, lags, idle on 6 threads
+    make acceptance-steps    # step, partial, lags, idle and moves on 6 threads
     make acceptance-hour     # one hour on 4 chains, one thread each
 
 `make acceptance` runs both and is part of `make release`. The runner is built at
@@ -132,6 +193,15 @@ of a single chain at full load, 30 dB SNR, generator seed 7, open loop.
 | Magnitude rule and `rho1_max` 58 | 49 of 1,000 windows of 100 RB pass | 1,000 of 1,000 |
 
 ## Not covered
+
+- After a lag move the gain estimate jumps and recovers slowly, before and
+  after the change alike. In a scratch run that is not kept (full load,
+  closed loop, lag 3, delay 3.25 moved to 3.85 samples at 30 ms, gain
+  0.5 dB, generator seed 20005) the record of the move read 1.49 dB, and the
+  gain came back within 0.1 dB of the truth only about 100 windows (21 ms)
+  later. Those records are neither held nor otherwise flagged, so their
+  corrections reach the ASIC. The step runs check 140 ms after the move and
+  do not see it. We did not look into the cause.
 
 - The step tests use one OFDM symbol per window with a random start, not a
   DDDSU capture timing, and a constant load per run.

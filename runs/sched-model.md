@@ -627,8 +627,8 @@ its job's extraction and no job waits for the one before, and that the least
 sequence takes a waiting job straight to its reset round. Each of these
 checks fails on an input shown in the test: the sequence with the move before
 window k + 1, a record moved to the last update, an extraction of 500 cycles
-and the sequence without `--lean`. `sched_budget` fails on the sequence with
-the move before window k + 1.
+and the sequence without `--lean`. `sched_budget` requires the sequence with
+the move before window k + 1 to miss the budget on the same bursts.
 
 `sched_queue` checks that every request is queued in its settle round and
 served on the nominal bursts, with at most one group's requests queued; that
