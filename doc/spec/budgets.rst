@@ -67,7 +67,7 @@ sequence). For one group alone *(model, jc_sched --periods 1 --events 1
        windows only)
      - 701
    * - Four records beside the next job, from 3 cycles after the last result
-     - 26 to 33
+     - 26 to 33, measured before the change with the same collector
 
 - A job takes about 14,506 cycles (157.4 µs) with updating or frozen
   windows, so the estimator falls 7.4 µs behind per event. The model's peak
@@ -75,8 +75,9 @@ sequence). For one group alone *(model, jc_sched --periods 1 --events 1
   81.4 µs *(model, make sched-model)*.
 - Twelve jobs use 1.89 ms of each 2.5 ms period (76%). The backlog clears in
   the uplink before the next burst, and a 40-period run (``jc_sched --periods
-  40``, 480 events) gives the same worst latency as a two-period run,
-  443.7 µs with updating windows and 436.5 µs with frozen ones *(model)*.
+  40``, 480 events) gives the worst latency of a two-period run within
+  0.1 µs, 443.7 µs with updating windows and 436.5 µs with frozen ones
+  *(model)*.
 
 Job sequence
 ------------
