@@ -10,9 +10,10 @@ attempts of the whole image gave two more (rows I1 and I2). Sharing one lag
 correlator between groups p and p + 4 was worked through before it was built
 (rows C1 and C2). Moving the lag move one window later, with the extraction,
 the move decisions and the records beside the next job, was worked through
-before it was built (rows L1 to L6). Each row gives the failing case, its
-severity, the fix and the test or run that covers it. The status column says whether that test exists and what it last
-showed.
+before it was built (rows L1 to L6). The bit-exact and scheduling models
+and the RTL follow it. Each row gives the failing case, its
+severity, the fix and the test or run that covers it. The status column says
+whether that test exists and what it last showed.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +56,14 @@ showed.
        takes 155.6 µs an event and falls at most 62 µs behind in a burst.
      - Scheduling model run (``runs/sched-model.md``); full-length Verilator
        run with DDDSU bursts reporting worst latency and peak backlog
-     - Met with the job sequence of rows L1 to L6. ``make tb-full-excite``
+     - Met. Model: with the job sequence of rows L1 to L6, updating
+       windows give 443.6 us worst latency, 0 of 768 windows lost and
+       14.3 us of half slack, frozen windows 436.4 us
+       (``runs/sched-model.md``, 041c717). RTL: ``make tb-full-excite``
        (updating windows, 48 events) passes with 429.1 us worst latency, no
        window lost and 1,536 of 1,536 records equal to the model, against
        511.7 us and 96 of 384 jobs short of a window before, and ``make
        tb-full`` (noise windows) gives 422.4 us (``runs/jobseq-rtl.md``).
-       The scheduling model with the fix gives 443.6 us at the contract's
-       latest frames (``runs/sched-model.md``).
    * - 4
      - A CRC failure on one chain makes its group pair event k with event
        k+1, and three chains then miss 500 µs on every later event.
@@ -340,13 +342,17 @@ showed.
        the unit is busy, and with all eight groups in one round; the
        scheduling model with the queue, its write rate and the repeats, run
        with group 1's frames of events 0 and 1 failed
-     - ``est-extract-queue`` passes: two groups 170 cycles apart repeat no
-       round, and all eight in one round repeat at most 7 rounds for one
-       group with the last result 4,858 cycles after the updates (bound
-       6,208). ``est-extract-queue-rounds``: each group of a pair repeats
-       one round at most, once the queue's pick takes offers in their first
-       cycle only (``runs/jobseq-rtl.md``). The scheduling model with the
-       queue is in ``runs/sched-model.md``
+     - Model: ``sched_queue`` passes with group 1's frames of events 0 and
+       1 failed (only those 8 windows lost, 443.6 us, no settle round
+       repeated) and with a 10-cycle write (192 repeats, every request
+       served), and its serving check fails without the repeat
+       (``runs/sched-model.md``, 041c717). RTL: ``est-extract-queue``
+       passes, two groups 170 cycles apart repeat no round, and all eight
+       in one round repeat at most 7 rounds for one group with the last
+       result 4,858 cycles after the updates (bound 6,208).
+       ``est-extract-queue-rounds``: each group of a pair repeats one round
+       at most, once the queue's pick takes offers in their first cycle
+       only (``runs/jobseq-rtl.md``)
    * - L2
      - Window j + 1 of a chain decides a move (its second fit beyond the
        threshold) and job j + 2 re-acquires the chain (its third far peak),
@@ -365,8 +371,10 @@ showed.
      - Model test ``model-tracker_lag_tracking`` with that sequence;
        ``est-smoke`` with the same windows back to back and with the group
        idle between jobs, records against the model
-     - ``est-jobseq`` passes back to back, after gaps and over 357 offsets,
-       with the cancelled move shown, and the model test passes
+     - Model: ``model-tracker_lag_tracking`` passes the sequence, and its
+       copy that flags the deciding record (``model-lag-bad-flag_decider``)
+       fails it. RTL: ``est-jobseq`` passes back to back, after gaps and
+       over 357 offsets, with the cancelled move shown
        (``runs/jobseq-rtl.md``)
    * - L3
      - A chain's hold counter is 1. Its window k updates, and the model
@@ -380,8 +388,10 @@ showed.
        row.
      - ``est-smoke`` with a hold that ends on an updated window followed by
        a frozen one, jobs back to back
-     - ``est-jobseq`` passes with the hold ending on job 1's update and job
-       2 frozen and not held (``runs/jobseq-rtl.md``)
+     - Model: sets the flag as the rule does, since it runs a chain's jobs
+       one after another (unchanged). RTL: ``est-jobseq`` passes with the
+       hold ending on job 1's update and job 2 frozen and not held
+       (``runs/jobseq-rtl.md``)
    * - L4
      - The sequencer has one chain in work and one write value for every
        per-chain register, because rows and results never came together.
@@ -398,7 +408,8 @@ showed.
        apart, so one register is enough.
      - ``est-smoke`` with the next job offered at every cycle offset over
        the last job's extraction, records against the model
-     - ``est-jobseq``'s sweep passes, 888 rows acknowledged while results
+     - RTL only, since the model has no rows or results in time.
+       ``est-jobseq``'s sweep passes, 888 rows acknowledged while results
        were due and 9 in the cycle of a result. The built register waits
        only for the cycle of a row's acknowledgement
        (``runs/jobseq-rtl.md``)
@@ -416,10 +427,11 @@ showed.
        decided it.
      - ``tb_cfg_every_window`` with updating windows in a burst; a run of
        ``est-smoke`` that changes ``hold_windows`` at a re-acquisition
-     - ``tb_cfg_every_window`` passes with 16 records formed after the next
-       job fetched another target, and ``est-jobseq`` shows the hold of a
-       re-acquisition under the job's own ``hold_windows``
-       (``runs/jobseq-rtl.md``)
+     - Model: forms each job's records with that job's targets and
+       settings (unchanged). RTL: ``tb_cfg_every_window`` passes with 16
+       records formed after the next job fetched another target, and
+       ``est-jobseq`` shows the hold of a re-acquisition under the job's
+       own ``hold_windows`` (``runs/jobseq-rtl.md``)
    * - L6
      - A chain at lag 127 whose fit stays beyond the threshold moves up.
        The RTL forms the lag in 8 bits and wraps to -128, while the model
@@ -433,5 +445,7 @@ showed.
        beyond the limit counts as none.
      - Model test ``model-tracker_lag_tracking`` and ``est-smoke`` with a
        chain at lag 96 moving up
-     - ``est-lag-limit``, ``tb_lag_limit`` and the model test pass
-       (``runs/jobseq-rtl.md``)
+     - Model: ``model-tracker_lag_tracking`` passes at 96 and -96 and on
+       base lags and peaks beyond the limit, and ``model-lag-bad-move_limit``,
+       ``-base_limit`` and ``-reacq_limit`` fail it. RTL: ``est-lag-limit``
+       and ``tb_lag_limit`` pass (``runs/jobseq-rtl.md``)
