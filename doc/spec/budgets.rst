@@ -303,7 +303,9 @@ change, with the same frame plan, frozen windows and a correlator time
 within the range measured at small lags, gave 433.3 µs at the same window
 (event 35, chain 31) and 128.2 µs *(model, jc_sched --lag-move next --frozen
 --periods 4 --stall 40 --correlate 1116)*. The model as built gives 422.7 µs
-and 118.2 µs on the same plan.
+and 118.2 µs on the same plan, and the RTL as built 422.4 µs and 117.9 µs. With
+exciting windows (``make tb-full-excite``) the RTL gives 429.1 µs with no
+window lost (``runs/jobseq-rtl.md``).
 
 The correction queue is short because the eight groups finish their jobs at
 different times. If all eight finished together, 32 corrections would take
