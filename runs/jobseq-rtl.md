@@ -132,6 +132,16 @@ Every test of `mk/est.mk`, `mk/extract.mk`, `mk/extracttest.mk`,
   updates, and twelve-job runs at seeds 11 to 13 of both settings 139,195
   updates, all bit-exact.
 
+The whole CI run at 9c441f0 (the model's and the test branch's later
+documents merged), `make test TEST_JOBS=3`, took 16.4 minutes:
+
+```
+0 known failures, each listed with its reason in tests/known_failures.txt
+143 passed, 0 failed
+```
+
+`make tb-full-excite` at 9c441f0 gives the same figures as at a756476.
+
 ## Not run or not checked
 
 - Place and route, and with them the estimator clock, were not run. The
