@@ -84,11 +84,11 @@ the next job, whose reset round makes the moves that they decide.
 
 A job takes 516 rounds plus the configuration rows and the alignment to
 chain 0, which take one or two rounds. In ``est-jobseq``'s burst run (commit
-bb31a2b), whose rows come 3 to 6 cycles after their request, jobs are
-accepted 14,476 cycles (517 rounds, 157.1 µs) apart, and 14,504 cycles
-(157.4 µs) when the rows end past the first period of a round. The last
-record of a job comes 457 to 613 cycles after the next job's accept. Neither
-the extraction nor the records add rounds to a job any more.
+472ece8, ``runs/jobseq-rtl.md``), whose rows come 3 to 6 cycles after their
+request, jobs are accepted 14,476 cycles (517 rounds, 157.1 µs) apart, and
+14,504 cycles (157.4 µs) when the rows end past the first period of a round.
+The last record of a job comes 457 to 613 cycles after the next job's
+accept. The extraction and the records add no rounds to a job.
 
 One power-up round of ``SLOT_INIT`` runs after reset.
 

@@ -73,10 +73,12 @@ PASS tb_full
 422.4 µs. The scheduling model gave 429.9 µs for the testbench's frame plan
 (`runs/sched-model.md`).
 
-In `est-jobseq`'s burst run (commit bb31a2b, own extraction unit, rows 3 to 6
-cycles after their request) jobs are accepted 14,476 cycles (517 rounds)
-apart, and 14,504 when the rows end past a round's first period. The last
-record of a job comes 457 to 613 cycles after the next job's accept.
+In `est-jobseq`'s burst run (own extraction unit, rows 3 to 6 cycles after
+their request), with the accept and record cycles printed from a copy of
+`sim/est/tb_jobseq.cpp`, jobs are accepted 14,476 cycles (517 rounds) apart,
+and 14,504 when the rows end past a round's first period. The last record of
+a job comes 457 to 613 cycles after the next job's accept. The figures are
+the same at bb31a2b and at 472ece8.
 
 ## Area
 
