@@ -58,7 +58,9 @@ Since the state never leaves the core, a job is a sequence of rounds:
      - Slots
      - Purpose
    * - Reset
-     - ``SLOT_INIT`` for chains that acquire or re-acquire, else hold
+     - ``SLOT_INIT`` for chains that acquire or re-acquire,
+       ``SLOT_LAG_UP`` or ``SLOT_LAG_DN`` for a chain whose pending move is
+       made, else hold
      - Fetches sample -2 of the regressor
    * - Measure
      - hold
@@ -71,28 +73,22 @@ Since the state never leaves the core, a job is a sequence of rounds:
      - ``job_done`` at the end of the last one
    * - Settle
      - hold
-     - Last updates finish
-   * - Extraction
-     - hold
-     - Updated chains offered to the shared extraction unit until every
-       result is back. Each result decides its chain's lag move, hold and
-       correction. Whole rounds, none when no chain was updated
-   * - Lag
-     - lag moves
-     -
-   * - Snapshot
-     - hold
-     - Largest diagonal for the records
+     - Updated chains offered to the extraction queue, largest diagonals
+       for the records. Repeats until every updated chain is queued
 
-A job takes 518 rounds, 14,504 cycles or 157.4 µs, plus the configuration
-fetch, the alignment to chain 0 and the four records. Back to back, the smoke
-test's jobs finish 14,532 cycles (157.7 µs) apart, which is 75.7% of the
-208.33 µs average event interval. In a burst of 150 µs events the estimator
-falls behind by 7.7 µs per event, 92 µs over twelve events, against the 62 µs
-of the architecture's latency table. The extraction adds whole rounds to every
-job with an updated chain. In the smoke test (commit 11f8eb6), where the
-group has the unit to itself, jobs of four updated chains finish 15,008
-cycles apart instead of 14,532, which is 17 rounds more.
+The job ends in phase 3 of the round after the settle round, where its
+flags, event, settings, skip counts and diagonals are copied for its results
+and records, and ``job_ready`` rises. The extraction results, the lag
+decisions they make and the four records of the finished job then run beside
+the next job, whose reset round makes the moves that they decide.
+
+A job takes 516 rounds plus the configuration rows and the alignment to
+chain 0, which take one or two rounds. In ``est-jobseq``'s burst run (commit
+472ece8, ``runs/jobseq-rtl.md``), whose rows come 3 to 6 cycles after their
+request, jobs are accepted 14,476 cycles (517 rounds, 157.1 µs) apart, and
+14,504 cycles (157.4 µs) when the rows end past the first period of a round.
+The last record of a job comes 457 to 613 cycles after the next job's
+accept. The extraction and the records add no rounds to a job.
 
 One power-up round of ``SLOT_INIT`` runs after reset.
 
@@ -282,20 +278,48 @@ work, so one set of adders and compares serves them all.
 
 * A chain's acquisition is decided in the cycle after its configuration row
   arrives. In the row's cycle the row's enable and base lag are registered and
-  the chain's lag, peak, counters and hold are copied, so the decision reads
-  registers only. The decided lags and the exponents of reset chains are
-  written in ``S_DECIDE`` for all four chains, as the ``lag`` port and the
-  slot's exponent must not change earlier.
+  the chain's lag, peak, counters, hold and pending move of the job's parity
+  are copied, so the decision reads registers only. The peak is compared with
+  the lag after that move. The decided lags, which include the move, and the
+  exponents of reset chains are written in ``S_DECIDE`` for all four chains,
+  as the ``lag`` port and the slot's exponent must not change earlier. The
+  reset round's priming read therefore uses the moved lag.
 * A chain's lag move and hold are decided in the cycle after its extraction
-  result is registered, and its correction is formed in the cycle after that
-  from the stored target and estimate. Every result comes at least one cycle
-  before the round end that starts the lag round, so each move is set in time.
+  result is taken from the result register, and its correction is formed in
+  the cycle after that from the finished job's target and the new estimate,
+  addressed by a chain register of its own. A row's acknowledgement has
+  priority, so a result that meets one waits a cycle in the register, and a
+  row and a result are never decided in the same cycle. A row decided before
+  the result of its chain reads no register that the result writes, except
+  the hold and the chain's waiting flag, which it reads directly. Two results
+  of a group are at least 75 cycles apart, so one register is enough, and the
+  simulation checks that no result finds it full.
 * Every per-chain register takes one shared write value and adds only its
   own enable.
 
+A decided move is pending until the next job of the deciding job's parity
+makes it in its reset round, and flags that job's record ``lag_moved``. Each
+chain has one pending move per parity, because job k's result can come before
+or after job k + 1's decision. The rules that keep the records independent of
+that order are these:
+
+* A reset clears both pending moves and the move counters. A reset decided
+  while the chain's result of the finished job is still out marks the chain,
+  and that result then counts no move, uses the hold before the reset for its
+  correction and ``held`` flag, and loads ``hold_windows`` after it.
+* A result whose job was fitted while a move was due counts no move and
+  clears the counter. The finished job's flag for this is the pending move of
+  the other parity at the handoff, when every result of the job before is in.
+* A move that would take the lag beyond ±96 counts as none. The base lag and
+  a re-acquisition's peak are limited to ±96 as well.
+* The ``held`` flag of a chain that did not update is the hold counter at the
+  handoff, and that of an updated chain the counter before its result.
+
 The estimator settings are read for each chain when its row or result is
 handled. A group's settings hold from the job's acceptance to the next job
-(estimator chapter, Registers), so every chain of a job reads the same values.
+(estimator chapter, Registers). The finished job's ``move_threshold`` and
+``move_windows`` are copied at the handoff for its results, and a deferred
+reset loads the running job's ``hold_windows``, which decided it.
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +327,36 @@ handled. A group's settings hold from the job's acceptance to the next job
    * - Values
      - Storage
      - Read for
-   * - Lag, exponent, far and move counters, hold, job flags
+   * - Lag, exponent, far and move counters, hold, pending moves, running job's
+       flags
      - Registers
-     - The chain in turn, the chain in work and the record
-   * - Targets, estimates, corrections
+     - The chain in turn and the chain in work
+   * - Finished job's flags, event, carrier, move settings, skip counts and
+       largest diagonals
+     - Registers, copied at the handoff
+     - The results and the records
+   * - Targets
+     - LUT RAM, 8 x 48 bits, a bank for each job parity
+     - The chain in work
+   * - Estimates, corrections
      - LUT RAM, 4 x 48 bits each
      - The chain in work and the record
    * - Exponent and lag of the record
-     - LUT RAM, 4 x 16 bits, written in every update round and, for chains
-       that did not update, in the snapshot round
+     - LUT RAM, 8 x 16 bits, a bank for each job parity, written for every
+       chain in every update round
      - The record
    * - ``x(j-1)``, ``x(j-2)``
      - Ring of four that turns in every phase 6
      - The chain in turn, at the head
    * - Skip count
-     - Ring of four that turns in the reset and update slots and on every
-       record taken
-     - The chain in turn and the record
+     - Ring of four that turns in the reset and update slots
+     - The chain in turn
    * - Renormalization shift
      - Line of three, shifted in phase 6
      - The slot three periods after the measure
    * - Largest diagonal
-     - Line of four, shifted in phase 2 outside the record state and on every
-       record taken
-     - The records, in chain order
+     - Line of four, shifted in every phase 2
+     - The handoff, in chain order
 
 The estimates and corrections are cleared in the power-up round, one chain a
 slot. The history ring holds while ``est_rst_n`` is low, because a group with
@@ -392,8 +422,9 @@ Ports
      - Rule
    * - ``job``, ``job_valid``, ``job_ready``
      - in, in, out
-     - ``job_ready`` is high while the estimator is idle. A job is taken in a
-       cycle with both high.
+     - ``job_ready`` is high while no job runs. It rises after the running
+       job's settle round once its updated chains are queued and the records
+       of the job before are taken. A job is taken in a cycle with both high.
    * - ``job_done``
      - out
      - One cycle, after the last buffer read of the job
@@ -412,10 +443,19 @@ Ports
    * - ``cfg_ack``, ``cfg_row``
      - in
      - One cycle, ``cfg_row`` valid with it
+   * - ``ext_req_valid``, ``ext_req``, ``ext_req_chain``, ``ext_req_ack``
+     - out, out, out, in
+     - Offer of an updated chain in phases 6 and 0 around its settle-round
+       slot, taken in phase 0 and acknowledged in phase 1. An offer that is
+       not acknowledged is made again in the repeated settle round.
+   * - ``ext_res_valid``, ``ext_res``, ``ext_res_chain``
+     - in
+     - One cycle for each result, for a chain of the finished job
    * - ``rec``, ``rec_valid``, ``rec_ready``
      - out, out, in
-     - Four records per job, chains in order. ``rec_valid`` is high until the
-       record is taken, and the record is on ``rec`` in the cycle after it is
+     - Four records per job, chains in order, after the job's last result
+       and while the next job runs. ``rec_valid`` is high until the record
+       is taken, and the record is on ``rec`` in the cycle after it is
        taken. ``rec`` is zero in every other cycle (partition chapter, Record
        path).
    * - ``cfg``
@@ -442,10 +482,10 @@ Ports
      - The last record of a job was taken
    * - ``reacq``
      - pulse
-     - A chain was reset in this job
-   * - ``lag_moved``
+     - A chain was reset in this job's reset round
+   * - ``lag_move``
      - pulse
-     - A chain's lag moved in this job
+     - A chain's lag moved in this job's reset round
    * - ``rec_wait``
      - level
      - A record waits for ``rec_ready``
@@ -482,8 +522,8 @@ The CI tests of the unit are in ``mk/est.mk``:
        in Icarus against the plain sum, 40,072 sums, then against a spoiled
        reference, which must fail
    * - ``est-smoke``
-     - ``jc_rls`` with a ``jc_extract`` of its own (``sim/est/tb_rls_top.sv``)
-       in Verilator against the model's ``rls_reset``, ``rls_renormalize``,
+     - ``jc_rls`` with a ``jc_extract`` and queue of its own
+       (``sim/est/tb_rls_top.sv``) in Verilator against the model's ``rls_reset``, ``rls_renormalize``,
        ``rls_update``, ``rls_shift_lag`` and ``extract``
    * - ``est-jobseq``, ``est-lag-limit``
      - The same group's records against ``GroupEstimator`` with jobs back to
@@ -501,17 +541,23 @@ the phase 0 after the slot's update. It also checks every record's flags, lag,
 skip count, block exponent and largest diagonal, and the gain, phase and delay
 against the model's extraction of the chain's state after its last update.
 The fitted fractions of these delays stay within the move threshold, so job 1
-forces a move up and a move down through the sequencer's registers. The lag
-tracking then moves both chains back by their fitted fraction, and the
-expected ``lag_moved`` flags and lags follow the tracker's move rule on the
-model's fraction. A second run uses ``lambda_shift`` 10, a P bound that stops
+forces a move up and a move down into the sequencer's pending moves, which
+job 3's reset round makes. The lag tracking then moves both chains back by
+their fitted fraction, and the expected ``lag_moved`` flags and lags follow
+the tracker's rule on the model's fraction, with each move made two jobs
+after the one that decided it. The smoke test offers each job only after the
+records of the one before, so it does not overlap jobs, which
+``est-jobseq`` does. A second run uses ``lambda_shift`` 10, a P bound that stops
 forgetting and re-acquisition after one far peak. A third run corrupts one
 model tap and a fourth one expected phase, and both must fail.
 
 At commit 0189893 the two runs compared 8,305 slots each, with 7,058 and
 7,054 updates bit-exact, and forgetting stopped in 418 updates of the second.
 Twelve-job runs of both settings at traffic seeds 11, 12 and 13 compared
-139,200 updates, all bit-exact.
+139,200 updates, all bit-exact. With the job sequence of the move before
+window k + 2, at commit 257f014, the two runs compared 8,583 and 8,584 slots
+with the same 7,058 and 7,054 updates bit-exact, and the twelve-job runs
+139,195 updates, all bit-exact (``runs/jobseq-rtl.md``).
 
 ``est-jobseq`` and ``est-lag-limit`` run the same group against the model's
 ``GroupEstimator`` (``sim/est/tb_jobseq.cpp``), which is given each job's
@@ -626,18 +672,48 @@ per carry cell, six per LUT RAM cell):
 At ``SHARED_CORE = 1`` the wrapper reaches 150.92 MHz out of context at
 commit c2990d7 (seed 1).
 
+The job sequence of the move before window k + 2 adds the finished job's
+copies, the pending moves and the second banks. At ``GROUP = 0`` and
+``SHARED_CORE = 1``, synthesized alone with its hierarchy kept, the wrapper
+grows from 963 to 1,126 LUT4 and from 1,177 to 1,423 flip-flops between
+commits 07f236a and 257f014, with the same 40 distributed RAM cells
+(``runs/jobseq-rtl.md``). Its out-of-context timing was not run again.
+
 Extraction
 ----------
 
-The extraction is the shared unit of the estimator chapter. After the last
-update round the sequencer marks every updated chain pending. In the
-extraction rounds it raises ``ext_req_valid`` in phases 6 and 0 when the chain
-that will be at the ring output in phase 0 is pending, and the unit can only
-take it in phase 0. The offer is the core's ``tail_taps`` and
-``tail_spectrum`` with bits 2:0 of the taps cleared, and the chain's lag. A
-result updates the chain's estimate when it is valid, and its fraction
-decides the lag move at once. Once no result is missing, the lag round starts
-at the end of a round.
+The extraction is the shared unit of the estimator chapter, behind a request
+queue of its own (``jc_extract_queue``). After the last update round the
+sequencer marks every updated chain pending. In the settle round it raises
+``ext_req_valid`` in phases 6 and 0 when the chain that will be at the ring
+output in phase 0 is pending, and the queue can only take it in phase 0. The
+offer is the core's ``tail_taps`` and ``tail_spectrum`` with bits 2:0 of the
+taps cleared, the chain's lag and the chain. No chain is offered while the
+records of the job before are out, so every result that comes belongs to the
+finished job. The settle round repeats, holding every slot, until the queue
+has acknowledged every updated chain.
 
-At commit 11f8eb6 the smoke test's two runs compared 14 estimates each, all
-bit-exact, with one and two lag moves by the fitted fraction.
+The queue picks among the eight groups' offers a cycle ahead, round-robin
+among those in their first cycle (phase 6), and takes the pick in the next
+cycle into a 316-bit input register of its own, with the group. An offer in
+its second cycle is never picked, because it is gone at the take and another
+group's offer would be passed over for it.
+The register is written into the queue as five 72-bit words in the five
+cycles after the take, and takes no offer meanwhile, so an offer made within
+five cycles of another is not acknowledged. Groups 0 and 7 offer in the same
+phase, and groups 0 to 6 one cycle apart, so two groups whose settle rounds
+meet repeat one of them. The 32 entries sit in two EBRs as 512 x 36, eight
+word slots an entry. A group has at most four chains queued, so the queue
+cannot fill. The head entry is read word by word into an output register
+while the unit works on the one before, and is offered to the unit
+(``jc_extract`` with one requester) once it is whole. The unit's result goes
+to every group with its strobe to the group that offered it and the chain.
+
+A result updates the chain's estimate when it is valid, decides the chain's
+pending move and hold, and forms its correction, beside the next job. The
+four records follow once no result of the job is missing.
+
+When the queue and the unit are both idle, the unit takes an offer 14 cycles
+after the queue took it (five words written, five read back and the unit's
+own pick). An entry queued behind another is read while the unit works on
+that one, so it adds no time.

@@ -55,12 +55,24 @@ StepSpec step_spec(uint64_t seed, const Traffic& traffic)
 
 // Runs count step tests on one load and lists every miss. Returns the number
 // of runs within the targets.
-int run_steps(const char* title, const Traffic& traffic, int count, uint64_t first_seed, bool required)
+// With moving set, the delay starts 0.1 to 0.3 sample off the lag and moves
+// by 0.6 sample away from it, either way, 30 ms into the run, so the chain
+// moves its lag once before the step.
+int run_steps(const char* title, const Traffic& traffic, int count, uint64_t first_seed, bool required,
+              bool moving = false)
 {
     std::vector<StepSpec> specs(count);
     std::vector<StepResult> results(count);
-    for (int i = 0; i < count; i++)
+    for (int i = 0; i < count; i++) {
         specs[i] = step_spec(first_seed + i, traffic);
+        if (moving) {
+            Random random(first_seed + i + 4099);
+            const double sign = random.uniform() < 0.5 ? -1.0 : 1.0;
+            specs[i].fraction = sign * random.uniform(0.1, 0.3);
+            specs[i].lag = 2 + random.below(3);
+            specs[i].drift.push_back(TruthStep{0.03, Response{0.0, 0.0, sign * 0.6}});
+        }
+    }
     parallel_for(count, [&](int i) { results[i] = run_step(specs[i]); });
 
     int pass = 0;
@@ -95,6 +107,16 @@ int run_steps(const char* title, const Traffic& traffic, int count, uint64_t fir
                 percentile(phases, 0.95), percentile(delays, 0.95));
     std::printf("  largest errors: %.4f dB, %.3f deg, %.4f samples; largest loop gain error %.4f dB\n", worst_gain,
                 worst_phase, worst_delay, worst_loop);
+    if (moving) {
+        int moved = 0, moves = 0, resets = 0;
+        for (const StepResult& r : results) {
+            moved += r.counts.lag_moves > 0;
+            moves += int(r.counts.lag_moves);
+            resets += int(r.counts.reacq) - 1;
+        }
+        std::printf("  %d of %d runs moved their lag, %d moves, %d re-acquisitions after the first\n", moved, count,
+                    moves, resets);
+    }
     return pass;
 }
 
@@ -104,6 +126,8 @@ struct HourStats {
     RunCounts counts;
     int lag_min = 1000, lag_max = -1000;
     double within = 0, judged = 0;
+    double due_within = 0, due_judged = 0;     // fitted while a move was due
+    int64_t undone = 0;                         // moves back within 48 windows
 };
 
 std::vector<TrafficSegment> hour_traffic(uint64_t seed, double seconds)
@@ -171,9 +195,23 @@ int run_hour(double seconds, int chains)
     parallel_for(chains, [&](int c) {
         ChainRun run(scenarios[c], estimator, c, CorrConfig());
         HourStats& st = stats[c];
+        int last_lag = scenarios[c].target.base_lag;
+        int last_move = 0;
+        int64_t last_move_window = -1000;
         for (int64_t i = 0; i < windows; i++) {
             run.step();
             const EstRecord& record = run.record();
+            if (record.flags.lag_moved) {
+                const int move = record.lag - last_lag;
+                if (move == -last_move && i - last_move_window <= 48)
+                    st.undone++;
+                last_move = move;
+                last_move_window = i;
+            }
+            if (record.flags.reacq)
+                last_move = 0;
+            last_lag = record.lag;
+            const bool move_due = estimator.chain(c).move_due != 0;
             st.lag_min = std::min(st.lag_min, int(record.lag));
             st.lag_max = std::max(st.lag_max, int(record.lag));
             if (record.flags.updated && !record.flags.held && run.time() > 1.0) {
@@ -183,6 +221,10 @@ int run_hour(double seconds, int chains)
                              && std::fabs(delay_samples(record.delay) - truth.delay) <= 0.01;
                 st.within += ok;
                 st.judged += 1;
+                if (move_due) {
+                    st.due_within += ok;
+                    st.due_judged += 1;
+                }
             }
             if ((i + 1) % (4800 * 300) == 0) {
                 const ChainStatistics& cs = estimator.statistics(c);
@@ -214,6 +256,10 @@ int run_hour(double seconds, int chains)
                         "%.0f\n", 100.0 * st.within / st.judged, st.judged);
         else
             std::printf("    no updated window after the first second\n");
+        std::printf("    fitted with a move due: %.0f updated windows, %.1f%% within the targets; %lld moves undone "
+                    "within 48 windows\n",
+                    st.due_judged, st.due_judged > 0 ? 100.0 * st.due_within / st.due_judged : 0.0,
+                    (long long)st.undone);
         bounded = bounded && cs.diag_clamped == 0 && headroom >= 1 && cs.exponent_max <= EXPONENT_MAX
                && cs.exponent_min > EXPONENT_MIN && cs.diag_max <= 4.0;
     }
@@ -287,7 +333,7 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: acceptance [--threads N] [--runs N] [--hour-seconds S] MODE...\n"
-                 "modes: step partial lags idle hour\n");
+                 "modes: step partial lags idle hour moves\n");
 }
 
 }
@@ -305,7 +351,8 @@ int main(int argc, char** argv)
             runs = std::max(1, std::atoi(argv[++i]));
         else if (arg == "--hour-seconds" && i + 1 < argc)
             hour_seconds = std::atof(argv[++i]);
-        else if (arg == "step" || arg == "partial" || arg == "lags" || arg == "idle" || arg == "hour")
+        else if (arg == "step" || arg == "partial" || arg == "lags" || arg == "idle" || arg == "hour"
+                 || arg == "moves")
             modes.push_back(arg);
         else {
             usage();
@@ -328,6 +375,9 @@ int main(int argc, char** argv)
                                    {"Partial load, 82 RB at the upper edge", partial_load(191, 82)}};
             for (int l = 0; l < 4; l++)
                 run_steps(loads[l].name, loads[l].traffic, runs / 4, 10000 + 1000 * l, false);
+        } else if (mode == "moves") {
+            failures += run_steps("Full load, delay beyond the move threshold", full_load(), runs, 20000, true, true)
+                        < 0.95 * runs;
         } else if (mode == "lags") {
             failures += run_lags();
         } else if (mode == "idle") {
