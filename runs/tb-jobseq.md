@@ -83,6 +83,17 @@ all eight groups, trial 2: 29 repeated rounds, at most 7 for one group, last res
 14886 results compared, 14886 taken by the unit, worst wait 4858 cycles (bound 6208)
 ```
 
+## After main was merged
+
+main at 7041959 (with `tb_slip_skew_range`, `tb_reset_eth_setting` and
+`tb_cor_late`) was then merged into the branch (24d4dca). On the branch alone
+the 25 cases and `tb_checker` give the results above: `tb_burst_excite` and
+`tb_lag_limit` fail on the same checks and the other 24 pass. `tb_plant`
+catches 71 of 71 checks (396 s). Merged with `jobseq-rtl` at 99e5e79
+(eaa286a), all 25 cases, `tb_checker`, the six estimator and queue tests and
+both lint tests pass, and `tb_plant` catches 71 of 71 (406 s) and
+`tb_plant_lag_limit` 2 of 2.
+
 ## What failed on the way and what followed
 
 - The first queue RTL (f642eed) let the queue pick an offer in its second
