@@ -323,17 +323,17 @@ review that the case covers.
 
 Both configuration cases and the setting case send fitted windows (the
 feedback is the reference at half amplitude, lag 0) and set the hold to one
-window, so that the targets reach the corrections within the run. Each job's
-records are compared with the model on the rows that job fetched, because a
-job's rows may come before the last records of the job before.
+window, so that the targets reach the corrections within the run. A held
+correction repeats the last one before the chain's reset and is left out of
+``cfg_consistent``. Each job's records are compared with the model on the
+rows that job fetched, because a job's rows may come before the last records
+of the job before.
 
 The OFDM windows give every chain its own gain, phase and delay, with the
 delay within half a sample of lag 0 and a small drift each event, so no lag
 moves. In ``tb_lag_limit`` the first window of groups 0 and 1 is correlated
 around lag 0, because the groups boot before the table holds the base lags,
-and it is not judged by ``excite_updated``. A held
-correction repeats the last one before the chain's reset and is left out of
-``cfg_consistent``.
+and it is not judged by ``excite_updated``.
 
 The setting case aims a write at an accept by holding SCK low before the last
 bit of the word. While a group's next job waits, its accept follows the first
