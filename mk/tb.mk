@@ -80,6 +80,7 @@ TB_PLANTS := \
   tb_setting_mid_job:setting_delivery,setting_seen,setting_kept,setting_edge \
   tb_setting_mid_job:est_model,setting_kept@setting_now \
   tb_setting_mid_job:est_model,setting_kept@setting_late \
+  tb_cfg_every_window:est_model@row_parity \
   tb_slip_skew_range:link_loss,relock_time,resume,range_flip \
   tb_reset_eth_setting:udp_setting_offered,udp_setting_mid_write,udp_setting_kept,eth_first_access,udp_raw_settings \
   tb_reset_eth_setting:udp_setting_kept@eth_copy_reset \
@@ -88,8 +89,7 @@ TB_PLANTS := \
   tb_smoke:excite_updated \
   tb_burst_excite:excite_updated
 
-# The lag limit's checks, apart because the case fails until the limit is
-# built.
+# The lag limit's checks, run as a test of their own.
 TB_PLANTS_LAG := tb_lag_limit:lag_limit,lag_at_limit
 
 TESTS += tb_plant_lag_limit
