@@ -22,6 +22,25 @@ module jc_rls_core
   output spectrum_t         tail_spectrum
 );
 
+  // PHASE COPIES
+  // Every group of users decodes its own registered copy of the phase, one-hot
+  // where it enables registers or picks data, to keep each fan-out local and
+  // the wrapper's own counter lightly loaded.
+  logic [2:0] phase_next;
+  logic [2:0] phase_sh, phase_pu, phase_rc;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] at_ring, at_p, at_s;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign phase_next = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+
+  (* keep *) always_ff @(posedge clk) phase_sh <= phase_next;
+  (* keep *) always_ff @(posedge clk) phase_pu <= phase_next;
+  (* keep *) always_ff @(posedge clk) phase_rc <= phase_next;
+  (* keep *) always_ff @(posedge clk) at_ring  <= 7'd1 << phase_next;
+  (* keep *) always_ff @(posedge clk) at_p     <= 7'd1 << phase_next;
+  (* keep *) always_ff @(posedge clk) at_s     <= 7'd1 << phase_next;
+
   // SLOT WINDOWS
   // Window w holds the update that is 7w to 7w+6 cycles old.
   typedef struct packed {
@@ -43,7 +62,7 @@ module jc_rls_core
   logic signed [3:0] rc_eg;        // cycles 11 to 17
 
   always_ff @(posedge clk)
-    if (phase == 3'd6) begin
+    if (at_ring[6]) begin
       sc[0]    <= '{kind: slot.kind, exponent: slot.exponent, shift: slot.shift, default: '0};
       for (int i = 0; i < 3; i++) begin
         win_neg[0][2*i]   <= -operand_t'(u[i].re);
@@ -58,30 +77,15 @@ module jc_rls_core
         sc[w] <= sc[w-1];
     end else begin
       // per-update scalars as they are found
-      if (phase == 3'd0)
+      if (at_ring[0])
         sc[0].forget <= forget_now;
-      if (phase == 3'd5)
+      if (at_ring[5])
         sc[0].npi <= npi_now;
-      if (phase == 3'd0) begin
+      if (at_ring[0]) begin
         sc[1].p_shift <= 8'(2 * int'(sc[1].npi) + int'(sc[1].exponent) - 20);
         sc[1].t_shift <= 8'(int'(sc[1].npi) + int'(sc[1].exponent) - 15);
       end
     end
-
-  // PHASE COPIES
-  // The operand loads, the shifters and the P update each decode their own
-  // copy of the phase, to keep the select fan-out of each copy local.
-  (* keep *) logic [2:0] phase_ld;
-  (* keep *) logic [2:0] phase_sh;
-  (* keep *) logic [2:0] phase_pu;
-
-  always_ff @(posedge clk) begin
-    logic [2:0] next;
-    next = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
-    phase_ld <= next;
-    phase_sh <= next;
-    phase_pu <= next;
-  end
 
   function automatic logic runs(input slot_kind_t kind);
     return kind == SLOT_RUN;
@@ -101,19 +105,19 @@ module jc_rls_core
   pstate_t [3:0] pos;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd4)
+    if (at_ring[4])
       for (int w = 1; w < 4; w++) begin
         pos[w].p00  <= pos[w-1].p00;
         pos[w].p01r <= pos[w-1].p01r;
         pos[w].p01i <= pos[w-1].p01i;
       end
-    if (phase == 3'd5)
+    if (at_ring[5])
       for (int w = 1; w < 4; w++) begin
         pos[w].p02r <= pos[w-1].p02r;
         pos[w].p11  <= pos[w-1].p11;
         pos[w].p02i <= pos[w-1].p02i;
       end
-    if (phase == 3'd6)
+    if (at_ring[6])
       for (int w = 1; w < 4; w++) begin
         pos[w].p12r <= pos[w-1].p12r;
         pos[w].p22  <= pos[w-1].p22;
@@ -127,43 +131,49 @@ module jc_rls_core
   mword_t [2:0] written;
   operand_t p18_00, p18_01r, p18_01i, p18_02r, p18_11, p18_02i, p18_12r, p18_22, p18_12i;
 
-  always_ff @(posedge clk)
-    case (phase)
-      3'd5: begin
-        p18_00  <= p_op(written[0]);
-        p18_01r <= p_op(written[1]);
-        p18_01i <= p_op(written[2]);
-      end
-      3'd6: begin
-        p18_02r <= p_op(written[0]);
-        p18_11  <= p_op(written[1]);
-        p18_02i <= p_op(written[2]);
-      end
-      3'd0: begin
-        p18_12r <= p_op(written[0]);
-        p18_22  <= p_op(written[1]);
-        p18_12i <= p_op(written[2]);
-      end
-      default: ;
-    endcase
+  always_ff @(posedge clk) begin
+    if (at_p[5]) begin
+      p18_00  <= p_op(written[0]);
+      p18_01r <= p_op(written[1]);
+      p18_01i <= p_op(written[2]);
+    end
+    if (at_p[6]) begin
+      p18_02r <= p_op(written[0]);
+      p18_11  <= p_op(written[1]);
+      p18_02i <= p_op(written[2]);
+    end
+    if (at_p[0]) begin
+      p18_12r <= p_op(written[0]);
+      p18_22  <= p_op(written[1]);
+      p18_12i <= p_op(written[2]);
+    end
+  end
 
   // FORGETTING TEST
-  // Uses the diagonal before the update, in pos[0] in cycle 0.
+  // Uses the diagonals before the update, in pos[0] in cycle 0. A diagonal of
+  // at least 2^bound stops it. Diagonals are positive, so the OR of the three
+  // has a bit from bound up exactly when one of them reaches it. The mask of
+  // those bits is formed from the slot's exponent as the slot is taken.
+  // The bound is clamped to 37 and the mask shifted from ones, which
+  // takes a few LUTs a bit instead of a compare.
+  logic signed [9:0] bound_base;
+  logic [35:0]       bound_mask;
+  logic              bound_low;   // bound <= 0
 
-  // A diagonal of at least 2^bound stops it. Diagonals are positive, so the
-  // length of their OR is the length of the largest.
-  always_comb begin
-    logic signed [9:0] bound;
-    logic [35:0]       ored;
-    logic [5:0]        length;
-    bound  = 10'(p_bound_log2) + 10'sd34 - 10'(sc[0].exponent);
-    ored   = pos[0].p00 | pos[0].p11 | pos[0].p22;
-    length = '0;
-    for (int i = 0; i < 36; i++)
-      if (ored[i])
-        length = 6'(i + 1);
-    forget_now = !(bound <= 0 || 10'(length) > bound);
-  end
+  always_ff @(posedge clk)
+    bound_base <= 10'(p_bound_log2) + 10'sd34;
+
+  always_ff @(posedge clk)
+    if (at_ring[6]) begin
+      logic signed [9:0] bound;
+      logic [5:0]        start;
+      bound     = bound_base - 10'(slot.exponent);
+      start     = (bound[9:6] != '0) ? 6'd37 : bound[5:0];
+      bound_low <= bound[9] || bound == '0;
+      bound_mask <= {36{1'b1}} << start;
+    end
+
+  assign forget_now = !bound_low && ((pos[0].p00 | pos[0].p11 | pos[0].p22) & bound_mask) == '0;
 
   // MULTIPLIERS
   // Operands are loaded in the cycle before the product, which is registered
@@ -172,44 +182,70 @@ module jc_rls_core
   operand_t [13:0] opb;
   product_t [13:0] prod;
 
-  always_ff @(posedge clk)
+  product_t [13:0] prod_now;
+
+  always_comb
     for (int l = 0; l < 14; l++)
-      prod[l] <= opa[l] * opb[l];
+      prod_now[l] = opa[l] * opb[l];
+
+  always_ff @(posedge clk)
+    prod <= prod_now;
 
   // Values the operand loads use, defined further down
   operand_t [5:0] pi18_new;   // pi18 being rounded, cycle 6
   operand_t [5:0] pi18_b;     // pi18, cycles 14 to 20
   operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
-  (* keep *) operand_t [1:0] k0_tap;   // k0 again, for lanes 6 to 9
+  operand_t [1:0] k0_tap;     // k0 again, for lanes 6 to 9
   operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
-  operand_t e_re, e_im;     // a-priori error, cycles 14 to 20
+  operand_t e_re, e_im;     // a-priori error, cycles 15 to 21
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
   taps_t [3:0] tap_ring;
 
   // OPERAND LOADS
   // Operands from registers go through the phase multiplexer. Those that are
   // formed in the load cycle itself (gains, pi18, the Newton terms and the
-  // seed) bypass it through a final 2:1 multiplexer.
-  operand_t [13:0] a_next, b_next;
-  operand_t [13:0] a_late, b_late;
-  logic     [13:0] a_use_late, b_use_late;
+  // seed) bypass it through a final 2:1 multiplexer. The phase multiplexer's
+  // output is kept, so that synthesis leaves the late operands at the end.
+  // A lane and phase that the table leaves out loads zero, because its
+  // product is never read.
+  operand_t [6:0][13:0] a_cand, b_cand;   // operand of each lane in each load phase
+  (* keep *) operand_t [13:0] a_next, b_next;
+  operand_t [13:0] a_late, b_late, a_fast;
+  logic     [13:0] a_use_late, b_use_late, a_use_fast;
+  (* keep *) operand_t [13:0] a_slow;
+
+  // Each lane decodes its own copy of the phase, binary for the phase
+  // multiplexer and one-hot for the late pick.
+  logic [2:0] lane_phase [14];
+  logic [6:0] lane_at [14];
+
+  for (genvar l = 0; l < 14; l++) begin : g_lane
+    (* keep *) always_ff @(posedge clk) begin
+      lane_phase[l] <= phase_next;
+      lane_at[l]    <= 7'd1 << phase_next;
+    end
+  end
+
   operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
 
   // Two rounders take one tap each in cycles 7 to 9.
   tap_t h_pick [2];
 
   always_comb
-    case (phase)
-      3'd0:    begin h_pick[0] = tap_ring[1].h0r; h_pick[1] = tap_ring[1].h0i; end
-      3'd1:    begin h_pick[0] = tap_ring[1].h1r; h_pick[1] = tap_ring[1].h1i; end
-      default: begin h_pick[0] = tap_ring[1].h2r; h_pick[1] = tap_ring[1].h2i; end
-    endcase
+    if (at_s[0]) begin
+      h_pick[0] = tap_ring[1].h0r;  h_pick[1] = tap_ring[1].h0i;
+    end else if (at_s[1]) begin
+      h_pick[0] = tap_ring[1].h1r;  h_pick[1] = tap_ring[1].h1i;
+    end else begin
+      h_pick[0] = tap_ring[1].h2r;  h_pick[1] = tap_ring[1].h2i;
+    end
 
   always_ff @(posedge clk)
-    if (phase inside {3'd0, 3'd1, 3'd2}) begin
-      h18[2*int'(phase)]   <= h_op(h_pick[0]);
-      h18[2*int'(phase)+1] <= h_op(h_pick[1]);
-    end
+    for (int t = 0; t < 3; t++)
+      if (at_s[t]) begin
+        h18[2*t]   <= h_op(h_pick[0]);
+        h18[2*t+1] <= h_op(h_pick[1]);
+      end
 
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
@@ -218,171 +254,170 @@ module jc_rls_core
     csample_t v0, v1, v2;
     u0 = win_u[0][0];  u1 = win_u[0][1];  u2 = win_u[0][2];
     v0 = win_u[1][0];  v1 = win_u[1][1];  v2 = win_u[1][2];
-    a_next = opa;
-    b_next = opb;
-
-    case (phase_ld)
-      3'd0: begin
-        // P·v row 0, Re on lanes 0-4, Im on lanes 5-9
-        a_next[0] = p18_00;   b_next[0] = op_s(u0.re);
-        a_next[1] = p18_01r;  b_next[1] = op_s(u1.re);
-        a_next[2] = p18_01i;  b_next[2] = op_s(u1.im);
-        a_next[3] = p18_02r;  b_next[3] = op_s(u2.re);
-        a_next[4] = p18_02i;  b_next[4] = op_s(u2.im);
-        a_next[5] = p18_00;   b_next[5] = win_neg[0][1];
-        a_next[6] = p18_01i;  b_next[6] = op_s(u1.re);
-        a_next[7] = p18_01r;  b_next[7] = win_neg[0][3];
-        a_next[8] = p18_02i;  b_next[8] = op_s(u2.re);
-        a_next[9] = p18_02r;  b_next[9] = win_neg[0][5];
-        // Newton product r0 d
-        a_next[10] = rc_n2_seed;  
-      end
-      3'd1: begin
-        // P·v row 1
-        a_next[0] = p18_11;   b_next[0] = op_s(u1.re);
-        a_next[1] = p18_01r;  b_next[1] = op_s(u0.re);
-        a_next[2] = p18_01i;  b_next[2] = win_neg[0][1];
-        a_next[3] = p18_12r;  b_next[3] = op_s(u2.re);
-        a_next[4] = p18_12i;  b_next[4] = op_s(u2.im);
-        a_next[5] = p18_11;   b_next[5] = win_neg[0][3];
-        a_next[6] = p18_01i;  b_next[6] = win_neg[0][0];
-        a_next[7] = p18_01r;  b_next[7] = win_neg[0][1];
-        a_next[8] = p18_12i;  b_next[8] = op_s(u2.re);
-        a_next[9] = p18_12r;  b_next[9] = win_neg[0][5];
-        // lag-one sum, u1 conj(u2)
-        a_next[10] = op_s(u1.re);  b_next[10] = op_s(u2.re);
-        a_next[11] = op_s(u1.im);  b_next[11] = op_s(u2.im);
-        a_next[12] = op_s(u1.im);  b_next[12] = op_s(u2.re);
-        a_next[13] = op_s(u1.re);  b_next[13] = win_neg[0][5];
-      end
-      3'd2: begin
-        // P·v row 2
-        a_next[0] = p18_22;   b_next[0] = op_s(u2.re);
-        a_next[1] = p18_02r;  b_next[1] = op_s(u0.re);
-        a_next[2] = p18_02i;  b_next[2] = win_neg[0][1];
-        a_next[3] = p18_12r;  b_next[3] = op_s(u1.re);
-        a_next[4] = p18_12i;  b_next[4] = win_neg[0][3];
-        a_next[5] = p18_22;   b_next[5] = win_neg[0][5];
-        a_next[6] = p18_02i;  b_next[6] = win_neg[0][0];
-        a_next[7] = p18_02r;  b_next[7] = win_neg[0][1];
-        a_next[8] = p18_12i;  b_next[8] = win_neg[0][2];
-        a_next[9] = p18_12r;  b_next[9] = win_neg[0][3];
-        // gain vector k0, k1
-        a_next[10] = pi18_b[0];  
-        a_next[11] = pi18_b[1];  
-        a_next[12] = pi18_b[2];  
-        a_next[13] = pi18_b[3];  
-      end
-      3'd3: begin
-        // a-priori error, Re(u^T h) on lanes 0-4 and 10, Im on lanes 5-9
-        // and 11, so that the pi adders take five terms of each. Lane 5
-        // takes h0 like lane 0, so the two share their A operand register.
-        a_next[0]  = h18[0];  b_next[0]  = op_s(v0.re);
-        a_next[1]  = h18[1];  b_next[1]  = win_neg[1][1];
-        a_next[2]  = h18[2];  b_next[2]  = op_s(v1.re);
-        a_next[3]  = h18[3];  b_next[3]  = win_neg[1][3];
-        a_next[4]  = h18[4];  b_next[4]  = op_s(v2.re);
-        a_next[5]  = h18[0];  b_next[5]  = op_s(v0.im);
-        a_next[6]  = h18[1];  b_next[6]  = op_s(v0.re);
-        a_next[7]  = h18[3];  b_next[7]  = op_s(v1.re);
-        a_next[8]  = h18[2];  b_next[8]  = op_s(v1.im);
-        a_next[9]  = h18[5];  b_next[9]  = op_s(v2.re);
-        a_next[10] = h18[5];  b_next[10] = win_neg[1][5];
-        a_next[11] = h18[4];  b_next[11] = op_s(v2.im);
-        // gain vector k2
-        a_next[12] = pi18_b[4];  b_next[12] = rc_r_hold;
-        a_next[13] = pi18_b[5];  b_next[13] = rc_r_hold;
-      end
-      3'd4: begin
-        // P update group 0: p00, p01r, p01i
-        b_next[0] = pi18_b[0];
-        b_next[1] = pi18_b[1];
-        b_next[2] = pi18_b[2];
-        b_next[3] = pi18_b[3];
-        b_next[4] = pi18_b[2];
-        b_next[5] = pi18_b[3];
-        // tap steps k0 e and k1 e
-        b_next[6]  = e_re;
-        b_next[7]  = e_im;
-        b_next[8]  = e_im;
-        b_next[9]  = e_re;
-        b_next[10] = e_re;
-        b_next[11] = e_im;
-        b_next[12] = e_im;
-        b_next[13] = e_re;
-      end
-      3'd5: begin
-        // P update group 1: p02r, p11, p02i
-        a_next[0] = k_reg[0];  b_next[0] = pi18_b[4];
-        a_next[1] = k_reg[1];  b_next[1] = pi18_b[5];
-        a_next[2] = k_reg[2];  b_next[2] = pi18_b[2];
-        a_next[3] = k_reg[3];  b_next[3] = pi18_b[3];
-        a_next[4] = k_reg[1];  b_next[4] = pi18_b[4];
-        a_next[5] = k_reg[0];  b_next[5] = pi18_b[5];
-        // tap step k2 e
-        b_next[6] = e_re;
-        b_next[7] = e_im;
-        b_next[8] = e_im;
-        b_next[9] = e_re;
-        // Newton product g r0
-        b_next[10] = rc_n1_mant;
-      end
-      default: begin
-        // P update group 2: p12r, p22, p12i
-        a_next[0] = k_reg[2];  b_next[0] = pi18_b[4];
-        a_next[1] = k_reg[3];  b_next[1] = pi18_b[5];
-        a_next[2] = k_reg[4];  b_next[2] = pi18_b[4];
-        a_next[3] = k_reg[5];  b_next[3] = pi18_b[5];
-        a_next[4] = k_reg[3];  b_next[4] = pi18_b[4];
-        a_next[5] = k_reg[2];  b_next[5] = pi18_b[5];
-        // quadratic form Re(u pi18)
-        b_next[6]  = op_s(u0.re);
-        b_next[7]  = win_neg[0][1];
-        b_next[8]  = op_s(u1.re);
-        b_next[9]  = win_neg[0][3];
-        b_next[10] = op_s(u2.re);
-        b_next[11] = win_neg[0][5];
-        // reference power |u1|^2
-        a_next[12] = op_s(u1.re);  b_next[12] = op_s(u1.re);
-        a_next[13] = op_s(u1.im);  b_next[13] = op_s(u1.im);
-      end
-    endcase
+    a_cand = '0;
+    b_cand = '0;
+    // P·v row 0, Re on lanes 0-4, Im on lanes 5-9
+    a_cand[0][0] = p18_00;   b_cand[0][0] = op_s(u0.re);
+    a_cand[0][1] = p18_01r;  b_cand[0][1] = op_s(u1.re);
+    a_cand[0][2] = p18_01i;  b_cand[0][2] = op_s(u1.im);
+    a_cand[0][3] = p18_02r;  b_cand[0][3] = op_s(u2.re);
+    a_cand[0][4] = p18_02i;  b_cand[0][4] = op_s(u2.im);
+    a_cand[0][5] = p18_00;   b_cand[0][5] = win_neg[0][1];
+    a_cand[0][6] = p18_01i;  b_cand[0][6] = op_s(u1.re);
+    a_cand[0][7] = p18_01r;  b_cand[0][7] = win_neg[0][3];
+    a_cand[0][8] = p18_02i;  b_cand[0][8] = op_s(u2.re);
+    a_cand[0][9] = p18_02r;  b_cand[0][9] = win_neg[0][5];
+    // Newton product r0 d
+    a_cand[0][10] = rc_n2_seed;
+    // P·v row 1
+    a_cand[1][0] = p18_11;   b_cand[1][0] = op_s(u1.re);
+    a_cand[1][1] = p18_01r;  b_cand[1][1] = op_s(u0.re);
+    a_cand[1][2] = p18_01i;  b_cand[1][2] = win_neg[0][1];
+    a_cand[1][3] = p18_12r;  b_cand[1][3] = op_s(u2.re);
+    a_cand[1][4] = p18_12i;  b_cand[1][4] = op_s(u2.im);
+    a_cand[1][5] = p18_11;   b_cand[1][5] = win_neg[0][3];
+    a_cand[1][6] = p18_01i;  b_cand[1][6] = win_neg[0][0];
+    a_cand[1][7] = p18_01r;  b_cand[1][7] = win_neg[0][1];
+    a_cand[1][8] = p18_12i;  b_cand[1][8] = op_s(u2.re);
+    a_cand[1][9] = p18_12r;  b_cand[1][9] = win_neg[0][5];
+    // lag-one sum, u1 conj(u2)
+    a_cand[1][10] = op_s(u1.re);  b_cand[1][10] = op_s(u2.re);
+    a_cand[1][11] = op_s(u1.im);  b_cand[1][11] = op_s(u2.im);
+    a_cand[1][12] = op_s(u1.im);  b_cand[1][12] = op_s(u2.re);
+    a_cand[1][13] = op_s(u1.re);  b_cand[1][13] = win_neg[0][5];
+    // P·v row 2
+    a_cand[2][0] = p18_22;   b_cand[2][0] = op_s(u2.re);
+    a_cand[2][1] = p18_02r;  b_cand[2][1] = op_s(u0.re);
+    a_cand[2][2] = p18_02i;  b_cand[2][2] = win_neg[0][1];
+    a_cand[2][3] = p18_12r;  b_cand[2][3] = op_s(u1.re);
+    a_cand[2][4] = p18_12i;  b_cand[2][4] = win_neg[0][3];
+    a_cand[2][5] = p18_22;   b_cand[2][5] = win_neg[0][5];
+    a_cand[2][6] = p18_02i;  b_cand[2][6] = win_neg[0][0];
+    a_cand[2][7] = p18_02r;  b_cand[2][7] = win_neg[0][1];
+    a_cand[2][8] = p18_12i;  b_cand[2][8] = win_neg[0][2];
+    a_cand[2][9] = p18_12r;  b_cand[2][9] = win_neg[0][3];
+    // gain vector k0, k1
+    a_cand[2][10] = pi18_b[0];
+    a_cand[2][11] = pi18_b[1];
+    a_cand[2][12] = pi18_b[2];
+    a_cand[2][13] = pi18_b[3];
+    // a-priori error, Re(u^T h) on lanes 0-4 and 10, Im on lanes 5-9
+    // and 11, so that the pi adders take five terms of each. Lane 5
+    // takes h0 like lane 0, so the two share their A operand register.
+    a_cand[3][0]  = h18[0];  b_cand[3][0]  = op_s(v0.re);
+    a_cand[3][1]  = h18[1];  b_cand[3][1]  = win_neg[1][1];
+    a_cand[3][2]  = h18[2];  b_cand[3][2]  = op_s(v1.re);
+    a_cand[3][3]  = h18[3];  b_cand[3][3]  = win_neg[1][3];
+    a_cand[3][4]  = h18[4];  b_cand[3][4]  = op_s(v2.re);
+    a_cand[3][5]  = h18[0];  b_cand[3][5]  = op_s(v0.im);
+    a_cand[3][6]  = h18[1];  b_cand[3][6]  = op_s(v0.re);
+    a_cand[3][7]  = h18[3];  b_cand[3][7]  = op_s(v1.re);
+    a_cand[3][8]  = h18[2];  b_cand[3][8]  = op_s(v1.im);
+    a_cand[3][9]  = h18[5];  b_cand[3][9]  = op_s(v2.re);
+    a_cand[3][10] = h18[5];  b_cand[3][10] = win_neg[1][5];
+    a_cand[3][11] = h18[4];  b_cand[3][11] = op_s(v2.im);
+    // gain vector k2
+    a_cand[3][12] = pi18_b[4];  b_cand[3][12] = rc_r_hold;
+    a_cand[3][13] = pi18_b[5];  b_cand[3][13] = rc_r_hold;
+    // P update group 0: p00, p01r, p01i
+    b_cand[4][0] = pi18_b[0];
+    b_cand[4][1] = pi18_b[1];
+    b_cand[4][2] = pi18_b[2];
+    b_cand[4][3] = pi18_b[3];
+    b_cand[4][4] = pi18_b[2];
+    b_cand[4][5] = pi18_b[3];
+    // tap steps k0 e and k1 e
+    b_cand[4][6]  = e_re;
+    b_cand[4][7]  = e_im;
+    b_cand[4][8]  = e_im;
+    b_cand[4][9]  = e_re;
+    b_cand[4][10] = e_re;
+    b_cand[4][11] = e_im;
+    b_cand[4][12] = e_im;
+    b_cand[4][13] = e_re;
+    // P update group 1: p02r, p11, p02i
+    a_cand[5][0] = k_reg[0];  b_cand[5][0] = pi18_b[4];
+    a_cand[5][1] = k_reg[1];  b_cand[5][1] = pi18_b[5];
+    a_cand[5][2] = k_reg[2];  b_cand[5][2] = pi18_b[2];
+    a_cand[5][3] = k_reg[3];  b_cand[5][3] = pi18_b[3];
+    a_cand[5][4] = k_reg[1];  b_cand[5][4] = pi18_b[4];
+    a_cand[5][5] = k_reg[0];  b_cand[5][5] = pi18_b[5];
+    // tap step k2 e
+    b_cand[5][6] = e_re;
+    b_cand[5][7] = e_im;
+    b_cand[5][8] = e_im;
+    b_cand[5][9] = e_re;
+    // Newton product g r0
+    b_cand[5][10] = rc_n1_mant;
+    // P update group 2: p12r, p22, p12i
+    a_cand[6][0] = k_reg[2];  b_cand[6][0] = pi18_b[4];
+    a_cand[6][1] = k_reg[3];  b_cand[6][1] = pi18_b[5];
+    a_cand[6][2] = k_reg[4];  b_cand[6][2] = pi18_b[4];
+    a_cand[6][3] = k_reg[5];  b_cand[6][3] = pi18_b[5];
+    a_cand[6][4] = k_reg[3];  b_cand[6][4] = pi18_b[4];
+    a_cand[6][5] = k_reg[2];  b_cand[6][5] = pi18_b[5];
+    // quadratic form Re(u pi18)
+    b_cand[6][6]  = op_s(u0.re);
+    b_cand[6][7]  = win_neg[0][1];
+    b_cand[6][8]  = op_s(u1.re);
+    b_cand[6][9]  = win_neg[0][3];
+    b_cand[6][10] = op_s(u2.re);
+    b_cand[6][11] = win_neg[0][5];
+    // reference power |u1|^2
+    a_cand[6][12] = op_s(u1.re);  b_cand[6][12] = op_s(u1.re);
+    a_cand[6][13] = op_s(u1.im);  b_cand[6][13] = op_s(u1.im);
   end
 
+  // Operands formed in the load cycle, and the pick of each lane. pi18 is the
+  // latest of them and takes the last multiplexer of lanes 6 to 11, in front
+  // of the other late operands, which go ahead of the phase multiplexer.
   always_comb begin
-    a_use_late = '0;
-    b_use_late = '0;
     a_late = '0;
     b_late = '0;
-    case (phase_ld)
-      3'd0: begin
-        b_use_late[10] = 1'b1;  b_late[10] = rc_n2_step;
-      end
-      3'd2:
-        for (int l = 10; l < 14; l++) begin
-          b_use_late[l] = 1'b1;  b_late[l] = rc_r_now;
-        end
-      3'd4: begin
-        a_use_late = '1;
-        a_late = {k_now[3], k_now[2], k_now[3], k_now[2], k0_tap[1], k0_tap[0], k0_tap[1], k0_tap[0],
-                  k_now[0], k_now[1], k_now[1], k_now[0], k_now[1], k_now[0]};
-      end
-      3'd5: begin
-        a_use_late[9:6] = '1;
-        a_late[9:6] = {k_now[3], k_now[2], k_now[3], k_now[2]};
-        a_use_late[10] = 1'b1;  a_late[10] = rc_n1_seed;
-      end
-      3'd6: begin
-        a_use_late[11:6] = '1;
-        a_late[11:6] = pi18_new;
-      end
-      default: ;
-    endcase
+    a_fast = '0;
+    a_use_fast = '0;
+    for (int l = 0; l < 14; l++) begin
+      a_use_late[l] = lane_at[l][4];
+      b_use_late[l] = 1'b0;
+    end
+
+    // gains: k0 and k1 in phase 4, k2 on lanes 6 to 9 in phase 5
+    a_late[0] = k_now[0];  a_late[1] = k_now[1];  a_late[2] = k_now[0];
+    a_late[3] = k_now[1];  a_late[4] = k_now[1];  a_late[5] = k_now[0];
+    for (int l = 6; l < 10; l++) begin
+      a_use_late[l] = lane_at[l][4] || lane_at[l][5];
+      a_late[l] = lane_at[l][4] ? k0_tap[l % 2] : k_now[2 + l % 2];
+    end
+    a_use_late[10] = lane_at[10][4] || lane_at[10][5];
+    a_late[10] = lane_at[10][4] ? k_now[2] : rc_n1_seed;
+    a_late[11] = k_now[3];
+    a_late[12] = k_now[2];
+    a_late[13] = k_now[3];
+
+    // pi18 into the quadratic form in phase 6
+    for (int l = 6; l < 12; l++) begin
+      a_use_fast[l] = lane_at[l][6];
+      a_fast[l] = pi18_new[l - 6];
+    end
+
+    // Newton terms and the reciprocal
+    b_use_late[10] = lane_at[10][0] || lane_at[10][2];
+    b_late[10] = lane_at[10][0] ? rc_n2_step : rc_r_now;
+    for (int l = 11; l < 14; l++) begin
+      b_use_late[l] = lane_at[l][2];
+      b_late[l] = rc_r_now;
+    end
+  end
+
+  for (genvar l = 0; l < 14; l++) begin : g_load
+    assign a_next[l] = a_cand[lane_phase[l]][l];
+    assign b_next[l] = b_cand[lane_phase[l]][l];
+    assign a_slow[l] = a_use_late[l] ? a_late[l] : a_next[l];
   end
 
   always_ff @(posedge clk)
     for (int l = 0; l < 14; l++) begin
-      opa[l] <= a_use_late[l] ? a_late[l] : a_next[l];
+      opa[l] <= a_use_fast[l] ? a_fast[l] : a_slow[l];
       opb[l] <= b_use_late[l] ? b_late[l] : b_next[l];
     end
 
@@ -408,51 +443,81 @@ module jc_rls_core
   jc_rls_add #(.W(32)) u_five_re (.a(four_re), .b(32'(prod[4])), .sub(1'b0), .sum(five_re));
   jc_rls_add #(.W(32)) u_five_im (.a(four_im), .b(32'(prod[9])), .sub(1'b0), .sum(five_im));
 
-  always_ff @(posedge clk)
-    case (phase)
-      3'd2: begin pi_part[0] <= five_re; pi_part[1] <= five_im; end
-      3'd3: begin pi_part[2] <= five_re; pi_part[3] <= five_im; end
-      3'd4: begin pi_part[4] <= five_re; pi_part[5] <= five_im; end
-      default: ;
-    endcase
-
-  always_comb begin
-    logic [31:0] ored;
-    ored = '0;
-    for (int i = 0; i < 6; i++)
-      ored |= ones_mag(pi_part[i]);
-    npi_now = '0;
-    for (int b = 16; b < 31; b++)
-      if (ored[b])
-        npi_now = 4'(b - 15);
+  always_ff @(posedge clk) begin
+    if (at_p[2]) begin pi_part[0] <= five_re; pi_part[1] <= five_im; end
+    if (at_p[3]) begin pi_part[2] <= five_re; pi_part[3] <= five_im; end
+    if (at_p[4]) begin pi_part[4] <= five_re; pi_part[5] <= five_im; end
   end
 
-  // Each part has its own copy of n_pi, to keep the shift fan-out local.
-  (* keep *) logic [3:0] npi_copy [6];
+  // The magnitudes of rows 0 and 1 are ORed as their parts arrive, so that
+  // cycle 5 adds only row 2 before the encoder. Bits 30 to 16 decide n_pi.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [14:0] high_mag(input part_t v);
+    return v[30:16] ^ {15{v[31]}};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [14:0] mag_or;
+  logic [14:0] ored;
 
   always_ff @(posedge clk)
-    if (phase == 3'd5)
-      for (int i = 0; i < 6; i++)
-        npi_copy[i] <= npi_now;
+    if (at_p[3])
+      mag_or <= high_mag(pi_part[0]) | high_mag(pi_part[1]);
+    else if (at_p[4])
+      mag_or <= mag_or | high_mag(pi_part[2]) | high_mag(pi_part[3]);
+
+  always_comb begin
+    ored = mag_or | high_mag(pi_part[4]) | high_mag(pi_part[5]);
+    npi_now = '0;
+    for (int b = 0; b < 15; b++)
+      if (ored[b])
+        npi_now = 4'(b + 1);
+  end
+
+  // Each part rounds with its own copy of n_pi, split into the two bits of
+  // the fine shift and the two of the coarse shift, to keep each fan-out
+  // local. The rounding is pi_op's.
+  logic [1:0] npi_fine [6];
+  logic [1:0] npi_coarse [6];
+
+  for (genvar i = 0; i < 6; i++) begin : g_npi
+    (* keep *) always_ff @(posedge clk)
+      if (at_p[5])
+        npi_fine[i] <= npi_now[1:0];
+
+    (* keep *) always_ff @(posedge clk)
+      if (at_p[5])
+        npi_coarse[i] <= npi_now[3:2];
+  end
 
   always_comb
-    for (int i = 0; i < 6; i++)
-      pi18_new[i] = pi_op(pi_part[i], npi_copy[i]);
+    for (int i = 0; i < 6; i++) begin
+      logic signed [32:0] t;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [18:0] rounded;   // the result is bits 18 to 1
+      /* verilator lint_on UNUSEDSIGNAL */
+      t = {pi_part[i], 1'b0};
+      t = t >>> npi_fine[i];
+      t = t >>> {npi_coarse[i], 2'b00};
+      rounded = t[18:0] + 19'sd1;
+      pi18_new[i] = rounded[18:1];
+    end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd6)
+    if (at_p[6])
       pi18_a <= pi18_new;
-    if (phase == 3'd6)
+    if (at_p[6])
       pi18_b <= pi18_a;
   end
 
   // DENOMINATOR
-  // q in cycle 8, gamma in cycle 9. gamma is formed scaled by 2^-(A-17), as
+  // q in cycle 9, gamma in cycle 10. gamma is formed scaled by 2^-(A-17), as
   // 2^17 - 2^(17-m) + (q >> (A_raw - 17)). The low A - 17 bits of
   // 2^A - 2^(A-m) are zero and the floor 2^(A-1) is a multiple of 2^(A-17),
   // so the mantissa and exponent of step 6 come out the same, and the A > 40
   // limit of step 5 folds into the one shift of q. A_raw is at least 16,
   // where the scaling is a doubling.
+  logic signed [31:0] quad_four_q, quad_two_q;
   logic signed [33:0] quad;
   logic signed [8:0]  align_raw;
   logic               quad_up;      // A_raw = 16
@@ -461,21 +526,28 @@ module jc_rls_core
   logic signed [34:0] quad_scaled;
   logic signed [34:0] gamma;
 
-  always_comb
+  // lambda_shift holds through a job, so gamma's base and the forgetting
+  // shift beyond 10 are registered.
+  logic [2:0] lambda_extra;
+
+  always_ff @(posedge clk)
+    lambda_extra <= (lambda_shift < 5'd10) ? 3'd0 : (lambda_shift > 5'd16) ? 3'd6 : 3'(lambda_shift - 5'd10);
+
+  always_ff @(posedge clk)
     case (lambda_shift)
       5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10:
-                gamma_base = 35'sd131072 - 35'sd128;
-      5'd11:    gamma_base = 35'sd131072 - 35'sd64;
-      5'd12:    gamma_base = 35'sd131072 - 35'sd32;
-      5'd13:    gamma_base = 35'sd131072 - 35'sd16;
-      5'd14:    gamma_base = 35'sd131072 - 35'sd8;
-      5'd15:    gamma_base = 35'sd131072 - 35'sd4;
-      default:  gamma_base = 35'sd131072 - 35'sd2;
+                gamma_base <= 35'sd131072 - 35'sd128;
+      5'd11:    gamma_base <= 35'sd131072 - 35'sd64;
+      5'd12:    gamma_base <= 35'sd131072 - 35'sd32;
+      5'd13:    gamma_base <= 35'sd131072 - 35'sd16;
+      5'd14:    gamma_base <= 35'sd131072 - 35'sd8;
+      5'd15:    gamma_base <= 35'sd131072 - 35'sd4;
+      default:  gamma_base <= 35'sd131072 - 35'sd2;
     endcase
 
-  assign quad_scaled = quad_up ? 35'(quad) <<< 1 : 35'(quad >>> quad_down);
-
-  // Six terms below 2^27 each
+  // Six terms below 2^27 each. Four are summed in cycle 8, the last pair is
+  // added and q shifted in cycle 9, and gamma is summed in cycle 10 in front
+  // of its leading one.
   logic signed [31:0] quad_pair [3];
   logic signed [31:0] quad_four, quad_six;
 
@@ -484,28 +556,33 @@ module jc_rls_core
   end
 
   jc_rls_add #(.W(32)) u_quad_four (.a(quad_pair[0]), .b(quad_pair[1]), .sub(1'b0), .sum(quad_four));
-  jc_rls_add #(.W(32)) u_quad_six (.a(quad_four), .b(quad_pair[2]), .sub(1'b0), .sum(quad_six));
+  jc_rls_add #(.W(32)) u_quad_six (.a(quad_four_q), .b(quad_two_q), .sub(1'b0), .sum(quad_six));
+  jc_rls_add #(.W(35)) u_gamma (.a(gamma_base), .b(quad_scaled), .sub(1'b0), .sum(gamma));
+
+  assign quad = 34'(quad_six);
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd1)
-      quad <= 34'(quad_six);
+    if (at_p[1]) begin
+      quad_four_q <= quad_four;
+      quad_two_q  <= quad_pair[2];
+    end
 
     // A_raw is formed in cycle 6 and turned into the shift of q in cycle 7
-    if (phase == 3'd6)
+    if (at_p[6])
       align_raw <= 9'sd38 - 9'(sc[0].npi) - 9'(sc[0].exponent);
-    if (phase == 3'd0) begin
+    if (at_p[0]) begin
       quad_up   <= align_raw <= 9'sd16;
       quad_down <= (align_raw > 9'sd50) ? 6'd33 : (align_raw > 9'sd17) ? 6'(align_raw - 9'sd17) : 6'd0;
     end
 
-    if (phase == 3'd2)
-      gamma <= gamma_base + quad_scaled;
+    if (at_p[2])
+      quad_scaled <= quad_up ? 35'(quad) <<< 1 : 35'(quad >>> quad_down);
   end
 
   // RECIPROCAL
   jc_rls_recip #(.SEED_FILE(SEED_FILE)) u_recip (
     .clk     (clk),
-    .phase   (phase),
+    .phase   (phase_rc),
     .gamma   (gamma),
     .product (prod[10]),
     .n1_seed (rc_n1_seed),
@@ -518,61 +595,76 @@ module jc_rls_core
   );
 
   // GAIN VECTOR
-  // Lanes 10 to 13 give k0 and k1 in cycle 18, lanes 12 and 13 give k2 in
-  // cycle 19. They are rounded on the way into the operand registers.
-  (* keep *) logic signed [3:0] eg_copy [4];
+  // Lanes 10 to 13 give k0 and k1 in cycle 17, lanes 12 and 13 give k2 in
+  // cycle 18. Each product is shifted by its exponent as it leaves the
+  // multiplier, and rounded in the next cycle on the way into the operand
+  // registers. Every shift has its own copy of eg.
+  logic signed [3:0]  eg_copy [4];
+  logic signed [21:0] k_pre [4];
 
-  always_ff @(posedge clk)
-    if (phase == 3'd0)
-      for (int i = 0; i < 4; i++)
+  for (genvar i = 0; i < 4; i++) begin : g_gain
+    (* keep *) always_ff @(posedge clk)
+      if (at_p[0])
         eg_copy[i] <= rc_eg;
 
-  always_comb
-    for (int i = 0; i < 4; i++)
-      k_now[i] = k_op(prod[10+i], eg_copy[i]);
+    (* keep *) always_ff @(posedge clk)
+      k_pre[i] <= k_shift(prod_now[10+i], eg_copy[i]);
+
+    assign k_now[i] = k_round(k_pre[i]);
+  end
 
   // k0 goes to ten lanes in cycle 18, so lanes 6 to 9 round their own copy.
-  (* keep *) logic signed [3:0] eg_tap [2];
+  logic signed [3:0]  eg_tap [2];
+  logic signed [21:0] k0_pre [2];
 
-  always_ff @(posedge clk)
-    if (phase == 3'd0)
-      for (int i = 0; i < 2; i++)
+  for (genvar i = 0; i < 2; i++) begin : g_gain_tap
+    (* keep *) always_ff @(posedge clk)
+      if (at_p[0])
         eg_tap[i] <= rc_eg;
 
-  always_comb
-    for (int i = 0; i < 2; i++)
-      k0_tap[i] = k_op(prod[10+i], eg_tap[i]);
+    (* keep *) always_ff @(posedge clk)
+      k0_pre[i] <= k_shift(prod_now[10+i], eg_tap[i]);
+
+    assign k0_tap[i] = k_round(k0_pre[i]);
+  end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd4)
+    if (at_p[4])
       for (int i = 0; i < 4; i++)
         k_reg[i] <= runs(sc[2].kind) ? k_now[i] : '0;
-    if (phase == 3'd5) begin
+    if (at_p[5]) begin
       k_reg[4] <= runs(sc[2].kind) ? k_now[2] : '0;
       k_reg[5] <= runs(sc[2].kind) ? k_now[3] : '0;
     end
   end
 
   // A-PRIORI ERROR
-  // The first five terms leave the pi adders in cycle 12 and the sixth is
-  // added in cycle 13 with the error rounding, so that four chains never sit
-  // in one cycle.
+  // The first five terms leave the pi adders in cycle 12, the sixth is added
+  // in cycle 13 and the error is rounded in cycle 14. The tap step
+  // multipliers first take it in cycle 18.
   logic signed [31:0] five_re_q, five_im_q, last_re_q, last_im_q;
   logic signed [31:0] six_re, six_im;
+  logic signed [31:0] six_re_q, six_im_q;
+  csample_t           y_q;
 
   jc_rls_add #(.W(32)) u_six_re (.a(five_re_q), .b(last_re_q), .sub(1'b0), .sum(six_re));
   jc_rls_add #(.W(32)) u_six_im (.a(five_im_q), .b(last_im_q), .sub(1'b0), .sum(six_im));
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd5) begin
+    if (at_p[5]) begin
       five_re_q <= five_re;
       five_im_q <= five_im;
       last_re_q <= 32'(prod[10]);
       last_im_q <= 32'(prod[11]);
     end
-    if (phase == 3'd6) begin
-      e_re <= e_op(win_y[1].re, 34'(six_re));
-      e_im <= e_op(win_y[1].im, 34'(six_im));
+    if (at_p[6]) begin
+      six_re_q <= six_re;
+      six_im_q <= six_im;
+      y_q      <= win_y[1];
+    end
+    if (at_p[0]) begin
+      e_re <= e_op(y_q.re, 34'(six_re_q));
+      e_im <= e_op(y_q.im, 34'(six_im_q));
     end
   end
 
@@ -584,13 +676,13 @@ module jc_rls_core
   step_t [5:0] step;   // h0r h0i h1r h1i h2r h2i
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd6) begin
+    if (at_p[6]) begin
       step[0] <= 37'(prod[6]) - 37'(prod[7]);
       step[1] <= 37'(prod[8]) + 37'(prod[9]);
       step[2] <= 37'(prod[10]) - 37'(prod[11]);
       step[3] <= 37'(prod[12]) + 37'(prod[13]);
     end
-    if (phase == 3'd0) begin
+    if (at_p[0]) begin
       step[4] <= 37'(prod[6]) - 37'(prod[7]);
       step[5] <= 37'(prod[8]) + 37'(prod[9]);
     end
@@ -601,98 +693,97 @@ module jc_rls_core
   // p02i, p12i. Group g's w is summed in cycle 20+g.
   step_t [2:0] w_sum;
 
-  always_ff @(posedge clk)
-    if (phase inside {3'd6, 3'd0, 3'd1}) begin
-      w_sum[0] <= 37'(prod[0]) + 37'(prod[1]);
-      w_sum[1] <= 37'(prod[2]) + 37'(prod[3]);
-      w_sum[2] <= 37'(prod[4]) - 37'(prod[5]);
-    end
+  always_comb begin
+    w_sum[0] = 37'(prod[0]) + 37'(prod[1]);
+    w_sum[1] = 37'(prod[2]) + 37'(prod[3]);
+    w_sum[2] = 37'(prod[4]) - 37'(prod[5]);
+  end
 
   // SHARED SHIFTERS
   // Cycles 21 to 23 start the shifts of the P steps of groups 0 to 2 (or of
   // the old words in a renormalization), cycles 24 and 25 those of the tap
-  // steps. A shift takes two cycles. Each shifter decodes its own copy of
-  // the amount a cycle early.
-  step_t [2:0]          sh_in;
-  logic signed [7:0]    next_amt;
+  // steps. A shift takes two cycles. Each value is picked in the cycle before
+  // and each amount two cycles before, so the shifters start from registers.
+  step_t [2:0]          sh_value;
+  logic signed [7:0]    sh_amount;
   shifted_t [2:0]       sh_out;
   shifted_t [2:0]       sh_q;
-  mword_t [2:0]         old;
+  mword_t [2:0]         old, old_q, old_d1;
 
-  always_comb begin
-    case (phase_sh)
-      3'd0: begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
-      3'd1: begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
-      default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22; old[2] = pos[3].p12i; end
-    endcase
-    for (int i = 0; i < 3; i++)
-      case (phase_sh)
-        3'd0, 3'd1, 3'd2: sh_in[i] = (sc[3].kind == SLOT_RENORM) ? step_t'(old[i]) : w_sum[i];
-        3'd3:             sh_in[i] = step[i];
-        default:          sh_in[i] = step[i+3];
-      endcase
-  end
-
+  // Group g of pos[3] is read in cycle 20+g, for the shift of a
+  // renormalization and for the update unit's source word.
   always_comb
     case (phase_sh)
-      3'd6:       next_amt = (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
-      3'd0, 3'd1: next_amt = (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
-      default:    next_amt = sc[3].t_shift;
+      3'd6:    begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
+      3'd0:    begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
+      default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22;  old[2] = pos[3].p12i; end
     endcase
 
+  always_ff @(posedge clk) begin
+    old_q  <= old;
+    old_d1 <= old_q;
+    for (int i = 0; i < 3; i++)
+      case (phase_sh)
+        3'd6:       sh_value[i] <= (sc[2].kind == SLOT_RENORM) ? step_t'(old[i]) : w_sum[i];
+        3'd0, 3'd1: sh_value[i] <= (sc[3].kind == SLOT_RENORM) ? step_t'(old[i]) : w_sum[i];
+        3'd2:       sh_value[i] <= step[i];
+        default:    sh_value[i] <= step[i+3];
+      endcase
+    case (phase_sh)
+      3'd5, 3'd6: sh_amount <= (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
+      3'd0:       sh_amount <= (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
+      default:    sh_amount <= sc[3].t_shift;
+    endcase
+  end
+
   for (genvar i = 0; i < 3; i++) begin : g_shift
-    jc_rls_shift u_shift (.clk(clk), .value(sh_in[i]), .amount(next_amt), .result(sh_out[i]));
+    jc_rls_shift u_shift (.clk(clk), .value(sh_value[i]), .amount(sh_amount), .result(sh_out[i]));
   end
 
   always_ff @(posedge clk)
     sh_q <= sh_out;
 
-  // The group read for the shifters is still in pos[3] two cycles later,
-  // when its update unit takes it, so the units reuse the read.
-  mword_t [2:0] old_d1, old_d2;
-
-  always_ff @(posedge clk) begin
-    old_d1 <= old;
-    old_d2 <= old_d1;
-  end
-
   // P UPDATE
-  // Subtraction in cycle 23+g, forgetting in 24+g, limits and pos[0] in 25+g.
-  // Lag moves take their words from pos[3] here, p01 from a copy made in
-  // cycle 24 because group 0 has moved on by cycle 25.
+  // Source word in cycle 22+g, subtraction in 23+g, forgetting in 24+g,
+  // limits and pos[0] in 25+g. Lag moves take their words from pos[3], where
+  // every group stays until cycle 25.
   wide_t [2:0]        pre;
-  mword_t             p01r_copy, p01i_copy;
 
   function automatic mword_t larger(input mword_t a, input mword_t b);
     return (a > b) ? a : b;
   endfunction
 
   // Source word of each unit: the old word, or on a reset or lag move the
-  // word that takes its place.
+  // word that takes its place. A renormalization takes none.
+  // The kind is decoded a cycle ahead, in the same window.
   mword_t [2:0] source;
   mword_t       larger_pair;
-  logic         init, up, down;
+  logic         init, up, down, renorm;
+
+  always_ff @(posedge clk) begin
+    init   <= sc[3].kind == SLOT_INIT;
+    up     <= sc[3].kind == SLOT_LAG_UP;
+    down   <= sc[3].kind == SLOT_LAG_DN;
+    renorm <= sc[3].kind == SLOT_RENORM;
+  end
 
   always_comb begin
-    init = sc[3].kind == SLOT_INIT;
-    up   = sc[3].kind == SLOT_LAG_UP;
-    down = sc[3].kind == SLOT_LAG_DN;
-    larger_pair = (phase_pu == 3'd2) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
+    larger_pair = (phase_pu == 3'd1) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
     case (phase_pu)
-      3'd2: begin
-        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : old_d2[0];
-        source[1] = up ? pos[3].p12r : (down || init) ? '0 : old_d2[1];
-        source[2] = up ? pos[3].p12i : (down || init) ? '0 : old_d2[2];
+      3'd1: begin
+        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : old_d1[0];
+        source[1] = up ? pos[3].p12r : (down || init) ? '0 : old_d1[1];
+        source[2] = up ? pos[3].p12i : (down || init) ? '0 : old_d1[2];
       end
-      3'd3: begin
-        source[0] = (up || down || init) ? '0 : old_d2[0];
-        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : old_d2[1];
-        source[2] = (up || down || init) ? '0 : old_d2[2];
+      3'd2: begin
+        source[0] = (up || down || init) ? '0 : old_d1[0];
+        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
+        source[2] = (up || down || init) ? '0 : old_d1[2];
       end
       default: begin
-        source[0] = down ? p01r_copy : (up || init) ? '0 : old_d2[0];
-        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d2[1];
-        source[2] = down ? p01i_copy : (up || init) ? '0 : old_d2[2];
+        source[0] = down ? pos[3].p01r : (up || init) ? '0 : old_d1[0];
+        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
+        source[2] = down ? pos[3].p01i : (up || init) ? '0 : old_d1[2];
       end
     endcase
   end
@@ -701,25 +792,23 @@ module jc_rls_core
   // word is 0 + shifted, an update is source - shifted, and other slots pass
   // the source with a zero step.
   wide_t [2:0] pre_a, pre_b, pre_sum;
-  logic        pre_run, pre_renorm;
+  logic        pre_run, pre_step;
 
-  assign pre_run    = sc[3].kind == SLOT_RUN;
-  assign pre_renorm = sc[3].kind == SLOT_RENORM;
+  always_ff @(posedge clk) begin
+    pre_run  <= sc[3].kind == SLOT_RUN;
+    pre_step <= sc[3].kind inside {SLOT_RUN, SLOT_RENORM};
+    for (int i = 0; i < 3; i++)
+      pre_a[i] <= renorm ? '0 : wide_t'(source[i]);
+  end
 
   for (genvar i = 0; i < 3; i++) begin : g_pre
-    assign pre_a[i] = pre_renorm ? '0 : wide_t'(source[i]);
-    assign pre_b[i] = (pre_run || pre_renorm) ? wide_t'(sh_q[i]) : '0;
+    assign pre_b[i] = pre_step ? wide_t'(sh_q[i]) : '0;
     jc_rls_add #(.W(40)) u_pre (.a(pre_a[i]), .b(pre_b[i]), .sub(pre_run), .sum(pre_sum[i]));
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_pu == 3'd3) begin
-      p01r_copy <= pos[3].p01r;
-      p01i_copy <= pos[3].p01i;
-    end
+  always_ff @(posedge clk)
     if (phase_pu inside {3'd2, 3'd3, 3'd4})
       pre <= pre_sum;
-  end
 
   // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
   // 24+g. The limits follow in 25+g, as the word is written.
@@ -732,10 +821,13 @@ module jc_rls_core
   forgot_t [2:0] forget_step, forgot_sum;
   logic          forget_on;
 
-  assign forget_on = runs(sc[3].kind) && sc[3].forget;
+  always_ff @(posedge clk)
+    forget_on <= runs(sc[3].kind) && sc[3].forget;
 
   for (genvar i = 0; i < 3; i++) begin : g_forget
-    assign forget_step[i] = forget_on ? 41'(down_m(pre[i], lambda_shift)) : '0;
+    logic signed [29:0] high;
+    assign high = pre[i][39:10];
+    assign forget_step[i] = forget_on ? 41'(high >>> lambda_extra) : '0;
     jc_rls_add #(.W(41)) u_forget (.a(41'(pre[i])), .b(forget_step[i]), .sub(1'b0), .sum(forgot_sum[i]));
   end
 
@@ -783,7 +875,6 @@ module jc_rls_core
   // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in
   // cycle 26. The other three are formed in cycle 27, as the set moves to
   // tap_ring[0] through the lag move if any.
-  taps_t tap_final;
   taps_t tap_moved;
 
   // Three tap adders, on taps 0 and 1r in cycle 26 and on 1i and 2 in 27.
@@ -793,65 +884,67 @@ module jc_rls_core
 
   always_ff @(posedge clk)
     for (int i = 0; i < 3; i++)
-      if (phase == 3'd4)
+      if (at_s[4])
         tap_in[i] <= (i == 0) ? tap_ring[3].h0r : (i == 1) ? tap_ring[3].h0i : tap_ring[3].h1r;
-      else if (phase == 3'd5)
+      else if (at_s[5])
         tap_in[i] <= (i == 0) ? tap_ring[3].h1i : (i == 1) ? tap_ring[3].h2r : tap_ring[3].h2i;
 
   always_comb
     for (int i = 0; i < 3; i++)
       tap_sum[i] = tap_add(tap_in[i], sh_q[i]);
 
+  // A slot either runs or moves, never both, so only h1i, h2r and h2i take a
+  // sum on the way to tap_ring[0], and every other word only a move. Words
+  // that a reset or move clears are cleared by the register's own
+  // synchronous reset, so the moves only choose between words. The kind is
+  // decoded a cycle ahead, in the same window.
+  logic tap_run, tap_up, tap_down, tap_init;
+
+  always_ff @(posedge clk) begin
+    tap_run  <= runs(sc[3].kind);
+    tap_up   <= sc[3].kind == SLOT_LAG_UP;
+    tap_down <= sc[3].kind == SLOT_LAG_DN;
+    tap_init <= sc[3].kind == SLOT_INIT;
+  end
+
   always_comb begin
-    tap_final = tap_ring[3];
-    if (runs(sc[3].kind)) begin
-      tap_final.h1i = tap_sum[0];
-      tap_final.h2r = tap_sum[1];
-      tap_final.h2i = tap_sum[2];
-    end
-    // Words that a reset or move clears are cleared by the register's own
-    // synchronous reset below, so the moves only choose between words.
-    tap_moved = tap_final;
-    case (sc[3].kind)
-      SLOT_LAG_UP: begin
-        tap_moved.h0r = tap_final.h1r;  tap_moved.h0i = tap_final.h1i;
-        tap_moved.h1r = tap_final.h2r;  tap_moved.h1i = tap_final.h2i;
-      end
-      SLOT_LAG_DN: begin
-        tap_moved.h1r = tap_final.h0r;  tap_moved.h1i = tap_final.h0i;
-        tap_moved.h2r = tap_final.h1r;  tap_moved.h2i = tap_final.h1i;
-      end
-      default: ;
-    endcase
+    taps_t held;
+    held = tap_ring[3];
+    tap_moved.h0r = tap_up ? held.h1r : held.h0r;
+    tap_moved.h0i = tap_up ? held.h1i : held.h0i;
+    tap_moved.h1r = tap_up ? held.h2r : tap_down ? held.h0r : held.h1r;
+    tap_moved.h1i = tap_run ? tap_sum[0] : tap_up ? held.h2i : tap_down ? held.h0i : held.h1i;
+    tap_moved.h2r = tap_run ? tap_sum[1] : tap_down ? held.h1r : held.h2r;
+    tap_moved.h2i = tap_run ? tap_sum[2] : tap_down ? held.h1i : held.h2i;
   end
 
   logic clear_tap0, clear_tap1, clear_tap2;
 
-  assign clear_tap1 = phase == 3'd6 && sc[3].kind == SLOT_INIT;
-  assign clear_tap0 = clear_tap1 || (phase == 3'd6 && sc[3].kind == SLOT_LAG_DN);
-  assign clear_tap2 = clear_tap1 || (phase == 3'd6 && sc[3].kind == SLOT_LAG_UP);
+  assign clear_tap1 = at_s[6] && tap_init;
+  assign clear_tap0 = at_s[6] && (tap_init || tap_down);
+  assign clear_tap2 = at_s[6] && (tap_init || tap_up);
 
   always_ff @(posedge clk) begin
     if (clear_tap0)
       {tap_ring[0].h0r, tap_ring[0].h0i} <= '0;
-    else if (phase == 3'd6)
+    else if (at_s[6])
       {tap_ring[0].h0r, tap_ring[0].h0i} <= {tap_moved.h0r, tap_moved.h0i};
     if (clear_tap1)
       {tap_ring[0].h1r, tap_ring[0].h1i} <= '0;
-    else if (phase == 3'd6)
+    else if (at_s[6])
       {tap_ring[0].h1r, tap_ring[0].h1i} <= {tap_moved.h1r, tap_moved.h1i};
     if (clear_tap2)
       {tap_ring[0].h2r, tap_ring[0].h2i} <= '0;
-    else if (phase == 3'd6)
+    else if (at_s[6])
       {tap_ring[0].h2r, tap_ring[0].h2i} <= {tap_moved.h2r, tap_moved.h2i};
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd6) begin
+    if (at_s[6]) begin
       tap_ring[1] <= tap_ring[0];
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
-    end else if (runs(sc[3].kind) && phase == 3'd5) begin
+    end else if (tap_run && at_s[5]) begin
       tap_ring[3].h0r <= tap_sum[0];
       tap_ring[3].h0i <= tap_sum[1];
       tap_ring[3].h1r <= tap_sum[2];
@@ -860,66 +953,69 @@ module jc_rls_core
 
   // REFERENCE SPECTRUM
   // The power is updated in cycle 9 in ring position 1, the lag-one sum in
-  // cycles 4 and 5 in position 0, all by one forgetting adder.
+  // cycles 4 and 5 in position 0. One forgetting adder takes each old value
+  // a cycle ahead (cycles 8, 3 and 4) and one adder adds the new pair.
   spectrum_t [3:0] spec_ring;
 
   // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
   logic signed [25:0] pair_r, pair_i;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
+    if (at_s[3]) begin
       pair_r <= 26'(prod[10]) + 26'(prod[11]);
       pair_i <= 26'(prod[12]) + 26'(prod[13]);
     end
-    if (phase == 3'd1)
+    if (at_s[1])
       pair_r <= 26'(prod[12]) + 26'(prod[13]);
   end
 
   // v - (v >> (m+2)) + pair, with m in 10..16
-  sum_t               spec_old, spec_drop, spec_kept, spec_new;
+  sum_t               spec_old, spec_drop, spec_kept, spec_kept_q, spec_new;
   logic signed [25:0] spec_pair;
   logic               spec_forget;
   slot_kind_t         spec_kind;
-  logic [2:0]         spec_extra;
+  logic               spec_write;
+  logic               spec_clear;
   logic signed [31:0] spec_high;
 
   always_comb begin
-    case (phase)
-      3'd2: begin
-        spec_old = spec_ring[1].w;   spec_pair = pair_r;
-        spec_forget = sc[1].forget;  spec_kind = sc[1].kind;
-      end
-      3'd4: begin
-        spec_old = spec_ring[0].cr;  spec_pair = pair_r;
-        spec_forget = sc[0].forget;  spec_kind = sc[0].kind;
-      end
-      default: begin
-        spec_old = spec_ring[0].ci;  spec_pair = pair_i;
-        spec_forget = sc[0].forget;  spec_kind = sc[0].kind;
-      end
-    endcase
-    spec_extra = (lambda_shift < 5'd10) ? 3'd0 : (lambda_shift > 5'd16) ? 3'd6 : 3'(lambda_shift - 5'd10);
-    spec_high  = spec_old[43:12];
-    spec_high  = spec_high >>> spec_extra;
-    spec_drop  = spec_forget ? sum_t'(spec_high) : '0;
+    if (at_s[1]) begin
+      spec_old = spec_ring[1].w;   spec_forget = sc[1].forget;
+    end else if (at_s[3]) begin
+      spec_old = spec_ring[0].cr;  spec_forget = sc[0].forget;
+    end else begin
+      spec_old = spec_ring[0].ci;  spec_forget = sc[0].forget;
+    end
+    spec_high = spec_old[43:12];
+    spec_high = spec_high >>> lambda_extra;
+    spec_drop = spec_forget ? sum_t'(spec_high) : '0;
+    spec_pair = at_s[5] ? pair_i : pair_r;
   end
 
   jc_rls_add #(.W(WW)) u_spec_forget (.a(spec_old), .b(spec_drop), .sub(1'b1), .sum(spec_kept));
-  jc_rls_add #(.W(WW)) u_spec_add (.a(spec_kept), .b(WW'(spec_pair)), .sub(1'b0), .sum(spec_new));
+  jc_rls_add #(.W(WW)) u_spec_add (.a(spec_kept_q), .b(WW'(spec_pair)), .sub(1'b0), .sum(spec_new));
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd6) begin
+    spec_kept_q <= spec_kept;
+    spec_kind   <= at_s[1] ? sc[1].kind : sc[0].kind;
+  end
+
+  assign spec_write = spec_kind == SLOT_INIT || runs(spec_kind);
+  assign spec_clear = spec_kind == SLOT_INIT;
+
+  always_ff @(posedge clk) begin
+    if (at_s[6]) begin
       spec_ring[0] <= spec_ring[3];
       for (int w = 1; w < 4; w++)
         spec_ring[w] <= spec_ring[w-1];
     end
-    if (spec_kind == SLOT_INIT || runs(spec_kind)) begin
-      if (phase == 3'd2)
-        spec_ring[1].w <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
-      if (phase == 3'd4)
-        spec_ring[0].cr <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
-      if (phase == 3'd5)
-        spec_ring[0].ci <= (spec_kind == SLOT_INIT) ? '0 : spec_new;
+    if (spec_write) begin
+      if (at_s[2])
+        spec_ring[1].w <= spec_clear ? '0 : spec_new;
+      if (at_s[4])
+        spec_ring[0].cr <= spec_clear ? '0 : spec_new;
+      if (at_s[5])
+        spec_ring[0].ci <= spec_clear ? '0 : spec_new;
     end
   end
 

@@ -149,15 +149,24 @@ package jc_rls_pkg;
   endfunction
 
   // sat_18(round(v, 16 + eg)) for eg in -1..6, as ((v >> (15 + eg)) + 1) >> 1.
-  function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
+  // The shift and the rounding are apart, so that a datapath can register
+  // between them.
+  function automatic logic signed [21:0] k_shift(input product_t v, input logic signed [3:0] eg);
     logic signed [21:0] t;
-    logic signed [22:0] u;
     t = v[35:14];
-    t = t >>> 3'(eg + 4'sd1);
+    return t >>> 3'(eg + 4'sd1);
+  endfunction
+
+  function automatic operand_t k_round(input logic signed [21:0] t);
+    logic signed [22:0] u;
     u = 23'(t) + 23'sd1;
     if (u[22:18] != {5{u[22]}})
       return {u[22], {17{!u[22]}}};
     return u[18:1];
+  endfunction
+
+  function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
+    return k_round(k_shift(v, eg));
   endfunction
 
   // v >> m for m in 10..16, floor

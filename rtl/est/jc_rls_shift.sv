@@ -18,9 +18,13 @@ module jc_rls_shift
   // The amount is decoded in the cycle before the value arrives, so that the
   // first stage starts from registered selects. The limits are bit tests,
   // huge is amount >= 39 and far is offset >= 40.
+  // The coarse step is kept as a direction and a count of bytes, so the
+  // first stage needs no negation.
   logic signed [7:0] offset;
   logic              huge_next, far_next;
-  logic signed [3:0] coarse_q;
+  logic signed [3:0] coarse_next;
+  logic              left;      // coarse step to the left
+  logic [2:0]        bytes;     // its length, 0 to 5
   logic [2:0]        fine_amount;
   logic              huge;      // left by 39 or more
 
@@ -32,11 +36,13 @@ module jc_rls_shift
       offset = -8'sd39;
     else if (far_next)
       offset = 8'sd39;
+    coarse_next = 4'(offset >>> 3);
   end
 
   always_ff @(posedge clk) begin
     huge        <= huge_next;
-    coarse_q    <= 4'(offset >>> 3);
+    left        <= coarse_next[3];
+    bytes       <= coarse_next[3] ? 3'(-coarse_next) : 3'(coarse_next);
     fine_amount <= offset[2:0];
   end
 
@@ -64,14 +70,14 @@ module jc_rls_shift
     fine     <= fine_amount;
     if (huge)
       lost <= value != '0;
-    else if (coarse_q < 0)
-      lost <= !keeps[unsigned'(3'(-coarse_q))];
+    else if (left)
+      lost <= !keeps[bytes];
     else
       lost <= 1'b0;
-    if (coarse_q < 0)
-      coarse <= ext <<< (-8 * int'(coarse_q));
+    if (left)
+      coarse <= ext <<< (8 * int'(bytes));
     else
-      coarse <= ext >>> (8 * int'(coarse_q));
+      coarse <= ext >>> (8 * int'(bytes));
   end
 
   // SECOND STAGE
