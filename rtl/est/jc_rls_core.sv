@@ -431,17 +431,30 @@ module jc_rls_core
   // 32-bit sums are exact.
   logic signed [31:0] five_re, five_im;   // also the first five terms of the fit
   logic signed [31:0] pair_sum [4];
-  logic signed [31:0] four_re, four_im;
 
   for (genvar i = 0; i < 4; i++) begin : g_pair
     jc_rls_add #(.W(32)) u_pair (.a(32'(prod[2*i+(i/2)])), .b(32'(prod[2*i+1+(i/2)])), .sub(1'b0),
                                  .sum(pair_sum[i]));
   end
 
-  jc_rls_add #(.W(32)) u_four_re (.a(pair_sum[0]), .b(pair_sum[1]), .sub(1'b0), .sum(four_re));
-  jc_rls_add #(.W(32)) u_four_im (.a(pair_sum[2]), .b(pair_sum[3]), .sub(1'b0), .sum(four_im));
-  jc_rls_add #(.W(32)) u_five_re (.a(four_re), .b(32'(prod[4])), .sub(1'b0), .sum(five_re));
-  jc_rls_add #(.W(32)) u_five_im (.a(four_im), .b(32'(prod[9])), .sub(1'b0), .sum(five_im));
+  // The two pair sums and the fifth term meet in a carry-save layer of LUTs
+  // and one more chain, so that a sum has two chains in a row, not three.
+  logic [31:0] save_re, save_im, carry_re, carry_im;
+
+  always_comb begin
+    logic [31:0] fifth_re, fifth_im;
+    fifth_re = 32'(prod[4]);
+    fifth_im = 32'(prod[9]);
+    save_re  = pair_sum[0] ^ pair_sum[1] ^ fifth_re;
+    save_im  = pair_sum[2] ^ pair_sum[3] ^ fifth_im;
+    carry_re = {(pair_sum[0][30:0] & pair_sum[1][30:0]) | (pair_sum[0][30:0] & fifth_re[30:0])
+                | (pair_sum[1][30:0] & fifth_re[30:0]), 1'b0};
+    carry_im = {(pair_sum[2][30:0] & pair_sum[3][30:0]) | (pair_sum[2][30:0] & fifth_im[30:0])
+                | (pair_sum[3][30:0] & fifth_im[30:0]), 1'b0};
+  end
+
+  jc_rls_add #(.W(32)) u_five_re (.a(save_re), .b(carry_re), .sub(1'b0), .sum(five_re));
+  jc_rls_add #(.W(32)) u_five_im (.a(save_im), .b(carry_im), .sub(1'b0), .sum(five_im));
 
   always_ff @(posedge clk) begin
     if (at_p[2]) begin pi_part[0] <= five_re; pi_part[1] <= five_im; end
@@ -596,36 +609,37 @@ module jc_rls_core
 
   // GAIN VECTOR
   // Lanes 10 to 13 give k0 and k1 in cycle 17, lanes 12 and 13 give k2 in
-  // cycle 18. Each product is shifted by its exponent as it leaves the
-  // multiplier, and rounded in the next cycle on the way into the operand
-  // registers. Every shift has its own copy of eg.
-  logic signed [3:0]  eg_copy [4];
-  logic signed [21:0] k_pre [4];
+  // cycle 18. The shift by eg + 1 is split: each product takes the step of
+  // four as it leaves the multiplier and the rest in the next cycle, with
+  // the rounding on the way into the operand registers. Every step has its
+  // own copy of the shift.
+  logic               k_step_high [6];   // bit 2 of eg + 1, the step of four
+  logic [1:0]         k_step_low [6];    // bits 1 and 0 of eg + 1
+  logic signed [21:0] k_pre [6];
 
-  for (genvar i = 0; i < 4; i++) begin : g_gain
+  for (genvar i = 0; i < 6; i++) begin : g_gain
     (* keep *) always_ff @(posedge clk)
       if (at_p[0])
-        eg_copy[i] <= rc_eg;
+        k_step_high[i] <= 3'(rc_eg + 4'sd1) >= 3'd4;
 
     (* keep *) always_ff @(posedge clk)
-      k_pre[i] <= k_shift(prod_now[10+i], eg_copy[i]);
+      if (at_p[0])
+        k_step_low[i] <= 2'(rc_eg + 4'sd1);
 
-    assign k_now[i] = k_round(k_pre[i]);
+    (* keep *) always_ff @(posedge clk) begin
+      logic signed [21:0] t;
+      t = prod_now[10 + i % 4][35:14];
+      k_pre[i] <= k_step_high[i] ? t >>> 4 : t;
+    end
   end
 
-  // k0 goes to ten lanes in cycle 18, so lanes 6 to 9 round their own copy.
-  logic signed [3:0]  eg_tap [2];
-  logic signed [21:0] k0_pre [2];
-
-  for (genvar i = 0; i < 2; i++) begin : g_gain_tap
-    (* keep *) always_ff @(posedge clk)
-      if (at_p[0])
-        eg_tap[i] <= rc_eg;
-
-    (* keep *) always_ff @(posedge clk)
-      k0_pre[i] <= k_shift(prod_now[10+i], eg_tap[i]);
-
-    assign k0_tap[i] = k_round(k0_pre[i]);
+  // k0 goes to ten lanes in cycle 18, so lanes 6 to 9 round their own copy
+  // (k_pre 4 and 5).
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      k_now[i] = k_round(k_pre[i] >>> k_step_low[i]);
+    for (int i = 0; i < 2; i++)
+      k0_tap[i] = k_round(k_pre[4+i] >>> k_step_low[4+i]);
   end
 
   always_ff @(posedge clk) begin

@@ -149,14 +149,8 @@ package jc_rls_pkg;
   endfunction
 
   // sat_18(round(v, 16 + eg)) for eg in -1..6, as ((v >> (15 + eg)) + 1) >> 1.
-  // The shift and the rounding are apart, so that a datapath can register
-  // between them.
-  function automatic logic signed [21:0] k_shift(input product_t v, input logic signed [3:0] eg);
-    logic signed [21:0] t;
-    t = v[35:14];
-    return t >>> 3'(eg + 4'sd1);
-  endfunction
-
+  // The rounding is apart from the shift, so that a datapath can shift in
+  // steps.
   function automatic operand_t k_round(input logic signed [21:0] t);
     logic signed [22:0] u;
     u = 23'(t) + 23'sd1;
@@ -166,7 +160,9 @@ package jc_rls_pkg;
   endfunction
 
   function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
-    return k_round(k_shift(v, eg));
+    logic signed [21:0] t;
+    t = v[35:14];
+    return k_round(t >>> 3'(eg + 4'sd1));
   endfunction
 
   // v >> m for m in 10..16, floor
