@@ -249,7 +249,7 @@ module jc_rls_pipe
   // sums are exact.
   part_t [5:0] pair_a, pair_b, pair_ab;
   part_t [5:0] pair_a_c3, pair_b_c3, fifth_c3, four_c4, fifth_c4, part_c5, part_sum;
-  logic  [5:0][30:16] magnitude_c5;   // bits of a(v) that set n_pi
+  logic  [30:16]      magnitude_c5;   // OR of the bits of a(v) that set n_pi
 
   for (genvar k = 0; k < 6; k++) begin : g_pi
     jc_rls_add #(.W(32)) u_pair_a (.a(32'(pv_c2[k][0])), .b(32'(pv_c2[k][1])), .sub(1'b0), .sum(pair_a[k]));
@@ -266,27 +266,32 @@ module jc_rls_pipe
       four_c4[k]   <= pair_ab[k];
       fifth_c4[k]  <= fifth_c3[k];
       part_c5[k]   <= part_sum[k];
-      magnitude_c5[k] <= ones_mag(part_sum[k])[30:16];
     end
 
+  // The magnitudes are ORed as they are formed, so that cycle 5 holds only
+  // the encoder.
+  always_ff @(posedge clk) begin
+    logic [30:16] ored;
+    ored = '0;
+    for (int k = 0; k < 6; k++)
+      ored |= ones_mag(part_sum[k])[30:16];
+    magnitude_c5 <= ored;
+  end
+
   // PI NORMALIZATION
-  // n_pi in cycle 5 from the magnitudes formed with the sums, the rounding
-  // in cycle 6 straight into the Q operands. Each part rounds with its own
-  // copy of n_pi. A copy is a kept register in its own block, because
-  // synthesis merges equal registers otherwise.
+  // n_pi in cycle 5 from the OR of the magnitudes, the rounding in cycle 6
+  // straight into the Q operands. Each part rounds with its own copy of
+  // n_pi. A copy is a kept register in its own block, because synthesis
+  // merges equal registers otherwise.
   logic [3:0]           npi_next;
   logic [5:0][3:0]      npi_copy_c6;
   part_t [5:0]          part_c6;
   operand_t [5:0]       pi18_next, pi18_c7;
 
   always_comb begin
-    logic [30:16] ored;
-    ored = '0;
-    for (int k = 0; k < 6; k++)
-      ored |= magnitude_c5[k];
     npi_next = '0;
     for (int b = 16; b < 31; b++)
-      if (ored[b])
+      if (magnitude_c5[b])
         npi_next = 4'(b - 15);
   end
 
@@ -709,18 +714,22 @@ module jc_rls_pipe
   forgot_t [8:0]         forget_step, forgot_sum, forgot_c26;
   logic    [8:0]         run_c26;
 
+  // Forgetting adds M >> m, m in 10..16, as the bits from 10 up shifted by
+  // m - 10, which is decoded a cycle ahead.
   for (genvar w = 0; w < 9; w++) begin : g_forget
-    logic       forget_c25, run;
-    logic [4:0] lambda_c25;
+    logic               forget_c25, run;
+    logic [2:0]         extra_c25;
+    logic signed [29:0] high;
 
     (* keep *) always_ff @(posedge clk) begin
       forget_c25 <= runs(late_c24.kind) && late_c24.forget;
-      lambda_c25 <= late_c24.lambda;
+      extra_c25  <= (late_c24.lambda < 5'd10) ? 3'd0 : (late_c24.lambda > 5'd16) ? 3'd6 : 3'(late_c24.lambda - 5'd10);
       run        <= runs(late_c25.kind);
     end
 
     assign run_c26[w]     = run;
-    assign forget_step[w] = 41'(down_m(pre_c25[w], lambda_c25));
+    assign high           = pre_c25[w][39:10];
+    assign forget_step[w] = 41'(high >>> extra_c25);
     jc_rls_pipe_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .enable(forget_c25), .sub(1'b0),
                                         .sum(forgot_sum[w]));
   end

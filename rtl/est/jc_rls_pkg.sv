@@ -165,15 +165,6 @@ package jc_rls_pkg;
     return k_round(t >>> 3'(eg + 4'sd1));
   endfunction
 
-  // v >> m for m in 10..16, floor
-  function automatic logic signed [29:0] down_m(input logic signed [39:0] v, input logic [4:0] m);
-    logic signed [29:0] a;
-    logic [2:0]         extra;
-    a = v[39:10];
-    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
-    return a >>> extra;
-  endfunction
-
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Ones' complement magnitude
