@@ -196,6 +196,8 @@ module jc_rls_core
   operand_t [5:0] pi18_b;     // pi18, cycles 14 to 20
   operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
   operand_t [1:0] k0_tap;     // k0 again, for lanes 6 to 9
+  operand_t [1:0] k2_tap;     // k2 again, for lanes 6 to 9
+  operand_t [1:0] k1_far;     // k1 again, for lanes 10 to 13
   operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 15 to 21
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
@@ -386,13 +388,13 @@ module jc_rls_core
     a_late[3] = k_now[1];  a_late[4] = k_now[1];  a_late[5] = k_now[0];
     for (int l = 6; l < 10; l++) begin
       a_use_late[l] = lane_at[l][4] || lane_at[l][5];
-      a_late[l] = lane_at[l][4] ? k0_tap[l % 2] : k_now[2 + l % 2];
+      a_late[l] = lane_at[l][4] ? k0_tap[l % 2] : k2_tap[l % 2];
     end
     a_use_late[10] = lane_at[10][4] || lane_at[10][5];
-    a_late[10] = lane_at[10][4] ? k_now[2] : rc_n1_seed;
-    a_late[11] = k_now[3];
-    a_late[12] = k_now[2];
-    a_late[13] = k_now[3];
+    a_late[10] = lane_at[10][4] ? k1_far[0] : rc_n1_seed;
+    a_late[11] = k1_far[1];
+    a_late[12] = k1_far[0];
+    a_late[13] = k1_far[1];
 
     // pi18 into the quadratic form in phase 6
     for (int l = 6; l < 12; l++) begin
@@ -611,13 +613,22 @@ module jc_rls_core
   // Lanes 10 to 13 give k0 and k1 in cycle 17, lanes 12 and 13 give k2 in
   // cycle 18. The shift by eg + 1 is split: each product takes the step of
   // four as it leaves the multiplier and the rest in the next cycle, with
-  // the rounding on the way into the operand registers. Every step has its
-  // own copy of the shift.
-  logic               k_step_high [6];   // bit 2 of eg + 1, the step of four
-  logic [1:0]         k_step_low [6];    // bits 1 and 0 of eg + 1
-  logic signed [21:0] k_pre [6];
+  // the rounding on the way into the operand registers. The gains go to
+  // lanes far apart, so each group of lanes rounds its own copy, and every
+  // copy has its own shift registers:
+  //   0 to 3  k0, k1 (k2 for k_reg) for lanes 0 to 5 and k_reg
+  //   4, 5    k0 for lanes 6 to 9
+  //   6, 7    k2 for lanes 6 to 9
+  //   8, 9    k1 for lanes 10 to 13
+  localparam int GAINS = 10;
+  localparam int GAIN_LANE [GAINS] = '{10, 11, 12, 13, 10, 11, 12, 13, 12, 13};
 
-  for (genvar i = 0; i < 6; i++) begin : g_gain
+  logic               k_step_high [GAINS];   // bit 2 of eg + 1, the step of four
+  logic [1:0]         k_step_low [GAINS];    // bits 1 and 0 of eg + 1
+  logic signed [21:0] k_pre [GAINS];
+  operand_t           k_copy [GAINS];
+
+  for (genvar i = 0; i < GAINS; i++) begin : g_gain
     (* keep *) always_ff @(posedge clk)
       if (at_p[0])
         k_step_high[i] <= 3'(rc_eg + 4'sd1) >= 3'd4;
@@ -628,27 +639,35 @@ module jc_rls_core
 
     (* keep *) always_ff @(posedge clk) begin
       logic signed [21:0] t;
-      t = prod_now[10 + i % 4][35:14];
+      t = prod_now[GAIN_LANE[i]][35:14];
       k_pre[i] <= k_step_high[i] ? t >>> 4 : t;
+    end
+
+    assign k_copy[i] = k_round(k_pre[i] >>> k_step_low[i]);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      k_now[i] = k_copy[i];
+    for (int i = 0; i < 2; i++) begin
+      k0_tap[i] = k_copy[4+i];
+      k2_tap[i] = k_copy[6+i];
+      k1_far[i] = k_copy[8+i];
     end
   end
 
-  // k0 goes to ten lanes in cycle 18, so lanes 6 to 9 round their own copy
-  // (k_pre 4 and 5).
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      k_now[i] = k_round(k_pre[i] >>> k_step_low[i]);
-    for (int i = 0; i < 2; i++)
-      k0_tap[i] = k_round(k_pre[4+i] >>> k_step_low[4+i]);
-  end
+  // Only a run slot updates P, so the gains of other slots are held at zero.
+  // The kind is decoded a cycle ahead, in the same window.
+  logic k_run;
 
   always_ff @(posedge clk) begin
+    k_run <= runs(sc[2].kind);
     if (at_p[4])
       for (int i = 0; i < 4; i++)
-        k_reg[i] <= runs(sc[2].kind) ? k_now[i] : '0;
+        k_reg[i] <= k_run ? k_now[i] : '0;
     if (at_p[5]) begin
-      k_reg[4] <= runs(sc[2].kind) ? k_now[2] : '0;
-      k_reg[5] <= runs(sc[2].kind) ? k_now[3] : '0;
+      k_reg[4] <= k_run ? k_now[2] : '0;
+      k_reg[5] <= k_run ? k_now[3] : '0;
     end
   end
 
