@@ -57,7 +57,7 @@ module jc_rls_core
   csample_t [1:0][2:0]    win_u;
   csample_t [1:0]         win_y;
   operand_t [1:0][5:0]    win_neg;      // -re0 -im0 -re1 -im1 -re2 -im2
-  logic              forget_now;   // found in cycle 0
+  logic              forget_now;   // found in cycle 1
   logic [3:0]        npi_now;      // found in cycle 5
   logic signed [3:0] rc_eg;        // cycles 11 to 17
 
@@ -77,7 +77,7 @@ module jc_rls_core
         sc[w] <= sc[w-1];
     end else begin
       // per-update scalars as they are found
-      if (at_ring[0])
+      if (at_ring[1])
         sc[0].forget <= forget_now;
       if (at_ring[5])
         sc[0].npi <= npi_now;
@@ -150,12 +150,13 @@ module jc_rls_core
   end
 
   // FORGETTING TEST
-  // Uses the diagonals before the update, in pos[0] in cycle 0. A diagonal of
-  // at least 2^bound stops it. Diagonals are positive, so the OR of the three
-  // has a bit from bound up exactly when one of them reaches it. The mask of
-  // those bits is formed from the slot's exponent as the slot is taken.
-  // The bound is clamped to 37 and the mask shifted from ones, which
-  // takes a few LUTs a bit instead of a compare.
+  // Uses the diagonals before the update, in pos[0] in cycles 0 and 1. A
+  // diagonal of at least 2^bound stops it. Diagonals are positive, so the OR
+  // of the three has a bit from bound up exactly when one of them reaches
+  // it. The mask of those bits is formed from the slot's registered exponent
+  // in cycle 0, and the flag in cycle 1. The bound is clamped to 37 and the
+  // mask shifted from ones, which takes a few LUTs a bit instead of a
+  // compare.
   logic signed [9:0] bound_base;
   logic [35:0]       bound_mask;
   logic              bound_low;   // bound <= 0
@@ -164,12 +165,12 @@ module jc_rls_core
     bound_base <= 10'(p_bound_log2) + 10'sd34;
 
   always_ff @(posedge clk)
-    if (at_ring[6]) begin
+    if (at_ring[0]) begin
       logic signed [9:0] bound;
       logic [5:0]        start;
-      bound     = bound_base - 10'(slot.exponent);
-      start     = (bound[9:6] != '0) ? 6'd37 : bound[5:0];
-      bound_low <= bound[9] || bound == '0;
+      bound      = bound_base - 10'(sc[0].exponent);
+      start      = (bound[9:6] != '0) ? 6'd37 : bound[5:0];
+      bound_low  <= bound[9] || bound == '0;
       bound_mask <= {36{1'b1}} << start;
     end
 
@@ -800,8 +801,17 @@ module jc_rls_core
     renorm <= sc[3].kind == SLOT_RENORM;
   end
 
+  // The larger diagonals are compared a cycle before they are picked, in
+  // cycles 21 and 23, when both words are in pos[3].
+  mword_t larger_01, larger_12;
+
+  always_ff @(posedge clk) begin
+    larger_01 <= larger(pos[3].p00, pos[3].p11);
+    larger_12 <= larger(pos[3].p11, pos[3].p22);
+  end
+
   always_comb begin
-    larger_pair = (phase_pu == 3'd1) ? larger(pos[3].p00, pos[3].p11) : larger(pos[3].p11, pos[3].p22);
+    larger_pair = (phase_pu == 3'd1) ? larger_01 : larger_12;
     case (phase_pu)
       3'd1: begin
         source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : old_d1[0];

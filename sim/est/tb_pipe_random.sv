@@ -168,7 +168,7 @@ module tb_pipe_random
     end
 
   always_ff @(posedge clk)
-    if (phase[0] == 3'd1 && g_core[0].core.sc[0].forget && g_core[0].core.sc[0].kind == SLOT_RUN)
+    if (phase[0] == 3'd2 && g_core[0].core.sc[0].forget && g_core[0].core.sc[0].kind == SLOT_RUN)
       forgetting <= forgetting + 1;
 
   initial begin
