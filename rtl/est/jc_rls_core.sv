@@ -222,11 +222,19 @@ module jc_rls_core
   logic [2:0] lane_phase [14];
   logic [6:0] lane_at [14];
 
+  // A copy is a kept register of its own block, because synthesis merges
+  // equal registers otherwise, and also those of one array.
   for (genvar l = 0; l < 14; l++) begin : g_lane
+    logic [2:0] binary;
+    logic [6:0] one_hot;
+
     (* keep *) always_ff @(posedge clk) begin
-      lane_phase[l] <= phase_next;
-      lane_at[l]    <= 7'd1 << phase_next;
+      binary  <= phase_next;
+      one_hot <= 7'd1 << phase_next;
     end
+
+    assign lane_phase[l] = binary;
+    assign lane_at[l]    = one_hot;
   end
 
   operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
@@ -497,13 +505,16 @@ module jc_rls_core
   logic [1:0] npi_coarse [6];
 
   for (genvar i = 0; i < 6; i++) begin : g_npi
-    (* keep *) always_ff @(posedge clk)
-      if (at_p[5])
-        npi_fine[i] <= npi_now[1:0];
+    logic [1:0] fine, coarse;
 
     (* keep *) always_ff @(posedge clk)
-      if (at_p[5])
-        npi_coarse[i] <= npi_now[3:2];
+      if (at_p[5]) begin
+        fine   <= npi_now[1:0];
+        coarse <= npi_now[3:2];
+      end
+
+    assign npi_fine[i]   = fine;
+    assign npi_coarse[i] = coarse;
   end
 
   always_comb
@@ -624,27 +635,26 @@ module jc_rls_core
   localparam int GAINS = 10;
   localparam int GAIN_LANE [GAINS] = '{10, 11, 12, 13, 10, 11, 12, 13, 12, 13};
 
-  logic               k_step_high [GAINS];   // bit 2 of eg + 1, the step of four
-  logic [1:0]         k_step_low [GAINS];    // bits 1 and 0 of eg + 1
-  logic signed [21:0] k_pre [GAINS];
   operand_t           k_copy [GAINS];
 
   for (genvar i = 0; i < GAINS; i++) begin : g_gain
-    (* keep *) always_ff @(posedge clk)
-      if (at_p[0])
-        k_step_high[i] <= 3'(rc_eg + 4'sd1) >= 3'd4;
+    logic               high;      // bit 2 of eg + 1, the step of four
+    logic [1:0]         low;       // bits 1 and 0 of eg + 1
+    logic signed [21:0] shifted;
+    logic signed [21:0] t;
 
     (* keep *) always_ff @(posedge clk)
-      if (at_p[0])
-        k_step_low[i] <= 2'(rc_eg + 4'sd1);
+      if (at_p[0]) begin
+        high <= 3'(rc_eg + 4'sd1) >= 3'd4;
+        low  <= 2'(rc_eg + 4'sd1);
+      end
 
-    (* keep *) always_ff @(posedge clk) begin
-      logic signed [21:0] t;
-      t = prod_now[GAIN_LANE[i]][35:14];
-      k_pre[i] <= k_step_high[i] ? t >>> 4 : t;
-    end
+    assign t = prod_now[GAIN_LANE[i]][35:14];
 
-    assign k_copy[i] = k_round(k_pre[i] >>> k_step_low[i]);
+    (* keep *) always_ff @(posedge clk)
+      shifted <= high ? t >>> 4 : t;
+
+    assign k_copy[i]      = k_round(shifted >>> low);
   end
 
   always_comb begin
@@ -739,7 +749,6 @@ module jc_rls_core
   // steps. A shift takes two cycles. Each value is picked in the cycle before
   // and each amount two cycles before, so the shifters start from registers.
   step_t [2:0]          sh_value;
-  logic signed [7:0]    sh_amount;
   shifted_t [2:0]       sh_out;
   shifted_t [2:0]       sh_q;
   mword_t [2:0]         old, old_q, old_d1;
@@ -763,15 +772,20 @@ module jc_rls_core
         3'd2:       sh_value[i] <= step[i];
         default:    sh_value[i] <= step[i+3];
       endcase
-    case (phase_sh)
-      3'd5, 3'd6: sh_amount <= (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
-      3'd0:       sh_amount <= (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
-      default:    sh_amount <= sc[3].t_shift;
-    endcase
   end
 
+  // Each shifter decodes its own copy of the amount.
   for (genvar i = 0; i < 3; i++) begin : g_shift
-    jc_rls_shift u_shift (.clk(clk), .value(sh_value[i]), .amount(sh_amount), .result(sh_out[i]));
+    logic signed [7:0] amount;
+
+    (* keep *) always_ff @(posedge clk)
+      case (phase_sh)
+        3'd5, 3'd6: amount <= (sc[2].kind == SLOT_RENORM) ? -8'(sc[2].shift) : sc[2].p_shift;
+        3'd0:       amount <= (sc[3].kind == SLOT_RENORM) ? -8'(sc[3].shift) : sc[3].p_shift;
+        default:    amount <= sc[3].t_shift;
+      endcase
+
+    jc_rls_shift u_shift (.clk(clk), .value(sh_value[i]), .amount(amount), .result(sh_out[i]));
   end
 
   always_ff @(posedge clk)
