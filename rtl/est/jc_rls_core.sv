@@ -538,13 +538,12 @@ module jc_rls_core
   end
 
   // DENOMINATOR
-  // q in cycle 9, gamma in cycle 10. gamma is formed scaled by 2^-(A-17), as
+  // q in cycle 8, gamma in cycle 10. gamma is formed scaled by 2^-(A-17), as
   // 2^17 - 2^(17-m) + (q >> (A_raw - 17)). The low A - 17 bits of
   // 2^A - 2^(A-m) are zero and the floor 2^(A-1) is a multiple of 2^(A-17),
   // so the mantissa and exponent of step 6 come out the same, and the A > 40
   // limit of step 5 folds into the one shift of q. A_raw is at least 16,
   // where the scaling is a doubling.
-  logic signed [31:0] quad_four_q, quad_two_q;
   logic signed [33:0] quad;
   logic signed [8:0]  align_raw;
   logic               quad_up;      // A_raw = 16
@@ -572,27 +571,27 @@ module jc_rls_core
       default:  gamma_base <= 35'sd131072 - 35'sd2;
     endcase
 
-  // Six terms below 2^27 each. Four are summed in cycle 8, the last pair is
-  // added and q shifted in cycle 9, and gamma is summed in cycle 10 in front
-  // of its leading one.
+  // Six terms below 2^27 each, summed in cycle 8 as three pairs, a
+  // carry-save layer and one chain. q is shifted in cycle 9, and gamma is
+  // summed in cycle 10 in front of its leading one.
   logic signed [31:0] quad_pair [3];
-  logic signed [31:0] quad_four, quad_six;
+  logic [31:0]        quad_save, quad_carry;
+  logic signed [31:0] quad_six;
 
   for (genvar i = 0; i < 3; i++) begin : g_quad
     jc_rls_add #(.W(32)) u_quad (.a(32'(prod[6+2*i])), .b(32'(prod[7+2*i])), .sub(1'b0), .sum(quad_pair[i]));
   end
 
-  jc_rls_add #(.W(32)) u_quad_four (.a(quad_pair[0]), .b(quad_pair[1]), .sub(1'b0), .sum(quad_four));
-  jc_rls_add #(.W(32)) u_quad_six (.a(quad_four_q), .b(quad_two_q), .sub(1'b0), .sum(quad_six));
+  assign quad_save  = quad_pair[0] ^ quad_pair[1] ^ quad_pair[2];
+  assign quad_carry = {(quad_pair[0][30:0] & quad_pair[1][30:0]) | (quad_pair[0][30:0] & quad_pair[2][30:0])
+                       | (quad_pair[1][30:0] & quad_pair[2][30:0]), 1'b0};
+
+  jc_rls_add #(.W(32)) u_quad_six (.a(quad_save), .b(quad_carry), .sub(1'b0), .sum(quad_six));
   jc_rls_add #(.W(35)) u_gamma (.a(gamma_base), .b(quad_scaled), .sub(1'b0), .sum(gamma));
 
-  assign quad = 34'(quad_six);
-
   always_ff @(posedge clk) begin
-    if (at_p[1]) begin
-      quad_four_q <= quad_four;
-      quad_two_q  <= quad_pair[2];
-    end
+    if (at_p[1])
+      quad <= 34'(quad_six);
 
     // A_raw is formed in cycle 6 and turned into the shift of q in cycle 7
     if (at_p[6])
@@ -797,10 +796,6 @@ module jc_rls_core
   // every group stays until cycle 25.
   wide_t [2:0]        pre;
 
-  function automatic mword_t larger(input mword_t a, input mword_t b);
-    return (a > b) ? a : b;
-  endfunction
-
   // Source word of each unit: the old word, or on a reset or lag move the
   // word that takes its place. A renormalization takes none.
   // The kind is decoded a cycle ahead, in the same window.
@@ -815,13 +810,16 @@ module jc_rls_core
     renorm <= sc[3].kind == SLOT_RENORM;
   end
 
-  // The larger diagonals are compared a cycle before they are picked, in
-  // cycles 21 and 23, when both words are in pos[3].
+  // The larger diagonals are compared in cycles 20 and 22 and picked in 21
+  // and 23, a cycle before the source words, while both words are in pos[3].
+  logic   above_01, above_12;    // p00 > p11, p11 > p22
   mword_t larger_01, larger_12;
 
   always_ff @(posedge clk) begin
-    larger_01 <= larger(pos[3].p00, pos[3].p11);
-    larger_12 <= larger(pos[3].p11, pos[3].p22);
+    above_01  <= pos[3].p00 > pos[3].p11;
+    above_12  <= pos[3].p11 > pos[3].p22;
+    larger_01 <= above_01 ? pos[3].p00 : pos[3].p11;
+    larger_12 <= above_12 ? pos[3].p11 : pos[3].p22;
   end
 
   always_comb begin
@@ -1010,8 +1008,9 @@ module jc_rls_core
 
   // REFERENCE SPECTRUM
   // The power is updated in cycle 9 in ring position 1, the lag-one sum in
-  // cycles 4 and 5 in position 0. One forgetting adder takes each old value
-  // a cycle ahead (cycles 8, 3 and 4) and one adder adds the new pair.
+  // cycles 4 and 5 in position 0. Each old value and its forgetting step are
+  // picked two cycles ahead (cycles 7, 2 and 3), one forgetting adder takes
+  // them a cycle ahead (8, 3 and 4) and one adder adds the new pair.
   spectrum_t [3:0] spec_ring;
 
   // Products of two samples stay below 2^22, so each pair sum fits 26 bits.
@@ -1027,7 +1026,7 @@ module jc_rls_core
   end
 
   // v - (v >> (m+2)) + pair, with m in 10..16
-  sum_t               spec_old, spec_drop, spec_kept, spec_kept_q, spec_new;
+  sum_t               spec_old, spec_old_q, spec_drop_q, spec_kept, spec_kept_q, spec_new;
   logic signed [25:0] spec_pair;
   logic               spec_forget;
   slot_kind_t         spec_kind;
@@ -1036,20 +1035,24 @@ module jc_rls_core
   logic signed [31:0] spec_high;
 
   always_comb begin
-    if (at_s[1]) begin
+    if (at_s[0]) begin
       spec_old = spec_ring[1].w;   spec_forget = sc[1].forget;
-    end else if (at_s[3]) begin
+    end else if (at_s[2]) begin
       spec_old = spec_ring[0].cr;  spec_forget = sc[0].forget;
     end else begin
       spec_old = spec_ring[0].ci;  spec_forget = sc[0].forget;
     end
     spec_high = spec_old[43:12];
     spec_high = spec_high >>> lambda_extra;
-    spec_drop = spec_forget ? sum_t'(spec_high) : '0;
     spec_pair = at_s[5] ? pair_i : pair_r;
   end
 
-  jc_rls_add #(.W(WW)) u_spec_forget (.a(spec_old), .b(spec_drop), .sub(1'b1), .sum(spec_kept));
+  always_ff @(posedge clk) begin
+    spec_old_q  <= spec_old;
+    spec_drop_q <= spec_forget ? sum_t'(spec_high) : '0;
+  end
+
+  jc_rls_add #(.W(WW)) u_spec_forget (.a(spec_old_q), .b(spec_drop_q), .sub(1'b1), .sum(spec_kept));
   jc_rls_add #(.W(WW)) u_spec_add (.a(spec_kept_q), .b(WW'(spec_pair)), .sub(1'b0), .sum(spec_new));
 
   always_ff @(posedge clk) begin
