@@ -197,8 +197,7 @@ module jc_rls_core
   operand_t [5:0] pi18_b;     // pi18, cycles 14 to 20
   operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
   operand_t [1:0] k0_tap;     // k0 again, for lanes 6 to 9
-  operand_t [1:0] k2_tap;     // k2 again, for lanes 6 to 9
-  operand_t [1:0] k1_far;     // k1 again, for lanes 10 to 13
+  operand_t [1:0] k_far;      // k1, then k2, again for lanes 6 to 13
   operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 15 to 21
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
@@ -217,25 +216,12 @@ module jc_rls_core
   logic     [13:0] a_use_late, b_use_late, a_use_fast;
   (* keep *) operand_t [13:0] a_slow;
 
-  // Each lane decodes its own copy of the phase, binary for the phase
-  // multiplexer and one-hot for the late pick.
-  logic [2:0] lane_phase [14];
-  logic [6:0] lane_at [14];
+  // The operand loads share one one-hot copy of the phase. The phase
+  // multiplexer is an OR of the picked candidates, so that a lane pays only
+  // for the phases it uses.
+  logic [6:0] load_at;
 
-  // A copy is a kept register of its own block, because synthesis merges
-  // equal registers otherwise, and also those of one array.
-  for (genvar l = 0; l < 14; l++) begin : g_lane
-    logic [2:0] binary;
-    logic [6:0] one_hot;
-
-    (* keep *) always_ff @(posedge clk) begin
-      binary  <= phase_next;
-      one_hot <= 7'd1 << phase_next;
-    end
-
-    assign lane_phase[l] = binary;
-    assign lane_at[l]    = one_hot;
-  end
+  (* keep *) always_ff @(posedge clk) load_at <= 7'd1 << phase_next;
 
   operand_t [5:0]  h18;   // rounded taps for the error, cycles 10 to 16
 
@@ -388,7 +374,7 @@ module jc_rls_core
     a_fast = '0;
     a_use_fast = '0;
     for (int l = 0; l < 14; l++) begin
-      a_use_late[l] = lane_at[l][4];
+      a_use_late[l] = load_at[4];
       b_use_late[l] = 1'b0;
     end
 
@@ -396,33 +382,39 @@ module jc_rls_core
     a_late[0] = k_now[0];  a_late[1] = k_now[1];  a_late[2] = k_now[0];
     a_late[3] = k_now[1];  a_late[4] = k_now[1];  a_late[5] = k_now[0];
     for (int l = 6; l < 10; l++) begin
-      a_use_late[l] = lane_at[l][4] || lane_at[l][5];
-      a_late[l] = lane_at[l][4] ? k0_tap[l % 2] : k2_tap[l % 2];
+      a_use_late[l] = load_at[4] || load_at[5];
+      a_late[l] = load_at[4] ? k0_tap[l % 2] : k_far[l % 2];
     end
-    a_use_late[10] = lane_at[10][4] || lane_at[10][5];
-    a_late[10] = lane_at[10][4] ? k1_far[0] : rc_n1_seed;
-    a_late[11] = k1_far[1];
-    a_late[12] = k1_far[0];
-    a_late[13] = k1_far[1];
+    a_use_late[10] = load_at[4] || load_at[5];
+    a_late[10] = load_at[4] ? k_far[0] : rc_n1_seed;
+    a_late[11] = k_far[1];
+    a_late[12] = k_far[0];
+    a_late[13] = k_far[1];
 
     // pi18 into the quadratic form in phase 6
     for (int l = 6; l < 12; l++) begin
-      a_use_fast[l] = lane_at[l][6];
+      a_use_fast[l] = load_at[6];
       a_fast[l] = pi18_new[l - 6];
     end
 
     // Newton terms and the reciprocal
-    b_use_late[10] = lane_at[10][0] || lane_at[10][2];
-    b_late[10] = lane_at[10][0] ? rc_n2_step : rc_r_now;
+    b_use_late[10] = load_at[0] || load_at[2];
+    b_late[10] = load_at[0] ? rc_n2_step : rc_r_now;
     for (int l = 11; l < 14; l++) begin
-      b_use_late[l] = lane_at[l][2];
+      b_use_late[l] = load_at[2];
       b_late[l] = rc_r_now;
     end
   end
 
   for (genvar l = 0; l < 14; l++) begin : g_load
-    assign a_next[l] = a_cand[lane_phase[l]][l];
-    assign b_next[l] = b_cand[lane_phase[l]][l];
+    always_comb begin
+      a_next[l] = '0;
+      b_next[l] = '0;
+      for (int p = 0; p < 7; p++) begin
+        a_next[l] |= load_at[p] ? a_cand[p][l] : '0;
+        b_next[l] |= load_at[p] ? b_cand[p][l] : '0;
+      end
+    end
     assign a_slow[l] = a_use_late[l] ? a_late[l] : a_next[l];
   end
 
@@ -629,10 +621,9 @@ module jc_rls_core
   // copy has its own shift registers:
   //   0 to 3  k0, k1 (k2 for k_reg) for lanes 0 to 5 and k_reg
   //   4, 5    k0 for lanes 6 to 9
-  //   6, 7    k2 for lanes 6 to 9
-  //   8, 9    k1 for lanes 10 to 13
-  localparam int GAINS = 10;
-  localparam int GAIN_LANE [GAINS] = '{10, 11, 12, 13, 10, 11, 12, 13, 12, 13};
+  //   6, 7    k1 for lanes 10 to 13 and k2 for lanes 6 to 9
+  localparam int GAINS = 8;
+  localparam int GAIN_LANE [GAINS] = '{10, 11, 12, 13, 10, 11, 12, 13};
 
   operand_t           k_copy [GAINS];
 
@@ -661,8 +652,7 @@ module jc_rls_core
       k_now[i] = k_copy[i];
     for (int i = 0; i < 2; i++) begin
       k0_tap[i] = k_copy[4+i];
-      k2_tap[i] = k_copy[6+i];
-      k1_far[i] = k_copy[8+i];
+      k_far[i]  = k_copy[6+i];
     end
   end
 
