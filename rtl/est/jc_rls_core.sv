@@ -909,22 +909,12 @@ module jc_rls_core
     endcase
 
   // TAPS
-  // h + d saturated to 32 bits. Only the low 32 bits go through a carry chain.
-  // Bits 38 to 31 of the sum are the sign extension of h plus the top of d
-  // plus the carry into bit 31, so both of their values are formed beside the
-  // chain, and the carry, found from bit 31 of the chain, picks one.
   function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
-    logic signed [31:0] low;
-    logic [7:0]         top0, top1, top;
-    logic               carry;
-    low   = h + d[31:0];
-    top0  = {8{h[31]}} + {d[XW-1], d[XW-1:31]};
-    top1  = top0 + 8'd1;
-    carry = low[31] ^ h[31] ^ d[31];
-    top   = carry ? top1 : top0;
-    if (top != {8{top[7]}})
-      return {top[7], {31{!top[7]}}};
-    return low;
+    logic signed [XW:0] v;
+    v = (XW+1)'(h) + (XW+1)'(d);
+    if (v[XW:31] != {(XW-30){v[XW]}})
+      return {v[XW], {31{!v[XW]}}};
+    return v[31:0];
   endfunction
 
   // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in
