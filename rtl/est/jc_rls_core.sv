@@ -909,18 +909,11 @@ module jc_rls_core
     endcase
 
   // TAPS
-  // h + d saturated to 32 bits. A d beyond 33 bits saturates the sum with
-  // its own sign whatever h is, so that test runs beside a 34-bit chain and
-  // the chain leaves only three bits to test.
   function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
-    logic signed [33:0] v;
-    logic               beyond;
-    beyond = d[XW-1:32] != {(XW-32){d[32]}};
-    v      = 34'(h) + 34'($signed(d[32:0]));
-    if (beyond)
-      return {d[XW-1], {31{!d[XW-1]}}};
-    if (v[33:31] != {3{v[33]}})
-      return {v[33], {31{!v[33]}}};
+    logic signed [XW:0] v;
+    v = (XW+1)'(h) + (XW+1)'(d);
+    if (v[XW:31] != {(XW-30){v[XW]}})
+      return {v[XW], {31{!v[XW]}}};
     return v[31:0];
   endfunction
 
