@@ -63,8 +63,9 @@ cycle.
        at a time, then put together and compared with the bound.
    * - 1 to 4
      - P·v products, five-term sums of the six parts of ``π``
-   * - 5, 6
-     - ``nπ``, then ``π18`` straight into the quadratic-form multipliers
+   * - 4 to 6
+     - OR of the parts' magnitudes with the sums, ``nπ``, then ``π18``
+       straight into the quadratic-form multipliers
    * - 7 to 10
      - Q products, their sum, ``γ`` scaled as in ``jc_rls_core``
    * - 11
@@ -82,8 +83,8 @@ cycle.
    * - 21 to 23
      - Shifter amounts, then the two shifter stages
    * - 24 to 26
-     - Source word and subtraction, forgetting, limits. ``M`` is complete in
-       cycle 27.
+     - Source word and subtraction, forgetting (its shift ``m - 10`` decoded
+       in cycle 24), limits. ``M`` is complete in cycle 27.
    * - 20 to 26
      - Tap step products and sums, shifts, new taps, lag move and clears.
        The taps are complete in cycle 27.
@@ -154,7 +155,7 @@ State storage
        stages to cycle 24
    * - Taps, from cycle 28 to 14 and 14 to 25
      - 192
-     - Two LUT RAM delay lines of 16 entries (96 TRELLIS_DPR16X4)
+     - Two block RAM delay lines, six block RAMs each
    * - ``W``, ``C``, from cycle 28 back to cycle 26
      - 132
      - Four block RAMs in 36-bit mode
@@ -164,8 +165,8 @@ State storage
 
 A 36-bit block RAM port moves one P word a cycle, which is exactly what the
 loop needs, so ``M`` costs no LUT and no flip-flop outside the update units.
-LUT RAM costs six LUT sites for 64 bits of delay, so it is used for the taps
-only. The short delay lines stay in flip-flops, because the image has more
+The taps moved from LUT RAM (96 TRELLIS_DPR16X4, 576 LUT sites) to twelve
+block RAMs at 3c9d646. The short delay lines stay in flip-flops, because the image has more
 flip-flops to spare than LUT sites once the seven cores are gone. The RAM
 delay lines address their ring with a free-running counter that starts at zero
 from configuration, because the datapath has no reset.
@@ -221,34 +222,31 @@ Resources and timing
 --------------------
 
 ``make est-pipe-ooc`` synthesizes the pipeline alone and places and routes it
-out of context at 123 MHz (release runs). Run 8 of ``runs/rls-pipe.md``
-(commit 27b43a5, seed 1) gives:
+out of context at 123 MHz (release runs). Run 10 of ``runs/rls-pipe.md``
+(commit 57c7153, seeds 1 and 2) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 8
+     - Run 10
      - Seven ``jc_rls_core`` (their share of ``runs/rls-lean.md`` run 9)
    * - LUT sites (TRELLIS_COMB)
-     - 19,022
+     - 18,053
      - about 61,000
    * - Flip-flops
-     - 18,339
+     - 18,253
      - about 40,900
    * - MULT18X18D
      - 92
      - 98
    * - DP16KD
-     - 14
+     - 26
      - 7
-   * - TRELLIS_DPR16X4
-     - 96
-     - 
-   * - Max frequency, seed 1
-     - 124.58 MHz
-     - 100.12 MHz
+   * - Max frequency, seeds 1 and 2
+     - 125.16 and 125.60 MHz
+     - 100.12 MHz (seed 1)
 
-Seed 1 stops on the scaling of ``q`` and its sum with ``λ`` into ``γ``. Seed 2
-was run only up to run 6 (129.03 MHz). The fifteen shifters are about 39% of
-the LUT sites.
+Seed 1 stops on the ``π18`` rounding into a quadratic-form multiplier and
+seed 2 on a negated sample into a P·v multiplier, both with about 5 ns of
+routing. The fifteen shifters are about 39% of the LUT sites.

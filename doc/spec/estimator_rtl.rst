@@ -122,12 +122,23 @@ registered roundings. The table gives the step of each lane in each phase.
 Lanes 11 to 13 of phases 1 and 6 are free, so 92 of 98 slots are used.
 
 Operands that are formed in their own load cycle (the gains, ``π18``, the
-Newton terms and the seed read) reach the operand register through a last 2:1
-multiplexer, and the others through the phase multiplexer. The operand loads,
-the shifters and the P update decode their own registered copies of the
-phase, and each rounding of ``π18`` and of the gain has its own copy of its
-shift amount, to keep those fan-outs local. Lanes 6 to 9 round their own copy
-of ``k0``.
+Newton terms and the seed read) bypass the phase multiplexer, whose output is
+kept as a net so that synthesis leaves them at the end. ``π18``, the latest,
+takes the last 2:1 multiplexer of lanes 6 to 11. Every lane decodes its own
+registered copy of the phase, binary for the phase multiplexer and one-hot
+for the late operands, and a lane and phase that the table leaves free loads
+zero, because its product is never read. The shifters, the P update, the
+rings and the other units decode their own copies as well, and the core's
+``phase`` input feeds only these copies.
+
+The gains go to lanes far apart along the multiplier row, so each group of
+lanes rounds its own copy: ``k0`` and ``k1`` for lanes 0 to 5 and ``k_reg``,
+``k0`` and ``k2`` for lanes 6 to 9, and ``k1`` for lanes 10 to 13, ten
+roundings in all. Each takes the step of four of its shift by ``eg + 1`` as
+the product leaves the multiplier and the rest with the rounding in the next
+cycle. Every copy of a phase, a shift or a gain is a kept register in its own
+generate block, because synthesis merges equal registers otherwise, and does
+so for the elements of one array even when they are marked.
 
 .. list-table::
    :header-rows: 1
@@ -190,46 +201,55 @@ cycle given, and its result is registered at the end of it.
 
    * - Cycles
      - Step
-   * - 0
-     - Forgetting test on the old diagonal
+   * - 0, 1
+     - Forgetting test on the old diagonals: the mask of bits from the bound
+       up in cycle 0, the flag in cycle 1
    * - 1 to 3
      - PV rows 0 to 2 (10 products each)
    * - 2 to 4
-     - Five-product sums of the six parts of ``π``
+     - Five-product sums of the six parts of ``π``: two pair chains, a
+       carry-save layer and one chain
    * - 5
-     - ``nπ`` from the OR of the six parts
+     - ``nπ``, with the magnitudes of rows 0 and 1 ORed as they arrive
    * - 6
      - ``π18``, loaded straight into the Q operands
    * - 7, 8
-     - Q products and their sum ``q``
+     - Q products, the sum of four of them
    * - 9
-     - ``γ`` scaled by ``2^-(A-17)``
+     - The last pair added, ``q`` shifted by ``A_raw - 17``
    * - 10
-     - Leading one, the ``2^(A-1)`` floor and ``eg``
+     - ``γ`` summed, its leading one, the ``2^(A-1)`` floor and ``eg``
    * - 11
      - Mantissa ``g``, which addresses the seed table directly
    * - 13 to 16
      - N1, ``d``, N2, ``r``
    * - 17, 18
-     - K products, rounded into the PU and T operands
+     - K products, shifted by four on the way out of the multiplier, rounded
+       into the PU and T operands
    * - 19 to 21
      - PU products of groups 0 to 2
-   * - 20 to 24
-     - ``w`` sums and the two-cycle shift of the P steps
-   * - 23 to 27
-     - Subtraction, forgetting, then limits and the write of ``M``
+   * - 20 to 22
+     - ``w`` sums, into the shifters' value registers
+   * - 21 to 26
+     - Two-cycle shifts of the P steps (starting in cycles 21 to 23) and of
+       the tap steps (24 and 25), each amount decoded a cycle ahead
+   * - 22 to 27
+     - Source words, subtraction, forgetting, then limits and the write of
+       ``M``, one cycle each, group ``g`` starting in cycle ``22 + g``
    * - 26 to 28
      - P operands of the next update
-   * - 11 to 13
-     - E products, sums and ``e``
+   * - 11 to 14
+     - E products, their first five terms, the sixth, ``e``
    * - 19 to 21
      - T products and sums
-   * - 24 to 27
-     - Shift of the tap steps and the new taps
+   * - 26, 27
+     - The new taps
    * - 2 to 5 and 7 to 9
-     - S products, their pairwise sums and the new ``C`` and ``W``
+     - S products, their pairwise sums, the forgetting of the old ``C`` and
+       ``W`` (cycles 3, 4 and 8) and the new ``C`` and ``W`` (4, 5 and 9)
 
-The core forms ``γ`` scaled by ``2^-(A-17)``, as
+The core forms ``γ`` scaled by ``2^-(A-17)``, in cycle 10 in front of its
+leading one, as
 ``2^17 - 2^(17-m) + (q >> (A_raw - 17))`` with ``A_raw = 38 - nπ - E``. The
 low ``A - 17`` bits of ``2^A - 2^(A-m)`` are zero and the floor ``2^(A-1)`` is
 a multiple of ``2^(A-17)``, so the truncated mantissa ``g`` and ``eg`` of step
@@ -265,7 +285,9 @@ that no datapath register needs a chain address:
   Three tap words are updated in place in position 3, and the other three are
   formed as the set passes through the lag move on its way to position 0.
   ``C`` is updated in position 0 (the real part in cycle 4, the imaginary part
-  in cycle 5) and ``W`` in position 1 (cycle 9), all by one forgetting adder.
+  in cycle 5) and ``W`` in position 1 (cycle 9). One forgetting adder takes
+  each old value a cycle ahead (cycles 3, 4 and 8) and one adder adds the new
+  pair sum.
 * ``E``, ``L`` and the counters of lag tracking and hold are per-chain
   registers in ``jc_rls``, described below.
 
@@ -350,8 +372,11 @@ imaginary-type ``w`` of ``M01i``, ``M02i`` and ``M12i``. A unit handles one
 word every cycle for three cycles, so three shifters, three add-or-subtract
 chains and three forgetting adders serve the nine words. The chain gives the
 difference in an update, the shifted word in a renormalization and the source
-word in any other slot. Each unit takes its old word from the shifters' read
-of position 3 two cycles earlier, since the group has not moved on by then.
+word in any other slot. The source word is formed and registered a cycle
+ahead of the chain, from the shifters' read of position 3 a cycle earlier,
+since the group has not moved on by then. The chain then starts from
+registers and the gate of the shifted word, and the forgetting adder behind
+it from a registered flag and a registered decode of ``m - 10``.
 
 A shift takes two cycles. Both directions are one floor shift to the right by
 ``o = -amount - 1`` followed by ``(t + 1) >> 1``, which for a left shift only
@@ -362,6 +387,12 @@ shallow all-equal tests rather than a leading-sign count. The shifters start
 the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4, and
 three tap adders take taps 0 and 1r in cycle 26 and the others in cycle 27.
 In a renormalization slot the shifters take the old words instead of ``w``.
+Each value is picked into a register in the cycle before its shift, and each
+shifter's amount two cycles before, so the first stage starts from
+registers. The amount is kept as a direction and a count of bytes, which
+spares the first stage a negation. A slot either runs or moves, so only the
+three words summed in cycle 27 pass a sum on their way to position 0, and
+the lag move of the others picks between registered words.
 
 Yosys merges a sum of three or more terms into a carry-save tree of full
 adders in LUTs, which takes about twice the cells of two-input carry chains.
@@ -369,7 +400,10 @@ The pi, fit, quadratic-form, spectrum and P-update sums are therefore built
 from ``jc_rls_add``, whose chain of CCU2C cells uses the table that Yosys uses
 for ``$alu``. The E products sit on the lanes of the pi adders (real terms on
 lanes 0 to 4 and 10, imaginary on 5 to 9 and 11), so the fit takes only one
-more chain per part. The testbenches simulate the plain sum, and the
+more chain per part. The two pair sums of a part meet its fifth term in a
+carry-save layer written out in LUTs (the sum and majority of three bits)
+and one more chain, so that no cycle holds three chains in a row. The
+testbenches simulate the plain sum, and the
 ``est-add`` test checks the chain, elaborated as for the four-state top-level
 run, against it.
 
@@ -377,9 +411,10 @@ The tap step's real part and the imaginary-type ``w`` are formed as a
 difference of two products rather than with a negated operand, because ``e``
 and ``k`` can saturate at ``-2^17``, whose negation does not fit 18 bits.
 
-A lag move reads its source words from ring position 3, where groups 1 and 2
-are still present. ``M01`` has already moved on when ``M12`` is written in a
-move by -1, so it is copied one cycle earlier.
+A lag move reads its source words from ring position 3, where every group of
+the chain stays until cycle 25, later than any source word is formed. The
+larger of two diagonals, which a move takes for ``M00`` or ``M22``, is
+compared a cycle before it is picked.
 
 Ports
 -----
@@ -510,36 +545,51 @@ Resources and timing
 --------------------
 
 The unit is timed alone with nextpnr out of context at 123 MHz (``make
-est-ooc``). The run records ``runs/rls-ooc.md`` (timing) and
-``runs/rls-lean.md`` (area) keep every run, its cause and its fix. The last
-area run (run 9 there, commit de8fd9c) gives:
+est-ooc``), and the core alone with the same flow and ``--top jc_rls_core``.
+The run records ``runs/rls-ooc.md`` and ``runs/rls-core-timing.md`` (timing)
+and ``runs/rls-lean.md`` (area) keep every run, its cause and its fix. The
+area run 9 of ``runs/rls-lean.md`` (commit de8fd9c) and the timing runs of
+``runs/rls-core-timing.md`` give:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 9
+     - Area run 9
+     - Timing run 7 (7156b8d)
      - Plan's budget
    * - COMB cells (LUT4 and carry)
      - 10,021
+     - 13,014
      - 2,700 LUTs
    * - Flip-flops
      - 6,373
+     - 8,362
      -
    * - MULT18X18D
+     - 14
      - 14
      - 14
    * - EBR
      - 1
      - 1
-   * - Max frequency, seed 1
-     - 100.12 MHz
+     - 1
+   * - ``jc_rls``, seeds 1 to 4
+     - 100.12 MHz (seed 1)
+     - 122.16, 125.94, 120.39, 116.70 MHz
+     - 123 MHz
+   * - ``jc_rls_core`` alone, seeds 1 and 2
+     -
+     - 123.72, 115.33 MHz
      - 123 MHz
 
-The unit meets the 92.16 MHz of ``est_clk`` but not the 123 MHz margin
-target. Its limit is the gain vector, which is rounded and sent to the operand
-registers of all fourteen lanes in one cycle. The area is about 3.7 times the
-budget, so eight instances do not fit the device beside the other units.
+The core's own paths now end in the tap sums, the pi sums and the gain
+rounding, each a carry chain with one or two LUT levels and 4 to 6 ns of
+routing, so which of them is worst depends on the placement. The wrapper's
+acquisition decision (``runs/rls-core-timing.md``) is the worst path on
+several seeds, and the unit does not yet meet 123 MHz on two seeds. The area
+is about 4.8 times the budget, so eight instances would not fit the device
+beside the other units.
 
 Groups 0 to 6 keep only the wrapper. ``runs/rls-wrapper.md`` gives its area,
 synthesized flat and packed alone, in LUT sites as nextpnr counts them (two

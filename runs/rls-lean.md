@@ -36,7 +36,8 @@ its final "Max frequency" line, seed 1.
 | 9a | de8fd9c without the `k0` copies | 10,061 | 6,373 | 14 | 1 | 99.05 MHz | gain rounding into the operands |
 
 Run 0 is the estimator as merged, and gives the same figures as the last
-timing run of `runs/rls-ooc.md`.
+timing run of `runs/rls-ooc.md`. The timing work that followed run 9, towards
+123 MHz, is recorded in `runs/rls-core-timing.md`.
 
 Between runs we used Yosys alone for quicker figures (`synth_ecp5` and
 `stat`, LUT4 plus two cells per CCU2C and per LUT RAM). nextpnr's COMB count

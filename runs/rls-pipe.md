@@ -32,6 +32,10 @@ comparisons, three planted faults).
 | 6, seed 2 | ddf601b | 18,886 | 18,083 | 92 | 14 | 96 | 129.03 MHz | the same (7.75 ns, 5.6 ns routing) |
 | 7 | f0e41b0 | 18,968 | 18,269 | 92 | 14 | 96 | 119.60 MHz | length of the largest old diagonal for the forgetting test, a 36-bit encoder after the OR (8.36 ns, 6.4 ns routing) |
 | 8 | 27b43a5 | 19,022 | 18,339 | 92 | 14 | 96 | 124.58 MHz | `q` scaled and added to `λ` into `γ` (8.03 ns, 4.7 ns routing) |
+| 9 | 07f236a | 18,488 | 18,341 | 92 | 26 | 0 | 126.01 MHz | `nπ`: OR of the six magnitudes and the encoder into the `nπ` copies (7.94 ns, 5.5 ns routing) |
+| 9, seed 2 | 07f236a | 18,488 | 18,341 | 92 | 26 | 0 | 120.50 MHz | intake OR, negation of a sample, 3.6 ns route into a P·v multiplier (8.30 ns) |
+| 10 | 57c7153 | 18,053 | 18,253 | 92 | 26 | 0 | 125.16 MHz | `π18` rounding into a Q multiplier (7.99 ns, 4.9 ns routing) |
+| 10, seed 2 | 57c7153 | 18,053 | 18,253 | 92 | 26 | 0 | 125.60 MHz | negation of a sample into a P·v multiplier (7.96 ns, 5.0 ns routing) |
 
 LUT RAM counts TRELLIS_DPR16X4. nextpnr places each in six LUT sites (four
 RAM LUTs and two for its write port), which are part of the COMB figure.
@@ -113,6 +117,50 @@ from +103 ps).
 Both commits passed `lint-pipe`, `est-pipe-random` (random settings per
 group) and `est-pipe-diff` with its new live run (`runs/pipe-diff.md`).
 
+## Margin at 57c7153 (runs 9 and 10)
+
+Since 3c9d646 the two tap delay lines sit in block RAM (26 DP16KD, no LUT
+RAM), and the pipeline was not timed again. Run 9 is that tree as it stands
+at 07f236a. It passes seed 1 at 126.01 MHz, stopped by `nπ`, and fails seed 2
+at 120.50 MHz on a path the change did not touch: a sample from the intake OR
+through its 13-bit negation and a 3.6 ns route into a P·v multiplier.
+
+    Info: Max frequency for clock 'clk': 126.01 MHz (PASS at 123.00 MHz)     run 9, seed 1
+    ERROR: Max frequency for clock 'clk': 120.50 MHz (FAIL at 123.00 MHz)    run 9, seed 2
+
+Two cheap changes went in at 57c7153:
+
+- The magnitudes of the six parts of `π` are ORed in cycle 4, with the sums
+  that form them, so the register between cycles 4 and 5 holds 15 bits
+  instead of 90 and cycle 5 holds only the encoder and its copies.
+- Each P word's forgetting shift decodes `m - 10` from `λ` a cycle ahead,
+  where it used to decode it in front of the shift and the chain. The shared
+  `down_m` left the package with it.
+
+Run 10 passes both seeds, 125.16 and 125.60 MHz, in 435 LUT sites and 88
+flip-flops less. Its margin is still small. Both seeds stop at a multiplier
+input register: the `π18` rounding (which the recursion leaves no cycle to
+register) and a negated sample, each with 4.9 to 5.0 ns of routing. We did
+not duplicate the negation near each multiplier. In a small trial, synthesis
+merged two equal chains even with their instances marked `keep`, and kept
+them apart only with `keep` on every carry cell, which would need an adder
+module of its own. That was not tried on the pipeline.
+
+    Info: Max frequency for clock 'clk': 125.16 MHz (PASS at 123.00 MHz)     run 10, seed 1
+    Info: Max frequency for clock 'clk': 125.60 MHz (PASS at 123.00 MHz)     run 10, seed 2
+    Info:          TRELLIS_FF:   18253/  83640    21%
+    Info:        TRELLIS_COMB:   18053/  83640    21%
+
+| | Run 9 (07f236a) | Run 10 (57c7153) |
+|---|---|---|
+| LUT sites | 18,488 | 18,053 |
+| Flip-flops | 18,341 | 18,253 |
+| Max frequency, seed 1 | 126.01 MHz | 125.16 MHz |
+| Max frequency, seed 2 | 120.50 MHz | 125.60 MHz |
+
+Both commits' pipelines passed `lint-pipe` and `est-pipe-random`; 57c7153
+also passed the tests listed at the end of `runs/rls-core-timing.md`.
+
 ## Before and after
 
 The before column is seven `jc_rls` instances of `runs/rls-lean.md` run 9
@@ -184,8 +232,8 @@ forgetting shifts by `m` and limits, and the tap and spectrum logic.
 
 ## Not run or not met
 
-- Only seed 1 was run for runs 1 to 4, 7 and 8, seeds 1 and 2 for runs 5
-  and 6, and seeds 3 and 4 for none.
+- Only seed 1 was run for runs 1 to 4, 7 and 8, seeds 1 and 2 for runs 5,
+  6, 9 and 10, and seeds 3 and 4 for none.
 - Hold time is not reported by the out-of-context run.
 - The whole image was packed but not placed or routed, and no simulation of
   the synthesized netlist was run, which would show whether the undefined slot
