@@ -192,7 +192,16 @@ final tree (5c330d9, run 7's core, the pipeline of 57c7153):
 
 | Test | Result |
 |---|---|
-| `mk/est.mk`: lint-est, est-seed-table, est-smoke, est-shift, est-add, est-gamma | see the final report of this run below |
+| `mk/est.mk`: lint-est, est-seed-table, est-smoke, est-shift, est-add, est-gamma | all pass; est-smoke 8,637 and 8,641 slots bit-exact |
+| `mk/pipe.mk`: lint-pipe, est-pipe-random, est-pipe-add, est-pipe-mul | all pass |
+| `mk/pipetest.mk`: est-pipe-diff | pass: 3,999,887 P and 1,999,943 tap and spectrum comparisons in the long run, 910,217 RUN slots of the reference cores against the model with none differing |
+| `make est-ooc`, seeds 1 and 2 | 122.16 MHz (fails), 125.94 MHz (passes), as run 7 |
+| tb_smoke, tb_large_lag | pass (33 and 35 checks, `est_model` 96 of 96 records) |
+| tb_netlist_elab | pass (218 s) |
+| synth-top, pack-top, fit-top, regions-bad (at 28c0061, the same RTL) | all pass; the image packs into 64,379 of 83,640 LUT sites (77.0%), 53,216 flip-flops, 168 DP16KD and 106 MULT18X18D |
+
+The image was not placed or routed again, so the estimator clock of the full
+device at this tree is not known.
 
 ## Not run or not met
 

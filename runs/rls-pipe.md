@@ -36,6 +36,7 @@ comparisons, three planted faults).
 | 9, seed 2 | 07f236a | 18,488 | 18,341 | 92 | 26 | 0 | 120.50 MHz | intake OR, negation of a sample, 3.6 ns route into a P·v multiplier (8.30 ns) |
 | 10 | 57c7153 | 18,053 | 18,253 | 92 | 26 | 0 | 125.16 MHz | `π18` rounding into a Q multiplier (7.99 ns, 4.9 ns routing) |
 | 10, seed 2 | 57c7153 | 18,053 | 18,253 | 92 | 26 | 0 | 125.60 MHz | negation of a sample into a P·v multiplier (7.96 ns, 5.0 ns routing) |
+| 10, seed 3 | 57c7153 | 18,053 | 18,253 | 92 | 26 | 0 | 123.58 MHz | negation of a sample into a P·v multiplier (8.09 ns, 3.7 ns on the last route) |
 
 LUT RAM counts TRELLIS_DPR16X4. nextpnr places each in six LUT sites (four
 RAM LUTs and two for its write port), which are part of the COMB figure.
@@ -138,7 +139,7 @@ Two cheap changes went in at 57c7153:
   `down_m` left the package with it.
 
 Run 10 passes both seeds, 125.16 and 125.60 MHz, in 435 LUT sites and 88
-flip-flops less. Its margin is still small. Both seeds stop at a multiplier
+flip-flops less, and seed 3 at 123.58 MHz. Its margin is still small. Both seeds stop at a multiplier
 input register: the `π18` rounding (which the recursion leaves no cycle to
 register) and a negated sample, each with 4.9 to 5.0 ns of routing. We did
 not duplicate the negation near each multiplier. In a small trial, synthesis
@@ -233,7 +234,8 @@ forgetting shifts by `m` and limits, and the tap and spectrum logic.
 ## Not run or not met
 
 - Only seed 1 was run for runs 1 to 4, 7 and 8, seeds 1 and 2 for runs 5,
-  6, 9 and 10, and seeds 3 and 4 for none.
+  6 and 9, and seeds 1 to 3 for run 10. Seed 4 of run 10 was stopped unfinished
+  to free its core for the estimator runs.
 - Hold time is not reported by the out-of-context run.
 - The whole image was packed but not placed or routed, and no simulation of
   the synthesized netlist was run, which would show whether the undefined slot
