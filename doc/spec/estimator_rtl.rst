@@ -578,16 +578,17 @@ area run 9 of ``runs/rls-lean.md`` (commit de8fd9c) and the timing runs of
      - 100.12 MHz (seed 1)
      - 122.16, 125.94, 120.39, 116.70 MHz
      - 123 MHz
-   * - ``jc_rls_core`` alone, seeds 1 and 2
+   * - ``jc_rls_core`` alone, seeds 1 to 4
      -
-     - 123.72, 115.33 MHz
+     - 123.72, 115.33, 124.81, 115.65 MHz
      - 123 MHz
 
 The core's own paths now end in the tap sums, the pi sums and the gain
 rounding, each a carry chain with one or two LUT levels and 4 to 6 ns of
-routing, so which of them is worst depends on the placement. The wrapper's
-acquisition decision (``runs/rls-core-timing.md``) is the worst path on
-several seeds, and the unit does not yet meet 123 MHz on two seeds. The area
+routing, so which of them is worst depends on the placement. The core alone meets
+123 MHz on two seeds of four. The wrapper's acquisition decision
+(``runs/rls-core-timing.md``) is the worst path on several seeds, and the
+unit with its wrapper meets 123 MHz on one seed of four. The area
 is about 4.8 times the budget, so eight instances would not fit the device
 beside the other units.
 

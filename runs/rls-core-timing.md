@@ -59,15 +59,19 @@ came out slower on every seed they ran, and both were reverted.
 The core alone (`--top jc_rls_core`, the same flow) shows its own paths
 without the wrapper:
 
-| Core alone | Commit | COMB | FF | Seed 1 | Seed 2 |
-|---|---|---|---|---|---|
-| | 7156b8d | 11,813 | 7,185 | **123.72 MHz** | 115.33 MHz |
-| | c7977bc | 11,896 | 7,185 | 116.05 MHz | 113.57 MHz |
+| Core alone | Commit | COMB | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| | 7156b8d | 11,813 | 7,185 | **123.72 MHz** | 115.33 MHz | **124.81 MHz** | 115.65 MHz |
+| | c7977bc | 11,896 | 7,185 | 116.05 MHz | 113.57 MHz | | |
 
-Seed 1 passes with +47 ps on the tap sum into `tap_ring[0]`. Seed 2 stops on
-the pi sum into `pi_part` (8.67 ns, of which 5.2 ns routing: 1.34, 1.41 and
-2.47 ns between the pair chain, the carry-save LUT, the last chain and the
-registers).
+At 7156b8d the core alone meets 123 MHz on seeds 1 and 3. Seed 1 passes with
++47 ps on the tap sum into `tap_ring[0]`. Seed 2 stops on the pi sum into
+`pi_part` (8.67 ns, of which 5.2 ns routing: 1.34, 1.41 and 2.47 ns between
+the pair chain, the carry-save LUT, the last chain and the registers), and
+seed 4 on the `π18` rounding into the Q operands (8.65 ns).
+
+    Info: Max frequency for clock 'clk': 123.72 MHz (PASS at 123.00 MHz)    core alone, seed 1
+    Info: Max frequency for clock 'clk': 124.81 MHz (PASS at 123.00 MHz)    core alone, seed 3
 
 ## Causes and fixes
 
@@ -209,7 +213,8 @@ device at this tree is not known.
   two seeds. On the final tree it passes seed 2 at 125.94 MHz and misses
   seeds 1, 3 and 4 at 122.16, 120.39 and 116.70 MHz. Run 6 (99b21f1) passed
   seed 1 at 123.90 MHz but missed seed 2 on the wrapper. The core alone
-  passes seed 1 (123.72 MHz) and misses seed 2 (115.33 MHz).
+  passes seeds 1 and 3 (123.72 and 124.81 MHz) and misses seeds 2 and 4
+  (115.33 and 115.65 MHz).
 - What is left in the core is routing: its worst paths have one carry chain
   and one or two LUT levels, with 4 to 6 ns of routing across the row of
   fourteen multipliers. The wrapper's decision path is the other limit and
