@@ -43,7 +43,7 @@ routed image stopped on.
     ERROR: Max frequency for clock 'est_clk': 122.16 MHz (FAIL at 123.00 MHz)   run 7, seed 1
     Info: Max frequency for clock 'est_clk': 125.94 MHz (PASS at 123.00 MHz)    run 7, seed 2
 
-The tree as committed (5c330d9) has run 7's core. Run 7 also gave 120.39 MHz
+The committed tree from 5c330d9 on has run 7's core. Run 7 also gave 120.39 MHz
 on seed 3 (the tap sum again, 8.31 ns) and 116.70 MHz on seed 4 (the
 wrapper's diagonal compare into `max_run`, 8.57 ns).
 
@@ -52,7 +52,8 @@ used a 32-bit chain with the top of the 39-bit sum formed beside it for both
 carries into bit 31, but Yosys folded the pick back into a second chain behind
 the first. Run 9 used a 34-bit chain and a test of the step beyond 33 bits
 beside it, which leaves three bits of the sum to test. Both are exact (300,000
-and 400,000 random and corner cases against the 39-bit form in a Python check,
+and 400,000 random and corner cases against the 39-bit form in a Python check
+that was not committed,
 and run 9 passed `est-pipe-diff` with 5,026 saturated taps seen), but both
 came out slower on every seed they ran, and both were reverted.
 
