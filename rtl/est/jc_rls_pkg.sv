@@ -149,24 +149,20 @@ package jc_rls_pkg;
   endfunction
 
   // sat_18(round(v, 16 + eg)) for eg in -1..6, as ((v >> (15 + eg)) + 1) >> 1.
-  function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
-    logic signed [21:0] t;
+  // The rounding is apart from the shift, so that a datapath can shift in
+  // steps.
+  function automatic operand_t k_round(input logic signed [21:0] t);
     logic signed [22:0] u;
-    t = v[35:14];
-    t = t >>> 3'(eg + 4'sd1);
     u = 23'(t) + 23'sd1;
     if (u[22:18] != {5{u[22]}})
       return {u[22], {17{!u[22]}}};
     return u[18:1];
   endfunction
 
-  // v >> m for m in 10..16, floor
-  function automatic logic signed [29:0] down_m(input logic signed [39:0] v, input logic [4:0] m);
-    logic signed [29:0] a;
-    logic [2:0]         extra;
-    a = v[39:10];
-    extra = (m < 5'd10) ? 3'd0 : (m > 5'd16) ? 3'd6 : 3'(m - 5'd10);
-    return a >>> extra;
+  function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
+    logic signed [21:0] t;
+    t = v[35:14];
+    return k_round(t >>> 3'(eg + 4'sd1));
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
