@@ -55,3 +55,24 @@ test-model-lag-bad-%: $(MODEL_LIB) model/tests/tracker_lag_tracking.cpp
 	  test -s $$dir/expect || exit 1; \
 	  while read -r check; do grep -q "^FAIL $$check" $$dir/run.log || { echo "not caught: $$check"; exit 1; }; done < $$dir/expect; \
 	  echo "planted fault caught"'
+
+# LAG MOVE SETTLING ON PLANTED COPIES
+# Each case names the model file that it spoils, and tracker_move_settle must
+# fail on the copy with every line that its "# expect:" patterns match.
+MODEL_MOVE_BAD := $(patsubst tests/cases/model_move_bad_%.sed,%,$(wildcard tests/cases/model_move_bad_*.sed))
+TESTS += $(addprefix model-move-bad-,$(MODEL_MOVE_BAD))
+test-model-move-bad-%: $(MODEL_LIB) model/tests/tracker_move_settle.cpp
+	@scripts/run_test model-move-bad-$* 300 sh -c '\
+	  dir=$(MODEL_BUILD)/move-bad/$*; case=tests/cases/model_move_bad_$*.sed; \
+	  rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	  source=$$(sed -n "s/^# file: //p" $$case); test -f "$$source" || { echo "no source named"; exit 1; }; \
+	  sed -f $$case $$source > $$dir/copy.cpp || exit 1; \
+	  if cmp -s $$source $$dir/copy.cpp; then echo "fault not planted"; exit 1; fi; \
+	  $(CXX) $(MODEL_CXXFLAGS) -c $$dir/copy.cpp -o $$dir/copy.o || exit 1; \
+	  $(CXX) $(MODEL_CXXFLAGS) model/tests/tracker_move_settle.cpp $$dir/copy.o $(MODEL_LIB) -o $$dir/test || exit 1; \
+	  if $$dir/test > $$dir/run.log; then cat $$dir/run.log; echo "passed with the fault planted"; exit 1; fi; \
+	  cat $$dir/run.log; \
+	  grep "^# expect: " $$case | cut -c11- > $$dir/expect || exit 1; \
+	  test -s $$dir/expect || exit 1; \
+	  while read -r check; do grep -q "^FAIL $$check" $$dir/run.log || { echo "not caught: $$check"; exit 1; }; done < $$dir/expect; \
+	  echo "planted fault caught"'

@@ -249,6 +249,10 @@ void rls_shift_lag(RlsState& state, int direction)
         state.off_re[0] = state.off_im[0] = 0;
         state.off_re[1] = state.off_im[1] = 0;
     }
+
+    // The moved taps are not the fit at the new lag. Scaling P by 512 lets
+    // the fit forget them within a few windows instead of about 100.
+    state.exponent = std::min(state.exponent + MOVE_EXPONENT_STEP, EXPONENT_MAX);
 }
 
 }

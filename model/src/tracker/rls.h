@@ -41,6 +41,7 @@ struct RlsTrace {
 
 constexpr int EXPONENT_MIN = -100;
 constexpr int EXPONENT_MAX = 7;
+constexpr int MOVE_EXPONENT_STEP = 9;   // P times 512 on a lag move
 
 void rls_reset(RlsState& state, const RlsConfig& config);
 void rls_renormalize(RlsState& state);

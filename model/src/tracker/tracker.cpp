@@ -120,10 +120,12 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
 
     // PENDING MOVE
     // A move decided by job k is made in the reset round of job k + 2,
-    // whatever window the chain has in that job, and flags its record.
+    // whatever window the chain has in that job, and flags its record. The
+    // correction is held as after a reset while the fit settles at the new lag.
     if (chain.move_due != 0) {
         chain.lag += chain.move_due;
         rls_shift_lag(chain.rls, chain.move_due);
+        chain.hold = config_.hold_windows;
         record.flags.lag_moved = true;
     }
     chain.move_due = chain.move_next;
