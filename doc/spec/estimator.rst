@@ -692,8 +692,8 @@ decision of a job can run beside the next job. Every job, in this order:
    does not use ``peak_far``, because the correlator may have searched around
    the lag before the last move.
 2. **Pending move**, whatever the chain's window. A chain that was not reset
-   makes the move due, ``L = L + d``, moves its state as below and is flagged
-   ``lag_moved``. Then the move decided by the job before, if any, becomes
+   makes the move due, ``L = L + d``, moves its state as below, sets its hold
+   counter to ``hold_windows`` and is flagged ``lag_moved``. Then the move decided by the job before, if any, becomes
    due in the next job.
 3. **Updates** at lag ``L``, after the renormalization, exciting windows
    only, then the **extraction**.
@@ -729,8 +729,23 @@ A reset loads the RLS state as under Reset, sets the hold counter to
 keeps its lower-right 2x2 block in the upper left, with the new diagonal set to
 the larger of ``M11`` and ``M22`` and the new off-diagonal words zero. A move by
 ``-1`` is the mirror image, taps ``[0, h0, h1]``, the upper-left block moved down,
-and the new diagonal the larger of ``M00`` and ``M11``. ``W``, ``C`` and ``E`` are
-kept.
+and the new diagonal the larger of ``M00`` and ``M11``. ``W`` and ``C`` are kept,
+and ``E`` becomes ``min(E + 9, 7)``, which scales ``P`` by 512 unless the
+exponent reaches its limit.
+
+The moved taps are the old fit cut down to the new regressor, not the fit at
+the new lag. With ``P`` left at its settled size the fit treats them as 32
+windows of data and forgets them only at the forgetting rate. At full load
+the record of the move then read up to 1.6 dB above the truth, and the gain
+came within 0.1 dB only about 100 windows later. The larger ``P`` lets the
+first windows at the new lag outweigh the moved taps, and the hold keeps the
+correction of the old lag while they do. With both, no released record in
+the runs of ``runs/lag-move-gain.md`` was beyond the targets.
+
+Scaling ``P`` on a move can take its diagonal above ``2^p_bound_log2``. The
+updates then run without forgetting, so ``P`` only falls until it is back
+below the bound, and the largest true diagonal stays below
+``1.032·2^6``.
 
 Corrections and records
 -----------------------
@@ -835,7 +850,8 @@ per-chain targets, base lag and enable come from the configuration table
      - 6
      - 16
      - 0 to 63
-     - Exciting windows fitted after a reset before the correction is released
+     - Exciting windows fitted after a reset or a lag move before the
+       correction is released
    * - ``move_windows``
      - 2
      - 2
@@ -907,8 +923,10 @@ Derived margins
   it, and the taps 2 cycles before the next a-priori error.
 * **Headroom of P.** The largest diagonal is renormalized into [2^32, 2^33)
   per window and grows by at most 3.2% within it, against a 36-bit word.
-* **Reciprocal.** ``γ`` lies in [2^-1, 2^7) in true units for every legal
+* **Reciprocal.** ``γ`` lies in [2^-1, 2^11) in true units for every legal
   register setting, since ``v^H P v <= 3·P_max·|v|^2`` with ``|v|^2 <= 6`` and
-  ``P_max <= 2^2``, so ``eg`` lies in [-1, 6].
+  ``P_max < 1.032·2^6`` after a lag move, so ``eg`` lies in [-1, 10]. Without
+  a lag move ``P_max <= 2^2`` and ``eg`` stays within [-1, 6]. In the runs of
+  ``runs/lag-move-gain.md`` no ``eg`` above 1 was seen.
 * **Skipped updates.** ``max(|L|+1, 2)`` per window, so 506 or more of 512
   samples are fitted for ``|L| <= 5``.
