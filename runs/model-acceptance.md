@@ -194,14 +194,14 @@ of a single chain at full load, 30 dB SNR, generator seed 7, open loop.
 
 ## Not covered
 
-- After a lag move the gain estimate jumps and recovers slowly, before and
+- After a lag move the gain estimate jumped and recovered slowly, before and
   after the change alike. In a scratch run that is not kept (full load,
   closed loop, lag 3, delay 3.25 moved to 3.85 samples at 30 ms, gain
   0.5 dB, generator seed 20005) the record of the move read 1.49 dB, and the
   gain came back within 0.1 dB of the truth only about 100 windows (21 ms)
-  later. Those records are neither held nor otherwise flagged, so their
-  corrections reach the ASIC. The step runs check 140 ms after the move and
-  do not see it. We did not look into the cause.
+  later. Those records were neither held nor otherwise flagged. The step runs
+  check 140 ms after the move and do not see it. `runs/lag-move-gain.md` gives
+  the cause and the fix of 3421e63, which the RTL does not follow yet.
 
 - The step tests use one OFDM symbol per window with a random start, not a
   DDDSU capture timing, and a constant load per run.
