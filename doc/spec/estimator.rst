@@ -698,7 +698,9 @@ decision of a job can run beside the next job. Every job, in this order:
 3. **Updates** at lag ``L``, after the renormalization, exciting windows
    only, then the **extraction**.
 4. **Lag move.** A window fitted while a move is due counts no move and clears
-   the move counter, because its lag is about to change. Otherwise, when
+   the move counter, because its lag is about to change. So does a window
+   fitted while the hold counter is above zero, because a fit still settling
+   after a move can overshoot the threshold and move straight back. Otherwise, when
    ``|f| > 4·move_threshold`` the move counter counts up if the sign of ``f``
    is the same as at the last count, and restarts at 1 otherwise. At
    ``move_windows`` the counter clears and a move by the sign of ``f`` is

@@ -130,5 +130,35 @@ int main()
               c.name, s.outside, s.released, s.last_outside, s.worst_gain, s.worst_phase, s.worst_delay);
     }
 
+    // MOVE AFTER A CHANGE OF LOAD
+    // A fit trained on 89 RB reads beyond the threshold for a few full-load
+    // windows and moves the lag although the truth stays 0.555 sample inside
+    // it. The settling fit at the new lag must not move straight back.
+    Scenario scenario;
+    scenario.seed = 3;
+    scenario.traffic.push_back(TrafficSegment{0.33, partial_load(72, 89)});
+    scenario.traffic.push_back(TrafficSegment{0.53, idle_traffic()});
+    scenario.traffic.push_back(TrafficSegment{1e9, full_load()});
+    scenario.truth.base = Response{0.4, 30.0, 2.75};
+    for (int i = 0; i < 1440; i++)
+        scenario.truth.steps.push_back(TruthStep{0.03 + i / 4800.0, Response{0.0, 0.0, -0.305 / 1440}});
+    scenario.target.base_lag = 3;
+    scenario.target.delay = 3 * 1024;
+    GroupEstimator estimator(config);
+    ChainTarget targets[GROUP_CHAINS];
+    targets[0] = scenario.target;
+    estimator.power_up(targets);
+    ChainRun run(scenario, estimator, 0, CorrConfig());
+    int first_lag = 0, last_lag = 0;
+    for (int i = 0; i < int(0.75 * 4800); i++) {
+        run.step();
+        if (run.record().flags.lag_moved && first_lag == 0)
+            first_lag = run.record().lag;
+        last_lag = run.record().lag;
+    }
+    check(run.counts().lag_moves == 1 && first_lag == 2 && last_lag == 2,
+          "change of load: %lld moves, first to lag %d, lag %d at the end", (long long)run.counts().lag_moves,
+          first_lag, last_lag);
+
     return check.finish();
 }

@@ -173,9 +173,11 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
 
         // LAG TRACKING
         // A window fitted while a move is due counts none, because its lag
-        // is about to change. A move past the lag limit counts none either.
+        // is about to change. A held window counts none, because a fit that
+        // is still settling after a move can overshoot the threshold and move
+        // straight back. A move past the lag limit counts none either.
         const int threshold = config_.move_threshold * 4;
-        if (chain.move_due == 0 && result.valid && std::abs(result.fraction) > threshold) {
+        if (chain.move_due == 0 && chain.hold == 0 && result.valid && std::abs(result.fraction) > threshold) {
             const int sign = result.fraction > 0 ? 1 : -1;
             chain.move_count = chain.move_sign == sign ? chain.move_count + 1 : 1;
             chain.move_sign = sign;
