@@ -67,13 +67,16 @@ move at full load, 113 at 137 RB and 119 at the centre 100 RB.
 
 ## Fix
 
-Two changes, both needed:
+Two changes, both needed, and a third rule that 9e8dae1 adds after the hour
+sample below:
 
 * **Exponent step.** A move sets `E = min(E + 9, 7)`, which scales `P` by 512.
   The first windows at the new lag then outweigh the moved taps.
 * **Hold.** A move sets the hold counter to `hold_windows`, so the move's
   record and the next 15 fitted windows keep the correction of the old lag,
   which was within the targets.
+* **No move while held.** A window fitted while the hold counter is above
+  zero counts no move.
 
 The hold alone would have to cover about 120 windows, beyond the 6-bit
 `hold_windows`, and would leave the correction fixed for 25 ms. The step alone
@@ -113,20 +116,56 @@ with the tracker and RLS files of 15888dc fails six checks:
 The planted copies `model-move-bad-no_hold` and `model-move-bad-no_step` each
 remove one of the two changes, and the test fails on both.
 
+## Move straight back
+
+A shortened hour run (3 chains, 600 s, scratch copy of the runner) on 3421e63
+showed chain 1 moving 3, 2 and 3 windows apart at 332.1 s, where the traffic
+changes from 89 RB (RB 72 to 160) through 0.2 s of idle to full load. The fit
+trained on 89 RB reads up to 0.64 sample off in the first full-load windows,
+although the truth stays 0.555 sample off lag 3, and moves the lag down. At
+lag 2 the settling fit read 0.601 sample and moved straight back. On 15888dc
+the same chain moved once there, with 1.00 dB on the move's record.
+
+At 9e8dae1 a held window counts no move. The directed copy of that case in
+`model-tracker_move_settle` (seed 3) moves 3 times without the rule and once
+with it, and `model-move-bad-no_gate` plants the copy without it. The load
+change itself puts the gain 0.10 to 0.13 dB off in the full-load windows
+before the move, on 15888dc as well. After the move the released error falls
+from 0.26 dB to 0.11 dB over about 90 windows. We did not look further into
+this transient. `W` and `C`, which keep the 89 RB spectrum four times longer
+than `P`, are a likely part of it.
+
 ## Acceptance
 
-`acceptance --threads 3 --runs 200 moves lags idle` on 3421e63 printed the
-same figures as on f508e7d, since its check comes 140 ms after the move:
+`acceptance --threads 3 --runs 200 moves lags idle` on 3421e63 and on
+9e8dae1 printed the same figures as on f508e7d, since its check comes 140 ms
+after the move:
 
     Full load, delay beyond the move threshold: 200 runs, step of 1 dB and 5 degrees, estimate 100 ms after it
       within 0.1 dB, 0.5 deg and 0.01 sample: 200 of 200 (100.0%), target met
       95th percentile errors: 0.0078 dB, 0.137 deg, 0.0011 samples
       200 of 200 runs moved their lag, 200 moves, 0 re-acquisitions after the first
 
+The shortened hour run (3 chains, 600 s, 4,800 windows a second, the hour's
+traffic and truth) on the three commits:
+
+| Chain | 15888dc moves, undone | 3421e63 | 9e8dae1 | Within targets, 15888dc and 9e8dae1 | Block exponent, 9e8dae1 |
+|---|---|---|---|---|---|
+| 0 | 2, 0 | 2, 0 | 2, 0 | 97.6%, 97.6% | -9 to 3 |
+| 1 | 2, 0 | 4, 2 | 2, 0 | 98.1%, 98.1% | -8 to 4 |
+| 2 | 1, 0 | 1, 0 | 1, 0 | 97.9%, 97.9% | -9 to 1 |
+
+States stayed bounded on all three (largest true diagonal after a window
+0.53, 1 bit of mantissa headroom). After a move forgetting stopped on 23 to 27
+updates of a chain, against none on 15888dc.
+
 ## Not run or not covered
 
-* The full hour run, and the `step` and `partial` step runs, which make no
-  move.
+* The full hour run on 4 chains, and the `step` and `partial` step runs,
+  which make no move.
+* The scratch sweeps of the tables above ran before 9e8dae1. The rule of
+  9e8dae1 only acts in held windows, and `model-tracker_move_settle` passes
+  on it.
 * The RTL. `est-smoke` fails at the first forced move (record `p_exp` -3 from
   the RTL against 6 from the model) and is a known failure. The top-level
   testbench was not run. Its windows are integer delays, which never move the
