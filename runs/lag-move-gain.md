@@ -156,7 +156,7 @@ traffic and truth) on the three commits:
 | 2 | 1, 0 | 1, 0 | 1, 0 | 97.9%, 97.9% | -9 to 1 |
 
 States stayed bounded on all three (largest true diagonal after a window
-0.53, 1 bit of mantissa headroom). After a move forgetting stopped on 23 to 27
+0.53, 1 bit of mantissa headroom). After the moves forgetting stopped on up to 27
 updates of a chain, against none on 15888dc.
 
 ## Not run or not covered
