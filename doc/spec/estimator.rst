@@ -742,7 +742,7 @@ the record of the move then read up to 1.6 dB above the truth, and the gain
 came within 0.1 dB only about 100 windows later. The larger ``P`` lets the
 first windows at the new lag outweigh the moved taps, and the hold keeps the
 correction of the old lag while they do. With both, no released record in
-the runs of ``runs/lag-move-gain.md`` was beyond the targets.
+the step and drift sweeps of ``runs/lag-move-gain.md`` was beyond the targets.
 
 Scaling ``P`` on a move can take its diagonal above ``2^p_bound_log2``. The
 updates then run without forgetting, so ``P`` only falls until it is back
