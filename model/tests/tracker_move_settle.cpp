@@ -100,12 +100,42 @@ Settle run_case(const MoveCase& c, const EstConfig& config)
     return s;
 }
 
+long long run_load_change(const EstConfig& config, int& first_lag, int& last_lag)
+{
+    Scenario scenario;
+    scenario.seed = 3;
+    scenario.traffic.push_back(TrafficSegment{0.33, partial_load(72, 89)});
+    scenario.traffic.push_back(TrafficSegment{0.53, idle_traffic()});
+    scenario.traffic.push_back(TrafficSegment{1e9, full_load()});
+    scenario.truth.base = Response{0.4, 30.0, 2.75};
+    for (int i = 0; i < 1440; i++)
+        scenario.truth.steps.push_back(TruthStep{0.03 + i / 4800.0, Response{0.0, 0.0, -0.305 / 1440}});
+    scenario.target.base_lag = 3;
+    scenario.target.delay = 3 * 1024;
+
+    GroupEstimator estimator(config);
+    ChainTarget targets[GROUP_CHAINS];
+    targets[0] = scenario.target;
+    estimator.power_up(targets);
+    ChainRun run(scenario, estimator, 0, CorrConfig());
+    first_lag = 0;
+    last_lag = 0;
+    for (int i = 0; i < int(0.75 * 4800); i++) {
+        run.step();
+        if (run.record().flags.lag_moved && first_lag == 0)
+            first_lag = run.record().lag;
+        last_lag = run.record().lag;
+    }
+    return run.counts().lag_moves;
+}
+
 }
 
 int main()
 {
     Check check;
-    const EstConfig config;
+    EstConfig config;
+    config.move_settle = true;
 
     // LAG MOVES
     // The delay step of the acceptance record's scratch run, then slow drifts
@@ -134,30 +164,24 @@ int main()
     // A fit trained on 89 RB reads beyond the threshold for a few full-load
     // windows and moves the lag although the truth stays 0.555 sample inside
     // it. The settling fit at the new lag must not move straight back.
-    Scenario scenario;
-    scenario.seed = 3;
-    scenario.traffic.push_back(TrafficSegment{0.33, partial_load(72, 89)});
-    scenario.traffic.push_back(TrafficSegment{0.53, idle_traffic()});
-    scenario.traffic.push_back(TrafficSegment{1e9, full_load()});
-    scenario.truth.base = Response{0.4, 30.0, 2.75};
-    for (int i = 0; i < 1440; i++)
-        scenario.truth.steps.push_back(TruthStep{0.03 + i / 4800.0, Response{0.0, 0.0, -0.305 / 1440}});
-    scenario.target.base_lag = 3;
-    scenario.target.delay = 3 * 1024;
-    GroupEstimator estimator(config);
-    ChainTarget targets[GROUP_CHAINS];
-    targets[0] = scenario.target;
-    estimator.power_up(targets);
-    ChainRun run(scenario, estimator, 0, CorrConfig());
     int first_lag = 0, last_lag = 0;
-    for (int i = 0; i < int(0.75 * 4800); i++) {
-        run.step();
-        if (run.record().flags.lag_moved && first_lag == 0)
-            first_lag = run.record().lag;
-        last_lag = run.record().lag;
-    }
-    check(run.counts().lag_moves == 1 && first_lag == 2 && last_lag == 2,
-          "change of load: %lld moves, first to lag %d, lag %d at the end", (long long)run.counts().lag_moves,
+    const long long moves = run_load_change(config, first_lag, last_lag);
+    check(moves == 1 && first_lag == 2 && last_lag == 2, "change of load: %lld moves, first to lag %d, lag %d at the end",
+          moves, first_lag, last_lag);
+
+    // WITHOUT THE SETTING
+    // The default model follows the RTL as built. Its move keeps the cut-down
+    // taps and P, so the step case releases the gain jump. The change of load
+    // moves once, because only the step and hold make the fit move back.
+    const EstConfig built;
+    const Settle jump = run_case(cases[0], built);
+    check(jump.moves == 1 && jump.held == 0 && jump.outside > 0 && jump.worst_gain > 0.5,
+          "without move_settle, %s: %d move, %d records held, %d of %d released records beyond the targets, "
+          "largest gain error %.3f dB",
+          cases[0].name, jump.moves, jump.held, jump.outside, jump.released, jump.worst_gain);
+    const long long built_moves = run_load_change(built, first_lag, last_lag);
+    check(built_moves == 1 && first_lag == 2 && last_lag == 2,
+          "without move_settle, change of load: %lld moves, first to lag %d, lag %d at the end", built_moves,
           first_lag, last_lag);
 
     return check.finish();
