@@ -11,7 +11,8 @@ correlator between groups p and p + 4 was worked through before it was built
 (rows C1 and C2). Moving the lag move one window later, with the extraction,
 the move decisions and the records beside the next job, was worked through
 before it was built (rows L1 to L6). The bit-exact and scheduling models
-follow it, and the RTL does not yet. Each row gives the failing case, its
+follow it, and the RTL does not yet. Row G1 is the gain jump after a lag move,
+which model runs showed after the move was built. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. The status column says
 whether that test exists and what it last showed.
 
@@ -436,3 +437,27 @@ whether that test exists and what it last showed.
        and on base lags and peaks beyond the limit, and
        ``model-lag-bad-move_limit``, ``-base_limit`` and ``-reacq_limit``
        fail it. RTL and ``est-smoke``: not built
+   * - G1
+     - A delay step from 3.25 to 3.85 samples at full load (seed 20005)
+       moves the lag from 3 to 4. The moved taps are the old fit cut down to
+       the new regressor, and ``P`` still counts them as about 32 windows of
+       data, so the move's record reads 1.49 dB against a truth of 0.5 dB
+       and is released.
+       Across the step and drift sweeps the move's record reads up to
+       1.64 dB high, and records beyond 0.1 dB, 0.5 degree or 0.01 sample
+       are released up to 119 windows after the move
+       (``runs/lag-move-gain.md``, 15888dc).
+     - high
+     - On a move ``E`` becomes ``min(E + 9, 7)``, the hold counter is loaded
+       with ``hold_windows``, and a held window counts no move. The model
+       has the three rules behind its ``move_settle`` setting, which is off
+       by default so that the default model follows the RTL as built.
+     - ``model-tracker_move_settle`` with the setting on and off, its
+       planted copies ``model-move-bad-no_step``, ``-no_hold`` and
+       ``-no_gate``, and the exponent checks of ``model-tracker_rls``. In
+       the RTL: ``est-smoke`` and ``tb_lag_limit`` with the setting on,
+       once the sequencer makes the rules
+     - Model built behind the setting, RTL not built. With the setting on
+       no released record in the test is beyond the targets, and with it
+       off the step case releases 93 of 201 records beyond them (largest
+       gain error 0.993 dB) (``runs/lag-move-gain.md``, 55d5208)
