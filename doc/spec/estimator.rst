@@ -732,6 +732,40 @@ the larger of ``M11`` and ``M22`` and the new off-diagonal words zero. A move by
 and the new diagonal the larger of ``M00`` and ``M11``. ``W``, ``C`` and ``E`` are
 kept.
 
+Settling after a lag move
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The move above leaves a gain error. The moved taps are the old fit cut down
+to the new regressor, not the fit at the new lag, and with ``P`` left at its
+settled size the fit treats them as 32 windows of data and forgets them only
+at the forgetting rate. In the sweeps of ``runs/lag-move-gain.md`` on
+15888dc, which moves as the RTL does, the record of the move read up to 1.64 dB above the truth at full load, and records beyond
+the targets were released up to 119 windows after the move.
+
+The model has a setting for the fix, ``move_settle`` in its estimator
+configuration. It is off by default, so the default model moves as the RTL
+does and is the one that the RTL is compared with. The rules of the setting
+are not in the RTL. With the setting on, the model changes a move in three
+ways:
+
+* Step 2 sets ``E`` to ``min(E + 9, 7)``, which scales ``P`` by 512 unless the
+  exponent reaches its limit, so the first windows at the new lag outweigh
+  the moved taps.
+* Step 2 sets the hold counter to ``hold_windows``, so the correction of the
+  old lag is kept while they do.
+* In step 4 a window fitted while the hold counter is above zero counts no
+  move and clears the move counter, because a fit still settling after a
+  move can overshoot the threshold and move straight back.
+
+In the same sweeps on 3421e63, which has the first two rules built in, no
+released record was beyond the targets. The third rule (9e8dae1) acts only in
+held windows.
+
+With the setting on, scaling ``P`` on a move can take its diagonal above
+``2^p_bound_log2``. The updates then run without forgetting, so ``P`` only falls until it is back
+below the bound, and the largest true diagonal stays below ``1.032·2^6``. The
+reciprocal's range then grows as given under Derived margins.
+
 Corrections and records
 -----------------------
 
@@ -835,7 +869,8 @@ per-chain targets, base lag and enable come from the configuration table
      - 6
      - 16
      - 0 to 63
-     - Exciting windows fitted after a reset before the correction is released
+     - Exciting windows fitted after a reset (and, with the model's
+       ``move_settle``, after a lag move) before the correction is released
    * - ``move_windows``
      - 2
      - 2
@@ -909,6 +944,10 @@ Derived margins
   per window and grows by at most 3.2% within it, against a 36-bit word.
 * **Reciprocal.** ``γ`` lies in [2^-1, 2^7) in true units for every legal
   register setting, since ``v^H P v <= 3·P_max·|v|^2`` with ``|v|^2 <= 6`` and
-  ``P_max <= 2^2``, so ``eg`` lies in [-1, 6].
+  ``P_max <= 2^2``, so ``eg`` lies in [-1, 6]. With the model's
+  ``move_settle`` a lag move allows ``P_max < 1.032·2^6``, so ``γ`` lies in
+  [2^-1, 2^11) and ``eg`` in [-1, 10]. The sweeps of
+  ``runs/lag-move-gain.md`` with the rules built in (3421e63) saw no ``eg``
+  above 2.
 * **Skipped updates.** ``max(|L|+1, 2)`` per window, so 506 or more of 512
   samples are fitted for ``|L| <= 5``.
