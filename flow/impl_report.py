@@ -58,15 +58,28 @@ for clock, f in sorted(fmax.items()):
     if not ok:
         failures.append(f"{clock} at {f['achieved']:.2f} MHz, needs {f['constraint']:.2f}")
 
-log = run_dir / "nextpnr.log"
-if log.exists():
-    text = log.read_text(errors="replace")
-    for line in text.splitlines():
-        if "hold" in line.lower() and ("violat" in line.lower() or "fail" in line.lower()):
-            print("hold:", line.strip())
+# HOLD
+# nextpnr prints hold violations only when it finds some, and between clocks
+# that it relates it applies the clock delay the wrong way round, so its lines
+# are shown and flow/hold.sh decides.
+timing_log = run_dir / "timing.log"
+if timing_log.exists():
+    for line in timing_log.read_text(errors="replace").splitlines():
+        if "Hold/min time violation" in line:
+            print("nextpnr:", line.strip())
+routed = run_dir / "routed.json"
+if routed.exists():
+    lpf = run_dir / "route.lpf"
+    hold = subprocess.run([str(Path(__file__).parent / "hold.sh"), str(routed), str(run_dir / "hold.txt"), str(lpf) if lpf.exists() else ""],
+                          capture_output=True, text=True)
+    hold_lines = (hold.stdout + hold.stderr).strip().splitlines()
+    for line in hold_lines:
+        if line.startswith(("FAIL", "hold check", "clock through logic")):
+            print(line)
+    if hold.returncode != 0:
+        failures.append("hold check failed, see hold.txt")
 
 # CROSSINGS
-routed = run_dir / "routed.json"
 if routed.exists():
     cdc = subprocess.run([sys.executable, str(Path(__file__).parent / "cdc_check.py"), str(routed), str(report_file)],
                          capture_output=True, text=True)

@@ -7,6 +7,14 @@ TESTS += flow-cdc-selftest
 test-flow-cdc-selftest:
 	@scripts/run_test flow-cdc-selftest 300 tests/flow/cdc_selftest.sh
 
+# The hold check on routed delays must pass a register pair on one clock and
+# fail the same pair with six LUTs in the capture clock.
+TESTS += flow-hold flow-hold-bad
+test-flow-hold:
+	@scripts/run_test flow-hold 300 tests/flow/hold_selftest.sh clean
+test-flow-hold-bad:
+	@scripts/run_test flow-hold-bad 300 tests/flow/hold_selftest.sh bad
+
 .PHONY: synth pnr pnr-seeds
 synth:
 	flow/synth.sh $(IMPL)/synth
