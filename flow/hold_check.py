@@ -58,8 +58,11 @@ def ns(ps):
 
 
 # TIMING DATABASE
+sys.path.insert(0, os.path.dirname(__file__))
+from ecp5_delays import Delays, carry_half  # noqa: E402
+
 try:
-    cells_db = json.load(open(os.path.join(db_dir, "cells.json")))
+    delays = Delays(db_dir)
 except OSError as e:
     failures.append(f"timing database not readable: {e}")
     finish()
@@ -70,63 +73,19 @@ def pin_base(pin):
     return re.sub(r"\d+$", "", pin)
 
 
-def db_paths(keys):
-    """Least delay of each (from, to) pin pair over the given cell entries."""
-    out = {}
-    for key in keys:
-        for entry in cells_db.get(key, []):
-            if entry["type"] != "IOPath" or not isinstance(entry["from_pin"], str):
-                continue
-            pair = (pin_base(entry["from_pin"]), pin_base(entry["to_pin"]))
-            value = min(entry["rising"][0], entry["falling"][0])
-            out[pair] = min(out.get(pair, value), value)
-    return out
-
-
-def db_holds(keys):
-    """Largest hold time of each pin over the given cell entries."""
-    out = {}
-    for key in keys:
-        for entry in cells_db.get(key, []):
-            if entry["type"] != "SetupHold" or not isinstance(entry["pin"], str):
-                continue
-            pin = pin_base(entry["pin"])
-            out[pin] = max(out.get(pin, 0), max(entry["hold"]))
-    return out
-
-
-def db_max(keys, from_pin, to_pin):
-    values = [max(e["rising"][2], e["falling"][2]) for key in keys for e in cells_db.get(key, [])
-              if e["type"] == "IOPath" and e["from_pin"] == from_pin and pin_base(e["to_pin"]) == to_pin]
-    return max(values) if values else None
-
-
-SLICE = ["SLOGICB", "SCCU2C", "SDPRAME"]
-slice_paths = db_paths(SLICE)
-slice_holds = db_holds(SLICE)
-ram_holds = db_holds(["SDPRAME"])
-lut_max = db_max(["SLOGICB"], "A0", "F")
-ff_clk_to_q = min(v for (a, b), v in slice_paths.items() if a == "CLK" and b == "Q")
-ram_clk_to_f = slice_paths.get(("WCK", "F"))
-ebr_keys = [k for k in cells_db if k.startswith("DP16KD")]
-ebr_paths = db_paths(ebr_keys)
-ebr_holds = db_holds(ebr_keys)
-mult_keys = [k for k in cells_db if k.startswith("MULT18X18D")]
-mult_paths = db_paths(mult_keys)
-mult_holds = db_holds(mult_keys)
-iol_keys = [k for k in cells_db if k.startswith("IOLOGIC")]
-iol_paths = db_paths(iol_keys)
-iol_holds = db_holds(iol_keys)
+ff_clk_to_q = (delays.ff_clock_to_output() or (None, None))[0]
+lut_max = (delays.comb(False, False, "A", "F") or (None, None))[1]
+ram_clk_to_f = (delays.ram_read_after_write() or (None, None))[0]
 for what, value in (("slice clock-to-output", ff_clk_to_q), ("LUT delay", lut_max),
                     ("distributed RAM read after write", ram_clk_to_f),
-                    ("flip-flop DI hold", slice_holds.get("DI"))):
+                    ("flip-flop DI hold", delays.check("SLOGICB", "DI0", "CLK"))):
     if value is None:
         failures.append(f"{what} missing from {db_dir}")
 if failures:
     finish()
     raise SystemExit(0)
 say(f"timing database {db_dir}: slice clock-to-output {ns(ff_clk_to_q):.3f} ns, "
-    f"hold DI {ns(slice_holds['DI']):.3f} M {ns(slice_holds['M']):.3f} CE {ns(slice_holds['CE']):.3f} ns")
+    f"hold DI {ns(delays.ff('DI')[1]):.3f} M {ns(delays.ff('M')[1]):.3f} CE {ns(delays.ff('CE')[1]):.3f} ns")
 
 # CLOCK PERIODS
 # Only a path between opposite edges needs one.
@@ -215,8 +174,9 @@ def driver_arrival(net):
         if len(inputs) == 1:
             through_logic.add(net.name)
             source, least, most = pin_arrival(inputs[0][1], cell.name, inputs[0][0])
-            value = (source, least + slice_paths.get((pin_base(inputs[0][0]), pin_base(net.driver.port)), 0),
-                     most + lut_max)
+            carry, upper = carry_half(cell, ports_of[cell.name])
+            arc = delays.comb(carry, upper, inputs[0][0], net.driver.port) or (0, lut_max)
+            value = (source, least + arc[0], most + arc[1])
         else:
             value = (f"logic {cell.name}.{net.driver.port}", 0, 0)
     else:
@@ -264,38 +224,34 @@ for name, cell in cells.items():
             if k == "CLK":
                 continue
             if k == "LSR" and p.get("SRMODE", "LSR_OVER_CE") == "ASYNC":
-                checks[(name, k)] = ("CLK", slice_holds.get("LSR", 0))
-                asynchronous["asynchronous reset (removal, hold figure of LSR)"] += 1
-            else:
-                checks[(name, k)] = ("CLK", slice_holds.get(pin_base(k), 0))
+                asynchronous["asynchronous reset (removal, timed with the hold time of LSR)"] += 1
+            checks[(name, k)] = ("CLK", delays.ff(k)[1])
         launches[(name, "Q")] = ("CLK", ff_clk_to_q)
     elif kind == "TRELLIS_COMB":
         ram = "WCK" in ports
+        carry, upper = carry_half(cell, ports)
         arcs = []
         for k in inputs:
             if ram and (k.startswith("WAD") or k.startswith("WD") or k == "WRE"):
-                checks[(name, k)] = ("WCK", ram_holds.get(pin_base(k), 0))
-                continue
-            if k == "WCK":
+                checks[(name, k)] = ("WCK", delays.ram_write(k)[1])
                 continue
             for o in outputs:
-                arcs.append((k, o, slice_paths.get((pin_base(k), pin_base(o)), 0)))
+                arc = delays.comb(carry, upper, k, o)
+                if arc is not None:
+                    arcs.append((k, o, arc[0]))
         comb_arcs[name] = arcs
         if ram:
-            for o in outputs:
-                if o.startswith("F"):
-                    launches[(name, o)] = ("WCK", ram_clk_to_f)
+            launches[(name, "F")] = ("WCK", ram_clk_to_f)
     elif kind == "TRELLIS_RAMW":
         comb_arcs[name] = [(k, o, 0) for k in inputs for o in outputs]
     elif kind == "DP16KD":
         for k in inputs:
             m = EBR_PIN.match(k)
             if m:
-                checks[(name, k)] = ("CLK" + m.group(2), ebr_holds.get(pin_base(k), 0))
+                checks[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(k, "CLK" + m.group(2))[1])
         for o in outputs:
-            side = o[2] if o.startswith("DO") else None
-            if side:
-                launches[(name, o)] = ("CLK" + side, ebr_paths.get(("CLK" + side, "DO" + side), 0))
+            if o.startswith("DO"):
+                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(o) or (0, 0))[0])
     elif kind == "MULT18X18D":
         # A register stage, where enabled, launches or captures on its own
         # clock; otherwise the multiplier is combinational.
@@ -303,35 +259,39 @@ for name, cell in cells.items():
         output_clock = p.get("REG_OUTPUT_CLK", "NONE")
         pipe_clock = p.get("REG_PIPELINE_CLK", "NONE")
         launch_clock = output_clock if output_clock != "NONE" else pipe_clock
+        comb = delays.path("MULT18X18D:REGS=NONE", "A", "P") or (0, 0)
         arcs = []
         for k in inputs:
-            if re.match(r"^CLK\d$|^CE\d$|^RST\d$", k):
+            if not re.match(r"^[ABC]\d+$", k):
+                if not re.match(r"^(CLK|CE|RST)\d$", k):
+                    asynchronous[f"multiplier {pin_base(k)} input"] += 1
                 continue
-            side = k[0] if k[0] in "ABC" and re.match(r"^[ABC]\d+$", k) else None
-            clock = input_clock.get(side, "NONE") if side else "NONE"
+            clock = input_clock.get(k[0], "NONE")
             if clock != "NONE":
-                checks[(name, k)] = (clock, mult_holds.get(side, 0))
+                checks[(name, k)] = (clock, (delays.check("MULT18X18D:REGS=INPUT", k[0], "CLK0") or (0, 0))[1])
             elif launch_clock == "NONE":
-                for o in outputs:
-                    arcs.append((k, o, mult_paths.get((pin_base(k), pin_base(o)), 0)))
+                arcs.extend((k, o, comb[0]) for o in outputs)
             else:
-                asynchronous["multiplier input into a registered stage"] += 1
+                asynchronous["multiplier input into a register stage other than the input's"] += 1
         comb_arcs[name] = arcs
         for o in outputs:
             if launch_clock != "NONE":
-                launches[(name, o)] = (launch_clock, mult_paths.get(("CLK", "P"), 0))
+                launches[(name, o)] = (launch_clock, 0)
             elif any(c != "NONE" for c in input_clock.values()):
-                clock = next(c for c in input_clock.values() if c != "NONE")
-                launches[(name, o)] = (clock, 0)
+                launches[(name, o)] = (next(c for c in input_clock.values() if c != "NONE"), comb[0])
     elif kind in ("IOLOGIC", "SIOLOGIC"):
+        # The database's I/O register figures are taken, with no hold time
+        # where it gives none (nextpnr uses 0 ns for every one).
         for k in inputs:
             if k.startswith("TXDATA") or k.startswith("TSDATA"):
-                checks[(name, k)] = ("CLK", iol_holds.get(pin_base(k), 0))
+                checks[(name, k)] = ("CLK", 0)
             elif k in ("MOVE", "LOADN", "DIRECTION", "LSR", "CE"):
                 asynchronous[f"I/O logic {k}"] += 1
         for o in outputs:
             if o.startswith("RXDATA") or o == "INFF":
-                launches[(name, o)] = ("CLK", iol_paths.get(("CLK", pin_base(o)), 0))
+                least = [v[0] for key, table in delays.paths.items() if key.startswith("IOLOGIC")
+                         for (a, b), v in table.items() if a == "CLK" and b.startswith(("RXDATA", "INFF"))]
+                launches[(name, o)] = ("CLK", min(least) if least else 0)
 
 # DATA ARRIVAL
 # Earliest arrival at every output port, for each clock source that reaches

@@ -1,5 +1,6 @@
 """Summary of one place-and-route run: utilization, achieved frequency of
-every clock against its constraint, crossing check, and a placement picture."""
+every clock against its constraint, hold check, crossing check, failing paths
+by unit, and a placement picture."""
 import json
 import re
 import struct
@@ -89,6 +90,17 @@ if routed.exists():
         failures.append("crossing check failed, see cdc.txt")
 else:
     failures.append("no routed design")
+
+# FAILING PATHS
+# The failing endpoints of every failing clock, by the units that launch and
+# capture them.
+if routed.exists() and report_file.name == "report.json":
+    paths = subprocess.run([sys.executable, str(Path(__file__).parent / "route_paths.py"), str(report_file),
+                            str(routed)], capture_output=True, text=True)
+    (run_dir / "paths.txt").write_text(paths.stdout + paths.stderr)
+    print(f"failing paths by unit: {run_dir / 'paths.txt'}")
+    if paths.returncode != 0:
+        failures.append("path report failed, see paths.txt")
 
 # PLACEMENT PICTURE
 COLOURS = [

@@ -15,6 +15,14 @@ test-flow-hold:
 test-flow-hold-bad:
 	@scripts/run_test flow-hold-bad 300 tests/flow/hold_selftest.sh bad
 
+# The path report groups the failing endpoints of a small routed case by unit,
+# and must refuse a report without endpoints and a walk on other delays.
+TESTS += flow-route-paths flow-route-paths-bad
+test-flow-route-paths:
+	@scripts/run_test flow-route-paths 300 tests/flow/route_paths_selftest.sh clean
+test-flow-route-paths-bad:
+	@scripts/run_test flow-route-paths-bad 300 tests/flow/route_paths_selftest.sh bad
+
 .PHONY: synth pnr pnr-seeds
 synth:
 	flow/synth.sh $(IMPL)/synth

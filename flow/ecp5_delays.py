@@ -1,0 +1,95 @@
+"""Cell delays, setup and hold times of the ECP5 timing database as nextpnr
+0.11 uses them, for the walks that run inside nextpnr (flow/hold_check.py,
+flow/path_walk.py).
+
+nextpnr builds its figures from the same Trellis database: an arc's least
+delay is the smaller of its rising and falling minimum, its greatest the
+smaller of the two maximum values. A packed slice half (TRELLIS_COMB) takes
+the arcs of the first LUT of SLOGICB, or of one half of SCCU2C in a carry
+chain, where the second half's carry in to carry out is zero and its carry
+in to output is the difference of the two."""
+import json
+import os
+import re
+
+DEFAULT_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8"
+RAM_READ = {"RAD0": "D0", "RAD1": "B0", "RAD2": "C0", "RAD3": "A0"}
+
+
+class Delays:
+    def __init__(self, db_dir):
+        self.db_dir = db_dir
+        data = json.load(open(os.path.join(db_dir, "cells.json")))
+        self.paths = {}
+        self.checks = {}
+        for cell, entries in data.items():
+            paths, checks = {}, {}
+            for e in entries:
+                if e["type"] == "IOPath":
+                    src = e["from_pin"][1] if isinstance(e["from_pin"], list) else e["from_pin"]
+                    src, dst = RAM_READ.get(src, src), RAM_READ.get(e["to_pin"], e["to_pin"])
+                    paths[(src, dst)] = (min(e["rising"][0], e["falling"][0]), min(e["rising"][2], e["falling"][2]))
+                elif e["type"] == "SetupHold" and not isinstance(e["pin"], list):
+                    checks[(e["pin"], e["clock"][1])] = (max(e["setup"]), max(e["hold"]))
+            self.paths[cell] = paths
+            self.checks[cell] = checks
+
+    def path(self, cell, src, dst):
+        return self.paths.get(cell, {}).get((src, dst))
+
+    def check(self, cell, pin, clock):
+        return self.checks.get(cell, {}).get((pin, clock))
+
+    def comb(self, carry, upper, src, dst):
+        """(least, greatest) ps of a TRELLIS_COMB arc, None where it has none."""
+        def diff(a, b):
+            return None if a is None or b is None else (a[0] - b[0], a[1] - b[1])
+
+        if carry:
+            half = "1" if upper else "0"
+            if src in "ABCD" and dst in ("F", "FCO"):
+                return self.path("SCCU2C", src + half, dst + half if dst == "F" else dst)
+            if src == "FCI" and dst == "F":
+                if upper:
+                    return diff(self.path("SCCU2C", "FCI", "F1"), self.path("SCCU2C", "FCI", "FCO"))
+                return self.path("SCCU2C", "FCI", "F0")
+            if src == "FCI" and dst == "FCO":
+                return (0, 0) if upper else self.path("SCCU2C", "FCI", "FCO")
+            return None
+        if src in "ABCD" and len(src) == 1 and dst in ("F", "OFX"):
+            return self.path("SLOGICB", src + "0", dst + "0")
+        if src == "M" and dst == "OFX":
+            return self.path("SLOGICB", "M0", "OFX0")
+        if src == "F1" and dst == "OFX":
+            return diff(self.path("SLOGICB", "A1", "OFX0"), self.path("SLOGICB", "A1", "F1"))
+        if src in ("FXA", "FXB") and dst == "OFX":
+            return self.path("SLOGICB", src, "OFX1")
+        return None
+
+    def ff(self, pin):
+        """(setup, hold) ps of a slice register input."""
+        name = {"DI": "DI0", "M": "M0"}.get(pin, pin)
+        return self.check("SLOGICB", name, "CLK") or (0, 0)
+
+    def ff_clock_to_output(self):
+        return self.path("SLOGICB", "CLK", "Q0")
+
+    def ram_write(self, pin):
+        name = {"WD": "WD0"}.get(pin, pin)
+        return self.check("SDPRAME", name, "WCK") or (0, 0)
+
+    def ram_read_after_write(self):
+        return self.path("SDPRAME", "WCK", "F0")
+
+    def ebr_output(self, port):
+        return self.path("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", "CLK" + port[2], port)
+
+    def ebr_input(self, port, clock):
+        return self.check("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", port, clock) or (0, 0)
+
+
+def carry_half(cell, ports):
+    """(carry, upper half) of a packed TRELLIS_COMB."""
+    carry = "FCI" in ports or "FCO" in ports
+    upper = bool(re.search(r"\.K1$", str(cell.bel))) or str(cell.name).endswith("$CCU2_COMB1")
+    return carry, upper

@@ -1,0 +1,205 @@
+"""Latest arrival at every register input of a routed nextpnr-ecp5 design,
+with the register that launches it and the logic cells on the way.
+
+Run inside nextpnr-ecp5 with --run (flow/route_paths.py). nextpnr's report
+gives the arrival at each endpoint but not the path to it, so the walk is made
+again on the routed delays and the timing database's largest cell delays, and
+flow/route_paths.py compares the two arrivals.
+"""
+import json
+import os
+import re
+import sys
+
+out_path = os.environ["PATHS_OUT"]
+db_dir = os.environ.get("PATHS_DB", "/usr/local/share/trellis/database/ECP5/timing/speed_8")
+
+
+def seq(vector):
+    # The bindings' iterators are not iterable themselves.
+    it = iter(vector)
+    out = []
+    while True:
+        try:
+            out.append(next(it))
+        except StopIteration:
+            return out
+
+
+def items(mapping):
+    return [(kv.first, kv.second) for kv in seq(mapping)]
+
+
+sys.path.insert(0, os.path.dirname(__file__))
+from ecp5_delays import Delays, carry_half  # noqa: E402
+
+delays = Delays(db_dir)
+ff_clk_to_q = delays.ff_clock_to_output()[1]
+
+
+# NETLIST
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+ports_of = {}
+params_of = {}
+for name, cell in cells.items():
+    ports_of[name] = {k: p for k, p in items(cell.ports) if p.net is not None}
+    params_of[name] = {k: str(v).strip() for k, v in items(cell.params)}
+
+route_cache = {}
+
+
+def route(net, cell_name, port):
+    table = route_cache.get(net.name)
+    if table is None:
+        table = {(u.cell.name, u.port): ctx.getNetinfoRouteDelay(net, u) for u in seq(net.users)}
+        route_cache[net.name] = table
+    return table[(cell_name, port)]
+
+
+def net_of(cell_name, port):
+    p = ports_of[cell_name].get(port)
+    return p.net if p is not None else None
+
+
+def clock_net(cell_name, pin):
+    net = net_of(cell_name, pin)
+    return net.name if net is not None else None
+
+
+# REGISTERS
+launches = {}   # (cell, output) -> (clock pin, clock-to-output ps)
+endpoints = {}  # (cell, input) -> (clock pin, setup ps)
+comb_arcs = {}  # cell -> {output: [(input, ps)]}
+EBR_PIN = re.compile(r"^(AD|DI|CE|OCE|WE|CS|RST)([AB])\d*$")
+
+
+def add_arc(cell_name, i, o, delay):
+    comb_arcs.setdefault(cell_name, {}).setdefault(o, []).append((i, delay))
+
+
+for name, cell in cells.items():
+    kind = cell.type
+    ports = ports_of[name]
+    p = params_of[name]
+    inputs = [k for k, q in ports.items() if str(q.type).endswith("PORT_IN")]
+    outputs = [k for k, q in ports.items() if str(q.type).endswith("PORT_OUT")]
+    if kind == "TRELLIS_FF":
+        for k in inputs:
+            if k != "CLK":
+                endpoints[(name, k)] = ("CLK", delays.ff(k)[0])
+        launches[(name, "Q")] = ("CLK", ff_clk_to_q)
+    elif kind == "TRELLIS_COMB":
+        ram = "WCK" in ports
+        carry, upper = carry_half(cell, ports)
+        for k in inputs:
+            if ram and (k.startswith("WAD") or k.startswith("WD") or k == "WRE"):
+                endpoints[(name, k)] = ("WCK", delays.ram_write(k)[0])
+                continue
+            for o in outputs:
+                arc = delays.comb(carry, upper, k, o)
+                if arc is not None:
+                    add_arc(name, k, o, arc[1])
+        if ram:
+            launches[(name, "F")] = ("WCK", delays.ram_read_after_write()[1])
+    elif kind == "TRELLIS_RAMW":
+        for k in inputs:
+            for o in outputs:
+                add_arc(name, k, o, 0)
+    elif kind == "DP16KD":
+        for k in inputs:
+            m = EBR_PIN.match(k)
+            if m:
+                endpoints[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(k, "CLK" + m.group(2))[0])
+        for o in outputs:
+            if o.startswith("DO"):
+                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(o) or (0, 0))[1])
+    elif kind == "MULT18X18D":
+        # A register stage, where enabled, launches or captures on its own
+        # clock; otherwise the multiplier is combinational.
+        input_clock = {s: p.get(f"REG_INPUT{s}_CLK", "NONE") for s in "ABC"}
+        output_clock = p.get("REG_OUTPUT_CLK", "NONE")
+        pipe_clock = p.get("REG_PIPELINE_CLK", "NONE")
+        launch_clock = output_clock if output_clock != "NONE" else pipe_clock
+        comb = delays.path("MULT18X18D:REGS=NONE", "A", "P") or (0, 0)
+        for k in inputs:
+            if not re.match(r"^[ABC]\d+$", k):
+                continue
+            clock = input_clock.get(k[0], "NONE")
+            if clock != "NONE":
+                endpoints[(name, k)] = (clock, (delays.check("MULT18X18D:REGS=INPUT", k[0], "CLK0") or (0, 0))[0])
+            elif launch_clock == "NONE":
+                for o in outputs:
+                    add_arc(name, k, o, comb[1])
+        for o in outputs:
+            if launch_clock != "NONE":
+                launches[(name, o)] = (launch_clock, (delays.path("MULT18X18D:REGS=ALL", "CLK0", "P") or (0, 0))[1])
+            elif any(c != "NONE" for c in input_clock.values()):
+                clock = next(c for c in input_clock.values() if c != "NONE")
+                launches[(name, o)] = (clock, (delays.path("MULT18X18D:REGS=INPUT", "CLK0", "P") or comb)[1])
+    elif kind in ("IOLOGIC", "SIOLOGIC"):
+        # nextpnr gives the I/O registers fixed figures of its own.
+        for k in inputs:
+            if k.startswith("TXDATA") or k.startswith("TSDATA"):
+                endpoints[(name, k)] = ("CLK", 100)
+        for o in outputs:
+            if o.startswith("RXDATA") or o == "INFF":
+                launches[(name, o)] = ("CLK", 500)
+
+# LATEST ARRIVAL
+# For each clock net that launches into a port: (ps, launch cell, logic
+# cells, carry steps).
+sys.setrecursionlimit(100000)
+memo = {}
+
+
+def output_arrival(cell_name, port):
+    key = (cell_name, port)
+    if key in memo:
+        return memo[key]
+    memo[key] = {}
+    result = {}
+    if key in launches:
+        pin, delay = launches[key]
+        clock = clock_net(cell_name, pin)
+        if clock is not None:
+            result[clock] = (delay, cell_name, 0, 0)
+    kind = cells[cell_name].type
+    for i, delay in comb_arcs.get(cell_name, {}).get(port, []):
+        level = 1 if kind in ("TRELLIS_COMB", "MULT18X18D") else 0
+        carry = 1 if (i == "FCI" and port == "FCO" and delay > 0) else 0
+        if i == "FCI" and port == "FCO":
+            level = 0
+        for clock, (t, src, levels, carries) in input_arrival(cell_name, i).items():
+            value = (t + delay, src, levels + level, carries + carry)
+            if clock not in result or value[0] > result[clock][0]:
+                result[clock] = value
+    memo[key] = result
+    return result
+
+
+def input_arrival(cell_name, port):
+    net = net_of(cell_name, port)
+    if net is None or net.driver.cell is None:
+        return {}
+    upstream = output_arrival(net.driver.cell.name, net.driver.port)
+    if not upstream:
+        return {}
+    delay = route(net, cell_name, port)
+    return {c: (t + delay, s, l, k) for c, (t, s, l, k) in upstream.items()}
+
+
+result = {}
+for (name, port), (pin, setup) in endpoints.items():
+    clock = clock_net(name, pin)
+    if clock is None:
+        continue
+    found = input_arrival(name, port).get(clock)
+    if found is None:
+        continue
+    t, src, levels, carries = found
+    result[f"{name}/{port}"] = [t, src, levels, carries, setup, clock, cells[name].type]
+
+with open(out_path, "w") as f:
+    json.dump({"endpoints": result}, f)
