@@ -6,7 +6,9 @@ by another clock is a crossing. A crossing passes when it is register to
 register (or through distributed RAM written in the source domain and read in
 the destination domain), its routed delay plus clock-to-output is below the
 shorter of the two clock periods, and the spread of delays over one source
-register bus is below the same bound. Exit status 1 on any failure, including
+register bus is below the same bound. Every endpoint that nextpnr times from
+one clock into another must be among the crossings found, so a crossing that
+the walk misses fails the check. Exit status 1 on any failure, including
 anything that cannot be classified.
 """
 import argparse
@@ -16,6 +18,10 @@ import re
 import sys
 
 COMB_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW"}
+COMB_INPUTS = {"F": ("A", "B", "C", "D", "FCI"), "FCO": ("A", "B", "C", "D", "FCI"),
+               "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB")}
+SOURCE_CLOCKS = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "IOLOGIC": ("CLK",), "SIOLOGIC": ("CLK",),
+                 "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3")}
 FF_DATA_PORTS = {"DI", "M", "CE"}
 RESET_PORTS = {"LSR"}
 
@@ -52,7 +58,8 @@ def build(top):
 
 def bus_name(cell):
     # Register buses share a prefix up to the mapper's suffix.
-    return re.sub(r"(_TRELLIS_FF.*|\[\d+\])$", "", cell)
+    cell = re.sub(r"\$DPRAM_COMB\d+$", "", cell)
+    return re.sub(r"(_TRELLIS_FF.*|\[\d+\]|(\.\d+)+)$", "", cell)
 
 
 def main():
@@ -75,11 +82,20 @@ def main():
         print("FAIL: report has no clocks")
         return 1
 
-    # Net delays per (net, sink cell, sink port)
+    # nextpnr's arrival at every endpoint, by the clock that launches it, and
+    # the endpoints that it times between two clocks
     delay = {}
+    arrival = {}
+    nextpnr_crossings = {}
     for net in report.get("detailed_net_timings", []):
+        launch = net["event"].split(" ", 1)[-1]
         for end in net["endpoints"]:
-            delay[(net["net"], end["cell"], end["port"])] = max(end["delay"])
+            key = (net["net"], end["cell"], end["port"])
+            delay[key] = max(delay.get(key, 0.0), max(end["delay"]))
+            arrival[(end["cell"], end["port"], launch)] = max(end["delay"])
+            capture = end["event"].split(" ", 1)[-1]
+            if launch in periods and capture in periods and launch != capture:
+                nextpnr_crossings[(end["cell"], end["port"])] = (launch, capture)
     if not delay:
         print("FAIL: report has no detailed net timings (--detailed-timing-report)")
         return 1
@@ -96,9 +112,9 @@ def main():
         print("FAIL: no clock-to-output delay in the report")
         return 1
 
-    def clock_of(cname):
+    def clock_of(cname, ports=("CLK", "WCK")):
         cell = cells[cname]
-        for port in ("CLK", "WCK"):
+        for port in ports:
             bits = cell["connections"].get(port)
             if bits and isinstance(bits[0], int):
                 name = names.get(bits[0])
@@ -108,12 +124,14 @@ def main():
         return None
 
     def trace(bit, acc, via, depth, out):
-        if depth > 12 or bit not in drivers:
+        if bit not in drivers:
+            return
+        if depth > 24:
+            too_deep.add(names.get(bit))
             return
         cname, port = drivers[bit]
         cell = cells[cname]
-        net = names.get(bit)
-        if cell["type"] == "TRELLIS_FF":
+        if cell["type"] in SOURCE_CLOCKS:
             out.append((cname, acc, via))
             return
         if cell["type"] in COMB_TYPES:
@@ -121,30 +139,50 @@ def main():
             wck = cell["connections"].get("WCK")
             if wck and isinstance(wck[0], int):
                 # Distributed RAM read port: the stored word crosses at the
-                # write clock edge, so only the read address is followed.
+                # write clock edge, so the RAM is a source on its write clock
+                # and the read address is followed on.
                 storage.append((cname, names.get(wck[0])))
+                out.append((cname, acc, via + ["RAM"]))
             for iport, ibits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(iport) != "input":
                     continue
                 if wck and isinstance(wck[0], int) and (iport.startswith("W") or iport.startswith("DI")):
+                    continue
+                # Only inputs with an arc to the output walked back from, or
+                # the slice's internal wires would lead round in a circle.
+                if cell["type"] == "TRELLIS_COMB" and iport not in COMB_INPUTS.get(port, ()):
                     continue
                 for ib in ibits:
                     if isinstance(ib, int) and ib in drivers:
                         d = delay.get((names.get(ib), cname, iport), 0.0)
                         trace(ib, acc + d + logic_delay, via, depth + 1, out)
 
+    def source_clock(cname):
+        kind = cells[cname]["type"]
+        return clock_of(cname, SOURCE_CLOCKS.get(kind, ("CLK", "WCK")))
+
+    def sink_ports(cname, cell):
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            return [(p, ("CLK",)) for p in cell["connections"] if p in FF_DATA_PORTS | RESET_PORTS]
+        if kind == "TRELLIS_COMB" and cell["connections"].get("WCK"):
+            return [(p, ("WCK",)) for p in cell["connections"] if re.match(r"^(WD|WAD)\d*$|^WRE$", p)]
+        if kind == "DP16KD":
+            return [(p, ("CLK" + m.group(1),)) for p in cell["connections"]
+                    for m in [re.match(r"^(?:AD|DI|CE|OCE|WE|CS|RST)([AB])\d*$", p)] if m]
+        return []
+
     failures = []
     crossings = []
     storage = []
+    too_deep = set()
+    found_ends = set()
     resets = 0
     unknown = set()
     for cname, cell in cells.items():
-        if cell["type"] != "TRELLIS_FF":
-            continue
-        dst_clock = clock_of(cname)
-        for port, bits in cell["connections"].items():
-            if port not in FF_DATA_PORTS | RESET_PORTS:
-                continue
+        for port, clock_ports in sink_ports(cname, cell):
+            bits = cell["connections"][port]
+            dst_clock = clock_of(cname, clock_ports)
             for bit in bits:
                 if not isinstance(bit, int):
                     continue
@@ -152,18 +190,20 @@ def main():
                 sources = []
                 trace(bit, first, [], 0, sources)
                 for src, acc, via in sources:
-                    src_clock = clock_of(src)
+                    src_clock = source_clock(src)
                     if src_clock is None or dst_clock is None or src_clock == dst_clock:
                         continue
                     if src_clock.startswith("?") or dst_clock.startswith("?"):
                         unknown.add((src_clock, dst_clock))
                         continue
+                    found_ends.add((cname, port))
                     if port in RESET_PORTS:
                         resets += 1
                         continue
                     bound = min(periods[src_clock], periods[dst_clock])
-                    total = clk_to_q + acc
-                    kind = "direct" if not via else ("ram" if "TRELLIS_RAMW" in via else "logic")
+                    # The larger of the walk's sum and nextpnr's own arrival
+                    total = max(clk_to_q + acc, arrival.get((cname, port, src_clock), 0.0))
+                    kind = "direct" if not via else ("ram" if via[-1] == "RAM" else "logic")
                     crossings.append((src_clock, dst_clock, bus_name(src), src, cname, total, bound, kind))
                     if kind == "logic":
                         failures.append(f"{src} -> {cname}: passes through logic {via}")
@@ -175,6 +215,17 @@ def main():
         stored.setdefault(wclock, set()).add(cname.split(".")[0] if "." in cname else cname)
     for wclock, units in sorted(stored.items()):
         print(f"distributed RAM written by {wclock} and read through: {', '.join(sorted(units))}")
+
+    for net in sorted(too_deep):
+        failures.append(f"walk stopped after 24 cells at net {net}")
+    missed = sorted(set(nextpnr_crossings) - found_ends)
+    for cname, port in missed[:20]:
+        launch, capture = nextpnr_crossings[(cname, port)]
+        failures.append(f"{cname}.{port}: nextpnr times it from {launch} into {capture}, the walk found no crossing")
+    if len(missed) > 20:
+        failures.append(f"{len(missed) - 20} more endpoints that nextpnr times between clocks are missing")
+    print(f"{len(nextpnr_crossings)} endpoints timed by nextpnr between two clocks, "
+          f"{len(set(nextpnr_crossings) & found_ends)} of them among the crossings found")
 
     for pair in sorted(unknown):
         failures.append(f"register clocked by an unconstrained clock on crossing {pair[0]} -> {pair[1]}")

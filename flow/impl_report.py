@@ -93,10 +93,13 @@ else:
 
 # FAILING PATHS
 # The failing endpoints of every failing clock, by the units that launch and
-# capture them.
+# capture them, and the paths into each shared correlator from outside it,
+# among them the read grant, which runs through the owning group's logic in
+# the cycle of its request.
 if routed.exists() and report_file.name == "report.json":
     paths = subprocess.run([sys.executable, str(Path(__file__).parent / "route_paths.py"), str(report_file),
-                            str(routed)], capture_output=True, text=True)
+                            str(routed), "--focus", r"^g_share\[\d\]\.share\.u_corr\."],
+                           capture_output=True, text=True)
     (run_dir / "paths.txt").write_text(paths.stdout + paths.stderr)
     print(f"failing paths by unit: {run_dir / 'paths.txt'}")
     if paths.returncode != 0:

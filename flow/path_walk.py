@@ -149,7 +149,7 @@ for name, cell in cells.items():
 
 # LATEST ARRIVAL
 # For each clock net that launches into a port: (ps, launch cell, logic
-# cells, carry steps).
+# cells, carry steps, input port of this cell on the way or None).
 sys.setrecursionlimit(100000)
 memo = {}
 
@@ -164,7 +164,7 @@ def output_arrival(cell_name, port):
         pin, delay = launches[key]
         clock = clock_net(cell_name, pin)
         if clock is not None:
-            result[clock] = (delay, cell_name, 0, 0)
+            result[clock] = (delay, cell_name, 0, 0, None)
     kind = cells[cell_name].type
     for i, delay in comb_arcs.get(cell_name, {}).get(port, []):
         level = 1 if kind in ("TRELLIS_COMB", "MULT18X18D") else 0
@@ -172,7 +172,7 @@ def output_arrival(cell_name, port):
         if i == "FCI" and port == "FCO":
             level = 0
         for clock, (t, src, levels, carries) in input_arrival(cell_name, i).items():
-            value = (t + delay, src, levels + level, carries + carry)
+            value = (t + delay, src, levels + level, carries + carry, i)
             if clock not in result or value[0] > result[clock][0]:
                 result[clock] = value
     memo[key] = result
@@ -187,10 +187,28 @@ def input_arrival(cell_name, port):
     if not upstream:
         return {}
     delay = route(net, cell_name, port)
-    return {c: (t + delay, s, l, k) for c, (t, s, l, k) in upstream.items()}
+    return {c: (t + delay, s, l, k) for c, (t, s, l, k, _) in upstream.items()}
 
 
+def trace(cell_name, port, clock):
+    """Nets of the latest path into an input, from its launch, with the
+    arrival at the end of each."""
+    steps = []
+    while True:
+        net = net_of(cell_name, port)
+        driver, out = net.driver.cell.name, net.driver.port
+        t = memo[(driver, out)][clock][0] + route(net, cell_name, port)
+        steps.append([net.name, driver, t])
+        previous = memo[(driver, out)][clock][4]
+        if previous is None:
+            return steps[::-1]
+        cell_name, port = driver, previous
+
+
+# A focus pattern selects endpoints whose whole latest path is written out.
+focus = re.compile(os.environ["PATHS_FOCUS"]) if os.environ.get("PATHS_FOCUS") else None
 result = {}
+traces = {}
 for (name, port), (pin, setup) in endpoints.items():
     clock = clock_net(name, pin)
     if clock is None:
@@ -200,6 +218,8 @@ for (name, port), (pin, setup) in endpoints.items():
         continue
     t, src, levels, carries = found
     result[f"{name}/{port}"] = [t, src, levels, carries, setup, clock, cells[name].type]
+    if focus and focus.search(name):
+        traces[f"{name}/{port}"] = trace(name, port, clock)
 
 with open(out_path, "w") as f:
-    json.dump({"endpoints": result}, f)
+    json.dump({"endpoints": result, "traces": traces}, f)

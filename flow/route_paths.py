@@ -2,12 +2,14 @@
 launch and capture them.
 
 usage: route_paths.py REPORT_JSON [ROUTED_JSON] [--paths PATHS_JSON] [--clock NAME ...] [--depth N]
+                      [--focus REGEX]
 
 The slack of every endpoint is nextpnr's: the arrival of the timing report
 written with --detailed-timing-report against the clock's constraint, less
 the setup time. The launching register and the logic levels come from
 flow/path_walk.py, run in nextpnr on the routed netlist, whose arrival must
-agree with nextpnr's."""
+agree with nextpnr's. --focus also lists the latest paths into the registers
+whose names match, failing or not, with the units their nets pass through."""
 import argparse
 import collections
 import json
@@ -37,8 +39,8 @@ def unit_of(cell, depth):
     return ".".join(kept)
 
 
-def walk(routed, out):
-    env = dict(os.environ, PATHS_OUT=str(out))
+def walk(routed, out, focus):
+    env = dict(os.environ, PATHS_OUT=str(out), PATHS_FOCUS=focus or "")
     log = Path(str(out) + ".log")
     with open(log, "w") as f:
         subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", str(routed),
@@ -55,6 +57,7 @@ def main():
     ap.add_argument("--paths", help="path walk output, written from ROUTED_JSON when missing")
     ap.add_argument("--clock", action="append", default=[], help="only clocks whose name holds this")
     ap.add_argument("--depth", type=int, default=3)
+    ap.add_argument("--focus", help="registers whose latest paths are listed whether they fail or not")
     args = ap.parse_args()
 
     report = json.load(open(args.report))
@@ -62,13 +65,14 @@ def main():
         if not report.get(key):
             sys.exit(f"route_paths: {args.report} has no {key} (written without --detailed-timing-report?)")
 
-    paths = {}
+    paths, traces = {}, {}
     if args.routed or args.paths:
         paths_file = Path(args.paths) if args.paths else Path(args.report).with_name("paths.json")
         if args.routed and not (args.paths and paths_file.exists()):
             paths_file.unlink(missing_ok=True)
-            walk(args.routed, paths_file)
-        paths = json.load(open(paths_file))["endpoints"]
+            walk(args.routed, paths_file, args.focus)
+        walk_data = json.load(open(paths_file))
+        paths, traces = walk_data["endpoints"], walk_data.get("traces", {})
 
     # ENDPOINTS
     # One arrival for each endpoint and pair of clock events, nextpnr's.
@@ -141,6 +145,43 @@ def main():
                                 f"{len(deviation) - close} of {len(deviation)} endpoints")
         if missing:
             problems.append(f"{clock}: {missing} failing endpoints missing from the path walk")
+
+    # FOCUS
+    if args.focus:
+        print(f"latest paths into registers matching {args.focus}")
+        focused = []
+        for (launch, capture), ends in arrivals.items():
+            clock = capture.split(" ", 1)[-1]
+            if launch != capture or clock not in report["fmax"]:
+                continue
+            period = 1e6 / report["fmax"][clock]["constraint"]
+            for end, arrival in ends.items():
+                if end in traces:
+                    found = paths[end]
+                    focused.append((period - arrival - found[4], end, arrival, found, clock))
+        if not focused:
+            problems.append(f"no register matching {args.focus} in the path walk")
+        # For each capturing unit the worst path of every distinct way in
+        # from another unit, by its launch and the units its named nets pass.
+        shown = collections.defaultdict(dict)
+        for slack, end, arrival, found, clock in sorted(focused):
+            unit = unit_of(end.rsplit("/", 1)[0], args.depth)
+            route = [unit_of(found[1], args.depth)]
+            for net, driver, t in traces[end]:
+                name = unit_of(net, args.depth) if not net.startswith("$") else None
+                if name and name != "(top)" and route[-1] != name:
+                    route.append(name)
+            if route[-1] != unit:
+                route.append(unit)
+            if len(route) > 1 and tuple(route) not in shown[unit]:
+                shown[unit][tuple(route)] = (slack, end, arrival, found, clock)
+        print(f"  {'slack ns':>9} {'arrival':>8} {'levels':>6}  endpoint (clock), launch, and the units on the way")
+        if focused and not shown:
+            print("  no path into them from another unit")
+        for unit in sorted(shown):
+            for route, (slack, end, arrival, found, clock) in sorted(shown[unit].items(), key=lambda r: r[1][0])[:3]:
+                print(f"  {slack / 1000:9.3f} {arrival / 1000:8.3f} {found[2]:6d}  {end} ({clock}) from {found[1]}")
+                print(f"  {'':26}{' -> '.join(route)}")
 
     for p in problems:
         print("FAIL:", p)

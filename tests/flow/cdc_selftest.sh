@@ -37,6 +37,24 @@ if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_long.json"; then
   echo "planted long path was not caught"; exit 1
 fi
 
+echo "== an endpoint that nextpnr times between the clocks and the walk does not see"
+python3 - "$out/report0.json" "$out/report_unseen.json" <<'PY'
+import json, sys
+r = json.load(open(sys.argv[1]))
+for net in r["detailed_net_timings"]:
+    ends = [e for e in net["endpoints"] if e["event"] == net["event"] and net["event"].endswith("b_clk")]
+    if ends:
+        net["event"] = "posedge a_clk"
+        print("launch clock changed on", net["net"], "->", ends[0]["cell"])
+        break
+else:
+    sys.exit("no b_clk endpoint to change")
+json.dump(r, open(sys.argv[2], "w"))
+PY
+if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_unseen.json"; then
+  echo "crossing unseen by the walk was not caught"; exit 1
+fi
+
 echo "== crossing through logic"
 if python3 flow/cdc_check.py "$out/routed1.json" "$out/report1.json"; then
   echo "crossing through logic was not caught"; exit 1

@@ -20,12 +20,14 @@ set -e
 grep -q "Program finished normally" "$out/nextpnr.log"
 
 if [ "$mode" = clean ]; then
-  python3 flow/route_paths.py "$out/report.json" "$out/routed.json" | tee "$out/paths.txt"
+  python3 flow/route_paths.py "$out/report.json" "$out/routed.json" --focus 'u_sink\.' | tee "$out/paths.txt"
   grep -Eq "^clock clk: constraint 500.00 MHz, achieved [0-9.]+ MHz, [1-9][0-9]* failing endpoints" "$out/paths.txt"
   grep -Eq " u_source -> u_sink$" "$out/paths.txt"
   grep -Eq " u_sink -> u_sink$" "$out/paths.txt"
   ! grep -Eq " -> u_source$" "$out/paths.txt"
   grep -Eq "within 0.02 ns of nextpnr's on ([0-9]+) of \1 endpoints" "$out/paths.txt"
+  grep -Eq "u_sink\.sum_TRELLIS_FF_Q[_0-9]*/DI \(clk\) from u_source\.x" "$out/paths.txt"
+  grep -Eq "^ +u_source -> u_sink$" "$out/paths.txt"
   exit 0
 fi
 
@@ -43,6 +45,11 @@ if python3 flow/route_paths.py "$out/no_ends.json"; then echo "accepted a failin
 echo "== missing routed netlist"
 if python3 flow/route_paths.py "$out/report.json" "$out/missing.json" --paths "$out/missing_paths.json"; then
   echo "accepted a missing netlist"; exit 1
+fi
+
+echo "== focus on registers that do not exist"
+if python3 flow/route_paths.py "$out/report.json" "$out/routed.json" --paths "$out/nomatch.json" --focus 'u_nowhere'; then
+  echo "accepted a focus without registers"; exit 1
 fi
 
 echo "== timing database with slower LUTs"
