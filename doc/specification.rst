@@ -20,3 +20,4 @@ Specification
    spec/correction_tx
    spec/udp
    spec/floorplan
+   spec/io_timing

@@ -550,48 +550,15 @@ MDIO master
 The master sends clause 22 frames with a 32-bit preamble. ``mdc`` is
 ``ctl_clk`` divided by 25 (2.46 MHz), low for 13 cycles and high for 12, and it
 runs only during a transaction. The master changes ``mdio`` one cycle after
-``mdc`` falls, which gives 195 ns of setup before the rising edge. Read data is
-taken in the last low cycle after two synchronizer flops, 358 ns after the
-PHY's rising edge, against the PHY's output delay of at most 300 ns. A
-transaction takes 64 bit periods (26 µs).
+``mdc`` falls. Read data is taken through two synchronizer flops in the last
+low cycle. A transaction takes 64 bit periods (26 µs). The budget at the
+pins is in :doc:`io_timing`.
 
 SPI timing budget
 -----------------
 
-``T`` is the ``ctl_clk`` period, 16.28 ns. Figures marked *(assumed)* are board
-or master figures that we cannot check from our side.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path at 10 MHz
-     - Budget
-   * - SCK rising edge at the pin to MISO change at the pin
-     - input buffer 3 ns *(assumed)* + synchronizer and edge detect 2T to 3T
-       (32.6 to 48.8 ns) + output register and buffer 8 ns *(assumed)*, so
-       43.6 to 59.8 ns
-   * - MISO setup at the master's next rising edge
-     - 100 ns − 59.8 ns − 2 ns traces *(assumed)* − 10 ns master setup
-       *(assumed)* = 28.2 ns of margin
-   * - MISO hold after the master's rising edge
-     - 43.6 ns − 5 ns master hold *(assumed)* = 38.6 ns of margin
-   * - MOSI sampled
-     - within one ``T`` of the SCK rising edge, plus 2 ns of skew between the
-       two inputs *(assumed)*, against MOSI changing at SCK falling edges 45 ns
-       away (45/55 duty *(assumed)*) plus 10 ns master output delay
-       *(assumed)*, so 16.7 ns of margin
-   * - SCK high and low time
-     - at least 45 ns *(assumed)*, and at least 17 ns is needed so that every
-       level is sampled once
-   * - CS falling to the first SCK rising edge
-     - at least 100 ns *(assumed)*, against 59.8 ns for the first status bit
-       plus 10 ns of master setup
-   * - CS high between frames
-     - at least 100 ns *(assumed)*, against 3T (49 ns) to see the end
-
-The synchronizer delay is why MISO changes after the rising edge that took the
-previous bit rather than at the falling edge. Waiting for the falling edge
-would start the 43.6 to 59.8 ns delay 50 ns later and miss the next rising edge.
+SCK, CS and MOSI pass two-flop synchronizers, and MISO changes after the
+synchronized rising edge of SCK. The budget at 10 MHz is in :doc:`io_timing`.
 
 Unit types
 ----------

@@ -278,38 +278,8 @@ External timing
 ---------------
 
 Data and clock leave through identical ODDRX1F cells on the same right-side
-bank, clocked by ``cor_clk``. The bit time is 8.14 ns. The clock rises half a
-cycle after data changes, so the nominal setup and hold at the ASIC pins are
-both 4.07 ns. Figures marked *(assumed)* are not from a datasheet we hold and
-must be confirmed with the board and the ASIC.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Setup (ns)
-     - Hold (ns)
-   * - Half bit time, nominal
-     - 4.07
-     - 4.07
-   * - ``cor_clk`` duty-cycle error, PLL output *(assumed)*
-     - −0.20
-     - −0.20
-   * - Output skew between pins of one bank *(assumed)*
-     - −0.20
-     - −0.20
-   * - Board trace mismatch, 15 mm *(assumed)*
-     - −0.10
-     - −0.10
-   * - ASIC input setup and hold *(assumed)*
-     - −1.00
-     - −1.00
-   * - Margin
-     - 2.57
-     - 2.57
-
-The three pairs must be routed as a matched group. The forwarded clock is
-centred on the data by construction, so no delay cell is needed.
+bank, clocked by ``cor_clk``, with the clock rising half a bit after the data
+changes. The budget at the ASIC pins is in :doc:`io_timing`.
 
 Verification
 ------------

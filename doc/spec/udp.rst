@@ -378,42 +378,7 @@ External timing
 
 The RGMII transmit path uses no delay in the PHY (its TXC delay must be off).
 Data and TX_CTL change on both edges of ``eth_clk`` and TXC is shifted by
-90 degrees by the PLL, which puts each TXC edge 2.0 ns after the data change
-and 2.0 ns before the next one. Figures marked *(assumed)* are not from a
-datasheet we hold and must be confirmed with the board and the PHY.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Setup (ns)
-     - Hold (ns)
-   * - TXC offset from the data change, nominal
-     - 2.00
-     - 2.00
-   * - PLL phase error between ``eth_clk`` and ``eth_clk90`` *(assumed)*
-     - −0.10
-     - −0.10
-   * - ``eth_clk`` duty-cycle error *(assumed)*
-     - −0.20
-     - −0.20
-   * - Output skew between pins of one bank *(assumed)*
-     - −0.20
-     - −0.20
-   * - Board trace mismatch *(assumed)*
-     - −0.10
-     - −0.10
-   * - PHY input setup and hold *(assumed)*
-     - −1.00
-     - −1.00
-   * - Margin
-     - 0.40
-     - 0.40
-
-The margin is small, so the TXC, TX_CTL and TXD traces must be matched and
-the PHY's setup and hold must be checked against the assumed 1.0 ns before
-the board is released. A PHY with a programmable TXC delay gives more margin
-if that delay is used and ``eth_clk90`` is replaced by ``eth_clk``.
+90 degrees by the PLL. The budget at the PHY pins is in :doc:`io_timing`.
 
 Verification
 ------------
