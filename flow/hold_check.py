@@ -96,6 +96,18 @@ if lpf_path:
         if m:
             periods[m.group(1)] = 1e6 / float(m.group(2))
 
+# ROUTING
+# Delays of an unrouted net would be nextpnr's estimates, so a netlist with
+# one is refused.
+unrouted = 0
+for name, net in ctx.nets:
+    if net.driver.cell is not None and seq(net.users) and len(net.wires) == 0:
+        unrouted += 1
+if unrouted:
+    failures.append(f"{unrouted} nets are not routed")
+    finish()
+    raise SystemExit(0)
+
 # NETLIST
 cells = {}
 for name, cell in ctx.cells:
@@ -207,6 +219,7 @@ def clock_of(cell_name, port):
 launches = {}   # (cell, output port) -> (clock pin, clock-to-output ps)
 checks = {}     # (cell, input port) -> (clock pin, hold ps)
 asynchronous = collections.Counter()
+removal = 0
 inverted = set()
 comb_arcs = {}  # cell -> list of (input, output, least ps)
 
@@ -224,7 +237,7 @@ for name, cell in cells.items():
             if k == "CLK":
                 continue
             if k == "LSR" and p.get("SRMODE", "LSR_OVER_CE") == "ASYNC":
-                asynchronous["asynchronous reset (removal, timed with the hold time of LSR)"] += 1
+                removal += 1
             checks[(name, k)] = ("CLK", delays.ff(k)[1])
         launches[(name, "Q")] = ("CLK", ff_clk_to_q)
     elif kind == "TRELLIS_COMB":
@@ -354,6 +367,7 @@ def input_arrival(cell_name, port):
 
 # HOLD
 results = []
+source_nets = collections.defaultdict(set)
 crossings = 0
 unclocked = 0
 for (name, port), (pin, hold) in sorted(checks.items()):
@@ -374,22 +388,24 @@ for (name, port), (pin, hold) in sorted(checks.items()):
                 continue
             required -= period / 2
         results.append((t - required, name, port, src, t, clock["most"], hold, clock["source"]))
+        source_nets[clock["source"]].add(clock["net"])
 
 for net in sorted(through_logic):
     say(f"clock through logic: {net}")
 for what, count in sorted(asynchronous.items()):
     say(f"not timed for hold: {count} {what}")
+say(f"asynchronous resets timed for removal with the LSR hold time: {removal}")
 say(f"{len(results)} register inputs checked, {crossings} crossing paths left to the crossing check, "
     f"{unclocked} inputs without a clock")
 
 by_source = collections.defaultdict(list)
 for r in results:
     by_source[r[7]].append(r)
-say(f"{'clock source':48} {'inputs':>7} {'worst slack ns':>15} {'violations':>10}")
+say(f"{'clock source':48} {'inputs':>7} {'worst slack ns':>15} {'violations':>10}  clock nets")
 for source, rows in sorted(by_source.items()):
     worst = min(r[0] for r in rows)
     bad = sum(1 for r in rows if r[0] < 0)
-    say(f"{source:48} {len(rows):7d} {ns(worst):15.3f} {bad:10d}")
+    say(f"{source:48} {len(rows):7d} {ns(worst):15.3f} {bad:10d}  {', '.join(sorted(source_nets[source]))}")
 
 results.sort()
 say("")

@@ -37,6 +37,16 @@ delays = Delays(db_dir)
 ff_clk_to_q = delays.ff_clock_to_output()[1]
 
 
+# ROUTING
+# Delays of an unrouted net would be nextpnr's estimates, so a netlist with
+# one writes no arrivals.
+unrouted = 0
+for name, net in ctx.nets:
+    if net.driver.cell is not None and seq(net.users) and len(net.wires) == 0:
+        unrouted += 1
+if unrouted:
+    raise SystemExit(f"{unrouted} nets are not routed")
+
 # NETLIST
 cells = {}
 for name, cell in ctx.cells:

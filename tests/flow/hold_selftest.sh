@@ -2,7 +2,8 @@
 # usage: tests/flow/hold_selftest.sh clean|bad
 # clean: the planted design built without its clock chain passes the hold
 # check. bad: with six LUTs in the capture clock it fails on that register,
-# and the check fails without its netlist or its timing database.
+# and the check fails without its netlist, on a netlist that is not routed and
+# without its timing database.
 set -euo pipefail
 mode=$1
 out=${BUILD:-build}/flow/hold_selftest/$mode
@@ -52,6 +53,14 @@ echo "== missing netlist"
 if flow/hold.sh "$out/missing.json" "$out/missing.txt"; then
   echo "passed without a netlist"; exit 1
 fi
+echo "== placed netlist without routing"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --json "$out/hold_skew.json" \
+  --lpf tests/cases/hold/hold_skew.lpf --no-route --write "$out/placed.json" > /dev/null 2>&1
+if flow/hold.sh "$out/placed.json" "$out/placed.txt"; then
+  echo "passed on estimated delays"; exit 1
+fi
+grep -q "nets are not routed" "$out/placed.txt"
+
 echo "== missing timing database"
 if HOLD_DB=$out/no_database flow/hold.sh "$out/routed.json" "$out/no_database.txt"; then
   echo "passed without the timing database"; exit 1
