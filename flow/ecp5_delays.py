@@ -81,15 +81,36 @@ class Delays:
     def ram_read_after_write(self):
         return self.path("SDPRAME", "WCK", "F0")
 
-    def ebr_output(self, port):
-        return self.path("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", "CLK" + port[2], port)
+    def ebr_output(self, params, port):
+        return self.path(ebr_timing(params), "CLK" + port[2], port)
 
-    def ebr_input(self, port, clock):
-        return self.check("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", port, clock) or (0, 0)
+    def ebr_input(self, params, port, clock):
+        return self.check(ebr_timing(params), port, clock) or (0, 0)
 
 
-def carry_half(cell, ports):
+def carry_half(cell, params):
     """(carry, upper half) of a packed TRELLIS_COMB."""
-    carry = "FCI" in ports or "FCO" in ports
-    upper = bool(re.search(r"\.K1$", str(cell.bel))) or str(cell.name).endswith("$CCU2_COMB1")
+    carry = params.get("MODE", "LOGIC") == "CCU2"
+    upper = bool(re.search(r"\.K1$", str(cell.bel)))
     return carry, upper
+
+
+def ebr_timing(params):
+    """Timing database entry of a DP16KD, by its output register modes."""
+    return "DP16KD:REGMODE_A={},REGMODE_B={}".format(params.get("REGMODE_A", "NOREG"),
+                                                     params.get("REGMODE_B", "NOREG"))
+
+
+def mult_timing(params):
+    """Timing database entry of a MULT18X18D and whether nextpnr treats it as
+    clocked, on CLK0 whatever its register settings name."""
+    a = params.get("REG_INPUTA_CLK", "NONE") != "NONE"
+    b = params.get("REG_INPUTB_CLK", "NONE") != "NONE"
+    out = params.get("REG_OUTPUT_CLK", "NONE") != "NONE"
+    if (a or b) and not (a and b):
+        key = "OUTPUT" if out else "NONE"
+    elif not (a and b):
+        key = "OUTPUT" if out else "NONE"
+    else:
+        key = "ALL" if out else "INPUT"
+    return "MULT18X18D:REGS=" + key, key != "NONE"

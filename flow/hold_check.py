@@ -59,7 +59,7 @@ def ns(ps):
 
 # TIMING DATABASE
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import Delays, carry_half  # noqa: E402
+from ecp5_delays import Delays, carry_half, mult_timing  # noqa: E402
 
 try:
     delays = Delays(db_dir)
@@ -186,7 +186,7 @@ def driver_arrival(net):
         if len(inputs) == 1:
             through_logic.add(net.name)
             source, least, most = pin_arrival(inputs[0][1], cell.name, inputs[0][0])
-            carry, upper = carry_half(cell, ports_of[cell.name])
+            carry, upper = carry_half(cell, params_of[cell.name])
             arc = delays.comb(carry, upper, inputs[0][0], net.driver.port) or (0, lut_max)
             value = (source, least + arc[0], most + arc[1])
         else:
@@ -241,8 +241,8 @@ for name, cell in cells.items():
             checks[(name, k)] = ("CLK", delays.ff(k)[1])
         launches[(name, "Q")] = ("CLK", ff_clk_to_q)
     elif kind == "TRELLIS_COMB":
-        ram = "WCK" in ports
-        carry, upper = carry_half(cell, ports)
+        ram = p.get("MODE") == "DPRAM"
+        carry, upper = carry_half(cell, p)
         arcs = []
         for k in inputs:
             if ram and (k.startswith("WAD") or k.startswith("WD") or k == "WRE"):
@@ -261,37 +261,26 @@ for name, cell in cells.items():
         for k in inputs:
             m = EBR_PIN.match(k)
             if m:
-                checks[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(k, "CLK" + m.group(2))[1])
+                checks[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(p, k, "CLK" + m.group(2))[1])
         for o in outputs:
             if o.startswith("DO"):
-                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(o) or (0, 0))[0])
+                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(p, o) or (0, 0))[0])
     elif kind == "MULT18X18D":
-        # A register stage, where enabled, launches or captures on its own
-        # clock; otherwise the multiplier is combinational.
-        input_clock = {s: p.get(f"REG_INPUT{s}_CLK", "NONE") for s in "ABC"}
-        output_clock = p.get("REG_OUTPUT_CLK", "NONE")
-        pipe_clock = p.get("REG_PIPELINE_CLK", "NONE")
-        launch_clock = output_clock if output_clock != "NONE" else pipe_clock
-        comb = delays.path("MULT18X18D:REGS=NONE", "A", "P") or (0, 0)
+        key, clocked = mult_timing(p)
         arcs = []
         for k in inputs:
-            if not re.match(r"^[ABC]\d+$", k):
-                if not re.match(r"^(CLK|CE|RST)\d$", k):
-                    asynchronous[f"multiplier {pin_base(k)} input"] += 1
-                continue
-            clock = input_clock.get(k[0], "NONE")
-            if clock != "NONE":
-                checks[(name, k)] = (clock, (delays.check("MULT18X18D:REGS=INPUT", k[0], "CLK0") or (0, 0))[1])
-            elif launch_clock == "NONE":
-                arcs.extend((k, o, comb[0]) for o in outputs)
-            else:
-                asynchronous["multiplier input into a register stage other than the input's"] += 1
+            group = k[0] if re.match(r"^[AB]\d+$", k) else re.sub(r"\d+$", "0", k)
+            if clocked and group in ("A", "B", "SIGNEDA", "SIGNEDB", "CE0", "RST0"):
+                checks[(name, k)] = ("CLK0", (delays.check(key, group, "CLK0") or (0, 0))[1])
+            elif not clocked and group in ("A", "B"):
+                arcs.extend((k, o, delays.path(key, group, "P")[0]) for o in outputs if re.match(r"^P\d+$", o))
+            elif not re.match(r"^CLK\d$", k):
+                asynchronous[f"multiplier {group} input"] += 1
         comb_arcs[name] = arcs
-        for o in outputs:
-            if launch_clock != "NONE":
-                launches[(name, o)] = (launch_clock, 0)
-            elif any(c != "NONE" for c in input_clock.values()):
-                launches[(name, o)] = (next(c for c in input_clock.values() if c != "NONE"), comb[0])
+        if clocked:
+            for o in outputs:
+                if re.match(r"^P\d+$", o):
+                    launches[(name, o)] = ("CLK0", delays.path(key, "CLK0", "P")[0])
     elif kind in ("IOLOGIC", "SIOLOGIC"):
         # The database's I/O register figures are taken, with no hold time
         # where it gives none (nextpnr uses 0 ns for every one).

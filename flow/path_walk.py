@@ -31,7 +31,7 @@ def items(mapping):
 
 
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import Delays, carry_half  # noqa: E402
+from ecp5_delays import Delays, carry_half, mult_timing  # noqa: E402
 
 delays = Delays(db_dir)
 ff_clk_to_q = delays.ff_clock_to_output()[1]
@@ -101,8 +101,8 @@ for name, cell in cells.items():
                 endpoints[(name, k)] = ("CLK", delays.ff(k)[0])
         launches[(name, "Q")] = ("CLK", ff_clk_to_q)
     elif kind == "TRELLIS_COMB":
-        ram = "WCK" in ports
-        carry, upper = carry_half(cell, ports)
+        ram = p.get("MODE") == "DPRAM"
+        carry, upper = carry_half(cell, p)
         for k in inputs:
             if ram and (k.startswith("WAD") or k.startswith("WD") or k == "WRE"):
                 endpoints[(name, k)] = ("WCK", delays.ram_write(k)[0])
@@ -121,33 +121,24 @@ for name, cell in cells.items():
         for k in inputs:
             m = EBR_PIN.match(k)
             if m:
-                endpoints[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(k, "CLK" + m.group(2))[0])
+                endpoints[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(p, k, "CLK" + m.group(2))[0])
         for o in outputs:
             if o.startswith("DO"):
-                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(o) or (0, 0))[1])
+                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(p, o) or (0, 0))[1])
     elif kind == "MULT18X18D":
-        # A register stage, where enabled, launches or captures on its own
-        # clock; otherwise the multiplier is combinational.
-        input_clock = {s: p.get(f"REG_INPUT{s}_CLK", "NONE") for s in "ABC"}
-        output_clock = p.get("REG_OUTPUT_CLK", "NONE")
-        pipe_clock = p.get("REG_PIPELINE_CLK", "NONE")
-        launch_clock = output_clock if output_clock != "NONE" else pipe_clock
-        comb = delays.path("MULT18X18D:REGS=NONE", "A", "P") or (0, 0)
+        key, clocked = mult_timing(p)
         for k in inputs:
-            if not re.match(r"^[ABC]\d+$", k):
-                continue
-            clock = input_clock.get(k[0], "NONE")
-            if clock != "NONE":
-                endpoints[(name, k)] = (clock, (delays.check("MULT18X18D:REGS=INPUT", k[0], "CLK0") or (0, 0))[0])
-            elif launch_clock == "NONE":
+            group = k[0] if re.match(r"^[AB]\d+$", k) else re.sub(r"\d+$", "0", k)
+            if clocked and group in ("A", "B", "SIGNEDA", "SIGNEDB", "CE0", "RST0"):
+                endpoints[(name, k)] = ("CLK0", (delays.check(key, group, "CLK0") or (0, 0))[0])
+            elif not clocked and group in ("A", "B"):
                 for o in outputs:
-                    add_arc(name, k, o, comb[1])
-        for o in outputs:
-            if launch_clock != "NONE":
-                launches[(name, o)] = (launch_clock, (delays.path("MULT18X18D:REGS=ALL", "CLK0", "P") or (0, 0))[1])
-            elif any(c != "NONE" for c in input_clock.values()):
-                clock = next(c for c in input_clock.values() if c != "NONE")
-                launches[(name, o)] = (clock, (delays.path("MULT18X18D:REGS=INPUT", "CLK0", "P") or comb)[1])
+                    if re.match(r"^P\d+$", o):
+                        add_arc(name, k, o, delays.path(key, group, "P")[1])
+        if clocked:
+            for o in outputs:
+                if re.match(r"^P\d+$", o):
+                    launches[(name, o)] = ("CLK0", delays.path(key, "CLK0", "P")[1])
     elif kind in ("IOLOGIC", "SIOLOGIC"):
         # nextpnr gives the I/O registers fixed figures of its own.
         for k in inputs:
