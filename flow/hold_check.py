@@ -136,11 +136,11 @@ route_cache = {}
 
 
 def route(net, cell_name, port):
-    delays = route_cache.get(net.name)
-    if delays is None:
-        delays = {(u.cell.name, u.port): ctx.getNetinfoRouteDelay(net, u) for u in seq(net.users)}
-        route_cache[net.name] = delays
-    return delays[(cell_name, port)]
+    table = route_cache.get(net.name)
+    if table is None:
+        table = {(u.cell.name, u.port): ctx.getNetinfoRouteDelay(net, u) for u in seq(net.users)}
+        route_cache[net.name] = table
+    return table[(cell_name, port)]
 
 
 def net_of(cell_name, port):
