@@ -3,10 +3,11 @@
 Reads the routed netlist (--write) and the timing report written with
 --detailed-timing-report. Every register input whose source register is clocked
 by another clock is a crossing. A crossing passes when it is register to
-register (or through distributed RAM written in the source domain and read in
-the destination domain), its routed delay plus clock-to-output is below the
-shorter of the two clock periods, and the spread of delays over one source
-register bus is below the same bound. Every endpoint that nextpnr times from
+register, its routed delay plus clock-to-output is below the shorter of the
+two clock periods, and the spread of delays over one source register bus is
+below the same bound. A word of distributed RAM written in one domain and
+read in the other is a crossing on the write clock, bounded by two periods of
+the read clock, after which the read side can first take it. Every endpoint that nextpnr times from
 one clock into another must be among the crossings found, so a crossing that
 the walk misses fails the check. Exit status 1 on any failure, including
 anything that cannot be classified.
@@ -170,6 +171,11 @@ def main():
         if kind == "DP16KD":
             return [(p, ("CLK" + m.group(1),)) for p in cell["connections"]
                     for m in [re.match(r"^(?:AD|DI|CE|OCE|WE|CS|RST)([AB])\d*$", p)] if m]
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            # nextpnr times every I/O logic input on CLK, the input delay
+            # controls included.
+            return [(p, ("CLK",)) for p in cell["connections"]
+                    if re.match(r"^(TXDATA|TSDATA)\d$|^(LSR|CE|LOADN|MOVE|DIRECTION)$", p)]
         return []
 
     failures = []
@@ -200,10 +206,15 @@ def main():
                     if port in RESET_PORTS:
                         resets += 1
                         continue
-                    bound = min(periods[src_clock], periods[dst_clock])
                     # The larger of the walk's sum and nextpnr's own arrival
                     total = max(clk_to_q + acc, arrival.get((cname, port, src_clock), 0.0))
                     kind = "direct" if not via else ("ram" if via[-1] == "RAM" else "logic")
+                    # A word read from distributed RAM is taken at least two
+                    # read clock edges after its write pointer crossed.
+                    if kind == "ram":
+                        bound = 2 * periods[dst_clock]
+                    else:
+                        bound = min(periods[src_clock], periods[dst_clock])
                     crossings.append((src_clock, dst_clock, bus_name(src), src, cname, total, bound, kind))
                     if kind == "logic":
                         failures.append(f"{src} -> {cname}: passes through logic {via}")
@@ -240,7 +251,7 @@ def main():
         spread = worst - min(r[5] for r in rows)
         bound = rows[0][6]
         print(f"{key[0]:24} {key[1]:24} {len(rows):4d} {worst:9.3f} {spread:9.3f} {bound:9.3f}  {key[2]}")
-        if spread > bound:
+        if spread > bound and rows[0][7] != "ram":
             failures.append(f"{key[2]}: spread {spread:.3f} ns over bound {bound:.3f} ns")
     print(f"{len(crossings)} crossing paths in {len(buses)} buses, {resets} reset paths, clock-to-output {clk_to_q:.3f} ns")
 
