@@ -526,4 +526,7 @@ shared correlators along the bottom and the other colours groups 0 to 6.
 
 ## Not reported
 
-nextpnr-ecp5 has no hold analysis, so no hold figure exists for any run.
+None of these runs has a hold figure. nextpnr-ecp5 does check hold, but only
+prints violations and applies clock delays between related clocks the wrong
+way round. The project's hold check and its first figures are in
+`runs/impl-paths.md`.
