@@ -17,6 +17,10 @@ import collections
 import json
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from ecp5_delays import ebr_clock  # noqa: E402
 
 COMB_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 COMB_INPUTS = {"F": ("A", "B", "C", "D", "FCI"), "FCO": ("A", "B", "C", "D", "FCI"),
@@ -133,7 +137,7 @@ def main():
         cname, port = drivers[bit]
         cell = cells[cname]
         if cell["type"] in SOURCE_CLOCKS:
-            out.append((cname, acc, via))
+            out.append((cname, acc, via, port))
             return
         if cell["type"] in COMB_TYPES:
             via = via + [cell["type"]]
@@ -143,7 +147,7 @@ def main():
                 # write clock edge, so the RAM is a source on its write clock
                 # and the read address is followed on.
                 storage.append((cname, names.get(wck[0])))
-                out.append((cname, acc, via + ["RAM"]))
+                out.append((cname, acc, via + ["RAM"], "WCK"))
             for iport, ibits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(iport) != "input":
                     continue
@@ -158,9 +162,11 @@ def main():
                         d = delay.get((names.get(ib), cname, iport), 0.0)
                         trace(ib, acc + d + logic_delay, via, depth + 1, out)
 
-    def source_clock(cname):
-        kind = cells[cname]["type"]
-        return clock_of(cname, SOURCE_CLOCKS.get(kind, ("CLK", "WCK")))
+    def source_clock(cname, port):
+        cell = cells[cname]
+        if cell["type"] == "DP16KD":
+            return clock_of(cname, (ebr_clock(cell["parameters"], port)[0],))
+        return clock_of(cname, SOURCE_CLOCKS.get(cell["type"], ("CLK", "WCK")))
 
     def sink_ports(cname, cell):
         kind = cell["type"]
@@ -169,8 +175,8 @@ def main():
         if kind == "TRELLIS_COMB" and cell["connections"].get("WCK"):
             return [(p, ("WCK",)) for p in cell["connections"] if re.match(r"^(WD|WAD)\d*$|^WRE$", p)]
         if kind == "DP16KD":
-            return [(p, ("CLK" + m.group(1),)) for p in cell["connections"]
-                    for m in [re.match(r"^(?:AD|DI|CE|OCE|WE|CS|RST)([AB])\d*$", p)] if m]
+            return [(p, (ebr_clock(cell["parameters"], p)[0],)) for p in cell["connections"]
+                    if re.match(r"^(?:AD|DI|CE|OCE|WE|CS|RST)[AB]\d*$", p)]
         if kind in ("IOLOGIC", "SIOLOGIC"):
             # nextpnr times every I/O logic input on CLK, the input delay
             # controls included.
@@ -195,8 +201,8 @@ def main():
                 first = delay.get((names.get(bit), cname, port), 0.0)
                 sources = []
                 trace(bit, first, [], 0, sources)
-                for src, acc, via in sources:
-                    src_clock = source_clock(src)
+                for src, acc, via, src_port in sources:
+                    src_clock = source_clock(src, src_port)
                     if src_clock is None or dst_clock is None or src_clock == dst_clock:
                         continue
                     if src_clock.startswith("?") or dst_clock.startswith("?"):

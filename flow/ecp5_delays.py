@@ -82,10 +82,10 @@ class Delays:
         return self.path("SDPRAME", "WCK", "F0")
 
     def ebr_output(self, params, port):
-        return self.path(ebr_timing(params), "CLK" + port[2], port)
+        return self.path(ebr_timing(params), ebr_clock(params, port)[1], port)
 
-    def ebr_input(self, params, port, clock):
-        return self.check(ebr_timing(params), port, clock) or (0, 0)
+    def ebr_input(self, params, port):
+        return self.check(ebr_timing(params), port, ebr_clock(params, port)[1]) or (0, 0)
 
 
 def carry_half(cell, params):
@@ -93,6 +93,22 @@ def carry_half(cell, params):
     carry = params.get("MODE", "LOGIC") == "CCU2"
     upper = bool(re.search(r"\.K1$", str(cell.bel)))
     return carry, upper
+
+
+def number(value):
+    value = str(value).strip()
+    return int(value, 2) if value and set(value) <= set("01") else int(value or 0)
+
+
+def ebr_clock(params, port):
+    """(clock pin, pin of the timing entry) of a DP16KD port. nextpnr takes a
+    block RAM with a 36-bit port A as pseudo dual port, where the read side,
+    every output included, is on CLKB."""
+    half = "CLK" + re.sub(r"\d+$", "", port)[-1]
+    if number(params.get("DATA_WIDTH_A", 0)) == 36:
+        read = port.startswith("DO") or port in ("OCEB", "CEB") or re.match(r"^ADB([5-9]|1[0-3])$", port)
+        return ("CLKB" if read else "CLKA"), half
+    return half, half
 
 
 def ebr_timing(params):

@@ -59,7 +59,7 @@ def ns(ps):
 
 # TIMING DATABASE
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import Delays, carry_half, mult_timing  # noqa: E402
+from ecp5_delays import Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
 
 try:
     delays = Delays(db_dir)
@@ -259,12 +259,11 @@ for name, cell in cells.items():
         comb_arcs[name] = [(k, o, 0) for k in inputs for o in outputs]
     elif kind == "DP16KD":
         for k in inputs:
-            m = EBR_PIN.match(k)
-            if m:
-                checks[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(p, k, "CLK" + m.group(2))[1])
+            if EBR_PIN.match(k):
+                checks[(name, k)] = (ebr_clock(p, k)[0], delays.ebr_input(p, k)[1])
         for o in outputs:
             if o.startswith("DO"):
-                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(p, o) or (0, 0))[0])
+                launches[(name, o)] = (ebr_clock(p, o)[0], (delays.ebr_output(p, o) or (0, 0))[0])
     elif kind == "MULT18X18D":
         key, clocked = mult_timing(p)
         arcs = []

@@ -31,7 +31,7 @@ def items(mapping):
 
 
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import Delays, carry_half, mult_timing  # noqa: E402
+from ecp5_delays import Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
 
 delays = Delays(db_dir)
 ff_clk_to_q = delays.ff_clock_to_output()[1]
@@ -119,12 +119,11 @@ for name, cell in cells.items():
                 add_arc(name, k, o, 0)
     elif kind == "DP16KD":
         for k in inputs:
-            m = EBR_PIN.match(k)
-            if m:
-                endpoints[(name, k)] = ("CLK" + m.group(2), delays.ebr_input(p, k, "CLK" + m.group(2))[0])
+            if EBR_PIN.match(k):
+                endpoints[(name, k)] = (ebr_clock(p, k)[0], delays.ebr_input(p, k)[0])
         for o in outputs:
             if o.startswith("DO"):
-                launches[(name, o)] = ("CLK" + o[2], (delays.ebr_output(p, o) or (0, 0))[1])
+                launches[(name, o)] = (ebr_clock(p, o)[0], (delays.ebr_output(p, o) or (0, 0))[1])
     elif kind == "MULT18X18D":
         key, clocked = mult_timing(p)
         for k in inputs:
