@@ -20,9 +20,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from ecp5_delays import ebr_clock  # noqa: E402
+from ecp5_delays import RAMW_ARCS, ebr_clock  # noqa: E402
 
-COMB_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW"}
+COMB_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW", "DCCA"}
 COMB_INPUTS = {"F": ("A", "B", "C", "D", "FCI"), "FCO": ("A", "B", "C", "D", "FCI"),
                "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB")}
 SOURCE_CLOCKS = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "IOLOGIC": ("CLK",), "SIOLOGIC": ("CLK",),
@@ -68,6 +68,7 @@ def bus_name(cell):
 
 
 def main():
+    sys.setrecursionlimit(100000)
     ap = argparse.ArgumentParser()
     ap.add_argument("routed")
     ap.add_argument("report")
@@ -128,39 +129,58 @@ def main():
                 return "?" + str(name)
         return None
 
-    def trace(bit, acc, via, depth, out):
+    # Sources of a net's driver, each with the delay and the cell types
+    # between them, walked once per net.
+    upstream_memo = {}
+    busy = set()
+
+    def upstream(bit):
+        if bit in upstream_memo:
+            return upstream_memo[bit]
         if bit not in drivers:
-            return
-        if depth > 24:
-            too_deep.add(names.get(bit))
-            return
+            return {}
+        if bit in busy:
+            loops.add(names.get(bit))
+            return {}
+        busy.add(bit)
         cname, port = drivers[bit]
         cell = cells[cname]
+        found = {}
+
+        def keep(key, acc, via):
+            if key not in found or acc > found[key][0]:
+                found[key] = (acc, via)
+
         if cell["type"] in SOURCE_CLOCKS:
-            out.append((cname, acc, via, port))
-            return
-        if cell["type"] in COMB_TYPES:
-            via = via + [cell["type"]]
+            keep((cname, port), 0.0, ())
+        elif cell["type"] in COMB_TYPES:
             wck = cell["connections"].get("WCK")
-            if wck and isinstance(wck[0], int):
+            ram = bool(wck and isinstance(wck[0], int))
+            if ram:
                 # Distributed RAM read port: the stored word crosses at the
                 # write clock edge, so the RAM is a source on its write clock
                 # and the read address is followed on.
                 storage.append((cname, names.get(wck[0])))
-                out.append((cname, acc, via + ["RAM"], "WCK"))
+                keep((cname, "WCK"), 0.0, (cell["type"], "RAM"))
             for iport, ibits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(iport) != "input":
                     continue
-                if wck and isinstance(wck[0], int) and (iport.startswith("W") or iport.startswith("DI")):
+                if ram and (iport.startswith("W") or iport.startswith("DI")):
                     continue
                 # Only inputs with an arc to the output walked back from, or
                 # the slice's internal wires would lead round in a circle.
                 if cell["type"] == "TRELLIS_COMB" and iport not in COMB_INPUTS.get(port, ()):
                     continue
+                if cell["type"] == "TRELLIS_RAMW" and (iport, port) not in RAMW_ARCS:
+                    continue
                 for ib in ibits:
                     if isinstance(ib, int) and ib in drivers:
-                        d = delay.get((names.get(ib), cname, iport), 0.0)
-                        trace(ib, acc + d + logic_delay, via, depth + 1, out)
+                        d = delay.get((names.get(ib), cname, iport), 0.0) + logic_delay
+                        for key, (acc, via) in upstream(ib).items():
+                            keep(key, acc + d, (cell["type"],) + via)
+        busy.discard(bit)
+        upstream_memo[bit] = found
+        return found
 
     def source_clock(cname, port):
         cell = cells[cname]
@@ -187,7 +207,7 @@ def main():
     failures = []
     crossings = []
     storage = []
-    too_deep = set()
+    loops = set()
     found_ends = set()
     resets = 0
     unknown = set()
@@ -199,9 +219,8 @@ def main():
                 if not isinstance(bit, int):
                     continue
                 first = delay.get((names.get(bit), cname, port), 0.0)
-                sources = []
-                trace(bit, first, [], 0, sources)
-                for src, acc, via, src_port in sources:
+                for (src, src_port), (acc, via) in upstream(bit).items():
+                    acc += first
                     src_clock = source_clock(src, src_port)
                     if src_clock is None or dst_clock is None or src_clock == dst_clock:
                         continue
@@ -233,8 +252,8 @@ def main():
     for wclock, units in sorted(stored.items()):
         print(f"distributed RAM written by {wclock} and read through: {', '.join(sorted(units))}")
 
-    for net in sorted(too_deep):
-        failures.append(f"walk stopped after 24 cells at net {net}")
+    for net in sorted(loops):
+        failures.append(f"combinational loop through net {net}")
     missed = sorted(set(nextpnr_crossings) - found_ends)
     for cname, port in missed[:20]:
         launch, capture = nextpnr_crossings[(cname, port)]

@@ -95,6 +95,11 @@ def carry_half(cell, params):
     return carry, upper
 
 
+# Write address and data wires of the RAM write buffer, input to output
+RAMW_ARCS = {("A0", "WADO3"), ("A1", "WDO1"), ("B0", "WADO1"), ("B1", "WDO3"),
+             ("C0", "WADO2"), ("C1", "WDO0"), ("D0", "WADO0"), ("D1", "WDO2")}
+
+
 def number(value):
     value = str(value).strip()
     return int(value, 2) if value and set(value) <= set("01") else int(value or 0)

@@ -59,7 +59,7 @@ def ns(ps):
 
 # TIMING DATABASE
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
+from ecp5_delays import RAMW_ARCS, Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
 
 try:
     delays = Delays(db_dir)
@@ -256,7 +256,10 @@ for name, cell in cells.items():
         if ram:
             launches[(name, "F")] = ("WCK", ram_clk_to_f)
     elif kind == "TRELLIS_RAMW":
-        comb_arcs[name] = [(k, o, 0) for k in inputs for o in outputs]
+        comb_arcs[name] = [(k, o, 0) for k, o in RAMW_ARCS if k in inputs and o in outputs]
+    elif kind == "DCCA":
+        # A promoted reset or enable passes a global buffer as data.
+        comb_arcs[name] = [("CLKI", "CLKO", 0)] if "CLKI" in inputs and "CLKO" in outputs else []
     elif kind == "DP16KD":
         for k in inputs:
             if EBR_PIN.match(k):

@@ -12,6 +12,12 @@ import re
 import sys
 
 out_path = os.environ["PATHS_OUT"]
+# nextpnr 0.11.1 reading a routed netlist back (--no-pack --no-place, as the
+# flow's timing stage does) times every carry half as the lower one: 0.056 ns
+# carry in to carry out on both halves where the placed netlist has 0 on the
+# upper. PATHS_CARRY=read follows it, PATHS_CARRY=placed takes the halves as
+# placed.
+as_read = os.environ.get("PATHS_CARRY", "read") == "read"
 db_dir = os.environ.get("PATHS_DB", "/usr/local/share/trellis/database/ECP5/timing/speed_8")
 
 
@@ -31,7 +37,7 @@ def items(mapping):
 
 
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
+from ecp5_delays import RAMW_ARCS, Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
 
 delays = Delays(db_dir)
 ff_clk_to_q = delays.ff_clock_to_output()[1]
@@ -103,6 +109,7 @@ for name, cell in cells.items():
     elif kind == "TRELLIS_COMB":
         ram = p.get("MODE") == "DPRAM"
         carry, upper = carry_half(cell, p)
+        upper = upper and not as_read
         for k in inputs:
             if ram and (k.startswith("WAD") or k.startswith("WD") or k == "WRE"):
                 endpoints[(name, k)] = ("WCK", delays.ram_write(k)[0])
@@ -114,9 +121,13 @@ for name, cell in cells.items():
         if ram:
             launches[(name, "F")] = ("WCK", delays.ram_read_after_write()[1])
     elif kind == "TRELLIS_RAMW":
-        for k in inputs:
-            for o in outputs:
+        for k, o in RAMW_ARCS:
+            if k in inputs and o in outputs:
                 add_arc(name, k, o, 0)
+    elif kind == "DCCA":
+        # A promoted reset or enable passes a global buffer as data.
+        if "CLKI" in inputs and "CLKO" in outputs:
+            add_arc(name, "CLKI", "CLKO", 0)
     elif kind == "DP16KD":
         for k in inputs:
             if EBR_PIN.match(k):

@@ -39,8 +39,8 @@ def unit_of(cell, depth):
     return ".".join(kept)
 
 
-def walk(routed, out, focus):
-    env = dict(os.environ, PATHS_OUT=str(out), PATHS_FOCUS=focus or "")
+def walk(routed, out, focus, carry):
+    env = dict(os.environ, PATHS_OUT=str(out), PATHS_FOCUS=focus or "", PATHS_CARRY=carry)
     log = Path(str(out) + ".log")
     with open(log, "w") as f:
         subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", str(routed),
@@ -58,6 +58,10 @@ def main():
     ap.add_argument("--clock", action="append", default=[], help="only clocks whose name holds this")
     ap.add_argument("--depth", type=int, default=3)
     ap.add_argument("--focus", help="registers whose latest paths are listed whether they fail or not")
+    ap.add_argument("--carry", choices=("read", "placed"), default="read",
+                    help="carry halves as nextpnr times a netlist read back (the flow's report) or as placed")
+    ap.add_argument("--margin", type=float, default=0.0,
+                    help="also list endpoints of clocks that meet, with less slack than this (ns)")
     args = ap.parse_args()
 
     report = json.load(open(args.report))
@@ -70,7 +74,7 @@ def main():
         paths_file = Path(args.paths) if args.paths else Path(args.report).with_name("paths.json")
         if args.routed and not (args.paths and paths_file.exists()):
             paths_file.unlink(missing_ok=True)
-            walk(args.routed, paths_file, args.focus)
+            walk(args.routed, paths_file, args.focus, args.carry)
         walk_data = json.load(open(paths_file))
         paths, traces = walk_data["endpoints"], walk_data.get("traces", {})
 
@@ -83,7 +87,8 @@ def main():
             capture = end["event"]
             arrivals[(launch, capture)][f"{end['cell']}/{end['port']}"] = max(end["delay"]) * 1000
 
-    failing_clocks = [(c, f) for c, f in sorted(report["fmax"].items()) if f["achieved"] < f["constraint"]]
+    failing_clocks = [(c, f) for c, f in sorted(report["fmax"].items())
+                      if f["achieved"] < f["constraint"] or args.margin > 0]
     if args.clock:
         failing_clocks = [(c, f) for c, f in failing_clocks if any(n in c for n in args.clock)]
     problems = []
@@ -101,16 +106,20 @@ def main():
                 found = paths.get(end)
                 setup = found[4] if found else 0
                 slack = bound - arrival - setup
-                if slack < 0:
+                if slack < args.margin * 1000:
                     rows.append((slack, end, arrival, found))
+        failing = sum(1 for r in rows if r[0] < 0)
         print(f"clock {clock}: constraint {figures['constraint']:.2f} MHz, achieved {figures['achieved']:.2f} MHz, "
-              f"{len(rows)} failing endpoints")
-        if not rows:
+              f"{failing} failing endpoints" + (f", {len(rows) - failing} more within {args.margin:.2f} ns"
+                                                if args.margin > 0 else ""))
+        if figures["achieved"] < figures["constraint"] and not failing:
             problems.append(f"{clock} fails at {figures['achieved']:.2f} MHz but no endpoint of it fails in the report")
+            continue
+        if not rows:
             continue
         worst_path = 1e6 / figures["achieved"]
         worst_end = -min(r[0] for r in rows) + period
-        if abs(worst_path - worst_end) > 20:
+        if abs(worst_path - worst_end) > 20 and failing:
             problems.append(f"{clock}: worst endpoint {worst_end / 1000:.3f} ns against nextpnr's "
                             f"{worst_path / 1000:.3f} ns")
 
