@@ -11,7 +11,7 @@ Device figures come from the Trellis timing database for speed grade 8, the
 data that nextpnr 0.11.1 builds its own timing from. They are marked *(db)*.
 Figures marked *(assumed)* are ASIC, PHY, board or device figures that no
 document we hold gives, and each must be confirmed before the board is
-released. Figures marked *(link)* are the ASIC's contract in the link chapter.
+released.
 
 .. list-table:: Device figures used
    :header-rows: 1
