@@ -3,10 +3,13 @@
 Reads the routed netlist (--write) and the timing report written with
 --detailed-timing-report. Every register input whose source register is clocked
 by another clock is a crossing. A crossing passes when it is register to
-register (or through distributed RAM written in the source domain and read in
-the destination domain), its routed delay plus clock-to-output is below the
-shorter of the two clock periods, and the spread of delays over one source
-register bus is below the same bound. Exit status 1 on any failure, including
+register, its routed delay plus clock-to-output is below the shorter of the
+two clock periods, and the spread of delays over one source register bus is
+below the same bound. A word of distributed RAM written in one domain and
+read in the other is a crossing on the write clock, bounded by two periods of
+the read clock, after which the read side can first take it. Every endpoint that nextpnr times from
+one clock into another must be among the crossings found, so a crossing that
+the walk misses fails the check. Exit status 1 on any failure, including
 anything that cannot be classified.
 """
 import argparse
@@ -14,8 +17,16 @@ import collections
 import json
 import re
 import sys
+from pathlib import Path
 
-COMB_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW"}
+sys.path.insert(0, str(Path(__file__).parent))
+from ecp5_delays import RAMW_ARCS, ebr_clock  # noqa: E402
+
+COMB_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW", "DCCA"}
+COMB_INPUTS = {"F": ("A", "B", "C", "D", "FCI"), "FCO": ("A", "B", "C", "D", "FCI"),
+               "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB")}
+SOURCE_CLOCKS = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "IOLOGIC": ("CLK",), "SIOLOGIC": ("CLK",),
+                 "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3")}
 FF_DATA_PORTS = {"DI", "M", "CE"}
 RESET_PORTS = {"LSR"}
 
@@ -52,10 +63,12 @@ def build(top):
 
 def bus_name(cell):
     # Register buses share a prefix up to the mapper's suffix.
-    return re.sub(r"(_TRELLIS_FF.*|\[\d+\])$", "", cell)
+    cell = re.sub(r"\$DPRAM_COMB\d+$", "", cell)
+    return re.sub(r"(_TRELLIS_FF.*|\[\d+\]|(\.\d+)+)$", "", cell)
 
 
 def main():
+    sys.setrecursionlimit(100000)
     ap = argparse.ArgumentParser()
     ap.add_argument("routed")
     ap.add_argument("report")
@@ -75,11 +88,20 @@ def main():
         print("FAIL: report has no clocks")
         return 1
 
-    # Net delays per (net, sink cell, sink port)
+    # nextpnr's arrival at every endpoint, by the clock that launches it, and
+    # the endpoints that it times between two clocks
     delay = {}
+    arrival = {}
+    nextpnr_crossings = {}
     for net in report.get("detailed_net_timings", []):
+        launch = net["event"].split(" ", 1)[-1]
         for end in net["endpoints"]:
-            delay[(net["net"], end["cell"], end["port"])] = max(end["delay"])
+            key = (net["net"], end["cell"], end["port"])
+            delay[key] = max(delay.get(key, 0.0), max(end["delay"]))
+            arrival[(end["cell"], end["port"], launch)] = max(end["delay"])
+            capture = end["event"].split(" ", 1)[-1]
+            if launch in periods and capture in periods and launch != capture:
+                nextpnr_crossings[(end["cell"], end["port"])] = (launch, capture)
     if not delay:
         print("FAIL: report has no detailed net timings (--detailed-timing-report)")
         return 1
@@ -96,9 +118,9 @@ def main():
         print("FAIL: no clock-to-output delay in the report")
         return 1
 
-    def clock_of(cname):
+    def clock_of(cname, ports=("CLK", "WCK")):
         cell = cells[cname]
-        for port in ("CLK", "WCK"):
+        for port in ports:
             bits = cell["connections"].get(port)
             if bits and isinstance(bits[0], int):
                 name = names.get(bits[0])
@@ -107,63 +129,117 @@ def main():
                 return "?" + str(name)
         return None
 
-    def trace(bit, acc, via, depth, out):
-        if depth > 12 or bit not in drivers:
-            return
+    # Sources of a net's driver, each with the delay and the cell types
+    # between them, walked once per net.
+    upstream_memo = {}
+    busy = set()
+
+    def upstream(bit):
+        if bit in upstream_memo:
+            return upstream_memo[bit]
+        if bit not in drivers:
+            return {}
+        if bit in busy:
+            loops.add(names.get(bit))
+            return {}
+        busy.add(bit)
         cname, port = drivers[bit]
         cell = cells[cname]
-        net = names.get(bit)
-        if cell["type"] == "TRELLIS_FF":
-            out.append((cname, acc, via))
-            return
-        if cell["type"] in COMB_TYPES:
-            via = via + [cell["type"]]
+        found = {}
+
+        def keep(key, acc, via):
+            if key not in found or acc > found[key][0]:
+                found[key] = (acc, via)
+
+        if cell["type"] in SOURCE_CLOCKS:
+            keep((cname, port), 0.0, ())
+        elif cell["type"] in COMB_TYPES:
             wck = cell["connections"].get("WCK")
-            if wck and isinstance(wck[0], int):
+            ram = bool(wck and isinstance(wck[0], int))
+            if ram:
                 # Distributed RAM read port: the stored word crosses at the
-                # write clock edge, so only the read address is followed.
+                # write clock edge, so the RAM is a source on its write clock
+                # and the read address is followed on.
                 storage.append((cname, names.get(wck[0])))
+                keep((cname, "WCK"), 0.0, (cell["type"], "RAM"))
             for iport, ibits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(iport) != "input":
                     continue
-                if wck and isinstance(wck[0], int) and (iport.startswith("W") or iport.startswith("DI")):
+                if ram and (iport.startswith("W") or iport.startswith("DI")):
+                    continue
+                # Only inputs with an arc to the output walked back from, or
+                # the slice's internal wires would lead round in a circle.
+                if cell["type"] == "TRELLIS_COMB" and iport not in COMB_INPUTS.get(port, ()):
+                    continue
+                if cell["type"] == "TRELLIS_RAMW" and (iport, port) not in RAMW_ARCS:
                     continue
                 for ib in ibits:
                     if isinstance(ib, int) and ib in drivers:
-                        d = delay.get((names.get(ib), cname, iport), 0.0)
-                        trace(ib, acc + d + logic_delay, via, depth + 1, out)
+                        d = delay.get((names.get(ib), cname, iport), 0.0) + logic_delay
+                        for key, (acc, via) in upstream(ib).items():
+                            keep(key, acc + d, (cell["type"],) + via)
+        busy.discard(bit)
+        upstream_memo[bit] = found
+        return found
+
+    def source_clock(cname, port):
+        cell = cells[cname]
+        if cell["type"] == "DP16KD":
+            return clock_of(cname, (ebr_clock(cell["parameters"], port)[0],))
+        return clock_of(cname, SOURCE_CLOCKS.get(cell["type"], ("CLK", "WCK")))
+
+    def sink_ports(cname, cell):
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            return [(p, ("CLK",)) for p in cell["connections"] if p in FF_DATA_PORTS | RESET_PORTS]
+        if kind == "TRELLIS_COMB" and cell["connections"].get("WCK"):
+            return [(p, ("WCK",)) for p in cell["connections"] if re.match(r"^(WD|WAD)\d*$|^WRE$", p)]
+        if kind == "DP16KD":
+            return [(p, (ebr_clock(cell["parameters"], p)[0],)) for p in cell["connections"]
+                    if re.match(r"^(?:AD|DI|CE|OCE|WE|CS|RST)[AB]\d*$", p)]
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            # nextpnr times every I/O logic input on CLK, the input delay
+            # controls included.
+            return [(p, ("CLK",)) for p in cell["connections"]
+                    if re.match(r"^(TXDATA|TSDATA)\d$|^(LSR|CE|LOADN|MOVE|DIRECTION)$", p)]
+        return []
 
     failures = []
     crossings = []
     storage = []
+    loops = set()
+    found_ends = set()
     resets = 0
     unknown = set()
     for cname, cell in cells.items():
-        if cell["type"] != "TRELLIS_FF":
-            continue
-        dst_clock = clock_of(cname)
-        for port, bits in cell["connections"].items():
-            if port not in FF_DATA_PORTS | RESET_PORTS:
-                continue
+        for port, clock_ports in sink_ports(cname, cell):
+            bits = cell["connections"][port]
+            dst_clock = clock_of(cname, clock_ports)
             for bit in bits:
                 if not isinstance(bit, int):
                     continue
                 first = delay.get((names.get(bit), cname, port), 0.0)
-                sources = []
-                trace(bit, first, [], 0, sources)
-                for src, acc, via in sources:
-                    src_clock = clock_of(src)
+                for (src, src_port), (acc, via) in upstream(bit).items():
+                    acc += first
+                    src_clock = source_clock(src, src_port)
                     if src_clock is None or dst_clock is None or src_clock == dst_clock:
                         continue
                     if src_clock.startswith("?") or dst_clock.startswith("?"):
                         unknown.add((src_clock, dst_clock))
                         continue
+                    found_ends.add((cname, port))
                     if port in RESET_PORTS:
                         resets += 1
                         continue
-                    bound = min(periods[src_clock], periods[dst_clock])
-                    total = clk_to_q + acc
-                    kind = "direct" if not via else ("ram" if "TRELLIS_RAMW" in via else "logic")
+                    # The larger of the walk's sum and nextpnr's own arrival
+                    total = max(clk_to_q + acc, arrival.get((cname, port, src_clock), 0.0))
+                    kind = "direct" if not via else ("ram" if via[-1] == "RAM" else "logic")
+                    # A word read from distributed RAM is taken at least two
+                    # read clock edges after its write pointer crossed.
+                    if kind == "ram":
+                        bound = 2 * periods[dst_clock]
+                    else:
+                        bound = min(periods[src_clock], periods[dst_clock])
                     crossings.append((src_clock, dst_clock, bus_name(src), src, cname, total, bound, kind))
                     if kind == "logic":
                         failures.append(f"{src} -> {cname}: passes through logic {via}")
@@ -175,6 +251,17 @@ def main():
         stored.setdefault(wclock, set()).add(cname.split(".")[0] if "." in cname else cname)
     for wclock, units in sorted(stored.items()):
         print(f"distributed RAM written by {wclock} and read through: {', '.join(sorted(units))}")
+
+    for net in sorted(loops):
+        failures.append(f"combinational loop through net {net}")
+    missed = sorted(set(nextpnr_crossings) - found_ends)
+    for cname, port in missed[:20]:
+        launch, capture = nextpnr_crossings[(cname, port)]
+        failures.append(f"{cname}.{port}: nextpnr times it from {launch} into {capture}, the walk found no crossing")
+    if len(missed) > 20:
+        failures.append(f"{len(missed) - 20} more endpoints that nextpnr times between clocks are missing")
+    print(f"{len(nextpnr_crossings)} endpoints timed by nextpnr between two clocks, "
+          f"{len(set(nextpnr_crossings) & found_ends)} of them among the crossings found")
 
     for pair in sorted(unknown):
         failures.append(f"register clocked by an unconstrained clock on crossing {pair[0]} -> {pair[1]}")
@@ -189,7 +276,7 @@ def main():
         spread = worst - min(r[5] for r in rows)
         bound = rows[0][6]
         print(f"{key[0]:24} {key[1]:24} {len(rows):4d} {worst:9.3f} {spread:9.3f} {bound:9.3f}  {key[2]}")
-        if spread > bound:
+        if spread > bound and rows[0][7] != "ram":
             failures.append(f"{key[2]}: spread {spread:.3f} ns over bound {bound:.3f} ns")
     print(f"{len(crossings)} crossing paths in {len(buses)} buses, {resets} reset paths, clock-to-output {clk_to_q:.3f} ns")
 
