@@ -289,6 +289,13 @@ updating windows only.
      - 436.39
      - 403
 
+The correlation step is budgeted at its measured time, not at the first
+estimate of 12.5 µs. The model takes every window at 1,334 cycles from take to
+finish, the most measured over the lag range (correlator chapter), and the
+last group's windows wait for one another at the shared correlator. The step
+comes to 45.46 µs, and with it the worst window closes at 443.59 µs, 56.4 µs
+inside the limit.
+
 Before the change the same window took 446.97 µs with frozen windows, and
 with updating windows chain 28 of event 11 took 525.26 µs, because chains 29
 to 31 found no free half and the group waited 35.9 µs for its timeout
