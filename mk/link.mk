@@ -82,6 +82,19 @@ TESTS += link-smoke
 test-link-smoke:
 	@scripts/run_test link-smoke 600 sh -c '$(MAKE) --no-print-directory $(LINK_BUILD)/sim/tb_link_rx && $(LINK_BUILD)/sim/tb_link_rx'
 
+# Variants run the bring-up and then one case in place of the main scenario:
+# frame_early (a one-bit early slip of the frame lane that only a third skew
+# range fits, and back), header_noise (header errors on the first frames of a
+# lock in the right range), est_reset (est reset alone in a lock that must
+# step its range), lane_limit_one and hold_coincident (hold in the cycle that
+# a header loss is decided).
+LINK_VARIANTS := frame_early header_noise est_reset lane_limit_one hold_coincident
+TESTS += $(addprefix link-smoke-,$(LINK_VARIANTS))
+
+$(addprefix test-link-smoke-,$(LINK_VARIANTS)): test-link-smoke-%:
+	@scripts/run_test link-smoke-$* 600 sh -c '$(MAKE) --no-print-directory $(LINK_BUILD)/sim/tb_link_rx && \
+	  $(LINK_BUILD)/sim/tb_link_rx +variant=$*'
+
 # Every register and memory starts from random values, so the test fails if
 # anything depends on its power-up state rather than on its reset.
 $(LINK_BUILD)/randinit/tb_link_rx: $(LINK_TB)
@@ -96,7 +109,8 @@ test-link-smoke-randinit:
 # Planted faults
 # Each sed script in tests/cases plants one fault in a copy of the RTL. The
 # test passes only if the script changed the copy, the testbench built, and
-# the testbench then reported errors.
+# the testbench then reported errors. A file of the same name ending in .args
+# holds the testbench arguments, such as a variant.
 LINK_PLANTED := $(patsubst tests/cases/link_planted_%.sed,%,$(wildcard tests/cases/link_planted_*.sed))
 TESTS += $(addprefix link-planted-,$(LINK_PLANTED))
 
@@ -108,7 +122,8 @@ test-link-planted-%:
 	  [ $$changed -eq 1 ] || { echo "fault script changed $$changed files, expected 1"; exit 1; }; \
 	  verilator $(LINK_VFLAGS) -Mdir $$dir/obj $(LINK_CELLS) $(addprefix $$dir/rtl/,$(LINK_RTL)) sim/link/tb_link_rx.sv -o tb >$$dir/build.log 2>&1 \
 	    || { echo "planted copy did not build"; tail $$dir/build.log; exit 1; }; \
-	  if $$dir/obj/tb >$$dir/run.log 2>&1; then echo "testbench passed with the fault planted"; tail $$dir/run.log; exit 1; fi; \
+	  args=$$(cat tests/cases/link_planted_$*.args 2>/dev/null || true); \
+	  if $$dir/obj/tb $$args >$$dir/run.log 2>&1; then echo "testbench passed with the fault planted"; tail $$dir/run.log; exit 1; fi; \
 	  grep -q "ERROR" $$dir/run.log || { echo "testbench failed without reporting an error"; tail $$dir/run.log; exit 1; }; \
 	  grep -m3 "ERROR" $$dir/run.log'
 

@@ -586,9 +586,11 @@ module jc_ctl_regs
     if (read_sel[S_ERROR_INFO])       local_data = local_data | {12'h0, error_info};
     if (read_sel[S_LINK_CONTROL])     local_data = local_data | {28'h0, link_cfg.clock_timeout};
     if (read_sel[S_LINK_LOSS_LIMIT])  local_data = local_data | {20'h0, link_cfg.header_error_limit, link_cfg.lane_error_limit};
-    if (read_sel[S_LINK_STATUS])      local_data = local_data | {23'h0, link_stat.skew_range, link_stat.frame_slip,
-                               link_stat.locked, link_stat.trained, link_stat.clock_present, link_stat.state};
-    if (read_sel[S_LINK_SLIPS])       local_data = local_data | {12'h0, link_stat.lane_slip};
+    if (read_sel[S_LINK_STATUS])      local_data = local_data | {21'h0, link_stat.skew_unfit, link_stat.skew_range,
+                               link_stat.frame_slip, link_stat.locked, link_stat.trained, link_stat.clock_present,
+                               link_stat.state};
+    if (read_sel[S_LINK_SLIPS])       local_data = local_data | {8'h0, link_stat.skew_range, link_stat.frame_slip,
+                               link_stat.lane_slip};
     if (read_sel[S_GROUP_TIMEOUT])    local_data = local_data | {16'h0, group_cfg.timeout};
     if (read_sel[S_CORR_ENERGY])      local_data = local_data | {10'h0, group_cfg.corr.energy_min};
     if (read_sel[S_CORR_PEAK])        local_data = local_data | {14'h0, group_cfg.corr.margin_shift, 6'h0, group_cfg.corr.peak_min};

@@ -27,8 +27,9 @@ module jc_link_core
   // RESETS
   // The heartbeat follows the reset request alone, so the clock detector
   // sees the link clock while the restart sequence holds the rest in reset.
-  logic link_release;
-  logic skew_range;
+  logic       link_release;
+  logic [1:0] skew_range;
+  logic [1:0] skew_code;
   logic heartbeat_rst_n;
   logic link_rst_n;
   logic restart_rst_n;
@@ -75,16 +76,19 @@ module jc_link_core
   link_pair_t             wr_data;
   logic                   wr_full;
 
-  // The skew range changes while the link domain is held in reset, at least
-  // 500 control cycles before its release, or flips once in RUN, where the
-  // training logic moves its slips in the cycle it sees the new level. It is
-  // synchronized in the heartbeat domain, which runs through the reset, so
-  // the training logic reads a settled level from its first cycle.
-  logic skew_range_link;
+  // The skew range steps by one in RUN, at least one frame apart, and the
+  // training logic moves its slips in the cycle it sees the new value. It
+  // crosses in Gray code, so a step changes one bit, and is synchronized in
+  // the heartbeat domain, which runs through the reset, so the training
+  // logic reads a settled value from its first cycle.
+  logic [1:0] skew_code_link;
+  logic [1:0] skew_range_link;
 
-  jc_sync_bits #(.WIDTH(1)) sync_skew (
-    .clk(link_clk), .rst_n(heartbeat_rst_n), .d(skew_range), .q(skew_range_link)
+  jc_sync_bits #(.WIDTH(2)) sync_skew (
+    .clk(link_clk), .rst_n(heartbeat_rst_n), .d(skew_code), .q(skew_code_link)
   );
+
+  assign skew_range_link = {skew_code_link[1], ^skew_code_link};
 
   jc_link_train train (
     .link_clk     (link_clk),
@@ -167,17 +171,23 @@ module jc_link_core
   jc_link_pace pace_crc    (.clk(est_clk), .rst_n(est_rst_n), .event_in(crc_error_raw),    .event_out(stat.crc_error));
   jc_link_pace pace_cut    (.clk(est_clk), .rst_n(est_rst_n), .event_in(cut_frame_raw),    .event_out(stat.cut_frame));
 
+  // An est reset returns the source toggles to zero, which would look like
+  // a header pulse when the count was odd. The destination side is held in
+  // reset with the est domain, and three ctl cycles after it, to avoid that.
   logic header_good_ctl;
   logic header_bad_ctl;
+  logic header_rst_n;
+
+  jc_reset_sync header_reset (.clk(ctl_clk), .arst_n(restart_rst_n & est_rst_n), .rst_n(header_rst_n));
 
   jc_pulse_sync sync_good (
     .src_clk(est_clk), .src_rst_n(est_rst_n), .src_pulse(header_good_est),
-    .dst_clk(ctl_clk), .dst_rst_n(restart_rst_n), .dst_pulse(header_good_ctl)
+    .dst_clk(ctl_clk), .dst_rst_n(header_rst_n), .dst_pulse(header_good_ctl)
   );
 
   jc_pulse_sync sync_bad (
     .src_clk(est_clk), .src_rst_n(est_rst_n), .src_pulse(stat.header_error),
-    .dst_clk(ctl_clk), .dst_rst_n(restart_rst_n), .dst_pulse(header_bad_ctl)
+    .dst_clk(ctl_clk), .dst_rst_n(header_rst_n), .dst_pulse(header_bad_ctl)
   );
 
   // RESTART CONTROL
@@ -203,6 +213,8 @@ module jc_link_core
     .iddr_rst           (iddr_rst),
     .link_release       (link_release),
     .skew_range         (skew_range),
+    .skew_code          (skew_code),
+    .skew_unfit         (stat.skew_unfit),
     .delay_loadn        (delay_loadn),
     .delay_direction    (delay_direction),
     .delay_move         (delay_move),

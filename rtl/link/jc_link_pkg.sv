@@ -38,7 +38,8 @@ package jc_link_pkg;
     logic                   clock_present;
     logic                   trained;
     logic                   locked;
-    logic                   skew_range;
+    logic [1:0]             skew_range;
+    logic                   skew_unfit;
     logic [1:0]             frame_slip;
     logic [LANES-1:0][1:0]  lane_slip;
     // ctl_clk events

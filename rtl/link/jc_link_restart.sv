@@ -23,7 +23,9 @@ module jc_link_restart
   output logic                       cdiv_rst,
   output logic                       iddr_rst,
   output logic                       link_release,        // releases the link domain reset
-  output logic                       skew_range,          // flips in RUN at most once a lock
+  output logic [1:0]                 skew_range,          // steps in RUN, at most four times a lock
+  output logic [1:0]                 skew_code,           // skew_range in Gray code, for the crossing
+  output logic                       skew_unfit,
   output logic                       delay_loadn,
   output logic                       delay_direction,
   output logic [LINK_LANES-1:0]      delay_move,
@@ -55,9 +57,10 @@ module jc_link_restart
   );
 
   // The slips are stable from two link_clk cycles before trained rises and
-  // are sampled only after trained has passed the synchronizer. A range flip
+  // are sampled only after trained has passed the synchronizer. A range step
   // moves the held copies as the training logic moves its own.
-  logic range_flip;
+  logic       range_step;
+  logic [1:0] range_delta;    // +1 for a step one bit later, -1 for one bit earlier
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n) begin
@@ -66,10 +69,10 @@ module jc_link_restart
     end else if (state == RESTART_TRAIN && trained_ctl) begin
       frame_slip_ctl <= frame_slip;
       lane_slip_ctl  <= lane_slip;
-    end else if (range_flip) begin
-      frame_slip_ctl <= skew_range ? frame_slip_ctl - 2'd1 : frame_slip_ctl + 2'd1;
+    end else if (range_step) begin
+      frame_slip_ctl <= frame_slip_ctl + range_delta;
       for (int l = 0; l < LANES; l++)
-        lane_slip_ctl[l] <= skew_range ? lane_slip_ctl[l] + 2'd1 : lane_slip_ctl[l] - 2'd1;
+        lane_slip_ctl[l] <= lane_slip_ctl[l] - range_delta;
     end
 
   // CLOCK DETECTOR
@@ -108,13 +111,13 @@ module jc_link_restart
   logic [3:0] header_run;
   logic       header_fail;
   logic       header_seen;    // a header has passed since the lanes trained
-  logic       range_tried;    // the range has been flipped in this lock
+  logic [2:0] range_runs;     // failed runs of this lock answered by a range step
 
   assign header_fail = header_error_limit != '0 && header_run >= header_error_limit;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n)                                                 header_run <= '0;
-    else if (state != RESTART_RUN || header_good || range_flip) header_run <= '0;
+    else if (state != RESTART_RUN || header_good || range_step) header_run <= '0;
     else if (header_bad && header_run != '1)                    header_run <= header_run + 4'd1;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
@@ -122,18 +125,34 @@ module jc_link_restart
     else if (state != RESTART_RUN) header_seen <= 1'b0;
     else if (header_good)          header_seen <= 1'b1;
 
-  // RANGE FLIP
+  // RANGE STEPS
   // Headers that fail from the start of a lock suggest a data lane outside
-  // the skew range in use. The range is flipped in place once a lock, and the
+  // the skew range in use. Each failed run steps the range in place, and the
   // training logic moves its windows with it, so the lock goes on without a
-  // restart. Failures after the flip are a loss.
-  assign range_flip = state == RESTART_RUN && header_fail && !header_seen && !range_tried &&
-                      !absent && !hold && !lane_fail_ctl;
+  // restart. The first step is one bit later and the others one bit earlier,
+  // which returns to the range of the lock's start after a wrong first step
+  // and then tries the two ranges left. A fifth failed run is a loss.
+  assign range_step  = state == RESTART_RUN && header_fail && !header_seen && range_runs != 3'd4 &&
+                       !absent && !hold && !lane_fail_ctl;
+  assign range_delta = range_runs == '0 ? 2'd1 : 2'd3;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
-    if (!rst_n)                    range_tried <= 1'b0;
-    else if (state != RESTART_RUN) range_tried <= 1'b0;
-    else if (range_flip)           range_tried <= 1'b1;
+    if (!rst_n)                    range_runs <= '0;
+    else if (state != RESTART_RUN) range_runs <= '0;
+    else if (range_step)           range_runs <= range_runs + 3'd1;
+
+  logic [1:0] range_next;
+  logic       loss_header_next;
+
+  assign range_next       = skew_range + range_delta;
+  assign loss_header_next = state == RESTART_RUN && header_fail && !range_step && !absent && !hold && !lane_fail_ctl;
+
+  // A lock that tried every range without a header passing sets skew_unfit,
+  // which the next header passed clears.
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n)                                          skew_unfit <= 1'b0;
+    else if (header_good && state == RESTART_RUN)                      skew_unfit <= 1'b0;
+    else if (loss_header_next && !header_seen && range_runs == 3'd4)   skew_unfit <= 1'b1;
 
   logic [9:0] timer;
 
@@ -169,7 +188,8 @@ module jc_link_restart
       loss_clock      <= 1'b0;
       loss_lane       <= 1'b0;
       loss_header     <= 1'b0;
-      skew_range      <= 1'b0;
+      skew_range      <= '0;
+      skew_code       <= '0;
     end else begin
       loss_clock  <= 1'b0;
       loss_lane   <= 1'b0;
@@ -216,15 +236,18 @@ module jc_link_restart
 
         RESTART_TRAIN, RESTART_RUN: begin
           if (state == RESTART_TRAIN && trained_ctl) state <= RESTART_RUN;
-          if (range_flip) skew_range <= !skew_range;
-          if (absent || hold || (state == RESTART_RUN && (lane_fail_ctl || (header_fail && !range_flip)))) begin
+          if (range_step) begin
+            skew_range <= range_next;
+            skew_code  <= range_next ^ (range_next >> 1);
+          end
+          if (absent || hold || (state == RESTART_RUN && (lane_fail_ctl || (header_fail && !range_step)))) begin
             state        <= RESTART_LOST;
             timer        <= '0;
             link_release <= 1'b0;
             iddr_rst     <= 1'b1;
             loss_clock   <= absent;
-            loss_lane    <= !absent && state == RESTART_RUN && lane_fail_ctl;
-            loss_header  <= !absent && state == RESTART_RUN && !lane_fail_ctl && header_fail;
+            loss_lane    <= !absent && !hold && state == RESTART_RUN && lane_fail_ctl;
+            loss_header  <= loss_header_next;
           end
         end
 

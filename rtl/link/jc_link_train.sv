@@ -6,7 +6,7 @@ module jc_link_train
   input  logic                        link_clk,
   input  logic                        link_rst_n,
   input  logic [LINK_LANES-1:0][3:0]  nibble,
-  input  logic                        skew_range,    // flips at most once while trained
+  input  logic [1:0]                  skew_range,    // steps by one at a time while trained
 
   output logic                        trained,
   output logic [1:0]                  frame_slip,
@@ -34,18 +34,25 @@ module jc_link_train
   end
 
   // ALIGNED OUTPUT
-  // A data lane window starts at 2 + frame_slip + lane_slip. The frame lane
-  // window starts at 4 + frame_slip, which places every data lane between two
-  // bits early and one bit late against the frame lane, or with the range
-  // set at 3 + frame_slip, which moves that range one bit later.
-  logic                       range_used;   // skew_range, taken with the slips
+  // A data lane window starts at 2 + frame_slip + lane_slip and the frame
+  // lane window at frame_base + frame_slip. Bases 4, 3, 2 and 5 accept data
+  // lanes from two bits early to one bit late, one bit later, two bits later
+  // and one bit earlier, so each step of the range moves it one bit later,
+  // with range 2 wrapping to range 3.
+  logic [1:0]                 range_used;   // skew_range, taken with the slips
   logic [2:0]                 frame_base;
   logic [LINK_LANES-1:0][3:0] window_start;
 
   always_ff @(posedge link_clk)
     range_used <= skew_range;
 
-  assign frame_base = range_used ? 3'd3 : 3'd4;
+  always_comb
+    case (range_used)
+      2'd0:    frame_base = 3'd4;
+      2'd1:    frame_base = 3'd3;
+      2'd2:    frame_base = 3'd2;
+      default: frame_base = 3'd5;
+    endcase
 
   always_ff @(posedge link_clk) begin
     window_start[FRAME_LANE] <= 4'(frame_base) + 4'(frame_slip);
@@ -65,7 +72,7 @@ module jc_link_train
 
   logic [6:0] frame_span;       // the seven bits that hold the four candidates
 
-  assign frame_span = range_used ? history[FRAME_LANE][9:3] : history[FRAME_LANE][10:4];
+  assign frame_span = 7'(history[FRAME_LANE] >> frame_base);
 
   for (genvar c = 0; c < 4; c++) begin : g_frame_candidate
     always_ff @(posedge link_clk)
@@ -124,6 +131,9 @@ module jc_link_train
   endfunction
 
   logic [LANES-1:0][1:0] lane_encoded;
+  logic [1:0]            range_step;
+
+  assign range_step = skew_range - range_used;
 
   for (genvar l = 0; l < LANES; l++) begin : g_encode
     assign lane_encoded[l] = encode(lane_agreed[l]);
@@ -154,15 +164,15 @@ module jc_link_train
           end
         end
 
-        // A flip of the range keeps every window on its bit. The frame
+        // A step of the range keeps every window on its bit. The frame
         // window stays put, or moves by a whole word when frame_slip wraps,
         // and a lane at the end that the new range drops moves by a whole
         // word to its other end.
         default:
           if (range_used != skew_range) begin
-            frame_slip <= skew_range ? frame_slip + 2'd1 : frame_slip - 2'd1;
+            frame_slip <= frame_slip + range_step;
             for (int l = 0; l < LANES; l++)
-              lane_slip[l] <= skew_range ? lane_slip[l] - 2'd1 : lane_slip[l] + 2'd1;
+              lane_slip[l] <= lane_slip[l] - range_step;
           end
       endcase
     end

@@ -19,7 +19,10 @@ module jc_link_writer
 );
 
   // WORD CLASSES
-  // The word compares get a register stage of their own.
+  // The word compares get a register stage of their own, and trained is
+  // taken with them. The last word before trained rises still comes from
+  // the windows of the training step and must not be judged.
+  logic        trained_d;
   logic [39:0] word_d;
   logic        first_d;
   logic        other_d;
@@ -30,6 +33,10 @@ module jc_link_writer
   logic        idle_bad;
   logic        in_frame;
 
+  always_ff @(posedge link_clk or negedge link_rst_n)
+    if (!link_rst_n) trained_d <= 1'b0;
+    else             trained_d <= trained;
+
   always_ff @(posedge link_clk) begin
     word_d  <= word;
     first_d <= frame_nibble == FRAME_FIRST;
@@ -38,7 +45,7 @@ module jc_link_writer
     sync_d  <= word == LINK_SYNC;
   end
 
-  assign start      = trained && first_d;
+  assign start      = trained_d && first_d;
   assign nibble_bad = !first_d && !other_d;
   assign idle_bad   = !in_frame && other_d && !idle_d;
 
@@ -146,13 +153,16 @@ module jc_link_writer
       lane_fail <= 1'b0;
       locked    <= 1'b0;
     end else begin
-      bad  <= trained && (nibble_bad || idle_bad);
-      good <= trained && !(nibble_bad || idle_bad);
+      bad  <= trained_d && (nibble_bad || idle_bad);
+      good <= trained_d && !(nibble_bad || idle_bad);
 
       if (good)                     bad_run <= '0;
       else if (bad && bad_run != '1) bad_run <= bad_run + 8'd1;
 
-      if (lane_error_limit != '0 && bad_run >= lane_error_limit) lane_fail <= 1'b1;
+      // A limit of 1 acts as 2. A lane one word off gives one bad word at
+      // each frame edge, and a lock in the wrong skew range must last until
+      // its failed headers have stepped the range.
+      if (lane_error_limit != '0 && bad_run >= lane_error_limit && bad_run >= 8'd2) lane_fail <= 1'b1;
       if (start && sync_d)                        locked    <= 1'b1;
     end
 

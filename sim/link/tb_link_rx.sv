@@ -146,6 +146,7 @@ module tb_link_rx;
   // TRAFFIC
   bit corrupt_crc_next;
   bit corrupt_header_next;
+  int corrupt_headers_left = 0;
   int cut_next;
   int event_count = 0;
   int chain_in_burst = 0;
@@ -166,7 +167,8 @@ module tb_link_rx;
     f.result   = 0;
     for (int k = 0; k < 512; k++) f.pairs[k] = {$urandom, $urandom};
     f.bad_crc    = corrupt_crc_next;
-    f.bad_header = corrupt_header_next;
+    f.bad_header = corrupt_header_next || corrupt_headers_left > 0;
+    if (corrupt_headers_left > 0) corrupt_headers_left--;
     // A cut frame needs a frame behind it in the same burst
     f.cut_at = chain_in_burst < BURST - 1 ? cut_next : 0;
     corrupt_crc_next    = 0;
@@ -230,6 +232,7 @@ module tb_link_rx;
   int     pulse_ok = 0, pulse_crc = 0, pulse_header = 0, pulse_cut = 0;
   int     pulse_loss_clock = 0, pulse_loss_lane = 0, pulse_loss_header = 0;
   longint last_accept_time = 0;
+  int     last_accept_chain = -1;
 
   always @(posedge est_clk) begin
     if (!est_rst_n) begin
@@ -276,6 +279,7 @@ module tb_link_rx;
         if (dfr.ok) begin
           done_ok++;
           last_accept_time = $time;
+          last_accept_chain = current != null ? current.chain : -1;
           if (next_row != 256) fail($sformatf("ok after %0d rows", next_row));
           if (mismatch) fail("ok on a frame whose rows differ from what was sent");
           if (current != null && (current.bad_crc || current.cut_at != 0)) fail("ok on a bad frame");
@@ -306,6 +310,24 @@ module tb_link_rx;
     pulse_loss_header += int'(stat.loss_header);
   end
 
+  // The lanes train on idle words, so no word judged in the first cycles
+  // after trained rises may be bad.
+  int since_trained = 0;
+
+  always @(posedge dut.core.link_clk) begin
+    since_trained = dut.core.train.trained ? since_trained + 1 : 0;
+    if (since_trained > 0 && since_trained < 8 && dut.core.writer.bad) fail("bad word judged as the lanes trained");
+  end
+
+  // Hold gives no loss pulse, even in the cycle that the loss is decided
+  bit hold_decided = 1'b0;
+
+  always @(posedge ctl_clk) begin
+    if ((stat.loss_lane || stat.loss_header) && hold_decided)
+      fail("loss pulse for a loss decided with hold set");
+    hold_decided = cfg.hold;
+  end
+
   // HELPERS
   task automatic wait_accepts(int count, longint limit_us, string what);
     int target = done_ok + count;
@@ -331,6 +353,12 @@ module tb_link_rx;
     check_slips(what);
   endtask
 
+  // Data lanes are accepted from range_low to range_low + 3 bits against the
+  // frame lane.
+  function automatic int range_low(logic [1:0] range);
+    return range == 2'd3 ? -3 : int'(range) - 2;
+  endfunction
+
   // The held slips must equal the training logic's, and each data lane's
   // slip must put its window on the skew the board gives it.
   function automatic void check_slips(string what);
@@ -338,7 +366,7 @@ module tb_link_rx;
     if (stat.frame_slip != dut.core.train.frame_slip || stat.lane_slip != dut.core.train.lane_slip)
       fail($sformatf("%s: held slips differ from the training logic's", what));
     for (int l = 0; l < LANES; l++) begin
-      offset = skew[l] - skew[FRAME_LANE] + 2 - int'(stat.skew_range);
+      offset = skew[l] - skew[FRAME_LANE] - range_low(stat.skew_range);
       if (offset < 0 || offset > 3)
         fail($sformatf("%s: lane %0d is %0d bits from the frame lane, outside the range in use", what, l,
                        skew[l] - skew[FRAME_LANE]));
@@ -347,25 +375,39 @@ module tb_link_rx;
     end
   endfunction
 
-  // A lock in the wrong skew range must flip the range in place, with no
-  // further loss, within the relock budget.
-  task automatic check_range_flip(string what, longint since);
-    bit     range_before;
-    int     losses;
-    longint back;
-    longint flipped;
+  // A lock in the wrong skew range must step the range in place to the one
+  // expected, in the number of steps expected, with no further loss and
+  // within the relock budget.
+  task automatic check_range_flip(string what, longint since, logic [1:0] range_want, int steps_want);
+    logic [1:0] range_last;
+    int         steps;
+    int         losses;
+    int         accepted;
+    longint     back;
+    longint     flipped;
     while (stat.state != RESTART_RUN && $time < since + 1000 * US) @(posedge ctl_clk);
     back = $time;
-    range_before = stat.skew_range;
+    range_last = stat.skew_range;
     losses = pulse_loss_clock + pulse_loss_lane + pulse_loss_header;
-    while (stat.skew_range == range_before && $time < since + 1000 * US) @(posedge ctl_clk);
-    flipped = $time;
-    if (stat.skew_range == range_before) fail($sformatf("%s: the skew range never flipped", what));
-    wait_accepts(1, 1000, what);
-    $display("%0t %s: trained %0d ns after the event, range flipped after %0d ns, next frame accepted after %0d ns",
-             $time, what, (back - since) / 1000, (flipped - since) / 1000, (last_accept_time - since) / 1000);
+    accepted = done_ok;
+    steps = 0;
+    flipped = back;
+    while (done_ok == accepted && $time < since + 1000 * US) begin
+      @(posedge ctl_clk);
+      if (stat.skew_range != range_last) begin
+        steps++;
+        flipped = $time;
+        range_last = stat.skew_range;
+      end
+    end
+    if (done_ok == accepted) fail($sformatf("%s: no frame accepted within 1000 us", what));
+    $display("%0t %s: trained %0d ns after the event, %0d range steps, the last after %0d ns, next frame accepted after %0d ns",
+             $time, what, (back - since) / 1000, steps, (flipped - since) / 1000, (last_accept_time - since) / 1000);
     if (pulse_loss_clock + pulse_loss_lane + pulse_loss_header != losses || stat.state != RESTART_RUN)
-      fail($sformatf("%s: the link was lost again instead of flipping the range in place", what));
+      fail($sformatf("%s: the link was lost again instead of stepping the range in place", what));
+    if (stat.skew_range != range_want || steps != steps_want)
+      fail($sformatf("%s: range %0d after %0d steps, expected range %0d after %0d", what, stat.skew_range, steps,
+                     range_want, steps_want));
     if (flipped - since > 250 * US) fail($sformatf("%s: relock took %0d ns", what, (flipped - since) / 1000));
     if (last_accept_time - since > 1000 * US) fail($sformatf("%s: resume took %0d ns", what, (last_accept_time - since) / 1000));
     check_slips(what);
@@ -392,6 +434,139 @@ module tb_link_rx;
   longint mark;
   int     count_before;
   int     bad_before;
+  string  variant;
+
+  task automatic finish_run();
+    #2us;
+    if (pulse_ok != done_ok) fail($sformatf("frame_ok pulses %0d, ok frames %0d", pulse_ok, done_ok));
+    if (pulse_crc + pulse_cut < done_bad) fail("bad frames without a crc or cut pulse");
+    $display("frames sent %0d, started %0d, ok %0d, ended bad %0d", sent_frames, starts, done_ok, done_bad);
+    $display("pulses: ok %0d crc %0d header %0d cut %0d, loss clock %0d lane %0d header %0d",
+             pulse_ok, pulse_crc, pulse_header, pulse_cut, pulse_loss_clock, pulse_loss_lane, pulse_loss_header);
+    if (errors != 0) $fatal(1, "FAIL, %0d errors", errors);
+    $display("PASS");
+    $finish;
+  endtask
+
+  // VARIANTS
+  // Each runs after the bring-up in place of the main scenario, chosen with
+  // +variant=NAME.
+
+  // The frame lane slips one bit early, which puts the lanes from zero to
+  // three bits late, and then back, which needs the wrap through range 3.
+  task automatic variant_frame_early();
+    count_before = pulse_loss_lane;
+    wait_mid_frame();
+    mark = $time;
+    skew[FRAME_LANE] = skew[FRAME_LANE] - 1;
+    while (pulse_loss_lane == count_before && $time < mark + 50 * US) @(posedge ctl_clk);
+    if (pulse_loss_lane == count_before) fail("early frame lane slip: no loss reported");
+    check_range_flip("early frame lane slip", mark, 2'd2, 1);
+    wait_accepts(5, 200, "after the early frame lane slip");
+
+    count_before = pulse_loss_lane;
+    wait_mid_frame();
+    mark = $time;
+    skew[FRAME_LANE] = skew[FRAME_LANE] + 1;
+    while (pulse_loss_lane == count_before && $time < mark + 50 * US) @(posedge ctl_clk);
+    if (pulse_loss_lane == count_before) fail("frame lane slip back: no loss reported");
+    check_range_flip("frame lane slip back", mark, 2'd1, 3);
+    wait_accepts(5, 200, "after the frame lane slip back");
+  endtask
+
+  // The first two headers of a lock in the right range fail. The range
+  // steps one bit later, which moves the lanes one bit early by a word, so
+  // the next two fail too and it steps back. The fifth frame is taken.
+  task automatic variant_header_noise();
+    logic [1:0] range_before;
+    range_before = stat.skew_range;
+    cfg.hold = 1'b1;
+    #5us;
+    cfg.hold = 1'b0;
+    mark = $time;
+    while (stat.state != RESTART_RUN && $time < mark + 1000 * US) @(posedge ctl_clk);
+    corrupt_headers_left = 2;
+    check_range_flip("header errors on the first frames", mark, range_before, 2);
+    if (last_accept_chain != 4)
+      fail($sformatf("header errors on the first frames: first frame taken is chain %0d, expected 4", last_accept_chain));
+    wait_accepts(5, 200, "after header errors on the first frames");
+  endtask
+
+  // An est reset alone, with an odd count of passed headers, in a lock that
+  // must step its range. No header pulse may reach the restart controller.
+  task automatic variant_est_reset();
+    int good_ctl;
+    int bad_ctl;
+    wait_mid_frame();
+    if (!dut.core.sync_good.src_toggle) begin
+      while (in_frame) @(posedge est_clk);
+      wait_mid_frame();
+    end
+    count_before = pulse_loss_lane;
+    mark = $time;
+    skew[FRAME_LANE] = skew[FRAME_LANE] + 1;
+    while (pulse_loss_lane == count_before && $time < mark + 50 * US) @(posedge ctl_clk);
+    if (pulse_loss_lane == count_before) fail("frame lane slip: no loss reported");
+    while (stat.state != RESTART_RUN && $time < mark + 1000 * US) @(posedge ctl_clk);
+    #2us;
+    if (!dut.core.sync_good.src_toggle && !dut.core.sync_bad.src_toggle)
+      fail("est reset: both header toggles are even, so the case cannot show a false pulse");
+    good_ctl = 0;
+    bad_ctl = 0;
+    fork
+      begin
+        @(negedge est_clk) est_rst_n = 1'b0;
+        #1us;
+        @(negedge est_clk) est_rst_n = 1'b1;
+      end
+      repeat (400) begin
+        @(posedge ctl_clk);
+        good_ctl += int'(dut.core.header_good_ctl);
+        bad_ctl  += int'(dut.core.header_bad_ctl);
+      end
+    join
+    if (good_ctl != 0 || bad_ctl != 0)
+      fail($sformatf("est reset: %0d header passed and %0d header failed pulses reached ctl", good_ctl, bad_ctl));
+    check_range_flip("est reset before the first frame", mark, 2'd0, 3);
+  endtask
+
+  // A lane error limit of 1 must bring the link up and keep it.
+  task automatic variant_lane_limit_one();
+    count_before = pulse_loss_clock + pulse_loss_lane + pulse_loss_header;
+    wait_accepts(20, 400, "lane error limit 1");
+    if (pulse_loss_clock + pulse_loss_lane + pulse_loss_header != count_before)
+      fail("lane error limit 1: the link was lost with no fault");
+  endtask
+
+  // Hold set in the cycle that a header loss is decided gives no pulse.
+  task automatic variant_hold_coincident();
+    count_before = pulse_loss_clock + pulse_loss_lane + pulse_loss_header;
+    corrupt_headers_left = 2;
+    mark = $time;
+    @(negedge ctl_clk);
+    while (!dut.core.restart.header_fail && $time < mark + 200 * US) @(negedge ctl_clk);
+    if (!dut.core.restart.header_fail) fail("hold with a header loss: two header errors gave no header_fail");
+    cfg.hold = 1'b1;
+    #5us;
+    if (pulse_loss_clock + pulse_loss_lane + pulse_loss_header != count_before)
+      fail("hold with a header loss: a loss pulse was given");
+    if (stat.state == RESTART_RUN) fail("hold with a header loss: hold did not stop the link");
+    cfg.hold = 1'b0;
+    mark = $time;
+    check_recovery("hold with a header loss", mark);
+  endtask
+
+  task automatic run_variant(string name);
+    $display("%0t variant %s", $time, name);
+    case (name)
+      "frame_early":     variant_frame_early();
+      "header_noise":    variant_header_noise();
+      "est_reset":       variant_est_reset();
+      "lane_limit_one":  variant_lane_limit_one();
+      "hold_coincident": variant_hold_coincident();
+      default:           fail($sformatf("no variant %s", name));
+    endcase
+  endtask
 
   initial begin
     logic [7:0] check [];
@@ -402,6 +577,7 @@ module tb_link_rx;
 
     cfg = LINK_CFG_DEFAULT;
     for (int l = 0; l < LINK_LANES; l++) cfg.lane_delay[l] = 7'(11 - TRACE_STEPS[l]);
+    if ($test$plusargs("variant=lane_limit_one")) cfg.lane_error_limit = 8'd1;
     // Lane 6 is two bits late, so the first lock needs the later skew range
     skew = '{0, 1, -1, 0, 0, 1, 2, -1, -1, 1, 0};
 
@@ -418,11 +594,15 @@ module tb_link_rx;
     // Bring-up
     wait_accepts(6, 1000, "bring-up");
     if (errors != 0) $fatal(1, "FAIL, no bring-up, %0d errors", errors);
-    if (!stat.skew_range) fail("bring-up with a lane two bits late did not move the skew range");
+    if (stat.skew_range != 2'd1) fail("bring-up with a lane two bits late did not move the skew range");
     $display("%0t bring-up: %0d frames accepted, slips frame %0d lanes %p", $time, done_ok, stat.frame_slip, stat.lane_slip);
     check_delays();
     check_slips("bring-up");
     if (!link_up) fail("link_up low while frames pass");
+    if ($value$plusargs("variant=%s", variant)) begin
+      run_variant(variant);
+      finish_run();
+    end
 
     // CRC error
     bad_before   = done_bad;
@@ -464,9 +644,9 @@ module tb_link_rx;
     while (pulse_loss_lane == count_before && $time < mark + 50 * US) @(posedge ctl_clk);
     if (pulse_loss_lane == count_before) fail("frame lane slip: no loss reported");
     // The slip puts three lanes two bits early, so the lock in the range
-    // kept fails its first headers and the range flips back in place.
-    check_range_flip("frame lane slip", mark);
-    if (stat.skew_range) fail("frame lane slip did not move the skew range back");
+    // kept fails its first headers. The range steps one bit later, back, and
+    // then one bit earlier, in place.
+    check_range_flip("frame lane slip", mark, 2'd0, 3);
 
     // 100 ns clock gap in mid-frame
     count_before = pulse_loss_clock;
@@ -552,16 +732,7 @@ module tb_link_rx;
     check_recovery("clock stop during the delay load", mark);
     check_delays();
 
-    // Totals
-    #2us;
-    if (pulse_ok != done_ok) fail($sformatf("frame_ok pulses %0d, ok frames %0d", pulse_ok, done_ok));
-    if (pulse_crc + pulse_cut < done_bad) fail("bad frames without a crc or cut pulse");
-    $display("frames sent %0d, started %0d, ok %0d, ended bad %0d", sent_frames, starts, done_ok, done_bad);
-    $display("pulses: ok %0d crc %0d header %0d cut %0d, loss clock %0d lane %0d header %0d",
-             pulse_ok, pulse_crc, pulse_header, pulse_cut, pulse_loss_clock, pulse_loss_lane, pulse_loss_header);
-    if (errors != 0) $fatal(1, "FAIL, %0d errors", errors);
-    $display("PASS");
-    $finish;
+    finish_run();
   end
 
   initial begin
