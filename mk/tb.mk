@@ -53,7 +53,7 @@ TB_CASES := tb_smoke tb_stall tb_drift tb_corrupt \
   tb_crc_mid_group tb_large_lag tb_idle_1ms tb_slip_data_lane tb_slip_frame_lane tb_clock_gap \
   tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase \
   tb_cfg_every_window tb_cfg_double_commit tb_history_dump tb_setting_mid_job \
-  tb_slip_skew_range
+  tb_slip_skew_range tb_slip_skew_range_late tb_relock_header_errors
 
 TESTS += $(TB_CASES)
 $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
@@ -79,7 +79,9 @@ TB_PLANTS := \
   tb_setting_mid_job:setting_delivery,setting_seen,setting_kept,setting_edge \
   tb_setting_mid_job:est_model,setting_kept@setting_now \
   tb_setting_mid_job:est_model,setting_kept@setting_late \
-  tb_slip_skew_range:link_loss,relock_time,resume,range_flip
+  tb_slip_skew_range:link_loss,relock_time,resume,range_flip \
+  tb_slip_skew_range_late:link_loss,relock_time,resume,range_flip \
+  tb_relock_header_errors:relock_time,resume,range_flip,noise_phase
 
 # PLANTED RTL
 # An entry ending in @NAME runs its case on a testbench built from a copy of

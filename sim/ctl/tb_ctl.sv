@@ -322,6 +322,29 @@ module tb_ctl;
     read1(A_STATUS, value);
     check("no error after the reset sweep", value[7], 0);
 
+    // Link skew range and slips
+    // A range step moves the range and every slip in one cycle. A step
+    // between the LINK_STATUS and LINK_SLIPS reads shows in the two copies
+    // of the range, and LINK_SLIPS alone stays consistent.
+    @(negedge ctl_clk);
+    link_stat.skew_range = 2'd2;
+    link_stat.skew_unfit = 1'b1;
+    link_stat.frame_slip = 2'd3;
+    link_stat.lane_slip  = 20'h5_A5A5;
+    read1(A_LINK_STATUS, value);
+    check("LINK_STATUS range, unfit and frame slip", value & 32'h7C0, 32'h6C0);
+    @(negedge ctl_clk);
+    link_stat.skew_range = 2'd3;
+    link_stat.skew_unfit = 1'b0;
+    link_stat.frame_slip = 2'd0;
+    link_stat.lane_slip  = 20'hF_0F0F;
+    read1(A_LINK_SLIPS, value);
+    check("LINK_SLIPS after a step", value, 32'hC_F0F0F);
+    read1(A_LINK_STATUS, value);
+    check("LINK_STATUS after a step", value & 32'h7C0, 32'h300);
+    @(negedge ctl_clk);
+    link_stat = '0;
+
     // Frame errors
     begin
       logic [7:0] tx[], rx[];

@@ -462,6 +462,7 @@ module tb_link_rx;
     while (pulse_loss_lane == count_before && $time < mark + 50 * US) @(posedge ctl_clk);
     if (pulse_loss_lane == count_before) fail("early frame lane slip: no loss reported");
     check_range_flip("early frame lane slip", mark, 2'd2, 1);
+    if (errors != 0) finish_run();
     wait_accepts(5, 200, "after the early frame lane slip");
 
     count_before = pulse_loss_lane;

@@ -165,6 +165,14 @@ struct Case {
     // the fault leaves the receiver in the wrong skew range.
     std::vector<link::Slip> board_slips;
     bool range_flip = false;
+
+    // Range at the end of the run and steps after the fault, for range_flip.
+    // Header errors on the first frames after a relock at the worst phase,
+    // which step the range the wrong way and back.
+    int range_end = 1;
+    size_t range_steps = 1;
+    std::vector<Fault> bad_header;
+    bool header_noise = false;
 };
 
 struct Frame {
@@ -437,6 +445,40 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // The board puts data lane 6 two bits early and lane 3 one bit late, the
+    // widest spread the first range takes. A late slip of the frame lane
+    // puts lane 6 three bits early, which only range 3 takes. The range
+    // steps later, back, and then earlier, all in place.
+    if (name == "tb_slip_skew_range_late") {
+        c.events = 4;
+        c.needs_relock = true;
+        c.range_flip = true;
+        c.range_end = 3;
+        c.range_steps = 3;
+        c.board_slips = {{1, 6, false}, {1, 6, false}, {1, 3, true}};
+        c.slips = {{-1, link::frame_lane, true}};
+        c.params["end_us"] = 1250;
+        return true;
+    }
+
+    // The relock of tb_relock_worst_phase, with data lane 6 two bits early
+    // and the headers of the first two frames after the uplink gap corrupt.
+    // The range steps one bit later, which puts lane 6 a word off, so two
+    // more frames fail before it steps back, and the fifth frame is the
+    // first taken.
+    if (name == "tb_relock_header_errors") {
+        c.events = 13;
+        c.needs_relock = true;
+        c.header_noise = true;
+        c.range_end = 0;
+        c.range_steps = 2;
+        c.gaps = {{-2, 150}};
+        c.board_slips = {{1, 6, false}, {1, 6, false}};
+        c.bad_header = {{12, 0}, {12, 1}};
+        c.params["end_us"] = 3250;
+        return true;
+    }
+
     const std::map<std::string, int> domains = {
         {"tb_reset_link", 0}, {"tb_reset_est", 1}, {"tb_reset_ctl", 2}, {"tb_reset_cor", 3}, {"tb_reset_eth", 4},
     };
@@ -552,6 +594,8 @@ void build_frames()
         int64_t word = link::frame_word_index(slots, fault.event, fault.chain, 300);
         faults.bit_errors.push_back({word, 17});
     }
+    for (const Case::Fault& fault : c.bad_header)
+        faults.bit_errors.push_back({link::frame_word_index(slots, fault.event, fault.chain, 1), 8});
     int64_t event1 = link::frame_word_index(slots, 1, 5, 200);
     for (link::Slip slip : c.slips) {
         slip.word = event1;
@@ -581,6 +625,8 @@ void build_frames()
         frame.slot = slot;
         frame.window = c.window(slot.header);
         for (const Case::Fault& fault : c.bad_crc)
+            frame.corrupt = frame.corrupt || (fault.event == slot.header.event && fault.chain == slot.header.chain);
+        for (const Case::Fault& fault : c.bad_header)
             frame.corrupt = frame.corrupt || (fault.event == slot.header.event && fault.chain == slot.header.chain);
         bench->frame_index[{slot.header.event, slot.header.chain}] = bench->frames.size();
         bench->frames.push_back(frame);
@@ -959,7 +1005,7 @@ int tb_link_word(long long index, double now, unsigned long long* bits)
 void tb_link_state(double now, int state)
 {
     bool trained = state & 2, locked = state & 1;
-    int range = state >> 2 & 1;
+    int range = state >> 2 & 3;
     if (!bench->link_changes.empty() && bench->link_changes.back().second == trained)
         ;
     else
@@ -1364,10 +1410,11 @@ double tb::frame_end_ns(unsigned event, unsigned chain)
 // END OF RUN
 namespace {
 
-// A lock in the wrong skew range must flip the range once, in place, with
-// the lanes staying trained from that lock to the end of the run. Relock
-// ends at the flip or at the last time the lanes trained, whichever is
-// later, and the frames before it may be lost.
+// A lock in the wrong skew range must step the range in place, as many times
+// as the case expects and to the range it expects, with the lanes staying
+// trained from that lock to the end of the run. Relock ends at the last step
+// or at the last time the lanes trained, whichever is later, and the frames
+// before it may be lost.
 double check_range_flip(double fault, double trained_at)
 {
     Bench& b = *bench;
@@ -1375,7 +1422,8 @@ double check_range_flip(double fault, double trained_at)
     for (const auto& [time, range] : b.range_changes)
         if (time >= fault)
             flips.push_back(time);
-    bool in_place = trained_at >= 0 && flips.size() == 1 && flips[0] > trained_at;
+    bool in_place = trained_at >= 0 && flips.size() == b.settings.range_steps && !flips.empty() &&
+                    flips[0] > trained_at;
     double last_trained = trained_at;
     for (const auto& [time, state] : b.link_changes) {
         if (state == 0 && time > trained_at)
@@ -1384,7 +1432,7 @@ double check_range_flip(double fault, double trained_at)
             last_trained = time;
     }
     int range = b.range_changes.empty() ? 0 : b.range_changes.back().second;
-    b.checks.expect("range_flip", (in_place && range == 1) != b.planted("range_flip"),
+    b.checks.expect("range_flip", (in_place && range == b.settings.range_end) != b.planted("range_flip"),
                     format("%zu range changes after the fault, %s, range %d at the end", flips.size(),
                            in_place ? "in place" : "not in place", range));
     if (flips.empty())
@@ -1392,6 +1440,41 @@ double check_range_flip(double fault, double trained_at)
     std::printf("tb: skew range flipped %.1f us after the slip, lanes trained %.1f us after it\n",
                 (flips.back() - fault) / 1000, (last_trained - fault) / 1000);
     return std::max(last_trained, flips.back());
+}
+
+// Header errors on the first frames after a relock in the right range step
+// the range the wrong way and back, in place. The relock ends when the lanes
+// train and must just miss the last frame of the burst, so the errors fall
+// at the worst phase. The resume is counted from the last step.
+double check_header_noise(double fault, double trained_at)
+{
+    Bench& b = *bench;
+    const Case& c = b.settings;
+    std::vector<double> steps;
+    for (const auto& [time, range] : b.range_changes)
+        if (time >= fault)
+            steps.push_back(time);
+    bool in_place = trained_at >= 0 && (steps.empty() || steps[0] > trained_at);
+    for (const auto& [time, state] : b.link_changes)
+        if (state == 0 && time > trained_at)
+            in_place = false;
+    int range = b.range_changes.empty() ? 0 : b.range_changes.back().second;
+    b.checks.expect("range_flip",
+                    (in_place && steps.size() == c.range_steps && range == c.range_end) != b.planted("range_flip"),
+                    format("%zu range steps after the relock, %s, range %d at the end", steps.size(),
+                           in_place ? "in place" : "not in place", range));
+
+    const Frame& missed = b.frames[b.frame_index.at(b.worst_frame)];
+    bool phase = !missed.ok && trained_at >= 0 && word_ns(missed.slot.first_word) < trained_at;
+    b.checks.expect("noise_phase", phase != b.planted("noise_phase"),
+                    format("relock at %.3f us did not just miss event %u chain %u, which starts at %.3f us",
+                           trained_at / 1000, missed.slot.header.event, missed.slot.header.chain,
+                           word_ns(missed.slot.first_word) / 1000));
+    if (steps.empty())
+        return trained_at;
+    std::printf("tb: %zu range steps, %.1f and %.1f us after the clock's return\n", steps.size(),
+                (steps.front() - fault) / 1000, (steps.back() - fault) / 1000);
+    return steps.back();
 }
 
 void check_link()
@@ -1414,6 +1497,9 @@ void check_link()
     b.checks.expect("link_loss", (down >= 0) != b.planted("link_loss"), "the link never went down after the fault");
     if (c.range_flip)
         up = check_range_flip(fault, up);
+    double resume_from = up;
+    if (c.header_noise)
+        resume_from = check_header_noise(fault, up);
 
     double limit = param("relock_limit_us");
     if (b.planted("relock_time"))
@@ -1424,7 +1510,7 @@ void check_link()
     if (up >= 0)
         std::printf("tb: relock %.1f us after the %s (down at %.3f us, up at %.3f us)\n", (up - fault) / 1000,
                     c.gaps.empty() ? "slip" : "clock's return", down / 1000, up / 1000);
-    b.tolerated.push_back({word_ns(b.fault_start) - 5000, up < 0 ? 1e18 : up, "link loss"});
+    b.tolerated.push_back({word_ns(b.fault_start) - 5000, up < 0 ? 1e18 : resume_from, "link loss"});
 
     // The first frame that starts after relock must be taken, within the
     // resume limit of the clock's return.
@@ -1432,7 +1518,7 @@ void check_link()
         return;
     const Frame* next = nullptr;
     for (const Frame& f : b.frames)
-        if (word_ns(f.slot.first_word) > up && (!next || f.slot.first_word < next->slot.first_word))
+        if (word_ns(f.slot.first_word) > resume_from && (!next || f.slot.first_word < next->slot.first_word))
             next = &f;
     if (!next) {
         b.checks.fail("resume", "no frame was sent after relock, the case is too short");

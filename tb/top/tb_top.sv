@@ -189,8 +189,8 @@ module tb_top;
   end
 
   // Link state is reported as frame lock in bit 0, trained lanes in bit 1 and
-  // the skew range in bit 2, sampled on ctl_clk, where the last two live.
-  logic [2:0] link_state = 3'b011;
+  // the skew range in bits 3:2, sampled on ctl_clk, where the last two live.
+  logic [3:0] link_state = 4'b0011;
 
   always @(posedge dut.ctl_clk)
     if ({dut.link_stat.skew_range, dut.link_stat.trained, dut.link.link_up} != link_state) begin
