@@ -10,7 +10,9 @@ attempts of the whole image gave two more (rows I1 and I2). Sharing one lag
 correlator between groups p and p + 4 was worked through before it was built
 (rows C1 and C2). Moving the lag move one window later, with the extraction,
 the move decisions and the records beside the next job, was worked through
-before it was built (rows L1 to L6). Each row gives the failing case, its
+before it was built (rows L1 to L6). The link receiver's in-place flip of
+the lane-skew range was worked through the same way once built (rows K1 to
+K5). Each row gives the failing case, its
 severity, the fix and the test or run that covers it. The status column says whether that test exists and what it last
 showed.
 
@@ -419,3 +421,66 @@ showed.
      - Model test ``model-tracker_lag_tracking`` and ``est-smoke`` with a
        chain at lag 96 moving up
      - not built
+   * - K1
+     - A board whose data lanes span three bits, one bit early to two bits
+       late of the frame lane (the smoke testbench's), fits only the later
+       of the two skew ranges. A one-bit early slip of the frame lane puts a
+       lane three bits late, which fits neither, so every lock fails two
+       headers, flips, fails two more and is lost, with no frame taken.
+     - high
+     - Four ranges (frame base 2 to 5), so any four adjacent offsets within
+       three bits fit one. Each failed run of a lock with no header passed
+       steps the range in place, and a lock that has tried all four sets
+       ``skew_unfit``. A data-lane slip that widens a three-bit span still
+       fits no range, which the receiver chapter states as a limit.
+     - ``link-smoke-frame_early`` (slip early, then back through range 3),
+       ``tb_slip_skew_range_late``, ``link-planted-base``
+     - passes, next frame 128.1 µs after the early slip, relock 148.8 µs in
+       the top-level case (``runs/link-relock.md``)
+   * - K2
+     - Header errors on the first two frames of a lock in the right range,
+       with a lane at the end the flip drops, flip the range wrongly. Two
+       more headers fail and the link is lost about 979 µs after the clock's
+       return at the worst phase. The next lock trains after that event and
+       flips back on its own first frames, well beyond the 1 ms.
+     - medium
+     - The second failed run of the lock steps back to the range it started
+       in, and only a fifth is a loss. Two steps at the worst phase give
+       987.6 µs.
+     - ``link-smoke-header_noise``, ``tb_relock_header_errors``,
+       ``link-planted-order``
+     - passes, event 12 chain 4 taken 851.2 µs after the clock's return
+       (``runs/link-relock.md``)
+   * - K3
+     - A reset of the est domain alone returns the header crossings' source
+       toggles to zero. With an odd count the restart controller sees a
+       false header pulse, so a wrong-range lock counts as having passed a
+       header and is lost instead of stepping, and the next frame comes
+       278 µs after the slip.
+     - low
+     - The receiving side of both crossings is held in reset with the est
+       domain and three ``ctl_clk`` cycles after it.
+     - ``link-smoke-est_reset``, ``link-planted-header_reset``
+     - passes (``runs/link-relock.md``)
+   * - K4
+     - A range flip between reads of ``LINK_STATUS`` and ``LINK_SLIPS`` gives
+       the old range with the new slips.
+     - low
+     - ``LINK_SLIPS`` carries copies of ``skew_range`` and ``frame_slip``,
+       so one read gives a consistent set.
+     - ``sim-ctl``, a step between the two reads
+     - passes (``runs/link-relock.md``)
+   * - K5
+     - A lane error limit of 1 never brings the link up, and ``hold`` set in
+       the cycle that a failed header run is seen gives ``loss_header``.
+       The writer judged one word from the windows before training, and in
+       a wrong-range lock a lane one word off gives one bad word at each
+       frame edge, so the lane monitor won over the range flip.
+     - low
+     - The writer takes ``trained`` with its word compares, a limit of 1
+       acts as 2, and ``hold`` gates ``loss_lane`` and ``loss_header``.
+     - ``link-smoke-lane_limit_one``, ``link-smoke-hold_coincident``, the
+       smoke testbench's checks on the first words after training and on
+       loss pulses with ``hold``; ``link-planted-trained``,
+       ``-lane_limit`` and ``-hold``
+     - passes (``runs/link-relock.md``)

@@ -134,8 +134,13 @@ those faults.
        training must just miss the last frame of a burst.
    * - ``range_flip``
      - In a case that leaves the receiver in the wrong skew range, the range
-       flips exactly once after the fault, while the lanes stay trained, and
-       ends in the late setting. Relock is then counted to the flip.
+       steps after the fault as often as the case expects, while the lanes
+       stay trained, and ends in the range the case expects. Relock is then
+       counted to the last step. With header errors at the worst phase the
+       relock is counted to training and the resume from the last step.
+   * - ``noise_phase``
+     - In the header-error case the training just misses the last frame of
+       a burst, so the errors fall on the first frames after the uplink gap
    * - ``spi_id``, ``spi_configure``
      - The ID register, and read-back of a configured register
    * - ``reset_refused``, ``reset_recovery``, ``reset_first_access``
@@ -217,6 +222,15 @@ review that the case covers.
        the frame lane in chain 5's frame of event 1, which puts lane 6 two
        bits late, outside the skew range in use
      - 6
+   * - ``tb_slip_skew_range_late``
+     - Data lane 6 two bits early and lane 3 one bit late from the start,
+       then a one-bit late slip on the frame lane in chain 5's frame of
+       event 1, which only range 3 fits
+     - 6
+   * - ``tb_relock_header_errors``
+     - The relock of ``tb_relock_worst_phase`` with data lane 6 two bits
+       early, and the headers of event 12's chains 0 and 1 corrupt
+     - 10
    * - ``tb_relock_worst_phase``
      - A 1 µs gap placed, from a relock of 115 µs, so that training ends just
        after the last frame of a full DDDSU burst starts, then the next burst

@@ -607,7 +607,7 @@ domain restarts. ``link_cfg.hold`` follows ``SOFT_RESET`` bit 0.
    * - ``LINK_LOSS_LIMIT``
      - 7:0
      - ``lane_error_limit``, bad lane words in a row before link loss, 0
-       disables
+       disables and 1 acts as 2
    * - ``LINK_LOSS_LIMIT``
      - 11:8
      - ``header_error_limit``, bad headers in a row before link loss, 0 disables
@@ -631,11 +631,26 @@ domain restarts. ``link_cfg.hold`` follows ``SOFT_RESET`` bit 0.
      - 7:6
      - ``frame_slip``
    * - ``LINK_STATUS``
-     - 8
+     - 9:8
      - ``skew_range``
+   * - ``LINK_STATUS``
+     - 10
+     - ``skew_unfit``, the last lock tried every skew range and no header
+       passed
    * - ``LINK_SLIPS``
      - 19:0
      - ``lane_slip``, two bits per data lane, lane 0 in bits 1:0
+   * - ``LINK_SLIPS``
+     - 21:20
+     - ``frame_slip``, the same as in ``LINK_STATUS``
+   * - ``LINK_SLIPS``
+     - 23:22
+     - ``skew_range``, the same as in ``LINK_STATUS``
+
+A range step in RUN moves ``skew_range``, ``frame_slip`` and every
+``lane_slip`` in the same ``ctl_clk`` cycle, and each register is read in one
+cycle. ``LINK_SLIPS`` alone therefore gives a consistent set, while a
+``LINK_STATUS`` read followed by a ``LINK_SLIPS`` read can straddle a step.
 
 ``LINK_LOSS_CLOCK``, ``LINK_LOSS_LANE`` and ``LINK_LOSS_HEADER`` count link
 losses by cause, and the other link counters count the deframer's frame events.

@@ -460,10 +460,15 @@ first frame, so a relock that ends just after the last frame start waits
 - Clock returns every 100 µs across a period all resume within 1 ms with the
   250 µs budget *(model, model/tests/sched_linkloss.cpp)*.
 - A lock in the wrong lane-skew range, after a slip or a reset of the
-  restart controller, loses the first two frames after training before it
-  flips the range in place. At the worst phase that is 979.2 µs, by
-  arithmetic in the receiver chapter. The model does not simulate the
-  range.
+  restart controller, steps the range in place one to four times, and each
+  step loses two frames (8.3 µs). Header errors on the first two frames of a
+  lock in the right range cost two steps. After a clock return the range
+  kept fits unless the lanes moved in the gap. At the worst phase two steps
+  give 987.6 µs and three give 995.9 µs, by arithmetic in the receiver
+  chapter. Four steps would give 1,004.2 µs, which only a move of two bits in
+  the gap could need and which we do not cover. The model does not simulate
+  the range, and the testbench case ``tb_relock_header_errors`` runs the
+  two-step case at the worst phase.
 
 The relock itself should be much shorter than the budget. The lanes can
 retrain in the idle stretch between events, which is at least

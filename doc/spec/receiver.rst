@@ -123,8 +123,8 @@ Each lane keeps its last three nibbles as a 12-bit history, oldest bit first.
 A window is four consecutive bits of it, and the window chosen for a lane is
 that lane's nibble from then on.
 
-- The frame lane window starts at bit ``4 + frame_slip``, or
-  ``3 + frame_slip`` with ``skew_range`` set. Its four candidates are compared
+- The frame lane window starts at bit ``frame_base + frame_slip``, where
+  ``frame_base`` (2 to 5) follows ``skew_range``. Its four candidates are compared
   with ``0011`` and ``0001``. A window at a wrong slip straddles
   two nibbles and never reads either pattern, so at most one candidate can
   match, and the frame lane trains on any traffic, frames included.
@@ -139,7 +139,8 @@ together. Frames never hold a data lane at ``0011`` for that long, so the
 second step completes in the first idle stretch of at least 64 words. Within
 an event the gaps are five words, so it waits for the gap between events.
 Two cycles after the last slip is set the windows have settled and
-``trained`` rises.
+``trained`` rises. The writer registers its word compares, so it takes
+``trained`` one cycle later, with the first word formed by the new windows.
 
 Word alignment
 --------------
@@ -148,39 +149,73 @@ Idle words repeat every four bits, so they cannot tell a data lane's word
 boundary. The frame lane can, through its start mark, and the data lanes take
 their word boundary from it. A data lane window starts at
 ``2 + frame_slip + lane_slip`` and the frame lane window at
-``4 + frame_slip``, so a data lane is accepted between two bits early and one
-bit late against the frame lane. With ``skew_range`` set, the frame lane
-window starts at ``3 + frame_slip`` and the range is one bit early to two bits
-late. A lane outside the range in use trains one word off, and every header
-then fails its sync check.
+``frame_base + frame_slip``, so a data lane is accepted from
+``2 - frame_base`` to ``5 - frame_base`` bits against the frame lane
+(positive is late). ``skew_range`` picks one of four ranges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``skew_range``
+     - ``frame_base``
+     - Data lanes accepted
+   * - 0
+     - 4
+     - two bits early to one bit late
+   * - 1
+     - 3
+     - one bit early to two bits late
+   * - 2
+     - 2
+     - in step to three bits late
+   * - 3
+     - 5
+     - three bits early to in step
+
+Every window stays inside the 12-bit history. Any four adjacent offsets from
+three bits early to three bits late fit exactly one range. A lane outside the
+range in use trains one word off, and every header then fails its check.
 
 The restart controller keeps ``skew_range`` across losses. When the first
 ``cfg.header_error_limit`` headers of a lock fail before any has passed, it
-flips the range in place, in RUN and without a restart. The training logic
-sees the new level through its synchronizer and moves its slips in the same
-cycle, so that every window stays on its bit:
+steps the range in place, in RUN and without a restart. The header run
+starts again after each step, and each further run of failures in the lock,
+still with none passed, steps it again:
 
-- From the early range to the late one, ``frame_slip`` goes up by one and
-  every ``lane_slip`` down by one, modulo four.
-- From the late range to the early one, the other way round.
+- The first step goes one bit later (``skew_range`` plus one, modulo four).
+- The second goes one bit earlier, back to the range the lock started in.
+  Header errors on the first frames of a lock in the right range cost these
+  two steps.
+- The third and fourth go one bit earlier again, to the two ranges not yet
+  tried.
+- A fifth run of failures is a loss, which leaves the range as it is and
+  sets ``skew_unfit``. The next header that passes clears it.
 
-A lane at the end of the old range that the new one drops (slip 0 going to
-3, or 3 going to 0) moves its window by one whole word, which is the
-correction, and every other window stays where it was. When ``frame_slip``
-wraps, all windows move by one word together and the frame in flight gains
-or loses a word. That frame has already failed its header and is skipped.
-The held slips in ``stat`` are moved the same way in ``ctl_clk``.
+The training logic sees each step through its synchronizer and moves its
+slips in the same cycle, so that every window stays on its bit. For a step
+one bit later ``frame_slip`` goes up by one and every ``lane_slip`` down by
+one, modulo four, and for a step one bit earlier the other way round. A lane
+at the end of the old range that the new one drops (slip 0 going to 3, or 3
+going to 0) moves its window by one whole word, which is the correction, and
+every other window stays where it was. When ``frame_slip`` wraps, all
+windows move by one word together and the frame in flight gains or loses a
+word. That frame has already failed its header and is skipped. The held
+slips in ``stat`` are moved the same way in ``ctl_clk``.
 
-The header run starts again after the flip. Another ``header_error_limit``
-failures in the same lock, with none passed, are a loss, which leaves the
-range as it is, and the next lock tries both ranges again from the one kept.
 A loss on headers after good ones, which is what a slip gives, also leaves
-the range alone, because the retrain finds the slipped lane inside it or
-flips. The range returns to the two-bits-early setting only on a reset of
-the restart controller. The lane to lane skew at the pads, after the lane
-delays, must therefore fit in one of the two ranges, which is a spread of
-three bits. ``stat`` shows the slips and the range, from which the range
-left on each lane can be read.
+the range alone, and the retrain finds the slipped lane inside it or steps.
+The range returns to 0 only on a reset of the restart controller. ``stat``
+shows the slips and the range, from which the place of each lane can be
+read.
+
+The data lanes, after the lane delays, must span at most three bits and lie
+within three bits of the frame lane. A one-bit slip of the frame lane moves
+every data lane together, so it is survived when the lanes lie within two
+bits of the frame lane. A one-bit slip of a data lane away from the others
+widens the span by one bit, so it is survived only when the span was at most
+two bits. The smoke testbench's board spans three bits (one bit early to two
+bits late) and survives frame-lane slips both ways, but not a slip that
+widens its span, such as a late slip of lane 6, which is two bits late.
 
 Frame lock
 ----------
@@ -201,6 +236,13 @@ word is good. A run of ``cfg.lane_error_limit`` bad words with no good word
 between them sets ``lane_fail``, which is held until the link domain is reset.
 A one-bit slip on the frame lane makes every word bad. A slip on a data lane
 makes every idle word bad, and the header check catches it inside an event.
+
+A limit of 1 acts as 2. In a lock in the wrong skew range, a lane one word
+off gives one bad word at each frame edge (the last nibble of the trailer, or
+the first of the sync word, in an idle word), with good words on either
+side. A limit of 1 would turn every such lock into a lane loss before its
+headers could step the range, and the next lock would start in the same
+range again.
 
 Link FIFO
 ---------
@@ -361,11 +403,13 @@ The restart controller in ``ctl_clk`` steps through these states, which
 The link is lost in TRAIN or RUN when the clock detector reports the clock
 absent, or when ``cfg.hold`` is set. In RUN it is also lost when
 ``lane_fail`` is set, or when ``cfg.header_error_limit`` headers in a row have
-failed, unless that run is the first of a lock with no header passed, which
-flips the skew range instead (see word alignment). A frame that passes its
-header clears that run. Each loss gives one
-of the pulses ``loss_clock``, ``loss_lane`` or ``loss_header``, in that
-order of precedence. ``cfg.hold`` gives none.
+failed, unless that run is one of the first four of a lock with no header
+passed, which step the skew range instead (see word alignment). A frame that
+passes its header clears that run. Each loss gives one of the pulses
+``loss_clock``, ``loss_lane`` or ``loss_header``, in that order of
+precedence. ``cfg.hold`` gives none, also when it is set in the cycle in
+which ``lane_fail`` or a failed header run is seen, but a clock found absent
+in that cycle still gives ``loss_clock``.
 
 The clock detector counts edges of a heartbeat, which is ``link_clk``
 divided by 8, after a two-flop synchronizer. The heartbeat has a half period
@@ -419,14 +463,13 @@ an event started, and ``trained`` followed after 133.9 µs and the first
 accepted frame after 154.3 µs.
 
 The skew range is kept across a loss, so a relock after the clock returns
-needs no flip. A flip is needed after a slip that leaves a lane outside the
+needs no step. A step is needed after a slip that leaves a lane outside the
 range in use, or after a reset of the restart controller on a board that
-needs the later range. The lanes train as above, the first two frames that
-start after ``trained`` fail their headers, and the range flips in place
-while the second is still on the link. Every later frame is accepted. For
-this case we count from the slip to the flip. The worst case is a
-frame-lane slip at the start of an event, with the next event at the
-shortest spacing.
+needs another range than 0. The lanes train as above, the first two frames
+that start after ``trained`` fail their headers, and the range steps in place
+while the second is still on the link. For this case we count from the slip
+to the last step. The worst case is a frame-lane slip at the start of an
+event, with the next event at the shortest spacing.
 
 .. list-table::
    :header-rows: 1
@@ -449,27 +492,79 @@ shortest spacing.
      - 16.2 µs
    * - First frame slot, header failed
      - 4.2 µs
-   * - Second header failed, crossing to ``ctl_clk`` and back, flip
+   * - Second header failed, crossing to ``ctl_clk`` and back, first step
      - 0.2 µs
-   * - Total
+   * - Total to the first step
      - 165.1 µs
 
-This leaves 84.9 µs of the 250 µs relock budget. The first frame taken is
-the third of the event, which starts 8.3 µs after the first and ends
-173.2 µs after the slip. When the next event comes later, the flip waits for its frames, but
-the receiver still loses exactly the first two frames after ``trained``.
-Against the worst phase of the budgets chapter that adds two frame slots,
-8.3 µs, to the 970.9 µs resume, which gives 979.2 µs, inside the 1 ms. In
-the smoke testbench the frame-lane slip that needs the flip trained after
-128.6 µs, flipped the range after 149.1 µs and had its next frame accepted
-after 157.3 µs. Before the flip was made in place, the same case took a
-second restart and a second event, 299.0 µs to the first frame. The
-top-level case ``tb_slip_skew_range`` flipped after 131.5 µs
-(``runs/link-relock.md``, b4d0ab1 and 294aef8).
+Each further step costs two frame slots (8.3 µs), and the receiver loses
+the two frames of each failed run. The number of steps depends on where the
+lanes went:
 
-Two header errors on the first two frames of a lock in the right range also
-flip it. The next two headers then fail, the link is lost and the next lock
-flips back, which costs one relock.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Steps
+     - Last step after the slip
+     - Frames lost
+   * - The range one bit later fits
+     - 1
+     - 165.1 µs
+     - 2
+   * - Header errors on the first two frames of a lock in the right range,
+       when the later range drops a lane
+     - 2
+     - 173.4 µs
+     - 4
+   * - The range one bit earlier fits
+     - 3
+     - 181.8 µs
+     - 6
+   * - The range two bits away fits (after a reset of the restart controller)
+     - 4
+     - 190.1 µs
+     - 8
+
+The worst, 190.1 µs, leaves 59.9 µs of the 250 µs relock budget. When the
+next event comes later, the steps wait for its frames, but the number of
+frames lost stays the same. After a return of the clock the range kept
+normally fits, and no frame is lost. Against the worst phase of the budgets
+chapter each step adds 8.3 µs to the 970.9 µs resume. Header errors on the
+first two frames give 987.6 µs, and a lane that moved one bit while the clock
+was away gives 979.2 or 995.9 µs, all inside the 1 ms. A move of two bits in
+the gap (four steps, 1,004.2 µs) would miss it, and we do not cover it.
+
+Measured in the smoke testbench at a8a29a4, counted from the slip (or from
+the release of ``hold`` for the header errors):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Steps
+     - Last step
+     - Next frame accepted
+   * - Frame lane one bit late, range 1 to 0
+     - 3
+     - 165.8 µs
+     - 174.0 µs
+   * - Frame lane one bit early, range 1 to 2 (``frame_early``)
+     - 1
+     - 119.9 µs
+     - 128.1 µs
+   * - Frame lane back, range 2 to 1 through 3 (``frame_early``)
+     - 3
+     - 136.6 µs
+     - 144.8 µs
+   * - Header errors on the first two frames (``header_noise``)
+     - 2
+     - 124.3 µs
+     - 132.5 µs, the fifth frame
+
+Before the steps were made in place, the frame-lane slip took a second
+restart and a second event, 299.0 µs to the first frame
+(``runs/link-relock.md``).
 
 A loss with the clock running first takes its detection time. A slip on the
 frame lane is seen after ``cfg.lane_error_limit`` words (53 ns at the
@@ -500,7 +595,10 @@ Resets
        from both sides and ``dfr`` stays idle. The link stays trained and in
        RUN. The frame in flight is lost, and the first frame that starts
        after the FIFO leaves reset is delivered whole. ``link_up`` is low
-       from the reset until that frame's header.
+       from the reset until that frame's header. The receiving side of the
+       two header crossings is held in reset with the est domain and for
+       three ``ctl_clk`` cycles after it, so the restart controller sees no
+       header pulse from the reset.
 
 The configuration crossing to ``link_clk`` is a ``jc_hs_bus`` that is
 reloaded whenever it is free. Either end can be reset alone, and the link
@@ -533,7 +631,7 @@ Crossings
      - link
      - ctl
      - Stable from two cycles before ``trained`` rises, sampled only after
-       ``trained`` has passed the synchronizer. A range flip moves both
+       ``trained`` has passed the synchronizer. A range step moves both
        copies by the same rule, with nothing crossing
    * - ``link_release``
      - ctl
@@ -546,13 +644,19 @@ Crossings
    * - ``skew_range``
      - ctl
      - link
-     - ``jc_sync_bits`` in the heartbeat reset. Changes while the link
-       domain is in reset, or flips once in RUN, where the training logic
-       moves its slips in the cycle it sees the new level
+     - Gray code through ``jc_sync_bits`` in the heartbeat reset. Steps by
+       one in RUN, at least two frame slots apart, so one bit changes at a
+       time. The training logic moves its slips in the cycle it sees the new
+       value
    * - Header passed, header failed
      - est
      - ctl
      - ``jc_pulse_sync`` after spacing to one in 16 cycles
+   * - ``est_rst_n``
+     - est
+     - ctl
+     - ``jc_reset_sync``, asserted at once, holds the receiving side of the
+       header crossings
    * - Edge clock stop and resets, delay controls
      - ctl
      - input cells
@@ -584,11 +688,12 @@ takes effect at the next restart, which ``hold`` can force.
    * - ``lane_error_limit``
      - 8
      - 8
-     - Bad words in a row before ``lane_fail``, 0 disables the check
+     - Bad words in a row before ``lane_fail``, 0 disables the check and 1
+       acts as 2 (see lane monitor)
    * - ``header_error_limit``
      - 4
      - 2
-     - Failed headers in a row before a loss, or before the range flip of a
+     - Failed headers in a row before a loss, or before a range step of a
        lock with no header passed. 0 disables both
    * - ``lane_delay[10:0]``
      - 11 x 7
@@ -626,10 +731,15 @@ domain is out of reset.
      - ctl, level
      - A start mark with the sync word seen since the last restart
    * - ``skew_range``
+     - 2
+     - ctl, level
+     - Range of data lane skew accepted, coded as in the word alignment
+       table
+   * - ``skew_unfit``
      - 1
      - ctl, level
-     - Data lanes accepted from one bit early to two bits late when high,
-       two bits early to one bit late when low
+     - The last lock lost on headers had tried every range with no header
+       passed. Cleared by the next header that passes
    * - ``frame_slip``
      - 2
      - ctl, level
@@ -637,7 +747,7 @@ domain is out of reset.
    * - ``lane_slip[9:0]``
      - 10 x 2
      - ctl, level
-     - Data lane windows. The lane sits ``lane_slip - 2 + skew_range`` bits
+     - Data lane windows. The lane sits ``lane_slip + 2 - frame_base`` bits
        from the frame lane, valid while ``trained``
    * - ``loss_clock``
      - 1
@@ -671,8 +781,9 @@ domain is out of reset.
 Limits
 ------
 
-- Lane skew after the delays must fit in two bits early to one bit late, or
-  one bit early to two bits late, of the frame lane.
+- The data lanes after the delays must span at most three bits and lie
+  within three bits of the frame lane. To survive a one-bit slip of any lane
+  they must span at most two bits and lie within two bits of the frame lane.
 - Lane training needs 64 idle words in a row, which the ASIC gives between
   events.
 - The relock bound assumes events of at most 20,000 words, as the link

@@ -107,3 +107,101 @@ for the worst phase.
   range, which flips it wrongly and costs a relock.
 - The in-place flip was not tried on the routed image. The synchronizer on
   `skew_range` is the one the routed crossing check passed at ac7b50c.
+
+# Four skew ranges, stepped in place
+
+The flip of b4d0ab1 had five faults, each shown on the smoke testbench of
+this branch built with the link RTL of ede1ce8:
+
+| Variant | ede1ce8 |
+|---|---|
+| `frame_early`: frame lane one bit early on the three-bit board | no frame in 1,000 us, six flips and a loss after each pair |
+| `header_noise`: first two headers after a relock corrupt | lost, next frame 274.2 us after the hold release (chain 2 of the next event) |
+| `est_reset`: est reset alone before the first frame of a wrong-range lock | one false header-passed pulse in ctl, lost, next frame 278.2 us after the slip |
+| `lane_limit_one`: `lane_error_limit` = 1 | 0 of 6 frames in 1,000 us |
+| `hold_coincident`: hold in the cycle a header loss is decided | `loss_header` pulse |
+
+## Cause
+
+- Two ranges cover a spread of three bits only where it sits. A frame-lane
+  slip moves all lanes by one bit, and on the smoke board (lanes one bit
+  early to two bits late) one early slip puts lane 6 three bits late.
+- The flip was tried once a lock, so a wrong flip caused by header errors
+  was only undone by the next lock, one event later.
+- An est reset returns the source toggles of the header crossings to zero,
+  and the ctl side takes the change as a pulse when the count was odd.
+- With a limit of 1 two things fail. The writer judged one word formed by the
+  windows of the training step, in the cycle after `trained` rose (a trace
+  showed `96699cc69c` judged at 133.84 us). And in a wrong-range lock a lane
+  one word off gives one bad word at each frame edge (`3336333333`, lane 6
+  carrying the last trailer nibble), so the lane monitor ends the lock before
+  the headers can flip the range.
+- `loss_header` was formed without `hold`.
+
+## Fix (a8a29a4)
+
+Four ranges, frame base 2 to 5. Each failed run of a lock with no header
+passed steps the range in place: one bit later, then back, then one bit
+earlier twice. A fifth run is a loss and sets `skew_unfit`. The range
+crosses to `link_clk` in Gray code. The receiving side of the header
+crossings is held in reset with the est domain. The writer takes `trained`
+with its word compares, a limit of 1 acts as 2, and `hold` gates
+`loss_lane` and `loss_header`. `LINK_SLIPS` carries copies of the range and
+the frame slip.
+
+## Results
+
+Smoke testbench at a8a29a4, counted from the slip or the hold release:
+
+| Case | Steps | Last step | Next frame |
+|---|---|---|---|
+| Main run, frame lane one bit late (range 1 to 0) | 3 | 165.8 us | 174.0 us |
+| `frame_early`, one bit early (1 to 2) | 1 | 119.9 us | 128.1 us |
+| `frame_early`, back (2 to 1 through 3) | 3 | 136.6 us | 144.8 us |
+| `header_noise` (1 to 2 and back) | 2 | 124.3 us | 132.5 us, chain 4 |
+| `est_reset` (1 to 0), no header pulse in ctl | 3 | 136.6 us | 144.8 us |
+
+`lane_limit_one` takes 20 frames after the bring-up with no loss, and
+`hold_coincident` gives no loss pulse. Before this change the main run's
+frame-lane slip flipped once at 149.1 us and took its next frame at 157.3 us.
+It now takes two more steps, 16.7 us, because the first step goes the
+other way.
+
+    477171630 frame lane slip: trained 128590 ns after the event, 3 range steps, the last after 165781 ns, next frame accepted after 173979 ns
+
+Top-level cases at 850d948, seed 1:
+
+| Case | Relock | First frame after relock |
+|---|---|---|
+| `tb_slip_skew_range` (range 0 to 1) | 131.5 us | 140.0 us, event 2 chain 2 |
+| `tb_slip_skew_range_late` (0 to 1, 0, 3) | 148.8 us | 157.1 us, event 2 chain 6 |
+| `tb_relock_header_errors` | 117.7 us, steps at 834.3 and 842.9 us | 851.2 us, event 12 chain 4 |
+| `tb_relock_worst_phase` | 117.7 us | 834.1 us, event 12 chain 0 |
+
+    tb: 2 range steps, 834.3 and 842.9 us after the clock's return
+    tb: first frame after relock (event 12 chain 4) done 851.2 us after the fault
+
+The header errors cost 17.1 us at the worst phase, as the two frame slots of
+the arithmetic (8.3 us each) predict, against 987.6 us by arithmetic with
+the 250 us relock budget.
+
+## Tests run
+
+| Test | Result |
+|---|---|
+| lint-link, lint-top, link-ooc-summary, sim-ctl | pass |
+| link-smoke, link-smoke-randinit, the five link-smoke variants | pass |
+| link-planted-base, -clock, -crc, -header_reset, -hold, -lane_limit, -order, -range, -trained, -window | see below |
+| tb_smoke and the slip, clock-gap, relock and reset cases of TB_CASES (`tb_slip_data_lane`, `tb_slip_frame_lane`, `tb_clock_gap`, `tb_relock_worst_phase`, `tb_reset_link`, `tb_reset_est`, `tb_reset_ctl`, `tb_slip_skew_range`, `tb_slip_skew_range_late`, `tb_relock_header_errors`) | 11 pass |
+| synth-top, pack-top, fit-top | pass, 44,790 LUT4, 52,622 TRELLIS_FF |
+| `make link-ooc LINK_SEEDS="1 2"` | pass (`runs/link-ooc.md`) |
+
+## Not checked
+
+- Seeds 3 and 4 of `link-ooc`, and the routed image's crossing check with the
+  Gray-coded range and the new reset synchronizer.
+- A data-lane slip that widens a three-bit span fits no range. The smoke
+  board loses the link for good on a late slip of lane 6, with
+  `skew_unfit` set. No test runs it.
+- Four steps at the worst phase (1,004.2 us) are arithmetic and exceed the
+  1 ms. They need a move of two bits while the clock is away.
