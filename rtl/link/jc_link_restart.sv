@@ -150,9 +150,9 @@ module jc_link_restart
   // A lock that tried every range without a header passing sets skew_unfit,
   // which the next header passed clears.
   always_ff @(posedge ctl_clk or negedge rst_n)
-    if (!rst_n)                                          skew_unfit <= 1'b0;
-    else if (header_good && state == RESTART_RUN)                      skew_unfit <= 1'b0;
-    else if (loss_header_next && !header_seen && range_runs == 3'd4)   skew_unfit <= 1'b1;
+    if (!rst_n)                                                      skew_unfit <= 1'b0;
+    else if (header_good && state == RESTART_RUN)                    skew_unfit <= 1'b0;
+    else if (loss_header_next && !header_seen && range_runs == 3'd4) skew_unfit <= 1'b1;
 
   logic [9:0] timer;
 

@@ -118,20 +118,24 @@ in front of them, against a bound of two `ctl_clk` periods.
 At a8a29a4 the range has four settings (frame base 2 to 5), crosses to
 `link_clk` in Gray code, and steps in place up to four times a lock. The
 header crossings gain a reset synchronizer on the est reset, and the writer
-a registered `trained`. We ran `make link-ooc LINK_SEEDS="1 2"`, two of the
-four seeds for lack of time, with the same tools.
+a registered `trained`. We ran seeds 1 and 2 with `make link-ooc
+LINK_SEEDS="1 2"`, then seeds 3 and 4 with `make link-ooc-seed` and the
+summary over all four, with the same tools.
 
 | Seed | b4d0ab1 `link_clk` | `est_clk` | `ctl_clk` | a8a29a4 `link_clk` | `est_clk` | `ctl_clk` |
 |---|---|---|---|---|---|---|
 | 1 | 244.1 | 168.6 | 193.7 | 246.0 | 162.3 | 165.1 |
 | 2 | 232.9 | 164.2 | 167.7 | 240.3 | 173.8 | 187.9 |
+| 3 | 240.0 | 173.8 | 193.3 | 240.4 | 166.7 | 195.2 |
+| 4 | 245.2 | 156.8 | 174.5 | 251.3 | 171.4 | 181.5 |
 
     seed 1: ctl_clk 165.1 MHz (PASS at 82), est_clk 162.3 MHz (PASS at 123), link_clk 246.0 MHz (PASS at 200), nextpnr exit 0
-    met on seed 1 and on seeds 2
+    met on seed 1 and on seeds 2 3 4
 
 Yosys gives 2,450 LUT4 and 1,451 TRELLIS_FF (b4d0ab1: 2,464 and 1,439), and
 packing 2,856 TRELLIS_COMB. The wider frame-window mux costs about what the
-two-way range select and its flag cost before. Seeds 3 and 4 were not run.
+two-way range select and its flag cost before. The lowest `link_clk` is
+240.3 MHz (seed 2), 20% over its 200 MHz target.
 
 ## Input cells on pins
 

@@ -189,17 +189,25 @@ the 250 us relock budget.
 
 | Test | Result |
 |---|---|
-| lint-link, lint-top, link-ooc-summary, sim-ctl | pass |
+| lint-link, lint-top, lint-top-standins, link-ooc-summary, sim-ctl, icarus-ctl | pass |
 | link-smoke, link-smoke-randinit, the five link-smoke variants | pass |
-| link-planted-base, -clock, -crc, -header_reset, -hold, -lane_limit, -order, -range, -trained, -window | see below |
-| tb_smoke and the slip, clock-gap, relock and reset cases of TB_CASES (`tb_slip_data_lane`, `tb_slip_frame_lane`, `tb_clock_gap`, `tb_relock_worst_phase`, `tb_reset_link`, `tb_reset_est`, `tb_reset_ctl`, `tb_slip_skew_range`, `tb_slip_skew_range_late`, `tb_relock_header_errors`) | 11 pass |
-| synth-top, pack-top, fit-top | pass, 44,790 LUT4, 52,622 TRELLIS_FF |
-| `make link-ooc LINK_SEEDS="1 2"` | pass (`runs/link-ooc.md`) |
+| link-planted-base, -clock, -crc, -header_reset, -hold, -lane_limit, -order, -range, -trained, -window | pass, each fault caught |
+| The 23 cases of TB_CASES, the two new ones included | 23 pass |
+| tb_plant | pass, 68 checks caught |
+| tb_xcheck, tb_checker | pass |
+| synth-top, pack-top, fit-top | pass, 44,790 LUT4, 52,622 TRELLIS_FF (294aef8: 44,835 and 52,610) |
+| `make link-ooc`, seeds 1 to 4 | pass, lowest `link_clk` 240.3 MHz against 200 (`runs/link-ooc.md`) |
+
+The planted copy `link_planted_range` now removes the step of the lane slips
+from the new step line. `planted-faults` (the mutant table) and
+`tb_netlist_elab` were not run. The mutant table's one link row, the
+heartbeat reset in `jc_link_core`, is on a line this change leaves as it
+was.
 
 ## Not checked
 
-- Seeds 3 and 4 of `link-ooc`, and the routed image's crossing check with the
-  Gray-coded range and the new reset synchronizer.
+- The routed image and its crossing check with the Gray-coded range and the
+  new reset synchronizer.
 - A data-lane slip that widens a three-bit span fits no range. The smoke
   board loses the link for good on a late slip of lane 6, with
   `skew_unfit` set. No test runs it.
