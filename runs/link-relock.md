@@ -194,13 +194,12 @@ the 250 us relock budget.
 | link-planted-base, -clock, -crc, -header_reset, -hold, -lane_limit, -order, -range, -trained, -window | pass, each fault caught |
 | The 23 cases of TB_CASES, the two new ones included | 23 pass |
 | tb_plant | pass, 68 checks caught |
-| tb_xcheck, tb_checker | pass |
+| tb_xcheck, tb_checker, smoke-top, tb_netlist_elab | pass |
 | synth-top, pack-top, fit-top | pass, 44,790 LUT4, 52,622 TRELLIS_FF (294aef8: 44,835 and 52,610) |
 | `make link-ooc`, seeds 1 to 4 | pass, lowest `link_clk` 240.3 MHz against 200 (`runs/link-ooc.md`) |
 
 The planted copy `link_planted_range` now removes the step of the lane slips
-from the new step line. `planted-faults` (the mutant table) and
-`tb_netlist_elab` were not run. The mutant table's one link row, the
+from the new step line. `planted-faults` (the mutant table) was not run. The mutant table's one link row, the
 heartbeat reset in `jc_link_core`, is on a line this change leaves as it
 was.
 
