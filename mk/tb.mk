@@ -54,7 +54,7 @@ TB_CASES := tb_smoke tb_stall tb_drift tb_corrupt \
   tb_reset_link tb_reset_est tb_reset_cor tb_reset_eth tb_reset_ctl tb_relock_worst_phase \
   tb_cfg_every_window tb_cfg_double_commit tb_history_dump tb_setting_mid_job \
   tb_slip_skew_range tb_reset_eth_setting tb_cor_late \
-  tb_burst_excite tb_lag_limit
+  tb_burst_excite tb_lag_limit tb_slip_skew_range_late tb_relock_header_errors
 
 TESTS += $(TB_CASES)
 $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
@@ -82,6 +82,8 @@ TB_PLANTS := \
   tb_setting_mid_job:est_model,setting_kept@setting_late \
   tb_cfg_every_window:est_model@row_parity \
   tb_slip_skew_range:link_loss,relock_time,resume,range_flip \
+  tb_slip_skew_range_late:link_loss,relock_time,resume,range_flip \
+  tb_relock_header_errors:relock_time,resume,range_flip,noise_phase \
   tb_reset_eth_setting:udp_setting_offered,udp_setting_mid_write,udp_setting_kept,eth_first_access,udp_raw_settings \
   tb_reset_eth_setting:udp_setting_kept@eth_copy_reset \
   tb_cor_late:cor_late_marked,cor_late_inside \
