@@ -146,8 +146,15 @@ documents merged), `make test TEST_JOBS=3`, took 16.4 minutes:
 
 ## Not run or not checked
 
-- Place and route, and with them the estimator clock, were not run. The
-  image packs into 79.2% of its LUT sites, against 76.3% before.
+- Routing did not finish. `make pnr SEED=1` at 99e5e79 placed the image
+  (static placer, 66,223 LUT sites, 170 DP16KD), with the placer's estimate
+  of `est_clk` at 47.68 MHz and `cor_clk` at 106.18 MHz, and `link_clk`,
+  `eth_clk` and `ctl_clk` met. We stopped router1 after 3,847 s with 71,327
+  of 320,054 arcs still to route, since it could not end before the time
+  set for this work (seed 1 at ac7b50c took 4,569 s in all). So there is no
+  routed clock figure for this change, and whether the image routes is not
+  shown. The placer's figures were not recorded for ac7b50c, so they cannot
+  be compared.
 - The wrapper's and the queue's out-of-context timing were not run.
 - `make tb-coverage` and the release's other full-size runs were not run.
 - `make acceptance` was not run on the changed model here.
