@@ -14,7 +14,9 @@ before it was built (rows L1 to L6). The bit-exact and scheduling models
 and the RTL follow it. Row G1 is the gain jump after a lag move, which model
 runs showed after the move was built. The link receiver's in-place flip of
 the lane-skew range was worked through the same way once built (rows K1 to
-K5). Each row gives the failing case, its severity, the fix and the test or
+K5). Rows R1 to R4 are faults of the Ethernet reset and the late marking that
+were worked through when they were fixed, and row T1 is a fault of the place
+and route tool. Each row gives the failing case, its severity, the fix and the test or
 run that covers it. The status column says whether that test exists and what
 it last showed.
 
@@ -128,7 +130,10 @@ it last showed.
        ``flow-cdc-selftest`` shows it failing on a planted long path
      - self-test passes and fails as planted. On the routed image it
        failed at 71642b0 on two crossings (fixed) and passed on seeds 1 to
-       4 at ac7b50c (``runs/impl-route.md``)
+       4 at ac7b50c (``runs/impl-route.md``). Since b4078b0 it also
+       requires every endpoint that nextpnr times between two clocks to be
+       found, and bounds RAM words by two read periods. It found all 1,057
+       on seed 1 at 07f236a (``runs/impl-paths.md``)
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
@@ -539,3 +544,56 @@ it last showed.
        loss pulses with ``hold``; ``link-planted-trained``,
        ``-lane_limit`` and ``-hold``
      - passes (``runs/link-relock.md``)
+   * - R1
+     - An Ethernet reset in the cycle before the estimator end takes a
+       settings word of the UDP streamer clears the source word, so the
+       estimator side can take a reset or mixed raw chain and enable bits.
+     - high
+     - ``jc_settings_bus``: the source word has no reset, the Ethernet end
+       loads again 15 cycles after its release and starts no transfer while
+       the estimator end is in reset.
+     - ``sim-out-udp`` (48 resets of either end across a transfer),
+       ``planted-out`` copy ``udp-settings-hold-reset``,
+       ``tb_reset_eth_setting``
+     - passes (``runs/out-reset.md``)
+   * - R2
+     - An Ethernet reset alone set ``udp_cfg`` to its defaults until the
+       control unit sent it again, so the streams stopped and the estimator
+       side took the defaults.
+     - medium
+     - ``udp_cfg`` is reset by ``ctl_rst_n`` only.
+     - ``tb_reset_eth_setting`` check ``udp_setting_kept`` and its planted
+       copy ``eth_copy_reset``, ``sim-ctl``
+     - passes (``runs/out-reset.md``)
+   * - R3
+     - An estimator reset alone clears the drop counters' Gray count in
+       several bits at once, so the Ethernet side can read a mixed count
+       once.
+     - low
+     - One more register stage, and the count clears from a synchronized
+       flag set by the source's reset.
+     - None in simulation, which has no bit skew. The argument is in the
+       UDP chapter and rests on the routed bound of the crossing check.
+     - not tested
+   * - R4
+     - Taking the end of the capture symbol as the window's last sample
+       leaves a correction up to one symbol late unmarked.
+     - medium
+     - The check uses the earliest window end that the slot and symbol
+       allow, so no late correction is missed. A correction up to 29.2 µs
+       inside the limit can be marked late.
+     - ``tb_cor_late`` and its planted copy ``late_symbol_end``
+     - passes (``runs/out-reset.md``)
+   * - T1
+     - nextpnr 0.11.1 adds the capture clock's delay through logic to the
+       data arrival of a hold check, so a late capture clock hides a hold
+       violation, and it has no delay for the global clock network. A
+       planted pair whose hold fails by 2.4 ns prints no hold line.
+     - high
+     - The project's hold check on routed delays (``flow/hold.sh``) traces
+       each clock to its source and walks the earliest data arrival with
+       nextpnr's own minimum delays and the database's hold times.
+     - ``flow-hold`` and ``flow-hold-bad`` (the planted pair fails by
+       2.374 ns), run on every routed image by ``flow/impl_report.py``
+     - passes. The image passed at 07f236a with 0.408 ns on every clock,
+       with no global skew term (``runs/impl-paths.md``)

@@ -142,7 +142,15 @@ documents merged), `make test TEST_JOBS=3`, took 16.4 minutes:
 143 passed, 0 failed
 ```
 
-`make tb-full-excite` at 9c441f0 gives the same figures as at a756476.
+`make tb-full-excite` at 9c441f0 gives the same figures as at a756476. At
+cde321c, with group 7's retimed core and the shared pipeline's changes merged,
+`make tb-full-excite` and `make tb-full` give them again:
+
+```
+tb-full-excite: tb: 5364 correction frames, 1536 fresh, worst latency 429.1 us, peak backlog 117.9 us
+                PASS job_present 384, PASS records 384, PASS tb_full_excite
+tb-full:        tb: 5367 correction frames, 1536 fresh, worst latency 422.4 us, peak backlog 117.9 us
+```
 
 ## Not run or not checked
 
