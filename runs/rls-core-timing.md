@@ -185,6 +185,33 @@ compare of the largest diagonal (`max_next > max_run`, the enable of
 `max_run`) can likewise be registered in phases 0 and 1 and applied a cycle
 later, since the measure is not read before phase 2.
 
+## The wrapper after the job-sequence rewrite (trial not kept)
+
+The proposal above was tried in `jc_rls.sv` on top of the job-sequence
+wrapper of d740650: each chain compared its peak with the three lags its
+pending move can leave, the far flag, moved lag and limited peak were copied
+at the pick, and the diagonal compares were registered and applied a cycle
+later. Every record stayed exact (est-smoke, est-jobseq, est-lag-limit, six
+top-level cases, `tb_netlist_elab`, synth-top and pack-top passed), but the
+unit was not faster, so the change was left out and its commits are not in
+this history. Same Yosys netlist of each tree, seeds 1 to 4, against 123 MHz:
+
+| Seed | d740650 | Stopped on | Trial | Stopped on |
+|---|---|---|---|---|
+| 1 | 116.14 MHz | core, tap sum into `tap_ring` (8.61 ns) | 98.15 MHz | `present_focus` through `decide_reset` to `lag_next` (10.19 ns, routes of 3.68 and 4.02 ns) |
+| 2 | 110.64 MHz | core, tap sum (9.04 ns) | 110.63 MHz | `rec_index` through `estimate_ram` into `correction_ram` (9.04 ns) |
+| 3 | 111.88 MHz | the decision path above (8.94 ns, two carry chains) | 110.12 MHz | `slot_phase` through `pick_load` and `handoff` to the enable of `skip_done` (9.08 ns) |
+| 4 | 113.53 MHz | the same decision path (8.81 ns) | 109.96 MHz | core, tap sum (9.09 ns) |
+
+With the trial the remaining wrapper paths have 1.1 to 1.7 ns of logic and
+7 to 9 ns of routing: on seed 1 `decide_reset` sat at (70,36), between its
+sources at (25,3) and a `lag_next` register at (15,5), because it also drives
+the chain registers beside the core. The next steps, a registered
+`decide_reset` with a copy per chain or a placement region for the wrapper,
+were not tried. At d740650 the unit misses 123 MHz out of context on all
+four seeds (110.64 to 116.14 MHz), where 7156b8d, before the job-sequence
+wrapper, met it on seed 2.
+
 ## Checks
 
 Every commit in the runs table passed `lint-est` and `est-smoke` (8,637 and
