@@ -524,6 +524,31 @@ on the left, red the link receiver at its pins, brown the extraction unit,
 dark grey the control unit, black the output units, dark teal the four
 shared correlators along the bottom and the other colours groups 0 to 6.
 
+## The image at cde321c (placed, routing not finished)
+
+With the job-sequence RTL, the retimed group 7 core and the pipeline changes
+merged (cde321c, RTL as c219e9c apart from the link receiver's step rules),
+`make pnr-seeds` placed all four seeds: 66,431 of 83,640 LUT sites (79%),
+56,093 flip-flops, 170 DP16KD and 106 MULT18X18D. The placer's estimates
+(not routed figures, and pessimistic on the estimator clock before) were:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| est | 92.17 | 45.54 | 44.29 | 51.18 | 50.66 |
+| eth | 125 | 112.93 | 120.35 | 110.39 | 109.85 |
+| cor | 122.88 | 92.22 | 100.87 | 99.62 | 85.38 |
+| ctl | 61.44 | 67.59 | 75.31 | 74.12 | 70.24 |
+| link | 150 | 154.58 | 143.58 | 154.58 | 172.80 |
+
+On the same machine main's seed 1 at 07f236a placed at an estimated 61.82 MHz
+for the estimator clock and routed at 65.66 MHz, so the estimates of this tree
+are about 15 MHz lower. The routers ran side by side with other work and had
+57,168 to 63,700 arcs left after 5,300 to 5,600 s when they were stopped at
+the session's end, so this tree has no routed figure, no hold figure and no
+crossing check. The rough path walk of seed 1 (`flow/place_paths.py`) puts
+the estimator reset net's fanout, the group schedulers and the record path of
+group 2's wrapper at the top.
+
 ## Not reported
 
 None of these runs has a hold figure. nextpnr-ecp5 does check hold, but only
