@@ -79,8 +79,8 @@ $(LINK_BUILD)/sim/tb_link_rx: $(LINK_TB)
 	verilator $(LINK_VFLAGS) -Mdir $(LINK_BUILD)/sim $(LINK_TB) -o tb_link_rx
 
 TESTS += link-smoke
-test-link-smoke:
-	@scripts/run_test link-smoke 600 sh -c '$(MAKE) --no-print-directory $(LINK_BUILD)/sim/tb_link_rx && $(LINK_BUILD)/sim/tb_link_rx'
+test-link-smoke: $(LINK_BUILD)/sim/tb_link_rx
+	@scripts/run_test link-smoke 600 $(LINK_BUILD)/sim/tb_link_rx
 
 # Variants run the bring-up and then one case in place of the main scenario:
 # frame_early (a one-bit early slip of the frame lane that only a third skew
@@ -91,9 +91,8 @@ test-link-smoke:
 LINK_VARIANTS := frame_early header_noise est_reset lane_limit_one hold_coincident
 TESTS += $(addprefix link-smoke-,$(LINK_VARIANTS))
 
-$(addprefix test-link-smoke-,$(LINK_VARIANTS)): test-link-smoke-%:
-	@scripts/run_test link-smoke-$* 600 sh -c '$(MAKE) --no-print-directory $(LINK_BUILD)/sim/tb_link_rx && \
-	  $(LINK_BUILD)/sim/tb_link_rx +variant=$*'
+$(addprefix test-link-smoke-,$(LINK_VARIANTS)): test-link-smoke-%: $(LINK_BUILD)/sim/tb_link_rx
+	@scripts/run_test link-smoke-$* 600 $(LINK_BUILD)/sim/tb_link_rx +variant=$*
 
 # Every register and memory starts from random values, so the test fails if
 # anything depends on its power-up state rather than on its reset.
