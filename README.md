@@ -17,8 +17,11 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At c219e9c `make test` took 21 minutes on 15 cores while four place-and-route
-runs shared the machine: 168 passed, 0 failed.
+At 57903cd a clean clone with an empty HOME ran `.ci/run` in 17.1 minutes on
+15 cores: 165 passed and 3 failed, the link smoke test and two of its variants,
+which built one testbench binary at the same time and broke its precompiled
+header. 5f1256b builds it once, and the seven link smoke tests then passed
+together from a clean clone.
 
 ## Other targets
 
