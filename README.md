@@ -20,8 +20,8 @@ does not fail the run, and a listed test that passes does. The list is empty.
 At 57903cd a clean clone with an empty HOME ran `.ci/run` in 17.1 minutes on
 15 cores: 165 passed and 3 failed, the link smoke test and two of its variants,
 which built one testbench binary at the same time and broke its precompiled
-header. 5f1256b builds it once, and the seven link smoke tests then passed
-together from a clean clone.
+header. 5f1256b builds it once, and at 8d8ea59 a clean clone with an empty
+HOME passed every test: 168 passed, 0 failed, in 17.6 minutes.
 
 ## Other targets
 
