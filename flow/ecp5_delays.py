@@ -16,6 +16,21 @@ DEFAULT_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8"
 RAM_READ = {"RAD0": "D0", "RAD1": "B0", "RAD2": "C0", "RAD3": "A0"}
 
 
+def seq(vector):
+    # The bindings' iterators are not iterable themselves.
+    it = iter(vector)
+    out = []
+    while True:
+        try:
+            out.append(next(it))
+        except StopIteration:
+            return out
+
+
+def items(mapping):
+    return [(kv.first, kv.second) for kv in seq(mapping)]
+
+
 class Delays:
     def __init__(self, db_dir):
         self.db_dir = db_dir

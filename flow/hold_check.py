@@ -38,28 +38,13 @@ def finish():
         f.write("\n".join(lines) + "\n")
 
 
-def seq(vector):
-    # The bindings' iterators are not iterable themselves.
-    it = iter(vector)
-    out = []
-    while True:
-        try:
-            out.append(next(it))
-        except StopIteration:
-            return out
-
-
-def items(mapping):
-    return [(kv.first, kv.second) for kv in seq(mapping)]
-
-
 def ns(ps):
     return ps / 1000.0
 
 
 # TIMING DATABASE
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import RAMW_ARCS, Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
+from ecp5_delays import RAMW_ARCS, Delays, carry_half, ebr_clock, items, mult_timing, seq  # noqa: E402
 
 try:
     delays = Delays(db_dir)

@@ -21,23 +21,8 @@ as_read = os.environ.get("PATHS_CARRY", "read") == "read"
 db_dir = os.environ.get("PATHS_DB", "/usr/local/share/trellis/database/ECP5/timing/speed_8")
 
 
-def seq(vector):
-    # The bindings' iterators are not iterable themselves.
-    it = iter(vector)
-    out = []
-    while True:
-        try:
-            out.append(next(it))
-        except StopIteration:
-            return out
-
-
-def items(mapping):
-    return [(kv.first, kv.second) for kv in seq(mapping)]
-
-
 sys.path.insert(0, os.path.dirname(__file__))
-from ecp5_delays import RAMW_ARCS, Delays, carry_half, ebr_clock, mult_timing  # noqa: E402
+from ecp5_delays import RAMW_ARCS, Delays, carry_half, ebr_clock, items, mult_timing, seq  # noqa: E402
 
 delays = Delays(db_dir)
 ff_clk_to_q = delays.ff_clock_to_output()[1]
