@@ -170,6 +170,20 @@ board reset, and one bit per domain that is set while the control side of that
 domain's crossings is in reset. Both PLL locks are also given as asynchronous
 levels (``ref_locked``, ``eth_locked``).
 
+``est_rst_n`` is not wired to the estimator domain's flip-flops directly.
+It drives one ``jc_reset_leaf`` per unit in ``jc_top`` (28 leaves: the link
+receiver's estimator side, the extraction queue and unit, the per-group
+settings, the collector, both output units' estimator sides, the control
+unit's estimator side, the four correlators, and each group's buffers and
+RLS wrapper), and each leaf drives only its own unit. A leaf is asserted at
+once with ``est_rst_n`` and released one ``est_clk`` cycle after it, so every
+unit of the domain leaves reset in the same cycle, four cycles after the
+asynchronous reset is released. The leaves are kept through synthesis, which
+would otherwise merge them into one. With one net from the synchronizer to
+every reset flip-flop of the domain, the placed image at cde321c had its worst estimator
+paths on that net, 13.3 ns on the rough model of ``flow/place_paths.py`` to
+the extraction unit's reset pins across the die (``runs/impl-release.md``).
+
 The reference loss flag lives in ``eth_clk``, which keeps running while the
 reference PLL is unlocked and ``ctl_clk`` is held in reset or stopped. It is
 cleared only by the board reset or by loss of the Ethernet PLL.

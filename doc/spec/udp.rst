@@ -369,13 +369,17 @@ through a reset of either end:
   synchronizer, so a request raised before it is taken again after the
   release, from a ``hold`` that has not changed.
 
-The drop counters follow the same rule. ``jc_count_sync`` takes the Gray count
-through one register more than before (``binary_q``), and a flop cleared by
+The drop counters follow the same rule. ``jc_count_sync`` turns the
+synchronized Gray count into binary in two registered steps (parities of
+groups of four bits, then each bit from its group and the groups above it),
+because the one-step form became a ripple through all 16 bits, the worst
+path of both output clocks in the placed image at cde321c. A flop cleared by
 the ``est_clk`` reset (``src_live``) reaches the ``eth_clk`` side through two
-flops. The reset clears the Gray count in several bits at once, and a sample
-can catch that half done, but ``src_live`` arrives no later than such a sample
-reaches ``binary_q``, so ``dst_count`` shows the old count and then 0, never a
-mixed value. This holds while the routed delay of ``src_live`` is within one
+flops and gates ``dst_count`` one cycle later (``src_up_q``). The reset
+clears the Gray count in several bits at once, and a sample can catch that
+half done, but each sample is gated by ``src_live`` as synchronized one cycle
+after the sample itself, so ``dst_count`` shows the old count and then 0,
+never a mixed value. This holds while the routed delay of ``src_live`` is within one
 ``eth_clk`` period of that of the Gray bits, which the 8.0 ns bound on both
 gives.
 

@@ -44,7 +44,9 @@ module jc_ctl
   // LINK, CTL_CLK AND EST_CLK
   output jc_link_pkg::link_cfg_t   link_cfg,
   input  jc_link_pkg::link_stat_t  link_stat,
-  input  dfr_bus_t                dfr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  dfr_bus_t                dfr,               // start and header only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // GROUPS AND ESTIMATORS, EST_CLK
   output jc_group_pkg::group_cfg_t  group_cfg,
@@ -485,11 +487,26 @@ module jc_ctl
   );
 
   // TDD TIMING
+  // The frame headers are registered once on their way from the link
+  // receiver to the capture logic, which is placed with the correction
+  // clock's logic at the far side of the die. Only the header's values are
+  // captured, so the extra cycle changes no capture time.
+  dfr_bus_t dfr_tdd;
+
+  always_ff @(posedge est_clk or negedge cap_est_n)
+    if (!cap_est_n) begin
+      dfr_tdd <= '0;
+    end else begin
+      dfr_tdd       <= '0;
+      dfr_tdd.start <= dfr.start;
+      dfr_tdd.hdr   <= dfr.hdr;
+    end
+
   jc_ctl_tdd tdd_unit (
     .cor_clk(cor_clk), .cor_rst_n(cor_rst_n), .radio_frame(radio_frame), .tdd(tdd),
     .cor_sent(cor_stat.sent), .cor_sent_event(cor_stat.sent_event), .cor_late(cor_late),
     .cor_untimed(tdd_untimed), .misaligned(tdd_misaligned), .missing(tdd_missing),
-    .est_clk(est_clk), .cap_est_rst_n(cap_est_n), .cap_cor_rst_n(cap_cor_n), .dfr(dfr)
+    .est_clk(est_clk), .cap_est_rst_n(cap_est_n), .cap_cor_rst_n(cap_cor_n), .dfr(dfr_tdd)
   );
 
 endmodule
