@@ -26,7 +26,7 @@ Clocks
    * - ``est_clk``
      - 92.16 MHz
      - Reference PLL ``CLKOS``
-     - ``est_rst_n``
+     - ``est_rst_n``, through one leaf per unit
      - Deframer, groups, estimators, collector, history write
    * - ``ctl_clk``
      - 61.44 MHz
@@ -37,13 +37,13 @@ Clocks
    * - ``cor_clk``
      - 122.88 MHz
      - Reference PLL ``CLKOP``
-     - ``cor_rst_n``
+     - ``cor_rst_n``, through two leaves
      - Correction framer and output, TDD slot counters
    * - ``eth_clk``
      - 125 MHz
      - Ethernet PLL ``CLKOP``
-     - ``eth_rst_n``
-     - UDP streamer, MAC, RGMII data
+     - ``eth_rst_n``, through two leaves
+     - UDP streamer, MAC, RGMII data, reference loss flag
    * - ``eth_clk90``
      - 125 MHz, 2 ns after ``eth_clk``
      - Ethernet PLL ``CLKOS``
@@ -125,9 +125,10 @@ Notes on these settings:
   Its capture can therefore move by one ``cor_clk`` cycle, and the TDD slot
   counters must accept that.
 
-In the ``pintest`` run, nextpnr derived 122.9, 92.2 and 61.4 MHz for
+The ``pintest`` test requires nextpnr to derive 122.9, 92.2 and 61.4 MHz for
 ``cor_clk``, ``est_clk`` and ``ctl_clk``, and 125.0 MHz for both Ethernet
-clocks, from the ``FREQUENCY`` lines of the LPF and these settings.
+clocks, from the ``FREQUENCY`` lines of the LPF and these settings, so every
+CI run that passes shows them.
 
 Reset sources
 -------------
@@ -160,29 +161,101 @@ never holds configuration for logic that has reset without it.
      - ``link_clk`` inside ``jc_link_rx``, which also holds the link domain in
        reset on the ``hold`` bit of its configuration and restarts it when
        the forwarded clock is lost
+   * - ``xtal_rst_n`` (inside ``jc_clocks``)
+     - ``board_reset_n`` low, Ethernet PLL unlocked
+     - ``eth_clk``. It resets only the reference loss flag and its
+       synchronizer
 
 The software bits (``clocks_cfg_t``, one each for est, cor and eth) are
 register levels in ``ctl_clk``. A set bit holds its domain in reset until it is
 cleared. The link domain has no bit here, because ``jc_link_rx`` owns its
-restart and the crossings to it. The control unit reads ``clocks_stat_t`` in
+restart and the crossings to it. ``jc_clocks`` gives ``clocks_stat_t`` in
 ``ctl_clk``: both PLL locks, a flag that the reference PLL lost lock since the
 board reset, and one bit per domain that is set while the control side of that
-domain's crossings is in reset. Both PLL locks are also given as asynchronous
-levels (``ref_locked``, ``eth_locked``).
+domain's crossings is in reset. The control unit takes only the loss flag from
+it. It synchronizes the PLL locks (given as asynchronous levels
+``ref_locked`` and ``eth_locked``) and its own leaves of the domain resets
+itself, so the readiness it reports follows the reset that its end of each
+crossing actually sees.
 
-``est_rst_n`` is not wired to the estimator domain's flip-flops directly.
-It drives one ``jc_reset_leaf`` per unit in ``jc_top`` (28 leaves: the link
-receiver's estimator side, the extraction queue and unit, the per-group
-settings, the collector, both output units' estimator sides, the control
-unit's estimator side, the four correlators, and each group's buffers and
-RLS wrapper), and each leaf drives only its own unit. A leaf is asserted at
-once with ``est_rst_n`` and released one ``est_clk`` cycle after it, so every
-unit of the domain leaves reset in the same cycle, four cycles after the
-asynchronous reset is released. The leaves are kept through synthesis, which
-would otherwise merge them into one. With one net from the synchronizer to
-every reset flip-flop of the domain, the placed image at cde321c had its worst estimator
-paths on that net, 13.3 ns on the rough model of ``flow/place_paths.py`` to
-the extraction unit's reset pins across the die (``runs/impl-release.md``).
+Reset tree
+~~~~~~~~~~
+
+The synchronized resets of the estimator, correction and Ethernet domains
+are not wired to their flip-flops directly. Each drives one ``jc_reset_leaf``
+per unit in ``jc_top``, and each leaf drives only its own unit, whose port
+keeps the name of the domain reset (``est_rst_n``, ``cor_rst_n``,
+``eth_rst_n``). A leaf is one flop, asserted at once with its input and
+released one clock cycle after it. All leaves of a domain hang from the same
+synchronizer at the same depth, so every unit of the domain leaves reset in
+the same cycle, at the fourth clock edge after the asynchronous reset is
+released. The leaves are kept through synthesis, which would otherwise merge
+them into one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Clock
+     - Unit that it resets
+   * - ``est_leaf_rst_n[0]``
+     - ``est_clk``
+     - Link receiver, estimator side (link FIFO read, deframer, header
+       crossings)
+   * - ``est_leaf_rst_n[1]``, ``[2]``
+     - ``est_clk``
+     - Extraction queue, extraction unit
+   * - ``est_leaf_rst_n[3]``
+     - ``est_clk``
+     - Per-group estimator settings and ``job_running`` in ``jc_top``
+   * - ``est_leaf_rst_n[4]``
+     - ``est_clk``
+     - Record collector
+   * - ``est_leaf_rst_n[5]``, ``[6]``
+     - ``est_clk``
+     - Estimator sides of the correction transmitter and the UDP streamer
+   * - ``est_leaf_rst_n[7]``
+     - ``est_clk``
+     - Estimator side of the control unit, and through it the unit's est
+       pair resets and the est level it synchronizes
+   * - ``est_leaf_rst_n[8 + p]``
+     - ``est_clk``
+     - Shared correlator ``p`` (0 to 3)
+   * - ``est_leaf_rst_n[12 + g]``
+     - ``est_clk``
+     - Group ``g`` (buffers and scheduler)
+   * - ``est_leaf_rst_n[20 + g]``
+     - ``est_clk``
+     - RLS wrapper of group ``g``, group 7's own core included
+   * - ``cor_tx_rst_n``
+     - ``cor_clk``
+     - Correction transmitter, correction side
+   * - ``cor_ctl_rst_n``
+     - ``cor_clk``
+     - Control unit, correction side (TDD counters, configuration copy,
+       state crossing, capture table)
+   * - ``eth_udp_rst_n``
+     - ``eth_clk``
+     - UDP streamer, Ethernet side
+   * - ``eth_ctl_rst_n``
+     - ``eth_clk``
+     - Control unit, Ethernet side (configuration and state crossings)
+
+The shared RLS pipeline has no reset. ``phy_reset_n`` takes ``eth_rst_n``
+itself, ahead of the leaves, so the PHY is held from the synchronizer's
+output. ``ctl_rst_n`` and ``link_arst_n`` have no leaves.
+
+Groups 0 to 6 rely on leaving reset in the same cycle, because each starts its
+phase counter at a fixed offset from group 0 and the shared pipeline takes
+their slots by that offset. The leaves give that only while each of them
+meets its recovery time at ``est_clk``, which the routed timing of the image
+must show for the leaf flops as for any other ``est_clk`` endpoint.
+
+With one net from the synchronizer to every reset flip-flop of the domain,
+the rough path walk of seed 1 at cde321c (``flow/place_paths.py``) put that
+net's fanout among the worst ``est_clk`` paths (``runs/impl-route.md``, the
+image at cde321c). The tree has not been placed or routed yet, so no figure
+shows its effect.
 
 The reference loss flag lives in ``eth_clk``, which keeps running while the
 reference PLL is unlocked and ``ctl_clk`` is held in reset or stopped. It is
@@ -224,12 +297,16 @@ includes the ctl sources. ``jc_afifo`` builds the same pair internally from its
 two resets, so a dual-clock FIFO needs no crossing reset.
 
 As built, no unit takes these outputs. ``jc_ctl`` makes its own pair for each
-domain, because its pairs must also reset on the control unit's software reset.
+domain, because its pairs must also reset on the control unit's software reset,
+and one more for the capture time crossing between est and cor (control
+chapter, pair resets). It also releases ``ctl_rst_n`` in ``eth_clk`` for its
+copy of the UDP settings, which keeps its value through an Ethernet reset.
 The other crossings are ``jc_afifo`` instances, which pair their resets, and the
 settings crossing and drop counters inside ``jc_udp_tx`` and ``jc_cor_tx``,
 which reset each end with its own domain reset and follow the last rule of the
-next section. The three ``ctl_`` resets still drive the domain bits of
-``clocks_stat``, and synthesis removes the other four.
+next section. The three ``ctl_`` resets drive the domain bits of
+``clocks_stat``, which the control unit does not take, so synthesis removes
+all seven.
 
 Crossings inside jc_clocks
 --------------------------
@@ -258,6 +335,104 @@ Every reset source is a pin, a PLL output or a register, so the AND that
 combines them has no logic hazard from a single input. A glitch can only come
 from two sources changing at once, and it would then only assert a reset.
 
+Crossings of the design
+-----------------------
+
+The table below lists every crossing between two clocks in the image. The
+unit chapters give each one's signals, resets and bounds. Every crossing is
+register to register. The crossing check (``flow/cdc_check.py``) reads a
+routed run and fails when a crossing passes through logic, when its routed
+delay with clock-to-output exceeds the shorter of the two clock periods, or
+two periods of the read clock for a word of distributed RAM, when the spread
+over one register bus exceeds the same bound, and when nextpnr times an
+endpoint between two clocks that its walk has not found. Reset paths are
+counted but not bounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Crossing
+     - Method
+     - Chapter
+   * - link, est
+     - Link FIFO (pointers both ways, RAM word)
+     - ``jc_afifo``
+     - receiver
+   * - ctl, link
+     - Lane error limit
+     - ``jc_hs_bus``, reloaded whenever free
+     - receiver
+   * - ctl, link
+     - ``skew_range``
+     - Gray code through ``jc_sync_bits``
+     - receiver
+   * - ctl, link
+     - Link release, edge clock stop, gearing resets, delay controls
+     - Reset synchronizer, and registered levels at the input cells
+     - receiver
+   * - link, ctl
+     - Heartbeat, ``trained``, ``locked``, ``lane_fail``, and the slips
+       sampled after ``trained``
+     - ``jc_sync_bits``
+     - receiver
+   * - ctl, est
+     - Link release
+     - ``jc_sync_bits``
+     - receiver
+   * - est, ctl
+     - Header passed and failed, est reset of the header crossings
+     - ``jc_pulse_sync``, reset synchronizer
+     - receiver
+   * - ctl, est
+     - Group and estimator configuration, table bank and ready, table data,
+       history freeze request and chain
+     - ``jc_hs_bus``, ``jc_sync_bits``, dual-clock EBR
+     - control
+   * - est, ctl
+     - Event deltas and group state, table bank acknowledge, history
+       acknowledge, pointer and fill, history records, est reset level
+     - ``jc_hs_bus``, ``jc_sync_bits``, dual-clock EBR
+     - control
+   * - ctl, cor and cor, ctl
+     - Correction configuration, and TDD state, counts, known chains and
+       deltas back, cor reset level
+     - ``jc_hs_bus``, ``jc_sync_bits``
+     - control
+   * - ctl, eth and eth, ctl
+     - UDP configuration, and UDP counts and activity back, eth reset level
+     - ``jc_hs_bus``, ``jc_sync_bits``
+     - control
+   * - est, cor
+     - Capture time of each event
+     - ``jc_hs_bus``
+     - control
+   * - est, cor
+     - Correction queue (pointers both ways, RAM word), drop count
+     - ``jc_afifo``, ``jc_count_sync``
+     - correction transmitter
+   * - est, eth
+     - Estimate and raw descriptor queues, estimate and raw windows, three
+       drop counts
+     - ``jc_afifo``, dual-clock EBR, ``jc_count_sync``
+     - UDP streamer
+   * - eth, est
+     - Stream enables and raw chain
+     - ``jc_settings_bus``
+     - UDP streamer
+   * - PLL ``LOCK``, eth, ctl
+     - PLL locks, reference loss flag
+     - ``jc_sync_bits``
+     - this chapter
+   * - Pins, ctl
+     - SCK, CS, MOSI, MDIO in, PHY interrupt
+     - ``jc_sync_bits``
+     - control
+   * - Pin, cor
+     - ``radio_frame``
+     - ``jc_sync_bits``
+     - control
+
 Rules at the ports
 ------------------
 
@@ -265,9 +440,9 @@ Rules at the ports
   reports full on the write side and empty on the read side, and accepts
   nothing until both sides are released.
 - A port with back-pressure accepts nothing while the logic behind it is in
-  reset. ``jc_collect`` holds every ``rec_in_ready`` low while ``est_rst_n`` is
-  low. Its grant is registered, so the first grant is raised at the first
-  clock edge after release.
+  reset. ``jc_collect`` holds every ``rec_in_ready`` low while its leaf of
+  ``est_rst_n`` is low. Its grant is registered, so the first grant is raised
+  at the first clock edge after release.
 - A bus without back-pressure into a domain in reset loses what it carries,
   and the sink counts it where the specification of that unit says so.
 - ``jc_hs_bus`` clears its destination to zero in reset, so the control unit
