@@ -182,6 +182,12 @@ controller can rely on the levels below.
      - Released. ``IRQ_ENABLE`` and ``IRQ_STATUS`` are global registers, so
        the ctl software reset does not release it
 
+An output unit takes its domain reset through its own leaf flop, so it
+leaves reset one clock cycle after the domain reset's synchronizer and in the
+same cycle as every other unit of that domain (clock and reset plan, reset
+tree). ``phy_reset_n`` is the exception and takes ``eth_rst_n`` from the
+synchronizer itself.
+
 The four-state run ``tb_xcheck`` checks each of these levels in every reset
 that holds the output, and that no output is unknown in the first cycle after
 the reset ends (verification plan, Four-state run). The design has no LED or
@@ -205,6 +211,22 @@ are covered in the register section (Where requests meet).
        eight windows of a pair take at most 10,680 ``est_clk`` cycles an
        event. Which group's window goes first is free and is not visible at
        the ports, because each group keeps its own queue and results
+   * - Groups 0 to 6 all run chains on the shared RLS pipeline
+     - No arbitration. Each group owns one pipeline slot in every seven
+       cycles, set by its phase offset, and a chain's next slot enters
+       exactly 28 cycles after its last. Nothing waits and the order is
+       fixed. Group 7 has its own core
+   * - The estimator and the correlator read one group's buffers in the same
+       cycle
+     - The estimator gets the port. The correlator's read is refused
+       (``corr_rd_grant`` low) and repeated in the next cycle, so the
+       correlation ends later with the same result
+   * - A window arrives for a chain whose group has no free half
+     - It is dropped and counted in ``GROUP_DROP_BUSY``. The halves already
+       held are kept
+   * - A second window of one chain arrives for an event that already holds
+       one of that chain
+     - It is dropped and counted in ``GROUP_DROP_DUPLICATE``
    * - Several estimators offer an updated chain to the extraction unit
      - One chain at a time, round robin from the requester served last. Each
        estimator has one request in the unit at a time, so its results come
@@ -234,6 +256,12 @@ are covered in the register section (Where requests meet).
    * - A record arrives while the streamer's record queue is full
      - It is dropped and counted in ``UDP_REC_DROPPED``. It still reaches the
        correction transmitter and the history
+   * - The capture time of a new event while the previous one still crosses
+       to ``cor_clk``
+     - Frame starts of two events are at least a whole frame apart, which is
+       longer than the handshake, so this does not happen in operation. A
+       capture time that found the handshake busy would be dropped, and the
+       event's corrections counted in ``COR_UNTIMED``
    * - A record of a chain whose history is frozen for a read
      - It reaches the correction transmitter and the UDP streamer, and is
        dropped from the history only (register section)

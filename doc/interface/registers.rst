@@ -93,7 +93,7 @@ Register map
    * - ``0x0005``
      - ``IRQ_STATUS``
      - W1C
-     - ``0x00000000``
+     - ``0x00000000``, set in the first cycles after (see bits)
      - global
    * - ``0x0006``
      - ``HEALTH``
@@ -458,7 +458,8 @@ Register map
    * - ``0x0601``
      - ``TABLE_STATUS``
      - RO
-     - see fields
+     - ``0x00000003`` (clearing) for 128 ``ctl_clk`` cycles after a ctl,
+       ctl software or est reset, then ``0x00000000``
      - ctl
    * - ``0x0700``
      - ``HIST_MISSED``
@@ -525,6 +526,9 @@ Global registers
    * - ``IRQ_ENABLE``
      - 15:0
      - One enable per ``IRQ_STATUS`` bit
+   * - ``SCRATCH``
+     - 31:0
+     - Free for software. No effect
    * - ``ERROR_INFO``
      - 15:0
      - Address of the first refusal since the sticky error was last cleared
@@ -578,6 +582,13 @@ link unit as ``link_cfg.hold``.
      - Table commit done (copy complete)
    * - 15
      - Reference PLL lost lock since the board reset (``clocks_stat.ref_lost``)
+
+The bits are cleared by ``ctl_rst_n`` and set again from the first cycle
+after it by every condition that holds. Bits 0, 1 and 10 are also set then
+when both PLLs are locked and ``phy_int_n`` is high, because the control
+unit's synchronizer of these levels starts at the value that sets them
+(``sync_levels`` in ``jc_ctl``). Software must therefore clear
+``IRQ_STATUS`` after a ctl reset before it enables interrupts.
 
 .. list-table::
    :header-rows: 1
