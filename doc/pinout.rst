@@ -47,7 +47,7 @@ Banks 6 and 2 must be supplied at 2.5 V even though bank 6 holds only inputs.
 nextpnr writes no VCCIO setting for a bank with only LVDS inputs, but the
 on-chip termination and the requirements both assume 2.5 V.
 
-Every claim of the architecture's pin and bank table holds in the database.
+Every claim of this plan holds in the Trellis database.
 ``PCLKT6_0`` is the R7 and T7 pair in bank 6, ``URC_GPLL0T_IN`` is C28 in bank 2,
 ``ULC_GPLL1T_IN`` is B3 in bank 0, and the pin counts (12 input pairs, 3 output
 pairs, 16 PHY pins and 6 SPI and board pins) fit their banks. Two details
@@ -77,10 +77,12 @@ Placement choices
   dedicated input of the upper-left PLL.
 - The RGMII receive clock is on ``PCLKT1_0`` (A18), a primary clock input, so
   that a receiver can be added later without moving a pin.
-- RGMII transmit pins use 8 mA and fast slew. MDC, MDIO, the PHY reset and the
-  interrupt use 4 mA and slow slew. MDIO, the PHY interrupt, ``spi_cs_n``,
-  ``irq_n`` and ``board_reset_n`` have the weak pull-up, so that an undriven
-  line reads as idle.
+- RGMII transmit pins use 8 mA and fast slew, and ``spi_miso`` 8 mA and slow
+  slew. MDC, MDIO, the PHY reset and the interrupt use 4 mA and slow slew.
+- MDIO, the PHY interrupt, ``spi_cs_n``, ``irq_n`` and ``board_reset_n`` have
+  the weak pull-up, and ``spi_sck``, ``spi_mosi``, ``radio_frame`` and the six
+  unused RGMII receive pins the weak pull-down, so that an undriven line reads
+  as idle. The LVDS pairs, ``xtal_25m`` and the other outputs have no pull.
 
 The LPF names the standard ``LVDS``, which is the device's name for the
 2.5 V LVDS standard called LVDS25 in the interface.
@@ -89,7 +91,9 @@ Pin table
 ---------
 
 The table below is generated from ``constraints/pinplan.csv`` together with
-``constraints/jc_top.lpf``. The last column gives the Trellis database entries
+``constraints/jc_top.lpf``. It has no direction column. The direction of each
+port is the ``direction`` column of the plan, which the checks below hold
+equal to ``jc_top`` and to the port table of the interface. The last column gives the Trellis database entries
 that show each claim: the package pin in ``iodb.json``, its ``pio_metadata``
 site (bank and pin function), the tile whose ``BASE_TYPE`` enumeration offers
 the standard in the required direction, the tile that offers
@@ -146,7 +150,8 @@ The pin test design (``tests/cases/pintest/jc_pin_test.sv``) uses
 ``ECLKSYNCB`` and ``CLKDIVF``, ``ODDRX1F`` on the correction and RGMII
 outputs, and tristate buffers on ``spi_miso``, ``irq_n`` and ``mdio``. It
 shows that nextpnr accepts every LPF line and that the clock pins reach their
-resources. In the ``pintest`` run of nextpnr-0.11.1:
+resources. The ``pintest`` test runs nextpnr 0.11.1 on it in every CI run and
+requires these results in its log and bitstream text:
 
 - ``Promoted 'eclk' to bank 6 ECLK0`` and ``trying dedicated routing for edge
   clock source``, so the forwarded clock reaches the edge clock without
