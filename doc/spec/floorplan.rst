@@ -17,9 +17,10 @@ Why sites are fixed
 Left to itself, the heap placer spread the shared pipeline's five-term sums of
 products over up to 100 columns and each group's window buffers over the whole
 width, so that operand registers drove multipliers 120 to 130 tiles apart and
-a group's write index crossed the die. With the sites fixed, the first
-analytical placement of the same netlist was about 55% shorter in wire and
-seven times faster (``runs/impl-route.md``).
+a group's write index crossed the die. With the sites fixed, the heap
+placer's first analytical iteration on the netlist of 5d183e3 took 96 s
+instead of 646 s, and its legalized wire length fell from 3,143,718 to
+1,393,050 (``runs/impl-route.md``, floorplan).
 
 Multipliers
 -----------
@@ -31,7 +32,8 @@ Multipliers
      - Sites
      - Order
    * - Shared RLS pipeline (92)
-     - Blocks 5 to 12 of all three rows
+     - Blocks 5 to 12 of all three rows, 92 of their 96 sites (the two
+       leftmost of Y34 and the two rightmost of Y58 stay free)
      - In the order of its cycles, snaking through the rows: Y10 left to right
        (P times the regressor, 30 terms, then two quadratic-form products),
        Y34 right to left (the rest of the quadratic form, both Newton steps,
@@ -56,7 +58,7 @@ Block RAMs
    * - Group 7 core's reciprocal seed
      - Y22
      - 3
-   * - Extraction table
+   * - Extraction table (1) and extraction queue (2)
      - Y22
      - 4
    * - Pipeline's P ring (9)
@@ -89,6 +91,8 @@ Block RAMs
        group 1, 2 for group 5, 3 for group 2, 4 for group 0 and 5 for
        group 4
 
+The rules place 170 block RAMs and 106 multipliers, every one in the image.
+
 Groups p and p + 4 share a correlator, whose read requests and addresses go
 to the window buffers of the group that owns the running window and whose
 read grant comes back in the same cycle. Their buffers are therefore placed
@@ -102,6 +106,16 @@ Unit regions
 Three units that work at their pins are kept near them, and group 7's own
 RLS core is kept beside its multipliers and block RAM. Cells that packing
 creates without a hierarchical name (some carry cells) are not constrained.
+``ctl.tdd_unit.`` also holds the TDD unit's ``est_clk`` capture logic. Its
+frame header input is registered once in the control unit outside the region
+(``ctl.dfr_tdd``), because it comes from the link receiver at the far side of
+the die.
+
+The reset leaves of ``jc_top`` (``g_est_leaf[*].leaf``, ``cor_tx_leaf``,
+``cor_ctl_leaf``, ``eth_udp_leaf``, ``eth_ctl_leaf``) match no region, since
+the prefixes end in a dot, so the placer is free to put each leaf among the
+flip-flops that it drives. No placement of the image with the leaves has been
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -115,13 +129,14 @@ creates without a hierarchical name (some carry cells) are not constrained.
    * - ``cor_tx.``, and the control unit's correction-clock logic
        (``ctl.tdd_unit.``, ``ctl.cap_cor.``, ``ctl.cor_acc``)
      - X96 to X125, Y1 to Y32
-     - correction pair and clock at X126, Y11 to Y23
+     - correction pairs at X126, Y14 to Y23
    * - ``udp_tx.``
      - X60 to X104, Y1 to Y24
-     - RGMII at Y0, X74 to X85
+     - RGMII transmit at Y0, X78 to X83, and the other PHY pins from X71
+       to X87
    * - ``g_group[7].rls.``
      - X1 to X56, Y4 to Y64
-     - none (its multipliers at Y34, X4 to X32)
+     - none (its multipliers in blocks 0 to 3 of row Y34, tiles X4 to X39)
 
 Checks
 ------
@@ -133,5 +148,6 @@ site is taken twice. ``pack-top`` in CI packs the image with it, and
 multipliers. The region script stops when a region gets fewer cells than
 expected (1,000 of the link receiver, 300 in the correction region, 500 of
 the UDP streamer, 10,000 of group 7's core), and ``regions-bad`` shows it
-stopping on a copy that looks for the link receiver under another name. Placement itself, about 40
-minutes, is not run in CI.
+stopping on a copy that looks for the link receiver under another name.
+Placement itself is not run in CI. The static placer took 22 and 29 minutes
+on the netlists of d4c62df and 7e82d85 (``runs/impl-route.md``).
