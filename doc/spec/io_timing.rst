@@ -95,9 +95,10 @@ free range and takes its middle. After that, only the terms that vary remain.
      - 0.206
      - 0.392
 
-The bit slip of lane training takes whole unit intervals of lane to lane skew
-(two early to one late of the frame lane, or one early to two late), so the
-sweep only has to place the sampling point inside one unit interval. The
+The bit slip of lane training and the four skew ranges take whole unit
+intervals of lane to lane skew (the data lanes must span at most three bits
+and lie within three bits of the frame lane, :doc:`receiver`), so the sweep
+only has to place the sampling point inside one unit interval. The
 frame lane is swept like the data lanes. Behind the ``IDDRX2F`` the lanes
 are timed by nextpnr in ``link_clk`` at 150 MHz (``runs/impl-route.md``).
 
@@ -171,7 +172,8 @@ are LVCMOS33 at 8 mA with fast slew on bank 1.
    * - ``eth_clk`` duty-cycle error, PLL output *(assumed)*
      - −0.20
      - −0.20
-   * - Spread of the ODDRX1F and output buffer delays *(db)*
+   * - Spread of the ODDRX1F delays *(db)*, output buffer delays equal on
+       one die *(assumed)*
      - −0.01
      - −0.01
    * - Output skew between pins of one bank *(assumed)*
@@ -186,6 +188,13 @@ are LVCMOS33 at 8 mA with fast slew on bank 1.
    * - Margin
      - 0.29
      - 0.29
+
+The database gives each arc as least, typical and greatest delay, with rising
+and falling edges equal. We take the 1.819 to 2.193 ns of the LVCMOS33 output
+buffer as a spread over process and conditions that every pin of one die
+shares, and leave the difference between pins to the assumed bank output
+skew. If the whole 0.374 ns applied between ``TXC`` and a data pin, the
+margin would be −0.08 ns.
 
 The margin is small. The ``TXC``, ``TX_CTL`` and ``TXD`` traces must be
 matched and the PHY's setup and hold checked against the assumed 1.0 ns. A PHY
