@@ -432,6 +432,13 @@ counted but not bounded.
      - ``radio_frame``
      - ``jc_sync_bits``
      - control
+   * - Any two domains
+     - Reset paths: a domain reset (or its leaf) into a reset synchronizer of
+       another clock, at each end of a ``jc_afifo``, at the control unit's
+       pairs, the capture pair, the UDP sender's flush, the link receiver's
+       header crossings and the control unit's copy of the UDP settings
+     - Asynchronous assertion, release through ``jc_reset_sync``
+     - this chapter, unit chapters
 
 Rules at the ports
 ------------------
