@@ -183,7 +183,8 @@ Reset tree
 
 The synchronized resets of the estimator, correction and Ethernet domains
 are not wired to their flip-flops directly. Each drives one ``jc_reset_leaf``
-per unit in ``jc_top``, and each leaf drives only its own unit, whose port
+per unit in ``jc_top`` (28 in ``est_clk``, two each in ``cor_clk`` and
+``eth_clk``), and each leaf drives only its own unit, whose port
 keeps the name of the domain reset (``est_rst_n``, ``cor_rst_n``,
 ``eth_rst_n``). A leaf is one flop, asserted at once with its input and
 released one clock cycle after it. All leaves of a domain hang from the same
