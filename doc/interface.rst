@@ -182,11 +182,12 @@ controller can rely on the levels below.
      - Released. ``IRQ_ENABLE`` and ``IRQ_STATUS`` are global registers, so
        the ctl software reset does not release it
 
-An output unit takes its domain reset through its own leaf flop, so it
-leaves reset one clock cycle after the domain reset's synchronizer and in the
-same cycle as every other unit of that domain (clock and reset plan, reset
-tree). ``phy_reset_n`` is the exception and takes ``eth_rst_n`` from the
-synchronizer itself.
+The correction transmitter and the UDP streamer take ``cor_rst_n``,
+``eth_rst_n`` and ``est_rst_n`` through their own leaf flops, so they leave
+reset one clock cycle after the domain reset's synchronizer and in the same
+cycle as every other unit of that domain (clock and reset plan, reset tree).
+``phy_reset_n`` takes ``eth_rst_n`` from the synchronizer itself, and the
+control unit's pins take ``ctl_rst_n``, which has no leaves.
 
 The four-state run ``tb_xcheck`` checks each of these levels in every reset
 that holds the output, and that no output is unknown in the first cycle after
