@@ -1007,6 +1007,11 @@ Where requests meet
        three ``ctl_clk`` cycles of the clock and reset unit asserting the
        domain's reset (at once for bit 2), and later accesses to the domain are
        refused.
+   * - Est reset or ctl software reset while a commit is in progress
+     - The commit is abandoned. Both banks are cleared (``TABLE_STATUS``
+       bit 1 for 128 ``ctl_clk`` cycles), ``IRQ_STATUS`` bit 14 is not set,
+       and every chain stays disabled until the table is written and
+       committed again.
    * - Domain reset while a table or history read waits
      - The word is returned as zero and refused with cause "not ready".
    * - ``ctl_rst_n`` during a frame
