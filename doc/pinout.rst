@@ -5,7 +5,8 @@ The tracker uses four I/O banks of the LFE5U-85F in the CABGA756 package. The
 link from the front-end ASIC enters on the left side in bank 6, the reference
 clock, radio frame pulse and correction output share bank 2 on the right side,
 and the PHY and SPI interfaces sit on the top side in banks 0 and 1. Every port
-of ``jc_top`` has exactly one package pin.
+of ``jc_top`` has one package pin, or one pair of pins if it is differential
+(40 ports on 56 pins).
 
 This plan is frozen. The board is laid out from it, and no pin, bank, standard
 or termination may change once the plan is committed. A later change of
