@@ -23,6 +23,13 @@ Clocks
      - ``link_clk_in`` through ``ECLKSYNCB`` and ``CLKDIVF`` (``DIV "2.0"``)
      - ``link_arst_n`` and the link unit's own restart
      - IDDRX2F gearing, lane training, word alignment, link FIFO write
+   * - ``eclk`` (in ``jc_link_io``)
+     - 300 MHz
+     - ``link_clk_in`` through ``ECLKSYNCB`` on the bank 6 edge clock
+     - none. The restart controller stops it through ``ECLKSYNCB`` ``STOP``
+       in its SYNC step while the divider and gearing resets are released
+       (receiver chapter)
+     - ``IDDRX2F`` ``ECLK`` of every lane, ``CLKDIVF`` input
    * - ``est_clk``
      - 92.16 MHz
      - Reference PLL ``CLKOS``
