@@ -16,7 +16,7 @@ Why sites are fixed
 
 Left to itself, the heap placer spread the shared pipeline's five-term sums of
 products over up to 100 columns and each group's window buffers over the whole
-width, so that operand registers drove multipliers 120 to 130 tiles apart and
+width, so that operand registers drove multipliers 120 to 129 tiles apart and
 a group's write index crossed the die. With the sites fixed, the heap
 placer's first analytical iteration on the netlist of 5d183e3 took 96 s
 instead of 646 s, and its legalized wire length fell from 3,143,718 to
