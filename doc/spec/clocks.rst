@@ -197,8 +197,10 @@ keeps the name of the domain reset (``est_rst_n``, ``cor_rst_n``,
 released one clock cycle after it. All leaves of a domain hang from the same
 synchronizer at the same depth, so every unit of the domain leaves reset in
 the same cycle, at the fourth clock edge after the asynchronous reset is
-released. The leaves are kept through synthesis, which would otherwise merge
-them into one.
+released. Each leaf's process carries ``keep``, because synthesis would
+otherwise merge the equal flops into one and rebuild the single net. No
+synthesis run since the change has counted the leaf flops in the netlist
+(32 are expected), so that the attribute survives is not yet shown.
 
 .. list-table::
    :header-rows: 1
