@@ -222,7 +222,8 @@ are covered in the register section (Where requests meet).
      - The estimator gets the port. The correlator's read is refused
        (``corr_rd_grant`` low) and repeated in the next cycle, so the
        correlation ends later with the same result
-   * - A window arrives for a chain whose group has no free half
+   * - A window arrives for a chain whose two halves both still hold
+       earlier events
      - It is dropped and counted in ``GROUP_DROP_BUSY``. The halves already
        held are kept
    * - A second window of one chain arrives for an event that already holds
