@@ -94,8 +94,8 @@ Pin table
 The table below is generated from ``constraints/pinplan.csv`` together with
 ``constraints/jc_top.lpf``. It has no direction column. The direction of each
 port is the ``direction`` column of the plan, which the checks below hold
-equal to ``jc_top`` and to the port table of the interface. The last column gives the Trellis database entries
-that show each claim: the package pin in ``iodb.json``, its ``pio_metadata``
+equal to ``jc_top`` and to the port table of the interface. The last column
+gives the Trellis database entries that show each claim: the package pin in ``iodb.json``, its ``pio_metadata``
 site (bank and pin function), the tile whose ``BASE_TYPE`` enumeration offers
 the standard in the required direction, the tile that offers
 ``DIFFRESISTOR=100``, and for LVDS outputs the bank reference tile that offers

@@ -91,7 +91,8 @@ Block RAMs
        group 1, 2 for group 5, 3 for group 2, 4 for group 0 and 5 for
        group 4
 
-The rules place 170 block RAMs and 106 multipliers, every one in the image.
+The rules place every block RAM and multiplier of the image, 170 and 106 as
+placed at cde321c (``runs/impl-route.md``).
 
 Groups p and p + 4 share a correlator, whose read requests and addresses go
 to the window buffers of the group that owns the running window and whose
@@ -106,16 +107,6 @@ Unit regions
 Three units that work at their pins are kept near them, and group 7's own
 RLS core is kept beside its multipliers and block RAM. Cells that packing
 creates without a hierarchical name (some carry cells) are not constrained.
-``ctl.tdd_unit.`` also holds the TDD unit's ``est_clk`` capture logic. Its
-frame header input is registered once in the control unit outside the region
-(``ctl.dfr_tdd``), because it comes from the link receiver at the far side of
-the die.
-
-The reset leaves of ``jc_top`` (``g_est_leaf[*].leaf``, ``cor_tx_leaf``,
-``cor_ctl_leaf``, ``eth_udp_leaf``, ``eth_ctl_leaf``) match no region, since
-the prefixes end in a dot, so the placer is free to put each leaf among the
-flip-flops that it drives. No placement of the image with the leaves has been
-run yet.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +128,17 @@ run yet.
    * - ``g_group[7].rls.``
      - X1 to X56, Y4 to Y64
      - none (its multipliers in blocks 0 to 3 of row Y34, tiles X4 to X39)
+
+``ctl.tdd_unit.`` also holds the TDD unit's ``est_clk`` capture logic. Its
+frame header input is registered once in the control unit outside the region
+(``ctl.dfr_tdd``), because it comes from the link receiver at the far side of
+the die.
+
+The reset leaves of ``jc_top`` (``g_est_leaf[*].leaf``, ``cor_tx_leaf``,
+``cor_ctl_leaf``, ``eth_udp_leaf``, ``eth_ctl_leaf``) match no region, since
+the prefixes end in a dot, so the placer is free to put each leaf among the
+flip-flops that it drives. No placement of the image with the leaves has been
+run yet.
 
 Checks
 ------
