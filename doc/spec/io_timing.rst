@@ -286,21 +286,20 @@ Other pins
 ----------
 
 ``board_reset_n``, ``phy_int_n`` and the PLL locks are synchronized where
-they are used and need no budget.
+they are used and need no budget. ``irq_n`` and ``phy_reset_n`` are levels.
+The 122.88 MHz reference and the 25 MHz oscillator feed the PLLs on their
+dedicated pins, and their jitter is a board figure not budgeted here.
 
 ``radio_frame`` is synchronized into ``cor_clk`` by two flops, but it is only
 one reference period wide and ``cor_clk`` runs at the reference frequency with
 a fixed phase to the ``ref_clk`` pad. The first flop therefore samples the
-pulse exactly once, at the same point of it in every frame. Both edges of
-the pulse fall at the same phase of ``cor_clk``, so if the board puts them
-near the flop's sampling edge, the flop can miss the pulse in every frame,
-and the TDD counters count it as missing. The pulse's board
-timing against ``ref_clk`` is not budgeted here. It must keep the pulse
-edges away from the ``cor_clk`` edge at the flop *(assumed, board)*, or the
-pulse must be made wider. ``irq_n`` and
-``phy_reset_n`` are levels. The 122.88 MHz reference and the 25 MHz oscillator
-feed the PLLs on their dedicated pins, and their jitter is a board figure not
-budgeted here.
+pulse exactly once, at the same point of it in every frame. Both edges of the
+pulse fall at the same phase of ``cor_clk``, so if the board puts them near
+the flop's sampling edge, the flop can miss the pulse in every frame, and the
+TDD counters count it as missing. The pulse's board timing against
+``ref_clk`` is not budgeted here. It must keep the pulse edges away from the
+``cor_clk`` edge at the flop *(assumed, board)*, or the pulse must be made
+wider.
 
 What is not checked
 -------------------
