@@ -21,7 +21,8 @@ test:
 	@$(MAKE) --no-print-directory -k -j$(TEST_JOBS) $(addprefix test-,$(TESTS)); true
 	@$(PYTHON) scripts/test_summary.py $(BUILD)/results $(TESTS)
 
-release: $(RELEASE)
+release:
+	scripts/release.sh $(RELEASE)
 
 clean:
 	rm -rf $(BUILD)/*
