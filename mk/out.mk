@@ -48,6 +48,36 @@ test-sim-out-afifo:
 	@scripts/run_test sim-out-afifo 300 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/afifo/tb_afifo && \
 	  $(OUT_BUILD)/afifo/tb_afifo | tee $(OUT_BUILD)/afifo.run.log && grep -q "^PASS tb_afifo" $(OUT_BUILD)/afifo.run.log'
 
+# COUNTER CROSSING
+# The run ends in FAIL on any error, and each planted copy of the counter
+# (tests/cases/count_sync_planted_NAME.sed) must end that way too.
+OUT_COUNT_RTL := rtl/common/jc_sync_bits.sv rtl/out/jc_count_sync.sv
+OUT_COUNT_PLANTS := $(patsubst tests/cases/count_sync_planted_%.sed,%,$(wildcard tests/cases/count_sync_planted_*.sed))
+
+$(OUT_BUILD)/count_sync/tb_count_sync: $(OUT_COUNT_RTL) sim/out/tb_count_sync.sv
+	@mkdir -p $(dir $@)
+	$(OUT_VERILATOR) --top-module tb_count_sync $^ -Mdir $(OUT_BUILD)/count_sync -o tb_count_sync \
+	  >$(OUT_BUILD)/count_sync.build.log 2>&1
+
+$(OUT_BUILD)/count_sync_bad/%/tb: tests/cases/count_sync_planted_%.sed $(OUT_COUNT_RTL) sim/out/tb_count_sync.sv
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	sed -f $< rtl/out/jc_count_sync.sv > $(dir $@)jc_count_sync.sv
+	@! cmp -s rtl/out/jc_count_sync.sv $(dir $@)jc_count_sync.sv || { echo "$< changed nothing"; exit 1; }
+	$(OUT_VERILATOR) --top-module tb_count_sync rtl/common/jc_sync_bits.sv $(dir $@)jc_count_sync.sv \
+	  sim/out/tb_count_sync.sv -Mdir $(dir $@) -o tb >$(dir $@)build.log 2>&1
+
+TESTS += sim-out-count-sync $(addprefix sim-out-count-sync-bad-,$(OUT_COUNT_PLANTS))
+test-sim-out-count-sync:
+	@scripts/run_test sim-out-count-sync 120 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/count_sync/tb_count_sync && \
+	  $(OUT_BUILD)/count_sync/tb_count_sync | tee $(OUT_BUILD)/count_sync.run.log && \
+	  grep -q "^PASS tb_count_sync" $(OUT_BUILD)/count_sync.run.log'
+test-sim-out-count-sync-bad-%:
+	@scripts/run_test sim-out-count-sync-bad-$* 120 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/count_sync_bad/$*/tb && \
+	  $(OUT_BUILD)/count_sync_bad/$*/tb > $(OUT_BUILD)/count_sync_bad/$*/run.log; \
+	  grep -m 3 "^ERROR" $(OUT_BUILD)/count_sync_bad/$*/run.log; \
+	  grep -q "^FAIL tb_count_sync" $(OUT_BUILD)/count_sync_bad/$*/run.log && \
+	  ! grep -q "^PASS" $(OUT_BUILD)/count_sync_bad/$*/run.log && echo "planted $*: caught"'
+
 # FOUR-STATE RUN
 # Icarus keeps X, so a register left without reset shows at the outputs.
 OUT_X_RTL := $(sort $(OUT_COR_RTL) $(OUT_UDP_RTL))
