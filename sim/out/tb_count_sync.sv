@@ -58,15 +58,20 @@ module tb_count_sync;
     record(count);
   end
 
-  always @(negedge src_clk) src_event = ($urandom_range(0, 99) < event_percent);
+  // Every source reset is followed by an event in its first cycle.
+  logic event_first = 1'b0;
+
+  always @(negedge src_clk) begin
+    src_event   = event_first || ($urandom_range(0, 99) < event_percent);
+    event_first = 1'b0;
+  end
 
   // DESTINATION CHECK
   // A value read at time t must be one that the source count held at some
   // time in the last six dst_clk cycles, and never one older than the value
-  // read before it. The specification gives no latency for counting, so the
-  // bound is the synchronizer, the two conversion steps and the output
-  // register, plus a cycle for the first sample. It also gives the reset
-  // rule: 0 from at most four dst_clk cycles after the source reset starts.
+  // read before it. Six cycles cover the synchronizer, the two conversion
+  // steps, the output register and the wait for the first sample. A source
+  // reset must read as 0 from at most four dst_clk cycles after it starts.
   int     errors = 0;
   int     matched = 0;
   longint dst_release_at = 0;
@@ -88,6 +93,7 @@ module tb_count_sync;
 
   function automatic int find(input logic [15:0] value, input longint now);
     int first;
+    // Older entries ended before the window
     first = matched;
     if (first < newest - 64) first = newest - 64;
     for (int k = first; k <= newest; k++) begin
@@ -175,6 +181,7 @@ module tb_count_sync;
     repeat (cycles) @(posedge src_clk);
     #100;
     src_rst_n    = 1'b1;
+    event_first  = 1'b1;
     @(posedge src_clk);
     src_reset_at = -1;
   endtask
@@ -197,7 +204,7 @@ module tb_count_sync;
     stop = $time + span;
     while ($time < stop) begin
       event_percent = int'($urandom_range(0, 3)) * 33 + 1;
-      #(longint'($urandom_range(1000, 10000)) * 1000);
+      #(longint'($urandom_range(1000, 5000)) * 1000);
       case ($urandom_range(0, 7))
         0, 1, 2: src_reset(int'($urandom_range(2, 4)));
         3, 4:    src_reset(int'($urandom_range(5, 300)));
@@ -232,7 +239,6 @@ module tb_count_sync;
     settle();
 
     // Every count value in turn, with the source slower than the destination
-    skew_on = 1'b0;
     src_reset(3);
     settle();
     for (int v = 0; v < 65536; v++) seen[v] = 1'b0;
@@ -254,7 +260,6 @@ module tb_count_sync;
     // Ratio reversed, source at 125 MHz and destination at 92.16 MHz
     src_half = 4000;
     dst_half = 5425;
-    skew_on = 1'b1;
     traffic(300us);
     settle();
 
@@ -267,7 +272,8 @@ module tb_count_sync;
 
     $display("source resets %0d (%0d with a mixed sample), destination resets %0d, values checked %0d",
              src_resets, injected, dst_resets, samples);
-    if (reset_zero_late != 0) fail($sformatf("%0d samples not 0 four cycles into a source reset", reset_zero_late));
+    $display("samples not 0 four cycles into a source reset: %0d", reset_zero_late);
+    if (reset_zero_late != 0) fail("count not cleared four cycles into a source reset");
     if (injected < 20) fail($sformatf("only %0d mixed samples injected", injected));
     if (errors == 0) $display("PASS tb_count_sync");
     else             $display("FAIL tb_count_sync, %0d errors", errors);
