@@ -345,6 +345,71 @@ module tb_top;
     cor_rise  = $realtime;
   end
 
+`ifdef TB_RTL_PROBES
+  // RESET LEAVES
+  // Taken at each edge of its clock, every leaf of a domain must equal its
+  // root at this edge and at the one before, and it must fall within 1 ps of
+  // the root. Each domain is checked from the first edge with its root low,
+  // because the leaves and the root power up unrelated.
+  logic [2:0] leaf_armed    = '0;
+  logic [2:0] leaf_root     = '0;
+  logic [2:0] leaf_expected = '0;
+  int         leaf_releases [3] = '{0, 0, 0};
+  int         leaf_errors   = 0;
+  string      leaf_error    = "";
+
+  function automatic void leaf_compare(input int domain, input string name, input logic root, input logic all_high,
+                                       input logic any_high);
+    logic expected;
+
+    if (!leaf_armed[domain]) begin
+      leaf_armed[domain] = (root === 1'b0);
+      leaf_root[domain]  = root;
+      return;
+    end
+
+    expected = leaf_root[domain] & root;
+    if (expected ? all_high !== 1'b1 : any_high !== 1'b0) begin
+      leaf_errors++;
+      if (leaf_error == "")
+        leaf_error = $sformatf("%s leaves not all %b at %.3f us (root %b at the edge before, %b now)", name,
+                               expected, $realtime / 1000.0, leaf_root[domain], root);
+    end
+    if (expected && !leaf_expected[domain]) leaf_releases[domain]++;
+    leaf_expected[domain] = expected;
+    leaf_root[domain]     = root;
+  endfunction
+
+  function automatic void leaf_assert(input string name, input logic any_high);
+    if (any_high !== 1'b0) begin
+      leaf_errors++;
+      if (leaf_error == "")
+        leaf_error = $sformatf("%s leaves still released 1 ps after their root fell at %.3f us", name,
+                               ($realtime - 0.001) / 1000.0);
+    end
+  endfunction
+
+  always @(posedge dut.est_clk)
+    leaf_compare(0, "est", dut.est_rst_n, &dut.est_leaf_rst_n, |dut.est_leaf_rst_n);
+  always @(posedge dut.cor_clk)
+    leaf_compare(1, "cor", dut.cor_rst_n, dut.cor_tx_rst_n & dut.cor_ctl_rst_n, dut.cor_tx_rst_n | dut.cor_ctl_rst_n);
+  always @(posedge dut.eth_clk)
+    leaf_compare(2, "eth", dut.eth_rst_n, dut.eth_udp_rst_n & dut.eth_ctl_rst_n, dut.eth_udp_rst_n | dut.eth_ctl_rst_n);
+
+  always @(negedge dut.est_rst_n) if (leaf_armed[0]) begin
+    #0.001;
+    leaf_assert("est", |dut.est_leaf_rst_n);
+  end
+  always @(negedge dut.cor_rst_n) if (leaf_armed[1]) begin
+    #0.001;
+    leaf_assert("cor", dut.cor_tx_rst_n | dut.cor_ctl_rst_n);
+  end
+  always @(negedge dut.eth_rst_n) if (leaf_armed[2]) begin
+    #0.001;
+    leaf_assert("eth", dut.eth_udp_rst_n | dut.eth_ctl_rst_n);
+  end
+`endif
+
   // RGMII OUTPUT
   logic [3:0] rgmii_rise_data;
   logic       rgmii_rise_ctl;
@@ -898,6 +963,13 @@ module tb_top;
     tb_note($sformatf("control unit counts: raw windows dropped %0d", data));
     spi_read(A_COR_SENT, data);
     tb_note($sformatf("control unit counts: corrections sent %0d", data));
+`ifdef TB_RTL_PROBES
+    tb_note($sformatf("reset leaves released %0d est, %0d cor, %0d eth times", leaf_releases[0], leaf_releases[1],
+                      leaf_releases[2]));
+    check("reset_leaves", leaf_errors == 0 && leaf_releases[0] > 0 && leaf_releases[1] > 0 && leaf_releases[2] > 0,
+          leaf_errors != 0 ? $sformatf("%0d mismatches, first: %s", leaf_errors, leaf_error)
+                           : "a domain was never seen leaving reset");
+`endif
     failures = tb_end($realtime);
     if (failures != 0) $fatal(1, "%0d checks failed", failures);
     $finish;
