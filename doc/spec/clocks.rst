@@ -427,6 +427,13 @@ Tests
        bit alone and a board reset in mid-run, and checks every output's
        level in each reset that holds it and in the first cycle after
        (verification plan)
+   * - ``reset_leaves``
+     - A check of every top-level case. At each edge of ``est_clk``,
+       ``cor_clk`` and ``eth_clk`` every leaf of that domain must equal its
+       root at this edge and at the one before, and 1 ps after the root falls
+       every leaf must be low. It fails if a domain never leaves reset in the
+       run. ``tb_plant`` feeds the collector's leaf from the link receiver's
+       leaf (``leaf_late``), and ``tb_reset_est`` must then fail it.
    * - ``ecp5-<cell>``
      - One testbench per model, run in Verilator and in Icarus
    * - ``ecp5-ports``

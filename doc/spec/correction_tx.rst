@@ -297,8 +297,10 @@ reset, and checks that nothing repeats while no chain is known. Its last run
 (``sim-out-cor``) decoded 133 fresh and 810 repeat frames with no error, with
 33 of 186 offers refused and 12 queued corrections lost to the resets.
 
-Three more tests cover this unit. ``sim-out-afifo`` stresses the dual-clock
+Four more tests cover this unit. ``sim-out-afifo`` stresses the dual-clock
 queue at the depths used here, with each reset alone in traffic.
+``sim-out-count-sync`` tests the ``drop_count`` crossing (UDP streamer
+chapter).
 ``x-out`` runs both out units in Icarus with four-state values and checks that
 no output or status bit is unknown after reset. ``planted-out`` plants the
 faults listed in ``sim/out/planted.txt`` into copies of the RTL and requires

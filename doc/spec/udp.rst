@@ -477,3 +477,39 @@ before, and the sweep catches it.
 ``x-out`` runs the unit in Icarus with four-state values and checks that no
 output or status bit is unknown after reset, and ``planted-out`` plants faults
 into copies of the RTL and requires the testbenches to fail on each.
+
+``sim-out-count-sync`` tests ``jc_count_sync`` alone, first with the source at
+92.16 MHz and the destination at 125 MHz and then with the two swapped. Each
+half period of either clock moves by up to 20 ps. Events come at random rates,
+and resets of either side start at random points of the cycle and last from
+two source cycles to 300, each source reset followed by an event in its first
+cycle. The checks are:
+
+- every value read must be one that the source count held in the last six
+  destination cycles, and never one older than the value read before it, so
+  the count is monotonic between source resets and a reset shows as the old
+  count and then 0;
+- the count reads 0 from four destination cycles after a source reset starts;
+- the count equals the source count once the source has been still for seven
+  destination cycles;
+- in a stretch with an event on every source cycle and the source the slower
+  clock, each of the 65,536 counts passes through the conversion and must be
+  read.
+
+Simulation has no skew, so at each source reset the testbench writes a random
+mix of old and cleared Gray bits into the first synchronizer flop, and in
+three resets of four it holds ``src_live`` back there by one cycle, the most
+the routed bounds allow. The four-cycle check then allows a fifth cycle. Three
+planted copies of the counter must fail the run: one group parity term dropped
+from the conversion (``parity``), the gate taken a cycle early through an extra
+flop (``live_early``), and the gate taken from ``src_up`` instead of
+``src_up_q`` (``live_late``). The record is in ``runs/count-sync.md``.
+
+A mixed sample is written only where the source reset holds ``src_live`` low
+for two destination periods, because the gate cannot see a shorter reset. With
+``+skew_all`` the mixed sample is written at every reset, and a reset of two
+125 MHz source cycles into the 92.16 MHz destination then lets a mixed value
+through. The counter therefore needs its source reset to last two destination
+periods plus the routed skew. Every drop counter is reset through a leaf of
+``est_rst_n``, which is low for at least three ``est_clk`` cycles (32.6 ns),
+so the condition holds in ``jc_top``.
