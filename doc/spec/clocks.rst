@@ -198,9 +198,9 @@ released one clock cycle after it. All leaves of a domain hang from the same
 synchronizer at the same depth, so every unit of the domain leaves reset in
 the same cycle, at the fourth clock edge after the asynchronous reset is
 released. Each leaf's process carries ``keep``, because synthesis would
-otherwise merge the equal flops into one and rebuild the single net. No
-synthesis run since the change has counted the leaf flops in the netlist
-(32 are expected), so that the attribute survives is not yet shown.
+otherwise merge the equal flops into one and rebuild the single net. The
+netlist of the release run at ce04dfa holds all 32 leaf flops, 28 of them
+with their reset pin on the estimator synchronizer (``runs/impl-release.md``).
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +262,12 @@ meets its recovery time at ``est_clk``, which the routed timing of the image
 must show for the leaf flops as for any other ``est_clk`` endpoint.
 
 With one net from the synchronizer to every reset flip-flop of the domain,
-the rough path walk of seed 1 at cde321c (``flow/place_paths.py``) put that
-net's fanout among the worst ``est_clk`` paths (``runs/impl-route.md``, the
-image at cde321c). The tree has not been placed or routed yet, so no figure
-shows its effect.
+the rough path walk of seed 1 at cde321c (``flow/place_paths.py``) put four
+of the five worst ``est_clk`` unit pairs on that net, up to 13.31 ns on its
+coarse delay model against 10.85 ns, to the extraction unit, the UDP streamer
+and the correction transmitter across the die. With the leaves, none of the
+twelve worst pairs of seed 1's release placement is a reset path
+(``runs/impl-release.md``).
 
 The reference loss flag lives in ``eth_clk``, which keeps running while the
 reference PLL is unlocked and ``ctl_clk`` is held in reset or stopped. It is

@@ -134,11 +134,32 @@ frame header input is registered once in the control unit outside the region
 (``ctl.dfr_tdd``), because it comes from the link receiver at the far side of
 the die.
 
-The reset leaves of ``jc_top`` (``g_est_leaf[*].leaf``, ``cor_tx_leaf``,
-``cor_ctl_leaf``, ``eth_udp_leaf``, ``eth_ctl_leaf``) match no region, since
-the prefixes end in a dot, so the placer is free to put each leaf among the
-flip-flops that it drives. No placement of the image with the leaves has been
-run yet.
+The estimator reset leaves (``g_est_leaf[*].leaf``) and the control unit's
+Ethernet leaf are placed freely. The root net of the estimator reset reaches
+28 leaves spread over the die, so each leaf moves to the flip-flops that it
+drives. The correction and Ethernet roots reach only two leaves each, so
+nothing pulled those leaves to their loads, and a trial placement at
+ce04dfa left the correction leaves near X17, about 100 columns from the
+correction pins (``runs/impl-release.md``). Two more regions keep them at
+their pins, with the inverters that drive the reset pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Region
+     - Holds
+   * - ``cor_ctl_leaf.``
+     - X96 to X125, Y1 to Y32
+     - both correction leaves, their root's last flop and the inverters
+   * - ``phy_reset_n_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_LSR``
+     - X60 to X104, Y1 to Y24
+     - the UDP streamer's Ethernet leaf and its inverters
+
+These prefixes are the names that synthesis gives the cells, not the RTL
+instance names: it names both correction leaves after the control unit's
+leaf, and the streamer's leaf after the PHY reset pad that the same root
+drives. A netlist with other names stops the region script.
 
 Checks
 ------
@@ -149,7 +170,8 @@ site is taken twice. ``pack-top`` in CI packs the image with it, and
 ``floorplan-bad`` shows it stopping on a copy that expects 91 pipeline
 multipliers. The region script stops when a region gets fewer cells than
 expected (1,000 of the link receiver, 300 in the correction region, 500 of
-the UDP streamer, 10,000 of group 7's core), and ``regions-bad`` shows it
+the UDP streamer, 10,000 of group 7's core, two correction leaf cells and one
+Ethernet leaf cell), and ``regions-bad`` shows it
 stopping on a copy that looks for the link receiver under another name.
 Placement itself is not run in CI. The static placer took 22 and 29 minutes
 on the netlists of d4c62df and 7e82d85 (``runs/impl-route.md``).
