@@ -1,0 +1,117 @@
+# The release image: reset tree, trial placements and four routed seeds
+
+The image at cde321c placed on four seeds but was never routed
+(`runs/impl-route.md`). Before routing the release, we walked the placement of
+its seed 1 with `flow/place_paths.py` (coarse delay model, not a timing
+result) to see what the placer had made of each clock.
+
+| Clock | Target ns | Worst on the walk ns | Worst unit pairs |
+|---|---|---|---|
+| `est_clk` | 10.85 | 13.31 | `clocks` to `extraction` (59 endpoints), `g_group[2].rls` to its scheduler (36), `clocks` to `udp_tx` (90), `clocks` to `cor_tx` (32) |
+| `cor_clk` | 8.14 | 8.96 | `cor_tx.drops`, Gray to binary through 15 LUTs in a row; TDD late check |
+| `eth_clk` | 8.00 | 8.96 | `udp_tx.raw_drops`, the same ripple |
+
+    13.31 ns to extraction.step_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.LSR (4, 2)
+         0.50  (21, 27)  est_rst_n
+         5.87  (60, 74)  clocks.est_rst_n_LUT4_D_Z
+
+Four of the five worst estimator pairs were the one net from the reset
+synchronizer to every reset flip-flop of the domain, through one inverter in
+the middle of the die. The worst path of both output clocks was
+`jc_count_sync`, whose per-bit Gray reduction synthesis had shared into a
+ripple. The link receiver's frame header also reached the TDD capture logic
+in the correction region, across the die, through five levels (11.57 ns).
+
+## Changes
+
+- ce04dfa: one `jc_reset_leaf` flop per unit for `est_rst_n` (28), and two
+  each for `cor_rst_n` and `eth_rst_n`, every leaf kept through synthesis and
+  released one cycle after its root (clocks chapter, Reset tree).
+  `jc_count_sync` converts in two registered steps. The control unit
+  registers the frame header once before the TDD capture logic.
+- c95f66f: two more placement regions keep the correction leaves and the UDP
+  streamer's Ethernet leaf at their pins (below).
+
+The netlist of the release run at ce04dfa has 47,327 LUT4, 56,236 flip-flops,
+6,268 CCU2C, 170 DP16KD and 106 MULT18X18D. It holds all 32 leaf flops: 28
+flip-flops with a constant data input have their reset pin on the estimator
+synchronizer's inverter, and the four correction and Ethernet leaves are
+`cor_ctl_leaf.q_TRELLIS_FF_Q`, `cor_ctl_leaf.q_TRELLIS_FF_Q_LSR_TRELLIS_FF_LSR`,
+`eth_ctl_leaf.q_TRELLIS_FF_Q` and `phy_reset_n_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_LSR`.
+A first synthesis with `keep` on the leaf's signal instead of its process
+merged the 28 estimator leaves into one.
+
+`make test` passed at ce04dfa on this machine: 168 passed, 0 failed.
+
+## Trial placements
+
+Seeds 1 and 2 were placed twice from the same netlist (RTL as ce04dfa without
+the header register), with the regions of main and with a region per group.
+
+**Regions of main.** Both seeds placed. The placer's estimates fell against
+cde321c, and the walk showed why the output clocks still failed: the
+correction root reaches only two leaves, so nothing pulled them to their
+loads, and seed 1 had them at X17, Y8, about 100 columns from the correction
+pins.
+
+    9.23 ns to ctl.tdd_unit.tdd_TRELLIS_FF_Q_24.LSR (101, 29)
+         0.50  (17, 8)  cor_ctl_rst_n
+         8.09  (119, 29)  cor_ctl_leaf.q_LUT4_D_Z
+
+c95f66f adds the `cor_leaf` and `udp_leaf` regions for these cells. The
+estimator root reaches 28 leaves spread over the die, and its leaves moved to
+their loads: no reset path is among the walk's worst estimator pairs.
+
+**A region per group.** Each group's scheduler, buffer logic and RLS wrapper
+(about 4,000 cells) was given the columns of its window buffers, three more
+on each side and Y40 to Y93, because the walk of cde321c had group 2's
+scheduler and wrapper crossing 30 columns three times in one path. The static
+placer's global placement ended with about 7% more wire than without the
+regions (688,099 against 644,314), and its strict legaliser then ran for 25
+minutes on both seeds without a line of output, against under a minute
+without the regions. We stopped both. The heap placer with the same regions
+stopped in its first legalisation:
+
+    ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_1407$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts
+
+That cell heads the correction framer's carry chain in the correction region,
+which the group regions do not touch, so the heap run says nothing about the
+group regions themselves.
+
+| Seed | Regions | est | eth | cor | ctl | link |
+|---|---|---|---|---|---|---|
+| 1 | main's | 40.69 | 112.79 | 87.70 | 49.54 | 154.58 |
+| 2 | main's | 39.54 | 116.01 | 108.83 | 46.26 | 153.12 |
+| 1, 2 | per group | not placed | | | | |
+
+Placer estimates in MHz. They are not routed figures: main's seed 1 at
+07f236a placed at an estimated 61.82 MHz for `est_clk` and routed at 65.66.
+
+## The release run
+
+The release ran from a clean clone at c95f66f in an empty build folder,
+`make -k pnr-seeds` in one make and the other release targets in a second
+(`make -k -j3 ...`), because under one `make -j4 release` the seeds waited
+for a job slot behind the unit runs. `make release` now does the same
+(`scripts/release.sh`, d99053e). The RTL, tests and model of c95f66f are
+those of ce04dfa.
+
+Placement, 66,586 of 83,640 LUT sites (79%), 56,236 flip-flops, 638 RAMW,
+170 DP16KD and 106 MULT18X18D:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| est | 92.17 | 52.36 | 45.13 | 45.77 | 46.84 |
+| eth | 125 | 97.59 | 118.72 | 122.16 | 118.68 |
+| cor | 122.88 | 95.49 | 94.38 | 91.49 | 87.70 |
+| ctl | 61.44 | 52.93 | 56.77 | 57.12 | 61.09 |
+| link | 150 | 159.16 | 203.05 | 192.23 | 169.18 |
+
+On the walk of seed 1 the correction clock's worst path is 8.96 ns (one
+endpoint, the TDD late check), the Ethernet clock's 7.91 ns and the control
+clock's 11.24 ns against 16.27. The estimator clock's worst pairs are now
+inside the groups: group 0's scheduler (15.50 ns, its cells between X39 and
+X88 while its buffers sit at X78 to X93), group 0's and group 1's wrappers
+(15.41 and 13.73 ns) and group 4's scheduler (13.22 ns).
+
+ROUTED
