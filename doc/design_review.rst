@@ -16,7 +16,9 @@ runs showed after the move was built. The link receiver's in-place flip of
 the lane-skew range was worked through the same way once built (rows K1 to
 K5). Rows R1 to R4 are faults of the Ethernet reset and the late marking that
 were worked through when they were fixed, and row T1 is a fault of the place
-and route tool. Each row gives the failing case, its severity, the fix and the test or
+and route tool. Rows T2 to T4 come from path walks of the placed image and
+were fixed before the release run. Rows H1 to H3 were found when the
+hand-off documents and the counter crossing were checked against the RTL. Each row gives the failing case, its severity, the fix and the test or
 run that covers it. The status column says whether that test exists and what
 it last showed.
 
@@ -597,3 +599,68 @@ it last showed.
        2.374 ns), run on every routed image by ``flow/impl_report.py``
      - passes. The image passed at 07f236a with 0.408 ns on every clock,
        with no global skew term (``runs/impl-paths.md``)
+   * - T2
+     - One synchronized estimator reset reaches every reset flip-flop of the
+       domain through one inverter, so its recovery paths cross the die. On
+       the placement of cde321c they were four of the five worst estimator
+       unit pairs, up to 13.31 ns on the rough walk against 10.85 ns.
+     - high
+     - One kept ``jc_reset_leaf`` per unit, released one cycle after the
+       root, so every unit still leaves reset in the same cycle. The
+       correction and Ethernet domains get two leaves each.
+     - ``reset_leaves`` in every top-level case and its planted copy
+       ``leaf_late``; the routed recovery paths of the release seeds
+     - ROUTED_T2
+   * - T3
+     - ``jc_count_sync`` takes bit i of the count as the parity of Gray bits
+       i and up, and synthesis shares it into a ripple through 15 LUTs, the
+       worst path of both output clocks on the placement of cde321c.
+     - medium
+     - Two registered steps (group parities, then each bit), with the
+       source-live gate delayed by one cycle to keep its alignment.
+     - ``sim-out-count-sync`` over every 16-bit count with mixed Gray samples
+       at source resets, and its planted copies ``parity``, ``live_early``
+       and ``live_late``
+     - passes (``runs/count-sync.md``)
+   * - T4
+     - A reset root with only two leaves pulls neither to its loads. The
+       trial placement at ce04dfa put the correction leaves about 100 columns
+       from the correction pins (9.23 ns on the rough walk against 8.14 ns).
+     - high
+     - Placement regions for the correction leaves and the UDP streamer's
+       Ethernet leaf (``cor_leaf``, ``udp_leaf``), found by the names that
+       synthesis gives them. The region script stops if it finds none.
+     - The rough walk of the release placements; the routed correction and
+       Ethernet clocks
+     - ROUTED_T4
+   * - H1
+     - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset
+       without a PHY interrupt, because the level synchronizer's reset value
+       sets its ``phy_int`` bit.
+     - low
+     - Not fixed in this release. Software clears ``IRQ_STATUS`` after a ctl
+       reset before it enables interrupts (register chapter). The fix is a
+       zero reset value for that bit.
+     - A probe of ``sim-ctl`` that read ``IRQ_STATUS`` after reset
+       (``0x00000C1F``); no CI test
+     - open
+   * - H2
+     - ``radio_frame`` is one reference period wide and sampled by
+       ``cor_clk`` at the same frequency with a fixed phase. On a board whose
+       pulse edges fall at the sampling edge, every pulse can be missed.
+     - high
+     - None in the RTL. The board must meet the budget of the I/O timing
+       chapter, which marks its figures as assumed.
+     - none
+     - open
+   * - H3
+     - A source reset of ``jc_count_sync`` shorter than two destination
+       periods plus the routed skew lets a mixed Gray sample reach
+       ``dst_count``.
+     - low
+     - None needed in ``jc_top``: the leaves hold ``est_rst_n`` low for at
+       least three ``est_clk`` cycles (32.6 ns against about 24 ns). The
+       minimum is stated in the UDP chapter.
+     - ``sim-out-count-sync`` with ``+skew_all`` fails as expected on
+       two-cycle resets (``runs/count-sync.md``)
+     - stated limit

@@ -101,6 +101,12 @@ those faults.
    * - ``excite_updated``
      - In the cases that send OFDM windows, every record of a window made to
        fit is flagged ``updated`` and every record of a noise window is not
+   * - ``reset_leaves``
+     - Every leaf of the estimator, correction and Ethernet reset trees
+       equals its root one clock cycle earlier at every edge of its clock,
+       and falls within 1 ps of its root. Each domain must be seen leaving
+       reset at least once. Built only with the RTL probes, so the netlist
+       runs do not have it.
    * - ``lag_limit``, ``lag_at_limit``
      - Limit case: no record carries a lag beyond ±96, and each chain driven
        beyond the limit reaches it, keeps it in every later updated record and
@@ -217,7 +223,10 @@ must fail ``est_model`` and ``setting_kept`` in ``tb_setting_mid_job``. In
 takes its reset values on every Ethernet reset, and ``udp_setting_kept`` must
 fail in ``tb_reset_eth_setting``. In ``late_symbol_end`` the late check takes
 the end of the capture symbol as the window's end, as it did before, and
-``cor_late_marked`` must fail in ``tb_cor_late``.
+``cor_late_marked`` must fail in ``tb_cor_late``. In ``leaf_late`` the
+collector's reset leaf hangs from the link receiver's leaf, so it leaves
+reset a cycle after the others, and ``reset_leaves`` must fail in
+``tb_reset_est``.
 
 The CI test ``tb_checker`` drives the same checks without Verilator. It
 takes the full-run case, feeds the deframer bus, jobs, records, correction
