@@ -8,11 +8,13 @@ from collections import Counter
 # Instances of jc_top, by module name, in the order of the partition.
 UNITS = [
     ("jc_clocks", "Clocks and resets"),
+    ("jc_reset_leaf", "Reset leaves, one per unit"),
     ("jc_link_rx", "Link receiver and deframer"),
     ("jc_group", "Group: window buffers, scheduler"),
     ("jc_group_share", "Lag correlator shared by groups p and p + 4"),
     ("jc_rls", "RLS estimator wrapper, group 7 with its own core"),
     ("jc_rls_pipe", "Shared RLS pipeline, groups 0 to 6"),
+    ("jc_extract_queue", "Request queue of the shared extraction"),
     ("jc_extract", "Shared extraction"),
     ("jc_collect", "Record collector"),
     ("jc_cor_tx", "Correction transmitter"),
