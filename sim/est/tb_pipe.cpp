@@ -142,6 +142,7 @@ struct Coverage {
     int64_t gain_exponent[9] = {};   // eg from -1 to 6, then above
     int64_t error_saturated = 0, gain_saturated = 0, diag_clamped = 0, gamma_floor = 0;
     int64_t model_checked = 0, model_mismatches = 0, model_outside = 0;
+    int64_t init_checked = 0, hold_checked = 0, kept_mismatches = 0;
     int64_t settings_changes = 0, live_changes = 0;
     int64_t group_changes = 0, changes_beside_runs = 0;
 };
@@ -188,6 +189,8 @@ private:
         int last_forget = -1;
         bool random_state = false;   // random slots since the last INIT
         bool expect_valid = false;   // model state after the last RUN slot
+        int last_kind = -1;          // slot before the one being observed
+        RlsState last_seen;          // state before that slot
         RlsState expect;
         RlsTrace expect_trace;
         int expect_exponent = 0;
@@ -555,6 +558,45 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const S
         chain.expect_valid = false;
     }
 
+    // INIT and HOLD
+    // An INIT leaves the model's reset state and a HOLD leaves the state as
+    // it was, whatever came before.
+    if (chain.last_kind == INIT || chain.last_kind == HOLD) {
+        RlsState kept = chain.last_seen;
+        if (chain.last_kind == INIT) {
+            rls_reset(kept, RlsConfig());
+            coverage_.init_checked++;
+        } else {
+            coverage_.hold_checked++;
+        }
+        const int64_t core_words[] = {state.diag[0], state.off_re[0], state.off_im[0], state.off_re[1],
+                                      state.diag[1], state.off_im[1], state.off_re[2], state.diag[2],
+                                      state.off_im[2], state.tap_re[0], state.tap_im[0], state.tap_re[1],
+                                      state.tap_im[1], state.tap_re[2], state.tap_im[2], state.power,
+                                      state.lag_one_re, state.lag_one_im};
+        const int64_t kept_words[] = {kept.diag[0], kept.off_re[0], kept.off_im[0], kept.off_re[1], kept.diag[1],
+                                      kept.off_im[1], kept.off_re[2], kept.diag[2], kept.off_im[2], kept.tap_re[0],
+                                      kept.tap_im[0], kept.tap_re[1], kept.tap_im[1], kept.tap_re[2],
+                                      kept.tap_im[2], kept.power, kept.lag_one_re, kept.lag_one_im};
+        bool same = true;
+        for (int i = 0; i < P_WORDS + TAP_WORDS + SPECTRUM_WORDS; i++)
+            same = same && core_words[i] == kept_words[i];
+        if (!same) {
+            if (coverage_.kept_mismatches < 5) {
+                std::printf("reference core after a%s %s slot of chain %d is not the model's:",
+                            chain.last_kind == INIT ? "n" : "", KIND_NAME[chain.last_kind], c);
+                for (int i = 0; i < P_WORDS + TAP_WORDS + SPECTRUM_WORDS; i++)
+                    if (core_words[i] != kept_words[i])
+                        std::printf(" %s core %" PRId64 " model %" PRId64, field_name(i).c_str(), core_words[i],
+                                    kept_words[i]);
+                std::printf("\n");
+            }
+            coverage_.kept_mismatches++;
+        }
+    }
+    chain.last_kind = slot.kind;
+    chain.last_seen = state;
+
     // Largest diagonal as the wrapper measures it, signed
     const int64_t p00 = p[0], p11 = p[4], p22 = p[7];
     const int64_t largest = std::max(std::max(p00, p11), p22);
@@ -667,6 +709,12 @@ struct Options {
     // group is compared once it has taken this many slots, when every
     // chain's first INIT is on the tail.
     int arm = 8;
+
+    // The cores decode registered copies of the phase, which hold random
+    // values until the first clock edge. No slot is taken in these first
+    // cycles, as the wrapper's counter runs or sits in reset long before
+    // its power-up round.
+    int warmup = 7;
 };
 
 // Settings of the epochs: the defaults, then settings that stop forgetting
@@ -927,7 +975,7 @@ int Bench::run()
         for (int g = 0; g < GROUPS; g++) {
             const int phase = (phase0 - g + 7) % 7;
             Slot slot;
-            if (phase == 6) {
+            if (phase == 6 && cycle_ >= options_.warmup) {
                 taken_chain_[g] = streams_[g]->turn();
                 slot = streams_[g]->next(group_settings_[g], quiet);
                 taken_slot_[g] = slot;
@@ -1003,6 +1051,8 @@ int Bench::run()
     std::printf("RUN slots checked against the model %" PRId64 ", differing from the reference core %" PRId64
                 ", outside the specification's range and not checked %" PRId64 "\n", c.model_checked,
                 c.model_mismatches, c.model_outside);
+    std::printf("INIT slots checked against the model %" PRId64 ", HOLD slots %" PRId64 ", differing %" PRId64 "\n",
+                c.init_checked, c.hold_checked, c.kept_mismatches);
     std::printf("n_pi of RUN slots from 0 to 15:");
     for (int i = 0; i < 16; i++)
         std::printf(" %" PRId64, c.norm_shift[i]);
@@ -1043,6 +1093,7 @@ int Bench::run()
             {"saturated a-priori error", c.error_saturated > 0},
             {"diagonal at 1", c.diag_at_one > 0},
             {"RUN slots checked against the model", c.model_checked > 0},
+            {"INIT and HOLD slots checked against the model", c.init_checked > 0 && c.hold_checked > 0},
             {"every fixed settings epoch", c.settings_changes >= FIXED_EPOCHS - 1},
         };
         for (const Need& need : needs)
@@ -1054,6 +1105,11 @@ int Bench::run()
 
     if (c.model_mismatches && !options_.live) {
         std::printf("reference core and model differ on %" PRId64 " RUN slots\n", c.model_mismatches);
+        failures++;
+    }
+
+    if (c.kept_mismatches) {
+        std::printf("reference core and model differ after %" PRId64 " INIT or HOLD slots\n", c.kept_mismatches);
         failures++;
     }
 
@@ -1122,6 +1178,8 @@ int main(int argc, char** argv)
             options.stop = value != 0;
         else if (key == "arm")
             options.arm = int(value);
+        else if (key == "warmup")
+            options.warmup = int(value);
         else if (key == "random")
             options.random_share = int(value);
         else if (key == "model_everywhere")
