@@ -25,9 +25,15 @@ pipe-tb: $(PIPE_SRC)
 # writes settings at any time and each group takes them between its jobs,
 # while the others run. Taken at once instead, they must fail the run. Each
 # planted fault must be reported in its own group.
+# Seed 3 starts group 1's reference core with its copy of phase 6 low, so a
+# slot in the first cycle (warmup=0) loses chain 0's power-up INIT, which the
+# INIT check must report. With the warm-up the same seed must pass.
 PIPE_CYCLES ?= 2000000
 PIPE_CHECK = $(MAKE) --no-print-directory pipe-tb PIPE_RTL="$(PIPE_RTL)" && \
   $(PIPE_TB) cycles=$(PIPE_CYCLES) require=1 && \
+  $(PIPE_TB) cycles=2000 seed=3 && \
+  { ! $(PIPE_TB) cycles=2000 seed=3 warmup=0 > $(PIPE_DIR)/warmup.log; } && \
+    grep -q "^reference core after an INIT slot of chain 0" $(PIPE_DIR)/warmup.log && \
   $(PIPE_TB) cycles=400000 seed=7 random=60 && \
   $(PIPE_TB) cycles=600000 seed=5 live=1 && \
   { ! $(PIPE_TB) cycles=100000 seed=5 live=1 anytime=1 > $(PIPE_DIR)/anytime.log; } && \
