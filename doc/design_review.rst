@@ -18,7 +18,8 @@ K5). Rows R1 to R4 are faults of the Ethernet reset and the late marking that
 were worked through when they were fixed, and row T1 is a fault of the place
 and route tool. Rows T2 to T4 come from path walks of the placed image and
 were fixed before the release run. Rows H1 to H3 were found when the
-hand-off documents and the counter crossing were checked against the RTL. Each row gives the failing case, its severity, the fix and the test or
+hand-off documents and the counter crossing were checked against the RTL,
+and rows V1 and V2 when a release run of the pipeline testbench failed. Each row gives the failing case, its severity, the fix and the test or
 run that covers it. The status column says whether that test exists and what
 it last showed.
 
@@ -664,3 +665,24 @@ it last showed.
      - ``sim-out-count-sync`` with ``+skew_all`` fails as expected on
        two-cycle resets (``runs/count-sync.md``)
      - stated limit
+   * - V1
+     - The pipeline testbench gave group 1's reference core its power-up
+       INIT in the first cycle, before the core's registered phase copies
+       held valid values. Seed 3 lost it, and ``est-pipe-long`` failed with
+       22,796 mismatches in group 1 in the release run. The image is not
+       affected: group 7's phase counter is reset to 0 and its first slot
+       comes six cycles after the release.
+     - low
+     - No slot in the testbench's first seven cycles, and the state after
+       every INIT and HOLD slot is checked against the model.
+     - ``est-pipe-diff`` (seed 3 must pass, ``warmup=0`` must fail);
+       ``est-pipe-long``
+     - passes (``runs/core-hold.md``)
+   * - V2
+     - A core of its own given ``PHASE_OFFSET`` 1 would sit in phase 6
+       during reset with copies that read phase 0, and would lose chain 0's
+       power-up INIT.
+     - low
+     - None. ``jc_top`` gives its only own core (group 7) offset 0.
+     - none
+     - open

@@ -209,7 +209,12 @@ Tests
        streams, 2,000,000 cycles, then 600,000 cycles in which settings are
        written at any time and each group takes them between its jobs, the
        same with every group taking them at once, which must fail, and three
-       planted faults
+       planted faults. A 2,000-cycle run on seed 3 must pass and the same
+       run with slots from the first cycle (``warmup=0``) must fail: the
+       reference cores, like group 7's, take valid slots only once their
+       registered phase copies have counted, so the testbench holds every
+       slot for its first seven cycles. After every INIT and HOLD slot the
+       reference core's state is checked against the model.
    * - ``est-pipe-add``
      - ``jc_rls_pipe_add`` elaborated by Yosys and simulated with the CCU2C
        model against the plain sum, then a spoiled reference
