@@ -16,8 +16,7 @@ runs showed after the move was built. The link receiver's in-place flip of
 the lane-skew range was worked through the same way once built (rows K1 to
 K5). Rows R1 to R4 are faults of the Ethernet reset and the late marking that
 were worked through when they were fixed, and row T1 is a fault of the place
-and route tool. Rows T2 to T4 come from path walks of the placed image and
-were fixed before the release run. Rows H1 to H3 were found when the
+and route tool. Rows T2 to T4 come from path walks of the placed image. Rows H1 to H3 were found when the
 hand-off documents and the counter crossing were checked against the RTL,
 and rows V1 and V2 when a release run of the pipeline testbench failed. Each row gives the failing case, its severity, the fix and the test or
 run that covers it. The status column says whether that test exists and what
@@ -605,13 +604,15 @@ it last showed.
        domain through one inverter, so its recovery paths cross the die. On
        the placement of cde321c they were four of the five worst estimator
        unit pairs, up to 13.31 ns on the rough walk against 10.85 ns.
-     - high
-     - One kept ``jc_reset_leaf`` per unit, released one cycle after the
-       root, so every unit still leaves reset in the same cycle. The
-       correction and Ethernet domains get two leaves each.
-     - ``reset_leaves`` in every top-level case and its planted copy
-       ``leaf_late``; the routed recovery paths of the release seeds
-     - ROUTED_T2
+     - medium
+     - None in this image. One kept leaf flop per unit (28, ce04dfa) took
+       the reset paths off the walk's worst pairs, but flip-flops on
+       different reset nets cannot share a slice, and the legalised placement
+       grew by 11% in wire and did not route in an hour on four seeds. The
+       leaves were taken out; the correction and Ethernet domains keep two
+       each.
+     - The routed recovery paths of the estimator clock
+     - open, no routed image of this netlist (``runs/impl-release.md``)
    * - T3
      - ``jc_count_sync`` takes bit i of the count as the parity of Gray bits
        i and up, and synthesis shares it into a ripple through 15 LUTs, the
@@ -633,7 +634,9 @@ it last showed.
        synthesis gives them. The region script stops if it finds none.
      - The rough walk of the release placements; the routed correction and
        Ethernet clocks
-     - ROUTED_T4
+     - placed: on seed 1 of the release run the correction clock's worst
+       walked path is 8.96 ns, a carry chain in the correction region, with no reset path
+       above 8.14 ns; not routed (``runs/impl-release.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset
        without a PHY interrupt, because the level synchronizer's reset value

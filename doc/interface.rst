@@ -182,10 +182,11 @@ controller can rely on the levels below.
      - Released. ``IRQ_ENABLE`` and ``IRQ_STATUS`` are global registers, so
        the ctl software reset does not release it
 
-The correction transmitter and the UDP streamer take ``cor_rst_n``,
-``eth_rst_n`` and ``est_rst_n`` through their own leaf flops, so they leave
-reset one clock cycle after the domain reset's synchronizer and in the same
-cycle as every other unit of that domain (clock and reset plan, reset tree).
+The correction transmitter and the UDP streamer take ``cor_rst_n`` and
+``eth_rst_n`` through their own leaf flops, so they leave reset one clock
+cycle after the domain reset's synchronizer and in the same cycle as the
+control unit's side of that domain (clock and reset plan, reset tree). Their
+estimator sides take ``est_rst_n`` from its synchronizer.
 ``phy_reset_n`` takes ``eth_rst_n`` from the synchronizer itself, and the
 control unit's pins take ``ctl_rst_n``, which has no leaves.
 

@@ -102,8 +102,8 @@ those faults.
      - In the cases that send OFDM windows, every record of a window made to
        fit is flagged ``updated`` and every record of a noise window is not
    * - ``reset_leaves``
-     - Every leaf of the estimator, correction and Ethernet reset trees
-       equals its root one clock cycle earlier at every edge of its clock,
+     - Every leaf of the correction and Ethernet reset trees equals its root
+       one clock cycle earlier at every edge of its clock,
        and falls within 1 ps of its root. Each domain must be seen leaving
        reset at least once. Built only with the RTL probes, so the netlist
        runs do not have it.
@@ -224,9 +224,9 @@ takes its reset values on every Ethernet reset, and ``udp_setting_kept`` must
 fail in ``tb_reset_eth_setting``. In ``late_symbol_end`` the late check takes
 the end of the capture symbol as the window's end, as it did before, and
 ``cor_late_marked`` must fail in ``tb_cor_late``. In ``leaf_late`` the
-collector's reset leaf hangs from the link receiver's leaf, so it leaves
-reset a cycle after the others, and ``reset_leaves`` must fail in
-``tb_reset_est``.
+correction transmitter's reset leaf hangs from the control unit's leaf, so it
+leaves reset a cycle after the other, and ``reset_leaves`` must fail in
+``tb_reset_cor``.
 
 The CI test ``tb_checker`` drives the same checks without Verilator. It
 takes the full-run case, feeds the deframer bus, jobs, records, correction

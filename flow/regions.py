@@ -14,14 +14,13 @@ REGIONS = [
     ("cor", ("cor_tx.", "ctl.tdd_unit.", "ctl.cap_cor.", "ctl.cor_acc"), 96, 1, 125, 32, 300),   # correction pins at X126, Y11 to Y23
     ("udp", "udp_tx.", 60, 1, 104, 24, 500),         # RGMII pins at Y0, X74 to X85
     ("group7", "g_group[7].rls.", 1, 4, 56, 64, 10000),   # its multipliers at Y34, X1 to X38
-    # The correction and Ethernet reset leaves with their inverters. Their
-    # root nets reach only two leaves, so nothing pulled them to their loads,
-    # and the trial placement at ce04dfa left the correction leaves 100
-    # columns from the correction pins (runs/impl-release.md). Synthesis names
-    # both correction leaves after the control unit's, and the transmitter's
-    # Ethernet leaf after the PHY reset pad that its root also drives.
+    # The correction reset leaves with their inverters. Their root reaches
+    # only the two leaves, so nothing pulled them to their loads, and the
+    # trial placement at ce04dfa left them 100 columns from the correction
+    # pins (runs/impl-release.md). Synthesis names both after the control
+    # unit's leaf. The Ethernet root also drives the PHY reset pad, which
+    # keeps it and its leaves near the RGMII pins.
     ("cor_leaf", "cor_ctl_leaf.", 96, 1, 125, 32, 2),
-    ("udp_leaf", "phy_reset_n_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_LSR", 60, 1, 104, 24, 1),
 ]
 
 cells = []

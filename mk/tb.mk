@@ -88,7 +88,7 @@ TB_PLANTS := \
   tb_reset_eth_setting:udp_setting_kept@eth_copy_reset \
   tb_cor_late:cor_late_marked,cor_late_inside \
   tb_cor_late:cor_late_marked@late_symbol_end \
-  tb_reset_est:reset_leaves@leaf_late \
+  tb_reset_cor:reset_leaves@leaf_late \
   tb_smoke:excite_updated \
   tb_burst_excite:excite_updated
 

@@ -33,7 +33,7 @@ Clocks
    * - ``est_clk``
      - 92.16 MHz
      - Reference PLL ``CLKOS``
-     - ``est_rst_n``, through one leaf per unit
+     - ``est_rst_n``
      - Deframer, groups, estimators, collector, history write
    * - ``ctl_clk``
      - 61.44 MHz
@@ -188,19 +188,16 @@ crossing actually sees.
 Reset tree
 ~~~~~~~~~~
 
-The synchronized resets of the estimator, correction and Ethernet domains
-are not wired to their flip-flops directly. Each drives one ``jc_reset_leaf``
-per unit in ``jc_top`` (28 in ``est_clk``, two each in ``cor_clk`` and
-``eth_clk``), and each leaf drives only its own unit, whose port
-keeps the name of the domain reset (``est_rst_n``, ``cor_rst_n``,
-``eth_rst_n``). A leaf is one flop, asserted at once with its input and
-released one clock cycle after it. All leaves of a domain hang from the same
-synchronizer at the same depth, so every unit of the domain leaves reset in
+The synchronized correction and Ethernet resets are not wired to their
+flip-flops directly. Each drives one ``jc_reset_leaf`` per unit in
+``jc_top``, the output unit at its pins and the control unit, and each leaf
+drives only its own unit, whose port keeps the name of the domain reset
+(``cor_rst_n``, ``eth_rst_n``). A leaf is one flop, asserted at once with its
+input and released one clock cycle after it. Both leaves of a domain hang
+from the same synchronizer at the same depth, so both units leave reset in
 the same cycle, at the fourth clock edge after the asynchronous reset is
 released. Each leaf's process carries ``keep``, because synthesis would
-otherwise merge the equal flops into one and rebuild the single net. The
-netlist of the release run at ce04dfa holds all 32 leaf flops, 28 of them
-with their reset pin on the estimator synchronizer (``runs/impl-release.md``).
+otherwise merge the equal flops into one.
 
 .. list-table::
    :header-rows: 1
@@ -208,35 +205,6 @@ with their reset pin on the estimator synchronizer (``runs/impl-release.md``).
    * - Leaf
      - Clock
      - Unit that it resets
-   * - ``est_leaf_rst_n[0]``
-     - ``est_clk``
-     - Link receiver, estimator side (link FIFO read, deframer, header
-       crossings)
-   * - ``est_leaf_rst_n[1]``, ``[2]``
-     - ``est_clk``
-     - Extraction queue, extraction unit
-   * - ``est_leaf_rst_n[3]``
-     - ``est_clk``
-     - Per-group estimator settings and ``job_running`` in ``jc_top``
-   * - ``est_leaf_rst_n[4]``
-     - ``est_clk``
-     - Record collector
-   * - ``est_leaf_rst_n[5]``, ``[6]``
-     - ``est_clk``
-     - Estimator sides of the correction transmitter and the UDP streamer
-   * - ``est_leaf_rst_n[7]``
-     - ``est_clk``
-     - Estimator side of the control unit, and through it the unit's est
-       pair resets and the est level it synchronizes
-   * - ``est_leaf_rst_n[8 + p]``
-     - ``est_clk``
-     - Shared correlator ``p`` (0 to 3)
-   * - ``est_leaf_rst_n[12 + g]``
-     - ``est_clk``
-     - Group ``g`` (buffers and scheduler)
-   * - ``est_leaf_rst_n[20 + g]``
-     - ``est_clk``
-     - RLS wrapper of group ``g``, group 7's own core included
    * - ``cor_tx_rst_n``
      - ``cor_clk``
      - Correction transmitter, correction side
@@ -251,23 +219,30 @@ with their reset pin on the estimator synchronizer (``runs/impl-release.md``).
      - ``eth_clk``
      - Control unit, Ethernet side (configuration and state crossings)
 
-The shared RLS pipeline has no reset. ``phy_reset_n`` takes ``eth_rst_n``
-itself, ahead of the leaves, so the PHY is held from the synchronizer's
-output. ``ctl_rst_n`` and ``link_arst_n`` have no leaves.
+Each leaf's root reaches only two flops, so nothing pulls a leaf towards the
+flip-flops that it drives. The correction leaves and the streamer's leaf are
+therefore kept at their pins by placement regions (floorplan chapter).
+``phy_reset_n`` takes ``eth_rst_n`` itself, ahead of the leaves, so the PHY
+is held from the synchronizer's output.
 
-Groups 0 to 6 rely on leaving reset in the same cycle, because each starts its
-phase counter at a fixed offset from group 0 and the shared pipeline takes
-their slots by that offset. The leaves give that only while each of them
-meets its recovery time at ``est_clk``, which the routed timing of the image
-must show for the leaf flops as for any other ``est_clk`` endpoint.
+``est_rst_n`` is one net from its synchronizer to every reset flip-flop of
+the estimator domain. The shared RLS pipeline has no reset, and
+``ctl_rst_n`` and ``link_arst_n`` have no leaves. Groups 0 to 6 rely on
+leaving reset in the same cycle, because each starts its phase counter at a
+fixed offset from group 0 and the shared pipeline takes their slots by that
+offset, which the single net gives as long as its recovery time is met.
 
-With one net from the synchronizer to every reset flip-flop of the domain,
-the rough path walk of seed 1 at cde321c (``flow/place_paths.py``) put four
-of the five worst ``est_clk`` unit pairs on that net, up to 13.31 ns on its
-coarse delay model against 10.85 ns, to the extraction unit, the UDP streamer
-and the correction transmitter across the die. With the leaves, none of the
-twelve worst pairs of seed 1's release placement is a reset path
-(``runs/impl-release.md``).
+One leaf per estimator unit (28) was built at ce04dfa and taken out again.
+On the placement of cde321c the single net had been four of the five worst
+``est_clk`` unit pairs of the rough walk (``flow/place_paths.py``, up to
+13.31 ns against 10.85 ns), and with the leaves none of the twelve worst
+pairs was a reset path. But the two flip-flops of a slice share one reset
+input, so flip-flops of different units could no longer share a slice, and
+the static placer's legalised placement grew from 800,508 to 886,182 in
+half-perimeter wire on the same seed. Routing of that netlist had not
+finished after more than an hour on any of four seeds
+(``runs/impl-release.md``). An earlier try with 23 copies (8737d4d) was taken
+out for the same kind of cost (``runs/impl-route.md``).
 
 The reference loss flag lives in ``eth_clk``, which keeps running while the
 reference PLL is unlocked and ``ctl_clk`` is held in reset or stopped. It is
@@ -459,7 +434,7 @@ Rules at the ports
   reports full on the write side and empty on the read side, and accepts
   nothing until both sides are released.
 - A port with back-pressure accepts nothing while the logic behind it is in
-  reset. ``jc_collect`` holds every ``rec_in_ready`` low while its leaf of
+  reset. ``jc_collect`` holds every ``rec_in_ready`` low while
   ``est_rst_n`` is low. Its grant is registered, so the first grant is raised
   at the first clock edge after release.
 - A bus without back-pressure into a domain in reset loses what it carries,
@@ -622,12 +597,12 @@ Tests
        level in each reset that holds it and in the first cycle after
        (verification plan)
    * - ``reset_leaves``
-     - A check of every top-level case. At each edge of ``est_clk``,
-       ``cor_clk`` and ``eth_clk`` every leaf of that domain must equal its
-       root at this edge and at the one before, and 1 ps after the root falls
-       every leaf must be low. It fails if a domain never leaves reset in the
-       run. ``tb_plant`` feeds the collector's leaf from the link receiver's
-       leaf (``leaf_late``), and ``tb_reset_est`` must then fail it.
+     - A check of every top-level case. At each edge of ``cor_clk`` and
+       ``eth_clk`` every leaf of that domain must equal its root at this edge
+       and at the one before, and 1 ps after the root falls every leaf must
+       be low. It fails if a domain never leaves reset in the run.
+       ``tb_plant`` feeds the transmitter's correction leaf from the control
+       unit's (``leaf_late``), and ``tb_reset_cor`` must then fail it.
    * - ``ecp5-<cell>``
      - One testbench per model, run in Verilator and in Icarus
    * - ``ecp5-ports``

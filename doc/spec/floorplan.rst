@@ -134,14 +134,12 @@ frame header input is registered once in the control unit outside the region
 (``ctl.dfr_tdd``), because it comes from the link receiver at the far side of
 the die.
 
-The estimator reset leaves (``g_est_leaf[*].leaf``) and the control unit's
-Ethernet leaf are placed freely. The root net of the estimator reset reaches
-28 leaves spread over the die, so each leaf moves to the flip-flops that it
-drives. The correction and Ethernet roots reach only two leaves each, so
-nothing pulled those leaves to their loads, and a trial placement at
-ce04dfa left the correction leaves near X17, about 100 columns from the
-correction pins (``runs/impl-release.md``). Two more regions keep them at
-their pins, with the inverters that drive the reset pins.
+The correction and Ethernet reset roots reach only two leaves each, so
+nothing pulls those leaves to their loads, and a trial placement at ce04dfa
+left the correction leaves near X17, about 100 columns from the correction
+pins (``runs/impl-release.md``). Two more regions keep them at their pins,
+with the inverters that drive the reset pins. The control unit's Ethernet
+leaf is placed freely.
 
 .. list-table::
    :header-rows: 1

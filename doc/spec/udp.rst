@@ -510,6 +510,6 @@ for two destination periods, because the gate cannot see a shorter reset. With
 ``+skew_all`` the mixed sample is written at every reset, and a reset of two
 125 MHz source cycles into the 92.16 MHz destination then lets a mixed value
 through. The counter therefore needs its source reset to last two destination
-periods plus the routed skew. Every drop counter is reset through a leaf of
+periods plus the routed skew. Every drop counter's source is reset by
 ``est_rst_n``, which is low for at least three ``est_clk`` cycles (32.6 ns),
 so the condition holds in ``jc_top``.

@@ -93,22 +93,12 @@ module jc_top
   link_cfg_t  link_cfg;
   link_stat_t link_stat;
 
-  // ESTIMATOR RESET TREE
-  // est_rst_n reaches one leaf per unit, and each leaf drives only that
-  // unit's flip-flops (jc_reset_leaf). The synchronizer and the leaves are four
-  // est_clk cycles from the release of the asynchronous reset.
-  localparam int EST_LEAVES = 2 * GROUPS + GROUPS / 2 + 8;
-  localparam int LEAF_LINK = 0, LEAF_QUEUE = 1, LEAF_EXTRACT = 2, LEAF_SETTINGS = 3,
-                 LEAF_COLLECT = 4, LEAF_COR = 5, LEAF_UDP = 6, LEAF_CTL = 7,
-                 LEAF_SHARE = 8, LEAF_GROUP = LEAF_SHARE + GROUPS / 2, LEAF_RLS = LEAF_GROUP + GROUPS;
-  logic [EST_LEAVES-1:0] est_leaf_rst_n;
-
-  for (genvar l = 0; l < EST_LEAVES; l++) begin : g_est_leaf
-    jc_reset_leaf leaf (.clk(est_clk), .rst_n_in(est_rst_n), .rst_n(est_leaf_rst_n[l]));
-  end
-
+  // RESET LEAVES
   // The correction and Ethernet resets get a leaf for each of their two
-  // units, the output unit at its pins and the control unit.
+  // units, the output unit at its pins and the control unit. The estimator
+  // reset stays one net: split per unit, it cost the placement 11% more wire
+  // after legalisation, because flip-flops on different reset nets cannot
+  // share a slice.
   logic cor_tx_rst_n, cor_ctl_rst_n, eth_udp_rst_n, eth_ctl_rst_n;
 
   jc_reset_leaf cor_tx_leaf  (.clk(cor_clk), .rst_n_in(cor_rst_n), .rst_n(cor_tx_rst_n));
@@ -124,7 +114,7 @@ module jc_top
     .ctl_clk,
     .ctl_rst_n,
     .est_clk,
-    .est_rst_n (est_leaf_rst_n[LEAF_LINK]),
+    .est_rst_n,
     .cfg     (link_cfg),
     .stat    (link_stat),
     .dfr,
@@ -168,7 +158,7 @@ module jc_top
 
   jc_extract_queue #(.REQUESTERS(GROUPS)) extract_queue (
     .clk            (est_clk),
-    .rst_n          (est_leaf_rst_n[LEAF_QUEUE]),
+    .rst_n          (est_rst_n),
     .req_valid      (ext_req_valid),
     .req            (ext_req),
     .req_chain      (ext_req_chain),
@@ -183,7 +173,7 @@ module jc_top
 
   jc_extract #(.REQUESTERS(1)) extraction (
     .clk       (est_clk),
-    .rst_n     (est_leaf_rst_n[LEAF_EXTRACT]),
+    .rst_n     (est_rst_n),
     .req_valid (unit_valid),
     .req       (unit_req),
     .req_ack   (unit_ack),
@@ -199,8 +189,8 @@ module jc_top
   est_cfg_t    [GROUPS-1:0]         group_est_cfg;
   logic        [GROUPS-1:0]         job_running;
 
-  always_ff @(posedge est_clk or negedge est_leaf_rst_n[LEAF_SETTINGS])
-    if (!est_leaf_rst_n[LEAF_SETTINGS]) begin
+  always_ff @(posedge est_clk or negedge est_rst_n)
+    if (!est_rst_n) begin
       group_est_cfg <= {GROUPS{EST_CFG_DEFAULT}};
       job_running   <= '0;
     end else
@@ -253,7 +243,7 @@ module jc_top
   for (genvar p = 0; p < PAIRS; p++) begin : g_share
     jc_group_share share (
       .clk         (est_clk),
-      .rst_n       (est_leaf_rst_n[LEAF_SHARE + p]),
+      .rst_n       (est_rst_n),
       .cfg         ({group_cfg.corr, group_cfg.corr}),
       .lag         ({lag[p + PAIRS], lag[p]}),
       .pending     ({corr_pending[p + PAIRS], corr_pending[p]}),
@@ -276,7 +266,7 @@ module jc_top
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     jc_group #(.GROUP(g)) group (
       .est_clk,
-      .est_rst_n   (est_leaf_rst_n[LEAF_GROUP + g]),
+      .est_rst_n,
       .dfr,
       .job         (job[g]),
       .job_valid   (job_valid[g]),
@@ -305,7 +295,7 @@ module jc_top
 
     jc_rls #(.GROUP(g), .SHARED_CORE(g < SHARED), .PHASE_OFFSET(g < SHARED ? g : 0)) rls (
       .est_clk,
-      .est_rst_n   (est_leaf_rst_n[LEAF_RLS + g]),
+      .est_rst_n,
       .job         (job[g]),
       .job_valid   (job_valid[g]),
       .job_ready   (job_ready[g]),
@@ -373,7 +363,7 @@ module jc_top
 
   jc_collect collect (
     .clk          (est_clk),
-    .rst_n        (est_leaf_rst_n[LEAF_COLLECT]),
+    .rst_n        (est_rst_n),
     .rec_in       (group_rec),
     .rec_in_valid (group_rec_valid),
     .rec_in_ready (group_rec_ready),
@@ -389,7 +379,7 @@ module jc_top
 
   jc_cor_tx cor_tx (
     .est_clk,
-    .est_rst_n   (est_leaf_rst_n[LEAF_COR]),
+    .est_rst_n,
     .cor,
     .cor_valid,
     .cor_clk,
@@ -406,7 +396,7 @@ module jc_top
 
   jc_udp_tx udp_tx (
     .est_clk,
-    .est_rst_n    (est_leaf_rst_n[LEAF_UDP]),
+    .est_rst_n,
     .dfr,
     .rec,
     .rec_valid,
@@ -435,7 +425,7 @@ module jc_top
     .ctl_clk,
     .ctl_rst_n,
     .est_clk,
-    .est_rst_n      (est_leaf_rst_n[LEAF_CTL]),
+    .est_rst_n,
     .cor_clk,
     .cor_rst_n      (cor_ctl_rst_n),
     .eth_clk,

@@ -351,10 +351,10 @@ module tb_top;
   // root at this edge and at the one before, and it must fall within 1 ps of
   // the root. Each domain is checked from the first edge with its root low,
   // because the leaves and the root power up unrelated.
-  logic [2:0] leaf_armed    = '0;
-  logic [2:0] leaf_root     = '0;
-  logic [2:0] leaf_expected = '0;
-  int         leaf_releases [3] = '{0, 0, 0};
+  logic [1:0] leaf_armed    = '0;
+  logic [1:0] leaf_root     = '0;
+  logic [1:0] leaf_expected = '0;
+  int         leaf_releases [2] = '{0, 0};
   int         leaf_errors   = 0;
   string      leaf_error    = "";
 
@@ -389,22 +389,16 @@ module tb_top;
     end
   endfunction
 
-  always @(posedge dut.est_clk)
-    leaf_compare(0, "est", dut.est_rst_n, &dut.est_leaf_rst_n, |dut.est_leaf_rst_n);
   always @(posedge dut.cor_clk)
-    leaf_compare(1, "cor", dut.cor_rst_n, dut.cor_tx_rst_n & dut.cor_ctl_rst_n, dut.cor_tx_rst_n | dut.cor_ctl_rst_n);
+    leaf_compare(0, "cor", dut.cor_rst_n, dut.cor_tx_rst_n & dut.cor_ctl_rst_n, dut.cor_tx_rst_n | dut.cor_ctl_rst_n);
   always @(posedge dut.eth_clk)
-    leaf_compare(2, "eth", dut.eth_rst_n, dut.eth_udp_rst_n & dut.eth_ctl_rst_n, dut.eth_udp_rst_n | dut.eth_ctl_rst_n);
+    leaf_compare(1, "eth", dut.eth_rst_n, dut.eth_udp_rst_n & dut.eth_ctl_rst_n, dut.eth_udp_rst_n | dut.eth_ctl_rst_n);
 
-  always @(negedge dut.est_rst_n) if (leaf_armed[0]) begin
-    #0.001;
-    leaf_assert("est", |dut.est_leaf_rst_n);
-  end
-  always @(negedge dut.cor_rst_n) if (leaf_armed[1]) begin
+  always @(negedge dut.cor_rst_n) if (leaf_armed[0]) begin
     #0.001;
     leaf_assert("cor", dut.cor_tx_rst_n | dut.cor_ctl_rst_n);
   end
-  always @(negedge dut.eth_rst_n) if (leaf_armed[2]) begin
+  always @(negedge dut.eth_rst_n) if (leaf_armed[1]) begin
     #0.001;
     leaf_assert("eth", dut.eth_udp_rst_n | dut.eth_ctl_rst_n);
   end
@@ -964,9 +958,8 @@ module tb_top;
     spi_read(A_COR_SENT, data);
     tb_note($sformatf("control unit counts: corrections sent %0d", data));
 `ifdef TB_RTL_PROBES
-    tb_note($sformatf("reset leaves released %0d est, %0d cor, %0d eth times", leaf_releases[0], leaf_releases[1],
-                      leaf_releases[2]));
-    check("reset_leaves", leaf_errors == 0 && leaf_releases[0] > 0 && leaf_releases[1] > 0 && leaf_releases[2] > 0,
+    tb_note($sformatf("reset leaves released %0d cor, %0d eth times", leaf_releases[0], leaf_releases[1]));
+    check("reset_leaves", leaf_errors == 0 && leaf_releases[0] > 0 && leaf_releases[1] > 0,
           leaf_errors != 0 ? $sformatf("%0d mismatches, first: %s", leaf_errors, leaf_error)
                            : "a domain was never seen leaving reset");
 `endif

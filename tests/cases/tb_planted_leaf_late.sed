@@ -1,2 +1,1 @@
-s/^    jc_reset_leaf leaf (.clk(est_clk), .rst_n_in(est_rst_n), .rst_n(est_leaf_rst_n\[l\]));$/    jc_reset_leaf leaf (.clk(est_clk), .rst_n_in(l == LEAF_COLLECT ? est_leaf_rst_n[LEAF_LINK] : est_rst_n),\
-                        .rst_n(est_leaf_rst_n[l]));/
+s/^  jc_reset_leaf cor_tx_leaf  (.clk(cor_clk), .rst_n_in(cor_rst_n), .rst_n(cor_tx_rst_n));$/  jc_reset_leaf cor_tx_leaf  (.clk(cor_clk), .rst_n_in(cor_ctl_rst_n), .rst_n(cor_tx_rst_n));/

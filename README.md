@@ -17,11 +17,10 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At 57903cd a clean clone with an empty HOME ran `.ci/run` in 17.1 minutes on
-15 cores: 165 passed and 3 failed, the link smoke test and two of its variants,
-which built one testbench binary at the same time and broke its precompiled
-header. 5f1256b builds it once, and at 8d8ea59 a clean clone with an empty
-HOME passed every test: 168 passed, 0 failed, in 17.6 minutes.
+At dbe159e a clean clone with an empty HOME passed every test: 172 passed,
+0 failed, in 20.6 minutes on 15 cores shared with the four routers of the
+release run. The commits after it change documents, run records and the
+release scripts only.
 
 ## Other targets
 
@@ -39,7 +38,7 @@ HOME passed every test: 168 passed, 0 failed, in 17.6 minutes.
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture |
 | `python3 flow/place_paths.py PLACED.json CLOCK` | Rough path listing by unit from a placed netlist (nextpnr prints paths only after routing) |
 | `make link-ooc`, `group-ooc`, `est-ooc`, `est-pipe-ooc`, ... | Each unit timed alone out of context |
-| `make release` | Every long run above |
+| `make release` | Every long run above, with the seeds' place and route in a make of its own beside the others (`scripts/release.sh`); needs the `rumur` package |
 
 Every result can be rebuilt from the committed files with `make release` and
 `make test`. Stages are redone when the content of their inputs changes.

@@ -8,7 +8,7 @@ result) to see what the placer had made of each clock.
 | Clock | Target ns | Worst on the walk ns | Worst unit pairs |
 |---|---|---|---|
 | `est_clk` | 10.85 | 13.31 | `clocks` to `extraction` (59 endpoints), `g_group[2].rls` to its scheduler (36), `clocks` to `udp_tx` (90), `clocks` to `cor_tx` (32) |
-| `cor_clk` | 8.14 | 8.96 | `cor_tx.drops`, Gray to binary through 15 LUTs in a row; TDD late check |
+| `cor_clk` | 8.14 | 8.96 | `cor_tx.drops`, Gray to binary through 15 LUTs in a row; a carry chain of the correction region |
 | `eth_clk` | 8.00 | 8.96 | `udp_tx.raw_drops`, the same ripple |
 
     13.31 ns to extraction.step_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.LSR (4, 2)
@@ -108,10 +108,52 @@ Placement, 66,586 of 83,640 LUT sites (79%), 56,236 flip-flops, 638 RAMW,
 | link | 150 | 159.16 | 203.05 | 192.23 | 169.18 |
 
 On the walk of seed 1 the correction clock's worst path is 8.96 ns (one
-endpoint, the TDD late check), the Ethernet clock's 7.91 ns and the control
+endpoint, a carry chain in the correction region), the Ethernet clock's 7.91 ns and the control
 clock's 11.24 ns against 16.27. The estimator clock's worst pairs are now
 inside the groups: group 0's scheduler (15.50 ns, its cells between X39 and
 X88 while its buffers sit at X78 to X93), group 0's and group 1's wrappers
 (15.41 and 13.73 ns) and group 4's scheduler (13.22 ns).
 
-ROUTED
+## Routing did not finish
+
+The four routers (router1, no timing weights, as in `flow/pnr.sh`) ran side
+by side with the other release targets and the CI run. Arcs left in router1's
+queue, against the same seeds of cde321c in the last session:
+
+| Routing time s | Seed 1 | Seed 2 | Seed 3 | Seed 4 | cde321c, seed 1 |
+|---|---|---|---|---|---|
+| 900 | 182,478 | 180,410 | 189,930 | 183,142 | about 167,000 |
+| 1,800 | 153,332 | 149,239 | 154,109 | 149,790 | about 125,000 |
+| 2,700 | 138,402 | 128,372 | 136,590 | 134,668 | about 100,000 |
+| 3,600 | 128,113 | 118,630 | 127,488 | 124,912 | about 82,000 |
+| 4,240 | stopped | 113,215 | stopped | stopped | |
+
+cde321c itself had 63,000 arcs left after 5,600 s and was not finished
+either. At 4,000 s the queue of this netlist fell by 6,000 to 7,000 arcs in
+650 s on every seed, so the routers would have needed several more hours, past
+the end of the session. We stopped seeds 1, 3 and 4 at 3,970 s and seed 2,
+alone on the machine, at 4,240 s, where it still fell by only about 5 arcs a
+second. This release has no routed figure, no hold figure and no crossing
+check, and its bitstreams were not packed.
+
+## Why this netlist routes more slowly
+
+The placements of this netlist carry more wire than those of cde321c. The
+static placer's global placement is about as long (644,000 to 689,000 half
+perimeter against 639,000), but its strict legaliser moves the cells further,
+and annealing does not win it back:
+
+| Netlist, seed 1 | After legalising | After annealing |
+|---|---|---|
+| cde321c (one estimator reset net) | 796,772 | 711,176 |
+| ce04dfa without the header register, main's regions | 871,998 | 777,386 |
+| ce04dfa, release regions | 886,182 | 803,376 |
+
+The two flip-flops of a slice share one reset input. With 28 estimator
+reset nets in place of one, flip-flops of different units can no longer share
+a slice, so the legaliser has fewer places for each. That is our reading; the
+trial below tests it. An earlier attempt with 23
+copies of the estimator reset (8737d4d, `runs/impl-route.md`) made the heap
+placer's first iteration ten times slower and was taken out for that reason.
+
+TRIALS
