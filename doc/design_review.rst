@@ -629,9 +629,10 @@ it last showed.
        trial placement at ce04dfa put the correction leaves about 100 columns
        from the correction pins (9.23 ns on the rough walk against 8.14 ns).
      - high
-     - Placement regions for the correction leaves and the UDP streamer's
-       Ethernet leaf (``cor_leaf``, ``udp_leaf``), found by the names that
-       synthesis gives them. The region script stops if it finds none.
+     - A placement region for the correction leaves (``cor_leaf``), found by
+       the name that synthesis gives them. The region script stops if it
+       finds none. The Ethernet root is held near the RGMII pins by the PHY
+       reset pad that it also drives.
      - The rough walk of the release placements; the routed correction and
        Ethernet clocks
      - placed: on seed 1 of the release run the correction clock's worst

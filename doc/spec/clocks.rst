@@ -219,11 +219,12 @@ otherwise merge the equal flops into one.
      - ``eth_clk``
      - Control unit, Ethernet side (configuration and state crossings)
 
-Each leaf's root reaches only two flops, so nothing pulls a leaf towards the
-flip-flops that it drives. The correction leaves and the streamer's leaf are
-therefore kept at their pins by placement regions (floorplan chapter).
-``phy_reset_n`` takes ``eth_rst_n`` itself, ahead of the leaves, so the PHY
-is held from the synchronizer's output.
+The correction root reaches only its two leaves, so nothing pulls a leaf
+towards the flip-flops that it drives, and the correction leaves are kept at
+their pins by a placement region (floorplan chapter). ``phy_reset_n`` takes
+``eth_rst_n`` itself, ahead of the leaves, so the PHY is held from the
+synchronizer's output, and the pad keeps the Ethernet root near the RGMII
+pins.
 
 ``est_rst_n`` is one net from its synchronizer to every reset flip-flop of
 the estimator domain. The shared RLS pipeline has no reset, and

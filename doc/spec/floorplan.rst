@@ -134,12 +134,12 @@ frame header input is registered once in the control unit outside the region
 (``ctl.dfr_tdd``), because it comes from the link receiver at the far side of
 the die.
 
-The correction and Ethernet reset roots reach only two leaves each, so
-nothing pulls those leaves to their loads, and a trial placement at ce04dfa
-left the correction leaves near X17, about 100 columns from the correction
-pins (``runs/impl-release.md``). Two more regions keep them at their pins,
-with the inverters that drive the reset pins. The control unit's Ethernet
-leaf is placed freely.
+The correction reset root reaches only its two leaves, so nothing pulls
+them to their loads, and a trial placement at ce04dfa left them near X17,
+about 100 columns from the correction pins (``runs/impl-release.md``). One
+more region keeps them at their pins, with the inverters that drive the
+reset pins. The Ethernet root also drives the PHY reset pad, which holds it
+near the RGMII pins, and its leaves are placed freely.
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +150,13 @@ leaf is placed freely.
    * - ``cor_ctl_leaf.``
      - X96 to X125, Y1 to Y32
      - both correction leaves, their root's last flop and the inverters
-   * - ``phy_reset_n_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_LSR``
-     - X60 to X104, Y1 to Y24
-     - the UDP streamer's Ethernet leaf and its inverters
 
-These prefixes are the names that synthesis gives the cells, not the RTL
-instance names: it names both correction leaves after the control unit's
-leaf, and the streamer's leaf after the PHY reset pad that the same root
-drives. A netlist with other names stops the region script.
+The prefix is the name that synthesis gives the cells, not the RTL instance
+names: it names both correction leaves after the control unit's leaf. A
+netlist with other names stops the region script. At ce04dfa, with the
+estimator leaves, synthesis had named the streamer's Ethernet leaf after the
+PHY reset pad, and a region for it by that name stopped on the next netlist,
+so it was dropped.
 
 Checks
 ------
@@ -168,8 +167,8 @@ site is taken twice. ``pack-top`` in CI packs the image with it, and
 ``floorplan-bad`` shows it stopping on a copy that expects 91 pipeline
 multipliers. The region script stops when a region gets fewer cells than
 expected (1,000 of the link receiver, 300 in the correction region, 500 of
-the UDP streamer, 10,000 of group 7's core, two correction leaf cells and one
-Ethernet leaf cell), and ``regions-bad`` shows it
+the UDP streamer, 10,000 of group 7's core and two correction leaf cells),
+and ``regions-bad`` shows it
 stopping on a copy that looks for the link receiver under another name.
 Placement itself is not run in CI. The static placer took 22 and 29 minutes
 on the netlists of d4c62df and 7e82d85 (``runs/impl-route.md``).

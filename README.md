@@ -48,6 +48,23 @@ Every result can be rebuilt from the committed files with `make release` and
 Each figure below names the run record it comes from, and each record names
 the commit it was made on.
 
+**Release 1.0 is not reached.** `make release` ran from a clean clone at
+c95f66f (RTL as ce04dfa, `runs/impl-release.md`). Every release target other
+than the place and route ran to its end: the model acceptance runs met every
+target, both protocol model sets and the control models passed, `tb-full`
+(422.4 us) and `tb-full-excite` (429.1 us, 1,536 of 1,536 records equal to the
+model) passed, line coverage of `rtl/` was 96.5% (4,270 of 4,427 lines), and
+`tb-netlist` and `tb-netlist-smoke` passed on the mapped netlist with their
+planted runs failing. Three targets failed: `est-ooc` (the group estimator's
+known miss below), `synth-units` (its unit table lacked the extraction queue;
+fixed in 2e9b94c) and `est-pipe-long` (a testbench fault, fixed in 1fb0a2b,
+`runs/core-hold.md`); the last two passed when rerun at 52ac81d. All four
+seeds placed, but routing had 113,000 to 128,000 arcs left after more than an
+hour on every seed and could not end within the session, so this netlist has
+no routed, hold or crossing figure and no bitstream. The cause was the
+estimator reset split into 28 leaf flops at ce04dfa, which cost the placement
+11% more wire; 74048a9 takes it out again (known issues).
+
 Met:
 
 - The job sequence makes the lag move decided from window k before window
@@ -105,15 +122,18 @@ Met:
 - The top-level testbench runs the whole design through the ECP5 cell and PLL
   models, and all 27 CI cases pass bit-exact against the model at
   c219e9c.
-- Line coverage of `rtl/` over the CI cases and both full runs is 95.9%
-  (3,968 of 4,138 lines) at 98dba91, before this round's RTL changes, with ctl
-  the lowest at 91.9% because no case drives MDIO (`runs/tb-coverage.md`).
+- Line coverage of `rtl/` over the CI cases and both full runs is 96.5%
+  (4,270 of 4,427 lines) in the release run at c95f66f, with ctl's MDIO
+  master the lowest file at 45.0% because no case drives MDIO
+  (`make tb-coverage`, `runs/impl-release.md`).
 - The four-state run (Icarus, `tb_xcheck`) shows every output at its reset
   level in every reset that holds it and known in the first cycle after,
   through the board reset, each software reset and a mid-run board reset
   (`runs/tb-xcheck.md`, b8ae28f).
-- On the fully mapped netlist `tb_smoke` passed its 33 checks and
-  `tb_large_lag` its 35 at e6dfb94 (`runs/tb-netlist.md`).
+- On the fully mapped netlist `tb_smoke` and `tb_large_lag` passed, and
+  their planted runs failed as they must, in the release run at c95f66f
+  (`make tb-netlist`, `make tb-netlist-smoke`; the method is in
+  `runs/tb-netlist.md`).
 - Estimator settings are taken per job at the top level (`tb_setting_mid_job`,
   `runs/tb-top.md`). The record collector, the correlator share unit, the
   shared pipeline and the extraction unit meet the rules of their sections in
@@ -142,17 +162,35 @@ Met:
 
 ## Known issues
 
-- **The image with this round's RTL has not been routed.** At cde321c all
-  four seeds placed (66,431 LUT sites, 170 DP16KD), with placer estimates of
-  44.29 to 51.18 MHz for est_clk, 109.85 to 120.35 for eth_clk and 85.38 to
-  100.87 for cor_clk, about 15 MHz below 07f236a's on est_clk. The routers
-  were stopped unfinished at the session's end (`runs/impl-route.md`).
-- **The routed image misses the estimator clock.** On main's
-  seed 1 at 07f236a (RTL as ac7b50c) it reached 65.66 MHz against 92.17, with
-  774 failing endpoints led by group 7's own core (-4.38 ns, 15 levels), the
-  group schedulers and the extraction unit (`runs/impl-paths.md`). The
-  release bar of every clock met on the committed seed and one other is not
-  met.
+- **No routed image of the current RTL, so release 1.0 is not reached.**
+  The release run at c95f66f placed all four seeds (66,586 LUT sites, 170
+  DP16KD, placer estimates est_clk 45.13 to 52.36 MHz, eth_clk 97.59 to
+  122.16, cor_clk 87.70 to 95.49, ctl_clk 52.93 to 61.09), but routing had
+  113,000 to 128,000 arcs left after more than an hour on every seed and was
+  stopped (`runs/impl-release.md`). Its netlist split the estimator reset into
+  28 leaf flops, which cost 11% more wire after legalisation; 74048a9 takes
+  that out, and a trial placement without it is back at cde321c's wire
+  (711,593 against 711,176 after annealing). Even cde321c's netlist had
+  63,000 arcs left after 93 minutes with four routers side by side, so a
+  routed release needs the routers started early and most of a session.
+  Hold, crossings and bitstreams of the current netlist are not shown.
+- **The routed image misses the estimator clock; three attempts have missed
+  it.** The best routed figures are 66.23 MHz (ac7b50c, seed 4,
+  `runs/impl-route.md`) and 65.66 MHz (07f236a, seed 1, `runs/impl-paths.md`)
+  against 92.17. The attempts: fixed multiplier and block RAM sites with the
+  static placer and regions at the pins (`runs/impl-route.md`); group 7's
+  core kept beside its multipliers and retimed to 122 to 126 MHz out of
+  context (`runs/rls-core-timing.md`); and this round's reset tree and group
+  regions, which did not reach a routed figure (`runs/impl-release.md`).
+  What limits it: the estimator takes about
+  twice its area estimate, so the image fills 79% of the LUT sites; the
+  shared pipeline's 92 multipliers span three rows of the die; and each
+  group's scheduler and RLS wrapper spread over 40 to 60 columns between its
+  buffers and the pipeline (group 0's scheduler at 15.50 ns on the walk of
+  the release placement). Regions tight enough to hold a group together
+  stalled the static placer's legaliser (18 to 22 columns, even for a
+  scheduler alone), and regions of 45 to 50 columns legalised but left the
+  spread inside them.
 - **The group estimator misses 123 MHz out of context.** Group 7's core was
   retimed without a change to its numerics, and `jc_rls` with it went from
   88 MHz at 07f236a to 122.16, 125.94, 120.39 and 116.70 MHz on seeds 1 to 4
@@ -210,10 +248,9 @@ Met:
   forbidding any sharing across the 28 cycles.
 - **EBR count.** The image uses 170 DP16KD (the request queue adds two) against the plan's 155 (the device has 208).
 - **The synthesized netlist has been simulated on two cases** (`tb_smoke` and
-  `tb_large_lag`, at e6dfb94, before this round's RTL changes). The other CI
-  cases have not run on a netlist. The synthesis front end read three casts
-  differently from Verilator before 1cd7e52 and 0cb142e, so the netlist runs
-  matter.
+  `tb_large_lag`, in the release run at c95f66f). The other CI cases have not
+  run on a netlist, and no netlist run has been made since the estimator
+  leaves were taken out (74048a9).
 - **The group scheduler still decides on `job_done` through up to 8 LUT
   levels**, behind a die crossing from the wrapper. A rewrite that cuts it to
   5 levels was built and passed the tests, but it costs about 1,170 LUT4 in
@@ -226,6 +263,22 @@ Met:
   the Verilator testbenches. The chains themselves are checked only by
   `est-add` and `est-pipe-add` against the project's carry-cell model
   (`runs/rls-lean.md`).
+- **`IRQ_STATUS` bit 10 is set after every ctl reset** without a PHY
+  interrupt, because the level synchronizer's reset value sets its
+  `phy_int` bit (review row H1). Software clears `IRQ_STATUS` after a ctl
+  reset before it enables interrupts. Not fixed.
+- **`radio_frame` has no board timing budget.** It is one reference period
+  wide and sampled by `cor_clk` at the same frequency with a fixed phase, so
+  a board whose pulse edges fall at the sampling edge can miss every pulse
+  (review row H2, I/O timing chapter).
+- **The counter crossing needs a source reset of two destination periods plus
+  the routed skew**, which holds in `jc_top` (32.6 ns against about 24 ns) but
+  is a stated limit of `jc_count_sync` (review row H3, `runs/count-sync.md`).
+  The drop counts read 0 at most five `eth_clk` cycles after a source reset
+  with 8.0 ns of routed skew, not four.
+- **An own core with a phase offset** would lose chain 0's power-up INIT;
+  `jc_top` gives its only own core offset 0, and nothing checks it (review
+  row V2, `runs/core-hold.md`).
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Narrow or multi-block spectra freeze a chain.** Single blocks narrower
   than about 82 resource blocks fail the excitation check. How long a chain

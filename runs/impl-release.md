@@ -114,6 +114,32 @@ inside the groups: group 0's scheduler (15.50 ns, its cells between X39 and
 X88 while its buffers sit at X78 to X93), group 0's and group 1's wrappers
 (15.41 and 13.73 ns) and group 4's scheduler (13.22 ns).
 
+## The other release targets
+
+The second make ran every release target but `pnr-seeds` at c95f66f (its
+files other than the region script and documents are those of ce04dfa),
+three at a time, beside the routers. Excerpts:
+
+    ACCEPTANCE: all targets met
+    group_msg: no error, 63980 states, 1417260 rules fired in 8s (8 s)
+    group_cycle: no error, 186368 states, 15511808 rules fired in 118s (118 s)
+    group_cycle_grant: no error, 233664 states, 23869248 rules fired in 232s (232 s)
+    tb: 5367 correction frames, 1536 fresh, worst latency 422.4 us, peak backlog 117.9 us
+    tb: 5364 correction frames, 1536 fresh, worst latency 429.1 us, peak backlog 117.9 us
+    | total | 4270 | 4427 | 96.5% |
+    PASS line coverage of rtl/ 96.5%, target 90%
+    planted run: exit 1, 1 est_model failure line
+
+The planted Murphi copies and the control models failed as they must. The
+mapped-netlist runs `tb-netlist` (`tb_large_lag`) and `tb-netlist-smoke`
+(`tb_smoke`) passed with their planted runs failing. Three targets failed:
+
+| Target | Outcome | Cause | After |
+|---|---|---|---|
+| `est-ooc` | `jc_rls` 116.14 MHz against 123 | The group estimator's known miss (`runs/rls-core-timing.md`) | open |
+| `synth-units` | stopped: "submodule jc_extract_queue ... belongs to no unit" | The unit table had no row for the request queue added last round | 2e9b94c adds it and the reset leaves; passed at 52ac81d |
+| `est-pipe-long` | seed 3: 22,796 mismatches, all group 1 | The testbench gave group 1's reference core its power-up INIT in cycle 0, before the retimed core's phase copies were valid (`runs/core-hold.md`) | 1fb0a2b waits seven cycles; seeds 2 to 4 passed at 52ac81d |
+
 ## Routing did not finish
 
 The four routers (router1, no timing weights, as in `flow/pnr.sh`) ran side
@@ -156,4 +182,40 @@ trial below tests it. An earlier attempt with 23
 copies of the estimator reset (8737d4d, `runs/impl-route.md`) made the heap
 placer's first iteration ten times slower and was taken out for that reason.
 
-TRIALS
+## Trials after the release run
+
+All on seed 1, placement only, with the netlist named.
+
+| Trial | Netlist | Regions | After legalising | After annealing | Placer est / eth / cor / ctl / link MHz |
+|---|---|---|---|---|---|
+| release | ce04dfa | c95f66f | 886,182 | 803,376 | 52.36 / 97.59 / 95.49 / 52.93 / 159.16 |
+| P1 | ce04dfa with the 28 estimator leaves wired through | c95f66f | 800,508 | 711,593 | 49.03 / 120.64 / 112.63 / 61.56 / 148.88 |
+| P2 | no leaves at all, the correction synchronizer in the correction region | c95f66f less the leaf regions | 796,999 | 714,659 | 50.21 / 116.29 / 95.49 / 68.92 / 174.67 |
+| C | ce04dfa | c95f66f, groups 0 and 4 each in 45 to 50 columns, Y30 to Y93 | 866,328 | 780,275 | 53.80 / 136.56 / 109.79 / 67.03 / 193.54 |
+| A | ce04dfa | c95f66f, group 0's scheduler and wrapper in X75 to X96, Y40 to Y93 | stalled | | |
+| B | ce04dfa | c95f66f, group 0's scheduler alone in X77 to X94, Y60 to Y93 | stalled | | |
+
+P1 puts the wire back where cde321c had it (796,772 and 711,176), so the
+estimator leaves alone cost the 11%. 74048a9 takes them out and keeps the
+correction and Ethernet leaves, whose domains are small. Without the
+estimator leaves synthesis names the streamer's Ethernet leaf differently, so
+the `udp_leaf` region found no cells and was dropped; the Ethernet root also
+drives the PHY reset pad, which holds it near the RGMII pins.
+
+The strict legaliser stalled (no output for 10 minutes, stopped) with a
+region of 18 to 22 columns for one group, even for its scheduler alone
+(about 1,100 cells in 600 tiles), as it had for 25 minutes with a region per
+group. Regions of 45 to 50 columns legalised, cut 3% of the wire and raised
+every estimate, but kept group 0's scheduler spread from Y35 to Y87 inside
+its region (15.32 ns on the walk). A floorplan of the groups therefore needs
+either regions the legaliser accepts that are still tight enough to matter,
+or another way to keep a group together.
+
+## Not run or not finished
+
+- No routed figure, hold figure, crossing check or bitstream for this
+  release's netlist; the release targets other than `pnr-seeds` ran.
+- The release targets `est-ooc` (group estimator, known miss), `synth-units`
+  (its unit table lacked the extraction queue, fixed in 2e9b94c and passed on
+  the rerun) and `est-pipe-long` (testbench fault, fixed in 1fb0a2b and passed
+  on the rerun, `runs/core-hold.md`) failed in the release run.
