@@ -114,6 +114,15 @@ inside the groups: group 0's scheduler (15.50 ns, its cells between X39 and
 X88 while its buffers sit at X78 to X93), group 0's and group 1's wrappers
 (15.41 and 13.73 ns) and group 4's scheduler (13.22 ns).
 
+![Release placement, seed 1 at c95f66f](impl-release-placement.png)
+
+Each tile in the picture is coloured by the unit with most cells there, from
+`flow/impl_report.py`. X runs left to right and Y down, so the RGMII pins are
+at the top and the correction pins on the right. Magenta is the shared
+pipeline, cyan group 7 with its own core, teal the shared correlators at the
+bottom, brown the extraction unit, red the link receiver and the other
+colours groups 0 to 6.
+
 ## The other release targets
 
 The second make ran every release target but `pnr-seeds` at c95f66f (its
