@@ -30,6 +30,21 @@ test-sim-ctl-plant: test-sim-ctl
 	  { $(CTL_TB) +plant > $(CTL_BUILD)/plant.log 2>&1; rc=$$?; cat $(CTL_BUILD)/plant.log; \
 	    test $$rc -ne 0 && grep -q "^FAIL ID" $(CTL_BUILD)/plant.log; }'
 
+# A copy of jc_ctl whose level synchronizer resets the phy_int bit high (the
+# reset value before review row H1 was fixed) must fail the PHY bit check.
+CTL_H1_BAD := $(CTL_BUILD)/h1_bad
+TESTS += sim-ctl-h1-bad
+test-sim-ctl-h1-bad:
+	@scripts/run_test sim-ctl-h1-bad 600 sh -c 'rm -rf $(CTL_H1_BAD) && mkdir -p $(CTL_H1_BAD) && \
+	  sed "s/sync_levels (/sync_levels_h1 (/; s/.INIT(7.b0000000)) sync_levels_h1/.INIT(7'"'"'b0000001)) sync_levels_h1/" \
+	    rtl/ctl/jc_ctl.sv > $(CTL_H1_BAD)/jc_ctl.sv && \
+	  grep -q "INIT(7.b0000001)) sync_levels_h1" $(CTL_H1_BAD)/jc_ctl.sv && \
+	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	    $(filter-out rtl/ctl/jc_ctl.sv,$(CTL_RTL)) $(CTL_H1_BAD)/jc_ctl.sv sim/ctl/tb_ctl.sv \
+	    --top-module tb_ctl -Mdir $(CTL_H1_BAD)/obj -o Vtb_ctl > $(CTL_H1_BAD)/build.log 2>&1 && \
+	  { $(CTL_H1_BAD)/obj/Vtb_ctl > $(CTL_H1_BAD)/run.log 2>&1; rc=$$?; cat $(CTL_H1_BAD)/run.log; \
+	    test $$rc -ne 0 && grep -q "^FAIL no PHY interrupt after reset" $(CTL_H1_BAD)/run.log; }'
+
 # OUT-OF-CONTEXT TIMING
 # Clocks are a third above their frequencies (ctl 82, est 123, cor 163, eth 166 MHz).
 # nextpnr exits non-zero when any clock misses its target.

@@ -286,6 +286,9 @@ module tb_ctl;
     check("burst into error info", words[1], 32'h0);
     read1(A_STATUS, value);
     check("table ready", value, 32'h00);
+    // The PHY has not pulled phy_int_n low, so the PHY bit stays clear.
+    read1(A_IRQ_STATUS, value);
+    check("no PHY interrupt after reset", 32'(value[IRQ_PHY]), 0);
 
     // Reset values
     spi_read(A_LINK_CONTROL, 2, words);
@@ -524,6 +527,15 @@ module tb_ctl;
     write1(A_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR);
     #200ns;
     check("irq released", 32'(irq_drive), 0);
+    phy_int_n = 0;
+    #1us;
+    read1(A_IRQ_STATUS, value);
+    check("PHY interrupt taken", 32'(value[IRQ_PHY]), 1);
+    phy_int_n = 1;
+    #1us;
+    write1(A_IRQ_STATUS, 32'h1 << IRQ_PHY);
+    read1(A_IRQ_STATUS, value);
+    check("PHY interrupt cleared", 32'(value[IRQ_PHY]), 0);
 
     // MDIO read
     write1(A_MDIO_COMMAND, {5'h0, 1'b1, 5'd1, 5'd2, 16'h0});
