@@ -18,6 +18,7 @@ K5). Rows R1 to R4 are faults of the Ethernet reset and the late marking that
 were worked through when they were fixed, and row T1 is a fault of the place
 and route tool. Rows T2 to T4 come from path walks of the placed image. Rows H1 to H3 were found when the
 hand-off documents and the counter crossing were checked against the RTL,
+row H4 when the fix of H1 was written,
 and rows V1 and V2 when a release run of the pipeline testbench failed. Each row gives the failing case, its severity, the fix and the test or
 run that covers it. The status column says whether that test exists and what
 it last showed.
@@ -643,12 +644,13 @@ it last showed.
        without a PHY interrupt, because the level synchronizer's reset value
        sets its ``phy_int`` bit.
      - low
-     - Not fixed in this release. Software clears ``IRQ_STATUS`` after a ctl
-       reset before it enables interrupts (register chapter). The fix is a
-       zero reset value for that bit.
-     - A probe of ``sim-ctl`` that read ``IRQ_STATUS`` after reset
-       (``0x00000C1F``); no CI test
-     - open
+     - Fixed at e8569c8: every bit of the level synchronizer into
+       ``ctl_clk`` resets low.
+     - ``sim-ctl`` reads ``IRQ_STATUS`` after reset and expects the PHY bit
+       clear, then pulls ``phy_int_n`` low and expects it set and cleared on
+       write; ``sim-ctl-h1-bad`` builds ``jc_ctl`` with the old reset value and
+       must fail the first check (it did at 8ae1cb7: got 1, want 0)
+     - closed
    * - H2
      - ``radio_frame`` is one reference period wide and sampled by
        ``cor_clk`` at the same frequency with a fixed phase. On a board whose
@@ -669,6 +671,18 @@ it last showed.
      - ``sim-out-count-sync`` with ``+skew_all`` fails as expected on
        two-cycle resets (``runs/count-sync.md``)
      - stated limit
+   * - H4
+     - ``IRQ_STATUS`` bits 0 and 1 (reference and Ethernet PLL unlock) are
+       set after every ctl reset with both PLLs locked, because the level
+       synchronizer's lock bits start low and read as unlocked for two
+       cycles.
+     - low
+     - Not fixed in this release: it was found after the release run of
+       8ae1cb7 had started. Software clears ``IRQ_STATUS`` after a ctl
+       reset before it enables interrupts (register chapter). The fix is a
+       reset value of one for the two lock bits.
+     - none
+     - open
    * - V1
      - The pipeline testbench gave group 1's reference core its power-up
        INIT in the first cycle, before the core's registered phase copies

@@ -584,11 +584,13 @@ link unit as ``link_cfg.hold``.
      - Reference PLL lost lock since the board reset (``clocks_stat.ref_lost``)
 
 The bits are cleared by ``ctl_rst_n`` and set again from the first cycle
-after it by every condition that holds. Bits 0, 1 and 10 are also set then
-when both PLLs are locked and ``phy_int_n`` is high, because the control
-unit's synchronizer of these levels starts at the value that sets them
+after it by every condition that holds. Bits 0 and 1 are also set then when
+both PLLs are locked, because the control unit's synchronizer of the lock
+levels starts low, which reads as unlocked for its two cycles
 (``sync_levels`` in ``jc_ctl``). Software must therefore clear
-``IRQ_STATUS`` after a ctl reset before it enables interrupts.
+``IRQ_STATUS`` after a ctl reset before it enables interrupts. Bit 10 is not
+set by a reset since e8569c8: the synchronizer's ``phy_int`` bit starts low
+(``sim-ctl``).
 
 .. list-table::
    :header-rows: 1

@@ -263,10 +263,12 @@ Met:
   the Verilator testbenches. The chains themselves are checked only by
   `est-add` and `est-pipe-add` against the project's carry-cell model
   (`runs/rls-lean.md`).
-- **`IRQ_STATUS` bit 10 is set after every ctl reset** without a PHY
-  interrupt, because the level synchronizer's reset value sets its
-  `phy_int` bit (review row H1). Software clears `IRQ_STATUS` after a ctl
-  reset before it enables interrupts. Not fixed.
+- **`IRQ_STATUS` bits 0 and 1 (PLL unlock) are set after every ctl reset**
+  with both PLLs locked, because the level synchronizer's lock bits start low
+  (review row H4). Software clears `IRQ_STATUS` after a ctl reset before it
+  enables interrupts. Not fixed: it was found after the release run had
+  started on 8ae1cb7. Bit 10 (PHY interrupt), which had the same fault, is
+  fixed at e8569c8 (row H1, `sim-ctl`, `sim-ctl-h1-bad`).
 - **`radio_frame` has no board timing budget.** It is one reference period
   wide and sampled by `cor_clk` at the same frequency with a fixed phase, so
   a board whose pulse edges fall at the sampling edge can miss every pulse
