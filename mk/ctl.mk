@@ -30,20 +30,25 @@ test-sim-ctl-plant: test-sim-ctl
 	  { $(CTL_TB) +plant > $(CTL_BUILD)/plant.log 2>&1; rc=$$?; cat $(CTL_BUILD)/plant.log; \
 	    test $$rc -ne 0 && grep -q "^FAIL ID" $(CTL_BUILD)/plant.log; }'
 
-# A copy of jc_ctl whose level synchronizer resets the phy_int bit high (the
-# reset value before review row H1 was fixed) must fail the PHY bit check.
-CTL_H1_BAD := $(CTL_BUILD)/h1_bad
-TESTS += sim-ctl-h1-bad
-test-sim-ctl-h1-bad:
-	@scripts/run_test sim-ctl-h1-bad 600 sh -c 'rm -rf $(CTL_H1_BAD) && mkdir -p $(CTL_H1_BAD) && \
-	  sed "s/sync_levels (/sync_levels_h1 (/; s/.INIT(7.b0000000)) sync_levels_h1/.INIT(7'"'"'b0000001)) sync_levels_h1/" \
-	    rtl/ctl/jc_ctl.sv > $(CTL_H1_BAD)/jc_ctl.sv && \
-	  grep -q "INIT(7.b0000001)) sync_levels_h1" $(CTL_H1_BAD)/jc_ctl.sv && \
+# Copies of jc_ctl whose level synchronizer starts at an older reset value
+# must fail the check of the IRQ_STATUS bit that value sets: h1-bad starts the
+# phy_int bit high (before review row H1 was fixed), h4-bad starts the lock
+# bits low (before row H4 was fixed).
+CTL_INIT := 7'"'"'b0000110
+define ctl_init_bad
+TESTS += sim-ctl-$(1)-bad
+test-sim-ctl-$(1)-bad:
+	@scripts/run_test sim-ctl-$(1)-bad 600 sh -c 'd=$(CTL_BUILD)/$(1)_bad && rm -rf $$$$d && mkdir -p $$$$d && \
+	  sed "s/.INIT($(CTL_INIT))) sync_levels (/.INIT(7'"'"'$(2))) sync_levels_bad (/" rtl/ctl/jc_ctl.sv > $$$$d/jc_ctl.sv && \
+	  grep -q "INIT(7.$(2))) sync_levels_bad" $$$$d/jc_ctl.sv && \
 	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	    $(filter-out rtl/ctl/jc_ctl.sv,$(CTL_RTL)) $(CTL_H1_BAD)/jc_ctl.sv sim/ctl/tb_ctl.sv \
-	    --top-module tb_ctl -Mdir $(CTL_H1_BAD)/obj -o Vtb_ctl > $(CTL_H1_BAD)/build.log 2>&1 && \
-	  { $(CTL_H1_BAD)/obj/Vtb_ctl > $(CTL_H1_BAD)/run.log 2>&1; rc=$$?; cat $(CTL_H1_BAD)/run.log; \
-	    test $$rc -ne 0 && grep -q "^FAIL no PHY interrupt after reset" $(CTL_H1_BAD)/run.log; }'
+	    $(filter-out rtl/ctl/jc_ctl.sv,$(CTL_RTL)) $$$$d/jc_ctl.sv sim/ctl/tb_ctl.sv \
+	    --top-module tb_ctl -Mdir $$$$d/obj -o Vtb_ctl > $$$$d/build.log 2>&1 && \
+	  { $$$$d/obj/Vtb_ctl > $$$$d/run.log 2>&1; rc=$$$$?; cat $$$$d/run.log; \
+	    test $$$$rc -ne 0 && grep -q "^FAIL $(3)" $$$$d/run.log; }'
+endef
+$(eval $(call ctl_init_bad,h1,b0000111,no PHY interrupt after reset))
+$(eval $(call ctl_init_bad,h4,b0000000,no PLL unlock after reset))
 
 # OUT-OF-CONTEXT TIMING
 # Clocks are a third above their frequencies (ctl 82, est 123, cor 163, eth 166 MHz).

@@ -109,13 +109,14 @@ module jc_ctl
   assign eth_soft_reset = soft_reset[ST_ETH];
 
   // LEVELS INTO CTL_CLK
-  // Every level reads low during and just after a ctl reset: no domain up, no
-  // PLL locked and no PHY interrupt, so that IRQ_STATUS holds no PHY bit until
-  // the PHY pulls phy_int_n low.
+  // During and just after a ctl reset no domain reads as up, both PLLs read as
+  // locked and the PHY interrupt reads as clear, so that a reset sets no
+  // IRQ_STATUS bit of its own: a PLL that is not locked or a PHY that pulls
+  // phy_int_n low sets its bit two cycles later.
   logic link_up, est_up, cor_up, eth_up;
   logic ref_locked, eth_locked, phy_int;
 
-  jc_sync_bits #(.WIDTH(7), .INIT(7'b0000000)) sync_levels (
+  jc_sync_bits #(.WIDTH(7), .INIT(7'b0000110)) sync_levels (
     .clk(ctl_clk), .rst_n(ctl_rst_n),
     .d({link_rst_n, est_rst_n, cor_rst_n, eth_rst_n, ref_pll_locked, eth_pll_locked, !phy_int_n}),
     .q({link_up, est_up, cor_up, eth_up, ref_locked, eth_locked, phy_int})

@@ -289,6 +289,8 @@ module tb_ctl;
     // The PHY has not pulled phy_int_n low, so the PHY bit stays clear.
     read1(A_IRQ_STATUS, value);
     check("no PHY interrupt after reset", 32'(value[IRQ_PHY]), 0);
+    // Both PLLs are locked throughout, so neither unlock bit is set.
+    check("no PLL unlock after reset", 32'(value[IRQ_ETH_UNLOCK:IRQ_REF_UNLOCK]), 0);
 
     // Reset values
     spi_read(A_LINK_CONTROL, 2, words);
