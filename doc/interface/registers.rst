@@ -584,13 +584,14 @@ link unit as ``link_cfg.hold``.
      - Reference PLL lost lock since the board reset (``clocks_stat.ref_lost``)
 
 The bits are cleared by ``ctl_rst_n`` and set again from the first cycle
-after it by every condition that holds. Bits 0 and 1 are also set then when
-both PLLs are locked, because the control unit's synchronizer of the lock
-levels starts low, which reads as unlocked for its two cycles
-(``sync_levels`` in ``jc_ctl``). Software must therefore clear
-``IRQ_STATUS`` after a ctl reset before it enables interrupts. Bit 10 is not
-set by a reset since e8569c8: the synchronizer's ``phy_int`` bit starts low
-(``sim-ctl``).
+after it by every condition that holds. A reset sets no bit of its own: the
+control unit's synchronizer of the levels (``sync_levels`` in ``jc_ctl``)
+starts with both PLLs locked and no PHY interrupt, so a PLL that is not
+locked or a PHY that holds ``phy_int_n`` low sets its bit two ``ctl_clk``
+cycles after the release (``sim-ctl``). In the image of release run 8ae1cb7
+bits 0 and 1 are still set after every ctl reset (review row H4, fixed at
+d1f2e37), so software written for that image clears ``IRQ_STATUS`` after a
+ctl reset before it enables interrupts.
 
 .. list-table::
    :header-rows: 1

@@ -263,12 +263,13 @@ Met:
   the Verilator testbenches. The chains themselves are checked only by
   `est-add` and `est-pipe-add` against the project's carry-cell model
   (`runs/rls-lean.md`).
-- **`IRQ_STATUS` bits 0 and 1 (PLL unlock) are set after every ctl reset**
-  with both PLLs locked, because the level synchronizer's lock bits start low
-  (review row H4). Software clears `IRQ_STATUS` after a ctl reset before it
-  enables interrupts. Not fixed: it was found after the release run had
-  started on 8ae1cb7. Bit 10 (PHY interrupt), which had the same fault, is
-  fixed at e8569c8 (row H1, `sim-ctl`, `sim-ctl-h1-bad`).
+- **`IRQ_STATUS` bits 0 and 1 (PLL unlock) are set after every ctl reset in
+  the image of the release run (8ae1cb7)**, with both PLLs locked, because
+  the level synchronizer's lock bits started low (review row H4). Software
+  for that image clears `IRQ_STATUS` after a ctl reset before it enables
+  interrupts. Fixed at d1f2e37 after the release run had started
+  (`sim-ctl`, `sim-ctl-h4-bad`); that RTL has not been placed or routed. Bit 10 (PHY interrupt), which had the same fault, is
+  fixed in the release RTL (e8569c8, row H1, `sim-ctl-h1-bad`).
 - **`radio_frame` has no board timing budget.** It is one reference period
   wide and sampled by `cor_clk` at the same frequency with a fixed phase, so
   a board whose pulse edges fall at the sampling edge can miss every pulse
