@@ -17,10 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At dbe159e a clean clone with an empty HOME passed every test: 172 passed,
-0 failed, in 20.6 minutes on 15 cores shared with the four routers of the
-release run. The commits after it change documents, run records and the
-release scripts only.
+At 8ae1cb7, the release commit, a clean clone with an empty HOME passed
+every test: 173 passed, 0 failed, in 21.1 minutes on 15 cores shared with
+the release run.
 
 ## Other targets
 
