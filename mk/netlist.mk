@@ -145,6 +145,27 @@ tb-netlist-smoke: $(NET_MAPPED)/obj/Vtb_top
 
 RELEASE += tb-netlist-smoke
 
+# EVERY CI CASE ON THE MAPPED NETLIST
+# The same build runs each top-level CI case with the flags of its RTL run. A
+# case passes when it ends normally with its PASS line.
+NET_CASES := $(NET_BUILD)/cases
+
+.PHONY: tb-netlist-cases
+net-case-%: $(NET_MAPPED)/obj/Vtb_top
+	@mkdir -p $(NET_CASES)
+	@timeout 3600 $(NET_MAPPED)/obj/Vtb_top +case=$* $(TB_RUN_FLAGS) > $(NET_CASES)/$*.log 2>&1; rc=$$?; \
+	  if [ $$rc = 0 ] && grep -q "^PASS $*$$" $(NET_CASES)/$*.log; then echo "PASS $*" > $(NET_CASES)/$*.result; \
+	  else echo "FAIL $* (exit $$rc)" > $(NET_CASES)/$*.result; fi; cat $(NET_CASES)/$*.result
+
+tb-netlist-cases: $$(addprefix net-case-,$$(TB_CASES))
+	@mkdir -p $(BUILD)/runs
+	@cat $(addprefix $(NET_CASES)/,$(addsuffix .result,$(TB_CASES))) > $(BUILD)/runs/tb-netlist-cases.txt; \
+	  echo "$$(grep -c '^PASS' $(BUILD)/runs/tb-netlist-cases.txt) of $(words $(TB_CASES)) cases passed on the mapped netlist" \
+	  >> $(BUILD)/runs/tb-netlist-cases.txt; cat $(BUILD)/runs/tb-netlist-cases.txt; \
+	  ! grep -q "^FAIL" $(BUILD)/runs/tb-netlist-cases.txt
+
+RELEASE += tb-netlist-cases
+
 # BLOCK RAM MODEL
 # Tested like the other cell models, in Verilator and Icarus. A copy whose
 # 36-bit read swaps its two rows must fail.
