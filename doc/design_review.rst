@@ -644,8 +644,8 @@ it last showed.
        without a PHY interrupt, because the level synchronizer's reset value
        sets its ``phy_int`` bit.
      - low
-     - Fixed at e8569c8: every bit of the level synchronizer into
-       ``ctl_clk`` resets low.
+     - Fixed at e8569c8: the ``phy_int`` bit of the level synchronizer
+       into ``ctl_clk`` resets low.
      - ``sim-ctl`` reads ``IRQ_STATUS`` after reset and expects the PHY bit
        clear, then pulls ``phy_int_n`` low and expects it set and cleared on
        write; ``sim-ctl-h1-bad`` builds ``jc_ctl`` with the old reset value and
