@@ -17,9 +17,16 @@ NET_CASE  ?= tb_large_lag
 # ports back to the names the testbench reaches, so the run does not depend on
 # the names that survive synthesis. A probe that is missing stops Yosys.
 NET_PROBES := est_clk ctl_clk est_rst_n ctl_rst_n cor_rst_n eth_rst_n dfr link_stat \
-  job job_valid job_ready job_done cfg_ack cfg_chain cfg_row rec rec_valid
-NET_EXPOSE := $(foreach p,$(NET_PROBES),select -assert-count 1 jc_top/w:$(p);) \
-  expose $(addprefix jc_top/w:,$(NET_PROBES))
+  job job_valid job_ready job_done cfg_ack cfg_chain cfg_row rec rec_valid \
+  cor_clk eth_clk eth_locked est_cfg udp_cfg cor_stat
+# Probes inside units are renamed after they are brought out, with each dot
+# made an underscore, because the shell cannot connect a port whose name
+# holds a dot.
+NET_UNIT_PROBES := ctl.eth_cfg_bus.req ctl.eth_write ctl.cor_late ctl.tdd_untimed \
+  ctl.regs.eth_ok ctl.regs.bus_write udp_tx.est_enable udp_tx.raw_enable udp_tx.raw_chain
+NET_EXPOSE := $(foreach p,$(NET_PROBES) $(NET_UNIT_PROBES),select -assert-count 1 jc_top/w:$(p);) \
+  expose $(addprefix jc_top/w:,$(NET_PROBES) $(NET_UNIT_PROBES)); \
+  cd jc_top; $(foreach p,$(NET_UNIT_PROBES),rename $(p) $(subst .,_,$(p));) cd ..
 
 # The extraction unit's result register is cut into an output and an input
 # port, which the shell joins again. With +netlist_plant the shell flips the
@@ -31,13 +38,13 @@ NET_EXPOSE := $(foreach p,$(NET_PROBES),select -assert-count 1 jc_top/w:$(p);) \
 NET_CUT := select -assert-count 1 jc_top/w:extraction.res; expose -cut -sep _ jc_top/w:extraction.res; \
   cd jc_top; rename extraction.res ext_res_o; rename extraction.res_i ext_res_i; cd ..
 
-NET_PKG   = rtl/common/jc_pkg.sv rtl/link/jc_link_pkg.sv rtl/est/jc_rls_pkg.sv
+NET_PKG   = rtl/common/jc_pkg.sv rtl/link/jc_link_pkg.sv rtl/est/jc_est_pkg.sv rtl/est/jc_rls_pkg.sv rtl/out/jc_out_pkg.sv
 NET_TB    = $(NET_PKG) tb/top/jc_top_shell.sv $(TB_SV)
 
 # The netlist makes about 70 MB of C++. GCC's full redundancy elimination
 # takes most of its compile time at -O1 for no gain in run time, so it is
 # turned off, and the run-once code is built without optimization.
-NET_VFLAGS = --binary --timing --timescale 1ns/1ps -j $(NET_JOBS) \
+NET_VFLAGS = --binary --timing --timescale 1ns/1ps -j $(NET_JOBS) +define+TB_SIDE_PROBES \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
   -CFLAGS "-std=c++17 -fno-tree-fre -I$(abspath model/src) -I$(abspath tb/top) $(TB_TRACKER)" \
   -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1 \

@@ -49,6 +49,21 @@ module jc_top
   cfg_row_t                   cfg_row;
   est_rec_t                   rec;
   logic                       rec_valid;
+  logic                       cor_clk;
+  logic                       eth_clk;
+  logic                       eth_locked;
+  jc_est_pkg::est_cfg_t       est_cfg;
+  jc_out_pkg::udp_cfg_t       udp_cfg;
+  jc_out_pkg::cor_stat_t      cor_stat;
+  logic                       ctl_eth_cfg_bus_req;
+  logic                       ctl_eth_write;
+  logic                       ctl_cor_late;
+  logic                       ctl_tdd_untimed;
+  logic                       ctl_regs_eth_ok;
+  logic                       ctl_regs_bus_write;
+  logic                       udp_tx_est_enable;
+  logic                       udp_tx_raw_enable;
+  logic                 [4:0] udp_tx_raw_chain;
 
   // PLANTED FAULT
   // The extraction result leaves the netlist and comes back through here.
@@ -72,6 +87,36 @@ module jc_top
   if (1) begin : link
     logic link_up;
     assign link_up = link_stat.locked;
+  end
+
+  // UNIT PROBES
+  // Under the hierarchical names the testbench uses in the RTL.
+  if (1) begin : ctl
+    logic eth_write, cor_late, tdd_untimed;
+
+    assign eth_write   = ctl_eth_write;
+    assign cor_late    = ctl_cor_late;
+    assign tdd_untimed = ctl_tdd_untimed;
+
+    if (1) begin : eth_cfg_bus
+      logic req;
+      assign req = ctl_eth_cfg_bus_req;
+    end
+
+    if (1) begin : regs
+      logic eth_ok, bus_write;
+      assign eth_ok    = ctl_regs_eth_ok;
+      assign bus_write = ctl_regs_bus_write;
+    end
+  end
+
+  if (1) begin : udp_tx
+    logic       est_enable, raw_enable;
+    logic [4:0] raw_chain;
+
+    assign est_enable = udp_tx_est_enable;
+    assign raw_enable = udp_tx_raw_enable;
+    assign raw_chain  = udp_tx_raw_chain;
   end
 
 endmodule

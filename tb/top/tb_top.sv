@@ -1,5 +1,12 @@
 // Top-level testbench of the tracker against the C++ model.
 `timescale 1ns / 1ps
+
+// The settings, Ethernet and correction probes are also brought out of the
+// netlist by its shell. The reset leaves are reached in the RTL only.
+`ifdef TB_RTL_PROBES
+`define TB_SIDE_PROBES
+`endif
+
 module tb_top;
   import tb_regs_pkg::*;
 
@@ -222,10 +229,10 @@ module tb_top;
 
   // The estimator settings are reported before the jobs of the same edge,
   // because a job takes the value that est_cfg holds at its accept. The
-  // netlist shell has no est_cfg probe, so on a netlist the model keeps the
-  // configured settings and the setting case cannot pass.
+  // netlist shell brings est_cfg out as a probe, so the setting cases run on
+  // a netlist too.
   real settings_changed_at = 0.0;
-`ifdef TB_RTL_PROBES
+`ifdef TB_SIDE_PROBES
   jc_est_pkg::est_cfg_t settings_last;
   logic                 settings_reported = 1'b0;
 `endif
@@ -257,7 +264,7 @@ module tb_top;
     end
 
   always @(posedge dut.est_clk) if (est_started && dut.est_rst_n) begin
-`ifdef TB_RTL_PROBES
+`ifdef TB_SIDE_PROBES
     if (!settings_reported || dut.est_cfg != settings_last) begin
       tb_est_settings($realtime, int'(dut.est_cfg.lambda_shift), int'(dut.est_cfg.p_bound_log2),
                       int'(dut.est_cfg.p_init_log2), int'(dut.est_cfg.hold_windows), int'(dut.est_cfg.move_windows),
@@ -805,7 +812,7 @@ module tb_top;
       #(spi_ns / 2.0);
       if (b == 0) begin
         wait (dut.eth_rst_n === 1'b1);
-`ifdef TB_RTL_PROBES
+`ifdef TB_SIDE_PROBES
         @(negedge dut.ctl.eth_cfg_bus.req);
 `endif
         #(tb_param("first_access_ns"));
@@ -831,7 +838,7 @@ module tb_top;
       begin
         // The netlist has no probe of the lock, which drops 160 ns after
         // the crystal stops.
-`ifdef TB_RTL_PROBES
+`ifdef TB_SIDE_PROBES
         wait (dut.eth_locked === 1'b0);
         #(100.0);
 `else
@@ -862,15 +869,19 @@ module tb_top;
 
   always @(dut.eth_rst_n) if (eth_started) tb_eth_level($realtime, int'(dut.eth_rst_n === 1'b1));
 
-`ifdef TB_RTL_PROBES
+`ifdef TB_SIDE_PROBES
   always @(posedge dut.eth_clk)
     if (udp_eth_bits != {dut.udp_cfg.est_enable, dut.udp_cfg.raw_enable, dut.udp_cfg.raw_chain}) begin
       udp_eth_bits = {dut.udp_cfg.est_enable, dut.udp_cfg.raw_enable, dut.udp_cfg.raw_chain};
       tb_udp_settings($realtime, 0, int'(udp_eth_bits));
     end
 
+  // The est_clk side is sampled out of its own reset only. During the reset
+  // it holds its reset value, which the netlist reaches from its power-up
+  // value at the first edge and the RTL at time zero.
   always @(posedge dut.est_clk)
-    if (udp_est_bits != {dut.udp_tx.est_enable, dut.udp_tx.raw_enable, dut.udp_tx.raw_chain}) begin
+    if (dut.est_rst_n === 1'b1 &&
+        udp_est_bits != {dut.udp_tx.est_enable, dut.udp_tx.raw_enable, dut.udp_tx.raw_chain}) begin
       udp_est_bits = {dut.udp_tx.est_enable, dut.udp_tx.raw_enable, dut.udp_tx.raw_chain};
       tb_udp_settings($realtime, 1, int'(udp_est_bits));
     end
