@@ -678,12 +678,11 @@ it last showed.
        cycles.
      - low
      - Fixed at d1f2e37: the two lock bits of the level synchronizer reset
-       high. It was found after the release run of 8ae1cb7 had started, so
-       that run's image still has the fault.
+       high. The release run at 38d0065 has the fix.
      - ``sim-ctl`` expects both unlock bits clear after reset;
        ``sim-ctl-h4-bad`` builds ``jc_ctl`` with the lock bits starting low
        and must fail that check (it did at d1f2e37: got 3, want 0)
-     - closed after the release run
+     - closed
    * - V1
      - The pipeline testbench gave group 1's reference core its power-up
        INIT in the first cycle, before the core's registered phase copies

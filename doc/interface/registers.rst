@@ -588,10 +588,7 @@ after it by every condition that holds. A reset sets no bit of its own: the
 control unit's synchronizer of the levels (``sync_levels`` in ``jc_ctl``)
 starts with both PLLs locked and no PHY interrupt, so a PLL that is not
 locked or a PHY that holds ``phy_int_n`` low sets its bit two ``ctl_clk``
-cycles after the release (``sim-ctl``). In the image of release run 8ae1cb7
-bits 0 and 1 are still set after every ctl reset (review row H4, fixed at
-d1f2e37), so software written for that image clears ``IRQ_STATUS`` after a
-ctl reset before it enables interrupts.
+cycles after the release (``sim-ctl``).
 
 .. list-table::
    :header-rows: 1

@@ -17,9 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At 8ae1cb7, the release commit, a clean clone with an empty HOME passed
-every test: 173 passed, 0 failed, in 21.1 minutes on 15 cores shared with
-the release run.
+At 38d0065, the commit of the release run, a clean clone with an empty HOME
+passed every test: 174 passed, 0 failed, in 17.3 minutes on 15 cores shared
+with the release run's four routers.
 
 ## Other targets
 
@@ -33,6 +33,7 @@ the release run.
 | `make ctl-model` | Murphi checks of the configuration table commit and the history freeze |
 | `make tb-full`, `make tb-full-excite`, `make tb-coverage` | Full-length top-level runs with DDDSU bursts (noise windows, and exciting windows that every job extracts), and line coverage over the CI cases and both full runs |
 | `make tb-netlist`, `make tb-netlist-smoke` | Top-level cases `tb_large_lag` and `tb_smoke` on the fully mapped netlist (about 22 minutes together on two cores) |
+| `make tb-netlist-cases` | Every top-level CI case on the same mapped netlist, one make job each |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture |
 | `python3 flow/place_paths.py PLACED.json CLOCK` | Rough path listing by unit from a placed netlist (nextpnr prints paths only after routing) |
@@ -48,21 +49,16 @@ Each figure below names the run record it comes from, and each record names
 the commit it was made on.
 
 **Release 1.0 is not reached.** `make release` ran from a clean clone at
-c95f66f (RTL as ce04dfa, `runs/impl-release.md`). Every release target other
-than the place and route ran to its end: the model acceptance runs met every
-target, both protocol model sets and the control models passed, `tb-full`
-(422.4 us) and `tb-full-excite` (429.1 us, 1,536 of 1,536 records equal to the
-model) passed, line coverage of `rtl/` was 96.5% (4,270 of 4,427 lines), and
-`tb-netlist` and `tb-netlist-smoke` passed on the mapped netlist with their
-planted runs failing. Three targets failed: `est-ooc` (the group estimator's
-known miss below), `synth-units` (its unit table lacked the extraction queue;
-fixed in 2e9b94c) and `est-pipe-long` (a testbench fault, fixed in 1fb0a2b,
-`runs/core-hold.md`); the last two passed when rerun at 52ac81d. All four
-seeds placed, but routing had 113,000 to 128,000 arcs left after more than an
-hour on every seed and could not end within the session, so this netlist has
-no routed, hold or crossing figure and no bitstream. The cause was the
-estimator reset split into 28 leaf flops at ce04dfa, which cost the placement
-11% more wire; 74048a9 takes it out again (known issues).
+38d0065 (RTL as d1f2e37, `runs/release.md`). Every release target other than
+the place and route passed but `est-ooc`, the group estimator's known miss
+below: the model acceptance runs met every target, the protocol and control
+models passed with their planted copies failing, `tb-full` (422.4 us) and
+`tb-full-excite` (429.1 us, 1,536 of 1,536 records equal to the model)
+passed, line coverage of `rtl/` was 96.4% (4,268 of 4,427 lines), and all 27
+CI cases passed on the mapped netlist, with the planted runs of `tb_smoke`
+and `tb_large_lag` failing as they must.
+Routing of the four seeds had 29,000 to 39,000 arcs left after about 7,400 s
+at the time of this commit, so this release has no routed figure yet.
 
 Met:
 
@@ -121,17 +117,18 @@ Met:
 - The top-level testbench runs the whole design through the ECP5 cell and PLL
   models, and all 27 CI cases pass bit-exact against the model at
   c219e9c.
-- Line coverage of `rtl/` over the CI cases and both full runs is 96.5%
-  (4,270 of 4,427 lines) in the release run at c95f66f, with ctl's MDIO
-  master the lowest file at 45.0% because no case drives MDIO
-  (`make tb-coverage`, `runs/impl-release.md`).
+- Line coverage of `rtl/` over the CI cases and both full runs is 96.4%
+  (4,268 of 4,427 lines) in the release run at 38d0065 (`make tb-coverage`,
+  `runs/release.md`), with ctl's MDIO master the lowest file at 45.0%
+  because no case drives MDIO.
 - The four-state run (Icarus, `tb_xcheck`) shows every output at its reset
   level in every reset that holds it and known in the first cycle after,
   through the board reset, each software reset and a mid-run board reset
   (`runs/tb-xcheck.md`, b8ae28f).
-- On the fully mapped netlist `tb_smoke` and `tb_large_lag` passed, and
-  their planted runs failed as they must, in the release run at c95f66f
-  (`make tb-netlist`, `make tb-netlist-smoke`; the method is in
+- On the fully mapped netlist all 27 CI cases passed in the release run at
+  38d0065, and the planted runs of `tb_smoke` and `tb_large_lag` failed as
+  they must (`make tb-netlist-cases`, `make tb-netlist`,
+  `make tb-netlist-smoke`, `runs/release.md`; the method is in
   `runs/tb-netlist.md`).
 - Estimator settings are taken per job at the top level (`tb_setting_mid_job`,
   `runs/tb-top.md`). The record collector, the correlator share unit, the
@@ -155,6 +152,11 @@ Met:
   (`runs/impl-paths.md`).
 - The crossing check finds all 1,057 endpoints that nextpnr times between
   clocks on seed 1 at 07f236a and bounds each (`runs/impl-paths.md`).
+- A ctl reset sets no `IRQ_STATUS` bit of its own: the level synchronizer
+  into `ctl_clk` starts the PHY interrupt bit low and the two PLL lock bits
+  high (review rows H1 and H4, `sim-ctl`, with `sim-ctl-h1-bad` and
+  `sim-ctl-h4-bad` failing on each older reset value), in the RTL of the
+  release run at 38d0065.
 - Each external interface has a timing budget with its assumed ASIC, PHY and
   board figures marked (`doc/spec/io_timing.rst`). The pin plan is checked
   against the device database (`runs/synth-units.md`).
@@ -246,10 +248,13 @@ Met:
   roundings and about sixty exact additions every slot, with the recursion
   forbidding any sharing across the 28 cycles.
 - **EBR count.** The image uses 170 DP16KD (the request queue adds two) against the plan's 155 (the device has 208).
-- **The synthesized netlist has been simulated on two cases** (`tb_smoke` and
-  `tb_large_lag`, in the release run at c95f66f). The other CI cases have not
-  run on a netlist, and no netlist run has been made since the estimator
-  leaves were taken out (74048a9).
+- **One netlist probe has no driver.** Synthesis removes the correction
+  framer's `sent_chain` register, which nothing in the image reads, so on the
+  mapped netlist `cor_stat.sent_chain` is undriven and `tb_cor_late` matches
+  every fresh correction to chain 16's window of its event. Its counts agree
+  with the RTL run (32 fresh, 4 marked late, 4 inside the limit unmarked),
+  but its per-correction check is not made against the right window there
+  (`runs/release.md`). The netlist flow does not fail on an undriven probe.
 - **The group scheduler still decides on `job_done` through up to 8 LUT
   levels**, behind a die crossing from the wrapper. A rewrite that cuts it to
   5 levels was built and passed the tests, but it costs about 1,170 LUT4 in
@@ -262,13 +267,6 @@ Met:
   the Verilator testbenches. The chains themselves are checked only by
   `est-add` and `est-pipe-add` against the project's carry-cell model
   (`runs/rls-lean.md`).
-- **`IRQ_STATUS` bits 0 and 1 (PLL unlock) are set after every ctl reset in
-  the image of the release run (8ae1cb7)**, with both PLLs locked, because
-  the level synchronizer's lock bits started low (review row H4). Software
-  for that image clears `IRQ_STATUS` after a ctl reset before it enables
-  interrupts. Fixed at d1f2e37 after the release run had started
-  (`sim-ctl`, `sim-ctl-h4-bad`); that RTL has not been placed or routed. Bit 10 (PHY interrupt), which had the same fault, is
-  fixed in the release RTL (e8569c8, row H1, `sim-ctl-h1-bad`).
 - **`radio_frame` has no board timing budget.** It is one reference period
   wide and sampled by `cor_clk` at the same frequency with a fixed phase, so
   a board whose pulse edges fall at the sampling edge can miss every pulse

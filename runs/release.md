@@ -1,0 +1,122 @@
+# Release run at 38d0065
+
+We ran `make release` from a clean clone of main in an empty build folder on
+this machine. The four seeds' place and route started first, at 3606aad, in a
+make of its own. The other release targets started an hour later at 38d0065,
+after the netlist shell had gained its settings and correction probes
+(105fd00), with the same clone pulled forward. The two commits differ only in
+`tb/top/jc_top_shell.sv`, `tb/top/tb_top.sv` and `mk/netlist.mk`. Synthesis
+keys its result on the content of its script and sources, and the key at
+38d0065 is the one of the netlist being routed (`1a32395eec0d6a79`), so the
+routed image is that of 38d0065. Its RTL is that of d1f2e37, with the fixes
+of review rows H1 and H4.
+
+## Netlist and placement
+
+`flow/synth.sh` (Yosys 0.69, `synth_ecp5`) gives 47,344 LUT4, 56,207
+flip-flops, 6,288 CCU2C, 4,947 PFUMX, 95 L6MUX21, 638 TRELLIS_DPR16X4,
+170 DP16KD and 106 MULT18X18D. ABC's `&mfs` step ran to its end.
+
+`flow/pnr.sh` places with the static placer, fixed multiplier and block RAM
+sites and the pin regions, then routes with router1 without timing weights,
+four seeds side by side. Every seed placed in about 20 minutes:
+
+| Resource | Used | Available |
+|---|---|---|
+| LUT sites (TRELLIS_COMB) | 66,631 | 83,640 (79%) |
+| Flip-flops | 56,207 | 83,640 (67%) |
+| Distributed RAM (TRELLIS_RAMW) | 638 | 10,455 |
+| DP16KD | 170 | 208 |
+| MULT18X18D | 106 | 156 |
+| EHXPLLL | 2 | 4 |
+
+The placer's estimates in MHz, which are not routed figures:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `est_clk` | 92.17 | 45.56 | 42.88 | 45.29 | 55.21 |
+| `eth_clk` | 125.00 | 116.21 | 121.32 | 112.16 | 112.96 |
+| `cor_clk` | 122.88 | 110.31 | 112.08 | 111.01 | 108.05 |
+| `ctl_clk` | 61.44 | 76.42 | 76.84 | 76.31 | 76.47 |
+| `link_clk` | 150.01 | 153.00 | 162.23 | 148.77 | 159.03 |
+
+Half-perimeter wire after legalising was 792,273 to 799,282 and after
+annealing 707,474 to 709,443 on the four seeds, the level of cde321c's
+netlist (711,176 on seed 1, `runs/impl-release.md`).
+
+The rough walk of seed 1's placement (`flow/place_paths.py`, its coarse
+delay model) names one group of paths for each output clock:
+
+    8.60 ns to udp_tx.est_queue.mem.0.7_DO_LUT4_B_Z_..._TRELLIS_FF_Q_1.DI (86, 7)
+         0.50  (81, 7)  udp_tx.sender.count[0]
+         ...   eight LUT levels between X68 and X69
+         8.24  (86, 7)  udp_tx.sender.stage_en_..._Z[2]
+    8.96 ns to cor_tx.queue.rd_rs.chain_..._TRELLIS_FF_Q.DI (124, 8)
+         two carry chains in series, X122 to X124, Y4 to Y9
+
+The first is the UDP sender's byte count through its header multiplexer into
+the staged byte; the second is the correction queue's read side. Both stay
+inside their units and their pin regions.
+
+## The other release targets
+
+All ran at 38d0065, three at a time, beside the four routers.
+
+| Target | Outcome | Figures |
+|---|---|---|
+| `acceptance` | passed | `ACCEPTANCE: all targets met` |
+| `model`, `model-grant` | passed | group_msg 63,980 states, group_cycle 186,368, group_cycle_grant 233,664, no error; the three planted copies caught |
+| `ctl-model` | passed | table 142,884 states, history 1,344; both planted copies fail their assertion |
+| `tb-full` | passed | 1,536 of 1,536 records equal to the model, worst latency 422.4 us |
+| `tb-full-excite` | passed | 1,536 of 1,536 fresh, worst latency 429.1 us |
+| `tb-coverage` | passed | line coverage of `rtl/` 96.4% (4,268 of 4,427), target 90% |
+| `tb-netlist` | passed | `tb_large_lag` on the mapped netlist; the planted run fails `est_model` 96 of 96 |
+| `tb-netlist-smoke` | passed | `tb_smoke` on the mapped netlist; all 32 planted checks caught |
+| `tb-netlist-cases` | passed | 27 of 27 CI cases on the mapped netlist |
+| `ctl-ooc` | passed | ctl 102.24, est 144.47, cor 211.82, eth 198.18 MHz |
+| `link-ooc` | passed | link 246.0, 240.3, 240.4, 251.3 MHz on seeds 1 to 4 (target 200) |
+| `group-ooc` | passed | 137.85 MHz (target 123) |
+| `ooc-out` | passed | correction transmitter 168.04 MHz (`cor_clk`, target 163.03), UDP streamer 173.73 MHz (`eth_clk`, target 166) |
+| `est-extract-ooc` | passed | 127.55 MHz (target 123) |
+| `est-pipe-ooc` | passed | 125.16 MHz (target 123) |
+| `est-ooc` | failed | `jc_rls` 116.14 MHz against 123, the known miss |
+| `est-pipe-long`, `est-pipe-live`, `est-pipe-netlist`, `extracttest-long`, `group-sim-long`, `link-io-trial`, `synth-units`, `sched-model`, `sched-candidates` | passed | |
+
+    tb: 5364 correction frames, 1536 fresh, worst latency 429.1 us, peak backlog 117.9 us
+    PASS line coverage of rtl/ 96.4%, target 90%
+    27 of 27 cases passed on the mapped netlist
+    ERROR: Max frequency for clock 'est_clk': 116.14 MHz (FAIL at 123.00 MHz)
+
+Three of the 27 netlist cases, `tb_setting_mid_job`, `tb_cor_late` and
+`tb_reset_eth_setting`, need the settings and late-correction probes that
+105fd00 brings out of the netlist. In a release run at 8ae1cb7 before it,
+they were the only netlist cases to fail, each on a missing probe.
+
+One probe of that set is empty on the netlist. Synthesis removes the
+correction framer's `sent_chain` register, which nothing in the image reads,
+so `cor_stat.sent_chain` has no driver (Yosys warns on bits 96 to 100).
+`tb_cor_late` on the netlist therefore matches every fresh correction to
+chain 16's window of its event. Its counts agree with the RTL run (32 fresh
+corrections, 4 marked late, 4 inside the limit unmarked), but the
+per-correction check is not a check of the right window there.
+
+## Routing
+
+router1 ran on all four seeds side by side, without timing weights. Arcs
+left in its queue:
+
+| Routing time s | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| about 3,200 | 69,419 | 76,126 | 61,586 | 69,780 |
+| about 4,800 | 55,239 | 57,924 | 44,868 | 56,560 |
+| about 7,400 | 35,763 | 39,105 | 28,776 | 37,583 |
+
+The routed figures, hold, crossings and bitstreams follow when routing ends.
+
+## Earlier attempt at 8ae1cb7
+
+A release run at 8ae1cb7 placed the same netlist but for the ctl reset values
+of row H4, with the same placer estimates to the last digit. Its session ended
+with routing at 35,000 to 40,000 arcs left after 6,850 s on every seed, so it
+has no routed figure. Its other targets gave the figures above, with 24 of 27
+netlist cases.
