@@ -163,18 +163,14 @@ Met:
 
 ## Known issues
 
-- **No routed image of the current RTL, so release 1.0 is not reached.**
-  The release run at c95f66f placed all four seeds (66,586 LUT sites, 170
-  DP16KD, placer estimates est_clk 45.13 to 52.36 MHz, eth_clk 97.59 to
-  122.16, cor_clk 87.70 to 95.49, ctl_clk 52.93 to 61.09), but routing had
-  113,000 to 128,000 arcs left after more than an hour on every seed and was
-  stopped (`runs/impl-release.md`). Its netlist split the estimator reset into
-  28 leaf flops, which cost 11% more wire after legalisation; 74048a9 takes
-  that out, and a trial placement without it is back at cde321c's wire
-  (711,593 against 711,176 after annealing). Even cde321c's netlist had
-  63,000 arcs left after 93 minutes with four routers side by side, so a
-  routed release needs the routers started early and most of a session.
-  Hold, crossings and bitstreams of the current netlist are not shown.
+- **No routed image of the current RTL yet, so release 1.0 is not reached.**
+  The release run at 38d0065 placed all four seeds (66,631 LUT sites, 170
+  DP16KD, placer estimates est_clk 42.88 to 55.21 MHz, eth_clk 112.16 to
+  121.32, cor_clk 108.05 to 112.08, ctl_clk 76.31 to 76.84, link_clk 148.77
+  to 162.23) and its routing was still running at the time of this commit
+  (`runs/release.md`). Earlier release runs at c95f66f and 8ae1cb7 stopped
+  with routing unfinished. Hold, crossings and bitstreams of the current
+  netlist are not shown.
 - **The routed image misses the estimator clock; three attempts have missed
   it.** The best routed figures are 66.23 MHz (ac7b50c, seed 4,
   `runs/impl-route.md`) and 65.66 MHz (07f236a, seed 1, `runs/impl-paths.md`)
