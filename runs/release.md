@@ -113,6 +113,32 @@ left in its queue:
 
 The routed figures, hold, crossings and bitstreams follow when routing ends.
 
+## Where the routing is congested
+
+router1 reports no congestion map, so we routed a copy of seed 1's placed
+netlist with router2 and `--router2-heatmap` for seven iterations (stopped
+there, a diagnosis only). Overused wires fell to 40,664 by iteration 6 and
+rose again at 7, the stall seen before (`runs/impl-route.md`). The overuse is
+in the short and six-tile general wires (H02, V02, H06, V06, H01, V01), not
+in one wire type. Summed by blocks of 16 by 12 tiles at iteration 7:
+
+| Block | Congestion | Main units placed there (cells) |
+|---|---|---|
+| X80 to X95, Y72 to Y83 | 3,582 | group 0's wrapper 504, group 0's buffers and scheduler 362, group 4's wrapper 344 |
+| X64 to X79, Y72 to Y83 | 3,441 | group 6's wrapper 676, group 2's wrapper 442, group 1's wrapper 229 |
+| X64 to X79, Y36 to Y47 | 3,411 | group 2's wrapper 402, shared pipeline 354, group 5's wrapper 346 |
+| X64 to X79, Y48 to Y59 | 3,041 | shared pipeline 634, group 6's wrapper 442, group 4's wrapper 432 |
+| X48 to X63, Y48 to Y59 | 2,830 | extraction request queue 680, shared pipeline 326, group 7's wrapper and own core 278 |
+| X80 to X95, Y60 to Y71 | 2,698 | shared pipeline 1,230, group 4's wrapper 226 |
+
+The block X48 to X95, Y36 to Y83 holds 18.5% of the die's tiles and 41% of
+the congestion. It is where the RLS wrappers of all eight groups meet the
+shared pipeline and group 7's core, with every wrapper's wires to the
+pipeline's slot ports crossing those of the others. The wrappers are the
+estimator's area beyond its estimate (the known issue of the estimator's LUT
+budget), so a cut in their logic, or a floorplan that keeps each wrapper on
+its own side of the pipeline, is where routing time can be won.
+
 ## Earlier attempt at 8ae1cb7
 
 A release run at 8ae1cb7 placed the same netlist but for the ctl reset values
