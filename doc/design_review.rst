@@ -613,7 +613,8 @@ it last showed.
        leaves were taken out; the correction and Ethernet domains keep two
        each.
      - The routed recovery paths of the estimator clock
-     - open, no routed image of this netlist (``runs/impl-release.md``)
+     - open, routing of the release run at 38d0065 did not finish
+       (``runs/release.md``)
    * - T3
      - ``jc_count_sync`` takes bit i of the count as the parity of Gray bits
        i and up, and synthesis shares it into a ripple through 15 LUTs, the
@@ -636,9 +637,10 @@ it last showed.
        reset pad that it also drives.
      - The rough walk of the release placements; the routed correction and
        Ethernet clocks
-     - placed: on seed 1 of the release run the correction clock's worst
-       walked path is 8.96 ns, a carry chain in the correction region, with no reset path
-       above 8.14 ns; not routed (``runs/impl-release.md``)
+     - placed: on seed 1 of the release run at 38d0065 the correction
+       clock's worst walked path is 8.96 ns, two carry chains in series in
+       the correction queue, with no reset path above 8.14 ns; not routed
+       (``runs/release.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset
        without a PHY interrupt, because the level synchronizer's reset value

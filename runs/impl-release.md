@@ -114,9 +114,10 @@ inside the groups: group 0's scheduler (15.50 ns, its cells between X39 and
 X88 while its buffers sit at X78 to X93), group 0's and group 1's wrappers
 (15.41 and 13.73 ns) and group 4's scheduler (13.22 ns).
 
-![Release placement, seed 1 at c95f66f](impl-release-placement.png)
+The picture of this placement is no longer kept; `runs/placement.png` is of
+the release placement at 38d0065 (`runs/release.md`).
 
-Each tile in the picture is coloured by the unit with most cells there, from
+Each tile of that picture was coloured by the unit with most cells there, from
 `flow/impl_report.py`. X runs left to right and Y down, so the RGMII pins are
 at the top and the correction pins on the right. Magenta is the shared
 pipeline, cyan group 7 with its own core, teal the shared correlators at the

@@ -515,9 +515,10 @@ rest. No seed meets the estimator, Ethernet and correction clocks together;
 seed 1 misses the Ethernet clock by 0.22 ns. The release bar of every
 clock met on the committed seed and one other is not met.
 
-![Placement of ac7b50c, static placer, seed 1](impl-placement.png)
+The picture of this placement is no longer kept; `runs/placement.png` is of
+the release placement at 38d0065 (`runs/release.md`).
 
-The picture is drawn by `flow/impl_report.py` from the routed netlist of
+That picture was drawn by `flow/impl_report.py` from the routed netlist of
 seed 1 at ac7b50c: one square per tile, coloured by the unit with most
 cells in it. Magenta is the shared pipeline, cyan group 7 with its core
 on the left, red the link receiver at its pins, brown the extraction unit,
