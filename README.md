@@ -57,8 +57,11 @@ models passed with their planted copies failing, `tb-full` (422.4 us) and
 passed, line coverage of `rtl/` was 96.4% (4,268 of 4,427 lines), and all 27
 CI cases passed on the mapped netlist, with the planted runs of `tb_smoke`
 and `tb_large_lag` failing as they must.
-Routing of the four seeds had 29,000 to 39,000 arcs left after about 7,400 s
-at the time of this commit, so this release has no routed figure yet.
+Routing of the four seeds did not finish. After about 13,800 s router1 still
+had 8,062 to 17,244 arcs left and fell by 2 to 3 a second, so the first seed
+would have ended at about the flow's 5-hour limit and the others later, past
+the session. This release has no routed figure, hold or crossing check of
+the routed image, and no bitstream.
 
 Met:
 
@@ -163,14 +166,22 @@ Met:
 
 ## Known issues
 
-- **No routed image of the current RTL yet, so release 1.0 is not reached.**
+- **No routed image of the current RTL, so release 1.0 is not reached.**
   The release run at 38d0065 placed all four seeds (66,631 LUT sites, 170
   DP16KD, placer estimates est_clk 42.88 to 55.21 MHz, eth_clk 112.16 to
   121.32, cor_clk 108.05 to 112.08, ctl_clk 76.31 to 76.84, link_clk 148.77
-  to 162.23) and its routing was still running at the time of this commit
-  (`runs/release.md`). Earlier release runs at c95f66f and 8ae1cb7 stopped
-  with routing unfinished. Hold, crossings and bitstreams of the current
-  netlist are not shown.
+  to 162.23), but routing had 8,062 to 17,244 arcs left after about 13,800 s
+  and could not end within the session (`runs/release.md`), as in the release
+  runs at c95f66f and 8ae1cb7. Placement takes about 75 minutes and routing
+  more than 5 hours, which a session cannot hold. A router2 congestion map of
+  seed 1 puts 41% of the congestion in the quarter of the die where the eight
+  RLS wrappers meet the shared pipeline, so cutting the wrappers' logic or
+  keeping each on its own side of the pipeline is where routing time can be
+  won. Hold, crossings and bitstreams of the current netlist are not shown.
+  The placement walk also shows the paths that would limit the output clocks:
+  the UDP sender's byte count through eight LUT levels into its staged byte
+  (8.60 ns on the walk against 8.00) and two carry chains in series on the
+  correction queue's read side (8.96 ns against 8.14).
 - **The routed image misses the estimator clock; three attempts have missed
   it.** The best routed figures are 66.23 MHz (ac7b50c, seed 4,
   `runs/impl-route.md`) and 65.66 MHz (07f236a, seed 1, `runs/impl-paths.md`)

@@ -58,6 +58,15 @@ The first is the UDP sender's byte count through its header multiplexer into
 the staged byte; the second is the correction queue's read side. Both stay
 inside their units and their pin regions.
 
+![Release placement, seed 1 at 38d0065](placement.png)
+
+`flow/impl_report.py` draws one square per tile, coloured by the unit with
+most cells there, with X left to right and Y downwards. Magenta is the
+shared pipeline, cyan group 7 with its own core, dark teal the shared
+correlators along the bottom, red the link receiver, brown the extraction
+unit, dark grey the control unit, black the output units at the RGMII and
+correction pins, and the other colours groups 0 to 6.
+
 ## The other release targets
 
 All ran at 38d0065, three at a time, beside the four routers.
@@ -110,8 +119,17 @@ left in its queue:
 | about 3,200 | 69,419 | 76,126 | 61,586 | 69,780 |
 | about 4,800 | 55,239 | 57,924 | 44,868 | 56,560 |
 | about 7,400 | 35,763 | 39,105 | 28,776 | 37,583 |
+| about 10,200 | 25,459 | 25,370 | 17,553 | 25,839 |
+| about 11,900 | 19,207 | 22,158 | 11,886 | 20,388 |
+| about 13,800 | 14,303 | 17,244 | 8,062 | 14,839 |
 
-The routed figures, hold, crossings and bitstreams follow when routing ends.
+Over the last 1,800 s the queues fell by 1.9 to 2.9 arcs a second, and more
+slowly than before. At that rate seed 3 would have ended at about the flow's
+5-hour limit and the others an hour or more after it. The session's runs
+stopped with it, so this release has no routed figure, no hold or crossing
+check of the routed image and no bitstream. With placement at about 75 minutes for four
+seeds side by side, the place and route of this netlist takes longer than a
+session can give it.
 
 ## Where the routing is congested
 
