@@ -19,7 +19,9 @@ test six at a time and closes with a pass and fail count. A test listed in
 does not fail the run, and a listed test that passes does. The list is empty.
 At 38d0065, the commit of the release run, a clean clone with an empty HOME
 passed every test: 174 passed, 0 failed, in 17.3 minutes on 15 cores shared
-with the release run's four routers.
+with the release run's four routers. At 0eb343a, with only documents and run
+records changed since, it passed again in 24.0 minutes beside the same
+routers.
 
 ## Other targets
 
