@@ -176,7 +176,7 @@ Met:
   and could not end within the session (`runs/release.md`), as in the release
   runs at c95f66f and 8ae1cb7. Placement takes about 75 minutes and routing
   more than 5 hours, which a session cannot hold. A router2 congestion map of
-  seed 1 puts 41% of the congestion in the quarter of the die where the eight
+  seed 1 puts 41% of the congestion in the fifth of the die where the eight
   RLS wrappers meet the shared pipeline, so cutting the wrappers' logic or
   keeping each on its own side of the pipeline is where routing time can be
   won. Hold, crossings and bitstreams of the current netlist are not shown.

@@ -19,7 +19,7 @@ flip-flops, 6,288 CCU2C, 4,947 PFUMX, 95 L6MUX21, 638 TRELLIS_DPR16X4,
 
 `flow/pnr.sh` places with the static placer, fixed multiplier and block RAM
 sites and the pin regions, then routes with router1 without timing weights,
-four seeds side by side. Every seed placed in about 20 minutes:
+four seeds side by side. The four placements took about 75 minutes:
 
 | Resource | Used | Available |
 |---|---|---|
@@ -127,9 +127,9 @@ Over the last 1,800 s the queues fell by 1.9 to 2.9 arcs a second, and more
 slowly than before. At that rate seed 3 would have ended at about the flow's
 5-hour limit and the others an hour or more after it. The session's runs
 stopped with it, so this release has no routed figure, no hold or crossing
-check of the routed image and no bitstream. With placement at about 75 minutes for four
-seeds side by side, the place and route of this netlist takes longer than a
-session can give it.
+check of the routed image and no bitstream. With placement at about 75
+minutes, the place and route of this netlist takes longer than a session can
+give it.
 
 ## Where the routing is congested
 
@@ -138,7 +138,9 @@ netlist with router2 and `--router2-heatmap` for seven iterations (stopped
 there, a diagnosis only). Overused wires fell to 40,664 by iteration 6 and
 rose again at 7, the stall seen before (`runs/impl-route.md`). The overuse is
 in the short and six-tile general wires (H02, V02, H06, V06, H01, V01), not
-in one wire type. Summed by blocks of 16 by 12 tiles at iteration 7:
+in one wire type. Summed by blocks of 16 by 12 tiles at iteration 7, with a
+script that was not kept in the repository (router2 writes the map with X
+down the rows and Y across the columns):
 
 | Block | Congestion | Main units placed there (cells) |
 |---|---|---|
