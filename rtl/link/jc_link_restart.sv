@@ -57,22 +57,46 @@ module jc_link_restart
   );
 
   // The slips are stable from two link_clk cycles before trained rises and
-  // are sampled only after trained has passed the synchronizer. A range step
-  // moves the held copies as the training logic moves its own.
+  // are sampled only after trained has passed the synchronizer. They cross as
+  // a quasi-static bus into capture flip-flops that take them straight, with
+  // an enable and no logic in front, so that nothing in the link domain is
+  // sampled through a multiplexer. The held copies load from the capture one
+  // cycle later, in the first RUN cycle, where no range step can fall (a step
+  // needs a failed header counted in RUN). A range step moves the held copies
+  // as the training logic moves its own.
   logic       range_step;
   logic [1:0] range_delta;    // +1 for a step one bit later, -1 for one bit earlier
+  logic                  slip_take;
+  logic                  slip_load;
+  logic [1:0]            frame_slip_seen;
+  logic [LANES-1:0][1:0] lane_slip_seen;
+
+  assign slip_take = state == RESTART_TRAIN && trained_ctl;
 
   always_ff @(posedge ctl_clk or negedge rst_n)
     if (!rst_n) begin
+      frame_slip_seen <= '0;
+      lane_slip_seen  <= '0;
+    end else if (slip_take) begin
+      frame_slip_seen <= frame_slip;
+      lane_slip_seen  <= lane_slip;
+    end
+
+  always_ff @(posedge ctl_clk or negedge rst_n)
+    if (!rst_n) begin
+      slip_load      <= 1'b0;
       frame_slip_ctl <= '0;
       lane_slip_ctl  <= '0;
-    end else if (state == RESTART_TRAIN && trained_ctl) begin
-      frame_slip_ctl <= frame_slip;
-      lane_slip_ctl  <= lane_slip;
-    end else if (range_step) begin
-      frame_slip_ctl <= frame_slip_ctl + range_delta;
-      for (int l = 0; l < LANES; l++)
-        lane_slip_ctl[l] <= lane_slip_ctl[l] - range_delta;
+    end else begin
+      slip_load <= slip_take;
+      if (slip_load) begin
+        frame_slip_ctl <= frame_slip_seen;
+        lane_slip_ctl  <= lane_slip_seen;
+      end else if (range_step) begin
+        frame_slip_ctl <= frame_slip_ctl + range_delta;
+        for (int l = 0; l < LANES; l++)
+          lane_slip_ctl[l] <= lane_slip_ctl[l] - range_delta;
+      end
     end
 
   // CLOCK DETECTOR

@@ -89,7 +89,7 @@ module jc_udp_sender
 
   // HEADER BYTES
   logic [463:0] header;
-  logic [7:0]   header_byte [HEADER_RAW];
+  logic [7:0]   header_byte [64];       // bytes past the header read zero
   logic [15:0]  udp_length;
   logic [15:0]  dst_port;
 
@@ -103,7 +103,20 @@ module jc_udp_sender
                        window_header};
 
   always_comb
-    for (int k = 0; k < HEADER_RAW; k++) header_byte[k] = header[463 - 8*k -: 8];
+    for (int k = 0; k < 64; k++) header_byte[k] = (k < HEADER_RAW) ? header[463 - 8*k -: 8] : 8'h00;
+
+  // The header byte is read a cycle ahead into a register of its own, so the
+  // 58-way byte select ends at a flip-flop and only that register reaches the
+  // staged byte. header_index leads count by one through the header: it is 0
+  // up to the last preamble cycle, 1 in it, and steps with count after. Every
+  // header field is set in IDLE or by preamble byte 4 (the checksum), so the
+  // byte read in the last preamble cycle is already final.
+  logic [5:0] header_index;
+  logic [7:0] header_next;
+
+  always_ff @(posedge clk or negedge flush_n)
+    if (!flush_n) header_next <= '0;
+    else          header_next <= header_byte[header_index];
 
   // BYTE STAGE
   logic [7:0] stage_byte;
@@ -142,6 +155,7 @@ module jc_udp_sender
       stage_fcs       <= 1'b0;
       stage_fcs_index <= '0;
       stage_start     <= 1'b0;
+      header_index    <= '0;
     end else begin
       est_pop     <= 1'b0;
       raw_pop     <= 1'b0;
@@ -192,6 +206,7 @@ module jc_udp_sender
           stage_byte  <= (count == 6'd7) ? 8'hD5 : 8'h55;
           stage_start <= count == 6'd0;
           count       <= count + 6'd1;
+          header_index <= (count == 6'd7) ? 6'd1 : 6'd0;
 
           case (count)
             6'd1:    sum <= address_sum + 20'(ip_length);
@@ -210,8 +225,9 @@ module jc_udp_sender
         HEADER: begin
           stage_en   <= 1'b1;
           stage_crc  <= 1'b1;
-          stage_byte <= header_byte[count];
+          stage_byte <= header_next;
           count      <= count + 6'd1;
+          header_index <= header_index + 6'd1;
           if (count == 6'((is_raw ? HEADER_RAW : HEADER_COMMON) - 1)) begin
             phase <= DATA;
             count <= '0;
