@@ -99,7 +99,6 @@ module jc_cor_framer
       known        <= '0;
       lane         <= '0;
       sent         <= 1'b0;
-      sent_chain   <= '0;
       sent_event   <= '0;
       fresh_count  <= '0;
       repeat_count <= '0;
@@ -116,9 +115,12 @@ module jc_cor_framer
           // Scan one chain a cycle so that a chain never corrected is skipped.
           if (!known[candidate]) candidate <= candidate + 5'd1;
 
+          // The chain is marked known from the registered copy in the next
+          // cycle, so no decode hangs on the queue's read data. known is
+          // read only in IDLE, which the frame leaves for at least two
+          // cycles.
           if (fresh_ready) begin
             fresh <= queue_data;
-            known[queue_data.chain] <= 1'b1;
             state <= WRITE_FIRST;
           end else if (repeat_ready) begin
             state <= READ_FIRST;
@@ -127,6 +129,7 @@ module jc_cor_framer
 
         // Fresh correction, table rows and frame load
         WRITE_FIRST: begin
+          known[fresh.chain] <= 1'b1;
           is_repeat <= 1'b0;
           shift     <= {COR_SYNC, fresh.chain, fresh.carrier[0], 1'b0, fresh.held,
                         fresh.event_id, fresh.gain, fresh.phase, fresh.delay, 8'h00};
@@ -182,7 +185,6 @@ module jc_cor_framer
             end else begin
               fresh_count <= fresh_count + 16'd1;
               sent        <= 1'b1;
-              sent_chain  <= fresh.chain;
               sent_event  <= fresh.event_id;
             end
           end
@@ -191,6 +193,15 @@ module jc_cor_framer
         default: state <= IDLE;
       endcase
     end
+
+  // Chain of the last fresh frame sent. Nothing in the image reads it, so it
+  // is kept through synthesis for the netlist testbench, which matches each
+  // sent correction to its window by it.
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sent_chain <= '0;
+    else if (state == SEND && cycle == 6'(FRAME_CYCLES - 1) && !is_repeat)
+      sent_chain <= fresh.chain;
 
   // TABLE PORTS
   // The rows are written from the registered correction, in the load cycle
