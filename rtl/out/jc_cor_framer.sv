@@ -115,12 +115,13 @@ module jc_cor_framer
           // Scan one chain a cycle so that a chain never corrected is skipped.
           if (!known[candidate]) candidate <= candidate + 5'd1;
 
-          // The chain is marked known from the registered copy in the next
-          // cycle, so no decode hangs on the queue's read data. known is
-          // read only in IDLE, which the frame leaves for at least two
-          // cycles.
+          // The queue's read data also feeds this decode, which keeps the
+          // queue in distributed RAM: with fresh as its only load, synthesis
+          // makes the read synchronous and moves the queue into three block
+          // RAMs that the floorplan does not hold.
           if (fresh_ready) begin
             fresh <= queue_data;
+            known[queue_data.chain] <= 1'b1;
             state <= WRITE_FIRST;
           end else if (repeat_ready) begin
             state <= READ_FIRST;
@@ -129,7 +130,6 @@ module jc_cor_framer
 
         // Fresh correction, table rows and frame load
         WRITE_FIRST: begin
-          known[fresh.chain] <= 1'b1;
           is_repeat <= 1'b0;
           shift     <= {COR_SYNC, fresh.chain, fresh.carrier[0], 1'b0, fresh.held,
                         fresh.event_id, fresh.gain, fresh.phase, fresh.delay, 8'h00};
