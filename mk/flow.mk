@@ -15,6 +15,12 @@ test-flow-hold:
 test-flow-hold-bad:
 	@scripts/run_test flow-hold-bad 300 tests/flow/hold_selftest.sh bad
 
+# The netlist's probe check must pass a netlist with every output driven and
+# fail one with an output that synthesis left open.
+TESTS += flow-driven
+test-flow-driven:
+	@scripts/run_test flow-driven 120 tests/flow/driven_selftest.sh
+
 # The path report groups the failing endpoints of a small routed case by unit,
 # and must refuse a report without endpoints and a walk on other delays.
 TESTS += flow-route-paths flow-route-paths-bad

@@ -94,6 +94,9 @@ test-tb_netlist_elab: $$(MODEL_LIB)
 	  $(MAKE) --no-print-directory $(NET_ELAB)/obj/Vtb_top && $(call net_run,$(NET_ELAB))'
 
 # MAPPED NETLIST
+# Every probe port must have a driver in the mapped netlist
+# (scripts/check_driven.py): a register that synthesis removed would leave its
+# port open, and the testbench would read a constant without a word.
 # synth_ecp5 as flow/synth.sh runs it, after the same proc, flatten and
 # opt_clean that it starts with itself. The probes and the cut are made before
 # synthesis, because several probes (job_valid, job_done, cfg_ack, rec_valid)
@@ -107,6 +110,7 @@ $(NET_MAPPED)/jc_top.json: $$(TOP_SRC)
 	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/yosys.log -p "read_slang -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
 	  proc; flatten; opt_clean; $(NET_EXPOSE); $(NET_CUT); \
 	  synth_ecp5 -top jc_top -json $@; tee -q -o $(NET_MAPPED)/stat.txt stat"
+	$(PYTHON) scripts/check_driven.py $@ jc_top || { rm -f $@; exit 1; }
 
 $(NET_MAPPED)/jc_top_net.v: $(NET_MAPPED)/jc_top.json
 	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/write.log -p "read_json $<; rename jc_top jc_top_net; write_verilog -noattr $@"
