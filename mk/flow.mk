@@ -43,6 +43,13 @@ pnr-seeds: synth
 
 RELEASE += pnr-seeds
 
+# router2's congestion maps of seed SEED's placement, summed by blocks of the
+# die (a diagnosis, stopped after CONG_MINUTES).
+CONG_MINUTES ?= 60
+.PHONY: congestion
+congestion:
+	flow/congestion.sh $(IMPL)/seed$(SEED) $(CONG_MINUTES)
+
 # Device and check options of every nextpnr call; a copy with the wrong speed
 # grade must fail.
 TESTS += flow-settings
