@@ -337,7 +337,9 @@ the open pins at the top level.
        Late corrections are counted in ``COR_LATE`` inside the control unit.
    * - ``cor_stat.sent_chain``
      - The late check is made per event number, which is the same for every
-       chain of an event.
+       chain of an event. The register is kept through synthesis for the
+       netlist testbench, which matches each sent correction to its window
+       by it.
    * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd``
      - Input pads placed for a later receiver and not read.
 

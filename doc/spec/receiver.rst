@@ -631,7 +631,9 @@ Crossings
      - link
      - ctl
      - Stable from two cycles before ``trained`` rises, sampled only after
-       ``trained`` has passed the synchronizer. A range step moves both
+       ``trained`` has passed the synchronizer, by capture flip-flops with
+       an enable and no logic in front. The held copies load from the
+       capture a cycle later, in the first RUN cycle. A range step moves both
        copies by the same rule, with nothing crossing
    * - ``link_release``
      - ctl

@@ -59,11 +59,15 @@ models passed with their planted copies failing, `tb-full` (422.4 us) and
 passed, line coverage of `rtl/` was 96.4% (4,268 of 4,427 lines), and all 27
 CI cases passed on the mapped netlist, with the planted runs of `tb_smoke`
 and `tb_large_lag` failing as they must.
-Routing of the four seeds did not finish. After about 13,800 s router1 still
-had 8,062 to 17,244 arcs left and fell by 2 to 3 a second, so the first seed
-would have ended at about the flow's 5-hour limit and the others later, past
-the session. This release has no routed figure, hold or crossing check of
-the routed image, and no bitstream.
+Of the four seeds, only seed 3 finished routing, after 16,088 s of router1
+(4 h 28 min); the session's stop ended the other three with 8,379 to 11,375
+arcs left. Seed 3 routed met `cor_clk` (124.15 MHz, by 0.08 ns), `ctl_clk`
+(79.18) and `link_clk` (153.85), missed `est_clk` (51.46 against 92.17) and
+`eth_clk` (97.36 against 125.00), passed the hold check (worst 0.408 ns on
+every clock) and packed its bitstream, and failed the crossing check on one
+bus, the link slips into `ctl_clk` through a multiplexer
+(`runs/release.md`). The RTL since changes both failing paths outside the
+estimator (6b64dc9); its place and route is the known issue below.
 
 Met:
 
@@ -169,25 +173,28 @@ Met:
 ## Known issues
 
 - **No routed image of the current RTL, so release 1.0 is not reached.**
-  The release run at 38d0065 placed all four seeds (66,631 LUT sites, 170
-  DP16KD, placer estimates est_clk 42.88 to 55.21 MHz, eth_clk 112.16 to
-  121.32, cor_clk 108.05 to 112.08, ctl_clk 76.31 to 76.84, link_clk 148.77
-  to 162.23), but routing had 8,062 to 17,244 arcs left after about 13,800 s
-  and could not end within the session (`runs/release.md`), as in the release
-  runs at c95f66f and 8ae1cb7. Placement takes about 75 minutes and routing
-  more than 5 hours, which a session cannot hold. A router2 congestion map of
-  seed 1 puts 41% of the congestion in the fifth of the die where the eight
-  RLS wrappers meet the shared pipeline, so cutting the wrappers' logic or
-  keeping each on its own side of the pipeline is where routing time can be
-  won. Hold, crossings and bitstreams of the current netlist are not shown.
-  The placement walk also shows the paths that would limit the output clocks:
-  the UDP sender's byte count through eight LUT levels into its staged byte
-  (8.60 ns on the walk against 8.00) and two carry chains in series on the
-  correction queue's read side (8.96 ns against 8.14).
+  The release netlist of 38d0065 routed on seed 3 only (`runs/release.md`):
+  router1 took 4 h 28 min on it and longer on the other three seeds, so
+  place and route of this image takes most of a session. It missed
+  `eth_clk` (97.36 MHz, the UDP sender's header byte select, seven LUT levels
+  spread over 22 columns) and failed the crossing check on the link slips,
+  which reached their `ctl_clk` copies through the load and step
+  multiplexer. 6b64dc9 fixes both in the RTL (a prefetched header byte, and
+  capture flip-flops with an enable and no logic in front), which no routed
+  run has shown yet. `cor_clk` met by 0.08 ns on the correction queue's LUT
+  RAM read into the framer's `known` decode; moving that decode to the
+  registered copy made synthesis move the queue into three block RAMs that
+  the floorplan does not hold, so it was left as it was (9ed3f53). A router2
+  congestion map of seed 1 (`make congestion`) puts 41% of the congestion in
+  the fifth of the die where the eight RLS wrappers meet the shared
+  pipeline, so cutting the wrappers' logic or keeping each on its own side
+  of the pipeline is where routing time can be won.
 - **The routed image misses the estimator clock; three attempts have missed
   it.** The best routed figures are 66.23 MHz (ac7b50c, seed 4,
   `runs/impl-route.md`) and 65.66 MHz (07f236a, seed 1, `runs/impl-paths.md`)
-  against 92.17. The attempts: fixed multiplier and block RAM sites with the
+  against 92.17; the release netlist of 38d0065 reached 51.46 MHz on seed 3,
+  its worst path group 2's scheduler with one LUT placed 45 rows from the
+  rest (17.25 ns of routing, `runs/release.md`). The attempts: fixed multiplier and block RAM sites with the
   static placer and regions at the pins (`runs/impl-route.md`); group 7's
   core kept beside its multipliers and retimed to 122 to 126 MHz out of
   context (`runs/rls-core-timing.md`); and this round's reset tree and group
@@ -220,7 +227,9 @@ Met:
   either. No tool checks the I/O budgets.
 - **The correlator share unit's read grant** fails by up to 0.577 ns on seed 1
   at 07f236a on paths from a group scheduler through the grant into the
-  correlator's product registers (`runs/impl-paths.md`).
+  correlator's product registers (`runs/impl-paths.md`), and by up to
+  1.620 ns on seed 3 at 38d0065 (group 5's scheduler through group 1's
+  wrapper into the second correlator's products, `runs/release.md`).
 - **Gain jump after a lag move (fix not in the RTL).** A lag move keeps the
   moved taps with the settled `P`. The move's record then reads up to 1.64 dB
   high, and records beyond 0.1 dB, 0.5 degree or 0.01 sample are released for
@@ -257,13 +266,14 @@ Met:
   roundings and about sixty exact additions every slot, with the recursion
   forbidding any sharing across the 28 cycles.
 - **EBR count.** The image uses 170 DP16KD (the request queue adds two) against the plan's 155 (the device has 208).
-- **One netlist probe has no driver.** Synthesis removes the correction
-  framer's `sent_chain` register, which nothing in the image reads, so on the
-  mapped netlist `cor_stat.sent_chain` is undriven and `tb_cor_late` matches
-  every fresh correction to chain 16's window of its event. Its counts agree
-  with the RTL run (32 fresh, 4 marked late, 4 inside the limit unmarked),
-  but its per-correction check is not made against the right window there
-  (`runs/release.md`). The netlist flow does not fail on an undriven probe.
+- **The netlist probe `cor_stat.sent_chain` had no driver** at 38d0065:
+  synthesis removed the correction framer's `sent_chain` register, which
+  nothing in the image reads, and `tb_cor_late` on the netlist matched every
+  fresh correction to chain 16's window (`runs/release.md`). d332049 keeps
+  the register through synthesis, and since f2ab997 the mapped netlist's
+  build fails on any probe port without a driver (`scripts/check_driven.py`,
+  test `flow-driven`), which names bits 96 to 100 of `cor_stat` on the
+  38d0065 netlist.
 - **The group scheduler still decides on `job_done` through up to 8 LUT
   levels**, behind a die crossing from the wrapper. A rewrite that cuts it to
   5 levels was built and passed the tests, but it costs about 1,170 LUT4 in

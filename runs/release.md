@@ -58,7 +58,7 @@ The first is the UDP sender's byte count through its header multiplexer into
 the staged byte; the second is the correction queue's read side. Both stay
 inside their units and their pin regions.
 
-![Release placement, seed 1 at 38d0065](placement.png)
+![Release placement, seed 3 at 38d0065, the routed one](placement.png)
 
 `flow/impl_report.py` draws one square per tile, coloured by the unit with
 most cells there, with X left to right and Y downwards. Magenta is the
@@ -124,12 +124,74 @@ left in its queue:
 | about 13,800 | 14,303 | 17,244 | 8,062 | 14,839 |
 
 Over the last 1,800 s the queues fell by 1.9 to 2.9 arcs a second, and more
-slowly than before. At that rate seed 3 would have ended at about the flow's
-5-hour limit and the others an hour or more after it. The session's runs
-stopped with it, so this release has no routed figure, no hold or crossing
-check of the routed image and no bitstream. With placement at about 75
-minutes, the place and route of this netlist takes longer than a session can
-give it.
+slowly than before. Seed 3 finished after 16,088 s of router1 (4 h 28 min,
+322,154 arcs, 1,410,150 router iterations), a few minutes before the
+session's stop ended the other three with 8,379 (seed 4, at 15,997 s),
+11,326 (seed 1, at 16,146 s) and 11,375 (seed 2, at 16,032 s) arcs left.
+Seed 3's timing stage and bitstream (`ecppack --compress`) ran before the
+stop; its hold check, crossing check and path report were run in the next
+session on the same files (`flow/impl_report.py`, unchanged since 38d0065).
+
+## Seed 3, routed
+
+| Clock | Target MHz | Seed 3 routed MHz | Result |
+|---|---|---|---|
+| `est_clk` | 92.17 | 51.46 | failed, 1,439 endpoints |
+| `eth_clk` | 125.00 | 97.36 | failed, 7 endpoints |
+| `cor_clk` | 122.88 | 124.15 | met, by 0.08 ns |
+| `ctl_clk` | 61.44 | 79.18 | met |
+| `link_clk` | 150.01 | 153.85 | met |
+
+Hold (`flow/hold.sh` on the routed delays): passed, worst slack 0.408 ns on
+every clock, 127,672 register inputs checked, 1,444 crossing paths left to
+the crossing check.
+
+Crossing check (`flow/cdc_check.py`): failed. It found all 1,047 endpoints
+that nextpnr times between clocks among 4,776 crossing paths in 71 buses,
+and failed on one bus only, the link receiver's frame and lane slips into
+the held copies of the restart controller (`link_clk` to `ctl_clk`). The
+slips reached the `ctl_clk` flip-flops through the multiplexer that either
+loads them or steps them with a skew range (one or two LUTs, up to 7.83 ns
+against its 6.67 ns bound):
+
+    FAIL: link.core.train.window_start_..._Z_B_TRELLIS_FF_Q -> ..._Z_B_TRELLIS_FF_Q_1: passes through logic ('TRELLIS_COMB', 'TRELLIS_COMB')
+    FAIL: link.core.train.window_start_..._Z_B_TRELLIS_FF_Q -> ..._Z_B_TRELLIS_FF_Q_1: 7.833 ns over bound 6.666 ns
+
+(Synthesis named the flip-flops after the windows they feed; tracing the
+routed netlist shows the sources on `link_clk` feeding `window_start` and
+the destinations on `ctl_clk` with the synchronized header pulse's enable.)
+The range step that added the multiplexer came in at a8a29a4, after the last
+routed crossing check at 07f236a. 6b64dc9 captures the slips in flip-flops
+with an enable and no logic in front and loads the held copies from them a
+cycle later.
+
+Failing endpoints by unit (`flow/route_paths.py`), the worst groups:
+
+    clock $glbnet$est_clk: constraint 92.17 MHz, achieved 51.46 MHz, 1439 failing endpoints
+       worst ns  count levels  carry  from -> to
+         -8.584     67     10      0  g_group[2].group -> g_group[2].group.u_sched
+         -4.176     37      8      0  g_group[4].rls -> g_group[4].group.u_sched
+         -3.596     60     10      4  g_group[4].rls -> g_group[4].rls
+         -3.102     77     12      1  g_group[6].rls -> g_group[6].rls
+         -2.297     31      1      0  clocks -> cor_tx.drops
+    clock $glbnet$eth_clk: constraint 125.00 MHz, achieved 97.36 MHz, 7 failing endpoints
+         -2.271      5      8      0  udp_tx.sender -> udp_tx.est_queue.mem
+         -0.844      2      8      0  udp_tx.est_queue.mem -> udp_tx.est_queue.mem
+
+Paths into the shared correlators from outside them (the report's
+`--focus` list) include the read grant: the worst, into the second
+correlator's product registers from group 5's scheduler through group 1's
+RLS wrapper, fails by 1.620 ns (12.47 ns, eight levels).
+
+The estimator clock's worst path is group 2's scheduler, 2.18 ns of logic
+and 17.25 ns of routing: its ends sit at Y84 to Y88, but one LUT of it was
+placed at (92, 39), 45 rows away, and the path goes there and back (4.90 ns
+and 5.20 ns). The Ethernet clock's seven endpoints are the UDP sender's
+header byte select, from `count` through seven LUTs spread over X65 to X87
+into the staged byte (1.65 ns logic, 8.62 ns routing), the path the
+placement walk named. 6b64dc9 reads the header byte a cycle ahead into a
+register of its own. The correction clock met by 0.08 ns on the correction
+queue's LUT RAM read into the framer's `known` decode.
 
 ## Where the routing is congested
 
