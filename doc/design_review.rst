@@ -136,7 +136,11 @@ it last showed.
        4 at ac7b50c (``runs/impl-route.md``). Since b4078b0 it also
        requires every endpoint that nextpnr times between two clocks to be
        found, and bounds RAM words by two read periods. It found all 1,057
-       on seed 1 at 07f236a (``runs/impl-paths.md``)
+       on seed 1 at 07f236a (``runs/impl-paths.md``). On seed 3 of the
+       release netlist at 38d0065 it found all 1,047 and failed on one bus,
+       the link slips into their ``ctl_clk`` copies through a multiplexer;
+       fixed in the RTL at 6b64dc9, not yet shown on a routed run
+       (``runs/release.md``)
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
@@ -613,8 +617,10 @@ it last showed.
        leaves were taken out; the correction and Ethernet domains keep two
        each.
      - The routed recovery paths of the estimator clock
-     - open, routing of the release run at 38d0065 did not finish
-       (``runs/release.md``)
+     - open: on seed 3 of the release run at 38d0065, the only seed that
+       finished routing, 1-level paths from the estimator reset root fail
+       by up to 2.30 ns (into ``cor_tx.drops``, ``udp_tx.raw_copy``,
+       ``udp_tx.est_pack``, the extraction unit; ``runs/release.md``)
    * - T3
      - ``jc_count_sync`` takes bit i of the count as the parity of Gray bits
        i and up, and synthesis shares it into a ripple through 15 LUTs, the
@@ -639,7 +645,9 @@ it last showed.
        Ethernet clocks
      - placed: on seed 1 of the release run at 38d0065 the correction
        clock's worst walked path is 8.96 ns, two carry chains in series in
-       the correction queue, with no reset path above 8.14 ns; not routed
+       the correction queue, with no reset path above 8.14 ns. Routed on
+       seed 3: the correction clock met (124.15 MHz) and no correction or
+       Ethernet reset path is among the failing endpoints
        (``runs/release.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset

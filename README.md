@@ -38,6 +38,7 @@ routers.
 | `make tb-netlist-cases` | Every top-level CI case on the same mapped netlist, one make job each |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture |
+| `make congestion SEED=n` | router2's congestion maps of a seed's placement, summed by blocks of the die with the units placed in the hottest ones (stopped after `CONG_MINUTES`, 60 by default) |
 | `python3 flow/place_paths.py PLACED.json CLOCK` | Rough path listing by unit from a placed netlist (nextpnr prints paths only after routing) |
 | `make link-ooc`, `group-ooc`, `est-ooc`, `est-pipe-ooc`, ... | Each unit timed alone out of context |
 | `make release` | Every long run above, with the seeds' place and route in a make of its own beside the others (`scripts/release.sh`); needs the `rumur` package |
