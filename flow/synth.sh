@@ -14,12 +14,15 @@ if [ -f "$out/$top.json" ] && [ "$(cat "$out/synth.hash" 2>/dev/null)" = "$hash"
 fi
 rm -f "$out/synth.hash"
 
-# The slices' wide-function multiplexers are used. At a819a76 the image packed
-# into 71,061 LUT sites with them and 72,016 without, where ABC's &mfs step
-# also aborted and left its input unoptimized (runs/impl-route.md).
+# The slices' wide-function multiplexers (PFUMX, L6MUX21) are not used.
+# At a819a76 the image packed into 71,061 LUT sites with them and 72,016
+# without, but ABC's &mfs step had aborted there; at 38d0065 it packs into
+# 66,446 sites without them against 66,631 with them, and without them no
+# LUT pair is tied to one slice by its multiplexer, which leaves the static
+# placer's legaliser the freedom of every LUT (runs/release.md).
 yosys -l "$out/synth.log" -q -p "
   read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v $(tr '\n' ' ' < "$out/sources.txt") --top $top;
-  synth_ecp5 -top $top -json $out/$top.json;
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json;
   tee -o $out/stat.txt stat"
 
 echo "$hash" > "$out/synth.hash"

@@ -152,7 +152,7 @@ SLANG_FLAGS :=
 $(TOP_BUILD)/jc_top.json: $(TOP_SRC)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -l $(TOP_BUILD)/yosys.log -p "read_slang $(SLANG_FLAGS) -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
-	  synth_ecp5 -top jc_top -json $@" > /dev/null
+	  synth_ecp5 -nowidelut -top jc_top -json $@" > /dev/null
 
 # The whole design takes about 19 minutes in Yosys (1,270 s of CPU at 53aca1b).
 TESTS += synth-top
