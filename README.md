@@ -69,6 +69,10 @@ every clock) and packed its bitstream, and failed the crossing check on one
 bus, the link slips into `ctl_clk` through a multiplexer
 (`runs/release.md`). The RTL since changes both failing paths outside the
 estimator (6b64dc9); its place and route is the known issue below.
+The placements of that RTL (f2ab997) routed 1.4 to 1.6 times slower than
+those of 38d0065 and could not end in a session (`runs/impl-f2ab997.md`);
+since 17339cb the image is synthesized without the slices' wide
+multiplexers.
 
 Met:
 
@@ -185,7 +189,14 @@ Met:
   run has shown yet. `cor_clk` met by 0.08 ns on the correction queue's LUT
   RAM read into the framer's `known` decode; moving that decode to the
   registered copy made synthesis move the queue into three block RAMs that
-  the floorplan does not hold, so it was left as it was (9ed3f53). A router2
+  the floorplan does not hold, so it was left as it was (9ed3f53). The four
+  placements of f2ab997 left 63,440 to 79,362 arcs after about 5,800 s of
+  router1, against 38,670 to 49,019 for those of 38d0065, so at best about
+  seven hours of routing, and were stopped (`runs/impl-f2ab997.md`). The
+  image fills 79% of the LUT sites against the static placer's 70% target,
+  and the strict legaliser adds 20% to the wire; group 7's own RLS core and
+  its wrapper alone take 11,583 of the 66,467 sites on seed 3, about two thirds
+  of what the shared pipeline takes for the other seven groups. A router2
   congestion map of seed 1 (`make congestion`) puts 41% of the congestion in
   the fifth of the die where the eight RLS wrappers meet the shared
   pipeline, so cutting the wrappers' logic or keeping each on its own side
