@@ -17,11 +17,10 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At 38d0065, the commit of the release run, a clean clone with an empty HOME
-passed every test: 174 passed, 0 failed, in 17.3 minutes on 15 cores shared
-with the release run's four routers. At 0eb343a, with only documents and run
-records changed since, it passed again in 24.0 minutes beside the same
-routers.
+At d4e0064, `make test` in this checkout passed every test: 175 passed, 0
+failed, in about 24 minutes on 15 cores shared with four place-and-route
+runs. At 38d0065, the commit of the release run, a clean clone with an empty
+HOME passed all 174 tests of that commit in 17.3 minutes.
 
 ## Other targets
 
@@ -143,7 +142,10 @@ Met:
   38d0065, and the planted runs of `tb_smoke` and `tb_large_lag` failed as
   they must (`make tb-netlist-cases`, `make tb-netlist`,
   `make tb-netlist-smoke`, `runs/release.md`; the method is in
-  `runs/tb-netlist.md`).
+  `runs/tb-netlist.md`), and again at f2ab997 and, with the netlist mapped
+  without wide multiplexers, at 17339cb, every probe bit driven
+  (`runs/impl-f2ab997.md`). At f2ab997 every other release target but the
+  place and route passed again except `est-ooc`, the known miss.
 - Estimator settings are taken per job at the top level (`tb_setting_mid_job`,
   `runs/tb-top.md`). The record collector, the correlator share unit, the
   shared pipeline and the extraction unit meet the rules of their sections in

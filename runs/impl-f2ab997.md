@@ -32,6 +32,35 @@ distributed RAM slices against 638), and the floorplan stopped every
 placement (`DP16KD rule cor_tx\. takes 3 cells, expected 1`). 9ed3f53 puts
 the decode back.
 
+## The other release targets at f2ab997
+
+Every release target but the place and route ran on the same clone
+(`make -k -j3` with the release list less `pnr-seeds`), beside the routers.
+All passed but `est-ooc`, the listed miss (`jc_rls` 116.14 MHz against 123):
+`acceptance` met all targets, the Murphi models passed (group_msg 63,980
+states, group_cycle 186,368, group_cycle_grant 233,664; table 142,884,
+history 1,344), `tb-full` 422.4 us and `tb-full-excite` 429.1 us worst
+latency with 1,536 of 1,536 records equal to the model, line coverage of
+`rtl/` 96.4%, 27 of 27 CI cases on the mapped netlist, `tb-netlist` with its
+planted run failing `est_model` 96 of 96, and the out-of-context runs:
+
+| Unit | Clock | MHz | Target |
+|---|---|---|---|
+| correction transmitter | `cor_clk` | 168.80 | 163.03 |
+| UDP streamer | `eth_clk` | 166.78 | 166 |
+| control unit | `ctl_clk`, `est_clk`, `cor_clk`, `eth_clk` | 102.24, 144.47, 211.82, 198.18 | |
+| link receiver, seeds 1 to 4 | `link_clk` | 231.4, 238.4, 228.4, 228.2 | 200 |
+| group pair | `est_clk` | 137.85 | 123 |
+| extraction unit | `est_clk` | 127.55 | 123 |
+| shared pipeline | `est_clk` | 125.16 | 123 |
+
+The UDP streamer's out-of-context figure fell from 173.73 MHz at 38d0065
+to 166.78, 0.02 ns inside its target: its worst path is now the estimate
+buffer's block RAM output into the fabric register behind it (4.26 ns
+clock-to-output, 1.73 ns of routing), which the header prefetch did not
+touch. The link receiver's figures are 13 to 23 MHz below those of 38d0065
+with the slip capture flip-flops, still above its 200 MHz target.
+
 ## Placement
 
 The four seeds placed side by side in 17 to 21 minutes (static placer, 4
@@ -133,6 +162,13 @@ Placer estimates in MHz, not routed figures. The legaliser still added
 170,350 to 192,718 to the wire, so the multiplexers' slice pairs were not
 what it had to move. The estimator clock's estimate rose from 39 to 47 MHz
 to 57 to 61 MHz, and the wire is 2 to 4% longer than f2ab997's.
+
+The mapped netlist of the netlist testbench, now also without wide
+multiplexers (47,095 LUT4, 6,268 CCU2C, 56,349 flip-flops with the probes
+brought out), has every probe bit driven and passed again on the same clone:
+`tb-netlist` with its planted run failing `est_model` 96 of 96,
+`tb-netlist-smoke` with all 32 planted checks caught, and `tb-netlist-cases`
+27 of 27.
 
 | Routing time s | 17339cb seeds 1, 2, 3, 4 | f2ab997 | 38d0065 |
 |---|---|---|---|
