@@ -194,7 +194,11 @@ Met:
   the floorplan does not hold, so it was left as it was (9ed3f53). The four
   placements of f2ab997 left 63,440 to 79,362 arcs after about 5,800 s of
   router1, against 38,670 to 49,019 for those of 38d0065, so at best about
-  seven hours of routing, and were stopped (`runs/impl-f2ab997.md`). The
+  seven hours of routing, and were stopped (`runs/impl-f2ab997.md`).
+  Synthesized without the wide multiplexers (17339cb), three of the four
+  placements stood at 38d0065's level after about 5,800 s (45,836 to 51,653
+  arcs left), which points to 4.5 to 5.5 hours of routing; they were
+  stopped at about 6,000 s with their placements kept. The
   image fills 79% of the LUT sites against the static placer's 70% target,
   and the strict legaliser adds 20% to the wire; group 7's own RLS core and
   its wrapper alone take 11,583 of the 66,467 sites on seed 3, about two thirds

@@ -173,3 +173,14 @@ brought out), has every probe bit driven and passed again on the same clone:
 | Routing time s | 17339cb seeds 1, 2, 3, 4 | f2ab997 | 38d0065 |
 |---|---|---|---|
 | about 1,650 | 116,636, 113,623, 132,393, 118,560 | 120,442 to 146,504 | 92,575 to 101,740 |
+| about 4,335 | 62,472, 62,163, 74,098, 65,161 | 76,852 to 92,545 | 51,253 to 61,634 |
+| about 5,790 | 48,749, 45,836, 62,121, 51,653 | 63,440 to 79,362 | 38,670 to 49,019 |
+
+Without the wide multiplexers, seeds 1, 2 and 4 stand at the level of
+38d0065's placements after about 5,800 s and seed 3 at that of f2ab997's.
+Seed 3 of 38d0065 went from 38,670 arcs there to the end in another
+10,300 s, so these placements would need about 4.5 to 5.5 hours of routing
+in all. All four were stopped at about 5,900 to 6,000 s, before the
+session's end, with their placements kept in the build folder. Seed 3 of
+f2ab997, left running, had 25,302 arcs left after 13,055 s and was stopped
+too.
