@@ -1,5 +1,7 @@
 """Every nextpnr-ecp5 call in the flow and make files must target the device of
-the specification, and no release call may relax a check."""
+the specification, and no release call may relax a check. The image, its
+mapped netlist and the CI fit check must map jc_top with the same synth_ecp5
+options."""
 import re
 import sys
 from pathlib import Path
@@ -45,9 +47,53 @@ for flag in ("--detailed-timing-report", "--report"):
     if flag not in pnr:
         failures.append(f"flow/pnr.sh: {flag} missing, the crossing check needs it")
 
+# The image (flow/synth.sh), its mapped netlist for the testbench
+# (mk/netlist.mk) and the CI fit check (mk/top.mk) must map jc_top with the
+# same synth_ecp5 options, or the netlist that is simulated and the fit that
+# CI checks are not the image that is placed.
+def synth_flags(path, want_top):
+    text = re.sub(r"\\\n\s*", " ", path.read_text())
+    found = []
+    for call in re.findall(r"synth_ecp5([^;\"]*)", text):
+        tokens = call.split()
+        if "-top" not in tokens:
+            continue
+        top = tokens[tokens.index("-top") + 1]
+        if want_top and top != want_top:
+            continue
+        if "-noflatten" in tokens:
+            continue
+        flags = []
+        skip = False
+        for i, tok in enumerate(tokens):
+            if skip:
+                skip = False
+                continue
+            if tok in ("-top", "-json", "-blif", "-edif"):
+                skip = True
+                continue
+            if tok.startswith("-"):
+                flags.append(tok)
+        found.append(" ".join(sorted(flags)))
+    return found
+
+image_calls = {
+    "flow/synth.sh": synth_flags(root / "flow" / "synth.sh", None),
+    "mk/netlist.mk": synth_flags(root / "mk" / "netlist.mk", "jc_top"),
+    "mk/top.mk": synth_flags(root / "mk" / "top.mk", "jc_top"),
+}
+image_flags = set()
+for name, flags in image_calls.items():
+    if len(flags) != 1:
+        failures.append(f"{name}: expected one flat synth_ecp5 call of the image, found {len(flags)}")
+    image_flags.update(flags)
+if len(image_flags) > 1:
+    failures.append("synth_ecp5 options of the image differ: " +
+                    "; ".join(f"{n} [{', '.join(f)}]" for n, f in image_calls.items()))
+
 if calls == 0:
     failures.append("no nextpnr-ecp5 call found")
 for f in failures:
     print("FAIL:", f)
-print(f"{calls} nextpnr-ecp5 calls checked, {len(failures)} problems")
+print(f"{calls} nextpnr-ecp5 calls and {sum(len(f) for f in image_calls.values())} image synth_ecp5 calls checked, {len(failures)} problems")
 sys.exit(1 if failures else 0)

@@ -50,12 +50,19 @@ CONG_MINUTES ?= 60
 congestion:
 	flow/congestion.sh $(IMPL)/seed$(SEED) $(CONG_MINUTES)
 
-# Device and check options of every nextpnr call; a copy with the wrong speed
-# grade must fail.
+# Device and check options of every nextpnr call, and the same synth_ecp5
+# options for the image, its mapped netlist and the CI fit check; a copy with
+# the wrong speed grade and one whose mapped netlist keeps the wide
+# multiplexers must fail.
 TESTS += flow-settings
 test-flow-settings:
 	@scripts/run_test flow-settings 60 sh -c 'python3 flow/check_settings.py && \
 	  rm -rf $(BUILD)/flow/settings_bad && mkdir -p $(BUILD)/flow/settings_bad && \
 	  cp -r flow mk scripts tests $(BUILD)/flow/settings_bad/ && \
 	  sed -i "s/--speed 8 --placer/--speed 6 --placer/" $(BUILD)/flow/settings_bad/flow/pnr.sh && \
-	  ! python3 flow/check_settings.py $(BUILD)/flow/settings_bad'
+	  ! python3 flow/check_settings.py $(BUILD)/flow/settings_bad && \
+	  rm -rf $(BUILD)/flow/synth_bad && mkdir -p $(BUILD)/flow/synth_bad && \
+	  cp -r flow mk scripts tests $(BUILD)/flow/synth_bad/ && \
+	  sed -i "s/synth_ecp5 -nowidelut -top jc_top -json \$$@;/synth_ecp5 -top jc_top -json \$$@;/" $(BUILD)/flow/synth_bad/mk/netlist.mk && \
+	  ! grep -q "synth_ecp5 -nowidelut -top jc_top -json \$$@;" $(BUILD)/flow/synth_bad/mk/netlist.mk && \
+	  python3 flow/check_settings.py $(BUILD)/flow/synth_bad | grep "options of the image differ"'
