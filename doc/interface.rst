@@ -226,15 +226,28 @@ are covered in the register section (Where requests meet).
    * - A window arrives for a chain whose two halves both still hold
        earlier events
      - It is dropped and counted in ``GROUP_DROP_BUSY``. The halves already
-       held are kept
+       held are kept. A half that the estimator releases (``job_done``) in
+       the window's arrival cycle counts as free, and the window takes it
    * - A second window of one chain arrives for an event that already holds
        one of that chain
      - It is dropped and counted in ``GROUP_DROP_DUPLICATE``
+   * - A window joins its group's open event with another carrier
+     - It is dropped and counted in ``GROUP_DROP_CARRIER``
+   * - A window of an event other than the open one that is not newer than
+       the newest event its group has opened
+     - It is dropped as stale and counted in ``GROUP_DROP_STALE``. The
+       arrival rules and the outcome of every pair of them in one cycle
+       (timeout, frame end, job end) are in the buffers chapter (Frame
+       arrival, Cycle rules)
    * - Several estimators offer an updated chain to the extraction unit
-     - One chain at a time, round robin from the requester served last. Each
-       estimator has one request in the unit at a time, so its results come
-       back in the order it offered them. The order between groups is free
-       and shows only in the time of the records
+     - The request queue takes one offer at a time, picked round robin from
+       the group served last among offers in their first cycle. An offer
+       made within five cycles of a taken one is not acknowledged, and its
+       group offers it again in its next settle round. The queue holds 32
+       entries and a group has at most four in it, so it never fills. The
+       unit serves the queue in order, so each group's results come back in
+       the order it offered them. The order between groups is free and shows
+       only in the time of the records
    * - Several groups offer a record to the collector
      - The streams are polled in turn, one a cycle. A record leaves at most
        10 ``est_clk`` cycles after it is offered, and a job's four records
@@ -253,9 +266,15 @@ are covered in the register section (Where requests meet).
        Within a stream, packets leave in counter order
    * - A record arrives in the cycle its estimate packet times out
      - It goes into the next packet
+   * - An estimate packet opens while all four estimate slots are taken
+     - Its records are taken from the queue and discarded, its counter value
+       is used, and it is counted in ``UDP_EST_DROPPED`` when it closes,
+       even if a slot frees before then
    * - A raw window starts while both raw slots are taken
      - The window is dropped and counted in ``UDP_RAW_DROPPED``, even if a
-       slot frees before it ends
+       slot frees before it ends. A window that starts in the cycle in which
+       the previous raw window is released is dropped too, but the link
+       format keeps frames further apart
    * - A record arrives while the streamer's record queue is full
      - It is dropped and counted in ``UDP_REC_DROPPED``. It still reaches the
        correction transmitter and the history
@@ -265,6 +284,14 @@ are covered in the register section (Where requests meet).
        longer than the handshake, so this does not happen in operation. A
        capture time that found the handshake busy would be dropped, and the
        event's corrections counted in ``COR_UNTIMED``
+   * - A fresh correction whose event's capture time is written, or
+       overwritten by the event sixteen numbers later, before it is judged
+     - The capture times sit in 16 entries indexed by the low event bits. A
+       correction judged in the ``cor_clk`` cycle in which its entry is
+       written, or after the capture time of the event sixteen numbers
+       later has replaced it, is counted in ``COR_UNTIMED``. Corrections
+       leave within 0.5 ms and sixteen events span more than 3 ms, so
+       neither happens in operation
    * - A record of a chain whose history is frozen for a read
      - It reaches the correction transmitter and the UDP streamer, and is
        dropped from the history only (register section)

@@ -38,10 +38,34 @@ refused with cause "unmapped". So is a read of an address with no register.
 
 Reset values of global registers come back only with ``ctl_rst_n``. All
 other registers also come back with the ctl software reset. A reset of the
-est, cor or eth domain alone keeps every register value, and the control unit
-sends the values of that domain's registers to the unit again when its reset
-ends. No hardware source changes an RW register, so it reads back the last accepted
-write. The W1C bits of ``IRQ_STATUS`` and ``STATUS`` are set by events.
+est, cor or eth domain alone keeps every RW register and every 32-bit counter,
+and the control unit sends the values of that domain's RW registers to the
+unit again when its reset ends. No hardware source changes an RW register, so
+it reads back the last accepted write. The W1C bits of ``IRQ_STATUS`` and
+``STATUS`` are set by events.
+
+The registers below restart with a reset of their unit's domain alone. An
+event in the last 3 µs before an est or cor reset can be missing from the
+32-bit counters, because the reset clears the sums that are still on their
+way to ``ctl_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Registers that restart
+   * - est
+     - ``TABLE_SHADOW`` and ``TABLE_ACTIVE`` read 0 after the clearing, every
+       ``HISTORY`` ring is empty and ``HIST_STATE`` reads 0,
+       ``GROUP_STATEg`` shows eight free halves and no queued event, and
+       ``COR_DROPS``, ``UDP_EST_DROPPED``, ``UDP_RAW_DROPPED`` and
+       ``UDP_REC_DROPPED`` count from 0
+   * - cor
+     - ``COR_SENT`` and ``COR_REPEATS`` count from 0, ``COR_KNOWN`` reads 0
+       until chains are corrected again, and ``TDD_STATUS`` bit 0 stays clear
+       until the second radio frame pulse after the reset
+   * - eth
+     - ``UDP_EST_SENT`` and ``UDP_RAW_SENT`` count from 0
 
 Only these accesses have a side effect beyond the register's own value:
 
@@ -505,8 +529,9 @@ Global registers
      - Field
    * - ``STATUS``
      - 7:0
-     - The status byte, as it stands when the read is decided. Writing 1 to
-       bit 7 clears the sticky error. Other bits ignore writes.
+     - The status byte, as it stands in the ``ctl_clk`` cycle after the
+       read's decision point. Writing 1 to bit 7 clears the sticky error.
+       Other bits ignore writes.
    * - ``SOFT_RESET``
      - 0
      - Hold the link domain in reset
@@ -745,7 +770,9 @@ Group, correlator and estimator registers
 Each group takes the ``EST_`` settings when it accepts a job and keeps them
 until its next job, so a write takes effect in every group at that group's
 next job. A job that is running when the write arrives finishes with the old
-values.
+values, and so does a job accepted in the ``est_clk`` cycle in which the new
+value is loaded. The legal range of each field is in the estimator chapter
+(Registers).
 
 The ``REC_`` counters count records with the ``updated``, ``frozen``,
 ``no_window``, ``held``, ``lag_moved`` and ``reacq`` flags set, and
@@ -766,11 +793,13 @@ Correction and TDD registers
      - ``cor_cfg.repeat_enable``
    * - ``COR_CONTROL``
      - 1
-     - ``cor_cfg.enable``, send frames
+     - ``cor_cfg.enable``, send frames. At 0 fresh corrections still update
+       the held table and ``COR_KNOWN``, but no frame is sent and
+       ``COR_SENT``, ``COR_LATE`` and ``COR_UNTIMED`` do not count them
    * - ``COR_CONTROL``
      - 31:16
-     - ``cor_cfg.repeat_gap``, idle ``cor_clk`` cycles before a repeat frame,
-       at least 4
+     - ``cor_cfg.repeat_gap``, idle ``cor_clk`` cycles before a repeat frame.
+       Values below 5 act as 5
    * - ``TDD_STATUS``
      - 0
      - Locked
@@ -921,7 +950,8 @@ Table and history registers
      - Valid records in the frozen ring, 0 to 32
    * - ``HIST_STATE``
      - 10:6
-     - Chain of the frozen ring
+     - Chain of the frozen ring, or of the last ring frozen while bit 11 is
+       clear
    * - ``HIST_STATE``
      - 11
      - A ring is frozen
@@ -929,7 +959,7 @@ Table and history registers
 ``TABLE_SHADOW`` reads return what the next commit will apply. ``TABLE_ACTIVE``
 reads return the bank every group is using. After a reset of the ctl or est
 domain both banks read as zero, so every chain is disabled until the table is
-written and committed.
+written and committed. The same resets empty every history ring.
 
 History word ``w`` of record ``k`` (``k`` = 0 is the newest record at the
 freeze):
@@ -983,8 +1013,9 @@ Where requests meet
      - The first chain is released before the second is frozen.
    * - Counter read while events arrive
      - The read returns the count as the counter memory holds it in the
-       decision cycle. Every event older than 3 µs is in it, and no event is
-       lost or counted twice.
+       ``ctl_clk`` cycle after the decision point, like every read outside
+       the table and history windows. Every event older than 3 µs is in it,
+       and no event is lost or counted twice.
    * - Several events for one counter in one cycle
      - All count. The group counters take up to eight a cycle.
    * - ``IRQ_STATUS`` clear in the same cycle as a set
@@ -995,13 +1026,18 @@ Where requests meet
        word, frame ended inside a write word, unknown command)
      - The error is set. If it was clear, ``ERROR_INFO`` holds the write's
        refusal and the frame error is not recorded.
-   * - Two writes to registers bound for one domain closer than the handshake
-     - The second is refused with cause "busy". The handshake takes at most 20
-       ``ctl_clk`` cycles, and one word at 10 MHz takes 196, so bursts at full
-       speed never meet it.
+   * - A write to an RW register of the est, cor or eth domain, and a
+       second access to any RW register of that domain closer than the
+       handshake
+     - The second access is refused with cause "busy", a read as well as a
+       write. The handshake takes at most 20 ``ctl_clk`` cycles, and one
+       word at 10 MHz takes 196, so bursts at full speed never meet it.
    * - Write of one half of a MAC address
-     - Each write is delivered on its own, so a packet formed between the two
-       writes uses one old and one new half. Disable the stream first.
+     - Each write is delivered on its own, and the sender takes the addresses
+       when a frame starts, so a frame that starts between the two writes
+       carries one old and one new half. This includes packets buffered
+       before the writes. Disable both streams and let ``UDP_EST_SENT`` and
+       ``UDP_RAW_SENT`` settle before changing an address.
    * - ``SOFT_RESET`` write during other accesses
      - The write completes. The domain's bit in the status byte is set within
        three ``ctl_clk`` cycles of the clock and reset unit asserting the
@@ -1051,20 +1087,29 @@ Where requests meet
        the end of its correlation. The three registers are separate writes,
        so a window that meets a series of them can be judged on a mix of old
        and new fields. Change them between bursts if that matters.
-   * - ``COR_CONTROL`` write while a frame is sent
+   * - ``COR_CONTROL`` write while a frame is sent or the lanes are idle
      - The frame is never altered. With ``enable`` cleared the frame in flight
-       is finished. A new ``repeat_gap`` applies from the next gap.
+       is finished. A new ``repeat_gap`` also applies to a gap in progress,
+       which then ends at the new length or, if it is already that long,
+       after five more idle cycles.
    * - ``UDP_`` address or port write while a frame is sent
      - Taken between frames, so one frame never mixes two settings.
-   * - ``UDP_CONTROL`` write while a raw window is copied
-     - The enables reach ``est_clk`` within about four cycles. A new
-       ``raw_chain`` applies from the next window start.
+   * - ``UDP_CONTROL`` write while a raw window is copied or records arrive
+     - The new value reaches the streamer's estimator side within 2 µs of the
+       decision point. A window whose copy has started is finished and sent
+       whatever the new ``raw_enable`` and ``raw_chain``, which apply from the
+       next window start. With ``est_enable`` cleared, later records are not
+       taken and not counted, and the records already queued still leave in
+       their packets.
    * - ``LINK_DELAYn`` write while the link runs
      - Takes effect at the next restart of the link, which ``SOFT_RESET``
-       bit 0 can force. ``LINK_CONTROL`` and the header limit apply from the
-       next ``ctl_clk`` cycle. The lane error limit crosses to ``link_clk``
-       on a handshake that reloads whenever it is free, so it applies a few
-       cycles later.
+       bit 0 can force. A write during the delay load of a restart
+       (``LINK_STATUS`` state 2) can leave that lane at a delay between the
+       old and the new value until the restart after. Delays written while
+       ``SOFT_RESET`` bit 0 is set are all loaded when it is cleared.
+       ``LINK_CONTROL`` and the header limit apply from the next ``ctl_clk``
+       cycle. The lane error limit crosses to ``link_clk`` on a handshake
+       that reloads whenever it is free, so it applies a few cycles later.
    * - Register write and the est unit's own reset at the same moment
      - The write may be accepted or refused. An accepted value stays in the ctl
        copy and reaches the unit when its reset ends.
