@@ -467,7 +467,8 @@ Effect of each reset alone
      - Lanes retrain and the word alignment is found again
      - Link FIFO flushed from both sides. The deframer ends a frame it was
        reading with ``done`` and ``ok`` low, as every started frame must end,
-       and the group frees that half. Control refuses link registers.
+       and the group frees that half. The link registers stay accessible,
+       because they are in ``ctl_clk``.
      - Link inputs ignored
    * - est
      - Groups, estimators, collector and history writer return to their
@@ -481,8 +482,9 @@ Effect of each reset alone
        ``cor_clk``. The UDP sender is flushed with the est side, so a frame
        on the line is cut and ``rgmii_tx_ctl`` is low until the reset ends.
    * - cor
-     - Framer, held table state and TDD slot counters reset. The counters
-       lock again on the next ``radio_frame`` pulse.
+     - Framer, held table state and TDD slot counters reset. The first
+       ``radio_frame`` pulse after the reset aligns the counters and the
+       second locks them.
      - Correction FIFO flushed from both sides, so corrections sent to it are
        dropped and counted. Control handshakes to cor reset at both ends.
      - ``cor_data`` low (idle). ``cor_clk_out`` keeps running, since its

@@ -246,7 +246,8 @@ Order rules
 - With ``enable`` at 0, corrections still reach the held table, so repeats
   after ``enable`` returns carry the latest values.
 - A change of ``cfg`` never alters a frame in flight. A new ``repeat_gap``
-  applies from the next gap.
+  also applies to a gap in progress, which then ends at the new length or,
+  if it is already that long, after five more idle cycles.
 
 Resets
 ------
