@@ -711,6 +711,10 @@ it last showed.
        during reset with copies that read phase 0, and would lose chain 0's
        power-up INIT.
      - low
-     - None. ``jc_top`` gives its only own core (group 7) offset 0.
-     - none
-     - open
+     - ``jc_top`` gives its only own core (group 7) offset 0, and
+       ``jc_rls`` stops elaboration with ``$fatal`` when a core of its own
+       is given any other offset.
+     - ``lint-est-offset-bad`` elaborates ``jc_rls`` with a core of its own
+       and offset 1 in Verilator and slang and must see both stop with the
+       message
+     - closed in the RTL, not yet in a routed image

@@ -28,6 +28,19 @@ test-lint-est:
 	  sim/ecp5/ecp5.vlt $(EST_CELLS) $(EST_PKG) $(EST_RTL) --top-module jc_rls && \
 	  TMPDIR=/tmp yosys -q -p "read_slang -v $(EST_LIB) $(EST_PKG) $(EST_RTL) --top jc_rls; hierarchy -check"'
 
+# A core of its own with a phase offset must not elaborate, in Verilator or
+# in slang.
+TESTS += lint-est-offset-bad
+test-lint-est-offset-bad:
+	@scripts/run_test lint-est-offset-bad 120 sh -c 'mkdir -p $(EST_BUILD) && \
+	  ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM sim/ecp5/ecp5.vlt $(EST_CELLS) $(EST_PKG) $(EST_RTL) \
+	    --top-module jc_rls -GSHARED_CORE=0 -GPHASE_OFFSET=1 > $(EST_BUILD)/offset_bad.log 2>&1 && \
+	  grep -q "needs PHASE_OFFSET 0" $(EST_BUILD)/offset_bad.log && \
+	  ! TMPDIR=/tmp yosys -p "read_slang -v $(EST_LIB) $(EST_PKG) $(EST_RTL) --top jc_rls -G SHARED_CORE=0 -G PHASE_OFFSET=1" \
+	    > $(EST_BUILD)/offset_bad_slang.log 2>&1 && \
+	  grep -q "needs PHASE_OFFSET 0" $(EST_BUILD)/offset_bad_slang.log && \
+	  cat $(EST_BUILD)/offset_bad.log $(EST_BUILD)/offset_bad_slang.log'
+
 # SMOKE TEST AGAINST THE MODEL
 EST_TB_MODEL := $(EST_MODEL)/tracker/rls.cpp $(EST_MODEL)/tracker/extract.cpp $(EST_MODEL)/tracker/tables.cpp \
   $(EST_MODEL)/signal/traffic.cpp $(EST_MODEL)/signal/fft.cpp

@@ -71,6 +71,12 @@ module jc_rls
   // count PHASE_OFFSET cycles late.
   localparam logic [2:0] PHASE_RESET = 3'((7 - PHASE_OFFSET) % 7);
 
+  // A core of its own must count from phase 0, because its registered phase
+  // copies read phase 0 during reset and chain 0's power-up INIT needs them.
+  if (!SHARED_CORE && PHASE_OFFSET != 0) begin : own_core_offset
+    $fatal(1, "jc_rls: a core of its own needs PHASE_OFFSET 0");
+  end
+
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
       phase <= PHASE_RESET;
