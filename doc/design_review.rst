@@ -18,7 +18,8 @@ K5). Rows R1 to R4 are faults of the Ethernet reset and the late marking that
 were worked through when they were fixed, and row T1 is a fault of the place
 and route tool. Rows T2 to T4 come from path walks of the placed image. Rows H1 to H3 were found when the
 hand-off documents and the counter crossing were checked against the RTL,
-row H4 when the fix of H1 was written,
+row H4 when the fix of H1 was written, row H5 when the interface document
+was checked against the RTL once more,
 and rows V1 and V2 when a release run of the pipeline testbench failed. Each row gives the failing case, its severity, the fix and the test or
 run that covers it. The status column says whether that test exists and what
 it last showed.
@@ -693,6 +694,21 @@ it last showed.
        ``sim-ctl-h4-bad`` builds ``jc_ctl`` with the lock bits starting low
        and must fail that check (it did at d1f2e37: got 3, want 0)
      - closed
+   * - H5
+     - A ``ctl_rst_n`` pulse in the middle of an SPI frame can end with CS
+       still low. The target then decodes the rest of the host's frame as a
+       new frame, which can write a register.
+     - medium
+     - None in the RTL. After a board reset the target must take a frame
+       whose CS fell during the reset (row 7), and it cannot tell such a
+       frame from the rest of a cut one. The register section states the
+       outcome, and that a host whose frame was cut must raise CS before it
+       goes on.
+     - ``sim-ctl`` cuts a write after bit 12 with the reset, releases it
+       with CS low before bit 32 and checks that bits 32 on are taken as a
+       write to ``SCRATCH``; ``tb_reset_ctl`` checks the write that starts
+       in the first cycle after a board reset (``reset_first_access``)
+     - stated behaviour
    * - V1
      - The pipeline testbench gave group 1's reference core its power-up
        INIT in the first cycle, before the core's registered phase copies

@@ -1051,8 +1051,13 @@ Where requests meet
    * - Domain reset while a table or history read waits
      - The word is returned as zero and refused with cause "not ready".
    * - ``ctl_rst_n`` during a frame
-     - The frame is lost and MISO goes to high impedance. The next frame starts
-       at the next CS falling edge.
+     - The frame is lost and MISO goes to high impedance. If CS is still low
+       when the reset ends, the target starts a new frame two ``ctl_clk``
+       cycles later and decodes the SCK rises from then, as it must for a
+       frame whose CS fell during a board reset. A host whose frame was cut
+       must raise CS before it goes on, or the rest of the cut frame is
+       decoded as a frame of its own. Otherwise the next frame starts at the
+       next CS falling edge.
    * - MDIO command while a transaction runs
      - Refused with cause "busy".
    * - Other SPI accesses while an MDIO transaction runs

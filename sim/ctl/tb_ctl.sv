@@ -736,6 +736,36 @@ module tb_ctl;
     check("est defaults re-sent", 32'(est_cfg.lambda_shift), 32'd14);
     check("frame lane delay back to default", 32'(link_cfg.lane_delay[10]), 32'h0);
 
+    // Ctl reset in mid-frame
+    // The host clocks a two-word write to UDP_SRC_IP to its end with CS low.
+    // The reset comes after bit 12 and is released 10 ns after the SCK rise of
+    // bit 31. CS is low at the release, so the target starts a frame there, as
+    // it must after a board reset with CS already low, and bits 32 on decode
+    // as a write of 0x5A5AA5A5 to SCRATCH.
+    fork
+      spi_write(A_UDP_SRC_IP, '{{8'hA5, CMD_WRITE, A_SCRATCH}, 32'h5A5A_A5A5});
+      begin
+        #1300ns ctl_force = 1;
+        #1us;
+        check("mid-frame ctl reset releases MISO", 32'(spi_miso_oe), 0);
+        #960ns ctl_force = 0;
+      end
+    join
+
+    read1(A_STATUS, value);
+    check("mid-frame ctl reset sets no error", value[7], 0);
+    read1(A_ERROR_INFO, value);
+    check("mid-frame ctl reset leaves ERROR_INFO clear", value, 0);
+    read1(A_SCRATCH, value);
+    check("mid-frame ctl reset takes the rest as a frame", value, 32'h5A5A_A5A5);
+    spi_read(A_UDP_SRC_IP, 2, words);
+    check("mid-frame ctl reset leaves UDP_SRC_IP at reset", words[0], 32'hC0A8_010A);
+    check("mid-frame ctl reset leaves UDP_DST_IP at reset", words[1], 32'hC0A8_0101);
+
+    write1(A_SCRATCH, 32'h0BAD_F00D);
+    read1(A_SCRATCH, value);
+    check("mid-frame ctl reset, next write taken", value, 32'h0BAD_F00D);
+
     $display("longest read fetch %0d ctl cycles", fetch_worst);
     check("fetch within the turnaround", 32'(fetch_worst < 49), 1);
     $display("%0d checks, %0d failures", checks, failures);
