@@ -8,16 +8,7 @@ run=$1; minutes=${2:-60}
 out=$run/congestion
 rm -rf "$out"; mkdir -p "$out"
 [ -f "$run/placed.json" ] || { echo "congestion: no $run/placed.json" >&2; exit 1; }
-python3 - "$run/placed.json" "$out/route_in.json" <<'PY'
-import json, sys
-design = json.load(open(sys.argv[1]))
-modules = [m for m in design["modules"].values() if "settings" in m]
-if len(modules) != 1:
-    sys.exit("congestion: expected one module with settings, found %d" % len(modules))
-modules[0]["settings"]["router"] = "router2"
-modules[0]["settings"]["timing_driven"] = "0" * 32
-json.dump(design, open(sys.argv[2], "w"))
-PY
+python3 flow/route_settings.py "$run/placed.json" "$out/route_in.json" router2
 timeout "${minutes}m" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --router router2 --threads 4 --no-tmdriv \
   --json "$out/route_in.json" --lpf constraints/jc_top.lpf --no-pack --no-place \
   --router2-heatmap "$out/heat" --log "$out/router2.log" > /dev/null 2>&1 || true

@@ -26,7 +26,7 @@ place_opts=
 [ "${PNR_PLACE_TIMING:-1}" = 0 ] && place_opts=--no-tmdriv
 
 place_hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $place_opts") | sha256sum | cut -c1-16)
-hash=$( (echo "$place_hash $route_hours") | sha256sum | cut -c1-16)
+hash=$( (echo "$place_hash $route_hours"; cat flow/route_settings.py) | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/pnr.hash" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: seed $seed up to date ($hash)"
   exit 0
@@ -56,17 +56,7 @@ else
 fi
 
 # ROUTE
-# A placed netlist brings its own settings, which override the command line.
-python3 - "$out/placed.json" "$out/route_in.json" <<'EOF'
-import json, sys
-design = json.load(open(sys.argv[1]))
-modules = [m for m in design["modules"].values() if "settings" in m]
-if len(modules) != 1:
-    sys.exit("pnr: expected one module with settings in the placed netlist, found %d" % len(modules))
-modules[0]["settings"]["router"] = "router1"
-modules[0]["settings"]["timing_driven"] = "0" * 32
-json.dump(design, open(sys.argv[2], "w"))
-EOF
+python3 flow/route_settings.py "$out/placed.json" "$out/route_in.json" router1
 
 # The routing run reads its netlist packed, so the clock constraints that the
 # packer derives through the PLLs are not made again: it writes its own
