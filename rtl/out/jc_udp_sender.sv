@@ -78,8 +78,31 @@ module jc_udp_sender
   logic        data_last;
   logic [3:0]  word_bytes;
 
-  assign take_raw   = !raw_empty && (prefer_raw || est_empty);
-  assign take_est   = !est_empty && !take_raw;
+  // QUEUE HEADS
+  // The packet choice reads registered copies of the queue heads, because
+  // the queues' read multiplexers are placed away from the framing. A pop
+  // comes at the end of a packet's data, 16 cycles before the next choice,
+  // so a copy never shows a head that was already popped.
+  udp_est_desc_t est_head;
+  udp_raw_desc_t raw_head;
+  logic          est_ready;
+  logic          raw_ready;
+
+  always_ff @(posedge clk or negedge flush_n)
+    if (!flush_n) begin
+      est_head  <= '0;
+      raw_head  <= '0;
+      est_ready <= 1'b0;
+      raw_ready <= 1'b0;
+    end else begin
+      est_head  <= est_desc;
+      raw_head  <= raw_desc;
+      est_ready <= !est_empty;
+      raw_ready <= !raw_empty;
+    end
+
+  assign take_raw   = raw_ready && (prefer_raw || !est_ready);
+  assign take_est   = est_ready && !take_raw;
   assign word_bytes = is_raw ? 4'd12 : 4'd8;
   assign data_last  = last_word && byte_index == word_bytes - 4'd1;
   assign active     = phase != IDLE;
@@ -177,26 +200,26 @@ module jc_udp_sender
             phase         <= PREAMBLE;
             is_raw        <= 1'b1;
             prefer_raw    <= 1'b0;
-            slot          <= {1'b0, raw_desc.slot};
-            counter       <= raw_desc.counter + 24'(part);
-            window_header <= {1'b0, raw_desc.carrier, raw_desc.chain, 6'b0, part,
-                              raw_desc.event_id, 3'b0, raw_desc.capture_slot,
-                              4'b0, raw_desc.symbol, 6'b0, raw_desc.sfn,
-                              6'b0, raw_desc.offset, 16'h0000};
+            slot          <= {1'b0, raw_head.slot};
+            counter       <= raw_head.counter + 24'(part);
+            window_header <= {1'b0, raw_head.carrier, raw_head.chain, 6'b0, part,
+                              raw_head.event_id, 3'b0, raw_head.capture_slot,
+                              4'b0, raw_head.symbol, 6'b0, raw_head.sfn,
+                              6'b0, raw_head.offset, 16'h0000};
             ip_length     <= 16'(20 + 8 + 4 + 12 + 768);
             last_word     <= 1'b0;
-            fetch_addr    <= {raw_desc.slot, part, 6'd0};
+            fetch_addr    <= {raw_head.slot, part, 6'd0};
           end else if (take_est) begin
             phase         <= PREAMBLE;
             is_raw        <= 1'b0;
             prefer_raw    <= 1'b1;
-            slot          <= est_desc.slot;
-            records       <= est_desc.records;
-            counter       <= est_desc.counter;
+            slot          <= est_head.slot;
+            records       <= est_head.records;
+            counter       <= est_head.counter;
             window_header <= '0;
-            ip_length     <= 16'(20 + 8 + 4) + 16'({est_desc.records, 4'b0000}) + 16'({est_desc.records, 3'b000});
+            ip_length     <= 16'(20 + 8 + 4) + 16'({est_head.records, 4'b0000}) + 16'({est_head.records, 3'b000});
             last_word     <= 1'b0;
-            fetch_addr    <= {est_desc.slot, 5'd0, 2'd0};
+            fetch_addr    <= {est_head.slot, 5'd0, 2'd0};
           end
         end
 
