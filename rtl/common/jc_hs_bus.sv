@@ -23,15 +23,18 @@ module jc_hs_bus #(
   logic             req_d;
   logic             ack;
 
+  // The held bus follows src_data while the crossing is idle, so its load
+  // enable depends on req and ack_s alone. It is often placed at the
+  // destination, far from the logic that makes src_load.
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n) begin
       hold <= '0;
       req  <= 1'b0;
-    end else if (!req && !ack_s && src_load) begin
-      hold <= src_data;
-      req  <= 1'b1;
-    end else if (req && ack_s) begin
-      req  <= 1'b0;
+    end else begin
+      if (!req && !ack_s) hold <= src_data;
+
+      if (!req && !ack_s && src_load) req <= 1'b1;
+      else if (req && ack_s)          req <= 1'b0;
     end
 
   assign src_busy = req | ack_s;
