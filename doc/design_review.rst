@@ -139,9 +139,13 @@ it last showed.
        found, and bounds RAM words by two read periods. It found all 1,057
        on seed 1 at 07f236a (``runs/impl-paths.md``). On seed 3 of the
        release netlist at 38d0065 it found all 1,047 and failed on one bus,
-       the link slips into their ``ctl_clk`` copies through a multiplexer;
-       fixed in the RTL at 6b64dc9, not yet shown on a routed run
-       (``runs/release.md``)
+       the link slips into their ``ctl_clk`` copies through a multiplexer,
+       fixed in the RTL at 6b64dc9 (``runs/release.md``). At 7ae2bd7 it
+       found all 1,069 on each of eight seeds, passed on seeds 2 to 5, and
+       failed on seeds 1, 6, 7 and 8 on the raw queue's RAM word through the
+       UDP sender's packet choice (up to 16.196 ns against 16 ns), which
+       807b6f4 registers before the choice, not yet routed
+       (``runs/release-7ae2bd7.md``)
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
@@ -621,7 +625,9 @@ it last showed.
      - open: on seed 3 of the release run at 38d0065, the only seed that
        finished routing, 1-level paths from the estimator reset root fail
        by up to 2.30 ns (into ``cor_tx.drops``, ``udp_tx.raw_copy``,
-       ``udp_tx.est_pack``, the extraction unit; ``runs/release.md``)
+       ``udp_tx.est_pack``, the extraction unit; ``runs/release.md``). At
+       7ae2bd7 they fail by up to 3.601 ns on seed 1 (into the collector)
+       and 1.392 ns on seed 2 (``runs/release-7ae2bd7.md``)
    * - T3
      - ``jc_count_sync`` takes bit i of the count as the parity of Gray bits
        i and up, and synthesis shares it into a ripple through 15 LUTs, the
@@ -649,7 +655,11 @@ it last showed.
        the correction queue, with no reset path above 8.14 ns. Routed on
        seed 3: the correction clock met (124.15 MHz) and no correction or
        Ethernet reset path is among the failing endpoints
-       (``runs/release.md``)
+       (``runs/release.md``. At 7ae2bd7 no correction reset path is among the failing
+       endpoints of the eight routed seeds. On seed 5 the Ethernet
+       flush synchronizer reaches three endpoints of the estimate queue's
+       read side through four LUTs and fails by 0.725 ns
+       (``runs/release-7ae2bd7.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset
        without a PHY interrupt, because the level synchronizer's reset value

@@ -17,10 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At d4e0064, `make test` in this checkout passed every test: 175 passed, 0
-failed, in about 24 minutes on 15 cores shared with four place-and-route
-runs. At 38d0065, the commit of the release run, a clean clone with an empty
-HOME passed all 174 tests of that commit in 17.3 minutes.
+At 83ed78a, `.ci/run` in a clean clone with an empty HOME passed every
+test: 176 passed, 0 failed, in 627 s on 15 cores shared with place-and-route
+runs.
 
 ## Other targets
 
@@ -50,28 +49,27 @@ Every result can be rebuilt from the committed files with `make release` and
 Each figure below names the run record it comes from, and each record names
 the commit it was made on.
 
-**Release 1.0 is not reached.** `make release` ran from a clean clone at
-38d0065 (RTL as d1f2e37, `runs/release.md`). Every release target other than
-the place and route passed but `est-ooc`, the group estimator's known miss
-below: the model acceptance runs met every target, the protocol and control
+**Release 1.0 is not reached.** The release targets ran from a clean clone
+of 7ae2bd7 (RTL as f2ab997, synthesized without wide multiplexers), and for
+the first time every seed routed: eight seeds in 12,059 to 14,640 s of
+router1, each with its timing stage, hold check, crossing check and packed
+bitstream (`runs/release-7ae2bd7.md`). `ctl_clk` (68.49 to 75.94 MHz) and
+`link_clk` (150.13 to 177.34) met on all eight and `cor_clk` on six
+(124.95 to 133.01). `eth_clk` missed on all eight (106.44 to 120.55 against
+125.00) and `est_clk` too (50.95 to 68.60 against 92.17, the listed miss).
+The hold check passed on every seed (worst 0.327 ns), and the crossing
+check passed on seeds 2 to 5 and failed on seeds 1, 6, 7 and 8 on one
+path. Every other release target passed but `est-ooc`, the known miss:
+the model acceptance runs met every target, the protocol and control
 models passed with their planted copies failing, `tb-full` (422.4 us) and
 `tb-full-excite` (429.1 us, 1,536 of 1,536 records equal to the model)
-passed, line coverage of `rtl/` was 96.4% (4,268 of 4,427 lines), and all 27
-CI cases passed on the mapped netlist, with the planted runs of `tb_smoke`
-and `tb_large_lag` failing as they must.
-Of the four seeds, only seed 3 finished routing, after 16,088 s of router1
-(4 h 28 min); the session's stop ended the other three with 8,379 to 11,375
-arcs left. Seed 3 routed met `cor_clk` (124.15 MHz, by 0.08 ns), `ctl_clk`
-(79.18) and `link_clk` (153.85), missed `est_clk` (51.46 against 92.17) and
-`eth_clk` (97.36 against 125.00), passed the hold check (worst 0.408 ns on
-every clock) and packed its bitstream, and failed the crossing check on one
-bus, the link slips into `ctl_clk` through a multiplexer
-(`runs/release.md`). The RTL since changes both failing paths outside the
-estimator (6b64dc9); its place and route is the known issue below.
-The placements of that RTL (f2ab997) routed 1.4 to 1.6 times slower than
-those of 38d0065 and could not end in a session (`runs/impl-f2ab997.md`);
-since 17339cb the image is synthesized without the slices' wide
-multiplexers.
+passed, line coverage of `rtl/` was 96.4% (4,287 of 4,446 lines), and all 27
+CI cases passed on the mapped netlist with the planted runs caught.
+The `eth_clk` misses, the failed crossings and the two `cor_clk` misses
+come from two paths, which 807b6f4 and 83ed78a change after the run (known
+issues). The figures of this section are of 7ae2bd7 unless they name
+another commit; commits after it change the RTL only in those two fixes and
+in an elaboration check that leaves the netlist as it was.
 
 Met:
 
@@ -156,18 +154,25 @@ Met:
   than the group estimator `jc_rls` meets its target (`runs/link-ooc.md`,
   `runs/group-ooc.md`, `runs/out-ooc.md`, `runs/ctl-ooc.md`,
   `runs/extract-ooc.md`).
-- The image places, routes and packs at 07f236a (RTL as ac7b50c): on main's
-  seed 1, rerun on this machine, every clock but the estimator's met
-  (cor_clk 123.14, eth_clk 126.98, ctl_clk 80.29, link_clk 212.27 MHz) and
-  the bitstream packed (`runs/impl-paths.md`). The tree with this round's RTL
-  places on four seeds in 66,431 LUT sites; its routing was not finished
-  (known issues).
+- The image places, routes and packs on all eight seeds at 7ae2bd7, in
+  66,394 LUT sites, 170 DP16KD and 106 MULT18X18D, with `ctl_clk` and
+  `link_clk` met on every seed and `cor_clk` on six
+  (`runs/release-7ae2bd7.md`). Earlier, at 07f236a (RTL as ac7b50c), seed 1
+  met every clock but the estimator's (cor_clk 123.14, eth_clk 126.98 MHz,
+  `runs/impl-paths.md`).
 - The project's hold check on routed delays (`flow/hold.sh`) fails a planted
-  pair by 2.374 ns, which nextpnr 0.11.1 itself does not report, and passed
-  main's seed 1 at 07f236a with 0.408 ns on every clock
-  (`runs/impl-paths.md`).
-- The crossing check finds all 1,057 endpoints that nextpnr times between
-  clocks on seed 1 at 07f236a and bounds each (`runs/impl-paths.md`).
+  pair by 2.374 ns, which nextpnr 0.11.1 itself does not report
+  (`runs/impl-paths.md`), and passed all eight seeds at 7ae2bd7 (127,752
+  register inputs, worst 0.327 ns, `runs/release-7ae2bd7.md`).
+- The crossing check found all 1,069 endpoints that nextpnr times between
+  clocks on each of the eight seeds at 7ae2bd7 and passed on seeds 2 to 5.
+  The link slips that failed it at 38d0065 pass since 6b64dc9
+  (`runs/release-7ae2bd7.md`).
+- A core of its own given a phase offset stops elaboration in Verilator and
+  slang (review row V2, `lint-est-offset-bad`, f49e765).
+- The image, its mapped netlist and the CI fit check are checked to map
+  `jc_top` with the same `synth_ecp5` options (`flow-settings`, with a
+  planted copy that keeps the wide multiplexers in the mapped netlist).
 - A ctl reset sets no `IRQ_STATUS` bit of its own: the level synchronizer
   into `ctl_clk` starts the PHY interrupt bit low and the two PLL lock bits
   high (review rows H1 and H4, `sim-ctl`, with `sim-ctl-h1-bad` and
@@ -179,40 +184,39 @@ Met:
 
 ## Known issues
 
-- **No routed image of the current RTL, so release 1.0 is not reached.**
-  The release netlist of 38d0065 routed on seed 3 only (`runs/release.md`):
-  router1 took 4 h 28 min on it and longer on the other three seeds, so
-  place and route of this image takes most of a session. It missed
-  `eth_clk` (97.36 MHz, the UDP sender's header byte select, seven LUT levels
-  spread over 22 columns) and failed the crossing check on the link slips,
-  which reached their `ctl_clk` copies through the load and step
-  multiplexer. 6b64dc9 fixes both in the RTL (a prefetched header byte, and
-  capture flip-flops with an enable and no logic in front), which no routed
-  run has shown yet. `cor_clk` met by 0.08 ns on the correction queue's LUT
-  RAM read into the framer's `known` decode; moving that decode to the
-  registered copy made synthesis move the queue into three block RAMs that
-  the floorplan does not hold, so it was left as it was (9ed3f53). The four
-  placements of f2ab997 left 63,440 to 79,362 arcs after about 5,800 s of
-  router1, against 38,670 to 49,019 for those of 38d0065, so at best about
-  seven hours of routing, and were stopped (`runs/impl-f2ab997.md`).
-  Synthesized without the wide multiplexers (17339cb), three of the four
-  placements stood at 38d0065's level after about 5,800 s (45,836 to 51,653
-  arcs left), which points to 4.5 to 5.5 hours of routing; they were
-  stopped at about 6,000 s with their placements kept. The
-  image fills 79% of the LUT sites against the static placer's 70% target,
-  and the strict legaliser adds 20% to the wire; group 7's own RLS core and
-  its wrapper alone take 11,583 of the 66,467 sites on seed 3, about two thirds
-  of what the shared pipeline takes for the other seven groups. A router2
-  congestion map of seed 1 (`make congestion`) puts 41% of the congestion in
-  the fifth of the die where the eight RLS wrappers meet the shared
-  pipeline, so cutting the wrappers' logic or keeping each on its own side
-  of the pipeline is where routing time can be won.
+- **`eth_clk` misses on every routed seed, so release 1.0 is not reached.**
+  At 7ae2bd7 the eight seeds reach 106.44 to 120.55 MHz against 125.00, all
+  on paths from the estimate queue's read side through the UDP sender's
+  packet choice into its length and counter adders (seed 2: 1.65 ns of
+  logic, 7.74 ns of routing across 30 columns). The same path from the raw
+  queue's LUT RAM word failed the crossing check on seeds 1, 6, 7 and 8
+  (16.080 to 16.196 ns against 16 ns). 807b6f4 registers both queue heads
+  before the choice; out of context the streamer then reaches 169.26 and
+  187.69 MHz on seeds 1 and 2, but no routed run has it yet
+  (`runs/release-7ae2bd7.md`).
+- **`cor_clk` misses on seeds 1 and 7** (115.05 and 109.93 MHz against
+  122.88) on the load enable of the control unit's correction-state crossing,
+  whose hold register was placed with the control unit 80 columns from the
+  enable's logic. 83ed78a makes that enable from the crossing's own
+  `req` and `ack_s`; not routed yet.
+- **Place and route takes most of a session.** router1 needed 12,059 to
+  14,640 s on the eight seeds at 7ae2bd7, beside about 15 minutes of
+  synthesis and placement, so a release run fits a session only when it
+  starts at once. The image fills 79% of the LUT sites against the static
+  placer's 70% target, and the strict legaliser adds 20% to the wire;
+  group 7's own RLS core and its wrapper alone take 11,583 of the 66,467
+  sites on seed 3 at 38d0065, about two thirds of what the shared pipeline
+  takes for the other seven groups. A router2 congestion map of seed 1 at
+  38d0065 (`make congestion`) puts 41% of the congestion in the fifth of the
+  die where the eight RLS wrappers meet the shared pipeline, so cutting the
+  wrappers' logic or keeping each on its own side of the pipeline is where
+  routing time can be won (`runs/release.md`, `runs/impl-f2ab997.md`).
 - **The routed image misses the estimator clock; three attempts have missed
-  it.** The best routed figures are 66.23 MHz (ac7b50c, seed 4,
-  `runs/impl-route.md`) and 65.66 MHz (07f236a, seed 1, `runs/impl-paths.md`)
-  against 92.17; the release netlist of 38d0065 reached 51.46 MHz on seed 3,
-  its worst path group 2's scheduler with one LUT placed 45 rows from the
-  rest (17.25 ns of routing, `runs/release.md`). The attempts: fixed multiplier and block RAM sites with the
+  it.** The best routed figure is 68.60 MHz (seed 6 at 7ae2bd7, 50.95 to
+  68.60 on eight seeds, `runs/release-7ae2bd7.md`) against 92.17, its worst
+  paths in the group schedulers (group 0's at -3.766 ns on seed 4). Seed 8's
+  worst path crosses 54 columns three times in group 0's scheduler, as seed 3's
+  did at 38d0065 (51.46 MHz, `runs/release.md`). The attempts: fixed multiplier and block RAM sites with the
   static placer and regions at the pins (`runs/impl-route.md`); group 7's
   core kept beside its multipliers and retimed to 122 to 126 MHz out of
   context (`runs/rls-core-timing.md`); and this round's reset tree and group
@@ -247,7 +251,8 @@ Met:
   at 07f236a on paths from a group scheduler through the grant into the
   correlator's product registers (`runs/impl-paths.md`), and by up to
   1.620 ns on seed 3 at 38d0065 (group 5's scheduler through group 1's
-  wrapper into the second correlator's products, `runs/release.md`).
+  wrapper into the second correlator's products, `runs/release.md`), and by 1.471 ns on seed 4 at 7ae2bd7 (group 3's
+  scheduler into the fourth correlator, `runs/release-7ae2bd7.md`).
 - **Gain jump after a lag move (fix not in the RTL).** A lag move keeps the
   moved taps with the settled `P`. The move's record then reads up to 1.64 dB
   high, and records beyond 0.1 dB, 0.5 degree or 0.01 sample are released for
@@ -313,9 +318,13 @@ Met:
   is a stated limit of `jc_count_sync` (review row H3, `runs/count-sync.md`).
   The drop counts read 0 at most five `eth_clk` cycles after a source reset
   with 8.0 ns of routed skew, not four.
-- **An own core with a phase offset** would lose chain 0's power-up INIT;
-  `jc_top` gives its only own core offset 0, and nothing checks it (review
-  row V2, `runs/core-hold.md`).
+- **A ctl reset in the middle of an SPI frame** that ends with CS still low
+  makes the SPI target decode the rest of the host's frame as a new frame,
+  which can write a register (review row H5). The target must take a frame
+  whose CS fell during a board reset, so that an access can start in the
+  first cycle after it, and it cannot tell that frame from the rest of a cut
+  one. The register section states the outcome and that a host whose frame
+  was cut must raise CS before it goes on; `sim-ctl` checks the outcome.
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Narrow or multi-block spectra freeze a chain.** Single blocks narrower
   than about 82 resource blocks fail the excitation check. How long a chain

@@ -58,14 +58,8 @@ The first is the UDP sender's byte count through its header multiplexer into
 the staged byte; the second is the correction queue's read side. Both stay
 inside their units and their pin regions.
 
-![Release placement, seed 3 at 38d0065, the routed one](placement.png)
-
-`flow/impl_report.py` draws one square per tile, coloured by the unit with
-most cells there, with X left to right and Y downwards. Magenta is the
-shared pipeline, cyan group 7 with its own core, dark teal the shared
-correlators along the bottom, red the link receiver, brown the extraction
-unit, dark grey the control unit, black the output units at the RGMII and
-correction pins, and the other colours groups 0 to 6.
+The picture of seed 3's placement is no longer kept; `runs/placement.png`
+is of seed 4 of the release run at 7ae2bd7 (`runs/release-7ae2bd7.md`).
 
 ## The other release targets
 
