@@ -146,8 +146,8 @@ The rough walk of seed 1's placement had named it (9.29 ns on its model).
 83ed78a lets the hold register follow its source while the crossing is
 idle, so its enable is made from the crossing's own `req` and `ack_s`, and
 the bus seen at the destination does not change. It has not been routed
-in the image either. A placement trial that put the correction side of the
-crossing into the correction region instead raised seed 1's `cor_clk`
+in the image either. A placement trial of seed 1 with 807b6f4 that put the correction side
+of the crossing into the correction region instead raised its `cor_clk`
 estimate from 91.69 to 121.37 MHz, but it would have stretched the hold
 register's bus to the control unit (4.881 ns on seed 4 against its
 8.138 ns bound) by the same 80 columns, so it was not kept.
