@@ -24,17 +24,17 @@ module jc_hs_bus #(
   logic             ack;
 
   // The held bus follows src_data while the crossing is idle, so its load
-  // enable depends on req and ack_s alone. It is often placed at the
+  // enable depends on src_busy alone. It is often placed at the
   // destination, far from the logic that makes src_load.
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n) begin
       hold <= '0;
       req  <= 1'b0;
     end else begin
-      if (!req && !ack_s) hold <= src_data;
+      if (!src_busy) hold <= src_data;
 
-      if (!req && !ack_s && src_load) req <= 1'b1;
-      else if (req && ack_s)          req <= 1'b0;
+      if (!src_busy && src_load) req <= 1'b1;
+      else if (req && ack_s)     req <= 1'b0;
     end
 
   assign src_busy = req | ack_s;
