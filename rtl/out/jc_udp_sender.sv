@@ -111,12 +111,19 @@ module jc_udp_sender
   assign raw_addr = fetch_addr;
 
   // HEADER BYTES
+  // The header is loaded whole into a shift register in the last preamble
+  // cycle and leaves it a byte a cycle from the top, so no byte select sits
+  // between the header fields and the staged byte. In the placed image at
+  // ca86b8e the 58-way select, with a register of its own behind it, held
+  // the eight worst Ethernet clock paths. Every header field is set in IDLE
+  // or by preamble byte 4 (the checksum), so the header taken in the last
+  // preamble cycle is final. Bytes past the estimate header (the window
+  // header, zero for estimates) are never sent.
   logic [463:0] header;
-  logic [7:0]   header_byte [64];       // bytes past the header read zero
+  logic [463:0] header_shift;
   logic [15:0]  udp_length;
   logic [15:0]  dst_port;
 
-  assign udp_length = ip_length - 16'd20;
   assign dst_port   = is_raw ? addr.raw_port : addr.est_port;
   assign header     = {addr.dst_mac, addr.src_mac, 16'h0800,
                        8'h45, 8'h00, ip_length, 16'h0000, 16'h4000, 8'h40, 8'h11, checksum,
@@ -125,21 +132,10 @@ module jc_udp_sender
                        8'h00, counter,
                        window_header};
 
-  always_comb
-    for (int k = 0; k < 64; k++) header_byte[k] = (k < HEADER_RAW) ? header[463 - 8*k -: 8] : 8'h00;
-
-  // The header byte is read a cycle ahead into a register of its own, so the
-  // 58-way byte select ends at a flip-flop and only that register reaches the
-  // staged byte. header_index leads count by one through the header: it is 0
-  // up to the last preamble cycle, 1 in it, and steps with count after. Every
-  // header field is set in IDLE or by preamble byte 4 (the checksum), so the
-  // byte read in the last preamble cycle is already final.
-  logic [5:0] header_index;
-  logic [7:0] header_next;
-
   always_ff @(posedge clk or negedge flush_n)
-    if (!flush_n) header_next <= '0;
-    else          header_next <= header_byte[header_index];
+    if (!flush_n)                                header_shift <= '0;
+    else if (phase == PREAMBLE && count == 6'd7) header_shift <= header;
+    else if (phase == HEADER)                    header_shift <= {header_shift[455:0], 8'h00};
 
   // BYTE STAGE
   logic [7:0] stage_byte;
@@ -161,6 +157,7 @@ module jc_udp_sender
       counter         <= '0;
       window_header   <= '0;
       ip_length       <= '0;
+      udp_length      <= '0;
       sum             <= '0;
       checksum        <= '0;
       byte_index      <= '0;
@@ -178,7 +175,6 @@ module jc_udp_sender
       stage_fcs       <= 1'b0;
       stage_fcs_index <= '0;
       stage_start     <= 1'b0;
-      header_index    <= '0;
     end else begin
       est_pop     <= 1'b0;
       raw_pop     <= 1'b0;
@@ -207,6 +203,7 @@ module jc_udp_sender
                               4'b0, raw_head.symbol, 6'b0, raw_head.sfn,
                               6'b0, raw_head.offset, 16'h0000};
             ip_length     <= 16'(20 + 8 + 4 + 12 + 768);
+            udp_length    <= 16'(8 + 4 + 12 + 768);
             last_word     <= 1'b0;
             fetch_addr    <= {raw_head.slot, part, 6'd0};
           end else if (take_est) begin
@@ -218,6 +215,7 @@ module jc_udp_sender
             counter       <= est_head.counter;
             window_header <= '0;
             ip_length     <= 16'(20 + 8 + 4) + 16'({est_head.records, 4'b0000}) + 16'({est_head.records, 3'b000});
+            udp_length    <= 16'(8 + 4) + 16'({est_head.records, 4'b0000}) + 16'({est_head.records, 3'b000});
             last_word     <= 1'b0;
             fetch_addr    <= {est_head.slot, 5'd0, 2'd0};
           end
@@ -229,7 +227,6 @@ module jc_udp_sender
           stage_byte  <= (count == 6'd7) ? 8'hD5 : 8'h55;
           stage_start <= count == 6'd0;
           count       <= count + 6'd1;
-          header_index <= (count == 6'd7) ? 6'd1 : 6'd0;
 
           case (count)
             6'd1:    sum <= address_sum + 20'(ip_length);
@@ -248,9 +245,8 @@ module jc_udp_sender
         HEADER: begin
           stage_en   <= 1'b1;
           stage_crc  <= 1'b1;
-          stage_byte <= header_next;
+          stage_byte <= header_shift[463:456];
           count      <= count + 6'd1;
-          header_index <= header_index + 6'd1;
           if (count == 6'((is_raw ? HEADER_RAW : HEADER_COMMON) - 1)) begin
             phase <= DATA;
             count <= '0;

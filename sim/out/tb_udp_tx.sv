@@ -449,9 +449,13 @@ module tb_udp_tx;
         for (int i = 0; i < 40; i++) offer_record();
       end
       begin
-        // In the preamble, after the frame has taken its settings
+        // In the preamble, after the frame has begun at the pads and before
+        // the header is loaded in its last cycle
         wait (stat.active);
-        #100ns;
+        wait (frame.size() != 0);
+        @(negedge eth_clk);
+        if (dut.sender.phase != dut.sender.PREAMBLE || dut.sender.count >= 6'd7)
+          fail("address change not in the preamble");
         cfg.dst_mac  = 48'h0A_1B_2C_3D_4E_60;
         cfg.dst_ip   = 32'hC0_A8_02_02;
         cfg.est_port = 16'd50001;
