@@ -34,7 +34,11 @@ In ``eth_clk``:
 - The sender takes one packet at a time and produces one byte a cycle:
   preamble and SFD, the Ethernet, IPv4 and UDP headers, the DROP word, the
   window header for raw packets, the data from the slot and the FCS. It then
-  keeps the line idle for the gap.
+  keeps the line idle for the gap. The header fields are registers set at the
+  packet choice, except the IPv4 checksum, which is final by preamble byte 4.
+  The whole header (58 bytes) is loaded into a shift register in the last
+  preamble cycle and leaves it a byte a cycle, so no byte select lies on an
+  ``eth_clk`` path.
 - Six ODDRX1F cells drive the RGMII pads. ``rgmii_txd`` and ``rgmii_tx_ctl``
   are clocked by ``eth_clk``, with the low nibble in the first half of the
   cycle. ``rgmii_txc`` is clocked by ``eth_clk90`` with 1 in the first half,

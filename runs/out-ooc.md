@@ -164,3 +164,37 @@ and unchecked for this change.
 - The distributed-RAM data of the FIFOs, whose write-to-read path is not a
   timing arc in nextpnr. It is safe by construction (read two destination
   cycles after the pointer crosses), not by a routed delay.
+
+## Header shift register (0733b10)
+
+The placement walk of the image at ca86b8e (`flow/place_paths.py` on the
+placed netlists of seeds 1 to 4) put every `eth_clk` endpoint above 7.5 ns
+into `header_next`, the register behind the sender's 58-way header byte
+select: 8.12 to 8.48 ns on the walk's model against 8 ns, from header field
+registers placed by the queue heads at X80 to X92 through eight LUTs at
+X62 to X70. nextpnr's placer estimates were 121.85, 133.53, 124.36 and
+116.12 MHz. At 0733b10 the header is loaded whole into a shift register in
+the last preamble cycle. On the same seeds the placer estimates 141.62,
+149.48, 142.88 and 150.88 MHz and the walk's worst is 6.53 ns (seed 2), on
+the enable of the shift register from the frame phase. Synthesis adds 73
+LUT4 and 446 flip-flops to the image.
+
+Timed alone (`make ooc-out-udp`, seeds 2 to 4 by the same nextpnr command
+on the same netlist):
+
+| Seed | `eth_clk` 166 MHz | `est_clk` 123 MHz | Worst `eth_clk` path |
+|---|---|---|---|
+| 1 | **164.50 MHz** | 211.42 MHz | est_ram EBR output, (37,22) to (36,5), 4.26 + 1.82 ns |
+| 2 | 174.00 MHz | 205.59 MHz | raw_ram EBR output, (53,22) to (53,5) |
+| 3 | 167.87 MHz | 192.98 MHz | raw_ram EBR output, (40,22) to (39,8) |
+| 4 | 173.70 MHz | 202.76 MHz | raw_ram EBR output, (40,22) to (34,3) |
+
+Seed 1 misses the unit's 166 MHz target on the block RAM's unregistered
+output into the fabric register behind it, the path named above as the
+streamer's floor; the placer put that register beside its readers, 17 rows
+from the EBR. A second fabric register after the EBR was tried and not
+kept: the placer left the first of the two as far from the EBR (seed 1: 20
+rows, 168.58 MHz; seeds 2 to 4: 172.71, 181.82 and 178.73 MHz), so the
+gain was the placement's, not the register's. The EBR output register
+(DP16KD REGMODE OUTREG), which Yosys does not infer, remains the fix. In the
+image the path has the whole 8 ns period.
