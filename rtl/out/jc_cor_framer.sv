@@ -68,6 +68,19 @@ module jc_cor_framer
   // a repeat, so the thresholds are lowered by that much to make the idle
   // time on the lanes exactly the minimum or the configured gap.
   assign repeat_gap   = (cfg.repeat_gap < 16'(REPEAT_MIN_GAP)) ? 16'(REPEAT_MIN_GAP) : cfg.repeat_gap;
+
+  // gap + 1 >= repeat_gap - 4 is gap >= repeat_gap - 5, with repeat_gap at
+  // least 5. The threshold is a register of its own, so the clamp and the
+  // subtraction are not on the path into gap_repeat: in the routed image at
+  // ca86b8e that path (clamp, subtraction, increment and comparison, 22
+  // carry steps) missed cor_clk by 0.096 ns on seed 2. A new repeat_gap
+  // takes effect one cycle later; after a reset the threshold is 0 for one
+  // cycle, while no chain is known and no repeat can be sent.
+  logic [15:0] repeat_threshold;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) repeat_threshold <= '0;
+    else        repeat_threshold <= repeat_gap - 16'd5;
   assign fresh_ready  = !queue_empty && gap_fresh;
   assign repeat_ready = queue_empty && cfg.enable && cfg.repeat_enable &&
                         known[candidate] && gap_repeat;
@@ -110,7 +123,7 @@ module jc_cor_framer
         IDLE: begin
           if (gap != '1) gap <= gap + 16'd1;
           gap_fresh  <= gap >= 16'(COR_MIN_GAP - 3);
-          gap_repeat <= 17'(gap) + 17'd1 >= 17'(repeat_gap) - 17'd4;
+          gap_repeat <= gap >= repeat_threshold;
 
           // Scan one chain a cycle so that a chain never corrected is skipped.
           if (!known[candidate]) candidate <= candidate + 5'd1;

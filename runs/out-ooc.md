@@ -198,3 +198,20 @@ rows, 168.58 MHz; seeds 2 to 4: 172.71, 181.82 and 178.73 MHz), so the
 gain was the placement's, not the register's. The EBR output register
 (DP16KD REGMODE OUTREG), which Yosys does not infer, remains the fix. In the
 image the path has the whole 8 ns period.
+
+## Repeat threshold register (after 0733b10)
+
+Seed 2 of the routed image at ca86b8e missed `cor_clk` by 0.096 ns
+(121.45 MHz) on one path inside the correction framer: from the
+configuration register through the repeat-gap clamp (line 70), the
+subtraction, the increment and the comparison into `gap_repeat`, 8 LUT
+levels and 22 carry steps (`runs/release-ca86b8e.md`). The placement walk
+of the image had named the same path on every seed (8.96 to 8.98 ns on its
+model). The framer now keeps `repeat_gap - 5` in a register of its own and
+compares the gap counter with it, which is the same condition (`gap + 1 >=
+repeat_gap - 4`, with `repeat_gap` at least 5). A new `repeat_gap` takes
+effect one cycle later. `sim-out-cor` (frames at exactly the repeat gap
+counted), `x-out` and `planted-out` pass. `make ooc-out-cor` and the same
+command on seeds 2 to 4: 171.50, 170.21, 173.94 and 173.94 MHz against
+163.03 (`est_clk` 210.17 to 217.96 MHz), the worst path on seeds 1 and 2
+now the held table's EBR output. Not routed in the image.
