@@ -144,8 +144,9 @@ it last showed.
        found all 1,069 on each of eight seeds, passed on seeds 2 to 5, and
        failed on seeds 1, 6, 7 and 8 on the raw queue's RAM word through the
        UDP sender's packet choice (up to 16.196 ns against 16 ns), which
-       807b6f4 registers before the choice, not yet routed
-       (``runs/release-7ae2bd7.md``)
+       807b6f4 registers before the choice. With it, at ca86b8e and
+       0733b10, it found all 1,069 and passed on each of the eight seeds
+       that finished routing (``runs/release-ca86b8e.md``)
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
@@ -627,7 +628,10 @@ it last showed.
        by up to 2.30 ns (into ``cor_tx.drops``, ``udp_tx.raw_copy``,
        ``udp_tx.est_pack``, the extraction unit; ``runs/release.md``). At
        7ae2bd7 they fail by up to 3.601 ns on seed 1 (into the collector)
-       and 1.392 ns on seed 2 (``runs/release-7ae2bd7.md``)
+       and 1.392 ns on seed 2 (``runs/release-7ae2bd7.md``). At ca86b8e
+       and 0733b10 the worst is 3.787 ns (ca86b8e seed 3, into
+       ``udp_tx.est_pack``) and 0.181 ns the least (0733b10 seed 1, into
+       the extraction unit) (``runs/release-ca86b8e.md``)
    * - T3
      - ``jc_count_sync`` takes bit i of the count as the parity of Gray bits
        i and up, and synthesis shares it into a ripple through 15 LUTs, the
@@ -659,7 +663,11 @@ it last showed.
        endpoints of the eight routed seeds. On seed 5 the Ethernet
        flush synchronizer reaches three endpoints of the estimate queue's
        read side through four LUTs and fails by 0.725 ns
-       (``runs/release-7ae2bd7.md``)
+       (``runs/release-7ae2bd7.md``). At ca86b8e seed 5 one endpoint
+       from the correction reset (``cor_pair_cor``) into the
+       correction-state crossing fails by 0.509 ns; no other routed seed of
+       ca86b8e or 0733b10 has a correction or Ethernet reset path among its
+       failing endpoints (``runs/release-ca86b8e.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset
        without a PHY interrupt, because the level synchronizer's reset value

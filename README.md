@@ -17,9 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At 83ed78a, `.ci/run` in a clean clone with an empty HOME passed every
-test: 176 passed, 0 failed, in 627 s on 15 cores shared with place-and-route
-runs.
+At ab1e857, `.ci/run` in a clean clone with an empty HOME passed every
+test: 176 passed, 0 failed, in 945 s on 15 cores shared with seven
+place-and-route runs.
 
 ## Other targets
 
@@ -49,27 +49,23 @@ Every result can be rebuilt from the committed files with `make release` and
 Each figure below names the run record it comes from, and each record names
 the commit it was made on.
 
-**Release 1.0 is not reached.** The release targets ran from a clean clone
-of 7ae2bd7 (RTL as f2ab997, synthesized without wide multiplexers), and for
-the first time every seed routed: eight seeds in 12,059 to 14,640 s of
-router1, each with its timing stage, hold check, crossing check and packed
-bitstream (`runs/release-7ae2bd7.md`). `ctl_clk` (68.49 to 75.94 MHz) and
-`link_clk` (150.13 to 177.34) met on all eight and `cor_clk` on six
-(124.95 to 133.01). `eth_clk` missed on all eight (106.44 to 120.55 against
-125.00) and `est_clk` too (50.95 to 68.60 against 92.17, the listed miss).
-The hold check passed on every seed (worst 0.327 ns), and the crossing
-check passed on seeds 2 to 5 and failed on seeds 1, 6, 7 and 8 on one
-path. Every other release target passed but `est-ooc`, the known miss:
-the model acceptance runs met every target, the protocol and control
-models passed with their planted copies failing, `tb-full` (422.4 us) and
-`tb-full-excite` (429.1 us, 1,536 of 1,536 records equal to the model)
-passed, line coverage of `rtl/` was 96.4% (4,287 of 4,446 lines), and all 27
-CI cases passed on the mapped netlist with the planted runs caught.
-The `eth_clk` misses, the failed crossings and the two `cor_clk` misses
-come from two paths, which 807b6f4 and 83ed78a change after the run (known
-issues). The figures of this section are of 7ae2bd7 unless they name
-another commit; commits after it change the RTL only in those two fixes and
-in an elaboration check that leaves the netlist as it was.
+**Release 1.0 is not reached.** The release targets ran from clean clones
+of ca86b8e (the two fixes of the run at 7ae2bd7) and of 0733b10 (the UDP
+sender's header shift register), twelve seeds in all, eight of which
+finished routing within the session (`runs/release-ca86b8e.md`). At
+0733b10 `eth_clk` met on every routed seed (135.34, 137.23 and 144.30 MHz
+on seeds 1, 3 and 4), but `cor_clk` missed on all three (110.62 to
+115.05 MHz against 122.88) and `link_clk` on seed 4 (148.32 MHz); seed 2
+did not finish. At ca86b8e `eth_clk` missed on the five routed seeds
+(93.91 to 124.35 MHz) on the header byte select that 0733b10 removes.
+`ctl_clk` met on every routed seed, `est_clk` on none (60.03 to 73.01 MHz,
+the listed miss). The hold check and the crossing check passed on all
+eight routed seeds (worst hold slack 0.327 ns; 1,069 of 1,069 crossing
+endpoints found). Every other release target passed at both commits
+except `est-ooc` (the known miss) and, at 0733b10, `ooc-out` (the
+streamer's seed 1 at 164.50 MHz against 166). The figures of this section
+are of those two commits; ab1e857 after them changes the correction
+framer's repeat threshold, timed out of context only.
 
 Met:
 
@@ -151,7 +147,8 @@ Met:
   `runs/pipe-diff.md`, `runs/extract-ooc.md`).
 - Out of context the shared pipeline reaches 125.16, 125.60 and 123.58 MHz on
   seeds 1 to 3 against 123 MHz (`runs/rls-pipe.md`), and every unit other
-  than the group estimator `jc_rls` meets its target (`runs/link-ooc.md`,
+  than the group estimator `jc_rls` meets its target (the UDP streamer on
+  seeds 2 to 4 only at 0733b10, known issues) (`runs/link-ooc.md`,
   `runs/group-ooc.md`, `runs/out-ooc.md`, `runs/ctl-ooc.md`,
   `runs/extract-ooc.md`).
 - The image places, routes and packs on all eight seeds at 7ae2bd7, in
@@ -163,9 +160,15 @@ Met:
 - The project's hold check on routed delays (`flow/hold.sh`) fails a planted
   pair by 2.374 ns, which nextpnr 0.11.1 itself does not report
   (`runs/impl-paths.md`), and passed all eight seeds at 7ae2bd7 (127,752
-  register inputs, worst 0.327 ns, `runs/release-7ae2bd7.md`).
+  register inputs, worst 0.327 ns, `runs/release-7ae2bd7.md`) and all eight
+  routed seeds of ca86b8e and 0733b10 (worst 0.327 ns,
+  `runs/release-ca86b8e.md`).
+- `eth_clk` meets on every routed seed of 0733b10 (135.34 to 144.30 MHz),
+  with the header sent from a shift register (`runs/release-ca86b8e.md`).
 - The crossing check found all 1,069 endpoints that nextpnr times between
-  clocks on each of the eight seeds at 7ae2bd7 and passed on seeds 2 to 5.
+  clocks on each of the eight seeds at 7ae2bd7 and passed on seeds 2 to 5,
+  and passed on every routed seed of ca86b8e and 0733b10 after the queue
+  heads were registered (807b6f4, `runs/release-ca86b8e.md`).
   The link slips that failed it at 38d0065 pass since 6b64dc9
   (`runs/release-7ae2bd7.md`).
 - A core of its own given a phase offset stops elaboration in Verilator and
@@ -184,25 +187,39 @@ Met:
 
 ## Known issues
 
-- **`eth_clk` misses on every routed seed, so release 1.0 is not reached.**
-  At 7ae2bd7 the eight seeds reach 106.44 to 120.55 MHz against 125.00, all
-  on paths from the estimate queue's read side through the UDP sender's
-  packet choice into its length and counter adders (seed 2: 1.65 ns of
-  logic, 7.74 ns of routing across 30 columns). The same path from the raw
-  queue's LUT RAM word failed the crossing check on seeds 1, 6, 7 and 8
-  (16.080 to 16.196 ns against 16 ns). 807b6f4 registers both queue heads
-  before the choice; out of context the streamer then reaches 169.26 and
-  187.69 MHz on seeds 1 and 2, but no routed run has it yet
-  (`runs/release-7ae2bd7.md`).
-- **`cor_clk` misses on seeds 1 and 7** (115.05 and 109.93 MHz against
-  122.88) on the load enable of the control unit's correction-state crossing,
-  whose hold register was placed with the control unit 80 columns from the
-  enable's logic. 83ed78a makes that enable from the crossing's own
-  `req` and `ack_s`; not routed yet.
+- **`cor_clk` misses on every routed seed of 0733b10, so release 1.0 is not
+  reached** (110.62, 115.05 and 111.94 MHz against 122.88 on seeds 1, 3 and
+  4; ca86b8e: 115.65 to 131.86, missed on seeds 2, 5 and 7). Three paths:
+  the correction queue's distributed RAM read into the framer's `known`
+  decode (0733b10 seeds 3 and 4, up to 0.795 ns; not addressed, because
+  registering the read lets synthesis move the queue into block RAM); the
+  correction-state crossing's busy LUT, placed between the crossing's
+  source and its hold register (seed 1, 0.902 ns on 43 endpoints; a region
+  for the crossing's source side raised the `cor_clk` estimate but dropped
+  `ctl_clk` below its target and was not kept); and the repeat-gap
+  comparison (ca86b8e seeds 2 and 7, by 0.096 and 0.006 ns), which ab1e857
+  registers, timed out of context only (`runs/release-ca86b8e.md`,
+  `runs/out-ooc.md`).
+- **`link_clk` misses on two routed seeds** (ca86b8e seed 6 at 123.58 MHz,
+  0733b10 seed 4 at 148.32 MHz, against 150.01) on the link FIFO's write
+  side, from its full flag through the push into the next full flag (6 to 7
+  levels, mostly routing).
+- **`eth_clk` missed on every routed seed of ca86b8e** (93.91 to
+  124.35 MHz) on the sender's header byte select; 0733b10's header shift
+  register meets it on every routed seed of 0733b10; its seed 2 was
+  stopped unfinished with 12,754 overused wires.
+- **The streamer misses 166 MHz out of context on seed 1 at 0733b10**
+  (164.50 MHz; seeds 2 to 4 at 174.00, 167.87, 173.70) on the block RAM's
+  unregistered output into the fabric register behind it, which the placer
+  put 17 rows away. A second fabric register did not move the first closer
+  and was not kept; the EBR output register, which Yosys does not infer, is
+  the fix (`runs/out-ooc.md`). In the image the path has the whole 8 ns.
 - **Place and route takes most of a session.** router1 needed 12,059 to
-  14,640 s on the eight seeds at 7ae2bd7, beside about 15 minutes of
-  synthesis and placement, so a release run fits a session only when it
-  starts at once. The image fills 79% of the LUT sites against the static
+  14,640 s on the eight seeds at 7ae2bd7, and 13,145 to 16,813 s with
+  twelve routers side by side at ca86b8e and 0733b10, where four of twelve
+  did not finish within 5 h (`runs/release-ca86b8e.md`), so a release run
+  fits a session only when it starts at once with no more routers than
+  the machine has free cores. The image fills 79% of the LUT sites against the static
   placer's 70% target, and the strict legaliser adds 20% to the wire;
   group 7's own RLS core and its wrapper alone take 11,583 of the 66,467
   sites on seed 3 at 38d0065, about two thirds of what the shared pipeline
@@ -212,8 +229,10 @@ Met:
   wrappers' logic or keeping each on its own side of the pipeline is where
   routing time can be won (`runs/release.md`, `runs/impl-f2ab997.md`).
 - **The routed image misses the estimator clock; three attempts have missed
-  it.** The best routed figure is 68.60 MHz (seed 6 at 7ae2bd7, 50.95 to
-  68.60 on eight seeds, `runs/release-7ae2bd7.md`) against 92.17, its worst
+  it.** The best routed figure is 73.01 MHz (seed 6 at ca86b8e, 60.03 to
+  73.01 on the eight routed seeds of ca86b8e and 0733b10,
+  `runs/release-ca86b8e.md`; 50.95 to 68.60 at 7ae2bd7,
+  `runs/release-7ae2bd7.md`) against 92.17, its worst
   paths in the group schedulers (group 0's at -3.766 ns on seed 4). Seed 8's
   worst path crosses 54 columns three times in group 0's scheduler, as seed 3's
   did at 38d0065 (51.46 MHz, `runs/release.md`). The attempts: fixed multiplier and block RAM sites with the
