@@ -189,7 +189,7 @@ Met:
 
 - **`cor_clk` misses on every routed seed of 0733b10, so release 1.0 is not
   reached** (110.62, 115.05 and 111.94 MHz against 122.88 on seeds 1, 3 and
-  4; ca86b8e: 115.65 to 131.86, missed on seeds 2, 5 and 7). Three paths:
+  4; ca86b8e: 115.65 to 131.86, missed on seeds 2, 5 and 7). Four paths:
   the correction queue's distributed RAM read into the framer's `known`
   decode (0733b10 seeds 3 and 4, up to 0.795 ns; not addressed, because
   registering the read lets synthesis move the queue into block RAM); the
@@ -198,8 +198,9 @@ Met:
   for the crossing's source side raised the `cor_clk` estimate but dropped
   `ctl_clk` below its target and was not kept); and the repeat-gap
   comparison (ca86b8e seeds 2 and 7, by 0.096 and 0.006 ns), which ab1e857
-  registers, timed out of context only (`runs/release-ca86b8e.md`,
-  `runs/out-ooc.md`).
+  registers, timed out of context only; and one endpoint from the
+  correction reset into the crossing (ca86b8e seed 5, 0.509 ns)
+  (`runs/release-ca86b8e.md`, `runs/out-ooc.md`).
 - **`link_clk` misses on two routed seeds** (ca86b8e seed 6 at 123.58 MHz,
   0733b10 seed 4 at 148.32 MHz, against 150.01) on the link FIFO's write
   side, from its full flag through the push into the next full flag (6 to 7

@@ -206,8 +206,8 @@ Seed 2 of the routed image at ca86b8e missed `cor_clk` by 0.096 ns
 configuration register through the repeat-gap clamp (line 70), the
 subtraction, the increment and the comparison into `gap_repeat`, 8 LUT
 levels and 22 carry steps (`runs/release-ca86b8e.md`). The placement walk
-of the image had named the same path on every seed (8.96 to 8.98 ns on its
-model). The framer now keeps `repeat_gap - 5` in a register of its own and
+of the image had named the same path on the two seeds walked for
+`cor_clk`, 1 and 4 (8.98 and 8.96 ns on its model). The framer now keeps `repeat_gap - 5` in a register of its own and
 compares the gap counter with it, which is the same condition (`gap + 1 >=
 repeat_gap - 4`, with `repeat_gap` at least 5). A new `repeat_gap` takes
 effect one cycle later. `sim-out-cor` (frames at exactly the repeat gap

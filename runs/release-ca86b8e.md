@@ -50,9 +50,11 @@ endpoint above 7.5 ns into `header_next`, the register behind the sender's
 launched from header field registers that sit by the queue heads at X80 to
 X92. 0733b10 loads the header whole into a shift register in the last
 preamble cycle; its worst walked `eth_clk` path is 6.53 ns (seed 2), the
-shift register's enable. Its worst `cor_clk` path on the walk, unchanged by
-either commit, is the correction framer's repeat-gap comparison from the
-configuration register (8.96 to 8.98 ns on the model).
+shift register's enable. On ca86b8e seeds 1 and 4, the two walked for
+`cor_clk`, its worst walked path is the correction framer's repeat-gap
+comparison from the configuration register (8.98 and 8.96 ns on the
+model); neither commit changes that logic, and 0733b10 was not walked for
+`cor_clk`.
 
 ## The other release targets
 
