@@ -197,7 +197,7 @@ Met:
   source and its hold register (seed 1, 0.902 ns on 43 endpoints; a region
   for the crossing's source side raised the `cor_clk` estimate but dropped
   `ctl_clk` below its target and was not kept); and the repeat-gap
-  comparison (ca86b8e seeds 2 and 7, by 0.096 and 0.006 ns), which ab1e857
+  comparison (ca86b8e seeds 2, 5 and 7, by 0.096, 0.084 and 0.006 ns), which ab1e857
   registers, timed out of context only; and one endpoint from the
   correction reset into the crossing (ca86b8e seed 5, 0.509 ns)
   (`runs/release-ca86b8e.md`, `runs/out-ooc.md`).

@@ -141,14 +141,15 @@ Four different paths miss `cor_clk`:
 
 - The correction framer's repeat-gap comparison, from the configuration
   register through the clamp, the subtraction, the increment and the
-  comparison (22 carry steps): ca86b8e seed 2 by 0.096 ns and seed 7 by
-  0.006 ns. ab1e857 keeps the threshold in a register; not routed
+  comparison (22 to 25 carry steps): ca86b8e seed 2 by 0.096 ns, seed 5
+  by 0.084 ns and seed 7 by 0.006 ns (launched from the control unit's
+  configuration register, `jc_ctl.sv` line 190, by the cells' source
+  lines; the path report names these `cor_tx.queue.rd_rs`, a name that
+  synthesis took from a neighbouring net). ab1e857 keeps the threshold in a register; not routed
   (`runs/out-ooc.md`).
 - The correction queue's distributed RAM read into the framer's `known`
   decode, 5 levels with 7.40 ns of routing between X98 and X123: 0733b10
-  seed 3 by 0.554 ns and seed 4 by 0.795 ns. The same read side, from the
-  queue's read reset synchronizer through 8 levels, also fails on ca86b8e
-  seed 5 (0.084 ns). Not addressed: the framer's comment records that with
+  seed 3 by 0.554 ns and seed 4 by 0.795 ns. Not addressed: the framer's comment records that with
   `fresh` as the read data's only load synthesis moves the queue into block
   RAM, so registering the read needs the queue held in distributed RAM by
   other means.
