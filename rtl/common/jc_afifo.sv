@@ -30,13 +30,18 @@ module jc_afifo #(
   jc_reset_sync rd_rs (.clk(rd_clk), .arst_n(both_n), .rst_n(rd_ok_n));
 
   // STORAGE
+  // Distributed RAM: the read is asynchronous (the first word is shown while
+  // the FIFO is not empty). Where the reader only registers the word,
+  // synthesis would otherwise merge that register into the read port and
+  // move the storage into block RAM, which the floorplan does not hold.
+  (* ram_style = "distributed" *)
   logic [WIDTH-1:0] mem [2**AW];
 
   // POINTERS
   // Each side keeps its pointer plus one ready, and registers its flag from
   // the next pointer. No adder or flag compare then sits between a flag and
   // the pointer it moves.
-  logic [AW:0] wr_bin, wr_inc, wr_gray, rd_gray_w, rd_bin_w;
+  logic [AW:0] wr_bin, wr_inc, wr_gray, wr_gray_inc, rd_gray_w, rd_bin_w, rd_gray_full;
   logic [AW-1:0] rd_addr;
   logic [AW:0] rd_inc, rd_gray, rd_gray_inc, wr_gray_r;
   logic        wr_push;
@@ -49,24 +54,31 @@ module jc_afifo #(
   endfunction
 
   // WRITE SIDE
-  assign wr_push = wr_en && !wr_full;
+  // The full flag is set in reset and compared in Gray code against the
+  // synchronized read pointer with its two top bits inverted, so a push
+  // depends on one flop and no pointer conversion sits before the compare.
+  // The output wr_full also covers the reset itself, for its users.
+  // In the routed image at ca86b8e seed 6 the link FIFO's flag, through the
+  // reset gate, the push and the converted pointer, missed link_clk by
+  // 1.42 ns. After a reset the flag falls one cycle after the release.
+  assign rd_gray_full = rd_gray_w ^ {2'b11, {(AW-1){1'b0}}};
+  assign wr_push      = wr_en && !full_reg;
 
   always_ff @(posedge wr_clk or negedge wr_ok_n)
     if (!wr_ok_n) begin
-      wr_bin   <= '0;
-      wr_inc   <= (AW+1)'(1);
-      wr_gray  <= '0;
-      full_reg <= 1'b0;
+      wr_bin      <= '0;
+      wr_inc      <= (AW+1)'(1);
+      wr_gray     <= '0;
+      wr_gray_inc <= gray((AW+1)'(1));
+      full_reg    <= 1'b1;
     end else begin
       if (wr_push) begin
-        wr_bin  <= wr_inc;
-        wr_inc  <= wr_inc + (AW+1)'(1);
-        wr_gray <= gray(wr_inc);
+        wr_bin      <= wr_inc;
+        wr_inc      <= wr_inc + (AW+1)'(1);
+        wr_gray     <= wr_gray_inc;
+        wr_gray_inc <= gray(wr_inc + (AW+1)'(1));
       end
-      if (wr_push)
-        full_reg <= (wr_inc[AW] != rd_bin_w[AW]) && (wr_inc[AW-1:0] == rd_bin_w[AW-1:0]);
-      else
-        full_reg <= (wr_bin[AW] != rd_bin_w[AW]) && (wr_bin[AW-1:0] == rd_bin_w[AW-1:0]);
+      full_reg <= wr_push ? (wr_gray_inc == rd_gray_full) : (wr_gray == rd_gray_full);
     end
 
   always_ff @(posedge wr_clk)

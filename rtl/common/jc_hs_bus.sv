@@ -18,23 +18,37 @@ module jc_hs_bus #(
   // The routed bus delay is checked against that bound.
 
   logic [WIDTH-1:0] hold;
+  logic             hold_open;
   logic             req;
   logic             ack_s;
   logic             req_d;
   logic             ack;
 
-  // The held bus follows src_data while the crossing is idle, so its load
-  // enable depends on src_busy alone. It is often placed at the
-  // destination, far from the logic that makes src_load.
+  // The held bus follows src_data while no request is raised. Its load
+  // enable is hold_open, a register equal to !req, so no logic sits between
+  // a flop and the enable: the held bus is often placed at the destination,
+  // far from the logic that makes src_load, and in the routed image at
+  // 0733b10 the shared busy gate, placed between the two, missed cor_clk by
+  // 0.902 ns on seed 1. The bus may change once the request has fallen while
+  // the acknowledge is still high: the destination takes the bus only on
+  // req_d && !ack, ack stays high until req_d has fallen, and a new request
+  // waits for ack_s to fall, so the bus taken is always the one held at the
+  // rise of the request.
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n) begin
-      hold <= '0;
-      req  <= 1'b0;
+      hold      <= '0;
+      hold_open <= 1'b1;
+      req       <= 1'b0;
     end else begin
-      if (!src_busy) hold <= src_data;
+      if (hold_open) hold <= src_data;
 
-      if (!src_busy && src_load) req <= 1'b1;
-      else if (req && ack_s)     req <= 1'b0;
+      if (!src_busy && src_load) begin
+        req       <= 1'b1;
+        hold_open <= 1'b0;
+      end else if (req && ack_s) begin
+        req       <= 1'b0;
+        hold_open <= 1'b1;
+      end
     end
 
   assign src_busy = req | ack_s;
@@ -62,5 +76,14 @@ module jc_hs_bus #(
         ack        <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  // hold_open is a copy of !req kept as a register of its own. Sampling the
+  // reset on the clock here is only a check.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge src_clk)
+    if (src_rst_n) assert (hold_open == !req) else $error("jc_hs_bus: hold_open differs from !req");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

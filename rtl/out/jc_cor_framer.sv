@@ -38,12 +38,25 @@ module jc_cor_framer
   logic [5:0]  table_read_addr;
   logic [33:0] table_read_data;
   logic [33:0] table_read_reg;
+  logic        table_write_q;
+  logic [5:0]  table_write_addr_q;
+  logic [33:0] table_write_data_q;
 
-  // The EBR output is slow without its output register, so the read data is
-  // registered once more in the fabric before any logic.
+  // The write port is registered, so each row is written one cycle after the
+  // cycle that selects it: out of context at ab1e857 plus the known change,
+  // the state decode through the address and data selects into the EBR was
+  // the worst cor_clk path on seed 1 (6.14 ns, four levels). The EBR output
+  // is slow without its output register, so the read data is registered once
+  // more in the fabric before any logic.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) table_write_q <= 1'b0;
+    else        table_write_q <= table_write;
+
   always_ff @(posedge clk) begin
-    if (table_write) table_mem[table_write_addr] <= table_write_data;
-    if (!table_write) table_read_data <= table_mem[table_read_addr];
+    table_write_addr_q <= table_write_addr;
+    table_write_data_q <= table_write_data;
+    if (table_write_q) table_mem[table_write_addr_q] <= table_write_data_q;
+    if (!table_write_q) table_read_data <= table_mem[table_read_addr];
     table_read_reg <= table_read_data;
   end
 
@@ -82,8 +95,11 @@ module jc_cor_framer
     if (!rst_n) repeat_threshold <= '0;
     else        repeat_threshold <= repeat_gap - 16'd5;
   assign fresh_ready  = !queue_empty && gap_fresh;
+  // A repeat reads its first row in the IDLE cycle that starts it, so it
+  // waits while a row write is pending there (the second row after
+  // WRITE_SECOND, which blocks that read).
   assign repeat_ready = queue_empty && cfg.enable && cfg.repeat_enable &&
-                        known[candidate] && gap_repeat;
+                        known[candidate] && gap_repeat && !table_write_q;
 
   assign queue_pop = (state == IDLE) && fresh_ready;
 
@@ -128,13 +144,12 @@ module jc_cor_framer
           // Scan one chain a cycle so that a chain never corrected is skipped.
           if (!known[candidate]) candidate <= candidate + 5'd1;
 
-          // The queue's read data also feeds this decode, which keeps the
-          // queue in distributed RAM: with fresh as its only load, synthesis
-          // makes the read synchronous and moves the queue into three block
-          // RAMs that the floorplan does not hold.
+          // The queue's read data goes only into fresh; the chain is marked
+          // known from fresh in the next cycle. In the routed image at
+          // 0733b10 the read decoded straight into known missed cor_clk by
+          // 0.554 and 0.795 ns on seeds 3 and 4.
           if (fresh_ready) begin
             fresh <= queue_data;
-            known[queue_data.chain] <= 1'b1;
             state <= WRITE_FIRST;
           end else if (repeat_ready) begin
             state <= READ_FIRST;
@@ -143,6 +158,7 @@ module jc_cor_framer
 
         // Fresh correction, table rows and frame load
         WRITE_FIRST: begin
+          known[fresh.chain] <= 1'b1;
           is_repeat <= 1'b0;
           shift     <= {COR_SYNC, fresh.chain, fresh.carrier[0], 1'b0, fresh.held,
                         fresh.event_id, fresh.gain, fresh.phase, fresh.delay, 8'h00};
@@ -217,8 +233,10 @@ module jc_cor_framer
       sent_chain <= fresh.chain;
 
   // TABLE PORTS
-  // The rows are written from the registered correction, in the load cycle
-  // and the first frame cycle, where no repeat read can be under way.
+  // The rows are selected from the registered correction in the load cycle
+  // and the first frame cycle (or WRITE_SECOND), and written one cycle
+  // later, where no repeat read can be under way: a repeat starts only from
+  // IDLE with no write pending.
   always_comb begin
     table_write      = 1'b0;
     table_write_addr = {fresh.chain, 1'b0};
