@@ -50,6 +50,19 @@ endef
 $(eval $(call ctl_init_bad,h1,b0000111,no PHY interrupt after reset))
 $(eval $(call ctl_init_bad,h4,b0000000,no PLL unlock after reset))
 
+# A copy of jc_hs_bus whose hold_open stays high when the request rises must
+# fail the assertion that hold_open equals !req.
+TESTS += sim-ctl-hs-open-bad
+test-sim-ctl-hs-open-bad:
+	@scripts/run_test sim-ctl-hs-open-bad 600 sh -c 'd=$(CTL_BUILD)/hs_open_bad && rm -rf $$d && mkdir -p $$d && \
+	  sed "s/hold_open <= 1.b0;/hold_open <= 1'"'"'b1;/" rtl/common/jc_hs_bus.sv > $$d/jc_hs_bus.sv && \
+	  ! cmp -s rtl/common/jc_hs_bus.sv $$d/jc_hs_bus.sv && \
+	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	    $(filter-out rtl/common/jc_hs_bus.sv,$(CTL_RTL)) $$d/jc_hs_bus.sv sim/ctl/tb_ctl.sv \
+	    --top-module tb_ctl -Mdir $$d/obj -o Vtb_ctl > $$d/build.log 2>&1 && \
+	  { $$d/obj/Vtb_ctl > $$d/run.log 2>&1; rc=$$?; tail -3 $$d/run.log; \
+	    test $$rc -ne 0 && grep -q "hold_open differs from !req" $$d/run.log; }'
+
 # OUT-OF-CONTEXT TIMING
 # Clocks are a third above their frequencies (ctl 82, est 123, cor 163, eth 166 MHz).
 # nextpnr exits non-zero when any clock misses its target.

@@ -428,6 +428,22 @@ counted but not bounded.
      - Asynchronous assertion, release through ``jc_reset_sync``
      - this chapter, unit chapters
 
+The two crossing modules keep their flags and enables on flip-flops:
+
+- ``jc_afifo`` holds its storage in distributed RAM (an attribute keeps it
+  there where the reader only registers the word) and shows the first word
+  while it is not empty. Its full flag is set in reset and computed from
+  registered Gray pointers: the next write pointer against the synchronized
+  read pointer with its two top bits inverted. After a reset it falls one
+  cycle after the release.
+- ``jc_hs_bus`` loads its held bus while no request is raised, on a flip-flop
+  that is a copy of the inverted request (an assertion checks the two agree).
+  The destination takes the bus only on a synchronized request with its
+  acknowledge low, and a new request waits until the acknowledge has fallen
+  back, so the bus taken is always the one held at the rise of the request,
+  although the bus follows its source again while the acknowledge is still
+  high.
+
 Rules at the ports
 ------------------
 

@@ -31,9 +31,12 @@ The unit has three parts.
 The held table is one EBR with two rows per chain. Row ``{chain, 0}`` holds
 the held flag, carrier bit, event number and gain, and row ``{chain, 1}``
 holds phase and delay. A set of 32 flip-flops marks the chains that have a
-correction. The table is written in the two cycles after a fresh correction is
-popped and read only when a repeat is started, so its read and write never
-meet. The EBR
+correction; a chain is marked in the cycle after its correction is popped,
+from the registered correction, so the queue's read data has no load but that
+register. The table rows are selected in the two cycles after a fresh
+correction is popped and written one cycle later, through a registered write
+port. A repeat starts only from the idle state with no row write pending, so
+the table's read and write never meet. The EBR
 output is registered once more in the fabric, because the EBR without its
 output register is too slow for the ``cor_clk`` period at the out-of-context
 target.
