@@ -34,14 +34,19 @@ module jc_hs_bus #(
   // req_d && !ack, ack stays high until req_d has fallen, and a new request
   // waits for ack_s to fall, so the bus taken is always the one held at the
   // rise of the request.
+  //
+  // The held bus has no reset: the destination takes it only after a
+  // request, and the edge that raises a request also loads the bus. In the placed image at 3446326 the source reset into the held
+  // bus, placed at the destination, was among the worst cor_clk paths (7.85
+  // ns in the placement walk on seed 3).
+  always_ff @(posedge src_clk)
+    if (hold_open) hold <= src_data;
+
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n) begin
-      hold      <= '0;
       hold_open <= 1'b1;
       req       <= 1'b0;
     end else begin
-      if (hold_open) hold <= src_data;
-
       if (!src_busy && src_load) begin
         req       <= 1'b1;
         hold_open <= 1'b0;

@@ -67,6 +67,7 @@ module jc_cor_framer
   logic        gap_fresh;        // gap long enough for a fresh frame
   logic        gap_repeat;       // gap long enough for a repeat frame
   logic [4:0]  candidate;        // next chain to repeat
+  logic [31:0] known_rot;        // known rotated so that bit 0 is known[candidate]
   logic [95:0] shift;
   logic [7:0]  crc;
   logic        is_repeat;
@@ -99,7 +100,7 @@ module jc_cor_framer
   // waits while a row write is pending there (the second row after
   // WRITE_SECOND, which blocks that read).
   assign repeat_ready = queue_empty && cfg.enable && cfg.repeat_enable &&
-                        known[candidate] && gap_repeat && !table_write_q;
+                        known_rot[0] && gap_repeat && !table_write_q;
 
   assign queue_pop = (state == IDLE) && fresh_ready;
 
@@ -126,6 +127,7 @@ module jc_cor_framer
       fresh        <= '0;
       first_word   <= '0;
       known        <= '0;
+      known_rot    <= '0;
       lane         <= '0;
       sent         <= 1'b0;
       sent_event   <= '0;
@@ -141,8 +143,15 @@ module jc_cor_framer
           gap_fresh  <= gap >= 16'(COR_MIN_GAP - 3);
           gap_repeat <= gap >= repeat_threshold;
 
-          // Scan one chain a cycle so that a chain never corrected is skipped.
-          if (!known[candidate]) candidate <= candidate + 5'd1;
+          // Scan one chain a cycle so that a chain never corrected is
+          // skipped. The scan reads known_rot[0], a flip-flop: in the placed
+          // image at d93c540 the 32-way select of known[candidate] into the
+          // state was among the worst cor_clk paths (8.0 to 8.5 ns in the
+          // placement walk on seeds 2 and 3).
+          if (!known_rot[0]) begin
+            candidate <= candidate + 5'd1;
+            known_rot <= {known_rot[0], known_rot[31:1]};
+          end
 
           // The queue's read data goes only into fresh; the chain is marked
           // known from fresh in the next cycle. In the routed image at
@@ -158,7 +167,8 @@ module jc_cor_framer
 
         // Fresh correction, table rows and frame load
         WRITE_FIRST: begin
-          known[fresh.chain] <= 1'b1;
+          known[fresh.chain]                <= 1'b1;
+          known_rot[fresh.chain - candidate] <= 1'b1;
           is_repeat <= 1'b0;
           shift     <= {COR_SYNC, fresh.chain, fresh.carrier[0], 1'b0, fresh.held,
                         fresh.event_id, fresh.gain, fresh.phase, fresh.delay, 8'h00};
@@ -211,6 +221,7 @@ module jc_cor_framer
             if (is_repeat) begin
               repeat_count <= repeat_count + 16'd1;
               candidate    <= candidate + 5'd1;
+              known_rot    <= {known_rot[0], known_rot[31:1]};
             end else begin
               fresh_count <= fresh_count + 16'd1;
               sent        <= 1'b1;
@@ -231,6 +242,16 @@ module jc_cor_framer
       sent_chain <= '0;
     else if (state == SEND && cycle == 6'(FRAME_CYCLES - 1) && !is_repeat)
       sent_chain <= fresh.chain;
+
+`ifndef SYNTHESIS
+  // known_rot is known rotated right by candidate. Sampling the reset on
+  // the clock here is only a check.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    if (rst_n) assert (known_rot == ((known >> candidate) | (known << (6'd32 - {1'b0, candidate}))))
+      else $error("jc_cor_framer: known_rot is not known rotated by candidate");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // TABLE PORTS
   // The rows are selected from the registered correction in the load cycle
