@@ -17,9 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At ab1e857, `.ci/run` in a clean clone with an empty HOME passed every
-test: 176 passed, 0 failed, in 945 s on 15 cores shared with seven
-place-and-route runs.
+At 3446326 plus its documents, `make test` passed 177 of 177; at 7df40c9,
+`.ci/run` in a clean clone with an empty HOME gave 176 passed and 1 failed
+(`planted-faults`, re-anchored at 4991ed0, `runs/release-7df40c9.md`).
 
 ## Other targets
 
@@ -49,23 +49,20 @@ Every result can be rebuilt from the committed files with `make release` and
 Each figure below names the run record it comes from, and each record names
 the commit it was made on.
 
-**Release 1.0 is not reached.** The release targets ran from clean clones
-of ca86b8e (the two fixes of the run at 7ae2bd7) and of 0733b10 (the UDP
-sender's header shift register), twelve seeds in all, eight of which
-finished routing within the session (`runs/release-ca86b8e.md`). At
-0733b10 `eth_clk` met on every routed seed (135.34, 137.23 and 144.30 MHz
-on seeds 1, 3 and 4), but `cor_clk` missed on all three (110.62 to
-115.05 MHz against 122.88) and `link_clk` on seed 4 (148.32 MHz); seed 2
-did not finish. At ca86b8e `eth_clk` missed on the five routed seeds
-(93.91 to 124.35 MHz) on the header byte select that 0733b10 removes.
-`ctl_clk` met on every routed seed, `est_clk` on none (60.03 to 73.01 MHz,
-the listed miss). The hold check and the crossing check passed on all
-eight routed seeds (worst hold slack 0.327 ns; 1,069 of 1,069 crossing
-endpoints found). Every other release target passed at both commits
-except `est-ooc` (the known miss) and, at 0733b10, `ooc-out` (the
-streamer's seed 1 at 164.50 MHz against 166). The figures of this section
-are of those two commits; ab1e857 after them changes the correction
-framer's repeat threshold, timed out of context only.
+**Release 1.0 is not reached.** The figures of this section come from
+the release runs at 7df40c9 and 3446326 (`runs/release-7df40c9.md`) and,
+where named, earlier records. At 7df40c9 (the framer's rotated `known`
+copy, the crossing's held bus without reset, on 3446326's registered table
+port, Gray full flag and `hold_open`) seed 2 meets `eth_clk` (156.89 MHz),
+`cor_clk` (150.35), `ctl_clk` (75.26) and `link_clk` (168.41) with hold
+passing (worst 0.407 ns), but the crossing check fails on it, and seeds 1,
+3 and 4 did not finish routing in the session. At 3446326 seed 4 missed
+`cor_clk` (116.13 MHz) on the repeat scan that 7df40c9 replaces; seeds 1
+to 3 did not finish. Every other release target passed at 4991ed0 (RTL of
+7df40c9) except `est-ooc`, the known miss. `.ci/run` in a clean clone of
+7df40c9 with an empty HOME: 176 passed, 1 failed (`planted-faults`, a
+planted fault anchored on a rewritten line, re-anchored at 4991ed0 and
+caught there; the full CI was not rerun on 4991ed0).
 
 Met:
 
@@ -187,34 +184,34 @@ Met:
 
 ## Known issues
 
-- **`cor_clk` misses on every routed seed of 0733b10, so release 1.0 is not
-  reached** (110.62, 115.05 and 111.94 MHz against 122.88 on seeds 1, 3 and
-  4; ca86b8e: 115.65 to 131.86, missed on seeds 2, 5 and 7). Four paths:
-  the correction queue's distributed RAM read into the framer's `known`
-  decode (0733b10 seeds 3 and 4, up to 0.795 ns; not addressed, because
-  registering the read lets synthesis move the queue into block RAM); the
-  correction-state crossing's busy LUT, placed between the crossing's
-  source and its hold register (seed 1, 0.902 ns on 43 endpoints; a region
-  for the crossing's source side raised the `cor_clk` estimate but dropped
-  `ctl_clk` below its target and was not kept); and the repeat-gap
-  comparison (ca86b8e seeds 2, 5 and 7, by 0.096, 0.084 and 0.006 ns), which ab1e857
-  registers, timed out of context only; and one endpoint from the
-  correction reset into the crossing (ca86b8e seed 5, 0.509 ns)
-  (`runs/release-ca86b8e.md`, `runs/out-ooc.md`).
-- **`link_clk` misses on two routed seeds** (ca86b8e seed 6 at 123.58 MHz,
-  0733b10 seed 4 at 148.32 MHz, against 150.01) on the link FIFO's write
-  side, from its full flag through the push into the next full flag (6 to 7
-  levels, mostly routing).
+- **The crossing check fails on the only routed seed of 7df40c9** (seed 2):
+  five delay load strobes from the link restart unit to the data lanes'
+  input delay cells take 6.798 to 7.161 ns against one `link_clk` period
+  (6.666 ns), and one bit of the Ethernet configuration crossing exceeds
+  its 8.000 ns bound by 0.014 ns. Neither path changed at 7df40c9; the
+  cause was not looked into (`runs/release-7df40c9.md`).
+- **Seeds 1, 3 and 4 of 7df40c9 have no routed figures**: they were still
+  in router1 (4,840 to 11,583 overused wires) when the session stopped.
+  `cor_clk` and `link_clk` are met on the one routed seed (150.35 and
+  168.41 MHz). Before it, `cor_clk` missed on every routed seed of 0733b10
+  (110.62 to 115.05 MHz) on the queue read into the framer's `known`
+  decode and the crossing's busy LUT, and on 3446326 seed 4 (116.13 MHz)
+  on the repeat scan's select of `known`; `link_clk` missed on ca86b8e
+  seed 6 and 0733b10 seed 4 on the link FIFO's full flag. 3446326 and
+  7df40c9 change each of these paths (`runs/release-ca86b8e.md`,
+  `runs/release-7df40c9.md`).
+- **The framer's wait for a pending table write before a repeat** is not
+  exercised by any test: it matters only when `enable` is raised in the
+  cycle after a correction was taken with sending off.
 - **`eth_clk` missed on every routed seed of ca86b8e** (93.91 to
   124.35 MHz) on the sender's header byte select; 0733b10's header shift
   register meets it on every routed seed of 0733b10; its seed 2 was
   stopped unfinished with 12,754 overused wires.
-- **The streamer misses 166 MHz out of context on seed 1 at 0733b10**
-  (164.50 MHz; seeds 2 to 4 at 174.00, 167.87, 173.70) on the block RAM's
-  unregistered output into the fabric register behind it, which the placer
-  put 17 rows away. A second fabric register did not move the first closer
-  and was not kept; the EBR output register, which Yosys does not infer, is
-  the fix (`runs/out-ooc.md`). In the image the path has the whole 8 ns.
+- **The streamer missed 166 MHz out of context on seed 1 at 0733b10**
+  (164.50 MHz) on the block RAM's unregistered output into the fabric
+  register behind it, placed 17 rows away (`runs/out-ooc.md`). At 4991ed0
+  seed 1 reaches 186.08 MHz; seeds 2 to 4 were not rerun. The path still
+  has no EBR output register, which Yosys does not infer.
 - **Place and route takes most of a session.** router1 needed 12,059 to
   14,640 s on the eight seeds at 7ae2bd7, and 13,145 to 16,813 s with
   twelve routers side by side at ca86b8e and 0733b10, where four of twelve

@@ -199,7 +199,7 @@ register (ab1e857), and address the correction queue's read into the
 FIFO's full flag. Twelve routers with two release makes were too many for
 one session: four of twelve did not finish in 5 h.
 
-![Placement, 0733b10 seed 3](placement.png)
+The placement picture of 0733b10 seed 3 that stood here was replaced by that of 7df40c9 seed 2 (`runs/release-7df40c9.md`).
 
 `flow/impl_report.py` draws one square per tile, coloured by the unit with
 most cells there, with X left to right and Y downwards. Magenta is the
