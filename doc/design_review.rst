@@ -146,7 +146,12 @@ it last showed.
        UDP sender's packet choice (up to 16.196 ns against 16 ns), which
        807b6f4 registers before the choice. With it, at ca86b8e and
        0733b10, it found all 1,069 and passed on each of the eight seeds
-       that finished routing (``runs/release-ca86b8e.md``)
+       that finished routing (``runs/release-ca86b8e.md``). At 3446326 seed
+       4 it passed; at 7df40c9 seed 2 it found all 1,069 and failed on the
+       link restart unit's delay load strobes into five data lanes' delay
+       cells (up to 7.161 ns against 6.666 ns) and one bit of the Ethernet
+       configuration crossing (8.014 ns against 8.000 ns); open
+       (``runs/release-7df40c9.md``)
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
@@ -667,7 +672,9 @@ it last showed.
        from the correction reset (``cor_pair_cor``) into the
        correction-state crossing fails by 0.509 ns; no other routed seed of
        ca86b8e or 0733b10 has a correction or Ethernet reset path among its
-       failing endpoints (``runs/release-ca86b8e.md``)
+       failing endpoints (``runs/release-ca86b8e.md``). 7df40c9 takes the
+       reset off the crossings' held buses; its routed seed 2 meets
+       ``cor_clk`` and ``eth_clk`` (``runs/release-7df40c9.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset
        without a PHY interrupt, because the level synchronizer's reset value
