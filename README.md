@@ -17,9 +17,8 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At 3446326 plus its documents, `make test` passed 177 of 177; at 7df40c9,
-`.ci/run` in a clean clone with an empty HOME gave 176 passed and 1 failed
-(`planted-faults`, re-anchored at 4991ed0, `runs/release-7df40c9.md`).
+At bd17108, `.ci/run` in a clean clone with an empty HOME passed every
+test: 177 passed, 0 failed, in 646 s (`runs/release-7df40c9.md`).
 
 ## Other targets
 
@@ -62,7 +61,8 @@ to 3 did not finish. Every other release target passed at 4991ed0 (RTL of
 7df40c9) except `est-ooc`, the known miss. `.ci/run` in a clean clone of
 7df40c9 with an empty HOME: 176 passed, 1 failed (`planted-faults`, a
 planted fault anchored on a rewritten line, re-anchored at 4991ed0 and
-caught there; the full CI was not rerun on 4991ed0).
+caught there; at bd17108, which includes it, `.ci/run` passed 177 of
+177).
 
 Met:
 

@@ -94,7 +94,9 @@ Out of context, `jc_cor_tx` at 4991ed0 reaches 177.94, 171.53, 173.49 and
 1 failed, 656 s. The failure was `planted-faults`: planted fault 5 was
 anchored on the framer line that 7df40c9 rewrote. 4991ed0 anchors it on
 the scan increment (the same fault), and `scripts/mutation.py run --ids 3 5`
-then caught both faults. The full CI was not rerun on 4991ed0.
+then caught both faults. `.ci/run` in a clean clone of bd17108 (4991ed0
+plus this record and the README) with an empty HOME: 177 passed, 0 failed,
+646 s.
 
 ## Outcome
 
