@@ -112,7 +112,15 @@ The delays are loaded by the restart controller at each restart. LOADN is
 held low for four ``ctl_clk`` cycles, which returns every lane to zero. Then
 128 steps of four cycles follow, MOVE high for two and low for two with
 DIRECTION low, and lane ``l`` gets a MOVE pulse in the first
-``cfg.lane_delay[l]`` steps only. We take DIRECTION low to mean a longer
+``cfg.lane_delay[l]`` steps only. The restart controller makes these levels
+in ``ctl_clk``; each passes two ``link_clk`` flops (``jc_sync_bits``) before
+it reaches the DELAYF cells, so the path into the input cells, which nextpnr
+times on the gearing's ``link_clk``, starts at a ``link_clk`` flop next to
+them. Every level lasts at least two ``ctl_clk`` cycles (nearly five
+``link_clk`` cycles) and so passes the synchronizer, and the last MOVE of a
+lane rises seven ``ctl_clk`` cycles and falls five before the SYNC state stops
+``link_clk``. The synchronizers are reset with the heartbeat and rest at
+LOADN high and no MOVE. We take DIRECTION low to mean a longer
 delay. That polarity is an assumption still to be confirmed against the
 vendor's description of DELAYF.
 

@@ -38,6 +38,30 @@ module jc_link_core
   jc_reset_sync link_reset (.clk(link_clk), .arst_n(link_arst_n & link_release), .rst_n(link_rst_n));
   jc_reset_sync restart_reset (.clk(ctl_clk), .arst_n(ctl_rst_n & link_arst_n), .rst_n(restart_rst_n));
 
+  // DELAY CONTROLS
+  // The restart sequence makes the lane delay controls in ctl_clk. Each is
+  // synchronized into link_clk by two flops before it reaches the lanes'
+  // DELAYF, so the path into the input cells, which nextpnr times on the
+  // gearing's link_clk, starts at a link_clk flop. In the routed image at
+  // 7df40c9 seed 2 the ctl_clk flop drove the delay cells directly and took
+  // up to 7.161 ns against the 6.666 ns bound of a crossing into link_clk.
+  // The sequence holds LOADN low for four ctl_clk cycles and each MOVE level
+  // for two (32.6 ns, nearly five link_clk cycles), so every level passes
+  // the synchronizer. The last MOVE of a lane (step 126 at most) rises
+  // seven ctl_clk cycles, and falls five, before the SYNC state stops
+  // link_clk. The synchronizers are reset with the heartbeat, which the
+  // restart sequence does not hold, and rest at LOADN high and no MOVE.
+  logic                  delay_loadn_ctl;
+  logic                  delay_direction_ctl;
+  logic [LINK_LANES-1:0] delay_move_ctl;
+
+  jc_sync_bits #(.WIDTH(LINK_LANES + 2), .INIT({1'b1, 1'b0, LINK_LANES'(0)})) sync_delay (
+    .clk   (link_clk),
+    .rst_n (heartbeat_rst_n),
+    .d     ({delay_loadn_ctl, delay_direction_ctl, delay_move_ctl}),
+    .q     ({delay_loadn, delay_direction, delay_move})
+  );
+
   // HEARTBEAT
   logic [2:0] heartbeat_count;
 
@@ -215,9 +239,9 @@ module jc_link_core
     .skew_range         (skew_range),
     .skew_code          (skew_code),
     .skew_unfit         (stat.skew_unfit),
-    .delay_loadn        (delay_loadn),
-    .delay_direction    (delay_direction),
-    .delay_move         (delay_move),
+    .delay_loadn        (delay_loadn_ctl),
+    .delay_direction    (delay_direction_ctl),
+    .delay_move         (delay_move_ctl),
     .state              (state),
     .clock_present      (stat.clock_present),
     .trained_ctl        (stat.trained),

@@ -74,27 +74,34 @@ module jc_cor_framer
   correction_t fresh;
   logic [33:0] first_word;
 
-  logic [15:0] repeat_gap;
   logic        fresh_ready;
   logic        repeat_ready;
 
   // The load states add two idle cycles before a fresh frame and four before
   // a repeat, so the thresholds are lowered by that much to make the idle
   // time on the lanes exactly the minimum or the configured gap.
-  assign repeat_gap   = (cfg.repeat_gap < 16'(REPEAT_MIN_GAP)) ? 16'(REPEAT_MIN_GAP) : cfg.repeat_gap;
-
-  // gap + 1 >= repeat_gap - 4 is gap >= repeat_gap - 5, with repeat_gap at
-  // least 5. The threshold is a register of its own, so the clamp and the
-  // subtraction are not on the path into gap_repeat: in the routed image at
+  //
+  // gap + 1 >= repeat_gap - 4 is gap >= repeat_gap - 5, with repeat_gap
+  // clamped to at least 5. One 17-bit subtraction does both: its borrow
+  // means a repeat_gap below 5, and the threshold is then 0, which is
+  // max(repeat_gap, 5) - 5. The threshold is a register of its own, so the
+  // subtraction is not on the path into gap_repeat: in the routed image at
   // ca86b8e that path (clamp, subtraction, increment and comparison, 22
-  // carry steps) missed cor_clk by 0.096 ns on seed 2. A new repeat_gap
-  // takes effect one cycle later; after a reset the threshold is 0 for one
-  // cycle, while no chain is known and no repeat can be sent.
+  // carry steps) missed cor_clk by 0.096 ns on seed 2, and in the placement
+  // walk of 7df40c9 seeds 3 and 4 the clamp and the subtraction in series
+  // took 7.90 ns of the 8.14 ns period. A new repeat_gap takes effect one
+  // cycle later; after a reset the threshold is 0 for one cycle, while no
+  // chain is known and no repeat can be sent.
+  logic [16:0] repeat_less;
   logic [15:0] repeat_threshold;
+
+  assign repeat_less = {1'b0, cfg.repeat_gap} - 17'(REPEAT_MIN_GAP);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) repeat_threshold <= '0;
-    else        repeat_threshold <= repeat_gap - 16'd5;
+    else        repeat_threshold <= repeat_less[16] ? 16'd0 : repeat_less[15:0];
+
+
   assign fresh_ready  = !queue_empty && gap_fresh;
   // A repeat reads its first row in the IDLE cycle that starts it, so it
   // waits while a row write is pending there (the second row after
