@@ -7,7 +7,12 @@ register, its routed delay plus clock-to-output is below the shorter of the
 two clock periods, and the spread of delays over one source register bus is
 below the same bound. A word of distributed RAM written in one domain and
 read in the other is a crossing on the write clock, bounded by two periods of
-the read clock, after which the read side can first take it. Every endpoint that nextpnr times from
+the read clock, after which the read side can first take it. The held bus of
+a request and acknowledge crossing (jc_hs_bus: `<inst>.hold` into
+`<inst>.dst_data`) is bounded by its handshake latency, two periods of the
+destination clock: the edge that raises the request also loads the held bus,
+and the destination takes the bus only after the request has passed its two
+synchronizer flops. Every endpoint that nextpnr times from
 one clock into another must be among the crossings found, so a crossing that
 the walk misses fails the check. Exit status 1 on any failure, including
 anything that cannot be classified.
@@ -65,6 +70,31 @@ def bus_name(cell):
     # Register buses share a prefix up to the mapper's suffix.
     cell = re.sub(r"\$DPRAM_COMB\d+$", "", cell)
     return re.sub(r"(_TRELLIS_FF.*|\[\d+\]|(\.\d+)+)$", "", cell)
+
+
+HS_BUS = "rtl/common/jc_hs_bus.sv"
+
+
+def hs_bus_lines():
+    """Source lines of jc_hs_bus's held bus and destination processes.
+
+    Synthesis tags each flop with the line of the process that made it, so
+    a held-bus flop feeding a destination-process flop directly is the held
+    bus crossing. Names cannot tell: a destination flop takes the name of
+    the net it drives, which may be a port of the top level.
+    """
+    text = (Path(__file__).parent.parent / HS_BUS).read_text().splitlines()
+    hold = dst = None
+    for i, line in enumerate(text):
+        if re.match(r"^\s*always_ff @\(posedge src_clk\)\s*$", line) and \
+                re.match(r"^\s*if \(hold_open\) hold <= src_data;", text[i + 1]):
+            hold = i + 1
+        if re.match(r"^\s*always_ff @\(posedge dst_clk", line) and \
+                any(re.match(r"^\s*dst_data\s*<= hold;", t) for t in text[i:i + 12]):
+            dst = i + 1
+    if hold is None or dst is None:
+        raise SystemExit(f"FAIL: {HS_BUS}: held bus or destination process not found")
+    return f"{HS_BUS}:{hold}.", f"{HS_BUS}:{dst}."
 
 
 def main():
@@ -204,6 +234,11 @@ def main():
                     if re.match(r"^(TXDATA|TSDATA)\d$|^(LSR|CE|LOADN|MOVE|DIRECTION)$", p)]
         return []
 
+    hold_src, dst_src = hs_bus_lines()
+
+    def src_of(cname):
+        return cells[cname].get("attributes", {}).get("src", "").split("|")[0]
+
     failures = []
     crossings = []
     storage = []
@@ -237,6 +272,10 @@ def main():
                     # A word read from distributed RAM is taken at least two
                     # read clock edges after its write pointer crossed.
                     if kind == "ram":
+                        bound = 2 * periods[dst_clock]
+                    elif kind == "direct" and port in ("DI", "M") and \
+                            src_of(src).startswith(hold_src) and src_of(cname).startswith(dst_src):
+                        kind = "held"
                         bound = 2 * periods[dst_clock]
                     else:
                         bound = min(periods[src_clock], periods[dst_clock])

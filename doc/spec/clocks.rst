@@ -331,7 +331,11 @@ unit chapters give each one's signals, resets and bounds. Every crossing is
 register to register. The crossing check (``flow/cdc_check.py``) reads a
 routed run and fails when a crossing passes through logic, when its routed
 delay with clock-to-output exceeds the shorter of the two clock periods, or
-two periods of the read clock for a word of distributed RAM, when the spread
+two periods of the read clock for a word of distributed RAM, or two periods
+of the destination clock for a ``jc_hs_bus`` held bus (its handshake latency:
+the edge that raises the request also loads the held bus, and the
+destination takes the bus only after the request has passed two flops;
+the check finds these flops by the source line of their process), when the spread
 over one register bus exceeds the same bound, and when nextpnr times an
 endpoint between two clocks that its walk has not found. Reset paths are
 counted but not bounded.
@@ -356,8 +360,12 @@ counted but not bounded.
      - Gray code through ``jc_sync_bits``
      - receiver
    * - ctl, link
-     - Link release, edge clock stop, gearing resets, delay controls
+     - Link release, edge clock stop, gearing resets
      - Reset synchronizer, and registered levels at the input cells
+     - receiver
+   * - ctl, link
+     - Lane delay controls (LOADN, DIRECTION, one MOVE per lane)
+     - ``jc_sync_bits`` into ``link_clk``, whose flops drive the DELAYF cells
      - receiver
    * - link, ctl
      - Heartbeat, ``trained``, ``locked``, ``lane_fail``, and the slips

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # The crossing check must pass a clean pair of domains and fail a planted long
-# path and a crossing through logic.
+# path and a crossing through logic. A held bus passes at one and a half
+# destination periods (its bound is two) and fails at two and a half.
 set -euo pipefail
 out=${BUILD:-build}/flow/cdc_selftest
 mkdir -p "$out"
 export TMPDIR=/tmp
-src="rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv rtl/common/jc_afifo.sv tests/cases/cdc/cdc_pair.sv"
+src="rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv rtl/common/jc_afifo.sv rtl/common/jc_hs_bus.sv tests/cases/cdc/cdc_pair.sv"
 printf 'FREQUENCY PORT "a_clk" 150 MHZ;\nFREQUENCY PORT "b_clk" 92.16 MHZ;\n' > "$out/pair.lpf"
 
 for bad in 0 1; do
@@ -36,6 +37,33 @@ PY
 if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_long.json"; then
   echo "planted long path was not caught"; exit 1
 fi
+
+for frac in 1.5 2.5; do
+  echo "== held bus at $frac destination periods"
+  python3 - "$out/report0.json" "$out/report_held.json" "$frac" <<'PY'
+import json, sys
+r = json.load(open(sys.argv[1]))
+frac = float(sys.argv[3])
+period = 1000.0 / r["fmax"]["b_clk"]["constraint"]
+for net in r["detailed_net_timings"]:
+    if not net["net"].startswith("bus.hold["):
+        continue
+    # the destination flops take the name of the port they drive
+    ends = [e for e in net["endpoints"] if e["cell"].startswith("held_b")]
+    if ends:
+        ends[0]["delay"] = [frac * period for _ in ends[0]["delay"]]
+        print("planted", frac, "periods on", net["net"], "->", ends[0]["cell"])
+        break
+else:
+    sys.exit("no held bus net to plant on")
+json.dump(r, open(sys.argv[2], "w"))
+PY
+  if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_held.json"; then
+    [ "$frac" = 1.5 ] || { echo "held bus over two periods was not caught"; exit 1; }
+  else
+    [ "$frac" = 2.5 ] || { echo "held bus within two periods failed"; exit 1; }
+  fi
+done
 
 echo "== an endpoint that nextpnr times between the clocks and the walk does not see"
 python3 - "$out/report0.json" "$out/report_unseen.json" <<'PY'

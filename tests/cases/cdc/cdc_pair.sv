@@ -1,12 +1,14 @@
-// Two domains joined by the project's FIFO and a bit synchronizer, and optionally by a crossing through logic.
+// Two domains joined by the project's FIFO, a bit synchronizer and a held-bus
+// handshake, and optionally by a crossing through logic.
 module cdc_pair #(
   parameter bit BAD_LOGIC = 0
 ) (
   input  logic       a_clk, b_clk, a_rst_n, b_rst_n,
-  input  logic       wr_en, rd_en, flag,
+  input  logic       wr_en, rd_en, flag, load,
   input  logic [7:0] d,
   output logic [7:0] q,
-  output logic       full, empty, flag_b
+  output logic [3:0] held_b,
+  output logic       full, empty, flag_b, busy, update
 );
 
   logic [7:0] rd_word;
@@ -30,5 +32,10 @@ module cdc_pair #(
   end
 
   jc_sync_bits #(.WIDTH(1)) sync (.clk(b_clk), .rst_n(b_rst_n), .d(flag_mix), .q(flag_b));
+
+  jc_hs_bus #(.WIDTH(4)) bus (
+    .src_clk(a_clk), .src_rst_n(a_rst_n), .src_load(load), .src_data(d[3:0]), .src_busy(busy),
+    .dst_clk(b_clk), .dst_rst_n(b_rst_n), .dst_data(held_b), .dst_update(update)
+  );
 
 endmodule
