@@ -297,9 +297,16 @@ of the forwarded clock, ``sent`` against each fresh frame, and ``drop_count``
 against the refused offers. It runs spaced corrections, a burst of 100,
 repeats off, sending off, an ``est_clk`` reset in a burst and a ``cor_clk``
 reset in a frame, each followed by an offer in the first cycle after the
-reset, and checks that nothing repeats while no chain is known. Its last run
-(``sim-out-cor``) decoded 133 fresh and 810 repeat frames with no error, with
-33 of 186 offers refused and 12 queued corrections lost to the resets.
+reset, and checks that nothing repeats while no chain is known. It then
+raises ``enable`` six times in the cycle after ``WRITE_SECOND``, with the
+correction just taken for the chain that is next to repeat. The repeat is
+then due while the second row write is still pending, so its read must
+start no earlier than three cycles after ``WRITE_SECOND``, and the frame must
+carry the new values. The testbench counts the cycles in which a repeat is
+due with a row write pending and fails if the chain up for repeat owned
+none of them. Its last run (``sim-out-cor``) decoded 132 fresh and 833
+repeat frames with no error, with 34 of 192 offers refused and 12 queued
+corrections lost to the resets, and held the repeat back six times.
 
 Four more tests cover this unit. ``sim-out-afifo`` stresses the dual-clock
 queue at the depths used here, with each reset alone in traffic.

@@ -79,6 +79,8 @@ module tb_cor_tx;
 
   // DECODER
   logic [95:0] frame_bits;
+  logic [95:0] last_frame;
+  int          frames_decoded = 0;
   int          pairs = 0;
   int          idle = 1000;
   int          idle_before = 0;
@@ -111,10 +113,17 @@ module tb_cor_tx;
       if (pairs == 48) begin
         in_frame = 1'b0;
         idle     = 0;
+        last_frame = frame_bits;
+        frames_decoded++;
         check_frame(frame_bits, idle_before);
       end
     end
   end
+
+  function automatic logic [95:0] frame_of(input correction_t c, input bit is_repeat);
+    logic [71:0] body = {c.chain, c.carrier[0], is_repeat, c.held, c.event_id, c.gain, c.phase, c.delay};
+    return {COR_SYNC, body, crc8(body)};
+  endfunction
 
   task automatic check_frame(input logic [95:0] f, input int gap);
     correction_t got;
@@ -175,6 +184,27 @@ module tb_cor_tx;
       if (gap < int'(cfg.repeat_gap)) fail($sformatf("repeat after a gap of %0d", gap));
     end
   endtask
+
+  // REPEAT AGAINST A PENDING ROW WRITE
+  // Sampled at the falling edge, away from the framer's updates. A cycle is
+  // counted when every repeat condition holds in IDLE but a table row write
+  // is still pending, and the next cycle must not be READ_FIRST.
+  int write_pending_hits  = 0;
+  int write_pending_own   = 0;     // pending row belongs to the chain up for repeat
+  bit write_pending_due   = 1'b0;
+
+  always @(negedge cor_clk) begin
+    if (write_pending_due && dut.framer.state == dut.framer.READ_FIRST)
+      fail("repeat read started while a table row write was pending");
+
+    write_pending_due = cor_rst_n && dut.framer.state == dut.framer.IDLE &&
+                        dut.framer.table_write_q && dut.queue_empty && cfg.enable &&
+                        cfg.repeat_enable && dut.framer.known_rot[0] && dut.framer.gap_repeat;
+    if (write_pending_due) begin
+      write_pending_hits++;
+      if (dut.framer.table_write_addr_q[5:1] == dut.framer.candidate) write_pending_own++;
+    end
+  end
 
   // DRIVER
   // Offers are made on the falling edge, where the queue's full flag is stable.
@@ -328,6 +358,48 @@ module tb_cor_tx;
     end
     wait_drained();
     repeat (20000) @(posedge cor_clk);
+
+    // Sending back on in the cycle after WRITE_SECOND, while the second row
+    // of the chain up for repeat is still pending. The new event number
+    // makes an early read of the first row show in the frame.
+    for (int i = 0; i < 6; i++) begin
+      automatic correction_t value;
+      automatic int frames_before;
+      automatic int read_delay = 0;
+
+      cfg.enable = 1'b0;
+      repeat (200) @(negedge cor_clk);
+      value          = random_correction();
+      value.chain    = dut.framer.candidate;
+      value.event_id = table_model[value.chain].event_id + 16'd1;
+      if (!stat.known[value.chain]) fail($sformatf("chain %0d up for repeat is not known", value.chain));
+      frames_before = frames_decoded;
+
+      fork
+        offer(value, 1'b1);
+        begin
+          do @(negedge cor_clk); while (dut.framer.state != dut.framer.WRITE_SECOND);
+          cfg.enable = 1'b1;
+          do begin
+            @(negedge cor_clk);
+            read_delay++;
+          end while (dut.framer.state != dut.framer.READ_FIRST && read_delay < 100);
+        end
+      join
+
+      if (read_delay < 3)
+        fail($sformatf("repeat read %0d cycles after WRITE_SECOND, at least 3 expected", read_delay));
+      else if (read_delay >= 100)
+        fail("no repeat read within 100 cycles of sending resuming");
+      while (frames_decoded == frames_before) @(negedge cor_clk);
+      if (last_frame != frame_of(value, 1'b1))
+        fail($sformatf("frame after sending resumed %h, expected repeat %h", last_frame, frame_of(value, 1'b1)));
+      if (i == 0) $display("write pending: repeat read %0d cycles after WRITE_SECOND", read_delay);
+    end
+    repeat (2000) @(posedge cor_clk);
+    $display("write pending: %0d cycles with a repeat due, %0d of them on the repeated chain's row",
+             write_pending_hits, write_pending_own);
+    if (write_pending_own == 0) fail("no repeat became due while its chain's row write was pending");
 
     // Counters
     if (stat.drop_count != 16'(refused_since_reset))

@@ -200,9 +200,6 @@ Met:
   seed 6 and 0733b10 seed 4 on the link FIFO's full flag. 3446326 and
   7df40c9 change each of these paths (`runs/release-ca86b8e.md`,
   `runs/release-7df40c9.md`).
-- **The framer's wait for a pending table write before a repeat** is not
-  exercised by any test: it matters only when `enable` is raised in the
-  cycle after a correction was taken with sending off.
 - **`eth_clk` missed on every routed seed of ca86b8e** (93.91 to
   124.35 MHz) on the sender's header byte select; 0733b10's header shift
   register meets it on every routed seed of 0733b10; its seed 2 was
