@@ -150,8 +150,15 @@ it last showed.
        4 it passed; at 7df40c9 seed 2 it found all 1,069 and failed on the
        link restart unit's delay load strobes into five data lanes' delay
        cells (up to 7.161 ns against 6.666 ns) and one bit of the Ethernet
-       configuration crossing (8.014 ns against 8.000 ns); open
-       (``runs/release-7df40c9.md``)
+       configuration crossing (8.014 ns against 8.000 ns)
+       (``runs/release-7df40c9.md``). At 715ac5e the delay controls pass
+       two ``link_clk`` flops before the delay cells (a9a5471), and a
+       ``jc_hs_bus`` held bus is bounded by its handshake latency, two
+       destination periods, as the plan states (the selftest passes one at
+       1.5 periods and fails one at 2.5). The check found all 1,059 and
+       passed on seeds 1 to 3, the delay controls at 3.049 ns at most against
+       6.666 ns and the Ethernet configuration bus at 4.805 ns against
+       16 ns (``runs/release-715ac5e.md``)
    * - 10
      - A relock of the full 1 ms leaves no time to take the next frame within
        1 ms of the clock's return.
@@ -674,7 +681,9 @@ it last showed.
        ca86b8e or 0733b10 has a correction or Ethernet reset path among its
        failing endpoints (``runs/release-ca86b8e.md``). 7df40c9 takes the
        reset off the crossings' held buses; its routed seed 2 meets
-       ``cor_clk`` and ``eth_clk`` (``runs/release-7df40c9.md``)
+       ``cor_clk`` and ``eth_clk`` (``runs/release-7df40c9.md``). At
+       715ac5e ``cor_clk`` and ``eth_clk`` are met on seeds 1 to 3
+       (``runs/release-715ac5e.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset
        without a PHY interrupt, because the level synchronizer's reset value

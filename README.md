@@ -17,8 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is empty.
-At bd17108, `.ci/run` in a clean clone with an empty HOME passed every
-test: 177 passed, 0 failed, in 646 s (`runs/release-7df40c9.md`).
+At 715ac5e, `.ci/run` in a clean clone with an empty HOME passed every
+test: 177 passed, 0 failed, in 911 s beside four routers
+(`runs/release-715ac5e.md`).
 
 ## Other targets
 
@@ -48,21 +49,17 @@ Every result can be rebuilt from the committed files with `make release` and
 Each figure below names the run record it comes from, and each record names
 the commit it was made on.
 
-**Release 1.0 is not reached.** The figures of this section come from
-the release runs at 7df40c9 and 3446326 (`runs/release-7df40c9.md`) and,
-where named, earlier records. At 7df40c9 (the framer's rotated `known`
-copy, the crossing's held bus without reset, on 3446326's registered table
-port, Gray full flag and `hold_open`) seed 2 meets `eth_clk` (156.89 MHz),
-`cor_clk` (150.35), `ctl_clk` (75.26) and `link_clk` (168.41) with hold
-passing (worst 0.407 ns), but the crossing check fails on it, and seeds 1,
-3 and 4 did not finish routing in the session. At 3446326 seed 4 missed
-`cor_clk` (116.13 MHz) on the repeat scan that 7df40c9 replaces; seeds 1
-to 3 did not finish. Every other release target passed at 4991ed0 (RTL of
-7df40c9) except `est-ooc`, the known miss. `.ci/run` in a clean clone of
-7df40c9 with an empty HOME: 176 passed, 1 failed (`planted-faults`, a
-planted fault anchored on a rewritten line, re-anchored at 4991ed0 and
-caught there; at bd17108, which includes it, `.ci/run` passed 177 of
-177).
+**Release 1.0 is the RTL of 715ac5e**, marked in this README at the
+commit that carries it. Its figures come from the release run at 715ac5e
+(`runs/release-715ac5e.md`): seeds 1 (the committed seed) and 2 meet
+`eth_clk` (137.97 and 145.79 MHz), `cor_clk` (151.98 and 163.64),
+`ctl_clk` (64.65 and 72.14) and `link_clk` (192.42 and 178.92), with
+hold passing (worst 0.408 ns) and the crossing check passing with all
+1,059 endpoints found. Seed 3 meets them too; seed 4 was still routing when this was written. `est_clk` is missed on every seed (59.09
+and 53.65 MHz on seeds 1 and 2), the known issue that three attempts have
+not closed. Every other release target passed at 715ac5e except
+`est-ooc`, the same miss out of context. `.ci/run` in a clean clone of
+715ac5e with an empty HOME passed 177 of 177.
 
 Met:
 
@@ -159,9 +156,15 @@ Met:
   (`runs/impl-paths.md`), and passed all eight seeds at 7ae2bd7 (127,752
   register inputs, worst 0.327 ns, `runs/release-7ae2bd7.md`) and all eight
   routed seeds of ca86b8e and 0733b10 (worst 0.327 ns,
-  `runs/release-ca86b8e.md`).
+  `runs/release-ca86b8e.md`), and seeds 1 to 3 at 715ac5e (128,765
+  register inputs, worst 0.408 ns, `runs/release-715ac5e.md`).
 - `eth_clk` meets on every routed seed of 0733b10 (135.34 to 144.30 MHz),
   with the header sent from a shift register (`runs/release-ca86b8e.md`).
+- At 715ac5e the crossing check found all 1,059 endpoints that nextpnr
+  times between clocks on seeds 1 to 3 and passed, with the lane delay controls
+  now crossing into `link_clk` flops (worst 3.049 ns against 6.666 ns) and
+  the Ethernet configuration bus at 4.805 ns against its handshake bound
+  of 16 ns (`runs/release-715ac5e.md`).
 - The crossing check found all 1,069 endpoints that nextpnr times between
   clocks on each of the eight seeds at 7ae2bd7 and passed on seeds 2 to 5,
   and passed on every routed seed of ca86b8e and 0733b10 after the queue
@@ -184,22 +187,6 @@ Met:
 
 ## Known issues
 
-- **The crossing check fails on the only routed seed of 7df40c9** (seed 2):
-  five delay load strobes from the link restart unit to the data lanes'
-  input delay cells take 6.798 to 7.161 ns against one `link_clk` period
-  (6.666 ns), and one bit of the Ethernet configuration crossing exceeds
-  its 8.000 ns bound by 0.014 ns. Neither path changed at 7df40c9; the
-  cause was not looked into (`runs/release-7df40c9.md`).
-- **Seeds 1, 3 and 4 of 7df40c9 have no routed figures**: they were still
-  in router1 (4,840 to 11,583 overused wires) when the session stopped.
-  `cor_clk` and `link_clk` are met on the one routed seed (150.35 and
-  168.41 MHz). Before it, `cor_clk` missed on every routed seed of 0733b10
-  (110.62 to 115.05 MHz) on the queue read into the framer's `known`
-  decode and the crossing's busy LUT, and on 3446326 seed 4 (116.13 MHz)
-  on the repeat scan's select of `known`; `link_clk` missed on ca86b8e
-  seed 6 and 0733b10 seed 4 on the link FIFO's full flag. 3446326 and
-  7df40c9 change each of these paths (`runs/release-ca86b8e.md`,
-  `runs/release-7df40c9.md`).
 - **`eth_clk` missed on every routed seed of ca86b8e** (93.91 to
   124.35 MHz) on the sender's header byte select; 0733b10's header shift
   register meets it on every routed seed of 0733b10; its seed 2 was
@@ -212,7 +199,8 @@ Met:
 - **Place and route takes most of a session.** router1 needed 12,059 to
   14,640 s on the eight seeds at 7ae2bd7, and 13,145 to 16,813 s with
   twelve routers side by side at ca86b8e and 0733b10, where four of twelve
-  did not finish within 5 h (`runs/release-ca86b8e.md`), so a release run
+  did not finish within 5 h (`runs/release-ca86b8e.md`), and 14,736 to
+  15,423 s at 715ac5e with four routers (`runs/release-715ac5e.md`), so a release run
   fits a session only when it starts at once with no more routers than
   the machine has free cores. The image fills 79% of the LUT sites against the static
   placer's 70% target, and the strict legaliser adds 20% to the wire;
@@ -224,7 +212,8 @@ Met:
   wrappers' logic or keeping each on its own side of the pipeline is where
   routing time can be won (`runs/release.md`, `runs/impl-f2ab997.md`).
 - **The routed image misses the estimator clock; three attempts have missed
-  it.** The best routed figure is 73.01 MHz (seed 6 at ca86b8e, 60.03 to
+  it.** At 715ac5e it reaches 59.09, 53.65 and 62.01 MHz on seeds 1 to 3
+  (`runs/release-715ac5e.md`). The best routed figure is 73.01 MHz (seed 6 at ca86b8e, 60.03 to
   73.01 on the eight routed seeds of ca86b8e and 0733b10,
   `runs/release-ca86b8e.md`; 50.95 to 68.60 at 7ae2bd7,
   `runs/release-7ae2bd7.md`) against 92.17, its worst

@@ -104,7 +104,5 @@ Release 1.0 is not reached: only two of eight seeds finished routing, so
 neither commit has four seeds reported, and the one routed seed of 7df40c9
 fails the crossing check. On that seed every clock but `est_clk` meets.
 
-![Placement, 7df40c9 seed 2](placement.png)
-
-Colours as in `runs/release-ca86b8e.md`. The picture was not reviewed in
-this session.
+The picture of 7df40c9 seed 2 is no longer kept; `runs/placement.png` is
+of seed 1 at 715ac5e (`runs/release-715ac5e.md`).
