@@ -156,7 +156,7 @@ it last showed.
        ``jc_hs_bus`` held bus is bounded by its handshake latency, two
        destination periods, as the plan states (the selftest passes one at
        1.5 periods and fails one at 2.5). The check found all 1,059 and
-       passed on seeds 1 to 3, the delay controls at 3.049 ns at most against
+       passed on seeds 1 to 4, the delay controls at 3.049 ns at most against
        6.666 ns and the Ethernet configuration bus at 4.805 ns against
        16 ns (``runs/release-715ac5e.md``)
    * - 10
@@ -682,7 +682,9 @@ it last showed.
        failing endpoints (``runs/release-ca86b8e.md``). 7df40c9 takes the
        reset off the crossings' held buses; its routed seed 2 meets
        ``cor_clk`` and ``eth_clk`` (``runs/release-7df40c9.md``). At
-       715ac5e ``cor_clk`` and ``eth_clk`` are met on seeds 1 to 3
+       715ac5e ``eth_clk`` is met on seeds 1 to 4 and ``cor_clk`` on seeds 1
+       to 3; seed 4 misses it by 0.629 ns inside the correction
+       configuration crossing's destination, not on a reset path
        (``runs/release-715ac5e.md``)
    * - H1
      - ``IRQ_STATUS`` bit 10 (PHY interrupt) is set after every ctl reset

@@ -3,7 +3,9 @@
 The image was placed and routed from a clean clone of 715ac5e on seeds 1 to
 4 (`make pnr-seeds`, `PNR_ROUTE_HOURS` 4.8), four routers side by side, and
 every other target of `RELEASE` ran once beside it (`make -k -j3`) in the
-same clone. Two RTL changes since 7df40c9 (a9a5471):
+same clone. These are the two makes that `make release` starts
+(`scripts/release.sh`); `make release` itself was not run. Two RTL changes
+since 7df40c9 (a9a5471):
 
 - The lane delay controls (LOADN, DIRECTION and one MOVE per lane) pass two
   `link_clk` flops before the DELAYF cells. On 7df40c9 seed 2 the `ctl_clk`
@@ -47,7 +49,7 @@ Targets 92.17 (est), 125.00 (eth), 122.88 (cor), 61.44 (ctl), 150.01
 | 1 | 14,736 | 59.09* | 137.97 | 151.98 | 64.65 | 192.42 | 0.408, passed | passed, 1,059 of 1,059 |
 | 2 | 14,873 | 53.65* | 145.79 | 163.64 | 72.14 | 178.92 | 0.408, passed | passed, 1,059 of 1,059 |
 | 3 | 15,423 | 62.01* | 146.93 | 152.35 | 67.70 | 172.38 | 0.408, passed | passed, 1,059 of 1,059 |
-| 4 | still in router1 at 15,768 s with 5,212 overused wires when this record was written | | | | | | | |
+| 4 | 17,025 | 57.36* | 153.02 | 114.06* | 67.51 | 172.86 | 0.408, passed | passed, 1,059 of 1,059 |
 
 The hold check covered 128,765 register inputs on each seed. Each routed
 seed was packed (`jc_top.bit`). The crossing check finds 1,059 endpoints
@@ -60,6 +62,15 @@ crossings, worst routed delay with clock-to-output against the bound:
 | 1 | 1.777 / 6.666 | 2.195 / 6.666 | 4.805 / 16.000 |
 | 2 | 2.017 / 6.666 | 3.049 / 6.666 | 3.586 / 16.000 |
 | 3 | 2.430 / 6.666 | 2.459 / 6.666 | 3.782 / 16.000 |
+| 4 | 1.578 / 6.666 | 2.588 / 6.666 | 4.083 / 16.000 |
+
+Seed 4 misses `cor_clk` by 0.629 ns on nine endpoints inside the
+correction configuration crossing's destination: its acknowledge flop
+through the one LUT of `req_d && !ack` into the acknowledge, update and bus
+flops, with 3.614 and 4.578 ns of routing. That enable drives the whole
+configuration bus, which is spread out on this placement. A registered
+load enable on the destination side, as `hold_open` is on the source side,
+would take the LUT off these paths; it is not in this RTL.
 
 The Ethernet configuration bus would also pass the former one-period bound
 (8 ns) on these seeds. DIRECTION is constant in the RTL, so synthesis
@@ -106,5 +117,5 @@ routers and the long runs: 177 passed, 0 failed, 911 s.
 
 Seeds 1 (the committed seed), 2 and 3 meet every clock but `est_clk`, the
 known miss that three attempts have not closed, with hold and the crossing
-check passing, and every other release target passed at 715ac5e but
+check passing on all four seeds. Seed 4 also misses `cor_clk` (114.06 MHz), and every other release target passed at 715ac5e but
 `est-ooc`, the same miss. Release 1.0 is this RTL.
