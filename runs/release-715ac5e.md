@@ -111,11 +111,14 @@ Every target passed except `est-ooc`, the known miss (116.14 MHz against
 ## CI
 
 `.ci/run` in a clean clone of 715ac5e with an empty HOME, beside the four
-routers and the long runs: 177 passed, 0 failed, 911 s.
+routers and the long runs: 177 passed, 0 failed, 911 s. In a clean clone of
+1aa1049 (715ac5e with the framer test's new phase and the documents of
+this run), after the other runs had ended but seed 4's router: 177 passed,
+0 failed, 493 s.
 
 ## Outcome
 
 Seeds 1 (the committed seed), 2 and 3 meet every clock but `est_clk`, the
 known miss that three attempts have not closed, with hold and the crossing
-check passing on all four seeds. Seed 4 also misses `cor_clk` (114.06 MHz), and every other release target passed at 715ac5e but
-`est-ooc`, the same miss. Release 1.0 is this RTL.
+check passing on all four seeds. Seed 4 also misses `cor_clk` (114.06 MHz). Every other release target
+passed at 715ac5e but `est-ooc`, the same miss. Release 1.0 is this RTL.
