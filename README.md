@@ -56,9 +56,9 @@ commit that carries it. Its figures come from the release run at 715ac5e
 `ctl_clk` (64.65 and 72.14) and `link_clk` (192.42 and 178.92), with
 hold passing (worst 0.408 ns) and the crossing check passing with all
 1,059 endpoints found. Seed 3 meets them too. Seed 4 passes hold and the
-crossing check but misses `cor_clk` (114.06 MHz, known issues). `est_clk` is missed on every seed (59.09
-and 53.65 MHz on seeds 1 and 2), the known issue that three attempts have
-not closed. Every other release target passed at 715ac5e except
+crossing check but misses `cor_clk` (114.06 MHz, known issues). `est_clk`
+is missed on every seed (59.09 and 53.65 MHz on seeds 1 and 2), the known
+issue that three attempts have not closed. Every other release target passed at 715ac5e except
 `est-ooc`, the same miss out of context. `.ci/run` in a clean clone of
 715ac5e with an empty HOME passed 177 of 177.
 
@@ -162,8 +162,8 @@ Met:
 - `eth_clk` meets on every routed seed of 0733b10 (135.34 to 144.30 MHz),
   with the header sent from a shift register (`runs/release-ca86b8e.md`).
 - At 715ac5e the crossing check found all 1,059 endpoints that nextpnr
-  times between clocks on seeds 1 to 4 and passed, with the lane delay controls
-  now crossing into `link_clk` flops (worst 3.049 ns against 6.666 ns) and
+  times between clocks on seeds 1 to 4 and passed, with the lane delay
+  controls now crossing into `link_clk` flops (worst 3.049 ns against 6.666 ns) and
   the Ethernet configuration bus at 4.805 ns against its handshake bound
   of 16 ns (`runs/release-715ac5e.md`).
 - The crossing check found all 1,069 endpoints that nextpnr times between
@@ -208,8 +208,8 @@ Met:
   14,640 s on the eight seeds at 7ae2bd7, and 13,145 to 16,813 s with
   twelve routers side by side at ca86b8e and 0733b10, where four of twelve
   did not finish within 5 h (`runs/release-ca86b8e.md`), and 14,736 to
-  17,025 s at 715ac5e with four routers (`runs/release-715ac5e.md`), so a release run
-  fits a session only when it starts at once with no more routers than
+  17,025 s at 715ac5e with four routers (`runs/release-715ac5e.md`), so a
+  release run fits a session only when it starts at once with no more routers than
   the machine has free cores. The image fills 79% of the LUT sites against the static
   placer's 70% target, and the strict legaliser adds 20% to the wire;
   group 7's own RLS core and its wrapper alone take 11,583 of the 66,467
@@ -221,8 +221,8 @@ Met:
   routing time can be won (`runs/release.md`, `runs/impl-f2ab997.md`).
 - **The routed image misses the estimator clock; three attempts have missed
   it.** At 715ac5e it reaches 59.09, 53.65, 62.01 and 57.36 MHz on seeds 1
-  to 4
-  (`runs/release-715ac5e.md`). The best routed figure is 73.01 MHz (seed 6 at ca86b8e, 60.03 to
+  to 4 (`runs/release-715ac5e.md`). The best routed figure is 73.01 MHz
+  (seed 6 at ca86b8e, 60.03 to
   73.01 on the eight routed seeds of ca86b8e and 0733b10,
   `runs/release-ca86b8e.md`; 50.95 to 68.60 at 7ae2bd7,
   `runs/release-7ae2bd7.md`) against 92.17, its worst

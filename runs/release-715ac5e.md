@@ -120,5 +120,6 @@ this run), after the other runs had ended but seed 4's router: 177 passed,
 
 Seeds 1 (the committed seed), 2 and 3 meet every clock but `est_clk`, the
 known miss that three attempts have not closed, with hold and the crossing
-check passing on all four seeds. Seed 4 also misses `cor_clk` (114.06 MHz). Every other release target
-passed at 715ac5e but `est-ooc`, the same miss. Release 1.0 is this RTL.
+check passing on all four seeds. Seed 4 also misses `cor_clk` (114.06 MHz).
+Every other release target passed at 715ac5e but `est-ooc`, the same
+miss. Release 1.0 is this RTL.
