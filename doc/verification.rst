@@ -454,8 +454,11 @@ Release runs
 ------------
 
 - ``make acceptance``: the model's acceptance runs.
-- ``make pnr-seeds``: place and route on four seeds, every clock and the
-  crossing check reported for each.
+- ``make pnr-seeds``: place and route on four seeds, every clock, hold and
+  the crossing check reported for each. The make fails unless every seed is
+  reported and the committed seed (``SEED``, 1) and at least one other pass
+  (``flow/seeds_gate.py``). The CI test ``flow-seeds-gate`` shows the gate
+  and its recipe failing on a planted failing committed seed.
 - ``make model``: the protocol model checks of the window buffer ownership.
 - ``make tb-full``: four DDDSU periods at full load (48 events) through the
   top-level testbench, reporting the worst correction latency and the peak

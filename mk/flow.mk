@@ -37,9 +37,25 @@ pnr: synth
 	-flow/pnr.sh $(IMPL)/synth $(IMPL)/seed$(SEED) $(SEED)
 	python3 flow/impl_report.py $(IMPL)/synth $(IMPL)/seed$(SEED)
 
+# Every seed is reported, and the gate applies the release rule to the
+# outcomes: the committed seed (SEED) and at least one other must pass.
+IMPL_REPORT ?= python3 flow/impl_report.py
+
 pnr-seeds: synth
 	-for s in $(SEEDS); do flow/pnr.sh $(IMPL)/synth $(IMPL)/seed$$s $$s & done; wait
-	for s in $(SEEDS); do python3 flow/impl_report.py $(IMPL)/synth $(IMPL)/seed$$s; done
+	$(MAKE) --no-print-directory pnr-seeds-gate
+
+.PHONY: pnr-seeds-gate
+pnr-seeds-gate:
+	for s in $(SEEDS); do rm -f $(IMPL)/seed$$s/report.rc; \
+	  $(IMPL_REPORT) $(IMPL)/synth $(IMPL)/seed$$s; echo $$? > $(IMPL)/seed$$s/report.rc; done
+	python3 flow/seeds_gate.py $(SEED) $(addprefix $(IMPL)/seed,$(SEEDS))
+
+# The gate on made-up outcomes, and the recipe above with a stand-in report
+# whose committed seed fails.
+TESTS += flow-seeds-gate
+test-flow-seeds-gate:
+	@scripts/run_test flow-seeds-gate 60 tests/flow/seeds_gate_selftest.sh
 
 RELEASE += pnr-seeds
 
