@@ -704,10 +704,12 @@ decision of a job can run beside the next job. Every job, in this order:
    ``move_windows`` the counter clears and a move by the sign of ``f`` is
    decided, to be made two jobs later. A window with ``|f|`` within the
    threshold clears the counter.
-5. **Correction.** While the hold counter is above zero it counts down and the
-   record is flagged ``held``, with the correction left as it was. Otherwise
-   the correction is ``target - estimate``. A chain that did not update is
-   flagged ``held`` while its counter is above zero.
+5. **Correction**, in a job whose window updated. While the hold counter is
+   above zero it counts down and the record is flagged ``held``, with the
+   correction left as it was. Otherwise the correction is
+   ``target - estimate``. A chain that did not update keeps its correction
+   and hold count, and is flagged ``held`` while its counter is above zero,
+   so a committed target reaches its correction at its next updated window.
 
 The lag is limited to -96 to 96 wherever it is set, so the correlator's
 search of 64 lags around it and the sum ``L + d`` stay within 8 bits. A
@@ -772,8 +774,10 @@ Corrections and records
 The estimate and correction units are those of the output formats.
 ``cor_gain = sat_16(gain_target - gain)``, ``cor_delay = sat_16(delay_target -
 delay)`` and ``cor_phase = (phase_target - phase)`` modulo 2^16. At power-up
-every chain is unacquired, its lag is its ``base_lag``, its hold counter is
-``hold_windows`` and its correction is zero.
+every chain is unacquired, its hold counter is ``hold_windows`` and its
+correction is zero. Until a chain acquires, its lag is the ``base_lag`` of the
+last row that a job fetched for it, 0 after an est reset, so a window can be
+searched around an earlier row's ``base_lag``.
 
 Each job gives one ``est_rec_t`` per chain.
 
@@ -790,7 +794,10 @@ Each job gives one ``est_rec_t`` per chain.
      - No window for the chain in this job, or the chain is disabled
    * - ``flags.held``
      - The hold counter was above zero
-   * - ``flags.reacq``, ``flags.lag_moved``
+   * - ``flags.reacq``
+     - The chain was reset in this job, at its first acquisition or a
+       re-acquisition
+   * - ``flags.lag_moved``
      - As under lag tracking
    * - ``gain``, ``phase``, ``delay``
      - The chain's last estimate
