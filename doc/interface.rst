@@ -195,6 +195,33 @@ that holds the output, and that no output is unknown in the first cycle after
 the reset ends (verification plan, Four-state run). The design has no LED or
 other status pin. Status is read over SPI and signalled on ``irq_n``.
 
+Estimate record flags
+---------------------
+
+Byte 1 of each record in the estimate stream and bits 7:0 of history word 2
+carry the flags of ``est_flags_t``. The estimator chapter (Corrections and
+records) gives their meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+   * - 7
+     - ``reacq``
+   * - 6
+     - ``lag_moved``
+   * - 5
+     - ``held``
+   * - 4
+     - ``no_window``
+   * - 3
+     - ``frozen``
+   * - 2
+     - ``updated``
+   * - 1:0
+     - Zero
+
 Where traffic meets
 -------------------
 

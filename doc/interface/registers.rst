@@ -584,7 +584,8 @@ link unit as ``link_cfg.hold``.
    * - 3
      - Link not running (restart state other than 5)
    * - 4
-     - Frame lock lost
+     - Frame lock not held (a level, also before the first lock after a
+       restart)
    * - 5
      - CRC error
    * - 6
@@ -947,7 +948,7 @@ Table and history registers
      - ``phase_target``, ``delay_target``
    * - ``HIST_STATE``
      - 5:0
-     - Valid records in the frozen ring, 0 to 32
+     - Valid records in the frozen ring, 0 to 32, and 0 while bit 11 is clear
    * - ``HIST_STATE``
      - 10:6
      - Chain of the frozen ring, or of the last ring frozen while bit 11 is
