@@ -112,7 +112,11 @@ Configuration
      - 16
      - 256
      - Idle ``cor_clk`` cycles on the lanes before a repeat frame when the
-       queue stays empty. Values below 5 act as 5.
+       queue stays empty. Values below 5 act as 5. A repeat starts only when
+       both the gap and the scan for the next known chain are done, so the
+       idle time before a repeat is the longer of ``repeat_gap`` and n + 4
+       cycles, where n is the number of chains the scan passes after the
+       last frame ends.
 
 Status
 ------
@@ -291,13 +295,14 @@ Verification
 
 The smoke testbench ``sim/out/tb_cor_tx.sv`` decodes the pads and checks the
 sync word, CRC, fields and order of every fresh frame, every repeat against a
-model of the held table, the idle gaps (exactly 4 between fresh frames and
-exactly ``repeat_gap`` before a repeat), data changing only at a falling edge
-of the forwarded clock, ``sent`` against each fresh frame, and ``drop_count``
-against the refused offers. It runs spaced corrections, a burst of 100,
-repeats off, sending off, an ``est_clk`` reset in a burst and a ``cor_clk``
-reset in a frame, each followed by an offer in the first cycle after the
-reset, and checks that nothing repeats while no chain is known. It then
+model of the held table, the idle gaps (at least 4 before a fresh frame and
+``repeat_gap`` before a repeat, each met exactly by some frame), data changing
+only at a falling edge of the forwarded clock, ``sent`` against each fresh
+frame, and ``drop_count`` against the refused offers. It runs spaced
+corrections, a burst of 100, repeats off, sending off, an ``est_clk`` reset
+in a burst and a ``cor_clk`` reset in a frame, each followed by an offer in
+the first cycle after the reset, and checks that nothing repeats while no
+chain is known. It then
 raises ``enable`` six times in the cycle after ``WRITE_SECOND``, with the
 correction just taken for the chain that is next to repeat. The repeat is
 then due while the second row write is still pending, so its read must
