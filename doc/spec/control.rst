@@ -48,6 +48,8 @@ received. A frame that ends inside a write word drops that word and sets the
 sticky error. A frame that ends inside a read word is normal. Any other command
 byte sets the sticky error and the rest of the frame is ignored. A status-only
 frame (command ``0x00``, or a frame cut after the status byte) changes nothing.
+A read or write frame that ends inside its address, or any frame that ends
+inside its command byte, changes nothing and sets no error.
 
 The status byte is sampled when the target sees CS fall, and it heads every
 response.
