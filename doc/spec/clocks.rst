@@ -578,8 +578,14 @@ cell (for example the gearing latency) are our choice and not the device's.
        ``Q3``.
      - ``ALIGNWD``, which the model reports as an error
    * - ``DELAYF``
-     - ``USER_DEFINED`` mode, transport delay of the tap count times 25 ps
-       (plusarg ``ecp5_delay_step_ps``). ``LOADN`` low loads ``DEL_VALUE``. A
+     - ``USER_DEFINED`` mode, delay of the tap count times 25 ps (plusarg
+       ``ecp5_delay_step_ps``). It is a transport delay in Icarus only. In
+       Verilator the output takes, one delay after each change of ``A``, the
+       value that ``A`` has at that time, so every pulse shorter than the
+       delay is lost. At 600 Mb/s a lane delay above 66 taps of 25 ps (one
+       unit interval) therefore loses every single-bit pulse on that lane,
+       including the frame lane's start mark. ``LOADN`` low loads
+       ``DEL_VALUE``. A
        ``MOVE`` rising edge adds a tap with ``DIRECTION`` low and removes one
        with it high, between 0 and 127. ``CFLAG`` is high at the limit in the
        current direction.
