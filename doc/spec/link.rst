@@ -212,6 +212,8 @@ Faults we must survive
   dropped.
 - A cut frame, where the next frame-lane start mark or a loss of lock comes
   before word 619. The frame is dropped.
-- A one-bit slip on any lane, with the clock running. The frame lane or the
-  header check fails repeatedly and the link is declared lost and retrained.
+- A one-bit slip on any lane, with the clock running, while the data lanes
+  after the delays span at most two bits and lie within two bits of the frame
+  lane (receiver chapter, Word alignment). The frame lane or the header check
+  fails repeatedly and the link is declared lost and retrained.
 - A gap in the forwarded clock. The clock detector declares link loss.
