@@ -584,7 +584,8 @@ link unit as ``link_cfg.hold``.
    * - 3
      - Link not running (restart state other than 5)
    * - 4
-     - Frame lock lost
+     - Frame lock not held (a level, also before the first lock after a
+       restart)
    * - 5
      - CRC error
    * - 6
@@ -799,7 +800,13 @@ Correction and TDD registers
    * - ``COR_CONTROL``
      - 31:16
      - ``cor_cfg.repeat_gap``, idle ``cor_clk`` cycles before a repeat frame.
-       Values below 5 act as 5
+       Values below 5 act as 5. A repeat also waits for the search for the
+       next chain to repeat, which moves one chain a cycle from the chain
+       after the last one repeated and stops at a chain in ``COR_KNOWN``.
+       The idle time before a repeat is the longer of ``repeat_gap`` and
+       n + 4 cycles, where n is the number of chains the search passes after
+       the last frame ends (after a repeat of chain 3, with chain 10 the next
+       known chain, n is 6 and at least 10 cycles are idle)
    * - ``TDD_STATUS``
      - 0
      - Locked
@@ -947,7 +954,7 @@ Table and history registers
      - ``phase_target``, ``delay_target``
    * - ``HIST_STATE``
      - 5:0
-     - Valid records in the frozen ring, 0 to 32
+     - Valid records in the frozen ring, 0 to 32, and 0 while bit 11 is clear
    * - ``HIST_STATE``
      - 10:6
      - Chain of the frozen ring, or of the last ring frozen while bit 11 is
