@@ -800,13 +800,10 @@ Correction and TDD registers
    * - ``COR_CONTROL``
      - 31:16
      - ``cor_cfg.repeat_gap``, idle ``cor_clk`` cycles before a repeat frame.
-       Values below 5 act as 5. A repeat also waits for the search for the
-       next chain to repeat, which moves one chain a cycle from the chain
-       after the last one repeated and stops at a chain in ``COR_KNOWN``.
-       The idle time before a repeat is the longer of ``repeat_gap`` and
-       n + 4 cycles, where n is the number of chains the search passes after
-       the last frame ends (after a repeat of chain 3, with chain 10 the next
-       known chain, n is 6 and at least 10 cycles are idle)
+       Values below 5 act as 5. The idle time before a repeat is the longer
+       of ``repeat_gap`` and n + 4 cycles, where n is the number of chains
+       the scan passes after the last frame ends (after a repeat of chain 3,
+       with chain 10 the next known chain, n is 6 and 10 cycles are idle)
    * - ``TDD_STATUS``
      - 0
      - Locked

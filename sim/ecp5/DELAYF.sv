@@ -39,7 +39,8 @@ module DELAYF #(
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
 
   // DELAY LINE
-  // Transport delay, so pulses shorter than the delay pass.
+  // Icarus runs this as a transport delay. Verilator samples A when the delay
+  // ends, so it loses every pulse shorter than the delay.
   always @(A) Z <= #(tap * step_ps / 1000.0) A;
 
 endmodule
