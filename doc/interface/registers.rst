@@ -803,7 +803,8 @@ Correction and TDD registers
        Values below 5 act as 5. The idle time before a repeat is the longer
        of ``repeat_gap`` and n + 4 cycles, where n is the number of chains
        the scan passes after the last frame ends (after a repeat of chain 3,
-       with chain 10 the next known chain, n is 6 and 10 cycles are idle)
+       with chain 10 the next known chain, n is 6 and at least 10 cycles are
+       idle)
    * - ``TDD_STATUS``
      - 0
      - Locked
