@@ -14,8 +14,15 @@ destination clock: the edge that raises the request also loads the held bus,
 and the destination takes the bus only after the request has passed its two
 synchronizer flops. Every endpoint that nextpnr times from
 one clock into another must be among the crossings found, so a crossing that
-the walk misses fails the check. Exit status 1 on any failure, including
-anything that cannot be classified.
+the walk misses fails the check.
+
+A reset path from a flop of one clock into the reset of a flop of another
+clock must end at a synchronizer first stage: a flop whose output goes only,
+with no logic, into flops of its own clock that no reset of the source clock
+reaches. Its routed delay with clock-to-output must be below one period of
+the destination clock. Any other such reset path fails unless its destination
+is a reset synchronizer listed in RESET_EXCEPTIONS. Exit status 1 on any
+failure, including anything that cannot be classified.
 """
 import argparse
 import collections
@@ -47,10 +54,13 @@ def load(args):
 
 def build(top):
     names = {}
+    aliases = collections.defaultdict(list)
     for name, net in top["netnames"].items():
-        for bit in net["bits"]:
+        for i, bit in enumerate(net["bits"]):
             if isinstance(bit, int) and (bit not in names or not net.get("hide_name")):
                 names[bit] = name
+            if isinstance(bit, int):
+                aliases[bit].append(name if len(net["bits"]) == 1 and name.endswith("]") else f"{name}[{i}]")
     drivers = {}
     sinks = collections.defaultdict(list)
     for cname, cell in top["cells"].items():
@@ -63,7 +73,7 @@ def build(top):
                     drivers[bit] = (cname, port)
                 else:
                     sinks[bit].append((cname, port))
-    return names, drivers, sinks
+    return names, aliases, drivers, sinks
 
 
 def bus_name(cell):
@@ -73,6 +83,18 @@ def bus_name(cell):
 
 
 HS_BUS = "rtl/common/jc_hs_bus.sv"
+
+# Reset synchronizers that another clock may clear beyond their first stage,
+# by the net name of a stage's output, each with the reason why every flop
+# that the synchronizer resets is meant to be in that reset.
+RESET_EXCEPTIONS = (
+    (r"^clocks\.(est|cor|eth)_sync\.chain\[\d\]$",
+     "domain reset, whose software bit is a ctl_clk register"),
+    (r"^link\.core\.link_reset\.chain\[\d\]$",
+     "link domain reset, whose release comes from the restart controller in ctl_clk"),
+    (r"^ctl\.eth_copy_sync\.chain\[\d\]$",
+     "every eth_clk flop is also in each ctl_rst_n reset"),
+)
 
 
 def hs_bus_lines():
@@ -108,7 +130,7 @@ def main():
     args = ap.parse_args()
 
     top, report = load(args)
-    names, drivers, sinks = build(top)
+    names, aliases, drivers, sinks = build(top)
     cells = top["cells"]
 
     periods = {}
@@ -245,6 +267,7 @@ def main():
     loops = set()
     found_ends = set()
     resets = 0
+    far_resets = collections.defaultdict(list)
     unknown = set()
     for cname, cell in cells.items():
         for port, clock_ports in sink_ports(cname, cell):
@@ -265,6 +288,8 @@ def main():
                     found_ends.add((cname, port))
                     if port in RESET_PORTS:
                         resets += 1
+                        total = max(clk_to_q + acc, arrival.get((cname, port, src_clock), 0.0))
+                        far_resets[cname].append((src, src_clock, total))
                         continue
                     # The larger of the walk's sum and nextpnr's own arrival
                     total = max(clk_to_q + acc, arrival.get((cname, port, src_clock), 0.0))
@@ -284,6 +309,67 @@ def main():
                         failures.append(f"{src} -> {cname}: passes through logic {via}")
                     if total > bound:
                         failures.append(f"{src} -> {cname}: {total:.3f} ns over bound {bound:.3f} ns")
+
+    # RESETS INTO ANOTHER CLOCK
+    def q_net(cname):
+        bits = cells[cname]["connections"].get("Q", [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def first_stage(cname, src_clocks):
+        q = q_net(cname)
+        if cells[cname]["type"] != "TRELLIS_FF" or q is None or not sinks.get(q):
+            return False
+        for sink, port in sinks[q]:
+            if cells[sink]["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
+                return False
+            if clock_of(sink) != clock_of(cname):
+                return False
+            if any(c in src_clocks for _, c, _ in far_resets.get(sink, [])):
+                return False
+        return True
+
+    def listed(cname):
+        # A stage is named by its own output, or by the stage that feeds it
+        # when the mapper has renamed its output after a later net.
+        cell = cells[cname]
+        stage_nets = [q_net(cname)]
+        for port in ("DI", "M"):
+            bits = cell["connections"].get(port)
+            if bits and isinstance(bits[0], int) and bits[0] in drivers and \
+                    cells[drivers[bits[0]][0]]["type"] == "TRELLIS_FF" and \
+                    cells[drivers[bits[0]][0]]["connections"].get("LSR") == cell["connections"].get("LSR"):
+                stage_nets.append(bits[0])
+        for bit in stage_nets:
+            for pattern, reason in RESET_EXCEPTIONS:
+                if any(re.match(pattern, n) for n in aliases.get(bit, ())):
+                    return reason
+        return None
+
+    listed_resets = collections.Counter()
+    first_stages = 0
+    for cname, paths in sorted(far_resets.items()):
+        src_clocks = {c for _, c, _ in paths}
+        dst_clock = clock_of(cname)
+        reason = listed(cname)
+        if reason:
+            listed_resets[reason] += 1
+            continue
+        if not first_stage(cname, src_clocks):
+            src, src_clock, _ = paths[0]
+            failures.append(f"{src} -> {cname}: reset from {src_clock} reaches {dst_clock} "
+                            f"logic beyond a synchronizer first stage")
+            continue
+        first_stages += 1
+        for src, src_clock, total in paths:
+            print(f"reset {src_clock} -> {dst_clock} from {src} into first stage {cname}: {total:.3f} ns, "
+                  f"bound {periods[dst_clock]:.3f} ns")
+            if total > periods[dst_clock]:
+                failures.append(f"{src} -> {cname}: reset {total:.3f} ns over bound "
+                                f"{periods[dst_clock]:.3f} ns into a first stage")
+    for reason, count in sorted(listed_resets.items()):
+        print(f"listed reset exception, {count} flops: {reason}")
+    print(f"{sum(len(p) for p in far_resets.values())} reset paths between clocks into "
+          f"{len(far_resets)} flops, {first_stages} of them synchronizer first stages")
 
     stored = {}
     for cname, wclock in storage:

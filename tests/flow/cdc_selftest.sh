@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The crossing check must pass a clean pair of domains and fail a planted long
-# path and a crossing through logic. A held bus passes at one and a half
-# destination periods (its bound is two) and fails at two and a half.
+# path, a crossing through logic and a reset of one domain that reaches the
+# other's running logic. A held bus passes at one and a half destination
+# periods (its bound is two) and fails at two and a half.
 set -euo pipefail
 out=${BUILD:-build}/flow/cdc_selftest
 mkdir -p "$out"
@@ -9,8 +10,10 @@ export TMPDIR=/tmp
 src="rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv rtl/common/jc_afifo.sv rtl/common/jc_hs_bus.sv tests/cases/cdc/cdc_pair.sv"
 printf 'FREQUENCY PORT "a_clk" 150 MHZ;\nFREQUENCY PORT "b_clk" 92.16 MHZ;\n' > "$out/pair.lpf"
 
-for bad in 0 1; do
-  yosys -q -p "read_slang $src --top cdc_pair -G BAD_LOGIC=$bad; synth_ecp5 -noiopad -top cdc_pair -json $out/pair$bad.json"
+# variants: clean, crossing through logic, reset into running logic
+params=("" "-G BAD_LOGIC=1" "-G BAD_RESET=1")
+for bad in 0 1 2; do
+  yosys -q -p "read_slang $src --top cdc_pair ${params[$bad]}; synth_ecp5 -noiopad -top cdc_pair -json $out/pair$bad.json"
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --lpf-allow-unconstrained \
     --json "$out/pair$bad.json" --lpf "$out/pair.lpf" --seed 1 \
     --report "$out/report$bad.json" --detailed-timing-report --write "$out/routed$bad.json" \
@@ -18,7 +21,10 @@ for bad in 0 1; do
 done
 
 echo "== clean design"
-python3 flow/cdc_check.py "$out/routed0.json" "$out/report0.json" --min-crossings 11
+python3 flow/cdc_check.py "$out/routed0.json" "$out/report0.json" --min-crossings 11 | tee "$out/clean.txt"
+# the FIFO's two flush chains are the only first stages that a reset of the
+# other clock reaches
+grep -q "4 reset paths between clocks into 2 flops, 2 of them synchronizer first stages" "$out/clean.txt"
 
 echo "== planted long path on one crossing"
 python3 - "$out/report0.json" "$out/report_long.json" <<'PY'
@@ -86,5 +92,34 @@ fi
 echo "== crossing through logic"
 if python3 flow/cdc_check.py "$out/routed1.json" "$out/report1.json"; then
   echo "crossing through logic was not caught"; exit 1
+fi
+
+echo "== reset of one domain into the other's running logic"
+if python3 flow/cdc_check.py "$out/routed2.json" "$out/report2.json" > "$out/bad_reset.txt"; then
+  echo "reset into running logic was not caught"; exit 1
+fi
+grep "^FAIL" "$out/bad_reset.txt"
+grep -q "reset from a_clk reaches b_clk logic beyond a synchronizer first stage" "$out/bad_reset.txt"
+if grep "^FAIL" "$out/bad_reset.txt" | grep -qv "beyond a synchronizer first stage"; then
+  echo "the reset case failed for another reason"; exit 1
+fi
+
+echo "== reset into a first stage later than one destination period"
+python3 - "$out/report0.json" "$out/report_reset.json" <<'PY'
+import json, sys
+r = json.load(open(sys.argv[1]))
+period = 1000.0 / r["fmax"]["b_clk"]["constraint"]
+for net in r["detailed_net_timings"]:
+    ends = [e for e in net["endpoints"] if e["port"] == "LSR" and e["cell"].startswith("fifo.rd_first")]
+    if ends and net["event"].endswith("a_clk"):
+        ends[0]["delay"] = [1.1 * period for _ in ends[0]["delay"]]
+        print("planted", net["net"], "->", ends[0]["cell"])
+        break
+else:
+    sys.exit("no reset from a_clk into the read side's first stage")
+json.dump(r, open(sys.argv[2], "w"))
+PY
+if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_reset.json"; then
+  echo "late reset into a first stage was not caught"; exit 1
 fi
 echo "selftest passed"
