@@ -7,14 +7,14 @@ module jc_afifo #(
   input  logic             wr_rst_n,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_full,      // also high while either side is in reset
+  output logic             wr_full,      // also high in reset and while this side is flushed
   output logic [AW:0]      wr_level,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,      // first word, valid while not empty
-  output logic             rd_empty      // also high while either side is in reset
+  output logic             rd_empty      // also high in reset and while this side is flushed
 );
 
   // RESETS
@@ -28,16 +28,17 @@ module jc_afifo #(
   logic wr_clear_n, rd_clear_n;     // first stage clears, one from each domain
   logic wr_release, rd_release;     // own reset answered by a flush of the other side
   logic wr_peer_run, rd_peer_run;   // other side out of its flush, synchronized
-  logic rd_second, rd_live;
+  logic rd_live;
   logic wr_ok_n;
   logic rd_ok_n;
 
   // Both chains start flushed, as the device's flops do after configuration.
   // The write chain has no reset after its first stage.
   /* verilator lint_off PROCASSINIT */
-  (* async_reg = "true" *) logic wr_first = 1'b0;
-  (* async_reg = "true" *) logic rd_first = 1'b0;
-  logic wr_second = 1'b0;
+  (* async_reg = "true" *) logic wr_first  = 1'b0;
+  (* async_reg = "true" *) logic wr_second = 1'b0;
+  (* async_reg = "true" *) logic rd_first  = 1'b0;
+  (* async_reg = "true" *) logic rd_second;
   logic wr_run    = 1'b0;           // write side out of its flush
   logic wr_live   = 1'b0;
   /* verilator lint_on PROCASSINIT */
