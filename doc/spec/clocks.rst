@@ -281,20 +281,111 @@ source is asserted and released on its own side's clock.
      - est or eth in reset
 
 The far side of a ctl crossing uses its own domain reset, which already
-includes the ctl sources. ``jc_afifo`` builds the same pair internally from its
-two resets, so a dual-clock FIFO needs no crossing reset.
+includes the ctl sources. ``jc_afifo`` takes each side's own domain reset and
+flushes both sides itself (next section), so a dual-clock FIFO needs no
+crossing reset.
 
 As built, no unit takes these outputs. ``jc_ctl`` makes its own pair for each
 domain, because its pairs must also reset on the control unit's software reset,
 and one more for the capture time crossing between est and cor (control
 chapter, pair resets). It also releases ``ctl_rst_n`` in ``eth_clk`` for its
 copy of the UDP settings, which keeps its value through an Ethernet reset.
-The other crossings are ``jc_afifo`` instances, which pair their resets, and the
-settings crossing and drop counters inside ``jc_udp_tx`` and ``jc_cor_tx``,
-which reset each end with its own domain reset and follow the last rule of the
-next section. The three ``ctl_`` resets drive the domain bits of
+The other crossings are ``jc_afifo`` instances, which flush both sides
+themselves, and the settings crossing and drop counters inside ``jc_udp_tx``
+and ``jc_cor_tx``, which reset each end with its own domain reset and follow
+the last rule of the next section. The three ``ctl_`` resets drive the domain bits of
 ``clocks_stat``, which the control unit does not take, so synthesis removes
 all seven.
+
+Dual-clock FIFO flush
+---------------------
+
+Each side of ``jc_afifo`` has a flush chain of three flops in its own clock.
+While the chain's output is low, that side's pointers, flag and pointer
+synchronizer are held cleared, so the write side shows full and the read side
+empty. The other side's reset and release clear only the first flop of the
+chain, which is a synchronizer first stage. A side therefore enters and leaves
+its flush at its own clock edges, and nothing that the other side's reset
+clears reaches its logic between edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Cleared at once by
+     - Set
+   * - ``wr_first``, ``rd_first`` (first stage)
+     - The other side's reset or a low ``release`` of the other side. The
+       write side's own reset also clears ``wr_first``
+     - From ``rd_release`` on the read side, and from ``wr_release`` with
+       ``wr_peer_run`` on the write side
+   * - ``wr_run``, ``rd_ok_n`` (chain output)
+     - The read side's own reset clears ``rd_ok_n``. ``wr_run`` has no reset
+     - Two cycles after the first stage
+   * - ``wr_release``, ``rd_release``
+     - The side's own reset
+     - Once the side's chain is low and the other side's chain has been seen
+       low through two flops
+   * - ``wr_peer_run``, ``rd_peer_run``
+     - The side's own reset, to 1
+     - The other side's chain output through two flops
+
+The read side takes its own reset at once, because its reader is in the same
+reset. The write side takes even its own reset through its chain, so the
+write address and enable of the storage change only at clock edges while the
+read side may still be showing a word. Its port shows full at once all the
+same, because ``wr_full`` includes the reset.
+
+The order in which the sides leave their flush follows from the release flops:
+
+- A side leaves its flush with its pointers at zero and its copy of the other
+  side's pointer cleared.
+- A side that was reset keeps its release low until its own chain is low and
+  it has seen the other side's chain low after its reset. The other side
+  therefore flushes after the pointers of the side that was reset have been
+  cleared, and cannot leave its flush before that side lets it.
+- The write side leaves its flush only after it has seen the read side out of
+  its flush, so it accepts nothing until both sides run. The read side pops
+  only words that it sees through the write pointer. Neither pointer moves
+  from zero until both sides run, so neither side can see a pointer or a word
+  from before the flush.
+
+The read side needs one more margin. The write side's own reset can disturb a
+push at the first write edge after it, and clears the write pointer two or
+three write cycles later, while the read side still runs. The read side
+therefore passes the write pointer through three flops (two synchronizer
+stages and one register) before its empty flag, and the crossing check
+requires the write side's reset to reach ``rd_first`` within one read period.
+The read side's chain is then low by the fourth read edge after the reset.
+That is the earliest edge at which a pointer change caused by the reset can
+reach the empty flag, and ``rd_empty`` includes the chain. Until then the
+reader can still take words that were written before the reset, whole. The write side needs no such margin, because everything that it
+takes before its own flush is flushed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bound
+   * - Own reset to full or empty
+     - At once
+   * - Other side's reset to full or empty
+     - Four cycles of the side's own clock
+   * - Later reset ends to the write side accepting
+     - 10 write and 6 read cycles. 157 ns for the correction queue and the
+       UDP queues (15 ``est_clk`` cycles), 132 ns for the link FIFO
+   * - Push to the word shown on the read side
+     - Four read cycles after the write edge
+
+These bounds are by counting stages. A flush completes only while both clocks
+run, so while the forwarded link clock is stopped the link FIFO's read side
+stays flushed.
+
+Under simulation ``jc_afifo`` checks the order itself. Each side must leave
+its flush with both pointers at zero. Every push is tagged with the number of
+write side flushes so far, or as made in the write side's own reset, and the
+read side fails on any word whose tag differs from the count it took when it
+last left its flush.
 
 Crossings inside jc_clocks
 --------------------------
@@ -337,8 +428,35 @@ the edge that raises the request also loads the held bus, and the
 destination takes the bus only after the request has passed two flops;
 the check finds these flops by the source line of their process), when the spread
 over one register bus exceeds the same bound, and when nextpnr times an
-endpoint between two clocks that its walk has not found. Reset paths are
-counted but not bounded.
+endpoint between two clocks that its walk has not found.
+
+A reset path from a flop of one clock into a flop of another must end at a
+synchronizer first stage, a flop whose output goes with no logic only into
+flops of its own clock that no reset of the source clock reaches. Its routed
+delay with clock-to-output must be below one period of the destination clock.
+The check fails on any other such path unless it ends in one of the reset
+synchronizers below, whose destination logic is meant to be in that reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Reset from
+     - Reason
+   * - ``est_sync``, ``cor_sync``, ``eth_sync`` in ``jc_clocks``
+     - The software bits in ``ctl_clk``
+     - They are the domain resets themselves
+   * - ``link_reset`` in ``jc_link_core``
+     - ``link_release`` from the restart controller in ``ctl_clk``
+     - It is the link domain's reset
+   * - ``eth_copy_sync`` in ``jc_ctl``
+     - ``ctl_rst_n``
+     - Every ``eth_clk`` flop is also in each ``ctl_rst_n`` reset, which has
+       the same sources
+
+The control unit's crossing pairs and capture pair, the UDP sender's flush
+and the link receiver's header crossings still clear flops beyond a first
+stage in a domain that stays out of that reset, so the check fails on them.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +547,14 @@ counted but not bounded.
      - ``jc_sync_bits``
      - control
    * - Any two domains
+     - Reset paths into the first stage of each ``jc_afifo`` flush chain
+     - Synchronizer first stage, within one destination period
+     - this chapter
+   * - Any two domains
      - Reset paths: a domain reset (or its leaf) into a reset synchronizer of
-       another clock, at each end of a ``jc_afifo``, at the control unit's
-       pairs, the capture pair, the UDP sender's flush, the link receiver's
-       header crossings and the control unit's copy of the UDP settings
+       another clock, at the control unit's pairs, the capture pair, the UDP
+       sender's flush, the link receiver's header crossings and the control
+       unit's copy of the UDP settings
      - Asynchronous assertion, release through ``jc_reset_sync``
      - this chapter, unit chapters
 
@@ -440,10 +562,10 @@ The two crossing modules keep their flags and enables on flip-flops:
 
 - ``jc_afifo`` holds its storage in distributed RAM (an attribute keeps it
   there where the reader only registers the word) and shows the first word
-  while it is not empty. Its full flag is set in reset and computed from
+  while it is not empty. Its full flag is set in its flush and computed from
   registered Gray pointers: the next write pointer against the synchronized
-  read pointer with its two top bits inverted. After a reset it falls one
-  cycle after the release.
+  read pointer with its two top bits inverted. It falls one cycle after the
+  write side leaves its flush.
 - ``jc_hs_bus`` loads its held bus while no request is raised, on a flip-flop
   that is a copy of the inverted request (an assertion checks the two agree).
   The destination takes the bus only on a synchronized request with its
@@ -455,9 +577,10 @@ The two crossing modules keep their flags and enables on flip-flops:
 Rules at the ports
 ------------------
 
-- A dual-clock FIFO is flushed from both sides while either side is in reset,
-  reports full on the write side and empty on the read side, and accepts
-  nothing until both sides are released.
+- A dual-clock FIFO is flushed from both sides when either side resets. It
+  reports full on the write side and empty on the read side at once in that
+  side's own reset and within four cycles of the other side's reset, and
+  accepts nothing until both sides have left their flush.
 - A port with back-pressure accepts nothing while the logic behind it is in
   reset. ``jc_collect`` holds every ``rec_in_ready`` low while
   ``est_rst_n`` is low. Its grant is registered, so the first grant is raised

@@ -179,10 +179,17 @@ Clock crossings
      - ``est_clk``, ``cor_clk``
      - Gray counter, 16 bits
      - 8.14 ns, and the spread between bits
-   * - ``est_rst_n & cor_rst_n`` to the queue's reset synchronizers
-     - both
-     - Asynchronous assertion, synchronized release
-     - None
+   * - ``queue.wr_live`` to ``queue.sync_wr_run``, ``queue.rd_live`` to
+       ``queue.sync_rd_run``
+     - both ways
+     - Flush levels, two-flop synchronizers
+     - 8.14 ns
+   * - ``est_rst_n`` and ``queue.wr_release`` to ``queue.rd_first``,
+       ``cor_rst_n`` and ``queue.rd_release`` to ``queue.wr_first``
+     - both ways
+     - Reset of a synchronizer first stage
+     - One period of the destination clock (8.14 ns into ``cor_clk``,
+       10.85 ns into ``est_clk``)
 
 The routed delays of the out-of-context runs are in ``runs/out-ooc.md``.
 
@@ -264,18 +271,22 @@ Each domain's reset alone does the following.
      - Effect
    * - ``est_clk`` alone
      - The queue is flushed from both sides, and the corrections in it are lost
-       without being counted. ``drop_count`` restarts at 0. The queue takes
-       nothing during the reset and for the first three ``est_clk`` cycles
-       after it ends, while its reset synchronizer releases. A correction
-       offered in those three cycles is dropped and counted. The framer
-       finishes its frame, and repeats go on from the held table.
+       without being counted. The framer can still take a correction queued
+       before the reset in the first four ``cor_clk`` cycles of it, whole.
+       ``drop_count`` restarts at 0. The queue takes nothing during the reset
+       and until both of its sides have left their flush, at most 15
+       ``est_clk`` cycles after the reset ends (clocks chapter). A correction
+       offered in that time is dropped and counted. The framer finishes its
+       frame, and repeats go on from the held table.
    * - ``cor_clk`` alone
      - The framer stops at once and the lanes are low from the next cycle, so
        a frame in flight is cut and fails its CRC at the ASIC. ``known`` is
        cleared, so nothing is repeated until a chain is corrected again. The
-       queue is flushed from both sides. It takes nothing during the reset and
-       for three ``est_clk`` cycles after the reset ends, and corrections
-       offered then are dropped and counted. The forwarded clock keeps running
+       queue is flushed from both sides. It takes nothing from the fourth
+       ``est_clk`` cycle of the reset until at most 15 ``est_clk`` cycles after
+       it ends, and corrections offered then are dropped and counted. A
+       correction taken in the first cycles of the reset is lost without being
+       counted. The forwarded clock keeps running
        through the reset, because the output cells are not reset.
        ``fresh_count`` and ``repeat_count`` restart at 0.
 

@@ -282,7 +282,7 @@ The FIFO is ``jc_afifo`` with 16 entries. The writer makes at most one entry
 in two ``link_clk`` cycles (75 M entries/s), and the deframer takes one entry
 in every ``est_clk`` cycle with no stall (92.16 M entries/s). The FIFO
 therefore only holds the few entries of its pointer crossing, and it is full
-only while the est side is in reset. The writer sees full a cycle late,
+only while one of its sides is in reset or flushing. The writer sees full a cycle late,
 drops the rest of the frame and then writes one cut entry, which the
 deframer ignores outside a frame.
 

@@ -327,11 +327,13 @@ Resets
      - The sender stops at once and cuts the frame on the line. The descriptor
        queues are flushed from both sides, so every buffered packet is lost and
        its counter value shows as a gap. The ``est_clk`` side goes on forming
-       packets. A packet that closes while ``eth_clk`` is in reset, or in the
-       first three ``est_clk`` cycles after, finds its queue closed and is
-       dropped and counted. The ``est_clk`` side keeps its stream settings
-       through the reset and after it, since ``udp_cfg`` keeps its values too
-       (control chapter). A settings transfer whose request was raised before
+       packets. A packet that closes while ``eth_clk`` is in reset, or before
+       the queue has left its flush, at most 15 ``est_clk`` cycles after the
+       reset ends, finds its queue closed and is dropped and counted. One
+       that closes in the first four ``est_clk`` cycles of the reset may be
+       taken and is then lost without being counted. The ``est_clk`` side
+       keeps its stream settings through the reset and after it, since
+       ``udp_cfg`` keeps its values too (control chapter). A settings transfer whose request was raised before
        the reset may still be taken in the first three ``est_clk`` cycles of
        it, and it then carries the whole word loaded before the reset. After
        the release the ``eth_clk`` end waits 15 cycles before it loads the
@@ -431,11 +433,20 @@ Clock crossings
      - ``est_clk``, ``eth_clk``
      - Two-flop synchronizer
      - 8.0 ns
-   * - ``est_rst_n & eth_rst_n`` to ``flush_sync`` and the queues' reset
-       synchronizers
+   * - ``est_rst_n`` and ``eth_rst_n`` to the first stages of both queues'
+       flush chains, and each queue's release
+     - both ways
+     - Reset of a synchronizer first stage
+     - One period of the destination clock (8.0 ns into ``eth_clk``,
+       10.85 ns into ``est_clk``)
+   * - Each queue's flush levels (``wr_live``, ``rd_live``)
+     - both ways
+     - Two-flop synchronizers
+     - 8.0 ns
+   * - ``est_rst_n & eth_rst_n`` to ``flush_sync``
      - both
      - Asynchronous assertion, synchronized release
-     - None
+     - None. The crossing check fails on it (clocks chapter)
 
 External timing
 ---------------
