@@ -28,9 +28,7 @@ module jc_afifo #(
   logic wr_clear_n, rd_clear_n;     // first stage clears, one from each domain
   logic wr_release, rd_release;     // own reset answered by a flush of the other side
   logic wr_peer_run, rd_peer_run;   // other side out of its flush, synchronized
-  logic rd_live;
   logic wr_ok_n;
-  logic rd_ok_n;
 
   // Both chains start flushed, as the device's flops do after configuration.
   // The write chain has no reset after its first stage.
@@ -38,9 +36,11 @@ module jc_afifo #(
   (* async_reg = "true" *) logic wr_first  = 1'b0;
   (* async_reg = "true" *) logic wr_second = 1'b0;
   (* async_reg = "true" *) logic rd_first  = 1'b0;
-  (* async_reg = "true" *) logic rd_second;
+  (* async_reg = "true" *) logic rd_second = 1'b0;
   logic wr_run    = 1'b0;           // write side out of its flush
   logic wr_live   = 1'b0;
+  logic rd_ok_n   = 1'b0;           // read side out of reset and flush
+  logic rd_live   = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   assign wr_clear_n = wr_rst_n & rd_rst_n & rd_release;
