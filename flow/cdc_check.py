@@ -20,9 +20,9 @@ A reset path from a flop of one clock into the reset of a flop of another
 clock must end at a synchronizer first stage: a flop whose output goes only,
 with no logic, into flops of its own clock that no reset of the source clock
 reaches. Its routed delay with clock-to-output must be below one period of
-the destination clock. Any other such reset path fails unless its destination
-is a reset synchronizer listed in RESET_EXCEPTIONS. Exit status 1 on any
-failure, including anything that cannot be classified.
+the destination clock. Any other such reset path fails unless it is listed in
+RESET_EXCEPTIONS. Exit status 1 on any failure, including anything that
+cannot be classified.
 """
 import argparse
 import collections
@@ -54,13 +54,10 @@ def load(args):
 
 def build(top):
     names = {}
-    aliases = collections.defaultdict(list)
     for name, net in top["netnames"].items():
-        for i, bit in enumerate(net["bits"]):
+        for bit in net["bits"]:
             if isinstance(bit, int) and (bit not in names or not net.get("hide_name")):
                 names[bit] = name
-            if isinstance(bit, int):
-                aliases[bit].append(name if len(net["bits"]) == 1 and name.endswith("]") else f"{name}[{i}]")
     drivers = {}
     sinks = collections.defaultdict(list)
     for cname, cell in top["cells"].items():
@@ -73,7 +70,7 @@ def build(top):
                     drivers[bit] = (cname, port)
                 else:
                     sinks[bit].append((cname, port))
-    return names, aliases, drivers, sinks
+    return names, drivers, sinks
 
 
 def bus_name(cell):
@@ -84,16 +81,21 @@ def bus_name(cell):
 
 HS_BUS = "rtl/common/jc_hs_bus.sv"
 
-# Reset synchronizers that another clock may clear beyond their first stage,
-# by the net name of a stage's output, each with the reason why every flop
-# that the synchronizer resets is meant to be in that reset.
+# Reset paths between clocks that may reach beyond a first stage, each with the
+# reason why the logic that they clear is meant to be in that reset. A
+# destination pattern names the cells of a reset synchronizer: the mapper
+# names its first two stages after the chain, and the last stage is the one
+# that a named stage feeds with the same reset. A source pattern names the
+# flop that drives the reset.
 RESET_EXCEPTIONS = (
-    (r"^clocks\.(est|cor|eth)_sync\.chain\[\d\]$",
+    ("destination", r"^clocks\.(est|cor|eth)_sync\.chain_TRELLIS_FF",
      "domain reset, whose software bit is a ctl_clk register"),
-    (r"^link\.core\.link_reset\.chain\[\d\]$",
-     "link domain reset, whose release comes from the restart controller in ctl_clk"),
-    (r"^ctl\.eth_copy_sync\.chain\[\d\]$",
+    ("destination", r"^link\.core\.link_reset\.chain_TRELLIS_FF",
+     "link domain reset, released by the restart controller in ctl_clk"),
+    ("destination", r"^ctl\.eth_copy_sync\.chain_TRELLIS_FF",
      "every eth_clk flop is also in each ctl_rst_n reset"),
+    ("source", r"^link\.core\.restart\.iddr_rst",
+     "gearing reset, which changes only while the edge clock is stopped"),
 )
 
 
@@ -130,7 +132,7 @@ def main():
     args = ap.parse_args()
 
     top, report = load(args)
-    names, aliases, drivers, sinks = build(top)
+    names, drivers, sinks = build(top)
     cells = top["cells"]
 
     periods = {}
@@ -328,21 +330,21 @@ def main():
                 return False
         return True
 
-    def listed(cname):
-        # A stage is named by its own output, or by the stage that feeds it
-        # when the mapper has renamed its output after a later net.
+    def listed(cname, paths):
         cell = cells[cname]
-        stage_nets = [q_net(cname)]
+        stages = [cname]
         for port in ("DI", "M"):
             bits = cell["connections"].get(port)
-            if bits and isinstance(bits[0], int) and bits[0] in drivers and \
-                    cells[drivers[bits[0]][0]]["type"] == "TRELLIS_FF" and \
-                    cells[drivers[bits[0]][0]]["connections"].get("LSR") == cell["connections"].get("LSR"):
-                stage_nets.append(bits[0])
-        for bit in stage_nets:
-            for pattern, reason in RESET_EXCEPTIONS:
-                if any(re.match(pattern, n) for n in aliases.get(bit, ())):
-                    return reason
+            if bits and isinstance(bits[0], int) and bits[0] in drivers:
+                feed = drivers[bits[0]][0]
+                if cells[feed]["type"] == "TRELLIS_FF" and \
+                        cells[feed]["connections"].get("LSR") == cell["connections"].get("LSR"):
+                    stages.append(feed)
+        for kind, pattern, reason in RESET_EXCEPTIONS:
+            if kind == "destination" and any(re.match(pattern, c) for c in stages):
+                return reason
+            if kind == "source" and all(re.match(pattern, src) for src, _, _ in paths):
+                return reason
         return None
 
     listed_resets = collections.Counter()
@@ -350,7 +352,7 @@ def main():
     for cname, paths in sorted(far_resets.items()):
         src_clocks = {c for _, c, _ in paths}
         dst_clock = clock_of(cname)
-        reason = listed(cname)
+        reason = listed(cname, paths)
         if reason:
             listed_resets[reason] += 1
             continue
