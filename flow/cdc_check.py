@@ -95,7 +95,7 @@ RESET_EXCEPTIONS = (
     ("destination", r"^ctl\.eth_copy_sync\.chain_TRELLIS_FF",
      "every eth_clk flop is also in each ctl_rst_n reset"),
     ("source", r"^link\.core\.restart\.iddr_rst",
-     "gearing reset, which changes only while the edge clock is stopped"),
+     "gearing reset, asserted only with the link domain reset and released only while the edge clock is stopped"),
 )
 
 

@@ -434,8 +434,10 @@ A reset path from a flop of one clock into a flop of another must end at a
 synchronizer first stage, a flop whose output goes with no logic only into
 flops of its own clock that no reset of the source clock reaches. Its routed
 delay with clock-to-output must be below one period of the destination clock.
-The check fails on any other such path unless it ends in one of the reset
-synchronizers below, whose destination logic is meant to be in that reset.
+The check fails on any other such path unless it is one of the paths below,
+whose destination logic is meant to be in that reset. The check finds a
+listed synchronizer by the names of its cells, and the gearing reset by its
+source flop.
 
 .. list-table::
    :header-rows: 1
@@ -453,10 +455,19 @@ synchronizers below, whose destination logic is meant to be in that reset.
      - ``ctl_rst_n``
      - Every ``eth_clk`` flop is also in each ``ctl_rst_n`` reset, which has
        the same sources
+   * - ``IDDRX2F`` gearing of every lane
+     - ``iddr_rst`` from the restart controller in ``ctl_clk``
+     - It is asserted only while ``link_release`` holds the link domain in
+       reset, and released only while the edge clock is stopped (receiver
+       chapter)
 
 The control unit's crossing pairs and capture pair, the UDP sender's flush
 and the link receiver's header crossings still clear flops beyond a first
 stage in a domain that stays out of that reset, so the check fails on them.
+This rule has not yet been run on a routed image. Walked through the
+synthesized image, it finds those ten synchronizers beyond a first stage,
+every listed path, and only first stages at the eight ends of the four
+``jc_afifo`` instances.
 
 .. list-table::
    :header-rows: 1
