@@ -333,8 +333,8 @@ clears reaches its logic between edges.
 The read side takes its own reset at once, because its reader is in the same
 reset. The write side takes even its own reset through its chain, so the
 write address and enable of the storage change only at clock edges while the
-read side may still be showing a word. Its port shows full at once all the
-same, because ``wr_full`` includes the reset.
+read side may still be showing a word. Its port still shows full at once,
+because ``wr_full`` includes the reset.
 
 The order in which the sides leave their flush follows from the release flops:
 
