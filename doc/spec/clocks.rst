@@ -464,10 +464,7 @@ source flop.
 The control unit's crossing pairs and capture pair, the UDP sender's flush
 and the link receiver's header crossings still clear flops beyond a first
 stage in a domain that stays out of that reset, so the check fails on them.
-This rule has not yet been run on a routed image. Walked through the
-synthesized image, it finds those ten synchronizers beyond a first stage,
-every listed path, and only first stages at the eight ends of the four
-``jc_afifo`` instances.
+This rule has not yet been run on a routed image.
 
 .. list-table::
    :header-rows: 1
