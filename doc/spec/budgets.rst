@@ -446,9 +446,11 @@ idle words included. The deframer reads two words per ``est_clk`` cycle,
 184.32 M words/s, and never stalls, because a frame with no free half is read
 and discarded. The read side is therefore 22.9% faster than the write side,
 and the FIFO holds only the words written during the pointer synchronizer's
-latency. With a read latency of 4 ``est_clk`` cycles the model's peak is
-7 words *(model, every run)*, against 150 / 92.16 × 5 = 8.1 words by
-arithmetic. A FIFO of 16 words leaves at least 8 words of margin.
+latency. The read side sees a word 5 ``est_clk`` cycles after its write
+(three pointer stages), which holds 150 / 92.16 × 6 = 9.8 words by
+arithmetic, so a FIFO of 16 words leaves at least 6 words of margin. The
+scheduling model still reads with 4 cycles, where its peak is 7 words
+*(model, every run)*.
 
 Relock and resume
 -----------------

@@ -321,7 +321,8 @@ the open pins at the top level.
        ``ctl_eth_rst_n``, ``est_cor_rst_n``, ``cor_est_rst_n``,
        ``est_eth_rst_n``, ``eth_est_rst_n``)
      - Every unit that owns a crossing resets it itself. ``jc_afifo`` builds
-       its pair from its two resets, and ``jc_ctl`` builds one pair per
+       a flush chain in each clock, reached by the other end's reset only at its
+       first stage, and ``jc_ctl`` builds one pair per
        domain. The settings crossing of ``jc_udp_tx`` (``jc_settings_bus``)
        and the drop counters of ``jc_udp_tx`` and ``jc_cor_tx``
        (``jc_count_sync``) reset each end with its own domain reset. A
