@@ -29,22 +29,28 @@ module jc_ctl_spi
 );
 
   // PIN SYNCHRONIZERS
+  // The pins are synchronized without a reset and cs_n_last starts low, so a
+  // CS that is already low when ctl_rst_n rises is no start. Its frame was cut
+  // by the reset or began in it, and is ignored until CS rises.
   logic sck_s, cs_n_s, mosi_s;
   logic sck_last, cs_n_last;
+  logic cs_seen_high;                  // CS high at least once since the reset
 
-  jc_sync_bits #(.WIDTH(3), .INIT(3'b010)) sync_pins (
-    .clk(clk), .rst_n(rst_n),
+  jc_sync_bits #(.WIDTH(3)) sync_pins (
+    .clk(clk), .rst_n(1'b1),
     .d({spi_sck, spi_cs_n, spi_mosi}),
     .q({sck_s, cs_n_s, mosi_s})
   );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      sck_last  <= 1'b0;
-      cs_n_last <= 1'b1;
+      sck_last     <= 1'b0;
+      cs_n_last    <= 1'b0;
+      cs_seen_high <= 1'b0;
     end else begin
-      sck_last  <= sck_s;
-      cs_n_last <= cs_n_s;
+      sck_last     <= sck_s;
+      cs_n_last    <= cs_n_s;
+      if (cs_n_s) cs_seen_high <= 1'b1;
     end
 
   logic start, stop, rise;
@@ -53,7 +59,10 @@ module jc_ctl_spi
   assign stop  = !cs_n_last && cs_n_s;
   assign rise  = !cs_n_last && !cs_n_s && sck_s && !sck_last;
 
-  assign frame_active = !cs_n_s;
+  // The frame and MISO enables take the reset flop as well, because the
+  // synchronizer is unknown at power-up and holds a stale CS low while
+  // ctl_clk is stopped in a reset.
+  assign frame_active = cs_seen_high && !cs_n_s;
 
   // FRAME STATE
   typedef enum logic [2:0] {
@@ -251,6 +260,6 @@ module jc_ctl_spi
   // because waiting for the falling edge would leave too little of the SCK
   // period after the synchronizer delay at 10 MHz.
   assign spi_miso    = shift_out[31];
-  assign spi_miso_oe = !cs_n_s;
+  assign spi_miso_oe = frame_active;
 
 endmodule
