@@ -732,19 +732,22 @@ it last showed.
      - closed
    * - H5
      - A ``ctl_rst_n`` pulse in the middle of an SPI frame can end with CS
-       still low. The target then decodes the rest of the host's frame as a
-       new frame, which can write a register.
+       still low. The target then decoded the rest of the host's frame as a
+       new frame, which could write a register, and it took a frame whose CS
+       fell during a board reset in the same way. A reference PLL unlock cuts
+       a frame without the host knowing.
      - medium
-     - None in the RTL. After a board reset the target must take a frame
-       whose CS fell during the reset (row 7), and it cannot tell such a
-       frame from the rest of a cut one. The register section states the
-       outcome, and that a host whose frame was cut must raise CS before it
-       goes on.
-     - ``sim-ctl`` cuts a write after bit 12 with the reset, releases it
-       with CS low before bit 32 and checks that bits 32 on are taken as a
-       write to ``SCRATCH``; ``tb_reset_ctl`` checks the write that starts
-       in the first cycle after a board reset (``reset_first_access``)
-     - stated behaviour
+     - Fixed at 3ec852f: the pin synchronizers have no reset and the last CS
+       level resets low, so only a CS fall seen after the release starts a
+       frame, and a fall in the first cycle after the reset is still taken.
+       The MISO enable is gated by a reset flop, so MISO stays at high
+       impedance while ``ctl_clk`` is stopped in the reset. The control
+       chapter (SPI frame) and the register section state the rule.
+     - ``sim-ctl`` (ctl reset in mid-frame) and ``tb_reset_ctl``
+       (``reset_first_access``)
+     - fixed in the RTL. ``sim-ctl`` and ``tb_reset_ctl`` still expect the
+       old decoding and fail (known failures). No committed test stops
+       ``ctl_clk`` in a reset with CS low
    * - V1
      - The pipeline testbench gave group 1's reference core its power-up
        INIT in the first cycle, before the core's registered phase copies

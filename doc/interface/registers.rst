@@ -1051,13 +1051,14 @@ Where requests meet
    * - Domain reset while a table or history read waits
      - The word is returned as zero and refused with cause "not ready".
    * - ``ctl_rst_n`` during a frame
-     - The frame is lost and MISO goes to high impedance. If CS is still low
-       when the reset ends, the target starts a new frame two ``ctl_clk``
-       cycles later and decodes the SCK rises from then, as it must for a
-       frame whose CS fell during a board reset. A host whose frame was cut
-       must raise CS before it goes on, or the rest of the cut frame is
-       decoded as a frame of its own. Otherwise the next frame starts at the
-       next CS falling edge.
+     - The frame is lost and MISO goes to high impedance. A frame is taken
+       when its CS falls in the last ``ctl_clk`` cycle of the reset or later,
+       so a frame that starts in the first cycle after the reset is taken. A
+       CS that fell earlier, in a frame that the reset cut or in one begun
+       during the reset, starts no frame. No bit is decoded and MISO stays at
+       high impedance until CS rises, whatever the host clocks. A reference
+       PLL unlock, which the host cannot see during the frame, acts the same
+       way.
    * - MDIO command while a transaction runs
      - Refused with cause "busy".
    * - Other SPI accesses while an MDIO transaction runs

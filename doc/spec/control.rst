@@ -90,6 +90,27 @@ cause "late". At 10 MHz every fetch has at least 49 ``ctl_clk`` cycles. The
 slowest, a history read that must first release one chain and freeze another,
 took 16 cycles in the smoke testbench (``sim-ctl``).
 
+Reset during a frame
+~~~~~~~~~~~~~~~~~~~~
+
+``ctl_rst_n`` resets the target but not its pin synchronizers, so at the
+release the target knows whether CS is already low. It starts a frame only on
+a CS fall that its synchronizer shows after the release. A CS that is already
+low belongs to a frame that the reset cut, or to one that the host began
+during the reset. The target ignores SCK and MOSI and keeps MISO at high
+impedance until CS rises, and the next fall starts a frame as usual. A board
+reset and a reference PLL unlock act the same way. The interface note gives
+the outcome at the pins (Registers, where requests meet).
+
+On a reference PLL unlock ``ctl_clk`` can stop while ``ctl_rst_n`` is
+asserted, and the synchronizers then hold the levels they had when it
+stopped. ``jc_reset_sync`` releases ``ctl_rst_n`` on the third ``ctl_clk``
+edge after ``ctl_arst_n`` rises, and the synchronizers take the pins on the
+two edges before that one, so no level from before the stop reaches the
+decoder. The MISO enable and ``frame_active`` are gated by a flop that is
+reset (CS seen high since the release), because the synchronizers are
+unknown at power-up and can hold a stale CS low through the stop.
+
 Refusals and the sticky error
 -----------------------------
 
