@@ -746,8 +746,8 @@ it last showed.
      - ``sim-ctl`` (ctl reset in mid-frame) and ``tb_reset_ctl``
        (``reset_first_access``)
      - fixed in the RTL. ``sim-ctl`` and ``tb_reset_ctl`` still expect the
-       old decoding and fail (known failures). No committed test stops
-       ``ctl_clk`` in a reset with CS low
+       old decoding and fail (known failures, ``runs/spi-cut.md``). No
+       committed test stops ``ctl_clk`` in a reset with CS low
    * - V1
      - The pipeline testbench gave group 1's reference core its power-up
        INIT in the first cycle, before the core's registered phase copies
