@@ -68,5 +68,8 @@ and the SPI target did not change between the two commits.
   `frame_active = !cs_n_s` showed no unknown output over its first 12 us
   (`+end_us=12`), because the check in the reset starts at the second
   `ctl_clk` edge, when the synchronizer is already known.
-- The mapped netlist runs (`tb-netlist`, `tb-netlist-cases`), `ctl-ooc` and
-  place and route were not run.
+- Of the mapped netlist runs only three cases were run, at 3d8c443 (RTL as
+  3ec852f) with `make net-case-NAME NET_JOBS=3`. `tb_smoke` and
+  `tb_history_dump` pass, and `tb_reset_ctl` fails on `reset_first_access`
+  as on the RTL. The other cases, `tb-netlist-smoke`'s planted runs,
+  `ctl-ooc` and place and route were not run.
