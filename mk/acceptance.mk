@@ -18,19 +18,32 @@ $(ACC_BIN): model/tools/acceptance.cpp $(ACC_OBJ) $(ACC_HDR)
 	@mkdir -p $(dir $@)
 	$(CXX) $(ACC_CXXFLAGS) $< $(ACC_OBJ) -o $@ -pthread
 
-.PHONY: acceptance acceptance-steps acceptance-hour
-acceptance: acceptance-steps acceptance-hour
+ACC_THREADS ?= 6
+
+.PHONY: acceptance acceptance-steps acceptance-hour acceptance-loads
+acceptance: acceptance-steps acceptance-hour acceptance-loads
 
 # Step runs at full and partial load, lags, idle and delays that move the
-# lag, on 6 threads.
+# lag.
 acceptance-steps: $(ACC_BIN)
-	$(ACC_BIN) --threads 6 --runs 200 step partial lags idle moves | tee $(ACC_BUILD)/steps.txt
+	$(ACC_BIN) --threads $(ACC_THREADS) --runs 200 step partial lags idle moves | tee $(ACC_BUILD)/steps.txt
 
 # One hour of traffic on the four chains of a group, one thread each.
 acceptance-hour: $(ACC_BIN)
 	$(ACC_BIN) --hour-seconds 3600 hour 2>$(ACC_BUILD)/hour-progress.txt | tee $(ACC_BUILD)/hour.txt
 
+# Changes of load, 100 runs a sequence. Every released record is judged,
+# so a single record beyond the targets fails the run.
+acceptance-loads: $(ACC_BIN)
+	$(ACC_BIN) --threads $(ACC_THREADS) --runs 100 loads > $(ACC_BUILD)/loads.txt; \
+	  status=$$?; cat $(ACC_BUILD)/loads.txt; exit $$status
+
 RELEASE += acceptance
+
+# The first three runs of every load sequence, in CI.
+TESTS += model-load-changes
+test-model-load-changes: $(BUILD)/model/bin/acceptance
+	@scripts/run_test model-load-changes 120 $< --threads 2 --runs 3 loads
 
 # GENERATED TABLES
 # The committed tables and the schedule in the estimator specification must be

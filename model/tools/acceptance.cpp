@@ -267,6 +267,163 @@ int run_hour(double seconds, int chains)
     return bounded ? 0 : 1;
 }
 
+// CHANGES OF LOAD
+
+struct LoadSequence {
+    const char* name;
+    std::function<std::vector<TrafficSegment>(Random&, double)> traffic;
+};
+
+struct LoadResult {
+    int released = 0;
+    int outside = 0;
+    int last_outside = -1;              // windows after the first change
+    int lag_moves = 0;
+    double worst_gain = 0, worst_phase = 0, worst_delay = 0;
+};
+
+// Loads that pass the excitation check, as a scheduler might give them slot
+// by slot.
+Traffic realistic_load(Random& random)
+{
+    const double pick = random.uniform();
+    if (pick < 0.35)
+        return full_load();
+    const int count = 82 + random.below(191);
+    return partial_load(random.below(273 - count + 1), count);
+}
+
+const double load_settle = 0.1;
+const double slot_seconds = 0.5e-3;
+
+std::vector<TrafficSegment> slot_by_slot(Random& random, double seconds, bool frozen_slots)
+{
+    std::vector<TrafficSegment> segments{{load_settle, full_load()}};
+    for (double end = load_settle + slot_seconds; end < seconds + slot_seconds; end += slot_seconds) {
+        Traffic traffic = realistic_load(random);
+        if (frozen_slots && random.uniform() < 0.25) {
+            const int count = 4 + random.below(37);
+            traffic = random.uniform() < 0.5 ? idle_traffic() : partial_load(random.below(273 - count + 1), count);
+        }
+        segments.push_back(TrafficSegment{end, traffic});
+    }
+    return segments;
+}
+
+// A chain settles on the first load for 100 ms with the loop closed, then
+// the load changes and every record released from then on is judged against
+// the fixed truth. The delay stays within 0.3 sample of the lag, half the
+// move threshold, so that lag moves stay out of the figures.
+LoadResult run_load_change(const LoadSequence& sequence, uint64_t seed, double seconds)
+{
+    Random random(seed * 104729 + 3);
+    Scenario scenario;
+    scenario.seed = seed;
+    scenario.traffic = sequence.traffic(random, seconds);
+    const int lag = 2 + random.below(3);
+    scenario.truth.base = Response{random.uniform(-3.0, 3.0), random.uniform(-180.0, 180.0),
+                                   lag + random.uniform(-0.3, 0.3)};
+    scenario.target.base_lag = lag;
+    scenario.target.delay = lag * 1024;
+
+    GroupEstimator estimator;
+    ChainTarget targets[GROUP_CHAINS];
+    targets[0] = scenario.target;
+    estimator.power_up(targets);
+    ChainRun run(scenario, estimator, 0, CorrConfig());
+
+    LoadResult result;
+    const int first = int(std::lround(load_settle * 4800.0));
+    const int windows = int(std::lround(seconds * 4800.0));
+    for (int i = 0; i < windows; i++) {
+        run.step();
+        const EstRecord& record = run.record();
+        result.lag_moves += record.flags.lag_moved;
+        if (i < first || !record.flags.updated || record.flags.held)
+            continue;
+        const Response& truth = run.truth();
+        const double gain = std::fabs(gain_db(record.gain) - truth.gain_db);
+        const double phase = std::fabs(wrap_degrees(phase_deg(record.phase) - truth.phase_deg));
+        const double delay = std::fabs(delay_samples(record.delay) - truth.delay);
+        result.released++;
+        result.worst_gain = std::max(result.worst_gain, gain);
+        result.worst_phase = std::max(result.worst_phase, phase);
+        result.worst_delay = std::max(result.worst_delay, delay);
+        if (gain > 0.1 || phase > 0.5 || delay > 0.01) {
+            result.outside++;
+            result.last_outside = i - first;
+        }
+    }
+    return result;
+}
+
+int run_loads(int count, double seconds)
+{
+    const LoadSequence sequences[] = {
+        {"Full load throughout, for reference",
+         [](Random&, double) { return std::vector<TrafficSegment>{{1e9, full_load()}}; }},
+        {"89 RB (RB 72 to 160) throughout, for reference",
+         [](Random&, double) { return std::vector<TrafficSegment>{{1e9, partial_load(72, 89)}}; }},
+        {"89 RB (RB 72 to 160) to full load",
+         [](Random&, double) { return std::vector<TrafficSegment>{{load_settle, partial_load(72, 89)}, {1e9, full_load()}}; }},
+        {"Lower half (RB 0 to 136) to full load",
+         [](Random&, double) { return std::vector<TrafficSegment>{{load_settle, partial_load(0, 137)}, {1e9, full_load()}}; }},
+        {"Full load to 89 RB (RB 72 to 160)",
+         [](Random&, double) { return std::vector<TrafficSegment>{{load_settle, full_load()}, {1e9, partial_load(72, 89)}}; }},
+        {"Full load to 82 RB at the upper edge",
+         [](Random&, double) { return std::vector<TrafficSegment>{{load_settle, full_load()}, {1e9, partial_load(191, 82)}}; }},
+        {"Upper half to lower half (RB 136 to 272, then 0 to 136)",
+         [](Random&, double) { return std::vector<TrafficSegment>{{load_settle, partial_load(136, 137)}, {1e9, partial_load(0, 137)}}; }},
+        {"Slot by slot, full load or 82 to 272 RB",
+         [](Random& random, double seconds) { return slot_by_slot(random, seconds, false); }},
+        {"Slot by slot, with a quarter of the slots idle or 4 to 40 RB",
+         [](Random& random, double seconds) { return slot_by_slot(random, seconds, true); }},
+    };
+
+    std::printf("\nChanges of load: %d runs a sequence, %.0f ms on the first load, then %.0f ms judged, every "
+                "released record within 0.1 dB, 0.5 deg and 0.01 sample of the truth\n",
+                count, load_settle * 1e3, (seconds - load_settle) * 1e3);
+    int failures = 0;
+    uint64_t first_seed = 40000;
+    for (const LoadSequence& sequence : sequences) {
+        std::vector<LoadResult> results(count);
+        parallel_for(count, [&](int i) { results[i] = run_load_change(sequence, first_seed + i, seconds); });
+
+        LoadResult total;
+        int runs_outside = 0;
+        for (const LoadResult& r : results) {
+            total.released += r.released;
+            total.outside += r.outside;
+            total.lag_moves += r.lag_moves;
+            total.last_outside = std::max(total.last_outside, r.last_outside);
+            total.worst_gain = std::max(total.worst_gain, r.worst_gain);
+            total.worst_phase = std::max(total.worst_phase, r.worst_phase);
+            total.worst_delay = std::max(total.worst_delay, r.worst_delay);
+            runs_outside += r.outside > 0;
+        }
+        const bool ok = total.outside == 0 && total.released > 0;
+        failures += !ok;
+        std::printf("\n%s\n", sequence.name);
+        std::printf("  %d of %d released records beyond the targets, in %d of %d runs%s\n", total.outside,
+                    total.released, runs_outside, count, ok ? "" : ", TARGET MISSED");
+        std::printf("  largest errors: %.4f dB, %.3f deg, %.4f samples; %d lag moves\n", total.worst_gain,
+                    total.worst_phase, total.worst_delay, total.lag_moves);
+        if (total.outside > 0)
+            std::printf("  last record beyond the targets %d windows after the first change\n", total.last_outside);
+        for (int i = 0; i < count; i++) {
+            const LoadResult& r = results[i];
+            if (r.outside > 0)
+                std::printf("  miss seed %llu: %d of %d released records beyond, the last %d windows after the "
+                            "change, largest %.4f dB, %.3f deg, %.4f samples\n",
+                            (unsigned long long)(first_seed + i), r.outside, r.released, r.last_outside,
+                            r.worst_gain, r.worst_phase, r.worst_delay);
+        }
+        std::fflush(stdout);
+        first_seed += 1000;
+    }
+    return failures;
+}
+
 // DIRECTED RUNS
 
 int run_lags()
@@ -332,8 +489,8 @@ int run_idle()
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: acceptance [--threads N] [--runs N] [--hour-seconds S] MODE...\n"
-                 "modes: step partial lags idle hour moves\n");
+                 "usage: acceptance [--threads N] [--runs N] [--hour-seconds S] [--load-seconds S] MODE...\n"
+                 "modes: step partial lags idle hour moves loads\n");
 }
 
 }
@@ -342,6 +499,7 @@ int main(int argc, char** argv)
 {
     int runs = 200;
     double hour_seconds = 3600.0;
+    double load_seconds = 0.3;
     std::vector<std::string> modes;
     for (int i = 1; i < argc; i++) {
         const std::string arg = argv[i];
@@ -351,8 +509,10 @@ int main(int argc, char** argv)
             runs = std::max(1, std::atoi(argv[++i]));
         else if (arg == "--hour-seconds" && i + 1 < argc)
             hour_seconds = std::atof(argv[++i]);
+        else if (arg == "--load-seconds" && i + 1 < argc)
+            load_seconds = std::max(0.15, std::atof(argv[++i]));
         else if (arg == "step" || arg == "partial" || arg == "lags" || arg == "idle" || arg == "hour"
-                 || arg == "moves")
+                 || arg == "moves" || arg == "loads")
             modes.push_back(arg);
         else {
             usage();
@@ -382,6 +542,8 @@ int main(int argc, char** argv)
             failures += run_lags();
         } else if (mode == "idle") {
             failures += run_idle();
+        } else if (mode == "loads") {
+            failures += run_loads(runs, load_seconds);
         } else if (mode == "hour") {
             failures += run_hour(hour_seconds, 4);
         }
