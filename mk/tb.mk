@@ -60,6 +60,35 @@ TESTS += $(TB_CASES)
 $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
 	@scripts/run_test $* 600 $(TB_BIN) +case=$* $(TB_RUN_FLAGS)
 
+# LAG MOVE
+# tb_lag_move compares with the model's move_settle rules, which the RTL of
+# release 1.0 does not make. Its checker self-test runs the same checks on
+# records of the model with and without the rules.
+TESTS += tb_lag_move
+test-tb_lag_move: $(TB_BIN)
+	@scripts/run_test tb_lag_move 600 $(TB_BIN) +case=tb_lag_move $(TB_RUN_FLAGS)
+
+TB_MOVE_SELFTEST := $(TB_BUILD)/selftest/tb_lag_move_checker
+
+$(TB_MOVE_SELFTEST): tb/top/tb_lag_move_selftest.cpp $(TB_CPP) $(TB_HDR) $(MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(CXX) $(MODEL_CXXFLAGS) $(TB_TRACKER) -Itb/top -I$(shell verilator --getenv VERILATOR_ROOT)/include/vltstd \
+	  tb/top/tb_lag_move_selftest.cpp $(TB_CPP) $(MODEL_LIB) -o $@
+
+TESTS += tb_lag_move_checker
+test-tb_lag_move_checker: $(TB_MOVE_SELFTEST)
+	@scripts/run_test tb_lag_move_checker 300 $(TB_MOVE_SELFTEST)
+
+# The same moves with the default hold of 16 windows and 84 events, about
+# 60 records released after the hold on every chain.
+.PHONY: tb-lag-move-long
+tb-lag-move-long: $(TB_BIN)
+	@mkdir -p $(BUILD)/runs
+	$(TB_BIN) +case=tb_lag_move_long $(TB_RUN_FLAGS) > $(BUILD)/runs/tb-lag-move-long.txt 2>&1; \
+	  status=$$?; grep -E "chains moved|^(PASS|FAIL) " $(BUILD)/runs/tb-lag-move-long.txt; exit $$status
+
+RELEASE += tb-lag-move-long
+
 # PLANTED EXPECTATIONS
 # Every check must pass on its clean case and fail with its expectation
 # planted wrong.

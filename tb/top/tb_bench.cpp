@@ -73,6 +73,14 @@ int Checks::report() const
     return failed;
 }
 
+int Checks::state(const std::string& name) const
+{
+    auto it = results_.find(name);
+    if (it == results_.end())
+        return -1;
+    return it->second.failed == 0 ? 1 : 0;
+}
+
 std::string format(const char* pattern, ...)
 {
     char text[512];
@@ -389,6 +397,41 @@ double limit_delay(const link::FrameHeader& header)
     return header.chain < 4 ? delay : header.chain < 8 ? -delay : 0;
 }
 
+// LAG MOVE
+// Even chains start 0.38 to 0.41 sample above their lag and odd chains as far
+// below it. Over the first ramp windows the delay runs on by 0.56 sample, to
+// within 0.06 sample of the next lag, and then stays. Gain and phase stay
+// fixed, so every record released after the move can be judged against the
+// truth.
+struct Truth {
+    double gain_db;
+    double phase_deg;
+    double delay;
+};
+
+struct LagMove {
+    bool active = false;
+    int ramp = 8;
+    std::vector<std::pair<codec::EstimateRecord, double>> streamed;
+};
+
+LagMove lag_move;
+
+int lag_move_start(unsigned chain) { return chain % 2 ? 1 + int(chain % 3) : int(chain % 3); }
+int lag_move_direction(unsigned chain) { return chain % 2 ? -1 : 1; }
+
+Truth lag_move_truth(unsigned chain, unsigned event)
+{
+    double offset = 0.38 + 0.01 * (chain % 4) + 0.56 * std::min(1.0, double(event) / lag_move.ramp);
+    return {-1.5 + 0.1 * chain, -170.0 + 11.0 * chain, lag_move_start(chain) + lag_move_direction(chain) * offset};
+}
+
+void lag_move_streamed(const codec::EstimateRecord& record, double now)
+{
+    if (lag_move.active)
+        lag_move.streamed.push_back({record, now});
+}
+
 // CASES
 bool make_case(const std::string& name, Case& c)
 {
@@ -657,6 +700,27 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
+    // Every chain moves its lag once at full load, judged against the model
+    // with its move_settle rules. The CI case shortens the hold to 8 windows,
+    // so that released records follow the move within 24 events.
+    if (name == "tb_lag_move" || name == "tb_lag_move_long") {
+        bool long_run = name == "tb_lag_move_long";
+        lag_move = LagMove();
+        lag_move.active = true;
+        lag_move.ramp = long_run ? 12 : 8;
+        c.events = long_run ? 84 : 24;
+        if (!long_run)
+            c.params["hold_windows"] = 8;
+        c.window = [](const link::FrameHeader& header) {
+            Truth truth = lag_move_truth(header.chain, header.event);
+            return tb::ofdm_window(1000u * header.event + header.chain + 1, truth.gain_db, truth.phase_deg,
+                                   truth.delay);
+        };
+        c.updates = [](const link::FrameHeader&) { return 1; };
+        c.params["end_us"] = long_run ? 17500 : 5000;
+        return true;
+    }
+
     return false;
 }
 
@@ -882,6 +946,8 @@ void reset_model()
     jc::EstConfig config;
     if (param("hold_windows") >= 0)
         config.hold_windows = int(param("hold_windows"));
+    if (lag_move.active)
+        config.move_settle = true;
     b.estimators.assign(8, jc::GroupEstimator(config));
     for (int g = 0; g < 8; ++g)
         b.estimators[size_t(g)].power_up(&b.rows[size_t(4 * g)]);
@@ -897,6 +963,8 @@ jc::EstConfig model_config(const Settings& settings)
     config.move_windows = settings.move_windows;
     config.reacq_windows = settings.reacq_windows;
     config.move_threshold = settings.move_threshold;
+    if (lag_move.active)
+        config.move_settle = true;
     return config;
 }
 
@@ -1299,6 +1367,162 @@ void check_late()
                 param("inside_window_us"));
 }
 
+
+// LAG MOVE CHECKS
+// Each chain must move once, by one lag in the direction of its drift. The
+// move's record and the next hold_windows - 1 records are held with the
+// correction in force before the move. Every record released after them, as
+// formed, as streamed and as sent to the ASIC, must lie within 0.1 dB,
+// 0.5 degree and 0.01 sample of the truth.
+struct Miss {
+    double gain = 0;
+    double phase = 0;
+    double delay = 0;
+
+    void add(const Miss& other)
+    {
+        gain = std::max(gain, other.gain);
+        phase = std::max(phase, other.phase);
+        delay = std::max(delay, other.delay);
+    }
+    bool within() const { return gain <= 0.1 && phase <= 0.5 && delay <= 0.01; }
+};
+
+Miss lag_move_error(const char* check, unsigned chain, unsigned event, int gain, int phase, int delay)
+{
+    Truth truth = lag_move_truth(chain, event);
+    double phase_error = std::fmod(std::fabs(phase * 360.0 / 65536.0 - truth.phase_deg), 360.0);
+    Miss miss;
+    miss.gain = std::fabs(gain / 1024.0 - truth.gain_db - 0.2 * bench->plant(check));
+    miss.phase = std::min(phase_error, 360.0 - phase_error);
+    miss.delay = std::fabs(delay / 1024.0 - truth.delay);
+    return miss;
+}
+
+void check_lag_move()
+{
+    Bench& b = *bench;
+    if (!lag_move.active)
+        return;
+    const int hold = param("hold_windows") >= 0 ? int(param("hold_windows")) : 16;
+
+    int moved = 0, released_all = 0, sent_all = 0, streamed_all = 0;
+    Miss worst;
+    for (unsigned chain = 0; chain < 32; ++chain) {
+        std::vector<const codec::EstimateRecord*> list;
+        for (const Record& r : b.records)
+            if (r.record.chain == chain)
+                list.push_back(&r.record);
+
+        // The move
+        int moves = 0;
+        size_t at = list.size();
+        for (size_t i = 0; i < list.size(); ++i)
+            if (list[i]->flags & codec::flag_lag_moved) {
+                moves++;
+                at = std::min(at, i);
+            }
+        int lag = lag_move_start(chain) + lag_move_direction(chain) * (1 + b.plant("lag_move_made"));
+        bool made = moves == 1 && at > 0 && list[at]->lag == lag;
+        b.checks.expect("lag_move_made", made,
+                        format("chain %u: %d lag moves, the first to lag %d, expected one to lag %d", chain, moves,
+                               at < list.size() ? int(list[at]->lag) : 0, lag));
+        if (!made)
+            continue;
+        moved++;
+        const codec::EstimateRecord& before = *list[at - 1];
+        const unsigned move_event = list[at]->event;
+        auto kept = [&](int gain, int phase, int delay) {
+            return gain == before.cor_gain && phase == before.cor_phase && delay == before.cor_delay;
+        };
+
+        // Hold from the move on
+        size_t next = at;
+        bool unchanged = true;
+        while (next < list.size() && (list[next]->flags & codec::flag_held)) {
+            unchanged = unchanged && kept(list[next]->cor_gain, list[next]->cor_phase, list[next]->cor_delay);
+            next++;
+        }
+        int held = int(next - at);
+        b.checks.expect("lag_move_held", held == hold + b.plant("lag_move_held") && unchanged && next < list.size(),
+                        format("chain %u: %d records held from the move in event %u, expected %d, correction %s%s",
+                               chain, held, move_event, hold, unchanged ? "kept" : "changed",
+                               next < list.size() ? "" : ", none released after"));
+
+        // Records as formed
+        int released = 0, outside = 0;
+        Miss largest;
+        for (size_t i = next; i < list.size(); ++i) {
+            const codec::EstimateRecord& r = *list[i];
+            if (!(r.flags & codec::flag_updated) || (r.flags & codec::flag_held))
+                continue;
+            Miss miss = lag_move_error("lag_move_released", chain, r.event, r.gain, r.phase, r.delay);
+            released++;
+            outside += !miss.within();
+            largest.add(miss);
+        }
+        b.checks.expect("lag_move_released", released >= 3 && outside == 0,
+                        format("chain %u: %d of %d records released after the move beyond the targets, largest "
+                               "errors %.3f dB, %.3f deg, %.4f samples",
+                               chain, outside, released, largest.gain, largest.phase, largest.delay));
+        released_all += released;
+        worst.add(largest);
+
+        // Corrections sent to the ASIC, as the estimate they imply
+        auto targets = b.targets.find(int(chain));
+        int sent = 0;
+        outside = 0;
+        largest = Miss();
+        for (const auto& [correction, time] : b.corrections) {
+            if (correction.repeat || correction.chain != chain || correction.event < move_event ||
+                targets == b.targets.end())
+                continue;
+            if (correction.held) {
+                outside += !kept(correction.gain, correction.phase, correction.delay);
+                continue;
+            }
+            const Bench::Target& target = targets->second.back();
+            Miss miss = lag_move_error("lag_move_sent", chain, correction.event, target.gain - correction.gain,
+                                       int16_t(uint16_t(target.phase - correction.phase)),
+                                       target.delay - correction.delay);
+            sent++;
+            outside += !miss.within();
+            largest.add(miss);
+        }
+        b.checks.expect("lag_move_sent", sent >= 3 && outside == 0,
+                        format("chain %u: %d corrections from the move on beyond the targets or not kept while held, "
+                               "%d released, largest errors %.3f dB, %.3f deg, %.4f samples",
+                               chain, outside, sent, largest.gain, largest.phase, largest.delay));
+        sent_all += sent;
+
+        // Records as streamed
+        int streamed = 0;
+        outside = 0;
+        largest = Miss();
+        for (const auto& [record, time] : lag_move.streamed) {
+            if (record.chain != chain || record.event < move_event)
+                continue;
+            if (record.flags & codec::flag_held) {
+                outside += !kept(record.cor_gain, record.cor_phase, record.cor_delay);
+                continue;
+            }
+            Miss miss = lag_move_error("lag_move_streamed", chain, record.event, record.gain, record.phase,
+                                       record.delay);
+            streamed++;
+            outside += !miss.within();
+            largest.add(miss);
+        }
+        b.checks.expect("lag_move_streamed", streamed >= 3 && outside == 0,
+                        format("chain %u: %d streamed records from the move on beyond the targets or not kept while "
+                               "held, %d released, largest errors %.3f dB, %.3f deg, %.4f samples",
+                               chain, outside, streamed, largest.gain, largest.phase, largest.delay));
+        streamed_all += streamed;
+    }
+    std::printf("tb: %d of 32 chains moved their lag once; after the hold %d records released, %d sent and %d "
+                "streamed, largest errors %.3f dB, %.3f deg, %.4f samples\n",
+                moved, released_all, sent_all, streamed_all, worst.gain, worst.phase, worst.delay);
+}
+
 }
 
 extern "C" {
@@ -1432,6 +1656,8 @@ void finish_rgmii(double now)
                 continue;
             }
             for (const codec::EstimateRecord& record : records) {
+                lag_move_streamed(record, now);
+
                 // Records lost in a reset leave a gap in the stream, judged
                 // against the reset windows at the end.
                 size_t i = bench->stream_next;
@@ -1918,6 +2144,14 @@ double tb::frame_end_ns(unsigned event, unsigned chain)
     const link::FrameSlot& slot = bench->frames[it->second].slot;
     return word_ns(slot.first_word + slot.words);
 }
+
+link::Window tb::frame_window(unsigned event, unsigned chain)
+{
+    auto it = bench->frame_index.find({event, chain});
+    return it == bench->frame_index.end() ? link::Window{} : bench->frames[it->second].window;
+}
+
+int tb::check_state(const std::string& name) { return bench->checks.state(name); }
 
 // END OF RUN
 namespace {
@@ -2416,6 +2650,7 @@ extern "C" int tb_end(double now)
     check_lag_limit();
     check_udp_settings();
     check_late();
+    check_lag_move();
     for (const Bench::Deferred& d : b.deferred) {
         bool in_reset = false;
         for (const Window& w : b.tolerated)

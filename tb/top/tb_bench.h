@@ -17,6 +17,7 @@ public:
     void fail(const std::string& name, const std::string& message);
     void expect(const std::string& name, bool ok, const std::string& message);
     int report() const;
+    int state(const std::string& name) const;
 
 private:
     struct Result {
@@ -36,6 +37,11 @@ jc::link::Window delayed_window(const jc::link::FrameHeader& header, int lag, in
 jc::link::Window ofdm_window(uint64_t seed, double gain_db, double phase_deg, double delay);
 
 double frame_end_ns(unsigned event, unsigned chain);
+
+// The window a case sends for a frame, and a check's outcome after tb_end:
+// 1 passed, 0 failed, -1 never ran
+jc::link::Window frame_window(unsigned event, unsigned chain);
+int check_state(const std::string& name);
 
 }
 
