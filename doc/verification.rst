@@ -18,6 +18,8 @@ Model tests
   the correction and UDP codecs and the host tool's loss counting.
 - Unit tests of the fixed-point tracker steps.
 - A short sample of the acceptance runs.
+- The first three runs of every load sequence of the acceptance runs
+  (``model-load-changes``).
 
 Top-level testbench
 -------------------
@@ -111,6 +113,16 @@ those faults.
      - Limit case: no record carries a lag beyond ±96, and each chain driven
        beyond the limit reaches it, keeps it in every later updated record and
        is fitted there at a delay at least 1.5 samples beyond it
+   * - ``lag_move_made``, ``lag_move_held``, ``lag_move_released``,
+       ``lag_move_sent``, ``lag_move_streamed``
+     - Lag move case: every chain moves its lag once, by one in the direction
+       of its drift. The move's record and the next ``hold_windows - 1`` are
+       flagged ``held`` and keep the correction of the record before the
+       move. Every updated record released after them is within 0.1 dB,
+       0.5 degree and 0.01 sample of the chain's truth, as formed, as
+       streamed and as sent to the ASIC (the target minus the correction).
+       Held corrections and streamed records keep the old correction. Each
+       chain needs at least three released records of each kind.
    * - ``cfg_consistent``, ``cfg_order``, ``cfg_double_commit``,
        ``cfg_write``, ``cfg_commit``
      - Every correction equals a committed target minus the estimate, with
@@ -337,6 +349,12 @@ review that the case covers.
        delays growing by half a sample each event, to 98.8 samples either
        way. The other groups carry OFDM near lag 0
      - L6
+   * - ``tb_lag_move``
+     - 24 events of full-load OFDM on every chain, each chain's delay running
+       from 0.38 to 0.41 sample off its lag across the move threshold to
+       within 0.06 sample of the next lag over the first eight events, and
+       the hold set to 8 windows
+     - G1
    * - ``tb_setting_mid_job``
      - Five events of fitted windows. ``EST_P_LOG2`` (P bound 2^-10, P after
        a reset 2^-3) is written while group 0 alone runs a job and
@@ -357,6 +375,24 @@ delay within half a sample of lag 0 and a small drift each event, so no lag
 moves. In ``tb_lag_limit`` the first window of groups 0 and 1 is correlated
 around lag 0, because the groups boot before the table holds the base lags,
 and it is not judged by ``excite_updated``.
+
+The lag move checks follow the three rules of Settling after a lag move in
+the estimator chapter. Even chains start above their lag and odd chains below
+it, at lags 0 to 3, with gain and phase fixed. The fast ramp puts the move
+within CI length, and a delay that ends near the next lag keeps the phase
+error of a young fit, which grows with the fraction of a sample off the lag,
+well inside 0.5 degree. In the model alone the phase of a chain 0.3 sample off
+its lag can be more than 0.5 degree off over the first 50 windows after a
+reset. The hold of 8 windows covers the records that the exponent step alone
+leaves beyond the targets (up to 7 windows after the move in the model's
+sweeps).
+
+The CI test ``tb_lag_move_checker`` runs both lag move cases without
+Verilator, on jobs, records, correction lanes and stream packets made by the
+model's own estimator. Every lag move check and ``est_model`` must pass, and
+each of the five lag move checks must fail when its expectation is planted
+wrong. The model and the RTL do not make the rules yet, so ``tb_lag_move`` and
+``tb_lag_move_checker`` are listed as known failures.
 
 The setting case aims a write at an accept by holding SCK low before the last
 bit of the word. While a group's next job waits, its accept follows the first
@@ -453,7 +489,32 @@ Implementation checks
 Release runs
 ------------
 
-- ``make acceptance``: the model's acceptance runs.
+- ``make acceptance``: the model's acceptance runs. ``acceptance-loads``
+  (part of it) runs 100 chains on each load sequence below. Every chain
+  settles for 100 ms on the first load with the loop closed and a fixed truth
+  within 0.3 sample of its lag, and every record released in the next 200 ms
+  must be within 0.1 dB, 0.5 degree and 0.01 sample. Slots are 0.5 ms.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Sequence
+       - Loads
+     * - Reference
+       - Full load throughout, and 89 RB (RB 72 to 160) throughout
+     * - Partial to full
+       - 89 RB to full load, lower half (RB 0 to 136) to full load
+     * - Full to partial
+       - Full load to 89 RB, full load to 82 RB at the upper edge
+     * - Partial to partial
+       - Upper half (RB 136 to 272) to lower half
+     * - Slot by slot
+       - Each slot full load (35%) or a block of 82 to 272 RB at a random
+         place, and the same with a quarter of the slots idle or a block of
+         4 to 40 RB, which freeze the chain
+
+- ``make tb-lag-move-long``: the lag move case with the default hold of 16
+  windows over 84 events (7 DDDSU periods), the ramp taking 12 events.
 - ``make pnr-seeds``: place and route on four seeds, every clock and the
   crossing check reported for each.
 - ``make model``: the protocol model checks of the window buffer ownership.

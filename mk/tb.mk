@@ -61,9 +61,8 @@ $(addprefix test-,$(TB_CASES)): test-%: $(TB_BIN)
 	@scripts/run_test $* 600 $(TB_BIN) +case=$* $(TB_RUN_FLAGS)
 
 # LAG MOVE
-# tb_lag_move compares with the model's move_settle rules, which the RTL of
-# release 1.0 does not make. Its checker self-test runs the same checks on
-# records of the model with and without the rules.
+# The checker self-test runs both lag move cases on records of the model's
+# estimator, and plants each lag move check.
 TESTS += tb_lag_move
 test-tb_lag_move: $(TB_BIN)
 	@scripts/run_test tb_lag_move 600 $(TB_BIN) +case=tb_lag_move $(TB_RUN_FLAGS)

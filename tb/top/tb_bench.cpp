@@ -700,9 +700,9 @@ bool make_case(const std::string& name, Case& c)
         return true;
     }
 
-    // Every chain moves its lag once at full load, judged against the model
-    // with its move_settle rules. The CI case shortens the hold to 8 windows,
-    // so that released records follow the move within 24 events.
+    // Every chain moves its lag once at full load. The CI case shortens the
+    // hold to 8 windows, so that released records follow the move within 24
+    // events.
     if (name == "tb_lag_move" || name == "tb_lag_move_long") {
         bool long_run = name == "tb_lag_move_long";
         lag_move = LagMove();
@@ -946,8 +946,6 @@ void reset_model()
     jc::EstConfig config;
     if (param("hold_windows") >= 0)
         config.hold_windows = int(param("hold_windows"));
-    if (lag_move.active)
-        config.move_settle = true;
     b.estimators.assign(8, jc::GroupEstimator(config));
     for (int g = 0; g < 8; ++g)
         b.estimators[size_t(g)].power_up(&b.rows[size_t(4 * g)]);
@@ -963,8 +961,6 @@ jc::EstConfig model_config(const Settings& settings)
     config.move_windows = settings.move_windows;
     config.reacq_windows = settings.reacq_windows;
     config.move_threshold = settings.move_threshold;
-    if (lag_move.active)
-        config.move_settle = true;
     return config;
 }
 

@@ -18,10 +18,10 @@ namespace {
 const char* const checks[] = {"lag_move_made", "lag_move_held", "lag_move_released", "lag_move_sent",
                               "lag_move_streamed"};
 
-// Runs a lag move case on records made by the model instead of the design,
-// with or without the model's move_settle rules, and returns the outcome of
-// each lag move check.
-std::vector<int> run(const char* name, bool rules, const char* plant)
+// Runs a lag move case on records, corrections and stream packets made by
+// the model instead of the design, and returns the outcome of each lag move
+// check and of est_model.
+std::vector<int> run(const char* name, const char* plant)
 {
     if (plant)
         setenv("TB_PLANT", plant, 1);
@@ -38,7 +38,6 @@ std::vector<int> run(const char* name, bool rules, const char* plant)
     EstConfig config;
     if (tb_param("hold_windows") >= 0)
         config.hold_windows = int(tb_param("hold_windows"));
-    config.move_settle = rules;
     ChainTarget targets[32];
     for (int c = 0; c < 32; ++c) {
         targets[c].gain = c;
@@ -154,28 +153,17 @@ int main()
 {
     int missed = 0;
 
-    // With the rules every lag move check and the model comparison pass.
     for (const char* name : {"tb_lag_move", "tb_lag_move_long"}) {
-        std::vector<int> states = run(name, true, nullptr);
+        std::vector<int> states = run(name, nullptr);
         bool pass = states.size() == 6;
         for (int state : states)
             pass = pass && state == 1;
-        std::printf("%s, model with move_settle: %s\n", name, pass ? "every lag move check passes" : "NOT PASSED");
+        std::printf("%s on the model's records: %s\n", name, pass ? "every lag move check passes" : "NOT PASSED");
         missed += !pass;
     }
 
-    // Without them the model moves as the RTL of release 1.0 does, and every
-    // check after the move must fail.
-    std::vector<int> states = run("tb_lag_move", false, nullptr);
-    for (size_t k = 1; k < 5; ++k) {
-        bool caught = states.size() == 6 && states[k] == 0;
-        std::printf("tb_lag_move, model without move_settle: %-18s %s\n", checks[k], caught ? "caught" : "NOT CAUGHT");
-        missed += !caught;
-    }
-
-    // Each expectation planted wrong on the model with the rules
     for (size_t k = 0; k < 5; ++k) {
-        states = run("tb_lag_move", true, checks[k]);
+        std::vector<int> states = run("tb_lag_move", checks[k]);
         bool caught = states.size() == 6 && states[k] == 0;
         std::printf("tb_lag_move, planted %-18s %s\n", checks[k], caught ? "caught" : "NOT CAUGHT");
         missed += !caught;
