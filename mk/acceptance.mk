@@ -24,13 +24,16 @@ ACC_THREADS ?= 6
 acceptance: acceptance-steps acceptance-hour acceptance-loads
 
 # Step runs at full and partial load, lags, idle and delays that move the
-# lag.
+# lag. Each run's output goes to a file first, so that its exit status is the
+# make's.
 acceptance-steps: $(ACC_BIN)
-	$(ACC_BIN) --threads $(ACC_THREADS) --runs 200 step partial lags idle moves | tee $(ACC_BUILD)/steps.txt
+	$(ACC_BIN) --threads $(ACC_THREADS) --runs 200 step partial lags idle moves > $(ACC_BUILD)/steps.txt; \
+	  status=$$?; cat $(ACC_BUILD)/steps.txt; exit $$status
 
 # One hour of traffic on the four chains of a group, one thread each.
 acceptance-hour: $(ACC_BIN)
-	$(ACC_BIN) --hour-seconds 3600 hour 2>$(ACC_BUILD)/hour-progress.txt | tee $(ACC_BUILD)/hour.txt
+	$(ACC_BIN) --hour-seconds 3600 hour 2>$(ACC_BUILD)/hour-progress.txt > $(ACC_BUILD)/hour.txt; \
+	  status=$$?; cat $(ACC_BUILD)/hour.txt; exit $$status
 
 # Changes of load, 100 runs a sequence. Every released record is judged,
 # so a single record beyond the targets fails the run.
