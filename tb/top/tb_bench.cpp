@@ -1363,7 +1363,6 @@ void check_late()
                 param("inside_window_us"));
 }
 
-
 // LAG MOVE CHECKS
 // Each chain must move once, by one lag in the direction of its drift. The
 // move's record and the next hold_windows - 1 records are held with the
@@ -1400,7 +1399,7 @@ void check_lag_move()
     Bench& b = *bench;
     if (!lag_move.active)
         return;
-    const int hold = param("hold_windows") >= 0 ? int(param("hold_windows")) : 16;
+    const int hold = param("hold_windows") >= 0 ? int(param("hold_windows")) : Settings().hold_windows;
 
     int moved = 0, released_all = 0, sent_all = 0, streamed_all = 0;
     Miss worst;
