@@ -1401,7 +1401,7 @@ void check_lag_move()
         return;
     const int hold = param("hold_windows") >= 0 ? int(param("hold_windows")) : Settings().hold_windows;
 
-    int moved = 0, released_all = 0, sent_all = 0, streamed_all = 0;
+    int moved = 0, released_all = 0, outside_all = 0, sent_all = 0, streamed_all = 0;
     Miss worst;
     for (unsigned chain = 0; chain < 32; ++chain) {
         std::vector<const codec::EstimateRecord*> list;
@@ -1461,6 +1461,7 @@ void check_lag_move()
                                "errors %.3f dB, %.3f deg, %.4f samples",
                                chain, outside, released, largest.gain, largest.phase, largest.delay));
         released_all += released;
+        outside_all += outside;
         worst.add(largest);
 
         // Corrections sent to the ASIC, as the estimate they imply
@@ -1513,9 +1514,9 @@ void check_lag_move()
                                chain, outside, streamed, largest.gain, largest.phase, largest.delay));
         streamed_all += streamed;
     }
-    std::printf("tb: %d of 32 chains moved their lag once; after the hold %d records released, %d sent and %d "
-                "streamed, largest errors %.3f dB, %.3f deg, %.4f samples\n",
-                moved, released_all, sent_all, streamed_all, worst.gain, worst.phase, worst.delay);
+    std::printf("tb: %d of 32 chains moved their lag once; after the hold %d records released (%d beyond the "
+                "targets), %d sent and %d streamed, largest errors %.3f dB, %.3f deg, %.4f samples\n",
+                moved, released_all, outside_all, sent_all, streamed_all, worst.gain, worst.phase, worst.delay);
 }
 
 }

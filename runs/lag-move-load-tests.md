@@ -4,8 +4,8 @@ Two known faults of the estimator had no test that judges what the ASIC
 receives. We added a top-level case for the lag move and an acceptance run of
 load changes in the model. Both are written from the estimator chapter and the
 targets of the requirements (0.1 dB, 0.5 degree and 0.01 sample), and both
-fail on the design as it is. The RTL and the model of fcd27bb are unchanged
-in every run below.
+fail on the design as it is. Every run below is on the RTL and model of
+fcd27bb unless it names a trial merge or a scratch build.
 
 ## Lag move at the top level
 
@@ -19,22 +19,24 @@ after them is within the targets as formed, as streamed over UDP and as sent
 on the correction link. `tb-lag-move-long` is the same with the default hold
 of 16 over 84 events.
 
-On the RTL of fcd27bb (`make test-tb_lag_move` at d334366, 78 s) every chain
-moves once and its records equal the model's, but no record is held and the
-move's record is released about 1.1 dB high:
+On the RTL of fcd27bb every chain moves once and its records equal the
+model's, but no record is held and the move's record is released about
+1.1 dB high. `make test-tb_lag_move` took 78 s at d334366 and 72 s on the
+commit after 0cd9dcf, which adds the count of records beyond the targets to
+the summary line:
 
-    tb: 32 of 32 chains moved their lag once; after the hold 447 records released, 447 sent and 447 streamed, largest errors 1.182 dB, 1.106 deg, 0.1438 samples
+    tb: 32 of 32 chains moved their lag once; after the hold 447 records released (447 beyond the targets), 447 sent and 447 streamed, largest errors 1.182 dB, 1.106 deg, 0.1438 samples
     PASS est_model                768
     FAIL lag_move_held            32 of 32
          chain 0: 0 records held from the move in event 10, expected 8, correction kept
     FAIL lag_move_released        32 of 32
          chain 0: 14 of 14 records released after the move beyond the targets, largest errors 1.182 dB, 0.316 deg, 0.1207 samples
 
-`make tb-lag-move-long` at 1adf914 (same RTL, and a checker that still set
-the model's `move_settle`, so its `est_model` failed as well) showed the tail
-of the jump. Every chain moved in events 12 to 14, inside the hold after its
-reset, and 63 to 68 of the 68 records released after it on each chain were
-beyond the targets, the largest 1.192 dB, 0.793 degree and 0.1026 sample.
+`make tb-lag-move-long` on the same RTL shows the tail of the jump. The eight
+chains that the log lists move in events 12 to 14, inside the hold after
+their reset, and 2,096 of the 2,176 records released after the moves of all
+32 chains are beyond the targets (63 to 68 of 68 on each chain listed), the
+largest 1.192 dB, 0.793 degree and 0.1026 sample.
 
 The checker self-test `tb_lag_move_checker` feeds both cases with jobs,
 records, correction lanes and stream packets made by the model's estimator.
@@ -50,12 +52,24 @@ d334366 with eaf20e0 it passes:
     tb: 32 of 32 chains moved their lag once; after the hold 1568 records released, 1568 sent and 1568 streamed, largest errors 0.015 dB, 0.149 deg, 0.0014 samples
     tb_lag_move_long on the model's records: every lag move check passes
 
-| Records after the hold, all 32 chains | RTL of fcd27bb | Model with the rules (self-test) |
+The RTL of the lag-move branch (3ba3bd1) makes the rules. On a trial merge
+of 0cd9dcf with it, not committed to this branch, both cases pass with every
+record equal to the model's:
+
+    PASS tb_lag_move                                91s
+    tb: 32 of 32 chains moved their lag once; after the hold 160 records released, 160 sent and 160 streamed, largest errors 0.015 dB, 0.320 deg, 0.0009 samples
+    PASS est_model                768
+    (make tb-lag-move-long)
+    tb: 32 of 32 chains moved their lag once; after the hold 1568 records released, 1568 sent and 1568 streamed, largest errors 0.015 dB, 0.149 deg, 0.0014 samples
+    PASS est_model                2688
+
+| All 32 chains | RTL of fcd27bb | RTL of 3ba3bd1 (trial merge) |
 |---|---|---|
-| `tb_lag_move`, held from the move | 0 of 8 | 8 of 8 |
-| `tb_lag_move`, released beyond the targets | 447 of 447 | 0 of 160 |
+| `tb_lag_move`, records held from the move | 0 of 8 | 8 of 8 |
+| `tb_lag_move`, released records beyond the targets | 447 of 447 | 0 of 160 |
 | `tb_lag_move`, largest errors | 1.182 dB, 1.106 deg, 0.1438 | 0.015 dB, 0.320 deg, 0.0009 |
-| `tb-lag-move-long`, held from the move | 2 to 4 of 16 | 16 of 16 |
+| `tb-lag-move-long`, records held from the move | 2 to 4 of 16 (chains listed) | 16 of 16 |
+| `tb-lag-move-long`, released records beyond the targets | 2,096 of 2,176 | 0 of 1,568 |
 | `tb-lag-move-long`, largest errors | 1.192 dB, 0.793 deg, 0.1026 | 0.015 dB, 0.149 deg, 0.0014 |
 
 ### Shape of the case
@@ -77,9 +91,9 @@ case was written. Two limits set its shape.
   lets the move come 11 events in, after the hold of 8 that follows
   acquisition, so that five records per chain are released by event 23.
 
-The run takes 78 s alone on this machine, against about 36 s for the 12
-events of `tb_burst_excite`. The 84 events of `tb-lag-move-long` take about
-4.5 minutes.
+The case took 72 to 91 s in the runs above on this shared machine, against
+36 s for the 12 events of `tb_burst_excite`. The 84 events of
+`tb-lag-move-long` took about four minutes (not timed exactly).
 
 ## Changes of load in the model
 
@@ -88,7 +102,7 @@ first load and judges every record released in the next 200 ms against a
 fixed truth, within 0.3 sample of the lag so that no move mixes in. The
 sequences are in the verification chapter. `make acceptance-loads` runs 100
 chains a sequence, and the CI test `model-load-changes` runs the first three
-of each (7 s).
+of each (7 to 13 s).
 
 `make acceptance-loads ACC_THREADS=3` at 0e58437 (the model of fcd27bb):
 
@@ -101,7 +115,7 @@ of each (7 s).
 | Full load to 89 RB | 83 | 25,003 of 94,635 | 0.0243 dB, 1.346 deg, 0.0546 | 497 |
 | Full load to 82 RB at the upper edge | 91 | 42,087 of 95,517 | 0.0469 dB, 5.092 deg, 0.0511 | 667 |
 | Upper half to lower half | 99 | 35,550 of 96,000 | 0.3775 dB, 15.691 deg, 0.1422 | 471 |
-| Slot by slot, 82 to 273 RB | 46 | 4,854 of 95,818 | 0.0299 dB, 1.096 deg, 0.0189 | 959 |
+| Slot by slot, full load or 82 to 272 RB | 46 | 4,854 of 95,818 | 0.0299 dB, 1.096 deg, 0.0189 | 959 |
 | Slot by slot, a quarter idle or narrow | 40 | 3,219 of 71,654 | 0.0297 dB, 1.110 deg, 0.0168 | 959 |
 
 The steady loads give no record beyond the targets, so the misses come from
@@ -114,17 +128,32 @@ spectrum never settles, and misses go on to the end of the run. The steady
 89 RB sequence moved the lag 8 times in 100 runs, all within the first
 100 ms, which is not judged (a scratch count at 0e58437).
 
+The load-change branch (395f6c6) has a model setting `load_restart`, off by
+default, that restarts the fit and the spectrum sums after a change from a
+steady load. The acceptance tool of this branch, copied with one line that
+turns the setting on and built against that model, gave 20 runs a sequence:
+
+| Sequence, `load_restart` on | Runs with a miss | Released records beyond | Largest errors |
+|---|---|---|---|
+| Both references and the five single changes | 0 of 20 each | 0 | 0.0154 dB, 0.459 deg, 0.0030 |
+| Slot by slot, full load or 82 to 272 RB | 8 | 603 of 18,882 | 0.0232 dB, 0.931 deg, 0.0189 |
+| Slot by slot, a quarter idle or narrow | 8 | 1,069 of 14,034 | 0.0243 dB, 1.110 deg, 0.0168 |
+
+The setting leaves loads that change every slot to the fit as before, so the
+slot-by-slot sequences still fail.
+
 ## Not run or not covered
 
-- The RTL with the lag move rules. The lag-move branch has only the model's
-  rules so far (eaf20e0), so `tb_lag_move` has not been seen to pass on RTL.
-  On the trial merge the model's records pass the case's checks.
-- Any mend of the change of load. The load-change branch had no commit.
-- `tb-lag-move-long` was not rerun after d334366 changed the model
-  comparison. Its lag move figures come from the RTL's records, which the
-  change does not touch.
+- `tb_lag_move` on the RTL with the rules ran only on the trial merge above.
+  `tests/known_failures.txt` lists it and its checker as failing until the
+  lag-move branch is merged.
+- The load-change figures with `load_restart` come from a scratch build, not
+  from `make acceptance-loads`, and from 20 runs a sequence, not 100.
 - `make acceptance-steps ACC_THREADS=3` at c05ce6c, with the recipe that
   keeps the exit status, met every target and exited 0 (200 of 200 step
   runs, 50 of 50 on each partial load, lags, idle, and 200 of 200 moves).
   `acceptance-hour` was not rerun.
 - Neither case was run on the mapped netlist or under coverage.
+- `make test TEST_JOBS=3` at 0128cf2 gave 177 passed and the three known
+  failures (`model-load-changes`, `tb_lag_move`, `tb_lag_move_checker`),
+  exit 0, in about 50 minutes beside other work.
