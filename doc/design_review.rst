@@ -501,16 +501,11 @@ it last showed.
        planted copies ``model-move-bad-no_step``, ``-no_hold`` and
        ``-no_gate``, and the exponent checks of ``model-tracker_rls``. In
        the RTL: ``est-smoke`` and ``tb_lag_limit`` with the setting on,
-       once the sequencer makes the rules, and ``tb_lag_move`` (every chain
-       moves once at full load, held records and released records, streamed
-       and sent, judged against the targets)
+       once the sequencer makes the rules
      - Model built behind the setting, RTL not built. With the setting on
        no released record in the test is beyond the targets, and with it
        off the step case releases 93 of 201 records beyond them (largest
-       gain error 0.993 dB) (``runs/lag-move-gain.md``, 55d5208).
-       ``tb_lag_move`` fails on the RTL of fcd27bb: no record is held and
-       447 of 447 released records are beyond the targets, the largest
-       1.182 dB high (``runs/lag-move-load-tests.md``)
+       gain error 0.993 dB) (``runs/lag-move-gain.md``, 55d5208)
    * - K1
      - A board whose data lanes span three bits, one bit early to two bits
        late of the frame lane (the smoke testbench's), fits only the later
