@@ -121,7 +121,7 @@ those faults.
        move. Every updated record released after them is within 0.1 dB,
        0.5 degree and 0.01 sample of the chain's truth, as formed, as
        streamed and as sent to the ASIC (the target minus the correction).
-       Held corrections and streamed records keep the old correction. Each
+       Held corrections and held streamed records keep the old correction. Each
        chain needs at least three released records of each kind.
    * - ``cfg_consistent``, ``cfg_order``, ``cfg_double_commit``,
        ``cfg_write``, ``cfg_commit``
