@@ -154,6 +154,7 @@ slot-by-slot sequences still fail.
   runs, 50 of 50 on each partial load, lags, idle, and 200 of 200 moves).
   `acceptance-hour` was not rerun.
 - Neither case was run on the mapped netlist or under coverage.
-- `make test TEST_JOBS=3` at 0128cf2 gave 177 passed and the three known
-  failures (`model-load-changes`, `tb_lag_move`, `tb_lag_move_checker`),
-  exit 0, in about 50 minutes beside other work.
+- `make test TEST_JOBS=3` at 0128cf2 and again at 45c6534 gave 177 passed
+  and the three known failures (`model-load-changes`, `tb_lag_move`,
+  `tb_lag_move_checker`), exit 0, in about 50 and 41 minutes beside other
+  work.
