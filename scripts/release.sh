@@ -15,9 +15,11 @@ for target in "$@"; do
   [ "$target" = pnr-seeds ] || rest+=("$target")
 done
 
+# The routers are single-threaded and take most of the run. The other targets
+# run at a lower priority so that each router keeps a whole core.
 make -k pnr-seeds &
 pnr=$!
-make -k -j"$jobs" "${rest[@]}"
+nice -n 10 make -k -j"$jobs" "${rest[@]}"
 rc=$?
 wait "$pnr" || rc=1
 exit "$rc"
