@@ -16,19 +16,24 @@ module tb_ctl;
 
   // RESETS
   // Each domain reset is asserted at once and released in its own clock, as
-  // the clock and reset unit does.
+  // the clock and reset unit does. The board reset and the reference PLL
+  // lock reset every domain, the forces one domain alone.
   logic por_n = 0;
+  logic board_reset_n = 1, ref_locked = 1;
   logic ctl_force = 0, est_force = 0, cor_force = 0, link_force = 0, eth_force = 0;
   logic ctl_rst_n, est_rst_n, cor_rst_n, link_rst_n, eth_rst_n;
   logic est_soft_reset, cor_soft_reset, eth_soft_reset;
+  logic sources_n;
 
   jc_link_pkg::link_cfg_t link_cfg;
 
-  jc_reset_sync rs_ctl (.clk(ctl_clk), .arst_n(por_n && !ctl_force), .rst_n(ctl_rst_n));
-  jc_reset_sync rs_est (.clk(est_clk), .arst_n(por_n && !est_soft_reset && !est_force), .rst_n(est_rst_n));
-  jc_reset_sync rs_cor (.clk(cor_clk), .arst_n(por_n && !cor_soft_reset && !cor_force), .rst_n(cor_rst_n));
-  jc_reset_sync rs_link (.clk(est_clk), .arst_n(por_n && !link_cfg.hold && !link_force), .rst_n(link_rst_n));
-  jc_reset_sync rs_eth (.clk(eth_clk), .arst_n(por_n && !eth_soft_reset && !eth_force), .rst_n(eth_rst_n));
+  assign sources_n = por_n && board_reset_n && ref_locked;
+
+  jc_reset_sync rs_ctl (.clk(ctl_clk), .arst_n(sources_n && !ctl_force), .rst_n(ctl_rst_n));
+  jc_reset_sync rs_est (.clk(est_clk), .arst_n(sources_n && !est_soft_reset && !est_force), .rst_n(est_rst_n));
+  jc_reset_sync rs_cor (.clk(cor_clk), .arst_n(sources_n && !cor_soft_reset && !cor_force), .rst_n(cor_rst_n));
+  jc_reset_sync rs_link (.clk(est_clk), .arst_n(sources_n && !link_cfg.hold && !link_force), .rst_n(link_rst_n));
+  jc_reset_sync rs_eth (.clk(eth_clk), .arst_n(sources_n && !eth_soft_reset && !eth_force), .rst_n(eth_rst_n));
 
   // DUT
   logic spi_sck = 0, spi_cs_n = 1, spi_mosi = 0;
@@ -65,7 +70,7 @@ module tb_ctl;
     .link_rst_n, .est_soft_reset, .cor_soft_reset, .eth_soft_reset,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .irq_drive,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_line), .phy_reset_n, .phy_int_n,
-    .ref_pll_locked(1'b1), .eth_pll_locked(1'b1), .clocks_stat,
+    .ref_pll_locked(ref_locked), .eth_pll_locked(1'b1), .clocks_stat,
     .link_cfg, .link_stat, .dfr, .group_cfg, .group_stat, .est_cfg, .est_stat,
     .job_start, .job_done, .cfg_req, .cfg_chain, .cfg_ack, .cfg_row,
     .rec, .rec_valid, .udp_cfg, .udp_stat,
@@ -144,6 +149,28 @@ module tb_ctl;
 
   task automatic clear_error();
     write1(A_STATUS, 32'h80);
+  endtask
+
+  // Pieces of a frame, for frames cut by a reset
+  task automatic spi_select();
+    spi_cs_n = 0;
+    #100ns;
+  endtask
+
+  task automatic spi_shift(input logic [63:0] bits, input int count);
+    for (int b = count - 1; b >= 0; b--) begin
+      spi_mosi = bits[b];
+      #50ns;
+      spi_sck  = 1;
+      #50ns;
+      spi_sck  = 0;
+    end
+  endtask
+
+  task automatic spi_deselect();
+    #50ns;
+    spi_cs_n = 1;
+    #200ns;
   endtask
 
   // EST SIDE DRIVERS
@@ -265,6 +292,83 @@ module tb_ctl;
     if (dut.regs.cor_ok && cor_ready_cycles < 0 && since_cor < 100) cor_ready_cycles = since_cor;
     if (!dut.regs.cor_ok) cor_ready_cycles = -1;
   end
+
+  // FRAMES CUT BY A RESET
+  // A board reset (pll 0) or a reference PLL unlock (pll 1) resets every
+  // domain. The host cannot see it, so it may go on clocking a frame whose CS
+  // is still low. Nothing may be taken until CS has risen, but a frame whose
+  // CS falls in the first ctl_clk cycle after ctl_rst_n rises, or later, must
+  // be taken. SCRATCH shows which writes were taken, and its reset value is 0.
+  task automatic reset_pulse(input bit pll);
+    if (pll) begin
+      ref_locked = 0;
+      #1us ref_locked = 1;
+    end else begin
+      board_reset_n = 0;
+      #300ns board_reset_n = 1;
+    end
+  endtask
+
+  task automatic cut_frames(input bit pll);
+    string       what;
+    logic [31:0] value;
+
+    what = pll ? "PLL unlock" : "board reset";
+
+    // Rest of a cut burst
+    // The reset comes 200 ns after the SCK rise of the first word's last
+    // bit. The rest of the host's burst happens to read as a frame of its
+    // own, a write of 0x33333333 to SCRATCH followed by eight bits.
+    write1(A_SCRATCH, 32'h1111_1111);
+    spi_select();
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h2222_2222}, 56);
+    #150ns;
+    reset_pulse(pll);
+    #2us;
+    spi_shift({CMD_WRITE, A_SCRATCH, 32'h3333_3333, 8'h00}, 64);
+    spi_deselect();
+    read1(A_SCRATCH, value);
+    check({what, ": rest of a cut burst not taken"}, value, 0);
+    check({what, ": rest of a cut burst sets no error"}, 32'(last_status[ST_ERROR]), 0);
+    write1(A_SCRATCH, 32'h6666_6666);
+    read1(A_SCRATCH, value);
+    check({what, ": next frame after a cut burst"}, value, 32'h6666_6666);
+
+    // CS falls during the reset
+    fork
+      reset_pulse(pll);
+      #150ns spi_cs_n = 0;
+    join
+    #2us;
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h4444_4444}, 56);
+    spi_deselect();
+    read1(A_SCRATCH, value);
+    check({what, ": frame selected in the reset not taken"}, value, 0);
+    write1(A_SCRATCH, 32'h7777_7777);
+    read1(A_SCRATCH, value);
+    check({what, ": next frame after one selected in the reset"}, value, 32'h7777_7777);
+
+    // CS falls in the first ctl_clk cycle after the reset
+    reset_pulse(pll);
+    @(posedge ctl_rst_n);
+    #1ns;
+    spi_select();
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h5555_5555}, 56);
+    spi_deselect();
+    read1(A_SCRATCH, value);
+    check({what, ": frame selected in the first cycle after the reset"}, value, 32'h5555_5555);
+
+    // CS falls four cycles later
+    reset_pulse(pll);
+    @(posedge ctl_rst_n);
+    repeat (4) @(posedge ctl_clk);
+    #1ns;
+    spi_select();
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h5A5A_5A5A}, 56);
+    spi_deselect();
+    read1(A_SCRATCH, value);
+    check({what, ": frame selected in the fifth cycle after the reset"}, value, 32'h5A5A_5A5A);
+  endtask
 
   // TEST SEQUENCE
   logic [31:0] value;
@@ -739,9 +843,9 @@ module tb_ctl;
     // Ctl reset in mid-frame
     // The host clocks a two-word write to UDP_SRC_IP to its end with CS low.
     // The reset comes after bit 12 and is released 10 ns after the SCK rise of
-    // bit 31. CS is low at the release, so the target starts a frame there, as
-    // it must after a board reset with CS already low, and bits 32 on decode
-    // as a write of 0x5A5AA5A5 to SCRATCH.
+    // bit 31, while the host goes on clocking. Nothing of the frame may be
+    // taken after the release, although bits 32 on read as a write of
+    // 0x5A5AA5A5 to SCRATCH.
     fork
       spi_write(A_UDP_SRC_IP, '{{8'hA5, CMD_WRITE, A_SCRATCH}, 32'h5A5A_A5A5});
       begin
@@ -757,7 +861,7 @@ module tb_ctl;
     read1(A_ERROR_INFO, value);
     check("mid-frame ctl reset leaves ERROR_INFO clear", value, 0);
     read1(A_SCRATCH, value);
-    check("mid-frame ctl reset takes the rest as a frame", value, 32'h5A5A_A5A5);
+    check("mid-frame ctl reset takes nothing of the rest", value, 0);
     spi_read(A_UDP_SRC_IP, 2, words);
     check("mid-frame ctl reset leaves UDP_SRC_IP at reset", words[0], 32'hC0A8_010A);
     check("mid-frame ctl reset leaves UDP_DST_IP at reset", words[1], 32'hC0A8_0101);
@@ -765,6 +869,10 @@ module tb_ctl;
     write1(A_SCRATCH, 32'h0BAD_F00D);
     read1(A_SCRATCH, value);
     check("mid-frame ctl reset, next write taken", value, 32'h0BAD_F00D);
+
+    // Frames cut by a board reset and a PLL unlock
+    cut_frames(0);
+    cut_frames(1);
 
     $display("longest read fetch %0d ctl cycles", fetch_worst);
     check("fetch within the turnaround", 32'(fetch_worst < 49), 1);
