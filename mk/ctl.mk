@@ -20,12 +20,13 @@ $(CTL_TB): $(CTL_RTL) sim/ctl/tb_ctl.sv
 	  $(CTL_RTL) sim/ctl/tb_ctl.sv --top-module tb_ctl -Mdir $(CTL_BUILD)/tb -o Vtb_ctl
 
 TESTS += sim-ctl sim-ctl-plant
-test-sim-ctl:
+test-sim-ctl: $(CTL_TB)
 	@scripts/run_test sim-ctl 600 sh -c '$(MAKE) --no-print-directory $(CTL_TB) && $(CTL_TB)'
 
 # The same testbench with one expected value inverted must fail on that check.
-# It runs after sim-ctl, so that the two never build the testbench at once.
-test-sim-ctl-plant: test-sim-ctl
+# Both runs take the testbench from the outer make, so that it is built once
+# and the planted run does not wait for the verdict of the clean one.
+test-sim-ctl-plant: $(CTL_TB)
 	@scripts/run_test sim-ctl-plant 600 sh -c '$(MAKE) --no-print-directory $(CTL_TB) && \
 	  { $(CTL_TB) +plant > $(CTL_BUILD)/plant.log 2>&1; rc=$$?; cat $(CTL_BUILD)/plant.log; \
 	    test $$rc -ne 0 && grep -q "^FAIL ID" $(CTL_BUILD)/plant.log; }'
