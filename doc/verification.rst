@@ -182,6 +182,14 @@ those faults.
        sets the sticky error. After the release the bit clears and accesses
        work. After a board reset, a write that starts in the first
        ``ctl_clk`` cycle after ``ctl_rst_n`` rises is taken.
+   * - ``spi_cut_rest``, ``spi_cut_held``, ``spi_cut_first``,
+       ``spi_cut_later``, ``spi_cut_next``
+     - SPI cut case: after a board reset and after a reference PLL unlock,
+       nothing of a frame whose CS was low at the release is taken, neither
+       the rest of a cut burst (``SCRATCH`` reads 0 and the sticky error is
+       clear) nor a frame whose CS fell in the reset. A frame whose CS falls
+       in the first or the fifth ``ctl_clk`` cycle after ``ctl_rst_n`` rises
+       is taken, and so is the next normal frame.
 
 A software reset is ended by an SPI write, so for those domains the first
 access after the release is the next SPI frame, about 3 µs later. The board
@@ -200,6 +208,16 @@ low before its last bit and raises it when the request of the control unit's
 configuration re-send falls, which puts its decision in the first ``ctl_clk``
 cycle with the domain ready. The case reads both sides of the crossing through
 probes, so it runs on the RTL only.
+
+The SPI cut case runs before the configuration, with its one event after
+it. ``SCRATCH`` holds 0x11111111 when a burst write of 0x22222222 to it is
+cut 200 ns after the SCK rise of the word's last bit. The host clocks on 2 µs
+after the release with CS still low, and its next bits happen to read as a
+write of 0x33333333 to ``SCRATCH``. A second frame lowers CS 150 ns into the
+reset and is clocked 2 µs after the release. The board reset lasts 300 ns.
+For the PLL unlock the reference stops for 300 ns, the PLL model drops
+``LOCK`` about four reference periods later and locks again 10 µs after the
+return. ``tb_plant_spi_cut`` plants each of its checks as ``tb_plant`` does.
 
 The late case sends one event with its frames 168.6 µs later than the
 contract allows and puts the radio frame pulse on the capture timeline of the
@@ -312,6 +330,11 @@ review that the case covers.
      - The Ethernet PLL loses lock at about 536 µs, 140 ns after the SCK rise
        of a write of the raw chain, and locks again 10 µs later. A second
        write is decided in the first cycle the domain is ready
+     - 7
+   * - ``tb_spi_cut``
+     - A board reset and a reference PLL unlock, each cutting a burst write
+       after its first word and meeting a frame begun during it, then frames
+       begun in the first and the fifth ``ctl_clk`` cycle after each
      - 7
    * - ``tb_cor_late``
      - One event, sent 168.6 µs late, with the radio frame pulse on its

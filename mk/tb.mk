@@ -99,6 +99,19 @@ TESTS += tb_plant_lag_limit
 test-tb_plant_lag_limit: $(TB_BIN)
 	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant_lag_limit 300 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS_LAG)
 
+# SPI FRAMES CUT BY A RESET
+# The case and the plant run of its checks stand apart from TB_CASES' list
+# and tb_plant, which must pass while the case is a known failure.
+TB_CASES += tb_spi_cut
+TB_PLANTS_CUT := tb_spi_cut:spi_cut_rest,spi_cut_held,spi_cut_first,spi_cut_later,spi_cut_next
+
+TESTS += tb_spi_cut tb_plant_spi_cut
+test-tb_spi_cut: $(TB_BIN)
+	@scripts/run_test tb_spi_cut 600 $(TB_BIN) +case=tb_spi_cut $(TB_RUN_FLAGS)
+
+test-tb_plant_spi_cut: $(TB_BIN)
+	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant_spi_cut 300 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS_CUT)
+
 # PLANTED RTL
 # An entry ending in @NAME runs its case on a testbench built from a copy of
 # the RTL in which tests/cases/tb_planted_NAME.sed plants a fault. The script

@@ -151,6 +151,7 @@ struct Case {
         {"cut_chain", 9},
         {"first_chain", 13},
         {"first_access_ns", 0},
+        {"spi_cut", 0},
         {"late_check", 0},
         {"align_tdd", 0},
         {"tdd_base_us", 0},
@@ -585,6 +586,16 @@ bool make_case(const std::string& name, Case& c)
         c.events = 4;
         c.params["eth_setting_reset"] = 1;
         c.params["end_us"] = 1400;
+        return true;
+    }
+
+    // SPI frames cut by a board reset and by a reference PLL unlock, before
+    // the configuration. The one event comes after it.
+    if (name == "tb_spi_cut") {
+        c.events = 1;
+        c.params["spi_cut"] = 1;
+        c.params["first_frame_us"] = 620;
+        c.params["end_us"] = 1150;
         return true;
     }
 

@@ -125,6 +125,7 @@ module tb_top;
   // never builds up into a frequency error.
   real  ref_half;
   real  xtal_half;
+  logic ref_hold  = 1'b0;         // stops the reference, so its PLL loses lock
   logic xtal_hold = 1'b0;         // stops the crystal, so the Ethernet PLL loses lock
 
   initial begin
@@ -134,7 +135,7 @@ module tb_top;
     t = 1.0;
     forever begin
       t = t + ref_half;
-      #(t - $realtime) ref_clk = !ref_clk;
+      #(t - $realtime) if (!ref_hold) ref_clk = !ref_clk;
     end
   end
 
@@ -431,11 +432,11 @@ module tb_top;
 
   task automatic spi_frame(input byte unsigned tx[$], input int after_ctl_reset = 0);
     spi_rx = {};
-    spi_cs_n = 1'b0;
     if (after_ctl_reset != 0) begin
       @(posedge dut.ctl_rst_n);
-      @(posedge dut.ctl_clk);
+      #(1.0);
     end
+    spi_cs_n = 1'b0;
     #(spi_ns);
     foreach (tx[i]) begin
       byte unsigned got;
@@ -538,10 +539,9 @@ module tb_top;
   endtask
 
   // DOMAIN RESET IN MID-TRAFFIC
-  // After a board reset the select is already low when ctl_rst_n rises, so
-  // the first access starts in the first ctl_clk cycle after the reset. A
-  // software reset is ended by an SPI write, so the first access after it is
-  // the next frame.
+  // The first access after a board reset lowers CS 1 ns after ctl_rst_n
+  // rises, in the first ctl_clk cycle after the reset. A software reset is
+  // ended by an SPI write, so the first access after it is the next frame.
   task automatic domain_reset(input int domain, input shortint unsigned probe);
     int unsigned data;
     real         start;
@@ -596,6 +596,119 @@ module tb_top;
       commit_targets(0, 0, 32);
     end
     tb_reset_window(start, $realtime, domain);
+  endtask
+
+  // SPI FRAMES CUT BY A RESET
+  // A board reset (pll 0) or a reference PLL unlock (pll 1) resets the
+  // control unit in the middle of the host's frames, and the host goes on as
+  // if nothing happened. SCRATCH shows which writes were taken, and its reset
+  // value is 0. The reference stops for 300 ns, the PLL model drops LOCK four
+  // reference periods later and locks again about 10 us after the return.
+  task automatic spi_shift(input logic [63:0] bits, input int count);
+    for (int b = count - 1; b >= 0; b--) begin
+      spi_mosi = bits[b];
+      #(spi_ns / 2.0);
+      spi_sck = 1'b1;
+      #(spi_ns / 2.0);
+      spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_deselect();
+    #(spi_ns / 2.0);
+    spi_cs_n = 1'b1;
+    #(spi_ns);
+  endtask
+
+  task automatic cut_reset(input bit pll);
+    if (pll) begin
+      ref_hold = 1'b1;
+      #(300.0);
+      ref_hold = 1'b0;
+    end else begin
+      board_reset_n = 1'b0;
+      #(300.0);
+      board_reset_n = 1'b1;
+    end
+    wait (dut.ctl_rst_n === 1'b1);
+  endtask
+
+  task automatic cut_next(input string what, input int unsigned data);
+    int unsigned got;
+    spi_write(A_SCRATCH, data);
+    spi_read(A_SCRATCH, got);
+    check("spi_cut_next", got == (data ^ 32'(tb_planted("spi_cut_next"))),
+          $sformatf("SCRATCH reads 0x%08x after a write of 0x%08x that followed %s", got, data, what));
+  endtask
+
+  task automatic spi_cut(input bit pll);
+    int unsigned data;
+    real         start;
+    string       source;
+
+    source = pll ? "PLL unlock" : "board reset";
+    start  = $realtime;
+
+    // Rest of a cut burst
+    // The reset comes 200 ns after the SCK rise of the first word's last
+    // bit, and the host clocks the rest 2 us after the release. Those bits
+    // happen to read as a write of 0x33333333 to SCRATCH and eight more bits.
+    spi_write(A_SCRATCH, 32'h1111_1111);
+    spi_cs_n = 1'b0;
+    #(spi_ns);
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h2222_2222}, 56);
+    #(150.0);
+    cut_reset(pll);
+    #(2000.0);
+    spi_shift({CMD_WRITE, A_SCRATCH, 32'h3333_3333, 8'h00}, 64);
+    spi_deselect();
+    spi_read(A_SCRATCH, data);
+    check("spi_cut_rest", (data == 0 && !spi_status[ST_ERROR]) != tb_planted("spi_cut_rest"),
+          $sformatf("SCRATCH reads 0x%08x, status 0x%02x after the rest of a burst cut by a %s", data, spi_status,
+                    source));
+    cut_next("the cut burst", 32'h6666_6666);
+
+    // CS falls in the reset
+    fork
+      cut_reset(pll);
+      begin
+        wait (dut.ctl_rst_n === 1'b0);
+        #(150.0);
+        spi_cs_n = 1'b0;
+      end
+    join
+    #(2000.0);
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h4444_4444}, 56);
+    spi_deselect();
+    spi_read(A_SCRATCH, data);
+    check("spi_cut_held", (data == 0) != tb_planted("spi_cut_held"),
+          $sformatf("SCRATCH reads 0x%08x after a frame whose CS fell in a %s", data, source));
+    cut_next("a frame selected in the reset", 32'h7777_7777);
+
+    // CS falls in the first ctl_clk cycle after the reset
+    cut_reset(pll);
+    #(1.0);
+    spi_cs_n = 1'b0;
+    #(spi_ns);
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h5555_5555}, 56);
+    spi_deselect();
+    spi_read(A_SCRATCH, data);
+    check("spi_cut_first", data == (32'h5555_5555 ^ 32'(tb_planted("spi_cut_first"))),
+          $sformatf("SCRATCH reads 0x%08x after a frame selected in the first cycle after a %s", data, source));
+
+    // CS falls in the fifth cycle
+    cut_reset(pll);
+    repeat (4) @(posedge dut.ctl_clk);
+    #(1.0);
+    spi_cs_n = 1'b0;
+    #(spi_ns);
+    spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h5A5A_5A5A}, 56);
+    spi_deselect();
+    spi_read(A_SCRATCH, data);
+    check("spi_cut_later", data == (32'h5A5A_5A5A ^ 32'(tb_planted("spi_cut_later"))),
+          $sformatf("SCRATCH reads 0x%08x after a frame selected in the fifth cycle after a %s", data, source));
+    clear_error();
+    tb_reset_window(start, $realtime, DOMAIN_CTL);
   endtask
 
   // TARGETS
@@ -933,6 +1046,10 @@ module tb_top;
     board_reset_n = 1'b1;
     wait (dut.ctl_rst_n === 1'b1);
     #(1000.0);
+    if (tb_param("spi_cut") > 0.0) begin
+      spi_cut(1'b0);
+      spi_cut(1'b1);
+    end
     configure();
     tb_note($sformatf("configured at %.3f us", $realtime / 1000.0));
 
