@@ -151,7 +151,7 @@ module tb_afifo;
     for (int f = 0; f < COUNT; f++) begin
       int live;
       live = 0;
-      for (int i = head[f]; i < tail[f]; i++) if (!doomed[f][i % RING]) live++;
+      for (int i = head[f]; i < tail[f]; i++) if (!doomed[f][i % RING] && !loose[f][i % RING]) live++;
       if (live > DEPTH[f]) fail($sformatf("FIFO %0d over its depth", f));
     end
 
