@@ -182,9 +182,10 @@ those faults.
        sets the sticky error. After the release the bit clears and accesses
        work. After a board reset, a write that starts in the first
        ``ctl_clk`` cycle after ``ctl_rst_n`` rises is taken.
-   * - ``spi_cut_rest``, ``spi_cut_held``, ``spi_cut_first``,
-       ``spi_cut_later``, ``spi_cut_next``
-     - SPI cut case: after a board reset and after a reference PLL unlock,
+   * - ``spi_cut_reset``, ``spi_cut_rest``, ``spi_cut_held``,
+       ``spi_cut_first``, ``spi_cut_later``, ``spi_cut_next``
+     - SPI cut case: ``ctl_rst_n`` is asserted by every board reset and
+       reference PLL unlock of the case. After each,
        nothing of a frame whose CS was low at the release is taken, neither
        the rest of a cut burst (``SCRATCH`` reads 0 and the sticky error is
        clear) nor a frame whose CS fell in the reset. A frame whose CS falls

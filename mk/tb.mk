@@ -103,7 +103,7 @@ test-tb_plant_lag_limit: $(TB_BIN)
 # The case and the plant run of its checks stand apart from TB_CASES' list
 # and tb_plant, which must pass while the case is a known failure.
 TB_CASES += tb_spi_cut
-TB_PLANTS_CUT := tb_spi_cut:spi_cut_rest,spi_cut_held,spi_cut_first,spi_cut_later,spi_cut_next
+TB_PLANTS_CUT := tb_spi_cut:spi_cut_reset,spi_cut_rest,spi_cut_held,spi_cut_first,spi_cut_later,spi_cut_next
 
 TESTS += tb_spi_cut tb_plant_spi_cut
 test-tb_spi_cut: $(TB_BIN)

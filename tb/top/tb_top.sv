@@ -624,10 +624,14 @@ module tb_top;
     if (pll) begin
       ref_hold = 1'b1;
       #(300.0);
+      check("spi_cut_reset", (dut.ctl_rst_n === 1'b0) != tb_planted("spi_cut_reset"),
+            "ctl_rst_n not asserted 300 ns after the reference stopped");
       ref_hold = 1'b0;
     end else begin
       board_reset_n = 1'b0;
       #(300.0);
+      check("spi_cut_reset", (dut.ctl_rst_n === 1'b0) != tb_planted("spi_cut_reset"),
+            "ctl_rst_n not asserted at the end of the board reset");
       board_reset_n = 1'b1;
     end
     wait (dut.ctl_rst_n === 1'b1);
