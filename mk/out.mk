@@ -37,16 +37,31 @@ $(OUT_BUILD)/afifo/tb_afifo: $(OUT_AFIFO_RTL) sim/out/tb_afifo.sv
 	@mkdir -p $(dir $@)
 	$(OUT_VERILATOR) --top-module tb_afifo $^ -Mdir $(OUT_BUILD)/afifo -o tb_afifo >$(OUT_BUILD)/afifo.build.log 2>&1
 
-TESTS += sim-out-cor sim-out-udp sim-out-afifo
+TESTS += sim-out-cor sim-out-udp sim-out-afifo sim-out-afifo-plant
 test-sim-out-cor:
 	@scripts/run_test sim-out-cor 600 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/cor/tb_cor_tx && \
 	  $(OUT_BUILD)/cor/tb_cor_tx | tee $(OUT_BUILD)/cor.run.log && grep -q "^PASS tb_cor_tx" $(OUT_BUILD)/cor.run.log'
 test-sim-out-udp:
 	@scripts/run_test sim-out-udp 600 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/udp/tb_udp_tx && \
 	  $(OUT_BUILD)/udp/tb_udp_tx | tee $(OUT_BUILD)/udp.run.log && grep -q "^PASS tb_udp_tx" $(OUT_BUILD)/udp.run.log'
-test-sim-out-afifo:
+test-sim-out-afifo: $(OUT_BUILD)/afifo/tb_afifo
 	@scripts/run_test sim-out-afifo 300 sh -c '$(MAKE) --no-print-directory $(OUT_BUILD)/afifo/tb_afifo && \
 	  $(OUT_BUILD)/afifo/tb_afifo | tee $(OUT_BUILD)/afifo.run.log && grep -q "^PASS tb_afifo" $(OUT_BUILD)/afifo.run.log'
+
+# Each plant of tb_afifo corrupts what one check sees, once, and its run must
+# fail with that check's message.
+AFIFO_PLANTS := "read_edge|between rd_clk edges" "write_edge|between wr_clk edges" \
+  "unknown|which is not a queued word" "skip|skipped" "doomed|queued before a flush" \
+  "read_flag|not empty with a side in reset" "write_flag|not full with a side in reset" \
+  "drain|words after draining"
+
+test-sim-out-afifo-plant: $(OUT_BUILD)/afifo/tb_afifo
+	@scripts/run_test sim-out-afifo-plant 120 sh -c 'for entry in $(AFIFO_PLANTS); do \
+	    name=$${entry%%|*}; message=$${entry#*|}; log=$(OUT_BUILD)/afifo/plant-$$name.log; \
+	    $(OUT_BUILD)/afifo/tb_afifo +plant=$$name > $$log 2>&1; \
+	    if grep -q "^PASS" $$log || ! grep -q "$$message" $$log; then echo "$$name: not caught"; exit 1; fi; \
+	    echo "$$name: caught, $$(grep -m 1 "$$message" $$log)"; \
+	  done'
 
 # COUNTER CROSSING
 # The run ends in FAIL on any error, and each planted copy of the counter

@@ -74,6 +74,10 @@ module tb_afifo;
   logic [15:0] next_value = 16'd0;
 
   int          flushes = 0;
+  string       plant = "";           // see PLANTED FAULTS
+  bit          skip_read = 1'b0;
+  bit          read_flag_plant = 1'b0;
+  bit          write_flag_plant = 1'b0;
   int          rd_since_flush = 1000;
   int          wr_since_open = 1000;
   int          rd_since_open = 1000;
@@ -139,7 +143,10 @@ module tb_afifo;
   always @(negedge rd_clk) begin
     for (int f = 0; f < COUNT; f++) begin
       rd_en[f] = ($urandom_range(0, 99) < read_percent);
-      if (rd_en[f] && rd_rst_n && !rd_empty[f]) take(f, rd_data[f]);
+      if (rd_en[f] && rd_rst_n && !rd_empty[f]) begin
+        if (skip_read && f == 0) skip_read = plant == "drain";
+        else take(f, rd_data[f]);
+      end
     end
     rd_since_flush++;
     rd_since_open = (wr_rst_n && rd_rst_n) ? rd_since_open + 1 : 0;
@@ -163,7 +170,7 @@ module tb_afifo;
 
   always @(negedge wr_clk) begin
     wr_own_low   = wr_rst_n ? 0 : wr_own_low + 1;
-    wr_other_low = rd_rst_n ? 0 : wr_other_low + 1;
+    wr_other_low = (rd_rst_n && !write_flag_plant) ? 0 : wr_other_low + 1;
     for (int f = 0; f < COUNT; f++)
       if ((wr_own_low > 1 || wr_other_low > FLUSH_CYCLES) && !wr_full[f])
         fail($sformatf("FIFO %0d not full with a side in reset", f));
@@ -171,7 +178,7 @@ module tb_afifo;
 
   always @(negedge rd_clk) begin
     rd_own_low   = rd_rst_n ? 0 : rd_own_low + 1;
-    rd_other_low = wr_rst_n ? 0 : rd_other_low + 1;
+    rd_other_low = (wr_rst_n && !read_flag_plant) ? 0 : rd_other_low + 1;
     for (int f = 0; f < COUNT; f++)
       if ((rd_own_low > 1 || rd_other_low > FLUSH_CYCLES) && !rd_empty[f])
         fail($sformatf("FIFO %0d not empty with a side in reset", f));
@@ -269,6 +276,44 @@ module tb_afifo;
     end
   endtask
 
+  // PLANTED FAULTS
+  // +plant=NAME corrupts, once and 100 us into the run, what one check sees,
+  // and the run then ends after the first phase. Each must fail its check.
+  initial begin
+    void'($value$plusargs("plant=%s", plant));
+    #100us;
+    @(negedge rd_clk);
+    case (plant)
+      "read_edge":  rd_change_at.push_back($realtime);
+      "write_edge": begin
+        @(negedge wr_clk);
+        wr_change_at.push_back($realtime);
+      end
+      "unknown":    take(0, next_value + 16'd1000);
+      "skip":       skip_read = 1'b1;
+      "doomed":     begin
+        for (int i = head[0]; i < tail[0]; i++) doomed[0][i % RING] = 1'b1;
+        rd_since_flush = FLUSH_CYCLES;
+      end
+      "read_flag":  begin
+        read_flag_plant = 1'b1;
+        repeat (40) @(negedge rd_clk);
+        read_flag_plant = 1'b0;
+      end
+      "write_flag": begin
+        write_flag_plant = 1'b1;
+        repeat (40) @(negedge wr_clk);
+        write_flag_plant = 1'b0;
+      end
+      "drain":      begin
+        #99us;
+        skip_read = 1'b1;
+      end
+      "":           ;
+      default:      $fatal(1, "unknown plant %s", plant);
+    endcase
+  end
+
   // SEQUENCE
   initial begin
     void'($urandom(3));
@@ -288,6 +333,12 @@ module tb_afifo;
 
     // Balanced, writer faster, reader faster
     write_percent = 50;  read_percent = 50;  #200us;
+    if (plant != "") begin
+      drain();
+      if (errors == 0) $display("PASS tb_afifo with plant %s", plant);
+      else             $display("FAIL tb_afifo with plant %s, %0d errors", plant, errors);
+      $finish;
+    end
     write_percent = 90;  read_percent = 20;  #200us;
     write_percent = 20;  read_percent = 95;  #200us;
     drain();
