@@ -9,7 +9,9 @@ module tb_ctl;
   // CLOCKS
   logic ctl_clk = 0, est_clk = 0, cor_clk = 0, eth_clk = 0;
 
-  always #8138 ctl_clk = !ctl_clk;     // 61.44 MHz
+  logic ctl_stop = 0;                  // holds ctl_clk low, as an unlocked PLL may
+
+  always #8138 ctl_clk = !ctl_clk && !ctl_stop;     // 61.44 MHz
   always #5425 est_clk = !est_clk;     // 92.16 MHz
   always #4069 cor_clk = !cor_clk;     // 122.88 MHz
   always #4000 eth_clk = !eth_clk;     // 125 MHz
@@ -294,26 +296,38 @@ module tb_ctl;
   end
 
   // FRAMES CUT BY A RESET
-  // A board reset (pll 0) or a reference PLL unlock (pll 1) resets every
-  // domain. The host cannot see it, so it may go on clocking a frame whose CS
-  // is still low. Nothing may be taken until CS has risen, but a frame whose
+  // A board reset (source 0) or a reference PLL unlock (source 1) resets
+  // every domain. In source 2 ctl_clk stops 20 ns into the unlock and starts
+  // again as the lock returns, so only the three edges before the release
+  // can update the pin synchronizers. The host cannot see any of these
+  // resets, so it may go on clocking a frame whose CS is still low. Nothing may be taken until CS has risen, but a frame whose
   // CS falls in the first ctl_clk cycle after ctl_rst_n rises, or later, must
   // be taken. SCRATCH shows which writes were taken, and its reset value is 0.
-  task automatic reset_pulse(input bit pll);
-    if (pll) begin
-      ref_locked = 0;
-      #1us ref_locked = 1;
-    end else begin
-      board_reset_n = 0;
-      #300ns board_reset_n = 1;
-    end
+  task automatic reset_pulse(input int source);
+    case (source)
+      0: begin
+        board_reset_n = 0;
+        #300ns board_reset_n = 1;
+      end
+      1: begin
+        ref_locked = 0;
+        #1us ref_locked = 1;
+      end
+      default: begin
+        ref_locked = 0;
+        #20ns ctl_stop = 1;
+        #980ns;
+        ctl_stop   = 0;
+        ref_locked = 1;
+      end
+    endcase
   endtask
 
-  task automatic cut_frames(input bit pll);
+  task automatic cut_frames(input int source);
     string       what;
     logic [31:0] value;
 
-    what = pll ? "PLL unlock" : "board reset";
+    what = source == 0 ? "board reset" : source == 1 ? "PLL unlock" : "PLL unlock with ctl_clk stopped";
 
     // Rest of a cut burst
     // The reset comes 200 ns after the SCK rise of the first word's last
@@ -323,7 +337,7 @@ module tb_ctl;
     spi_select();
     spi_shift({8'h00, CMD_WRITE, A_SCRATCH, 32'h2222_2222}, 56);
     #150ns;
-    reset_pulse(pll);
+    reset_pulse(source);
     #2us;
     spi_shift({CMD_WRITE, A_SCRATCH, 32'h3333_3333, 8'h00}, 64);
     spi_deselect();
@@ -336,7 +350,7 @@ module tb_ctl;
 
     // CS falls during the reset
     fork
-      reset_pulse(pll);
+      reset_pulse(source);
       #150ns spi_cs_n = 0;
     join
     #2us;
@@ -349,7 +363,7 @@ module tb_ctl;
     check({what, ": next frame after one selected in the reset"}, value, 32'h7777_7777);
 
     // CS falls in the first ctl_clk cycle after the reset
-    reset_pulse(pll);
+    reset_pulse(source);
     @(posedge ctl_rst_n);
     #1ns;
     spi_select();
@@ -359,7 +373,7 @@ module tb_ctl;
     check({what, ": frame selected in the first cycle after the reset"}, value, 32'h5555_5555);
 
     // CS falls four cycles later
-    reset_pulse(pll);
+    reset_pulse(source);
     @(posedge ctl_rst_n);
     repeat (4) @(posedge ctl_clk);
     #1ns;
@@ -873,6 +887,7 @@ module tb_ctl;
     // Frames cut by a board reset and a PLL unlock
     cut_frames(0);
     cut_frames(1);
+    cut_frames(2);
 
     $display("longest read fetch %0d ctl cycles", fetch_worst);
     check("fetch within the turnaround", 32'(fetch_worst < 49), 1);
