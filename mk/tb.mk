@@ -100,8 +100,9 @@ test-tb_plant_lag_limit: $(TB_BIN)
 	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant_lag_limit 300 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS_LAG)
 
 # SPI FRAMES CUT BY A RESET
-# The case and the plant run of its checks stand apart from TB_CASES' list
-# and tb_plant, which must pass while the case is a known failure.
+# The case has its own rule and plant run, apart from the TB_CASES rule and
+# tb_plant, so that a miss of this case leaves tb_plant's verdict on the
+# others intact. It still joins TB_CASES for coverage and the netlist runs.
 TB_CASES += tb_spi_cut
 TB_PLANTS_CUT := tb_spi_cut:spi_cut_reset,spi_cut_rest,spi_cut_held,spi_cut_first,spi_cut_later,spi_cut_next
 
