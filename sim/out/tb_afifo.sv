@@ -55,7 +55,7 @@ module tb_afifo;
   // open (either reset asserted, or in the first FLUSH_CYCLES cycles of each
   // side after both are released) may be delivered or lost. Any other word
   // must be delivered, in order, exactly once.
-  localparam int FLUSH_CYCLES = 8;
+  localparam int FLUSH_CYCLES = 4;
 
   localparam int RING = 256;
 
