@@ -308,8 +308,11 @@ none of them. Its last run (``sim-out-cor``) decoded 132 fresh and 833
 repeat frames with no error, with 34 of 192 offers refused and 12 queued
 corrections lost to the resets, and held the repeat back six times.
 
-Four more tests cover this unit. ``sim-out-afifo`` stresses the dual-clock
-queue at the depths used here, with each reset alone in traffic.
+Five more tests cover this unit. ``sim-out-afifo`` stresses the dual-clock
+queue at the depths used here, with each reset alone in traffic and each
+side's reset asserted at eight phases of the other side's clock, where the
+other side's outputs must change only at its own clock edges.
+``sim-out-afifo-plant`` shows each check of that testbench failing once.
 ``sim-out-count-sync`` tests the ``drop_count`` crossing (UDP streamer
 chapter).
 ``x-out`` runs both out units in Icarus with four-state values and checks that
