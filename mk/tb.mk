@@ -127,6 +127,20 @@ TESTS += tb_plant_lag_limit
 test-tb_plant_lag_limit: $(TB_BIN)
 	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant_lag_limit 300 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS_LAG)
 
+# SPI FRAMES CUT BY A RESET
+# The case has its own rule and plant run, apart from the TB_CASES rule and
+# tb_plant, so that a miss of this case leaves tb_plant's verdict on the
+# others intact. It still joins TB_CASES for coverage and the netlist runs.
+TB_CASES += tb_spi_cut
+TB_PLANTS_CUT := tb_spi_cut:spi_cut_reset,spi_cut_rest,spi_cut_held,spi_cut_first,spi_cut_later,spi_cut_next
+
+TESTS += tb_spi_cut tb_plant_spi_cut
+test-tb_spi_cut: $(TB_BIN)
+	@scripts/run_test tb_spi_cut 600 $(TB_BIN) +case=tb_spi_cut $(TB_RUN_FLAGS)
+
+test-tb_plant_spi_cut: $(TB_BIN)
+	@CLEAN_LOGS=$(BUILD)/logs scripts/run_test tb_plant_spi_cut 300 tb/top/plant.sh $(TB_BIN) $(TB_BUILD)/plant $(TB_PLANTS_CUT)
+
 # PLANTED RTL
 # An entry ending in @NAME runs its case on a testbench built from a copy of
 # the RTL in which tests/cases/tb_planted_NAME.sed plants a fault. The script
