@@ -743,11 +743,32 @@ it last showed.
        The MISO enable is gated by a reset flop, so MISO stays at high
        impedance while ``ctl_clk`` is stopped in the reset. The control
        chapter (SPI frame) and the register section state the rule.
-     - ``sim-ctl`` (ctl reset in mid-frame) and ``tb_reset_ctl``
-       (``reset_first_access``)
-     - fixed in the RTL. ``sim-ctl`` and ``tb_reset_ctl`` still expect the
-       old decoding and fail (known failures, ``runs/spi-cut.md``). No
-       committed test stops ``ctl_clk`` in a reset with CS low
+     - ``sim-ctl`` (a burst cut after its first word, a frame begun in the
+       reset, frames begun one and five cycles after it, for a board reset, a
+       PLL unlock and a PLL unlock that stops ``ctl_clk``), ``tb_spi_cut``
+       (the same at the pins for a board reset and a PLL unlock, planted by
+       ``tb_plant_spi_cut``) and ``tb_reset_ctl`` (``reset_first_access``)
+     - passes. ``sim-ctl`` and ``tb_spi_cut`` failed on the RTL of fcd27bb
+       (``runs/spi-cut.md``, ``runs/reset-cut-tests.md``)
+   * - H6
+     - A reset of one side of ``jc_afifo`` cleared the other side's pointers
+       and flags asynchronously, so a reader or writer that stays out of that
+       reset (the correction framer during an est reset) could see the flag
+       and word change between its clock edges and take a flushed word or a
+       word mixed from two entries, with a good CRC.
+     - high
+     - Each side flushes through a chain in its own clock that the other
+       side's reset reaches only at its first stage, with a release order
+       that leaves both pointers at zero (clocks chapter). The crossing check
+       requires every reset path between clocks to end at a synchronizer first
+       stage within one destination period, or to be a listed exception.
+     - ``sim-out-afifo`` (the other side's reset at eight phases of the
+       watched clock), ``sim-out-afifo-plant``, ``flow-cdc-selftest`` (a
+       planted reset into running logic)
+     - passes. ``sim-out-afifo`` found 27 read-side and 41 write-side changes
+       between own clock edges on the RTL of fcd27bb
+       (``runs/reset-cut-tests.md``). The reset rule has not been run on a
+       routed image
    * - V1
      - The pipeline testbench gave group 1's reference core its power-up
        INIT in the first cycle, before the core's registered phase copies
