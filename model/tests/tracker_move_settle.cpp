@@ -134,8 +134,7 @@ long long run_load_change(const EstConfig& config, int& first_lag, int& last_lag
 int main()
 {
     Check check;
-    EstConfig config;
-    config.move_settle = true;
+    const EstConfig config;
 
     // LAG MOVES
     // The delay step of the acceptance record's scratch run, then slow drifts
@@ -168,21 +167,6 @@ int main()
     const long long moves = run_load_change(config, first_lag, last_lag);
     check(moves == 1 && first_lag == 2 && last_lag == 2, "change of load: %lld moves, first to lag %d, lag %d at the end",
           moves, first_lag, last_lag);
-
-    // WITHOUT THE SETTING
-    // The default model follows the RTL as built. Its move keeps the cut-down
-    // taps and P, so the step case releases the gain jump. The change of load
-    // moves once, because only the step and hold make the fit move back.
-    const EstConfig built;
-    const Settle jump = run_case(cases[0], built);
-    check(jump.moves == 1 && jump.held == 0 && jump.outside > 0 && jump.worst_gain > 0.5,
-          "without move_settle, %s: %d move, %d records held, %d of %d released records beyond the targets, "
-          "largest gain error %.3f dB",
-          cases[0].name, jump.moves, jump.held, jump.outside, jump.released, jump.worst_gain);
-    const long long built_moves = run_load_change(built, first_lag, last_lag);
-    check(built_moves == 1 && first_lag == 2 && last_lag == 2,
-          "without move_settle, change of load: %lld moves, first to lag %d, lag %d at the end", built_moves,
-          first_lag, last_lag);
 
     return check.finish();
 }

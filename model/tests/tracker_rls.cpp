@@ -102,18 +102,14 @@ int main()
     state.diag[2] = 9;
     state.off_re[2] = 5;
     state.exponent = -8;
-    rls_shift_lag(state, 1, true);
+    rls_shift_lag(state, 1);
     check(state.tap_re[0] == 101 && state.tap_re[1] == 102 && state.tap_re[2] == 0, "lag +1 moves taps to [h1, h2, 0]");
     check(state.diag[0] == 7 && state.diag[1] == 9 && state.diag[2] == 9 && state.off_re[0] == 5,
           "lag +1 keeps the lower block and sets the new diagonal to the larger one");
-    check(state.exponent == 1, "lag move with move_settle raises the block exponent from -8 to %d", state.exponent);
-    rls_shift_lag(state, -1, true);
+    check(state.exponent == 1, "lag move raises the block exponent from -8 to %d", state.exponent);
+    rls_shift_lag(state, -1);
     check(state.tap_re[0] == 0 && state.tap_re[1] == 101 && state.tap_re[2] == 102, "lag -1 moves taps to [0, h0, h1]");
     check(state.exponent == EXPONENT_MAX, "a second move stops the exponent at %d", state.exponent);
-    state.exponent = -8;
-    rls_shift_lag(state, 1, false);
-    check(state.exponent == -8 && state.tap_re[0] == 101, "lag move without move_settle keeps the exponent at %d",
-          state.exponent);
 
     // CHECK SEEN TO FAIL
     // Taps fitted to the conjugate channel must miss the same tolerance.

@@ -1,4 +1,4 @@
 # file: model/src/tracker/tracker.cpp
 # expect: step 3.25 to 3.85, full load: 0 updated records held
 # expect: drift up from 3.45, full load: 0 updated records held
-/^        if (config_.move_settle)$/{N;/\n            chain.hold = config_.hold_windows;$/d}
+/^        rls_shift_lag(chain.rls, chain.move_due);$/{N;/\n        chain.hold = config_.hold_windows;$/s/\n.*$//}

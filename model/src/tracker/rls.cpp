@@ -218,7 +218,7 @@ void rls_update(RlsState& state, const int reg_re[3], const int reg_im[3], int y
     }
 }
 
-void rls_shift_lag(RlsState& state, int direction, bool move_settle)
+void rls_shift_lag(RlsState& state, int direction)
 {
     RlsState old = state;
     if (direction > 0) {
@@ -252,8 +252,7 @@ void rls_shift_lag(RlsState& state, int direction, bool move_settle)
 
     // The moved taps are not the fit at the new lag. Scaling P by 512 lets
     // the fit forget them within a few windows instead of about 100.
-    if (move_settle)
-        state.exponent = std::min(state.exponent + MOVE_EXPONENT_STEP, EXPONENT_MAX);
+    state.exponent = std::min(state.exponent + MOVE_EXPONENT_STEP, EXPONENT_MAX);
 }
 
 }

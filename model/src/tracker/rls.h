@@ -47,7 +47,7 @@ void rls_reset(RlsState& state, const RlsConfig& config);
 void rls_renormalize(RlsState& state);
 void rls_update(RlsState& state, const int reg_re[3], const int reg_im[3], int y_re, int y_im,
                 const RlsConfig& config, RlsTrace* trace = nullptr);
-void rls_shift_lag(RlsState& state, int direction, bool move_settle = false);
+void rls_shift_lag(RlsState& state, int direction);
 int64_t rls_diag_max(const RlsState& state);
 int64_t reciprocal_seed(int index);
 

@@ -120,14 +120,13 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
 
     // PENDING MOVE
     // A move decided by job k is made in the reset round of job k + 2,
-    // whatever window the chain has in that job, and flags its record. With
-    // move_settle the correction is held as after a reset while the fit
-    // settles at the new lag.
+    // whatever window the chain has in that job, and flags its record. The
+    // correction is held as after a reset while the fit settles at the new
+    // lag.
     if (chain.move_due != 0) {
         chain.lag += chain.move_due;
-        rls_shift_lag(chain.rls, chain.move_due, config_.move_settle);
-        if (config_.move_settle)
-            chain.hold = config_.hold_windows;
+        rls_shift_lag(chain.rls, chain.move_due);
+        chain.hold = config_.hold_windows;
         record.flags.lag_moved = true;
     }
     chain.move_due = chain.move_next;
@@ -175,13 +174,11 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
 
         // LAG TRACKING
         // A window fitted while a move is due counts none, because its lag
-        // is about to change. With move_settle a held window counts none,
-        // because a fit that is still settling after a move can overshoot
-        // the threshold and move straight back. A move past the lag limit
-        // counts none either.
+        // is about to change. A held window counts none, because a fit that
+        // is still settling after a move can overshoot the threshold and
+        // move straight back. A move past the lag limit counts none either.
         const int threshold = config_.move_threshold * 4;
-        const bool settling = config_.move_settle && chain.hold > 0;
-        if (chain.move_due == 0 && !settling && result.valid && std::abs(result.fraction) > threshold) {
+        if (chain.move_due == 0 && chain.hold == 0 && result.valid && std::abs(result.fraction) > threshold) {
             const int sign = result.fraction > 0 ? 1 : -1;
             chain.move_count = chain.move_sign == sign ? chain.move_count + 1 : 1;
             chain.move_sign = sign;

@@ -17,10 +17,6 @@ struct EstConfig {
     int move_windows = 2;
     int reacq_windows = 3;
     int move_threshold = 614;   // LSB 2^-10 sample
-
-    // Settling after a lag move (exponent step, hold, no move while held).
-    // The RTL does not make it, so the comparisons with the RTL leave it off.
-    bool move_settle = false;
 };
 
 // Mirrors cfg_row_t.
