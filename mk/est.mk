@@ -151,7 +151,13 @@ test-est-add:
 	  vvp -n $(EST_ADD)/tb.vvp +fault=1 | tee $(EST_ADD)/bad.out | grep -q "^FAIL"'
 
 # SCALED DENOMINATOR AGAINST STEPS 5 AND 6
-# 300,000 random cases, then a shift limit one short, which must fail.
+# 300,000 random cases with every eg from -1 to 10, then the shift of q
+# limited one short and the lead ended at 10, each of which must fail on
+# its cases.
 TESTS += est-gamma
 test-est-gamma:
-	@scripts/run_test est-gamma 120 sh -c 'python3 scripts/check_rls_gamma.py && ! python3 scripts/check_rls_gamma.py --fault'
+	@scripts/run_test est-gamma 120 sh -c 'mkdir -p $(EST_BUILD) && python3 scripts/check_rls_gamma.py && \
+	  for fault in shift lead; do \
+	    { ! python3 scripts/check_rls_gamma.py --fault $$fault > $(EST_BUILD)/gamma_$$fault.log; } && \
+	    grep "^FAIL [0-9]* of 300000 cases" $(EST_BUILD)/gamma_$$fault.log || exit 1; \
+	  done'

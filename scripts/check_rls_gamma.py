@@ -18,26 +18,40 @@ def specified(quad, align_raw, m):
 
 
 # SCALED FORM OF THE RTL
+# gamma is the 35-bit word of the core. The lead is found in bits 17 to 27,
+# a lead of 8 or more takes a step of eight first, and the mantissa is bits
+# 23 to 0 shifted by the rest.
 def scaled(quad, align_raw, m, fault):
     down = align_raw - 17
     shifted = (quad << 1) if down < 0 else (quad >> min(down, 33))
-    if fault:
+    if fault == "shift":
         shifted = quad >> min(max(down, 0), 32)
-    gamma = (1 << 17) - (1 << (17 - m)) + shifted
-    gamma = max(gamma, 1 << 16)
-    lead = gamma.bit_length() - 1
-    return gamma >> (lead - 16), lead - 17
+    gamma = ((1 << 17) - (1 << (17 - m)) + shifted) & ((1 << 35) - 1)
+    bit = lambda b: (gamma >> b) & 1
+    lead_top = 10 if fault == "lead" else 11
+    lead = 0
+    for b in range(1, lead_top + 1):
+        if bit(16 + b):
+            lead = b
+    if gamma >> (17 + lead_top):
+        lead = lead_top
+    if bit(34) or (gamma >> 16) == 0:
+        return 1 << 16, -1
+    coarse = gamma >> 8 if gamma >> 24 else gamma
+    return (coarse & ((1 << 24) - 1)) >> (lead & 7), lead - 1
 
 
 def main():
     parser = argparse.ArgumentParser(description="Scaled denominator of the RLS core against steps 5 and 6")
     parser.add_argument("--cases", type=int, default=300000)
-    parser.add_argument("--fault", action="store_true", help="clamp the shift at 32, which must fail")
+    parser.add_argument("--fault", choices=["shift", "lead"],
+                        help="clamp the shift of q at 32, or end the lead at 10, either of which must fail")
     args = parser.parse_args()
 
     random.seed(7)
     checked = 0
     errors = 0
+    per_exponent = [0] * 12   # eg from -1 to 10
     while checked < args.cases:
         align_raw = random.randint(16, 140)
         m = random.randint(10, 16)
@@ -50,8 +64,9 @@ def main():
             quad = random.randint(-(1 << 20), 1 << 20) >> random.randint(0, 20)
 
         expect = specified(quad, align_raw, m)
-        if expect[1] > 6:
-            continue    # eg above 6 needs a P above the specification's bound
+        if expect[1] > 10:
+            continue    # eg above 10 needs a P above the specification's bound
+        per_exponent[expect[1] + 1] += 1
         got = scaled(quad, align_raw, m, args.fault)
         if got != expect:
             if errors < 10:
@@ -59,6 +74,10 @@ def main():
             errors += 1
         checked += 1
 
+    print("cases by eg from -1 to 10:", " ".join(str(n) for n in per_exponent))
+    if min(per_exponent) == 0:
+        print("FAIL not every eg from -1 to 10 was reached")
+        return 1
     if errors:
         print(f"FAIL {errors} of {checked} cases")
         return 1

@@ -123,6 +123,7 @@ module jc_rls
   logic signed [7:0]  lag_use  [4];
   logic signed [7:0]  lag_next [4];   // lag_use from S_DECIDE or the move
   logic signed [7:0]  exponent [4];
+  logic signed [7:0]  exponent_moved [4];   // min(E + 9, 7), made on a lag move
   logic               acquired [4];
   logic [5:0]         hold     [4];
   logic [1:0]         far      [4];
@@ -622,7 +623,7 @@ module jc_rls
   // are kept in two banks by job parity instead.
   logic [3:0]        done_run, done_frozen, done_none, done_reset, done_moved, done_held;
   logic [3:0]        done_due;           // fitted while a move was due, counts no move
-  logic [3:0]        deferred;           // reset decided while the chain's result was out
+  logic [3:0]        deferred;           // reset or move decided while the chain's result was out
   logic              done_parity;
   logic [15:0]       done_event;
   logic [1:0]        done_carrier;
@@ -686,6 +687,7 @@ module jc_rls
   // estimate. The register is cleared in the power-up round, where it gives
   // the zeros that clear the estimates.
   logic        result_full, result_start, result_taken, result_move, result_counts, correction_due;
+  logic        settled_focus;   // hold of the result's chain was zero
   logic        row_ack;
   logic [1:0]  result_chain;
   ext_result_t result;
@@ -714,9 +716,11 @@ module jc_rls
       correction_due <= result_taken && hold_focus == 0;
     end
 
-  // A window fitted while a move was due counts no move, nor does one whose
-  // chain was reset by the running job after it.
-  assign result_counts = !done_due[result_focus] && !deferred[result_focus];
+  // A window fitted while a move was due counts no move, nor does a held
+  // one, nor one whose chain was reset or moved by the running job after it.
+  // A fit that is still settling after a move can overshoot the threshold
+  // and move straight back.
+  assign result_counts = !done_due[result_focus] && !deferred[result_focus] && settled_focus;
   assign result_move   = result_counts && result.valid && fraction_beyond(result.fraction, done_threshold);
 
   // ESTIMATES AND CORRECTIONS
@@ -752,8 +756,10 @@ module jc_rls
   assign pick_load = row_ack || result_start;
 
   always_ff @(posedge est_clk)
-    if (result_start)
-      result_focus <= result_chain;
+    if (result_start) begin
+      result_focus  <= result_chain;
+      settled_focus <= hold[result_chain] == 0;
+    end
 
   always_ff @(posedge est_clk)
     if (pick_load) begin
@@ -778,6 +784,13 @@ module jc_rls
   logic [1:0]        far_write, moves_write, moves_count;
   logic              move_direction, move_done, move_inside;
   logic [3:0]        at_focus, at_result, at_turn;
+
+  // The exponent after a move is kept ready, because it is written in the
+  // one cycle of S_DECIDE and nothing changes the exponent for many cycles
+  // before.
+  always_ff @(posedge est_clk)
+    for (int c = 0; c < 4; c++)
+      exponent_moved[c] <= (exponent[c] > -8'sd2) ? 8'(EXPONENT_MAX) : exponent[c] + 8'sd9;
 
   assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[2]) : 8'(cfg.p_init_log2) + 8'sd2;
   assign hold_write     = (result_taken && !deferred[result_focus]) ? hold_focus - 6'd1 : cfg.hold_windows;
@@ -849,8 +862,9 @@ module jc_rls
         if (row_here && decide_reset) begin
           acquired[c]            <= 1'b1;
           pend_valid[!parity][c] <= 1'b0;
-          deferred[c]            <= done_waiting[c];
         end
+        if (row_here && (decide_reset || due_focus))
+          deferred[c] <= done_waiting[c];
         if (row_here && decide_run)
           far[c] <= far_write;
 
@@ -866,16 +880,19 @@ module jc_rls
         if (result_here)
           deferred[c] <= 1'b0;
 
-        // A reset decided while the chain's result is out loads the hold
-        // after that result, with this job's hold_windows.
-        if ((state == S_BOOT && round_end) || (row_here && decide_reset && !done_waiting[c])
+        // A reset or a lag move loads the hold. One decided while the
+        // chain's result is out loads it after that result, with this job's
+        // hold_windows.
+        if ((state == S_BOOT && round_end) || (row_here && (decide_reset || due_focus) && !done_waiting[c])
             || (result_here && (hold_focus != 0 || deferred[c])))
           hold[c] <= hold_write;
 
-        // power-up, reset and renormalization
+        // power-up, reset, lag move and renormalization
         if ((state == S_BOOT && round_end) || (state == S_DECIDE && do_reset[c])
             || (state == S_RENORM && phase == 3'd6 && mode_run[c] && at_turn[c]))
           exponent[c] <= exponent_write;
+        else if (state == S_DECIDE && do_move[c])
+          exponent[c] <= exponent_moved[c];
 
         if (state == S_DECIDE)
           lag_use[c] <= lag_next[c];

@@ -59,7 +59,7 @@ module jc_rls_core
   operand_t [1:0][5:0]    win_neg;      // -re0 -im0 -re1 -im1 -re2 -im2
   logic              forget_now;   // found in cycle 1
   logic [3:0]        npi_now;      // found in cycle 5
-  logic signed [3:0] rc_eg;        // cycles 11 to 17
+  logic [3:0]        rc_shift;     // eg + 1, cycles 11 to 17
 
   always_ff @(posedge clk)
     if (at_ring[6]) begin
@@ -609,14 +609,14 @@ module jc_rls_core
     .n2_step (rc_n2_step),
     .r_now   (rc_r_now),
     .r_hold  (rc_r_hold),
-    .eg      (rc_eg)
+    .k_shift (rc_shift)
   );
 
   // GAIN VECTOR
   // Lanes 10 to 13 give k0 and k1 in cycle 17, lanes 12 and 13 give k2 in
   // cycle 18. The shift by eg + 1 is split: each product takes the step of
-  // four as it leaves the multiplier and the rest in the next cycle, with
-  // the rounding on the way into the operand registers. The gains go to
+  // four or eight as it leaves the multiplier and the rest in the next cycle,
+  // with the rounding on the way into the operand registers. The gains go to
   // lanes far apart, so each group of lanes rounds its own copy, and every
   // copy has its own shift registers:
   //   0 to 3  k0, k1 (k2 for k_reg) for lanes 0 to 5 and k_reg
@@ -628,21 +628,23 @@ module jc_rls_core
   operand_t           k_copy [GAINS];
 
   for (genvar i = 0; i < GAINS; i++) begin : g_gain
-    logic               high;      // bit 2 of eg + 1, the step of four
+    logic               eight;     // bit 3 of eg + 1
+    logic               four;      // bit 2 of eg + 1
     logic [1:0]         low;       // bits 1 and 0 of eg + 1
     logic signed [21:0] shifted;
     logic signed [21:0] t;
 
     (* keep *) always_ff @(posedge clk)
       if (at_p[0]) begin
-        high <= 3'(rc_eg + 4'sd1) >= 3'd4;
-        low  <= 2'(rc_eg + 4'sd1);
+        eight <= rc_shift[3];
+        four  <= rc_shift[2];
+        low   <= rc_shift[1:0];
       end
 
     assign t = prod_now[GAIN_LANE[i]][35:14];
 
     (* keep *) always_ff @(posedge clk)
-      shifted <= high ? t >>> 4 : t;
+      shifted <= eight ? t >>> 8 : four ? t >>> 4 : t;
 
     assign k_copy[i]      = k_round(shifted >>> low);
   end

@@ -375,26 +375,32 @@ module jc_rls_pipe
   // RECIPROCAL
   // Leading one, mantissa and seed address in cycle 11, the Newton products
   // in cycles 13 and 15, r in cycle 16.
-  logic [2:0]        lead;
-  logic              floor_hit;
-  logic signed [3:0] eg_c12, eg_c17;
-  logic [16:0]       mant;
+  // A lead of 8 or more first takes a step of eight, so the mantissa shift
+  // that follows stays at eight places.
+  logic [3:0]         lead;
+  logic               floor_hit;
+  logic [3:0]         shift_c12, shift_c16;   // eg + 1
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [34:0] gamma_coarse;           // the mantissa is bits 23 to 0
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0]        mant;
 
   always_comb begin
     lead = '0;
-    for (int b = 1; b < 8; b++)
+    for (int b = 1; b < 12; b++)
       if (gamma_c11[16+b])
-        lead = 3'(b);
-    if (gamma_c11[34:24] != '0)
-      lead = 3'd7;
-    floor_hit = gamma_c11[34] || gamma_c11[34:16] == '0;
+        lead = 4'(b);
+    if (gamma_c11[34:28] != '0)
+      lead = 4'd11;
+    floor_hit    = gamma_c11[34] || gamma_c11[34:16] == '0;
+    gamma_coarse = (gamma_c11[34:24] != '0) ? gamma_c11 >>> 8 : gamma_c11;
     if (floor_hit)
       mant = 17'h10000;
     else
-      mant = 17'(gamma_c11[23:0] >> lead);
+      mant = 17'(gamma_coarse[23:0] >> lead[2:0]);
   end
 
-  jc_rls_pipe_delay #(.W(4), .D(5)) u_eg_c17 (.clk, .in(eg_c12), .out(eg_c17));
+  jc_rls_pipe_delay #(.W(4), .D(4)) u_shift_c16 (.clk, .in(shift_c12), .out(shift_c16));
 
   logic [16:0] mant_c12;
   logic [15:0] seed_c12, seed_c13, seed_c14;
@@ -407,7 +413,7 @@ module jc_rls_pipe
   always_ff @(posedge clk) begin
     seed_c12 <= seed_rom[mant[15:6]];
     mant_c12 <= mant;
-    eg_c12   <= floor_hit ? -4'sd1 : 4'(lead) - 4'sd1;
+    shift_c12 <= floor_hit ? 4'd0 : lead;
     seed_c13 <= seed_c12;
     seed_c14 <= seed_c13;
   end
@@ -451,18 +457,24 @@ module jc_rls_pipe
     pi18_c17 <= pi18_c16;
     pi18_c18 <= pi18_c17;
     pi18_c19 <= pi18_c18;
-    k_c18    <= k_c17;
   end
 
-  // Each part rounds with its own copy of eg.
+  // Each part shifts with its own copy of eg + 1, the step of eight in
+  // cycle 17 as the product is registered, and the rest with the rounding
+  // in 18.
   for (genvar k = 0; k < 6; k++) begin : g_gain
-    logic signed [3:0] eg_c18;
+    logic [3:0] shift_c17;
+    logic [2:0] rest_c18;
 
-    (* keep *) always_ff @(posedge clk)
-      eg_c18 <= eg_c17;
+    (* keep *) always_ff @(posedge clk) begin
+      shift_c17 <= shift_c16;
+      rest_c18  <= shift_c17[2:0];
+    end
 
-    always_ff @(posedge clk)
-      k_c19[k] <= k_op(k_c18[k], eg_c18);
+    always_ff @(posedge clk) begin
+      k_c18[k] <= shift_c17[3] ? product_t'(k_c17[k]) >>> 8 : k_c17[k];
+      k_c19[k] <= k_op(k_c18[k], rest_c18);
+    end
   end
 
   // A-PRIORI ERROR

@@ -148,7 +148,7 @@ package jc_rls_pkg;
     return u[18:1];
   endfunction
 
-  // sat_18(round(v, 16 + eg)) for eg in -1..6, as ((v >> (15 + eg)) + 1) >> 1.
+  // sat_18(round(v, 16 + eg)) for eg in -1..10, as ((v >> (15 + eg)) + 1) >> 1.
   // The rounding is apart from the shift, so that a datapath can shift in
   // steps.
   function automatic operand_t k_round(input logic signed [21:0] t);
@@ -159,10 +159,11 @@ package jc_rls_pkg;
     return u[18:1];
   endfunction
 
-  function automatic operand_t k_op(input product_t v, input logic signed [3:0] eg);
+  // The rest of the shift by eg + 1 once its step of eight has been taken
+  function automatic operand_t k_op(input product_t v, input logic [2:0] rest);
     logic signed [21:0] t;
     t = v[35:14];
-    return k_round(t >>> 3'(eg + 4'sd1));
+    return k_round(t >>> rest);
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */

@@ -14,31 +14,33 @@ module jc_rls_recip
   output operand_t          n2_step,
   output operand_t          r_now,      // reciprocal, cycle 16
   output operand_t          r_hold,     // cycles 17 to 22
-  output logic signed [3:0] eg          // gamma exponent, cycles 11 to 17
+  output logic [3:0]        k_shift     // eg + 1, 0 to 11, cycles 11 to 17
 );
 
   // LEADING ONE
   // In the scaled gamma the floor 2^(A-1) is 2^16 and the leading one of a
-  // legal gamma lies in bits 16 to 23, so p - A is the lead over 17.
+  // legal gamma lies in bits 16 to 27, so p - A is the lead over 17. A lead
+  // of 8 or more is taken as a step of eight here, which keeps the mantissa
+  // shift below at eight places.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [34:0] gamma_q;   // the mantissa is bits 23 to 0
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]         lead;      // leading one less 16
+  logic [2:0]         lead;      // leading one less 16, modulo 8
   logic               floor_hit;
 
   always_ff @(posedge clk)
     if (phase == 3'd3) begin
-      logic [2:0] t;
+      logic [3:0] t;
       t = '0;
-      for (int b = 1; b < 8; b++)
+      for (int b = 1; b < 12; b++)
         if (gamma[16+b])
-          t = 3'(b);
-      if (gamma[34:24] != '0)
-        t = 3'd7;
+          t = 4'(b);
+      if (gamma[34:28] != '0)
+        t = 4'd11;
       floor_hit <= gamma[34] || gamma[34:16] == '0;
-      lead      <= t;
-      eg        <= (gamma[34] || gamma[34:16] == '0) ? -4'sd1 : 4'(t) - 4'sd1;
-      gamma_q   <= gamma;
+      lead      <= t[2:0];
+      k_shift   <= (gamma[34] || gamma[34:16] == '0) ? 4'd0 : t;
+      gamma_q   <= (gamma[34:24] != '0) ? gamma >>> 8 : gamma;
     end
 
   // MANTISSA AND SEED

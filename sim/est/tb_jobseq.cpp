@@ -87,7 +87,11 @@ struct JobPlan {
 //    Its peak is far in jobs 4 to 6, so job 5 decides a move and job 6
 //    re-acquires.
 //  chain 1 (L3) is acquired in job 0 with a hold of two windows, updates in
-//    job 1 and is frozen in job 2, whose record must not be held.
+//    job 1 and is frozen in job 2, whose record must not be held. It fits
+//    0.85 sample below its lag, which is beyond the threshold from job 4 on,
+//    so job 7 moves it and its records are held for job 7's hold_windows
+//    (G1). From job 8 it fits 0.8 sample below the new lag, but its held
+//    windows count no move, so it does not move again.
 //  chain 2 (L5) re-acquires in job 5, whose settings raise hold_windows from
 //    2 to 5, so its records of jobs 5 to 9 are held and job 10's is not.
 //  chain 3 changes mode every job, for rows decided beside results.
@@ -111,7 +115,7 @@ std::vector<JobPlan> script_plan(int jobs)
         }
 
         ChainPlan& c1 = job.chain[1];
-        c1.delay = -0.3;
+        c1.delay = k < 7 ? -0.85 : -1.8;
         c1.excite = k != 2;
 
         ChainPlan& c2 = job.chain[2];
@@ -220,6 +224,7 @@ private:
     int overlapped_ = 0;       // jobs accepted before the last record of the job before
     int rows_beside_results_ = 0;
     int rows_on_results_ = 0;
+    bool move_deferred_[CHAINS] = {};   // a move decided while the chain's last result was out
     int errors_ = 0;
 };
 
@@ -299,6 +304,11 @@ void Bench::drive()
             rows_beside_results_++;
         rows_on_results_ += top_->rootp->tb_rls_top__DOT__ext_res_valid;
     }
+
+    for (int c = 0; c < CHAINS; c++)
+        if (accepted_ >= 0 && (top_->rootp->tb_rls_top__DOT__group__DOT__deferred >> c & 1)
+            && (top_->rootp->tb_rls_top__DOT__group__DOT__do_move >> c & 1))
+            move_deferred_[c] = true;
 
     top_->rec_ready = (random_.next() % 3) != 0;
 
@@ -503,6 +513,28 @@ int Bench::scenario_checks()
                "chain 2 re-acquires in job 5 and its records are held for job 5's hold_windows (L5)");
         if (held != want)
             std::printf("  chain 2 held %d records from job 5, hold_windows %d\n", held, want);
+
+        // The move settles with the exponent stepped and the correction held,
+        // and a held window counts no move. In a burst the move is decided
+        // while the chain's result of the job before is still out.
+        int moves = 0, held_after = 0, held_beyond = 0;
+        for (int k = 0; k < jobs; k++)
+            moves += rtl_records_[size_t(k)][1].flags.lag_moved;
+        for (int k = 7; k < jobs; k++) {
+            held_after += rtl_records_[size_t(k)][1].flags.held;
+            held_beyond += rtl_records_[size_t(k)][1].flags.held && std::abs(fractions_[size_t(k)][1]) > threshold;
+        }
+        const int hold_after = plan_[7].settings.hold_windows;
+        expect(moves == 1 && rtl_records_[7][1].flags.lag_moved && rtl_records_[7][1].lag == -1
+                   && rtl_records_[7][1].p_exp == std::min(rtl_records_[6][1].p_exp + jc::MOVE_EXPONENT_STEP,
+                                                           jc::EXPONENT_MAX)
+                   && held_after == hold_after && held_beyond >= 2 && (timing_ != "burst" || move_deferred_[1]),
+               "chain 1 moves to lag -1 in job 7 with its exponent stepped, its records held for job 7's "
+               "hold_windows and no move counted while held (G1)");
+        std::printf("  chain 1: %d moves, record exponents %d and %d in jobs 6 and 7, %d held from job 7 "
+                    "(hold_windows %d), %d of them beyond the threshold, move decided beside the last result: %s\n",
+                    moves, rtl_records_[6][1].p_exp, rtl_records_[7][1].p_exp, held_after, hold_after, held_beyond,
+                    move_deferred_[1] ? "yes" : "no");
     }
     if (plan_name_ == "limit") {
         bool at_limit = true;

@@ -139,7 +139,8 @@ struct Coverage {
     int64_t p_saturated = 0, tap_saturated = 0, diag_at_one = 0;
     int64_t compares_p = 0, compares_taps = 0, compares_spectrum = 0;
     int64_t norm_shift[16] = {};     // n_pi of every RUN slot, from the reference cores
-    int64_t gain_exponent[9] = {};   // eg from -1 to 6, then above
+    int64_t gain_exponent[13] = {};  // eg from -1 to 10, then above
+    int64_t wide_checked[4] = {};    // eg from 7 to 10 in slots checked against the model
     int64_t error_saturated = 0, gain_saturated = 0, diag_clamped = 0, gamma_floor = 0;
     int64_t model_checked = 0, model_mismatches = 0, model_outside = 0;
     int64_t init_checked = 0, hold_checked = 0, kept_mismatches = 0;
@@ -150,8 +151,8 @@ struct Coverage {
 // SLOT STREAM OF ONE GROUP
 // Rounds of four slots, chain 0 first, in the order the wrapper issues them:
 // a reset round, a measure round, a renormalization round, 512 sample rounds,
-// a settle round, a lag round and a few hold rounds. Some jobs are rounds of
-// random slots instead.
+// a settle round, a lag round whose moves step the exponent as the wrapper
+// does, and a few hold rounds. Some jobs are rounds of random slots instead.
 class GroupStream {
 public:
     GroupStream(uint64_t seed, int random_share, bool model_everywhere, Coverage& coverage)
@@ -463,6 +464,7 @@ Slot GroupStream::next(const Settings& settings, bool quiet)
             if (chain.move) {
                 slot.kind = chain.move > 0 ? LAG_UP : LAG_DN;
                 chain.lag += chain.move;
+                chain.exponent = std::min(chain.exponent + MOVE_EXPONENT_STEP, EXPONENT_MAX);
                 (chain.move > 0 ? coverage_.moves_up : coverage_.moves_down)++;
             }
             break;
@@ -652,11 +654,10 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const S
     chain.expect_exponent = slot.exponent;
 
     // The model is followed only inside the specification's range: eg up to
-    // 6, which a P within 2^2 keeps to, and a P whose off-diagonal words are
-    // within its largest diagonal, as a positive definite P has. Exponent 7
-    // with full-scale input leaves it (P is 2^5 after a reset), and there the
-    // core is only compared with the pipeline.
-    bool inside = trace.gamma_exponent <= 6 && slot.exponent < EXPONENT_MAX && largest > 0;
+    // 10, which a P within 1.032 * 2^6 keeps to, and a P whose off-diagonal
+    // words are within its largest diagonal, as a positive definite P has.
+    // Elsewhere the core is only compared with the pipeline.
+    bool inside = trace.gamma_exponent <= 10 && largest > 0;
     for (int word : {1, 2, 3, 5, 6, 8})
         inside = inside && std::abs(p[word]) <= largest;
     inside = inside || model_everywhere_;
@@ -664,7 +665,9 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const S
     if (!inside)
         coverage_.model_outside++;
 
-    coverage_.gain_exponent[std::clamp(trace.gamma_exponent + 1, 0, 8)]++;
+    coverage_.gain_exponent[std::clamp(trace.gamma_exponent + 1, 0, 12)]++;
+    if (inside && !model_everywhere_ && trace.gamma_exponent >= 7)
+        coverage_.wide_checked[trace.gamma_exponent - 7]++;
     const int64_t high = (int64_t(1) << 17) - 1, low = -(int64_t(1) << 17);
     if (trace.error_re == high || trace.error_re == low || trace.error_im == high || trace.error_im == low)
         coverage_.error_saturated++;
@@ -1056,9 +1059,12 @@ int Bench::run()
     std::printf("n_pi of RUN slots from 0 to 15:");
     for (int i = 0; i < 16; i++)
         std::printf(" %" PRId64, c.norm_shift[i]);
-    std::printf("\nof the RUN slots the model followed, eg from -1 to 6 and above (not checked):");
-    for (int i = 0; i < 9; i++)
+    std::printf("\nof the RUN slots the model followed, eg from -1 to 10 and above (not checked):");
+    for (int i = 0; i < 13; i++)
         std::printf(" %" PRId64, c.gain_exponent[i]);
+    std::printf("\nchecked against the model with eg from 7 to 10:");
+    for (int i = 0; i < 4; i++)
+        std::printf(" %" PRId64, c.wide_checked[i]);
     std::printf("\nsaturated: error %" PRId64 ", gain %" PRId64 "; diagonal clamped to 1 %" PRId64
                 ", gamma at its floor %" PRId64 "\n", c.error_saturated, c.gain_saturated, c.diag_clamped,
                 c.gamma_floor);
@@ -1093,6 +1099,7 @@ int Bench::run()
             {"saturated a-priori error", c.error_saturated > 0},
             {"diagonal at 1", c.diag_at_one > 0},
             {"RUN slots checked against the model", c.model_checked > 0},
+            {"eg of 7 and 8 checked against the model", c.wide_checked[0] > 0 && c.wide_checked[1] > 0},
             {"INIT and HOLD slots checked against the model", c.init_checked > 0 && c.hold_checked > 0},
             {"every fixed settings epoch", c.settings_changes >= FIXED_EPOCHS - 1},
         };

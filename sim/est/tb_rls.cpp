@@ -9,7 +9,8 @@
 // show that the comparisons fail.
 // The fitted fractions of these delays stay inside the move threshold, so
 // job 1 forces a move up on chain 0 and down on chain 1 through the
-// sequencer's pending moves, which job 3's reset round makes. Each updated chain's gain, phase and delay in the
+// sequencer's pending moves, which job 3's reset round makes with its
+// exponent step and hold. Each updated chain's gain, phase and delay in the
 // record are compared with the model's extraction of the state after its
 // last update, through the group's own jc_extract.
 // VARIANT = 1 uses lambda_shift 10, a P bound that stops forgetting, a
@@ -181,6 +182,7 @@ private:
     int move_count_[CHAINS] = {}, move_sign_[CHAINS] = {};
     int move_due_[CHAINS] = {}, move_next_[CHAINS] = {};
     bool moved_flag_[CHAINS] = {};
+    bool held_flag_[CHAINS] = {};
     int natural_moves_ = 0;
     int64_t slots_checked_ = 0;
     int64_t updates_checked_ = 0;
@@ -484,6 +486,7 @@ int Bench::run(int jobs)
                 far_count_[c] = far ? far_count_[c] + 1 : 0;
                 if (!lag_known_[c] || (far && far_count_[c] >= settings_.reacq_windows)) {
                     reacq_[c] = true;
+                    chain_[c].hold = settings_.hold_windows;
                     move_count_[c] = 0;
                     move_sign_[c] = 0;
                     move_due_[c] = 0;
@@ -496,6 +499,7 @@ int Bench::run(int jobs)
             if (move_due_[c] != 0) {
                 expect_lag_[c] += move_due_[c];
                 moved_flag_[c] = true;
+                chain_[c].hold = settings_.hold_windows;
             }
             move_due_[c] = move_next_[c];
             move_next_[c] = 0;
@@ -576,11 +580,13 @@ int Bench::run(int jobs)
                     if (lag != expect_lag_[c])
                         fail("record lag", c, lag, expect_lag_[c]);
                     // Lag tracking on the model's fraction, as the tracker does
-                    // it. A window fitted while a move is due counts none, and
-                    // a decided move is made two jobs later.
+                    // it. A window fitted while a move is due or while held
+                    // counts none, and a decided move is made two jobs later.
+                    held_flag_[c] = chain_[c].hold > 0;
                     if (updated) {
                         const Extraction e = extract(fit_state_[c], fit_lag_[c]);
-                        if (move_due_[c] == 0 && e.valid && std::abs(e.fraction) > settings_.move_threshold * 4) {
+                        if (move_due_[c] == 0 && chain_[c].hold == 0 && e.valid
+                            && std::abs(e.fraction) > settings_.move_threshold * 4) {
                             const int sign = e.fraction > 0 ? 1 : -1;
                             move_count_[c] = move_sign_[c] == sign ? move_count_[c] + 1 : 1;
                             move_sign_[c] = sign;
@@ -594,6 +600,8 @@ int Bench::run(int jobs)
                         } else {
                             move_count_[c] = 0;
                         }
+                        if (chain_[c].hold > 0)
+                            chain_[c].hold--;
                     }
                     if (j == 1 && c < 2)
                         move_next_[c] = c == 0 ? 1 : -1;
@@ -605,6 +613,8 @@ int Bench::run(int jobs)
                                              | (!plan.present[c] ? 16 : 0);
                     if (bool(flags & 0x80) != reacq_[c])
                         fail("record reacq", c, flags, reacq_[c]);
+                    if (bool(flags & 0x20) != held_flag_[c])
+                        fail("record held", c, flags, held_flag_[c]);
                     if ((flags & 0x1C) != expect_flags)
                         fail("record flags", c, flags, expect_flags);
                     if (updated) {
