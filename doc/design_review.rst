@@ -494,18 +494,18 @@ it last showed.
        (``runs/lag-move-gain.md``, 15888dc).
      - high
      - On a move ``E`` becomes ``min(E + 9, 7)``, the hold counter is loaded
-       with ``hold_windows``, and a held window counts no move. The model
-       has the three rules behind its ``move_settle`` setting, which is off
-       by default so that the default model follows the RTL as built.
-     - ``model-tracker_move_settle`` with the setting on and off, its
-       planted copies ``model-move-bad-no_step``, ``-no_hold`` and
-       ``-no_gate``, and the exponent checks of ``model-tracker_rls``. In
-       the RTL: ``est-smoke`` and ``tb_lag_limit`` with the setting on,
-       once the sequencer makes the rules
-     - Model built behind the setting, RTL not built. With the setting on
-       no released record in the test is beyond the targets, and with it
-       off the step case releases 93 of 201 records beyond them (largest
-       gain error 0.993 dB) (``runs/lag-move-gain.md``, 55d5208)
+       with ``hold_windows``, and a held window counts no move, in the model
+       and in the RTL. The reciprocal takes ``eg`` from -1 to 10, which the
+       exponent step allows (estimator chapter, Derived margins).
+     - ``model-tracker_move_settle`` and its planted copies
+       ``model-move-bad-no_step``, ``-no_hold`` and ``-no_gate``, the
+       exponent checks of ``model-tracker_rls``, ``est-smoke``,
+       ``est-jobseq`` (chain 1 moves and is held), ``est-gamma`` and
+       ``est-pipe-diff``
+     - Model and RTL built. No released record of the test's cases is beyond
+       the targets, and every planted copy fails it. ``est-jobseq`` fails on
+       copies of the RTL without the step, the hold or the gate
+       (``runs/lag-move-gain.md``, 3ba3bd1)
    * - K1
      - A board whose data lanes span three bits, one bit early to two bits
        late of the frame lane (the smoke testbench's), fits only the later

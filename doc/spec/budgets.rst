@@ -117,9 +117,9 @@ the lag move are in the estimator chapter (Lag tracking and reset).
   result register until the row's decision is made.
 - The finished job's flags, event, carrier, exponent, lag, skip count,
   largest diagonal, targets and lag settings are kept apart from the running
-  job's. A reset decided while a result of the chain is out loads the hold
-  counter after that result, with the ``hold_windows`` of the job that
-  decided the reset.
+  job's. A reset or a lag move decided while a result of the chain is out
+  loads the hold counter after that result, with the ``hold_windows`` of the
+  job that decided it.
 - The lag is limited to -96 to 96 wherever it is set, so that the
   correlator's search and the sums of a lag and a pending move stay inside
   8 bits. A move beyond the limit counts as none.

@@ -692,13 +692,16 @@ decision of a job can run beside the next job. Every job, in this order:
    does not use ``peak_far``, because the correlator may have searched around
    the lag before the last move.
 2. **Pending move**, whatever the chain's window. A chain that was not reset
-   makes the move due, ``L = L + d``, moves its state as below and is flagged
-   ``lag_moved``. Then the move decided by the job before, if any, becomes
-   due in the next job.
+   makes the move due, ``L = L + d``, moves its state as below, sets
+   ``E = min(E + 9, 7)``, loads the hold counter with ``hold_windows`` and is
+   flagged ``lag_moved``. Then the move decided by the job before, if any,
+   becomes due in the next job.
 3. **Updates** at lag ``L``, after the renormalization, exciting windows
    only, then the **extraction**.
-4. **Lag move.** A window fitted while a move is due counts no move and clears
-   the move counter, because its lag is about to change. Otherwise, when
+4. **Lag move.** A window fitted while a move is due or while the hold
+   counter is above zero counts no move and clears the move counter. In the
+   first case its lag is about to change, and in the second the fit may still
+   be settling after a reset or a move. Otherwise, when
    ``|f| > 4·move_threshold`` the move counter counts up if the sign of ``f``
    is the same as at the last count, and restarts at 1 otherwise. At
    ``move_windows`` the counter clears and a move by the sign of ``f`` is
@@ -735,36 +738,30 @@ kept.
 Settling after a lag move
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The move above leaves a gain error. The moved taps are the old fit cut down
-to the new regressor, not the fit at the new lag, and with ``P`` left at its
-settled size the fit treats them as 32 windows of data and forgets them only
-at the forgetting rate. In the sweeps of ``runs/lag-move-gain.md`` on
-15888dc, which moves as the RTL does, the record of the move read up to 1.64 dB above the truth at full load, and records beyond
-the targets were released up to 119 windows after the move.
+The moved taps are the old fit cut down to the new regressor, not the fit at
+the new lag, and the extraction's bias tables read such a set high. Left with
+``P`` at its settled size, the fit would treat the cut-down taps as about 32
+windows of data and forget them only at the forgetting rate. Without the
+rules below, the record of a move read up to 1.64 dB above the truth at full
+load, and records beyond the targets were released up to 119 windows after
+the move (``runs/lag-move-gain.md``, 15888dc). Three rules of the steps above
+settle the fit instead:
 
-The model has a setting for the fix, ``move_settle`` in its estimator
-configuration. It is off by default, so the default model moves as the RTL
-does and is the one that the RTL is compared with. The rules of the setting
-are not in the RTL. With the setting on, the model changes a move in three
-ways:
+* The exponent step scales ``P`` by 512 unless ``E`` reaches its limit, so
+  the first windows at the new lag outweigh the moved taps.
+* The hold keeps the correction of the old lag while they do.
+* A held window counts no move, because a fit that is still settling can
+  overshoot the threshold and move straight back.
 
-* Step 2 sets ``E`` to ``min(E + 9, 7)``, which scales ``P`` by 512 unless the
-  exponent reaches its limit, so the first windows at the new lag outweigh
-  the moved taps.
-* Step 2 sets the hold counter to ``hold_windows``, so the correction of the
-  old lag is kept while they do.
-* In step 4 a window fitted while the hold counter is above zero counts no
-  move and clears the move counter, because a fit still settling after a
-  move can overshoot the threshold and move straight back.
+With the rules the test ``model-tracker_move_settle`` releases no record
+beyond the targets in a delay step and two drifts across the threshold, and
+``make acceptance`` meets every target, with every state bounded
+(``runs/lag-move-gain.md``, eaf20e0).
 
-In the same sweeps on 3421e63, which has the first two rules built in, no
-released record was beyond the targets. The third rule (9e8dae1) acts only in
-held windows.
-
-With the setting on, scaling ``P`` on a move can take its diagonal above
-``2^p_bound_log2``. The updates then run without forgetting, so ``P`` only falls until it is back
-below the bound, and the largest true diagonal stays below ``1.032·2^6``. The
-reciprocal's range then grows as given under Derived margins.
+Scaling ``P`` on a move can take its diagonal above ``2^p_bound_log2``. The
+updates then run without forgetting, so ``P`` only falls until it is back
+below the bound. The reciprocal's range that follows is given under Derived
+margins.
 
 Corrections and records
 -----------------------
@@ -869,8 +866,8 @@ per-chain targets, base lag and enable come from the configuration table
      - 6
      - 16
      - 0 to 63
-     - Exciting windows fitted after a reset (and, with the model's
-       ``move_settle``, after a lag move) before the correction is released
+     - Exciting windows fitted after a reset or a lag move before the
+       correction is released
    * - ``move_windows``
      - 2
      - 2
@@ -942,12 +939,11 @@ Derived margins
   it, and the taps 2 cycles before the next a-priori error.
 * **Headroom of P.** The largest diagonal is renormalized into [2^32, 2^33)
   per window and grows by at most 3.2% within it, against a 36-bit word.
-* **Reciprocal.** ``γ`` lies in [2^-1, 2^7) in true units for every legal
-  register setting, since ``v^H P v <= 3·P_max·|v|^2`` with ``|v|^2 <= 6`` and
-  ``P_max <= 2^2``, so ``eg`` lies in [-1, 6]. With the model's
-  ``move_settle`` a lag move allows ``P_max < 1.032·2^6``, so ``γ`` lies in
-  [2^-1, 2^11) and ``eg`` in [-1, 10]. The sweeps of
-  ``runs/lag-move-gain.md`` with the rules built in (3421e63) saw no ``eg``
-  above 2.
+* **Reciprocal.** ``v^H P v <= 3·P_max·|v|^2`` with ``|v|^2 <= 6``. Without
+  a lag move ``P_max <= 2^2`` for every legal register setting, so ``γ`` lies
+  in [2^-1, 2^7) in true units. The exponent step of a move is limited only
+  by ``E <= 7``, and with the renormalized diagonal below 2^33 and the growth
+  within a window that gives ``P_max < 1.032·2^6``. ``γ`` then lies in
+  [2^-1, 1 + 18·1.032·2^6), below 2^11, so ``eg`` lies in [-1, 10].
 * **Skipped updates.** ``max(|L|+1, 2)`` per window, so 506 or more of 512
   samples are fitted for ``|L| <= 5``.

@@ -69,13 +69,13 @@ cycle.
    * - 7 to 10
      - Q products, their sum, ``γ`` scaled as in ``jc_rls_core``
    * - 11
-     - Leading one of ``γ``, mantissa, seed address
+     - Leading one of ``γ``, its step of eight, mantissa, seed address
    * - 12 to 16
      - Newton products and ``r``, loaded into the gain multipliers
    * - 14 to 19
      - Rounded taps into the error multipliers, the fit and ``e``
    * - 17, 18
-     - Gain products, gain rounding
+     - Gain products and their step of eight, gain rounding
    * - 19
      - ``k`` loaded into the P update multipliers, ``e`` registered
    * - 20, 21

@@ -130,9 +130,9 @@ rings and the other units decode their own copies as well, and the core's
 The gains go to lanes far apart along the multiplier row, so each group of
 lanes rounds its own copy: ``k0`` and ``k1`` for lanes 0 to 5 and ``k_reg``,
 ``k0`` and ``k2`` for lanes 6 to 9, and ``k1`` for lanes 10 to 13, ten
-roundings in all. Each takes the step of four of its shift by ``eg + 1`` as
-the product leaves the multiplier and the rest with the rounding in the next
-cycle. Every copy of a phase, a shift or a gain is a kept register in its own
+roundings in all. Each takes the step of four or eight of its shift by
+``eg + 1`` as the product leaves the multiplier and the rest with the rounding
+in the next cycle. Every copy of a phase, a shift or a gain is a kept register in its own
 generate block, because synthesis merges equal registers otherwise, and does
 so for the elements of one array even when they are marked.
 
@@ -214,13 +214,14 @@ cycle given, and its result is registered at the end of it.
    * - 9
      - The last pair added, ``q`` shifted by ``A_raw - 17``
    * - 10
-     - ``γ`` summed, its leading one, the ``2^(A-1)`` floor and ``eg``
+     - ``γ`` summed, its leading one, its step of eight, the ``2^(A-1)``
+       floor and ``eg``
    * - 11
      - Mantissa ``g``, which addresses the seed table directly
    * - 13 to 16
      - N1, ``d``, N2, ``r``
    * - 17, 18
-     - K products, shifted by four on the way out of the multiplier, rounded
+     - K products, shifted by four or eight on the way out of the multiplier, rounded
        into the PU and T operands
    * - 19 to 21
      - PU products of groups 0 to 2
@@ -250,13 +251,15 @@ leading one, as
 low ``A - 17`` bits of ``2^A - 2^(A-m)`` are zero and the floor ``2^(A-1)`` is
 a multiple of ``2^(A-17)``, so the truncated mantissa ``g`` and ``eg`` of step
 6 come out the same, and the ``A > 40`` limit of step 5 folds into the one
-shift of ``q``. The scaled ``γ`` then has its floor at ``2^16``, its leading
-one in bits 16 to 23 for every legal setting, ``eg`` is the lead less 17, and
+shift of ``q``. The scaled ``γ`` then has its floor at ``2^16`` and its leading
+one in bits 16 to 27 for every legal state, and ``eg`` is the lead less 17. A
+lead in bits 24 to 27 shifts ``γ`` right by eight as it is registered, so
 ``g`` needs a right shift by 0 to 7 only. ``A_raw`` is at least 16, where the
 scaling is a doubling. This is also the case that step 6 would read as a
 negative shift (``A = 16`` and ``p = 15``), and the doubling gives the
 ``γ`` shifted left by one that keeps ``g`` in Q1.16. The test ``est-gamma``
-compares the scaled form with steps 5 and 6 as written.
+compares the scaled form, with the RTL's lead and step of eight, with steps 5
+and 6 as written.
 
 The P operands of the next update are ready in cycles 27 to 29 for groups 0
 to 2 and are first loaded in cycles 28, 28 and 29, so the recursion has one
@@ -303,9 +306,11 @@ work, so one set of adders and compares serves them all.
   the chain's lag, peak, counters, hold and pending move of the job's parity
   are copied, so the decision reads registers only. The peak is compared with
   the lag after that move. The decided lags, which include the move, and the
-  exponents of reset chains are written in ``S_DECIDE`` for all four chains,
-  as the ``lag`` port and the slot's exponent must not change earlier. The
-  reset round's priming read therefore uses the moved lag.
+  exponents of reset and moved chains are written in ``S_DECIDE`` for all
+  four chains, as the ``lag`` port and the slot's exponent must not change
+  earlier. The reset round's priming read therefore uses the moved lag, and
+  the measure round takes the stepped exponent. Each chain's exponent after a
+  move, ``min(E + 9, 7)``, is a register that follows ``E``.
 * A chain's lag move and hold are decided in the cycle after its extraction
   result is taken from the result register, and its correction is formed in
   the cycle after that from the finished job's target and the new estimate,
@@ -325,10 +330,14 @@ chain has one pending move per parity, because job k's result can come before
 or after job k + 1's decision. The rules that keep the records independent of
 that order are these:
 
-* A reset clears both pending moves and the move counters. A reset decided
-  while the chain's result of the finished job is still out marks the chain,
-  and that result then counts no move, uses the hold before the reset for its
-  correction and ``held`` flag, and loads ``hold_windows`` after it.
+* A reset clears both pending moves and the move counters. A reset or a move
+  loads the hold counter. One decided while the chain's result of the
+  finished job is still out marks the chain, and that result then counts no
+  move, uses the hold before the reset or move for its correction and
+  ``held`` flag, and loads ``hold_windows`` after it.
+* A result whose chain's hold counter was above zero when the result was
+  taken counts no move and clears the counter. The test reads a flag
+  registered with the result's chain, not the counter itself.
 * A result whose job was fitted while a move was due counts no move and
   clears the counter. The finished job's flag for this is the pending move of
   the other parity at the handoff, when every result of the job before is in.
@@ -341,7 +350,7 @@ The estimator settings are read for each chain when its row or result is
 handled. A group's settings hold from the job's acceptance to the next job
 (estimator chapter, Registers). The finished job's ``move_threshold`` and
 ``move_windows`` are copied at the handoff for its results, and a deferred
-reset loads the running job's ``hold_windows``, which decided it.
+reset or move loads the running job's ``hold_windows``, which decided it.
 
 .. list-table::
    :header-rows: 1
@@ -550,8 +559,9 @@ The CI tests of the unit are in ``mk/est.mk``:
        unclamped reference, which must fail
    * - ``est-gamma``
      - The scaled denominator against steps 5 and 6, 300,000 random cases
-       with ``eg`` in range, then a variant with the shift limited one short,
-       which must fail
+       that reach every ``eg`` from -1 to 10, then a variant with the shift
+       of ``q`` limited one short and one with the lead ended at 10, which
+       must fail
    * - ``est-add``
      - ``jc_rls_add`` elaborated by Yosys and simulated with the CCU2C model
        in Icarus against the plain sum, 40,072 sums, then against a spoiled
@@ -577,10 +587,10 @@ skip count, block exponent and largest diagonal, and the gain, phase and delay
 against the model's extraction of the chain's state after its last update.
 The fitted fractions of these delays stay within the move threshold, so job 1
 forces a move up and a move down into the sequencer's pending moves, which
-job 3's reset round makes. The lag tracking then moves both chains back by
-their fitted fraction, and the expected ``lag_moved`` flags and lags follow
-the tracker's rule on the model's fraction, with each move made two jobs
-after the one that decided it. The smoke test offers each job only after the
+job 3's reset round makes with its exponent step and hold. The expected
+``lag_moved`` and ``held`` flags and lags follow the tracker's rules on the
+model's fraction, with each move made two jobs after the one that decided it
+and no move counted while held. The smoke test offers each job only after the
 records of the one before, so it does not overlap jobs, which
 ``est-jobseq`` does. A second run uses ``lambda_shift`` 10, a P bound that stops
 forgetting and re-acquisition after one far peak. A third run corrupts one
@@ -609,7 +619,12 @@ targets. The plans are these:
   move, while its peak is far in jobs 4 to 6 and job 6 re-acquires (review
   row L2).
 - Chain 1 has a hold of two windows that ends on job 1's update, and job 2
-  is frozen and must not be held (L3).
+  is frozen and must not be held (L3). It fits 0.85 sample below its lag, so
+  job 7 moves it down. From job 7 its delay is 0.8 sample below the new lag.
+  The move's record must show the exponent step, its records must be held
+  for job 7's ``hold_windows`` while they fit beyond the threshold, and it
+  must not move again. Back to back, the move must be decided while the
+  chain's result of job 6 is still out (G1).
 - Chain 2 re-acquires in job 5, whose settings raise ``hold_windows`` from
   2 to 5, and its records of jobs 5 to 9 must be held (L5).
 - Chain 3 changes between updated, frozen and missing windows, and the sweep

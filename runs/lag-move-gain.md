@@ -4,13 +4,13 @@ After a lag move the model's gain estimate jumped by up to 1.6 dB and took
 about 100 windows to come back within 0.1 dB, and those records were released
 to the ASIC. The cause is in the estimator's state after the move, not in the
 job sequence, the extraction or the record path. The fix is three rules on a
-move: the exponent step, the hold and no move while held. The RTL does not
-make them, so at 55d5208 they sit behind the model's estimator setting
-`move_settle`, off by default, and the default model moves as the RTL does.
+move: the exponent step, the hold and no move while held. The model makes
+them since eaf20e0 and the RTL since 3ba3bd1.
 
-Each figure below names its commit and the setting. 15888dc has no rules,
-which is the setting off. 3421e63 always makes the step and the hold, and
-9e8dae1 also the third rule, which is the setting on.
+Each figure below names its commit. 15888dc has no rules. 3421e63 makes the
+step and the hold, and 9e8dae1 also the third rule. From 55d5208 to the
+commit before eaf20e0 the model made the rules only with its setting
+`move_settle`, which eaf20e0 removes.
 
 ## Cause
 
@@ -142,74 +142,86 @@ from 0.26 dB to 0.11 dB over about 90 windows. We did not look further into
 this transient. `W` and `C`, which keep the 89 RB spectrum four times longer
 than `P`, are a likely part of it.
 
-## The setting
+## In the RTL
 
-From 7fcee57 to 5bdbbd8 the model always made the step and `est-smoke` was
-listed as a known failure, because the RTL does not raise the exponent on a
-move (record `p_exp` -3 from the RTL against 6 from the model at the first
-forced move). At 55d5208 the three rules are made only with `move_settle` on.
-`model-tracker_move_settle` runs its cases with the setting on, and the step
-case once more with it off, where the jump comes back:
+At 3ba3bd1 `jc_rls` makes the three rules for group 7's own core and for the
+wrappers of the shared pipeline:
 
-    ok   step 3.25 to 3.85, full load: 0 of 185 released records beyond 0.1 dB, 0.5 deg or 0.01 sample (last -1 windows after the move), largest errors 0.007 dB, 0.132 deg, 0.0006 samples
-    ok   change of load: 1 moves, first to lag 2, lag 2 at the end
-    ok   without move_settle, step 3.25 to 3.85, full load: 1 move, 0 records held, 93 of 201 released records beyond the targets, largest gain error 0.993 dB
-    ok   without move_settle, change of load: 1 moves, first to lag 2, lag 2 at the end
+* In `S_DECIDE` a moved chain's exponent takes `min(E + 9, 7)` from a
+  per-chain register that follows `E`, so the measure and renormalization
+  rounds see the stepped exponent.
+* The row decision that makes the move loads the hold, as a reset does. When
+  the chain's result of the job before is still out, the chain is marked and
+  the result loads the hold after its own correction.
+* A result counts no move when its chain's hold was above zero, read from a
+  flag registered with the result's chain.
 
-With the setting off the step case gives the figures of 15888dc above (93
-of 201 released records beyond the targets, 0.993 dB), and with it on those
-of 3421e63 (within 0.011 dB, 0.172 degree and 0.0032 sample). With the setting
-off the change of load moves once, as on 15888dc, because the move back needs
-the step and the hold.
+The step allows `eg` up to 10, against 6 before. `jc_rls_recip` and the shared
+pipeline find the lead in bits 17 to 27 of the scaled `γ` and shift `γ` right
+by eight as it is registered when the lead is 8 or more, and the gain rounding
+takes its step of eight as the product leaves the multiplier. The shifts
+behind them stay at eight and four places.
 
-| Test | 5bdbbd8 (rules always made) | 55d5208, default setting off |
+| Test | fcd27bb (no rules in the RTL) | 3ba3bd1 |
 |---|---|---|
-| `est-smoke` | fail, known failure | pass, 8637 slots, 7058 updates and 14 estimates bit-exact |
-| `model-tracker_move_settle` | pass, rules made | pass, on for the cases, off for the jump |
-| `model-move-bad-no_step`, `-no_hold`, `-no_gate` | caught | caught, setting on |
-| `model-tracker_rls` | pass | pass, step checked with the setting on, and no step with it off |
-| `tb_smoke` | not run | pass |
-| `tb_lag_limit`, scratch export of jobseq-rtl 99e5e79 with the model files of 55d5208 | not run | pass, `est_model` 256 records, `lag_at_limit` 8 |
+| `est-smoke` | pass, forced moves keep `E` | pass, 8,583 and 8,584 slots, 7,058 and 7,054 updates bit-exact, forced moves step `E` and the held flag is checked |
+| `est-jobseq` | pass, no move made in the script | pass, chain 1 moves in job 7 (record `p_exp` -5 to 4), 5 records held while beyond the threshold, no second move; back to back the move is decided while its result of job 6 is out |
+| `est-gamma` | `eg` up to 6 | every `eg` from -1 to 10, 300,000 cases; fails with the lead ended at 10 (470 cases) |
+| `est-pipe-diff` | model followed up to `eg` 6 and below exponent 7 | model followed up to `eg` 10, 1,020,487 RUN slots with none differing; `eg` 7 and 8 reached (7 and 2 slots), 9 and 10 not |
+| top-level CI cases | pass | all 27 pass, with `tb_plant_lag_limit` |
+
+    chain 1: 1 moves, record exponents -5 and 4 in jobs 6 and 7, 5 held from job 7 (hold_windows 5), 5 of them beyond the threshold, move decided beside the last result: yes
+    cases by eg from -1 to 10: 270007 13590 1862 1944 2203 3145 4789 547 460 499 484 470
+
+Scratch copies of `jc_rls.sv` (not kept) with one rule removed each fail
+`est-jobseq` in the gap and the burst run: without the hold 7 mismatches,
+without the step 7, without the gate 4. A copy that loads the hold at the row
+even while the chain's result is out passes the gap run and fails the burst
+run with 6 mismatches, so only the burst shows the deferred hold.
 
 ## Acceptance
 
-`acceptance --threads 3 --runs 200 moves lags idle` on 3421e63 and on
-9e8dae1 (rules always made) printed the same figures as on f508e7d (no
-rules), since its check comes 140 ms after the move:
+`make acceptance` at eaf20e0, the first commit whose model makes the rules
+by default, pinned to two cores (`taskset -c 12,13`). The step runs at full
+and partial load, the lags, the idle runs and the 200 runs that move their
+lag printed the figures that `runs/model-acceptance.md` gives for f508e7d,
+because their checks come 100 ms after the step and 140 ms after the move:
 
     Full load, delay beyond the move threshold: 200 runs, step of 1 dB and 5 degrees, estimate 100 ms after it
       within 0.1 dB, 0.5 deg and 0.01 sample: 200 of 200 (100.0%), target met
       95th percentile errors: 0.0078 dB, 0.137 deg, 0.0011 samples
       200 of 200 runs moved their lag, 200 moves, 0 re-acquisitions after the first
 
-The shortened hour run (3 chains, 600 s, 4,800 windows a second, the hour's
-traffic and truth) on the three commits, 15888dc with no rules, 3421e63 with
-the step and hold, and 9e8dae1 with all three:
+The hour run (4 chains, 3,600 s) met its targets and kept every state
+bounded, but chains 0 and 3 moved more often, and moved back within 48
+windows, than without the rules:
 
-| Chain | 15888dc moves, undone | 3421e63 | 9e8dae1 | Within targets, 15888dc and 9e8dae1 | Block exponent, 9e8dae1 |
+| Chain | Lag moves, f508e7d | Lag moves, eaf20e0 | Undone within 48 windows, f508e7d and eaf20e0 | Updated windows within targets, both | Largest P diagonal and exponent, eaf20e0 |
 |---|---|---|---|---|---|
-| 0 | 2, 0 | 2, 0 | 2, 0 | 97.6%, 97.6% | -9 to 3 |
-| 1 | 2, 0 | 4, 2 | 2, 0 | 98.1%, 98.1% | -8 to 4 |
-| 2 | 1, 0 | 1, 0 | 1, 0 | 97.9%, 97.9% | -9 to 1 |
+| 0 | 16 | 24 | 0, 7 | 97.3% | 0.51, 4 |
+| 1 | 14 | 14 | 0, 0 | 97.7% | 1.743, 7 |
+| 2 | 13 | 13 | 0, 0 | 97.6% | 1.768, 7 |
+| 3 | 14 | 16 | 1, 3 | 97.6% | 1.344, 7 |
 
-States stayed bounded on all three (largest true diagonal after a window
-0.53, 1 bit of mantissa headroom). After the moves forgetting stopped on up
-to 27 updates of a chain on 9e8dae1, against none on 15888dc.
+    chain 0: 17280000 windows, 10338342 updated, 6941658 frozen, 1 re-acquisitions, 24 lag moves, lag 1 to 3
+      fitted with a move due: 24 updated windows, 16.7% within the targets; 7 moves undone within 48 windows
+    states bounded: yes
+
+The step lifts `P` above the bound of `p_bound_log2` = 0 after a move
+(largest true diagonal 1.77), and forgetting then stops until it falls back,
+on up to 4,697 updates of a chain against none before. The mantissa keeps
+1 bit of headroom. The undone moves were not looked into. They move a lag that
+was just moved back after the hold, and the share of updated windows within
+the targets did not change.
 
 ## Not run or not covered
 
-* The full hour run on 4 chains, and the `step` and `partial` step runs,
-  which make no move.
-* The scratch sweeps of the tables above ran before 9e8dae1. The rule of
-  9e8dae1 only acts in held windows, and `model-tracker_move_settle` passes
-  on it.
-* The RTL with the rules. The sequencer in `jc_rls.sv` does not make them,
-  so `est-smoke` and the top-level testbench compare the RTL with the model
-  with `move_settle` off. At 55d5208 `est-smoke` passes, and the rules are
-  checked in the model only.
-* The acceptance run and the shortened hour run were not repeated at
-  55d5208. The acceptance tool and the scenario runner take the default
-  setting, so at 55d5208 they run with the setting off and have no option
-  to turn it on.
+* The cause of the undone moves in the hour run at eaf20e0.
+* The scratch sweeps of the tables above ran before 9e8dae1 and were not
+  repeated on the RTL. `model-tracker_move_settle` passes at eaf20e0.
+* `eg` of 9 and 10 in the RTL. `est-gamma` checks the RTL's lead and step of
+  eight on the formula, but no simulation of the cores reached them.
+* Lag moves in the top-level testbench, which no CI case makes.
+* Timing of the changed estimator. No place and route was run.
 * Low signal levels, where the settled exponent is higher and the cap of 7
   leaves less of the step, were not swept.
