@@ -880,11 +880,14 @@ module jc_rls
         if (result_here)
           deferred[c] <= 1'b0;
 
-        // A reset or a lag move loads the hold. One decided while the
-        // chain's result is out loads it after that result, with this job's
-        // hold_windows.
-        if ((state == S_BOOT && round_end) || (row_here && (decide_reset || due_focus) && !done_waiting[c])
-            || (result_here && (hold_focus != 0 || deferred[c])))
+        // A reset or a lag move loads the hold in S_DECIDE, from registers
+        // only, to keep the decision off the hold's enable. One decided while
+        // the chain's result was out loads it after that result instead,
+        // with this job's hold_windows. No result of a chain that was not
+        // waiting can come before S_DECIDE.
+        if (state == S_DECIDE && (do_reset[c] || do_move[c]) && !deferred[c])
+          hold[c] <= cfg.hold_windows;
+        else if ((state == S_BOOT && round_end) || (result_here && (hold_focus != 0 || deferred[c])))
           hold[c] <= hold_write;
 
         // power-up, reset, lag move and renormalization
