@@ -505,7 +505,7 @@ it last showed.
      - Model and RTL built. No released record of the test's cases is beyond
        the targets, and every planted copy fails it. ``est-jobseq`` fails on
        copies of the RTL without the step, the hold or the gate
-       (``runs/lag-move-gain.md``, 3ba3bd1)
+       (``runs/lag-move-gain.md``, ec70ce3)
    * - K1
      - A board whose data lanes span three bits, one bit early to two bits
        late of the frame lane (the smoke testbench's), fits only the later

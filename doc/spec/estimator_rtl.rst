@@ -331,10 +331,11 @@ or after job k + 1's decision. The rules that keep the records independent of
 that order are these:
 
 * A reset clears both pending moves and the move counters. A reset or a move
-  loads the hold counter. One decided while the chain's result of the
-  finished job is still out marks the chain, and that result then counts no
-  move, uses the hold before the reset or move for its correction and
-  ``held`` flag, and loads ``hold_windows`` after it.
+  loads the hold counter in ``S_DECIDE``, from the registered decisions, so
+  the decision itself does not reach the counter's enable. One decided while
+  the chain's result of the finished job is still out marks the chain, and
+  that result then counts no move, uses the hold before the reset or move
+  for its correction and ``held`` flag, and loads ``hold_windows`` after it.
 * A result whose chain's hold counter was above zero when the result was
   taken counts no move and clears the counter. The test reads a flag
   registered with the result's chain, not the counter itself.

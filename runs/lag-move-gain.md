@@ -5,7 +5,8 @@ about 100 windows to come back within 0.1 dB, and those records were released
 to the ASIC. The cause is in the estimator's state after the move, not in the
 job sequence, the extraction or the record path. The fix is three rules on a
 move: the exponent step, the hold and no move while held. The model makes
-them since eaf20e0 and the RTL since 3ba3bd1.
+them since eaf20e0 and the RTL since 3ba3bd1, with the hold loaded from
+registers since ec70ce3.
 
 Each figure below names its commit. 15888dc has no rules. 3421e63 makes the
 step and the hold, and 9e8dae1 also the third rule. From 55d5208 to the
@@ -144,15 +145,17 @@ than `P`, are a likely part of it.
 
 ## In the RTL
 
-At 3ba3bd1 `jc_rls` makes the three rules for group 7's own core and for the
+At ec70ce3 `jc_rls` makes the three rules for group 7's own core and for the
 wrappers of the shared pipeline:
 
 * In `S_DECIDE` a moved chain's exponent takes `min(E + 9, 7)` from a
   per-chain register that follows `E`, so the measure and renormalization
   rounds see the stepped exponent.
-* The row decision that makes the move loads the hold, as a reset does. When
-  the chain's result of the job before is still out, the chain is marked and
-  the result loads the hold after its own correction.
+* A move loads the hold in `S_DECIDE`, as a reset now does, from the
+  registered `do_move` and `do_reset`. When the chain's result of the job
+  before was still out at its row, the chain is marked and the result loads
+  the hold after its own correction. 3ba3bd1 loaded the hold at the row,
+  which put the row's decision on the hold's enable.
 * A result counts no move when its chain's hold was above zero, read from a
   flag registered with the result's chain.
 
@@ -162,22 +165,60 @@ by eight as it is registered when the lead is 8 or more, and the gain rounding
 takes its step of eight as the product leaves the multiplier. The shifts
 behind them stay at eight and four places.
 
-| Test | fcd27bb (no rules in the RTL) | 3ba3bd1 |
+| Test | fcd27bb (no rules in the RTL) | 3ba3bd1 and ec70ce3 |
 |---|---|---|
 | `est-smoke` | pass, forced moves keep `E` | pass, 8,583 and 8,584 slots, 7,058 and 7,054 updates bit-exact, forced moves step `E` and the held flag is checked |
 | `est-jobseq` | pass, no move made in the script | pass, chain 1 moves in job 7 (record `p_exp` -5 to 4), 5 records held while beyond the threshold, no second move; back to back the move is decided while its result of job 6 is out |
 | `est-gamma` | `eg` up to 6 | every `eg` from -1 to 10, 300,000 cases; fails with the lead ended at 10 (470 cases) |
 | `est-pipe-diff` | model followed up to `eg` 6 and below exponent 7 | model followed up to `eg` 10, 1,020,487 RUN slots with none differing; `eg` 7 and 8 reached (7 and 2 slots), 9 and 10 not |
-| top-level CI cases | pass | all 27 pass, with `tb_plant_lag_limit` |
+| `make test` | 177 passed | 177 passed at 3ba3bd1 and at ec70ce3 (`TEST_JOBS=3`) |
 
     chain 1: 1 moves, record exponents -5 and 4 in jobs 6 and 7, 5 held from job 7 (hold_windows 5), 5 of them beyond the threshold, move decided beside the last result: yes
     cases by eg from -1 to 10: 270007 13590 1862 1944 2203 3145 4789 547 460 499 484 470
 
 Scratch copies of `jc_rls.sv` (not kept) with one rule removed each fail
 `est-jobseq` in the gap and the burst run: without the hold 7 mismatches,
-without the step 7, without the gate 4. A copy that loads the hold at the row
+without the step 7, without the gate 4. A copy that loads the hold at once
 even while the chain's result is out passes the gap run and fails the burst
-run with 6 mismatches, so only the burst shows the deferred hold.
+run with 6 mismatches, so only the burst shows the deferred hold. The hold
+copies were run on 3ba3bd1 and again on ec70ce3 with the same counts.
+
+### Cost
+
+Each unit synthesized alone with `synth_ecp5 -nowidelut`, as the image is,
+on fcd27bb and ec70ce3 (scratch runs, script not kept). LUT levels are counted
+from register to register, a LUT4 or a carry cell entered outside its carry
+input one level each, as `scripts/lut_depth.py` counts them.
+
+| Unit | LUT4 | CCU2C | Flip-flops | Most LUT levels (endpoints at it) |
+|---|---|---|---|---|
+| `jc_rls`, shared core (group 5) | 983 to 1,053 | 100 to 128 | 1,424 to 1,457 | 9 (95) to 9 (74) |
+| `jc_rls`, group 7 with its own core | 9,361 to 9,527 | 1,083 to 1,112 | 8,609 to 8,651 | 10 (10) to 9 (74) |
+| `jc_rls_pipe` | 12,211 to 12,344 | 2,349 to 2,349 | 18,253 to 18,279 | 8 (28) to 8 (5) |
+
+Seven shared-core wrappers, group 7 and the pipeline add 789 LUT4, 225 carry
+cells and 299 flip-flops. The flat synthesis of `make test` (`synth-top`)
+gives:
+
+| Image | LUT4 | CCU2C | Flip-flops | LUT sites (TRELLIS_COMB) |
+|---|---|---|---|---|
+| 715ac5e (RTL as fcd27bb), `runs/release-715ac5e.md` | 47,341 | 6,260 | 56,937 | 66,560 (79%) |
+| 3ba3bd1 | 48,034 | 6,476 | 57,236 | 67,935 (81%) |
+| ec70ce3 | 48,420 | 6,574 | 57,236 | 68,653 (82%) |
+
+In each wrapper 32 of the 33 new flip-flops are the exponents after a move,
+and the new carry cells are their sums and limits. The exponent and hold paths end in registers
+that are loaded in `S_DECIDE`, and the acquisition decision now reaches fewer
+endpoints at the most levels than before. In the pipeline the seed address
+has 7 levels against 8, and the 8-level endpoints left are P and tap
+shifters that the change does not touch.
+
+Against 715ac5e the flat image has 1,079 more LUT4, 314 more carry cells and
+299 more flip-flops, and needs 2,093 more LUT sites (82% of the device
+against 79%). The flip-flops match the unit sum, but the LUT4 and carry cells
+exceed it by about 290 and 90, and ec70ce3 has 386 more LUT4 than 3ba3bd1,
+where the wrappers alone account for about 180. We did not look into the
+difference. No place and route was run.
 
 ## Acceptance
 
