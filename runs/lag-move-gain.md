@@ -27,7 +27,7 @@ rate.
 
 The scratch run of the acceptance record (full load, closed loop, lag 3, delay
 3.25 moved to 3.85 samples at 30 ms, gain 0.5 dB, seed 20005), on 15888dc
-(setting off):
+(no rules):
 
     window 190  lag 3  gain +0.422 dB  delay 3.6143  taps |h| 0.111 0.383 0.812  E -8
     window 191  lag 4  gain +1.493 dB  delay 3.8164  taps |h| 0.376 0.819 0.001  E -8  lag_moved
@@ -52,7 +52,7 @@ variants of the move (tool not kept):
 
 ## Size of the jump
 
-On 15888dc (setting off), the scratch sweep moved the delay 0.5, 0.6 or 0.7 sample at 30 ms
+On 15888dc (no rules), the scratch sweep moved the delay 0.5, 0.6 or 0.7 sample at 30 ms
 from 0.1, 0.2 or 0.3 sample off lags 2, 3 and 4, both ways (54 runs a load).
 A second sweep drifted the delay across the threshold at 0.3 sample/s (18 runs
 a load). The gain always reads high, and a move down gives the same figures
@@ -93,10 +93,10 @@ for the centre 100 RB, whose settled `P` is already near the bound.
 Largest gain error on the move's record, and the last released record beyond
 the targets, in windows after the move:
 
-| Variant (commit, setting) | Full load | 137 RB | Centre 100 RB |
+| Variant (commit, rules) | Full load | 137 RB | Centre 100 RB |
 |---|---|---|---|
-| 15888dc, off, step sweep | 1.636 dB, +100 | 1.076 dB, +113 | 0.744 dB, +119 |
-| 15888dc, off, drift sweep | 1.636 dB, +101 | 1.098 dB, +101 | 0.779 dB, +109 |
+| 15888dc, none, step sweep | 1.636 dB, +100 | 1.076 dB, +113 | 0.744 dB, +119 |
+| 15888dc, none, drift sweep | 1.636 dB, +101 | 1.098 dB, +101 | 0.779 dB, +109 |
 | `P` reset to `p_init` on a move | 0.284 dB, +6 | 0.692 dB, +30 | 0.579 dB, +56 |
 | Exponent step alone, step sweep | 0.166 dB, +6 | 0.184 dB, +1 | 0.295 dB, +9 |
 | Exponent step alone, drift sweep | 0.163 dB, +7 | 0.150 dB, +5 | 0.239 dB, +6 |
@@ -113,7 +113,7 @@ bound allows up to 10, against 6 before.
 The new test `model-tracker_move_settle` runs the scratch case and two drifts
 (full load up, 137 RB down). On 3421e63 (step and hold) every check passes, with released
 errors within 0.011 dB, 0.172 degree and 0.0032 sample. The same test built
-with the tracker and RLS files of 15888dc (setting off) fails six checks:
+with the tracker and RLS files of 15888dc (no rules) fails six checks:
 
     FAIL step 3.25 to 3.85, full load: 0 updated records held from the move on, correction kept
     FAIL step 3.25 to 3.85, full load: 93 of 201 released records beyond 0.1 dB, 0.5 deg or 0.01 sample (last 92 windows after the move), largest errors 0.993 dB, 0.116 deg, 0.0336 samples
@@ -121,7 +121,9 @@ with the tracker and RLS files of 15888dc (setting off) fails six checks:
     FAIL drift down from 2.55, 137 RB: 93 of 201 released records beyond ... largest errors 1.079 dB, 3.754 deg, 0.0546 samples
 
 The planted copies `model-move-bad-no_hold` and `model-move-bad-no_step` each
-remove one of the two changes, and the test fails on both (3421e63).
+remove one of the two changes, and the test fails on both (3421e63). At
+eaf20e0 they and `model-move-bad-no_gate` delete the lines of the rules as
+the model now makes them, and each is still caught.
 
 ## Move straight back
 
@@ -131,7 +133,7 @@ changes from 89 RB (RB 72 to 160) through 0.2 s of idle to full load. The fit
 trained on 89 RB reads up to 0.64 sample off in the first full-load windows,
 although the truth stays 0.555 sample off lag 3, and moves the lag down. At
 lag 2 the settling fit read 0.601 sample and moved straight back. On 15888dc
-(setting off) the same chain moved once there, with 1.00 dB on the move's record.
+(no rules) the same chain moved once there, with 1.00 dB on the move's record.
 
 At 9e8dae1 a held window counts no move. The directed copy of that case in
 `model-tracker_move_settle` (seed 3) moves 3 times with the step and hold
