@@ -754,8 +754,8 @@ Group, correlator and estimator registers
      - ``est_cfg.p_init_log2``, signed, P diagonal after a reset
    * - ``EST_HOLD``
      - 5:0
-     - ``est_cfg.hold_windows``, exciting windows fitted before a reset chain
-       sends fresh corrections
+     - ``est_cfg.hold_windows``, exciting windows fitted before a chain that
+       was reset or whose lag moved sends fresh corrections
    * - ``EST_LAG``
      - 9:0
      - ``est_cfg.move_threshold``, fractional delay that moves the lag, LSB
