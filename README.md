@@ -26,20 +26,21 @@ test: 177 passed, 0 failed, in 911 s beside four routers
 | Target | What it does |
 |---|---|
 | `make cmodel` | C++ bit-exact model, its tests and tools (`jc_host`, `jc_sched`, `est_trace`) |
-| `make acceptance` | Model acceptance runs: 200 step runs, partial loads, lags, idle, lag moves, one hour of traffic (about 40 minutes) |
+| `make acceptance` | Model acceptance runs: 200 step runs, partial loads, lags, idle, lag moves, load changes, one hour of traffic (about 40 minutes) |
 | `make sched-model` | Scheduling model table: latency, backlog and lost windows over DDDSU bursts |
 | `make model` | Murphi checks of the window buffer protocol (needs the `rumur` package) |
 | `make model-grant` | The cycle model with the correlator's start waiting for its grant (about 5 minutes) |
 | `make ctl-model` | Murphi checks of the configuration table commit and the history freeze |
+| `make tb-lag-move-long` | The top-level lag move case with the default hold of 16 windows over 84 events |
 | `make tb-full`, `make tb-full-excite`, `make tb-coverage` | Full-length top-level runs with DDDSU bursts (noise windows, and exciting windows that every job extracts), and line coverage over the CI cases and both full runs |
 | `make tb-netlist`, `make tb-netlist-smoke` | Top-level cases `tb_large_lag` and `tb_smoke` on the fully mapped netlist (about 22 minutes together on two cores) |
 | `make tb-netlist-cases` | Every top-level CI case on the same mapped netlist, one make job each |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
-| `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture |
+| `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture; `pnr-seeds` fails unless every seed is reported and the committed seed (1) and one other pass |
 | `make congestion SEED=n` | router2's congestion maps of a seed's placement, summed by blocks of the die with the units placed in the hottest ones (stopped after `CONG_MINUTES`, 60 by default) |
 | `python3 flow/place_paths.py PLACED.json CLOCK` | Rough path listing by unit from a placed netlist (nextpnr prints paths only after routing) |
 | `make link-ooc`, `group-ooc`, `est-ooc`, `est-pipe-ooc`, ... | Each unit timed alone out of context |
-| `make release` | Every long run above, with the seeds' place and route in a make of its own beside the others (`scripts/release.sh`); needs the `rumur` package |
+| `make release` | Every long run above, with the seeds' place and route in a make of its own beside the others, which run at nice 10 (`scripts/release.sh`); needs the `rumur` package |
 
 Every result can be rebuilt from the committed files with `make release` and
 `make test`. Stages are redone when the content of their inputs changes.
@@ -64,6 +65,30 @@ issue that three attempts have not closed. Every other release target passed at 
 
 Met:
 
+- A lag move steps the block exponent to `min(E + 9, 7)`, holds the old
+  correction for `hold_windows` windows and counts no move while held, in the
+  model (eaf20e0) and the RTL (3ba3bd1, review row G1). `tb_lag_move` moves
+  all 32 chains at full load: on the RTL of fcd27bb it released 447 of 447
+  records after the moves beyond the targets (worst 1.182 dB), and with the
+  rules it holds every move and releases none beyond them (0 of 160; 0 of
+  1,568 in `make tb-lag-move-long`, `runs/lag-move-load-tests.md`).
+  `make acceptance` met every target at eaf20e0 (`runs/lag-move-gain.md`).
+- A frame cut by a board reset or a reference PLL unlock is not decoded after
+  the release, and neither is a frame whose CS fell during the reset; a frame
+  whose CS falls in the first `ctl_clk` cycle after `ctl_rst_n` rises is
+  taken (review row H5, register section). `sim-ctl` checks this for a board
+  reset, a PLL unlock and an unlock that stops `ctl_clk`, and `tb_spi_cut` at
+  the pins. Both failed on the RTL of fcd27bb (`SCRATCH` read 0x33333333 after
+  the cut burst) and pass now (`runs/spi-cut.md`, `runs/reset-cut-tests.md`).
+- Each side of a dual-clock FIFO flushes at its own clock edges when the
+  other side is reset (review row H6). `sim-out-afifo` asserts the other
+  side's reset at eight phases of the watched clock and finds no change of
+  `rd_empty`, `rd_data`, `wr_full` or `wr_level` between that side's edges,
+  where the RTL of fcd27bb gave 27 and 41 (`runs/reset-cut-tests.md`).
+- `make pnr-seeds` applies the release rule to all four seeds' outcomes
+  (`flow/seeds_gate.py`); until 5518174 its status was seed 4's alone. The CI
+  test `flow-seeds-gate` fails the gate and its recipe on a planted failing
+  seed 1.
 - The job sequence makes the lag move decided from window k before window
   k + 2, ends a job at its settle round and runs the extraction, the move
   decisions and the records of the finished job beside the next one, through
@@ -265,16 +290,25 @@ Met:
   1.620 ns on seed 3 at 38d0065 (group 5's scheduler through group 1's
   wrapper into the second correlator's products, `runs/release.md`), and by 1.471 ns on seed 4 at 7ae2bd7 (group 3's
   scheduler into the fourth correlator, `runs/release-7ae2bd7.md`).
-- **Gain jump after a lag move (fix not in the RTL).** A lag move keeps the
-  moved taps with the settled `P`. The move's record then reads up to 1.64 dB
-  high, and records beyond 0.1 dB, 0.5 degree or 0.01 sample are released for
-  up to 119 windows after the move (`runs/lag-move-gain.md`, 15888dc). The fix
-  is in the bit-exact model behind the setting `move_settle`, off by default:
-  on a move it sets `E = min(E + 9, 7)`, loads the hold counter with
-  `hold_windows` and counts no move while held. With it on, no released
-  record in the step and drift sweeps was beyond the targets (3421e63). The
-  RTL does not make these rules, and its reciprocal takes the gamma exponent
-  only to 6 against 10 after a move (review row G1).
+- **Lag moves undone after their hold.** In the one-hour model run at
+  eaf20e0, with the lag-move settle rules, chains 0 and 3 moved their lag 24
+  and 16 times (16 and 14 without the rules) and moved back within 48 windows
+  7 and 3 times (0 and 1 before). The share of windows within the targets did
+  not change (97.3% to 97.7%). The cause was not looked into
+  (`runs/lag-move-gain.md`).
+- **Gamma exponents 9 and 10 are not simulated.** The reciprocal takes the
+  gamma exponent to 10 since 3ba3bd1, but no simulation reached 9 or 10;
+  `est-gamma` checks them against the formula only.
+- **Phase after a reset.** In the model, a chain 0.3 sample off its lag stays
+  more than 0.5 degree off in phase for about 50 windows after a reset (1.06
+  degree after 10 windows), longer than the 16-window hold, so those records
+  are released (scratch runs, `runs/lag-move-load-tests.md`).
+- **DELAYF model in Verilator.** The lane delay model in `sim/ecp5` is a
+  transport delay only in Icarus. In Verilator every pulse shorter than the
+  delay is lost, so a Verilator run must keep each lane delay at or below 66
+  taps of 25 ps (one unit interval at 600 Mb/s), above which the frame lane's
+  start mark is lost. The link testbench uses at most 10 taps (clocks
+  chapter, Simulation models).
 - **After a change of load**, for example 89 resource blocks to full load,
   released gain estimates are 0.1 to 0.27 dB off for about 90 windows
   (`runs/lag-move-gain.md`). The cause was not looked into.
@@ -330,13 +364,6 @@ Met:
   is a stated limit of `jc_count_sync` (review row H3, `runs/count-sync.md`).
   The drop counts read 0 at most five `eth_clk` cycles after a source reset
   with 8.0 ns of routed skew, not four.
-- **A ctl reset in the middle of an SPI frame** that ends with CS still low
-  makes the SPI target decode the rest of the host's frame as a new frame,
-  which can write a register (review row H5). The target must take a frame
-  whose CS fell during a board reset, so that an access can start in the
-  first cycle after it, and it cannot tell that frame from the rest of a cut
-  one. The register section states the outcome and that a host whose frame
-  was cut must raise CS before it goes on; `sim-ctl` checks the outcome.
 - **Not built yet:** the second carrier's state set (a later requirement).
 - **Narrow or multi-block spectra freeze a chain.** Single blocks narrower
   than about 82 resource blocks fail the excitation check. How long a chain
