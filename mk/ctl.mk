@@ -1,7 +1,7 @@
 # CONTROL UNIT
 CTL_RTL := rtl/common/jc_pkg.sv rtl/top/jc_clocks_pkg.sv rtl/link/jc_link_pkg.sv rtl/group/jc_group_pkg.sv \
            rtl/est/jc_est_pkg.sv rtl/out/jc_out_pkg.sv rtl/ctl/jc_ctl_pkg.sv \
-           rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_hs_bus.sv \
+           rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_reset_pair.sv rtl/common/jc_hs_bus.sv \
            $(filter-out rtl/ctl/jc_ctl_pkg.sv,$(sort $(wildcard rtl/ctl/*.sv)))
 CTL_BUILD := $(BUILD)/ctl
 
@@ -51,7 +51,7 @@ $(eval $(call ctl_init_bad,h1,b0000111,no PHY interrupt after reset))
 $(eval $(call ctl_init_bad,h4,b0000000,no PLL unlock after reset))
 
 # A copy of jc_hs_bus whose hold_open stays high when the request rises must
-# fail the assertion that hold_open equals !req.
+# fail the assertion that the held bus is never open under a request.
 TESTS += sim-ctl-hs-open-bad
 test-sim-ctl-hs-open-bad:
 	@scripts/run_test sim-ctl-hs-open-bad 600 sh -c 'd=$(CTL_BUILD)/hs_open_bad && rm -rf $$d && mkdir -p $$d && \
@@ -61,7 +61,7 @@ test-sim-ctl-hs-open-bad:
 	    $(filter-out rtl/common/jc_hs_bus.sv,$(CTL_RTL)) $$d/jc_hs_bus.sv sim/ctl/tb_ctl.sv \
 	    --top-module tb_ctl -Mdir $$d/obj -o Vtb_ctl > $$d/build.log 2>&1 && \
 	  { $$d/obj/Vtb_ctl > $$d/run.log 2>&1; rc=$$?; tail -3 $$d/run.log; \
-	    test $$rc -ne 0 && grep -q "hold_open differs from !req" $$d/run.log; }'
+	    test $$rc -ne 0 && grep -q "held bus open under a request" $$d/run.log; }'
 
 # OUT-OF-CONTEXT TIMING
 # Clocks are a third above their frequencies (ctl 82, est 123, cor 163, eth 166 MHz).

@@ -1,6 +1,6 @@
 # LINK RECEIVER
 LINK_RTL := rtl/common/jc_pkg.sv rtl/link/jc_link_pkg.sv \
-  rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_pulse_sync.sv \
+  rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_reset_cross.sv rtl/common/jc_pulse_sync.sv \
   rtl/common/jc_hs_bus.sv rtl/common/jc_afifo.sv \
   rtl/link/jc_link_pace.sv rtl/link/jc_link_train.sv rtl/link/jc_link_writer.sv \
   rtl/link/jc_link_deframer.sv rtl/link/jc_link_restart.sv rtl/link/jc_link_core.sv \

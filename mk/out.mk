@@ -2,7 +2,7 @@
 
 OUT_BUILD := $(BUILD)/out
 OUT_COMMON := rtl/common/jc_pkg.sv rtl/out/jc_out_pkg.sv rtl/common/jc_afifo.sv \
-  rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv \
+  rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_reset_cross.sv \
   rtl/out/jc_count_sync.sv rtl/out/jc_out_ddr.sv rtl/out/jc_settings_bus.sv
 OUT_COR_RTL := $(OUT_COMMON) rtl/out/jc_cor_framer.sv rtl/out/jc_cor_tx.sv
 OUT_UDP_RTL := $(OUT_COMMON) rtl/out/jc_dc_ram.sv rtl/out/jc_sync_fifo.sv \

@@ -25,26 +25,32 @@ module jc_hs_bus #(
   logic             ack;
 
   // The held bus follows src_data while no request is raised. Its load
-  // enable is hold_open, a register equal to !req, so no logic sits between
-  // a flop and the enable: the held bus is often placed at the destination,
-  // far from the logic that makes src_load, and in the routed image at
-  // 0733b10 the shared busy gate, placed between the two, missed cor_clk by
-  // 0.902 ns on seed 1. The bus may change once the request has fallen while
-  // the acknowledge is still high: the destination takes the bus only on
-  // req_d && !ack, ack stays high until req_d has fallen, and a new request
-  // waits for ack_s to fall, so the bus taken is always the one held at the
-  // rise of the request.
+  // enable is hold_open, a register kept as the inverse of req, so no logic
+  // sits between a flop and the enable: the held bus is often placed at the
+  // destination, far from the logic that makes src_load, and in the routed
+  // image at 0733b10 the shared busy gate, placed between the two, missed
+  // cor_clk by 0.902 ns on seed 1. The bus may change once the request has
+  // fallen while the acknowledge is still high: the destination takes the
+  // bus only on req_d && !ack, ack stays high until req_d has fallen, and a
+  // new request waits for ack_s to fall, so the bus taken is always the one
+  // held at the rise of the request.
   //
   // The held bus has no reset: the destination takes it only after a
-  // request, and the edge that raises a request also loads the bus. In the placed image at 3446326 the source reset into the held
-  // bus, placed at the destination, was among the worst cor_clk paths (7.85
-  // ns in the placement walk on seed 3).
+  // request, and the edge that raises a request also loads the bus. In the
+  // placed image at 3446326 the source reset into the held bus, placed at
+  // the destination, was among the worst cor_clk paths (7.85 ns in the
+  // placement walk on seed 3).
+  //
+  // A source reset drops a request that the destination may still take for
+  // a few of its cycles, until its own end of the reset pair reaches it. The
+  // held bus is therefore frozen while the source is in reset, and reopens
+  // one cycle after the release, with the source busy until then.
   always_ff @(posedge src_clk)
     if (hold_open) hold <= src_data;
 
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n) begin
-      hold_open <= 1'b1;
+      hold_open <= 1'b0;
       req       <= 1'b0;
     end else begin
       if (!src_busy && src_load) begin
@@ -53,10 +59,12 @@ module jc_hs_bus #(
       end else if (req && ack_s) begin
         req       <= 1'b0;
         hold_open <= 1'b1;
+      end else if (!req) begin
+        hold_open <= 1'b1;
       end
     end
 
-  assign src_busy = req | ack_s;
+  assign src_busy = !hold_open | ack_s;
 
   jc_sync_bits #(.WIDTH(1)) sync_ack (
     .clk(src_clk), .rst_n(src_rst_n), .d(ack), .q(ack_s)
@@ -83,11 +91,12 @@ module jc_hs_bus #(
     end
 
 `ifndef SYNTHESIS
-  // hold_open is a copy of !req kept as a register of its own. Sampling the
-  // reset on the clock here is only a check.
+  // hold_open is a copy of !req kept as a register of its own, low for one
+  // more cycle after a reset. Sampling the reset on the clock here is only a
+  // check.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge src_clk)
-    if (src_rst_n) assert (hold_open == !req) else $error("jc_hs_bus: hold_open differs from !req");
+    if (src_rst_n) assert (!(hold_open && req)) else $error("jc_hs_bus: held bus open under a request");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

@@ -79,30 +79,40 @@ module jc_ctl
 );
 
   // RESETS
-  // Each crossing is reset from both of its ends at once and released in each
-  // clock on its own, so no request or toggle survives on one side only.
+  // Each crossing is reset through a pair: an end takes its own domain's
+  // reset at once and the other end's only at its own clock edges, and an end
+  // that was reset waits until the other end has been reset too, so no
+  // request or toggle survives on one side only.
   logic [4:0] soft_reset;
   logic       unit_arst_n, unit_rst_n;
-  logic       est_pair_arst_n, est_pair_ctl_n, est_pair_est_n;
-  logic       cor_pair_arst_n, cor_pair_ctl_n, cor_pair_cor_n;
-  logic       eth_pair_arst_n, eth_pair_ctl_n, eth_pair_eth_n;
-  logic       cap_arst_n, cap_est_n, cap_cor_n;
+  logic       est_pair_ctl_n, est_pair_est_n;
+  logic       cor_pair_ctl_n, cor_pair_cor_n;
+  logic       eth_pair_ctl_n, eth_pair_eth_n;
+  logic       cap_est_n, cap_cor_n;
 
-  assign unit_arst_n     = ctl_rst_n & !soft_reset[ST_CTL];
-  assign est_pair_arst_n = unit_arst_n & est_rst_n;
-  assign cor_pair_arst_n = unit_arst_n & cor_rst_n;
-  assign eth_pair_arst_n = unit_arst_n & eth_rst_n;
-  assign cap_arst_n      = est_rst_n & cor_rst_n;
+  assign unit_arst_n = ctl_rst_n & !soft_reset[ST_CTL];
 
-  jc_reset_sync unit_sync    (.clk(ctl_clk), .arst_n(unit_arst_n),     .rst_n(unit_rst_n));
-  jc_reset_sync est_pair_ctl (.clk(ctl_clk), .arst_n(est_pair_arst_n), .rst_n(est_pair_ctl_n));
-  jc_reset_sync est_pair_est (.clk(est_clk), .arst_n(est_pair_arst_n), .rst_n(est_pair_est_n));
-  jc_reset_sync cor_pair_ctl (.clk(ctl_clk), .arst_n(cor_pair_arst_n), .rst_n(cor_pair_ctl_n));
-  jc_reset_sync cor_pair_cor (.clk(cor_clk), .arst_n(cor_pair_arst_n), .rst_n(cor_pair_cor_n));
-  jc_reset_sync eth_pair_ctl (.clk(ctl_clk), .arst_n(eth_pair_arst_n), .rst_n(eth_pair_ctl_n));
-  jc_reset_sync eth_pair_eth (.clk(eth_clk), .arst_n(eth_pair_arst_n), .rst_n(eth_pair_eth_n));
-  jc_reset_sync cap_est      (.clk(est_clk), .arst_n(cap_arst_n),      .rst_n(cap_est_n));
-  jc_reset_sync cap_cor      (.clk(cor_clk), .arst_n(cap_arst_n),      .rst_n(cap_cor_n));
+  jc_reset_sync unit_sync (.clk(ctl_clk), .arst_n(unit_arst_n), .rst_n(unit_rst_n));
+
+  jc_reset_pair est_pair (
+    .a_clk(ctl_clk), .a_arst_n(unit_arst_n), .a_rst_n(est_pair_ctl_n),
+    .b_clk(est_clk), .b_arst_n(est_rst_n),   .b_rst_n(est_pair_est_n)
+  );
+
+  jc_reset_pair cor_pair (
+    .a_clk(ctl_clk), .a_arst_n(unit_arst_n), .a_rst_n(cor_pair_ctl_n),
+    .b_clk(cor_clk), .b_arst_n(cor_rst_n),   .b_rst_n(cor_pair_cor_n)
+  );
+
+  jc_reset_pair eth_pair (
+    .a_clk(ctl_clk), .a_arst_n(unit_arst_n), .a_rst_n(eth_pair_ctl_n),
+    .b_clk(eth_clk), .b_arst_n(eth_rst_n),   .b_rst_n(eth_pair_eth_n)
+  );
+
+  jc_reset_pair cap_pair (
+    .a_clk(est_clk), .a_arst_n(est_rst_n), .a_rst_n(cap_est_n),
+    .b_clk(cor_clk), .b_arst_n(cor_rst_n), .b_rst_n(cap_cor_n)
+  );
 
   assign est_soft_reset = soft_reset[ST_EST];
   assign cor_soft_reset = soft_reset[ST_COR];

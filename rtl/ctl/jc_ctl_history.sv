@@ -42,9 +42,11 @@ module jc_ctl_history
   logic             frozen;
   logic [4:0]       frozen_chain;
   logic             ack;
-  logic [4:0]       ack_wptr;
-  logic [5:0]       ack_fill;
-  logic [4:0]       freeze_chain;       // from ctl, stable while the request is up
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0]       freeze_chain = '0;  // from ctl, stable while the request is up
+  logic [4:0]       ack_wptr = '0;
+  logic [5:0]       ack_fill = '0;
+  /* verilator lint_on PROCASSINIT */
   logic             take;
 
   assign take      = rec_valid && !(frozen && rec.chain == frozen_chain);
@@ -65,8 +67,6 @@ module jc_ctl_history
       frozen       <= 1'b0;
       frozen_chain <= '0;
       ack          <= 1'b0;
-      ack_wptr     <= '0;
-      ack_fill     <= '0;
       missed       <= 1'b0;
     end else begin
       missed <= rec_valid && !take;
@@ -83,10 +83,19 @@ module jc_ctl_history
         frozen       <= 1'b1;
         frozen_chain <= freeze_chain;
       end else if (!ack) begin
-        ack      <= 1'b1;
-        ack_wptr <= used[frozen_chain] ? ring_freeze[frozen_chain][4:0]  : '0;
-        ack_fill <= used[frozen_chain] ? ring_freeze[frozen_chain][10:5] : '0;
+        ack <= 1'b1;
       end
+    end
+
+  // Held words of the freeze handshake
+  // The pointer and fill that cross with the acknowledge, and the chain that
+  // crosses with the request, keep their value through a reset. The other
+  // side may still take them for a few cycles until the reset pair reaches
+  // it, so a reset must not change them under it.
+  always_ff @(posedge est_clk)
+    if (req_s && frozen && !ack) begin
+      ack_wptr <= used[frozen_chain] ? ring_freeze[frozen_chain][4:0]  : '0;
+      ack_fill <= used[frozen_chain] ? ring_freeze[frozen_chain][10:5] : '0;
     end
 
   // CTL READ
@@ -95,6 +104,7 @@ module jc_ctl_history
   freeze_t     fstate;
   logic        req;
   logic        ack_s;
+  logic        chain_shown;            // a ring was frozen since the reset
   logic [4:0]  base_wptr;
   logic [5:0]  base_fill;
   logic        want;
@@ -126,7 +136,7 @@ module jc_ctl_history
     if (!ctl_rst_n) begin
       fstate       <= F_IDLE;
       req          <= 1'b0;
-      freeze_chain <= '0;
+      chain_shown  <= 1'b0;
       base_wptr    <= '0;
       base_fill    <= '0;
       want         <= 1'b0;
@@ -152,7 +162,7 @@ module jc_ctl_history
       unique case (fstate)
         F_IDLE:
           if (want && !ack_s) begin
-            freeze_chain <= want_chain;
+            chain_shown  <= 1'b1;
             req          <= 1'b1;
             fstate       <= F_REQUEST;
           end
@@ -191,6 +201,9 @@ module jc_ctl_history
       end
     end
 
-  assign state_bits = {fstate == F_FROZEN, freeze_chain, base_fill & {6{fstate == F_FROZEN}}};
+  always_ff @(posedge ctl_clk)
+    if (fstate == F_IDLE && want && !ack_s) freeze_chain <= want_chain;
+
+  assign state_bits = {fstate == F_FROZEN, freeze_chain & {5{chain_shown}}, base_fill & {6{fstate == F_FROZEN}}};
 
 endmodule

@@ -62,6 +62,7 @@ module jc_ctl_table
   logic       read_wait;
   logic       ack_bank_s;
   logic       ready;
+  logic       started;                 // first cycle out of reset has passed
 
   // SPI requests are registered before they reach port A
   logic        write_q;
@@ -94,7 +95,7 @@ module jc_ctl_table
     a_wdata = write_data_q;
     unique case (state)
       S_CLEAR: begin
-        a_we    = 1'b1;
+        a_we    = started;
         a_addr  = step;
         a_wdata = '0;
       end
@@ -116,6 +117,7 @@ module jc_ctl_table
   always_ff @(posedge ctl_clk or negedge ctl_rst_n)
     if (!ctl_rst_n) begin
       state       <= S_CLEAR;
+      started     <= 1'b0;
       bank        <= 1'b0;
       step        <= '0;
       read_wait   <= 1'b0;
@@ -127,10 +129,11 @@ module jc_ctl_table
       read_done   <= read_wait;
       read_wait   <= 1'b0;
       commit_done <= 1'b0;
+      started     <= 1'b1;
       if (read_wait) read_data <= a_rdata;
 
       unique case (state)
-        S_CLEAR: begin
+        S_CLEAR: if (started) begin
           step <= step + 7'd1;
           if (step == 7'd127) begin
             state <= S_IDLE;

@@ -197,12 +197,17 @@ module jc_link_core
 
   // An est reset returns the source toggles to zero, which would look like
   // a header pulse when the count was odd. The destination side is held in
-  // reset with the est domain, and three ctl cycles after it, to avoid that.
+  // reset with the est domain to avoid that. The est reset reaches only the
+  // first of two stages, so the destination is reset at the same ctl edge as
+  // the cleared toggle can first pass its two synchronizer flops, or
+  // earlier, and the pulse is cleared before the next edge.
   logic header_good_ctl;
   logic header_bad_ctl;
   logic header_rst_n;
 
-  jc_reset_sync header_reset (.clk(ctl_clk), .arst_n(restart_rst_n & est_rst_n), .rst_n(header_rst_n));
+  jc_reset_cross #(.STAGES(2)) header_reset (
+    .clk(ctl_clk), .arst_n(restart_rst_n), .far_arst_n(est_rst_n), .rst_n(header_rst_n)
+  );
 
   jc_pulse_sync sync_good (
     .src_clk(est_clk), .src_rst_n(est_rst_n), .src_pulse(header_good_est),

@@ -106,10 +106,13 @@ module jc_udp_tx
 
   // BUFFER FLUSH
   // A reset of est_clk alone frees every slot, so the frame on the wire is
-  // cut at once rather than sent from a slot that is being refilled.
+  // cut rather than sent from a slot that is being refilled. The est reset
+  // reaches only the first stage, so the framing stops at an eth_clk edge two
+  // or three edges after it. The est side refills a slot only from a record
+  // or window that arrives after its reset, which takes microseconds.
   logic flush_n;
 
-  jc_reset_sync flush_sync (.clk(eth_clk), .arst_n(est_rst_n & eth_rst_n), .rst_n(flush_n));
+  jc_reset_cross flush_sync (.clk(eth_clk), .arst_n(eth_rst_n), .far_arst_n(est_rst_n), .rst_n(flush_n));
 
   // FRAMING
   logic [7:0] tx_byte;
