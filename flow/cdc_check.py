@@ -99,6 +99,46 @@ RESET_EXCEPTIONS = (
 )
 
 
+def reset_verdicts(cells, drivers, sinks, far_resets, clock_of):
+    """Each flop that a reset of another clock reaches, with the reason of its
+    listed exception or None, and whether it is a synchronizer first stage."""
+    def first_stage(cname, src_clocks):
+        bits = cells[cname]["connections"].get("Q", [])
+        q = bits[0] if bits and isinstance(bits[0], int) else None
+        if cells[cname]["type"] != "TRELLIS_FF" or q is None or not sinks.get(q):
+            return False
+        for sink, port in sinks[q]:
+            if cells[sink]["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
+                return False
+            if clock_of(sink) != clock_of(cname):
+                return False
+            if any(c in src_clocks for _, c, _ in far_resets.get(sink, [])):
+                return False
+        return True
+
+    def listed(cname, paths):
+        cell = cells[cname]
+        stages = [cname]
+        for port in ("DI", "M"):
+            bits = cell["connections"].get(port)
+            if bits and isinstance(bits[0], int) and bits[0] in drivers:
+                feed = drivers[bits[0]][0]
+                if cells[feed]["type"] == "TRELLIS_FF" and \
+                        cells[feed]["connections"].get("LSR") == cell["connections"].get("LSR"):
+                    stages.append(feed)
+        for kind, pattern, reason in RESET_EXCEPTIONS:
+            if kind == "destination" and any(re.match(pattern, c) for c in stages):
+                return reason
+            if kind == "source" and all(re.match(pattern, src) for src, _, _ in paths):
+                return reason
+        return None
+
+    for cname, paths in sorted(far_resets.items()):
+        src_clocks = {c for _, c, _ in paths}
+        reason = listed(cname, paths)
+        yield cname, paths, reason, not reason and first_stage(cname, src_clocks)
+
+
 def hs_bus_lines():
     """Source lines of jc_hs_bus's held bus and destination processes.
 
@@ -121,15 +161,164 @@ def hs_bus_lines():
     return f"{HS_BUS}:{hold}.", f"{HS_BUS}:{dst}."
 
 
+# SYNTHESIZED NETLIST
+# Cell types of synth_ecp5's output that a reset walk may meet. Reset inputs
+# by cell type with their clock, clocked sources with the clock of each
+# output, logic walked through, and cells whose outputs belong to no clock.
+SYNTH_RESETS = {"TRELLIS_FF": ("LSR", "CLK"), "IDDRX2F": ("RST", "SCLK"),
+                "ODDRX1F": ("RST", "SCLK"), "ODDRX2F": ("RST", "SCLK")}
+SYNTH_LOGIC = {"LUT4": ("A", "B", "C", "D"), "$_TBUF_": ("A", "E"),
+               "PFUMX": ("ALUT", "BLUT", "C0"), "L6MUX21": ("D0", "D1", "SD"),
+               "CCU2C": ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN")}
+SYNTH_UNCLOCKED = {"EHXPLLL"}
+
+
+def synthesized(args):
+    """The reset rule alone, on synth_ecp5's netlist: which flops a reset of
+    another clock reaches, walked back through logic, with no delays."""
+    with open(args.synthesized) as f:
+        modules = json.load(f)["modules"]
+    if args.top not in modules:
+        print(f"FAIL: no module {args.top} in {args.synthesized}")
+        return 1
+    top = modules[args.top]
+    names, drivers, sinks = build(top)
+    cells = top["cells"]
+
+    aliases = collections.defaultdict(list)
+    for name, net in top["netnames"].items():
+        for i, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                aliases[bit].append(name if len(net["bits"]) == 1 else f"{name}[{i}]")
+
+    clock_names = {}
+
+    def clock_name(bit):
+        # A clock net has many names through the hierarchy, the shortest
+        # one ending in _clk reads best.
+        if bit not in clock_names:
+            options = sorted(aliases.get(bit, [str(bit)]), key=lambda n: (not n.endswith("_clk"), n.count("."), len(n)))
+            clock_names[bit] = options[0]
+        return clock_names[bit]
+
+    def clock_at(cname, port):
+        bits = cells[cname]["connections"].get(port)
+        if not bits or not isinstance(bits[0], int):
+            return None
+        return clock_name(bits[0])
+
+    def clock_of(cname):
+        kind = cells[cname]["type"]
+        return clock_at(cname, SYNTH_RESETS[kind][1]) if kind in SYNTH_RESETS else None
+
+    failures = []
+    memo = {}
+    busy = set()
+
+    def sources(bit):
+        # (source cell, its clock) of every clocked output behind a net
+        if bit in memo:
+            return memo[bit]
+        if bit not in drivers:
+            return set()
+        if bit in busy:
+            failures.append(f"combinational loop through net {names.get(bit)}")
+            return set()
+        busy.add(bit)
+        cname, port = drivers[bit]
+        cell = cells[cname]
+        kind = cell["type"]
+        found = set()
+        if kind == "TRELLIS_FF":
+            found.add((cname, clock_at(cname, "CLK")))
+        elif kind == "IDDRX2F":
+            found.add((cname, clock_at(cname, "SCLK")))
+        elif kind == "DP16KD":
+            found.add((cname, clock_at(cname, ebr_clock(cell["parameters"], port)[0])))
+        elif kind == "TRELLIS_DPR16X4":
+            # The stored word changes at the write clock, the read address is
+            # walked on.
+            found.add((cname, clock_at(cname, "WCK")))
+            for ibit in [b for p, bits in cell["connections"].items() if p.startswith("RAD") for b in bits]:
+                if isinstance(ibit, int):
+                    found |= sources(ibit)
+        elif kind in SYNTH_LOGIC:
+            for iport in SYNTH_LOGIC[kind]:
+                for ibit in cell["connections"].get(iport, []):
+                    if isinstance(ibit, int):
+                        found |= sources(ibit)
+        elif kind not in SYNTH_UNCLOCKED:
+            failures.append(f"{cname}: cell type {kind} on a reset path is not classified")
+        busy.discard(bit)
+        memo[bit] = found
+        return found
+
+    far_resets = collections.defaultdict(list)
+    reset_inputs = 0
+    for cname, cell in cells.items():
+        if cell["type"] not in SYNTH_RESETS:
+            continue
+        port, _ = SYNTH_RESETS[cell["type"]]
+        bits = cell["connections"].get(port, [])
+        if not bits or not isinstance(bits[0], int):
+            continue
+        reset_inputs += 1
+        dst_clock = clock_of(cname)
+        if dst_clock is None:
+            failures.append(f"{cname}: no clock")
+            continue
+        for src, src_clock in sorted(sources(bits[0])):
+            if src_clock is None:
+                failures.append(f"{src} -> {cname}: reset source has no clock")
+            elif src_clock != dst_clock:
+                far_resets[cname].append((src, src_clock, None))
+
+    if reset_inputs == 0:
+        failures.append("no flop with a reset in the netlist")
+    listed_resets = collections.Counter()
+    first_stages = 0
+    for cname, paths, reason, first in reset_verdicts(cells, drivers, sinks, far_resets, clock_of):
+        if reason:
+            listed_resets[reason] += 1
+        elif first:
+            first_stages += 1
+            for src, src_clock, _ in paths:
+                print(f"reset {src_clock} -> {clock_of(cname)} from {src} into first stage {cname}")
+        else:
+            src, src_clock, _ = paths[0]
+            failures.append(f"{src} -> {cname}: reset from {src_clock} reaches {clock_of(cname)} "
+                            f"logic beyond a synchronizer first stage")
+    for reason, count in sorted(listed_resets.items()):
+        print(f"listed reset exception, {count} flops: {reason}")
+    print(f"{reset_inputs} reset inputs, {sum(len(p) for p in far_resets.values())} reset paths between "
+          f"clocks into {len(far_resets)} flops, {first_stages} of them synchronizer first stages")
+    if args.min_first_stages is not None and first_stages < args.min_first_stages:
+        failures.append(f"only {first_stages} synchronizer first stages found, expected at least "
+                        f"{args.min_first_stages}")
+
+    for f in failures:
+        print("FAIL:", f)
+    print("reset check:", "FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
 def main():
     sys.setrecursionlimit(100000)
     ap = argparse.ArgumentParser()
-    ap.add_argument("routed")
-    ap.add_argument("report")
+    ap.add_argument("routed", nargs="?")
+    ap.add_argument("report", nargs="?")
     ap.add_argument("--top")
+    ap.add_argument("--synthesized", help="synth_ecp5 netlist, for the reset rule alone")
+    ap.add_argument("--min-first-stages", type=int, default=None)
     ap.add_argument("--clk-to-q", type=float, default=None)
     ap.add_argument("--min-crossings", type=int, default=1)
     args = ap.parse_args()
+    if args.synthesized:
+        if args.routed or args.report or not args.top:
+            ap.error("--synthesized takes --top and no routed netlist or report")
+        return synthesized(args)
+    if not args.routed or not args.report:
+        ap.error("a routed netlist and its report are needed")
 
     top, report = load(args)
     names, drivers, sinks = build(top)
@@ -313,50 +502,14 @@ def main():
                         failures.append(f"{src} -> {cname}: {total:.3f} ns over bound {bound:.3f} ns")
 
     # RESETS INTO ANOTHER CLOCK
-    def q_net(cname):
-        bits = cells[cname]["connections"].get("Q", [])
-        return bits[0] if bits and isinstance(bits[0], int) else None
-
-    def first_stage(cname, src_clocks):
-        q = q_net(cname)
-        if cells[cname]["type"] != "TRELLIS_FF" or q is None or not sinks.get(q):
-            return False
-        for sink, port in sinks[q]:
-            if cells[sink]["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
-                return False
-            if clock_of(sink) != clock_of(cname):
-                return False
-            if any(c in src_clocks for _, c, _ in far_resets.get(sink, [])):
-                return False
-        return True
-
-    def listed(cname, paths):
-        cell = cells[cname]
-        stages = [cname]
-        for port in ("DI", "M"):
-            bits = cell["connections"].get(port)
-            if bits and isinstance(bits[0], int) and bits[0] in drivers:
-                feed = drivers[bits[0]][0]
-                if cells[feed]["type"] == "TRELLIS_FF" and \
-                        cells[feed]["connections"].get("LSR") == cell["connections"].get("LSR"):
-                    stages.append(feed)
-        for kind, pattern, reason in RESET_EXCEPTIONS:
-            if kind == "destination" and any(re.match(pattern, c) for c in stages):
-                return reason
-            if kind == "source" and all(re.match(pattern, src) for src, _, _ in paths):
-                return reason
-        return None
-
     listed_resets = collections.Counter()
     first_stages = 0
-    for cname, paths in sorted(far_resets.items()):
-        src_clocks = {c for _, c, _ in paths}
+    for cname, paths, reason, first in reset_verdicts(cells, drivers, sinks, far_resets, clock_of):
         dst_clock = clock_of(cname)
-        reason = listed(cname, paths)
         if reason:
             listed_resets[reason] += 1
             continue
-        if not first_stage(cname, src_clocks):
+        if not first:
             src, src_clock, _ = paths[0]
             failures.append(f"{src} -> {cname}: reset from {src_clock} reaches {dst_clock} "
                             f"logic beyond a synchronizer first stage")

@@ -2,7 +2,10 @@
 # The crossing check must pass a clean pair of domains and fail a planted long
 # path, a crossing through logic and a reset of one domain that reaches the
 # other's running logic. A held bus passes at one and a half destination
-# periods (its bound is two) and fails at two and a half.
+# periods (its bound is two) and fails at two and a half. The reset rule alone
+# runs on the synthesized netlists too, where it must also fail a FIFO whose
+# read side the write side's reset clears whole, and a reset path through a
+# cell type that it does not know.
 set -euo pipefail
 out=${BUILD:-build}/flow/cdc_selftest
 mkdir -p "$out"
@@ -122,4 +125,51 @@ PY
 if python3 flow/cdc_check.py "$out/routed0.json" "$out/report_reset.json"; then
   echo "late reset into a first stage was not caught"; exit 1
 fi
+echo "== reset rule before routing"
+python3 flow/cdc_check.py --synthesized "$out/pair0.json" --top cdc_pair --min-first-stages 2 | tee "$out/synth_clean.txt"
+grep -q "2 of them synchronizer first stages" "$out/synth_clean.txt"
+if python3 flow/cdc_check.py --synthesized "$out/pair2.json" --top cdc_pair > "$out/synth_bad.txt"; then
+  echo "reset into running logic was not caught before routing"; exit 1
+fi
+grep "^FAIL" "$out/synth_bad.txt"
+if grep "^FAIL" "$out/synth_bad.txt" | grep -qv "reset from a_clk reaches b_clk logic beyond a synchronizer first stage"; then
+  echo "the reset case failed for another reason before routing"; exit 1
+fi
+
+echo "== FIFO read side cleared whole by the write side's reset"
+python3 - rtl/common/jc_afifo.sv "$out/jc_afifo_old.sv" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+old = "always_ff @(posedge rd_clk or negedge rd_rst_n)\n    if (!rd_rst_n) {rd_ok_n, rd_live, rd_second}"
+if old not in text:
+    sys.exit("read chain not found in jc_afifo")
+open(sys.argv[2], "w").write(text.replace(old, old.replace("rd_rst_n", "rd_clear_n")))
+PY
+old_src=${src/rtl\/common\/jc_afifo.sv/$out/jc_afifo_old.sv}
+yosys -q -p "read_slang $old_src --top cdc_pair; synth_ecp5 -noiopad -top cdc_pair -json $out/pair_old.json"
+if python3 flow/cdc_check.py --synthesized "$out/pair_old.json" --top cdc_pair > "$out/synth_old.txt"; then
+  echo "FIFO read side in the write side's reset was not caught"; exit 1
+fi
+grep "^FAIL" "$out/synth_old.txt"
+grep -q "^FAIL: .* -> fifo\.rd_.*reset from a_clk reaches b_clk logic beyond a synchronizer first stage" "$out/synth_old.txt"
+
+echo "== unknown cell type on a reset path"
+python3 - "$out/pair0.json" "$out/pair_unknown.json" <<'PY'
+import json, sys
+d = json.load(open(sys.argv[1]))
+cells = d["modules"]["cdc_pair"]["cells"]
+resets = {c["connections"]["LSR"][0] for c in cells.values() if c["type"] == "TRELLIS_FF" and "LSR" in c["connections"]}
+for name, cell in cells.items():
+    if cell["type"] == "LUT4" and cell["connections"]["Z"][0] in resets:
+        cell["type"] = "LUT4_UNKNOWN"
+        print("retyped", name)
+        break
+else:
+    sys.exit("no LUT drives a reset")
+json.dump(d, open(sys.argv[2], "w"))
+PY
+if python3 flow/cdc_check.py --synthesized "$out/pair_unknown.json" --top cdc_pair > "$out/synth_unknown.txt"; then
+  echo "unknown cell on a reset path was not caught"; exit 1
+fi
+grep -q "cell type LUT4_UNKNOWN on a reset path is not classified" "$out/synth_unknown.txt"
 echo "selftest passed"
