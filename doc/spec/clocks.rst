@@ -285,10 +285,10 @@ includes the ctl sources. ``jc_afifo`` takes each side's own domain reset and
 flushes both sides itself (next section), so a dual-clock FIFO needs no
 crossing reset.
 
-As built, no unit takes these outputs. ``jc_ctl`` makes its own pair for each
-domain, because its pairs must also reset on the control unit's software reset,
-and one more for the capture time crossing between est and cor (control
-chapter, pair resets). It also releases ``ctl_rst_n`` in ``eth_clk`` for its
+As built, no unit takes these outputs. ``jc_ctl`` makes its own reset pair
+(``jc_reset_pair``, below) for each domain, because its pairs must also reset
+on the control unit's software reset, and one more for the capture time
+crossing between est and cor (control chapter, pair resets). It also releases ``ctl_rst_n`` in ``eth_clk`` for its
 copy of the UDP settings, which keeps its value through an Ethernet reset.
 The other crossings are ``jc_afifo`` instances, which flush both sides
 themselves, and the settings crossing and drop counters inside ``jc_udp_tx``
@@ -387,6 +387,62 @@ write side flushes so far, or as made in the write side's own reset, and the
 read side fails on any word whose tag differs from the count it took when it
 last left its flush.
 
+Reset pairs
+-----------
+
+A handshake between two domains is reset through ``jc_reset_pair``, which
+gives each end a reset of its own built like a ``jc_afifo`` flush chain. Each
+end takes its own domain's reset at once on all three flops of its chain, and
+the other end's reset only into the first flop. An end that was reset keeps
+its release low until it has seen the other end's chain low, and until then
+holds the other end's first flop clear. Both ends have therefore been in reset
+before either runs again, and the end that was not reset enters and leaves
+its reset at its own clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Cleared at once by
+     - Set
+   * - ``a_first``, ``b_first`` (first stage)
+     - The end's own reset, the other end's reset, or a low ``release`` of
+       the other end
+     - From the end's own ``release``
+   * - ``a_second``, ``a_run`` and the ``b`` copies (``a_run`` is the reset
+       output)
+     - The end's own reset
+     - One and two cycles after the first stage
+   * - ``a_release``, ``b_release``
+     - The end's own reset
+     - Once the end's chain is low and the other end's chain has been seen low
+       through two flops
+   * - ``a_peer_run``, ``b_peer_run``
+     - The end's own reset, to 1
+     - The other end's chain output through two flops
+
+The end that was not reset runs for two or three of its cycles after the
+other end's reset, so a word that it may still take must not change under it.
+``jc_hs_bus`` freezes its held bus while its source is in reset and reopens it
+one cycle after the release, with ``src_busy`` high until then. The history's
+freeze chain and its acknowledged pointer and fill have no reset, and the
+table writes nothing while its ``ctl_clk`` side is in reset.
+
+A single synchronizer that must follow another clock's reset is a
+``jc_reset_cross``. Its own domain's reset clears every stage and the other
+clock's reset only the first. It is used twice:
+
+- The UDP sender's flush (``flush_sync``, three stages in ``eth_clk``). The
+  framing stops two or three ``eth_clk`` edges after an est reset. The est
+  side refills a slot only from a record or window that arrives after its
+  reset, so no frame is sent from a slot that is being refilled.
+- The receiving side of the link header crossings (``header_reset``, two
+  stages in ``ctl_clk``). The est reset clears the source toggles, and the
+  destination must be reset before the cleared toggle can show as a pulse.
+  With two stages the destination reset falls at the latest at the
+  ``ctl_clk`` edge at which the toggle first passes its two synchronizer
+  flops, and clears the pulse before the next edge.
+
 Crossings inside jc_clocks
 --------------------------
 
@@ -461,10 +517,14 @@ source flop.
        reset, and released only while the edge clock is stopped (receiver
        chapter)
 
-The control unit's crossing pairs and capture pair, the UDP sender's flush
-and the link receiver's header crossings still clear flops beyond a first
-stage in a domain that stays out of that reset, so the check fails on them.
-This rule has not yet been run on a routed image.
+The reset rule also runs alone on the synthesized image, before packing
+(``cdc_check.py --synthesized``, test ``reset-paths-top``). There it walks
+each reset input back through logic to the clocked cells behind it, with no
+delays, so it shows which flops a reset of another clock reaches but not how
+late. It must find at least 18 first stages: two at each ``jc_afifo``, two at
+each reset pair, the UDP flush and the header reset. On the netlist of 96d1e45
+it finds those 18 and the 26 listed flops, and no other reset path between
+clocks. The rule has not yet been run on a routed image.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +564,7 @@ This rule has not yet been run on a routed image.
      - receiver
    * - est, ctl
      - Header passed and failed, est reset of the header crossings
-     - ``jc_pulse_sync``, reset synchronizer
+     - ``jc_pulse_sync``, ``jc_reset_cross``
      - receiver
    * - ctl, est
      - Group and estimator configuration, table bank and ready, table data,
@@ -555,14 +615,12 @@ This rule has not yet been run on a routed image.
      - ``jc_sync_bits``
      - control
    * - Any two domains
-     - Reset paths into the first stage of each ``jc_afifo`` flush chain
+     - Reset paths into the first stage of each ``jc_afifo`` flush chain, of
+       each end of a reset pair, of the UDP flush and of the header reset
      - Synchronizer first stage, within one destination period
      - this chapter
-   * - Any two domains
-     - Reset paths: a domain reset (or its leaf) into a reset synchronizer of
-       another clock, at the control unit's pairs, the capture pair, the UDP
-       sender's flush, the link receiver's header crossings and the control
-       unit's copy of the UDP settings
+   * - ctl and est, cor, eth, link
+     - Reset paths into the listed synchronizers above
      - Asynchronous assertion, release through ``jc_reset_sync``
      - this chapter, unit chapters
 
@@ -575,7 +633,9 @@ The two crossing modules keep their flags and enables on flip-flops:
   read pointer with its two top bits inverted. It falls one cycle after the
   write side leaves its flush.
 - ``jc_hs_bus`` loads its held bus while no request is raised, on a flip-flop
-  that is a copy of the inverted request (an assertion checks the two agree).
+  that is a copy of the inverted request and stays low for one more cycle
+  after a source reset (an assertion checks that it is never high under a
+  request).
   The destination takes the bus only on a synchronized request with its
   acknowledge low, and a new request waits until the acknowledge has fallen
   back, so the bus taken is always the one held at the rise of the request,
@@ -597,7 +657,9 @@ Rules at the ports
   and the sink counts it where the specification of that unit says so.
 - ``jc_hs_bus`` clears its destination to zero in reset, so the control unit
   must send a domain's configuration again after that domain's reset and
-  refuse its registers until then.
+  refuse its registers until then. A request dropped by a source reset can
+  still be taken in the first three destination cycles of it, with the whole
+  word held at its rise.
 - A crossing whose ends reset each alone never lets one end see a word that
   the other end's reset has half cleared. ``jc_settings_bus`` keeps its source
   word unchanged through the source's reset, waits after that reset until any
@@ -634,8 +696,9 @@ Effect of each reset alone
        read 0 on the est side until the settings crossing delivers them
        again, and the drop counts read 0 on the Ethernet side.
      - Correction output keeps repeating the held table, which lives in
-       ``cor_clk``. The UDP sender is flushed with the est side, so a frame
-       on the line is cut and ``rgmii_tx_ctl`` is low until the reset ends.
+       ``cor_clk``. The UDP sender is flushed two or three ``eth_clk`` cycles
+       after the est reset, so a frame on the line is cut and
+       ``rgmii_tx_ctl`` is low until the reset ends.
    * - cor
      - Framer, held table state and TDD slot counters reset. The first
        ``radio_frame`` pulse after the reset aligns the counters and the

@@ -112,9 +112,9 @@ Crossings
 ---------
 
 Every crossing between two domains is built as asynchronous. Nothing relies on
-a false path. Each crossing is reset from both ends at once and is released in
-each clock on its own (pair resets below), so no request, toggle or
-acknowledge is left on one side.
+a false path. Each crossing is reset from both ends through a reset pair and
+is released in each clock on its own (pair resets below), so no request,
+toggle or acknowledge is left on one side.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +235,12 @@ Pair resets
      - est reset, cor reset
      - capture time handshake and the capture table
 
+Each pair is a ``jc_reset_pair`` (clocks chapter). The ctl end takes the ctl
+reset and the software reset at once, and the other domain's reset at its own
+clock edges, two or three cycles later. The other end does the same the other
+way round. An end that was reset is released only after it has seen the other
+end in reset.
+
 The unit configuration outputs in other domains (``group_cfg``, ``est_cfg``,
 ``cor_cfg``) are reset only by their own domain's reset, to the values in the
 register map. A ctl reset alone therefore never makes a unit see its reset
@@ -298,10 +304,11 @@ Reset of each domain alone
 The readiness bits are derived in ``ctl_clk`` from two-flop synchronized reset
 levels, so a bit is set at most three ``ctl_clk`` cycles after its reset is
 asserted. For est, cor and eth the bit stays set after release until the
-configuration has been sent again. That takes the three-stage pair reset
-release, one load cycle and a full four-phase handshake, which is at most
-20 ``ctl_clk`` cycles (326 ns) from the end of the reset. The smoke testbench
-(``sim-ctl``) saw 13 cycles for est and for cor. For link the bit
+configuration has been sent again. That takes the pair release (the other
+end's release through two flops, then the three-flop chain), the held bus
+reopening, one load cycle and a full four-phase handshake, which is at most
+22 ``ctl_clk`` cycles (358 ns) from the end of the reset. The smoke testbench
+(``sim-ctl``) saw 16 cycles for est and for cor at 96d1e45. For link the bit
 clears two or three cycles after release. In every case an access whose
 decision point falls in the first ``ctl_clk`` cycle after a reset ends is
 refused, and one decided in the first cycle in which the bit reads clear is

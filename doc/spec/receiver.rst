@@ -604,9 +604,10 @@ Resets
        RUN. The frame in flight is lost, and the first frame that starts
        after the FIFO leaves reset is delivered whole. ``link_up`` is low
        from the reset until that frame's header. The receiving side of the
-       two header crossings is held in reset with the est domain and for
-       three ``ctl_clk`` cycles after it, so the restart controller sees no
-       header pulse from the reset.
+       two header crossings is held in reset with the est domain, from no
+       later than the ``ctl_clk`` edge at which a cleared toggle can first
+       show to two cycles after it, so the restart controller sees no header
+       pulse from the reset.
 
 The configuration crossing to ``link_clk`` is a ``jc_hs_bus`` that is
 reloaded whenever it is free. Either end can be reset alone, and the link
@@ -665,8 +666,8 @@ Crossings
    * - ``est_rst_n``
      - est
      - ctl
-     - ``jc_reset_sync``, asserted at once, holds the receiving side of the
-       header crossings
+     - ``jc_reset_cross`` (two stages, the est reset into the first only),
+       holds the receiving side of the header crossings
    * - Edge clock stop and resets, delay controls
      - ctl
      - input cells

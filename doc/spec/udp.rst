@@ -314,8 +314,9 @@ Resets
    * - ``est_clk`` alone
      - The packer, the raw copy and both packet counters are cleared, so
        both streams restart at counter 0. The descriptor queues are flushed
-       from both sides. The sender cuts the frame on the line at once, because
-       its slot may be refilled as soon as the reset ends. The PHY then ends
+       from both sides. The sender cuts the frame on the line two or three
+       ``eth_clk`` cycles after the reset starts, because its slot may be
+       refilled once the reset ends. The PHY then ends
        the frame early and the host discards it on its FCS. The stream enables
        read as 0 from the reset until the settings handshake completes after
        it, so records and frames offered in that time are ignored and not
@@ -340,8 +341,9 @@ Resets
        crossing again. ``est_sent`` and ``raw_sent`` restart at 0, and the drop
        counts show the ``est_clk`` totals again after the release.
 
-``rgmii_txc`` keeps running through both resets, and ``rgmii_tx_ctl`` is low
-from the cycle after the reset starts.
+``rgmii_txc`` keeps running through both resets. ``rgmii_tx_ctl`` is low from
+the cycle after an ``eth_clk`` reset starts, and from at most four ``eth_clk``
+cycles after an ``est_clk`` reset starts.
 
 Settings crossing
 -----------------
@@ -443,10 +445,10 @@ Clock crossings
      - both ways
      - Two-flop synchronizers
      - 8.0 ns
-   * - ``est_rst_n & eth_rst_n`` to ``flush_sync``
-     - both
-     - Asynchronous assertion, synchronized release
-     - None. The crossing check fails on it (clocks chapter)
+   * - ``est_rst_n`` to the first stage of ``flush_sync``
+     - est to eth
+     - Reset of a synchronizer first stage (``jc_reset_cross``)
+     - One period of ``eth_clk`` (8.0 ns)
 
 External timing
 ---------------

@@ -564,7 +564,7 @@ module tb_ctl;
     write1(A_SOFT_RESET, 32'h0);
     #3us;
     $display("est ready %0d ctl cycles after its reset ended", est_ready_cycles);
-    check("est ready within 20 cycles", 32'(est_ready_cycles >= 0 && est_ready_cycles <= 20), 1);
+    check("est ready within 22 cycles", 32'(est_ready_cycles >= 0 && est_ready_cycles <= 22), 1);
     read1(A_STATUS, value);
     check("est ready again", value[ST_EST], 0);
     check("est configuration re-sent", 32'(est_cfg.lambda_shift), 10);
@@ -638,7 +638,7 @@ module tb_ctl;
     clear_error();
     #2us;
     $display("cor ready %0d ctl cycles after its reset ended", cor_ready_cycles);
-    check("cor ready within 20 cycles", 32'(cor_ready_cycles >= 0 && cor_ready_cycles <= 20), 1);
+    check("cor ready within 22 cycles", 32'(cor_ready_cycles >= 0 && cor_ready_cycles <= 22), 1);
     check("cor configuration re-sent", 32'(cor_cfg.repeat_gap), 32'h0200);
 
     // Cor reset alone by register
