@@ -169,6 +169,31 @@ test-pack-top: test-synth-top
 	  grep "^floorplan:" $(TOP_BUILD)/pack.out && \
 	  grep -E "^Info:\s+(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|ECLKSYNCB|CLKDIVF):" $(TOP_BUILD)/pack.log'
 
+# RESET PATHS OF THE SYNTHESIZED IMAGE
+# The crossing check's reset rule on the netlist of synth-top. Without routed
+# delays only the structure is checked: every reset of one clock that reaches
+# a flop of another must end at a synchronizer first stage or be listed.
+# There are 18 first stages (two at each jc_afifo, two at each reset pair,
+# the UDP flush and the link header reset).
+RESET_FIRST_STAGES := 18
+
+TESTS += reset-paths-top
+test-reset-paths-top: test-synth-top
+	@scripts/run_test reset-paths-top 120 $(PYTHON) flow/cdc_check.py --synthesized $(TOP_BUILD)/jc_top.json \
+	  --top jc_top --min-first-stages $(RESET_FIRST_STAGES)
+
+# The same check on a copy of that netlist whose UDP flush synchronizer is
+# cleared whole by the est reset must fail on that synchronizer alone.
+TESTS += reset-paths-top-bad
+test-reset-paths-top-bad: test-synth-top
+	@scripts/run_test reset-paths-top-bad 120 sh -c '$(PYTHON) tests/flow/reset_plant.py $(TOP_BUILD)/jc_top.json \
+	  udp_tx.flush_sync.first $(TOP_BUILD)/reset_planted.json && \
+	  { $(PYTHON) flow/cdc_check.py --synthesized $(TOP_BUILD)/reset_planted.json --top jc_top \
+	      --min-first-stages $(RESET_FIRST_STAGES) > $(TOP_BUILD)/reset_planted.out; test $$? -eq 1; } && \
+	  rm -f $(TOP_BUILD)/reset_planted.json && grep "^FAIL" $(TOP_BUILD)/reset_planted.out && \
+	  test "$$(grep -c "^FAIL" $(TOP_BUILD)/reset_planted.out)" -eq 1 && \
+	  grep -q "^FAIL: .* -> udp_tx.flush_sync.*beyond a synchronizer first stage" $(TOP_BUILD)/reset_planted.out'
+
 # UNIT RESOURCES
 # The whole design synthesized with its hierarchy kept, then each unit's cells
 # summed over its submodules. Outside CI, because it takes as long as
