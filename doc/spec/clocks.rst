@@ -428,6 +428,14 @@ one cycle after the release, with ``src_busy`` high until then. The history's
 freeze chain and its acknowledged pointer and fill have no reset, and the
 table writes nothing while its ``ctl_clk`` side is in reset.
 
+The testbench ``tb_reset_pair`` (test ``sim-reset-pair``) drives 4,000 own
+resets of random width on either end, alone and overlapping, at 61.44 and
+92.16 MHz. It checks that an end's own reset acts at once, that the other
+end's reset reaches it within three of its edges and only at an edge, that
+neither end runs again before both have been in reset, and that both run
+within 400 ns of the last own reset ending. A ``jc_reset_cross`` in the
+faster clock is checked the same way.
+
 A single synchronizer that must follow another clock's reset is a
 ``jc_reset_cross``. Its own domain's reset clears every stage and the other
 clock's reset only the first. It is used twice:

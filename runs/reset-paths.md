@@ -63,6 +63,7 @@ of the same netlist uses 57,012 `TRELLIS_FF` (56,987 at f9df198) and 170 of
 - No routed run was made, so the one-period bound into each new first stage
   is not yet measured.
 - That an end never takes a half-cleared word in the cycles before its own
-  end of the pair resets is argued from the RTL by counting edges. No
-  simulation case aims at that window, and the existing reset cases
+  end of the pair resets is argued from the RTL by counting edges.
+  `sim-reset-pair` checks the reset pair's own order and bounds, but no
+  simulation case aims a transfer at that window. The existing reset cases
   (`tb_reset_*`, `sim-ctl`, `link-smoke-est_reset`) pass.
