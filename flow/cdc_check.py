@@ -21,8 +21,9 @@ clock must end at a synchronizer first stage: a flop whose output goes only,
 with no logic, into flops of its own clock that no reset of the source clock
 reaches. Its routed delay with clock-to-output must be below one period of
 the destination clock. Any other such reset path fails unless it is listed in
-RESET_EXCEPTIONS. Exit status 1 on any failure, including anything that
-cannot be classified.
+RESET_EXCEPTIONS. With --synthesized the reset rule alone runs on the
+netlist of synth_ecp5, without delays. Exit status 1 on any failure,
+including anything that cannot be classified.
 """
 import argparse
 import collections
