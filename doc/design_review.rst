@@ -544,7 +544,9 @@ it last showed.
        278 µs after the slip.
      - low
      - The receiving side of both crossings is held in reset with the est
-       domain and three ``ctl_clk`` cycles after it.
+       domain and two ``ctl_clk`` cycles after it. The est reset reaches only
+       the first of two stages, which resets it no later than a cleared
+       toggle can show.
      - ``link-smoke-est_reset``, ``link-planted-header_reset``
      - passes (``runs/link-relock.md``)
    * - K4
