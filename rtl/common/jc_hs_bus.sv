@@ -41,10 +41,10 @@ module jc_hs_bus #(
   // the destination, was among the worst cor_clk paths (7.85 ns in the
   // placement walk on seed 3).
   //
-  // A source reset drops a request that the destination may still take for
-  // a few of its cycles, until its own end of the reset pair reaches it. The
-  // held bus is therefore frozen while the source is in reset, and reopens
-  // one cycle after the release, with the source busy until then.
+  // A source reset can drop a request that the destination still takes in
+  // its next two or three cycles. The held bus is therefore frozen while the
+  // source is in reset, and reopens one cycle after the release, with the
+  // source busy until then.
   always_ff @(posedge src_clk)
     if (hold_open) hold <= src_data;
 
