@@ -63,6 +63,19 @@ issue that three attempts have not closed. Every other release target passed at 
 `est-ooc`, the same miss out of context. `.ci/run` in a clean clone of
 715ac5e with an empty HOME passed 177 of 177.
 
+Release 1.0's routed figures come from one run and have not been
+reproduced from a clean checkout. A clean `make release` at fcd27bb (the
+RTL of 715ac5e) on another machine of this kind reproduced every other
+figure, but all four routers reached the flow's 5 h limit with 23,815,
+22,886, 20,715 and 30,737 arcs left, so `pnr-seeds` and `make release`
+failed with no routed figure. PNR_RESULT_PLACEHOLDER
+
+The RTL on main has changed since release 1.0 (the dual-clock FIFO flush,
+the reset pairs of every crossing, the SPI target's reset rule and the
+lag-move settle rules) and has not been placed and routed. Its synthesis
+packs into 68,653 LUT sites (82%, `synth-top` and `pack-top` at ec70ce3)
+against 66,560 (79%) at 715ac5e, which will lengthen routing.
+
 Met:
 
 - A lag move steps the block exponent to `min(E + 9, 7)`, holds the old
@@ -290,6 +303,23 @@ Met:
   1.620 ns on seed 3 at 38d0065 (group 5's scheduler through group 1's
   wrapper into the second correlator's products, `runs/release.md`), and by 1.471 ns on seed 4 at 7ae2bd7 (group 3's
   scheduler into the fourth correlator, `runs/release-7ae2bd7.md`).
+- **The reset rule has not been run on a routed image.** Every reset path
+  from a flop of one clock into a flop of another must end at a synchronizer
+  first stage within one destination period, or be a listed path (clocks
+  chapter). CI checks the structure on the synthesized image
+  (`reset-paths-top`, 18 first stages and 26 listed flops at 96d1e45,
+  `runs/reset-paths.md`), but the one-period bound needs a routed run. The
+  cycles between one end's reset and the other end's are argued by counting
+  edges; no simulation case aims a transfer at them. The control unit now
+  reports ready at most 22 `ctl_clk` cycles (358 ns) after an est or cor
+  reset, against 20 before, and `sim-ctl` checks 22.
+- **A dual-clock FIFO reopens more slowly and reads one cycle later.** After
+  a reset it accepts again within at most 10 write and 6 read cycles (157 ns
+  for the correction and UDP queues, counted from the stages), and in its
+  first four cycles of the other side's reset a reader can still take whole
+  words queued before it. The link FIFO's read latency is 5 `est_clk` cycles,
+  9.8 words of 16 by arithmetic, while the scheduling model still reads with
+  4 (budgets chapter).
 - **Lag moves undone after their hold.** In the one-hour model run at
   eaf20e0, with the lag-move settle rules, chains 0 and 3 moved their lag 24
   and 16 times (16 and 14 without the rules) and moved back within 48 windows
