@@ -98,6 +98,13 @@ Met:
   side's reset at eight phases of the watched clock and finds no change of
   `rd_empty`, `rd_data`, `wr_full` or `wr_level` between that side's edges,
   where the RTL of fcd27bb gave 27 and 41 (`runs/reset-cut-tests.md`).
+- Every reset of one clock that reaches flops of another ends at a
+  synchronizer first stage or is a listed path (clocks chapter). Each
+  crossing's ends are reset through a `jc_reset_pair`, and the UDP flush and
+  the link header reset through a `jc_reset_cross`. On the synthesized image
+  the check found 30 flops in 10 synchronizers beyond a first stage at
+  f9df198 and none at 96d1e45 (`reset-paths-top`, with a planted copy
+  `reset-paths-top-bad`, `runs/reset-paths.md`).
 - `make pnr-seeds` applies the release rule to all four seeds' outcomes
   (`flow/seeds_gate.py`); until 5518174 its status was seed 4's alone. The CI
   test `flow-seeds-gate` fails the gate and its recipe on a planted failing
