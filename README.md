@@ -68,7 +68,7 @@ reproduced from a clean checkout. A clean `make release` at fcd27bb (the
 RTL of 715ac5e) on another machine of this kind reproduced every other
 figure, but all four routers reached the flow's 5 h limit with 23,815,
 22,886, 20,715 and 30,737 arcs left, so `pnr-seeds` and `make release`
-failed with no routed figure. PNR_RESULT_PLACEHOLDER
+failed with no routed figure.
 
 The RTL on main has changed since release 1.0 (the dual-clock FIFO flush,
 the reset pairs of every crossing, the SPI target's reset rule and the
