@@ -65,6 +65,8 @@ void ChainRun::step()
     job.excite[index_] = correlation_.excite;
     job.peak_far[index_] = correlation_.peak_far;
     job.peak_lag[index_] = correlation_.peak_lag;
+    job.rho1_re[index_] = correlation_.rho1_re;
+    job.rho1_im[index_] = correlation_.rho1_im;
     const WindowSamples samples{window_.x_re, window_.x_im, window_.y_re, window_.y_im};
     estimator_.run_one(index_, job, samples, scenario_.target, 0, record_);
 

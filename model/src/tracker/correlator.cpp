@@ -28,6 +28,12 @@ int quantized_ratio(int64_t magnitude, int64_t energy)
     return int(std::min<int64_t>(63, (magnitude << 6) / energy));
 }
 
+int signed_ratio(int64_t value, int64_t energy)
+{
+    const int magnitude = quantized_ratio(value < 0 ? -value : value, energy);
+    return value < 0 ? -magnitude : magnitude;
+}
+
 void sign_correlation_reference(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im,
                                 int lag, int* acc_re, int* acc_im)
 {
@@ -151,6 +157,8 @@ CorrResult correlate(const int16_t* x_re, const int16_t* x_im, const int16_t* y_
     // SPECTRUM CHECK
     result.rho1 = quantized_ratio(approx_magnitude(result.r1_re, result.r1_im), result.r0);
     result.rho2 = quantized_ratio(approx_magnitude(result.r2_re, result.r2_im), result.r0);
+    result.rho1_re = signed_ratio(result.r1_re, result.r0);
+    result.rho1_im = signed_ratio(result.r1_im, result.r0);
     const bool single_block = std::abs(result.rho2 - int(RHO2_EXPECT[result.rho1])) <= config.rho2_tol;
     result.spectrum_ok = result.rho1 <= config.rho1_max && single_block;
 

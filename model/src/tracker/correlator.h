@@ -22,6 +22,7 @@ struct CorrResult {
     int64_t r2_re = 0, r2_im = 0;
     int rho1 = 63;
     int rho2 = 63;
+    int rho1_re = 0, rho1_im = 0;   // signed parts of r1 / r0, for the estimator's load check
     bool energy_ok = false;
     bool peak_ok = false;
     bool spectrum_ok = false;
@@ -39,6 +40,7 @@ void sign_correlation(const int16_t* x_re, const int16_t* x_im, const int16_t* y
 void sign_correlation_reference(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im,
                                 int lag, int* acc_re, int* acc_im);
 int quantized_ratio(int64_t magnitude, int64_t energy);
+int signed_ratio(int64_t value, int64_t energy);
 
 // One window of 512 samples; lag is the chain's lag in use.
 CorrResult correlate(const int16_t* x_re, const int16_t* x_im, const int16_t* y_re, const int16_t* y_im,

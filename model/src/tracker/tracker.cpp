@@ -38,6 +38,8 @@ EstJob make_job(uint16_t event_id, const bool present[GROUP_CHAINS], const CorrR
         job.excite[i] = results[i].excite;
         job.peak_far[i] = results[i].peak_far;
         job.peak_lag[i] = results[i].peak_lag;
+        job.rho1_re[i] = results[i].rho1_re;
+        job.rho1_im[i] = results[i].rho1_im;
     }
     return job;
 }
@@ -70,6 +72,7 @@ void GroupEstimator::reset_chain(ChainState& chain, const EstJob& job, int index
     chain.move_due = 0;
     chain.move_next = 0;
     chain.far_count = 0;
+    chain.steady = 0;
 }
 
 void GroupEstimator::run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
@@ -132,6 +135,30 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
     chain.move_due = chain.move_next;
     chain.move_next = 0;
     int fitted_lag = chain.lag;
+
+    // CHANGE OF LOAD
+    // The sums W and C keep the old spectrum for about 128 windows and the
+    // taps the old fit for about 32, and the extraction reads the mixture as
+    // one flat block. A change from a steady load therefore clears the sums,
+    // raises E to its top so that the new load outweighs the old fit, and
+    // holds the correction while the fit settles. A load that changes every
+    // slot is never steady, so its correction is not held for good.
+    if (updating && config_.load_restart) {
+        const int change = std::abs(job.rho1_re[index] - chain.rho1_re) + std::abs(job.rho1_im[index] - chain.rho1_im);
+        const bool changed = chain.spectrum_known && !record.flags.reacq && change > LOAD_CHANGE_LIMIT;
+        if (changed && chain.steady >= LOAD_STEADY_WINDOWS) {
+            chain.rls.exponent = EXPONENT_MAX;
+            chain.rls.power = 0;
+            chain.rls.lag_one_re = 0;
+            chain.rls.lag_one_im = 0;
+            chain.hold = std::max(chain.hold, config_.load_hold_windows);
+            record.flags.load_changed = true;
+        }
+        chain.steady = changed ? 0 : std::min(chain.steady + 1, 63);
+        chain.spectrum_known = true;
+        chain.rho1_re = job.rho1_re[index];
+        chain.rho1_im = job.rho1_im[index];
+    }
 
     // FROZEN SLOTS
     if (!job.present[index] || !target.enable) {

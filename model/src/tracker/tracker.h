@@ -10,6 +10,8 @@ namespace jc {
 constexpr int GROUP_CHAINS = 4;
 constexpr int SAMPLES = 512;
 constexpr int LAG_LIMIT = 96;   // keeps the correlator's search and a lag plus a move in 8 bits
+constexpr int LOAD_CHANGE_LIMIT = 24;     // |d rho1_re| + |d rho1_im| of a change of load
+constexpr int LOAD_STEADY_WINDOWS = 32;   // exciting windows without a change before a restart
 
 struct EstConfig {
     RlsConfig rls;
@@ -17,6 +19,11 @@ struct EstConfig {
     int move_windows = 2;
     int reacq_windows = 3;
     int move_threshold = 614;   // LSB 2^-10 sample
+
+    // Restart of the fit and the spectrum sums after a change of load. The
+    // RTL does not make it, so the comparisons with the RTL leave it off.
+    bool load_restart = false;
+    int load_hold_windows = 63;
 };
 
 // Mirrors cfg_row_t.
@@ -37,6 +44,8 @@ struct EstJob {
     int half[GROUP_CHAINS] = {};
     bool peak_far[GROUP_CHAINS] = {};
     int peak_lag[GROUP_CHAINS] = {};
+    int rho1_re[GROUP_CHAINS] = {};   // not in est_job_t, used with load_restart only
+    int rho1_im[GROUP_CHAINS] = {};
 };
 
 // Mirrors est_flags_t.
@@ -47,6 +56,7 @@ struct EstFlags {
     bool no_window = false;
     bool frozen = false;
     bool updated = false;
+    bool load_changed = false;   // not in est_flags_t
 
     int bits() const
     {
@@ -89,6 +99,9 @@ struct ChainState {
     int16_t gain = 0, phase = 0, delay = 0;
     int16_t cor_gain = 0, cor_phase = 0, cor_delay = 0;
     int fraction = 0;
+    bool spectrum_known = false;
+    int rho1_re = 0, rho1_im = 0;   // of the last exciting window
+    int steady = 0;                 // exciting windows since the last change of load
 };
 
 // Running extremes that the acceptance runs report.

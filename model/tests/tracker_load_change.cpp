@@ -1,0 +1,151 @@
+#include "signal/check.h"
+#include "signal/scenario.h"
+
+#include <algorithm>
+#include <cmath>
+
+using namespace jc;
+
+namespace {
+
+struct LoadCase {
+    const char* name;
+    Traffic before, after;
+    uint64_t seed;
+    double delay;
+    bool alternate = false;   // after the change, each slot swaps before and after
+};
+
+struct Outcome {
+    int restarts = 0;
+    int restart_window = -1;         // windows after the change
+    bool held_after_restart = true;  // every updated record up to the hold's end
+    int released = 0;
+    int outside = 0;                 // released records beyond a target
+    int last_outside = -1;
+    double worst_gain = 0, worst_phase = 0, worst_delay = 0;
+};
+
+constexpr double CHANGE = 0.1;
+constexpr double JUDGED = 0.1;
+constexpr double SLOT = 0.5e-3;
+
+Outcome run_case(const LoadCase& c, const EstConfig& config)
+{
+    Scenario scenario;
+    scenario.seed = c.seed;
+    scenario.traffic.push_back(TrafficSegment{CHANGE, c.before});
+    if (c.alternate) {
+        for (int slot = 1; slot <= int(JUDGED / SLOT); slot++)
+            scenario.traffic.push_back(TrafficSegment{CHANGE + slot * SLOT, slot % 2 ? c.after : c.before});
+    }
+    scenario.traffic.push_back(TrafficSegment{1e9, c.after});
+    scenario.truth.base = Response{-1.3, 75.0, c.delay};
+    scenario.target.base_lag = 3;
+    scenario.target.delay = 3 * 1024;
+
+    GroupEstimator estimator(config);
+    ChainTarget targets[GROUP_CHAINS];
+    targets[0] = scenario.target;
+    estimator.power_up(targets);
+    ChainRun run(scenario, estimator, 0, CorrConfig());
+
+    Outcome outcome;
+    const int first = int(std::lround(CHANGE * scenario.window_rate));
+    const int windows = int(std::lround((CHANGE + JUDGED) * scenario.window_rate));
+    int held_updates = 0;
+    for (int i = 0; i < windows; i++) {
+        run.step();
+        const EstRecord& r = run.record();
+        if (r.flags.load_changed) {
+            outcome.restarts++;
+            outcome.restart_window = i - first;
+            held_updates = 0;
+        }
+        if (i < first || !r.flags.updated)
+            continue;
+
+        if (outcome.restarts > 0 && held_updates < config.load_hold_windows) {
+            outcome.held_after_restart &= r.flags.held;
+            held_updates++;
+        }
+        if (r.flags.held)
+            continue;
+
+        const double gain = std::fabs(gain_db(r.gain) - run.truth().gain_db);
+        const double phase = std::fabs(wrap_degrees(phase_deg(r.phase) - run.truth().phase_deg));
+        const double delay = std::fabs(delay_samples(r.delay) - run.truth().delay);
+        outcome.released++;
+        outcome.worst_gain = std::max(outcome.worst_gain, gain);
+        outcome.worst_phase = std::max(outcome.worst_phase, phase);
+        outcome.worst_delay = std::max(outcome.worst_delay, delay);
+        if (gain > 0.1 || phase > 0.5 || delay > 0.01) {
+            outcome.outside++;
+            outcome.last_outside = i - first;
+        }
+    }
+    return outcome;
+}
+
+}
+
+int main()
+{
+    Check check;
+    EstConfig config;
+    config.load_restart = true;
+
+    // STEP CHANGES OF LOAD
+    // Each case settles 100 ms on the first load and is judged for 100 ms
+    // after the change, with the delay 0.4 sample off the lag where the
+    // three-tap bias is largest.
+    const LoadCase cases[] = {
+        {"89 RB to full load", partial_load(72, 89), full_load(), 11, 3.4},
+        {"full load to 89 RB", full_load(), partial_load(72, 89), 12, 2.6},
+        {"upper half to lower half", partial_load(136, 137), partial_load(0, 137), 13, 3.4},
+        {"full load to 82 RB at the upper edge", full_load(), partial_load(191, 82), 14, 2.6},
+    };
+    for (const LoadCase& c : cases) {
+        const Outcome o = run_case(c, config);
+        check(o.restarts == 1 && o.restart_window == 0 && o.held_after_restart,
+              "%s: %d restart at window %d after the change, next %d updated records %s", c.name, o.restarts,
+              o.restart_window, config.load_hold_windows, o.held_after_restart ? "held" : "not all held");
+        check(o.released > 300 && o.outside == 0,
+              "%s: %d of %d released records beyond 0.1 dB, 0.5 deg or 0.01 sample (last %d windows after the "
+              "change), largest errors %.3f dB, %.3f deg, %.4f samples",
+              c.name, o.outside, o.released, o.last_outside, o.worst_gain, o.worst_phase, o.worst_delay);
+    }
+
+    // STEADY LOAD
+    // Window-to-window scatter of the lag-one parts must not restart a chain
+    // on an unchanging load.
+    const LoadCase steady[] = {
+        {"steady full load", full_load(), full_load(), 15, 3.3},
+        {"steady 82 RB at the upper edge", partial_load(191, 82), partial_load(191, 82), 16, 3.3},
+    };
+    for (const LoadCase& c : steady) {
+        const Outcome o = run_case(c, config);
+        check(o.restarts == 0 && o.outside == 0, "%s: %d restarts, %d of %d released records beyond the targets",
+              c.name, o.restarts, o.outside, o.released);
+    }
+
+    // LOAD CHANGING EVERY SLOT
+    // Only the change from the steady first load restarts the chain, so the
+    // correction is released again once its hold has ended.
+    const LoadCase alternating = {"full load and 100 RB every slot", full_load(), partial_load(86, 100), 17, 3.1, true};
+    const Outcome a = run_case(alternating, config);
+    check(a.restarts == 1 && a.released > 300, "%s: %d restarts, %d of %d windows released", alternating.name,
+          a.restarts, a.released, int(JUDGED * 4800));
+
+    // WITHOUT THE SETTING
+    // The default model keeps the old load's sums and fit, and releases
+    // records beyond the targets long after the change.
+    const EstConfig built;
+    const Outcome old = run_case(cases[0], built);
+    check(old.restarts == 0 && old.outside > 100,
+          "without load_restart, %s: %d of %d released records beyond the targets, largest errors %.3f dB, "
+          "%.3f deg, %.4f samples",
+          cases[0].name, old.outside, old.released, old.worst_gain, old.worst_phase, old.worst_delay);
+
+    return check.finish();
+}
