@@ -19,7 +19,7 @@ struct LoadCase {
 struct Outcome {
     int restarts = 0;
     int restart_window = -1;         // windows after the change
-    bool held_after_restart = true;  // every updated record up to the hold's end
+    bool held = true;                // every updated record from the change to the hold's end
     int released = 0;
     int outside = 0;                 // released records beyond a target
     int last_outside = -1;
@@ -53,21 +53,18 @@ Outcome run_case(const LoadCase& c, const EstConfig& config)
     Outcome outcome;
     const int first = int(std::lround(CHANGE * scenario.window_rate));
     const int windows = int(std::lround((CHANGE + JUDGED) * scenario.window_rate));
-    int held_updates = 0;
+    int held_after_restart = 0;
     for (int i = 0; i < windows; i++) {
         run.step();
         const EstRecord& r = run.record();
-        if (r.flags.load_changed) {
-            outcome.restarts++;
+        if (r.flags.load_changed && outcome.restarts++ == 0)
             outcome.restart_window = i - first;
-            held_updates = 0;
-        }
         if (i < first || !r.flags.updated)
             continue;
 
-        if (outcome.restarts > 0 && held_updates < config.load_hold_windows) {
-            outcome.held_after_restart &= r.flags.held;
-            held_updates++;
+        if (outcome.restarts == 0 || held_after_restart < config.load_hold_windows) {
+            outcome.held &= r.flags.held;
+            held_after_restart += outcome.restarts > 0;
         }
         if (r.flags.held)
             continue;
@@ -107,9 +104,10 @@ int main()
     };
     for (const LoadCase& c : cases) {
         const Outcome o = run_case(c, config);
-        check(o.restarts == 1 && o.restart_window == 0 && o.held_after_restart,
-              "%s: %d restart at window %d after the change, next %d updated records %s", c.name, o.restarts,
-              o.restart_window, config.load_hold_windows, o.held_after_restart ? "held" : "not all held");
+        check(o.restarts == 1 && o.restart_window == LOAD_CONFIRM_WINDOWS && o.held,
+              "%s: %d restart at window %d after the change, updated records %s from the change to %d after the "
+              "restart",
+              c.name, o.restarts, o.restart_window, o.held ? "held" : "not all held", config.load_hold_windows);
         check(o.released > 300 && o.outside == 0,
               "%s: %d of %d released records beyond 0.1 dB, 0.5 deg or 0.01 sample (last %d windows after the "
               "change), largest errors %.3f dB, %.3f deg, %.4f samples",
@@ -130,12 +128,14 @@ int main()
     }
 
     // LOAD CHANGING EVERY SLOT
-    // Only the change from the steady first load restarts the chain, so the
-    // correction is released again once its hold has ended.
+    // The new load never stays long enough to confirm, so the chain is not
+    // restarted and its correction is released as without the setting.
     const LoadCase alternating = {"full load and 100 RB every slot", full_load(), partial_load(86, 100), 17, 3.1, true};
     const Outcome a = run_case(alternating, config);
-    check(a.restarts == 1 && a.released > 300, "%s: %d restarts, %d of %d windows released", alternating.name,
-          a.restarts, a.released, int(JUDGED * 4800));
+    const Outcome a_built = run_case(alternating, EstConfig());
+    check(a.restarts == 0 && a.released > 400 && a.released >= a_built.released - (LOAD_CONFIRM_WINDOWS + 1),
+          "%s: %d restarts, %d of %d windows released (%d without the setting)", alternating.name, a.restarts,
+          a.released, int(JUDGED * 4800), a_built.released);
 
     // WITHOUT THE SETTING
     // The default model keeps the old load's sums and fit, and releases

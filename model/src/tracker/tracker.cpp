@@ -73,6 +73,7 @@ void GroupEstimator::reset_chain(ChainState& chain, const EstJob& job, int index
     chain.move_next = 0;
     chain.far_count = 0;
     chain.steady = 0;
+    chain.confirm = 0;
 }
 
 void GroupEstimator::run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
@@ -139,14 +140,20 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
     // CHANGE OF LOAD
     // The sums W and C keep the old spectrum for about 128 windows and the
     // taps the old fit for about 32, and the extraction reads the mixture as
-    // one flat block. A change from a steady load therefore clears the sums,
-    // raises E to its top so that the new load outweighs the old fit, and
-    // holds the correction while the fit settles. A load that changes every
-    // slot is never steady, so its correction is not held for good.
+    // one flat block. A change from a steady load holds the correction, and
+    // once the new load has stayed for LOAD_CONFIRM_WINDOWS the sums are
+    // cleared, E is raised to its top so that the new load outweighs the old
+    // fit, and the correction is held while the fit settles. A load that
+    // changes every slot never confirms, so it is fitted as before.
     if (updating && config_.load_restart) {
         const int change = std::abs(job.rho1_re[index] - chain.rho1_re) + std::abs(job.rho1_im[index] - chain.rho1_im);
         const bool changed = chain.spectrum_known && !record.flags.reacq && change > LOAD_CHANGE_LIMIT;
-        if (changed && chain.steady >= LOAD_STEADY_WINDOWS) {
+        if (changed) {
+            chain.confirm = chain.steady >= LOAD_STEADY_WINDOWS ? 1 : 0;
+            if (chain.confirm > 0)
+                chain.hold = std::max(chain.hold, LOAD_CONFIRM_WINDOWS + 1);
+        } else if (chain.confirm > 0 && ++chain.confirm > LOAD_CONFIRM_WINDOWS) {
+            chain.confirm = 0;
             chain.rls.exponent = EXPONENT_MAX;
             chain.rls.power = 0;
             chain.rls.lag_one_re = 0;

@@ -11,7 +11,8 @@ constexpr int GROUP_CHAINS = 4;
 constexpr int SAMPLES = 512;
 constexpr int LAG_LIMIT = 96;   // keeps the correlator's search and a lag plus a move in 8 bits
 constexpr int LOAD_CHANGE_LIMIT = 24;     // |d rho1_re| + |d rho1_im| of a change of load
-constexpr int LOAD_STEADY_WINDOWS = 32;   // exciting windows without a change before a restart
+constexpr int LOAD_STEADY_WINDOWS = 32;   // exciting windows without a change before one counts
+constexpr int LOAD_CONFIRM_WINDOWS = 8;   // windows on the new load before the restart
 
 struct EstConfig {
     RlsConfig rls;
@@ -102,6 +103,7 @@ struct ChainState {
     bool spectrum_known = false;
     int rho1_re = 0, rho1_im = 0;   // of the last exciting window
     int steady = 0;                 // exciting windows since the last change of load
+    int confirm = 0;                // windows on a new load, 0 when none is pending
 };
 
 // Running extremes that the acceptance runs report.
