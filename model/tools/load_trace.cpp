@@ -110,7 +110,6 @@ int main(int argc, char** argv)
     std::string before = "72:89", after = "full";
     double idle = 0.0, change = 0.33, delay = 3.25, span = 0.06;
     int lag = 3;
-    bool settle = false;
     bool quiet = false;
     bool restart = false;
     for (int i = 1; i < argc; i++) {
@@ -138,16 +137,14 @@ int main(int argc, char** argv)
             lag = std::atoi(next().c_str());
         else if (arg == "--span")
             span = std::atof(next().c_str());
-        else if (arg == "--move-settle")
-            settle = true;
         else if (arg == "--quiet")
             quiet = true;
         else if (arg == "--load-restart")
             restart = true;
         else {
             std::fprintf(stderr, "usage: load_trace [--seed S] [--before LOAD] [--after LOAD] [--idle SECONDS] "
-                                 "[--change SECONDS] [--delay D] [--lag L] [--span SECONDS] [--move-settle] "
-                                 "[--load-restart] [--quiet]\n  LOAD is full, idle or FIRST:COUNT in resource blocks\n");
+                                 "[--change SECONDS] [--delay D] [--lag L] [--span SECONDS] [--load-restart] "
+                                 "[--quiet]\n  LOAD is full, idle or FIRST:COUNT in resource blocks\n");
             return 2;
         }
     }
@@ -164,7 +161,6 @@ int main(int argc, char** argv)
     scenario.target.delay = lag * 1024;
 
     EstConfig config;
-    config.move_settle = settle;
     config.load_restart = restart;
     GroupEstimator estimator(config);
     ChainTarget targets[GROUP_CHAINS];
