@@ -206,6 +206,59 @@ diagonal words ``2^32``, and ``E = p_init_log2 + 2``, which is
 forgetting runs from the first update and every excited direction converges
 within a few windows.
 
+Restart after a change of load
+------------------------------
+
+The taps remember about ``2^m`` updates (32 windows at ``m = 14``) and ``W`` and
+``C`` four times as many. After a change of load the state therefore holds a
+mixture of two spectra, and the extraction reads that mixture as one flat
+block at the centre and width of ``W`` and ``C``. In the model without the rule
+below, records beyond the targets are released for up to 667 windows after a
+change between full load and a partial load (``runs/load-change.md``).
+
+The model makes the rule only with the setting ``load_restart`` in its
+estimator configuration, off by default. The RTL does not make it, and the
+comparisons with the RTL leave it off. The rule uses two values formed from
+the correlator's ``r0`` and ``r1`` of every window:
+
+.. code-block:: text
+
+   rho1_re = sign(Re r1)·min(63, floor(64·|Re r1| / r0))
+   rho1_im = sign(Im r1)·min(63, floor(64·|Im r1| / r0))
+
+Each chain keeps the two values of its last exciting window, a steady count
+and a confirmation count. In every exciting window that does not reset the
+chain, after step 2 of the lag tracking and before the updates, the window is
+a change of load when ``|Δrho1_re| + |Δrho1_im|`` against the kept values is
+more than 24 (``LOAD_CHANGE_LIMIT`` in the model). Then:
+
+* A change after at least 32 exciting windows without one
+  (``LOAD_STEADY_WINDOWS``) starts the confirmation at 1 and raises the hold
+  counter to at least 9.
+* A change while a confirmation runs ends it without a restart.
+* A window without a change advances a running confirmation. When it passes
+  8 (``LOAD_CONFIRM_WINDOWS``), the chain restarts: ``W = C = 0``, ``E = 7``
+  and the hold counter is raised to at least ``load_hold_windows`` (63). The
+  taps and ``M`` are kept.
+* The steady count is cleared by a change and otherwise counts up to 63.
+
+The first exciting window after power-up only keeps its values, and a reset
+of the chain clears both counts.
+
+The window of the change and the windows that confirm it are held, so their
+records keep the correction from before the change. A load that changes
+every slot never confirms and is fitted as without the rule. Setting ``E`` to
+7 makes the data since the restart outweigh the old fit at once, and it can
+take the true diagonal of ``P`` to ``1.032·2^6``, so the reciprocal's ``eg``
+can reach 10, the same range as after a lag move.
+
+On one load the distance between successive windows stayed at or below 21 in
+2,000 windows of each of six loads (full load, 137 resource blocks at either
+edge, 100 in the centre, 89 and 82), while the mean values of full load and
+the partial loads lie 44 or more apart. Two partial loads of similar width and
+centre can lie closer (34 for 89 and 100 resource blocks), and a change
+between them may not restart the chain.
+
 Multiplier schedule
 -------------------
 
