@@ -237,9 +237,9 @@ more than 24 (``LOAD_CHANGE_LIMIT`` in the model). Then:
   counter to at least 9.
 * A change while a confirmation runs ends it without a restart.
 * A window without a change advances a running confirmation. When it passes
-  8 (``LOAD_CONFIRM_WINDOWS``), the chain restarts: ``W = C = 0``, ``E = 7``
-  and the hold counter is raised to at least ``load_hold_windows`` (63). The
-  taps and ``M`` are kept.
+  8 (``LOAD_CONFIRM_WINDOWS``), the chain restarts: ``W = C = 0``,
+  ``E = max(E, 3)`` and the hold counter is raised to at least
+  ``load_hold_windows`` (63). The taps and ``M`` are kept.
 * The steady count is cleared by a change and otherwise counts up to 63.
 
 The first exciting window after power-up only keeps its values, and a reset
@@ -247,10 +247,12 @@ of the chain clears both counts.
 
 The window of the change and the windows that confirm it are held, so their
 records keep the correction from before the change. A load that changes
-every slot never confirms and is fitted as without the rule. Setting ``E`` to
-7 makes the data since the restart outweigh the old fit at once, and it can
-take the true diagonal of ``P`` to ``1.032·2^6``, so the reciprocal's ``eg``
-can reach 10, the same range as after a lag move.
+every slot never confirms and is fitted as without the rule. With ``E = 3``
+the largest true diagonal of ``P`` lies in [2, 4), so the data since the
+restart outweigh the old fit at once, forgetting stops until ``P`` is back
+below the bound, and ``eg`` stays within the range of the legal settings.
+Setting ``E`` to 7 instead gave the same estimates but took the diagonal to
+8.3.
 
 On one load the distance between successive windows stayed at or below 21 in
 2,000 windows of each of six loads (full load, 137 resource blocks at either

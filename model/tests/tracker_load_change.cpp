@@ -24,6 +24,7 @@ struct Outcome {
     int outside = 0;                 // released records beyond a target
     int last_outside = -1;
     double worst_gain = 0, worst_phase = 0, worst_delay = 0;
+    double diag_max = 0;             // true P diagonal
 };
 
 constexpr double CHANGE = 0.1;
@@ -81,6 +82,7 @@ Outcome run_case(const LoadCase& c, const EstConfig& config)
             outcome.last_outside = i - first;
         }
     }
+    outcome.diag_max = estimator.statistics(0).diag_max;
     return outcome;
 }
 
@@ -108,6 +110,8 @@ int main()
               "%s: %d restart at window %d after the change, updated records %s from the change to %d after the "
               "restart",
               c.name, o.restarts, o.restart_window, o.held ? "held" : "not all held", config.load_hold_windows);
+        check(o.diag_max <= 4.0, "%s: largest true P diagonal %.3f, within the reciprocal's range of 4", c.name,
+              o.diag_max);
         check(o.released > 300 && o.outside == 0,
               "%s: %d of %d released records beyond 0.1 dB, 0.5 deg or 0.01 sample (last %d windows after the "
               "change), largest errors %.3f dB, %.3f deg, %.4f samples",

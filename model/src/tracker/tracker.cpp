@@ -142,8 +142,8 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
     // taps the old fit for about 32, and the extraction reads the mixture as
     // one flat block. A change from a steady load holds the correction, and
     // once the new load has stayed for LOAD_CONFIRM_WINDOWS the sums are
-    // cleared, E is raised to its top so that the new load outweighs the old
-    // fit, and the correction is held while the fit settles. A load that
+    // cleared, E is raised so that the new load outweighs the old fit, and
+    // the correction is held while the fit settles. A load that
     // changes every slot never confirms, so it is fitted as before.
     if (updating && config_.load_restart) {
         const int change = std::abs(job.rho1_re[index] - chain.rho1_re) + std::abs(job.rho1_im[index] - chain.rho1_im);
@@ -154,7 +154,7 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
                 chain.hold = std::max(chain.hold, LOAD_CONFIRM_WINDOWS + 1);
         } else if (chain.confirm > 0 && ++chain.confirm > LOAD_CONFIRM_WINDOWS) {
             chain.confirm = 0;
-            chain.rls.exponent = EXPONENT_MAX;
+            chain.rls.exponent = std::max(chain.rls.exponent, LOAD_RESTART_EXPONENT);
             chain.rls.power = 0;
             chain.rls.lag_one_re = 0;
             chain.rls.lag_one_im = 0;

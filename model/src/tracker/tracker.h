@@ -13,6 +13,7 @@ constexpr int LAG_LIMIT = 96;   // keeps the correlator's search and a lag plus 
 constexpr int LOAD_CHANGE_LIMIT = 24;     // |d rho1_re| + |d rho1_im| of a change of load
 constexpr int LOAD_STEADY_WINDOWS = 32;   // exciting windows without a change before one counts
 constexpr int LOAD_CONFIRM_WINDOWS = 8;   // windows on the new load before the restart
+constexpr int LOAD_RESTART_EXPONENT = 3;  // least E after a restart, P between 2 and 4
 
 struct EstConfig {
     RlsConfig rls;
