@@ -251,8 +251,6 @@ every slot never confirms and is fitted as without the rule. With ``E = 3``
 the largest true diagonal of ``P`` lies in [2, 4), so the data since the
 restart outweigh the old fit at once, forgetting stops until ``P`` is back
 below the bound, and ``eg`` stays within the range of the legal settings.
-Setting ``E`` to 7 instead gave the same estimates but took the diagonal to
-8.3.
 
 On one load the distance between successive windows stayed at or below 21 in
 2,000 windows of each of six loads (full load, 137 resource blocks at either
