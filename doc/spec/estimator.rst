@@ -248,9 +248,10 @@ of the chain clears both counts.
 The window of the change and the windows that confirm it are held, so their
 records keep the correction from before the change. A load that changes
 every slot never confirms and is fitted as without the rule. With ``E = 3``
-the largest true diagonal of ``P`` lies in [2, 4), so the data since the
-restart outweigh the old fit at once, forgetting stops until ``P`` is back
-below the bound, and ``eg`` stays within the range of the legal settings.
+the largest true diagonal of ``P`` lies between 2 and 4.13, because ``M`` can
+have grown by 3.2% since its last renormalization. The data since the restart
+then outweigh the old fit at once, forgetting stops until ``P`` is back below
+the bound, and ``γ`` stays below ``2^7``, so ``eg`` stays within [-1, 6].
 
 On one load the distance between successive windows stayed at or below 21 in
 2,000 windows of each of six loads (full load, 137 resource blocks at either
