@@ -251,7 +251,8 @@ every slot never confirms and is fitted as without the rule. With ``E = 3``
 the largest true diagonal of ``P`` lies between 2 and 4.13, because ``M`` can
 have grown by 3.2% since its last renormalization. The data since the restart
 then outweigh the old fit at once, forgetting stops until ``P`` is back below
-the bound, and ``γ`` stays below ``2^7``, so ``eg`` stays within [-1, 6].
+the bound, and ``γ`` stays below ``2^7`` as without a lag move, so the
+restart does not widen the reciprocal's range.
 
 On one load the distance between successive windows stayed at or below 21 in
 2,000 windows of each of six loads (full load, 137 resource blocks at either
