@@ -11,8 +11,8 @@ and the weight of the old fit once a change from a steady load is confirmed,
 and holds the correction meanwhile. It is in the model behind the setting
 `load_restart`, off by default, because the RTL does not make it yet.
 
-Figures without the setting come from 0bdd52d, which carries the lag-move
-rules, and figures with it from 395f6c6. Scratch variants ran on fcd27bb and
+Figures without the setting come from c363631, which carries the lag-move
+rules, and figures with it from c868bbf. Scratch variants ran on fcd27bb and
 say so.
 
 ## Cause
@@ -118,7 +118,7 @@ against 9,579 records beyond), because the first change restarted the fit on
 one slot's load. Waiting 8 windows for the new load gave 9,566 against 9,579, so a load
 that changes every slot is now fitted as without the rule.
 
-`E + 12` and `E + 16` gave the same figures as `E = 7`. On 0bdd52d with
+`E + 12` and `E + 16` gave the same figures as `E = 7`. On c363631 with
 `E = 7` the shortened hour run below failed its bound check, with true `P`
 diagonals up to 10.31 against 4, which is beyond the reciprocal's range for
 the legal settings. The rule therefore raises `E` to at least 3, which keeps
@@ -130,8 +130,8 @@ sequence, none beyond the targets). At least 2 gave 0.498 degree at the
 
 `acceptance loads` as committed at 0128cf2, 100 runs a sequence, every record
 released in the 200 ms after the first change judged. It was linked with the
-model of 0bdd52d for the figures without the setting and with the model of
-395f6c6, built with `load_restart` on, for the others:
+model of c363631 for the figures without the setting and with the model of
+c868bbf, built with `load_restart` on, for the others:
 
 | Sequence | Without `load_restart` | With `load_restart` |
 |---|---|---|
@@ -152,13 +152,13 @@ their largest errors (0.030 dB, 1.11 degrees, 0.019 sample) with and without
 the rule.
 
 `acceptance step partial lags idle moves` (200 runs) printed the same figures,
-line for line, on 395f6c6 with the setting on and on 0bdd52d without it,
+line for line, on c868bbf with the setting on and on c363631 without it,
 because no chain in those runs sees a change of load.
 
 A shortened hour run (3 chains, 600 s, the hour's traffic and truth, scratch
 copy of the runner) changes load every 0.05 to 2 s:
 
-| Chain | Released windows within the targets, 0bdd52d without | 395f6c6 with | Largest true `P` diagonal, with |
+| Chain | Released windows within the targets, c363631 without | c868bbf with | Largest true `P` diagonal, with |
 |---|---|---|---|
 | 0 | 97.6% | 99.6% | 2.207 |
 | 1 | 98.1% | 99.5% | 2.744 |
@@ -170,7 +170,7 @@ chain, against 0 to 27 without.
 
 `model-tracker_load_change` runs four step changes, two steady loads, a load
 that alternates every slot and the first change without the setting. On
-395f6c6:
+c868bbf:
 
     ok   89 RB to full load: 1 restart at window 8 after the change, updated records held from the change to 63 after the restart
     ok   89 RB to full load: largest true P diagonal 0.329, within the reciprocal's range of 4
