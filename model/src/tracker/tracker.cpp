@@ -138,13 +138,10 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
     int fitted_lag = chain.lag;
 
     // CHANGE OF LOAD
-    // The sums W and C keep the old spectrum for about 128 windows and the
-    // taps the old fit for about 32, and the extraction reads the mixture as
-    // one flat block. A change from a steady load holds the correction, and
-    // once the new load has stayed for LOAD_CONFIRM_WINDOWS the sums are
-    // cleared, E is raised so that the new load outweighs the old fit, and
-    // the correction is held while the fit settles. A load that
-    // changes every slot never confirms, so it is fitted as before.
+    // W and C keep the old load for about 128 windows and the taps for about
+    // 32, and the extraction reads that mixture as one flat block. A change
+    // from a steady load is confirmed over LOAD_CONFIRM_WINDOWS, then the sums
+    // restart and E is raised, with the correction held meanwhile.
     if (updating && config_.load_restart) {
         const int change = std::abs(job.rho1_re[index] - chain.rho1_re) + std::abs(job.rho1_im[index] - chain.rho1_im);
         const bool changed = chain.spectrum_known && !record.flags.reacq && change > LOAD_CHANGE_LIMIT;
