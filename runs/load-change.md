@@ -202,9 +202,17 @@ case names.
   which the flat-block tables cannot describe, and the rule does not act.
   Fitting such traffic to the targets needs an extraction that does not
   assume one flat block, or a fit whose residual delay is near zero.
-- **Similar loads.** A change between partial loads whose lag-one parts lie
-  closer than the threshold (89 and 100 RB near the centre lie 34 apart on
-  average) may not restart the chain.
+- **Similar loads.** A change between loads whose lag-one parts lie close
+  (30 apart on average for full load and 200 RB at the lower edge, 34 for
+  89 and 100 RB near the centre) may not restart the chain. On one load the
+  distance between successive windows reached 22 in 2,000 windows, against
+  the threshold of 24, so the margin against spurious changes is small.
+- **A detector without division.** A scratch variant on c868bbf took `rho1`
+  and the octant of `r1`, which the correlator already forms, instead of the
+  two quotients. It met the step changes in 50 runs, but the octant flips on
+  loads centred near an octant boundary (1,926 flips in 4,000 windows of
+  100 RB in the centre, 754 for 200 RB at the lower edge) and `rho1` moved by
+  up to 13 between windows at full load, so it was not kept.
 - **Hour run.** The full hour with the setting on was not run, only the
   shortened run above.
 - Low signal levels, where the settled exponent is higher, were not swept.
