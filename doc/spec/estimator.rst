@@ -257,8 +257,9 @@ restart does not widen the reciprocal's range.
 On one load the distance between successive windows stayed at or below 22 in
 2,000 windows of each of nine loads (full load, 82 and 137 resource blocks at
 either edge, 89 at RB 72, 100 in the centre, 120 at RB 40 and 200 at the lower
-edge). A single outlying window holds the correction for 9 windows, because
-the next window ends the confirmation. The mean values of the loads in the
+edge). An outlying window after a steady stretch holds the correction for 9
+windows, and restarts the chain on the same load unless the next window ends
+the confirmation. The mean values of the loads in the
 acceptance sequences lie 44 or more apart, but closer loads may not restart
 the chain (30 for full load and 200 resource blocks at the lower edge, 34 for
 89 and 100 resource blocks).

@@ -206,7 +206,10 @@ case names.
   (30 apart on average for full load and 200 RB at the lower edge, 34 for
   89 and 100 RB near the centre) may not restart the chain. On one load the
   distance between successive windows reached 22 in 2,000 windows, against
-  the threshold of 24, so the margin against spurious changes is small.
+  the threshold of 24, so the margin against spurious changes is small. The
+  two steady sequences of `acceptance loads` released the same number of
+  records with and without the setting, so none of their 200 runs held a
+  record for a spurious change.
 - **A detector without division.** A scratch variant on c868bbf took `rho1`
   and the octant of `r1`, which the correlator already forms, instead of the
   two quotients. It met the step changes in 50 runs, but the octant flips on
