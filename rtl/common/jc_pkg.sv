@@ -92,6 +92,8 @@ package jc_pkg;
 
   // GROUP SCHEDULER TO ESTIMATOR
   typedef struct packed {
+    logic signed [3:0][6:0]      rho1_re;   // signed parts of 64 r1 / r0, for the change of load
+    logic signed [3:0][6:0]      rho1_im;
     logic [15:0]                 event_id;
     logic [1:0]                  carrier;
     logic [3:0]                  present;   // a valid window is in the buffer

@@ -666,6 +666,53 @@ module jc_group_corr
     end
   end
 
+  // SIGNED LAG-ONE PARTS
+  // |Re r1| and |Im r1| are divided by r0 beside the main unit, in words 2
+  // to 8 of r1, while the word registers still rotate them unchanged in
+  // word 2. Word 2 is the saturation test and words 3 to 8 the six steps.
+  logic [1:0][WORD-1:0] part_a, part_b;
+  logic [1:0]           part_carry, part_previous, part_from_b, part_saturate, part_sign;
+  logic [1:0][5:0]      part_ratio;
+
+  always_ff @(posedge clk) begin
+    if (spectrum_run && !spectrum_done && !second && serial_word >= 4'd2 && serial_word <= 4'd8) begin
+      for (int k = 0; k < 2; k++) begin
+        logic in1, value, rest, twice, larger;
+        in1 = word_first ? 1'b1 : part_carry[k];
+        if (serial_word == 4'd2) begin
+          value = (k == 0) ? serial_a[0] : serial_b[0];
+          larger = majority(value, !energy_bit, in1);
+          part_carry[k] <= larger;
+          part_a[k]     <= {value, part_a[k][WORD-1:1]};
+          if (word_last) begin
+            part_saturate[k] <= larger;
+            part_ratio[k]    <= '0;
+            part_from_b[k]   <= 1'b0;
+            part_sign[k]     <= (k == 0) ? sign_re : sign_im;
+          end
+        end else begin
+          rest  = part_from_b[k] ? part_b[k][0] : part_a[k][0];
+          twice = !word_first && part_previous[k];
+          larger = majority(twice, !energy_bit, in1);
+          part_carry[k]    <= larger;
+          part_previous[k] <= rest;
+          part_a[k]        <= {twice, part_a[k][WORD-1:1]};
+          part_b[k]        <= {twice ^ !energy_bit ^ in1, part_b[k][WORD-1:1]};
+          if (word_last) begin
+            part_ratio[k]  <= {part_ratio[k][4:0], larger};
+            part_from_b[k] <= larger;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic logic signed [6:0] signed_part(logic negative, logic saturated, logic [5:0] ratio);
+    logic [6:0] magnitude;
+    magnitude = {1'b0, saturated ? 6'd63 : ratio};
+    return negative ? -magnitude : magnitude;
+  endfunction
+
   logic [5:0] rho1, rho2;
   logic       saturate1, saturate2;
 
@@ -789,6 +836,8 @@ module jc_group_corr
         result.excite   <= energy_ok && peak_ok && margin_ok && spectrum_ok;
         result.peak_far <= peak_index != 6'd31 && peak_index != 6'd32 && peak_index != 6'd33;
         result.peak_lag <= 8'(centre + signed'({2'b00, peak_index}) - 8'sd32);
+        result.rho1_re  <= signed_part(part_sign[0], part_saturate[0], part_ratio[0]);
+        result.rho1_im  <= signed_part(part_sign[1], part_saturate[1], part_ratio[1]);
       end
     end
   end

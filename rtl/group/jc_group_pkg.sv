@@ -18,9 +18,11 @@ package jc_group_pkg;
 
   // CORRELATOR RESULT OF ONE WINDOW
   typedef struct packed {
-    logic        excite;
-    logic        peak_far;
-    logic [7:0]  peak_lag;
+    logic signed [6:0] rho1_re;   // signed parts of 64 r1 / r0, at most 63
+    logic signed [6:0] rho1_im;
+    logic              excite;
+    logic              peak_far;
+    logic [7:0]        peak_lag;
   } corr_result_t;
 
   // CONFIGURATION

@@ -172,6 +172,8 @@ module jc_group_sched
         next_job.excite[c]   = result[2*c+h].excite;
         next_job.peak_far[c] = result[2*c+h].peak_far;
         next_job.peak_lag[c] = result[2*c+h].peak_lag;
+        next_job.rho1_re[c]  = result[2*c+h].rho1_re;
+        next_job.rho1_im[c]  = result[2*c+h].rho1_im;
       end
     end
   end

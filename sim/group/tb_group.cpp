@@ -198,6 +198,7 @@ struct Tb {
     struct Job {
         int event, carrier, present, excite, half, peak_far;
         int peak_lag[4];
+        int rho1_re[4], rho1_im[4];
     } job{};
     int read_chain = 0, read_row = 0, read_wait = 0;
     std::deque<std::pair<int, int>> reads;        // chain, row awaiting data
@@ -364,8 +365,11 @@ struct Tb {
         job.excite = int(get_bits(j, base + 40, 4));
         job.half = int(get_bits(j, base + 36, 4));
         job.peak_far = int(get_bits(j, base + 32, 4));
-        for (int c = 0; c < 4; c++)
+        for (int c = 0; c < 4; c++) {
             job.peak_lag[c] = int(int8_t(get_bits(j, base + 8 * c, 8)));
+            job.rho1_im[c] = int(int8_t(get_bits(j, base + 66 + 7 * c, 7) << 1)) >> 1;
+            job.rho1_re[c] = int(int8_t(get_bits(j, base + 94 + 7 * c, 7) << 1)) >> 1;
+        }
         if (base && get_bits(j, 0, 64) != 0)
             error("spectrum field not zero");
         busy = true;
@@ -419,6 +423,16 @@ struct Tb {
                     counts["model idle"]++;
             }
             counts[r.excite ? "model excite" : "model frozen"]++;
+            if (job.rho1_re[c] != r.rho1_re || job.rho1_im[c] != r.rho1_im) {
+                char text[160];
+                std::snprintf(text, sizeof text, "event %d chain %d: rho1 parts %d %d, model %d %d", job.event, c,
+                              job.rho1_re[c], job.rho1_im[c], r.rho1_re, r.rho1_im);
+                error(text);
+            }
+            if (r.rho1_re < 0 && r.rho1_im < 0)
+                counts["model rho1 parts negative"]++;
+            if (std::abs(r.rho1_re) == 63 || std::abs(r.rho1_im) == 63)
+                counts["model rho1 part 63"]++;
             if (excite != int(r.excite) || far != int(r.peak_far) || job.peak_lag[c] != int(int8_t(r.peak_lag))) {
                 char text[200];
                 std::snprintf(text, sizeof text,

@@ -1605,10 +1605,9 @@ void tb_job_offer(double now, int group, int event, int present)
 }
 
 void tb_job(double now, int group, int event, int carrier, int bits, unsigned long long peak_lag,
-            unsigned long long spectrum)
+            unsigned long long lag_one)
 {
     (void)carrier;
-    (void)spectrum;
     Job job{group, unsigned(event), bits & 15, now};
 #ifdef TB_TRACKER_MODEL
     // The next job may start before the last record of the one before, so
@@ -1627,7 +1626,11 @@ void tb_job(double now, int group, int event, int carrier, int bits, unsigned lo
         fields.half[c] = bits >> (8 + c) & 1;
         fields.peak_far[c] = bits >> (12 + c) & 1;
         fields.peak_lag[c] = int8_t(peak_lag >> (8 * c));
+        fields.rho1_im[c] = int(int8_t(uint8_t(lag_one >> (7 * c)) << 1)) >> 1;
+        fields.rho1_re[c] = int(int8_t(uint8_t(lag_one >> (28 + 7 * c)) << 1)) >> 1;
     }
+#else
+    (void)lag_one;
 #endif
     for (const Job& earlier : bench->jobs)
         if (earlier.group == group)

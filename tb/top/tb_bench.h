@@ -48,7 +48,7 @@ void tb_dfr(double now, int flags, int chain, int carrier, int event, int slot, 
             int row, unsigned long long ref_row, unsigned long long fb_row);
 void tb_job_offer(double now, int group, int event, int present);
 void tb_job(double now, int group, int event, int carrier, int bits, unsigned long long peak_lag,
-            unsigned long long spectrum);
+            unsigned long long lag_one);
 void tb_job_done(double now, int group);
 void tb_record(double now, int chain, int carrier, int flags, int event, unsigned long long estimate,
                unsigned long long correction, int lag, int p_exp, int skipped, int p_diag_max);

@@ -21,7 +21,7 @@ module tb_top;
                                       input longint unsigned fb_row);
   import "DPI-C" function void tb_job(input real now, input int group, input int event_id, input int carrier,
                                       input int bits, input longint unsigned peak_lag,
-                                      input longint unsigned spectrum);
+                                      input longint unsigned lag_one);
   import "DPI-C" function void tb_job_done(input real now, input int group);
   import "DPI-C" function void tb_job_offer(input real now, input int group, input int event_id, input int present);
   import "DPI-C" function void tb_record(input real now, input int chain, input int carrier, input int flags,
@@ -314,7 +314,7 @@ module tb_top;
       if (dut.job_valid[g] && dut.job_ready[g])
         tb_job($realtime, g, int'(dut.job[g].event_id), int'(dut.job[g].carrier),
                int'({dut.job[g].peak_far, dut.job[g].half, dut.job[g].excite, dut.job[g].present}),
-               64'(dut.job[g].peak_lag), 64'(0));
+               64'(dut.job[g].peak_lag), 64'({dut.job[g].rho1_re, dut.job[g].rho1_im}));
       if (dut.job_done[g]) tb_job_done($realtime, g);
       if (dut.cfg_ack[g])
         tb_cfg_row($realtime, g, int'(dut.cfg_chain[g]), int'(dut.cfg_row.enable), int'(dut.cfg_row.base_lag),
