@@ -84,16 +84,21 @@ $(EST_SEQ_TB): sim/est/tb_jobseq.cpp sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PK
 	  -o Vtb_rls_top > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
 # Rows L2 to L5 of the design review: the script with the group idle between
-# jobs and back to back, and the offset sweep. A run with one expected
-# lag_moved flag inverted and one expecting another hold must fail.
+# jobs and back to back, and the offset sweep, then the restarts after a
+# change of load both ways. A run with one expected lag_moved flag inverted,
+# one expecting another hold and one expecting a later restart must fail.
 TESTS += est-jobseq
 test-est-jobseq: $(EST_SEQ_TB)
 	@scripts/run_test est-jobseq 500 sh -c '$(EST_SEQ_TB) script gap +verilator+rand+reset+2 && \
 	  $(EST_SEQ_TB) script burst +verilator+rand+reset+2 && $(EST_SEQ_TB) script sweep +verilator+rand+reset+2 && \
+	  $(EST_SEQ_TB) load gap +verilator+rand+reset+2 && $(EST_SEQ_TB) load burst +verilator+rand+reset+2 && \
 	  { ! $(EST_SEQ_TB) script burst 1 > $(EST_BUILD)/jobseq_fault1.log; } && \
 	  grep -q "^ERROR .*record job 5 chain 0" $(EST_BUILD)/jobseq_fault1.log && \
 	  { ! $(EST_SEQ_TB) script burst 2 > $(EST_BUILD)/jobseq_fault2.log; } && \
-	  grep -q "^MISSING scenario: chain 2" $(EST_BUILD)/jobseq_fault2.log && echo "both planted expectations fail"'
+	  grep -q "^MISSING scenario: chain 2" $(EST_BUILD)/jobseq_fault2.log && \
+	  { ! $(EST_SEQ_TB) load burst 2 > $(EST_BUILD)/jobseq_fault3.log; } && \
+	  grep -q "^MISSING scenario: chain 0 changes load" $(EST_BUILD)/jobseq_fault3.log && \
+	  echo "the three planted expectations fail"'
 
 # Row L6: chains held at lags 96 and -96 while their delays move beyond, a
 # base lag and a peak beyond the limit, back to back and after gaps. A run

@@ -50,8 +50,8 @@ int main()
     const std::vector<std::string> flags = struct_fields(text.str(), "est_flags_t");
     check(flags_match(flags), "est_flags_t fields in the order of EstFlags::bits (%zu fields)", flags.size());
     const std::vector<std::string> job = struct_fields(text.str(), "est_job_t");
-    const std::vector<std::string> job_expected = {"event_id", "carrier", "present", "excite", "half", "peak_far",
-                                                   "peak_lag"};
+    const std::vector<std::string> job_expected = {"rho1_re", "rho1_im", "event_id", "carrier", "present",
+                                                   "excite",  "half",    "peak_far", "peak_lag"};
     check(job == job_expected, "est_job_t has the fields of EstJob (%zu fields)", job.size());
 
     // ONE JOB, FOUR KINDS OF CHAIN

@@ -91,8 +91,9 @@ Outcome run_case(const LoadCase& c, const EstConfig& config)
 int main()
 {
     Check check;
-    EstConfig config;
-    config.load_restart = true;
+    const EstConfig config;
+    EstConfig without;
+    without.load_restart = false;
 
     // STEP CHANGES OF LOAD
     // Each case settles 100 ms on the first load and is judged for 100 ms
@@ -136,16 +137,15 @@ int main()
     // restarted and its correction is released as without the setting.
     const LoadCase alternating = {"full load and 100 RB every slot", full_load(), partial_load(86, 100), 17, 3.1, true};
     const Outcome a = run_case(alternating, config);
-    const Outcome a_built = run_case(alternating, EstConfig());
+    const Outcome a_built = run_case(alternating, without);
     check(a.restarts == 0 && a.released > 400 && a.released >= a_built.released - (LOAD_CONFIRM_WINDOWS + 1),
           "%s: %d restarts, %d of %d windows released (%d without the setting)", alternating.name, a.restarts,
           a.released, int(JUDGED * 4800), a_built.released);
 
     // WITHOUT THE SETTING
-    // The default model keeps the old load's sums and fit, and releases
-    // records beyond the targets long after the change.
-    const EstConfig built;
-    const Outcome old = run_case(cases[0], built);
+    // Without the rule the model keeps the old load's sums and fit, and
+    // releases records beyond the targets long after the change.
+    const Outcome old = run_case(cases[0], without);
     check(old.restarts == 0 && old.outside > 100,
           "without load_restart, %s: %d of %d released records beyond the targets, largest errors %.3f dB, "
           "%.3f deg, %.4f samples",

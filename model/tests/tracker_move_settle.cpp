@@ -160,13 +160,20 @@ int main()
     }
 
     // MOVE AFTER A CHANGE OF LOAD
-    // A fit trained on 89 RB reads beyond the threshold for a few full-load
-    // windows and moves the lag although the truth stays 0.555 sample inside
-    // it. The settling fit at the new lag must not move straight back.
+    // Without the restart rule a fit trained on 89 RB reads beyond the
+    // threshold for a few full-load windows and moves the lag although the
+    // truth stays 0.555 sample inside it. The settling fit at the new lag
+    // must not move straight back. With the rule the windows after the
+    // change are held, so they count no move.
+    EstConfig without = config;
+    without.load_restart = false;
     int first_lag = 0, last_lag = 0;
-    const long long moves = run_load_change(config, first_lag, last_lag);
+    const long long moves = run_load_change(without, first_lag, last_lag);
     check(moves == 1 && first_lag == 2 && last_lag == 2, "change of load: %lld moves, first to lag %d, lag %d at the end",
           moves, first_lag, last_lag);
+    const long long restarted_moves = run_load_change(config, first_lag, last_lag);
+    check(restarted_moves == 0 && last_lag == 3, "restart after a change of load: %lld moves, lag %d at the end",
+          restarted_moves, last_lag);
 
     return check.finish();
 }

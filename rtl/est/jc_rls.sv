@@ -60,6 +60,13 @@ module jc_rls
   localparam int EXPONENT_MAX = 7;
   localparam logic signed [7:0] LAG_LIMIT = 8'sd96;
 
+  // Change of load
+  localparam logic [8:0] LOAD_CHANGE_LIMIT   = 9'd24;   // |d rho1_re| + |d rho1_im|
+  localparam logic [3:0] LOAD_CONFIRM        = 4'd8;    // windows on the new load before the restart
+  localparam logic [5:0] LOAD_CONFIRM_HOLD   = 6'd9;
+  localparam logic [5:0] LOAD_RESTART_HOLD   = 6'd63;
+  localparam logic signed [7:0] LOAD_RESTART_EXPONENT = 8'sd3;
+
   // SLOT CADENCE
   // One slot every 7 cycles, chains in turn. The core takes a slot in
   // phase 6.
@@ -130,6 +137,16 @@ module jc_rls
   logic [1:0]         moves    [4];
   logic               move_up  [4];
 
+  // Change of load: the lag-one parts of the last exciting window, exciting
+  // windows since the last change (up to 63) and the confirmation count.
+  logic signed [6:0]  kept_re  [4];
+  logic signed [6:0]  kept_im  [4];
+  logic               kept_valid [4];
+  logic [5:0]         steady   [4];
+  logic [3:0]         confirm  [4];
+  logic [1:0]         floor_wait [4];          // hold floor due after the chain's result, 9 or 63
+  logic signed [7:0]  exponent_raised [4];     // max(E, 3)
+
   // Pending lag moves, one per job parity. A move decided from a job's
   // result is made in the reset round of the next job of the same parity.
   logic [3:0]         pend_valid [2];
@@ -142,6 +159,11 @@ module jc_rls
   logic [3:0]         do_reset;
   logic [3:0]         do_move;       // pending move made in this job's reset round
   logic [3:0]         move_dir_up;
+  logic [3:0]         do_restart;    // confirmed change of load, void when the chain resets
+  logic [3:0]         load_due;      // load decision of the chain in the cycle after its row
+  logic [3:0]         restart_now;
+
+  assign restart_now = do_restart & ~do_reset;
 
   // CHAIN IN WORK
   // The chain of the last configuration row or of the last extraction
@@ -167,6 +189,27 @@ module jc_rls
   for (genvar c = 0; c < 4; c++) begin : g_peak
     assign job_peak[c] = cur_job.peak_lag[c];
   end
+
+  // LOAD DISTANCE
+  // Formed in two registered steps from the job and the kept parts, which
+  // are steady from the third cycle after the accept until the chain's own
+  // load decision.
+  logic [7:0] distance_re [4];
+  logic [7:0] distance_im [4];
+  logic [3:0] load_moved;
+
+  function automatic logic [7:0] distance(input logic signed [6:0] a, input logic signed [6:0] b);
+    logic signed [7:0] d;
+    d = 8'(a) - 8'(b);
+    return d[7] ? 8'(-d) : 8'(d);
+  endfunction
+
+  always_ff @(posedge est_clk)
+    for (int c = 0; c < 4; c++) begin
+      distance_re[c] <= distance(cur_job.rho1_re[c], kept_re[c]);
+      distance_im[c] <= distance(cur_job.rho1_im[c], kept_im[c]);
+      load_moved[c]  <= 9'(distance_re[c]) + 9'(distance_im[c]) > LOAD_CHANGE_LIMIT;
+    end
 
   logic signed [7:0] exp_turn;
 
@@ -363,6 +406,9 @@ module jc_rls
           slot.kind = SLOT_LAG_UP;
         else if (do_move[turn])
           slot.kind = SLOT_LAG_DN;
+      S_MEASURE:
+        if (restart_now[turn])
+          slot.kind = SLOT_CLEAR;
       S_RENORM: if (mode_run[turn]) begin
         slot.kind  = SLOT_RENORM;
         slot.shift = shift_line[2];
@@ -693,7 +739,9 @@ module jc_rls
   ext_result_t result;
 
   assign row_ack      = state == S_CONFIG && row_wait && cfg_ack;
-  assign result_start = result_full && !row_ack && !result_taken && !correction_due;
+  // A result never starts in the cycle after a row, so none is taken while
+  // that row's chain makes its load decision.
+  assign result_start = result_full && !row_ack && !row_taken && !result_taken && !correction_due;
 
   always_ff @(posedge est_clk)
     if (state == S_BOOT)
@@ -780,20 +828,34 @@ module jc_rls
   // Every per-chain register takes one shared write value, so a chain only
   // adds its enable. A row and a result are never decided in the same cycle.
   logic signed [7:0] exponent_write;
-  logic [5:0]        hold_write;
+  logic [5:0]        result_hold;
   logic [1:0]        far_write, moves_write, moves_count;
   logic              move_direction, move_done, move_inside;
   logic [3:0]        at_focus, at_result, at_turn;
 
-  // The exponent after a move is kept ready, because it is written in the
-  // one cycle of S_DECIDE and nothing changes the exponent for many cycles
-  // before.
+  // The exponents after a move and after a restart are kept ready, because
+  // they are written in the one cycle of S_DECIDE and nothing changes the
+  // exponent for many cycles before. A restart never meets a move, since
+  // the windows from the change to the restart are held and count no move.
   always_ff @(posedge est_clk)
-    for (int c = 0; c < 4; c++)
-      exponent_moved[c] <= (exponent[c] > -8'sd2) ? 8'(EXPONENT_MAX) : exponent[c] + 8'sd9;
+    for (int c = 0; c < 4; c++) begin
+      exponent_moved[c]  <= (exponent[c] > -8'sd2) ? 8'(EXPONENT_MAX) : exponent[c] + 8'sd9;
+      exponent_raised[c] <= (exponent[c] < LOAD_RESTART_EXPONENT) ? LOAD_RESTART_EXPONENT : exponent[c];
+    end
+
+  // A result's hold counts down, or takes hold_windows after a deferred
+  // reset or move, and is then raised to a deferred floor of the load rule.
+  always_comb begin
+    logic [5:0] base;
+    base = deferred[result_focus] ? cfg.hold_windows : (hold_focus == 0) ? 6'd0 : hold_focus - 6'd1;
+    result_hold = base;
+    if (floor_wait[result_focus][1])
+      result_hold = LOAD_RESTART_HOLD;
+    else if (floor_wait[result_focus][0] && base < LOAD_CONFIRM_HOLD)
+      result_hold = LOAD_CONFIRM_HOLD;
+  end
 
   assign exponent_write = state == S_RENORM ? exp_turn + 8'(shift_line[2]) : 8'(cfg.p_init_log2) + 8'sd2;
-  assign hold_write     = (result_taken && !deferred[result_focus]) ? hold_focus - 6'd1 : cfg.hold_windows;
   assign far_write      = (decide_far && !decide_reset) ? far_focus + 2'd1 : 2'd0;
 
   // A move counts up while f keeps its sign and is decided at move_windows.
@@ -824,6 +886,8 @@ module jc_rls
       do_reset    <= '0;
       do_move     <= '0;
       move_dir_up <= '0;
+      do_restart  <= '0;
+      load_due    <= '0;
       deferred    <= '0;
       for (int k = 0; k < 2; k++) begin
         pend_valid[k] <= '0;
@@ -838,6 +902,12 @@ module jc_rls
         far[c]      <= '0;
         moves[c]    <= '0;
         move_up[c]  <= 1'b0;
+        kept_re[c]    <= '0;
+        kept_im[c]    <= '0;
+        kept_valid[c] <= 1'b0;
+        steady[c]     <= '0;
+        confirm[c]    <= '0;
+        floor_wait[c] <= '0;
       end
     end else begin
       if (pick_load)
@@ -868,6 +938,42 @@ module jc_rls
         if (row_here && decide_run)
           far[c] <= far_write;
 
+        // A confirmation that reaches its count restarts the chain unless
+        // this window is another change or the chain resets.
+        if (row_here)
+          do_restart[c] <= decide_run && !(kept_valid[c] && load_moved[c]) && confirm[c] == LOAD_CONFIRM;
+        load_due[c] <= row_here;
+
+        // load decision of the chain whose row came two cycles ago
+        if (load_due[c] && mode_run[c]) begin
+          logic changed, start;
+          changed = !do_reset[c] && kept_valid[c] && load_moved[c];
+          start   = changed && steady[c][5];
+          kept_re[c]    <= cur_job.rho1_re[c];
+          kept_im[c]    <= cur_job.rho1_im[c];
+          kept_valid[c] <= 1'b1;
+          if (do_reset[c] || restart_now[c])
+            confirm[c] <= '0;
+          else if (changed)
+            confirm[c] <= start ? 4'd1 : 4'd0;
+          else if (confirm[c] != 0)
+            confirm[c] <= confirm[c] + 4'd1;
+          if (changed)
+            steady[c] <= '0;
+          else if (do_reset[c])
+            steady[c] <= 6'd1;
+          else if (steady[c] != '1)
+            steady[c] <= steady[c] + 6'd1;
+
+          // The floor waits for the chain's result when that is still out.
+          if (done_waiting[c])
+            floor_wait[c] <= {restart_now[c], start};
+          else if (restart_now[c])
+            hold[c] <= LOAD_RESTART_HOLD;
+          else if (start && hold[c] < LOAD_CONFIRM_HOLD)
+            hold[c] <= LOAD_CONFIRM_HOLD;
+        end
+
         // lag move and hold of the chain whose result came in the last cycle
         if (result_here && result_move && move_done && move_inside) begin
           pend_valid[done_parity][c] <= 1'b1;
@@ -877,15 +983,18 @@ module jc_rls
           move_up[c] <= result_taken && move_direction;
         if ((row_here && decide_reset) || (result_here && !deferred[c]))
           moves[c] <= moves_write;
-        if (result_here)
-          deferred[c] <= 1'b0;
+        if (result_here) begin
+          deferred[c]   <= 1'b0;
+          floor_wait[c] <= '0;
+        end
 
         // A reset or a lag move loads the hold. One decided while the
         // chain's result is out loads it after that result, with this job's
         // hold_windows.
-        if ((state == S_BOOT && round_end) || (row_here && (decide_reset || due_focus) && !done_waiting[c])
-            || (result_here && (hold_focus != 0 || deferred[c])))
-          hold[c] <= hold_write;
+        if ((state == S_BOOT && round_end) || (row_here && (decide_reset || due_focus) && !done_waiting[c]))
+          hold[c] <= cfg.hold_windows;
+        else if (result_here && (hold_focus != 0 || deferred[c] || floor_wait[c] != 0))
+          hold[c] <= result_hold;
 
         // power-up, reset, lag move and renormalization
         if ((state == S_BOOT && round_end) || (state == S_DECIDE && do_reset[c])
@@ -893,6 +1002,8 @@ module jc_rls
           exponent[c] <= exponent_write;
         else if (state == S_DECIDE && do_move[c])
           exponent[c] <= exponent_moved[c];
+        else if (state == S_DECIDE && restart_now[c])
+          exponent[c] <= exponent_raised[c];
 
         if (state == S_DECIDE)
           lag_use[c] <= lag_next[c];

@@ -1052,8 +1052,8 @@ module jc_rls_core
     spec_kind   <= at_s[1] ? sc[1].kind : sc[0].kind;
   end
 
-  assign spec_write = spec_kind == SLOT_INIT || runs(spec_kind);
-  assign spec_clear = spec_kind == SLOT_INIT;
+  assign spec_write = spec_kind == SLOT_INIT || spec_kind == SLOT_CLEAR || runs(spec_kind);
+  assign spec_clear = spec_kind == SLOT_INIT || spec_kind == SLOT_CLEAR;
 
   always_ff @(posedge clk) begin
     if (at_s[6]) begin

@@ -906,7 +906,7 @@ module jc_rls_pipe
 
   always_ff @(posedge clk) begin
     spec_kept_c27 <= spec_kept;
-    spec_c28      <= (kind_c27 == SLOT_INIT) ? '0 : spectrum_t'(spec_new);
+    spec_c28      <= (kind_c27 == SLOT_INIT || kind_c27 == SLOT_CLEAR) ? '0 : spectrum_t'(spec_new);
   end
 
   // TAIL STATE

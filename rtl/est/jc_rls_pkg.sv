@@ -80,7 +80,8 @@ package jc_rls_pkg;
     SLOT_INIT   = 3'd2,
     SLOT_RENORM = 3'd3,   // P scaled by 2^-shift
     SLOT_LAG_UP = 3'd4,   // lag grows by one, tap i takes tap i+1
-    SLOT_LAG_DN = 3'd5    // lag shrinks by one, tap i takes tap i-1
+    SLOT_LAG_DN = 3'd5,   // lag shrinks by one, tap i takes tap i-1
+    SLOT_CLEAR  = 3'd6    // W and C cleared after a change of load, the rest held
   } slot_kind_t;
 
   typedef struct packed {

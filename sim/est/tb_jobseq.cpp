@@ -1,7 +1,8 @@
 // Job sequence of jc_rls against the model's GroupEstimator.
 //
 // Usage: tb_jobseq PLAN TIMING [FAULT]
-// PLAN is "script" (rows L2 to L5 of the design review) or "limit" (row L6).
+// PLAN is "script" (rows L2 to L5 of the design review), "limit" (row L6) or
+// "load" (the restart after a change of load).
 // TIMING is "gap" (the group idles between jobs), "burst" (the next job is
 // offered as soon as the last one is accepted) or "sweep" (the next job is
 // offered one cycle later on each job, over the last job's extraction).
@@ -73,6 +74,8 @@ struct ChainPlan {
     int peak = 0;            // peak_lag of the job
     double delay = 0.2;      // of the window's feedback
     int base_lag = 0;        // of the configuration row
+    int rho_re = 0;          // lag-one parts of the job
+    int rho_im = 0;
 };
 
 struct JobPlan {
@@ -165,6 +168,53 @@ std::vector<JobPlan> limit_plan(int jobs)
     return plan;
 }
 
+// Load: the lag-one parts scatter by up to 4 on a steady load, so no window
+// is a change on its own.
+//  chain 0 changes load in job 40 and restarts in job 48.
+//  chain 1 changes in job 36 and back in job 38, which ends the confirmation.
+//  chain 2 changes in job 40 and re-acquires in job 44, which clears it.
+//  chain 3 is frozen in every fifth job and missing in job 55, so it changes
+//    in job 48 and restarts in job 59. Its frozen windows carry parts far
+//    from both loads, which must be ignored.
+constexpr int LOAD_JOBS = 64;
+
+std::vector<JobPlan> load_plan(int jobs)
+{
+    std::vector<JobPlan> plan(static_cast<size_t>(jobs));
+    for (int k = 0; k < jobs; k++) {
+        JobPlan& job = plan[size_t(k)];
+        job.settings.hold_windows = 2;
+        job.settings.move_threshold = 1000;
+        for (int c = 0; c < CHAINS; c++) {
+            ChainPlan& p = job.chain[c];
+            const int scatter_re = (k * 7 + c * 3) % 9 - 4, scatter_im = (k * 5 + c * 2) % 9 - 4;
+            bool changed = false;
+            if (c == 0)
+                changed = k >= 40;
+            if (c == 1)
+                changed = k >= 36 && k < 38;
+            if (c == 2)
+                changed = k >= 40;
+            if (c == 3)
+                changed = k >= 48;
+            p.rho_re = (changed ? -58 : 10) + scatter_re;
+            p.rho_im = (changed ? 58 : -5) + scatter_im;
+        }
+        if (k >= 42) {
+            job.chain[2].peak = 2;
+            job.chain[2].delay = 2.2;
+        }
+        ChainPlan& c3 = job.chain[3];
+        c3.excite = k % 5 != 2;
+        c3.present = k != 55;
+        if (!c3.excite) {
+            c3.rho_re = 63;
+            c3.rho_im = 63;
+        }
+    }
+    return plan;
+}
+
 struct Expected {
     jc::EstRecord record;
     bool seen = false;
@@ -225,6 +275,7 @@ private:
     int rows_beside_results_ = 0;
     int rows_on_results_ = 0;
     bool move_deferred_[CHAINS] = {};   // a move decided while the chain's last result was out
+    int floors_deferred_ = 0;           // hold floors of the load rule waiting for a result
     int errors_ = 0;
 };
 
@@ -309,6 +360,11 @@ void Bench::drive()
         if (accepted_ >= 0 && (top_->rootp->tb_rls_top__DOT__group__DOT__deferred >> c & 1)
             && (top_->rootp->tb_rls_top__DOT__group__DOT__do_move >> c & 1))
             move_deferred_[c] = true;
+    for (int c = 0; c < CHAINS; c++)
+        if (top_->rootp->tb_rls_top__DOT__group__DOT__load_due >> c & 1
+            && top_->rootp->tb_rls_top__DOT__group__DOT__done_waiting >> c & 1
+            && top_->rootp->tb_rls_top__DOT__group__DOT__mode_run >> c & 1)
+            floors_deferred_++;
 
     top_->rec_ready = (random_.next() % 3) != 0;
 
@@ -321,6 +377,10 @@ void Bench::drive()
             for (int i = width - 1; i >= 0; i--)
                 job_bits.push_back(int((value >> i) & 1));
         };
+        for (int c = CHAINS - 1; c >= 0; c--)
+            push(uint64_t(p.chain[c].rho_re & 0x7F), 7);
+        for (int c = CHAINS - 1; c >= 0; c--)
+            push(uint64_t(p.chain[c].rho_im & 0x7F), 7);
         uint64_t present = 0, excite = 0, half = 0;
         for (int c = CHAINS - 1; c >= 0; c--) {
             present = present << 1 | p.chain[c].present;
@@ -367,6 +427,8 @@ void Bench::accept(int k)
         job.excite[c] = p.present && p.excite;
         job.half[c] = k & 1;
         job.peak_lag[c] = p.peak;
+        job.rho1_re[c] = p.rho_re;
+        job.rho1_im[c] = p.rho_im;
         const jc::Window& w = windows_[size_t(k)][size_t(c)];
         samples[c] = {w.x_re, w.x_im, w.y_re, w.y_im};
         targets[c] = row(k, c);
@@ -536,6 +598,40 @@ int Bench::scenario_checks()
                     moves, rtl_records_[6][1].p_exp, rtl_records_[7][1].p_exp, held_after, hold_after, held_beyond,
                     move_deferred_[1] ? "yes" : "no");
     }
+    if (plan_name_ == "load") {
+        auto restarts = [&](int c) {
+            std::vector<int> at;
+            for (int k = 0; k < jobs; k++)
+                if (model_records_[size_t(k)][size_t(c)].flags.load_changed)
+                    at.push_back(k);
+            return at;
+        };
+        auto held = [&](int c, int first, int last) {
+            int n = 0;
+            for (int k = first; k <= last; k++)
+                n += rtl_records_[size_t(k)][size_t(c)].flags.held;
+            return n;
+        };
+        const int shift = fault_ == 2 ? 1 : 0;
+        const std::vector<int> at0 = restarts(0), at3 = restarts(3);
+        expect(at0 == std::vector<int>{48 + shift} && held(0, 40, jobs - 1) == jobs - 40 && held(0, 30, 39) == 0 &&
+                   rtl_records_[48][0].p_exp >= jc::LOAD_RESTART_EXPONENT &&
+                   rtl_records_[47][0].p_exp < jc::LOAD_RESTART_EXPONENT,
+               "chain 0 changes load in job 40, is held from then on and restarts in job 48 with E raised to 3");
+        std::printf("  chain 0: exponents %d and %d in jobs 47 and 48, %d of %d records held from job 40\n",
+                    rtl_records_[47][0].p_exp, rtl_records_[48][0].p_exp, held(0, 40, jobs - 1), jobs - 40);
+        expect(restarts(1).empty() && held(1, 36, 44) == 9 && held(1, 45, jobs - 1) == 0,
+               "chain 1 returns to its load in job 38, restarts nothing and is held for 9 windows");
+        expect(restarts(2).empty() && model_records_[44][2].flags.reacq && held(2, 40, 43) == 4,
+               "chain 2 re-acquires during its confirmation and restarts nothing");
+        expect(at3 == std::vector<int>{59} && held(3, 48, jobs - 1) > 0,
+               "chain 3 counts only its exciting windows and restarts in job 59");
+        expect(timing_ != "burst" || floors_deferred_ > 0,
+               "a hold floor waits for the chain's result of the job before");
+        std::printf("  restarts in jobs %s and %s, %d load decisions while the chain's result was out\n",
+                    at0.empty() ? "none" : std::to_string(at0[0]).c_str(),
+                    at3.empty() ? "none" : std::to_string(at3[0]).c_str(), floors_deferred_);
+    }
     if (plan_name_ == "limit") {
         bool at_limit = true;
         for (int k = 2; k < jobs; k++)
@@ -558,6 +654,9 @@ int Bench::run()
     } else if (plan_name_ == "limit") {
         jobs = 10;
         plan_ = limit_plan(jobs);
+    } else if (plan_name_ == "load") {
+        jobs = LOAD_JOBS;
+        plan_ = load_plan(jobs);
     } else {
         std::printf("FAIL unknown plan %s\n", plan_name_.c_str());
         return 1;
@@ -671,7 +770,7 @@ int main(int argc, char** argv)
 {
     Verilated::commandArgs(argc, argv);
     if (argc < 3) {
-        std::printf("usage: tb_jobseq script|limit gap|burst|sweep [FAULT]\n");
+        std::printf("usage: tb_jobseq script|limit|load gap|burst|sweep [FAULT]\n");
         return 2;
     }
     Bench bench(argv[1], argv[2], argc > 3 ? std::atoi(argv[3]) : 0);

@@ -25,8 +25,8 @@ constexpr int CHAINS = 4;
 constexpr int SAMPLES = 512;
 
 // SLOT KINDS (jc_rls_pkg)
-enum Kind { HOLD = 0, RUN = 1, INIT = 2, RENORM = 3, LAG_UP = 4, LAG_DN = 5, KINDS = 6 };
-const char* const KIND_NAME[KINDS] = {"HOLD", "RUN", "INIT", "RENORM", "LAG_UP", "LAG_DN"};
+enum Kind { HOLD = 0, RUN = 1, INIT = 2, RENORM = 3, LAG_UP = 4, LAG_DN = 5, CLEAR = 6, KINDS = 7 };
+const char* const KIND_NAME[KINDS] = {"HOLD", "RUN", "INIT", "RENORM", "LAG_UP", "LAG_DN", "CLEAR"};
 
 // PORT LAYOUT
 // slot_t is kind, exponent, shift from the top bit down, csample_t is re
@@ -143,7 +143,7 @@ struct Coverage {
     int64_t wide_checked[4] = {};    // eg from 7 to 10 in slots checked against the model
     int64_t error_saturated = 0, gain_saturated = 0, diag_clamped = 0, gamma_floor = 0;
     int64_t model_checked = 0, model_mismatches = 0, model_outside = 0;
-    int64_t init_checked = 0, hold_checked = 0, kept_mismatches = 0;
+    int64_t init_checked = 0, hold_checked = 0, clear_checked = 0, kept_mismatches = 0;
     int64_t settings_changes = 0, live_changes = 0;
     int64_t group_changes = 0, changes_beside_runs = 0;
 };
@@ -560,14 +560,17 @@ void GroupStream::observe(int c, const Slot& slot, const int64_t* words, const S
         chain.expect_valid = false;
     }
 
-    // INIT and HOLD
-    // An INIT leaves the model's reset state and a HOLD leaves the state as
-    // it was, whatever came before.
-    if (chain.last_kind == INIT || chain.last_kind == HOLD) {
+    // INIT, HOLD AND CLEAR
+    // An INIT leaves the model's reset state, a HOLD leaves the state as it
+    // was and a CLEAR only zeroes W and C, whatever came before.
+    if (chain.last_kind == INIT || chain.last_kind == HOLD || chain.last_kind == CLEAR) {
         RlsState kept = chain.last_seen;
         if (chain.last_kind == INIT) {
             rls_reset(kept, RlsConfig());
             coverage_.init_checked++;
+        } else if (chain.last_kind == CLEAR) {
+            kept.power = kept.lag_one_re = kept.lag_one_im = 0;
+            coverage_.clear_checked++;
         } else {
             coverage_.hold_checked++;
         }
@@ -1054,8 +1057,9 @@ int Bench::run()
     std::printf("RUN slots checked against the model %" PRId64 ", differing from the reference core %" PRId64
                 ", outside the specification's range and not checked %" PRId64 "\n", c.model_checked,
                 c.model_mismatches, c.model_outside);
-    std::printf("INIT slots checked against the model %" PRId64 ", HOLD slots %" PRId64 ", differing %" PRId64 "\n",
-                c.init_checked, c.hold_checked, c.kept_mismatches);
+    std::printf("INIT slots checked against the model %" PRId64 ", HOLD slots %" PRId64 ", CLEAR slots %" PRId64
+                ", differing %" PRId64 "\n",
+                c.init_checked, c.hold_checked, c.clear_checked, c.kept_mismatches);
     std::printf("n_pi of RUN slots from 0 to 15:");
     for (int i = 0; i < 16; i++)
         std::printf(" %" PRId64, c.norm_shift[i]);
@@ -1100,7 +1104,8 @@ int Bench::run()
             {"diagonal at 1", c.diag_at_one > 0},
             {"RUN slots checked against the model", c.model_checked > 0},
             {"eg of 7 and 8 checked against the model", c.wide_checked[0] > 0 && c.wide_checked[1] > 0},
-            {"INIT and HOLD slots checked against the model", c.init_checked > 0 && c.hold_checked > 0},
+            {"INIT, HOLD and CLEAR slots checked against the model",
+             c.init_checked > 0 && c.hold_checked > 0 && c.clear_checked > 0},
             {"every fixed settings epoch", c.settings_changes >= FIXED_EPOCHS - 1},
         };
         for (const Need& need : needs)

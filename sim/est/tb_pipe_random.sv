@@ -82,6 +82,8 @@ module tb_pipe_random
         s.kind = SLOT_LAG_UP;
       else if (r < 98)
         s.kind = SLOT_LAG_DN;
+      else if (r < 99)
+        s.kind = SLOT_CLEAR;
       else
         s.kind = SLOT_INIT;
       if (phase[g] != 3'd6)

@@ -27,6 +27,7 @@
 #include "tracker/fixed.h"
 #include "tracker/extract.h"
 #include "tracker/rls.h"
+#include "tracker/tracker.h"
 
 #include <algorithm>
 #include <cstdint>
@@ -44,7 +45,7 @@ constexpr int SAMPLES = 512;
 constexpr int GROUP = 0;
 
 // SLOT KINDS (jc_rls_pkg)
-enum { HOLD = 0, RUN = 1, INIT = 2, RENORM = 3, LAG_UP = 4, LAG_DN = 5 };
+enum { HOLD = 0, RUN = 1, INIT = 2, RENORM = 3, LAG_UP = 4, LAG_DN = 5, CLEAR = 6 };
 
 // FIELD ACCESS
 template <typename W>
@@ -366,6 +367,12 @@ void Bench::check_slot()
         break;
     case LAG_DN:
         rls_shift_lag(m, -1);
+        break;
+    case CLEAR:
+        m.power = m.lag_one_re = m.lag_one_im = 0;
+        m.exponent = std::max(m.exponent, LOAD_RESTART_EXPONENT);
+        if (exponent != m.exponent)
+            fail("slot exponent", c, exponent, m.exponent);
         break;
     default:
         break;

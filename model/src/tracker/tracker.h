@@ -22,9 +22,9 @@ struct EstConfig {
     int reacq_windows = 3;
     int move_threshold = 614;   // LSB 2^-10 sample
 
-    // Restart of the fit and the spectrum sums after a change of load. The
-    // RTL does not make it, so the comparisons with the RTL leave it off.
-    bool load_restart = false;
+    // Restart of the fit and the spectrum sums after a change of load. Off
+    // only where a test or tool shows the fault without it.
+    bool load_restart = true;
     int load_hold_windows = 63;
 };
 
@@ -46,7 +46,7 @@ struct EstJob {
     int half[GROUP_CHAINS] = {};
     bool peak_far[GROUP_CHAINS] = {};
     int peak_lag[GROUP_CHAINS] = {};
-    int rho1_re[GROUP_CHAINS] = {};   // not in est_job_t, used with load_restart only
+    int rho1_re[GROUP_CHAINS] = {};
     int rho1_im[GROUP_CHAINS] = {};
 };
 
