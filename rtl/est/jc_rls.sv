@@ -160,10 +160,12 @@ module jc_rls
   logic [3:0]         do_move;       // pending move made in this job's reset round
   logic [3:0]         move_dir_up;
   logic [3:0]         do_restart;    // confirmed change of load, void when the chain resets
+  logic [3:0]         load_start;    // change after a steady load, void when the chain resets
   logic [3:0]         load_due;      // load decision of the chain in the cycle after its row
-  logic [3:0]         restart_now;
+  logic [3:0]         restart_now, start_now;
 
   assign restart_now = do_restart & ~do_reset;
+  assign start_now   = load_start & ~do_reset;
 
   // CHAIN IN WORK
   // The chain of the last configuration row or of the last extraction
@@ -828,7 +830,8 @@ module jc_rls
   // Every per-chain register takes one shared write value, so a chain only
   // adds its enable. A row and a result are never decided in the same cycle.
   logic signed [7:0] exponent_write;
-  logic [5:0]        result_hold;
+  logic [5:0]        result_hold, hold_windows_raised;
+  logic [5:0]        hold_decided [4];
   logic [1:0]        far_write, moves_write, moves_count;
   logic              move_direction, move_done, move_inside;
   logic [3:0]        at_focus, at_result, at_turn;
@@ -841,6 +844,21 @@ module jc_rls
     for (int c = 0; c < 4; c++) begin
       exponent_moved[c]  <= (exponent[c] > -8'sd2) ? 8'(EXPONENT_MAX) : exponent[c] + 8'sd9;
       exponent_raised[c] <= (exponent[c] < LOAD_RESTART_EXPONENT) ? LOAD_RESTART_EXPONENT : exponent[c];
+    end
+
+  always_ff @(posedge est_clk)
+    hold_windows_raised <= (cfg.hold_windows < LOAD_CONFIRM_HOLD) ? LOAD_CONFIRM_HOLD : cfg.hold_windows;
+
+  // Hold of the running job's decisions. A move loads hold_windows and a
+  // change of load raises the hold to a floor of 9 or 63.
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      if (restart_now[c])
+        hold_decided[c] = LOAD_RESTART_HOLD;
+      else if (do_reset[c] || do_move[c])
+        hold_decided[c] = start_now[c] ? hold_windows_raised : cfg.hold_windows;
+      else
+        hold_decided[c] = (hold[c] < LOAD_CONFIRM_HOLD) ? LOAD_CONFIRM_HOLD : hold[c];
     end
 
   // A result's hold counts down, or takes hold_windows after a deferred
@@ -887,6 +905,7 @@ module jc_rls
       do_move     <= '0;
       move_dir_up <= '0;
       do_restart  <= '0;
+      load_start  <= '0;
       load_due    <= '0;
       deferred    <= '0;
       for (int k = 0; k < 2; k++) begin
@@ -940,22 +959,23 @@ module jc_rls
 
         // A confirmation that reaches its count restarts the chain unless
         // this window is another change or the chain resets.
-        if (row_here)
+        if (row_here) begin
           do_restart[c] <= decide_run && !(kept_valid[c] && load_moved[c]) && confirm[c] == LOAD_CONFIRM;
+          load_start[c] <= decide_run && kept_valid[c] && load_moved[c] && steady[c][5];
+        end
         load_due[c] <= row_here;
 
-        // load decision of the chain whose row came two cycles ago
+        // counts of the chain whose row was decided in the last cycle
         if (load_due[c] && mode_run[c]) begin
-          logic changed, start;
+          logic changed;
           changed = !do_reset[c] && kept_valid[c] && load_moved[c];
-          start   = changed && steady[c][5];
           kept_re[c]    <= cur_job.rho1_re[c];
           kept_im[c]    <= cur_job.rho1_im[c];
           kept_valid[c] <= 1'b1;
           if (do_reset[c] || restart_now[c])
             confirm[c] <= '0;
           else if (changed)
-            confirm[c] <= start ? 4'd1 : 4'd0;
+            confirm[c] <= start_now[c] ? 4'd1 : 4'd0;
           else if (confirm[c] != 0)
             confirm[c] <= confirm[c] + 4'd1;
           if (changed)
@@ -967,11 +987,7 @@ module jc_rls
 
           // The floor waits for the chain's result when that is still out.
           if (done_waiting[c])
-            floor_wait[c] <= {restart_now[c], start};
-          else if (restart_now[c])
-            hold[c] <= LOAD_RESTART_HOLD;
-          else if (start && hold[c] < LOAD_CONFIRM_HOLD)
-            hold[c] <= LOAD_CONFIRM_HOLD;
+            floor_wait[c] <= {restart_now[c], start_now[c]};
         end
 
         // lag move and hold of the chain whose result came in the last cycle
@@ -988,11 +1004,16 @@ module jc_rls
           floor_wait[c] <= '0;
         end
 
-        // A reset or a lag move loads the hold. One decided while the
-        // chain's result is out loads it after that result, with this job's
-        // hold_windows.
-        if ((state == S_BOOT && round_end) || (row_here && (decide_reset || due_focus) && !done_waiting[c]))
+        // A reset, a lag move or a change of load sets the hold in S_DECIDE,
+        // from registers only, to keep the decisions off the hold's enable.
+        // One decided while the chain's result was out is applied after that
+        // result instead. No result of a chain that was not waiting can come
+        // before S_DECIDE.
+        if (state == S_BOOT && round_end)
           hold[c] <= cfg.hold_windows;
+        else if (state == S_DECIDE && !deferred[c]
+                 && (do_reset[c] || do_move[c] || ((restart_now[c] || start_now[c]) && !done_waiting[c])))
+          hold[c] <= hold_decided[c];
         else if (result_here && (hold_focus != 0 || deferred[c] || floor_wait[c] != 0))
           hold[c] <= result_hold;
 

@@ -172,6 +172,8 @@ std::vector<JobPlan> limit_plan(int jobs)
 // is a change on its own.
 //  chain 0 changes load in job 40 and restarts in job 48.
 //  chain 1 changes in job 36 and back in job 38, which ends the confirmation.
+//    It fits 0.85 sample from its lag, beyond the threshold from job 33, so
+//    job 36 also makes a lag move.
 //  chain 2 changes in job 40 and re-acquires in job 44, which clears it.
 //  chain 3 is frozen in every fifth job and missing in job 55, so it changes
 //    in job 48 and restarts in job 59. Its frozen windows carry parts far
@@ -184,7 +186,7 @@ std::vector<JobPlan> load_plan(int jobs)
     for (int k = 0; k < jobs; k++) {
         JobPlan& job = plan[size_t(k)];
         job.settings.hold_windows = 2;
-        job.settings.move_threshold = 1000;
+        job.settings.move_threshold = k < 33 ? 1000 : 614;
         for (int c = 0; c < CHAINS; c++) {
             ChainPlan& p = job.chain[c];
             const int scatter_re = (k * 7 + c * 3) % 9 - 4, scatter_im = (k * 5 + c * 2) % 9 - 4;
@@ -200,6 +202,7 @@ std::vector<JobPlan> load_plan(int jobs)
             p.rho_re = (changed ? -58 : 10) + scatter_re;
             p.rho_im = (changed ? 58 : -5) + scatter_im;
         }
+        job.chain[1].delay = 0.85;
         if (k >= 42) {
             job.chain[2].peak = 2;
             job.chain[2].delay = 2.2;
@@ -620,8 +623,13 @@ int Bench::scenario_checks()
                "chain 0 changes load in job 40, is held from then on and restarts in job 48 with E raised to 3");
         std::printf("  chain 0: exponents %d and %d in jobs 47 and 48, %d of %d records held from job 40\n",
                     rtl_records_[47][0].p_exp, rtl_records_[48][0].p_exp, held(0, 40, jobs - 1), jobs - 40);
-        expect(restarts(1).empty() && held(1, 36, 44) == 9 && held(1, 45, jobs - 1) == 0,
-               "chain 1 returns to its load in job 38, restarts nothing and is held for 9 windows");
+        int moves = 0;
+        for (int k = 0; k < jobs; k++)
+            moves += model_records_[size_t(k)][1].flags.lag_moved;
+        expect(restarts(1).empty() && moves == 1 && rtl_records_[36][1].flags.lag_moved && held(1, 36, 44) == 9 &&
+                   held(1, 45, jobs - 1) == 0,
+               "chain 1 moves its lag in the job of its change, returns to its load in job 38, restarts nothing and "
+               "is held for 9 windows");
         expect(restarts(2).empty() && model_records_[44][2].flags.reacq && held(2, 40, 43) == 4,
                "chain 2 re-acquires during its confirmation and restarts nothing");
         expect(at3 == std::vector<int>{59} && held(3, 48, jobs - 1) > 0,
