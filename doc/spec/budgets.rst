@@ -296,6 +296,28 @@ last group's windows wait for one another at the shared correlator. The step
 comes to 45.46 µs, and with it the worst window closes at 443.59 µs, 56.4 µs
 inside the limit.
 
+The restart after a change of load (estimator chapter) adds no cycle to the
+correlation or to a job:
+
+- The correlator's two lag-one parts need two more restoring divisions of
+  seven serial words each (the saturation test and six steps, 24 cycles a
+  word). Run after the main unit, they would add 2 × 7 × 24 = 336 cycles to
+  the check's 480. The second pass has at least 543 steps, so the check
+  would overrun it by up to 480 + 336 − 543 = 273 cycles, and a window would
+  take up to about 1,334 + 273 = 1,607 cycles, where the half slack is gone
+  (Half slack).
+  The two divisions therefore run beside the main unit on dividers of their
+  own, in words 2 to 8 of ``r1``. ``make test-group-smoke`` at 0a7ace6
+  measures 1,109 to 1,123 cycles a window on seed 1 and 1,119 to 1,334 on
+  seed 3, as before.
+- The estimator makes its load decisions between the configuration rows and
+  in ``S_DECIDE``, and clears ``W`` and ``C`` in the measure round's slots.
+  ``est-jobseq``'s script takes 232,646 cycles after gaps and 203,217 back to
+  back, both at ec70ce3 and at 6e1371d.
+
+The worst latency therefore stays at 443.59 µs and the least half slack at
+14.3 µs *(model)*.
+
 Before the change the same window took 446.97 µs with frozen windows, and
 with updating windows chain 28 of event 11 took 525.26 µs, because chains 29
 to 31 found no free half and the group waited 35.9 µs for its timeout

@@ -91,8 +91,13 @@ State and formats
      - 12
      -
      - Acquired flag, hold (6), move count (2) and direction, far-peak count (2)
+   * - load check
+     - 25
+     -
+     - Lag-one parts of the last exciting window (7 + 7, signed), steady
+       count (6), confirmation count (4) and a flag that the parts are known
 
-The state of one chain is 772 bits with the last estimate and correction
+The state of one chain is 797 bits with the last estimate and correction
 (96 bits). Every multiplier operand is 18 bits signed.
 
 Update sequence
@@ -216,10 +221,10 @@ block at the centre and width of ``W`` and ``C``. In the model without the rule
 below, records beyond the targets are released for up to 667 windows after a
 change between full load and a partial load (``runs/load-change.md``).
 
-The model makes the rule only with the setting ``load_restart`` in its
-estimator configuration, off by default. The RTL does not make it, and the
-comparisons with the RTL leave it off. The rule uses two values formed from
-the correlator's ``r0`` and ``r1`` of every window:
+Every estimator makes the rule below. The model's setting ``load_restart``
+turns it off only for the runs that show the fault. The rule uses two values
+that the correlator forms from its ``r0`` and ``r1`` of every window and
+passes in ``est_job_t`` (correlator chapter):
 
 .. code-block:: text
 

@@ -213,8 +213,8 @@ Tests
        run with slots from the first cycle (``warmup=0``) must fail: the
        reference cores, like group 7's, take valid slots only once their
        registered phase copies have counted, so the testbench holds every
-       slot for its first seven cycles. After every INIT and HOLD slot the
-       reference core's state is checked against the model.
+       slot for its first seven cycles. After every INIT, HOLD and CLEAR
+       slot the reference core's state is checked against the model.
    * - ``est-pipe-add``
      - ``jc_rls_pipe_add`` elaborated by Yosys and simulated with the CCU2C
        model against the plain sum, then a spoiled reference

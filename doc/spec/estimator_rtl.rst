@@ -48,6 +48,9 @@ units:
      - Every word of ``M`` shifted for the block exponent
    * - ``SLOT_LAG_UP``, ``SLOT_LAG_DN``
      - The taps and ``P`` moved for a lag move of +1 or -1
+   * - ``SLOT_CLEAR``
+     - ``W`` and ``C`` cleared for a restart after a change of load, the
+       rest held
 
 Since the state never leaves the core, a job is a sequence of rounds:
 
@@ -63,7 +66,8 @@ Since the state never leaves the core, a job is a sequence of rounds:
        made, else hold
      - Fetches sample -2 of the regressor
    * - Measure
-     - hold
+     - ``SLOT_CLEAR`` for a chain that restarts after a change of load,
+       else hold
      - Largest diagonal and renormalization shift of every chain
    * - Renormalize
      - ``SLOT_RENORM`` for updated chains
@@ -311,6 +315,23 @@ work, so one set of adders and compares serves them all.
   earlier. The reset round's priming read therefore uses the moved lag, and
   the measure round takes the stepped exponent. Each chain's exponent after a
   move, ``min(E + 9, 7)``, is a register that follows ``E``.
+* A chain's change of load is decided from registers as well. The distance
+  ``|Δrho1_re| + |Δrho1_im|`` between the job's lag-one parts and the chain's
+  kept ones is formed in two registered steps after the accept, so it is
+  ready before the first row arrives. At the row the restart and the start
+  of a confirmation are registered without the reset term, which is applied
+  from ``do_reset`` wherever they are used. The kept parts and the steady and
+  confirmation counts are written in the cycle after the row, and no result
+  starts in that cycle. In ``S_DECIDE`` a restarting chain takes
+  ``max(E, 3)``, a register that follows ``E`` like the move's exponent. A
+  restart never meets a move, because the windows from the change to the
+  restart are held and count no move.
+* ``S_DECIDE`` also sets the hold of every chain that a reset, a move or a
+  change of load sets, from registers: ``hold_windows`` for a reset or a
+  move, at least 9 at the start of a confirmation, with a move
+  ``max(hold_windows, 9)``, and 63 at a restart. A chain whose result of the
+  finished job was out at its row takes these after that result instead, as
+  the rules below give.
 * A chain's lag move and hold are decided in the cycle after its extraction
   result is taken from the result register, and its correction is formed in
   the cycle after that from the finished job's target and the new estimate,
@@ -335,6 +356,11 @@ that order are these:
   finished job is still out marks the chain, and that result then counts no
   move, uses the hold before the reset or move for its correction and
   ``held`` flag, and loads ``hold_windows`` after it.
+* A change of load decided while the chain's result is still out keeps its
+  floor of 9 or 63 in a register of the chain. That result counts a move as
+  usual, uses its own hold for its correction and ``held`` flag, and then
+  raises the hold to the floor, after ``hold_windows`` when a move was
+  deferred as well.
 * A result whose chain's hold counter was above zero when the result was
   taken counts no move and clears the counter. The test reads a flag
   registered with the result's chain, not the counter itself.
@@ -362,6 +388,10 @@ reset or move loads the running job's ``hold_windows``, which decided it.
        flags
      - Registers
      - The chain in turn and the chain in work
+   * - Kept lag-one parts, steady and confirmation counts, deferred hold
+       floor
+     - Registers, 27 bits a chain
+     - The chain of the row and its result
    * - Finished job's flags, event, carrier, move settings, skip counts and
        largest diagonals
      - Registers, copied at the handoff
@@ -573,7 +603,8 @@ The CI tests of the unit are in ``mk/est.mk``:
    * - ``est-jobseq``, ``est-lag-limit``
      - The same group's records against ``GroupEstimator`` with jobs back to
        back, after idle gaps and at every offset over the last job's
-       extraction, and chains held at the lag limit
+       extraction, restarts after a change of load, and chains held at the
+       lag limit
    * - ``est-extract-queue``, ``est-extract-queue-rounds``
      - Eight groups' settle-round offers through the request queue and the
        shared unit against ``extract()`` (in ``mk/extracttest.mk``)
@@ -635,11 +666,20 @@ targets. The plans are these:
   lag of 110 and frozen windows before it acquires at 96, and chain 3
   re-acquires from 96 at a peak of -120. No record may carry a lag beyond
   ±96 (L6).
+- In the load plan of ``est-jobseq`` (64 jobs, after gaps and back to back)
+  each job carries lag-one parts that scatter by up to 4 on a steady load.
+  Chain 0 changes load in job 40 and restarts in job 48, where its exponent
+  rises from -8 to 3. Chain 1 makes a lag move in job 36, the job of its
+  change, returns to its load in job 38 and is held for 9 windows. Chain 2
+  re-acquires during its confirmation and restarts nothing. Chain 3 is
+  frozen in every fifth job and missing in job 55, so its confirmation
+  counts over them and it restarts in job 59. Back to back, 225 load
+  decisions are made while the chain's result of the job before is out.
 
 Each run also checks that its scenario shows in the model's records, so a
 plan that stops reaching its case fails. A run with one expected
-``lag_moved`` flag inverted, one that expects another hold and one with the
-limit one short must fail.
+``lag_moved`` flag inverted, one that expects another hold, one that expects
+chain 0's restart a job later and one with the limit one short must fail.
 
 ``est-extract-queue`` drives ``jc_extract_queue`` and ``jc_extract`` as
 ``jc_top`` joins them (``sim/est/tb_extract_queue_top.sv``) from eight
