@@ -736,14 +736,16 @@ module jc_rls
   // the zeros that clear the estimates.
   logic        result_full, result_start, result_taken, result_move, result_counts, correction_due;
   logic        settled_focus;   // hold of the result's chain was zero
+  logic        result_free;     // no row, result or correction decided in this cycle
   logic        row_ack;
   logic [1:0]  result_chain;
   ext_result_t result;
 
   assign row_ack      = state == S_CONFIG && row_wait && cfg_ack;
   // A result never starts in the cycle after a row, so none is taken while
-  // that row's chain makes its load decision.
-  assign result_start = result_full && !row_ack && !row_taken && !result_taken && !correction_due;
+  // that row's chain makes its load decision. The conditions are registered
+  // as one flag to keep them off the pick of the chain in work.
+  assign result_start = result_full && !row_ack && result_free;
 
   always_ff @(posedge est_clk)
     if (state == S_BOOT)
@@ -759,8 +761,10 @@ module jc_rls
       result_full    <= 1'b0;
       result_taken   <= 1'b0;
       correction_due <= 1'b0;
+      result_free    <= 1'b1;
     end else begin
       row_taken      <= row_ack;
+      result_free    <= !row_ack && !result_start && !(result_taken && hold_focus == 0);
       result_full    <= ext_res_valid || (result_full && !result_start);
       result_taken   <= result_start;
       correction_due <= result_taken && hold_focus == 0;
