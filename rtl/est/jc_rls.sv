@@ -193,12 +193,12 @@ module jc_rls
   end
 
   // LOAD DISTANCE
-  // Formed in two registered steps from the job and the kept parts, which
-  // are steady from the third cycle after the accept until the chain's own
-  // load decision.
-  logic [7:0] distance_re [4];
-  logic [7:0] distance_im [4];
-  logic [3:0] load_moved;
+  // Formed for the chain of the next row in two registered steps. Rows are
+  // at least two cycles apart and the first comes two cycles after the
+  // accept at the earliest, so a chain's distance is ready at its row and
+  // still held in the cycle after.
+  logic [7:0] distance_re, distance_im;
+  logic       load_moved;
 
   function automatic logic [7:0] distance(input logic signed [6:0] a, input logic signed [6:0] b);
     logic signed [7:0] d;
@@ -206,12 +206,11 @@ module jc_rls
     return d[7] ? 8'(-d) : 8'(d);
   endfunction
 
-  always_ff @(posedge est_clk)
-    for (int c = 0; c < 4; c++) begin
-      distance_re[c] <= distance(cur_job.rho1_re[c], kept_re[c]);
-      distance_im[c] <= distance(cur_job.rho1_im[c], kept_im[c]);
-      load_moved[c]  <= 9'(distance_re[c]) + 9'(distance_im[c]) > LOAD_CHANGE_LIMIT;
-    end
+  always_ff @(posedge est_clk) begin
+    distance_re <= distance(cur_job.rho1_re[row_index], kept_re[row_index]);
+    distance_im <= distance(cur_job.rho1_im[row_index], kept_im[row_index]);
+    load_moved  <= 9'(distance_re) + 9'(distance_im) > LOAD_CHANGE_LIMIT;
+  end
 
   logic signed [7:0] exp_turn;
 
@@ -964,15 +963,15 @@ module jc_rls
         // A confirmation that reaches its count restarts the chain unless
         // this window is another change or the chain resets.
         if (row_here) begin
-          do_restart[c] <= decide_run && !(kept_valid[c] && load_moved[c]) && confirm[c] == LOAD_CONFIRM;
-          load_start[c] <= decide_run && kept_valid[c] && load_moved[c] && steady[c][5];
+          do_restart[c] <= decide_run && !(kept_valid[c] && load_moved) && confirm[c] == LOAD_CONFIRM;
+          load_start[c] <= decide_run && kept_valid[c] && load_moved && steady[c][5];
         end
         load_due[c] <= row_here;
 
         // counts of the chain whose row was decided in the last cycle
         if (load_due[c] && mode_run[c]) begin
           logic changed;
-          changed = !do_reset[c] && kept_valid[c] && load_moved[c];
+          changed = !do_reset[c] && kept_valid[c] && load_moved;
           kept_re[c]    <= cur_job.rho1_re[c];
           kept_im[c]    <= cur_job.rho1_im[c];
           kept_valid[c] <= 1'b1;
