@@ -317,12 +317,13 @@ work, so one set of adders and compares serves them all.
   move, ``min(E + 9, 7)``, is a register that follows ``E``.
 * A chain's change of load is decided from registers as well. The distance
   ``|Δrho1_re| + |Δrho1_im|`` between the job's lag-one parts and the chain's
-  kept ones is formed in two registered steps after the accept, so it is
-  ready before the first row arrives. At the row the restart and the start
-  of a confirmation are registered without the reset term, which is applied
-  from ``do_reset`` wherever they are used. The kept parts and the steady and
-  confirmation counts are written in the cycle after the row, and no result
-  starts in that cycle. In ``S_DECIDE`` a restarting chain takes
+  kept ones is formed for the chain of the next row in two registered steps.
+  Rows are at least two cycles apart and the first comes at least two cycles
+  after the accept, so the distance is ready at the row. At the row the
+  restart and the start of a confirmation are registered without the reset
+  term, which is applied from ``do_reset`` wherever they are used. The kept
+  parts and the steady and confirmation counts are written in the cycle
+  after the row, and no result starts in that cycle. In ``S_DECIDE`` a restarting chain takes
   ``max(E, 3)``, a register that follows ``E`` like the move's exponent. A
   restart never meets a move, because the windows from the change to the
   restart are held and count no move.
@@ -784,6 +785,36 @@ copies, the pending moves and the second banks. At ``GROUP = 0`` and
 grows from 963 to 1,126 LUT4 and from 1,177 to 1,423 flip-flops between
 commits 07f236a and 257f014, with the same 40 distributed RAM cells
 (``runs/jobseq-rtl.md``). Its out-of-context timing was not run again.
+
+The restart after a change of load adds the lag-one parts to the correlator
+and the job, and the load state, the distance and the hold floors to the
+wrapper, with no EBR, distributed RAM or multiplier. ``make interface-depth``
+(group 5 and its wrapper with a shared core, each synthesized alone) and
+``make synth-units`` (the whole design with its hierarchy kept) give, at
+ec70ce3 and 3be97ee (``runs/load-change.md``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (target)
+     - LUT4, CCU2C, FF at ec70ce3
+     - LUT4, CCU2C, FF at 3be97ee
+   * - ``jc_rls``, group 5, shared core (``interface-depth``)
+     - 1,053, 128, 1,457
+     - 1,401, 195, 1,689
+   * - Eight ``jc_rls``, group 7's core included (``synth-units``)
+     - 19,435, 2,041, 18,849
+     - 22,193, 2,568, 20,705
+   * - Eight ``jc_group`` (``synth-units``)
+     - 4,690, 128, 4,312
+     - 5,131, 128, 5,656
+   * - Four ``jc_group_share`` (``synth-units``)
+     - 4,680, 892, 6,196
+     - 4,824, 924, 6,716
+
+The wrapper keeps at most 9 LUT levels between registers, with 74 register
+inputs at 9 levels at both commits, all behind the acquisition and the
+result's move decision. Its out-of-context timing was not run.
 
 Extraction
 ----------
