@@ -8,8 +8,9 @@ spectrum. The spectrum sums `W` and `C` keep it four times longer than the
 taps, and for about 32 windows the taps are a fit to both loads. The
 extraction reads either state as one flat block. The fix restarts the sums
 and the weight of the old fit once a change from a steady load is confirmed,
-and holds the correction meanwhile. It is in the model behind the setting
-`load_restart`, off by default, because the RTL does not make it yet.
+and holds the correction meanwhile. The model and the RTL both make it. The
+model's setting `load_restart` is on by default and turns the rule off for
+the runs that show the fault.
 
 Figures without the setting come from c363631, which carries the lag-move
 rules, and figures with it from c868bbf. Scratch variants ran on fcd27bb and
@@ -184,19 +185,75 @@ The planted copies `model-load-bad-no_clear`, `-no_step`, `-no_hold`,
 part of the rule, and the test fails on every one with the lines that the
 case names.
 
+## RTL
+
+At 3be97ee the RTL makes the rule bit for bit, and the model makes it by
+default. The correlator forms `rho1_re` and `rho1_im` on two serial dividers
+of its own, beside the spectrum check's main unit, and passes them in
+`est_job_t` (14 bits a chain). The wrapper keeps the 25 bits of load state a
+chain, decides from registers in the cycle after each configuration row,
+raises `E` to `max(E, 3)` and sets the hold in `S_DECIDE`, and clears `W`
+and `C` with a new slot kind, `SLOT_CLEAR`, in the measure round, which group
+7's core and the shared pipeline both make. A floor of the hold decided
+while the chain's result of the job before is out waits for that result.
+
+Serial divisions after the main unit would have taken a window up to about
+1,607 cycles, where the budget's half slack is gone, so the dividers run in
+parallel and the window time is unchanged. The budget chapter gives the
+arithmetic. The estimator adds no cycle to a job.
+
+| Figure | ec70ce3 (before) | 3be97ee |
+|---|---|---|
+| Correlator cycles a window, `group-smoke` seeds 1 and 3 | 1,109 to 1,123, 1,119 to 1,334 | the same (0a7ace6) |
+| `est-jobseq` script, cycles after gaps and back to back | 232,646 and 203,217 | the same |
+| Wrapper, group 5, shared core, flat (`interface-depth`): LUT4, CCU2C, FF | 1,053, 128, 1,457 | 1,401, 195, 1,689 |
+| Group 5 alone, flat (`interface-depth`): LUT4, CCU2C, FF | 539, 16, 510 | 568, 16, 678 |
+| Wrapper LUT levels between registers, most and inputs at the most | 9, 74 | 9, 74 |
+| Groups, eight, hierarchy kept (`synth-units`): LUT4, CCU2C, FF | 4,690, 128, 4,312 | 5,131, 128, 5,656 |
+| Correlators, four (`synth-units`): LUT4, CCU2C, FF | 4,680, 892, 6,196 | 4,824, 924, 6,716 |
+| Wrappers, eight, group 7's core included (`synth-units`): LUT4, CCU2C, FF | 19,435, 2,041, 18,849 | 22,193, 2,568, 20,705 |
+| Whole design, hierarchy kept (`synth-units`): LUT4, CCU2C, FF | 55,889, 6,564, 59,245 | 59,049, 7,105, 62,964 |
+| Whole design, flat (`test-synth-top`): LUT4, CCU2C, FF | 48,420, 6,574, 57,236 | 51,693, 7,067, 60,955 |
+| DP16KD, DPR16X4 and MULT18X18D, whole design | 170, 638, 106 | 170, 638, 106 |
+| Worst correction latency and least half slack (`jc_sched` at 041c717) | 443.59 us, 14.3 us | not run again, its correlation and job times are unchanged |
+
+The flat netlist grows by 3,273 LUT4, 493 carry cells and 3,719 flip-flops,
+about 4,260 LUT sites or 5% of the device. The packed image used 66,560 LUT
+sites (79%) at 715ac5e (`runs/release-715ac5e.md`), and neither commit above
+was packed. The wrappers carry most of the growth: the load state, the
+distance, the hold floors and the second exponent register, with the job's
+56 new bits in every wrapper and group.
+
+The LUT levels were counted with the level rule of `scripts/lut_depth.py`
+over every register input of `interface-depth`'s wrapper netlist, with a
+throwaway script. The deepest paths start at the extraction result's move
+decision in both. An intermediate version with the distance formed for all
+four chains had 79 inputs at 9 levels and about 75 more carry cells a
+wrapper.
+
+`est-jobseq` runs a 64-job load plan after gaps and back to back: a restart,
+a change that returns within the confirmation, one that a re-acquisition
+clears, a lag move in the window of a change and a confirmation counted
+over frozen and missing windows. Its 256 records equal the model's in both
+runs. Copies of the wrapper at 8da2de6 and 6e1371d without the clear,
+without the exponent raise, without the deferred floor, with the floor
+applied while the result is out or without the floor on a move each failed
+it. `est-pipe-diff` checked 3,561 `SLOT_CLEAR` slots against the model at
+8da2de6, `est-pipe-random` compares them with group 7's core, and a pipeline
+without the clear failed it. The top-level cases `tb_smoke` and
+`tb_burst_excite` give 96 and 384 records equal to the model with the rule
+on. At 3be97ee every CI test passed (179, two at a time) except the five
+that run nextpnr on the whole image (`pack-top`, `fit-top`,
+`fit-report-bad`, `floorplan-bad` and `regions-bad`), which were not run.
+
 ## Not run or not covered
 
-- **RTL.** The rule is not in the RTL, so every comparison of the RTL with
-  the model runs with the setting off, and the fault remains in the image.
-  The RTL needs the two signed quotients from the correlator's serial divider
-  (two more passes of its division words per window), 14 bits per chain in
-  `est_job_t`, 25 bits of state per chain and the decision in the
-  estimator's row handling, the load of `max(E, 3)` in `S_DECIDE` beside the
-  lag move's, and a clear of `W` and `C` on the chain's first update in both
-  the shared pipeline and group 7's core. The reciprocal keeps its range. The
-  correlator's longer spectrum check must be taken into the latency budget,
-  and the change of the job format needs a design review. No cost was
-  measured.
+- **Design review.** The change of `est_job_t` and the new slot kind have
+  not had the design review that a change of the architecture gets.
+- **Timing.** Neither the wrapper out of context nor the routed image was
+  run with the rule. The LUT levels above are the only timing figure.
+- **Model acceptance.** `make acceptance` was not run with the rule as the
+  default. The runs above with the setting on at c868bbf stand for it.
 - **Loads that change every slot.** Both slot-by-slot sequences still miss in
   40 to 46 of 100 runs. There the fit is always a mixture of several loads,
   which the flat-block tables cannot describe, and the rule does not act.
