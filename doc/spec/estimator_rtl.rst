@@ -323,10 +323,10 @@ work, so one set of adders and compares serves them all.
   restart and the start of a confirmation are registered without the reset
   term, which is applied from ``do_reset`` wherever they are used. The kept
   parts and the steady and confirmation counts are written in the cycle
-  after the row, and no result starts in that cycle. In ``S_DECIDE`` a restarting chain takes
-  ``max(E, 3)``, a register that follows ``E`` like the move's exponent. A
-  restart never meets a move, because the windows from the change to the
-  restart are held and count no move.
+  after the row, and no result starts in that cycle. In ``S_DECIDE`` a
+  restarting chain takes ``max(E, 3)``, a register that follows ``E`` like
+  the move's exponent. A restart never meets a move, because the windows
+  from the change to the restart are held and count no move.
 * ``S_DECIDE`` also sets the hold of every chain that a reset, a move or a
   change of load sets, from registers: ``hold_windows`` for a reset or a
   move, at least 9 at the start of a confirmation, with a move
@@ -353,10 +353,11 @@ or after job k + 1's decision. The rules that keep the records independent of
 that order are these:
 
 * A reset clears both pending moves and the move counters. A reset or a move
-  loads the hold counter. One decided while the chain's result of the
-  finished job is still out marks the chain, and that result then counts no
-  move, uses the hold before the reset or move for its correction and
-  ``held`` flag, and loads ``hold_windows`` after it.
+  loads the hold counter in ``S_DECIDE``, from the registered decisions, so
+  the decision itself does not reach the counter's enable. One decided while
+  the chain's result of the finished job is still out marks the chain, and
+  that result then counts no move, uses the hold before the reset or move
+  for its correction and ``held`` flag, and loads ``hold_windows`` after it.
 * A change of load decided while the chain's result is still out keeps its
   floor of 9 or 63 in a register of the chain. That result counts a move as
   usual, uses its own hold for its correction and ``held`` flag, and then
