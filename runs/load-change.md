@@ -218,9 +218,9 @@ arithmetic. The estimator adds no cycle to a job.
 | Worst correction latency and least half slack (`jc_sched` at 041c717) | 443.59 us, 14.3 us | not run again, its correlation and job times are unchanged |
 
 The flat netlist grows by 3,273 LUT4, 493 carry cells and 3,719 flip-flops,
-about 4,260 LUT sites or 5% of the device. The packed image used 66,560 LUT
-sites (79%) at 715ac5e (`runs/release-715ac5e.md`), and neither commit above
-was packed. The wrappers carry most of the growth: the load state, the
+at least 4,260 LUT sites (LUT4 and two a carry cell) or 5% of the device.
+The packer gave 68,653 LUT sites (82%) at ec70ce3 (`runs/lag-move-gain.md`),
+so the image now needs about 87%. 3be97ee was not packed. The wrappers carry most of the growth: the load state, the
 distance, the hold floors and the second exponent register, with the job's
 56 new bits in every wrapper and group.
 
