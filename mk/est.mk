@@ -100,6 +100,27 @@ test-est-jobseq: $(EST_SEQ_TB)
 	  grep -q "^MISSING scenario: chain 0 changes load" $(EST_BUILD)/jobseq_fault3.log && \
 	  echo "the three planted expectations fail"'
 
+# The load plan must fail on a copy of the sequencer whose restarting chains
+# keep W and C, with a record of chain 0's restart job.
+EST_LOAD_BAD := $(EST_BUILD)/load-bad
+
+$(EST_LOAD_BAD)/Vtb_rls_top: sim/est/tb_jobseq.cpp sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) \
+    $(EST_ROM) $(EST_SEQ_LIB)
+	@mkdir -p $(dir $@)
+	sed "s/slot.kind = SLOT_CLEAR;/slot.kind = SLOT_HOLD;/" rtl/est/jc_rls.sv > $(dir $@)jc_rls.sv
+	! cmp -s rtl/est/jc_rls.sv $(dir $@)jc_rls.sv
+	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --x-assign unique --x-initial unique --top-module tb_rls_top \
+	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -GROM_FILE='"$(abspath $(EST_ROM))"' -Mdir $(dir $@) \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" -LDFLAGS "$(abspath $(EST_SEQ_LIB))" \
+	  $(EST_CELLS) $(EST_PKG) $(filter-out rtl/est/jc_rls.sv,$(EST_RTL)) $(dir $@)jc_rls.sv sim/est/tb_rls_top.sv \
+	  $(abspath sim/est/tb_jobseq.cpp) -o Vtb_rls_top > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+TESTS += est-load-bad
+test-est-load-bad:
+	@scripts/run_test est-load-bad 400 sh -c '$(MAKE) --no-print-directory $(EST_LOAD_BAD)/Vtb_rls_top || exit 1; \
+	  ! $(EST_LOAD_BAD)/Vtb_rls_top load gap > $(EST_LOAD_BAD)/run.log 2>&1 || exit 1; \
+	  grep -m 1 "^ERROR .*record job 48 chain 0" $(EST_LOAD_BAD)/run.log'
+
 # Row L6: chains held at lags 96 and -96 while their delays move beyond, a
 # base lag and a peak beyond the limit, back to back and after gaps. A run
 # with the limit one short must fail.

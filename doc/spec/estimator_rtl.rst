@@ -607,6 +607,10 @@ The CI tests of the unit are in ``mk/est.mk``:
        back, after idle gaps and at every offset over the last job's
        extraction, restarts after a change of load, and chains held at the
        lag limit
+   * - ``est-load-bad``
+     - ``est-jobseq``'s load plan after gaps on a copy of ``jc_rls`` whose
+       restarting chains keep ``W`` and ``C``, which must fail at chain 0's
+       record of its restart
    * - ``est-extract-queue``, ``est-extract-queue-rounds``
      - Eight groups' settle-round offers through the request queue and the
        shared unit against ``extract()`` (in ``mk/extracttest.mk``)
