@@ -245,6 +245,8 @@ without the clear failed it. The top-level cases `tb_smoke` and
 on. At 3be97ee every CI test passed (179, two at a time) except the five
 that run nextpnr on the whole image (`pack-top`, `fit-top`,
 `fit-report-bad`, `floorplan-bad` and `regions-bad`), which were not run.
+The CI test `est-load-bad`, added at a6118cb, runs the load plan on a copy
+of the sequencer without the clear and fails as it must.
 
 ## Not run or not covered
 
