@@ -91,8 +91,13 @@ State and formats
      - 12
      -
      - Acquired flag, hold (6), move count (2) and direction, far-peak count (2)
+   * - load check
+     - 25
+     -
+     - Lag-one parts of the last exciting window (7 + 7, signed), steady
+       count (6), confirmation count (4) and a flag that the parts are known
 
-The state of one chain is 772 bits with the last estimate and correction
+The state of one chain is 797 bits with the last estimate and correction
 (96 bits). Every multiplier operand is 18 bits signed.
 
 Update sequence
@@ -205,6 +210,64 @@ diagonal words ``2^32``, and ``E = p_init_log2 + 2``, which is
 ``P = 2^p_init_log2·I``. The defaults start ``P`` at half the bound, so
 forgetting runs from the first update and every excited direction converges
 within a few windows.
+
+Restart after a change of load
+------------------------------
+
+The taps remember about ``2^m`` updates (32 windows at ``m = 14``) and ``W`` and
+``C`` four times as many. After a change of load the state therefore holds a
+mixture of two spectra, and the extraction reads that mixture as one flat
+block at the centre and width of ``W`` and ``C``. In the model without the rule
+below, records beyond the targets are released for up to 667 windows after a
+change between full load and a partial load (``runs/load-change.md``).
+
+Every estimator makes the rule below. The model's setting ``load_restart``
+turns it off only for the runs that show the fault. The rule uses two values
+that the correlator forms from its ``r0`` and ``r1`` of every window and
+passes in ``est_job_t`` (correlator chapter):
+
+.. code-block:: text
+
+   rho1_re = sign(Re r1)·min(63, floor(64·|Re r1| / r0))
+   rho1_im = sign(Im r1)·min(63, floor(64·|Im r1| / r0))
+
+Each chain keeps the two values of its last exciting window, a steady count
+and a confirmation count. In every exciting window that does not reset the
+chain, after step 2 of the lag tracking and before the updates, the window is
+a change of load when ``|Δrho1_re| + |Δrho1_im|`` against the kept values is
+more than 24 (``LOAD_CHANGE_LIMIT`` in the model). Then:
+
+* A change after at least 32 exciting windows without one
+  (``LOAD_STEADY_WINDOWS``) starts the confirmation at 1 and raises the hold
+  counter to at least 9.
+* A change while a confirmation runs ends it without a restart.
+* A window without a change advances a running confirmation. When it passes
+  8 (``LOAD_CONFIRM_WINDOWS``), the chain restarts: ``W = C = 0``,
+  ``E = max(E, 3)`` and the hold counter is raised to at least
+  ``load_hold_windows`` (63). The taps and ``M`` are kept.
+* The steady count is cleared by a change and otherwise counts up to 63.
+
+The first exciting window after power-up only keeps its values, and a reset
+of the chain clears both counts.
+
+The window of the change and the windows that confirm it are held, so their
+records keep the correction from before the change. A load that changes
+every slot never confirms and is fitted as without the rule. With ``E = 3``
+the largest true diagonal of ``P`` lies between 2 and 4.13, because ``M`` can
+have grown by 3.2% since its last renormalization. The data since the restart
+then outweigh the old fit at once, forgetting stops until ``P`` is back below
+the bound, and ``γ`` stays below ``2^7`` as without a lag move, so the
+restart does not widen the reciprocal's range.
+
+On one load the distance between successive windows stayed at or below 22 in
+2,000 windows of each of nine loads (full load, 82 and 137 resource blocks at
+either edge, 89 at RB 72, 100 in the centre, 120 at RB 40 and 200 at the lower
+edge). An outlying window after a steady stretch holds the correction for 9
+windows, and restarts the chain on the same load unless the next window ends
+the confirmation. The mean values of the loads in the
+acceptance sequences lie 44 or more apart, but closer loads may not restart
+the chain (30 for full load and 200 resource blocks at the lower edge, 34 for
+89 and 100 resource blocks).
 
 Multiplier schedule
 -------------------

@@ -10,6 +10,10 @@ namespace jc {
 constexpr int GROUP_CHAINS = 4;
 constexpr int SAMPLES = 512;
 constexpr int LAG_LIMIT = 96;   // keeps the correlator's search and a lag plus a move in 8 bits
+constexpr int LOAD_CHANGE_LIMIT = 24;     // |d rho1_re| + |d rho1_im| of a change of load
+constexpr int LOAD_STEADY_WINDOWS = 32;   // exciting windows without a change before one counts
+constexpr int LOAD_CONFIRM_WINDOWS = 8;   // windows on the new load before the restart
+constexpr int LOAD_RESTART_EXPONENT = 3;  // least E after a restart, P between 2 and 4
 
 struct EstConfig {
     RlsConfig rls;
@@ -17,6 +21,11 @@ struct EstConfig {
     int move_windows = 2;
     int reacq_windows = 3;
     int move_threshold = 614;   // LSB 2^-10 sample
+
+    // Restart of the fit and the spectrum sums after a change of load. Off
+    // only where a test or tool shows the fault without it.
+    bool load_restart = true;
+    int load_hold_windows = 63;
 };
 
 // Mirrors cfg_row_t.
@@ -37,6 +46,8 @@ struct EstJob {
     int half[GROUP_CHAINS] = {};
     bool peak_far[GROUP_CHAINS] = {};
     int peak_lag[GROUP_CHAINS] = {};
+    int rho1_re[GROUP_CHAINS] = {};
+    int rho1_im[GROUP_CHAINS] = {};
 };
 
 // Mirrors est_flags_t.
@@ -47,6 +58,7 @@ struct EstFlags {
     bool no_window = false;
     bool frozen = false;
     bool updated = false;
+    bool load_changed = false;   // not in est_flags_t
 
     int bits() const
     {
@@ -89,6 +101,10 @@ struct ChainState {
     int16_t gain = 0, phase = 0, delay = 0;
     int16_t cor_gain = 0, cor_phase = 0, cor_delay = 0;
     int fraction = 0;
+    bool spectrum_known = false;
+    int rho1_re = 0, rho1_im = 0;   // of the last exciting window
+    int steady = 0;                 // exciting windows since the last change of load
+    int confirm = 0;                // windows on a new load, 0 when none is pending
 };
 
 // Running extremes that the acceptance runs report.
