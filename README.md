@@ -346,9 +346,25 @@ Met:
   taps of 25 ps (one unit interval at 600 Mb/s), above which the frame lane's
   start mark is lost. The link testbench uses at most 10 taps (clocks
   chapter, Simulation models).
-- **After a change of load**, for example 89 resource blocks to full load,
-  released gain estimates are 0.1 to 0.27 dB off for about 90 windows
-  (`runs/lag-move-gain.md`). The cause was not looked into.
+- **Loads that change every slot miss the targets.** After a single change
+  of load the estimator used to keep the old spectrum in `W` and `C` for
+  about 128 windows and in its taps for about 32, and the flat-block
+  extraction misread the mixture: records beyond the targets were released
+  for up to 667 windows, by up to 0.378 dB, 15.7 degrees and 0.142 sample
+  (`make acceptance-loads`, `runs/load-change.md`,
+  `runs/lag-move-load-tests.md`). The model and the RTL now restart a chain
+  whose load has changed from a steady one (estimator chapter, Restart after
+  a change of load; 3be97ee), and the five single changes release no record
+  beyond the targets. Loads that change every slot never confirm a restart,
+  the fit stays a mixture, and 40 to 46 of 100 runs release records beyond
+  the targets (CI test `model-load-changes`, a known failure). The detector's
+  margin is small: the distance between windows on one load reached 22
+  against the threshold of 24, and close loads (full load and 200 resource
+  blocks at the lower edge, 30 apart) may not restart the chain. The rule
+  adds about 3,300 LUT4 and 3,700 flip-flops to the flat netlist
+  (`synth-top` at 3be97ee), the change of `est_job_t` and the new
+  `SLOT_CLEAR` slot have not been timed, and `make acceptance` has not been
+  run with the rule on by default.
 - **Late marking is pessimistic.** The header does not give the window's
   place in its symbol, so a correction up to 29.2 us inside the limit is
   counted in `COR_LATE` when its window ended late in its symbol. The bound
