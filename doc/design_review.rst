@@ -20,7 +20,8 @@ and route tool. Rows T2 to T4 come from path walks of the placed image. Rows H1 
 hand-off documents and the counter crossing were checked against the RTL,
 row H4 when the fix of H1 was written, row H5 when the interface document
 was checked against the RTL once more,
-and rows V1 and V2 when a release run of the pipeline testbench failed. Each row gives the failing case, its severity, the fix and the test or
+rows V1 and V2 when a release run of the pipeline testbench failed, and rows
+G2, H6 and T5 from cases worked through after release 1.0. Each row gives the failing case, its severity, the fix and the test or
 run that covers it. The status column says whether that test exists and what
 it last showed.
 
@@ -506,6 +507,24 @@ it last showed.
        the targets, and every planted copy fails it. ``est-jobseq`` fails on
        copies of the RTL without the step, the hold or the gate
        (``runs/lag-move-gain.md``, ec70ce3)
+   * - G2
+     - A change of load, for example 89 resource blocks to full load, leaves
+       ``W`` and ``C`` with the old spectrum for about 128 windows and the
+       taps with a fit to both loads for about 32, and the flat-block
+       extraction reads the mixture wrongly. Records beyond the targets were
+       released for up to 667 windows, by up to 15.7 degrees
+       (``runs/load-change.md``).
+     - high
+     - A chain whose lag-one parts jump after a steady stretch holds its
+       correction, and once the new load has stayed for 8 windows clears
+       ``W`` and ``C``, raises ``E`` to at least 3 and holds for 63 windows
+       (estimator chapter, Restart after a change of load), in the model and
+       the RTL.
+     - ``model-load-changes``, ``model-tracker_load_change`` and its planted
+       copies, ``est-jobseq`` (a 64-job load plan), ``est-load-bad``,
+       ``group-smoke`` (the lag-one parts), ``est-pipe-diff`` (the clear slot)
+     - single changes pass. Loads that change every slot still miss the
+       targets (``model-load-changes`` is a known failure)
    * - K1
      - A board whose data lanes span three bits, one bit early to two bits
        late of the frame lane (the smoke testbench's), fits only the later
@@ -771,6 +790,17 @@ it last showed.
        between own clock edges on the RTL of fcd27bb
        (``runs/reset-cut-tests.md``). The reset rule has not been run on a
        routed image
+   * - T5
+     - ``make pnr-seeds`` reported every seed but returned the last seed's
+       status alone, so a release whose committed seed failed passed when
+       seed 4 passed.
+     - medium
+     - Each seed's report status is kept, and ``flow/seeds_gate.py`` passes
+       only when all four are reported and the committed seed and at least
+       one other pass.
+     - ``flow-seeds-gate`` (a planted failing seed 1 fails the gate and the
+       recipe)
+     - passes
    * - V1
      - The pipeline testbench gave group 1's reference core its power-up
        INIT in the first cycle, before the core's registered phase copies
