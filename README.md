@@ -16,10 +16,11 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 `.ci/run` installs what the tests need and runs this command. It runs every CI
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
-does not fail the run, and a listed test that passes does. The list is empty.
-At 715ac5e, `.ci/run` in a clean clone with an empty HOME passed every
-test: 177 passed, 0 failed, in 911 s beside four routers
-(`runs/release-715ac5e.md`).
+does not fail the run, and a listed test that passes does. The list holds
+`model-load-changes` (known issues, loads that change every slot). At
+82548b4, `.ci/run` in a clean clone with an empty HOME gave 195 passed,
+0 failed and that known failure, in 33 minutes beside four routers, a
+placement and the model's acceptance runs (`runs/route-fcd27bb.md`).
 
 ## Other targets
 
