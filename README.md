@@ -328,12 +328,13 @@ Met:
   words queued before it. The link FIFO's read latency is 5 `est_clk` cycles,
   9.8 words of 16 by arithmetic, while the scheduling model still reads with
   4 (budgets chapter).
-- **Lag moves undone after their hold.** In the one-hour model run at
-  eaf20e0, with the lag-move settle rules, chains 0 and 3 moved their lag 24
-  and 16 times (16 and 14 without the rules) and moved back within 48 windows
-  7 and 3 times (0 and 1 before). The share of windows within the targets did
-  not change (97.3% to 97.7%). The cause was not looked into
-  (`runs/lag-move-gain.md`).
+- **Lag moves undone without the load restart.** In the one-hour model run
+  at eaf20e0, with the lag-move settle rules but not yet the restart after a
+  change of load, chains 0 and 3 moved their lag 24 and 16 times and moved
+  back within 48 windows 7 and 3 times (0 and 1 before the rules,
+  `runs/lag-move-gain.md`). At 82548b4, with both, the four chains moved 16,
+  14, 13 and 12 times and undid none. The cause of the earlier reversals was
+  not looked into.
 - **Gamma exponents 9 and 10 are not simulated.** The reciprocal takes the
   gamma exponent to 10 since 3ba3bd1, but no simulation reached 9 or 10;
   `est-gamma` checks them against the formula only.
@@ -364,8 +365,13 @@ Met:
   blocks at the lower edge, 30 apart) may not restart the chain. The rule
   adds about 3,300 LUT4 and 3,700 flip-flops to the flat netlist
   (`synth-top` at 3be97ee), the change of `est_job_t` and the new
-  `SLOT_CLEAR` slot have not been timed, and `make acceptance` has not been
-  run with the rule on by default.
+  `SLOT_CLEAR` slot have not been timed. `make acceptance` at 82548b4, with
+  the rule on by default, met the step, partial-load, lag, idle and move
+  targets and the hour run (99.5% to 99.6% of updated windows within the
+  targets, states bounded, largest P diagonal 2.92), gave 0 records beyond
+  the targets in 100 runs of each single change, and 4,926 and 3,294 in 46
+  and 40 of 100 runs of the two slot-by-slot sequences
+  (`runs/route-fcd27bb.md`).
 - **Late marking is pessimistic.** The header does not give the window's
   place in its symbol, so a correction up to 29.2 us inside the limit is
   counted in `COR_LATE` when its window ended late in its symbol. The bound
