@@ -508,7 +508,12 @@ Implementation checks
   to fail on a broken plan.
 - The whole design is synthesized and packed for the device in CI.
 - The crossing check reads every routed run, and its self-test shows it failing
-  on a planted long path and on a crossing through logic.
+  on a planted long path, on a crossing through logic, on a reset of one clock
+  into running flops of another and on a late reset into a first stage.
+- The reset rule of the crossing check also runs on the synthesized image in
+  CI (``reset-paths-top``): every reset path between clocks must end at a
+  synchronizer first stage or be a listed path, and a copy with the old UDP
+  flush planted must fail (``reset-paths-top-bad``).
 
 Release runs
 ------------
