@@ -69,7 +69,10 @@ reproduced from a clean checkout. A clean `make release` at fcd27bb (the
 RTL of 715ac5e) on another machine of this kind reproduced every other
 figure, but all four routers reached the flow's 5 h limit with 23,815,
 22,886, 20,715 and 30,737 arcs left, so `pnr-seeds` and `make release`
-failed with no routed figure.
+failed with no routed figure. A clean place and route of fcd27bb on this
+machine kind gave the release run's placements to the last digit, and its
+four routers also reached the limit, with 24,020 to 36,483 arcs left
+(`runs/route-fcd27bb.md`).
 
 The RTL on main has changed since release 1.0 (the dual-clock FIFO flush,
 the reset pairs of every crossing, the SPI target's reset rule and the
@@ -254,9 +257,13 @@ Met:
   14,640 s on the eight seeds at 7ae2bd7, and 13,145 to 16,813 s with
   twelve routers side by side at ca86b8e and 0733b10, where four of twelve
   did not finish within 5 h (`runs/release-ca86b8e.md`), and 14,736 to
-  17,025 s at 715ac5e with four routers (`runs/release-715ac5e.md`), so a
-  release run fits a session only when it starts at once with no more routers than
-  the machine has free cores. The image fills 79% of the LUT sites against the static
+  17,025 s at 715ac5e with four routers (`runs/release-715ac5e.md`). On
+  the machine kind of the clean runs since, the same placements of fcd27bb
+  did not route within the flow's 5 h limit (24,020 to 36,483 arcs left,
+  `runs/route-fcd27bb.md`), and the image after the reset and estimator
+  fixes packs into 87% of the LUT sites, where the static placer's strict
+  legaliser had not finished after 96 minutes. No release run can be
+  rebuilt until the routing work comes down. The image fills 79% of the LUT sites against the static
   placer's 70% target, and the strict legaliser adds 20% to the wire;
   group 7's own RLS core and its wrapper alone take 11,583 of the 66,467
   sites on seed 3 at 38d0065, about two thirds of what the shared pipeline
