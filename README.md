@@ -75,10 +75,11 @@ four routers also reached the limit, with 24,020 to 36,483 arcs left
 (`runs/route-fcd27bb.md`).
 
 The RTL on main has changed since release 1.0 (the dual-clock FIFO flush,
-the reset pairs of every crossing, the SPI target's reset rule and the
-lag-move settle rules) and has not been placed and routed. Its synthesis
-packs into 68,653 LUT sites (82%, `synth-top` and `pack-top` at ec70ce3)
-against 66,560 (79%) at 715ac5e, which will lengthen routing.
+the reset pairs of every crossing, the SPI target's reset rule, the
+lag-move settle rules and the restart after a change of load) and has not
+been placed and routed. At 82548b4 it synthesizes to 51,723 LUT4, 7,058
+CCU2C and 61,031 flip-flops, which pack into 73,470 LUT sites (87%)
+against 66,560 (79%) at 715ac5e (`runs/route-fcd27bb.md`).
 
 Met:
 
