@@ -56,43 +56,36 @@ test-model-lag-bad-%: $(MODEL_LIB) model/tests/tracker_lag_tracking.cpp
 	  while read -r check; do grep -q "^FAIL $$check" $$dir/run.log || { echo "not caught: $$check"; exit 1; }; done < $$dir/expect; \
 	  echo "planted fault caught"'
 
-# LAG MOVE SETTLING ON PLANTED COPIES
-# Each case names the model file that it spoils, and tracker_move_settle must
-# fail on the copy with every line that its "# expect:" patterns match.
-MODEL_MOVE_BAD := $(patsubst tests/cases/model_move_bad_%.sed,%,$(wildcard tests/cases/model_move_bad_*.sed))
-TESTS += $(addprefix model-move-bad-,$(MODEL_MOVE_BAD))
-test-model-move-bad-%: $(MODEL_LIB) model/tests/tracker_move_settle.cpp
-	@scripts/run_test model-move-bad-$* 300 sh -c '\
-	  dir=$(MODEL_BUILD)/move-bad/$*; case=tests/cases/model_move_bad_$*.sed; \
+# PLANTED MODEL COPIES
+# Each case names the model file that it spoils, and its test must fail on
+# the copy with every line that the case's "# expect:" patterns match. The
+# lag move cases run tracker_move_settle, the change-of-load cases
+# tracker_load_change.
+planted_model_copy = @scripts/run_test model-$(PLANT_KIND)-bad-$* 300 sh -c '\
+	  dir=$(MODEL_BUILD)/$(PLANT_KIND)-bad/$*; case=tests/cases/model_$(PLANT_KIND)_bad_$*.sed; \
 	  rm -rf $$dir && mkdir -p $$dir || exit 1; \
-	  source=$$(sed -n "s/^# file: //p" $$case); test -f "$$source" || { echo "no source named"; exit 1; }; \
+	  source=$$(sed -n "s/^\# file: //p" $$case); test -f "$$source" || { echo "no source named"; exit 1; }; \
 	  sed -f $$case $$source > $$dir/copy.cpp || exit 1; \
 	  if cmp -s $$source $$dir/copy.cpp; then echo "fault not planted"; exit 1; fi; \
 	  $(CXX) $(MODEL_CXXFLAGS) -c $$dir/copy.cpp -o $$dir/copy.o || exit 1; \
-	  $(CXX) $(MODEL_CXXFLAGS) model/tests/tracker_move_settle.cpp $$dir/copy.o $(MODEL_LIB) -o $$dir/test || exit 1; \
+	  $(CXX) $(MODEL_CXXFLAGS) $(PLANT_TEST) $$dir/copy.o $(MODEL_LIB) -o $$dir/test || exit 1; \
 	  if $$dir/test > $$dir/run.log; then cat $$dir/run.log; echo "passed with the fault planted"; exit 1; fi; \
 	  cat $$dir/run.log; \
-	  grep "^# expect: " $$case | cut -c11- > $$dir/expect || exit 1; \
+	  grep "^\# expect: " $$case | cut -c11- > $$dir/expect || exit 1; \
 	  test -s $$dir/expect || exit 1; \
 	  while read -r check; do grep -q "^FAIL $$check" $$dir/run.log || { echo "not caught: $$check"; exit 1; }; done < $$dir/expect; \
 	  echo "planted fault caught"'
 
-# LOAD RESTART ON PLANTED COPIES
-# As above for the restart after a change of load and tracker_load_change.
+MODEL_MOVE_BAD := $(patsubst tests/cases/model_move_bad_%.sed,%,$(wildcard tests/cases/model_move_bad_*.sed))
+TESTS += $(addprefix model-move-bad-,$(MODEL_MOVE_BAD))
+test-model-move-bad-%: PLANT_KIND = move
+test-model-move-bad-%: PLANT_TEST = model/tests/tracker_move_settle.cpp
+test-model-move-bad-%: $(MODEL_LIB) model/tests/tracker_move_settle.cpp
+	$(planted_model_copy)
+
 MODEL_LOAD_BAD := $(patsubst tests/cases/model_load_bad_%.sed,%,$(wildcard tests/cases/model_load_bad_*.sed))
 TESTS += $(addprefix model-load-bad-,$(MODEL_LOAD_BAD))
+test-model-load-bad-%: PLANT_KIND = load
+test-model-load-bad-%: PLANT_TEST = model/tests/tracker_load_change.cpp
 test-model-load-bad-%: $(MODEL_LIB) model/tests/tracker_load_change.cpp
-	@scripts/run_test model-load-bad-$* 300 sh -c '\
-	  dir=$(MODEL_BUILD)/load-bad/$*; case=tests/cases/model_load_bad_$*.sed; \
-	  rm -rf $$dir && mkdir -p $$dir || exit 1; \
-	  source=$$(sed -n "s/^# file: //p" $$case); test -f "$$source" || { echo "no source named"; exit 1; }; \
-	  sed -f $$case $$source > $$dir/copy.cpp || exit 1; \
-	  if cmp -s $$source $$dir/copy.cpp; then echo "fault not planted"; exit 1; fi; \
-	  $(CXX) $(MODEL_CXXFLAGS) -c $$dir/copy.cpp -o $$dir/copy.o || exit 1; \
-	  $(CXX) $(MODEL_CXXFLAGS) model/tests/tracker_load_change.cpp $$dir/copy.o $(MODEL_LIB) -o $$dir/test || exit 1; \
-	  if $$dir/test > $$dir/run.log; then cat $$dir/run.log; echo "passed with the fault planted"; exit 1; fi; \
-	  cat $$dir/run.log; \
-	  grep "^# expect: " $$case | cut -c11- > $$dir/expect || exit 1; \
-	  test -s $$dir/expect || exit 1; \
-	  while read -r check; do grep -q "^FAIL $$check" $$dir/run.log || { echo "not caught: $$check"; exit 1; }; done < $$dir/expect; \
-	  echo "planted fault caught"'
+	$(planted_model_copy)
