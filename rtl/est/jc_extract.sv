@@ -29,8 +29,8 @@ module jc_extract
   localparam logic [14:0] GAIN_K14  = 15'd26981;
   localparam int          OCTAVE    = 6165;
   localparam int          GAIN_TOP  = 11 * OCTAVE - 8873;   // bit length 36, less 20 log10(K^2)
-  localparam logic [9:0]  RHO_MAX   = 10'd959;
-  localparam logic [11:0] RAW_MAX   = 12'd3967;
+  localparam logic [9:0]  RHO_MAX   = 10'd959;    // one below 15 * 64, so a limit on bits 9:6
+  localparam logic [11:0] RAW_MAX   = 12'd3967;   // one below 31 * 128, so a limit on bits 11:7
 
   typedef logic signed [CW-1:0] word_t;
   typedef logic signed [ZW-1:0] angle_t;
@@ -57,6 +57,26 @@ module jc_extract
     endcase
   endfunction
 
+  // Both signs of every micro-rotation, so that one adder serves both
+  // directions
+  function automatic logic [31:0][ZW-1:0] rotation_table();
+    for (int k = 0; k < 16; k++) begin
+      rotation_table[k]      = atan(4'(k));
+      rotation_table[16 + k] = -atan(4'(k));
+    end
+  endfunction
+
+  localparam logic [31:0][ZW-1:0] ROTATION = rotation_table();
+
+  // Compares with a quarter turn, on the top three bits
+  function automatic logic above_quarter(input angle_t a);
+    return !a[ZW-1] && (a[ZW-2] || (a[ZW-3] && |a[ZW-4:0]));
+  endfunction
+
+  function automatic logic below_minus_quarter(input angle_t a);
+    return a[ZW-1] && !(a[ZW-2] && a[ZW-3]);
+  endfunction
+
   // ARBITER
   // The pick is registered, also while busy, and the request is taken in
   // the next idle cycle if it is still offered. The registered select keeps
@@ -67,7 +87,7 @@ module jc_extract
   // the start of the sequence follow from the accepted flag in the next
   // cycle, because the request valids come from every group across the die
   // and the state and datapath sit elsewhere.
-  logic [IW-1:0] pick, last;
+  logic [IW-1:0] pick;
   logic          picked;
   logic          idle;
   logic          take;           // offer of the pick sampled in this cycle
@@ -86,21 +106,29 @@ module jc_extract
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pick     <= '0;
-      last     <= IW'(REQUESTERS - 1);
       picked   <= 1'b0;
       accepted <= 1'b0;
     end else begin
       accepted <= take;
-
-      if (take) begin
-        last   <= pick;
-        picked <= 1'b0;
-      end else begin
-        pick   <= after(req_valid, last);
-        picked <= |req_valid;
-      end
+      picked   <= !take && |req_valid;
     end
+
+  // A single requester is always the pick. Its register would stay at zero,
+  // but synthesis does not find that and gates every bit of the copy with it.
+  if (REQUESTERS > 1) begin : choice
+    logic [IW-1:0] last;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        pick <= '0;
+        last <= IW'(REQUESTERS - 1);
+      end else if (take)
+        last <= pick;
+      else
+        pick <= after(req_valid, last);
+  end else begin : single
+    assign pick = '0;
+  end
 
   // SEQUENCE
   typedef enum logic [4:0] {
@@ -282,6 +310,12 @@ module jc_extract
                 || state == E_TAP0 || state == E_TAP2 || state == E_SUM || state == E_SUM_B
                 || (state == E_SCALE && !power_big) || state == E_DIFF;
 
+  // A quarter turn only changes the top three bits of the angle.
+  angle_t z_step, z_turn;
+
+  assign z_step = z + ROTATION[{up, shift}];
+  assign z_turn = {z[ZW-1:ZW-3] + (counter_clockwise ? 3'b111 : 3'b001), z[ZW-4:0]};
+
   always_ff @(posedge clk) begin
     if (xy_load) begin
       x <= x_next;
@@ -294,13 +328,13 @@ module jc_extract
         if (pre)
           z <= !turned ? '0 : counter_clockwise ? -QUARTER : QUARTER;
         else
-          z <= up ? z - atan(shift) : z + atan(shift);
+          z <= z_step;
       E_ROT0, E_ROT2:
         if (pre) begin
           if (turned)
-            z <= counter_clockwise ? z - QUARTER : z + QUARTER;
+            z <= z_turn;
         end else
-          z <= up ? z - atan(shift) : z + atan(shift);
+          z <= z_step;
       E_TAP2:
         z <= -centre;
       default: ;
@@ -308,12 +342,12 @@ module jc_extract
 
     if (state == E_TAP0) begin
       centre  <= z;
-      z_over  <= z > QUARTER;
-      z_under <= z < -QUARTER;
+      z_over  <= above_quarter(z);
+      z_under <= below_minus_quarter(z);
     end
     if (state == E_TAP2) begin
-      z_over  <= centre < -QUARTER;
-      z_under <= centre > QUARTER;
+      z_over  <= below_minus_quarter(centre);
+      z_under <= above_quarter(centre);
     end
 
     if (state == E_VECTOR) begin
@@ -383,6 +417,10 @@ module jc_extract
 
   always_ff @(posedge clk) begin
     logic signed [ACCW-1:0] addend, sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [ACCW:0]          total;     // bit 0 only carries in
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                   subtract;
     if (mul_start) begin
       mul_op     <= mul_load;
       mul_bits   <= mul_load_bits;
@@ -391,14 +429,14 @@ module jc_extract
       mul_signed <= state == E_TABLE;
       acc        <= '0;
     end else if (mul_busy) begin
-      addend = mul_bits[0] ? ACCW'(mul_op) : '0;
-      if (mul_count == mul_last) begin
-        sum = (mul_signed) ? acc - addend : acc + addend;
+      addend   = mul_bits[0] ? ACCW'(mul_op) : '0;
+      subtract = mul_signed && mul_count == mul_last;
+      total    = {acc, 1'b1} + {subtract ? ~addend : addend, subtract};
+      sum      = total[ACCW:1];
+      if (mul_count == mul_last)
         acc <= sum;
-      end else begin
-        sum = acc + addend;
+      else
         acc <= sum >>> 1;
-      end
       mul_bits  <= mul_bits >> 1;
       mul_count <= mul_count + 4'd1;
     end
@@ -472,9 +510,9 @@ module jc_extract
 
   always_ff @(posedge clk)
     if (state == E_TAP2)
-      rho <= (div_over || quotient[9:0] > RHO_MAX) ? RHO_MAX : quotient[9:0];
+      rho <= (div_over || &quotient[9:6]) ? RHO_MAX : quotient[9:0];
 
-  assign raw = (div_over || quotient > RAW_MAX) ? RAW_MAX : quotient;
+  assign raw = (div_over || &quotient[11:7]) ? RAW_MAX : quotient;
 
   // TABLES
   // One ROM word holds LOG_DB (35:23), CORRECTION_GAIN (22:12) and
@@ -538,38 +576,50 @@ module jc_extract
   always_comb begin
     stepping = 1'b0;
     bit_now  = 1'b0;
-    if (tab_step >= 5'd4 && tab_step <= 5'd10) begin
-      stepping = 1'b1;
-      bit_now  = column_frac[3'(tab_step - 5'd4)];
-    end
-    if (tab_step >= 5'd12 && tab_step <= 5'd18) begin
-      stepping = 1'b1;
-      bit_now  = column_frac[3'(tab_step - 5'd12)];
-    end
-    if (tab_step >= 5'd21 && tab_step <= 5'd26) begin
-      stepping = 1'b1;
-      bit_now  = row_frac[3'(tab_step - 5'd21)];
+    for (int k = 0; k < 7; k++) begin
+      if (tab_step == 5'(4 + k) || tab_step == 5'(12 + k)) begin
+        stepping = 1'b1;
+        bit_now  = column_frac[k];
+      end
+      if (k < 6 && tab_step == 5'(21 + k)) begin
+        stepping = 1'b1;
+        bit_now  = row_frac[k];
+      end
     end
   end
+
+  // One adder and one subtractor a lane. The adder takes the fraction steps
+  // and adds the part to a corner in the steps between them.
+  lane_t sum [2];
+  lane_t difference [2];
+
+  always_comb
+    for (int t = 0; t < 2; t++) begin
+      if (stepping)
+        sum[t] = part[t] + (bit_now ? delta[t] : lane_t'(0));
+      else
+        sum[t] = part[t] + ((tab_step == 5'd19) ? high[t] : low[t]);
+      difference[t] = ((tab_step == 5'd20) ? high[t] : rom_value[t]) - ((tab_step == 5'd5) ? high[t] : low[t]);
+    end
 
   always_ff @(posedge clk)
     if (state == E_TABLE)
       for (int t = 0; t < 2; t++) begin
         case (tab_step)
           5'd2:  low[t]        <= rom_value[t];
-          5'd3:  delta[t]      <= rom_value[t] - low[t];
+          5'd3:  delta[t]      <= difference[t];
           5'd4:  high[t]       <= rom_value[t];
-          5'd5:  delta_next[t] <= rom_value[t] - high[t];
-          5'd11: begin low[t] <= low[t] + part[t]; delta[t] <= delta_next[t]; end
-          5'd19: high[t]       <= high[t] + part[t];
-          5'd20: delta[t]      <= high[t] - low[t];
-          5'd27: low[t]        <= low[t] + part[t];
+          5'd5:  delta_next[t] <= difference[t];
+          5'd11: begin low[t] <= sum[t]; delta[t] <= delta_next[t]; end
+          5'd19: high[t]       <= sum[t];
+          5'd20: delta[t]      <= difference[t];
+          5'd27: low[t]        <= sum[t];
           default: ;
         endcase
         if (tab_step == 5'd3 || tab_step == 5'd11 || tab_step == 5'd20)
           part[t] <= '0;
         else if (stepping)
-          part[t] <= (part[t] + (bit_now ? delta[t] : lane_t'(0))) >>> 1;
+          part[t] <= sum[t] >>> 1;
       end
 
   // GAIN EXPONENT
@@ -597,6 +647,13 @@ module jc_extract
   logic signed [20:0] gain_sum;
   logic [23:0]        phase_base;      // angle of S and the rounding half, modulo a turn
   logic signed [19:0] delay_sum;
+
+  // Saturation to 16 bits on the bits above
+  function automatic logic [15:0] clamp(input logic signed [20:0] v);
+    if (v[20:15] == '0 || v[20:15] == '1)
+      return v[15:0];
+    return v[20] ? 16'h8000 : 16'h7FFF;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (state == E_TABLE && tab_step == 5'd28)
@@ -732,9 +789,9 @@ module jc_extract
         /* verilator lint_on UNUSEDSIGNAL */
         phase_sum = phase_base + acc[23:0];
         res.valid    <= 1'b1;
-        res.gain     <= 16'(saturate(64'(gain_sum), 16));
+        res.gain     <= clamp(gain_sum);
         res.phase    <= phase_sum[23:8];
-        res.delay    <= 16'(saturate(64'(delay_sum), 16));
+        res.delay    <= clamp(21'(delay_sum));
         res.fraction <= fraction;
         res_valid[owner] <= 1'b1;
       end
