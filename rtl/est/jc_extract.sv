@@ -387,12 +387,17 @@ module jc_extract
 
   assign tap_mid = (state == E_TAP0) ? tap[2] : tap[3];
 
-  // round(t1, 4) as half of bits 31:3 plus bit 3. The carry is a
-  // concatenation, because Yosys' reading of a size cast of a bit of a
-  // signed word sign-extends it.
+  // t1 is rounded as half of bits 31:3 plus bit 3. The product of the plus
+  // one is the multiplier itself, so it starts the accumulator in place of
+  // an adder in front of the operand. The phase product starts at 128 << 12
+  // in the same way, which is the rounding half of the phase.
+  logic round_up;
+
+  assign round_up = (state == E_TAP0 || state == E_TAP2) && tap_mid[0];
+
   always_comb begin
     mul_start     = 1'b0;
-    mul_load      = 32'(tap_mid >>> 1) + $signed({31'b0, tap_mid[0]});
+    mul_load      = 32'(tap_mid >>> 1);
     mul_load_bits = GAIN_K14;
     if (state == E_SCALE && !power_big) begin
       mul_start = 1'b1;
@@ -427,7 +432,7 @@ module jc_extract
       mul_count  <= '0;
       mul_last   <= (state == E_TABLE) ? 4'd12 : 4'd14;
       mul_signed <= state == E_TABLE;
-      acc        <= '0;
+      acc        <= (state == E_TABLE) ? ACCW'(128 << 12) : round_up ? ACCW'(GAIN_K14) : '0;
     end else if (mul_busy) begin
       addend   = mul_bits[0] ? ACCW'(mul_op) : '0;
       subtract = mul_signed && mul_count == mul_last;
@@ -645,7 +650,6 @@ module jc_extract
   // Formed while the phase product runs, so that the last cycle has one
   // adder and the saturations.
   logic signed [20:0] gain_sum;
-  logic [23:0]        phase_base;      // angle of S and the rounding half, modulo a turn
   logic signed [19:0] delay_sum;
 
   // Saturation to 16 bits on the bits above
@@ -662,7 +666,6 @@ module jc_extract
       logic signed [13:0] fraction_rounded;
       fraction_rounded = (14'(fraction) + 14'sd2) >>> 2;
       gain_sum   <= 21'(octaves) + 21'(log_db) + 21'(low[1]);
-      phase_base <= z[23:0] + 24'd128;
       delay_sum  <= 20'(lag) * 20'sd1024 + 20'(fraction_rounded);
     end
   end
@@ -787,7 +790,7 @@ module jc_extract
         /* verilator lint_off UNUSEDSIGNAL */
         logic [23:0] phase_sum;   // bits 7:0 are rounded off
         /* verilator lint_on UNUSEDSIGNAL */
-        phase_sum = phase_base + acc[23:0];
+        phase_sum = z[23:0] + acc[23:0];
         res.valid    <= 1'b1;
         res.gain     <= clamp(gain_sum);
         res.phase    <= phase_sum[23:8];
