@@ -222,11 +222,12 @@ module jc_extract
   logic         up;                  // x -= y >> i, y += x >> i, z -= atan
   logic         turned, counter_clockwise;
 
-  typedef enum logic [2:0] {B_SHIFT, B_A, B_B, B_TAP0, B_TAP2, B_SPECTRUM} b_source_t;
+  // Operand sources, one-hot so that the multiplexer is a plain AND-OR
+  localparam int B_SHIFT = 0, B_A = 1, B_B = 2, B_TAP0 = 3, B_TAP2 = 4, B_SPECTRUM = 5;
 
   // Operand controls are registers, set from the next state, so that no
   // state decoding sits in front of the operand multiplexers.
-  b_source_t    b_sel;
+  logic [5:0]   b_sel;
   logic         load;                // a is zero, the register is loaded
   logic         pre;                 // first cycle of a CORDIC pass, the quarter turn
   logic         vectoring, rotating, following;
@@ -275,23 +276,35 @@ module jc_extract
     keep    = !(load || pre);
     x_neg   = 1'b0;
     y_neg   = 1'b0;
-    x_carry = (b_sel == B_TAP0) ? tap[0][0] : (b_sel == B_TAP2) ? tap[4][0] : 1'b0;
-    y_carry = (b_sel == B_TAP0) ? tap[1][0] : (b_sel == B_TAP2) ? tap[5][0] : 1'b0;
-    if (b_sel == B_SHIFT) begin
+    x_carry = (b_sel[B_TAP0] && tap[0][0]) || (b_sel[B_TAP2] && tap[4][0]);
+    y_carry = (b_sel[B_TAP0] && tap[1][0]) || (b_sel[B_TAP2] && tap[5][0]);
+    if (b_sel[B_SHIFT]) begin
       x_neg = pre ? counter_clockwise : up;
       y_neg = pre ? !counter_clockwise : !up;
     end
   end
 
-  always_comb
-    case (b_sel)
-      B_A:        begin x_b = a_re;               y_b = a_im;               end
-      B_B:        begin x_b = b_re;               y_b = b_im;               end
-      B_TAP0:     begin x_b = tap_half(tap[0]);   y_b = tap_half(tap[1]);   end
-      B_TAP2:     begin x_b = tap_half(tap[4]);   y_b = tap_half(tap[5]);   end
-      B_SPECTRUM: begin x_b = lag_one_re[CW-1:0]; y_b = lag_one_im[CW-1:0]; end
-      default:    begin x_b = y >>> shift;        y_b = x >>> shift;        end
-    endcase
+  // The shifts are apart from the AND-OR, whose unsigned masks would make
+  // them logical.
+  word_t x_shifted, y_shifted;
+
+  assign x_shifted = x >>> shift;
+  assign y_shifted = y >>> shift;
+
+  always_comb begin
+    x_b = ({CW{b_sel[B_A]}}        & a_re)
+        | ({CW{b_sel[B_B]}}        & b_re)
+        | ({CW{b_sel[B_TAP0]}}     & tap_half(tap[0]))
+        | ({CW{b_sel[B_TAP2]}}     & tap_half(tap[4]))
+        | ({CW{b_sel[B_SPECTRUM]}} & lag_one_re[CW-1:0])
+        | ({CW{b_sel[B_SHIFT]}}    & y_shifted);
+    y_b = ({CW{b_sel[B_A]}}        & a_im)
+        | ({CW{b_sel[B_B]}}        & b_im)
+        | ({CW{b_sel[B_TAP0]}}     & tap_half(tap[1]))
+        | ({CW{b_sel[B_TAP2]}}     & tap_half(tap[5]))
+        | ({CW{b_sel[B_SPECTRUM]}} & lag_one_im[CW-1:0])
+        | ({CW{b_sel[B_SHIFT]}}    & x_shifted);
+  end
 
   // One carry chain each, the carry entering below the word. A subtraction
   // is the inverted operand with a carry of one.
@@ -630,17 +643,23 @@ module jc_extract
   // GAIN EXPONENT
   // mS is shifted up until its top bit is set, one octave less a shift. It
   // has 62 cycles before the phase step reads LOG_DB at the nine bits below
-  // the top one, and needs at most 35.
+  // the top one, and needs at most 35. The same adder then adds the gain
+  // correction in table step 28, which leaves two terms for the phase step.
   logic signed [19:0] octaves;
+  logic signed [19:0] octave_step;
   logic [12:0]        log_db;
+
+  assign octave_step = normal[CW-1] ? 20'(low[1]) : -20'(OCTAVE);
 
   always_ff @(posedge clk) begin
     if (state == E_DIFF) begin
       normal  <= x;
       octaves <= 20'(GAIN_TOP);
-    end else if (!normal[CW-1]) begin
-      normal  <= normal << 1;
-      octaves <= octaves - 20'(OCTAVE);
+    end else begin
+      if (!normal[CW-1])
+        normal <= normal << 1;
+      if (!normal[CW-1] || (state == E_TABLE && tab_step == 5'd28))
+        octaves <= octaves + octave_step;
     end
     if (state == E_PHASE)
       log_db <= rom_q[35:23];
@@ -665,7 +684,7 @@ module jc_extract
     if (state == E_PHASE) begin
       logic signed [13:0] fraction_rounded;
       fraction_rounded = (14'(fraction) + 14'sd2) >>> 2;
-      gain_sum   <= 21'(octaves) + 21'(log_db) + 21'(low[1]);
+      gain_sum   <= 21'(octaves) + 21'(log_db);
       delay_sum  <= 20'(lag) * 20'sd1024 + 20'(fraction_rounded);
     end
   end
@@ -749,7 +768,7 @@ module jc_extract
       state     <= E_IDLE;
       step      <= '0;
       tab_step  <= '0;
-      b_sel     <= B_SHIFT;
+      b_sel     <= 6'(1 << B_SHIFT);
       load      <= 1'b0;
       pre       <= 1'b0;
       vectoring <= 1'b0;
@@ -764,12 +783,12 @@ module jc_extract
 
       // operand controls of the next state
       case (control_next)
-        E_SCALE:         b_sel <= B_SPECTRUM;
-        E_TAP0:          b_sel <= B_TAP0;
-        E_TAP2:          b_sel <= B_TAP2;
-        E_SUM, E_DIFF:   b_sel <= B_A;
-        E_SUM_B:         b_sel <= B_B;
-        default:         b_sel <= B_SHIFT;
+        E_SCALE:         b_sel <= 6'(1 << B_SPECTRUM);
+        E_TAP0:          b_sel <= 6'(1 << B_TAP0);
+        E_TAP2:          b_sel <= 6'(1 << B_TAP2);
+        E_SUM, E_DIFF:   b_sel <= 6'(1 << B_A);
+        E_SUM_B:         b_sel <= 6'(1 << B_B);
+        default:         b_sel <= 6'(1 << B_SHIFT);
       endcase
       load      <= control_next == E_SCALE || control_next == E_TAP0 || control_next == E_TAP2
                    || control_next == E_DIFF;
