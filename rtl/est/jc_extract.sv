@@ -139,10 +139,10 @@ module jc_extract
     E_ROT0,      // t0 turned by the centre
     E_TAP2,
     E_ROT2,      // t2 turned back by the centre
-    E_SUM,       // S = a + c, D = c - a
+    E_SUM,       // S = a + c
     E_SUM_B,     // S += b
     E_VECTOR,    // vectoring of S, directions recorded
-    E_DIFF,      // void test, load of D
+    E_DIFF,      // void test, D = c - a
     E_FOLLOW,    // D through the recorded rotations
     E_DIVIDE,    // raw delay
     E_TABLE,     // bias tables
@@ -214,7 +214,8 @@ module jc_extract
   word_t        x, y;
   angle_t       z;
   angle_t       centre;
-  word_t        a_re, a_im;          // t0 turned, then D
+  word_t        a_re, a_im;          // t0 turned
+  word_t        c_re, c_im;          // t2 turned back
   logic [1:0]   turn;                // quarter turn of the S vectoring: turned, counter-clockwise
   logic [15:0]  directions;          // micro-rotations of the S vectoring, first in bit 0
   logic         z_over, z_under;     // angle to turn beyond a quarter, found at the load
@@ -232,6 +233,7 @@ module jc_extract
   logic         pre;                 // first cycle of a CORDIC pass, the quarter turn
   logic         vectoring, rotating, following;
   logic         keep;                // a is the register, else zero
+  logic         load_difference;     // a is c, less b
   logic         x_neg, y_neg;
   logic         x_carry, y_carry;
   word_t        x_b, y_b, x_next, y_next;
@@ -282,6 +284,10 @@ module jc_extract
       x_neg = pre ? counter_clockwise : up;
       y_neg = pre ? !counter_clockwise : !up;
     end
+    if (load_difference) begin
+      x_neg = 1'b1;
+      y_neg = 1'b1;
+    end
   end
 
   // The shifts are apart from the AND-OR, whose unsigned masks would make
@@ -311,8 +317,8 @@ module jc_extract
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CW:0] x_sum, y_sum;           // bit 0 only carries in
   /* verilator lint_on UNUSEDSIGNAL */
-  assign x_sum  = {keep ? x : '0, 1'b1} + {x_neg ? ~x_b : x_b, x_carry ^ x_neg};
-  assign y_sum  = {keep ? y : '0, 1'b1} + {y_neg ? ~y_b : y_b, y_carry ^ y_neg};
+  assign x_sum  = {keep ? x : load_difference ? c_re : '0, 1'b1} + {x_neg ? ~x_b : x_b, x_carry ^ x_neg};
+  assign y_sum  = {keep ? y : load_difference ? c_im : '0, 1'b1} + {y_neg ? ~y_b : y_b, y_carry ^ y_neg};
   assign x_next = x_sum[CW:1];
   assign y_next = y_sum[CW:1];
 
@@ -372,14 +378,14 @@ module jc_extract
     if (state == E_FOLLOW && !pre)
       directions <= directions >> 1;
 
-    // a, then D
+    // a and c, kept for D
     if (state == E_TAP2) begin
       a_re <= x;
       a_im <= y;
     end
     if (state == E_SUM) begin
-      a_re <= x - a_re;
-      a_im <= y - a_im;
+      c_re <= x;
+      c_im <= y;
     end
   end
 
@@ -770,6 +776,7 @@ module jc_extract
       tab_step  <= '0;
       b_sel     <= 6'(1 << B_SHIFT);
       load      <= 1'b0;
+      load_difference <= 1'b0;
       pre       <= 1'b0;
       vectoring <= 1'b0;
       rotating  <= 1'b0;
@@ -792,6 +799,7 @@ module jc_extract
       endcase
       load      <= control_next == E_SCALE || control_next == E_TAP0 || control_next == E_TAP2
                    || control_next == E_DIFF;
+      load_difference <= control_next == E_DIFF;
       pre       <= step_next == 5'd0 && (control_next == E_CENTRE || control_next == E_ROT0
                                          || control_next == E_ROT2 || control_next == E_VECTOR
                                          || control_next == E_FOLLOW);
