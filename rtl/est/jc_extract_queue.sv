@@ -49,12 +49,19 @@ module jc_extract_queue
   logic [AW:0]     count;          // entries taken and not yet read
   logic            read_start;
 
+  // First valid requester above from, else the first valid one, else from
   function automatic logic [IW-1:0] after(input logic [REQUESTERS-1:0] valid, input logic [IW-1:0] from);
-    logic [IW-1:0] chosen;
+    logic [REQUESTERS-1:0] above;
+    logic [IW-1:0]         chosen;
+    for (int k = 0; k < REQUESTERS; k++)
+      above[k] = valid[k] && k > int'(from);
     chosen = from;
-    for (int k = REQUESTERS; k >= 1; k--)
-      if (valid[(int'(from) + k) % REQUESTERS])
-        chosen = IW'((int'(from) + k) % REQUESTERS);
+    for (int k = REQUESTERS - 1; k >= 0; k--)
+      if (valid[k])
+        chosen = IW'(k);
+    for (int k = REQUESTERS - 1; k >= 0; k--)
+      if (above[k])
+        chosen = IW'(k);
     return chosen;
   endfunction
 
