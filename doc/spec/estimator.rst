@@ -566,9 +566,11 @@ works on one chain at a time, one CORDIC micro-rotation, divider step or
 shift-and-add step a cycle, and holds no multiplier. Its datapath is a CORDIC
 pair of 36-bit words with a 25-bit angle, a 37-bit restoring divider, a
 shift-and-add accumulator for the constant ``K14`` and the phase term, two
-14-bit interpolation lanes and one ROM. Alone it takes 4,557 COMB cells, 1,249
-flip-flops and one EBR, and reaches 126.4 MHz or more on four seeds
-(``runs/extract-take.md``, commit 52bc05e).
+14-bit interpolation lanes and one ROM. Alone, with eight requesters, it
+takes 4,265 COMB cells, 1,276 flip-flops and one EBR and reaches 127.63 MHz on
+seed 1 (``make est-extract-ooc``, commit cdde88f, ``runs/extract-area.md``).
+At 52bc05e it reached 126.4 MHz or more on four seeds
+(``runs/extract-take.md``).
 
 Each estimator offers its updated chains after the window's last update. In
 phase 0 the output of its state ring holds the chain whose slot was taken in
