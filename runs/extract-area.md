@@ -44,6 +44,10 @@ LUT sites (396 LUT4 and 179 CCU2C), 1.1% of the image. It does not add up
 exactly from the units: between 3be48ab and 401feb4 the unit alone lost 225
 LUT sites and the image 178.
 
+`make synth-units` at cdde88f (hierarchy kept, wide multiplexers allowed)
+counts 2,013 LUT4, 9 CCU2C and 725 FF for the queue and 2,128 LUT4, 222 CCU2C
+and 1,260 FF for the unit. It was not run at d5cf7c6.
+
 The queue alone overstates its cost by about 1,300 LUT4. Flat synthesis
 already reduces the eight-way selection of the request to a choice between the
 pipeline's ring output and group 7's own core. Selecting between the two once
