@@ -29,8 +29,8 @@ module jc_extract
   localparam logic [14:0] GAIN_K14  = 15'd26981;
   localparam int          OCTAVE    = 6165;
   localparam int          GAIN_TOP  = 11 * OCTAVE - 8873;   // bit length 36, less 20 log10(K^2)
-  localparam logic [9:0]  RHO_MAX   = 10'd959;
-  localparam logic [11:0] RAW_MAX   = 12'd3967;
+  localparam logic [9:0]  RHO_MAX   = 10'd959;    // one below 15 * 64, so a limit on bits 9:6
+  localparam logic [11:0] RAW_MAX   = 12'd3967;   // one below 31 * 128, so a limit on bits 11:7
 
   typedef logic signed [CW-1:0] word_t;
   typedef logic signed [ZW-1:0] angle_t;
@@ -57,6 +57,26 @@ module jc_extract
     endcase
   endfunction
 
+  // Both signs of every micro-rotation, so that one adder serves both
+  // directions
+  function automatic logic [31:0][ZW-1:0] rotation_table();
+    for (int k = 0; k < 16; k++) begin
+      rotation_table[k]      = atan(4'(k));
+      rotation_table[16 + k] = -atan(4'(k));
+    end
+  endfunction
+
+  localparam logic [31:0][ZW-1:0] ROTATION = rotation_table();
+
+  // Compares with a quarter turn, on the top three bits
+  function automatic logic above_quarter(input angle_t a);
+    return !a[ZW-1] && (a[ZW-2] || (a[ZW-3] && |a[ZW-4:0]));
+  endfunction
+
+  function automatic logic below_minus_quarter(input angle_t a);
+    return a[ZW-1] && !(a[ZW-2] && a[ZW-3]);
+  endfunction
+
   // ARBITER
   // The pick is registered, also while busy, and the request is taken in
   // the next idle cycle if it is still offered. The registered select keeps
@@ -67,7 +87,7 @@ module jc_extract
   // the start of the sequence follow from the accepted flag in the next
   // cycle, because the request valids come from every group across the die
   // and the state and datapath sit elsewhere.
-  logic [IW-1:0] pick, last;
+  logic [IW-1:0] pick;
   logic          picked;
   logic          idle;
   logic          take;           // offer of the pick sampled in this cycle
@@ -86,21 +106,29 @@ module jc_extract
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pick     <= '0;
-      last     <= IW'(REQUESTERS - 1);
       picked   <= 1'b0;
       accepted <= 1'b0;
     end else begin
       accepted <= take;
-
-      if (take) begin
-        last   <= pick;
-        picked <= 1'b0;
-      end else begin
-        pick   <= after(req_valid, last);
-        picked <= |req_valid;
-      end
+      picked   <= !take && |req_valid;
     end
+
+  // A single requester is always the pick. Its register would stay at zero,
+  // but synthesis does not find that and gates every bit of the copy with it.
+  if (REQUESTERS > 1) begin : choice
+    logic [IW-1:0] last;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        pick <= '0;
+        last <= IW'(REQUESTERS - 1);
+      end else if (take)
+        last <= pick;
+      else
+        pick <= after(req_valid, last);
+  end else begin : single
+    assign pick = '0;
+  end
 
   // SEQUENCE
   typedef enum logic [4:0] {
@@ -111,10 +139,10 @@ module jc_extract
     E_ROT0,      // t0 turned by the centre
     E_TAP2,
     E_ROT2,      // t2 turned back by the centre
-    E_SUM,       // S = a + c, D = c - a
+    E_SUM,       // S = a + c
     E_SUM_B,     // S += b
     E_VECTOR,    // vectoring of S, directions recorded
-    E_DIFF,      // void test, load of D
+    E_DIFF,      // void test, D = c - a
     E_FOLLOW,    // D through the recorded rotations
     E_DIVIDE,    // raw delay
     E_TABLE,     // bias tables
@@ -186,7 +214,8 @@ module jc_extract
   word_t        x, y;
   angle_t       z;
   angle_t       centre;
-  word_t        a_re, a_im;          // t0 turned, then D
+  word_t        a_re, a_im;          // t0 turned
+  word_t        c_re, c_im;          // t2 turned back
   logic [1:0]   turn;                // quarter turn of the S vectoring: turned, counter-clockwise
   logic [15:0]  directions;          // micro-rotations of the S vectoring, first in bit 0
   logic         z_over, z_under;     // angle to turn beyond a quarter, found at the load
@@ -194,15 +223,17 @@ module jc_extract
   logic         up;                  // x -= y >> i, y += x >> i, z -= atan
   logic         turned, counter_clockwise;
 
-  typedef enum logic [2:0] {B_SHIFT, B_A, B_B, B_TAP0, B_TAP2, B_SPECTRUM} b_source_t;
+  // Operand sources, one-hot so that the multiplexer is a plain AND-OR
+  localparam int B_SHIFT = 0, B_A = 1, B_B = 2, B_TAP0 = 3, B_TAP2 = 4, B_SPECTRUM = 5;
 
   // Operand controls are registers, set from the next state, so that no
   // state decoding sits in front of the operand multiplexers.
-  b_source_t    b_sel;
+  logic [5:0]   b_sel;
   logic         load;                // a is zero, the register is loaded
   logic         pre;                 // first cycle of a CORDIC pass, the quarter turn
   logic         vectoring, rotating, following;
   logic         keep;                // a is the register, else zero
+  logic         load_difference;     // a is c, less b
   logic         x_neg, y_neg;
   logic         x_carry, y_carry;
   word_t        x_b, y_b, x_next, y_next;
@@ -247,31 +278,47 @@ module jc_extract
     keep    = !(load || pre);
     x_neg   = 1'b0;
     y_neg   = 1'b0;
-    x_carry = (b_sel == B_TAP0) ? tap[0][0] : (b_sel == B_TAP2) ? tap[4][0] : 1'b0;
-    y_carry = (b_sel == B_TAP0) ? tap[1][0] : (b_sel == B_TAP2) ? tap[5][0] : 1'b0;
-    if (b_sel == B_SHIFT) begin
+    x_carry = (b_sel[B_TAP0] && tap[0][0]) || (b_sel[B_TAP2] && tap[4][0]);
+    y_carry = (b_sel[B_TAP0] && tap[1][0]) || (b_sel[B_TAP2] && tap[5][0]);
+    if (b_sel[B_SHIFT]) begin
       x_neg = pre ? counter_clockwise : up;
       y_neg = pre ? !counter_clockwise : !up;
     end
+    if (load_difference) begin
+      x_neg = 1'b1;
+      y_neg = 1'b1;
+    end
   end
 
-  always_comb
-    case (b_sel)
-      B_A:        begin x_b = a_re;               y_b = a_im;               end
-      B_B:        begin x_b = b_re;               y_b = b_im;               end
-      B_TAP0:     begin x_b = tap_half(tap[0]);   y_b = tap_half(tap[1]);   end
-      B_TAP2:     begin x_b = tap_half(tap[4]);   y_b = tap_half(tap[5]);   end
-      B_SPECTRUM: begin x_b = lag_one_re[CW-1:0]; y_b = lag_one_im[CW-1:0]; end
-      default:    begin x_b = y >>> shift;        y_b = x >>> shift;        end
-    endcase
+  // The shifts are apart from the AND-OR, whose unsigned masks would make
+  // them logical.
+  word_t x_shifted, y_shifted;
+
+  assign x_shifted = x >>> shift;
+  assign y_shifted = y >>> shift;
+
+  always_comb begin
+    x_b = ({CW{b_sel[B_A]}}        & a_re)
+        | ({CW{b_sel[B_B]}}        & b_re)
+        | ({CW{b_sel[B_TAP0]}}     & tap_half(tap[0]))
+        | ({CW{b_sel[B_TAP2]}}     & tap_half(tap[4]))
+        | ({CW{b_sel[B_SPECTRUM]}} & lag_one_re[CW-1:0])
+        | ({CW{b_sel[B_SHIFT]}}    & y_shifted);
+    y_b = ({CW{b_sel[B_A]}}        & a_im)
+        | ({CW{b_sel[B_B]}}        & b_im)
+        | ({CW{b_sel[B_TAP0]}}     & tap_half(tap[1]))
+        | ({CW{b_sel[B_TAP2]}}     & tap_half(tap[5]))
+        | ({CW{b_sel[B_SPECTRUM]}} & lag_one_im[CW-1:0])
+        | ({CW{b_sel[B_SHIFT]}}    & x_shifted);
+  end
 
   // One carry chain each, the carry entering below the word. A subtraction
   // is the inverted operand with a carry of one.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CW:0] x_sum, y_sum;           // bit 0 only carries in
   /* verilator lint_on UNUSEDSIGNAL */
-  assign x_sum  = {keep ? x : '0, 1'b1} + {x_neg ? ~x_b : x_b, x_carry ^ x_neg};
-  assign y_sum  = {keep ? y : '0, 1'b1} + {y_neg ? ~y_b : y_b, y_carry ^ y_neg};
+  assign x_sum  = {keep ? x : load_difference ? c_re : '0, 1'b1} + {x_neg ? ~x_b : x_b, x_carry ^ x_neg};
+  assign y_sum  = {keep ? y : load_difference ? c_im : '0, 1'b1} + {y_neg ? ~y_b : y_b, y_carry ^ y_neg};
   assign x_next = x_sum[CW:1];
   assign y_next = y_sum[CW:1];
 
@@ -281,6 +328,12 @@ module jc_extract
   assign xy_load = (cordic_pass && !(pre && !turned))
                 || state == E_TAP0 || state == E_TAP2 || state == E_SUM || state == E_SUM_B
                 || (state == E_SCALE && !power_big) || state == E_DIFF;
+
+  // A quarter turn only changes the top three bits of the angle.
+  angle_t z_step, z_turn;
+
+  assign z_step = z + ROTATION[{up, shift}];
+  assign z_turn = {z[ZW-1:ZW-3] + (counter_clockwise ? 3'b111 : 3'b001), z[ZW-4:0]};
 
   always_ff @(posedge clk) begin
     if (xy_load) begin
@@ -294,13 +347,13 @@ module jc_extract
         if (pre)
           z <= !turned ? '0 : counter_clockwise ? -QUARTER : QUARTER;
         else
-          z <= up ? z - atan(shift) : z + atan(shift);
+          z <= z_step;
       E_ROT0, E_ROT2:
         if (pre) begin
           if (turned)
-            z <= counter_clockwise ? z - QUARTER : z + QUARTER;
+            z <= z_turn;
         end else
-          z <= up ? z - atan(shift) : z + atan(shift);
+          z <= z_step;
       E_TAP2:
         z <= -centre;
       default: ;
@@ -308,12 +361,12 @@ module jc_extract
 
     if (state == E_TAP0) begin
       centre  <= z;
-      z_over  <= z > QUARTER;
-      z_under <= z < -QUARTER;
+      z_over  <= above_quarter(z);
+      z_under <= below_minus_quarter(z);
     end
     if (state == E_TAP2) begin
-      z_over  <= centre < -QUARTER;
-      z_under <= centre > QUARTER;
+      z_over  <= below_minus_quarter(centre);
+      z_under <= above_quarter(centre);
     end
 
     if (state == E_VECTOR) begin
@@ -325,14 +378,14 @@ module jc_extract
     if (state == E_FOLLOW && !pre)
       directions <= directions >> 1;
 
-    // a, then D
+    // a and c, kept for D
     if (state == E_TAP2) begin
       a_re <= x;
       a_im <= y;
     end
     if (state == E_SUM) begin
-      a_re <= x - a_re;
-      a_im <= y - a_im;
+      c_re <= x;
+      c_im <= y;
     end
   end
 
@@ -353,12 +406,17 @@ module jc_extract
 
   assign tap_mid = (state == E_TAP0) ? tap[2] : tap[3];
 
-  // round(t1, 4) as half of bits 31:3 plus bit 3. The carry is a
-  // concatenation, because Yosys' reading of a size cast of a bit of a
-  // signed word sign-extends it.
+  // t1 is rounded as half of bits 31:3 plus bit 3. The product of the plus
+  // one is the multiplier itself, so it starts the accumulator in place of
+  // an adder in front of the operand. The phase product starts at 128 << 12
+  // in the same way, which is the rounding half of the phase.
+  logic round_up;
+
+  assign round_up = (state == E_TAP0 || state == E_TAP2) && tap_mid[0];
+
   always_comb begin
     mul_start     = 1'b0;
-    mul_load      = 32'(tap_mid >>> 1) + $signed({31'b0, tap_mid[0]});
+    mul_load      = 32'(tap_mid >>> 1);
     mul_load_bits = GAIN_K14;
     if (state == E_SCALE && !power_big) begin
       mul_start = 1'b1;
@@ -383,22 +441,26 @@ module jc_extract
 
   always_ff @(posedge clk) begin
     logic signed [ACCW-1:0] addend, sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [ACCW:0]          total;     // bit 0 only carries in
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                   subtract;
     if (mul_start) begin
       mul_op     <= mul_load;
       mul_bits   <= mul_load_bits;
       mul_count  <= '0;
       mul_last   <= (state == E_TABLE) ? 4'd12 : 4'd14;
       mul_signed <= state == E_TABLE;
-      acc        <= '0;
+      acc        <= (state == E_TABLE) ? ACCW'(128 << 12) : round_up ? ACCW'(GAIN_K14) : '0;
     end else if (mul_busy) begin
-      addend = mul_bits[0] ? ACCW'(mul_op) : '0;
-      if (mul_count == mul_last) begin
-        sum = (mul_signed) ? acc - addend : acc + addend;
+      addend   = mul_bits[0] ? ACCW'(mul_op) : '0;
+      subtract = mul_signed && mul_count == mul_last;
+      total    = {acc, 1'b1} + {subtract ? ~addend : addend, subtract};
+      sum      = total[ACCW:1];
+      if (mul_count == mul_last)
         acc <= sum;
-      end else begin
-        sum = acc + addend;
+      else
         acc <= sum >>> 1;
-      end
       mul_bits  <= mul_bits >> 1;
       mul_count <= mul_count + 4'd1;
     end
@@ -472,9 +534,9 @@ module jc_extract
 
   always_ff @(posedge clk)
     if (state == E_TAP2)
-      rho <= (div_over || quotient[9:0] > RHO_MAX) ? RHO_MAX : quotient[9:0];
+      rho <= (div_over || &quotient[9:6]) ? RHO_MAX : quotient[9:0];
 
-  assign raw = (div_over || quotient > RAW_MAX) ? RAW_MAX : quotient;
+  assign raw = (div_over || &quotient[11:7]) ? RAW_MAX : quotient;
 
   // TABLES
   // One ROM word holds LOG_DB (35:23), CORRECTION_GAIN (22:12) and
@@ -538,54 +600,72 @@ module jc_extract
   always_comb begin
     stepping = 1'b0;
     bit_now  = 1'b0;
-    if (tab_step >= 5'd4 && tab_step <= 5'd10) begin
-      stepping = 1'b1;
-      bit_now  = column_frac[3'(tab_step - 5'd4)];
-    end
-    if (tab_step >= 5'd12 && tab_step <= 5'd18) begin
-      stepping = 1'b1;
-      bit_now  = column_frac[3'(tab_step - 5'd12)];
-    end
-    if (tab_step >= 5'd21 && tab_step <= 5'd26) begin
-      stepping = 1'b1;
-      bit_now  = row_frac[3'(tab_step - 5'd21)];
+    for (int k = 0; k < 7; k++) begin
+      if (tab_step == 5'(4 + k) || tab_step == 5'(12 + k)) begin
+        stepping = 1'b1;
+        bit_now  = column_frac[k];
+      end
+      if (k < 6 && tab_step == 5'(21 + k)) begin
+        stepping = 1'b1;
+        bit_now  = row_frac[k];
+      end
     end
   end
+
+  // One adder and one subtractor a lane. The adder takes the fraction steps
+  // and adds the part to a corner in the steps between them.
+  lane_t sum [2];
+  lane_t difference [2];
+
+  always_comb
+    for (int t = 0; t < 2; t++) begin
+      if (stepping)
+        sum[t] = part[t] + (bit_now ? delta[t] : lane_t'(0));
+      else
+        sum[t] = part[t] + ((tab_step == 5'd19) ? high[t] : low[t]);
+      difference[t] = ((tab_step == 5'd20) ? high[t] : rom_value[t]) - ((tab_step == 5'd5) ? high[t] : low[t]);
+    end
 
   always_ff @(posedge clk)
     if (state == E_TABLE)
       for (int t = 0; t < 2; t++) begin
         case (tab_step)
           5'd2:  low[t]        <= rom_value[t];
-          5'd3:  delta[t]      <= rom_value[t] - low[t];
+          5'd3:  delta[t]      <= difference[t];
           5'd4:  high[t]       <= rom_value[t];
-          5'd5:  delta_next[t] <= rom_value[t] - high[t];
-          5'd11: begin low[t] <= low[t] + part[t]; delta[t] <= delta_next[t]; end
-          5'd19: high[t]       <= high[t] + part[t];
-          5'd20: delta[t]      <= high[t] - low[t];
-          5'd27: low[t]        <= low[t] + part[t];
+          5'd5:  delta_next[t] <= difference[t];
+          5'd11: begin low[t] <= sum[t]; delta[t] <= delta_next[t]; end
+          5'd19: high[t]       <= sum[t];
+          5'd20: delta[t]      <= difference[t];
+          5'd27: low[t]        <= sum[t];
           default: ;
         endcase
         if (tab_step == 5'd3 || tab_step == 5'd11 || tab_step == 5'd20)
           part[t] <= '0;
         else if (stepping)
-          part[t] <= (part[t] + (bit_now ? delta[t] : lane_t'(0))) >>> 1;
+          part[t] <= sum[t] >>> 1;
       end
 
   // GAIN EXPONENT
   // mS is shifted up until its top bit is set, one octave less a shift. It
   // has 62 cycles before the phase step reads LOG_DB at the nine bits below
-  // the top one, and needs at most 35.
+  // the top one, and needs at most 35. The same adder then adds the gain
+  // correction in table step 28, which leaves two terms for the phase step.
   logic signed [19:0] octaves;
+  logic signed [19:0] octave_step;
   logic [12:0]        log_db;
+
+  assign octave_step = normal[CW-1] ? 20'(low[1]) : -20'(OCTAVE);
 
   always_ff @(posedge clk) begin
     if (state == E_DIFF) begin
       normal  <= x;
       octaves <= 20'(GAIN_TOP);
-    end else if (!normal[CW-1]) begin
-      normal  <= normal << 1;
-      octaves <= octaves - 20'(OCTAVE);
+    end else begin
+      if (!normal[CW-1])
+        normal <= normal << 1;
+      if (!normal[CW-1] || (state == E_TABLE && tab_step == 5'd28))
+        octaves <= octaves + octave_step;
     end
     if (state == E_PHASE)
       log_db <= rom_q[35:23];
@@ -595,8 +675,14 @@ module jc_extract
   // Formed while the phase product runs, so that the last cycle has one
   // adder and the saturations.
   logic signed [20:0] gain_sum;
-  logic [23:0]        phase_base;      // angle of S and the rounding half, modulo a turn
   logic signed [19:0] delay_sum;
+
+  // Saturation to 16 bits on the bits above
+  function automatic logic [15:0] clamp(input logic signed [20:0] v);
+    if (v[20:15] == '0 || v[20:15] == '1)
+      return v[15:0];
+    return v[20] ? 16'h8000 : 16'h7FFF;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (state == E_TABLE && tab_step == 5'd28)
@@ -604,8 +690,7 @@ module jc_extract
     if (state == E_PHASE) begin
       logic signed [13:0] fraction_rounded;
       fraction_rounded = (14'(fraction) + 14'sd2) >>> 2;
-      gain_sum   <= 21'(octaves) + 21'(log_db) + 21'(low[1]);
-      phase_base <= z[23:0] + 24'd128;
+      gain_sum   <= 21'(octaves) + 21'(log_db);
       delay_sum  <= 20'(lag) * 20'sd1024 + 20'(fraction_rounded);
     end
   end
@@ -689,8 +774,9 @@ module jc_extract
       state     <= E_IDLE;
       step      <= '0;
       tab_step  <= '0;
-      b_sel     <= B_SHIFT;
+      b_sel     <= 6'(1 << B_SHIFT);
       load      <= 1'b0;
+      load_difference <= 1'b0;
       pre       <= 1'b0;
       vectoring <= 1'b0;
       rotating  <= 1'b0;
@@ -704,15 +790,16 @@ module jc_extract
 
       // operand controls of the next state
       case (control_next)
-        E_SCALE:         b_sel <= B_SPECTRUM;
-        E_TAP0:          b_sel <= B_TAP0;
-        E_TAP2:          b_sel <= B_TAP2;
-        E_SUM, E_DIFF:   b_sel <= B_A;
-        E_SUM_B:         b_sel <= B_B;
-        default:         b_sel <= B_SHIFT;
+        E_SCALE:         b_sel <= 6'(1 << B_SPECTRUM);
+        E_TAP0:          b_sel <= 6'(1 << B_TAP0);
+        E_TAP2:          b_sel <= 6'(1 << B_TAP2);
+        E_SUM, E_DIFF:   b_sel <= 6'(1 << B_A);
+        E_SUM_B:         b_sel <= 6'(1 << B_B);
+        default:         b_sel <= 6'(1 << B_SHIFT);
       endcase
       load      <= control_next == E_SCALE || control_next == E_TAP0 || control_next == E_TAP2
                    || control_next == E_DIFF;
+      load_difference <= control_next == E_DIFF;
       pre       <= step_next == 5'd0 && (control_next == E_CENTRE || control_next == E_ROT0
                                          || control_next == E_ROT2 || control_next == E_VECTOR
                                          || control_next == E_FOLLOW);
@@ -730,11 +817,11 @@ module jc_extract
         /* verilator lint_off UNUSEDSIGNAL */
         logic [23:0] phase_sum;   // bits 7:0 are rounded off
         /* verilator lint_on UNUSEDSIGNAL */
-        phase_sum = phase_base + acc[23:0];
+        phase_sum = z[23:0] + acc[23:0];
         res.valid    <= 1'b1;
-        res.gain     <= 16'(saturate(64'(gain_sum), 16));
+        res.gain     <= clamp(gain_sum);
         res.phase    <= phase_sum[23:8];
-        res.delay    <= 16'(saturate(64'(delay_sum), 16));
+        res.delay    <= clamp(21'(delay_sum));
         res.fraction <= fraction;
         res_valid[owner] <= 1'b1;
       end
