@@ -152,11 +152,6 @@ module jc_extract_queue
 
   // Two EBRs as 512 x 36 side by side. Only 8 of every entry's word slots
   // are addressed, five of them used.
-  //
-  // The read side never uses a word read in the cycle it is written, because
-  // it reads only whole entries and the queue cannot fill. no_rw_check tells
-  // synthesis so, to avoid a bypass register and a multiplexer on all 72 bits.
-  (* no_rw_check *)
   logic [WIDTH-1:0] ram [DEPTH*8];
   logic [WIDTH-1:0] write_data, read_data;
   logic [AW+2:0]    write_address, read_address;
