@@ -92,6 +92,11 @@ cannot fill, so no word it uses is written in the cycle it is read. This
 rests on the queue never filling. Simulation cannot show the difference,
 because the attribute only affects the mapping.
 
+On main the bypass is kept (3be48ab reverted at merge): nothing tests or
+proves that the queue never wraps onto an entry being read, so the queue
+carries the 78 LUT4 and 154 FF of the bypass again, and the image's cut is
+about 676 LUT sites rather than 754.
+
 ## Checks
 
 - Yosys `equiv_make`, `equiv_simple -seq 2` and `equiv_induct -seq 2` prove
@@ -130,7 +135,8 @@ Info: Max frequency for clock 'clk': 127.63 MHz (PASS at 123.00 MHz)
 
 ## Not done
 
-- The cut is 754 LUT sites in the image, short of 800.
+- The cut is 754 LUT sites in the image at cdde88f, about 676 with the
+  bypass kept on main, short of 800.
   What is left in the queue is the two-way choice of the request (one LUT a
   bit) and the five-way word multiplexer of its write port. In the unit, the
   CORDIC operands take about 330 LUT4 each.
