@@ -61,7 +61,6 @@ module jc_rls
   localparam logic signed [7:0] LAG_LIMIT = 8'sd96;
 
   // Change of load
-  localparam logic [8:0] LOAD_CHANGE_LIMIT   = 9'd24;   // |d rho1_re| + |d rho1_im|
   localparam logic [3:0] LOAD_CONFIRM        = 4'd8;    // windows on the new load before the restart
   localparam logic [5:0] LOAD_CONFIRM_HOLD   = 6'd9;
   localparam logic [5:0] LOAD_RESTART_HOLD   = 6'd63;
@@ -130,7 +129,7 @@ module jc_rls
   logic signed [7:0]  lag_use  [4];
   logic signed [7:0]  lag_next [4];   // lag_use from S_DECIDE or the move
   logic signed [7:0]  exponent [4];
-  logic signed [7:0]  exponent_moved [4];   // min(E + 9, 7), made on a lag move
+  logic signed [7:0]  exponent_step [4];    // written in S_DECIDE for a lag move or a restart
   logic               acquired [4];
   logic [5:0]         hold     [4];
   logic [1:0]         far      [4];
@@ -145,7 +144,6 @@ module jc_rls
   logic [5:0]         steady   [4];
   logic [3:0]         confirm  [4];
   logic [1:0]         floor_wait [4];          // hold floor due after the chain's result, 9 or 63
-  logic signed [7:0]  exponent_raised [4];     // max(E, 3)
 
   // Pending lag moves, one per job parity. A move decided from a job's
   // result is made in the reset round of the next job of the same parity.
@@ -174,10 +172,12 @@ module jc_rls
   // comes first, and a result's correction keeps its chain apart.
   logic [1:0]         focus, pick, result_focus;
   logic               pick_load;
-  logic signed [7:0]  lag_focus, peak_focus;
+  logic signed [7:0]  lag_focus, peak_focus, exponent_focus;
   logic               present_focus, excite_focus, acquired_focus, move_up_focus;
   logic               due_focus, due_up_focus;
-  logic [5:0]         hold_focus;
+  logic [5:0]         hold_focus, steady_focus;
+  logic [3:0]         confirm_focus;
+  logic               kept_valid_focus;
   logic [1:0]         far_focus, moves_focus;
 
   // Plain copies of the job's per-chain fields, indexed by chain below
@@ -193,23 +193,36 @@ module jc_rls
   end
 
   // LOAD DISTANCE
-  // Formed for the chain of the next row in two registered steps. Rows are
-  // at least two cycles apart and the first comes two cycles after the
-  // accept at the earliest, so a chain's distance is ready at its row and
-  // still held in the cycle after.
-  logic [7:0] distance_re, distance_im;
-  logic       load_moved;
+  // Formed for the chain of the next row in two registered steps, the
+  // differences and then |d rho1_re| + |d rho1_im| > 24. Rows are at least
+  // two cycles apart and the first comes two cycles after the accept at the
+  // earliest, so a chain's distance is ready at its row and still held in
+  // the cycle after.
+  logic signed [7:0] difference_re, difference_im;
+  logic              load_moved;
 
-  function automatic logic [7:0] distance(input logic signed [6:0] a, input logic signed [6:0] b);
-    logic signed [7:0] d;
-    d = 8'(a) - 8'(b);
-    return d[7] ? 8'(-d) : 8'(d);
+  // A negative difference d is taken as ~d = |d| - 1, with its 1 added as
+  // the sum's carry in (re) or taken off the limit (im). The limits are bit
+  // tests, because a compare with a constant is otherwise built as a carry
+  // chain.
+  function automatic logic beyond_change(input logic signed [7:0] re, input logic signed [7:0] im);
+    logic [7:0] sum;
+    sum = 8'(({1'b0, re[6:0] ^ {7{re[7]}}, 1'b1} + {1'b0, im[6:0] ^ {7{im[7]}}, re[7]}) >> 1);
+    return sum[7:5] != 0 || (sum[4] && sum[3] && (im[7] || sum[2:0] != 0));
+  endfunction
+
+  function automatic logic below_floor(input logic [5:0] windows);
+    return windows[5:4] == 0 && (!windows[3] || windows[2:0] == 0);
+  endfunction
+
+  function automatic logic signed [7:0] difference(input logic signed [6:0] a, input logic signed [6:0] b);
+    return 8'(a) - 8'(b);
   endfunction
 
   always_ff @(posedge est_clk) begin
-    distance_re <= distance(cur_job.rho1_re[row_index], kept_re[row_index]);
-    distance_im <= distance(cur_job.rho1_im[row_index], kept_im[row_index]);
-    load_moved  <= 9'(distance_re) + 9'(distance_im) > LOAD_CHANGE_LIMIT;
+    difference_re <= difference(cur_job.rho1_re[row_index], kept_re[row_index]);
+    difference_im <= difference(cur_job.rho1_im[row_index], kept_im[row_index]);
+    load_moved    <= beyond_change(difference_re, difference_im);
   end
 
   logic signed [7:0] exp_turn;
@@ -233,11 +246,11 @@ module jc_rls
   logic [35:0]       max_next;         // next diagonal to compare
   logic signed [8:0] measure_shift, measure_target, measure_clamped;
 
-  // The diagonals of the settle round reach the line in chain order by
-  // phase 3 of the next round, where the handoff copies them. The
-  // renormalization shift of the chain in turn was found three periods
-  // earlier, less a cycle.
-  logic [31:0]       diag_line  [4];
+  // The largest diagonals of the settle round are kept for the records in
+  // the bank of the job's parity, each chain's written in phase 2 of the next
+  // chain's period. The renormalization shift of the chain in turn was found
+  // three periods earlier, less a cycle.
+  logic [31:0]       diag_ram [8];
   logic signed [6:0] shift_line [3];
 
   // The top one is found in two steps, a position within each group of four
@@ -311,11 +324,8 @@ module jc_rls
   end
 
   always_ff @(posedge est_clk)
-    if (phase == 3'd2) begin
-      diag_line[3] <= max_run[35:4];
-      for (int k = 0; k < 3; k++)
-        diag_line[k] <= diag_line[k+1];
-    end
+    if (phase == 3'd2 && state == S_SETTLE)
+      diag_ram[{parity, turn - 2'd1}] <= max_run[35:4];
 
   // SAMPLE FETCH
   // The slot of chain `turn` is read in phase 3 and taken in phase 6. The
@@ -666,8 +676,9 @@ module jc_rls
 
   // FINISHED JOB
   // Everything its records and results read that the running job changes
-  // is copied at the handoff. The targets and the record's exponent and lag
-  // are kept in two banks by job parity instead.
+  // is copied at the handoff. The targets and the record's exponent, lag,
+  // skip count and largest diagonal are kept in two banks by job parity
+  // instead.
   logic [3:0]        done_run, done_frozen, done_none, done_reset, done_moved, done_held;
   logic [3:0]        done_due;           // fitted while a move was due, counts no move
   logic [3:0]        deferred;           // reset or move decided while the chain's result was out
@@ -676,8 +687,6 @@ module jc_rls
   logic [1:0]        done_carrier;
   logic [9:0]        done_threshold;
   logic [1:0]        done_move_windows;
-  logic [9:0]        skip_done [4];
-  logic [31:0]       diag_done [4];
 
   // TARGETS
   // Each row's targets are kept for the corrections of its job, and its
@@ -811,7 +820,7 @@ module jc_rls
   always_ff @(posedge est_clk)
     if (result_start) begin
       result_focus  <= result_chain;
-      settled_focus <= hold[result_chain] == 0;
+      settled_focus <= hold[pick] == 0;
     end
 
   always_ff @(posedge est_clk)
@@ -822,11 +831,15 @@ module jc_rls
       excite_focus   <= job_excite[pick];
       acquired_focus <= acquired[pick];
       hold_focus     <= hold[pick];
+      exponent_focus <= exponent[pick];
       far_focus      <= far[pick];
       moves_focus    <= moves[pick];
       move_up_focus  <= move_up[pick];
       due_focus      <= pend_valid[parity][pick];
       due_up_focus   <= pend_up[parity][pick];
+      kept_valid_focus <= kept_valid[pick];
+      confirm_focus    <= confirm[pick];
+      steady_focus     <= steady[pick];
     end
 
   // CHAIN STATE UPDATES
@@ -839,18 +852,26 @@ module jc_rls
   logic              move_direction, move_done, move_inside;
   logic [3:0]        at_focus, at_result, at_turn;
 
-  // The exponents after a move and after a restart are kept ready, because
-  // they are written in the one cycle of S_DECIDE and nothing changes the
-  // exponent for many cycles before. A restart never meets a move, since
-  // the windows from the change to the restart are held and count no move.
-  always_ff @(posedge est_clk)
-    for (int c = 0; c < 4; c++) begin
-      exponent_moved[c]  <= (exponent[c] > -8'sd2) ? 8'(EXPONENT_MAX) : exponent[c] + 8'sd9;
-      exponent_raised[c] <= (exponent[c] < LOAD_RESTART_EXPONENT) ? LOAD_RESTART_EXPONENT : exponent[c];
-    end
+  // The exponent after a move, min(E + 9, 7), or after a restart, max(E, 3),
+  // is formed at the chain's row and written in S_DECIDE, and no exponent
+  // changes in between. The pending move picks the move's value, as a chain
+  // that moves does not restart in the same job.
+  logic signed [7:0] exponent_moved, exponent_raised;
+
+  always_comb begin
+    exponent_moved  = (!exponent_focus[7] || &exponent_focus) ? 8'(EXPONENT_MAX) : exponent_focus + 8'sd9;
+    exponent_raised = exponent_focus;
+    if (exponent_focus[7] || (exponent_focus[6:2] == 0 && exponent_focus[1:0] != 2'b11))
+      exponent_raised = LOAD_RESTART_EXPONENT;
+  end
 
   always_ff @(posedge est_clk)
-    hold_windows_raised <= (cfg.hold_windows < LOAD_CONFIRM_HOLD) ? LOAD_CONFIRM_HOLD : cfg.hold_windows;
+    for (int c = 0; c < 4; c++)
+      if (row_taken && at_focus[c])
+        exponent_step[c] <= due_focus ? exponent_moved : exponent_raised;
+
+  always_ff @(posedge est_clk)
+    hold_windows_raised <= below_floor(cfg.hold_windows) ? LOAD_CONFIRM_HOLD : cfg.hold_windows;
 
   // Hold of the running job's decisions. A move loads hold_windows and a
   // change of load raises the hold to a floor of 9 or 63.
@@ -861,7 +882,7 @@ module jc_rls
       else if (do_reset[c] || do_move[c])
         hold_decided[c] = start_now[c] ? hold_windows_raised : cfg.hold_windows;
       else
-        hold_decided[c] = (hold[c] < LOAD_CONFIRM_HOLD) ? LOAD_CONFIRM_HOLD : hold[c];
+        hold_decided[c] = below_floor(hold[c]) ? LOAD_CONFIRM_HOLD : hold[c];
     end
 
   // A result's hold counts down, or takes hold_windows after a deferred
@@ -872,7 +893,7 @@ module jc_rls
     result_hold = base;
     if (floor_wait[result_focus][1])
       result_hold = LOAD_RESTART_HOLD;
-    else if (floor_wait[result_focus][0] && base < LOAD_CONFIRM_HOLD)
+    else if (floor_wait[result_focus][0] && below_floor(base))
       result_hold = LOAD_CONFIRM_HOLD;
   end
 
@@ -890,6 +911,42 @@ module jc_rls
     move_inside    = move_direction ? lag_focus < LAG_LIMIT : lag_focus > -LAG_LIMIT;
   end
   assign moves_write = (result_taken && result_move && !move_done) ? moves_count : 2'd0;
+
+  // Change of load of the chain in work. The restart and the start of a
+  // confirmation are decided in the cycle after its row, and its counts
+  // follow in the cycle after that, with the same focus and load_moved.
+  logic       restart_decided, start_decided;
+  logic       reset_due, restart_due, start_due, load_changed;
+  logic [3:0] confirm_write;
+  logic [5:0] steady_write;
+
+  assign restart_decided = decide_run && !(kept_valid_focus && load_moved) && confirm_focus == LOAD_CONFIRM;
+  assign start_decided   = decide_run && kept_valid_focus && load_moved && steady_focus[5];
+
+  always_comb begin
+    reset_due    = do_reset[focus];
+    restart_due  = restart_now[focus];
+    start_due    = start_now[focus];
+    load_changed = !reset_due && kept_valid_focus && load_moved;
+
+    if (reset_due || restart_due)
+      confirm_write = '0;
+    else if (load_changed)
+      confirm_write = start_due ? 4'd1 : 4'd0;
+    else if (confirm_focus != 0)
+      confirm_write = confirm_focus + 4'd1;
+    else
+      confirm_write = confirm_focus;
+
+    if (load_changed)
+      steady_write = '0;
+    else if (reset_due)
+      steady_write = 6'd1;
+    else if (steady_focus != '1)
+      steady_write = steady_focus + 6'd1;
+    else
+      steady_write = steady_focus;
+  end
 
   always_comb
     for (int c = 0; c < 4; c++) begin
@@ -963,34 +1020,22 @@ module jc_rls
         // A confirmation that reaches its count restarts the chain unless
         // this window is another change or the chain resets.
         if (row_here) begin
-          do_restart[c] <= decide_run && !(kept_valid[c] && load_moved) && confirm[c] == LOAD_CONFIRM;
-          load_start[c] <= decide_run && kept_valid[c] && load_moved && steady[c][5];
+          do_restart[c] <= restart_decided;
+          load_start[c] <= start_decided;
         end
         load_due[c] <= row_here;
 
         // counts of the chain whose row was decided in the last cycle
         if (load_due[c] && mode_run[c]) begin
-          logic changed;
-          changed = !do_reset[c] && kept_valid[c] && load_moved;
           kept_re[c]    <= cur_job.rho1_re[c];
           kept_im[c]    <= cur_job.rho1_im[c];
           kept_valid[c] <= 1'b1;
-          if (do_reset[c] || restart_now[c])
-            confirm[c] <= '0;
-          else if (changed)
-            confirm[c] <= start_now[c] ? 4'd1 : 4'd0;
-          else if (confirm[c] != 0)
-            confirm[c] <= confirm[c] + 4'd1;
-          if (changed)
-            steady[c] <= '0;
-          else if (do_reset[c])
-            steady[c] <= 6'd1;
-          else if (steady[c] != '1)
-            steady[c] <= steady[c] + 6'd1;
+          confirm[c]    <= confirm_write;
+          steady[c]     <= steady_write;
 
           // The floor waits for the chain's result when that is still out.
           if (done_waiting[c])
-            floor_wait[c] <= {restart_now[c], start_now[c]};
+            floor_wait[c] <= {restart_due, start_due};
         end
 
         // lag move and hold of the chain whose result came in the last cycle
@@ -1024,10 +1069,8 @@ module jc_rls
         if ((state == S_BOOT && round_end) || (state == S_DECIDE && do_reset[c])
             || (state == S_RENORM && phase == 3'd6 && mode_run[c] && at_turn[c]))
           exponent[c] <= exponent_write;
-        else if (state == S_DECIDE && do_move[c])
-          exponent[c] <= exponent_moved[c];
-        else if (state == S_DECIDE && restart_now[c])
-          exponent[c] <= exponent_raised[c];
+        else if (state == S_DECIDE && (do_move[c] || restart_now[c]))
+          exponent[c] <= exponent_step[c];
 
         if (state == S_DECIDE)
           lag_use[c] <= lag_next[c];
@@ -1039,30 +1082,34 @@ module jc_rls
       lag[c] = lag_use[c];
 
   // RECORD FIELDS
-  // Exponent and lag of every chain are written in every update round, into
-  // the bank of the job's parity. Neither changes after the renormalization.
-  logic [15:0] window_ram [8];        // exponent and lag
-  logic [15:0] window_read;
-
-  always_ff @(posedge est_clk)
-    if (phase == 3'd6 && state == S_RUN)
-      window_ram[{parity, turn}] <= {exp_turn, lag_turn};
-
-  assign window_read = window_ram[{done_parity, record_chain}];
-
   // Skipped updates of each chain, with the chain in turn at the head in
   // the reset and update rounds
   logic [9:0] skip_line [4];
+  logic [9:0] skip_count;
   logic       skip_step;
 
-  assign skip_step = phase == 3'd6 && (state == S_RESET || state == S_RUN);
+  assign skip_step  = phase == 3'd6 && (state == S_RESET || state == S_RUN);
+  assign skip_count = skip_line[0] + 10'(state == S_RUN && mode_run[turn] && !run_next);
 
   always_ff @(posedge est_clk)
     if (skip_step) begin
       for (int k = 0; k < 3; k++)
         skip_line[k] <= skip_line[k+1];
-      skip_line[3] <= state == S_RESET ? 10'd0 : skip_line[0] + 10'(state == S_RUN && mode_run[turn] && !run_next);
+      skip_line[3] <= state == S_RESET ? 10'd0 : skip_count;
     end
+
+  // Exponent, lag and skip count of every chain are written in every update
+  // round, into the bank of the job's parity. The last round's are the
+  // record's, as neither the exponent nor the lag changes after the
+  // renormalization.
+  logic [25:0] window_ram [8];        // exponent, lag, skip count
+  logic [25:0] window_read;
+
+  always_ff @(posedge est_clk)
+    if (phase == 3'd6 && state == S_RUN)
+      window_ram[{parity, turn}] <= {exp_turn, lag_turn, skip_count};
+
+  assign window_read = window_ram[{done_parity, record_chain}];
 
   // HANDOFF
   // The held flag of a chain that does not update is set here, after every
@@ -1104,8 +1151,6 @@ module jc_rls
       done_carrier      <= cur_job.carrier;
       done_threshold    <= cfg.move_threshold;
       done_move_windows <= cfg.move_windows;
-      skip_done         <= skip_line;
-      diag_done         <= diag_line;
     end
 
   // RECORDS
@@ -1151,9 +1196,9 @@ module jc_rls
     record.flags.held      = done_held[record_chain];
     {record.gain, record.phase, record.delay}             = estimate_read;
     {record.cor_gain, record.cor_phase, record.cor_delay} = correction_read;
-    {record.p_exp, record.lag} = window_read;
-    record.skipped         = 16'(skip_done[record_chain]);
-    record.p_diag_max      = diag_done[record_chain];
+    {record.p_exp, record.lag} = window_read[25:10];
+    record.skipped         = 16'(window_read[9:0]);
+    record.p_diag_max      = diag_ram[{done_parity, record_chain}];
   end
 
   assign rec_valid    = rec_active;
