@@ -137,12 +137,12 @@ module jc_rls
   logic               move_up  [4];
 
   // Change of load: the lag-one parts of the last exciting window, exciting
-  // windows since the last change (up to 63) and the confirmation count.
-  logic signed [6:0]  kept_re  [4];
-  logic signed [6:0]  kept_im  [4];
+  // windows since the last change (up to 63) and the confirmation count, in
+  // LUT RAM. The RAM is not reset, so a chain's counts read as zero until
+  // kept_valid is set.
+  logic [23:0]        load_ram [4];            // rho1_re, rho1_im, confirm, steady
+  logic [23:0]        load_read;               // chain of the next row
   logic               kept_valid [4];
-  logic [5:0]         steady   [4];
-  logic [3:0]         confirm  [4];
   logic [1:0]         floor_wait [4];          // hold floor due after the chain's result, 9 or 63
 
   // Pending lag moves, one per job parity. A move decided from a job's
@@ -219,9 +219,11 @@ module jc_rls
     return 8'(a) - 8'(b);
   endfunction
 
+  assign load_read = load_ram[row_index];
+
   always_ff @(posedge est_clk) begin
-    difference_re <= difference(cur_job.rho1_re[row_index], kept_re[row_index]);
-    difference_im <= difference(cur_job.rho1_im[row_index], kept_im[row_index]);
+    difference_re <= difference(cur_job.rho1_re[row_index], load_read[23:17]);
+    difference_im <= difference(cur_job.rho1_im[row_index], load_read[16:10]);
     load_moved    <= beyond_change(difference_re, difference_im);
   end
 
@@ -696,6 +698,7 @@ module jc_rls
   logic              row_taken;
   logic              row_enable;
   logic signed [7:0] row_base;
+  logic [6:0]        row_rho1_re, row_rho1_im;
 
   always_ff @(posedge est_clk)
     if (state == S_CONFIG && row_wait && cfg_ack)
@@ -705,8 +708,10 @@ module jc_rls
 
   always_ff @(posedge est_clk) begin
     if (state == S_CONFIG && row_wait && cfg_ack) begin
-      row_enable <= cfg_row.enable;
-      row_base   <= cfg_row.base_lag;
+      row_enable  <= cfg_row.enable;
+      row_base    <= cfg_row.base_lag;
+      row_rho1_re <= cur_job.rho1_re[row_index];
+      row_rho1_im <= cur_job.rho1_im[row_index];
     end
   end
 
@@ -717,7 +722,11 @@ module jc_rls
   // this job's reset round leaves, after its pending move.
   logic              decide_present, decide_excite, decide_run, decide_reset, decide_far;
   logic signed [8:0] decide_gap;
-  logic signed [7:0] decide_lag, lag_moved_to;
+  logic signed [7:0] decide_lag, decide_limited, lag_moved_to;
+
+  // Before the chain acquires, a window that runs resets it at its peak and
+  // any other takes the base lag, so one limiter serves both.
+  assign decide_limited = limit_lag((!acquired_focus && !decide_run) ? row_base : peak_focus);
 
   always_comb begin
     lag_moved_to   = due_focus ? lag_focus + (due_up_focus ? 8'sd1 : -8'sd1) : lag_focus;
@@ -727,11 +736,7 @@ module jc_rls
     decide_gap     = 9'(peak_focus) - 9'(lag_moved_to);
     decide_far     = !(decide_gap[8:1] == 0 || decide_gap == '1);   // not -1, 0 or 1
     decide_reset   = decide_run && (!acquired_focus || (decide_far && far_focus + 2'd1 >= cfg.reacq_windows));
-    decide_lag     = lag_moved_to;
-    if (!acquired_focus)
-      decide_lag = limit_lag(row_base);
-    if (decide_reset)
-      decide_lag = limit_lag(peak_focus);
+    decide_lag     = (decide_reset || !acquired_focus) ? decide_limited : lag_moved_to;
   end
 
   // RESULT OF THE EXTRACTION
@@ -837,9 +842,14 @@ module jc_rls
       move_up_focus  <= move_up[pick];
       due_focus      <= pend_valid[parity][pick];
       due_up_focus   <= pend_up[parity][pick];
-      kept_valid_focus <= kept_valid[pick];
-      confirm_focus    <= confirm[pick];
-      steady_focus     <= steady[pick];
+    end
+
+  // load state of the row's chain
+  always_ff @(posedge est_clk)
+    if (row_ack) begin
+      kept_valid_focus <= kept_valid[row_index];
+      confirm_focus    <= kept_valid[row_index] ? load_read[9:6] : '0;
+      steady_focus     <= kept_valid[row_index] ? load_read[5:0] : '0;
     end
 
   // CHAIN STATE UPDATES
@@ -847,7 +857,6 @@ module jc_rls
   // adds its enable. A row and a result are never decided in the same cycle.
   logic signed [7:0] exponent_write;
   logic [5:0]        result_hold, hold_windows_raised;
-  logic [5:0]        hold_decided [4];
   logic [1:0]        far_write, moves_write, moves_count;
   logic              move_direction, move_done, move_inside;
   logic [3:0]        at_focus, at_result, at_turn;
@@ -872,18 +881,6 @@ module jc_rls
 
   always_ff @(posedge est_clk)
     hold_windows_raised <= below_floor(cfg.hold_windows) ? LOAD_CONFIRM_HOLD : cfg.hold_windows;
-
-  // Hold of the running job's decisions. A move loads hold_windows and a
-  // change of load raises the hold to a floor of 9 or 63.
-  always_comb
-    for (int c = 0; c < 4; c++) begin
-      if (restart_now[c])
-        hold_decided[c] = LOAD_RESTART_HOLD;
-      else if (do_reset[c] || do_move[c])
-        hold_decided[c] = start_now[c] ? hold_windows_raised : cfg.hold_windows;
-      else
-        hold_decided[c] = below_floor(hold[c]) ? LOAD_CONFIRM_HOLD : hold[c];
-    end
 
   // A result's hold counts down, or takes hold_windows after a deferred
   // reset or move, and is then raised to a deferred floor of the load rule.
@@ -916,7 +913,7 @@ module jc_rls
   // confirmation are decided in the cycle after its row, and its counts
   // follow in the cycle after that, with the same focus and load_moved.
   logic       restart_decided, start_decided;
-  logic       reset_due, restart_due, start_due, load_changed;
+  logic       reset_due, move_due, restart_due, start_due, load_changed;
   logic [3:0] confirm_write;
   logic [5:0] steady_write;
 
@@ -925,6 +922,7 @@ module jc_rls
 
   always_comb begin
     reset_due    = do_reset[focus];
+    move_due     = do_move[focus];
     restart_due  = restart_now[focus];
     start_due    = start_now[focus];
     load_changed = !reset_due && kept_valid_focus && load_moved;
@@ -946,6 +944,37 @@ module jc_rls
       steady_write = steady_focus + 6'd1;
     else
       steady_write = steady_focus;
+  end
+
+  always_ff @(posedge est_clk)
+    if (load_due != 0 && mode_run[focus])
+      load_ram[focus] <= {row_rho1_re, row_rho1_im, confirm_write, steady_write};
+
+  // Hold of the running job's decisions, written with the counts. A reset or
+  // a move loads hold_windows and a change of load raises the hold to a
+  // floor of 9 or 63. A chain whose result of the finished job is still out
+  // takes it after that result instead. Until the handoff that result is the
+  // only reader of the hold, and the settings hold from the accept, so the
+  // cycle of the write does not show.
+  logic [5:0] hold_now, hold_row, hold_write;
+  logic       hold_row_due;
+
+  always_comb begin
+    hold_now = hold[focus];
+    if (restart_due)
+      hold_row = LOAD_RESTART_HOLD;
+    else if (reset_due || move_due)
+      hold_row = start_due ? hold_windows_raised : cfg.hold_windows;
+    else
+      hold_row = below_floor(hold_now) ? LOAD_CONFIRM_HOLD : hold_now;
+    hold_row_due = !done_waiting[focus] && (reset_due || move_due || restart_due || start_due);
+
+    if (state == S_BOOT)
+      hold_write = cfg.hold_windows;
+    else if (load_due != 0)
+      hold_write = hold_row;
+    else
+      hold_write = result_hold;
   end
 
   always_comb
@@ -981,11 +1010,7 @@ module jc_rls
         far[c]      <= '0;
         moves[c]    <= '0;
         move_up[c]  <= 1'b0;
-        kept_re[c]    <= '0;
-        kept_im[c]    <= '0;
         kept_valid[c] <= 1'b0;
-        steady[c]     <= '0;
-        confirm[c]    <= '0;
         floor_wait[c] <= '0;
       end
     end else begin
@@ -1027,11 +1052,7 @@ module jc_rls
 
         // counts of the chain whose row was decided in the last cycle
         if (load_due[c] && mode_run[c]) begin
-          kept_re[c]    <= cur_job.rho1_re[c];
-          kept_im[c]    <= cur_job.rho1_im[c];
           kept_valid[c] <= 1'b1;
-          confirm[c]    <= confirm_write;
-          steady[c]     <= steady_write;
 
           // The floor waits for the chain's result when that is still out.
           if (done_waiting[c])
@@ -1052,18 +1073,11 @@ module jc_rls
           floor_wait[c] <= '0;
         end
 
-        // A reset, a lag move or a change of load sets the hold in S_DECIDE,
-        // from registers only, to keep the decisions off the hold's enable.
-        // One decided while the chain's result was out is applied after that
-        // result instead. No result of a chain that was not waiting can come
-        // before S_DECIDE.
-        if (state == S_BOOT && round_end)
-          hold[c] <= cfg.hold_windows;
-        else if (state == S_DECIDE && !deferred[c]
-                 && (do_reset[c] || do_move[c] || ((restart_now[c] || start_now[c]) && !done_waiting[c])))
-          hold[c] <= hold_decided[c];
-        else if (result_here && (hold_focus != 0 || deferred[c] || floor_wait[c] != 0))
-          hold[c] <= result_hold;
+        // The decisions reach the hold's enable from registers only. A load
+        // decision and a result are never written in the same cycle.
+        if ((state == S_BOOT && round_end) || (load_due[c] && hold_row_due)
+            || (result_here && (hold_focus != 0 || deferred[c] || floor_wait[c] != 0)))
+          hold[c] <= hold_write;
 
         // power-up, reset, lag move and renormalization
         if ((state == S_BOOT && round_end) || (state == S_DECIDE && do_reset[c])
