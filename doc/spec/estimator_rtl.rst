@@ -81,8 +81,8 @@ Since the state never leaves the core, a job is a sequence of rounds:
        for the records. Repeats until every updated chain is queued
 
 The job ends in phase 3 of the round after the settle round, where its
-flags, event, settings, skip counts and diagonals are copied for its results
-and records, and ``job_ready`` rises. The extraction results, the lag
+flags, event and settings are copied for its results and records, and
+``job_ready`` rises. The extraction results, the lag
 decisions they make and the four records of the finished job then run beside
 the next job, whose reset round makes the moves that they decide.
 
@@ -313,26 +313,31 @@ work, so one set of adders and compares serves them all.
   exponents of reset and moved chains are written in ``S_DECIDE`` for all
   four chains, as the ``lag`` port and the slot's exponent must not change
   earlier. The reset round's priming read therefore uses the moved lag, and
-  the measure round takes the stepped exponent. Each chain's exponent after a
-  move, ``min(E + 9, 7)``, is a register that follows ``E``.
+  the measure round takes the stepped exponent. The exponent that a move or a
+  restart sets, ``min(E + 9, 7)`` or ``max(E, 3)``, is formed from the
+  chain's exponent when its row is decided, the pending move choosing between
+  the two, and kept in a register of the chain until ``S_DECIDE``. No
+  exponent changes in between.
 * A chain's change of load is decided from registers as well. The distance
   ``|Δrho1_re| + |Δrho1_im|`` between the job's lag-one parts and the chain's
-  kept ones is formed for the chain of the next row in two registered steps.
-  Rows are at least two cycles apart and the first comes at least two cycles
-  after the accept, so the distance is ready at the row. At the row the
-  restart and the start of a confirmation are registered without the reset
-  term, which is applied from ``do_reset`` wherever they are used. The kept
-  parts and the steady and confirmation counts are written in the cycle
-  after the row, and no result starts in that cycle. In ``S_DECIDE`` a
-  restarting chain takes ``max(E, 3)``, a register that follows ``E`` like
-  the move's exponent. A restart never meets a move, because the windows
-  from the change to the restart are held and count no move.
-* ``S_DECIDE`` also sets the hold of every chain that a reset, a move or a
-  change of load sets, from registers: ``hold_windows`` for a reset or a
-  move, at least 9 at the start of a confirmation, with a move
-  ``max(hold_windows, 9)``, and 63 at a restart. A chain whose result of the
-  finished job was out at its row takes these after that result instead, as
-  the rules below give.
+  kept ones is formed for the chain of the next row in two registered steps,
+  the two differences and then the sum and its limit. Rows are at least two
+  cycles apart and the first comes at least two cycles after the accept, so
+  the distance is ready at the row. At the row the restart and the start of
+  a confirmation are registered without the reset term, which is applied
+  from ``do_reset`` wherever they are used. The kept parts and the steady
+  and confirmation counts are written in the cycle after the row, and no
+  result starts in that cycle. A restart never meets a move, because the
+  windows from the change to the restart are held and count no move.
+* The hold that a reset, a move or a change of load sets is written in the
+  same cycle, from registers: ``hold_windows`` for a reset or a move, at
+  least 9 at the start of a confirmation, with a move
+  ``max(hold_windows, 9)``, and 63 at a restart. One chain is written at a
+  time, so all four share one write value. A chain whose result of the
+  finished job is still out at its row takes these after that result
+  instead, as the rules below give. Until the job's handoff that result is
+  the only reader of a chain's hold, and the settings do not change within a
+  job, so the cycle of the write does not show in the records.
 * A chain's lag move and hold are decided in the cycle after its extraction
   result is taken from the result register, and its correction is formed in
   the cycle after that from the finished job's target and the new estimate,
@@ -353,8 +358,8 @@ or after job k + 1's decision. The rules that keep the records independent of
 that order are these:
 
 * A reset clears both pending moves and the move counters. A reset or a move
-  loads the hold counter in ``S_DECIDE``, from the registered decisions, so
-  the decision itself does not reach the counter's enable. One decided while
+  loads the hold counter in the cycle after the row, from the registered
+  decisions, so the decision itself does not reach the counter's enable. One decided while
   the chain's result of the finished job is still out marks the chain, and
   that result then counts no move, uses the hold before the reset or move
   for its correction and ``held`` flag, and loads ``hold_windows`` after it.
@@ -386,16 +391,18 @@ reset or move loads the running job's ``hold_windows``, which decided it.
    * - Values
      - Storage
      - Read for
-   * - Lag, exponent, far and move counters, hold, pending moves, running job's
-       flags
+   * - Lag, exponent, exponent after a move or restart, far and move
+       counters, hold, pending moves, running job's flags
      - Registers
      - The chain in turn and the chain in work
-   * - Kept lag-one parts, steady and confirmation counts, deferred hold
-       floor
-     - Registers, 27 bits a chain
-     - The chain of the row and its result
-   * - Finished job's flags, event, carrier, move settings, skip counts and
-       largest diagonals
+   * - Kept lag-one parts, steady and confirmation counts
+     - LUT RAM, 4 x 24 bits, not reset. A chain's counts read as zero until
+       it has kept a window
+     - The chain of the next row
+   * - Deferred hold floor
+     - Registers, 2 bits a chain
+     - The chain's result
+   * - Finished job's flags, event, carrier and move settings
      - Registers, copied at the handoff
      - The results and the records
    * - Targets
@@ -404,9 +411,13 @@ reset or move loads the running job's ``hold_windows``, which decided it.
    * - Estimates, corrections
      - LUT RAM, 4 x 48 bits each
      - The chain in work and the record
-   * - Exponent and lag of the record
-     - LUT RAM, 8 x 16 bits, a bank for each job parity, written for every
+   * - Exponent, lag and skip count of the record
+     - LUT RAM, 8 x 26 bits, a bank for each job parity, written for every
        chain in every update round
+     - The record
+   * - Largest diagonal of the record
+     - LUT RAM, 8 x 32 bits, a bank for each job parity, written for every
+       chain in every settle round
      - The record
    * - ``x(j-1)``, ``x(j-2)``
      - Ring of four that turns in every phase 6
@@ -417,9 +428,6 @@ reset or move loads the running job's ``hold_windows``, which decided it.
    * - Renormalization shift
      - Line of three, shifted in phase 6
      - The slot three periods after the measure
-   * - Largest diagonal
-     - Line of four, shifted in every phase 2
-     - The handoff, in chain order
 
 The estimates and corrections are cleared in the power-up round, one chain a
 slot. The history ring holds while ``est_rst_n`` is low, because a group with
@@ -686,6 +694,14 @@ Each run also checks that its scenario shows in the model's records, so a
 plan that stops reaching its case fails. A run with one expected
 ``lag_moved`` flag inverted, one that expects another hold, one that expects
 chain 0's restart a job later and one with the limit one short must fail.
+
+``make est-lockstep`` runs the seven plans of ``est-jobseq`` and
+``est-lag-limit`` with the ``jc_rls`` of an earlier commit
+(``EST_LOCKSTEP_REF``, d5cf7c6 by default) bound beside the one in the tree
+(``sim/est/jc_rls_lockstep.sv``). Both start from zero power-up values, and
+every output port is compared in every cycle, in reset too. A reference whose
+restart exponent is 4 must stop at the load plan's restart. The target is
+outside CI, because a checkout may have no history.
 
 ``est-extract-queue`` drives ``jc_extract_queue`` and ``jc_extract`` as
 ``jc_top`` joins them (``sim/est/tb_extract_queue_top.sv``) from eight

@@ -724,10 +724,6 @@ module jc_rls
   logic signed [8:0] decide_gap;
   logic signed [7:0] decide_lag, decide_limited, lag_moved_to;
 
-  // Before the chain acquires, a window that runs resets it at its peak and
-  // any other takes the base lag, so one limiter serves both.
-  assign decide_limited = limit_lag((!acquired_focus && !decide_run) ? row_base : peak_focus);
-
   always_comb begin
     lag_moved_to   = due_focus ? lag_focus + (due_up_focus ? 8'sd1 : -8'sd1) : lag_focus;
     decide_present = present_focus && row_enable;
@@ -736,6 +732,9 @@ module jc_rls
     decide_gap     = 9'(peak_focus) - 9'(lag_moved_to);
     decide_far     = !(decide_gap[8:1] == 0 || decide_gap == '1);   // not -1, 0 or 1
     decide_reset   = decide_run && (!acquired_focus || (decide_far && far_focus + 2'd1 >= cfg.reacq_windows));
+    // Before the chain acquires, a window that runs resets it at its peak
+    // and any other takes the base lag, so one limiter serves both.
+    decide_limited = limit_lag((!acquired_focus && !decide_run) ? row_base : peak_focus);
     decide_lag     = (decide_reset || !acquired_focus) ? decide_limited : lag_moved_to;
   end
 
