@@ -837,6 +837,37 @@ The wrapper keeps at most 9 LUT levels between registers, with 74 register
 inputs at 9 levels at both commits, all behind the acquisition and the
 result's move decision. Its out-of-context timing was not run.
 
+The load rules' per-chain values are formed once, for the chain in work,
+and the load state, the skip counts and the largest diagonals sit in LUT
+RAM (``runs/rls-area-cut.md``). Each unit was synthesized flat and alone
+with ``synth_ecp5 -nowidelut`` and packed out of context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``jc_rls``
+     - d5cf7c6
+     - c1aba52
+   * - Group 0, shared core: LUT4, CCU2C, DPR16X4, FF
+     - 1,400, 194, 40, 1,688
+     - 1,131, 120, 57, 1,297
+   * - Group 0, shared core: TRELLIS_COMB
+     - 2,208
+     - 1,801
+   * - Group 7 with its core: LUT4, CCU2C, DPR16X4, FF
+     - 9,875, 1,176, 40, 8,883
+     - 9,687, 1,104, 57, 8,492
+   * - Group 7 with its core: TRELLIS_COMB
+     - 12,941
+     - 12,621
+
+Every output port is the same in every cycle as at d5cf7c6 over the plans
+of ``est-jobseq`` and ``est-lag-limit`` (``make est-lockstep``). Counted with
+the level rule of ``scripts/lut_depth.py`` on the group 0 netlists, the
+wrapper keeps at most 9 LUT levels, with 76 and 79 register inputs at 9, all
+behind the acquisition and the result's move decision. Its out-of-context
+timing was not run.
+
 Extraction
 ----------
 

@@ -129,7 +129,7 @@ module jc_rls
   logic signed [7:0]  lag_use  [4];
   logic signed [7:0]  lag_next [4];   // lag_use from S_DECIDE or the move
   logic signed [7:0]  exponent [4];
-  logic signed [7:0]  exponent_step [4];    // written in S_DECIDE for a lag move or a restart
+  logic signed [7:0]  exponent_step [4];    // exponent that S_DECIDE sets on a lag move or a restart
   logic               acquired [4];
   logic [5:0]         hold     [4];
   logic [1:0]         far      [4];
@@ -968,7 +968,7 @@ module jc_rls
       hold_row = below_floor(hold_now) ? LOAD_CONFIRM_HOLD : hold_now;
     hold_row_due = !done_waiting[focus] && (reset_due || move_due || restart_due || start_due);
 
-    if (state == S_BOOT)
+    if (state == S_BOOT && round_end)
       hold_write = cfg.hold_windows;
     else if (load_due != 0)
       hold_write = hold_row;
