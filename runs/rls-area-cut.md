@@ -11,8 +11,8 @@ keeps every output port the same in every cycle.
 
 Most of the added logic formed a value for all four chains in every cycle,
 although only the chain of a row or a result ever uses it. The figures in
-parentheses come from removing each part alone from the tree of the first
-step (6806a95) or of d5cf7c6:
+parentheses are the cells each part took, from the carry cells' source lines
+at d5cf7c6 or from removing the part alone from a tree of the work:
 
 - the exponents after a move and after a restart, a compare and an adder
   for each chain, with every compare against a constant built as a carry
@@ -81,6 +81,20 @@ A shared-core wrapper gives 349 LUT sites (18%) and 407 TRELLIS_COMB. Group
 wrapper alone, which is within the spread of the flat mapping across the
 core. An intermediate tree of the same change gave 397 TRELLIS_COMB there.
 
+The whole image was synthesized with the tree of c1aba52 (`flow/synth.sh
+build/area/image`, 6 min 23 s). Its d5cf7c6 figures are those of 82548b4,
+which has the same RTL (`runs/route-fcd27bb.md`). It was not packed.
+f73f8a9 changes one condition of the hold's write value that no test
+reaches, and gives the same group 0 figures as c1aba52.
+
+| Whole image | d5cf7c6 | c1aba52 |
+|---|---|---|
+| LUT4 | 51,723 | 49,489 |
+| CCU2C | 7,058 | 6,463 |
+| TRELLIS_DPR16X4 | 638 | 774 |
+| Flip-flops | 61,031 | 57,903 |
+| LUT sites (one, two, four) | 68,391 | 65,511 |
+
 The LUT levels between registers, counted with the level rule of
 `scripts/lut_depth.py` over every register input of the group 0 netlists
 with a throwaway script, are 9 at most at both commits, with 76 inputs at 9
@@ -96,4 +110,20 @@ tree and compares every output port in every cycle over the seven plans of
 difference (232,646, 203,217, 5,357,593, 1,131,408, 927,452, 145,438 and
 165,568 cycles), and the reference with restart exponent 4 stopped at the
 load plan's restart in cycle 837,373 (`core_slot` 180 against 200). The same
-run passed after each step of the change.
+run passed after each step of the change and at f73f8a9.
+
+| Run at f73f8a9 (`make -j2 TEST_JOBS=2`) | Result |
+|---|---|
+| `lint-est`, `lint-est-offset-bad` | pass |
+| `est-smoke` | pass, 8,583 slots and 7,058 updates, and 8,584 and 7,054, bit-exact, both planted runs fail |
+| `est-jobseq` | pass, five plans, 2,056 records, the three planted expectations fail |
+| `est-lag-limit`, `est-load-bad`, `est-port-bad` | pass |
+| `est-pipe-diff`, `group-smoke` | pass |
+| `planted-faults` | pass, 5 of 5 caught |
+| `tb_smoke`, `tb_burst_excite`, `tb_lag_limit`, `tb_reset_est`, `tb_setting_mid_job`, `tb_lag_move`, `tb_cfg_every_window` | pass |
+
+Not run: the rest of `make test`, the netlist cases, `tb-full`,
+`make acceptance`, the out-of-context timing and any packing, placement or
+routing of the whole image. The lockstep covers group 0 with a core of its
+own at phase offset 0. A shared core's groups at other offsets were run
+only in the top-level cases, against the model.
