@@ -865,8 +865,10 @@ Every output port is the same in every cycle as at d5cf7c6 over the plans
 of ``est-jobseq`` and ``est-lag-limit`` (``make est-lockstep``). Counted with
 the level rule of ``scripts/lut_depth.py`` on the group 0 netlists, the
 wrapper keeps at most 9 LUT levels, with 76 and 79 register inputs at 9, all
-behind the acquisition and the result's move decision. Its out-of-context
-timing was not run.
+behind the acquisition and the result's move decision. Out of context at
+123 MHz, group 0's wrapper reaches 121.68, 110.38, 116.02 and 105.37 MHz on
+seeds 1 to 4 at d5cf7c6 and 113.26, 120.15, 112.01 and 117.66 MHz at
+f73f8a9, its worst paths in the acquisition decision at both.
 
 Extraction
 ----------

@@ -100,7 +100,25 @@ The LUT levels between registers, counted with the level rule of
 with a throwaway script, are 9 at most at both commits, with 76 inputs at 9
 at d5cf7c6 and 79 at c1aba52, all behind the acquisition and the result's
 move decision (`lag_next`, `do_move` and the copies of the chain in work).
-The out-of-context timing was not run.
+
+The group 0 netlists above were also placed and routed out of context at
+123 MHz (`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
+--freq 123 --seed N`). Both miss 123 MHz on every seed, and the cut is within
+the spread of the seeds. The worst paths of both run from the copies of the
+chain in work through the acquisition decision (`decide_reset`) into
+`lag_next` or a per-chain enable.
+
+| Seed | d5cf7c6 | f73f8a9 |
+|---|---|---|
+| 1 | 121.68 MHz | 113.26 MHz |
+| 2 | 110.38 MHz | 120.15 MHz |
+| 3 | 116.02 MHz | 112.01 MHz |
+| 4 | 105.37 MHz | 117.66 MHz |
+
+```
+d5cf7c6 seed 1  ERROR: Max frequency for clock 'est_clk': 121.68 MHz (FAIL at 123.00 MHz)
+f73f8a9 seed 1  ERROR: Max frequency for clock 'est_clk': 113.26 MHz (FAIL at 123.00 MHz)
+```
 
 ## Checks
 
@@ -123,7 +141,7 @@ run passed after each step of the change and at f73f8a9.
 | `tb_smoke`, `tb_burst_excite`, `tb_lag_limit`, `tb_reset_est`, `tb_setting_mid_job`, `tb_lag_move`, `tb_cfg_every_window` | pass |
 
 Not run: the rest of `make test`, the netlist cases, `tb-full`,
-`make acceptance`, the out-of-context timing and any packing, placement or
-routing of the whole image. The lockstep covers group 0 with a core of its
+`make acceptance`, the out-of-context timing of group 7 and any packing,
+placement or routing of the whole image. The lockstep covers group 0 with a core of its
 own at phase offset 0. A shared core's groups at other offsets were run
 only in the top-level cases, against the model.
