@@ -451,17 +451,22 @@ it from a registered flag and a registered decode of ``m - 10``.
 
 A shift takes two cycles. Both directions are one floor shift to the right by
 ``o = -amount - 1`` followed by ``(t + 1) >> 1``, which for a left shift only
-drops the extra zero bit. The first stage shifts by the multiple of 8 in
-``o`` either way, the second to the right by the rest. A left shift overflows
-when either stage shifts out a bit that differs from the sign, which is two
-shallow all-equal tests rather than a leading-sign count. The shifters start
+drops the extra zero bit. The value is placed 40 bits up, so the shift
+``o + 40`` is never negative. The first stage shifts right by its whole bytes
+and the second by the rest. A left shift overflows when a bit that differs
+from the sign would land above bit 37 of the result, which is two shallow
+all-equal tests, one in each stage, rather than a leading-sign count. Left
+shifts by 37 or more give zero or the clamp, as a shift by 37 does, and are
+taken as one. The last step of the second stage, the clamp and the rounding
+carry share the LUTs of one carry chain, because the clamp only sets both
+selects of that step to the clamp's bit. The shifters start
 the P steps in phases 0 to 2 and the six tap steps in phases 3 and 4, and
 three tap adders take taps 0 and 1r in cycle 26 and the others in cycle 27.
 In a renormalization slot the shifters take the old words instead of ``w``.
 Each value is picked into a register in the cycle before its shift, and each
 shifter's amount two cycles before, so the first stage starts from
-registers. The amount is kept as a direction and a count of bytes, which
-spares the first stage a negation. A slot either runs or moves, so only the
+registers. The amount is decoded into the byte count and the rest in the
+cycle before. A slot either runs or moves, so only the
 three words summed in cycle 27 pass a sum on their way to position 0, and
 the lag move of the others picks between registered words.
 
@@ -614,6 +619,13 @@ The CI tests of the unit are in ``mk/est.mk``:
    * - ``est-extract-queue``, ``est-extract-queue-rounds``
      - Eight groups' settle-round offers through the request queue and the
        shared unit against ``extract()`` (in ``mk/extracttest.mk``)
+
+``make shift-equiv`` (``mk/shiftequiv.mk``) runs outside CI, because it
+reads the reference from the history. It proves with SymbiYosys that
+``jc_rls_shift`` gives the same result as at commit ``SHIFT_REF`` (d5cf7c6 by
+default) for every amount and value sequence, once with the carry cells and
+once with the plain sum that Verilator takes, and a copy with one wrong LUT
+entry in the carry cells must fail.
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
