@@ -40,16 +40,16 @@ module jc_rls_shift
   end
 
   // FIRST STAGE
-  // The bits above the kept 45 must all equal the sign, which is tested on
-  // the value in byte groups. Each term compares three bits with the sign,
-  // and the terms are kept because ABC otherwise builds separate all-zeros
-  // and all-ones trees at twice the LUTs.
+  // The bits above the kept 45 (value[36:5 + 8 * coarse]) must equal the
+  // sign. Each term compares up to three bits with the sign, and the terms
+  // are kept because ABC otherwise builds separate all-zeros and all-ones
+  // trees at twice the LUTs.
   logic signed [76:0]    aligned;
   logic signed [44:0]    part;
   logic [2:0]            fine;
   logic                  lost;
   logic                  negative;
-  (* keep *) logic [3:0][2:0] same;   // same[g][i]: value[5+8g+3i +: 3] equal the sign
+  (* keep *) logic [3:0][2:0] same;   // within value[12 + 8g:5 + 8g]
 
   always_comb begin
     aligned = {value, 40'b0};
