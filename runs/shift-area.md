@@ -78,6 +78,18 @@ with one wrong LUT entry in the carry cells failed in the base case, as
 required. The whole target takes about 10 s.
 
 At 59c90f2 these passed: `est-shift`, `est-smoke`, `est-pipe-diff`,
-`est-pipe-random`, `lint-est`, `lint-pipe`, `planted-faults`, `tb_smoke`.
-No placement of the whole image was run, and `est-pipe-netlist` and
-`tb-netlist`, which would simulate the carry cells in context, were not run.
+`est-pipe-random`, `lint-est`, `lint-pipe`, `planted-faults`, `tb_smoke`,
+and also `lint-est-offset-bad`, `est-jobseq`, `est-load-bad`,
+`est-lag-limit`, `est-port-bad`, `lint-top`, `lint-top-standins`,
+`tb-group-share` and `tb_reset_est`. The release target `est-pipe-netlist`
+passed as well. It simulates the pipeline as Yosys reads it, with the
+fifteen shifters' carry cells on the CCU2C model, against the reference
+cores for 300,000 cycles:
+
+```
+compares: tail_p 599873, tail_taps 299936, tail_spectrum 299936
+PASS
+```
+
+No placement of the whole image and no `tb-netlist` run were made, and the
+packed image size was not measured.
