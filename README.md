@@ -18,9 +18,10 @@ test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list holds
 `model-load-changes` (known issues, loads that change every slot). At
-82548b4, `.ci/run` in a clean clone with an empty HOME gave 195 passed,
-0 failed and that known failure, in 33 minutes beside four routers, a
-placement and the model's acceptance runs (`runs/route-fcd27bb.md`).
+cbf8382, `.ci/run` in a clean clone with an empty HOME gave 195 passed,
+0 failed and that known failure, in 24 minutes beside the image's
+synthesis, its four placements and other long runs
+(`runs/place-cbf8382.md`).
 
 ## Other targets
 
@@ -37,6 +38,8 @@ placement and the model's acceptance runs (`runs/route-fcd27bb.md`).
 | `make tb-netlist`, `make tb-netlist-smoke` | Top-level cases `tb_large_lag` and `tb_smoke` on the fully mapped netlist (about 22 minutes together on two cores) |
 | `make tb-netlist-cases` | Every top-level CI case on the same mapped netlist, one make job each |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
+| `make est-lockstep` | `jc_rls` of an earlier commit (`EST_LOCKSTEP_REF`, d5cf7c6 by default) beside the tree's under the plans of `est-jobseq` and `est-lag-limit`, every output compared in every cycle (needs the git history) |
+| `make shift-equiv` | Proof that `jc_rls_shift` equals an earlier commit's (`SHIFT_REF`, d5cf7c6 by default) from any register state, with its carry cells and with the Verilator sum (needs the git history) |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture; `pnr-seeds` fails unless every seed is reported and the committed seed (1) and one other pass |
 | `make congestion SEED=n` | router2's congestion maps of a seed's placement, summed by blocks of the die with the units placed in the hottest ones (stopped after `CONG_MINUTES`, 60 by default) |
 | `python3 flow/place_paths.py PLACED.json CLOCK` | Rough path listing by unit from a placed netlist (nextpnr prints paths only after routing) |
@@ -77,9 +80,27 @@ four routers also reached the limit, with 24,020 to 36,483 arcs left
 The RTL on main has changed since release 1.0 (the dual-clock FIFO flush,
 the reset pairs of every crossing, the SPI target's reset rule, the
 lag-move settle rules and the restart after a change of load) and has not
-been placed and routed. At 82548b4 it synthesizes to 51,723 LUT4, 7,058
-CCU2C and 61,031 flip-flops, which pack into 73,470 LUT sites (87%)
-against 66,560 (79%) at 715ac5e (`runs/route-fcd27bb.md`).
+been routed. With those fixes alone (d5cf7c6) the image packed into 73,470
+LUT sites (87.8%), and neither placer legalised it. Three cuts with every
+output unchanged (the rounding shifter, the RLS wrapper and the extraction
+unit) bring it to 46,154 LUT4, 6,300 CCU2C, 774 DPR16X4 and 57,891
+flip-flops, 66,389 LUT sites (79.4%) against 66,560 at 715ac5e. The static
+placer places it in 10 to 14 minutes on all four seeds, and a routing trial
+cut at 2.8 h did not finish (`runs/place-cbf8382.md`). No routed figure,
+hold, routed crossing check or bitstream of the changed RTL exists.
+
+The other release targets were run at cbf8382 in a clean clone
+(`runs/place-cbf8382.md`): `tb-full` and `tb-full-excite` give 1,536 fresh
+corrections each with worst latencies of 422.4 and 429.1 us, as at
+715ac5e; `tb-lag-move-long` releases 0 of 1,568 records beyond the targets;
+line coverage is 96.2%; all 28 CI cases pass on the mapped netlist and the
+planted `tb_smoke` checks are caught; `est-pipe-ooc` reaches 133.64 MHz and
+`est-extract-ooc` 127.63 MHz; `est-lockstep` and `shift-equiv` pass. `est-ooc`
+misses as before (108.68 MHz). The Murphi models, the control unit's,
+`sched-model`, `group-ooc`, `link-ooc`, `ooc-out` and `ctl-ooc` ran at
+d5cf7c6, whose RTL differs only in the three cut units, and passed.
+`make acceptance` ran at 82548b4, whose model and RTL behaviour are the
+same. The four-state run is the CI case `tb_xcheck`.
 
 Met:
 
@@ -254,25 +275,30 @@ Met:
   register behind it, placed 17 rows away (`runs/out-ooc.md`). At 4991ed0
   seed 1 reaches 186.08 MHz; seeds 2 to 4 were not rerun. The path still
   has no EBR output register, which Yosys does not infer.
-- **Place and route takes most of a session.** router1 needed 12,059 to
-  14,640 s on the eight seeds at 7ae2bd7, and 13,145 to 16,813 s with
-  twelve routers side by side at ca86b8e and 0733b10, where four of twelve
-  did not finish within 5 h (`runs/release-ca86b8e.md`), and 14,736 to
-  17,025 s at 715ac5e with four routers (`runs/release-715ac5e.md`). On
-  the machine kind of the clean runs since, the same placements of fcd27bb
-  did not route within the flow's 5 h limit (24,020 to 36,483 arcs left,
-  `runs/route-fcd27bb.md`), and the image after the reset and estimator
-  fixes packs into 87% of the LUT sites, where the static placer's strict
-  legaliser had not finished after 96 minutes. No release run can be
-  rebuilt until the routing work comes down. The image fills 79% of the LUT sites against the static
-  placer's 70% target, and the strict legaliser adds 20% to the wire;
-  group 7's own RLS core and its wrapper alone take 11,583 of the 66,467
-  sites on seed 3 at 38d0065, about two thirds of what the shared pipeline
-  takes for the other seven groups. A router2 congestion map of seed 1 at
+- **Place and route takes most of a session, and the changed image has not
+  been routed.** router1 needed 12,059 to 14,640 s on the eight seeds at
+  7ae2bd7, 13,145 to 16,813 s at ca86b8e and 0733b10, where four of twelve
+  routers did not finish within 5 h (`runs/release-ca86b8e.md`), and 14,736
+  to 17,025 s at 715ac5e (`runs/release-715ac5e.md`). On the machine kind of
+  the clean runs since, the same placements of fcd27bb did not route within
+  the flow's 5 h limit (24,020 to 36,483 arcs left,
+  `runs/route-fcd27bb.md`). The image after the reset and estimator fixes
+  filled 87.8% of the LUT sites at d5cf7c6 and did not place: the heap
+  placer gave up on seeds 1 and 2, and the static placer's strict legaliser
+  had not finished after 84 minutes. After the area cuts (cbf8382, 79.4%)
+  the static placer places all four seeds, and router1 had not finished any
+  of them when the trial was cut at 2.8 h (`runs/place-cbf8382.md`, with
+  the arcs left against fcd27bb's). That trial was cut at 2.8 h to end within the
+  session; the 5 h run from these placements is still to be made, and from
+  the trial's rate it is not expected to finish. The image fills 79% of the
+  LUT sites against the static placer's 70% target, and the strict
+  legaliser adds 20% to the wire. Group 7's own RLS core and its wrapper
+  pack into 12,621 LUT sites alone, against about 15,200 for the shared
+  pipeline that serves the other seven groups (`runs/rls-area-cut.md`,
+  `make synth-units` at cbf8382). A router2 congestion map of seed 1 at
   38d0065 (`make congestion`) puts 41% of the congestion in the fifth of the
-  die where the eight RLS wrappers meet the shared pipeline, so cutting the
-  wrappers' logic or keeping each on its own side of the pipeline is where
-  routing time can be won (`runs/release.md`, `runs/impl-f2ab997.md`).
+  die where the eight RLS wrappers meet the shared pipeline
+  (`runs/release.md`, `runs/impl-f2ab997.md`).
 - **The routed image misses the estimator clock; three attempts have missed
   it.** At 715ac5e it reaches 59.09, 53.65, 62.01 and 57.36 MHz on seeds 1
   to 4 (`runs/release-715ac5e.md`). The best routed figure is 73.01 MHz
@@ -303,8 +329,11 @@ Met:
   110.64, 111.88 and 113.53 MHz, stopping on the core's tap sum and on the
   wrapper's acquisition decision. Registering that decision kept every record
   exact but gave 98.15 to 110.63 MHz, because the wrapper's paths are now
-  mostly routing (`runs/rls-core-timing.md`). The shared pipeline meets
-  123 MHz by only 0.5 to 2.5 MHz.
+  mostly routing (`runs/rls-core-timing.md`). At cbf8382 it reaches
+  108.68 MHz on seed 1 (111.77 at d5cf7c6). The shared pipeline met 123 MHz
+  by only 0.5 to 2.5 MHz at 715ac5e; at d5cf7c6 it missed on seeds 1 and 2
+  (115.73 and 122.44 MHz, 135.35 on seed 3), and at cbf8382 it reaches
+  133.64 MHz on seed 1, with seeds 2 to 4 not run (`runs/place-cbf8382.md`).
 - **The timing stage times carry chains pessimistically.** nextpnr reading a
   routed netlist back gives both halves of a carry cell the lower half's
   delays (est_clk 65.66 MHz read back against 66.89 MHz as placed, seed 1 at
@@ -397,7 +426,9 @@ Met:
   (12,828 sites each), the area work on it (10,021 each, `runs/rls-lean.md`),
   and the shared pipeline, which with group 7's core, eight wrappers and the
   extraction unit takes about 43,000 sites (`runs/rls-pipe.md`,
-  `runs/rls-wrapper.md`, `runs/extract-ooc.md`). The retiming of group 7's
+  `runs/rls-wrapper.md`, `runs/extract-ooc.md`), and about 45,300 at
+  cbf8382 with the lag-move and load rules and the area cuts
+  (`make synth-units`, hierarchy kept). The retiming of group 7's
   core added about 1,300 cells to it (`runs/rls-core-timing.md`). The cause is
   the update itself: fifteen variable shifts of 37-bit words, twelve variable
   roundings and about sixty exact additions every slot, with the recursion
@@ -422,7 +453,16 @@ Met:
 - **The area-lean estimator's carry chains are simulated as plain sums** in
   the Verilator testbenches. The chains themselves are checked only by
   `est-add` and `est-pipe-add` against the project's carry-cell model
-  (`runs/rls-lean.md`).
+  (`runs/rls-lean.md`). The rounding shifter's last step and clamp sit in
+  hand-placed carry cells since 59c90f2; Verilator simulates a plain sum, and
+  the cells are checked by `make shift-equiv` (a proof against d5cf7c6,
+  outside CI because it needs the history) and by `est-pipe-netlist`
+  (`runs/shift-area.md`).
+- **The wrapper writes a decision's hold in the cycle after the chain's row**
+  since aa91626. It equals the old write in `S_DECIDE` only because
+  `hold_windows` cannot change within a job, which `jc_top` ensures by taking
+  each group's settings at its accept. A testbench that drives `jc_rls`
+  directly must hold the settings through a job (`runs/rls-area-cut.md`).
 - **`radio_frame` has no board timing budget.** It is one reference period
   wide and sampled by `cor_clk` at the same frequency with a fixed phase, so
   a board whose pulse edges fall at the sampling edge can miss every pulse
