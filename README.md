@@ -86,7 +86,9 @@ output unchanged (the rounding shifter, the RLS wrapper and the extraction
 unit) bring it to 46,154 LUT4, 6,300 CCU2C, 774 DPR16X4 and 57,891
 flip-flops, 66,389 LUT sites (79.4%) against 66,560 at 715ac5e. The static
 placer places it in 10 to 14 minutes on all four seeds, and a routing trial
-cut at 2.8 h did not finish (`runs/place-cbf8382.md`). No routed figure,
+cut at 2.8 h left 41,271 to 54,418 arcs on the four seeds, against 51,251
+to 64,268 at the same time for the placements of fcd27bb
+(`runs/place-cbf8382.md`). No routed figure,
 hold, routed crossing check or bitstream of the changed RTL exists.
 
 The other release targets were run at cbf8382 in a clean clone
@@ -286,9 +288,9 @@ Met:
   filled 87.8% of the LUT sites at d5cf7c6 and did not place: the heap
   placer gave up on seeds 1 and 2, and the static placer's strict legaliser
   had not finished after 84 minutes. After the area cuts (cbf8382, 79.4%)
-  the static placer places all four seeds, and router1 had not finished any
-  of them when the trial was cut at 2.8 h (`runs/place-cbf8382.md`, with
-  the arcs left against fcd27bb's). That trial was cut at 2.8 h to end within the
+  the static placer places all four seeds, and router1 had 41,271 to
+  54,418 arcs left when the trial was cut at 2.8 h
+  (`runs/place-cbf8382.md`). That trial was cut at 2.8 h to end within the
   session; the 5 h run from these placements is still to be made, and from
   the trial's rate it is not expected to finish. The image fills 79% of the
   LUT sites against the static placer's 70% target, and the strict

@@ -113,3 +113,32 @@ PASS line coverage of rtl/ 96.2%, target 90%
 
 `.ci/run` at cbf8382: 195 passed, 0 failed, the listed known failure
 `model-load-changes`, 24 minutes.
+
+## Routing trial
+
+router1 on the four placements, side by side, with `PNR_ROUTE_HOURS=2.8`
+so that the runs would end within the session (the flow's limit is 5 h).
+Each seed has 317,662 to 317,807 arcs, against 311,806 at fcd27bb. Arcs
+left in the queue, with fcd27bb's clean run (`runs/route-fcd27bb.md`) at
+the same times:
+
+| Seed | 600 s | 1,800 s | 3,600 s | 5,400 s | 7,200 s | 9,000 s | Last, about 10,050 s | fcd27bb at 1,800 / 3,600 / 7,200 / 10,080 s |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 196,547 | 130,861 | 93,503 | 75,228 | 63,974 | 54,395 | 48,173 | 141,127 / 110,178 / 76,112 / 58,520 |
+| 2 | 186,442 | 127,665 | 89,214 | 68,874 | 56,648 | 46,704 | 42,201 | 132,271 / 100,982 / 69,778 / 51,251 |
+| 3 | 189,312 | 129,805 | 91,839 | 79,209 | 65,286 | 54,946 | 54,418 | 140,659 / 103,824 / 71,187 / 53,070 |
+| 4 | 191,057 | 128,887 | 90,800 | 71,871 | 55,342 | 47,299 | 41,271 | 143,160 / 115,065 / 79,636 / 64,268 |
+
+Every router reached the limit (`timeout` exit 124). From the first half
+hour the queue is 3 to 36% shorter than fcd27bb's at the same time, except
+seed 3 at the end, 3% longer.
+fcd27bb's routers shared a machine at load 15 to 22 for their first two
+hours, whereas these ran at a load of about 7, so part of the difference
+is load. From 7,200 s to the end the queue fell by 4 to 6 arcs a second. At
+fcd27bb a 5 h run went from 51,000 to 64,000 arcs at 10,080 s down to
+24,000 to 36,000, so these placements are not expected to route within
+5 h either. No routed timing, hold, routed crossing check or bitstream
+exists for cbf8382.
+
+Not run: the 5 h route, the timing stage, `flow/hold.sh` and the crossing
+check with the reset rule on routed delays.
