@@ -198,7 +198,7 @@ module jc_rls_core
   operand_t [3:0] k_now;      // gain parts being rounded from lanes 10 to 13
   operand_t [1:0] k0_tap;     // k0 again, for lanes 6 to 9
   operand_t [1:0] k_far;      // k1, then k2, again for lanes 6 to 13
-  operand_t [5:0] k_reg;      // k0r k0i k1r k1i k2r k2i, from cycles 19 and 20
+  operand_t [5:2] k_reg;      // k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 15 to 21
   operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
   taps_t [3:0] tap_ring;
@@ -332,13 +332,14 @@ module jc_rls_core
     b_cand[4][11] = e_im;
     b_cand[4][12] = e_im;
     b_cand[4][13] = e_re;
-    // P update group 1: p02r, p11, p02i
-    a_cand[5][0] = k_reg[0];  b_cand[5][0] = pi18_b[4];
-    a_cand[5][1] = k_reg[1];  b_cand[5][1] = pi18_b[5];
+    // P update group 1: p02r, p11, p02i. Lanes 0, 1, 4 and 5 keep the k0
+    // parts they took in phase 4.
+    b_cand[5][0] = pi18_b[4];
+    b_cand[5][1] = pi18_b[5];
     a_cand[5][2] = k_reg[2];  b_cand[5][2] = pi18_b[2];
     a_cand[5][3] = k_reg[3];  b_cand[5][3] = pi18_b[3];
-    a_cand[5][4] = k_reg[1];  b_cand[5][4] = pi18_b[4];
-    a_cand[5][5] = k_reg[0];  b_cand[5][5] = pi18_b[5];
+    b_cand[5][4] = pi18_b[4];
+    b_cand[5][5] = pi18_b[5];
     // tap step k2 e
     b_cand[5][6] = e_re;
     b_cand[5][7] = e_im;
@@ -420,7 +421,8 @@ module jc_rls_core
 
   always_ff @(posedge clk)
     for (int l = 0; l < 14; l++) begin
-      opa[l] <= a_use_fast[l] ? a_fast[l] : a_slow[l];
+      if (!(l inside {0, 1, 4, 5} && load_at[5]))
+        opa[l] <= a_use_fast[l] ? a_fast[l] : a_slow[l];
       opb[l] <= b_use_late[l] ? b_late[l] : b_next[l];
     end
 
@@ -516,8 +518,8 @@ module jc_rls_core
       logic signed [18:0] rounded;   // the result is bits 18 to 1
       /* verilator lint_on UNUSEDSIGNAL */
       t = {pi_part[i], 1'b0};
-      t = t >>> npi_fine[i];
       t = t >>> {npi_coarse[i], 2'b00};
+      t = t >>> npi_fine[i];
       rounded = t[18:0] + 19'sd1;
       pi18_new[i] = rounded[18:1];
     end
@@ -658,19 +660,14 @@ module jc_rls_core
     end
   end
 
-  // Only a run slot updates P, so the gains of other slots are held at zero.
-  // The kind is decoded a cycle ahead, in the same window.
-  logic k_run;
-
+  // The gains of a slot that does not run are kept too. Its P products are
+  // never read, because the shifters take the old words or the units add no
+  // step.
   always_ff @(posedge clk) begin
-    k_run <= runs(sc[2].kind);
     if (at_p[4])
-      for (int i = 0; i < 4; i++)
-        k_reg[i] <= k_run ? k_now[i] : '0;
-    if (at_p[5]) begin
-      k_reg[4] <= k_run ? k_now[2] : '0;
-      k_reg[5] <= k_run ? k_now[3] : '0;
-    end
+      k_reg[3:2] <= k_now[3:2];
+    if (at_p[5])
+      k_reg[5:4] <= k_now[3:2];
   end
 
   // A-PRIORI ERROR
@@ -792,7 +789,6 @@ module jc_rls_core
   // word that takes its place. A renormalization takes none.
   // The kind is decoded a cycle ahead, in the same window.
   mword_t [2:0] source;
-  mword_t       larger_pair;
   logic         init, up, down, renorm;
 
   always_ff @(posedge clk) begin
@@ -802,23 +798,26 @@ module jc_rls_core
     renorm <= sc[3].kind == SLOT_RENORM;
   end
 
-  // The larger diagonals are compared in cycles 20 and 22 and picked in 21
-  // and 23, a cycle before the source words, while both words are in pos[3].
-  logic   above_01, above_12;    // p00 > p11, p11 > p22
-  mword_t larger_01, larger_12;
+  // A lag move writes the larger of two diagonals, and the other one is the
+  // unit's own old word, so only the choice of p11 is made. The diagonals are
+  // compared in cycles 20 and 22 and the choice is registered in 21 and 23,
+  // while both words are in pos[3].
+  logic above_01, above_12;    // p00 > p11, p11 > p22
+  logic take_p11;
 
   always_ff @(posedge clk) begin
-    above_01  <= pos[3].p00 > pos[3].p11;
-    above_12  <= pos[3].p11 > pos[3].p22;
-    larger_01 <= above_01 ? pos[3].p00 : pos[3].p11;
-    larger_12 <= above_12 ? pos[3].p11 : pos[3].p22;
+    above_01 <= pos[3].p00 > pos[3].p11;
+    above_12 <= pos[3].p11 > pos[3].p22;
+    if (phase_pu == 3'd0)
+      take_p11 <= sc[3].kind == SLOT_LAG_UP || (sc[3].kind == SLOT_LAG_DN && !above_01);
+    else
+      take_p11 <= sc[3].kind == SLOT_LAG_DN || (sc[3].kind == SLOT_LAG_UP && above_12);
   end
 
   always_comb begin
-    larger_pair = (phase_pu == 3'd1) ? larger_01 : larger_12;
     case (phase_pu)
       3'd1: begin
-        source[0] = up ? pos[3].p11 : down ? larger_pair : init ? mword_t'(36'sd1 <<< 32) : old_d1[0];
+        source[0] = take_p11 ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d1[0];
         source[1] = up ? pos[3].p12r : (down || init) ? '0 : old_d1[1];
         source[2] = up ? pos[3].p12i : (down || init) ? '0 : old_d1[2];
       end
@@ -829,7 +828,7 @@ module jc_rls_core
       end
       default: begin
         source[0] = down ? pos[3].p01r : (up || init) ? '0 : old_d1[0];
-        source[1] = up ? larger_pair : down ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
+        source[1] = take_p11 ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
         source[2] = down ? pos[3].p01i : (up || init) ? '0 : old_d1[2];
       end
     endcase
