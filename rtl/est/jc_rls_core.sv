@@ -776,8 +776,20 @@ module jc_rls_core
     jc_rls_shift u_shift (.clk(clk), .value(sh_value[i]), .amount(amount), .result(sh_out[i]));
   end
 
+  // A shifted step that its slot does not add is cleared as it is
+  // registered, so that the P units and the tap adders take it ungated: P
+  // steps in cycles 22 to 24 unless the slot runs or renormalizes, tap steps
+  // in cycles 26 and 27 unless it runs.
+  logic sh_clear;
+
   always_ff @(posedge clk)
-    sh_q <= sh_out;
+    if (phase_sh inside {3'd3, 3'd4})
+      sh_clear <= sc[3].kind != SLOT_RUN;
+    else
+      sh_clear <= !(sc[3].kind inside {SLOT_RUN, SLOT_RENORM});
+
+  always_ff @(posedge clk)
+    sh_q <= sh_clear ? '0 : sh_out;
 
   // P UPDATE
   // Source word in cycle 22+g, subtraction in 23+g, forgetting in 24+g,
@@ -838,17 +850,16 @@ module jc_rls_core
   // word is 0 + shifted, an update is source - shifted, and other slots pass
   // the source with a zero step.
   wide_t [2:0] pre_a, pre_b, pre_sum;
-  logic        pre_run, pre_step;
+  logic        pre_run;
 
   always_ff @(posedge clk) begin
     pre_run  <= sc[3].kind == SLOT_RUN;
-    pre_step <= sc[3].kind inside {SLOT_RUN, SLOT_RENORM};
     for (int i = 0; i < 3; i++)
       pre_a[i] <= renorm ? '0 : wide_t'(source[i]);
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_pre
-    assign pre_b[i] = pre_step ? wide_t'(sh_q[i]) : '0;
+    assign pre_b[i] = wide_t'(sh_q[i]);
     jc_rls_add #(.W(40)) u_pre (.a(pre_a[i]), .b(pre_b[i]), .sub(pre_run), .sum(pre_sum[i]));
   end
 
@@ -918,50 +929,47 @@ module jc_rls_core
     return v[31:0];
   endfunction
 
-  // Taps 0 and the real part of tap 1 are written in place in tap_ring[3] in
-  // cycle 26. The other three are formed in cycle 27, as the set moves to
-  // tap_ring[0] through the lag move if any.
-  taps_t tap_moved;
-
-  // Three tap adders, on taps 0 and 1r in cycle 26 and on 1i and 2 in 27.
-  // Their inputs are picked a cycle ahead, to keep the pick off the adders'
-  // path into the ring.
+  // Three tap adders form h0r, h0i and h1r in cycle 26, written in place in
+  // tap_ring[3], and h1i, h2r and h2i in cycle 27, as the set moves to
+  // tap_ring[0]. Every slot passes its taps through them. A lag move picks
+  // the moved words as the adders' inputs, a cycle ahead, and adds a cleared
+  // step like every slot that does not run. Words that a reset or move
+  // clears are cleared by the register's own synchronous reset.
+  taps_t      tap_moved;
   tap_t [2:0] tap_in, tap_sum;
-
-  always_ff @(posedge clk)
-    for (int i = 0; i < 3; i++)
-      if (at_s[4])
-        tap_in[i] <= (i == 0) ? tap_ring[3].h0r : (i == 1) ? tap_ring[3].h0i : tap_ring[3].h1r;
-      else if (at_s[5])
-        tap_in[i] <= (i == 0) ? tap_ring[3].h1i : (i == 1) ? tap_ring[3].h2r : tap_ring[3].h2i;
-
-  always_comb
-    for (int i = 0; i < 3; i++)
-      tap_sum[i] = tap_add(tap_in[i], sh_q[i]);
-
-  // A slot either runs or moves, never both, so only h1i, h2r and h2i take a
-  // sum on the way to tap_ring[0], and every other word only a move. Words
-  // that a reset or move clears are cleared by the register's own
-  // synchronous reset, so the moves only choose between words. The kind is
-  // decoded a cycle ahead, in the same window.
-  logic tap_run, tap_up, tap_down, tap_init;
+  logic       tap_up, tap_down, tap_init;
 
   always_ff @(posedge clk) begin
-    tap_run  <= runs(sc[3].kind);
     tap_up   <= sc[3].kind == SLOT_LAG_UP;
     tap_down <= sc[3].kind == SLOT_LAG_DN;
     tap_init <= sc[3].kind == SLOT_INIT;
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     taps_t held;
     held = tap_ring[3];
-    tap_moved.h0r = tap_up ? held.h1r : held.h0r;
-    tap_moved.h0i = tap_up ? held.h1i : held.h0i;
-    tap_moved.h1r = tap_up ? held.h2r : tap_down ? held.h0r : held.h1r;
-    tap_moved.h1i = tap_run ? tap_sum[0] : tap_up ? held.h2i : tap_down ? held.h0i : held.h1i;
-    tap_moved.h2r = tap_run ? tap_sum[1] : tap_down ? held.h1r : held.h2r;
-    tap_moved.h2i = tap_run ? tap_sum[2] : tap_down ? held.h1i : held.h2i;
+    if (at_s[4]) begin
+      tap_in[0] <= tap_up ? held.h1r : held.h0r;
+      tap_in[1] <= tap_up ? held.h1i : held.h0i;
+      tap_in[2] <= tap_up ? held.h2r : tap_down ? held.h0r : held.h1r;
+    end else if (at_s[5]) begin
+      tap_in[0] <= tap_up ? held.h2i : tap_down ? held.h0i : held.h1i;
+      tap_in[1] <= tap_down ? held.h1r : held.h2r;
+      tap_in[2] <= tap_down ? held.h1i : held.h2i;
+    end
+  end
+
+  always_comb
+    for (int i = 0; i < 3; i++)
+      tap_sum[i] = tap_add(tap_in[i], sh_q[i]);
+
+  always_comb begin
+    tap_moved.h0r = tap_ring[3].h0r;
+    tap_moved.h0i = tap_ring[3].h0i;
+    tap_moved.h1r = tap_ring[3].h1r;
+    tap_moved.h1i = tap_sum[0];
+    tap_moved.h2r = tap_sum[1];
+    tap_moved.h2i = tap_sum[2];
   end
 
   logic clear_tap0, clear_tap1, clear_tap2;
@@ -990,7 +998,7 @@ module jc_rls_core
       tap_ring[1] <= tap_ring[0];
       tap_ring[2] <= tap_ring[1];
       tap_ring[3] <= tap_ring[2];
-    end else if (tap_run && at_s[5]) begin
+    end else if (at_s[5]) begin
       tap_ring[3].h0r <= tap_sum[0];
       tap_ring[3].h0i <= tap_sum[1];
       tap_ring[3].h1r <= tap_sum[2];
