@@ -200,7 +200,7 @@ module jc_rls_core
   operand_t [1:0] k_far;      // k1, then k2, again for lanes 6 to 13
   operand_t [5:2] k_reg;      // k1r k1i k2r k2i, from cycles 19 and 20
   operand_t e_re, e_im;     // a-priori error, cycles 15 to 21
-  operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now, rc_r_hold;
+  operand_t rc_n1_seed, rc_n1_mant, rc_n2_seed, rc_n2_step, rc_r_now;
   taps_t [3:0] tap_ring;
 
   // OPERAND LOADS
@@ -277,11 +277,12 @@ module jc_rls_core
     a_cand[1][7] = p18_01r;  b_cand[1][7] = win_neg[0][1];
     a_cand[1][8] = p18_12i;  b_cand[1][8] = op_s(u2.re);
     a_cand[1][9] = p18_12r;  b_cand[1][9] = win_neg[0][5];
-    // lag-one sum, u1 conj(u2)
-    a_cand[1][10] = op_s(u1.re);  b_cand[1][10] = op_s(u2.re);
-    a_cand[1][11] = op_s(u1.im);  b_cand[1][11] = op_s(u2.im);
-    a_cand[1][12] = op_s(u1.im);  b_cand[1][12] = op_s(u2.re);
-    a_cand[1][13] = op_s(u1.re);  b_cand[1][13] = win_neg[0][5];
+    // lag-one sum, u1 conj(u2), Im on lanes 10 and 11, Re on 12 and 13 as
+    // the power in phase 6, so that one pair sum serves both
+    a_cand[1][10] = op_s(u1.im);  b_cand[1][10] = op_s(u2.re);
+    a_cand[1][11] = op_s(u1.re);  b_cand[1][11] = win_neg[0][5];
+    a_cand[1][12] = op_s(u1.re);  b_cand[1][12] = op_s(u2.re);
+    a_cand[1][13] = op_s(u1.im);  b_cand[1][13] = op_s(u2.im);
     // P·v row 2
     a_cand[2][0] = p18_22;   b_cand[2][0] = op_s(u2.re);
     a_cand[2][1] = p18_02r;  b_cand[2][1] = op_s(u0.re);
@@ -313,9 +314,9 @@ module jc_rls_core
     a_cand[3][9]  = h18[5];  b_cand[3][9]  = op_s(v2.re);
     a_cand[3][10] = h18[5];  b_cand[3][10] = win_neg[1][5];
     a_cand[3][11] = h18[4];  b_cand[3][11] = op_s(v2.im);
-    // gain vector k2
-    a_cand[3][12] = pi18_b[4];  b_cand[3][12] = rc_r_hold;
-    a_cand[3][13] = pi18_b[5];  b_cand[3][13] = rc_r_hold;
+    // gain vector k2, with the reciprocal that lanes 12 and 13 keep
+    a_cand[3][12] = pi18_b[4];
+    a_cand[3][13] = pi18_b[5];
     // P update group 0: p00, p01r, p01i
     b_cand[4][0] = pi18_b[0];
     b_cand[4][1] = pi18_b[1];
@@ -423,7 +424,8 @@ module jc_rls_core
     for (int l = 0; l < 14; l++) begin
       if (!(l inside {0, 1, 4, 5} && load_at[5]))
         opa[l] <= a_use_fast[l] ? a_fast[l] : a_slow[l];
-      opb[l] <= b_use_late[l] ? b_late[l] : b_next[l];
+      if (!(l inside {12, 13} && load_at[3]))
+        opb[l] <= b_use_late[l] ? b_late[l] : b_next[l];
     end
 
   // PI AND ITS NORMALIZATION
@@ -610,7 +612,6 @@ module jc_rls_core
     .n2_seed (rc_n2_seed),
     .n2_step (rc_n2_step),
     .r_now   (rc_r_now),
-    .r_hold  (rc_r_hold),
     .k_shift (rc_shift)
   );
 
@@ -742,13 +743,40 @@ module jc_rls_core
   mword_t [2:0]         old, old_q, old_d1;
 
   // Group g of pos[3] is read in cycle 20+g, for the shift of a
-  // renormalization and for the update unit's source word.
-  always_comb
+  // renormalization and for the update unit's source word. In a lag move,
+  // units 1 and 2 read the word that takes the old one's place instead. The
+  // words of group 2 are still in pos[2] in cycle 20, and the move flags are
+  // registered from the window that the slot is in.
+  logic old_up, old_down, take_12;
+
+  always_ff @(posedge clk)
+    if (phase_sh inside {3'd5, 3'd6}) begin
+      old_up   <= sc[2].kind == SLOT_LAG_UP;
+      old_down <= sc[2].kind == SLOT_LAG_DN;
+    end else begin
+      old_up   <= sc[3].kind == SLOT_LAG_UP;
+      old_down <= sc[3].kind == SLOT_LAG_DN;
+    end
+
+  always_comb begin
     case (phase_sh)
-      3'd6:    begin old[0] = pos[3].p00;  old[1] = pos[3].p01r; old[2] = pos[3].p01i; end
-      3'd0:    begin old[0] = pos[3].p02r; old[1] = pos[3].p11;  old[2] = pos[3].p02i; end
-      default: begin old[0] = pos[3].p12r; old[1] = pos[3].p22;  old[2] = pos[3].p12i; end
+      3'd6: begin
+        old[0] = pos[3].p00;
+        old[1] = old_up ? pos[2].p12r : pos[3].p01r;
+        old[2] = old_up ? pos[2].p12i : pos[3].p01i;
+      end
+      3'd0: begin
+        old[0] = pos[3].p02r;
+        old[1] = old_up ? pos[3].p22 : old_down ? pos[3].p00 : pos[3].p11;
+        old[2] = pos[3].p02i;
+      end
+      default: begin
+        old[0] = pos[3].p12r;
+        old[1] = take_12 ? pos[3].p11 : pos[3].p22;
+        old[2] = old_down ? pos[3].p01i : pos[3].p12i;
+      end
     endcase
+  end
 
   always_ff @(posedge clk) begin
     old_q  <= old;
@@ -812,36 +840,34 @@ module jc_rls_core
 
   // A lag move writes the larger of two diagonals, and the other one is the
   // unit's own old word, so only the choice of p11 is made. The diagonals are
-  // compared in cycles 20 and 22 and the choice is registered in 21 and 23,
-  // while both words are in pos[3].
+  // compared in cycle 20, with p22 still in pos[2], and the choices are
+  // registered in cycle 21.
   logic above_01, above_12;    // p00 > p11, p11 > p22
-  logic take_p11;
+  logic take_01;
 
   always_ff @(posedge clk) begin
     above_01 <= pos[3].p00 > pos[3].p11;
-    above_12 <= pos[3].p11 > pos[3].p22;
-    if (phase_pu == 3'd0)
-      take_p11 <= sc[3].kind == SLOT_LAG_UP || (sc[3].kind == SLOT_LAG_DN && !above_01);
-    else
-      take_p11 <= sc[3].kind == SLOT_LAG_DN || (sc[3].kind == SLOT_LAG_UP && above_12);
+    above_12 <= pos[3].p11 > pos[2].p22;
+    take_01  <= sc[3].kind == SLOT_LAG_UP || (sc[3].kind == SLOT_LAG_DN && !above_01);
+    take_12  <= sc[3].kind == SLOT_LAG_DN || (sc[3].kind == SLOT_LAG_UP && above_12);
   end
 
   always_comb begin
     case (phase_pu)
       3'd1: begin
-        source[0] = take_p11 ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d1[0];
-        source[1] = up ? pos[3].p12r : (down || init) ? '0 : old_d1[1];
-        source[2] = up ? pos[3].p12i : (down || init) ? '0 : old_d1[2];
+        source[0] = take_01 ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d1[0];
+        source[1] = (down || init) ? '0 : old_d1[1];
+        source[2] = (down || init) ? '0 : old_d1[2];
       end
       3'd2: begin
         source[0] = (up || down || init) ? '0 : old_d1[0];
-        source[1] = up ? pos[3].p22 : down ? pos[3].p00 : init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
+        source[1] = init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
         source[2] = (up || down || init) ? '0 : old_d1[2];
       end
       default: begin
         source[0] = down ? pos[3].p01r : (up || init) ? '0 : old_d1[0];
-        source[1] = take_p11 ? pos[3].p11 : init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
-        source[2] = down ? pos[3].p01i : (up || init) ? '0 : old_d1[2];
+        source[1] = init ? mword_t'(36'sd1 <<< 32) : old_d1[1];
+        source[2] = (up || init) ? '0 : old_d1[2];
       end
     endcase
   end
@@ -1016,12 +1042,10 @@ module jc_rls_core
   logic signed [25:0] pair_r, pair_i;
 
   always_ff @(posedge clk) begin
-    if (at_s[3]) begin
-      pair_r <= 26'(prod[10]) + 26'(prod[11]);
-      pair_i <= 26'(prod[12]) + 26'(prod[13]);
-    end
-    if (at_s[1])
+    if (at_s[1] || at_s[3])
       pair_r <= 26'(prod[12]) + 26'(prod[13]);
+    if (at_s[3])
+      pair_i <= 26'(prod[10]) + 26'(prod[11]);
   end
 
   // v - (v >> (m+2)) + pair, with m in 10..16

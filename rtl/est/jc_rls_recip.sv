@@ -13,7 +13,6 @@ module jc_rls_recip
   output operand_t          n2_seed,    // operands of r0*d, cycle 14
   output operand_t          n2_step,
   output operand_t          r_now,      // reciprocal, cycle 16
-  output operand_t          r_hold,     // cycles 17 to 22
   output logic [3:0]        k_shift     // eg + 1, 0 to 11, cycles 11 to 17
 );
 
@@ -84,9 +83,5 @@ module jc_rls_recip
   assign n2_seed = operand_t'(seed_hold);
   assign n2_step = operand_t'(diff[33:16]);
   assign r_now   = operand_t'((37'(product) + 37'sh8000) >>> 16);
-
-  always_ff @(posedge clk)
-    if (phase == 3'd2)
-      r_hold <= r_now;
 
 endmodule
