@@ -2,7 +2,10 @@
 # jc_rls_core and the units under it are taken from CORE_LOCKSTEP_REF and
 # renamed, then run beside the tree's core on random slots, every output
 # compared in every cycle. A reference that writes the smaller diagonal on a
-# lag move must fail. Not in CI, which may have no history.
+# lag move must fail. The testbenches take the plain sum of jc_rls_round, so
+# its carry cells are proved equal to that sum first, at both widths the
+# core uses, and a copy with a generate term in the cells must fail. Not in
+# CI, which may have no history.
 CORE_LOCKSTEP     := $(BUILD)/est/core_lockstep
 CORE_LOCKSTEP_REF ?= 554de45
 CORE_LOCKSTEP_RUNS := +seed=1 +seed=2:+no_bound +seed=3:+moves=30 +seed=4:+wild +seed=5:+wild:+moves=30:+no_bound
@@ -33,8 +36,30 @@ $(CORE_LOCKSTEP)/%/Vtb_core_lockstep: $(CORE_LOCKSTEP)/%/ref.sv sim/est/tb_core_
 	    rtl/est/jc_rls_core.sv $(dir $@)ref.sv sim/est/tb_core_lockstep.sv) \
 	  -o Vtb_core_lockstep > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
+.PHONY: core-round-equiv
+core-round-equiv:
+	@mkdir -p $(CORE_LOCKSTEP)
+	sed 's/16.hFCA0;/16'"'"'hFCA2;/' rtl/est/jc_rls_core.sv > $(CORE_LOCKSTEP)/planted_round.sv
+	! cmp -s rtl/est/jc_rls_core.sv $(CORE_LOCKSTEP)/planted_round.sv
+	@for width in 19 22; do \
+	  for core in rtl/est/jc_rls_core.sv $(CORE_LOCKSTEP)/planted_round.sv; do \
+	    log=$(CORE_LOCKSTEP)/round_$$width$$(echo $$core | grep -o planted).log; \
+	    TMPDIR=/tmp timeout 600 yosys -l $$log -p "read_slang -D VERILATOR rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_core.sv \
+	      sim/est/round_pair.sv --top round_pair -G W=$$width; rename round_pair plain; flatten; design -stash plain; \
+	      read_slang sim/ecp5/CCU2C.sv rtl/est/jc_rls_pkg.sv $$core sim/est/round_pair.sv --top round_pair -G W=$$width; \
+	      rename round_pair cells; proc; flatten; design -copy-from plain -as plain plain; \
+	      miter -equiv -flatten -make_assert plain cells miter; hierarchy -top miter; sat -verify -prove-asserts miter" \
+	      > /dev/null 2>&1; echo $$? > $$log.rc; \
+	  done; \
+	  test "$$(cat $(CORE_LOCKSTEP)/round_$$width.log.rc)" = 0 && grep -q "SAT proof finished - no model found: SUCCESS" $(CORE_LOCKSTEP)/round_$$width.log || \
+	    { echo "FAIL core-round-equiv: width $$width not proved"; exit 1; }; \
+	  test "$$(cat $(CORE_LOCKSTEP)/round_$${width}planted.log.rc)" != 0 && grep -q "proof did fail" $(CORE_LOCKSTEP)/round_$${width}planted.log || \
+	    { echo "FAIL core-round-equiv: the planted cells at width $$width were not caught"; exit 1; }; \
+	  echo "width $$width: proved, planted cells caught"; \
+	done
+
 .PHONY: core-lockstep
-core-lockstep: $(CORE_LOCKSTEP)/same/Vtb_core_lockstep $(CORE_LOCKSTEP)/planted/Vtb_core_lockstep
+core-lockstep: core-round-equiv $(CORE_LOCKSTEP)/same/Vtb_core_lockstep $(CORE_LOCKSTEP)/planted/Vtb_core_lockstep
 	@for run in $(CORE_LOCKSTEP_RUNS); do \
 	  log=$(CORE_LOCKSTEP)/same/$$(echo $$run | tr -d + | tr := --).log; \
 	  $(CORE_LOCKSTEP)/same/Vtb_core_lockstep $$(echo $$run | tr : ' ') +verilator+rand+reset+0 > $$log 2>&1 || \

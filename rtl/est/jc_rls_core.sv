@@ -495,36 +495,35 @@ module jc_rls_core
   end
 
   // Each part rounds with its own copy of n_pi, split into the two bits of
-  // the fine shift and the two of the coarse shift, to keep each fan-out
-  // local. The rounding is pi_op's.
-  logic [1:0] npi_fine [6];
-  logic [1:0] npi_coarse [6];
-
+  // the coarse shift, the upper bit of the fine shift and the last bit in
+  // both senses, to keep each fan-out local. The rounding is pi_op's, with
+  // the last shift step in the carry chain of the increment.
   for (genvar i = 0; i < 6; i++) begin : g_npi
-    logic [1:0] fine, coarse;
+    logic [1:0] coarse;
+    logic       fine_two, fine_one, fine_zero;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [32:0] t;
+    logic [18:0]        rounded;   // the result is bits 17 to 0
+    /* verilator lint_on UNUSEDSIGNAL */
 
     (* keep *) always_ff @(posedge clk)
       if (at_p[5]) begin
-        fine   <= npi_now[1:0];
-        coarse <= npi_now[3:2];
+        coarse    <= npi_now[3:2];
+        fine_two  <= npi_now[1];
+        fine_one  <= npi_now[0];
+        fine_zero <= !npi_now[0];
       end
 
-    assign npi_fine[i]   = fine;
-    assign npi_coarse[i] = coarse;
-  end
-
-  always_comb
-    for (int i = 0; i < 6; i++) begin
-      logic signed [32:0] t;
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic signed [18:0] rounded;   // the result is bits 18 to 1
-      /* verilator lint_on UNUSEDSIGNAL */
+    always_comb begin
       t = {pi_part[i], 1'b0};
-      t = t >>> {npi_coarse[i], 2'b00};
-      t = t >>> npi_fine[i];
-      rounded = t[18:0] + 19'sd1;
-      pi18_new[i] = rounded[18:1];
+      t = t >>> {coarse, 2'b00};
+      t = t >>> {fine_two, 1'b0};
     end
+
+    jc_rls_round #(.W(19)) u_round (.value(t[19:0]), .step(fine_one), .hold(fine_zero), .rounded(rounded));
+
+    assign pi18_new[i] = rounded[17:0];
+  end
 
   always_ff @(posedge clk) begin
     if (at_p[6])
@@ -633,15 +632,19 @@ module jc_rls_core
   for (genvar i = 0; i < GAINS; i++) begin : g_gain
     logic               eight;     // bit 3 of eg + 1
     logic               four;      // bit 2 of eg + 1
-    logic [1:0]         low;       // bits 1 and 0 of eg + 1
+    logic               two;       // bit 1 of eg + 1
+    logic               one, zero; // bit 0 of eg + 1, and its complement
     logic signed [21:0] shifted;
     logic signed [21:0] t;
+    logic signed [21:0] halved;    // (t >> low + 1) >> 1, before the limits
 
     (* keep *) always_ff @(posedge clk)
       if (at_p[0]) begin
         eight <= rc_shift[3];
         four  <= rc_shift[2];
-        low   <= rc_shift[1:0];
+        two   <= rc_shift[1];
+        one   <= rc_shift[0];
+        zero  <= !rc_shift[0];
       end
 
     assign t = prod_now[GAIN_LANE[i]][35:14];
@@ -649,7 +652,14 @@ module jc_rls_core
     (* keep *) always_ff @(posedge clk)
       shifted <= eight ? t >>> 8 : four ? t >>> 4 : t;
 
-    assign k_copy[i]      = k_round(shifted >>> low);
+    // k_round's saturation on the chain's sum, which is its u[22:1]
+    logic signed [21:0] by_two;
+
+    assign by_two = shifted >>> {two, 1'b0};
+
+    jc_rls_round #(.W(22)) u_round (.value({by_two[21], by_two}), .step(one), .hold(zero), .rounded(halved));
+
+    assign k_copy[i] = (halved[21:17] != {5{halved[21]}}) ? {halved[21], {17{!halved[21]}}} : halved[17:0];
   end
 
   always_comb begin
@@ -1106,5 +1116,77 @@ module jc_rls_core
   assign tail_p        = pos[0];
   assign tail_taps     = tap_ring[0];
   assign tail_spectrum = spec_ring[0];
+
+endmodule
+
+// Rounding step (t + 1) >> 1 on one carry chain, where t is value shifted
+// right by one or not.
+module jc_rls_round #(
+  parameter int W = 19
+) (
+  input  logic [W:0]   value,
+  input  logic         step,      // t = value[W:1], else value[W-1:0]
+  input  logic         hold,      // the complement of step
+  output logic [W-1:0] rounded    // t[W-1:1] + t[0], sign-extended
+);
+
+`ifdef VERILATOR
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic          unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [W-1:0]  t;
+
+  assign unused  = hold;
+  assign t       = step ? value[W:1] : value[W-1:0];
+  assign rounded = {t[W-1], t[W-1:1]} + W'(t[0]);
+`else
+  // The last shift step sits in the LUTs of the carry cells. Half 0 only
+  // generates the carry t[0]. Half k + 1 gives rounded[k] from t[k + 1]
+  // (t[W - 1] again at the top) as (C & A) | (D & B) | (C & D) with step and
+  // hold on C and D, which picks A or B and generates nothing.
+  localparam int CELLS = (W + 2) / 2;
+
+  logic [2*CELLS-1:0] upper, lower, sum;
+  logic [CELLS:0]     carry;
+
+  assign carry[0] = 1'b0;
+
+  always_comb begin
+    upper    = '0;
+    lower    = '0;
+    upper[0] = step ? value[1] : value[0];
+    for (int k = 0; k < W; k++) begin
+      upper[k+1] = value[(k + 1 < W) ? k + 2 : W];
+      lower[k+1] = value[(k + 1 < W) ? k + 1 : W - 1];
+    end
+  end
+
+  for (genvar i = 0; i < 2 * CELLS; i += 2) begin : g_slice
+    localparam logic [15:0] INIT0 = (i == 0) ? 16'h0002 : 16'hFCA0;
+    localparam logic [15:0] INIT1 = (i + 1 > W) ? 16'h0000 : 16'hFCA0;
+
+    CCU2C #(
+      .INIT0     (INIT0),
+      .INIT1     (INIT1),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) u_carry (
+      .CIN  (carry[i/2]),
+      .A0   (upper[i]),
+      .B0   (lower[i]),
+      .C0   ((i == 0) ? 1'b1 : step),
+      .D0   ((i == 0) ? 1'b1 : hold),
+      .A1   (upper[i+1]),
+      .B1   (lower[i+1]),
+      .C1   ((i + 1 > W) ? 1'b0 : step),
+      .D1   ((i + 1 > W) ? 1'b0 : hold),
+      .S0   (sum[i]),
+      .S1   (sum[i+1]),
+      .COUT (carry[i/2+1])
+    );
+  end
+
+  assign rounded = sum[W:1];
+`endif
 
 endmodule
