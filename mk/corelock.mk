@@ -2,10 +2,10 @@
 # jc_rls_core and the units under it are taken from CORE_LOCKSTEP_REF and
 # renamed, then run beside the tree's core on random slots, every output
 # compared in every cycle. A reference that writes the smaller diagonal on a
-# lag move must fail. The testbenches take the plain sum of jc_rls_round, so
-# its carry cells are proved equal to that sum first, at both widths the
-# core uses, and a copy with a generate term in the cells must fail. Not in
-# CI, which may have no history.
+# lag move must fail. The testbenches take the plain sums of jc_rls_round and
+# jc_rls_pick_add, so their carry cells are proved equal to those sums first,
+# at every width the core uses, and a copy with one wrong entry in each
+# table must fail. Not in CI, which may have no history.
 CORE_LOCKSTEP     := $(BUILD)/est/core_lockstep
 CORE_LOCKSTEP_REF ?= 554de45
 CORE_LOCKSTEP_RUNS := +seed=1 +seed=2:+no_bound +seed=3:+moves=30 +seed=4:+wild +seed=5:+wild:+moves=30:+no_bound
@@ -39,23 +39,26 @@ $(CORE_LOCKSTEP)/%/Vtb_core_lockstep: $(CORE_LOCKSTEP)/%/ref.sv sim/est/tb_core_
 .PHONY: core-round-equiv
 core-round-equiv:
 	@mkdir -p $(CORE_LOCKSTEP)
-	sed 's/16.hFCA0;/16'"'"'hFCA2;/' rtl/est/jc_rls_core.sv > $(CORE_LOCKSTEP)/planted_round.sv
-	! cmp -s rtl/est/jc_rls_core.sv $(CORE_LOCKSTEP)/planted_round.sv
-	@for width in 19 22; do \
-	  for core in rtl/est/jc_rls_core.sv $(CORE_LOCKSTEP)/planted_round.sv; do \
-	    log=$(CORE_LOCKSTEP)/round_$$width$$(echo $$core | grep -o planted).log; \
+	sed -e "s/16'hFCA0;/16'hFCA2;/" -e "s/16'h656A/16'h656B/g" rtl/est/jc_rls_core.sv > $(CORE_LOCKSTEP)/planted_cells.sv
+	test $$(diff rtl/est/jc_rls_core.sv $(CORE_LOCKSTEP)/planted_cells.sv | grep -c '^>') = 4
+	@for unit in round_pair:19 round_pair:22 jc_rls_pick_add:41; do \
+	  top=$${unit%:*}; width=$${unit#*:}; \
+	  for core in rtl/est/jc_rls_core.sv $(CORE_LOCKSTEP)/planted_cells.sv; do \
+	    log=$(CORE_LOCKSTEP)/$$top$$width$$(echo $$core | grep -o planted).log; \
 	    TMPDIR=/tmp timeout 600 yosys -l $$log -p "read_slang -D VERILATOR rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_core.sv \
-	      sim/est/round_pair.sv --top round_pair -G W=$$width; rename round_pair plain; flatten; design -stash plain; \
-	      read_slang sim/ecp5/CCU2C.sv rtl/est/jc_rls_pkg.sv $$core sim/est/round_pair.sv --top round_pair -G W=$$width; \
-	      rename round_pair cells; proc; flatten; design -copy-from plain -as plain plain; \
+	      sim/est/round_pair.sv --top $$top -G W=$$width; rename $$top plain; flatten; design -stash plain; \
+	      read_slang sim/ecp5/CCU2C.sv rtl/est/jc_rls_pkg.sv $$core sim/est/round_pair.sv --top $$top -G W=$$width; \
+	      rename $$top cells; proc; flatten; design -copy-from plain -as plain plain; \
 	      miter -equiv -flatten -make_assert plain cells miter; hierarchy -top miter; sat -verify -prove-asserts miter" \
 	      > /dev/null 2>&1; echo $$? > $$log.rc; \
 	  done; \
-	  test "$$(cat $(CORE_LOCKSTEP)/round_$$width.log.rc)" = 0 && grep -q "SAT proof finished - no model found: SUCCESS" $(CORE_LOCKSTEP)/round_$$width.log || \
-	    { echo "FAIL core-round-equiv: width $$width not proved"; exit 1; }; \
-	  test "$$(cat $(CORE_LOCKSTEP)/round_$${width}planted.log.rc)" != 0 && grep -q "proof did fail" $(CORE_LOCKSTEP)/round_$${width}planted.log || \
-	    { echo "FAIL core-round-equiv: the planted cells at width $$width were not caught"; exit 1; }; \
-	  echo "width $$width: proved, planted cells caught"; \
+	  test "$$(cat $(CORE_LOCKSTEP)/$$top$$width.log.rc)" = 0 && \
+	    grep -q "SAT proof finished - no model found: SUCCESS" $(CORE_LOCKSTEP)/$$top$$width.log || \
+	    { echo "FAIL core-round-equiv: $$top at width $$width not proved"; exit 1; }; \
+	  test "$$(cat $(CORE_LOCKSTEP)/$$top$${width}planted.log.rc)" != 0 && \
+	    grep -q "proof did fail" $(CORE_LOCKSTEP)/$$top$${width}planted.log || \
+	    { echo "FAIL core-round-equiv: the planted cells of $$top at width $$width were not caught"; exit 1; }; \
+	  echo "$$top at width $$width: proved, planted cells caught"; \
 	done
 
 .PHONY: core-lockstep

@@ -133,12 +133,24 @@ rings and the other units decode their own copies as well, and the core's
 
 The gains go to lanes far apart along the multiplier row, so each group of
 lanes rounds its own copy: ``k0`` and ``k1`` for lanes 0 to 5 and ``k_reg``,
-``k0`` and ``k2`` for lanes 6 to 9, and ``k1`` for lanes 10 to 13, ten
+``k0`` and ``k2`` for lanes 6 to 9, and ``k1`` for lanes 10 to 13, eight
 roundings in all. Each takes the step of four or eight of its shift by
 ``eg + 1`` as the product leaves the multiplier and the rest with the rounding
 in the next cycle. Every copy of a phase, a shift or a gain is a kept register in its own
 generate block, because synthesis merges equal registers otherwise, and does
 so for the elements of one array even when they are marked.
+
+The gain and ``π18`` roundings end with a shift by one and the increment of
+``(t + 1) >> 1``. ``jc_rls_round`` forms both on one chain of CCU2C cells,
+with the shift step picked in each cell's LUT from the step bit and its
+complement (two kept registers), as in the shifters. The ``π18`` rounding
+takes its coarse step before the fine one, which leaves the first stage 22
+bits wide. Lanes 0, 1, 4 and 5 keep the ``k0`` parts of phase 4 for the
+products of group 1, and lanes 12 and 13 keep the reciprocal of phase 2 for
+``k2``, so only ``k1`` and ``k2`` have registers in ``k_reg``. The gains of a
+slot that does not run are not cleared, because its P products are never
+read. The real part of the lag-one sum is formed on lanes 12 and 13, like the
+power, so that one pair sum serves both.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +298,9 @@ that no datapath register needs a chain address:
   overwrites it in position 0 (phases 4, 5 and 6).
 * The taps, ``W`` and ``C`` are rings of four positions that move in phase 6.
   Three tap words are updated in place in position 3, and the other three are
-  formed as the set passes through the lag move on its way to position 0.
+  formed as the set moves on to position 0. Every slot passes its taps
+  through the tap adders, and a lag move picks the moved words as their
+  inputs.
   ``C`` is updated in position 0 (the real part in cycle 4, the imaginary part
   in cycle 5) and ``W`` in position 1 (cycle 9). One forgetting adder takes
   each old value a cycle ahead (cycles 3, 4 and 8) and one adder adds the new
@@ -453,9 +467,11 @@ chains and three forgetting adders serve the nine words. The chain gives the
 difference in an update, the shifted word in a renormalization and the source
 word in any other slot. The source word is formed and registered a cycle
 ahead of the chain, from the shifters' read of position 3 a cycle earlier,
-since the group has not moved on by then. The chain then starts from
-registers and the gate of the shifted word, and the forgetting adder behind
-it from a registered flag and a registered decode of ``m - 10``.
+since the group has not moved on by then. A shifted word that the slot does
+not add (a P step unless the slot runs or renormalizes, a tap step unless it
+runs) is cleared as it is registered. The chain then starts from registers
+with no gate, and the forgetting adder behind it from a registered flag and
+a registered decode of ``m - 10``.
 
 A shift takes two cycles. Both directions are one floor shift to the right by
 ``o = -amount - 1`` followed by ``(t + 1) >> 1``, which for a left shift only
@@ -474,9 +490,10 @@ In a renormalization slot the shifters take the old words instead of ``w``.
 Each value is picked into a register in the cycle before its shift, and each
 shifter's amount two cycles before, so the first stage starts from
 registers. The amount is decoded into the byte count and the rest in the
-cycle before. A slot either runs or moves, so only the
-three words summed in cycle 27 pass a sum on their way to position 0, and
-the lag move of the others picks between registered words.
+cycle before. Every slot passes its taps through the three tap adders. A lag
+move picks the moved words into the adders' input registers a cycle ahead,
+and a slot that does not run adds a cleared step, so no multiplexer follows
+the adders.
 
 Yosys merges a sum of three or more terms into a carry-save tree of full
 adders in LUTs, which takes about twice the cells of two-input carry chains.
@@ -496,9 +513,12 @@ difference of two products rather than with a negated operand, because ``e``
 and ``k`` can saturate at ``-2^17``, whose negation does not fit 18 bits.
 
 A lag move reads its source words from ring position 3, where every group of
-the chain stays until cycle 25, later than any source word is formed. The
-larger of two diagonals, which a move takes for ``M00`` or ``M22``, is
-compared a cycle before it is picked.
+the chain stays until cycle 25, later than any source word is formed. Units 1
+and 2 take the moved word through the same read as the old word in cycles 20
+to 22 (group 2 from position 2 in cycle 20), so their source word is the old
+word, zero or the reset value. The larger of two diagonals, which a move
+takes for ``M00`` or ``M22``, is either the unit's old word or ``M11``. Both
+compares are made in cycle 20, and only the choice of ``M11`` is registered.
 
 Ports
 -----
@@ -634,6 +654,16 @@ reads the reference from the history. It proves with SymbiYosys that
 default) for every amount and value sequence, once with the carry cells and
 once with the plain sum that Verilator takes, and a copy with one wrong LUT
 entry in the carry cells must fail.
+
+``make core-lockstep`` (``mk/corelock.mk``) also runs outside CI. It takes
+``jc_rls_core`` and the units under it from commit ``CORE_LOCKSTEP_REF``
+(554de45 by default), runs the two cores side by side on random slots and
+settings for five runs of 200,000 cycles (more lag moves, forgetting never
+stopped, any exponent), and compares every output in every cycle. A
+reference that writes the smaller diagonal on a lag move must fail. It first
+proves that ``jc_rls_round``'s carry cells equal the plain sum at both
+widths the core uses, and a copy with a generate term in the cells must
+fail.
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It

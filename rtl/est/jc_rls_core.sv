@@ -911,17 +911,21 @@ module jc_rls_core
   logic   [2:0]       diag;
   logic               run_f;
 
-  forgot_t [2:0] forget_step, forgot_sum;
+  forgot_t [2:0] forgot_sum;
   logic          forget_on;
 
   always_ff @(posedge clk)
     forget_on <= runs(sc[3].kind) && sc[3].forget;
 
+  // The last step of the shift by m - 10 is picked in the adder's own LUTs.
   for (genvar i = 0; i < 3; i++) begin : g_forget
-    logic signed [29:0] high;
-    assign high = pre[i][39:10];
-    assign forget_step[i] = forget_on ? 41'(high >>> lambda_extra) : '0;
-    jc_rls_add #(.W(41)) u_forget (.a(41'(pre[i])), .b(forget_step[i]), .sub(1'b0), .sum(forgot_sum[i]));
+    logic signed [29:0] high, by_two;
+
+    assign high   = pre[i][39:10];
+    assign by_two = forget_on ? (high >>> {lambda_extra[2:1], 1'b0}) : 30'sd0;
+
+    jc_rls_pick_add #(.W(41)) u_forget (.a(41'(pre[i])), .pick(lambda_extra[0]), .b_one(41'(by_two >>> 1)),
+                                        .b_zero(41'(by_two)), .sum(forgot_sum[i]));
   end
 
   always_ff @(posedge clk) begin
@@ -1187,6 +1191,60 @@ module jc_rls_round #(
   end
 
   assign rounded = sum[W:1];
+`endif
+
+endmodule
+
+// Sum a + b on one carry chain, where b is picked from two words in the LUTs
+// of the carry cells.
+module jc_rls_pick_add #(
+  parameter int W = 41
+) (
+  input  logic [W-1:0] a,
+  input  logic         pick,     // b = b_one, else b_zero
+  input  logic [W-1:0] b_one,
+  input  logic [W-1:0] b_zero,
+  output logic [W-1:0] sum
+);
+
+`ifdef VERILATOR
+  assign sum = a + (pick ? b_one : b_zero);
+`else
+  // Each LUT gives A ^ (C ? B : D) with the pick on C. With C and D low it
+  // gives A, which is the generate term of a sum whose bits are equal.
+  localparam int CELLS = (W + 1) / 2;
+
+  logic [2*CELLS-1:0] a_wide, one_wide, zero_wide, s_wide;
+  logic [CELLS:0]     carry;
+
+  assign a_wide    = (2*CELLS)'(a);
+  assign one_wide  = (2*CELLS)'(b_one);
+  assign zero_wide = (2*CELLS)'(b_zero);
+  assign carry[0]  = 1'b0;
+
+  for (genvar i = 0; i < 2 * CELLS; i += 2) begin : g_slice
+    CCU2C #(
+      .INIT0     (16'h656A),
+      .INIT1     (16'h656A),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) u_carry (
+      .CIN  (carry[i/2]),
+      .A0   (a_wide[i]),
+      .B0   (one_wide[i]),
+      .C0   (pick),
+      .D0   (zero_wide[i]),
+      .A1   (a_wide[i+1]),
+      .B1   (one_wide[i+1]),
+      .C1   (pick),
+      .D1   (zero_wide[i+1]),
+      .S0   (s_wide[i]),
+      .S1   (s_wide[i+1]),
+      .COUT (carry[i/2+1])
+    );
+  end
+
+  assign sum = s_wide[W-1:0];
 `endif
 
 endmodule
