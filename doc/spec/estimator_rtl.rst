@@ -5,7 +5,7 @@ Each group's ``jc_rls`` runs the RLS recursion of the estimator chapter for its
 four chains on fourteen MULT18X18D, one update slot every 7 cycles of
 ``est_clk``, chains in turn. In the image only group 7 does so, and groups 0 to
 6 hand their slots to the shared pipeline of the next chapter, which returns
-the same state. It is built from five modules:
+the same state. It is built from seven modules:
 
 * ``jc_rls`` sequences jobs, fetches configuration rows and samples, forms the
   regressor, applies the skip rule, tracks lag, hold and corrections, and
@@ -18,6 +18,9 @@ the same state. It is built from five modules:
   steps. The core has three of them.
 * ``jc_rls_add`` is a two-input adder or subtractor on a hand-placed carry
   chain, for the sums of three or more terms.
+* ``jc_rls_round`` and ``jc_rls_pick_add``, in the core's file, are carry
+  chains whose LUTs also pick between two words: the rounding increment of
+  the gains and ``π18``, and the P forgetting adder.
 
 ``jc_rls_pkg`` holds the core's types and the rounding steps at the widths of
 their values.
@@ -471,7 +474,9 @@ since the group has not moved on by then. A shifted word that the slot does
 not add (a P step unless the slot runs or renormalizes, a tap step unless it
 runs) is cleared as it is registered. The chain then starts from registers
 with no gate, and the forgetting adder behind it from a registered flag and
-a registered decode of ``m - 10``.
+a registered decode of ``m - 10``. The last step of the forgetting shift is
+picked in the forgetting adder's own LUTs, each giving ``A ^ (C ? B : D)``,
+whose low quarter ``A`` is the generate term of a sum.
 
 A shift takes two cycles. Both directions are one floor shift to the right by
 ``o = -amount - 1`` followed by ``(t + 1) >> 1``, which for a left shift only
