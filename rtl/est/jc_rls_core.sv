@@ -1123,6 +1123,7 @@ module jc_rls_core
 
 endmodule
 
+/* verilator lint_off DECLFILENAME */
 // Rounding step (t + 1) >> 1 on one carry chain, where t is value shifted
 // right by one or not.
 module jc_rls_round #(
@@ -1194,7 +1195,9 @@ module jc_rls_round #(
 `endif
 
 endmodule
+/* verilator lint_on DECLFILENAME */
 
+/* verilator lint_off DECLFILENAME */
 // Sum a + b on one carry chain, where b is picked from two words in the LUTs
 // of the carry cells.
 module jc_rls_pick_add #(
@@ -1248,3 +1251,4 @@ module jc_rls_pick_add #(
 `endif
 
 endmodule
+/* verilator lint_on DECLFILENAME */
