@@ -816,8 +816,8 @@ module jc_rls_core
 
   // A shifted step that its slot does not add is cleared as it is
   // registered, so that the P units and the tap adders take it ungated: P
-  // steps in cycles 22 to 24 unless the slot runs or renormalizes, tap steps
-  // in cycles 26 and 27 unless it runs.
+  // steps read in cycles 23 to 25 unless the slot runs or renormalizes, tap
+  // steps read in cycles 26 and 27 unless it runs.
   logic sh_clear;
 
   always_ff @(posedge clk)
