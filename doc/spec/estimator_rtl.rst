@@ -666,9 +666,9 @@ entry in the carry cells must fail.
 settings for five runs of 200,000 cycles (more lag moves, forgetting never
 stopped, any exponent), and compares every output in every cycle. A
 reference that writes the smaller diagonal on a lag move must fail. It first
-proves that ``jc_rls_round``'s carry cells equal the plain sum at both
-widths the core uses, and a copy with a generate term in the cells must
-fail.
+proves that the carry cells of ``jc_rls_round`` (widths 19 and 22) and
+``jc_rls_pick_add`` (width 41) equal the plain sums that Verilator takes,
+and a copy with one wrong table entry in each must fail.
 
 The smoke test drives four jobs of four chains with the model's OFDM window
 source at lags 1, 20, 0 and -3, including a frozen and a missing window. It
