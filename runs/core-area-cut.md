@@ -131,11 +131,13 @@ fewer in `jc_rls_add`).
 | e51be6f | 1 | 113.91 MHz | wrapper, `due_up_focus` through a compare into `due_focus` (8.78 ns) |
 | 76f2170 | 1 | 121.04 MHz | core, a Q product through its pair chain and the carry-save layer into `quad` (8.26 ns, 5.55 ns routing) |
 | 35bb020 | 2 | 124.27 MHz | wrapper, into the enable of a `hold_write` register (8.05 ns, 5.05 ns routing) |
+| 35bb020 | 3 | 120.95 MHz | wrapper, `due_up_focus` into the enable of a `moves_focus` register (8.27 ns, 5.21 ns routing) |
 
 ```
 ERROR: Max frequency for clock 'est_clk': 113.91 MHz (FAIL at 123.00 MHz)     e51be6f, seed 1
 ERROR: Max frequency for clock 'est_clk': 121.04 MHz (FAIL at 123.00 MHz)     76f2170, seed 1
 Info: Max frequency for clock 'est_clk': 124.27 MHz (PASS at 123.00 MHz)      35bb020, seed 2
+ERROR: Max frequency for clock 'est_clk': 120.95 MHz (FAIL at 123.00 MHz)     35bb020, seed 3
 ```
 
 None of the cuts adds logic to a path that was critical before. The tap sum
@@ -177,7 +179,7 @@ shift logical (cycle 23,042 of seed 1).
 - The whole image was synthesized but not packed, placed or routed with the
   cut, so its TRELLIS_COMB count and the estimator clock in it are not
   known.
-- `est-ooc` ran on seed 1 at the final RTL (76f2170) and seed 2 at 35bb020,
-  not on seeds 3 and 4, and 554de45 was not rerun on seed 2.
+- `est-ooc` ran on seed 1 at 76f2170 and on seeds 2 and 3 at 35bb020, not
+  on seed 4, and 554de45 was not rerun on seeds 2 and 3.
 - The operand multiplexers (about 1,900 LUT4), the shifters and the eight
   gain copies are unchanged.
