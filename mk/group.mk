@@ -187,3 +187,82 @@ test-group-pair-bad:
 	  done; \
 	  grep -m 1 "$(GROUP_PAIR_MSG_owner_lag)" $(GROUP_PAIR_BAD)/owner_lag/run.out && \
 	  grep -m 1 "$(GROUP_PAIR_MSG_fixed_priority)" $(GROUP_PAIR_BAD)/fixed_priority/run.out'
+
+# GROUPS AGAINST AN EARLIER COMMIT
+# The group RTL of GROUP_LOCKSTEP_REF, with its modules renamed, runs beside
+# every jc_group and jc_group_share of the smoke, pair and share testbenches
+# (sim/group/jc_group_lockstep.sv), every output compared in every cycle. A
+# reference whose correlator counts minus products at empty window bits must
+# be caught. Not in CI, which may have no history.
+GROUP_LOCKSTEP     := $(BUILD)/group/lockstep
+GROUP_LOCKSTEP_REF ?= 554de45
+GROUP_LOCKSTEP_MODULES := jc_group jc_group_share jc_group_corr jc_group_stream jc_group_ram jc_group_sched
+GROUP_LOCKSTEP_RENAME   = s/\b\($(subst $(space),\|,$(GROUP_LOCKSTEP_MODULES))\)\b/\1_ref/g
+GROUP_LOCKSTEP_PLANT   := s/minus_bits\[i\] <= x_valid\[i\] \&\& /minus_bits[i] <= /
+GROUP_LOCKSTEP_SIM = $(GROUP_RTL) $(1)/reference.sv sim/group/jc_group_lockstep.sv
+
+# The copy is rewritten only when it changes, so a new reference rebuilds
+# the benches and the same one does not.
+.PHONY: group-lockstep-ref
+group-lockstep-ref:
+	@mkdir -p $(GROUP_LOCKSTEP)/same $(GROUP_LOCKSTEP)/planted
+	git diff --quiet $(GROUP_LOCKSTEP_REF) -- rtl/group/jc_group_pkg.sv || \
+	  { echo "group-lockstep: jc_group_pkg differs from $(GROUP_LOCKSTEP_REF)"; exit 1; }
+	for module in $(GROUP_LOCKSTEP_MODULES); do git show $(GROUP_LOCKSTEP_REF):rtl/group/$$module.sv || exit 1; done \
+	  | sed '$(GROUP_LOCKSTEP_RENAME)' > $(GROUP_LOCKSTEP)/reference.sv
+	for module in $(GROUP_LOCKSTEP_MODULES); do grep -q "^module $${module}_ref\b" $(GROUP_LOCKSTEP)/reference.sv || exit 1; done
+	sed '$(GROUP_LOCKSTEP_PLANT)' $(GROUP_LOCKSTEP)/reference.sv > $(GROUP_LOCKSTEP)/planted.sv
+	! cmp -s $(GROUP_LOCKSTEP)/reference.sv $(GROUP_LOCKSTEP)/planted.sv
+	cmp -s $(GROUP_LOCKSTEP)/reference.sv $(GROUP_LOCKSTEP)/same/reference.sv || \
+	  cp $(GROUP_LOCKSTEP)/reference.sv $(GROUP_LOCKSTEP)/same/reference.sv
+	cmp -s $(GROUP_LOCKSTEP)/planted.sv $(GROUP_LOCKSTEP)/planted/reference.sv || \
+	  cp $(GROUP_LOCKSTEP)/planted.sv $(GROUP_LOCKSTEP)/planted/reference.sv
+
+$(GROUP_LOCKSTEP)/same/reference.sv $(GROUP_LOCKSTEP)/planted/reference.sv: group-lockstep-ref ;
+
+$(GROUP_LOCKSTEP)/%/solo/Vjc_group_solo: $(GROUP_LOCKSTEP)/%/reference.sv $(GROUP_RTL) $(GROUP_SOLO) \
+    sim/group/jc_group_lockstep.sv sim/group/tb_group.cpp
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j 2 -O2 --assert --public-flat-rw -Wno-fatal --top-module jc_group_solo -GGROUP=2 \
+	  -Mdir $(dir $@) -CFLAGS "-O2 -std=c++17 -I$(abspath $(TRACKER_SRC))" \
+	  $(call GROUP_LOCKSTEP_SIM,$(GROUP_LOCKSTEP)/$*) $(GROUP_SOLO) sim/group/tb_group.cpp \
+	  $(abspath $(TRACKER_SRC))/tracker/correlator.cpp $(abspath $(TRACKER_SRC))/tracker/tables.cpp \
+	  > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+$(GROUP_LOCKSTEP)/same/pair/Vtb_group_pair: $(GROUP_LOCKSTEP)/same/reference.sv $(GROUP_RTL) $(GROUP_SOLO) \
+    $(GROUP_PAIR) sim/group/jc_group_lockstep.sv sim/group/tb_group_pair.sv
+	@mkdir -p $(dir $@)
+	$(call group_pair_build,$(call GROUP_LOCKSTEP_SIM,$(GROUP_LOCKSTEP)/same),$(dir $@))
+
+$(GROUP_LOCKSTEP)/same/share/tb: $(GROUP_LOCKSTEP)/same/reference.sv $(GROUP_RTL) \
+    sim/group/jc_group_lockstep.sv sim/group/tb_group_share.sv
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_SIM_FLAGS) $(call GROUP_LOCKSTEP_SIM,$(GROUP_LOCKSTEP)/same) sim/group/tb_group_share.sv \
+	  --top-module tb_group_share -Mdir $(dir $@) -o tb > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+# Each run must pass its own checks and report the comparison of every bound
+# instance.
+GROUP_LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: group-lockstep
+group-lockstep: $(GROUP_LOCKSTEP)/same/solo/Vjc_group_solo $(GROUP_LOCKSTEP)/planted/solo/Vjc_group_solo \
+    $(GROUP_LOCKSTEP)/same/pair/Vtb_group_pair $(GROUP_LOCKSTEP)/same/share/tb
+	@set -e; cd $(GROUP_LOCKSTEP)/same; \
+	for seed in $(GROUP_LOCKSTEP_SEEDS); do \
+	  solo/Vjc_group_solo 60 $$seed > solo-$$seed.log 2>&1 || { tail -20 solo-$$seed.log; echo "FAIL group-lockstep smoke seed $$seed"; exit 1; }; \
+	  test $$(grep -c "^lockstep: reference bound" solo-$$seed.log) -eq 2 || \
+	    { tail -20 solo-$$seed.log; echo "FAIL group-lockstep smoke seed $$seed: no comparison"; exit 1; }; \
+	  echo "smoke seed $$seed: $$(tail -n 1 solo-$$seed.log)"; \
+	done; \
+	pair/Vtb_group_pair > pair.log 2>&1 && grep -q "^PASS" pair.log || { tail -20 pair.log; echo "FAIL group-lockstep pair"; exit 1; }; \
+	test $$(grep -c "^lockstep: reference bound" pair.log) -eq 7 || \
+	  { tail -20 pair.log; echo "FAIL group-lockstep pair: not every instance compared"; exit 1; }; \
+	echo "pair: $$(grep -m 1 "^PASS" pair.log)"; \
+	share/tb > share.log 2>&1 && grep -q "^PASS" share.log || { tail -20 share.log; echo "FAIL group-lockstep share"; exit 1; }; \
+	test $$(grep -c "^lockstep: reference bound" share.log) -eq 1 || \
+	  { tail -20 share.log; echo "FAIL group-lockstep share: no comparison"; exit 1; }; \
+	echo "share: $$(grep -m 1 "^PASS" share.log)"
+	@{ ! $(GROUP_LOCKSTEP)/planted/solo/Vjc_group_solo 12 1 > $(GROUP_LOCKSTEP)/planted/run.log 2>&1; } && \
+	  grep -m 1 "lockstep: share .* result differs" $(GROUP_LOCKSTEP)/planted/run.log || \
+	  { echo "FAIL group-lockstep: the planted reference was not caught"; exit 1; }
+	@echo "PASS group-lockstep against $(GROUP_LOCKSTEP_REF), planted reference caught"

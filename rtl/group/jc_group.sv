@@ -73,49 +73,36 @@ module jc_group
   assign corr_rd_grant = corr_rd_request && !rd_en;
 
   // WINDOW RAMS
-  logic [47:0] ref_data [CHAINS_PER_GROUP];
-  logic [47:0] fb_data  [CHAINS_PER_GROUP];
+  // One RAM per stream holds the four chains, addressed by {chain, half, row}.
+  // Writes and reads each serve one chain a cycle, and the correlator never
+  // reads in a cycle with rd_en, so one address multiplexer serves both.
+  logic        write_enable, read_enable;
+  logic [10:0] write_address, ref_address, fb_address;
+  logic [47:0] ref_data, fb_data;
 
-  // The correlator never reads in a cycle with rd_en, so one address
-  // multiplexer serves every chain.
-  logic [8:0] ref_address, fb_address;
+  assign write_enable  = write_active && bus.row_valid;
+  assign write_address = {write_index, bus.row};
+  assign read_enable   = rd_en || corr_rd_grant;
+  assign ref_address   = rd_en ? {rd_chain, rd_ref_addr} : {corr_rd_chain, corr_rd_ref_addr};
+  assign fb_address    = rd_en ? {rd_chain, rd_fb_addr} : {corr_rd_chain, corr_rd_fb_addr};
 
-  assign ref_address = rd_en ? rd_ref_addr : corr_rd_ref_addr;
-  assign fb_address  = rd_en ? rd_fb_addr : corr_rd_fb_addr;
+  jc_group_ram u_ref (
+    .clk(est_clk),
+    .write_enable, .write_address, .write_data(bus.ref_row),
+    .read_enable, .read_address(ref_address), .read_data(ref_data)
+  );
 
-  for (genvar c = 0; c < CHAINS_PER_GROUP; c++) begin : g_chain
-    logic write_enable, read_enable;
-    logic [8:0] write_address;
-
-    assign write_enable   = write_active && bus.row_valid && write_index[2:1] == 2'(c);
-    assign write_address  = {write_index[0], bus.row};
-    assign read_enable    = (rd_en && rd_chain == 2'(c)) || (corr_rd_grant && corr_rd_chain == 2'(c));
-
-    jc_group_ram u_ref (
-      .clk(est_clk),
-      .write_enable, .write_address, .write_data(bus.ref_row),
-      .read_enable, .read_address(ref_address), .read_data(ref_data[c])
-    );
-
-    jc_group_ram u_fb (
-      .clk(est_clk),
-      .write_enable, .write_address, .write_data(bus.fb_row),
-      .read_enable, .read_address(fb_address), .read_data(fb_data[c])
-    );
-  end
+  jc_group_ram u_fb (
+    .clk(est_clk),
+    .write_enable, .write_address, .write_data(bus.fb_row),
+    .read_enable, .read_address(fb_address), .read_data(fb_data)
+  );
 
   // READ DATA
-  // Only the RAMs read in the previous cycle hold data, the others are zero.
+  // A cycle without a read leaves zero, as the RAM output does.
   always_ff @(posedge est_clk) begin
-    logic [47:0] ref_merged, fb_merged;
-    ref_merged = '0;
-    fb_merged  = '0;
-    for (int c = 0; c < CHAINS_PER_GROUP; c++) begin
-      ref_merged |= ref_data[c];
-      fb_merged  |= fb_data[c];
-    end
-    rd_ref <= ref_merged;
-    rd_fb  <= fb_merged;
+    rd_ref <= ref_data;
+    rd_fb  <= fb_data;
   end
 
 endmodule

@@ -200,16 +200,16 @@ module jc_group_corr
   end
 
   // REFERENCE SIGN WINDOW
-  logic [BANK-1:0]      x_negative_i, x_negative_q, x_valid;
+  logic [BANK-1:0]      x_negative_i, x_negative_q, x_empty;   // x_empty marks bits without a sample
   logic                 window_valid, window_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_valid      <= '0;
+      x_empty      <= '1;
       window_valid <= 1'b0;
     end else begin
-      if (pass_start) x_valid <= '0;
-      else if (step) x_valid <= {e_inside, x_valid[BANK-1:1]};
+      if (pass_start) x_empty <= '1;
+      else if (step) x_empty <= {!e_inside, x_empty[BANK-1:1]};
       window_valid <= step && t_inside;
     end
   end
@@ -234,6 +234,8 @@ module jc_group_corr
     else product_valid <= window_valid;
   end
 
+  // An empty window bit clears its products through the flip-flops'
+  // synchronous reset, which leaves one LUT of the four signs per product.
   always_ff @(posedge clk) begin
     for (int i = 0; i < BANK; i++) begin
       logic a, b, d, unit;
@@ -241,8 +243,13 @@ module jc_group_corr
       b    = y_negative_q[i] ^ x_negative_q[i];
       d    = y_negative_i[i] ^ x_negative_q[i];
       unit = !a && !b;
-      plus_bits[i]  <= x_valid[i] && (unit || ((a ^ b) && d));
-      minus_bits[i] <= x_valid[i] && (unit || ((a ^ b) && !d));
+      if (x_empty[i]) begin
+        plus_bits[i]  <= 1'b0;
+        minus_bits[i] <= 1'b0;
+      end else begin
+        plus_bits[i]  <= unit || ((a ^ b) && d);
+        minus_bits[i] <= unit || ((a ^ b) && !d);
+      end
     end
     product_last <= window_last;
   end
@@ -435,8 +442,8 @@ module jc_group_corr
       r0_term_valid <= 1'b0;
     end else begin
       term_valid    <= step && e_inside && first_pass;
-      term_lag1     <= step && e_inside && first_pass && x_valid[BANK-1];
-      term_lag2     <= step && e_inside && first_pass && x_valid[BANK-2];
+      term_lag1     <= step && e_inside && first_pass && !x_empty[BANK-1];
+      term_lag2     <= step && e_inside && first_pass && !x_empty[BANK-2];
       r0_term_valid <= term_valid;
     end
   end
