@@ -86,10 +86,10 @@ EBR_RULES = [
     (r"extraction\.", 1, run(ebr, 22, [4])),
     (r"extract_queue\.", 2, run(ebr, 22, [4])[1:3]),
     (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [3])),
-    (r"g_group\[7\]\.group\.", 16, run(ebr, 46, range(0, 4))),
-    (r"g_group\[6\]\.group\.", 16, run(ebr, 46, range(4, 8))),
+    (r"g_group\[7\]\.group\.", 12, run(ebr, 46, range(0, 4))),
+    (r"g_group\[6\]\.group\.", 12, run(ebr, 46, range(4, 8))),
 ] + [
-    (r"g_group\[%d\]\.group\." % g, 16, run(ebr, 70, [2 * k, 2 * k + 1]) + run(ebr, 82, [2 * k, 2 * k + 1]))
+    (r"g_group\[%d\]\.group\." % g, 12, run(ebr, 70, [2 * k, 2 * k + 1]) + run(ebr, 82, [2 * k, 2 * k + 1]))
     for g, k in UPPER_BLOCKS.items()
 ] + [
     (r"ctl\.", 6, run(ebr, 22, range(0, 2))),
