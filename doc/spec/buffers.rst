@@ -13,13 +13,15 @@ the event rule, the correlator's schedule and the ports.
 Buffers
 -------
 
-Every chain has a reference RAM and a feedback RAM of 512 rows by 48 bits.
+Every chain has 512 reference rows and 512 feedback rows of 48 bits.
 A row holds two consecutive samples, sample ``2r`` in bits 23:0 as ``{q, i}``,
 as on the deframer bus. Rows 0 to 255 are half 0 and rows 256 to 511 are
-half 1, so a RAM address is ``{half, row}``. Each RAM is inferred and maps to
-two DP16KD in 512x36 pseudo-dual-port mode, 72 bits wide with 24 bits unused,
-so a group uses 16 EBRs. Reference and feedback are separate RAMs so that the
-estimator can read them at addresses that differ by the lag.
+half 1, so a chain's row address is ``{half, row}``. The group keeps the four
+chains in one reference RAM and one feedback RAM of 2,048 rows, addressed by
+``{chain, half, row}``. Each RAM is inferred and maps to six DP16KD in
+2048x9 mode, 54 bits wide with 6 bits unused, so a group uses 12 EBRs.
+Reference and feedback are separate RAMs so that the estimator can read them
+at addresses that differ by the lag.
 
 Every RAM has one write port, used only by the deframer bus, and one read
 port, shared by the estimator and the correlator. A read and a write never
@@ -35,7 +37,7 @@ The group takes the frames whose header chain has ``chain[4:2] == GROUP`` and
 uses the headers of every other frame only for the event rule.
 
 An accepted frame writes each row with ``row_valid`` at address
-``{half, row}`` of its chain's two RAMs, reference row to the reference RAM
+``{chain, half, row}`` of the two RAMs, reference row to the reference RAM
 and feedback row to the feedback RAM. Rows of a frame that was not accepted
 are ignored. A row that comes in the same cycle as ``done`` is still written.
 The group relies on the deframer for the row count, so a frame that ends with
@@ -75,8 +77,8 @@ estimator read, because the correlator's reads go through the same
 registers. The estimator must read only halves in the *estimating* state of
 its current job, and reads at most once every 7 cycles.
 
-The estimator always has the port. In a cycle with ``rd_en`` the RAMs of
-chain ``rd_chain`` are read at the estimator's addresses and the correlator
+The estimator always has the port. In a cycle with ``rd_en`` both RAMs are
+read at chain ``rd_chain`` and the estimator's addresses, and the correlator
 does not read. A refused correlator read is repeated in the next cycle.
 
 Correlator port

@@ -99,7 +99,7 @@ module jc_group
   );
 
   // READ DATA
-  // A cycle without a read leaves zero, as the RAM output does.
+  // The RAM output is cleared in a cycle after no read, so zero follows it.
   always_ff @(posedge est_clk) begin
     rd_ref <= ref_data;
     rd_fb  <= fb_data;

@@ -1,4 +1,4 @@
-// Window RAM of one stream for four chains, 512 rows of two samples per chain and half.
+// Window RAM of one stream for the four chains of a group, 512 rows of two samples per chain.
 module jc_group_ram (
   input  logic        clk,
 
