@@ -583,6 +583,16 @@ The pair testbench (``make test-group-pair``) runs groups 2 and 6 on one
 shared correlator beside each group with its own, on the same bus, and
 requires the same jobs from both. The correlator chapter describes it.
 
+``make group-lockstep`` runs the group RTL of an earlier commit
+(``GROUP_LOCKSTEP_REF``, 554de45 by default) beside every ``jc_group`` and
+``jc_group_share`` of the smoke testbench (eight seeds of 60 events), the
+pair testbench and the share unit's testbench
+(``sim/group/jc_group_lockstep.sv``). Both copies start from the same
+power-up values, and every output is compared in every cycle, in reset too.
+A reference whose correlator counts minus products at empty window bits must
+fail the smoke run. The target is outside CI, because a checkout may have no
+history.
+
 .. list-table::
    :header-rows: 1
 
