@@ -70,7 +70,7 @@ pipe_mult_sites = run(mult, 10, PIPE) + run(mult, 34, PIPE, reverse=True)[:30] +
 # Groups p and p + 4 share a correlator, so their buffers are neighbours:
 # groups 3 and 2 sit straight above groups 7 and 6 of row Y46, and the pairs
 # 1 and 5, 0 and 4 take the next blocks of rows Y70 and Y82. Group g takes
-# blocks 2k and 2k + 1 of both rows.
+# blocks 2k and 2k + 1 of row Y70 and block 2k of row Y82.
 UPPER_BLOCKS = {3: 0, 1: 1, 5: 2, 2: 3, 0: 4, 4: 5}
 
 # (pattern, expected count, sites); cells that match a pattern are placed in
@@ -86,10 +86,10 @@ EBR_RULES = [
     (r"extraction\.", 1, run(ebr, 22, [4])),
     (r"extract_queue\.", 2, run(ebr, 22, [4])[1:3]),
     (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [3])),
-    (r"g_group\[7\]\.group\.", 12, run(ebr, 46, range(0, 4))),
-    (r"g_group\[6\]\.group\.", 12, run(ebr, 46, range(4, 8))),
+    (r"g_group\[7\]\.group\.", 12, run(ebr, 46, range(0, 3))),
+    (r"g_group\[6\]\.group\.", 12, run(ebr, 46, range(4, 7))),
 ] + [
-    (r"g_group\[%d\]\.group\." % g, 12, run(ebr, 70, [2 * k, 2 * k + 1]) + run(ebr, 82, [2 * k, 2 * k + 1]))
+    (r"g_group\[%d\]\.group\." % g, 12, run(ebr, 70, [2 * k, 2 * k + 1]) + run(ebr, 82, [2 * k]))
     for g, k in UPPER_BLOCKS.items()
 ] + [
     (r"ctl\.", 6, run(ebr, 22, range(0, 2))),

@@ -75,10 +75,10 @@ Block RAMs
      - 12, beside the correction pins
    * - Group 7 window buffers (12)
      - Y46
-     - 0 to 3, below group 3
+     - 0 to 2, below group 3
    * - Group 6 window buffers (12)
      - Y46
-     - 4 to 7, below group 2
+     - 4 to 6, below group 2
    * - Pipeline's tap delay lines (12)
      - Y46
      - 8 to 10, above the fit products
@@ -87,13 +87,12 @@ Block RAMs
      - 12
    * - Groups 0 to 5 window buffers (12 each)
      - Y70 and Y82
-     - Blocks 2k and 2k + 1 of both rows, with k = 0 for group 3, 1 for
-       group 1, 2 for group 5, 3 for group 2, 4 for group 0 and 5 for
-       group 4
+     - Blocks 2k and 2k + 1 of row Y70 and block 2k of row Y82, with
+       k = 0 for group 3, 1 for group 1, 2 for group 5, 3 for group 2, 4 for
+       group 0 and 5 for group 4
 
-The rules place every block RAM and multiplier of the image. A group's
-twelve window RAM blocks take the first twelve of the sites listed for it.
-The image had 170 block RAMs and 106 multipliers as placed at cde321c
+The rules place every block RAM and multiplier of the image. The image had
+170 block RAMs and 106 multipliers as placed at cde321c
 (``runs/impl-route.md``), and has 138 block RAMs since the window RAMs of a
 group became one RAM per stream (``runs/group-area.md``).
 

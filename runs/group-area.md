@@ -22,8 +22,10 @@ before is that of 554de45 (the same group RTL as cbf8382), after that of
   The window now carries an empty flag (the inverse of the valid flag), and
   an empty bit clears its two products through the synchronous reset of
   their flip-flops, which leaves one LUT4 per product.
-- `flow/floorplan.py` expects 12 block RAMs per group instead of 16 and
-  gives each group the first 12 of its 16 sites.
+- `flow/floorplan.py` expects 12 block RAMs per group instead of 16, and
+  each group keeps three of its four blocks: blocks 0 to 2 and 4 to 6 of row
+  Y46 for groups 7 and 6, and blocks 2k and 2k + 1 of row Y70 and block 2k
+  of row Y82 for the others.
 
 ## Commands
 
