@@ -52,11 +52,13 @@ from Yosys `stat`.
 | `jc_group_share`, 554de45 | 1,198 | 231 | 12 | 1,679 | 0 | 1,894 |
 | `jc_group_share`, 676cfe0 | 1,100 | 231 | 12 | 1,679 | 0 | 1,796 |
 
-| Instances | TRELLIS_COMB before | after | Change | DP16KD before | after |
-|---|---|---|---|---|---|
-| Eight groups (sum over GROUP 0 to 7) | 5,245 | 4,415 | -830 | 128 | 96 |
-| Four correlators | 7,576 | 7,184 | -392 | 0 | 0 |
-| Together | 12,821 | 11,599 | -1,222 | 128 | 96 |
+| Instances | LUT4 before | after | TRELLIS_COMB before | after | Change | DP16KD before | after |
+|---|---|---|---|---|---|---|---|
+| Eight groups (sum over GROUP 0 to 7) | 4,621 | 3,791 | 5,245 | 4,415 | -830 | 128 | 96 |
+| Four correlators | 4,792 | 4,400 | 7,576 | 7,184 | -392 | 0 | 0 |
+| Together | 9,413 | 8,191 | 12,821 | 11,599 | -1,222 | 128 | 96 |
+
+CCU2C, DPR16X4 and flip-flop counts are unchanged in every instance.
 
 ```
 Info: 	        TRELLIS_COMB:    1894/  83640     2%
@@ -140,12 +142,18 @@ output is compared with `!==` in every cycle, in reset too.
 
 ## Checks
 
-At 298d10a these passed (`make TEST_JOBS=2 test-NAME`): `lint-group`,
+At 20b9728, whose RTL is that of 676cfe0 with two comments changed, these
+passed (`make TEST_JOBS=2 TB_JOBS=2 test-NAME`): `lint-group`,
 `lint-group-bad`, `group-smoke`, `group-smoke-bad`, `group-x`, `group-x-bad`,
 `group-pair`, `group-pair-bad`, `tb-group-share`, `tb-group-share-bad`,
-`tb-collect`, `tb-collect-bad`, `planted-faults`, `synth-top`. The
-floorplan rules were run against the cell names of the synthesized image in
-a stand-in of nextpnr's context: they place the 138 DP16KD and 106
+`tb-collect`, `tb-collect-bad`, `planted-faults`, `lint-top`, `synth-top`
+(the same cell counts as above), `tb_smoke`, `tb_burst_excite`,
+`tb_lag_move` and `tb_reset_est`. `make group-sim-long` and
+`make group-lockstep` passed at b8a0145, with the same RTL. The long run
+compared 5,894 windows over eight seeds with the model, as before the cut.
+
+The floorplan rules were run against the cell names of the synthesized image
+in a stand-in of nextpnr's context: they place the 138 DP16KD and 106
 multipliers, and the rules of 554de45 stop on the new netlist as they must.
 
 ## Not run
