@@ -190,10 +190,10 @@ test-group-pair-bad:
 
 # GROUPS AGAINST AN EARLIER COMMIT
 # The group RTL of GROUP_LOCKSTEP_REF, with its modules renamed, runs beside
-# every jc_group and jc_group_share of the smoke, pair and share testbenches
-# (sim/group/jc_group_lockstep.sv), every output compared in every cycle. A
-# reference whose correlator counts minus products at empty window bits must
-# be caught. Not in CI, which may have no history.
+# every jc_group and jc_group_share of the smoke, pair, share and top-level
+# testbenches (sim/group/jc_group_lockstep.sv), every output compared in
+# every cycle. A reference whose correlator counts minus products at empty
+# window bits must be caught. Not in CI, which may have no history.
 GROUP_LOCKSTEP     := $(BUILD)/group/lockstep
 GROUP_LOCKSTEP_REF ?= 554de45
 GROUP_LOCKSTEP_MODULES := jc_group jc_group_share jc_group_corr jc_group_stream jc_group_ram jc_group_sched
@@ -240,13 +240,29 @@ $(GROUP_LOCKSTEP)/same/share/tb: $(GROUP_LOCKSTEP)/same/reference.sv $(GROUP_RTL
 	verilator $(VERILATOR_SIM_FLAGS) $(call GROUP_LOCKSTEP_SIM,$(GROUP_LOCKSTEP)/same) sim/group/tb_group_share.sv \
 	  --top-module tb_group_share -Mdir $(dir $@) -o tb > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
+# The top-level testbench with every group and share unit bound to a
+# reference. Both copies must start from the same power-up values, so the
+# cases run with zero initial values, from the top of the tree, where the
+# estimator's tables are found. Verilator is always run, because the
+# top-level sources are known only once tb.mk is read.
+GROUP_LOCKSTEP_CASES ?= tb_smoke tb_burst_excite tb_reset_est tb_lag_move
+
+.PHONY: group-lockstep-top-build
+group-lockstep-top-build: $(GROUP_LOCKSTEP)/same/reference.sv
+	@mkdir -p $(GROUP_LOCKSTEP)/same/top
+	$(MAKE) --no-print-directory $(MODEL_LIB)
+	verilator $(TB_VFLAGS) sim/ecp5/ecp5.vlt $(addprefix sim/ecp5/,$(addsuffix .sv,$(ECP5_MODELS))) \
+	  $(TB_TOP_SRC) $(GROUP_LOCKSTEP)/same/reference.sv sim/group/jc_group_lockstep.sv $(TB_SV) $(abspath $(TB_CPP)) \
+	  --top-module tb_top -Mdir $(GROUP_LOCKSTEP)/same/top -o Vtb_top \
+	  > $(GROUP_LOCKSTEP)/same/top/build.log 2>&1 || { tail -40 $(GROUP_LOCKSTEP)/same/top/build.log; exit 1; }
+
 # Each run must pass its own checks and report the comparison of every bound
 # instance.
 GROUP_LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: group-lockstep
 group-lockstep: $(GROUP_LOCKSTEP)/same/solo/Vjc_group_solo $(GROUP_LOCKSTEP)/planted/solo/Vjc_group_solo \
-    $(GROUP_LOCKSTEP)/same/pair/Vtb_group_pair $(GROUP_LOCKSTEP)/same/share/tb
+    $(GROUP_LOCKSTEP)/same/pair/Vtb_group_pair $(GROUP_LOCKSTEP)/same/share/tb group-lockstep-top-build
 	@set -e; cd $(GROUP_LOCKSTEP)/same; \
 	for seed in $(GROUP_LOCKSTEP_SEEDS); do \
 	  solo/Vjc_group_solo 60 $$seed > solo-$$seed.log 2>&1 || { tail -20 solo-$$seed.log; echo "FAIL group-lockstep smoke seed $$seed"; exit 1; }; \
@@ -262,6 +278,14 @@ group-lockstep: $(GROUP_LOCKSTEP)/same/solo/Vjc_group_solo $(GROUP_LOCKSTEP)/pla
 	test $$(grep -c "^lockstep: reference bound" share.log) -eq 1 || \
 	  { tail -20 share.log; echo "FAIL group-lockstep share: no comparison"; exit 1; }; \
 	echo "share: $$(grep -m 1 "^PASS" share.log)"
+	@set -e; for case in $(GROUP_LOCKSTEP_CASES); do \
+	  log=$(GROUP_LOCKSTEP)/same/top-$$case.log; \
+	  $(GROUP_LOCKSTEP)/same/top/Vtb_top +case=$$case +verilator+rand+reset+0 +verilator+seed+$(TB_SEED) > $$log 2>&1 || \
+	    { tail -20 $$log; echo "FAIL group-lockstep $$case"; exit 1; }; \
+	  test $$(grep -c "^lockstep: reference bound" $$log) -eq 12 || \
+	    { tail -20 $$log; echo "FAIL group-lockstep $$case: not every instance compared"; exit 1; }; \
+	  echo "$$case: $$(grep -m 1 "^PASS $$case" $$log)"; \
+	done
 	@{ ! $(GROUP_LOCKSTEP)/planted/solo/Vjc_group_solo 12 1 > $(GROUP_LOCKSTEP)/planted/run.log 2>&1; } && \
 	  grep -m 1 "lockstep: share .* result differs" $(GROUP_LOCKSTEP)/planted/run.log || \
 	  { echo "FAIL group-lockstep: the planted reference was not caught"; exit 1; }

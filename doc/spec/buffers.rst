@@ -586,7 +586,8 @@ requires the same jobs from both. The correlator chapter describes it.
 ``make group-lockstep`` runs the group RTL of an earlier commit
 (``GROUP_LOCKSTEP_REF``, 554de45 by default) beside every ``jc_group`` and
 ``jc_group_share`` of the smoke testbench (eight seeds of 60 events), the
-pair testbench and the share unit's testbench
+pair testbench, the share unit's testbench and the top-level cases
+``tb_smoke``, ``tb_burst_excite``, ``tb_reset_est`` and ``tb_lag_move``
 (``sim/group/jc_group_lockstep.sv``). Both copies start from the same
 power-up values, and every output is compared in every cycle, in reset too.
 A reference whose correlator counts minus products at empty window bits must

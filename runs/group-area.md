@@ -124,6 +124,7 @@ output is compared with `!==` in every cycle, in reset too.
 | Smoke testbench, 60 events, seeds 1 to 8 | one group and its share unit | pass, no difference |
 | Pair testbench | four groups, three share units | pass, no difference |
 | Share testbench, with resets and cut windows | one share unit | pass, no difference |
+| Top-level cases `tb_smoke`, `tb_burst_excite`, `tb_reset_est`, `tb_lag_move`, zero initial values | eight groups, four share units | pass, no difference |
 | Smoke testbench against a reference whose correlator counts minus products at empty bits | one group and its share unit | fails as required, `result differs in cycle 7330` |
 
 ## Tried and not kept
@@ -148,9 +149,10 @@ passed (`make TEST_JOBS=2 TB_JOBS=2 test-NAME`): `lint-group`,
 `group-pair`, `group-pair-bad`, `tb-group-share`, `tb-group-share-bad`,
 `tb-collect`, `tb-collect-bad`, `planted-faults`, `lint-top`, `synth-top`
 (the same cell counts as above), `tb_smoke`, `tb_burst_excite`,
-`tb_lag_move` and `tb_reset_est`. `make group-sim-long` and
-`make group-lockstep` passed at b8a0145, with the same RTL. The long run
-compared 5,894 windows over eight seeds with the model, as before the cut.
+`tb_lag_move` and `tb_reset_est`. `make group-sim-long` passed at
+b8a0145, with the same RTL, and compared 5,894 windows over eight seeds with
+the model, as before the cut. `make group-lockstep` with its top-level cases
+passed on the same RTL in 5 min 12 s.
 
 The floorplan rules were run against the cell names of the synthesized image
 in a stand-in of nextpnr's context: they place the 138 DP16KD and 106
@@ -161,5 +163,6 @@ multipliers, and the rules of 554de45 stop on the new netlist as they must.
 - `pack-top`, `fit-top`, `floorplan-bad` and place and route of the image,
   because nextpnr was not run on the whole image here. The floorplan change
   has been checked only in the stand-in above.
-- A lockstep run of the top-level cases. The comparison covers the group
-  testbenches only.
+- A lockstep run of the other top-level cases, and of any case with random
+  initial values, under which the non-reset read data registers of the two
+  copies differ before their first read.
