@@ -128,3 +128,40 @@ ctl-model: $(CTL_MODEL)/table $(CTL_MODEL)/history \
 
 model: ctl-model
 RELEASE += ctl-model
+
+# CONTROL UNIT AGAINST AN EARLIER COMMIT
+# jc_ctl of CTL_LOCKSTEP_REF, its own modules renamed, runs beside the tree's
+# under tb_ctl, every output compared at every edge of every clock
+# (sim/ctl/jc_ctl_lockstep.sv). A reference that counts frozen records as
+# held must be caught. The reference is taken from the history, so this runs
+# outside CI.
+CTL_LOCKSTEP     := $(CTL_BUILD)/lockstep
+CTL_LOCKSTEP_REF ?= 554de45
+
+.PHONY: ctl-lockstep
+ctl-lockstep:
+	@rm -rf $(CTL_LOCKSTEP) && mkdir -p $(CTL_LOCKSTEP)/same $(CTL_LOCKSTEP)/planted
+	for file in $$(git ls-tree --name-only $(CTL_LOCKSTEP_REF) rtl/ctl/ | grep '\.sv$$' | grep -v _pkg); do \
+	  git show $(CTL_LOCKSTEP_REF):$$file | sed -E 's/\bjc_ctl(_spi|_regs|_counters|_mdio|_table|_history|_tdd)?\b/&_ref/g' \
+	    > $(CTL_LOCKSTEP)/same/$$(basename $$file .sv)_ref.sv || exit 1; \
+	done
+	grep -q '^module jc_ctl_ref$$' $(CTL_LOCKSTEP)/same/jc_ctl_ref.sv
+	grep -q '^  jc_ctl_counters_ref counters' $(CTL_LOCKSTEP)/same/jc_ctl_regs_ref.sv
+	! grep -q 'jc_ctl_pkg_ref' $(CTL_LOCKSTEP)/same/*.sv
+	cp $(CTL_LOCKSTEP)/same/*.sv $(CTL_LOCKSTEP)/planted/
+	sed 's/8.(rec_valid \&\& rec.flags.held)/8'"'"'(rec_valid \&\& rec.flags.frozen)/' \
+	  $(CTL_LOCKSTEP)/same/jc_ctl_ref.sv > $(CTL_LOCKSTEP)/planted/jc_ctl_ref.sv
+	! cmp -s $(CTL_LOCKSTEP)/same/jc_ctl_ref.sv $(CTL_LOCKSTEP)/planted/jc_ctl_ref.sv
+	for run in same planted; do d=$(CTL_LOCKSTEP)/$$run; \
+	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	    $(CTL_RTL) $$d/*_ref.sv sim/ctl/jc_ctl_lockstep.sv sim/ctl/tb_ctl.sv \
+	    --top-module tb_ctl -Mdir $$d/obj -o Vtb_ctl > $$d/build.log 2>&1 || { tail -20 $$d/build.log; exit 1; }; \
+	done
+	$(CTL_LOCKSTEP)/same/obj/Vtb_ctl +verilator+rand+reset+0 > $(CTL_LOCKSTEP)/same/run.log 2>&1 || \
+	  { tail -20 $(CTL_LOCKSTEP)/same/run.log; exit 1; }
+	grep -q "^lockstep: reference bound" $(CTL_LOCKSTEP)/same/run.log
+	! grep -q "^FAIL" $(CTL_LOCKSTEP)/same/run.log
+	grep "^lockstep: .* clock edges compared" $(CTL_LOCKSTEP)/same/run.log
+	! $(CTL_LOCKSTEP)/planted/obj/Vtb_ctl +verilator+rand+reset+0 > $(CTL_LOCKSTEP)/planted/run.log 2>&1
+	grep -m 1 "lockstep: .* differs at" $(CTL_LOCKSTEP)/planted/run.log
+	@echo "PASS ctl-lockstep against $(CTL_LOCKSTEP_REF), planted reference caught"

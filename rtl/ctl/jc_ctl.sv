@@ -253,6 +253,22 @@ module jc_ctl
     for (int g = 0; g < GROUPS; g++) ones = ones + 8'(bits[g]);
   endfunction
 
+  // Counters of one event a cycle step with a ripple of ANDs. Written as an
+  // add, each took a carry chain and a load LUT per bit.
+  localparam logic [COUNTERS-1:0] GROUP_SUMS =
+    ((COUNTERS'(1) << (C_PARTIAL + 1)) - (COUNTERS'(1) << C_ACCEPTED)) |
+    (COUNTERS'(1) << C_EST_REACQS) | (COUNTERS'(1) << C_EST_LAG_MOVES);
+
+  function automatic logic [7:0] count_step(logic [7:0] value, logic [7:0] increment, logic wide);
+    logic carry;
+    if (wide) return value + increment;
+    carry = increment[0];
+    for (int k = 0; k < 8; k++) begin
+      count_step[k] = value[k] ^ carry;
+      carry         = carry & value[k];
+    end
+  endfunction
+
   always_comb begin
     logic [GROUPS-1:0] accepted, drop_busy, drop_stale, drop_duplicate, drop_carrier;
     logic [GROUPS-1:0] failed, closed_timeout, closed_empty, partial, reacq, lag_move;
@@ -309,7 +325,7 @@ module jc_ctl
       if (est_take)             est_timer <= 7'd127;
       else if (est_timer != '0) est_timer <= est_timer - 7'd1;
       for (int i = 0; i < COUNTERS; i++)
-        est_acc[i] <= est_take ? est_inc[i] : est_acc[i] + est_inc[i];
+        est_acc[i] <= est_take ? est_inc[i] : count_step(est_acc[i], est_inc[i], GROUP_SUMS[i]);
     end
 
   jc_hs_bus #(.WIDTH(EST_STATE_BITS)) est_state_bus (
@@ -359,7 +375,7 @@ module jc_ctl
       if (cor_take)             cor_timer <= 8'd159;
       else if (cor_timer != '0) cor_timer <= cor_timer - 8'd1;
       for (int i = 0; i < COUNTERS; i++)
-        cor_acc[i] <= cor_take ? cor_inc[i] : cor_acc[i] + cor_inc[i];
+        cor_acc[i] <= cor_take ? cor_inc[i] : count_step(cor_acc[i], cor_inc[i], 1'b0);
     end
 
   jc_hs_bus #(.WIDTH(COR_STATE_BITS)) cor_state_xing (

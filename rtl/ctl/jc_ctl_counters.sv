@@ -57,10 +57,14 @@ module jc_ctl_counters
 
   // MEMORY
   // Two copies with one write port each, one read by the pass and one by the
-  // registers. Distributed RAM has no reset, so the first pass writes every
-  // counter from zero, and reads of counters it has not yet passed give zero.
+  // registers. The pass copy is block RAM read one cycle ahead at the next
+  // index, which is never the row written in that cycle. Neither copy has a
+  // reset, so the first pass writes every counter from zero, and reads of
+  // counters it has not yet passed give zero.
+  (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [31:0] pass_copy [32];
   logic [31:0] read_copy [32];
+  logic [31:0] pass_q;
   logic [31:0] current;
   logic [7:0]  delta;
   logic [31:0] next;
@@ -74,13 +78,16 @@ module jc_ctl_counters
     end
   end
 
-  assign current = clearing ? 32'h0 : pass_copy[index];
+  assign current = clearing ? 32'h0 : pass_q;
   assign next    = current + 32'(delta);
 
   always_ff @(posedge clk) begin
     pass_copy[index] <= next;
     read_copy[index] <= next;
   end
+
+  always_ff @(posedge clk)
+    pass_q <= pass_copy[index + 5'd1];
 
   assign read_data = (clearing && read_index >= index) ? 32'h0 : read_copy[read_index];
 
