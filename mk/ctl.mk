@@ -2,14 +2,18 @@
 CTL_RTL := rtl/common/jc_pkg.sv rtl/top/jc_clocks_pkg.sv rtl/link/jc_link_pkg.sv rtl/group/jc_group_pkg.sv \
            rtl/est/jc_est_pkg.sv rtl/out/jc_out_pkg.sv rtl/ctl/jc_ctl_pkg.sv \
            rtl/common/jc_sync_bits.sv rtl/common/jc_reset_sync.sv rtl/common/jc_reset_pair.sv rtl/common/jc_hs_bus.sv \
-           $(filter-out rtl/ctl/jc_ctl_pkg.sv,$(sort $(wildcard rtl/ctl/*.sv)))
+           $(filter-out rtl/ctl/jc_ctl_pkg.sv,$(sort $(wildcard rtl/ctl/*.sv))) sim/ecp5/CCU2C.sv
 CTL_BUILD := $(BUILD)/ctl
+
+# Yosys takes the carry cell from its library, declared for elaboration
+# beside the estimator's adder.
+CTL_SYNTH_RTL := $(filter-out sim/ecp5/%,$(CTL_RTL)) rtl/est/jc_rls_add.sv
 
 # LINT
 TESTS += lint-ctl
 test-lint-ctl:
 	@scripts/run_test lint-ctl 120 verilator --lint-only -Wall -Wno-UNUSEDPARAM \
-	  $(CTL_RTL) --top-module jc_ctl
+	  sim/ecp5/ecp5.vlt $(CTL_RTL) --top-module jc_ctl
 
 # SMOKE TESTBENCH
 CTL_TB := $(CTL_BUILD)/tb/Vtb_ctl
@@ -70,10 +74,10 @@ test-sim-ctl-hs-open-bad:
 CTL_OOC  := $(CTL_BUILD)/ooc
 CTL_SEED ?= 1
 
-$(CTL_OOC)/jc_ctl.json: $(CTL_RTL)
+$(CTL_OOC)/jc_ctl.json: $(CTL_SYNTH_RTL)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(CTL_OOC)/synth.log \
-	  -p "read_slang $(CTL_RTL) --top jc_ctl; synth_ecp5 -top jc_ctl -json $@; stat"
+	  -p "read_slang $(CTL_SYNTH_RTL) --top jc_ctl; synth_ecp5 -top jc_ctl -json $@; stat"
 
 .PHONY: ctl-ooc
 ctl-ooc: $(CTL_OOC)/jc_ctl.json rtl/ctl/jc_ctl_ooc.sdc
@@ -132,15 +136,20 @@ RELEASE += ctl-model
 # CONTROL UNIT AGAINST AN EARLIER COMMIT
 # jc_ctl of CTL_LOCKSTEP_REF, its own modules renamed, runs beside the tree's
 # under tb_ctl, every output compared at every edge of every clock
-# (sim/ctl/jc_ctl_lockstep.sv). A reference that counts frozen records as
-# held must be caught. The reference is taken from the history, so this runs
-# outside CI.
-CTL_LOCKSTEP     := $(CTL_BUILD)/lockstep
-CTL_LOCKSTEP_REF ?= 554de45
+# (sim/ctl/jc_ctl_lockstep.sv). The register file of the same commit also
+# runs beside the tree's under random requests, resets and inputs
+# (sim/ctl/tb_ctl_regs_lockstep.sv, CTL_LOCKSTEP_CYCLES cycles). A reference
+# that counts frozen records as held, and a register file that takes the
+# energy threshold one bit off, must each be caught. The reference is taken
+# from the history, so this runs outside CI.
+CTL_LOCKSTEP        := $(CTL_BUILD)/lockstep
+CTL_LOCKSTEP_REF    ?= 554de45
+CTL_LOCKSTEP_CYCLES ?= 2000000
+CTL_LOCKSTEP_VL     := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: ctl-lockstep
 ctl-lockstep:
-	@rm -rf $(CTL_LOCKSTEP) && mkdir -p $(CTL_LOCKSTEP)/same $(CTL_LOCKSTEP)/planted
+	@rm -rf $(CTL_LOCKSTEP) && mkdir -p $(CTL_LOCKSTEP)/same $(CTL_LOCKSTEP)/planted $(CTL_LOCKSTEP)/regs_planted
 	for file in $$(git ls-tree --name-only $(CTL_LOCKSTEP_REF) rtl/ctl/ | grep '\.sv$$' | grep -v _pkg); do \
 	  git show $(CTL_LOCKSTEP_REF):$$file | sed -E 's/\bjc_ctl(_spi|_regs|_counters|_mdio|_table|_history|_tdd)?\b/&_ref/g' \
 	    > $(CTL_LOCKSTEP)/same/$$(basename $$file .sv)_ref.sv || exit 1; \
@@ -149,13 +158,21 @@ ctl-lockstep:
 	grep -q '^  jc_ctl_counters_ref counters' $(CTL_LOCKSTEP)/same/jc_ctl_regs_ref.sv
 	! grep -q 'jc_ctl_pkg_ref' $(CTL_LOCKSTEP)/same/*.sv
 	cp $(CTL_LOCKSTEP)/same/*.sv $(CTL_LOCKSTEP)/planted/
+	cp $(CTL_LOCKSTEP)/same/*.sv $(CTL_LOCKSTEP)/regs_planted/
 	sed 's/8.(rec_valid \&\& rec.flags.held)/8'"'"'(rec_valid \&\& rec.flags.frozen)/' \
 	  $(CTL_LOCKSTEP)/same/jc_ctl_ref.sv > $(CTL_LOCKSTEP)/planted/jc_ctl_ref.sv
 	! cmp -s $(CTL_LOCKSTEP)/same/jc_ctl_ref.sv $(CTL_LOCKSTEP)/planted/jc_ctl_ref.sv
+	sed 's/group_cfg.corr.energy_min     <= bus_wdata\[21:0\];/group_cfg.corr.energy_min     <= bus_wdata[22:1];/' \
+	  $(CTL_LOCKSTEP)/same/jc_ctl_regs_ref.sv > $(CTL_LOCKSTEP)/regs_planted/jc_ctl_regs_ref.sv
+	! cmp -s $(CTL_LOCKSTEP)/same/jc_ctl_regs_ref.sv $(CTL_LOCKSTEP)/regs_planted/jc_ctl_regs_ref.sv
 	for run in same planted; do d=$(CTL_LOCKSTEP)/$$run; \
-	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	    $(CTL_RTL) $$d/*_ref.sv sim/ctl/jc_ctl_lockstep.sv sim/ctl/tb_ctl.sv \
+	  $(CTL_LOCKSTEP_VL) $(CTL_RTL) $$d/*_ref.sv sim/ctl/jc_ctl_lockstep.sv sim/ctl/tb_ctl.sv \
 	    --top-module tb_ctl -Mdir $$d/obj -o Vtb_ctl > $$d/build.log 2>&1 || { tail -20 $$d/build.log; exit 1; }; \
+	done
+	for run in same regs_planted; do d=$(CTL_LOCKSTEP)/$$run; \
+	  $(CTL_LOCKSTEP_VL) $(CTL_RTL) $$d/jc_ctl_regs_ref.sv $$d/jc_ctl_counters_ref.sv $$d/jc_ctl_mdio_ref.sv \
+	    sim/ctl/tb_ctl_regs_lockstep.sv --top-module tb_ctl_regs_lockstep -Mdir $$d/regs -o Vtb_regs \
+	    > $$d/regs_build.log 2>&1 || { tail -20 $$d/regs_build.log; exit 1; }; \
 	done
 	$(CTL_LOCKSTEP)/same/obj/Vtb_ctl +verilator+rand+reset+0 > $(CTL_LOCKSTEP)/same/run.log 2>&1 || \
 	  { tail -20 $(CTL_LOCKSTEP)/same/run.log; exit 1; }
@@ -164,4 +181,11 @@ ctl-lockstep:
 	grep "^lockstep: .* clock edges compared" $(CTL_LOCKSTEP)/same/run.log
 	! $(CTL_LOCKSTEP)/planted/obj/Vtb_ctl +verilator+rand+reset+0 > $(CTL_LOCKSTEP)/planted/run.log 2>&1
 	grep -m 1 "lockstep: .* differs at" $(CTL_LOCKSTEP)/planted/run.log
-	@echo "PASS ctl-lockstep against $(CTL_LOCKSTEP_REF), planted reference caught"
+	$(CTL_LOCKSTEP)/same/regs/Vtb_regs +cycles=$(CTL_LOCKSTEP_CYCLES) +verilator+rand+reset+0 \
+	  > $(CTL_LOCKSTEP)/same/regs.log 2>&1 || { tail -20 $(CTL_LOCKSTEP)/same/regs.log; exit 1; }
+	grep -q "^PASS tb_ctl_regs_lockstep" $(CTL_LOCKSTEP)/same/regs.log
+	grep "^lockstep: .* cycles compared" $(CTL_LOCKSTEP)/same/regs.log
+	! $(CTL_LOCKSTEP)/regs_planted/regs/Vtb_regs +cycles=$(CTL_LOCKSTEP_CYCLES) +verilator+rand+reset+0 \
+	  > $(CTL_LOCKSTEP)/regs_planted/regs.log 2>&1
+	grep -m 1 "lockstep: .* differs at cycle" $(CTL_LOCKSTEP)/regs_planted/regs.log
+	@echo "PASS ctl-lockstep against $(CTL_LOCKSTEP_REF), both planted references caught"

@@ -92,6 +92,22 @@ cause "late". At 10 MHz every fetch has at least 49 ``ctl_clk`` cycles. The
 slowest, a history read that must first release one chain and freeze another,
 took 16 cycles in the smoke testbench (``sim-ctl``).
 
+Register storage
+~~~~~~~~~~~~~~~~
+
+A register read takes the selected value one cycle after the decode stage. The
+16 widest writable registers are also kept in a 16-word distributed RAM, which
+serves their reads in place of the flip-flops:
+
+- ``SCRATCH``, ``IRQ_ENABLE`` and ``MDIO_COMMAND``
+- ``GROUP_TIMEOUT``, ``CORR_ENERGY``, ``EST_LAG`` and ``COR_CONTROL``
+- the four UDP MAC address words, both IP addresses and the three UDP ports
+
+A word is written in the same cycle as its register, with the bits that the
+register keeps. The RAM has no reset, so each word has a flag, cleared by the
+register's own reset, and reads as the register's reset value until it is
+written. ``SCRATCH`` and ``MDIO_COMMAND`` are kept only in this RAM.
+
 Reset during a frame
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -219,13 +235,15 @@ two loads, every source gives at most one event a cycle, and the group and
 estimator sums take at most one event in sixteen cycles from each unit, so
 eight bits never wrap.
 
-In ``ctl_clk`` a counter memory in distributed RAM holds the 32-bit counts. A
-pass visits every counter in 32 cycles and adds the deltas that had arrived
-when it started. A new delta set comes at most every 80 ``ctl_clk`` cycles,
-later than the end of the pass that takes the previous one (at most 64 cycles
-after its arrival), so a delta set never changes under its pass. An event
-shows in its counter at most 3 µs after it happens (1.7 µs to the next load,
-50 ns to cross, 1.04 µs to the end of the pass). The snapshots of the group
+In ``ctl_clk`` a counter memory holds the 32-bit counts in two copies. The
+pass reads its copy, an EBR, one cycle ahead at the next counter, and register
+reads take the other copy, in distributed RAM. A pass visits every counter in
+32 cycles and adds the deltas that had arrived when it started. A new delta
+set comes at most every 80 ``ctl_clk`` cycles, later than the end of the pass
+that takes the previous one (at most 64 cycles after its arrival), so a delta
+set never changes under its pass. An event shows in its counter at most 3 µs
+after it happens (1.7 µs to the next load, 50 ns to cross, 1.04 µs to the end
+of the pass). The snapshots of the group
 state and of the units' own counts are at most 2 µs old.
 
 The two memories are written and read in different clocks without a

@@ -165,54 +165,39 @@ module jc_ctl_regs
   localparam int S_VERSION          = 1;
   localparam int S_STATUS           = 2;
   localparam int S_SOFT_RESET       = 3;
-  localparam int S_IRQ_ENABLE       = 4;
-  localparam int S_IRQ_STATUS       = 5;
-  localparam int S_HEALTH           = 6;
-  localparam int S_SCRATCH          = 7;
-  localparam int S_ERROR_INFO       = 8;
-  localparam int S_LINK_CONTROL     = 9;
-  localparam int S_LINK_LOSS_LIMIT  = 10;
-  localparam int S_LINK_STATUS      = 11;
-  localparam int S_LINK_SLIPS       = 12;
-  localparam int S_GROUP_TIMEOUT    = 13;
-  localparam int S_CORR_ENERGY      = 14;
-  localparam int S_CORR_PEAK        = 15;
-  localparam int S_CORR_SPREAD      = 16;
-  localparam int S_EST_LAMBDA       = 17;
-  localparam int S_EST_P_LOG2       = 18;
-  localparam int S_EST_HOLD         = 19;
-  localparam int S_EST_LAG          = 20;
-  localparam int S_COR_CONTROL      = 21;
-  localparam int S_TDD_STATUS       = 22;
-  localparam int S_COR_KNOWN        = 23;
-  localparam int S_COR_SENT         = 24;
-  localparam int S_COR_REPEATS      = 25;
-  localparam int S_COR_DROPS        = 26;
-  localparam int S_UDP_CONTROL      = 27;
-  localparam int S_UDP_SRC_MAC_HI   = 28;
-  localparam int S_UDP_SRC_MAC_LO   = 29;
-  localparam int S_UDP_DST_MAC_HI   = 30;
-  localparam int S_UDP_DST_MAC_LO   = 31;
-  localparam int S_UDP_SRC_IP       = 32;
-  localparam int S_UDP_DST_IP       = 33;
-  localparam int S_UDP_SRC_PORT     = 34;
-  localparam int S_UDP_EST_PORT     = 35;
-  localparam int S_UDP_RAW_PORT     = 36;
-  localparam int S_UDP_STATUS       = 37;
-  localparam int S_UDP_EST_SENT     = 38;
-  localparam int S_UDP_RAW_SENT     = 39;
-  localparam int S_UDP_EST_DROPPED  = 40;
-  localparam int S_UDP_RAW_DROPPED  = 41;
-  localparam int S_UDP_REC_DROPPED  = 42;
-  localparam int S_MDIO_COMMAND     = 43;
-  localparam int S_MDIO_STATUS      = 44;
-  localparam int S_PHY_CONTROL      = 45;
-  localparam int S_TABLE_STATUS     = 46;
-  localparam int S_HIST_STATE       = 47;
-  localparam int S_LANE_DELAY  = 48;
-  localparam int S_GROUP_STATE      = 49;
-  localparam int S_COUNTER     = 50;
-  localparam int SELECTS       = 51;
+  localparam int S_IRQ_STATUS       = 4;
+  localparam int S_HEALTH           = 5;
+  localparam int S_ERROR_INFO       = 6;
+  localparam int S_LINK_CONTROL     = 7;
+  localparam int S_LINK_LOSS_LIMIT  = 8;
+  localparam int S_LINK_STATUS      = 9;
+  localparam int S_LINK_SLIPS       = 10;
+  localparam int S_CORR_PEAK        = 11;
+  localparam int S_CORR_SPREAD      = 12;
+  localparam int S_EST_LAMBDA       = 13;
+  localparam int S_EST_P_LOG2       = 14;
+  localparam int S_EST_HOLD         = 15;
+  localparam int S_TDD_STATUS       = 16;
+  localparam int S_COR_KNOWN        = 17;
+  localparam int S_COR_SENT         = 18;
+  localparam int S_COR_REPEATS      = 19;
+  localparam int S_COR_DROPS        = 20;
+  localparam int S_UDP_CONTROL      = 21;
+  localparam int S_UDP_STATUS       = 22;
+  localparam int S_UDP_EST_SENT     = 23;
+  localparam int S_UDP_RAW_SENT     = 24;
+  localparam int S_UDP_EST_DROPPED  = 25;
+  localparam int S_UDP_RAW_DROPPED  = 26;
+  localparam int S_UDP_REC_DROPPED  = 27;
+  localparam int S_MDIO_STATUS      = 28;
+  localparam int S_PHY_CONTROL      = 29;
+  localparam int S_TABLE_STATUS     = 30;
+  localparam int S_HIST_STATE       = 31;
+  localparam int S_LANE_DELAY       = 32;
+  localparam int S_GROUP_STATE      = 33;
+  localparam int S_MEMORY           = 34;
+  localparam int S_COUNTER          = 35;
+  localparam int SELECTS            = 36;
 
   function automatic logic [SELECTS-1:0] select_of(logic [15:0] a);
     logic [SELECTS-1:0] sel;
@@ -221,46 +206,30 @@ module jc_ctl_regs
     sel[S_VERSION]          = a == A_VERSION;
     sel[S_STATUS]           = a == A_STATUS;
     sel[S_SOFT_RESET]       = a == A_SOFT_RESET;
-    sel[S_IRQ_ENABLE]       = a == A_IRQ_ENABLE;
     sel[S_IRQ_STATUS]       = a == A_IRQ_STATUS;
     sel[S_HEALTH]           = a == A_HEALTH;
-    sel[S_SCRATCH]          = a == A_SCRATCH;
     sel[S_ERROR_INFO]       = a == A_ERROR_INFO;
     sel[S_LINK_CONTROL]     = a == A_LINK_CONTROL;
     sel[S_LINK_LOSS_LIMIT]  = a == A_LINK_LOSS_LIMIT;
     sel[S_LINK_STATUS]      = a == A_LINK_STATUS;
     sel[S_LINK_SLIPS]       = a == A_LINK_SLIPS;
-    sel[S_GROUP_TIMEOUT]    = a == A_GROUP_TIMEOUT;
-    sel[S_CORR_ENERGY]      = a == A_CORR_ENERGY;
     sel[S_CORR_PEAK]        = a == A_CORR_PEAK;
     sel[S_CORR_SPREAD]      = a == A_CORR_SPREAD;
     sel[S_EST_LAMBDA]       = a == A_EST_LAMBDA;
     sel[S_EST_P_LOG2]       = a == A_EST_P_LOG2;
     sel[S_EST_HOLD]         = a == A_EST_HOLD;
-    sel[S_EST_LAG]          = a == A_EST_LAG;
-    sel[S_COR_CONTROL]      = a == A_COR_CONTROL;
     sel[S_TDD_STATUS]       = a == A_TDD_STATUS;
     sel[S_COR_KNOWN]        = a == A_COR_KNOWN;
     sel[S_COR_SENT]         = a == A_COR_SENT;
     sel[S_COR_REPEATS]      = a == A_COR_REPEATS;
     sel[S_COR_DROPS]        = a == A_COR_DROPS;
     sel[S_UDP_CONTROL]      = a == A_UDP_CONTROL;
-    sel[S_UDP_SRC_MAC_HI]   = a == A_UDP_SRC_MAC_HI;
-    sel[S_UDP_SRC_MAC_LO]   = a == A_UDP_SRC_MAC_LO;
-    sel[S_UDP_DST_MAC_HI]   = a == A_UDP_DST_MAC_HI;
-    sel[S_UDP_DST_MAC_LO]   = a == A_UDP_DST_MAC_LO;
-    sel[S_UDP_SRC_IP]       = a == A_UDP_SRC_IP;
-    sel[S_UDP_DST_IP]       = a == A_UDP_DST_IP;
-    sel[S_UDP_SRC_PORT]     = a == A_UDP_SRC_PORT;
-    sel[S_UDP_EST_PORT]     = a == A_UDP_EST_PORT;
-    sel[S_UDP_RAW_PORT]     = a == A_UDP_RAW_PORT;
     sel[S_UDP_STATUS]       = a == A_UDP_STATUS;
     sel[S_UDP_EST_SENT]     = a == A_UDP_EST_SENT;
     sel[S_UDP_RAW_SENT]     = a == A_UDP_RAW_SENT;
     sel[S_UDP_EST_DROPPED]  = a == A_UDP_EST_DROPPED;
     sel[S_UDP_RAW_DROPPED]  = a == A_UDP_RAW_DROPPED;
     sel[S_UDP_REC_DROPPED]  = a == A_UDP_REC_DROPPED;
-    sel[S_MDIO_COMMAND]     = a == A_MDIO_COMMAND;
     sel[S_MDIO_STATUS]      = a == A_MDIO_STATUS;
     sel[S_PHY_CONTROL]      = a == A_PHY_CONTROL;
     sel[S_TABLE_STATUS]     = a == A_TABLE_STATUS;
@@ -268,6 +237,47 @@ module jc_ctl_regs
     sel[S_LANE_DELAY]  = a >= A_LINK_DELAY && a < A_LINK_DELAY + 16'd11;
     sel[S_GROUP_STATE]      = a >= A_GROUP_STATE && a < A_GROUP_STATE + 16'd8;
     return sel;
+  endfunction
+
+  // READBACK MEMORY
+  // The widest writable registers are read back from a copy in distributed
+  // RAM, written in the same cycle as the register, instead of through the
+  // read OR. The RAM has no reset, so a row reads as its register's reset
+  // value until it is written after that reset.
+  localparam int MEMORY_ROWS = 16;
+
+  function automatic logic [4:0] memory_row_of(logic [15:0] a);   // bit 4 set when not in the memory
+    unique case (a)
+      A_SCRATCH:        return 5'd0;
+      A_IRQ_ENABLE:     return 5'd1;
+      A_GROUP_TIMEOUT:  return 5'd2;
+      A_CORR_ENERGY:    return 5'd3;
+      A_EST_LAG:        return 5'd4;
+      A_COR_CONTROL:    return 5'd5;
+      A_UDP_SRC_MAC_HI: return 5'd6;
+      A_UDP_SRC_MAC_LO: return 5'd7;
+      A_UDP_DST_MAC_HI: return 5'd8;
+      A_UDP_DST_MAC_LO: return 5'd9;
+      A_UDP_SRC_IP:     return 5'd10;
+      A_UDP_DST_IP:     return 5'd11;
+      A_UDP_SRC_PORT:   return 5'd12;
+      A_UDP_EST_PORT:   return 5'd13;
+      A_UDP_RAW_PORT:   return 5'd14;
+      A_MDIO_COMMAND:   return 5'd15;
+      default:          return 5'h10;
+    endcase
+  endfunction
+
+  // Bits that a write keeps, which read as written
+  function automatic logic [31:0] memory_mask(logic [3:0] row);
+    unique case (row)
+      4'd0, 4'd7, 4'd9, 4'd10, 4'd11: return 32'hFFFF_FFFF;
+      4'd3:                           return 32'h003F_FFFF;
+      4'd4:                           return 32'h0303_03FF;
+      4'd5:                           return 32'hFFFF_0003;
+      4'd15:                          return 32'h07FF_FFFF;
+      default:                        return 32'h0000_FFFF;
+    endcase
   endfunction
 
   // DECODE STAGE
@@ -282,8 +292,11 @@ module jc_ctl_regs
   logic [4:0]  counter_index;
   logic [5:0]  counter_decoded;
   logic [SELECTS-1:0] read_sel;
+  logic [4:0]  memory_decoded;
+  logic [3:0]  memory_row;
 
   assign counter_decoded = counter_of(spi_addr);
+  assign memory_decoded  = memory_row_of(spi_addr);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -294,6 +307,7 @@ module jc_ctl_regs
       bus_group     <= G_NONE;
       bus_writable  <= 1'b0;
       counter_index <= '0;
+      memory_row    <= '0;
       read_sel      <= '0;
     end else begin
       bus_addr      <= spi_addr;
@@ -304,7 +318,9 @@ module jc_ctl_regs
       bus_writable  <= writable(spi_addr);
       counter_index <= counter_decoded[4:0];
       read_sel      <= select_of(spi_addr);
+      memory_row    <= memory_decoded[3:0];
       read_sel[S_COUNTER] <= !counter_decoded[5];
+      read_sel[S_MEMORY]  <= !memory_decoded[4];
     end
 
   // READINESS
@@ -359,7 +375,6 @@ module jc_ctl_regs
   assign write_ok    = bus_write && write_cause == CAUSE_NONE;
 
   // GLOBAL REGISTERS
-  logic [31:0]          scratch;
   logic [IRQ_BITS-1:0]  irq_enable;
   logic [IRQ_BITS-1:0]  irq_status;
   logic [IRQ_BITS-1:0]  irq_set;
@@ -372,7 +387,6 @@ module jc_ctl_regs
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      scratch    <= '0;
       soft_reset <= '0;
       irq_enable <= '0;
       irq_status <= '0;
@@ -381,7 +395,6 @@ module jc_ctl_regs
     end else begin
       if (write_ok) begin
         unique case (bus_addr)
-          A_SCRATCH:    scratch    <= bus_wdata;
           A_SOFT_RESET: soft_reset <= bus_wdata[4:0];
           A_IRQ_ENABLE: irq_enable <= bus_wdata[IRQ_BITS-1:0];
           default: ;
@@ -401,7 +414,6 @@ module jc_ctl_regs
 
   // CONFIGURATION COPIES
   logic        phy_hold;
-  logic [31:0] mdio_command;
   logic [3:0]  lane;
   logic [jc_link_pkg::LINK_LANES-1:0][6:0] lane_delay;
   jc_link_pkg::link_cfg_t      link_fields;   // all but the lane delays
@@ -429,7 +441,6 @@ module jc_ctl_regs
       cor_cfg      <= jc_out_pkg::COR_CFG_DEFAULT;
       udp_cfg      <= jc_out_pkg::UDP_CFG_DEFAULT;
       phy_hold     <= 1'b0;
-      mdio_command <= '0;
     end else begin
       link_fields.hold <= soft_reset[ST_LINK];
       if (write_ok) begin
@@ -459,7 +470,6 @@ module jc_ctl_regs
           A_UDP_EST_PORT:    udp_cfg.est_port <= bus_wdata[15:0];
           A_UDP_RAW_PORT:    udp_cfg.raw_port <= bus_wdata[15:0];
           A_PHY_CONTROL:     phy_hold <= bus_wdata[0];
-          A_MDIO_COMMAND:    mdio_command <= {5'h0, bus_wdata[26:0]};
           default: ;
         endcase
       end
@@ -476,6 +486,64 @@ module jc_ctl_regs
       default: ;
     endcase
   end
+
+  // READBACK COPY
+  // Rows 0 and 1 are global registers and keep their copy through the ctl
+  // software reset.
+  logic [31:0]            readback [MEMORY_ROWS];
+  logic [MEMORY_ROWS-1:0] memory_valid;
+  logic [1:0]             global_valid;
+  logic [MEMORY_ROWS-1:2] unit_valid;
+  logic                   memory_write;
+  logic [31:0]            memory_reset;
+  logic [31:0]            memory_data;
+
+  assign memory_write = write_ok && read_sel[S_MEMORY];
+
+  always_ff @(posedge clk)
+    if (memory_write) readback[memory_row] <= bus_wdata & memory_mask(memory_row);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                                 global_valid <= '0;
+    else if (memory_write && memory_row < 4'd2) global_valid[memory_row[0]] <= 1'b1;
+
+  always_ff @(posedge clk or negedge unit_rst_n)
+    if (!unit_rst_n)                             unit_valid <= '0;
+    else if (memory_write && memory_row >= 4'd2) unit_valid[memory_row] <= 1'b1;
+
+  assign memory_valid = {unit_valid, global_valid};
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  jc_group_pkg::group_cfg_t group_reset;
+  jc_est_pkg::est_cfg_t     est_reset;
+  jc_out_pkg::cor_cfg_t     cor_reset;
+  jc_out_pkg::udp_cfg_t     udp_reset;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign group_reset = jc_group_pkg::GROUP_CFG_DEFAULT;
+  assign est_reset   = jc_est_pkg::EST_CFG_DEFAULT;
+  assign cor_reset   = jc_out_pkg::COR_CFG_DEFAULT;
+  assign udp_reset   = jc_out_pkg::UDP_CFG_DEFAULT;
+
+  always_comb
+    unique case (memory_row)
+      4'd2:    memory_reset = {16'h0, group_reset.timeout};
+      4'd3:    memory_reset = {10'h0, group_reset.corr.energy_min};
+      4'd4:    memory_reset = {6'h0, est_reset.reacq_windows, 6'h0, est_reset.move_windows, 6'h0, est_reset.move_threshold};
+      4'd5:    memory_reset = {cor_reset.repeat_gap, 14'h0, cor_reset.enable, cor_reset.repeat_enable};
+      4'd6:    memory_reset = {16'h0, udp_reset.src_mac[47:32]};
+      4'd7:    memory_reset = udp_reset.src_mac[31:0];
+      4'd8:    memory_reset = {16'h0, udp_reset.dst_mac[47:32]};
+      4'd9:    memory_reset = udp_reset.dst_mac[31:0];
+      4'd10:   memory_reset = udp_reset.src_ip;
+      4'd11:   memory_reset = udp_reset.dst_ip;
+      4'd12:   memory_reset = {16'h0, udp_reset.src_port};
+      4'd13:   memory_reset = {16'h0, udp_reset.est_port};
+      4'd14:   memory_reset = {16'h0, udp_reset.raw_port};
+      default: memory_reset = '0;
+    endcase
+
+  assign memory_data = memory_valid[memory_row] ? readback[memory_row] : memory_reset;
 
   // COUNTERS
   logic [31:0] count_data;
@@ -579,10 +647,8 @@ module jc_ctl_regs
     if (read_sel[S_VERSION])          local_data = local_data | VERSION_VALUE;
     if (read_sel[S_STATUS])           local_data = local_data | {24'h0, status_byte};
     if (read_sel[S_SOFT_RESET])       local_data = local_data | {27'h0, soft_reset};
-    if (read_sel[S_IRQ_ENABLE])       local_data = local_data | 32'(irq_enable);
     if (read_sel[S_IRQ_STATUS])       local_data = local_data | 32'(irq_status);
     if (read_sel[S_HEALTH])           local_data = local_data | {23'h0, health};
-    if (read_sel[S_SCRATCH])          local_data = local_data | scratch;
     if (read_sel[S_ERROR_INFO])       local_data = local_data | {12'h0, error_info};
     if (read_sel[S_LINK_CONTROL])     local_data = local_data | {28'h0, link_cfg.clock_timeout};
     if (read_sel[S_LINK_LOSS_LIMIT])  local_data = local_data | {20'h0, link_cfg.header_error_limit, link_cfg.lane_error_limit};
@@ -591,37 +657,23 @@ module jc_ctl_regs
                                link_stat.state};
     if (read_sel[S_LINK_SLIPS])       local_data = local_data | {8'h0, link_stat.skew_range, link_stat.frame_slip,
                                link_stat.lane_slip};
-    if (read_sel[S_GROUP_TIMEOUT])    local_data = local_data | {16'h0, group_cfg.timeout};
-    if (read_sel[S_CORR_ENERGY])      local_data = local_data | {10'h0, group_cfg.corr.energy_min};
     if (read_sel[S_CORR_PEAK])        local_data = local_data | {14'h0, group_cfg.corr.margin_shift, 6'h0, group_cfg.corr.peak_min};
     if (read_sel[S_CORR_SPREAD])      local_data = local_data | {18'h0, group_cfg.corr.rho2_tol, 2'h0, group_cfg.corr.rho1_max};
     if (read_sel[S_EST_LAMBDA])       local_data = local_data | {27'h0, est_cfg.lambda_shift};
     if (read_sel[S_EST_P_LOG2])       local_data = local_data | {18'h0, est_cfg.p_init_log2, 2'h0, est_cfg.p_bound_log2};
     if (read_sel[S_EST_HOLD])         local_data = local_data | {26'h0, est_cfg.hold_windows};
-    if (read_sel[S_EST_LAG])          local_data = local_data | {6'h0, est_cfg.reacq_windows, 6'h0, est_cfg.move_windows, 6'h0, est_cfg.move_threshold};
-    if (read_sel[S_COR_CONTROL])      local_data = local_data | {cor_cfg.repeat_gap, 14'h0, cor_cfg.enable, cor_cfg.repeat_enable};
     if (read_sel[S_TDD_STATUS])       local_data = local_data | {12'h0, tdd_state[3:0], 3'h0, tdd_state[8:4], 7'h0, tdd_state[9]};
     if (read_sel[S_COR_KNOWN])        local_data = local_data | cor_state[79:48];
     if (read_sel[S_COR_SENT])         local_data = local_data | {16'h0, cor_state[47:32]};
     if (read_sel[S_COR_REPEATS])      local_data = local_data | {16'h0, cor_state[31:16]};
     if (read_sel[S_COR_DROPS])        local_data = local_data | {16'h0, cor_state[15:0]};
     if (read_sel[S_UDP_CONTROL])      local_data = local_data | {19'h0, udp_cfg.raw_chain, 6'h0, udp_cfg.raw_enable, udp_cfg.est_enable};
-    if (read_sel[S_UDP_SRC_MAC_HI])   local_data = local_data | {16'h0, udp_cfg.src_mac[47:32]};
-    if (read_sel[S_UDP_SRC_MAC_LO])   local_data = local_data | udp_cfg.src_mac[31:0];
-    if (read_sel[S_UDP_DST_MAC_HI])   local_data = local_data | {16'h0, udp_cfg.dst_mac[47:32]};
-    if (read_sel[S_UDP_DST_MAC_LO])   local_data = local_data | udp_cfg.dst_mac[31:0];
-    if (read_sel[S_UDP_SRC_IP])       local_data = local_data | udp_cfg.src_ip;
-    if (read_sel[S_UDP_DST_IP])       local_data = local_data | udp_cfg.dst_ip;
-    if (read_sel[S_UDP_SRC_PORT])     local_data = local_data | {16'h0, udp_cfg.src_port};
-    if (read_sel[S_UDP_EST_PORT])     local_data = local_data | {16'h0, udp_cfg.est_port};
-    if (read_sel[S_UDP_RAW_PORT])     local_data = local_data | {16'h0, udp_cfg.raw_port};
     if (read_sel[S_UDP_STATUS])       local_data = local_data | {31'h0, udp_state[80]};
     if (read_sel[S_UDP_EST_SENT])     local_data = local_data | {16'h0, udp_state[79:64]};
     if (read_sel[S_UDP_RAW_SENT])     local_data = local_data | {16'h0, udp_state[63:48]};
     if (read_sel[S_UDP_EST_DROPPED])  local_data = local_data | {16'h0, udp_state[47:32]};
     if (read_sel[S_UDP_RAW_DROPPED])  local_data = local_data | {16'h0, udp_state[31:16]};
     if (read_sel[S_UDP_REC_DROPPED])  local_data = local_data | {16'h0, udp_state[15:0]};
-    if (read_sel[S_MDIO_COMMAND])     local_data = local_data | mdio_command;
     if (read_sel[S_MDIO_STATUS])      local_data = local_data | {mdio_busy, 15'h0, mdio_rdata};
     if (read_sel[S_PHY_CONTROL])      local_data = local_data | {31'h0, phy_hold};
     if (read_sel[S_TABLE_STATUS])     local_data = local_data | {27'h0, table_state, table_busy};
@@ -629,6 +681,7 @@ module jc_ctl_regs
     if (read_sel[S_LANE_DELAY])       local_data = local_data | {25'h0, lane_delay[lane]};
     if (read_sel[S_GROUP_STATE])
       local_data = local_data | {20'h0, group_pick[3:0], 4'h0, group_pick[7:4]};
+    if (read_sel[S_MEMORY])           local_data = local_data | memory_data;
     if (read_sel[S_COUNTER])          local_data = local_data | count_data;
   end
 
