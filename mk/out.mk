@@ -164,9 +164,10 @@ ooc-out-udp:
 	  --seed $(OUT_SEED) --report $(OUT_BUILD)/ooc/udp.$(OUT_SEED).json \
 	  -l $(OUT_BUILD)/ooc/udp.$(OUT_SEED).log
 
-# ESTIMATE PACKER AGAINST AN EARLIER COMMIT
-# The packer of UDP_LOCKSTEP_REF runs beside the tree's under tb_udp_tx, every
-# output compared in every cycle (sim/out/jc_udp_est_pack_lockstep.sv). A
+# UDP STREAMER AGAINST AN EARLIER COMMIT
+# The packer and the streamer of UDP_LOCKSTEP_REF run beside the tree's under
+# tb_udp_tx, every output compared in every cycle
+# (sim/out/jc_udp_est_pack_lockstep.sv, sim/out/jc_udp_tx_lockstep.sv). A
 # reference that sends the first record word twice must be caught. The
 # reference is taken from the history, so this runs outside CI.
 UDP_LOCKSTEP     := $(OUT_BUILD)/udp_lockstep
@@ -183,19 +184,26 @@ udp-lockstep:
 	grep -q '^module jc_udp_est_pack_ref$$' $(UDP_LOCKSTEP)/same/pack_ref.sv
 	grep -q '^  jc_sync_fifo_ref #' $(UDP_LOCKSTEP)/same/pack_ref.sv
 	grep -q '^module jc_sync_fifo_ref #' $(UDP_LOCKSTEP)/same/fifo_ref.sv
+	git show $(UDP_LOCKSTEP_REF):rtl/out/jc_udp_tx.sv | \
+	  sed -e 's/^module jc_udp_tx$$/module jc_udp_tx_ref/' -e 's/^  jc_udp_est_pack #/  jc_udp_est_pack_ref #/' \
+	  > $(UDP_LOCKSTEP)/same/tx_ref.sv
+	grep -q '^module jc_udp_tx_ref$$' $(UDP_LOCKSTEP)/same/tx_ref.sv
+	grep -q '^  jc_udp_est_pack_ref #' $(UDP_LOCKSTEP)/same/tx_ref.sv
+	cp $(UDP_LOCKSTEP)/same/tx_ref.sv $(UDP_LOCKSTEP)/planted/tx_ref.sv
 	cp $(UDP_LOCKSTEP)/same/fifo_ref.sv $(UDP_LOCKSTEP)/planted/fifo_ref.sv
 	sed 's/2.d1:    ram_data = head\[127:64\];/2'"'"'d1:    ram_data = head[191:128];/' \
 	  $(UDP_LOCKSTEP)/same/pack_ref.sv > $(UDP_LOCKSTEP)/planted/pack_ref.sv
 	! cmp -s $(UDP_LOCKSTEP)/same/pack_ref.sv $(UDP_LOCKSTEP)/planted/pack_ref.sv
 	for run in same planted; do d=$(UDP_LOCKSTEP)/$$run; \
-	  $(OUT_VERILATOR) --top-module tb_udp_tx $(OUT_UDP_RTL) sim/out/ODDRX1F.sv $$d/fifo_ref.sv $$d/pack_ref.sv \
-	    sim/out/jc_udp_est_pack_lockstep.sv sim/out/tb_udp_tx.sv -Mdir $$d/obj -o tb_udp_tx > $$d/build.log 2>&1 || \
+	  $(OUT_VERILATOR) --top-module tb_udp_tx $(OUT_UDP_RTL) sim/out/ODDRX1F.sv $$d/fifo_ref.sv $$d/pack_ref.sv $$d/tx_ref.sv \
+	    sim/out/jc_udp_est_pack_lockstep.sv sim/out/jc_udp_tx_lockstep.sv sim/out/tb_udp_tx.sv -Mdir $$d/obj -o tb_udp_tx > $$d/build.log 2>&1 || \
 	    { tail -20 $$d/build.log; exit 1; }; \
 	done
 	$(UDP_LOCKSTEP)/same/obj/tb_udp_tx > $(UDP_LOCKSTEP)/same/run.log 2>&1 || { tail -20 $(UDP_LOCKSTEP)/same/run.log; exit 1; }
 	grep -q "^PASS tb_udp_tx" $(UDP_LOCKSTEP)/same/run.log
 	grep -q "^lockstep: reference bound" $(UDP_LOCKSTEP)/same/run.log
-	grep "^lockstep: .* cycles compared" $(UDP_LOCKSTEP)/same/run.log
+	grep -q "^lockstep: streamer reference bound" $(UDP_LOCKSTEP)/same/run.log
+	grep "^lockstep: .* compared" $(UDP_LOCKSTEP)/same/run.log
 	! $(UDP_LOCKSTEP)/planted/obj/tb_udp_tx > $(UDP_LOCKSTEP)/planted/run.log 2>&1
 	grep -m 1 "lockstep: est_pack differs at cycle" $(UDP_LOCKSTEP)/planted/run.log
 	@echo "PASS udp-lockstep against $(UDP_LOCKSTEP_REF), planted reference caught"
