@@ -48,7 +48,7 @@ In ``eth_clk``:
   so it rises 2 ns after each data change.
 
 The unit uses 11 EBRs and 28 distributed-RAM cells, and packs alone into
-2,032 LUT sites and 1,911 flip-flops at 78ee3d6 (``runs/ctl-out-area.md``).
+2,031 LUT sites and 1,985 flip-flops at fa92db8 (``runs/ctl-out-area.md``).
 At 88cc6a9, with the record queue in distributed RAM, ``eth_clk`` closed at
 169.2 MHz or more on four seeds against the 166 MHz target
 (``runs/out-ooc.md``). The timing of the present unit is in
