@@ -119,6 +119,9 @@ PASS ctl-lockstep against 554de45, both planted references caught
 | `ooc-out-cor` | 9b2a0bd | | 238.44 | 175.53 | | pass |
 | `ooc-out-udp` | 9b2a0bd | | **121.67** | | 166.61 | fail |
 | `ooc-out-udp` | fa92db8 | | 144.26 | | **158.96** | fail |
+| `ooc-out-udp OUT_SEED=2` | fa92db8 | | 140.98 | | 167.67 | pass |
+| `ooc-out-udp OUT_SEED=3` | fa92db8 | | 142.53 | | **156.27** | fail |
+| `ooc-out-udp OUT_SEED=4` | fa92db8 | | 137.55 | | 166.67 | pass |
 
 The correction transmitter is unchanged and gives the figure of d5cf7c6.
 At 9b2a0bd the streamer missed `est_clk` on the new path from the record
@@ -136,17 +139,20 @@ flip-flops). The last word of a packet then lands in the cycle that pushes
 its descriptor, and the sender reads a slot at the earliest some 60
 `eth_clk` cycles after that push, so the streamer's outputs do not change
 (the streamer-level lockstep above runs on this commit). `est_clk` then
-reaches 144.26 MHz, but seed 1 misses `eth_clk` on the slot EBR's
+reaches 137.55 to 144.26 MHz on four seeds, but seeds 1 and 3 miss
+`eth_clk`. On all four seeds the worst `eth_clk` path is the slot EBR's
 unregistered output into the fabric register behind it, the streamer's
-known floor (`runs/out-ooc.md`), which this change does not touch:
+known floor (`runs/out-ooc.md`), whose logic this change does not touch.
+With six more EBRs in the unit the placer puts that register 13 to 18 rows
+from the EBR. Seed 1:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source est_ram.mem.0.0.DOB14
 Info:    routing  2.03  6.29 Net est_ram.ram_q[32] (35,22) -> (35,9)
 ```
 
-The placer put that register 13 rows from the EBR. In the image
-`eth_clk` has the whole 8 ns period on this path. The EBR output register
+At 88cc6a9 the same path met 166 MHz on all four seeds (169.2 MHz or
+more). In the image `eth_clk` has the whole 8 ns period on this path. The EBR output register
 (DP16KD REGMODE OUTREG), which Yosys does not infer, remains the fix.
 
 ## Not checked
@@ -156,6 +162,7 @@ The placer put that register 13 rows from the EBR. In the image
   are compared only through `tb_ctl`'s reads.
 - The image was not placed or routed with these changes, so its routing
   congestion is unchecked.
-- `ooc-out-udp` fails on seed 1 at fa92db8 (`eth_clk`, above). Seeds 2 to 4
-  were not run.
+- `ooc-out-udp` fails at fa92db8 on seeds 1 and 3 (`eth_clk`, above), so
+  `make ooc-out` fails. The image was not routed to see whether the slot
+  EBR's output path holds there.
 - Hold time, as in the earlier out-of-context records.
