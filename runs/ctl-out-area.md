@@ -35,7 +35,7 @@ frame and table registers (500) and the two correction and record queues
   propagate term folds the restart (`jc_ctl_event_sum`), 36 to 27.
 
 The correction transmitter is unchanged. Its framer registers load from two
-sources and shift, which needs two LUTs a bit in any form we tried on paper,
+sources and shift, which needs two LUTs a bit in every form we worked through,
 and its queue is a `jc_afifo`.
 
 ## Results
