@@ -13,12 +13,9 @@ Design
 
 In ``est_clk``:
 
-- The estimate packer takes records into a 16-record input queue of six
-  EBRs, whose head is read on every clock edge. It drains one record every
-  four cycles into the current packet slot. A record's first word is written
-  one cycle after the queue shows it, so the registered head is always in
-  time. The slot write is registered once more before the slot EBRs, so the
-  last word of a packet lands in the cycle that pushes its descriptor. There are four slots of 32 records in two EBRs (512 words of 64
+- The estimate packer takes records into a 16-record input queue in
+  distributed RAM. It drains one record every four cycles into the current
+  packet slot. There are four slots of 32 records in two EBRs (512 words of 64
   bits, a record in three words).
 - The raw copy takes the deframer rows of the chosen chain into one of two
   window slots in three EBRs (512 words of 96 bits, one row of two pairs a
@@ -47,12 +44,10 @@ In ``eth_clk``:
   cycle. ``rgmii_txc`` is clocked by ``eth_clk90`` with 1 in the first half,
   so it rises 2 ns after each data change.
 
-The unit uses 11 EBRs and 28 distributed-RAM cells, and packs alone into
-2,031 LUT sites and 1,985 flip-flops at fa92db8 (``runs/ctl-out-area.md``).
-At 88cc6a9, with the record queue in distributed RAM, ``eth_clk`` closed at
-169.2 MHz or more on four seeds against the 166 MHz target
-(``runs/out-ooc.md``). The timing of the present unit is in
-``runs/ctl-out-area.md``.
+The unit uses 5 EBRs and 76 distributed-RAM cells. The out-of-context runs
+at 88cc6a9 give 2,339 LUT sites and 1,260 flip-flops, and ``eth_clk`` closes
+at 169.2 MHz or more on four seeds against the 166 MHz target
+(``runs/out-ooc.md``).
 
 Ports
 -----

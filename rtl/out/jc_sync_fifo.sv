@@ -1,4 +1,4 @@
-// Single-clock FIFO in block RAM, its first word read one cycle after its address.
+// Small single-clock FIFO in distributed RAM.
 module jc_sync_fifo #(
   parameter int WIDTH = 32,
   parameter int AW    = 4
@@ -9,14 +9,10 @@ module jc_sync_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   output logic             full,
   input  logic             rd_en,
-  output logic [WIDTH-1:0] rd_data,    // first word, valid from the second cycle not empty
+  output logic [WIDTH-1:0] rd_data,    // first word, valid while not empty
   output logic             empty
 );
 
-  // A word is read on every edge, so a write to the slot being read can only
-  // meet that read while the FIFO is empty or full and the word is not used.
-  // no_rw_check keeps Yosys from adding a bypass for that case.
-  (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [WIDTH-1:0] mem [2**AW];
   logic [AW:0]      wr_ptr;
   logic [AW:0]      rd_ptr;
@@ -40,7 +36,6 @@ module jc_sync_fifo #(
   always_ff @(posedge clk)
     if (push) mem[wr_ptr[AW-1:0]] <= wr_data;
 
-  always_ff @(posedge clk)
-    rd_data <= mem[rd_ptr[AW-1:0]];
+  assign rd_data = mem[rd_ptr[AW-1:0]];
 
 endmodule

@@ -25,10 +25,7 @@ module jc_udp_est_pack
 );
 
   // INPUT QUEUE
-  // Records are kept as the 24 bytes of the packet, first byte on top. The
-  // queue is block RAM with a registered read, which is in time because a
-  // record's first word is written one cycle after the queue shows it, and
-  // the head does not move until its last word.
+  // Records are kept as the 24 bytes of the packet, first byte on top.
   logic [191:0] rec_bytes;
   logic [191:0] head;
   logic         queue_full;

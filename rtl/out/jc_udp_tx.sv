@@ -58,26 +58,8 @@ module jc_udp_tx
     .rec_drop(rec_drop), .packet_drop(est_drop)
   );
 
-  // The slot write is registered once, because the record queue's EBR output
-  // reaches the write data through the word select. A slot is read at the
-  // earliest some 60 eth_clk cycles after its descriptor is pushed, and the
-  // last word lands in the push cycle, so the reads are unchanged. A word
-  // dropped by an est reset belongs to a packet that is never pushed.
-  logic        est_write_q;
-  logic [8:0]  est_write_addr_q;
-  logic [63:0] est_write_data_q;
-
-  always_ff @(posedge est_clk or negedge est_rst_n)
-    if (!est_rst_n) est_write_q <= 1'b0;
-    else            est_write_q <= est_write;
-
-  always_ff @(posedge est_clk) begin
-    est_write_addr_q <= est_write_addr;
-    est_write_data_q <= est_write_data;
-  end
-
   jc_dc_ram #(.WIDTH(64), .AW(9)) est_ram (
-    .wr_clk(est_clk), .wr_en(est_write_q), .wr_addr(est_write_addr_q), .wr_data(est_write_data_q),
+    .wr_clk(est_clk), .wr_en(est_write), .wr_addr(est_write_addr), .wr_data(est_write_data),
     .rd_clk(eth_clk), .rd_addr(est_read_addr), .rd_data(est_read_data)
   );
 
