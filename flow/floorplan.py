@@ -73,6 +73,21 @@ pipe_mult_sites = run(mult, 10, PIPE) + run(mult, 34, PIPE, reverse=True)[:30] +
 # blocks 2k and 2k + 1 of both rows.
 UPPER_BLOCKS = {3: 0, 1: 1, 5: 2, 2: 3, 0: 4, 4: 5}
 
+# Each wrapper's four block RAMs (job RAM and corrections) take the spare
+# sites. Rows Y46, Y70 and Y82 have only three spare blocks, which go to the
+# wrappers nearest them (groups 0, 4 and 2). The other shared-core wrappers
+# take what is left of row Y22, far below them, and group 7 takes the block
+# beside its seed ROM.
+RLS_SITES = {
+    0: run(ebr, 46, [11]),
+    4: run(ebr, 70, [12]),
+    2: run(ebr, 82, [12]),
+    6: run(ebr, 22, [8]),
+    1: run(ebr, 22, [7])[1:] + run(ebr, 22, [10])[1:2],
+    5: run(ebr, 22, [3])[1:] + run(ebr, 22, [4])[3:],
+    3: run(ebr, 22, [10])[2:] + run(ebr, 22, [11])[1:3],
+}
+
 # (pattern, expected count, sites); cells that match a pattern are placed in
 # name order, except the pipeline's multipliers, which follow pipe_order.
 # The pipeline takes the right two thirds of the multiplier rows, with its
@@ -85,12 +100,14 @@ EBR_RULES = [
     (r"rls_pipe\.u_spec_c26\.", 4, run(ebr, 46, [12])),
     (r"extraction\.", 1, run(ebr, 22, [4])),
     (r"extract_queue\.", 2, run(ebr, 22, [4])[1:3]),
-    (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [3])),
+    (r"g_group\[7\]\.rls\.", 5, run(ebr, 22, [3])[:1] + run(ebr, 22, [2])),
     (r"g_group\[7\]\.group\.", 16, run(ebr, 46, range(0, 4))),
     (r"g_group\[6\]\.group\.", 16, run(ebr, 46, range(4, 8))),
 ] + [
     (r"g_group\[%d\]\.group\." % g, 16, run(ebr, 70, [2 * k, 2 * k + 1]) + run(ebr, 82, [2 * k, 2 * k + 1]))
     for g, k in UPPER_BLOCKS.items()
+] + [
+    (r"g_group\[%d\]\.rls\." % g, 4, sites) for g, sites in RLS_SITES.items()
 ] + [
     (r"ctl\.", 6, run(ebr, 22, range(0, 2))),
     (r"udp_tx\.", 5, run(ebr, 22, range(9, 11))),

@@ -134,44 +134,49 @@ test-est-lag-limit: $(EST_SEQ_TB)
 # LOCKSTEP WITH AN EARLIER COMMIT
 # est-jobseq's plans with the jc_rls of EST_LOCKSTEP_REF bound beside the one
 # in the tree (sim/est/jc_rls_lockstep.sv), every output compared in every
-# cycle from the same power-up values. A reference whose restart exponent is
-# 4 must stop at the load plan's restart. Not in CI, which may have no history.
+# cycle from the same power-up values. The plans run twice, with the group's
+# own core and with SHARED_CORE set and the same core outside on the core
+# ports. A reference whose restart exponent is 4 must stop at the load plan's
+# restart. Not in CI, which may have no history.
 EST_LOCKSTEP     := $(EST_BUILD)/lockstep
-EST_LOCKSTEP_REF ?= d5cf7c6
+EST_LOCKSTEP_REF ?= 554de45
 EST_LOCKSTEP_RUNS := script:gap script:burst script:sweep load:gap load:burst limit:burst limit:gap
 
 # The copy is rewritten only when it changes, so a new reference rebuilds
 # the benches and the same one does not.
 .PHONY: est-lockstep-ref
 est-lockstep-ref:
-	@mkdir -p $(EST_LOCKSTEP)/same $(EST_LOCKSTEP)/planted
+	@mkdir -p $(EST_LOCKSTEP)/same $(EST_LOCKSTEP)/shared $(EST_LOCKSTEP)/planted
 	git show $(EST_LOCKSTEP_REF):rtl/est/jc_rls.sv | sed 's/^module jc_rls$$/module jc_rls_ref/' > $(EST_LOCKSTEP)/ref.sv
 	grep -q '^module jc_rls_ref$$' $(EST_LOCKSTEP)/ref.sv
 	cmp -s $(EST_LOCKSTEP)/ref.sv $(EST_LOCKSTEP)/same/jc_rls_ref.sv || cp $(EST_LOCKSTEP)/ref.sv $(EST_LOCKSTEP)/same/jc_rls_ref.sv
+	cmp -s $(EST_LOCKSTEP)/ref.sv $(EST_LOCKSTEP)/shared/jc_rls_ref.sv || cp $(EST_LOCKSTEP)/ref.sv $(EST_LOCKSTEP)/shared/jc_rls_ref.sv
 	sed "s/LOAD_RESTART_EXPONENT = 8'sd3/LOAD_RESTART_EXPONENT = 8'sd4/" $(EST_LOCKSTEP)/ref.sv > $(EST_LOCKSTEP)/planted.sv
 	! cmp -s $(EST_LOCKSTEP)/ref.sv $(EST_LOCKSTEP)/planted.sv
 	cmp -s $(EST_LOCKSTEP)/planted.sv $(EST_LOCKSTEP)/planted/jc_rls_ref.sv || cp $(EST_LOCKSTEP)/planted.sv $(EST_LOCKSTEP)/planted/jc_rls_ref.sv
 
-$(EST_LOCKSTEP)/same/jc_rls_ref.sv $(EST_LOCKSTEP)/planted/jc_rls_ref.sv: est-lockstep-ref ;
+$(EST_LOCKSTEP)/same/jc_rls_ref.sv $(EST_LOCKSTEP)/shared/jc_rls_ref.sv $(EST_LOCKSTEP)/planted/jc_rls_ref.sv: est-lockstep-ref ;
+
+$(EST_LOCKSTEP)/shared/Vtb_rls_top: EST_LOCKSTEP_CORE := -GSHARED_CORE=1
 
 $(EST_LOCKSTEP)/%/Vtb_rls_top: $(EST_LOCKSTEP)/%/jc_rls_ref.sv sim/est/jc_rls_lockstep.sv sim/est/tb_jobseq.cpp \
     sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) $(EST_ROM) $(EST_SEQ_LIB)
 	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --x-assign unique --x-initial unique --top-module tb_rls_top \
-	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -GROM_FILE='"$(abspath $(EST_ROM))"' -Mdir $(dir $@) \
+	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -GROM_FILE='"$(abspath $(EST_ROM))"' $(EST_LOCKSTEP_CORE) -Mdir $(dir $@) \
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" -LDFLAGS "$(abspath $(EST_SEQ_LIB))" \
 	  $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(dir $@)jc_rls_ref.sv sim/est/jc_rls_lockstep.sv sim/est/tb_rls_top.sv \
 	  $(abspath sim/est/tb_jobseq.cpp) -o Vtb_rls_top > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
 .PHONY: est-lockstep
-est-lockstep: $(EST_LOCKSTEP)/same/Vtb_rls_top $(EST_LOCKSTEP)/planted/Vtb_rls_top
-	@for run in $(EST_LOCKSTEP_RUNS); do \
-	  log=$(EST_LOCKSTEP)/same/$$(echo $$run | tr : -).log; \
-	  $(EST_LOCKSTEP)/same/Vtb_rls_top $$(echo $$run | tr : ' ') +verilator+rand+reset+0 > $$log 2>&1 || \
-	    { tail -20 $$log; echo "FAIL est-lockstep $$run against $(EST_LOCKSTEP_REF)"; exit 1; }; \
+est-lockstep: $(EST_LOCKSTEP)/same/Vtb_rls_top $(EST_LOCKSTEP)/shared/Vtb_rls_top $(EST_LOCKSTEP)/planted/Vtb_rls_top
+	@for bench in same shared; do for run in $(EST_LOCKSTEP_RUNS); do \
+	  log=$(EST_LOCKSTEP)/$$bench/$$(echo $$run | tr : -).log; \
+	  $(EST_LOCKSTEP)/$$bench/Vtb_rls_top $$(echo $$run | tr : ' ') +verilator+rand+reset+0 > $$log 2>&1 || \
+	    { tail -20 $$log; echo "FAIL est-lockstep $$bench $$run against $(EST_LOCKSTEP_REF)"; exit 1; }; \
 	  grep -q "^PASS" $$log && grep -q "^lockstep: reference bound" $$log || \
-	    { tail -20 $$log; echo "FAIL est-lockstep $$run: no pass or no reference"; exit 1; }; \
-	  echo "$$run: $$(grep -o '[0-9]* cycles$$' $$log) compared"; \
-	done
+	    { tail -20 $$log; echo "FAIL est-lockstep $$bench $$run: no pass or no reference"; exit 1; }; \
+	  echo "$$bench $$run: $$(grep -o '[0-9]* cycles$$' $$log) compared"; \
+	done; done
 	@{ ! $(EST_LOCKSTEP)/planted/Vtb_rls_top load gap +verilator+rand+reset+0 > $(EST_LOCKSTEP)/planted/run.log 2>&1; } && \
 	  grep -m 1 "lockstep: core_slot differs" $(EST_LOCKSTEP)/planted/run.log || \
 	  { echo "FAIL est-lockstep: the planted reference was not caught"; exit 1; }

@@ -248,11 +248,8 @@ module jc_rls
   logic [35:0]       max_next;         // next diagonal to compare
   logic signed [8:0] measure_shift, measure_target, measure_clamped;
 
-  // The largest diagonals of the settle round are kept for the records in
-  // the bank of the job's parity, each chain's written in phase 2 of the next
-  // chain's period. The renormalization shift of the chain in turn was found
-  // three periods earlier, less a cycle.
-  logic [31:0]       diag_ram [8];
+  // The renormalization shift of the chain in turn was found three periods
+  // earlier, less a cycle.
   logic signed [6:0] shift_line [3];
 
   // The top one is found in two steps, a position within each group of four
@@ -324,10 +321,6 @@ module jc_rls
         shift_line[k] <= shift_line[k-1];
     end
   end
-
-  always_ff @(posedge est_clk)
-    if (phase == 3'd2 && state == S_SETTLE)
-      diag_ram[{parity, turn - 2'd1}] <= max_run[35:4];
 
   // SAMPLE FETCH
   // The slot of chain `turn` is read in phase 3 and taken in phase 6. The
@@ -693,18 +686,19 @@ module jc_rls
   // TARGETS
   // Each row's targets are kept for the corrections of its job, and its
   // enable and base lag for the decision in the next cycle.
-  logic [47:0]       target_ram [8];
-  logic [47:0]       target_focus;
+  logic [2:0]        target_low_ram [8];   // bits 47:3 in the job RAM
+  logic [47:0]       target_write;
+  logic [47:0]       target_focus;        // in the cycle after the result
   logic              row_taken;
   logic              row_enable;
   logic signed [7:0] row_base;
   logic [6:0]        row_rho1_re, row_rho1_im;
 
+  assign target_write = {cfg_row.gain_target, cfg_row.phase_target, cfg_row.delay_target};
+
   always_ff @(posedge est_clk)
     if (state == S_CONFIG && row_wait && cfg_ack)
-      target_ram[{parity, row_index}] <= {cfg_row.gain_target, cfg_row.phase_target, cfg_row.delay_target};
-
-  assign target_focus = target_ram[{done_parity, result_focus}];
+      target_low_ram[{parity, row_index}] <= target_write[2:0];
 
   always_ff @(posedge est_clk) begin
     if (state == S_CONFIG && row_wait && cfg_ack) begin
@@ -792,7 +786,9 @@ module jc_rls
   // ESTIMATES AND CORRECTIONS
   // Both are cleared in the power-up round, one chain a slot.
   logic [47:0] estimate_ram   [4];
-  logic [47:0] correction_ram [4];
+  (* ram_style = "block", no_rw_check *)
+  logic [47:12] correction_ram [4];
+  logic [11:0]  correction_low_ram [4];
   logic [47:0] estimate_read, correction_write;
   logic [1:0]  estimate_address, record_chain;
   logic [1:0]  rec_index;
@@ -815,8 +811,10 @@ module jc_rls
   end
 
   always_ff @(posedge est_clk)
-    if (boot_slot || correction_due)
-      correction_ram[boot_slot ? turn : result_focus] <= correction_write;
+    if (boot_slot || correction_due) begin
+      correction_ram[boot_slot ? turn : result_focus]     <= correction_write[47:12];
+      correction_low_ram[boot_slot ? turn : result_focus] <= correction_write[11:0];
+    end
 
   assign pick      = row_ack ? row_index : result_chain;
   assign pick_load = row_ack || result_start;
@@ -1115,14 +1113,9 @@ module jc_rls
   // round, into the bank of the job's parity. The last round's are the
   // record's, as neither the exponent nor the lag changes after the
   // renormalization.
-  logic [25:0] window_ram [8];        // exponent, lag, skip count
-  logic [25:0] window_read;
+  logic [25:0] window_write;        // exponent, lag, skip count
 
-  always_ff @(posedge est_clk)
-    if (phase == 3'd6 && state == S_RUN)
-      window_ram[{parity, turn}] <= {exp_turn, lag_turn, skip_count};
-
-  assign window_read = window_ram[{done_parity, record_chain}];
+  assign window_write = {exp_turn, lag_turn, skip_count};
 
   // HANDOFF
   // The held flag of a chain that does not update is set here, after every
@@ -1169,9 +1162,14 @@ module jc_rls
   // RECORDS
   // The four records of the finished job follow its last result and
   // correction, chains in order.
-  logic [47:0] correction_read;
+  logic [47:12] correction_read;
+  logic [1:0]  record_next;
+  logic        parity_next;
   est_rec_t    record;
   logic        record_taken;
+
+  assign record_next = handoff ? 2'd0 : rec_index + 2'(record_taken);
+  assign parity_next = handoff ? parity : done_parity;
 
   always_ff @(posedge est_clk or negedge est_rst_n)
     if (!est_rst_n) begin
@@ -1194,7 +1192,47 @@ module jc_rls
       end
     end
 
-  assign correction_read = correction_ram[record_chain];
+  // JOB RAM
+  // The targets (bits 47:3), the record's exponent, lag and skip count, and
+  // the largest diagonals of the settle round share three block RAMs, each
+  // field in its own 9-bit lanes, in the bank of the job's parity. The fields
+  // are written in different states, so one write port serves them all. A
+  // diagonal is written in phase 2 of the next chain's period.
+  (* ram_style = "block", no_rw_check *)
+  logic [107:0] job_ram [8];
+  logic [107:0] job_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [107:0] job_read;            // the lanes' spare bits are not read
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]  job_lanes;
+  logic [1:0]   job_chain;
+  logic [2:0]   job_read_address;
+
+  assign job_write = {target_write[47:3], 4'd0, max_run[35:4], 1'b0, window_write};
+  assign job_lanes = {{5{row_ack}}, {4{phase == 3'd2 && state == S_SETTLE}}, {3{phase == 3'd6 && state == S_RUN}}};
+  assign job_chain = state == S_CONFIG ? row_index : turn - 2'(state == S_SETTLE);
+
+  always_ff @(posedge est_clk)
+    for (int lane = 0; lane < 12; lane++)
+      if (job_lanes[lane])
+        job_ram[{parity, job_chain}][9*lane +: 9] <= job_write[9*lane +: 9];
+
+  // Both block RAMs are read a cycle ahead of a record. The target is read
+  // while a result waits, and registered once more to keep the block RAM's
+  // output delay off the correction's carry chain. Every write goes to the
+  // running job's bank, and no result waits while the records are out, so
+  // no read meets a write of its entry.
+  logic [47:3] target_read;
+
+  assign job_read_address = result_full ? {done_parity, result_chain} : {parity_next, record_next};
+
+  always_ff @(posedge est_clk) begin
+    job_read        <= job_ram[job_read_address];
+    correction_read <= correction_ram[record_next];
+    target_read     <= job_read[107:63];
+  end
+
+  assign target_focus = {target_read, target_low_ram[{done_parity, result_focus}]};
 
   always_comb begin
     record = '0;
@@ -1208,10 +1246,10 @@ module jc_rls
     record.flags.lag_moved = done_moved[record_chain];
     record.flags.held      = done_held[record_chain];
     {record.gain, record.phase, record.delay}             = estimate_read;
-    {record.cor_gain, record.cor_phase, record.cor_delay} = correction_read;
-    {record.p_exp, record.lag} = window_read[25:10];
-    record.skipped         = 16'(window_read[9:0]);
-    record.p_diag_max      = diag_ram[{done_parity, record_chain}];
+    {record.cor_gain, record.cor_phase, record.cor_delay} = {correction_read, correction_low_ram[record_chain]};
+    {record.p_exp, record.lag} = job_read[25:10];
+    record.skipped         = 16'(job_read[9:0]);
+    record.p_diag_max      = job_read[58:27];
   end
 
   assign rec_valid    = rec_active;

@@ -131,7 +131,7 @@ module jc_rls_lockstep
   end
 
   initial
-    $display("lockstep: reference bound beside group %0d", GROUP);
+    $display("lockstep: reference bound beside group %0d, shared core %0b", GROUP, SHARED_CORE);
 
 endmodule
 
