@@ -1212,10 +1212,24 @@ module jc_rls
   assign job_lanes = {{5{row_ack}}, {4{phase == 3'd2 && state == S_SETTLE}}, {3{phase == 3'd6 && state == S_RUN}}};
   assign job_chain = state == S_CONFIG ? row_index : turn - 2'(state == S_SETTLE);
 
+  // The write is registered once more, because the sites left for these
+  // block RAMs can lie far from the wrapper. The last write before a read,
+  // a diagonal written in the cycle before the handoff, still lands before
+  // the first record is read.
+  logic [107:0] job_write_q;
+  logic [11:0]  job_lanes_q;
+  logic [2:0]   job_address_q;
+
+  always_ff @(posedge est_clk) begin
+    job_write_q   <= job_write;
+    job_lanes_q   <= job_lanes;
+    job_address_q <= {parity, job_chain};
+  end
+
   always_ff @(posedge est_clk)
     for (int lane = 0; lane < 12; lane++)
-      if (job_lanes[lane])
-        job_ram[{parity, job_chain}][9*lane +: 9] <= job_write[9*lane +: 9];
+      if (job_lanes_q[lane])
+        job_ram[job_address_q][9*lane +: 9] <= job_write_q[9*lane +: 9];
 
   // Both block RAMs are read a cycle ahead of a record. The target is read
   // while a result waits, and registered once more to keep the block RAM's
