@@ -406,18 +406,22 @@ reset or move loads the running job's ``hold_windows``, which decided it.
      - Registers, copied at the handoff
      - The results and the records
    * - Targets
-     - LUT RAM, 8 x 48 bits, a bank for each job parity
-     - The chain in work
-   * - Estimates, corrections
-     - LUT RAM, 4 x 48 bits each
+     - Job RAM (bits 47:3) and LUT RAM (8 x 3 bits), a bank for each job
+       parity
+     - The result's chain, read while the result waits
+   * - Estimates
+     - LUT RAM, 4 x 48 bits
      - The chain in work and the record
+   * - Corrections
+     - Block RAM (bits 47:12) and LUT RAM (4 x 12 bits)
+     - The record
    * - Exponent, lag and skip count of the record
-     - LUT RAM, 8 x 26 bits, a bank for each job parity, written for every
-       chain in every update round
+     - Job RAM, a bank for each job parity, written for every chain in every
+       update round
      - The record
    * - Largest diagonal of the record
-     - LUT RAM, 8 x 32 bits, a bank for each job parity, written for every
-       chain in every settle round
+     - Job RAM, a bank for each job parity, written for every chain in every
+       settle round
      - The record
    * - ``x(j-1)``, ``x(j-2)``
      - Ring of four that turns in every phase 6
@@ -428,6 +432,20 @@ reset or move loads the running job's ``hold_windows``, which decided it.
    * - Renormalization shift
      - Line of three, shifted in phase 6
      - The slot three periods after the measure
+
+The job RAM is 8 x 108 bits in three DP16KD, with the targets, the record
+fields and the diagonals each in their own 9-bit lanes. They are written in
+``S_CONFIG``, ``S_RUN`` and ``S_SETTLE`` only, so one write port with lane
+enables serves all three. Its write is registered once more, because some of
+the wrappers' block RAM sites lie far from them (floorplan chapter). The last
+write before a read, a diagonal written in the cycle before the handoff, lands
+before the first record is read. Block RAM reads are registered, so the
+record's entries are read a cycle ahead, at the record index and finished
+job's parity that the next cycle will have. The target is read while the
+result waits and registered once more, which keeps the block RAM's output
+delay off the correction's carry chain. Every write goes to the running job's
+bank, and no result waits while the records are out, so no read meets a write
+of its own entry.
 
 The estimates and corrections are cleared in the power-up round, one chain a
 slot. The history ring holds while ``est_rst_n`` is low, because a group with
@@ -881,6 +899,39 @@ behind the acquisition and the result's move decision. Out of context at
 123 MHz, group 0's wrapper reaches 121.68, 110.38, 116.02 and 105.37 MHz on
 seeds 1 to 4 at d5cf7c6 and 113.26, 120.15, 112.01 and 117.66 MHz at
 f73f8a9, its worst paths in the acquisition decision at both.
+
+The targets, the record fields, the diagonals and bits 47:12 of the
+corrections then moved to four DP16KD a wrapper (``runs/rls-block-ram.md``),
+measured the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``jc_rls``
+     - 554de45
+     - f8f5c4c
+   * - Group 0, shared core: LUT4, CCU2C, DPR16X4, FF, DP16KD
+     - 1,131, 120, 57, 1,297, 0
+     - 1,139, 120, 22, 1,451, 4
+   * - Group 0, shared core: TRELLIS_COMB
+     - 1,801
+     - 1,599
+   * - Groups 0 to 6: TRELLIS_COMB
+     - 12,597
+     - 11,174
+   * - Group 7 with its core: TRELLIS_COMB
+     - 12,025
+     - 11,791
+
+Every output port is the same in every cycle as at 554de45 over the same
+plans, with the group's own core and with a shared core outside
+(``make est-lockstep``). Out of context at 123 MHz, group 0's wrapper
+reaches 120.15, 110.67, 118.86 and 122.04 MHz on seeds 1 to 4 at f8f5c4c,
+against 113.26, 120.15, 112.01 and 117.66 MHz at 554de45, its worst paths
+in the acquisition decision at both. Group 7 with its own core
+(``make est-ooc`` and two more seeds) reaches 91.02, 119.46 and 91.20 MHz on
+seeds 1 to 3 at f8f5c4c, against 108.68, 115.86 and 120.80 MHz at 554de45,
+on the same path with longer routing.
 
 Extraction
 ----------

@@ -55,9 +55,10 @@ Block RAMs
    * - Control unit (6)
      - Y22
      - 0 and 1
-   * - Group 7 core's reciprocal seed
+   * - Group 7 core's reciprocal seed and group 7 wrapper's job RAM and
+       corrections (1 and 4)
      - Y22
-     - 3
+     - 3 (first site) and 2
    * - Extraction table (1) and extraction queue (2)
      - Y22
      - 4
@@ -90,9 +91,21 @@ Block RAMs
      - Blocks 2k and 2k + 1 of both rows, with k = 0 for group 3, 1 for
        group 1, 2 for group 5, 3 for group 2, 4 for group 0 and 5 for
        group 4
+   * - Wrappers of groups 0, 4 and 2, job RAM and corrections (4 each)
+     - Y46, Y70 and Y82
+     - 11 of Y46, 12 of Y70 and 12 of Y82
+   * - Wrappers of groups 6, 1, 5 and 3 (4 each)
+     - Y22
+     - 8 for group 6, and the spare sites of blocks 7 and 10 (group 1), 3
+       and 4 (group 5), 10 and 11 (group 3)
 
 The rules place every block RAM and multiplier of the image, 170 and 106 as
-placed at cde321c (``runs/impl-route.md``).
+placed at cde321c (``runs/impl-route.md``), and the wrappers' 32 block RAMs
+added at 28e7c5f, which leave six sites free. Only three spare blocks lie in
+the upper rows. In seed 1's placement at cbf8382 (``runs/place-cbf8382.md``)
+the shared-core wrappers' cells have their medians at X59 to X101 and Y61 to
+Y78, so the four wrappers whose block RAMs sit in row Y22 reach 40 to 55 rows
+down. The image with these sites has not been placed.
 
 Groups p and p + 4 share a correlator, whose read requests and addresses go
 to the window buffers of the group that owns the running window and whose
