@@ -931,7 +931,9 @@ against 113.26, 120.15, 112.01 and 117.66 MHz at 554de45, its worst paths
 in the acquisition decision at both. Group 7 with its own core
 (``make est-ooc`` and two more seeds) reaches 91.02, 119.46 and 91.20 MHz on
 seeds 1 to 3 at f8f5c4c, against 108.68, 115.86 and 120.80 MHz at 554de45,
-on the same path with longer routing.
+on the same path with longer routing. With group 7's block RAMs and
+multipliers at their floorplan sites, seeds 1 and 3 give 120.95 and 118.39
+MHz at f8f5c4c and 118.09 and 115.75 MHz at 554de45.
 
 Extraction
 ----------

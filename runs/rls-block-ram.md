@@ -149,10 +149,23 @@ below the estimator clock of 92.16 MHz on both. Logic levels are unchanged
 3.51 ns runs from the decision logic at (32,2) to a chain register at
 (75,30), so the registers between the decision and the records were pulled
 away from the core toward the free block RAM sites, which this run does not
-fix as the floorplan does. Whether group 7 keeps 92.16 MHz in the image
-with its block RAMs beside its seed ROM has not been checked. We did not
-try a write or read register for group 7 alone, nor the LUT RAM version for
-the own-core wrapper.
+fix as the floorplan does.
+
+We then fixed group 7's block RAMs and multipliers at their floorplan sites
+(row Y22 at X22 to X31, the first 16 multiplier sites of row Y34) with a
+throwaway `--pre-pack` script that is not kept, and ran the same netlists
+again. With the sites fixed, f8f5c4c is 2.6 to 2.9 MHz faster than 554de45,
+so the loss above comes from where the placer put the free block RAMs. The
+tree of 28e7c5f, without the write register, gave 100.70 and 108.01 MHz on
+seeds 1 and 3 with free sites.
+
+| Group 7, floorplan sites fixed | 554de45 | f8f5c4c |
+|---|---|---|
+| Seed 1 | 118.09 MHz | 120.95 MHz |
+| Seed 3 | 115.75 MHz | 118.39 MHz |
+
+`make est-ooc` itself places the block RAMs freely and stays at 91.02 MHz.
+The image's timing with the new sites has not been checked.
 
 ## Checks
 
