@@ -73,6 +73,13 @@ pipe_mult_sites = run(mult, 10, PIPE) + run(mult, 34, PIPE, reverse=True)[:30] +
 # blocks 2k and 2k + 1 of row Y70 and block 2k of row Y82.
 UPPER_BLOCKS = {3: 0, 1: 1, 5: 2, 2: 3, 0: 4, 4: 5}
 
+# Each wrapper's four block RAMs (job RAM and corrections) take the block
+# its group's window buffers leave free: block 2k + 1 of row Y82 for groups
+# 0 to 5, block 7 of row Y46 for group 6 and block 3 of row Y46 for group 7,
+# whose seed ROM stays in row Y22.
+RLS_SITES = {g: run(ebr, 82, [2 * k + 1]) for g, k in UPPER_BLOCKS.items()}
+RLS_SITES[6] = run(ebr, 46, [7])
+
 # (pattern, expected count, sites); cells that match a pattern are placed in
 # name order, except the pipeline's multipliers, which follow pipe_order.
 # The pipeline takes the right two thirds of the multiplier rows, with its
@@ -85,14 +92,16 @@ EBR_RULES = [
     (r"rls_pipe\.u_spec_c26\.", 4, run(ebr, 46, [12])),
     (r"extraction\.", 1, run(ebr, 22, [4])),
     (r"extract_queue\.", 2, run(ebr, 22, [4])[1:3]),
-    (r"g_group\[7\]\.rls\.", 1, run(ebr, 22, [3])),
+    (r"g_group\[7\]\.rls\.", 5, run(ebr, 22, [3])[:1] + run(ebr, 46, [3])),
     (r"g_group\[7\]\.group\.", 12, run(ebr, 46, range(0, 3))),
     (r"g_group\[6\]\.group\.", 12, run(ebr, 46, range(4, 7))),
 ] + [
     (r"g_group\[%d\]\.group\." % g, 12, run(ebr, 70, [2 * k, 2 * k + 1]) + run(ebr, 82, [2 * k]))
     for g, k in UPPER_BLOCKS.items()
 ] + [
-    (r"ctl\.", 6, run(ebr, 22, range(0, 2))),
+    (r"g_group\[%d\]\.rls\." % g, 4, sites) for g, sites in RLS_SITES.items()
+] + [
+    (r"ctl\.", 7, run(ebr, 22, range(0, 2))),
     (r"udp_tx\.", 5, run(ebr, 22, range(9, 11))),
     (r"cor_tx\.", 1, run(ebr, 22, [12])),
 ]

@@ -52,12 +52,15 @@ Block RAMs
    * - Unit
      - Row
      - Blocks
-   * - Control unit (6)
+   * - Control unit (7)
      - Y22
      - 0 and 1
-   * - Group 7 core's reciprocal seed
+   * - Group 7 core's reciprocal seed (1)
      - Y22
-     - 3
+     - 3 (first site)
+   * - Group 7 wrapper's job RAM and corrections (4)
+     - Y46
+     - 3, beside group 7's window buffers
    * - Extraction table (1) and extraction queue (2)
      - Y22
      - 4
@@ -90,11 +93,19 @@ Block RAMs
      - Blocks 2k and 2k + 1 of row Y70 and block 2k of row Y82, with
        k = 0 for group 3, 1 for group 1, 2 for group 5, 3 for group 2, 4 for
        group 0 and 5 for group 4
+   * - Wrappers of groups 0 to 5, job RAM and corrections (4 each)
+     - Y82
+     - Block 2k + 1, beside the group's window buffers
+   * - Wrapper of group 6 (4)
+     - Y46
+     - 7
 
-The rules place every block RAM and multiplier of the image. The image had
-170 block RAMs and 106 multipliers as placed at cde321c
-(``runs/impl-route.md``), and has 138 block RAMs since the window RAMs of a
-group became one RAM per stream (``runs/group-area.md``).
+The rules place every block RAM and multiplier of the image, 171 of the
+device's 208 block RAMs and 106 multipliers.
+The window RAMs of a group take 12 block RAMs since they became one RAM per
+stream (``runs/group-area.md``), and each wrapper keeps its job RAM and its
+corrections in four (``runs/rls-block-ram.md``), which take the blocks the
+window buffers left free.
 
 Groups p and p + 4 share a correlator, whose read requests and addresses go
 to the window buffers of the group that owns the running window and whose
