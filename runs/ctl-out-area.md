@@ -155,6 +155,19 @@ At 88cc6a9 the same path met 166 MHz on all four seeds (169.2 MHz or
 more). In the image `eth_clk` has the whole 8 ns period on this path. The EBR output register
 (DP16KD REGMODE OUTREG), which Yosys does not infer, remains the fix.
 
+## On main
+
+The UDP streamer's two changes (78ee3d6 and fa92db8) were taken out at
+merge (f60bc77), and the streamer is as at 554de45. They saved 287 LUT sites
+out of context, but `no_rw_check` on the record queue and the registered
+slot write rest on arguments (a write meets the read only while the queue
+is empty or full, and the sender reads a slot no earlier than about 60
+cycles after its write) that no test or proof covers, and `ooc-out-udp`
+missed its target on two seeds with them. The control unit's changes
+(185bda6, 9b2a0bd) stay, 424 LUT sites out of context, and `make
+ctl-lockstep` still applies. `make udp-lockstep` left with the streamer's
+changes.
+
 ## Not checked
 
 - The locksteps cover what their benches drive. `tb_udp_tx` fills the
@@ -162,7 +175,4 @@ more). In the image `eth_clk` has the whole 8 ns period on this path. The EBR ou
   are compared only through `tb_ctl`'s reads.
 - The image was not placed or routed with these changes, so its routing
   congestion is unchecked.
-- `ooc-out-udp` fails at fa92db8 on seeds 1 and 3 (`eth_clk`, above), so
-  `make ooc-out` fails. The image was not routed to see whether the slot
-  EBR's output path holds there.
 - Hold time, as in the earlier out-of-context records.
