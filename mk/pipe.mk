@@ -58,9 +58,11 @@ est-pipe-ooc: est-pipe-synth
 
 RELEASE += est-pipe-ooc
 
-# GATED CARRY CHAIN AGAINST THE PLAIN SUM
+# GATED CARRY CHAINS AGAINST THE PLAIN SUM
 # Elaborated by Yosys and simulated with the carry cell model, as for the
-# adder test in mk/est.mk. fault=1 spoils the reference and must fail.
+# adder test in mk/est.mk: the gated chain, then the chain with a picked
+# operand at an odd and an even width. fault=1 spoils the reference and must
+# fail.
 EST_PIPE_ADD := $(EST_PIPE_BUILD)/add
 
 TESTS += est-pipe-add
@@ -70,7 +72,15 @@ test-est-pipe-add:
 	    -G W=41; proc; opt_clean; write_verilog -noattr $(EST_PIPE_ADD)/elab.v" && \
 	  iverilog -g2012 -o $(EST_PIPE_ADD)/tb.vvp $(EST_CELLS) $(EST_PIPE_ADD)/elab.v sim/est/tb_pipe_add.sv && \
 	  vvp -n $(EST_PIPE_ADD)/tb.vvp | tee $(EST_PIPE_ADD)/good.out | grep -q "^PASS" && \
-	  vvp -n $(EST_PIPE_ADD)/tb.vvp +fault=1 | tee $(EST_PIPE_ADD)/bad.out | grep -q "^FAIL"'
+	  vvp -n $(EST_PIPE_ADD)/tb.vvp +fault=1 | tee $(EST_PIPE_ADD)/bad.out | grep -q "^FAIL" && \
+	  for width in 41 44; do \
+	    TMPDIR=/tmp yosys -q -p "read_slang rtl/est/jc_rls_add.sv rtl/est/jc_rls_pipe_add.sv --top jc_rls_pipe_pick_add \
+	      -G W=$$width; proc; opt_clean; write_verilog -noattr $(EST_PIPE_ADD)/pick$$width.v" && \
+	    iverilog -g2012 -Ptb_pipe_pick_add.W=$$width -o $(EST_PIPE_ADD)/pick$$width.vvp $(EST_CELLS) \
+	      $(EST_PIPE_ADD)/pick$$width.v sim/est/tb_pipe_pick_add.sv && \
+	    vvp -n $(EST_PIPE_ADD)/pick$$width.vvp | tee $(EST_PIPE_ADD)/pick$$width.out | grep -q "^PASS" && \
+	    vvp -n $(EST_PIPE_ADD)/pick$$width.vvp +fault=1 | tee $(EST_PIPE_ADD)/pick$${width}_bad.out | grep -q "^FAIL" || exit 1; \
+	  done'
 
 # MULTIPLIER WITH REGISTERED OPERANDS
 # Elaborated by Yosys into the MULT18X18D cell and simulated with its model in

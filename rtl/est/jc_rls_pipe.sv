@@ -284,7 +284,6 @@ module jc_rls_pipe
   // n_pi. A copy is a kept register in its own block, because synthesis
   // merges equal registers otherwise.
   logic [3:0]           npi_next;
-  logic [5:0][3:0]      npi_copy_c6;
   part_t [5:0]          part_c6;
   operand_t [5:0]       pi18_next, pi18_c7;
 
@@ -295,17 +294,19 @@ module jc_rls_pipe
         npi_next = 4'(b - 15);
   end
 
-  always_comb
-    for (int k = 0; k < 6; k++)
-      pi18_next[k] = pi_op(part_c6[k], npi_copy_c6[k]);
-
+  // pi_op as an even shift of 2v, then the odd place and the rounding on
+  // the carry chain, with the bit below the result as its carry in.
   for (genvar k = 0; k < 6; k++) begin : g_npi
-    logic [3:0] copy;
+    logic [3:0]         copy;
+    logic signed [19:0] even;
 
     (* keep *) always_ff @(posedge clk)
       copy <= npi_next;
 
-    assign npi_copy_c6[k] = copy;
+    assign even = 20'($signed({part_c6[k], 1'b0}) >>> {copy[3:1], 1'b0});
+
+    jc_rls_pipe_pick_add #(.W(18)) u_round (.a('0), .near(even[18:1]), .far(even[19:2]), .pick(copy[0]),
+                                            .carry_in(copy[0] ? even[1] : even[0]), .sum(pi18_next[k]));
   end
 
   always_ff @(posedge clk) begin
@@ -471,9 +472,19 @@ module jc_rls_pipe
       rest_c18  <= shift_c17[2:0];
     end
 
+    // k_op with the last place of the shift and the rounding on the carry
+    // chain, then the saturation.
+    logic signed [21:0] even, rounded;
+
+    assign even = $signed(k_c18[k][35:14]) >>> {rest_c18[2:1], 1'b0};
+
+    jc_rls_pipe_pick_add #(.W(22)) u_round (.a('0), .near(22'(even >>> 1)), .far(22'(even >>> 2)),
+                                            .pick(rest_c18[0]), .carry_in(rest_c18[0] ? even[1] : even[0]),
+                                            .sum(rounded));
+
     always_ff @(posedge clk) begin
       k_c18[k] <= shift_c17[3] ? product_t'(k_c17[k]) >>> 8 : k_c17[k];
-      k_c19[k] <= k_op(k_c18[k], rest_c18);
+      k_c19[k] <= (rounded[21:17] != {5{rounded[21]}}) ? {rounded[21], {17{!rounded[21]}}} : rounded[17:0];
     end
   end
 
@@ -624,7 +635,7 @@ module jc_rls_pipe
   // its own kept copy of the slot's controls, to keep their fan-out local.
   logic signed [7:0] p_amount;
   shifted_t [8:0]    p_shifted, p_shifted_c24;
-  shifted_t [5:0]    t_shifted, t_shifted_c25;
+  shifted_t [5:0]    t_shifted;
 
   assign p_amount = (late_c20.kind == SLOT_RENORM) ? -8'(late_c20.shift) : late_c20.p_shift;
 
@@ -654,7 +665,6 @@ module jc_rls_pipe
 
   always_ff @(posedge clk) begin
     p_shifted_c24 <= p_shifted;
-    t_shifted_c25 <= t_shifted;
   end
 
   // P UPDATE
@@ -662,59 +672,90 @@ module jc_rls_pipe
   // a reset or lag move the word that takes its place. One add or subtract
   // per word gives all cases: the renormalized word is 0 + shifted, an
   // update is source - shifted, and other slots pass the source.
-  function automatic mword_t larger(input mword_t a, input mword_t b);
-    return (a > b) ? a : b;
-  endfunction
-
   localparam mword_t DIAG_INIT = mword_t'(36'sd1 <<< 32);
 
-  mword_t larger_first_c24, larger_last_c24;   // max(p00, p11), max(p11, p22)
-  slot_kind_t [8:0] kind_c24;
+  // Word taken on a lag move, by word position: p12i p22 p12r p02i p11 p02r p01i p01r p00
+  localparam int PARTNER [9] = '{P01I, P11, P01R, 0, P22, 0, P12I, P12R, P11};
 
-  always_ff @(posedge clk) begin
-    larger_first_c24 <= larger(old_c23[P00], old_c23[P11]);
-    larger_last_c24  <= larger(old_c23[P11], old_c23[P22]);
-  end
+  // A move down puts max(p00, p11) into p00 and a move up max(p11, p22) into
+  // p22. Both comparisons are made in cycle 23, and only the choice of word
+  // is registered.
+  logic first_larger, last_larger;   // p00 > p11, p11 > p22
 
-  for (genvar w = 0; w < 9; w++) begin : g_kind
-    slot_kind_t copy;
-
-    (* keep *) always_ff @(posedge clk)
-      copy <= late_c23.kind;
-
-    assign kind_c24[w] = copy;
-  end
+  assign first_larger = old_c23[P00] > old_c23[P11];
+  assign last_larger  = old_c23[P11] > old_c23[P22];
 
   mword_t [8:0] source;
-  logic   [8:0] init, up, down, pre_run, pre_renorm;
+  logic   [8:0] pre_enable, pre_sub;
 
-  always_comb begin
-    for (int w = 0; w < 9; w++) begin
-      init[w]       = kind_c24[w] == SLOT_INIT;
-      up[w]         = kind_c24[w] == SLOT_LAG_UP;
-      down[w]       = kind_c24[w] == SLOT_LAG_DN;
-      pre_run[w]    = kind_c24[w] == SLOT_RUN;
-      pre_renorm[w] = kind_c24[w] == SLOT_RENORM;
+  // Every word decodes its own kept copy of the picks.
+  for (genvar w = 0; w < 9; w++) begin : g_source
+    localparam bit DIAG = w == P00 || w == P11 || w == P22;
+
+    slot_kind_t kind;
+    logic       up, down, keep, own_next;
+    logic       own, enable, sub;
+    mword_t     taken;
+
+    assign kind = late_c23.kind;
+    assign up   = kind == SLOT_LAG_UP;
+    assign down = kind == SLOT_LAG_DN;
+    assign keep = !(up || down || kind == SLOT_INIT || kind == SLOT_RENORM);
+
+    assign own_next = (w == P00) ? keep || (down && first_larger) :
+                      (w == P22) ? keep || (up && !last_larger) : keep;
+
+    (* keep *) always_ff @(posedge clk) begin
+      own    <= own_next;
+      enable <= kind == SLOT_RUN || kind == SLOT_RENORM;
+      sub    <= kind == SLOT_RUN;
     end
-    source[P00]  = up[P00] ? old_c24[P11] : down[P00] ? larger_first_c24 : init[P00] ? DIAG_INIT : old_c24[P00];
-    source[P01R] = up[P01R] ? old_c24[P12R] : (down[P01R] || init[P01R]) ? '0 : old_c24[P01R];
-    source[P01I] = up[P01I] ? old_c24[P12I] : (down[P01I] || init[P01I]) ? '0 : old_c24[P01I];
-    source[P02R] = (up[P02R] || down[P02R] || init[P02R]) ? '0 : old_c24[P02R];
-    source[P11]  = up[P11] ? old_c24[P22] : down[P11] ? old_c24[P00] : init[P11] ? DIAG_INIT : old_c24[P11];
-    source[P02I] = (up[P02I] || down[P02I] || init[P02I]) ? '0 : old_c24[P02I];
-    source[P12R] = down[P12R] ? old_c24[P01R] : (up[P12R] || init[P12R]) ? '0 : old_c24[P12R];
-    source[P22]  = up[P22] ? larger_last_c24 : down[P22] ? old_c24[P11] : init[P22] ? DIAG_INIT : old_c24[P22];
-    source[P12I] = down[P12I] ? old_c24[P01I] : (up[P12I] || init[P12I]) ? '0 : old_c24[P12I];
-    for (int w = 0; w < 9; w++)
-      if (pre_renorm[w])
-        source[w] = '0;
+
+    assign pre_enable[w] = enable;
+    assign pre_sub[w]    = sub;
+
+    if (w == P02R || w == P02I) begin : g_alone
+      assign taken = '0;
+    end else begin : g_moved
+      logic partner_next, partner;
+
+      assign partner_next = (w == P00) ? up || (down && !first_larger) :
+                            (w == P22) ? down || (up && last_larger) :
+                            (w == P12R || w == P12I) ? down : up;
+
+      (* keep *) always_ff @(posedge clk)
+        partner <= partner_next;
+
+      assign taken = partner ? old_c24[PARTNER[w]] : '0;
+    end
+
+    // p11 takes p00 on a move down, as its second partner.
+    if (w == P11) begin : g_middle
+      logic init, below;
+
+      (* keep *) always_ff @(posedge clk) begin
+        init  <= kind == SLOT_INIT;
+        below <= down;
+      end
+
+      assign source[w] = (own ? old_c24[w] : '0) | taken | (init ? DIAG_INIT : '0) | (below ? old_c24[P00] : '0);
+    end else if (DIAG) begin : g_end
+      logic init;
+
+      (* keep *) always_ff @(posedge clk)
+        init <= kind == SLOT_INIT;
+
+      assign source[w] = (own ? old_c24[w] : '0) | taken | (init ? DIAG_INIT : '0);
+    end else begin : g_plain
+      assign source[w] = (own ? old_c24[w] : '0) | taken;
+    end
   end
 
   wide_t [8:0] pre_sum, pre_c25;
 
   for (genvar w = 0; w < 9; w++) begin : g_pre
-    jc_rls_pipe_add #(.W(40)) u_pre (.a(wide_t'(source[w])), .b(wide_t'(p_shifted_c24[w])),
-                                     .enable(pre_run[w] || pre_renorm[w]), .sub(pre_run[w]), .sum(pre_sum[w]));
+    jc_rls_pipe_add #(.W(40)) u_pre (.a(wide_t'(source[w])), .b(wide_t'(p_shifted_c24[w])), .enable(pre_enable[w]),
+                                     .sub(pre_sub[w]), .sum(pre_sum[w]));
   end
 
   always_ff @(posedge clk)
@@ -723,15 +764,16 @@ module jc_rls_pipe
   // Forgetting is Mij + (Mij >> m) on the unsaturated difference, in cycle
   // 25. The limits follow in cycle 26.
   typedef logic signed [40:0] forgot_t;
-  forgot_t [8:0]         forget_step, forgot_sum, forgot_c26;
+  forgot_t [8:0]         forgot_sum, forgot_c26;
   logic    [8:0]         run_c26;
 
   // Forgetting adds M >> m, m in 10..16, as the bits from 10 up shifted by
-  // m - 10, which is decoded a cycle ahead.
+  // m - 10, which is decoded a cycle ahead. The gate sits in the first
+  // place of the shift and the step of four on the carry chain.
   for (genvar w = 0; w < 9; w++) begin : g_forget
     logic               forget_c25, run;
     logic [2:0]         extra_c25;
-    logic signed [29:0] high;
+    logic signed [29:0] high, halved, by_one, by_three;
 
     (* keep *) always_ff @(posedge clk) begin
       forget_c25 <= runs(late_c24.kind) && late_c24.forget;
@@ -740,10 +782,13 @@ module jc_rls_pipe
     end
 
     assign run_c26[w]     = run;
-    assign high           = pre_c25[w][39:10];
-    assign forget_step[w] = 41'(high >>> extra_c25);
-    jc_rls_pipe_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .b(forget_step[w]), .enable(forget_c25), .sub(1'b0),
-                                        .sum(forgot_sum[w]));
+    assign high     = pre_c25[w][39:10];
+    assign halved   = high >>> extra_c25[0];
+    assign by_one   = forget_c25 ? halved : '0;
+    assign by_three = by_one >>> {extra_c25[1], 1'b0};
+
+    jc_rls_pipe_pick_add #(.W(41)) u_forget (.a(41'(pre_c25[w])), .near(41'(by_three)), .far(41'(by_three >>> 4)),
+                                             .pick(extra_c25[2]), .carry_in(1'b0), .sum(forgot_sum[w]));
   end
 
   always_ff @(posedge clk)
@@ -769,68 +814,68 @@ module jc_rls_pipe
     fresh_c27 <= fresh_next;
 
   // TAPS
-  // New taps in cycle 25, the lag move and clears in cycle 26, then a cycle
-  // to the tail in cycle 28.
-  function automatic tap_t tap_add(input tap_t h, input logic signed [XW-1:0] d);
-    logic signed [XW:0] v;
-    v = (XW+1)'(h) + (XW+1)'(d);
+  // New taps and the lag move in cycle 25, one carry chain a tap, then two
+  // cycles to the tail in cycle 28. A tap that is cleared is reset in its
+  // cycle 26 register, and the step of a slot that does not run is reset in
+  // its cycle 25 register.
+  function automatic tap_t tap_saturate(input logic signed [XW:0] v);
     if (v[XW:31] != {(XW-30){v[XW]}})
       return {v[XW], {31{!v[XW]}}};
     return v[31:0];
   endfunction
 
   tap_t [5:0]       taps_old_c25, taps_sum_c26;
-  taps_t            taps_c26, taps_c27, taps_moved;
-  slot_kind_t [2:0] tap_kind_c26;
+  taps_t            taps_c26, taps_c27;
 
   assign taps_old_c25 = taps_c25;
 
+  // Tap i takes tap i + 1 (two words lower) on a move up and tap i - 1 on a
+  // move down, which only a run slot's step is added to.
   for (genvar k = 0; k < 6; k++) begin : g_tap
-    logic run_c25;
+    localparam int TAP = (5 - k) / 2;
 
-    (* keep *) always_ff @(posedge clk)
-      run_c25 <= runs(late_c24.kind);
+    logic               up, down;
+    logic               run_c24, pick_c25, clear_c25;
+    shifted_t           step_c25;
+    tap_t               moved;
+    logic signed [XW:0] sum;
+
+    assign up   = late_c24.kind == SLOT_LAG_UP;
+    assign down = late_c24.kind == SLOT_LAG_DN;
+
+    (* keep *) always_ff @(posedge clk) begin
+      run_c24   <= runs(late_c23.kind);
+      pick_c25  <= (TAP == 0) ? up : (TAP == 2) ? down : up || down;
+      clear_c25 <= late_c24.kind == SLOT_INIT || (TAP == 0 && down) || (TAP == 2 && up);
+    end
 
     always_ff @(posedge clk)
-      taps_sum_c26[k] <= run_c25 ? tap_add(taps_old_c25[k], t_shifted_c25[k]) : taps_old_c25[k];
-  end
+      step_c25 <= run_c24 ? t_shifted[k] : '0;
 
-  for (genvar i = 0; i < 3; i++) begin : g_tap_kind
-    slot_kind_t copy;
+    if (TAP == 0) begin : g_first
+      assign moved = taps_old_c25[k-2];
+    end else if (TAP == 1) begin : g_middle
+      logic up_c25;
 
-    (* keep *) always_ff @(posedge clk)
-      copy <= late_c25.kind;
+      (* keep *) always_ff @(posedge clk)
+        up_c25 <= up;
 
-    assign tap_kind_c26[i] = copy;
+      assign moved = up_c25 ? taps_old_c25[k-2] : taps_old_c25[k+2];
+    end else begin : g_last
+      assign moved = taps_old_c25[k+2];
+    end
+
+    jc_rls_pipe_pick_add #(.W(XW+1)) u_tap (.a((XW+1)'(step_c25)), .near((XW+1)'(taps_old_c25[k])),
+                                            .far((XW+1)'(moved)), .pick(pick_c25), .carry_in(1'b0), .sum(sum));
+
+    always_ff @(posedge clk)
+      taps_sum_c26[k] <= clear_c25 ? '0 : tap_saturate(sum);
   end
 
   assign taps_c26 = taps_sum_c26;
 
-  // Tap i takes its word from the kind's copy i.
-  always_comb begin
-    taps_moved = taps_c26;
-    case (tap_kind_c26[0])
-      SLOT_INIT:   {taps_moved.h0r, taps_moved.h0i} = '0;
-      SLOT_LAG_UP: {taps_moved.h0r, taps_moved.h0i} = {taps_c26.h1r, taps_c26.h1i};
-      SLOT_LAG_DN: {taps_moved.h0r, taps_moved.h0i} = '0;
-      default: ;
-    endcase
-    case (tap_kind_c26[1])
-      SLOT_INIT:   {taps_moved.h1r, taps_moved.h1i} = '0;
-      SLOT_LAG_UP: {taps_moved.h1r, taps_moved.h1i} = {taps_c26.h2r, taps_c26.h2i};
-      SLOT_LAG_DN: {taps_moved.h1r, taps_moved.h1i} = {taps_c26.h0r, taps_c26.h0i};
-      default: ;
-    endcase
-    case (tap_kind_c26[2])
-      SLOT_INIT:   {taps_moved.h2r, taps_moved.h2i} = '0;
-      SLOT_LAG_UP: {taps_moved.h2r, taps_moved.h2i} = '0;
-      SLOT_LAG_DN: {taps_moved.h2r, taps_moved.h2i} = {taps_c26.h1r, taps_c26.h1i};
-      default: ;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
-    taps_c27 <= taps_moved;
+    taps_c27 <= taps_c26;
     taps_c28 <= taps_c27;
   end
 
@@ -878,7 +923,7 @@ module jc_rls_pipe
   end
 
   spectrum_t             spec_old_c26, spec_c28;
-  sum_t [2:0]            spec_old, spec_drop, spec_kept, spec_kept_c27, spec_new;
+  sum_t [2:0]            spec_old, spec_kept, spec_kept_c27, spec_new;
   jc_rls_pipe_delay #(.W($bits(spectrum_t)), .D(26), .STYLE("block")) u_spec_c26 (
     .clk, .in(spec_c28), .out(spec_old_c26));
 
@@ -887,7 +932,7 @@ module jc_rls_pipe
   for (genvar s = 0; s < 3; s++) begin : g_spec
     logic               forget_c26, run_c27;
     logic [2:0]         extra;
-    logic signed [31:0] high, dropped;
+    logic signed [31:0] high, halved, by_one, kept_three;
 
     (* keep *) always_ff @(posedge clk) begin
       forget_c26 <= runs(late_c25.kind) && late_c25.forget;
@@ -895,11 +940,15 @@ module jc_rls_pipe
       extra      <= (late_c25.lambda < 5'd10) ? 3'd0 : (late_c25.lambda > 5'd16) ? 3'd6 : 3'(late_c25.lambda - 5'd10);
     end
 
-    assign high         = spec_old[s][43:12];
-    assign dropped      = high >>> extra;
-    assign spec_drop[s] = sum_t'(dropped);
-    jc_rls_pipe_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .b(spec_drop[s]), .enable(forget_c26),
-                                             .sub(1'b1), .sum(spec_kept[s]));
+    // The difference is old + ~drop + 1, with the complement taken in the
+    // second place of the shift.
+    assign high       = spec_old[s][43:12];
+    assign halved     = high >>> extra[0];
+    assign by_one     = forget_c26 ? halved : '0;
+    assign kept_three = ~(by_one >>> {extra[1], 1'b0});
+
+    jc_rls_pipe_pick_add #(.W(WW)) u_spec_forget (.a(spec_old[s]), .near(WW'(kept_three)), .far(WW'(kept_three >>> 4)),
+                                                  .pick(extra[2]), .carry_in(1'b1), .sum(spec_kept[s]));
     jc_rls_pipe_add #(.W(WW)) u_spec_add (.a(spec_kept_c27[s]), .b(WW'(spec_pair_c27[s])), .enable(run_c27),
                                           .sub(1'b0), .sum(spec_new[s]));
   end
