@@ -338,26 +338,28 @@ module jc_rls_pipe
   jc_rls_add #(.W(32)) u_quad_four (.a(q_pair_c9[0]), .b(q_pair_c9[1]), .sub(1'b0), .sum(q_four));
   jc_rls_add #(.W(32)) u_quad_six (.a(q_four), .b(q_pair_c9[2]), .sub(1'b0), .sum(q_six));
 
+  // The scaling is one right shift of 2q, by 0 for a left shift and by one
+  // more place than q's otherwise, with its last place on the carry chain.
   logic signed [33:0] quad_c10;
-  logic               quad_up_c8, quad_up_c9, quad_up_c10;
-  logic [5:0]         quad_down_c8, quad_down_c9, quad_down_c10;
-  logic signed [34:0] quad_scaled;
+  logic [5:0]         quad_shift_c8, quad_shift_c9, quad_shift_c10;
+  logic signed [34:0] quad_even, gamma_sum;
   logic signed [34:0] gamma_c11;
   logic [4:0]         lambda_c8, lambda_c9;
   logic signed [34:0] gamma_base_c10;   // lambda at A = 17
 
-  assign quad_scaled = quad_up_c10 ? 35'(quad_c10) <<< 1 : 35'(quad_c10 >>> quad_down_c10);
+  assign quad_even = $signed({quad_c10, 1'b0}) >>> {quad_shift_c10[5:1], 1'b0};
+
+  jc_rls_pipe_pick_add #(.W(35)) u_gamma (.a(gamma_base_c10), .near(quad_even), .far(quad_even >>> 1),
+                                          .pick(quad_shift_c10[0]), .carry_in(1'b0), .sum(gamma_sum));
 
   always_ff @(posedge clk) begin
     q_c8          <= q_c7;
     q_pair_c9     <= q_pair;
     quad_c10      <= 34'(q_six);
-    quad_up_c8    <= align_raw_c7 <= 9'sd16;
-    quad_down_c8  <= (align_raw_c7 > 9'sd50) ? 6'd33 : (align_raw_c7 > 9'sd17) ? 6'(align_raw_c7 - 9'sd17) : 6'd0;
-    quad_up_c9    <= quad_up_c8;
-    quad_down_c9  <= quad_down_c8;
-    quad_up_c10   <= quad_up_c9;
-    quad_down_c10 <= quad_down_c9;
+    quad_shift_c8 <= (align_raw_c7 <= 9'sd16) ? 6'd0 : (align_raw_c7 > 9'sd50) ? 6'd34 :
+                     (align_raw_c7 > 9'sd17) ? 6'(align_raw_c7 - 9'sd16) : 6'd1;
+    quad_shift_c9 <= quad_shift_c8;
+    quad_shift_c10 <= quad_shift_c9;
     lambda_c8     <= late_c7.lambda;
     lambda_c9     <= lambda_c8;
     case (lambda_c9)
@@ -370,7 +372,7 @@ module jc_rls_pipe
       5'd15:    gamma_base_c10 <= 35'sd131072 - 35'sd4;
       default:  gamma_base_c10 <= 35'sd131072 - 35'sd2;
     endcase
-    gamma_c11     <= gamma_base_c10 + quad_scaled;
+    gamma_c11     <= gamma_sum;
   end
 
   // RECIPROCAL
