@@ -1,7 +1,7 @@
 # SHARED RLS PIPELINE
 EST_PIPE_BUILD := $(BUILD)/pipe
 EST_PIPE_RTL   := rtl/est/jc_rls_pkg.sv rtl/est/jc_rls_add.sv rtl/est/jc_rls_shift.sv rtl/est/jc_rls_pipe_delay.sv \
-              rtl/est/jc_rls_pipe_add.sv rtl/est/jc_rls_pipe_mul.sv \
+              rtl/est/jc_rls_pipe_add.sv rtl/est/jc_rls_pipe_pick_add.sv rtl/est/jc_rls_pipe_mul.sv \
               rtl/est/jc_rls_pipe.sv
 EST_PIPE_SEED  := rtl/est/jc_rls_seed.hex
 
@@ -74,7 +74,7 @@ test-est-pipe-add:
 	  vvp -n $(EST_PIPE_ADD)/tb.vvp | tee $(EST_PIPE_ADD)/good.out | grep -q "^PASS" && \
 	  vvp -n $(EST_PIPE_ADD)/tb.vvp +fault=1 | tee $(EST_PIPE_ADD)/bad.out | grep -q "^FAIL" && \
 	  for width in 41 44; do \
-	    TMPDIR=/tmp yosys -q -p "read_slang rtl/est/jc_rls_add.sv rtl/est/jc_rls_pipe_add.sv --top jc_rls_pipe_pick_add \
+	    TMPDIR=/tmp yosys -q -p "read_slang rtl/est/jc_rls_add.sv rtl/est/jc_rls_pipe_pick_add.sv --top jc_rls_pipe_pick_add \
 	      -G W=$$width; proc; opt_clean; write_verilog -noattr $(EST_PIPE_ADD)/pick$$width.v" && \
 	    iverilog -g2012 -Ptb_pipe_pick_add.W=$$width -o $(EST_PIPE_ADD)/pick$$width.vvp $(EST_CELLS) \
 	      $(EST_PIPE_ADD)/pick$$width.v sim/est/tb_pipe_pick_add.sv && \

@@ -86,8 +86,9 @@ cycle.
      - Source word and subtraction, forgetting (its shift ``m - 10`` decoded
        in cycle 24), limits. ``M`` is complete in cycle 27.
    * - 20 to 26
-     - Tap step products and sums, shifts, new taps, lag move and clears.
-       The taps are complete in cycle 27.
+     - Tap step products and sums, shifts, then the new taps and the lag
+       move on one chain in cycle 25 and the clears in the cycle 26
+       register. The taps are complete in cycle 27.
    * - 23 to 27
      - Spectrum products, pair sums, forgetting and sums. ``W`` and ``C`` are
        complete in cycle 28.
@@ -116,10 +117,29 @@ the plain product of the operands of the last edge. ``sim/ecp5/MULT18X18D.sv``
 models the cell for the four-state runs and stops on any setting it does not
 model.
 
-Sums of three or more products use ``jc_rls_add``. The P update, the
-forgetting and the spectrum sums use ``jc_rls_pipe_add``, the same carry chain
-with a gate on the second operand folded into each bit's LUT, which saves the
-gating LUTs in front of the chain.
+Sums of three or more products use ``jc_rls_add``. The P update and the
+spectrum sums use ``jc_rls_pipe_add``, the same carry chain with a gate on the
+second operand folded into each bit's LUT, which saves the gating LUTs in
+front of the chain.
+
+``jc_rls_pipe_pick_add`` forms ``a + (pick ? far : near) + carry_in`` on one
+chain, with the choice in each bit's LUT. It takes the last place of a
+shift, so a shifter in front of it needs one LUT stage less:
+
+* ``π18`` and the gain roundings shift by the even part of the amount, and
+  the chain takes the odd place with the bit below the result as its carry
+  in.
+* ``γ`` adds ``2q`` shifted right by 0 (a left shift of ``q``) or by one
+  more place than ``q``'s right shift, decoded in cycle 8.
+* The forgetting of ``M`` and of the spectrum gates the step in the first
+  place of its shift by ``m - 10`` and takes the step of four on the chain.
+  The spectrum's chain adds the complement of the step and a carry in.
+* Each tap adds its step to its own old value or, on a lag move, to its
+  neighbour's. The step of a slot that does not run and a cleared tap are
+  register resets, which take no LUT.
+
+The chain's carry in is an extra lowest bit (propagate ``!a``, generate
+``a``), so the chain starts from a constant.
 
 Control and settings
 --------------------
@@ -127,8 +147,10 @@ Control and settings
 The slot's kind, shift and forgetting flag and the two step shifts travel with
 the slot in a flip-flop delay line. Where they fan out widely, they are
 registered once per user a cycle ahead: every shifter has its own amount
-register, and every P word, tap pair and spectrum sum decodes its own copy of
-the kind.
+register, and every P word, tap and spectrum sum decodes its own copy of the
+kind. A P word registers its choice of source word in cycle 23, including
+the comparison of the diagonals that a lag move takes the larger of, so
+cycle 24 only ORs the chosen words.
 
 Each group has its own ``lambda_shift`` and ``p_bound_log2`` port. Both are
 registered with the group's slot in its phase 6 and travel with the slot, so
@@ -216,12 +238,21 @@ Tests
        slot for its first seven cycles. After every INIT, HOLD and CLEAR
        slot the reference core's state is checked against the model.
    * - ``est-pipe-add``
-     - ``jc_rls_pipe_add`` elaborated by Yosys and simulated with the CCU2C
-       model against the plain sum, then a spoiled reference
+     - ``jc_rls_pipe_add`` (41 bits) and ``jc_rls_pipe_pick_add`` (41 and
+       44 bits) elaborated by Yosys and simulated with the CCU2C model
+       against the plain sum, then a spoiled reference for each
    * - ``est-pipe-mul``
      - ``jc_rls_pipe_mul`` elaborated into the MULT18X18D cell and simulated
        with its model against the plain product, then the wrong edge's
        operands, which must fail
+
+Changes that must keep the pipeline's function are checked against an earlier
+commit with ``make est-pipe-lockstep PIPE_LOCKSTEP_REF=commit``, outside CI
+because it needs the history. The earlier pipeline, renamed, is bound beside
+the one in the tree, and every output is compared in every cycle from the
+same zero power-up state, on the plans of ``est-pipe-diff``, on settings
+written at any time and on the pipeline as Yosys elaborates it with its carry
+cells. A reference whose tap step is one place short must fail.
 
 Resources and timing
 --------------------
