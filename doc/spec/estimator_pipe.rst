@@ -286,3 +286,8 @@ out of context at 123 MHz (release runs). Run 10 of ``runs/rls-pipe.md``
 Seed 1 stops on the ``π18`` rounding into a quadratic-form multiplier and
 seed 2 on a negated sample into a P·v multiplier, both with about 5 ns of
 routing. The fifteen shifters are about 39% of the LUT sites.
+
+With the chains of ``jc_rls_pipe_pick_add`` and the registered P source
+picks, ``make est-pipe-ooc`` at de98482 packs into 14,118 LUT sites and
+18,195 flip-flops and reaches 134.81 MHz on seed 1, stopped by the
+reciprocal's seed address (``runs/pipe-area.md``).

@@ -784,6 +784,8 @@ module jc_rls_pipe
     end
 
     assign run_c26[w]     = run;
+    // The first place is shifted on its own line, because the unsigned '0
+    // of the gate would make a shift inside the conditional a logical one.
     assign high     = pre_c25[w][39:10];
     assign halved   = high >>> extra_c25[0];
     assign by_one   = forget_c25 ? halved : '0;
@@ -832,7 +834,7 @@ module jc_rls_pipe
   assign taps_old_c25 = taps_c25;
 
   // Tap i takes tap i + 1 (two words lower) on a move up and tap i - 1 on a
-  // move down, which only a run slot's step is added to.
+  // move down. Only a run slot adds a step, and a run slot never moves.
   for (genvar k = 0; k < 6; k++) begin : g_tap
     localparam int TAP = (5 - k) / 2;
 

@@ -75,6 +75,28 @@ address, from `gamma_c11` through the leading one and the mantissa shift into
 the seed block RAM (7.42 ns, 5.55 ns of routing), which none of the changes
 touched. Seeds 2 and 3 were not run, because seed 1 passes.
 
+## In the image
+
+The flat image of `make test-synth-top` at df23748 against
+`flow/synth.sh build/impl/synth` at 554de45, both Yosys 0.69 with
+`-nowidelut` on the same sources. The pipeline's share is the cells named `rls_pipe.*`. LUT sites
+count a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4 as four, before
+nextpnr's carry feed-in cells, since the whole image was not packed.
+
+| Figure | 554de45 | df23748 |
+|---|---|---|
+| LUT4 | 46,154 | 44,896 |
+| CCU2C | 6,300 | 6,323 |
+| TRELLIS_DPR16X4 | 774 | 774 |
+| Flip-flops | 57,891 | 57,838 |
+| LUT sites | 61,850 | 60,638 |
+| LUT sites in `rls_pipe.*` | 14,795 | 13,626 |
+| Flip-flops in `rls_pipe.*` | 17,355 | 17,296 |
+
+The image keeps 1,169 of the 1,372 sites (LUT4 plus twice CCU2C) that the
+pipeline saves alone, so the removed logic was present in the flat image
+too, and 1,212 sites in all.
+
 ## Delay lines in block RAM
 
 The flip-flop delay lines hold about 4,000 flip-flops. We tried four of them
