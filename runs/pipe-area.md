@@ -28,8 +28,14 @@ stays right). A shifter in front of it loses its last stage:
 The P update's source words are chosen from picks registered in cycle 23,
 including the comparison of the two diagonals whose larger value a lag move
 takes. The two 36-bit `larger` registers and their multiplexers are gone, and
-cycle 24 only ORs the chosen words. Every function, latency and interface
-is unchanged.
+cycle 24 only ORs the chosen words.
+
+The P and tap operands (`p_op`, `h_op`) add the half below the upper 18 bits
+and clamp. That sum only saturates when the upper bits are 2^17 - 1, where
+the clamp gives them back unchanged, so the half is dropped there and the
+clamp goes (all 2^19 inputs give `sat_op19`'s value in a short script).
+
+Every function, latency and interface is unchanged.
 
 ## Commands
 
@@ -48,54 +54,67 @@ figures are also those of the image's share.
 Out of context, one instance, Yosys 0.69 with `-nowidelut` and nextpnr's
 pack:
 
-| Figure | 554de45 | 346db2b | de98482 |
-|---|---|---|---|
-| LUT4 | 9,815 | 8,479 | 8,423 |
-| CCU2C | 2,350 | 2,361 | 2,360 |
-| TRELLIS_DPR16X4 | 0 | 0 | 0 |
-| Flip-flops | 18,248 | 18,198 | 18,195 |
-| TRELLIS_COMB | 15,153 | 13,831 | 13,775 |
-| DP16KD, MULT18X18D | 26, 92 | 26, 92 | 26, 92 |
+| Figure | 554de45 | 346db2b | de98482 | cb206fe |
+|---|---|---|---|---|
+| LUT4 | 9,815 | 8,479 | 8,423 | 8,273 |
+| CCU2C | 2,350 | 2,361 | 2,360 | 2,345 |
+| TRELLIS_DPR16X4 | 0 | 0 | 0 | 0 |
+| Flip-flops | 18,248 | 18,198 | 18,195 | 18,195 |
+| TRELLIS_COMB | 15,153 | 13,831 | 13,775 | 13,593 |
+| DP16KD, MULT18X18D | 26, 92 | 26, 92 | 26, 92 | 26, 92 |
 
-The 1,378 sites of de98482 came from the roundings and forgetting (795), the
-P sources (316), the taps (211) and the `γ` scaling (56), measured one step
-after the other in the tree that became 346db2b. The pack adds about 635
+The 1,560 sites of cb206fe came from the roundings and forgetting (795), the
+P sources (316), the taps (211), the `γ` scaling (56) and the operand
+roundings (182). The first three were measured one after the other in the
+tree that became 346db2b. The pack adds about 635
 sites above LUT4 plus twice CCU2C in every column, one carry cell for the
 start of each of the pipeline's 159 chains.
 
-`make est-pipe-ooc` at de98482 (default synthesis, seed 1, 6 minutes):
+`make est-pipe-ooc` at de98482 (default synthesis, seed 1, 6 minutes), and
+the same logic at df23748:
 
     Info:        TRELLIS_COMB:   14118/  83640    16%
     Info:          TRELLIS_FF:   18195/  83640    21%
     Info: Max frequency for clock 'clk': 134.81 MHz (PASS at 123.00 MHz)
 
 against 133.64 MHz at cbf8382, the same pipeline as 554de45
-(`runs/place-cbf8382.md`). The critical path is now the reciprocal's seed
+(`runs/place-cbf8382.md`). The critical path was the reciprocal's seed
 address, from `gamma_c11` through the leading one and the mantissa shift into
 the seed block RAM (7.42 ns, 5.55 ns of routing), which none of the changes
-touched. Seeds 2 and 3 were not run, because seed 1 passes.
+touched.
+
+At cb206fe, with the operand roundings, seed 1 fails (16 minutes):
+
+    Info:        TRELLIS_COMB:   13951/  83640    16%
+    ERROR: Max frequency for clock 'clk': 121.23 MHz (FAIL at 123.00 MHz)
+
+The path is the same seed address, now with 6.38 ns of routing in 8.25 ns.
+The placement differs from de98482's (213,000 against 168,000 of wire length
+after the refinement), and the changed roundings are not on the path.
+Seeds 2 and 3 are not finished.
 
 ## In the image
 
-The flat image of `make test-synth-top` at df23748 against
+The flat image of `make test-synth-top` at cb206fe against
 `flow/synth.sh build/impl/synth` at 554de45, both Yosys 0.69 with
 `-nowidelut` on the same sources. The pipeline's share is the cells named `rls_pipe.*`. LUT sites
 count a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4 as four, before
 nextpnr's carry feed-in cells, since the whole image was not packed.
 
-| Figure | 554de45 | df23748 |
+| Figure | 554de45 | cb206fe |
 |---|---|---|
-| LUT4 | 46,154 | 44,896 |
-| CCU2C | 6,300 | 6,323 |
+| LUT4 | 46,154 | 44,757 |
+| CCU2C | 6,300 | 6,314 |
 | TRELLIS_DPR16X4 | 774 | 774 |
 | Flip-flops | 57,891 | 57,838 |
-| LUT sites | 61,850 | 60,638 |
-| LUT sites in `rls_pipe.*` | 14,795 | 13,626 |
-| Flip-flops in `rls_pipe.*` | 17,355 | 17,296 |
+| LUT sites | 61,850 | 60,481 |
+| LUT sites in `rls_pipe.*` | 14,795 | 13,511 |
+| Flip-flops in `rls_pipe.*` | 17,355 | 17,295 |
 
-The image keeps 1,169 of the 1,372 sites (LUT4 plus twice CCU2C) that the
+The image keeps 1,284 of the 1,552 sites (LUT4 plus twice CCU2C) that the
 pipeline saves alone, so the removed logic was present in the flat image
-too, and 1,212 sites in all.
+too, and 1,369 sites in all. At df23748, before the operand roundings, the
+image had 60,638.
 
 ## Delay lines in block RAM
 
@@ -116,10 +135,20 @@ data routed to and from the block RAM rows. The image's flip-flops
 
 ## Checks
 
-The lockstep against 554de45 passed every run, with the planted reference
-caught in cycle 153:
+At cb206fe (`make TEST_JOBS=2 test-NAME` unless a make target is named):
 
-| Run | Cycles compared |
+| Check | Result |
+|---|---|
+| `lint-pipe`, `lint-top`, `est-pipe-add`, `est-pipe-mul` | pass |
+| `est-pipe-random`, `est-pipe-diff`, `planted-faults` | pass |
+| `synth-top` | pass, the figures above |
+| `tb_smoke`, `tb_burst_excite`, `tb_lag_move` | pass |
+| `make est-pipe-live` | pass, 2,000,000 cycles |
+| `make est-pipe-long` | pass, seeds 2 to 4, 19,999,873 `tail_p` comparisons each |
+| `make est-pipe-lockstep` | pass, the runs below, the planted reference caught in cycle 153 |
+| `make est-pipe-ooc` | seed 1 fails at 121.23 MHz, as above |
+
+| Lockstep run against 554de45 | Cycles compared |
 |---|---|
 | RTL, `cycles=2000000 require=1` | 2,000,000 |
 | RTL, seed 2 | 2,000,000 |
@@ -128,3 +157,6 @@ caught in cycle 153:
 | RTL, seed 5, settings written at any time | 300,000 |
 | Netlist with the carry cells | 300,000 |
 | Netlist, seed 7, 60% random slots | 100,000 |
+
+`est-pipe-netlist` and the whole-image pack, placement and routing were not
+run. The lockstep covers the first with its netlist runs.
