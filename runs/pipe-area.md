@@ -40,7 +40,8 @@ Every function, latency and interface is unchanged.
 ## Commands
 
     yosys: read_slang -v cells_bb.v jc_rls_pkg.sv jc_rls_add.sv jc_rls_shift.sv jc_rls_pipe_delay.sv
-             jc_rls_pipe_add.sv jc_rls_pipe_mul.sv jc_rls_pipe.sv --top jc_rls_pipe -G SEED_FILE=...
+             jc_rls_pipe_add.sv jc_rls_pipe_pick_add.sv jc_rls_pipe_mul.sv jc_rls_pipe.sv
+             --top jc_rls_pipe -G SEED_FILE=...
            synth_ecp5 -nowidelut -top jc_rls_pipe -json jc_rls_pipe.json; stat
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only --json jc_rls_pipe.json
     make est-pipe-ooc                                  # timing, seed 1
@@ -66,12 +67,12 @@ pack:
 The 1,560 sites of cb206fe came from the roundings and forgetting (795), the
 P sources (316), the taps (211), the `γ` scaling (56) and the operand
 roundings (182). The first three were measured one after the other in the
-tree that became 346db2b. The pack adds about 635
-sites above LUT4 plus twice CCU2C in every column, one carry cell for the
-start of each of the pipeline's 159 chains.
+tree that became 346db2b. In every column the pack adds 630 to 640 sites to
+LUT4 plus twice CCU2C, one carry cell at the start of each of the pipeline's
+159 chains.
 
-`make est-pipe-ooc` at de98482 (default synthesis, seed 1, 6 minutes), and
-the same logic at df23748:
+`make est-pipe-ooc` at de98482, and again at df23748 with the same logic
+(default synthesis, seed 1, 6 and 7 minutes):
 
     Info:        TRELLIS_COMB:   14118/  83640    16%
     Info:          TRELLIS_FF:   18195/  83640    21%
@@ -97,9 +98,10 @@ Seeds 2 and 3 are not finished.
 
 The flat image of `make test-synth-top` at cb206fe against
 `flow/synth.sh build/impl/synth` at 554de45, both Yosys 0.69 with
-`-nowidelut` on the same sources. The pipeline's share is the cells named `rls_pipe.*`. LUT sites
-count a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4 as four, before
-nextpnr's carry feed-in cells, since the whole image was not packed.
+`-nowidelut` on the same sources. The pipeline's share is the cells named
+`rls_pipe.*`. LUT sites count a LUT4 as one, a CCU2C as two and a
+TRELLIS_DPR16X4 as four, before nextpnr's carry feed-in cells, since the
+whole image was not packed.
 
 | Figure | 554de45 | cb206fe |
 |---|---|---|
@@ -129,8 +131,8 @@ delay module's block style on de98482:
 | DP16KD | 26 | 36 |
 
 The trade removes 2,651 short nets but adds 84 LUT sites for the ring
-counters, ten block RAMs that need floorplan sites, and 438 words of
-data routed to and from the block RAM rows. The image's flip-flops
+counters, ten block RAMs that need floorplan sites, and 338 bits of data
+routed to and from the block RAM rows. The image's flip-flops
 (57,891 of 83,640) are not what limits it, so we did not take it.
 
 ## Checks
