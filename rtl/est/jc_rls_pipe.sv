@@ -38,13 +38,6 @@ module jc_rls_pipe
     return operand_t'(v);
   endfunction
 
-  // p_op and h_op. The sum of the upper bits and the half below them only
-  // saturates when the upper bits are 2^17 - 1, so the half is dropped
-  // there instead, and the chain needs no clamp behind it.
-  function automatic operand_t round_half(input logic [17:0] upper, input logic half);
-    return upper + 18'(half && upper != 18'h1FFFF);
-  endfunction
-
   // SLOT INTAKE
   // Group g is in phase 6 when phase0 is (6 + g) mod 7. Each group's inputs
   // are registered in its phase 6 and cleared otherwise, so that cycle 0
@@ -203,7 +196,7 @@ module jc_rls_pipe
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 9; i++)
-      p18_c0[i] <= round_half(fresh_words[i][35:18], fresh_words[i][17]);
+      p18_c0[i] <= p_op(fresh_words[i]);
     diag_or_c0 <= fresh_c27.p00 | fresh_c27.p11 | fresh_c27.p22;
   end
 
@@ -513,7 +506,7 @@ module jc_rls_pipe
 
   always_comb
     for (int k = 0; k < 6; k++)
-      h18[k] = round_half(taps_old_c14[tap_index(k)][31:14], taps_old_c14[tap_index(k)][13]);
+      h18[k] = h_op(taps_old_c14[tap_index(k)]);
 
   // h18 parts are h0r h0i h1r h1i h2r h2i
   operand_t [1:0][5:0] fit_s;
