@@ -290,6 +290,4 @@ routing. The fifteen shifters are about 39% of the LUT sites.
 With the chains of ``jc_rls_pipe_pick_add`` and the registered P source
 picks, ``make est-pipe-ooc`` at de98482 packs into 14,118 LUT sites and
 18,195 flip-flops and reaches 134.81 MHz on seed 1, stopped by the
-reciprocal's seed address. At cb206fe, with the unclamped operand
-roundings, it packs into 13,951 LUT sites and seed 1 reaches 121.23 MHz on
-the same path, which the changes did not touch (``runs/pipe-area.md``).
+reciprocal's seed address (``runs/pipe-area.md``).

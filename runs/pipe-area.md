@@ -30,12 +30,8 @@ including the comparison of the two diagonals whose larger value a lag move
 takes. The two 36-bit `larger` registers and their multiplexers are gone, and
 cycle 24 only ORs the chosen words.
 
-The P and tap operands (`p_op`, `h_op`) add the half below the upper 18 bits
-and clamp. That sum only saturates when the upper bits are 2^17 - 1, where
-the clamp gives them back unchanged, so the half is dropped there and the
-clamp goes (all 2^19 inputs give `sat_op19`'s value in a short script).
-
-Every function, latency and interface is unchanged.
+Every function, latency and interface is unchanged. A further cut of the P
+and tap operands was tried and taken out again (below).
 
 ## Commands
 
@@ -64,10 +60,10 @@ pack:
 | TRELLIS_COMB | 15,153 | 13,831 | 13,775 | 13,593 |
 | DP16KD, MULT18X18D | 26, 92 | 26, 92 | 26, 92 | 26, 92 |
 
-The 1,560 sites of cb206fe came from the roundings and forgetting (795), the
-P sources (316), the taps (211), the `γ` scaling (56) and the operand
-roundings (182). The first three were measured one after the other in the
-tree that became 346db2b. In every column the pack adds 630 to 640 sites to
+The 1,378 sites of de98482 came from the roundings and forgetting (795), the
+P sources (316), the taps (211) and the `γ` scaling (56). The first three
+were measured one after the other in the tree that became 346db2b. The tree
+from ca043bb on has de98482's logic. In every column the pack adds 630 to 640 sites to
 LUT4 plus twice CCU2C, one carry cell at the start of each of the pipeline's
 159 chains.
 
@@ -84,39 +80,48 @@ address, from `gamma_c11` through the leading one and the mantissa shift into
 the seed block RAM (7.42 ns, 5.55 ns of routing), which none of the changes
 touched.
 
-At cb206fe, with the operand roundings, seed 1 fails (16 minutes):
+## The operand roundings (cb206fe, reverted)
+
+`p_op` and `h_op` add the half below the upper 18 bits and clamp. That sum
+only saturates when the upper bits are 2^17 - 1, where the clamp gives them
+back unchanged, so cb206fe dropped the half there and the clamp with it (all
+2^19 inputs give `sat_op19`'s value in a short script). It saved 182 more
+sites (TRELLIS_COMB 13,593, LUT4 8,273, CCU2C 2,345) and passed every check
+below, but `make est-pipe-ooc` failed seed 1 after 16 minutes:
 
     Info:        TRELLIS_COMB:   13951/  83640    16%
     ERROR: Max frequency for clock 'clk': 121.23 MHz (FAIL at 123.00 MHz)
 
-The path is the same seed address, now with 6.38 ns of routing in 8.25 ns.
-The placement differs from de98482's (213,000 against 168,000 of wire length
-after the refinement), and the changed roundings are not on the path.
-Seeds 2 and 3 are not finished.
+The path is the same seed address, with 6.38 ns of routing in 8.25 ns. The
+placement differs from de98482's (213,000 against 168,000 of wire length
+after the refinement), and the changed roundings are not on the path. Seed 2
+was stopped after 14 minutes of routing with 231 arcs left, and seed 3 was
+not run. Since the cut could not be shown to keep the timing, ca043bb takes
+it out. The figures of this section are cb206fe's, the rest de98482's.
 
 ## In the image
 
-The flat image of `make test-synth-top` at cb206fe against
+The flat image of `make test-synth-top` at df23748 (de98482's logic) and at
+cb206fe against
 `flow/synth.sh build/impl/synth` at 554de45, both Yosys 0.69 with
 `-nowidelut` on the same sources. The pipeline's share is the cells named
 `rls_pipe.*`. LUT sites count a LUT4 as one, a CCU2C as two and a
 TRELLIS_DPR16X4 as four, before nextpnr's carry feed-in cells, since the
 whole image was not packed.
 
-| Figure | 554de45 | cb206fe |
-|---|---|---|
-| LUT4 | 46,154 | 44,757 |
-| CCU2C | 6,300 | 6,314 |
-| TRELLIS_DPR16X4 | 774 | 774 |
-| Flip-flops | 57,891 | 57,838 |
-| LUT sites | 61,850 | 60,481 |
-| LUT sites in `rls_pipe.*` | 14,795 | 13,511 |
-| Flip-flops in `rls_pipe.*` | 17,355 | 17,295 |
+| Figure | 554de45 | df23748 | cb206fe |
+|---|---|---|---|
+| LUT4 | 46,154 | 44,896 | 44,757 |
+| CCU2C | 6,300 | 6,323 | 6,314 |
+| TRELLIS_DPR16X4 | 774 | 774 | 774 |
+| Flip-flops | 57,891 | 57,838 | 57,838 |
+| LUT sites | 61,850 | 60,638 | 60,481 |
+| LUT sites in `rls_pipe.*` | 14,795 | 13,626 | 13,511 |
+| Flip-flops in `rls_pipe.*` | 17,355 | 17,296 | 17,295 |
 
-The image keeps 1,284 of the 1,552 sites (LUT4 plus twice CCU2C) that the
-pipeline saves alone, so the removed logic was present in the flat image
-too, and 1,369 sites in all. At df23748, before the operand roundings, the
-image had 60,638.
+At df23748 the image keeps 1,169 of the 1,372 sites (LUT4 plus twice CCU2C)
+that the pipeline saves alone, so the removed logic was present in the flat
+image too, and 1,212 sites in all.
 
 ## Delay lines in block RAM
 
@@ -137,18 +142,24 @@ routed to and from the block RAM rows. The image's flip-flops
 
 ## Checks
 
-At cb206fe (`make TEST_JOBS=2 test-NAME` unless a make target is named):
+Run with `make TEST_JOBS=2 test-NAME` unless a make target is named. The RTL
+of ca043bb is that of 2f46990 and de98482 with comments, so the runs at those
+commits and at df23748 stand for it. cb206fe passed the same checks, except
+the timing above.
 
-| Check | Result |
-|---|---|
-| `lint-pipe`, `lint-top`, `est-pipe-add`, `est-pipe-mul` | pass |
-| `est-pipe-random`, `est-pipe-diff`, `planted-faults` | pass |
-| `synth-top` | pass, the figures above |
-| `tb_smoke`, `tb_burst_excite`, `tb_lag_move` | pass |
-| `make est-pipe-live` | pass, 2,000,000 cycles |
-| `make est-pipe-long` | pass, seeds 2 to 4, 19,999,873 `tail_p` comparisons each |
-| `make est-pipe-lockstep` | pass, the runs below, the planted reference caught in cycle 153 |
-| `make est-pipe-ooc` | seed 1 fails at 121.23 MHz, as above |
+| Check | de98482 to 2f46990 | cb206fe |
+|---|---|---|
+| `lint-pipe`, `lint-top`, `est-pipe-add`, `est-pipe-mul` | pass | pass |
+| `est-pipe-random`, `est-pipe-diff`, `planted-faults` | pass | pass |
+| `synth-top` | pass | pass |
+| `tb_smoke`, `tb_burst_excite`, `tb_lag_move` | pass | pass |
+| `make est-pipe-live` | pass, 2,000,000 cycles | pass |
+| `make est-pipe-long` | pass, seeds 2 to 4, 19,999,873 `tail_p` comparisons each | pass |
+| `make est-pipe-lockstep` | pass, planted reference caught in cycle 153 | pass, the same |
+| `make est-pipe-ooc` | 134.81 MHz, seed 1 | 121.23 MHz, seed 1 |
+
+At ca043bb itself `lint-pipe`, `est-pipe-random` and the lockstep's RTL run
+of 400,000 cycles of random slots were repeated.
 
 | Lockstep run against 554de45 | Cycles compared |
 |---|---|
@@ -161,4 +172,5 @@ At cb206fe (`make TEST_JOBS=2 test-NAME` unless a make target is named):
 | Netlist, seed 7, 60% random slots | 100,000 |
 
 `est-pipe-netlist` and the whole-image pack, placement and routing were not
-run. The lockstep covers the first with its netlist runs.
+run. The lockstep covers the first with its netlist runs. Seeds 2 and 3 of
+`est-pipe-ooc` were not run at de98482, because seed 1 passed.
