@@ -63,9 +63,9 @@ pack:
 The 1,378 sites of de98482 came from the roundings and forgetting (795), the
 P sources (316), the taps (211) and the `γ` scaling (56). The first three
 were measured one after the other in the tree that became 346db2b. The tree
-from ca043bb on has de98482's logic. In every column the pack adds 630 to 640 sites to
-LUT4 plus twice CCU2C, one carry cell at the start of each of the pipeline's
-159 chains.
+from ca043bb on has de98482's logic. In every column the pack adds 630 to 640
+sites to LUT4 plus twice CCU2C, one carry cell at the start of each of the
+pipeline's 159 chains.
 
 `make est-pipe-ooc` at de98482, and again at df23748 with the same logic
 (default synthesis, seed 1, 6 and 7 minutes):
@@ -102,9 +102,8 @@ it out. The figures of this section are cb206fe's, the rest de98482's.
 ## In the image
 
 The flat image of `make test-synth-top` at df23748 (de98482's logic) and at
-cb206fe against
-`flow/synth.sh build/impl/synth` at 554de45, both Yosys 0.69 with
-`-nowidelut` on the same sources. The pipeline's share is the cells named
+cb206fe against `flow/synth.sh build/impl/synth` at 554de45, all Yosys 0.69
+with `-nowidelut` on the same sources. The pipeline's share is the cells named
 `rls_pipe.*`. LUT sites count a LUT4 as one, a CCU2C as two and a
 TRELLIS_DPR16X4 as four, before nextpnr's carry feed-in cells, since the
 whole image was not packed.
