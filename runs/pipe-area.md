@@ -67,8 +67,9 @@ from ca043bb on has de98482's logic. In every column the pack adds 630 to 640
 sites to LUT4 plus twice CCU2C, one carry cell at the start of each of the
 pipeline's 159 chains.
 
-`make est-pipe-ooc` at de98482, and again at df23748 with the same logic
-(default synthesis, seed 1, 6 and 7 minutes):
+`make est-pipe-ooc` at de98482, and again at df23748 and ca043bb with the
+same logic (default synthesis, seed 1, 6 to 7 minutes, the same figures each
+time):
 
     Info:        TRELLIS_COMB:   14118/  83640    16%
     Info:          TRELLIS_FF:   18195/  83640    21%
@@ -157,8 +158,9 @@ the timing above.
 | `make est-pipe-lockstep` | pass, planted reference caught in cycle 153 | pass, the same |
 | `make est-pipe-ooc` | 134.81 MHz, seed 1 | 121.23 MHz, seed 1 |
 
-At ca043bb itself `lint-pipe`, `est-pipe-random` and the lockstep's RTL run
-of 400,000 cycles of random slots were repeated.
+At ca043bb itself `lint-pipe`, `est-pipe-random`, the lockstep's RTL run of
+400,000 cycles of random slots and `est-pipe-ooc` (134.81 MHz, seed 1) were
+repeated.
 
 | Lockstep run against 554de45 | Cycles compared |
 |---|---|
