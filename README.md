@@ -38,7 +38,11 @@ synthesis, its four placements and other long runs
 | `make tb-netlist`, `make tb-netlist-smoke` | Top-level cases `tb_large_lag` and `tb_smoke` on the fully mapped netlist (about 22 minutes together on two cores) |
 | `make tb-netlist-cases` | Every top-level CI case on the same mapped netlist, one make job each |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
-| `make est-lockstep` | `jc_rls` of an earlier commit (`EST_LOCKSTEP_REF`, d5cf7c6 by default) beside the tree's under the plans of `est-jobseq` and `est-lag-limit`, every output compared in every cycle (needs the git history) |
+| `make est-lockstep` | `jc_rls` of an earlier commit (`EST_LOCKSTEP_REF`, 554de45 by default) beside the tree's under the plans of `est-jobseq` and `est-lag-limit`, with its own core and with the core outside as in groups 0 to 6, every output compared in every cycle (needs the git history) |
+| `make core-lockstep` | `jc_rls_core` of an earlier commit (`CORE_LOCKSTEP_REF`, 554de45 by default) beside the tree's on random slots, every output compared in every cycle, after proving the core's carry-chain roundings equal to the plain sums (needs the git history) |
+| `make est-pipe-lockstep` | The shared pipeline of an earlier commit (`PIPE_LOCKSTEP_REF`, 554de45 by default) beside the tree's, RTL and elaborated netlist, every output compared in every cycle (needs the git history) |
+| `make group-lockstep` | The group RTL of an earlier commit (`GROUP_LOCKSTEP_REF`, 554de45 by default) beside every `jc_group` and `jc_group_share` of the group smoke, pair and share testbenches and four top-level cases, every output compared in every cycle (needs the git history) |
+| `make ctl-lockstep` | `jc_ctl` of an earlier commit (`CTL_LOCKSTEP_REF`, 554de45 by default) beside the tree's under `tb_ctl`, every output compared at every edge of every clock, and its register file beside the tree's under random requests, resets and inputs (needs the git history) |
 | `make shift-equiv` | Proof that `jc_rls_shift` equals an earlier commit's (`SHIFT_REF`, d5cf7c6 by default) from any register state, with its carry cells and with the Verilator sum (needs the git history) |
 | `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture; `pnr-seeds` fails unless every seed is reported and the committed seed (1) and one other pass |
 | `make congestion SEED=n` | router2's congestion maps of a seed's placement, summed by blocks of the die with the units placed in the hottest ones (stopped after `CONG_MINUTES`, 60 by default) |

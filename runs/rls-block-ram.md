@@ -167,6 +167,16 @@ seeds 1 and 3 with free sites.
 `make est-ooc` itself places the block RAMs freely and stays at 91.02 MHz.
 The image's timing with the new sites has not been checked.
 
+## On main
+
+At merge (d935390) the group RTL had freed one block of its four in every
+group (`runs/group-area.md`), so each wrapper's four block RAMs take that
+block beside its group's window buffers instead of the spare sites of row
+Y22: block 2k + 1 of row Y82 for groups 0 to 5, block 7 of row Y46 for
+group 6 and block 3 of row Y46 for group 7. The image has 171 DP16KD. The
+fixed-site runs above used group 7's sites of this branch (row Y22), and
+were not repeated with the sites of main.
+
 ## Checks
 
 `make est-lockstep EST_LOCKSTEP_REF=554de45` binds the wrapper of 554de45
