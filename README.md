@@ -18,10 +18,9 @@ test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list holds
 `model-load-changes` (known issues, loads that change every slot). At
-cbf8382, `.ci/run` in a clean clone with an empty HOME gave 195 passed,
-0 failed and that known failure, in 24 minutes beside the image's
-synthesis, its four placements and other long runs
-(`runs/place-cbf8382.md`).
+6eec587, `.ci/run` in a clean clone with an empty HOME gave 195 passed,
+0 failed and that known failure, in 31 minutes beside the image's routers
+and other long runs (`runs/place-57b1da0.md`).
 
 ## Other targets
 
@@ -85,28 +84,35 @@ The RTL on main has changed since release 1.0 (the dual-clock FIFO flush,
 the reset pairs of every crossing, the SPI target's reset rule, the
 lag-move settle rules and the restart after a change of load) and has not
 been routed. With those fixes alone (d5cf7c6) the image packed into 73,470
-LUT sites (87.8%), and neither placer legalised it. Three cuts with every
-output unchanged (the rounding shifter, the RLS wrapper and the extraction
-unit) bring it to 46,154 LUT4, 6,300 CCU2C, 774 DPR16X4 and 57,891
-flip-flops, 66,389 LUT sites (79.4%) against 66,560 at 715ac5e. The static
-placer places it in 10 to 14 minutes on all four seeds, and a routing trial
-cut at 2.8 h left 41,271 to 54,418 arcs on the four seeds, against 51,251
-to 64,268 at the same time for the placements of fcd27bb
-(`runs/place-cbf8382.md`). No routed figure,
-hold, routed crossing check or bitstream of the changed RTL exists.
+LUT sites (87.8%), and neither placer legalised it. Eight cuts with every
+output unchanged, each checked against the commit before it by a proof or
+a lockstep run, bring it to 42,681 LUT4, 6,220 CCU2C, 486 DPR16X4, 58,592
+flip-flops and 171 DP16KD, 60,920 LUT sites (72.8%) at 57b1da0, against
+66,560 at 715ac5e (`runs/place-cbf8382.md`, `runs/place-57b1da0.md`). The
+smaller image routes hardly faster. Seeds 2 to 4 placed in 12 to 15
+minutes, and after about 7,200 s router1 still had 236,260, 54,575 and
+51,260 arcs left on them when we stopped it, against 55,342 to 65,286 for
+cbf8382's seeds at the same time. Seed 1 did not leave the static placer's
+strict legaliser. No routed figure, hold,
+routed crossing check or bitstream of the changed RTL exists.
 
-The other release targets were run at cbf8382 in a clean clone
-(`runs/place-cbf8382.md`): `tb-full` and `tb-full-excite` give 1,536 fresh
+The other release targets were run at 57b1da0 in a clean clone
+(`runs/place-57b1da0.md`): `tb-full` and `tb-full-excite` give 1,536 fresh
 corrections each with worst latencies of 422.4 and 429.1 us, as at
 715ac5e; `tb-lag-move-long` releases 0 of 1,568 records beyond the targets;
-line coverage is 96.2%; all 28 CI cases pass on the mapped netlist and the
-planted `tb_smoke` checks are caught; `est-pipe-ooc` reaches 133.64 MHz and
-`est-extract-ooc` 127.63 MHz; `est-lockstep` and `shift-equiv` pass. `est-ooc`
-misses as before (108.68 MHz). The Murphi models, the control unit's,
-`sched-model`, `group-ooc`, `link-ooc`, `ooc-out` and `ctl-ooc` ran at
-d5cf7c6, whose RTL differs only in the three cut units, and passed.
-`make acceptance` ran at 82548b4, whose model and RTL behaviour are the
-same. The four-state run is the CI case `tb_xcheck`.
+line coverage is 95.8%; all 28 CI cases pass on the mapped netlist and
+the planted `tb_smoke` and `tb_large_lag` checks are caught;
+`est-pipe-long`, `est-pipe-live`, `est-pipe-netlist`, `extracttest-long` and
+`group-sim-long` pass; `est-pipe-ooc` reaches 134.81 MHz,
+`est-extract-ooc` 127.63 MHz, `group-ooc` 129.05 MHz, `ctl-ooc` and
+`ooc-out` meet every clock; `est-lockstep`, `core-lockstep`,
+`est-pipe-lockstep`, `group-lockstep`, `ctl-lockstep` and `shift-equiv`
+pass. `est-ooc` misses as before (119.16 MHz). The Murphi models, the
+control unit's, `sched-model`, `link-ooc` and `link-io-trial` ran at
+d5cf7c6, whose link RTL and models are the same, and passed. `make
+acceptance` ran at 82548b4; the model has not changed since and every RTL
+change since is shown to be bit-exact, so it was not run again. The
+four-state run is the CI case `tb_xcheck`.
 
 Met:
 
@@ -289,22 +295,22 @@ Met:
   the clean runs since, the same placements of fcd27bb did not route within
   the flow's 5 h limit (24,020 to 36,483 arcs left,
   `runs/route-fcd27bb.md`). The image after the reset and estimator fixes
-  filled 87.8% of the LUT sites at d5cf7c6 and did not place: the heap
-  placer gave up on seeds 1 and 2, and the static placer's strict legaliser
-  had not finished after 84 minutes. After the area cuts (cbf8382, 79.4%)
-  the static placer places all four seeds, and router1 had 41,271 to
-  54,418 arcs left when the trial was cut at 2.8 h
-  (`runs/place-cbf8382.md`). That trial was cut at 2.8 h to end within the
-  session; the 5 h run from these placements is still to be made, and from
-  the trial's rate it is not expected to finish. The image fills 79% of the
-  LUT sites against the static placer's 70% target, and the strict
-  legaliser adds 20% to the wire. Group 7's own RLS core and its wrapper
-  pack into 12,621 LUT sites alone, against about 15,200 for the shared
-  pipeline that serves the other seven groups (`runs/rls-area-cut.md`,
-  `make synth-units` at cbf8382). A router2 congestion map of seed 1 at
-  38d0065 (`make congestion`) puts 41% of the congestion in the fifth of the
-  die where the eight RLS wrappers meet the shared pipeline
-  (`runs/release.md`, `runs/impl-f2ab997.md`).
+  filled 87.8% of the LUT sites at d5cf7c6 and did not place. At cbf8382
+  (79.4%) router1 had 41,271 to 54,418 arcs left after 2.8 h
+  (`runs/place-cbf8382.md`). At 57b1da0 (72.8%) it does little better:
+  seeds 2 to 4 had 236,260, 54,575 and 51,260 arcs left after about
+  7,200 s, and seed 1's
+  placement did not leave the static placer's
+  strict legaliser in two tries (`runs/place-57b1da0.md`). In the first
+  1,500 s of a router1 run with `--debug-router` on seed 2, 55% of the nodes
+  searched were for the shared pipeline's nets and 10% for the estimator
+  reset net. The pipeline's P times
+  v product registers (`pv_c1`, `pv_c2`, `fifth_c3`) lie 37 to 56 columns
+  from the multipliers and adders they join, so each such arc searches a
+  wide congested stretch, and the estimator reset reaches 8,473 loads
+  through one LUT on fabric wires. Keeping those registers beside their
+  multipliers (a region per product block, or the multiplier's own output
+  registers) and taking the reset off the fabric are the next steps.
 - **The routed image misses the estimator clock; three attempts have missed
   it.** At 715ac5e it reaches 59.09, 53.65, 62.01 and 57.36 MHz on seeds 1
   to 4 (`runs/release-715ac5e.md`). The best routed figure is 73.01 MHz
@@ -335,11 +341,16 @@ Met:
   110.64, 111.88 and 113.53 MHz, stopping on the core's tap sum and on the
   wrapper's acquisition decision. Registering that decision kept every record
   exact but gave 98.15 to 110.63 MHz, because the wrapper's paths are now
-  mostly routing (`runs/rls-core-timing.md`). At cbf8382 it reaches
-  108.68 MHz on seed 1 (111.77 at d5cf7c6). The shared pipeline met 123 MHz
+  mostly routing (`runs/rls-core-timing.md`). At 57b1da0 it reaches
+  119.16 MHz on seed 1 (108.68 at cbf8382), with the wrapper's block RAMs
+  placed freely, which `est-ooc` does; with group 7's sites fixed as the
+  floorplan fixes them, the wrapper's branch gave 120.95 and 118.39 MHz on
+  seeds 1 and 3 (`runs/rls-block-ram.md`). The shared pipeline met 123 MHz
   by only 0.5 to 2.5 MHz at 715ac5e; at d5cf7c6 it missed on seeds 1 and 2
-  (115.73 and 122.44 MHz, 135.35 on seed 3), and at cbf8382 it reaches
-  133.64 MHz on seed 1, with seeds 2 to 4 not run (`runs/place-cbf8382.md`).
+  (115.73 and 122.44 MHz, 135.35 on seed 3), and at 57b1da0 it reaches
+  134.81 MHz on seed 1, with seeds 2 to 4 not run (`runs/pipe-area.md`). A
+  further pipeline cut of 182 LUT sites was taken out because seed 1 then
+  fell to 121.23 MHz.
 - **The timing stage times carry chains pessimistically.** nextpnr reading a
   routed netlist back gives both halves of a carry cell the lower half's
   delays (est_clk 65.66 MHz read back against 66.89 MHz as placed, seed 1 at
@@ -432,14 +443,16 @@ Met:
   (12,828 sites each), the area work on it (10,021 each, `runs/rls-lean.md`),
   and the shared pipeline, which with group 7's core, eight wrappers and the
   extraction unit takes about 43,000 sites (`runs/rls-pipe.md`,
-  `runs/rls-wrapper.md`, `runs/extract-ooc.md`), and about 45,300 at
-  cbf8382 with the lag-move and load rules and the area cuts
-  (`make synth-units`, hierarchy kept). The retiming of group 7's
+  `runs/rls-wrapper.md`, `runs/extract-ooc.md`), about 45,300 at cbf8382
+  with the lag-move and load rules and the first area cuts, and about
+  40,500 at 57b1da0 after the second (`make synth-units`, hierarchy kept). The retiming of group 7's
   core added about 1,300 cells to it (`runs/rls-core-timing.md`). The cause is
   the update itself: fifteen variable shifts of 37-bit words, twelve variable
   roundings and about sixty exact additions every slot, with the recursion
   forbidding any sharing across the 28 cycles.
-- **EBR count.** The image uses 170 DP16KD (the request queue adds two) against the plan's 155 (the device has 208).
+- **EBR count.** The image uses 171 DP16KD against the plan's 155 (the
+  device has 208): the window buffers take 12 a group, the wrappers' job RAM
+  and corrections 4 each, the request queue 2 and the control unit 7.
 - **The netlist probe `cor_stat.sent_chain` had no driver** at 38d0065:
   synthesis removed the correction framer's `sent_chain` register, which
   nothing in the image reads, and `tb_cor_late` on the netlist matched every
@@ -463,12 +476,23 @@ Met:
   hand-placed carry cells since 59c90f2; Verilator simulates a plain sum, and
   the cells are checked by `make shift-equiv` (a proof against d5cf7c6,
   outside CI because it needs the history) and by `est-pipe-netlist`
-  (`runs/shift-area.md`).
+  (`runs/shift-area.md`). The same holds for the pipeline's
+  `jc_rls_pipe_pick_add` (checked by `est-pipe-add` and by
+  `est-pipe-lockstep` on the elaborated netlist, `runs/pipe-area.md`) and
+  the core's `jc_rls_round` and `jc_rls_pick_add` (a SAT proof against the
+  plain sums in `core-lockstep`, `runs/core-area-cut.md`).
 - **The wrapper writes a decision's hold in the cycle after the chain's row**
   since aa91626. It equals the old write in `S_DECIDE` only because
   `hold_windows` cannot change within a job, which `jc_top` ensures by taking
   each group's settings at its accept. A testbench that drives `jc_rls`
   directly must hold the settings through a job (`runs/rls-area-cut.md`).
+- **Block RAM reads without collision logic.** The wrappers' job RAM
+  (written in the running job's bank, read in the finished job's), the
+  control unit's counter pass copy (read at the next index) and the window
+  RAMs (reads kept off the half being written) are mapped with
+  `no_rw_check`. Each rests on a rule of its unit that the lockstep runs
+  against 554de45 exercise (`est-lockstep`, `ctl-lockstep`,
+  `group-lockstep`) but no proof covers.
 - **`radio_frame` has no board timing budget.** It is one reference period
   wide and sampled by `cor_clk` at the same frequency with a fixed phase, so
   a board whose pulse edges fall at the sampling edge can miss every pulse
