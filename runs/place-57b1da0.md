@@ -89,20 +89,20 @@ until we stopped it, so the committed seed has no placement.
 router1 on the placements of seeds 2 to 4, side by side beside the release
 targets, with `PNR_ROUTE_HOURS=2.5` (restarted after the stop below). Arcs
 left in the queue, with cbf8382's trial (`runs/place-cbf8382.md`) and the
-variant without the wrappers' block RAMs (expA below):
+variant without the wrappers' block RAMs (below):
 
 | Run | Arcs | 600 s | 1,800 s | 3,600 s | 5,400 s | At the stop |
 |---|---|---|---|---|---|---|
 | 57b1da0 seed 2 | 297,823 | 237,825 | 236,827 | 236,451 | 236,335 | 236,260 at 7,093 s |
 | 57b1da0 seed 3 | 297,748 | 201,042 | 158,735 | 105,592 | 71,265 | 54,575 at 7,177 s |
 | 57b1da0 seed 4 | 297,869 | 203,830 | 141,694 | 108,506 | 77,377 | 51,260 at 7,184 s |
-| expA seed 1 | 305,846 | 224,591 | 173,570 | 115,725 | 77,531 | 70,062 at 6,132 s |
+| Without wrapper block RAMs, seed 1 | 305,846 | 224,591 | 173,570 | 115,725 | 77,531 | 70,062 at 6,132 s |
 | cbf8382 seeds 1 to 4 | 317,662 to 317,807 | 186,442 to 196,547 | 127,665 to 130,861 | 89,214 to 93,503 | 68,874 to 79,209 | 55,342 to 65,286 at 7,200 s |
 
 Seeds 3 and 4 have as many arcs left at 5,400 s as cbf8382's seeds,
 although they start with 20,000 fewer, and seed 2 stopped gaining after
-600 s: from then on each thousand arcs took 90 to 320
-s with few rip-ups. No seed finished, so there is no routed figure, hold,
+600 s: from then on each thousand arcs took 90 to 320 s, with few
+rip-ups. No seed finished, so there is no routed figure, hold,
 routed crossing check or bitstream.
 
 To see where router1 spends its time, we ran it again on seed 2's placement
@@ -130,12 +130,13 @@ rls_pipe.fifth_c3[3]  flip-flop (69,11)       ->  flip-flop (112,8)
 The multipliers of a sum are fixed in neighbouring sites of row Y10, but the
 registers between them and the adders are free, and the placer spreads them
 over 40 to 60 columns along the row. The estimator reset leaves one LUT for
-8,473 flip-flops on fabric wires and is ripped up again and again. Both are
-structure, not area, which is why the cut did not help.
+8,473 flip-flops on fabric wires, and its arcs were routed about twice over
+in that time. Both come from the structure rather than the area, which
+would explain why the cut did not help.
 
 ## Variants tried beside
 
-- **Without the wrappers' block RAMs (expA).** 57b1da0 with the wrapper cut
+- **Without the wrappers' block RAMs.** 57b1da0 with the wrapper cut
   (d935390) reverted and its block RAM rules taken out, 62,532
   TRELLIS_COMB. Seed 1 placed with a wire length of 711,078, 6% less than
   seeds 2 to 4 of 57b1da0, but routed no faster (table above). So the
