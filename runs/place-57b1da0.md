@@ -64,9 +64,10 @@ minutes. A third placement that kept each group's wrapper and buffers in a
 region around its block RAMs did not leave the strict legaliser in 20
 minutes either. All three were stopped.
 
-So 9% fewer LUT sites did not make routing faster. The wrappers now read
-their job RAMs from the block RAM rows, which also hold the window buffers
-that the wrappers and correlators read, and the wire length went up by 6%.
+So 9% fewer LUT sites did not make routing faster, and the wire length
+went up by 6%. The wrappers now read their job RAMs from the block RAM
+rows, but a variant without those block RAMs (below) did not route faster
+either.
 
 ## Placement of 57b1da0
 
