@@ -170,7 +170,8 @@ SYNTH_RESETS = {"TRELLIS_FF": ("LSR", "CLK"), "IDDRX2F": ("RST", "SCLK"),
                 "ODDRX1F": ("RST", "SCLK"), "ODDRX2F": ("RST", "SCLK")}
 SYNTH_LOGIC = {"LUT4": ("A", "B", "C", "D"), "$_TBUF_": ("A", "E"),
                "PFUMX": ("ALUT", "BLUT", "C0"), "L6MUX21": ("D0", "D1", "SD"),
-               "CCU2C": ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN")}
+               "CCU2C": ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"),
+               "DCCA": ("CLKI",)}
 SYNTH_UNCLOCKED = {"EHXPLLL"}
 
 

@@ -124,7 +124,7 @@ $(NET_MAPPED)/jc_top_net.v: $(NET_MAPPED)/jc_top.json
 NET_YOSYS_SIM := /usr/local/share/yosys/ecp5
 NET_MAPPED_MODELS := +define+NO_INCLUDES $(NET_YOSYS_SIM)/common_sim.vh $(NET_YOSYS_SIM)/ccu2c_sim.vh \
   /usr/local/share/yosys/simcells.v \
-  $(addprefix sim/ecp5/,EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv DELAYF.sv ODDRX1F.sv MULT18X18D.sv DP16KD.sv)
+  $(addprefix sim/ecp5/,EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv DELAYF.sv ODDRX1F.sv MULT18X18D.sv DP16KD.sv DCCA.sv)
 
 $(NET_MAPPED)/obj/Vtb_top: $(NET_MAPPED)/jc_top_net.v $$(NET_TB) $$(TB_CPP) $$(TB_HDR) $$(MODEL_LIB) \
   $(filter-out +%,$(NET_MAPPED_MODELS))

@@ -45,7 +45,7 @@ test-pintest-bad: test-pintest
 
 # ECP5 PRIMITIVE MODELS
 # Each model has a unit test run in Verilator and in Icarus.
-ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F CCU2C MULT18X18D
+ECP5_MODELS := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F DELAYF ODDRX1F CCU2C MULT18X18D DCCA
 ECP5_SIM    := $(BUILD)/ecp5
 VERILATOR_SIM_FLAGS := --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 
@@ -66,9 +66,10 @@ test-ecp5-$(call ecp5_lower,$(1)):
 endef
 $(foreach m,$(ECP5_MODELS),$(eval $(call ECP5_MODEL_TEST,$(m))))
 
-# Three deliberately wrong copies of the models must fail their tests: the
+# Four deliberately wrong copies of the models must fail their tests: the
 # PLL with every output divider one larger, the gearing with its bit order
-# reversed, and the multiplier with its operands never sign-extended.
+# reversed, the multiplier with its operands never sign-extended, and the
+# global buffer with its enable ignored.
 TESTS += ecp5-models-bad
 test-ecp5-models-bad:
 	@scripts/run_test ecp5-models-bad 300 sh -c '\
@@ -87,7 +88,12 @@ test-ecp5-models-bad:
 	  iverilog -g2012 -o $(ECP5_SIM)/bad/mult.vvp $(ECP5_SIM)/bad/MULT18X18D.sv sim/ecp5/tests/tb_mult18x18d.sv && \
 	  { vvp -n $(ECP5_SIM)/bad/mult.vvp > $(ECP5_SIM)/bad/mult.out; \
 	    ! grep -q "^PASS" $(ECP5_SIM)/bad/mult.out && grep -q "^FAIL" $(ECP5_SIM)/bad/mult.out; } && \
-	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out $(ECP5_SIM)/bad/mult.out | head -6'
+	  sed "s/assign CLKO = CLKI & CE;/assign CLKO = CLKI;/" sim/ecp5/DCCA.sv > $(ECP5_SIM)/bad/DCCA.sv && \
+	  ! cmp -s sim/ecp5/DCCA.sv $(ECP5_SIM)/bad/DCCA.sv && \
+	  iverilog -g2012 -o $(ECP5_SIM)/bad/dcca.vvp $(ECP5_SIM)/bad/DCCA.sv sim/ecp5/tests/tb_dcca.sv && \
+	  { vvp -n $(ECP5_SIM)/bad/dcca.vvp > $(ECP5_SIM)/bad/dcca.out; \
+	    ! grep -q "^PASS" $(ECP5_SIM)/bad/dcca.out && grep -q "^FAIL" $(ECP5_SIM)/bad/dcca.out; } && \
+	  grep -h "^FAIL" $(ECP5_SIM)/bad/pll.out $(ECP5_SIM)/bad/iddr.out $(ECP5_SIM)/bad/mult.out $(ECP5_SIM)/bad/dcca.out | head -8'
 
 # TOP-LEVEL SOURCES
 # A unit whose module is not in rtl/, or that is named in TOP_STANDINS, is
@@ -244,6 +250,18 @@ test-regions-bad: test-synth-top
 	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_bad.py > $(TOP_BUILD)/regions_bad.log 2>&1 && \
 	  grep "regions: only 0 link cells" $(TOP_BUILD)/regions_bad.log'
 
+# The same on the pipeline's sum regions: a copy that looks for the sums'
+# adders under other names.
+TESTS += regions-pv-bad
+test-regions-pv-bad: test-synth-top
+	@scripts/run_test regions-pv-bad 300 sh -c 'mkdir -p $(TOP_BUILD) && \
+	  sed "s/(\"u_pair_a\", \"u_pair_b\", \"u_four\")/(\"u_pair_x\", \"u_pair_y\", \"u_fourx\")/" flow/regions.py \
+	    > $(TOP_BUILD)/regions_pv_bad.py && \
+	  ! cmp -s flow/regions.py $(TOP_BUILD)/regions_pv_bad.py && \
+	  ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf \
+	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_pv_bad.py > $(TOP_BUILD)/regions_pv_bad.log 2>&1 && \
+	  grep "regions: part 0 of the pipeline.s sums has [0-9]* flops and 0 adder cells" $(TOP_BUILD)/regions_pv_bad.log'
+
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad
 test-synth-report-bad: test-synth-top
@@ -261,7 +279,7 @@ test-tb-collect:
 	  rtl/top/jc_collect.sv sim/top/tb_jc_collect.sv --top-module tb_jc_collect \
 	  -Mdir $(TOP_BUILD)/tb_collect -o tb && $(TOP_BUILD)/tb_collect/tb'
 
-TB_CLOCKS_SRC := sim/ecp5/EHXPLLL.sv rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv \
+TB_CLOCKS_SRC := sim/ecp5/EHXPLLL.sv sim/ecp5/DCCA.sv rtl/common/jc_reset_sync.sv rtl/common/jc_sync_bits.sv \
   rtl/top/jc_clocks_pkg.sv
 
 TESTS += tb-clocks

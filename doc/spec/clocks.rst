@@ -227,7 +227,13 @@ synchronizer's output, and the pad keeps the Ethernet root near the RGMII
 pins.
 
 ``est_rst_n`` is one net from its synchronizer to every reset flip-flop of
-the estimator domain. The shared RLS pipeline has no reset, and
+the estimator domain, carried on a global line: the synchronizer's output,
+inverted, drives a DCCA, and synthesis folds the second inversion into the
+flip-flops' reset inputs and into the few LUTs that read the reset as data.
+Built from fabric wires through one LUT, the net (8,473 reset inputs at
+57b1da0) took a tenth of router1's search (``runs/place-57b1da0.md``). Its
+release is timed like any ``est_clk`` path, from the synchronizer's last
+flop through the buffer. The shared RLS pipeline has no reset, and
 ``ctl_rst_n`` and ``link_arst_n`` have no leaves. Groups 0 to 6 rely on
 leaving reset in the same cycle, because each starts its phase counter at a
 fixed offset from group 0 and the shared pipeline takes their slots by that

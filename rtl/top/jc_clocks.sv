@@ -149,7 +149,19 @@ module jc_clocks
 
   // DOMAIN RESETS
   jc_reset_sync ctl_sync (.clk(ctl_clk), .arst_n(ctl_arst_n), .rst_n(ctl_rst_n));
-  jc_reset_sync est_sync (.clk(est_clk), .arst_n(est_arst_n), .rst_n(est_rst_n));
+  // The estimator reset reaches about 8,500 flops across the device. It
+  // leaves its synchronizer on a global line through a DCCA, so that the
+  // router does not build that tree from fabric wires; synthesis folds the
+  // two inversions into the flops' reset inputs. Its release is timed from
+  // the synchronizer through the buffer like any est_clk path.
+  logic est_rst_n_local;
+  logic est_rst_global;
+
+  jc_reset_sync est_sync (.clk(est_clk), .arst_n(est_arst_n), .rst_n(est_rst_n_local));
+
+  DCCA est_rst_buf (.CLKI(!est_rst_n_local), .CE(1'b1), .CLKO(est_rst_global));
+
+  assign est_rst_n = !est_rst_global;
   jc_reset_sync cor_sync (.clk(cor_clk), .arst_n(cor_arst_n), .rst_n(cor_rst_n));
   jc_reset_sync eth_sync (.clk(eth_clk), .arst_n(eth_arst_n), .rst_n(eth_rst_n));
 
