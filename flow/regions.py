@@ -30,18 +30,18 @@ for kv in ctx.cells:       # the binding's iterator works only in a plain loop
     cells.append(kv.first)
 
 # The shared pipeline's six five-term sums of P times the regressor, each
-# with its 30 products, beside its own five multipliers. flow/floorplan.py
-# puts product j of part k at site 5k + j of blocks 5 to 12 of multiplier row
-# Y10. Without a region the placer put all six sum trees at X100 to X121,
-# up to 60 columns from the multipliers of parts 0 to 2, and router1 spent
-# more than half of its search on those products' nets and the rest of the
-# pipeline's (runs/place-57b1da0.md). A region holds the product registers
-# (pv_c2), the two pair adders, the four-term adder and their registers; the
-# fifth adder and the magnitude OR stay free, so that only two 32-bit words
-# of each part cross the row.
+# beside its own five multipliers. flow/floorplan.py puts product j of part k
+# at site 5k + j of blocks 5 to 12 of multiplier row Y10. Without a region the
+# placer put all six sum trees at X100 to X121, up to 60 columns from the
+# multipliers of parts 0 to 2, and router1 spent more than half of its search
+# on those products' nets and the rest of the pipeline's
+# (runs/place-57b1da0.md). A region holds each part's registers: its products
+# (pv_c2), the two pair sums, the fifth term and the four-term sum. The
+# adders are placed freely and follow them; a region that also held the
+# adders left the static placer's strict legaliser running for more than 15
+# minutes on six seeds.
 PV_ROW, PV_BLOCKS = 10, range(5, 13)
 PV_NETS = {"pv_c2": 180, "pair_a_c3": 32, "pair_b_c3": 32, "fifth_c3": 32, "four_c4": 32, "fifth_c4": 32}
-PV_ADDERS = ("u_pair_a", "u_pair_b", "u_four")
 PV_FEWEST_FF = 5 * 32 + 5 * 32       # kept bits of the products and registers of one part
 
 
@@ -57,14 +57,8 @@ def pv_regions():
         raise RuntimeError("regions: multiplier row Y%d has %d sites, expected 52" % (PV_ROW, len(row)))
     sites = [row[4 * b + i] for b in PV_BLOCKS for i in range(4)]
     members = {k: [] for k in range(6)}
-    ff_count = {k: 0 for k in range(6)}
     net_re = re.compile(r"^rls_pipe\.(%s)\[(\d+)\]$" % "|".join(PV_NETS))
-    adder_re = re.compile(r"^rls_pipe\.g_pi\[(\d)\]\.(%s)\." % "|".join(PV_ADDERS))
     for name in cells:
-        m = adder_re.match(name)
-        if m:
-            members[int(m.group(1))].append(name)
-            continue
         if not name.startswith("rls_pipe.") or ctx.cells[name].type != "TRELLIS_FF":
             continue
         q = ctx.cells[name].ports["Q"].net
@@ -72,17 +66,16 @@ def pv_regions():
         if m:
             k = int(m.group(2)) // PV_NETS[m.group(1)]
             members[k].append(name)
-            ff_count[k] += 1
     for k in range(6):
         xs = [sites[5 * k + j][0] for j in range(5)]
         x0, x1, y0, y1 = min(xs) - 1, max(xs) + 2, 3, 22
-        if ff_count[k] < PV_FEWEST_FF or len(members[k]) - ff_count[k] < 3 * 16:
-            raise RuntimeError("regions: part %d of the pipeline's sums has %d flops and %d adder cells"
-                               % (k, ff_count[k], len(members[k]) - ff_count[k]))
+        if len(members[k]) < PV_FEWEST_FF:
+            raise RuntimeError("regions: part %d of the pipeline's sums has %d flops, expected %d"
+                               % (k, len(members[k]), PV_FEWEST_FF))
         ctx.createRectangularRegion("pv%d" % k, x0, y0, x1, y1)
         for c in members[k]:
             ctx.constrainCellToRegion(c, "pv%d" % k)
-        print("regions: %d cells of the pipeline's sum %d in X%d to X%d, Y%d to Y%d"
+        print("regions: %d flops of the pipeline's sum %d in X%d to X%d, Y%d to Y%d"
               % (len(members[k]), k, x0, x1, y0, y1))
 
 
