@@ -250,17 +250,16 @@ test-regions-bad: test-synth-top
 	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_bad.py > $(TOP_BUILD)/regions_bad.log 2>&1 && \
 	  grep "regions: only 0 link cells" $(TOP_BUILD)/regions_bad.log'
 
-# The same on the pipeline's sum regions: a copy that looks for the sums'
-# adders under other names.
+# The same on the pipeline's sum regions: a copy that looks for the product
+# registers under another name.
 TESTS += regions-pv-bad
 test-regions-pv-bad: test-synth-top
 	@scripts/run_test regions-pv-bad 300 sh -c 'mkdir -p $(TOP_BUILD) && \
-	  sed "s/(\"u_pair_a\", \"u_pair_b\", \"u_four\")/(\"u_pair_x\", \"u_pair_y\", \"u_fourx\")/" flow/regions.py \
-	    > $(TOP_BUILD)/regions_pv_bad.py && \
+	  sed "s/\"pv_c2\": 180/\"pv_cx\": 180/" flow/regions.py > $(TOP_BUILD)/regions_pv_bad.py && \
 	  ! cmp -s flow/regions.py $(TOP_BUILD)/regions_pv_bad.py && \
 	  ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf \
 	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_pv_bad.py > $(TOP_BUILD)/regions_pv_bad.log 2>&1 && \
-	  grep "regions: part 0 of the pipeline.s sums has [0-9]* flops and 0 adder cells" $(TOP_BUILD)/regions_pv_bad.log'
+	  grep "regions: part 0 of the pipeline.s sums has 160 flops, expected 320" $(TOP_BUILD)/regions_pv_bad.log'
 
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad

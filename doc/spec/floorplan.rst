@@ -144,19 +144,19 @@ creates without a hierarchical name (some carry cells) are not constrained.
 
 The shared pipeline's six sums of P times the regressor each have a region
 beside their own five multipliers, which take sites 5k to 5k + 4 of blocks 5
-to 12 of row Y10. A region holds the part's product registers (``pv_c2``),
-its two pair adders and the four-term adder with their registers; the fifth
-adder and the magnitude OR are placed freely, so two 32-bit words of each part
-leave the region. Without the regions the placer put all six sum trees at X100
-to X121, up to 60 columns from the multipliers of parts 0 to 2, and the nets
-of the pipeline took 55% of router1's search (``runs/place-57b1da0.md``).
+to 12 of row Y10. A region holds the part's registers: its products
+(``pv_c2``), the two pair sums, the fifth term and the four-term sum (320
+flip-flops). The adders are placed freely and follow them. Without the
+regions the placer put all six sum trees at X100 to X121, up to 60 columns
+from the multipliers of parts 0 to 2, and the nets of the pipeline took 55% of
+router1's search (``runs/place-57b1da0.md``).
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Region
-   * - Part k's sum cells, k = 0 to 5
+   * - Part k's sum registers, k = 0 to 5
      - from one column left of its first multiplier's tile to two columns
        right of its last, Y3 to Y22
 
@@ -201,8 +201,8 @@ expected (1,000 of the link receiver, 300 in the correction region, 500 of
 the UDP streamer, 10,000 of group 7's core and two correction leaf cells),
 and ``regions-bad`` shows it
 stopping on a copy that looks for the link receiver under another name. It
-also stops when a part of the pipeline's sums has fewer than 320 flip-flops
-or 48 adder cells, and ``regions-pv-bad`` shows it stopping on a copy that
-looks for the adders under other names.
+also stops when a part of the pipeline's sums has fewer than 320 flip-flops,
+and ``regions-pv-bad`` shows it stopping on a copy that looks for the product
+registers under another name.
 Placement itself is not run in CI. The static placer took 22 and 29 minutes
 on the netlists of d4c62df and 7e82d85 (``runs/impl-route.md``).
