@@ -19,7 +19,7 @@ rc = rc_file.read_text().strip() if rc_file.exists() else "missing"
 seed = re.search(r"seed(\d+)", run_dir.name)
 print(f"run {run_dir}: nextpnr exit {rc}")
 if rc != "0":
-    failures.append(f"nextpnr exit {rc}")
+    failures.append(f"nextpnr exit {rc}" + (", placement or routing stopped by the flow's time limit" if rc == "124" else ""))
 
 # A run whose routing did not finish has only the report after placement,
 # whose frequencies are the placer's estimate.

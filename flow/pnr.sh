@@ -22,11 +22,15 @@ opts="--85k --package CABGA756 --speed 8 --placer static --router router1 --thre
 # the other missed (runs/impl-route.md). PNR_PLACE_TIMING=0 places without
 # them.
 route_hours=${PNR_ROUTE_HOURS:-5}
+# The static placer's strict legaliser has run for hours without finishing on
+# some seeds (runs/place-868d687.md), so placement has its own limit; a seed
+# that reaches it fails with exit 124 and no placement.
+place_minutes=${PNR_PLACE_MINUTES:-45}
 place_opts=
 [ "${PNR_PLACE_TIMING:-1}" = 0 ] && place_opts=--no-tmdriv
 
 place_hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $place_opts") | sha256sum | cut -c1-16)
-hash=$( (echo "$place_hash $route_hours"; cat flow/route_settings.py) | sha256sum | cut -c1-16)
+hash=$( (echo "$place_hash $route_hours $place_minutes"; cat flow/route_settings.py) | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/pnr.hash" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: seed $seed up to date ($hash)"
   exit 0
@@ -41,13 +45,14 @@ if [ -f "$out/placed.json" ] && [ "$(cat "$out/place.hash" 2>/dev/null)" = "$pla
 else
   rm -f "$out/place.hash" "$out/placed.json"
   set +e
-  nextpnr-ecp5 $opts $place_opts --json "$synth/jc_top.json" --lpf "$lpf" --pre-pack flow/floorplan.py --pre-place flow/regions.py \
+  timeout "${place_minutes}m" nextpnr-ecp5 $opts $place_opts --json "$synth/jc_top.json" --lpf "$lpf" --pre-pack flow/floorplan.py --pre-place flow/regions.py \
     --no-route --report "$out/placed_report.json" --write "$out/placed.json" \
     --log "$out/place.log" > /dev/null 2>&1
   rc=$?
   set -e
   echo "$rc" > "$out/nextpnr.rc"
   if [ "$rc" -ne 0 ]; then
+    [ "$rc" -eq 124 ] && echo "pnr: seed $seed placement stopped after $place_minutes minutes" >&2
     rm -f "$out/placed.json"
     echo "$hash" > "$out/pnr.hash"
     exit "$rc"

@@ -37,9 +37,7 @@ for kv in ctx.cells:       # the binding's iterator works only in a plain loop
 # on those products' nets and the rest of the pipeline's
 # (runs/place-57b1da0.md). A region holds each part's registers: its products
 # (pv_c2), the two pair sums, the fifth term and the four-term sum. The
-# adders are placed freely and follow them; a region that also held the
-# adders left the static placer's strict legaliser running for more than 15
-# minutes on six seeds.
+# adders are placed freely and follow them (runs/place-868d687.md).
 PV_ROW, PV_BLOCKS = 10, range(5, 13)
 PV_NETS = {"pv_c2": 180, "pair_a_c3": 32, "pair_b_c3": 32, "fifth_c3": 32, "four_c4": 32, "fifth_c4": 32}
 PV_FEWEST_FF = 5 * 32 + 5 * 32       # kept bits of the products and registers of one part
