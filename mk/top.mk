@@ -287,8 +287,8 @@ test-tb-clocks:
 	  sim/top/tb_jc_clocks.sv --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/tb_clocks -o tb && \
 	  $(TOP_BUILD)/tb_clocks/tb +ecp5_pll_lock_ns=2000'
 
-# A collector whose poll pointer stays at stream 0 and an Ethernet reset that ignores the Ethernet
-# PLL must each fail their testbench.
+# A collector whose poll pointer stays at stream 0, an Ethernet reset that ignores the Ethernet
+# PLL and an estimator reset level that never asserts must each fail their testbench.
 TESTS += tb-top-bad
 test-tb-top-bad:
 	@scripts/run_test tb-top-bad 300 sh -c 'mkdir -p $(TOP_BUILD)/bad && \
@@ -302,7 +302,14 @@ test-tb-top-bad:
 	    --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/bad/clocks -o tb && \
 	  { ! $(TOP_BUILD)/bad/collect/tb > $(TOP_BUILD)/bad/collect.out 2>&1; } && grep "^FAIL" $(TOP_BUILD)/bad/collect.out && \
 	  { ! $(TOP_BUILD)/bad/clocks/tb +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/clocks.out 2>&1; } && \
-	  grep "^FAIL" $(TOP_BUILD)/bad/clocks.out'
+	  grep "^FAIL" $(TOP_BUILD)/bad/clocks.out && \
+	  sed "s/assign est_rst_level_n = est_rst_n_local;/assign est_rst_level_n = 1'"'"'b1;/" rtl/top/jc_clocks.sv \
+	    > $(TOP_BUILD)/bad/jc_clocks_level.sv && \
+	  ! cmp -s rtl/top/jc_clocks.sv $(TOP_BUILD)/bad/jc_clocks_level.sv && \
+	  verilator $(TOP_TB_FLAGS) $(TB_CLOCKS_SRC) $(TOP_BUILD)/bad/jc_clocks_level.sv sim/top/tb_jc_clocks.sv \
+	    --top-module tb_jc_clocks -Mdir $(TOP_BUILD)/bad/clocks_level -o tb && \
+	  { ! $(TOP_BUILD)/bad/clocks_level/tb +ecp5_pll_lock_ns=2000 > $(TOP_BUILD)/bad/clocks_level.out 2>&1; } && \
+	  grep "^FAIL est_rst_n" $(TOP_BUILD)/bad/clocks_level.out'
 
 # FOUR-STATE SMOKE TEST
 # Icarus runs the elaborated top level, written out by Yosys as plain Verilog

@@ -233,7 +233,13 @@ flip-flops' reset inputs and into the few LUTs that read the reset as data.
 Built from fabric wires through one LUT, the net (8,473 reset inputs at
 57b1da0) took a tenth of router1's search (``runs/place-57b1da0.md``). Its
 release is timed like any ``est_clk`` path, from the synchronizer's last
-flop through the buffer. The shared RLS pipeline has no reset, and
+flop through the buffer. The control unit takes the same reset as
+``est_rst_level_n``, on fabric wires from the synchronizer's last flop,
+because it also samples the reset as a status level in ``ctl_clk`` and the
+crossing check allows no logic, the buffer's two inverters included, before a
+first stage (``runs/place-868d687.md``). Both nets leave one flop, so the
+control unit's estimator flip-flops leave reset at the same edge as the rest.
+The shared RLS pipeline has no reset, and
 ``ctl_rst_n`` and ``link_arst_n`` have no leaves. Groups 0 to 6 rely on
 leaving reset in the same cycle, because each starts its phase counter at a
 fixed offset from group 0 and the shared pipeline takes their slots by that

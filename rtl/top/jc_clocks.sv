@@ -17,7 +17,8 @@ module jc_clocks
   output logic         link_arst_n,     // asynchronous, released by jc_link_rx in link_clk
   output logic         ref_locked,      // asynchronous level
   output logic         eth_locked,      // asynchronous level
-  output logic         est_rst_n,
+  output logic         est_rst_n,       // on a global line
+  output logic         est_rst_level_n, // est_rst_n at its synchronizer, on fabric wires
   output logic         ctl_rst_n,
   output logic         cor_rst_n,
   output logic         eth_rst_n,
@@ -162,6 +163,14 @@ module jc_clocks
   DCCA est_rst_buf (.CLKI(!est_rst_n_local), .CE(1'b1), .CLKO(est_rst_global));
 
   assign est_rst_n = !est_rst_global;
+
+  // The control unit samples the estimator reset as a status level in
+  // ctl_clk. Through the buffer that level would reach its synchronizer
+  // through two inverters and the DCCA, and the crossing check allows no
+  // logic before a first stage, so the control unit takes the reset at the
+  // synchronizer's flop. Both nets leave the same flop, so every estimator
+  // flip-flop still leaves reset at the same edge.
+  assign est_rst_level_n = est_rst_n_local;
   jc_reset_sync cor_sync (.clk(cor_clk), .arst_n(cor_arst_n), .rst_n(cor_rst_n));
   jc_reset_sync eth_sync (.clk(eth_clk), .arst_n(eth_arst_n), .rst_n(eth_rst_n));
 

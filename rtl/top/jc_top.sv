@@ -53,6 +53,7 @@ module jc_top
   logic         ref_locked;
   logic         eth_locked;
   logic         est_rst_n;
+  logic         est_rst_level_n;
   logic         ctl_rst_n;
   logic         cor_rst_n;
   logic         eth_rst_n;
@@ -72,6 +73,7 @@ module jc_top
     .ref_locked,
     .eth_locked,
     .est_rst_n,
+    .est_rst_level_n,
     .ctl_rst_n,
     .cor_rst_n,
     .eth_rst_n,
@@ -425,7 +427,7 @@ module jc_top
     .ctl_clk,
     .ctl_rst_n,
     .est_clk,
-    .est_rst_n,
+    .est_rst_n      (est_rst_level_n),
     .cor_clk,
     .cor_rst_n      (cor_ctl_rst_n),
     .eth_clk,

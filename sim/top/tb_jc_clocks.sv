@@ -18,7 +18,7 @@ module tb_jc_clocks;
 
   // DUT
   logic est_clk, ctl_clk, cor_clk, eth_clk, eth_clk90;
-  logic link_arst_n, ref_locked, eth_locked, est_rst_n, ctl_rst_n, cor_rst_n, eth_rst_n;
+  logic link_arst_n, ref_locked, eth_locked, est_rst_n, est_rst_level_n, ctl_rst_n, cor_rst_n, eth_rst_n;
   logic ctl_est_rst_n, ctl_cor_rst_n, ctl_eth_rst_n;
   logic est_cor_rst_n, cor_est_rst_n, est_eth_rst_n, eth_est_rst_n;
   clocks_cfg_t  cfg = '0;
@@ -27,11 +27,19 @@ module tb_jc_clocks;
   jc_clocks dut (
     .ref_clk, .xtal_25m(xtal), .board_reset_n,
     .est_clk, .ctl_clk, .cor_clk, .eth_clk, .eth_clk90,
-    .link_arst_n, .ref_locked, .eth_locked, .est_rst_n, .ctl_rst_n, .cor_rst_n, .eth_rst_n,
+    .link_arst_n, .ref_locked, .eth_locked, .est_rst_n, .est_rst_level_n, .ctl_rst_n, .cor_rst_n, .eth_rst_n,
     .ctl_est_rst_n, .ctl_cor_rst_n, .ctl_eth_rst_n,
     .est_cor_rst_n, .cor_est_rst_n, .est_eth_rst_n, .eth_est_rst_n,
     .cfg, .stat
   );
+
+  // The estimator reset on its global line and at its synchronizer are the
+  // same level.
+  always @(est_rst_n or est_rst_level_n)
+    #0.001 if (est_rst_n !== est_rst_level_n) begin
+      $display("FAIL est_rst_n %b and est_rst_level_n %b differ at %0.3f", est_rst_n, est_rst_level_n, $realtime);
+      errors++;
+    end
 
   // SYNCHRONOUS RELEASE
   // Every synchronized reset may rise only at a rising edge of its own clock.

@@ -36,7 +36,7 @@ module jc_pin_test (
   jc_clocks clocks (
     .ref_clk, .xtal_25m, .board_reset_n,
     .est_clk, .ctl_clk, .cor_clk, .eth_clk, .eth_clk90,
-    .link_arst_n(), .ref_locked(), .eth_locked(), .est_rst_n, .ctl_rst_n, .cor_rst_n, .eth_rst_n,
+    .link_arst_n(), .ref_locked(), .eth_locked(), .est_rst_n, .est_rst_level_n(), .ctl_rst_n, .cor_rst_n, .eth_rst_n,
     .ctl_est_rst_n(), .ctl_cor_rst_n(), .ctl_eth_rst_n(),
     .est_cor_rst_n(), .cor_est_rst_n(), .est_eth_rst_n(), .eth_est_rst_n(),
     .cfg(CLOCKS_CFG_DEFAULT), .stat(clocks_stat)
