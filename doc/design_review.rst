@@ -306,7 +306,11 @@ it last showed.
      - ``make pnr``
      - open: router2 between 18,800 and 19,800 overused wires from
        iteration 30 to 54 on d4c62df, router1 23,895 of 309,189 arcs left
-       after 106 minutes on 23462b1 (``runs/impl-route.md``)
+       after 106 minutes on 23462b1 (``runs/impl-route.md``). At 868d687,
+       with the estimator reset on a global line and the pipeline's sum
+       registers beside their multipliers, seed 3 routed in 6,534 s, seed 2
+       stalled with 72,746 arcs left, and seeds 1 and 4 did not leave the
+       static placer's legaliser (``runs/place-868d687.md``)
    * - I2
      - Handshakes across unit boundaries were combinational: the collector's
        search into every wrapper's ready, the extraction unit's select of
@@ -649,14 +653,19 @@ it last showed.
        the placement of cde321c they were four of the five worst estimator
        unit pairs, up to 13.31 ns on the rough walk against 10.85 ns.
      - medium
-     - None in this image. One kept leaf flop per unit (28, ce04dfa) took
-       the reset paths off the walk's worst pairs, but flip-flops on
-       different reset nets cannot share a slice, and the legalised placement
-       grew by 11% in wire and did not route in an hour on four seeds. The
-       leaves were taken out; the correction and Ethernet domains keep two
-       each.
+     - Since abe68b9 the reset leaves its synchronizer on a global line (a
+       DCCA), still one net, so every flip-flop leaves reset at the same
+       edge; the control unit takes it at the synchronizer's flop
+       (881dd2d). One kept leaf flop per unit (28, ce04dfa) had taken the
+       reset paths off the walk's worst pairs, but flip-flops on different
+       reset nets cannot share a slice, and the legalised placement grew by
+       11% in wire and did not route in an hour on four seeds. The leaves
+       were taken out; the correction and Ethernet domains keep two each.
      - The routed recovery paths of the estimator clock
-     - open: on seed 3 of the release run at 38d0065, the only seed that
+     - fixed on the one routed seed of the global line: on seed 3 of
+       868d687 no reset recovery path is among the 35 failing ``est_clk``
+       unit pairs (``runs/place-868d687.md``). Before it, on seed 3 of the
+       release run at 38d0065, the only seed that
        finished routing, 1-level paths from the estimator reset root fail
        by up to 2.30 ns (into ``cor_tx.drops``, ``udp_tx.raw_copy``,
        ``udp_tx.est_pack``, the extraction unit; ``runs/release.md``). At

@@ -43,7 +43,7 @@ and other long runs (`runs/place-57b1da0.md`).
 | `make group-lockstep` | The group RTL of an earlier commit (`GROUP_LOCKSTEP_REF`, 554de45 by default) beside every `jc_group` and `jc_group_share` of the group smoke, pair and share testbenches and four top-level cases, every output compared in every cycle (needs the git history) |
 | `make ctl-lockstep` | `jc_ctl` of an earlier commit (`CTL_LOCKSTEP_REF`, 554de45 by default) beside the tree's under `tb_ctl`, every output compared at every edge of every clock, and its register file beside the tree's under random requests, resets and inputs (needs the git history) |
 | `make shift-equiv` | Proof that `jc_rls_shift` equals an earlier commit's (`SHIFT_REF`, d5cf7c6 by default) from any register state, with its carry cells and with the Verilator sum (needs the git history) |
-| `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture; `pnr-seeds` fails unless every seed is reported and the committed seed (1) and one other pass |
+| `make pnr SEED=n`, `make pnr-seeds` | Place and route of the whole image, report, crossing check, hold check on routed delays, failing paths by unit, placement picture; `pnr-seeds` fails unless every seed is reported and the committed seed (1) and one other pass; a placement stops after `PNR_PLACE_MINUTES` (45) |
 | `make congestion SEED=n` | router2's congestion maps of a seed's placement, summed by blocks of the die with the units placed in the hottest ones (stopped after `CONG_MINUTES`, 60 by default) |
 | `python3 flow/place_paths.py PLACED.json CLOCK` | Rough path listing by unit from a placed netlist (nextpnr prints paths only after routing) |
 | `make link-ooc`, `group-ooc`, `est-ooc`, `est-pipe-ooc`, ... | Each unit timed alone out of context |
@@ -82,27 +82,48 @@ four routers also reached the limit, with 24,020 to 36,483 arcs left
 
 The RTL on main has changed since release 1.0 (the dual-clock FIFO flush,
 the reset pairs of every crossing, the SPI target's reset rule, the
-lag-move settle rules and the restart after a change of load) and has not
-been routed. With those fixes alone (d5cf7c6) the image packed into 73,470
-LUT sites (87.8%), and neither placer legalised it. Eight cuts with every
-output unchanged, each checked against the commit before it by a proof or
-a lockstep run, bring it to 42,681 LUT4, 6,220 CCU2C, 486 DPR16X4, 58,592
-flip-flops and 171 DP16KD, 60,920 LUT sites (72.8%) at 57b1da0, against
-66,560 at 715ac5e (`runs/place-cbf8382.md`, `runs/place-57b1da0.md`). The
-smaller image routes hardly faster. Seeds 2 to 4 placed in 12 to 15
-minutes, and after about 7,200 s router1 still had 236,260, 54,575 and
-51,260 arcs left on them when we stopped it, against 55,342 to 65,286 for
-cbf8382's seeds at the same time. Seed 1 did not leave the static placer's
-strict legaliser. No routed figure, hold,
-routed crossing check or bitstream of the changed RTL exists.
+lag-move settle rules and the restart after a change of load). With those
+fixes alone (d5cf7c6) the image packed into 73,470 LUT sites (87.8%), and
+neither placer legalised it. Eight cuts with every output unchanged, each
+checked against the commit before it by a proof or a lockstep run, brought
+it to 60,920 LUT sites at 57b1da0 (`runs/place-cbf8382.md`,
+`runs/place-57b1da0.md`), but that image routed hardly faster: router1
+spent 55% of its search on the shared pipeline's products, which ran 40 to
+60 columns from their multipliers to their adders, and 10% on the estimator
+reset, one LUT driving 8,473 reset inputs on fabric wires.
 
-The other release targets were run at 57b1da0 in a clean clone
-(`runs/place-57b1da0.md`): `tb-full` and `tb-full-excite` give 1,536 fresh
-corrections each with worst latencies of 422.4 and 429.1 us, as at
-715ac5e; `tb-lag-move-long` releases 0 of 1,568 records beyond the targets;
-line coverage is 95.8%; all 28 CI cases pass on the mapped netlist and
-the planted `tb_smoke` and `tb_large_lag` checks are caught;
-`est-pipe-long`, `est-pipe-live`, `est-pipe-netlist`, `extracttest-long` and
+**The changed image has one routed seed, seed 3 of 868d687**
+(`runs/place-868d687.md`). 868d687 carries the estimator reset on a global
+line (a DCCA) and keeps the registers of the pipeline's six product sums in
+regions beside their multipliers. It packs into 60,940 TRELLIS_COMB
+(72.9%, against 66,560 at 715ac5e). Seed 3 routed in 6,534 s (14,736 to
+17,025 s for release 1.0's seeds) and meets `eth_clk` (156.18 MHz),
+`cor_clk` (161.52), `ctl_clk` (64.64) and `link_clk` (185.32), with hold
+passing (worst 0.408 ns on 128,881 inputs) and a bitstream packed. It misses
+`est_clk` (64.37 MHz), the known issue, and the crossing check, on two
+causes: the control unit's status synchronizer saw the estimator reset
+through the global line's inverters (mended in 881dd2d, not routed), and a
+reset path from the control synchronizer into the correction side of the
+control unit's correction reset pair is 57 ps over its bound (known
+issues). Seed 2 placed but had 72,746 arcs left after 5,956 s and then
+stalled. Seeds 1 (the committed seed) and 4 did not leave the static
+placer's strict legaliser, so the committed seed has no placement, routed
+figure or bitstream, and the release gate is not met. Against release
+1.0's seed 3 (`runs/release-715ac5e.md`): `est_clk` 64.37 against 62.01
+MHz, `eth_clk` 156.18 against 146.93, `cor_clk` 161.52 against 152.35,
+`ctl_clk` 64.64 against 67.70 (its worst path, the register write decode
+from the SPI target into the correction configuration's load enables, runs
+through 10 LUT levels between X27 and X105, 0.70 ns longer), `link_clk`
+185.32 against 172.38.
+
+The top-level release targets ran at 3983f38, whose RTL is that of
+868d687, in a clean clone (`runs/place-868d687.md`): `tb-full` and
+`tb-full-excite` give 1,536 fresh corrections each with worst latencies of
+422.4 and 429.1 us, as at 715ac5e; `tb-lag-move-long` releases 0 of 1,568
+records beyond the targets; line coverage is 95.8%; all 28 CI cases pass on
+the mapped netlist and the planted `tb_smoke` and `tb_large_lag` checks are
+caught. The unit targets ran at 57b1da0, whose unit RTL is the same
+(`runs/place-57b1da0.md`): `est-pipe-long`, `est-pipe-live`, `est-pipe-netlist`, `extracttest-long` and
 `group-sim-long` pass; `est-pipe-ooc` reaches 134.81 MHz,
 `est-extract-ooc` 127.63 MHz, `group-ooc` 129.05 MHz, `ctl-ooc` and
 `ooc-out` meet every clock; `est-lockstep`, `core-lockstep`,
@@ -287,33 +308,45 @@ Met:
   register behind it, placed 17 rows away (`runs/out-ooc.md`). At 4991ed0
   seed 1 reaches 186.08 MHz; seeds 2 to 4 were not rerun. The path still
   has no EBR output register, which Yosys does not infer.
-- **Place and route takes most of a session, and the changed image has not
-  been routed.** router1 needed 12,059 to 14,640 s on the eight seeds at
-  7ae2bd7, 13,145 to 16,813 s at ca86b8e and 0733b10, where four of twelve
-  routers did not finish within 5 h (`runs/release-ca86b8e.md`), and 14,736
-  to 17,025 s at 715ac5e (`runs/release-715ac5e.md`). On the machine kind of
-  the clean runs since, the same placements of fcd27bb did not route within
-  the flow's 5 h limit (24,020 to 36,483 arcs left,
-  `runs/route-fcd27bb.md`). The image after the reset and estimator fixes
-  filled 87.8% of the LUT sites at d5cf7c6 and did not place. At cbf8382
-  (79.4%) router1 had 41,271 to 54,418 arcs left after 2.8 h
-  (`runs/place-cbf8382.md`). At 57b1da0 (72.8%) it does little better:
-  seeds 2 to 4 had 236,260, 54,575 and 51,260 arcs left after about
-  7,200 s, and seed 1's
-  placement did not leave the static placer's
-  strict legaliser in two tries (`runs/place-57b1da0.md`). In the first
-  1,500 s of a router1 run with `--debug-router` on seed 2, 55% of the nodes
-  searched were for the shared pipeline's nets and 10% for the estimator
-  reset net. The pipeline's P times
-  v product registers (`pv_c1`, `pv_c2`, `fifth_c3`) lie 37 to 56 columns
-  from the multipliers and adders they join, so each such arc searches a
-  wide congested stretch, and the estimator reset reaches 8,473 loads
-  through one LUT on fabric wires. Keeping those registers beside their
-  multipliers (a region per product block, or the multiplier's own output
-  registers) and taking the reset off the fabric are the next steps.
+- **The committed seed does not place, and one routed seed is all the
+  changed image has.** At 868d687 the static placer's strict legaliser did
+  not finish on seeds 1 and 4 (nor on seed 6 outside the flow's four),
+  where the seeds that placed left it within about three minutes; seed 2
+  placed but its router stalled with 72,746 arcs left after 5,956 s; seed 3
+  routed in 6,534 s (`runs/place-868d687.md`). On the same netlist with
+  other regions, and with the reset on fabric wires, other seeds stalled in
+  the same way (seeds 1 and 3 with no sum regions, seeds 2 and 4 with the
+  reset on fabric wires); no cause was found, since nextpnr prints nothing
+  from the legaliser. The flow now stops a placement after 45 minutes and
+  fails the seed (3983f38), where `make pnr-seeds` used to wait without end.
+  So the release gate (committed seed and one other) is not met, and there
+  is no bitstream of the committed seed. Before 868d687 router1 needed
+  14,736 to 17,025 s at 715ac5e (`runs/release-715ac5e.md`), did not finish
+  within 5 h on the same placements of fcd27bb (`runs/route-fcd27bb.md`),
+  and at 57b1da0 still had 51,260 to 236,260 arcs left after about
+  7,200 s (`runs/place-57b1da0.md`). The estimator reset on a global line
+  and the pipeline's sum registers beside their multipliers brought seed 3
+  to 120,278 arcs left at 600 s, against 201,042 to 237,825 at 57b1da0.
+- **A reset path into the control unit's correction reset pair is 57 ps
+  over its bound** on seed 3 of 868d687 (8.195 ns against one `cor_clk`
+  period, 8.138 ns), from the control reset's synchronizer and the control
+  unit's ready register into the pair's correction-side first stage, which
+  sits in the correction region at the pins (`runs/place-868d687.md`). Not
+  mended; a routed run of 881dd2d or later is needed to see whether it
+  recurs.
+- **The crossing fix for the estimator reset's status level is not
+  routed.** 881dd2d gives the control unit the estimator reset at its
+  synchronizer's flop, because through the global line the status
+  synchronizer saw it behind two inverters and the DCCA, which the crossing
+  check refuses on seed 3 of 868d687. The change is on fabric wires to
+  about 100 flip-flops and one first stage; it has not been placed and
+  routed.
 - **The routed image misses the estimator clock; three attempts have missed
   it.** At 715ac5e it reaches 59.09, 53.65, 62.01 and 57.36 MHz on seeds 1
-  to 4 (`runs/release-715ac5e.md`). The best routed figure is 73.01 MHz
+  to 4 (`runs/release-715ac5e.md`), and 64.37 MHz on seed 3 of 868d687,
+  whose worst paths are the wrappers (group 5's at -4.687 ns, 12 levels) and
+  the group schedulers; neither the shared pipeline nor the reset's recovery
+  paths is among its 35 failing unit pairs (`runs/place-868d687.md`). The best routed figure is 73.01 MHz
   (seed 6 at ca86b8e, 60.03 to
   73.01 on the eight routed seeds of ca86b8e and 0733b10,
   `runs/release-ca86b8e.md`; 50.95 to 68.60 at 7ae2bd7,
@@ -365,12 +398,13 @@ Met:
   1.620 ns on seed 3 at 38d0065 (group 5's scheduler through group 1's
   wrapper into the second correlator's products, `runs/release.md`), and by 1.471 ns on seed 4 at 7ae2bd7 (group 3's
   scheduler into the fourth correlator, `runs/release-7ae2bd7.md`).
-- **The reset rule has not been run on a routed image.** Every reset path
-  from a flop of one clock into a flop of another must end at a synchronizer
-  first stage within one destination period, or be a listed path (clocks
-  chapter). CI checks the structure on the synthesized image
-  (`reset-paths-top`, 18 first stages and 26 listed flops at 96d1e45,
-  `runs/reset-paths.md`), but the one-period bound needs a routed run. The
+- **The reset rule has been run on one routed image only.** Every reset
+  path from a flop of one clock into a flop of another must end at a
+  synchronizer first stage within one destination period, or be a listed
+  path (clocks chapter). CI checks the structure on the synthesized image
+  (`reset-paths-top`, `runs/reset-paths.md`). On seed 3 of 868d687 the
+  routed check found 63 reset paths between clocks into 44 flops, 18 of
+  them first stages, and one path 57 ps over its bound (above). The
   cycles between one end's reset and the other end's are argued by counting
   edges; no simulation case aims a transfer at them. The control unit now
   reports ready at most 22 `ctl_clk` cycles (358 ns) after an est or cor

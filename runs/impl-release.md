@@ -115,7 +115,7 @@ X88 while its buffers sit at X78 to X93), group 0's and group 1's wrappers
 (15.41 and 13.73 ns) and group 4's scheduler (13.22 ns).
 
 The picture of this placement is no longer kept; `runs/placement.png` is of
-seed 4 of the release run at 7ae2bd7 (`runs/release-7ae2bd7.md`).
+seed 3 at 868d687 (`runs/place-868d687.md`).
 
 Each tile of that picture was coloured by the unit with most cells there, from
 `flow/impl_report.py`. X runs left to right and Y down, so the RGMII pins are

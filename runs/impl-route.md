@@ -516,7 +516,7 @@ seed 1 misses the Ethernet clock by 0.22 ns. The release bar of every
 clock met on the committed seed and one other is not met.
 
 The picture of this placement is no longer kept; `runs/placement.png` is of
-seed 4 of the release run at 7ae2bd7 (`runs/release-7ae2bd7.md`).
+seed 3 at 868d687 (`runs/place-868d687.md`).
 
 That picture was drawn by `flow/impl_report.py` from the routed netlist of
 seed 1 at ac7b50c: one square per tile, coloured by the unit with most

@@ -85,10 +85,8 @@ seed 1's `paths.txt`:
          -4.880     53     10      0  g_group[0].group -> g_group[0].group.u_sched
          -4.309     68      8      0  g_group[0].group.u_sched -> g_group[0].group.u_sched
 
-![Placement, 715ac5e seed 1](placement.png)
-
-Colours as in `runs/release-7ae2bd7.md`. The picture was looked at only to
-check that it was drawn; it was not compared with earlier placements.
+The picture of seed 1's placement is no longer kept; `runs/placement.png`
+is of seed 3 at 868d687 (`runs/place-868d687.md`).
 
 ## The other release targets
 

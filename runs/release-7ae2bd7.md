@@ -169,8 +169,8 @@ Seed 8 is low because its worst path, in group 0's scheduler, crosses 54
 columns three times, between (100, 81) and (46, 80) (14.1 ns of routing
 in those three nets), the pattern seen at 38d0065.
 
-The picture of seed 4 is no longer kept; `runs/placement.png` is of seed 1
-at 715ac5e (`runs/release-715ac5e.md`). Its colours are these.
+The picture of seed 4 is no longer kept; `runs/placement.png` is of seed 3
+at 868d687 (`runs/place-868d687.md`). Its colours are these.
 
 `flow/impl_report.py` draws one square per tile, coloured by the unit with
 most cells there, with X left to right and Y downwards. Magenta is the

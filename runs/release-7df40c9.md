@@ -105,4 +105,4 @@ neither commit has four seeds reported, and the one routed seed of 7df40c9
 fails the crossing check. On that seed every clock but `est_clk` meets.
 
 The picture of 7df40c9 seed 2 is no longer kept; `runs/placement.png` is
-of seed 1 at 715ac5e (`runs/release-715ac5e.md`).
+of seed 3 at 868d687 (`runs/place-868d687.md`).

@@ -59,7 +59,7 @@ the staged byte; the second is the correction queue's read side. Both stay
 inside their units and their pin regions.
 
 The picture of seed 3's placement is no longer kept; `runs/placement.png`
-is of seed 4 of the release run at 7ae2bd7 (`runs/release-7ae2bd7.md`).
+is of seed 3 at 868d687 (`runs/place-868d687.md`).
 
 ## The other release targets
 
