@@ -28,6 +28,8 @@ if not report_file.exists():
     report_file = run_dir / "placed_report.json"
     failures.append("not routed, frequencies are estimates after placement")
 if not report_file.exists():
+    for f in failures:
+        print(f"FAIL: {f}")
     print("FAIL: no report.json or placed_report.json")
     sys.exit(1)
 print(f"figures from {report_file.name}")

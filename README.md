@@ -18,9 +18,9 @@ test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list holds
 `model-load-changes` (known issues, loads that change every slot). At
-6eec587, `.ci/run` in a clean clone with an empty HOME gave 195 passed,
-0 failed and that known failure, in 31 minutes beside the image's routers
-and other long runs (`runs/place-57b1da0.md`).
+3b51913, `.ci/run` in a clean clone with an empty HOME gave 197 passed,
+0 failed and that known failure, in 29 minutes beside eight placements and
+a router (`runs/place-868d687.md`).
 
 ## Other targets
 

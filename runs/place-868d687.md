@@ -175,4 +175,5 @@ that of 868d687, in a clean clone at nice 10 beside the routers:
 
 `.ci/run` at 3983f38 in a clean clone with an empty HOME: 196 passed,
 1 failed (`lint-top-standins`, mended in 43d7a68) and the listed known
-failure, in 24 minutes beside the routers.
+failure, in 24 minutes beside the routers. At 3b51913: 197 passed, 0 failed
+and the known failure, in 29 minutes beside eight placements and a router.
