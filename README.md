@@ -102,11 +102,12 @@ regions beside their multipliers. It packs into 60,940 TRELLIS_COMB
 passing (worst 0.408 ns on 128,881 inputs) and a bitstream packed. It misses
 `est_clk` (64.37 MHz), the known issue, and the crossing check, on two
 causes: the control unit's status synchronizer saw the estimator reset
-through the global line's inverters (mended in 881dd2d, not routed), and a
+through the global line's inverters (mended in 881dd2d, whose netlist
+does not place, known issues), and a
 reset path from the control synchronizer into the correction side of the
 control unit's correction reset pair is 57 ps over its bound (known
-issues). Seed 2 placed but had 72,746 arcs left after 5,956 s and then
-stalled. Seeds 1 (the committed seed) and 4 did not leave the static
+issues). Seed 2 placed, but its router still had 56,778 arcs
+left after 12,302 s when we stopped it. Seeds 1 (the committed seed) and 4 did not leave the static
 placer's strict legaliser, so the committed seed has no placement, routed
 figure or bitstream, and the release gate is not met. Against release
 1.0's seed 3 (`runs/release-715ac5e.md`): `est_clk` 64.37 against 62.01
@@ -312,13 +313,16 @@ Met:
   changed image has.** At 868d687 the static placer's strict legaliser did
   not finish on seeds 1 and 4 (nor on seed 6 outside the flow's four),
   where the seeds that placed left it within about three minutes; seed 2
-  placed but its router stalled with 72,746 arcs left after 5,956 s; seed 3
-  routed in 6,534 s (`runs/place-868d687.md`). On the same netlist with
-  other regions, and with the reset on fabric wires, other seeds stalled in
-  the same way (seeds 1 and 3 with no sum regions, seeds 2 and 4 with the
-  reset on fabric wires); no cause was found, since nextpnr prints nothing
-  from the legaliser. The flow now stops a placement after 45 minutes and
-  fails the seed (3983f38), where `make pnr-seeds` used to wait without end.
+  placed but its router still had 56,778 arcs left after 12,302 s; seed 3
+  routed in 6,534 s (`runs/place-868d687.md`). Other seeds stalled in
+  the same way on the same netlist with other regions (seeds 1 and 3 with
+  no sum regions) and on the netlist with the reset on fabric wires
+  (2a361e6, seeds 2 and 4); no cause was found, since nextpnr prints
+  nothing from the legaliser. In a hand-edited copy of the 881dd2d netlist whose 27
+  LUT inputs that read the reset's global line as data took the buffer's
+  input instead, seed 1 placed and seed 3 did not, too few to name a cause.
+  The flow now stops a placement after 45 minutes and fails the seed
+  (3983f38), where `make pnr-seeds` used to wait without end.
   So the release gate (committed seed and one other) is not met, and there
   is no bitstream of the committed seed. Before 868d687 router1 needed
   14,736 to 17,025 s at 715ac5e (`runs/release-715ac5e.md`), did not finish
@@ -334,13 +338,16 @@ Met:
   sits in the correction region at the pins (`runs/place-868d687.md`). Not
   mended; a routed run of 881dd2d or later is needed to see whether it
   recurs.
-- **The crossing fix for the estimator reset's status level is not
-  routed.** 881dd2d gives the control unit the estimator reset at its
-  synchronizer's flop, because through the global line the status
-  synchronizer saw it behind two inverters and the DCCA, which the crossing
-  check refuses on seed 3 of 868d687. The change is on fabric wires to
-  about 100 flip-flops and one first stage; it has not been placed and
-  routed.
+- **The RTL on main does not place.** 881dd2d gives the control unit the
+  estimator reset at its synchronizer's flop, because through the global
+  line the status synchronizer saw it behind two inverters and the DCCA,
+  which the crossing check refuses on seed 3 of 868d687. On its netlist
+  none of seeds 1 to 8 left the static placer's strict legaliser within the
+  flow's 45 minutes; seed 3 did not leave it within 25 minutes with fewer
+  regions or none, and seeds 1 and 3 not within 18 minutes without the
+  floorplan either (`runs/place-868d687.md`). So the
+  figures above are of 868d687, whose netlist differs in that one reset
+  net, and the main RTL has no placement.
 - **The routed image misses the estimator clock; three attempts have missed
   it.** At 715ac5e it reaches 59.09, 53.65, 62.01 and 57.36 MHz on seeds 1
   to 4 (`runs/release-715ac5e.md`), and 64.37 MHz on seed 3 of 868d687,

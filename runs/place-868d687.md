@@ -74,7 +74,7 @@ router1 with the flow's settings. Arcs left in the queue:
 
 | Run | 600 s | 1,800 s | 3,600 s | 5,400 s |
 |---|---|---|---|---|
-| 868d687 seed 2 | 185,664 | 185,671 | 91,684 | 72,746 |
+| 868d687 seed 2 | 185,664 | 185,671 | 91,684 | 72,594 |
 | 868d687 seed 3 | 120,278 | 60,329 | 33,189 | 10,048 |
 | 2a361e6 seed 1 (stopped) | 263,514 | | | |
 | 2a361e6 seed 3 (stopped) | 157,382 | | | |
@@ -89,7 +89,8 @@ net alone.
 Seed 3 finished in 6,534 s, against 14,736 to 17,025 s for release 1.0's
 four seeds (`runs/release-715ac5e.md`). Seed 2 went from 185,862 to
 72,746 arcs between 322 s and 5,956 s with long stalls: one batch of 1,000
-arcs took 1,156 s, and after 5,956 s it printed nothing more. A 25-minute
+arcs took 1,156 s. Its last report was 56,778 arcs left at 12,302 s,
+and we stopped it soon after, before the end of the session. A 25-minute
 `--debug-router` run on its placement (the same summing filter as in
 `runs/place-57b1da0.md`) routed 349,999 arcs and visited 326.0 million
 nodes: 22% on the pipeline's nets, 8% on group 7's wrapper and core, 6% on
@@ -156,6 +157,43 @@ FAIL: ctl.regs.ready_pipe_TRELLIS_FF_Q_DI_LUT4_Z_D_TRELLIS_FF_Q -> ctl.cor_pair.
 
 Colours as in `runs/release-7ae2bd7.md`. The picture was looked at only to
 check that it was drawn.
+
+## The crossing fix at 881dd2d does not place
+
+881dd2d changes only where the control unit takes the estimator reset
+(synthesis key `6340fde77750a9c3`, 42,724 LUT4, 6,237 CCU2C, 58,592
+flip-flops). In a clean clone, `make pnr-seeds` and `flow/pnr.sh` for seeds 5
+to 8 beside it: all eight placements were still in the strict legaliser when
+the flow's new limit stopped them after 45 minutes.
+
+```
+pnr: seed 1 placement stopped after 45 minutes
+run build/impl/seed1: nextpnr exit 124
+FAIL: committed seed 1 failed
+FAIL: no seed other than the committed one passed
+```
+
+On the same netlist, with fewer constraints, placements that had not left
+the strict legaliser when we stopped them (a placement that finishes takes
+12 to 15 minutes in all on this machine):
+
+| Seed | Constraints | Stopped after |
+|---|---|---|
+| 3 | all regions but group 7's core | 25 minutes |
+| 3 | all regions but the four at the pins (link, correction, UDP, correction leaves) | 25 minutes |
+| 3 | floorplan only, no regions | 25 minutes |
+| 1, 3 | neither floorplan nor regions | 18 minutes |
+
+So on this netlist the stop comes neither from the regions nor from the
+fixed multiplier and block RAM sites.
+In a copy of the 881dd2d netlist edited by a throwaway script, the 27 LUT
+inputs that read the estimator reset's global line as data (in the UDP
+streamer, the link receiver, the collector, the correction transmitter
+and the wrappers) were moved to the buffer's input, the same level one
+inverter earlier. Seed 1 then placed (HPWL 814,290 after legalising), the
+first placement of the committed seed with the reset on a global line;
+seed 3 was still in the strict legaliser after 17 minutes. One placement
+is too few to name a cause; the edit is not in the flow.
 
 ## Not run at 868d687
 
