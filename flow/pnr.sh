@@ -22,9 +22,10 @@ opts="--85k --package CABGA756 --speed 8 --placer static --router router1 --thre
 # the other missed (runs/impl-route.md). PNR_PLACE_TIMING=0 places without
 # them.
 route_hours=${PNR_ROUTE_HOURS:-5}
-# The static placer's strict legaliser has run for hours without finishing on
-# some seeds (runs/place-868d687.md), so placement has its own limit; a seed
-# that reaches it fails with exit 124 and no placement.
+# The static placer's strict legaliser has run for up to 85 minutes without
+# finishing on some seeds (runs/place-57b1da0.md, runs/place-868d687.md), so
+# placement has its own limit; a seed that reaches it fails with exit 124 and
+# no placement.
 place_minutes=${PNR_PLACE_MINUTES:-45}
 place_opts=
 [ "${PNR_PLACE_TIMING:-1}" = 0 ] && place_opts=--no-tmdriv
