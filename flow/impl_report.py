@@ -13,6 +13,13 @@ synth_dir = Path(sys.argv[1])
 run_dir = Path(sys.argv[2])
 failures = []
 
+
+def finish():
+    for f in failures:
+        print("FAIL:", f)
+    sys.exit(1 if failures else 0)
+
+
 # NEXTPNR OUTCOME
 rc_file = run_dir / "nextpnr.rc"
 rc = rc_file.read_text().strip() if rc_file.exists() else "missing"
@@ -28,10 +35,8 @@ if not report_file.exists():
     report_file = run_dir / "placed_report.json"
     failures.append("not routed, frequencies are estimates after placement")
 if not report_file.exists():
-    for f in failures:
-        print(f"FAIL: {f}")
-    print("FAIL: no report.json or placed_report.json")
-    sys.exit(1)
+    failures.append("no report.json or placed_report.json")
+    finish()
 print(f"figures from {report_file.name}")
 report = json.loads(report_file.read_text())
 
@@ -170,6 +175,4 @@ if placed.exists():
         write_png(run_dir / "placement.png", pixels, width, height)
         print(f"placement picture: {run_dir / 'placement.png'}")
 
-for f in failures:
-    print("FAIL:", f)
-sys.exit(1 if failures else 0)
+finish()
