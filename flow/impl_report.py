@@ -98,6 +98,20 @@ if routed.exists():
 else:
     failures.append("no routed design")
 
+# RESET REACH
+# Each reset path between clocks into a first stage must stay inside the
+# small boxes of flow/regions.py, whatever the seed.
+placed = run_dir / "placed.json"
+if placed.exists():
+    reach = subprocess.run([sys.executable, str(Path(__file__).parent / "reset_reach.py"), str(placed),
+                            "--max-tiles", "20", "--first-stages", "18"], capture_output=True, text=True)
+    (run_dir / "reach.txt").write_text(reach.stdout + reach.stderr)
+    print(reach.stdout.splitlines()[-2] if len(reach.stdout.splitlines()) > 1 else "reset reach: no output")
+    if reach.returncode != 0:
+        failures.append("reset reach check failed, see reach.txt")
+else:
+    failures.append("no placed design for the reset reach check")
+
 # FAILING PATHS
 # The failing endpoints of every failing clock, by the units that launch and
 # capture them, and the paths into each shared correlator from outside it,

@@ -77,7 +77,82 @@ def pv_regions():
               % (len(members[k]), k, x0, x1, y0, y1))
 
 
+# Reset paths between clocks. Every synchronizer first stage of a crossing
+# (the two ends of each jc_reset_pair and jc_afifo, and each jc_reset_cross)
+# is placed in one small box with the flops of the other clock whose resets
+# clear it, and with the logic between them, so that the routed delay stays
+# within one period of the first stage's clock on every placement. A path
+# through a DCCA runs on a global line and needs no box. Without the boxes the
+# control unit's correction pair took its control reset 8.195 ns after the
+# flop, against 8.138 ns (runs/place-868d687.md). The link FIFO's paths stay
+# beside the link pins, the rest meet where the correction and UDP regions
+# overlap.
+RESET_FIRST_RE = re.compile(r"(^|\.)(a_first|b_first|wr_first|rd_first|first)_TRELLIS_FF_Q$")
+RESET_FIRST_STAGES = 18
+RESET_BOXES = [
+    # name, taken when a cell of the group starts with, x0, y0, x1, y1
+    ("reset_link", "link.", 2, 50, 9, 60),
+    ("reset_hub", "", 97, 11, 104, 20),
+]
+
+
+def reset_boxes():
+    def driver(net):
+        return None if net is None or net.driver.cell is None else net.driver.cell
+
+    def clock(cell):
+        port = cell.ports["CLK"] if "CLK" in cell.ports else None
+        return None if port is None or port.net is None else port.net.name
+
+    boxed = {}
+    found = 0
+    for name in cells:
+        if not RESET_FIRST_RE.search(name) or ctx.cells[name].type != "TRELLIS_FF":
+            continue
+        first = ctx.cells[name]
+        sources, path, via_global = set(), set(), False
+        todo, seen = [first.ports["LSR"].net], set()
+        while todo:
+            cell = driver(todo.pop())
+            if cell is None or cell.name in seen:
+                continue
+            seen.add(cell.name)
+            if cell.type == "TRELLIS_FF":
+                if clock(cell) != clock(first):
+                    sources.add(cell.name)
+            elif cell.type == "TRELLIS_COMB":
+                path.add(cell.name)
+                for port in ("A", "B", "C", "D"):
+                    if port in cell.ports and cell.ports[port].net is not None:
+                        todo.append(cell.ports[port].net)
+            elif cell.type == "DCCA":
+                via_global = True
+        if not sources and not via_global:
+            continue
+        found += 1
+        if not sources:
+            continue
+        group = {name} | sources | path
+        box = next(b for b in RESET_BOXES if any(c.startswith(b[1]) for c in group))
+        for c in group:
+            if boxed.get(c, box[0]) != box[0]:
+                raise RuntimeError("regions: %s is in the reset paths of two boxes" % c)
+            boxed[c] = box[0]
+    if found != RESET_FIRST_STAGES:
+        raise RuntimeError("regions: %d first stages of reset paths between clocks, expected %d"
+                           % (found, RESET_FIRST_STAGES))
+    for box, _, x0, y0, x1, y1 in RESET_BOXES:
+        members = sorted(c for c, b in boxed.items() if b == box)
+        ctx.createRectangularRegion(box, x0, y0, x1, y1)
+        for c in members:
+            ctx.constrainCellToRegion(c, box)
+        print("regions: %d cells of reset paths between clocks in X%d to X%d, Y%d to Y%d"
+              % (len(members), x0, x1, y0, y1))
+    return boxed
+
+
 pv_regions()
+in_box = reset_boxes()
 
 for name, prefix, x0, y0, x1, y1, fewest in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -85,5 +160,7 @@ for name, prefix, x0, y0, x1, y1, fewest in REGIONS:
     if len(members) < fewest:
         raise RuntimeError("regions: only %d %s cells found" % (len(members), name))
     for c in members:
-        ctx.constrainCellToRegion(c, name)
-    print("regions: %d %s cells in X%d to X%d, Y%d to Y%d" % (len(members), name, x0, x1, y0, y1))
+        if c not in in_box:
+            ctx.constrainCellToRegion(c, name)
+    print("regions: %d %s cells in X%d to X%d, Y%d to Y%d, %d of them in reset boxes"
+          % (len(members), name, x0, x1, y0, y1, sum(c in in_box for c in members)))

@@ -21,6 +21,12 @@ TESTS += flow-driven
 test-flow-driven:
 	@scripts/run_test flow-driven 120 tests/flow/driven_selftest.sh
 
+# The reach check of the reset paths between clocks must pass a first stage
+# beside its source and fail one 40 tiles away.
+TESTS += flow-reset-reach
+test-flow-reset-reach:
+	@scripts/run_test flow-reset-reach 60 tests/flow/reset_reach_selftest.sh
+
 # The path report groups the failing endpoints of a small routed case by unit,
 # and must refuse a report without endpoints and a walk on other delays.
 TESTS += flow-route-paths flow-route-paths-bad

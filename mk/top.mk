@@ -261,6 +261,17 @@ test-regions-pv-bad: test-synth-top
 	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_pv_bad.py > $(TOP_BUILD)/regions_pv_bad.log 2>&1 && \
 	  grep "regions: part 0 of the pipeline.s sums has 160 flops, expected 320" $(TOP_BUILD)/regions_pv_bad.log'
 
+# The same on the boxes of the reset paths between clocks: a copy that looks
+# for the first stages under another name finds none.
+TESTS += regions-reset-bad
+test-regions-reset-bad: test-synth-top
+	@scripts/run_test regions-reset-bad 300 sh -c 'mkdir -p $(TOP_BUILD) && \
+	  sed "s/|wr_first|rd_first|first)_TRELLIS/|wr_first|rd_first|frist)_TRELLIS/" flow/regions.py > $(TOP_BUILD)/regions_reset_bad.py && \
+	  ! cmp -s flow/regions.py $(TOP_BUILD)/regions_reset_bad.py && \
+	  ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(TOP_BUILD)/jc_top.json --lpf constraints/jc_top.lpf \
+	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_reset_bad.py > $(TOP_BUILD)/regions_reset_bad.log 2>&1 && \
+	  grep "regions: 16 first stages of reset paths between clocks, expected 18" $(TOP_BUILD)/regions_reset_bad.log'
+
 # The report must fail on a log whose statistics were removed.
 TESTS += synth-report-bad
 test-synth-report-bad: test-synth-top
