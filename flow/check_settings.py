@@ -49,51 +49,51 @@ for flag in ("--detailed-timing-report", "--report"):
 
 # The image (flow/synth.sh), its mapped netlist for the testbench
 # (mk/netlist.mk) and the CI fit check (mk/top.mk) must map jc_top with the
-# same synth_ecp5 options, or the netlist that is simulated and the fit that
-# CI checks are not the image that is placed.
-def synth_flags(path, want_top):
+# same synth_ecp5 steps and options, or the netlist that is simulated and the
+# fit that CI checks are not the image that is placed. The steps are the
+# flat synth_ecp5 calls of jc_top and the dfflegalize calls between them.
+def synth_recipe(path, want_top):
     text = re.sub(r"\\\n\s*", " ", path.read_text())
-    found = []
-    for call in re.findall(r"synth_ecp5([^;\"]*)", text):
-        tokens = call.split()
-        if "-top" not in tokens:
+    steps = []
+    for command, call in re.findall(r"(synth_ecp5|dfflegalize)([^;\"]*)", text):
+        tokens = call.replace("\\", "").replace("$$", "$").split()
+        if command == "dfflegalize":
+            steps.append("dfflegalize " + " ".join(tokens))
+            continue
+        if "-top" not in tokens or "-noflatten" in tokens:
             continue
         top = tokens[tokens.index("-top") + 1]
         if want_top and top != want_top:
             continue
-        if "-noflatten" in tokens:
-            continue
         flags = []
         skip = False
-        for i, tok in enumerate(tokens):
+        for tok in tokens:
             if skip:
                 skip = False
                 continue
             if tok in ("-top", "-json", "-blif", "-edif"):
                 skip = True
                 continue
-            if tok.startswith("-"):
+            if tok.startswith("-") or ":" in tok:
                 flags.append(tok)
-        found.append(" ".join(sorted(flags)))
-    return found
+        steps.append("synth_ecp5 " + " ".join(sorted(flags)))
+    return steps
 
 image_calls = {
-    "flow/synth.sh": synth_flags(root / "flow" / "synth.sh", None),
-    "mk/netlist.mk": synth_flags(root / "mk" / "netlist.mk", "jc_top"),
-    "mk/top.mk": synth_flags(root / "mk" / "top.mk", "jc_top"),
+    "flow/synth.sh": synth_recipe(root / "flow" / "synth.sh", None),
+    "mk/netlist.mk": synth_recipe(root / "mk" / "netlist.mk", "jc_top"),
+    "mk/top.mk": synth_recipe(root / "mk" / "top.mk", "jc_top"),
 }
-image_flags = set()
-for name, flags in image_calls.items():
-    if len(flags) != 1:
-        failures.append(f"{name}: expected one flat synth_ecp5 call of the image, found {len(flags)}")
-    image_flags.update(flags)
-if len(image_flags) > 1:
+for name, steps in image_calls.items():
+    if not any(step.startswith("synth_ecp5") for step in steps):
+        failures.append(f"{name}: no flat synth_ecp5 call of the image")
+if len({" / ".join(steps) for steps in image_calls.values()}) > 1:
     failures.append("synth_ecp5 options of the image differ: " +
-                    "; ".join(f"{n} [{', '.join(f)}]" for n, f in image_calls.items()))
+                    "; ".join(f"{n} [{' / '.join(f)}]" for n, f in image_calls.items()))
 
 if calls == 0:
     failures.append("no nextpnr-ecp5 call found")
 for f in failures:
     print("FAIL:", f)
-print(f"{calls} nextpnr-ecp5 calls and {sum(len(f) for f in image_calls.values())} image synth_ecp5 calls checked, {len(failures)} problems")
+print(f"{calls} nextpnr-ecp5 calls and {sum(len(f) for f in image_calls.values())} image synthesis steps checked, {len(failures)} problems")
 sys.exit(1 if failures else 0)

@@ -3,8 +3,8 @@
 Every synchronizer first stage of a crossing (jc_reset_pair, jc_afifo,
 jc_reset_cross) takes the reset of another clock from flops of that clock,
 through LUTs. Each such path, from the source flop through each LUT to the
-first stage, must run over at most --max-tiles tiles, counted as the sum of
-the X and Y distances of its steps. A path through a DCCA runs on a global
+first stage, must fit in a rectangle whose width plus height is at most
+--max-tiles tiles. A path through a DCCA runs on a global
 line and is not counted. Exit status 1 on a path over the limit, a cell
 without a placement, or a count of first stages other than --first-stages.
 """
@@ -84,7 +84,8 @@ def main():
                 print(f"{cname}: from a global line")
                 continue
             spots = [loc(c) for c in path]
-            tiles = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(spots, spots[1:]))
+            xs, ys = [x for x, _ in spots], [y for _, y in spots]
+            tiles = max(xs) - min(xs) + max(ys) - min(ys)
             worst[cname] = max(worst[cname], tiles)
             print(f"{cname}: from {path[0]} at X{spots[0][0]}/Y{spots[0][1]}, "
                   f"{len(path) - 2} LUTs, {tiles} tiles")

@@ -85,6 +85,6 @@ test-flow-settings:
 	  ! python3 flow/check_settings.py $(BUILD)/flow/settings_bad && \
 	  rm -rf $(BUILD)/flow/synth_bad && mkdir -p $(BUILD)/flow/synth_bad && \
 	  cp -r flow mk scripts tests $(BUILD)/flow/synth_bad/ && \
-	  sed -i "s/synth_ecp5 -nowidelut -top jc_top -json \$$@;/synth_ecp5 -top jc_top -json \$$@;/" $(BUILD)/flow/synth_bad/mk/netlist.mk && \
-	  ! grep -q "synth_ecp5 -nowidelut -top jc_top -json \$$@;" $(BUILD)/flow/synth_bad/mk/netlist.mk && \
+	  sed -i "s/synth_ecp5 -nowidelut -top jc_top -run map_ffs: -json \$$@;/synth_ecp5 -top jc_top -run map_ffs: -json \$$@;/" $(BUILD)/flow/synth_bad/mk/netlist.mk && \
+	  ! grep -q "synth_ecp5 -nowidelut -top jc_top -run map_ffs: -json \$$@;" $(BUILD)/flow/synth_bad/mk/netlist.mk && \
 	  python3 flow/check_settings.py $(BUILD)/flow/synth_bad | grep "options of the image differ"'

@@ -109,7 +109,9 @@ $(NET_MAPPED)/jc_top.json: $$(TOP_SRC)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(NET_MAPPED)/yosys.log -p "read_slang -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
 	  proc; flatten; opt_clean; $(NET_EXPOSE); $(NET_CUT); \
-	  synth_ecp5 -nowidelut -top jc_top -json $@; tee -q -o $(NET_MAPPED)/stat.txt stat"
+	  synth_ecp5 -nowidelut -top jc_top -run begin:map_ffs; \
+	  dfflegalize -minsrst 256 -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_SDFF_?P?_ r -cell \$$_DFFE_??_ 01 -cell \$$_DFFE_?P??_ r -cell \$$_SDFFE_?P??_ r -cell \$$_DLATCH_?_ x; \
+	  synth_ecp5 -nowidelut -top jc_top -run map_ffs: -json $@; tee -q -o $(NET_MAPPED)/stat.txt stat"
 	$(PYTHON) scripts/check_driven.py $@ jc_top || { rm -f $@; exit 1; }
 
 $(NET_MAPPED)/jc_top_net.v: $(NET_MAPPED)/jc_top.json

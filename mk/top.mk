@@ -158,7 +158,9 @@ SLANG_FLAGS :=
 $(TOP_BUILD)/jc_top.json: $(TOP_SRC)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -l $(TOP_BUILD)/yosys.log -p "read_slang $(SLANG_FLAGS) -v $(ECP5_LIB) $(TOP_SRC) --top jc_top; \
-	  synth_ecp5 -nowidelut -top jc_top -json $@" > /dev/null
+	  synth_ecp5 -nowidelut -top jc_top -run begin:map_ffs; \
+	  dfflegalize -minsrst 256 -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_SDFF_?P?_ r -cell \$$_DFFE_??_ 01 -cell \$$_DFFE_?P??_ r -cell \$$_SDFFE_?P??_ r -cell \$$_DLATCH_?_ x; \
+	  synth_ecp5 -nowidelut -top jc_top -run map_ffs: -json $@" > /dev/null
 
 # The whole design takes about 19 minutes in Yosys (1,270 s of CPU at 53aca1b).
 TESTS += synth-top
@@ -199,6 +201,23 @@ test-reset-paths-top-bad: test-synth-top
 	  rm -f $(TOP_BUILD)/reset_planted.json && grep "^FAIL" $(TOP_BUILD)/reset_planted.out && \
 	  test "$$(grep -c "^FAIL" $(TOP_BUILD)/reset_planted.out)" -eq 1 && \
 	  grep -q "^FAIL: .* -> udp_tx.flush_sync.*beyond a synchronizer first stage" $(TOP_BUILD)/reset_planted.out'
+
+# CONTROL SETS OF THE SYNTHESIZED IMAGE
+# Small flop sets with a synchronous reset each take whole tiles and stall the
+# static placer's legaliser (flow/ctrl_sets.py). The bad case plants five
+# more in a copy of the netlist.
+CTRL_SYNC_SMALL := 4
+
+TESTS += ctrl-sets-top ctrl-sets-top-bad
+test-ctrl-sets-top: test-synth-top
+	@scripts/run_test ctrl-sets-top 120 $(PYTHON) flow/ctrl_sets.py $(TOP_BUILD)/jc_top.json \
+	  --max-sync-small $(CTRL_SYNC_SMALL)
+test-ctrl-sets-top-bad: test-synth-top
+	@scripts/run_test ctrl-sets-top-bad 120 sh -c '$(PYTHON) tests/flow/ctrl_plant.py $(TOP_BUILD)/jc_top.json 5 \
+	  $(TOP_BUILD)/ctrl_planted.json && \
+	  { $(PYTHON) flow/ctrl_sets.py $(TOP_BUILD)/ctrl_planted.json --max-sync-small $(CTRL_SYNC_SMALL) \
+	      > $(TOP_BUILD)/ctrl_planted.out; test $$? -eq 1; } && rm -f $(TOP_BUILD)/ctrl_planted.json && \
+	  grep "^FAIL: .* synchronous sets of at most 8 flops, limit $(CTRL_SYNC_SMALL)" $(TOP_BUILD)/ctrl_planted.out'
 
 # UNIT RESOURCES
 # The whole design synthesized with its hierarchy kept, then each unit's cells

@@ -189,6 +189,62 @@ estimator leaves, synthesis had named the streamer's Ethernet leaf after the
 PHY reset pad, and a region for it by that name stopped on the next netlist,
 so it was dropped.
 
+Reset crossings
+---------------
+
+Every synchronizer first stage of a crossing takes the reset of another clock
+from flops of that clock, through one or two LUTs. The crossing check bounds
+each such path by one period of the first stage's clock. Left to the placer,
+the control unit's correction pair took its control reset 8.195 ns after the
+flop on seed 3 of 868d687, 57 ps over the bound. On seed 1 of 881dd2d with
+the unit regions alone, 31 such paths spread over more than 20 tiles, the
+widest over 145 (``runs/place-2336644.md``).
+
+The region script therefore walks each first stage back through its LUTs to
+the flops of the other clock, and gives the first stage, those flops and the
+LUTs between them fixed sites in one block of tiles. A path through the
+estimator reset's DCCA runs on a global line and needs no site. The block
+also takes every other set of at most eight flops that share a clock and an
+asynchronous reset (the reset synchronizers and leaves, and a few status
+synchronizers). Each flop set takes tiles of its own, one flop to a slice in
+the slice's second flop site, and the LUTs before a first stage take the LUT
+sites of slices B to D of its tile. nextpnr 0.11 aborts in the annealing that
+follows the static placer ("slot == nullptr" in its ECP5 architecture) when a
+fixed flop sits in a slice's first flop site, so that site is left to the
+placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Tiles
+     - Holds
+   * - ``reset_link``
+     - X2 to X9, Y50 to Y60
+     - The link FIFO's first stages and release flops, and the link
+       receiver's small reset sets (its reset synchronizers and status
+       synchronizers)
+   * - ``reset_hub``
+     - X97 to X104, Y23 to Y31
+     - Both ends of the control unit's four reset pairs, the correction and
+       UDP queues' first stages and release flops, the control reset
+       synchronizer, the ``SOFT_RESET`` control bit, the correction and
+       Ethernet reset leaves, and the other small reset sets outside the link
+       receiver
+
+Every flop of a tile must share its clock and its reset, so each of these
+small sets takes whole tiles. Left to the static placer's strict legaliser,
+they are among the last cells it places, and once no tile is free of flops it
+searches without end (``runs/place-2336644.md``). With fixed sites it never
+searches for them.
+
+The hub lies inside the correction region, just above the pipeline's sum
+regions, and its cells are taken out of the correction and UDP regions. Every
+cell of a path therefore lies in a rectangle of at most 7 + 8 = 15 tiles of
+width plus height in the hub, or 7 + 10 = 17 in the link block.
+``flow/reset_reach.py`` measures that spread for every path on the placed
+netlist and fails above 20 tiles, and ``impl_report`` runs it on each seed.
+
 Checks
 ------
 
@@ -203,6 +259,10 @@ and ``regions-bad`` shows it
 stopping on a copy that looks for the link receiver under another name. It
 also stops when a part of the pipeline's sums has fewer than 320 flip-flops,
 and ``regions-pv-bad`` shows it stopping on a copy that looks for the product
-registers under another name.
+registers under another name. It stops unless it finds exactly 18 first
+stages of reset paths between clocks, and ``regions-reset-bad`` shows it
+stopping on a copy that misses the two named ``first``. ``flow-reset-reach``
+runs the reach check on two made-up placements, one first stage three tiles
+from its LUT and one 40 tiles away, and the second must fail.
 Placement itself is not run in CI. The static placer took 22 and 29 minutes
 on the netlists of d4c62df and 7e82d85 (``runs/impl-route.md``).
