@@ -14,11 +14,13 @@ struct LoadCase {
     uint64_t seed;
     double delay;
     bool alternate = false;   // after the change, each slot swaps before and after
+    double random_span = 0;   // seconds after the change with a random load each slot
 };
 
 struct Outcome {
     int restarts = 0;
     int restart_window = -1;         // windows after the change
+    int last_change = -1;            // window of the last slot boundary after the change
     bool held = true;                // every updated record from the change to the hold's end
     int released = 0;
     int outside = 0;                 // released records beyond a target
@@ -40,6 +42,17 @@ Outcome run_case(const LoadCase& c, const EstConfig& config)
         for (int slot = 1; slot <= int(JUDGED / SLOT); slot++)
             scenario.traffic.push_back(TrafficSegment{CHANGE + slot * SLOT, slot % 2 ? c.after : c.before});
     }
+
+    // Loads that pass the excitation check, full load in a third of the slots
+    Random random(c.seed * 7 + 1);
+    for (int slot = 1; slot <= int(std::lround(c.random_span / SLOT)); slot++) {
+        Traffic traffic = full_load();
+        if (random.uniform() >= 0.35) {
+            const int count = 82 + random.below(191);
+            traffic = partial_load(random.below(273 - count + 1), count);
+        }
+        scenario.traffic.push_back(TrafficSegment{CHANGE + slot * SLOT, traffic});
+    }
     scenario.traffic.push_back(TrafficSegment{1e9, c.after});
     scenario.truth.base = Response{-1.3, 75.0, c.delay};
     scenario.target.base_lag = 3;
@@ -53,6 +66,8 @@ Outcome run_case(const LoadCase& c, const EstConfig& config)
 
     Outcome outcome;
     const int first = int(std::lround(CHANGE * scenario.window_rate));
+    if (c.random_span > 0)
+        outcome.last_change = int(std::ceil(c.random_span * scenario.window_rate));
     const int windows = int(std::lround((CHANGE + JUDGED) * scenario.window_rate));
     int held_after_restart = 0;
     for (int i = 0; i < windows; i++) {
@@ -134,13 +149,39 @@ int main()
 
     // LOAD CHANGING EVERY SLOT
     // The new load never stays long enough to confirm, so the chain is not
-    // restarted and its correction is released as without the setting.
-    const LoadCase alternating = {"full load and 100 RB every slot", full_load(), partial_load(86, 100), 17, 3.1, true};
+    // restarted. It is mixed from the second change on, and a fit this close
+    // to its lag is released as without the setting.
+    const LoadCase alternating = {"full load and 100 RB every slot", full_load(), partial_load(86, 100), 17, 3.05, true};
     const Outcome a = run_case(alternating, config);
     const Outcome a_built = run_case(alternating, without);
     check(a.restarts == 0 && a.released > 400 && a.released >= a_built.released - (LOAD_CONFIRM_WINDOWS + 1),
           "%s: %d restarts, %d of %d windows released (%d without the setting)", alternating.name, a.restarts,
           a.released, int(JUDGED * 4800), a_built.released);
+
+    // A fit 0.3 sample off its lag is held on such a load, where the setting
+    // off releases records beyond the targets.
+    const LoadCase random_slots = {"random load every slot", full_load(), full_load(), 18, 3.3, false, JUDGED};
+    const Outcome r = run_case(random_slots, config);
+    const Outcome r_built = run_case(random_slots, without);
+    check(r.outside == 0 && r_built.outside > 0,
+          "%s, 0.3 sample off the lag: %d of %d released records beyond the targets, largest errors %.3f dB, "
+          "%.3f deg, %.4f samples (%d of %d without the setting)",
+          random_slots.name, r.outside, r.released, r.worst_gain, r.worst_phase, r.worst_delay, r_built.outside,
+          r_built.released);
+
+    // Once the load stays, the mixed chain restarts after LOAD_STEADY_WINDOWS
+    // and fits the new load alone.
+    const LoadCase settling = {"random load every slot for 50 ms, then 82 RB at the upper edge", full_load(),
+                               partial_load(191, 82), 19, 2.7, false, 0.05};
+    // The last slot's window can straddle the boundary, so the restart may
+    // come one window later.
+    const Outcome s = run_case(settling, config);
+    const int settled = s.restart_window - s.last_change;
+    check(s.restarts == 1 && settled >= LOAD_STEADY_WINDOWS && settled <= LOAD_STEADY_WINDOWS + 1,
+          "%s: %d restart, %d windows after the last change of slot", settling.name, s.restarts, settled);
+    check(s.released > 100 && s.outside == 0,
+          "%s: %d of %d released records beyond the targets, largest errors %.3f dB, %.3f deg, %.4f samples",
+          settling.name, s.outside, s.released, s.worst_gain, s.worst_phase, s.worst_delay);
 
     // WITHOUT THE SETTING
     // Without the rule the model keeps the old load's sums and fit, and

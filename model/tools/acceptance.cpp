@@ -275,6 +275,7 @@ struct LoadSequence {
 };
 
 struct LoadResult {
+    int updated = 0;
     int released = 0;
     int outside = 0;
     int last_outside = -1;              // windows after the first change
@@ -339,7 +340,10 @@ LoadResult run_load_change(const LoadSequence& sequence, uint64_t seed, double s
         run.step();
         const EstRecord& record = run.record();
         result.lag_moves += record.flags.lag_moved;
-        if (i < first || !record.flags.updated || record.flags.held)
+        if (i < first || !record.flags.updated)
+            continue;
+        result.updated++;
+        if (record.flags.held)
             continue;
         const Response& truth = run.truth();
         const double gain = std::fabs(gain_db(record.gain) - truth.gain_db);
@@ -378,6 +382,18 @@ int run_loads(int count, double seconds)
          [](Random& random, double seconds) { return slot_by_slot(random, seconds, false); }},
         {"Slot by slot, with a quarter of the slots idle or 4 to 40 RB",
          [](Random& random, double seconds) { return slot_by_slot(random, seconds, true); }},
+        {"Slot by slot for 50 ms, then 82 RB at the upper edge",
+         [](Random& random, double) {
+             std::vector<TrafficSegment> segments = slot_by_slot(random, load_settle + 0.05, false);
+             segments.push_back(TrafficSegment{1e9, partial_load(191, 82)});
+             return segments;
+         }},
+        {"Slot by slot for 50 ms, then full load",
+         [](Random& random, double) {
+             std::vector<TrafficSegment> segments = slot_by_slot(random, load_settle + 0.05, false);
+             segments.push_back(TrafficSegment{1e9, full_load()});
+             return segments;
+         }},
     };
 
     std::printf("\nChanges of load: %d runs a sequence, %.0f ms on the first load, then %.0f ms judged, every "
@@ -392,6 +408,7 @@ int run_loads(int count, double seconds)
         LoadResult total;
         int runs_outside = 0;
         for (const LoadResult& r : results) {
+            total.updated += r.updated;
             total.released += r.released;
             total.outside += r.outside;
             total.lag_moves += r.lag_moves;
@@ -408,6 +425,8 @@ int run_loads(int count, double seconds)
                     total.released, runs_outside, count, ok ? "" : ", TARGET MISSED");
         std::printf("  largest errors: %.4f dB, %.3f deg, %.4f samples; %d lag moves\n", total.worst_gain,
                     total.worst_phase, total.worst_delay, total.lag_moves);
+        std::printf("  %d of %d updated records held (%.1f%%)\n", total.updated - total.released, total.updated,
+                    100.0 * (total.updated - total.released) / std::max(1, total.updated));
         if (total.outside > 0)
             std::printf("  last record beyond the targets %d windows after the first change\n", total.last_outside);
         for (int i = 0; i < count; i++) {

@@ -74,6 +74,7 @@ void GroupEstimator::reset_chain(ChainState& chain, const EstJob& job, int index
     chain.far_count = 0;
     chain.steady = 0;
     chain.confirm = 0;
+    chain.mixed = false;
 }
 
 void GroupEstimator::run(const EstJob& job, const WindowSamples windows[GROUP_CHAINS],
@@ -141,16 +142,27 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
     // W and C keep the old load for about 128 windows and the taps for about
     // 32, and the extraction reads that mixture as one flat block. A change
     // from a steady load is confirmed over LOAD_CONFIRM_WINDOWS, then the sums
-    // restart and E is raised, with the correction held meanwhile.
+    // restart and E is raised, with the correction held meanwhile. A change
+    // before the load was steady marks the chain mixed, and it restarts in the
+    // same way once LOAD_STEADY_WINDOWS pass without a change.
     if (updating && config_.load_restart) {
         const int change = std::abs(job.rho1_re[index] - chain.rho1_re) + std::abs(job.rho1_im[index] - chain.rho1_im);
         const bool changed = chain.spectrum_known && !record.flags.reacq && change > LOAD_CHANGE_LIMIT;
+        bool restart = false;
         if (changed) {
             chain.confirm = chain.steady >= LOAD_STEADY_WINDOWS ? 1 : 0;
             if (chain.confirm > 0)
                 chain.hold = std::max(chain.hold, LOAD_CONFIRM_WINDOWS + 1);
-        } else if (chain.confirm > 0 && ++chain.confirm > LOAD_CONFIRM_WINDOWS) {
+            else
+                chain.mixed = true;
+        } else if (chain.mixed) {
+            restart = chain.steady + 1 == LOAD_STEADY_WINDOWS;
+        } else if (chain.confirm > 0) {
+            restart = ++chain.confirm > LOAD_CONFIRM_WINDOWS;
+        }
+        if (restart) {
             chain.confirm = 0;
+            chain.mixed = false;
             chain.rls.exponent = std::max(chain.rls.exponent, LOAD_RESTART_EXPONENT);
             chain.rls.power = 0;
             chain.rls.lag_one_re = 0;
@@ -223,8 +235,14 @@ void GroupEstimator::run_chain(int index, const EstJob& job, const WindowSamples
         }
 
         // CORRECTION
+        // On a mixed load the extraction's error grows with the fraction, so
+        // only a fit close to its lag is released.
+        const int fraction_size = result.fraction < 0 ? ~result.fraction : result.fraction;
+        const bool mixed_hold = chain.mixed && !(result.valid && fraction_size < LOAD_MIXED_FRACTION);
         if (chain.hold > 0) {
             chain.hold--;
+            record.flags.held = true;
+        } else if (mixed_hold) {
             record.flags.held = true;
         } else {
             chain.cor_gain = correction_gain(target.gain, chain.gain);

@@ -14,6 +14,7 @@ constexpr int LOAD_CHANGE_LIMIT = 24;     // |d rho1_re| + |d rho1_im| of a chan
 constexpr int LOAD_STEADY_WINDOWS = 32;   // exciting windows without a change before one counts
 constexpr int LOAD_CONFIRM_WINDOWS = 8;   // windows on the new load before the restart
 constexpr int LOAD_RESTART_EXPONENT = 3;  // least E after a restart, P between 2 and 4
+constexpr int LOAD_MIXED_FRACTION = 384;  // a(fraction) released on a mixed load stays below, 0.094 sample
 
 struct EstConfig {
     RlsConfig rls;
@@ -105,6 +106,7 @@ struct ChainState {
     int rho1_re = 0, rho1_im = 0;   // of the last exciting window
     int steady = 0;                 // exciting windows since the last change of load
     int confirm = 0;                // windows on a new load, 0 when none is pending
+    bool mixed = false;             // a change came before the load was steady
 };
 
 // Running extremes that the acceptance runs report.
