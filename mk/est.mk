@@ -121,6 +121,28 @@ test-est-load-bad:
 	  ! $(EST_LOAD_BAD)/Vtb_rls_top load gap > $(EST_LOAD_BAD)/run.log 2>&1 || exit 1; \
 	  grep -m 1 "^ERROR .*record job 48 chain 0" $(EST_LOAD_BAD)/run.log'
 
+# The load plan must also fail on a copy that releases every result of a
+# mixed chain, with a record of chain 1 once its confirmation's hold ends.
+EST_MIXED_BAD := $(EST_BUILD)/mixed-bad
+
+$(EST_MIXED_BAD)/Vtb_rls_top: sim/est/tb_jobseq.cpp sim/est/tb_rls_top.sv $(EST_CELLS) $(EST_PKG) $(EST_RTL) $(EST_SEED) \
+    $(EST_ROM) $(EST_SEQ_LIB)
+	@mkdir -p $(dir $@)
+	sed "s/assign result_mixed = done_mixed\[result_focus\] \&\&/assign result_mixed = 1'b0 \&\&/" rtl/est/jc_rls.sv \
+	  > $(dir $@)jc_rls.sv
+	! cmp -s rtl/est/jc_rls.sv $(dir $@)jc_rls.sv
+	verilator --cc --exe --build -j 2 -Wno-fatal --public-flat-rw --x-assign unique --x-initial unique --top-module tb_rls_top \
+	  -GSEED_FILE='"$(abspath $(EST_SEED))"' -GROM_FILE='"$(abspath $(EST_ROM))"' -Mdir $(dir $@) \
+	  -CFLAGS "-O1 -std=c++17 -I$(abspath $(EST_MODEL))" -LDFLAGS "$(abspath $(EST_SEQ_LIB))" \
+	  $(EST_CELLS) $(EST_PKG) $(filter-out rtl/est/jc_rls.sv,$(EST_RTL)) $(dir $@)jc_rls.sv sim/est/tb_rls_top.sv \
+	  $(abspath sim/est/tb_jobseq.cpp) -o Vtb_rls_top > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+TESTS += est-mixed-bad
+test-est-mixed-bad:
+	@scripts/run_test est-mixed-bad 400 sh -c '$(MAKE) --no-print-directory $(EST_MIXED_BAD)/Vtb_rls_top || exit 1; \
+	  ! $(EST_MIXED_BAD)/Vtb_rls_top load gap > $(EST_MIXED_BAD)/run.log 2>&1 || exit 1; \
+	  grep -m 1 "^ERROR .*record job 45 chain 1" $(EST_MIXED_BAD)/run.log'
+
 # Row L6: chains held at lags 96 and -96 while their delays move beyond, a
 # base lag and a peak beyond the limit, back to back and after gaps. A run
 # with the limit one short must fail.

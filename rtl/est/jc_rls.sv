@@ -62,6 +62,7 @@ module jc_rls
 
   // Change of load
   localparam logic [3:0] LOAD_CONFIRM        = 4'd8;    // windows on the new load before the restart
+  localparam logic [5:0] LOAD_SETTLED        = 6'd31;   // steady count before the restart of a mixed chain
   localparam logic [5:0] LOAD_CONFIRM_HOLD   = 6'd9;
   localparam logic [5:0] LOAD_RESTART_HOLD   = 6'd63;
   localparam logic signed [7:0] LOAD_RESTART_EXPONENT = 8'sd3;
@@ -143,6 +144,7 @@ module jc_rls
   logic [23:0]        load_ram [4];            // rho1_re, rho1_im, confirm, steady
   logic [23:0]        load_read;               // chain of the next row
   logic               kept_valid [4];
+  logic [3:0]         mixed;                   // a change came before the load was steady
   logic [1:0]         floor_wait [4];          // hold floor due after the chain's result, 9 or 63
 
   // Pending lag moves, one per job parity. A move decided from a job's
@@ -177,7 +179,7 @@ module jc_rls
   logic               due_focus, due_up_focus;
   logic [5:0]         hold_focus, steady_focus;
   logic [3:0]         confirm_focus;
-  logic               kept_valid_focus;
+  logic               kept_valid_focus, mixed_focus;
   logic [1:0]         far_focus, moves_focus;
 
   // Plain copies of the job's per-chain fields, indexed by chain below
@@ -675,6 +677,7 @@ module jc_rls
   // skip count and largest diagonal are kept in two banks by job parity
   // instead.
   logic [3:0]        done_run, done_frozen, done_none, done_reset, done_moved, done_held;
+  logic [3:0]        done_mixed;
   logic [3:0]        done_due;           // fitted while a move was due, counts no move
   logic [3:0]        deferred;           // reset or move decided while the chain's result was out
   logic              done_parity;
@@ -741,6 +744,7 @@ module jc_rls
   // estimate. The register is cleared in the power-up round, where it gives
   // the zeros that clear the estimates.
   logic        result_full, result_start, result_taken, result_move, result_counts, correction_due;
+  logic        result_mixed;    // result of a mixed chain that is held
   logic        settled_focus;   // hold of the result's chain was zero
   logic        result_free;     // no row, result or correction decided in this cycle
   logic        row_ack;
@@ -773,7 +777,7 @@ module jc_rls
       result_free    <= !row_ack && !result_start && !(result_taken && hold_focus == 0);
       result_full    <= ext_res_valid || (result_full && !result_start);
       result_taken   <= result_start;
-      correction_due <= result_taken && hold_focus == 0;
+      correction_due <= result_taken && hold_focus == 0 && !result_mixed;
     end
 
   // A window fitted while a move was due counts no move, nor does a held
@@ -782,6 +786,17 @@ module jc_rls
   // and move straight back.
   assign result_counts = !done_due[result_focus] && !deferred[result_focus] && settled_focus;
   assign result_move   = result_counts && result.valid && fraction_beyond(result.fraction, done_threshold);
+
+  // A mixed chain releases a valid result with a(f) < 384 only, because the
+  // extraction's error on a mixture of loads grows with the fraction. The
+  // bits below 7 do not decide it.
+  function automatic logic fraction_mixed(input logic [12:7] f);
+    logic [11:7] size;
+    size = f[11:7] ^ {5{f[12]}};
+    return size[11:9] != 0 || (size[8] && size[7]);
+  endfunction
+
+  assign result_mixed = done_mixed[result_focus] && (!result.valid || fraction_mixed(result.fraction[12:7]));
 
   // ESTIMATES AND CORRECTIONS
   // Both are cleared in the power-up round, one chain a slot.
@@ -845,6 +860,7 @@ module jc_rls
   always_ff @(posedge est_clk)
     if (row_ack) begin
       kept_valid_focus <= kept_valid[row_index];
+      mixed_focus      <= mixed[row_index];
       confirm_focus    <= kept_valid[row_index] ? load_read[9:6] : '0;
       steady_focus     <= kept_valid[row_index] ? load_read[5:0] : '0;
     end
@@ -910,11 +926,12 @@ module jc_rls
   // confirmation are decided in the cycle after its row, and its counts
   // follow in the cycle after that, with the same focus and load_moved.
   logic       restart_decided, start_decided;
-  logic       reset_due, move_due, restart_due, start_due, load_changed;
+  logic       reset_due, move_due, restart_due, start_due, load_changed, mixed_write;
   logic [3:0] confirm_write;
   logic [5:0] steady_write;
 
-  assign restart_decided = decide_run && !(kept_valid_focus && load_moved) && confirm_focus == LOAD_CONFIRM;
+  assign restart_decided = decide_run && !(kept_valid_focus && load_moved)
+                        && (confirm_focus == LOAD_CONFIRM || (mixed_focus && steady_focus == LOAD_SETTLED));
   assign start_decided   = decide_run && kept_valid_focus && load_moved && steady_focus[5];
 
   always_comb begin
@@ -932,6 +949,8 @@ module jc_rls
       confirm_write = confirm_focus + 4'd1;
     else
       confirm_write = confirm_focus;
+
+    mixed_write = !reset_due && !restart_due && (load_changed ? !start_due : mixed_focus);
 
     if (load_changed)
       steady_write = '0;
@@ -994,6 +1013,7 @@ module jc_rls
       load_start  <= '0;
       load_due    <= '0;
       deferred    <= '0;
+      mixed       <= '0;
       for (int k = 0; k < 2; k++) begin
         pend_valid[k] <= '0;
         pend_up[k]    <= '0;
@@ -1050,6 +1070,7 @@ module jc_rls
         // counts of the chain whose row was decided in the last cycle
         if (load_due[c] && mode_run[c]) begin
           kept_valid[c] <= 1'b1;
+          mixed[c]      <= mixed_write;
 
           // The floor waits for the chain's result when that is still out.
           if (done_waiting[c])
@@ -1128,6 +1149,7 @@ module jc_rls
       done_reset   <= '0;
       done_moved   <= '0;
       done_held    <= '0;
+      done_mixed   <= '0;
       done_due     <= '0;
       done_waiting <= '0;
       done_parity  <= 1'b0;
@@ -1138,6 +1160,7 @@ module jc_rls
         done_none    <= mode_none;
         done_reset   <= do_reset;
         done_moved   <= do_move;
+        done_mixed   <= mixed;
         done_due     <= pend_valid[!parity];
         done_waiting <= mode_run;
         done_parity  <= parity;
@@ -1146,7 +1169,7 @@ module jc_rls
       end
       for (int c = 0; c < 4; c++)
         if (result_taken && at_result[c]) begin
-          done_held[c]    <= hold_focus != 0;
+          done_held[c]    <= hold_focus != 0 || result_mixed;
           done_waiting[c] <= 1'b0;
         end
     end

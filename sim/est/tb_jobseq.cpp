@@ -171,14 +171,17 @@ std::vector<JobPlan> limit_plan(int jobs)
 // Load: the lag-one parts scatter by up to 4 on a steady load, so no window
 // is a change on its own.
 //  chain 0 changes load in job 40 and restarts in job 48.
-//  chain 1 changes in job 36 and back in job 38, which ends the confirmation.
-//    It fits 0.85 sample from its lag, beyond the threshold from job 33, so
-//    job 36 also makes a lag move.
+//  chain 1 changes in job 36 and back in job 38, which ends the confirmation
+//    and marks it mixed. It fits 0.85 sample from its lag, beyond the
+//    threshold from job 33, so job 36 also makes a lag move, and its fit
+//    0.15 sample off the new lag is held until it restarts in job 70.
 //  chain 2 changes in job 40 and re-acquires in job 44, which clears it.
+//    From job 53 its load changes every job or two, which marks it mixed, and
+//    its fit 0.05 sample off the lag is released.
 //  chain 3 is frozen in every fifth job and missing in job 55, so it changes
 //    in job 48 and restarts in job 59. Its frozen windows carry parts far
 //    from both loads, which must be ignored.
-constexpr int LOAD_JOBS = 64;
+constexpr int LOAD_JOBS = 72;
 
 std::vector<JobPlan> load_plan(int jobs)
 {
@@ -196,7 +199,7 @@ std::vector<JobPlan> load_plan(int jobs)
             if (c == 1)
                 changed = k >= 36 && k < 38;
             if (c == 2)
-                changed = k >= 40;
+                changed = k >= 40 && (k < 52 || k % 3 == 1);
             if (c == 3)
                 changed = k >= 48;
             p.rho_re = (changed ? -58 : 10) + scatter_re;
@@ -205,7 +208,7 @@ std::vector<JobPlan> load_plan(int jobs)
         job.chain[1].delay = 0.85;
         if (k >= 42) {
             job.chain[2].peak = 2;
-            job.chain[2].delay = 2.2;
+            job.chain[2].delay = 2.05;
         }
         ChainPlan& c3 = job.chain[3];
         c3.excite = k % 5 != 2;
@@ -260,6 +263,7 @@ private:
     std::map<std::pair<int, int>, Expected> expected_;    // by job and chain
     std::vector<std::array<jc::EstRecord, CHAINS>> model_records_;
     std::vector<std::array<int, CHAINS>> fractions_;
+    std::vector<std::array<bool, CHAINS>> mixed_;           // model chain mixed after the job
     std::vector<std::array<jc::EstRecord, CHAINS>> rtl_records_;
 
     int64_t cycle_ = 0;
@@ -443,6 +447,7 @@ void Bench::accept(int k)
         expected_[{k, c}].record = records[c];
         model_records_[size_t(k)][size_t(c)] = records[c];
         fractions_[size_t(k)][size_t(c)] = model_.chain(c).fraction;
+        mixed_[size_t(k)][size_t(c)] = model_.chain(c).mixed;
     }
 
     // The window of job k + 1 goes to the half that job k - 1 has freed.
@@ -623,15 +628,29 @@ int Bench::scenario_checks()
                "chain 0 changes load in job 40, is held from then on and restarts in job 48 with E raised to 3");
         std::printf("  chain 0: exponents %d and %d in jobs 47 and 48, %d of %d records held from job 40\n",
                     rtl_records_[47][0].p_exp, rtl_records_[48][0].p_exp, held(0, 40, jobs - 1), jobs - 40);
+        auto mixed = [&](int c, int first, int last) {
+            int n = 0;
+            for (int k = first; k <= last; k++)
+                n += mixed_[size_t(k)][size_t(c)];
+            return n;
+        };
         int moves = 0;
         for (int k = 0; k < jobs; k++)
             moves += model_records_[size_t(k)][1].flags.lag_moved;
-        expect(restarts(1).empty() && moves == 1 && rtl_records_[36][1].flags.lag_moved && held(1, 36, 44) == 9 &&
-                   held(1, 45, jobs - 1) == 0,
-               "chain 1 moves its lag in the job of its change, returns to its load in job 38, restarts nothing and "
-               "is held for 9 windows");
+        const int settled = 38 + jc::LOAD_STEADY_WINDOWS;
+        expect(restarts(1) == std::vector<int>{settled} && moves == 1 && rtl_records_[36][1].flags.lag_moved &&
+                   mixed(1, 38, settled - 1) == settled - 38 && held(1, 36, jobs - 1) == jobs - 36 &&
+                   rtl_records_[size_t(settled)][1].p_exp >= jc::LOAD_RESTART_EXPONENT,
+               "chain 1 moves its lag in the job of its change, returns to its load in job 38, is held while mixed "
+               "and restarts in job 70");
         expect(restarts(2).empty() && model_records_[44][2].flags.reacq && held(2, 40, 43) == 4,
                "chain 2 re-acquires during its confirmation and restarts nothing");
+        expect(mixed(2, 44, 52) == 0 && mixed(2, 53, jobs - 1) == jobs - 53 && held(2, 46, jobs - 1) == 0,
+               "chain 2 is mixed from job 53 and its fit close to the lag is released");
+        std::printf("  chain 1: %d of %d jobs mixed from job 38, fraction %d in job 60; chain 2: %d of %d mixed "
+                    "from job 53, fraction %d in job 60\n",
+                    mixed(1, 38, jobs - 1), jobs - 38, fractions_[60][1], mixed(2, 53, jobs - 1), jobs - 53,
+                    fractions_[60][2]);
         expect(at3 == std::vector<int>{59} && held(3, 48, jobs - 1) > 0,
                "chain 3 counts only its exciting windows and restarts in job 59");
         expect(timing_ != "burst" || floors_deferred_ > 0,
@@ -681,6 +700,7 @@ int Bench::run()
     windows_.resize(plan_.size());
     model_records_.resize(plan_.size());
     fractions_.resize(plan_.size());
+    mixed_.resize(plan_.size());
     rtl_records_.resize(plan_.size());
     accept_cycle_.assign(plan_.size(), -1);
     last_record_cycle_.assign(plan_.size(), -1);
@@ -726,6 +746,7 @@ int Bench::run()
             windows_.resize(plan_.size());
             model_records_.resize(plan_.size());
             fractions_.resize(plan_.size());
+            mixed_.resize(plan_.size());
             rtl_records_.resize(plan_.size());
             accept_cycle_.resize(plan_.size(), -1);
             last_record_cycle_.resize(plan_.size(), -1);
