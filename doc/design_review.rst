@@ -521,14 +521,18 @@ it last showed.
      - high
      - A chain whose lag-one parts jump after a steady stretch holds its
        correction, and once the new load has stayed for 8 windows clears
-       ``W`` and ``C``, raises ``E`` to at least 3 and holds for 63 windows
-       (estimator chapter, Restart after a change of load), in the model and
-       the RTL.
+       ``W`` and ``C``, raises ``E`` to at least 3 and holds for 63 windows.
+       A jump before the load was steady marks the chain mixed, which then
+       releases only a fit within 0.094 sample of its lag and restarts in
+       the same way after 32 windows without a jump (estimator chapter,
+       Restart after a change of load), in the model and the RTL.
      - ``model-load-changes``, ``model-tracker_load_change`` and its planted
-       copies, ``est-jobseq`` (a 64-job load plan), ``est-load-bad``,
-       ``group-smoke`` (the lag-one parts), ``est-pipe-diff`` (the clear slot)
-     - single changes pass. Loads that change every slot still miss the
-       targets (``model-load-changes`` is a known failure)
+       copies, ``est-jobseq`` (a 72-job load plan), ``est-load-bad``,
+       ``est-mixed-bad``, ``group-smoke`` (the lag-one parts),
+       ``est-pipe-diff`` (the clear slot)
+     - single changes and loads that change every slot pass, with 70% of the
+       slot-by-slot records held (``runs/load-slots.md``). The mixed flag
+       has not had a review of its own
    * - K1
      - A board whose data lanes span three bits, one bit early to two bits
        late of the frame lane (the smoke testbench's), fits only the later

@@ -541,6 +541,9 @@ Release runs
        - Each slot full load (35%) or a block of 82 to 272 RB at a random
          place, and the same with a quarter of the slots idle or a block of
          4 to 40 RB, which freeze the chain
+     * - Slot by slot, then steady
+       - The first of the slot-by-slot sequences for 50 ms, then 82 RB at the
+         upper edge or full load
 
 - ``make tb-lag-move-long``: the lag move case with the default hold of 16
   windows over 84 events (7 DDDSU periods), the ramp taking 12 events.

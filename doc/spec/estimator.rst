@@ -92,12 +92,13 @@ State and formats
      -
      - Acquired flag, hold (6), move count (2) and direction, far-peak count (2)
    * - load check
-     - 25
+     - 26
      -
      - Lag-one parts of the last exciting window (7 + 7, signed), steady
-       count (6), confirmation count (4) and a flag that the parts are known
+       count (6), confirmation count (4), a flag that the parts are known and
+       the mixed flag
 
-The state of one chain is 797 bits with the last estimate and correction
+The state of one chain is 798 bits with the last estimate and correction
 (96 bits). Every multiplier operand is 18 bits signed.
 
 Update sequence
@@ -231,40 +232,60 @@ passes in ``est_job_t`` (correlator chapter):
    rho1_re = sign(Re r1)·min(63, floor(64·|Re r1| / r0))
    rho1_im = sign(Im r1)·min(63, floor(64·|Im r1| / r0))
 
-Each chain keeps the two values of its last exciting window, a steady count
-and a confirmation count. In every exciting window that does not reset the
-chain, after step 2 of the lag tracking and before the updates, the window is
-a change of load when ``|Δrho1_re| + |Δrho1_im|`` against the kept values is
-more than 24 (``LOAD_CHANGE_LIMIT`` in the model). Then:
+Each chain keeps the two values of its last exciting window, a steady count,
+a confirmation count and a mixed flag. In every exciting window that does not
+reset the chain, after step 2 of the lag tracking and before the updates, the
+window is a change of load when ``|Δrho1_re| + |Δrho1_im|`` against the kept
+values is more than 24 (``LOAD_CHANGE_LIMIT`` in the model). Then:
 
 * A change after at least 32 exciting windows without one
   (``LOAD_STEADY_WINDOWS``) starts the confirmation at 1 and raises the hold
   counter to at least 9.
-* A change while a confirmation runs ends it without a restart.
+* A change after fewer windows ends a running confirmation without a restart
+  and sets the mixed flag.
 * A window without a change advances a running confirmation. When it passes
-  8 (``LOAD_CONFIRM_WINDOWS``), the chain restarts: ``W = C = 0``,
-  ``E = max(E, 3)`` and the hold counter is raised to at least
-  ``load_hold_windows`` (63). The taps and ``M`` are kept.
+  8 (``LOAD_CONFIRM_WINDOWS``), the chain restarts.
+* A window without a change that takes a mixed chain's steady count to 32
+  restarts the chain and clears the flag.
+* A restart sets ``W = C = 0`` and ``E = max(E, 3)`` and raises the hold
+  counter to at least ``load_hold_windows`` (63). The taps and ``M`` are kept.
 * The steady count is cleared by a change and otherwise counts up to 63.
 
 The first exciting window after power-up only keeps its values, and a reset
-of the chain clears both counts.
+of the chain clears both counts and the flag.
+
+While the flag is set, the correction step (step 5 of the lag tracking) also
+holds the record of a window whose extraction is void or whose fraction ``f``
+has ``a(f) >= 384`` (``LOAD_MIXED_FRACTION``, 0.094 sample). The hold counter
+is not changed, so the lag tracking counts moves as without the flag.
 
 The window of the change and the windows that confirm it are held, so their
-records keep the correction from before the change. A load that changes
-every slot never confirms and is fitted as without the rule. With ``E = 3``
+records keep the correction from before the change. With ``E = 3``
 the largest true diagonal of ``P`` lies between 2 and 4.13, because ``M`` can
 have grown by 3.2% since its last renormalization. The data since the restart
 then outweigh the old fit at once, forgetting stops until ``P`` is back below
 the bound, and ``γ`` stays below ``2^7`` as without a lag move, so the
 restart does not widen the reciprocal's range.
 
+Loads that change every slot (2.4 windows) never confirm. The taps and the
+sums then describe a mixture of many loads, which no flat block fits, and the
+extraction's error grows about in proportion to the fraction. In the model it
+reached about 3.7 degrees and 0.06 sample per sample of fraction, so only a
+fit within about 0.1 sample of its lag meets the targets. A mixed chain
+therefore keeps its last released correction unless its fit is that close,
+and starts afresh once its load has stayed for 32 windows, because the sums
+would otherwise keep the mixture for about 128 windows. On the two
+slot-by-slot sequences of the model's acceptance runs, with fractions spread
+evenly over ±0.3 sample, 70% of the updated records are held and none of the
+released ones is beyond the targets (``runs/load-slots.md``, ec9bb20).
+
 On one load the distance between successive windows stayed at or below 22 in
 2,000 windows of each of nine loads (full load, 82 and 137 resource blocks at
 either edge, 89 at RB 72, 100 in the centre, 120 at RB 40 and 200 at the lower
 edge). An outlying window after a steady stretch holds the correction for 9
-windows, and restarts the chain on the same load unless the next window ends
-the confirmation. The mean values of the loads in the
+windows and restarts the chain on the same load. When the next window returns
+to the load, the chain is mixed instead and restarts 32 windows later. The
+mean values of the loads in the
 acceptance sequences lie 44 or more apart, but closer loads may not restart
 the chain (30 for full load and 200 resource blocks at the lower edge, 34 for
 89 and 100 resource blocks).
@@ -774,7 +795,9 @@ decision of a job can run beside the next job. Every job, in this order:
    threshold clears the counter.
 5. **Correction**, in a job whose window updated. While the hold counter is
    above zero it counts down and the record is flagged ``held``, with the
-   correction left as it was. Otherwise the correction is
+   correction left as it was. A mixed chain's record is held in the same way
+   under the rule of the restart after a change of load. Otherwise the
+   correction is
    ``target - estimate``. A chain that did not update keeps its correction
    and hold count, and is flagged ``held`` while its counter is above zero,
    so a committed target reaches its correction at its next updated window.
@@ -855,7 +878,7 @@ Each job gives one ``est_rec_t`` per chain.
    * - ``flags.no_window``
      - No window for the chain in this job, or the chain is disabled
    * - ``flags.held``
-     - The hold counter was above zero
+     - The hold counter was above zero, or a mixed chain's result was held
    * - ``flags.reacq``
      - The chain was reset in this job, at its first acquisition or a
        re-acquisition

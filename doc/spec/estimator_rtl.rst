@@ -385,6 +385,12 @@ that order are these:
   usual, uses its own hold for its correction and ``held`` flag, and then
   raises the hold to the floor, after ``hold_windows`` when a move was
   deferred as well.
+* A chain's mixed flag is a register of its own, written with its load
+  counts in the cycle after its row. A row decided before the result of the
+  finished job would already show the next job's flag, so the flags are
+  copied at the handoff, and a result reads that copy to hold the correction
+  of a mixed chain. A mixed chain's restart takes the same registers and
+  paths as a confirmed one.
 * A result whose chain's hold counter was above zero when the result was
   taken counts no move and clears the counter. The test reads a flag
   registered with the result's chain, not the counter itself.
@@ -667,6 +673,9 @@ The CI tests of the unit are in ``mk/est.mk``:
      - ``est-jobseq``'s load plan after gaps on a copy of ``jc_rls`` whose
        restarting chains keep ``W`` and ``C``, which must fail at chain 0's
        record of its restart
+   * - ``est-mixed-bad``
+     - The same plan on a copy that releases every result of a mixed chain,
+       which must fail at chain 1's record of job 45
    * - ``est-extract-queue``, ``est-extract-queue-rounds``
      - Eight groups' settle-round offers through the request queue and the
        shared unit against ``extract()`` (in ``mk/extracttest.mk``)
@@ -901,6 +910,12 @@ ec70ce3 and 3be97ee (``runs/load-change.md``):
 The wrapper keeps at most 9 LUT levels between registers, with 74 register
 inputs at 9 levels at both commits, all behind the acquisition and the
 result's move decision. Its out-of-context timing was not run.
+
+The mixed flag of loads that change every slot adds 10 LUT4 and 9
+flip-flops to group 5's wrapper with a shared core, synthesized flat and
+alone with ``synth_ecp5 -nowidelut`` (1,137 to 1,147 LUT4 and 1,452 to 1,461
+flip-flops from 378535c to 24aff0f, 120 CCU2C at both,
+``runs/load-slots.md``).
 
 The load rules' per-chain values are formed once, for the chain in work,
 and the load state, the skip counts and the largest diagonals sit in LUT

@@ -16,11 +16,10 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 `.ci/run` installs what the tests need and runs this command. It runs every CI
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
-does not fail the run, and a listed test that passes does. The list holds
-`model-load-changes` (known issues, loads that change every slot). At
-3b51913, `.ci/run` in a clean clone with an empty HOME gave 197 passed,
-0 failed and that known failure, in 29 minutes beside eight placements and
-a router (`runs/place-868d687.md`).
+does not fail the run, and a listed test that passes does. The list is
+empty since ec9bb20. At 3b51913, `.ci/run` in a clean clone with an empty
+HOME gave 197 passed, 0 failed and one known failure, in 29 minutes beside
+eight placements and a router (`runs/place-868d687.md`).
 
 ## Other targets
 
@@ -186,6 +185,11 @@ Met:
   updating, so the shared pipeline, group 7's own core and the extraction
   unit run bit-exact against the model at every landing (384 of 384 records,
   427.8 us, `runs/tb-jobseq.md`).
+- Changes of load: in `make acceptance-loads` (100 runs of each of eleven
+  sequences) no released record is beyond the targets, after single changes,
+  on loads that change every slot and on loads that settle after that, in
+  the model at ec9bb20. The RTL makes the same rules bit for bit at 24aff0f
+  (`est-jobseq` load plan, `runs/load-slots.md`).
 - The lag is limited to -96 to 96 in the model and the RTL. `tb_lag_limit`
   drives eight chains past both limits with delays to 98.8 samples and holds
   them at the limit, and `est-lag-limit` does the same for the unit
@@ -443,30 +447,21 @@ Met:
   taps of 25 ps (one unit interval at 600 Mb/s), above which the frame lane's
   start mark is lost. The link testbench uses at most 10 taps (clocks
   chapter, Simulation models).
-- **Loads that change every slot miss the targets.** After a single change
-  of load the estimator used to keep the old spectrum in `W` and `C` for
-  about 128 windows and in its taps for about 32, and the flat-block
-  extraction misread the mixture: records beyond the targets were released
-  for up to 667 windows, by up to 0.378 dB, 15.7 degrees and 0.142 sample
-  (`make acceptance-loads`, `runs/load-change.md`,
-  `runs/lag-move-load-tests.md`). The model and the RTL now restart a chain
-  whose load has changed from a steady one (estimator chapter, Restart after
-  a change of load; 3be97ee), and the five single changes release no record
-  beyond the targets. Loads that change every slot never confirm a restart,
-  the fit stays a mixture, and 40 to 46 of 100 runs release records beyond
-  the targets (CI test `model-load-changes`, a known failure). The detector's
-  margin is small: the distance between windows on one load reached 22
-  against the threshold of 24, and close loads (full load and 200 resource
-  blocks at the lower edge, 30 apart) may not restart the chain. The rule
-  adds about 3,300 LUT4 and 3,700 flip-flops to the flat netlist
-  (`synth-top` at 3be97ee), the change of `est_job_t` and the new
-  `SLOT_CLEAR` slot have not been timed. `make acceptance` at 82548b4, with
-  the rule on by default, met the step, partial-load, lag, idle and move
-  targets and the hour run (99.5% to 99.6% of updated windows within the
-  targets, states bounded, largest P diagonal 2.92), gave 0 records beyond
-  the targets in 100 runs of each single change, and 4,926 and 3,294 in 46
-  and 40 of 100 runs of the two slot-by-slot sequences
-  (`runs/route-fcd27bb.md`).
+- **Change-of-load detector.** On one load the distance between windows
+  reached 22 against the threshold of 24, and close loads (full load and 200
+  resource blocks at the lower edge, 30 apart) may not restart the chain
+  (`runs/load-change.md`). On loads that change every slot a chain is mixed
+  and holds its correction unless its fit is within 0.094 sample of its lag,
+  so the two slot-by-slot sequences of `make acceptance-loads` hold 70% of
+  their updated records and release none beyond the targets
+  (`runs/load-slots.md`, ec9bb20). The restart rule added about 3,300 LUT4
+  and 3,700 flip-flops to the flat netlist (`synth-top` at 3be97ee), and
+  the mixed flag 10 LUT4 and 9 flip-flops to group 5's wrapper (24aff0f).
+  Neither the change of `est_job_t`, the `SLOT_CLEAR` slot nor the flag has
+  been timed. `make acceptance` at 82548b4, before the flag, met the step,
+  partial-load, lag, idle and move targets and the hour run (99.5% to 99.6%
+  of updated windows within the targets, states bounded, largest P diagonal
+  2.92) (`runs/route-fcd27bb.md`).
 - **Late marking is pessimistic.** The header does not give the window's
   place in its symbol, so a correction up to 29.2 us inside the limit is
   counted in `COR_LATE` when its window ended late in its symbol. The bound
