@@ -159,9 +159,11 @@ test-est-lag-limit: $(EST_SEQ_TB)
 # cycle from the same power-up values. The plans run twice, with the group's
 # own core and with SHARED_CORE set and the same core outside on the core
 # ports. A reference whose restart exponent is 4 must stop at the load plan's
-# restart. Not in CI, which may have no history.
+# restart. The default reference is the first with the mixed flag, because
+# the load plan's records differ from those of earlier ones. Not in CI, which
+# may have no history.
 EST_LOCKSTEP     := $(EST_BUILD)/lockstep
-EST_LOCKSTEP_REF ?= 554de45
+EST_LOCKSTEP_REF ?= 24aff0f
 EST_LOCKSTEP_RUNS := script:gap script:burst script:sweep load:gap load:burst limit:burst limit:gap
 
 # The copy is rewritten only when it changes, so a new reference rebuilds

@@ -754,15 +754,19 @@ targets. The plans are these:
   lag of 110 and frozen windows before it acquires at 96, and chain 3
   re-acquires from 96 at a peak of -120. No record may carry a lag beyond
   ±96 (L6).
-- In the load plan of ``est-jobseq`` (64 jobs, after gaps and back to back)
+- In the load plan of ``est-jobseq`` (72 jobs, after gaps and back to back)
   each job carries lag-one parts that scatter by up to 4 on a steady load.
   Chain 0 changes load in job 40 and restarts in job 48, where its exponent
   rises from -8 to 3. Chain 1 makes a lag move in job 36, the job of its
-  change, returns to its load in job 38 and is held for 9 windows. Chain 2
-  re-acquires during its confirmation and restarts nothing. Chain 3 is
-  frozen in every fifth job and missing in job 55, so its confirmation
-  counts over them and it restarts in job 59. Back to back, 225 load
-  decisions are made while the chain's result of the job before is out.
+  change, and returns to its load in job 38, which marks it mixed. Its
+  records are held from job 36, for 9 windows by the confirmation and then
+  because its fit lies 0.15 sample off the lag, and it restarts in job 70.
+  Chain 2 re-acquires during its confirmation and restarts nothing. From
+  job 53 its load changes every job or two, so it is mixed, and its fit 0.05
+  sample off the lag is released. Chain 3 is frozen in every fifth job and
+  missing in job 55, so its confirmation counts over them and it restarts in
+  job 59. Back to back, 255 load decisions are made while the chain's result
+  of the job before is out (24aff0f).
 
 Each run also checks that its scenario shows in the model's records, so a
 plan that stops reaching its case fails. A run with one expected
@@ -771,7 +775,8 @@ chain 0's restart a job later and one with the limit one short must fail.
 
 ``make est-lockstep`` runs the seven plans of ``est-jobseq`` and
 ``est-lag-limit`` with the ``jc_rls`` of an earlier commit
-(``EST_LOCKSTEP_REF``, d5cf7c6 by default) bound beside the one in the tree
+(``EST_LOCKSTEP_REF``, 24aff0f by default, the first with the mixed flag)
+bound beside the one in the tree
 (``sim/est/jc_rls_lockstep.sv``). Both start from zero power-up values, and
 every output port is compared in every cycle, in reset too. A reference whose
 restart exponent is 4 must stop at the load plan's restart. The target is

@@ -36,7 +36,7 @@ eight placements and a router (`runs/place-868d687.md`).
 | `make tb-netlist`, `make tb-netlist-smoke` | Top-level cases `tb_large_lag` and `tb_smoke` on the fully mapped netlist (about 22 minutes together on two cores) |
 | `make tb-netlist-cases` | Every top-level CI case on the same mapped netlist, one make job each |
 | `make synth-units` | Whole-design synthesis with the hierarchy kept, cells per unit |
-| `make est-lockstep` | `jc_rls` of an earlier commit (`EST_LOCKSTEP_REF`, 554de45 by default) beside the tree's under the plans of `est-jobseq` and `est-lag-limit`, with its own core and with the core outside as in groups 0 to 6, every output compared in every cycle (needs the git history) |
+| `make est-lockstep` | `jc_rls` of an earlier commit (`EST_LOCKSTEP_REF`, 24aff0f by default) beside the tree's under the plans of `est-jobseq` and `est-lag-limit`, with its own core and with the core outside as in groups 0 to 6, every output compared in every cycle (needs the git history) |
 | `make core-lockstep` | `jc_rls_core` of an earlier commit (`CORE_LOCKSTEP_REF`, 554de45 by default) beside the tree's on random slots, every output compared in every cycle, after proving the core's carry-chain roundings equal to the plain sums (needs the git history) |
 | `make est-pipe-lockstep` | The shared pipeline of an earlier commit (`PIPE_LOCKSTEP_REF`, 554de45 by default) beside the tree's, RTL and elaborated netlist, every output compared in every cycle (needs the git history) |
 | `make group-lockstep` | The group RTL of an earlier commit (`GROUP_LOCKSTEP_REF`, 554de45 by default) beside every `jc_group` and `jc_group_share` of the group smoke, pair and share testbenches and four top-level cases, every output compared in every cycle (needs the git history) |
@@ -458,10 +458,12 @@ Met:
   and 3,700 flip-flops to the flat netlist (`synth-top` at 3be97ee), and
   the mixed flag 10 LUT4 and 9 flip-flops to group 5's wrapper (24aff0f).
   Neither the change of `est_job_t`, the `SLOT_CLEAR` slot nor the flag has
-  been timed. `make acceptance` at 82548b4, before the flag, met the step,
-  partial-load, lag, idle and move targets and the hour run (99.5% to 99.6%
-  of updated windows within the targets, states bounded, largest P diagonal
-  2.92) (`runs/route-fcd27bb.md`).
+  been timed. The three parts of `make acceptance` at ec9bb20 met every
+  target, the hour run with 99.5% to 99.6% of updated windows within the
+  targets and every state bounded (largest P diagonal 2.92). In 300 runs a
+  sequence, three runs released 1 to 13 records up to 0.597 degree off just
+  after the hold of a restart, two of them on single changes that the flag
+  does not touch (`runs/load-slots.md`).
 - **Late marking is pessimistic.** The header does not give the window's
   place in its symbol, so a correction up to 29.2 us inside the limit is
   counted in `COR_LATE` when its window ended late in its symbol. The bound

@@ -28,11 +28,11 @@ errors of the released records grow about in proportion to the fraction:
 |---|---|---|---|
 | 0 | 0.050 | 0.0000 | 0 of 6 |
 | ±0.1 | 0.382 | 0.0055 | 0 of 6 |
-| ±0.2 | 0.722 | 0.0109 | 2 and 3 of 6 |
+| ±0.2 | 0.722 | 0.0109 | 2 of 6 below, 3 of 6 above the lag |
 | ±0.3 | 0.992 | 0.0168 | 6 of 6 |
 | ±0.5 | 1.222 | 0.0283 | 6 of 6 |
 
-In the first 20 runs of each acceptance sequence the same holds. Every run
+In the first 20 runs of each slot-by-slot acceptance sequence the same holds. Every run
 that missed had its delay 0.16 to 0.30 sample off the lag, and none within
 0.15 sample missed.
 
@@ -131,7 +131,16 @@ with the scratch copy's settings off, which is the model of 378535c.
       67198 of 95817 updated records held (70.1%)
 
 `acceptance step partial lags idle moves` (200 runs) printed the same output
-at ec9bb20 as at 378535c, line for line.
+at ec9bb20 as at 378535c, line for line. The hour run at ec9bb20 met its
+targets on all four chains:
+
+    chain 1: 17280000 windows, 10450454 updated, 6829546 frozen, 1 re-acquisitions, 14 lag moves, lag 1 to 3
+      P diagonal 0.000986 to 2.924, block exponent -8 to 7, largest mantissa 8814282263 (1 bits of headroom), forgetting stopped on 276941 of 5317193890 updates, 0 diagonal clamps
+      updated windows within 0.1 dB, 0.5 deg and 0.01 sample of the drifting truth: 99.5% of 10391781
+    states bounded: yes
+
+The four chains released 99.5% to 99.6% of their updated windows within the
+targets, moved their lag 16, 14, 13 and 12 times and undid none.
 
 `model-tracker_load_change` gains three cases: a random load every slot with
 the delay 0.3 sample off (0 of 3 released records beyond, 47 of 480 without
@@ -155,6 +164,13 @@ runs 232,646 and 203,217 cycles, as before).
 | Figure | 378535c | 24aff0f |
 |---|---|---|
 | Wrapper, group 5, shared core, flat, interface-depth settings: LUT4, CCU2C, FF | 1,137, 120, 1,452 | 1,147, 120, 1,461 |
+| Whole design, flat (`synth-top` settings): LUT4, CCU2C, FF | 42,724, 6,237, 58,592 | 42,804, 6,215, 58,664 |
+| Packed (`pack-top`): TRELLIS_COMB | not run | 61,027 (73.0%) |
+
+The figures for 378535c come from the same Yosys commands on a copy of the
+tree with the wrapper of 378535c. The carry cells of the whole design differ
+by 22 with no carry chain added, which we take as the synthesis moving
+cells between runs.
 
 `est-jobseq`'s load plan now runs 72 jobs. Chain 1 returns to its load
 within the confirmation in job 38, is mixed and held with its fit 0.15
@@ -165,13 +181,32 @@ records equal the model's after gaps and back to back. The wrapper of
 `est-mixed-bad`, a copy that releases every mixed result, fails it at job 45
 as it must.
 
+`make test` on 24aff0f (eight at a time, beside an unrelated placement
+run) gave 199 passed and 2 failed. The two failures, `pintest` and
+`lint-top-standins`, came from a dry run of make that we started in the same
+build folder while the tests ran, which ran the recipes that call make. We
+ran the 24 tests whose logs it had touched again, alone, and every one
+passed, `synth-top` included. The list of known failures is empty.
+
 ## Not run or not covered
 
+- **300 runs.** `acceptance loads --runs 300` at ec9bb20 released no record
+  beyond the targets on either slot-by-slot sequence (0 of 82,852 and 0 of
+  69,120, 71.2% and 67.9% of the updated records held). Three other runs
+  missed, each just after the hold of a restart ended: seed 42119 of 89 RB to
+  full load (3 records, 0.508 degree, 72 to 76 windows after the change),
+  seed 45167 of full load to 82 RB at the upper edge (1 record, 0.504
+  degree) and seed 50114 of slot by slot and then full load (13 records,
+  0.597 degree, 63 to 84 windows after its restart). The first two chains
+  were never mixed, so the model of 378535c makes the same records, as the
+  two differ only for a mixed chain. In all three a fit and sums restarted
+  63 to 84 windows before read the phase off, with the delay 0.28 to 0.30
+  sample off the lag. The hold of 63 is the largest that the 6-bit counter
+  takes.
 - **Timing.** Neither the wrapper out of context nor the image was placed or
   routed with the change. The new logic is a 5-bit test of the result's
   fraction and the flag before `correction_due`, and a compare of the steady
   count beside the existing one before `do_restart`.
-- **Hour run.** See the README for the run at this commit, if listed there.
 - **Release share.** A chain whose fit is more than 0.094 sample off its lag
   keeps its correction for as long as the load changes every slot. Such a
   chain does not track in that traffic.
