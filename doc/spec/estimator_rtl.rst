@@ -385,6 +385,12 @@ that order are these:
   usual, uses its own hold for its correction and ``held`` flag, and then
   raises the hold to the floor, after ``hold_windows`` when a move was
   deferred as well.
+* A chain's mixed flag is a register of its own, written with its load
+  counts in the cycle after its row. A row decided before the result of the
+  finished job would already show the next job's flag, so the flags are
+  copied at the handoff, and a result reads that copy to hold the correction
+  of a mixed chain. A mixed chain's restart takes the same registers and
+  paths as a confirmed one.
 * A result whose chain's hold counter was above zero when the result was
   taken counts no move and clears the counter. The test reads a flag
   registered with the result's chain, not the counter itself.
@@ -667,6 +673,9 @@ The CI tests of the unit are in ``mk/est.mk``:
      - ``est-jobseq``'s load plan after gaps on a copy of ``jc_rls`` whose
        restarting chains keep ``W`` and ``C``, which must fail at chain 0's
        record of its restart
+   * - ``est-mixed-bad``
+     - The same plan on a copy that releases every result of a mixed chain,
+       which must fail at chain 1's record of job 45
    * - ``est-extract-queue``, ``est-extract-queue-rounds``
      - Eight groups' settle-round offers through the request queue and the
        shared unit against ``extract()`` (in ``mk/extracttest.mk``)
@@ -745,15 +754,19 @@ targets. The plans are these:
   lag of 110 and frozen windows before it acquires at 96, and chain 3
   re-acquires from 96 at a peak of -120. No record may carry a lag beyond
   ±96 (L6).
-- In the load plan of ``est-jobseq`` (64 jobs, after gaps and back to back)
+- In the load plan of ``est-jobseq`` (72 jobs, after gaps and back to back)
   each job carries lag-one parts that scatter by up to 4 on a steady load.
   Chain 0 changes load in job 40 and restarts in job 48, where its exponent
   rises from -8 to 3. Chain 1 makes a lag move in job 36, the job of its
-  change, returns to its load in job 38 and is held for 9 windows. Chain 2
-  re-acquires during its confirmation and restarts nothing. Chain 3 is
-  frozen in every fifth job and missing in job 55, so its confirmation
-  counts over them and it restarts in job 59. Back to back, 225 load
-  decisions are made while the chain's result of the job before is out.
+  change, and returns to its load in job 38, which marks it mixed. Its
+  records are held from job 36, for 9 windows by the confirmation and then
+  because its fit lies 0.15 sample off the lag, and it restarts in job 70.
+  Chain 2 re-acquires during its confirmation and restarts nothing. From
+  job 53 its load changes every job or two, so it is mixed, and its fit 0.05
+  sample off the lag is released. Chain 3 is frozen in every fifth job and
+  missing in job 55, so its confirmation counts over them and it restarts in
+  job 59. Back to back, 255 load decisions are made while the chain's result
+  of the job before is out (24aff0f).
 
 Each run also checks that its scenario shows in the model's records, so a
 plan that stops reaching its case fails. A run with one expected
@@ -762,7 +775,8 @@ chain 0's restart a job later and one with the limit one short must fail.
 
 ``make est-lockstep`` runs the seven plans of ``est-jobseq`` and
 ``est-lag-limit`` with the ``jc_rls`` of an earlier commit
-(``EST_LOCKSTEP_REF``, d5cf7c6 by default) bound beside the one in the tree
+(``EST_LOCKSTEP_REF``, 24aff0f by default, the first with the mixed flag)
+bound beside the one in the tree
 (``sim/est/jc_rls_lockstep.sv``). Both start from zero power-up values, and
 every output port is compared in every cycle, in reset too. A reference whose
 restart exponent is 4 must stop at the load plan's restart. The target is
@@ -901,6 +915,12 @@ ec70ce3 and 3be97ee (``runs/load-change.md``):
 The wrapper keeps at most 9 LUT levels between registers, with 74 register
 inputs at 9 levels at both commits, all behind the acquisition and the
 result's move decision. Its out-of-context timing was not run.
+
+The mixed flag of loads that change every slot adds 10 LUT4 and 9
+flip-flops to group 5's wrapper with a shared core, synthesized flat and
+alone with ``synth_ecp5 -nowidelut`` (1,137 to 1,147 LUT4 and 1,452 to 1,461
+flip-flops from 378535c to 24aff0f, 120 CCU2C at both,
+``runs/load-slots.md``).
 
 The load rules' per-chain values are formed once, for the chain in work,
 and the load state, the skip counts and the largest diagonals sit in LUT
