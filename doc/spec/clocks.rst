@@ -510,9 +510,9 @@ A reset path from a flop of one clock into a flop of another must end at a
 synchronizer first stage, a flop whose output goes with no logic only into
 flops of its own clock that no reset of the source clock reaches. Its routed
 delay with clock-to-output must be below one period of the destination clock.
-Each first stage has a fixed site beside the flops of the other clock that
-reset it and the LUTs between them (floorplan chapter, reset crossings), so
-the bound does not rest on the placement of a seed.
+Each first stage is kept in a small block of tiles with the flops of the
+other clock that reset it and the LUTs between them (floorplan chapter, reset
+crossings), so the bound does not rest on the placement of a seed.
 The check fails on any other such path unless it is one of the paths below,
 whose destination logic is meant to be in that reset. The check finds a
 listed synchronizer by the names of its cells, and the gearing reset by its

@@ -119,7 +119,8 @@ Unit regions
 
 Three units that work at their pins are kept near them, and group 7's own
 RLS core is kept beside its multipliers and block RAM. Cells that packing
-creates without a hierarchical name (some carry cells) are not constrained.
+creates without a hierarchical name (some carry cells) are only kept out of
+the reset blocks below.
 
 .. list-table::
    :header-rows: 1
@@ -198,20 +199,15 @@ each such path by one period of the first stage's clock. Left to the placer,
 the control unit's correction pair took its control reset 8.195 ns after the
 flop on seed 3 of 868d687, 57 ps over the bound. On seed 1 of 881dd2d with
 the unit regions alone, 31 such paths spread over more than 20 tiles, the
-widest over 145 (``runs/place-2336644.md``).
+widest over 145 (``runs/place-3594158.md``).
 
 The region script therefore walks each first stage back through its LUTs to
-the flops of the other clock, and gives the first stage, those flops and the
-LUTs between them fixed sites in one block of tiles. A path through the
-estimator reset's DCCA runs on a global line and needs no site. The block
-also takes every other set of at most eight flops that share a clock and an
+the flops of the other clock, and keeps the first stage, those flops and the
+LUTs between them in one small block of tiles. A path through the estimator
+reset's DCCA runs on a global line and needs no block. The blocks also take
+every other set of at most eight flops that share a clock and an
 asynchronous reset (the reset synchronizers and leaves, and a few status
-synchronizers). Each flop set takes tiles of its own, one flop to a slice in
-the slice's second flop site, and the LUTs before a first stage take the LUT
-sites of slices B to D of its tile. nextpnr 0.11 aborts in the annealing that
-follows the static placer ("slot == nullptr" in its ECP5 architecture) when a
-fixed flop sits in a slice's first flop site, so that site is left to the
-placer.
+synchronizers).
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +221,7 @@ placer.
        receiver's small reset sets (its reset synchronizers and status
        synchronizers)
    * - ``reset_hub``
-     - X97 to X104, Y23 to Y31
+     - X88 to X95, Y25 to Y33
      - Both ends of the control unit's four reset pairs, the correction and
        UDP queues' first stages and release flops, the control reset
        synchronizer, the ``SOFT_RESET`` control bit, the correction and
@@ -234,16 +230,36 @@ placer.
 
 Every flop of a tile must share its clock and its reset, so each of these
 small sets takes whole tiles. Left to the static placer's strict legaliser,
-they are among the last cells it places, and once no tile is free of flops it
-searches without end (``runs/place-2336644.md``). With fixed sites it never
-searches for them.
+they were among the last cells it placed, and once no tile was free of flops
+it searched without end (``runs/place-3594158.md``). The blocks therefore hold
+nothing else: the unit regions leave their tiles out, and every logic cell
+without a region is kept in a region of the rest of the die. Fixed sites for
+these flops were tried first, and nextpnr 0.11 aborted in the annealing that
+follows the static placer ("slot == nullptr" in its ECP5 architecture) on
+every seed.
 
-The hub lies inside the correction region, just above the pipeline's sum
-regions, and its cells are taken out of the correction and UDP regions. Every
-cell of a path therefore lies in a rectangle of at most 7 + 8 = 15 tiles of
-width plus height in the hub, or 7 + 10 = 17 in the link block.
-``flow/reset_reach.py`` measures that spread for every path on the placed
-netlist and fails above 20 tiles, and ``impl_report`` runs it on each seed.
+The hub lies between the correction and UDP regions, just above the
+pipeline's sum regions. Every cell of a path lies in a rectangle of at most
+7 + 8 = 15 tiles of width plus height in the hub, or 7 + 10 = 17 in the link
+block. ``flow/reset_reach.py`` measures that spread for every path on the
+placed netlist and fails above 20 tiles, and ``impl_report`` runs it on each
+seed.
+
+Flop control sets
+-----------------
+
+The same tile rule sets the synthesis of the image. ``synth_ecp5`` maps a
+synchronous reset onto the flops' LSR input, which at 881dd2d gave 419 sets
+of clock and LSR, 303 of them of at most eight flops. The placer spread the
+flops over every tile and left none free, and no seed of that netlist
+placed. The image is therefore synthesized with ``synth_ecp5``'s own flop
+mapping step given ``dfflegalize -minsrst 256``, which keeps a synchronous
+reset on LSR only where at least 256 flops share it and builds the others in
+LUTs. A limit of 16 still stalled two seeds of two. The limit of 256 costs
+about 4,700 LUT4 (``runs/place-3594158.md``). ``ctrl-sets-top`` in CI allows
+at most four synchronous sets of eight flops or fewer on the netlist of
+``synth-top``, and ``ctrl-sets-top-bad`` shows it failing on a copy with five
+planted.
 
 Checks
 ------
