@@ -105,6 +105,9 @@ def reset_blocks():
         port = cell.ports["CLK"] if "CLK" in cell.ports else None
         return None if port is None or port.net is None else port.net.name
 
+    def carry(cell):
+        return any(p in cell.ports and cell.ports[p].net is not None for p in ("FCI", "FCO"))
+
     owner = {}
     found = 0
     for name in cells:
@@ -122,7 +125,10 @@ def reset_blocks():
                 if clock(cell) != clock(first):
                     sources.add(cell.name)
             elif cell.type == "TRELLIS_COMB":
-                path.append(cell.name)
+                # A carry cell is placed with its chain, which a block
+                # cannot hold.
+                if not carry(cell):
+                    path.append(cell.name)
                 for port in ("A", "B", "C", "D"):
                     if port in cell.ports and cell.ports[port].net is not None:
                         todo.append(cell.ports[port].net)
@@ -141,6 +147,18 @@ def reset_blocks():
     if found != RESET_FIRST_STAGES:
         raise RuntimeError("regions: %d first stages of reset paths between clocks, expected %d"
                            % (found, RESET_FIRST_STAGES))
+
+    # The packer ties a flop to the LUT that drives its data input, and a
+    # block must hold both, or the legaliser finds no site for the pair.
+    for name, block in list(owner.items()):
+        cell = ctx.cells[name]
+        if cell.type != "TRELLIS_FF" or "DI" not in cell.ports or cell.ports["DI"].net is None:
+            continue
+        lut = driver(cell.ports["DI"].net)
+        if lut is not None and lut.type == "TRELLIS_COMB" and not carry(lut):
+            if owner.setdefault(lut.name, block) != block:
+                raise RuntimeError("regions: %s is in the reset paths of two blocks" % lut.name)
+
     for block, _, x0, y0, x1, y1 in RESET_BLOCKS:
         ctx.createRectangularRegion(block, x0, y0, x1, y1)
         members = sorted(c for c, b in owner.items() if b == block)

@@ -204,10 +204,7 @@ widest over 145 (``runs/place-3594158.md``).
 The region script therefore walks each first stage back through its LUTs to
 the flops of the other clock, and keeps the first stage, those flops and the
 LUTs between them in one small block of tiles. A path through the estimator
-reset's DCCA runs on a global line and needs no block. The blocks also take
-every other set of at most eight flops that share a clock and an
-asynchronous reset (the reset synchronizers and leaves, and a few status
-synchronizers).
+reset's DCCA runs on a global line and needs no block.
 
 .. list-table::
    :header-rows: 1
@@ -217,33 +214,29 @@ synchronizers).
      - Holds
    * - ``reset_link``
      - X2 to X9, Y50 to Y60
-     - The link FIFO's first stages and release flops, and the link
-       receiver's small reset sets (its reset synchronizers and status
-       synchronizers)
+     - The link FIFO's first stages, release flops and the last flop of the
+       link domain's reset synchronizer
    * - ``reset_hub``
      - X88 to X95, Y25 to Y33
      - Both ends of the control unit's four reset pairs, the correction and
        UDP queues' first stages and release flops, the control reset
-       synchronizer, the ``SOFT_RESET`` control bit, the correction and
-       Ethernet reset leaves, and the other small reset sets outside the link
-       receiver
-
-Every flop of a tile must share its clock and its reset, so each of these
-small sets takes whole tiles. Left to the static placer's strict legaliser,
-they were among the last cells it placed, and once no tile was free of flops
-it searched without end (``runs/place-3594158.md``). The blocks therefore hold
-nothing else: the unit regions leave their tiles out, and every logic cell
-without a region is kept in a region of the rest of the die. Fixed sites for
-these flops were tried first, and nextpnr 0.11 aborted in the annealing that
-follows the static placer ("slot == nullptr" in its ECP5 architecture) on
-every seed.
+       synchronizer's last flop, the ``SOFT_RESET`` control bit, and the
+       correction and Ethernet reset leaves
 
 The hub lies between the correction and UDP regions, just above the
-pipeline's sum regions. Every cell of a path lies in a rectangle of at most
-7 + 8 = 15 tiles of width plus height in the hub, or 7 + 10 = 17 in the link
-block. ``flow/reset_reach.py`` measures that spread for every path on the
-placed netlist and fails above 20 tiles, and ``impl_report`` runs it on each
-seed.
+pipeline's sum regions, and its cells are taken out of those regions. Every
+cell of a path lies in a rectangle of at most 7 + 8 = 15 tiles of width plus
+height in the hub, or 7 + 10 = 17 in the link block. ``flow/reset_reach.py``
+measures that spread for every path on the placed netlist and fails above 20
+tiles, and ``impl_report`` runs it on each seed.
+
+Every flop of a tile must share its clock and its reset, so each first stage
+takes a tile to itself. Blocks built from single sites, with a region of the
+rest of the die that left them out, stopped the strict legaliser at its first
+cell, and fixed sites for these flops made nextpnr 0.11 abort in the
+annealing that follows the static placer ("slot == nullptr" in its ECP5
+architecture) on every seed (``runs/place-3594158.md``). The blocks are
+therefore plain regions that other cells may share.
 
 Flop control sets
 -----------------
