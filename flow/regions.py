@@ -43,6 +43,9 @@ PV_NETS = {"pv_c2": 180, "pair_a_c3": 32, "pair_b_c3": 32, "fifth_c3": 32, "four
 PV_FEWEST_FF = 5 * 32 + 5 * 32       # kept bits of the products and registers of one part
 
 
+pv_members = set()
+
+
 def pv_regions():
     row = []
     for bel in ctx.getBels():
@@ -73,6 +76,7 @@ def pv_regions():
         ctx.createRectangularRegion("pv%d" % k, x0, y0, x1, y1)
         for c in members[k]:
             ctx.constrainCellToRegion(c, "pv%d" % k)
+            pv_members.add(c)
         print("regions: %d flops of the pipeline's sum %d in X%d to X%d, Y%d to Y%d"
               % (len(members[k]), k, x0, x1, y0, y1))
 
@@ -84,12 +88,21 @@ def pv_regions():
 # within one period of the first stage's clock on every placement. A path
 # through a DCCA runs on a global line and needs no block. Left to the
 # placer, the control unit's correction pair took its control reset 8.195 ns
-# after the flop, 57 ps over its bound (runs/place-3594158.md). The link
+# after the flop, 57 ps over its bound (runs/place-868d687.md).
+#
+# Every flop of a tile must share its clock and reset, so each of these flops
+# and every other set of at most eight flops with an asynchronous reset of
+# its own takes a tile that holds nothing else of theirs. The strict
+# legaliser placed such sets last and searched without end for a tile free of
+# flops once there was none (runs/place-a0822a7.md). The blocks therefore
+# hold these sets alone: every other region, and a region of the rest of the
+# die for the cells that have none, leaves the blocks' tiles out. The link
 # FIFO's paths stay beside the link pins, the rest sit between the correction
-# and UDP regions. flow/cell_order.py puts these cells last in the netlist,
-# so the strict legaliser places them first, while the blocks are still free.
+# and UDP regions. Fixed sites were tried instead, and nextpnr 0.11
+# aborted in its annealing ("slot == nullptr") on every seed.
 RESET_FIRST_RE = re.compile(r"(^|\.)(a_first|b_first|wr_first|rd_first|first)_TRELLIS_FF_Q$")
 RESET_FIRST_STAGES = 18
+SMALL_SET = 8
 RESET_BLOCKS = [
     # name, taken when a cell of the group starts with, x0, y0, x1, y1
     ("reset_link", "link.", 2, 50, 9, 60),
@@ -109,6 +122,13 @@ def reset_blocks():
         return any(p in cell.ports and cell.ports[p].net is not None for p in ("FCI", "FCO"))
 
     owner = {}
+
+    def take(members):
+        block = next(b[0] for b in RESET_BLOCKS if any(c.startswith(b[1]) for c in members))
+        for c in members:
+            if owner.setdefault(c, block) != block:
+                raise RuntimeError("regions: %s is in the reset paths of two blocks" % c)
+
     found = 0
     for name in cells:
         if not RESET_FIRST_RE.search(name) or ctx.cells[name].type != "TRELLIS_FF":
@@ -125,8 +145,6 @@ def reset_blocks():
                 if clock(cell) != clock(first):
                     sources.add(cell.name)
             elif cell.type == "TRELLIS_COMB":
-                # A carry cell is placed with its chain, which a block
-                # cannot hold.
                 if not carry(cell):
                     path.append(cell.name)
                 for port in ("A", "B", "C", "D"):
@@ -137,16 +155,22 @@ def reset_blocks():
         if not sources and not via_global:
             continue
         found += 1
-        if not sources:
-            continue
-        members = [name] + path + sorted(sources)
-        block = next(b[0] for b in RESET_BLOCKS if any(c.startswith(b[1]) for c in members))
-        for c in members:
-            if owner.setdefault(c, block) != block:
-                raise RuntimeError("regions: %s is in the reset paths of two blocks" % c)
+        take([name] + path + sorted(sources))
     if found != RESET_FIRST_STAGES:
         raise RuntimeError("regions: %d first stages of reset paths between clocks, expected %d"
                            % (found, RESET_FIRST_STAGES))
+
+    sets = {}
+    for name in cells:
+        cell = ctx.cells[name]
+        if cell.type == "TRELLIS_FF" and "LSR" in cell.ports and cell.ports["LSR"].net is not None:
+            key = (clock(cell), cell.ports["LSR"].net.name, str(cell.params["SRMODE"]))
+            sets.setdefault(key, []).append(name)
+    small = 0
+    for key, members in sets.items():
+        if len(members) <= SMALL_SET and key[2] == "ASYNC":
+            take(members)
+            small += 1
 
     # The packer ties a flop to the LUT that drives its data input, and a
     # block must hold both, or the legaliser finds no site for the pair.
@@ -159,26 +183,56 @@ def reset_blocks():
             if owner.setdefault(lut.name, block) != block:
                 raise RuntimeError("regions: %s is in the reset paths of two blocks" % lut.name)
 
+    block_tiles = set()
     for block, _, x0, y0, x1, y1 in RESET_BLOCKS:
         ctx.createRectangularRegion(block, x0, y0, x1, y1)
         members = sorted(c for c, b in owner.items() if b == block)
         for c in members:
             ctx.constrainCellToRegion(c, block)
-        print("regions: %d cells of reset paths between clocks in X%d to X%d, Y%d to Y%d"
+        block_tiles |= {(x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)}
+        print("regions: %d cells of reset paths between clocks and small reset sets in X%d to X%d, Y%d to Y%d"
               % (len(members), x0, x1, y0, y1))
-    return owner
+    print("regions: %d small asynchronous reset sets in the blocks" % small)
+    return owner, block_tiles
 
+
+def region_without(name, x0, y0, x1, y1, holes):
+    """A rectangular region less the tiles in holes."""
+    ctx.createRectangularRegion(name, 1, 1, 0, 0)     # empty, filled below
+    for bel in bels:
+        loc = ctx.getBelLocation(bel)
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1 and (loc.x, loc.y) not in holes:
+            ctx.addBelToRegion(name, bel)
+
+
+bels = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+        bels.append(bel)
 
 pv_regions()
-in_block = reset_blocks()
+in_block, block_tiles = reset_blocks()
 
+constrained = set(in_block)
 for name, prefix, x0, y0, x1, y1, fewest in REGIONS:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    region_without(name, x0, y0, x1, y1, block_tiles)
     members = [c for c in cells if c.startswith(prefix)]   # prefix may be a tuple
     if len(members) < fewest:
         raise RuntimeError("regions: only %d %s cells found" % (len(members), name))
     for c in members:
         if c not in in_block:
             ctx.constrainCellToRegion(c, name)
+            constrained.add(c)
     print("regions: %d %s cells in X%d to X%d, Y%d to Y%d, %d of them in the reset blocks"
           % (len(members), name, x0, x1, y0, y1, sum(c in in_block for c in members)))
+
+# The rest of the die for every other logic cell, so that the blocks stay
+# free for their own sets.
+region_without("rest", 0, 0, 10000, 10000, block_tiles)
+rest = 0
+for name in cells:
+    if name not in constrained and name not in pv_members and \
+            ctx.cells[name].type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+        ctx.constrainCellToRegion(name, "rest")
+        rest += 1
+print("regions: %d other logic cells outside the reset blocks" % rest)
