@@ -30,7 +30,7 @@ place_minutes=${PNR_PLACE_MINUTES:-45}
 place_opts=
 [ "${PNR_PLACE_TIMING:-1}" = 0 ] && place_opts=--no-tmdriv
 
-place_hash=$( (cat flow/pnr.sh flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $place_opts") | sha256sum | cut -c1-16)
+place_hash=$( (cat flow/pnr.sh flow/global_loads.py flow/floorplan.py flow/regions.py "$lpf" "$synth/jc_top.json"; echo "$opts $place_opts") | sha256sum | cut -c1-16)
 hash=$( (echo "$place_hash $route_hours $place_minutes"; cat flow/route_settings.py) | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/pnr.hash" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: seed $seed up to date ($hash)"
@@ -46,7 +46,7 @@ if [ -f "$out/placed.json" ] && [ "$(cat "$out/place.hash" 2>/dev/null)" = "$pla
 else
   rm -f "$out/place.hash" "$out/placed.json"
   set +e
-  timeout "${place_minutes}m" nextpnr-ecp5 $opts $place_opts --json "$synth/jc_top.json" --lpf "$lpf" --pre-pack flow/floorplan.py --pre-place flow/regions.py \
+  timeout "${place_minutes}m" nextpnr-ecp5 $opts $place_opts --json "$synth/jc_top.json" --lpf "$lpf" --pre-pack flow/global_loads.py --pre-pack flow/floorplan.py --pre-place flow/regions.py \
     --no-route --report "$out/placed_report.json" --write "$out/placed.json" \
     --log "$out/place.log" > /dev/null 2>&1
   rc=$?
