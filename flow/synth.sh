@@ -19,7 +19,7 @@ rm -f "$out/synth.hash"
 # its clock and LSR, so each reset set takes whole tiles, and with 353 such
 # sets at 881dd2d (271 of at most eight flops) the static placer filled every
 # tile with flops and its strict legaliser searched without end for a free
-# one (runs/place-3594158.md). The call is synth_ecp5's own map_ffs step with
+# one (runs/place-a0822a7.md). The call is synth_ecp5's own map_ffs step with
 # that limit added.
 # The slices' wide-function multiplexers (PFUMX, L6MUX21) are not used.
 # At a819a76 the image packed into 71,061 LUT sites with them and 72,016

@@ -199,12 +199,16 @@ each such path by one period of the first stage's clock. Left to the placer,
 the control unit's correction pair took its control reset 8.195 ns after the
 flop on seed 3 of 868d687, 57 ps over the bound. On seed 1 of 881dd2d with
 the unit regions alone, 31 such paths spread over more than 20 tiles, the
-widest over 145 (``runs/place-3594158.md``).
+widest over 145 (``runs/place-a0822a7.md``).
 
 The region script therefore walks each first stage back through its LUTs to
 the flops of the other clock, and keeps the first stage, those flops and the
 LUTs between them in one small block of tiles. A path through the estimator
-reset's DCCA runs on a global line and needs no block.
+reset's DCCA runs on a global line and needs no block. The blocks also take
+every other set of at most eight flops that share a clock and an
+asynchronous reset of their own (the reset synchronizers and leaves, and a
+few status synchronizers), and the LUT that drives the data input of each
+flop they hold, because the packer ties the two together.
 
 .. list-table::
    :header-rows: 1
@@ -214,29 +218,33 @@ reset's DCCA runs on a global line and needs no block.
      - Holds
    * - ``reset_link``
      - X2 to X9, Y50 to Y60
-     - The link FIFO's first stages, release flops and the last flop of the
-       link domain's reset synchronizer
+     - The link FIFO's first stages and release flops, and the link
+       receiver's small reset sets (its reset synchronizers and status
+       synchronizers)
    * - ``reset_hub``
      - X88 to X95, Y25 to Y33
      - Both ends of the control unit's four reset pairs, the correction and
        UDP queues' first stages and release flops, the control reset
-       synchronizer's last flop, the ``SOFT_RESET`` control bit, and the
-       correction and Ethernet reset leaves
+       synchronizer, the ``SOFT_RESET`` control bit, the correction and
+       Ethernet reset leaves, and the other small reset sets outside the link
+       receiver
+
+Every flop of a tile must share its clock and its reset, so each of these
+small sets takes whole tiles. The static placer's strict legaliser places
+them last, and once no tile is free of flops it searches without end. The
+blocks therefore hold nothing else: the unit regions leave their tiles out,
+and every logic cell without a region is kept in a region of the rest of the
+die. Blocks that other cells could share stalled all four seeds of 1c9b1ff,
+and fixed sites for these flops made nextpnr 0.11 abort in the annealing
+that follows the static placer ("slot == nullptr" in its ECP5 architecture)
+on every seed tried (``runs/place-a0822a7.md``).
 
 The hub lies between the correction and UDP regions, just above the
-pipeline's sum regions, and its cells are taken out of those regions. Every
-cell of a path lies in a rectangle of at most 7 + 8 = 15 tiles of width plus
-height in the hub, or 7 + 10 = 17 in the link block. ``flow/reset_reach.py``
-measures that spread for every path on the placed netlist and fails above 20
-tiles, and ``impl_report`` runs it on each seed.
-
-Every flop of a tile must share its clock and its reset, so each first stage
-takes a tile to itself. Blocks built from single sites, with a region of the
-rest of the die that left them out, stopped the strict legaliser at its first
-cell, and fixed sites for these flops made nextpnr 0.11 abort in the
-annealing that follows the static placer ("slot == nullptr" in its ECP5
-architecture) on every seed (``runs/place-3594158.md``). The blocks are
-therefore plain regions that other cells may share.
+pipeline's sum regions. Every cell of a path lies in a rectangle of at most
+7 + 8 = 15 tiles of width plus height in the hub, or 7 + 10 = 17 in the link
+block. ``flow/reset_reach.py`` measures that spread for every path on the
+placed netlist and fails above 20 tiles, and ``impl_report`` runs it on each
+seed.
 
 Flop control sets
 -----------------
@@ -249,7 +257,7 @@ placed. The image is therefore synthesized with ``synth_ecp5``'s own flop
 mapping step given ``dfflegalize -minsrst 256``, which keeps a synchronous
 reset on LSR only where at least 256 flops share it and builds the others in
 LUTs. A limit of 16 still stalled two seeds of two. The limit of 256 costs
-about 4,700 LUT4 (``runs/place-3594158.md``). ``ctrl-sets-top`` in CI allows
+about 4,700 LUT4 (``runs/place-a0822a7.md``). ``ctrl-sets-top`` in CI allows
 at most four synchronous sets of eight flops or fewer on the netlist of
 ``synth-top``, and ``ctrl-sets-top-bad`` shows it failing on a copy with five
 planted.
