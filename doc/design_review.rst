@@ -310,7 +310,12 @@ it last showed.
        with the estimator reset on a global line and the pipeline's sum
        registers beside their multipliers, seed 3 routed in 6,534 s, seed 2
        stalled with 72,746 arcs left, and seeds 1 and 4 did not leave the
-       static placer's legaliser (``runs/place-868d687.md``)
+       static placer's legaliser (``runs/place-868d687.md``). The legaliser stalled on small flop sets that each need
+       a tile to themselves. At 261e181, with synchronous resets on LSR
+       only for 256 flops or more and the reset blocks, all four seeds
+       placed and seed 3 routed in 5,951 s; seeds 1, 2 and 4 had 6,935 to
+       11,355 arcs left after about 6,200 to 6,700 s
+       (``runs/place-a0822a7.md``)
    * - I2
      - Handshakes across unit boundaries were combinational: the collector's
        search into every wrapper's ready, the extraction unit's select of
@@ -801,8 +806,9 @@ it last showed.
        planted reset into running logic)
      - passes. ``sim-out-afifo`` found 27 read-side and 41 write-side changes
        between own clock edges on the RTL of fcd27bb
-       (``runs/reset-cut-tests.md``). The reset rule has not been run on a
-       routed image
+       (``runs/reset-cut-tests.md``). The routed reset rule passes on seed 3
+       of 261e181 with every first stage in a reset block
+       (``runs/place-a0822a7.md``)
    * - T5
      - ``make pnr-seeds`` reported every seed but returned the last seed's
        status alone, so a release whose committed seed failed passed when

@@ -547,7 +547,13 @@ delays, so it shows which flops a reset of another clock reaches but not how
 late. It must find at least 18 first stages: two at each ``jc_afifo``, two at
 each reset pair, the UDP flush and the header reset. On the netlist of 96d1e45
 it finds those 18 and the 26 listed flops, and no other reset path between
-clocks. The rule has not yet been run on a routed image.
+clocks. On the routed seed 3 of 868d687 one path, from the control
+synchronizer into the correction side of the control unit's correction pair,
+was 8.195 ns against its bound of 8.138 ns. With the reset blocks, on the
+routed seed 3 of 261e181 the check passes: 63 reset paths between clocks into
+44 flops, 18 of them first stages, the worst into a first stage 5.290 ns
+against 10.849 ns and that path 3.529 ns (``runs/place-a0822a7.md``). Seeds
+1, 2 and 4 of 261e181 were not routed to the end.
 
 .. list-table::
    :header-rows: 1

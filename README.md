@@ -17,9 +17,9 @@ under `doc/` (reStructuredText, start at `doc/index.rst`).
 test six at a time and closes with a pass and fail count. A test listed in
 `tests/known_failures.txt` is reported as a known failure with its reason and
 does not fail the run, and a listed test that passes does. The list is
-empty since ec9bb20. At 3b51913, `.ci/run` in a clean clone with an empty
-HOME gave 197 passed, 0 failed and one known failure, in 29 minutes beside
-eight placements and a router (`runs/place-868d687.md`).
+empty since ec9bb20. At 30c715d, `.ci/run` in a clean clone with an empty
+HOME gave 205 passed and 0 failed in 33 minutes, beside four routers and the
+top-level release testbenches (`runs/place-a0822a7.md`).
 
 ## Other targets
 
@@ -91,7 +91,46 @@ spent 55% of its search on the shared pipeline's products, which ran 40 to
 60 columns from their multipliers to their adders, and 10% on the estimator
 reset, one LUT driving 8,473 reset inputs on fabric wires.
 
-**The changed image has one routed seed, seed 3 of 868d687**
+**The mended RTL places again, with every reset path between clocks kept
+short by construction** (`runs/place-a0822a7.md`). The static placer's
+strict legaliser stalled because every flop of an ECP5 tile must share its
+clock and LSR: `synth_ecp5` put each small synchronous reset on LSR (419
+flop sets at 881dd2d, 303 of at most eight flops), the placer left no tile
+free of flops, and the last small sets searched without end. The image is
+now synthesized with synchronous resets on LSR only where 256 flops or more
+share them (70 sets, 4,604 more LUT4, 65,643 TRELLIS_COMB or 78.5%), the
+reset paths between clocks and the small asynchronous reset sets sit in two
+blocks of tiles that no other cell may share, and the LUTs that read the
+estimator reset's global line as data read its buffer's input instead.
+`make pnr-seeds` in a clean clone of 261e181 (the RTL of 24aff0f with the
+mixed-load rule, netlist key 49d593b978f356d4) placed all four seeds in 20
+to 26 minutes, and on every placement each reset path into a first stage
+spans at most 8 tiles (`flow/reset_reach.py`; 23 to 37 tiles on the same
+netlist without the blocks, 145 with the unit regions alone at 881dd2d).
+Seed 3 routed in 5,951 s and meets `eth_clk` (125.80 MHz), `cor_clk`
+(147.67), `ctl_clk` (73.01) and `link_clk` (175.72), passes hold (worst
+0.408 ns on 122,244 inputs) and the crossing check (all 1,074 endpoints that
+nextpnr times between clocks found, 63 reset paths, the worst into a first
+stage 5.290 ns against 10.849 ns), and its bitstream packed. The path that
+was 57 ps over its bound on seed 3 of 868d687, from the control
+synchronizer into the correction side of the control unit's correction
+pair, is 3.529 ns against 8.138 ns. It misses `est_clk` (63.81 MHz), the
+known issue, its worst paths in group 0's scheduler (-4.822 ns, 12 levels)
+and group 3's wrapper. Against release 1.0's seed 3 (`runs/release-715ac5e.md`):
+`est_clk` 63.81 against 62.01 MHz, `eth_clk` 125.80 against 146.93,
+`cor_clk` 147.67 against 152.35, `ctl_clk` 73.01 against 67.70,
+`link_clk` 175.72 against 172.38. `eth_clk` lost most: its worst path is
+the Ethernet configuration crossing's destination, from the synchronized
+request at X14 through one LUT at X23 to the held bus's load enables at
+X102 (7.95 ns against 8 ns), because the control unit's Ethernet-side logic
+has no region and this placement spread it across the die.
+Seeds 1 (the committed seed), 2 and 4 were still routing when this round
+stopped, with 11,355, 7,091 and 8,541 arcs left after 6,190, 6,697 and
+6,580 s, so the committed seed has no routed figure or bitstream and the
+release gate is not met (known issues). Seed 3 of 868d687 routed in
+6,534 s and release 1.0's seeds in 14,736 to 17,025 s.
+
+**Before that, the changed image had one routed seed, seed 3 of 868d687**
 (`runs/place-868d687.md`). 868d687 carries the estimator reset on a global
 line (a DCCA) and keeps the registers of the pipeline's six product sums in
 regions beside their multipliers. It packs into 60,940 TRELLIS_COMB
@@ -101,11 +140,10 @@ regions beside their multipliers. It packs into 60,940 TRELLIS_COMB
 passing (worst 0.408 ns on 128,881 inputs) and a bitstream packed. It misses
 `est_clk` (64.37 MHz), the known issue, and the crossing check, on two
 causes: the control unit's status synchronizer saw the estimator reset
-through the global line's inverters (mended in 881dd2d, whose netlist
-does not place, known issues), and a
+through the global line's inverters (mended in 881dd2d), and a
 reset path from the control synchronizer into the correction side of the
-control unit's correction reset pair is 57 ps over its bound (known
-issues). Seed 2 placed, but its router still had 56,778 arcs
+control unit's correction reset pair is 57 ps over its bound (mended,
+above). Seed 2 placed, but its router still had 56,778 arcs
 left after 12,302 s when we stopped it. Seeds 1 (the committed seed) and 4 did not leave the static
 placer's strict legaliser, so the committed seed has no placement, routed
 figure or bitstream, and the release gate is not met. Against release
@@ -116,7 +154,14 @@ from the SPI target into the correction configuration's load enables, runs
 through 10 LUT levels between X27 and X105, 0.70 ns longer), `link_clk`
 185.32 against 172.38.
 
-The top-level release targets ran at 3983f38, whose RTL is that of
+The top-level release targets ran again in a clean clone of 1c9b1ff,
+whose RTL and synthesis are those of 261e181 (`runs/place-a0822a7.md`):
+`tb-full` and `tb-full-excite` give 1,536 fresh corrections each with worst
+latencies of 422.4 and 429.1 us, `tb-lag-move-long` releases 0 of 1,568
+records beyond the targets, and on the netlist mapped with the new
+synthesis `tb_smoke` and `tb_large_lag` pass (`tb-netlist`) and the planted
+runs are caught (`tb-netlist`, `tb-netlist-smoke`). COVERAGE_PLACEHOLDER
+Before that they ran at 3983f38, whose RTL is that of
 868d687, in a clean clone (`runs/place-868d687.md`): `tb-full` and
 `tb-full-excite` give 1,536 fresh corrections each with worst latencies of
 422.4 and 429.1 us, as at 715ac5e; `tb-lag-move-long` releases 0 of 1,568
@@ -313,48 +358,49 @@ Met:
   register behind it, placed 17 rows away (`runs/out-ooc.md`). At 4991ed0
   seed 1 reaches 186.08 MHz; seeds 2 to 4 were not rerun. The path still
   has no EBR output register, which Yosys does not infer.
-- **The committed seed does not place, and one routed seed is all the
-  changed image has.** At 868d687 the static placer's strict legaliser did
-  not finish on seeds 1 and 4 (nor on seed 6 outside the flow's four),
-  where the seeds that placed left it within about three minutes; seed 2
-  placed but its router still had 56,778 arcs left after 12,302 s; seed 3
-  routed in 6,534 s (`runs/place-868d687.md`). Other seeds stalled in
-  the same way on the same netlist with other regions (seeds 1 and 3 with
-  no sum regions) and on the netlist with the reset on fabric wires
-  (2a361e6, seeds 2 and 4); no cause was found, since nextpnr prints
-  nothing from the legaliser. In a hand-edited copy of the 881dd2d netlist whose 27
-  LUT inputs that read the reset's global line as data took the buffer's
-  input instead, seed 1 placed and seed 3 did not, too few to name a cause.
-  The flow now stops a placement after 45 minutes and fails the seed
-  (3983f38), where `make pnr-seeds` used to wait without end.
-  So the release gate (committed seed and one other) is not met, and there
-  is no bitstream of the committed seed. Before 868d687 router1 needed
-  14,736 to 17,025 s at 715ac5e (`runs/release-715ac5e.md`), did not finish
-  within 5 h on the same placements of fcd27bb (`runs/route-fcd27bb.md`),
-  and at 57b1da0 still had 51,260 to 236,260 arcs left after about
-  7,200 s (`runs/place-57b1da0.md`). The estimator reset on a global line
-  and the pipeline's sum registers beside their multipliers brought seed 3
-  to 120,278 arcs left at 600 s, against 201,042 to 237,825 at 57b1da0.
-- **A reset path into the control unit's correction reset pair is 57 ps
-  over its bound** on seed 3 of 868d687 (8.195 ns against one `cor_clk`
-  period, 8.138 ns), from the control reset's synchronizer and the control
-  unit's ready register into the pair's correction-side first stage, which
-  sits in the correction region at the pins (`runs/place-868d687.md`). Not
-  mended; a routed run of 881dd2d or later is needed to see whether it
-  recurs.
-- **The RTL on main does not place.** 881dd2d gives the control unit the
-  estimator reset at its synchronizer's flop, because through the global
-  line the status synchronizer saw it behind two inverters and the DCCA,
-  which the crossing check refuses on seed 3 of 868d687. On its netlist
-  none of seeds 1 to 8 left the static placer's strict legaliser within the
-  flow's 45 minutes; seed 3 did not leave it within 25 minutes with fewer
-  regions or none, and seeds 1 and 3 not within 18 minutes without the
-  floorplan either (`runs/place-868d687.md`). So the
-  figures above are of 868d687, whose netlist differs in that one reset
-  net, and the main RTL has no placement.
+- **The release gate is not met: the committed seed has no routed figure.**
+  `make pnr-seeds` at 261e181 placed all four seeds, and seed 3 routed and
+  passed every check but `est_clk` (above). Seeds 1, 2 and 4 were still in
+  router1's tail when this round stopped (11,355, 7,091 and 8,541 arcs left
+  after 6,190, 6,697 and 6,580 s; `runs/place-a0822a7.md`), so seed 1 has no
+  routed clock, hold or crossing figure and no bitstream. The flow allows
+  5 h of routing; release 1.0's seeds took 14,736 to 17,025 s.
+- **The static placer's strict legaliser has no bound on its search.**
+  Every flop of a tile must share its clock and LSR, and when a flop set
+  needs one more tile and none is free of flops, nextpnr 0.11's
+  `legalise_placement_strict` loops without end and prints nothing. The
+  image relies on few flop sets (synchronous resets on LSR only for 256
+  flops or more, checked in CI by `ctrl-sets-top`) and on the reset blocks
+  that no other cell may share; all four seeds of 261e181 placed, but a
+  seed or a later netlist can still stall, and the flow then stops it after
+  45 minutes (`runs/place-a0822a7.md`). Sixteen as the limit stalled two
+  seeds of two.
+- **Synchronous resets in LUTs cost 4,604 LUT4** (42,804 to 47,408, 78.5% of
+  the TRELLIS_COMB sites at 261e181, against 73.0% with every synchronous
+  reset on LSR). No LUT or flop was cut to make up for it.
+- **nextpnr 0.11 aborts with fixed flop sites.** A flop given a fixed site
+  in a slice's first flop site stops the annealing after the static placer
+  with `Assertion failure: slot == nullptr`, on a small design and on the
+  image; in the second flop site the small design placed, the image still
+  aborted. The reset blocks are therefore regions, not sites.
+- **LUTs on the estimator reset's global line.** On every seed of 22af87e
+  router1 found no route into another input of a LUT that read the global
+  line as data. `flow/global_loads.py` moves the 12 data loads to the
+  buffer's input before packing; the 15 LUTs that form first-stage and
+  synchronizer resets from it stay on the line, and one of them could meet
+  the same fault on another placement (`runs/place-a0822a7.md`).
+- **`eth_clk` has 0.8 MHz of margin on seed 3 of 261e181** (125.80 MHz,
+  against 146.93 on release 1.0's seed 3). Its worst path is the Ethernet
+  configuration crossing's destination in the control unit, from the
+  synchronized request at X14 through one LUT at X23 to the held bus's load
+  enables at X102. That logic has no region; a region at the UDP streamer
+  or a registered load enable would shorten it. Not done
+  (`runs/place-a0822a7.md`).
 - **The routed image misses the estimator clock; three attempts have missed
   it.** At 715ac5e it reaches 59.09, 53.65, 62.01 and 57.36 MHz on seeds 1
-  to 4 (`runs/release-715ac5e.md`), and 64.37 MHz on seed 3 of 868d687,
+  to 4 (`runs/release-715ac5e.md`), 63.81 MHz on seed 3 of 261e181 (group
+  0's scheduler at -4.822 ns, 12 levels; `runs/place-a0822a7.md`), and
+  64.37 MHz on seed 3 of 868d687,
   whose worst paths are the wrappers (group 5's at -4.687 ns, 12 levels) and
   the group schedulers; neither the shared pipeline nor the reset's recovery
   paths is among its 35 failing unit pairs (`runs/place-868d687.md`). The best routed figure is 73.01 MHz
@@ -409,13 +455,16 @@ Met:
   1.620 ns on seed 3 at 38d0065 (group 5's scheduler through group 1's
   wrapper into the second correlator's products, `runs/release.md`), and by 1.471 ns on seed 4 at 7ae2bd7 (group 3's
   scheduler into the fourth correlator, `runs/release-7ae2bd7.md`).
-- **The reset rule has been run on one routed image only.** Every reset
+- **The reset rule has been run on two routed images.** Every reset
   path from a flop of one clock into a flop of another must end at a
   synchronizer first stage within one destination period, or be a listed
   path (clocks chapter). CI checks the structure on the synthesized image
   (`reset-paths-top`, `runs/reset-paths.md`). On seed 3 of 868d687 the
-  routed check found 63 reset paths between clocks into 44 flops, 18 of
-  them first stages, and one path 57 ps over its bound (above). The
+  routed check found one path 57 ps over its bound; on seed 3 of 261e181,
+  with the reset blocks, it passes with the worst first-stage path at
+  5.290 ns against 10.849 ns, and the reach check passes on all four
+  placements of 261e181 (at most 8 tiles). The other three seeds of 261e181
+  have no routed check. The
   cycles between one end's reset and the other end's are argued by counting
   edges; no simulation case aims a transfer at them. The control unit now
   reports ready at most 22 `ctl_clk` cycles (358 ns) after an est or cor

@@ -73,8 +73,8 @@ tile, coloured by the unit that has most cells in it. The pipeline filled the
 left third of the device, group 7's core sat next to it, and groups 0 to 6
 were spread over the right half, so every wrapper of groups 0 to 6 talked to
 the pipeline across half the die. That picture is no longer kept;
-`runs/placement.png` is of seed 3 at 868d687
-(`runs/place-868d687.md`).
+`runs/placement.png` is of seed 3 at 261e181
+(`runs/place-a0822a7.md`).
 
 ## Timing after placement
 

@@ -153,10 +153,8 @@ FAIL: ctl.regs.ready_pipe_TRELLIS_FF_Q_DI_LUT4_Z_D_TRELLIS_FF_Q -> ctl.cor_pair.
   first stage sits in the correction region at the pins and the source at
   the control synchronizer. Not mended.
 
-![Placement, 868d687 seed 3](placement.png)
-
-Colours as in `runs/release-7ae2bd7.md`. The picture was looked at only to
-check that it was drawn.
+The picture of this placement is no longer kept; `runs/placement.png` is of
+seed 3 at 261e181 (`runs/place-a0822a7.md`).
 
 ## The crossing fix at 881dd2d does not place
 
