@@ -2,10 +2,10 @@
 
 Every flop of an ECP5 logic tile must share its clock and its LSR signal and
 mode, so a set of flops with its own clock and LSR takes whole tiles. Sets of
-at most eight flops with an asynchronous reset are given fixed tiles by
-flow/regions.py. A small set with a synchronous reset is placed by the
-static placer's strict legaliser, which searches without end for a free tile
-once every tile holds flops. Exit status 1 when there are more than
+at most eight flops with an asynchronous reset are kept in blocks of tiles
+of their own by flow/regions.py. A small set with a synchronous reset is
+left to the static placer's strict legaliser, which searches without end for
+a free tile once every tile holds flops. Exit status 1 when there are more than
 --max-sync-small such sets.
 """
 import argparse

@@ -100,7 +100,7 @@ else:
 
 # RESET REACH
 # Each reset path between clocks into a first stage must stay inside the
-# small boxes of flow/regions.py, whatever the seed.
+# reset blocks of flow/regions.py, whatever the seed.
 placed = run_dir / "placed.json"
 if placed.exists():
     reach = subprocess.run([sys.executable, str(Path(__file__).parent / "reset_reach.py"), str(placed),

@@ -280,8 +280,8 @@ test-regions-pv-bad: test-synth-top
 	    --pre-pack flow/floorplan.py --pre-place $(TOP_BUILD)/regions_pv_bad.py > $(TOP_BUILD)/regions_pv_bad.log 2>&1 && \
 	  grep "regions: part 0 of the pipeline.s sums has 160 flops, expected 320" $(TOP_BUILD)/regions_pv_bad.log'
 
-# The same on the boxes of the reset paths between clocks: a copy that looks
-# for the first stages under another name finds none.
+# The same on the blocks of the reset paths between clocks: a copy with a
+# misspelt name pattern misses the two first stages named first.
 TESTS += regions-reset-bad
 test-regions-reset-bad: test-synth-top
 	@scripts/run_test regions-reset-bad 300 sh -c 'mkdir -p $(TOP_BUILD) && \
