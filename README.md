@@ -160,7 +160,9 @@ whose RTL and synthesis are those of 261e181 (`runs/place-a0822a7.md`):
 latencies of 422.4 and 429.1 us, `tb-lag-move-long` releases 0 of 1,568
 records beyond the targets, and on the netlist mapped with the new
 synthesis `tb_smoke` and `tb_large_lag` pass (`tb-netlist`) and the planted
-runs are caught (`tb-netlist`, `tb-netlist-smoke`). COVERAGE_PLACEHOLDER
+runs are caught (`tb-netlist`, `tb-netlist-smoke`). Line coverage of `rtl/` over the CI cases and both full runs is 95.8%
+(4,561 of 4,762 lines, `tb-coverage`), and all 28 CI cases pass on the
+mapped netlist (`tb-netlist-cases`).
 Before that they ran at 3983f38, whose RTL is that of
 868d687, in a clean clone (`runs/place-868d687.md`): `tb-full` and
 `tb-full-excite` give 1,536 fresh corrections each with worst latencies of
@@ -273,9 +275,9 @@ Met:
 - The top-level testbench runs the whole design through the ECP5 cell and PLL
   models, and all 27 CI cases pass bit-exact against the model at
   c219e9c.
-- Line coverage of `rtl/` over the CI cases and both full runs is 96.4%
-  (4,268 of 4,427 lines) in the release run at 38d0065 (`make tb-coverage`,
-  `runs/release.md`), with ctl's MDIO master the lowest file at 45.0%
+- Line coverage of `rtl/` over the CI cases and both full runs is 95.8%
+  (4,561 of 4,762 lines) at 1c9b1ff (`make tb-coverage`,
+  `runs/place-a0822a7.md`), with ctl's MDIO master the lowest file at 45.0%
   because no case drives MDIO.
 - The four-state run (Icarus, `tb_xcheck`) shows every output at its reset
   level in every reset that holds it and known in the first cycle after,

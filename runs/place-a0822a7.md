@@ -156,7 +156,8 @@ In a clean clone of 1c9b1ff (same RTL and synthesis as 261e181):
 429.1 us; `tb-lag-move-long` 0 of 1,568 records beyond the targets;
 `tb-netlist` passes `tb_smoke` and `tb_large_lag` on the mapped netlist and
 its planted run fails; `tb-netlist-smoke` catches its planted checks.
-COVERAGE_PLACEHOLDER
+`tb-coverage` gives 95.8% line coverage of `rtl/` (4,561 of 4,762 lines);
+`tb-netlist-cases` passes 28 of 28 CI cases on the mapped netlist.
 
 CI: `.ci/run` at 3594158 gave 205 passed, 0 failed in 31 minutes beside
 eight placements; at 30c715d, 205 passed, 0 failed in 33 minutes beside
