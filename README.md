@@ -283,7 +283,10 @@ Met:
   level in every reset that holds it and known in the first cycle after,
   through the board reset, each software reset and a mid-run board reset
   (`runs/tb-xcheck.md`, b8ae28f).
-- On the fully mapped netlist all 27 CI cases passed in the release run at
+- On the fully mapped netlist all 28 CI cases pass at 1c9b1ff, mapped with
+  synchronous resets on LSR only for 256 flops or more, and `tb-netlist`
+  and `tb-netlist-smoke` catch their planted runs (`runs/place-a0822a7.md`).
+  All 27 CI cases of that time passed in the release run at
   38d0065, and the planted runs of `tb_smoke` and `tb_large_lag` failed as
   they must (`make tb-netlist-cases`, `make tb-netlist`,
   `make tb-netlist-smoke`, `runs/release.md`; the method is in
