@@ -313,8 +313,8 @@ it last showed.
        static placer's legaliser (``runs/place-868d687.md``). The legaliser stalled on small flop sets that each need
        a tile to themselves. At 261e181, with synchronous resets on LSR
        only for 256 flops or more and the reset blocks, all four seeds
-       placed and seed 3 routed in 5,951 s; seeds 1, 2 and 4 had 6,935 to
-       11,355 arcs left after about 6,200 to 6,700 s
+       placed, seeds 3 and 4 routed in 5,951 and 7,683 s, and seeds 1 and 2
+       had 738 and 1,426 arcs left after 8,112 and 8,444 s
        (``runs/place-a0822a7.md``)
    * - I2
      - Handshakes across unit boundaries were combinational: the collector's
@@ -807,8 +807,9 @@ it last showed.
      - passes. ``sim-out-afifo`` found 27 read-side and 41 write-side changes
        between own clock edges on the RTL of fcd27bb
        (``runs/reset-cut-tests.md``). The routed reset rule passes on seed 3
-       of 261e181 with every first stage in a reset block
-       (``runs/place-a0822a7.md``)
+       of 261e181 with every first stage in a reset block, and fails on
+       seed 4 on nine paths through the estimator reset's global line into
+       a clear LUT (``runs/place-a0822a7.md``)
    * - T5
      - ``make pnr-seeds`` reported every seed but returned the last seed's
        status alone, so a release whose committed seed failed passed when

@@ -552,8 +552,10 @@ synchronizer into the correction side of the control unit's correction pair,
 was 8.195 ns against its bound of 8.138 ns. With the reset blocks, on the
 routed seed 3 of 261e181 the check passes: 63 reset paths between clocks into
 44 flops, 18 of them first stages, the worst into a first stage 5.290 ns
-against 10.849 ns and that path 3.529 ns (``runs/place-a0822a7.md``). Seeds
-1, 2 and 4 of 261e181 were not routed to the end.
+against 10.849 ns and that path 3.529 ns (``runs/place-a0822a7.md``). On
+seed 4 the check fails on nine paths into first stages whose clear LUT reads
+the estimator reset's global line, 8.307 to 8.761 ns against 6.666 to
+8.138 ns. Seeds 1 and 2 of 261e181 were not routed to the end.
 
 .. list-table::
    :header-rows: 1

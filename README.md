@@ -124,11 +124,18 @@ the Ethernet configuration crossing's destination, from the synchronized
 request at X14 through one LUT at X23 to the held bus's load enables at
 X102 (7.95 ns against 8 ns), because the control unit's Ethernet-side logic
 has no region and this placement spread it across the die.
-Seeds 1 (the committed seed), 2 and 4 were still routing when this round
-stopped, with 11,355, 7,091 and 8,541 arcs left after 6,190, 6,697 and
-6,580 s, so the committed seed has no routed figure or bitstream and the
-release gate is not met (known issues). Seed 3 of 868d687 routed in
-6,534 s and release 1.0's seeds in 14,736 to 17,025 s.
+Seed 4 routed in 7,683 s and meets `eth_clk` (128.06 MHz), `cor_clk`
+(170.50), `ctl_clk` (72.25) and `link_clk` (187.27), passes hold (worst
+0.408 ns) and packed its bitstream; `est_clk` reaches 65.38 MHz (57.36 on
+release 1.0's seed 4). Its crossing check fails on nine reset paths into
+the first stages that take the estimator reset from its global line through
+a LUT (the correction, UDP and link queues and the UDP flush): 8.307 to
+8.761 ns against bounds of 6.666 to 8.138 ns, although each path lies within
+7 tiles (known issues). Seeds 1 (the committed seed) and 2 were still
+routing when this round stopped, with 738 and 1,426 arcs left after 8,112
+and 8,444 s, so the committed seed has no routed figure or bitstream and the
+release gate is not met. Seed 3 of 868d687 routed in 6,534 s and release
+1.0's seeds in 14,736 to 17,025 s.
 
 **Before that, the changed image had one routed seed, seed 3 of 868d687**
 (`runs/place-868d687.md`). 868d687 carries the estimator reset on a global
@@ -364,12 +371,25 @@ Met:
   seed 1 reaches 186.08 MHz; seeds 2 to 4 were not rerun. The path still
   has no EBR output register, which Yosys does not infer.
 - **The release gate is not met: the committed seed has no routed figure.**
-  `make pnr-seeds` at 261e181 placed all four seeds, and seed 3 routed and
-  passed every check but `est_clk` (above). Seeds 1, 2 and 4 were still in
-  router1's tail when this round stopped (11,355, 7,091 and 8,541 arcs left
-  after 6,190, 6,697 and 6,580 s; `runs/place-a0822a7.md`), so seed 1 has no
-  routed clock, hold or crossing figure and no bitstream. The flow allows
-  5 h of routing; release 1.0's seeds took 14,736 to 17,025 s.
+  `make pnr-seeds` at 261e181 placed all four seeds; seed 3 routed and
+  passed every check but `est_clk`, and seed 4 routed and failed the
+  crossing check (below) and `est_clk`. Seeds 1 and 2 were still in
+  router1's tail when this round stopped (738 and 1,426 arcs left after
+  8,112 and 8,444 s; `runs/place-a0822a7.md`), so seed 1 has no routed
+  clock, hold or crossing figure and no bitstream. The flow allows 5 h of
+  routing; release 1.0's seeds took 14,736 to 17,025 s.
+- **Reset paths that take the estimator reset from its global line through
+  a LUT miss their bound on seed 4 of 261e181.** Nine paths into the first
+  stages of the correction, UDP and link queues and the UDP flush read
+  8.307 to 8.761 ns against 6.666 to 8.138 ns, from the reset synchronizer
+  through the DCCA and from the queues' release flops, though the reach check
+  puts every cell of them within 7 tiles. Both kinds share the clear LUT and
+  its LSR net into the first stage, which the global line also enters. On
+  seed 3 the same paths pass (worst 5.290 ns). The cause in the routing was
+  not found; these 15 LUTs still read the global line (`flow/global_loads.py`
+  moves only the data loads), and a clear taken from the synchronizer's flop
+  on fabric wires would need that flop in both reset blocks. Item open
+  (`runs/place-a0822a7.md`).
 - **The static placer's strict legaliser has no bound on its search.**
   Every flop of a tile must share its clock and LSR, and when a flop set
   needs one more tile and none is free of flops, nextpnr 0.11's
@@ -392,8 +412,9 @@ Met:
   router1 found no route into another input of a LUT that read the global
   line as data. `flow/global_loads.py` moves the 12 data loads to the
   buffer's input before packing; the 15 LUTs that form first-stage and
-  synchronizer resets from it stay on the line, and one of them could meet
-  the same fault on another placement (`runs/place-a0822a7.md`).
+  synchronizer resets from it stay on the line (see the reset paths above),
+  and one of them could meet the same fault on another placement
+  (`runs/place-a0822a7.md`).
 - **`eth_clk` has 0.8 MHz of margin on seed 3 of 261e181** (125.80 MHz,
   against 146.93 on release 1.0's seed 3). Its worst path is the Ethernet
   configuration crossing's destination in the control unit, from the
@@ -467,9 +488,10 @@ Met:
   (`reset-paths-top`, `runs/reset-paths.md`). On seed 3 of 868d687 the
   routed check found one path 57 ps over its bound; on seed 3 of 261e181,
   with the reset blocks, it passes with the worst first-stage path at
-  5.290 ns against 10.849 ns, and the reach check passes on all four
-  placements of 261e181 (at most 8 tiles). The other three seeds of 261e181
-  have no routed check. The
+  5.290 ns against 10.849 ns, and on seed 4 nine paths through the global
+  line's clear LUTs fail (above). The reach check passes on all four
+  placements of 261e181 (at most 8 tiles). Seeds 1 and 2 of 261e181 have no
+  routed check. The
   cycles between one end's reset and the other end's are argued by counting
   edges; no simulation case aims a transfer at them. The control unit now
   reports ready at most 22 `ctl_clk` cycles (358 ns) after an est or cor

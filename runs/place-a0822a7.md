@@ -106,13 +106,13 @@ router1, arcs left:
 
 | Seed | about 600 s | about 2,400 s | about 5,200 s | last reading |
 |---|---|---|---|---|
-| 1 | 203,946 (357 s) | 65,265 (2,079 s) | 21,317 (4,982 s) | 11,355 at 6,190 s |
-| 2 | 134,061 (686 s) | 44,019 (2,473 s) | 13,270 (5,292 s) | 6,935 at 6,715 s |
+| 1 | 203,946 (357 s) | 65,265 (2,079 s) | 21,317 (4,982 s) | 738 at 8,112 s |
+| 2 | 134,061 (686 s) | 44,019 (2,473 s) | 13,270 (5,292 s) | 1,426 at 8,444 s |
 | 3 | 147,181 (556 s) | 36,809 (2,326 s) | 4,767 (5,156 s) | routed at 5,951 s |
-| 4 | 152,173 (596 s) | 48,630 (2,368 s) | 18,350 (5,199 s) | 8,411 at 6,614 s |
+| 4 | 152,173 (596 s) | 48,630 (2,368 s) | 18,350 (5,199 s) | routed at 7,683 s |
 
-Seeds 1, 2 and 4 were stopped with the round, so the gate of `make
-pnr-seeds` did not run and the committed seed has no routed figure.
+Seeds 1 and 2 were stopped with the round, so the gate of `make pnr-seeds`
+did not run and the committed seed has no routed figure.
 
 Seed 3 (`flow/impl_report.py`):
 
@@ -138,6 +138,24 @@ Seed 3 (`flow/impl_report.py`):
 - `eth_clk`'s worst path (7.949 ns) is the Ethernet configuration crossing's
   destination: `ctl.eth_cfg_bus.sync_req.meta` at X14/Y25, one LUT at
   X23/Y5, 4.961 ns of routing to `ctl.eth_cfg_bus.dst_data` at X102/Y19.
+
+Seed 4: `cor_clk` 170.50, `ctl_clk` 72.25, `eth_clk` 128.06, `link_clk`
+187.27 MHz met, `est_clk` 65.38 MHz (release 1.0's seed 4: 57.36), hold
+passed (worst 0.408 ns), bitstream packed, reach 7 tiles. The crossing check
+failed on nine reset paths, all into first stages whose clear LUT reads the
+estimator reset's global line:
+
+    FAIL: clocks.est_rst_level_n -> cor_tx.queue.rd_first: reset 8.761 ns over bound 8.138 ns into a first stage
+    FAIL: cor_tx.queue.wr_first_DI_LUT4_Z_D -> cor_tx.queue.rd_first: reset 8.401 ns over bound 8.138 ns into a first stage
+    FAIL: clocks.est_rst_level_n -> link.core.fifo.wr_first: reset 8.667 ns over bound 6.666 ns into a first stage
+    FAIL: link.core.fifo.rd_release -> link.core.fifo.wr_first: reset 8.307 ns over bound 6.666 ns into a first stage
+    FAIL: clocks.est_rst_level_n -> udp_tx.est_queue.rd_first: reset 8.761 ns over bound 8.000 ns into a first stage
+
+(names shortened; also `udp_tx.est_queue` from its release flop, the UDP
+flush and both paths into `udp_tx.raw_queue.rd_first`). The path over its
+bound at 868d687 reads 6.440 ns here. Every cell of these paths is within 7
+tiles, so the delay is in the routing of the clear LUT, which the global line
+enters, and its LSR net; the cause in the router was not found this round.
 
 Against release 1.0's seed 3 (`runs/release-715ac5e.md`): `est_clk` 63.81
 against 62.01 MHz, `eth_clk` 125.80 against 146.93, `cor_clk` 147.67
@@ -165,11 +183,13 @@ four routers and the testbenches above.
 
 ## Not done
 
-- Seeds 1, 2 and 4 of 261e181 have no routed figures.
+- Seeds 1 and 2 of 261e181 have no routed figures.
+- The nine reset paths over their bounds on seed 4 are not mended.
 - No region for the control unit's Ethernet-side configuration logic, which
   holds `eth_clk` to 0.8 MHz of margin on seed 3.
 - The 15 LUTs that form resets from the estimator reset's global line stay
-  on it; the router fault seen on 22af87e could reach one of them.
+  on it; the router fault seen on 22af87e could reach one of them, and on
+  seed 4 the paths through them miss their bounds.
 - `synth-units`, the unit out-of-context runs and the lockstep runs other
   than `est-lockstep` were not run this round. `make acceptance` and
   `est-lockstep` ran with the mixed-load rule (`runs/load-slots.md`).
