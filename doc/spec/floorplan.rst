@@ -244,7 +244,9 @@ pipeline's sum regions. Every cell of a path lies in a rectangle of at most
 7 + 8 = 15 tiles of width plus height in the hub, or 7 + 10 = 17 in the link
 block. ``flow/reset_reach.py`` measures that spread for every path on the
 placed netlist and fails above 20 tiles, and ``impl_report`` runs it on each
-seed.
+seed. A short spread does not bound the routed delay alone: on seed 4 of
+261e181 nine paths within 7 tiles, whose clear LUT reads the estimator
+reset's global line, routed 8.307 to 8.761 ns (clocks chapter).
 
 Flop control sets
 -----------------

@@ -92,7 +92,7 @@ spent 55% of its search on the shared pipeline's products, which ran 40 to
 reset, one LUT driving 8,473 reset inputs on fabric wires.
 
 **The mended RTL places again, with every reset path between clocks kept
-short by construction** (`runs/place-a0822a7.md`). The static placer's
+within a few tiles** (`runs/place-a0822a7.md`). The static placer's
 strict legaliser stalled because every flop of an ECP5 tile must share its
 clock and LSR: `synth_ecp5` put each small synchronous reset on LSR (419
 flop sets at 881dd2d, 303 of at most eight flops), the placer left no tile
