@@ -84,9 +84,11 @@ def pv_regions():
 # Reset paths between clocks. Every synchronizer first stage of a crossing
 # (the two ends of each jc_reset_pair and jc_afifo, and each jc_reset_cross)
 # is kept in one small block of tiles with the flops of the other clock whose
-# resets clear it and the LUTs between them, so that the routed delay stays
-# within one period of the first stage's clock on every placement. A path
-# through a DCCA runs on a global line and needs no block. Left to the
+# resets clear it and the LUTs between them, so that the path is a few tiles
+# long on every placement. That did not hold the routed delay within one
+# period on seed 4 of 261e181, where the paths whose clear LUT reads the
+# estimator reset's global line took up to 8.761 ns (runs/place-a0822a7.md).
+# A path through a DCCA runs on a global line and needs no block. Left to the
 # placer, the control unit's correction pair took its control reset 8.195 ns
 # after the flop, 57 ps over its bound (runs/place-868d687.md).
 #

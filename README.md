@@ -103,7 +103,8 @@ reset paths between clocks and the small asynchronous reset sets sit in two
 blocks of tiles that no other cell may share, and the LUTs that read the
 estimator reset's global line as data read its buffer's input instead.
 `make pnr-seeds` in a clean clone of 261e181 (the RTL of 24aff0f with the
-mixed-load rule, netlist key 49d593b978f356d4) placed all four seeds in 20
+mixed-load rule, netlist key 49d593b978f356d4; main's flow files differ from
+it only in comments) placed all four seeds in 20
 to 26 minutes, and on every placement each reset path into a first stage
 spans at most 8 tiles (`flow/reset_reach.py`; 23 to 37 tiles on the same
 netlist without the blocks, 145 with the unit regions alone at 881dd2d).
