@@ -313,8 +313,8 @@ it last showed.
        static placer's legaliser (``runs/place-868d687.md``). The legaliser stalled on small flop sets that each need
        a tile to themselves. At 261e181, with synchronous resets on LSR
        only for 256 flops or more and the reset blocks, all four seeds
-       placed, seeds 3 and 4 routed in 5,951 and 7,683 s, and seeds 1 and 2
-       had 738 and 1,426 arcs left after 8,112 and 8,444 s
+       placed, seeds 1, 3 and 4 routed in 8,417, 5,951 and 7,683 s, and
+       seed 2 had 705 arcs left after 8,724 s
        (``runs/place-a0822a7.md``)
    * - I2
      - Handshakes across unit boundaries were combinational: the collector's

@@ -555,7 +555,7 @@ routed seed 3 of 261e181 the check passes: 63 reset paths between clocks into
 against 10.849 ns and that path 3.529 ns (``runs/place-a0822a7.md``). On
 seed 4 the check fails on nine paths into first stages whose clear LUT reads
 the estimator reset's global line, 8.307 to 8.761 ns against 6.666 to
-8.138 ns. Seeds 1 and 2 of 261e181 were not routed to the end.
+8.138 ns. On seed 1 it passes; seed 2 was not routed to the end.
 
 .. list-table::
    :header-rows: 1

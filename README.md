@@ -132,10 +132,14 @@ release 1.0's seed 4). Its crossing check fails on nine reset paths into
 the first stages that take the estimator reset from its global line through
 a LUT (the correction, UDP and link queues and the UDP flush): 8.307 to
 8.761 ns against bounds of 6.666 to 8.138 ns, although each path lies within
-7 tiles (known issues). Seeds 1 (the committed seed) and 2 were still
-routing when this round stopped, with 738 and 1,426 arcs left after 8,112
-and 8,444 s, so the committed seed has no routed figure or bitstream and the
-release gate is not met. Seed 3 of 868d687 routed in 6,534 s and release
+7 tiles (known issues). Seed 1, the committed seed, routed in 8,417 s and
+meets `eth_clk` (135.69 MHz), `cor_clk` (160.13), `ctl_clk` (63.36) and
+`link_clk` (190.08), passes hold and the crossing check (the 868d687 path
+3.080 ns against 8.138 ns) and packed its bitstream; `est_clk` reaches 70.22
+MHz (59.09 on release 1.0's seed 1). Seed 2 was still routing when this round
+stopped (705 arcs left after 8,724 s), so the gate of `make pnr-seeds` did
+not run; with seed 4's crossing failure, the committed seed and seed 3 pass
+every check but `est_clk`. Seed 3 of 868d687 routed in 6,534 s and release
 1.0's seeds in 14,736 to 17,025 s.
 
 **Before that, the changed image had one routed seed, seed 3 of 868d687**
@@ -371,14 +375,11 @@ Met:
   register behind it, placed 17 rows away (`runs/out-ooc.md`). At 4991ed0
   seed 1 reaches 186.08 MHz; seeds 2 to 4 were not rerun. The path still
   has no EBR output register, which Yosys does not infer.
-- **The release gate is not met: the committed seed has no routed figure.**
-  `make pnr-seeds` at 261e181 placed all four seeds; seed 3 routed and
-  passed every check but `est_clk`, and seed 4 routed and failed the
-  crossing check (below) and `est_clk`. Seeds 1 and 2 were still in
-  router1's tail when this round stopped (738 and 1,426 arcs left after
-  8,112 and 8,444 s; `runs/place-a0822a7.md`), so seed 1 has no routed
-  clock, hold or crossing figure and no bitstream. The flow allows 5 h of
-  routing; release 1.0's seeds took 14,736 to 17,025 s.
+- **The release run is not complete.** At 261e181 seeds 1 (committed) and 3
+  pass every check but `est_clk`, seed 4 fails the crossing check (below)
+  and `est_clk`, and seed 2 was still routing when this round stopped (705
+  arcs left after 8,724 s), so `make pnr-seeds` did not reach its gate
+  (`runs/place-a0822a7.md`).
 - **Reset paths that take the estimator reset from its global line through
   a LUT miss their bound on seed 4 of 261e181.** Nine paths into the first
   stages of the correction, UDP and link queues and the UDP flush read
@@ -490,9 +491,9 @@ Met:
   routed check found one path 57 ps over its bound; on seed 3 of 261e181,
   with the reset blocks, it passes with the worst first-stage path at
   5.290 ns against 10.849 ns, and on seed 4 nine paths through the global
-  line's clear LUTs fail (above). The reach check passes on all four
-  placements of 261e181 (at most 8 tiles). Seeds 1 and 2 of 261e181 have no
-  routed check. The
+  line's clear LUTs fail (above); on seed 1 it passes. The reach check
+  passes on all four placements of 261e181 (at most 8 tiles). Seed 2 of
+  261e181 has no routed check. The
   cycles between one end's reset and the other end's are argued by counting
   edges; no simulation case aims a transfer at them. The control unit now
   reports ready at most 22 `ctl_clk` cycles (358 ns) after an est or cor

@@ -106,13 +106,16 @@ router1, arcs left:
 
 | Seed | about 600 s | about 2,400 s | about 5,200 s | last reading |
 |---|---|---|---|---|
-| 1 | 203,946 (357 s) | 65,265 (2,079 s) | 21,317 (4,982 s) | 738 at 8,112 s |
-| 2 | 134,061 (686 s) | 44,019 (2,473 s) | 13,270 (5,292 s) | 1,426 at 8,444 s |
+| 1 | 203,946 (357 s) | 65,265 (2,079 s) | 21,317 (4,982 s) | routed at 8,417 s |
+| 2 | 134,061 (686 s) | 44,019 (2,473 s) | 13,270 (5,292 s) | 705 at 8,724 s |
 | 3 | 147,181 (556 s) | 36,809 (2,326 s) | 4,767 (5,156 s) | routed at 5,951 s |
 | 4 | 152,173 (596 s) | 48,630 (2,368 s) | 18,350 (5,199 s) | routed at 7,683 s |
 
-Seeds 1 and 2 were stopped with the round, so the gate of `make pnr-seeds`
-did not run and the committed seed has no routed figure.
+Seed 2 was stopped with the round, so the gate of `make pnr-seeds` did not
+run. Seed 1 (committed): `cor_clk` 160.13, `ctl_clk` 63.36, `eth_clk`
+135.69, `link_clk` 190.08 MHz met, `est_clk` 70.22 MHz (release 1.0's seed
+1: 59.09), hold check PASS, cdc check PASS (the 868d687 path 3.080 ns
+against 8.138 ns), reach 8 tiles, bitstream packed.
 
 Seed 3 (`flow/impl_report.py`):
 
@@ -183,7 +186,7 @@ four routers and the testbenches above.
 
 ## Not done
 
-- Seeds 1 and 2 of 261e181 have no routed figures.
+- Seed 2 of 261e181 has no routed figures.
 - The nine reset paths over their bounds on seed 4 are not mended.
 - No region for the control unit's Ethernet-side configuration logic, which
   holds `eth_clk` to 0.8 MHz of margin on seed 3.
